@@ -31,7 +31,11 @@ module kh_fdp #(
   output logic [TAG_W-1:0]   out_tag,
   output logic [43:0]        out_value,
   output logic               out_positive,
-  output logic               out_overflow
+  output logic               out_overflow,
+
+  output logic               sign_valid,
+  output logic [TAG_W-1:0]   sign_tag,
+  output logic               sign_positive
 );
 
   // Widths
@@ -710,5 +714,10 @@ module kh_fdp #(
       out_value <= {norm_negative, carry ? norm_exp_up : norm_exp, fraction};
     out_overflow <= norm_round != 2'd0 && !norm_zero && overflow;
   end
+
+  // Sign of the exact sum
+  assign sign_valid    = out_valid;
+  assign sign_tag      = out_tag;
+  assign sign_positive = out_positive;
 
 endmodule

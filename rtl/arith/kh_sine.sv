@@ -165,6 +165,7 @@ module kh_sine #(
   assign source_b[0]    = sample_word;
   assign source_pass[0] = offset_line[SAMPLE_LATENCY-1];
 
+  /* verilator lint_off PINCONNECTEMPTY */
   kh_fdp #(
     .LONG(0), .TERMS(1), .SLOTS(1), .PASS(1), .TAG_W(TAG_W), .PASS_OPERAND(1)
   ) source (
@@ -172,8 +173,10 @@ module kh_sine #(
     .in_valid(magnitude_valid), .in_ready(source_ready),
     .in_a(source_a), .in_b(source_b), .in_count(1'b1), .in_pass(source_pass),
     .in_round(2'd3), .in_tag(magnitude_tag),
-    .out_valid, .out_tag, .out_value, .out_positive(source_positive), .out_overflow
+    .out_valid, .out_tag, .out_value, .out_positive(source_positive), .out_overflow,
+    .sign_valid(), .sign_tag(), .sign_positive()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The narrow FDP of one product and one pass-through term takes 7 cycles.
   /* verilator lint_off UNUSEDPARAM */

@@ -336,11 +336,14 @@ module kh_lane
         if (rst) half <= 1'b0;
     end
 
+    /* verilator lint_off PINCONNECTEMPTY */
     kh_fdp #(.LONG(0), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(TAG_W)) fdp (
         .clk, .rst, .in_valid(fdp_valid), .in_ready(fdp_ready), .in_a(fdp_a), .in_b(fdp_b),
         .in_count(term_count), .in_pass(fdp_pass), .in_round(fdp_round), .in_tag(fdp_tag),
-        .out_valid, .out_tag, .out_value, .out_positive, .out_overflow
+        .out_valid, .out_tag, .out_value, .out_positive, .out_overflow,
+        .sign_valid(), .sign_tag(), .sign_positive()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     mode_t out_mode;
     logic out_has_w, out_dest_ok;

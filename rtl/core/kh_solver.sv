@@ -380,19 +380,25 @@ module kh_solver
     word_t s_out_value;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    /* verilator lint_off PINCONNECTEMPTY */
     kh_fdp #(.LONG(1), .TERMS(0), .SLOTS(1), .PASS(4), .TAG_W(4)) share (
         .clk, .rst, .in_valid(g_issue), .in_ready(s_ready), .in_a(v_zero), .in_b(v_zero),
         .in_count(1'b0), .in_pass(s_pass), .in_round(2'd2), .in_tag(srd_tag_in[0][3:0]),
         .out_valid(s_out_valid), .out_tag(s_out_tag), .out_value(s_out_value),
-        .out_positive(s_out_positive), .out_overflow(s_out_overflow)
+        .out_positive(s_out_positive), .out_overflow(s_out_overflow),
+        .sign_valid(), .sign_tag(), .sign_positive()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
+    /* verilator lint_off PINCONNECTEMPTY */
     kh_fdp #(.LONG(1), .TERMS(0), .SLOTS(1), .PASS(5), .TAG_W(7)) adder (
         .clk, .rst, .in_valid(v_valid), .in_ready(v_ready), .in_a(v_zero), .in_b(v_zero),
         .in_count(1'b0), .in_pass(v_pass), .in_round(v_round), .in_tag(v_tag),
         .out_valid(v_out_valid), .out_tag(v_out_tag), .out_value(v_out_value),
-        .out_positive(v_out_positive), .out_overflow(v_out_overflow)
+        .out_positive(v_out_positive), .out_overflow(v_out_overflow),
+        .sign_valid(), .sign_tag(), .sign_positive()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     logic [5:0] v_outstanding;
     logic v_fire;
@@ -608,12 +614,15 @@ module kh_solver
     logic [5:0] l_out_tag;
     word_t l_out_value;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(6)) products (
         .clk, .rst, .in_valid(l_valid), .in_ready(l_ready), .in_a(l_a), .in_b(l_b),
         .in_count(l_count), .in_pass(l_pass), .in_round(l_round), .in_tag(l_tag),
         .out_valid(l_out_valid), .out_tag(l_out_tag), .out_value(l_out_value),
-        .out_positive(l_out_positive), .out_overflow(l_out_overflow)
+        .out_positive(l_out_positive), .out_overflow(l_out_overflow),
+        .sign_valid(), .sign_tag(), .sign_positive()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     logic recip_valid, recip_out_valid, recip_out_overflow;
     logic recip_tag_unused;

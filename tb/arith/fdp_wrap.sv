@@ -42,6 +42,7 @@ module fdp_wrap #(
     for (int p = 0; p < PASS_N; p++) pass[p] = PASS > 0 ? all_pass[p] : 44'd0;
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   kh_fdp #(
     .LONG(LONG), .TERMS(TERMS), .SLOTS(SLOTS), .PASS(PASS), .TAG_W(8), .PASS_OPERAND(PASS_OPERAND)
   ) dut (
@@ -51,7 +52,9 @@ module fdp_wrap #(
     .in_count(in_count[COUNT_W-1:0]),
     .in_pass(pass),
     .in_round, .in_tag,
-    .out_valid, .out_tag, .out_value, .out_positive, .out_overflow
+    .out_valid, .out_tag, .out_value, .out_positive, .out_overflow,
+    .sign_valid(), .sign_tag(), .sign_positive()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
