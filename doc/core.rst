@@ -344,3 +344,93 @@ table holds the figures the RTL currently meets.
 
 The admission arithmetic is written out in ``host/kinglet/schedule.py`` and
 reported by the compiler for every model, with the largest admitted sizes.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The first core met every result bit for bit but not the step: with the table
+above no test converter is admitted, and the core itself issued the solve
+through single units, so it needed 116 to 187 cycles. The deadline stays at
+87 cycles, so the units and the issue of the solve are rebuilt against the
+budget below. The table above changes only when the RTL meets a figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Budget
+     - Where the cycles go
+   * - ``L_sign``
+     - 5
+     - operands registered, product with the largest exponent found beside
+       it, alignment, carry-save sum with one carry-propagate adder
+   * - ``L_n``
+     - 7
+     - two more for the leading-one count with the shift, and the rounding
+   * - ``L_l``
+     - 8
+     - one more than ``L_n`` for the sum of the long product's partial
+       products
+   * - ``L_g``
+     - 4
+     - pass-through terms need no multiplier
+   * - ``L_rcp``
+     - 6
+     - the 18-bit quotient and its exponent
+   * - ``L_add``
+     - 4
+     - ``VADD`` on a pass-through unit
+   * - ``T_dac``
+     - 9
+     - one register stage across the device, codes formed as the values
+       arrive, the three channels of a bus in three cycles, then the
+       mid-cycle edge
+
+The ideal timeline of ``host/kinglet/schedule.py`` gives these cycles with
+the budget, for the test converters as the compiler builds them. It assumes
+that the solver issues every operation as soon as its inputs exist, so the
+core's measured figures must be compared with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``P``
+     - Final state
+     - ``dw``
+     - DAC (limit 87)
+     - End (limit 90)
+   * - forced
+     - 2
+     - 4
+     - 42
+     - 59
+     - 55
+   * - natural
+     - 2
+     - 13
+     - 53
+     - 70
+     - 65
+   * - natural
+     - 3
+     - 22
+     - 62
+     - 79
+     - 74
+   * - mixed
+     - 2
+     - 17
+     - 57
+     - 78
+     - 74
+   * - mixed
+     - 3
+     - 30
+     - 70
+     - 91
+     - 87
+
+The mixed converter at ``P = 3`` stays four cycles late even on budget. Its
+pass of six four-term rows costs 13 cycles, and the solve after the final
+state takes 40. Its admission at ``P = 3`` is a listed miss.
