@@ -121,9 +121,10 @@ Every output is driven from a register. ``tx_byte`` and ``tx_ctl`` must go
 straight to the output DDR cells without further logic, and the top level
 drives ``rgmii_txc`` from ``CLKOS`` through an ``ODDRX1F`` with fixed data so
 that it leaves the device with the same cell delay as the data. The block has
-no PHY management. The PHY is assumed to come up from its strap pins in
-RGMII mode with its receive clock delay on and its transmit clock delay off,
-so the top level holds ``mdc`` low and leaves ``mdio`` undriven.
+no PHY management of its own. The PHY comes up from its strap pins in RGMII
+mode with its receive clock delay on and its transmit clock delay off, and the
+host can read and change its registers through the system block's MDIO
+registers.
 
 .. list-table::
    :header-rows: 1

@@ -64,7 +64,7 @@ Ports
      - out, inout
      - 2
      - LVCMOS25
-     - eth_tx
+     - solver
      - PHY management
    * - ``phy_reset_n``, ``phy_int_n``
      - out, in
@@ -155,7 +155,7 @@ System block
      - RO
      - bit 0 safe state; cause bits 8 heartbeat, 9 receive clock, 10 PLL A,
        11 PLL B, 12 command, 13 solver clock monitor; bits 16 and 17 PLL A and B
-       locked
+       locked, bit 18 PHY interrupt (``phy_int_n`` low)
    * - ``0x014``
      - ``HEARTBEAT``
      - WO
@@ -168,6 +168,27 @@ System block
      - ``STEP_COUNT``
      - RO
      - steps since the solver domain left reset, low 32 bits
+   * - ``0x020``
+     - ``MDIO_COMMAND``
+     - WO
+     - starts a management frame: bits 15 to 0 write data, 20 to 16 register,
+       25 to 21 PHY address, bit 26 read (1) or write (0)
+   * - ``0x024``
+     - ``MDIO_STATUS``
+     - RO
+     - bits 15 to 0 data of the last read frame, bit 16 frame running, bit 17
+       the last command was ignored
+
+A write to ``MDIO_COMMAND`` sends one IEEE 802.3 clause 22 frame of 64 MDC
+periods (32 preamble ones, then start, opcode, addresses, turnaround and
+data). MDC runs at the solver clock divided by 40 (2.34 MHz, 427 ns), and MDIO
+changes at its falling edge. A frame takes 27.3 us, so the host polls bit 16
+of ``MDIO_STATUS`` before the next command. A command written while a frame
+runs is ignored and sets bit 17, which the next accepted command clears. A
+control reset ends a frame at once with MDC low and MDIO released. The PHY
+resynchronizes on the next preamble. The bit-exact model has no PHY. It reads both MDIO
+registers as zero and ignores commands, so a comparison of register reads with
+the model leaves them out once a frame has run.
 
 A safe-state cause latches. Leaving the safe state needs a write of bit 1 while
 no cause is active, and it does not start any core. The device comes out of

@@ -154,6 +154,16 @@ Clock crossings
      - solver
      - lock, supervision faults
      - two-stage synchronizers
+   * - PHY
+     - solver
+     - interrupt (``phy_int_n``)
+     - two-stage synchronizer
+   * - PHY
+     - solver
+     - MDIO read data
+     - sampled at the rising MDC edge that the solver domain drives, 427 ns
+       after the previous one, while the PHY changes its output at most
+       300 ns after an edge, so the level is settled for at least 127 ns
 
 nextpnr does not apply false-path constraints, so each crossing is bounded
 from its routed delays in the timing report. The bound for each is recorded

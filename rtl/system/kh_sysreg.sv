@@ -29,7 +29,13 @@ module kh_sysreg (
     output logic        safe_state,
     output logic        cause_clear,
     output logic        reset_request,
-    output logic [31:0] boot_count
+    output logic [31:0] boot_count,
+
+    input  logic        phy_int_n,
+    output logic        mdc,
+    output logic        mdio_out,
+    output logic        mdio_oe,
+    input  logic        mdio_in
 );
 
   localparam logic [31:0] ID      = 32'h4B48494C;
@@ -44,6 +50,8 @@ module kh_sysreg (
   localparam logic [15:0] OFFSET_HEARTBEAT = 16'h014;
   localparam logic [15:0] OFFSET_LIMIT     = 16'h018;
   localparam logic [15:0] OFFSET_STEPS     = 16'h01C;
+  localparam logic [15:0] OFFSET_MDIO_CMD  = 16'h020;
+  localparam logic [15:0] OFFSET_MDIO_STAT = 16'h024;
 
   wire [15:0] offset     = bus_addr[15:0];
   wire        write      = bus_req && bus_we;
@@ -131,6 +139,27 @@ module kh_sysreg (
     if (rst_ctl) reset_request <= 1'b0;
     else if (write_ctrl && bus_wdata[8]) reset_request <= 1'b1;
 
+  // PHY management
+  logic        mdio_busy, mdio_ignored, phy_int_sync;
+  logic [15:0] mdio_read_data;
+  wire         mdio_command = write && offset == OFFSET_MDIO_CMD;
+
+  kh_mdio mdio_master (
+      .clk(clk), .rst(rst_ctl),
+      .start(mdio_command && !mdio_busy), .read(bus_wdata[26]), .phy(bus_wdata[25:21]),
+      .register(bus_wdata[20:16]), .write_data(bus_wdata[15:0]),
+      .busy(mdio_busy), .read_data(mdio_read_data),
+      .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in)
+  );
+
+  always_ff @(posedge clk or posedge rst_ctl)
+    if (rst_ctl) mdio_ignored <= 1'b0;
+    else if (mdio_command) mdio_ignored <= mdio_busy;
+
+  kh_sync #(.WIDTH(1), .INIT(1'b0)) sync_phy_int (
+      .clk(clk), .rst(1'b0), .d(!phy_int_n), .q(phy_int_sync)
+  );
+
   // Read and acknowledge
   always_ff @(posedge clk or posedge rst_ctl)
     if (rst_ctl) begin
@@ -144,9 +173,10 @@ module kh_sysreg (
           OFFSET_ID:      bus_rdata <= ID;
           OFFSET_VERSION: bus_rdata <= VERSION;
           OFFSET_BOOT:    bus_rdata <= boot_count;
-          OFFSET_STATUS:  bus_rdata <= {14'b0, pll_b_sync, pll_a_sync, 2'b0, causes, 7'b0, safe_state};
+          OFFSET_STATUS:  bus_rdata <= {13'b0, phy_int_sync, pll_b_sync, pll_a_sync, 2'b0, causes, 7'b0, safe_state};
           OFFSET_LIMIT:   bus_rdata <= heartbeat_limit;
           OFFSET_STEPS:   bus_rdata <= step_count;
+          OFFSET_MDIO_STAT: bus_rdata <= {14'b0, mdio_ignored, mdio_busy, mdio_read_data};
           default:        bus_rdata <= '0;
         endcase
     end

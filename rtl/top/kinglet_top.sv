@@ -155,6 +155,8 @@ module kinglet_top (
   // System registers and safe state
   logic [31:0] boot_count;
 
+  logic mdio_out, mdio_oe, mdio_in;
+
   kh_sysreg sysreg (
       .clk(clk_solver), .rst_ctl(rst_solver_ctl), .rst_cfg(rst_solver_cfg),
       .bus_req(s_req[0]), .bus_we(s_we), .bus_addr(s_addr), .bus_wdata(s_wdata),
@@ -164,7 +166,8 @@ module kinglet_top (
       .pll_a_sticky(pll_a_sticky), .monitor_sticky(monitor_sticky),
       .pll_a_bad(pll_a_bad), .monitor_bad(monitor_bad),
       .safe_state(safe_state), .cause_clear(cause_clear), .reset_request(reset_request),
-      .boot_count(boot_count)
+      .boot_count(boot_count),
+      .phy_int_n(phy_int_n), .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in)
   );
 
   // Cores
@@ -266,10 +269,9 @@ module kinglet_top (
   ODDRX1F tx_ctl_out (.SCLK(clk_eth_tx), .RST(1'b0), .D0(tx_ctl[0]), .D1(tx_ctl[1]), .Q(rgmii_tx_ctl));
   ODDRX1F txc_out (.SCLK(clk_eth_tx90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
-  // PHY management is not driven by the Ethernet block, so MDC idles low
-  // and MDIO floats on the board pull-up
-  assign mdc  = 1'b0;
-  assign mdio = 1'bz;
+  // PHY management pad
+  assign mdio    = mdio_oe ? mdio_out : 1'bz;
+  assign mdio_in = mdio;
 
   // Ethernet and command executor
   logic [31:0] ro_req_data;
