@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below is a failing
 case they worked through, with the fix the specification now carries and the
 test or run that covers it. A second reading of the plan added the cases D1 to
-D6. The status column says what has been run so far, and the README names
-the record of each figure.
+D6. The second version of the core, which keeps the number formats and the
+step and changes how the units issue and compute it, was reviewed the same
+way, and its cases are R1 to R10 below. The status column says what has been
+run so far, and the README names the record of each figure.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +188,111 @@ the record of each figure.
      - PLL parameters in the top level, checked by a lint of the EHXPLLL
        settings
      - met: check_pll in test-constraints
+
+Second version of the core
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With ``m = 4`` a core needs 16 G sums and up to 16 R sums. One sum
+       per cycle puts the last at final + 37, and the path after it (minor,
+       determinant, reciprocal, scale) brings ``dw`` to final + 67. The
+       natural converter then reaches its DAC at cycle 101 at ``P = 2``,
+       against 70 on the ideal timeline.
+     - high
+     - ``R_rc`` is summed only where ``T_rc`` is not zero, which gives the
+       same bits because zero terms are dropped. The admission timeline
+       becomes a schedule of the real units and their issue order.
+     - Compiler admission tests, solver latency runs on four images
+     - open
+   * - R2
+     - One long unit issues the residual (8 beats), 20 minors and five
+       six-term determinants (at least 20 more) one after another, so ``dw``
+       lies at least 41 cycles after the last G or R sum.
+     - high
+     - The long unit's beats are costed in the admission schedule. Models
+       that miss the deadline on it are rejected and listed.
+     - Compiler admission tests, core testbench measured against the
+       compiler's figures
+     - open
+   * - R3
+     - The arithmetic units alone take 27,093 logic cells a core, and the
+       rest of the device about 19,200, so three cores of 20,000 LUT4 fill
+       95 % of the device, and 70 to 80 % leaves 13,100 to 15,900 a core.
+     - high
+     - Per-unit figures from synthesis, carry and LUT RAM counted. The excess
+       over the estimate is listed with its arithmetic, never cut or padded
+       to match.
+     - Synthesis of one core and of the whole design
+     - open
+   * - R4
+     - ``T_dac = 9`` cannot hold a seven-stage code pipeline: register across
+       the device, K stages, then the third channel of a bus gives K + 5.
+     - medium
+     - Codes formed from each value when it arrives, a four-stage code
+       pipeline for the values that arrive at ``out_done``.
+     - DAC unit testbench with late values, worst write edge measured
+     - open
+   * - R5
+     - Operand copies in LUT RAM take one write a cycle, so four ``dw``
+       values are readable only at ``dw + 4``, and operand indices 16 to 19
+       alias ``wp``, old ``w``, ``dw`` and new ``w``, so a second part issued
+       while the new ``w`` is written can read the wrong one.
+     - medium
+     - Separate addresses for each kind of ``w`` operand, written before the
+       rows that read them are issued.
+     - Core testbench on every image at the 90-cycle step and the long step
+     - open
+   * - R6
+     - Four lanes and the solver can present results in the same cycle, so
+       one result store with one write port falls behind, and a read in the
+       cycle of a write returns the old value.
+     - medium
+     - One store per result stream, with late values passed to the code
+       pipeline directly.
+     - DAC unit testbench with simultaneous streams
+     - open
+   * - R7
+     - A code formed when its value arrives uses the gain and offset of that
+       moment, so a write of ``GAIN`` between the value and ``out_done``
+       gives a different code than the model, which applies it at
+       ``out_done``.
+     - medium
+     - Codes recomputed from the stored value when a channel's settings
+       change, or settings taking effect at the step boundary in the model
+       and the RTL alike.
+     - DAC unit testbench with settings written mid-step
+     - open
+   * - R8
+     - Two minors in one beat of the long unit share one largest exponent,
+       so a minor of exponent 130 beside one of 200 loses all but 10 bits.
+     - medium
+     - Each minor keeps its own alignment, normalization and rounding, so
+       two per beat needs a second sum path.
+     - Core testbench against the model
+     - open
+   * - R9
+     - A reciprocal of 18 quotient bits in 6 cycles needs 4 bits a cycle,
+       and 3 bits a cycle already missed timing.
+     - low
+     - A different method, or a budget of 10 cycles.
+     - Arithmetic testbench and out-of-context timing
+     - open
+   * - R10
+     - The pass length is written as ``T_read`` + issue + ``L_sign`` + 1 in
+       one place and without the 1 in another, and a two-beat row can meet
+       its sign latency only when counted from its last beat.
+     - low
+     - One definition: a pass takes ``T_read`` + issue + ``L_sign``, and
+       every latency counts from the last beat of a row.
+     - Compiler admission tests
+     - open
