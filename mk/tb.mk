@@ -208,16 +208,20 @@ TB_TOP_RTL = rtl/core/kh_core_pkg.sv $(filter-out rtl/core/kh_core_pkg.sv,$(wild
   $(wildcard rtl/system/*.sv rtl/eth/*.sv rtl/capture/*.sv rtl/top/sim/*.sv) rtl/top/kinglet_top.sv
 TB_TOP_BIN := $(TB_BUILD)/top/obj/Vtop_tb
 TB_TOP_SOURCES := tb/top/top_tb.sv tb/top/sdram_model.sv tb/top/top_dpi.cpp tb/top/frames.cpp tb/top/frames.h
-TB_TOP_TESTS := load phase fault clock_stop rxc_stop resets restart duplicate
+TB_TOP_TESTS := load phase fault clock_stop rxc_stop resets restart duplicate pll_lock pll_resume
 TB_TOP_STEPS := 300
 
 # The tests that need a core to finish its step in 90 cycles run apart from
-# the others, so that the known core overrun is reported on its own
-TB_TOP_STEP_TESTS := load phase fault clock_stop resets
-TB_TOP_LINK_TESTS := restart duplicate rxc_stop
+# the others, so that the known core overrun is reported on its own. The
+# resets test needs no step but runs alone, because it fails on the CONFIG
+# value after a configuration reset.
+TB_TOP_STEP_TESTS := load phase fault clock_stop pll_resume
+TB_TOP_LINK_TESTS := restart duplicate rxc_stop pll_lock
 
-.PHONY: test-tb-top test-tb-top-link test-tb-top-steps tb-top-cases
-TEST_TARGETS += test-tb-top-link test-tb-top-steps
+.PHONY: test-tb-top test-tb-top-link test-tb-top-steps test-tb-top-resets tb-top-cases
+TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets
+
+test-tb-top-resets: tb-top-resets
 
 test-tb-top: $(TB_TOP_BIN) tb-top-cases
 	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(TB_TOP_RUNS)
@@ -257,6 +261,36 @@ tb-top-$(1): $(TB_TOP_BIN) tb-top-cases
 TB_TOP_RUNS += tb-top-$(1)
 endef
 $(foreach t,$(TB_TOP_TESTS),$(eval $(call tb_top_run,$(t))))
+
+# Planted faults in copies of the top-level RTL: file, test, log line that must appear, sed expression
+TB_TOP_PLANTS := hold config halt fallback
+TB_TOP_PLANT_hold     := rtl/system/kh_osc_supervisor.sv pll_lock fewer.than.1024 s/solver_ctl_hold <= !solver_trusted ||/solver_ctl_hold <= pll_a_bad || monitor_bad ||/
+TB_TOP_PLANT_config   := rtl/top/kinglet_top.sv pll_lock fallback.write.of.0.on.DAC.channel.0, s/.rst_in(solver_cfg_hold)/.rst_in(solver_cfg_hold || solver_ctl_hold)/
+TB_TOP_PLANT_halt     := rtl/core/kh_core.sv pll_lock before.the.host.resumed s/if (halt_all) running <= 1'b0;/if (1'b0) running <= 1'b0;/;s/(!faulted || clear_write) \&\& !halt_all/(!faulted || clear_write)/
+TB_TOP_PLANT_fallback := rtl/system/kh_osc_supervisor.sv pll_lock not.at.its.safe.code.1.92.us.after.PLL s/fallback *<= !solver_trusted;/fallback <= !solver_trusted \&\& lock_a;/
+
+define tb_top_plant_rule
+.PHONY: tb-plant-top-$(1)
+tb-plant-top-$(1): tb-top-cases
+	@rm -rf $(TB_BUILD)/plant/top-$(1) && mkdir -p $(TB_BUILD)/plant/top-$(1)
+	@tb/tools/plant.sh $(word 1,$(TB_TOP_PLANT_$(1))) $(TB_BUILD)/plant/top-$(1)/$(notdir $(word 1,$(TB_TOP_PLANT_$(1)))) \
+	  "$(wordlist 4,99,$(TB_TOP_PLANT_$(1)))"
+	@$(TB_VERILATOR) --timing --main -o Vtop_tb --Mdir $(TB_BUILD)/plant/top-$(1)/obj --top-module top_tb \
+	  -CFLAGS "$(TB_CFLAGS) -I$(CURDIR)/tb/top" $(filter-out $(word 1,$(TB_TOP_PLANT_$(1))),$(TB_TOP_RTL)) \
+	  $(TB_BUILD)/plant/top-$(1)/$(notdir $(word 1,$(TB_TOP_PLANT_$(1)))) tb/top/sdram_model.sv tb/top/top_tb.sv \
+	  $(CURDIR)/tb/top/top_dpi.cpp $(CURDIR)/tb/top/frames.cpp $(addprefix $(CURDIR)/,$(TB_MODEL_LIB)) \
+	  > $(TB_BUILD)/plant/top-$(1)/build.log 2>&1 || { tail -20 $(TB_BUILD)/plant/top-$(1)/build.log; echo "tb-plant-top-$(1): FAIL, build"; exit 1; }
+	@figures=$$$$($(PYTHON) tb/tools/doc_sdram.py doc/capture.rst) || exit 1; \
+	  if $(TB_BUILD)/plant/top-$(1)/obj/Vtop_tb $$$$figures +test=$(word 2,$(TB_TOP_PLANT_$(1))) +steps=$(TB_TOP_STEPS) \
+	    +image0=$(TB_TOP_CASES)/forced.image.json +image1=$(TB_TOP_CASES)/mixed.image.json +stim=$(TB_TOP_CASES)/both.stim \
+	    > $(TB_BUILD)/plant/top-$(1)/run.log 2>&1; then echo "tb-plant-top-$(1): FAIL, the planted fault was not caught"; exit 1; fi
+	@grep -m3 "$(word 3,$(TB_TOP_PLANT_$(1)))" $(TB_BUILD)/plant/top-$(1)/run.log || { echo "tb-plant-top-$(1): FAIL, wrong symptom"; \
+	  tail -5 $(TB_BUILD)/plant/top-$(1)/run.log; exit 1; }
+	@echo "tb-plant-top-$(1): caught"
+
+tb-plant: tb-plant-top-$(1)
+endef
+$(foreach p,$(TB_TOP_PLANTS),$(eval $(call tb_top_plant_rule,$(p))))
 
 # Four-state run of the elaborated RTL in Icarus
 TB_XCHECK := $(TB_BUILD)/xcheck

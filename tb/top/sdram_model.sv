@@ -50,7 +50,39 @@ module sdram_model (
   // Edges fall on whole nanoseconds, so a figure met exactly must not count as a miss
   localparam real SLACK = 0.01;
 
-  always @(posedge clk) if (power_up < 0) power_up = $realtime;
+  // The power-up wait runs from the first clock edge, with CKE brought high during it, as SDR parts
+  // specify it. A controller reset drops CKE, and the part then needs its whole initialization again,
+  // timed from that edge. Its contents count as lost and its refresh record starts afresh, because
+  // nothing refreshed it meanwhile.
+  bit          cke_was_low = 0;
+  int unsigned initializations = 0, period_refreshes = 0;
+
+  always @(posedge clk) begin
+    if (power_up < 0) power_up = $realtime;
+    if (cke !== 1'b1 && !cke_was_low) begin
+      cke_was_low = 1;
+      if (initializations > 0) begin
+        restart();
+        power_up = $realtime;
+      end
+    end
+    if (cke === 1'b1 && (cke_was_low || initializations == 0)) begin
+      cke_was_low = 0;
+      initializations++;
+    end
+  end
+
+  function automatic void restart();
+    average_check();
+    memory.delete();
+    foreach (active[b]) active[b] = 0;
+    mode_set = 0;
+    write_left = 0;
+    last_refresh = -1;
+    last_mode = -1;
+    first_refresh = -1;
+    period_refreshes = 0;
+  endfunction
 
   always @(posedge clk) begin
     real now;
@@ -68,7 +100,8 @@ module sdram_model (
 
     if (cke && !cs_n && command != 4'b0111) begin
       commands++;
-      if (figures && now - power_up < t_init - SLACK) violation("command inside the power-up wait");
+      if (figures && now - power_up < t_init - SLACK)
+        violation($sformatf("command %.0f ns into the power-up wait", now - power_up));
       if (figures && last_refresh >= 0 && now - last_refresh < t_rfc - SLACK) violation("command inside tRFC");
       if (figures && last_mode >= 0 && now - last_mode < t_mrd - SLACK) violation("command inside tMRD");
       case (command)
@@ -111,6 +144,7 @@ module sdram_model (
           for (int b = 0; b < 4; b++) if (active[b]) violation("REFRESH with an open bank");
           if (mode_set && last_refresh >= 0 && now - last_refresh > refresh_gap_max) refresh_gap_max = now - last_refresh;
           if (mode_set && first_refresh < 0) first_refresh = now;
+          if (mode_set) period_refreshes++;
           last_refresh = now;
           refreshes++;
         end
@@ -166,11 +200,17 @@ module sdram_model (
   endtask
 
   // Refresh may be postponed, but by at most eight intervals, and must keep up on average
+  function automatic void average_check();
+    real average;
+    if (!figures || period_refreshes <= 2) return;
+    average = (last_refresh - first_refresh) / (period_refreshes - 1);
+    if (average > t_refi + SLACK) violation($sformatf("refresh every %.0f ns on average", average));
+  endfunction
+
   function automatic void final_check();
     if (!figures) return;
     if (refresh_gap_max > 9 * t_refi) violation($sformatf("refresh gap of %.0f ns", refresh_gap_max));
-    if (refreshes > 2 && (last_refresh - first_refresh) / (refreshes - 1) > t_refi + SLACK)
-      violation($sformatf("refresh every %.0f ns on average", (last_refresh - first_refresh) / (refreshes - 1)));
+    average_check();
   endfunction
 
   // Record words as the capture writer stored them, for the readout checks

@@ -49,6 +49,11 @@ struct Client {
     bool cut_allowed = false;
     long cut_frames = 0;
     uint16_t ip_id = 1;
+    int last_status = -1;
+    uint64_t digest = 0;
+    long digest_words = 0;
+    int nonzero_words = 0;
+    std::string nonzero;
 };
 
 struct State {
@@ -63,6 +68,7 @@ struct State {
     long safe_steps = 0;
     int last_code[12] = {};
     long trip_checks = 0;
+    long capture_reads = 0;
 } tb;
 
 void fail(const char *format, ...) {
@@ -262,6 +268,32 @@ int host_next_frame(double now_ns) {
 
 int host_frame_byte(int i) { return tb.host.frame[size_t(i)]; }
 
+// The outstanding request goes out again at once, as a resend after a timeout would
+int host_resend_now(double now_ns) {
+    Client &h = tb.host;
+    if (!h.outstanding) return 0;
+    h.resends++;
+    h.sent_at = now_ns;
+    return int(h.frame.size());
+}
+
+int host_last_status() { return tb.host.last_status; }
+
+// Digest of the address and data of every word read since the last start, to compare two read-backs
+void host_digest_start() {
+    tb.host.digest = 0xCBF29CE484222325ull;
+    tb.host.digest_words = 0;
+    tb.host.nonzero_words = 0;
+    tb.host.nonzero.clear();
+}
+
+int host_nonzero_words() { return tb.host.nonzero_words; }
+
+// The first few nonzero words of the reads since the last start, as address=data
+const char *host_nonzero_list() { return tb.host.nonzero.c_str(); }
+
+long long host_digest() { return (long long)(tb.host.digest ^ uint64_t(tb.host.digest_words)); }
+
 // Replayed copy of the last request, for the duplicate test
 int host_repeat_frame() { return int(tb.host.frame.size()); }
 
@@ -335,11 +367,25 @@ void host_rx_end() {
     }
     if (q.expect_status >= 0 && status != q.expect_status) fail("reply status %d to opcode %d at %06x, expected %d", status, q.opcode,
                                         q.address, q.expect_status);
+    h.last_status = status;
     if (q.opcode == OP_READ) {
         int count = q.count ? q.count : 256;
         if (status == 0 && r.size() != size_t(20 + 4 * count)) fail("read reply of %zu bytes for %d words", r.size(), count);
         h.last_read.clear();
-        for (size_t at = 20; at + 4 <= r.size(); at += 4) h.last_read.push_back(get32(r, at));
+        for (size_t at = 20; at + 4 <= r.size(); at += 4) {
+            uint32_t word = get32(r, at);
+            uint64_t address = q.address + (at - 20);
+            h.last_read.push_back(word);
+            for (uint64_t v : {address, uint64_t(word)}) h.digest = (h.digest ^ v) * 0x100000001B3ull;
+            h.digest_words++;
+            // CRC holds no defined value until a scan has run since the configuration reset
+            bool crc = address >= 0x100000 && (address & 0xFFFFF) == 0x8;
+            if (word != 0 && !crc && h.nonzero_words++ < 8) {
+                char text[32];
+                snprintf(text, sizeof text, "%s%06llx=%08x", h.nonzero.empty() ? "" : " ", (unsigned long long)address, word);
+                h.nonzero += text;
+            }
+        }
     }
     h.replies++;
     h.outstanding = false;
@@ -353,6 +399,11 @@ int host_read_word(int i) {
 void bus_access(int write, int address, int data, int rdata, int error) {
     uint32_t model_data = 0;
     int model_error;
+    if (write && address >= 0x030040 && address < 0x040000) {
+        kh_model_write(tb.model, uint32_t(address), uint32_t(data));
+        tb.bus_writes++;
+        return;
+    }
     if (write) {
         model_error = kh_model_write(tb.model, uint32_t(address), uint32_t(data));
         tb.bus_writes++;
@@ -363,6 +414,13 @@ void bus_access(int write, int address, int data, int rdata, int error) {
         // The CRC order is the core's own, and so is the time its scan takes, which the model does not
         // have. The tests compare CRCs of equal loads instead, and the busy bit is left out.
         bool crc = address >= 0x100000 && (address & 0xFFFFF) == 0x8;
+
+        // The model has the capture selects but not the capture sequencer, so the tests check the
+        // other capture registers themselves
+        if (address >= 0x030040 && address < 0x040000) {
+            tb.capture_reads++;
+            return;
+        }
         uint32_t mask = address >= 0x100000 && (address & 0xFFFFF) == 0x4 ? ~4u : ~0u;
         if (!crc && (uint32_t(rdata) & mask) != (model_data & mask))
             fail("read of %06x gives %08x, model %08x", address, uint32_t(rdata), model_data);

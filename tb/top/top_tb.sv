@@ -38,6 +38,12 @@ module top_tb;
   import "DPI-C" function int dac_owed();
   import "DPI-C" function void dac_safe_observed(input int channel, input int code);
   import "DPI-C" function void dac_forget();
+  import "DPI-C" function int host_resend_now(input real now_ns);
+  import "DPI-C" function int host_last_status();
+  import "DPI-C" function void host_digest_start();
+  import "DPI-C" function longint host_digest();
+  import "DPI-C" function int host_nonzero_words();
+  import "DPI-C" function string host_nonzero_list();
 
   // Board clocks
   logic osc_25m = 0;
@@ -112,6 +118,16 @@ module top_tb;
     sample_time[0] <= $realtime;
   end
 
+  // A core still in its step at the next step_start has overrun, which the model never does
+  for (genvar c = 0; c < 3; c++) begin : g_overrun
+    bit seen = 0;
+    always @(posedge clk_solver)
+      if (!seen && dut.g_core[c].core.overrun) begin
+        $display("  core %0d overran its step at step %0d", c, step_count);
+        seen = 1;
+      end
+  end
+
   // Clock and lock conditions the model cannot see, as STATUS cause bits
   bit mirror_conditions = 0;
   always @(dut.rx_lost or dut.pll_a_lock or dut.pll_b_lock or dut.supervisor.monitor_bad or mirror_conditions)
@@ -128,13 +144,16 @@ module top_tb;
   bit      dac_check = 1;
   realtime fallback_seen = 0;
   always @(dut.fallback or posedge osc_25m) if (dut.fallback) fallback_seen = $realtime;
-  realtime dac_last [12];
+  realtime dac_last [12], dac_first [12];
+  realtime dac_mark = 0;
   int      dac_code [12];
   for (genvar b = 0; b < 4; b++) begin : g_dac
     for (genvar i = 0; i < 3; i++) begin : g_wrt
       always @(posedge dac_wrt[b][i]) begin
         dac_code[3 * b + i] = int'(dac_data[b]);
         dac_last[3 * b + i] = $realtime;
+        if (dac_mark > 0 && dac_first[3 * b + i] == 0 && dac_code[3 * b + i] == 1000 + 3 * b + i)
+          dac_first[3 * b + i] = $realtime;
         if (step_count == 0 && $test$plusargs("trace")) $display("  %0t dac %0d fallback %b seen %0t rst %b", $realtime, 3 * b + i, dut.fallback, fallback_seen, dut.rst_solver_ctl);
         if (!dac_check) ;
         else if (dut.fallback || $realtime - fallback_seen < 100) dac_safe_observed(3 * b + i, int'(dac_data[b]));
@@ -144,15 +163,21 @@ module top_tb;
   end
 
   // Transmit monitor: low nibble and TX_EN at the rising TXC edge
+  // A builder whose FIFO is aborted ends its frame with TX_ER, which a test allows only around its reset
   logic [3:0] tx_low;
   logic       tx_en = 0, tx_frame = 0;
+  bit         tx_error_allowed = 0;
+  int         tx_errors = 0;
   always @(posedge rgmii_txc) begin
     tx_low = rgmii_txd;
     tx_en  = rgmii_tx_ctl;
   end
   always @(negedge rgmii_txc) begin
     if (tx_en) begin
-      if (rgmii_tx_ctl != tx_en) tb_fail("TX_ER asserted in a reply frame");
+      if (rgmii_tx_ctl != tx_en) begin
+        tx_errors++;
+        if (!tx_error_allowed) tb_fail("TX_ER asserted in a reply frame");
+      end
       host_rx_byte(int'({rgmii_txd, tx_low}));
       tx_frame = 1;
     end else if (tx_frame) begin
@@ -279,6 +304,63 @@ module top_tb;
     sdram.figures = ok;
   endtask
 
+  // Lock loss monitors: solver control reset times, trips, running cores
+  realtime lock_lost = 0, ctl_reset_on = 0, ctl_reset_off = 0, trips_high = 0;
+  bit      lock_watch = 0, halt_watch = 0;
+  int      halt_breaks = 0;
+  always @(dut.rst_solver_ctl) if (lock_watch) begin
+    if (dut.rst_solver_ctl && ctl_reset_on == 0) ctl_reset_on = $realtime;
+    if (!dut.rst_solver_ctl && ctl_reset_on > 0 && ctl_reset_off == 0) ctl_reset_off = $realtime;
+  end
+  always @(trip) if (lock_watch && lock_lost > 0 && trips_high == 0 && trip == 8'hFF) trips_high = $realtime;
+  always @(posedge clk_solver) if (halt_watch && dut.core_running != '0) begin
+    if (halt_breaks == 0) tb_fail($sformatf("core running %b before the host resumed it", dut.core_running));
+    halt_breaks++;
+  end
+
+  // Rising edges of the resets of solver control, solver configuration, sdram, eth_tx and eth_rx
+  int reset_edges [5] = '{default: 0};
+  always @(posedge dut.rst_solver_ctl) reset_edges[0]++;
+  always @(posedge dut.rst_solver_cfg) reset_edges[1]++;
+  always @(posedge dut.rst_sdram) reset_edges[2]++;
+  always @(posedge dut.rst_eth_tx) reset_edges[3]++;
+  always @(posedge dut.rst_eth_rx) reset_edges[4]++;
+
+  task automatic resets_check(input string cause, input int earlier [5], input bit [4:0] must, input bit [4:0] may);
+    string names [5] = '{"solver control", "solver configuration", "sdram", "eth_tx", "eth_rx"};
+    for (int d = 0; d < 5; d++) begin
+      if (must[d] && reset_edges[d] == earlier[d]) tb_fail($sformatf("%s did not reset %s", cause, names[d]));
+      if (!may[d] && reset_edges[d] != earlier[d]) tb_fail($sformatf("%s also reset %s", cause, names[d]));
+    end
+  endtask
+
+  // After a solver control reset, the first request reaches the receiver as the eth_rx reset
+  // that comes with it ends: the outstanding one repeated, or else a read of ID. Either finds the
+  // session gone.
+  task automatic first_request_after();
+    int length;
+    wait (dut.rst_solver_ctl === 1'b0);
+    if (dut.rst_eth_rx !== 1'b1) tb_fail("eth_rx out of reset before the first request after the solver reset");
+    else @(negedge dut.rst_eth_rx);
+    length = host_resend_now($realtime);
+    if (length > 0) send_frame(length);
+    else begin
+      host_read('h000000, 1);
+      host_expect_status(-1);
+      send_now();
+    end
+    host_wait(200_000);
+    if (host_last_status() != 3)
+      tb_fail($sformatf("first request after the solver control reset answered with status %0d, not 3", host_last_status()));
+  endtask
+
+  // The next queued request goes out now instead of at the host's next poll
+  task automatic send_now();
+    int length;
+    length = host_next_frame($realtime);
+    if (length > 0) send_frame(length);
+  endtask
+
   // Tests
   string test = "load";
   int    run_steps = 300;
@@ -306,12 +388,51 @@ module top_tb;
   endtask
 
   // Forced converter in every core, its gate lines moved up by six per core
-  task automatic load_all(input string image);
+  task automatic load_all(input string image, input bit run = 1);
     for (int c = 0; c < 3; c++) load_core(c, image, 6 * c);
     for (int c = 0; c < 3; c++) dac_setup(c, 4 * c, 4);
     for (int t = 0; t < 3; t++) host_write(TRIP_BASE + 'h10 * t, 1 | (2 << t));
-    for (int c = 0; c < 3; c++) host_write('h100000 * (c + 1), 1);
+    if (run) run_cores();
     host_wait(200_000);
+  endtask
+
+  task automatic run_cores();
+    for (int c = 0; c < 3; c++) host_write('h100000 * (c + 1), 1);
+  endtask
+
+  // Every readable register of the cores, the DAC channels and the trips, without the DAC codes
+  task automatic read_back();
+    for (int ch = 0; ch < 12; ch++) host_read(DAC_BASE + 'h20 * ch, 4);
+    host_read(TRIP_BASE, 32);
+    for (int c = 0; c < 3; c++) begin
+      int base;
+      base = 'h100000 * (c + 1);
+      host_read(base + 'h4, 4);
+      host_read(base + 'h1000, 32);
+      host_read(base + 'h1200, 16);
+      host_read(base + 'h1300, 64);
+      host_read(base + 'h1400, 81);
+      host_read(base + 'h1580, 16);
+      host_read(base + 'h1600, 145);
+      host_read(base + 'h2000, 256);
+      host_read(base + 'h2400, 256);
+    end
+    host_wait(limit_ns);
+  endtask
+
+  // Initial interface unknowns and history terms of a halted core, made nonzero and loaded
+  task automatic load_initial_values(input int core);
+    int base;
+    base = 'h100000 * (core + 1);
+    for (int i = 0; i < 4; i++) begin
+      host_write(base + 'h1400 + 8 * i, 'h1234_5600 + i);
+      host_write(base + 'h1404 + 8 * i, 'h3F8 + core);
+    end
+    for (int i = 0; i < 32; i += 3) begin
+      host_write(base + 'h1440 + 8 * i, 'h0ABC_0000 + 16 * i);
+      host_write(base + 'h1444 + 8 * i, 'hBF0 + i);
+    end
+    host_write(base, 8);
   endtask
 
   task automatic crc_scan(input int core, output int crc);
@@ -329,6 +450,25 @@ module top_tb;
     host_read('h100000 * (core + 1) + 8, 1);
     host_wait(200_000);
     crc = host_read_word(0);
+  endtask
+
+  // Every DAC channel written with its safe code since the event, and every trip high
+  task automatic safe_outputs_check(input realtime since, input string event_name);
+    int unsafe;
+    realtime last;
+    unsafe = 0;
+    last = 0;
+    for (int ch = 0; ch < 12; ch++) begin
+      if (dac_first[ch] == 0 || dac_code[ch] != 1000 + ch) begin
+        tb_fail($sformatf("DAC channel %0d not at its safe code 1.92 us after %s", ch, event_name));
+        unsafe++;
+      end
+      else if (dac_first[ch] - since > last) last = dac_first[ch] - since;
+    end
+    dac_mark = 0;
+    if (trip !== 8'hFF) tb_fail($sformatf("trip lines %02x 1.92 us after %s", trip, event_name));
+    $display("  %s at %.1f ns; 1.92 us later trips %02x, %0d channels not at their safe code, the last reached it after %.0f ns",
+             event_name, since, trip, unsafe, last);
   endtask
 
   // Worst gate-edge phase: an edge just after the sample edge waits a whole step
@@ -462,6 +602,125 @@ module top_tb;
         release dut.clk_solver;
         steps(30);
       end
+      "pll_lock", "pll_resume": begin
+        int crc_before [3], crc_after [3], edges [5];
+        int boot;
+        longint digest_before;
+        realtime back;
+        bit resume;
+        resume = test == "pll_resume";
+        if (!$value$plusargs("image0=%s", image0)) tb_fail("no +image0=");
+        host_set_timeout(100_000);
+        load_all(image0, 0);
+        if (!resume) for (int c = 0; c < 3; c++) load_initial_values(c);
+        for (int c = 0; c < 3; c++) crc_scan(c, crc_before[c]);
+        host_digest_start();
+        read_back();
+        digest_before = host_digest();
+        host_read('h000000, 8);
+        host_wait(200_000);
+        if (resume) begin
+          run_cores();
+          stim_run = 1;
+          host_wait(200_000);
+          steps(20);
+        end
+
+        // Loss in the middle of a reply
+        boot = host_boot_count();
+        host_read('h100000 + 'h1640, 64);
+        host_expect_status(-1);
+        wait (tx_frame);
+        #($urandom_range(100, 1500));
+        host_cut_frames(1);
+        tx_error_allowed = 1;
+        trip_check = 0;
+        edges = reset_edges;
+        lock_lost = $realtime;
+        lock_watch = 1;
+        foreach (dac_first[ch]) dac_first[ch] = 0;
+        dac_mark = lock_lost;
+        halt_watch = 1;
+        force dut.pll_a_lock = 1'b0;
+        #1920;
+        safe_outputs_check(lock_lost, "PLL A lost lock");
+        #($urandom_range(2000, 6000));
+        release dut.pll_a_lock;
+        back = $realtime;
+        fork
+          wait (ctl_reset_off != 0);
+          #200_000;
+        join_any
+        disable fork;
+        $display("  lock lost at %.1f ns for %.0f ns; trips high after %.0f ns, solver control reset after %.0f ns",
+                 lock_lost, back - lock_lost, trips_high - lock_lost, ctl_reset_on - lock_lost);
+        $display("  solver control reset released %.1f osc cycles after lock returned (at least 1024)",
+                 (ctl_reset_off - back) / 40.0);
+        if (ctl_reset_on == 0 || ctl_reset_on - lock_lost > 1920)
+          tb_fail("solver control reset not asserted within 1.92 us of the lock loss");
+        if (ctl_reset_off == 0) tb_fail("solver control reset still held 200 us after lock returned");
+        else if (ctl_reset_off - back < 1024 * 40.0)
+          tb_fail($sformatf("solver control reset released %.1f osc cycles after lock returned, fewer than 1024",
+                            (ctl_reset_off - back) / 40.0));
+        else if (ctl_reset_off - back > 1056 * 40.0)
+          tb_fail($sformatf("solver control reset released %.1f osc cycles after lock returned, more than 1056",
+                            (ctl_reset_off - back) / 40.0));
+        resets_check("the PLL A lock loss", edges, 5'b00001, 5'b10001);
+
+        first_request_after();
+        host_cut_frames(0);
+        tx_error_allowed = 0;
+        if (host_boot_count() != boot + 1) tb_fail($sformatf("boot count %0d after the lock loss, was %0d",
+                                                             host_boot_count(), boot));
+
+        // Safe state held and cores halted until the host leaves and resumes
+        host_open(32'h5E55_0004, 'h3000);
+        host_read(SYS_STATUS, 1);
+        host_wait(200_000);
+        if ((host_read_word(0) & 'h10401) != 'h10401)
+          tb_fail($sformatf("STATUS %08x after the lock loss, safe state, PLL A cause and lock expected", host_read_word(0)));
+        host_write('h100000, 1);
+        host_wait(200_000);
+        trip_check = 1;
+        steps(10);
+        if (trip !== 8'hFF) tb_fail($sformatf("trip lines %02x in the safe state after the lock loss", trip));
+        for (int c = 0; c < 3; c++) crc_scan(c, crc_after[c]);
+        host_digest_start();
+        read_back();
+        for (int c = 0; c < 3; c++) begin
+          $display("  core %0d CRC %08x before the lock loss, %08x after", c, crc_before[c], crc_after[c]);
+          if (crc_after[c] != crc_before[c]) tb_fail("table and configuration CRC changed across the lock loss");
+        end
+        if (!resume && host_digest() != digest_before) tb_fail("registers read back differently after the lock loss");
+        host_read(DAC_BASE, 96);
+        host_wait(200_000);
+        for (int ch = 0; ch < 12; ch++)
+          if (host_read_word(8 * ch + 3) != 1000 + ch) tb_fail($sformatf("SAFE_CODE of channel %0d reads %0d", ch,
+                                                                          host_read_word(8 * ch + 3)));
+        trip_check = 0;
+        host_write(SYS_CONTROL, 2);
+        host_read(SYS_STATUS, 1);
+        host_wait(200_000);
+        if ((host_read_word(0) & 'h3F01) != 0) tb_fail($sformatf("STATUS %08x after leaving the safe state", host_read_word(0)));
+        steps(2);
+        trip_check = 1;
+        host_read('h000000, 8);
+        steps(8);
+        for (int c = 0; c < 3; c++) host_read('h100000 * (c + 1) + 4, 1);
+        host_wait(200_000);
+        halt_watch = 0;
+        if (halt_breaks != 0) tb_fail("cores ran before the host resumed them");
+
+        // Resume by command
+        if (resume) begin
+          run_cores();
+          host_wait(200_000);
+          steps(30);
+          host_digest_start();
+          read_back();
+        end
+        lock_watch = 0;
+      end
       "restart": begin
         int writes_before;
         host_write('h020000, 5);
@@ -525,52 +784,97 @@ module top_tb;
         if (crc[1] != crc[2]) tb_fail("two cores loaded with one image report different CRCs");
       end
       "resets": begin
-        int boot;
+        int boot, length, edges [5], reply [64];
+        longint digest_before;
+        realtime released;
         if (!$value$plusargs("image0=%s", image0)) tb_fail("no +image0=");
         host_set_timeout(100_000);
         load_core(0, image0, 0);
-        host_write('h100000, 1);
+        dac_setup(0, 0, 12);
+        load_initial_values(0);
         host_wait(200_000);
         stim_run = 1;
+        host_digest_start();
+        read_back();
+        digest_before = host_digest();
 
         // eth_rx alone, with a request starting as the reset ends
-        steps(10);
+        edges = reset_edges;
         rxc_run = 0;
         #1000;
         rxc_run = 1;
         @(negedge dut.rst_eth_rx);
         host_read('h000000, 1);
+        send_now();
         host_wait(200_000);
         if (host_read_word(0) != 'h4B48494C) tb_fail("no ID after the eth_rx reset");
+        resets_check("eth_rx", edges, 5'b10000, 5'b10000);
 
-        // eth_tx and sdram alone, in the middle of a reply
+        // eth_tx and sdram alone, cutting a reply. A repeat during the reset may lose its reply to the
+        // aborted FIFO, and the repeat sent as the reset ends must get the stored reply.
+        edges = reset_edges;
         host_read('h100000 + 'h1640, 64);
         wait (tx_frame);
         #200;
         host_cut_frames(1);
+        tx_error_allowed = 1;
         force dut.pll_b_lock = 1'b0;
+        #500;
+        length = host_resend_now($realtime);
+        if (length > 0) send_frame(length);
+        else tb_fail("the cut reply was taken whole");
         #2000;
         release dut.pll_b_lock;
         @(negedge dut.rst_eth_tx);
+        released = $realtime;
         host_cut_frames(0);
+        tx_error_allowed = 0;
+        length = host_resend_now($realtime);
+        if (length > 0) send_frame(length);
         host_wait(200_000);
-        host_read('h000000, 1);
+        $display("  eth_tx reset released at %.1f ns, %0d requests repeated so far", released, host_resends());
+        if (host_last_status() != 0) tb_fail($sformatf("repeat after the eth_tx reset answered with status %0d",
+                                                       host_last_status()));
+        for (int i = 0; i < 64; i++) reply[i] = host_read_word(i);
+        host_read('h100000 + 'h1640, 64);
         host_wait(200_000);
-        if (host_read_word(0) != 'h4B48494C) tb_fail("no ID after the eth_tx reset");
+        for (int i = 0; i < 64; i++)
+          if (host_read_word(i) != reply[i]) begin
+            tb_fail($sformatf("stored reply word %0d is %08x, a new read gives %08x", i, reply[i], host_read_word(i)));
+            break;
+          end
+        resets_check("PLL B", edges, 5'b01100, 5'b01100);
+        host_digest_start();
+        read_back();
+        if (host_digest() != digest_before) tb_fail("registers read back differently after the eth_rx, eth_tx and sdram resets");
 
-        // Solver control by command: the session is gone and the boot count moves on
+        // The SDRAM was initialized again and capture sees it ready
+        #250_000;
+        host_read('h030054, 1);
+        host_wait(200_000);
+        $display("  SDRAM initializations seen %0d, capture STATUS %08x", sdram.initializations, host_read_word(0));
+        if (sdram.initializations != 2) tb_fail("the sdram reset did not initialize the SDRAM again");
+        if ((host_read_word(0) & 'h10) == 0) tb_fail("capture reports the SDRAM not ready 250 us after its reset");
+
+        // Solver control and configuration by command: the session is gone, the boot count moves on
+        // and every register reads as zero
+        edges = reset_edges;
         boot = host_boot_count();
         host_write(SYS_CONTROL, 'h100);
         host_expect_status(-1);
-        host_wait(200_000);
-        host_read('h000000, 1);
-        host_expect_status(3);
-        host_wait(200_000);
+        wait (reset_edges[0] != edges[0]);
+        first_request_after();
         host_open(32'h5E55_0003, 'h2000);
         host_read('h000008, 1);
         host_wait(200_000);
         if (host_boot_count() != boot + 1) tb_fail($sformatf("boot count %0d after the solver reset, was %0d",
                                                              host_boot_count(), boot));
+        resets_check("solver reset command", edges, 5'b00011, 5'b10011);
+        host_digest_start();
+        read_back();
+        if (host_nonzero_words() != 0)
+          tb_fail($sformatf("%0d registers read nonzero after the configuration reset: %s", host_nonzero_words(),
+                            host_nonzero_list()));
         steps(10);
       end
       default: tb_fail({"unknown test ", test});
@@ -581,6 +885,7 @@ module top_tb;
     if (dac_owed() > 12) tb_fail("DAC writes owed by the device");
     tb_report();
     errors = tb_errors() + int'(sdram.violations);
+    if (tx_errors != 0) $display("  %0d reply frames ended with TX_ER", tx_errors);
     $display("top_tb %s: %s (%0d errors, %0d steps, sdram %0d violations)", test, errors == 0 ? "PASS" : "FAIL",
              errors, step_count, sdram.violations);
     if (errors != 0) begin
