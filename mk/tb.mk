@@ -208,7 +208,7 @@ TB_TOP_RTL = rtl/core/kh_core_pkg.sv $(filter-out rtl/core/kh_core_pkg.sv,$(wild
   $(wildcard rtl/system/*.sv rtl/eth/*.sv rtl/capture/*.sv rtl/top/sim/*.sv) rtl/top/kinglet_top.sv
 TB_TOP_BIN := $(TB_BUILD)/top/obj/Vtop_tb
 TB_TOP_SOURCES := tb/top/top_tb.sv tb/top/sdram_model.sv tb/top/top_dpi.cpp tb/top/frames.cpp tb/top/frames.h
-TB_TOP_TESTS := load phase fault clock_stop rxc_stop resets restart duplicate pll_lock pll_resume
+TB_TOP_TESTS := load phase fault clock_stop rxc_stop resets restart duplicate pll_lock pll_resume capture
 TB_TOP_STEPS := 300
 
 # The tests that need a core to finish its step in 90 cycles run apart from
@@ -216,7 +216,7 @@ TB_TOP_STEPS := 300
 # resets test needs no step but runs alone, because it fails on the CONFIG
 # value after a configuration reset.
 TB_TOP_STEP_TESTS := load phase fault clock_stop pll_resume
-TB_TOP_LINK_TESTS := restart duplicate rxc_stop pll_lock
+TB_TOP_LINK_TESTS := restart duplicate rxc_stop pll_lock capture
 
 .PHONY: test-tb-top test-tb-top-link test-tb-top-steps test-tb-top-resets tb-top-cases
 TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets
@@ -343,8 +343,11 @@ tb-coverage: $(TB_COVERAGE)/obj/Vtop_tb tb-top-cases
 	  ($(TB_COVERAGE)/obj/Vtop_tb $$($(PYTHON) tb/tools/doc_sdram.py doc/capture.rst) +test=$$t +steps=$(TB_TOP_STEPS) +verilator+coverage+file+$(TB_COVERAGE)/runs/$$t/coverage.dat \
 	    +image0=$(TB_TOP_CASES)/forced.image.json +image1=$(TB_TOP_CASES)/mixed.image.json \
 	    +stim=$(TB_TOP_CASES)/both.stim > $(TB_COVERAGE)/runs/$$t/run.log 2>&1; tail -1 $(TB_COVERAGE)/runs/$$t/run.log) & done; wait
-	@set -o pipefail; $(PYTHON) tb/tools/coverage_summary.py $(TB_COVERAGE)/runs/*/coverage.dat --exclude rtl/top/sim --bar 90 \
-	  | tee $(TB_COVERAGE)/summary.txt
+	@$(PYTHON) tb/tools/coverage_summary.py $(TB_COVERAGE)/runs/*/coverage.dat --exclude rtl/top/sim --bar 90 \
+	  > $(TB_COVERAGE)/summary.txt; status=$$?; cat $(TB_COVERAGE)/summary.txt; \
+	  awk '$$1 ~ /^rtl\// { split($$1, part, "/"); lines[part[2]] += $$2; hit[part[2]] += $$3 } \
+	    END { for (d in lines) printf "rtl/%-40s %6d %6d %6.1f\n", d "/", lines[d], hit[d], 100 * hit[d] / lines[d] }' \
+	    $(TB_COVERAGE)/summary.txt | sort | tee $(TB_COVERAGE)/directories.txt; exit $$status
 
 # Smoke test of the synthesized netlist with the ECP5 cell models of yosys. Yosys gives
 # MULT18X18D and DP16KD without behaviour, so their models come from tb/netlist.

@@ -19,7 +19,7 @@ namespace {
 const Address DEVICE = {0x024B48494C00ull, 0xC0A80180u, 19272};
 const Address HOST = {0x02AABBCCDD01ull, 0xC0A80101u, 40000};
 const uint32_t MAGIC = 0x4B48494C;
-const int OP_OPEN = 1, OP_READ = 2, OP_WRITE = 3;
+const int OP_OPEN = 1, OP_READ = 2, OP_WRITE = 3, OP_READOUT = 4;
 
 struct Request {
     int opcode;
@@ -54,6 +54,9 @@ struct Client {
     long digest_words = 0;
     int nonzero_words = 0;
     std::string nonzero;
+    long readout_frames = 0, readout_flags[4] = {};
+    uint64_t readout_next = 0;
+    long readout_left = 0;
 };
 
 struct State {
@@ -69,6 +72,12 @@ struct State {
     int last_code[12] = {};
     long trip_checks = 0;
     long capture_reads = 0;
+
+    // Capture records of the model from the step after a start, and the write count the test last read
+    bool capture_armed = false, capture_on = false;
+    std::vector<std::vector<uint32_t>> records;
+    uint64_t write_count = 0;
+    long record_words_checked = 0;
 } tb;
 
 void fail(const char *format, ...) {
@@ -109,6 +118,54 @@ void enqueue(int opcode, uint32_t address, const std::vector<uint32_t> &data, in
     else tb.host.sequence++;
     r.sequence = tb.host.sequence;
     tb.host.queue.push_back(r);
+}
+
+// A readout frame: the request's session, sequence and boot count, 16 records and the flags. Records
+// below the write count read before the request must equal the model's, and the flags must agree.
+void readout_frame(const Bytes &r, uint32_t session, uint32_t sequence) {
+    Client &h = tb.host;
+    h.readout_frames++;
+    if (r.size() != 1056) {
+        fail("readout frame of %zu bytes", r.size());
+        return;
+    }
+    uint64_t first = (uint64_t(get32(r, 20)) << 32) | get32(r, 24);
+    uint32_t flags = get32(r, 1052);
+    if (r[5] != 0 || get32(r, 4) != 0xC4000000u) fail("readout frame header %08x", get32(r, 4));
+    if (session != h.current.session || get32(r, 16) != h.boot_count)
+        fail("readout frame of session %08x boot %u, the host has %08x boot %u", session, get32(r, 16),
+             h.current.session, h.boot_count);
+    if (h.readout_left <= 0) {
+        fail("readout frame from record %llu that no request asked for", (unsigned long long)first);
+        return;
+    }
+    if (first != h.readout_next) fail("readout frame from record %llu, expected %llu", (unsigned long long)first,
+                                      (unsigned long long)h.readout_next);
+    h.readout_next += 16;
+    h.readout_left--;
+    if (flags > 3) fail("readout flags %08x", flags);
+    h.readout_flags[flags & 3]++;
+    bool written = first + 16 <= tb.write_count;
+    if (written && flags != 0) fail("readout frame from record %llu below the write count %llu has flags %u",
+                                    (unsigned long long)first, (unsigned long long)tb.write_count, flags);
+    if (first >= tb.records.size() + 64 && !(flags & 2))
+        fail("readout frame from record %llu, beyond every record, without the not-written flag", (unsigned long long)first);
+    if (!written) return;
+    for (uint64_t k = 0; k < 16; k++) {
+        if (first + k >= tb.records.size()) {
+            fail("record %llu read back before the model reached it", (unsigned long long)(first + k));
+            return;
+        }
+        const std::vector<uint32_t> &want = tb.records[size_t(first + k)];
+        for (int i = 0; i < 16; i++) {
+            uint32_t got = get32(r, size_t(28 + 64 * k + 4 * uint64_t(i)));
+            tb.record_words_checked++;
+            if (got != want[size_t(i)]) {
+                fail("record %llu word %d is %08x, model %08x", (unsigned long long)(first + k), i, got, want[size_t(i)]);
+                return;
+            }
+        }
+    }
 }
 
 }  // namespace
@@ -194,6 +251,33 @@ void host_write_block(int core, int address, int count) {
 }
 
 int tb_bus_writes() { return int(tb.bus_writes); }
+
+// A readout of count records from first, answered with status 0 and followed by its frames
+void host_readout(long long first, int count) {
+    enqueue(OP_READOUT, 0, {uint32_t(uint64_t(first) >> 32), uint32_t(first), uint32_t(count)}, 3);
+    tb.host.readout_next = uint64_t(first);
+    tb.host.readout_left = (count + 15) / 16;
+}
+
+int host_readout_left() { return int(tb.host.readout_left); }
+
+long long host_readout_frames() { return tb.host.readout_frames; }
+
+int host_readout_flagged(int flags) { return int(tb.host.readout_flags[flags & 3]); }
+
+// A request as given, for the error paths of the executor: opcode, count byte, address and data words
+void host_raw(int opcode, int count, int address, int words, int status) {
+    std::vector<uint32_t> data;
+    for (int i = 0; i < words; i++) data.push_back(0x1000u + uint32_t(i));
+    enqueue(opcode, uint32_t(address), data, count, status);
+}
+
+// The write count the test read, which bounds the records the model can vouch for
+void tb_write_count(long long count) { tb.write_count = uint64_t(count); }
+
+int tb_records() { return int(tb.records.size()); }
+
+long long tb_record_words_checked() { return tb.record_words_checked; }
 
 // Word index of the first row of a kind in lane 0 of a loaded image, or -1
 int tb_row_word(int core, int kind) {
@@ -343,6 +427,10 @@ void host_rx_end() {
     int opcode = r[4], status = r[5];
     uint32_t session = get32(r, 8), sequence = get32(r, 12);
     h.boot_count = get32(r, 16);
+    if (opcode == 0xC4) {
+        readout_frame(r, session, sequence);
+        return;
+    }
     if (!h.outstanding && h.duplicates > 0 && sequence == h.current.sequence && session == h.current.session) {
         h.duplicates--;
         h.repeats++;
@@ -400,6 +488,10 @@ void bus_access(int write, int address, int data, int rdata, int error) {
     uint32_t model_data = 0;
     int model_error;
     if (write && address >= 0x030040 && address < 0x040000) {
+        if (address == 0x030040 && (data & 1) && !error) {
+            tb.capture_armed = true;
+            tb.records.clear();
+        }
         kh_model_write(tb.model, uint32_t(address), uint32_t(data));
         tb.bus_writes++;
         return;
@@ -434,6 +526,11 @@ void model_step(long long gates) {
     kh_model_step(tb.model, uint64_t(gates), &result);
     tb.steps++;
     tb.trips = int(result.trips);
+    if (tb.capture_armed) {
+        tb.capture_armed = false;
+        tb.capture_on = true;
+    }
+    if (tb.capture_on) tb.records.emplace_back(result.capture, result.capture + 16);
 
     // In the safe state every channel must hold its safe code from the third step on, however often it is written
     if (result.safe_state) {

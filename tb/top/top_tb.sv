@@ -44,6 +44,15 @@ module top_tb;
   import "DPI-C" function longint host_digest();
   import "DPI-C" function int host_nonzero_words();
   import "DPI-C" function string host_nonzero_list();
+  import "DPI-C" function void host_readout(input longint first, input int count);
+  import "DPI-C" function int host_readout_left();
+  import "DPI-C" function longint host_readout_frames();
+  import "DPI-C" function int host_readout_flagged(input int flags);
+  import "DPI-C" function void host_raw(input int opcode, input int count, input int address, input int words,
+                                        input int status);
+  import "DPI-C" function void tb_write_count(input longint count);
+  import "DPI-C" function int tb_records();
+  import "DPI-C" function longint tb_record_words_checked();
 
   // Board clocks
   logic osc_25m = 0;
@@ -267,6 +276,7 @@ module top_tb;
   // Register addresses
   localparam int SYS_CONTROL = 'h00000C, SYS_STATUS = 'h000010, SYS_HEARTBEAT_STEPS = 'h000018;
   localparam int DAC_BASE = 'h020000, TRIP_BASE = 'h020400;
+  localparam int OP_READ_CODE = 2;
 
   function automatic int operand(input real x);
     int e;
@@ -450,6 +460,37 @@ module top_tb;
     host_read('h100000 * (core + 1) + 8, 1);
     host_wait(200_000);
     crc = host_read_word(0);
+  endtask
+
+  // Capture registers
+  localparam int CAP_BASE = 'h030000, CAP_CONTROL = 'h030040, CAP_MODE = 'h030044, CAP_LEVEL = 'h030048;
+  localparam int CAP_PRE = 'h03004C, CAP_POST = 'h030050, CAP_STATUS = 'h030054, CAP_DROPPED = 'h030058;
+  localparam int CAP_WRITE_COUNT = 'h030060, CAP_TRIGGER = 'h030068, CAP_RECORD_COUNT = 'h030070;
+
+  // A 48-bit count, low half first so that the high half is latched with it
+  task automatic read_count(input int address, output longint count);
+    host_read(address, 2);
+    host_wait(200_000);
+    count = {longint'(host_read_word(1)), 32'(host_read_word(0))};
+  endtask
+
+  task automatic capture_status(output int status);
+    host_read(CAP_STATUS, 1);
+    host_wait(200_000);
+    status = host_read_word(0);
+  endtask
+
+  task automatic readout(input longint first, input int count);
+    realtime start;
+    longint frames;
+    frames = host_readout_frames();
+    host_readout(first, count);
+    host_wait(200_000);
+    start = $realtime;
+    while (host_readout_left() > 0 && $realtime - start < 500_000) #1000;
+    if (host_readout_left() > 0)
+      tb_fail($sformatf("%0d readout frames from record %0d missing", host_readout_left(), first));
+    $display("  readout of %0d records from %0d: %0d frames", count, first, host_readout_frames() - frames);
   endtask
 
   // Every DAC channel written with its safe code since the event, and every trip high
@@ -720,6 +761,88 @@ module top_tb;
           read_back();
         end
         lock_watch = 0;
+      end
+      "capture": begin
+        longint written, records, trigger;
+        int status;
+
+        // Streaming: every step recorded, records read back against the model, and a frame past
+        // the write count flagged as not written. The capture starts once the SDRAM is ready, because
+        // records that find the FIFO full before then are dropped.
+        for (int polls = 0; polls < 40; polls++) begin
+          capture_status(status);
+          if (status & 'h10) break;
+          #10_000;
+        end
+        if ((status & 'h10) == 0) tb_fail("SDRAM not ready 400 us after the solver reset");
+        for (int i = 0; i < 16; i++) host_write(CAP_BASE + 4 * i, ((i % 3) << 6) | (i < 8 ? i : 32 + i));
+        host_write(CAP_MODE, 0);
+        host_write(CAP_CONTROL, 1);
+        host_wait(200_000);
+        steps(120);
+        capture_status(status);
+        if ((status & 'h31) != 'h11) tb_fail($sformatf("capture STATUS %08x while streaming", status));
+        host_write(CAP_MODE, 1);
+        host_expect_status(1);
+        read_count(CAP_WRITE_COUNT, written);
+        read_count(CAP_RECORD_COUNT, records);
+        $display("  streaming: %0d records numbered, %0d written, %0d model steps", records, written, tb_records());
+        if (written > records || records - written > 4 || records < 120)
+          tb_fail($sformatf("write count %0d against %0d records numbered after 120 steps", written, records));
+        tb_write_count(written);
+        readout(0, 40);
+        readout(written - 20, 16);
+        readout(written + 1000, 16);
+        readout(7, 0);
+        if (host_readout_flagged(2) == 0) tb_fail("no readout frame flagged as not written");
+        host_write(CAP_CONTROL, 2);
+        host_wait(200_000);
+        steps(3);
+        capture_status(status);
+        if ((status & 1) != 0) tb_fail($sformatf("capture STATUS %08x after a stop", status));
+        host_read(CAP_DROPPED, 1);
+        host_wait(200_000);
+        if (host_read_word(0) != 0) tb_fail($sformatf("%0d records dropped", host_read_word(0)));
+
+        // Triggered by force: the capture stops POST_COUNT records after the trigger record
+        host_write(CAP_MODE, 1 | (3 << 8));
+        host_write(CAP_LEVEL, 'h3F00_0000);
+        host_write(CAP_PRE, 10);
+        host_write(CAP_POST, 25);
+        host_write(CAP_CONTROL, 1);
+        host_wait(200_000);
+        steps(20);
+        capture_status(status);
+        if ((status & 'h7) != 'h3) tb_fail($sformatf("capture STATUS %08x while awaiting the trigger", status));
+        host_write(CAP_CONTROL, 4);
+        host_wait(200_000);
+        steps(40);
+        capture_status(status);
+        read_count(CAP_TRIGGER, trigger);
+        read_count(CAP_RECORD_COUNT, records);
+        read_count(CAP_WRITE_COUNT, written);
+        $display("  triggered: STATUS %08x, trigger record %0d, %0d records numbered, %0d written", status, trigger,
+                 records, written);
+        if ((status & 'hF) != 'hC) tb_fail($sformatf("capture STATUS %08x after the post-trigger records", status));
+        if (trigger < 10 || records != trigger + 26 || written != records)
+          tb_fail("trigger record and counts do not agree with POST_COUNT");
+        tb_write_count(written);
+        readout(trigger - 10, 36);
+
+        // Error paths of the executor
+        host_raw(9, 0, 0, 0, 2);
+        host_raw(OP_READ_CODE, 4, 0, 2, 2);
+        host_raw(OP_READ_CODE, 1, 'h000002, 0, 2);
+        host_raw(OP_READ_CODE, 4, 'hFFFFF8, 0, 2);
+        host_raw(4, 2, 0, 2, 2);
+        host_write('h100000 + 'h10, 1);
+        host_read('h040000, 2);
+        host_write('h040000, 5);
+        host_read('h020180, 8);
+        host_read(CAP_BASE, 32);
+        host_wait(200_000);
+        $display("  %0d record words compared with the model", tb_record_words_checked());
+        if (tb_record_words_checked() == 0) tb_fail("no capture record compared");
       end
       "restart": begin
         int writes_before;
