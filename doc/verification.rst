@@ -26,10 +26,17 @@ Running
      - yes
      - ``kh_core`` on four images, and on one of them a halt and run and five
        fault injections
-   * - ``make test-tb-top``
+   * - ``make test-tb-top-link``
      - yes
-     - eight tests of ``kinglet_top`` with converter images loaded over
-       Ethernet
+     - the five tests of ``kinglet_top`` that need no finished step, with
+       converter images loaded over Ethernet
+   * - ``make test-tb-top-steps``
+     - yes (listed failure)
+     - the five tests that need a core to finish its step in 90 cycles
+   * - ``make test-tb-top-resets``
+     - yes (listed failure)
+     - the ``resets`` test, alone because it fails on ``CONFIG`` after a
+       configuration reset
    * - ``make test-tb-xcheck``
      - yes
      - four-state run of the top level in Icarus
@@ -38,9 +45,9 @@ Running
      - ``kh_sine`` after ``synth_ecp5``, against the model
    * - ``make tb-plant``
      - no
-     - seven planted faults in copies of the arithmetic units and the core,
-       each of which must be caught (``make tb-xcheck-plant`` plants one for
-       the four-state run)
+     - eleven planted faults in copies of the arithmetic units, the core and
+       the top level, each of which must be caught (``make tb-xcheck-plant``
+       plants one for the four-state run)
    * - ``make tb-arith-long``
      - no (``make full``)
      - the arithmetic testbenches with 2,000,000 random rows on three seeds
@@ -355,7 +362,10 @@ DPI layer in C++. It contains
   sequence (mode register, open and closed banks, refresh with banks closed)
   and the assumed part figures of the capture page, which
   ``tb/tools/doc_sdram.py`` reads (a refresh may come up to eight intervals
-  late but must keep ``tREFI`` on average). A run without the figures fails;
+  late but must keep ``tREFI`` on average). When ``sdram_cke`` drops, the
+  model takes the controller as restarting, forgets its contents and expects
+  the whole initialization again, timed from that edge. A run without the
+  figures fails;
 - a monitor of every DAC write, which compares the code with the model's code
   for that channel and step, and checks writes made by the osc-domain writer,
   or in the safe state outside the step slots, against the safe code;
@@ -402,11 +412,33 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
        must equal its CRC after a clean load and the CRC of another core with
        the same image
    * - ``resets``
-     - eth_rx reset alone (receive clock stopped for 1 us) with a request
-       sent as its reset ends; eth_tx and sdram reset alone (PLL B lock
-       forced low for 2 us) while a reply is being sent; solver control reset
-       by command, after which a request without a session is answered as
-       stale, and the boot count has moved on by one
+     - forced converter in core 0, halted, with nonzero initial values
+       loaded, and twelve DAC channels set up. The eth_rx reset alone
+       (receive clock stopped for 1 us), with a request that starts in the
+       first receive cycle after it. The eth_tx and sdram resets alone (PLL B
+       lock forced low for 2.5 us) while a reply is being sent, with the
+       request repeated during the reset and again as it ends, which must
+       bring back the stored reply word for word. Every register read back
+       after these resets must equal its value before them. Then the SDRAM
+       must have been initialized again and be reported ready within 250 us.
+       The solver reset command must reset solver control and configuration,
+       the first request after it must be answered as stale, the boot count
+       must move on by one, and every register but ``CRC`` must read zero
+   * - ``pll_lock``
+     - forced converter in all three cores, halted, with nonzero initial
+       values loaded, DAC channels, safe codes and trips set up. PLL A lock
+       is forced low for 2 to 6 us in the middle of a reply (below)
+   * - ``pll_resume``
+     - as ``pll_lock`` with the cores running on the stimulus before the
+       loss, and run again after the safe state is left, with every DAC
+       write and register read against the model
+   * - ``capture``
+     - a streaming capture of 16 signals of the three halted cores after
+       the SDRAM is ready, readouts below, across and beyond the write count
+       and one of no records, a stop, a forced trigger with
+       ``PRE_COUNT = 10`` and ``POST_COUNT = 25``, and the executor's error
+       paths (unknown opcode, lengths that do not match, an unaligned and a
+       wrapping address, a refused write)
    * - ``restart``
      - a new session opened at sequence 1, a request of the old session
        answered as stale, and a repeated request answered with the stored
@@ -415,10 +447,72 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
      - a 255-word table block sent twice back to back; exactly 255 bus
        writes, and both frames answered
 
-Every test compares every DAC write with the model, ``phase`` and ``fault``
-compare the trip lines at each ``step_start`` as well, and the SDRAM model
-counts violations in every test. A frame cut short by the eth_tx reset is the only bad frame the
-host accepts, and only during that reset.
+Every test compares every DAC write with the model, ``phase``, ``fault`` and
+the PLL tests compare the trip lines at each ``step_start`` as well, and the
+SDRAM model counts violations in every test. A frame cut short by a reset,
+or ended with TX_ER because the reset aborted the FIFO it came from, is the
+only bad frame the host accepts, and only during that reset. A monitor
+prints the first overrun of each core, which is how a failure of the step
+group is told from any other.
+
+The PLL A tests check the lock loss with the figures of the system page:
+
+- every DAC channel written with its safe code and every trip line high
+  within 1.92 us (48 osc cycles) of the loss;
+- the solver control reset asserted within 1.92 us, held while the lock is
+  low and released between 1,024 and 1,056 osc cycles after the lock
+  returns, with no reset of the solver configuration, sdram or eth_tx
+  domains;
+- the repeat of the cut request sent in the first receive cycle after the
+  eth_rx reset that comes with the solver reset, answered with status 3,
+  and the boot count one higher;
+- ``STATUS`` showing the safe state, the PLL A cause and the lock, a run
+  command refused while in the safe state, trips high, and no core
+  ``running`` from the loss until the host runs it after leaving the safe
+  state;
+- the CRC of every core equal to its CRC before the loss, every register of
+  the cores, DAC channels and trips read back equal to before (``pll_lock``)
+  and to the model, and every ``SAFE_CODE`` as written.
+
+The capture test keeps the model's capture record of every step from the
+first ``step_start`` after a start. Every readout frame must come in order
+with the request's session, sequence and boot count, a frame wholly below
+the write count read before the request must have flags 0 and records equal
+to the model's, and a frame beyond every record must have the not-written
+flag. The capture registers other than ``SELECT`` are not in the model, so
+the test checks them itself: busy and SDRAM ready while streaming, a
+``MODE`` write refused while busy, write and record counts within four of
+each other after 120 steps, no record dropped, the trigger state while
+waiting, and after the trigger ``RECORD_COUNT = TRIGGER_RECORD + 26 =
+WRITE_COUNT`` with the done bit set.
+
+``make tb-plant`` also builds the top-level bench on four copies of the RTL,
+each with one planted fault, and runs ``pll_lock`` on each. The unchanged
+RTL passes that test, so each plant must make it fail with its own symptom.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Unit
+     - Fault
+     - Caught by
+   * - top-hold
+     - ``kh_osc_supervisor``
+     - the solver control reset ends as soon as the lock returns
+     - reset released 3 osc cycles after the lock, fewer than 1,024
+   * - top-config
+     - ``kinglet_top``
+     - every solver control reset also resets the configuration
+     - fallback writes of code 0 where the safe code is kept
+   * - top-halt
+     - ``kh_core``
+     - the safe state neither refuses a run command nor halts the core
+     - core 0 running before the host resumed it
+   * - top-fallback
+     - ``kh_osc_supervisor``
+     - the osc-domain DAC writer waits for the lock to return
+     - no channel at its safe code 1.92 us after the loss
 
 Four-state run
 --------------
@@ -449,8 +543,9 @@ Coverage
 
 ``tb-coverage`` builds the top-level bench with ``--coverage-line``, runs
 every top-level test and sums the line coverage of ``rtl/`` without the
-simulation models of ``rtl/top/sim``. A line counts as covered when any
-coverage point on it was hit. The bar is 90 %.
+simulation models of ``rtl/top/sim``, per file and per directory. A line
+counts as covered when any coverage point on it was hit, also in a test that
+fails. The bar is 90 %.
 
 Decisions
 ---------
@@ -478,21 +573,41 @@ Where the pages are silent the testbenches take these positions.
   it with the model.
 - A reply to an earlier request of the session, which a repeated request
   brings, is dropped by the host as late.
+- The system page gives no upper bound on the solver control reset after a
+  lock returns. The PLL tests allow 32 osc cycles beyond the 1,024, which
+  covers the synchronizers, and the reset must assert within the 1.92 us of
+  the safe state.
+- A reply whose FIFO is aborted by a reset is lost, also when the request
+  arrives during the reset, so the repeat that counts is the one sent as the
+  reset ends. Its reply may take as long as the executor needs.
+- The SDRAM power-up wait is timed from the first clock edge after power-on
+  or after ``sdram_cke`` drops, with CKE brought high during the wait, as SDR
+  parts specify it. The controller raises CKE one cycle after its reset and
+  gives the first command 19,999 cycles later, one short of the capture
+  page's 20,000 cycles with CKE high, which this reading accepts.
+- ``CRC`` holds no defined value after a configuration reset until a scan has
+  run, so it is left out of the check that registers read zero. Every other
+  register, ``CONFIG`` included, must read zero.
+- After an sdram reset the SDRAM contents count as lost, as the capture page
+  says, and the refresh record starts again with the new initialization.
 
 Not covered yet
 ---------------
 
-- A PLL A lock loss in mid-run with a resume by command: the solver control
-  logic must come back from its reset with the tables, configuration and safe
-  codes intact, the executor answering, and the cores halted until the host
-  resumes them. The behavioural PLL model drives ``LOCK`` from its input
-  clock, so the test needs a way to drop it; it is not written yet.
-- Capture records and readout are not compared with the model, and no test
-  configures capture, so the SDRAM sees only its power-up and refresh.
+- The resume half of the PLL A test (``pll_resume``) and every check of DAC
+  values, trips and ``W``, ``J`` and ``Y`` after a step fail on the core
+  overrun, so none of them has yet passed on this RTL.
+- Capture records are compared with the model only for halted cores, whose
+  records are zero. Records of running cores and the NaN marks of a faulted
+  step wait for a core that finishes its step.
 - The osc domain and the solver configuration cannot be reset alone (they
   reset at power-on, or together with solver control). The access in the
-  first cycle after a reset is exact only for eth_rx. After the other resets
-  the next request follows the host's own timing.
+  first cycle after a reset is exact for eth_rx and for the solver control
+  reset, whose first request arrives as the eth_rx reset that comes with it
+  ends. After the eth_tx and sdram resets the repeat is sent as the reset
+  ends, and its reply leaves when the executor has it.
+- A lock loss is made by forcing ``LOCK`` of the PLL model low while its
+  clocks run on. A PLL that runs too fast while it relocks is not modelled.
 - With the measured latencies no test converter is admitted, so every image
   for a testbench is compiled with ``--unadmitted``.
 - The netlist run of the whole design has not run, because the whole design

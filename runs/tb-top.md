@@ -1,139 +1,147 @@
-# tb-top: the top level over Ethernet, and its four-state run
+# tb-top: the top level over Ethernet, lock loss, resets and coverage
 
-`make test-tb-top` runs eight tests of `kinglet_top` (see the verification
-page), and `make test-tb-xcheck` runs the top level four-state in Icarus.
-Both fail in the repository today, before any check of the design, because
-the PLL simulation model never toggles its outputs.
-
-## The PLL model
-
-`rtl/top/sim/EHXPLLL.sv` drives each output from a task whose clock is an
-`output` argument. A task copies its output arguments back only when it
-returns, and this one loops forever, so `CLKOP` to `CLKOS3` stay at their
-initial value. No clock of PLL A or PLL B runs, the osc-domain supervisor
-never trusts the solver clock, and every domain but osc stays in reset.
+The top-level tests now run in three groups. `make test-tb-top-link` runs the
+five tests that need no finished step and passes. `make test-tb-top-steps`
+runs the five that need a core to finish its step in 90 cycles and fails on
+the core overrun. `make test-tb-top-resets` runs the `resets` test alone and
+fails on a register value after the configuration reset. Both failures are
+listed in `tests/known_failures.tsv`, and `tools/run_tests.py` reports them
+as such:
 
 ```
-  ERROR: solver or eth_tx domain still in reset 1 ms after power-on
-  PLL locks 1 1, solver clock edges in the last window 0
+PASS test-tb-top-link (124 s)
+XFAIL test-tb-top-steps (171 s)
+XFAIL test-tb-top-resets (45 s)
 ```
 
-The four-state run shows the same cause as unknown PLL-domain outputs:
+## PLL A lock loss
+
+`pll_lock` loads the forced converter into all three cores, keeps them
+halted, and forces `LOCK` of PLL A low for 5.9 us while a 64-word reply is
+on the wire. The PLL model keeps its clocks running. Every figure of the
+system page held:
 
 ```
-  ERROR 52040 ns: PLL-domain control outputs 0x011100xx
-  1399 samples, unknown control outputs: 0 after the osc reset, 199 after the PLL resets
-xcheck: FAIL
+  PLL A lost lock at 5479816.0 ns; 1.92 us later trips ff, 0 channels not at their safe code, the last reached it after 304 ns
+  lock lost at 5479816.0 ns for 5894 ns; trips high after 124 ns, solver control reset after 124 ns
+  solver control reset released 1027.2 osc cycles after lock returned (at least 1024)
+  core 0 CRC 90e8a6b3 before the lock loss, 90e8a6b3 after
+top_tb pll_lock: PASS (0 errors, 6763 steps, sdram 0 violations)
 ```
 
-Driving each output from its own `initial` block, which Verilator and Icarus
-both take, fixes it. We did not change the file, which belongs to the top
-level. The figures below come from runs with such a copy of the model
-outside the repository (`build/tb/scratch`), on the RTL as it stood at the
-end of this work.
+The cut reply ended with one byte of TX_ER, as the Ethernet page has it for
+an aborted FIFO. The bench first failed on that (`TX_ER asserted in a reply
+frame`), so TX_ER is now accepted around a reset only. The read-back also
+differed at first on `CODE` of every DAC channel, which rightly changes from
+0 to the safe code, and on `BOOT_COUNT` and `STATUS`, so those registers
+are compared with the model but left out of the before-and-after digest.
+A third false alarm was a trip mismatch right after leaving the safe state,
+because the model changes its trips only at its next step. The trip check
+now pauses for two steps around that write.
 
-## Results with a working PLL model
+`pll_resume` runs the cores before the loss and after the resume and fails
+on the overrun, like the other step tests. Its lock-loss part passed.
 
-| Test | Result | What decided it |
+Four plants in copies of the RTL each failed `pll_lock` with their own
+symptom (`make tb-plant`):
+
+| Plant | Fault | First error |
 |---|---|---|
-| `load` | fail | both cores overrun on their first step and write safe codes, as in the core testbench |
-| `phase` | fail | the cores halt after the overrun, so no DAC write follows a gate edge |
-| `fault` | fail | the same overrun, before any injection |
-| `clock_stop` | fail | the same overrun; the safe-state checks after the stop passed |
-| `rxc_stop` | pass | one request repeated; CRC `90e8a6b3` after the interrupted load, after a clean load and on a second core |
-| `resets` | fail | `J` registers of the halted core differ from the model, which does not overrun; the resets themselves passed, with one frame cut by the eth_tx reset |
-| `restart` | pass | stale request refused, repeated request answered once and not executed |
-| `duplicate` | pass | 255 bus writes for a block sent twice |
+| top-hold | control reset ends at lock | `solver control reset released 3.2 osc cycles after lock returned, fewer than 1024` |
+| top-config | control reset also resets the configuration | `fallback write of 0 on DAC channel 0, safe code 1000` |
+| top-halt | safe state ignored by the core | `core running 001 before the host resumed it` |
+| top-fallback | osc-domain writer waits for the lock | `DAC channel 0 not at its safe code 1.92 us after PLL A lost lock` |
 
-Loading the forced converter takes 179 requests (8,731 writes) and about
-1.4 ms of simulated time, and the three-core tests run at about 90 us of
-simulated time per second.
+## The resets test
 
-Several checks failed first on faults of the testbench itself. The
-duplicate check failed while two senders drove the PHY at once (no reply to
-the duplicate). The CRC check failed while the CRC was read during the scan
-(`c1d18695` against `c2955dbe`). The safe-code check caught writes that the
-osc-domain writer made after its fallback had ended, through the output
-registers, which led to the two-cycle allowance on the verification page.
+The old test failed for two reasons that were its own, and we fixed both.
 
-A planted fault in a copy of the command executor, which executes a request
-again when its sequence number repeats, failed the duplicate test as it
-must:
+The `J` registers read back zero where the model had values. The read came
+before any solver reset, after the core had run, so the cause was the core
+overrun (the core never commits a step) and not a reset. The test no longer
+runs a core. It loads nonzero initial values instead, and compares every
+register before and after the resets.
 
-```
-  ERROR: a duplicated block of 255 words made 510 bus writes
-top_tb duplicate: FAIL (1 errors, 1660 steps, sdram 0 violations)
-```
+The SDRAM model flagged a refresh gap of 205 us across the sdram reset. The
+capture page has the controller restart with its 200 us initialization and
+every earlier record count as not written after that reset, so the gap is
+specified. The model now takes a drop of `sdram_cke` as a restart, forgets
+its contents and checks the whole initialization again. Timing that wait
+from the rise of CKE at first reported `command 199990 ns into the power-up
+wait`, one cycle short of the page's "20,000 cycles with CKE high". SDR
+parts time the wait from a stable clock with CKE raised during it, so the
+model now times it from the first clock edge or the CKE drop, and the
+one-cycle difference against the page is noted on the verification page.
 
-A second plant, in a copy of the osc-domain DAC writer, flips the lowest bit
-of every safe code. The fallback writes after power-on and the check after
-the stopped solver clock both caught it, where the unchanged design gives
-none of these errors:
+The test now also repeats a cut reply during the eth_tx reset and as it
+ends, which brings back the stored reply word for word, checks that each
+reset touched only its own domains, and after the reset command reads every
+register. That last check found a defect in the RTL:
 
 ```
-  ERROR: fallback write of 1 on DAC channel 0, safe code 0
-  solver clock stopped at 4297726.6 ns; 1.92 us later trips ff, 12 channels not at their safe code
+  ERROR: read of 200010 gives 00000021, model 00000000
+  ERROR: 6 registers read nonzero after the configuration reset: 100008=ffffffff 100010=00000021 ...
+top_tb resets: FAIL (8 errors, 3328 steps, sdram 0 violations)
 ```
 
-The four-state run with the working model passed:
+`CONFIG` of every core reads `0x021` after the configuration reset (at
+power-on and after the reset command), because `kh_core` resets `cfg_m` to
+1 and `cfg_p` to 2. The interface page has registers never written since the
+configuration reset read as zero, and the model reads zero. The solver
+already clamps `m` and `P`, so resetting both fields to zero would match the
+page. `CRC` reads `0xFFFFFFFF` there too, which we accept, because it is
+not valid before a scan.
+
+## Capture
+
+The new `capture` test streams 16 signals of the three halted cores, reads
+back frames below, across and beyond the write count, and runs a forced
+trigger. It first failed with 41 dropped records and a write count of 54
+against 129 records, because the capture started 140 us before the SDRAM
+was ready and the FIFO filled. The test now waits for `SDRAM ready`.
 
 ```
-  1399 samples, unknown control outputs: 0 after the osc reset, 0 after the PLL resets
-  samples with an unknown data output after the PLL resets: 0
-xcheck: PASS
+  streaming: 129 records numbered, 125 written, 131 model steps
+  triggered: STATUS 0000001c, trigger record 23, 49 records numbered, 49 written
+  1536 record words compared with the model
+top_tb capture: PASS (0 errors, 580 steps, sdram 0 violations)
 ```
 
-and failed as it must with the reset of the PHY reset counter removed
-(`make tb-xcheck-plant`):
-
-```
-  ERROR 4120 ns: osc-domain control outputs 111111110000000000000x
-  199 samples, unknown control outputs: 199 after the osc reset, 0 after the PLL resets
-xcheck: FAIL
-tb-xcheck-plant: caught
-```
-
-Elaborating with `--keep-hierarchy` brought the Icarus compile from about
-12 minutes (one flat module of 13.6 MB) to 18 seconds. The whole four-state
-target takes about three minutes.
+A copy of the bench with one record bit flipped and `POST_COUNT` off by one
+failed with `record 21 word 3 is 00000001, model 00000000` and `trigger
+record and counts do not agree with POST_COUNT`. Another copy, told a
+write count 2,000 records too high, failed with `readout frame from record
+1125 below the write count 2125 has flags 2`. The records of halted
+cores are all zero, so the record check sees no real values yet.
 
 ## Coverage
 
-With the working PLL model, the eight tests of 300 steps covered 86.9 % of
-the RTL lines (1,554 of 1,788, without `rtl/top/sim`), against the bar of
-90 %. The computation is `tb/tools/coverage_summary.py`, and `make
-tb-coverage` repeats it. The gaps are where no test goes yet:
+`make tb-coverage` over the eight tests before this work and the eleven
+after it, 300 steps each and failing tests included, gives:
 
-| Area | Lines | Covered |
-|---|---|---|
-| arithmetic units | 322 | 98 % |
-| core | 427 | 96 % |
-| Ethernet | 506 | 85 % |
-| system units | 270 | 90 % |
-| capture and SDRAM controller | 263 | 60 % |
-| total | 1,788 | 86.9 % |
+| Directory | Lines | Before | After |
+|---|---|---|---|
+| `rtl/arith` | 323 | 98.1 % | 98.1 % |
+| `rtl/capture` | 264 | 59.8 % | 94.7 % |
+| `rtl/core` | 436 | 95.4 % | 95.9 % |
+| `rtl/eth` | 506 | 85.2 % | 88.5 % |
+| `rtl/system` | 270 | 89.6 % | 94.8 % |
+| total | 1,799 | 86.9 % | 93.9 % |
 
-The capture writer (33 %) and the readout (46 %) are the largest gaps,
-because no test configures capture or reads it back.
+The capture writer went from 33 to 92 % and the readout from 47 to 89 %.
+The executor's error paths bring `kh_eth_exec` from 80 to 92 %.
 
-## SDRAM timing
+The remaining gaps are mostly in the receive and transmit MACs (85 and
+83 %), ARP and ICMP frames and their errors, which no top-level test sends.
 
-The SDRAM model now takes the assumed part figures of the capture page
-(`tb/tools/doc_sdram.py`), and a top-level run fails when they cannot be
-read. Over the power-up sequence and 1.6 ms of refresh in the `duplicate`
-test it saw no violation. With `tRFC` raised from 70 to 80 ns it reported
-the refreshes of the initialization:
+## Not checked
 
-```
-  ERROR: SDRAM command inside tRFC at 202736000
-```
-
-## Open
-
-- The PLL model, above, blocks every top-level run in the repository.
-- The core overrun blocks every check of DAC values, trips and the gate-edge
-  latency.
-- Capture is not checked. No test configures it, so the SDRAM saw only its
-  power-up sequence and refresh.
-- The netlist run needs the flow's netlist (`build/flow/kinglet.json`),
-  which was not ready.
+- No resume after a lock loss has passed, because the cores overrun.
+- Whether `Y` survives a solver control reset is open. `kh_lane` clears the
+  written flags of `Y` and `kh_core` resets the bank select on `rst_ctl`,
+  which reads as if `Y` returns zero after a lock loss where the model and
+  the page keep it. `pll_resume` reads `Y` after the loss, but the overrun
+  hides it, since no step ever commits.
+- The records of running cores and the NaN marks of a faulted step, which
+  need a finished step. `kinglet_top` wires the capture `fault_code` input
+  to zero, so a NaN mark would carry code 0 instead of the fault code.
