@@ -100,6 +100,47 @@ tbu-ring-huge: $(TBU_RING_BIN)
 
 TBU_CORNER_RUNS += tbu-ring-huge
 
+# SDRAM controller and pin registers against the timed SDRAM model of the top-level
+# testbench, at the two ends of the clock-to-pad range of the interface budget
+TBU_PADS_BIN := $(TBU_BUILD)/pads/Vpads_tb
+TBU_PADS_RTL := rtl/capture/kh_sdram_ctrl.sv rtl/capture/kh_sdram_pads.sv \
+  $(addprefix rtl/top/sim/,ODDRX1F.sv OFS1P3DX.sv OFS1P3BX.sv IFS1P3DX.sv BB.sv)
+TBU_PADS_SOURCES := tb/capture/pads_tb.sv tb/top/sdram_model.sv
+
+$(TBU_PADS_BIN): mk/tb_units.mk $(wildcard $(TBU_PADS_SOURCES) $(TBU_PADS_RTL))
+	$(call tbu_require,$(TBU_PADS_SOURCES) $(TBU_PADS_RTL))
+	@mkdir -p $(TBU_BUILD)
+	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir $(TBU_BUILD)/pads --top-module pads_tb \
+	  $(TBU_PADS_SOURCES) $(TBU_PADS_RTL) > $(TBU_BUILD)/pads.build.log 2>&1 \
+	  || { tail -30 $(TBU_BUILD)/pads.build.log; echo "$@: FAIL, build"; exit 1; }
+
+# Output delay of the pins with their traces, fast and slow
+TBU_PADS_CORNERS := fast slow
+TBU_PADS_fast := 2.5
+TBU_PADS_slow := 5.0
+
+define tbu_pads_rule
+.PHONY: tbu-pads-$(1)
+tbu-pads-$(1): $(TBU_PADS_BIN)
+	@set -o pipefail; figures=$$$$($(PYTHON) tb/tools/doc_sdram.py doc/capture.rst) || exit 1; \
+	  $$< $$$$figures +out_ns=$(TBU_PADS_$(1)) $(TBU_PADS_ARGS) | grep -v "^- " | tee $(TBU_BUILD)/pads-$(1).log
+	@grep -q "^pads_tb: PASS" $(TBU_BUILD)/pads-$(1).log
+
+TBU_RUNS += tbu-pads-$(1)
+endef
+$(foreach c,$(TBU_PADS_CORNERS),$(eval $(call tbu_pads_rule,$(c))))
+
+# The same bench with the SDRAM clock 2 ns behind (72 degrees) must lose the last word of each burst
+.PHONY: tbu-pads-early-clock
+tbu-pads-early-clock: $(TBU_PADS_BIN)
+	@figures=$$($(PYTHON) tb/tools/doc_sdram.py doc/capture.rst) || exit 1; \
+	  if $< $$figures +out_ns=$(TBU_PADS_fast) +phase_ns=2 > $(TBU_BUILD)/pads-early.log 2>&1; then \
+	    echo "$@: FAIL, a 72 degree SDRAM clock was not caught"; exit 1; fi
+	@grep -m2 "word 7 read as" $(TBU_BUILD)/pads-early.log || { echo "$@: FAIL, wrong symptom"; tail -3 $(TBU_BUILD)/pads-early.log; exit 1; }
+	@echo "$@: caught"
+
+TBU_RUNS += tbu-pads-early-clock
+
 # DAC block with the pad cells of the top level
 TBU_DAC_BIN := $(TBU_BUILD)/dac/Vdac_wrap
 TBU_DAC_RTL := rtl/system/kh_dac_block.sv rtl/system/kh_dac_channel.sv rtl/system/kh_dac_bus.sv rtl/system/kh_dac_arith.sv \

@@ -2,8 +2,9 @@
 // Every access opens one row, moves whole records in BL8 bursts and
 // precharges, so all banks are idle between accesses and refresh needs no
 // precharge of its own. Refresh comes first, then record writes, then reads.
-// The pin outputs feed the I/O-cell registers of the top level, and the data
-// input comes from the I/O-cell input registers.
+// The pin outputs are the values for the next cycle, which kh_sdram_pads
+// registers in the I/O cells, and the data input is the Q of the I/O-cell
+// input registers.
 
 module kh_sdram_ctrl #(
     parameter int INIT_CYCLES = 20000,

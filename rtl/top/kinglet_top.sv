@@ -290,9 +290,13 @@ module kinglet_top (
       .ro_data_discard(ro_data_discard), .ro_data_full(ro_data_full), .ro_data_abort(ro_data_abort)
   );
 
-  // Capture and SDRAM controller, whose pin registers are placed in the I/O cells
-  logic [31:0] sdram_dq_out;
-  logic        sdram_dq_oe;
+  // Capture and SDRAM controller
+  logic        sdram_next_cke, sdram_next_cs_n, sdram_next_ras_n, sdram_next_cas_n, sdram_next_we_n;
+  logic [1:0]  sdram_next_ba;
+  logic [12:0] sdram_next_a;
+  logic [3:0]  sdram_next_dqm;
+  logic [31:0] sdram_next_dq, sdram_dq_in;
+  logic        sdram_next_dq_oe;
 
   kh_capture #(.CORES(CORES), .STREAMS(STREAMS)) capture (
       .clk_solver(clk_solver), .rst_solver(rst_solver_ctl), .rst_cfg(rst_solver_cfg),
@@ -306,15 +310,20 @@ module kinglet_top (
       .ro_req_abort(ro_req_abort),
       .ro_data(ro_data), .ro_data_write(ro_data_write), .ro_data_commit(ro_data_commit),
       .ro_data_discard(ro_data_discard), .ro_data_full(ro_data_full), .ro_data_abort(ro_data_abort),
-      .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
-      .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba),
-      .sdram_a(sdram_a), .sdram_dqm(sdram_dqm),
-      .sdram_dq_out(sdram_dq_out), .sdram_dq_oe(sdram_dq_oe), .sdram_dq_in(sdram_dq)
+      .sdram_cke(sdram_next_cke), .sdram_cs_n(sdram_next_cs_n), .sdram_ras_n(sdram_next_ras_n),
+      .sdram_cas_n(sdram_next_cas_n), .sdram_we_n(sdram_next_we_n), .sdram_ba(sdram_next_ba),
+      .sdram_a(sdram_next_a), .sdram_dqm(sdram_next_dqm),
+      .sdram_dq_out(sdram_next_dq), .sdram_dq_oe(sdram_next_dq_oe), .sdram_dq_in(sdram_dq_in)
   );
 
-  assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 32'bz;
-
-  // SDRAM clock from the shifted PLL output
-  ODDRX1F sdram_clock_out (.SCLK(clk_sdram_pin), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
+  // SDRAM pins, each registered in its I/O cell, and the SDRAM clock
+  kh_sdram_pads sdram_pads (
+      .clk(clk_sdram), .clk_pin(clk_sdram_pin), .rst(rst_sdram),
+      .cke(sdram_next_cke), .cs_n(sdram_next_cs_n), .ras_n(sdram_next_ras_n), .cas_n(sdram_next_cas_n),
+      .we_n(sdram_next_we_n), .ba(sdram_next_ba), .addr(sdram_next_a), .dqm(sdram_next_dqm),
+      .dq_out(sdram_next_dq), .dq_oe(sdram_next_dq_oe), .dq_in(sdram_dq_in),
+      .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+      .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
+  );
 
 endmodule
