@@ -31,6 +31,9 @@ frames of 16 records, and hands them to the Ethernet frame builder.
    * - ``kh_sdram_ctrl``
      - sdram
      - initialization, refresh, record writes, record reads
+   * - ``kh_sdram_pads``
+     - sdram
+     - pin registers in the I/O cells, placed in the top level
    * - ``kh_readout``
      - sdram
      - readout requests, frame buffer, frame flags
@@ -73,7 +76,7 @@ is set.
 At ``step_start`` each queue is marked at its write pointer. Beats presented up
 to and including the ``step_start`` cycle belong to the step that ends there.
 Once every beat before the marks has been written into the slots, the record
-is sealed, about 20 cycles after ``step_start`` at most. Draining then
+is sealed, about 21 cycles after ``step_start`` at most. Draining then
 pauses for 18 cycles while the writer reads the 16 words out of the slots into
 the FIFO. The new step's beats wait in the queues meanwhile, and because no
 old beat is left by then, at most 16 of them can be waiting.
@@ -190,8 +193,9 @@ Capture FIFO
 
 The capture FIFO is a ``kh_async_fifo`` of 1,024 words of 36 bits, 64 records,
 which covers 61 us of SDRAM stall. The writer pushes a record only if the FIFO
-has room for all of it, and writes its 16 words in consecutive cycles with the
-commit on the last. Otherwise the record is counted as dropped and the solver
+has room for all of it, writes its 16 words in consecutive cycles and commits
+them in the cycle after the last. The commit comes from registers alone,
+because the FIFO's pointer logic may be placed far from the writer. Otherwise the record is counted as dropped and the solver
 never waits. Bits 31 to 0 carry the record's words in signal order. Bits 35 to
 32 of words 0 to 11 carry the record number, four bits each from the low end,
 word 12 carries the capture generation, and words 13 to 15 carry zero.
@@ -392,79 +396,57 @@ record 1,048,590 has ``d = 10`` and is flagged not written.
 SDRAM interface
 ---------------
 
-``kh_capture`` gives the values of the SDRAM pins for the next cycle. The top
-level must put every one of them into an I/O-cell register clocked by
-``clk_sdram`` and take the data from the I/O-cell input registers. No logic
-may sit between these registers and the pads.
+``kh_capture`` gives the values of the SDRAM pins for the next cycle, and
+``kh_sdram_pads`` registers every one of them in the I/O cell of its pin,
+clocked by ``clk_sdram``. The read data comes back from the I/O input
+registers. The top level instantiates the pads next to the block and passes
+``rst_sdram`` to them, so the pins go idle at once in an sdram reset.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Dir
+   * - Pin
      - I/O cell
+     - In reset
      - Meaning
    * - ``sdram_cke``
-     - out
-     - output register
-     - clock enable, low in reset
+     - ``OFS1P3DX`` output register
+     - low
+     - clock enable
    * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
-     - out
-     - output register
-     - command, inhibit (``cs_n`` high) in reset
+     - ``OFS1P3BX`` output register
+     - high
+     - command, inhibit in reset
    * - ``sdram_ba[1:0]``, ``sdram_a[12:0]``
-     - out
-     - output register
+     - ``OFS1P3DX`` output register
+     - held
      - bank and address
    * - ``sdram_dqm[3:0]``
-     - out
-     - output register
+     - ``OFS1P3BX`` output register
+     - high
      - high until initialized, low after
-   * - ``sdram_dq_out[31:0]``
-     - out
-     - output register
-     - write data
-   * - ``sdram_dq_oe``
-     - out
-     - 32 tristate registers
-     - drive DQ, one bit for all 32 pins
-   * - ``sdram_dq_in[31:0]``
-     - in
-     - input register, input delay on
-     - read data, the Q of the input registers
+   * - ``sdram_dq[31:0]``
+     - ``OFS1P3DX`` output register, ``OFS1P3BX`` tristate register,
+       ``IFS1P3DX`` input register, ``BB`` pad
+     - released
+     - write data out, read data in, one enable per pin
    * - ``sdram_clk``
-     - out
      - ``ODDRX1F`` with fixed data
+     - running
      - from PLL B ``CLKOS3``, 6 ns (216 degrees) after ``CLKOS2``
 
-Timing budget
-~~~~~~~~~~~~~
+The three registers of a data pin share the set/reset line of their I/O cell,
+so the input register is reset with the other two. The tristate register
+holds the inverse of ``sdram_dq_oe`` because a high ``T`` releases the pad.
+``READ_DELAY = 4`` counts the cycles from the output register that sends a
+READ to the input register that takes its first word.
 
-The FPGA figures are assumed for the LFE5U-85F speed grade 8 at LVCMOS33 and
-must be checked against the data sheet, as must the SDRAM figures above. The
-output registers reach the pad in 2.0 to 4.5 ns, their skew against each other
-and the SDRAM clock pin (an ``ODDRX1F`` of the same kind) is within 0.8 ns, the
-input registers with the input delay need 1.5 ns of setup and no hold, and
-each board trace is 0.5 ns.
-
-The SDRAM clock lags the controller clock by 6 ns, so each SDRAM edge comes
-6 ns after the FPGA edge that launched the command or data it samples.
-
-* Commands and write data. Setup is 6 - 0.8 - 1.5 = 3.7 ns, and hold is
-  10 - 6 - 0.8 - 0.8 = 2.4 ns.
-* Read data. The SDRAM edge that takes a READ launched at 0 ns comes at 8.5 to
-  11.0 ns, and the first word leaves two SDRAM cycles later. It is valid at the
-  FPGA pin from at most 11.0 + 20 + 6.0 + 0.5 = 37.5 ns to at least 8.5 + 30 +
-  2.5 + 0.5 = 41.5 ns. The input register takes it at 40 ns with 1.0 ns of
-  setup slack and 1.5 ns of hold slack, four cycles after the READ left its
-  output register (``READ_DELAY = 4``).
-
-The read window of 4 ns against a 2.5 ns spread of the clock pin's delay is
-the narrow part. A 72 degree lag (2 ns) would fail both the write setup and
-hold, so the phase of ``CLKOS3`` matters. A behavioural SDRAM model in a
-testbench matches ``READ_DELAY = 4`` if it is clocked by the lagging clock
-and drives read data 6 ns after its edge, or if it is clocked by
-``clk_sdram`` itself with no delays.
+The timing budget of the pins, the shifted clock and the read capture window
+is derived on the system page. A behavioural SDRAM model behind these pins
+must be clocked by the lagging clock and see the pins and its own read data
+through the board delays of that budget, as ``pads_tb`` does. Without them
+the last word of every read burst is already gone when the input register
+samples it.
 
 Block ports
 -----------

@@ -101,19 +101,28 @@ module kh_capture_slots #(
     // An entry is {index, sign, exponent, fraction[34:12], round, sticky},
     // which is all that rounding to binary32 needs. The queue RAM is read
     // at the read pointer, so its output is the head.
+    // Every beat is written at the tail in the cycle of its mask lookup,
+    // selected or not, and the write pointer moves one cycle later. That
+    // keeps the mask RAM out of the pointer and flag logic, and a beat that
+    // is not selected is simply overwritten by the next one.
     localparam int ENTRY = 40;
 
-    logic [QUEUES-1:0]            ready, old, pop;
+    logic [QUEUES-1:0]            ready, old, pop, pending;
     logic [QUEUES-1:0][ENTRY-1:0] head;
     logic [QUEUES-1:0][4:0]       read_pointer, mark;
-    logic                         closing;
+    logic                         closing, mark_start;
     logic [QUEUES-1:0]            queue_overflow;
+
+    // The marks follow the pointers, one cycle behind the beats
+    always_ff @(posedge clk or posedge rst)
+        if (rst) mark_start <= 1'b0;
+        else mark_start <= in_step_start;
 
     for (genvar q = 0; q < QUEUES; q++) begin : g_queue
         logic [3:0]       mask_ram [16];
         logic [ENTRY-1:0] ram [16];
-        logic [4:0]       write_pointer, write_next, read_next, mark_next;
-        logic             selected, push, full;
+        logic [4:0]       write_pointer, write_step, tail, write_next, read_next, mark_next;
+        logic             selected, full;
         logic [43:0]      value;
 
         always_ff @(posedge clk)
@@ -121,31 +130,40 @@ module kh_capture_slots #(
 
         assign selected = mask_ram[in_index[q][5:2]][in_index[q][1:0]];
         assign value    = in_value[q];
-        assign push     = in_valid[q] && selected && !mask_busy;
-        assign full     = (write_pointer ^ read_pointer[q]) == 5'b10000;
-        assign queue_overflow[q] = push && full;
+        assign tail     = pending[q] ? write_step : write_pointer;
+        assign full     = (tail ^ read_pointer[q]) == 5'b10000;
+        assign queue_overflow[q] = in_valid[q] && selected && !mask_busy && full;
 
         always_ff @(posedge clk)
-            if (push && !full)
-                ram[write_pointer[3:0]] <= {in_index[q], value[43:35], value[34:12],
-                                            value[11], |value[10:0]};
+            if (in_valid[q] && !full)
+                ram[tail[3:0]] <= {in_index[q], value[43:35], value[34:12], value[11], |value[10:0]};
 
-        assign head[q]    = ram[read_pointer[q][3:0]];
-        assign write_next = write_pointer + 5'(push && !full);
+        // The popped entry is read in the cycle after its pop
+        logic [3:0] popped_at;
+
+        always_ff @(posedge clk)
+            if (pop[q]) popped_at <= read_pointer[q][3:0];
+
+        assign head[q]    = ram[popped_at];
+        assign write_next = tail;
         assign read_next  = read_pointer[q] + 5'd1;
-        assign mark_next  = in_step_start ? write_next : mark[q];
+        assign mark_next  = mark_start ? write_next : mark[q];
 
         // A queue is old while it holds beats from before the last mark. Both
         // outcomes of a pop are compared ahead, because pop comes late.
         always_ff @(posedge clk or posedge rst)
             if (rst) begin
                 write_pointer   <= '0;
+                write_step      <= 5'd1;
+                pending[q]      <= 1'b0;
                 read_pointer[q] <= '0;
                 mark[q]         <= '0;
                 ready[q]        <= 1'b0;
                 old[q]          <= 1'b0;
             end else begin
+                pending[q]    <= in_valid[q] && selected && !mask_busy && !full;
                 write_pointer <= write_next;
+                write_step    <= write_next + 5'd1;
                 mark[q]       <= mark_next;
                 if (pop[q]) begin
                     read_pointer[q] <= read_next;
@@ -161,21 +179,30 @@ module kh_capture_slots #(
     // Drain arbiter
     // Draining pauses for the record readout after a seal. The queues hold
     // only beats of the new step then, at most 16 in all, so none can fill.
-    logic [QUEUES-1:0]      eligible;
-    logic                   any_eligible, pausing;
+    // The pop is decided from the flags alone, and the popped entries are
+    // multiplexed in the next cycle, so that the queue RAMs and the 15-way
+    // multiplexer stay out of the loop from the flags through the pop.
+    logic [QUEUES-1:0]      eligible, popped;
+    logic                   pausing;
     logic [ENTRY-1:0]       chosen;
     logic [1:0]             chosen_core;
 
-    assign eligible     = pausing ? '0 : closing ? (ready & old) : ready;
-    assign any_eligible = |eligible;
+    assign eligible = pausing ? '0 : closing ? (ready & old) : ready;
+
+    always_comb
+        for (int q = 0; q < QUEUES; q++)
+            pop[q] = eligible[q] && (eligible & QUEUES'((1 << q) - 1)) == '0;
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst) popped <= '0;
+        else popped <= pop;
 
     always_comb begin
         chosen      = '0;
         chosen_core = '0;
         for (int q = 0; q < QUEUES; q++) begin
-            pop[q] = eligible[q] && (eligible & QUEUES'((1 << q) - 1)) == '0;
-            if (pop[q]) chosen_core = chosen_core | 2'(q / STREAMS);
-            chosen = chosen | (head[q] & {ENTRY{pop[q]}});
+            if (popped[q]) chosen_core = chosen_core | 2'(q / STREAMS);
+            chosen = chosen | (head[q] & {ENTRY{popped[q]}});
         end
     end
 
@@ -185,7 +212,7 @@ module kh_capture_slots #(
 
     always_ff @(posedge clk or posedge rst)
         if (rst) drain_valid <= 1'b0;
-        else drain_valid <= any_eligible;
+        else drain_valid <= |popped;
 
     always_ff @(posedge clk) begin
         drain_entry <= chosen;
@@ -269,7 +296,7 @@ module kh_capture_slots #(
     logic [4:0]            pause_left;
     logic [CORES-1:0][7:0] last_code;
 
-    assign seal    = closing && !(|(ready & old)) && !drain_valid && !write_valid && !in_step_start;
+    assign seal    = closing && !(|(ready & old)) && popped == '0 && !drain_valid && !write_valid && !mark_start;
     assign pausing = pause_left != '0;
 
     logic [15:0][1:0] select_core;
@@ -292,7 +319,7 @@ module kh_capture_slots #(
             last_code    <= '0;
         end else begin
             sealed <= seal;
-            if (in_step_start) closing <= 1'b1;
+            if (mark_start) closing <= 1'b1;
             else if (seal) closing <= 1'b0;
 
             if (seal) pause_left <= 5'd18;

@@ -111,14 +111,16 @@ module kh_capture_writer #(
     logic        push_valid;
     logic [31:0] push_word;
     logic [31:0] trigger_value;
-    logic        record_commit;
+    logic        record_commit, record_last, record_whole;
     logic [48:0] in_flight;
     logic [63:0] tags;
 
     assign word_index = read_index;
     assign tags       = {12'd0, record_generation, record_number};
 
-    assign record_commit = push_valid && fifo_index == 4'd15 && push_ok && !fifo_full;
+    // The commit follows the last word by one cycle and comes from registers
+    // only, because the FIFO pointer logic behind it is far from the writer.
+    assign record_commit = record_last && record_whole;
 
     // Dropped records
     // The room check uses the FIFO count of the cycle before, which is never
@@ -139,8 +141,7 @@ module kh_capture_writer #(
     assign no_room      = sealed && active && !room;
     assign record_end   = (push_valid && fifo_index == 4'd15) || no_room;
     assign ended_number = no_room ? next_number : record_number;
-    assign drop_now     = (fifo_abort && !abort_seen) || no_room
-                          || (push_valid && fifo_index == 4'd15 && !record_commit);
+    assign drop_now     = (fifo_abort && !abort_seen) || no_room || (record_last && !record_whole);
 
     always_comb begin
         drop_add = 32'd1;
@@ -157,7 +158,7 @@ module kh_capture_writer #(
     assign fifo_write    = push_valid;
     assign fifo_data     = {tags[4 * fifo_index +: 4], push_word};
     assign fifo_commit   = record_commit;
-    assign fifo_discard  = push_valid && fifo_index == 4'd15 && !record_commit;
+    assign fifo_discard  = record_last && !record_whole;
 
     // Trigger
     // The record's trigger word is compared with the level once, in the cycle
@@ -308,6 +309,8 @@ module kh_capture_writer #(
             push_ok        <= 1'b0;
             push_valid     <= 1'b0;
             push_word      <= '0;
+            record_last    <= 1'b0;
+            record_whole   <= 1'b0;
             read_index     <= '0;
             fifo_index     <= '0;
             trigger_value  <= '0;
@@ -336,6 +339,8 @@ module kh_capture_writer #(
                 if (fifo_full) push_ok <= 1'b0;
                 if (fifo_index == trigger_slot) trigger_value <= push_word;
             end
+            record_last  <= push_valid && fifo_index == 4'd15;
+            record_whole <= push_ok && !fifo_full;
 
             // Every record takes a number, written or dropped, so that
             // record k is always the k-th step of the capture.
@@ -386,7 +391,7 @@ module kh_capture_writer #(
                 done  <= 1'b1;
             end
 
-            if (stop_pending && !pushing && !push_valid && !sealed) begin
+            if (stop_pending && !pushing && !push_valid && !record_last && !sealed) begin
                 state        <= C_IDLE;
                 stop_pending <= 1'b0;
             end
