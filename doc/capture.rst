@@ -565,16 +565,16 @@ Each module synthesized alone gives:
      - FF
      - DP16KD
    * - stream queues, slots, rounding
-     - 2,931
+     - 2,203
      - 112
      - 165
-     - 1,762
+     - 1,987
      - 0
    * - registers, sequencer, trigger
-     - 1,774
+     - 868
      - 135
      - 0
-     - 678
+     - 680
      - 0
    * - record store
      - 212
@@ -595,10 +595,9 @@ Each module synthesized alone gives:
      - 682
      - 1
 
-The whole block, with the capture FIFO (2 DP16KD), comes to 5,056 LUT4 and
+The whole block, with the capture FIFO (2 DP16KD), comes to 4,316 LUT4 and
 557 CCU2C. Most of it is the stream queues. Each of the 15 streams needs its
-own queue, mask copy, pointers and look-ahead flags (about 120 LUT4 with its
-share of the drain multiplexer), and the drain, slot and record multiplexers
-are 40 and 32 bits wide. The block as placed takes 7,494 LUTs, about twice the
-3,800 that the requirements' resource table gives the unit, and 3 of its 12
-EBRs.
+own queue, mask copy, pointers and look-ahead flags, and the drain, slot and
+record multiplexers are 40 and 32 bits wide. The block as placed takes 6,754 LUTs, about 1.8 times
+the 3,800 that the requirements' resource table gives the unit, and 3 of its
+12 EBRs.
