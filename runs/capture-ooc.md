@@ -155,8 +155,9 @@ was 52 cycles.
 nextpnr out of context has no I/O timing, and nextpnr-ecp5 does not time the
 path from an I/O register to its pad, so the SDRAM interface budget still
 rests on assumed FPGA and SDRAM figures. The I/O check packs the controller
-and pads alone, not the whole top level. The seal with the new pipeline was checked
-by the capture testbench, but that testbench still passes with the drain
-stage left out of the seal condition, so that term is covered by reasoning
-only. The overwritten flag was not exercised in simulation, because it needs
-2^20 records.
+and pads alone, not the whole top level. The random capture run passes with any one
+of the three drain stages left out of the seal condition, because it seldom
+has a selected beat in the last cycles before `step_start`. The `+late_fault`
+corner run (`tbu-capture-late`), which places one there, fails with each of
+them left out (63 to 229 errors). The overwritten flag was not exercised in
+simulation, because it needs 2^20 records.
