@@ -26,6 +26,7 @@ module kh_capture_slots #(
 
     output logic        sealed,
     input  logic [3:0]  word_index,
+    input  logic [3:0]  word_next,
     output logic [31:0] word,
     input  logic        clear_lost,
     output logic        beat_lost
@@ -344,14 +345,22 @@ module kh_capture_slots #(
         end
 
     // Record word
-    logic [1:0] word_core;
+    // The flags and the fault code of a word are looked up a cycle ahead at
+    // the next index, so only the value multiplexer follows the index. The
+    // slots do not change while a record is read, because draining pauses.
+    logic       word_fault, word_written;
+    logic [7:0] word_code;
 
-    assign word_core = select_core[word_index];
+    always_ff @(posedge clk) begin
+        word_fault   <= slot_fault[word_next];
+        word_written <= slot_written[word_next];
+        word_code    <= last_code[select_core[word_next]];
+    end
 
     always_comb begin
         word = '0;
-        if (slot_fault[word_index]) word = {24'h7FC000, last_code[word_core]};
-        else if (slot_written[word_index]) word = slot_value[word_index];
+        if (word_fault) word = {24'h7FC000, word_code};
+        else if (word_written) word = slot_value[word_index];
     end
 
     // Lost beats

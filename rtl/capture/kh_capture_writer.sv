@@ -71,7 +71,7 @@ module kh_capture_writer #(
 
     // Record slots
     logic        select_write, select_busy, sealed, beat_lost, clear_lost;
-    logic [3:0]  word_index;
+    logic [3:0]  word_index, word_next;
     logic [31:0] word;
 
     kh_capture_slots #(.CORES(CORES), .STREAMS(STREAMS)) slots (
@@ -79,7 +79,7 @@ module kh_capture_writer #(
         .step_start, .res_valid, .res_index, .res_value,
         .step_done, .step_fault, .fault_code,
         .select, .select_write, .select_busy,
-        .sealed, .word_index, .word, .clear_lost, .beat_lost
+        .sealed, .word_index, .word_next, .word, .clear_lost, .beat_lost
     );
 
     // Store report from the sdram side
@@ -107,7 +107,7 @@ module kh_capture_writer #(
     // Record push
     // Bits 35 to 32 of the 16 words carry the record number and generation
     logic        pushing, push_ok, abort_seen, committed;
-    logic [3:0]  fifo_index, read_index;
+    logic [3:0]  fifo_index, read_index, read_index_next;
     logic        push_valid;
     logic [31:0] push_word;
     logic [31:0] trigger_value;
@@ -116,6 +116,7 @@ module kh_capture_writer #(
     logic [63:0] tags;
 
     assign word_index = read_index;
+    assign word_next  = read_index_next;
     assign tags       = {12'd0, record_generation, record_number};
 
     // The commit follows the last word by one cycle and comes from registers
@@ -153,6 +154,13 @@ module kh_capture_writer #(
 
         dropped_sum = {1'b0, dropped} + {1'b0, drop_add};
         if (dropped_sum[32]) dropped_sum = {1'b0, 32'hFFFF_FFFF};
+    end
+
+    // Record word index, and the next one for the look-ahead in the slots
+    always_comb begin
+        read_index_next = read_index;
+        if (pushing) read_index_next = read_index + 4'd1;
+        if (sealed && active && !no_room) read_index_next = '0;
     end
 
     assign fifo_write    = push_valid;
@@ -328,10 +336,8 @@ module kh_capture_writer #(
             push_valid <= pushing;
             fifo_index <= read_index;
             push_word  <= word;
-            if (pushing) begin
-                read_index <= read_index + 4'd1;
-                if (read_index == 4'd15) pushing <= 1'b0;
-            end
+            read_index <= read_index_next;
+            if (pushing && read_index == 4'd15) pushing <= 1'b0;
 
             // Give up the record if a word is refused, which only an abort
             // can cause after the room check
@@ -349,9 +355,8 @@ module kh_capture_writer #(
                 record_number     <= next_number;
                 record_generation <= generation;
                 if (!no_room) begin
-                    pushing    <= 1'b1;
-                    push_ok    <= 1'b1;
-                    read_index <= '0;
+                    pushing <= 1'b1;
+                    push_ok <= 1'b1;
                 end
             end
 

@@ -39,6 +39,10 @@ public:
     std::map<long, std::vector<std::pair<int, int>>> done_at;  // core, fault code (0 none)
     int fault_code_held[CORES] = {0, 0, 0};
     int halted_steps[CORES] = {0, 0, 0};
+    // One selected signal is held back for the first steps, so that early
+    // records have a slot that was never written beside ones that were
+    int held_select = -1;
+    long held_until = -1;
     double fault_rate = 0.01;
     long trace_step = -1;
     bool late_faults = false;
@@ -141,6 +145,7 @@ public:
             for (int k = 0; k < SIGNALS; k++)
                 if ((selects[k] >> 6) == c && random() % 10 != 0) indices.insert(selects[k] & 63);
             for (int extra = 0; extra < 3; extra++) indices.insert(int(random() % 64));
+            if (step < held_until && (held_select >> 6) == c) indices.erase(held_select & 63);
             std::map<int, uint64_t> shown;
             bool late_placed = false;
             for (int index : indices) {
@@ -383,6 +388,8 @@ int main(int argc, char **argv) {
     check.check(status & 0x10, "SDRAM not ready after its initialization (STATUS 0x%x)", status);
 
     // Streaming capture with readout frames behind the writer
+    bench.held_select = plan[3];
+    bench.held_until = bench.cycle / STEP + 6;
     bench.streams_on = true;
     while (bench.cycle % STEP != 30) bench.wait_cycles(1);
     bench.access(true, 0x040, 1);
