@@ -26,8 +26,10 @@ module kh_capture_slots #(
 
     output logic        sealed,
     input  logic [3:0]  word_index,
-    input  logic [3:0]  word_next,
     output logic [31:0] word,
+    output logic        word_fault,
+    output logic        word_written,
+    output logic [7:0]  word_code,
     input  logic        clear_lost,
     output logic        beat_lost
 );
@@ -345,22 +347,15 @@ module kh_capture_slots #(
         end
 
     // Record word
-    // The flags and the fault code of a word are looked up a cycle ahead at
-    // the next index, so only the value multiplexer follows the index. The
-    // slots do not change while a record is read, because draining pauses.
-    logic       word_fault, word_written;
-    logic [7:0] word_code;
+    // The value is given as it stands in the slot, and the flags and fault
+    // code that decide what the record holds come a cycle later, registered,
+    // for the writer to merge with its registered copy of the value.
+    assign word = slot_value[word_index];
 
     always_ff @(posedge clk) begin
-        word_fault   <= slot_fault[word_next];
-        word_written <= slot_written[word_next];
-        word_code    <= last_code[select_core[word_next]];
-    end
-
-    always_comb begin
-        word = '0;
-        if (word_fault) word = {24'h7FC000, word_code};
-        else if (word_written) word = slot_value[word_index];
+        word_fault   <= slot_fault[word_index];
+        word_written <= slot_written[word_index];
+        word_code    <= last_code[select_core[word_index]];
     end
 
     // Lost beats

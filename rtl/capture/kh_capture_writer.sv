@@ -71,15 +71,17 @@ module kh_capture_writer #(
 
     // Record slots
     logic        select_write, select_busy, sealed, beat_lost, clear_lost;
-    logic [3:0]  word_index, word_next;
+    logic [3:0]  word_index;
     logic [31:0] word;
+    logic        word_fault, word_written;
+    logic [7:0]  word_code;
 
     kh_capture_slots #(.CORES(CORES), .STREAMS(STREAMS)) slots (
         .clk, .rst(rst_ctl),
         .step_start, .res_valid, .res_index, .res_value,
         .step_done, .step_fault, .fault_code,
         .select, .select_write, .select_busy,
-        .sealed, .word_index, .word_next, .word, .clear_lost, .beat_lost
+        .sealed, .word_index, .word, .word_fault, .word_written, .word_code, .clear_lost, .beat_lost
     );
 
     // Store report from the sdram side
@@ -107,17 +109,25 @@ module kh_capture_writer #(
     // Record push
     // Bits 35 to 32 of the 16 words carry the record number and generation
     logic        pushing, push_ok, abort_seen, committed;
-    logic [3:0]  fifo_index, read_index, read_index_next;
+    logic [3:0]  fifo_index, read_index;
     logic        push_valid;
-    logic [31:0] push_word;
+    logic [31:0] push_value, push_word;
     logic [31:0] trigger_value;
     logic        record_commit, record_last, record_whole;
     logic [48:0] in_flight;
     logic [63:0] tags;
 
     assign word_index = read_index;
-    assign word_next  = read_index_next;
     assign tags       = {12'd0, record_generation, record_number};
+
+    // The slot value and its flags arrive registered side by side and are
+    // merged here, so that the slot multiplexer and the flag lookup each get
+    // a cycle of their own.
+    always_comb begin
+        push_word = '0;
+        if (word_fault) push_word = {24'h7FC000, word_code};
+        else if (word_written) push_word = push_value;
+    end
 
     // The commit follows the last word by one cycle and comes from registers
     // only, because the FIFO pointer logic behind it is far from the writer.
@@ -156,13 +166,6 @@ module kh_capture_writer #(
         if (dropped_sum[32]) dropped_sum = {1'b0, 32'hFFFF_FFFF};
     end
 
-    // Record word index, and the next one for the look-ahead in the slots
-    always_comb begin
-        read_index_next = read_index;
-        if (pushing) read_index_next = read_index + 4'd1;
-        if (sealed && active && !no_room) read_index_next = '0;
-    end
-
     assign fifo_write    = push_valid;
     assign fifo_data     = {tags[4 * fifo_index +: 4], push_word};
     assign fifo_commit   = record_commit;
@@ -172,34 +175,43 @@ module kh_capture_writer #(
     // The record's trigger word is compared with the level once, in the cycle
     // after the commit, and the result is kept for the next record, so one
     // comparator serves both sides of the crossing. Zero of either sign
-    // compares equal.
+    // compares equal. The comparison is registered on its own, because the
+    // trigger word is in place two cycles before the commit is seen.
     function automatic logic is_nan(input logic [30:0] magnitude);
         return &magnitude[30:23] && magnitude[22:0] != '0;
     endfunction
 
-    logic        value_valid, value_below, value_above;
+    logic        value_valid, value_below, value_above, past_pre;
+    logic        compare_valid, compare_below, compare_above;
     logic        previous_valid, previous_below, previous_above;
     logic        magnitude_less, magnitude_equal, both_zero, crossing;
 
     assign magnitude_less  = trigger_value[30:0] < level[30:0];
     assign magnitude_equal = trigger_value[30:0] == level[30:0];
     assign both_zero       = trigger_value[30:0] == '0 && level[30:0] == '0;
-    assign value_valid     = !is_nan(trigger_value[30:0]) && !is_nan(level[30:0]);
+    assign compare_valid   = !is_nan(trigger_value[30:0]) && !is_nan(level[30:0]);
 
     always_comb begin
         if (both_zero || (magnitude_equal && trigger_value[31] == level[31])) begin
-            value_below = 1'b0;
-            value_above = 1'b0;
+            compare_below = 1'b0;
+            compare_above = 1'b0;
         end else if (trigger_value[31] != level[31]) begin
-            value_below = trigger_value[31];
-            value_above = !trigger_value[31];
+            compare_below = trigger_value[31];
+            compare_above = !trigger_value[31];
         end else begin
-            value_below = magnitude_less ^ trigger_value[31];
-            value_above = !value_below;
+            compare_below = magnitude_less ^ trigger_value[31];
+            compare_above = !compare_below;
         end
 
         if (mode_falling) crossing = previous_valid && value_valid && previous_above && !value_above;
         else crossing = previous_valid && value_valid && previous_below && !value_below;
+    end
+
+    always_ff @(posedge clk) begin
+        value_valid <= compare_valid;
+        value_below <= compare_below;
+        value_above <= compare_above;
+        past_pre    <= record_number >= 48'(pre_count);
     end
 
     // Bus decode
@@ -316,7 +328,7 @@ module kh_capture_writer #(
             pushing        <= 1'b0;
             push_ok        <= 1'b0;
             push_valid     <= 1'b0;
-            push_word      <= '0;
+            push_value     <= '0;
             record_last    <= 1'b0;
             record_whole   <= 1'b0;
             read_index     <= '0;
@@ -335,9 +347,11 @@ module kh_capture_writer #(
             // Words are read from the slots one cycle ahead of the FIFO write
             push_valid <= pushing;
             fifo_index <= read_index;
-            push_word  <= word;
-            read_index <= read_index_next;
-            if (pushing && read_index == 4'd15) pushing <= 1'b0;
+            push_value <= word;
+            if (pushing) begin
+                read_index <= read_index + 4'd1;
+                if (read_index == 4'd15) pushing <= 1'b0;
+            end
 
             // Give up the record if a word is refused, which only an abort
             // can cause after the room check
@@ -355,8 +369,9 @@ module kh_capture_writer #(
                 record_number     <= next_number;
                 record_generation <= generation;
                 if (!no_room) begin
-                    pushing <= 1'b1;
-                    push_ok <= 1'b1;
+                    pushing    <= 1'b1;
+                    push_ok    <= 1'b1;
+                    read_index <= '0;
                 end
             end
 
@@ -376,7 +391,7 @@ module kh_capture_writer #(
                 previous_below <= value_below;
                 previous_above <= value_above;
 
-                if (state == C_WAITING && (force_pending || crossing && record_number >= 48'(pre_count))) begin
+                if (state == C_WAITING && (force_pending || crossing && past_pre)) begin
                     triggered      <= 1'b1;
                     force_pending  <= 1'b0;
                     trigger_record <= record_number;

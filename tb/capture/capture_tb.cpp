@@ -1,4 +1,6 @@
 // kh_capture from result streams to readout frames, with a behavioural SDRAM
+#include <cmath>
+#include <cstring>
 #include <deque>
 #include <map>
 #include <memory>
@@ -475,6 +477,47 @@ int main(int argc, char **argv) {
     }
     check.check(bandwidth_frames >= bw_frames && bw_frames > 0, "bandwidth run: %d frames checked of %ld",
                 bandwidth_frames, bw_frames);
+
+    // Triggered capture: rising through zero on record position 5, kept
+    // 20 records before and 30 after. The trigger record is found from the
+    // expected records, as the first one from record 20 on whose value is not
+    // below zero while the record before it was, NaN on either side excluded.
+    const int trigger_position = 5;
+    const uint32_t pre = 20, post = 30;
+    bench.access(true, 0x044, uint32_t(trigger_position << 8) | 1);
+    bench.access(true, 0x048, 0);
+    bench.access(true, 0x04C, pre);
+    bench.access(true, 0x050, post);
+    while (bench.cycle % STEP != 30) bench.wait_cycles(1);
+    bench.access(true, 0x040, 1);
+    long trigger_first = bench.bus_request_cycle / STEP + 1;
+    uint32_t trigger_status = 0;
+    for (int wait = 0; wait < 400 && ((trigger_status = bench.access(false, 0x054, 0)) & 1); wait++)
+        bench.wait_cycles(STEP);
+
+    auto as_float = [](uint32_t bits) {
+        float value;
+        std::memcpy(&value, &bits, sizeof value);
+        return value;
+    };
+    long expected_trigger = -1;
+    for (long t = long(pre) > 0 ? long(pre) : 1; expected_trigger < 0; t++) {
+        auto before = bench.step_record.find(trigger_first + t - 1), now = bench.step_record.find(trigger_first + t);
+        if (now == bench.step_record.end()) break;
+        float x = as_float(before->second[trigger_position]), y = as_float(now->second[trigger_position]);
+        if (!std::isnan(x) && !std::isnan(y) && x < 0.0f && !(y < 0.0f)) expected_trigger = t;
+    }
+    uint64_t trigger_record = bench.read_pair(0x068);
+    uint64_t trigger_written = bench.read_pair(0x060);
+    check.check(expected_trigger >= 0, "no crossing in the expected records of the triggered capture");
+    check.check((trigger_status & 0x0F) == 0x0C, "triggered capture: STATUS 0x%x, expected done and triggered",
+                trigger_status);
+    check.check(trigger_record == uint64_t(expected_trigger), "trigger record %llu, expected %ld",
+                (unsigned long long)trigger_record, expected_trigger);
+    check.check(trigger_written == uint64_t(expected_trigger) + post + 1, "triggered capture ended at %llu, expected %llu",
+                (unsigned long long)trigger_written, (unsigned long long)(expected_trigger + post + 1));
+    printf("capture_tb: triggered capture on record %llu, written up to %llu\n", (unsigned long long)trigger_record,
+           (unsigned long long)trigger_written);
 
     // The readout rate while every step is captured must cover 100 MB/s
     check.check(rate >= 100.0, "readout at %.1f MB/s while capturing", rate);
