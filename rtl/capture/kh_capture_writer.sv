@@ -114,7 +114,7 @@ module kh_capture_writer #(
     logic [31:0] push_value, push_word;
     logic [31:0] trigger_value;
     logic        record_commit, record_last, record_whole;
-    logic [31:0] in_flight;
+    logic [48:0] in_flight;
     logic [63:0] tags;
 
     assign word_index = read_index;
@@ -137,22 +137,15 @@ module kh_capture_writer #(
     // The room check uses the FIFO count of the cycle before, which is never
     // below the present count, because the writer does not write in the cycle
     // before a seal. Records in flight at a FIFO abort are lost and counted
-    // with the rest, from a count that is one cycle old and already limited
-    // to the 32 bits of the dropped count.
+    // with the rest, from a count that is one cycle old.
     logic        room, active, no_room, record_end, drop_now;
     logic [47:0] ended_number;
-    logic [48:0] flight_difference;
     logic [31:0] drop_add;
     logic [32:0] dropped_sum;
 
-    assign flight_difference = {1'b0, next_number}
-                               - {1'b0, (confirmed_generation == generation) ? confirmed : 48'd0};
-
     always_ff @(posedge clk) begin
-        room <= !fifo_full && fifo_count <= RECORD_ROOM;
-        if (flight_difference[48]) in_flight <= '0;
-        else if (flight_difference[47:32] != '0) in_flight <= '1;
-        else in_flight <= flight_difference[31:0];
+        room      <= !fifo_full && fifo_count <= RECORD_ROOM;
+        in_flight <= {1'b0, next_number} - {1'b0, (confirmed_generation == generation) ? confirmed : 48'd0};
     end
 
     assign active       = state == C_RUNNING || state == C_WAITING || state == C_TRIGGERED;
@@ -163,7 +156,11 @@ module kh_capture_writer #(
 
     always_comb begin
         drop_add = 32'd1;
-        if (fifo_abort && !abort_seen) drop_add = in_flight;
+        if (fifo_abort && !abort_seen) begin
+            if (in_flight[48]) drop_add = '0;
+            else if (in_flight[47:32] != '0) drop_add = '1;
+            else drop_add = in_flight[31:0];
+        end
 
         dropped_sum = {1'b0, dropped} + {1'b0, drop_add};
         if (dropped_sum[32]) dropped_sum = {1'b0, 32'hFFFF_FFFF};
