@@ -77,6 +77,16 @@ test-capture-io:
 	$(call capture_io_pack,$(CAPTURE_BUILD)/io,rtl/capture/kh_sdram_pads.sv)
 	$(PYTHON) rtl/capture/ooc/check_sdram_io.py $(CAPTURE_BUILD)/io/packed.json --pins $(CAPTURE_IO_PINS)
 
+# The same check on the whole design, packed from the flow's netlist
+.PHONY: capture-io-top
+FULL_TARGETS += capture-io-top
+
+capture-io-top: $(BUILD)/flow/kinglet.json
+	@mkdir -p $(CAPTURE_BUILD)/io-top
+	nextpnr-ecp5 $(CAPTURE_DEVICE) --json $< --lpf constr/kinglet.lpf --lpf constr/clocks.lpf --pack-only \
+	  --write $(CAPTURE_BUILD)/io-top/packed.json -q -l $(CAPTURE_BUILD)/io-top/pack.log
+	$(PYTHON) rtl/capture/ooc/check_sdram_io.py $(CAPTURE_BUILD)/io-top/packed.json --pins $(CAPTURE_IO_PINS)
+
 # Planted faults in copies of the pin registers, each of which the check must name
 CAPTURE_IO_PLANTS := fabric_address fabric_release
 CAPTURE_IO_PLANT_fabric_address_SYMPTOM := sdram_a\[7\]: pad .* is driven from the fabric

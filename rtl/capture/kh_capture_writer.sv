@@ -211,7 +211,7 @@ module kh_capture_writer #(
         value_valid <= compare_valid;
         value_below <= compare_below;
         value_above <= compare_above;
-        past_pre    <= record_number >= 48'(pre_count);
+        past_pre    <= record_number[47:20] != '0 || record_number[19:0] >= pre_count;
     end
 
     // Bus decode
