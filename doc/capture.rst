@@ -76,7 +76,7 @@ is set.
 At ``step_start`` each queue is marked at its write pointer. Beats presented up
 to and including the ``step_start`` cycle belong to the step that ends there.
 Once every beat before the marks has been written into the slots, the record
-is sealed, about 21 cycles after ``step_start`` at most. Draining then
+is sealed, about 22 cycles after ``step_start`` at most. Draining then
 pauses for 18 cycles while the writer reads the 16 words out of the slots into
 the FIFO. The new step's beats wait in the queues meanwhile, and because no
 old beat is left by then, at most 16 of them can be waiting.
@@ -565,16 +565,16 @@ Each module synthesized alone gives:
      - FF
      - DP16KD
    * - stream queues, slots, rounding
-     - 2,203
+     - 2,126
      - 112
      - 165
-     - 1,987
+     - 1,997
      - 0
    * - registers, sequencer, trigger
-     - 868
-     - 135
+     - 886
+     - 121
      - 0
-     - 680
+     - 684
      - 0
    * - record store
      - 212
@@ -595,9 +595,9 @@ Each module synthesized alone gives:
      - 682
      - 1
 
-The whole block, with the capture FIFO (2 DP16KD), comes to 4,316 LUT4 and
-557 CCU2C. Most of it is the stream queues. Each of the 15 streams needs its
+The whole block, with the capture FIFO (2 DP16KD), comes to 4,211 LUT4 and
+567 CCU2C. Most of it is the stream queues. Each of the 15 streams needs its
 own queue, mask copy, pointers and look-ahead flags, and the drain, slot and
-record multiplexers are 40 and 32 bits wide. The block as placed takes 6,754 LUTs, about 1.8 times
+record multiplexers are 40 and 32 bits wide. The block as placed takes 6,673 LUTs, about 1.8 times
 the 3,800 that the requirements' resource table gives the unit, and 3 of its
 12 EBRs.

@@ -12,10 +12,11 @@ registers themselves were checked separately, packed on the board pins.
 make capture-ooc                     # seed 1, both runs, fails below target
 nextpnr-ecp5 ... --seed 2|3|4        # same block netlist, other seeds
 make test-capture-io                 # pins in their I/O cells, packed netlist
+make capture-io-top                  # the same check on the whole design
 make tbu-pads-fast tbu-pads-slow     # controller through the pins, timed model
 ```
 
-The figures below are from commit 26ed9f1 (before: c88aafe), with yosys 0.69
+The figures below are from commit 6277dce (before: c88aafe), with yosys 0.69
 and nextpnr 0.11.1.
 
 ## Results
@@ -23,26 +24,27 @@ and nextpnr 0.11.1.
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
 | block `clk_solver`, before | 125 MHz | 113.15 | 118.95 | 116.84 | 119.45 |
-| block `clk_solver`, after | 125 MHz | 133.19 | 127.36 | 131.91 | 133.08 |
+| block `clk_solver`, after | 125 MHz | 142.76 | 142.21 | 139.49 | 135.23 |
 | block `clk_sdram`, before | 133 MHz | 148.06 | 154.06 | 151.10 | 154.49 |
-| block `clk_sdram`, after | 133 MHz | 153.44 | 153.68 | 167.73 | 156.76 |
+| block `clk_sdram`, after | 133 MHz | 154.13 | 154.70 | 154.25 | 151.13 |
 | controller `clk`, after | 133 MHz | 263.57 | | | |
 
 The solver side now meets its out-of-context target on all four seeds, with
-0.15 to 0.49 ns to spare. The controller is unchanged and gives the same
-263.57 MHz as before. The longest crossing path is 1.56 ns (seed 2), well
+0.61 to 1.00 ns to spare. The controller is unchanged and gives the same
+263.57 MHz as before. The longest crossing path is 1.43 ns (seed 4), well
 below the 10.7 ns bound of the store report handshake.
 
 ```
-Info: Max frequency for clock  'clk_sdram': 153.44 MHz (PASS at 133.01 MHz)
-Info: Max frequency for clock 'clk_solver': 133.19 MHz (PASS at 125.00 MHz)
-Info: Max delay posedge clk_sdram  -> posedge clk_solver: 1.42 ns
-Info: Max delay posedge clk_solver -> posedge clk_sdram : 1.27 ns
+Info: Max frequency for clock  'clk_sdram': 154.13 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_solver': 142.76 MHz (PASS at 125.00 MHz)
+Info: Max delay posedge clk_sdram  -> posedge clk_solver: 1.39 ns
+Info: Max delay posedge clk_solver -> posedge clk_sdram : 1.36 ns
 ```
 
-The critical path on seeds 1 and 2 is now the record word read, from the
-writer's read index through the 16-way slot multiplexer into the push
-register (7.51 and 7.85 ns, 1.67 ns of it logic).
+No single path limits the solver side any more. On seeds 1 and 3 the
+critical path is the 32-bit add of the dropped count (7.01 and 7.17 ns), and
+on seed 2 it runs from the queue flags through the pop to the saved head
+address (7.03 ns).
 
 ## Cause and fix
 
@@ -59,9 +61,15 @@ write pointer takes it one cycle later from a registered flag, so a beat that
 is not selected is overwritten by the next one. The step marks and the seal
 follow the pointers one cycle later to keep the step boundary where it was.
 The arbiter now decides the pop from the flags alone, and the popped entry is
-read at its saved address and multiplexed in the next cycle. That takes the
-queue RAMs and the head multiplexer out of the loop from the flags through
-the pop. A record is sealed about one cycle later than before.
+read at its saved address and multiplexed in the next cycle. A record is
+sealed about two cycles later than before.
+
+That left the record word read (7.85 ns on seed 2), the trigger comparison
+and the pre-count comparison, a 24-cell carry chain on a zero-extended count.
+The slot value and its flags are now registered side by side and merged in
+the writer, the trigger and pre-count comparisons are registered before the
+commit that uses them, and the pre-count comparison works on the 20 bits
+that the count has.
 
 The record FIFO commit was the failing path of the earlier partial top-level
 run (12.85 ns, `runs/top-full-1.md`). It was formed from the FIFO's full flag
@@ -72,16 +80,19 @@ it and 1 after it, against 3 and 1 before.
 
 | Block, seed 1 | Before | After |
 |---|---|---|
-| `clk_solver` | 113.15 MHz | 133.19 MHz |
-| logic cells as placed (TRELLIS_COMB) | 7,225 | 6,754 |
-| LUT4 / PFUMX / L6MUX21 | 4,787 / 842 / 209 | 4,316 / 453 / 66 |
-| flip-flops | 3,783 | 4,011 |
+| `clk_solver` | 113.15 MHz | 142.76 MHz |
+| logic cells as placed (TRELLIS_COMB) | 7,225 | 6,673 |
+| LUT4 / PFUMX / L6MUX21 | 4,787 / 842 / 209 | 4,211 / 389 / 17 |
+| flip-flops | 3,783 | 4,025 |
 
-The first version of the queue change kept the head multiplexer in the pop
-cycle. It reached only 117.43, 114.06, 103.82 and 113.55 MHz on seeds 1 to 4
-and grew the block to 5,736 LUT4, because the pointer comparisons then worked
-on multiplexed pointers. Moving the head multiplexer to its own cycle both
-met the target and made the block smaller than before.
+Three attempts were made and left out. The first version of the queue
+change kept the head multiplexer in the pop cycle and reached 117.43,
+114.06, 103.82 and 113.55 MHz on seeds 1 to 4, with the block grown to
+5,736 LUT4. Looking the record word flags up a cycle ahead at the writer's
+next index put the next-index logic in front of the lookup (120.44 MHz on
+seed 1). Saturating the count in flight before its register put the 49-bit
+subtraction in front of the saturation (119.36 and 123.49 MHz on seeds 1 and
+3), and commit 2f28b4b takes it back.
 
 ## SDRAM pins in their I/O cells
 
@@ -106,6 +117,17 @@ check_sdram_io: FAIL, sdram_a[7]: pad sdram_a[7]$tr_io is driven from the fabric
 check_sdram_io: FAIL, sdram_dq[0]: output enable is not the tristate register of its I/O cell
 ```
 
+The whole design was synthesized with `flow/synth.tcl` (31 min 15 s) with the
+pin registers and top level of commit 367a6b3, which are unchanged since,
+and packed in 56 s. Every SDRAM pin passed the same check. The device then
+has 172 I/O logic cells in use, 56 more than the 116 of the earlier run.
+
+```
+Info: 	             IOLOGIC:     144/    224    64%
+Info: 	            SIOLOGIC:      28/    141    19%
+check_sdram_io: 57 SDRAM pins, each driven and sampled by the registers of its own I/O cell
+```
+
 The controller needed no change of cycle alignment, because its sequences and
 `READ_DELAY = 4` had already been written for I/O-cell registers that the top
 level did not yet have. The unit testbenches model the registers in their
@@ -125,7 +147,7 @@ pads_tb: PASS (2117 checks, 0 errors, 0 SDRAM violations)
 | Run | LUT4 | CCU2C | TRELLIS_COMB | FF | RAM 16x4 | DP16KD |
 |---|---|---|---|---|---|---|
 | controller | 157 | 19 | 213 | 184 | 0 | 0 |
-| block | 4,316 | 557 | 6,754 | 4,011 | 173 | 3 |
+| block | 4,211 | 567 | 6,673 | 4,025 | 173 | 3 |
 
 The plan gives the unit 3,800 LUTs and 12 EBRs. The block uses 3 EBRs but
 still about 1.8 times the LUTs, most of them in the 15 stream queues. This
@@ -154,10 +176,17 @@ was 52 cycles.
 
 nextpnr out of context has no I/O timing, and nextpnr-ecp5 does not time the
 path from an I/O register to its pad, so the SDRAM interface budget still
-rests on assumed FPGA and SDRAM figures. The I/O check packs the controller
-and pads alone, not the whole top level. The random capture run passes with any one
-of the three drain stages left out of the seal condition, because it seldom
-has a selected beat in the last cycles before `step_start`. The `+late_fault`
-corner run (`tbu-capture-late`), which places one there, fails with each of
-them left out (63 to 229 errors). The overwritten flag was not exercised in
+rests on assumed FPGA and SDRAM figures. Whether the open flow enables the
+fixed input delay that the budget assumes for the input registers was not
+checked. The whole design does not fit the device, so it was packed but not
+placed.
+
+No testbench ran triggered capture before this change. The capture
+testbench now runs one, and it passes on the design before the change as
+well. The random capture run passes with any one of the three drain stages
+left out of the seal condition, because it seldom has a selected beat in the
+last cycles before `step_start`. The `+late_fault` corner run
+(`tbu-capture-late`), which places one there, fails with each of them left
+out (63 to 229 errors). The count of records in flight at a FIFO abort is
+covered by no testbench. The overwritten flag was not exercised in
 simulation, because it needs 2^20 records.
