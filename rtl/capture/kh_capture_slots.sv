@@ -103,7 +103,7 @@ module kh_capture_slots #(
     // Stream queues
     // An entry is {index, sign, exponent, fraction[34:12], round, sticky},
     // which is all that rounding to binary32 needs. The queue RAM is read
-    // at the read pointer, so its output is the head.
+    // at the address of its last pop.
     // Every beat is written at the tail in the cycle of its mask lookup,
     // selected or not, and the write pointer moves one cycle later. That
     // keeps the mask RAM out of the pointer and flag logic, and a beat that
@@ -111,7 +111,7 @@ module kh_capture_slots #(
     localparam int ENTRY = 40;
 
     logic [QUEUES-1:0]            ready, old, pop, pending;
-    logic [QUEUES-1:0][ENTRY-1:0] head;
+    logic [QUEUES-1:0][ENTRY-1:0] popped_entry;
     logic [QUEUES-1:0][4:0]       read_pointer, mark;
     logic                         closing, mark_start;
     logic [QUEUES-1:0]            queue_overflow;
@@ -147,7 +147,7 @@ module kh_capture_slots #(
         always_ff @(posedge clk)
             if (pop[q]) popped_at <= read_pointer[q][3:0];
 
-        assign head[q]    = ram[popped_at];
+        assign popped_entry[q] = ram[popped_at];
         assign write_next = tail;
         assign read_next  = read_pointer[q] + 5'd1;
         assign mark_next  = mark_start ? write_next : mark[q];
@@ -205,7 +205,7 @@ module kh_capture_slots #(
         chosen_core = '0;
         for (int q = 0; q < QUEUES; q++) begin
             if (popped[q]) chosen_core = chosen_core | 2'(q / STREAMS);
-            chosen = chosen | (head[q] & {ENTRY{popped[q]}});
+            chosen = chosen | (popped_entry[q] & {ENTRY{popped[q]}});
         end
     end
 
