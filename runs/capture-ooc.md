@@ -16,7 +16,8 @@ make capture-io-top                  # the same check on the whole design
 make tbu-pads-fast tbu-pads-slow     # controller through the pins, timed model
 ```
 
-The figures below are from commit 6277dce (before: c88aafe), with yosys 0.69
+The figures below are from commit 6277dce and repeat exactly at 421466e, which
+only renames a signal (before: c88aafe). They were made with yosys 0.69
 and nextpnr 0.11.1.
 
 ## Results
