@@ -519,6 +519,57 @@ int main(int argc, char **argv) {
     printf("capture_tb: triggered capture on record %llu, written up to %llu\n", (unsigned long long)trigger_record,
            (unsigned long long)trigger_written);
 
+    // sdram reset in mid-traffic, 45 cycles into a step, while the record
+    // sealed in that step is on its way to the SDRAM. A streaming capture runs
+    // on, and every record numbered but not reported as written counts as
+    // dropped, so the records the SDRAM took and the dropped ones add up to
+    // the records numbered, give or take the one whose report was in flight.
+    bench.access(true, 0x044, 0);
+    while (bench.cycle % STEP != 30) bench.wait_cycles(1);
+    bench.access(true, 0x040, 1);
+    long reset_first = bench.bus_request_cycle / STEP + 1;
+    bench.wait_cycles(STEP * 40);
+    while (bench.cycle % STEP != 45) bench.wait_cycles(1);
+    long writes_before = bench.memory.writes;
+    uint64_t numbered_at_reset = bench.read_pair(0x070);
+    bench.dut->rst_sdram = 1;
+    bench.memory.sdram_reset();
+    bench.release(bench.sdram, &bench.dut->rst_sdram, 5);
+    bench.wait_cycles(STEP * 60);
+    bench.access(true, 0x040, 2);
+    bench.wait_cycles(STEP * 4);
+    uint32_t reset_status = bench.access(false, 0x054, 0);
+    uint32_t reset_dropped = bench.access(false, 0x058, 0);
+    uint64_t reset_numbered = bench.read_pair(0x070);
+    uint64_t reset_written = bench.read_pair(0x060);
+    long stored = (bench.memory.writes - writes_before) / 2 + long(numbered_at_reset);
+    check.check((reset_status & 0x11) == 0x10, "after the sdram reset: STATUS 0x%x, expected ready and idle",
+                reset_status);
+    check.check(reset_dropped >= 1, "nothing dropped at the sdram reset");
+    check.check(reset_written == reset_numbered, "after the sdram reset: write count %llu, record count %llu",
+                (unsigned long long)reset_written, (unsigned long long)reset_numbered);
+    long excess = stored + long(reset_dropped) - long(reset_numbered);
+    check.check(excess >= 0 && excess <= 2, "%ld records stored about, %u dropped, %llu numbered", stored,
+                reset_dropped, (unsigned long long)reset_numbered);
+
+    // Frames from before the reset read as not written, and later ones as written
+    size_t reset_frames = bench.frames.size();
+    bench.full_rate = 0.3;
+    bench.request(16, 16, 0x9000);
+    bench.request(reset_numbered - 20, 16, 0x9002);
+    bench.wait_cycles(STEP * 20);
+    int reset_seen = 0;
+    for (size_t i = reset_frames; i < bench.frames.size(); i++) {
+        uint32_t frame_tag = bench.frames[i].words.empty() ? 0 : uint32_t(bench.frames[i].words[0]);
+        if (frame_tag == 0x9000) check_frame(bench, bench.frames[i], 0x9000, 16, reset_first, 2, "before the sdram reset");
+        if (frame_tag == 0x9002)
+            check_frame(bench, bench.frames[i], 0x9002, reset_numbered - 20, reset_first, 0, "after the sdram reset");
+        reset_seen += frame_tag == 0x9000 || frame_tag == 0x9002;
+    }
+    check.check(reset_seen == 2, "%d of 2 frames around the sdram reset", reset_seen);
+    printf("capture_tb: sdram reset at record %llu, %u dropped, %llu numbered\n", (unsigned long long)numbered_at_reset,
+           reset_dropped, (unsigned long long)reset_numbered);
+
     // The readout rate while every step is captured must cover 100 MB/s
     check.check(rate >= 100.0, "readout at %.1f MB/s while capturing", rate);
     check.check(bench.memory.refresh_rate_ok(), "mean refresh interval beyond tREFI");

@@ -147,6 +147,18 @@ public:
 
     void reset_pins() { pins = SdramPins(); }
 
+    // An sdram reset drops CKE at once. The part suspends a burst in progress,
+    // and the model gives it up instead, because the controller initializes
+    // the part again and nothing written before the reset is read back. The
+    // refresh interval is measured afresh, since the reset may hold off
+    // refresh for as long as it lasts.
+    void sdram_reset() {
+        write_left = 0;
+        read_words.clear();
+        first_refresh = last_refresh = -1;
+        refreshes = 0;
+    }
+
     static uint32_t address(unsigned bank, unsigned row, unsigned column) {
         return (uint32_t(row) << 11) | (uint32_t(bank) << 9) | column;
     }
