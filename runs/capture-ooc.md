@@ -182,12 +182,11 @@ fixed input delay that the budget assumes for the input registers was not
 checked. The whole design does not fit the device, so it was packed but not
 placed.
 
-No testbench ran triggered capture before this change. The capture
-testbench now runs one, and it passes on the design before the change as
-well. The random capture run passes with any one of the three drain stages
-left out of the seal condition, because it seldom has a selected beat in the
-last cycles before `step_start`. The `+late_fault` corner run
-(`tbu-capture-late`), which places one there, fails with each of them left
-out (63 to 229 errors). The count of records in flight at a FIFO abort is
-covered by no testbench. The overwritten flag was not exercised in
+No testbench ran triggered capture or an sdram reset in mid-traffic before
+this change. The capture testbench now runs both, and the design before the
+change passes them as well. The random capture run passes with any one of
+the three drain stages left out of the seal condition, because it seldom has
+a selected beat in the last cycles before `step_start`. The `+late_fault`
+corner run (`tbu-capture-late`), which places one there, fails with each of
+them left out (63 to 229 errors). The overwritten flag was not exercised in
 simulation, because it needs 2^20 records.
