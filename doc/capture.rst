@@ -277,6 +277,9 @@ part. Cycle counts are at 10 ns.
    * - ``tOH``
      - 2.5 ns
      - interface budget
+   * - ``tHZ`` at CL3
+     - 6.0 ns
+     - interface budget, DQ turnaround
    * - ``tIS``, ``tIH``
      - 1.5 ns, 0.8 ns
      - interface budget

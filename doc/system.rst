@@ -230,8 +230,6 @@ checked against the data sheets of the parts that are fitted.
      - 1.5 ns and 0 ns
    * - board trace, every SDRAM line, matched
      - 0.5 ns
-   * - SDRAM output off after the clock (``tHZ`` at CL3)
-     - 6.0 ns
 
 Commands, addresses and write data leave their output registers at the edge
 and reach the SDRAM at ``tCO`` plus the trace. The SDRAM clock leaves its own
