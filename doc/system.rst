@@ -212,10 +212,11 @@ between a register and its pad, so the delay from the clock to a pin is that
 of the I/O cell and the package, whatever the placement of the capture block.
 ``make test-capture-io`` checks this in the packed netlist.
 
-The budget below holds for both edges of the 100 MHz cycle (10 ns). The FPGA
-figures are assumed for the LFE5U-85F speed grade 8 at LVCMOS33 and the SDRAM
-figures are the assumed -7 figures of the capture page. All of them must be
-checked against the data sheets of the parts that are fitted.
+Times below count from the controller clock edge that launches a value, and a
+cycle is 10 ns. The FPGA figures are assumed for the LFE5U-85F speed grade 8
+at LVCMOS33 and the SDRAM figures are the assumed -7 figures of the capture
+page. All of them must be checked against the data sheets of the parts that
+are fitted.
 
 .. list-table::
    :header-rows: 1
