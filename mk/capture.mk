@@ -50,6 +50,24 @@ capture-ooc-block:
 	  --log $(CAPTURE_BUILD)/ooc/block_pnr.log > /dev/null
 	$(PYTHON) rtl/capture/ooc/check_fmax.py $(CAPTURE_BUILD)/ooc/block_report.json clk_solver=125 clk_sdram=133
 
+# The block netlist of capture-ooc placed and routed on three more seeds side by
+# side. Every seed is reported before the verdict, and every one must pass.
+CAPTURE_OTHER_SEEDS := 2 3 4
+
+.PHONY: capture-ooc-seeds
+FULL_TARGETS += capture-ooc-seeds
+
+capture-ooc-seeds: capture-ooc-block
+	@for seed in $(CAPTURE_OTHER_SEEDS); do \
+	  ( nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed $$seed \
+	      --pre-pack rtl/capture/ooc/clocks.py --json $(CAPTURE_BUILD)/ooc/block.json \
+	      --report $(CAPTURE_BUILD)/ooc/block_report_$$seed.json \
+	      --log $(CAPTURE_BUILD)/ooc/block_pnr_$$seed.log > /dev/null 2>&1 ) & \
+	done; wait
+	@failed=0; for seed in $(CAPTURE_OTHER_SEEDS); do echo "== seed $$seed"; \
+	  $(PYTHON) rtl/capture/ooc/check_fmax.py $(CAPTURE_BUILD)/ooc/block_report_$$seed.json \
+	    clk_solver=125 clk_sdram=133 || failed=1; done; exit $$failed
+
 # SDRAM pins in their I/O cells. The controller and the pin registers are packed on the
 # board pins with PLL B, and every pin must be driven and sampled by its own I/O cell.
 CAPTURE_DEVICE := --85k --package CABGA756 --speed 8
