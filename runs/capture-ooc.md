@@ -10,7 +10,7 @@ registers themselves were checked separately, packed on the board pins.
 
 ```
 make capture-ooc                     # seed 1, both runs, fails below target
-nextpnr-ecp5 ... --seed 2|3|4        # same block netlist, other seeds
+make capture-ooc-seeds               # block netlist on seeds 2 to 4 as well
 make test-capture-io                 # pins in their I/O cells, packed netlist
 make capture-io-top                  # the same check on the whole design
 make tbu-pads-fast tbu-pads-slow     # controller through the pins, timed model
