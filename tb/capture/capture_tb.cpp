@@ -273,6 +273,7 @@ public:
         memory.edge(next);
 
         if (dut->ro_req_take) {
+            check.check(!dut->rst_sdram, "readout took a request word in an sdram reset");
             check.check(!request_words.empty(), "readout took a request word that was not offered");
             if (!request_words.empty()) request_words.pop_front();
         }
@@ -532,6 +533,8 @@ int main(int argc, char **argv) {
     while (bench.cycle % STEP != 45) bench.wait_cycles(1);
     long writes_before = bench.memory.writes;
     uint64_t numbered_at_reset = bench.read_pair(0x070);
+    size_t reset_frames = bench.frames.size();
+    bench.request(32, 16, 0x9004);
     bench.dut->rst_sdram = 1;
     bench.memory.sdram_reset();
     bench.release(bench.sdram, &bench.dut->rst_sdram, 5);
@@ -552,8 +555,8 @@ int main(int argc, char **argv) {
     check.check(excess >= 0 && excess <= 2, "%ld records stored about, %u dropped, %llu numbered", stored,
                 reset_dropped, (unsigned long long)reset_numbered);
 
-    // Frames from before the reset read as not written, and later ones as written
-    size_t reset_frames = bench.frames.size();
+    // Frames from before the reset read as not written, and later ones as
+    // written. The first request was offered throughout the reset.
     bench.full_rate = 0.3;
     bench.request(16, 16, 0x9000);
     bench.request(reset_numbered - 20, 16, 0x9002);
@@ -561,12 +564,13 @@ int main(int argc, char **argv) {
     int reset_seen = 0;
     for (size_t i = reset_frames; i < bench.frames.size(); i++) {
         uint32_t frame_tag = bench.frames[i].words.empty() ? 0 : uint32_t(bench.frames[i].words[0]);
+        if (frame_tag == 0x9004) check_frame(bench, bench.frames[i], 0x9004, 32, reset_first, 2, "offered in the sdram reset");
         if (frame_tag == 0x9000) check_frame(bench, bench.frames[i], 0x9000, 16, reset_first, 2, "before the sdram reset");
         if (frame_tag == 0x9002)
             check_frame(bench, bench.frames[i], 0x9002, reset_numbered - 20, reset_first, 0, "after the sdram reset");
-        reset_seen += frame_tag == 0x9000 || frame_tag == 0x9002;
+        reset_seen += frame_tag == 0x9000 || frame_tag == 0x9002 || frame_tag == 0x9004;
     }
-    check.check(reset_seen == 2, "%d of 2 frames around the sdram reset", reset_seen);
+    check.check(reset_seen == 3, "%d of 3 frames around the sdram reset", reset_seen);
     printf("capture_tb: sdram reset at record %llu, %u dropped, %llu numbered\n", (unsigned long long)numbered_at_reset,
            reset_dropped, (unsigned long long)reset_numbered);
 
