@@ -98,7 +98,7 @@ module pads_tb;
     checks++;
     if (!ok) begin
       errors++;
-      if (errors <= 20) $display("  ERROR %0t ns: %s", $realtime, what);
+      if (errors <= 20) $display("  ERROR %.1f ns: %s", $realtime, what);
     end
   endtask
 
