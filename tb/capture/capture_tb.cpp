@@ -1,4 +1,6 @@
 // kh_capture from result streams to readout frames, with a behavioural SDRAM
+#include <cmath>
+#include <cstring>
 #include <deque>
 #include <map>
 #include <memory>
@@ -39,6 +41,10 @@ public:
     std::map<long, std::vector<std::pair<int, int>>> done_at;  // core, fault code (0 none)
     int fault_code_held[CORES] = {0, 0, 0};
     int halted_steps[CORES] = {0, 0, 0};
+    // One selected signal is held back for the first steps, so that early
+    // records have a slot that was never written beside ones that were
+    int held_select = -1;
+    long held_until = -1;
     double fault_rate = 0.01;
     long trace_step = -1;
     bool late_faults = false;
@@ -141,6 +147,7 @@ public:
             for (int k = 0; k < SIGNALS; k++)
                 if ((selects[k] >> 6) == c && random() % 10 != 0) indices.insert(selects[k] & 63);
             for (int extra = 0; extra < 3; extra++) indices.insert(int(random() % 64));
+            if (step < held_until && (held_select >> 6) == c) indices.erase(held_select & 63);
             std::map<int, uint64_t> shown;
             bool late_placed = false;
             for (int index : indices) {
@@ -266,6 +273,7 @@ public:
         memory.edge(next);
 
         if (dut->ro_req_take) {
+            check.check(!dut->rst_sdram, "readout took a request word in an sdram reset");
             check.check(!request_words.empty(), "readout took a request word that was not offered");
             if (!request_words.empty()) request_words.pop_front();
         }
@@ -383,6 +391,8 @@ int main(int argc, char **argv) {
     check.check(status & 0x10, "SDRAM not ready after its initialization (STATUS 0x%x)", status);
 
     // Streaming capture with readout frames behind the writer
+    bench.held_select = plan[3];
+    bench.held_until = bench.cycle / STEP + 6;
     bench.streams_on = true;
     while (bench.cycle % STEP != 30) bench.wait_cycles(1);
     bench.access(true, 0x040, 1);
@@ -468,6 +478,101 @@ int main(int argc, char **argv) {
     }
     check.check(bandwidth_frames >= bw_frames && bw_frames > 0, "bandwidth run: %d frames checked of %ld",
                 bandwidth_frames, bw_frames);
+
+    // Triggered capture: rising through zero on record position 5, kept
+    // 20 records before and 30 after. The trigger record is found from the
+    // expected records, as the first one from record 20 on whose value is not
+    // below zero while the record before it was, NaN on either side excluded.
+    const int trigger_position = 5;
+    const uint32_t pre = 20, post = 30;
+    bench.access(true, 0x044, uint32_t(trigger_position << 8) | 1);
+    bench.access(true, 0x048, 0);
+    bench.access(true, 0x04C, pre);
+    bench.access(true, 0x050, post);
+    while (bench.cycle % STEP != 30) bench.wait_cycles(1);
+    bench.access(true, 0x040, 1);
+    long trigger_first = bench.bus_request_cycle / STEP + 1;
+    uint32_t trigger_status = 0;
+    for (int wait = 0; wait < 400 && ((trigger_status = bench.access(false, 0x054, 0)) & 1); wait++)
+        bench.wait_cycles(STEP);
+
+    auto as_float = [](uint32_t bits) {
+        float value;
+        std::memcpy(&value, &bits, sizeof value);
+        return value;
+    };
+    long expected_trigger = -1;
+    for (long t = long(pre) > 0 ? long(pre) : 1; expected_trigger < 0; t++) {
+        auto before = bench.step_record.find(trigger_first + t - 1), now = bench.step_record.find(trigger_first + t);
+        if (now == bench.step_record.end()) break;
+        float x = as_float(before->second[trigger_position]), y = as_float(now->second[trigger_position]);
+        if (!std::isnan(x) && !std::isnan(y) && x < 0.0f && !(y < 0.0f)) expected_trigger = t;
+    }
+    uint64_t trigger_record = bench.read_pair(0x068);
+    uint64_t trigger_written = bench.read_pair(0x060);
+    check.check(expected_trigger >= 0, "no crossing in the expected records of the triggered capture");
+    check.check((trigger_status & 0x0F) == 0x0C, "triggered capture: STATUS 0x%x, expected done and triggered",
+                trigger_status);
+    check.check(trigger_record == uint64_t(expected_trigger), "trigger record %llu, expected %ld",
+                (unsigned long long)trigger_record, expected_trigger);
+    check.check(trigger_written == uint64_t(expected_trigger) + post + 1, "triggered capture ended at %llu, expected %llu",
+                (unsigned long long)trigger_written, (unsigned long long)(expected_trigger + post + 1));
+    printf("capture_tb: triggered capture on record %llu, written up to %llu\n", (unsigned long long)trigger_record,
+           (unsigned long long)trigger_written);
+
+    // sdram reset in mid-traffic, 45 cycles into a step, while the record
+    // sealed in that step is on its way to the SDRAM. A streaming capture runs
+    // on, and every record numbered but not reported as written counts as
+    // dropped, so the records the SDRAM took and the dropped ones add up to
+    // the records numbered, give or take the one whose report was in flight.
+    bench.access(true, 0x044, 0);
+    while (bench.cycle % STEP != 30) bench.wait_cycles(1);
+    bench.access(true, 0x040, 1);
+    long reset_first = bench.bus_request_cycle / STEP + 1;
+    bench.wait_cycles(STEP * 40);
+    while (bench.cycle % STEP != 45) bench.wait_cycles(1);
+    long writes_before = bench.memory.writes;
+    uint64_t numbered_at_reset = bench.read_pair(0x070);
+    size_t reset_frames = bench.frames.size();
+    bench.request(32, 16, 0x9004);
+    bench.dut->rst_sdram = 1;
+    bench.memory.sdram_reset();
+    bench.release(bench.sdram, &bench.dut->rst_sdram, 5);
+    bench.wait_cycles(STEP * 60);
+    bench.access(true, 0x040, 2);
+    bench.wait_cycles(STEP * 4);
+    uint32_t reset_status = bench.access(false, 0x054, 0);
+    uint32_t reset_dropped = bench.access(false, 0x058, 0);
+    uint64_t reset_numbered = bench.read_pair(0x070);
+    uint64_t reset_written = bench.read_pair(0x060);
+    long stored = (bench.memory.writes - writes_before) / 2 + long(numbered_at_reset);
+    check.check((reset_status & 0x11) == 0x10, "after the sdram reset: STATUS 0x%x, expected ready and idle",
+                reset_status);
+    check.check(reset_dropped >= 1, "nothing dropped at the sdram reset");
+    check.check(reset_written == reset_numbered, "after the sdram reset: write count %llu, record count %llu",
+                (unsigned long long)reset_written, (unsigned long long)reset_numbered);
+    long excess = stored + long(reset_dropped) - long(reset_numbered);
+    check.check(excess >= 0 && excess <= 2, "%ld records stored about, %u dropped, %llu numbered", stored,
+                reset_dropped, (unsigned long long)reset_numbered);
+
+    // Frames from before the reset read as not written, and later ones as
+    // written. The first request was offered throughout the reset.
+    bench.full_rate = 0.3;
+    bench.request(16, 16, 0x9000);
+    bench.request(reset_numbered - 20, 16, 0x9002);
+    bench.wait_cycles(STEP * 20);
+    int reset_seen = 0;
+    for (size_t i = reset_frames; i < bench.frames.size(); i++) {
+        uint32_t frame_tag = bench.frames[i].words.empty() ? 0 : uint32_t(bench.frames[i].words[0]);
+        if (frame_tag == 0x9004) check_frame(bench, bench.frames[i], 0x9004, 32, reset_first, 2, "offered in the sdram reset");
+        if (frame_tag == 0x9000) check_frame(bench, bench.frames[i], 0x9000, 16, reset_first, 2, "before the sdram reset");
+        if (frame_tag == 0x9002)
+            check_frame(bench, bench.frames[i], 0x9002, reset_numbered - 20, reset_first, 0, "after the sdram reset");
+        reset_seen += frame_tag == 0x9000 || frame_tag == 0x9002 || frame_tag == 0x9004;
+    }
+    check.check(reset_seen == 3, "%d of 3 frames around the sdram reset", reset_seen);
+    printf("capture_tb: sdram reset at record %llu, %u dropped, %llu numbered\n", (unsigned long long)numbered_at_reset,
+           reset_dropped, (unsigned long long)reset_numbered);
 
     // The readout rate while every step is captured must cover 100 MB/s
     check.check(rate >= 100.0, "readout at %.1f MB/s while capturing", rate);
