@@ -102,7 +102,7 @@ TBU_CORNER_RUNS += tbu-ring-huge
 
 # DAC block with the pad cells of the top level
 TBU_DAC_BIN := $(TBU_BUILD)/dac/Vdac_wrap
-TBU_DAC_RTL := rtl/system/kh_dac_block.sv rtl/system/kh_dac_channel.sv rtl/system/kh_dac_bus.sv rtl/system/kh_dac_arith.sv \
+TBU_DAC_RTL := rtl/system/kh_dac_block.sv rtl/system/kh_dac_channel.sv rtl/system/kh_dac_bus.sv rtl/system/kh_dac_arith.sv rtl/system/kh_dac_grid.sv \
   rtl/system/kh_rne18.sv rtl/system/kh_result_tap.sv rtl/system/kh_signal_select.sv rtl/system/kh_trip.sv rtl/top/sim/ODDRX1F.sv
 
 $(TBU_DAC_BIN): mk/tb_units.mk tb/system/dac_tb.cpp tb/system/dac_wrap.sv tb/eth/sim_clocks.h \
@@ -115,6 +115,21 @@ tbu-dac: $(TBU_DAC_BIN)
 	@set -o pipefail; $< $(TBU_DAC_ARGS) | tee $(TBU_BUILD)/dac.log
 
 TBU_RUNS += tbu-dac
+
+# DAC code pipeline alone, against the model on random and constructed operands
+TBU_ARITH_BIN := $(TBU_BUILD)/arith/Varith_wrap
+TBU_ARITH_RTL := rtl/system/kh_dac_grid.sv rtl/system/kh_dac_arith.sv
+
+$(TBU_ARITH_BIN): mk/tb_units.mk tb/system/arith_tb.cpp tb/system/arith_wrap.sv tb/eth/sim_clocks.h \
+  $(wildcard $(TBU_ARITH_RTL) model/kh_arith_c.* model/arith.*)
+	$(call tbu_require,$(TBU_ARITH_RTL) model/kh_arith_c.h $(TBU_MODEL_ARITH))
+	$(call tbu_build,$(TBU_BUILD)/arith,arith_wrap,$(TBU_ARITH_RTL) tb/system/arith_wrap.sv,tb/system/arith_tb.cpp $(TBU_MODEL_ARITH))
+
+.PHONY: tbu-dac-arith
+tbu-dac-arith: $(TBU_ARITH_BIN)
+	@set -o pipefail; $< $(TBU_ARITH_ARGS) | tee $(TBU_BUILD)/arith.log
+
+TBU_RUNS += tbu-dac-arith
 
 # Planted faults, each in a copy of one RTL file under the build folder. Every one must make
 # its testbench fail with the named symptom.
@@ -136,8 +151,11 @@ TBU_ring_FLAGS := -CFLAGS -I$(CURDIR)/tb/capture
 TBU_dac_TOP := dac_wrap
 TBU_dac_RTL := $(TBU_DAC_RTL)
 TBU_dac_REST := tb/system/dac_wrap.sv tb/system/dac_tb.cpp $(TBU_MODEL_ARITH)
+TBU_arith_TOP := arith_wrap
+TBU_arith_RTL := $(TBU_ARITH_RTL)
+TBU_arith_REST := tb/system/arith_wrap.sv tb/system/arith_tb.cpp $(TBU_MODEL_ARITH)
 
-TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties ring_mode ring_flag dac_ties dac_order trip_equal
+TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties ring_mode ring_flag dac_ties dac_order trip_equal dac_cut
 
 TBU_PLANT_fifo_open_UNIT := fifo
 TBU_PLANT_fifo_open_FILE := rtl/eth/kh_async_fifo.sv
@@ -183,6 +201,11 @@ TBU_PLANT_trip_equal_UNIT := dac
 TBU_PLANT_trip_equal_FILE := rtl/system/kh_trip.sv
 TBU_PLANT_trip_equal_SYMPTOM := trip [0-7] is 1, expected 0
 TBU_PLANT_trip_equal_SED := s/return !difference\[25\] \&\& difference\[24:0\] != 0;/return !difference[25];/
+
+TBU_PLANT_dac_cut_UNIT := arith
+TBU_PLANT_dac_cut_FILE := rtl/system/kh_dac_arith.sv
+TBU_PLANT_dac_cut_SYMPTOM := (offset cut): code
+TBU_PLANT_dac_cut_SED := s/product_great ? offset_grid \& cut_mask : offset_grid;/offset_grid;/
 
 define tbu_plant_rule
 .PHONY: tbu-plant-$(1)

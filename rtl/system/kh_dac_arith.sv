@@ -1,174 +1,181 @@
-// DAC code from an operand: N(y * gain, pass(offset); 18), then the
-// integer part rounded to nearest even and clamped to 0..16383. The FDP
-// follows the narrow rules of the number formats page with one product
-// and one pass-through term. An exponent overflow clamps by the sign of
-// the sum instead of giving zero, as in the bit-exact model.
+// DAC code from an operand: N(y * gain, pass(offset); 18), rounded to an integer
+// (ties to even) and clamped to 0..16383, bit for bit as the narrow FDP with its
+// window truncation. Instead of normalizing, both terms are placed on a fixed grid
+// around the integer part (bit b weighs 2^(b-45)), added, and the code is read off
+// the grid with the two roundings folded into one tie test. When the exponents are
+// within two of each other, the terms can cancel from far above the grid, so the
+// window sum is formed as well and only decides the sign and saturation.
 module kh_dac_arith (
     input  logic        clk,
     input  logic [25:0] y,
     input  logic [25:0] gain,
     input  logic [25:0] offset,
+    input  logic [62:0] offset_grid,
     output logic [13:0] code
 );
 
-  localparam int LATENCY = 7;
+  // Exponents and the product
+  wire signed [10:0] y_exp      = 11'(y[24:17]);
+  wire signed [10:0] gain_exp   = 11'(gain[24:17]);
+  wire signed [10:0] offset_exp = 11'(offset[24:17]);
+  wire signed [10:0] product_exp = y_exp + gain_exp - 11'sd127;
+  wire signed [10:0] difference  = product_exp - offset_exp;
 
-  // Leading one of a 45-bit magnitude, as a tree of 4-bit groups
-  function automatic logic [5:0] leading_one(input logic [44:0] value);
-    logic [63:0]      padded;
-    logic [15:0]      any4;
-    logic [15:0][1:0] pos4;
-    logic [3:0]       any16;
-    logic [3:0][3:0]  pos16;
-    logic [1:0]       pick, top;
-    padded = {19'b0, value};
-    for (int g = 0; g < 16; g++) begin
-      any4[g] = |padded[4 * g +: 4];
-      pos4[g] = padded[4 * g + 3] ? 2'd3 : padded[4 * g + 2] ? 2'd2 : padded[4 * g + 1] ? 2'd1 : 2'd0;
-    end
-    for (int h = 0; h < 4; h++) begin
-      any16[h] = |any4[4 * h +: 4];
-      pick = any4[4 * h + 3] ? 2'd3 : any4[4 * h + 2] ? 2'd2 : any4[4 * h + 1] ? 2'd1 : 2'd0;
-      pos16[h] = {pick, pos4[4 * h + 32'(pick)]};
-    end
-    top = any16[3] ? 2'd3 : any16[2] ? 2'd2 : any16[1] ? 2'd1 : 2'd0;
-    return {top, pos16[top]};
-  endfunction
+  wire product_zero  = y[24:17] == 0 || gain[24:17] == 0;
+  wire offset_zero   = offset[24:17] == 0;
+  wire product_great = offset_zero || (!product_zero && difference >= 0);
+  wire close         = !product_zero && !offset_zero && difference >= -11'sd2 && difference <= 11'sd1;
 
-  // Product, pass-through term and exponent difference
+  wire signed [10:0] exp_max = product_great ? product_exp : offset_exp;
+
+  // A term below 2^(exp_max-127) is under a half of the code, and the window
+  // bottom 2^(exp_max-169) then stays on the grid (exp_max - 124 >= 0).
+  wire tiny = (product_zero && offset_zero) || exp_max < 11'sd124;
+
+  // Window bottom on the grid, where the smaller term is cut
+  wire [6:0] cut = exp_max > 11'sd186 ? 7'd63 : 7'(exp_max - 11'sd124);
+
+  logic [62:0] cut_mask;
+  always_comb
+    for (int b = 0; b < 63; b++) cut_mask[b] = 7'(b) >= cut;
+
   logic [35:0]        product;
-  logic signed [10:0] product_exp, offset_exp, difference, difference_neg;
-  logic               product_sign, product_zero;
   logic [17:0]        offset_mant;
-  logic               offset_sign, offset_zero;
+  logic [62:0]        offset_term;
+  logic signed [10:0] product_exp_1, exp_max_1;
+  logic [1:0]         close_shift;
+  logic               product_sign, offset_sign, product_great_1, close_1, tiny_1, big_1, product_zero_1;
+  logic               offset_zero_1;
+  logic [6:0]         cut_1;
 
   always_ff @(posedge clk) begin
-    product        <= {1'b1, y[16:0]} * {1'b1, gain[16:0]};
-    product_exp    <= 11'(y[24:17]) + 11'(gain[24:17]) - 11'sd127;
-    difference     <= 11'(y[24:17]) + 11'(gain[24:17]) - 11'sd127 - 11'(offset[24:17]);
-    difference_neg <= 11'(offset[24:17]) + 11'sd127 - 11'(y[24:17]) - 11'(gain[24:17]);
-    product_sign   <= y[25] ^ gain[25];
-    product_zero   <= (y[24:17] == 0) || (gain[24:17] == 0);
-    offset_mant    <= {1'b1, offset[16:0]};
-    offset_exp     <= 11'(offset[24:17]);
-    offset_sign    <= offset[25];
-    offset_zero    <= offset[24:17] == 0;
+    product         <= {1'b1, y[16:0]} * {1'b1, gain[16:0]};
+    offset_mant     <= {1'b1, offset[16:0]};
+    offset_term     <= offset_zero ? '0 : product_great ? offset_grid & cut_mask : offset_grid;
+    product_exp_1   <= product_exp;
+    exp_max_1       <= exp_max;
+    close_shift     <= 2'(product_great ? difference : -difference);
+    product_sign    <= y[25] ^ gain[25];
+    offset_sign     <= offset[25];
+    product_great_1 <= product_great;
+    close_1         <= close;
+    tiny_1          <= tiny;
+    big_1           <= product_great ? product_exp >= 11'sd142 : offset_exp >= 11'sd143;
+    product_zero_1  <= product_zero;
+    offset_zero_1   <= offset_zero;
+    cut_1           <= cut;
   end
 
-  // Alignment: the term with the smaller exponent is shifted
-  logic [43:0]        greater, lesser;
-  logic               greater_sign, lesser_sign, terms_zero;
-  logic signed [10:0] exp_max;
+  // Product on the grid, and the window sum of close terms
+  logic [98:0] product_high;
+  logic [62:0] product_grid;
+  logic [62:0] cut_mask_1;
 
-  always_ff @(posedge clk) begin
-    logic               product_greater;
-    logic signed [10:0] shift;
-    logic [43:0]        product_term, offset_term, lesser_term;
-
-    product_greater = offset_zero || (!product_zero && difference >= 0);
-    shift           = product_greater ? difference : difference_neg;
-    product_term    = product_zero ? '0 : {product, 8'b0};
-    offset_term     = offset_zero ? '0 : {1'b0, offset_mant, 25'b0};
-    lesser_term     = product_greater ? offset_term : product_term;
-
-    greater      <= product_greater ? product_term : offset_term;
-    lesser       <= (shift >= 44) ? '0 : lesser_term >> shift[5:0];
-    greater_sign <= product_greater ? product_sign : offset_sign;
-    lesser_sign  <= product_greater ? offset_sign : product_sign;
-    terms_zero   <= product_zero && offset_zero;
-    exp_max      <= product_greater ? product_exp : offset_exp;
+  always_comb begin
+    product_high = {product, 63'b0};
+    if (product_zero_1 || product_exp_1 < 11'sd80 || product_exp_1 > 11'sd178) product_grid = '0;
+    else product_grid = 63'(product_high >> (11'sd179 - product_exp_1));
+    for (int b = 0; b < 63; b++) cut_mask_1[b] = 7'(b) >= cut_1;
   end
 
-  // Sum as sign and magnitude
-  logic [44:0]        magnitude;
-  logic               sum_sign;
-  logic signed [10:0] exp_max_2;
+  logic [45:0] window_sum;
+  always_comb begin
+    logic [43:0] product_window, offset_window, greater, lesser;
+    logic        greater_sign, lesser_sign;
+    product_window = {product, 8'b0};
+    offset_window  = {1'b0, offset_mant, 25'b0};
+    greater        = product_great_1 ? product_window : offset_window;
+    lesser         = (product_great_1 ? offset_window : product_window) >> close_shift;
+    greater_sign   = product_great_1 ? product_sign : offset_sign;
+    lesser_sign    = product_great_1 ? offset_sign : product_sign;
+    window_sum     = (greater_sign ? -46'(greater) : 46'(greater)) + (lesser_sign ? -46'(lesser) : 46'(lesser));
+  end
+
+  // The sum saturates at 2^16, window bit 185 - exp_max
+  wire [6:0] high = exp_max_1 > 11'sd185 ? 7'd0 : exp_max_1 < 11'sd140 ? 7'd46 : 7'(11'sd185 - exp_max_1);
+
+  logic [62:0] first, second;
+  logic        subtract, both_negative, close_2, tiny_2, big_2, greater_negative;
+  logic [45:0] window_sum_2;
+  logic [6:0]  high_2;
 
   always_ff @(posedge clk) begin
-    logic [44:0] added, greater_minus, lesser_minus;
-    added         = {1'b0, greater} + {1'b0, lesser};
-    greater_minus = {1'b0, greater} - {1'b0, lesser};
-    lesser_minus  = {1'b0, lesser} - {1'b0, greater};
-    if (greater_sign == lesser_sign) begin
-      magnitude <= added;
-      sum_sign  <= greater_sign;
-    end else if (!greater_minus[44]) begin
-      magnitude <= greater_minus;
-      sum_sign  <= greater_sign;
-    end else begin
-      magnitude <= lesser_minus;
-      sum_sign  <= lesser_sign;
+    logic [62:0] product_term;
+    product_term     = product_great_1 ? product_grid : product_grid & cut_mask_1;
+
+    // Positive term first, so the sum of different signs is one subtraction
+    first            <= product_sign ? offset_term : product_term;
+    second           <= product_sign ? product_term : offset_term;
+    subtract         <= product_sign != offset_sign;
+    both_negative    <= product_sign && offset_sign;
+    greater_negative <= product_great_1 ? product_sign : offset_sign;
+    window_sum_2     <= window_sum;
+    high_2           <= high;
+    close_2          <= close_1;
+    tiny_2           <= tiny_1;
+    big_2            <= big_1;
+  end
+
+  // Grid sum and the forced results
+  logic [62:0] grid_sum;
+  logic        zero_3, full_3;
+
+  always_ff @(posedge clk) begin
+    logic [45:0] high_mask;
+    logic        close_big, close_negative;
+    for (int b = 0; b < 46; b++) high_mask[b] = 7'(b) >= high_2;
+    close_big      = |(window_sum_2 & high_mask);
+    close_negative = window_sum_2[45] || window_sum_2 == 0;
+
+    grid_sum <= first + (second ^ {63{subtract}}) + 63'(subtract);
+    zero_3   <= tiny_2 || both_negative || (close_2 ? close_negative : greater_negative);
+    full_3   <= close_2 ? close_big : big_2;
+  end
+
+  // Code: n is the integer part and h the half bit. The 18-bit rounding matters only
+  // within 2^(L-18) of n + 1/2 (L the leading bit), where both roundings give the
+  // even neighbour.
+  always_ff @(posedge clk) begin
+    logic [13:0] whole;
+    logic        half, tie, up, saturated;
+    logic [14:0] lead;
+    logic [44:0] zero_from, ones_from;
+    logic [45:0] zero_below;
+
+    whole = grid_sum[58:45];
+    half  = grid_sum[44];
+    saturated = grid_sum[62:59] != 0;
+
+    // zero_from[j]: bits 43..j clear, ones_from[j]: bits 43..j set, zero_below[j]: bits j-1..0 clear
+    zero_from[44] = 1'b1;
+    ones_from[44] = 1'b1;
+    for (int j = 43; j >= 0; j--) begin
+      zero_from[j] = zero_from[j + 1] && !grid_sum[j];
+      ones_from[j] = ones_from[j + 1] && grid_sum[j];
     end
-    exp_max_2 <= terms_zero ? '0 : exp_max;
-  end
+    zero_below[0] = 1'b1;
+    for (int j = 1; j <= 45; j++) zero_below[j] = zero_below[j - 1] && !grid_sum[j - 1];
 
-  // Leading one
-  logic [44:0]        magnitude_2;
-  logic [5:0]         lead;
-  logic               sign_2, zero_2;
-  logic signed [10:0] exp_max_3;
+    // Leading bit among 2^13..2^-1 (grid bits 58..44); its half step is grid bit 27 + L
+    for (int l = 0; l < 15; l++) begin
+      lead[l] = grid_sum[44 + l];
+      for (int m = l + 1; m < 15; m++) lead[l] = lead[l] && !grid_sum[44 + m];
+    end
 
-  always_ff @(posedge clk) begin
-    magnitude_2 <= magnitude;
-    lead        <= leading_one(magnitude);
-    zero_2      <= magnitude == 0;
-    sign_2      <= sum_sign;
-    exp_max_3   <= exp_max_2;
-  end
+    tie = 1'b0;
+    for (int l = 0; l < 15; l++) begin
+      int k;
+      k = 26 + l;
+      if (lead[l])
+        tie = half ? zero_from[k + 1] && (!grid_sum[k] || zero_below[k]) : ones_from[k];
+    end
 
-  // Normalization
-  logic [17:0]        kept;
-  logic               round_bit, sticky, norm_sign, norm_zero;
-  logic signed [10:0] norm_exp;
+    up = half ? (!tie || whole[0]) : (tie && whole[0]);
 
-  always_ff @(posedge clk) begin
-    logic [44:0] shifted;
-    shifted   = magnitude_2 << (6'd44 - lead);
-    kept      <= shifted[44:27];
-    round_bit <= shifted[26];
-    sticky    <= |shifted[25:0];
-    norm_exp  <= exp_max_3 + 11'(lead) - 11'sd42;
-    norm_sign <= sign_2;
-    norm_zero <= zero_2;
-  end
-
-  // Rounding to 18 bits
-  logic [17:0]        q;
-  logic signed [10:0] q_exp;
-  logic               q_zero, q_sign, q_overflow;
-
-  always_ff @(posedge clk) begin
-    logic [18:0]        rounded;
-    logic signed [10:0] exponent;
-    rounded    = {1'b0, kept} + 19'(round_bit && (sticky || kept[0]));
-    exponent   = norm_exp + 11'(rounded[18]);
-    q          <= rounded[18] ? 18'h20000 : rounded[17:0];
-    q_exp      <= exponent;
-    q_zero     <= norm_zero || exponent <= 0;
-    q_overflow <= !norm_zero && exponent >= 255;
-    q_sign     <= norm_sign;
-  end
-
-  // Integer conversion and clamp
-  always_ff @(posedge clk) begin
-    logic signed [10:0] shift;
-    logic [17:0]        whole;
-    logic [18:0]        rounded;
-    logic [17:0]        below;
-    logic               half, rest;
-
-    shift   = 11'sd144 - q_exp;
-    whole   = q >> shift[4:0];
-    below   = q & ~(18'h3FFFF << shift[4:0]);
-    half    = below[shift[4:0] - 5'd1];
-    rest    = (below & ~(18'h3FFFF << (shift[4:0] - 5'd1))) != 0;
-    rounded = {1'b0, whole} + 19'(half && (rest || whole[0]));
-
-    if (q_overflow) code <= q_sign ? 14'h0000 : 14'h3FFF;
-    else if (q_zero || q_sign || shift >= 19) code <= '0;
-    else if (shift <= 0) code <= 14'h3FFF;
-    else if (rounded > 19'd16383) code <= 14'h3FFF;
-    else code <= rounded[13:0];
+    if (zero_3) code <= '0;
+    else if (full_3 || saturated) code <= 14'h3FFF;
+    else if (up) code <= whole == 14'h3FFF ? 14'h3FFF : whole + 14'd1;
+    else code <= whole;
   end
 
 endmodule

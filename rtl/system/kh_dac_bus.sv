@@ -18,7 +18,7 @@ module kh_dac_bus (
     output logic [2:0][13:0] last_code
 );
 
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 4;
 
   // Pending writes, the latest event of a channel wins
   logic [2:0]       pending, pending_safe;
@@ -76,9 +76,13 @@ module kh_dac_bus (
 
   // Code pipeline
   logic [13:0] computed;
+  logic [62:0] issue_grid;
+
+  kh_dac_grid grid (.offset(issue_offset), .grid(issue_grid));
 
   kh_dac_arith arith (
-      .clk(clk), .y(issue_operand), .gain(issue_gain), .offset(issue_offset), .code(computed)
+      .clk(clk), .y(issue_operand), .gain(issue_gain), .offset(issue_offset), .offset_grid(issue_grid),
+      .code(computed)
   );
 
   logic [LATENCY-1:0]      tag_valid, tag_safe;

@@ -13,7 +13,7 @@
 static const uint32_t ANY_CODE = 0xFFFFFFFF;
 static const int CORES = 3, STREAMS = 5, CHANNELS = 12, TRIPS = 8, STEP = 90;
 // From the out_done cycle to the cycle in which the pad register holds the first write of a bus
-static const int WRITE_LATENCY = 14;
+static const int WRITE_LATENCY = 11;
 
 static uint64_t operand_word(uint32_t operand) {
     return (uint64_t(operand >> 25 & 1) << 43) | (uint64_t(operand >> 17 & 0xFF) << 35) | (uint64_t(operand & 0x1FFFF) << 18);
