@@ -110,9 +110,12 @@ $(TBU_DAC_BIN): mk/tb_units.mk tb/system/dac_tb.cpp tb/system/dac_wrap.sv tb/eth
 	$(call tbu_require,$(TBU_DAC_RTL) model/kh_arith_c.h $(TBU_MODEL_ARITH))
 	$(call tbu_build,$(TBU_BUILD)/dac,dac_wrap,$(TBU_DAC_RTL) tb/system/dac_wrap.sv,tb/system/dac_tb.cpp $(TBU_MODEL_ARITH))
 
+# The system page's T_dac, which the run must reach and not exceed
+TBU_DAC_TDAC := 9
+
 .PHONY: tbu-dac
 tbu-dac: $(TBU_DAC_BIN)
-	@set -o pipefail; $< $(TBU_DAC_ARGS) | tee $(TBU_BUILD)/dac.log
+	@set -o pipefail; $< +tdac=$(TBU_DAC_TDAC) $(TBU_DAC_ARGS) | tee $(TBU_BUILD)/dac.log
 
 TBU_RUNS += tbu-dac
 
@@ -155,7 +158,7 @@ TBU_arith_TOP := arith_wrap
 TBU_arith_RTL := $(TBU_ARITH_RTL)
 TBU_arith_REST := tb/system/arith_wrap.sv tb/system/arith_tb.cpp $(TBU_MODEL_ARITH)
 
-TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties ring_mode ring_flag dac_ties dac_order trip_equal dac_cut
+TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready
 
 TBU_PLANT_fifo_open_UNIT := fifo
 TBU_PLANT_fifo_open_FILE := rtl/eth/kh_async_fifo.sv
@@ -195,7 +198,7 @@ TBU_PLANT_dac_ties_SED := s/round_up     = mantissa\[17\] .*;/round_up     = man
 TBU_PLANT_dac_order_UNIT := dac
 TBU_PLANT_dac_order_FILE := rtl/system/kh_dac_bus.sv
 TBU_PLANT_dac_order_SYMPTOM := at the pad in cycle
-TBU_PLANT_dac_order_SED := s/if (pending\[0\]) grant\[0\] = 1.b1;/if (pending[0] \&\& !pending[1]) grant[0] = 1'b1;/
+TBU_PLANT_dac_order_SED := s/if (pending\[0\]) grant\[0\] = go\[0\];/if (pending[0] \&\& !pending[1]) grant[0] = go[0];/
 
 TBU_PLANT_trip_equal_UNIT := dac
 TBU_PLANT_trip_equal_FILE := rtl/system/kh_trip.sv
@@ -206,6 +209,11 @@ TBU_PLANT_dac_cut_UNIT := arith
 TBU_PLANT_dac_cut_FILE := rtl/system/kh_dac_arith.sv
 TBU_PLANT_dac_cut_SYMPTOM := (offset cut): code
 TBU_PLANT_dac_cut_SED := s/product_great ? offset_grid \& cut_mask : offset_grid;/offset_grid;/
+
+TBU_PLANT_dac_ready_UNIT := dac
+TBU_PLANT_dac_ready_FILE := rtl/system/kh_dac_bus.sv
+TBU_PLANT_dac_ready_SYMPTOM := channel [0-9]*: code
+TBU_PLANT_dac_ready_SED := s/      ready\[i\] = !(want\[i\] \&\& !want_late\[i\])/      ready[i] = 1'b1 || !(want[i] \&\& !want_late[i])/
 
 define tbu_plant_rule
 .PHONY: tbu-plant-$(1)

@@ -4,7 +4,8 @@
 // around the integer part (bit b weighs 2^(b-45)), added, and the code is read off
 // the grid with the two roundings folded into one tie test. When the exponents are
 // within two of each other, the terms can cancel from far above the grid, so the
-// window sum is formed as well and only decides the sign and saturation.
+// window sum is formed as well and only decides the sign and saturation. The code
+// leaves the fourth stage unregistered, for the register of its channel.
 module kh_dac_arith (
     input  logic        clk,
     input  logic [25:0] y,
@@ -135,7 +136,7 @@ module kh_dac_arith (
   // Code: n is the integer part and h the half bit. The 18-bit rounding matters only
   // within 2^(L-18) of n + 1/2 (L the leading bit), where both roundings give the
   // even neighbour.
-  always_ff @(posedge clk) begin
+  always_comb begin
     logic [13:0] whole;
     logic        half, tie, up, saturated;
     logic [14:0] lead;
@@ -172,10 +173,10 @@ module kh_dac_arith (
 
     up = half ? (!tie || whole[0]) : (tie && whole[0]);
 
-    if (zero_3) code <= '0;
-    else if (full_3 || saturated) code <= 14'h3FFF;
-    else if (up) code <= whole == 14'h3FFF ? 14'h3FFF : whole + 14'd1;
-    else code <= whole;
+    if (zero_3) code = '0;
+    else if (full_3 || saturated) code = 14'h3FFF;
+    else if (up) code = whole == 14'h3FFF ? 14'h3FFF : whole + 14'd1;
+    else code = whole;
   end
 
 endmodule

@@ -39,6 +39,7 @@ module kh_dac_block #(
   logic [CHANNELS-1:0][7:0]  select;
   logic [CHANNELS-1:0][25:0] gain;
   logic [CHANNELS-1:0][25:0] offset;
+  logic [CHANNELS-1:0][62:0] offset_grid;
   logic [CHANNELS-1:0][13:0] last_code;
   logic [TRIPS-1:0][4:0]     trip_enable;
   logic [TRIPS-1:0][7:0]     trip_select;
@@ -52,11 +53,17 @@ module kh_dac_block #(
   wire [3:0]  channel     = offset_addr[8:5];
   wire [2:0]  trip_number = offset_addr[6:4];
 
+  // The offset is also kept on the code grid, so the pipeline needs no shifter for it
+  logic [62:0] write_grid;
+
+  kh_dac_grid grid (.offset(bus_wdata[25:0]), .grid(write_grid));
+
   always_ff @(posedge clk or posedge rst_cfg)
     if (rst_cfg) begin
       select      <= '0;
       gain        <= '0;
       offset      <= '0;
+      offset_grid <= '0;
       safe_code   <= '0;
       trip_enable <= '0;
       trip_select <= '0;
@@ -67,7 +74,10 @@ module kh_dac_block #(
         case (offset_addr[4:0])
           5'h00: select[channel]    <= bus_wdata[7:0];
           5'h04: gain[channel]      <= bus_wdata[25:0];
-          5'h08: offset[channel]    <= bus_wdata[25:0];
+          5'h08: begin
+            offset[channel]      <= bus_wdata[25:0];
+            offset_grid[channel] <= write_grid;
+          end
           5'h0C: safe_code[channel] <= bus_wdata[13:0];
           default: ;
         endcase
@@ -112,7 +122,7 @@ module kh_dac_block #(
   // Result taps
   logic [N-1:0]        tap_valid;
   logic [N-1:0][5:0]   tap_index;
-  logic [N-1:0][25:0]  tap_operand, tap_operand_late;
+  logic [N-1:0][25:0]  tap_operand;
   logic [CORES-1:0]    tap_out_done, tap_out_fault, tap_step_done, tap_step_fault;
 
   kh_result_tap #(.CORES(CORES), .STREAMS(STREAMS)) tap (
@@ -120,23 +130,23 @@ module kh_dac_block #(
       .res_valid(res_valid), .res_index(res_index), .res_value(res_value),
       .out_done(out_done), .out_fault(out_fault), .step_done(step_done), .step_fault(step_fault),
       .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand(tap_operand),
-      .tap_operand_late(tap_operand_late),
       .tap_out_done(tap_out_done), .tap_out_fault(tap_out_fault),
       .tap_step_done(tap_step_done), .tap_step_fault(tap_step_fault)
   );
 
   // Channels
-  logic [CHANNELS-1:0]       write_event, write_safe;
-  logic [CHANNELS-1:0][25:0] write_operand;
+  logic [CHANNELS-1:0]       write_event, write_safe, captured, done_now;
+  logic [CHANNELS-1:0][25:0] operand;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     kh_dac_channel #(.CORES(CORES), .STREAMS(STREAMS)) channel_unit (
         .clk(clk), .rst(rst_ctl),
         .select(select[ch]), .safe_code(safe_code[ch]), .safe_state(safe_state),
-        .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand_late(tap_operand_late),
+        .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand(tap_operand),
         .tap_out_done(tap_out_done), .tap_out_fault(tap_out_fault),
         .tap_step_done(tap_step_done), .tap_step_fault(tap_step_fault),
-        .write_event(write_event[ch]), .write_safe(write_safe[ch]), .write_operand(write_operand[ch])
+        .operand(operand[ch]), .captured(captured[ch]), .done_now(done_now[ch]),
+        .write_event(write_event[ch]), .write_safe(write_safe[ch])
     );
   end
 
@@ -144,9 +154,10 @@ module kh_dac_block #(
   for (genvar b = 0; b < 4; b++) begin : g_bus
     kh_dac_bus bus_unit (
         .clk(clk), .rst(rst_ctl), .safe_state(safe_state),
+        .operand(operand[3 * b +: 3]), .captured(captured[3 * b +: 3]), .done_now(done_now[3 * b +: 3]),
         .write_event(write_event[3 * b +: 3]), .write_safe(write_safe[3 * b +: 3]),
-        .write_operand(write_operand[3 * b +: 3]),
-        .gain(gain[3 * b +: 3]), .offset(offset[3 * b +: 3]), .safe_code(safe_code[3 * b +: 3]),
+        .gain(gain[3 * b +: 3]), .offset(offset[3 * b +: 3]), .offset_grid(offset_grid[3 * b +: 3]),
+        .safe_code(safe_code[3 * b +: 3]),
         .data(dac_data[b]), .write(dac_write[b]), .last_code(last_code[3 * b +: 3])
     );
   end
@@ -158,7 +169,7 @@ module kh_dac_block #(
         .enable(trip_enable[t]), .select(trip_select[t]),
         .upper(trip_upper[t]), .lower(trip_lower[t]),
         .safe_state(safe_state), .core_fault(core_fault),
-        .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand_late(tap_operand_late),
+        .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand(tap_operand),
         .trip(trip[t])
     );
   end

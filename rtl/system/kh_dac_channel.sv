@@ -1,5 +1,6 @@
-// One DAC channel: keeps its signal and raises a write event at its core's
-// out_done, after a late fault, and on entry to the safe state
+// One DAC channel: captures its signal and raises a write event two cycles after
+// its core's out_done reaches the tap, after a late fault, and on entry to the
+// safe state
 module kh_dac_channel #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -13,29 +14,31 @@ module kh_dac_channel #(
 
     input  logic [CORES*STREAMS-1:0]       tap_valid,
     input  logic [CORES*STREAMS-1:0][5:0]  tap_index,
-    input  logic [CORES*STREAMS-1:0][25:0] tap_operand_late,
+    input  logic [CORES*STREAMS-1:0][25:0] tap_operand,
     input  logic [CORES-1:0]               tap_out_done,
     input  logic [CORES-1:0]               tap_out_fault,
     input  logic [CORES-1:0]               tap_step_done,
     input  logic [CORES-1:0]               tap_step_fault,
 
+    output logic [25:0] operand,
+    output logic        captured,
+    output logic        done_now,
     output logic        write_event,
-    output logic        write_safe,
-    output logic [25:0] write_operand
+    output logic        write_safe
 );
 
-  // Signal selection
-  logic [25:0] operand;
-
+  // Signal capture
   kh_signal_select #(.CORES(CORES), .STREAMS(STREAMS)) pick (
       .clk(clk), .rst(rst), .select(select),
-      .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand_late(tap_operand_late),
-      .operand(operand)
+      .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand(tap_operand),
+      .operand(operand), .captured(captured)
   );
 
-  // Core events, delayed to line up with the operand register
+  // Core events
   wire [1:0] core   = select[7:6];
   wire       active = 32'(core) < CORES;
+
+  assign done_now = active && tap_out_done[core];
 
   logic [1:0] done, done_fault, late_fault;
 
@@ -45,7 +48,7 @@ module kh_dac_channel #(
       done_fault <= '0;
       late_fault <= '0;
     end else begin
-      done       <= {done[0], active && tap_out_done[core]};
+      done       <= {done[0], done_now};
       done_fault <= {done_fault[0], active && tap_out_fault[core]};
       late_fault <= {late_fault[0], active && tap_step_done[core] && tap_step_fault[core]};
     end
@@ -71,8 +74,7 @@ module kh_dac_channel #(
       if (event_any) last_was_safe <= use_safe;
     end
 
-  assign write_event   = event_any;
-  assign write_safe    = use_safe;
-  assign write_operand = operand;
+  assign write_event = event_any;
+  assign write_safe  = use_safe;
 
 endmodule

@@ -1,5 +1,5 @@
-// Result streams of every core, registered near the DAC channels and rounded to
-// operands. The late copy lines up with the registered hits of the selectors.
+// Result streams of every core, registered once across the device. The operands
+// are rounded from the register without another stage, for the selectors' capture.
 module kh_result_tap #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -18,7 +18,6 @@ module kh_result_tap #(
     output logic [CORES*STREAMS-1:0]            tap_valid,
     output logic [CORES*STREAMS-1:0][5:0]       tap_index,
     output logic [CORES*STREAMS-1:0][25:0]      tap_operand,
-    output logic [CORES*STREAMS-1:0][25:0]      tap_operand_late,
     output logic [CORES-1:0]                    tap_out_done,
     output logic [CORES-1:0]                    tap_out_fault,
     output logic [CORES-1:0]                    tap_step_done,
@@ -28,53 +27,29 @@ module kh_result_tap #(
   localparam int N = CORES * STREAMS;
 
   // Long-wire register
-  logic [N-1:0]         valid_q;
-  logic [N-1:0][5:0]    index_q;
-  logic [N-1:0][43:0]   value_q;
-  logic [CORES-1:0]     done_q, fault_q, step_done_q, step_fault_q;
+  logic [N-1:0][43:0] value_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      valid_q      <= '0;
-      done_q       <= '0;
-      step_done_q  <= '0;
+      tap_valid     <= '0;
+      tap_out_done  <= '0;
+      tap_step_done <= '0;
     end else begin
-      valid_q      <= res_valid;
-      done_q       <= out_done;
-      step_done_q  <= step_done;
+      tap_valid     <= res_valid;
+      tap_out_done  <= out_done;
+      tap_step_done <= step_done;
     end
 
   always_ff @(posedge clk) begin
-    index_q      <= res_index;
-    value_q      <= res_value;
-    fault_q      <= out_fault;
-    step_fault_q <= step_fault;
+    tap_index      <= res_index;
+    value_q        <= res_value;
+    tap_out_fault  <= out_fault;
+    tap_step_fault <= step_fault;
   end
 
-  // Rounding stage
-  logic [N-1:0][25:0] rounded;
-
+  // Rounding
   for (genvar i = 0; i < N; i++) begin : g_round
-    kh_rne18 round (.value(value_q[i]), .operand(rounded[i]));
-  end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      tap_valid      <= '0;
-      tap_out_done   <= '0;
-      tap_step_done  <= '0;
-    end else begin
-      tap_valid      <= valid_q;
-      tap_out_done   <= done_q;
-      tap_step_done  <= step_done_q;
-    end
-
-  always_ff @(posedge clk) begin
-    tap_index        <= index_q;
-    tap_operand      <= rounded;
-    tap_operand_late <= tap_operand;
-    tap_out_fault    <= fault_q;
-    tap_step_fault   <= step_fault_q;
+    kh_rne18 round (.value(value_q[i]), .operand(tap_operand[i]));
   end
 
 endmodule

@@ -1,6 +1,5 @@
-// Keeps the last operand presented on the selected core and index. The
-// hits are registered before the merge, which halves the merge logic, so
-// operand follows tap_valid by two cycles.
+// Captures the operand presented on the selected core and index, in the cycle
+// after the tap register. captured is high while a new operand is first visible.
 module kh_signal_select #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -11,31 +10,32 @@ module kh_signal_select #(
 
     input  logic [CORES*STREAMS-1:0]        tap_valid,
     input  logic [CORES*STREAMS-1:0][5:0]   tap_index,
-    input  logic [CORES*STREAMS-1:0][25:0]  tap_operand_late,
+    input  logic [CORES*STREAMS-1:0][25:0]  tap_operand,
 
-    output logic [25:0] operand
+    output logic [25:0] operand,
+    output logic        captured
 );
 
   localparam int N = CORES * STREAMS;
 
-  logic [N-1:0] hit, hit_q;
+  logic [N-1:0] hit;
   logic [25:0]  merged;
 
   always_comb begin
     merged = '0;
     for (int i = 0; i < N; i++) begin
       hit[i] = tap_valid[i] && select[7:6] == 2'(i / STREAMS) && tap_index[i] == select[5:0];
-      merged = merged | ({26{hit_q[i]}} & tap_operand_late[i]);
+      merged = merged | ({26{hit[i]}} & tap_operand[i]);
     end
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      hit_q   <= '0;
-      operand <= '0;
+      operand  <= '0;
+      captured <= 1'b0;
     end else begin
-      hit_q <= hit;
-      if (|hit_q) operand <= merged;
+      captured <= |hit;
+      if (|hit) operand <= merged;
     end
 
 endmodule

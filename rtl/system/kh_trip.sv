@@ -15,18 +15,20 @@ module kh_trip #(
 
     input  logic [CORES*STREAMS-1:0]       tap_valid,
     input  logic [CORES*STREAMS-1:0][5:0]  tap_index,
-    input  logic [CORES*STREAMS-1:0][25:0] tap_operand_late,
+    input  logic [CORES*STREAMS-1:0][25:0] tap_operand,
 
     output logic        trip
 );
 
   logic [25:0] operand;
 
+  // verilator lint_off PINCONNECTEMPTY
   kh_signal_select #(.CORES(CORES), .STREAMS(STREAMS)) pick (
       .clk(clk), .rst(rst), .select(select),
-      .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand_late(tap_operand_late),
-      .operand(operand)
+      .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand(tap_operand),
+      .operand(operand), .captured()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // Operand order, with every zero equal and one subtraction per compare
   function automatic logic above(input logic [25:0] a, input logic [25:0] b);

@@ -8,8 +8,11 @@ module arith_wrap (
 );
 
   logic [62:0] offset_grid;
+  logic [13:0] code_next;
 
   kh_dac_grid grid (.offset(offset), .grid(offset_grid));
-  kh_dac_arith arith (.clk, .y, .gain, .offset, .offset_grid, .code);
+  kh_dac_arith arith (.clk, .y, .gain, .offset, .offset_grid, .code(code_next));
+
+  always_ff @(posedge clk) code <= code_next;
 
 endmodule

@@ -12,8 +12,6 @@
 
 static const uint32_t ANY_CODE = 0xFFFFFFFF;
 static const int CORES = 3, STREAMS = 5, CHANNELS = 12, TRIPS = 8, STEP = 90;
-// From the out_done cycle to the cycle in which the pad register holds the first write of a bus
-static const int WRITE_LATENCY = 11;
 
 static uint64_t operand_word(uint32_t operand) {
     return (uint64_t(operand >> 25 & 1) << 43) | (uint64_t(operand >> 17 & 0xFF) << 35) | (uint64_t(operand & 0x1FFFF) << 18);
@@ -50,6 +48,7 @@ struct Expected {
     bool safe;
     long due;  // cycle of the block write, or -1 when only the order is fixed
     const char *why;
+    long origin;  // out_done cycle of a write that it caused, else -1
 };
 
 class Bench {
@@ -79,6 +78,14 @@ public:
     std::map<long, std::pair<uint8_t, uint8_t>> out_events, step_events;
     double fault_rate = 0.02;
 
+    // T_dac: out_done to the write edge of the third channel of a bus. The first channel of a bus
+    // is in the pad register T_dac - 3 cycles after the out_done cycle.
+    int tdac = 9;
+    long write_latency() const { return tdac - 3; }
+    std::set<long> same_cycle;  // out_done cycles of a core that presented a signal in that cycle
+    double worst_edge = 0, worst_edge_same = 0;
+    long late_steps = 0;
+
     // Bus master
     bool bus_pending = false, bus_issued = false, bus_done = false, bus_we = false;
     uint32_t bus_address = 0, bus_wdata = 0, bus_rdata = 0;
@@ -89,6 +96,7 @@ public:
         int channel;
         uint32_t code;
         long cycle;
+        long origin;
     };
     std::deque<PadWrite> pad_expected[4];
     long code_kinds[3] = {0, 0, 0};
@@ -161,7 +169,7 @@ public:
             if (e.due >= 0)
                 check.check(cycle + 1 == e.due, "channel %d: at the pad in cycle %ld, due in %ld (%s)", ch, cycle + 1,
                             e.due, e.why);
-            pad_expected[b].push_back({i, data, cycle + 1});
+            pad_expected[b].push_back({i, data, cycle + 1, e.origin});
             if (e.code != ANY_CODE) {
                 codes_checked++;
                 if (!e.safe) code_kinds[data == 0 ? 0 : data == 16383 ? 2 : 1]++;
@@ -199,6 +207,13 @@ public:
                         b, strobe, cycle, e.channel, e.cycle);
             check.check(field(dut->dac_data, b, 14) == e.code && data_at_rise[b] == e.code,
                         "bus %d data 0x%04x at the strobe, expected 0x%04x", b, field(dut->dac_data, b, 14), e.code);
+
+            // The strobe rises at the falling clock edge in the middle of its pad cycle
+            if (e.origin >= 0) {
+                double edge = double(cycle - e.origin) + 0.5;
+                double &worst = same_cycle.count(e.origin) ? worst_edge_same : worst_edge;
+                if (edge > worst) worst = edge;
+            }
         }
     }
 
@@ -256,11 +271,13 @@ public:
         dut->step_done = late;
         dut->step_fault = late_fault;
 
-        // Writes due from this cycle's strobes, in channel order per bus
+        // Writes due from this cycle's strobes, in channel order per bus. A signal presented in
+        // the out_done cycle itself may delay them, so only their order is fixed then.
         for (int c = 0; c < CORES; c++) {
             if (!(done >> c & 1)) continue;
+            bool relaxed = same_cycle.count(cycle) != 0;
             for (int b = 0; b < 4; b++) {
-                long slot = cycle + WRITE_LATENCY;
+                long slot = relaxed ? -1 : cycle + write_latency();
                 for (int i = 0; i < 3; i++) {
                     int ch = 3 * b + i;
                     if (int(channels[ch].select >> 6) != c) continue;
@@ -269,7 +286,8 @@ public:
 
                     // The channel has no value of a signal that it has not seen since its SELECT write
                     if (!use_safe && !fresh[ch]) code = ANY_CODE;
-                    expect_write(ch, code, slot++, use_safe, use_safe ? "safe code at out_done" : "out_done");
+                    expect_write(ch, code, slot, use_safe, use_safe ? "safe code at out_done" : "out_done", cycle);
+                    if (slot >= 0) slot++;
                 }
             }
         }
@@ -288,8 +306,8 @@ public:
     bool fresh[CHANNELS] = {};
     uint32_t last_code[CHANNELS] = {};
 
-    void expect_write(int ch, uint32_t code, long due, bool safe, const char *why) {
-        expected[ch].push_back({code, safe, due, why});
+    void expect_write(int ch, uint32_t code, long due, bool safe, const char *why, long origin = -1) {
+        expected[ch].push_back({code, safe, due, why, origin});
         last_safe[ch] = safe;
     }
 
@@ -335,11 +353,17 @@ public:
         return kh_double_to_word(y);
     }
 
+    // In one step in four a core presents its y and w signals as late as its streams allow, the
+    // last ones in the cycle before out_done, and in one in twenty-five one of them in the
+    // out_done cycle itself
     void plan_step(long base) {
         std::set<std::pair<long, int>> busy;
         for (int c = 0; c < CORES; c++) {
             if (core_fault >> c & 1 || safe_state) continue;
             long done_at = base + 20 + 12 * c;
+            bool late_step = random() % 4 == 0;
+            bool same_step = late_step && random() % 25 == 0;
+            if (late_step) late_steps++;
             bool early = (random() % 1000) < uint64_t(fault_rate * 1000);
             bool late = !early && (random() % 1000) < uint64_t(fault_rate * 1000);
             out_events[done_at].first |= uint8_t(1 << c);
@@ -358,13 +382,27 @@ public:
                 const Channel *owner = &channels[0];
                 for (auto &ch : channels)
                     if (int(ch.select >> 6) == c && int(ch.select & 63) == index) owner = &ch;
-                long at;
-                int stream;
-                do {
-                    at = index < 32 ? base + 1 + long(random() % uint64_t(done_at - base - 1))
-                                    : done_at + 1 + long(random() % 30);
-                    stream = int(random() % STREAMS);
-                } while (busy.count({at, c * STREAMS + stream}));
+                long at = -1;
+                int stream = 0;
+                if (late_step && index < 32) {
+                    for (long t = same_step ? done_at : done_at - 1; at < 0 && t > base; t--)
+                        for (int s = 0; s < STREAMS; s++)
+                            if (!busy.count({t, c * STREAMS + s})) {
+                                at = t;
+                                stream = s;
+                                break;
+                            }
+                    if (at == done_at) {
+                        same_cycle.insert(done_at);
+                        same_step = false;
+                    }
+                } else {
+                    do {
+                        at = index < 32 ? base + 1 + long(random() % uint64_t(done_at - base - 1))
+                                        : done_at + 1 + long(random() % 30);
+                        stream = int(random() % STREAMS);
+                    } while (busy.count({at, c * STREAMS + stream}));
+                }
                 busy.insert({at, c * STREAMS + stream});
                 beats[at].push_back({c, stream, index, value_for(*owner)});
             }
@@ -377,6 +415,7 @@ int main(int argc, char **argv) {
     Bench bench;
     bench.random.seed(uint64_t(plusarg(argc, argv, "seed", 5)));
     long steps = plusarg(argc, argv, "steps", 3000);
+    bench.tdac = int(plusarg(argc, argv, "tdac", 9));
     Checker &check = bench.check;
     bench.clocks->at(30000, [&] {
         bench.dut->rst_ctl = 0;
@@ -482,6 +521,12 @@ int main(int argc, char **argv) {
            "%ld pad strobes, %ld trip checks\n",
            steps, bench.codes_checked, bench.code_kinds[0], bench.code_kinds[1], bench.code_kinds[2], bench.ties,
            bench.pad_strobes, bench.trip_checks);
+    printf("dac_tb: out_done to the last write edge of a bus %.1f cycles (T_dac %d), %.1f with a signal presented in the "
+           "out_done cycle (%zu such steps, %ld late steps)\n",
+           bench.worst_edge, bench.tdac, bench.worst_edge_same, bench.same_cycle.size(), bench.late_steps);
+    check.check(bench.worst_edge == double(bench.tdac) - 0.5, "worst write edge %.1f cycles after out_done, expected %.1f",
+                bench.worst_edge, double(bench.tdac) - 0.5);
+    check.check(bench.same_cycle.size() > 5, "too few steps with a signal in the out_done cycle");
     check.check(bench.code_kinds[0] > 100 && bench.code_kinds[1] > 1000 && bench.code_kinds[2] > 100,
                 "codes do not cover zero, the inside and full scale");
     bench.dut->final();
