@@ -178,9 +178,63 @@ DAC buses
 ---------
 
 A bus carries 14 data lines shared by three channels and one write clock per
-channel. Channel ``3b + i`` is on bus ``b`` with write clock ``i``. The three
-channels of a bus are written in consecutive cycles, each write clock from an
-ODDR so that it rises in the middle of its data cycle.
+channel. Channel ``3b + i`` is on bus ``b`` with write clock ``i``. The data
+lines hold a code for the whole cycle of its write, and the write clock comes
+from an ODDR, so it rises in the middle of that cycle.
+
+Each channel captures the operand of its signal (``RNE18`` of the value) in the
+cycle after the result tap, and each bus has one code pipeline of four stages.
+An operand enters the pipeline as soon as it is captured, so the code of a
+signal presented during the step is ready long before ``out_done``. The bus
+chooses the channel to issue one cycle ahead, while the operand is captured,
+and takes the lowest waiting channel. An operand captured after its core's
+``out_done`` is held back until the channel has written, so a history term
+presented early cannot overtake the code due. A write to ``SELECT``, ``GAIN``
+or ``OFFSET`` and the control reset queue the kept operand again, so the next
+write uses the current settings.
+
+Two cycles after ``out_done`` reaches the tap, every channel of that core
+requests a write. A bus writes one channel per cycle in channel order. A write
+waits while its channel still has an earlier operand waiting or in the first
+three pipeline stages, and the channels above it wait with it. Safe codes (a
+fault at ``out_done``, a fault at ``step_done``, the safe state) never wait.
+
+The worst case is a bus whose three signals all come in the last cycle before
+``out_done``, for example three phase currents that the lanes finish
+together. The table follows it, counting cycles from the one in which the
+core drives ``out_done``. Each code is final just in time for its write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - -1
+     - last signals of the step at the core's stream ports
+   * - 0
+     - ``out_done`` at the core, the signals in the tap register, operands
+       captured at the end of the cycle
+   * - 1
+     - ``out_done`` at the tap
+   * - 1, 2, 3
+     - the three operands enter the pipeline
+   * - 3
+     - write requests
+   * - 5, 6, 7
+     - their codes are final
+   * - 6, 7, 8
+     - first, second and third channel in the I/O registers
+   * - 8.5
+     - write clock edge of the third channel, so ``T_dac`` is 9
+
+Because a bus has only three channels, no more than three operands ever wait
+for its pipeline, so the last write of an ``out_done`` is in the I/O register
+within 8 cycles whatever the other cores present. The first write is never
+earlier than cycle 6, and a write can come a cycle or two after the one in the
+table when another core's operand for the same bus entered the pipeline in the
+same cycles. The cores present every ``y`` and ``w`` at least one cycle before
+``out_done``. A signal presented in the ``out_done`` cycle itself is still
+written with its own code, but its bus may then write one cycle later.
 
 Capture
 -------
@@ -429,16 +483,22 @@ bottom right, between the cores and the DAC pins of banks 4, 2 and 3.
 The long wires are the gate lines from bank 7 into each core and the result
 streams from the cores to the DAC channels and trips. Each crosses the device
 through one register stage. The gate lines leave the I/O register of their
-pin and enter the synchronizer inside each core, and the result tap registers
-every stream once before it rounds the values for the DAC channels and trips.
-The latency figures count both stages.
+pin and enter the synchronizer inside each core. The result tap registers
+every stream value once, and each channel and trip registers its own index
+compares beside it, so those compares sit on the long wire. The values are
+rounded and captured in the next cycle. The latency figures count both
+stages.
 
 The DAC channels share one code pipeline per bus, so a bus needs one
-multiplier. Each pipeline runs seven stages from the operand to the code.
-A write leaves a core's ``out_done`` and reaches the data and write-clock
-registers in the I/O cells 14 cycles later for the first channel of a bus,
-and 15 and 16 cycles later for the second and third. The write clock rises
-in the middle of the following cycle.
+multiplier. The pipeline runs four stages from the captured operand to the
+code. Instead of normalizing the sum, it places the product and the offset on
+a fixed grid around the integer part (2^-45 to 2^17), adds them there and
+reads the code off the grid. Because codes are computed as operands arrive,
+a write leaves a core's ``out_done`` and reaches the data and write-clock
+registers in the I/O cells 6 cycles later for the first channel of a bus, and
+7 and 8 cycles later for the second and third. The write clock rises in the
+middle of that cycle, so ``T_dac`` (to the third edge, rounded up) is 9
+cycles.
 
 No placement constraint is given to nextpnr. The pins fix the I/O cells and
 the placer finds the rest, and the run records show where the blocks landed.

@@ -213,7 +213,7 @@ TBU_PLANT_dac_cut_SED := s/product_great ? offset_grid \& cut_mask : offset_grid
 TBU_PLANT_dac_ready_UNIT := dac
 TBU_PLANT_dac_ready_FILE := rtl/system/kh_dac_bus.sv
 TBU_PLANT_dac_ready_SYMPTOM := channel [0-9]*: code
-TBU_PLANT_dac_ready_SED := s/      ready\[i\] = !(want\[i\] \&\& !want_late\[i\])/      ready[i] = 1'b1 || !(want[i] \&\& !want_late[i])/
+TBU_PLANT_dac_ready_SED := s/      ready\[i\] = !(queued\[i\] \&\& !late\[i\])/      ready[i] = 1'b1 || !(queued[i] \\&\\& !late[i])/
 
 define tbu_plant_rule
 .PHONY: tbu-plant-$(1)

@@ -119,9 +119,16 @@ module kh_dac_block #(
 
   assign bus_err = 1'b0;
 
+  // Settings that change a channel's code
+  logic [CHANNELS-1:0] recompute;
+
+  always_ff @(posedge clk or posedge rst_ctl)
+    if (rst_ctl) recompute <= '0;
+    else
+      for (int ch = 0; ch < CHANNELS; ch++)
+        recompute[ch] <= write && is_channel && channel == 4'(ch) && offset_addr[4:0] inside {5'h00, 5'h04, 5'h08};
+
   // Result taps
-  logic [N-1:0]        tap_valid;
-  logic [N-1:0][5:0]   tap_index;
   logic [N-1:0][25:0]  tap_operand;
   logic [CORES-1:0]    tap_out_done, tap_out_fault, tap_step_done, tap_step_fault;
 
@@ -129,23 +136,23 @@ module kh_dac_block #(
       .clk(clk), .rst(rst_ctl),
       .res_valid(res_valid), .res_index(res_index), .res_value(res_value),
       .out_done(out_done), .out_fault(out_fault), .step_done(step_done), .step_fault(step_fault),
-      .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand(tap_operand),
+      .tap_operand(tap_operand),
       .tap_out_done(tap_out_done), .tap_out_fault(tap_out_fault),
       .tap_step_done(tap_step_done), .tap_step_fault(tap_step_fault)
   );
 
   // Channels
-  logic [CHANNELS-1:0]       write_event, write_safe, captured, done_now;
+  logic [CHANNELS-1:0]       write_event, write_safe, capturing, done_now;
   logic [CHANNELS-1:0][25:0] operand;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     kh_dac_channel #(.CORES(CORES), .STREAMS(STREAMS)) channel_unit (
         .clk(clk), .rst(rst_ctl),
         .select(select[ch]), .safe_code(safe_code[ch]), .safe_state(safe_state),
-        .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand(tap_operand),
+        .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
         .tap_out_done(tap_out_done), .tap_out_fault(tap_out_fault),
         .tap_step_done(tap_step_done), .tap_step_fault(tap_step_fault),
-        .operand(operand[ch]), .captured(captured[ch]), .done_now(done_now[ch]),
+        .operand(operand[ch]), .capturing(capturing[ch]), .done_now(done_now[ch]),
         .write_event(write_event[ch]), .write_safe(write_safe[ch])
     );
   end
@@ -154,7 +161,8 @@ module kh_dac_block #(
   for (genvar b = 0; b < 4; b++) begin : g_bus
     kh_dac_bus bus_unit (
         .clk(clk), .rst(rst_ctl), .safe_state(safe_state),
-        .operand(operand[3 * b +: 3]), .captured(captured[3 * b +: 3]), .done_now(done_now[3 * b +: 3]),
+        .operand(operand[3 * b +: 3]), .capturing(capturing[3 * b +: 3]), .done_now(done_now[3 * b +: 3]),
+        .recompute(recompute[3 * b +: 3]),
         .write_event(write_event[3 * b +: 3]), .write_safe(write_safe[3 * b +: 3]),
         .gain(gain[3 * b +: 3]), .offset(offset[3 * b +: 3]), .offset_grid(offset_grid[3 * b +: 3]),
         .safe_code(safe_code[3 * b +: 3]),
@@ -169,7 +177,7 @@ module kh_dac_block #(
         .enable(trip_enable[t]), .select(trip_select[t]),
         .upper(trip_upper[t]), .lower(trip_lower[t]),
         .safe_state(safe_state), .core_fault(core_fault),
-        .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand(tap_operand),
+        .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
         .trip(trip[t])
     );
   end

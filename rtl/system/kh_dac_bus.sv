@@ -3,15 +3,18 @@
 // out_done the bus mostly writes finished codes. Writes go out one per cycle in
 // channel order, and a write waits while its channel still has a code in flight.
 // Operands captured after out_done are held back until the channel has written,
-// so a history term presented early in the step cannot overtake the code due.
+// so a history term presented early in the step cannot overtake the code due. A
+// settings write and the reset queue the kept operand again, so the next write
+// uses the current settings as before.
 module kh_dac_bus (
     input  logic             clk,
     input  logic             rst,
     input  logic             safe_state,
 
     input  logic [2:0][25:0] operand,
-    input  logic [2:0]       captured,
+    input  logic [2:0]       capturing,
     input  logic [2:0]       done_now,
+    input  logic [2:0]       recompute,
     input  logic [2:0]       write_event,
     input  logic [2:0]       write_safe,
     input  logic [2:0][25:0] gain,
@@ -24,32 +27,32 @@ module kh_dac_bus (
     output logic [2:0][13:0] last_code
 );
 
-  // Operands waiting for the pipeline
-  logic [2:0] queued, late, hold, hold_last;
-  logic [2:0] want, want_late, candidate, urgent, pick;
-  logic [2:0] issue;
+  // Operands waiting for the pipeline. The channel to issue is chosen a cycle
+  // ahead, while its operand is being captured, so the pipeline starts from
+  // registers. The lowest channel goes first, which puts the codes of one core
+  // in the order of their writes. A bus has three channels, so an operand waits
+  // at most two cycles.
+  logic [2:0] queued, late, hold, issue;
+  logic [2:0] fresh, fresh_late, hold_next, eligible, issue_next;
+  logic [2:0] pending, pending_safe, grant;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      want[i]      = queued[i] || captured[i];
-      want_late[i] = captured[i] ? hold_last[i] : late[i];
-      candidate[i] = want[i] && !(want_late[i] && hold[i]);
+      fresh[i]      = capturing[i] || recompute[i];
+      fresh_late[i] = capturing[i] ? hold[i] : recompute[i] ? 1'b0 : late[i];
+      hold_next[i]  = done_now[i] || (hold[i] && !grant[i]);
+      eligible[i]   = (queued[i] || fresh[i]) && !(fresh_late[i] && hold_next[i]);
     end
-
-    // Channels with a write coming go first, so another core's operand cannot
-    // delay them
-    urgent = candidate & (hold | done_now);
-    pick   = urgent != 0 ? urgent : candidate;
-    issue  = '0;
-    if (pick[0]) issue[0] = 1'b1;
-    else if (pick[1]) issue[1] = 1'b1;
-    else if (pick[2]) issue[2] = 1'b1;
+    issue_next = '0;
+    if (eligible[0]) issue_next[0] = 1'b1;
+    else if (eligible[1]) issue_next[1] = 1'b1;
+    else if (eligible[2]) issue_next[2] = 1'b1;
   end
 
   // Code pipeline
+  logic [1:0]  issue_channel;
   logic [25:0] issue_operand, issue_gain, issue_offset;
   logic [62:0] issue_grid;
-  logic [1:0]  issue_channel;
 
   always_comb begin
     issue_channel = issue[1] ? 2'd1 : issue[2] ? 2'd2 : 2'd0;
@@ -67,8 +70,8 @@ module kh_dac_bus (
   );
 
   // Stage tags: tag 3 is the stage whose code is computed in this cycle
-  logic [3:1]      tag_valid;
-  logic [3:1][1:0] tag_channel;
+  logic [3:1]       tag_valid;
+  logic [3:1][1:0]  tag_channel;
   logic [2:0][13:0] code;
 
   always_ff @(posedge clk or posedge rst)
@@ -83,18 +86,18 @@ module kh_dac_bus (
     end
 
   // A code is final for writing when no earlier operand of the channel is still
-  // queued or in the first two stages
+  // waiting or in the first three stages
   logic [2:0] ready;
 
   always_comb
     for (int i = 0; i < 3; i++)
-      ready[i] = !(want[i] && !want_late[i])
+      ready[i] = !(queued[i] && !late[i])
+              && !(capturing[i] && !hold[i]) && !recompute[i]
+              && !issue[i]
               && !(tag_valid[1] && tag_channel[1] == 2'(i))
               && !(tag_valid[2] && tag_channel[2] == 2'(i));
 
   // Pending writes, the latest event of a channel wins
-  logic [2:0] pending, pending_safe;
-  logic [2:0] grant;
 
   always_comb begin
     logic [2:0] go;
@@ -107,28 +110,24 @@ module kh_dac_bus (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      queued       <= '0;
+      queued       <= '1;
       late         <= '0;
       hold         <= '0;
-      hold_last    <= '0;
+      issue        <= '0;
       pending      <= '0;
       pending_safe <= '0;
     end else begin
-      hold_last <= hold;
-      for (int i = 0; i < 3; i++) begin
-        queued[i] <= want[i] && !issue[i];
-        if (captured[i]) late[i] <= hold_last[i];
-
-        if (done_now[i]) hold[i] <= 1'b1;
-        else if (grant[i]) hold[i] <= 1'b0;
-
+      issue  <= issue_next;
+      queued <= (queued | fresh) & ~issue_next;
+      late   <= fresh_late;
+      hold   <= hold_next;
+      for (int i = 0; i < 3; i++)
         if (write_event[i]) begin
           pending[i]      <= 1'b1;
           pending_safe[i] <= write_safe[i];
         end else if (grant[i]) begin
           pending[i] <= 1'b0;
         end
-      end
     end
 
   // Bus write

@@ -12,8 +12,8 @@ module kh_dac_channel #(
     input  logic [13:0] safe_code,
     input  logic        safe_state,
 
-    input  logic [CORES*STREAMS-1:0]       tap_valid,
-    input  logic [CORES*STREAMS-1:0][5:0]  tap_index,
+    input  logic [CORES*STREAMS-1:0]       res_valid,
+    input  logic [CORES*STREAMS-1:0][5:0]  res_index,
     input  logic [CORES*STREAMS-1:0][25:0] tap_operand,
     input  logic [CORES-1:0]               tap_out_done,
     input  logic [CORES-1:0]               tap_out_fault,
@@ -21,7 +21,7 @@ module kh_dac_channel #(
     input  logic [CORES-1:0]               tap_step_fault,
 
     output logic [25:0] operand,
-    output logic        captured,
+    output logic        capturing,
     output logic        done_now,
     output logic        write_event,
     output logic        write_safe
@@ -30,8 +30,8 @@ module kh_dac_channel #(
   // Signal capture
   kh_signal_select #(.CORES(CORES), .STREAMS(STREAMS)) pick (
       .clk(clk), .rst(rst), .select(select),
-      .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand(tap_operand),
-      .operand(operand), .captured(captured)
+      .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
+      .operand(operand), .capturing(capturing)
   );
 
   // Core events

@@ -1,5 +1,8 @@
-// Captures the operand presented on the selected core and index, in the cycle
-// after the tap register. captured is high while a new operand is first visible.
+// Captures the operand presented on the selected core and index. The hits are
+// taken from the streams as they leave the cores and registered beside the tap,
+// so the merge runs on registered one-hot selects and the capture follows the
+// tap register in the next cycle. capturing is high in the cycle at whose end
+// a new operand is taken.
 module kh_signal_select #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -8,12 +11,12 @@ module kh_signal_select #(
     input  logic rst,
     input  logic [7:0] select,
 
-    input  logic [CORES*STREAMS-1:0]        tap_valid,
-    input  logic [CORES*STREAMS-1:0][5:0]   tap_index,
+    input  logic [CORES*STREAMS-1:0]        res_valid,
+    input  logic [CORES*STREAMS-1:0][5:0]   res_index,
     input  logic [CORES*STREAMS-1:0][25:0]  tap_operand,
 
     output logic [25:0] operand,
-    output logic        captured
+    output logic        capturing
 );
 
   localparam int N = CORES * STREAMS;
@@ -23,18 +26,18 @@ module kh_signal_select #(
 
   always_comb begin
     merged = '0;
-    for (int i = 0; i < N; i++) begin
-      hit[i] = tap_valid[i] && select[7:6] == 2'(i / STREAMS) && tap_index[i] == select[5:0];
-      merged = merged | ({26{hit[i]}} & tap_operand[i]);
-    end
+    for (int i = 0; i < N; i++) merged = merged | ({26{hit[i]}} & tap_operand[i]);
   end
+
+  assign capturing = |hit;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      operand  <= '0;
-      captured <= 1'b0;
+      hit     <= '0;
+      operand <= '0;
     end else begin
-      captured <= |hit;
+      for (int i = 0; i < N; i++)
+        hit[i] <= res_valid[i] && select[7:6] == 2'(i / STREAMS) && res_index[i] == select[5:0];
       if (|hit) operand <= merged;
     end
 

@@ -13,8 +13,8 @@ module kh_trip #(
     input  logic        safe_state,
     input  logic [CORES-1:0] core_fault,
 
-    input  logic [CORES*STREAMS-1:0]       tap_valid,
-    input  logic [CORES*STREAMS-1:0][5:0]  tap_index,
+    input  logic [CORES*STREAMS-1:0]       res_valid,
+    input  logic [CORES*STREAMS-1:0][5:0]  res_index,
     input  logic [CORES*STREAMS-1:0][25:0] tap_operand,
 
     output logic        trip
@@ -25,8 +25,8 @@ module kh_trip #(
   // verilator lint_off PINCONNECTEMPTY
   kh_signal_select #(.CORES(CORES), .STREAMS(STREAMS)) pick (
       .clk(clk), .rst(rst), .select(select),
-      .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand(tap_operand),
-      .operand(operand), .captured()
+      .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
+      .operand(operand), .capturing()
   );
   // verilator lint_on PINCONNECTEMPTY
 

@@ -46,7 +46,7 @@ struct Trip {
 struct Expected {
     uint32_t code;
     bool safe;
-    long due;  // cycle of the block write, or -1 when only the order is fixed
+    long due;  // latest pad cycle of the write, or -1 when only the order is fixed
     const char *why;
     long origin;  // out_done cycle of a write that it caused, else -1
 };
@@ -78,13 +78,15 @@ public:
     std::map<long, std::pair<uint8_t, uint8_t>> out_events, step_events;
     double fault_rate = 0.02;
 
-    // T_dac: out_done to the write edge of the third channel of a bus. The first channel of a bus
-    // is in the pad register T_dac - 3 cycles after the out_done cycle.
+    // T_dac: out_done to the write edge of the third channel of a bus. The writes of an out_done are
+    // in the pad registers from 6 cycles after the out_done cycle up to T_dac - 1 cycles after it.
     int tdac = 9;
-    long write_latency() const { return tdac - 3; }
+    static long first_latency() { return 6; }
+    long last_origin[4] = {-1, -1, -1, -1};
+    int last_channel[4] = {0, 0, 0, 0};
     std::set<long> same_cycle;  // out_done cycles of a core that presented a signal in that cycle
     double worst_edge = 0, worst_edge_same = 0;
-    long late_steps = 0;
+    long late_steps = 0, gain_writes = 0;
 
     // Bus master
     bool bus_pending = false, bus_issued = false, bus_done = false, bus_we = false;
@@ -167,8 +169,18 @@ public:
                 check.check(data == e.code, "channel %d: code %u, expected %u (%s, cycle %ld)", ch, data, e.code, e.why,
                             cycle);
             if (e.due >= 0)
-                check.check(cycle + 1 == e.due, "channel %d: at the pad in cycle %ld, due in %ld (%s)", ch, cycle + 1,
-                            e.due, e.why);
+                check.check(cycle + 1 <= e.due && cycle + 1 >= e.origin + first_latency(),
+                            "channel %d: at the pad in cycle %ld, due from %ld to %ld (%s)", ch, cycle + 1,
+                            e.origin + first_latency(), e.due, e.why);
+
+            // The writes of one out_done leave a bus in channel order
+            if (e.origin >= 0) {
+                if (e.origin == last_origin[b])
+                    check.check(i > last_channel[b], "bus %d: channel %d written after channel %d for the out_done in cycle %ld",
+                                b, ch, 3 * b + last_channel[b], e.origin);
+                last_origin[b] = e.origin;
+                last_channel[b] = i;
+            }
             pad_expected[b].push_back({i, data, cycle + 1, e.origin});
             if (e.code != ANY_CODE) {
                 codes_checked++;
@@ -272,12 +284,12 @@ public:
         dut->step_fault = late_fault;
 
         // Writes due from this cycle's strobes, in channel order per bus. A signal presented in
-        // the out_done cycle itself may delay them, so only their order is fixed then.
+        // the out_done cycle itself may delay them by a cycle.
         for (int c = 0; c < CORES; c++) {
             if (!(done >> c & 1)) continue;
             bool relaxed = same_cycle.count(cycle) != 0;
             for (int b = 0; b < 4; b++) {
-                long slot = relaxed ? -1 : cycle + write_latency();
+                long slot = cycle + tdac - 1 + (relaxed ? 1 : 0);
                 for (int i = 0; i < 3; i++) {
                     int ch = 3 * b + i;
                     if (int(channels[ch].select >> 6) != c) continue;
@@ -287,7 +299,6 @@ public:
                     // The channel has no value of a signal that it has not seen since its SELECT write
                     if (!use_safe && !fresh[ch]) code = ANY_CODE;
                     expect_write(ch, code, slot, use_safe, use_safe ? "safe code at out_done" : "out_done", cycle);
-                    if (slot >= 0) slot++;
                 }
             }
         }
@@ -494,7 +505,18 @@ int main(int argc, char **argv) {
             bench.safe_state = false;
             bench.dut->safe_state = 0;
         }
-        bench.run(STEP);
+        if (step % 100 == 50) {
+            // A gain written early in a running step applies at its out_done
+            long start = bench.cycle;
+            bench.run(5);
+            int ch = int(bench.random() % CHANNELS);
+            bench.channels[ch].gain = operand(120, 140);
+            bench.access(true, 0x020000 + 0x20 * uint32_t(ch) + 0x4, bench.channels[ch].gain);
+            bench.gain_writes++;
+            bench.run(STEP - (bench.cycle - start));
+        } else {
+            bench.run(STEP);
+        }
 
         // Halted cores resume every seventh step
         if (step % 7 == 0) {
