@@ -551,13 +551,20 @@ give the breakdown.
      - 0
      - 0
      - included above
-   * - system units (scheduler, supervision, DAC channels and buses, trips)
+   * - DAC channels and buses, trips, result tap and their registers
      - 1
-     - 14,392
-     - 1,535
+     - 17,129
+     - 862
      - 0
      - 4
-     - 2,400
+     - 1,800
+   * - scheduler, supervision, safe-code mirror and fallback, register fan-out
+     - 1
+     - 714
+     - 111
+     - 0
+     - 0
+     - 600
    * - capture, trigger and SDRAM controller
      - 1
      - 4,787

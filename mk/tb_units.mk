@@ -208,7 +208,7 @@ TBU_PLANT_trip_equal_SED := s/return !difference\[25\] \&\& difference\[24:0\] !
 TBU_PLANT_dac_cut_UNIT := arith
 TBU_PLANT_dac_cut_FILE := rtl/system/kh_dac_arith.sv
 TBU_PLANT_dac_cut_SYMPTOM := (offset cut): code
-TBU_PLANT_dac_cut_SED := s/product_great ? offset_grid \& cut_mask : offset_grid;/offset_grid;/
+TBU_PLANT_dac_cut_SED := s/product_great ? offset_1 \& cut_mask : offset_1;/offset_1;/
 
 TBU_PLANT_dac_ready_UNIT := dac
 TBU_PLANT_dac_ready_FILE := rtl/system/kh_dac_bus.sv

@@ -136,8 +136,7 @@ module kh_dac_arith (
 
   for (genvar l = 0; l < 15; l++) begin : g_lead
     localparam int K = 26 + l;
-    if (l == 14) assign lead[l] = grid_sum[58];
-    else assign lead[l] = grid_sum[44 + l] && grid_sum[58:45 + l] == 0;
+    assign lead[l] = grid_sum[44 + l] && (l == 14 || grid_sum[58:(l == 14 ? 58 : 45 + l)] == 0);
     assign tie_at[l] = half ? grid_sum[43:K + 1] == 0 && (!grid_sum[K] || grid_sum[K - 1:0] == 0)
                             : &grid_sum[43:K];
   end

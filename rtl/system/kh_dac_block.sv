@@ -56,7 +56,7 @@ module kh_dac_block #(
   // The offset is also kept on the code grid, so the pipeline needs no shifter for it
   logic [62:0] write_grid;
 
-  kh_dac_grid grid (.offset(bus_wdata[25:0]), .grid(write_grid));
+  kh_dac_grid write_place (.offset(bus_wdata[25:0]), .grid(write_grid));
 
   always_ff @(posedge clk or posedge rst_cfg)
     if (rst_cfg) begin
@@ -134,7 +134,7 @@ module kh_dac_block #(
 
   kh_result_tap #(.CORES(CORES), .STREAMS(STREAMS)) tap (
       .clk(clk), .rst(rst_ctl),
-      .res_valid(res_valid), .res_index(res_index), .res_value(res_value),
+      .res_value(res_value),
       .out_done(out_done), .out_fault(out_fault), .step_done(step_done), .step_fault(step_fault),
       .tap_operand(tap_operand),
       .tap_out_done(tap_out_done), .tap_out_fault(tap_out_fault),

@@ -8,8 +8,6 @@ module kh_result_tap #(
     input  logic clk,
     input  logic rst,
 
-    input  logic [CORES-1:0][STREAMS-1:0]       res_valid,
-    input  logic [CORES-1:0][STREAMS-1:0][5:0]  res_index,
     input  logic [CORES-1:0][STREAMS-1:0][43:0] res_value,
     input  logic [CORES-1:0]                    out_done,
     input  logic [CORES-1:0]                    out_fault,
