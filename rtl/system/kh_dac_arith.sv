@@ -1,11 +1,9 @@
 // DAC code from an operand: N(y * gain, pass(offset); 18), rounded to an integer
-// (ties to even) and clamped to 0..16383, bit for bit as the narrow FDP with its
-// window truncation. Instead of normalizing, both terms are placed on a fixed grid
-// around the integer part (bit b weighs 2^(b-45)), added, and the code is read off
-// the grid with the two roundings folded into one tie test. When the exponents are
-// within two of each other, the terms can cancel from far above the grid, so the
-// window sum is formed as well and only decides the sign and saturation. The code
-// leaves the fourth stage unregistered, for the register of its channel.
+// and clamped, bit for bit as the narrow FDP with its window cut. Both terms are
+// placed on a fixed grid around the integer part (bit b weighs 2^(b-45)) instead
+// of being normalized, and the two roundings fold into one tie test. Terms whose
+// exponents are within two can cancel from above the grid, so their window sum
+// decides sign and saturation. The code leaves stage 4 unregistered.
 module kh_dac_arith (
     input  logic        clk,
     input  logic [25:0] y,

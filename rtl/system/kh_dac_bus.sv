@@ -1,11 +1,8 @@
 // DAC bus: the three channels share one code pipeline and the data lines. A code
-// is computed as soon as its operand is captured, one channel per cycle, so at
-// out_done the bus mostly writes finished codes. Writes go out one per cycle in
-// channel order, and a write waits while its channel still has a code in flight.
-// Operands captured after out_done are held back until the channel has written,
-// so a history term presented early in the step cannot overtake the code due. A
-// settings write and the reset queue the kept operand again, so the next write
-// uses the current settings as before.
+// is computed as soon as its operand is captured, so at out_done the bus mostly
+// writes finished codes, one per cycle in channel order, and a write waits only
+// while its channel still has a code in flight. Operands captured after out_done
+// wait until the channel has written, so a history term cannot overtake the code due.
 module kh_dac_bus (
     input  logic             clk,
     input  logic             rst,
@@ -28,10 +25,9 @@ module kh_dac_bus (
 );
 
   // Operands waiting for the pipeline. The channel to issue is chosen a cycle
-  // ahead, while its operand is being captured, so the pipeline starts from
-  // registers. The lowest channel goes first, which puts the codes of one core
-  // in the order of their writes. A bus has three channels, so an operand waits
-  // at most two cycles.
+  // ahead, while its operand is captured, so the pipeline starts from registers.
+  // The lowest channel goes first, the order of the writes. A settings write and
+  // the reset queue the kept operand again.
   logic [2:0] queued, late, hold, issue;
   logic [2:0] fresh, fresh_late, hold_next, eligible, issue_next;
   logic [2:0] pending, pending_safe, grant;
@@ -97,8 +93,7 @@ module kh_dac_bus (
               && !(tag_valid[1] && tag_channel[1] == 2'(i))
               && !(tag_valid[2] && tag_channel[2] == 2'(i));
 
-  // Pending writes, the latest event of a channel wins
-
+  // Write grant, the lowest pending channel once its code is final
   always_comb begin
     logic [2:0] go;
     for (int i = 0; i < 3; i++) go[i] = pending_safe[i] || safe_state || ready[i];
@@ -108,6 +103,7 @@ module kh_dac_bus (
     else if (pending[2]) grant[2] = go[2];
   end
 
+  // Queues and pending writes, the latest event of a channel wins
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       queued       <= '1;

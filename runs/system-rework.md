@@ -133,8 +133,11 @@ The before figures come from the same commands on the files of c88aafe.
 ## Not run
 
 The top-level tests that need a core to finish its step in 90 cycles
-(`test-tb-top-steps`) were not part of the check, as they fail on the core
-overrun. No whole-design synthesis or place and route was run. A control
+(`test-tb-top-steps`) fail on the core overrun, as listed, and with the same
+errors as before the rework: load 14, phase 78, fault 788, clock_stop 12 and
+resets 4, the same counts from a build with the files of c88aafe. The phase
+test cannot measure the gate-to-DAC delay while the cores overrun. No
+whole-design synthesis or place and route was run. A control
 reset in mid-step, after which the pipeline recomputes every channel from its
 kept operand, is not exercised by the unit testbench. The out-of-context
 figures place the block without its pins, so the path from the pipeline's
