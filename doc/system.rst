@@ -484,10 +484,10 @@ The long wires are the gate lines from bank 7 into each core and the result
 streams from the cores to the DAC channels and trips. Each crosses the device
 through one register stage. The gate lines leave the I/O register of their
 pin and enter the synchronizer inside each core. The result tap registers
-every stream value once, and each channel and trip registers its own index
-compares beside it, so those compares sit on the long wire. The values are
-rounded and captured in the next cycle. The latency figures count both
-stages.
+every stream value once, together with the round-up decision of ``RNE18``, and
+each channel and trip registers its own index compares beside it, so that
+logic sits on the long wire. Only the carry of the rounding and the capture
+are left for the next cycle. The latency figures count both stages.
 
 The DAC channels share one code pipeline per bus, so a bus needs one
 multiplier. The pipeline runs four stages from the captured operand to the

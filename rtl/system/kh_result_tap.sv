@@ -1,6 +1,5 @@
-// Result streams of every core, registered once across the device. The operands
-// are rounded from the register without another stage, for the selectors' capture,
-// whose hits are registered beside this register.
+// Result streams of every core, registered once across the device, and rounded
+// to operands for the selectors' capture without another stage
 module kh_result_tap #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -23,8 +22,14 @@ module kh_result_tap #(
 
   localparam int N = CORES * STREAMS;
 
-  // Long-wire register
-  logic [N-1:0][43:0] value_q;
+  // Long-wire register. The round-up decision is taken before it, beside the
+  // selectors' index compares, so that only the carry is left after it.
+  logic [N-1:0][25:0] kept_q;
+  logic [N-1:0]       round_up, round_up_q;
+
+  for (genvar i = 0; i < N; i++) begin : g_round
+    kh_rne18 round (.value(res_value[i / STREAMS][i % STREAMS]), .round_up(round_up[i]));
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -36,14 +41,16 @@ module kh_result_tap #(
     end
 
   always_ff @(posedge clk) begin
-    value_q        <= res_value;
+    for (int i = 0; i < N; i++) kept_q[i] <= res_value[i / STREAMS][i % STREAMS][43:18];
+    round_up_q     <= round_up;
     tap_out_fault  <= out_fault;
     tap_step_fault <= step_fault;
   end
 
-  // Rounding
-  for (genvar i = 0; i < N; i++) begin : g_round
-    kh_rne18 round (.value(value_q[i]), .operand(tap_operand[i]));
+  // Operands. An exponent of 0 reads as zero whatever the other bits, so they
+  // are left as they come.
+  for (genvar i = 0; i < N; i++) begin : g_operand
+    assign tap_operand[i] = {kept_q[i][25], kept_q[i][24:0] + 25'(round_up_q[i])};
   end
 
 endmodule
