@@ -487,7 +487,9 @@ pin and enter the synchronizer inside each core. The result tap registers
 every stream value once, together with the round-up decision of ``RNE18``, and
 each channel and trip registers its own index compares beside it, so that
 logic sits on the long wire. Only the carry of the rounding and the capture
-are left for the next cycle. The latency figures count both stages.
+are left for the next cycle. The latency figures count both stages. The trips
+capture a cycle later from their own registered copy of the streams, which
+keeps their selectors off the channels' capture path.
 
 The DAC channels share one code pipeline per bus, so a bus needs one
 multiplier. The pipeline runs four stages from the captured operand to the
@@ -551,9 +553,10 @@ give the breakdown.
      - 0
      - 0
      - included above
-   * - DAC channels and buses, trips, result tap and their registers
+   * - DAC channels and buses, trips, result tap and their registers (and 38
+       LUT RAM cells of 16 x 4 bits for register read-back)
      - 1
-     - 17,129
+     - 15,802
      - 862
      - 0
      - 4

@@ -158,7 +158,7 @@ TBU_arith_TOP := arith_wrap
 TBU_arith_RTL := $(TBU_ARITH_RTL)
 TBU_arith_REST := tb/system/arith_wrap.sv tb/system/arith_tb.cpp $(TBU_MODEL_ARITH)
 
-TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready
+TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready dac_written
 
 TBU_PLANT_fifo_open_UNIT := fifo
 TBU_PLANT_fifo_open_FILE := rtl/eth/kh_async_fifo.sv
@@ -214,6 +214,11 @@ TBU_PLANT_dac_ready_UNIT := dac
 TBU_PLANT_dac_ready_FILE := rtl/system/kh_dac_bus.sv
 TBU_PLANT_dac_ready_SYMPTOM := channel [0-9]*: code
 TBU_PLANT_dac_ready_SED := s/      ready\[i\] = !(queued\[i\] \&\& !late\[i\])/      ready[i] = 1'b1 || !(queued[i] \\&\\& !late[i])/
+
+TBU_PLANT_dac_written_UNIT := dac
+TBU_PLANT_dac_written_FILE := rtl/system/kh_dac_block.sv
+TBU_PLANT_dac_written_SYMPTOM := reads nonzero after the configuration reset
+TBU_PLANT_dac_written_SED := s/if (offset_addr\[4\] == 1.b0 \&\& channel_written\[channel\]\[field\]) bus_rdata/if (offset_addr[4] == 1'b0) bus_rdata/
 
 define tbu_plant_rule
 .PHONY: tbu-plant-$(1)

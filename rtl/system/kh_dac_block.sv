@@ -91,6 +91,64 @@ module kh_dac_block #(
         endcase
     end
 
+  // Read-back copies of the settings in LUT RAM, beside the registers that the
+  // datapath uses. A register not written since the configuration reset must read
+  // as zero, so each has a written flag.
+  logic [7:0]  select_copy [16];
+  logic [25:0] gain_copy [16];
+  logic [25:0] offset_copy [16];
+  logic [13:0] safe_copy [16];
+  logic [4:0]  enable_copy [8];
+  logic [7:0]  trip_select_copy [8];
+  logic [25:0] upper_copy [8];
+  logic [25:0] lower_copy [8];
+
+  wire       word      = offset_addr[1:0] == 2'd0;
+  wire [1:0] field     = offset_addr[3:2];
+  wire       channel_w = write && is_channel && offset_addr[4] == 1'b0 && word;
+  wire       trip_w    = write && is_trip && word;
+
+  always_ff @(posedge clk) begin
+    if (channel_w && field == 2'd0) select_copy[channel] <= bus_wdata[7:0];
+    if (channel_w && field == 2'd1) gain_copy[channel] <= bus_wdata[25:0];
+    if (channel_w && field == 2'd2) offset_copy[channel] <= bus_wdata[25:0];
+    if (channel_w && field == 2'd3) safe_copy[channel] <= bus_wdata[13:0];
+    if (trip_w && field == 2'd0) enable_copy[trip_number] <= bus_wdata[4:0];
+    if (trip_w && field == 2'd1) trip_select_copy[trip_number] <= bus_wdata[7:0];
+    if (trip_w && field == 2'd2) upper_copy[trip_number] <= bus_wdata[25:0];
+    if (trip_w && field == 2'd3) lower_copy[trip_number] <= bus_wdata[25:0];
+  end
+
+  logic [CHANNELS-1:0][3:0] channel_written;
+  logic [TRIPS-1:0][3:0]    trip_written;
+
+  always_ff @(posedge clk or posedge rst_cfg)
+    if (rst_cfg) begin
+      channel_written <= '0;
+      trip_written    <= '0;
+    end else begin
+      if (channel_w) channel_written[channel][field] <= 1'b1;
+      if (trip_w) trip_written[trip_number][field] <= 1'b1;
+    end
+
+  // Read-back
+  logic [25:0] channel_value, trip_value;
+
+  always_comb begin
+    case (field)
+      2'd0: channel_value = 26'(select_copy[channel]);
+      2'd1: channel_value = gain_copy[channel];
+      2'd2: channel_value = offset_copy[channel];
+      default: channel_value = 26'(safe_copy[channel]);
+    endcase
+    case (field)
+      2'd0: trip_value = 26'(enable_copy[trip_number]);
+      2'd1: trip_value = 26'(trip_select_copy[trip_number]);
+      2'd2: trip_value = upper_copy[trip_number];
+      default: trip_value = lower_copy[trip_number];
+    endcase
+  end
+
   always_ff @(posedge clk or posedge rst_ctl)
     if (rst_ctl) begin
       bus_ack   <= 1'b0;
@@ -98,23 +156,12 @@ module kh_dac_block #(
     end else begin
       bus_ack   <= bus_req;
       bus_rdata <= '0;
-      if (bus_req && !bus_we && is_channel)
-        case (offset_addr[4:0])
-          5'h00: bus_rdata <= 32'(select[channel]);
-          5'h04: bus_rdata <= 32'(gain[channel]);
-          5'h08: bus_rdata <= 32'(offset[channel]);
-          5'h0C: bus_rdata <= 32'(safe_code[channel]);
-          5'h10: bus_rdata <= 32'(last_code[channel]);
-          default: ;
-        endcase
-      if (bus_req && !bus_we && is_trip)
-        case (offset_addr[3:0])
-          4'h0: bus_rdata <= 32'(trip_enable[trip_number]);
-          4'h4: bus_rdata <= 32'(trip_select[trip_number]);
-          4'h8: bus_rdata <= 32'(trip_upper[trip_number]);
-          4'hC: bus_rdata <= 32'(trip_lower[trip_number]);
-          default: ;
-        endcase
+      if (bus_req && !bus_we && is_channel && word) begin
+        if (offset_addr[4] == 1'b0 && channel_written[channel][field]) bus_rdata <= 32'(channel_value);
+        if (offset_addr[4:2] == 3'd4) bus_rdata <= 32'(last_code[channel]);
+      end
+      if (bus_req && !bus_we && is_trip && word && trip_written[trip_number][field])
+        bus_rdata <= 32'(trip_value);
     end
 
   assign bus_err = 1'b0;
@@ -170,14 +217,28 @@ module kh_dac_block #(
     );
   end
 
-  // Trips
+  // Trips. They capture one cycle after the channels, from their own copy of the
+  // streams, which keeps them off the channels' capture path.
+  logic [N-1:0]       trip_valid;
+  logic [N-1:0][5:0]  trip_index;
+  logic [N-1:0][25:0] trip_operand;
+
+  always_ff @(posedge clk or posedge rst_ctl)
+    if (rst_ctl) trip_valid <= '0;
+    else trip_valid <= res_valid;
+
+  always_ff @(posedge clk) begin
+    trip_index   <= res_index;
+    trip_operand <= tap_operand;
+  end
+
   for (genvar t = 0; t < TRIPS; t++) begin : g_trip
     kh_trip #(.CORES(CORES), .STREAMS(STREAMS)) trip_unit (
         .clk(clk), .rst(rst_ctl),
         .enable(trip_enable[t]), .select(trip_select[t]),
         .upper(trip_upper[t]), .lower(trip_lower[t]),
         .safe_state(safe_state), .core_fault(core_fault),
-        .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
+        .res_valid(trip_valid), .res_index(trip_index), .tap_operand(trip_operand),
         .trip(trip[t])
     );
   end

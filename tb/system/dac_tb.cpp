@@ -455,7 +455,8 @@ int main(int argc, char **argv) {
             bench.access(true, base + 0x4, c.gain);
             bench.access(true, base + 0x8, c.offset);
             bench.access(true, base + 0xC, c.safe);
-            check.check(bench.access(false, base + 0x4, 0) == c.gain && bench.access(false, base + 0xC, 0) == c.safe,
+            check.check(bench.access(false, base + 0x0, 0) == c.select && bench.access(false, base + 0x4, 0) == c.gain &&
+                            bench.access(false, base + 0x8, 0) == c.offset && bench.access(false, base + 0xC, 0) == c.safe,
                         "channel %d registers read back", ch);
         }
         for (int t = 0; t < TRIPS; t++) {
@@ -470,8 +471,19 @@ int main(int argc, char **argv) {
             bench.access(true, base + 0x4, trip.select);
             bench.access(true, base + 0x8, trip.upper);
             bench.access(true, base + 0xC, trip.lower);
+            check.check(bench.access(false, base + 0x0, 0) == trip.enable && bench.access(false, base + 0x4, 0) == trip.select &&
+                            bench.access(false, base + 0x8, 0) == trip.upper && bench.access(false, base + 0xC, 0) == trip.lower,
+                        "trip %d registers read back", t);
         }
     };
+
+    // Registers never written since the configuration reset read as zero
+    for (uint32_t offset = 0; offset < 0x200; offset += 4)
+        check.check(bench.access(false, 0x020000 + offset, 0) == 0, "register 0x%06x reads nonzero after the reset",
+                    0x020000 + offset);
+    for (uint32_t offset = 0; offset < 0x80; offset += 4)
+        check.check(bench.access(false, 0x020400 + offset, 0) == 0, "register 0x%06x reads nonzero after the reset",
+                    0x020400 + offset);
 
     configure(0);
     while (bench.cycle % STEP != STEP - 1) bench.run(1);
@@ -538,6 +550,28 @@ int main(int argc, char **argv) {
         uint32_t code = bench.access(false, 0x020000 + 0x20 * uint32_t(ch) + 0x10, 0);
         check.check(code == bench.last_code[ch], "channel %d CODE reads %u, last written %u", ch, code, bench.last_code[ch]);
     }
+
+    // A control reset alone keeps the settings, a configuration reset clears them
+    bench.dut->rst_ctl = 1;
+    bench.run(3);
+    bench.dut->rst_ctl = 0;
+    bench.run(2);
+    for (int ch = 0; ch < CHANNELS; ch++)
+        check.check(bench.access(false, 0x020000 + 0x20 * uint32_t(ch) + 0x8, 0) == bench.channels[ch].offset,
+                    "channel %d OFFSET lost in a control reset", ch);
+    bench.dut->rst_ctl = 1;
+    bench.dut->rst_cfg = 1;
+    bench.run(3);
+    bench.dut->rst_ctl = 0;
+    bench.dut->rst_cfg = 0;
+    bench.run(2);
+    for (uint32_t offset = 0; offset < 0x200; offset += 4)
+        if (offset % 0x20 != 0x10)
+            check.check(bench.access(false, 0x020000 + offset, 0) == 0, "register 0x%06x reads nonzero after the configuration reset",
+                        0x020000 + offset);
+    for (uint32_t offset = 0; offset < 0x80; offset += 4)
+        check.check(bench.access(false, 0x020400 + offset, 0) == 0, "register 0x%06x reads nonzero after the configuration reset",
+                    0x020400 + offset);
 
     printf("dac_tb: %ld steps, %ld codes compared with the model (%ld zero, %ld inside, %ld full scale, %ld ties), "
            "%ld pad strobes, %ld trip checks\n",

@@ -23,9 +23,11 @@ Codes are now computed as the operands arrive, and `out_done` only starts the
 writes of finished codes. Three changes make this fit in 9 cycles.
 
 - The selectors compare the stream index as it leaves the core and register
-  the hits beside the tap register, so the capture of a rounded operand
-  (`RNE18` of the tap register, merged by registered one-hot hits) happens in
-  the cycle after the tap, as before, with no extra stage.
+  the hits beside the tap register, and the tap takes the round-up decision of
+  `RNE18` there too. The capture of a rounded operand (the carry of the
+  rounding, then a merge by registered one-hot hits) happens in the cycle after
+  the tap, as before, with no extra stage. The trips capture a cycle later
+  from their own registered copy of the streams.
 - The code pipeline has four stages instead of seven. Both terms are placed
   on a fixed grid around the integer part (2^-45 to 2^17) instead of being
   aligned to each other and normalized, and the two roundings (18 bits, then
@@ -52,9 +54,10 @@ system page gives the timing table and the rules.
 | T_dac, `out_done` to the third write edge | 17 (16.5) | 9 (8.5) |
 | first channel of a bus in the I/O register | 14 | 6 |
 | code pipeline stages | 7 | 4 |
-| LUT4 (kh_dac_block, `synth_ecp5 -nowidelut`) | 14,537 | 17,129 |
+| LUT4 (kh_dac_block, `synth_ecp5 -nowidelut`) | 14,537 | 15,802 |
 | CCU2C | 975 | 862 |
-| TRELLIS_FF | 6,738 | 6,127 |
+| TRELLIS_DPR16X4 | 0 | 38 |
+| TRELLIS_FF | 6,738 | 6,447 |
 | MULT18X18D | 4 | 4 |
 | bus with its pipeline, out of context, routed | | 109.94 MHz |
 | whole block, out of context, routed | 92.53 MHz | see below |
@@ -66,7 +69,10 @@ arith_tb: 25000000 vectors (9446675 zero, 11670263 inside, 3883062 full scale)
 arith_tb: PASS (25000001 checks, 0 errors)
 ```
 
-The unit testbench now presents, in one step in four, every `y` and `w` of a
+The unit testbench now reads back every setting of every channel and trip,
+reads zero from all of them before the first write and after a configuration
+reset, and reads the offsets back after a control reset alone. It presents,
+in one step in four, every `y` and `w` of a
 core as late as its streams allow, so three signals of a bus often come in the
 last cycle before `out_done`, and in about one step in a hundred one of them
 in the `out_done` cycle itself. It checks that every write of an `out_done`
@@ -95,26 +101,30 @@ cycle, so each DAC channel must capture its own operand in the cycle after
 the tap, and a capture of one 26-bit operand among 15 streams costs about
 290 LUT4 even with registered one-hot hits (372 LUT4 with its compares). The
 12 channel captures alone take about 4,500 LUT4, and the four code pipelines
-another 4,700 (1,166 LUT4 and 113 carry cells each, of which about 380 are
+another 4,600 (1,156 LUT4 and 113 carry cells each, of which about 380 are
 the product's shift onto the grid). The per-unit figures:
 
 | Unit | Count | LUT4 each | CCU2C each |
 |---|---|---|---|
 | signal capture (channels and trips) | 20 | 372 | 0 |
-| code pipeline | 4 | 1,166 | 113 |
+| code pipeline | 4 | 1,156 | 113 |
 | bus control and write path | 4 | 435 | 0 |
-| registers and read-back | 1 | 1,580 | 0 |
-| `RNE18` at the tap | 15 | 29 | 13 |
+| registers and read-back (and 38 `TRELLIS_DPR16X4`) | 1 | 578 | 0 |
+| `RNE18` at the tap | 15 | 10 | 13 |
 | trip comparator | 8 | 87 | 26 |
 | offset on the grid at a register write | 1 | 274 | 7 |
 
-Two reductions were worked out and not built. The trips do not need a short
-latency, so a 16-deep history of every stream in LUT RAM, read back one trip
-per cycle, could replace their eight captures (about 1,100 LUT4 less after
-counting the 105 `TRELLIS_DPR16X4`), but it lengthens the trip latency by up
-to eight cycles, past the cycle at which the unit testbench checks the trips.
-A LUT RAM copy of the settings for read-back would save about 500 more.
-Neither brings the block near 4,000.
+The register read-back now comes from LUT RAM copies of the settings, with a
+written flag per register for the configuration reset, which took the
+block's own logic from 1,592 to 578 LUT4 and 38 `TRELLIS_DPR16X4` (a packed
+`TRELLIS_DPR16X4` takes about 6 logic cells and a RAM write port, measured
+with `nextpnr-ecp5 --pack-only` on a 16 x 26 memory). One more reduction was
+worked out and not built. The trips do not need a short latency, so a
+16-deep history of every stream in LUT RAM, read back one trip per cycle,
+could replace their eight captures (about 1,100 LUT4 less after counting 105
+more `TRELLIS_DPR16X4`), but it lengthens the trip latency by up to eight
+cycles, past the cycle at which the unit testbench checks the trips. It would
+not bring the block near 4,000 either.
 
 ## Commands
 
