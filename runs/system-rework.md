@@ -60,7 +60,8 @@ system page gives the timing table and the rules.
 | TRELLIS_FF | 6,738 | 6,447 |
 | MULT18X18D | 4 | 4 |
 | bus with its pipeline, out of context, routed | | 109.94 MHz |
-| whole block, out of context, routed | 92.53 MHz | see below |
+| whole block, out of context, routed, `--placer static` | 92.11 MHz | 96.96 MHz |
+| whole block, out of context, routed, heap placer | 92.53 MHz | 83.88 and 84.94 MHz |
 
 ```
 dac_tb: out_done to the last write edge of a bus 8.5 cycles (T_dac 9), 8.5 with a signal presented in the out_done cycle (64 such steps, 1945 late steps)
@@ -92,6 +93,31 @@ n + 1/2, and a product n + 1/2 + 2^(L-18) (a tie boundary, built as
 removed without any failure, and these two kinds were added so that each
 removal fails. Four seeds of 25 million vectors each passed on the final
 pipeline.
+
+## Timing
+
+All timing figures are out of context (`nextpnr-ecp5 --out-of-context --freq
+93.75`, no pins), seed 1 unless noted. With `--placer static`, the placer of
+the flow's full runs, the reworked block routes at 96.96 MHz in 262 s, where
+the old block reached 92.11 MHz. Its worst path is the code stage of the
+pipeline, 10.31 ns of which 7.93 ns is routing:
+
+```
+Info: Max frequency for clock 'clk': 96.96 MHz (PASS at 93.75 MHz)
+Info:   clk-to-q  0.40  0.40 Source g_bus[3].bus_unit.arith.grid_sum_TRELLIS_FF_Q_42.Q
+```
+
+With the default heap placer the block fails, at 83.88 MHz (seed 1) and
+84.94 MHz (seed 2), against 92.53 MHz for the old block. The heap placement
+is congested around the result tap, whose 15 operands of 26 bits fan out to
+12 channel captures, and every failing path there is mostly routing: the
+issue mux into the multiplier (11.77 ns, 7.95 ns of routing) in an earlier
+netlist, the code stage (12.0 ns, 9.63 ns of routing) in another. One bus
+with its pipeline and registered inputs routes at 109.94 MHz on its own,
+with stage 2 (the larger term and the cut mask into the offset term, 9.10 ns)
+as its worst path. Before the round-up decision moved in front of the tap
+register, the capture from the tap was the worst path of the block at
+12.52 ns (79.87 MHz, heap placer).
 
 ## Area
 
@@ -151,4 +177,6 @@ whole-design synthesis or place and route was run. A control
 reset in mid-step, after which the pipeline recomputes every channel from its
 kept operand, is not exercised by the unit testbench. The out-of-context
 figures place the block without its pins, so the path from the pipeline's
-last register through the write mux into the DAC I/O registers is not timed.
+last register through the write mux into the DAC I/O registers is not timed,
+nor are the index compares and the round-up decision on the long wire, which
+start at the block's ports. Only one seed was placed with `--placer static`.
