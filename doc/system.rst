@@ -485,11 +485,12 @@ streams from the cores to the DAC channels and trips. Each crosses the device
 through one register stage. The gate lines leave the I/O register of their
 pin and enter the synchronizer inside each core. The result tap registers
 every stream value once, together with the round-up decision of ``RNE18``, and
-each channel and trip registers its own index compares beside it, so that
-logic sits on the long wire. Only the carry of the rounding and the capture
-are left for the next cycle. The latency figures count both stages. The trips
-capture a cycle later from their own registered copy of the streams, which
-keeps their selectors off the channels' capture path.
+each DAC channel registers its own index compares beside it, so that logic
+sits on the long wire. Only the carry of the rounding and the capture are left
+for the next cycle. The latency figures count both stages. The trips capture a
+cycle later from their own registered copy of the streams, which keeps their
+compares off the long wire and their selectors off the channels' capture
+path.
 
 The DAC channels share one code pipeline per bus, so a bus needs one
 multiplier. The pipeline runs four stages from the captured operand to the
@@ -497,10 +498,10 @@ code. Instead of normalizing the sum, it places the product and the offset on
 a fixed grid around the integer part (2^-45 to 2^17), adds them there and
 reads the code off the grid. Because codes are computed as operands arrive,
 a write leaves a core's ``out_done`` and reaches the data and write-clock
-registers in the I/O cells 6 cycles later for the first channel of a bus, and
-7 and 8 cycles later for the second and third. The write clock rises in the
-middle of that cycle, so ``T_dac`` (to the third edge, rounded up) is 9
-cycles.
+registers in the I/O cells 6, 7 and 8 cycles later for the first, second and
+third channel of a bus in the worst case of the DAC bus section. The write
+clock rises in the middle of that cycle, so ``T_dac`` (to the third edge,
+rounded up) is 9 cycles.
 
 No placement constraint is given to nextpnr. The pins fix the I/O cells and
 the placer finds the rest, and the run records show where the blocks landed.
