@@ -60,7 +60,7 @@ system page gives the timing table and the rules.
 | TRELLIS_FF | 6,738 | 6,447 |
 | MULT18X18D | 4 | 4 |
 | bus with its pipeline, out of context, routed | | 109.94 MHz |
-| whole block, out of context, routed, `--placer static` | 92.11 MHz | 96.96 MHz |
+| whole block, out of context, routed, `--placer static` | 92.11 MHz | 96.96, 96.29, 98.19 MHz |
 | whole block, out of context, routed, heap placer | 92.53 MHz | 83.88 and 84.94 MHz |
 
 ```
@@ -79,7 +79,9 @@ last cycle before `out_done`, and in about one step in a hundred one of them
 in the `out_done` cycle itself. It checks that every write of an `out_done`
 is in the I/O register between 6 and 8 cycles after it, in channel order, and
 that the worst write edge is exactly 8.5 cycles after `out_done`, so a run
-with `+tdac=8` or `+tdac=10` fails. Once in every hundred steps it also
+with `+tdac=8` or `+tdac=10` fails. Four seeds of 20,000 steps each passed
+as well (`+seed=1` to `4 +steps=20000`, about 210,000 codes each), with the
+same worst edge and 9.5 cycles when a signal came in the `out_done` cycle. Once in every hundred steps it also
 writes a gain early in a running step, which must apply at that step's
 `out_done`.
 
@@ -99,8 +101,9 @@ pipeline.
 All timing figures are out of context (`nextpnr-ecp5 --out-of-context --freq
 93.75`, no pins), seed 1 unless noted. With `--placer static`, the placer of
 the flow's full runs, the reworked block routes at 96.96 MHz in 262 s, where
-the old block reached 92.11 MHz. Its worst path is the code stage of the
-pipeline, 10.31 ns of which 7.93 ns is routing:
+the old block reached 92.11 MHz, and at 96.29 and 98.19 MHz with seeds 2 and
+3. Its worst path with seed 1 is the code stage of the pipeline, 10.31 ns of
+which 7.93 ns is routing:
 
 ```
 Info: Max frequency for clock 'clk': 96.96 MHz (PASS at 93.75 MHz)
@@ -179,4 +182,4 @@ kept operand, is not exercised by the unit testbench. The out-of-context
 figures place the block without its pins, so the path from the pipeline's
 last register through the write mux into the DAC I/O registers is not timed,
 nor are the index compares and the round-up decision on the long wire, which
-start at the block's ports. Only one seed was placed with `--placer static`.
+start at the block's ports.
