@@ -50,8 +50,9 @@ module kh_dac_arith (
 
   wire signed [10:0] exp_max = product_great ? product_exp : offset_exp_1;
 
-  // A term below 2^(exp_max-127) is under a half of the code, and the window
-  // bottom 2^(exp_max-169) then stays on the grid (exp_max - 124 >= 0)
+  // Below exponent 124 the sum is under one half and the code is 0. From 124 up
+  // the window bottom 2^(exp_max-169) lies on the grid. Apart terms saturate as
+  // soon as the larger one reaches 2^15, because the smaller is under its half.
   wire tiny = (product_zero && offset_zero) || exp_max < 11'sd124;
   wire big  = product_great ? product_exp >= 11'sd142 : offset_exp_1 >= 11'sd143;
 
