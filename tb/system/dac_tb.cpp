@@ -365,8 +365,8 @@ public:
     }
 
     // In one step in four a core presents its y and w signals as late as its streams allow, the
-    // last ones in the cycle before out_done, and in one in twenty-five one of them in the
-    // out_done cycle itself
+    // last ones in the cycle before out_done, and in one of twenty-five such steps one of them in
+    // the out_done cycle itself
     void plan_step(long base) {
         std::set<std::pair<long, int>> busy;
         for (int c = 0; c < CORES; c++) {
@@ -582,7 +582,9 @@ int main(int argc, char **argv) {
            bench.worst_edge, bench.tdac, bench.worst_edge_same, bench.same_cycle.size(), bench.late_steps);
     check.check(bench.worst_edge == double(bench.tdac) - 0.5, "worst write edge %.1f cycles after out_done, expected %.1f",
                 bench.worst_edge, double(bench.tdac) - 0.5);
-    check.check(bench.same_cycle.size() > 5, "too few steps with a signal in the out_done cycle");
+    check.check(bench.same_cycle.size() > 5 && bench.gain_writes > 10,
+                "too few steps with a signal in the out_done cycle (%zu) or gain writes in a step (%ld)",
+                bench.same_cycle.size(), bench.gain_writes);
     check.check(bench.code_kinds[0] > 100 && bench.code_kinds[1] > 1000 && bench.code_kinds[2] > 100,
                 "codes do not cover zero, the inside and full scale");
     bench.dut->final();
