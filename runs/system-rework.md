@@ -49,6 +49,9 @@ system page gives the timing table and the rules.
 
 ## Results
 
+The figures after the rework are from commit a4d762b. Later commits change
+only comments, documents and the testbench.
+
 | Figure | Before (c88aafe) | After |
 |---|---|---|
 | T_dac, `out_done` to the third write edge | 17 (16.5) | 9 (8.5) |
