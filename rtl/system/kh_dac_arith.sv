@@ -1,174 +1,158 @@
-// DAC code from an operand: N(y * gain, pass(offset); 18), then the
-// integer part rounded to nearest even and clamped to 0..16383. The FDP
-// follows the narrow rules of the number formats page with one product
-// and one pass-through term. An exponent overflow clamps by the sign of
-// the sum instead of giving zero, as in the bit-exact model.
+// DAC code from an operand: N(y * gain, pass(offset); 18), rounded to an integer
+// and clamped, bit for bit as the narrow FDP with its window cut. Both terms are
+// placed on a fixed grid around the integer part (bit b weighs 2^(b-45)) instead
+// of being normalized, and the two roundings fold into one tie test. Terms whose
+// exponents are within two can cancel from above the grid, so their window sum
+// decides sign and saturation. The code leaves stage 4 unregistered.
 module kh_dac_arith (
     input  logic        clk,
     input  logic [25:0] y,
     input  logic [25:0] gain,
     input  logic [25:0] offset,
+    input  logic [62:0] offset_grid,
     output logic [13:0] code
 );
 
-  localparam int LATENCY = 7;
+  // Stage 1: product, exponents and the product's shift onto the grid
+  wire signed [10:0] y_exp      = 11'(y[24:17]);
+  wire signed [10:0] gain_exp   = 11'(gain[24:17]);
+  wire signed [10:0] offset_exp = 11'(offset[24:17]);
 
-  // Leading one of a 45-bit magnitude, as a tree of 4-bit groups
-  function automatic logic [5:0] leading_one(input logic [44:0] value);
-    logic [63:0]      padded;
-    logic [15:0]      any4;
-    logic [15:0][1:0] pos4;
-    logic [3:0]       any16;
-    logic [3:0][3:0]  pos16;
-    logic [1:0]       pick, top;
-    padded = {19'b0, value};
-    for (int g = 0; g < 16; g++) begin
-      any4[g] = |padded[4 * g +: 4];
-      pos4[g] = padded[4 * g + 3] ? 2'd3 : padded[4 * g + 2] ? 2'd2 : padded[4 * g + 1] ? 2'd1 : 2'd0;
-    end
-    for (int h = 0; h < 4; h++) begin
-      any16[h] = |any4[4 * h +: 4];
-      pick = any4[4 * h + 3] ? 2'd3 : any4[4 * h + 2] ? 2'd2 : any4[4 * h + 1] ? 2'd1 : 2'd0;
-      pos16[h] = {pick, pos4[4 * h + 32'(pick)]};
-    end
-    top = any16[3] ? 2'd3 : any16[2] ? 2'd2 : any16[1] ? 2'd1 : 2'd0;
-    return {top, pos16[top]};
-  endfunction
-
-  // Product, pass-through term and exponent difference
   logic [35:0]        product;
-  logic signed [10:0] product_exp, offset_exp, difference, difference_neg;
-  logic               product_sign, product_zero;
   logic [17:0]        offset_mant;
-  logic               offset_sign, offset_zero;
+  logic [62:0]        offset_1;
+  logic signed [10:0] product_exp, difference, offset_exp_1;
+  logic [7:0]         product_shift;
+  logic               product_sign, offset_sign, product_zero, offset_zero, product_off_grid;
 
   always_ff @(posedge clk) begin
-    product        <= {1'b1, y[16:0]} * {1'b1, gain[16:0]};
-    product_exp    <= 11'(y[24:17]) + 11'(gain[24:17]) - 11'sd127;
-    difference     <= 11'(y[24:17]) + 11'(gain[24:17]) - 11'sd127 - 11'(offset[24:17]);
-    difference_neg <= 11'(offset[24:17]) + 11'sd127 - 11'(y[24:17]) - 11'(gain[24:17]);
-    product_sign   <= y[25] ^ gain[25];
-    product_zero   <= (y[24:17] == 0) || (gain[24:17] == 0);
-    offset_mant    <= {1'b1, offset[16:0]};
-    offset_exp     <= 11'(offset[24:17]);
-    offset_sign    <= offset[25];
-    offset_zero    <= offset[24:17] == 0;
-  end
-
-  // Alignment: the term with the smaller exponent is shifted
-  logic [43:0]        greater, lesser;
-  logic               greater_sign, lesser_sign, terms_zero;
-  logic signed [10:0] exp_max;
-
-  always_ff @(posedge clk) begin
-    logic               product_greater;
-    logic signed [10:0] shift;
-    logic [43:0]        product_term, offset_term, lesser_term;
-
-    product_greater = offset_zero || (!product_zero && difference >= 0);
-    shift           = product_greater ? difference : difference_neg;
-    product_term    = product_zero ? '0 : {product, 8'b0};
-    offset_term     = offset_zero ? '0 : {1'b0, offset_mant, 25'b0};
-    lesser_term     = product_greater ? offset_term : product_term;
-
-    greater      <= product_greater ? product_term : offset_term;
-    lesser       <= (shift >= 44) ? '0 : lesser_term >> shift[5:0];
-    greater_sign <= product_greater ? product_sign : offset_sign;
-    lesser_sign  <= product_greater ? offset_sign : product_sign;
-    terms_zero   <= product_zero && offset_zero;
-    exp_max      <= product_greater ? product_exp : offset_exp;
-  end
-
-  // Sum as sign and magnitude
-  logic [44:0]        magnitude;
-  logic               sum_sign;
-  logic signed [10:0] exp_max_2;
-
-  always_ff @(posedge clk) begin
-    logic [44:0] added, greater_minus, lesser_minus;
-    added         = {1'b0, greater} + {1'b0, lesser};
-    greater_minus = {1'b0, greater} - {1'b0, lesser};
-    lesser_minus  = {1'b0, lesser} - {1'b0, greater};
-    if (greater_sign == lesser_sign) begin
-      magnitude <= added;
-      sum_sign  <= greater_sign;
-    end else if (!greater_minus[44]) begin
-      magnitude <= greater_minus;
-      sum_sign  <= greater_sign;
-    end else begin
-      magnitude <= lesser_minus;
-      sum_sign  <= lesser_sign;
-    end
-    exp_max_2 <= terms_zero ? '0 : exp_max;
-  end
-
-  // Leading one
-  logic [44:0]        magnitude_2;
-  logic [5:0]         lead;
-  logic               sign_2, zero_2;
-  logic signed [10:0] exp_max_3;
-
-  always_ff @(posedge clk) begin
-    magnitude_2 <= magnitude;
-    lead        <= leading_one(magnitude);
-    zero_2      <= magnitude == 0;
-    sign_2      <= sum_sign;
-    exp_max_3   <= exp_max_2;
-  end
-
-  // Normalization
-  logic [17:0]        kept;
-  logic               round_bit, sticky, norm_sign, norm_zero;
-  logic signed [10:0] norm_exp;
-
-  always_ff @(posedge clk) begin
-    logic [44:0] shifted;
-    shifted   = magnitude_2 << (6'd44 - lead);
-    kept      <= shifted[44:27];
-    round_bit <= shifted[26];
-    sticky    <= |shifted[25:0];
-    norm_exp  <= exp_max_3 + 11'(lead) - 11'sd42;
-    norm_sign <= sign_2;
-    norm_zero <= zero_2;
-  end
-
-  // Rounding to 18 bits
-  logic [17:0]        q;
-  logic signed [10:0] q_exp;
-  logic               q_zero, q_sign, q_overflow;
-
-  always_ff @(posedge clk) begin
-    logic [18:0]        rounded;
     logic signed [10:0] exponent;
-    rounded    = {1'b0, kept} + 19'(round_bit && (sticky || kept[0]));
-    exponent   = norm_exp + 11'(rounded[18]);
-    q          <= rounded[18] ? 18'h20000 : rounded[17:0];
-    q_exp      <= exponent;
-    q_zero     <= norm_zero || exponent <= 0;
-    q_overflow <= !norm_zero && exponent >= 255;
-    q_sign     <= norm_sign;
+    exponent = y_exp + gain_exp - 11'sd127;
+
+    product          <= {1'b1, y[16:0]} * {1'b1, gain[16:0]};
+    product_exp      <= exponent;
+    difference       <= exponent - offset_exp;
+    offset_exp_1     <= offset_exp;
+    product_shift    <= 8'(11'sd179 - exponent);
+    product_off_grid <= exponent < 11'sd80 || exponent > 11'sd178;
+    product_sign     <= y[25] ^ gain[25];
+    offset_sign      <= offset[25];
+    product_zero     <= y[24:17] == 0 || gain[24:17] == 0;
+    offset_zero      <= offset[24:17] == 0;
+    offset_mant      <= {1'b1, offset[16:0]};
+    offset_1         <= offset_grid;
   end
 
-  // Integer conversion and clamp
+  // Stage 2: the larger term, the cut of the smaller one, the terms on the grid
+  // and the window sum of close terms
+  wire product_great = offset_zero || (!product_zero && difference >= 0);
+  wire close         = !product_zero && !offset_zero && difference >= -11'sd2 && difference <= 11'sd1;
+
+  wire signed [10:0] exp_max = product_great ? product_exp : offset_exp_1;
+
+  // Below exponent 124 the sum is under one half and the code is 0. From 124 up
+  // the window bottom 2^(exp_max-169) lies on the grid. Apart terms saturate as
+  // soon as the larger one reaches 2^15, because the smaller is under its half.
+  wire tiny = (product_zero && offset_zero) || exp_max < 11'sd124;
+  wire big  = product_great ? product_exp >= 11'sd142 : offset_exp_1 >= 11'sd143;
+
+  // Window bottom on the grid, where the smaller term is cut
+  wire [6:0]  cut      = exp_max > 11'sd186 ? 7'd63 : 7'(exp_max - 11'sd124);
+  wire [62:0] cut_mask = {63{1'b1}} << cut;
+
+  logic [98:0] product_high;
+  logic [62:0] product_grid;
+
+  always_comb begin
+    product_high = {product, 63'b0};
+    product_grid = product_zero || product_off_grid ? '0 : 63'(product_high >> product_shift);
+  end
+
+  // Positive term minus negative term, so a negative result means a negative sum
+  logic [45:0] window_sum;
+  always_comb begin
+    logic [43:0] product_window, offset_window, aligned_product, aligned_offset;
+    logic [45:0] positive, negative;
+    logic [1:0]  close_shift;
+    close_shift     = 2'(product_great ? difference : -difference);
+    product_window  = {product, 8'b0};
+    offset_window   = {1'b0, offset_mant, 25'b0};
+    aligned_product = product_great ? product_window : product_window >> close_shift;
+    aligned_offset  = product_great ? offset_window >> close_shift : offset_window;
+    positive        = 46'(product_sign ? aligned_offset : aligned_product);
+    negative        = 46'(product_sign ? aligned_product : aligned_offset);
+    window_sum      = positive + (negative ^ {46{product_sign != offset_sign}}) + 46'(product_sign != offset_sign);
+  end
+
+  // The sum saturates at 2^16, window bit 185 - exp_max
+  wire [6:0] high = exp_max > 11'sd185 ? 7'd0 : exp_max < 11'sd140 ? 7'd46 : 7'(11'sd185 - exp_max);
+
+  logic [62:0] product_term, offset_term;
+  logic        product_sign_2, subtract, both_negative, close_2, tiny_2, big_2, greater_negative;
+  logic [45:0] window_sum_2;
+  logic [6:0]  high_2;
+
   always_ff @(posedge clk) begin
-    logic signed [10:0] shift;
-    logic [17:0]        whole;
-    logic [18:0]        rounded;
-    logic [17:0]        below;
-    logic               half, rest;
+    product_term     <= product_great ? product_grid : product_grid & cut_mask;
+    offset_term      <= offset_zero ? '0 : product_great ? offset_1 & cut_mask : offset_1;
+    product_sign_2   <= product_sign;
+    subtract         <= product_sign != offset_sign;
+    both_negative    <= product_sign && offset_sign;
+    greater_negative <= product_great ? product_sign : offset_sign;
+    window_sum_2     <= window_sum;
+    high_2           <= high;
+    close_2          <= close;
+    tiny_2           <= tiny;
+    big_2            <= big;
+  end
 
-    shift   = 11'sd144 - q_exp;
-    whole   = q >> shift[4:0];
-    below   = q & ~(18'h3FFFF << shift[4:0]);
-    half    = below[shift[4:0] - 5'd1];
-    rest    = (below & ~(18'h3FFFF << (shift[4:0] - 5'd1))) != 0;
-    rounded = {1'b0, whole} + 19'(half && (rest || whole[0]));
+  // Stage 3: grid sum and the forced results
+  logic [62:0] grid_sum;
+  logic        zero_3, full_3;
 
-    if (q_overflow) code <= q_sign ? 14'h0000 : 14'h3FFF;
-    else if (q_zero || q_sign || shift >= 19) code <= '0;
-    else if (shift <= 0) code <= 14'h3FFF;
-    else if (rounded > 19'd16383) code <= 14'h3FFF;
-    else code <= rounded[13:0];
+  always_ff @(posedge clk) begin
+    logic [45:0] high_mask;
+    logic [62:0] first, second;
+    logic        close_big, close_negative;
+    high_mask      = {46{1'b1}} << high_2;
+    close_big      = |(window_sum_2 & high_mask);
+    close_negative = window_sum_2[45] || window_sum_2 == 0;
+
+    // Positive term first, so the sum of different signs is one subtraction
+    first    = product_sign_2 ? offset_term : product_term;
+    second   = product_sign_2 ? product_term : offset_term;
+    grid_sum <= first + (second ^ {63{subtract}}) + 63'(subtract);
+    zero_3   <= tiny_2 || both_negative || (close_2 ? close_negative : greater_negative);
+    full_3   <= close_2 ? close_big : big_2;
+  end
+
+  // Stage 4: the code. The 18-bit rounding matters only within 2^(L-18) of n + 1/2
+  // (n the integer part, L the leading bit), where both roundings give the even
+  // neighbour. With the leading bit at 2^(l-1) (grid bit 44 + l), that half step is
+  // grid bit 26 + l.
+  wire         half = grid_sum[44];
+  logic [14:0] lead, tie_at;
+
+  for (genvar l = 0; l < 15; l++) begin : g_lead
+    localparam int K = 26 + l;
+    assign lead[l] = grid_sum[44 + l] && (l == 14 || grid_sum[58:(l == 14 ? 58 : 45 + l)] == 0);
+    assign tie_at[l] = half ? grid_sum[43:K + 1] == 0 && (!grid_sum[K] || grid_sum[K - 1:0] == 0)
+                            : &grid_sum[43:K];
+  end
+
+  always_comb begin
+    logic [13:0] whole;
+    logic        tie, up, saturated;
+
+    whole     = grid_sum[58:45];
+    saturated = grid_sum[62:59] != 0;
+    tie       = |(lead & tie_at);
+    up        = half ? (!tie || whole[0]) : (tie && whole[0]);
+
+    if (zero_3) code = '0;
+    else if (full_3 || saturated) code = 14'h3FFF;
+    else if (up) code = whole == 14'h3FFF ? 14'h3FFF : whole + 14'd1;
+    else code = whole;
   end
 
 endmodule

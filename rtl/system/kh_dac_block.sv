@@ -39,6 +39,7 @@ module kh_dac_block #(
   logic [CHANNELS-1:0][7:0]  select;
   logic [CHANNELS-1:0][25:0] gain;
   logic [CHANNELS-1:0][25:0] offset;
+  logic [CHANNELS-1:0][62:0] offset_grid;
   logic [CHANNELS-1:0][13:0] last_code;
   logic [TRIPS-1:0][4:0]     trip_enable;
   logic [TRIPS-1:0][7:0]     trip_select;
@@ -52,11 +53,17 @@ module kh_dac_block #(
   wire [3:0]  channel     = offset_addr[8:5];
   wire [2:0]  trip_number = offset_addr[6:4];
 
+  // The offset is also kept on the code grid, so the pipeline needs no shifter for it
+  logic [62:0] write_grid;
+
+  kh_dac_grid write_place (.offset(bus_wdata[25:0]), .grid(write_grid));
+
   always_ff @(posedge clk or posedge rst_cfg)
     if (rst_cfg) begin
       select      <= '0;
       gain        <= '0;
       offset      <= '0;
+      offset_grid <= '0;
       safe_code   <= '0;
       trip_enable <= '0;
       trip_select <= '0;
@@ -67,7 +74,10 @@ module kh_dac_block #(
         case (offset_addr[4:0])
           5'h00: select[channel]    <= bus_wdata[7:0];
           5'h04: gain[channel]      <= bus_wdata[25:0];
-          5'h08: offset[channel]    <= bus_wdata[25:0];
+          5'h08: begin
+            offset[channel]      <= bus_wdata[25:0];
+            offset_grid[channel] <= write_grid;
+          end
           5'h0C: safe_code[channel] <= bus_wdata[13:0];
           default: ;
         endcase
@@ -81,6 +91,64 @@ module kh_dac_block #(
         endcase
     end
 
+  // Read-back copies of the settings in LUT RAM, beside the registers that the
+  // datapath uses. A register not written since the configuration reset must read
+  // as zero, so each has a written flag.
+  logic [7:0]  select_copy [16];
+  logic [25:0] gain_copy [16];
+  logic [25:0] offset_copy [16];
+  logic [13:0] safe_copy [16];
+  logic [4:0]  enable_copy [8];
+  logic [7:0]  trip_select_copy [8];
+  logic [25:0] upper_copy [8];
+  logic [25:0] lower_copy [8];
+
+  wire       word      = offset_addr[1:0] == 2'd0;
+  wire [1:0] field     = offset_addr[3:2];
+  wire       channel_w = write && is_channel && offset_addr[4] == 1'b0 && word;
+  wire       trip_w    = write && is_trip && word;
+
+  always_ff @(posedge clk) begin
+    if (channel_w && field == 2'd0) select_copy[channel] <= bus_wdata[7:0];
+    if (channel_w && field == 2'd1) gain_copy[channel] <= bus_wdata[25:0];
+    if (channel_w && field == 2'd2) offset_copy[channel] <= bus_wdata[25:0];
+    if (channel_w && field == 2'd3) safe_copy[channel] <= bus_wdata[13:0];
+    if (trip_w && field == 2'd0) enable_copy[trip_number] <= bus_wdata[4:0];
+    if (trip_w && field == 2'd1) trip_select_copy[trip_number] <= bus_wdata[7:0];
+    if (trip_w && field == 2'd2) upper_copy[trip_number] <= bus_wdata[25:0];
+    if (trip_w && field == 2'd3) lower_copy[trip_number] <= bus_wdata[25:0];
+  end
+
+  logic [CHANNELS-1:0][3:0] channel_written;
+  logic [TRIPS-1:0][3:0]    trip_written;
+
+  always_ff @(posedge clk or posedge rst_cfg)
+    if (rst_cfg) begin
+      channel_written <= '0;
+      trip_written    <= '0;
+    end else begin
+      if (channel_w) channel_written[channel][field] <= 1'b1;
+      if (trip_w) trip_written[trip_number][field] <= 1'b1;
+    end
+
+  // Read-back
+  logic [25:0] channel_value, trip_value;
+
+  always_comb begin
+    case (field)
+      2'd0: channel_value = 26'(select_copy[channel]);
+      2'd1: channel_value = gain_copy[channel];
+      2'd2: channel_value = offset_copy[channel];
+      default: channel_value = 26'(safe_copy[channel]);
+    endcase
+    case (field)
+      2'd0: trip_value = 26'(enable_copy[trip_number]);
+      2'd1: trip_value = 26'(trip_select_copy[trip_number]);
+      2'd2: trip_value = upper_copy[trip_number];
+      default: trip_value = lower_copy[trip_number];
+    endcase
+  end
+
   always_ff @(posedge clk or posedge rst_ctl)
     if (rst_ctl) begin
       bus_ack   <= 1'b0;
@@ -88,55 +156,51 @@ module kh_dac_block #(
     end else begin
       bus_ack   <= bus_req;
       bus_rdata <= '0;
-      if (bus_req && !bus_we && is_channel)
-        case (offset_addr[4:0])
-          5'h00: bus_rdata <= 32'(select[channel]);
-          5'h04: bus_rdata <= 32'(gain[channel]);
-          5'h08: bus_rdata <= 32'(offset[channel]);
-          5'h0C: bus_rdata <= 32'(safe_code[channel]);
-          5'h10: bus_rdata <= 32'(last_code[channel]);
-          default: ;
-        endcase
-      if (bus_req && !bus_we && is_trip)
-        case (offset_addr[3:0])
-          4'h0: bus_rdata <= 32'(trip_enable[trip_number]);
-          4'h4: bus_rdata <= 32'(trip_select[trip_number]);
-          4'h8: bus_rdata <= 32'(trip_upper[trip_number]);
-          4'hC: bus_rdata <= 32'(trip_lower[trip_number]);
-          default: ;
-        endcase
+      if (bus_req && !bus_we && is_channel && word) begin
+        if (offset_addr[4] == 1'b0 && channel_written[channel][field]) bus_rdata <= 32'(channel_value);
+        if (offset_addr[4:2] == 3'd4) bus_rdata <= 32'(last_code[channel]);
+      end
+      if (bus_req && !bus_we && is_trip && word && trip_written[trip_number][field])
+        bus_rdata <= 32'(trip_value);
     end
 
   assign bus_err = 1'b0;
 
+  // Settings that change a channel's code
+  logic [CHANNELS-1:0] recompute;
+
+  always_ff @(posedge clk or posedge rst_ctl)
+    if (rst_ctl) recompute <= '0;
+    else
+      for (int ch = 0; ch < CHANNELS; ch++)
+        recompute[ch] <= write && is_channel && channel == 4'(ch) && offset_addr[4:0] inside {5'h00, 5'h04, 5'h08};
+
   // Result taps
-  logic [N-1:0]        tap_valid;
-  logic [N-1:0][5:0]   tap_index;
-  logic [N-1:0][25:0]  tap_operand, tap_operand_late;
+  logic [N-1:0][25:0]  tap_operand;
   logic [CORES-1:0]    tap_out_done, tap_out_fault, tap_step_done, tap_step_fault;
 
   kh_result_tap #(.CORES(CORES), .STREAMS(STREAMS)) tap (
       .clk(clk), .rst(rst_ctl),
-      .res_valid(res_valid), .res_index(res_index), .res_value(res_value),
+      .res_value(res_value),
       .out_done(out_done), .out_fault(out_fault), .step_done(step_done), .step_fault(step_fault),
-      .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand(tap_operand),
-      .tap_operand_late(tap_operand_late),
+      .tap_operand(tap_operand),
       .tap_out_done(tap_out_done), .tap_out_fault(tap_out_fault),
       .tap_step_done(tap_step_done), .tap_step_fault(tap_step_fault)
   );
 
   // Channels
-  logic [CHANNELS-1:0]       write_event, write_safe;
-  logic [CHANNELS-1:0][25:0] write_operand;
+  logic [CHANNELS-1:0]       write_event, write_safe, capturing, done_now;
+  logic [CHANNELS-1:0][25:0] operand;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     kh_dac_channel #(.CORES(CORES), .STREAMS(STREAMS)) channel_unit (
         .clk(clk), .rst(rst_ctl),
         .select(select[ch]), .safe_code(safe_code[ch]), .safe_state(safe_state),
-        .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand_late(tap_operand_late),
+        .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
         .tap_out_done(tap_out_done), .tap_out_fault(tap_out_fault),
         .tap_step_done(tap_step_done), .tap_step_fault(tap_step_fault),
-        .write_event(write_event[ch]), .write_safe(write_safe[ch]), .write_operand(write_operand[ch])
+        .operand(operand[ch]), .capturing(capturing[ch]), .done_now(done_now[ch]),
+        .write_event(write_event[ch]), .write_safe(write_safe[ch])
     );
   end
 
@@ -144,21 +208,37 @@ module kh_dac_block #(
   for (genvar b = 0; b < 4; b++) begin : g_bus
     kh_dac_bus bus_unit (
         .clk(clk), .rst(rst_ctl), .safe_state(safe_state),
+        .operand(operand[3 * b +: 3]), .capturing(capturing[3 * b +: 3]), .done_now(done_now[3 * b +: 3]),
+        .recompute(recompute[3 * b +: 3]),
         .write_event(write_event[3 * b +: 3]), .write_safe(write_safe[3 * b +: 3]),
-        .write_operand(write_operand[3 * b +: 3]),
-        .gain(gain[3 * b +: 3]), .offset(offset[3 * b +: 3]), .safe_code(safe_code[3 * b +: 3]),
+        .gain(gain[3 * b +: 3]), .offset(offset[3 * b +: 3]), .offset_grid(offset_grid[3 * b +: 3]),
+        .safe_code(safe_code[3 * b +: 3]),
         .data(dac_data[b]), .write(dac_write[b]), .last_code(last_code[3 * b +: 3])
     );
   end
 
-  // Trips
+  // Trips. They capture one cycle after the channels, from their own copy of the
+  // streams, which keeps them off the channels' capture path.
+  logic [N-1:0]       trip_valid;
+  logic [N-1:0][5:0]  trip_index;
+  logic [N-1:0][25:0] trip_operand;
+
+  always_ff @(posedge clk or posedge rst_ctl)
+    if (rst_ctl) trip_valid <= '0;
+    else trip_valid <= res_valid;
+
+  always_ff @(posedge clk) begin
+    trip_index   <= res_index;
+    trip_operand <= tap_operand;
+  end
+
   for (genvar t = 0; t < TRIPS; t++) begin : g_trip
     kh_trip #(.CORES(CORES), .STREAMS(STREAMS)) trip_unit (
         .clk(clk), .rst(rst_ctl),
         .enable(trip_enable[t]), .select(trip_select[t]),
         .upper(trip_upper[t]), .lower(trip_lower[t]),
         .safe_state(safe_state), .core_fault(core_fault),
-        .tap_valid(tap_valid), .tap_index(tap_index), .tap_operand_late(tap_operand_late),
+        .res_valid(trip_valid), .res_index(trip_index), .tap_operand(trip_operand),
         .trip(trip[t])
     );
   end

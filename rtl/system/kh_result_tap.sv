@@ -1,5 +1,5 @@
-// Result streams of every core, registered near the DAC channels and rounded to
-// operands. The late copy lines up with the registered hits of the selectors.
+// Result streams of every core, registered once across the device, and rounded
+// to operands for the selectors' capture without another stage
 module kh_result_tap #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -7,18 +7,13 @@ module kh_result_tap #(
     input  logic clk,
     input  logic rst,
 
-    input  logic [CORES-1:0][STREAMS-1:0]       res_valid,
-    input  logic [CORES-1:0][STREAMS-1:0][5:0]  res_index,
     input  logic [CORES-1:0][STREAMS-1:0][43:0] res_value,
     input  logic [CORES-1:0]                    out_done,
     input  logic [CORES-1:0]                    out_fault,
     input  logic [CORES-1:0]                    step_done,
     input  logic [CORES-1:0]                    step_fault,
 
-    output logic [CORES*STREAMS-1:0]            tap_valid,
-    output logic [CORES*STREAMS-1:0][5:0]       tap_index,
     output logic [CORES*STREAMS-1:0][25:0]      tap_operand,
-    output logic [CORES*STREAMS-1:0][25:0]      tap_operand_late,
     output logic [CORES-1:0]                    tap_out_done,
     output logic [CORES-1:0]                    tap_out_fault,
     output logic [CORES-1:0]                    tap_step_done,
@@ -27,54 +22,35 @@ module kh_result_tap #(
 
   localparam int N = CORES * STREAMS;
 
-  // Long-wire register
-  logic [N-1:0]         valid_q;
-  logic [N-1:0][5:0]    index_q;
-  logic [N-1:0][43:0]   value_q;
-  logic [CORES-1:0]     done_q, fault_q, step_done_q, step_fault_q;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      valid_q      <= '0;
-      done_q       <= '0;
-      step_done_q  <= '0;
-    end else begin
-      valid_q      <= res_valid;
-      done_q       <= out_done;
-      step_done_q  <= step_done;
-    end
-
-  always_ff @(posedge clk) begin
-    index_q      <= res_index;
-    value_q      <= res_value;
-    fault_q      <= out_fault;
-    step_fault_q <= step_fault;
-  end
-
-  // Rounding stage
-  logic [N-1:0][25:0] rounded;
+  // Long-wire register. The round-up decision is taken before it, beside the
+  // selectors' index compares, so that only the carry is left after it.
+  logic [N-1:0][25:0] kept_q;
+  logic [N-1:0]       round_up, round_up_q;
 
   for (genvar i = 0; i < N; i++) begin : g_round
-    kh_rne18 round (.value(value_q[i]), .operand(rounded[i]));
+    kh_rne18 round (.value(res_value[i / STREAMS][i % STREAMS]), .round_up(round_up[i]));
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tap_valid      <= '0;
-      tap_out_done   <= '0;
-      tap_step_done  <= '0;
+      tap_out_done  <= '0;
+      tap_step_done <= '0;
     end else begin
-      tap_valid      <= valid_q;
-      tap_out_done   <= done_q;
-      tap_step_done  <= step_done_q;
+      tap_out_done  <= out_done;
+      tap_step_done <= step_done;
     end
 
   always_ff @(posedge clk) begin
-    tap_index        <= index_q;
-    tap_operand      <= rounded;
-    tap_operand_late <= tap_operand;
-    tap_out_fault    <= fault_q;
-    tap_step_fault   <= step_fault_q;
+    for (int i = 0; i < N; i++) kept_q[i] <= res_value[i / STREAMS][i % STREAMS][43:18];
+    round_up_q     <= round_up;
+    tap_out_fault  <= out_fault;
+    tap_step_fault <= step_fault;
+  end
+
+  // Operands. An exponent of 0 reads as zero whatever the other bits, so they
+  // are left as they come.
+  for (genvar i = 0; i < N; i++) begin : g_operand
+    assign tap_operand[i] = {kept_q[i][25], kept_q[i][24:0] + 25'(round_up_q[i])};
   end
 
 endmodule

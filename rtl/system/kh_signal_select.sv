@@ -1,6 +1,8 @@
-// Keeps the last operand presented on the selected core and index. The
-// hits are registered before the merge, which halves the merge logic, so
-// operand follows tap_valid by two cycles.
+// Captures the operand presented on the selected core and index. The hits are
+// taken from the streams as they leave the cores and registered beside the tap,
+// so the merge runs on registered one-hot selects and the capture follows the
+// tap register in the next cycle. capturing is high in the cycle at whose end
+// a new operand is taken.
 module kh_signal_select #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -9,33 +11,34 @@ module kh_signal_select #(
     input  logic rst,
     input  logic [7:0] select,
 
-    input  logic [CORES*STREAMS-1:0]        tap_valid,
-    input  logic [CORES*STREAMS-1:0][5:0]   tap_index,
-    input  logic [CORES*STREAMS-1:0][25:0]  tap_operand_late,
+    input  logic [CORES*STREAMS-1:0]        res_valid,
+    input  logic [CORES*STREAMS-1:0][5:0]   res_index,
+    input  logic [CORES*STREAMS-1:0][25:0]  tap_operand,
 
-    output logic [25:0] operand
+    output logic [25:0] operand,
+    output logic        capturing
 );
 
   localparam int N = CORES * STREAMS;
 
-  logic [N-1:0] hit, hit_q;
+  logic [N-1:0] hit;
   logic [25:0]  merged;
 
   always_comb begin
     merged = '0;
-    for (int i = 0; i < N; i++) begin
-      hit[i] = tap_valid[i] && select[7:6] == 2'(i / STREAMS) && tap_index[i] == select[5:0];
-      merged = merged | ({26{hit_q[i]}} & tap_operand_late[i]);
-    end
+    for (int i = 0; i < N; i++) merged = merged | ({26{hit[i]}} & tap_operand[i]);
   end
+
+  assign capturing = |hit;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      hit_q   <= '0;
+      hit     <= '0;
       operand <= '0;
     end else begin
-      hit_q <= hit;
-      if (|hit_q) operand <= merged;
+      for (int i = 0; i < N; i++)
+        hit[i] <= res_valid[i] && select[7:6] == 2'(i / STREAMS) && res_index[i] == select[5:0];
+      if (|hit) operand <= merged;
     end
 
 endmodule
