@@ -5,26 +5,36 @@ TB_VERILATOR := verilator --cc --exe --build -j 4 -Wno-fatal -Wno-lint -Wno-styl
 TB_CFLAGS := -std=c++17 -O1 -I$(CURDIR)/tb/arith -I$(CURDIR)/model
 TB_ARITH_MODEL := $(CURDIR)/model/kh_arith_c.cpp $(CURDIR)/model/arith.cpp
 
-.PHONY: test-tb-arith
-TEST_TARGETS += test-tb-arith
+.PHONY: test-tb-arith test-arith-latency
+TEST_TARGETS += test-tb-arith test-arith-latency
 TB_JOBS ?= 4
 
 # Each test target runs its parts in parallel and fails if any part fails
 test-tb-arith:
 	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(TB_ARITH_RUNS)
 
+# Latency targets of the units that the core uses, apart from the results
+test-arith-latency:
+	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(TB_TARGET_RUNS)
+
 # A missing unit or model fails the build step, never skips it
 tb_require = @for f in $(1); do test -f $$f || { echo "$@: FAIL, $$f is missing"; exit 1; }; done
 
-# FDP configurations: LONG, TERMS, SLOTS, PASS, PASS_OPERAND, round modes, latency symbol (- when the table has none)
-TB_FDP_CONFIGS := lane long long0 gsum vadd scale source
-TB_FDP_lane   := 0 8 4 1 0 15 L_n
-TB_FDP_long   := 1 8 4 1 0 15 L_l
-TB_FDP_long0  := 1 8 4 0 0 15 -
-TB_FDP_gsum   := 1 0 1 4 0 12 L_g
-TB_FDP_vadd   := 1 0 0 2 0 8 L_add
-TB_FDP_scale  := 0 1 1 1 0 15 -
-TB_FDP_source := 0 1 1 1 1 15 -
+# FDP configurations: LONG, TERMS, SLOTS, PASS, PASS_OPERAND, round modes, latency symbols of the
+# result and of the sign in the core table, and the latency targets of result and sign (- for none)
+TB_FDP_CONFIGS := lane long long0 gsum adder vadd scale source
+TB_FDP_lane   := 0 8 4 1 0 15 L_n L_sign 7 5
+TB_FDP_long   := 1 8 4 1 0 15 L_l - 8 -
+TB_FDP_long0  := 1 8 4 0 0 15 - - - -
+TB_FDP_gsum   := 1 0 1 4 0 12 L_g - 4 -
+TB_FDP_adder  := 1 0 1 5 0 15 L_add - 4 -
+TB_FDP_vadd   := 1 0 0 2 0 8 L_add - - -
+TB_FDP_scale  := 0 1 1 1 0 15 - - - -
+TB_FDP_source := 0 1 1 1 1 15 - - 6 -
+
+# A figure from the core table, or -1 for none
+tb_table = $(if $(filter -,$(1)),-1,$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst $(1)))
+tb_limit = $(if $(filter -,$(1)),-1,$(1))
 
 tb_fdp_gflags = -GLONG=$(word 1,$(TB_FDP_$(1))) -GTERMS=$(word 2,$(TB_FDP_$(1))) -GSLOTS=$(word 3,$(TB_FDP_$(1))) \
   -GPASS=$(word 4,$(TB_FDP_$(1))) -GPASS_OPERAND=$(word 5,$(TB_FDP_$(1)))
@@ -43,11 +53,18 @@ $(TB_BUILD)/arith/fdp_$(1)/Vfdp_wrap: $(TB_FDP_SOURCES) $$(wildcard rtl/arith/kh
 
 .PHONY: tb-fdp-$(1)
 tb-fdp-$(1): $(TB_BUILD)/arith/fdp_$(1)/Vfdp_wrap
-	@set -o pipefail; latency=-1; \
-	  if [ "$(word 7,$(TB_FDP_$(1)))" != - ]; then latency=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst $(word 7,$(TB_FDP_$(1)))) || exit 1; fi; \
-	  $$< +latency=$$$$latency $(TB_FDP_ARGS) | tee $(TB_BUILD)/arith/fdp_$(1).log
+	@set -o pipefail; table=$(call tb_table,$(word 7,$(TB_FDP_$(1)))) && sign_table=$(call tb_table,$(word 8,$(TB_FDP_$(1)))) \
+	  && $$< +table=$$$$table +sign_table=$$$$sign_table +limit=-1 +sign_limit=-1 $(TB_FDP_ARGS) \
+	  | tee $(TB_BUILD)/arith/fdp_$(1).log
+
+# The same testbench on the directed rows and a few random ones, held to the latency targets
+.PHONY: tb-target-fdp-$(1)
+tb-target-fdp-$(1): $(TB_BUILD)/arith/fdp_$(1)/Vfdp_wrap
+	@set -o pipefail; $$< +rows=2000 +table=-1 +sign_table=-1 +limit=$(call tb_limit,$(word 9,$(TB_FDP_$(1)))) \
+	  +sign_limit=$(call tb_limit,$(word 10,$(TB_FDP_$(1)))) | tee $(TB_BUILD)/arith/target_fdp_$(1).log | grep -E "latency|PASS|FAIL"
 
 TB_ARITH_RUNS += tb-fdp-$(1)
+TB_TARGET_RUNS += $(if $(filter-out - -,$(wordlist 9,10,$(TB_FDP_$(1)))),tb-target-fdp-$(1))
 endef
 $(foreach c,$(TB_FDP_CONFIGS),$(eval $(call tb_fdp_rule,$(c))))
 
@@ -63,35 +80,43 @@ tb-arith-long:
 	done
 	@test -s $(TB_BUILD)/arith-long.log && ! grep -q FAIL $(TB_BUILD)/arith-long.log
 
-# Reciprocal and sine source: unit, latency symbol
+# Reciprocal and sine source: define, top module, latency symbol, latency target
 TB_UNITS := recip sine
-TB_UNIT_recip := UNIT_RECIP L_rcp
-TB_UNIT_sine  := UNIT_SINE -
+TB_UNIT_recip := UNIT_RECIP recip_wrap L_rcp 6
+TB_UNIT_sine  := UNIT_SINE kh_sine - -
 
 define tb_unit_rule
-$(TB_BUILD)/arith/$(1)/Vkh_$(1): mk/tb.mk tb/arith/unit_tb.cpp tb/arith/fdp_ref.h $$(wildcard rtl/arith/kh_$(1).sv $(TB_ARITH_MODEL))
+$(TB_BUILD)/arith/$(1)/V$(word 2,$(TB_UNIT_$(1))): mk/tb.mk tb/arith/unit_tb.cpp tb/arith/fdp_ref.h tb/arith/recip_wrap.sv \
+  $$(wildcard rtl/arith/kh_$(1).sv $(TB_ARITH_MODEL))
 	$$(call tb_require,rtl/arith/kh_$(1).sv $(TB_ARITH_MODEL))
 	@mkdir -p $(TB_BUILD)/arith
-	@$(TB_VERILATOR) --Mdir $(TB_BUILD)/arith/$(1) --top-module kh_$(1) -y rtl/arith \
+	@$(TB_VERILATOR) --Mdir $(TB_BUILD)/arith/$(1) --top-module $(word 2,$(TB_UNIT_$(1))) -y rtl/arith -y tb/arith \
 	  -CFLAGS "$(TB_CFLAGS) -D$(word 1,$(TB_UNIT_$(1)))" \
-	  rtl/arith/kh_$(1).sv tb/arith/unit_tb.cpp $(TB_ARITH_MODEL) > $(TB_BUILD)/arith/$(1).build.log 2>&1 \
+	  $(if $(filter recip_wrap,$(word 2,$(TB_UNIT_$(1)))),tb/arith/recip_wrap.sv) rtl/arith/kh_$(1).sv tb/arith/unit_tb.cpp \
+	  $(TB_ARITH_MODEL) > $(TB_BUILD)/arith/$(1).build.log 2>&1 \
 	  || { tail -30 $(TB_BUILD)/arith/$(1).build.log; echo "$(1): FAIL, build"; exit 1; }
 
-.PHONY: tb-$(1)
-tb-$(1): $(TB_BUILD)/arith/$(1)/Vkh_$(1)
-	@set -o pipefail; latency=-1; \
-	  if [ "$(word 2,$(TB_UNIT_$(1)))" != - ]; then latency=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst $(word 2,$(TB_UNIT_$(1)))) || exit 1; fi; \
-	  $$< +latency=$$$$latency $(TB_FDP_ARGS) | tee $(TB_BUILD)/arith/$(1).log
+.PHONY: tb-$(1) tb-target-$(1)
+tb-$(1): $(TB_BUILD)/arith/$(1)/V$(word 2,$(TB_UNIT_$(1)))
+	@set -o pipefail; table=$(call tb_table,$(word 3,$(TB_UNIT_$(1)))) \
+	  && $$< +table=$$$$table +limit=-1 $(TB_FDP_ARGS) | tee $(TB_BUILD)/arith/$(1).log
+
+tb-target-$(1): $(TB_BUILD)/arith/$(1)/V$(word 2,$(TB_UNIT_$(1)))
+	@set -o pipefail; $$< +table=-1 +limit=$(call tb_limit,$(word 4,$(TB_UNIT_$(1)))) \
+	  | tee $(TB_BUILD)/arith/target_$(1).log | grep -E "latency|PASS|FAIL"
 
 TB_ARITH_RUNS += tb-$(1)
+TB_TARGET_RUNS += $(if $(filter-out -,$(word 4,$(TB_UNIT_$(1)))),tb-target-$(1))
 endef
 $(foreach u,$(TB_UNITS),$(eval $(call tb_unit_rule,$(u))))
 
 # Planted faults in copies of kh_fdp: name, configuration, log line that must appear, sed expression
-TB_PLANTS := ties ready window
-TB_PLANT_ties   := long MISMATCH s/if (guard \&\& !sticky)/if (1'b0 \&\& guard \&\& !sticky)/
-TB_PLANT_ready  := long in_ready.was.low s/else     hold <= accept && two_beats;/else     hold <= 1'b0;/
-TB_PLANT_window := long MISMATCH s/(dead\[l\] ? '0 : vector >> distance\[l\])/(dead[l] || distance[l] == SHIFT_W'(ALIGN_W - 1) ? '0 : vector >> distance[l])/
+TB_PLANTS := ties ready window sign_late sign_value
+TB_PLANT_ties       := long MISMATCH s/: guard \&\& !sticky;/: 1'b0 \&\& guard \&\& !sticky;/
+TB_PLANT_ready      := long in_ready.was.low s/else     hold <= accept && two_beats;/else     hold <= 1'b0;/
+TB_PLANT_window     := long MISMATCH s/(dead ? '0 : vector >> distance\[SHIFT_W-1:0\])/(dead || distance[SHIFT_W-1:0] == SHIFT_W'(ALIGN_W - 1) ? '0 : vector >> distance[SHIFT_W-1:0])/
+TB_PLANT_sign_late  := lane missing.sign.strobe s/assign sign_valid    = mag_valid;/assign sign_valid    = norm_valid;/
+TB_PLANT_sign_value := lane SIGN.MISMATCH s/assign sign_positive = mag_positive;/assign sign_positive = !mag_negative;/
 
 define tb_plant_rule
 .PHONY: tb-plant-$(1)
@@ -103,7 +128,7 @@ tb-plant-$(1):
 	  -CFLAGS "$(TB_CFLAGS) -DFDP_NAME=\\\"plant_$(1)\\\" $(call tb_fdp_defines,$(word 1,$(TB_PLANT_$(1))))" \
 	  tb/arith/fdp_wrap.sv $(TB_BUILD)/plant/$(1)/kh_fdp.sv tb/arith/fdp_tb.cpp $(TB_ARITH_MODEL) > $(TB_BUILD)/plant/$(1)/build.log 2>&1 \
 	  || { tail -30 $(TB_BUILD)/plant/$(1)/build.log; echo "tb-plant-$(1): FAIL, build"; exit 1; }
-	@if $(TB_BUILD)/plant/$(1)/obj/Vfdp_wrap +latency=-1 > $(TB_BUILD)/plant/$(1)/run.log; then \
+	@if $(TB_BUILD)/plant/$(1)/obj/Vfdp_wrap +table=-1 +sign_table=-1 +limit=-1 +sign_limit=-1 > $(TB_BUILD)/plant/$(1)/run.log; then \
 	  echo "tb-plant-$(1): FAIL, the planted fault was not caught"; exit 1; fi
 	@grep -m3 "$(word 2,$(TB_PLANT_$(1)))" $(TB_BUILD)/plant/$(1)/run.log || { echo "tb-plant-$(1): FAIL, wrong symptom"; tail -5 $(TB_BUILD)/plant/$(1)/run.log; exit 1; }
 	@tail -1 $(TB_BUILD)/plant/$(1)/run.log
@@ -114,6 +139,17 @@ endef
 
 .PHONY: tb-plant
 $(foreach p,$(TB_PLANTS),$(eval $(call tb_plant_rule,$(p))))
+
+# The latency limit itself, shown to fail with a target one cycle below the lane's figure
+.PHONY: tb-plant-latency_limit
+tb-plant-latency_limit: $(TB_BUILD)/arith/fdp_lane/Vfdp_wrap
+	@mkdir -p $(TB_BUILD)/plant/latency_limit
+	@if $< +rows=200 +table=-1 +sign_table=-1 +limit=6 +sign_limit=4 > $(TB_BUILD)/plant/latency_limit/run.log; then \
+	  echo "tb-plant-latency_limit: FAIL, a limit below the unit's latency passed"; exit 1; fi
+	@grep -m1 "OVER LIMIT" $(TB_BUILD)/plant/latency_limit/run.log || { echo "tb-plant-latency_limit: FAIL, wrong symptom"; exit 1; }
+	@echo "tb-plant-latency_limit: caught"
+
+tb-plant: tb-plant-latency_limit
 
 # Planted faults in copies of kh_recip and kh_sine: name, unit, log line, sed expression
 TB_UNIT_PLANTS := recip_edge sine_floor
@@ -126,11 +162,12 @@ tb-plant-$(1):
 	$$(call tb_require,rtl/arith/kh_$(word 1,$(TB_UNIT_PLANT_$(1))).sv $(TB_ARITH_MODEL))
 	@tb/tools/plant.sh rtl/arith/kh_$(word 1,$(TB_UNIT_PLANT_$(1))).sv $(TB_BUILD)/plant/$(1)/kh_$(word 1,$(TB_UNIT_PLANT_$(1))).sv \
 	  "$(wordlist 3,99,$(TB_UNIT_PLANT_$(1)))"
-	@$(TB_VERILATOR) --Mdir $(TB_BUILD)/plant/$(1)/obj --top-module kh_$(word 1,$(TB_UNIT_PLANT_$(1))) -y rtl/arith \
-	  -CFLAGS "$(TB_CFLAGS) -D$(word 1,$(TB_UNIT_$(word 1,$(TB_UNIT_PLANT_$(1)))))" \
+	@$(TB_VERILATOR) --Mdir $(TB_BUILD)/plant/$(1)/obj --top-module $(word 2,$(TB_UNIT_$(word 1,$(TB_UNIT_PLANT_$(1))))) \
+	  -y rtl/arith -CFLAGS "$(TB_CFLAGS) -D$(word 1,$(TB_UNIT_$(word 1,$(TB_UNIT_PLANT_$(1)))))" \
+	  $(if $(filter recip,$(word 1,$(TB_UNIT_PLANT_$(1)))),tb/arith/recip_wrap.sv) \
 	  $(TB_BUILD)/plant/$(1)/kh_$(word 1,$(TB_UNIT_PLANT_$(1))).sv tb/arith/unit_tb.cpp $(TB_ARITH_MODEL) \
 	  > $(TB_BUILD)/plant/$(1)/build.log 2>&1 || { tail -30 $(TB_BUILD)/plant/$(1)/build.log; echo "tb-plant-$(1): FAIL, build"; exit 1; }
-	@if $(TB_BUILD)/plant/$(1)/obj/Vkh_$(word 1,$(TB_UNIT_PLANT_$(1))) +latency=-1 > $(TB_BUILD)/plant/$(1)/run.log; then \
+	@if $(TB_BUILD)/plant/$(1)/obj/V$(word 2,$(TB_UNIT_$(word 1,$(TB_UNIT_PLANT_$(1))))) +table=-1 +limit=-1 > $(TB_BUILD)/plant/$(1)/run.log; then \
 	  echo "tb-plant-$(1): FAIL, the planted fault was not caught"; exit 1; fi
 	@grep -m3 "$(word 2,$(TB_UNIT_PLANT_$(1)))" $(TB_BUILD)/plant/$(1)/run.log || { echo "tb-plant-$(1): FAIL, wrong symptom"; tail -5 $(TB_BUILD)/plant/$(1)/run.log; exit 1; }
 	@tail -1 $(TB_BUILD)/plant/$(1)/run.log

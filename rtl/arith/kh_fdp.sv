@@ -1,9 +1,11 @@
 // Fused dot product of up to eight products and a few pass-through terms,
-// with one normalization and one rounding. A row is captured whole and its
-// largest exponent is found over every term, so a row longer than SLOTS runs
-// its second half through the same multipliers and shifters one cycle later
-// and is added to the first half at the top of the tree. The tree keeps a
-// sign beside each partial sum, which leaves one negation for the magnitude.
+// with one normalization and one rounding. The row is captured together with
+// its exponent sums, and the largest exponent is found while the multipliers
+// work. The aligned terms meet in a carry-save tree with one carry-propagate
+// adder, and a row longer than SLOTS runs its second half through the same
+// multipliers and shifters one cycle later, added to the held first half.
+// The sum is formed relative to the sign of term 0 and never negated: we
+// normalize its ones' complement and add the missing one in the rounding.
 module kh_fdp #(
   parameter int LONG  = 0,
   parameter int TERMS = 8,
@@ -39,52 +41,68 @@ module kh_fdp #(
 );
 
   // Widths
-  localparam int FRAC_W  = LONG != 0 ? 35 : 17;
-  localparam int PROD_W  = LONG != 0 ? 72 : 36;
-  localparam int GUARD   = 8;
-  localparam int ALIGN_W = PROD_W + GUARD;
-  localparam int LANES   = TERMS > 0 ? SLOTS : 0;
-  localparam int BEATS   = TERMS > SLOTS ? 2 : 1;
-  localparam int ROW_N   = TERMS + PASS;
-  localparam int LEAF_N  = LANES + PASS;
-  localparam int LANE_N  = LANES > 0 ? LANES : 1;
-  localparam int UPPER_N = TERMS > SLOTS ? TERMS - SLOTS : 1;
-  localparam int FLAT    = BEATS == 1 && LEAF_N >= 3 && LEAF_N <= 4 ? 1 : 0;
-  localparam int LEVELS  = FLAT != 0 ? 1 : $clog2(LEAF_N);
-  localparam int SUM_W   = ALIGN_W + $clog2(ROW_N) + 1;
-  localparam int MAG_W   = SUM_W - 1;
-  localparam int ZERO_W  = $clog2(MAG_W + 1);
+  localparam int FRAC_W   = LONG != 0 ? 35 : 17;
+  localparam int PROD_W   = LONG != 0 ? 72 : 36;
+  localparam int GUARD    = 8;
+  localparam int ALIGN_W  = PROD_W + GUARD;
+  localparam int LANES    = TERMS > 0 ? SLOTS : 0;
+  localparam int BEATS    = TERMS > SLOTS ? 2 : 1;
+  localparam int ROW_N    = TERMS + PASS;
+  localparam int LEAF_N   = LANES + PASS;
+  localparam int LANE_N   = LANES > 0 ? LANES : 1;
+  localparam int UPPER_N  = TERMS > SLOTS ? TERMS - SLOTS : 1;
+  localparam int OPERANDS = LEAF_N + (BEATS == 2 ? 1 : 0);
+  localparam int SUM_W    = ALIGN_W + $clog2(ROW_N) + 1;
+  localparam int MAG_W    = SUM_W - 1;
+  localparam int ZERO_W   = $clog2(MAG_W + 1);
+  localparam int SHIFT_W  = $clog2(ALIGN_W);
+  localparam int KEEP_W   = LONG != 0 ? 54 : 36;
 
-  // Front end depth
-  // The distances are registered DIST cycles after the row registers and
-  // wait there for the products until PREP. A row of up to four terms needs
-  // one stage for its maximum and distances, a longer row a stage of pairs
-  // first. A long unit registers its exponent sums before that, which is free
-  // beside its three-cycle product.
-  localparam int MAX_STAGES  = ROW_N > 4 ? 2 : 1;
-  localparam int SUM_REG     = TERMS > 0 && LONG != 0 ? 1 : 0;
-  localparam int DIST        = SUM_REG + MAX_STAGES;
-  localparam int PRODUCT_LAT = TERMS == 0 ? 0 : LONG != 0 ? 3 : 1;
-  localparam int PREP        = DIST > PRODUCT_LAT ? DIST : PRODUCT_LAT;
-  localparam int CANDIDATES  = MAX_STAGES == 2 ? (ROW_N + 1) / 2 : ROW_N;
-  localparam int PASS_BIAS   = TERMS > 0 || LONG == 0 ? 127 : 0;
-  localparam int PASS_SHIFT  = LONG != 0 || PASS_OPERAND != 0 ? 0 : 1;
-  localparam int EXP_OFFSET  = PASS_BIAS + PROD_W - 2 + GUARD;
-  localparam int SHIFT_W     = $clog2(ALIGN_W);
+  // Exponent encoding
+  // A product exponent is held as ea + eb and a pass-through exponent as
+  // e + PASS_BIAS - PASS_SHIFT, so that zero marks a term that takes no part
+  // in the row. A value passed into a narrow sum has P = X and E = e - 1, an
+  // operand (PASS_OPERAND set) P = X * 2^17 and E = e.
+  localparam int PASS_BIAS  = TERMS > 0 || LONG == 0 ? 127 : 0;
+  localparam int PASS_SHIFT = LONG != 0 || PASS_OPERAND != 0 ? 0 : 1;
+  localparam int EXP_OFFSET = PASS_BIAS + PROD_W - 2 + GUARD;
+
+  // Stages, counted in registers after the issue cycle
+  // A unit without products finds its largest exponent on the way into the
+  // row registers, because nothing else happens in that cycle.
+  localparam int PRODUCT_AT = TERMS == 0 ? 1 : LONG != 0 ? 3 : 2;
+  localparam int MAX_AT     = TERMS == 0 ? 1 : 2;
+  localparam int ALIGN_AT   = (PRODUCT_AT > MAX_AT ? PRODUCT_AT : MAX_AT) + 1;
+  localparam int SUM_AT     = ALIGN_AT + 1;
 
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 1 + PREP + 1 + LEVELS + (BEATS == 2 ? 1 : 0) + 3;
+  localparam int SIGN_LATENCY = SUM_AT + 1;
+  localparam int LATENCY      = SUM_AT + 3;
   /* verilator lint_on UNUSEDPARAM */
 
   if (TERMS > 8 || TERMS < 0 || PASS < 0 || ROW_N < 1 || ROW_N > 16) begin : bad_size
     $error("kh_fdp: unsupported TERMS or PASS");
   end
-  if (BEATS == 2 && LEAF_N < 2) begin : bad_beats
-    $error("kh_fdp: a two-beat row needs at least two leaves per beat");
-  end
   if (TERMS > 0 && (SLOTS < 1 || TERMS > 2 * SLOTS)) begin : bad_slots
     $error("kh_fdp: a row must fit in two beats of SLOTS products");
   end
+
+  // Largest of a set of exponents
+  // Every pair is compared at once and the winner is picked by an AND-OR, so
+  // the depth is one comparator and two LUT levels whatever the row length.
+  function automatic logic [8:0] largest(input logic [ROW_N-1:0][8:0] exps);
+    logic [ROW_N-1:0] wins;
+    logic [8:0]       result;
+    wins = '1;
+    for (int k = 0; k < ROW_N; k++)
+      for (int j = 0; j < ROW_N; j++)
+        if (j < k)      wins[k] &= exps[k] > exps[j];
+        else if (j > k) wins[k] &= exps[k] >= exps[j];
+    result = '0;
+    for (int k = 0; k < ROW_N; k++)
+      if (wins[k]) result |= exps[k];
+    return result;
+  endfunction
 
   // Row capture
   logic accept;
@@ -100,26 +118,29 @@ module kh_fdp #(
     else     hold <= accept && two_beats;
   end
 
+  logic [ROW_N-1:0][8:0] in_exp;
+
+  always_comb begin
+    for (int t = 0; t < TERMS; t++)
+      in_exp[t] = t < int'(in_count) && in_a[t][42:35] != 0 && in_b[t][42:35] != 0
+                  ? 9'(in_a[t][42:35]) + 9'(in_b[t][42:35]) : 9'd0;
+    for (int p = 0; p < PASS; p++)
+      in_exp[TERMS + p] = in_pass[p][42:35] != 0
+                          ? 9'(in_pass[p][42:35]) + 9'(PASS_BIAS - PASS_SHIFT) : 9'd0;
+  end
+
   // Arrays written only by registers are packed, because synthesis would
   // otherwise take some of these short delay lines for memories and place
   // them in LUT RAM.
-  logic                  row_first;
-  logic                  row_second;
-  logic                  row_two;
-  logic [COUNT_W-1:0]    row_count;
-  logic [1:0]            row_round;
-  logic [TAG_W-1:0]      row_tag;
-  logic [TERM_N-1:0]     row_a_sign, row_b_sign;
-  logic [PASS_N-1:0]     row_pass_sign;
-
-  logic [TERM_N-1:0][7:0]        row_a_exp;
-  logic [TERM_N-1:0][7:0]        row_b_exp;
-  logic [UPPER_N-1:0][FRAC_W-1:0] row_a_frac;
-  logic [UPPER_N-1:0][FRAC_W-1:0] row_b_frac;
-  logic [LANE_N-1:0][FRAC_W-1:0]  lane_a_frac;
-  logic [LANE_N-1:0][FRAC_W-1:0]  lane_b_frac;
-  logic [PASS_N-1:0][7:0]         row_pass_exp;
-  logic [PASS_N-1:0][34:0]        row_pass_frac;
+  logic                   row_first;
+  logic                   row_second;
+  logic                   row_two;
+  logic                   row_reference;
+  logic [1:0]             row_round;
+  logic [TAG_W-1:0]       row_tag;
+  logic [ROW_N-1:0][8:0]  row_exp;
+  logic [ROW_N-1:0]       row_sign;
+  logic [PASS_N-1:0][34:0] row_pass_frac;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -133,20 +154,15 @@ module kh_fdp #(
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      row_two   <= two_beats;
-      row_count <= in_count;
-      row_round <= in_round;
-      row_tag   <= in_tag;
-      for (int t = 0; t < TERM_N; t++) begin
-        row_a_sign[t] <= in_a[t][43];
-        row_b_sign[t] <= in_b[t][43];
-        row_a_exp[t]  <= in_a[t][42:35];
-        row_b_exp[t]  <= in_b[t][42:35];
-      end
-      for (int p = 0; p < PASS_N; p++) begin
-        row_pass_sign[p] <= in_pass[p][43];
-        row_pass_exp[p]  <= in_pass[p][42:35];
-        row_pass_frac[p] <= in_pass[p][34:0];
+      row_two       <= two_beats;
+      row_round     <= in_round;
+      row_tag       <= in_tag;
+      row_exp       <= in_exp;
+      row_reference <= TERMS > 0 ? in_a[0][43] ^ in_b[0][43] : in_pass[0][43];
+      for (int t = 0; t < TERMS; t++) row_sign[t] <= in_a[t][43] ^ in_b[t][43];
+      for (int p = 0; p < PASS; p++) begin
+        row_sign[TERMS + p] <= in_pass[p][43];
+        row_pass_frac[p]    <= in_pass[p][34:0];
       end
     end
   end
@@ -155,6 +171,9 @@ module kh_fdp #(
   // The lane registers take the first half of a row at acceptance and the
   // second half from the row registers one cycle later, so the multipliers
   // are fed straight from registers.
+  logic [UPPER_N-1:0][FRAC_W-1:0] row_a_frac, row_b_frac;
+  logic [LANE_N-1:0][FRAC_W-1:0]  lane_a_frac, lane_b_frac;
+
   always_ff @(posedge clk) begin
     if (accept)
       for (int t = SLOTS; t < TERMS; t++) begin
@@ -163,130 +182,106 @@ module kh_fdp #(
       end
     for (int t = 0; t < LANES; t++)
       if (hold && t + SLOTS < TERMS) begin
-        lane_a_frac[t] <= row_a_frac[t];
-        lane_b_frac[t] <= row_b_frac[t];
+        lane_a_frac[t] <= row_a_frac[t + SLOTS < TERMS ? t : 0];
+        lane_b_frac[t] <= row_b_frac[t + SLOTS < TERMS ? t : 0];
       end else begin
         lane_a_frac[t] <= in_a[t < TERMS ? t : 0][34 -: FRAC_W];
         lane_b_frac[t] <= in_b[t < TERMS ? t : 0][34 -: FRAC_W];
       end
   end
 
-  // Term exponents
-  // A product exponent is held as ea + eb and a pass-through exponent as
-  // e + PASS_BIAS, so that zero marks a term that takes no part in the row. A
-  // value passed into a narrow sum has P = X and E = e - 1, and an operand
-  // (PASS_OPERAND set) has P = X * 2^17 and E = e.
-  logic [8:0] row_exp [ROW_N];
-
-  always_comb begin
-    for (int t = 0; t < TERMS; t++)
-      row_exp[t] = (t < int'(row_count) && row_a_exp[t] != 0 && row_b_exp[t] != 0)
-                   ? 9'(row_a_exp[t]) + 9'(row_b_exp[t]) : 9'd0;
-    for (int p = 0; p < PASS; p++)
-      row_exp[TERMS + p] = row_pass_exp[p] != 0
-                           ? 9'(row_pass_exp[p]) + 9'(PASS_BIAS - PASS_SHIFT) : 9'd0;
-  end
-
   // Beat selection
-  logic                 beat;
-  logic [8:0]           lane_exp  [LEAF_N];
-  logic [LEAF_N-1:0]    lane_sign;
-
-  assign beat       = row_second;
+  // The row registers hold still through both beats, so both beats see the
+  // same largest exponent and the same reference sign.
+  logic [LEAF_N-1:0][8:0] beat_exp;
+  logic [LEAF_N-1:0]      beat_minus;
 
   always_comb begin
-    for (int t = 0; t < LANES; t++) begin
-      if (!beat) begin
-        lane_exp[t]  = t < TERMS ? row_exp[t] : 9'd0;
-        lane_sign[t] = row_a_sign[t] ^ row_b_sign[t];
-      end else if (t + SLOTS < TERMS) begin
-        lane_exp[t]  = row_exp[t + SLOTS];
-        lane_sign[t] = row_a_sign[t + SLOTS] ^ row_b_sign[t + SLOTS];
+    for (int l = 0; l < LANES; l++) begin
+      if (!row_second) begin
+        beat_exp[l]   = l < TERMS ? row_exp[l] : 9'd0;
+        beat_minus[l] = l < TERMS && row_sign[l] != row_reference;
+      end else if (l + SLOTS < TERMS) begin
+        beat_exp[l]   = row_exp[l + SLOTS < TERMS ? l + SLOTS : 0];
+        beat_minus[l] = row_sign[l + SLOTS < TERMS ? l + SLOTS : 0] != row_reference;
       end else begin
-        lane_exp[t]  = 9'd0;
-        lane_sign[t] = 1'b0;
+        beat_exp[l]   = '0;
+        beat_minus[l] = 1'b0;
       end
     end
     for (int p = 0; p < PASS; p++) begin
-      lane_exp[LANES + p]  = beat ? 9'd0 : row_exp[TERMS + p];
-      lane_sign[LANES + p] = row_pass_sign[p];
+      beat_exp[LANES + p]   = row_second ? 9'd0 : row_exp[TERMS + p];
+      beat_minus[LANES + p] = row_sign[TERMS + p] != row_reference;
     end
   end
 
-  // Slot delay lines
-  // Index 0 is the slot in the row registers, and index s the same slot s
-  // cycles later.
-  logic                 prep_first  [PREP+1];
-  logic                 prep_second [PREP+1];
-  logic [1:0]           prep_round  [PREP+1];
-  logic [TAG_W-1:0]     prep_tag    [PREP+1];
-  logic [8:0]           prep_exp    [PREP+1][LEAF_N];
-  logic [LEAF_N-1:0]    prep_sign   [PREP+1];
-  logic [35:0]          prep_pass   [PREP+1][PASS_N];
+  // Control line
+  // Index s is the stage s registers after issue. Every beat is valid along
+  // the line, and only the last beat of a row reaches the sum register as
+  // valid.
+  logic [ALIGN_AT:1]             beat_valid;
+  logic [ALIGN_AT:1]             beat_last;
+  logic [ALIGN_AT:1]             beat_second;
+  logic [ALIGN_AT:1][1:0]        line_round;
+  logic [ALIGN_AT:1][TAG_W-1:0]  line_tag;
+  logic [ALIGN_AT:1]             line_reference;
 
-  always_comb begin
-    prep_first[0]  = row_first;
-    prep_second[0] = row_second;
-    prep_round[0]  = row_round;
-    prep_tag[0]    = row_tag;
-    prep_sign[0]   = lane_sign;
-    for (int l = 0; l < LEAF_N; l++)
-      prep_exp[0][l] = lane_exp[l];
-    for (int p = 0; p < PASS_N; p++)
-      prep_pass[0][p] = {1'b1, row_pass_frac[p]};
+  assign beat_valid[1]     = row_first || row_second;
+  assign beat_last[1]      = row_second || !row_two;
+  assign beat_second[1]    = row_second;
+  assign line_round[1]     = row_round;
+  assign line_tag[1]       = row_tag;
+  assign line_reference[1] = row_reference;
+
+  always_ff @(posedge clk) begin
+    if (rst) beat_valid[ALIGN_AT:2] <= '0;
+    else     beat_valid[ALIGN_AT:2] <= beat_valid[ALIGN_AT-1:1];
+    beat_last[ALIGN_AT:2]      <= beat_last[ALIGN_AT-1:1];
+    beat_second[ALIGN_AT:2]    <= beat_second[ALIGN_AT-1:1];
+    line_round[ALIGN_AT:2]     <= line_round[ALIGN_AT-1:1];
+    line_tag[ALIGN_AT:2]       <= line_tag[ALIGN_AT-1:1];
+    line_reference[ALIGN_AT:2] <= line_reference[ALIGN_AT-1:1];
   end
 
-  for (genvar s = 0; s < PREP; s++) begin : prep
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        prep_first[s+1]  <= 1'b0;
-        prep_second[s+1] <= 1'b0;
-      end else begin
-        prep_first[s+1]  <= prep_first[s];
-        prep_second[s+1] <= prep_second[s];
-      end
-    end
+  // Largest exponent and leaf exponents
+  logic [ALIGN_AT-1:MAX_AT][8:0]             max_line;
+  logic [ALIGN_AT-1:MAX_AT][LEAF_N-1:0][8:0] exp_line;
+  logic [ALIGN_AT-1:MAX_AT][LEAF_N-1:0]      minus_line;
 
-    always_ff @(posedge clk) begin
-      prep_round[s+1] <= prep_round[s];
-      prep_tag[s+1]   <= prep_tag[s];
-      prep_sign[s+1]  <= prep_sign[s];
-      for (int l = 0; l < LEAF_N; l++) prep_exp[s+1][l] <= prep_exp[s][l];
-      for (int p = 0; p < PASS_N; p++) prep_pass[s+1][p] <= prep_pass[s][p];
-    end
-  end
-
-  // Largest exponent of the row
-  // A row of more than four terms first takes the larger of each pair. The
-  // row registers hold still through both beats, so both beats see the same
-  // maximum.
-  localparam int MAX_PAD = 16;
-
-  logic [8:0] candidate [MAX_STAGES][MAX_PAD];
-
-  if (SUM_REG > 0) begin : sum_registered
-    logic [MAX_PAD-1:0][8:0] sums;
+  if (MAX_AT == 1) begin : max_at_capture
     always_ff @(posedge clk)
-      for (int i = 0; i < MAX_PAD; i++) sums[i] <= i < ROW_N ? row_exp[i] : 9'd0;
-    always_comb
-      for (int i = 0; i < MAX_PAD; i++) candidate[0][i] = sums[i];
-  end else begin : sum_direct
-    always_comb
-      for (int i = 0; i < MAX_PAD; i++) candidate[0][i] = i < ROW_N ? row_exp[i] : 9'd0;
+      if (accept) max_line[1] <= largest(in_exp);
+    assign exp_line[1]   = beat_exp;
+    assign minus_line[1] = beat_minus;
+  end else begin : max_after_capture
+    always_ff @(posedge clk) begin
+      max_line[MAX_AT]   <= largest(row_exp);
+      exp_line[MAX_AT]   <= beat_exp;
+      minus_line[MAX_AT] <= beat_minus;
+    end
   end
 
-  if (MAX_STAGES == 2) begin : pairs
-    logic [MAX_PAD-1:0][8:0] larger;
-    always_ff @(posedge clk)
-      for (int i = 0; i < MAX_PAD; i++)
-        larger[i] <= i >= MAX_PAD / 2 ? 9'd0
-                     : candidate[0][2*i] < candidate[0][2*i+1] ? candidate[0][2*i+1] : candidate[0][2*i];
-    always_comb
-      for (int i = 0; i < MAX_PAD; i++) candidate[1][i] = larger[i];
+  for (genvar s = MAX_AT; s < ALIGN_AT - 1; s++) begin : max_delay
+    always_ff @(posedge clk) begin
+      max_line[s+1]   <= max_line[s];
+      exp_line[s+1]   <= exp_line[s];
+      minus_line[s+1] <= minus_line[s];
+    end
+  end
+
+  // Pass-through significands
+  logic [ALIGN_AT-1:1][PASS_N-1:0][34:0] pass_line;
+
+  assign pass_line[1] = row_pass_frac;
+
+  for (genvar s = 1; s < ALIGN_AT - 1; s++) begin : pass_delay
+    always_ff @(posedge clk) pass_line[s+1] <= pass_line[s];
   end
 
   // Products
-  logic [PREP:PRODUCT_LAT][LANE_N-1:0][PROD_W-1:0] product_line;
+  // A long product keeps bits 71 to 18 only, because the partial product
+  // Al*Bl is left out and everything below it is zero.
+  logic [ALIGN_AT-1:PRODUCT_AT][LANE_N-1:0][KEEP_W-1:0] product_line;
 
   if (TERMS > 0) begin : products
     for (genvar t = 0; t < LANES; t++) begin : lane
@@ -295,26 +290,20 @@ module kh_fdp #(
       assign factor_b = {1'b1, lane_b_frac[t]};
 
       if (LONG == 0) begin : narrow
-        always_ff @(posedge clk) product_line[1][t] <= factor_a * factor_b;
+        always_ff @(posedge clk) product_line[PRODUCT_AT][t] <= factor_a * factor_b;
       end else begin : long
-        // The partial product Al*Bl is left out.
-        logic [35:0] high, middle_a, middle_b, high_delay;
-        logic [36:0] middle;
+        logic [35:0] high, middle_a, middle_b;
         always_ff @(posedge clk) begin
           high     <= factor_a[35:18] * factor_b[35:18];
           middle_a <= factor_a[35:18] * factor_b[17:0];
           middle_b <= factor_a[17:0]  * factor_b[35:18];
         end
-        always_ff @(posedge clk) begin
-          high_delay <= high;
-          middle     <= 37'(middle_a) + 37'(middle_b);
-        end
         always_ff @(posedge clk)
-          product_line[3][t] <= {high_delay, 36'd0} + {17'd0, middle, 18'd0};
+          product_line[PRODUCT_AT][t] <= {high, 18'd0} + 54'(middle_a) + 54'(middle_b);
       end
     end
 
-    for (genvar s = PRODUCT_LAT; s < PREP; s++) begin : product_delay
+    for (genvar s = PRODUCT_AT; s < ALIGN_AT - 1; s++) begin : product_delay
       always_ff @(posedge clk) product_line[s+1] <= product_line[s];
     end
   end else begin : no_products
@@ -323,257 +312,119 @@ module kh_fdp #(
     assign product_line = '0;
   end
 
-  // Alignment distances
-  // Every difference between a candidate maximum and a term exponent is
-  // formed at once. The signs of the differences among the candidates pick
-  // the largest, and its column gives the distances, so finding the maximum
-  // and subtracting it share one carry chain. A distance from ALIGN_W up to
-  // 2^SHIFT_W - 1 shifts everything out of the window by itself, so only
-  // larger distances and missing terms need to be marked dead.
-  logic [PREP:DIST][LEAF_N-1:0][SHIFT_W-1:0] distance_line;
-  logic [PREP:DIST][LEAF_N-1:0]              dead_line;
-  logic [PREP:DIST][8:0]                     max_line;
-
-  always_ff @(posedge clk) begin
-    logic [8:0]            top  [CANDIDATES];
-    logic [9:0]            among [CANDIDATES][CANDIDATES];
-    logic [9:0]            below [CANDIDATES][LEAF_N];
-    logic [CANDIDATES-1:0] wins;
-    logic [8:0]            largest;
-
-    for (int k = 0; k < CANDIDATES; k++) top[k] = candidate[MAX_STAGES-1][k];
-    for (int k = 0; k < CANDIDATES; k++) begin
-      for (int j = 0; j < CANDIDATES; j++) among[k][j] = {1'b0, top[k]} - {1'b0, top[j]};
-      for (int l = 0; l < LEAF_N; l++)
-        below[k][l] = {1'b0, top[k]} - {1'b0, prep_exp[DIST-1][l]};
-    end
-
-    for (int k = 0; k < CANDIDATES; k++) begin
-      wins[k] = 1'b1;
-      for (int j = 0; j < CANDIDATES; j++)
-        if (j < k)      wins[k] &= among[j][k][9];
-        else if (j > k) wins[k] &= !among[k][j][9];
-    end
-
-    largest = '0;
-    for (int k = 0; k < CANDIDATES; k++)
-      if (wins[k]) largest |= top[k];
-    max_line[DIST] <= largest;
-
-    for (int l = 0; l < LEAF_N; l++) begin
-      logic [9:0] difference;
-      difference = '0;
-      for (int k = 0; k < CANDIDATES; k++)
-        if (wins[k]) difference |= below[k][l];
-      distance_line[DIST][l] <= difference[SHIFT_W-1:0];
-      dead_line[DIST][l]     <= prep_exp[DIST-1][l] == 0 || difference[9:SHIFT_W] != 0;
-    end
-  end
-
-  for (genvar s = DIST; s < PREP; s++) begin : distance_delay
-    always_ff @(posedge clk) begin
-      distance_line[s+1] <= distance_line[s];
-      dead_line[s+1]     <= dead_line[s];
-      max_line[s+1]      <= max_line[s];
-    end
-  end
-
-  logic [LEAF_N-1:0][SHIFT_W-1:0] distance;
-  logic [LEAF_N-1:0]              dead;
-
-  assign distance = distance_line[PREP];
-  assign dead     = dead_line[PREP];
-
   // Alignment
-  // Each magnitude is shifted right by its distance and the bits below the
-  // window are dropped.
+  // Each term is shifted right by its distance from the largest exponent and
+  // the bits below the window are dropped. A distance from ALIGN_W up to
+  // 2^SHIFT_W - 1 shifts everything out by itself, so only larger distances
+  // and missing terms need to be marked dead. A term whose sign differs from
+  // the reference is inverted here, and its +1 enters the tree as a carry.
   logic [LEAF_N-1:0][ALIGN_W-1:0] leaf_value;
-  logic [LEAF_N-1:0]  leaf_sign;
-  logic [LEAF_N-1:0]  leaf_minus;
-  logic               leaf_first, leaf_second;
-  logic [1:0]         leaf_round;
-  logic [TAG_W-1:0]   leaf_tag;
-  logic [8:0]         leaf_max;
-  logic [8:0]         align_max;
-
-  assign align_max = max_line[PREP];
+  logic [LEAF_N-1:0]              leaf_minus;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LEAF_N; l++) begin
       logic [ALIGN_W-1:0] vector;
-      logic               minus;
+      logic [9:0]         distance;
+      logic               dead;
       if (l < LANES)
-        vector = {product_line[PREP][l < LANES ? l : 0], {GUARD{1'b0}}};
+        vector = ALIGN_W'({product_line[ALIGN_AT-1][l < LANES ? l : 0], {(ALIGN_W - KEEP_W){1'b0}}});
       else if (LONG != 0)
-        vector = ALIGN_W'({1'b0, prep_pass[PREP][l - LANES], 43'd0});
+        vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], 43'd0});
       else if (PASS_OPERAND != 0)
-        vector = ALIGN_W'({1'b0, prep_pass[PREP][l - LANES][35:18], 17'd0, {GUARD{1'b0}}});
+        vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES][34:18], 17'd0, {GUARD{1'b0}}});
       else
-        vector = ALIGN_W'({prep_pass[PREP][l - LANES], {GUARD{1'b0}}});
-      minus         = FLAT != 0 && l > 0 && prep_sign[PREP][l] != prep_sign[PREP][0];
-      leaf_value[l] <= (dead[l] ? '0 : vector >> distance[l]) ^ {ALIGN_W{minus}};
-      leaf_minus[l] <= minus;
-    end
-    leaf_sign  <= prep_sign[PREP];
-    leaf_round <= prep_round[PREP];
-    leaf_tag   <= prep_tag[PREP];
-    leaf_max   <= align_max;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      leaf_first  <= 1'b0;
-      leaf_second <= 1'b0;
-    end else begin
-      leaf_first  <= prep_first[PREP];
-      leaf_second <= prep_second[PREP];
+        vector = ALIGN_W'({1'b1, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], {GUARD{1'b0}}});
+      distance = {1'b0, max_line[ALIGN_AT-1]} - {1'b0, exp_line[ALIGN_AT-1][l]};
+      dead     = exp_line[ALIGN_AT-1][l] == 0 || distance[9:SHIFT_W] != 0;
+      leaf_value[l] <= (dead ? '0 : vector >> distance[SHIFT_W-1:0])
+                       ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
+      leaf_minus[l] <= minus_line[ALIGN_AT-1][l];
     end
   end
 
-  // Adder tree
-  // A node stands for (-1)^sign * value, with value in two's complement, so
-  // two nodes combine with one add or subtract and no negation. Three or four
-  // leaves of a single-beat unit are summed in one cycle instead, through
-  // carry-save layers. For them the shift stage already inverts every leaf
-  // whose sign differs from leaf 0 (leaf_minus), and the free carry bits of
-  // the layers take the +1 of each negation.
-  function automatic int nodes(input int level);
-    int n = LEAF_N;
-    for (int k = 0; k < level; k++) n = (n + 1) / 2;
+  // Carry-save tree
+  // Each layer turns every three words into two, and the free low bit of
+  // each carry word takes the +1 of one inverted leaf. There are always
+  // enough of them, because leaf 0 of the first beat is never inverted.
+  function automatic int layer_size(input int layer);
+    int n = OPERANDS;
+    for (int k = 0; k < layer; k++) n = n - n / 3;
     return n;
   endfunction
 
-  logic               tree_sign   [LEVELS+1][LEAF_N];
-  logic [SUM_W-1:0]   tree_value  [LEVELS+1][LEAF_N];
-  logic               tree_first  [LEVELS+1];
-  logic               tree_second [LEVELS+1];
-  logic [1:0]         tree_round  [LEVELS+1];
-  logic [TAG_W-1:0]   tree_tag    [LEVELS+1];
-  logic [8:0]         tree_max    [LEVELS+1];
+  function automatic int layer_count();
+    int k = 0;
+    while (layer_size(k) > 2) k++;
+    return k;
+  endfunction
 
-  always_comb begin
+  function automatic int triples_before(input int layer);
+    int used = 0;
+    for (int k = 0; k < layer; k++) used += layer_size(k) / 3;
+    return used;
+  endfunction
+
+  localparam int LAYERS = layer_count();
+  localparam int SLOT_N = OPERANDS > 1 ? OPERANDS - 1 : 1;
+
+  logic [SUM_W-1:0] sum_value;
+  logic             sum_valid;
+  logic [1:0]       sum_round;
+  logic [TAG_W-1:0] sum_tag;
+  logic             sum_reference;
+  logic [8:0]       sum_max;
+  logic [8:0]       leaf_max;
+
+  always_ff @(posedge clk) leaf_max <= max_line[ALIGN_AT-1];
+
+  always_ff @(posedge clk) begin
+    logic [SUM_W-1:0]  pool [LAYERS+1][OPERANDS];
+    logic [SLOT_N-1:0] ones;
+    logic [SUM_W-1:0]  total;
+
+    ones = '0;
     for (int l = 0; l < LEAF_N; l++) begin
-      tree_sign[0][l]  = leaf_sign[l];
-      tree_value[0][l] = {{(SUM_W - ALIGN_W){leaf_minus[l]}}, leaf_value[l]};
+      pool[0][l] = {{(SUM_W - ALIGN_W){leaf_minus[l]}}, leaf_value[l]};
+      if (BEATS == 2)  ones[l < SLOT_N ? l : 0] = leaf_minus[l];
+      else if (l > 0)  ones[l - 1 < SLOT_N ? l - 1 : 0] = leaf_minus[l];
     end
-    tree_first[0]  = leaf_first;
-    tree_second[0] = leaf_second;
-    tree_round[0]  = leaf_round;
-    tree_tag[0]    = leaf_tag;
-    tree_max[0]    = leaf_max;
+    if (BEATS == 2)
+      pool[0][OPERANDS-1] = beat_second[ALIGN_AT] ? sum_value : '0;
+
+    for (int k = 0; k < LAYERS; k++) begin
+      int triples;
+      triples = layer_size(k) / 3;
+      for (int i = 0; i < OPERANDS; i++) pool[k+1][i] = '0;
+      for (int j = 0; j < OPERANDS / 3; j++)
+        if (j < triples) begin
+          logic [SUM_W-1:0] x, y, z;
+          x = pool[k][3*j];
+          y = pool[k][3*j+1];
+          z = pool[k][3*j+2];
+          pool[k+1][2*j]   = x ^ y ^ z;
+          pool[k+1][2*j+1] = {(x[SUM_W-2:0] & y[SUM_W-2:0]) | (x[SUM_W-2:0] & z[SUM_W-2:0])
+                              | (y[SUM_W-2:0] & z[SUM_W-2:0]), ones[triples_before(k) + j]};
+        end
+      for (int i = 0; i < OPERANDS; i++)
+        if (i >= 3 * triples && i < layer_size(k))
+          pool[k+1][2 * triples + i - 3 * triples] = pool[k][i];
+    end
+
+    total = pool[LAYERS][0] + ones[SLOT_N-1];
+    if (layer_size(LAYERS) > 1) total = total + pool[LAYERS][OPERANDS > 1 ? 1 : 0];
+
+    if (rst) sum_valid <= 1'b0;
+    else     sum_valid <= beat_valid[ALIGN_AT] && beat_last[ALIGN_AT];
+    sum_value     <= total;
+    sum_round     <= line_round[ALIGN_AT];
+    sum_tag       <= line_tag[ALIGN_AT];
+    sum_reference <= line_reference[ALIGN_AT];
+    sum_max       <= leaf_max;
   end
 
-  for (genvar level = 0; level < LEVELS; level++) begin : tree
-    if (FLAT != 0) begin : flat
-      always_ff @(posedge clk) begin
-        logic [SUM_W-1:0]  partial, carries, term;
-        logic [SUM_W-2:0]  majority;
-        partial = tree_value[0][0];
-        carries = tree_value[0][1];
-        for (int i = 2; i < LEAF_N; i++) begin
-          term     = tree_value[0][i];
-          majority = (partial[SUM_W-2:0] & carries[SUM_W-2:0]) | (partial[SUM_W-2:0] & term[SUM_W-2:0])
-                     | (carries[SUM_W-2:0] & term[SUM_W-2:0]);
-          partial  = partial ^ carries ^ term;
-          carries  = {majority, leaf_minus[i-1]};
-        end
-        tree_sign[1][0]  <= tree_sign[0][0];
-        tree_value[1][0] <= partial + carries + SUM_W'(leaf_minus[LEAF_N-1]);
-        for (int i = 1; i < LEAF_N; i++) begin
-          tree_sign[1][i]  <= 1'b0;
-          tree_value[1][i] <= '0;
-        end
-      end
-    end else begin : pairs
-      always_ff @(posedge clk) begin
-        for (int i = 0; i < nodes(level + 1); i++) begin
-          if (2 * i + 1 < nodes(level)) begin
-            tree_sign[level+1][i]  <= tree_sign[level][2*i];
-            tree_value[level+1][i] <= tree_sign[level][2*i] == tree_sign[level][2*i+1]
-                                      ? tree_value[level][2*i] + tree_value[level][2*i+1]
-                                      : tree_value[level][2*i] - tree_value[level][2*i+1];
-          end else begin
-            tree_sign[level+1][i]  <= tree_sign[level][2*i];
-            tree_value[level+1][i] <= tree_value[level][2*i];
-          end
-        end
-        for (int i = nodes(level + 1); i < LEAF_N; i++) begin
-          tree_sign[level+1][i]  <= 1'b0;
-          tree_value[level+1][i] <= '0;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      tree_round[level+1] <= tree_round[level];
-      tree_tag[level+1]   <= tree_tag[level];
-      tree_max[level+1]   <= tree_max[level];
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        tree_first[level+1]  <= 1'b0;
-        tree_second[level+1] <= 1'b0;
-      end else begin
-        tree_first[level+1]  <= tree_first[level];
-        tree_second[level+1] <= tree_second[level];
-      end
-    end
-  end
-
-  // Beat combine
-  logic               sum_valid;
-  logic               sum_sign;
-  logic [SUM_W-1:0]   sum_value;
-  logic [1:0]         sum_round;
-  logic [TAG_W-1:0]   sum_tag;
-  logic [8:0]         sum_max;
-
-  if (BEATS == 2) begin : combine
-    // The first beat's root waits one cycle in the last tree register, and
-    // the second beat's two top nodes are added to it directly with a
-    // carry-save layer, so the row costs one cycle more than a single beat.
-    // The second beat's own root is never used.
-    logic               held_sign;
-    logic [SUM_W-1:0]   held;
-    logic [SUM_W-1:0]   left, right;
-    logic               left_minus, right_minus;
-    logic [SUM_W-1:0]   partial, carries;
-
-    assign held_sign   = tree_sign[LEVELS][0];
-    assign held        = tree_value[LEVELS][0];
-    assign left_minus  = tree_second[LEVELS-1] && tree_sign[LEVELS-1][0] != held_sign;
-    assign right_minus = tree_second[LEVELS-1] && tree_sign[LEVELS-1][1] != held_sign;
-    assign left  = tree_second[LEVELS-1] ? tree_value[LEVELS-1][0] ^ {SUM_W{left_minus}}  : '0;
-    assign right = tree_second[LEVELS-1] ? tree_value[LEVELS-1][1] ^ {SUM_W{right_minus}} : '0;
-    assign partial = held ^ left ^ right;
-    assign carries = {(held[SUM_W-2:0] & left[SUM_W-2:0]) | (held[SUM_W-2:0] & right[SUM_W-2:0])
-                      | (left[SUM_W-2:0] & right[SUM_W-2:0]), left_minus};
-
-    always_ff @(posedge clk) begin
-      if (rst) sum_valid <= 1'b0;
-      else     sum_valid <= tree_first[LEVELS];
-      sum_sign  <= held_sign;
-      sum_value <= partial + carries + SUM_W'(right_minus);
-      sum_round <= tree_round[LEVELS];
-      sum_tag   <= tree_tag[LEVELS];
-      sum_max   <= tree_max[LEVELS];
-    end
-  end else begin : single
-    logic unused_second;
-    assign unused_second = tree_second[LEVELS];
-    assign sum_valid = tree_first[LEVELS];
-    assign sum_sign  = tree_sign[LEVELS][0];
-    assign sum_value = tree_value[LEVELS][0];
-    assign sum_round = tree_round[LEVELS];
-    assign sum_tag   = tree_tag[LEVELS];
-    assign sum_max   = tree_max[LEVELS];
-  end
-
-  // Magnitude and leading zeros
-  // The leading zeros are counted on the sum with its sign bits flipped,
-  // beside the negation rather than after it. For a negative sum that count
-  // belongs to |S| - 1, which is one too large when |S| is a power of two.
+  // Sign of the exact sum and leading zeros
+  // The sum is S or -S by the reference sign. The leading zeros are counted
+  // on its ones' complement when it is negative, which is |S| - 1.
   function automatic logic [6:0] leading_zeros(input logic [127:0] x);
     logic [127:0] nonzero;
     logic [6:0]   count [128];
@@ -592,6 +443,7 @@ module kh_fdp #(
   logic               mag_valid;
   logic [MAG_W-1:0]   mag_value;
   logic [ZERO_W-1:0]  mag_zeros;
+  logic               mag_fill;
   logic               mag_zero;
   logic               mag_negative;
   logic               mag_positive;
@@ -600,31 +452,37 @@ module kh_fdp #(
   logic [8:0]         mag_max;
 
   always_ff @(posedge clk) begin
-    logic [MAG_W-1:0] flipped;
-    flipped = sum_value[MAG_W-1:0] ^ {MAG_W{sum_value[SUM_W-1]}};
+    logic             fill;
+    logic [MAG_W-1:0] ones_complement;
+    fill            = sum_value[SUM_W-1];
+    ones_complement = sum_value[MAG_W-1:0] ^ {MAG_W{fill}};
     if (rst) mag_valid <= 1'b0;
     else     mag_valid <= sum_valid;
-    mag_value    <= MAG_W'(sum_value[SUM_W-1] ? -sum_value : sum_value);
-    mag_zeros    <= ZERO_W'(leading_zeros({flipped, 1'b1, (127 - MAG_W)'(0)}));
+    mag_value    <= ones_complement;
+    mag_zeros    <= ZERO_W'(leading_zeros({ones_complement, 1'b1, (127 - MAG_W)'(0)}));
+    mag_fill     <= fill;
     mag_zero     <= sum_value == 0;
-    mag_negative <= sum_sign ^ sum_value[SUM_W-1];
-    mag_positive <= sum_value != 0 && !(sum_sign ^ sum_value[SUM_W-1]);
+    mag_negative <= sum_reference ^ fill;
+    mag_positive <= sum_value != 0 && fill == sum_reference;
     mag_round    <= sum_round;
     mag_tag      <= sum_tag;
     mag_max      <= sum_max;
   end
 
+  assign sign_valid    = mag_valid;
+  assign sign_tag      = mag_tag;
+  assign sign_positive = mag_positive;
+
   // Normalization
-  // A shift one place too far moves the leading one into the extra top bit,
-  // and every other bit is then zero. That case is passed on as norm_over and
-  // adds one to the exponent, exactly like a rounding carry. The exponent is
-  // formed for both outcomes, so that the last stage only selects.
+  // A negative sum is shifted with ones coming in at the bottom, which keeps
+  // it the ones' complement of the shifted magnitude. The exponent is formed
+  // for both outcomes of the rounding, so that the last stage only selects.
   logic               norm_valid;
   logic [MAG_W-2:0]   norm_value;
+  logic               norm_fill;
   logic               norm_zero;
   logic               norm_negative;
   logic               norm_positive;
-  logic               norm_over;
   logic [1:0]         norm_round;
   logic [TAG_W-1:0]   norm_tag;
   logic [7:0]         norm_exp, norm_exp_up;
@@ -632,14 +490,14 @@ module kh_fdp #(
   logic [1:0]         norm_overflow;
 
   always_ff @(posedge clk) begin
-    logic signed [10:0] exponent;
-    logic [MAG_W:0]     shifted;
+    logic signed [10:0]  exponent;
+    logic [MAG_W-2:0]    shifted;
     exponent = 11'(mag_max) + 11'(MAG_W - 1 - EXP_OFFSET) - 11'(mag_zeros);
-    shifted  = {1'b0, mag_value} << mag_zeros;
+    shifted  = (MAG_W-1)'(({mag_value, {MAG_W{mag_fill}}} << mag_zeros) >> MAG_W);
     if (rst) norm_valid <= 1'b0;
     else     norm_valid <= mag_valid;
-    norm_value       <= shifted[MAG_W-2:0];
-    norm_over        <= shifted[MAG_W];
+    norm_value       <= shifted;
+    norm_fill        <= mag_fill;
     norm_zero        <= mag_zero;
     norm_negative    <= mag_negative;
     norm_positive    <= mag_positive;
@@ -655,15 +513,15 @@ module kh_fdp #(
 
   // Rounding
   // We add the guard bit first and clear the last kept bit on an exact tie,
-  // which is round to nearest even with the sticky OR off the carry path. The
-  // carry out of the significand is taken as the guard bit with all kept bits
-  // set, beside the increment, so the exponent and the decision to clear the
-  // output do not wait for the carry chain.
+  // which is round to nearest even with the sticky OR off the carry path. For
+  // a negative sum the kept bits are those of |S| - 1, so the missing one is
+  // added as well when every bit below the guard is set, and a tie then
+  // follows from a clear guard bit.
   logic [34:0]       top;
   logic [MAG_W-37:0] below;
-  logic              guard, sticky, full;
-  logic [34:0]       rounded;
-  logic [34:0]       fraction;
+  logic              guard, sticky, full, below_ones;
+  logic              increment, tie;
+  logic [34:0]       kept, unit, rounded, fraction;
   logic              carry;
   logic              flush, overflow;
 
@@ -673,32 +531,41 @@ module kh_fdp #(
   always_comb begin
     case (norm_round)
       2'd1: begin
-        guard   = top[17];
-        sticky  = |top[16:0] || |below;
-        full    = &top[34:18];
-        rounded = {top[34:18], 18'd0} + {16'd0, guard, 18'd0};
+        guard      = top[17];
+        sticky     = |top[16:0] || |below;
+        below_ones = &top[16:0] && &below;
+        full       = &top[34:18];
+        kept       = {top[34:18], 18'd0};
+        unit       = 35'd1 << 18;
       end
       2'd2: begin
-        guard   = top[11];
-        sticky  = |top[10:0] || |below;
-        full    = &top[34:12];
-        rounded = {top[34:12], 12'd0} + {22'd0, guard, 12'd0};
+        guard      = top[11];
+        sticky     = |top[10:0] || |below;
+        below_ones = &top[10:0] && &below;
+        full       = &top[34:12];
+        kept       = {top[34:12], 12'd0};
+        unit       = 35'd1 << 12;
       end
       default: begin
-        guard   = below[MAG_W-37];
-        sticky  = |below[MAG_W-38:0];
-        full    = &top;
-        rounded = top + {34'd0, guard};
+        guard      = below[MAG_W-37];
+        sticky     = |below[MAG_W-38:0];
+        below_ones = &below[MAG_W-38:0];
+        full       = &top;
+        kept       = top;
+        unit       = 35'd1;
       end
     endcase
-    fraction = rounded;
-    if (guard && !sticky)
+    increment = norm_fill ? guard || below_ones : guard;
+    tie       = norm_fill ? below_ones && !guard : guard && !sticky;
+    rounded   = kept + unit;
+    fraction  = increment ? rounded : kept;
+    if (tie)
       case (norm_round)
         2'd1:    fraction[18] = 1'b0;
         2'd2:    fraction[12] = 1'b0;
         default: fraction[0]  = 1'b0;
       endcase
-    carry    = guard && full || norm_over;
+    carry    = increment && full;
     flush    = norm_flush[carry];
     overflow = norm_overflow[carry];
   end
@@ -714,10 +581,5 @@ module kh_fdp #(
       out_value <= {norm_negative, carry ? norm_exp_up : norm_exp, fraction};
     out_overflow <= norm_round != 2'd0 && !norm_zero && overflow;
   end
-
-  // Sign of the exact sum
-  assign sign_valid    = out_valid;
-  assign sign_tag      = out_tag;
-  assign sign_positive = out_positive;
 
 endmodule

@@ -15,8 +15,41 @@ struct Pending {
     size_t index;
 };
 
+// One output stream of the unit: results or signs, each due a fixed number of
+// cycles after the last beat of its row
+struct Stream {
+    const char *name;
+    std::deque<Pending> queue;
+    long seen = 0, errors = 0, protocol_errors = 0;
+
+    bool front_due(uint64_t cycle) const { return !queue.empty() && queue.front().due == cycle; }
+
+    // Returns the row whose strobe this is, or nullptr after reporting why not
+    const Pending *strobe(uint64_t cycle, bool valid) {
+        if (valid) {
+            seen++;
+            if (!front_due(cycle)) {
+                if (protocol_errors++ < 10)
+                    printf("  unexpected %s strobe at cycle %llu (next due %lld)\n", name, (unsigned long long)cycle,
+                           queue.empty() ? -1LL : (long long)queue.front().due);
+                return nullptr;
+            }
+            return &queue.front();
+        }
+        if (front_due(cycle)) {
+            if (protocol_errors++ < 10) printf("  missing %s strobe at cycle %llu\n", name, (unsigned long long)cycle);
+            queue.pop_front();
+        }
+        return nullptr;
+    }
+};
+
 static void put_row(Vfdp_wrap *top, const FdpShape &shape, const Row &row, bool valid, unsigned tag) {
-    uint64_t a[8] = {}, b[8] = {}, p[4] = {};
+    uint64_t a[8] = {}, b[8] = {}, p[5] = {};
+    if (shape.terms > 8 || shape.pass > 5) {
+        printf("put_row: the wrapper has 8 products and 5 pass-through inputs\n");
+        exit(2);
+    }
     for (int t = 0; t < shape.terms; t++) { a[t] = row.a[t]; b[t] = row.b[t]; }
     for (int k = 0; k < shape.pass; k++) p[k] = row.pass[k];
     top->in_valid = valid;
@@ -25,24 +58,32 @@ static void put_row(Vfdp_wrap *top, const FdpShape &shape, const Row &row, bool 
     top->in_b0 = b[0]; top->in_b1 = b[1]; top->in_b2 = b[2]; top->in_b3 = b[3];
     top->in_b4 = b[4]; top->in_b5 = b[5]; top->in_b6 = b[6]; top->in_b7 = b[7];
     top->in_pass0 = p[0]; top->in_pass1 = p[1]; top->in_pass2 = p[2]; top->in_pass3 = p[3];
+    top->in_pass4 = p[4];
     top->in_count = row.count;
     top->in_round = row.round;
     top->in_tag = tag;
 }
+
+static bool within(int figure, int limit) { return limit < 0 || figure <= limit; }
 
 int main(int argc, char **argv) {
     Verilated::commandArgs(argc, argv);
     const FdpShape shape{FDP_LONG != 0, FDP_TERMS, FDP_SLOTS, FDP_PASS, FDP_ROUNDS, FDP_OPERAND != 0};
     uint64_t seed = 1;
     long random_rows = 50000;
-    int expect_latency = -2;
+    // Limits on the published latencies: the target of the unit and the core
+    // page's table, -1 where there is none; each must be given
+    int limit = -2, sign_limit = -2, table = -2, sign_table = -2;
     for (int i = 1; i < argc; i++) {
         if (!strncmp(argv[i], "+seed=", 6)) seed = strtoull(argv[i] + 6, nullptr, 0);
         if (!strncmp(argv[i], "+rows=", 6)) random_rows = strtol(argv[i] + 6, nullptr, 0);
-        if (!strncmp(argv[i], "+latency=", 9)) expect_latency = atoi(argv[i] + 9);
+        if (!strncmp(argv[i], "+limit=", 7)) limit = atoi(argv[i] + 7);
+        if (!strncmp(argv[i], "+sign_limit=", 12)) sign_limit = atoi(argv[i] + 12);
+        if (!strncmp(argv[i], "+table=", 7)) table = atoi(argv[i] + 7);
+        if (!strncmp(argv[i], "+sign_table=", 12)) sign_table = atoi(argv[i] + 12);
     }
-    if (expect_latency < -1) {
-        printf("%s: FAIL, no +latency= from the latency table\n", FDP_NAME);
+    if (limit < -1 || sign_limit < -1 || table < -1 || sign_table < -1) {
+        printf("%s: FAIL, +limit=, +sign_limit=, +table= and +sign_table= must all be given\n", FDP_NAME);
         return 1;
     }
     printf("%s: LONG=%d TERMS=%d SLOTS=%d PASS=%d PASS_OPERAND=%d seed %llu\n", FDP_NAME, FDP_LONG, FDP_TERMS,
@@ -78,17 +119,16 @@ int main(int argc, char **argv) {
         top->clk = 0; top->eval();
     }
     top->rst = 0;
+    const int latency = top->latency, sign_latency = top->sign_latency;
 
-    std::deque<Pending> pending;
+    Stream results{"result"}, signs{"sign"};
     uint64_t cycle = 0, issue_cycles = 0, busy_cycles = 0, stall_cycles = 0;
-    size_t next = 0, checked = 0;
-    long errors = 0, protocol_errors = 0;
-    int latency = -1;
+    size_t next = 0;
     bool holding = false, last_accepted = false, last_busy = false;
     long back_to_back = 0, after_stall = 0, two_beat = 0;
-    const uint64_t limit = uint64_t(rows.size()) * 8 + 2000;
+    const uint64_t limit_cycles = uint64_t(rows.size()) * 8 + 2000;
 
-    while ((next < rows.size() || !pending.empty()) && cycle < limit) {
+    while ((next < rows.size() || !results.queue.empty() || !signs.queue.empty()) && cycle < limit_cycles) {
         // Bursts alternate with gappy stretches so rows meet back to back and spaced
         bool burst = ((cycle / 500) % 3) != 1;
         bool offer = next < rows.size() && (holding || burst || gen.chance(35));
@@ -98,37 +138,32 @@ int main(int argc, char **argv) {
         top->eval();
 
         // Result of this cycle
-        if (top->out_valid) {
-            if (pending.empty() || (latency >= 0 && pending.front().due != cycle)) {
-                if (protocol_errors++ < 10) printf("  unexpected out_valid at cycle %llu\n", (unsigned long long)cycle);
-            } else {
-                Pending p = pending.front();
-                pending.pop_front();
-                int seen = int(cycle - p.due);
-                if (latency < 0) {
-                    latency = seen;
-                    for (Pending &q : pending) q.due += uint64_t(latency);
-                }
-                const Row &row = rows[p.index];
-                const ModelResult &want = expect[p.index];
-                bool ok = top->out_tag == p.tag && top->out_positive == want.positive;
-                if (row.round != 0) ok = ok && top->out_value == want.value && top->out_overflow == want.overflow;
-                checked++;
-                if (!ok && errors++ < 20) {
-                    printf("  MISMATCH row %zu (%s) round %d count %d: got %011llx pos %d ovf %d tag %02x, "
-                           "want %011llx pos %d ovf %d tag %02x\n",
-                           p.index, row.label, row.round, row.count, (unsigned long long)top->out_value,
-                           top->out_positive, top->out_overflow, top->out_tag,
-                           (unsigned long long)want.value, want.positive, want.overflow, p.tag);
-                    for (int t = 0; t < row.count; t++)
-                        printf("    a%d %011llx b%d %011llx\n", t, (unsigned long long)row.a[t], t,
-                               (unsigned long long)row.b[t]);
-                    for (int k = 0; k < shape.pass; k++) printf("    pass%d %011llx\n", k, (unsigned long long)row.pass[k]);
-                }
+        if (const Pending *p = results.strobe(cycle, top->out_valid)) {
+            const Row &row = rows[p->index];
+            const ModelResult &want = expect[p->index];
+            bool ok = top->out_tag == p->tag && top->out_positive == want.positive;
+            if (row.round != 0) ok = ok && top->out_value == want.value && top->out_overflow == want.overflow;
+            if (!ok && results.errors++ < 20) {
+                printf("  MISMATCH row %zu (%s) round %d count %d: got %011llx pos %d ovf %d tag %02x, "
+                       "want %011llx pos %d ovf %d tag %02x\n",
+                       p->index, row.label, row.round, row.count, (unsigned long long)top->out_value,
+                       top->out_positive, top->out_overflow, top->out_tag,
+                       (unsigned long long)want.value, want.positive, want.overflow, p->tag);
+                for (int t = 0; t < row.count; t++)
+                    printf("    a%d %011llx b%d %011llx\n", t, (unsigned long long)row.a[t], t,
+                           (unsigned long long)row.b[t]);
+                for (int k = 0; k < shape.pass; k++) printf("    pass%d %011llx\n", k, (unsigned long long)row.pass[k]);
             }
-        } else if (!pending.empty() && latency >= 0 && pending.front().due == cycle) {
-            if (protocol_errors++ < 10) printf("  missing out_valid at cycle %llu\n", (unsigned long long)cycle);
-            pending.pop_front();
+            results.queue.pop_front();
+        }
+
+        // Sign of this cycle
+        if (const Pending *p = signs.strobe(cycle, top->sign_valid)) {
+            const ModelResult &want = expect[p->index];
+            if ((top->sign_tag != p->tag || bool(top->sign_positive) != want.positive) && signs.errors++ < 20)
+                printf("  SIGN MISMATCH row %zu (%s): got pos %d tag %02x, want pos %d tag %02x\n", p->index,
+                       rows[p->index].label, top->sign_positive, top->sign_tag, want.positive, p->tag);
+            signs.queue.pop_front();
         }
 
         // Acceptance
@@ -137,11 +172,14 @@ int main(int argc, char **argv) {
         if (offer && !top->in_ready) stall_cycles++;
         holding = offer && !accepted;
         if (accepted) {
+            bool two = shape.slots > 0 && shape.terms > shape.slots && rows[next].count > shape.slots;
             if (last_accepted) back_to_back++;
             if (last_busy) after_stall++;
-            if (shape.slots > 0 && rows[next].count > shape.slots) two_beat++;
+            if (two) two_beat++;
             issue_cycles++;
-            pending.push_back({cycle + uint64_t(latency >= 0 ? latency : 0), tag, next});
+            uint64_t last_beat = cycle + (two ? 1 : 0);
+            results.queue.push_back({last_beat + uint64_t(latency), tag, next});
+            signs.queue.push_back({last_beat + uint64_t(sign_latency), tag, next});
             next++;
         }
         if (was_busy) busy_cycles++;
@@ -153,26 +191,34 @@ int main(int argc, char **argv) {
         cycle++;
     }
 
-    bool finished = next == rows.size() && pending.empty();
-    if (!finished) printf("  ran out of cycles with %zu rows unsent and %zu results owed\n", rows.size() - next, pending.size());
+    bool finished = next == rows.size() && results.queue.empty() && signs.queue.empty();
+    if (!finished)
+        printf("  ran out of cycles with %zu rows unsent and %zu results, %zu signs owed\n", rows.size() - next,
+               results.queue.size(), signs.queue.size());
 
     // Multi-cycle rows must hold in_ready low for ceil(count / SLOTS) - 1 cycles
     long expect_busy = 0;
     if (shape.slots > 0)
         for (const Row &row : rows) expect_busy += row.count > shape.slots ? (row.count + shape.slots - 1) / shape.slots - 1 : 0;
 
-    printf("  rows %zu (%zu directed), results checked %zu, cycles %llu, in_ready low %llu (rows imply %ld), "
-           "stalled offers %llu\n",
-           rows.size(), directed, checked, (unsigned long long)cycle, (unsigned long long)busy_cycles, expect_busy,
-           (unsigned long long)stall_cycles);
+    printf("  rows %zu (%zu directed), result strobes %ld, sign strobes %ld, cycles %llu, in_ready low %llu "
+           "(rows imply %ld), stalled offers %llu\n",
+           rows.size(), directed, results.seen, signs.seen, (unsigned long long)cycle, (unsigned long long)busy_cycles,
+           expect_busy, (unsigned long long)stall_cycles);
     if (long(busy_cycles) != expect_busy)
         printf("  in_ready was low for %llu cycles, rows imply %ld\n", (unsigned long long)busy_cycles, expect_busy);
     printf("  rows back to back %ld, accepted as in_ready returned %ld, two-beat rows %ld\n", back_to_back, after_stall,
            two_beat);
     bool flow_seen = back_to_back > 0 && (shape.terms <= shape.slots || (after_stall > 0 && two_beat > 0));
     if (!flow_seen) printf("  flow control cases not exercised\n");
-    if (expect_latency >= 0) printf("  latency %d cycles (table %d)\n", latency, expect_latency);
-    else printf("  latency %d cycles (no table figure)\n", latency);
+
+    // Latencies count from the last beat of a row; every strobe above came at
+    // exactly the published figure, and the figures must meet their limits
+    bool fast = within(latency, limit) && within(latency, table) && within(sign_latency, sign_limit) &&
+                within(sign_latency, sign_table) && sign_latency <= latency;
+    printf("  latency %d cycles (limit %d, core table %d), sign latency %d cycles (limit %d, core table %d)%s\n",
+           latency, limit, table, sign_latency, sign_limit, sign_table, fast ? "" : "  OVER LIMIT");
+
     int missing_events = 0;
     for (int e = 0; e < tbref::EV_COUNT; e++) {
         bool needed = event_applies(shape, e);
@@ -180,9 +226,10 @@ int main(int argc, char **argv) {
         if (needed && !events[e]) missing_events++;
     }
 
+    long errors = results.errors + signs.errors, protocol_errors = results.protocol_errors + signs.protocol_errors;
     bool pass = finished && errors == 0 && protocol_errors == 0 && model_mismatch == 0 && missing_events == 0 &&
-                checked == rows.size() && long(busy_cycles) == expect_busy &&
-                flow_seen && (expect_latency < 0 || latency == expect_latency);
+                results.seen == long(rows.size()) && signs.seen == long(rows.size()) && long(busy_cycles) == expect_busy &&
+                flow_seen && fast;
     printf("%s: %s (%ld mismatches, %ld protocol errors, %ld model/reference differences, %d corners not hit)\n",
            FDP_NAME, pass ? "PASS" : "FAIL", errors, protocol_errors, model_mismatch, missing_events);
     delete top;

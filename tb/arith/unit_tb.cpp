@@ -11,12 +11,14 @@
 #include "kh_arith_c.h"
 
 #if defined(UNIT_RECIP)
-#include "Vkh_recip.h"
-typedef Vkh_recip Top;
+#include "Vrecip_wrap.h"
+typedef Vrecip_wrap Top;
+static int published(Top *top) { return top->latency; }
 static const char *NAME = "recip";
 #elif defined(UNIT_SINE)
 #include "Vkh_sine.h"
 typedef Vkh_sine Top;
+static int published(Top *) { return -1; }
 static const char *NAME = "sine";
 #else
 #error "define UNIT_RECIP or UNIT_SINE"
@@ -144,13 +146,20 @@ static void drive(Top *top, const Stimulus &s) {
 
 int main(int argc, char **argv) {
     Verilated::commandArgs(argc, argv);
-    int expect_latency = -2;
+    // Limits on the latency: the unit's target and the core page's table, -1 for none
+    int latency_limit = -2, latency_table = -2;
     for (int i = 1; i < argc; i++) {
         if (!strncmp(argv[i], "+seed=", 6)) rng.seed(strtoull(argv[i] + 6, nullptr, 0));
-        if (!strncmp(argv[i], "+latency=", 9)) expect_latency = atoi(argv[i] + 9);
+        if (!strncmp(argv[i], "+limit=", 7)) latency_limit = atoi(argv[i] + 7);
+        if (!strncmp(argv[i], "+table=", 7)) latency_table = atoi(argv[i] + 7);
+        if (!strncmp(argv[i], "+latency=", 9)) {
+            // older form, a table figure without a target
+            latency_table = atoi(argv[i] + 9);
+            latency_limit = -1;
+        }
     }
-    if (expect_latency < -1) {
-        printf("%s: FAIL, no +latency=\n", NAME);
+    if (latency_limit < -1 || latency_table < -1) {
+        printf("%s: FAIL, +limit= and +table= must be given\n", NAME);
         return 1;
     }
 
@@ -258,10 +267,13 @@ int main(int argc, char **argv) {
     bool finished = next == list.size() && pending.empty();
     printf("  inputs %zu, checked %zu, overflows expected %ld, back to back %ld, cycles %llu\n", list.size(), checked,
            overflows, back_to_back, (unsigned long long)cycle);
-    if (expect_latency >= 0) printf("  latency %d cycles (table %d)\n", latency, expect_latency);
-    else printf("  latency %d cycles (no table figure)\n", latency);
+    int figure = published(top);
+    bool fast = (figure < 0 || latency == figure) && (latency_limit < 0 || latency <= latency_limit) &&
+                (latency_table < 0 || latency <= latency_table);
+    printf("  latency %d cycles (published %d, limit %d, core table %d)%s\n", latency, figure, latency_limit, latency_table,
+           fast ? "" : "  OVER LIMIT");
     bool pass = finished && checked == list.size() && errors == 0 && protocol_errors == 0 && model_mismatch == 0 &&
-                overflows > 0 && (expect_latency < 0 || latency == expect_latency);
+                overflows > 0 && fast;
     printf("%s: %s (%ld mismatches, %ld protocol errors, %ld model/reference differences)\n", NAME,
            pass ? "PASS" : "FAIL", errors, protocol_errors, model_mismatch);
     delete top;
