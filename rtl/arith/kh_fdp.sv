@@ -88,16 +88,23 @@ module kh_fdp #(
   end
 
   // Largest of a set of exponents
-  // Every pair is compared at once and the winner is picked by an AND-OR, so
-  // the depth is one comparator and two LUT levels whatever the row length.
+  // Every pair is compared once and the winner is picked by an AND-OR, so the
+  // depth is one comparator and a few LUT levels whatever the row length.
+  // Equal exponents go to the lower index.
+  function automatic logic [ROW_N-1:0] winners(input logic [ROW_N-1:0][8:0] exps);
+    logic [ROW_N-1:0] wins;
+    wins = '1;
+    for (int k = 1; k < ROW_N; k++)
+      for (int j = 0; j < k; j++)
+        if (exps[k] > exps[j]) wins[j] = 1'b0;
+        else                   wins[k] = 1'b0;
+    return wins;
+  endfunction
+
   function automatic logic [8:0] largest(input logic [ROW_N-1:0][8:0] exps);
     logic [ROW_N-1:0] wins;
     logic [8:0]       result;
-    wins = '1;
-    for (int k = 0; k < ROW_N; k++)
-      for (int j = 0; j < ROW_N; j++)
-        if (j < k)      wins[k] &= exps[k] > exps[j];
-        else if (j > k) wins[k] &= exps[k] >= exps[j];
+    wins   = winners(exps);
     result = '0;
     for (int k = 0; k < ROW_N; k++)
       if (wins[k]) result |= exps[k];
@@ -243,30 +250,70 @@ module kh_fdp #(
     line_reference[ALIGN_AT:2] <= line_reference[ALIGN_AT-1:1];
   end
 
-  // Largest exponent and leaf exponents
-  logic [ALIGN_AT-1:MAX_AT][8:0]             max_line;
-  logic [ALIGN_AT-1:MAX_AT][LEAF_N-1:0][8:0] exp_line;
-  logic [ALIGN_AT-1:MAX_AT][LEAF_N-1:0]      minus_line;
+  // Largest exponent and alignment distances
+  // A distance from ALIGN_W up to 2^SHIFT_W - 1 shifts everything out by
+  // itself, so only larger distances and missing terms need to be marked
+  // dead. A unit without products takes every difference at capture and picks
+  // the distances with the same winner as the maximum. A long unit registers
+  // its distances while the product is completed, and the others subtract in
+  // front of the shifters.
+  logic [ALIGN_AT-1:MAX_AT][8:0]        max_line;
+  logic [ALIGN_AT-1:MAX_AT][LEAF_N-1:0] minus_line;
+  logic [LEAF_N-1:0][SHIFT_W-1:0]       distance;
+  logic [LEAF_N-1:0]                    dead;
 
   if (MAX_AT == 1) begin : max_at_capture
     always_ff @(posedge clk)
-      if (accept) max_line[1] <= largest(in_exp);
-    assign exp_line[1]   = beat_exp;
+      if (accept) begin
+        logic [ROW_N-1:0] wins;
+        logic [9:0]       difference;
+        wins = winners(in_exp);
+        max_line[1] <= largest(in_exp);
+        for (int l = 0; l < LEAF_N; l++) begin
+          difference = '0;
+          for (int k = 0; k < ROW_N; k++)
+            if (wins[k] && k != l) difference |= {1'b0, in_exp[k]} - {1'b0, in_exp[l]};
+          distance[l] <= difference[SHIFT_W-1:0];
+          dead[l]     <= in_exp[l] == 0 || difference[9:SHIFT_W] != 0;
+        end
+      end
     assign minus_line[1] = beat_minus;
+
+    logic unused_exp;
+    assign unused_exp = ^beat_exp;
   end else begin : max_after_capture
+    logic [LEAF_N-1:0][8:0] leaf_exp;
+
     always_ff @(posedge clk) begin
       max_line[MAX_AT]   <= largest(row_exp);
-      exp_line[MAX_AT]   <= beat_exp;
       minus_line[MAX_AT] <= beat_minus;
+      leaf_exp           <= beat_exp;
+    end
+
+    if (ALIGN_AT - 1 > MAX_AT) begin : registered
+      always_ff @(posedge clk) begin
+        max_line[ALIGN_AT-1]   <= max_line[MAX_AT];
+        minus_line[ALIGN_AT-1] <= minus_line[MAX_AT];
+        for (int l = 0; l < LEAF_N; l++) begin
+          logic [9:0] difference;
+          difference  = {1'b0, max_line[MAX_AT]} - {1'b0, leaf_exp[l]};
+          distance[l] <= difference[SHIFT_W-1:0];
+          dead[l]     <= leaf_exp[l] == 0 || difference[9:SHIFT_W] != 0;
+        end
+      end
+    end else begin : direct
+      always_comb
+        for (int l = 0; l < LEAF_N; l++) begin
+          logic [9:0] difference;
+          difference  = {1'b0, max_line[MAX_AT]} - {1'b0, leaf_exp[l]};
+          distance[l] = difference[SHIFT_W-1:0];
+          dead[l]     = leaf_exp[l] == 0 || difference[9:SHIFT_W] != 0;
+        end
     end
   end
 
-  for (genvar s = MAX_AT; s < ALIGN_AT - 1; s++) begin : max_delay
-    always_ff @(posedge clk) begin
-      max_line[s+1]   <= max_line[s];
-      exp_line[s+1]   <= exp_line[s];
-      minus_line[s+1] <= minus_line[s];
-    end
+  if (ALIGN_AT - 1 > MAX_AT + 1) begin : bad_depth
+    $error("kh_fdp: the distances are registered at most one stage after the maximum");
   end
 
   // Pass-through significands
@@ -314,18 +361,14 @@ module kh_fdp #(
 
   // Alignment
   // Each term is shifted right by its distance from the largest exponent and
-  // the bits below the window are dropped. A distance from ALIGN_W up to
-  // 2^SHIFT_W - 1 shifts everything out by itself, so only larger distances
-  // and missing terms need to be marked dead. A term whose sign differs from
-  // the reference is inverted here, and its +1 enters the tree as a carry.
+  // the bits below the window are dropped. A term whose sign differs from the
+  // reference is inverted here, and its +1 enters the tree as a carry.
   logic [LEAF_N-1:0][ALIGN_W-1:0] leaf_value;
   logic [LEAF_N-1:0]              leaf_minus;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LEAF_N; l++) begin
       logic [ALIGN_W-1:0] vector;
-      logic [9:0]         distance;
-      logic               dead;
       if (l < LANES)
         vector = ALIGN_W'({product_line[ALIGN_AT-1][l < LANES ? l : 0], {(ALIGN_W - KEEP_W){1'b0}}});
       else if (LONG != 0)
@@ -334,9 +377,7 @@ module kh_fdp #(
         vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES][34:18], 17'd0, {GUARD{1'b0}}});
       else
         vector = ALIGN_W'({1'b1, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], {GUARD{1'b0}}});
-      distance = {1'b0, max_line[ALIGN_AT-1]} - {1'b0, exp_line[ALIGN_AT-1][l]};
-      dead     = exp_line[ALIGN_AT-1][l] == 0 || distance[9:SHIFT_W] != 0;
-      leaf_value[l] <= (dead ? '0 : vector >> distance[SHIFT_W-1:0])
+      leaf_value[l] <= (dead[l] ? '0 : vector >> distance[l])
                        ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
       leaf_minus[l] <= minus_line[ALIGN_AT-1][l];
     end
@@ -422,9 +463,11 @@ module kh_fdp #(
     sum_max       <= leaf_max;
   end
 
-  // Sign of the exact sum and leading zeros
+  // Sign of the exact sum, leading and trailing zeros
   // The sum is S or -S by the reference sign. The leading zeros are counted
-  // on its ones' complement when it is negative, which is |S| - 1.
+  // on its ones' complement when it is negative, which is |S| - 1. The
+  // trailing zeros of the sum tell whether the bits below the guard are all
+  // clear or, for a negative sum, all set in that complement.
   function automatic logic [6:0] leading_zeros(input logic [127:0] x);
     logic [127:0] nonzero;
     logic [6:0]   count [128];
@@ -443,6 +486,7 @@ module kh_fdp #(
   logic               mag_valid;
   logic [MAG_W-1:0]   mag_value;
   logic [ZERO_W-1:0]  mag_zeros;
+  logic [ZERO_W-1:0]  mag_trailing;
   logic               mag_fill;
   logic               mag_zero;
   logic               mag_negative;
@@ -454,12 +498,15 @@ module kh_fdp #(
   always_ff @(posedge clk) begin
     logic             fill;
     logic [MAG_W-1:0] ones_complement;
+    logic [MAG_W-1:0] reversed;
     fill            = sum_value[SUM_W-1];
     ones_complement = sum_value[MAG_W-1:0] ^ {MAG_W{fill}};
+    for (int i = 0; i < MAG_W; i++) reversed[i] = sum_value[MAG_W-1-i];
     if (rst) mag_valid <= 1'b0;
     else     mag_valid <= sum_valid;
     mag_value    <= ones_complement;
     mag_zeros    <= ZERO_W'(leading_zeros({ones_complement, 1'b1, (127 - MAG_W)'(0)}));
+    mag_trailing <= ZERO_W'(leading_zeros({reversed, 1'b1, (127 - MAG_W)'(0)}));
     mag_fill     <= fill;
     mag_zero     <= sum_value == 0;
     mag_negative <= sum_reference ^ fill;
@@ -474,15 +521,23 @@ module kh_fdp #(
   assign sign_positive = mag_positive;
 
   // Normalization
-  // A negative sum is shifted with ones coming in at the bottom, which keeps
-  // it the ones' complement of the shifted magnitude. The exponent is formed
-  // for both outcomes of the rounding, so that the last stage only selects.
+  // Only the 35 fraction bits and the guard bit are kept, so the shift
+  // takes its largest step first and narrows as it goes. A negative sum is
+  // shifted with ones coming in at the bottom, which keeps it the ones'
+  // complement of the shifted magnitude. For each rounding width, low[w] is
+  // set when the sum has a one below the guard bit, which is when its
+  // trailing zeros fall short of the distance from the leading one to the
+  // guard bit. The exponent is formed for both outcomes of the rounding, so
+  // that the last stage only selects.
+  localparam int ROUND_W [3] = '{18, 24, 36};
+
   logic               norm_valid;
-  logic [MAG_W-2:0]   norm_value;
+  logic [35:0]        norm_value;
   logic               norm_fill;
   logic               norm_zero;
   logic               norm_negative;
   logic               norm_positive;
+  logic [2:0]         norm_low;
   logic [1:0]         norm_round;
   logic [TAG_W-1:0]   norm_tag;
   logic [7:0]         norm_exp, norm_exp_up;
@@ -491,16 +546,21 @@ module kh_fdp #(
 
   always_ff @(posedge clk) begin
     logic signed [10:0]  exponent;
-    logic [MAG_W-2:0]    shifted;
-    exponent = 11'(mag_max) + 11'(MAG_W - 1 - EXP_OFFSET) - 11'(mag_zeros);
-    shifted  = (MAG_W-1)'(({mag_value, {MAG_W{mag_fill}}} << mag_zeros) >> MAG_W);
+    logic [2*MAG_W-1:0]  shifted;
+    logic [ZERO_W:0]     zeros_total;
+    exponent    = 11'(mag_max) + 11'(MAG_W - 1 - EXP_OFFSET) - 11'(mag_zeros);
+    zeros_total = (ZERO_W+1)'(mag_zeros) + (ZERO_W+1)'(mag_trailing);
+    shifted     = {mag_value, {MAG_W{mag_fill}}};
+    for (int k = ZERO_W - 1; k >= 0; k--)
+      if (mag_zeros[k]) shifted = shifted << (1 << k);
     if (rst) norm_valid <= 1'b0;
     else     norm_valid <= mag_valid;
-    norm_value       <= shifted;
-    norm_fill        <= mag_fill;
-    norm_zero        <= mag_zero;
-    norm_negative    <= mag_negative;
-    norm_positive    <= mag_positive;
+    norm_value    <= shifted[2*MAG_W-2 -: 36];
+    norm_fill     <= mag_fill;
+    norm_zero     <= mag_zero;
+    norm_negative <= mag_negative;
+    norm_positive <= mag_positive;
+    for (int w = 0; w < 3; w++) norm_low[w] <= int'(zeros_total) < MAG_W - 1 - ROUND_W[w];
     norm_round       <= mag_round;
     norm_tag         <= mag_tag;
     norm_exp         <= exponent[7:0];
@@ -518,47 +578,43 @@ module kh_fdp #(
   // added as well when every bit below the guard is set, and a tie then
   // follows from a clear guard bit.
   logic [34:0]       top;
-  logic [MAG_W-37:0] below;
   logic              guard, sticky, full, below_ones;
   logic              increment, tie;
   logic [34:0]       kept, unit, rounded, fraction;
   logic              carry;
   logic              flush, overflow;
 
-  assign top   = norm_value[MAG_W-2 -: 35];
-  assign below = norm_value[MAG_W-37:0];
+  assign top = norm_value[35:1];
 
   always_comb begin
     case (norm_round)
       2'd1: begin
-        guard      = top[17];
-        sticky     = |top[16:0] || |below;
-        below_ones = &top[16:0] && &below;
-        full       = &top[34:18];
-        kept       = {top[34:18], 18'd0};
-        unit       = 35'd1 << 18;
+        guard  = top[17];
+        sticky = norm_low[0];
+        full   = &top[34:18];
+        kept   = {top[34:18], 18'd0};
+        unit   = 35'd1 << 18;
       end
       2'd2: begin
-        guard      = top[11];
-        sticky     = |top[10:0] || |below;
-        below_ones = &top[10:0] && &below;
-        full       = &top[34:12];
-        kept       = {top[34:12], 12'd0};
-        unit       = 35'd1 << 12;
+        guard  = top[11];
+        sticky = norm_low[1];
+        full   = &top[34:12];
+        kept   = {top[34:12], 12'd0};
+        unit   = 35'd1 << 12;
       end
       default: begin
-        guard      = below[MAG_W-37];
-        sticky     = |below[MAG_W-38:0];
-        below_ones = &below[MAG_W-38:0];
-        full       = &top;
-        kept       = top;
-        unit       = 35'd1;
+        guard  = norm_value[0];
+        sticky = norm_low[2];
+        full   = &top;
+        kept   = top;
+        unit   = 35'd1;
       end
     endcase
-    increment = norm_fill ? guard || below_ones : guard;
-    tie       = norm_fill ? below_ones && !guard : guard && !sticky;
-    rounded   = kept + unit;
-    fraction  = increment ? rounded : kept;
+    below_ones = !sticky;
+    increment  = norm_fill ? guard || below_ones : guard;
+    tie        = norm_fill ? below_ones && !guard : guard && !sticky;
+    rounded    = kept + unit;
+    fraction   = increment ? rounded : kept;
     if (tie)
       case (norm_round)
         2'd1:    fraction[18] = 1'b0;

@@ -1,8 +1,10 @@
 // Reciprocal of a determinant, as an operand. The value is first rounded to
 // 18 bits, and the quotient floor(2^35 / Dm) is then found by non-restoring
-// division, two quotient bits per cycle. Each step adds or subtracts the
-// divisor by the sign of the partial remainder, and that sign after the step
-// is the quotient bit, so no correction step follows.
+// division. Each step adds or subtracts the divisor by the sign of the
+// partial remainder, and that sign after the step is the quotient bit, so no
+// correction step follows. Steps are taken in pairs, with the second step
+// formed for both outcomes of the first (4R +- D and 4R +- 3D) and picked by
+// its sign, which gives four quotient bits per cycle.
 module kh_recip #(
   parameter int TAG_W = 8
 ) (
@@ -19,9 +21,7 @@ module kh_recip #(
   output logic             out_overflow
 );
 
-  localparam int BITS     = 18;
-  localparam int PER_STEP = 2;
-  localparam int STAGES   = BITS / PER_STEP;
+  localparam int STAGES = 5;
 
   /* verilator lint_off UNUSEDPARAM */
   localparam int LATENCY = 1 + STAGES;
@@ -62,9 +62,13 @@ module kh_recip #(
   end
 
   // Division
+  // The first stage takes two single steps while 3 * Dm is formed, and each
+  // later stage two pairs. A remainder stays within +-Dm, so 22 bits hold
+  // every candidate.
   logic             step_valid     [STAGES+1];
-  logic [19:0]      step_remainder [STAGES+1];
+  logic [21:0]      step_remainder [STAGES+1];
   logic [17:0]      step_divisor   [STAGES+1];
+  logic [19:0]      step_triple    [STAGES+1];
   logic [17:0]      step_quotient  [STAGES+1];
   logic             step_power     [STAGES+1];
   logic             step_zero      [STAGES+1];
@@ -74,8 +78,9 @@ module kh_recip #(
 
   always_comb begin
     step_valid[0]     = divisor_valid;
-    step_remainder[0] = 20'h20000;
+    step_remainder[0] = 22'h20000;
     step_divisor[0]   = divisor;
+    step_triple[0]    = '0;
     step_quotient[0]  = '0;
     step_power[0]     = divisor_power;
     step_zero[0]      = divisor_zero;
@@ -86,14 +91,34 @@ module kh_recip #(
 
   for (genvar s = 0; s < STAGES; s++) begin : stage
     always_ff @(posedge clk) begin
-      logic [19:0] remainder;
+      logic [21:0] remainder, single, twice_up, twice_down, divisor_long, triple_long;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [21:0] once;
+      /* verilator lint_on UNUSEDSIGNAL */
       logic [17:0] quotient;
-      remainder = step_remainder[s];
-      quotient  = step_quotient[s];
-      for (int k = 0; k < PER_STEP; k++) begin
-        if (remainder[19]) remainder = {remainder[18:0], 1'b0} + 20'(step_divisor[s]);
-        else               remainder = {remainder[18:0], 1'b0} - 20'(step_divisor[s]);
-        quotient = {quotient[16:0], !remainder[19]};
+      remainder    = step_remainder[s];
+      quotient     = step_quotient[s];
+      divisor_long = 22'(step_divisor[s]);
+      triple_long  = 22'(step_triple[s]);
+
+      if (s == 0) begin
+        for (int k = 0; k < 2; k++) begin
+          single    = {remainder[20:0], 1'b0};
+          remainder = remainder[21] ? single + divisor_long : single - divisor_long;
+          quotient  = {quotient[16:0], !remainder[21]};
+        end
+        step_triple[s+1] <= 20'(step_divisor[s]) + {1'b0, step_divisor[s], 1'b0};
+      end else begin
+        for (int k = 0; k < 2; k++) begin
+          single     = {remainder[20:0], 1'b0};
+          once       = remainder[21] ? single + divisor_long : single - divisor_long;
+          single     = {remainder[19:0], 2'b0};
+          twice_up   = remainder[21] ? single + divisor_long : single - triple_long;
+          twice_down = remainder[21] ? single + triple_long  : single - divisor_long;
+          remainder  = once[21] ? twice_down : twice_up;
+          quotient   = {quotient[15:0], !once[21], !remainder[21]};
+        end
+        step_triple[s+1] <= step_triple[s];
       end
 
       if (rst) step_valid[s+1] <= 1'b0;
@@ -112,8 +137,8 @@ module kh_recip #(
   // Result
   // The sign is not read, because a det G that is not positive is a det fault.
   logic unused_bits;
-  assign unused_bits = ^{in_value[43], step_remainder[STAGES], step_divisor[STAGES],
-                         step_quotient[STAGES][17]};
+  assign unused_bits = ^{in_value[43], step_remainder[STAGES], step_divisor[STAGES], step_triple[STAGES],
+                         step_triple[0], step_quotient[STAGES][17]};
 
   always_comb begin
     out_valid    = step_valid[STAGES];
