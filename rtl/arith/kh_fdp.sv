@@ -90,14 +90,19 @@ module kh_fdp #(
   // Largest of a set of exponents
   // Every pair is compared once and the winner is picked by an AND-OR, so the
   // depth is one comparator and a few LUT levels whatever the row length.
-  // Equal exponents go to the lower index.
+  // Equal exponents go to the lower index. We compare by the borrow of a
+  // subtraction, which synthesis maps to a plain carry chain and can share
+  // with the distances.
   function automatic logic [ROW_N-1:0] winners(input logic [ROW_N-1:0][8:0] exps);
     logic [ROW_N-1:0] wins;
+    logic             borrow;
     wins = '1;
     for (int k = 1; k < ROW_N; k++)
-      for (int j = 0; j < k; j++)
-        if (exps[k] > exps[j]) wins[j] = 1'b0;
-        else                   wins[k] = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        borrow = 1'(({1'b0, exps[j]} - {1'b0, exps[k]}) >> 9);
+        if (borrow) wins[j] = 1'b0;
+        else        wins[k] = 1'b0;
+      end
     return wins;
   endfunction
 
