@@ -86,7 +86,7 @@ TB_UNIT_recip := UNIT_RECIP recip_wrap L_rcp 6
 TB_UNIT_sine  := UNIT_SINE kh_sine - -
 
 define tb_unit_rule
-$(TB_BUILD)/arith/$(1)/V$(word 2,$(TB_UNIT_$(1))): mk/tb.mk tb/arith/unit_tb.cpp tb/arith/fdp_ref.h tb/arith/recip_wrap.sv \
+$(TB_BUILD)/arith/$(1)/V$(word 2,$(TB_UNIT_$(1))): mk/tb.mk tb/arith/unit_tb.cpp tb/arith/fdp_ref.h tb/arith/recip_wrap.sv rtl/arith/kh_fdp.sv \
   $$(wildcard rtl/arith/kh_$(1).sv $(TB_ARITH_MODEL))
 	$$(call tb_require,rtl/arith/kh_$(1).sv $(TB_ARITH_MODEL))
 	@mkdir -p $(TB_BUILD)/arith

@@ -52,7 +52,9 @@ module kh_fdp #(
   localparam int LANE_N   = LANES > 0 ? LANES : 1;
   localparam int UPPER_N  = TERMS > SLOTS ? TERMS - SLOTS : 1;
   localparam int OPERANDS = LEAF_N + (BEATS == 2 ? 1 : 0);
-  localparam int SUM_W    = ALIGN_W + $clog2(ROW_N) + 1;
+  localparam int PAIR     = LONG == 0 && TERMS == 1 && SLOTS == 1 && PASS == 1 ? 1 : 0;
+  localparam int FRAME_W  = PAIR != 0 ? 2 * ALIGN_W - 1 : ALIGN_W;
+  localparam int SUM_W    = FRAME_W + $clog2(ROW_N) + 1;
   localparam int MAG_W    = SUM_W - 1;
   localparam int ZERO_W   = $clog2(MAG_W + 1);
   localparam int SHIFT_W  = $clog2(ALIGN_W);
@@ -69,10 +71,11 @@ module kh_fdp #(
 
   // Stages, counted in registers after the issue cycle
   // A unit without products finds its largest exponent on the way into the
-  // row registers, because nothing else happens in that cycle.
+  // row registers, because nothing else happens in that cycle. A pair of one
+  // narrow product and one pass-through term aligns beside its multiplier.
   localparam int PRODUCT_AT = TERMS == 0 ? 1 : LONG != 0 ? 3 : 2;
   localparam int MAX_AT     = TERMS == 0 ? 1 : 2;
-  localparam int ALIGN_AT   = (PRODUCT_AT > MAX_AT ? PRODUCT_AT : MAX_AT) + 1;
+  localparam int ALIGN_AT   = PAIR != 0 ? PRODUCT_AT : (PRODUCT_AT > MAX_AT ? PRODUCT_AT : MAX_AT) + 1;
   localparam int SUM_AT     = ALIGN_AT + 1;
 
   /* verilator lint_off UNUSEDPARAM */
@@ -115,6 +118,28 @@ module kh_fdp #(
       if (wins[k]) result |= exps[k];
     return result;
   endfunction
+
+  // Shape of the carry-save tree
+  function automatic int layer_size(input int layer);
+    int n = OPERANDS;
+    for (int k = 0; k < layer; k++) n = n - n / 3;
+    return n;
+  endfunction
+
+  function automatic int layer_count();
+    int k = 0;
+    while (layer_size(k) > 2) k++;
+    return k;
+  endfunction
+
+  function automatic int triples_before(input int layer);
+    int used = 0;
+    for (int k = 0; k < layer; k++) used += layer_size(k) / 3;
+    return used;
+  endfunction
+
+  localparam int LAYERS = layer_count();
+  localparam int SLOT_N = OPERANDS > 1 ? OPERANDS - 1 : 1;
 
   // Row capture
   logic accept;
@@ -255,72 +280,6 @@ module kh_fdp #(
     line_reference[ALIGN_AT:2] <= line_reference[ALIGN_AT-1:1];
   end
 
-  // Largest exponent and alignment distances
-  // A distance from ALIGN_W up to 2^SHIFT_W - 1 shifts everything out by
-  // itself, so only larger distances and missing terms need to be marked
-  // dead. A unit without products takes every difference at capture and picks
-  // the distances with the same winner as the maximum. A long unit registers
-  // its distances while the product is completed, and the others subtract in
-  // front of the shifters.
-  logic [ALIGN_AT-1:MAX_AT][8:0]        max_line;
-  logic [ALIGN_AT-1:MAX_AT][LEAF_N-1:0] minus_line;
-  logic [LEAF_N-1:0][SHIFT_W-1:0]       distance;
-  logic [LEAF_N-1:0]                    dead;
-
-  if (MAX_AT == 1) begin : max_at_capture
-    always_ff @(posedge clk)
-      if (accept) begin
-        logic [ROW_N-1:0] wins;
-        logic [9:0]       difference;
-        wins = winners(in_exp);
-        max_line[1] <= largest(in_exp);
-        for (int l = 0; l < LEAF_N; l++) begin
-          difference = '0;
-          for (int k = 0; k < ROW_N; k++)
-            if (wins[k] && k != l) difference |= {1'b0, in_exp[k]} - {1'b0, in_exp[l]};
-          distance[l] <= difference[SHIFT_W-1:0];
-          dead[l]     <= in_exp[l] == 0 || difference[9:SHIFT_W] != 0;
-        end
-      end
-    assign minus_line[1] = beat_minus;
-
-    logic unused_exp;
-    assign unused_exp = ^beat_exp;
-  end else begin : max_after_capture
-    logic [LEAF_N-1:0][8:0] leaf_exp;
-
-    always_ff @(posedge clk) begin
-      max_line[MAX_AT]   <= largest(row_exp);
-      minus_line[MAX_AT] <= beat_minus;
-      leaf_exp           <= beat_exp;
-    end
-
-    if (ALIGN_AT - 1 > MAX_AT) begin : registered
-      always_ff @(posedge clk) begin
-        max_line[ALIGN_AT-1]   <= max_line[MAX_AT];
-        minus_line[ALIGN_AT-1] <= minus_line[MAX_AT];
-        for (int l = 0; l < LEAF_N; l++) begin
-          logic [9:0] difference;
-          difference  = {1'b0, max_line[MAX_AT]} - {1'b0, leaf_exp[l]};
-          distance[l] <= difference[SHIFT_W-1:0];
-          dead[l]     <= leaf_exp[l] == 0 || difference[9:SHIFT_W] != 0;
-        end
-      end
-    end else begin : direct
-      always_comb
-        for (int l = 0; l < LEAF_N; l++) begin
-          logic [9:0] difference;
-          difference  = {1'b0, max_line[MAX_AT]} - {1'b0, leaf_exp[l]};
-          distance[l] = difference[SHIFT_W-1:0];
-          dead[l]     = leaf_exp[l] == 0 || difference[9:SHIFT_W] != 0;
-        end
-    end
-  end
-
-  if (ALIGN_AT - 1 > MAX_AT + 1) begin : bad_depth
-    $error("kh_fdp: the distances are registered at most one stage after the maximum");
-  end
-
   // Pass-through significands
   logic [ALIGN_AT-1:1][PASS_N-1:0][34:0] pass_line;
 
@@ -333,7 +292,9 @@ module kh_fdp #(
   // Products
   // A long product keeps bits 71 to 18 only, because the partial product
   // Al*Bl is left out and everything below it is zero.
-  logic [ALIGN_AT-1:PRODUCT_AT][LANE_N-1:0][KEEP_W-1:0] product_line;
+  localparam int PRODUCT_LAST = PAIR != 0 ? PRODUCT_AT : ALIGN_AT - 1;
+
+  logic [PRODUCT_LAST:PRODUCT_AT][LANE_N-1:0][KEEP_W-1:0] product_line;
 
   if (TERMS > 0) begin : products
     for (genvar t = 0; t < LANES; t++) begin : lane
@@ -355,7 +316,7 @@ module kh_fdp #(
       end
     end
 
-    for (genvar s = PRODUCT_AT; s < ALIGN_AT - 1; s++) begin : product_delay
+    for (genvar s = PRODUCT_AT; s < PRODUCT_LAST; s++) begin : product_delay
       always_ff @(posedge clk) product_line[s+1] <= product_line[s];
     end
   end else begin : no_products
@@ -364,108 +325,220 @@ module kh_fdp #(
     assign product_line = '0;
   end
 
-  // Alignment
-  // Each term is shifted right by its distance from the largest exponent and
-  // the bits below the window are dropped. A term whose sign differs from the
-  // reference is inverted here, and its +1 enters the tree as a carry.
-  logic [LEAF_N-1:0][ALIGN_W-1:0] leaf_value;
-  logic [LEAF_N-1:0]              leaf_minus;
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LEAF_N; l++) begin
-      logic [ALIGN_W-1:0] vector;
-      if (l < LANES)
-        vector = ALIGN_W'({product_line[ALIGN_AT-1][l < LANES ? l : 0], {(ALIGN_W - KEEP_W){1'b0}}});
-      else if (LONG != 0)
-        vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], 43'd0});
-      else if (PASS_OPERAND != 0)
-        vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES][34:18], 17'd0, {GUARD{1'b0}}});
-      else
-        vector = ALIGN_W'({1'b1, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], {GUARD{1'b0}}});
-      leaf_value[l] <= (dead[l] ? '0 : vector >> distance[l])
-                       ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
-      leaf_minus[l] <= minus_line[ALIGN_AT-1][l];
-    end
-  end
-
-  // Carry-save tree
-  // Each layer turns every three words into two, and the free low bit of
-  // each carry word takes the +1 of one inverted leaf. There are always
-  // enough of them, because leaf 0 of the first beat is never inverted.
-  function automatic int layer_size(input int layer);
-    int n = OPERANDS;
-    for (int k = 0; k < layer; k++) n = n - n / 3;
-    return n;
-  endfunction
-
-  function automatic int layer_count();
-    int k = 0;
-    while (layer_size(k) > 2) k++;
-    return k;
-  endfunction
-
-  function automatic int triples_before(input int layer);
-    int used = 0;
-    for (int k = 0; k < layer; k++) used += layer_size(k) / 3;
-    return used;
-  endfunction
-
-  localparam int LAYERS = layer_count();
-  localparam int SLOT_N = OPERANDS > 1 ? OPERANDS - 1 : 1;
-
   logic [SUM_W-1:0] sum_value;
   logic             sum_valid;
   logic [1:0]       sum_round;
   logic [TAG_W-1:0] sum_tag;
   logic             sum_reference;
   logic [8:0]       sum_max;
-  logic [8:0]       leaf_max;
 
-  always_ff @(posedge clk) leaf_max <= max_line[ALIGN_AT-1];
+  if (PAIR == 0) begin : rows
+    // Largest exponent and alignment distances
+    // A distance from ALIGN_W up to 2^SHIFT_W - 1 shifts everything out by
+    // itself, so only larger distances and missing terms need to be marked
+    // dead. A unit without products takes every difference at capture and picks
+    // the distances with the same winner as the maximum. A long unit registers
+    // its distances while the product is completed, and the others subtract in
+    // front of the shifters.
+    logic [ALIGN_AT-1:MAX_AT][8:0]        max_line;
+    logic [ALIGN_AT-1:MAX_AT][LEAF_N-1:0] minus_line;
+    logic [LEAF_N-1:0][SHIFT_W-1:0]       distance;
+    logic [LEAF_N-1:0]                    dead;
 
-  always_ff @(posedge clk) begin
-    logic [SUM_W-1:0]  pool [LAYERS+1][OPERANDS];
-    logic [SLOT_N-1:0] ones;
-    logic [SUM_W-1:0]  total;
-
-    ones = '0;
-    for (int l = 0; l < LEAF_N; l++) begin
-      pool[0][l] = {{(SUM_W - ALIGN_W){leaf_minus[l]}}, leaf_value[l]};
-      if (BEATS == 2)  ones[l < SLOT_N ? l : 0] = leaf_minus[l];
-      else if (l > 0)  ones[l - 1 < SLOT_N ? l - 1 : 0] = leaf_minus[l];
-    end
-    if (BEATS == 2)
-      pool[0][OPERANDS-1] = beat_second[ALIGN_AT] ? sum_value : '0;
-
-    for (int k = 0; k < LAYERS; k++) begin
-      int triples;
-      triples = layer_size(k) / 3;
-      for (int i = 0; i < OPERANDS; i++) pool[k+1][i] = '0;
-      for (int j = 0; j < OPERANDS / 3; j++)
-        if (j < triples) begin
-          logic [SUM_W-1:0] x, y, z;
-          x = pool[k][3*j];
-          y = pool[k][3*j+1];
-          z = pool[k][3*j+2];
-          pool[k+1][2*j]   = x ^ y ^ z;
-          pool[k+1][2*j+1] = {(x[SUM_W-2:0] & y[SUM_W-2:0]) | (x[SUM_W-2:0] & z[SUM_W-2:0])
-                              | (y[SUM_W-2:0] & z[SUM_W-2:0]), ones[triples_before(k) + j]};
+    if (MAX_AT == 1) begin : max_at_capture
+      always_ff @(posedge clk)
+        if (accept) begin
+          logic [ROW_N-1:0] wins;
+          logic [9:0]       difference;
+          wins = winners(in_exp);
+          max_line[1] <= largest(in_exp);
+          for (int l = 0; l < LEAF_N; l++) begin
+            difference = '0;
+            for (int k = 0; k < ROW_N; k++)
+              if (wins[k] && k != l) difference |= {1'b0, in_exp[k]} - {1'b0, in_exp[l]};
+            distance[l] <= difference[SHIFT_W-1:0];
+            dead[l]     <= in_exp[l] == 0 || difference[9:SHIFT_W] != 0;
+          end
         end
-      for (int i = 0; i < OPERANDS; i++)
-        if (i >= 3 * triples && i < layer_size(k))
-          pool[k+1][2 * triples + i - 3 * triples] = pool[k][i];
+      assign minus_line[1] = beat_minus;
+
+      logic unused_exp;
+      assign unused_exp = ^beat_exp;
+    end else begin : max_after_capture
+      logic [LEAF_N-1:0][8:0] leaf_exp;
+
+      always_ff @(posedge clk) begin
+        max_line[MAX_AT]   <= largest(row_exp);
+        minus_line[MAX_AT] <= beat_minus;
+        leaf_exp           <= beat_exp;
+      end
+
+      if (ALIGN_AT - 1 > MAX_AT) begin : registered
+        always_ff @(posedge clk) begin
+          max_line[ALIGN_AT-1]   <= max_line[MAX_AT];
+          minus_line[ALIGN_AT-1] <= minus_line[MAX_AT];
+          for (int l = 0; l < LEAF_N; l++) begin
+            logic [9:0] difference;
+            difference  = {1'b0, max_line[MAX_AT]} - {1'b0, leaf_exp[l]};
+            distance[l] <= difference[SHIFT_W-1:0];
+            dead[l]     <= leaf_exp[l] == 0 || difference[9:SHIFT_W] != 0;
+          end
+        end
+      end else begin : direct
+        always_comb
+          for (int l = 0; l < LEAF_N; l++) begin
+            logic [9:0] difference;
+            difference  = {1'b0, max_line[MAX_AT]} - {1'b0, leaf_exp[l]};
+            distance[l] = difference[SHIFT_W-1:0];
+            dead[l]     = leaf_exp[l] == 0 || difference[9:SHIFT_W] != 0;
+          end
+      end
     end
 
-    total = pool[LAYERS][0] + ones[SLOT_N-1];
-    if (layer_size(LAYERS) > 1) total = total + pool[LAYERS][OPERANDS > 1 ? 1 : 0];
+    if (ALIGN_AT - 1 > MAX_AT + 1) begin : bad_depth
+      $error("kh_fdp: the distances are registered at most one stage after the maximum");
+    end
 
-    if (rst) sum_valid <= 1'b0;
-    else     sum_valid <= beat_valid[ALIGN_AT] && beat_last[ALIGN_AT];
-    sum_value     <= total;
-    sum_round     <= line_round[ALIGN_AT];
-    sum_tag       <= line_tag[ALIGN_AT];
-    sum_reference <= line_reference[ALIGN_AT];
-    sum_max       <= leaf_max;
+    // Alignment
+    // Each term is shifted right by its distance from the largest exponent and
+    // the bits below the window are dropped. A term whose sign differs from the
+    // reference is inverted here, and its +1 enters the tree as a carry.
+    logic [LEAF_N-1:0][ALIGN_W-1:0] leaf_value;
+    logic [LEAF_N-1:0]              leaf_minus;
+
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < LEAF_N; l++) begin
+        logic [ALIGN_W-1:0] vector;
+        if (l < LANES)
+          vector = ALIGN_W'({product_line[ALIGN_AT-1][l < LANES ? l : 0], {(ALIGN_W - KEEP_W){1'b0}}});
+        else if (LONG != 0)
+          vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], 43'd0});
+        else if (PASS_OPERAND != 0)
+          vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES][34:18], 17'd0, {GUARD{1'b0}}});
+        else
+          vector = ALIGN_W'({1'b1, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], {GUARD{1'b0}}});
+        leaf_value[l] <= (dead[l] ? '0 : vector >> distance[l])
+                         ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
+        leaf_minus[l] <= minus_line[ALIGN_AT-1][l];
+      end
+    end
+
+    // Carry-save tree
+    // Each layer turns every three words into two, and the free low bit of
+    // each carry word takes the +1 of one inverted leaf. There are always
+    // enough of them, because leaf 0 of the first beat is never inverted.
+    logic [8:0]       leaf_max;
+
+    always_ff @(posedge clk) leaf_max <= max_line[ALIGN_AT-1];
+
+    always_ff @(posedge clk) begin
+      logic [SUM_W-1:0]  pool [LAYERS+1][OPERANDS];
+      logic [SLOT_N-1:0] ones;
+      logic [SUM_W-1:0]  total;
+
+      ones = '0;
+      for (int l = 0; l < LEAF_N; l++) begin
+        pool[0][l] = {{(SUM_W - ALIGN_W){leaf_minus[l]}}, leaf_value[l]};
+        if (BEATS == 2)  ones[l < SLOT_N ? l : 0] = leaf_minus[l];
+        else if (l > 0)  ones[l - 1 < SLOT_N ? l - 1 : 0] = leaf_minus[l];
+      end
+      if (BEATS == 2)
+        pool[0][OPERANDS-1] = beat_second[ALIGN_AT] ? sum_value : '0;
+
+      for (int k = 0; k < LAYERS; k++) begin
+        int triples;
+        triples = layer_size(k) / 3;
+        for (int i = 0; i < OPERANDS; i++) pool[k+1][i] = '0;
+        for (int j = 0; j < OPERANDS / 3; j++)
+          if (j < triples) begin
+            logic [SUM_W-1:0] x, y, z;
+            x = pool[k][3*j];
+            y = pool[k][3*j+1];
+            z = pool[k][3*j+2];
+            pool[k+1][2*j]   = x ^ y ^ z;
+            pool[k+1][2*j+1] = {(x[SUM_W-2:0] & y[SUM_W-2:0]) | (x[SUM_W-2:0] & z[SUM_W-2:0])
+                                | (y[SUM_W-2:0] & z[SUM_W-2:0]), ones[triples_before(k) + j]};
+          end
+        for (int i = 0; i < OPERANDS; i++)
+          if (i >= 3 * triples && i < layer_size(k))
+            pool[k+1][2 * triples + i - 3 * triples] = pool[k][i];
+      end
+
+      total = pool[LAYERS][0] + ones[SLOT_N-1];
+      if (layer_size(LAYERS) > 1) total = total + pool[LAYERS][OPERANDS > 1 ? 1 : 0];
+
+      if (rst) sum_valid <= 1'b0;
+      else     sum_valid <= beat_valid[ALIGN_AT] && beat_last[ALIGN_AT];
+      sum_value     <= total;
+      sum_round     <= line_round[ALIGN_AT];
+      sum_tag       <= line_tag[ALIGN_AT];
+      sum_reference <= line_reference[ALIGN_AT];
+      sum_max       <= leaf_max;
+    end
+  end else begin : pair
+    // Pair of one product and one pass-through term
+    // The product is never shifted. When the pass-through term is the larger,
+    // it moves up in a frame ALIGN_W - 1 bits wider than the window, and the
+    // low product bits that fall below the window are cleared instead, which
+    // truncates exactly as a shift would. The sum is then that of the window
+    // scaled by a power of two, and the exponent is taken from the product.
+    // A pass-through term more than ALIGN_W - 1 above the product is taken
+    // alone, unshifted, in the sum stage.
+    logic [FRAME_W-1:0] pass_value;
+    logic [ALIGN_W-1:0] pass_plain;
+    logic               pass_minus;
+    logic               pass_dead;
+    logic [SHIFT_W-1:0] cut;
+    logic               far;
+    logic [8:0]         frame_max;
+
+    always_ff @(posedge clk) begin
+      logic signed [10:0]   lead;
+      logic [10:0]          shift;
+      logic [ALIGN_W-1:0]   vector;
+      logic [FRAME_W-1:0]   placed;
+      logic                 beyond;
+      if (PASS_OPERAND != 0)
+        vector = ALIGN_W'({2'b01, pass_line[1][0][34:18], 17'd0, {GUARD{1'b0}}});
+      else
+        vector = ALIGN_W'({1'b1, pass_line[1][0], {GUARD{1'b0}}});
+
+      // 63 - lead with one carry chain, the constant only touching bit 6 up
+      lead   = 11'(row_exp[1]) - 11'(row_exp[0]);
+      shift  = 11'(row_exp[0]) + ~11'(row_exp[1]) + 11'd64;
+      placed = FRAME_W'({vector, 63'd0} >> shift[6:0]);
+      beyond = row_exp[0] == 0 || lead >= 11'(ALIGN_W);
+
+      pass_value <= placed[FRAME_W-1:0];
+      pass_plain <= vector;
+      pass_minus <= beat_minus[1];
+      pass_dead  <= row_exp[1] == 0 || !beyond && shift[10:7] != 0;
+      far        <= beyond;
+      cut        <= lead < 0 ? '0 : lead[SHIFT_W-1:0];
+      frame_max  <= beyond ? row_exp[1] : row_exp[0];
+    end
+
+    always_ff @(posedge clk) begin
+      logic [ALIGN_W-1:0] product;
+      logic [FRAME_W-1:0] pass;
+      product = {product_line[PRODUCT_AT][0], {(ALIGN_W - KEEP_W){1'b0}}};
+      for (int i = 0; i < ALIGN_W; i++)
+        if (i < int'(cut)) product[i] = 1'b0;
+      if (pass_dead) pass = '0;
+      else if (far)  pass = FRAME_W'(pass_plain);
+      else           pass = pass_value;
+      if (rst) sum_valid <= 1'b0;
+      else     sum_valid <= beat_valid[ALIGN_AT] && beat_last[ALIGN_AT];
+      sum_value     <= SUM_W'(far ? '0 : product) + {{(SUM_W - FRAME_W){pass_minus}}, pass ^ {FRAME_W{pass_minus}}}
+                       + SUM_W'(pass_minus);
+      sum_round     <= line_round[ALIGN_AT];
+      sum_tag       <= line_tag[ALIGN_AT];
+      sum_reference <= line_reference[ALIGN_AT];
+      sum_max       <= frame_max;
+    end
+
+    logic unused_pair;
+    assign unused_pair = ^{beat_exp, beat_minus[0], beat_second};
   end
 
   // Sign of the exact sum, leading and trailing zeros
