@@ -2,9 +2,10 @@
 // 18 bits, and the quotient floor(2^35 / Dm) is then found by non-restoring
 // division. Each step adds or subtracts the divisor by the sign of the
 // partial remainder, and that sign after the step is the quotient bit, so no
-// correction step follows. Steps are taken in pairs, with the second step
-// formed for both outcomes of the first (4R +- D and 4R +- 3D) and picked by
-// its sign, which gives four quotient bits per cycle.
+// correction step follows. The first four steps start from a constant and
+// are formed at once as 2^k - c * Dm for every sign pattern. Later steps are
+// taken three to a cycle: a pair with the second step formed for both
+// outcomes of the first (4R +- Dm and 4R +- 3Dm), then a single step.
 module kh_recip #(
   parameter int TAG_W = 8
 ) (
@@ -21,7 +22,7 @@ module kh_recip #(
   output logic             out_overflow
 );
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 6;
 
   /* verilator lint_off UNUSEDPARAM */
   localparam int LATENCY = 1 + STAGES;
@@ -62,9 +63,8 @@ module kh_recip #(
   end
 
   // Division
-  // The first stage takes two single steps while 3 * Dm is formed, and each
-  // later stage two pairs. A remainder stays within +-Dm, so 22 bits hold
-  // every candidate.
+  // A remainder stays within +-Dm, so 22 bits hold it, and the first stage
+  // works in 24 bits for its multiples of up to 15 * Dm.
   logic             step_valid     [STAGES+1];
   logic [21:0]      step_remainder [STAGES+1];
   logic [17:0]      step_divisor   [STAGES+1];
@@ -78,7 +78,7 @@ module kh_recip #(
 
   always_comb begin
     step_valid[0]     = divisor_valid;
-    step_remainder[0] = 22'h20000;
+    step_remainder[0] = '0;
     step_divisor[0]   = divisor;
     step_triple[0]    = '0;
     step_quotient[0]  = '0;
@@ -89,12 +89,37 @@ module kh_recip #(
     step_tag[0]       = divisor_tag;
   end
 
+  // 2^(17 + steps) - multiple * Dm, as one carry-save layer and one carry
+  // chain, because the multiple is a constant
+  function automatic logic [23:0] from_start(input int steps, input int multiple, input logic [17:0] divisor_in);
+    logic [23:0] partial, carries, term;
+    logic [22:0] majority;
+    partial = 24'(1 << (17 + steps)) + 24'($countones(4'(multiple)));
+    carries = '0;
+    for (int b = 0; b < 4; b++)
+      if (multiple[b]) begin
+        term     = ~(24'(divisor_in) << b);
+        majority = (partial[22:0] & carries[22:0]) | (partial[22:0] & term[22:0]) | (carries[22:0] & term[22:0]);
+        partial  = partial ^ carries ^ term;
+        carries  = {majority, 1'b0};
+      end
+    return partial + carries;
+  endfunction
+
+  // A + B or A - B in one carry chain. Written as a choice of two sums,
+  // synthesis would build both chains and a multiplexer behind them.
+  function automatic logic [21:0] add_or_subtract(input logic [21:0] a, input logic [21:0] b, input logic subtract);
+    return a + (b ^ {22{subtract}}) + 22'(subtract);
+  endfunction
+
+  // One step: 2R - Dm for R >= 0, 2R + Dm otherwise
+  function automatic logic [21:0] step_once(input logic [21:0] start, input logic [21:0] once_d);
+    return add_or_subtract({start[20:0], 1'b0}, once_d, !start[21]);
+  endfunction
+
   for (genvar s = 0; s < STAGES; s++) begin : stage
     always_ff @(posedge clk) begin
-      logic [21:0] remainder, single, twice_up, twice_down, divisor_long, triple_long;
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [21:0] once;
-      /* verilator lint_on UNUSEDSIGNAL */
+      logic [21:0] remainder, single, divisor_long, triple_long;
       logic [17:0] quotient;
       remainder    = step_remainder[s];
       quotient     = step_quotient[s];
@@ -102,21 +127,41 @@ module kh_recip #(
       triple_long  = 22'(step_triple[s]);
 
       if (s == 0) begin
-        for (int k = 0; k < 2; k++) begin
-          single    = {remainder[20:0], 1'b0};
-          remainder = remainder[21] ? single + divisor_long : single - divisor_long;
-          quotient  = {quotient[16:0], !remainder[21]};
-        end
+        // The first remainder 2^18 - Dm is always positive
+        logic [23:0] fourth [4];
+        logic        up, later_up, third_up, third_down;
+        up         = !1'(from_start(2, 3, step_divisor[s]) >> 23);
+        third_up   = !1'(from_start(3, 7, step_divisor[s]) >> 23);
+        third_down = !1'(from_start(3, 5, step_divisor[s]) >> 23);
+        fourth[3]  = from_start(4, 15, step_divisor[s]);
+        fourth[2]  = from_start(4, 13, step_divisor[s]);
+        fourth[1]  = from_start(4, 11, step_divisor[s]);
+        fourth[0]  = from_start(4, 9, step_divisor[s]);
+        later_up   = up ? third_up : third_down;
+        remainder  = 22'(fourth[{up, later_up}]);
+        quotient   = {14'd0, 1'b1, up, later_up, !remainder[21]};
         step_triple[s+1] <= 20'(step_divisor[s]) + {1'b0, step_divisor[s], 1'b0};
       end else begin
-        for (int k = 0; k < 2; k++) begin
-          single     = {remainder[20:0], 1'b0};
-          once       = remainder[21] ? single + divisor_long : single - divisor_long;
-          single     = {remainder[19:0], 2'b0};
-          twice_up   = remainder[21] ? single + divisor_long : single - triple_long;
-          twice_down = remainder[21] ? single + triple_long  : single - divisor_long;
-          remainder  = once[21] ? twice_down : twice_up;
-          quotient   = {quotient[15:0], !once[21], !remainder[21]};
+        // After the first step, 4R +- Dm if it left a positive remainder and
+        // 4R +- 3Dm if not, each then taken one step further on its own. Both
+        // signs of R get their own chains, so that no chain waits for a
+        // multiplexer in front of it.
+        logic [21:0] up, down, up_next, down_next;
+        logic        once, last;
+        single    = {remainder[19:0], 2'b0};
+        once      = 1'(step_once(remainder, divisor_long) >> 21);
+        up        = remainder[21] ? single + divisor_long : single - triple_long;
+        down      = remainder[21] ? single + triple_long : single - divisor_long;
+        up_next   = step_once(up, divisor_long);
+        down_next = step_once(down, divisor_long);
+        if (s < STAGES - 1) begin
+          remainder = once ? down_next : up_next;
+          last      = once ? down_next[21] : up_next[21];
+          quotient  = {quotient[14:0], !once, once ? !down[21] : !up[21], !last};
+        end else begin
+          remainder = once ? down : up;
+          last      = once ? down[21] : up[21];
+          quotient  = {quotient[15:0], !once, !last};
         end
         step_triple[s+1] <= step_triple[s];
       end
