@@ -22,7 +22,7 @@ ARITH_PARAM_sine     :=
 ARITH_SEEDS ?= 1 2 3 4
 ARITH_LUTS  ?= nowidelut
 
-.PHONY: test-arith-lint ooc-arith ooc-arith-runs
+.PHONY: test-arith-lint ooc-arith ooc-arith-runs ooc-arith-ports
 TEST_TARGETS += test-arith-lint
 
 # Lint, every warning fatal. ARITH_RTL points the check at another copy of
@@ -50,3 +50,23 @@ ooc-arith-runs: $(foreach seed,$(ARITH_SEEDS),$(ARITH_BUILD)/ooc/$(1)-$(2)/seed$
 endef
 
 $(foreach unit,$(ARITH_UNITS),$(foreach luts,$(ARITH_LUTS),$(eval $(call arith_ooc_unit,$(unit),$(luts)))))
+
+# The FDP units between port registers, committed seed only, for the paths
+# through the logic in front of the row registers
+ARITH_PORT_UNITS := lane long gsum adder source
+
+define arith_ports_unit
+$(ARITH_BUILD)/ports/$(1)/ooc_ports.json: $(wildcard rtl/arith/*.sv) flow/ooc/ooc_ports.sv flow/ooc/synth.sh
+	flow/ooc/synth.sh $(ARITH_BUILD)/ports/$(1) ooc_ports nowidelut $(ARITH_PARAM_$(1))
+
+$(ARITH_BUILD)/ports/$(1)/seed1.log: $(ARITH_BUILD)/ports/$(1)/ooc_ports.json flow/ooc/place.sh
+	flow/ooc/place.sh $(ARITH_BUILD)/ports/$(1) ooc_ports 1
+
+ooc-arith-ports-runs: $(ARITH_BUILD)/ports/$(1)/seed1.log
+endef
+
+$(foreach unit,$(ARITH_PORT_UNITS),$(eval $(call arith_ports_unit,$(unit))))
+
+ooc-arith-ports:
+	$(MAKE) -j4 -k ooc-arith-ports-runs; status=$$?; \
+	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/ports && exit $$status

@@ -1,160 +1,187 @@
 # Arithmetic units out of context
 
-We synthesized every configuration of the FDP unit that the core instantiates,
-the reciprocal and the sine source alone, and placed and routed each one out
-of context on the LFE5U-85F-8BG756 at 125 MHz, a third above the 93.75 MHz
-solver clock. Synthesis is `read_slang` and `synth_ecp5 -nowidelut`, the
-setting of the full-chip flow, and each netlist was placed with seeds 1 to 4.
-The same runs were repeated without `-nowidelut` for comparison.
+We synthesized every configuration of the FDP unit that the core
+instantiates, the reciprocal and the sine source alone, and placed and
+routed each one out of context on the LFE5U-85F-8BG756 at 125 MHz, a third
+above the 93.75 MHz solver clock. Synthesis is `read_slang` and
+`synth_ecp5 -nowidelut`, the setting of the full-chip flow. Seed 1 is the
+committed seed and must reach 125 MHz, and at least one of seeds 2 to 4 must
+as well. Every seed is reported.
 
 ```
-make ooc-arith                                   # all units, both LUT settings, seeds 1-4, four at a time
+make ooc-arith                                   # all units, seeds 1-4, four nextpnr at a time
+make ooc-arith-ports                             # FDP units between port registers, seed 1
 flow/ooc/synth.sh build/arith/ooc/lane-nowidelut kh_fdp nowidelut LONG=0 TERMS=8 SLOTS=4 PASS=1
-flow/ooc/place.sh build/arith/ooc/lane-nowidelut kh_fdp 3
-python3 flow/ooc/summary.py build/arith/ooc      # table, fails below 125 MHz
+flow/ooc/place.sh build/arith/ooc/lane-nowidelut kh_fdp 1
+python3 flow/ooc/summary.py build/arith/ooc      # table, fails when seed 1 or every other seed is below 125 MHz
 ```
 
 The place step runs `nextpnr-ecp5 --85k --package CABGA756 --speed 8
---out-of-context --freq 125 --seed N`. Latencies come from simulation of each
-configuration against the bit-exact model, and LUT4 counts are the
-`TRELLIS_COMB` cells that nextpnr reports, so they include the carry cells.
+--out-of-context --freq 125 --seed N`. LUT4 counts are the `TRELLIS_COMB`
+cells that nextpnr reports, so they include the carry cells. Latencies come
+from the testbenches (runs/tb-arith.md) and count from the last beat of a
+row.
 
 ## Results
 
-| Unit | Parameters | LATENCY | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF | MULT18X18D |
+| Unit | Parameters | LATENCY | Sign | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|---|---|
+| lane | narrow, TERMS=8 SLOTS=4 PASS=1 | 7 | 5 | 136.6 | 132.9 | 134.7 | 136.4 | 3,383 | 1,193 | 4 |
+| long | long, TERMS=8 SLOTS=4 PASS=1 | 8 | 6 | 130.1 | 129.6 | 130.0 | 131.3 | 5,600 | 2,341 | 12 |
+| G sum | long, TERMS=0 PASS=4 | 6 | 4 | 140.1 | 142.8 | 145.3 | 145.1 | 3,098 | 886 | 0 |
+| adder | long, TERMS=0 PASS=5 | 6 | 4 | 132.3 | 135.2 | 133.3 | 133.6 | 3,577 | 1,012 | 0 |
+| source | narrow, TERMS=1 SLOTS=1 PASS=1, operand | 6 | 4 | 136.3 | 140.7 | 138.3 | 142.1 | 1,770 | 617 | 1 |
+| reciprocal | `kh_recip` | 7 | | 126.4 | 129.1 | 133.3 | 134.2 | 1,984 | 514 | 0 |
+| sine source | `kh_sine` | 12 | | 131.8 | 137.7 | 137.4 | 134.2 | 1,871 | 1,123 | 2 |
+
+Frequencies are in MHz. Every unit meets 125 MHz on all four seeds, and
+the summary over these runs ends with status 0. The sine source also uses two DP16KD
+for its table. Its own latency constant still counts 7 cycles for the FDP
+inside it, which now takes 6.
+
+## Before and after
+
+The "before" figures are those of the units at the start of this work,
+placed with the same script on seed 1.
+
+| Unit | LATENCY before | LATENCY now | Target | Seed 1 before | Worst seed now | LUT4 before | LUT4 now | FF before | FF now |
 |---|---|---|---|---|---|---|---|---|---|
-| lane | narrow, TERMS=8 SLOTS=4 PASS=1 | 11 | 149.1 | 154.2 | 155.8 | 155.7 | 3,807 | 1,880 | 4 |
-| long | long, TERMS=8 SLOTS=4 PASS=0 | 11 | 146.5 | 147.4 | 151.0 | 147.9 | 5,279 | 2,958 | 12 |
-| residual | long, TERMS=8 SLOTS=4 PASS=1 | 12 | 145.1 | 145.5 | 145.5 | 138.7 | 6,067 | 3,505 | 12 |
-| G sum | long, TERMS=0 PASS=4 | 7 | 142.3 | 150.4 | 135.3 | 148.3 | 3,219 | 1,107 | 0 |
-| VADD | long, TERMS=0 PASS=2 | 7 | 157.4 | 148.3 | 158.5 | 152.5 | 2,031 | 768 | 0 |
-| scale | narrow, TERMS=1 SLOTS=1 PASS=0 | 6 | 169.3 | 167.6 | 157.9 | 152.7 | 783 | 400 | 1 |
-| reciprocal | `kh_recip` | 10 | 148.3 | 153.1 | 150.7 | 154.5 | 1,252 | 603 | 0 |
-| sine source | `kh_sine` | 13 | 148.5 | 149.3 | 150.5 | 143.1 | 1,327 | 1,069 | 2 |
+| lane | 11 (sign 11) | 7 (sign 5) | 7 (sign 5) | 163.8 | 132.9 | 3,806 | 3,383 (-11 %) | 1,880 | 1,193 (-37 %) |
+| long | 12 | 8 | 8 | 142.1 | 129.6 | 6,058 | 5,600 (-8 %) | 3,505 | 2,341 (-33 %) |
+| G sum | 7 | 6 | 4 | 152.0 | 140.1 | 3,213 | 3,098 (-4 %) | 1,107 | 886 (-20 %) |
+| adder | 7 | 6 | 4 | 149.1 | 132.3 | 3,952 | 3,577 (-9 %) | 1,974 | 1,012 (-49 %) |
+| source | 7 | 6 | 6 | 162.4 | 136.3 | 1,234 | 1,770 (+43 %) | 564 | 617 (+9 %) |
+| reciprocal | 10 | 7 | 6 | 148.3 | 126.4 | 1,252 | 1,984 (+58 %) | 603 | 514 (-15 %) |
+| sine source | 13 | 12 | | 143.5 | 131.8 | 1,327 | 1,871 (+41 %) | 1,069 | 1,123 (+5 %) |
 
-Frequencies are in MHz. Every configuration meets 125 MHz on all four seeds,
-with either LUT setting, and `make ooc-arith` ends with status 0. The sine
-source also uses two DP16KD for its table, and its latency includes the 7
-cycles of the narrow unit inside it that forms A * s plus the offset.
+The latency targets are met for the lane, long and source units. The
+pass-through units miss theirs by two cycles and the reciprocal by one. The
+area target of 30 % fewer LUT4 and FF is met for the flip-flops of the lane,
+long and adder units and missed everywhere else. For a core with four lanes,
+the long unit, both pass-through units, the reciprocal and the sine source,
+the units now take 1,364 fewer LUT4 and 5,130 fewer flip-flops than before.
 
-```
-Info: Max frequency for clock 'clk': 135.26 MHz (PASS at 125.00 MHz)     G sum, seed 3
-Info: 1.65 ns logic, 5.74 ns routing
-Info:   clk-to-q  0.40  0.40 Source tree_value_TRELLIS_FF_Q_31.Q
-Info:      setup  0.00  7.39 Source mag_zeros_TRELLIS_FF_Q_4.DI
-```
+## How the latency came down
 
-The slowest remaining paths run from the sum into the leading-zero count
-(G sum and residual, about 7.3 ns, three quarters of it routing), through
-the last stage where the zero, flush or overflow decision clears the output
-register, and in the long units through the multiplier itself.
+A lane row now takes these stages after issue:
 
-Without `-nowidelut` the worst seed changes by 3 percent or less, except
-for the scale unit (9 percent faster), and the LUT4 count grows by up to 8
-percent, or by 24 percent in VADD and 32 percent in the scale unit. The
-full-chip flow keeps `-nowidelut`, so the table above is the one that
-counts.
+| Stage | Work |
+|---|---|
+| 1 | row registers with the exponent sums `ea + eb`, multiplier inputs |
+| 2 | products, and the largest exponent of the row by comparing every pair |
+| 3 | distance to the largest exponent, alignment shift, inversion of terms of the other sign |
+| 4 | carry-save tree and one carry-propagate adder, plus the held first beat |
+| 5 | sign of the sum on `sign_positive`, leading and trailing zeros |
+| 6 | normalization shift to 36 bits, exponent for both rounding outcomes |
+| 7 | rounding and output register |
 
-| Unit | Worst seed, `-nowidelut` | Worst seed, wide LUTs | LUT4, `-nowidelut` | LUT4, wide LUTs |
-|---|---|---|---|---|
-| lane | 149.1 | 151.3 | 3,807 | 4,120 |
-| long | 146.5 | 144.2 | 5,279 | 5,415 |
-| residual | 138.7 | 138.2 | 6,067 | 6,226 |
-| G sum | 135.3 | 132.7 | 3,219 | 3,210 |
-| VADD | 148.3 | 145.3 | 2,031 | 2,526 |
-| scale | 152.7 | 165.7 | 783 | 1,033 |
-| reciprocal | 148.3 | 143.4 | 1,252 | 1,267 |
-| sine source | 143.1 | 147.8 | 1,327 | 1,418 |
+The sum is kept relative to the sign of term 0, so no term needs a sign
+beside it in the tree and the sum is never negated. For a negative sum we
+count and shift the ones' complement, which is `|S| - 1` with ones shifted
+in at the bottom, and add the missing one in the rounding. Whether the bits
+below the guard bit are all clear, or all set for a negative sum, follows
+from the trailing zeros of the sum, so the normalizer keeps only 36 bits.
+The long unit registers its distances while the product is completed and
+has one stage more for the three-cycle product. A unit without products
+takes the distances at capture.
 
-## Where the LUTs go
+The source unit pairs one narrow product with one pass-through operand. Its
+product is never shifted. When the operand is the larger term it moves up in
+a frame 43 bits wider than the window, and the product bits below the window
+are cleared instead, which truncates exactly as a shift would. That lets the
+operand be aligned beside the multiplier, so the sum follows the product
+directly.
 
-The alignment shifters dominate. We measured their share by synthesizing
-copies in which the shift was replaced by a plain XOR of the same inputs, and
-count here the LUT4 cells of the synthesis report, which leave out the carry
-cells. In the lane unit the five shifters take about 1,100 of 2,491 LUT4.
-They are the four product lanes, shared by both halves of a row, and the
-pass-through term, each 36 bits into a 44-bit window. The normalization
-shift takes about 210. The rest is mostly carry chains (529 CCU2C) for the
-sign-tagged adder tree, the exponent sums and the 25 exponent differences
-that find the maximum and the distances in one stage. In the residual unit
-the four 72-bit shifters into the 80-bit window take about 2,100 of 4,061
-LUT4.
-
-A core as the core RTL instantiates it has four lanes, the residual unit,
-the G sum, the reciprocal and the sine source, which is 27,093 LUT4 per core
-and 81,279 for three cores. That is 97 percent of the 83,640 LUT4 of the
-device before any other logic, against the 70 percent the device should stay
-under. The lanes alone take 45,684. The per-term alignment follows from the
-truncation rule of the number formats, so the count cannot come down much
-inside these units, and fitting three cores needs fewer FDP units per core.
+The reciprocal forms its first four non-restoring steps at once, because
+they start from a constant: each candidate remainder is `2^k - c * Dm` for a
+small odd `c`, one carry-save layer and one carry chain. Later stages take a
+pair of steps, with the second step formed for both outcomes of the first,
+and then a single step on each candidate.
 
 ## Cause and fix
 
-The first placed version missed badly (lane 109.4 MHz, long 94.7 MHz). Its
-alignment stage subtracted each term exponent from the maximum and shifted
-by the result in the same cycle, about 10 ns. We gave the distances their
-own register. The rounding stage then failed at 8.4 ns, because the sticky
-OR of up to 47 bits fed the round-up decision ahead of the 35-bit increment.
-We now add the guard bit at once and clear the last kept bit on an exact
-tie, which is the same round to nearest even with the OR beside the carry
-chain.
-
-Next came the maximum exponent. A sum of two exponents followed by a
-four-way compare and select took 8.3 ns in the lane, and in the long unit
-the multiplexer that picks the first or the second half of a row sat in
-front of the multipliers. The maximum is now taken over pairs first and over
-the rest in the next cycle, the long unit registers its exponent sums beside
-its three-cycle product, and the multipliers are fed from lane registers that
-take the second half of a row one cycle after acceptance.
-
-We then cut the latency. The second half of a row is added to the first with
-a carry-save layer at the top of the tree, the leading zeros are counted on
-the sum with its sign bits flipped, beside the negation, and the maximum and
-the distances are found together from all pairwise differences. The first
-try of that fell back to 108 MHz in the lane, because the new distance stage
-still compared every distance with the window width and every exponent was
-masked with the slot valid. Distances beyond the window now shift everything
-out by themselves, so only the bits above the shift amount mark a term dead,
-and the mask went. The reciprocal missed at 105 to 110 MHz with three
-quotient bits per cycle and now takes two, which costs three cycles.
-
-The synthesis report then showed 13 to 86 `TRELLIS_DPR16X4` per unit. The
-front end pulled short delay lines held in unpacked arrays into LUT RAM. Those
-arrays are now packed, which removed every LUT RAM cell, 128 LUT4 in the lane
-and about 850 in each long unit.
-
-Last, two units were one cycle over the latency table. The G sum now adds its
-four terms in one cycle with two carry-save layers and one carry chain, and
-the reciprocal rounds its input before the first register, which is safe
-because its input is the registered output of the det G sum. The first
-version of the one-cycle G sum reached only 123.6 MHz on two seeds, because
-the sign of the first term fanned out to 249 inverting LUTs in front of the
-carry-save layers (8.09 ns). The shift stage now inverts those terms itself,
-so the carry-save layers start from registers.
+The first full run of the new FDP units missed 125 MHz in three of them.
 
 ```
-ERROR: Max frequency for clock 'clk': 123.59 MHz (FAIL at 125.00 MHz)     G sum, seed 2, before
-Info: 3.57 ns logic, 4.52 ns routing
+ERROR: Max frequency for clock 'clk': 122.61 MHz (FAIL at 125.00 MHz)     lane, seed 1
+Info: 2.33 ns logic, 5.83 ns routing                                        row_exp -> max_line
+ERROR: Max frequency for clock 'clk': 117.65 MHz (FAIL at 125.00 MHz)     adder, seed 1
+Info: 1.84 ns logic, 6.66 ns routing                                        max_line -> leaf_value
+ERROR: Max frequency for clock 'clk': 120.25 MHz (FAIL at 125.00 MHz)     long, seed 1
 ```
 
-The full run after that still missed once, the long unit at 123.78 MHz on
-seed 1. Its last stage waited for the 35-bit rounding increment before it
-chose the exponent and decided to clear the output (8.08 ns). The carry out
-of the rounding is now the guard bit with all kept bits set, an AND beside
-the increment, and the incremented exponent is registered one stage
-earlier. The same seed then gave 146.5 MHz.
+In the lane the largest exponent of nine terms took a comparator and six LUT
+levels. Every pair was compared twice, once from each side, and the
+comparisons were written as `>`, which synthesis did not share. Comparing
+each pair once, by the borrow of a subtraction, took 250 LUT4 out of the
+lane and brought it to 129 MHz. In the adder and the long unit the
+alignment stage subtracted the exponents and then shifted by the result. The
+long unit now registers its distances one stage earlier, beside the last
+addition of the product, and the units without products take them at
+capture with the same winner that picks the maximum.
 
-| Unit | First placed (MHz, seed 1) | LATENCY | Final, worst of 4 seeds (MHz) | LATENCY |
-|---|---|---|---|---|
-| lane | 109.4 | 13 | 149.1 | 11 |
-| long | 94.7 | 13 | 146.5 | 11 |
-| G sum | 113.3 | 9 | 135.3 | 7 |
-| VADD | 110.9 | 8 | 148.3 | 7 |
-| reciprocal | 101.4 | 8 | 148.3 | 10 |
+The first version of the source pair reached only 102 MHz, because it
+formed the shift amount `43 - (Ep - Eq)` with a second carry chain behind
+the first, and cleared the product bits with a mask made by a subtraction.
+The shift now counts from 63, so that its low six bits are the inverted
+exponent difference, a term too far above the product is taken unshifted in
+the next stage, and the mask is a comparison per bit.
+
+The reciprocal at 6 cycles, four quotient bits per stage, passed its
+testbench but reached only 103 to 109 MHz. The second pair of steps waited
+for the first pair's selection and for a multiplexer in front of each chain,
+and synthesis built `R[21] ? a + d : a - d` as two chains and a multiplexer.
+We wrote every add-or-subtract as one chain with an inverted operand, gave
+each sign of the remainder its own chain, and took three bits per stage
+after a first stage of four. That is 7 cycles at 126 MHz or more.
+
+```
+Info: Max frequency for clock 'clk': 108.24 MHz (FAIL at 125.00 MHz)      reciprocal, 6 cycles, seed 1
+Info: Max frequency for clock 'clk': 126.37 MHz (PASS at 125.00 MHz)      reciprocal, 7 cycles, seed 1
+```
+
+| Unit | First placed (MHz, seed 1) | Final, worst of 4 seeds (MHz) |
+|---|---|---|
+| lane | 122.6 | 132.9 |
+| long | 120.3 | 129.6 |
+| adder | 117.7 | 132.3 |
+| source | 102.4 | 136.3 |
+| reciprocal | 108.2 (6 cycles) | 126.4 (7 cycles) |
+
+## Where the LUTs go
+
+We synthesized the main pieces of the lane on their own. The five alignment
+shifters take about 1,235 LUT4 (247 each, 36 bits into the 44-bit window by
+up to 43 places), the carry-save tree and its adder 434, the comparisons for
+the largest exponent about 450 after the fix above, and the leading and
+trailing zero counts 134. The shifters are a third of the unit and follow
+from the per-term truncation of the number formats, so 30 % fewer LUT4
+cannot come from these units without fewer terms per unit. The source pair
+and the reciprocal grew, because the wider frame and the parallel chains
+bought their cycles with area.
+
+## Port paths
+
+The units now do exponent work in front of their row registers, and a unit
+without products finds its distances there. `make ooc-arith-ports` places
+each FDP unit between registers on every port, so that this logic is timed.
+
+| Unit | Seed 1 (MHz) |
+|---|---|
+| lane | 139.7 |
+| long | 132.1 |
+| G sum | 135.4 |
+| adder | 121.3 |
+| source | 136.7 |
+
+The adder misses there. Its critical path runs from the port registers
+through the exponent comparisons and the choice of the five distances into
+the distance registers (8.24 ns, 6.09 ns of it routing). Its inputs must
+therefore come straight from registers in the core, and even then this path
+is the limit of the unit.
 
 ## Not checked
 
-Paths from and to the ports are not timed out of context. That leaves out
-the rounding at the input of the reciprocal, which sits in front of its
-first register. Hold was not looked at. The units have not yet been timed inside a placed core or the full chip,
-where the bar is 93.75 MHz with the routing of the whole die.
+Hold was not looked at, and the wide-LUT setting was not rerun. The units
+have not yet been timed inside a placed core or the full chip, where the bar
+is 93.75 MHz with the routing of the whole die.
