@@ -1,11 +1,10 @@
 // Fused dot product of up to eight products and a few pass-through terms,
-// with one normalization and one rounding. The row is captured together with
-// its exponent sums, and the largest exponent is found while the multipliers
-// work. The aligned terms meet in a carry-save tree with one carry-propagate
-// adder, and a row longer than SLOTS runs its second half through the same
-// multipliers and shifters one cycle later, added to the held first half.
-// The sum is formed relative to the sign of term 0 and never negated: we
-// normalize its ones' complement and add the missing one in the rounding.
+// with one normalization and one rounding. The row is captured with its
+// exponent sums, the largest exponent is found while the multipliers work,
+// and the aligned terms meet in a carry-save tree with one carry-propagate
+// adder. A row longer than SLOTS runs its second half through the same
+// multipliers and shifters a cycle later, and the sum, kept relative to the
+// sign of term 0, is never negated.
 module kh_fdp #(
   parameter int LONG  = 0,
   parameter int TERMS = 8,
@@ -70,8 +69,8 @@ module kh_fdp #(
   localparam int EXP_OFFSET = PASS_BIAS + PROD_W - 2 + GUARD;
 
   // Stages, counted in registers after the issue cycle
-  // A unit without products finds its largest exponent on the way into the
-  // row registers, because nothing else happens in that cycle. A pair of one
+  // A unit without products finds its distances on the way into the row
+  // registers, so its inputs must come straight from registers. A pair of one
   // narrow product and one pass-through term aligns beside its multiplier.
   localparam int PRODUCT_AT = TERMS == 0 ? 1 : LONG != 0 ? 3 : 2;
   localparam int MAX_AT     = TERMS == 0 ? 1 : 2;
@@ -91,11 +90,9 @@ module kh_fdp #(
   end
 
   // Largest of a set of exponents
-  // Every pair is compared once and the winner is picked by an AND-OR, so the
-  // depth is one comparator and a few LUT levels whatever the row length.
-  // Equal exponents go to the lower index. We compare by the borrow of a
-  // subtraction, which synthesis maps to a plain carry chain and can share
-  // with the distances.
+  // Every pair is compared once, by the borrow of a subtraction, so that
+  // synthesis builds one carry chain per pair and shares it with the
+  // distances. Equal exponents go to the lower index.
   function automatic logic [ROW_N-1:0] winners(input logic [ROW_N-1:0][8:0] exps);
     logic [ROW_N-1:0] wins;
     logic             borrow;
@@ -253,9 +250,7 @@ module kh_fdp #(
   end
 
   // Control line
-  // Index s is the stage s registers after issue. Every beat is valid along
-  // the line, and only the last beat of a row reaches the sum register as
-  // valid.
+  // Only the last beat of a row leaves the sum register as valid.
   logic [ALIGN_AT:1]             beat_valid;
   logic [ALIGN_AT:1]             beat_last;
   logic [ALIGN_AT:1]             beat_second;
@@ -335,11 +330,7 @@ module kh_fdp #(
   if (PAIR == 0) begin : rows
     // Largest exponent and alignment distances
     // A distance from ALIGN_W up to 2^SHIFT_W - 1 shifts everything out by
-    // itself, so only larger distances and missing terms need to be marked
-    // dead. A unit without products takes every difference at capture and picks
-    // the distances with the same winner as the maximum. A long unit registers
-    // its distances while the product is completed, and the others subtract in
-    // front of the shifters.
+    // itself, so only larger distances and missing terms are marked dead.
     logic [ALIGN_AT-1:MAX_AT][8:0]        max_line;
     logic [ALIGN_AT-1:MAX_AT][LEAF_N-1:0] minus_line;
     logic [LEAF_N-1:0][SHIFT_W-1:0]       distance;
@@ -349,15 +340,21 @@ module kh_fdp #(
       always_ff @(posedge clk)
         if (accept) begin
           logic [ROW_N-1:0] wins;
-          logic [9:0]       difference;
+          logic [9:0]       difference, pick;
+          logic             beyond;
           wins = winners(in_exp);
           max_line[1] <= largest(in_exp);
           for (int l = 0; l < LEAF_N; l++) begin
-            difference = '0;
+            pick   = '0;
+            beyond = 1'b0;
             for (int k = 0; k < ROW_N; k++)
-              if (wins[k] && k != l) difference |= {1'b0, in_exp[k]} - {1'b0, in_exp[l]};
-            distance[l] <= difference[SHIFT_W-1:0];
-            dead[l]     <= in_exp[l] == 0 || difference[9:SHIFT_W] != 0;
+              if (wins[k] && k != l) begin
+                difference = {1'b0, in_exp[k]} - {1'b0, in_exp[l]};
+                pick      |= difference;
+                beyond    |= difference[9:SHIFT_W] != 0;
+              end
+            distance[l] <= pick[SHIFT_W-1:0];
+            dead[l]     <= in_exp[l] == 0 || beyond;
           end
         end
       assign minus_line[1] = beat_minus;
@@ -599,14 +596,11 @@ module kh_fdp #(
   assign sign_positive = mag_positive;
 
   // Normalization
-  // Only the 35 fraction bits and the guard bit are kept, so the shift
-  // takes its largest step first and narrows as it goes. A negative sum is
-  // shifted with ones coming in at the bottom, which keeps it the ones'
-  // complement of the shifted magnitude. For each rounding width, low[w] is
-  // set when the sum has a one below the guard bit, which is when its
-  // trailing zeros fall short of the distance from the leading one to the
-  // guard bit. The exponent is formed for both outcomes of the rounding, so
-  // that the last stage only selects.
+  // Only the fraction and the guard bit are kept, so the shift takes its
+  // largest step first. Ones are shifted in below a negative sum to keep it
+  // the ones' complement of the magnitude. For each rounding width, norm_low
+  // is set when a one lies below the guard bit, which the trailing zeros of
+  // the sum tell without the low bits.
   localparam int ROUND_W [3] = '{18, 24, 36};
 
   logic               norm_valid;

@@ -1,11 +1,9 @@
-// Reciprocal of a determinant, as an operand. The value is first rounded to
-// 18 bits, and the quotient floor(2^35 / Dm) is then found by non-restoring
-// division. Each step adds or subtracts the divisor by the sign of the
-// partial remainder, and that sign after the step is the quotient bit, so no
-// correction step follows. The first four steps start from a constant and
-// are formed at once as 2^k - c * Dm for every sign pattern. Later steps are
-// taken three to a cycle: a pair with the second step formed for both
-// outcomes of the first (4R +- Dm and 4R +- 3Dm), then a single step.
+// Reciprocal of a determinant, as an operand. The value is rounded to 18
+// bits, and the quotient floor(2^35 / Dm) is found by non-restoring division,
+// where the sign of each partial remainder is the quotient bit and no
+// correction step follows. The first four steps start from a constant, so
+// they are formed at once for every sign pattern, and later stages take three
+// steps each with the second one formed for both outcomes of the first.
 module kh_recip #(
   parameter int TAG_W = 8
 ) (
@@ -30,8 +28,9 @@ module kh_recip #(
 
   // Round to 18 bits
   // The input is rounded before its first register, so it must come straight
-  // from a register (the det G sum). A divisor of exactly 2^17 gives the quotient 2^18, which the divider
-  // cannot represent, so it is flagged here and the exponent takes the one.
+  // from a register (the det G sum). A divisor of exactly 2^17 gives the
+  // quotient 2^18, which the divider cannot represent, so it is flagged here
+  // and the exponent takes the one.
   // The carry and that case are found from the fraction beside the
   // increment, and the overflow limits are compared on the unrounded
   // exponent, so no compare waits for the carry chain.
@@ -112,7 +111,7 @@ module kh_recip #(
     return a + (b ^ {22{subtract}}) + 22'(subtract);
   endfunction
 
-  // One step: 2R - Dm for R >= 0, 2R + Dm otherwise
+  // One step, 2R - Dm for R >= 0 and 2R + Dm otherwise
   function automatic logic [21:0] step_once(input logic [21:0] start, input logic [21:0] once_d);
     return add_or_subtract({start[20:0], 1'b0}, once_d, !start[21]);
   endfunction
