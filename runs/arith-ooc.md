@@ -28,8 +28,8 @@ row.
 |---|---|---|---|---|---|---|---|---|---|---|
 | lane | narrow, TERMS=8 SLOTS=4 PASS=1 | 7 | 5 | 136.6 | 132.9 | 134.7 | 136.4 | 3,383 | 1,193 | 4 |
 | long | long, TERMS=8 SLOTS=4 PASS=1 | 8 | 6 | 130.1 | 129.6 | 130.0 | 131.3 | 5,600 | 2,341 | 12 |
-| G sum | long, TERMS=0 PASS=4 | 6 | 4 | 140.1 | 142.8 | 145.3 | 145.1 | 3,098 | 886 | 0 |
-| adder | long, TERMS=0 PASS=5 | 6 | 4 | 132.3 | 135.2 | 133.3 | 133.6 | 3,577 | 1,012 | 0 |
+| G sum | long, TERMS=0 PASS=4 | 6 | 4 | 143.6 | 140.4 | 139.9 | 145.2 | 3,117 | 886 | 0 |
+| adder | long, TERMS=0 PASS=5 | 6 | 4 | 137.8 | 134.7 | 134.7 | 136.2 | 3,599 | 1,012 | 0 |
 | source | narrow, TERMS=1 SLOTS=1 PASS=1, operand | 6 | 4 | 136.3 | 140.7 | 138.3 | 142.1 | 1,770 | 617 | 1 |
 | reciprocal | `kh_recip` | 7 | | 126.4 | 129.1 | 133.3 | 134.2 | 1,984 | 514 | 0 |
 | sine source | `kh_sine` | 12 | | 131.8 | 137.7 | 137.4 | 134.2 | 1,871 | 1,123 | 2 |
@@ -48,8 +48,8 @@ placed with the same script on seed 1.
 |---|---|---|---|---|---|---|---|---|---|
 | lane | 11 (sign 11) | 7 (sign 5) | 7 (sign 5) | 163.8 | 132.9 | 3,806 | 3,383 (-11 %) | 1,880 | 1,193 (-37 %) |
 | long | 12 | 8 | 8 | 142.1 | 129.6 | 6,058 | 5,600 (-8 %) | 3,505 | 2,341 (-33 %) |
-| G sum | 7 | 6 | 4 | 152.0 | 140.1 | 3,213 | 3,098 (-4 %) | 1,107 | 886 (-20 %) |
-| adder | 7 | 6 | 4 | 149.1 | 132.3 | 3,952 | 3,577 (-9 %) | 1,974 | 1,012 (-49 %) |
+| G sum | 7 | 6 | 4 | 152.0 | 139.9 | 3,213 | 3,117 (-3 %) | 1,107 | 886 (-20 %) |
+| adder | 7 | 6 | 4 | 149.1 | 134.7 | 3,952 | 3,599 (-9 %) | 1,974 | 1,012 (-49 %) |
 | source | 7 | 6 | 6 | 162.4 | 136.3 | 1,234 | 1,770 (+43 %) | 564 | 617 (+9 %) |
 | reciprocal | 10 | 7 | 6 | 148.3 | 126.4 | 1,252 | 1,984 (+58 %) | 603 | 514 (-15 %) |
 | sine source | 13 | 12 | | 143.5 | 131.8 | 1,327 | 1,871 (+41 %) | 1,069 | 1,123 (+5 %) |
@@ -59,7 +59,7 @@ pass-through units miss theirs by two cycles and the reciprocal by one. The
 area target of 30 % fewer LUT4 and FF is met for the flip-flops of the lane,
 long and adder units and missed everywhere else. For a core with four lanes,
 the long unit, both pass-through units, the reciprocal and the sine source,
-the units now take 1,364 fewer LUT4 and 5,130 fewer flip-flops than before.
+the units now take 1,323 fewer LUT4 and 5,130 fewer flip-flops than before.
 
 ## How the latency came down
 
@@ -144,7 +144,7 @@ Info: Max frequency for clock 'clk': 126.37 MHz (PASS at 125.00 MHz)      recipr
 |---|---|---|
 | lane | 122.6 | 132.9 |
 | long | 120.3 | 129.6 |
-| adder | 117.7 | 132.3 |
+| adder | 117.7 | 134.7 |
 | source | 102.4 | 136.3 |
 | reciprocal | 108.2 (6 cycles) | 126.4 (7 cycles) |
 
@@ -166,19 +166,30 @@ The units now do exponent work in front of their row registers, and a unit
 without products finds its distances there. `make ooc-arith-ports` places
 each FDP unit between registers on every port, so that this logic is timed.
 
-| Unit | Seed 1 (MHz) |
-|---|---|
-| lane | 139.7 |
-| long | 132.1 |
-| G sum | 135.4 |
-| adder | 121.3 |
-| source | 136.7 |
+| Unit | Seed 1 (MHz) | Other seeds (MHz) |
+|---|---|---|
+| lane | 139.7 | |
+| long | 132.1 | |
+| G sum | 147.8 | |
+| adder | 124.4 | 118.0, 125.6, 121.4 |
+| source | 136.7 | |
 
-The adder misses there. Its critical path runs from the port registers
-through the exponent comparisons and the choice of the five distances into
-the distance registers (8.24 ns, 6.09 ns of it routing). Its inputs must
-therefore come straight from registers in the core, and even then this path
-is the limit of the unit.
+The adder misses there. Its first placement ran from the port registers
+through the exponent comparisons and the choice of the five distances
+(8.24 ns, 6.09 ns of it routing, 121.3 MHz). We now mark a dead distance
+from each candidate before the choice, which took that path off the top,
+and the worst paths are then the unit's own, which the extra registers
+spread out.
+
+```
+ERROR: Max frequency for clock 'clk': 124.44 MHz (FAIL at 125.00 MHz)     adder with port registers, seed 1
+Info: 3.93 ns logic, 4.11 ns routing                                        leaf_value -> sum_value, carry-save tree and adder
+ERROR: Max frequency for clock 'clk': 117.95 MHz (FAIL at 125.00 MHz)     seed 2
+Info: 1.94 ns logic, 6.54 ns routing                                        norm_round -> out_value, rounding and clear
+```
+
+The adder's inputs must therefore come straight from registers in the
+core, and even then it has little margin.
 
 ## Not checked
 
