@@ -606,15 +606,14 @@ module kh_fdp #(
   logic               norm_valid;
   logic [35:0]        norm_value;
   logic               norm_fill;
-  logic               norm_zero;
   logic               norm_negative;
   logic               norm_positive;
   logic [2:0]         norm_low;
   logic [1:0]         norm_round;
   logic [TAG_W-1:0]   norm_tag;
   logic [7:0]         norm_exp, norm_exp_up;
-  logic [1:0]         norm_flush;
-  logic [1:0]         norm_overflow;
+  logic [1:0]         norm_clear;
+  logic [1:0]         norm_raise;
 
   always_ff @(posedge clk) begin
     logic signed [10:0]  exponent;
@@ -629,7 +628,6 @@ module kh_fdp #(
     else     norm_valid <= mag_valid;
     norm_value    <= shifted[2*MAG_W-2 -: 36];
     norm_fill     <= mag_fill;
-    norm_zero     <= mag_zero;
     norm_negative <= mag_negative;
     norm_positive <= mag_positive;
     for (int w = 0; w < 3; w++) norm_low[w] <= int'(zeros_total) < MAG_W - 1 - ROUND_W[w];
@@ -637,10 +635,12 @@ module kh_fdp #(
     norm_tag         <= mag_tag;
     norm_exp         <= exponent[7:0];
     norm_exp_up      <= exponent[7:0] + 8'd1;
-    norm_flush[0]    <= exponent <= 0;
-    norm_flush[1]    <= exponent <= -1;
-    norm_overflow[0] <= exponent >= 255;
-    norm_overflow[1] <= exponent >= 254;
+
+    // Clear and overflow for each outcome of the rounding carry
+    norm_clear[0] <= mag_round == 2'd0 || mag_zero || exponent <= 0 || exponent >= 255;
+    norm_clear[1] <= mag_round == 2'd0 || mag_zero || exponent <= -1 || exponent >= 254;
+    norm_raise[0] <= mag_round != 2'd0 && !mag_zero && exponent >= 255;
+    norm_raise[1] <= mag_round != 2'd0 && !mag_zero && exponent >= 254;
   end
 
   // Rounding
@@ -654,7 +654,6 @@ module kh_fdp #(
   logic              increment, tie;
   logic [34:0]       kept, unit, rounded, fraction;
   logic              carry;
-  logic              flush, overflow;
 
   assign top = norm_value[35:1];
 
@@ -694,8 +693,6 @@ module kh_fdp #(
         default: fraction[0]  = 1'b0;
       endcase
     carry    = increment && full;
-    flush    = norm_flush[carry];
-    overflow = norm_overflow[carry];
   end
 
   always_ff @(posedge clk) begin
@@ -703,11 +700,11 @@ module kh_fdp #(
     else     out_valid <= norm_valid;
     out_tag      <= norm_tag;
     out_positive <= norm_positive;
-    if (norm_round == 2'd0 || norm_zero || flush || overflow)
+    if (norm_clear[carry])
       out_value <= '0;
     else
       out_value <= {norm_negative, carry ? norm_exp_up : norm_exp, fraction};
-    out_overflow <= norm_round != 2'd0 && !norm_zero && overflow;
+    out_overflow <= norm_raise[carry];
   end
 
 endmodule
