@@ -138,22 +138,6 @@ module kh_fdp #(
   localparam int LAYERS = layer_count();
   localparam int SLOT_N = OPERANDS > 1 ? OPERANDS - 1 : 1;
 
-  // Carry-propagate adder
-  // A long window adds its upper half twice, with and without the carry,
-  // so that the carry chain is half as long.
-  localparam int LOW_W = SUM_W / 2;
-
-  function automatic logic [SUM_W-1:0] add_wide(input logic [SUM_W-1:0] x, input logic [SUM_W-1:0] y,
-                                                input logic carry_in);
-    logic [LOW_W:0]         low;
-    logic [SUM_W-LOW_W-1:0] high, high_carry;
-    if (SUM_W < 64) return x + y + SUM_W'(carry_in);
-    low        = {1'b0, x[LOW_W-1:0]} + {1'b0, y[LOW_W-1:0]} + (LOW_W+1)'(carry_in);
-    high       = x[SUM_W-1:LOW_W] + y[SUM_W-1:LOW_W];
-    high_carry = x[SUM_W-1:LOW_W] + y[SUM_W-1:LOW_W] + 1'b1;
-    return {low[LOW_W] ? high_carry : high, low[LOW_W-1:0]};
-  endfunction
-
   // Row capture
   logic accept;
   logic hold;
@@ -477,8 +461,8 @@ module kh_fdp #(
             pool[k+1][2 * triples + i - 3 * triples] = pool[k][i];
       end
 
-      total = add_wide(pool[LAYERS][0], layer_size(LAYERS) > 1 ? pool[LAYERS][OPERANDS > 1 ? 1 : 0] : '0,
-                       ones[SLOT_N-1]);
+      total = pool[LAYERS][0] + ones[SLOT_N-1];
+      if (layer_size(LAYERS) > 1) total = total + pool[LAYERS][OPERANDS > 1 ? 1 : 0];
 
       if (rst) sum_valid <= 1'b0;
       else     sum_valid <= beat_valid[ALIGN_AT] && beat_last[ALIGN_AT];
