@@ -51,6 +51,8 @@ module kh_fdp #(
   localparam int LANE_N   = LANES > 0 ? LANES : 1;
   localparam int UPPER_N  = TERMS > SLOTS ? TERMS - SLOTS : 1;
   localparam int OPERANDS = LEAF_N + (BEATS == 2 ? 1 : 0);
+  localparam int PRE      = TERMS == 0 && LEAF_N >= 4 ? 1 : 0;
+  localparam int TREE_N   = OPERANDS - PRE;
   localparam int PAIR     = LONG == 0 && TERMS == 1 && SLOTS == 1 && PASS == 1 ? 1 : 0;
   localparam int FRAME_W  = PAIR != 0 ? 2 * ALIGN_W - 1 : ALIGN_W;
   localparam int SUM_W    = FRAME_W + $clog2(ROW_N) + 1;
@@ -117,8 +119,10 @@ module kh_fdp #(
   endfunction
 
   // Shape of the carry-save tree
+  // A unit of four or more pass-through terms takes the first layer in its
+  // alignment stage, so the tree proper starts from TREE_N words.
   function automatic int layer_size(input int layer);
-    int n = OPERANDS;
+    int n = TREE_N;
     for (int k = 0; k < layer; k++) n = n - n / 3;
     return n;
   endfunction
@@ -136,7 +140,7 @@ module kh_fdp #(
   endfunction
 
   localparam int LAYERS = layer_count();
-  localparam int SLOT_N = OPERANDS > 1 ? OPERANDS - 1 : 1;
+  localparam int SLOT_N = TREE_N > 1 ? TREE_N - 1 : 1;
 
   // Row capture
   logic accept;
@@ -402,8 +406,10 @@ module kh_fdp #(
     // reference is inverted here, and its +1 enters the tree as a carry.
     logic [LEAF_N-1:0][ALIGN_W-1:0] leaf_value;
     logic [LEAF_N-1:0]              leaf_minus;
+    logic [SUM_W-1:0]               pre_sum, pre_carry;
 
     always_ff @(posedge clk) begin
+      logic [ALIGN_W-1:0] aligned [LEAF_N];
       for (int l = 0; l < LEAF_N; l++) begin
         logic [ALIGN_W-1:0] vector;
         if (l < LANES)
@@ -414,9 +420,20 @@ module kh_fdp #(
           vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES][34:18], 17'd0, {GUARD{1'b0}}});
         else
           vector = ALIGN_W'({1'b1, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], {GUARD{1'b0}}});
-        leaf_value[l] <= (dead[l] ? '0 : vector >> distance[l])
-                         ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
+        aligned[l]    = (dead[l] ? '0 : vector >> distance[l]) ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
+        leaf_value[l] <= aligned[l];
         leaf_minus[l] <= minus_line[ALIGN_AT-1][l];
+      end
+
+      // First layer of the tree
+      if (PRE != 0) begin
+        logic [SUM_W-1:0] x, y, z;
+        x = {{(SUM_W - ALIGN_W){minus_line[ALIGN_AT-1][0]}}, aligned[0]};
+        y = {{(SUM_W - ALIGN_W){minus_line[ALIGN_AT-1][1]}}, aligned[1]};
+        z = {{(SUM_W - ALIGN_W){minus_line[ALIGN_AT-1][PRE != 0 ? 2 : 0]}}, aligned[PRE != 0 ? 2 : 0]};
+        pre_sum   <= x ^ y ^ z;
+        pre_carry <= {(x[SUM_W-2:0] & y[SUM_W-2:0]) | (x[SUM_W-2:0] & z[SUM_W-2:0]) | (y[SUM_W-2:0] & z[SUM_W-2:0]),
+                      minus_line[ALIGN_AT-1][1]};
       end
     end
 
@@ -429,24 +446,33 @@ module kh_fdp #(
     always_ff @(posedge clk) leaf_max <= max_line[ALIGN_AT-1];
 
     always_ff @(posedge clk) begin
-      logic [SUM_W-1:0]  pool [LAYERS+1][OPERANDS];
+      logic [SUM_W-1:0]  pool [LAYERS+1][TREE_N];
       logic [SLOT_N-1:0] ones;
       logic [SUM_W-1:0]  total;
 
       ones = '0;
-      for (int l = 0; l < LEAF_N; l++) begin
-        pool[0][l] = {{(SUM_W - ALIGN_W){leaf_minus[l]}}, leaf_value[l]};
-        if (BEATS == 2)  ones[l < SLOT_N ? l : 0] = leaf_minus[l];
-        else if (l > 0)  ones[l - 1 < SLOT_N ? l - 1 : 0] = leaf_minus[l];
+      for (int l = 0; l < LEAF_N; l++)
+        if (PRE != 0 && l > 2) begin
+          pool[0][l - PRE] = {{(SUM_W - ALIGN_W){leaf_minus[l]}}, leaf_value[l]};
+          ones[l - 2]      = leaf_minus[l];
+        end else if (PRE == 0) begin
+          pool[0][l] = {{(SUM_W - ALIGN_W){leaf_minus[l]}}, leaf_value[l]};
+          if (BEATS == 2)  ones[l < SLOT_N ? l : 0] = leaf_minus[l];
+          else if (l > 0)  ones[l - 1 < SLOT_N ? l - 1 : 0] = leaf_minus[l];
+        end
+      if (PRE != 0) begin
+        pool[0][0] = pre_sum;
+        pool[0][1] = pre_carry;
+        ones[0]    = leaf_minus[PRE != 0 ? 2 : 0];
       end
       if (BEATS == 2)
-        pool[0][OPERANDS-1] = beat_second[ALIGN_AT] ? sum_value : '0;
+        pool[0][TREE_N-1] = beat_second[ALIGN_AT] ? sum_value : '0;
 
       for (int k = 0; k < LAYERS; k++) begin
         int triples;
         triples = layer_size(k) / 3;
-        for (int i = 0; i < OPERANDS; i++) pool[k+1][i] = '0;
-        for (int j = 0; j < OPERANDS / 3; j++)
+        for (int i = 0; i < TREE_N; i++) pool[k+1][i] = '0;
+        for (int j = 0; j < TREE_N / 3; j++)
           if (j < triples) begin
             logic [SUM_W-1:0] x, y, z;
             x = pool[k][3*j];
@@ -456,13 +482,13 @@ module kh_fdp #(
             pool[k+1][2*j+1] = {(x[SUM_W-2:0] & y[SUM_W-2:0]) | (x[SUM_W-2:0] & z[SUM_W-2:0])
                                 | (y[SUM_W-2:0] & z[SUM_W-2:0]), ones[triples_before(k) + j]};
           end
-        for (int i = 0; i < OPERANDS; i++)
+        for (int i = 0; i < TREE_N; i++)
           if (i >= 3 * triples && i < layer_size(k))
             pool[k+1][2 * triples + i - 3 * triples] = pool[k][i];
       end
 
       total = pool[LAYERS][0] + ones[SLOT_N-1];
-      if (layer_size(LAYERS) > 1) total = total + pool[LAYERS][OPERANDS > 1 ? 1 : 0];
+      if (layer_size(LAYERS) > 1) total = total + pool[LAYERS][TREE_N > 1 ? 1 : 0];
 
       if (rst) sum_valid <= 1'b0;
       else     sum_valid <= beat_valid[ALIGN_AT] && beat_last[ALIGN_AT];
