@@ -26,13 +26,13 @@ row.
 
 | Unit | Parameters | LATENCY | Sign | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF | MULT18X18D |
 |---|---|---|---|---|---|---|---|---|---|---|
-| lane | narrow, TERMS=8 SLOTS=4 PASS=1 | 7 | 5 | 136.6 | 132.9 | 134.7 | 136.4 | 3,383 | 1,193 | 4 |
-| long | long, TERMS=8 SLOTS=4 PASS=1 | 8 | 6 | 130.1 | 129.6 | 130.0 | 131.3 | 5,600 | 2,341 | 12 |
-| G sum | long, TERMS=0 PASS=4 | 6 | 4 | 143.6 | 140.4 | 139.9 | 145.2 | 3,117 | 886 | 0 |
-| adder | long, TERMS=0 PASS=5 | 6 | 4 | 137.8 | 134.7 | 134.7 | 136.2 | 3,599 | 1,012 | 0 |
-| source | narrow, TERMS=1 SLOTS=1 PASS=1, operand | 6 | 4 | 136.3 | 140.7 | 138.3 | 142.1 | 1,770 | 617 | 1 |
+| lane | narrow, TERMS=8 SLOTS=4 PASS=1 | 7 | 5 | 135.6 | 134.3 | 134.3 | 136.9 | 3,384 | 1,192 | 4 |
+| long | long, TERMS=8 SLOTS=4 PASS=1 | 8 | 6 | 133.4 | 126.5 | 131.1 | 130.4 | 5,586 | 2,340 | 12 |
+| G sum | long, TERMS=0 PASS=4 | 6 | 4 | 142.9 | 143.9 | 147.7 | 139.9 | 2,943 | 807 | 0 |
+| adder | long, TERMS=0 PASS=5 | 6 | 4 | 138.3 | 140.4 | 142.0 | 139.6 | 3,679 | 933 | 0 |
+| source | narrow, TERMS=1 SLOTS=1 PASS=1, operand | 6 | 4 | 141.8 | 137.8 | 137.3 | 145.9 | 1,770 | 616 | 1 |
 | reciprocal | `kh_recip` | 7 | | 126.4 | 129.1 | 133.3 | 134.2 | 1,984 | 514 | 0 |
-| sine source | `kh_sine` | 12 | | 131.8 | 137.7 | 137.4 | 134.2 | 1,871 | 1,123 | 2 |
+| sine source | `kh_sine` | 12 | | 128.7 | 135.0 | 139.0 | 126.4 | 1,857 | 1,122 | 2 |
 
 Frequencies are in MHz. Every unit meets 125 MHz on all four seeds, and
 the summary over these runs ends with status 0. The sine source also uses two DP16KD
@@ -46,20 +46,20 @@ placed with the same script on seed 1.
 
 | Unit | LATENCY before | LATENCY now | Target | Seed 1 before | Worst seed now | LUT4 before | LUT4 now | FF before | FF now |
 |---|---|---|---|---|---|---|---|---|---|
-| lane | 11 (sign 11) | 7 (sign 5) | 7 (sign 5) | 163.8 | 132.9 | 3,806 | 3,383 (-11 %) | 1,880 | 1,193 (-37 %) |
-| long | 12 | 8 | 8 | 142.1 | 129.6 | 6,058 | 5,600 (-8 %) | 3,505 | 2,341 (-33 %) |
-| G sum | 7 | 6 | 4 | 152.0 | 139.9 | 3,213 | 3,117 (-3 %) | 1,107 | 886 (-20 %) |
-| adder | 7 | 6 | 4 | 149.1 | 134.7 | 3,952 | 3,599 (-9 %) | 1,974 | 1,012 (-49 %) |
-| source | 7 | 6 | 6 | 162.4 | 136.3 | 1,234 | 1,770 (+43 %) | 564 | 617 (+9 %) |
+| lane | 11 (sign 11) | 7 (sign 5) | 7 (sign 5) | 163.8 | 134.3 | 3,806 | 3,384 (-11 %) | 1,880 | 1,192 (-37 %) |
+| long | 12 | 8 | 8 | 142.1 | 126.5 | 6,058 | 5,586 (-8 %) | 3,505 | 2,340 (-33 %) |
+| G sum | 7 | 6 | 4 | 152.0 | 139.9 | 3,213 | 2,943 (-8 %) | 1,107 | 807 (-27 %) |
+| adder | 7 | 6 | 4 | 149.1 | 138.3 | 3,952 | 3,679 (-7 %) | 1,974 | 933 (-53 %) |
+| source | 7 | 6 | 6 | 162.4 | 137.3 | 1,234 | 1,770 (+43 %) | 564 | 616 (+9 %) |
 | reciprocal | 10 | 7 | 6 | 148.3 | 126.4 | 1,252 | 1,984 (+58 %) | 603 | 514 (-15 %) |
-| sine source | 13 | 12 | | 143.5 | 131.8 | 1,327 | 1,871 (+41 %) | 1,069 | 1,123 (+5 %) |
+| sine source | 13 | 12 | | 143.5 | 126.4 | 1,327 | 1,857 (+40 %) | 1,069 | 1,122 (+5 %) |
 
 The latency targets are met for the lane, long and source units. The
 pass-through units miss theirs by two cycles and the reciprocal by one. The
 area target of 30 % fewer LUT4 and FF is met for the flip-flops of the lane,
 long and adder units and missed everywhere else. For a core with four lanes,
 the long unit, both pass-through units, the reciprocal and the sine source,
-the units now take 1,323 fewer LUT4 and 5,130 fewer flip-flops than before.
+the units now take 1,441 fewer LUT4 and 5,294 fewer flip-flops than before.
 
 ## How the latency came down
 
@@ -83,7 +83,8 @@ below the guard bit are all clear, or all set for a negative sum, follows
 from the trailing zeros of the sum, so the normalizer keeps only 36 bits.
 The long unit registers its distances while the product is completed and
 has one stage more for the three-cycle product. A unit without products
-takes the distances at capture.
+takes the distances at capture, and with four or more terms it also takes
+the first carry-save layer in its alignment stage.
 
 The source unit pairs one narrow product with one pass-through operand. Its
 product is never shifted. When the operand is the larger term it moves up in
@@ -140,12 +141,21 @@ Info: Max frequency for clock 'clk': 108.24 MHz (FAIL at 125.00 MHz)      recipr
 Info: Max frequency for clock 'clk': 126.37 MHz (PASS at 125.00 MHz)      reciprocal, 7 cycles, seed 1
 ```
 
+With the rounding stage's clear decided one stage earlier, the adder fell to
+123.8 MHz on seed 1 in its carry-save tree and 84-bit adder, with the same
+logic that had given 137.8 MHz before, so it had no margin there. Splitting
+the adder into halves with the upper half formed for both carries made it
+worse (108 to 119 MHz in the long unit), because the selection cost more
+than the shorter chain saved, and we went back. Units of four or more
+pass-through terms now take the first carry-save layer in the alignment
+stage, which gave the adder 138 to 142 MHz and 78 fewer flip-flops.
+
 | Unit | First placed (MHz, seed 1) | Final, worst of 4 seeds (MHz) |
 |---|---|---|
-| lane | 122.6 | 132.9 |
-| long | 120.3 | 129.6 |
-| adder | 117.7 | 134.7 |
-| source | 102.4 | 136.3 |
+| lane | 122.6 | 134.3 |
+| long | 120.3 | 126.5 |
+| adder | 117.7 | 138.3 |
+| source | 102.4 | 137.3 |
 | reciprocal | 108.2 (6 cycles) | 126.4 (7 cycles) |
 
 ## Where the LUTs go
@@ -155,8 +165,8 @@ shifters take about 1,235 LUT4 (247 each, 36 bits into the 44-bit window by
 up to 43 places), the carry-save tree and its adder 434, the comparisons for
 the largest exponent about 450 after the fix above, and the leading and
 trailing zero counts 134. The shifters are a third of the unit and follow
-from the per-term truncation of the number formats, so 30 % fewer LUT4
-cannot come from these units without fewer terms per unit. The source pair
+from the per-term truncation of the number formats, and we found no way to
+30 % fewer LUT4 that keeps one shifter per term. The source pair
 and the reciprocal grew, because the wider frame and the parallel chains
 bought their cycles with area.
 
@@ -166,30 +176,29 @@ The units now do exponent work in front of their row registers, and a unit
 without products finds its distances there. `make ooc-arith-ports` places
 each FDP unit between registers on every port, so that this logic is timed.
 
-| Unit | Seed 1 (MHz) | Other seeds (MHz) |
+| Unit | Seed 1 (MHz) | Seeds 2 to 4 (MHz) |
 |---|---|---|
-| lane | 139.7 | |
-| long | 132.1 | |
-| G sum | 147.8 | |
-| adder | 124.4 | 118.0, 125.6, 121.4 |
-| source | 136.7 | |
+| lane | 144.6 | |
+| long | 134.6 | |
+| G sum | 137.4 | |
+| adder | 118.7 | 134.3, 120.3, 121.9 |
+| source | 135.3 | |
 
-The adder misses there. Its first placement ran from the port registers
-through the exponent comparisons and the choice of the five distances
-(8.24 ns, 6.09 ns of it routing, 121.3 MHz). We now mark a dead distance
-from each candidate before the choice, which took that path off the top,
-and the worst paths are then the unit's own, which the extra registers
-spread out.
+The adder misses on three of four seeds. Its critical path runs from the
+port registers through the exponent comparisons and the choice of the five
+distances into the distance registers, 8.42 ns with 6.10 ns of routing.
+Marking a dead distance from each candidate before the choice took one LUT
+level off that path and gave 125.3 to 127.7 MHz for a while, but the same
+logic placed again is as often below 125 MHz as above it.
 
 ```
-ERROR: Max frequency for clock 'clk': 124.44 MHz (FAIL at 125.00 MHz)     adder with port registers, seed 1
-Info: 3.93 ns logic, 4.11 ns routing                                        leaf_value -> sum_value, carry-save tree and adder
-ERROR: Max frequency for clock 'clk': 117.95 MHz (FAIL at 125.00 MHz)     seed 2
-Info: 1.94 ns logic, 6.54 ns routing                                        norm_round -> out_value, rounding and clear
+ERROR: Max frequency for clock 'clk': 118.72 MHz (FAIL at 125.00 MHz)     adder with port registers, seed 1
+Info: 2.33 ns logic, 6.10 ns routing                                        pass_q -> distance
 ```
 
 The adder's inputs must therefore come straight from registers in the
-core, and even then it has little margin.
+core, and even then this path has no margin. Moving the choice of distances
+behind the row registers would cost the unit a cycle.
 
 ## Not checked
 
