@@ -114,7 +114,7 @@ $(foreach u,$(TB_UNITS),$(eval $(call tb_unit_rule,$(u))))
 TB_PLANTS := ties ready window sign_late sign_value
 TB_PLANT_ties       := long MISMATCH s/: guard \&\& !sticky;/: 1'b0 \&\& guard \&\& !sticky;/
 TB_PLANT_ready      := long in_ready.was.low s/else     hold <= accept && two_beats;/else     hold <= 1'b0;/
-TB_PLANT_window     := long MISMATCH s/(dead ? '0 : vector >> distance\[SHIFT_W-1:0\])/(dead || distance[SHIFT_W-1:0] == SHIFT_W'(ALIGN_W - 1) ? '0 : vector >> distance[SHIFT_W-1:0])/
+TB_PLANT_window     := long MISMATCH s/(dead\[l\] ? '0 : vector >> distance\[l\])/(dead[l] || distance[l] == SHIFT_W'(ALIGN_W - 1) ? '0 : vector >> distance[l])/
 TB_PLANT_sign_late  := lane missing.sign.strobe s/assign sign_valid    = mag_valid;/assign sign_valid    = norm_valid;/
 TB_PLANT_sign_value := lane SIGN.MISMATCH s/assign sign_positive = mag_positive;/assign sign_positive = !mag_negative;/
 
