@@ -61,8 +61,15 @@ fdp_adder: PASS (0 mismatches, 0 protocol errors, 0 model/reference differences,
 fdp_source: PASS (0 mismatches, 0 protocol errors, 0 model/reference differences, 0 corners not hit)
 ```
 
-The other four configurations passed in the same way. `make tb-arith-long`
-(three seeds of 2,000,000 rows) was not run on this RTL.
+The other four configurations passed in the same way. After the last
+change to the pass-through units, gsum, adder and vadd passed another
+500,000 rows each with seed 12. `make tb-arith-long` (three seeds of
+2,000,000 rows) was not run on this RTL.
+
+The core testbench with steps stretched to 300 cycles (`+period=300`), which
+compares every value with the model, gave no error with the new units. The
+step got shorter, from sample to `out_done` 116 to 90 cycles on `lane1` and
+162 to 140 on `lanes4`, and to `step_done` 130 to 100 and 187 to 160.
 
 ## Latency
 
