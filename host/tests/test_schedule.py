@@ -65,6 +65,7 @@ def test_latency_table_matches_the_core_page():
     import os
     import re
     page = os.path.join(os.path.dirname(__file__), "..", "..", "doc", "core.rst")
-    table = dict(re.findall(r"\* - ``(\w+)``\n\s+- (\d+)\n", open(page).read()))
+    text = open(page).read().split("Latency budget")[0]
+    table = dict(re.findall(r"\* - ``(\w+)``\n\s+- (\d+)\n", text))
     for symbol, cycles in schedule.LATENCY.items():
         assert int(table[symbol]) == cycles, symbol

@@ -178,9 +178,9 @@ module kh_sine #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // The narrow FDP of one product and one pass-through term takes 7 cycles.
+  // The narrow FDP of one product and one pass-through term takes 6 cycles.
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = SAMPLE_LATENCY + 7;
+  localparam int LATENCY = SAMPLE_LATENCY + 6;
   /* verilator lint_on UNUSEDPARAM */
 
   logic unused_source;

@@ -11,6 +11,8 @@ def latency_table(path):
     for line in open(path, encoding="utf-8"):
         if line.startswith("Latency and admission"):
             inside = True
+        if line.startswith("Latency budget"):
+            break
         if not inside:
             continue
         head = re.match(r"\s*\* - ``([^`]+)``\s*$", line)
