@@ -57,11 +57,9 @@ module kh_core
     word_t w [4];
     logic [25:0] wp_op [4], wold_op [4];
     logic init_overflow;
-    word_t j [32];
-    logic [25:0] j_op [32];
-    word_t j_next [32];
-    logic [25:0] j_op_next [32];
-    logic [31:0] j_updated, j_op_bad, j_op_bad_next;
+    logic [31:0] j_bank, j_updated, j_op_bad, j_op_bad_next, j_live;
+    logic [31:0] j_written [2];
+    logic w_bank;
     logic [3:0] wp_bad, wp_overflow;
     logic j_value_op_overflow;
     logic [23:0] state_last;
@@ -91,7 +89,16 @@ module kh_core
     logic [5:0] srd_state [4];
     logic [5:0] srd_word;
     logic [4:0] srd_tag;
-    logic srd_calc, srd_done;
+    logic srd_calc;
+    // The lanes no longer wait for the solver's last table read
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic srd_done;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic opnd_ready, lane_dw_ready, lane_wnew_ready, lanes_final;
+    logic wp_clean, dw_clean, old_clean;
+    logic opnd_we;
+    logic [4:0] opnd_waddr;
+    logic [25:0] opnd_wop;
     logic [3:0] srd_valid;
     logic [4:0] srd_tag_out [4];
     logic [31:0] srd_coef [4];
@@ -121,8 +128,9 @@ module kh_core
     logic solver_fault_det, solver_fault_overflow;
 
     // Sources
-    word_t u [8];
-    logic [25:0] u_op [8];
+    logic u_bank, u_we;
+    logic [2:0] u_wslot;
+    logic [25:0] u_wop;
     logic u_overflow, sources_busy, sources_stale;
 
     // Register bus decode
@@ -212,6 +220,7 @@ module kh_core
         end else begin
             if (is_row && (!halted || crc_busy)) refuse = 1'b1;
             if (is_source && sources_busy) stall = 1'b1;
+            if (loading) stall = 1'b1;
             if (rst_cfg) stall = 1'b1;
         end
     end
@@ -277,8 +286,12 @@ module kh_core
         end
     end
 
+    // The load and the bus never read at the same time, because the bus waits during a load
+    logic [4:0] j_init_addr;
+    assign j_init_addr = loading ? load_index[4:0] : j_slot;
+
     always_ff @(posedge clk) begin
-        if (do_write && is_j_init && offset[2]) j_init_mem[j_slot] <= pair_value;
+        if (do_write && is_j_init && offset[2]) j_init_mem[j_init_addr] <= pair_value;
     end
 
     // Initial values read as zero until written after a configuration reset
@@ -311,7 +324,7 @@ module kh_core
 
     logic overrun;
     assign overrun = step_start && in_step;
-    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading;
+    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && old_clean;
 
     // Lanes and solver drop their done flags only in the cycle after go
     logic go_delay;
@@ -405,7 +418,7 @@ module kh_core
 
     // Initial state load
     word_t load_word;
-    assign load_word = j_init_set[load_index[4:0]] ? j_init_mem[load_index[4:0]] : '0;
+    assign load_word = j_init_set[load_index[4:0]] ? j_init_mem[j_init_addr] : '0;
 
     always_ff @(posedge clk) begin
         if (loading) begin
@@ -432,12 +445,24 @@ module kh_core
     assign j_bus_write = (loading && !load_index[5]) || (in_step && j_valid);
     assign j_bus_rounded = rne18(j_bus);
 
+    // Each term has two banks. New values go to the bank not in use, and
+    // the commit flips the bank of every term written in the step.
+    logic [5:0] j_waddr;
+    logic [25:0] j_bus_op;
+    assign j_waddr = {!j_bank[j_bus_index], j_bus_index};
+    assign j_bus_op = loading ? j_bus_rounded[25:0] : j_value_op;
+
+    word_t j_solver_mem [64], j_bus_mem [64];
     always_ff @(posedge clk) begin
         if (j_bus_write) begin
-            j_next[j_bus_index] <= j_bus;
-            j_op_next[j_bus_index] <= loading ? j_bus_rounded[25:0] : j_value_op;
+            j_solver_mem[j_waddr] <= j_bus;
+            j_bus_mem[j_waddr] <= j_bus;
             j_op_bad_next[j_bus_index] <= loading ? j_bus_rounded[26] : j_value_op_overflow;
         end
+    end
+
+    always_comb begin
+        for (int i = 0; i < 32; i++) j_live[i] = j_written[j_bank[i]][i];
     end
 
     // An initial w too large for an operand faults every step until the next load
@@ -450,12 +475,14 @@ module kh_core
     end
 
     always_ff @(posedge clk) begin
-        if (j_bus_write) j_updated[j_bus_index] <= 1'b1;
+        if (j_bus_write) begin
+            j_updated[j_bus_index] <= 1'b1;
+            j_written[!j_bank[j_bus_index]][j_bus_index] <= 1'b1;
+        end
         if (commit || load_done) begin
             for (int i = 0; i < 32; i++) begin
                 if (j_updated[i]) begin
-                    j[i] <= j_next[i];
-                    j_op[i] <= j_op_next[i];
+                    j_bank[i] <= !j_bank[i];
                     j_op_bad[i] <= j_op_bad_next[i];
                 end
             end
@@ -463,10 +490,9 @@ module kh_core
         if (go || load_start) j_updated <= '0;
         if (rst_cfg) begin
             j_op_bad <= '0;
-            for (int i = 0; i < 32; i++) begin
-                j[i] <= '0;
-                j_op[i] <= '0;
-            end
+            j_bank <= '0;
+            j_written[0] <= '0;
+            j_written[1] <= '0;
         end
     end
 
@@ -501,10 +527,67 @@ module kh_core
     always_ff @(posedge clk) begin
         if (commit) begin
             y_bank <= !y_bank;
+            w_bank <= !w_bank;
             for (int k = 0; k < 4; k++) state_last[6*k +: 6] <= lane_state[k];
         end
         if (rst_ctl) y_bank <= 1'b0;
+        if (rst_cfg) w_bank <= 1'b0;
     end
+
+    // Unknowns in the lanes' operand memories
+    // Each tracked entry is rewritten whenever its source differs from what
+    // was last written, so the solver needs no write strobes. Entries 0 to 3
+    // are wp, 4 to 7 dw and 8 to 11 the old w of the next step, written into
+    // the bank the running step does not read. Source values go first.
+    logic [25:0] track_source [12];
+    logic [25:0] track_shadow [12];
+    logic [11:0] track_dirty, track_need;
+    logic [3:0] track_pick;
+    logic track_write;
+    assign lanes_final = &lane_final;
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            track_source[c] = in_step && lanes_final ? (3'(c) < use_m ? wp_next[c] : '0) : wp_op[c];
+            track_source[4 + c] = dw_next[c];
+            track_source[8 + c] = in_step ? wnew_op[c] : wold_op[c];
+        end
+        for (int e = 0; e < 12; e++) track_need[e] = track_dirty[e] || track_source[e] != track_shadow[e];
+        track_pick = '0;
+        for (int e = 11; e >= 0; e--) if (track_need[e]) track_pick = 4'(e);
+    end
+
+    assign wp_clean = track_need[3:0] == '0;
+    assign dw_clean = track_need[7:4] == '0;
+    assign old_clean = track_need[11:8] == '0;
+    assign track_write = track_need != '0 && !u_we;
+
+    always_ff @(posedge clk) begin
+        if (track_write) begin
+            track_shadow[track_pick] <= track_source[track_pick];
+            track_dirty[track_pick] <= 1'b0;
+        end
+        if (go) track_dirty[11:8] <= '1;
+        if (rst_ctl || rst_cfg) track_dirty <= '1;
+    end
+
+    logic [1:0] track_c;
+    logic [4:0] track_addr;
+    assign track_c = track_pick[1:0];
+    always_comb begin
+        case (track_pick[3:2])
+            2'd0: track_addr = opnd_predicted(track_c);
+            2'd1: track_addr = opnd_increment(track_c);
+            default: track_addr = opnd_unknown(in_step ? !w_bank : w_bank, track_c);
+        endcase
+    end
+
+    assign opnd_we = u_we || track_write;
+    assign opnd_waddr = u_we ? opnd_source(!u_bank, u_wslot) : track_addr;
+    assign opnd_wop = u_we ? u_wop : track_source[track_pick];
+    assign opnd_ready = wp_clean;
+    assign lane_dw_ready = dw_ready && dw_clean;
+    assign lane_wnew_ready = wnew_ready && old_clean;
 
     // CRC scan of tables and configuration
     logic [14:0] crc_read;
@@ -633,11 +716,6 @@ module kh_core
     for (genvar k = 0; k < 4; k++) begin : lane
         assign lane_n_load[k] = n_init[6*k +: 6];
 
-        logic [25:0] lane_j_op [8];
-        for (genvar h = 0; h < 8; h++) begin : hist
-            assign lane_j_op[h] = j_op[8*k + h];
-        end
-
         kh_lane sub (
             .clk, .rst(rst_ctl), .rst_cfg,
             .enable(cfg_lanes[k]), .passes(use_p),
@@ -646,11 +724,14 @@ module kh_core
             .row_wsel(offset[3:2]), .row_addr, .row_wdata(bus_wdata), .row_rdata(row_rdata[k]),
             .tbl_we(table_write && offset[15:14] == 2'(k)), .tbl_bank(offset[4:2]),
             .tbl_row({offset[13:8], offset[7:5]}), .tbl_entry(table_entry_word),
-            .j_op(lane_j_op), .u_op, .wp_op, .wold_op, .wnew_op, .dw_op(dw_next),
-            .go, .commit, .load(load_done), .n_load(lane_n_load[k]), .dw_ready, .wnew_ready,
+            .j_bank(j_bank[8*k +: 8]), .j_live(j_live[8*k +: 8]),
+            .j_we(j_bus_write && j_bus_index[4:3] == 2'(k)), .j_waddr({j_waddr[5], j_waddr[2:0]}), .j_wop(j_bus_op),
+            .opnd_we, .opnd_waddr, .opnd_wop, .u_bank, .w_bank,
+            .go, .commit, .load(load_done), .n_load(lane_n_load[k]), .opnd_ready,
+            .dw_ready(lane_dw_ready), .wnew_ready(lane_wnew_ready),
             .final_state(lane_final[k]), .state(lane_state[k]), .done(lane_done[k]), .out_finished(lane_out_finished[k]),
             .srd_req(srd_req[k]), .srd_state(srd_state[k]), .srd_word, .srd_tag, .srd_calc,
-            .srd_done, .srd_valid(srd_valid[k]), .srd_tag_out(srd_tag_out[k]), .srd_coef(srd_coef[k]),
+            .srd_valid(srd_valid[k]), .srd_tag_out(srd_tag_out[k]), .srd_coef(srd_coef[k]),
             .dj_pending(dj_pending[k]), .dj_sel(dj_sel[k]), .dj_take(dj_take[k]), .dj_value(dj_value[k]),
             .y_valid(res_valid[k]), .y_index(res_index[k][3:0]), .y_value(res_value[k]),
             .y_bank, .y_raddr(y_slot), .y_rwritten(y_rwritten[k]), .y_rdata(y_rdata[k]),
@@ -662,12 +743,11 @@ module kh_core
 
     // Solver
     word_t j_rdata, u_rdata;
-    assign j_rdata = j[j_raddr];
-    assign u_rdata = u[u_raddr];
+    assign j_rdata = j_live[j_raddr] ? j_solver_mem[{j_bank[j_raddr], j_raddr}] : '0;
 
     kh_solver solver (
         .clk, .rst(rst_ctl), .m(use_m), .lane_enable(cfg_lanes), .gterm, .tie, .j_open(out_sent || out_ready),
-        .go, .lanes_final(&lane_final), .lane_state,
+        .go, .lanes_final, .lane_state,
         .srd_req(solver_srd_req), .srd_state(solver_srd_state), .srd_word(solver_srd_word),
         .srd_tag(solver_srd_tag), .srd_done, .srd_valid, .srd_tag_in(srd_tag_out), .srd_coef,
         .j_raddr, .j_rdata, .u_raddr, .u_rdata, .w_now(w),
@@ -688,7 +768,7 @@ module kh_core
         .wr_data(source_field == 3'd1 ? pair_value : {12'd0, bus_wdata}),
         .rd_index(offset[7:5]), .rd_field(source_field), .rd_data(source_rd),
         .prime(run_write && halted && sources_stale), .advance(go), .busy(sources_busy), .stale(sources_stale),
-        .u, .u_op, .u_overflow
+        .u_bank, .u_raddr, .u_rdata, .u_overflow, .u_we, .u_wslot, .u_wop
     );
 
     // Register reads
@@ -719,9 +799,9 @@ module kh_core
                 if (is_tie) read_data = tie[offset[5:2]];
                 if (is_source) read_data = source_field == 3'd1 ? half_of(source_rd, offset[3]) : source_rd[31:0];
                 if (is_w_init) read_data = half_of(w_init[offset[4:3]], offset[2]);
-                if (is_j_init) read_data = j_init_set[j_slot] ? half_of(j_init_mem[j_slot], offset[2]) : 32'd0;
+                if (is_j_init) read_data = j_init_set[j_slot] ? half_of(j_init_mem[j_init_addr], offset[2]) : 32'd0;
                 if (is_w) read_data = half_of(w[offset[4:3]], offset[2]);
-                if (is_j) read_data = half_of(j[j_reg_slot], offset[2]);
+                if (is_j) read_data = j_live[j_reg_slot] ? half_of(j_bus_mem[{j_bank[j_reg_slot], j_reg_slot}], offset[2]) : 32'd0;
                 if (is_y) read_data = half_of(y_read, offset[2]);
                 if (is_row && offset[3:2] != 2'd3) read_data = row_rdata[offset[10:9]][offset[3:2]];
             end

@@ -41,6 +41,24 @@ package kh_core_pkg;
         return (^e[35:27]) | (^e[26:18]) | (^e[17:9]) | (^e[8:0]);
     endfunction
 
+    // Shared operand memory of a lane: sources in two banks, the
+    // predicted unknowns, the increments and the old unknowns in two banks
+    function automatic logic [4:0] opnd_source(input logic bank, input logic [2:0] slot);
+        return {1'b0, bank, slot};
+    endfunction
+
+    function automatic logic [4:0] opnd_predicted(input logic [1:0] c);
+        return {3'b100, c};
+    endfunction
+
+    function automatic logic [4:0] opnd_increment(input logic [1:0] c);
+        return {3'b101, c};
+    endfunction
+
+    function automatic logic [4:0] opnd_unknown(input logic bank, input logic [1:0] c);
+        return {2'b11, bank, c};
+    endfunction
+
     // Row kinds
     typedef enum logic [1:0] {ROW_NONE = 2'd0, ROW_PASS = 2'd1, ROW_OUT = 2'd2, ROW_HIST = 2'd3} row_kind_t;
 

@@ -1,8 +1,10 @@
 // One sub-circuit lane: switch states, tables, row program and a narrow FDP.
-// Each step the lane runs its PASS rows once per pre-solve pass, lends its
-// table port to the solver for G and g-term words, then runs the OUT and
-// HIST rows in two parts around the solve and the PASS rows once more.
-// Everything waits on result strobes, so any FDP latency is tolerated.
+// A row is picked in one cycle, its first four operands are read in the next
+// and it is issued in the third, when its table words arrive. Each table bank
+// feeds the multiplier slot of its own number, which the FDP allows because
+// its sum does not depend on the order of the terms, so only the operand
+// index moves. Operands are read from LUT RAM, one copy per slot, and PASS
+// rows set the natural bits from the early sign output of the FDP.
 module kh_lane
     import kh_core_pkg::*;
 (
@@ -28,19 +30,24 @@ module kh_lane
     input  logic [8:0] tbl_row,
     input  logic [35:0] tbl_entry,
 
-    // operands
-    input  logic [25:0] j_op [8],
-    input  logic [25:0] u_op [8],
-    input  logic [25:0] wp_op [4],
-    input  logic [25:0] wold_op [4],
-    input  logic [25:0] wnew_op [4],
-    input  logic [25:0] dw_op [4],
+    // operand memories
+    input  logic [7:0] j_bank,
+    input  logic [7:0] j_live,
+    input  logic j_we,
+    input  logic [3:0] j_waddr,
+    input  logic [25:0] j_wop,
+    input  logic opnd_we,
+    input  logic [4:0] opnd_waddr,
+    input  logic [25:0] opnd_wop,
+    input  logic u_bank,
+    input  logic w_bank,
 
     // step control
     input  logic go,
     input  logic commit,
     input  logic load,
     input  logic [5:0] n_load,
+    input  logic opnd_ready,
     input  logic dw_ready,
     input  logic wnew_ready,
     output logic final_state,
@@ -54,7 +61,6 @@ module kh_lane
     input  logic [5:0] srd_word,
     input  logic [4:0] srd_tag,
     input  logic srd_calc,
-    input  logic srd_done,
     output logic srd_valid,
     output logic [4:0] srd_tag_out,
     output logic [31:0] srd_coef,
@@ -86,8 +92,8 @@ module kh_lane
         MODE_OUT2 = 3'd4, MODE_HIST2 = 3'd5
     } mode_t;
 
-    typedef enum logic [3:0] {
-        IDLE, PRE, PRE_WAIT, FINAL, PART1, PART1_WAIT, PART2, POST_WAIT, POST, POST_DRAIN, DONE
+    typedef enum logic [2:0] {
+        IDLE, PRE, PART1, PART1_WAIT, PART2, POST_WAIT, POST, DONE
     } phase_t;
 
     phase_t phase;
@@ -112,6 +118,7 @@ module kh_lane
         if (rst_cfg) for (int w = 0; w < 3; w++) row_set[w] <= '0;
     end
 
+    logic [5:0] out_rows;
     always_ff @(posedge clk) begin
         if (row_we && row_wsel == 2'd0) begin
             pass_mask[row_addr] <= row_wdata[1:0] == ROW_PASS;
@@ -123,6 +130,11 @@ module kh_lane
             out_mask <= '0;
             hist_mask <= '0;
         end
+    end
+
+    always_comb begin
+        out_rows = '0;
+        for (int q = 0; q < 32; q++) out_rows = out_rows + 6'(out_mask[q]);
     end
 
     logic [15:0] head_bits;
@@ -155,127 +167,179 @@ module kh_lane
         for (int i = 0; i < 6; i++) gate_pick[i] = switch_gate[i] < 6'd36 ? gates[switch_gate[i]] : 1'b0;
     end
 
-
-    // Table store
-    logic tbl_rd;
-    logic [8:0] tbl_rd_row;
-    logic adv;
-    logic [35:0] entry [8];
-
-    kh_table table_store (
-        .clk, .wr_en(tbl_we), .wr_bank(tbl_bank), .wr_row(tbl_row), .wr_entry(tbl_entry),
-        .rd_en(tbl_rd), .rd_row(tbl_rd_row), .hold(!adv), .rd_entry(entry)
-    );
-
-    // Issue pipeline, select stage
+    // Pick stage
     logic [31:0] pending;
     logic [4:0] pick;
-    logic pick_any;
     mode_t mode;
-    logic [31:0] w_rows;
+    logic pick_allowed, row_issue, read_issue, busy;
 
     always_comb begin
         pick = '0;
         for (int q = 31; q >= 0; q--) if (pending[q]) pick = 5'(q);
     end
-    assign pick_any = |pending;
 
-    logic row_issue, read_issue;
-    logic busy;
     assign busy = phase != IDLE && phase != DONE;
-    assign read_issue = srd_req && (phase == FINAL || !busy) && adv;
-    assign row_issue = pick_any && adv && (phase == PRE || phase == PART1 || phase == PART2 || phase == POST);
     assign row_raddr = busy ? pick : row_addr;
-    assign tbl_rd = read_issue || row_issue;
-    assign tbl_rd_row = read_issue ? {srd_state, srd_word[5:3]} : {state, head_bits[10:8]};
 
-    // Read and output stages
+    // Table store
+    logic [35:0] entry [8];
+    logic [8:0] tbl_rd_row;
+
+    kh_table table_store (
+        .clk, .wr_en(tbl_we), .wr_bank(tbl_bank), .wr_row(tbl_row), .wr_entry(tbl_entry),
+        .rd_en(read_issue || row_issue), .rd_row(tbl_rd_row), .rd_entry(entry)
+    );
+
+    // Operand and result stages
     typedef struct packed {
-        logic valid;
-        logic is_read;
+        logic row;
+        logic read;
         logic calc;
         logic [4:0] tag;
         logic [2:0] word;
         mode_t mode;
-        logic [4:0] row;
-        logic [15:0] head;
+        logic [4:0] number;
+        logic [4:0] dest;
+        logic [2:0] first;
+        logic [3:0] count;
         logic [63:0] ops;
     } stage_t;
 
     stage_t s1, s2;
+    logic s2_long;
+    assign s2_long = s2.row && s2.count > 4'd4;
+
+    // A long row reads operands in both of its cycles, so the next pick waits one cycle
+    logic gap;
+    assign gap = s1.row && s1.count > 4'd4;
+
+    assign read_issue = srd_req;
+    assign row_issue = pick_allowed && pending != '0 && !read_issue && !gap;
+    assign tbl_rd_row = read_issue ? {srd_state, srd_word[5:3]} : {state, head_bits[10:8]};
 
     always_ff @(posedge clk) begin
-        if (adv) begin
-            s1.valid <= tbl_rd;
-            s1.is_read <= read_issue;
-            s1.calc <= srd_calc;
-            s1.tag <= srd_tag;
-            s1.word <= srd_word[2:0];
-            s1.mode <= mode;
-            s1.row <= pick;
-            s1.head <= head_bits;
-            s1.ops <= {ops_hi, ops_lo};
-            s2 <= s1;
-        end
+        s1.row <= row_issue;
+        s1.read <= read_issue;
+        s1.calc <= srd_calc;
+        s1.tag <= srd_tag;
+        s1.word <= srd_word[2:0];
+        s1.mode <= mode;
+        s1.number <= pick;
+        s1.dest <= head_bits[15:11];
+        s1.first <= head_bits[7:5];
+        s1.count <= {1'b0, head_bits[4:2]} + 4'd1;
+        s1.ops <= {ops_hi, ops_lo};
+        s2 <= s1;
         if (rst) begin
-            s1.valid <= 1'b0;
-            s2.valid <= 1'b0;
+            s1.row <= 1'b0;
+            s1.read <= 1'b0;
+            s2.row <= 1'b0;
+            s2.read <= 1'b0;
         end
     end
 
-    // Words and operands of the row in the output stage
-    logic [2:0] first_offset;
-    logic [3:0] term_count;
-    logic long_row;
-    logic [4:0] op_index [8];
-    logic [25:0] w_choice [4];
-    assign first_offset = s2.head[7:5];
-    assign term_count = {1'b0, s2.head[4:2]} + 4'd1;
-    assign long_row = term_count > 4'd4;
-    for (genvar t = 0; t < 8; t++) begin : opidx
-        assign op_index[t] = s2.ops[8*t +: 5];
-    end
-
-    always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            case (s2.mode)
-                MODE_PRE: w_choice[c] = wp_op[c];
-                MODE_POST: w_choice[c] = wnew_op[c];
-                MODE_OUT2, MODE_HIST2: w_choice[c] = dw_op[c];
-                default: w_choice[c] = wold_op[c];
-            endcase
-        end
-    end
-
-    function automatic logic [25:0] pick_operand(input logic [4:0] index, input logic second);
-        if (second) return index[4:2] == 3'b100 ? w_choice[index[1:0]] : 26'd0;
-        if (index[4] == 1'b0) return index[3] ? u_op[index[2:0]] : j_op[index[2:0]];
-        if (index[3:2] == 2'b00) return w_choice[index[1:0]];
-        return 26'd0;
+    // Term placement
+    function automatic logic [2:0] term_of(input logic [2:0] bank, input logic [2:0] first);
+        return bank - first;
     endfunction
 
-    logic half;
-    logic part_two;
-    word_t fetch_a [4];
-    logic [25:0] fetch_b [4];
-    logic [3:0] fetch_bad, fetch_huge;
-    word_t hold_a [4];
-    logic [25:0] hold_b [4];
-    logic [3:0] hold_bad, hold_huge;
-    assign part_two = s2.mode == MODE_OUT2 || s2.mode == MODE_HIST2;
+    function automatic logic bank_used(input logic [2:0] bank, input logic [2:0] first, input logic [3:0] count);
+        return {1'b0, term_of(bank, first)} < count;
+    endfunction
 
+    function automatic logic [4:0] op_index(input logic [63:0] ops, input logic [2:0] term);
+        return ops[8*term +: 5];
+    endfunction
+
+    function automatic logic part_two(input mode_t m);
+        return m == MODE_OUT2 || m == MODE_HIST2;
+    endfunction
+
+    // Operand address and zero flag: {from j memory, address, zero}
+    function automatic logic [6:0] operand_at(input logic [4:0] index, input mode_t m, input logic used);
+        logic from_j, zero;
+        logic [4:0] address;
+        from_j = 1'b0;
+        zero = !used;
+        address = '0;
+        case (index[4:3])
+            2'b00: begin
+                from_j = 1'b1;
+                address = {1'b0, j_bank[index[2:0]], index[2:0]};
+                if (!j_live[index[2:0]]) zero = 1'b1;
+            end
+            2'b01: address = opnd_source(u_bank, index[2:0]);
+            2'b10: begin
+                if (index[2]) zero = 1'b1;
+                case (m)
+                    MODE_PRE: address = opnd_predicted(index[1:0]);
+                    MODE_OUT2, MODE_HIST2: address = opnd_increment(index[1:0]);
+                    MODE_POST: address = opnd_unknown(!w_bank, index[1:0]);
+                    default: address = opnd_unknown(w_bank, index[1:0]);
+                endcase
+            end
+            default: zero = 1'b1;
+        endcase
+        if (part_two(m) && index[4:2] != 3'b100) zero = 1'b1;
+        return {from_j, address, zero};
+    endfunction
+
+    // Operand reads: slot s takes bank s or s + 4 of a short row in the
+    // operand stage, and bank s + 4 of a long row in the issue stage
+    logic [25:0] operand [4];
+    logic [25:0] held [4];
+    logic [3:0] high_bank;
+
+    for (genvar s = 0; s < 4; s++) begin : slot
+        logic [25:0] j_mem [16];
+        logic [25:0] shared_mem [32];
+
+        always_ff @(posedge clk) begin
+            if (j_we) j_mem[j_waddr] <= j_wop;
+            if (opnd_we) shared_mem[opnd_waddr] <= opnd_wop;
+        end
+
+        logic [2:0] bank;
+        logic [6:0] at;
+        logic [25:0] value;
+        always_comb begin
+            bank = 3'(s);
+            if (s1.count <= 4'd4 && !bank_used(3'(s), s1.first, s1.count)) bank = 3'(s + 4);
+            at = operand_at(op_index(s1.ops, term_of(bank, s1.first)), s1.mode, bank_used(bank, s1.first, s1.count));
+            if (s2_long)
+                at = operand_at(op_index(s2.ops, term_of(3'(s + 4), s2.first)), s2.mode,
+                                bank_used(3'(s + 4), s2.first, s2.count));
+        end
+
+        assign value = at[6] ? j_mem[at[4:1]] : shared_mem[at[5:1]];
+        assign operand[s] = {value[25], at[0] ? 8'd0 : value[24:17], value[16:0]};
+
+        always_ff @(posedge clk) begin
+            held[s] <= operand[s];
+            high_bank[s] <= bank[2];
+        end
+    end
+
+    // Row facts for the issue stage
+    logic [7:0] used_banks;
+    logic has_w;
+    logic [31:0] w_rows;
+
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 8; b++) used_banks[b] <= bank_used(3'(b), s1.first, s1.count);
+        has_w <= 1'b0;
+        for (int t = 0; t < 8; t++)
+            if (4'(t) < s1.count && op_index(s1.ops, 3'(t))[4:2] == 3'b100) has_w <= 1'b1;
+    end
+
+    // Table words and their faults
+    logic [31:0] coef [8];
+    logic [7:0] bank_bad, bank_huge;
     always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            logic [2:0] slot;
-            logic [35:0] e;
-            logic used;
-            slot = first_offset + 3'(p) + (half ? 3'd4 : 3'd0);
-            e = entry[slot];
-            used = (half ? 4'(p + 4) : 4'(p)) < term_count;
-            fetch_a[p] = coef_word(entry_coef(e));
-            fetch_b[p] = pick_operand(op_index[half ? p + 4 : p], part_two);
-            fetch_bad[p] = used && entry_bad(e);
-            fetch_huge[p] = used && entry_coef(e)[30:23] == 8'hff;
+        for (int b = 0; b < 8; b++) begin
+            coef[b] = entry_coef(entry[b]);
+            bank_bad[b] = entry_bad(entry[b]);
+            bank_huge[b] = coef[b][30:23] == 8'hff;
         end
     end
 
@@ -284,72 +348,62 @@ module kh_lane
     word_t fdp_a [8], fdp_b [8], fdp_pass [1];
     logic [TAG_W-1:0] fdp_tag;
     logic [1:0] fdp_round;
-    logic out_valid, out_positive, out_overflow;
-    logic [TAG_W-1:0] out_tag;
+    logic out_valid, out_overflow, sign_valid, sign_positive;
+    logic [TAG_W-1:0] out_tag, sign_tag;
     word_t out_value;
     word_t part_mem [32];
-    logic has_w;
+
+    assign fdp_valid = s2.row;
 
     always_comb begin
-        has_w = 1'b0;
-        for (int t = 0; t < 8; t++)
-            if (4'(t) < term_count && op_index[t][4:2] == 3'b100) has_w = 1'b1;
-    end
-
-    logic s2_row;
-    assign s2_row = s2.valid && !s2.is_read;
-    assign fdp_valid = s2_row && (!long_row || half);
-
-    always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            fdp_a[p] = long_row ? hold_a[p] : fetch_a[p];
-            fdp_b[p] = long_row ? {hold_b[p], 18'd0} : {fetch_b[p], 18'd0};
-            fdp_a[p + 4] = long_row ? fetch_a[p] : '0;
-            fdp_b[p + 4] = long_row ? {fetch_b[p], 18'd0} : '0;
+        for (int s = 0; s < 4; s++) begin
+            fdp_a[s] = coef_word(!s2_long && high_bank[s] ? coef[s + 4] : coef[s]);
+            fdp_b[s] = {held[s], 18'd0};
+            fdp_a[s + 4] = coef_word(coef[s + 4]);
+            fdp_b[s + 4] = {operand[s], 18'd0};
         end
     end
-    assign fdp_pass[0] = part_two ? part_mem[s2.row] : '0;
+    assign fdp_pass[0] = part_two(s2.mode) ? part_mem[s2.number] : '0;
     assign fdp_round = (s2.mode == MODE_PRE || s2.mode == MODE_POST) ? 2'd0 : 2'd3;
+
     // A destination out of range is computed and then dropped
     logic dest_ok;
     always_comb begin
         case (s2.mode)
-            MODE_PRE, MODE_POST: dest_ok = s2.head[15:11] < 5'd6;
-            MODE_HIST1, MODE_HIST2: dest_ok = s2.head[15:11] < 5'd8;
-            default: dest_ok = !s2.head[15];
+            MODE_PRE, MODE_POST: dest_ok = s2.dest < 5'd6;
+            MODE_HIST1, MODE_HIST2: dest_ok = s2.dest < 5'd8;
+            default: dest_ok = !s2.dest[4];
         endcase
     end
-    assign fdp_tag = {s2.mode, has_w, dest_ok, s2.row, s2.head[14:11]};
-
-    assign adv = !(s2_row && ((long_row && !half) || !fdp_ready));
-
-    always_ff @(posedge clk) begin
-        if (s2_row && long_row && !half) begin
-            half <= 1'b1;
-            hold_a <= fetch_a;
-            hold_b <= fetch_b;
-            hold_bad <= fetch_bad;
-            hold_huge <= fetch_huge;
-        end else if (adv) begin
-            half <= 1'b0;
-        end
-        if (rst) half <= 1'b0;
-    end
+    assign fdp_tag = {s2.mode, has_w, dest_ok, s2.number, s2.dest[3:0]};
 
     /* verilator lint_off PINCONNECTEMPTY */
     kh_fdp #(.LONG(0), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(TAG_W)) fdp (
         .clk, .rst, .in_valid(fdp_valid), .in_ready(fdp_ready), .in_a(fdp_a), .in_b(fdp_b),
-        .in_count(term_count), .in_pass(fdp_pass), .in_round(fdp_round), .in_tag(fdp_tag),
-        .out_valid, .out_tag, .out_value, .out_positive, .out_overflow,
-        .sign_valid(), .sign_tag(), .sign_positive()
+        .in_count(s2_long ? 4'd8 : 4'd4), .in_pass(fdp_pass), .in_round(fdp_round), .in_tag(fdp_tag),
+        .out_valid, .out_tag, .out_value, .out_positive(), .out_overflow,
+        .sign_valid, .sign_tag, .sign_positive
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    mode_t out_mode;
-    logic out_has_w, out_dest_ok;
+    // The issue schedule leaves the FDP its cycle after a long row, so a row is never refused
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+        if (!rst && fdp_valid && !fdp_ready) $error("kh_lane: row %0d refused by the FDP", s2.number);
+    end
+`endif
+
+    mode_t out_mode, sign_mode;
+    logic out_has_w, out_dest_ok, sign_dest_ok;
     logic [4:0] out_row;
     logic [3:0] out_dest;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic sign_has_w;
+    logic [4:0] sign_row;
+    logic [3:0] sign_dest;
+    /* verilator lint_on UNUSEDSIGNAL */
     assign {out_mode, out_has_w, out_dest_ok, out_row, out_dest} = out_tag;
+    assign {sign_mode, sign_has_w, sign_dest_ok, sign_row, sign_dest} = sign_tag;
 
     // HIST rows and the post-solve pass raise late faults, after the DAC codes
     function automatic logic late_mode(input mode_t m);
@@ -357,14 +411,9 @@ module kh_lane
     endfunction
 
     // Table faults, checked on the words in use
-    logic issue_fire;
-    assign issue_fire = fdp_valid && fdp_ready;
-
-    logic srd_bad, srd_huge;
-    logic [35:0] srd_entry;
-    assign srd_entry = entry[s2.word];
-    assign srd_bad = entry_bad(srd_entry);
-    assign srd_huge = entry_coef(srd_entry)[30:23] == 8'hff;
+    logic row_bad, row_huge;
+    assign row_bad = |(used_banks & bank_bad);
+    assign row_huge = |(used_banks & bank_huge);
 
     always_ff @(posedge clk) begin
         fault_parity <= 1'b0;
@@ -372,20 +421,20 @@ module kh_lane
         early_parity <= 1'b0;
         early_overflow <= 1'b0;
         srd_valid <= 1'b0;
-        if (s2.valid && s2.is_read && adv) begin
+        if (s2.read) begin
             srd_valid <= 1'b1;
             srd_tag_out <= s2.tag;
-            srd_coef <= entry_coef(srd_entry);
-            fault_parity <= srd_bad;
-            fault_overflow <= s2.calc && srd_huge;
-            early_parity <= srd_bad;
-            early_overflow <= s2.calc && srd_huge;
+            srd_coef <= coef[s2.word];
+            fault_parity <= bank_bad[s2.word];
+            fault_overflow <= s2.calc && bank_huge[s2.word];
+            early_parity <= bank_bad[s2.word];
+            early_overflow <= s2.calc && bank_huge[s2.word];
         end
-        if (issue_fire) begin
-            fault_parity <= (|fetch_bad) || (long_row && |hold_bad);
-            fault_overflow <= (|fetch_huge) || (long_row && |hold_huge);
-            early_parity <= !late_mode(s2.mode) && ((|fetch_bad) || (long_row && |hold_bad));
-            early_overflow <= !late_mode(s2.mode) && ((|fetch_huge) || (long_row && |hold_huge));
+        if (fdp_valid) begin
+            fault_parity <= row_bad;
+            fault_overflow <= row_huge;
+            early_parity <= !late_mode(s2.mode) && row_bad;
+            early_overflow <= !late_mode(s2.mode) && row_huge;
         end
         if (out_valid && out_overflow) begin
             fault_overflow <= 1'b1;
@@ -395,8 +444,6 @@ module kh_lane
     end
 
     // Results
-    logic [5:0] outstanding;
-
     always_ff @(posedge clk) begin
         if (out_valid && (out_mode == MODE_OUT1 || out_mode == MODE_HIST1) && out_has_w)
             part_mem[out_row] <= out_value;
@@ -427,12 +474,7 @@ module kh_lane
         if (rst) y_valid <= 1'b0;
     end
 
-    logic [5:0] out_rows, y_count;
-    always_comb begin
-        out_rows = '0;
-        for (int q = 0; q < 32; q++) out_rows = out_rows + 6'(out_mask[q]);
-    end
-
+    logic [5:0] y_count;
     always_ff @(posedge clk) begin
         if (y_final) y_count <= y_count + 6'd1;
         if (go || rst) y_count <= '0;
@@ -458,49 +500,58 @@ module kh_lane
 
     // Sequencer
     logic [1:0] pass_done;
-    logic drained;
-    assign drained = pending == '0 && !s1.valid && !s2.valid && outstanding == '0 && !row_issue;
+    logic [5:0] outstanding, signs_left;
+    logic drained, pass_pick, pass_sign, pass_end;
+    logic [5:0] n_merged;
+
+    assign pass_pick = row_issue && (mode == MODE_PRE || mode == MODE_POST);
+    assign pass_sign = sign_valid && (sign_mode == MODE_PRE || sign_mode == MODE_POST);
+    assign drained = pending == '0 && !s1.row && !s2.row && outstanding == '0 && signs_left == '0;
+
+    // The state of the next pass is formed in the cycle of the last sign
+    always_comb begin
+        n_merged = n_pass;
+        if (sign_valid && sign_mode == MODE_PRE && sign_dest_ok) n_merged[sign_dest[2:0]] = sign_positive;
+    end
+    assign pass_end = phase == PRE && pending == '0 && !s1.row && !s2.row &&
+                      signs_left == 6'(sign_valid && sign_mode == MODE_PRE);
+
+    always_comb begin
+        case (phase)
+            PRE: pick_allowed = opnd_ready;
+            PART1, PART2, POST: pick_allowed = 1'b1;
+            default: pick_allowed = 1'b0;
+        endcase
+    end
 
     always_ff @(posedge clk) begin
-        if (issue_fire && !(out_valid)) outstanding <= outstanding + 6'd1;
-        else if (!issue_fire && out_valid) outstanding <= outstanding - 6'd1;
+        if (fdp_valid && !out_valid) outstanding <= outstanding + 6'd1;
+        else if (!fdp_valid && out_valid) outstanding <= outstanding - 6'd1;
 
-        if (out_valid && out_dest_ok && out_mode == MODE_PRE) n_pass[out_dest[2:0]] <= out_positive;
-        if (out_valid && out_dest_ok && out_mode == MODE_POST) n_post[out_dest[2:0]] <= out_positive;
+        if (pass_pick && !pass_sign) signs_left <= signs_left + 6'd1;
+        else if (!pass_pick && pass_sign) signs_left <= signs_left - 6'd1;
 
-        if (row_issue) begin
-            pending[pick] <= 1'b0;
-        end
-        if (row_issue && mode == MODE_OUT1 || row_issue && mode == MODE_HIST1) begin
-            logic w;
-            w = 1'b0;
-            for (int t = 0; t < 8; t++) begin
-                logic [2:0] group;
-                group = t < 4 ? ops_lo[8*t + 2 +: 3] : ops_hi[8*(t-4) + 2 +: 3];
-                if (3'(t) <= head_bits[4:2] && group == 3'b100) w = 1'b1;
-            end
-            w_rows[pick] <= w;
-        end
+        if (sign_valid && sign_dest_ok && sign_mode == MODE_PRE) n_pass[sign_dest[2:0]] <= sign_positive;
+        if (sign_valid && sign_dest_ok && sign_mode == MODE_POST) n_post[sign_dest[2:0]] <= sign_positive;
+
+        if (row_issue) pending[pick] <= 1'b0;
+        if (s2.row && s2.mode == MODE_OUT1 || s2.row && s2.mode == MODE_HIST1) w_rows[s2.number] <= has_w;
 
         case (phase)
-            IDLE: ;
-            PRE: if (!pick_any) phase <= PRE_WAIT;
-            PRE_WAIT: if (drained) begin
-                state <= form_state(gate_bits, n_pass);
+            IDLE, DONE: ;
+            PRE: if (pass_end) begin
+                state <= form_state(gate_bits, n_merged);
                 if (3'(pass_done) + 3'd2 >= passes) begin
-                    phase <= FINAL;
+                    final_state <= 1'b1;
+                    pending <= out_mask;
+                    mode <= MODE_OUT1;
+                    phase <= PART1;
                 end else begin
                     pass_done <= pass_done + 2'd1;
                     pending <= pass_mask;
-                    phase <= PRE;
                 end
             end
-            FINAL: if (srd_done) begin
-                pending <= out_mask;
-                mode <= MODE_OUT1;
-                phase <= PART1;
-            end
-            PART1: if (!pick_any) begin
+            PART1: if (pending == '0) begin
                 if (mode == MODE_OUT1) begin
                     pending <= hist_mask;
                     mode <= MODE_HIST1;
@@ -513,7 +564,7 @@ module kh_lane
                 mode <= MODE_OUT2;
                 phase <= PART2;
             end
-            PART2: if (!pick_any) begin
+            PART2: if (pending == '0) begin
                 if (mode == MODE_OUT2) begin
                     pending <= hist_mask & w_rows;
                     mode <= MODE_HIST2;
@@ -521,14 +572,12 @@ module kh_lane
                     phase <= POST_WAIT;
                 end
             end
-            POST_WAIT: if (wnew_ready && !s1.valid && !s2.valid) begin
+            POST_WAIT: if (wnew_ready) begin
                 pending <= pass_mask;
                 mode <= MODE_POST;
                 phase <= POST;
             end
-            POST: if (!pick_any) phase <= POST_DRAIN;
-            POST_DRAIN: if (drained) phase <= DONE;
-            DONE: ;
+            POST: if (drained) phase <= DONE;
             default: phase <= IDLE;
         endcase
 
@@ -539,17 +588,11 @@ module kh_lane
             state <= enable ? form_state(gate_pick, n_cur) : 6'd0;
             pass_done <= '0;
             w_rows <= '0;
-            if (enable) begin
-                pending <= pass_mask;
-                mode <= MODE_PRE;
-                phase <= PRE;
-            end else begin
-                pending <= '0;
-                phase <= FINAL;
-            end
+            final_state <= !enable;
+            mode <= MODE_PRE;
+            pending <= enable ? pass_mask : '0;
+            phase <= enable ? PRE : DONE;
         end
-
-        if (phase == FINAL && srd_done && !enable) phase <= DONE;
 
         if (commit) n_cur <= n_post;
         if (load) n_cur <= n_load;
@@ -558,12 +601,13 @@ module kh_lane
             phase <= IDLE;
             pending <= '0;
             outstanding <= '0;
+            signs_left <= '0;
             mode <= MODE_PRE;
             state <= '0;
             n_cur <= '0;
+            final_state <= 1'b0;
         end
     end
 
-    assign final_state = phase == FINAL;
     assign done = phase == DONE;
 endmodule

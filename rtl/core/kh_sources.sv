@@ -1,4 +1,5 @@
-// Eight constant or sine sources, formed one step ahead
+// Eight constant or sine sources, formed one step ahead into the bank the
+// step does not read, which becomes the read bank when the next step starts
 module kh_sources
     import kh_core_pkg::*;
 (
@@ -19,9 +20,16 @@ module kh_sources
     output logic busy,
     output logic stale,
 
-    output word_t u [8],
-    output logic [25:0] u_op [8],
-    output logic u_overflow
+    // values of the running step
+    output logic u_bank,
+    input  logic [2:0] u_raddr,
+    output word_t u_rdata,
+    output logic u_overflow,
+
+    // operands of the next step, as they are formed
+    output logic u_we,
+    output logic [2:0] u_wslot,
+    output logic [25:0] u_wop
 );
     localparam logic [2:0] FIELD_MODE = 3'd0;
     localparam logic [2:0] FIELD_CONSTANT = 3'd1;
@@ -30,18 +38,23 @@ module kh_sources
     localparam logic [2:0] FIELD_PHASE = 3'd5;
     localparam logic [2:0] FIELD_INCREMENT = 3'd6;
 
-    logic mode [8];
+    logic [7:0] mode;
     word_t constant_mem [8];
     logic [25:0] amplitude_mem [8], offset_mem [8];
-    logic [31:0] phase [8], phase_next [8], increment_mem [8];
+    logic [31:0] increment_mem [8];
 
-    // Parameter registers
     logic [3:0] index;
     logic running;
+    logic [2:0] slot, param_index;
+    assign slot = index[2:0];
 
+    // Parameters are read at the bus index while idle, because the bus waits while the sources run
+    assign param_index = running ? slot : rd_index;
+
+    // Parameter registers
     always_ff @(posedge clk) begin
         if (wr_en && wr_field == FIELD_MODE) mode[wr_index] <= wr_data[0];
-        if (rst_cfg) for (int i = 0; i < 8; i++) mode[i] <= 1'b0;
+        if (rst_cfg) mode <= '0;
     end
 
     always_ff @(posedge clk) begin
@@ -71,73 +84,100 @@ module kh_sources
         end
     end
 
-    function automatic word_t constant(input logic [2:0] i);
-        return constant_set[i] ? constant_mem[i] : '0;
-    endfunction
+    word_t constant;
+    logic [25:0] amplitude, offset;
+    logic [31:0] increment;
+    assign constant = constant_set[param_index] ? constant_mem[param_index] : '0;
+    assign amplitude = amplitude_set[param_index] ? amplitude_mem[param_index] : '0;
+    assign offset = offset_set[param_index] ? offset_mem[param_index] : '0;
+    assign increment = increment_set[param_index] ? increment_mem[param_index] : '0;
 
-    function automatic logic [25:0] amplitude(input logic [2:0] i);
-        return amplitude_set[i] ? amplitude_mem[i] : '0;
-    endfunction
+    // Phases in two banks: the step reads one, the run writes the other
+    logic phase_bank;
+    logic [1:0] phase_we;
+    logic [2:0] phase_waddr;
+    logic [31:0] phase_wdata;
+    logic [31:0] phase_mem0 [8], phase_mem1 [8];
+    logic [7:0] phase_set [2];
+    logic [31:0] phase;
 
-    function automatic logic [25:0] offset(input logic [2:0] i);
-        return offset_set[i] ? offset_mem[i] : '0;
-    endfunction
+    always_ff @(posedge clk) begin
+        if (phase_we[0]) phase_mem0[phase_waddr] <= phase_wdata;
+        if (phase_we[1]) phase_mem1[phase_waddr] <= phase_wdata;
+    end
 
-    function automatic logic [31:0] increment(input logic [2:0] i);
-        return increment_set[i] ? increment_mem[i] : '0;
-    endfunction
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 2; b++) if (phase_we[b]) phase_set[b][phase_waddr] <= 1'b1;
+        if (rst_cfg) begin
+            phase_set[0] <= '0;
+            phase_set[1] <= '0;
+        end
+    end
+
+    always_comb begin
+        phase = phase_bank ? phase_mem1[param_index] : phase_mem0[param_index];
+        if (!phase_set[phase_bank][param_index]) phase = '0;
+    end
 
     always_comb begin
         case (rd_field)
             FIELD_MODE: rd_data = {43'd0, mode[rd_index]};
-            FIELD_CONSTANT: rd_data = constant(rd_index);
-            FIELD_AMPLITUDE: rd_data = {18'd0, amplitude(rd_index)};
-            FIELD_OFFSET: rd_data = {18'd0, offset(rd_index)};
-            FIELD_PHASE: rd_data = {12'd0, phase[rd_index]};
-            FIELD_INCREMENT: rd_data = {12'd0, increment(rd_index)};
+            FIELD_CONSTANT: rd_data = constant;
+            FIELD_AMPLITUDE: rd_data = {18'd0, amplitude};
+            FIELD_OFFSET: rd_data = {18'd0, offset};
+            FIELD_PHASE: rd_data = {12'd0, phase};
+            FIELD_INCREMENT: rd_data = {12'd0, increment};
             default: rd_data = '0;
         endcase
     end
 
     // Sine generator
-    logic sine_valid, out_valid, out_overflow;
+    logic sine_now, constant_now, out_valid, out_overflow;
     logic [2:0] out_tag;
     word_t out_value;
-    logic [2:0] slot;
-    assign slot = index[2:0];
-
-    logic sine_now, constant_now;
     assign sine_now = running && !index[3] && mode[slot];
     assign constant_now = running && !index[3] && !mode[slot] && !out_valid;
-    assign sine_valid = sine_now;
 
     kh_sine #(.TAG_W(3)) sine (
-        .clk, .rst, .in_valid(sine_valid), .in_phase(phase[slot]),
-        .in_amplitude({amplitude(slot), 18'd0}), .in_offset({offset(slot), 18'd0}), .in_tag(slot),
+        .clk, .rst, .in_valid(sine_now), .in_phase(phase),
+        .in_amplitude({amplitude, 18'd0}), .in_offset({offset, 18'd0}), .in_tag(slot),
         .out_valid, .out_tag, .out_value, .out_overflow
     );
 
+    // The phase moves on only when the step that used it starts, so that a
+    // source formed again after a halt sees the same phase as before
+    always_comb begin
+        phase_we = '0;
+        phase_waddr = slot;
+        phase_wdata = sine_now ? phase + increment : phase;
+        if (sine_now || constant_now) phase_we[!phase_bank] = 1'b1;
+        if (wr_en && wr_field == FIELD_PHASE) begin
+            phase_we = 2'b11;
+            phase_waddr = wr_index;
+            phase_wdata = wr_data[31:0];
+        end
+    end
+
     // Next values through one write path
     word_t next_value;
-    logic [2:0] next_slot;
-    logic next_write;
     logic [26:0] next_rounded;
-    assign next_write = out_valid || constant_now;
-    assign next_value = out_valid ? out_value : constant(slot);
-    assign next_slot = out_valid ? out_tag : slot;
+    assign u_we = out_valid || constant_now;
+    assign next_value = out_valid ? out_value : constant;
+    assign u_wslot = out_valid ? out_tag : slot;
     assign next_rounded = rne18(next_value);
+    assign u_wop = next_rounded[25:0];
 
-    word_t u_next [8];
-    logic [25:0] u_next_op [8];
+    word_t u_mem [16];
+    always_ff @(posedge clk) begin
+        if (u_we) u_mem[{!u_bank, u_wslot}] <= next_value;
+    end
+    assign u_rdata = u_mem[{u_bank, u_raddr}];
+
     logic next_overflow;
     logic [3:0] outstanding;
 
     always_ff @(posedge clk) begin
-        if (next_write) begin
-            u_next[next_slot] <= next_value;
-            u_next_op[next_slot] <= next_rounded[25:0];
-        end
-        if (next_write && (next_rounded[26] || (out_valid && out_overflow))) next_overflow <= 1'b1;
+        if (u_we && (next_rounded[26] || (out_valid && out_overflow))) next_overflow <= 1'b1;
 
         if (sine_now && !out_valid) outstanding <= outstanding + 4'd1;
         else if (!sine_now && out_valid) outstanding <= outstanding - 4'd1;
@@ -145,25 +185,9 @@ module kh_sources
         if (sine_now || constant_now) index <= index + 4'd1;
         if (running && index[3] && outstanding == '0) running <= 1'b0;
 
-        // The phase moves on only when the step that used it starts, so that
-        // a source formed again after a halt sees the same phase as before
-        if (sine_now) phase_next[slot] <= phase[slot] + increment(slot);
-        if (constant_now) phase_next[slot] <= phase[slot];
-        if (advance) phase <= phase_next;
-        if (wr_en && wr_field == FIELD_PHASE) begin
-            phase[wr_index] <= wr_data[31:0];
-            phase_next[wr_index] <= wr_data[31:0];
-        end
-        if (rst_cfg) begin
-            for (int i = 0; i < 8; i++) begin
-                phase[i] <= '0;
-                phase_next[i] <= '0;
-            end
-        end
-
         if (advance) begin
-            u <= u_next;
-            u_op <= u_next_op;
+            u_bank <= !u_bank;
+            phase_bank <= !phase_bank;
             u_overflow <= next_overflow;
         end
         if (wr_en) stale <= 1'b1;
@@ -180,6 +204,10 @@ module kh_sources
             outstanding <= '0;
             u_overflow <= 1'b0;
             next_overflow <= 1'b0;
+        end
+        if (rst_cfg) begin
+            u_bank <= 1'b0;
+            phase_bank <= 1'b0;
         end
     end
 

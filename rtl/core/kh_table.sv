@@ -9,7 +9,6 @@ module kh_table (
 
     input  logic rd_en,
     input  logic [8:0] rd_row,
-    input  logic hold,
     output logic [35:0] rd_entry [8]
 );
     for (genvar b = 0; b < 8; b++) begin : bank
@@ -21,12 +20,10 @@ module kh_table (
         end
 
         always_ff @(posedge clk) begin
-            if (rd_en && !hold) data <= mem[rd_row];
+            if (rd_en) data <= mem[rd_row];
         end
 
         // Output register in fabric, the EBR primitive is mapped without one
-        always_ff @(posedge clk) begin
-            if (!hold) rd_entry[b] <= data;
-        end
+        always_ff @(posedge clk) rd_entry[b] <= data;
     end
 endmodule
