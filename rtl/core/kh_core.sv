@@ -57,8 +57,7 @@ module kh_core
     word_t w [4];
     logic [25:0] wp_op [4], wold_op [4];
     logic init_overflow;
-    logic [31:0] j_bank, j_updated, j_op_bad, j_op_bad_next, j_live;
-    logic [31:0] j_written [2];
+    logic [31:0] j_bank, j_updated, j_op_bad, j_op_bad_next;
     logic w_bank;
     logic [3:0] wp_bad, wp_overflow;
     logic j_value_op_overflow;
@@ -68,7 +67,6 @@ module kh_core
     // Initial state
     word_t w_init [4];
     word_t j_init_mem [32];
-    logic [31:0] j_init_set;
     logic [23:0] n_init;
 
     // Step status
@@ -132,6 +130,21 @@ module kh_core
     logic [2:0] u_wslot;
     logic [25:0] u_wop;
     logic u_overflow, sources_busy, sources_stale;
+
+    // LUT RAM cannot be reset, so after a configuration reset every one of
+    // them is written with zeros, one address per cycle, while the bus waits
+    logic clearing;
+    logic [5:0] clear_index;
+    always_ff @(posedge clk) begin
+        if (clearing) begin
+            clear_index <= clear_index + 6'd1;
+            if (clear_index == 6'd63) clearing <= 1'b0;
+        end
+        if (rst_cfg) begin
+            clearing <= 1'b1;
+            clear_index <= '0;
+        end
+    end
 
     // Register bus decode
     logic [19:0] offset;
@@ -216,12 +229,12 @@ module kh_core
             if (offset == REG_CTRL && (bus_wdata[3] || bus_wdata[4]) && (!halted || crc_busy)) refuse = 1'b1;
             if (is_source && sources_busy) stall = 1'b1;
             if (loading) stall = 1'b1;
-            if (rst_cfg) stall = 1'b1;
+            if (rst_cfg || clearing) stall = 1'b1;
         end else begin
             if (is_row && (!halted || crc_busy)) refuse = 1'b1;
             if (is_source && sources_busy) stall = 1'b1;
             if (loading) stall = 1'b1;
-            if (rst_cfg) stall = 1'b1;
+            if (rst_cfg || clearing) stall = 1'b1;
         end
     end
 
@@ -286,22 +299,23 @@ module kh_core
         end
     end
 
+    // Write data of the memories, zero while they are cleared
+    logic [31:0] write_data;
+    word_t pair_write;
+    assign write_data = clearing ? '0 : bus_wdata;
+    assign pair_write = clearing ? '0 : pair_value;
+
     // The load and the bus never read at the same time, because the bus waits during a load
     logic [4:0] j_init_addr;
-    assign j_init_addr = loading ? load_index[4:0] : j_slot;
+    assign j_init_addr = clearing ? clear_index[4:0] : loading ? load_index[4:0] : j_slot;
 
     always_ff @(posedge clk) begin
-        if (do_write && is_j_init && offset[2]) j_init_mem[j_init_addr] <= pair_value;
+        if (clearing || (do_write && is_j_init && offset[2])) j_init_mem[j_init_addr] <= pair_write;
     end
 
-    // Initial values read as zero until written after a configuration reset
     always_ff @(posedge clk) begin
         if (do_write && is_w_init && offset[2]) w_init[offset[4:3]] <= pair_value;
-        if (do_write && is_j_init && offset[2]) j_init_set[j_slot] <= 1'b1;
-        if (rst_cfg) begin
-            j_init_set <= '0;
-            for (int c = 0; c < 4; c++) w_init[c] <= '0;
-        end
+        if (rst_cfg) for (int c = 0; c < 4; c++) w_init[c] <= '0;
     end
 
     // Control and status
@@ -324,7 +338,7 @@ module kh_core
 
     logic overrun;
     assign overrun = step_start && in_step;
-    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && old_clean;
+    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && !clearing && old_clean;
 
     // Lanes and solver drop their done flags only in the cycle after go
     logic go_delay;
@@ -418,7 +432,7 @@ module kh_core
 
     // Initial state load
     word_t load_word;
-    assign load_word = j_init_set[load_index[4:0]] ? j_init_mem[j_init_addr] : '0;
+    assign load_word = j_init_mem[j_init_addr];
 
     always_ff @(posedge clk) begin
         if (loading) begin
@@ -447,22 +461,22 @@ module kh_core
 
     // Each term has two banks. New values go to the bank not in use, and
     // the commit flips the bank of every term written in the step.
+    logic j_store;
     logic [5:0] j_waddr;
     logic [25:0] j_bus_op;
-    assign j_waddr = {!j_bank[j_bus_index], j_bus_index};
-    assign j_bus_op = loading ? j_bus_rounded[25:0] : j_value_op;
+    word_t j_store_value;
+    assign j_store = j_bus_write || clearing;
+    assign j_waddr = clearing ? clear_index : {!j_bank[j_bus_index], j_bus_index};
+    assign j_bus_op = clearing ? '0 : loading ? j_bus_rounded[25:0] : j_value_op;
+    assign j_store_value = clearing ? '0 : j_bus;
 
     word_t j_solver_mem [64], j_bus_mem [64];
     always_ff @(posedge clk) begin
-        if (j_bus_write) begin
-            j_solver_mem[j_waddr] <= j_bus;
-            j_bus_mem[j_waddr] <= j_bus;
-            j_op_bad_next[j_bus_index] <= loading ? j_bus_rounded[26] : j_value_op_overflow;
+        if (j_store) begin
+            j_solver_mem[j_waddr] <= j_store_value;
+            j_bus_mem[j_waddr] <= j_store_value;
         end
-    end
-
-    always_comb begin
-        for (int i = 0; i < 32; i++) j_live[i] = j_written[j_bank[i]][i];
+        if (j_bus_write) j_op_bad_next[j_bus_index] <= loading ? j_bus_rounded[26] : j_value_op_overflow;
     end
 
     // An initial w too large for an operand faults every step until the next load
@@ -475,10 +489,7 @@ module kh_core
     end
 
     always_ff @(posedge clk) begin
-        if (j_bus_write) begin
-            j_updated[j_bus_index] <= 1'b1;
-            j_written[!j_bank[j_bus_index]][j_bus_index] <= 1'b1;
-        end
+        if (j_bus_write) j_updated[j_bus_index] <= 1'b1;
         if (commit || load_done) begin
             for (int i = 0; i < 32; i++) begin
                 if (j_updated[i]) begin
@@ -491,8 +502,6 @@ module kh_core
         if (rst_cfg) begin
             j_op_bad <= '0;
             j_bank <= '0;
-            j_written[0] <= '0;
-            j_written[1] <= '0;
         end
     end
 
@@ -560,7 +569,7 @@ module kh_core
     assign wp_clean = track_need[3:0] == '0;
     assign dw_clean = track_need[7:4] == '0;
     assign old_clean = track_need[11:8] == '0;
-    assign track_write = track_need != '0 && !u_we;
+    assign track_write = track_need != '0 && !u_we && !clearing;
 
     always_ff @(posedge clk) begin
         if (track_write) begin
@@ -582,9 +591,9 @@ module kh_core
         endcase
     end
 
-    assign opnd_we = u_we || track_write;
-    assign opnd_waddr = u_we ? opnd_source(!u_bank, u_wslot) : track_addr;
-    assign opnd_wop = u_we ? u_wop : track_source[track_pick];
+    assign opnd_we = u_we || track_write || clearing;
+    assign opnd_waddr = clearing ? clear_index[4:0] : u_we ? opnd_source(!u_bank, u_wslot) : track_addr;
+    assign opnd_wop = clearing ? '0 : u_we ? u_wop : track_source[track_pick];
     assign opnd_ready = wp_clean;
     assign lane_dw_ready = dw_ready && dw_clean;
     assign lane_wnew_ready = wnew_ready && old_clean;
@@ -707,7 +716,7 @@ module kh_core
 
     // Lanes
     logic [4:0] row_addr;
-    assign row_addr = crc_config && crc_rows ? crc_row_index : offset[8:4];
+    assign row_addr = clearing ? clear_index[4:0] : crc_config && crc_rows ? crc_row_index : offset[8:4];
 
     logic [35:0] table_entry_word;
     assign table_entry_word = table_entry(bus_wdata, parity_inject);
@@ -717,15 +726,16 @@ module kh_core
         assign lane_n_load[k] = n_init[6*k +: 6];
 
         kh_lane sub (
-            .clk, .rst(rst_ctl), .rst_cfg,
+            .clk, .rst(rst_ctl),
             .enable(cfg_lanes[k]), .passes(use_p),
             .switch_kind(switch_kind[k]), .switch_gate(switch_gate[k]), .gates(gate_dist),
-            .row_we(do_write && is_row && offset[10:9] == 2'(k) && offset[3:2] != 2'd3),
-            .row_wsel(offset[3:2]), .row_addr, .row_wdata(bus_wdata), .row_rdata(row_rdata[k]),
+            .row_we(do_write && is_row && offset[10:9] == 2'(k) && offset[3:2] != 2'd3), .row_clear(clearing),
+            .row_wsel(offset[3:2]), .row_addr, .row_wdata(write_data), .row_rdata(row_rdata[k]),
             .tbl_we(table_write && offset[15:14] == 2'(k)), .tbl_bank(offset[4:2]),
             .tbl_row({offset[13:8], offset[7:5]}), .tbl_entry(table_entry_word),
-            .j_bank(j_bank[8*k +: 8]), .j_live(j_live[8*k +: 8]),
-            .j_we(j_bus_write && j_bus_index[4:3] == 2'(k)), .j_waddr({j_waddr[5], j_waddr[2:0]}), .j_wop(j_bus_op),
+            .j_bank(j_bank[8*k +: 8]),
+            .j_we(clearing || (j_bus_write && j_bus_index[4:3] == 2'(k))), .j_waddr({j_waddr[5], j_waddr[2:0]}),
+            .j_wop(j_bus_op),
             .opnd_we, .opnd_waddr, .opnd_wop, .u_bank, .w_bank,
             .go, .commit, .load(load_done), .n_load(lane_n_load[k]), .opnd_ready,
             .dw_ready(lane_dw_ready), .wnew_ready(lane_wnew_ready),
@@ -743,7 +753,7 @@ module kh_core
 
     // Solver
     word_t j_rdata, u_rdata;
-    assign j_rdata = j_live[j_raddr] ? j_solver_mem[{j_bank[j_raddr], j_raddr}] : '0;
+    assign j_rdata = j_solver_mem[{j_bank[j_raddr], j_raddr}];
 
     kh_solver solver (
         .clk, .rst(rst_ctl), .m(use_m), .lane_enable(cfg_lanes), .gterm, .tie, .j_open(out_sent || out_ready),
@@ -763,9 +773,9 @@ module kh_core
     assign source_write = do_write && is_source && (source_field != 3'd1 || offset[3:2] == 2'd2);
 
     kh_sources sources (
-        .clk, .rst(rst_ctl), .rst_cfg,
+        .clk, .rst(rst_ctl), .rst_cfg, .clear(clearing), .clear_index(clear_index[2:0]),
         .wr_en(source_write), .wr_index(offset[7:5]), .wr_field(source_field),
-        .wr_data(source_field == 3'd1 ? pair_value : {12'd0, bus_wdata}),
+        .wr_data(source_field == 3'd1 ? pair_write : {12'd0, write_data}),
         .rd_index(offset[7:5]), .rd_field(source_field), .rd_data(source_rd),
         .prime(run_write && halted && sources_stale), .advance(go), .busy(sources_busy), .stale(sources_stale),
         .u_bank, .u_raddr, .u_rdata, .u_overflow, .u_we, .u_wslot, .u_wop
@@ -799,9 +809,9 @@ module kh_core
                 if (is_tie) read_data = tie[offset[5:2]];
                 if (is_source) read_data = source_field == 3'd1 ? half_of(source_rd, offset[3]) : source_rd[31:0];
                 if (is_w_init) read_data = half_of(w_init[offset[4:3]], offset[2]);
-                if (is_j_init) read_data = j_init_set[j_slot] ? half_of(j_init_mem[j_init_addr], offset[2]) : 32'd0;
+                if (is_j_init) read_data = half_of(j_init_mem[j_init_addr], offset[2]);
                 if (is_w) read_data = half_of(w[offset[4:3]], offset[2]);
-                if (is_j) read_data = j_live[j_reg_slot] ? half_of(j_bus_mem[{j_bank[j_reg_slot], j_reg_slot}], offset[2]) : 32'd0;
+                if (is_j) read_data = half_of(j_bus_mem[{j_bank[j_reg_slot], j_reg_slot}], offset[2]);
                 if (is_y) read_data = half_of(y_read, offset[2]);
                 if (is_row && offset[3:2] != 2'd3) read_data = row_rdata[offset[10:9]][offset[3:2]];
             end

@@ -10,7 +10,6 @@ module kh_lane
 (
     input  logic clk,
     input  logic rst,
-    input  logic rst_cfg,
 
     // configuration
     input  logic enable,
@@ -21,6 +20,7 @@ module kh_lane
 
     // row program and table writes
     input  logic row_we,
+    input  logic row_clear,
     input  logic [1:0] row_wsel,
     input  logic [4:0] row_addr,
     input  logic [31:0] row_wdata,
@@ -32,7 +32,6 @@ module kh_lane
 
     // operand memories
     input  logic [7:0] j_bank,
-    input  logic [7:0] j_live,
     input  logic j_we,
     input  logic [3:0] j_waddr,
     input  logic [25:0] j_wop,
@@ -105,30 +104,22 @@ module kh_lane
     logic [31:0] pass_mask, out_mask, hist_mask;
     logic [4:0] row_raddr;
 
-    always_ff @(posedge clk) begin
-        if (row_we && row_wsel == 2'd0) row_head_mem[row_addr] <= row_wdata[15:0];
-        if (row_we && row_wsel == 2'd1) row_ops_lo_mem[row_addr] <= row_wdata;
-        if (row_we && row_wsel == 2'd2) row_ops_hi_mem[row_addr] <= row_wdata;
-    end
+    // The core clears all three words of a row at once after a configuration reset
+    logic head_we;
+    assign head_we = row_clear || (row_we && row_wsel == 2'd0);
 
-    // Row words read as zero until written after a configuration reset
-    logic [31:0] row_set [3];
     always_ff @(posedge clk) begin
-        if (row_we && row_wsel != 2'd3) row_set[row_wsel][row_addr] <= 1'b1;
-        if (rst_cfg) for (int w = 0; w < 3; w++) row_set[w] <= '0;
+        if (head_we) row_head_mem[row_addr] <= row_wdata[15:0];
+        if (row_clear || (row_we && row_wsel == 2'd1)) row_ops_lo_mem[row_addr] <= row_wdata;
+        if (row_clear || (row_we && row_wsel == 2'd2)) row_ops_hi_mem[row_addr] <= row_wdata;
     end
 
     logic [5:0] out_rows;
     always_ff @(posedge clk) begin
-        if (row_we && row_wsel == 2'd0) begin
+        if (head_we) begin
             pass_mask[row_addr] <= row_wdata[1:0] == ROW_PASS;
             out_mask[row_addr] <= row_wdata[1:0] == ROW_OUT;
             hist_mask[row_addr] <= row_wdata[1:0] == ROW_HIST;
-        end
-        if (rst_cfg) begin
-            pass_mask <= '0;
-            out_mask <= '0;
-            hist_mask <= '0;
         end
     end
 
@@ -139,9 +130,9 @@ module kh_lane
 
     logic [15:0] head_bits;
     logic [31:0] ops_lo, ops_hi;
-    assign head_bits = row_set[0][row_raddr] ? row_head_mem[row_raddr] : 16'd0;
-    assign ops_lo = row_set[1][row_raddr] ? row_ops_lo_mem[row_raddr] : 32'd0;
-    assign ops_hi = row_set[2][row_raddr] ? row_ops_hi_mem[row_raddr] : 32'd0;
+    assign head_bits = row_head_mem[row_raddr];
+    assign ops_lo = row_ops_lo_mem[row_raddr];
+    assign ops_hi = row_ops_hi_mem[row_raddr];
     assign row_rdata[0] = {16'd0, head_bits};
     assign row_rdata[1] = ops_lo;
     assign row_rdata[2] = ops_hi;
@@ -184,10 +175,11 @@ module kh_lane
     // Table store
     logic [35:0] entry [8];
     logic [8:0] tbl_rd_row;
+    logic [7:0] tbl_clear;
 
     kh_table table_store (
         .clk, .wr_en(tbl_we), .wr_bank(tbl_bank), .wr_row(tbl_row), .wr_entry(tbl_entry),
-        .rd_en(read_issue || row_issue), .rd_row(tbl_rd_row), .rd_entry(entry)
+        .rd_en(read_issue || row_issue), .rd_row(tbl_rd_row), .rd_clear(tbl_clear), .rd_entry(entry)
     );
 
     // Operand and result stages
@@ -205,7 +197,10 @@ module kh_lane
         logic [63:0] ops;
     } stage_t;
 
-    stage_t s1, s2;
+    stage_t s1;
+    /* verilator lint_off UNUSEDSIGNAL */
+    stage_t s2;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic s2_long;
     assign s2_long = s2.row && s2.count > 4'd4;
 
@@ -256,17 +251,16 @@ module kh_lane
     endfunction
 
     // Operand address and zero flag: {from j memory, address, zero}
-    function automatic logic [6:0] operand_at(input logic [4:0] index, input mode_t m, input logic used);
+    function automatic logic [6:0] operand_at(input logic [4:0] index, input mode_t m);
         logic from_j, zero;
         logic [4:0] address;
         from_j = 1'b0;
-        zero = !used;
+        zero = 1'b0;
         address = '0;
         case (index[4:3])
             2'b00: begin
                 from_j = 1'b1;
                 address = {1'b0, j_bank[index[2:0]], index[2:0]};
-                if (!j_live[index[2:0]]) zero = 1'b1;
             end
             2'b01: address = opnd_source(u_bank, index[2:0]);
             2'b10: begin
@@ -285,10 +279,10 @@ module kh_lane
     endfunction
 
     // Operand reads: slot s takes bank s or s + 4 of a short row in the
-    // operand stage, and bank s + 4 of a long row in the issue stage
+    // operand stage, and bank s + 4 of a long row in the issue stage. An
+    // unused slot needs no zero operand, because its table word is cleared.
     logic [25:0] operand [4];
     logic [25:0] held [4];
-    logic [3:0] high_bank;
 
     for (genvar s = 0; s < 4; s++) begin : slot
         logic [25:0] j_mem [16];
@@ -305,28 +299,30 @@ module kh_lane
         always_comb begin
             bank = 3'(s);
             if (s1.count <= 4'd4 && !bank_used(3'(s), s1.first, s1.count)) bank = 3'(s + 4);
-            at = operand_at(op_index(s1.ops, term_of(bank, s1.first)), s1.mode, bank_used(bank, s1.first, s1.count));
-            if (s2_long)
-                at = operand_at(op_index(s2.ops, term_of(3'(s + 4), s2.first)), s2.mode,
-                                bank_used(3'(s + 4), s2.first, s2.count));
+            at = operand_at(op_index(s1.ops, term_of(bank, s1.first)), s1.mode);
+            if (s2_long) at = operand_at(op_index(s2.ops, term_of(3'(s + 4), s2.first)), s2.mode);
         end
 
         assign value = at[6] ? j_mem[at[4:1]] : shared_mem[at[5:1]];
         assign operand[s] = {value[25], at[0] ? 8'd0 : value[24:17], value[16:0]};
 
-        always_ff @(posedge clk) begin
-            held[s] <= operand[s];
-            high_bank[s] <= bank[2];
+        always_ff @(posedge clk) held[s] <= operand[s];
+    end
+
+    // Banks the read in the operand stage does not use
+    always_comb begin
+        tbl_clear = '0;
+        for (int b = 0; b < 8; b++) begin
+            if (s1.read && s1.word != 3'(b)) tbl_clear[b] = 1'b1;
+            if (s1.row && !bank_used(3'(b), s1.first, s1.count)) tbl_clear[b] = 1'b1;
         end
     end
 
     // Row facts for the issue stage
-    logic [7:0] used_banks;
     logic has_w;
     logic [31:0] w_rows;
 
     always_ff @(posedge clk) begin
-        for (int b = 0; b < 8; b++) used_banks[b] <= bank_used(3'(b), s1.first, s1.count);
         has_w <= 1'b0;
         for (int t = 0; t < 8; t++)
             if (4'(t) < s1.count && op_index(s1.ops, 3'(t))[4:2] == 3'b100) has_w <= 1'b1;
@@ -357,7 +353,7 @@ module kh_lane
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            fdp_a[s] = coef_word(!s2_long && high_bank[s] ? coef[s + 4] : coef[s]);
+            fdp_a[s] = coef_word(s2_long ? coef[s] : coef[s] | coef[s + 4]);
             fdp_b[s] = {held[s], 18'd0};
             fdp_a[s + 4] = coef_word(coef[s + 4]);
             fdp_b[s + 4] = {operand[s], 18'd0};
@@ -410,10 +406,15 @@ module kh_lane
         return m == MODE_HIST1 || m == MODE_HIST2 || m == MODE_POST;
     endfunction
 
-    // Table faults, checked on the words in use
+    // Table faults, checked on the words in use, since the others are cleared
     logic row_bad, row_huge;
-    assign row_bad = |(used_banks & bank_bad);
-    assign row_huge = |(used_banks & bank_huge);
+    logic [31:0] read_coef;
+    assign row_bad = |bank_bad;
+    assign row_huge = |bank_huge;
+    always_comb begin
+        read_coef = '0;
+        for (int b = 0; b < 8; b++) read_coef = read_coef | coef[b];
+    end
 
     always_ff @(posedge clk) begin
         fault_parity <= 1'b0;
@@ -424,11 +425,11 @@ module kh_lane
         if (s2.read) begin
             srd_valid <= 1'b1;
             srd_tag_out <= s2.tag;
-            srd_coef <= coef[s2.word];
-            fault_parity <= bank_bad[s2.word];
-            fault_overflow <= s2.calc && bank_huge[s2.word];
-            early_parity <= bank_bad[s2.word];
-            early_overflow <= s2.calc && bank_huge[s2.word];
+            srd_coef <= read_coef;
+            fault_parity <= row_bad;
+            fault_overflow <= s2.calc && row_huge;
+            early_parity <= row_bad;
+            early_overflow <= s2.calc && row_huge;
         end
         if (fdp_valid) begin
             fault_parity <= row_bad;

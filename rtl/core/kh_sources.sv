@@ -6,6 +6,8 @@ module kh_sources
     input  logic clk,
     input  logic rst,
     input  logic rst_cfg,
+    input  logic clear,
+    input  logic [2:0] clear_index,
 
     input  logic wr_en,
     input  logic [2:0] wr_index,
@@ -51,6 +53,10 @@ module kh_sources
     // Parameters are read at the bus index while idle, because the bus waits while the sources run
     assign param_index = running ? slot : rd_index;
 
+    // The core zeroes every field after a configuration reset, with wr_data held at zero
+    logic [2:0] write_index;
+    assign write_index = clear ? clear_index : wr_index;
+
     // Parameter registers
     always_ff @(posedge clk) begin
         if (wr_en && wr_field == FIELD_MODE) mode[wr_index] <= wr_data[0];
@@ -58,39 +64,19 @@ module kh_sources
     end
 
     always_ff @(posedge clk) begin
-        if (wr_en) begin
-            case (wr_field)
-                FIELD_CONSTANT: constant_mem[wr_index] <= wr_data;
-                FIELD_AMPLITUDE: amplitude_mem[wr_index] <= wr_data[25:0];
-                FIELD_OFFSET: offset_mem[wr_index] <= wr_data[25:0];
-                FIELD_INCREMENT: increment_mem[wr_index] <= wr_data[31:0];
-                default: ;
-            endcase
-        end
-    end
-
-    // Parameters read as zero until written after a configuration reset
-    logic [7:0] constant_set, amplitude_set, offset_set, increment_set;
-    always_ff @(posedge clk) begin
-        if (wr_en && wr_field == FIELD_CONSTANT) constant_set[wr_index] <= 1'b1;
-        if (wr_en && wr_field == FIELD_AMPLITUDE) amplitude_set[wr_index] <= 1'b1;
-        if (wr_en && wr_field == FIELD_OFFSET) offset_set[wr_index] <= 1'b1;
-        if (wr_en && wr_field == FIELD_INCREMENT) increment_set[wr_index] <= 1'b1;
-        if (rst_cfg) begin
-            constant_set <= '0;
-            amplitude_set <= '0;
-            offset_set <= '0;
-            increment_set <= '0;
-        end
+        if (clear || (wr_en && wr_field == FIELD_CONSTANT)) constant_mem[write_index] <= wr_data;
+        if (clear || (wr_en && wr_field == FIELD_AMPLITUDE)) amplitude_mem[write_index] <= wr_data[25:0];
+        if (clear || (wr_en && wr_field == FIELD_OFFSET)) offset_mem[write_index] <= wr_data[25:0];
+        if (clear || (wr_en && wr_field == FIELD_INCREMENT)) increment_mem[write_index] <= wr_data[31:0];
     end
 
     word_t constant;
     logic [25:0] amplitude, offset;
     logic [31:0] increment;
-    assign constant = constant_set[param_index] ? constant_mem[param_index] : '0;
-    assign amplitude = amplitude_set[param_index] ? amplitude_mem[param_index] : '0;
-    assign offset = offset_set[param_index] ? offset_mem[param_index] : '0;
-    assign increment = increment_set[param_index] ? increment_mem[param_index] : '0;
+    assign constant = constant_mem[param_index];
+    assign amplitude = amplitude_mem[param_index];
+    assign offset = offset_mem[param_index];
+    assign increment = increment_mem[param_index];
 
     // Phases in two banks: the step reads one, the run writes the other
     logic phase_bank;
@@ -98,7 +84,6 @@ module kh_sources
     logic [2:0] phase_waddr;
     logic [31:0] phase_wdata;
     logic [31:0] phase_mem0 [8], phase_mem1 [8];
-    logic [7:0] phase_set [2];
     logic [31:0] phase;
 
     always_ff @(posedge clk) begin
@@ -106,18 +91,7 @@ module kh_sources
         if (phase_we[1]) phase_mem1[phase_waddr] <= phase_wdata;
     end
 
-    always_ff @(posedge clk) begin
-        for (int b = 0; b < 2; b++) if (phase_we[b]) phase_set[b][phase_waddr] <= 1'b1;
-        if (rst_cfg) begin
-            phase_set[0] <= '0;
-            phase_set[1] <= '0;
-        end
-    end
-
-    always_comb begin
-        phase = phase_bank ? phase_mem1[param_index] : phase_mem0[param_index];
-        if (!phase_set[phase_bank][param_index]) phase = '0;
-    end
+    assign phase = phase_bank ? phase_mem1[param_index] : phase_mem0[param_index];
 
     always_comb begin
         case (rd_field)
@@ -151,9 +125,9 @@ module kh_sources
         phase_waddr = slot;
         phase_wdata = sine_now ? phase + increment : phase;
         if (sine_now || constant_now) phase_we[!phase_bank] = 1'b1;
-        if (wr_en && wr_field == FIELD_PHASE) begin
+        if (clear || (wr_en && wr_field == FIELD_PHASE)) begin
             phase_we = 2'b11;
-            phase_waddr = wr_index;
+            phase_waddr = write_index;
             phase_wdata = wr_data[31:0];
         end
     end

@@ -9,6 +9,7 @@ module kh_table (
 
     input  logic rd_en,
     input  logic [8:0] rd_row,
+    input  logic [7:0] rd_clear,
     output logic [35:0] rd_entry [8]
 );
     for (genvar b = 0; b < 8; b++) begin : bank
@@ -23,7 +24,8 @@ module kh_table (
             if (rd_en) data <= mem[rd_row];
         end
 
-        // Output register in fabric, the EBR primitive is mapped without one
-        always_ff @(posedge clk) rd_entry[b] <= data;
+        // Output register in fabric, the EBR primitive is mapped without one.
+        // A bank the read does not use is cleared, so its word counts as zero.
+        always_ff @(posedge clk) rd_entry[b] <= rd_clear[b] ? '0 : data;
     end
 endmodule
