@@ -278,6 +278,20 @@ module kh_lane
         return {from_j, address, zero};
     endfunction
 
+    // Operand index of the term in each bank, the indices rotated by the first word
+    logic [4:0] bank_index [8];
+    logic [4:0] upper_index [4];
+    always_comb begin
+        logic [4:0] rotated [8];
+        for (int b = 0; b < 8; b++) bank_index[b] = op_index(s1.ops, 3'(b));
+        for (int level = 0; level < 3; level++) begin
+            for (int b = 0; b < 8; b++) rotated[b] = bank_index[3'(b - (1 << level))];
+            if (s1.first[level]) bank_index = rotated;
+        end
+    end
+
+    always_ff @(posedge clk) for (int s = 0; s < 4; s++) upper_index[s] <= bank_index[s + 4];
+
     // Operand reads: slot s takes bank s or s + 4 of a short row in the
     // operand stage, and bank s + 4 of a long row in the issue stage. An
     // unused slot needs no zero operand, because its table word is cleared.
@@ -293,14 +307,12 @@ module kh_lane
             if (opnd_we) shared_mem[opnd_waddr] <= opnd_wop;
         end
 
-        logic [2:0] bank;
         logic [6:0] at;
         logic [25:0] value;
         always_comb begin
-            bank = 3'(s);
-            if (s1.count <= 4'd4 && !bank_used(3'(s), s1.first, s1.count)) bank = 3'(s + 4);
-            at = operand_at(op_index(s1.ops, term_of(bank, s1.first)), s1.mode);
-            if (s2_long) at = operand_at(op_index(s2.ops, term_of(3'(s + 4), s2.first)), s2.mode);
+            if (s2_long) at = operand_at(upper_index[s], s2.mode);
+            else if (s1.count <= 4'd4 && !bank_used(3'(s), s1.first, s1.count)) at = operand_at(bank_index[s + 4], s1.mode);
+            else at = operand_at(bank_index[s], s1.mode);
         end
 
         assign value = at[6] ? j_mem[at[4:1]] : shared_mem[at[5:1]];
@@ -411,10 +423,7 @@ module kh_lane
     logic [31:0] read_coef;
     assign row_bad = |bank_bad;
     assign row_huge = |bank_huge;
-    always_comb begin
-        read_coef = '0;
-        for (int b = 0; b < 8; b++) read_coef = read_coef | coef[b];
-    end
+    assign read_coef = fdp_a[0][43:12] | fdp_a[1][43:12] | fdp_a[2][43:12] | fdp_a[3][43:12];
 
     always_ff @(posedge clk) begin
         fault_parity <= 1'b0;
