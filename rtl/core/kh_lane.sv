@@ -307,12 +307,14 @@ module kh_lane
             if (opnd_we) shared_mem[opnd_waddr] <= opnd_wop;
         end
 
+        logic [4:0] index;
         logic [6:0] at;
         logic [25:0] value;
         always_comb begin
-            if (s2_long) at = operand_at(upper_index[s], s2.mode);
-            else if (s1.count <= 4'd4 && !bank_used(3'(s), s1.first, s1.count)) at = operand_at(bank_index[s + 4], s1.mode);
-            else at = operand_at(bank_index[s], s1.mode);
+            index = bank_index[s];
+            if (s1.count <= 4'd4 && !bank_used(3'(s), s1.first, s1.count)) index = bank_index[s + 4];
+            if (s2_long) index = upper_index[s];
+            at = operand_at(index, s2_long ? s2.mode : s1.mode);
         end
 
         assign value = at[6] ? j_mem[at[4:1]] : shared_mem[at[5:1]];
