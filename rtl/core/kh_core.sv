@@ -93,7 +93,7 @@ module kh_core
     logic srd_done;
     /* verilator lint_on UNUSEDSIGNAL */
     logic opnd_ready, lane_dw_ready, lane_wnew_ready, lanes_final;
-    logic wp_clean, dw_clean, old_clean;
+    logic copies_idle, wp_copied;
     logic opnd_we;
     logic [4:0] opnd_waddr;
     logic [25:0] opnd_wop;
@@ -338,12 +338,12 @@ module kh_core
 
     logic overrun;
     assign overrun = step_start && in_step;
-    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && !clearing && old_clean;
+    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && !clearing && copies_idle;
 
     // Lanes and solver drop their done flags only in the cycle after go
     logic go_delay;
     always_ff @(posedge clk) go_delay <= go;
-    assign finish = in_step && work_done && !go_delay;
+    assign finish = in_step && work_done && !go_delay && wp_copied;
 
     logic [3:0] faults_now;
     logic overflow_now;
@@ -544,59 +544,82 @@ module kh_core
     end
 
     // Unknowns in the lanes' operand memories
-    // Each tracked entry is rewritten whenever its source differs from what
-    // was last written, so the solver needs no write strobes. Entries 0 to 3
-    // are wp, 4 to 7 dw and 8 to 11 the old w of the next step, written into
-    // the bank the running step does not read. Source values go first.
-    logic [25:0] track_source [12];
-    logic [25:0] track_shadow [12];
-    logic [11:0] track_dirty, track_need;
-    logic [3:0] track_pick;
-    logic track_write;
+    // Each group is copied, one entry a cycle, once its source is final in
+    // the solver: dw and the new w when the solver reports them ready, wp
+    // when the solver is idle, so the step ends only after that copy. Entries
+    // of c >= m are copied at go, and the registers are copied again after a
+    // load and on a run, which restores wp after a faulted step.
+    logic [11:0] copy_pending;
+    logic [3:0] copy_pick;
+    logic copy_write, step_live, dw_seen, new_seen, wp_seen;
+    logic [3:0] high_c;
+    logic [25:0] copy_value;
+    logic [4:0] copy_addr;
+    assign step_live = in_step && !go_delay;
     assign lanes_final = &lane_final;
+    assign high_c = 4'(5'b11110 << (use_m - 3'd1));
 
     always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            track_source[c] = in_step && lanes_final ? (3'(c) < use_m ? wp_next[c] : '0) : wp_op[c];
-            track_source[4 + c] = dw_next[c];
-            track_source[8 + c] = in_step ? wnew_op[c] : wold_op[c];
-        end
-        for (int e = 0; e < 12; e++) track_need[e] = track_dirty[e] || track_source[e] != track_shadow[e];
-        track_pick = '0;
-        for (int e = 11; e >= 0; e--) if (track_need[e]) track_pick = 4'(e);
+        copy_pick = '0;
+        for (int e = 11; e >= 0; e--) if (copy_pending[e]) copy_pick = 4'(e);
     end
-
-    assign wp_clean = track_need[3:0] == '0;
-    assign dw_clean = track_need[7:4] == '0;
-    assign old_clean = track_need[11:8] == '0;
-    assign track_write = track_need != '0 && !u_we && !clearing;
+    assign copy_write = copy_pending != '0 && !u_we && !clearing;
 
     always_ff @(posedge clk) begin
-        if (track_write) begin
-            track_shadow[track_pick] <= track_source[track_pick];
-            track_dirty[track_pick] <= 1'b0;
+        if (copy_write) copy_pending[copy_pick] <= 1'b0;
+        if (step_live && dw_ready && !dw_seen) begin
+            dw_seen <= 1'b1;
+            copy_pending[7:4] <= copy_pending[7:4] | ~high_c;
         end
-        if (go) track_dirty[11:8] <= '1;
-        if (rst_ctl || rst_cfg) track_dirty <= '1;
+        if (step_live && wnew_ready && !new_seen) begin
+            new_seen <= 1'b1;
+            copy_pending[11:8] <= copy_pending[11:8] | ~high_c;
+        end
+        if (step_live && !solver_busy && !wp_seen) begin
+            wp_seen <= 1'b1;
+            copy_pending[3:0] <= '1;
+        end
+        if (go) begin
+            dw_seen <= 1'b0;
+            new_seen <= 1'b0;
+            wp_seen <= 1'b0;
+            copy_pending[7:4] <= high_c;
+            copy_pending[11:8] <= high_c;
+        end
+        if (load_done || (run_write && halted)) begin
+            copy_pending[3:0] <= '1;
+            copy_pending[11:8] <= '1;
+        end
+        if (rst_ctl || rst_cfg) copy_pending <= '0;
     end
 
-    logic [1:0] track_c;
-    logic [4:0] track_addr;
-    assign track_c = track_pick[1:0];
     always_comb begin
-        case (track_pick[3:2])
-            2'd0: track_addr = opnd_predicted(track_c);
-            2'd1: track_addr = opnd_increment(track_c);
-            default: track_addr = opnd_unknown(in_step ? !w_bank : w_bank, track_c);
+        logic [1:0] c;
+        c = copy_pick[1:0];
+        case (copy_pick[3:2])
+            2'd0: begin
+                copy_addr = opnd_predicted(c);
+                copy_value = in_step ? (high_c[c] ? '0 : wp_next[c]) : wp_op[c];
+            end
+            2'd1: begin
+                copy_addr = opnd_increment(c);
+                copy_value = dw_next[c];
+            end
+            default: begin
+                copy_addr = opnd_unknown(in_step ? !w_bank : w_bank, c);
+                copy_value = in_step ? wnew_op[c] : wold_op[c];
+            end
         endcase
     end
 
-    assign opnd_we = u_we || track_write || clearing;
-    assign opnd_waddr = clearing ? clear_index[4:0] : u_we ? opnd_source(!u_bank, u_wslot) : track_addr;
-    assign opnd_wop = clearing ? '0 : u_we ? u_wop : track_source[track_pick];
-    assign opnd_ready = wp_clean;
-    assign lane_dw_ready = dw_ready && dw_clean;
-    assign lane_wnew_ready = wnew_ready && old_clean;
+    assign opnd_we = u_we || copy_write || clearing;
+    assign opnd_waddr = clearing ? clear_index[4:0] : u_we ? opnd_source(!u_bank, u_wslot) : copy_addr;
+    assign opnd_wop = clearing ? '0 : u_we ? u_wop : copy_value;
+    assign opnd_ready = copy_pending[3:0] == '0;
+    assign copies_idle = copy_pending == '0;
+    assign lane_dw_ready = dw_seen && copy_pending[7:4] == '0;
+    assign lane_wnew_ready = new_seen && copy_pending[11:8] == '0;
+    assign wp_copied = wp_seen && copy_pending[3:0] == '0;
 
     // CRC scan of tables and configuration
     logic [14:0] crc_read;
