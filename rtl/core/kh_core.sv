@@ -621,11 +621,41 @@ module kh_core
     assign lane_wnew_ready = new_seen && copy_pending[11:8] == '0;
     assign wp_copied = wp_seen && copy_pending[3:0] == '0;
 
+    // Readback copy of SWITCH, GTERM and TIE in CRC order, for the bus and the CRC scan
+    logic is_mirror, mirror_we;
+    logic [5:0] bus_mirror_addr, mirror_addr;
+    logic [31:0] mirror_wdata, mirror_rdata;
+    logic [31:0] mirror_mem [64];
+    assign is_mirror = is_switch || is_gterm || is_tie;
+    assign bus_mirror_addr = is_switch ? {1'b0, offset[6:2]} : {1'b1, is_tie, offset[5:2]};
+    assign mirror_we = clearing || (do_write && ((is_switch && offset[4:2] < 3'd6) || is_gterm || is_tie));
+    always_comb begin
+        mirror_wdata = write_data;
+        if (is_switch) mirror_wdata = {18'd0, write_data[13:8], 6'd0, write_data[1:0]};
+        if (is_gterm) mirror_wdata = {19'd0, write_data[12:0]};
+    end
+
+    logic [6:0] crc_word;
+    logic crc_config, crc_rows;
+    always_comb begin
+        mirror_addr = bus_mirror_addr;
+        if (crc_config && !crc_rows && !(bus_pending && is_mirror)) mirror_addr = 6'(crc_word - 7'd1);
+        if (clearing) mirror_addr = clear_index;
+    end
+
+    always_ff @(posedge clk) begin
+        if (mirror_we) mirror_mem[mirror_addr] <= mirror_wdata;
+    end
+    assign mirror_rdata = mirror_mem[mirror_addr];
+
+    // Row words for the bus and the CRC scan, which never read rows at the same time
+    logic [1:0] crc_row_lane, crc_row_word;
+    logic [31:0] row_word;
+    assign row_word = crc_rows ? row_rdata[crc_row_lane][crc_row_word] : row_rdata[offset[10:9]][offset[3:2]];
+
     // CRC scan of tables and configuration
     logic [14:0] crc_read;
-    logic crc_reads_left, crc_config, crc_rows, crc_tail;
-    logic [6:0] crc_word;
-    logic [1:0] crc_row_lane, crc_row_word;
+    logic crc_reads_left, crc_tail;
     logic [4:0] crc_row_index;
     logic [31:0] crc_state;
     logic [1:0] crc_lane;
@@ -649,34 +679,29 @@ module kh_core
         for (int k = 0; k < 4; k++) if (srd_valid[k]) crc_back_lane = 2'(k);
     end
 
-    // Configuration words in register order: CONFIG, SWITCH, GTERM, TIE, then ROW
+    // Configuration words in register order: CONFIG, SWITCH, GTERM, TIE, then
+    // ROW. A bus read of the mirror holds the scan for a cycle.
     logic [31:0] config_word;
-    logic [4:0] switch_slot;
-    logic [3:0] gterm_slot, tie_slot;
-    assign switch_slot = 5'(crc_word - 7'd1);
-    assign gterm_slot = 4'(crc_word - 7'd33);
-    assign tie_slot = 4'(crc_word - 7'd49);
+    logic crc_hold, crc_step;
+    logic [31:0] crc_data;
+    assign crc_hold = crc_config && !crc_rows && bus_pending && is_mirror;
     always_comb begin
-        config_word = '0;
-        if (crc_rows) config_word = row_rdata[crc_row_lane][crc_row_word];
+        if (crc_rows) config_word = row_word;
         else if (crc_word == 7'd0) config_word = {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m};
-        else if (crc_word <= 7'd32) begin
-            if (switch_slot[2:0] < 3'd6)
-                config_word = {18'd0, switch_gate[switch_slot[4:3]][switch_slot[2:0]], 6'd0,
-                               switch_kind[switch_slot[4:3]][switch_slot[2:0]]};
-        end else if (crc_word <= 7'd48) config_word = {19'd0, gterm[gterm_slot]};
-        else config_word = tie[tie_slot];
+        else config_word = mirror_rdata;
     end
+
+    assign crc_step = (crc_busy && |srd_valid) || crc_feed_valid;
+    assign crc_data = crc_feed_valid ? crc_feed : srd_coef[crc_back_lane];
 
     always_ff @(posedge clk) begin
         if (crc_reads_left) crc_read <= crc_read + 15'd1;
         if (crc_reads_left && !(|srd_valid)) crc_outstanding <= crc_outstanding + 5'd1;
         else if (!crc_reads_left && crc_busy && |srd_valid) crc_outstanding <= crc_outstanding - 5'd1;
 
-        crc_feed_valid <= crc_config;
+        crc_feed_valid <= crc_config && !crc_hold;
         crc_feed <= config_word;
-        if (crc_busy && |srd_valid) crc_state <= crc32_step(crc_state, srd_coef[crc_back_lane]);
-        if (crc_feed_valid) crc_state <= crc32_step(crc_state, crc_feed);
+        if (crc_step) crc_state <= crc32_step(crc_state, crc_data);
 
         if (crc_busy && crc_read[14] && !crc_config && !crc_tail && crc_outstanding == '0) begin
             crc_config <= 1'b1;
@@ -686,7 +711,7 @@ module kh_core
             crc_row_index <= '0;
             crc_row_word <= '0;
         end
-        if (crc_config && !crc_rows) begin
+        if (crc_config && !crc_rows && !crc_hold) begin
             crc_word <= crc_word + 7'd1;
             if (crc_word == 7'd64) crc_rows <= 1'b1;
         end
@@ -815,29 +840,29 @@ module kh_core
         return high ? {20'd0, x[43:32]} : x[31:0];
     endfunction
 
+    // The address groups exclude each other, so their values are ORed
+    word_t value_read;
+    logic [31:0] fixed_read;
+    logic source_pair;
+    assign source_pair = is_source && source_field == 3'd1;
+
     always_comb begin
-        read_data = '0;
+        value_read = ({44{is_w_init}} & w_init[offset[4:3]]) | ({44{is_w}} & w[offset[4:3]]) |
+                     ({44{is_j_init}} & j_init_mem[j_init_addr]) |
+                     ({44{is_j}} & j_bus_mem[{j_bank[j_reg_slot], j_reg_slot}]) |
+                     ({44{is_y}} & y_read) | ({44{source_pair}} & source_rd);
         case (offset)
-            REG_STATUS: read_data = {16'd0, fault_code, 5'd0, crc_busy, faulted, running};
-            REG_CRC: read_data = crc_value;
-            REG_INJECT: read_data = {31'd0, parity_inject};
-            REG_CONFIG: read_data = {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m};
-            REG_N_INIT: read_data = {2'd0, n_init[23:18], 2'd0, n_init[17:12], 2'd0, n_init[11:6], 2'd0, n_init[5:0]};
-            REG_STATE: read_data = {2'd0, state_last[23:18], 2'd0, state_last[17:12], 2'd0, state_last[11:6],
-                                    2'd0, state_last[5:0]};
-            default: begin
-                if (is_switch && offset[4:2] < 3'd6)
-                    read_data = {18'd0, switch_gate[offset[6:5]][offset[4:2]], 6'd0, switch_kind[offset[6:5]][offset[4:2]]};
-                if (is_gterm) read_data = {19'd0, gterm[offset[5:2]]};
-                if (is_tie) read_data = tie[offset[5:2]];
-                if (is_source) read_data = source_field == 3'd1 ? half_of(source_rd, offset[3]) : source_rd[31:0];
-                if (is_w_init) read_data = half_of(w_init[offset[4:3]], offset[2]);
-                if (is_j_init) read_data = half_of(j_init_mem[j_init_addr], offset[2]);
-                if (is_w) read_data = half_of(w[offset[4:3]], offset[2]);
-                if (is_j) read_data = half_of(j_bus_mem[{j_bank[j_reg_slot], j_reg_slot}], offset[2]);
-                if (is_y) read_data = half_of(y_read, offset[2]);
-                if (is_row && offset[3:2] != 2'd3) read_data = row_rdata[offset[10:9]][offset[3:2]];
-            end
+            REG_STATUS: fixed_read = {16'd0, fault_code, 5'd0, crc_busy, faulted, running};
+            REG_CRC: fixed_read = crc_value;
+            REG_INJECT: fixed_read = {31'd0, parity_inject};
+            REG_CONFIG: fixed_read = {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m};
+            REG_N_INIT: fixed_read = {2'd0, n_init[23:18], 2'd0, n_init[17:12], 2'd0, n_init[11:6], 2'd0, n_init[5:0]};
+            REG_STATE: fixed_read = {2'd0, state_last[23:18], 2'd0, state_last[17:12], 2'd0, state_last[11:6],
+                                     2'd0, state_last[5:0]};
+            default: fixed_read = '0;
         endcase
+        read_data = half_of(value_read, source_pair ? offset[3] : offset[2]) | fixed_read |
+                    ({32{is_mirror}} & mirror_rdata) | ({32{is_row && offset[3:2] != 2'd3}} & row_word) |
+                    ({32{is_source && !source_pair}} & source_rd[31:0]);
     end
 endmodule
