@@ -64,9 +64,9 @@ module kh_core
     logic [23:0] state_last;
     logic y_bank;
 
-    // Initial state
-    word_t w_init [4];
-    word_t j_init_mem [32];
+    // Initial state: history terms at 0 to 31, unknowns at 32 to 35
+    word_t init_mem [64];
+    logic [5:0] init_addr;
     logic [23:0] n_init;
 
     // Step status
@@ -306,16 +306,14 @@ module kh_core
     assign pair_write = clearing ? '0 : pair_value;
 
     // The load and the bus never read at the same time, because the bus waits during a load
-    logic [4:0] j_init_addr;
-    assign j_init_addr = clearing ? clear_index[4:0] : loading ? load_index[4:0] : j_slot;
-
-    always_ff @(posedge clk) begin
-        if (clearing || (do_write && is_j_init && offset[2])) j_init_mem[j_init_addr] <= pair_write;
+    always_comb begin
+        init_addr = is_w_init ? {4'b1000, offset[4:3]} : {1'b0, j_slot};
+        if (loading) init_addr = load_index;
+        if (clearing) init_addr = clear_index;
     end
 
     always_ff @(posedge clk) begin
-        if (do_write && is_w_init && offset[2]) w_init[offset[4:3]] <= pair_value;
-        if (rst_cfg) for (int c = 0; c < 4; c++) w_init[c] <= '0;
+        if (clearing || (do_write && (is_j_init || is_w_init) && offset[2])) init_mem[init_addr] <= pair_write;
     end
 
     // Control and status
@@ -430,14 +428,14 @@ module kh_core
         end
     end
 
-    // Initial state load
+    // Initial state load, the history terms first and then the unknowns
     word_t load_word;
-    assign load_word = j_init_mem[j_init_addr];
+    assign load_word = init_mem[init_addr];
 
     always_ff @(posedge clk) begin
         if (loading) begin
             load_index <= load_index + 6'd1;
-            if (load_index == 6'd32) loading <= 1'b0;
+            if (load_index == 6'd36) loading <= 1'b0;
         end
         if (load_start) begin
             loading <= 1'b1;
@@ -447,7 +445,7 @@ module kh_core
     end
 
     logic load_done;
-    assign load_done = loading && load_index == 6'd32;
+    assign load_done = loading && load_index == 6'd36;
 
     // History terms
     word_t j_bus;
@@ -480,12 +478,14 @@ module kh_core
     end
 
     // An initial w too large for an operand faults every step until the next load
+    logic load_unknown;
+    logic [1:0] load_c;
+    assign load_unknown = loading && load_index[5] && !load_index[2];
+    assign load_c = load_index[1:0];
+
     always_ff @(posedge clk) begin
-        if (load_start) begin
-            init_overflow <= 1'b0;
-            for (int c = 0; c < 4; c++) if (rne18(w_init[c])[26]) init_overflow <= 1'b1;
-        end
-        if (rst_ctl) init_overflow <= 1'b0;
+        if (load_unknown && j_bus_rounded[26]) init_overflow <= 1'b1;
+        if (load_start || rst_ctl) init_overflow <= 1'b0;
     end
 
     always_ff @(posedge clk) begin
@@ -523,14 +523,12 @@ module kh_core
                 wp_op[c] <= '0;
             end
         end
-        if (load_start) begin
-            for (int c = 0; c < 4; c++) begin
-                w[c] <= 3'(c) < use_m ? w_init[c] : '0;
-                wold_op[c] <= 3'(c) < use_m ? rne18(w_init[c])[25:0] : '0;
-                wp_op[c] <= 3'(c) < use_m ? rne18(w_init[c])[25:0] : '0;
-                wp_bad[c] <= 1'b0;
-            end
+        if (load_unknown) begin
+            w[load_c] <= 3'(load_c) < use_m ? j_bus : '0;
+            wold_op[load_c] <= 3'(load_c) < use_m ? j_bus_rounded[25:0] : '0;
+            wp_op[load_c] <= 3'(load_c) < use_m ? j_bus_rounded[25:0] : '0;
         end
+        if (load_start) wp_bad <= '0;
     end
 
     always_ff @(posedge clk) begin
@@ -651,7 +649,10 @@ module kh_core
     // Row words for the bus and the CRC scan, which never read rows at the same time
     logic [1:0] crc_row_lane, crc_row_word;
     logic [31:0] row_word;
-    assign row_word = crc_rows ? row_rdata[crc_row_lane][crc_row_word] : row_rdata[offset[10:9]][offset[3:2]];
+    logic [1:0] row_lane, row_select;
+    assign row_lane = crc_rows ? crc_row_lane : offset[10:9];
+    assign row_select = crc_rows ? crc_row_word : offset[3:2];
+    assign row_word = row_rdata[row_lane][row_select];
 
     // CRC scan of tables and configuration
     logic [14:0] crc_read;
@@ -847,8 +848,7 @@ module kh_core
     assign source_pair = is_source && source_field == 3'd1;
 
     always_comb begin
-        value_read = ({44{is_w_init}} & w_init[offset[4:3]]) | ({44{is_w}} & w[offset[4:3]]) |
-                     ({44{is_j_init}} & j_init_mem[j_init_addr]) |
+        value_read = ({44{is_w}} & w[offset[4:3]]) | ({44{is_w_init || is_j_init}} & init_mem[init_addr]) |
                      ({44{is_j}} & j_bus_mem[{j_bank[j_reg_slot], j_reg_slot}]) |
                      ({44{is_y}} & y_read) | ({44{source_pair}} & source_rd);
         case (offset)
