@@ -731,4 +731,26 @@ module kh_solver
     function automatic logic [3:0] lane_mask(input logic [2:0] count);
         return 4'((5'd1 << count) - 5'd1);
     endfunction
+`ifdef KH_SOLVER_TRACE
+    // Milestones of the solve, in cycles from go and from lanes_final
+    int trace_cycle, trace_final;
+    logic [6:0] trace_seen;
+    always_ff @(posedge clk) begin
+        trace_cycle <= trace_cycle + 1;
+        if (go) begin
+            trace_cycle <= 1;
+            trace_final <= -1;
+            trace_seen <= '0;
+        end else if (running) begin
+            if (lanes_final && trace_final < 0) trace_final <= trace_cycle;
+            if (&g_ready && !trace_seen[0]) begin trace_seen[0] <= 1'b1; $display("solver-trace g %0d %0d", trace_cycle, trace_cycle - trace_final); end
+            if (&r_ready && !trace_seen[1]) begin trace_seen[1] <= 1'b1; $display("solver-trace residual %0d %0d", trace_cycle, trace_cycle - trace_final); end
+            if (&m01_ready && &m23_ready && !trace_seen[2]) begin trace_seen[2] <= 1'b1; $display("solver-trace minors %0d %0d", trace_cycle, trace_cycle - trace_final); end
+            if (rcp_ready && !trace_seen[3]) begin trace_seen[3] <= 1'b1; $display("solver-trace reciprocal %0d %0d", trace_cycle, trace_cycle - trace_final); end
+            if (&n_ready && !trace_seen[4]) begin trace_seen[4] <= 1'b1; $display("solver-trace numerators %0d %0d", trace_cycle, trace_cycle - trace_final); end
+            if (dw_ready && !trace_seen[5]) begin trace_seen[5] <= 1'b1; $display("solver-trace dw %0d %0d", trace_cycle, trace_cycle - trace_final); end
+            if (wnew_ready && dw_ready && !trace_seen[6]) begin trace_seen[6] <= 1'b1; $display("solver-trace w %0d %0d", trace_cycle, trace_cycle - trace_final); end
+        end
+    end
+`endif
 endmodule
