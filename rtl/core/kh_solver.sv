@@ -1,8 +1,9 @@
-// Interface solve of one core: G assembly, residual, minors, determinants,
-// reciprocal, scale and the VADD updates of w, wp and the history terms.
-// Long products run on one long FDP that issues its operations in a fixed
-// order, each as soon as the results it reads have come back. Pure sums run
-// on a separate pass-through unit, which also serves the lanes' VADDs.
+// Interface solve of one core. Every long sum (G and R assembly, residual,
+// minors, determinants, scale) runs on one long FDP unit, and an issue stage
+// gives it whichever operation has all its inputs, the longest remaining path
+// first. The factors sit in small LUT RAMs laid out by unit slot, so a slot
+// selects among a few RAM outputs instead of among every result. The VADDs of
+// w, wp and the history terms run on a two-term pass-through unit beside it.
 module kh_solver
     import kh_core_pkg::*;
 (
@@ -66,6 +67,7 @@ module kh_solver
     output logic early_overflow
 );
     localparam logic [31:0] ONE = 32'h3f80_0000;
+    localparam word_t ONE_VALUE = {1'b0, 8'd127, 35'd0};
 
     // Minor column pairs, the G pairs first
     localparam logic [2:0] PAIR_A [10] = '{3'd0, 3'd0, 3'd0, 3'd1, 3'd1, 3'd2, 3'd0, 3'd1, 3'd2, 3'd3};
@@ -76,166 +78,144 @@ module kh_solver
         return 4'd0;
     endfunction
 
-    // Operations of the long unit in issue order
-    typedef enum logic [2:0] {OP_M01, OP_M23, OP_RES, OP_DET, OP_SCALE} op_kind_t;
-
-    function automatic op_kind_t op_kind(input logic [5:0] op);
-        if (op < 6 || (op >= 16 && op < 20)) return OP_M01;
-        if ((op >= 8 && op < 14) || (op >= 20 && op < 24)) return OP_M23;
-        if (op == 6 || op == 7 || op == 14 || op == 15) return OP_RES;
-        if (op >= 24 && op < 29) return OP_DET;
-        return OP_SCALE;
-    endfunction
-
-    function automatic logic [3:0] op_pair(input logic [5:0] op);
-        if (op < 6) return 4'(op);
-        if (op >= 8 && op < 14) return 4'(op - 8);
-        if (op >= 16 && op < 20) return 4'(op - 10);
-        return 4'(op - 14);
-    endfunction
-
-    function automatic logic [1:0] op_row(input logic [5:0] index);
-        case (index)
-            6'd6: return 2'd0;
-            6'd7: return 2'd1;
-            6'd14: return 2'd2;
-            default: return 2'd3;
-        endcase
-    endfunction
-
-    localparam logic [5:0] OP_DETG = 6'd24;
-    localparam logic [5:0] OP_LAST = 6'd32;
-
-    // Issue order: the residual rows go ahead of the G minors of rows 2 and 3,
-    // which only the determinants need
-    localparam logic [5:0] ORDER [33] = '{
-        6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5, 6'd6, 6'd7, 6'd14, 6'd15,
-        6'd8, 6'd9, 6'd10, 6'd11, 6'd12, 6'd13,
-        6'd16, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21, 6'd22, 6'd23,
-        6'd24, 6'd25, 6'd26, 6'd27, 6'd28, 6'd29, 6'd30, 6'd31, 6'd32};
-
-    // Determinant terms: columns of each of the five determinants
-    function automatic logic [2:0] det_column(input int d, input int i);
+    // Determinant d takes columns 0 to 3 (d = 0) or all but column d - 1
+    function automatic int det_column(input int d, input int i);
         int k;
         k = 0;
         for (int c = 0; c < 5; c++) begin
             if (d == 0 && c == 4) continue;
             if (d > 0 && c == d - 1) continue;
-            if (k == i) return 3'(c);
+            if (k == i) return c;
             k++;
         end
-        return 3'd0;
+        return 0;
     endfunction
 
-    // Term t of a determinant: pair of rows 0,1 and pair of rows 2,3
+    // Laplace term t of a determinant: M01 of its columns I, J and M23 of K, L
     localparam int TERM_I [6] = '{0, 0, 0, 1, 1, 2};
     localparam int TERM_J [6] = '{1, 2, 3, 2, 3, 3};
     localparam int TERM_K [6] = '{2, 1, 1, 0, 0, 0};
     localparam int TERM_L [6] = '{3, 3, 2, 3, 2, 1};
-    localparam logic TERM_NEG [6] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+    localparam logic [5:0] TERM_NEG = 6'b010010;
 
     function automatic logic [3:0] det_pair01(input int d, input logic [2:0] t);
-        return pair_of(int'(det_column(d, TERM_I[t])), int'(det_column(d, TERM_J[t])));
+        return pair_of(det_column(d, TERM_I[t]), det_column(d, TERM_J[t]));
     endfunction
 
     function automatic logic [3:0] det_pair23(input int d, input logic [2:0] t);
-        return pair_of(int'(det_column(d, TERM_K[t])), int'(det_column(d, TERM_L[t])));
-    endfunction
-
-    // Results of the step
-    logic [31:0] g [4][4], rsum [4][4];
-    logic [15:0] g_ready, rsum_ready;
-    word_t r [4];
-    logic [3:0] r_ready;
-    word_t m01 [10], m23 [10];
-    logic [9:0] m01_ready, m23_ready;
-    word_t det_g;
-    logic [3:0] n_ready;
-    logic [25:0] n_op [4];
-    word_t rcp;
-    logic det_bad;
-    logic rcp_ready;
-    logic [3:0] dw_done, w_done, wp_done;
-
-    logic [31:0] gt_coef [16];
-    word_t gt_value [16];
-    logic gt_done;
-
-    function automatic word_t a_entry(input logic [1:0] row, input logic [2:0] col);
-        if (col == 3'd4) return r[row];
-        return coef_word(g[row][col[1:0]]);
+        return pair_of(det_column(d, TERM_K[t]), det_column(d, TERM_L[t]));
     endfunction
 
     function automatic word_t negate(input word_t x);
         return {~x[43], x[42:0]};
     endfunction
 
-    logic [3:0] w_sent, wp_sent;
-    logic [4:0] j_pick;
+    function automatic logic [3:0] lane_mask(input logic [2:0] count);
+        return 4'((5'd1 << count) - 5'd1);
+    endfunction
 
-    // Table reads: G words from every lane, then the g-term words
-    logic reading;
+    // Long unit operations, named by the top bits of the tag
+    typedef enum logic [2:0] {
+        K_SHARE = 3'd0, K_BOTH = 3'd1, K_GSUM = 3'd2, K_RESIDUAL = 3'd3,
+        K_M01 = 3'd4, K_M23 = 3'd5, K_DET = 3'd6, K_SCALE = 3'd7
+    } kind_t;
+
+    // Scheduled operations in priority order, the longest remaining path first
+    localparam int OPS = 33;
+
+    function automatic logic [6:0] op_code(input int i);
+        if (i < 4) return {K_RESIDUAL, 4'(i)};
+        if (i < 10) return {K_M01, 4'(i - 4)};
+        if (i < 16) return {K_M23, 4'(i - 10)};
+        if (i < 20) return {K_M01, 4'(i - 10)};
+        if (i < 24) return {K_M23, 4'(i - 14)};
+        if (i < 29) return {K_DET, 4'(i - 24)};
+        return {K_SCALE, 4'(i - 29)};
+    endfunction
+
+    // Configuration of the step
+    logic [15:0] gt_valid;
+    logic [15:0] in_range;
+    logic [15:0] tie_used;
+    always_comb begin
+        for (int t = 0; t < 16; t++) begin
+            gt_valid[t] = gterm[t][0] && lane_enable[gterm[t][2:1]];
+            in_range[t] = 3'(t / 4) < m && 3'(t % 4) < m;
+            tie_used[t] = tie[t][30:23] != 8'd0;
+        end
+    end
+
+    logic stepping;
+    always_ff @(posedge clk) begin
+        if (go) stepping <= 1'b1;
+        if (rst) stepping <= 1'b0;
+    end
+
+    // Factor RAMs, each written from one result stream. Yosys keeps one copy
+    // per read port, so every slot reads its own copy.
+    logic [127:0] word_ram [16];
+    logic [31:0] g_ram [16];
+    logic [31:0] share_ram [16];
+    logic [31:0] coef_ram [16];
+    word_t value_ram [16];
+    word_t m01_ram [16];
+    word_t m23_ram [16];
+
+    // Scoreboard
+    logic [15:0] g_ok, share_ok, coef_ok, value_ok;
+    logic [3:0] res_ok, n_ok;
+    logic [19:0] minor_ok;
+    logic rcp_ok;
+    logic [3:0] dw_done, w_done, wp_done;
+    logic [OPS-1:0] taken;
+
+    logic [15:0] g_ok_next, share_ok_next, coef_ok_next, value_ok_next;
+    logic [3:0] res_ok_next, n_ok_next;
+    logic [19:0] minor_ok_next;
+    logic rcp_ok_next;
+
+    // Table reads: G words of every lane in row order, then one g-term word at a time
+    logic reading_g, reading_terms;
     logic [4:0] read_count;
     logic [1:0] read_r, read_c;
-    logic gt_phase;
-    logic [3:0] gt_outstanding;
-    logic [3:0] m_words;
+    logic [15:0] coef_left;
+    logic [3:0] coef_pick;
+    logic coef_any;
+    logic [4:0] g_words;
     always_comb begin
         case (m)
-            3'd1: m_words = 4'd0;
-            3'd2: m_words = 4'd3;
-            3'd3: m_words = 4'd8;
-            default: m_words = 4'd15;
+            3'd1: g_words = 5'd1;
+            3'd2: g_words = 5'd4;
+            3'd3: g_words = 5'd9;
+            default: g_words = 5'd16;
         endcase
     end
 
-    logic [12:1] gt_cfg;
-    logic [15:0] gt_left;
-    logic [4:0] gt_index;
-    logic gt_back;
-    logic [3:0] gt_back_index;
-    logic [31:0] gt_back_coef;
+    always_comb begin
+        coef_any = |coef_left;
+        coef_pick = '0;
+        for (int t = 15; t >= 0; t--) if (coef_left[t]) coef_pick = 4'(t);
+    end
 
-    always_comb begin
-        gt_back = 1'b0;
-        gt_back_index = '0;
-        gt_back_coef = '0;
-        for (int k = 0; k < 4; k++) begin
-            if (srd_valid[k] && srd_tag_in[k][4]) begin
-                gt_back = 1'b1;
-                gt_back_index = srd_tag_in[k][3:0];
-                gt_back_coef = srd_coef[k];
-            end
-        end
-    end
-    always_comb begin
-        gt_index = 5'h10;
-        for (int t = 15; t >= 0; t--) if (gt_left[t]) gt_index = 5'(t);
-    end
-    assign gt_cfg = gterm[gt_index[3:0]][12:1];
+    assign reading_g = stepping && !srd_done && (lanes_final || read_count != '0) && read_count != g_words;
+    assign reading_terms = stepping && !srd_done && read_count == g_words;
 
     always_comb begin
         srd_req = '0;
-        srd_word = {2'b00, read_count[3:0]};
-        srd_tag = {1'b0, 2'(read_r), 2'(read_c)};
+        srd_word = {1'b0, read_count};
+        srd_tag = {1'b0, read_r, read_c};
         for (int k = 0; k < 4; k++) srd_state[k] = lane_state[k];
-        if (reading && !gt_phase) begin
+        if (reading_g) begin
             srd_req = 4'b1111;
-        end else if (reading && gt_phase && !gt_index[4]) begin
-            srd_req[gt_cfg[2:1]] = 1'b1;
-            srd_word = gt_cfg[8:3];
-            srd_tag = {1'b1, gt_index[3:0]};
+        end else if (reading_terms && coef_any) begin
+            srd_req[gterm[coef_pick][2:1]] = 1'b1;
+            srd_word = gterm[coef_pick][8:3];
+            srd_tag = {1'b1, coef_pick};
         end
     end
 
-    assign j_raddr = reading ? {gt_cfg[2:1], gt_cfg[11:9]} : j_pick;
-    assign u_raddr = gt_cfg[11:9];
-
     always_ff @(posedge clk) begin
-        if (reading && !gt_phase) begin
-            if (read_count == 5'(m_words)) begin
-                gt_phase <= 1'b1;
-            end
+        if (reading_g) begin
             read_count <= read_count + 5'd1;
             if (read_c == 2'(m - 3'd1)) begin
                 read_c <= '0;
@@ -244,62 +224,462 @@ module kh_solver
                 read_c <= read_c + 2'd1;
             end
         end
-        if (reading && gt_phase) begin
-            if (gt_index[4]) begin
-                reading <= 1'b0;
-            end else begin
-                gt_value[gt_index[3:0]] <= gt_cfg[12] ? u_rdata : j_rdata;
-                gt_left[gt_index[3:0]] <= 1'b0;
-            end
+        if (reading_terms) begin
+            if (coef_any) coef_left[coef_pick] <= 1'b0;
+            else srd_done <= 1'b1;
         end
-        if (gt_back) gt_coef[gt_back_index] <= gt_back_coef;
-        if (lanes_final && !srd_done && !reading) reading <= 1'b1;
-        if (reading && gt_phase && gt_index[4]) srd_done <= 1'b1;
-
-        if (reading && gt_phase && !gt_index[4] && !gt_back)
-            gt_outstanding <= gt_outstanding + 4'd1;
-        else if (!(reading && gt_phase && !gt_index[4]) && gt_back)
-            gt_outstanding <= gt_outstanding - 4'd1;
-
         if (go) begin
-            reading <= 1'b0;
-            srd_done <= 1'b0;
             read_count <= '0;
             read_r <= '0;
             read_c <= '0;
-            gt_phase <= 1'b0;
-            for (int t = 0; t < 16; t++) begin
-                gt_left[t] <= gterm[t][0] && lane_enable[gterm[t][2:1]];
-                if (!(gterm[t][0] && lane_enable[gterm[t][2:1]])) gt_coef[t] <= '0;
-            end
-            gt_outstanding <= '0;
+            srd_done <= 1'b0;
+            coef_left <= gt_valid;
         end
         if (rst) begin
-            reading <= 1'b0;
             srd_done <= 1'b0;
-            gt_outstanding <= '0;
+            read_count <= '0;
         end
     end
-    assign gt_done = srd_done && gt_outstanding == '0;
 
-    // Pass-through unit: G sums and VADDs
-    logic v_valid, v_ready;
-    word_t v_pass [5];
-    word_t s_pass [4];
-    word_t v_zero [1];
-    logic [6:0] v_tag;
-    logic v_out_valid, v_out_overflow;
+    // Returned words. A G read returns from every lane in the same cycle, and
+    // a return with no G read of ours outstanding belongs to the CRC scan.
+    logic g_back, term_back;
+    logic [3:0] term_index;
+    logic [31:0] term_coef;
+    logic [127:0] g_words_back;
+    logic [4:0] g_arrived;
+    assign g_back = srd_valid[0] && !srd_tag_in[0][4] && g_arrived != read_count;
+
+    always_comb begin
+        term_back = 1'b0;
+        term_index = '0;
+        term_coef = '0;
+        for (int k = 0; k < 4; k++) begin
+            if (srd_valid[k] && srd_tag_in[k][4]) begin
+                term_back = 1'b1;
+                term_index = srd_tag_in[k][3:0];
+                term_coef = srd_coef[k];
+            end
+            // A disabled lane holds no share of G
+            g_words_back[32 * k +: 32] = {srd_coef[k][31], srd_coef[k][30:23] & {8{lane_enable[k]}}, srd_coef[k][22:0]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (g_back) word_ram[srd_tag_in[0][3:0]] <= g_words_back;
+        if (term_back) coef_ram[term_index] <= term_coef;
+    end
+
+    always_ff @(posedge clk) begin
+        if (g_back) g_arrived <= g_arrived + 5'd1;
+        if (go || rst) g_arrived <= '0;
+    end
+
+    // Values of the g-terms, one a cycle from the cycle after go
+    logic [15:0] value_left;
+    logic [3:0] value_pick;
+    logic value_any;
+    logic [4:0] j_pick;
+    always_comb begin
+        value_any = |value_left;
+        value_pick = '0;
+        for (int t = 15; t >= 0; t--) if (value_left[t]) value_pick = 4'(t);
+    end
+
+    assign j_raddr = value_any ? {gterm[value_pick][2:1], gterm[value_pick][11:9]} : j_pick;
+    assign u_raddr = gterm[value_pick][11:9];
+
+    always_ff @(posedge clk) begin
+        if (value_any) begin
+            value_ram[value_pick] <= gterm[value_pick][12] ? u_rdata : j_rdata;
+            value_left[value_pick] <= 1'b0;
+        end
+        if (go) value_left <= gt_valid;
+        if (rst) value_left <= '0;
+    end
+
+    // Long unit results
+    logic l_out_valid, l_out_overflow;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic v_out_positive;
+    logic l_out_positive;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [6:0] v_out_tag;
-    word_t v_out_value;
-    logic [1:0] v_round;
-    assign v_zero[0] = '0;
+    logic [6:0] l_out_tag;
+    word_t l_out_value;
+    kind_t out_kind;
+    logic [3:0] out_index;
+    logic [26:0] out_rounded;
+    assign out_kind = kind_t'(l_out_tag[6:4]);
+    assign out_index = l_out_tag[3:0];
+    assign out_rounded = rne18(l_out_value);
 
-    logic g_issue;
-    assign g_issue = srd_valid[0] && !srd_tag_in[0][4];
+    // Identity rows and columns of G and zero residuals for rows from m up,
+    // written while the long unit returns nothing
+    logic [19:0] fill_left;
+    logic [4:0] fill_pick;
+    logic fill_any, fill_write;
+    always_comb begin
+        fill_any = |fill_left;
+        fill_pick = '0;
+        for (int i = 19; i >= 0; i--) if (fill_left[i]) fill_pick = 5'(i);
+    end
+    assign fill_write = fill_any && !l_out_valid;
 
+    always_ff @(posedge clk) begin
+        if (fill_write) fill_left[fill_pick] <= 1'b0;
+        if (go) begin
+            for (int e = 0; e < 16; e++) fill_left[e] <= !in_range[e];
+            for (int r = 0; r < 4; r++) fill_left[16 + r] <= 3'(r) >= m;
+        end
+        if (rst) fill_left <= '0;
+    end
+
+    // RAM writes from the long unit
+    always_ff @(posedge clk) begin
+        if (l_out_valid) begin
+            case (out_kind)
+                K_SHARE: share_ram[out_index] <= l_out_value[43:12];
+                K_BOTH: begin
+                    share_ram[out_index] <= l_out_value[43:12];
+                    g_ram[out_index] <= l_out_value[43:12];
+                end
+                K_GSUM: g_ram[out_index] <= l_out_value[43:12];
+                K_RESIDUAL: m23_ram[4'd10 + out_index] <= l_out_value;
+                K_M01: m01_ram[out_index] <= l_out_value;
+                K_M23: m23_ram[out_index] <= l_out_value;
+                K_DET: if (out_index != 4'd0)
+                    // Numerator c as an operand, with the sign of column c
+                    m01_ram[4'd9 + out_index] <= {out_rounded[25] ^ out_index[0], out_rounded[24:0], 18'd0};
+                default: ;
+            endcase
+        end else if (fill_write) begin
+            if (fill_pick[4]) m23_ram[4'd10 + 4'(fill_pick[1:0])] <= '0;
+            else g_ram[fill_pick[3:0]] <= fill_pick[3:2] == fill_pick[1:0] ? ONE : 32'd0;
+        end
+    end
+
+    // Scoreboard updates, seen by the issue stage in the same cycle so that an
+    // operation can issue in the cycle after its last input returns
+    logic recip_out_valid, recip_out_overflow;
+    logic [25:0] rcp;
+    always_comb begin
+        g_ok_next = g_ok;
+        share_ok_next = share_ok;
+        coef_ok_next = coef_ok;
+        value_ok_next = value_ok;
+        res_ok_next = res_ok;
+        n_ok_next = n_ok;
+        minor_ok_next = minor_ok;
+        rcp_ok_next = rcp_ok || recip_out_valid;
+        if (l_out_valid) begin
+            case (out_kind)
+                K_SHARE: share_ok_next[out_index] = 1'b1;
+                K_BOTH: begin
+                    share_ok_next[out_index] = 1'b1;
+                    g_ok_next[out_index] = 1'b1;
+                end
+                K_GSUM: g_ok_next[out_index] = 1'b1;
+                K_RESIDUAL: res_ok_next[out_index[1:0]] = 1'b1;
+                K_M01: minor_ok_next[5'(out_index)] = 1'b1;
+                K_M23: minor_ok_next[5'd10 + 5'(out_index)] = 1'b1;
+                K_DET: if (out_index != 4'd0) n_ok_next[2'(out_index - 4'd1)] = 1'b1;
+                default: ;
+            endcase
+        end else if (fill_write) begin
+            if (fill_pick[4]) res_ok_next[fill_pick[1:0]] = 1'b1;
+            else g_ok_next[fill_pick[3:0]] = 1'b1;
+        end
+        if (term_back) coef_ok_next[term_index] = 1'b1;
+        if (value_any) value_ok_next[value_pick] = 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+        g_ok <= g_ok_next;
+        share_ok <= share_ok_next;
+        coef_ok <= coef_ok_next;
+        value_ok <= value_ok_next;
+        res_ok <= res_ok_next;
+        n_ok <= n_ok_next;
+        minor_ok <= minor_ok_next;
+        rcp_ok <= rcp_ok_next;
+        if (go) begin
+            g_ok <= '0;
+            share_ok <= ~in_range;
+            coef_ok <= ~gt_valid;
+            value_ok <= ~gt_valid;
+            res_ok <= '0;
+            n_ok <= '0;
+            minor_ok <= '0;
+            rcp_ok <= 1'b0;
+        end
+    end
+
+    // Readiness of the scheduled operations
+    function automatic logic minor_ready(input int q, input logic [3:0] p, input logic [15:0] g, input logic [3:0] res);
+        int top, bottom, a, b;
+        top = 2 * q;
+        bottom = 2 * q + 1;
+        a = int'(PAIR_A[p]);
+        b = int'(PAIR_B[p]);
+        if (b == 4) return g[4 * top + a] && g[4 * bottom + a] && res[top] && res[bottom];
+        return g[4 * top + a] && g[4 * bottom + a] && g[4 * top + b] && g[4 * bottom + b];
+    endfunction
+
+    logic [3:0] share_row_ok, term_row_ok;
+    logic [OPS-1:0] ready;
+    always_comb begin
+        for (int r = 0; r < 4; r++) begin
+            share_row_ok[r] = &share_ok_next[4 * r +: 4];
+            term_row_ok[r] = &coef_ok_next[4 * r +: 4] && &value_ok_next[4 * r +: 4];
+        end
+        for (int i = 0; i < OPS; i++) begin
+            logic [6:0] code;
+            int index;
+            code = op_code(i);
+            index = int'(code[3:0]);
+            case (kind_t'(code[6:4]))
+                K_RESIDUAL: ready[i] = share_row_ok[index] && term_row_ok[index];
+                K_M01: ready[i] = minor_ready(0, 4'(index), g_ok_next, res_ok_next);
+                K_M23: ready[i] = minor_ready(1, 4'(index), g_ok_next, res_ok_next);
+                K_DET: begin
+                    ready[i] = 1'b1;
+                    for (int t = 0; t < 6; t++)
+                        ready[i] &= minor_ok_next[int'(det_pair01(index, 3'(t)))] && minor_ok_next[10 + int'(det_pair23(index, 3'(t)))];
+                end
+                default: ready[i] = n_ok_next[index] && rcp_ok_next;
+            endcase
+        end
+    end
+
+    // G and R sums follow the returned words in read order. An entry with a
+    // tie term takes a second sum for G, so R is summed alone first.
+    logic [4:0] sum_count;
+    logic [1:0] sum_r, sum_c;
+    logic sum_second;
+    logic sum_ready;
+    logic [3:0] sum_entry;
+    assign sum_entry = {sum_r, sum_c};
+    assign sum_ready = stepping && sum_count < g_arrived + 5'(g_back);
+
+    // Issue register of the long unit
+    logic op_valid, op_fire, l_ready;
+    kind_t op_kind;
+    logic [3:0] op_index;
+    logic [OPS-1:0] candidates;
+    logic [5:0] pick;
+    logic pick_any;
+    assign op_fire = op_valid && l_ready;
+    assign candidates = ready & ~taken;
+
+    always_comb begin
+        pick_any = |candidates;
+        pick = '0;
+        for (int i = OPS - 1; i >= 0; i--) if (candidates[i]) pick = 6'(i);
+    end
+
+    always_ff @(posedge clk) begin
+        if (!op_valid || op_fire) begin
+            op_valid <= 1'b0;
+            if (sum_ready) begin
+                op_valid <= 1'b1;
+                op_index <= sum_entry;
+                if (sum_second) op_kind <= K_GSUM;
+                else op_kind <= tie_used[sum_entry] ? K_SHARE : K_BOTH;
+                sum_second <= !sum_second && tie_used[sum_entry];
+                if (sum_second || !tie_used[sum_entry]) begin
+                    sum_count <= sum_count + 5'd1;
+                    if (sum_c == 2'(m - 3'd1)) begin
+                        sum_c <= '0;
+                        sum_r <= sum_r + 2'd1;
+                    end else begin
+                        sum_c <= sum_c + 2'd1;
+                    end
+                end
+            end else if (pick_any) begin
+                op_valid <= 1'b1;
+                op_kind <= kind_t'(op_code(int'(pick))[6:4]);
+                op_index <= op_code(int'(pick))[3:0];
+                taken[pick] <= 1'b1;
+            end
+        end
+        if (go) begin
+            op_valid <= 1'b0;
+            sum_count <= '0;
+            sum_r <= '0;
+            sum_c <= '0;
+            sum_second <= 1'b0;
+            for (int i = 0; i < OPS; i++) begin
+                logic [6:0] code;
+                code = op_code(i);
+                taken[i] <= (kind_t'(code[6:4]) == K_RESIDUAL || kind_t'(code[6:4]) == K_SCALE) && 3'(code[3:0]) >= m;
+            end
+        end
+        if (rst) begin
+            op_valid <= 1'b0;
+            taken <= '1;
+        end
+    end
+
+    // Factors of the issued operation
+    logic [1:0] op_top, op_bottom;
+    logic [1:0] op_a;
+    logic [2:0] op_b;
+    logic op_minor;
+    assign op_minor = op_kind == K_M01 || op_kind == K_M23;
+    assign op_top = op_kind == K_M23 ? 2'd2 : 2'd0;
+    assign op_bottom = op_top + 2'd1;
+    assign op_a = PAIR_A[op_index][1:0];
+    assign op_b = PAIR_B[op_index];
+
+    logic [3:0] m01_addr [6], m23_addr [6];
+    always_comb begin
+        for (int t = 0; t < 6; t++) begin
+            m01_addr[t] = '0;
+            m23_addr[t] = '0;
+            for (int d = 0; d < 5; d++) begin
+                if (op_index == 4'(d)) begin
+                    m01_addr[t] = det_pair01(d, 3'(t));
+                    m23_addr[t] = det_pair23(d, 3'(t));
+                end
+            end
+        end
+        if (op_kind == K_SCALE) m01_addr[0] = 4'd10 + op_index;
+        if (op_minor) begin
+            m23_addr[0] = 4'd10 + 4'(op_bottom);
+            m23_addr[1] = 4'd10 + 4'(op_top);
+        end
+    end
+
+    logic [127:0] words;
+    word_t m01_out [6], m23_out [6];
+    word_t g_top_a, g_bottom_b, g_cross, g_bottom_a;
+    logic [31:0] coef_out [4], share_out [4];
+    word_t value_out [4];
+    logic [1:0] res_row;
+    assign res_row = op_index[1:0];
+    assign words = word_ram[op_index];
+    assign g_top_a = coef_word(g_ram[{op_top, op_a}]);
+    assign g_bottom_b = coef_word(g_ram[{op_bottom, op_b[1:0]}]);
+    assign g_cross = op_b == 3'd4 ? coef_word(g_ram[{op_bottom, op_a}]) : negate(coef_word(g_ram[{op_top, op_b[1:0]}]));
+    assign g_bottom_a = coef_word(g_ram[{op_bottom, op_a}]);
+    always_comb begin
+        for (int t = 0; t < 6; t++) begin
+            m01_out[t] = m01_ram[m01_addr[t]];
+            m23_out[t] = m23_ram[m23_addr[t]];
+        end
+        for (int t = 0; t < 4; t++) begin
+            coef_out[t] = coef_ram[{res_row, 2'(t)}];
+            value_out[t] = value_ram[{res_row, 2'(t)}];
+            share_out[t] = share_ram[{res_row, 2'(t)}];
+        end
+    end
+
+    // Slot sources by operation. A minor with column 4 puts -r of its top row
+    // on the b side of its second term, where the M23 RAM holds r.
+    logic l_valid;
+    word_t l_a [8], l_b [8];
+    logic [3:0] l_count;
+    logic [1:0] l_round;
+    assign l_valid = op_valid;
+
+    always_comb begin
+        for (int t = 0; t < 8; t++) begin
+            l_a[t] = '0;
+            l_b[t] = '0;
+        end
+        l_count = 4'd2;
+        l_round = 2'd3;
+        case (op_kind)
+            K_SHARE, K_BOTH, K_GSUM: begin
+                l_round = 2'd2;
+                l_count = op_kind == K_GSUM ? 4'd5 : 4'd4;
+                for (int t = 0; t < 4; t++) begin
+                    l_a[t] = coef_word(words[32 * t +: 32]);
+                    l_b[t] = ONE_VALUE;
+                end
+                l_a[4] = coef_word(tie[op_index]);
+                l_b[4] = ONE_VALUE;
+            end
+            K_RESIDUAL: begin
+                l_count = 4'd4 + 4'(m);
+                for (int t = 0; t < 4; t++) begin
+                    l_a[t] = coef_word({coef_out[t][31], coef_out[t][30:23] & {8{gt_valid[{res_row, 2'(t)}]}}, coef_out[t][22:0]});
+                    l_b[t] = value_out[t];
+                    l_a[4 + t] = negate(coef_word(share_out[t]));
+                    l_b[4 + t] = w_now[t];
+                end
+            end
+            K_M01, K_M23: begin
+                l_a[0] = g_top_a;
+                l_b[0] = op_b == 3'd4 ? m23_out[0] : g_bottom_b;
+                l_a[1] = g_cross;
+                l_b[1] = op_b == 3'd4 ? negate(m23_out[1]) : g_bottom_a;
+            end
+            K_DET: begin
+                l_count = 4'd6;
+                for (int t = 0; t < 6; t++) begin
+                    l_a[t] = TERM_NEG[t] ? negate(m01_out[t]) : m01_out[t];
+                    l_b[t] = m23_out[t];
+                end
+            end
+            default: begin
+                l_count = 4'd1;
+                l_round = 2'd1;
+                l_a[0] = m01_out[0];
+                l_b[0] = {rcp, 18'd0};
+            end
+        endcase
+    end
+
+    word_t l_pass [1];
+    assign l_pass[0] = '0;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(0), .TAG_W(7)) products (
+        .clk, .rst, .in_valid(l_valid), .in_ready(l_ready), .in_a(l_a), .in_b(l_b),
+        .in_count(l_count), .in_pass(l_pass), .in_round(l_round), .in_tag({op_kind, op_index}),
+        .out_valid(l_out_valid), .out_tag(l_out_tag), .out_value(l_out_value),
+        .out_positive(l_out_positive), .out_overflow(l_out_overflow),
+        .sign_valid(), .sign_tag(), .sign_positive()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Reciprocal of det G, straight from the long unit's output register
+    logic recip_tag_unused;
+    logic [17:0] recip_low_unused;
+    logic det_bad;
+    word_t recip_value;
+    logic det_g_back;
+    assign det_g_back = l_out_valid && out_kind == K_DET && out_index == 4'd0;
+
+    kh_recip #(.TAG_W(1)) reciprocal (
+        .clk, .rst, .in_valid(det_g_back), .in_value(l_out_value), .in_tag(1'b0),
+        .out_valid(recip_out_valid), .out_tag(recip_tag_unused), .out_value(recip_value),
+        .out_overflow(recip_out_overflow)
+    );
+
+    assign recip_low_unused = recip_value[17:0];
+
+    always_ff @(posedge clk) begin
+        if (det_g_back) det_bad <= l_out_value[42:35] == 8'd0 || l_out_value[43];
+        if (recip_out_valid) rcp <= det_bad ? '0 : recip_value[43:18];
+    end
+
+    // Increments of w
+    always_ff @(posedge clk) begin
+        if (l_out_valid && out_kind == K_SCALE) begin
+            dw_next[out_index[1:0]] <= l_out_value[43:18];
+            dw_done[out_index[1:0]] <= 1'b1;
+        end
+        if (go) begin
+            for (int c = 0; c < 4; c++) begin
+                dw_next[c] <= '0;
+                dw_done[c] <= 3'(c) >= m;
+            end
+        end
+    end
+
+    // Pass-through unit: VADDs of w, then wp, then the history terms
+    logic [3:0] w_sent, wp_sent;
     logic [1:0] w_pick, wp_pick;
     logic w_any, wp_any;
     always_comb begin
@@ -335,21 +715,22 @@ module kh_solver
     end
     assign j_pick = {j_lane, dj_sel[j_lane]};
 
-    typedef enum logic [1:0] {V_G = 2'd0, V_W = 2'd1, V_WP = 2'd2, V_J = 2'd3} v_kind_t;
+    typedef enum logic [1:0] {V_W = 2'd1, V_WP = 2'd2, V_J = 2'd3} v_kind_t;
+
+    logic v_valid, v_ready, v_fire;
+    word_t v_pass [2];
+    word_t v_zero [1];
+    logic [6:0] v_tag;
+    assign v_zero[0] = '0;
+    assign v_fire = v_valid && v_ready;
 
     always_comb begin
         v_valid = 1'b0;
-        v_round = 2'd3;
         v_tag = '0;
         dj_take = '0;
-        for (int k = 0; k < 5; k++) v_pass[k] = '0;
-        if (g_issue) begin
-            v_valid = 1'b1;
-            v_round = 2'd2;
-            v_tag = {V_G, 1'b0, srd_tag_in[0][3:0]};
-            for (int k = 0; k < 4; k++) v_pass[k] = s_pass[k];
-            v_pass[4] = coef_word(tie[srd_tag_in[0][3:0]]);
-        end else if (w_any) begin
+        v_pass[0] = j_rdata;
+        v_pass[1] = dj_value[j_lane];
+        if (w_any) begin
             v_valid = 1'b1;
             v_tag = {V_W, 3'd0, w_pick};
             v_pass[0] = w_now[w_pick];
@@ -359,41 +740,24 @@ module kh_solver
             v_tag = {V_WP, 3'd0, wp_pick};
             v_pass[0] = w_next[wp_pick];
             v_pass[1] = {dw_next[wp_pick], 18'd0};
-        end else if (j_any && !reading && j_open) begin
+        end else if (j_any && !value_any && j_open) begin
             v_valid = 1'b1;
             v_tag = {V_J, j_pick};
-            v_pass[0] = j_rdata;
-            v_pass[1] = dj_value[j_lane];
             dj_take[j_lane] = v_ready;
         end
     end
 
-    always_comb begin
-        for (int k = 0; k < 4; k++) s_pass[k] = lane_enable[k] ? coef_word(srd_coef[k]) : '0;
-    end
-
-    // The residual reads the G sums without the tie matrix
-    logic s_out_valid, s_out_overflow;
-    logic [3:0] s_out_tag;
+    logic v_out_valid, v_out_overflow;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic s_out_positive, s_ready;
-    word_t s_out_value;
+    logic v_out_positive;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [6:0] v_out_tag;
+    word_t v_out_value;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    kh_fdp #(.LONG(1), .TERMS(0), .SLOTS(1), .PASS(4), .TAG_W(4)) share (
-        .clk, .rst, .in_valid(g_issue), .in_ready(s_ready), .in_a(v_zero), .in_b(v_zero),
-        .in_count(1'b0), .in_pass(s_pass), .in_round(2'd2), .in_tag(srd_tag_in[0][3:0]),
-        .out_valid(s_out_valid), .out_tag(s_out_tag), .out_value(s_out_value),
-        .out_positive(s_out_positive), .out_overflow(s_out_overflow),
-        .sign_valid(), .sign_tag(), .sign_positive()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
-    /* verilator lint_off PINCONNECTEMPTY */
-    kh_fdp #(.LONG(1), .TERMS(0), .SLOTS(1), .PASS(5), .TAG_W(7)) adder (
+    kh_fdp #(.LONG(1), .TERMS(0), .SLOTS(1), .PASS(2), .TAG_W(7)) adder (
         .clk, .rst, .in_valid(v_valid), .in_ready(v_ready), .in_a(v_zero), .in_b(v_zero),
-        .in_count(1'b0), .in_pass(v_pass), .in_round(v_round), .in_tag(v_tag),
+        .in_count(1'b0), .in_pass(v_pass), .in_round(2'd3), .in_tag(v_tag),
         .out_valid(v_out_valid), .out_tag(v_out_tag), .out_value(v_out_value),
         .out_positive(v_out_positive), .out_overflow(v_out_overflow),
         .sign_valid(), .sign_tag(), .sign_positive()
@@ -401,13 +765,9 @@ module kh_solver
     /* verilator lint_on PINCONNECTEMPTY */
 
     logic [5:0] v_outstanding;
-    logic v_fire;
-    assign v_fire = v_valid && v_ready;
-
     v_kind_t v_out_kind;
-    assign v_out_kind = v_kind_t'(v_out_tag[6:5]);
-
     logic [26:0] v_rounded;
+    assign v_out_kind = v_kind_t'(v_out_tag[6:5]);
     assign v_rounded = rne18(v_out_value);
 
     always_ff @(posedge clk) begin
@@ -419,16 +779,8 @@ module kh_solver
 
         j_valid <= 1'b0;
         res_valid <= 1'b0;
-        if (s_out_valid) begin
-            rsum[s_out_tag[3:2]][s_out_tag[1:0]] <= s_out_value[43:12];
-            rsum_ready[s_out_tag] <= 1'b1;
-        end
         if (v_out_valid) begin
             case (v_out_kind)
-                V_G: begin
-                    g[v_out_tag[3:2]][v_out_tag[1:0]] <= v_out_value[43:12];
-                    g_ready[v_out_tag[3:0]] <= 1'b1;
-                end
                 V_W: begin
                     w_next[v_out_tag[1:0]] <= v_out_value;
                     wnew_op[v_out_tag[1:0]] <= v_rounded[25:0];
@@ -456,17 +808,11 @@ module kh_solver
         end
 
         if (go) begin
-            for (int rr = 0; rr < 4; rr++) begin
-                for (int cc = 0; cc < 4; cc++) begin
-                    g_ready[4 * rr + cc] <= 3'(rr) >= m || 3'(cc) >= m;
-                    rsum_ready[4 * rr + cc] <= 3'(rr) >= m || 3'(cc) >= m;
-                    g[rr][cc] <= (rr == cc && 3'(rr) >= m) ? ONE : 32'd0;
-                    rsum[rr][cc] <= 32'd0;
-                end
-                w_next[rr] <= 3'(rr) < m ? w_now[rr] : '0;
-                wnew_op[rr] <= 3'(rr) < m ? rne18(w_now[rr])[25:0] : '0;
-                wp_next[rr] <= '0;
-                wp_overflow[rr] <= 1'b0;
+            for (int c = 0; c < 4; c++) begin
+                w_next[c] <= 3'(c) < m ? w_now[c] : '0;
+                wnew_op[c] <= 3'(c) < m ? rne18(w_now[c])[25:0] : '0;
+                wp_next[c] <= '0;
+                wp_overflow[c] <= 1'b0;
             end
             w_sent <= '0;
             wp_sent <= '0;
@@ -484,253 +830,46 @@ module kh_solver
         end
     end
 
-    // Long unit
-    logic [5:0] op, seq;
-    logic op_skip, op_ready;
-    op_kind_t kind;
-    logic [3:0] pair;
-    logic [2:0] d_index;
-    logic [1:0] c_index;
-    assign kind = op_kind(op);
-    assign pair = op_pair(op);
-    assign d_index = 3'(op - OP_DETG);
-    assign c_index = 2'(op - 6'd29);
-
-    logic [1:0] minor_top, res_row;
-    assign minor_top = kind == OP_M01 ? 2'd0 : 2'd2;
-    assign res_row = op_row(op);
-
-    logic [3:0] g_row_ready, r_row_ready;
-    always_comb begin
-        for (int rr = 0; rr < 4; rr++) begin
-            g_row_ready[rr] = &g_ready[4 * rr +: 4];
-            r_row_ready[rr] = &rsum_ready[4 * rr +: 4];
-        end
-    end
-
-    always_comb begin
-        op_skip = 1'b0;
-        op_ready = 1'b0;
-        case (kind)
-            OP_M01: op_ready = g_row_ready[0] && g_row_ready[1] && (pair < 4'd6 || (r_ready[0] && r_ready[1]));
-            OP_M23: op_ready = g_row_ready[2] && g_row_ready[3] && (pair < 4'd6 || (r_ready[2] && r_ready[3]));
-            OP_RES: begin
-                op_skip = 3'(op_row(op)) >= m;
-                op_ready = r_row_ready[op_row(op)] && gt_done;
-            end
-            OP_DET: op_ready = (d_index == 3'd0) ? (&m01_ready[5:0] && &m23_ready[5:0]) : (&m01_ready && &m23_ready);
-            default: begin
-                op_skip = 3'(c_index) >= m;
-                op_ready = n_ready[c_index] && rcp_ready;
-            end
-        endcase
-    end
-
-    logic l_valid, l_ready;
-    word_t l_a [8], l_b [8], l_pass [1];
-    logic [3:0] l_count;
-    logic [1:0] l_round;
-    logic [5:0] l_tag;
-    word_t next_a [8], next_b [8];
-    logic [3:0] next_count;
-    logic [1:0] next_round;
-    logic issuing, running;
-    assign l_pass[0] = '0;
-
-    always_comb begin
-        for (int t = 0; t < 8; t++) begin
-            next_a[t] = '0;
-            next_b[t] = '0;
-        end
-        next_count = 4'd2;
-        next_round = 2'd3;
-        case (kind)
-            OP_M01, OP_M23: begin
-                next_a[0] = a_entry(minor_top, PAIR_A[pair]);
-                next_b[0] = a_entry(minor_top + 2'd1, PAIR_B[pair]);
-                next_a[1] = negate(a_entry(minor_top, PAIR_B[pair]));
-                next_b[1] = a_entry(minor_top + 2'd1, PAIR_A[pair]);
-            end
-            OP_RES: begin
-                next_count = 4'd4 + 4'(m);
-                for (int t = 0; t < 4; t++) begin
-                    next_a[t] = coef_word(gt_coef[{res_row, 2'(t)}]);
-                    next_b[t] = gt_value[{res_row, 2'(t)}];
-                    next_a[4 + t] = negate(coef_word(rsum[res_row][t]));
-                    next_b[4 + t] = w_now[t];
-                end
-            end
-            OP_DET: begin
-                next_count = 4'd6;
-                for (int t = 0; t < 6; t++) begin
-                    next_a[t] = TERM_NEG[t] ? negate(m01[det_pair01(int'(d_index), 3'(t))])
-                                            : m01[det_pair01(int'(d_index), 3'(t))];
-                    next_b[t] = m23[det_pair23(int'(d_index), 3'(t))];
-                end
-            end
-            default: begin
-                next_count = 4'd1;
-                next_round = 2'd1;
-                next_a[0] = {n_op[c_index][25] ^ !c_index[0], n_op[c_index][24:0], 18'd0};
-                next_b[0] = rcp;
-            end
-        endcase
-    end
-
-    // One-entry issue register in front of the long unit
-    assign issuing = running && seq <= OP_LAST && (op_skip || op_ready) && (!l_valid || l_ready);
-
+    // Faults
     always_ff @(posedge clk) begin
-        if (l_valid && l_ready) l_valid <= 1'b0;
-        if (issuing) begin
-            seq <= seq + 6'd1;
-            op <= seq < OP_LAST ? ORDER[seq + 6'd1] : OP_LAST;
-            if (!op_skip) begin
-                l_valid <= 1'b1;
-                l_a <= next_a;
-                l_b <= next_b;
-                l_count <= next_count;
-                l_round <= next_round;
-                l_tag <= op;
-            end
-        end
-        if (go) begin
-            seq <= '0;
-            op <= ORDER[0];
-            running <= 1'b1;
-        end
-        if (rst) begin
-            l_valid <= 1'b0;
-            running <= 1'b0;
-            seq <= '0;
-            op <= ORDER[0];
-        end
-    end
-
-    logic l_out_valid, l_out_overflow;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic l_out_positive;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [5:0] l_out_tag;
-    word_t l_out_value;
-
-    /* verilator lint_off PINCONNECTEMPTY */
-    kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(6)) products (
-        .clk, .rst, .in_valid(l_valid), .in_ready(l_ready), .in_a(l_a), .in_b(l_b),
-        .in_count(l_count), .in_pass(l_pass), .in_round(l_round), .in_tag(l_tag),
-        .out_valid(l_out_valid), .out_tag(l_out_tag), .out_value(l_out_value),
-        .out_positive(l_out_positive), .out_overflow(l_out_overflow),
-        .sign_valid(), .sign_tag(), .sign_positive()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
-    logic recip_valid, recip_out_valid, recip_out_overflow;
-    logic recip_tag_unused;
-    word_t recip_value;
-
-    kh_recip #(.TAG_W(1)) reciprocal (
-        .clk, .rst, .in_valid(recip_valid), .in_value(det_g), .in_tag(1'b0),
-        .out_valid(recip_out_valid), .out_tag(recip_tag_unused), .out_value(recip_value),
-        .out_overflow(recip_out_overflow)
-    );
-
-    op_kind_t out_kind;
-    logic [3:0] out_pair;
-    logic [1:0] out_c;
-    logic [26:0] out_rounded;
-    assign out_kind = op_kind(l_out_tag);
-    assign out_pair = op_pair(l_out_tag);
-    assign out_c = 2'(l_out_tag - 6'd25);
-    assign out_rounded = rne18(l_out_value);
-
-    always_ff @(posedge clk) begin
-        recip_valid <= 1'b0;
         fault_det <= 1'b0;
         fault_overflow <= 1'b0;
         early_overflow <= 1'b0;
-        if (l_out_valid) begin
-            case (out_kind)
-                OP_M01: begin
-                    m01[out_pair] <= l_out_value;
-                    m01_ready[out_pair] <= 1'b1;
-                end
-                OP_M23: begin
-                    m23[out_pair] <= l_out_value;
-                    m23_ready[out_pair] <= 1'b1;
-                end
-                OP_RES: begin
-                    r[op_row(l_out_tag)] <= l_out_value;
-                    r_ready[op_row(l_out_tag)] <= 1'b1;
-                end
-                OP_DET: begin
-                    if (l_out_tag == OP_DETG) begin
-                        det_g <= l_out_value;
-                        recip_valid <= 1'b1;
-                        fault_det <= l_out_value[42:35] == 8'd0 || l_out_value[43];
-                        det_bad <= l_out_value[42:35] == 8'd0 || l_out_value[43];
-                    end else begin
-                        n_op[out_c] <= out_rounded[25:0];
-                        n_ready[out_c] <= 1'b1;
-                        fault_overflow <= out_rounded[26];
-                        early_overflow <= out_rounded[26];
-                    end
-                end
-                default: begin
-                    dw_next[2'(l_out_tag - 6'd29)] <= l_out_value[43:18];
-                    dw_done[2'(l_out_tag - 6'd29)] <= 1'b1;
-                end
-            endcase
-            if (l_out_overflow) begin
-                fault_overflow <= 1'b1;
-                early_overflow <= 1'b1;
-            end
+        if (det_g_back) fault_det <= l_out_value[42:35] == 8'd0 || l_out_value[43];
+        if (l_out_valid && (l_out_overflow || (out_kind == K_DET && out_index != 4'd0 && out_rounded[26]))) begin
+            fault_overflow <= 1'b1;
+            early_overflow <= 1'b1;
         end
-        if (recip_out_valid) begin
-            rcp <= det_bad ? '0 : recip_value;
-            rcp_ready <= 1'b1;
-            if (recip_out_overflow) begin
-                fault_overflow <= 1'b1;
-                early_overflow <= 1'b1;
-            end
+        if (recip_out_valid && recip_out_overflow) begin
+            fault_overflow <= 1'b1;
+            early_overflow <= 1'b1;
         end
         if (v_out_valid && v_out_overflow) begin
             fault_overflow <= 1'b1;
             if (v_out_kind != V_J) early_overflow <= 1'b1;
         end
-        if (s_out_valid && s_out_overflow) begin
-            fault_overflow <= 1'b1;
-            early_overflow <= 1'b1;
-        end
         if (v_out_valid && v_out_kind == V_W && v_rounded[26]) fault_overflow <= 1'b1;
-
-        if (go) begin
-            for (int rr = 0; rr < 4; rr++) begin
-                r[rr] <= '0;
-                r_ready[rr] <= 3'(rr) >= m;
-                dw_next[rr] <= '0;
-                dw_done[rr] <= 3'(rr) >= m;
-            end
-            m01_ready <= '0;
-            m23_ready <= '0;
-            n_ready <= '0;
-            rcp_ready <= 1'b0;
-        end
         if (rst) begin
-            recip_valid <= 1'b0;
             fault_det <= 1'b0;
             fault_overflow <= 1'b0;
+            early_overflow <= 1'b0;
         end
     end
 
+    // Long unit work in flight
+    logic [4:0] l_outstanding;
+    always_ff @(posedge clk) begin
+        if (op_fire && !l_out_valid) l_outstanding <= l_outstanding + 5'd1;
+        else if (!op_fire && l_out_valid) l_outstanding <= l_outstanding - 5'd1;
+        if (rst) l_outstanding <= '0;
+    end
+
+    logic wp_ready;
     assign dw_ready = &dw_done;
     assign wnew_ready = &(w_done | ~lane_mask(m));
-    logic wp_ready;
     assign wp_ready = &(wp_done | ~lane_mask(m));
-    assign busy = running && !(seq > OP_LAST && !l_valid && wp_ready && v_outstanding == '0 && !j_any);
+    assign busy = stepping && !(&taken && !op_valid && l_outstanding == '0 && wp_ready && v_outstanding == '0 && !j_any);
 
-    function automatic logic [3:0] lane_mask(input logic [2:0] count);
-        return 4'((5'd1 << count) - 5'd1);
-    endfunction
 `ifdef KH_SOLVER_TRACE
     // Milestones of the solve, in cycles from go and from lanes_final
     int trace_cycle, trace_final;
@@ -741,16 +880,21 @@ module kh_solver
             trace_cycle <= 1;
             trace_final <= -1;
             trace_seen <= '0;
-        end else if (running) begin
+        end else if (stepping) begin
             if (lanes_final && trace_final < 0) trace_final <= trace_cycle;
-            if (&g_ready && !trace_seen[0]) begin trace_seen[0] <= 1'b1; $display("solver-trace g %0d %0d", trace_cycle, trace_cycle - trace_final); end
-            if (&r_ready && !trace_seen[1]) begin trace_seen[1] <= 1'b1; $display("solver-trace residual %0d %0d", trace_cycle, trace_cycle - trace_final); end
-            if (&m01_ready && &m23_ready && !trace_seen[2]) begin trace_seen[2] <= 1'b1; $display("solver-trace minors %0d %0d", trace_cycle, trace_cycle - trace_final); end
-            if (rcp_ready && !trace_seen[3]) begin trace_seen[3] <= 1'b1; $display("solver-trace reciprocal %0d %0d", trace_cycle, trace_cycle - trace_final); end
-            if (&n_ready && !trace_seen[4]) begin trace_seen[4] <= 1'b1; $display("solver-trace numerators %0d %0d", trace_cycle, trace_cycle - trace_final); end
+            if (&g_ok && !trace_seen[0]) begin trace_seen[0] <= 1'b1; $display("solver-trace g %0d %0d", trace_cycle, trace_cycle - trace_final); end
+            if (&res_ok && !trace_seen[1]) begin trace_seen[1] <= 1'b1; $display("solver-trace residual %0d %0d", trace_cycle, trace_cycle - trace_final); end
+            if (&minor_ok && !trace_seen[2]) begin trace_seen[2] <= 1'b1; $display("solver-trace minors %0d %0d", trace_cycle, trace_cycle - trace_final); end
+            if (rcp_ok && !trace_seen[3]) begin trace_seen[3] <= 1'b1; $display("solver-trace reciprocal %0d %0d", trace_cycle, trace_cycle - trace_final); end
+            if (&n_ok && !trace_seen[4]) begin trace_seen[4] <= 1'b1; $display("solver-trace numerators %0d %0d", trace_cycle, trace_cycle - trace_final); end
             if (dw_ready && !trace_seen[5]) begin trace_seen[5] <= 1'b1; $display("solver-trace dw %0d %0d", trace_cycle, trace_cycle - trace_final); end
             if (wnew_ready && dw_ready && !trace_seen[6]) begin trace_seen[6] <= 1'b1; $display("solver-trace w %0d %0d", trace_cycle, trace_cycle - trace_final); end
         end
+    end
+
+    // Every lane returns a G word in the same cycle
+    always_ff @(posedge clk) begin
+        if (stepping && g_back && srd_valid != 4'b1111) $error("kh_solver: G words returned apart (%b)", srd_valid);
     end
 `endif
 endmodule
