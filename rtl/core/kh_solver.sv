@@ -1,9 +1,9 @@
-// Interface solve of one core. Every long sum (G and R assembly, residual,
-// minors, determinants, scale) runs on one long FDP unit, and an issue stage
-// gives it whichever operation has all its inputs, the longest remaining path
-// first. The factors sit in small LUT RAMs laid out by unit slot, so a slot
-// selects among a few RAM outputs instead of among every result. The VADDs of
-// w, wp and the history terms run on a two-term pass-through unit beside it.
+// Interface solve of one core. Every sum of the solve (G and R assembly,
+// residual, minors, determinants, scale and the VADDs of w, wp and the history
+// terms) runs on one long FDP unit, and an issue stage gives it whichever
+// operation has all its inputs, the longest remaining path first. Pass-through
+// terms enter as products with 1.0, which are exact. The factors sit in small
+// LUT RAMs laid out by unit slot, so a slot selects among a few RAM outputs.
 module kh_solver
     import kh_core_pkg::*;
 (
@@ -115,15 +115,16 @@ module kh_solver
     endfunction
 
     // Long unit operations, named by the top bits of the tag
-    typedef enum logic [2:0] {
-        K_SHARE = 3'd0, K_BOTH = 3'd1, K_GSUM = 3'd2, K_RESIDUAL = 3'd3,
-        K_M01 = 3'd4, K_M23 = 3'd5, K_DET = 3'd6, K_SCALE = 3'd7
+    typedef enum logic [3:0] {
+        K_SHARE = 4'd0, K_BOTH = 4'd1, K_GSUM = 4'd2, K_RESIDUAL = 4'd3,
+        K_M01 = 4'd4, K_M23 = 4'd5, K_DET = 4'd6, K_SCALE = 4'd7,
+        K_W = 4'd8, K_WP = 4'd9, K_J = 4'd10
     } kind_t;
 
     // Scheduled operations in priority order, the longest remaining path first
     localparam int OPS = 33;
 
-    function automatic logic [6:0] op_code(input int i);
+    function automatic logic [7:0] op_code(input int i);
         if (i < 4) return {K_RESIDUAL, 4'(i)};
         if (i < 10) return {K_M01, 4'(i - 4)};
         if (i < 16) return {K_M23, 4'(i - 10)};
@@ -151,16 +152,6 @@ module kh_solver
         if (rst) stepping <= 1'b0;
     end
 
-    // Factor RAMs, each written from one result stream. Yosys keeps one copy
-    // per read port, so every slot reads its own copy.
-    logic [127:0] word_ram [16];
-    logic [31:0] g_ram [16];
-    logic [31:0] share_ram [16];
-    logic [31:0] coef_ram [16];
-    word_t value_ram [16];
-    word_t m01_ram [16];
-    word_t m23_ram [16];
-
     // Scoreboard
     logic [15:0] g_ok, share_ok, coef_ok, value_ok;
     logic [3:0] res_ok, n_ok;
@@ -174,7 +165,14 @@ module kh_solver
     logic [19:0] minor_ok_next;
     logic rcp_ok_next;
 
-    // Table reads: G words of every lane in row order, then one g-term word at a time
+    // G and R sums follow the returned words in read order
+    logic [4:0] sum_count;
+    logic [1:0] sum_r, sum_c;
+    logic sum_second;
+
+    // Table reads: G words of every lane in row order, then one g-term word at
+    // a time. A g-term word lands where a G word of row 0 was, so the g-term
+    // reads wait until every sum of row 0 has left the issue stage.
     logic reading_g, reading_terms;
     logic [4:0] read_count;
     logic [1:0] read_r, read_c;
@@ -198,7 +196,7 @@ module kh_solver
     end
 
     assign reading_g = stepping && !srd_done && (lanes_final || read_count != '0) && read_count != g_words;
-    assign reading_terms = stepping && !srd_done && read_count == g_words;
+    assign reading_terms = stepping && !srd_done && read_count == g_words && sum_count >= 5'(m);
 
     always_comb begin
         srd_req = '0;
@@ -246,7 +244,6 @@ module kh_solver
     logic g_back, term_back;
     logic [3:0] term_index;
     logic [31:0] term_coef;
-    logic [127:0] g_words_back;
     logic [4:0] g_arrived;
     assign g_back = srd_valid[0] && !srd_tag_in[0][4] && g_arrived != read_count;
 
@@ -260,14 +257,7 @@ module kh_solver
                 term_index = srd_tag_in[k][3:0];
                 term_coef = srd_coef[k];
             end
-            // A disabled lane holds no share of G
-            g_words_back[32 * k +: 32] = {srd_coef[k][31], srd_coef[k][30:23] & {8{lane_enable[k]}}, srd_coef[k][22:0]};
         end
-    end
-
-    always_ff @(posedge clk) begin
-        if (g_back) word_ram[srd_tag_in[0][3:0]] <= g_words_back;
-        if (term_back) coef_ram[term_index] <= term_coef;
     end
 
     always_ff @(posedge clk) begin
@@ -290,10 +280,7 @@ module kh_solver
     assign u_raddr = gterm[value_pick][11:9];
 
     always_ff @(posedge clk) begin
-        if (value_any) begin
-            value_ram[value_pick] <= gterm[value_pick][12] ? u_rdata : j_rdata;
-            value_left[value_pick] <= 1'b0;
-        end
+        if (value_any) value_left[value_pick] <= 1'b0;
         if (go) value_left <= gt_valid;
         if (rst) value_left <= '0;
     end
@@ -303,13 +290,13 @@ module kh_solver
     /* verilator lint_off UNUSEDSIGNAL */
     logic l_out_positive;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [6:0] l_out_tag;
+    logic [8:0] l_out_tag;
     word_t l_out_value;
     kind_t out_kind;
-    logic [3:0] out_index;
+    logic [4:0] out_index;
     logic [26:0] out_rounded;
-    assign out_kind = kind_t'(l_out_tag[6:4]);
-    assign out_index = l_out_tag[3:0];
+    assign out_kind = kind_t'(l_out_tag[8:5]);
+    assign out_index = l_out_tag[4:0];
     assign out_rounded = rne18(l_out_value);
 
     // Identity rows and columns of G and zero residuals for rows from m up,
@@ -333,28 +320,130 @@ module kh_solver
         if (rst) fill_left <= '0;
     end
 
-    // RAM writes from the long unit
-    always_ff @(posedge clk) begin
-        if (l_out_valid) begin
-            case (out_kind)
-                K_SHARE: share_ram[out_index] <= l_out_value[43:12];
-                K_BOTH: begin
-                    share_ram[out_index] <= l_out_value[43:12];
-                    g_ram[out_index] <= l_out_value[43:12];
+    // Issue register of the long unit
+    logic op_valid;
+    kind_t op_kind;
+    logic [3:0] op_index;
+
+    // Factor RAMs. Each is written from one stream (lane words, g-term values
+    // or long unit results) and read by one slot of the long unit.
+    //   slot RAM t      G word of lane t at entry rc, g-term coefficient t of row r at r
+    //   M01 RAM t       minors of rows 0 and 1 at pair p, numerator c at 10 + c (t = 0),
+    //                   R of column 0 or 1 at 12 + r (t = 4, 5)
+    //   M23 RAM         minors of rows 2 and 3 at pair p, residual r at 10 + r
+    //   G RAM           G at rc, one copy per minor factor
+    logic [1:0] op_top, op_bottom;
+    logic [1:0] op_a;
+    logic [2:0] op_b;
+    logic op_sum, op_minor, op_residual;
+    assign op_sum = op_kind == K_SHARE || op_kind == K_BOTH || op_kind == K_GSUM;
+    assign op_minor = op_kind == K_M01 || op_kind == K_M23;
+    assign op_residual = op_kind == K_RESIDUAL;
+    assign op_top = op_kind == K_M23 ? 2'd2 : 2'd0;
+    assign op_bottom = op_top + 2'd1;
+    assign op_a = PAIR_A[op_index][1:0];
+    assign op_b = PAIR_B[op_index];
+
+    logic [31:0] slot_out [4];
+    word_t m01_out [6], m23_out [6];
+    logic [3:0] slot_addr, m01_addr [6], m23_addr [6];
+    logic [31:0] share_out [2];
+    word_t value_out [4];
+    assign slot_addr = op_sum ? op_index : {2'b00, op_index[1:0]};
+
+    always_comb begin
+        for (int t = 0; t < 6; t++) begin
+            m01_addr[t] = '0;
+            m23_addr[t] = '0;
+            for (int d = 0; d < 5; d++) begin
+                if (op_index == 4'(d)) begin
+                    m01_addr[t] = det_pair01(d, 3'(t));
+                    m23_addr[t] = det_pair23(d, 3'(t));
                 end
-                K_GSUM: g_ram[out_index] <= l_out_value[43:12];
-                K_RESIDUAL: m23_ram[4'd10 + out_index] <= l_out_value;
-                K_M01: m01_ram[out_index] <= l_out_value;
-                K_M23: m23_ram[out_index] <= l_out_value;
-                K_DET: if (out_index != 4'd0)
-                    // Numerator c as an operand, with the sign of column c
-                    m01_ram[4'd9 + out_index] <= {out_rounded[25] ^ out_index[0], out_rounded[24:0], 18'd0};
-                default: ;
-            endcase
-        end else if (fill_write) begin
-            if (fill_pick[4]) m23_ram[4'd10 + 4'(fill_pick[1:0])] <= '0;
-            else g_ram[fill_pick[3:0]] <= fill_pick[3:2] == fill_pick[1:0] ? ONE : 32'd0;
+            end
         end
+        if (op_kind == K_SCALE) m01_addr[0] = 4'd10 + op_index;
+        if (op_residual) begin
+            m01_addr[4] = 4'd12 + op_index;
+            m01_addr[5] = 4'd12 + op_index;
+        end
+        if (op_minor) begin
+            m23_addr[0] = 4'd10 + 4'(op_bottom);
+            m23_addr[1] = 4'd10 + 4'(op_top);
+        end
+    end
+
+    // Every RAM has a single write port, with its address and data chosen
+    // ahead of it, so that synthesis maps it to LUT RAM
+    logic share_back;
+    assign share_back = l_out_valid && (out_kind == K_SHARE || out_kind == K_BOTH);
+
+    for (genvar t = 0; t < 4; t++) begin : slot
+        logic [31:0] mem [16];
+        logic write;
+        logic [3:0] address;
+        logic [31:0] data;
+        assign write = g_back || (term_back && term_index[1:0] == 2'(t));
+        assign address = g_back ? srd_tag_in[0][3:0] : {2'b00, term_index[3:2]};
+        // A disabled lane holds no share of G
+        assign data = g_back ? {srd_coef[t][31], srd_coef[t][30:23] & {8{lane_enable[t]}}, srd_coef[t][22:0]} : term_coef;
+        always_ff @(posedge clk) if (write) mem[address] <= data;
+        assign slot_out[t] = mem[slot_addr];
+    end
+
+    for (genvar t = 0; t < 6; t++) begin : minor_a
+        word_t mem [16];
+        logic write;
+        logic [3:0] address;
+        word_t data;
+        always_comb begin
+            write = l_out_valid && out_kind == K_M01;
+            address = out_index[3:0];
+            data = l_out_value;
+            if (t == 0 && l_out_valid && out_kind == K_DET && out_index != '0) begin
+                // Numerator c as an operand, with the sign of column c
+                write = 1'b1;
+                address = 4'd9 + out_index[3:0];
+                data = {out_rounded[25] ^ out_index[0], out_rounded[24:0], 18'd0};
+            end
+            if (t >= 4 && share_back && out_index[1:0] == 2'(t - 4)) begin
+                write = 1'b1;
+                address = {2'b11, out_index[3:2]};
+            end
+        end
+        always_ff @(posedge clk) if (write) mem[address] <= data;
+        assign m01_out[t] = mem[m01_addr[t]];
+    end
+
+    word_t m23_ram [16];
+    logic m23_write;
+    logic [3:0] m23_address;
+    assign m23_write = (l_out_valid && (out_kind == K_M23 || out_kind == K_RESIDUAL)) || (!l_out_valid && fill_write && fill_pick[4]);
+    assign m23_address = !l_out_valid ? 4'd10 + 4'(fill_pick[1:0]) : out_kind == K_M23 ? out_index[3:0] : 4'd10 + out_index[3:0];
+    always_ff @(posedge clk) if (m23_write) m23_ram[m23_address] <= l_out_valid ? l_out_value : '0;
+
+    logic [31:0] g_ram [16];
+    logic g_write;
+    logic [3:0] g_address;
+    assign g_write = (l_out_valid && (out_kind == K_BOTH || out_kind == K_GSUM)) || (!l_out_valid && fill_write && !fill_pick[4]);
+    assign g_address = l_out_valid ? out_index[3:0] : fill_pick[3:0];
+    always_ff @(posedge clk)
+        if (g_write) g_ram[g_address] <= l_out_valid ? l_out_value[43:12] : fill_pick[3:2] == fill_pick[1:0] ? ONE : 32'd0;
+
+    logic [31:0] share_ram [2][4];
+    always_ff @(posedge clk) begin
+        if (share_back && out_index[1]) share_ram[out_index[0]][out_index[3:2]] <= l_out_value[43:12];
+    end
+
+    word_t value_ram [16];
+    always_ff @(posedge clk) begin
+        if (value_any) value_ram[value_pick] <= gterm[value_pick][12] ? u_rdata : j_rdata;
+    end
+
+    always_comb begin
+        for (int t = 0; t < 6; t++) m23_out[t] = m23_ram[m23_addr[t]];
+        for (int t = 0; t < 4; t++) value_out[t] = value_ram[{op_index[1:0], 2'(t)}];
+        for (int c = 0; c < 2; c++) share_out[c] = share_ram[c][op_index[1:0]];
     end
 
     // Scoreboard updates, seen by the issue stage in the same cycle so that an
@@ -372,16 +461,16 @@ module kh_solver
         rcp_ok_next = rcp_ok || recip_out_valid;
         if (l_out_valid) begin
             case (out_kind)
-                K_SHARE: share_ok_next[out_index] = 1'b1;
+                K_SHARE: share_ok_next[out_index[3:0]] = 1'b1;
                 K_BOTH: begin
-                    share_ok_next[out_index] = 1'b1;
-                    g_ok_next[out_index] = 1'b1;
+                    share_ok_next[out_index[3:0]] = 1'b1;
+                    g_ok_next[out_index[3:0]] = 1'b1;
                 end
-                K_GSUM: g_ok_next[out_index] = 1'b1;
+                K_GSUM: g_ok_next[out_index[3:0]] = 1'b1;
                 K_RESIDUAL: res_ok_next[out_index[1:0]] = 1'b1;
-                K_M01: minor_ok_next[5'(out_index)] = 1'b1;
-                K_M23: minor_ok_next[5'd10 + 5'(out_index)] = 1'b1;
-                K_DET: if (out_index != 4'd0) n_ok_next[2'(out_index - 4'd1)] = 1'b1;
+                K_M01: minor_ok_next[out_index] = 1'b1;
+                K_M23: minor_ok_next[5'd10 + out_index] = 1'b1;
+                K_DET: if (out_index != '0) n_ok_next[2'(out_index - 5'd1)] = 1'b1;
                 default: ;
             endcase
         end else if (fill_write) begin
@@ -432,11 +521,11 @@ module kh_solver
             term_row_ok[r] = &coef_ok_next[4 * r +: 4] && &value_ok_next[4 * r +: 4];
         end
         for (int i = 0; i < OPS; i++) begin
-            logic [6:0] code;
+            logic [7:0] code;
             int index;
             code = op_code(i);
             index = int'(code[3:0]);
-            case (kind_t'(code[6:4]))
+            case (kind_t'(code[7:4]))
                 K_RESIDUAL: ready[i] = share_row_ok[index] && term_row_ok[index];
                 K_M01: ready[i] = minor_ready(0, 4'(index), g_ok_next, res_ok_next);
                 K_M23: ready[i] = minor_ready(1, 4'(index), g_ok_next, res_ok_next);
@@ -450,235 +539,7 @@ module kh_solver
         end
     end
 
-    // G and R sums follow the returned words in read order. An entry with a
-    // tie term takes a second sum for G, so R is summed alone first.
-    logic [4:0] sum_count;
-    logic [1:0] sum_r, sum_c;
-    logic sum_second;
-    logic sum_ready;
-    logic [3:0] sum_entry;
-    assign sum_entry = {sum_r, sum_c};
-    assign sum_ready = stepping && sum_count < g_arrived + 5'(g_back);
-
-    // Issue register of the long unit
-    logic op_valid, op_fire, l_ready;
-    kind_t op_kind;
-    logic [3:0] op_index;
-    logic [OPS-1:0] candidates;
-    logic [5:0] pick;
-    logic pick_any;
-    assign op_fire = op_valid && l_ready;
-    assign candidates = ready & ~taken;
-
-    always_comb begin
-        pick_any = |candidates;
-        pick = '0;
-        for (int i = OPS - 1; i >= 0; i--) if (candidates[i]) pick = 6'(i);
-    end
-
-    always_ff @(posedge clk) begin
-        if (!op_valid || op_fire) begin
-            op_valid <= 1'b0;
-            if (sum_ready) begin
-                op_valid <= 1'b1;
-                op_index <= sum_entry;
-                if (sum_second) op_kind <= K_GSUM;
-                else op_kind <= tie_used[sum_entry] ? K_SHARE : K_BOTH;
-                sum_second <= !sum_second && tie_used[sum_entry];
-                if (sum_second || !tie_used[sum_entry]) begin
-                    sum_count <= sum_count + 5'd1;
-                    if (sum_c == 2'(m - 3'd1)) begin
-                        sum_c <= '0;
-                        sum_r <= sum_r + 2'd1;
-                    end else begin
-                        sum_c <= sum_c + 2'd1;
-                    end
-                end
-            end else if (pick_any) begin
-                op_valid <= 1'b1;
-                op_kind <= kind_t'(op_code(int'(pick))[6:4]);
-                op_index <= op_code(int'(pick))[3:0];
-                taken[pick] <= 1'b1;
-            end
-        end
-        if (go) begin
-            op_valid <= 1'b0;
-            sum_count <= '0;
-            sum_r <= '0;
-            sum_c <= '0;
-            sum_second <= 1'b0;
-            for (int i = 0; i < OPS; i++) begin
-                logic [6:0] code;
-                code = op_code(i);
-                taken[i] <= (kind_t'(code[6:4]) == K_RESIDUAL || kind_t'(code[6:4]) == K_SCALE) && 3'(code[3:0]) >= m;
-            end
-        end
-        if (rst) begin
-            op_valid <= 1'b0;
-            taken <= '1;
-        end
-    end
-
-    // Factors of the issued operation
-    logic [1:0] op_top, op_bottom;
-    logic [1:0] op_a;
-    logic [2:0] op_b;
-    logic op_minor;
-    assign op_minor = op_kind == K_M01 || op_kind == K_M23;
-    assign op_top = op_kind == K_M23 ? 2'd2 : 2'd0;
-    assign op_bottom = op_top + 2'd1;
-    assign op_a = PAIR_A[op_index][1:0];
-    assign op_b = PAIR_B[op_index];
-
-    logic [3:0] m01_addr [6], m23_addr [6];
-    always_comb begin
-        for (int t = 0; t < 6; t++) begin
-            m01_addr[t] = '0;
-            m23_addr[t] = '0;
-            for (int d = 0; d < 5; d++) begin
-                if (op_index == 4'(d)) begin
-                    m01_addr[t] = det_pair01(d, 3'(t));
-                    m23_addr[t] = det_pair23(d, 3'(t));
-                end
-            end
-        end
-        if (op_kind == K_SCALE) m01_addr[0] = 4'd10 + op_index;
-        if (op_minor) begin
-            m23_addr[0] = 4'd10 + 4'(op_bottom);
-            m23_addr[1] = 4'd10 + 4'(op_top);
-        end
-    end
-
-    logic [127:0] words;
-    word_t m01_out [6], m23_out [6];
-    word_t g_top_a, g_bottom_b, g_cross, g_bottom_a;
-    logic [31:0] coef_out [4], share_out [4];
-    word_t value_out [4];
-    logic [1:0] res_row;
-    assign res_row = op_index[1:0];
-    assign words = word_ram[op_index];
-    assign g_top_a = coef_word(g_ram[{op_top, op_a}]);
-    assign g_bottom_b = coef_word(g_ram[{op_bottom, op_b[1:0]}]);
-    assign g_cross = op_b == 3'd4 ? coef_word(g_ram[{op_bottom, op_a}]) : negate(coef_word(g_ram[{op_top, op_b[1:0]}]));
-    assign g_bottom_a = coef_word(g_ram[{op_bottom, op_a}]);
-    always_comb begin
-        for (int t = 0; t < 6; t++) begin
-            m01_out[t] = m01_ram[m01_addr[t]];
-            m23_out[t] = m23_ram[m23_addr[t]];
-        end
-        for (int t = 0; t < 4; t++) begin
-            coef_out[t] = coef_ram[{res_row, 2'(t)}];
-            value_out[t] = value_ram[{res_row, 2'(t)}];
-            share_out[t] = share_ram[{res_row, 2'(t)}];
-        end
-    end
-
-    // Slot sources by operation. A minor with column 4 puts -r of its top row
-    // on the b side of its second term, where the M23 RAM holds r.
-    logic l_valid;
-    word_t l_a [8], l_b [8];
-    logic [3:0] l_count;
-    logic [1:0] l_round;
-    assign l_valid = op_valid;
-
-    always_comb begin
-        for (int t = 0; t < 8; t++) begin
-            l_a[t] = '0;
-            l_b[t] = '0;
-        end
-        l_count = 4'd2;
-        l_round = 2'd3;
-        case (op_kind)
-            K_SHARE, K_BOTH, K_GSUM: begin
-                l_round = 2'd2;
-                l_count = op_kind == K_GSUM ? 4'd5 : 4'd4;
-                for (int t = 0; t < 4; t++) begin
-                    l_a[t] = coef_word(words[32 * t +: 32]);
-                    l_b[t] = ONE_VALUE;
-                end
-                l_a[4] = coef_word(tie[op_index]);
-                l_b[4] = ONE_VALUE;
-            end
-            K_RESIDUAL: begin
-                l_count = 4'd4 + 4'(m);
-                for (int t = 0; t < 4; t++) begin
-                    l_a[t] = coef_word({coef_out[t][31], coef_out[t][30:23] & {8{gt_valid[{res_row, 2'(t)}]}}, coef_out[t][22:0]});
-                    l_b[t] = value_out[t];
-                    l_a[4 + t] = negate(coef_word(share_out[t]));
-                    l_b[4 + t] = w_now[t];
-                end
-            end
-            K_M01, K_M23: begin
-                l_a[0] = g_top_a;
-                l_b[0] = op_b == 3'd4 ? m23_out[0] : g_bottom_b;
-                l_a[1] = g_cross;
-                l_b[1] = op_b == 3'd4 ? negate(m23_out[1]) : g_bottom_a;
-            end
-            K_DET: begin
-                l_count = 4'd6;
-                for (int t = 0; t < 6; t++) begin
-                    l_a[t] = TERM_NEG[t] ? negate(m01_out[t]) : m01_out[t];
-                    l_b[t] = m23_out[t];
-                end
-            end
-            default: begin
-                l_count = 4'd1;
-                l_round = 2'd1;
-                l_a[0] = m01_out[0];
-                l_b[0] = {rcp, 18'd0};
-            end
-        endcase
-    end
-
-    word_t l_pass [1];
-    assign l_pass[0] = '0;
-
-    /* verilator lint_off PINCONNECTEMPTY */
-    kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(0), .TAG_W(7)) products (
-        .clk, .rst, .in_valid(l_valid), .in_ready(l_ready), .in_a(l_a), .in_b(l_b),
-        .in_count(l_count), .in_pass(l_pass), .in_round(l_round), .in_tag({op_kind, op_index}),
-        .out_valid(l_out_valid), .out_tag(l_out_tag), .out_value(l_out_value),
-        .out_positive(l_out_positive), .out_overflow(l_out_overflow),
-        .sign_valid(), .sign_tag(), .sign_positive()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
-    // Reciprocal of det G, straight from the long unit's output register
-    logic recip_tag_unused;
-    logic [17:0] recip_low_unused;
-    logic det_bad;
-    word_t recip_value;
-    logic det_g_back;
-    assign det_g_back = l_out_valid && out_kind == K_DET && out_index == 4'd0;
-
-    kh_recip #(.TAG_W(1)) reciprocal (
-        .clk, .rst, .in_valid(det_g_back), .in_value(l_out_value), .in_tag(1'b0),
-        .out_valid(recip_out_valid), .out_tag(recip_tag_unused), .out_value(recip_value),
-        .out_overflow(recip_out_overflow)
-    );
-
-    assign recip_low_unused = recip_value[17:0];
-
-    always_ff @(posedge clk) begin
-        if (det_g_back) det_bad <= l_out_value[42:35] == 8'd0 || l_out_value[43];
-        if (recip_out_valid) rcp <= det_bad ? '0 : recip_value[43:18];
-    end
-
-    // Increments of w
-    always_ff @(posedge clk) begin
-        if (l_out_valid && out_kind == K_SCALE) begin
-            dw_next[out_index[1:0]] <= l_out_value[43:18];
-            dw_done[out_index[1:0]] <= 1'b1;
-        end
-        if (go) begin
-            for (int c = 0; c < 4; c++) begin
-                dw_next[c] <= '0;
-                dw_done[c] <= 3'(c) >= m;
-            end
-        end
-    end
-
-    // Pass-through unit: VADDs of w, then wp, then the history terms
+    // VADDs of w as soon as dw is in, then of wp
     logic [3:0] w_sent, wp_sent;
     logic [1:0] w_pick, wp_pick;
     logic w_any, wp_any;
@@ -699,7 +560,86 @@ module kh_solver
         end
     end
 
-    logic j_any;
+    // Issue selection: sums of returned words first, then w, then the
+    // scheduled operations in priority order, then wp
+    logic l_ready, op_fire;
+    logic sum_ready;
+    logic [3:0] sum_entry;
+    logic [OPS-1:0] candidates;
+    logic [5:0] pick;
+    logic pick_any;
+    assign op_fire = op_valid && l_ready;
+    assign sum_entry = {sum_r, sum_c};
+    assign sum_ready = stepping && sum_count < g_arrived + 5'(g_back);
+    assign candidates = ready & ~taken;
+
+    always_comb begin
+        pick_any = |candidates;
+        pick = '0;
+        for (int i = OPS - 1; i >= 0; i--) if (candidates[i]) pick = 6'(i);
+    end
+
+    always_ff @(posedge clk) begin
+        if (!op_valid || op_fire) begin
+            op_valid <= 1'b0;
+            if (sum_ready) begin
+                // An entry with a tie term takes a second sum for G, so R is summed alone first
+                op_valid <= 1'b1;
+                op_index <= sum_entry;
+                if (sum_second) op_kind <= K_GSUM;
+                else op_kind <= tie_used[sum_entry] ? K_SHARE : K_BOTH;
+                sum_second <= !sum_second && tie_used[sum_entry];
+                if (sum_second || !tie_used[sum_entry]) begin
+                    sum_count <= sum_count + 5'd1;
+                    if (sum_c == 2'(m - 3'd1)) begin
+                        sum_c <= '0;
+                        sum_r <= sum_r + 2'd1;
+                    end else begin
+                        sum_c <= sum_c + 2'd1;
+                    end
+                end
+            end else if (w_any) begin
+                op_valid <= 1'b1;
+                op_kind <= K_W;
+                op_index <= {2'b00, w_pick};
+                w_sent[w_pick] <= 1'b1;
+            end else if (pick_any) begin
+                op_valid <= 1'b1;
+                op_kind <= kind_t'(op_code(int'(pick))[7:4]);
+                op_index <= op_code(int'(pick))[3:0];
+                taken[pick] <= 1'b1;
+            end else if (wp_any) begin
+                op_valid <= 1'b1;
+                op_kind <= K_WP;
+                op_index <= {2'b00, wp_pick};
+                wp_sent[wp_pick] <= 1'b1;
+            end
+        end
+        if (go) begin
+            op_valid <= 1'b0;
+            sum_count <= '0;
+            sum_r <= '0;
+            sum_c <= '0;
+            sum_second <= 1'b0;
+            w_sent <= '0;
+            wp_sent <= '0;
+            for (int i = 0; i < OPS; i++) begin
+                logic [7:0] code;
+                code = op_code(i);
+                taken[i] <= (kind_t'(code[7:4]) == K_RESIDUAL || kind_t'(code[7:4]) == K_SCALE) && 3'(code[3:0]) >= m;
+            end
+        end
+        if (rst) begin
+            op_valid <= 1'b0;
+            taken <= '1;
+            w_sent <= '0;
+            wp_sent <= '0;
+        end
+    end
+
+    // History VADDs go straight to the unit when the issue register is empty,
+    // because the lane's increment and the j read follow dj_sel
+    logic j_any, j_fire;
     logic [1:0] j_lane;
     always_comb begin
         j_any = 1'b0;
@@ -714,141 +654,214 @@ module kh_solver
         end
     end
     assign j_pick = {j_lane, dj_sel[j_lane]};
-
-    typedef enum logic [1:0] {V_W = 2'd1, V_WP = 2'd2, V_J = 2'd3} v_kind_t;
-
-    logic v_valid, v_ready, v_fire;
-    word_t v_pass [2];
-    word_t v_zero [1];
-    logic [6:0] v_tag;
-    assign v_zero[0] = '0;
-    assign v_fire = v_valid && v_ready;
+    assign j_fire = j_any && !value_any && j_open && !op_valid && l_ready;
 
     always_comb begin
-        v_valid = 1'b0;
-        v_tag = '0;
         dj_take = '0;
-        v_pass[0] = j_rdata;
-        v_pass[1] = dj_value[j_lane];
-        if (w_any) begin
-            v_valid = 1'b1;
-            v_tag = {V_W, 3'd0, w_pick};
-            v_pass[0] = w_now[w_pick];
-            v_pass[1] = {dw_next[w_pick], 18'd0};
-        end else if (wp_any) begin
-            v_valid = 1'b1;
-            v_tag = {V_WP, 3'd0, wp_pick};
-            v_pass[0] = w_next[wp_pick];
-            v_pass[1] = {dw_next[wp_pick], 18'd0};
-        end else if (j_any && !value_any && j_open) begin
-            v_valid = 1'b1;
-            v_tag = {V_J, j_pick};
-            dj_take[j_lane] = v_ready;
+        dj_take[j_lane] = j_fire;
+    end
+
+    // Factors of the issued operation
+    kind_t issue_kind;
+    logic [4:0] issue_index;
+    logic issue_vadd;
+    assign issue_kind = j_fire ? K_J : op_kind;
+    assign issue_index = j_fire ? j_pick : {1'b0, op_index};
+    assign issue_vadd = j_fire || op_kind == K_W || op_kind == K_WP;
+
+    word_t g_top_a, g_bottom_b, g_cross, g_bottom_a;
+    assign g_top_a = coef_word(g_ram[{op_top, op_a}]);
+    assign g_bottom_b = coef_word(g_ram[{op_bottom, op_b[1:0]}]);
+    assign g_bottom_a = coef_word(g_ram[{op_bottom, op_a}]);
+    assign g_cross = op_b == 3'd4 ? g_bottom_a : negate(coef_word(g_ram[{op_top, op_b[1:0]}]));
+
+    // A VADD puts its two terms on slots 2 and 3 and clears slots 0 and 1
+    word_t vadd_left, vadd_right;
+    assign vadd_left = j_fire ? j_rdata : op_kind == K_W ? w_now[op_index[1:0]] : w_next[op_index[1:0]];
+    assign vadd_right = j_fire ? dj_value[j_lane] : {dw_next[op_index[1:0]], 18'd0};
+
+    function automatic word_t laplace(input word_t x, input logic [2:0] t);
+        return TERM_NEG[t] ? negate(x) : x;
+    endfunction
+
+    function automatic word_t keep(input word_t x, input logic used);
+        return {x[43], x[42:35] & {8{used}}, x[34:0]};
+    endfunction
+
+    logic l_valid;
+    word_t l_a [8], l_b [8];
+    logic [3:0] l_count;
+    logic [1:0] l_round;
+    logic det_or_scale;
+    assign l_valid = op_valid || j_fire;
+    assign det_or_scale = op_kind == K_DET || op_kind == K_SCALE;
+
+    always_comb begin
+        // Slots 0 and 1: sums and residuals from the slot RAMs, minors from G
+        l_a[0] = keep(op_minor ? g_top_a : det_or_scale ? m01_out[0] : coef_word(slot_out[0]),
+                      !issue_vadd && (!op_residual || gt_valid[{op_index[1:0], 2'd0}]));
+        l_a[1] = keep(op_minor ? g_cross : op_kind == K_DET ? laplace(m01_out[1], 3'd1) : coef_word(slot_out[1]),
+                      !issue_vadd && (!op_residual || gt_valid[{op_index[1:0], 2'd1}]));
+        l_b[0] = op_residual ? value_out[0] : op_kind == K_SCALE ? {rcp, 18'd0}
+               : op_minor && op_b != 3'd4 ? g_bottom_b : op_minor || op_kind == K_DET ? m23_out[0] : ONE_VALUE;
+        l_b[1] = op_residual ? value_out[1] : op_minor ? (op_b == 3'd4 ? negate(m23_out[1]) : g_bottom_a)
+               : op_kind == K_DET ? m23_out[1] : ONE_VALUE;
+
+        // Slots 2 and 3, which also take the VADD terms
+        l_a[2] = issue_vadd ? vadd_left : op_kind == K_DET ? laplace(m01_out[2], 3'd2)
+               : keep(coef_word(slot_out[2]), !op_residual || gt_valid[{op_index[1:0], 2'd2}]);
+        l_a[3] = issue_vadd ? vadd_right : op_kind == K_DET ? laplace(m01_out[3], 3'd3)
+               : keep(coef_word(slot_out[3]), !op_residual || gt_valid[{op_index[1:0], 2'd3}]);
+        for (int t = 2; t < 4; t++)
+            l_b[t] = op_residual && !issue_vadd ? value_out[t] : op_kind == K_DET && !issue_vadd ? m23_out[t] : ONE_VALUE;
+
+        // Slots 4 to 7: the tie term, the residual's share terms and the
+        // last two Laplace terms
+        // TERM_NEG[4] is set, so the M01 RAM of slot 4 is always read negated
+        l_a[4] = op_kind == K_GSUM ? coef_word(tie[op_index]) : negate(m01_out[4]);
+        l_b[4] = op_residual ? w_now[0] : op_kind == K_DET ? m23_out[4] : ONE_VALUE;
+        l_a[5] = op_residual ? negate(m01_out[5]) : laplace(m01_out[5], 3'd5);
+        l_b[5] = op_residual ? w_now[1] : m23_out[5];
+        l_a[6] = negate(coef_word(share_out[0]));
+        l_a[7] = negate(coef_word(share_out[1]));
+        l_b[6] = w_now[2];
+        l_b[7] = w_now[3];
+
+        l_round = 2'd3;
+        l_count = 4'd2;
+        if (issue_vadd) begin
+            l_count = 4'd4;
+        end else begin
+            case (op_kind)
+                K_SHARE, K_BOTH: begin
+                    l_round = 2'd2;
+                    l_count = 4'd4;
+                end
+                K_GSUM: begin
+                    l_round = 2'd2;
+                    l_count = 4'd5;
+                end
+                K_RESIDUAL: l_count = 4'd4 + 4'(m);
+                K_DET: l_count = 4'd6;
+                K_SCALE: begin
+                    l_round = 2'd1;
+                    l_count = 4'd1;
+                end
+                default: ;
+            endcase
         end
     end
 
-    logic v_out_valid, v_out_overflow;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic v_out_positive;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [6:0] v_out_tag;
-    word_t v_out_value;
+    word_t l_pass [1];
+    assign l_pass[0] = '0;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    kh_fdp #(.LONG(1), .TERMS(0), .SLOTS(1), .PASS(2), .TAG_W(7)) adder (
-        .clk, .rst, .in_valid(v_valid), .in_ready(v_ready), .in_a(v_zero), .in_b(v_zero),
-        .in_count(1'b0), .in_pass(v_pass), .in_round(2'd3), .in_tag(v_tag),
-        .out_valid(v_out_valid), .out_tag(v_out_tag), .out_value(v_out_value),
-        .out_positive(v_out_positive), .out_overflow(v_out_overflow),
+    kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(0), .TAG_W(9)) products (
+        .clk, .rst, .in_valid(l_valid), .in_ready(l_ready), .in_a(l_a), .in_b(l_b),
+        .in_count(l_count), .in_pass(l_pass), .in_round(l_round), .in_tag({issue_kind, issue_index}),
+        .out_valid(l_out_valid), .out_tag(l_out_tag), .out_value(l_out_value),
+        .out_positive(l_out_positive), .out_overflow(l_out_overflow),
         .sign_valid(), .sign_tag(), .sign_positive()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    logic [5:0] v_outstanding;
-    v_kind_t v_out_kind;
-    logic [26:0] v_rounded;
-    assign v_out_kind = v_kind_t'(v_out_tag[6:5]);
-    assign v_rounded = rne18(v_out_value);
+    // Reciprocal of det G, straight from the long unit's output register
+    logic recip_tag_unused;
+    logic [17:0] recip_low_unused;
+    logic det_bad;
+    word_t recip_value;
+    logic det_g_back;
+    assign det_g_back = l_out_valid && out_kind == K_DET && out_index == '0;
+
+    kh_recip #(.TAG_W(1)) reciprocal (
+        .clk, .rst, .in_valid(det_g_back), .in_value(l_out_value), .in_tag(1'b0),
+        .out_valid(recip_out_valid), .out_tag(recip_tag_unused), .out_value(recip_value),
+        .out_overflow(recip_out_overflow)
+    );
+    assign recip_low_unused = recip_value[17:0];
 
     always_ff @(posedge clk) begin
-        if (v_fire && !v_out_valid) v_outstanding <= v_outstanding + 6'd1;
-        else if (!v_fire && v_out_valid) v_outstanding <= v_outstanding - 6'd1;
+        if (det_g_back) det_bad <= l_out_value[42:35] == 8'd0 || l_out_value[43];
+        if (recip_out_valid) rcp <= det_bad ? '0 : recip_value[43:18];
+    end
 
-        if (v_fire && v_tag[6:5] == V_W) w_sent[v_tag[1:0]] <= 1'b1;
-        if (v_fire && v_tag[6:5] == V_WP) wp_sent[v_tag[1:0]] <= 1'b1;
-
+    // Results of the step
+    always_ff @(posedge clk) begin
         j_valid <= 1'b0;
         res_valid <= 1'b0;
-        if (v_out_valid) begin
-            case (v_out_kind)
-                V_W: begin
-                    w_next[v_out_tag[1:0]] <= v_out_value;
-                    wnew_op[v_out_tag[1:0]] <= v_rounded[25:0];
-                    w_done[v_out_tag[1:0]] <= 1'b1;
+        if (l_out_valid) begin
+            case (out_kind)
+                K_SCALE: begin
+                    dw_next[out_index[1:0]] <= l_out_value[43:18];
+                    dw_done[out_index[1:0]] <= 1'b1;
+                end
+                K_W: begin
+                    w_next[out_index[1:0]] <= l_out_value;
+                    wnew_op[out_index[1:0]] <= out_rounded[25:0];
+                    w_done[out_index[1:0]] <= 1'b1;
                     res_valid <= 1'b1;
-                    res_index <= {4'b0100, v_out_tag[1:0]};
-                    res_value <= v_out_value;
+                    res_index <= {4'b0100, out_index[1:0]};
+                    res_value <= l_out_value;
                 end
-                V_WP: begin
-                    wp_next[v_out_tag[1:0]] <= v_rounded[25:0];
-                    wp_overflow[v_out_tag[1:0]] <= v_rounded[26];
-                    wp_done[v_out_tag[1:0]] <= 1'b1;
+                K_WP: begin
+                    wp_next[out_index[1:0]] <= out_rounded[25:0];
+                    wp_overflow[out_index[1:0]] <= out_rounded[26];
+                    wp_done[out_index[1:0]] <= 1'b1;
                 end
-                default: begin
+                K_J: begin
                     j_valid <= 1'b1;
-                    j_index <= v_out_tag[4:0];
-                    j_value <= v_out_value;
-                    j_op <= v_rounded[25:0];
-                    j_op_overflow <= v_rounded[26];
+                    j_index <= out_index;
+                    j_value <= l_out_value;
+                    j_op <= out_rounded[25:0];
+                    j_op_overflow <= out_rounded[26];
                     res_valid <= 1'b1;
-                    res_index <= {1'b1, v_out_tag[4:0]};
-                    res_value <= v_out_value;
+                    res_index <= {1'b1, out_index};
+                    res_value <= l_out_value;
                 end
+                default: ;
             endcase
         end
 
         if (go) begin
             for (int c = 0; c < 4; c++) begin
+                dw_next[c] <= '0;
+                dw_done[c] <= 3'(c) >= m;
                 w_next[c] <= 3'(c) < m ? w_now[c] : '0;
                 wnew_op[c] <= 3'(c) < m ? rne18(w_now[c])[25:0] : '0;
                 wp_next[c] <= '0;
                 wp_overflow[c] <= 1'b0;
             end
-            w_sent <= '0;
-            wp_sent <= '0;
             w_done <= '0;
             wp_done <= '0;
         end
         if (rst) begin
-            v_outstanding <= '0;
             j_valid <= 1'b0;
             res_valid <= 1'b0;
             w_done <= '0;
             wp_done <= '0;
-            w_sent <= '0;
-            wp_sent <= '0;
         end
     end
 
-    // Faults
+    // Faults. An overflow in a history VADD is late, and a w too large for an
+    // operand faults the step without replacing its DAC codes.
     always_ff @(posedge clk) begin
         fault_det <= 1'b0;
         fault_overflow <= 1'b0;
         early_overflow <= 1'b0;
         if (det_g_back) fault_det <= l_out_value[42:35] == 8'd0 || l_out_value[43];
-        if (l_out_valid && (l_out_overflow || (out_kind == K_DET && out_index != 4'd0 && out_rounded[26]))) begin
+        if (l_out_valid && l_out_overflow) begin
+            fault_overflow <= 1'b1;
+            if (out_kind != K_J) early_overflow <= 1'b1;
+        end
+        if (l_out_valid && out_kind == K_DET && out_index != '0 && out_rounded[26]) begin
             fault_overflow <= 1'b1;
             early_overflow <= 1'b1;
         end
+        if (l_out_valid && out_kind == K_W && out_rounded[26]) fault_overflow <= 1'b1;
         if (recip_out_valid && recip_out_overflow) begin
             fault_overflow <= 1'b1;
             early_overflow <= 1'b1;
         end
-        if (v_out_valid && v_out_overflow) begin
-            fault_overflow <= 1'b1;
-            if (v_out_kind != V_J) early_overflow <= 1'b1;
-        end
-        if (v_out_valid && v_out_kind == V_W && v_rounded[26]) fault_overflow <= 1'b1;
         if (rst) begin
             fault_det <= 1'b0;
             fault_overflow <= 1'b0;
@@ -857,10 +870,10 @@ module kh_solver
     end
 
     // Long unit work in flight
-    logic [4:0] l_outstanding;
+    logic [5:0] l_outstanding;
     always_ff @(posedge clk) begin
-        if (op_fire && !l_out_valid) l_outstanding <= l_outstanding + 5'd1;
-        else if (!op_fire && l_out_valid) l_outstanding <= l_outstanding - 5'd1;
+        if (l_valid && l_ready && !l_out_valid) l_outstanding <= l_outstanding + 6'd1;
+        else if (!(l_valid && l_ready) && l_out_valid) l_outstanding <= l_outstanding - 6'd1;
         if (rst) l_outstanding <= '0;
     end
 
@@ -868,7 +881,7 @@ module kh_solver
     assign dw_ready = &dw_done;
     assign wnew_ready = &(w_done | ~lane_mask(m));
     assign wp_ready = &(wp_done | ~lane_mask(m));
-    assign busy = stepping && !(&taken && !op_valid && l_outstanding == '0 && wp_ready && v_outstanding == '0 && !j_any);
+    assign busy = stepping && !(&taken && !op_valid && l_outstanding == '0 && wp_ready && !j_any);
 
 `ifdef KH_SOLVER_TRACE
     // Milestones of the solve, in cycles from go and from lanes_final
@@ -892,9 +905,12 @@ module kh_solver
         end
     end
 
-    // Every lane returns a G word in the same cycle
+    // Every lane returns a G word in the same cycle, and a g-term word never
+    // overwrites a G word whose sums have not issued
     always_ff @(posedge clk) begin
         if (stepping && g_back && srd_valid != 4'b1111) $error("kh_solver: G words returned apart (%b)", srd_valid);
+        if (term_back && op_valid && op_sum && op_index[3:2] == 2'd0 && op_index[1:0] == term_index[3:2])
+            $error("kh_solver: g-term word over the G word of entry %0d", op_index);
     end
 `endif
 endmodule
