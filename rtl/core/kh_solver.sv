@@ -195,6 +195,20 @@ module kh_solver
         for (int t = 15; t >= 0; t--) if (coef_left[t]) coef_pick = 4'(t);
     end
 
+    // The g-terms of a row that sit in the slot of their own lane and read
+    // the same word go in one read, one word from each of their lanes
+    function automatic logic grouped(input logic [3:0] t);
+        return gterm[t][2:1] == t[1:0];
+    endfunction
+
+    logic [3:0] coef_group;
+    always_comb begin
+        for (int k = 0; k < 4; k++)
+            coef_group[k] = coef_left[{coef_pick[3:2], 2'(k)}] && grouped({coef_pick[3:2], 2'(k)})
+                            && gterm[{coef_pick[3:2], 2'(k)}][8:3] == gterm[coef_pick][8:3];
+        if (!grouped(coef_pick)) coef_group = '0;
+    end
+
     assign reading_g = stepping && !srd_done && (lanes_final || read_count != '0) && read_count != g_words;
     assign reading_terms = stepping && !srd_done && read_count == g_words && sum_count >= 5'(m);
 
@@ -206,6 +220,7 @@ module kh_solver
         if (reading_g) begin
             srd_req = 4'b1111;
         end else if (reading_terms && coef_any) begin
+            srd_req = coef_group;
             srd_req[gterm[coef_pick][2:1]] = 1'b1;
             srd_word = gterm[coef_pick][8:3];
             srd_tag = {1'b1, coef_pick};
@@ -223,7 +238,10 @@ module kh_solver
             end
         end
         if (reading_terms) begin
-            if (coef_any) coef_left[coef_pick] <= 1'b0;
+            if (coef_any) begin
+                coef_left[coef_pick] <= 1'b0;
+                for (int k = 0; k < 4; k++) if (coef_group[k]) coef_left[{coef_pick[3:2], 2'(k)}] <= 1'b0;
+            end
             else srd_done <= 1'b1;
         end
         if (go) begin
@@ -241,7 +259,7 @@ module kh_solver
 
     // Returned words. A G read returns from every lane in the same cycle, and
     // a return with no G read of ours outstanding belongs to the CRC scan.
-    logic g_back, term_back;
+    logic g_back, term_back, term_group;
     logic [3:0] term_index;
     logic [31:0] term_coef;
     logic [4:0] g_arrived;
@@ -259,6 +277,8 @@ module kh_solver
             end
         end
     end
+
+    assign term_group = grouped(term_index);
 
     always_ff @(posedge clk) begin
         if (g_back) g_arrived <= g_arrived + 5'd1;
@@ -383,10 +403,11 @@ module kh_solver
         logic write;
         logic [3:0] address;
         logic [31:0] data;
-        assign write = g_back || (term_back && term_index[1:0] == 2'(t));
+        assign write = g_back || (term_back && (term_group ? srd_valid[t] : term_index[1:0] == 2'(t)));
         assign address = g_back ? srd_tag_in[0][3:0] : {2'b00, term_index[3:2]};
         // A disabled lane holds no share of G
-        assign data = g_back ? {srd_coef[t][31], srd_coef[t][30:23] & {8{lane_enable[t]}}, srd_coef[t][22:0]} : term_coef;
+        assign data = g_back ? {srd_coef[t][31], srd_coef[t][30:23] & {8{lane_enable[t]}}, srd_coef[t][22:0]}
+                    : term_group ? srd_coef[t] : term_coef;
         always_ff @(posedge clk) if (write) mem[address] <= data;
         assign slot_out[t] = mem[slot_addr];
     end
@@ -477,7 +498,10 @@ module kh_solver
             if (fill_pick[4]) res_ok_next[fill_pick[1:0]] = 1'b1;
             else g_ok_next[fill_pick[3:0]] = 1'b1;
         end
-        if (term_back) coef_ok_next[term_index] = 1'b1;
+        if (term_back) begin
+            coef_ok_next[term_index] = 1'b1;
+            for (int k = 0; k < 4; k++) if (term_group && srd_valid[k]) coef_ok_next[{term_index[3:2], 2'(k)}] = 1'b1;
+        end
         if (value_any) value_ok_next[value_pick] = 1'b1;
     end
 
@@ -541,6 +565,13 @@ module kh_solver
 
     // VADDs of w as soon as dw is in, then of wp
     logic [3:0] w_sent, wp_sent;
+    logic [3:0] dw_seen, w_seen;
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            dw_seen[c] = dw_done[c] || (l_out_valid && out_kind == K_SCALE && out_index[1:0] == 2'(c));
+            w_seen[c] = w_done[c] || (l_out_valid && out_kind == K_W && out_index[1:0] == 2'(c));
+        end
+    end
     logic [1:0] w_pick, wp_pick;
     logic w_any, wp_any;
     always_comb begin
@@ -549,11 +580,11 @@ module kh_solver
         w_pick = '0;
         wp_pick = '0;
         for (int c = 3; c >= 0; c--) begin
-            if (dw_done[c] && !w_done[c] && !w_sent[c] && 3'(c) < m) begin
+            if (dw_seen[c] && !w_done[c] && !w_sent[c] && 3'(c) < m) begin
                 w_any = 1'b1;
                 w_pick = 2'(c);
             end
-            if (w_done[c] && !wp_done[c] && !wp_sent[c] && 3'(c) < m) begin
+            if (w_seen[c] && !wp_done[c] && !wp_sent[c] && 3'(c) < m) begin
                 wp_any = 1'b1;
                 wp_pick = 2'(c);
             end
