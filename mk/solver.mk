@@ -40,9 +40,9 @@ $(foreach j,$(SOLVER_INJECT),$(eval $(call solver_exact_run,lanes4,$(j))))
 test-solver-exact: $(SOLVER_CORE_BIN) tb-top-cases
 	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(SOLVER_EXACT_RUNS)
 
-# A copy of the solver with the residual's share terms added instead of
+# A copy of the solver with the residual's share term of column 2 added instead of
 # subtracted must fail the same check
-SOLVER_PLANT := s/l_a\[4 + t\] = negate(coef_word(share_out\[t\]));/l_a[4 + t] = coef_word(share_out[t]);/
+SOLVER_PLANT := s/l_a\[6\] = negate(coef_word(share_out\[0\]));/l_a[6] = coef_word(share_out[0]);/
 solver-plant: $(SOLVER_IMAGE_lanes4)
 	@rm -rf $(SOLVER_BUILD)/plant && mkdir -p $(SOLVER_BUILD)/plant/rtl
 	@cp rtl/core/*.sv $(SOLVER_BUILD)/plant/rtl/
