@@ -170,9 +170,9 @@ module kh_solver
     logic [1:0] sum_r, sum_c;
     logic sum_second;
 
-    // Table reads: G words of every lane in row order, then one g-term word at
-    // a time. A g-term word lands where a G word of row 0 was, so the g-term
-    // reads wait until every sum of row 0 has left the issue stage.
+    // Table reads: G words of every lane in row order, then the g-term words.
+    // A g-term word lands where a G word of row 0 was, so the g-term reads
+    // wait until every sum of row 0 has left the issue stage.
     logic reading_g, reading_terms;
     logic [4:0] read_count;
     logic [1:0] read_r, read_c;
@@ -352,6 +352,8 @@ module kh_solver
     //                   R of column 0 or 1 at 12 + r (t = 4, 5)
     //   M23 RAM         minors of rows 2 and 3 at pair p, residual r at 10 + r
     //   G RAM           G at rc, one copy per minor factor
+    //   share RAM       R of column 2 or 3 at r
+    //   value RAM       value of g-term t of row r at rt
     logic [1:0] op_top, op_bottom;
     logic [1:0] op_a;
     logic [2:0] op_b;
