@@ -71,7 +71,7 @@ module kh_capture_writer #(
 
     // Record slots
     logic        select_write, select_busy, sealed, beat_lost, clear_lost;
-    logic [3:0]  word_index;
+    logic [3:0]  word_index, word_next;
     logic [31:0] word;
 
     kh_capture_slots #(.CORES(CORES), .STREAMS(STREAMS)) slots (
@@ -79,7 +79,7 @@ module kh_capture_writer #(
         .step_start, .res_valid, .res_index, .res_value,
         .step_done, .step_fault, .fault_code,
         .select, .select_write, .select_busy,
-        .sealed, .word_index, .word, .clear_lost, .beat_lost
+        .sealed, .word_index, .word_next, .word, .clear_lost, .beat_lost
     );
 
     // Store report from the sdram side
@@ -107,18 +107,21 @@ module kh_capture_writer #(
     // Record push
     // Bits 35 to 32 of the 16 words carry the record number and generation
     logic        pushing, push_ok, abort_seen, committed;
-    logic [3:0]  fifo_index, read_index;
+    logic [3:0]  fifo_index, read_index, read_index_next;
     logic        push_valid;
     logic [31:0] push_word;
     logic [31:0] trigger_value;
-    logic        record_commit;
+    logic        record_commit, record_last, record_whole;
     logic [48:0] in_flight;
     logic [63:0] tags;
 
     assign word_index = read_index;
+    assign word_next  = read_index_next;
     assign tags       = {12'd0, record_generation, record_number};
 
-    assign record_commit = push_valid && fifo_index == 4'd15 && push_ok && !fifo_full;
+    // The commit follows the last word by one cycle and comes from registers
+    // only, because the FIFO pointer logic behind it is far from the writer.
+    assign record_commit = record_last && record_whole;
 
     // Dropped records
     // The room check uses the FIFO count of the cycle before, which is never
@@ -139,8 +142,7 @@ module kh_capture_writer #(
     assign no_room      = sealed && active && !room;
     assign record_end   = (push_valid && fifo_index == 4'd15) || no_room;
     assign ended_number = no_room ? next_number : record_number;
-    assign drop_now     = (fifo_abort && !abort_seen) || no_room
-                          || (push_valid && fifo_index == 4'd15 && !record_commit);
+    assign drop_now     = (fifo_abort && !abort_seen) || no_room || (record_last && !record_whole);
 
     always_comb begin
         drop_add = 32'd1;
@@ -154,10 +156,17 @@ module kh_capture_writer #(
         if (dropped_sum[32]) dropped_sum = {1'b0, 32'hFFFF_FFFF};
     end
 
+    // Record word index, and the next one for the look-ahead in the slots
+    always_comb begin
+        read_index_next = read_index;
+        if (pushing) read_index_next = read_index + 4'd1;
+        if (sealed && active && !no_room) read_index_next = '0;
+    end
+
     assign fifo_write    = push_valid;
     assign fifo_data     = {tags[4 * fifo_index +: 4], push_word};
     assign fifo_commit   = record_commit;
-    assign fifo_discard  = push_valid && fifo_index == 4'd15 && !record_commit;
+    assign fifo_discard  = record_last && !record_whole;
 
     // Trigger
     // The record's trigger word is compared with the level once, in the cycle
@@ -308,6 +317,8 @@ module kh_capture_writer #(
             push_ok        <= 1'b0;
             push_valid     <= 1'b0;
             push_word      <= '0;
+            record_last    <= 1'b0;
+            record_whole   <= 1'b0;
             read_index     <= '0;
             fifo_index     <= '0;
             trigger_value  <= '0;
@@ -325,10 +336,8 @@ module kh_capture_writer #(
             push_valid <= pushing;
             fifo_index <= read_index;
             push_word  <= word;
-            if (pushing) begin
-                read_index <= read_index + 4'd1;
-                if (read_index == 4'd15) pushing <= 1'b0;
-            end
+            read_index <= read_index_next;
+            if (pushing && read_index == 4'd15) pushing <= 1'b0;
 
             // Give up the record if a word is refused, which only an abort
             // can cause after the room check
@@ -336,6 +345,8 @@ module kh_capture_writer #(
                 if (fifo_full) push_ok <= 1'b0;
                 if (fifo_index == trigger_slot) trigger_value <= push_word;
             end
+            record_last  <= push_valid && fifo_index == 4'd15;
+            record_whole <= push_ok && !fifo_full;
 
             // Every record takes a number, written or dropped, so that
             // record k is always the k-th step of the capture.
@@ -344,9 +355,8 @@ module kh_capture_writer #(
                 record_number     <= next_number;
                 record_generation <= generation;
                 if (!no_room) begin
-                    pushing    <= 1'b1;
-                    push_ok    <= 1'b1;
-                    read_index <= '0;
+                    pushing <= 1'b1;
+                    push_ok <= 1'b1;
                 end
             end
 
@@ -386,7 +396,7 @@ module kh_capture_writer #(
                 done  <= 1'b1;
             end
 
-            if (stop_pending && !pushing && !push_valid && !sealed) begin
+            if (stop_pending && !pushing && !push_valid && !record_last && !sealed) begin
                 state        <= C_IDLE;
                 stop_pending <= 1'b0;
             end
