@@ -619,32 +619,41 @@ module kh_core
     assign lane_wnew_ready = new_seen && copy_pending[11:8] == '0;
     assign wp_copied = wp_seen && copy_pending[3:0] == '0;
 
-    // Readback copy of SWITCH, GTERM and TIE in CRC order, for the bus and the CRC scan
-    logic is_mirror, mirror_we;
-    logic [5:0] bus_mirror_addr, mirror_addr;
-    logic [31:0] mirror_wdata, mirror_rdata;
-    logic [31:0] mirror_mem [64];
-    assign is_mirror = is_switch || is_gterm || is_tie;
-    assign bus_mirror_addr = is_switch ? {1'b0, offset[6:2]} : {1'b1, is_tie, offset[5:2]};
-    assign mirror_we = clearing || (do_write && ((is_switch && offset[4:2] < 3'd6) || is_gterm || is_tie));
-    always_comb begin
-        mirror_wdata = write_data;
-        if (is_switch) mirror_wdata = {18'd0, write_data[13:8], 6'd0, write_data[1:0]};
-        if (is_gterm) mirror_wdata = {19'd0, write_data[12:0]};
-    end
-
+    // Readback copies of SWITCH, GTERM and TIE, for the bus and the CRC scan
     logic [6:0] crc_word;
     logic crc_config, crc_rows;
+    logic is_mirror, mirror_we;
+    logic [5:0] mirror_addr;
+    logic [31:0] mirror_rdata;
+    logic [7:0] switch_mem [32];
+    logic [12:0] gterm_mem [16];
+    logic [31:0] tie_mem [16];
+    assign is_mirror = is_switch || is_gterm || is_tie;
+    assign mirror_we = clearing || do_write;
+
     always_comb begin
-        mirror_addr = bus_mirror_addr;
+        mirror_addr = is_switch ? {1'b0, offset[6:2]} : {1'b1, is_tie, offset[5:2]};
         if (crc_config && !crc_rows && !(bus_pending && is_mirror)) mirror_addr = 6'(crc_word - 7'd1);
         if (clearing) mirror_addr = clear_index;
     end
 
+    // A SWITCH write with i above 5 is not stored, so it reads as zero
     always_ff @(posedge clk) begin
-        if (mirror_we) mirror_mem[mirror_addr] <= mirror_wdata;
+        if (mirror_we && (clearing || (is_switch && offset[4:2] < 3'd6)) && !mirror_addr[5])
+            switch_mem[mirror_addr[4:0]] <= {write_data[13:8], write_data[1:0]};
+        if (mirror_we && (clearing || is_gterm) && mirror_addr[5:4] == 2'b10) gterm_mem[mirror_addr[3:0]] <= write_data[12:0];
+        if (mirror_we && (clearing || is_tie) && mirror_addr[5:4] == 2'b11) tie_mem[mirror_addr[3:0]] <= write_data;
     end
-    assign mirror_rdata = mirror_mem[mirror_addr];
+
+    always_comb begin
+        logic [7:0] switch_bits;
+        switch_bits = switch_mem[mirror_addr[4:0]];
+        case (mirror_addr[5:4])
+            2'b10: mirror_rdata = {19'd0, gterm_mem[mirror_addr[3:0]]};
+            2'b11: mirror_rdata = tie_mem[mirror_addr[3:0]];
+            default: mirror_rdata = {18'd0, switch_bits[7:2], 6'd0, switch_bits[1:0]};
+        endcase
+    end
 
     // Row words for the bus and the CRC scan, which never read rows at the same time
     logic [1:0] crc_row_lane, crc_row_word;
@@ -833,8 +842,10 @@ module kh_core
     // Register reads
     word_t y_read;
     always_comb begin
+        logic [3:0] first_written;
+        first_written = y_rwritten & ~(y_rwritten << 1) & ~(y_rwritten << 2) & ~(y_rwritten << 3);
         y_read = '0;
-        for (int k = 3; k >= 0; k--) if (y_rwritten[k]) y_read = y_rdata[k];
+        for (int k = 0; k < 4; k++) y_read = y_read | ({44{first_written[k]}} & y_rdata[k]);
     end
 
     function automatic logic [31:0] half_of(input word_t x, input logic high);
