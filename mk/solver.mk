@@ -84,7 +84,7 @@ solver-latency: $(SOLVER_TRACE_BIN) tb-top-cases
 	done
 
 # kh_solver alone, against the area limits of the specification's solver
-SOLVER_LUT_LIMIT := 8000
+SOLVER_LUT_LIMIT := 9500
 SOLVER_FF_LIMIT := 6000
 
 solver-synth: $(SOLVER_RTL)

@@ -121,17 +121,22 @@ module kh_solver
         K_W = 4'd8, K_WP = 4'd9, K_J = 4'd10
     } kind_t;
 
-    // Scheduled operations in priority order, the longest remaining path first
-    localparam int OPS = 33;
+    // Scheduled operations, in groups of one kind and consecutive indices
+    // given in priority order
+    localparam int GROUPS = 9;
+    localparam int OPS = 49;
+    localparam kind_t GROUP_KIND [GROUPS] = '{K_RESIDUAL, K_GSUM, K_M01, K_M23, K_M01, K_M23, K_DET, K_DET, K_SCALE};
+    localparam int GROUP_FIRST [GROUPS] = '{0, 0, 0, 0, 6, 6, 0, 1, 0};
+    localparam int GROUP_SIZE [GROUPS] = '{4, 16, 6, 6, 4, 4, 1, 4, 4};
 
     function automatic logic [7:0] op_code(input int i);
-        if (i < 4) return {K_RESIDUAL, 4'(i)};
-        if (i < 10) return {K_M01, 4'(i - 4)};
-        if (i < 16) return {K_M23, 4'(i - 10)};
-        if (i < 20) return {K_M01, 4'(i - 10)};
-        if (i < 24) return {K_M23, 4'(i - 14)};
-        if (i < 29) return {K_DET, 4'(i - 24)};
-        return {K_SCALE, 4'(i - 29)};
+        int base;
+        base = 0;
+        for (int g = 0; g < GROUPS; g++) begin
+            if (i < base + GROUP_SIZE[g]) return {GROUP_KIND[g], 4'(GROUP_FIRST[g] + i - base)};
+            base += GROUP_SIZE[g];
+        end
+        return '0;
     endfunction
 
     // Configuration of the step
@@ -145,6 +150,20 @@ module kh_solver
             tie_used[t] = tie[t][30:23] != 8'd0;
         end
     end
+
+    // With m of 2 or less, rows and columns 2 and 3 hold an identity block and
+    // r2 = r3 = 0, so M23(2,3) is 1.0 and every other minor of rows 2 and 3 is
+    // zero. Each determinant then has a single nonzero Laplace term, a minor
+    // times 1.0, which the long product keeps exact. We issue only M01(0,1),
+    // M01(0,4) and M01(1,4) and take them as det G, N1 and N0. N2 and N3 are
+    // zero and never read.
+    logic low_order;
+    assign low_order = m <= 3'd2;
+
+    function automatic logic skipped_low_order(input kind_t kind, input int index);
+        if (kind == K_M23 || kind == K_DET) return 1'b1;
+        return kind == K_M01 && index != 0 && index != 6 && index != 7;
+    endfunction
 
     logic stepping;
     always_ff @(posedge clk) begin
@@ -168,7 +187,7 @@ module kh_solver
     // G and R sums follow the returned words in read order
     logic [4:0] sum_count;
     logic [1:0] sum_r, sum_c;
-    logic sum_second;
+    logic [15:0] gsum_wait;
 
     // Table reads: G words of every lane in row order, then the g-term words.
     // A g-term word lands where a G word of row 0 was, so the g-term reads
@@ -210,7 +229,8 @@ module kh_solver
     end
 
     assign reading_g = stepping && !srd_done && (lanes_final || read_count != '0) && read_count != g_words;
-    assign reading_terms = stepping && !srd_done && read_count == g_words && sum_count >= 5'(m);
+    assign reading_terms = stepping && !srd_done && read_count == g_words && sum_count >= 5'(m)
+                           && gsum_wait[3:0] == '0;
 
     always_comb begin
         srd_req = '0;
@@ -285,6 +305,23 @@ module kh_solver
         if (go || rst) g_arrived <= '0;
     end
 
+    // Free slot of each entry for its tie term. A zero word drops out of the
+    // sum, so when a lane's word is zero (or the lane is disabled) the tie term
+    // takes its slot and the G sum fits in one beat.
+    logic [15:0] tie_fits;
+    logic [1:0] tie_slot [16];
+    always_ff @(posedge clk) begin
+        if (g_back) begin
+            tie_fits[srd_tag_in[0][3:0]] <= 1'b0;
+            for (int t = 3; t >= 0; t--) begin
+                if ((srd_coef[t][30:23] & {8{lane_enable[t]}}) == 8'd0) begin
+                    tie_fits[srd_tag_in[0][3:0]] <= 1'b1;
+                    tie_slot[srd_tag_in[0][3:0]] <= 2'(t);
+                end
+            end
+        end
+    end
+
     // Values of the g-terms, one a cycle from the cycle after go
     logic [15:0] value_left;
     logic [3:0] value_pick;
@@ -318,6 +355,12 @@ module kh_solver
     assign out_kind = kind_t'(l_out_tag[8:5]);
     assign out_index = l_out_tag[4:0];
     assign out_rounded = rne18(l_out_value);
+
+    logic minor_as_det, minor_as_numerator;
+    logic [3:0] numerator_slot;
+    assign minor_as_det = low_order && l_out_valid && out_kind == K_M01 && out_index == 5'd0;
+    assign minor_as_numerator = low_order && l_out_valid && out_kind == K_M01 && (out_index == 5'd6 || out_index == 5'd7);
+    assign numerator_slot = out_kind == K_M01 ? (out_index[0] ? 4'd1 : 4'd2) : out_index[3:0];
 
     // Identity rows and columns of G and zero residuals for rows from m up,
     // written while the long unit returns nothing
@@ -423,11 +466,11 @@ module kh_solver
             write = l_out_valid && out_kind == K_M01;
             address = out_index[3:0];
             data = l_out_value;
-            if (t == 0 && l_out_valid && out_kind == K_DET && out_index != '0) begin
+            if (t == 0 && ((l_out_valid && out_kind == K_DET && out_index != '0) || minor_as_numerator)) begin
                 // Numerator c as an operand, with the sign of column c
                 write = 1'b1;
-                address = 4'd9 + out_index[3:0];
-                data = {out_rounded[25] ^ out_index[0], out_rounded[24:0], 18'd0};
+                address = 4'd9 + numerator_slot;
+                data = {out_rounded[25] ^ numerator_slot[0], out_rounded[24:0], 18'd0};
             end
             if (t >= 4 && share_back && out_index[1:0] == 2'(t - 4)) begin
                 write = 1'b1;
@@ -491,7 +534,10 @@ module kh_solver
                 end
                 K_GSUM: g_ok_next[out_index[3:0]] = 1'b1;
                 K_RESIDUAL: res_ok_next[out_index[1:0]] = 1'b1;
-                K_M01: minor_ok_next[out_index] = 1'b1;
+                K_M01: begin
+                    minor_ok_next[out_index] = 1'b1;
+                    if (minor_as_numerator) n_ok_next[2'(numerator_slot - 4'd1)] = 1'b1;
+                end
                 K_M23: minor_ok_next[5'd10 + out_index] = 1'b1;
                 K_DET: if (out_index != '0) n_ok_next[2'(out_index - 5'd1)] = 1'b1;
                 default: ;
@@ -522,8 +568,8 @@ module kh_solver
             coef_ok <= ~gt_valid;
             value_ok <= ~gt_valid;
             res_ok <= '0;
-            n_ok <= '0;
-            minor_ok <= '0;
+            n_ok <= low_order ? 4'b1100 : 4'b0000;
+            minor_ok <= low_order ? 20'hfff3e : 20'h00000;
             rcp_ok <= 1'b0;
         end
     end
@@ -560,6 +606,7 @@ module kh_solver
                     for (int t = 0; t < 6; t++)
                         ready[i] &= minor_ok_next[int'(det_pair01(index, 3'(t)))] && minor_ok_next[10 + int'(det_pair23(index, 3'(t)))];
                 end
+                K_GSUM: ready[i] = gsum_wait[index];
                 default: ready[i] = n_ok_next[index] && rcp_ok_next;
             endcase
         end
@@ -616,20 +663,17 @@ module kh_solver
         if (!op_valid || op_fire) begin
             op_valid <= 1'b0;
             if (sum_ready) begin
-                // An entry with a tie term takes a second sum for G, so R is summed alone first
+                // An entry with a tie term sums R alone here and G later
                 op_valid <= 1'b1;
                 op_index <= sum_entry;
-                if (sum_second) op_kind <= K_GSUM;
-                else op_kind <= tie_used[sum_entry] ? K_SHARE : K_BOTH;
-                sum_second <= !sum_second && tie_used[sum_entry];
-                if (sum_second || !tie_used[sum_entry]) begin
-                    sum_count <= sum_count + 5'd1;
-                    if (sum_c == 2'(m - 3'd1)) begin
-                        sum_c <= '0;
-                        sum_r <= sum_r + 2'd1;
-                    end else begin
-                        sum_c <= sum_c + 2'd1;
-                    end
+                op_kind <= tie_used[sum_entry] ? K_SHARE : K_BOTH;
+                gsum_wait[sum_entry] <= tie_used[sum_entry];
+                sum_count <= sum_count + 5'd1;
+                if (sum_c == 2'(m - 3'd1)) begin
+                    sum_c <= '0;
+                    sum_r <= sum_r + 2'd1;
+                end else begin
+                    sum_c <= sum_c + 2'd1;
                 end
             end else if (w_any) begin
                 op_valid <= 1'b1;
@@ -641,6 +685,7 @@ module kh_solver
                 op_kind <= kind_t'(op_code(int'(pick))[7:4]);
                 op_index <= op_code(int'(pick))[3:0];
                 taken[pick] <= 1'b1;
+                if (kind_t'(op_code(int'(pick))[7:4]) == K_GSUM) gsum_wait[op_code(int'(pick))[3:0]] <= 1'b0;
             end else if (wp_any) begin
                 op_valid <= 1'b1;
                 op_kind <= K_WP;
@@ -653,13 +698,15 @@ module kh_solver
             sum_count <= '0;
             sum_r <= '0;
             sum_c <= '0;
-            sum_second <= 1'b0;
+            gsum_wait <= '0;
             w_sent <= '0;
             wp_sent <= '0;
             for (int i = 0; i < OPS; i++) begin
                 logic [7:0] code;
                 code = op_code(i);
-                taken[i] <= (kind_t'(code[7:4]) == K_RESIDUAL || kind_t'(code[7:4]) == K_SCALE) && 3'(code[3:0]) >= m;
+                taken[i] <= ((kind_t'(code[7:4]) == K_RESIDUAL || kind_t'(code[7:4]) == K_SCALE) && 3'(code[3:0]) >= m)
+                            || (kind_t'(code[7:4]) == K_GSUM && !(tie_used[code[3:0]] && in_range[code[3:0]]))
+                            || (low_order && skipped_low_order(kind_t'(code[7:4]), int'(code[3:0])));
             end
         end
         if (rst) begin
@@ -729,11 +776,22 @@ module kh_solver
     assign l_valid = op_valid || j_fire;
     assign det_or_scale = op_kind == K_DET || op_kind == K_SCALE;
 
+    word_t tie_value;
+    logic [3:0] tie_here;
+    logic tie_packed;
+    assign tie_value = coef_word(tie[op_index]);
+    assign tie_packed = op_valid && op_kind == K_GSUM && tie_fits[op_index];
+    always_comb begin
+        tie_here = '0;
+        tie_here[tie_slot[op_index]] = tie_packed;
+    end
+
     always_comb begin
         // Slots 0 and 1: sums and residuals from the slot RAMs, minors from G
-        l_a[0] = keep(op_minor ? g_top_a : det_or_scale ? m01_out[0] : coef_word(slot_out[0]),
+        l_a[0] = keep(op_minor ? g_top_a : det_or_scale ? m01_out[0] : tie_here[0] ? tie_value : coef_word(slot_out[0]),
                       !issue_vadd && (!op_residual || gt_valid[{op_index[1:0], 2'd0}]));
-        l_a[1] = keep(op_minor ? g_cross : op_kind == K_DET ? laplace(m01_out[1], 3'd1) : coef_word(slot_out[1]),
+        l_a[1] = keep(op_minor ? g_cross : op_kind == K_DET ? laplace(m01_out[1], 3'd1)
+                      : tie_here[1] ? tie_value : coef_word(slot_out[1]),
                       !issue_vadd && (!op_residual || gt_valid[{op_index[1:0], 2'd1}]));
         l_b[0] = op_residual ? value_out[0] : op_kind == K_SCALE ? {rcp, 18'd0}
                : op_minor && op_b != 3'd4 ? g_bottom_b : op_minor || op_kind == K_DET ? m23_out[0] : ONE_VALUE;
@@ -741,9 +799,9 @@ module kh_solver
                : op_kind == K_DET ? m23_out[1] : ONE_VALUE;
 
         // Slots 2 and 3, which also take the VADD terms
-        l_a[2] = issue_vadd ? vadd_left : op_kind == K_DET ? laplace(m01_out[2], 3'd2)
+        l_a[2] = issue_vadd ? vadd_left : op_kind == K_DET ? laplace(m01_out[2], 3'd2) : tie_here[2] ? tie_value
                : keep(coef_word(slot_out[2]), !op_residual || gt_valid[{op_index[1:0], 2'd2}]);
-        l_a[3] = issue_vadd ? vadd_right : op_kind == K_DET ? laplace(m01_out[3], 3'd3)
+        l_a[3] = issue_vadd ? vadd_right : op_kind == K_DET ? laplace(m01_out[3], 3'd3) : tie_here[3] ? tie_value
                : keep(coef_word(slot_out[3]), !op_residual || gt_valid[{op_index[1:0], 2'd3}]);
         for (int t = 2; t < 4; t++)
             l_b[t] = op_residual && !issue_vadd ? value_out[t] : op_kind == K_DET && !issue_vadd ? m23_out[t] : ONE_VALUE;
@@ -751,7 +809,7 @@ module kh_solver
         // Slots 4 to 7: the tie term, the residual's share terms and the
         // last two Laplace terms
         // TERM_NEG[4] is set, so the M01 RAM of slot 4 is always read negated
-        l_a[4] = op_kind == K_GSUM ? coef_word(tie[op_index]) : negate(m01_out[4]);
+        l_a[4] = op_kind == K_GSUM ? tie_value : negate(m01_out[4]);
         l_b[4] = op_residual ? w_now[0] : op_kind == K_DET ? m23_out[4] : ONE_VALUE;
         l_a[5] = op_residual ? negate(m01_out[5]) : laplace(m01_out[5], 3'd5);
         l_b[5] = op_residual ? w_now[1] : m23_out[5];
@@ -772,7 +830,7 @@ module kh_solver
                 end
                 K_GSUM: begin
                     l_round = 2'd2;
-                    l_count = 4'd5;
+                    l_count = tie_fits[op_index] ? 4'd4 : 4'd5;
                 end
                 K_RESIDUAL: l_count = 4'd4 + 4'(m);
                 K_DET: l_count = 4'd6;
@@ -804,7 +862,7 @@ module kh_solver
     logic det_bad;
     word_t recip_value;
     logic det_g_back;
-    assign det_g_back = l_out_valid && out_kind == K_DET && out_index == '0;
+    assign det_g_back = (l_out_valid && out_kind == K_DET && out_index == '0) || minor_as_det;
 
     kh_recip #(.TAG_W(1)) reciprocal (
         .clk, .rst, .in_valid(det_g_back), .in_value(l_out_value), .in_tag(1'b0),
@@ -886,7 +944,7 @@ module kh_solver
             fault_overflow <= 1'b1;
             if (out_kind != K_J) early_overflow <= 1'b1;
         end
-        if (l_out_valid && out_kind == K_DET && out_index != '0 && out_rounded[26]) begin
+        if (((l_out_valid && out_kind == K_DET && out_index != '0) || minor_as_numerator) && out_rounded[26]) begin
             fault_overflow <= 1'b1;
             early_overflow <= 1'b1;
         end
@@ -936,6 +994,14 @@ module kh_solver
             if (dw_ready && !trace_seen[5]) begin trace_seen[5] <= 1'b1; $display("solver-trace dw %0d %0d", trace_cycle, trace_cycle - trace_final); end
             if (wnew_ready && dw_ready && !trace_seen[6]) begin trace_seen[6] <= 1'b1; $display("solver-trace w %0d %0d", trace_cycle, trace_cycle - trace_final); end
         end
+    end
+
+    // Every accepted long row and every table read, for a look at one step
+    always_ff @(posedge clk) begin
+        if (stepping && trace_final >= 0 && l_valid && l_ready)
+            $display("solver-issue %0d %0d %0d", trace_cycle - trace_final, issue_kind, issue_index);
+        if (stepping && |srd_req && (trace_final >= 0 || lanes_final))
+            $display("solver-read %0d %b %0d", trace_final >= 0 ? trace_cycle - trace_final : 0, srd_req, srd_word);
     end
 
     // Every lane returns a G word in the same cycle, and a g-term word never
