@@ -1,7 +1,7 @@
 // Interface solve of one core. Every sum of the solve (G and R assembly,
 // residual, minors, determinants, scale and the VADDs of w, wp and the history
 // terms) runs on one long FDP unit, and an issue stage gives it whichever
-// operation has all its inputs, the longest remaining path first. Pass-through
+// operation has all its inputs, in a fixed priority order. Pass-through
 // terms enter as products with 1.0, which are exact. The factors sit in small
 // LUT RAMs laid out by unit slot, so a slot selects among a few RAM outputs.
 module kh_solver
@@ -125,9 +125,9 @@ module kh_solver
     // given in priority order
     localparam int GROUPS = 9;
     localparam int OPS = 49;
-    localparam kind_t GROUP_KIND [GROUPS] = '{K_RESIDUAL, K_GSUM, K_M01, K_M23, K_M01, K_M23, K_DET, K_DET, K_SCALE};
+    localparam kind_t GROUP_KIND [GROUPS] = '{K_GSUM, K_RESIDUAL, K_M01, K_M23, K_M23, K_M01, K_DET, K_DET, K_SCALE};
     localparam int GROUP_FIRST [GROUPS] = '{0, 0, 0, 0, 6, 6, 0, 1, 0};
-    localparam int GROUP_SIZE [GROUPS] = '{4, 16, 6, 6, 4, 4, 1, 4, 4};
+    localparam int GROUP_SIZE [GROUPS] = '{16, 4, 6, 6, 4, 4, 1, 4, 4};
 
     function automatic logic [7:0] op_code(input int i);
         int base;
@@ -343,6 +343,9 @@ module kh_solver
     end
 
     // Long unit results
+    logic l_valid, l_ready;
+    kind_t issue_kind;
+    logic [4:0] issue_index;
     logic l_out_valid, l_out_overflow;
     /* verilator lint_off UNUSEDSIGNAL */
     logic l_out_positive;
@@ -355,6 +358,41 @@ module kh_solver
     assign out_kind = kind_t'(l_out_tag[8:5]);
     assign out_index = l_out_tag[4:0];
     assign out_rounded = rne18(l_out_value);
+
+    // Long unit returns one cycle ahead. The unit does not export its latency,
+    // so we time the first row after reset and tap a delay line of the issued
+    // tags one cycle short of it. Until then nothing is predicted.
+    logic [9:0] flight [16];
+    logic [4:0] latency, latency_count;
+    logic latency_known, latency_timing;
+    logic soon_valid;
+    kind_t soon_kind;
+    logic [4:0] soon_index;
+    logic [4:0] soon_tap;
+    assign soon_tap = latency - 5'd2;
+    assign soon_valid = latency_known && flight[soon_tap[3:0]][9];
+    assign soon_kind = kind_t'(flight[soon_tap[3:0]][8:5]);
+    assign soon_index = flight[soon_tap[3:0]][4:0];
+
+    always_ff @(posedge clk) begin
+        flight[0] <= {l_valid && l_ready, issue_kind, issue_index};
+        for (int i = 1; i < 16; i++) flight[i] <= flight[i - 1];
+        latency_count <= latency_count + 5'd1;
+        if (l_valid && l_ready && !latency_timing && !latency_known) begin
+            latency_timing <= 1'b1;
+            latency_count <= 5'd1;
+        end
+        if (latency_timing && l_out_valid) begin
+            latency_timing <= 1'b0;
+            latency_known <= 1'b1;
+            latency <= latency_count;
+        end
+        if (rst) begin
+            for (int i = 0; i < 16; i++) flight[i][9] <= 1'b0;
+            latency_known <= 1'b0;
+            latency_timing <= 1'b0;
+        end
+    end
 
     logic minor_as_det, minor_as_numerator;
     logic [3:0] numerator_slot;
@@ -478,7 +516,12 @@ module kh_solver
             end
         end
         always_ff @(posedge clk) if (write) mem[address] <= data;
-        assign m01_out[t] = mem[m01_addr[t]];
+        // The scale may issue in the cycle its numerator returns
+        if (t == 0) begin : bypass
+            assign m01_out[t] = write && address == m01_addr[t] ? data : mem[m01_addr[t]];
+        end else begin : plain
+            assign m01_out[t] = mem[m01_addr[t]];
+        end
     end
 
     word_t m23_ram [16];
@@ -553,6 +596,27 @@ module kh_solver
         if (value_any) value_ok_next[value_pick] = 1'b1;
     end
 
+    // Numerators, dw and w in by the next cycle, when the scale or VADD that
+    // is issued now reads them through a bypass
+    logic [3:0] n_soon, dw_soon, w_soon;
+    always_comb begin
+        n_soon = n_ok_next;
+        dw_soon = '0;
+        w_soon = '0;
+        if (soon_valid) begin
+            case (soon_kind)
+                K_M01: begin
+                    if (low_order && soon_index == 5'd7) n_soon[0] = 1'b1;
+                    if (low_order && soon_index == 5'd6) n_soon[1] = 1'b1;
+                end
+                K_DET: if (soon_index != '0) n_soon[2'(soon_index - 5'd1)] = 1'b1;
+                K_SCALE: dw_soon[soon_index[1:0]] = 1'b1;
+                K_W: w_soon[soon_index[1:0]] = 1'b1;
+                default: ;
+            endcase
+        end
+    end
+
     always_ff @(posedge clk) begin
         g_ok <= g_ok_next;
         share_ok <= share_ok_next;
@@ -607,7 +671,7 @@ module kh_solver
                         ready[i] &= minor_ok_next[int'(det_pair01(index, 3'(t)))] && minor_ok_next[10 + int'(det_pair23(index, 3'(t)))];
                 end
                 K_GSUM: ready[i] = gsum_wait[index];
-                default: ready[i] = n_ok_next[index] && rcp_ok_next;
+                default: ready[i] = n_soon[index] && rcp_ok_next;
             endcase
         end
     end
@@ -617,8 +681,8 @@ module kh_solver
     logic [3:0] dw_seen, w_seen;
     always_comb begin
         for (int c = 0; c < 4; c++) begin
-            dw_seen[c] = dw_done[c] || (l_out_valid && out_kind == K_SCALE && out_index[1:0] == 2'(c));
-            w_seen[c] = w_done[c] || (l_out_valid && out_kind == K_W && out_index[1:0] == 2'(c));
+            dw_seen[c] = dw_done[c] || (l_out_valid && out_kind == K_SCALE && out_index[1:0] == 2'(c)) || dw_soon[c];
+            w_seen[c] = w_done[c] || (l_out_valid && out_kind == K_W && out_index[1:0] == 2'(c)) || w_soon[c];
         end
     end
     logic [1:0] w_pick, wp_pick;
@@ -642,7 +706,7 @@ module kh_solver
 
     // Issue selection: sums of returned words first, then w, then the
     // scheduled operations in priority order, then wp
-    logic l_ready, op_fire;
+    logic op_fire;
     logic sum_ready;
     logic [3:0] sum_entry;
     logic [OPS-1:0] candidates;
@@ -742,8 +806,6 @@ module kh_solver
     end
 
     // Factors of the issued operation
-    kind_t issue_kind;
-    logic [4:0] issue_index;
     logic issue_vadd;
     assign issue_kind = j_fire ? K_J : op_kind;
     assign issue_index = j_fire ? j_pick : {1'b0, op_index};
@@ -757,8 +819,12 @@ module kh_solver
 
     // A VADD puts its two terms on slots 2 and 3 and clears slots 0 and 1
     word_t vadd_left, vadd_right;
-    assign vadd_left = j_fire ? j_rdata : op_kind == K_W ? w_now[op_index[1:0]] : w_next[op_index[1:0]];
-    assign vadd_right = j_fire ? dj_value[j_lane] : {dw_next[op_index[1:0]], 18'd0};
+    logic w_bypass, dw_bypass;
+    assign w_bypass = l_out_valid && out_kind == K_W && out_index[1:0] == op_index[1:0];
+    assign dw_bypass = l_out_valid && out_kind == K_SCALE && out_index[1:0] == op_index[1:0];
+    assign vadd_left = j_fire ? j_rdata : op_kind == K_W ? w_now[op_index[1:0]]
+                     : w_bypass ? l_out_value : w_next[op_index[1:0]];
+    assign vadd_right = j_fire ? dj_value[j_lane] : dw_bypass ? {l_out_value[43:18], 18'd0} : {dw_next[op_index[1:0]], 18'd0};
 
     function automatic word_t laplace(input word_t x, input logic [2:0] t);
         return TERM_NEG[t] ? negate(x) : x;
@@ -768,7 +834,6 @@ module kh_solver
         return {x[43], x[42:35] & {8{used}}, x[34:0]};
     endfunction
 
-    logic l_valid;
     word_t l_a [8], l_b [8];
     logic [3:0] l_count;
     logic [1:0] l_round;
