@@ -1,97 +1,189 @@
 # Interface solver rework
 
-The solver used to issue its work in a fixed order through one long FDP unit and keep two
-pass-through units beside it, one for G with the tie matrix and one for the share sums R. Every
-result sat in registers, and the long unit selected its sixteen factors among all of them, which
-cost about 3,300 LUT4 of multiplexers. We replaced this with one long unit (`TERMS 8, SLOTS 4,
-PASS 0`) that does every sum of the solve, including the G and R sums and the VADDs of w, wp and
-the history terms, and the reciprocal beside it. A pass-through term enters the long unit as its
-product with 1.0, which gives exactly the P and E that the numerics page defines for a
-pass-through term, so no result changes.
+The solver issues every sum of the solve through one long FDP unit (`TERMS 8, SLOTS 4, PASS 0`),
+with the reciprocal beside it. This covers the G and R sums, the residuals, minors, determinants,
+scales and the VADDs of w, wp and the history terms. A pass-through term enters the long unit as
+its product with 1.0, which gives exactly the P and E that the numerics page defines for it. The
+factors sit in LUT RAMs laid out by unit slot, each with one write port fed from one stream (lane
+words, g-term values or long unit results). An issue stage picks whichever operation has its
+inputs, in the fixed order given below.
 
-The issue stage now takes whichever operation has all its inputs, scored from the results as they
-return, so an operation can issue in the cycle after its last input comes back. The G and R sums
-follow the returned words, then come the w VADDs, then the scheduled operations in order of the
-longest remaining path (residual, G minors, column-4 minors, det G, numerators, scale), then the
-wp VADDs. A history VADD goes straight to the unit in a cycle when the issue register is empty.
-The factors are kept in LUT RAMs that are laid out by unit slot, so each slot reads one or two RAM
-copies instead of a wide register multiplexer. Each RAM has a single write port fed from one
-stream (lane words, g-term values or long unit results). A g-term word is written over a G word of
-row 0, so the g-term reads wait until every sum of row 0 has been issued. The g-terms of a row
-that sit in the slot of their own lane and read the same word come in one table read.
+## First round
 
-## Results
+The old solver issued its work in a fixed order and kept every result in registers, and the long
+unit selected its factors among all of them, which cost about 3,300 LUT4 of multiplexers. The
+rework moved the factors into the slot RAMs and put the pass-through sums on the long unit, which
+took the solver from 13,409 to 7,882 LUT4 and `dw` on `lanes4` from 107 to 88 cycles after
+`lanes_final`.
 
-Synthesis of `kh_solver` alone (`make solver-synth`, `synth_ecp5 -nowidelut`) with today's
-arithmetic units:
+## Second round
 
-| Build | LUT4 | CCU2C | FF | DPR16X4 | MULT18X18D |
-|---|---|---|---|---|---|
-| before (53fbf6b) | 13,409 | 1,868 | 9,558 | 183 | 12 |
-| after | 7,882 | 1,178 | 4,611 | 240 | 12 |
-| limit | 8,000 | | 6,000 | | |
+The long unit turned out to be the limit, both in latency and in beats. On `mixed` it had 64
+beats of work before the scales, and each of the six tie entries took a five-term G sum of two
+beats right after its R sum, which pushed the last residual to 41 cycles after `lanes_final`.
+On the small models every identity-row minor, the determinant and all four numerators were
+issued, although they are known exactly.
 
-```
-solver-synth: FAIL, 13409 LUT4 and 9558 FF against 8000 and 6000      (before)
-solver-synth: PASS, 7882 LUT4 and 4611 FF against 8000 and 6000       (after)
-```
+We made four changes, each kept only where it bought cycles.
 
-Note that the DPR16X4 count went up by 57. Each one takes a slice pair on the device, so the
-LUT4 figure alone understates the area by about that many slices.
+1. The R sum of a tie entry is issued as its word returns, and its G sum waits in the priority
+   list, so the residuals no longer wait behind the G sums. The g-term reads still wait until
+   no G sum of row 0 is pending, because a g-term word is written over a G word of row 0.
+2. A zero word drops out of an FDP, so when a lane's word of a tie entry is zero, or the lane is
+   disabled, the tie term takes that slot and the G sum fits in one beat.
+3. With `m` of 2 or less, rows and columns 2 and 3 of `A` hold an identity block and `r2 = r3 = 0`.
+   Then `M23(2,3) = 1.0`, every other minor of rows 2 and 3 is zero, and each determinant has a
+   single nonzero Laplace term, a minor times 1.0, which the long product keeps exact. The
+   solver issues only `M01(0,1)`, `M01(0,4)` and `M01(1,4)` and takes them as `det G`, `N1` and
+   `N0`, with the same RNE18 overflow check as a numerator. `N2` and `N3` are zero and unused.
+4. A scale and the w and wp VADDs may issue in the cycle their input returns. The long unit does
+   not export its latency, so the solver times the first row after reset and taps a delay line
+   of the issued tags one cycle short of it, and the three inputs pass through a bypass in that
+   cycle.
 
-Solve milestones from `make solver-latency`, in cycles from `lanes_final` to the last step's
-`dw_ready` and `wnew_ready`, worst step of 100 (the trace prints cycles from go as well):
+Solve milestones from `make solver-latency`, in cycles from `lanes_final` to `dw_ready` and to
+`dw_ready` with `wnew_ready`, worst step of 100, with today's units (long 11, reciprocal 10):
 
 | Image | m | dw before | dw after | w before | w after |
 |---|---|---|---|---|---|
-| `lane1` | 1 | 84 | 68 | 95 | 80 |
-| `lanes4` | 4 | 107 | 88 | 118 | 100 |
-| `forced` | 2 | 91 | 79 | 102 | 91 |
-| `mixed` | 4 | 99 | 100 | 110 | 112 |
+| `lane1` | 1 | 68 | 52 | 80 | 63 |
+| `lanes4` | 4 | 88 | 88 | 100 | 99 |
+| `forced` | 2 | 79 | 58 | 91 | 69 |
+| `mixed` | 4 | 100 | 96 | 112 | 107 |
 
 ```
-lanes4 g 68/31 residual 80/43 minors 96/59 reciprocal 110/73 numerators 113/76 dw 125/88 w 137/100
-mixed g 63/42 residual 74/53 minors 92/71 reciprocal 106/85 numerators 109/88 dw 121/100 w 133/112
+lane1 g 31/16 residual 43/28 reciprocal 55/40 minors 56/41 numerators 56/41 dw 67/52 w 78/63
+lanes4 g 64/31 residual 76/43 minors 92/59 reciprocal 106/73 numerators 108/75 dw 121/88 w 132/99
+forced g 25/23 residual 33/31 minors 46/44 numerators 46/44 reciprocal 47/45 dw 60/58 w 71/69
+mixed g 59/39 residual 66/46 minors 87/67 reciprocal 101/81 numerators 104/84 dw 116/96 w 127/107
 ```
 
-At the core (`tb/core`, 300-cycle steps) the sample to `out_done` went from 116 to 100 cycles
-on `lane1`, 162 to 143 on `lanes4`, 111 to 99 on `forced` and 141 to 142 on `mixed`. Every run
-compares all steps with no error, on all four images and on `lanes4` with each fault injection.
-The smoke model of `make test-core-smoke` now reaches `out_done` 123 cycles and `step_done` 143
-cycles after `step_start` at P = 2, against 134 and 153 in the core latency record.
+Synthesis of `kh_solver` alone (`make solver-synth`):
 
-The `mixed` image got slightly worse. It has six tie entries, and each of them now takes a
-five-term G sum of two beats on the shared long unit, where the old design summed G on a unit of
-its own. The R sums and the w VADDs also take 11 cycles on the long unit instead of 7. On `mixed`
-the reciprocal arrives only 3 cycles ahead of the last numerator, so moving the G sums behind the
-R sums would only shift the wait to the reciprocal. The `lanes4` image is limited by the table
-port: the 16 G words come one per cycle, and after the last one every step of the chain (R,
-residual, column-4 minors, numerators, scale, VADD) is one pass through the long unit.
+| Build | LUT4 | FF | DPR16X4 | MULT18X18D |
+|---|---|---|---|---|
+| first round (2e64e18) | 7,882 | 4,611 | 240 | 12 |
+| changes 1 to 3 (2d0270d) | 8,297 | 4,660 | 241 | 12 |
+| all four changes | 8,529 | 4,819 | 241 | 12 |
+| limit | 9,500 | 6,000 | | |
 
-With the unit latencies the arithmetic rework aims at (long 8, reciprocal 6) we expect every pass
-through the long unit to gain 3 cycles. Six of them lie on the `lanes4` path, which gives about
-73 cycles to `dw` and 82 to `w`. The figure for `mixed` is about 93 to `w`, because its path
-also runs through the reciprocal. These are estimates from the path, not measurements.
+```
+solver-synth: PASS, 8529 LUT4 and 4819 FF against 9500 and 6000
+```
+
+### What was tried and left out
+
+| Change | dw and w on `lanes4` | dw and w on `mixed` | LUT4 | Kept |
+|---|---|---|---|---|
+| bypass on every RAM that a long result writes | 87, 98 | 95, 106 | 9,209 | no |
+| column-4 minors ahead of the G minors | 98, 109 | 106, 117 | | no |
+| G sums of tie entries behind the residuals | 88, 99 | 99, 110 | | no |
+
+The full bypass cost 680 LUT4 for one cycle. Putting the column-4 minors first starves the
+`det G` chain, which on both images ends within three cycles of the numerators.
+
+A pass-through unit for the R and G sums and the VADDs was not built, because it does not fit. A
+long `kh_fdp` with `TERMS 0` and `PASS 4` synthesizes alone to 2,752 LUT4 and 1,121 FF, which
+with the solver of change 3 comes to about 11,050 LUT4. `PASS 5`, which a tie entry with four
+enabled lanes needs, is 2,876 LUT4 with a latency of 10 instead of 7. A VADD unit (`PASS 2`) is
+1,612 LUT4 for four cycles on `w` only. Two minors in one beat would need an FDP that returns two
+results per row, which `kh_fdp` does not.
+
+## Issue rule
+
+This is the rule the RTL follows, in a form for the admission timeline. `L` is the long unit's
+latency from acceptance to result (11 today, 8 in the budget), `C` the reciprocal's (10 today,
+6 in the budget). Cycle 0 is the first cycle with `lanes_final` high.
+
+Table reads go one per cycle. The G words of entry `(r, c)`, `r, c < m`, are read in row order
+in cycles 0 to `m*m - 1`, all lanes at once, and return 3 cycles after their read. The g-term
+reads follow, one per cycle, once every row-0 R sum has been chosen and no G sum of a row-0 tie
+entry is pending. The g-terms of one row whose lane equals their slot and that read the same
+word share one read.
+
+The unit accepts one row per cycle. A row of more than four terms takes two beats, and the unit
+accepts nothing in the cycle after it. An operation is chosen in cycle `t` from the results
+returned by cycle `t` and is accepted in cycle `t + 1`, or in the cycle after that if the unit
+is then in a second beat. A result is returned `L` cycles after acceptance, and `rcp` is
+returned `C` cycles after `det G`. A scale may be chosen in the cycle before its numerator
+returns, and a w or wp VADD in the cycle before its `dw` or `w` returns.
+
+In each choosing cycle the first of these that is ready is taken.
+
+| Order | Operation | Beats | Ready when |
+|---|---|---|---|
+| 1 | R sum of the next entry in read order, with G unless the entry has a tie term | 1 | its words returned |
+| 2 | w VADD, lowest `c` | 1 | `dw_c` |
+| 3 | G sum of a tie entry, lowest entry | 1 if some enabled lane's word is zero, else 2 | its R sum chosen |
+| 4 | residual `r`, lowest `r < m` | 2 | R of row `r`, its g-term words |
+| 5 | M01 then M23 of the pairs (0,1), (0,2), (0,3), (1,2), (1,3), (2,3) | 1 | the four G entries |
+| 6 | M23 then M01 of the pairs (0,4), (1,4), (2,4), (3,4) | 1 | G of column `a` in both rows, both residuals |
+| 7 | `det G`, then `N0` to `N3` | 2 | its twelve minors |
+| 8 | scale `c`, lowest `c < m` | 1 | `Nc` and `rcp` |
+| 9 | wp VADD, lowest `c` | 1 | `w_c` |
+
+History VADDs go only when nothing else is chosen. Entries, residuals and G rows of index `m` and
+up are filled, not issued. With `m` of 2 or less only three minors are issued, as described
+above, and steps 7 and the M23 minors drop out. `dw` is reached one cycle after the last scale
+returns, and `w` one cycle after the last w VADD returns.
+
+We checked the rule with a cycle model written from this section alone. It gives these figures,
+which equal the measured ones. On `mixed` the G sums of entries 0 and 5 take two beats in the
+worst step, and the others one.
+
+| Image | dw model | dw measured | w model | w measured |
+|---|---|---|---|---|
+| `lane1` | 52 | 52 | 63 | 63 |
+| `lanes4` | 88 | 88 | 99 | 99 |
+| `forced` | 58 | 58 | 69 | 69 |
+| `mixed` | 96 | 96 | 107 | 107 |
+
+With the budget latencies (`L = 8`, `C = 6`) the same model gives `dw` and `w` of 40 and 48 on
+`lane1`, 78 and 86 on `lanes4`, 45 and 53 on `forced` and 86 and 94 on `mixed`. These are model
+figures, not measurements.
+
+## Why 45 cycles is out of reach here
+
+On an `m = 4` model the last G word returns 18 cycles after `lanes_final`, because the read
+port brings one word per lane per read. After it comes a chain of five long passes (R sum,
+residual, column-4 minor, numerator, scale) and the beats of three numerators that wait for the
+last minor. With `L = 8` that is about 18 + 5 * 9 + 5 = 68 cycles even with no other work on the
+unit, and `lanes4` has 58 beats of work before its scales. About 45 cycles needs the G words of
+a row in one read and the sums off the long unit, which lie outside the ports and the area of
+this solver.
 
 ## Commands
 
 ```
-make solver-synth
 make solver-latency
 make test-solver-exact
 make solver-plant
+make solver-synth
 ```
 
-`test-solver-exact` runs the core testbench on steps of 300 cycles and passes only on zero
-errors with compared steps. `solver-plant` builds the core with the residual's column-2 share
-term added instead of subtracted and must see `test-solver-exact`'s check fail, which it does
-(`index 2 is 3e65447c000, model be678804000`). The synthesis check failed on the old solver as
-shown above.
+`test-solver-exact` runs the core testbench on steps of 300 cycles on all four images and on
+`lanes4` with each fault injection, and passes only on zero errors with compared steps. It passes
+after each commit of this round. `solver-plant` builds the core with the residual's column-2
+share term added instead of subtracted and sees that check fail
+(`index 6 is 3e9f6f08000, model be0dee70000`). The synthesis check fails with the first round's
+limit of 8,000 LUT4, as it must.
+
+The new paths were also broken by hand in copies of the solver, and each broke the check:
+
+| Fault | Image | First error |
+|---|---|---|
+| `N0` and `N1` swapped for `m <= 2` | `forced` | `index 1 is 3fd09dd4ac4, model bfd09dd4ac4` |
+| tie term always in slot 0 | `mixed` | `index 0 is 4215310467c, model 413fa7902e6` |
+| tags tapped two cycles early | `lanes4` | `index 16 is 3dccccccccd, model 3e1935a6666` |
+| g-term reads not held for a pending row-0 G sum | `mixed` | `index 0 is 2eb80000000, model 00000000000` |
+
+On `forced` the last fault was not caught, because its row-0 G sums issue before the g-term
+words return, so it was run on `mixed`.
 
 ## What was not run
 
-The reworked solver was not placed or routed, so there is no timing figure for it. The issue
-stage reads LUT RAM through a multiplexer of up to five inputs into the long unit's row
-registers, and the scoreboard sees the results of the same cycle, which are the paths to watch.
-No 90-cycle step passes yet, because the whole core still overruns. The netlist of the solver was
-not simulated, and the expected figures for faster units were not measured.
+The solver was not placed or routed. The new paths to watch are the tag line tap into the
+scale's readiness, and the bypass of the long result into slot 0 and the VADD slots. The netlist
+was not simulated, the four-state run was not repeated, and the figures for the budget
+latencies come from the model only. The latency timing after reset assumes that the first
+result after reset belongs to the first row accepted, which holds for a unit of fixed latency.
