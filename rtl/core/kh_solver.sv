@@ -368,11 +368,11 @@ module kh_solver
     logic soon_valid;
     kind_t soon_kind;
     logic [4:0] soon_index;
-    logic [4:0] soon_tap;
-    assign soon_tap = latency - 5'd2;
-    assign soon_valid = latency_known && flight[soon_tap[3:0]][9];
-    assign soon_kind = kind_t'(flight[soon_tap[3:0]][8:5]);
-    assign soon_index = flight[soon_tap[3:0]][4:0];
+    logic [3:0] soon_tap;
+    assign soon_tap = 4'(latency - 5'd2);
+    assign soon_valid = latency_known && flight[soon_tap][9];
+    assign soon_kind = kind_t'(flight[soon_tap][8:5]);
+    assign soon_index = flight[soon_tap][4:0];
 
     always_ff @(posedge clk) begin
         flight[0] <= {l_valid && l_ready, issue_kind, issue_index};
