@@ -50,13 +50,26 @@ Solve milestones from `make solver-latency`, in cycles from `lanes_final` to `dw
 | `lanes4` | 4 | 88 | 88 | 100 | 99 |
 | `forced` | 2 | 79 | 58 | 91 | 69 |
 | `mixed` | 4 | 100 | 96 | 112 | 107 |
+| `natural` | 4 | 90 | 90 | 102 | 101 |
 
 ```
 lane1 g 31/16 residual 43/28 reciprocal 55/40 minors 56/41 numerators 56/41 dw 67/52 w 78/63
 lanes4 g 64/31 residual 76/43 minors 92/59 reciprocal 106/73 numerators 108/75 dw 121/88 w 132/99
 forced g 25/23 residual 33/31 minors 46/44 numerators 46/44 reciprocal 47/45 dw 60/58 w 71/69
 mixed g 59/39 residual 66/46 minors 87/67 reciprocal 101/81 numerators 104/84 dw 116/96 w 127/107
+natural g 48/32 residual 61/45 minors 77/61 reciprocal 91/75 numerators 93/77 dw 106/90 w 117/101
 ```
+
+The diode bridge (`natural`) is compiled from its netlist for these runs, because it is the
+third test converter and has the shape that admission at `P = 2` depends on (four lanes,
+`m = 4`). Its 15 g-terms take 13 reads, 9 of them for the nine words of its supply lane, so its
+last residual comes two cycles after that of `lanes4`.
+
+On `lanes4` and `natural` the solve is now as short as the chain allows with today's units. The
+last G word returns 18 cycles after `lanes_final`, its R sum, the last residual and the column-4
+minors follow one pass each, and the numerators wait for the last minor. The `det G` chain ends
+in the same cycle, so the scales cannot start earlier either. On `mixed` the unit itself is the
+limit, with 46 beats of work between the last R sum and the last numerator.
 
 Synthesis of `kh_solver` alone (`make solver-synth`):
 
@@ -137,10 +150,11 @@ worst step, and the others one.
 | `lanes4` | 88 | 88 | 99 | 99 |
 | `forced` | 58 | 58 | 69 | 69 |
 | `mixed` | 96 | 96 | 107 | 107 |
+| `natural` | 90 | 90 | 101 | 101 |
 
 With the budget latencies (`L = 8`, `C = 6`) the same model gives `dw` and `w` of 40 and 48 on
-`lane1`, 78 and 86 on `lanes4`, 45 and 53 on `forced` and 86 and 94 on `mixed`. These are model
-figures, not measurements.
+`lane1`, 78 and 86 on `lanes4`, 45 and 53 on `forced`, 86 and 94 on `mixed` and 80 and 88 on
+`natural`. These are model figures, not measurements.
 
 ## Why 45 cycles is out of reach here
 
@@ -179,6 +193,10 @@ The new paths were also broken by hand in copies of the solver, and each broke t
 
 On `forced` the last fault was not caught, because its row-0 G sums issue before the g-term
 words return, so it was run on `mixed`.
+
+The latency timing was checked with a copy of `kh_fdp` whose long unit returns three cycles
+later. `lanes4` and `mixed` ran 40 steps each with no error, with `dw` at 101 and 105 cycles
+after `lanes_final`.
 
 ## What was not run
 
