@@ -156,6 +156,21 @@ With the budget latencies (`L = 8`, `C = 6`) the same model gives `dw` and `w` o
 `lane1`, 78 and 86 on `lanes4`, 45 and 53 on `forced`, 86 and 94 on `mixed` and 80 and 88 on
 `natural`. These are model figures, not measurements.
 
+The model also gives the effect of changes that were not built. A bypass on every link (every
+RAM that a long result writes, and `rcp`) gains two cycles with today's units and one with the
+budget latencies. A pass-through unit for the R and G sums gains most on `mixed`, whose G sums of
+tie entries then leave the long unit.
+
+| Variant | `lanes4` | `natural` | `mixed` | `forced` |
+|---|---|---|---|---|
+| today's units, this design | 88, 99 | 90, 101 | 96, 107 | 58, 69 |
+| with a sum unit of latency 7 | 85, 96 | 88, 99 | 88, 99 | 55, 66 |
+| budget latencies, this design | 78, 86 | 80, 88 | 86, 94 | 45, 53 |
+| budget latencies, sum unit of latency 4 | 72, 80 | 76, 84 | 73, 81 | 42, 50 |
+| the same, eight G words per read | 70, 78 | 72, 80 | 74, 82 | 42, 50 |
+
+Each entry gives `dw` and `w` in cycles after `lanes_final`.
+
 ## Why 45 cycles is out of reach here
 
 On an `m = 4` model the last G word returns 18 cycles after `lanes_final`, because the read
