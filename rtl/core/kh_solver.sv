@@ -557,8 +557,8 @@ module kh_solver
 
     // Scoreboard updates, seen by the issue stage in the same cycle so that an
     // operation can issue in the cycle after its last input returns
-    logic recip_out_valid, recip_out_overflow;
-    logic [25:0] rcp;
+    logic recip_out_valid, recip_out_overflow, recip_out_probe, recip_back, rcp_soon;
+    logic [25:0] rcp, rcp_now;
     always_comb begin
         g_ok_next = g_ok;
         share_ok_next = share_ok;
@@ -567,7 +567,7 @@ module kh_solver
         res_ok_next = res_ok;
         n_ok_next = n_ok;
         minor_ok_next = minor_ok;
-        rcp_ok_next = rcp_ok || recip_out_valid;
+        rcp_ok_next = rcp_ok || recip_back;
         if (l_out_valid) begin
             case (out_kind)
                 K_SHARE: share_ok_next[out_index[3:0]] = 1'b1;
@@ -671,7 +671,7 @@ module kh_solver
                         ready[i] &= minor_ok_next[int'(det_pair01(index, 3'(t)))] && minor_ok_next[10 + int'(det_pair23(index, 3'(t)))];
                 end
                 K_GSUM: ready[i] = gsum_wait[index];
-                default: ready[i] = n_soon[index] && rcp_ok_next;
+                default: ready[i] = n_soon[index] && (rcp_ok_next || rcp_soon);
             endcase
         end
     end
@@ -858,7 +858,7 @@ module kh_solver
         l_a[1] = keep(op_minor ? g_cross : op_kind == K_DET ? laplace(m01_out[1], 3'd1)
                       : tie_here[1] ? tie_value : coef_word(slot_out[1]),
                       !issue_vadd && (!op_residual || gt_valid[{op_index[1:0], 2'd1}]));
-        l_b[0] = op_residual ? value_out[0] : op_kind == K_SCALE ? {rcp, 18'd0}
+        l_b[0] = op_residual ? value_out[0] : op_kind == K_SCALE ? {rcp_now, 18'd0}
                : op_minor && op_b != 3'd4 ? g_bottom_b : op_minor || op_kind == K_DET ? m23_out[0] : ONE_VALUE;
         l_b[1] = op_residual ? value_out[1] : op_minor ? (op_b == 3'd4 ? negate(m23_out[1]) : g_bottom_a)
                : op_kind == K_DET ? m23_out[1] : ONE_VALUE;
@@ -922,23 +922,59 @@ module kh_solver
     /* verilator lint_on PINCONNECTEMPTY */
 
     // Reciprocal of det G, straight from the long unit's output register
-    logic recip_tag_unused;
+    logic recip_probe, recip_probed;
     logic [17:0] recip_low_unused;
     logic det_bad;
     word_t recip_value;
     logic det_g_back;
     assign det_g_back = (l_out_valid && out_kind == K_DET && out_index == '0) || minor_as_det;
 
+    // One row after reset, tagged as a probe, times the reciprocal before
+    // the first step needs it. Its value and flag are ignored.
+    assign recip_probe = !recip_probed && !det_g_back;
+    always_ff @(posedge clk) begin
+        if (recip_probe) recip_probed <= 1'b1;
+        if (rst) recip_probed <= 1'b0;
+    end
+
     kh_recip #(.TAG_W(1)) reciprocal (
-        .clk, .rst, .in_valid(det_g_back), .in_value(l_out_value), .in_tag(1'b0),
-        .out_valid(recip_out_valid), .out_tag(recip_tag_unused), .out_value(recip_value),
+        .clk, .rst, .in_valid(det_g_back || recip_probe), .in_value(l_out_value), .in_tag(recip_probe),
+        .out_valid(recip_out_valid), .out_tag(recip_out_probe), .out_value(recip_value),
         .out_overflow(recip_out_overflow)
     );
+    assign recip_back = recip_out_valid && !recip_out_probe;
     assign recip_low_unused = recip_value[17:0];
+
+    assign rcp_now = recip_back ? (det_bad ? '0 : recip_value[43:18]) : rcp;
 
     always_ff @(posedge clk) begin
         if (det_g_back) det_bad <= l_out_value[42:35] == 8'd0 || l_out_value[43];
-        if (recip_out_valid) rcp <= det_bad ? '0 : recip_value[43:18];
+        rcp <= rcp_now;
+    end
+
+    // The reciprocal one cycle ahead
+    logic [4:0] recip_latency, recip_count, recip_left;
+    logic recip_known, recip_timing;
+    assign rcp_soon = recip_left == 5'd1;
+
+    always_ff @(posedge clk) begin
+        recip_count <= recip_count + 5'd1;
+        if (recip_probe) begin
+            recip_timing <= 1'b1;
+            recip_count <= 5'd1;
+        end
+        if (recip_timing && recip_out_valid && recip_out_probe) begin
+            recip_timing <= 1'b0;
+            recip_known <= 1'b1;
+            recip_latency <= recip_count;
+        end
+        if (recip_left != '0) recip_left <= recip_left - 5'd1;
+        if (det_g_back && recip_known) recip_left <= recip_latency - 5'd1;
+        if (rst) begin
+            recip_timing <= 1'b0;
+            recip_known <= 1'b0;
+            recip_left <= '0;
+        end
     end
 
     // Results of the step
@@ -1014,7 +1050,7 @@ module kh_solver
             early_overflow <= 1'b1;
         end
         if (l_out_valid && out_kind == K_W && out_rounded[26]) fault_overflow <= 1'b1;
-        if (recip_out_valid && recip_out_overflow) begin
+        if (recip_back && recip_out_overflow) begin
             fault_overflow <= 1'b1;
             early_overflow <= 1'b1;
         end
