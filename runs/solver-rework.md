@@ -24,7 +24,7 @@ beats right after its R sum, which pushed the last residual to 41 cycles after `
 On the small models every identity-row minor, the determinant and all four numerators were
 issued, although they are known exactly.
 
-We made four changes, each kept only where it bought cycles.
+We made five changes, each kept only where it bought cycles.
 
 1. The R sum of a tie entry is issued as its word returns, and its G sum waits in the priority
    list, so the residuals no longer wait behind the G sums. The g-term reads still wait until
@@ -40,6 +40,9 @@ We made four changes, each kept only where it bought cycles.
    not export its latency, so the solver times the first row after reset and taps a delay line
    of the issued tags one cycle short of it, and the three inputs pass through a bypass in that
    cycle.
+5. A scale may also issue in the cycle `rcp` returns. The reciprocal is timed by one probe row
+   right after reset, tagged so that its value and flag are ignored. Timing it on the first
+   `det G` instead left the first step of every run one cycle slower than the rest.
 
 Solve milestones from `make solver-latency`, in cycles from `lanes_final` to `dw_ready` and to
 `dw_ready` with `wnew_ready`, worst step of 100, with today's units (long 11, reciprocal 10):
@@ -47,17 +50,17 @@ Solve milestones from `make solver-latency`, in cycles from `lanes_final` to `dw
 | Image | m | dw before | dw after | w before | w after |
 |---|---|---|---|---|---|
 | `lane1` | 1 | 68 | 52 | 80 | 63 |
-| `lanes4` | 4 | 88 | 88 | 100 | 99 |
-| `forced` | 2 | 79 | 58 | 91 | 69 |
-| `mixed` | 4 | 100 | 96 | 112 | 107 |
-| `natural` | 4 | 90 | 90 | 102 | 101 |
+| `lanes4` | 4 | 88 | 87 | 100 | 98 |
+| `forced` | 2 | 79 | 57 | 91 | 68 |
+| `mixed` | 4 | 100 | 95 | 112 | 106 |
+| `natural` | 4 | 90 | 89 | 102 | 100 |
 
 ```
 lane1 g 31/16 residual 43/28 reciprocal 55/40 minors 56/41 numerators 56/41 dw 67/52 w 78/63
-lanes4 g 64/31 residual 76/43 minors 92/59 reciprocal 106/73 numerators 108/75 dw 121/88 w 132/99
-forced g 25/23 residual 33/31 minors 46/44 numerators 46/44 reciprocal 47/45 dw 60/58 w 71/69
-mixed g 59/39 residual 66/46 minors 87/67 reciprocal 101/81 numerators 104/84 dw 116/96 w 127/107
-natural g 48/32 residual 61/45 minors 77/61 reciprocal 91/75 numerators 93/77 dw 106/90 w 117/101
+lanes4 g 64/31 residual 76/43 minors 92/59 reciprocal 106/73 numerators 108/75 dw 120/87 w 131/98
+forced g 25/23 residual 33/31 minors 46/44 numerators 46/44 reciprocal 47/45 dw 59/57 w 70/68
+mixed g 59/39 residual 66/46 minors 87/67 reciprocal 101/81 numerators 104/84 dw 115/95 w 126/106
+natural g 48/32 residual 61/45 minors 77/61 reciprocal 91/75 numerators 93/77 dw 105/89 w 116/100
 ```
 
 The diode bridge (`natural`) is compiled from its netlist for these runs, because it is the
@@ -77,14 +80,17 @@ Synthesis of `kh_solver` alone (`make solver-synth`):
 |---|---|---|---|---|
 | first round (2e64e18) | 7,882 | 4,611 | 240 | 12 |
 | changes 1 to 3 (2d0270d) | 8,297 | 4,660 | 241 | 12 |
-| all four changes | 8,529 | 4,819 | 241 | 12 |
+| changes 1 to 4 (ab13607) | 8,529 | 4,819 | 241 | 12 |
+| all five changes | 8,616 | 4,848 | 241 | 12 |
 | limit | 9,500 | 6,000 | | |
 
 ```
-solver-synth: PASS, 8529 LUT4 and 4819 FF against 9500 and 6000
+solver-synth: PASS, 8616 LUT4 and 4848 FF against 9500 and 6000
 ```
 
 ### What was tried and left out
+
+These were measured on the design of changes 1 to 4.
 
 | Change | dw and w on `lanes4` | dw and w on `mixed` | LUT4 | Kept |
 |---|---|---|---|---|
@@ -92,12 +98,13 @@ solver-synth: PASS, 8529 LUT4 and 4819 FF against 9500 and 6000
 | column-4 minors ahead of the G minors | 98, 109 | 106, 117 | | no |
 | G sums of tie entries behind the residuals | 88, 99 | 99, 110 | | no |
 
-The full bypass cost 680 LUT4 for one cycle. Putting the column-4 minors first starves the
+The full bypass cost 680 LUT4 for one cycle, and the model below gives it one more cycle on top
+of change 5. Putting the column-4 minors first starves the
 `det G` chain, which on both images ends within three cycles of the numerators.
 
 A pass-through unit for the R and G sums and the VADDs was not built, because it does not fit. A
 long `kh_fdp` with `TERMS 0` and `PASS 4` synthesizes alone to 2,752 LUT4 and 1,121 FF, which
-with the solver of change 3 comes to about 11,050 LUT4. `PASS 5`, which a tie entry with four
+with this solver comes to about 11,370 LUT4. `PASS 5`, which a tie entry with four
 enabled lanes needs, is 2,876 LUT4 with a latency of 10 instead of 7. A VADD unit (`PASS 2`) is
 1,612 LUT4 for four cycles on `w` only. Two minors in one beat would need an FDP that returns two
 results per row, which `kh_fdp` does not.
@@ -118,8 +125,8 @@ The unit accepts one row per cycle. A row of more than four terms takes two beat
 accepts nothing in the cycle after it. An operation is chosen in cycle `t` from the results
 returned by cycle `t` and is accepted in cycle `t + 1`, or in the cycle after that if the unit
 is then in a second beat. A result is returned `L` cycles after acceptance, and `rcp` is
-returned `C` cycles after `det G`. A scale may be chosen in the cycle before its numerator
-returns, and a w or wp VADD in the cycle before its `dw` or `w` returns.
+returned `C` cycles after `det G`. A scale may be chosen in the cycle before its numerator or
+`rcp` returns, and a w or wp VADD in the cycle before its `dw` or `w` returns.
 
 In each choosing cycle the first of these that is ready is taken.
 
@@ -147,25 +154,28 @@ worst step, and the others one.
 | Image | dw model | dw measured | w model | w measured |
 |---|---|---|---|---|
 | `lane1` | 52 | 52 | 63 | 63 |
-| `lanes4` | 88 | 88 | 99 | 99 |
-| `forced` | 58 | 58 | 69 | 69 |
-| `mixed` | 96 | 96 | 107 | 107 |
-| `natural` | 90 | 90 | 101 | 101 |
+| `lanes4` | 87 | 87 | 98 | 98 |
+| `forced` | 57 | 57 | 68 | 68 |
+| `mixed` | 95 | 95 | 106 | 106 |
+| `natural` | 89 | 89 | 100 | 100 |
+
+The model matched the RTL in the same way before change 5, with the figures of the first table
+less one cycle where change 5 gained it.
 
 With the budget latencies (`L = 8`, `C = 6`) the same model gives `dw` and `w` of 40 and 48 on
-`lane1`, 78 and 86 on `lanes4`, 45 and 53 on `forced`, 86 and 94 on `mixed` and 80 and 88 on
+`lane1`, 78 and 86 on `lanes4`, 44 and 52 on `forced`, 86 and 94 on `mixed` and 80 and 88 on
 `natural`. These are model figures, not measurements.
 
-The model also gives the effect of changes that were not built. A bypass on every link (every
-RAM that a long result writes, and `rcp`) gains two cycles with today's units and one with the
-budget latencies. A pass-through unit for the R and G sums gains most on `mixed`, whose G sums of
-tie entries then leave the long unit.
+The model also gives the effect of changes that were not built. A bypass on every other link
+(every RAM that a long result writes) gains one cycle. A pass-through unit for the R and G sums
+gains most on `mixed`, whose G sums of tie entries then leave the long unit. The model takes
+such a unit as one sum per cycle, with a tie entry as a second sum.
 
 | Variant | `lanes4` | `natural` | `mixed` | `forced` |
 |---|---|---|---|---|
-| today's units, this design | 88, 99 | 90, 101 | 96, 107 | 58, 69 |
-| with a sum unit of latency 7 | 85, 96 | 88, 99 | 88, 99 | 55, 66 |
-| budget latencies, this design | 78, 86 | 80, 88 | 86, 94 | 45, 53 |
+| today's units, this design | 87, 98 | 89, 100 | 95, 106 | 57, 68 |
+| with a sum unit of latency 7 | 84, 95 | 88, 99 | 88, 99 | 54, 65 |
+| budget latencies, this design | 78, 86 | 80, 88 | 86, 94 | 44, 52 |
 | budget latencies, sum unit of latency 4 | 72, 80 | 76, 84 | 73, 81 | 42, 50 |
 | the same, eight G words per read | 70, 78 | 72, 80 | 74, 82 | 42, 50 |
 
@@ -190,7 +200,7 @@ make solver-plant
 make solver-synth
 ```
 
-`test-solver-exact` runs the core testbench on steps of 300 cycles on all four images and on
+`test-solver-exact` runs the core testbench on steps of 300 cycles on all five images and on
 `lanes4` with each fault injection, and passes only on zero errors with compared steps. It passes
 after each commit of this round. `solver-plant` builds the core with the residual's column-2
 share term added instead of subtracted and sees that check fail
@@ -205,12 +215,15 @@ The new paths were also broken by hand in copies of the solver, and each broke t
 | tie term always in slot 0 | `mixed` | `index 0 is 4215310467c, model 413fa7902e6` |
 | tags tapped two cycles early | `lanes4` | `index 16 is 3dccccccccd, model 3e1935a6666` |
 | g-term reads not held for a pending row-0 G sum | `mixed` | `index 0 is 2eb80000000, model 00000000000` |
+| `rcp` predicted two cycles early | `lanes4` | `index 1 is 3efd3f18758, model 3f0c98895c0` |
 
-On `forced` the last fault was not caught, because its row-0 G sums issue before the g-term
-words return, so it was run on `mixed`.
+On `forced` the g-term fault was not caught, because its row-0 G sums issue before the g-term
+words return, so it was run on `mixed`. Counting the probe row's result as a real `rcp` was not
+caught either. Its value is overwritten before any step uses it, so the only effect would be a
+false overflow flag after reset, which the probe's value does not raise in these runs.
 
 The latency timing was checked with a copy of `kh_fdp` whose long unit returns three cycles
-later. `lanes4` and `mixed` ran 40 steps each with no error, with `dw` at 101 and 105 cycles
+later. `lanes4` and `mixed` ran 40 steps each with no error, with `dw` at 101 and 104 cycles
 after `lanes_final`.
 
 ## What was not run
