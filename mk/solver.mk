@@ -8,17 +8,20 @@ SOLVER_PERIOD := 300
 # The testbench rules come from tb.mk, which is read after this file, so the
 # names used in prerequisites are set here
 SOLVER_CORE_BIN := $(BUILD)/tb/core/obj/Vkh_core
-SOLVER_IMAGES := lane1 lanes4 forced mixed natural
+SOLVER_IMAGES := lane1 lanes4 forced mixed natural natural_lines
 SOLVER_IMAGE_lane1 := tests/cases/tb/lane1.image.json
 SOLVER_IMAGE_lanes4 := tests/cases/tb/lanes4.image.json
 SOLVER_IMAGE_forced := $(BUILD)/tb/cases/forced.image.json
 SOLVER_IMAGE_mixed := $(BUILD)/tb/cases/mixed.image.json
 SOLVER_IMAGE_natural := $(SOLVER_BUILD)/cases/natural.image.json
+SOLVER_IMAGE_natural_lines := $(SOLVER_BUILD)/cases/natural_lines.image.json
+SOLVER_CASES := $(SOLVER_IMAGE_natural) $(SOLVER_IMAGE_natural_lines)
 
-# The diode bridge is not admitted today, so it is compiled for model runs only
-$(SOLVER_IMAGE_natural): tests/cases/converters/natural.net $(wildcard host/kinglet/*.py)
+# The diode bridges (m = 4 and m = 3) are not admitted today, so they are
+# compiled for model runs only
+$(SOLVER_BUILD)/cases/%.image.json: tests/cases/converters/%.net $(wildcard host/kinglet/*.py)
 	@mkdir -p $(@D)
-	$(PYTHON) -m kinglet.compile --unadmitted $< -o $@ > $(@D)/natural.log
+	$(PYTHON) -m kinglet.compile --unadmitted $< -o $@ > $(@D)/$*.log
 SOLVER_INJECT := halt parity_pass parity_g parity_hist overflow_g overflow_hist
 
 .PHONY: test-solver-exact solver-latency solver-synth solver-plant
@@ -43,7 +46,7 @@ endef
 $(foreach i,$(SOLVER_IMAGES),$(eval $(call solver_exact_run,$(i),none)))
 $(foreach j,$(SOLVER_INJECT),$(eval $(call solver_exact_run,lanes4,$(j))))
 
-test-solver-exact: $(SOLVER_CORE_BIN) tb-top-cases $(SOLVER_IMAGE_natural)
+test-solver-exact: $(SOLVER_CORE_BIN) tb-top-cases $(SOLVER_CASES)
 	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(SOLVER_EXACT_RUNS)
 
 # A copy of the solver with the residual's share term of column 2 added instead of
@@ -74,12 +77,12 @@ $(SOLVER_TRACE_BIN): mk/tb.mk mk/solver.mk tb/core/core_tb.cpp $(wildcard rtl/co
 	  || { tail -30 $(SOLVER_BUILD)/trace/build.log; echo "solver-latency: FAIL, build"; exit 1; }
 
 # Each milestone as the largest cycle count over the steps, from go and from lanes_final
-solver-latency: $(SOLVER_TRACE_BIN) tb-top-cases $(SOLVER_IMAGE_natural)
+solver-latency: $(SOLVER_TRACE_BIN) tb-top-cases $(SOLVER_CASES)
 	@rm -f $(SOLVER_BUILD)/trace/summary.txt
 	@set -e; for i in $(SOLVER_IMAGES); do \
 	  case $$i in lane1) image=$(SOLVER_IMAGE_lane1);; lanes4) image=$(SOLVER_IMAGE_lanes4);; \
 	    forced) image=$(SOLVER_IMAGE_forced);; mixed) image=$(SOLVER_IMAGE_mixed);; \
-	    natural) image=$(SOLVER_IMAGE_natural);; esac; \
+	    natural) image=$(SOLVER_IMAGE_natural);; natural_lines) image=$(SOLVER_IMAGE_natural_lines);; esac; \
 	  $(SOLVER_TRACE_BIN) +image=$$image +inject=none +steps=100 +period=$(SOLVER_PERIOD) +out_limit=$(SOLVER_PERIOD) \
 	    > $(SOLVER_BUILD)/trace/$$i.log 2>&1 || true; \
 	  grep -q "(0 errors)" $(SOLVER_BUILD)/trace/$$i.log || { echo "solver-latency: FAIL, $$i has errors"; exit 1; }; \

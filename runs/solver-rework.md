@@ -54,6 +54,7 @@ Solve milestones from `make solver-latency`, in cycles from `lanes_final` to `dw
 | `forced` | 2 | 79 | 57 | 91 | 68 |
 | `mixed` | 4 | 100 | 95 | 112 | 106 |
 | `natural` | 4 | 90 | 89 | 102 | 100 |
+| `natural_lines` | 3 | 90 | 84 | 102 | 95 |
 
 ```
 lane1 g 31/16 residual 43/28 reciprocal 55/40 minors 56/41 numerators 56/41 dw 67/52 w 78/63
@@ -61,11 +62,13 @@ lanes4 g 64/31 residual 76/43 minors 92/59 reciprocal 106/73 numerators 108/75 d
 forced g 25/23 residual 33/31 minors 46/44 numerators 46/44 reciprocal 47/45 dw 59/57 w 70/68
 mixed g 59/39 residual 66/46 minors 87/67 reciprocal 101/81 numerators 104/84 dw 115/95 w 126/106
 natural g 48/32 residual 61/45 minors 77/61 reciprocal 91/75 numerators 93/77 dw 105/89 w 116/100
+natural_lines g 49/29 residual 56/36 minors 76/56 reciprocal 90/70 numerators 93/73 dw 104/84 w 115/95
 ```
 
 The diode bridge (`natural`) is compiled from its netlist for these runs, because it is the
 third test converter and has the shape that admission at `P = 2` depends on (four lanes,
-`m = 4`). Its 15 g-terms take 13 reads, 9 of them for the nine words of its supply lane, so its
+`m = 4`). The bridge with line currents as unknowns (`natural_lines`) is the only case with
+`m = 3`, which no other image covers. Its 15 g-terms take 13 reads, 9 of them for the nine words of its supply lane, so its
 last residual comes two cycles after that of `lanes4`.
 
 On `lanes4` and `natural` the solve is now as short as the chain allows with today's units. The
@@ -158,13 +161,14 @@ worst step, and the others one.
 | `forced` | 57 | 57 | 68 | 68 |
 | `mixed` | 95 | 95 | 106 | 106 |
 | `natural` | 89 | 89 | 100 | 100 |
+| `natural_lines` | 84 | 84 | 95 | 95 |
 
 The model matched the RTL in the same way before change 5, with the figures of the first table
 less one cycle where change 5 gained it.
 
 With the budget latencies (`L = 8`, `C = 6`) the same model gives `dw` and `w` of 40 and 48 on
-`lane1`, 78 and 86 on `lanes4`, 44 and 52 on `forced`, 86 and 94 on `mixed` and 80 and 88 on
-`natural`. These are model figures, not measurements.
+`lane1`, 78 and 86 on `lanes4`, 44 and 52 on `forced`, 86 and 94 on `mixed`, 80 and 88 on
+`natural` and 74 and 82 on `natural_lines`. These are model figures, not measurements.
 
 The model also gives the effect of changes that were not built. A bypass on every other link
 (every RAM that a long result writes) gains one cycle. A pass-through unit for the R and G sums
@@ -200,7 +204,7 @@ make solver-plant
 make solver-synth
 ```
 
-`test-solver-exact` runs the core testbench on steps of 300 cycles on all five images and on
+`test-solver-exact` runs the core testbench on steps of 300 cycles on all six images and on
 `lanes4` with each fault injection, and passes only on zero errors with compared steps. It passes
 after each commit of this round. `solver-plant` builds the core with the residual's column-2
 share term added instead of subtracted and sees that check fail
