@@ -165,6 +165,21 @@ module kh_solver
         return kind == K_M01 && index != 0 && index != 6 && index != 7;
     endfunction
 
+    // With m = 3, row and column 3 are identity and r3 = 0, so M01 of every
+    // pair with column 3 is zero, and so is M23 of every pair without it. N3
+    // is then zero too. Each other determinant has only three nonzero Laplace
+    // terms: 0, 1 and 3 for det G, and 0, 2 and 4 for N0 to N2, where term 4
+    // moves into the slot of term 1, which has the same sign. Every
+    // determinant then fits in one beat.
+    logic third_order;
+    assign third_order = m == 3'd3;
+
+    function automatic logic skipped_third_order(input kind_t kind, input int index);
+        if (kind == K_M01) return index == 2 || index == 4 || index == 5 || index == 9;
+        if (kind == K_M23) return index == 0 || index == 1 || index == 3 || index == 6 || index == 7 || index == 8;
+        return kind == K_DET && index == 4;
+    endfunction
+
     logic stepping;
     always_ff @(posedge clk) begin
         if (go) stepping <= 1'b1;
@@ -460,8 +475,8 @@ module kh_solver
             m23_addr[t] = '0;
             for (int d = 0; d < 5; d++) begin
                 if (op_index == 4'(d)) begin
-                    m01_addr[t] = det_pair01(d, 3'(t));
-                    m23_addr[t] = det_pair23(d, 3'(t));
+                    m01_addr[t] = det_pair01(d, 3'(t == 1 && third_order && d != 0 ? 4 : t));
+                    m23_addr[t] = det_pair23(d, 3'(t == 1 && third_order && d != 0 ? 4 : t));
                 end
             end
         end
@@ -632,8 +647,8 @@ module kh_solver
             coef_ok <= ~gt_valid;
             value_ok <= ~gt_valid;
             res_ok <= '0;
-            n_ok <= low_order ? 4'b1100 : 4'b0000;
-            minor_ok <= low_order ? 20'hfff3e : 20'h00000;
+            n_ok <= low_order ? 4'b1100 : third_order ? 4'b1000 : 4'b0000;
+            minor_ok <= low_order ? 20'hfff3e : third_order ? 20'h72e34 : 20'h00000;
             rcp_ok <= 1'b0;
         end
     end
@@ -770,7 +785,8 @@ module kh_solver
                 code = op_code(i);
                 taken[i] <= ((kind_t'(code[7:4]) == K_RESIDUAL || kind_t'(code[7:4]) == K_SCALE) && 3'(code[3:0]) >= m)
                             || (kind_t'(code[7:4]) == K_GSUM && !(tie_used[code[3:0]] && in_range[code[3:0]]))
-                            || (low_order && skipped_low_order(kind_t'(code[7:4]), int'(code[3:0])));
+                            || (low_order && skipped_low_order(kind_t'(code[7:4]), int'(code[3:0])))
+                            || (third_order && skipped_third_order(kind_t'(code[7:4]), int'(code[3:0])));
             end
         end
         if (rst) begin
@@ -864,9 +880,11 @@ module kh_solver
                : op_kind == K_DET ? m23_out[1] : ONE_VALUE;
 
         // Slots 2 and 3, which also take the VADD terms
-        l_a[2] = issue_vadd ? vadd_left : op_kind == K_DET ? laplace(m01_out[2], 3'd2) : tie_here[2] ? tie_value
+        l_a[2] = issue_vadd ? vadd_left : op_kind == K_DET ? keep(laplace(m01_out[2], 3'd2), !(third_order && op_index == '0))
+               : tie_here[2] ? tie_value
                : keep(coef_word(slot_out[2]), !op_residual || gt_valid[{op_index[1:0], 2'd2}]);
-        l_a[3] = issue_vadd ? vadd_right : op_kind == K_DET ? laplace(m01_out[3], 3'd3) : tie_here[3] ? tie_value
+        l_a[3] = issue_vadd ? vadd_right : op_kind == K_DET ? keep(laplace(m01_out[3], 3'd3), !(third_order && op_index != '0))
+               : tie_here[3] ? tie_value
                : keep(coef_word(slot_out[3]), !op_residual || gt_valid[{op_index[1:0], 2'd3}]);
         for (int t = 2; t < 4; t++)
             l_b[t] = op_residual && !issue_vadd ? value_out[t] : op_kind == K_DET && !issue_vadd ? m23_out[t] : ONE_VALUE;
@@ -898,7 +916,7 @@ module kh_solver
                     l_count = tie_fits[op_index] ? 4'd4 : 4'd5;
                 end
                 K_RESIDUAL: l_count = 4'd4 + 4'(m);
-                K_DET: l_count = 4'd6;
+                K_DET: l_count = third_order ? 4'd4 : 4'd6;
                 K_SCALE: begin
                     l_round = 2'd1;
                     l_count = 4'd1;
