@@ -24,7 +24,7 @@ beats right after its R sum, which pushed the last residual to 41 cycles after `
 On the small models every identity-row minor, the determinant and all four numerators were
 issued, although they are known exactly.
 
-We made five changes, each kept only where it bought cycles.
+We made six changes, each kept only where it bought cycles.
 
 1. The R sum of a tie entry is issued as its word returns, and its G sum waits in the priority
    list, so the residuals no longer wait behind the G sums. The g-term reads still wait until
@@ -43,6 +43,11 @@ We made five changes, each kept only where it bought cycles.
 5. A scale may also issue in the cycle `rcp` returns. The reciprocal is timed by one probe row
    right after reset, tagged so that its value and flag are ignored. Timing it on the first
    `det G` instead left the first step of every run one cycle slower than the rest.
+6. With `m = 3`, row and column 3 of `A` are identity and `r3 = 0`. Then M01 of every pair with
+   column 3 and M23 of every pair without it are zero, and so is `N3`. These ten minors and
+   `N3` are not issued. The other determinants keep three nonzero Laplace terms (0, 1 and 3 for
+   `det G`, 0, 2 and 4 for the numerators), so term 4 is read into the slot of term 1, which has
+   the same sign, the zero slot is cleared, and every determinant takes one beat.
 
 Solve milestones from `make solver-latency`, in cycles from `lanes_final` to `dw_ready` and to
 `dw_ready` with `wnew_ready`, worst step of 100, with today's units (long 11, reciprocal 10):
@@ -54,7 +59,7 @@ Solve milestones from `make solver-latency`, in cycles from `lanes_final` to `dw
 | `forced` | 2 | 79 | 57 | 91 | 68 |
 | `mixed` | 4 | 100 | 95 | 112 | 106 |
 | `natural` | 4 | 90 | 89 | 102 | 100 |
-| `natural_lines` | 3 | 90 | 84 | 102 | 95 |
+| `natural_lines` | 3 | 90 | 77 | 102 | 88 |
 
 ```
 lane1 g 31/16 residual 43/28 reciprocal 55/40 minors 56/41 numerators 56/41 dw 67/52 w 78/63
@@ -62,7 +67,7 @@ lanes4 g 64/31 residual 76/43 minors 92/59 reciprocal 106/73 numerators 108/75 d
 forced g 25/23 residual 33/31 minors 46/44 numerators 46/44 reciprocal 47/45 dw 59/57 w 70/68
 mixed g 59/39 residual 66/46 minors 87/67 reciprocal 101/81 numerators 104/84 dw 115/95 w 126/106
 natural g 48/32 residual 61/45 minors 77/61 reciprocal 91/75 numerators 93/77 dw 105/89 w 116/100
-natural_lines g 49/29 residual 56/36 minors 76/56 reciprocal 90/70 numerators 93/73 dw 104/84 w 115/95
+natural_lines g 49/29 residual 56/36 minors 68/48 numerators 82/62 reciprocal 84/64 dw 97/77 w 108/88
 ```
 
 The diode bridge (`natural`) is compiled from its netlist for these runs, because it is the
@@ -84,11 +89,12 @@ Synthesis of `kh_solver` alone (`make solver-synth`):
 | first round (2e64e18) | 7,882 | 4,611 | 240 | 12 |
 | changes 1 to 3 (2d0270d) | 8,297 | 4,660 | 241 | 12 |
 | changes 1 to 4 (ab13607) | 8,529 | 4,819 | 241 | 12 |
-| all five changes | 8,616 | 4,848 | 241 | 12 |
+| changes 1 to 5 (b0dbb34) | 8,616 | 4,848 | 241 | 12 |
+| all six changes | 8,626 | 4,848 | 241 | 12 |
 | limit | 9,500 | 6,000 | | |
 
 ```
-solver-synth: PASS, 8616 LUT4 and 4848 FF against 9500 and 6000
+solver-synth: PASS, 8626 LUT4 and 4848 FF against 9500 and 6000
 ```
 
 ### What was tried and left out
@@ -107,7 +113,7 @@ of change 5. Putting the column-4 minors first starves the
 
 A pass-through unit for the R and G sums and the VADDs was not built, because it does not fit. A
 long `kh_fdp` with `TERMS 0` and `PASS 4` synthesizes alone to 2,752 LUT4 and 1,121 FF, which
-with this solver comes to about 11,370 LUT4. `PASS 5`, which a tie entry with four
+with this solver comes to about 11,380 LUT4. `PASS 5`, which a tie entry with four
 enabled lanes needs, is 2,876 LUT4 with a latency of 10 instead of 7. A VADD unit (`PASS 2`) is
 1,612 LUT4 for four cycles on `w` only. Two minors in one beat would need an FDP that returns two
 results per row, which `kh_fdp` does not.
@@ -147,7 +153,8 @@ In each choosing cycle the first of these that is ready is taken.
 
 History VADDs go only when nothing else is chosen. Entries, residuals and G rows of index `m` and
 up are filled, not issued. With `m` of 2 or less only three minors are issued, as described
-above, and steps 7 and the M23 minors drop out. `dw` is reached one cycle after the last scale
+above, and steps 7 and the M23 minors drop out. With `m = 3` the ten zero minors and `N3` are
+not issued, and every determinant in step 7 takes one beat. `dw` is reached one cycle after the last scale
 returns, and `w` one cycle after the last w VADD returns.
 
 We checked the rule with a cycle model written from this section alone. It gives these figures,
@@ -161,14 +168,14 @@ worst step, and the others one.
 | `forced` | 57 | 57 | 68 | 68 |
 | `mixed` | 95 | 95 | 106 | 106 |
 | `natural` | 89 | 89 | 100 | 100 |
-| `natural_lines` | 84 | 84 | 95 | 95 |
+| `natural_lines` | 77 | 77 | 88 | 88 |
 
 The model matched the RTL in the same way before change 5, with the figures of the first table
 less one cycle where change 5 gained it.
 
 With the budget latencies (`L = 8`, `C = 6`) the same model gives `dw` and `w` of 40 and 48 on
 `lane1`, 78 and 86 on `lanes4`, 44 and 52 on `forced`, 86 and 94 on `mixed`, 80 and 88 on
-`natural` and 74 and 82 on `natural_lines`. These are model figures, not measurements.
+`natural` and 64 and 72 on `natural_lines`. These are model figures, not measurements.
 
 The model also gives the effect of changes that were not built. A bypass on every other link
 (every RAM that a long result writes) gains one cycle. A pass-through unit for the R and G sums
@@ -220,11 +227,15 @@ The new paths were also broken by hand in copies of the solver, and each broke t
 | tags tapped two cycles early | `lanes4` | `index 16 is 3dccccccccd, model 3e1935a6666` |
 | g-term reads not held for a pending row-0 G sum | `mixed` | `index 0 is 2eb80000000, model 00000000000` |
 | `rcp` predicted two cycles early | `lanes4` | `index 1 is 3efd3f18758, model 3f0c98895c0` |
+| term 4 not moved into slot 1 with `m = 3` | `natural_lines` | `index 0 is 3c559167540, model 3c559167520` |
 
 On `forced` the g-term fault was not caught, because its row-0 G sums issue before the g-term
 words return, so it was run on `mixed`. Counting the probe row's result as a real `rcp` was not
 caught either. Its value is overwritten before any step uses it, so the only effect would be a
-false overflow flag after reset, which the probe's value does not raise in these runs.
+false overflow flag after reset, which the probe's value does not raise in these runs. With
+`m = 3`, leaving the zero slot of a determinant uncleared was not caught, because the skipped
+minors have never been written in a run that keeps one `m`. The clearing guards against minors
+left from a step with another `m`, and no testbench run changes `m`.
 
 The latency timing was checked with a copy of `kh_fdp` whose long unit returns three cycles
 later. `lanes4` and `mixed` ran 40 steps each with no error, with `dw` at 101 and 104 cycles
