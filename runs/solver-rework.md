@@ -198,9 +198,11 @@ On an `m = 4` model the last G word returns 18 cycles after `lanes_final`, becau
 port brings one word per lane per read. After it comes a chain of five long passes (R sum,
 residual, column-4 minor, numerator, scale) and the beats of three numerators that wait for the
 last minor. With `L = 8` that is about 18 + 5 * 9 + 5 = 68 cycles even with no other work on the
-unit, and `lanes4` has 58 beats of work before its scales. About 45 cycles needs the G words of
-a row in one read and the sums off the long unit, which lie outside the ports and the area of
-this solver.
+unit. The work itself is a second limit. Without the sums, `lanes4` still has 42 beats on the
+long unit (8 for residuals, 20 for minors, 10 for determinants and 4 for scales), and none of it
+can start before the first residual or minor has its inputs. The model's best case above, with
+eight words per read and a sum unit, gives 70 cycles. About 45 cycles would need both of those
+and a second long unit, which needs 12 more multipliers than the solver's budget of 12.
 
 ## Commands
 
