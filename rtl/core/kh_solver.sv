@@ -170,7 +170,9 @@ module kh_solver
     // is then zero too. Each other determinant has only three nonzero Laplace
     // terms: 0, 1 and 3 for det G, and 0, 2 and 4 for N0 to N2, where term 4
     // moves into the slot of term 1, which has the same sign. Every
-    // determinant then fits in one beat.
+    // determinant then fits in one beat. The skipped minors are never written
+    // and may hold values from a step with another m, so the zero slot is
+    // cleared instead of read.
     logic third_order;
     assign third_order = m == 3'd3;
 
@@ -647,6 +649,7 @@ module kh_solver
             coef_ok <= ~gt_valid;
             value_ok <= ~gt_valid;
             res_ok <= '0;
+            // Skipped minors and numerators count as done
             n_ok <= low_order ? 4'b1100 : third_order ? 4'b1000 : 4'b0000;
             minor_ok <= low_order ? 20'hfff3e : third_order ? 20'h72e34 : 20'h00000;
             rcp_ok <= 1'b0;
