@@ -72,9 +72,10 @@ natural_lines g 49/29 residual 56/36 minors 68/48 numerators 82/62 reciprocal 84
 
 The diode bridge (`natural`) is compiled from its netlist for these runs, because it is the
 third test converter and has the shape that admission at `P = 2` depends on (four lanes,
-`m = 4`). The bridge with line currents as unknowns (`natural_lines`) is the only case with
-`m = 3`, which no other image covers. Its 15 g-terms take 13 reads, 9 of them for the nine words of its supply lane, so its
-last residual comes two cycles after that of `lanes4`.
+`m = 4`). Its 15 g-terms take 13 reads, 9 of them for the nine words of its supply lane, and
+its tie entry takes a G sum of two beats, so its last residual comes two cycles after that of
+`lanes4`. The bridge with line currents as unknowns (`natural_lines`) is compiled as well,
+because it is the only case with `m = 3`.
 
 On `lanes4` and `natural` the solve is now as short as the chain allows with today's units. The
 last G word returns 18 cycles after `lanes_final`, its R sum, the last residual and the column-4
@@ -108,13 +109,13 @@ These were measured on the design of changes 1 to 4.
 | G sums of tie entries behind the residuals | 88, 99 | 99, 110 | | no |
 
 The full bypass cost 680 LUT4 for one cycle, and the model below gives it one more cycle on top
-of change 5. Putting the column-4 minors first starves the
-`det G` chain, which on both images ends within three cycles of the numerators.
+of change 5. Putting the column-4 minors first starves the `det G` chain, which on both images
+ends within three cycles of the numerators.
 
 A pass-through unit for the R and G sums and the VADDs was not built, because it does not fit. A
 long `kh_fdp` with `TERMS 0` and `PASS 4` synthesizes alone to 2,752 LUT4 and 1,121 FF, which
-with this solver comes to about 11,380 LUT4. `PASS 5`, which a tie entry with four
-enabled lanes needs, is 2,876 LUT4 with a latency of 10 instead of 7. A VADD unit (`PASS 2`) is
+with this solver comes to about 11,380 LUT4. `PASS 5`, which a tie entry with four enabled lanes
+needs, is 2,876 LUT4 with a latency of 10 instead of 7. A VADD unit (`PASS 2`) is
 1,612 LUT4 for four cycles on `w` only. Two minors in one beat would need an FDP that returns two
 results per row, which `kh_fdp` does not.
 
@@ -154,8 +155,8 @@ In each choosing cycle the first of these that is ready is taken.
 History VADDs go only when nothing else is chosen. Entries, residuals and G rows of index `m` and
 up are filled, not issued. With `m` of 2 or less only three minors are issued, as described
 above, and steps 7 and the M23 minors drop out. With `m = 3` the ten zero minors and `N3` are
-not issued, and every determinant in step 7 takes one beat. `dw` is reached one cycle after the last scale
-returns, and `w` one cycle after the last w VADD returns.
+not issued, and every determinant in step 7 takes one beat. `dw` is reached one cycle after the
+last scale returns, and `w` one cycle after the last w VADD returns.
 
 We checked the rule with a cycle model written from this section alone. It gives these figures,
 which equal the measured ones. On `mixed` the G sums of entries 0 and 5 take two beats in the
@@ -213,6 +214,10 @@ make solver-plant
 make solver-synth
 ```
 
+The trace build of `solver-latency` also prints every accepted row (`solver-issue`, cycle from
+`lanes_final`, kind, index) and every table read (`solver-read`), which is what the rule above
+was read from.
+
 `test-solver-exact` runs the core testbench on steps of 300 cycles on all six images and on
 `lanes4` with each fault injection, and passes only on zero errors with compared steps. It passes
 after each commit of this round. `solver-plant` builds the core with the residual's column-2
@@ -246,7 +251,9 @@ after `lanes_final`.
 ## What was not run
 
 The solver was not placed or routed. The new paths to watch are the tag line tap into the
-scale's readiness, and the bypass of the long result into slot 0 and the VADD slots. The netlist
-was not simulated, the four-state run was not repeated, and the figures for the budget
-latencies come from the model only. The latency timing after reset assumes that the first
+scale's readiness, and the bypass of the long result and of `rcp` into the scale and VADD
+slots. The netlist was not simulated, and the figures for the budget latencies come from the
+model only. The four-state run of the top level (`test-tb-xcheck`) passes after change 5, and
+the core testbench on 90-cycle steps still fails as listed in the known failures, because the
+core overruns its step. The latency timing after reset assumes that the first
 result after reset belongs to the first row accepted, which holds for a unit of fixed latency.
