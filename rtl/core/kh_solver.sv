@@ -727,18 +727,20 @@ module kh_solver
     logic op_fire;
     logic sum_ready;
     logic [3:0] sum_entry;
-    logic [OPS-1:0] candidates;
-    logic [5:0] pick;
+    logic [OPS-1:0] candidates, pick;
+    logic [7:0] pick_code;
     logic pick_any;
     assign op_fire = op_valid && l_ready;
     assign sum_entry = {sum_r, sum_c};
     assign sum_ready = stepping && sum_count < g_arrived + 5'(g_back);
     assign candidates = ready & ~taken;
 
+    // The first candidate as one bit, and its code by an OR of constants
+    assign pick_any = |candidates;
+    assign pick = candidates & (~candidates + 1'b1);
     always_comb begin
-        pick_any = |candidates;
-        pick = '0;
-        for (int i = OPS - 1; i >= 0; i--) if (candidates[i]) pick = 6'(i);
+        pick_code = '0;
+        for (int i = 0; i < OPS; i++) if (pick[i]) pick_code |= op_code(i);
     end
 
     always_ff @(posedge clk) begin
@@ -764,10 +766,10 @@ module kh_solver
                 w_sent[w_pick] <= 1'b1;
             end else if (pick_any) begin
                 op_valid <= 1'b1;
-                op_kind <= kind_t'(op_code(int'(pick))[7:4]);
-                op_index <= op_code(int'(pick))[3:0];
-                taken[pick] <= 1'b1;
-                if (kind_t'(op_code(int'(pick))[7:4]) == K_GSUM) gsum_wait[op_code(int'(pick))[3:0]] <= 1'b0;
+                op_kind <= kind_t'(pick_code[7:4]);
+                op_index <= pick_code[3:0];
+                taken <= taken | pick;
+                if (kind_t'(pick_code[7:4]) == K_GSUM) gsum_wait[pick_code[3:0]] <= 1'b0;
             end else if (wp_any) begin
                 op_valid <= 1'b1;
                 op_kind <= K_WP;
