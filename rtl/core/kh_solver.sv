@@ -379,20 +379,20 @@ module kh_solver
     // Long unit returns one cycle ahead. The unit does not export its latency,
     // so we time the first row after reset and tap a delay line of the issued
     // tags one cycle short of it. Until then nothing is predicted.
-    logic [9:0] flight [16];
+    logic [6:0] flight [16];
     logic [4:0] latency, latency_count;
     logic latency_known, latency_timing;
     logic soon_valid;
     kind_t soon_kind;
-    logic [4:0] soon_index;
+    logic [1:0] soon_index;
     logic [3:0] soon_tap;
     assign soon_tap = 4'(latency - 5'd2);
-    assign soon_valid = latency_known && flight[soon_tap][9];
-    assign soon_kind = kind_t'(flight[soon_tap][8:5]);
-    assign soon_index = flight[soon_tap][4:0];
+    assign soon_valid = latency_known && flight[soon_tap][6];
+    assign soon_kind = kind_t'(flight[soon_tap][5:2]);
+    assign soon_index = flight[soon_tap][1:0];
 
     always_ff @(posedge clk) begin
-        flight[0] <= {l_valid && l_ready, issue_kind, issue_index};
+        flight[0] <= {l_valid && l_ready, issue_kind, issue_index[1:0]};
         for (int i = 1; i < 16; i++) flight[i] <= flight[i - 1];
         latency_count <= latency_count + 5'd1;
         if (l_valid && l_ready && !latency_timing && !latency_known) begin
@@ -405,7 +405,7 @@ module kh_solver
             latency <= latency_count;
         end
         if (rst) begin
-            for (int i = 0; i < 16; i++) flight[i][9] <= 1'b0;
+            for (int i = 0; i < 16; i++) flight[i][6] <= 1'b0;
             latency_known <= 1'b0;
             latency_timing <= 1'b0;
         end
@@ -533,12 +533,7 @@ module kh_solver
             end
         end
         always_ff @(posedge clk) if (write) mem[address] <= data;
-        // The scale may issue in the cycle its numerator returns
-        if (t == 0) begin : bypass
-            assign m01_out[t] = write && address == m01_addr[t] ? data : mem[m01_addr[t]];
-        end else begin : plain
-            assign m01_out[t] = mem[m01_addr[t]];
-        end
+        assign m01_out[t] = mem[m01_addr[t]];
     end
 
     word_t m23_ram [16];
@@ -613,22 +608,17 @@ module kh_solver
         if (value_any) value_ok_next[value_pick] = 1'b1;
     end
 
-    // Numerators, dw and w in by the next cycle, when the scale or VADD that
-    // is issued now reads them through a bypass
-    logic [3:0] n_soon, dw_soon, w_soon;
+    // dw and w in by the next cycle, when the VADD that is issued now reads
+    // them through a bypass. A numerator gets no bypass, because its RNE18
+    // behind the long unit's output would then feed the unit's input.
+    logic [3:0] dw_soon, w_soon;
     always_comb begin
-        n_soon = n_ok_next;
         dw_soon = '0;
         w_soon = '0;
         if (soon_valid) begin
             case (soon_kind)
-                K_M01: begin
-                    if (low_order && soon_index == 5'd7) n_soon[0] = 1'b1;
-                    if (low_order && soon_index == 5'd6) n_soon[1] = 1'b1;
-                end
-                K_DET: if (soon_index != '0) n_soon[2'(soon_index - 5'd1)] = 1'b1;
-                K_SCALE: dw_soon[soon_index[1:0]] = 1'b1;
-                K_W: w_soon[soon_index[1:0]] = 1'b1;
+                K_SCALE: dw_soon[soon_index] = 1'b1;
+                K_W: w_soon[soon_index] = 1'b1;
                 default: ;
             endcase
         end
@@ -689,7 +679,7 @@ module kh_solver
                         ready[i] &= minor_ok_next[int'(det_pair01(index, 3'(t)))] && minor_ok_next[10 + int'(det_pair23(index, 3'(t)))];
                 end
                 K_GSUM: ready[i] = gsum_wait[index];
-                default: ready[i] = n_soon[index] && (rcp_ok_next || rcp_soon);
+                default: ready[i] = n_ok_next[index] && (rcp_ok_next || rcp_soon);
             endcase
         end
     end
