@@ -36,10 +36,11 @@ We made six changes, each kept only where it bought cycles.
    single nonzero Laplace term, a minor times 1.0, which the long product keeps exact. The
    solver issues only `M01(0,1)`, `M01(0,4)` and `M01(1,4)` and takes them as `det G`, `N1` and
    `N0`, with the same RNE18 overflow check as a numerator. `N2` and `N3` are zero and unused.
-4. A scale and the w and wp VADDs may issue in the cycle their input returns. The long unit does
-   not export its latency, so the solver times the first row after reset and taps a delay line
-   of the issued tags one cycle short of it, and the three inputs pass through a bypass in that
-   cycle.
+4. The w and wp VADDs may issue in the cycle their `dw` or `w` returns. The long unit does not
+   export its latency, so the solver times the first row after reset and taps a delay line of
+   the issued tags one cycle short of it, and the two inputs pass through a bypass in that
+   cycle. A scale got the same bypass for its numerator at first, which gained one cycle on
+   `lane1` and `mixed`, but it was taken out again (see the timing section below).
 5. A scale may also issue in the cycle `rcp` returns. The reciprocal is timed by one probe row
    right after reset, tagged so that its value and flag are ignored. Timing it on the first
    `det G` instead left the first step of every run one cycle slower than the rest.
@@ -54,18 +55,18 @@ Solve milestones from `make solver-latency`, in cycles from `lanes_final` to `dw
 
 | Image | m | dw before | dw after | w before | w after |
 |---|---|---|---|---|---|
-| `lane1` | 1 | 68 | 52 | 80 | 63 |
+| `lane1` | 1 | 68 | 53 | 80 | 64 |
 | `lanes4` | 4 | 88 | 87 | 100 | 98 |
 | `forced` | 2 | 79 | 57 | 91 | 68 |
-| `mixed` | 4 | 100 | 95 | 112 | 106 |
+| `mixed` | 4 | 100 | 96 | 112 | 107 |
 | `natural` | 4 | 90 | 89 | 102 | 100 |
 | `natural_lines` | 3 | 90 | 77 | 102 | 88 |
 
 ```
-lane1 g 31/16 residual 43/28 reciprocal 55/40 minors 56/41 numerators 56/41 dw 67/52 w 78/63
+lane1 g 31/16 residual 43/28 reciprocal 55/40 minors 56/41 numerators 56/41 dw 68/53 w 79/64
 lanes4 g 64/31 residual 76/43 minors 92/59 reciprocal 106/73 numerators 108/75 dw 120/87 w 131/98
 forced g 25/23 residual 33/31 minors 46/44 numerators 46/44 reciprocal 47/45 dw 59/57 w 70/68
-mixed g 59/39 residual 66/46 minors 87/67 reciprocal 101/81 numerators 104/84 dw 115/95 w 126/106
+mixed g 59/39 residual 66/46 minors 87/67 reciprocal 101/81 numerators 104/84 dw 116/96 w 127/107
 natural g 48/32 residual 61/45 minors 77/61 reciprocal 91/75 numerators 93/77 dw 105/89 w 116/100
 natural_lines g 49/29 residual 56/36 minors 68/48 numerators 82/62 reciprocal 84/64 dw 97/77 w 108/88
 ```
@@ -91,11 +92,12 @@ Synthesis of `kh_solver` alone (`make solver-synth`):
 | changes 1 to 3 (2d0270d) | 8,297 | 4,660 | 241 | 12 |
 | changes 1 to 4 (ab13607) | 8,529 | 4,819 | 241 | 12 |
 | changes 1 to 5 (b0dbb34) | 8,616 | 4,848 | 241 | 12 |
-| all six changes | 8,626 | 4,848 | 241 | 12 |
+| changes 1 to 6 (2395be8) | 8,626 | 4,848 | 241 | 12 |
+| final, numerator bypass out (f0b0b22) | 8,464 | 4,800 | 241 | 12 |
 | limit | 9,500 | 6,000 | | |
 
 ```
-solver-synth: PASS, 8626 LUT4 and 4848 FF against 9500 and 6000
+solver-synth: PASS, 8464 LUT4 and 4800 FF against 9500 and 6000
 ```
 
 ### What was tried and left out
@@ -114,7 +116,7 @@ ends within three cycles of the numerators.
 
 A pass-through unit for the R and G sums and the VADDs was not built, because it does not fit. A
 long `kh_fdp` with `TERMS 0` and `PASS 4` synthesizes alone to 2,752 LUT4 and 1,121 FF, which
-with this solver comes to about 11,380 LUT4. `PASS 5`, which a tie entry with four enabled lanes
+with this solver comes to about 11,220 LUT4. `PASS 5`, which a tie entry with four enabled lanes
 needs, is 2,876 LUT4 with a latency of 10 instead of 7. A VADD unit (`PASS 2`) is
 1,612 LUT4 for four cycles on `w` only. Two minors in one beat would need an FDP that returns two
 results per row, which `kh_fdp` does not.
@@ -135,8 +137,8 @@ The unit accepts one row per cycle. A row of more than four terms takes two beat
 accepts nothing in the cycle after it. An operation is chosen in cycle `t` from the results
 returned by cycle `t` and is accepted in cycle `t + 1`, or in the cycle after that if the unit
 is then in a second beat. A result is returned `L` cycles after acceptance, and `rcp` is
-returned `C` cycles after `det G`. A scale may be chosen in the cycle before its numerator or
-`rcp` returns, and a w or wp VADD in the cycle before its `dw` or `w` returns.
+returned `C` cycles after `det G`. A scale may be chosen in the cycle before its `rcp` returns,
+and a w or wp VADD in the cycle before its `dw` or `w` returns.
 
 In each choosing cycle the first of these that is ready is taken.
 
@@ -164,32 +166,32 @@ worst step, and the others one.
 
 | Image | dw model | dw measured | w model | w measured |
 |---|---|---|---|---|
-| `lane1` | 52 | 52 | 63 | 63 |
+| `lane1` | 53 | 53 | 64 | 64 |
 | `lanes4` | 87 | 87 | 98 | 98 |
 | `forced` | 57 | 57 | 68 | 68 |
-| `mixed` | 95 | 95 | 106 | 106 |
+| `mixed` | 96 | 96 | 107 | 107 |
 | `natural` | 89 | 89 | 100 | 100 |
 | `natural_lines` | 77 | 77 | 88 | 88 |
 
-The model matched the RTL in the same way before change 5, with the figures of the first table
-less one cycle where change 5 gained it.
+The model matched the RTL in the same way before change 5 and with the numerator bypass.
 
-With the budget latencies (`L = 8`, `C = 6`) the same model gives `dw` and `w` of 40 and 48 on
-`lane1`, 78 and 86 on `lanes4`, 44 and 52 on `forced`, 86 and 94 on `mixed`, 80 and 88 on
+With the budget latencies (`L = 8`, `C = 6`) the same model gives `dw` and `w` of 41 and 49 on
+`lane1`, 79 and 87 on `lanes4`, 44 and 52 on `forced`, 87 and 95 on `mixed`, 81 and 89 on
 `natural` and 64 and 72 on `natural_lines`. These are model figures, not measurements.
 
 The model also gives the effect of changes that were not built. A bypass on every other link
-(every RAM that a long result writes) gains one cycle. A pass-through unit for the R and G sums
+(every RAM that a long result writes, and the numerator) gains one or two cycles, but it lies on
+the paths that already limit the clock. A pass-through unit for the R and G sums
 gains most on `mixed`, whose G sums of tie entries then leave the long unit. The model takes
 such a unit as one sum per cycle, with a tie entry as a second sum.
 
 | Variant | `lanes4` | `natural` | `mixed` | `forced` |
 |---|---|---|---|---|
-| today's units, this design | 87, 98 | 89, 100 | 95, 106 | 57, 68 |
-| with a sum unit of latency 7 | 84, 95 | 88, 99 | 88, 99 | 54, 65 |
-| budget latencies, this design | 78, 86 | 80, 88 | 86, 94 | 44, 52 |
-| budget latencies, sum unit of latency 4 | 72, 80 | 76, 84 | 73, 81 | 42, 50 |
-| the same, eight G words per read | 70, 78 | 72, 80 | 74, 82 | 42, 50 |
+| today's units, this design | 87, 98 | 89, 100 | 96, 107 | 57, 68 |
+| with a sum unit of latency 7 | 85, 96 | 89, 100 | 89, 100 | 55, 66 |
+| budget latencies, this design | 79, 87 | 81, 89 | 87, 95 | 44, 52 |
+| budget latencies, sum unit of latency 4 | 73, 81 | 77, 85 | 74, 82 | 43, 51 |
+| the same, eight G words per read | 71, 79 | 73, 81 | 75, 83 | 43, 51 |
 
 Each entry gives `dw` and `w` in cycles after `lanes_final`.
 
@@ -202,7 +204,7 @@ last minor. With `L = 8` that is about 18 + 5 * 9 + 5 = 68 cycles even with no o
 unit. The work itself is a second limit. Without the sums, `lanes4` still has 42 beats on the
 long unit (8 for residuals, 20 for minors, 10 for determinants and 4 for scales), and none of it
 can start before the first residual or minor has its inputs. The model's best case above, with
-eight words per read and a sum unit, gives 70 cycles. About 45 cycles would need both of those
+eight words per read and a sum unit, gives 71 cycles. About 45 cycles would need both of those
 and a second long unit, which needs 12 more multipliers than the solver's budget of 12.
 
 ## Commands
@@ -248,11 +250,42 @@ The latency timing was checked with a copy of `kh_fdp` whose long unit returns t
 later. `lanes4` and `mixed` ran 40 steps each with no error, with `dw` at 101 and 104 cycles
 after `lanes_final`.
 
+## Timing out of context
+
+`kh_solver` alone was placed and routed out of context (`synth_ecp5`, then `nextpnr-ecp5 --85k
+--package CABGA756 --speed 8 --out-of-context --freq 93.75`, seeds 1 and 2). Neither the first
+round nor this one meets 93.75 MHz.
+
+| Build | Seed 1 | Seed 2 |
+|---|---|---|
+| first round (109c67a) | 73.07 MHz | 68.86 MHz |
+| with the numerator bypass and the old pick (b0dbb34 to 2395be8) | 36.77 MHz | 36.16 MHz |
+| pick as one bit (6dd29ec) | 60.82 MHz | 64.50 MHz |
+| final (f0b0b22) | 71.03 MHz | 69.58 MHz |
+
+The first measurement found two faults of this round. The code of the chosen operation was
+looked up through the group table with a variable index, which synthesized into chains of
+adders, and is now an OR of constants under a one-bit pick. The numerator bypass put the RNE18
+of the long unit's output in front of the unit's own input registers, so it was taken out at
+the cost of one cycle on `lane1` and `mixed`.
+
+The final design has the same two critical paths as the first round:
+
+```
+seed 1: fill_left -> g_write -> g_ok_next -> n_ok -> op_index              (71.03 MHz)
+seed 2: products.out_value -> out_rounded -> minor_a[0].data -> RAM WD      (69.58 MHz)
+```
+
+The first is the issue decision, from a returning result through the scoreboard, the readiness
+of 49 operations and the pick into the issue register. The second is the RNE18 of a numerator
+on its way into the factor RAM. Closing 93.75 MHz needs the issue decision made from
+registered state, which the tag line could support by marking results a cycle ahead, and the
+numerator rounded in a stage of its own. Both can cost cycles of the solve, and neither was
+tried.
+
 ## What was not run
 
-The solver was not placed or routed. The new paths to watch are the tag line tap into the
-scale's readiness, and the bypass of the long result and of `rcp` into the scale and VADD
-slots. The netlist was not simulated, and the figures for the budget latencies come from the
+The netlist was not simulated, and the figures for the budget latencies come from the
 model only. The four-state run of the top level (`test-tb-xcheck`) passes after change 5, and
 the core testbench on 90-cycle steps still fails as listed in the known failures, because the
 core overruns its step. The latency timing after reset assumes that the first
