@@ -259,7 +259,7 @@ round nor this one meets 93.75 MHz.
 | Build | Seed 1 | Seed 2 |
 |---|---|---|
 | first round (109c67a) | 73.07 MHz | 68.86 MHz |
-| with the numerator bypass and the old pick (b0dbb34 to 2395be8) | 36.77 MHz | 36.16 MHz |
+| with the numerator bypass and the old pick (13a3166) | 36.77 MHz | 36.16 MHz |
 | pick as one bit (6dd29ec) | 60.82 MHz | 64.50 MHz |
 | final (f0b0b22) | 71.03 MHz | 69.58 MHz |
 
