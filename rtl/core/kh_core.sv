@@ -57,20 +57,16 @@ module kh_core
     word_t w [4];
     logic [25:0] wp_op [4], wold_op [4];
     logic init_overflow;
-    word_t j [32];
-    logic [25:0] j_op [32];
-    word_t j_next [32];
-    logic [25:0] j_op_next [32];
-    logic [31:0] j_updated, j_op_bad, j_op_bad_next;
+    logic [31:0] j_bank, j_updated, j_op_bad, j_op_bad_next;
+    logic w_bank;
     logic [3:0] wp_bad, wp_overflow;
     logic j_value_op_overflow;
     logic [23:0] state_last;
     logic y_bank;
 
-    // Initial state
-    word_t w_init [4];
-    word_t j_init_mem [32];
-    logic [31:0] j_init_set;
+    // Initial state: history terms at 0 to 31, unknowns at 32 to 35
+    word_t init_mem [64];
+    logic [5:0] init_addr;
     logic [23:0] n_init;
 
     // Step status
@@ -91,7 +87,16 @@ module kh_core
     logic [5:0] srd_state [4];
     logic [5:0] srd_word;
     logic [4:0] srd_tag;
-    logic srd_calc, srd_done;
+    logic srd_calc;
+    // The lanes no longer wait for the solver's last table read
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic srd_done;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic opnd_ready, lane_dw_ready, lane_wnew_ready, lanes_final;
+    logic copies_idle, wp_copied;
+    logic opnd_we;
+    logic [4:0] opnd_waddr;
+    logic [25:0] opnd_wop;
     logic [3:0] srd_valid;
     logic [4:0] srd_tag_out [4];
     logic [31:0] srd_coef [4];
@@ -121,9 +126,25 @@ module kh_core
     logic solver_fault_det, solver_fault_overflow;
 
     // Sources
-    word_t u [8];
-    logic [25:0] u_op [8];
+    logic u_bank, u_we;
+    logic [2:0] u_wslot;
+    logic [25:0] u_wop;
     logic u_overflow, sources_busy, sources_stale;
+
+    // LUT RAM cannot be reset, so after a configuration reset every one of
+    // them is written with zeros, one address per cycle, while the bus waits
+    logic clearing;
+    logic [5:0] clear_index;
+    always_ff @(posedge clk) begin
+        if (clearing) begin
+            clear_index <= clear_index + 6'd1;
+            if (clear_index == 6'd63) clearing <= 1'b0;
+        end
+        if (rst_cfg) begin
+            clearing <= 1'b1;
+            clear_index <= '0;
+        end
+    end
 
     // Register bus decode
     logic [19:0] offset;
@@ -208,11 +229,12 @@ module kh_core
             if (offset == REG_CTRL && (bus_wdata[3] || bus_wdata[4]) && (!halted || crc_busy)) refuse = 1'b1;
             if (is_source && sources_busy) stall = 1'b1;
             if (loading) stall = 1'b1;
-            if (rst_cfg) stall = 1'b1;
+            if (rst_cfg || clearing) stall = 1'b1;
         end else begin
             if (is_row && (!halted || crc_busy)) refuse = 1'b1;
             if (is_source && sources_busy) stall = 1'b1;
-            if (rst_cfg) stall = 1'b1;
+            if (loading) stall = 1'b1;
+            if (rst_cfg || clearing) stall = 1'b1;
         end
     end
 
@@ -277,18 +299,21 @@ module kh_core
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (do_write && is_j_init && offset[2]) j_init_mem[j_slot] <= pair_value;
+    // Write data of the memories, zero while they are cleared
+    logic [31:0] write_data;
+    word_t pair_write;
+    assign write_data = clearing ? '0 : bus_wdata;
+    assign pair_write = clearing ? '0 : pair_value;
+
+    // The load and the bus never read at the same time, because the bus waits during a load
+    always_comb begin
+        init_addr = is_w_init ? {4'b1000, offset[4:3]} : {1'b0, j_slot};
+        if (loading) init_addr = load_index;
+        if (clearing) init_addr = clear_index;
     end
 
-    // Initial values read as zero until written after a configuration reset
     always_ff @(posedge clk) begin
-        if (do_write && is_w_init && offset[2]) w_init[offset[4:3]] <= pair_value;
-        if (do_write && is_j_init && offset[2]) j_init_set[j_slot] <= 1'b1;
-        if (rst_cfg) begin
-            j_init_set <= '0;
-            for (int c = 0; c < 4; c++) w_init[c] <= '0;
-        end
+        if (clearing || (do_write && (is_j_init || is_w_init) && offset[2])) init_mem[init_addr] <= pair_write;
     end
 
     // Control and status
@@ -311,12 +336,12 @@ module kh_core
 
     logic overrun;
     assign overrun = step_start && in_step;
-    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading;
+    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && !clearing && copies_idle;
 
     // Lanes and solver drop their done flags only in the cycle after go
     logic go_delay;
     always_ff @(posedge clk) go_delay <= go;
-    assign finish = in_step && work_done && !go_delay;
+    assign finish = in_step && work_done && !go_delay && wp_copied;
 
     logic [3:0] faults_now;
     logic overflow_now;
@@ -403,14 +428,14 @@ module kh_core
         end
     end
 
-    // Initial state load
+    // Initial state load, the history terms first and then the unknowns
     word_t load_word;
-    assign load_word = j_init_set[load_index[4:0]] ? j_init_mem[load_index[4:0]] : '0;
+    assign load_word = init_mem[init_addr];
 
     always_ff @(posedge clk) begin
         if (loading) begin
             load_index <= load_index + 6'd1;
-            if (load_index == 6'd32) loading <= 1'b0;
+            if (load_index == 6'd36) loading <= 1'b0;
         end
         if (load_start) begin
             loading <= 1'b1;
@@ -420,7 +445,7 @@ module kh_core
     end
 
     logic load_done;
-    assign load_done = loading && load_index == 6'd32;
+    assign load_done = loading && load_index == 6'd36;
 
     // History terms
     word_t j_bus;
@@ -432,21 +457,35 @@ module kh_core
     assign j_bus_write = (loading && !load_index[5]) || (in_step && j_valid);
     assign j_bus_rounded = rne18(j_bus);
 
+    // Each term has two banks. New values go to the bank not in use, and
+    // the commit flips the bank of every term written in the step.
+    logic j_store;
+    logic [5:0] j_waddr;
+    logic [25:0] j_bus_op;
+    word_t j_store_value;
+    assign j_store = j_bus_write || clearing;
+    assign j_waddr = clearing ? clear_index : {!j_bank[j_bus_index], j_bus_index};
+    assign j_bus_op = clearing ? '0 : loading ? j_bus_rounded[25:0] : j_value_op;
+    assign j_store_value = clearing ? '0 : j_bus;
+
+    word_t j_solver_mem [64], j_bus_mem [64];
     always_ff @(posedge clk) begin
-        if (j_bus_write) begin
-            j_next[j_bus_index] <= j_bus;
-            j_op_next[j_bus_index] <= loading ? j_bus_rounded[25:0] : j_value_op;
-            j_op_bad_next[j_bus_index] <= loading ? j_bus_rounded[26] : j_value_op_overflow;
+        if (j_store) begin
+            j_solver_mem[j_waddr] <= j_store_value;
+            j_bus_mem[j_waddr] <= j_store_value;
         end
+        if (j_bus_write) j_op_bad_next[j_bus_index] <= loading ? j_bus_rounded[26] : j_value_op_overflow;
     end
 
     // An initial w too large for an operand faults every step until the next load
+    logic load_unknown;
+    logic [1:0] load_c;
+    assign load_unknown = loading && load_index[5] && !load_index[2];
+    assign load_c = load_index[1:0];
+
     always_ff @(posedge clk) begin
-        if (load_start) begin
-            init_overflow <= 1'b0;
-            for (int c = 0; c < 4; c++) if (rne18(w_init[c])[26]) init_overflow <= 1'b1;
-        end
-        if (rst_ctl) init_overflow <= 1'b0;
+        if (load_unknown && j_bus_rounded[26]) init_overflow <= 1'b1;
+        if (load_start || rst_ctl) init_overflow <= 1'b0;
     end
 
     always_ff @(posedge clk) begin
@@ -454,8 +493,7 @@ module kh_core
         if (commit || load_done) begin
             for (int i = 0; i < 32; i++) begin
                 if (j_updated[i]) begin
-                    j[i] <= j_next[i];
-                    j_op[i] <= j_op_next[i];
+                    j_bank[i] <= !j_bank[i];
                     j_op_bad[i] <= j_op_bad_next[i];
                 end
             end
@@ -463,10 +501,7 @@ module kh_core
         if (go || load_start) j_updated <= '0;
         if (rst_cfg) begin
             j_op_bad <= '0;
-            for (int i = 0; i < 32; i++) begin
-                j[i] <= '0;
-                j_op[i] <= '0;
-            end
+            j_bank <= '0;
         end
     end
 
@@ -488,29 +523,149 @@ module kh_core
                 wp_op[c] <= '0;
             end
         end
-        if (load_start) begin
-            for (int c = 0; c < 4; c++) begin
-                w[c] <= 3'(c) < use_m ? w_init[c] : '0;
-                wold_op[c] <= 3'(c) < use_m ? rne18(w_init[c])[25:0] : '0;
-                wp_op[c] <= 3'(c) < use_m ? rne18(w_init[c])[25:0] : '0;
-                wp_bad[c] <= 1'b0;
-            end
+        if (load_unknown) begin
+            w[load_c] <= 3'(load_c) < use_m ? j_bus : '0;
+            wold_op[load_c] <= 3'(load_c) < use_m ? j_bus_rounded[25:0] : '0;
+            wp_op[load_c] <= 3'(load_c) < use_m ? j_bus_rounded[25:0] : '0;
         end
+        if (load_start) wp_bad <= '0;
     end
 
     always_ff @(posedge clk) begin
         if (commit) begin
             y_bank <= !y_bank;
+            w_bank <= !w_bank;
             for (int k = 0; k < 4; k++) state_last[6*k +: 6] <= lane_state[k];
         end
         if (rst_ctl) y_bank <= 1'b0;
+        if (rst_cfg) w_bank <= 1'b0;
     end
+
+    // Unknowns in the lanes' operand memories
+    // Each group is copied, one entry a cycle, once its source is final in
+    // the solver: dw and the new w when the solver reports them ready, wp
+    // when the solver is idle, so the step ends only after that copy. Entries
+    // of c >= m are copied at go, and the registers are copied again after a
+    // load and on a run, which restores wp after a faulted step.
+    logic [11:0] copy_pending;
+    logic [3:0] copy_pick;
+    logic copy_write, step_live, dw_seen, new_seen, wp_seen;
+    logic [3:0] high_c;
+    logic [25:0] copy_value;
+    logic [4:0] copy_addr;
+    assign step_live = in_step && !go_delay;
+    assign lanes_final = &lane_final;
+    assign high_c = 4'(5'b11110 << (use_m - 3'd1));
+
+    always_comb begin
+        copy_pick = '0;
+        for (int e = 11; e >= 0; e--) if (copy_pending[e]) copy_pick = 4'(e);
+    end
+    assign copy_write = copy_pending != '0 && !u_we && !clearing;
+
+    always_ff @(posedge clk) begin
+        if (copy_write) copy_pending[copy_pick] <= 1'b0;
+        if (step_live && dw_ready && !dw_seen) begin
+            dw_seen <= 1'b1;
+            copy_pending[7:4] <= copy_pending[7:4] | ~high_c;
+        end
+        if (step_live && wnew_ready && !new_seen) begin
+            new_seen <= 1'b1;
+            copy_pending[11:8] <= copy_pending[11:8] | ~high_c;
+        end
+        if (step_live && !solver_busy && !wp_seen) begin
+            wp_seen <= 1'b1;
+            copy_pending[3:0] <= '1;
+        end
+        if (go) begin
+            dw_seen <= 1'b0;
+            new_seen <= 1'b0;
+            wp_seen <= 1'b0;
+            copy_pending[7:4] <= high_c;
+            copy_pending[11:8] <= high_c;
+        end
+        if (load_done || (run_write && halted)) begin
+            copy_pending[3:0] <= '1;
+            copy_pending[11:8] <= '1;
+        end
+        if (rst_ctl || rst_cfg) copy_pending <= '0;
+    end
+
+    always_comb begin
+        logic [1:0] c;
+        c = copy_pick[1:0];
+        case (copy_pick[3:2])
+            2'd0: begin
+                copy_addr = opnd_predicted(c);
+                copy_value = in_step ? (high_c[c] ? '0 : wp_next[c]) : wp_op[c];
+            end
+            2'd1: begin
+                copy_addr = opnd_increment(c);
+                copy_value = dw_next[c];
+            end
+            default: begin
+                copy_addr = opnd_unknown(in_step ? !w_bank : w_bank, c);
+                copy_value = in_step ? wnew_op[c] : wold_op[c];
+            end
+        endcase
+    end
+
+    assign opnd_we = u_we || copy_write || clearing;
+    assign opnd_waddr = clearing ? clear_index[4:0] : u_we ? opnd_source(!u_bank, u_wslot) : copy_addr;
+    assign opnd_wop = clearing ? '0 : u_we ? u_wop : copy_value;
+    assign opnd_ready = copy_pending[3:0] == '0;
+    assign copies_idle = copy_pending == '0;
+    assign lane_dw_ready = dw_seen && copy_pending[7:4] == '0;
+    assign lane_wnew_ready = new_seen && copy_pending[11:8] == '0;
+    assign wp_copied = wp_seen && copy_pending[3:0] == '0;
+
+    // Readback copies of SWITCH, GTERM and TIE, for the bus and the CRC scan
+    logic [6:0] crc_word;
+    logic crc_config, crc_rows;
+    logic is_mirror, mirror_we;
+    logic [5:0] mirror_addr;
+    logic [31:0] mirror_rdata;
+    logic [7:0] switch_mem [32];
+    logic [12:0] gterm_mem [16];
+    logic [31:0] tie_mem [16];
+    assign is_mirror = is_switch || is_gterm || is_tie;
+    assign mirror_we = clearing || do_write;
+
+    always_comb begin
+        mirror_addr = is_switch ? {1'b0, offset[6:2]} : {1'b1, is_tie, offset[5:2]};
+        if (crc_config && !crc_rows && !(bus_pending && is_mirror)) mirror_addr = 6'(crc_word - 7'd1);
+        if (clearing) mirror_addr = clear_index;
+    end
+
+    // A SWITCH write with i above 5 is not stored, so it reads as zero
+    always_ff @(posedge clk) begin
+        if (mirror_we && (clearing || (is_switch && offset[4:2] < 3'd6)) && !mirror_addr[5])
+            switch_mem[mirror_addr[4:0]] <= {write_data[13:8], write_data[1:0]};
+        if (mirror_we && (clearing || is_gterm) && mirror_addr[5:4] == 2'b10) gterm_mem[mirror_addr[3:0]] <= write_data[12:0];
+        if (mirror_we && (clearing || is_tie) && mirror_addr[5:4] == 2'b11) tie_mem[mirror_addr[3:0]] <= write_data;
+    end
+
+    always_comb begin
+        logic [7:0] switch_bits;
+        switch_bits = switch_mem[mirror_addr[4:0]];
+        case (mirror_addr[5:4])
+            2'b10: mirror_rdata = {19'd0, gterm_mem[mirror_addr[3:0]]};
+            2'b11: mirror_rdata = tie_mem[mirror_addr[3:0]];
+            default: mirror_rdata = {18'd0, switch_bits[7:2], 6'd0, switch_bits[1:0]};
+        endcase
+    end
+
+    // Row words for the bus and the CRC scan, which never read rows at the same time
+    logic [1:0] crc_row_lane, crc_row_word;
+    logic [31:0] row_word;
+    logic [1:0] row_lane, row_select;
+    assign row_lane = crc_rows ? crc_row_lane : offset[10:9];
+    assign row_select = crc_rows ? crc_row_word : offset[3:2];
+    assign row_word = row_rdata[row_lane][row_select];
 
     // CRC scan of tables and configuration
     logic [14:0] crc_read;
-    logic crc_reads_left, crc_config, crc_rows, crc_tail;
-    logic [6:0] crc_word;
-    logic [1:0] crc_row_lane, crc_row_word;
+    logic crc_reads_left, crc_tail;
     logic [4:0] crc_row_index;
     logic [31:0] crc_state;
     logic [1:0] crc_lane;
@@ -534,34 +689,29 @@ module kh_core
         for (int k = 0; k < 4; k++) if (srd_valid[k]) crc_back_lane = 2'(k);
     end
 
-    // Configuration words in register order: CONFIG, SWITCH, GTERM, TIE, then ROW
+    // Configuration words in register order: CONFIG, SWITCH, GTERM, TIE, then
+    // ROW. A bus read of the mirror holds the scan for a cycle.
     logic [31:0] config_word;
-    logic [4:0] switch_slot;
-    logic [3:0] gterm_slot, tie_slot;
-    assign switch_slot = 5'(crc_word - 7'd1);
-    assign gterm_slot = 4'(crc_word - 7'd33);
-    assign tie_slot = 4'(crc_word - 7'd49);
+    logic crc_hold, crc_step;
+    logic [31:0] crc_data;
+    assign crc_hold = crc_config && !crc_rows && bus_pending && is_mirror;
     always_comb begin
-        config_word = '0;
-        if (crc_rows) config_word = row_rdata[crc_row_lane][crc_row_word];
+        if (crc_rows) config_word = row_word;
         else if (crc_word == 7'd0) config_word = {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m};
-        else if (crc_word <= 7'd32) begin
-            if (switch_slot[2:0] < 3'd6)
-                config_word = {18'd0, switch_gate[switch_slot[4:3]][switch_slot[2:0]], 6'd0,
-                               switch_kind[switch_slot[4:3]][switch_slot[2:0]]};
-        end else if (crc_word <= 7'd48) config_word = {19'd0, gterm[gterm_slot]};
-        else config_word = tie[tie_slot];
+        else config_word = mirror_rdata;
     end
+
+    assign crc_step = (crc_busy && |srd_valid) || crc_feed_valid;
+    assign crc_data = crc_feed_valid ? crc_feed : srd_coef[crc_back_lane];
 
     always_ff @(posedge clk) begin
         if (crc_reads_left) crc_read <= crc_read + 15'd1;
         if (crc_reads_left && !(|srd_valid)) crc_outstanding <= crc_outstanding + 5'd1;
         else if (!crc_reads_left && crc_busy && |srd_valid) crc_outstanding <= crc_outstanding - 5'd1;
 
-        crc_feed_valid <= crc_config;
+        crc_feed_valid <= crc_config && !crc_hold;
         crc_feed <= config_word;
-        if (crc_busy && |srd_valid) crc_state <= crc32_step(crc_state, srd_coef[crc_back_lane]);
-        if (crc_feed_valid) crc_state <= crc32_step(crc_state, crc_feed);
+        if (crc_step) crc_state <= crc32_step(crc_state, crc_data);
 
         if (crc_busy && crc_read[14] && !crc_config && !crc_tail && crc_outstanding == '0) begin
             crc_config <= 1'b1;
@@ -571,7 +721,7 @@ module kh_core
             crc_row_index <= '0;
             crc_row_word <= '0;
         end
-        if (crc_config && !crc_rows) begin
+        if (crc_config && !crc_rows && !crc_hold) begin
             crc_word <= crc_word + 7'd1;
             if (crc_word == 7'd64) crc_rows <= 1'b1;
         end
@@ -624,7 +774,7 @@ module kh_core
 
     // Lanes
     logic [4:0] row_addr;
-    assign row_addr = crc_config && crc_rows ? crc_row_index : offset[8:4];
+    assign row_addr = clearing ? clear_index[4:0] : crc_config && crc_rows ? crc_row_index : offset[8:4];
 
     logic [35:0] table_entry_word;
     assign table_entry_word = table_entry(bus_wdata, parity_inject);
@@ -633,24 +783,23 @@ module kh_core
     for (genvar k = 0; k < 4; k++) begin : lane
         assign lane_n_load[k] = n_init[6*k +: 6];
 
-        logic [25:0] lane_j_op [8];
-        for (genvar h = 0; h < 8; h++) begin : hist
-            assign lane_j_op[h] = j_op[8*k + h];
-        end
-
         kh_lane sub (
-            .clk, .rst(rst_ctl), .rst_cfg,
+            .clk, .rst(rst_ctl),
             .enable(cfg_lanes[k]), .passes(use_p),
             .switch_kind(switch_kind[k]), .switch_gate(switch_gate[k]), .gates(gate_dist),
-            .row_we(do_write && is_row && offset[10:9] == 2'(k) && offset[3:2] != 2'd3),
-            .row_wsel(offset[3:2]), .row_addr, .row_wdata(bus_wdata), .row_rdata(row_rdata[k]),
+            .row_we(do_write && is_row && offset[10:9] == 2'(k) && offset[3:2] != 2'd3), .row_clear(clearing),
+            .row_wsel(offset[3:2]), .row_addr, .row_wdata(write_data), .row_rdata(row_rdata[k]),
             .tbl_we(table_write && offset[15:14] == 2'(k)), .tbl_bank(offset[4:2]),
             .tbl_row({offset[13:8], offset[7:5]}), .tbl_entry(table_entry_word),
-            .j_op(lane_j_op), .u_op, .wp_op, .wold_op, .wnew_op, .dw_op(dw_next),
-            .go, .commit, .load(load_done), .n_load(lane_n_load[k]), .dw_ready, .wnew_ready,
+            .j_bank(j_bank[8*k +: 8]),
+            .j_we(clearing || (j_bus_write && j_bus_index[4:3] == 2'(k))), .j_waddr({j_waddr[5], j_waddr[2:0]}),
+            .j_wop(j_bus_op),
+            .opnd_we, .opnd_waddr, .opnd_wop, .u_bank, .w_bank,
+            .go, .commit, .load(load_done), .n_load(lane_n_load[k]), .opnd_ready,
+            .dw_ready(lane_dw_ready), .wnew_ready(lane_wnew_ready),
             .final_state(lane_final[k]), .state(lane_state[k]), .done(lane_done[k]), .out_finished(lane_out_finished[k]),
             .srd_req(srd_req[k]), .srd_state(srd_state[k]), .srd_word, .srd_tag, .srd_calc,
-            .srd_done, .srd_valid(srd_valid[k]), .srd_tag_out(srd_tag_out[k]), .srd_coef(srd_coef[k]),
+            .srd_valid(srd_valid[k]), .srd_tag_out(srd_tag_out[k]), .srd_coef(srd_coef[k]),
             .dj_pending(dj_pending[k]), .dj_sel(dj_sel[k]), .dj_take(dj_take[k]), .dj_value(dj_value[k]),
             .y_valid(res_valid[k]), .y_index(res_index[k][3:0]), .y_value(res_value[k]),
             .y_bank, .y_raddr(y_slot), .y_rwritten(y_rwritten[k]), .y_rdata(y_rdata[k]),
@@ -662,12 +811,11 @@ module kh_core
 
     // Solver
     word_t j_rdata, u_rdata;
-    assign j_rdata = j[j_raddr];
-    assign u_rdata = u[u_raddr];
+    assign j_rdata = j_solver_mem[{j_bank[j_raddr], j_raddr}];
 
     kh_solver solver (
         .clk, .rst(rst_ctl), .m(use_m), .lane_enable(cfg_lanes), .gterm, .tie, .j_open(out_sent || out_ready),
-        .go, .lanes_final(&lane_final), .lane_state,
+        .go, .lanes_final, .lane_state,
         .srd_req(solver_srd_req), .srd_state(solver_srd_state), .srd_word(solver_srd_word),
         .srd_tag(solver_srd_tag), .srd_done, .srd_valid, .srd_tag_in(srd_tag_out), .srd_coef,
         .j_raddr, .j_rdata, .u_raddr, .u_rdata, .w_now(w),
@@ -683,48 +831,49 @@ module kh_core
     assign source_write = do_write && is_source && (source_field != 3'd1 || offset[3:2] == 2'd2);
 
     kh_sources sources (
-        .clk, .rst(rst_ctl), .rst_cfg,
+        .clk, .rst(rst_ctl), .rst_cfg, .clear(clearing), .clear_index(clear_index[2:0]),
         .wr_en(source_write), .wr_index(offset[7:5]), .wr_field(source_field),
-        .wr_data(source_field == 3'd1 ? pair_value : {12'd0, bus_wdata}),
+        .wr_data(source_field == 3'd1 ? pair_write : {12'd0, write_data}),
         .rd_index(offset[7:5]), .rd_field(source_field), .rd_data(source_rd),
         .prime(run_write && halted && sources_stale), .advance(go), .busy(sources_busy), .stale(sources_stale),
-        .u, .u_op, .u_overflow
+        .u_bank, .u_raddr, .u_rdata, .u_overflow, .u_we, .u_wslot, .u_wop
     );
 
     // Register reads
     word_t y_read;
     always_comb begin
+        logic [3:0] first_written;
+        first_written = y_rwritten & ~(y_rwritten << 1) & ~(y_rwritten << 2) & ~(y_rwritten << 3);
         y_read = '0;
-        for (int k = 3; k >= 0; k--) if (y_rwritten[k]) y_read = y_rdata[k];
+        for (int k = 0; k < 4; k++) y_read = y_read | ({44{first_written[k]}} & y_rdata[k]);
     end
 
     function automatic logic [31:0] half_of(input word_t x, input logic high);
         return high ? {20'd0, x[43:32]} : x[31:0];
     endfunction
 
+    // The address groups exclude each other, so their values are ORed
+    word_t value_read;
+    logic [31:0] fixed_read;
+    logic source_pair;
+    assign source_pair = is_source && source_field == 3'd1;
+
     always_comb begin
-        read_data = '0;
+        value_read = ({44{is_w}} & w[offset[4:3]]) | ({44{is_w_init || is_j_init}} & init_mem[init_addr]) |
+                     ({44{is_j}} & j_bus_mem[{j_bank[j_reg_slot], j_reg_slot}]) |
+                     ({44{is_y}} & y_read) | ({44{source_pair}} & source_rd);
         case (offset)
-            REG_STATUS: read_data = {16'd0, fault_code, 5'd0, crc_busy, faulted, running};
-            REG_CRC: read_data = crc_value;
-            REG_INJECT: read_data = {31'd0, parity_inject};
-            REG_CONFIG: read_data = {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m};
-            REG_N_INIT: read_data = {2'd0, n_init[23:18], 2'd0, n_init[17:12], 2'd0, n_init[11:6], 2'd0, n_init[5:0]};
-            REG_STATE: read_data = {2'd0, state_last[23:18], 2'd0, state_last[17:12], 2'd0, state_last[11:6],
-                                    2'd0, state_last[5:0]};
-            default: begin
-                if (is_switch && offset[4:2] < 3'd6)
-                    read_data = {18'd0, switch_gate[offset[6:5]][offset[4:2]], 6'd0, switch_kind[offset[6:5]][offset[4:2]]};
-                if (is_gterm) read_data = {19'd0, gterm[offset[5:2]]};
-                if (is_tie) read_data = tie[offset[5:2]];
-                if (is_source) read_data = source_field == 3'd1 ? half_of(source_rd, offset[3]) : source_rd[31:0];
-                if (is_w_init) read_data = half_of(w_init[offset[4:3]], offset[2]);
-                if (is_j_init) read_data = j_init_set[j_slot] ? half_of(j_init_mem[j_slot], offset[2]) : 32'd0;
-                if (is_w) read_data = half_of(w[offset[4:3]], offset[2]);
-                if (is_j) read_data = half_of(j[j_reg_slot], offset[2]);
-                if (is_y) read_data = half_of(y_read, offset[2]);
-                if (is_row && offset[3:2] != 2'd3) read_data = row_rdata[offset[10:9]][offset[3:2]];
-            end
+            REG_STATUS: fixed_read = {16'd0, fault_code, 5'd0, crc_busy, faulted, running};
+            REG_CRC: fixed_read = crc_value;
+            REG_INJECT: fixed_read = {31'd0, parity_inject};
+            REG_CONFIG: fixed_read = {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m};
+            REG_N_INIT: fixed_read = {2'd0, n_init[23:18], 2'd0, n_init[17:12], 2'd0, n_init[11:6], 2'd0, n_init[5:0]};
+            REG_STATE: fixed_read = {2'd0, state_last[23:18], 2'd0, state_last[17:12], 2'd0, state_last[11:6],
+                                     2'd0, state_last[5:0]};
+            default: fixed_read = '0;
         endcase
+        read_data = half_of(value_read, source_pair ? offset[3] : offset[2]) | fixed_read |
+                    ({32{is_mirror}} & mirror_rdata) | ({32{is_row && offset[3:2] != 2'd3}} & row_word) |
+                    ({32{is_source && !source_pair}} & source_rd[31:0]);
     end
 endmodule

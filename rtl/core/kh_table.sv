@@ -9,7 +9,7 @@ module kh_table (
 
     input  logic rd_en,
     input  logic [8:0] rd_row,
-    input  logic hold,
+    input  logic [7:0] rd_clear,
     output logic [35:0] rd_entry [8]
 );
     for (genvar b = 0; b < 8; b++) begin : bank
@@ -21,12 +21,11 @@ module kh_table (
         end
 
         always_ff @(posedge clk) begin
-            if (rd_en && !hold) data <= mem[rd_row];
+            if (rd_en) data <= mem[rd_row];
         end
 
-        // Output register in fabric, the EBR primitive is mapped without one
-        always_ff @(posedge clk) begin
-            if (!hold) rd_entry[b] <= data;
-        end
+        // Output register in fabric, the EBR primitive is mapped without one.
+        // A bank the read does not use is cleared, so its word counts as zero.
+        always_ff @(posedge clk) rd_entry[b] <= rd_clear[b] ? '0 : data;
     end
 endmodule
