@@ -457,8 +457,14 @@ def compile_circuit(circuit, gate_words=None, check_steps=0, admission=True, log
             else:
                 lane_rows.history.append((len(row.operands), row.w_terms))
         rows.append(lane_rows)
-    report = schedule.admit(rows, m, gterm_counts, circuit.passes)
-    report["largest_passes"] = schedule.largest_pass(rows, m, gterm_counts)
+    gterm_slots = {r: [] for r in range(m)}
+    for plan in plans:
+        for r, _, _, word in plan.gterms:
+            gterm_slots[r].append((r, len(gterm_slots[r]), plan.lane.index, word))
+    gterm_detail = [gterm_slots[r] for r in range(m)]
+    ties = [4 * r + c for r in range(m) for c in range(m) if fp.to_float(tie[r][c], fp.COEFF) != 0]
+    report = schedule.admit(rows, m, gterm_detail, circuit.passes, ties)
+    report["largest_passes"] = schedule.largest_pass(rows, m, gterm_detail, ties)
     say(f"admission at P = {circuit.passes}: last output to DAC at cycle {report['dac']} (limit {schedule.DEADLINE}), "
         f"history and post-solve pass done at cycle {report['end']} (limit {schedule.STEP_CYCLES}), "
         f"{'admitted' if report['admitted'] else 'not admitted'}; largest admitted P: {report['largest_passes'] or 'none'}")
