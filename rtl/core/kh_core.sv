@@ -281,8 +281,8 @@ module kh_core
         end
         if (table_write && parity_inject) parity_inject <= 1'b0;
         if (rst_cfg) begin
-            cfg_m <= 3'd1;
-            cfg_p <= 3'd2;
+            cfg_m <= '0;
+            cfg_p <= '0;
             cfg_lanes <= '0;
             parity_inject <= 1'b0;
             n_init <= '0;

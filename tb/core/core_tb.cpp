@@ -17,6 +17,8 @@ static const uint32_t CORE_BASE = 0x100000;
 static const uint32_t REG_CTRL = 0x0000, REG_STATUS = 0x0004, REG_CRC = 0x0008, REG_PARITY_INJECT = 0x000C;
 static const uint32_t REG_CONFIG = 0x0010, REG_ROW = 0x2000, REG_TABLE = 0x10000;
 static const uint32_t REG_W = 0x1600, REG_J = 0x1640, REG_Y = 0x1740, REG_STATE = 0x1840;
+static const uint32_t REG_SWITCH = 0x1000, REG_GTERM = 0x1200, REG_SOURCE = 0x1300, REG_W_INIT = 0x1400;
+static const uint32_t REG_J_INIT = 0x1440, REG_N_INIT = 0x1540, REG_TIE = 0x1580;
 static int STEP = 90;
 
 struct Options {
@@ -331,6 +333,23 @@ public:
         }
     }
 
+    // Every configuration register, initial value, source field and row word
+    void check_configuration() {
+        read_check(REG_CONFIG, "CONFIG");
+        read_check(REG_PARITY_INJECT, "PARITY_INJECT");
+        read_check(REG_N_INIT, "N_INIT");
+        for (int i = 0; i < 32; i++) read_check(REG_SWITCH + 4 * i, "SWITCH");
+        for (int i = 0; i < 16; i++) read_check(REG_GTERM + 4 * i, "GTERM");
+        for (int i = 0; i < 16; i++) read_check(REG_TIE + 4 * i, "TIE");
+        for (int i = 0; i < 8; i++) read_check(REG_W_INIT + 4 * i, "W_INIT");
+        for (int i = 0; i < 64; i++) read_check(REG_J_INIT + 4 * i, "J_INIT");
+        for (int i = 0; i < 8; i++)
+            for (int field = 0; field < 7; field++) read_check(REG_SOURCE + 0x20 * i + 4 * field, "SOURCE");
+        for (int k = 0; k < 4; k++)
+            for (int q = 0; q < 32; q++)
+                for (int field = 0; field < 3; field++) read_check(REG_ROW + 0x200 * k + 0x10 * q + 4 * field, "ROW");
+    }
+
     void check_crc() {
         write(REG_CTRL, 16);
         bool rtl_error = false;
@@ -380,11 +399,13 @@ int main(int argc, char **argv) {
     Bench bench(opt);
     bench.reset();
 
-    // An access in the first cycle after the reset
+    // An access in the first cycle after the reset, then the cleared configuration
     bench.read_check(REG_STATUS, "STATUS after reset");
+    bench.check_configuration();
 
     for (auto &w : image.writes) bench.write(w.first, w.second);
     bench.decode_image();
+    bench.check_configuration();
     printf("  results per step: %zu y and w, %zu j\n", bench.expect_yw.size(), bench.expect_j_set.size());
 
     // The core refuses run while it loads the initial state, which a host over UDP never meets
@@ -424,6 +445,8 @@ int main(int argc, char **argv) {
 
     bench.check_registers();
     bench.write(REG_CTRL, 2);
+    bench.idle(STEP + 10);
+    bench.check_configuration();
     bench.check_crc();
 
     printf("  steps %ld compared, %ld faulted, %ld halted, %ld values compared, cycles %llu\n", bench.steps_compared,
