@@ -94,6 +94,9 @@ module kh_core
     /* verilator lint_on UNUSEDSIGNAL */
     logic opnd_ready, lane_dw_ready, lane_wnew_ready, lanes_final;
     logic copies_idle, wp_copied;
+    logic solver_res_valid, queue_empty;
+    logic [5:0] solver_res_index;
+    word_t solver_res_value;
     logic opnd_we;
     logic [4:0] opnd_waddr;
     logic [25:0] opnd_wop;
@@ -341,7 +344,7 @@ module kh_core
     // Lanes and solver drop their done flags only in the cycle after go
     logic go_delay;
     always_ff @(posedge clk) go_delay <= go;
-    assign finish = in_step && work_done && !go_delay && wp_copied;
+    assign finish = in_step && work_done && !go_delay && wp_copied && queue_empty;
 
     logic [3:0] faults_now;
     logic overflow_now;
@@ -542,53 +545,53 @@ module kh_core
     end
 
     // Unknowns in the lanes' operand memories
-    // Each group is copied, one entry a cycle, once its source is final in
-    // the solver: dw and the new w when the solver reports them ready, wp
-    // when the solver is idle, so the step ends only after that copy. Entries
-    // of c >= m are copied at go, and the registers are copied again after a
-    // load and on a run, which restores wp after a faulted step.
-    logic [11:0] copy_pending;
+    // Entries are copied one a cycle. The new w_c is copied when the solver
+    // presents it. The solver gives no strobe for dw and wp, so those entries
+    // are compared with what was last copied, wp only once every lane has
+    // finished its pre-solve passes. Entries of c >= m are copied at go, and
+    // the registers again after a load and on a run, which restores wp after
+    // a faulted step.
+    logic [11:0] copy_pending, copy_need;
     logic [3:0] copy_pick;
-    logic copy_write, step_live, dw_seen, new_seen, wp_seen;
+    logic copy_write, step_live, dw_copied, wp_track;
     logic [3:0] high_c;
     logic [25:0] copy_value;
     logic [4:0] copy_addr;
+    logic [25:0] dw_copy [4], wp_copy [4], wp_source [4];
+    logic w_result;
     assign step_live = in_step && !go_delay;
     assign lanes_final = &lane_final;
     assign high_c = 4'(5'b11110 << (use_m - 3'd1));
+    assign w_result = solver_res_valid && solver_res_index[5:2] == 4'b0100;
+
+    assign wp_track = in_step && lanes_final;
 
     always_comb begin
+        copy_need = copy_pending;
+        for (int c = 0; c < 4; c++) begin
+            wp_source[c] = wp_track ? (high_c[c] ? '0 : wp_next[c]) : wp_op[c];
+            if (wp_track && wp_source[c] != wp_copy[c]) copy_need[c] = 1'b1;
+            if (dw_next[c] != dw_copy[c]) copy_need[4 + c] = 1'b1;
+        end
+        if (step_live && w_result) copy_need[{2'b10, solver_res_index[1:0]}] = 1'b1;
         copy_pick = '0;
-        for (int e = 11; e >= 0; e--) if (copy_pending[e]) copy_pick = 4'(e);
+        for (int e = 11; e >= 0; e--) if (copy_need[e]) copy_pick = 4'(e);
     end
-    assign copy_write = copy_pending != '0 && !u_we && !clearing;
+    assign copy_write = copy_need != '0 && !u_we && !clearing;
 
     always_ff @(posedge clk) begin
-        if (copy_write) copy_pending[copy_pick] <= 1'b0;
-        if (step_live && dw_ready && !dw_seen) begin
-            dw_seen <= 1'b1;
-            copy_pending[7:4] <= copy_pending[7:4] | ~high_c;
+        if (step_live && w_result) copy_pending[{2'b10, solver_res_index[1:0]}] <= 1'b1;
+        if (copy_write) begin
+            copy_pending[copy_pick] <= 1'b0;
+            if (copy_pick[3:2] == 2'd0) wp_copy[copy_pick[1:0]] <= wp_source[copy_pick[1:0]];
+            if (copy_pick[3:2] == 2'd1) dw_copy[copy_pick[1:0]] <= dw_next[copy_pick[1:0]];
         end
-        if (step_live && wnew_ready && !new_seen) begin
-            new_seen <= 1'b1;
-            copy_pending[11:8] <= copy_pending[11:8] | ~high_c;
-        end
-        if (step_live && !solver_busy && !wp_seen) begin
-            wp_seen <= 1'b1;
-            copy_pending[3:0] <= '1;
-        end
-        if (go) begin
-            dw_seen <= 1'b0;
-            new_seen <= 1'b0;
-            wp_seen <= 1'b0;
-            copy_pending[7:4] <= high_c;
-            copy_pending[11:8] <= high_c;
-        end
+        if (go) copy_pending[11:8] <= high_c;
         if (load_done || (run_write && halted)) begin
             copy_pending[3:0] <= '1;
             copy_pending[11:8] <= '1;
         end
-        if (rst_ctl || rst_cfg) copy_pending <= '0;
+        if (rst_ctl || rst_cfg) copy_pending <= 12'h0ff;
     end
 
     always_comb begin
@@ -597,7 +600,7 @@ module kh_core
         case (copy_pick[3:2])
             2'd0: begin
                 copy_addr = opnd_predicted(c);
-                copy_value = in_step ? (high_c[c] ? '0 : wp_next[c]) : wp_op[c];
+                copy_value = wp_source[c];
             end
             2'd1: begin
                 copy_addr = opnd_increment(c);
@@ -613,11 +616,17 @@ module kh_core
     assign opnd_we = u_we || copy_write || clearing;
     assign opnd_waddr = clearing ? clear_index[4:0] : u_we ? opnd_source(!u_bank, u_wslot) : copy_addr;
     assign opnd_wop = clearing ? '0 : u_we ? u_wop : copy_value;
-    assign opnd_ready = copy_pending[3:0] == '0;
-    assign copies_idle = copy_pending == '0;
-    assign lane_dw_ready = dw_seen && copy_pending[7:4] == '0;
-    assign lane_wnew_ready = new_seen && copy_pending[11:8] == '0;
-    assign wp_copied = wp_seen && copy_pending[3:0] == '0;
+
+    // An entry written in this cycle counts as copied, since a lane reads
+    // operands two cycles after it sees the ready signal at the earliest
+    logic [11:0] copy_left;
+    assign copy_left = copy_need & ~(copy_write ? 12'(1) << copy_pick : '0);
+    assign copies_idle = copy_left == '0;
+    assign opnd_ready = copy_left[3:0] == '0;
+    assign dw_copied = copy_left[7:4] == '0;
+    assign lane_dw_ready = dw_ready && dw_copied;
+    assign lane_wnew_ready = wnew_ready && copy_left[11:8] == '0;
+    assign wp_copied = copy_left[3:0] == '0;
 
     // Readback copies of SWITCH, GTERM and TIE, for the bus and the CRC scan
     logic [6:0] crc_word;
@@ -814,7 +823,7 @@ module kh_core
     assign j_rdata = j_solver_mem[{j_bank[j_raddr], j_raddr}];
 
     kh_solver solver (
-        .clk, .rst(rst_ctl), .m(use_m), .lane_enable(cfg_lanes), .gterm, .tie, .j_open(out_sent || out_ready),
+        .clk, .rst(rst_ctl), .m(use_m), .lane_enable(cfg_lanes), .gterm, .tie, .j_open(in_step),
         .go, .lanes_final, .lane_state,
         .srd_req(solver_srd_req), .srd_state(solver_srd_state), .srd_word(solver_srd_word),
         .srd_tag(solver_srd_tag), .srd_done, .srd_valid, .srd_tag_in(srd_tag_out), .srd_coef,
@@ -822,9 +831,36 @@ module kh_core
         .dj_pending, .dj_sel, .dj_take, .dj_value,
         .w_next, .wnew_op, .dw_next, .wp_next, .wp_overflow, .dw_ready, .wnew_ready,
         .j_valid, .j_index, .j_value, .j_op(j_value_op), .j_op_overflow(j_value_op_overflow), .busy(solver_busy),
-        .res_valid(res_valid[4]), .res_index(res_index[4]), .res_value(res_value[4]),
+        .res_valid(solver_res_valid), .res_index(solver_res_index), .res_value(solver_res_value),
         .fault_det(solver_fault_det), .fault_overflow(solver_fault_overflow), .early_overflow(solver_early_overflow)
     );
+
+    // History terms wait in a queue until out_done, so that a DAC channel sees
+    // those of the start of the step, while the solver adds them during the solve
+    logic [48:0] queue_mem [32];
+    logic [5:0] queue_in, queue_out;
+    logic queue_push, queue_pop;
+    logic [48:0] queue_head;
+    assign queue_push = solver_res_valid && solver_res_index[5] && (queue_in - queue_out) != 6'd32;
+    assign queue_empty = queue_in == queue_out;
+    assign queue_pop = out_sent && !out_done && !queue_empty;
+    assign queue_head = queue_mem[queue_out[4:0]];
+
+    always_ff @(posedge clk) begin
+        if (queue_push) begin
+            queue_mem[queue_in[4:0]] <= {solver_res_index[4:0], solver_res_value};
+            queue_in <= queue_in + 6'd1;
+        end
+        if (queue_pop) queue_out <= queue_out + 6'd1;
+        if (go || rst_ctl) begin
+            queue_in <= '0;
+            queue_out <= '0;
+        end
+    end
+
+    assign res_valid[4] = (solver_res_valid && !solver_res_index[5]) || queue_pop;
+    assign res_index[4] = queue_pop ? {1'b1, queue_head[48:44]} : solver_res_index;
+    assign res_value[4] = queue_pop ? queue_head[43:0] : solver_res_value;
 
     // Sources
     logic source_write;
