@@ -540,7 +540,10 @@ module kh_core
             w_bank <= !w_bank;
             for (int k = 0; k < 4; k++) state_last[6*k +: 6] <= lane_state[k];
         end
-        if (rst_ctl) y_bank <= 1'b0;
+        if (rst_ctl) begin
+            y_bank <= 1'b0;
+            state_last <= '0;
+        end
         if (rst_cfg) w_bank <= 1'b0;
     end
 
@@ -766,6 +769,7 @@ module kh_core
             crc_config <= 1'b0;
             crc_tail <= 1'b0;
             crc_feed_valid <= 1'b0;
+            crc_state <= '1;
         end
     end
     assign crc_value = ~crc_state;
@@ -858,7 +862,8 @@ module kh_core
         end
     end
 
-    assign res_valid[4] = (solver_res_valid && !solver_res_index[5]) || queue_pop;
+    // The solver may present a stray w after a control reset, which nothing outside a step passes
+    assign res_valid[4] = in_step && ((solver_res_valid && !solver_res_index[5]) || queue_pop);
     assign res_index[4] = queue_pop ? {1'b1, queue_head[48:44]} : solver_res_index;
     assign res_value[4] = queue_pop ? queue_head[43:0] : solver_res_value;
 

@@ -93,9 +93,10 @@ public:
         }
         top->gate_in = gates;
 
+        // Outputs in reset are not results, and with a random initial state they are noise
         top->clk = 0;
         top->eval();
-        monitor();
+        if (!top->rst_ctl) monitor();
         top->clk = 1;
         top->eval();
         cycle++;
@@ -140,6 +141,7 @@ public:
                 continue;
             }
             if (presented.count(index)) error("index %d presented twice", index);
+            if (index >= 32 && !out_seen) error("history term %d presented before out_done", index);
             bool known = expect_yw.count(index) || expect_j_set.count(index);
             if (!known) error("index %d is not a result of this image", index);
             presented[index] = value;
@@ -448,6 +450,20 @@ int main(int argc, char **argv) {
     bench.idle(STEP + 10);
     bench.check_configuration();
     bench.check_crc();
+
+    // Both resets after use: everything reads zero again, and the image runs again
+    bench.reset();
+    bench.model.reset();
+    bench.read_check(REG_STATUS, "STATUS after the second reset");
+    bench.read_check(REG_CRC, "CRC after the second reset");
+    bench.check_configuration();
+    bench.check_registers();
+    for (auto &w : image.writes) bench.write(w.first, w.second);
+    bench.idle(64);
+    bench.write(REG_CTRL, 1);
+    bench.run_steps(20);
+    bench.check_registers();
+    bench.write(REG_CTRL, 2);
 
     printf("  steps %ld compared, %ld faulted, %ld halted, %ld values compared, cycles %llu\n", bench.steps_compared,
            bench.faulted_steps, bench.halted_steps, bench.values_compared, (unsigned long long)bench.cycle);
