@@ -84,3 +84,84 @@ every pipeline register of a lane.
 ## What was not run
 
 No routed result, no second seed and no simulation of the synthesized netlist.
+
+# Rework of the lanes, the sources and the core registers
+
+The lanes, `kh_sources` and the core's own logic were reworked at commit 0c60d1a, with the
+solver and the arithmetic units unchanged. Every figure below comes from the same script as
+before (`read_slang`, `synth_ecp5 -nowidelut`). For a unit alone we now keep the hierarchy
+(`read_slang --keep-hierarchy`) and turn the units inside it into black boxes, which
+`make core-units` does and checks against the budgets. The first column repeats that
+measurement on the tree before the rework.
+
+| Unit | Budget LUT4 | LUT4 before | LUT4 after | FF before | FF after | DPR16X4 after |
+|---|---|---|---|---|---|---|
+| `kh_lane` without its `kh_fdp` | 1,500 | 5,162 | 2,068 | 1,209 | 954 | 179 |
+| `kh_sources` without `kh_sine` | 1,500 | 2,341 | 403 | 1,687 | 22 | 60 |
+| `kh_core` without lanes, solver and sources | 2,000 (2,500 FF) | 7,396 | 4,197 | 6,423 | 2,007 | 174 |
+| `kh_core`, whole | | 52,846 | 36,702 | 31,000 | 23,958 | 1,133 |
+
+The sources meet their budget. The lane misses it by 568 LUT4 and the core logic by 2,197 LUT4,
+so `make core-units` fails on both. The core logic meets its flip-flop budget.
+
+nextpnr packs the whole core (`--pack-only`) into 64 % of the device's logic cells, against 81 %
+before. A LUT RAM of 16 x 4 also takes the write port of its slice, which these lines do not
+show.
+
+```
+Info:           DP16KD:      34/    208    16%
+Info:       MULT18X18D:      30/    156    19%
+Info:       TRELLIS_FF:   23958/  83640    28%
+Info:     TRELLIS_COMB:   54020/  83640    64%
+Info:     TRELLIS_RAMW:    1133/  10455    10%
+```
+
+## What changed
+
+Operands are read from LUT RAM. Each lane keeps one copy per multiplier slot of its history
+terms (both banks) and of a shared memory with the sources (both banks), wp, dw and the old w
+(both banks), so the 20-way selection of 26-bit operands is gone. We also stopped moving table
+words. Each bank feeds the multiplier slot of its own number and only the 5-bit operand index is
+rotated into place, which the FDP allows because its sum does not depend on the order of the
+terms. A short row takes bank `s` or `s + 4` in slot `s`, and a long row takes all eight. The
+output register of every bank the read does not use is cleared, so the fault checks and the word
+returned to the solver need no selection at all.
+
+History terms, initial values, source values and phases sit in LUT RAM with a bank bit per term,
+which the commit flips for the terms written in the step. This replaced about 5,000 flip-flops
+(`j`, `j_op`, `j_next`, `j_op_next`, `j_init_mem`, the source registers). LUT RAM cannot be reset,
+so after a configuration reset the core writes zeros into all of it for 64 cycles while the bus
+waits. That also removed the per-entry "written" bits and their gating.
+
+The lanes' copies of wp, dw and the new w are written by the core once the solver's values are
+final. The new w_c is copied when the solver presents it on its result stream. The solver has no
+strobe for dw and wp, so those eight entries are compared with what was last copied. An earlier
+version compared all twelve entries every cycle and cost 1,370 LUT4 and 620 FF.
+
+The bus readback took 3,500 LUT4, most of it in two copies of the wide selection of SWITCH,
+GTERM and TIE (one for the bus and one for the CRC scan) and in a priority chain over every
+readable register. These registers now have readback copies in LUT RAM shared by the bus and the
+CRC scan, and the readable groups are combined with an OR.
+
+The yosys log shows the new memories mapped as intended, for example:
+
+```
+mapping memory kh_core.lane[0].sub.table_store.bank[7].mem via $__PDPW16KD_
+mapping memory kh_core.j_solver_mem via $__TRELLIS_DPR16X4_
+mapping memory kh_core.lane[3].sub.slot[3].shared_mem via $__TRELLIS_DPR16X4_
+```
+
+## Where the lane and the core still spend
+
+We found the large parts by removing one function at a time from a copy and synthesizing again.
+In a lane, the six 36-way gate selections take about 190 LUT4, the parity checks of eight words
+130, the four slot coefficients 128, the operand addresses and reads about 440, and the row
+masks, pending rows and w rows about 300. In the core logic, the readback of 44-bit values takes
+about 570 (the history and initial memories are four LUT RAMs deep), the row readback 300, the
+operand copies and their comparisons about 400, the w registers 170, the CRC step 170 and the
+solver's history read 176.
+
+## What was not run
+
+No placement or routing of the reworked core, so there is no timing figure, and no second seed.
+The figures are for one core only.
