@@ -97,3 +97,66 @@ it is settled.
 Only the smoke model and the two testbench images were measured. The 90-cycle run of the smoke
 model ends in the overrun fault on its first step, which is the expected failure of
 `make core-latency`.
+
+# After the rework of the lanes and the core registers
+
+We measured again at commit 0c60d1a, with the solver and the arithmetic units unchanged (same
+latencies as above). The step still does not fit, and the solver now sets its length, but the
+lanes and the core no longer add to it beyond the rows themselves.
+
+## What changed in the schedule
+
+A PASS row now sets its natural bit from the FDP's sign output, and the new state is formed in
+the cycle of the last sign, so a pre-solve pass takes `T_read` + issue cycles + `L_sign` (15
+cycles for the two PASS rows of the smoke model, against 16). The lane issues the first part of
+its OUT and HIST rows as soon as its state is final, in the cycles the solver leaves its table
+port free, and the second part as soon as dw is in its operand memory, which is the cycle after
+the solver has it. The solver adds each history term as soon as its increment is ready, and the
+core holds the results in a queue that is presented on the solver's stream after `out_done`, so
+a DAC channel still sees the history terms of the start of the step.
+
+## Smoke model
+
+`make core-latency` now prints the cycle of each milestone of the second step, counted from the
+accepted `step_start`.
+
+```
+milestones: lanes final 16, table reads done 38, dw 115, dw in lanes 115, new w 126, out_done 132, solver idle 147, lanes done 143, step_done 150
+```
+
+| P | `out_done` before | after | `step_done` before | after |
+|---|---|---|---|---|
+| 2 | 134 | 132 | 153 | 150 |
+| 3 | 150 | 147 | 169 | 165 |
+| 4 | 166 | 162 | 185 | 180 |
+
+From dw to `out_done` takes 17 cycles (the second part of the OUT rows: table read, issue,
+`L_n` and the output register), and from the new w to the end of the post-solve pass 17. The
+solver is idle only at cycle 147, because its single pass-through unit serves the G sums, w and
+wp before the history terms, and that now decides `step_done`.
+
+## Core testbench
+
+With `+period=300`, every image and injection gave zero mismatches. `lane1_hist` is `lane1` with
+its HIST row reading a source instead of w0, so its increment is ready during the solve
+(`tb/core/make_hist_case.py`).
+
+| Image | Sample to `out_done` before | after | Sample to `step_done` before | after | Values compared |
+|---|---|---|---|---|---|
+| `lane1` | 116 | 115 | 130 | 130 | 1,680 |
+| `lane1_hist` | | 115 | | 127 | |
+| `lanes4` | 162 | 157 | 187 | 183 | 11,760 |
+| `lanes4`, each of the five injections | 162 | 157 | 187 | 183 | 4,480 |
+| forced converter | 111 | 110 | 125 | 125 | 2,520 |
+| mixed converter | 141 | 140 | 153 | 152 | 5,460 |
+
+The limits are 70 cycles to `out_done` (87 minus `T_dac` = 17) and 90 to `step_done`, so the
+core is still 40 to 87 cycles short. `make test-tb-core` at 90 cycles fails as before, with
+`step_start before step_done of the previous step` on the first step of every image.
+
+## What was not checked
+
+Only the smoke model and the testbench images were run. The 90-cycle run cannot be measured
+until the solve is shorter, so the cost of the copies into the lanes' operand memories under a
+fast solver is untested. The compiler's admission table still uses a pass cost of `T_read` +
+issue + `L_sign` + 1, one cycle more than the lane now takes.
