@@ -158,5 +158,5 @@ core is still 40 to 87 cycles short. `make test-tb-core` at 90 cycles fails as b
 
 Only the smoke model and the testbench images were run. The 90-cycle run cannot be measured
 until the solve is shorter, so the cost of the copies into the lanes' operand memories under a
-fast solver is untested. The compiler's admission table still uses a pass cost of `T_read` +
-issue + `L_sign` + 1, one cycle more than the lane now takes.
+fast solver is untested. The admission timeline in `host/kinglet/schedule.py` prices a pass at
+`T_read` + issue + `L_sign`, which is what the lane now takes.
