@@ -540,11 +540,11 @@ module kh_core
             w_bank <= !w_bank;
             for (int k = 0; k < 4; k++) state_last[6*k +: 6] <= lane_state[k];
         end
-        if (rst_ctl) begin
-            y_bank <= 1'b0;
+        if (rst_ctl) y_bank <= 1'b0;
+        if (rst_cfg) begin
+            w_bank <= 1'b0;
             state_last <= '0;
         end
-        if (rst_cfg) w_bank <= 1'b0;
     end
 
     // Unknowns in the lanes' operand memories
@@ -769,8 +769,8 @@ module kh_core
             crc_config <= 1'b0;
             crc_tail <= 1'b0;
             crc_feed_valid <= 1'b0;
-            crc_state <= '1;
         end
+        if (rst_cfg) crc_state <= '1;
     end
     assign crc_value = ~crc_state;
 
