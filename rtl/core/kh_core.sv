@@ -97,9 +97,12 @@ module kh_core
     logic solver_res_valid, queue_empty;
     logic [5:0] solver_res_index;
     word_t solver_res_value;
-    logic opnd_we;
-    logic [4:0] opnd_waddr;
-    logic [25:0] opnd_wop;
+    logic opnd_we, lane_opnd_we;
+    logic [4:0] opnd_waddr, lane_opnd_waddr;
+    logic [25:0] opnd_wop, lane_opnd_wop;
+    logic [3:0] lane_j_we;
+    logic [3:0] lane_j_waddr;
+    logic [25:0] lane_j_wop;
     logic [3:0] srd_valid;
     logic [4:0] srd_tag_out [4];
     logic [31:0] srd_coef [4];
@@ -620,12 +623,29 @@ module kh_core
     assign opnd_waddr = clearing ? clear_index[4:0] : u_we ? opnd_source(!u_bank, u_wslot) : copy_addr;
     assign opnd_wop = clearing ? '0 : u_we ? u_wop : copy_value;
 
+    // The lanes take their memory writes a cycle late, because the write data
+    // comes from deep logic and reaches sixteen copies. A lane reads an operand
+    // two cycles after its ready signal at the earliest, except wp in the
+    // pre-solve passes, whose ready signal waits for the write in flight.
+    always_ff @(posedge clk) begin
+        lane_opnd_we <= opnd_we;
+        lane_opnd_waddr <= opnd_waddr;
+        lane_opnd_wop <= opnd_wop;
+        for (int k = 0; k < 4; k++) lane_j_we[k] <= clearing || (j_bus_write && j_bus_index[4:3] == 2'(k));
+        lane_j_waddr <= {j_waddr[5], j_waddr[2:0]};
+        lane_j_wop <= j_bus_op;
+        if (rst_ctl) begin
+            lane_opnd_we <= 1'b0;
+            lane_j_we <= '0;
+        end
+    end
+
     // An entry written in this cycle counts as copied, since a lane reads
     // operands two cycles after it sees the ready signal at the earliest
     logic [11:0] copy_left;
     assign copy_left = copy_need & ~(copy_write ? 12'(1) << copy_pick : '0);
     assign copies_idle = copy_left == '0;
-    assign opnd_ready = copy_left[3:0] == '0;
+    assign opnd_ready = copy_need[3:0] == '0 && !(lane_opnd_we && lane_opnd_waddr[4:2] == 3'b100);
     assign dw_copied = copy_left[7:4] == '0;
     assign lane_dw_ready = dw_ready && dw_copied;
     assign lane_wnew_ready = wnew_ready && copy_left[11:8] == '0;
@@ -805,9 +825,8 @@ module kh_core
             .tbl_we(table_write && offset[15:14] == 2'(k)), .tbl_bank(offset[4:2]),
             .tbl_row({offset[13:8], offset[7:5]}), .tbl_entry(table_entry_word),
             .j_bank(j_bank[8*k +: 8]),
-            .j_we(clearing || (j_bus_write && j_bus_index[4:3] == 2'(k))), .j_waddr({j_waddr[5], j_waddr[2:0]}),
-            .j_wop(j_bus_op),
-            .opnd_we, .opnd_waddr, .opnd_wop, .u_bank, .w_bank,
+            .j_we(lane_j_we[k]), .j_waddr(lane_j_waddr), .j_wop(lane_j_wop),
+            .opnd_we(lane_opnd_we), .opnd_waddr(lane_opnd_waddr), .opnd_wop(lane_opnd_wop), .u_bank, .w_bank,
             .go, .commit, .load(load_done), .n_load(lane_n_load[k]), .opnd_ready,
             .dw_ready(lane_dw_ready), .wnew_ready(lane_wnew_ready),
             .final_state(lane_final[k]), .state(lane_state[k]), .done(lane_done[k]), .out_finished(lane_out_finished[k]),
