@@ -78,7 +78,8 @@ module kh_core
     logic [5:0] load_index;
 
     // Lanes
-    logic [3:0] lane_final, lane_done, lane_out_finished;
+    logic [3:0] lane_final, lane_done, lane_out_finished, lane_order_ready;
+    logic order_build;
     logic [5:0] lane_state [4];
     logic [3:0] lane_fault_parity, lane_fault_overflow, lane_early_parity, lane_early_overflow;
     logic solver_early_overflow;
@@ -342,7 +343,8 @@ module kh_core
 
     logic overrun;
     assign overrun = step_start && in_step;
-    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && !clearing && copies_idle;
+    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && !clearing && copies_idle &&
+                (&lane_order_ready);
 
     // Lanes and solver drop their done flags only in the cycle after go
     logic go_delay;
@@ -806,6 +808,9 @@ module kh_core
     end
 
     // Lanes
+    // The lanes build their issue order through the row program port when the bus and the CRC scan leave it free
+    assign order_build = !clearing && !crc_busy && !(bus_pending && is_row);
+
     logic [4:0] row_addr;
     assign row_addr = clearing ? clear_index[4:0] : crc_config && crc_rows ? crc_row_index : offset[8:4];
 
@@ -817,7 +822,7 @@ module kh_core
         assign lane_n_load[k] = n_init[6*k +: 6];
 
         kh_lane sub (
-            .clk, .rst(rst_ctl),
+            .clk, .rst(rst_ctl), .build_enable(order_build), .order_ready(lane_order_ready[k]),
             .enable(cfg_lanes[k]), .passes(use_p),
             .switch_kind(switch_kind[k]), .switch_gate(switch_gate[k]), .gates(gate_dist),
             .row_we(do_write && is_row && offset[10:9] == 2'(k) && offset[3:2] != 2'd3), .row_clear(clearing),

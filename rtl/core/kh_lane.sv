@@ -4,7 +4,8 @@
 // feeds the multiplier slot of its own number, which the FDP allows because
 // its sum does not depend on the order of the terms, so only the operand
 // index moves. Operands are read from LUT RAM, one copy per slot, and PASS
-// rows set the natural bits from the early sign output of the FDP.
+// rows set the natural bits from the early sign output of the FDP. Rows are
+// taken from an issue order that is rebuilt whenever the program changes.
 module kh_lane
     import kh_core_pkg::*;
 (
@@ -42,6 +43,8 @@ module kh_lane
     input  logic w_bank,
 
     // step control
+    input  logic build_enable,
+    output logic order_ready,
     input  logic go,
     input  logic commit,
     input  logic load,
@@ -101,7 +104,6 @@ module kh_lane
     logic [15:0] row_head_mem [32];
     logic [31:0] row_ops_lo_mem [32];
     logic [31:0] row_ops_hi_mem [32];
-    logic [31:0] pass_mask, out_mask, hist_mask;
     logic [4:0] row_raddr;
 
     // The core clears all three words of a row at once after a configuration reset
@@ -114,19 +116,6 @@ module kh_lane
         if (row_clear || (row_we && row_wsel == 2'd2)) row_ops_hi_mem[row_addr] <= row_wdata;
     end
 
-    logic [5:0] out_rows;
-    always_ff @(posedge clk) begin
-        if (head_we) begin
-            pass_mask[row_addr] <= row_wdata[1:0] == ROW_PASS;
-            out_mask[row_addr] <= row_wdata[1:0] == ROW_OUT;
-            hist_mask[row_addr] <= row_wdata[1:0] == ROW_HIST;
-        end
-    end
-
-    always_comb begin
-        out_rows = '0;
-        for (int q = 0; q < 32; q++) out_rows = out_rows + 6'(out_mask[q]);
-    end
 
     logic [15:0] head_bits;
     logic [31:0] ops_lo, ops_hi;
@@ -158,19 +147,108 @@ module kh_lane
         for (int i = 0; i < 6; i++) gate_pick[i] = switch_gate[i] < 6'd36 ? gates[switch_gate[i]] : 1'b0;
     end
 
-    // Pick stage
-    logic [31:0] pending;
-    logic [4:0] pick;
-    mode_t mode;
-    logic pick_allowed, row_issue, read_issue, busy;
+    // Term placement
+    function automatic logic [2:0] term_of(input logic [2:0] bank, input logic [2:0] first);
+        return bank - first;
+    endfunction
+
+    function automatic logic bank_used(input logic [2:0] bank, input logic [2:0] first, input logic [3:0] count);
+        return {1'b0, term_of(bank, first)} < count;
+    endfunction
+
+    function automatic logic [4:0] op_index(input logic [63:0] ops, input logic [2:0] term);
+        return ops[8*term +: 5];
+    endfunction
+
+    // Issue order: PASS rows, then OUT rows without and with a w term, then
+    // HIST rows without and with one, each group in program order. The order
+    // is built in two scans of the row program, one counting the groups and
+    // one placing the rows, while no step runs and the core leaves the port free.
+    localparam int GROUP_NONE = 5;
+    logic [4:0] order_mem [32];
+    logic [5:0] group_start [6];
+    logic [5:0] group_next [5];
+    logic [1:0] build_scan;
+    logic build_dirty, building, busy;
+    logic [4:0] build_row;
+    logic [2:0] row_group;
 
     always_comb begin
-        pick = '0;
-        for (int q = 31; q >= 0; q--) if (pending[q]) pick = 5'(q);
+        logic w;
+        w = 1'b0;
+        for (int t = 0; t < 8; t++)
+            if (3'(t) <= head_bits[4:2] && op_index({ops_hi, ops_lo}, 3'(t))[4:2] == 3'b100) w = 1'b1;
+        case (head_bits[1:0])
+            ROW_PASS: row_group = 3'd0;
+            ROW_OUT: row_group = w ? 3'd2 : 3'd1;
+            ROW_HIST: row_group = w ? 3'd4 : 3'd3;
+            default: row_group = 3'(GROUP_NONE);
+        endcase
     end
 
     assign busy = phase != IDLE && phase != DONE;
-    assign row_raddr = busy ? pick : row_addr;
+    assign building = build_dirty && build_enable && !busy;
+    assign order_ready = !build_dirty;
+
+    always_ff @(posedge clk) begin
+        if (building && build_scan == 2'd2 && row_group != 3'(GROUP_NONE))
+            order_mem[group_next[row_group][4:0]] <= build_row;
+    end
+
+    always_ff @(posedge clk) begin
+        if (building) begin
+            case (build_scan)
+                2'd0: begin
+                    if (row_group != 3'(GROUP_NONE)) group_next[row_group] <= group_next[row_group] + 6'd1;
+                    if (build_row == 5'd31) build_scan <= 2'd1;
+                end
+                2'd1: begin
+                    group_start[0] <= '0;
+                    group_next[0] <= '0;
+                    for (int g = 1; g < 6; g++) begin
+                        logic [5:0] start;
+                        start = '0;
+                        for (int h = 0; h < g; h++) start = start + group_next[h];
+                        group_start[g] <= start;
+                        if (g < 5) group_next[g] <= start;
+                    end
+                    build_scan <= 2'd2;
+                end
+                default: begin
+                    if (row_group != 3'(GROUP_NONE)) group_next[row_group] <= group_next[row_group] + 6'd1;
+                    if (build_row == 5'd31) build_dirty <= 1'b0;
+                end
+            endcase
+            if (build_scan != 2'd1) build_row <= build_row + 5'd1;
+        end
+        if (head_we || row_we) begin
+            build_dirty <= 1'b1;
+            build_scan <= 2'd0;
+            build_row <= '0;
+            for (int g = 0; g < 5; g++) group_next[g] <= '0;
+        end
+    end
+
+    // Pick stage
+    logic [5:0] cursor, range_end;
+    logic [4:0] pick;
+    logic second_hist;
+    mode_t mode;
+    logic pick_allowed, row_issue, read_issue, pick_w;
+
+    assign pick = order_mem[cursor[4:0]];
+    assign row_raddr = busy ? pick : building ? build_row : row_addr;
+
+    always_comb begin
+        case (phase)
+            PRE: mode = MODE_PRE;
+            POST, POST_WAIT, DONE: mode = MODE_POST;
+            PART1, PART1_WAIT: mode = cursor < group_start[3] ? MODE_OUT1 : MODE_HIST1;
+            default: mode = second_hist ? MODE_HIST2 : MODE_OUT2;
+        endcase
+        pick_w = phase == PART2 ||
+                 (cursor >= group_start[2] && cursor < group_start[3]) || cursor >= group_start[4];
+    end
 
     // Table store
     logic [35:0] entry [8];
@@ -191,6 +269,7 @@ module kh_lane
         logic [2:0] word;
         mode_t mode;
         logic [4:0] number;
+        logic has_w;
         logic [4:0] dest;
         logic [2:0] first;
         logic [3:0] count;
@@ -209,7 +288,7 @@ module kh_lane
     assign gap = s1.row && s1.count > 4'd4;
 
     assign read_issue = srd_req;
-    assign row_issue = pick_allowed && pending != '0 && !read_issue && !gap;
+    assign row_issue = pick_allowed && cursor != range_end && !read_issue && !gap;
     assign tbl_rd_row = read_issue ? {srd_state, srd_word[5:3]} : {state, head_bits[10:8]};
 
     always_ff @(posedge clk) begin
@@ -220,6 +299,7 @@ module kh_lane
         s1.word <= srd_word[2:0];
         s1.mode <= mode;
         s1.number <= pick;
+        s1.has_w <= pick_w;
         s1.dest <= head_bits[15:11];
         s1.first <= head_bits[7:5];
         s1.count <= {1'b0, head_bits[4:2]} + 4'd1;
@@ -232,19 +312,6 @@ module kh_lane
             s2.read <= 1'b0;
         end
     end
-
-    // Term placement
-    function automatic logic [2:0] term_of(input logic [2:0] bank, input logic [2:0] first);
-        return bank - first;
-    endfunction
-
-    function automatic logic bank_used(input logic [2:0] bank, input logic [2:0] first, input logic [3:0] count);
-        return {1'b0, term_of(bank, first)} < count;
-    endfunction
-
-    function automatic logic [4:0] op_index(input logic [63:0] ops, input logic [2:0] term);
-        return ops[8*term +: 5];
-    endfunction
 
     function automatic logic part_two(input mode_t m);
         return m == MODE_OUT2 || m == MODE_HIST2;
@@ -332,15 +399,6 @@ module kh_lane
         end
     end
 
-    // Row facts for the issue stage
-    logic has_w;
-    logic [31:0] w_rows;
-
-    always_ff @(posedge clk) begin
-        has_w <= 1'b0;
-        for (int t = 0; t < 8; t++)
-            if (4'(t) < s1.count && op_index(s1.ops, 3'(t))[4:2] == 3'b100) has_w <= 1'b1;
-    end
 
     // Table words and their faults
     logic [31:0] coef [8];
@@ -385,7 +443,7 @@ module kh_lane
             default: dest_ok = !s2.dest[4];
         endcase
     end
-    assign fdp_tag = {s2.mode, has_w, dest_ok, s2.number, s2.dest[3:0]};
+    assign fdp_tag = {s2.mode, s2.has_w, dest_ok, s2.number, s2.dest[3:0]};
 
     /* verilator lint_off PINCONNECTEMPTY */
     kh_fdp #(.LONG(0), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(TAG_W)) fdp (
@@ -491,7 +549,7 @@ module kh_lane
         if (y_final) y_count <= y_count + 6'd1;
         if (go || rst) y_count <= '0;
     end
-    assign out_finished = !enable || y_count == out_rows;
+    assign out_finished = !enable || y_count == group_start[3] - group_start[1];
 
     word_t y_mem [32];
     logic [15:0] y_written, y_written_next;
@@ -513,20 +571,20 @@ module kh_lane
     // Sequencer
     logic [1:0] pass_done;
     logic [5:0] outstanding, signs_left;
-    logic drained, pass_pick, pass_sign, pass_end;
+    logic drained, picked_all, pass_pick, pass_sign, pass_end;
     logic [5:0] n_merged;
 
+    assign picked_all = cursor == range_end;
     assign pass_pick = row_issue && (mode == MODE_PRE || mode == MODE_POST);
     assign pass_sign = sign_valid && (sign_mode == MODE_PRE || sign_mode == MODE_POST);
-    assign drained = pending == '0 && !s1.row && !s2.row && outstanding == '0 && signs_left == '0;
+    assign drained = picked_all && !s1.row && !s2.row && outstanding == '0 && signs_left == '0;
 
     // The state of the next pass is formed in the cycle of the last sign
     always_comb begin
         n_merged = n_pass;
         if (sign_valid && sign_mode == MODE_PRE && sign_dest_ok) n_merged[sign_dest[2:0]] = sign_positive;
     end
-    assign pass_end = phase == PRE && pending == '0 && !s1.row && !s2.row &&
-                      signs_left == 6'(sign_valid && sign_mode == MODE_PRE);
+    assign pass_end = phase == PRE && picked_all && signs_left == 6'(sign_valid && sign_mode == MODE_PRE);
 
     always_comb begin
         case (phase)
@@ -546,8 +604,7 @@ module kh_lane
         if (sign_valid && sign_dest_ok && sign_mode == MODE_PRE) n_pass[sign_dest[2:0]] <= sign_positive;
         if (sign_valid && sign_dest_ok && sign_mode == MODE_POST) n_post[sign_dest[2:0]] <= sign_positive;
 
-        if (row_issue) pending[pick] <= 1'b0;
-        if (s2.row && s2.mode == MODE_OUT1 || s2.row && s2.mode == MODE_HIST1) w_rows[s2.number] <= has_w;
+        if (row_issue) cursor <= cursor + 6'd1;
 
         case (phase)
             IDLE, DONE: ;
@@ -555,38 +612,33 @@ module kh_lane
                 state <= form_state(gate_bits, n_merged);
                 if (3'(pass_done) + 3'd2 >= passes) begin
                     final_state <= 1'b1;
-                    pending <= out_mask;
-                    mode <= MODE_OUT1;
+                    cursor <= group_start[1];
+                    range_end <= group_start[5];
                     phase <= PART1;
                 end else begin
                     pass_done <= pass_done + 2'd1;
-                    pending <= pass_mask;
+                    cursor <= '0;
                 end
             end
-            PART1: if (pending == '0) begin
-                if (mode == MODE_OUT1) begin
-                    pending <= hist_mask;
-                    mode <= MODE_HIST1;
-                end else begin
-                    phase <= PART1_WAIT;
-                end
-            end
+            PART1: if (picked_all) phase <= PART1_WAIT;
             PART1_WAIT: if (drained && dw_ready) begin
-                pending <= out_mask & w_rows;
-                mode <= MODE_OUT2;
+                cursor <= group_start[2];
+                range_end <= group_start[3];
+                second_hist <= 1'b0;
                 phase <= PART2;
             end
-            PART2: if (pending == '0) begin
-                if (mode == MODE_OUT2) begin
-                    pending <= hist_mask & w_rows;
-                    mode <= MODE_HIST2;
+            PART2: if (picked_all) begin
+                if (!second_hist) begin
+                    cursor <= group_start[4];
+                    range_end <= group_start[5];
+                    second_hist <= 1'b1;
                 end else begin
                     phase <= POST_WAIT;
                 end
             end
             POST_WAIT: if (wnew_ready) begin
-                pending <= pass_mask;
-                mode <= MODE_POST;
+                cursor <= '0;
+                range_end <= group_start[1];
                 phase <= POST;
             end
             POST: if (drained) phase <= DONE;
@@ -599,10 +651,9 @@ module kh_lane
             n_post <= n_cur;
             state <= enable ? form_state(gate_pick, n_cur) : 6'd0;
             pass_done <= '0;
-            w_rows <= '0;
             final_state <= !enable;
-            mode <= MODE_PRE;
-            pending <= enable ? pass_mask : '0;
+            cursor <= '0;
+            range_end <= enable ? group_start[1] : '0;
             phase <= enable ? PRE : DONE;
         end
 
@@ -611,10 +662,10 @@ module kh_lane
 
         if (rst) begin
             phase <= IDLE;
-            pending <= '0;
+            cursor <= '0;
+            range_end <= '0;
             outstanding <= '0;
             signs_left <= '0;
-            mode <= MODE_PRE;
             state <= '0;
             n_cur <= '0;
             final_state <= 1'b0;
