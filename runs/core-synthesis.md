@@ -87,7 +87,7 @@ No routed result, no second seed and no simulation of the synthesized netlist.
 
 # Rework of the lanes, the sources and the core registers
 
-The lanes, `kh_sources` and the core's own logic were reworked at commit 0c60d1a, with the
+The lanes, `kh_sources` and the core's own logic were reworked up to commit 0ad2dcd, with the
 solver and the arithmetic units unchanged. Every figure below comes from the same script as
 before (`read_slang`, `synth_ecp5 -nowidelut`). For a unit alone we now keep the hierarchy
 (`read_slang --keep-hierarchy`) and turn the units inside it into black boxes, which
@@ -96,24 +96,24 @@ measurement on the tree before the rework.
 
 | Unit | Budget LUT4 | LUT4 before | LUT4 after | FF before | FF after | DPR16X4 after |
 |---|---|---|---|---|---|---|
-| `kh_lane` without its `kh_fdp` | 1,500 | 5,162 | 2,068 | 1,209 | 954 | 179 |
+| `kh_lane` without its `kh_fdp` | 1,500 | 5,162 | 1,791 | 1,209 | 880 | 183 |
 | `kh_sources` without `kh_sine` | 1,500 | 2,341 | 403 | 1,687 | 22 | 60 |
-| `kh_core` without lanes, solver and sources | 2,000 (2,500 FF) | 7,396 | 4,197 | 6,423 | 2,007 | 174 |
-| `kh_core`, whole | | 52,846 | 36,702 | 31,000 | 23,958 | 1,133 |
+| `kh_core` without lanes, solver and sources | 2,000 (2,500 FF) | 7,396 | 4,127 | 6,423 | 2,073 | 174 |
+| `kh_core`, whole | | 52,846 | 35,193 | 31,000 | 23,728 | 1,149 |
 
-The sources meet their budget. The lane misses it by 568 LUT4 and the core logic by 2,197 LUT4,
+The sources meet their budget. The lane misses it by 291 LUT4 and the core logic by 2,127 LUT4,
 so `make core-units` fails on both. The core logic meets its flip-flop budget.
 
-nextpnr packs the whole core (`--pack-only`) into 64 % of the device's logic cells, against 81 %
+nextpnr packs the whole core (`--pack-only`) into 63 % of the device's logic cells, against 81 %
 before. A LUT RAM of 16 x 4 also takes the write port of its slice, which these lines do not
 show.
 
 ```
 Info:           DP16KD:      34/    208    16%
 Info:       MULT18X18D:      30/    156    19%
-Info:       TRELLIS_FF:   23958/  83640    28%
-Info:     TRELLIS_COMB:   54020/  83640    64%
-Info:     TRELLIS_RAMW:    1133/  10455    10%
+Info:       TRELLIS_FF:   23728/  83640    28%
+Info:     TRELLIS_COMB:   53007/  83640    63%
+Info:     TRELLIS_RAMW:    1149/  10455    10%
 ```
 
 ## What changed
@@ -132,6 +132,13 @@ which the commit flips for the terms written in the step. This replaced about 5,
 (`j`, `j_op`, `j_next`, `j_op_next`, `j_init_mem`, the source registers). LUT RAM cannot be reset,
 so after a configuration reset the core writes zeros into all of it for 64 cycles while the bus
 waits. That also removed the per-entry "written" bits and their gating.
+
+A lane no longer keeps a mask per row kind and a pending bit per row. Between steps it scans its
+row program twice, counting and then placing the rows, and writes an issue order into a small LUT
+RAM: PASS rows, OUT rows without and then with a w term, HIST rows likewise, each group in program
+order. A step then walks a cursor over contiguous ranges of that order. The rows with the same
+destination keep their order, because it is kept within each group and the w rows finish last as
+before. The order is rebuilt after any row write, and a step starts only when every lane has it.
 
 The lanes' copies of wp, dw and the new w are written by the core once the solver's values are
 final. The new w_c is copied when the solver presents it on its result stream. The solver has no
@@ -154,9 +161,9 @@ mapping memory kh_core.lane[3].sub.slot[3].shared_mem via $__TRELLIS_DPR16X4_
 ## Where the lane and the core still spend
 
 We found the large parts by removing one function at a time from a copy and synthesizing again.
-In a lane, the six 36-way gate selections take about 190 LUT4, the parity checks of eight words
-130, the four slot coefficients 128, the operand addresses and reads about 440, and the row
-masks, pending rows and w rows about 300. In the core logic, the readback of 44-bit values takes
+In a lane, the six 36-way gate selections take about 185 LUT4, the operand reads 180, the parity
+checks of eight words 145, the four slot coefficients 128 and the operand index rotation 60. The
+row masks, pending rows and w rows took about 340 before the issue order replaced them. In the core logic, the readback of 44-bit values takes
 about 570 (the history and initial memories are four LUT RAMs deep), the row readback 300, the
 operand copies and their comparisons about 400, the w registers 170, the CRC step 170 and the
 solver's history read 176.
