@@ -55,7 +55,7 @@ module kh_core
 
     // State between steps
     word_t w [4];
-    logic [25:0] wp_op [4], wold_op [4];
+    logic [25:0] wp_op [4];
     logic init_overflow;
     logic [31:0] j_bank, j_updated, j_op_bad, j_op_bad_next;
     logic w_bank;
@@ -491,6 +491,9 @@ module kh_core
     assign load_unknown = loading && load_index[5] && !load_index[2];
     assign load_c = load_index[1:0];
 
+    logic [25:0] load_op;
+    assign load_op = 3'(load_c) < use_m ? j_bus_rounded[25:0] : '0;
+
     always_ff @(posedge clk) begin
         if (load_unknown && j_bus_rounded[26]) init_overflow <= 1'b1;
         if (load_start || rst_ctl) init_overflow <= 1'b0;
@@ -518,7 +521,6 @@ module kh_core
         if (commit) begin
             for (int c = 0; c < 4; c++) begin
                 w[c] <= w_next[c];
-                wold_op[c] <= wnew_op[c];
                 wp_op[c] <= 3'(c) < use_m ? wp_next[c] : '0;
                 wp_bad[c] <= 3'(c) < use_m && wp_overflow[c];
             end
@@ -527,14 +529,12 @@ module kh_core
             wp_bad <= '0;
             for (int c = 0; c < 4; c++) begin
                 w[c] <= '0;
-                wold_op[c] <= '0;
                 wp_op[c] <= '0;
             end
         end
         if (load_unknown) begin
             w[load_c] <= 3'(load_c) < use_m ? j_bus : '0;
-            wold_op[load_c] <= 3'(load_c) < use_m ? j_bus_rounded[25:0] : '0;
-            wp_op[load_c] <= 3'(load_c) < use_m ? j_bus_rounded[25:0] : '0;
+            wp_op[load_c] <= load_op;
         end
         if (load_start) wp_bad <= '0;
     end
@@ -554,11 +554,12 @@ module kh_core
 
     // Unknowns in the lanes' operand memories
     // Entries are copied one a cycle. The new w_c is copied when the solver
-    // presents it. The solver gives no strobe for dw and wp, so those entries
-    // are compared with what was last copied, wp only once every lane has
-    // finished its pre-solve passes. Entries of c >= m are copied at go, and
-    // the registers again after a load and on a run, which restores wp after
-    // a faulted step.
+    // presents it, into the bank the step does not read. The solver gives no
+    // strobe for dw and wp, so those entries are compared with what was last
+    // copied, wp only once every lane has finished its pre-solve passes.
+    // Entries of c >= m are copied at go, and wp again from its register after
+    // a load and on a run, which restores it after a faulted step. The load
+    // writes the old w itself.
     logic [11:0] copy_pending, copy_need;
     logic [3:0] copy_pick;
     logic copy_write, step_live, dw_copied, wp_track;
@@ -595,10 +596,7 @@ module kh_core
             if (copy_pick[3:2] == 2'd1) dw_copy[copy_pick[1:0]] <= dw_next[copy_pick[1:0]];
         end
         if (go) copy_pending[11:8] <= high_c;
-        if (load_done || (run_write && halted)) begin
-            copy_pending[3:0] <= '1;
-            copy_pending[11:8] <= '1;
-        end
+        if (load_done || (run_write && halted)) copy_pending[3:0] <= '1;
         if (rst_ctl || rst_cfg) copy_pending <= 12'h0ff;
     end
 
@@ -615,15 +613,30 @@ module kh_core
                 copy_value = dw_next[c];
             end
             default: begin
-                copy_addr = opnd_unknown(in_step ? !w_bank : w_bank, c);
-                copy_value = in_step ? wnew_op[c] : wold_op[c];
+                copy_addr = opnd_unknown(!w_bank, c);
+                copy_value = wnew_op[c];
             end
         endcase
     end
 
-    assign opnd_we = u_we || copy_write || clearing;
-    assign opnd_waddr = clearing ? clear_index[4:0] : u_we ? opnd_source(!u_bank, u_wslot) : copy_addr;
-    assign opnd_wop = clearing ? '0 : u_we ? u_wop : copy_value;
+    // Nothing else writes while the unknowns are loaded
+    assign opnd_we = u_we || copy_write || clearing || load_unknown;
+    always_comb begin
+        opnd_waddr = copy_addr;
+        opnd_wop = copy_value;
+        if (u_we) begin
+            opnd_waddr = opnd_source(!u_bank, u_wslot);
+            opnd_wop = u_wop;
+        end
+        if (load_unknown) begin
+            opnd_waddr = opnd_unknown(w_bank, load_c);
+            opnd_wop = load_op;
+        end
+        if (clearing) begin
+            opnd_waddr = clear_index[4:0];
+            opnd_wop = '0;
+        end
+    end
 
     // The lanes take their memory writes a cycle late, because the write data
     // comes from deep logic and reaches sixteen copies. A lane reads an operand
