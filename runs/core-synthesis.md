@@ -87,7 +87,7 @@ No routed result, no second seed and no simulation of the synthesized netlist.
 
 # Rework of the lanes, the sources and the core registers
 
-The lanes, `kh_sources` and the core's own logic were reworked up to commit 0ad2dcd, with the
+The lanes, `kh_sources` and the core's own logic were reworked up to commit bb2c99d, with the
 solver and the arithmetic units unchanged. Every figure below comes from the same script as
 before (`read_slang`, `synth_ecp5 -nowidelut`). For a unit alone we now keep the hierarchy
 (`read_slang --keep-hierarchy`) and turn the units inside it into black boxes, which
@@ -98,21 +98,21 @@ measurement on the tree before the rework.
 |---|---|---|---|---|---|---|
 | `kh_lane` without its `kh_fdp` | 1,500 | 5,162 | 1,791 | 1,209 | 880 | 183 |
 | `kh_sources` without `kh_sine` | 1,500 | 2,341 | 403 | 1,687 | 22 | 60 |
-| `kh_core` without lanes, solver and sources | 2,000 (2,500 FF) | 7,396 | 4,127 | 6,423 | 2,073 | 174 |
-| `kh_core`, whole | | 52,846 | 35,193 | 31,000 | 23,728 | 1,149 |
+| `kh_core` without lanes, solver and sources | 2,000 (2,500 FF) | 7,396 | 4,044 | 6,423 | 1,969 | 174 |
+| `kh_core`, whole | | 52,846 | 34,999 | 31,000 | 23,624 | 1,149 |
 
-The sources meet their budget. The lane misses it by 291 LUT4 and the core logic by 2,127 LUT4,
+The sources meet their budget. The lane misses it by 291 LUT4 and the core logic by 2,044 LUT4,
 so `make core-units` fails on both. The core logic meets its flip-flop budget.
 
 nextpnr packs the whole core (`--pack-only`) into 63 % of the device's logic cells, against 81 %
-before. A LUT RAM of 16 x 4 also takes the write port of its slice, which these lines do not
-show.
+before. Each LUT RAM of 16 x 4 also takes two LUT positions for its write port (`RAMW LUTs:
+2298/20910`).
 
 ```
 Info:           DP16KD:      34/    208    16%
 Info:       MULT18X18D:      30/    156    19%
-Info:       TRELLIS_FF:   23728/  83640    28%
-Info:     TRELLIS_COMB:   53007/  83640    63%
+Info:       TRELLIS_FF:   23624/  83640    28%
+Info:     TRELLIS_COMB:   52813/  83640    63%
 Info:     TRELLIS_RAMW:    1149/  10455    10%
 ```
 
@@ -163,10 +163,12 @@ mapping memory kh_core.lane[3].sub.slot[3].shared_mem via $__TRELLIS_DPR16X4_
 We found the large parts by removing one function at a time from a copy and synthesizing again.
 In a lane, the six 36-way gate selections take about 185 LUT4, the operand reads 180, the parity
 checks of eight words 145, the four slot coefficients 128 and the operand index rotation 60. The
-row masks, pending rows and w rows took about 340 before the issue order replaced them. In the core logic, the readback of 44-bit values takes
-about 570 (the history and initial memories are four LUT RAMs deep), the row readback 300, the
-operand copies and their comparisons about 400, the w registers 170, the CRC step 170 and the
-solver's history read 176.
+row masks, pending rows and w rows took about 340 before the issue order replaced them. In the core logic, the copies into the lanes' operand
+memories take about 1,300 with their comparisons and the wp registers, mostly the selection of
+twelve 26-bit sources into one write port. The readback of 44-bit values takes about 330 (the
+history and initial memories are four LUT RAMs deep), the row readback 300, the w registers 170,
+the CRC step 130 and the solver's history read 160. A write strobe for dw and wp from the solver
+would remove the comparisons.
 
 ## What was not run
 
