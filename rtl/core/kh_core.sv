@@ -899,7 +899,7 @@ module kh_core
         end
     end
 
-    // The solver may present a stray w after a control reset, which nothing outside a step passes
+    // Nothing is presented outside a step, because after a control reset the solver can still finish a stray w update
     assign res_valid[4] = in_step && ((solver_res_valid && !solver_res_index[5]) || queue_pop);
     assign res_index[4] = queue_pop ? {1'b1, queue_head[48:44]} : solver_res_index;
     assign res_value[4] = queue_pop ? queue_head[43:0] : solver_res_value;
