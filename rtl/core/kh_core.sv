@@ -94,7 +94,7 @@ module kh_core
     logic srd_done;
     /* verilator lint_on UNUSEDSIGNAL */
     logic opnd_ready, lane_dw_ready, lane_wnew_ready, lanes_final;
-    logic copies_idle, wp_copied;
+    logic wp_copied;
     logic solver_res_valid, queue_empty;
     logic [5:0] solver_res_index;
     word_t solver_res_value;
@@ -343,7 +343,7 @@ module kh_core
 
     logic overrun;
     assign overrun = step_start && in_step;
-    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && !clearing && copies_idle &&
+    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && !clearing &&
                 (&lane_order_ready);
 
     // Lanes and solver drop their done flags only in the cycle after go
@@ -659,8 +659,8 @@ module kh_core
     // operands two cycles after it sees the ready signal at the earliest
     logic [11:0] copy_left;
     assign copy_left = copy_need & ~(copy_write ? 12'(1) << copy_pick : '0);
-    assign copies_idle = copy_left == '0;
-    assign opnd_ready = copy_need[3:0] == '0 && !(lane_opnd_we && lane_opnd_waddr[4:2] == 3'b100);
+    // The pre-solve passes read wp only while no lane is final, when wp is not compared
+    assign opnd_ready = copy_pending[3:0] == '0 && !(lane_opnd_we && lane_opnd_waddr[4:2] == 3'b100);
     assign dw_copied = copy_left[7:4] == '0;
     assign lane_dw_ready = dw_ready && dw_copied;
     assign lane_wnew_ready = wnew_ready && copy_left[11:8] == '0;
