@@ -170,7 +170,24 @@ history and initial memories are four LUT RAMs deep), the row readback 300, the 
 the CRC step 130 and the solver's history read 160. A write strobe for dw and wp from the solver
 would remove the comparisons.
 
+## Timing after placement
+
+We placed the reworked core alone at bb2c99d (`nextpnr-ecp5 ... --out-of-context --freq 93.75
+--seed 1 --no-route`, 15 minutes). The estimate is no better than before the rework:
+
+```
+Info: Max frequency for clock 'clk': 28.18 MHz (FAIL at 93.75 MHz)
+```
+
+Without routing nextpnr gives no path report. A count of logic levels between registers in the
+synthesized netlist, with a carry cell weighted as a tenth of a LUT, puts the deepest paths in
+the solver's long unit (about 46 cells, most of them one carry chain) and, outside the arithmetic,
+in the core's operand copies: the comparison of wp and dw with their last copies fed the choice of
+the entry to copy, the lanes' pass start and `go`, about 21 LUT levels. At b3f52bf `go` no longer
+depends on the copies and the pass start uses the pending copies only, but the comparison still
+feeds the write data and the dw readiness.
+
 ## What was not run
 
-No placement or routing of the reworked core, so there is no timing figure, and no second seed.
-The figures are for one core only.
+No routing, so no routed timing and no critical path report, and no second seed. The figures are
+for one core only.
