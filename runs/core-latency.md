@@ -100,7 +100,7 @@ model ends in the overrun fault on its first step, which is the expected failure
 
 # After the rework of the lanes and the core registers
 
-We measured again at commit 0ad2dcd, with the solver and the arithmetic units unchanged (same
+We measured again at commit b3f52bf, with the solver and the arithmetic units unchanged (same
 latencies as above). The step still does not fit, and the solver now sets its length, but the
 lanes and the core no longer add to it beyond the rows themselves.
 

@@ -87,7 +87,7 @@ No routed result, no second seed and no simulation of the synthesized netlist.
 
 # Rework of the lanes, the sources and the core registers
 
-The lanes, `kh_sources` and the core's own logic were reworked up to commit bb2c99d, with the
+The lanes, `kh_sources` and the core's own logic were reworked up to commit b3f52bf, with the
 solver and the arithmetic units unchanged. Every figure below comes from the same script as
 before (`read_slang`, `synth_ecp5 -nowidelut`). For a unit alone we now keep the hierarchy
 (`read_slang --keep-hierarchy`) and turn the units inside it into black boxes, which
@@ -98,10 +98,10 @@ measurement on the tree before the rework.
 |---|---|---|---|---|---|---|
 | `kh_lane` without its `kh_fdp` | 1,500 | 5,162 | 1,791 | 1,209 | 880 | 183 |
 | `kh_sources` without `kh_sine` | 1,500 | 2,341 | 403 | 1,687 | 22 | 60 |
-| `kh_core` without lanes, solver and sources | 2,000 (2,500 FF) | 7,396 | 4,044 | 6,423 | 1,969 | 174 |
-| `kh_core`, whole | | 52,846 | 34,999 | 31,000 | 23,624 | 1,149 |
+| `kh_core` without lanes, solver and sources | 2,000 (2,500 FF) | 7,396 | 3,971 | 6,423 | 1,969 | 174 |
+| `kh_core`, whole | | 52,846 | 34,993 | 31,000 | 23,624 | 1,149 |
 
-The sources meet their budget. The lane misses it by 291 LUT4 and the core logic by 2,044 LUT4,
+The sources meet their budget. The lane misses it by 291 LUT4 and the core logic by 1,971 LUT4,
 so `make core-units` fails on both. The core logic meets its flip-flop budget.
 
 nextpnr packs the whole core (`--pack-only`) into 63 % of the device's logic cells, against 81 %
@@ -112,7 +112,7 @@ before. Each LUT RAM of 16 x 4 also takes two LUT positions for its write port (
 Info:           DP16KD:      34/    208    16%
 Info:       MULT18X18D:      30/    156    19%
 Info:       TRELLIS_FF:   23624/  83640    28%
-Info:     TRELLIS_COMB:   52813/  83640    63%
+Info:     TRELLIS_COMB:   52807/  83640    63%
 Info:     TRELLIS_RAMW:    1149/  10455    10%
 ```
 
