@@ -55,7 +55,7 @@ module kh_core
 
     // State between steps
     word_t w [4];
-    logic [25:0] wp_op [4], wold_op [4];
+    logic [25:0] wp_op [4];
     logic init_overflow;
     logic [31:0] j_bank, j_updated, j_op_bad, j_op_bad_next;
     logic w_bank;
@@ -78,7 +78,8 @@ module kh_core
     logic [5:0] load_index;
 
     // Lanes
-    logic [3:0] lane_final, lane_done, lane_out_finished;
+    logic [3:0] lane_final, lane_done, lane_out_finished, lane_order_ready;
+    logic order_build;
     logic [5:0] lane_state [4];
     logic [3:0] lane_fault_parity, lane_fault_overflow, lane_early_parity, lane_early_overflow;
     logic solver_early_overflow;
@@ -93,10 +94,16 @@ module kh_core
     logic srd_done;
     /* verilator lint_on UNUSEDSIGNAL */
     logic opnd_ready, lane_dw_ready, lane_wnew_ready, lanes_final;
-    logic copies_idle, wp_copied;
-    logic opnd_we;
-    logic [4:0] opnd_waddr;
-    logic [25:0] opnd_wop;
+    logic wp_copied;
+    logic solver_res_valid, queue_empty;
+    logic [5:0] solver_res_index;
+    word_t solver_res_value;
+    logic opnd_we, lane_opnd_we;
+    logic [4:0] opnd_waddr, lane_opnd_waddr;
+    logic [25:0] opnd_wop, lane_opnd_wop;
+    logic [3:0] lane_j_we;
+    logic [3:0] lane_j_waddr;
+    logic [25:0] lane_j_wop;
     logic [3:0] srd_valid;
     logic [4:0] srd_tag_out [4];
     logic [31:0] srd_coef [4];
@@ -281,8 +288,8 @@ module kh_core
         end
         if (table_write && parity_inject) parity_inject <= 1'b0;
         if (rst_cfg) begin
-            cfg_m <= 3'd1;
-            cfg_p <= 3'd2;
+            cfg_m <= '0;
+            cfg_p <= '0;
             cfg_lanes <= '0;
             parity_inject <= 1'b0;
             n_init <= '0;
@@ -336,12 +343,13 @@ module kh_core
 
     logic overrun;
     assign overrun = step_start && in_step;
-    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && !clearing && copies_idle;
+    assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && !clearing &&
+                (&lane_order_ready);
 
     // Lanes and solver drop their done flags only in the cycle after go
     logic go_delay;
     always_ff @(posedge clk) go_delay <= go;
-    assign finish = in_step && work_done && !go_delay && wp_copied;
+    assign finish = in_step && work_done && !go_delay && wp_copied && queue_empty;
 
     logic [3:0] faults_now;
     logic overflow_now;
@@ -483,6 +491,9 @@ module kh_core
     assign load_unknown = loading && load_index[5] && !load_index[2];
     assign load_c = load_index[1:0];
 
+    logic [25:0] load_op;
+    assign load_op = 3'(load_c) < use_m ? j_bus_rounded[25:0] : '0;
+
     always_ff @(posedge clk) begin
         if (load_unknown && j_bus_rounded[26]) init_overflow <= 1'b1;
         if (load_start || rst_ctl) init_overflow <= 1'b0;
@@ -510,7 +521,6 @@ module kh_core
         if (commit) begin
             for (int c = 0; c < 4; c++) begin
                 w[c] <= w_next[c];
-                wold_op[c] <= wnew_op[c];
                 wp_op[c] <= 3'(c) < use_m ? wp_next[c] : '0;
                 wp_bad[c] <= 3'(c) < use_m && wp_overflow[c];
             end
@@ -519,14 +529,12 @@ module kh_core
             wp_bad <= '0;
             for (int c = 0; c < 4; c++) begin
                 w[c] <= '0;
-                wold_op[c] <= '0;
                 wp_op[c] <= '0;
             end
         end
         if (load_unknown) begin
             w[load_c] <= 3'(load_c) < use_m ? j_bus : '0;
-            wold_op[load_c] <= 3'(load_c) < use_m ? j_bus_rounded[25:0] : '0;
-            wp_op[load_c] <= 3'(load_c) < use_m ? j_bus_rounded[25:0] : '0;
+            wp_op[load_c] <= load_op;
         end
         if (load_start) wp_bad <= '0;
     end
@@ -538,57 +546,58 @@ module kh_core
             for (int k = 0; k < 4; k++) state_last[6*k +: 6] <= lane_state[k];
         end
         if (rst_ctl) y_bank <= 1'b0;
-        if (rst_cfg) w_bank <= 1'b0;
+        if (rst_cfg) begin
+            w_bank <= 1'b0;
+            state_last <= '0;
+        end
     end
 
     // Unknowns in the lanes' operand memories
-    // Each group is copied, one entry a cycle, once its source is final in
-    // the solver: dw and the new w when the solver reports them ready, wp
-    // when the solver is idle, so the step ends only after that copy. Entries
-    // of c >= m are copied at go, and the registers are copied again after a
-    // load and on a run, which restores wp after a faulted step.
-    logic [11:0] copy_pending;
+    // Entries are copied one a cycle. The new w_c is copied when the solver
+    // presents it, into the bank the step does not read. The solver gives no
+    // strobe for dw and wp, so those entries are compared with what was last
+    // copied, wp only once every lane has finished its pre-solve passes.
+    // Entries of c >= m are copied at go, and wp again from its register after
+    // a load and on a run, which restores it after a faulted step. The load
+    // writes the old w itself.
+    logic [11:0] copy_pending, copy_need;
     logic [3:0] copy_pick;
-    logic copy_write, step_live, dw_seen, new_seen, wp_seen;
+    logic copy_write, step_live, dw_copied, wp_track;
     logic [3:0] high_c;
     logic [25:0] copy_value;
     logic [4:0] copy_addr;
+    logic [25:0] dw_copy [4], wp_copy [4], wp_source [4];
+    logic w_result;
     assign step_live = in_step && !go_delay;
     assign lanes_final = &lane_final;
     assign high_c = 4'(5'b11110 << (use_m - 3'd1));
+    assign w_result = solver_res_valid && solver_res_index[5:2] == 4'b0100;
+
+    assign wp_track = in_step && lanes_final;
 
     always_comb begin
+        copy_need = copy_pending;
+        for (int c = 0; c < 4; c++) begin
+            wp_source[c] = wp_track ? (high_c[c] ? '0 : wp_next[c]) : wp_op[c];
+            if (wp_track && wp_source[c] != wp_copy[c]) copy_need[c] = 1'b1;
+            if (dw_next[c] != dw_copy[c]) copy_need[4 + c] = 1'b1;
+        end
+        if (step_live && w_result) copy_need[{2'b10, solver_res_index[1:0]}] = 1'b1;
         copy_pick = '0;
-        for (int e = 11; e >= 0; e--) if (copy_pending[e]) copy_pick = 4'(e);
+        for (int e = 11; e >= 0; e--) if (copy_need[e]) copy_pick = 4'(e);
     end
-    assign copy_write = copy_pending != '0 && !u_we && !clearing;
+    assign copy_write = copy_need != '0 && !u_we && !clearing;
 
     always_ff @(posedge clk) begin
-        if (copy_write) copy_pending[copy_pick] <= 1'b0;
-        if (step_live && dw_ready && !dw_seen) begin
-            dw_seen <= 1'b1;
-            copy_pending[7:4] <= copy_pending[7:4] | ~high_c;
+        if (step_live && w_result) copy_pending[{2'b10, solver_res_index[1:0]}] <= 1'b1;
+        if (copy_write) begin
+            copy_pending[copy_pick] <= 1'b0;
+            if (copy_pick[3:2] == 2'd0) wp_copy[copy_pick[1:0]] <= wp_source[copy_pick[1:0]];
+            if (copy_pick[3:2] == 2'd1) dw_copy[copy_pick[1:0]] <= dw_next[copy_pick[1:0]];
         end
-        if (step_live && wnew_ready && !new_seen) begin
-            new_seen <= 1'b1;
-            copy_pending[11:8] <= copy_pending[11:8] | ~high_c;
-        end
-        if (step_live && !solver_busy && !wp_seen) begin
-            wp_seen <= 1'b1;
-            copy_pending[3:0] <= '1;
-        end
-        if (go) begin
-            dw_seen <= 1'b0;
-            new_seen <= 1'b0;
-            wp_seen <= 1'b0;
-            copy_pending[7:4] <= high_c;
-            copy_pending[11:8] <= high_c;
-        end
-        if (load_done || (run_write && halted)) begin
-            copy_pending[3:0] <= '1;
-            copy_pending[11:8] <= '1;
-        end
-        if (rst_ctl || rst_cfg) copy_pending <= '0;
+        if (go) copy_pending[11:8] <= high_c;
+        if (load_done || (run_write && halted)) copy_pending[3:0] <= '1;
+        if (rst_ctl || rst_cfg) copy_pending <= 12'h0ff;
     end
 
     always_comb begin
@@ -597,27 +606,65 @@ module kh_core
         case (copy_pick[3:2])
             2'd0: begin
                 copy_addr = opnd_predicted(c);
-                copy_value = in_step ? (high_c[c] ? '0 : wp_next[c]) : wp_op[c];
+                copy_value = wp_source[c];
             end
             2'd1: begin
                 copy_addr = opnd_increment(c);
                 copy_value = dw_next[c];
             end
             default: begin
-                copy_addr = opnd_unknown(in_step ? !w_bank : w_bank, c);
-                copy_value = in_step ? wnew_op[c] : wold_op[c];
+                copy_addr = opnd_unknown(!w_bank, c);
+                copy_value = wnew_op[c];
             end
         endcase
     end
 
-    assign opnd_we = u_we || copy_write || clearing;
-    assign opnd_waddr = clearing ? clear_index[4:0] : u_we ? opnd_source(!u_bank, u_wslot) : copy_addr;
-    assign opnd_wop = clearing ? '0 : u_we ? u_wop : copy_value;
-    assign opnd_ready = copy_pending[3:0] == '0;
-    assign copies_idle = copy_pending == '0;
-    assign lane_dw_ready = dw_seen && copy_pending[7:4] == '0;
-    assign lane_wnew_ready = new_seen && copy_pending[11:8] == '0;
-    assign wp_copied = wp_seen && copy_pending[3:0] == '0;
+    // Nothing else writes while the unknowns are loaded
+    assign opnd_we = u_we || copy_write || clearing || load_unknown;
+    always_comb begin
+        opnd_waddr = copy_addr;
+        opnd_wop = copy_value;
+        if (u_we) begin
+            opnd_waddr = opnd_source(!u_bank, u_wslot);
+            opnd_wop = u_wop;
+        end
+        if (load_unknown) begin
+            opnd_waddr = opnd_unknown(w_bank, load_c);
+            opnd_wop = load_op;
+        end
+        if (clearing) begin
+            opnd_waddr = clear_index[4:0];
+            opnd_wop = '0;
+        end
+    end
+
+    // The lanes take their memory writes a cycle late, because the write data
+    // comes from deep logic and reaches sixteen copies. A lane reads an operand
+    // two cycles after its ready signal at the earliest, except wp in the
+    // pre-solve passes, whose ready signal waits for the write in flight.
+    always_ff @(posedge clk) begin
+        lane_opnd_we <= opnd_we;
+        lane_opnd_waddr <= opnd_waddr;
+        lane_opnd_wop <= opnd_wop;
+        for (int k = 0; k < 4; k++) lane_j_we[k] <= clearing || (j_bus_write && j_bus_index[4:3] == 2'(k));
+        lane_j_waddr <= {j_waddr[5], j_waddr[2:0]};
+        lane_j_wop <= j_bus_op;
+        if (rst_ctl) begin
+            lane_opnd_we <= 1'b0;
+            lane_j_we <= '0;
+        end
+    end
+
+    // An entry written in this cycle counts as copied, since a lane reads
+    // operands two cycles after it sees the ready signal at the earliest
+    logic [11:0] copy_left;
+    assign copy_left = copy_need & ~(copy_write ? 12'(1) << copy_pick : '0);
+    // The pre-solve passes read wp only while no lane is final, when wp is not compared
+    assign opnd_ready = copy_pending[3:0] == '0 && !(lane_opnd_we && lane_opnd_waddr[4:2] == 3'b100);
+    assign dw_copied = copy_left[7:4] == '0;
+    assign lane_dw_ready = dw_ready && dw_copied;
+    assign lane_wnew_ready = wnew_ready && copy_left[11:8] == '0;
+    assign wp_copied = copy_left[3:0] == '0;
 
     // Readback copies of SWITCH, GTERM and TIE, for the bus and the CRC scan
     logic [6:0] crc_word;
@@ -758,6 +805,7 @@ module kh_core
             crc_tail <= 1'b0;
             crc_feed_valid <= 1'b0;
         end
+        if (rst_cfg) crc_state <= '1;
     end
     assign crc_value = ~crc_state;
 
@@ -773,6 +821,9 @@ module kh_core
     end
 
     // Lanes
+    // The lanes build their issue order through the row program port when the bus and the CRC scan leave it free
+    assign order_build = !clearing && !crc_busy && !(bus_pending && is_row);
+
     logic [4:0] row_addr;
     assign row_addr = clearing ? clear_index[4:0] : crc_config && crc_rows ? crc_row_index : offset[8:4];
 
@@ -784,7 +835,7 @@ module kh_core
         assign lane_n_load[k] = n_init[6*k +: 6];
 
         kh_lane sub (
-            .clk, .rst(rst_ctl),
+            .clk, .rst(rst_ctl), .build_enable(order_build), .order_ready(lane_order_ready[k]),
             .enable(cfg_lanes[k]), .passes(use_p),
             .switch_kind(switch_kind[k]), .switch_gate(switch_gate[k]), .gates(gate_dist),
             .row_we(do_write && is_row && offset[10:9] == 2'(k) && offset[3:2] != 2'd3), .row_clear(clearing),
@@ -792,9 +843,8 @@ module kh_core
             .tbl_we(table_write && offset[15:14] == 2'(k)), .tbl_bank(offset[4:2]),
             .tbl_row({offset[13:8], offset[7:5]}), .tbl_entry(table_entry_word),
             .j_bank(j_bank[8*k +: 8]),
-            .j_we(clearing || (j_bus_write && j_bus_index[4:3] == 2'(k))), .j_waddr({j_waddr[5], j_waddr[2:0]}),
-            .j_wop(j_bus_op),
-            .opnd_we, .opnd_waddr, .opnd_wop, .u_bank, .w_bank,
+            .j_we(lane_j_we[k]), .j_waddr(lane_j_waddr), .j_wop(lane_j_wop),
+            .opnd_we(lane_opnd_we), .opnd_waddr(lane_opnd_waddr), .opnd_wop(lane_opnd_wop), .u_bank, .w_bank,
             .go, .commit, .load(load_done), .n_load(lane_n_load[k]), .opnd_ready,
             .dw_ready(lane_dw_ready), .wnew_ready(lane_wnew_ready),
             .final_state(lane_final[k]), .state(lane_state[k]), .done(lane_done[k]), .out_finished(lane_out_finished[k]),
@@ -814,7 +864,7 @@ module kh_core
     assign j_rdata = j_solver_mem[{j_bank[j_raddr], j_raddr}];
 
     kh_solver solver (
-        .clk, .rst(rst_ctl), .m(use_m), .lane_enable(cfg_lanes), .gterm, .tie, .j_open(out_sent || out_ready),
+        .clk, .rst(rst_ctl), .m(use_m), .lane_enable(cfg_lanes), .gterm, .tie, .j_open(in_step),
         .go, .lanes_final, .lane_state,
         .srd_req(solver_srd_req), .srd_state(solver_srd_state), .srd_word(solver_srd_word),
         .srd_tag(solver_srd_tag), .srd_done, .srd_valid, .srd_tag_in(srd_tag_out), .srd_coef,
@@ -822,9 +872,37 @@ module kh_core
         .dj_pending, .dj_sel, .dj_take, .dj_value,
         .w_next, .wnew_op, .dw_next, .wp_next, .wp_overflow, .dw_ready, .wnew_ready,
         .j_valid, .j_index, .j_value, .j_op(j_value_op), .j_op_overflow(j_value_op_overflow), .busy(solver_busy),
-        .res_valid(res_valid[4]), .res_index(res_index[4]), .res_value(res_value[4]),
+        .res_valid(solver_res_valid), .res_index(solver_res_index), .res_value(solver_res_value),
         .fault_det(solver_fault_det), .fault_overflow(solver_fault_overflow), .early_overflow(solver_early_overflow)
     );
+
+    // History terms wait in a queue until out_done, so that a DAC channel sees
+    // those of the start of the step, while the solver adds them during the solve
+    logic [48:0] queue_mem [32];
+    logic [5:0] queue_in, queue_out;
+    logic queue_push, queue_pop;
+    logic [48:0] queue_head;
+    assign queue_push = solver_res_valid && solver_res_index[5] && (queue_in - queue_out) != 6'd32;
+    assign queue_empty = queue_in == queue_out;
+    assign queue_pop = out_sent && !out_done && !queue_empty;
+    assign queue_head = queue_mem[queue_out[4:0]];
+
+    always_ff @(posedge clk) begin
+        if (queue_push) begin
+            queue_mem[queue_in[4:0]] <= {solver_res_index[4:0], solver_res_value};
+            queue_in <= queue_in + 6'd1;
+        end
+        if (queue_pop) queue_out <= queue_out + 6'd1;
+        if (go || rst_ctl) begin
+            queue_in <= '0;
+            queue_out <= '0;
+        end
+    end
+
+    // Nothing is presented outside a step, because after a control reset the solver can still finish a stray w update
+    assign res_valid[4] = in_step && ((solver_res_valid && !solver_res_index[5]) || queue_pop);
+    assign res_index[4] = queue_pop ? {1'b1, queue_head[48:44]} : solver_res_index;
+    assign res_value[4] = queue_pop ? queue_head[43:0] : solver_res_value;
 
     // Sources
     logic source_write;

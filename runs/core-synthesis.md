@@ -84,3 +84,110 @@ every pipeline register of a lane.
 ## What was not run
 
 No routed result, no second seed and no simulation of the synthesized netlist.
+
+# Rework of the lanes, the sources and the core registers
+
+The lanes, `kh_sources` and the core's own logic were reworked up to commit b3f52bf, with the
+solver and the arithmetic units unchanged. Every figure below comes from the same script as
+before (`read_slang`, `synth_ecp5 -nowidelut`). For a unit alone we now keep the hierarchy
+(`read_slang --keep-hierarchy`) and turn the units inside it into black boxes, which
+`make core-units` does and checks against the budgets. The first column repeats that
+measurement on the tree before the rework.
+
+| Unit | Budget LUT4 | LUT4 before | LUT4 after | FF before | FF after | DPR16X4 after |
+|---|---|---|---|---|---|---|
+| `kh_lane` without its `kh_fdp` | 1,500 | 5,162 | 1,791 | 1,209 | 880 | 183 |
+| `kh_sources` without `kh_sine` | 1,500 | 2,341 | 403 | 1,687 | 22 | 60 |
+| `kh_core` without lanes, solver and sources | 2,000 (2,500 FF) | 7,396 | 3,971 | 6,423 | 1,969 | 174 |
+| `kh_core`, whole | | 52,846 | 34,993 | 31,000 | 23,624 | 1,149 |
+
+The sources meet their budget. The lane misses it by 291 LUT4 and the core logic by 1,971 LUT4,
+so `make core-units` fails on both. The core logic meets its flip-flop budget.
+
+nextpnr packs the whole core (`--pack-only`) into 63 % of the device's logic cells, against 81 %
+before. Each LUT RAM of 16 x 4 also takes two LUT positions for its write port (`RAMW LUTs:
+2298/20910`).
+
+```
+Info:           DP16KD:      34/    208    16%
+Info:       MULT18X18D:      30/    156    19%
+Info:       TRELLIS_FF:   23624/  83640    28%
+Info:     TRELLIS_COMB:   52807/  83640    63%
+Info:     TRELLIS_RAMW:    1149/  10455    10%
+```
+
+## What changed
+
+Operands are read from LUT RAM. Each lane keeps one copy per multiplier slot of its history
+terms (both banks) and of a shared memory with the sources (both banks), wp, dw and the old w
+(both banks), so the 20-way selection of 26-bit operands is gone. We also stopped moving table
+words. Each bank feeds the multiplier slot of its own number and only the 5-bit operand index is
+rotated into place, which the FDP allows because its sum does not depend on the order of the
+terms. A short row takes bank `s` or `s + 4` in slot `s`, and a long row takes all eight. The
+output register of every bank the read does not use is cleared, so the fault checks and the word
+returned to the solver need no selection at all.
+
+History terms, initial values, source values and phases sit in LUT RAM with a bank bit per term,
+which the commit flips for the terms written in the step. This replaced about 5,000 flip-flops
+(`j`, `j_op`, `j_next`, `j_op_next`, `j_init_mem`, the source registers). LUT RAM cannot be reset,
+so after a configuration reset the core writes zeros into all of it for 64 cycles while the bus
+waits. That also removed the per-entry "written" bits and their gating.
+
+A lane no longer keeps a mask per row kind and a pending bit per row. Between steps it scans its
+row program twice, counting and then placing the rows, and writes an issue order into a small LUT
+RAM: PASS rows, OUT rows without and then with a w term, HIST rows likewise, each group in program
+order. A step then walks a cursor over contiguous ranges of that order. The rows with the same
+destination keep their order, because it is kept within each group and the w rows finish last as
+before. The order is rebuilt after any row write, and a step starts only when every lane has it.
+
+The lanes' copies of wp, dw and the new w are written by the core once the solver's values are
+final. The new w_c is copied when the solver presents it on its result stream. The solver has no
+strobe for dw and wp, so those eight entries are compared with what was last copied. An earlier
+version compared all twelve entries every cycle and cost 1,370 LUT4 and 620 FF.
+
+The bus readback took 3,500 LUT4, most of it in two copies of the wide selection of SWITCH,
+GTERM and TIE (one for the bus and one for the CRC scan) and in a priority chain over every
+readable register. These registers now have readback copies in LUT RAM shared by the bus and the
+CRC scan, and the readable groups are combined with an OR.
+
+The yosys log shows the new memories mapped as intended, for example:
+
+```
+mapping memory kh_core.lane[0].sub.table_store.bank[7].mem via $__PDPW16KD_
+mapping memory kh_core.j_solver_mem via $__TRELLIS_DPR16X4_
+mapping memory kh_core.lane[3].sub.slot[3].shared_mem via $__TRELLIS_DPR16X4_
+```
+
+## Where the lane and the core still spend
+
+We found the large parts by removing one function at a time from a copy and synthesizing again.
+In a lane, the six 36-way gate selections take about 185 LUT4, the operand reads 180, the parity
+checks of eight words 145, the four slot coefficients 128 and the operand index rotation 60. The
+row masks, pending rows and w rows took about 340 before the issue order replaced them. In the core logic, the copies into the lanes' operand
+memories take about 1,300 with their comparisons and the wp registers, mostly the selection of
+twelve 26-bit sources into one write port. The readback of 44-bit values takes about 330 (the
+history and initial memories are four LUT RAMs deep), the row readback 300, the w registers 170,
+the CRC step 130 and the solver's history read 160. A write strobe for dw and wp from the solver
+would remove the comparisons.
+
+## Timing after placement
+
+We placed the reworked core alone at bb2c99d (`nextpnr-ecp5 ... --out-of-context --freq 93.75
+--seed 1 --no-route`, 15 minutes). The estimate is no better than before the rework:
+
+```
+Info: Max frequency for clock 'clk': 28.18 MHz (FAIL at 93.75 MHz)
+```
+
+Without routing nextpnr gives no path report. A count of logic levels between registers in the
+synthesized netlist, with a carry cell weighted as a tenth of a LUT, puts the deepest paths in
+the solver's long unit (about 46 cells, most of them one carry chain) and, outside the arithmetic,
+in the core's operand copies: the comparison of wp and dw with their last copies fed the choice of
+the entry to copy, the lanes' pass start and `go`, about 21 LUT levels. At b3f52bf `go` no longer
+depends on the copies and the pass start uses the pending copies only, but the comparison still
+feeds the write data and the dw readiness.
+
+## What was not run
+
+No routing, so no routed timing and no critical path report, and no second seed. The figures are
+for one core only.
