@@ -284,11 +284,12 @@ of 0.012, about ``2^-6``) while it passes at 500 kohm (about ``2^-17``).
 Admission
 ---------
 
-The schedule arithmetic is in ``host/kinglet/schedule.py`` and uses only the
-latency table of the core page, the row counts and term counts of every lane,
-``m`` and the g-term count of each residual row. ``I(n)`` is 1 for up to four
+The schedule arithmetic is in ``host/kinglet/schedule.py`` and uses the
+latency table of the core page, the row and term counts of every lane, ``m``,
+the g-terms of each residual row with their lanes, slots and words, and the
+entries of the tie matrix that are not zero. ``I(n)`` is 1 for up to four
 product terms and 2 for five to eight. A latency is counted from the last
-issue cycle of a row, which is safe whichever cycle the RTL counts from.
+issue cycle of a row.
 
 .. list-table::
    :header-rows: 1
@@ -298,96 +299,96 @@ issue cycle of a row, which is safe whichever cycle the RTL counts from.
    * - Lane state ready
      - ``T_state``
    * - One pre-solve pass of a lane
-     - ``T_read + sum I(PASS rows) + L_sign``, the last cycle forming the state
+     - ``T_read + sum I(PASS rows) + L_sign``
    * - Final state
      - latest lane after ``P - 1`` passes (a lane without PASS rows takes none)
-   * - ``G`` ready
-     - final + ``ceil(m^2/8) - 1 + T_read + L_g``
-   * - Residual
-     - ``G`` + ``I(g-terms + m) - 1 + L_l``, the widest row
-   * - Numerators
-     - residual + ``L_l`` (minors) + ``I(6) - 1 + L_l`` (determinants)
-   * - Reciprocal
-     - ``G`` + ``L_l + I(6) - 1 + L_l + L_rcp``
-   * - ``dw``
-     - later of numerators and reciprocal, + ``L_n``
-   * - ``w``
-     - ``dw + L_add``
+   * - ``dw`` and ``w``
+     - final state + the solver's cycle model
+   * - First parts of OUT and HIST rows
+     - issued from final + ``m^2`` + g-term reads, one row at a time, done
+       ``T_read + I - 1 + L_n`` later
+   * - Second parts
+     - issued from the later of ``dw`` and the last first part, in row
+       order, OUT rows first
    * - Output
-     - second part issued at ``dw`` or later, in row order, + ``L_n``
+     - later of ``w`` and the last OUT row, + ``T_y``
    * - DAC
-     - later of ``w`` and the last output, + ``T_dac``; must be at most 87
+     - output + ``T_dac``; must be at most 87
    * - End of step work
-     - last ``j`` (HIST second part + ``L_n + L_add``) and last post-solve sign
-       + 1; must be at most 90
+     - last ``j`` (HIST row + 1 + ``L_add``), last post-solve sign (the pass
+       starts at ``w + m + 2``) + 1, and the history queue after ``out_done``,
+       whichever is latest, + ``T_y``; must be at most 90
 
-Each lane issues one row at a time on its narrow unit. After the final read
-it issues the first parts of its OUT rows, then of its HIST rows, then the
-second parts in the same order once ``dw`` is known, then the post-solve
-pass once the new ``w`` is ready.
+The solver's cycle model follows its issue rule. G words are read one per
+cycle in row order and come back ``T_read + 1`` cycles later. In each cycle
+the long unit takes the first ready operation of this list: the R sum of the
+next entry read (with its G sum unless the entry has a tie term), a w
+``VADD``, the G sum of a tie entry, a residual row (two beats), the minors of
+``G`` (rows 0 and 1 first), the column-4 minors, ``det G`` and the four
+numerators (two beats each), a scale, a ``wp`` ``VADD``. The g-term words are
+read after the G words, once row 0 is under way. A tie entry's G sum is taken
+at two beats, its worst case. ``solver_times`` gives the same ``dw`` and ``w``
+as the solver in simulation on every bench image (``host/tests/test_schedule.py``
+holds the figures).
 
-With the present latency table no model with a PASS row is admitted at any
-``P``, and neither is a model with an OUT row that reads ``w``. The second
-part of such a row can issue at ``dw`` at the earliest and needs ``L_n``, and
-``dw`` is never below 61 (reached with ``m`` up to 2, no PASS row and at most
-four terms on every residual row), so its value reaches the DAC at cycle
-``61 + 11 + 17 = 89`` or later. For ``m = 4`` the chain from the final state
-to the DAC takes 87 cycles (10 to ``G``, 13 for the residual, 25 for the
-numerators, 11 for the scale, 11 for an output and 17 to the pin), so it
-misses the deadline after ``T_state`` alone, and one pass adds at least
-``T_read + 1 + L_sign = 14``. The test converters give these figures at
-``P = 2``.
+The test converters give these figures at ``P = 2``.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
+     - ``m``
      - Pass length
      - ``dw``
      - DAC (limit 87)
      - End (limit 90)
      - Admitted
    * - forced
+     - 2
      - none
-     - 61
-     - 90
-     - 81
-     - no
+     - 53
+     - 75
+     - 76
+     - yes, every ``P``
    * - natural
-     - 15
-     - 78
-     - 107
-     - 98
+     - 4
+     - 9
+     - 95
+     - 117
+     - 121
+     - no
+   * - natural with line currents
+     - 3
+     - 13
+     - 86
+     - 108
+     - 115
      - no
    * - mixed
-     - 19
-     - 82
-     - 115
-     - 106
+     - 4
+     - 13
+     - 109
+     - 135
+     - 139
      - no
    * - discharge test
+     - 1
      - none
-     - 61
-     - 89
-     - 68
-     - no
+     - 46
+     - 67
+     - 59
+     - yes, every ``P``
 
-Images for model runs and testbenches must therefore be compiled with
-``--unadmitted`` (or with admission off from Python) until the latencies come
-down, and their meta says that the schedule is not admitted. The discharge
-test is the nearest, two cycles late.
+Images of the natural and mixed converters for model runs and testbenches
+must therefore be compiled with ``--unadmitted``, and their meta says that the
+schedule is not admitted.
 
-The largest admitted sizes follow from the same arithmetic. With ``m = 4``,
-four g-terms on every residual row and two OUT and two HIST rows of four terms
-per lane, no ``P`` from 2 to 4 is admitted even without PASS rows, because
-the second OUT row of a lane is done at cycle 75 and reaches the DAC at 92.
-Every entry of ``largest_sizes`` is therefore -1, which means that no count
-of PASS rows is admitted. One PASS row of four terms moves the DAC to 106 at
-``P = 2``. The NPC case of the design review (three legs of six four-term
-rows) needs 110 cycles at ``P = 2``, 129 at ``P = 3`` and 148 at ``P = 4``.
-The same reference load without OUT rows is admitted at every ``P``, with the
-DAC following ``w`` at cycle 87 and the last history term written at 82. With
-one OUT row per lane the DAC comes at cycle 91.
+The largest admitted sizes follow from the same arithmetic. The reference
+load has ``m = 4``, four g-terms on every residual row and two OUT and two
+HIST rows of four terms per lane, and its solve alone misses the deadline, so
+every entry of ``largest_sizes`` is -1, which means that no count of PASS rows
+is admitted. With one long unit per solver an ``m = 4`` model is never
+admitted.
 
 Untorn reference
 ----------------

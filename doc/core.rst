@@ -252,8 +252,10 @@ them and the RTL must too.
    * - Case
      - Rule
    * - unknowns ``c >= m``
-     - ``w_c`` and ``dw_c`` stay zero; the solve always runs at 4 x 4 and its
-       overflow checks count for every entry
+     - ``w_c`` and ``dw_c`` stay zero; the solve is defined at 4 x 4 and its
+       overflow checks count for every entry, but the RTL need not issue a
+       minor, determinant or numerator whose value the identity rows fix,
+       because such a value is exact and cannot overflow
    * - disabled lane
      - state 0, no rows, no share of ``G``; g-terms naming it are skipped
    * - two rows with one destination
@@ -298,9 +300,8 @@ cycles of margin inside the customer's limit of two steps (180 cycles). Every
 history and post-solve result must be written by cycle 90.
 
 The compiler admits a model with pass count ``P`` only if both limits hold
-for its row counts, using the latencies in the table below. The RTL's own
-figures are measured by the core testbench and must match the table. The
-table holds the figures the RTL currently meets.
+for its rows, using the latencies in the table below. Latencies count from
+the last beat of a row, and the table holds the figures the RTL meets.
 
 .. list-table::
    :header-rows: 1
@@ -318,32 +319,93 @@ table holds the figures the RTL currently meets.
      - 1 or 2
      - issue cycles of a row of up to 4 or of 5 to 8 terms
    * - ``L_sign``
-     - 11
-     - narrow FDP, issue to sign (the unit has one latency for every
-       rounding mode)
+     - 5
+     - narrow FDP, issue to the sign of the exact sum
    * - ``L_n``
-     - 11
+     - 7
      - narrow FDP, issue to rounded result
    * - ``L_l``
-     - 12
+     - 8
      - long FDP, issue to rounded result
    * - ``L_g``
-     - 7
-     - G assembly, last G word to ``G``
+     - 8
+     - a G or R sum, which the long unit computes
    * - ``L_rcp``
-     - 10
+     - 7
      - reciprocal
    * - ``L_add``
-     - 7
-     - ``VADD``
+     - 8
+     - ``VADD``, which the long unit computes
+   * - ``T_y``
+     - 3
+     - last rounded result to ``out_done`` or ``step_done``
    * - ``T_dac``
-     - 17
-     - ``out_done`` to the DAC write edge of the third channel of a bus (code
-       pipeline shared by the bus, 14 to 16 cycles to the I/O register, then
-       the mid-cycle edge)
+     - 9
+     - ``out_done`` to the DAC write edge of the third channel of a bus (codes
+       formed as the values arrive, written to the I/O registers 6 to 8 cycles
+       after ``out_done``, then the mid-cycle edge), for values that arrive at
+       least one cycle before ``out_done``
 
-The admission arithmetic is written out in ``host/kinglet/schedule.py`` and
-reported by the compiler for every model, with the largest admitted sizes.
+A pre-solve pass takes ``T_read`` plus the issue cycles of the lane's PASS
+rows plus ``L_sign``, and the new state is formed in the cycle of the last
+sign. The solve is not a fixed chain, because one long unit takes every sum
+of it. The compiler therefore runs a cycle model of the solver's issue rule
+(``solver_times`` in ``host/kinglet/schedule.py``): G words are read one per
+cycle in row order, every R sum, residual row, minor, determinant, scale and
+``VADD`` is issued in a fixed priority order as soon as its inputs are back,
+and the G sum of a tie entry is taken at its worst case of two beats. The
+lanes issue the first part of their OUT and HIST rows in the cycles the
+solver leaves their table port free, and the second part in the cycle of
+``dw``. The new ``w`` reaches the lanes' operand memories one unknown a cycle
+two cycles after the solver has it, and history terms leave one a cycle after
+``out_done``.
+
+The model must never promise less than the RTL takes. The core testbench
+measures the RTL on the compiler's converters at a long step. It counts from
+``step_start``, which loads the lane state ``T_state - 1`` cycles after the
+gate sample, so the table adds 3 to its figures. ``T_y`` (3 cycles) is the
+last result's way through the result register and the result stream to
+``out_done`` and ``step_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``m``
+     - ``out_done`` measured
+     - ``out_done`` model
+     - ``step_done`` measured
+     - ``step_done`` model
+   * - forced
+     - 2
+     - 63
+     - 66
+     - 76
+     - 76
+   * - natural
+     - 4
+     - 108
+     - 108
+     - 121
+     - 121
+   * - natural with line currents
+     - 3
+     - 96
+     - 99
+     - 109
+     - 115
+   * - mixed
+     - 4
+     - 122
+     - 126
+     - 132
+     - 139
+
+The forced converter is admitted (DAC at cycle 75 of 87, end at 76 of 90).
+The others miss, because the solve of an ``m = 4`` model takes 82 to 92
+cycles after the final state on one long unit. The end of the step is held
+to 90 cycles from the gate sample, which is 3 cycles stricter than the step
+itself.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -386,10 +448,9 @@ budget below. The table above changes only when the RTL meets a figure.
        arrive, the three channels of a bus in three cycles, then the
        mid-cycle edge
 
-The ideal timeline of ``host/kinglet/schedule.py`` gives these cycles with
-the budget, for the test converters as the compiler builds them. It assumes
-that the solver issues every operation as soon as its inputs exist, so the
-core's measured figures must be compared with it.
+An ideal timeline, in which every operation of the solve has a unit of its
+own, gives these cycles with the budget for the test converters as the
+compiler builds them.
 
 .. list-table::
    :header-rows: 1
@@ -433,4 +494,15 @@ core's measured figures must be compared with it.
 
 The mixed converter at ``P = 3`` stays four cycles late even on budget. Its
 pass of six four-term rows costs 13 cycles, and the solve after the final
-state takes 40. Its admission at ``P = 3`` is a listed miss.
+state takes 40.
+
+The second core meets ``L_sign``, ``L_n``, ``L_l`` and ``T_dac``. The
+reciprocal takes 7 cycles, and a pass-through unit would take 6, since the
+leading-zero count, the normalization shift and the rounding each fill a
+stage at 125 MHz. The ideal timeline does not hold, because the solver has one
+long unit for every sum of the solve, which is all its LUT budget allows. A
+pass-through unit for the G and R sums costs about 2,750 LUT4 and would save
+2 to 13 cycles, and a second long unit 12 more multipliers and about 5,600
+LUT4. With one long unit, an ``m = 4`` solve needs 82 to 92 cycles after the
+final state against the 40 of the ideal timeline, and of the test converters
+only the forced one (``m = 2``) meets the deadline. This is a listed miss.

@@ -202,11 +202,14 @@ $(TB_CORE_BIN): mk/tb.mk tb/core/core_tb.cpp $(wildcard $(TB_CORE_RTL) model/*.c
 	  $(TB_CORE_RTL) tb/core/core_tb.cpp $(addprefix $(CURDIR)/,$(TB_MODEL_LIB)) > $(TB_BUILD)/core/build.log 2>&1 \
 	  || { tail -30 $(TB_BUILD)/core/build.log; echo "core_tb: FAIL, build"; exit 1; }
 
+# The bench counts from step_start, which loads the lane state T_state - 1
+# cycles after the gate pin sample that the deadline counts from
 define tb_core_run
 .PHONY: tb-core-$(1)-$(2)
 tb-core-$(1)-$(2): $(TB_CORE_BIN) $(TB_CORE_IMAGE_$(1))
 	@set -o pipefail; tdac=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_dac) || exit 1; \
-	  $(TB_CORE_BIN) +image=$(TB_CORE_IMAGE_$(1)) +inject=$(2) +out_limit=$$$$(( $(TB_DEADLINE) - tdac )) $(TB_CORE_ARGS) \
+	  tstate=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_state) || exit 1; \
+	  $(TB_CORE_BIN) +image=$(TB_CORE_IMAGE_$(1)) +inject=$(2) +out_limit=$$$$(( $(TB_DEADLINE) - tdac - tstate + 1 )) $(TB_CORE_ARGS) \
 	  | tee $(TB_BUILD)/core/$(1)-$(2).log
 
 TB_CORE_RUNS += tb-core-$(1)-$(2)

@@ -15,6 +15,7 @@ LATENCY = {
     "L_g": 8,
     "L_rcp": 7,
     "L_add": 8,
+    "T_y": 3,
     "T_dac": 9,
 }
 DEADLINE = 87
@@ -228,7 +229,10 @@ def timeline(lanes, m, gterms, passes, latency=LATENCY, ties=()):
     dw = final + solve_dw
     w = final + solve_w
 
-    # Lane rows after the solver's table reads, first parts, then second parts after dw
+    # Lane rows after the solver's table reads, first parts, then second parts
+    # after dw. The new w reaches the lanes' operand memories one unknown a
+    # cycle, two cycles after the solver has it, and only then can the
+    # post-solve pass read it. History terms leave one a cycle after out_done.
     last_output = w
     end = w
     for lane in lanes:
@@ -254,10 +258,14 @@ def timeline(lanes, m, gterms, passes, latency=LATENCY, ties=()):
                 done = first_done[rows + index]
             end = max(end, done + 1 + T["L_add"])
         if lane.passes:
-            cursor = max(second, w)
+            cursor = max(second, w + m + 2)
             for terms in lane.passes:
                 cursor += issue(terms)
             end = max(end, cursor - 1 + T["T_read"] + T["L_sign"] + 1)
+    history = sum(len(lane.history) for lane in lanes)
+    end = max(end, last_output + 1 + history)
+    last_output += T["T_y"]
+    end += T["T_y"]
     dac = last_output + T["T_dac"]
     return {
         "state": ready,

@@ -100,27 +100,23 @@ def test_rho_accepts_design_roff():
 
 
 def test_admission():
-    # Hand timelines at P = 2, counted from the gate sample.
-    # natural: one pass of two 3-term rows, 4 + (2 + 2 + 11) = 19; G at
-    # 19 + 1 + 2 + 7 = 29; residual 29 + 1 + 12 = 42; numerators 42 + 25 = 67;
-    # dw 78; the load lane's second OUT row issues at 79 and is done at 90;
-    # DAC at 90 + 17 = 107.
-    # forced: no PASS rows, G at 4 + 2 + 7 = 13; residual 25; numerators 50;
-    # dw 61; the load lane's second OUT row is done at 62 + 11 = 73; DAC at 90.
-    # discharge: as forced up to dw 61; its one OUT row is done at 72; DAC at 89.
-    expect_error(converter_text("natural"), r"schedule not admitted at P = 2: DAC at cycle 107 of 87", admission=True)
-    expect_error(converter_text("forced"), r"schedule not admitted at P = 2: DAC at cycle 90 of 87", admission=True)
-    expect_error(open(f"{CASES}/discharge.net").read(), r"schedule not admitted at P = 2: DAC at cycle 89 of 87",
-                 admission=True)
+    # Timelines at P = 2, counted from the gate sample, with the solver's
+    # cycle model (host/tests/test_schedule.py has the forced one by hand).
+    # natural: one pass of two 3-term rows ends at 4 + 2 + 2 + 5 = 13, its
+    # m = 4 solve puts dw 82 cycles later at 95, its last output is done at
+    # 105 and out_done follows at 108, so the DAC writes at 117.
+    expect_error(converter_text("natural"), r"schedule not admitted at P = 2: DAC at cycle 117 of 87", admission=True)
+    writes, meta = compile_text(converter_text("forced"), admission=True)
+    assert meta["admission"]["admitted"]
+    writes, meta = compile_text(open(f"{CASES}/discharge.net").read(), admission=True)
+    assert meta["admission"]["admitted"]
 
 
-def test_admission_off_reports_the_miss():
-    # The load lane's HIST row has its second part at 63, so j is written at
-    # 63 + 11 + 7 = 81, inside the step, and only the DAC misses
+def test_admission_figures_of_the_forced_converter():
     writes, meta = compile_text(converter_text("forced"))
     report = meta["admission"]
-    assert (report["dw"], report["dac"], report["end"]) == (61, 90, 81)
-    assert not report["admitted"] and report["largest_passes"] == 0
+    assert (report["dw"], report["dac"], report["end"]) == (53, 75, 76)
+    assert report["admitted"] and report["largest_passes"] == 4
 
 
 # Image contents
@@ -231,10 +227,10 @@ def test_cli_writes_image(tmp_path):
 
 
 def test_cli_refuses_unadmitted_schedule(tmp_path, capsys):
-    netlist = converters.netlist_path("forced")
-    output = tmp_path / "forced.image.json"
+    netlist = converters.netlist_path("natural")
+    output = tmp_path / "natural.image.json"
     assert compile_main([netlist, "-o", str(output), "--steps", "0"]) == 1
-    assert "DAC at cycle 90 of 87" in capsys.readouterr().err
+    assert "DAC at cycle 117 of 87" in capsys.readouterr().err
     assert not output.exists()
 
     assert compile_main([netlist, "-o", str(output), "--steps", "0", "--unadmitted"]) == 0

@@ -1,31 +1,69 @@
 from kinglet import schedule
-from kinglet.schedule import LaneRows, admit, largest_pass
+from kinglet.schedule import LaneRows, admit, gterm_reads_of, largest_pass, solver_times
 
 
-def test_forced_timeline():
-    # No PASS rows, so G, dw and w follow T_state alone. The second OUT row
-    # of lane 1 is issued at dw + 1 = 62 and done at 62 + 11 = 73, and its
-    # last HIST row is issued at 64 and written at 64 + 11 + 7 = 82.
-    lanes = [LaneRows([], [(3, 2)], []), LaneRows([], [(5, 2), (2, 2)], [(2, 1), (2, 1)])]
-    times = admit(lanes, 2, [2, 2], 2)
-    assert times["g_assembled"] == 4 + 0 + 2 + 7
-    assert times["dw"] == 13 + 12 + 12 + 1 + 12 + 11
-    assert times["last_output"] == 73
-    assert times["dac"] == 73 + 17
-    assert times["end"] == 82
-    assert not times["admitted"]
+def test_solver_model_matches_the_rtl():
+    # dw and w after lanes_final as the solver trace measured them with the
+    # long unit at 8 cycles and the reciprocal at 7 (runs/solver-rework.md)
+    cases = {
+        "lane1": ((1, [], [0, 0], set()), (42, 50)),
+        "lanes4": ((4, [], [0, 1, 2, 3], set()), (80, 88)),
+        "forced": ((2, [0, 1, 4, 5], [0, 1], set()), (45, 53)),
+        "mixed": ((4, [0, 5, 10, 11, 14, 15], [0, 1, 2, 3], {0, 5}), (88, 96)),
+        "natural": ((4, [15], [0] * 4 + [1] * 4 + [2] * 4 + [3], {15}), (82, 90)),
+    }
+    for name, ((m, ties, reads, two), measured) in cases.items():
+        assert solver_times(m, ties, reads, 8, 7, two_beat_ties=two) == measured, name
+
+
+def test_tie_sums_are_taken_at_their_worst():
+    # Every tie entry of mixed at two beats costs four cycles over the
+    # measured step, where only entries 0 and 5 took two
+    assert solver_times(4, [0, 5, 10, 11, 14, 15], [0, 1, 2, 3], 8, 7) == (92, 100)
+
+
+def test_slower_units_lengthen_the_solve():
+    fast = solver_times(4, [], [0, 1, 2, 3], 8, 7)
+    slow = solver_times(4, [], [0, 1, 2, 3], 11, 10)
+    assert slow[0] > fast[0] and slow[1] > fast[1]
+
+
+def test_shared_gterm_reads():
+    # Row 0: lanes 0 and 1 in their own slots read word 40 together, lane 2
+    # sits in slot 2 with word 41, and lane 3 in slot 3 with word 40 again.
+    # Row 1: lane 1 in slot 0 reads alone. That is two reads and one.
+    gterms = [[(0, 0, 0, 40), (0, 1, 1, 40), (0, 2, 2, 41), (0, 3, 3, 40)], [(1, 0, 1, 12)]]
+    assert gterm_reads_of(gterms, 2) == [0, 0, 1]
+    assert gterm_reads_of([2, 1], 2) == [0, 0, 1]
+
+
+def test_forced_converter_is_admitted():
+    # The forced converter as the compiler builds it: no PASS rows, m = 2, one
+    # g-term per row and a full tie matrix. The solve puts dw at 4 + 49 = 53
+    # and w at 4 + 57 = 61. Lane 1 issues its first parts at 10 to 12, after
+    # the four G reads and two g-term reads, and its second parts from dw:
+    # the OUT rows at 53 and 54, done at 62 and 63, and the HIST row at 55,
+    # done at 64 and added at 64 + 1 + 8 = 73. out_done follows the last
+    # output by T_y = 3 at 66, the DAC writes at 75, and the step ends at 76.
+    lanes = [LaneRows([], [(3, 2)], []), LaneRows([], [(2, 1), (2, 2)], [(2, 1)])]
+    times = admit(lanes, 2, [1, 1], 2, ties=[0, 1, 4, 5])
+    assert times["dw"] == 53 and times["w"] == 61
+    assert times["last_output"] == 66
+    assert times["dac"] == 75
+    assert times["end"] == 76
+    assert times["admitted"]
 
 
 def test_npc_rows_are_not_admitted():
-    # Three legs of six four-term diode rows, the load lane without PASS rows.
-    # At P = 2: G at 23 + 1 + 2 + 7 = 33, residual 33 + 1 + 12 = 46, dw
-    # 46 + 25 + 11 = 82, OUT rows done at 93, DAC at 110. Every further
-    # pass adds 19.
+    # Three legs of six four-term diode rows: a pass takes 2 + 6 + 5 = 13
+    # cycles, and the m = 4 solve alone puts dw more than 80 cycles after the
+    # final state, so no P is admitted
     legs = [LaneRows([4] * 6, [(4, 4)], []) for _ in range(3)]
     load = LaneRows([], [(2, 2)], [(2, 1)] * 4)
     times = admit(legs + [load], 4, [2, 2, 4, 4], 2)
-    assert times["final_state"] == 4 + 2 + 6 + 11
-    assert [admit(legs + [load], 4, [2, 2, 4, 4], p)["dac"] for p in (2, 3, 4)] == [110, 129, 148]
+    assert times["final_state"] == 4 + 2 + 6 + 5
+    assert times["dw"] - times["final_state"] >= 80
+    assert not times["admitted"]
     assert largest_pass(legs + [load], 4, [2, 2, 4, 4]) == 0
 
 
@@ -33,29 +71,18 @@ def test_wide_diode_rows():
     # Six diode rows of five terms take two issue cycles each
     lane = LaneRows([5] * 6, [], [])
     times = admit([lane], 1, [1], 2)
-    assert times["final_state"] == 4 + 2 + 12 + 11
+    assert times["final_state"] == 4 + 2 + 12 + 5
 
 
-def test_no_pass_rows_misses_the_dac_at_every_p():
-    # m = 4: G at 4 + 1 + 2 + 7 = 14, residual 14 + 1 + 12 = 27, dw
-    # 27 + 25 + 11 = 63, second OUT row issued at 64 and done at 75, DAC at 92
-    lane = LaneRows([], [(4, 4)] * 2, [(4, 4)] * 2)
-    assert [admit([lane] * 4, 4, [4] * 4, p)["dac"] for p in (2, 3, 4)] == [92, 92, 92]
-    assert largest_pass([lane] * 4, 4, [4] * 4) == 0
-
-
-def test_without_out_rows_the_dac_follows_w():
-    # With the OUT rows taken away the DAC waits only for w = 63 + 7 = 70,
-    # and the second HIST row, issued at 64, is written at 64 + 11 + 7 = 82
-    lane = LaneRows([], [], [(4, 4)] * 2)
-    times = admit([lane] * 4, 4, [4] * 4, 2)
-    assert (times["dac"], times["end"]) == (87, 82)
-    assert times["admitted"]
+def test_each_pass_adds_its_length():
+    lane = LaneRows([3, 3], [(3, 2)], [(3, 2)])
+    finals = [admit([lane], 1, [1], p)["final_state"] for p in (2, 3, 4)]
+    assert finals == [4 + 9, 4 + 18, 4 + 27]
 
 
 def test_largest_sizes_table():
-    # The reference load misses the DAC at 92 without PASS rows (above), so
-    # no count of PASS rows is admitted at any P and every entry is -1
+    # The reference load has m = 4, whose solve alone misses the deadline,
+    # so no count of PASS rows is admitted at any P and every entry is -1
     table = schedule.largest_sizes()
     assert [(entry["passes"], entry["width"]) for entry in table] == [(2, 4), (2, 8), (3, 4), (3, 8), (4, 4), (4, 8)]
     assert all(entry["pass_rows"] == -1 for entry in table)
