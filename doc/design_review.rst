@@ -31,7 +31,7 @@ run so far, and the README names the record of each figure.
        pass plus a post-solve pass off the deadline path.
      - Admission arithmetic in the compiler, out-of-context timing of one
        core, top-level test of the worst gate-edge phase on every core
-     - missed: 111 to 162 cycles to out_done measured (core latency record)
+     - partly met: the forced converter reaches out_done 63 cycles after the sample and the worst gate edge reaches the DAC in 160.5 cycles on every core (top-level phase test); the ``m = 4`` converters overrun (``runs/core-second.md``)
    * - 2
      - One step with an NPC leg 50 V off its reference level puts 48 mA into
        1 mH and 1 ohm, 0.018 % of full scale RMS over 100 ms by itself, while
@@ -75,7 +75,7 @@ run so far, and the README names the record of each figure.
        check before resume.
      - Top-level test stopping the solver clock mid-run, every DAC at its
        safe code within 48 osc cycles
-     - safe-state checks pass; the test fails earlier on the core overrun
+     - met: top-level clock_stop test, every DAC at its safe code and every trip asserted within 1.92 us
    * - 6
      - Cable pulled during a table load: an eth_rx reset clears the write
        pointer while the solver side holds its own, so stale entries replay
@@ -101,7 +101,7 @@ run so far, and the README names the record of each figure.
        marks its capture record and suppresses its write-back.
      - Parity injection in a pass read and the final read, overflow
        injection, in the core and top-level testbenches
-     - injections raise the right fault with a relaxed step; 90-cycle runs overrun
+     - met with a relaxed step on every injection; the 90-cycle injection runs use the four-lane image, which overruns
    * - 9
      - The microprogram needs about 80 bits of operand selects per cycle and
        one EBR port gives 36.
@@ -125,7 +125,7 @@ run so far, and the README names the record of each figure.
      - Per-unit counts derived from the design, one core synthesized first,
        device kept below about 70 % of its LUTs.
      - Synthesis of one core and of the whole design
-     - missed: 45,910 LUT4 a core (core synthesis record)
+     - missed: 31,731 LUT4 a core after the second version (``runs/core-second.md``)
    * - 12
      - At 13 cycles per pass the NPC needs 94 cycles at P = 3, so legal models
        are rejected.
@@ -133,7 +133,7 @@ run so far, and the README names the record of each figure.
      - P counts the post-solve pass, the admission rule and the largest
        admitted sizes are published, rejected cases are listed.
      - Compiler admission tests on the three converters and the largest sizes
-     - rule published; no test converter admitted with the measured latencies
+     - rule published with a cycle model of the solver; the forced converter and the discharge test are admitted, the ``m = 4`` converters are not
    * - D1
      - Two legs off with a = 501,042 and b = 500,000 on the diagonal and
        off it: minors rounded to 18 bits make ``det G`` 1.46 times its true
@@ -153,7 +153,7 @@ run so far, and the README names the record of each figure.
        1,024 osc cycles after lock, at power-on too. Tables, configuration and
        safe codes keep their contents with their writes blocked.
      - Top-level test with a PLL A lock loss and a resume by command
-     - built; no test of a lock loss with a resume yet
+     - met: top-level pll_lock test, reset held 1,027 osc cycles after lock, tables and configuration kept, cores halted until resumed (``runs/tb-top.md``)
    * - D3
      - RXC stops after 100 words of a 256-word table request and the executor
        takes the repeated request's header as the missing table data.
@@ -213,7 +213,7 @@ Second version of the core
        same bits because zero terms are dropped. The admission timeline
        becomes a schedule of the real units and their issue order.
      - Compiler admission tests, solver latency runs on four images
-     - open
+     - partly met: R summed only for tie entries, admission by a cycle model of the solver checked against the RTL on five images; no pass-through unit, so the ``m = 4`` converters miss (core page)
    * - R2
      - One long unit issues the residual (8 beats), 20 minors and five
        six-term determinants (at least 20 more) one after another, so ``dw``
@@ -223,7 +223,7 @@ Second version of the core
        that miss the deadline on it are rejected and listed.
      - Compiler admission tests, core testbench measured against the
        compiler's figures
-     - open
+     - met in the admission; ``m = 4`` models are rejected and listed
    * - R3
      - The arithmetic units alone take 27,093 logic cells a core, and the
        rest of the device about 19,200, so three cores of 20,000 LUT4 fill
@@ -233,7 +233,7 @@ Second version of the core
        over the estimate is listed with its arithmetic, never cut or padded
        to match.
      - Synthesis of one core and of the whole design
-     - open
+     - confirmed: one core 31,731 LUT4, 2,803 carry cells and 1,207 LUT RAM cells; the whole design does not fit (``runs/core-second.md``)
    * - R4
      - ``T_dac = 9`` cannot hold a seven-stage code pipeline: register across
        the device, K stages, then the third channel of a bus gives K + 5.
@@ -241,7 +241,7 @@ Second version of the core
      - Codes formed from each value when it arrives, a four-stage code
        pipeline for the values that arrive at ``out_done``.
      - DAC unit testbench with late values, worst write edge measured
-     - open
+     - met: ``T_dac`` 9 measured by the DAC unit testbench (``runs/system-rework.md``)
    * - R5
      - Operand copies in LUT RAM take one write a cycle, so four ``dw``
        values are readable only at ``dw + 4``, and operand indices 16 to 19
@@ -251,7 +251,7 @@ Second version of the core
      - Separate addresses for each kind of ``w`` operand, written before the
        rows that read them are issued.
      - Core testbench on every image at the 90-cycle step and the long step
-     - open
+     - met: ``w``, ``wp``, ``dw`` and the new ``w`` in separate banks of the operand memories, written before the rows that read them; zero mismatches on six images
    * - R6
      - Four lanes and the solver can present results in the same cycle, so
        one result store with one write port falls behind, and a read in the
@@ -260,7 +260,7 @@ Second version of the core
      - One store per result stream, with late values passed to the code
        pipeline directly.
      - DAC unit testbench with simultaneous streams
-     - open
+     - met: each channel captures its value from the streams itself, so no store is shared; the cost is in R3
    * - R7
      - A code formed when its value arrives uses the gain and offset of that
        moment, so a write of ``GAIN`` between the value and ``out_done``
@@ -271,7 +271,7 @@ Second version of the core
        change, or settings taking effect at the step boundary in the model
        and the RTL alike.
      - DAC unit testbench with settings written mid-step
-     - open
+     - met: a write of ``SELECT``, ``GAIN`` or ``OFFSET`` recomputes the channel's code from its kept value; DAC unit testbench with gain writes during a step
    * - R8
      - Two minors in one beat of the long unit share one largest exponent,
        so a minor of exponent 130 beside one of 200 loses all but 10 bits.
@@ -279,14 +279,14 @@ Second version of the core
      - Each minor keeps its own alignment, normalization and rounding, so
        two per beat needs a second sum path.
      - Core testbench against the model
-     - open
+     - not built: the long unit returns one result per row, so minors issue one per beat
    * - R9
      - A reciprocal of 18 quotient bits in 6 cycles needs 4 bits a cycle,
        and 3 bits a cycle already missed timing.
      - low
      - A different method, or a budget of 10 cycles.
      - Arithmetic testbench and out-of-context timing
-     - open
+     - missed: 7 cycles; a 6-cycle version reached 103 to 114 MHz (listed under ``test-arith-latency``)
    * - R10
      - The pass length is written as ``T_read`` + issue + ``L_sign`` + 1 in
        one place and without the 1 in another, and a two-beat row can meet
@@ -295,4 +295,4 @@ Second version of the core
      - One definition: a pass takes ``T_read`` + issue + ``L_sign``, and
        every latency counts from the last beat of a row.
      - Compiler admission tests
-     - open
+     - met: one definition on the core page; the arithmetic testbench measures every latency from the last beat

@@ -28,15 +28,18 @@ Running
        fault injections
    * - ``make test-tb-top-link``
      - yes
-     - the five tests of ``kinglet_top`` that need no finished step, with
-       converter images loaded over Ethernet
+     - the seven tests of ``kinglet_top`` that run the forced converter or
+       need no finished step, with converter images loaded over Ethernet
    * - ``make test-tb-top-steps``
      - yes (listed failure)
-     - the five tests that need a core to finish its step in 90 cycles
+     - ``load`` and ``fault``, which run the mixed converter, whose step
+       overruns
    * - ``make test-tb-top-resets``
+     - yes
+     - the ``resets`` test
+   * - ``make test-tb-top-resume``
      - yes (listed failure)
-     - the ``resets`` test, alone because it fails on ``CONFIG`` after a
-       configuration reset
+     - ``pll_resume``, the lock loss with running cores and a resume
    * - ``make test-tb-xcheck``
      - yes
      - four-state run of the top level in Icarus
@@ -594,12 +597,21 @@ Where the pages are silent the testbenches take these positions.
 Not covered yet
 ---------------
 
-- The resume half of the PLL A test (``pll_resume``) and every check of DAC
-  values, trips and ``W``, ``J`` and ``Y`` after a step fail on the core
-  overrun, so none of them has yet passed on this RTL.
+- The resume half of the PLL A test (``pll_resume``) fails with the forced
+  converter on every core, which finishes its steps. Its halt check is armed
+  while the cores still run, it compares a register read of running cores
+  with the model at another step, and after the resume ``W``, ``J`` and ``Y``
+  differ from the model. Which of these are races of the testbench and which
+  are faults of the RTL has not been analysed. ``Y`` now survives a solver
+  control reset, since its written flags and bank select reset only with the
+  configuration.
+- ``load`` and ``fault`` run the mixed converter, which overruns, so the DAC
+  values of a four-unknown model and the fault injections at the top level
+  have not passed.
 - Capture records are compared with the model only for halted cores, whose
   records are zero. Records of running cores and the NaN marks of a faulted
-  step wait for a core that finishes its step.
+  step are not compared yet. The fault code of the NaN marks now comes from
+  the cores.
 - The osc domain and the solver configuration cannot be reset alone (they
   reset at power-on, or together with solver control). The access in the
   first cycle after a reset is exact for eth_rx and for the solver control

@@ -251,17 +251,18 @@ TB_TOP_SOURCES := tb/top/top_tb.sv tb/top/sdram_model.sv tb/top/top_dpi.cpp tb/t
 TB_TOP_TESTS := load phase fault clock_stop rxc_stop resets restart duplicate pll_lock pll_resume capture
 TB_TOP_STEPS := 300
 
-# The tests that need a core to finish its step in 90 cycles run apart from
-# the others, so that the known core overrun is reported on its own. The
-# resets test needs no step but runs alone, because it fails on the CONFIG
-# value after a configuration reset.
-TB_TOP_STEP_TESTS := load phase fault clock_stop pll_resume
-TB_TOP_LINK_TESTS := restart duplicate rxc_stop pll_lock capture
+# The tests that run the mixed converter, which needs more than 90 cycles a
+# step, run apart from the others, so that the known core overrun is
+# reported on its own. The resets and resume tests run alone.
+TB_TOP_STEP_TESTS := load fault
+TB_TOP_LINK_TESTS := restart duplicate rxc_stop pll_lock capture phase clock_stop
 
-.PHONY: test-tb-top test-tb-top-link test-tb-top-steps test-tb-top-resets tb-top-cases
-TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets
+.PHONY: test-tb-top test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume tb-top-cases
+TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume
 
 test-tb-top-resets: tb-top-resets
+
+test-tb-top-resume: tb-top-pll_resume
 
 test-tb-top: $(TB_TOP_BIN) tb-top-cases
 	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(TB_TOP_RUNS)

@@ -31,6 +31,7 @@ module kh_core
     output logic out_fault,
     output logic step_done,
     output logic step_fault,
+    output logic [7:0] fault_code,
 
     output logic running,
     output logic faulted
@@ -72,7 +73,6 @@ module kh_core
     // Step status
     logic in_step, out_sent, halt_request;
     logic [3:0] step_faults;
-    logic [7:0] fault_code;
     logic go, finish, commit, load_start;
     logic loading;
     logic [5:0] load_index;
@@ -545,7 +545,7 @@ module kh_core
             w_bank <= !w_bank;
             for (int k = 0; k < 4; k++) state_last[6*k +: 6] <= lane_state[k];
         end
-        if (rst_ctl) y_bank <= 1'b0;
+        if (rst_cfg) y_bank <= 1'b0;
         if (rst_cfg) begin
             w_bank <= 1'b0;
             state_last <= '0;
@@ -835,7 +835,7 @@ module kh_core
         assign lane_n_load[k] = n_init[6*k +: 6];
 
         kh_lane sub (
-            .clk, .rst(rst_ctl), .build_enable(order_build), .order_ready(lane_order_ready[k]),
+            .clk, .rst(rst_ctl), .rst_cfg, .build_enable(order_build), .order_ready(lane_order_ready[k]),
             .enable(cfg_lanes[k]), .passes(use_p),
             .switch_kind(switch_kind[k]), .switch_gate(switch_gate[k]), .gates(gate_dist),
             .row_we(do_write && is_row && offset[10:9] == 2'(k) && offset[3:2] != 2'd3), .row_clear(clearing),

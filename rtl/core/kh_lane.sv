@@ -11,6 +11,7 @@ module kh_lane
 (
     input  logic clk,
     input  logic rst,
+    input  logic rst_cfg,
 
     // configuration
     input  logic enable,
@@ -560,7 +561,7 @@ module kh_lane
         if (y_valid) y_written_next[y_index] <= 1'b1;
         if (go) y_written_next <= '0;
         if (commit) y_written <= y_written_next;
-        if (rst) begin
+        if (rst_cfg) begin
             y_written <= '0;
             y_written_next <= '0;
         end

@@ -175,6 +175,7 @@ module kinglet_top (
   logic [CORES-1:0][STREAMS-1:0][5:0]  res_index;
   logic [CORES-1:0][STREAMS-1:0][43:0] res_value;
   logic [CORES-1:0] out_done, out_fault, step_done, step_fault, core_running, core_fault;
+  logic [CORES-1:0][7:0] core_fault_code;
 
   for (genvar c = 0; c < CORES; c++) begin : g_core
     logic [5:0]  index [STREAMS];
@@ -187,7 +188,7 @@ module kinglet_top (
         .bus_ack(s_ack[3 + c]), .bus_rdata(s_rdata[3 + c]), .bus_err(s_err[3 + c]),
         .res_valid(res_valid[c]), .res_index(index), .res_value(value),
         .out_done(out_done[c]), .out_fault(out_fault[c]),
-        .step_done(step_done[c]), .step_fault(step_fault[c]),
+        .step_done(step_done[c]), .step_fault(step_fault[c]), .fault_code(core_fault_code[c]),
         .running(core_running[c]), .faulted(core_fault[c])
     );
 
@@ -305,7 +306,7 @@ module kinglet_top (
       .clk_sdram(clk_sdram), .rst_sdram(rst_sdram),
       .step_start(step_start),
       .res_valid(res_valid), .res_index(res_index), .res_value(res_value),
-      .step_done(step_done), .step_fault(step_fault), .fault_code('0),
+      .step_done(step_done), .step_fault(step_fault), .fault_code(core_fault_code),
       .bus_req(s_req[2]), .bus_we(s_we), .bus_addr(s_addr), .bus_wdata(s_wdata),
       .bus_ack(s_ack[2]), .bus_rdata(s_rdata[2]), .bus_err(s_err[2]),
       .ro_req_data(ro_req_data), .ro_req_valid(ro_req_valid), .ro_req_take(ro_req_take),

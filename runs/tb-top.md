@@ -145,3 +145,22 @@ The remaining gaps are mostly in the receive and transmit MACs (85 and
 - The records of running cores and the NaN marks of a faulted step, which
   need a finished step. `kinglet_top` wires the capture `fault_code` input
   to zero, so a NaN mark would carry code 0 instead of the fault code.
+
+## After the second core
+
+With the second version of the core the forced converter finishes its steps
+in 90 cycles, so `phase` and `clock_stop` pass and moved to
+`test-tb-top-link`. `phase` measures the worst gate edge to DAC write at
+160.5 cycles on every core against 180. `resets` passes since `CONFIG` resets
+to zero. `load` and `fault` run the mixed converter on one core, which still
+overruns, and stay in `test-tb-top-steps`.
+
+`pll_resume` runs the forced converter on every core and now fails on its own.
+Its first errors come before the lock loss: the halt check is armed while the
+cores still run (`core running 111 before the host resumed it`), and a read of
+`W` while the cores step is compared with the model at another step. After
+the resume, `W`, `J` and `Y` differ from the model. It runs alone as
+`test-tb-top-resume`, a listed failure, until it is analysed. `Y` read zero
+after the loss before this change, because its written flags and bank select
+were reset by the control reset; they now reset with the configuration only,
+and `Y` reads back nonzero values after the loss.
