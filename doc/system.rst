@@ -620,9 +620,9 @@ Resources
 The counts below come from synthesis of each unit with the flow's settings
 (``synth_ecp5 -nowidelut``), not from the estimate, and a carry cell holds two
 LUT4. The estimate column is the plan's per-unit figure. The design as built
-is far over the device, mainly because each core carries eight FDP units whose
-alignment shifters and operand selection are wide, and the core run records
-give the breakdown.
+is far over the device, mainly because each core carries five FDP units, a
+reciprocal and a sine source whose alignment shifters are wide, and the core
+run records give the breakdown.
 
 .. list-table::
    :header-rows: 1
@@ -634,34 +634,14 @@ give the breakdown.
      - EBR each
      - Multipliers each
      - LUT estimate each
-   * - lane (gate capture, switch logic, table store, narrow FDP)
-     - 12
-     - 7,241
-     - 524
-     - 8
-     - 4
-     - 1,850
-   * - solver (G sums, long FDP, reciprocal, control)
+   * - core (four lanes with their table stores and narrow FDPs, solver,
+       sources, registers, state and CRC)
      - 3
-     - 13,390
-     - 1,868
-     - 0
-     - 12
-     - 5,000
-   * - sources
-     - 3
-     - 3,263
-     - 197
-     - 2
-     - 2
-     - included above
-   * - core registers, state and CRC
-     - 3
-     - 7,282
-     - 0
-     - 0
-     - 0
-     - included above
+     - 31,731
+     - 2,803
+     - 34
+     - 30
+     - 12,400
    * - DAC channels and buses, trips, result tap and their registers (and 38
        LUT RAM cells of 16 x 4 bits for register read-back)
      - 1
@@ -679,7 +659,7 @@ give the breakdown.
      - 600
    * - capture, trigger and SDRAM controller
      - 1
-     - 4,787
+     - 4,211
      - included
      - 3
      - 0
@@ -692,9 +672,10 @@ give the breakdown.
      - 0
      - 4,200
 
-One core comes to 52,899 LUT4 and 4,313 carry cells, 34 EBRs and 30
-multipliers. The whole design synthesizes to 180,442 LUT4, 15,077 carry cells,
-111 EBRs and 94 multipliers, which packs into 276 % of the device's logic cells
-and 127 % of its flip-flops. The lane estimate is the plan's 900 for gate
-capture and switch logic, 1,000 for the table store and 5,500 for the engine,
-shared by four lanes.
+One core comes to 31,731 LUT4, 2,803 carry cells and 1,207 LUT RAM cells, 34
+EBRs and 30 multipliers (second version, ``runs/core-second.md``, which also
+breaks it down by unit). The whole design synthesizes to 118,790 LUT4, 10,432
+carry cells, 111 EBRs and 94 multipliers, which packs into 202 % of the
+device's logic cells and 70 % of its flip-flops. The core estimate is the
+plan's 900 for gate capture and switch logic, 1,000 for the table store,
+5,500 for the engine and 5,000 for the solver.

@@ -29,7 +29,8 @@ CI run takes about half an hour.
 | `make full` | synthesis, place and route on four seeds, packing |
 | `make host-study`, `make host-accuracy` | the float64 decision study and the 100 ms accuracy runs |
 | `make model-bench` | run time of the bit-exact model for 100 ms |
-| `make ooc-arith`, `make eth-ooc`, `make capture-ooc`, `make core-synth` | out-of-context timing of single units |
+| `make ooc-arith`, `make eth-ooc`, `make capture-ooc`, `make core-synth`, `make solver-synth` | out-of-context timing and size of single units |
+| `make solver-latency`, `make core-latency` | solve and step milestones of the core in simulation |
 
 ## Layout
 
@@ -49,10 +50,13 @@ CI run takes about half an hour.
 ## Status
 
 Every unit of the image is written and tested on its own, and the host side
-is complete. The image as a whole is not closed: one core is about four times
-larger than its budget and takes up to twice the 90-cycle step, so the three cores neither
-fit the device nor finish a step in 90 cycles. The tables below say what is
-met and what is open. Each figure names the record and commit it comes from.
+is complete. The second version of the core meets the 90-cycle step and the
+gate-to-DAC deadline for models with up to two interface unknowns, among them
+the forced test converter, whose worst gate edge reaches a DAC in 160.5 cycles
+on every core against 180. Models with four unknowns still overrun, and the
+three cores do not fit the device, so the design has not been placed and
+routed at full size. The tables below say what is met and what is open. Each
+figure names the record and commit it comes from.
 
 | Item | State | Figure | Record, commit |
 |---|---|---|---|
@@ -66,36 +70,42 @@ met and what is open. Each figure names the record and commit it comes from.
 | Accuracy, forced with a leg held off | missed | 100 %, 1.8e-2 % on `lc` | `runs/host-accuracy.md`, 4c830db |
 | Accuracy, mixed (NPC) | missed | 62.2 % at P = 2, 86.0 % and 8.5e-2 % at P = 3 | `runs/host-accuracy.md`, 4c830db |
 | Decision study, P | settled | P = 2 for forced and natural, NPC needs P = 3 and still misses | `runs/host-decision-study.md`, 4c830db |
-| Arithmetic units out of context | met | 125 MHz or better on four seeds, lane 149.1, residual 138.7 MHz | `runs/arith-ooc.md`, 5b600c1 |
-| Arithmetic units against the model | met | every configuration bit for bit, every 18-bit reciprocal divisor | `runs/tb-arith.md`, 154c59c |
+| Arithmetic units out of context | met | 125 MHz or better on four seeds, lane FDP 134.3, long FDP 126.5, reciprocal 126.4 MHz at worst | `runs/arith-ooc.md`, 9083fa3 |
+| Arithmetic units against the model | met | every configuration bit for bit, sign strobes included | `runs/tb-arith.md`, 5d19a94 |
+| Arithmetic latencies | partly met | lane FDP 7 (sign 5), long 8, source 6 on budget; pass-through 6 and reciprocal 7 against 4 and 6 | `runs/arith-ooc.md`, 9083fa3 |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
-| SDRAM controller out of context | met | 258.9 MHz at worst against 133 | `runs/capture-ooc.md`, 6c65986 |
-| Capture block, solver side out of context | missed | 114 to 124 MHz at 6c65986, 113 to 119 MHz after the fix at 3f100e9, against 125 | `runs/capture-ooc.md` |
-| Unit testbenches (FIFO, Ethernet, capture, DAC) | met | all pass, nine planted faults caught | `runs/tb-units.md`, 3f100e9 |
-| One core out of context | missed | not routed; placer estimate 27.1 MHz against 125 | `runs/core-synthesis.md`, c9e6d08 |
-| One core, size | missed | 52,899 LUT4 and 4,313 carry cells against 12,400 | `runs/core-synthesis.md`, c9e6d08 |
-| One core, step latency | missed | 116 to 187 cycles a step against 90, up to 162 to `out_done` against 70, overrun in every 90-cycle step | `runs/core-latency.md`, `runs/tb-core.md` |
-| Admission | missed | no test converter admitted: forced DAC at cycle 90, natural 107, NPC 110 against 87 | `doc/compiler.rst` |
-| Whole design | missed | 277 % of logic cells, 127 % of flip-flops | `runs/top-synth-2.md` |
+| SDRAM controller out of context | met | 263.6 MHz against 133 | `runs/capture-ooc.md`, 0870c2d |
+| Capture block, solver side out of context | met | 135.2 to 142.8 MHz on four seeds against 125 | `runs/capture-ooc.md`, 0870c2d |
+| SDRAM pins in I/O-cell registers | met | all 57 pins, checked in the packed netlist | `make test-capture-io`, 0870c2d |
+| Unit testbenches (FIFO, Ethernet, capture, DAC, MDIO) | met | all pass, planted faults caught | `runs/tb-units.md`, `runs/system-rework.md` |
+| DAC path latency `T_dac` | met | 9 cycles (was 17) | `runs/system-rework.md`, a746d3a |
+| Solver alone, size | met | 8,464 LUT4 and 4,800 FF against 9,500 and 6,000 | `runs/solver-rework.md`, f0b0b22 |
+| Solver alone, out of context | missed | about 70 MHz against 93.75 | `runs/solver-rework.md`, f0b0b22 |
+| One core, size | missed | 31,731 LUT4 and 2,803 carry cells against 12,400 (was 52,899) | `runs/core-second.md`, ebb8792 |
+| One core, step at 90 cycles | partly met | `lane1` and forced pass (60 to `out_done`, 73 to `step_done`); `m = 4` images 117 to 119 and 129 to 140 | `runs/core-second.md`, ebb8792 |
+| Worst gate edge to DAC, forced on every core | met | 160.5 cycles against 180 | top-level `phase` test, ebb8792 |
+| Admission | partly met | forced and the discharge test admitted (DAC at 75 and 67 of 87); natural 117, mixed 135 | `doc/compiler.rst`, ebb8792 |
+| Whole design | missed | 202 % of the logic cells, 70 % of the flip-flops (was 277 % and 127 %) | `runs/core-second.md`, ebb8792 |
+| PLL A lock loss | met | trips in 124 ns, last DAC at its safe code in 304 ns, reset held 1,027 osc cycles after lock | `runs/tb-top.md`, 62bad0b |
+| Line coverage of the top-level testbench | met | 93.9 % against 90 % | `runs/tb-top.md`, 62bad0b |
 | Pins | met | 186 of 365 user I/O, every port with its pin and standard | `make test-constraints` |
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Core size | 52,899 LUT4 per core against 12,400. The eight FDP units take about 20,000 (alignment shifters follow from per-term truncation), wide operand and result multiplexers most of the rest. Three cores do not fit, so no full-size place and route was possible and `pack-check` is a listed failure. |
-| Core latency | The solve is five dependent rounded sums (G, residual, minors, determinants, scale) of 7 to 12 cycles, issued through single units, plus passes of 16 cycles. The core overruns every 90-cycle step, so `test-tb-core` and `test-tb-top-steps` are listed failures. |
-| Gate-to-DAC deadline | Even the compiler's ideal timeline with the measured latencies admits no test converter (forced 90, natural 107 against 87). |
+| Core size | 31,731 LUT4 a core against 12,400. Four lane FDPs, the long FDP, the reciprocal and the sine source take about 23,000 logic cells of arithmetic a core, so three cores do not fit beside the rest and `pack-check` is a listed failure. No full-size place and route was possible. This is the second attempt; the next must trade engine parallelism for area (`runs/core-second.md`). |
+| Step of `m = 4` models | The solver's one long unit takes every sum of the solve, so `dw` comes 80 to 88 cycles after the final state against the 40 of the plan's timeline. `lanes4`, natural and mixed overrun, so `test-tb-core` and `test-tb-top-steps` are listed failures. |
+| Admission | Only models with up to two interface unknowns are admitted. Of the test converters only the forced one is. |
+| Solver timing | The solver reaches about 70 MHz out of context; its issue decision and the rounding of a numerator into its RAM are the long paths. |
+| Arithmetic latency targets | Pass-through units take 6 cycles against 4 and the reciprocal 7 against 6 (`test-arith-latency`, listed). |
+| Unit budgets inside the core | The lane is 1,791 LUT4 outside its FDP against 1,500 and the core logic 3,971 against 2,000 (`make core-units`, outside CI, fails). The DAC block is 15,802 LUT4 against 4,000 and the capture block 4,211 against 3,800. |
+| PLL A resume test | `test-tb-top-resume` (forced converter on every core) fails on its own: its halt check is armed while the cores still run, a register read of running cores is compared with the model at another step, and after the resume W, J and Y differ from the model. Not analysed yet. |
 | NPC accuracy | Decision misses in pure rectification after 70 ms and shoot-through states at P = 2, as in the float64 study. The exact-first-pass fallback is not built. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
-| System units size | About 14,400 LUT4 against about 2,400, mostly the 20 signal selectors over 15 result streams. |
-| Capture solver-side timing | 113 to 124 MHz out of context against the 125 MHz margin target (the real clock is 93.75 MHz). |
-| CI time | About 30 minutes against the 20-minute aim, because the whole-design synthesis takes about 28 minutes. |
-| Top-level reset test | After a solver reset the core registers read back zero where the model keeps them, and the SDRAM model flags the refresh gap across an sdram reset. Listed under `test-tb-top-steps`. |
-| Coverage | 86.9 % of RTL lines against the 90 % bar; capture is not configured by any top-level test. |
-| Not run | whole-design netlist simulation, full-length Verilator rate runs, routed bounds of every clock crossing in the full design, capture records compared with the model at the top level. |
-| SDRAM pads | 55 SDRAM outputs reach their pins through LUTs instead of I/O registers; the SDRAM timing budget rests on assumed part figures. |
-| PHY management | No MDIO; the PHY must be set up by its strap pins. |
+| CI time | About 30 minutes against the 20-minute aim, because the whole-design synthesis takes most of it. |
+| Not run | whole-design netlist simulation, full-length Verilator rate runs, routed bounds of every clock crossing in the full design, capture records of a running core compared with the model at the top level (the capture fault code is now wired from the cores but no top-level test faults a running core's record). |
+| SDRAM budget | The SDRAM timing budget rests on assumed part and I/O figures, marked as such in the system page. |
 | Conduction-loss accumulation | The later change is not started. |
 
 ## Package notes
