@@ -601,8 +601,10 @@ Not covered yet
   converter on every core, which finishes its steps. Its halt check is armed
   while the cores still run, it compares a register read of running cores
   with the model at another step, and after the resume ``W``, ``J`` and ``Y``
-  differ from the model. Which of these are races of the testbench and which
-  are faults of the RTL has not been analysed. ``Y`` now survives a solver
+  differ from the model, most likely because the model is stepped whole at
+  ``step_start`` and so keeps the step that the control reset cuts short in
+  the core. What a control reset does to a step in flight is not yet
+  specified, and neither cause is confirmed. ``Y`` now survives a solver
   control reset, since its written flags and bank select reset only with the
   configuration.
 - ``load`` and ``fault`` run the mixed converter, which overruns, so the DAC

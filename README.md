@@ -100,7 +100,7 @@ figure names the record and commit it comes from.
 | Solver timing | The solver reaches about 70 MHz out of context; its issue decision and the rounding of a numerator into its RAM are the long paths. |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 and the reciprocal 7 against 6 (`test-arith-latency`, listed). |
 | Unit budgets inside the core | The lane is 1,791 LUT4 outside its FDP against 1,500 and the core logic 3,971 against 2,000 (`make core-units`, outside CI, fails). The DAC block is 15,802 LUT4 against 4,000 and the capture block 4,211 against 3,800. |
-| PLL A resume test | `test-tb-top-resume` (forced converter on every core) fails on its own: its halt check is armed while the cores still run, a register read of running cores is compared with the model at another step, and after the resume W, J and Y differ from the model. Not analysed yet. |
+| PLL A resume test | `test-tb-top-resume` (forced converter on every core) fails on its own: its halt check is armed while the cores still run, a register read of running cores is compared with the model at another step, and after the resume W, J and Y differ from the model, most likely because the model keeps the step that the control reset cuts short in the core. What a control reset does to a step in flight is not yet specified. |
 | NPC accuracy | Decision misses in pure rectification after 70 ms and shoot-through states at P = 2, as in the float64 study. The exact-first-pass fallback is not built. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
 | CI time | About 30 minutes against the 20-minute aim, because the whole-design synthesis takes most of it. |

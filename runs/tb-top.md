@@ -159,8 +159,12 @@ overruns, and stay in `test-tb-top-steps`.
 Its first errors come before the lock loss: the halt check is armed while the
 cores still run (`core running 111 before the host resumed it`), and a read of
 `W` while the cores step is compared with the model at another step. After
-the resume, `W`, `J` and `Y` differ from the model. It runs alone as
-`test-tb-top-resume`, a listed failure, until it is analysed. `Y` read zero
+the resume, `W`, `J` and `Y` differ from the model. The most likely cause is
+that the testbench steps the model whole at `step_start`, so the model keeps
+the step that the control reset cuts short in the core. The specification
+does not yet say what a control reset does to a step in flight, so this is a
+question for the system page before it is a fault of either side. It runs
+alone as `test-tb-top-resume`, a listed failure, until that is settled. `Y` read zero
 after the loss before this change, because its written flags and bank select
 were reset by the control reset; they now reset with the configuration only,
 and `Y` reads back nonzero values after the loss.
