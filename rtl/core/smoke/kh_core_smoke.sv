@@ -15,6 +15,7 @@ module kh_core_smoke;
     logic [5:0] res_index [5];
     logic [43:0] res_value [5];
     logic out_done, out_fault, step_done, step_fault, running, faulted;
+    logic [7:0] fault_code;
 
     kh_core #(.BASE(4'h1)) dut (.*);
 
