@@ -19,9 +19,10 @@ line `N passed, N failed`. A check listed in `tests/known_failures.tsv` is
 reported as `XFAIL` when it fails with its stated signature and does not fail
 the run; it fails the run if it passes or fails some other way. CI calls
 `make test` from `.ci/run`, which first installs the packages the checks use.
-The whole-design synthesis inside `pack-check` takes about 28 minutes and runs
-beside the other checks, which take about 11 minutes one after another, so a
-CI run takes about half an hour.
+The whole-design synthesis inside `pack-check` takes about 24 minutes and runs
+beside the other checks, which take about 16 minutes one after another, so a
+CI run takes about 25 minutes (1,439 s for `pack-check` on the run at
+26c49f6).
 
 | Command | What it does |
 |---|---|
@@ -103,7 +104,7 @@ figure names the record and commit it comes from.
 | PLL A resume test | `test-tb-top-resume` (forced converter on every core) fails on its own: its halt check is armed while the cores still run, a register read of running cores is compared with the model at another step, and after the resume W, J and Y differ from the model, most likely because the model keeps the step that the control reset cuts short in the core. What a control reset does to a step in flight is not yet specified. |
 | NPC accuracy | Decision misses in pure rectification after 70 ms and shoot-through states at P = 2, as in the float64 study. The exact-first-pass fallback is not built. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
-| CI time | About 30 minutes against the 20-minute aim, because the whole-design synthesis takes most of it. |
+| CI time | About 25 minutes against the 20-minute aim, because the whole-design synthesis takes 24 of them. |
 | Not run | whole-design netlist simulation, full-length Verilator rate runs, routed bounds of every clock crossing in the full design, capture records of a running core compared with the model at the top level (the capture fault code is now wired from the cores but no top-level test faults a running core's record). |
 | SDRAM budget | The SDRAM timing budget rests on assumed part and I/O figures, marked as such in the system page. |
 | Conduction-loss accumulation | The later change is not started. |
