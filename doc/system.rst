@@ -90,6 +90,12 @@ fast while it relocked cannot leave it in an illegal state. The osc domain
 holds that reset until PLL A has been locked for 1,024 osc cycles. At power-on
 the solver reset is likewise released only after PLL A has locked.
 
+A control reset abandons the step in flight. Nothing that the step computed is
+kept: ``w``, ``dw``, the history terms, the natural bits and ``Y`` stay as the
+last completed step left them, no capture record of the step is written, and
+the core comes back halted. A resumed core therefore repeats the abandoned
+step from the same state, with the gates and sources of its new first step.
+
 Each asynchronous FIFO is one reset unit. A reset on either side is carried to
 the other, and both sides stay in reset until both have seen it, so the
 pointers restart equal and no stale entry is replayed. A side in reset shows
