@@ -128,10 +128,10 @@ is rotated and no word is moved at run time.
 N reads its operands from an operand store with one copy per slot, each an
 EBR of 64 entries of 26 bits written by one shared port. It holds ``RNE18`` of
 the history terms, the sources, ``wp``, the old and new ``w``, ``dw`` and the
-scaling inputs. L reads from value stores in LUT RAM, one copy per slot input
-(eight copies of 32 entries of 44 bits). The compiler allocates the entries of
-the value stores over the step, so a value sits only in the copies that read
-it and only while it is live.
+scaling inputs. L reads the history terms, sources and ``w`` from a state
+store and the solver's own values from a value file, both in LUT RAM with one
+copy per read port. The compiler allocates the entries of the value file over
+the step.
 
 The microprogram word of cycle ``t`` holds, for that cycle:
 
@@ -145,8 +145,8 @@ The microprogram word of cycle ``t`` holds, for that cycle:
 - when each lane forms its new state from its natural bits,
 - the strobes ``out_done`` and ``step_done`` and the start of the reciprocal.
 
-That is about 180 bits, so the microprogram takes five EBRs of 90 words. A
-result carries its destination with it through the unit's tag, so the
+That is about 221 bits (the table below), so the microprogram takes seven
+EBRs of 96 words. A result carries its destination with it through the unit's tag, so the
 microprogram says where a result goes when it issues the operation, and the
 core has no result routing of its own beyond the tag decode.
 
@@ -170,6 +170,133 @@ Each core presents two result streams instead of five: N's outputs ``y``
 and L's ``w`` and history terms. With six streams for the device instead of
 fifteen, each DAC channel, trip and capture slot selects from six, which
 removes about two thirds of the selection logic of the DAC block.
+
+Stores
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Contents
+     - Form
+     - Read ports
+   * - operand store
+     - ``RNE18`` of ``j`` (0 to 31, ``8k + h``), ``u`` (32 to 39), ``wp``
+       (40 to 43), old ``w`` (44 to 47), ``dw`` (48 to 51), new ``w`` (52 to
+       55), ``RNE18(N_c)`` (56 to 59), the sine values ``s`` (60 to 63)
+     - eight EBRs, 64 x 26 bits, one shared write port
+     - one per N slot
+   * - state store
+     - ``j`` (0 to 31), ``u`` (32 to 39), ``w`` (40 to 43), as values
+     - LUT RAM, 48 x 44 bits, five copies, one shared write port
+     - one per L slot, and L's pass-through term
+   * - value file
+     - the solver's values (``G``, ``R``, ``r``, minors, determinants,
+       ``dw``, ``dj``), allocated by the compiler
+     - LUT RAM, 64 x 44 bits, eight copies, one shared write port
+     - one per L slot input
+   * - part memory
+     - ``y_part`` of OUT and HIST rows with a ``w`` term
+     - LUT RAM, 32 x 44 bits
+     - N's pass-through term
+   * - microprogram
+     - one word per cycle of the step
+     - seven EBRs, 96 words
+     - one, read two cycles ahead
+
+The state store keeps the values of the last completed step and takes the
+new ``w`` and ``j`` at the end of the step, so a faulted or abandoned step
+leaves it as it was. Its copies are what the bus reads back, so ``W`` and
+``J`` need no registers of their own.
+
+Microprogram word
+~~~~~~~~~~~~~~~~~
+
+Word ``t`` acts in cycle ``t`` of the step, counted from ``step_start``. An N
+or L issue in cycle ``t`` takes the table words that its lane's read of cycle
+``t - 2`` returned and operands addressed in cycle ``t - 1``. A result carries
+its destination through the unit's tag and is written in the cycle it leaves
+the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``read_en[k]``, ``read_group[k]``
+     - 4 x 4
+     - lane ``k`` reads group ``read_group`` of its present state
+   * - ``form[k]``
+     - 4
+     - lane ``k`` takes its natural bits into its state (end of a pre-solve
+       pass)
+   * - ``n_valid``, ``n_lane``
+     - 3
+     - N issues a row of lane ``n_lane``
+   * - ``n_slots``
+     - 8
+     - slot ``s`` takes bank ``s``; an unused slot adds zero
+   * - ``n_index[s]``
+     - 8 x 6
+     - operand-store entry of slot ``s``
+   * - ``n_first``
+     - 2
+     - slot 0's first factor: the table word, the reciprocal (scale) or a
+       source amplitude (sine product)
+   * - ``n_negate``
+     - 1
+     - negates slot 0's product (the sign of column ``c`` in the scale)
+   * - ``n_pass``, ``n_pass_addr``
+     - 2 + 5
+     - pass-through term: none, a part-memory entry, a source offset
+   * - ``n_round``
+     - 2
+     - sign only, 18 bits or 36 bits
+   * - ``n_kind``, ``n_dest``
+     - 3 + 6
+     - natural bit of the pre-solve or post-solve pass, part memory, ``y``,
+       ``dj`` into the value file, ``dw``, source ``u``
+   * - ``n_late``
+     - 1
+     - a fault of this row is late
+   * - ``l_valid``
+     - 1
+     - L issues a beat
+   * - ``l_a[s]``
+     - 4 x 11
+     - slot ``s`` first factor: zero, the table word of bank ``s`` or
+       ``s + 4`` of a lane, a value-file entry, or one
+   * - ``l_b[s]``
+     - 4 x 9
+     - slot ``s`` second factor: zero, a value-file entry, a state-store
+       entry, or one
+   * - ``l_negate``
+     - 4
+     - negates the product of slot ``s``
+   * - ``l_pass``
+     - 7
+     - pass-through term from the state store, or none
+   * - ``l_last``, ``l_round``
+     - 1 + 2
+     - last beat of the row; result rounded to 24, 36 or 18 bits
+   * - ``l_kind``, ``l_dest``
+     - 3 + 6
+     - value file, new ``w_c``, new ``j``, ``det G`` (also starts the
+       reciprocal)
+   * - ``l_late``
+     - 1
+     - a fault of this beat is late
+   * - ``copy``
+     - 13
+     - ``RNE18`` of a state-store or value-file entry into the operand store
+   * - ``out_done``, ``step_done``
+     - 2
+     - the step's strobes
+
+That is 221 bits, seven EBRs of 36 bits. The exact bit positions belong in the
+interface page once the compiler writes the word.
 
 Size
 ----
@@ -198,15 +325,15 @@ The estimate takes the measured figures of the units (out of context, commit
    * - table stores, parity of the words in use, lane selection into N and L
      - 1,000
      - estimate
-   * - sequencer and microprogram (EBR)
+   * - sequencer and microprogram (seven EBRs)
      - 400
      - estimate
    * - operand store (EBR) and its write port
      - 300
      - estimate
-   * - value stores (LUT RAM) and their write port
-     - 2,300
-     - estimate
+   * - value file (eight copies) and state store (five copies) in LUT RAM
+     - 3,100
+     - 517 DPR16X4 at six cells, with their write ports
    * - tag decode, natural bits, switch states, gate selection
      - 1,200
      - estimate
@@ -214,13 +341,13 @@ The estimate takes the measured figures of the units (out of context, commit
      - 2,500
      - estimate
    * - one core
-     - 20,200
+     - 21,000
      -
 
-Three cores then take about 60,600 cells. The rest of the design took about
+Three cores then take about 63,000 cells. The rest of the design took about
 26,000 at commit ebb8792, of which the DAC block with its selection is the
 largest part, so with two streams a core and a DAC block of about 6,000 cells
-the device holds about 80,600 cells, 96 %. That is still too full to route at
+the device holds about 83,000 cells, 99 %. That is still too full to route at
 93.75 MHz. Two further changes bring it down:
 
 - the sine product on N instead of its own FDP (the offset as N's
@@ -228,8 +355,8 @@ the device holds about 80,600 cells, 96 %. That is still too full to route at
 - a reciprocal on multipliers (a seed from an EBR, one refinement, and an
   exact correction of the last bit), which saves about 1,300 cells a core.
 
-With both the three cores take about 51,900 cells and the device about
-71,900, 86 %. The device should stay below about 70 % to route well at
+With both the three cores take about 54,300 cells and the device about
+74,300, 89 %. The device should stay below about 70 % to route well at
 93.75 MHz, so every estimate above is checked by synthesis of one core before
 the others are built on it, and the DAC block and the other system units are
 revisited with the same method.
@@ -284,9 +411,9 @@ What does not change
 Risks
 -----
 
-- The value stores may need more than 32 live entries for a four-unknown
-  solve, which would double them.
-- The microprogram word may exceed five EBRs once every field is laid out.
+- The value file may need more than 64 live entries for a four-unknown
+  solve, which would double it.
+- The microprogram word may exceed seven EBRs once every field is laid out.
 - An EBR read takes one cycle more than the LUT RAM reads of the second
   version, which the schedule absorbs but which lengthens short paths such as
   ``wp`` into the first pass.
