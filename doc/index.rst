@@ -6,6 +6,7 @@ kinglet-hil
 
    numerics
    core
+   scheduled_core
    interface
    system
    units

@@ -70,6 +70,17 @@ $(CORE_BUILD)/ooc/kh_core_routed.json: $(CORE_BUILD)/ooc/kh_core.json
 	    --json $< --write $@ --report $(CORE_BUILD)/ooc/report.json \
 	    -l $(CORE_BUILD)/ooc/nextpnr.log
 
+# Logic cells of every unit of one core, hierarchy kept (outside CI, about 4 minutes)
+.PHONY: core-breakdown
+FULL_TARGETS += core-breakdown
+core-breakdown: $(CORE_BUILD)/breakdown/stat.txt
+	$(PYTHON) tools/cell_breakdown.py $< --top kh_core | tee $(CORE_BUILD)/breakdown/cells.txt
+
+$(CORE_BUILD)/breakdown/stat.txt: $(CORE_RTL)
+	@mkdir -p $(CORE_BUILD)/breakdown
+	yosys -q -l $(CORE_BUILD)/breakdown/yosys.log -p "read_slang --keep-hierarchy $(CORE_RTL) --top kh_core; \
+	    hierarchy -top kh_core; synth_ecp5 -nowidelut -noflatten -top kh_core; tee -q -o $@ stat"
+
 # Each unit alone, the units inside it as black boxes, against its budget:
 # top, black boxes, LUT4 limit, FF limit (- for none)
 CORE_UNITS := lane sources core
