@@ -296,3 +296,142 @@ Second version of the core
        every latency counts from the last beat of a row.
      - Compiler admission tests
      - met: one definition on the core page; the arithmetic testbench measures every latency from the last beat
+
+Scheduled core
+--------------
+
+The plan of the scheduled core (the page of that name) was reviewed before
+any of its RTL was written. Row and term counts come from the compiler's
+rows for the three test converters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R11
+     - Word ``r*m + c`` of ``G_k`` sits in the same bank in every lane, so
+       with slot ``s`` of L tied to bank ``s`` or ``s + 4`` the four lanes'
+       words of one entry need one beat each. The mixed converter's G and R
+       sums then take 58 beats and the whole solve 104 in a 90-cycle step.
+     - high
+     - Slot ``k`` of L takes lane ``k``'s word of the entry (a lane
+       selection per slot), so an entry is one beat. A word that is zero in
+       every state is still read and parity-checked, as the model reads it.
+     - Compiler beat count per converter, core testbench with a parity error
+       on a zero G word
+     - fixed in the plan
+   * - R12
+     - One N issues every lane's PASS rows in turn. The mixed converter has
+       18 PASS rows, so its final state comes at cycle 29 instead of about
+       17, and with every solve operation on a unit of its own the DAC write
+       is at cycle 106 against 87. At ``P = 4`` it needs 98 N issues in 90
+       cycles.
+     - high
+     - None that fits the device (below). The plan now targets models with
+       up to three unknowns and lists four-unknown models as not admitted.
+     - Compiler timeline of the mixed converter
+     - listed
+   * - R13
+     - The natural converter cannot be admitted by any unit set. Its last R
+       sum is on the chain to every ``dw``, and with unlimited units its DAC
+       write is at cycle 87 with no margin, 89 with the EBR reads counted.
+       One L gives 102, one L with a G adder 100, two L 94.
+     - high
+     - Recorded as the third miss of four-unknown admission, after the
+       first core (116 to 187 cycles a step) and the second (``dw`` 80 to
+       88 cycles after the final state). The limit is the chain of long
+       sums (G and R sums, residual, minor, numerator) and the scale, each
+       8 or 7 cycles, behind the passes.
+     - Static schedule of every test converter (``runs/scheduled-core-schedule.md``)
+     - listed
+   * - R14
+     - The core sum of 20,165 cells and the device total of 71,900 (86 %)
+       are above the plan's own 70 %, the counting rule is 4.3 % below what
+       nextpnr packed at ebb8792, and a second L or a G adder on every core
+       brings the device to 103 or 113 %.
+     - high
+     - Estimates scaled by 1.043. The plan names one unit set (one N, one
+       L), states the device figure at about 90 % and the miss of the
+       customer's 47,600 LUT estimate, and is checked by synthesis of the
+       first built core before the others.
+     - ``make core-breakdown`` on the first core, then ``pack-check``
+     - open
+   * - R15
+     - A late fault (a parity error in the post-solve pass near cycle 80)
+       finds ``RNE18(j)`` of the step's history terms already in the only
+       operand-store entries the next step reads, so the faulted step is not
+       undone. The next step's sources overwrite this step's while the
+       post-solve pass still reads them.
+     - medium
+     - Two banks for ``j`` and ``u`` in the operand store and the state
+       store (128 entries, one more index bit), with a bank bit per term
+       flipped at commit, as in the second version.
+     - Late parity fault, clear, run and compare with the model
+     - fixed in the plan
+   * - R16
+     - ``wp``, ``RNE18(j)`` and the next step's sources are formed by the
+       previous step's schedule, so the first step after a load or a resume
+       reads zeros.
+     - medium
+     - A short fixed prologue at load and at run forms ``wp``, the operand
+       copies and the sources before the first step may start.
+     - Load, run and fault, clear, run, compared with the model on the
+       first step
+     - fixed in the plan
+   * - R17
+     - The scale (``RNE18(N_c) * rcp``) and the sine product (``A * s``)
+       multiply two operands, but slot ``s`` of N always takes a table word.
+       The second parts pass ``y_part`` through as a value and the sine
+       offset as an operand, and up to 48 parts are live until ``dw``.
+     - medium
+     - Slot 0's first factor selects the table word, the reciprocal or a
+       source amplitude; a part memory of 64 values; N takes both kinds of
+       pass-through term, chosen per issue.
+     - Core testbench on the mixed converter (sine sources with offsets)
+     - fixed in the plan
+   * - R18
+     - ``m``, ``P`` and the lane enables are compiled into the microprogram,
+       but ``CONFIG`` stays writable and the model follows ``CONFIG``, so a
+       host that changes the lane enables gets outputs that differ from the
+       model.
+     - medium
+     - The microprogram's header holds ``m``, ``P`` and the lane enables,
+       and a run with a ``CONFIG`` that differs from it is refused.
+     - Testbench writing a mismatched ``CONFIG``
+     - fixed in the plan
+   * - R19
+     - The microprogram word needs at least 208 bits, not 180.
+     - medium
+     - Seven EBRs a core, and the compiler checks the layout's width.
+     - Compiler unit test of the field layout
+     - fixed in the plan
+   * - R20
+     - The natural converter's residual row 3 has g-terms in bank 7 of
+       three lanes, so three beats instead of two.
+     - low
+     - The scheduler models the slot of every g-term.
+     - Schedule checker on the natural converter
+     - open
+   * - R21
+     - Sources for the next step are computed at a fixed cycle, so a
+       ``SOURCE`` write accepted after it would be lost.
+     - low
+     - The core holds the acknowledge of a ``SOURCE`` write from that cycle
+       to the step boundary, as it already does while the source unit
+       computes.
+     - Mixed converter run with source writes at every offset of the step
+     - fixed in the plan
+   * - R22
+     - A reciprocal from a seed, one refinement and a correction takes
+       about 10 cycles, which moves the forced converter's DAC write from
+       82 to 85 of 87.
+     - low
+     - The latency is taken from the RTL, and the schedule uses it.
+     - Exhaustive reciprocal test, forced timeline
+     - open
