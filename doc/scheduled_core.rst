@@ -7,8 +7,14 @@ page, but it has no issue logic of its own. The compiler schedules every
 operation of the step into fixed cycles and writes a microprogram of one wide
 word per cycle, and the core reads one word per cycle and does what it says.
 The schedule is the same for every switch state, because the table layout is.
-This page is the plan of that core. It is not built yet, and the second
-version described by the core page is what the RTL holds today.
+This page is the plan of that core, as fixed after its review (cases R11 to
+R22 of the design review). It is not built yet, and the second version
+described by the core page is what the RTL holds today.
+
+The scheduled core is meant to fit three cores into the device with the
+forced converter and every other model of up to three interface unknowns
+admitted. It does not admit models with four unknowns, and neither does any
+unit set that fits the device (below).
 
 Why a third version
 -------------------
@@ -121,17 +127,28 @@ behaviour and their tests carry over.
 Every row of the row program becomes one issue of N in some cycle, with the
 table read of its lane two cycles earlier. A row's words sit in one group of
 eight, and word ``i`` is in bank ``i mod 8``, so slot ``s`` of N always takes
-bank ``s`` of the lane that the issue names. The G words and g-terms go to L
-the same way, slot ``s`` of L taking bank ``s`` or ``s + 4``. No operand index
-is rotated and no word is moved at run time.
+bank ``s`` of the lane that the issue names. Slot ``k`` of L takes its table
+word from lane ``k``, from any of the lane's eight banks, because word
+``r*m + c`` of every lane's G block sits in the same bank and a G sum must
+take one word from each lane in one beat. A g-term of lane ``k`` therefore
+issues in slot ``k``, and two g-terms of one lane in one residual row take two
+beats. No operand index is rotated and no word is moved at run time.
 
 N reads its operands from an operand store with one copy per slot, each an
-EBR of 64 entries of 26 bits written by one shared port. It holds ``RNE18`` of
+EBR of 128 entries of 26 bits written by one shared port. It holds ``RNE18`` of
 the history terms, the sources, ``wp``, the old and new ``w``, ``dw`` and the
-scaling inputs. L reads the history terms, sources and ``w`` from a state
-store and the solver's own values from a value file, both in LUT RAM with one
-copy per read port. The compiler allocates the entries of the value file over
-the step.
+scaling inputs, with two banks for the history terms and the sources. L reads
+the solver's values from a value file in LUT RAM with one copy per slot input.
+The history terms, sources and ``w`` that L needs (g-terms, ``R w``) are copied
+into the value file from the state store, which keeps them at full precision
+in two banks and has one read port for the datapath and one for the bus. The
+compiler allocates the entries of the value file over the step.
+
+Slot 0 of N can take its first factor from the table word, from the
+reciprocal (the scale ``RNE18(N_c) * rcp``) or from a source amplitude (the
+sine product ``A * s``), and N takes either kind of pass-through term, chosen
+per issue: a value (``y_part`` from a part memory of 64 values) or an operand
+(a source offset).
 
 The microprogram word of cycle ``t`` holds, for that cycle:
 
@@ -152,9 +169,22 @@ core has no result routing of its own beyond the tag decode.
 
 The pass count, the number of unknowns, the enabled lanes and the rows are
 fixed when the model is compiled, so all of them are in the microprogram. The
-registers ``ROW`` are replaced by the microprogram region ``UCODE``. The
-model still reads rows from the image, because it computes the step as the
-core page defines it and needs no schedule.
+registers ``ROW`` are replaced by the microprogram region ``UCODE``, whose
+header repeats ``m``, ``P`` and the lane enables. A run command is refused
+while ``CONFIG`` differs from the header, so the core never runs a program
+that the model would compute differently. The model still reads rows from the
+image, because it computes the step as the core page defines it and needs no
+schedule.
+
+Everything a step writes goes to the bank that the next step reads, and the
+bank bits flip at the commit at the end of the step. A faulted or abandoned
+step therefore leaves the last completed step's values in place, as the core
+page requires. ``wp``, the operand copies and the next step's sources are
+formed by the tail of each step's program, so a short fixed prologue forms
+them after an initial-state load and before the first step of a run. Sources
+for the next step are computed at a fixed cycle of the program, and a
+``SOURCE`` write that arrives after that cycle is held (its acknowledge
+delayed) until the step boundary, so it still acts in the next step.
 
 Faults are checked as before. Parity and the illegal exponent are checked on
 the words that N or L takes in each cycle, the overflow on each result, and
@@ -182,15 +212,15 @@ Stores
      - Form
      - Read ports
    * - operand store
-     - ``RNE18`` of ``j`` (0 to 31, ``8k + h``), ``u`` (32 to 39), ``wp``
-       (40 to 43), old ``w`` (44 to 47), ``dw`` (48 to 51), new ``w`` (52 to
-       55), ``RNE18(N_c)`` (56 to 59), the sine values ``s`` (60 to 63)
-     - eight EBRs, 64 x 26 bits, one shared write port
+     - ``RNE18`` of ``j`` and ``u`` in two banks, ``wp``, old ``w``, ``dw``,
+       new ``w``, ``RNE18(N_c)`` and the sine values ``s``
+     - eight EBRs, 128 x 26 bits, one shared write port
      - one per N slot
    * - state store
-     - ``j`` (0 to 31), ``u`` (32 to 39), ``w`` (40 to 43), as values
-     - LUT RAM, 48 x 44 bits, five copies, one shared write port
-     - one per L slot, and L's pass-through term
+     - ``j``, ``u`` and ``w`` as values, in two banks
+     - two EBRs (44 of 72 bits), one write port
+     - one for the datapath (copies into the value file, L's pass-through
+       term), one for the bus
    * - value file
      - the solver's values (``G``, ``R``, ``r``, minors, determinants,
        ``dw``, ``dj``), allocated by the compiler
@@ -198,17 +228,15 @@ Stores
      - one per L slot input
    * - part memory
      - ``y_part`` of OUT and HIST rows with a ``w`` term
-     - LUT RAM, 32 x 44 bits
+     - LUT RAM, 64 x 44 bits
      - N's pass-through term
    * - microprogram
      - one word per cycle of the step
      - seven EBRs, 96 words
      - one, read two cycles ahead
 
-The state store keeps the values of the last completed step and takes the
-new ``w`` and ``j`` at the end of the step, so a faulted or abandoned step
-leaves it as it was. Its copies are what the bus reads back, so ``W`` and
-``J`` need no registers of their own.
+The state store's bus port is what the bus reads back, so ``W`` and ``J``
+need no registers of their own.
 
 Microprogram word
 ~~~~~~~~~~~~~~~~~
@@ -331,9 +359,9 @@ The estimate takes the measured figures of the units (out of context, commit
    * - operand store (EBR) and its write port
      - 300
      - estimate
-   * - value file (eight copies) and state store (five copies) in LUT RAM
-     - 3,100
-     - 517 DPR16X4 at six cells, with their write ports
+   * - value file (eight copies) and part memory in LUT RAM
+     - 2,500
+     - 396 DPR16X4 at six cells, with their write ports
    * - tag decode, natural bits, switch states, gate selection
      - 1,200
      - estimate
@@ -341,13 +369,15 @@ The estimate takes the measured figures of the units (out of context, commit
      - 2,500
      - estimate
    * - one core
-     - 21,000
-     -
+     - 20,400
+     - 21,300 with the packing factor below
 
-Three cores then take about 63,000 cells. The rest of the design took about
+nextpnr packed the whole design at ebb8792 into 4.3 % more cells than this
+counting rule gives, so the figures below are scaled by 1.043. Three cores then
+take about 63,900 cells. The rest of the design took about
 26,000 at commit ebb8792, of which the DAC block with its selection is the
 largest part, so with two streams a core and a DAC block of about 6,000 cells
-the device holds about 83,000 cells, 99 %. That is still too full to route at
+the device holds about 84,200 cells, 101 %. That is still too full to route at
 93.75 MHz. Two further changes bring it down:
 
 - the sine product on N instead of its own FDP (the offset as N's
@@ -355,11 +385,15 @@ the device holds about 83,000 cells, 99 %. That is still too full to route at
 - a reciprocal on multipliers (a seed from an EBR, one refinement, and an
   exact correction of the last bit), which saves about 1,300 cells a core.
 
-With both the three cores take about 54,300 cells and the device about
-74,300, 89 %. The device should stay below about 70 % to route well at
-93.75 MHz, so every estimate above is checked by synthesis of one core before
-the others are built on it, and the DAC block and the other system units are
-revisited with the same method.
+With both the three cores take about 55,200 cells and the device about
+75,500, 90 %. The customer's estimate is about 47,600 LUTs, and the plan of
+the architecture keeps the device below about 70 % to route well at
+93.75 MHz. Neither holds, and no unit set we priced comes near them with the
+number formats of this design, so both stay listed misses. A second L or an
+adder for the G and R sums on every core would bring the device to about 103
+or 113 %. Every estimate above is checked by synthesis of the first built core
+before the others are built on it, and the DAC block and the other system units
+are revisited with the same method.
 
 Schedule
 --------
@@ -387,15 +421,23 @@ Where the time goes
 
 The passes and the outputs share N, and the solve runs on L alone. A pass
 takes one cycle per PASS row of the core instead of one per row of each lane,
-so a pass of the mixed converter (eleven PASS rows) issues in eleven cycles
-where the second version's lanes needed three or four. For models with up to
-two unknowns the solve is short and the figures move by a few cycles. For
-four unknowns the solve needs about 26 beats of long products plus the G and
-R sums on L, and one L cannot finish it in time. The second version already
-showed this (the mixed converter's ``dw`` at cycle 109 against about 65). A
-second L, or an adder for the G and R sums, shortens the solve but costs about
-4,700 or 2,900 cells a core. The compiler's schedule of the three test
-converters decides the choice, with the sizes above beside it.
+so a pass of the mixed converter (18 PASS rows of three or four terms) issues
+in 18 cycles where the second version's lanes needed six. For models with up
+to two unknowns the solve is short and the figures move by a few cycles.
+
+Four unknowns cannot be admitted. The chain from the final state to a
+``dw`` runs through the R sums, the residual, a minor of column 4, a numerator
+and the scale, four long sums of 8 cycles and a narrow one of 7, and every
+output with a ``w`` term needs a second part after it. For the natural
+converter, with every operation on a unit of its own, the DAC write comes at
+cycle 87 with no margin and at 89 once the EBR reads are counted; one L gives
+102, one L with a G adder 100, and two L 94. The mixed converter's 18 PASS
+rows on one N put its final state at cycle 29 and its DAC write at 106 even
+with unlimited solver units. This is the third design that misses the
+four-unknown models, after the first core (116 to 187 cycles a step) and the
+second (``dw`` 80 to 88 cycles after the final state). Admitting them needs a
+shorter solve chain (fewer dependent long sums, or long sums faster than 8
+cycles), not more units, and more units do not fit.
 
 What does not change
 --------------------
@@ -411,9 +453,12 @@ What does not change
 Risks
 -----
 
-- The value file may need more than 64 live entries for a four-unknown
-  solve, which would double it.
-- The microprogram word may exceed seven EBRs once every field is laid out.
+- The value file may need more than 64 live entries for a large model, which
+  would double it.
+- The microprogram word may exceed seven EBRs once every field is laid out
+  (at least 208 bits by the review's count).
+- The reciprocal on multipliers may take about 10 cycles instead of 7, which
+  moves the forced converter's DAC write from about 82 to 85 of 87.
 - An EBR read takes one cycle more than the LUT RAM reads of the second
   version, which the schedule absorbs but which lengthens short paths such as
   ``wp`` into the first pass.
