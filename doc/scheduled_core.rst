@@ -395,6 +395,13 @@ or 113 %. Every estimate above is checked by synthesis of the first built core
 before the others are built on it, and the DAC block and the other system units
 are revisited with the same method.
 
+A core takes 52 EBRs (32 tables, eight operand-store copies, seven for the
+microprogram, two for the state store, two for the sine table and one for the
+reciprocal's seed), so the device takes 178 of 208 with capture and Ethernet,
+against 130 in the customer's table. It takes 24 multipliers a core (eight in
+N, twelve in L, three in the reciprocal and one for the sine interpolation),
+84 for the device with the DAC channels' twelve, within the 96 of that table.
+
 Schedule
 --------
 
