@@ -1,7 +1,7 @@
 import pytest
 
 from kinglet import static_schedule as ss
-from kinglet.static_schedule import (Graph, Image, Node, ScheduleError, Variant, build_graph, check, figures,
+from kinglet.static_schedule import (Graph, Image, Node, ScheduleError, Variant, build_graph, check,
                                      image_from_writes, list_schedule, schedule_image, variant_named)
 from support import compile_text, converter_text
 
