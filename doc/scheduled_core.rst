@@ -162,8 +162,8 @@ The microprogram word of cycle ``t`` holds, for that cycle:
 - when each lane forms its new state from its natural bits,
 - the strobes ``out_done`` and ``step_done`` and the start of the reciprocal.
 
-That is about 221 bits (the table below), so the microprogram takes seven
-EBRs of 96 words. A result carries its destination with it through the unit's tag, so the
+That is 261 bits (the table below), so the microprogram takes eight EBRs of
+128 words, of which 96 hold the step program and 32 a prologue. A result carries its destination with it through the unit's tag, so the
 microprogram says where a result goes when it issues the operation, and the
 core has no result routing of its own beyond the tag decode.
 
@@ -193,13 +193,59 @@ and write-back rules of the core page are unchanged. The microprogram marks
 which issues are late (HIST rows, the post-solve pass), so a fault of theirs
 is a late fault.
 
-Results
-~~~~~~~
+Timing rules
+~~~~~~~~~~~~
 
-Each core presents two result streams instead of five: N's outputs ``y``
-and L's ``w`` and history terms. With six streams for the device instead of
-fifteen, each DAC channel, trip and capture slot selects from six, which
-removes about two thirds of the selection logic of the DAC block.
+Cycle ``t`` counts from the cycle of ``step_start`` (``t = 0``), which is three
+cycles after the gate pins are sampled. Word ``t`` of the step program acts in
+cycle ``t``; the sequencer reads the microprogram ahead, so every field of a
+word is in effect in its own cycle. These rules are all the compiler needs to
+know about the hardware, and the core testbench checks the compiler's
+schedules against the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - a lane's initial state, from the gates and ``n``
+     - formed at the end of cycle 0, read from cycle 1
+   * - a lane's table read in word ``t``
+     - words reach N or L for an issue in cycle ``t + 2``
+   * - an N issue in cycle ``t``
+     - sign in cycle ``t + 5``, rounded result in ``t + 7``
+   * - an L row whose last beat is in cycle ``t``
+     - result in ``t + 8`` for one beat, ``t + 9`` for two
+   * - the reciprocal, started by a ``det G`` result in cycle ``t``
+     - ``rcp`` usable by an N issue from ``t + 8``
+   * - a sine value started in word ``t``
+     - written into the operand store in cycle ``t + 4``
+   * - a result in cycle ``x`` with a value-file or part-memory destination
+     - written in cycle ``x``, readable by an issue from ``x + 1``
+   * - a result in cycle ``x`` with a state-store destination
+     - written in cycle ``x``, readable from ``x + 2`` (by a copy or L's
+       pass-through term)
+   * - a result in cycle ``x`` with an operand-store destination (rounded by
+       ``RNE18`` where it is a value)
+     - written in cycle ``x + 1``, readable by an N issue from ``x + 3``
+   * - a copy from the state store in word ``t``
+     - into the value file in cycle ``t`` or into the operand store in
+       ``t + 1`` (readable from ``t + 1`` and ``t + 3``)
+   * - ``form[k]`` in word ``t``
+     - lane ``k``'s new state, including a sign that arrives in cycle ``t``,
+       is read from cycle ``t + 1``
+   * - an N result ``y`` or an L result ``w`` in cycle ``x``
+     - presented on its stream in cycle ``x + 1``
+   * - ``out_done`` in word ``t``
+     - the ``out_done`` output in cycle ``t``
+   * - ``step_done`` in word ``t``
+     - the ``step_done`` output and the commit at the end of cycle ``t``, or
+       later while history terms still wait for their stream
+
+Each store takes at most one write a cycle, and the compiler never schedules
+two. A two-beat L row gives its first four products in cycle ``t`` and the
+rest in ``t + 1``; the core holds the first beat and hands the whole row to the
+unit in ``t + 1``, which is why it lands a cycle later than a one-beat row.
 
 Stores
 ~~~~~~
@@ -208,123 +254,214 @@ Stores
    :header-rows: 1
 
    * - Store
-     - Contents
      - Form
-     - Read ports
+     - Contents and addresses
    * - operand store
-     - ``RNE18`` of ``j`` and ``u`` in two banks, ``wp``, old ``w``, ``dw``,
-       new ``w``, ``RNE18(N_c)`` and the sine values ``s``
-     - eight EBRs, 128 x 26 bits, one shared write port
-     - one per N slot
+     - eight EBR copies (one per N slot), one write port, 192 x 26 bits
+     - 128 logical entries allocated by the compiler: 0 to 63 plain, 64 to
+       127 banked
    * - state store
-     - ``j``, ``u`` and ``w`` as values, in two banks
-     - two EBRs (44 of 72 bits), one write port
-     - one for the datapath (copies into the value file, L's pass-through
-       term), one for the bus
+     - three copies in EBR (two EBRs each, 44 of 72 bits), for L's
+       pass-through term, for copies and for the bus, one write port
+     - 64 banked logical entries: ``j[k][h]`` at ``8k + h``, ``u_i`` at
+       ``32 + i``, ``w_c`` at ``40 + c``, ``dw_c`` at ``44 + c``
    * - value file
-     - the solver's values (``G``, ``R``, ``r``, minors, determinants,
-       ``dw``, ``dj``), allocated by the compiler
-     - LUT RAM, 64 x 44 bits, eight copies, one shared write port
-     - one per L slot input
+     - LUT RAM, 64 x 44 bits, eight copies (the two factors of each L slot),
+       one write port
+     - plain, allocated by the compiler
    * - part memory
-     - ``y_part`` of OUT and HIST rows with a ``w`` term
      - LUT RAM, 64 x 44 bits
-     - N's pass-through term
+     - ``y_part`` of rows with a ``w`` term, N's pass-through term
    * - microprogram
-     - one word per cycle of the step
-     - seven EBRs, 96 words
-     - one, read two cycles ahead
+     - eight EBRs, 128 words of 288 bits
+     - step program from word 0, prologue from word 96
 
-The state store's bus port is what the bus reads back, so ``W`` and ``J``
-need no registers of their own.
+A banked entry has two physical copies and a bank bit of its own. A read
+takes the copy the bank bit names, and a write goes to the other one and marks
+the entry written. At the commit of a step without a fault every written entry
+flips its bank bit, and every written mark clears, also when the step faulted
+or was abandoned. A value written in a step is therefore read by the next
+step and never by its own, and a faulted step leaves the last completed
+step's values in place. The state store keeps ``j``, ``u``, ``w`` and ``dw``
+this way, and the operand store keeps the operands that carry over to the next
+step (``RNE18`` of ``j``, of the sources, of ``w``, and ``wp``). Values that the
+step writes and reads itself, such as the new ``w`` for the post-solve pass,
+sit in plain entries.
+
+Loading the initial state writes ``W_INIT`` and ``J_INIT`` into the state
+store, zero into ``dw``, clears every bank bit, takes ``n`` from ``N_INIT`` and
+then runs the prologue. The prologue is a short program of the same words
+that forms, from the state store, everything the tail of a step forms for the
+next one: the sources, ``wp = RNE18(VADD(w, dw))`` and the operand copies. Its
+``step_done`` commits without advancing the sine phases. The prologue runs at
+every load and at every run command, and the first step starts at the first
+``step_start`` after it ends.
+
+Sources
+~~~~~~~
+
+Each step's program computes the sources of the next step, one source
+operation per source in use, and the prologue does the same for the first
+step. For a sine source the operation is a sine value ``s`` (of the phase plus
+its increment in a step, of the phase itself in the prologue) and an N issue
+of ``A * s`` with the offset as its pass-through term. For a constant source
+the same N issue is made and its result is replaced by the constant. The
+result goes to the state store at ``32 + i`` and, rounded, to its banked
+operand entry. Every phase advances by its increment at the commit of every
+step the core computes, faulted or not.
+
+A ``SOURCE`` write is acknowledged at once while the core is halted or before
+the program's source operations of the step, and otherwise held until cycle 1
+of the next step. So a source write always acts from the step after the one in
+which it is acknowledged, as in the model.
+
+Results and faults
+~~~~~~~~~~~~~~~~~~
+
+Stream 0 carries N's results ``y_o`` (index ``o``) and stream 1 L's results
+``w_c`` (index ``16 + c``) and the new history terms (``32 + 8k + h``). History
+terms wait in a queue until ``out_done`` and then leave one a cycle in the
+cycles that carry no ``w``. Streams 2 to 4 of the second version's ports stay
+idle, so the top level is unchanged.
+
+Parity and the illegal exponent are checked on the table words that N and L
+take, overflow on every rounded result, the reciprocal and every ``RNE18``
+copy, and the det fault on ``det G``. The ``late`` bit of the issue decides
+whether a fault is late. A fault in the prologue belongs to the first step.
+The commit, the halt and the fault rules are those of the core page, and a
+step whose ``step_start`` comes before its ``step_done`` ends with the overrun
+fault as before.
+
+Registers
+~~~~~~~~~
+
+The register map of the second version stays, with two additions. ``UCODE`` at
+``0x4000 + 0x40w + 4i`` holds word ``w`` (0 to 127) as nine registers
+(``i`` = 0 to 8, bits ``32i`` to ``32i + 31`` of the word, bits 288 and up
+reading as zero). ``UCODE_HEADER`` at ``0x1844`` holds ``m`` (bits 2 to 0),
+``P`` (6 to 4), the lane enables (11 to 8), the step program's length (22 to
+16) and the prologue's length (29 to 24). Both may be written only while the
+core is halted and are read back only then, and the CRC covers them after the
+``ROW`` registers. ``ROW`` and ``GTERM`` stay as stored registers for the
+model, the readback and the CRC, although the scheduled core does not use
+them. A run command is refused (``STATUS`` bit 3 set until ``CONFIG`` or the
+header is written) while ``CONFIG`` differs from the header in ``m``, ``P`` or
+the lane enables.
 
 Microprogram word
 ~~~~~~~~~~~~~~~~~
 
-Word ``t`` acts in cycle ``t`` of the step, counted from ``step_start``. An N
-or L issue in cycle ``t`` takes the table words that its lane's read of cycle
-``t - 2`` returned and operands addressed in cycle ``t - 1``. A result carries
-its destination through the unit's tag and is written in the cycle it leaves
-the unit.
+Bits not listed are zero. Entries named ``logical`` go through the bank bits.
 
 .. list-table::
    :header-rows: 1
 
-   * - Field
-     - Bits
+   * - Bits
+     - Field
      - Meaning
-   * - ``read_en[k]``, ``read_group[k]``
-     - 4 x 4
+   * - ``4k``, ``4k+3 .. 4k+1``
+     - ``read_en[k]``, ``read_group[k]``
      - lane ``k`` reads group ``read_group`` of its present state
-   * - ``form[k]``
-     - 4
-     - lane ``k`` takes its natural bits into its state (end of a pre-solve
-       pass)
-   * - ``n_valid``, ``n_lane``
-     - 3
+   * - ``19 .. 16``
+     - ``form``
+     - bit ``k``: lane ``k`` takes its natural bits into its state
+   * - ``20``, ``22 .. 21``
+     - ``n_valid``, ``n_lane``
      - N issues a row of lane ``n_lane``
-   * - ``n_slots``
-     - 8
-     - slot ``s`` takes bank ``s``; an unused slot adds zero
-   * - ``n_index[s]``
-     - 8 x 6
-     - operand-store entry of slot ``s``
-   * - ``n_first``
-     - 2
-     - slot 0's first factor: the table word, the reciprocal (scale) or a
-       source amplitude (sine product)
-   * - ``n_negate``
-     - 1
-     - negates slot 0's product (the sign of column ``c`` in the scale)
-   * - ``n_pass``, ``n_pass_addr``
-     - 2 + 5
-     - pass-through term: none, a part-memory entry, a source offset
-   * - ``n_round``
-     - 2
-     - sign only, 18 bits or 36 bits
-   * - ``n_kind``, ``n_dest``
-     - 3 + 6
-     - natural bit of the pre-solve or post-solve pass, part memory, ``y``,
-       ``dj`` into the value file, ``dw``, source ``u``
-   * - ``n_late``
-     - 1
+   * - ``30 .. 23``
+     - ``n_slots``
+     - slot ``s`` takes bank ``s`` of that lane's read; an unused slot adds
+       zero
+   * - ``31 + 7s`` (7 bits, ``s`` = 0 to 7)
+     - ``n_index[s]``
+     - operand-store logical entry of slot ``s``
+   * - ``88 .. 87``
+     - ``n_first``
+     - slot 0's first factor: 0 table word, 1 ``rcp``, 2 amplitude of
+       source ``n_source``
+   * - ``89``
+     - ``n_negate``
+     - slot 0's product negated
+   * - ``91 .. 90``, ``97 .. 92``
+     - ``n_pass``, ``n_pass_addr``
+     - pass-through term: 0 none, 1 part-memory entry ``n_pass_addr`` (a
+       value), 2 offset of source ``n_source`` (an operand)
+   * - ``100 .. 98``
+     - ``n_source``
+     - source number
+   * - ``102 .. 101``
+     - ``n_round``
+     - 0 sign only, 1 18 bits, 2 36 bits
+   * - ``105 .. 103``
+     - ``n_kind``
+     - 0 none, 1 pre-solve natural bit, 2 post-solve natural bit (switch
+       ``n_dest``), 3 part memory, 4 ``y[n_dest]``, 5 value file, 6 ``dw``
+       (value file and operand store), 7 source ``u`` (state store and operand
+       store)
+   * - ``111 .. 106``, ``118 .. 112``
+     - ``n_dest``, ``n_op_dest``
+     - destination entry, operand-store logical entry
+   * - ``119``
+     - ``n_late``
+     - a fault of this issue is late
+   * - ``120``
+     - ``l_valid``
+     - L takes a beat
+   * - ``121 + 17s`` (17 bits, ``s`` = 0 to 3)
+     - slot ``s``: ``a_sel`` (2), ``a_addr`` (6), ``b_sel`` (2), ``b_addr``
+       (6), ``negate`` (1), lowest first
+     - ``a_sel``: 0 zero, 1 table word of lane ``s`` in bank ``a_addr``, 2
+       value-file entry ``a_addr``, 3 one; ``b_sel``: 0 zero, 1 value-file
+       entry ``b_addr``, 2 one
+   * - ``190 .. 189``, ``196 .. 191``
+     - ``l_pass``, ``l_pass_addr``
+     - pass-through term: 0 none, 1 state-store logical entry, 2 ``TIE``
+       register ``l_pass_addr[3:0]``
+   * - ``197``
+     - ``l_last``
+     - last beat of the row
+   * - ``199 .. 198``
+     - ``l_round``
+     - 0 24 bits, 1 36 bits, 2 18 bits
+   * - ``202 .. 200``
+     - ``l_kind``
+     - 0 plain, 1 ``det G`` (det fault check, starts the reciprocal), 2 new
+       ``w`` (stream 1 at once), 3 new ``j`` (stream 1 after ``out_done``)
+   * - ``203``, ``209 .. 204``
+     - ``l_vf_en``, ``l_vf_dest``
+     - value-file destination
+   * - ``210``, ``217 .. 211``
+     - ``l_op_en``, ``l_op_dest``
+     - ``RNE18`` into this operand-store logical entry
+   * - ``218``, ``224 .. 219``
+     - ``l_st_en``, ``l_st_dest``
+     - state-store logical destination
+   * - ``230 .. 225``
+     - ``l_index``
+     - stream index of kinds 2 and 3
+   * - ``231``
+     - ``l_late``
      - a fault of this row is late
-   * - ``l_valid``
-     - 1
-     - L issues a beat
-   * - ``l_a[s]``
-     - 4 x 11
-     - slot ``s`` first factor: zero, the table word of bank ``s`` or
-       ``s + 4`` of a lane, a value-file entry, or one
-   * - ``l_b[s]``
-     - 4 x 9
-     - slot ``s`` second factor: zero, a value-file entry, a state-store
-       entry, or one
-   * - ``l_negate``
-     - 4
-     - negates the product of slot ``s``
-   * - ``l_pass``
-     - 7
-     - pass-through term from the state store, or none
-   * - ``l_last``, ``l_round``
-     - 1 + 2
-     - last beat of the row; result rounded to 24, 36 or 18 bits
-   * - ``l_kind``, ``l_dest``
-     - 3 + 6
-     - value file, new ``w_c``, new ``j``, ``det G`` (also starts the
-       reciprocal)
-   * - ``l_late``
-     - 1
-     - a fault of this beat is late
-   * - ``copy``
-     - 13
-     - ``RNE18`` of a state-store or value-file entry into the operand store
-   * - ``out_done``, ``step_done``
-     - 2
-     - the step's strobes
-
-That is 221 bits, seven EBRs of 36 bits. The exact bit positions belong in the
-interface page once the compiler writes the word.
+   * - ``232``, ``238 .. 233``
+     - ``c_valid``, ``c_src``
+     - copy of state-store logical entry ``c_src``
+   * - ``239``, ``246 .. 240``
+     - ``c_mode``, ``c_dest``
+     - 0 into value-file entry ``c_dest[5:0]``, 1 ``RNE18`` into operand-store
+       logical entry ``c_dest``
+   * - ``247``, ``250 .. 248``, ``251``
+     - ``s_valid``, ``s_source``, ``s_next``
+     - sine value of a source, of its phase plus its increment when
+       ``s_next`` is set
+   * - ``258 .. 252``
+     - ``s_dest``
+     - operand-store logical entry of the sine value
+   * - ``259``
+     - ``out_done``
+     - every ``y`` and ``w`` of the step presented
+   * - ``260``
+     - ``step_done``
+     - the step's work is written; commit
 
 Size
 ----
@@ -353,7 +490,7 @@ The estimate takes the measured figures of the units (out of context, commit
    * - table stores, parity of the words in use, lane selection into N and L
      - 1,000
      - estimate
-   * - sequencer and microprogram (seven EBRs)
+   * - sequencer and microprogram (eight EBRs)
      - 400
      - estimate
    * - operand store (EBR) and its write port
@@ -395,9 +532,9 @@ or 113 %. Every estimate above is checked by synthesis of the first built core
 before the others are built on it, and the DAC block and the other system units
 are revisited with the same method.
 
-A core takes 52 EBRs (32 tables, eight operand-store copies, seven for the
-microprogram, two for the state store, two for the sine table and one for the
-reciprocal's seed), so the device takes 178 of 208 with capture and Ethernet,
+A core takes 57 EBRs (32 tables, eight operand-store copies, eight for the
+microprogram, six for the state store, two for the sine table and one for the
+reciprocal's seed), so the device takes 193 of 208 with capture and Ethernet,
 against 130 in the customer's table. It takes 24 multipliers a core (eight in
 N, twelve in L, three in the reciprocal and one for the sine interpolation),
 84 for the device with the DAC channels' twelve, within the 96 of that table.
@@ -462,8 +599,6 @@ Risks
 
 - The value file may need more than 64 live entries for a large model, which
   would double it.
-- The microprogram word may exceed seven EBRs once every field is laid out
-  (at least 208 bits by the review's count).
 - The reciprocal on multipliers may take about 10 cycles instead of 7, which
   moves the forced converter's DAC write from about 82 to 85 of 87.
 - An EBR read takes one cycle more than the LUT RAM reads of the second
