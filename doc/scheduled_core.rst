@@ -308,7 +308,8 @@ of ``A * s`` with the offset as its pass-through term. For a constant source
 the same N issue is made and its result is replaced by the constant. The
 result goes to the state store at ``32 + i`` and, rounded, to its banked
 operand entry. Every phase advances by its increment at the commit of every
-step the core computes, faulted or not.
+step the core computes, faulted or not. An abandoned step has no commit and
+advances nothing.
 
 A ``SOURCE`` write is acknowledged at once while the core is halted or before
 the program's source operations of the step, and otherwise held until cycle 1
@@ -396,8 +397,8 @@ Bits not listed are zero. Entries named ``logical`` go through the bank bits.
      - ``n_kind``
      - 0 none, 1 pre-solve natural bit, 2 post-solve natural bit (switch
        ``n_dest``), 3 part memory, 4 ``y[n_dest]``, 5 value file, 6 ``dw``
-       (value file and operand store), 7 source ``u`` (state store and operand
-       store)
+       (value file, operand store, and state store at ``44 + n_source``), 7
+       source ``u`` (state store and operand store)
    * - ``111 .. 106``, ``118 .. 112``
      - ``n_dest``, ``n_op_dest``
      - destination entry, operand-store logical entry

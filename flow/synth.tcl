@@ -15,6 +15,15 @@ foreach file [lsort [glob -nocomplain rtl/*/*.sv rtl/top/sim/*.sv]] {
 if {[llength $modules] == 0} {
     error "no RTL sources found under rtl/"
 }
+
+# The system-only run swaps the core for its stand-in
+if {[info exists ::env(FLOW_CORE_STANDIN)] && $::env(FLOW_CORE_STANDIN) ne ""} {
+    set index [lsearch -exact $modules rtl/core/kh_core.sv]
+    if {$index < 0} {
+        error "rtl/core/kh_core.sv not found"
+    }
+    set modules [lreplace $modules $index $index $::env(FLOW_CORE_STANDIN)]
+}
 set sources [concat $packages $modules]
 
 # Device primitives are read from their simulation models for ports and

@@ -52,6 +52,25 @@ pnr-seeds: $(FLOW_BUILD)/kinglet.json
 	        --textcfg $$dir/kinglet.config -q -l $$dir/pnr.log; echo $$? > $$dir/status ) & \
 	done; wait
 
+# System units with stand-in cores, placed and routed on the committed seed.
+# It shows the clocks outside the cores with the real pins while the cores
+# do not fit. Outside CI.
+SYSTEM_BUILD := $(BUILD)/flow-system
+.PHONY: system-pnr
+FULL_TARGETS += system-pnr
+$(SYSTEM_BUILD)/kinglet.json: $(FLOW_SOURCES) flow/synth.tcl flow/standin/kh_core.sv
+	@mkdir -p $(SYSTEM_BUILD)
+	FLOW_OUT=$(SYSTEM_BUILD) FLOW_CORE_STANDIN=flow/standin/kh_core.sv yosys -q -l $(SYSTEM_BUILD)/synth.log -c flow/synth.tcl
+
+system-pnr: $(SYSTEM_BUILD)/kinglet.json
+	@mkdir -p $(SYSTEM_BUILD)/seed-$(PNR_SEED)
+	-/usr/bin/time -f "%e s" -o $(SYSTEM_BUILD)/seed-$(PNR_SEED)/time nextpnr-ecp5 $(FLOW_DEVICE) --json $< \
+	    $(addprefix --lpf ,$(FLOW_LPF)) --seed $(PNR_SEED) --placer static \
+	    --report $(SYSTEM_BUILD)/seed-$(PNR_SEED)/report.json --detailed-timing-report \
+	    --placed-svg $(SYSTEM_BUILD)/seed-$(PNR_SEED)/placed.svg -q -l $(SYSTEM_BUILD)/seed-$(PNR_SEED)/pnr.log
+	$(PYTHON) flow/report.py $(SYSTEM_BUILD)/seed-$(PNR_SEED)/report.json $(SYSTEM_BUILD)/seed-$(PNR_SEED)/pnr.log \
+	    $(addprefix --lpf ,$(FLOW_LPF)) | tee $(SYSTEM_BUILD)/seed-$(PNR_SEED)/summary.txt
+
 full: pnr-seeds
 	@set -e -o pipefail; rm -f $(FLOW_BUILD)/passed.tmp; for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
 	    dir=$(FLOW_BUILD)/seed-$$seed; \
