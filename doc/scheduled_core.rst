@@ -314,7 +314,8 @@ advances nothing.
 A ``SOURCE`` write is acknowledged at once while the core is halted or before
 the program's source operations of the step, and otherwise held until cycle 1
 of the next step. So a source write always acts from the step after the one in
-which it is acknowledged, as in the model.
+which it is acknowledged, as in the model. For the same reason the compiler
+places no source operation (sine value or source issue) before word 2.
 
 Results and faults
 ~~~~~~~~~~~~~~~~~~
