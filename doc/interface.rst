@@ -217,8 +217,8 @@ take effect at the next step boundary.
        bit 3 load the initial state, bit 4 start the CRC scan
    * - ``0x0004``
      - ``STATUS`` (RO)
-     - bit 0 running, bit 1 fault, bit 2 CRC busy; bits 15 to 8 fault code
-       (bit 8 parity, 9 det, 10 overflow, 11 overrun)
+     - bit 0 running, bit 1 fault, bit 2 CRC busy, bit 3 run refused; bits
+       15 to 8 fault code (bit 8 parity, 9 det, 10 overflow, 11 overrun)
    * - ``0x0008``
      - ``CRC`` (RO)
      - CRC-32 of the tables and configuration, valid when not busy
@@ -265,12 +265,30 @@ take effect at the next step boundary.
    * - ``0x1840``
      - ``STATE`` (RO)
      - switch states of the last step, bits ``8k + i``
+   * - ``0x1844``
+     - ``UCODE_HEADER``
+     - bits 2 to 0 ``m``, 6 to 4 ``P``, 11 to 8 lane enables, 22 to 16 length
+       of the step program, 29 to 24 length of the prologue, in words
    * - ``0x2000 + 0x200k + 0x10q``
      - ``ROW[k][q]``
      - row ``q`` (0 to 31) of lane ``k``, four registers (below)
+   * - ``0x4000 + 0x40w + 4i``
+     - ``UCODE[w][i]``
+     - bits ``32i`` to ``32i + 31`` of microprogram word ``w`` (0 to 127),
+       ``i`` from 0 to 8; register 8 holds bits 256 to 260
    * - ``0x10000 + 4(4096k + 64s + i)``
      - ``TABLE[k][s][i]`` (WO)
      - coefficient word ``i`` of state ``s`` of lane ``k``
+
+A run command is refused while ``CONFIG`` differs from ``UCODE_HEADER`` in
+``m``, ``P`` or the lane enables, and ``STATUS`` bit 3 then stays set until
+``CONFIG`` or ``UCODE_HEADER`` is written. The rule applies once the header has
+been written since the configuration reset, so an image for the second core,
+which writes no header, still runs. ``UCODE`` and ``UCODE_HEADER`` are written
+and read only while the core is halted. A write while it runs is refused like
+any configuration write, and a read returns zero with a bus error. The CRC
+covers ``UCODE_HEADER`` and then the 1,152 ``UCODE`` registers in address
+order, after the ``ROW`` registers.
 
 A row takes four registers. ``+0x0``: bits 1 to 0 kind (0 none, 1 PASS, 2 OUT,
 3 HIST), bits 4 to 2 term count minus one, bits 10 to 5 first word, bits 15 to

@@ -24,14 +24,26 @@ constexpr uint32_t kWBase = 0x1600;
 constexpr uint32_t kJBase = 0x1640;
 constexpr uint32_t kYBase = 0x1740;
 constexpr uint32_t kState = 0x1840;
+constexpr uint32_t kUcodeHeader = 0x1844;
+constexpr uint32_t kUcodeBase = 0x4000;
 constexpr uint32_t kRowBase = 0x2000;
 constexpr uint32_t kTableBase = 0x10000;
+
+// Fields of the header, and of the last register of a word (bits 256 to 260)
+constexpr uint32_t kHeaderMask = 0x3F7F0F77;
+constexpr uint32_t kHeaderConfigMask = 0x0F77;
+constexpr uint32_t kUcodeLastMask = 0x1F;
 
 constexpr uint32_t kCtrlRun = 1, kCtrlHalt = 2, kCtrlClear = 4, kCtrlLoad = 8, kCtrlCrc = 16;
 
 bool in_range(uint32_t offset, uint32_t base, uint32_t bytes)
 {
     return offset >= base && offset < base + bytes;
+}
+
+bool is_ucode(uint32_t offset)
+{
+    return in_range(offset, kUcodeBase, 0x40 * kUcodeWords) && (offset - kUcodeBase) % 0x40 < 4 * kUcodeRegisters;
 }
 
 uint32_t crc32_update(uint32_t crc, uint32_t word)
@@ -59,6 +71,10 @@ void Core::reset()
     std::memset(w_init_, 0, sizeof(w_init_));
     std::memset(j_init_, 0, sizeof(j_init_));
     n_init_ = 0;
+    std::memset(ucode_, 0, sizeof(ucode_));
+    ucode_header_ = 0;
+    header_written_ = false;
+    run_refused_ = false;
 
     std::memset(source_mode_, 0, sizeof(source_mode_));
     std::memset(source_constant_, 0, sizeof(source_constant_));
@@ -105,7 +121,12 @@ int Core::passes() const
 
 uint32_t Core::status() const
 {
-    return (running_ ? 1u : 0u) | (fault_code_ ? 2u : 0u) | (fault_code_ << 8);
+    return (running_ ? 1u : 0u) | (fault_code_ ? 2u : 0u) | (run_refused_ ? 8u : 0u) | (fault_code_ << 8);
+}
+
+bool Core::read_refused(uint32_t offset) const
+{
+    return running_ && (offset == kUcodeHeader || is_ucode(offset));
 }
 
 Core::Row Core::row(int k, int q) const
@@ -214,8 +235,14 @@ bool Core::write(uint32_t offset, uint32_t data)
             load_initial_state();
         if (data & kCtrlCrc)
             crc_ = compute_crc();
-        if ((data & kCtrlRun) && !faulted() && !blocked_)
-            running_ = true;
+        // A header written since the configuration reset must match CONFIG.
+        // Images for the second core carry none and still run.
+        if ((data & kCtrlRun) && !faulted() && !blocked_ && !running_) {
+            if (header_written_ && ((config_ ^ ucode_header_) & kHeaderConfigMask))
+                run_refused_ = true;
+            else
+                running_ = true;
+        }
         if (data & kCtrlHalt)
             running_ = false;
         return false;
@@ -248,7 +275,7 @@ bool Core::write(uint32_t offset, uint32_t data)
                   in_range(offset, kTieBase, 4 * kUnknowns * kUnknowns) ||
                   in_range(offset, kWInitBase, 8 * kUnknowns) ||
                   in_range(offset, kJInitBase, 8 * kLanes * kHistory) || offset == kNInit ||
-                  in_range(offset, kRowBase, 0x200 * kLanes);
+                  in_range(offset, kRowBase, 0x200 * kLanes) || offset == kUcodeHeader || is_ucode(offset);
     if (!config)
         return false;
     if (running_)
@@ -260,6 +287,14 @@ bool Core::write(uint32_t offset, uint32_t data)
         parity_inject_ = 0;
     } else if (offset == kConfig) {
         config_ = data;
+        run_refused_ = false;
+    } else if (offset == kUcodeHeader) {
+        ucode_header_ = data & kHeaderMask;
+        header_written_ = true;
+        run_refused_ = false;
+    } else if (is_ucode(offset)) {
+        uint32_t index = (offset - kUcodeBase) % 0x40 / 4;
+        ucode_[(offset - kUcodeBase) / 0x40][index] = index == kUcodeRegisters - 1 ? data & kUcodeLastMask : data;
     } else if (in_range(offset, kSwitchBase, 4 * kLanes * 8)) {
         switch_reg_[(offset - kSwitchBase) / 4] = data;
     } else if (in_range(offset, kGtermBase, 4 * kUnknowns * 4)) {
@@ -299,6 +334,12 @@ uint32_t Core::read(uint32_t offset) const
         return n_init_;
     if (offset == kState)
         return state_register_;
+    if (read_refused(offset))
+        return 0;
+    if (offset == kUcodeHeader)
+        return ucode_header_;
+    if (is_ucode(offset))
+        return ucode_[(offset - kUcodeBase) / 0x40][(offset - kUcodeBase) % 0x40 / 4];
     if (in_range(offset, kSwitchBase, 4 * kLanes * 8))
         return switch_reg_[(offset - kSwitchBase) / 4];
     if (in_range(offset, kGtermBase, 4 * kUnknowns * 4))
@@ -363,6 +404,10 @@ uint32_t Core::compute_crc() const
         for (int q = 0; q < kRows; q++)
             for (int f = 0; f < 3; f++)
                 crc = crc32_update(crc, row_reg_[k][q][f]);
+    crc = crc32_update(crc, ucode_header_);
+    for (const auto &word : ucode_)
+        for (uint32_t reg : word)
+            crc = crc32_update(crc, reg);
     return ~crc;
 }
 

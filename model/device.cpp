@@ -160,7 +160,12 @@ uint32_t Device::read(uint32_t address, bool *error) const
 
     if (address >= kCoreBase) {
         int c = (address - kCoreBase) / kCoreSpan;
-        return c < kCores ? cores_[c].read((address - kCoreBase) % kCoreSpan) : 0;
+        if (c >= kCores)
+            return 0;
+        uint32_t offset = (address - kCoreBase) % kCoreSpan;
+        if (error && cores_[c].read_refused(offset))
+            *error = true;
+        return cores_[c].read(offset);
     }
 
     switch (address) {

@@ -21,6 +21,8 @@ constexpr int kWords = 64;
 constexpr int kDacChannels = 12;
 constexpr int kTrips = 8;
 constexpr int kCaptureSignals = 16;
+constexpr int kUcodeWords = 128;
+constexpr int kUcodeRegisters = 9;
 
 // Fault code bits, as in the core STATUS register bits 15 to 8
 constexpr uint32_t kFaultParity = 1;
@@ -64,6 +66,7 @@ public:
     bool faulted() const { return fault_code_ != 0; }
     uint32_t fault_code() const { return fault_code_; }
     uint32_t status() const;
+    bool read_refused(uint32_t offset) const;
     void halt() { running_ = false; }
     void set_blocked(bool blocked) { blocked_ = blocked; }
 
@@ -95,6 +98,10 @@ private:
     Word j_init_[kLanes][kHistory];
     uint32_t n_init_;
     uint64_t table_[kLanes][kStates][kWords];
+    uint32_t ucode_[kUcodeWords][kUcodeRegisters];
+    uint32_t ucode_header_;
+    bool header_written_;
+    bool run_refused_;
 
     // Sources and test registers, writable while running
     uint32_t source_mode_[kSources];

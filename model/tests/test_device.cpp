@@ -608,6 +608,66 @@ void sine_source()
     check_u64("phase advanced 200 times", m.read(kCore0 + kSource + 0x20 + 0x14), phase + 200 * increment);
 }
 
+void ucode_registers()
+{
+    constexpr uint32_t kHeader = 0x1844, kUcode = 0x4000, kConfig = 0x0010;
+    Model m;
+    check_u64("UCODE zero after power-on", m.read(kCore0 + kUcode + 0x40 * 127 + 4 * 8), 0);
+    check_u64("UCODE_HEADER zero after power-on", m.read(kCore0 + kHeader), 0);
+
+    // Word w register i at 0x4000 + 0x40w + 4i; the last register holds bits 256 to 260
+    m.write(kCore0 + kCtrl, kCrcScan);
+    uint32_t crc_empty = m.read(kCore0 + kCrc);
+    check_true("UCODE write accepted when halted", m.write(kCore0 + kUcode + 0x40 * 5 + 4 * 3, 0xDEADBEEF) == 0);
+    m.write(kCore0 + kUcode + 0x40 * 127 + 4 * 8, 0xFFFFFFFF);
+    check_u64("UCODE reads back", m.read(kCore0 + kUcode + 0x40 * 5 + 4 * 3), 0xDEADBEEF);
+    check_u64("UCODE bits above 260 read zero", m.read(kCore0 + kUcode + 0x40 * 127 + 4 * 8), 0x1F);
+    check_u64("UCODE register 9 is unmapped", m.read(kCore0 + kUcode + 0x40 * 5 + 4 * 9), 0);
+    m.write(kCore0 + kCtrl, kCrcScan);
+    uint32_t crc_words = m.read(kCore0 + kCrc);
+    check_true("CRC covers UCODE", crc_words != crc_empty);
+    m.write(kCore0 + kHeader, 0xFFFFFFFF);
+    check_u64("UCODE_HEADER fields", m.read(kCore0 + kHeader), 0x3F7F0F77);
+    m.write(kCore0 + kCtrl, kCrcScan);
+    check_true("CRC covers UCODE_HEADER", m.read(kCore0 + kCrc) != crc_words);
+
+    // A run is refused while CONFIG and the header differ in m, P or the lanes
+    m.write(kCore0 + kConfig, 0x0122);
+    m.write(kCore0 + kHeader, 0x0123 | (40 << 16) | (12 << 24));
+    m.write(kCore0 + kCtrl, kRun);
+    check_u64("run refused on m", m.read(kCore0 + kStatus), 0x8);
+    m.write(kCore0 + kConfig, 0x0223);
+    check_u64("CONFIG write clears the refusal", m.read(kCore0 + kStatus), 0);
+    m.write(kCore0 + kCtrl, kRun);
+    check_u64("run refused on the lanes", m.read(kCore0 + kStatus), 0x8);
+    m.write(kCore0 + kHeader, 0x0233 | (40 << 16) | (12 << 24));
+    check_u64("header write clears the refusal", m.read(kCore0 + kStatus), 0);
+    m.write(kCore0 + kCtrl, kRun);
+    check_u64("run refused on P", m.read(kCore0 + kStatus), 0x8);
+    m.write(kCore0 + kHeader, 0x0223 | (40 << 16) | (12 << 24));
+    m.write(kCore0 + kCtrl, kRun);
+    check_u64("run taken with a matching header", m.read(kCore0 + kStatus), 1);
+
+    // Running: writes and reads refused with a bus error
+    check_true("UCODE write refused while running", m.write(kCore0 + kUcode + 0x40 * 5 + 4 * 3, 1) == 1);
+    check_true("UCODE_HEADER write refused while running", m.write(kCore0 + kHeader, 0) == 1);
+    uint32_t data = 1;
+    check_true("UCODE read refused while running", kh_model_read(m.model, kCore0 + kUcode + 0x40 * 5 + 4 * 3, &data) == 1);
+    check_u64("refused UCODE read gives zero", data, 0);
+    data = 1;
+    check_true("UCODE_HEADER read refused while running", kh_model_read(m.model, kCore0 + kHeader, &data) == 1);
+    check_true("STATUS read while running is no error", kh_model_read(m.model, kCore0 + kStatus, &data) == 0);
+    m.write(kCore0 + kCtrl, kHalt);
+    check_u64("UCODE kept through the run", m.read(kCore0 + kUcode + 0x40 * 5 + 4 * 3), 0xDEADBEEF);
+
+    // The configuration reset clears both
+    m.write(0x00C, 1u << 8);
+    check_u64("UCODE zero after the configuration reset", m.read(kCore0 + kUcode + 0x40 * 5 + 4 * 3), 0);
+    check_u64("UCODE_HEADER zero after the configuration reset", m.read(kCore0 + kHeader), 0);
+    m.write(kCore0 + kCtrl, kCrcScan);
+    check_u64("CRC back to its empty value", m.read(kCore0 + kCrc), crc_empty);
+}
+
 }  // namespace
 
 int main(int argc, char **argv)
@@ -631,6 +691,7 @@ int main(int argc, char **argv)
         other_cores_run_on();
         safe_state();
         sine_source();
+        ucode_registers();
     } catch (const std::exception &error) {
         std::printf("FAIL exception: %s\n", error.what());
         return 1;
