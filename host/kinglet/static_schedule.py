@@ -1,7 +1,6 @@
 """Static schedule of one step of the scheduled core: operation graph, list scheduler and checker."""
 
 import argparse
-import itertools
 import json
 import sys
 from dataclasses import dataclass, field
@@ -15,17 +14,15 @@ L_N = 7
 L_L = 8
 L_RCP = 7
 L_ADDER = 6
-T_Y = 3
+SINE_WRITE = 4
 T_DAC = 9
 DEADLINE = schedule.DEADLINE
 STEP_CYCLES = schedule.STEP_CYCLES
-OPERAND_ENTRIES = 64
-VALUE_ENTRIES = 32
 HORIZON = 600
 
-# Reads from a store: in the cycle after the write for LUT RAM, one more for
-# the operand store, which is an EBR with a registered read
-HOP = {"bus": 0, "sign": 0, "value": 1, "pass": 1, "operand": 2}
+# Cycles count from step_start, three after the gate sample. out_done comes
+# a cycle after the last y or w is presented, which is a cycle after its result.
+OUT_AFTER_RESULT = 2
 
 
 class ScheduleError(Exception):
@@ -38,34 +35,33 @@ class Variant:
     long_units: int = 1
     adder: bool = False
     sine_unit: bool = False
-    bank_rule: bool = True
 
     @property
     def name(self):
         return (f"n{self.narrow_slots}-l{self.long_units}" + ("-add" if self.adder else "")
-                + ("-sine" if self.sine_unit else "") + ("" if self.bank_rule else "-anybank"))
+                + ("-sine" if self.sine_unit else ""))
 
     def units(self):
-        counts = {"N": 1, "L": self.long_units, "rcp": 1}
+        counts = {"N": 1, "L": self.long_units, "copy": 1, "sine": 1}
         if self.adder:
             counts["adder"] = 1
         if self.sine_unit:
-            counts["sine"] = 1
+            counts["source"] = 1
         return counts
 
     def ports(self):
-        # One write port of the L value stores for each unit that mainly fills
-        # them. N's results for L share those ports.
-        return {"operand": 1, "pass": 1, "value": self.long_units + (1 if self.adder else 0)}
+        # One write port of the value file for each unit that mainly fills it
+        return {"operand": 1, "part": 1, "state": 1, "value": self.long_units + (1 if self.adder else 0)}
 
 
 VARIANTS = [Variant(n, l, a, s) for n in (8, 4) for l in (1, 2) for a in (False, True) for s in (False, True)]
 SECOND_CORE = Variant(4, 1, False, True)
+PLAN = Variant()
 
 
 def variant_named(name):
     words = name.split("-")
-    options = {"add": False, "sine": False, "anybank": False}
+    options = {"add": False, "sine": False}
     try:
         slots, units = {"n8": 8, "n4": 4}[words[0]], {"l1": 1, "l2": 2}[words[1]]
         for word in words[2:]:
@@ -73,8 +69,8 @@ def variant_named(name):
                 raise KeyError(word)
             options[word] = True
     except (KeyError, IndexError):
-        raise ScheduleError(f"unknown variant {name}: n8 or n4, l1 or l2, then any of add, sine, anybank") from None
-    return Variant(slots, units, options["add"], options["sine"], not options["anybank"])
+        raise ScheduleError(f"unknown variant {name}: n8 or n4, l1 or l2, then any of add, sine") from None
+    return Variant(slots, units, options["add"], options["sine"])
 
 
 # Image
@@ -172,16 +168,16 @@ def read_image(path):
 @dataclass
 class Node:
     name: tuple
-    unit: str              # N, L, adder, rcp, sine, copy, state
+    unit: str              # N, L, adder, source, copy, sine, state
     beats: int = 1
-    latency: int = 0
-    inputs: list = field(default_factory=list)      # (producer, via)
+    inputs: list = field(default_factory=list)      # (producer, store): value, part, operand, rcp, sign, state
     table: list = field(default_factory=list)       # (lane, group, beat)
-    stores: tuple = ()                              # written at the result cycle
-    overwrites: tuple = None                        # carried entry replaced by the result
-    role: str = "work"                              # output, work
+    stores: tuple = ()                              # stores the result is written to
+    role: str = "work"                              # output, history, work
     fixed: int = None
     lane: int = None
+    sign: bool = False
+    spec: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -189,7 +185,7 @@ class Graph:
     image: Image
     variant: Variant
     nodes: dict = field(default_factory=dict)
-    constants: dict = field(default_factory=dict)   # store -> count of entries live all step
+    prologue: bool = False
 
     def add(self, node):
         if node.name in self.nodes:
@@ -198,299 +194,428 @@ class Graph:
         return node
 
 
-def carried(*name):
-    return ("in",) + name
-
-
 ONE, ZERO = "one", "zero"
+LAPLACE_NEGATIVE = [False, True, False, False, True, False]
 
 
-def pack_residual(r, terms, m, bank_rule=True):
-    """Beats of a residual row and the beat of each g-term.
+def pack_residual(r, terms, m):
+    """Beat and slot of every product of residual row r.
 
-    Slot s of L takes bank s or s + 4, so two g-terms whose words agree mod 4
-    cannot share a beat, and a lane reads one group a beat. Where that needs
-    more beats than the terms alone, the row takes them.
+    Slot k of L takes its table word from lane k, so a g-term of lane k sits
+    in slot k and two g-terms of one lane go to two beats. The -R w terms
+    fill the free slots. Returns (beats, slots of the g-terms, slots of the
+    R w terms), each slot as (beat, slot).
     """
-    least = (len(terms) + m + 3) // 4
-    for beats in range(least, len(terms) + 2):
-        for choice in itertools.product(range(beats), repeat=len(terms)):
-            fits = True
-            for beat in range(beats):
-                here = [term for term, b in zip(terms, choice) if b == beat]
-                slots = [word % 4 for _, word, _ in here] if bank_rule else []
-                groups = {}
-                for lane, word, _ in here:
-                    groups.setdefault(lane, set()).add(word // 8)
-                if len(set(slots)) < len(slots) or any(len(g) > 1 for g in groups.values()):
-                    fits = False
-            if fits:
-                return beats, list(choice)
-    raise ScheduleError(f"residual row {r}: its g-terms cannot be packed")
+    per_lane = {}
+    for lane, _, _ in terms:
+        per_lane[lane] = per_lane.get(lane, 0) + 1
+    beats = max([(len(terms) + m + 3) // 4] + list(per_lane.values()))
+    while True:
+        used = set()
+        seen = {}
+        g_slots = []
+        for lane, _, _ in terms:
+            beat = seen.get(lane, 0)
+            seen[lane] = beat + 1
+            g_slots.append((beat, lane))
+            used.add((beat, lane))
+        free = [(b, s) for b in range(beats) for s in range(4) if (b, s) not in used]
+        if len(free) >= m:
+            return beats, g_slots, free[:m]
+        beats += 1
+        if beats > 8:
+            raise ScheduleError(f"residual row {r}: its terms cannot be packed")
+
+
+def operand_of(k, index, stage, m):
+    """Operand-store entry of a row operand: banked carried entries, or the new w of this step."""
+    if index < 8:
+        return ("bank", "j", k, index)
+    if index < 16:
+        return ("bank", "u", index - 8)
+    if index < 20 and index - 16 < m:
+        c = index - 16
+        if stage == "pre":
+            return ("bank", "wp", c)
+        if stage == "first":
+            return ("bank", "wold", c)
+        return ("plain", ("w", c))
+    return None
+
+
+def used_sources(image):
+    used = set()
+    for k in image.lanes:
+        for row in image.rows[k]:
+            used |= {index - 8 for index in row.operands if 8 <= index < 16}
+    for terms in image.gterms:
+        used |= {index - 8 for _, _, index in terms if index >= 8}
+    return sorted(used)
+
+
+def read_operands(image, stage_kinds):
+    """Banked operand entries that rows of the given kinds read."""
+    found = set()
+    for k in image.lanes:
+        for row in image.rows[k]:
+            if row.kind in stage_kinds:
+                found |= {index for index in row.operands}
+    return found
+
+
+def l_row(name, products, inputs, beats=None, pass_term=None, round_bits=36, kind=0, index=0, vf=True,
+          op_dest=None, st_dest=None, late=False, role="work", table=(), unit="L", slots=None):
+    """An L row; products are (a, b, negate), placed in slot order unless slots are given."""
+    count = len(products)
+    if beats is None:
+        beats = max(1, (count + 3) // 4)
+    layout = [[None] * 4 for _ in range(beats)]
+    for t, product in enumerate(products):
+        beat, slot = slots[t] if slots else divmod(t, 4)
+        layout[beat][slot] = product
+    stores = ("value",) if vf else ()
+    if op_dest is not None:
+        stores += ("operand",)
+    if st_dest is not None:
+        stores += ("state",)
+    spec = {"beats": layout, "pass": pass_term, "round": round_bits, "kind": kind, "index": index, "vf": vf,
+            "op_dest": op_dest, "st_dest": st_dest, "late": late}
+    return Node(name, unit, beats, list(inputs), list(table), stores, role, spec=spec)
+
+
+def n_issue(name, lane, slots, inputs, table=(), round_bits=36, kind=0, dest=0, op_dest=None, first="table",
+            negate=False, pass_term=None, source=0, late=False, role="work", beats=1, unit="N"):
+    stores = {0: (), 1: (), 2: (), 3: ("part",), 4: (), 5: ("value",), 6: ("value", "operand", "state"),
+              7: ("state", "operand")}[kind]
+    spec = {"lane": lane, "slots": slots, "first": first, "negate": negate, "pass": pass_term, "source": source,
+            "round": round_bits, "kind": kind, "dest": dest, "op_dest": op_dest, "late": late}
+    return Node(name, unit, beats, list(inputs), list(table), stores, role, lane=lane, sign=round_bits == "sign",
+                spec=spec)
+
+
+def add_sources(graph, following):
+    """A sine value and an N issue for every source in use. Constant sources take the
+    same issue, and the core puts the constant in place of its result."""
+    variant = graph.variant
+    for i in used_sources(graph.image):
+        sine = graph.add(Node(("sine", i), "sine", stores=("operand",), spec={"source": i, "next": following}))
+        unit = "source" if variant.sine_unit else "N"
+        graph.add(n_issue(("source", i), None, {0: ("plain", sine.name)}, [(sine.name, "operand")], kind=7,
+                          op_dest=("bank", "u", i), first="amplitude", pass_term="offset", source=i, unit=unit))
 
 
 def build_graph(image, variant):
-    """Every operation of one step, with its unit, beats, latency and inputs."""
+    """Every operation of one step, as the microprogram issues it."""
     graph = Graph(image, variant)
     add = graph.add
     m = image.m
-    narrow = "N"
 
     def narrow_beats(terms):
         return 1 if terms <= variant.narrow_slots else 2
 
+    def row_slots(k, row, stage, only_w=False):
+        slots = {}
+        for t, index in enumerate(row.operands):
+            if only_w and not (16 <= index < 16 + m):
+                continue
+            entry = ("plain", ("scale", index - 16)) if only_w else operand_of(k, index, stage, m)
+            if entry is not None:
+                slots[(row.first + t) % 8] = entry
+        return slots
+
+    def operand_inputs(slots):
+        return [(entry[1], "operand") for entry in slots.values() if entry[0] == "plain"]
+
     def table_beats(lane, group, beats):
         return [(lane, group, b) for b in range(beats)]
-
-    def operand_input(k, index, stage):
-        if index < 8:
-            return (carried("jop", k, index), "operand")
-        if index < 16:
-            if index - 8 in image.sine:
-                return (carried("uop", index - 8), "operand")
-            return None
-        if index < 20 and index - 16 < m:
-            c = index - 16
-            if stage == "pre":
-                return (carried("wp", c), "operand")
-            if stage == "first":
-                return (carried("wold", c), "operand")
-            return (("copy", "wnew", c), "operand")
-        return None
 
     # Lane states and pre-solve passes
     final = {}
     for k in image.lanes:
-        state = add(Node(("state", k, 0), "state", latency=1, fixed=T_STATE - 1, lane=k)).name
-        passes = [row for row in image.rows[k] if row.kind == "PASS"]
+        state = add(Node(("state", k, 0), "state", fixed=0, lane=k)).name
+        passes = [row for row in image.rows[k] if row.kind == "PASS" and row.destination < 6]
         for p in range(1, image.passes):
             if not passes:
                 break
             signs = []
             for q, row in enumerate(passes):
-                beats = narrow_beats(row.count)
-                inputs = [(state, "state")]
-                inputs += [x for x in (operand_input(k, i, "pre") for i in row.operands) if x]
-                signs.append(add(Node(("pass", k, p, q), narrow, beats, L_SIGN, inputs,
-                                      table_beats(k, row.group, beats), lane=k)).name)
-            state = add(Node(("state", k, p), "state", latency=1, inputs=[(s, "sign") for s in signs],
-                             lane=k)).name
+                slots = row_slots(k, row, "pre")
+                signs.append(add(n_issue(("pass", k, p, q), k, slots, [(state, "state")],
+                                         table_beats(k, row.group, narrow_beats(row.count)), "sign", kind=1,
+                                         dest=row.destination, beats=narrow_beats(row.count))).name)
+            state = add(Node(("state", k, p), "state", inputs=[(s, "sign") for s in signs], lane=k,
+                             spec={"lane": k})).name
         final[k] = state
 
-    # G and R sums
-    sum_unit, sum_latency = ("adder", L_ADDER) if variant.adder else ("L", L_L)
-    entry = {}
-    r_entry = {}
+    # Full-precision copies for L
+    copies = set()
+    for terms in image.gterms:
+        for lane, _, index in terms:
+            copies.add(("jval", lane, index) if index < 8 else ("uval", index - 8))
+    for key in sorted(copies):
+        source = 8 * key[1] + key[2] if key[0] == "jval" else 32 + key[1]
+        add(Node(("copy",) + key, "copy", stores=("value",), spec={"src": source, "mode": "value"}))
+    for c in range(m):
+        add(Node(("copy", "wval", c), "copy", stores=("value",), spec={"src": 40 + c, "mode": "value"}))
+
+    # G and R sums, one word of every enabled lane in its own slot
+    sum_unit = "adder" if variant.adder else "L"
+    entry, r_entry = {}, {}
     for r in range(m):
         for c in range(m):
-            reads = [(k, (r * m + c) // 8, 0) for k in image.lanes]
+            word = r * m + c
+            products = [(("table", k, word % 8), (ONE,), False) for k in image.lanes]
+            slots = [(0, k) for k in image.lanes]
             inputs = [(final[k], "state") for k in image.lanes]
+            reads = [(k, word // 8, 0) for k in image.lanes]
             if (r, c) in image.ties:
-                r_entry[(r, c)] = add(Node(("R", r, c), sum_unit, 1, sum_latency, list(inputs), list(reads),
-                                           ("value",))).name
-                entry[(r, c)] = add(Node(("G", r, c), sum_unit, 1, sum_latency, list(inputs), list(reads),
-                                         ("value",))).name
+                r_entry[(r, c)] = add(l_row(("R", r, c), products, inputs, 1, None, 24, table=reads,
+                                            unit=sum_unit, slots=slots)).name
+                entry[(r, c)] = add(l_row(("G", r, c), products, inputs, 1, ("tie", 4 * r + c), 24,
+                                          table=reads, unit=sum_unit, slots=slots)).name
             else:
-                entry[(r, c)] = r_entry[(r, c)] = add(Node(("G", r, c), sum_unit, 1, sum_latency, list(inputs),
-                                                           list(reads), ("value",))).name
+                entry[(r, c)] = r_entry[(r, c)] = add(l_row(("G", r, c), products, inputs, 1, None, 24,
+                                                            table=reads, unit=sum_unit, slots=slots)).name
 
     # Residual rows
     residual = {}
     for r in range(m):
         terms = image.gterms[r]
-        beats, choice = pack_residual(r, terms, m, variant.bank_rule)
-        inputs = [(r_entry[(r, c)], "value") for c in range(m)] + [(carried("wval", c), "value") for c in range(m)]
-        reads = []
-        for (lane, word, index), beat in zip(terms, choice):
-            inputs.append((final[lane], "state"))
-            if index < 8:
-                inputs.append((carried("jval", lane, index), "value"))
-            elif index - 8 in image.sine:
-                inputs.append((carried("uval", index - 8), "value"))
-            if (lane, word // 8, beat) not in reads:
-                reads.append((lane, word // 8, beat))
-        residual[r] = add(Node(("res", r), "L", beats, L_L, inputs, reads, ("value",))).name
+        beats, g_slots, w_slots = pack_residual(r, terms, m)
+        products, slots, inputs, reads = [], [], [], []
+        for (lane, word, index), place in zip(terms, g_slots):
+            copy = ("copy", "jval", lane, index) if index < 8 else ("copy", "uval", index - 8)
+            products.append((("table", lane, word % 8), ("vf", copy), False))
+            slots.append(place)
+            inputs += [(final[lane], "state"), (copy, "value")]
+            reads.append((lane, word // 8, place[0]))
+        for c, place in zip(range(m), w_slots):
+            products.append((("vf", r_entry[(r, c)]), ("vf", ("copy", "wval", c)), True))
+            slots.append(place)
+            inputs += [(r_entry[(r, c)], "value"), (("copy", "wval", c), "value")]
+        residual[r] = add(l_row(("res", r), products, inputs, beats, table=reads, slots=slots)).name
 
-    # Solve matrix, with identity rows below m
+    # Solve matrix with identity rows below m; a value is (base, negated)
     def a(row, column):
         if row >= m:
-            return ONE if column == row else ZERO
+            return (ONE, False) if column == row else ZERO
         if column == 4:
-            return residual[row]
-        return entry[(row, column)] if column < m else ZERO
+            return (residual[row], False)
+        return (entry[(row, column)], False) if column < m else ZERO
 
-    # Minors; one that is a single product with 1.0 is the other factor, exactly
+    def factor(value):
+        return (ONE,) if value[0] == ONE else ("vf", value[0])
+
+    def value_inputs(values):
+        found = []
+        for value in values:
+            if value[0] != ONE and (value[0], "value") not in found:
+                found.append((value[0], "value"))
+        return found
+
+    def combine(name, terms):
+        """Sum of products (x, y, negative); a single product with 1.0 is the other factor exactly."""
+        terms = [(x, y, negative) for x, y, negative in terms if ZERO not in (x, y)]
+        if not terms:
+            return ZERO
+        if len(terms) == 1 and ONE in (terms[0][0][0], terms[0][1][0]):
+            x, y, negative = terms[0]
+            other = y if x[0] == ONE else x
+            return (other[0], x[1] ^ y[1] ^ negative)
+        if name not in graph.nodes:
+            products = [(factor(x), factor(y), x[1] ^ y[1] ^ negative) for x, y, negative in terms]
+            add(l_row(name, products, value_inputs([v for x, y, _ in terms for v in (x, y)])))
+        return (name, False)
+
     minor = {}
-    for name, rows in (("M01", (0, 1)), ("M23", (2, 3))):
-        i, j = rows
-        for a_col, b_col in schedule.PAIRS:
-            terms = [(x, y) for x, y in ((a(i, a_col), a(j, b_col)), (a(i, b_col), a(j, a_col)))
-                     if ZERO not in (x, y)]
-            if not terms:
-                minor[(name, a_col, b_col)] = ZERO
-            elif len(terms) == 1 and ONE in terms[0]:
-                other = terms[0][1] if terms[0][0] == ONE else terms[0][0]
-                minor[(name, a_col, b_col)] = other
-            else:
-                minor[(name, a_col, b_col)] = ("minor", name, a_col, b_col)
+    for label, (i, j) in (("M01", (0, 1)), ("M23", (2, 3))):
+        for x, z in schedule.PAIRS:
+            minor[(label, x, z)] = (("minor", label, x, z),
+                                    [(a(i, x), a(j, z), False), (a(i, z), a(j, x), True)])
 
     def need_minor(key):
-        value = minor[key]
-        if isinstance(value, tuple) and value[0] == "minor" and value not in graph.nodes:
-            _, name, a_col, b_col = value
-            rows = (0, 1) if name == "M01" else (2, 3)
-            inputs = []
-            for x in (a(rows[0], a_col), a(rows[1], b_col), a(rows[0], b_col), a(rows[1], a_col)):
-                if x not in (ONE, ZERO) and (x, "value") not in inputs:
-                    inputs.append((x, "value"))
-            add(Node(value, "L", 1, L_L, inputs, stores=("value",)))
-        return value
+        name, terms = minor[key]
+        return combine(name, terms)
 
     determinant = {}
     for d in range(m + 1):
         columns = schedule.det_columns(d)
         terms = []
         for t in range(6):
-            top = minor[("M01", columns[schedule.TERM_I[t]], columns[schedule.TERM_J[t]])]
-            bottom = minor[("M23", columns[schedule.TERM_K[t]], columns[schedule.TERM_L[t]])]
-            if ZERO not in (top, bottom):
-                terms.append((("M01", columns[schedule.TERM_I[t]], columns[schedule.TERM_J[t]]),
-                              ("M23", columns[schedule.TERM_K[t]], columns[schedule.TERM_L[t]])))
-        if not terms:
+            upper = need_minor(("M01", columns[schedule.TERM_I[t]], columns[schedule.TERM_J[t]]))
+            lower = need_minor(("M23", columns[schedule.TERM_K[t]], columns[schedule.TERM_L[t]]))
+            terms.append((upper, lower, LAPLACE_NEGATIVE[t]))
+        determinant[d] = combine(("det", d), terms)
+        if determinant[d] == ZERO:
             raise ScheduleError(f"{image.name}: determinant {d} is identically zero")
-        if len(terms) == 1 and ONE in (minor[terms[0][0]], minor[terms[0][1]]):
-            top, bottom = terms[0]
-            determinant[d] = need_minor(bottom) if minor[top] == ONE else need_minor(top)
-            continue
-        inputs = []
-        for top, bottom in terms:
-            for key in (top, bottom):
-                value = need_minor(key)
-                if value != ONE and (value, "value") not in inputs:
-                    inputs.append((value, "value"))
-        determinant[d] = add(Node(("det", d), "L", (len(terms) + 3) // 4, L_L, inputs, stores=("value",))).name
+    # Minors built but never read are dropped
+    readers = {p for node in graph.nodes.values() for p, _ in node.inputs}
+    wanted = {determinant[d][0] for d in range(m + 1)}
+    for name in [n for n in graph.nodes if n[0] == "minor"]:
+        if name not in readers and name not in wanted:
+            del graph.nodes[name]
 
-    # Reciprocal straight from the determinant's result, rounded at its input
-    add(Node(("rne", "det"), "round", 1, 0, [(determinant[0], "bus")]))
-    add(Node(("rcp",), "rcp", 1, L_RCP, [(("rne", "det"), "bus")], stores=("operand",)))
+    # det G starts the reciprocal
+    base, negative = determinant[0]
+    producer = graph.nodes.get(base)
+    if producer is not None and producer.unit == "L" and not negative and producer.spec["kind"] == 0:
+        producer.spec["kind"] = 1
+        det_g = base
+    else:
+        det_g = add(l_row(("detg",), [(factor((base, False)), (ONE,), negative)],
+                          value_inputs([(base, False)]))).name
+        graph.nodes[det_g].spec["kind"] = 1
 
-    # Scale on N, then w
+    # Numerators rounded into the operand store, then the scale on N
+    post_reads = read_operands(image, ("PASS",))
+    first_reads = read_operands(image, ("OUT", "HIST"))
     for c in range(m):
-        add(Node(("copy", "numerator", c), "copy", inputs=[(determinant[c + 1], "bus")], stores=("operand",)))
-        add(Node(("scale", c), narrow, 1, L_N, [(("copy", "numerator", c), "operand"), (("rcp",), "operand")],
-                 stores=("operand", "value")))
-        add(Node(("w", c), "L", 1, L_L, [(("scale", c), "value"), (carried("wval", c), "value")],
-                 stores=("value",), overwrites=carried("wval", c), role="output"))
+        base, negative = determinant[c + 1]
+        producer = graph.nodes.get(base)
+        if producer is not None and producer.unit == "L" and producer.spec["op_dest"] in (None, ("plain", base)):
+            producer.spec["op_dest"] = ("plain", base)
+            if "operand" not in producer.stores:
+                producer.stores += ("operand",)
+            numerator = base
+        else:
+            numerator = add(l_row(("numerator", c), [(factor((base, False)), (ONE,), False)],
+                                  value_inputs([(base, False)]), vf=False, op_dest=("plain", ("numerator", c)))).name
+        add(n_issue(("scale", c), None, {0: ("plain", numerator)}, [(numerator, "operand"), (det_g, "rcp")], round_bits=18,
+                    kind=6, op_dest=("plain", ("scale", c)), first="rcp", negate=bool((3 - c) & 1) ^ negative,
+                    source=c))
 
-    # OUT and HIST rows in two parts, and the post-solve pass
-    history_rows = {}
+    # w, with its copies for the post-solve pass and the next step
+    for c in range(m):
+        op_dest = ("plain", ("w", c)) if 16 + c in post_reads else None
+        add(l_row(("w", c), [(("vf", ("scale", c)), (ONE,), False)], [(("scale", c), "value")],
+                  pass_term=("state", 40 + c), kind=2, index=16 + c, op_dest=op_dest, st_dest=40 + c,
+                  role="output"))
+        if 16 + c in first_reads:
+            add(l_row(("wold", c), [(("vf", ("w", c)), (ONE,), False)], [(("w", c), "value")], vf=False,
+                      op_dest=("bank", "wold", c), late=True))
+        if 16 + c in post_reads:
+            add(l_row(("wp", c), [(("vf", ("w", c)), (ONE,), False), (("vf", ("scale", c)), (ONE,), False)],
+                      [(("w", c), "value"), (("scale", c), "value")], vf=False, op_dest=("bank", "wp", c),
+                      late=True))
+
+    # OUT and HIST rows in two parts
+    last_row = {}
     for k in image.lanes:
         for q, row in enumerate(image.rows[k]):
-            if row.kind == "HIST" and row.destination < 8:
-                history_rows[(k, row.destination)] = q
+            if row.kind != "PASS":
+                last_row[(k, row.kind, row.destination)] = q
     for k in image.lanes:
+        own_reads = {index for row in image.rows[k] for index in row.operands}
         for q, row in enumerate(image.rows[k]):
-            if row.kind == "PASS":
+            if row.kind == "PASS" or last_row[(k, row.kind, row.destination)] != q:
                 continue
+            if row.destination >= (16 if row.kind == "OUT" else 8):
+                continue
+            late = row.kind == "HIST"
             beats = narrow_beats(row.count)
-            inputs = [(final[k], "state")] + [x for x in (operand_input(k, i, "first") for i in row.operands) if x]
-            live = row.kind == "OUT" and row.destination < 16 or history_rows.get((k, row.destination)) == q
-            second = bool(row.w_terms) and any(c < m for c in row.w_terms)
-            if row.kind == "OUT":
-                stores = ("pass",) if second else ()
-            else:
-                stores = ("pass",) if second else ("value",)
-            role = "output" if row.kind == "OUT" and not second and live else "work"
-            part = add(Node(("first", k, q), narrow, beats, L_N, inputs, table_beats(k, row.group, beats),
-                            stores, role=role, lane=k)).name
+            slots = row_slots(k, row, "first")
+            second = any(c < m for c in row.w_terms)
+            reads = table_beats(k, row.group, beats)
             if second:
-                inputs = [(final[k], "state"), (part, "pass")] + [(("scale", c), "operand") for c in row.w_terms if c < m]
-                role = "output" if row.kind == "OUT" and live else "work"
-                part = add(Node(("second", k, q), narrow, 1, L_N, inputs, table_beats(k, row.group, 1),
-                                ("value",) if row.kind == "HIST" else (), role=role, lane=k)).name
-            if row.kind == "HIST" and live:
+                kind, dest, role = 3, 0, "work"
+            elif row.kind == "OUT":
+                kind, dest, role = 4, row.destination, "output"
+            else:
+                kind, dest, role = 5, 0, "work"
+            part = add(n_issue(("first", k, q), k, slots, [(final[k], "state")], reads, 36, kind, dest,
+                               late=late, role=role, beats=beats)).name
+            if second:
+                slots = row_slots(k, row, "second", only_w=True)
+                kind, dest, role = (4, row.destination, "output") if row.kind == "OUT" else (5, 0, "work")
+                part = add(n_issue(("second", k, q), k, slots,
+                                   [(final[k], "state"), (part, "part")] + operand_inputs(slots),
+                                   table_beats(k, row.group, 1), 36, kind, dest, pass_term=("part", part),
+                                   late=late, role=role)).name
+            if row.kind == "HIST":
                 h = row.destination
-                add(Node(("j", k, h), "L", 1, L_L, [(part, "value"), (carried("jval", k, h), "value")],
-                         stores=("value",), overwrites=carried("jval", k, h)))
+                op_dest = ("bank", "j", k, h) if h in own_reads else None
+                add(l_row(("j", k, h), [(("vf", part), (ONE,), False)], [(part, "value")],
+                          pass_term=("state", 8 * k + h), kind=3, index=32 + 8 * k + h, vf=False,
+                          op_dest=op_dest, st_dest=8 * k + h, late=True, role="history"))
 
+    # Post-solve pass
     for k in image.lanes:
-        signs = []
-        passes = [row for row in image.rows[k] if row.kind == "PASS"]
+        passes = [row for row in image.rows[k] if row.kind == "PASS" and row.destination < 6]
         for q, row in enumerate(passes):
+            slots = row_slots(k, row, "post")
             beats = narrow_beats(row.count)
-            inputs = [(final[k], "state")] + [x for x in (operand_input(k, i, "post") for i in row.operands) if x]
-            signs.append(add(Node(("post", k, q), narrow, beats, L_SIGN, inputs, table_beats(k, row.group, beats),
-                                  lane=k)).name)
-        if signs:
-            add(Node(("natural", k), "state", latency=1, inputs=[(s, "sign") for s in signs], lane=k))
+            add(n_issue(("post", k, q), k, slots, [(final[k], "state")] + operand_inputs(slots),
+                        table_beats(k, row.group, beats), "sign", kind=2, dest=row.destination, late=True,
+                        beats=beats))
 
-    # Sources for the next step
-    source_unit = "sine" if variant.sine_unit else narrow
-    for i in image.sine:
-        add(Node(("sine", i), source_unit, 1, L_N, stores=("value",), overwrites=carried("uval", i)))
-    graph.constants = {"operand": 2 * len(image.sine), "value": 0}
-
-    # Copies into the operand store, only of entries that some row reads
-    readers = {}
-    for node in graph.nodes.values():
-        for producer, via in node.inputs:
-            readers.setdefault(producer, []).append(node.name)
-    for c in range(m):
-        if readers.get(("copy", "wnew", c)) is not None or any(
-                16 + c in row.operands for k in image.lanes for row in image.rows[k] if row.kind == "PASS"):
-            add(Node(("copy", "wnew", c), "copy", inputs=[(("w", c), "bus")], stores=("operand",)))
-        if readers.get(carried("wold", c)):
-            add(Node(("copy", "wold", c), "copy", inputs=[(("w", c), "bus")], stores=("operand",),
-                     overwrites=carried("wold", c)))
-        if readers.get(carried("wp", c)):
-            add(Node(("wp", c), "L", 1, L_L, [(("w", c), "value"), (("scale", c), "value")], stores=("value",)))
-            add(Node(("copy", "wp", c), "copy", inputs=[(("wp", c), "bus")], stores=("operand",),
-                     overwrites=carried("wp", c)))
-    for k in image.lanes:
-        for h in range(8):
-            if readers.get(carried("jop", k, h)) and ("j", k, h) in graph.nodes:
-                add(Node(("copy", "j", k, h), "copy", inputs=[(("j", k, h), "bus")], stores=("operand",),
-                         overwrites=carried("jop", k, h)))
-    for i in image.sine:
-        if readers.get(carried("uop", i)):
-            add(Node(("copy", "u", i), "copy", inputs=[(("sine", i), "bus")], stores=("operand",),
-                     overwrites=carried("uop", i)))
-    for i in image.constant:
-        operand = any(8 + i in row.operands for k in image.lanes for row in image.rows[k])
-        value = any(index == 8 + i for terms in image.gterms for _, _, index in terms)
-        graph.constants["operand"] += int(operand)
-        graph.constants["value"] += int(value)
-
+    add_sources(graph, True)
     return graph
 
 
-# Timing rules shared by the scheduler's edges
+def build_prologue(image, variant=None):
+    """Sources, wp and the operand copies that a step's tail forms for the next one, from the state store."""
+    graph = Graph(image, variant or Variant(), prologue=True)
+    add = graph.add
+    m = image.m
+    add_sources(graph, False)
+    pre_reads = read_operands(image, ("PASS",))
+    first_reads = read_operands(image, ("OUT", "HIST"))
+    for c in range(m):
+        if 16 + c in pre_reads:
+            copy = add(Node(("copy", "dw", c), "copy", stores=("value",), spec={"src": 44 + c, "mode": "value"}))
+            add(l_row(("wp", c), [(("vf", copy.name), (ONE,), False)], [(copy.name, "value")],
+                      pass_term=("state", 40 + c), vf=False, op_dest=("bank", "wp", c)))
+        if 16 + c in first_reads:
+            add(Node(("copy", "wold", c), "copy", stores=("operand",),
+                     spec={"src": 40 + c, "mode": "operand", "op_dest": ("bank", "wold", c)}))
+    for k in image.lanes:
+        for h in sorted({index for row in image.rows[k] for index in row.operands if index < 8}):
+            add(Node(("copy", "jop", k, h), "copy", stores=("operand",),
+                     spec={"src": 8 * k + h, "mode": "operand", "op_dest": ("bank", "j", k, h)}))
+    return graph
 
-def done(node, start):
-    return start + node.beats - 1 + node.latency
+
+# Timing rules, as the scheduler's edges see them
+
+RCP_READY = L_RCP + 1
+READY = {"value": 1, "part": 1, "operand": 2, "state": 2}
+
+
+def result_cycle(node, start):
+    last = start + node.beats - 1
+    if node.unit in ("N", "source"):
+        return last + (L_SIGN if node.sign else L_N)
+    if node.unit == "L":
+        return last + L_L + (1 if node.beats > 1 else 0)
+    if node.unit == "adder":
+        return last + L_ADDER
+    if node.unit == "sine":
+        return start + SINE_WRITE
+    return start
+
+
+def write_cycle(node, start, store):
+    x = result_cycle(node, start)
+    if store == "operand" and node.unit != "sine":
+        return x + 1
+    return x
 
 
 def edges(graph):
     """(producer, consumer, delta): consumer start >= producer start + delta."""
     out = []
-    readers = {}
     for node in graph.nodes.values():
         for producer, via in node.inputs:
-            if producer[0] == "in":
-                readers.setdefault(producer, []).append(node.name)
-                continue
             before = graph.nodes[producer]
             if via == "state":
-                delta = before.beats - 1 + before.latency + T_READ
+                delta = 1 + T_READ
+            elif via == "sign":
+                delta = result_cycle(before, 0)
+            elif via == "rcp":
+                delta = result_cycle(before, 0) + RCP_READY
             else:
-                delta = before.beats - 1 + before.latency + HOP[via]
+                delta = write_cycle(before, 0, via) + READY[via]
             out.append((producer, node.name, delta))
-    for node in graph.nodes.values():
-        if node.overwrites:
-            for reader in readers.get(node.overwrites, []):
-                if reader != node.name:
-                    last = graph.nodes[reader].beats - 1
-                    out.append((reader, node.name, last - (node.beats - 1 + node.latency)))
     return out
 
 
@@ -503,7 +628,7 @@ def priorities(graph, links):
     to_out, to_end = {}, {}
     for name in reversed(order):
         node = graph.nodes[name]
-        tail = node.beats - 1 + node.latency + T_Y
+        tail = result_cycle(node, 0) + OUT_AFTER_RESULT
         out = tail if node.role == "output" else None
         end = tail
         for consumer, delta in successors[name]:
@@ -537,14 +662,14 @@ def topological(graph, links):
 def reservations(node, start):
     """Resources a node holds when it starts at start: (resource, cycle, tag)."""
     held = []
-    if node.unit in ("N", "L", "adder", "rcp", "sine"):
+    if node.unit == "state":
+        held.append((("form", node.lane), start, None))
+    else:
         held += [(node.unit, start + b, None) for b in range(node.beats)]
-    elif node.unit == "state":
-        held.append((("state", node.lane), start, None))
     for lane, group, beat in node.table:
         held.append((("table", lane), start - T_READ + beat, group))
     for store in node.stores:
-        held.append((("write", store), done(node, start), None))
+        held.append((("write", store), write_cycle(node, start, store), None))
     return held
 
 
@@ -588,7 +713,6 @@ def list_schedule(graph):
     for cycle in range(HORIZON):
         if not waiting:
             break
-        # Again after a placement, for chains of zero delay within the cycle
         placed = True
         while placed:
             placed = False
@@ -607,7 +731,42 @@ def list_schedule(graph):
     return start
 
 
-# Checker, written apart from the scheduler's edges: it replays the events
+# Checker, written apart from the scheduler: it replays the page's timing
+# table on every node
+
+PAGE = {"sign": 5, "narrow": 7, "long": 8, "long_two_beats": 9, "adder": L_ADDER, "read": 2, "rcp_from_det": 8,
+        "sine_write": 4, "operand_write_after_result": 1, "operand_readable_after_write": 2,
+        "value_readable_after_write": 1, "state_readable_after_form": 1, "stream_after_result": 1}
+
+
+def events(node, start):
+    """What a node does and when, by the page: issue beats, reads, result and writes."""
+    last = start + node.beats - 1
+    if node.unit in ("N", "source"):
+        result = start + node.beats - 1 + (PAGE["sign"] if node.sign else PAGE["narrow"])
+    elif node.unit == "L":
+        result = last + (PAGE["long_two_beats"] if node.beats == 2 else PAGE["long"])
+    elif node.unit == "adder":
+        result = last + PAGE["adder"]
+    elif node.unit == "sine":
+        result = start + PAGE["sine_write"]
+    else:
+        result = start
+    writes = {}
+    for store in node.stores:
+        if store == "operand":
+            writes[store] = result if node.unit == "sine" else result + PAGE["operand_write_after_result"]
+        else:
+            writes[store] = result
+    readable = {}
+    for store, cycle in writes.items():
+        if store == "operand":
+            readable[store] = cycle + PAGE["operand_readable_after_write"]
+        elif store in ("value", "part"):
+            readable[store] = cycle + PAGE["value_readable_after_write"]
+    return {"beats": list(range(start, last + 1)), "result": result, "writes": writes, "readable": readable,
+            "reads": [(lane, start - PAGE["read"] + beat, group) for lane, group, beat in node.table]}
+
 
 def check(graph, start, limits=True):
     """List of broken rules of a schedule; empty when it is legal."""
@@ -618,35 +777,33 @@ def check(graph, start, limits=True):
             errors.append(f"{name} not placed")
     if errors:
         return errors
-    finish = {name: start[name] + node.beats - 1 + node.latency for name, node in nodes.items()}
+    happen = {name: events(node, start[name]) for name, node in nodes.items()}
 
     # Units, write ports and table groups
     counts = {}
     capacity = graph.variant.units()
-    ports = graph.variant.ports()
+    ports = dict(graph.variant.ports())
     tables = {}
     for name, node in nodes.items():
         if node.fixed is not None and start[name] != node.fixed:
             errors.append(f"{name} moved from its fixed cycle {node.fixed}")
-        if node.unit in capacity:
-            for b in range(node.beats):
-                counts[(node.unit, start[name] + b)] = counts.get((node.unit, start[name] + b), 0) + 1
-        elif node.unit not in ("copy", "state", "round"):
-            errors.append(f"{name} on unit {node.unit}, which the variant does not have")
         if node.unit == "state":
-            key = (("state", node.lane), start[name])
+            key = (("form", node.lane), start[name])
             counts[key] = counts.get(key, 0) + 1
-        for store in node.stores:
-            key = (("write", store), finish[name])
-            counts[key] = counts.get(key, 0) + 1
-        for lane, group, beat in node.table:
-            cycle = start[name] - T_READ + beat
+        elif node.unit in capacity:
+            for cycle in happen[name]["beats"]:
+                counts[(node.unit, cycle)] = counts.get((node.unit, cycle), 0) + 1
+        else:
+            errors.append(f"{name} on unit {node.unit}, which the variant does not have")
+        for store, cycle in happen[name]["writes"].items():
+            counts[(("write", store), cycle)] = counts.get((("write", store), cycle), 0) + 1
+        for lane, cycle, group in happen[name]["reads"]:
             if cycle < 0:
                 errors.append(f"{name} reads lane {lane} before the step")
             tables.setdefault((lane, cycle), set()).add(group)
     for (resource, cycle), count in sorted(counts.items(), key=str):
         if isinstance(resource, tuple) and resource[0] == "write":
-            limit = ports[resource[1]]
+            limit = ports.get(resource[1], 1)
         elif isinstance(resource, tuple):
             limit = 1
         else:
@@ -657,56 +814,41 @@ def check(graph, start, limits=True):
         if len(found) > 1:
             errors.append(f"lane {lane} reads groups {sorted(found)} in cycle {cycle}")
 
-    # Values read after they are written
-    later_states = {}
+    # Every input ready when it is taken
+    forms = {}
     for name, node in nodes.items():
-        if name[0] == "state":
-            later_states.setdefault(node.lane, []).append(finish[name])
+        if node.unit == "state":
+            forms.setdefault(node.lane, []).append(start[name])
     for name, node in nodes.items():
-        first_read = start[name]
         for producer, via in node.inputs:
-            if producer[0] == "in":
-                continue
             if producer not in nodes:
                 errors.append(f"{name} reads {producer}, which is not in the graph")
                 continue
-            written = finish[producer]
             source = nodes[producer]
+            made = happen[producer]
             if via == "state":
-                reads = [start[name] - T_READ + beat for lane, _, beat in node.table if lane == source.lane]
-                if not reads or min(reads) < written:
-                    errors.append(f"{name} reads lane {source.lane} before its state from {producer} (cycle {written})")
-                after = [cycle for cycle in later_states[source.lane] if cycle > written]
-                if reads and after and max(reads) >= min(after):
+                formed = start[producer]
+                reads = [cycle for lane, cycle, _ in happen[name]["reads"] if lane == source.lane]
+                if not reads or min(reads) < formed + PAGE["state_readable_after_form"]:
+                    errors.append(f"{name} reads lane {source.lane} before its state from {producer} (cycle {formed})")
+                replaced = [cycle for cycle in forms[source.lane] if cycle > formed]
+                if reads and replaced and max(reads) > min(replaced):
                     errors.append(f"{name} reads lane {source.lane} after the state that {producer} formed was replaced")
-            elif via in ("bus", "sign"):
-                if first_read < written:
-                    errors.append(f"{name} takes {producer} in cycle {first_read}, before its result in {written}")
-                if via == "bus" and first_read > written and "value" not in source.stores:
-                    errors.append(f"{name} takes {producer} in cycle {first_read}, after it left the bus")
-            elif via in ("value", "pass"):
-                if via not in source.stores:
-                    errors.append(f"{name} reads {producer} from the {via} store, which it is not written to")
-                if first_read <= written:
-                    errors.append(f"{name} reads {producer} in cycle {first_read}, not after its write in {written}")
-            elif via == "operand":
-                if "operand" not in source.stores:
-                    errors.append(f"{name} reads {producer} from the operand store, which it is not written to")
-                if first_read - 1 <= written:
-                    errors.append(f"{name} addresses {producer} in cycle {first_read - 1}, not after its write in {written}")
+            elif via == "sign":
+                if start[name] < made["result"]:
+                    errors.append(f"{name} forms its state in cycle {start[name]}, before the sign of {producer} "
+                                  f"in {made['result']}")
+            elif via == "rcp":
+                if start[name] < made["result"] + PAGE["rcp_from_det"]:
+                    errors.append(f"{name} takes rcp in cycle {start[name]}, before cycle "
+                                  f"{made['result'] + PAGE['rcp_from_det']} of {producer}")
+            elif via not in made["readable"]:
+                errors.append(f"{name} reads {producer} from the {via} store, which it is not written to")
+            elif start[name] < made["readable"][via]:
+                errors.append(f"{name} reads {producer} from the {via} store in cycle {start[name]}, "
+                              f"before cycle {made['readable'][via]}")
 
-    # Carried entries replaced only after their last read
-    for name, node in nodes.items():
-        if not node.overwrites:
-            continue
-        for other, reader in nodes.items():
-            if other != name and any(p == node.overwrites for p, _ in reader.inputs):
-                last = start[other] + reader.beats - 1
-                if finish[name] < last:
-                    errors.append(f"{name} replaces {node.overwrites[1:]} in cycle {finish[name]}, "
-                                  f"before {other} reads it in cycle {last}")
-
-    if limits:
+    if limits and not graph.prologue:
         times = figures(graph, start)
         if times["dac"] > DEADLINE:
             errors.append(f"DAC write at cycle {times['dac']}, limit {DEADLINE}")
@@ -715,60 +857,65 @@ def check(graph, start, limits=True):
     return errors
 
 
-# Figures
+# Strobes and figures
+
+def strobes(graph, start):
+    """Cycles of out_done and step_done, and when each history term leaves on stream 1."""
+    nodes = graph.nodes
+    results = {name: result_cycle(node, start[name]) for name, node in nodes.items()}
+    outputs = [results[name] for name, node in nodes.items() if node.role == "output"]
+    out_done = max(outputs) + OUT_AFTER_RESULT if outputs else None
+    leave = {}
+    last = out_done if out_done is not None else -1
+    for name in sorted((n for n, node in nodes.items() if node.role == "history"), key=lambda n: (results[n], n)):
+        last = max(results[name] + 1, last + 1)
+        leave[name] = last
+    done = [out_done or 0] + list(leave.values())
+    for name, node in nodes.items():
+        done.append(start[name] + node.beats - 1)
+        done.append(results[name])
+        done += [write_cycle(node, start[name], store) for store in node.stores]
+    return out_done, max(done), leave
+
 
 def live_peak(graph, start, store):
-    """Largest number of entries of a store that hold a value needed later in the step."""
+    """Largest number of plain entries of a store that hold a value still to be read."""
     nodes = graph.nodes
-    finish = {name: start[name] + node.beats - 1 + node.latency for name, node in nodes.items()}
-    span = max([STEP_CYCLES] + [finish[n] + 1 for n in nodes])
-    live = [graph.constants.get(store, 0)] * span
     last_read = {}
     for name, node in nodes.items():
         for producer, via in node.inputs:
-            if via == store or via == "bus" and store == "value" and producer[0] != "in":
-                cycle = start[name] + node.beats - 1
-                last_read[producer] = max(last_read.get(producer, -1), cycle)
-    overwritten = {}
+            if via == store:
+                last_read[producer] = max(last_read.get(producer, -1), start[name] + node.beats - 1)
+    ranges = []
     for name, node in nodes.items():
-        if store in node.stores:
-            key = node.overwrites or name
-            overwritten[key] = finish[name]
-            end = span if node.overwrites else last_read.get(name, finish[name])
-            for cycle in range(finish[name], min(end + 1, span)):
-                live[cycle] += 1
-    for producer, cycle in last_read.items():
-        if producer[0] == "in":
-            for at in range(0, cycle + 1):
-                live[at] += 1
-            if producer not in overwritten:
-                for at in range(cycle + 1, span):
-                    live[at] += 1
-    return max(live)
+        if store in node.stores and name in last_read:
+            ranges.append((write_cycle(node, start[name], store), last_read[name]))
+    if not ranges:
+        return 0
+    return max(sum(1 for w, r in ranges if w <= cycle <= r) for cycle in range(max(r for _, r in ranges) + 1))
 
 
 def figures(graph, start):
     nodes = graph.nodes
-    finish = {name: start[name] + node.beats - 1 + node.latency for name, node in nodes.items()}
     m = graph.image.m
-    final = max(finish[name] for name in nodes if name[0] == "state" and
-                not any(other[0] == "state" and other[1] == name[1] and other[2] > name[2] for other in nodes))
-    out_done = max(finish[name] for name, node in nodes.items() if node.role == "output") + T_Y
-    end = max(finish.values()) + T_Y
-    actions = [start[name] + b for name, node in nodes.items() for b in range(node.beats)]
-    actions += [start[name] - T_READ + beat for name, node in nodes.items() for _, _, beat in node.table]
+    out_done, step_done, _ = strobes(graph, start)
+    finals = [start[name] for name, node in nodes.items() if node.unit == "state" and
+              not any(other[0] == "state" and other[1] == name[1] and other[2] > name[2] for other in nodes)]
     busy = {unit: sum(node.beats for node in nodes.values() if node.unit == unit) for unit in ("N", "L", "adder")}
+    offset = T_STATE - 1
     return {
-        "final_state": final,
-        "dw": max(finish[("scale", c)] for c in range(m)) + 1,
-        "w": max(finish[("w", c)] for c in range(m)) + 1,
+        "final_state": max(finals),
+        "dw": max(result_cycle(nodes[("scale", c)], start[("scale", c)]) for c in range(m)),
+        "w": max(result_cycle(nodes[("w", c)], start[("w", c)]) for c in range(m)),
         "out_done": out_done,
-        "dac": out_done + T_DAC,
-        "end": end,
-        "admitted": out_done + T_DAC <= DEADLINE and end <= STEP_CYCLES,
+        "step_done": step_done,
+        "dac": out_done + offset + T_DAC,
+        "end": step_done + offset,
+        "admitted": out_done + offset + T_DAC <= DEADLINE and step_done + offset <= STEP_CYCLES,
         "value_peak": live_peak(graph, start, "value"),
         "operand_peak": live_peak(graph, start, "operand"),
-        "words": max(actions + [out_done]) + 1,
+        "part_peak": live_peak(graph, start, "part"),
+        "words": step_done + 1,
         "busy_N": busy["N"],
         "busy_L": busy["L"],
         "busy_adder": busy["adder"],
@@ -776,17 +923,16 @@ def figures(graph, start):
 
 
 def critical_chain(graph, start):
-    """Operations on the path that sets out_done, latest first, each with the one it waited for."""
+    """Operations on the path that sets out_done, latest first, each with the cycles it waited."""
     nodes = graph.nodes
     links = edges(graph)
-    finish = {name: start[name] + node.beats - 1 + node.latency for name, node in nodes.items()}
     outputs = [name for name, node in nodes.items() if node.role == "output"]
-    name = max(outputs, key=lambda n: finish[n])
+    name = max(outputs, key=lambda n: result_cycle(nodes[n], start[n]))
     chain = []
     while name is not None:
         tight = [(start[producer] + delta, producer) for producer, consumer, delta in links if consumer == name]
         bound = max(tight)[0] if tight else 0
-        chain.append((name, start[name], finish[name], start[name] - bound))
+        chain.append((name, start[name], result_cycle(nodes[name], start[name]), start[name] - bound))
         name = max(tight)[1] if tight else None
     return chain
 
@@ -800,6 +946,15 @@ def schedule_image(image, variant, passes=None):
     return graph, start, figures(graph, start)
 
 
+def schedule_prologue(image):
+    graph = build_prologue(image)
+    start = list_schedule(graph)
+    errors = check(graph, start)
+    if errors:
+        raise ScheduleError(f"{image.name} prologue: the schedule breaks {len(errors)} rules, first: {errors[0]}")
+    return graph, start
+
+
 def compare_second_core(image):
     """dw after the final state: this schedule in the second core's units against solver_times."""
     ties = sorted(4 * r + c for r, c in image.ties)
@@ -810,8 +965,8 @@ def compare_second_core(image):
     return {"static": times["dw"] - times["final_state"], "second": second}
 
 
-COLUMNS = ["final_state", "dw", "w", "out_done", "dac", "end", "admitted", "value_peak", "operand_peak",
-           "words", "busy_N", "busy_L"]
+COLUMNS = ["final_state", "dw", "w", "out_done", "step_done", "dac", "end", "admitted", "value_peak",
+           "operand_peak", "part_peak", "words", "busy_N", "busy_L"]
 
 
 def main(argv=None):

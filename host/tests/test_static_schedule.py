@@ -28,92 +28,102 @@ def forced():
 
 # Small graphs with a known optimum
 
-def test_chain_through_the_value_store():
+def test_chain_through_the_value_file():
     # Each result is written at issue + 7 and read a cycle later
-    nodes = [Node(("a",), "N", latency=7, stores=("value",)),
-             Node(("b",), "N", latency=7, inputs=[(("a",), "value")], stores=("value",)),
-             Node(("c",), "N", latency=7, inputs=[(("b",), "value")], role="output")]
+    nodes = [Node(("a",), "N", stores=("value",)),
+             Node(("b",), "N", inputs=[(("a",), "value")], stores=("value",)),
+             Node(("c",), "N", inputs=[(("b",), "value")], role="output")]
     _, start = scheduled(nodes)
     assert [start[("a",)], start[("b",)], start[("c",)]] == [0, 8, 16]
 
 
-def test_operand_store_costs_one_more_cycle():
-    nodes = [Node(("a",), "N", latency=7, stores=("operand",)),
-             Node(("b",), "N", latency=7, inputs=[(("a",), "operand")], role="output")]
+def test_operand_store_costs_two_more_cycles():
+    # Result at 7, written at 8, readable by an N issue from 10
+    nodes = [Node(("a",), "N", stores=("operand",)),
+             Node(("b",), "N", inputs=[(("a",), "operand")], role="output")]
     _, start = scheduled(nodes)
-    assert start[("b",)] == 9
+    assert start[("b",)] == 10
+
+
+def test_two_beat_long_row_lands_a_cycle_later():
+    nodes = [Node(("a",), "L", 2, stores=("value",)),
+             Node(("b",), "N", inputs=[(("a",), "value")], role="output")]
+    graph, start = scheduled(nodes)
+    assert start[("b",)] == 1 + 9 + 1
+    assert ss.result_cycle(graph.nodes[("a",)], 0) == 10
+
+
+def test_rcp_from_the_determinant():
+    nodes = [Node(("det",), "L"), Node(("scale",), "N", inputs=[(("det",), "rcp")], role="output")]
+    _, start = scheduled(nodes)
+    assert start[("scale",)] == 8 + 8
 
 
 def test_one_row_a_cycle_and_two_beats_on_four_slots():
-    rows = [Node((f"row{i}",), "N", 2, 7, role="output") for i in range(3)]
+    rows = [Node((f"row{i}",), "N", 2, role="output") for i in range(3)]
     _, start = scheduled(rows, Variant(narrow_slots=4))
     assert sorted(start.values()) == [0, 2, 4]
-    _, start = scheduled([Node((f"row{i}",), "N", 1, 7, role="output") for i in range(4)])
+    _, start = scheduled([Node((f"row{i}",), "N", 1, role="output") for i in range(4)])
     assert sorted(start.values()) == [0, 1, 2, 3]
 
 
 def test_deadline_path_goes_first():
     # Three fillers and a chain of two on one L: the chain head must take
-    # cycle 0, so its tail issues at 9 and the output is done at 17
-    nodes = [Node((f"fill{i}",), "L", latency=8, stores=("value",)) for i in range(3)]
-    nodes += [Node(("head",), "L", latency=8, stores=("value",)),
-              Node(("tail",), "L", latency=8, inputs=[(("head",), "value")], role="output")]
+    # cycle 0, so its tail issues at 9
+    nodes = [Node((f"fill{i}",), "L", stores=("value",)) for i in range(3)]
+    nodes += [Node(("head",), "L", stores=("value",)),
+              Node(("tail",), "L", inputs=[(("head",), "value")], role="output")]
     graph, start = scheduled(nodes)
     assert start[("head",)] == 0 and start[("tail",)] == 9
     assert sorted(start[(f"fill{i}",)] for i in range(3)) == [1, 2, 3]
 
 
 def test_longest_path_first():
-    # Two chains to out_done on one L; the longer (z) must start at 0 to be
-    # done at 26, and the short one fills cycle 1
-    nodes = [Node(("z1",), "L", latency=8, stores=("value",)),
-             Node(("z2",), "L", latency=8, inputs=[(("z1",), "value")], stores=("value",)),
-             Node(("z3",), "L", latency=8, inputs=[(("z2",), "value")], role="output"),
-             Node(("b1",), "L", latency=8, role="output")]
+    nodes = [Node(("z1",), "L", stores=("value",)),
+             Node(("z2",), "L", inputs=[(("z1",), "value")], stores=("value",)),
+             Node(("z3",), "L", inputs=[(("z2",), "value")], role="output"),
+             Node(("b1",), "L", role="output")]
     _, start = scheduled(nodes)
     assert [start[("z1",)], start[("b1",)], start[("z2",)], start[("z3",)]] == [0, 1, 9, 18]
 
 
 def test_two_long_units():
-    nodes = [Node((f"sum{i}",), "L", 2, 8, role="output") for i in range(4)]
+    nodes = [Node((f"sum{i}",), "L", 2, role="output") for i in range(4)]
     _, start = scheduled(nodes, Variant(long_units=2))
     assert sorted(start.values()) == [0, 0, 2, 2]
 
 
 def test_one_group_a_lane_a_cycle():
     # The G read and the N row read lane 0 two cycles before they issue
-    apart = [Node(("g",), "L", latency=8, table=[(0, 0, 0), (1, 0, 0)], role="output"),
-             Node(("row",), "N", latency=7, table=[(0, 1, 0)], role="output")]
+    apart = [Node(("g",), "L", table=[(0, 0, 0), (1, 0, 0)], role="output"),
+             Node(("row",), "N", table=[(0, 1, 0)], role="output")]
     _, start = scheduled(apart)
     assert sorted(start.values()) == [2, 3]
-    shared = [Node(("g",), "L", latency=8, table=[(0, 0, 0), (1, 0, 0)], role="output"),
-              Node(("row",), "N", latency=7, table=[(0, 0, 0)], role="output")]
+    shared = [Node(("g",), "L", table=[(0, 0, 0), (1, 0, 0)], role="output"),
+              Node(("row",), "N", table=[(0, 0, 0)], role="output")]
     _, start = scheduled(shared)
     assert sorted(start.values()) == [2, 2]
 
 
 def test_one_operand_write_a_cycle():
-    # Two copies of one result: the first takes it off the bus, the second
-    # a cycle later from the value store
-    nodes = [Node(("w",), "L", latency=8, stores=("value",), role="output"),
-             Node(("copy1",), "copy", inputs=[(("w",), "bus")], stores=("operand",)),
-             Node(("copy2",), "copy", inputs=[(("w",), "bus")], stores=("operand",))]
-    _, start = scheduled(nodes)
-    assert sorted([start[("copy1",)], start[("copy2",)]]) == [8, 9]
-
-
-def test_carried_entry_replaced_after_its_last_read():
-    # The reader issues at 5 behind its own input; the new value may only
-    # land from then on, so the writer issues no earlier than 5 - 7
-    nodes = [Node(("late",), "N", latency=2, stores=("value",)),
-             Node(("reader",), "N", latency=7, inputs=[(("late",), "value"), (("in", "x"), "operand")],
-                  role="output"),
-             Node(("writer",), "N", latency=7, stores=("operand",), overwrites=("in", "x"))]
+    # An N result and an L result would both write the operand store at 8
+    nodes = [Node(("n",), "N", stores=("operand",), role="output"),
+             Node(("l",), "L", stores=("operand",), role="output")]
     graph, start = scheduled(nodes)
-    assert start[("reader",)] == 3
-    assert start[("writer",)] + 7 >= start[("reader",)]
-    start[("writer",)] = start[("reader",)] - 8
-    assert any("replaces" in error for error in check(graph, start, limits=False))
+    writes = sorted(ss.write_cycle(graph.nodes[name], start[name], "operand") for name in start)
+    assert writes[0] != writes[1]
+
+
+def test_state_read_after_form():
+    # A sign at 5 forms the state in cycle 5; its table read is at 6, the issue at 8
+    nodes = [Node(("s0",), "state", fixed=0, lane=0),
+             Node(("pass",), "N", inputs=[(("s0",), "state")], table=[(0, 1, 0)], lane=0, sign=True),
+             Node(("s1",), "state", inputs=[(("pass",), "sign")], lane=0),
+             Node(("row",), "N", inputs=[(("s1",), "state")], table=[(0, 2, 0)], lane=0, role="output")]
+    graph, start = scheduled(nodes)
+    assert [start[("pass",)], start[("s1",)], start[("row",)]] == [3, 8, 11]
+    start[("row",)] = 10
+    assert any("before its state" in error for error in check(graph, start, limits=False))
 
 
 # Checker on planted faults
@@ -124,7 +134,7 @@ def test_checker_rejects_a_node_one_cycle_early(forced):
     bad = dict(start)
     bad[("scale", 0)] -= 1
     errors = check(graph, bad, limits=False)
-    assert any("addresses" in error and "scale" in error for error in errors), errors
+    assert any("scale" in error and "before cycle" in error for error in errors), errors
 
 
 def test_checker_rejects_two_rows_in_one_cycle(forced):
@@ -138,8 +148,8 @@ def test_checker_rejects_two_rows_in_one_cycle(forced):
 def test_checker_rejects_a_missing_node(forced):
     graph, start, _ = schedule_image(forced, variant_named("n8-l1"))
     bad = dict(start)
-    del bad[("rcp",)]
-    assert check(graph, bad) == [f"{('rcp',)} not placed"]
+    del bad[("scale", 1)]
+    assert check(graph, bad) == [f"{('scale', 1)} not placed"]
 
 
 def test_checker_rejects_a_late_step(forced):
@@ -150,6 +160,15 @@ def test_checker_rejects_a_late_step(forced):
             late[name] = node.fixed
     errors = check(graph, late)
     assert any(error.startswith("DAC write") for error in errors) and any(e.startswith("step work") for e in errors)
+
+
+def test_checker_keeps_its_own_timing(forced, monkeypatch):
+    # A scheduler that believes the narrow unit one cycle faster is caught
+    monkeypatch.setattr(ss, "L_N", 6)
+    graph = build_graph(forced, Variant())
+    start = list_schedule(graph)
+    errors = check(graph, start, limits=False)
+    assert any("before cycle" in error for error in errors), errors
 
 
 # Graph shape
@@ -167,6 +186,7 @@ def test_identity_rows_drop_minors():
     graph = build_graph(empty_image(4), Variant())
     assert len(issued(graph, "minor")) == 20
     assert [graph.nodes[("det", d)].beats for d in range(5)] == [2] * 5
+    assert graph.nodes[("det", 0)].spec["kind"] == 1
     # m = 3: the M23 minors are G_2a or -r_2 exactly, and each determinant
     # keeps three products
     graph = build_graph(empty_image(3), Variant())
@@ -177,30 +197,32 @@ def test_identity_rows_drop_minors():
     # m = 2: det G and the numerators are single minors
     graph = build_graph(empty_image(2), Variant())
     assert sorted(name[1:] for name in issued(graph, "minor")) == [("M01", 0, 1), ("M01", 0, 4), ("M01", 1, 4)]
-    assert issued(graph, "det") == []
-    # m = 1: det G is G_00 and the numerator is the residual
+    assert issued(graph, "det") == [] and graph.nodes[("minor", "M01", 0, 1)].spec["kind"] == 1
+    # m = 1: det G is G_00 and the numerator is -r_0, whose sign the scale takes
     graph = build_graph(empty_image(1), Variant())
     assert issued(graph, "minor") == [] and issued(graph, "det") == []
-    assert graph.nodes[("rne", "det")].inputs == [(("G", 0, 0), "bus")]
-    assert graph.nodes[("copy", "numerator", 0)].inputs == [(("res", 0), "bus")]
+    assert graph.nodes[("G", 0, 0)].spec["kind"] == 1
+    assert graph.nodes[("res", 0)].spec["op_dest"] == ("plain", ("res", 0))
+    assert graph.nodes[("scale", 0)].spec["negate"] is False
 
 
-def test_residual_beats_follow_the_banks():
-    # Three g-terms on word 23 of three lanes all want slot 3
-    terms = [(0, 23, 0), (1, 23, 0), (2, 23, 0)]
-    assert ss.pack_residual(3, terms, 4) == (3, [0, 1, 2])
-    assert ss.pack_residual(3, terms, 4, bank_rule=False)[0] == 2
-    # Lane 3 reads groups 2 and 3, so its words 22 and 24 go to different beats
-    beats, choice = ss.pack_residual(1, [(1, 22, 0), (3, 22, 8), (3, 23, 9), (3, 24, 10)], 4)
-    assert beats == 2 and choice[1] == choice[2] != choice[3] and choice[0] != choice[1]
+def test_residual_slots_follow_the_lanes():
+    # Three g-terms on word 23 of lanes 0 to 2 sit in slots 0 to 2, and the
+    # four -R w terms take slot 3 and the next beat
+    beats, g_slots, w_slots = ss.pack_residual(3, [(0, 23, 0), (1, 23, 0), (2, 23, 0)], 4)
+    assert beats == 2 and g_slots == [(0, 0), (0, 1), (0, 2)] and w_slots == [(0, 3), (1, 0), (1, 1), (1, 2)]
+    # Two g-terms of lane 3 take two beats
+    beats, g_slots, _ = ss.pack_residual(1, [(3, 22, 0), (3, 24, 1)], 1)
+    assert beats == 2 and g_slots == [(0, 3), (1, 3)]
 
 
 def test_variant_names():
     assert variant_named("n4-l2-add-sine") == Variant(4, 2, True, True)
-    assert variant_named("n8-l1-anybank") == Variant(bank_rule=False)
     assert len({v.name for v in ss.VARIANTS}) == 16
     with pytest.raises(ScheduleError):
         variant_named("n6-l1")
+    with pytest.raises(ScheduleError):
+        variant_named("n8-l1-anybank")
 
 
 # Forced converter
@@ -213,39 +235,45 @@ def test_forced_image(forced):
 
 
 def test_forced_figures_within_hand_bounds(forced):
-    # No PASS rows, so the final state is the state at T_state = 4. The
-    # fastest chain to dw with one L: read at 4, R sum at 6 (the second of
-    # its row at 7, done 15), residual at 16 (done 24), numerator minor at 25
-    # (done 33), copy at 33, scale at 35 (done 42), so dw >= 43. Two L take
-    # both R sums at 6, and the adder is two cycles faster. A list schedule
-    # waits only for busy units, and the sums and the solve take 16 beats,
-    # so dw is at most 16 more. out_done follows w by T_y, the DAC by T_dac.
+    # No PASS rows, so the final state is the initial one, read from cycle
+    # 1. The fastest chain to dw with one L: both R sums of row 1 issue at 3
+    # and 4 (read at 1 and 2), the residual at 13 (done 21), the numerator
+    # minor at 22 (done 30, operand written 31, readable 33), the scale at 33
+    # (done 40). A list schedule waits only for busy units, and the sums and
+    # the solve take 16 beats, so dw is at most 16 more.
     for variant in ss.VARIANTS:
         graph, start, times = schedule_image(forced, variant)
         assert check(graph, start) == [], variant.name
-        assert times["final_state"] == 4
-        second_sum = 0 if variant.long_units == 2 and not variant.adder else 1
-        least = 6 + second_sum + (6 if variant.adder else 8) + 1 + 8 + 1 + 8 + 2 + 7 + 1
-        assert least in (41, 42, 43)
+        assert times["final_state"] == 0
+        least = 40 - (8 - ss.L_ADDER if variant.adder else 0) - (1 if variant.long_units == 2 else 0)
         assert least <= times["dw"] <= least + 16, variant.name
         assert times["w"] >= times["dw"] + 9
-        assert times["out_done"] >= times["w"] - 1 + ss.T_Y
-        assert times["dac"] == times["out_done"] + ss.T_DAC
+        assert times["out_done"] >= times["w"] + 2
+        assert times["dac"] == times["out_done"] + 3 + ss.T_DAC
+        assert times["end"] == times["step_done"] + 3
         assert times["admitted"] and times["dac"] <= 87 and times["end"] <= 90, variant.name
         # Eight G and R sums (every entry has a tie term), two residual rows,
-        # three minors, two w and one j VADD; four first and four second
-        # parts and two scales on N
-        assert times["busy_L"] + times["busy_adder"] == 16
+        # three minors, two w, two old-w copies and one j on L; four first
+        # and four second parts, two scales and one source on N
+        assert times["busy_L"] + times["busy_adder"] == 18
         assert times["busy_adder"] == (8 if variant.adder else 0)
-        assert times["busy_N"] == 10
+        assert times["busy_N"] == (10 if variant.sine_unit else 11)
         assert times["words"] <= 90
-        assert times["value_peak"] <= ss.VALUE_ENTRIES and times["operand_peak"] <= ss.OPERAND_ENTRIES
+
+
+def test_prologue_of_the_forced_converter(forced):
+    graph, start = ss.schedule_prologue(forced)
+    assert check(graph, start) == []
+    names = set(graph.nodes)
+    assert {("copy", "wold", 0), ("copy", "wold", 1), ("sine", 0), ("source", 0)} <= names
+    assert not any(name[0] == "wp" for name in names)
 
 
 def test_forced_against_the_second_core(forced):
     comparison = ss.compare_second_core(forced)
     assert comparison["second"] == 49
     assert comparison["static"] < comparison["second"]
+    assert comparison["static"] == 43
 
 
 def test_command_line(tmp_path, capsys):
