@@ -1,16 +1,23 @@
-# Static schedule of the scheduled core: unit tests, and the figures of every test converter
+# Static schedule and microprogram of the scheduled core: unit tests, the executor against the model, and the figures of every test converter
 
 SCHED_BUILD := $(BUILD)/sched
 SCHED_CONVERTERS := forced natural natural_lines natural_light mixed
 SCHED_IMAGES := $(addprefix $(SCHED_BUILD)/images/,$(addsuffix .image.json,$(SCHED_CONVERTERS) discharge)) \
                 tests/cases/tb/lane1.image.json tests/cases/tb/lanes4.image.json
+SCHED_MODEL_LIB := $(SCHED_BUILD)/libkhmodel.so
 
-.PHONY: test-sched sched-table
+.PHONY: test-sched sched-table sched-ucode
 TEST_TARGETS += test-sched
-FULL_TARGETS += sched-table
+FULL_TARGETS += sched-table sched-ucode
 
-test-sched:
-	$(PYTHON) -m pytest -q -p no:cacheprovider host/tests/test_static_schedule.py
+# The bit-exact model as one shared library, for the executor
+$(SCHED_MODEL_LIB): $(filter-out model/runner.cpp,$(wildcard model/*.cpp)) $(wildcard model/*.h) model/sine_table.inc
+	@mkdir -p $(@D)
+	$(MODEL_CXX) -std=c++17 -O2 -fPIC -shared -Wall -Wextra -Werror $(filter %.cpp,$^) -o $@
+
+test-sched: $(SCHED_MODEL_LIB)
+	KINGLET_MODEL_LIB=$(abspath $(SCHED_MODEL_LIB)) $(PYTHON) -m pytest -q -p no:cacheprovider \
+	  host/tests/test_static_schedule.py host/tests/test_ucode.py host/tests/test_ucode_sim.py
 
 $(SCHED_BUILD)/images/%.image.json: tests/cases/converters/%.net $(wildcard host/kinglet/*.py)
 	@mkdir -p $(@D)
@@ -29,3 +36,17 @@ sched-table: $(SCHED_IMAGES)
 	$(PYTHON) -m kinglet.static_schedule $(SCHED_IMAGES) --variant n8-l1 --variant n8-l2-add --chain \
 	  > $(SCHED_BUILD)/chains.txt
 	@echo "wrote $(SCHED_BUILD)/table.md, second-core.txt and chains.txt"
+
+# Microprogram of every image, and 2,000 steps of each on the executor
+# against the model (the m = 3 and m = 4 ones with a long step)
+sched-ucode: $(SCHED_IMAGES) $(SCHED_MODEL_LIB)
+	$(PYTHON) -m kinglet.ucode $(SCHED_IMAGES) > $(SCHED_BUILD)/ucode.txt
+	@set -e; export KINGLET_MODEL_LIB=$(abspath $(SCHED_MODEL_LIB)); \
+	for name in forced discharge natural natural_lines natural_light mixed; do \
+	  converter=$$name; \
+	  $(PYTHON) -m kinglet.ucode_sim $(SCHED_BUILD)/images/$$name.image.json --steps 2000 --long-step \
+	    --converter $$converter | tee -a $(SCHED_BUILD)/ucode-sim.txt; \
+	done; \
+	for image in tests/cases/tb/lane1.image.json tests/cases/tb/lanes4.image.json; do \
+	  $(PYTHON) -m kinglet.ucode_sim $$image --steps 2000 --long-step | tee -a $(SCHED_BUILD)/ucode-sim.txt; \
+	done

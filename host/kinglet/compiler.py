@@ -9,6 +9,8 @@ import numpy as np
 
 from . import fparith as fp
 from . import schedule
+from . import static_schedule
+from . import ucode
 from .netlist import NetlistError
 from .reduction import build_lanes, initial_history, initial_unknowns
 from .reference import Reference
@@ -474,6 +476,27 @@ def compile_circuit(circuit, gate_words=None, check_steps=0, admission=True, log
 
     bank = SourceBank(circuit)
     writes = image_writes(circuit, plans, bank, tie)
+
+    # Microprogram of the scheduled core, placed before the final load command
+    image = static_schedule.image_from_writes(writes, circuit.name)
+    try:
+        program = ucode.build(image)
+        scheduled = dict(program.figures)
+    except (static_schedule.ScheduleError, ucode.UcodeError) as error:
+        raise CompileError(f"scheduled core: {error}") from None
+    say(f"scheduled core at P = {circuit.passes}: out_done at cycle {scheduled['out_done']} from step_start, "
+        f"DAC at {scheduled['dac']} (limit {schedule.DEADLINE}), step_done at {scheduled['step_done']}, "
+        f"work ends at {scheduled['end']} (limit {schedule.STEP_CYCLES}), "
+        f"{'admitted' if scheduled['admitted'] else 'not admitted'}")
+    if admission and not scheduled["admitted"]:
+        raise CompileError(f"static schedule not admitted at P = {circuit.passes}: DAC at cycle {scheduled['dac']} of "
+                           f"{schedule.DEADLINE}, step work ends at cycle {scheduled['end']} of {schedule.STEP_CYCLES}")
+    microprogram = program.summary()
+    if program.fits():
+        writes[-1:-1] = program.register_writes()
+    else:
+        microprogram["omitted"] = (f"step program of {len(program.step.words)} words (limit {ucode.STEP_WORDS}) or "
+                                   f"prologue of {len(program.prologue.words)} (limit {ucode.PROLOGUE_WORDS})")
     meta = {
         "name": circuit.name,
         "m": m,
@@ -492,6 +515,8 @@ def compile_circuit(circuit, gate_words=None, check_steps=0, admission=True, log
         "rho": {"largest": worst, "state": list(worst_state) if worst_state else None,
                 "reached": len(reached), "extremes": len(extremes)},
         "admission": report,
+        "static_schedule": scheduled,
+        "microprogram": microprogram,
         "largest_sizes": schedule.largest_sizes(),
     }
     return writes, meta
