@@ -287,8 +287,8 @@ been written since the configuration reset, so an image for the second core,
 which writes no header, still runs. ``UCODE`` and ``UCODE_HEADER`` are written
 and read only while the core is halted. A write while it runs is refused like
 any configuration write, and a read returns zero with a bus error. The CRC
-covers ``UCODE_HEADER`` and then the 1,152 ``UCODE`` registers in address
-order, after the ``ROW`` registers.
+covers the 1,152 ``UCODE`` registers in address order and then
+``UCODE_HEADER``, after the ``ROW`` registers.
 
 A row takes four registers. ``+0x0``: bits 1 to 0 kind (0 none, 1 PASS, 2 OUT,
 3 HIST), bits 4 to 2 term count minus one, bits 10 to 5 first word, bits 15 to

@@ -404,10 +404,10 @@ uint32_t Core::compute_crc() const
         for (int q = 0; q < kRows; q++)
             for (int f = 0; f < 3; f++)
                 crc = crc32_update(crc, row_reg_[k][q][f]);
-    crc = crc32_update(crc, ucode_header_);
     for (const auto &word : ucode_)
         for (uint32_t reg : word)
             crc = crc32_update(crc, reg);
+    crc = crc32_update(crc, ucode_header_);
     return ~crc;
 }
 

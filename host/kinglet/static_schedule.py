@@ -659,13 +659,19 @@ def topological(graph, links):
     return order
 
 
+def hold(node):
+    """The core hands a two-beat L row over whole and the unit runs its second half
+    in the cycle after the last beat, so L takes no beat in that cycle."""
+    return 1 if node.unit == "L" and node.beats > 1 else 0
+
+
 def reservations(node, start):
     """Resources a node holds when it starts at start: (resource, cycle, tag)."""
     held = []
     if node.unit == "state":
         held.append((("form", node.lane), start, None))
     else:
-        held += [(node.unit, start + b, None) for b in range(node.beats)]
+        held += [(node.unit, start + b, None) for b in range(node.beats + hold(node))]
     for lane, group, beat in node.table:
         held.append((("table", lane), start - T_READ + beat, group))
     for store in node.stores:
@@ -764,7 +770,8 @@ def events(node, start):
             readable[store] = cycle + PAGE["operand_readable_after_write"]
         elif store in ("value", "part"):
             readable[store] = cycle + PAGE["value_readable_after_write"]
-    return {"beats": list(range(start, last + 1)), "result": result, "writes": writes, "readable": readable,
+    busy = last + (1 if node.unit == "L" and node.beats == 2 else 0)
+    return {"beats": list(range(start, busy + 1)), "result": result, "writes": writes, "readable": readable,
             "reads": [(lane, start - PAGE["read"] + beat, group) for lane, group, beat in node.table]}
 
 

@@ -316,6 +316,7 @@ class Core:
         reads = {}
         rcp = [(base - (1 << 40), None)]
         long_row = []
+        l_busy = None
         history = []
         presented = []
         step_done = None
@@ -418,7 +419,9 @@ class Core:
                     self.operands.write(field(word, "n_op_dest"), rounded, x + 1)
                 note(x + 1 if kind in (6, 7) else x)
 
-            # L beat
+            # L beat, never in the cycle after a two-beat row, when the unit runs its second half
+            if field(word, "l_valid") and cycle == l_busy:
+                raise SimError(f"word {t}: L beat in the cycle after a two-beat row")
             if field(word, "l_valid"):
                 late = "_late" if field(word, "l_late") else ""
                 for s in range(4):
@@ -452,6 +455,7 @@ class Core:
                     value, _, flag = model.fdp(True, long_row, passes, 0, mode)
                     overflow(flag, late)
                     x = cycle + (LONG_TWO_BEATS_AT if self.beats > 1 else LONG_AT)
+                    l_busy = cycle + 1 if self.beats > 1 else None
                     long_row, self.beats = [], 0
                     kind = field(word, "l_kind")
                     if kind == 1:

@@ -88,9 +88,12 @@ def test_longest_path_first():
 
 
 def test_two_long_units():
+    # A two-beat row also keeps L from a beat in the cycle after its last
     nodes = [Node((f"sum{i}",), "L", 2, role="output") for i in range(4)]
     _, start = scheduled(nodes, Variant(long_units=2))
-    assert sorted(start.values()) == [0, 0, 2, 2]
+    assert sorted(start.values()) == [0, 0, 3, 3]
+    _, start = scheduled([Node(("a",), "L", 2, role="output"), Node(("b",), "L", 1, role="output")])
+    assert sorted(start.values()) == [0, 3]
 
 
 def test_one_group_a_lane_a_cycle():
