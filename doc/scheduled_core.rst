@@ -346,9 +346,11 @@ reading as zero). ``UCODE_HEADER`` at ``0x1844`` holds ``m`` (bits 2 to 0),
 core is halted and are read back only then, and the CRC covers them after the
 ``ROW`` registers. ``ROW`` and ``GTERM`` stay as stored registers for the
 model, the readback and the CRC, although the scheduled core does not use
-them. A run command is refused (``STATUS`` bit 3 set until ``CONFIG`` or the
-header is written) while ``CONFIG`` differs from the header in ``m``, ``P`` or
-the lane enables.
+them. Once a header has been written since the configuration reset, a run
+command is refused (``STATUS`` bit 3 set until ``CONFIG`` or the header is
+written) while ``CONFIG`` differs from the header in ``m``, ``P`` or the lane
+enables. A core with no header has no program and ends every step it is run
+with the overrun fault.
 
 Microprogram word
 ~~~~~~~~~~~~~~~~~
@@ -601,6 +603,10 @@ Risks
 
 - The value file may need more than 64 live entries for a large model, which
   would double it.
+- An overflow in ``RNE18`` of a carried ``j``, ``w`` or ``wp``, or in a
+  source, is raised in the step whose tail computes it, while the core page
+  and the model give it to the step that uses it. The two differ only when
+  such a value overflows, and no test reaches that case yet.
 - The reciprocal on multipliers may take about 10 cycles instead of 7, which
   moves the forced converter's DAC write from about 82 to 85 of 87.
 - An EBR read takes one cycle more than the LUT RAM reads of the second
