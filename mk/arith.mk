@@ -3,7 +3,7 @@
 ARITH_BUILD := $(BUILD)/arith
 
 # Unit configurations
-ARITH_UNITS := lane long gsum adder source recip sine
+ARITH_UNITS := lane long gsum adder source recip sine nunit
 ARITH_TOP_lane       := kh_fdp
 ARITH_TOP_long       := kh_fdp
 ARITH_TOP_gsum       := kh_fdp
@@ -11,6 +11,7 @@ ARITH_TOP_adder      := kh_fdp
 ARITH_TOP_source     := kh_fdp
 ARITH_TOP_recip      := kh_recip
 ARITH_TOP_sine       := kh_sine
+ARITH_TOP_nunit      := kh_fdp
 ARITH_PARAM_lane     := LONG=0 TERMS=8 SLOTS=4 PASS=1
 ARITH_PARAM_long     := LONG=1 TERMS=8 SLOTS=4 PASS=1
 ARITH_PARAM_gsum     := LONG=1 TERMS=0 SLOTS=1 PASS=4
@@ -18,6 +19,7 @@ ARITH_PARAM_adder    := LONG=1 TERMS=0 SLOTS=1 PASS=5
 ARITH_PARAM_source   := LONG=0 TERMS=1 SLOTS=1 PASS=1 PASS_OPERAND=1
 ARITH_PARAM_recip    :=
 ARITH_PARAM_sine     :=
+ARITH_PARAM_nunit    := LONG=0 TERMS=8 SLOTS=8 PASS=1 PASS_OPERAND=2
 
 ARITH_SEEDS ?= 1 2 3 4
 ARITH_LUTS  ?= nowidelut
@@ -70,3 +72,53 @@ $(foreach unit,$(ARITH_PORT_UNITS),$(eval $(call arith_ports_unit,$(unit))))
 ooc-arith-ports:
 	$(MAKE) -j4 -k ooc-arith-ports-runs; status=$$?; \
 	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/ports && exit $$status
+
+# Testbench of N, the scheduled core's narrow unit, in the form of the FDP
+# configurations of mk/tb.mk. The generic rule there is expanded before this
+# file could add to its list, so N has its own copy of it.
+TB_FDP_nunit := 0 8 8 1 2 15 - - 7 5
+NUNIT_TB := $(BUILD)/tb/arith/fdp_nunit/Vfdp_wrap
+NUNIT_TB_SOURCES := mk/arith.mk tb/arith/fdp_tb.cpp tb/arith/fdp_gen.h tb/arith/fdp_ref.h tb/arith/model_ops.h \
+  tb/arith/fdp_wrap.sv rtl/arith/kh_fdp.sv model/kh_arith_c.cpp model/arith.cpp
+
+$(NUNIT_TB): $(wildcard $(NUNIT_TB_SOURCES))
+	$(call tb_require,$(NUNIT_TB_SOURCES))
+	@mkdir -p $(TB_BUILD)/arith
+	@$(TB_VERILATOR) --Mdir $(TB_BUILD)/arith/fdp_nunit --top-module fdp_wrap $(call tb_fdp_gflags,nunit) \
+	  -CFLAGS "$(TB_CFLAGS) -DFDP_NAME=\\\"fdp_nunit\\\" $(call tb_fdp_defines,nunit)" \
+	  tb/arith/fdp_wrap.sv rtl/arith/kh_fdp.sv tb/arith/fdp_tb.cpp $(TB_ARITH_MODEL) > $(TB_BUILD)/arith/fdp_nunit.build.log 2>&1 \
+	  || { tail -30 $(TB_BUILD)/arith/fdp_nunit.build.log; echo "fdp_nunit: FAIL, build"; exit 1; }
+
+.PHONY: tb-fdp-nunit tb-target-fdp-nunit tb-plant-nunit_kind
+tb-fdp-nunit: $(NUNIT_TB)
+	@set -o pipefail; $< +table=-1 +sign_table=-1 +limit=-1 +sign_limit=-1 $(TB_FDP_ARGS) \
+	  | tee $(TB_BUILD)/arith/fdp_nunit.log
+
+# Latency targets of the scheduled core plan, 7 to the result and 5 to the sign
+tb-target-fdp-nunit: $(NUNIT_TB)
+	@set -o pipefail; $< +rows=2000 +table=-1 +sign_table=-1 +limit=$(word 9,$(TB_FDP_nunit)) \
+	  +sign_limit=$(word 10,$(TB_FDP_nunit)) | tee $(TB_BUILD)/arith/target_fdp_nunit.log | grep -E "latency|PASS|FAIL"
+
+TB_ARITH_RUNS += tb-fdp-nunit
+TB_TARGET_RUNS += tb-target-fdp-nunit
+
+# Planted fault: an operand row takes the placement of a value
+NUNIT_PLANT := s/else if (in_pass_operand\[p\])/else if (1'b0)/
+
+tb-plant-nunit_kind:
+	$(call tb_require,rtl/arith/kh_fdp.sv $(TB_ARITH_MODEL))
+	@tb/tools/plant.sh rtl/arith/kh_fdp.sv $(TB_BUILD)/plant/nunit_kind/kh_fdp.sv "$(NUNIT_PLANT)"
+	@$(TB_VERILATOR) --Mdir $(TB_BUILD)/plant/nunit_kind/obj --top-module fdp_wrap $(call tb_fdp_gflags,nunit) \
+	  -CFLAGS "$(TB_CFLAGS) -DFDP_NAME=\\\"plant_nunit_kind\\\" $(call tb_fdp_defines,nunit)" \
+	  tb/arith/fdp_wrap.sv $(TB_BUILD)/plant/nunit_kind/kh_fdp.sv tb/arith/fdp_tb.cpp $(TB_ARITH_MODEL) \
+	  > $(TB_BUILD)/plant/nunit_kind/build.log 2>&1 \
+	  || { tail -30 $(TB_BUILD)/plant/nunit_kind/build.log; echo "tb-plant-nunit_kind: FAIL, build"; exit 1; }
+	@if $(TB_BUILD)/plant/nunit_kind/obj/Vfdp_wrap +table=-1 +sign_table=-1 +limit=-1 +sign_limit=-1 \
+	    > $(TB_BUILD)/plant/nunit_kind/run.log; then \
+	  echo "tb-plant-nunit_kind: FAIL, the planted fault was not caught"; exit 1; fi
+	@grep -m3 "MISMATCH" $(TB_BUILD)/plant/nunit_kind/run.log || { echo "tb-plant-nunit_kind: FAIL, wrong symptom"; \
+	  tail -5 $(TB_BUILD)/plant/nunit_kind/run.log; exit 1; }
+	@tail -1 $(TB_BUILD)/plant/nunit_kind/run.log
+	@echo "tb-plant-nunit_kind: caught"
+
+tb-plant: tb-plant-nunit_kind

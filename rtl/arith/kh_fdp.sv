@@ -25,6 +25,7 @@ module kh_fdp #(
   input  logic [43:0]        in_b [TERM_N],
   input  logic [COUNT_W-1:0] in_count,
   input  logic [43:0]        in_pass [PASS_N],
+  input  logic [PASS_N-1:0]  in_pass_operand = '0,
   input  logic [1:0]         in_round,
   input  logic [TAG_W-1:0]   in_tag,
 
@@ -65,9 +66,13 @@ module kh_fdp #(
   // A product exponent is held as ea + eb and a pass-through exponent as
   // e + PASS_BIAS - PASS_SHIFT, so that zero marks a term that takes no part
   // in the row. A value passed into a narrow sum has P = X and E = e - 1, an
-  // operand (PASS_OPERAND set) P = X * 2^17 and E = e.
+  // operand (PASS_OPERAND 1) P = X * 2^17 and E = e. With PASS_OPERAND 2 the
+  // kind comes with each row on in_pass_operand, and the significand is
+  // placed in the row registers so that the alignment sees one vector.
+  localparam int PASS_ROW   = LONG == 0 && PASS_OPERAND == 2 ? 1 : 0;
   localparam int PASS_BIAS  = TERMS > 0 || LONG == 0 ? 127 : 0;
-  localparam int PASS_SHIFT = LONG != 0 || PASS_OPERAND != 0 ? 0 : 1;
+  localparam int PASS_SHIFT = LONG != 0 || PASS_OPERAND == 1 ? 0 : 1;
+  localparam int PASS_W     = PASS_ROW != 0 ? 36 : 35;
   localparam int EXP_OFFSET = PASS_BIAS + PROD_W - 2 + GUARD;
 
   // Stages, counted in registers after the issue cycle
@@ -86,6 +91,9 @@ module kh_fdp #(
 
   if (TERMS > 8 || TERMS < 0 || PASS < 0 || ROW_N < 1 || ROW_N > 16) begin : bad_size
     $error("kh_fdp: unsupported TERMS or PASS");
+  end
+  if (PASS_OPERAND < 0 || PASS_OPERAND > 2) begin : bad_kind
+    $error("kh_fdp: PASS_OPERAND is 0, 1 or 2");
   end
   if (TERMS > 0 && (SLOTS < 1 || TERMS > 2 * SLOTS)) begin : bad_slots
     $error("kh_fdp: a row must fit in two beats of SLOTS products");
@@ -164,7 +172,8 @@ module kh_fdp #(
                   ? 9'(in_a[t][42:35]) + 9'(in_b[t][42:35]) : 9'd0;
     for (int p = 0; p < PASS; p++)
       in_exp[TERMS + p] = in_pass[p][42:35] != 0
-                          ? 9'(in_pass[p][42:35]) + 9'(PASS_BIAS - PASS_SHIFT) : 9'd0;
+                          ? 9'(in_pass[p][42:35]) + 9'(PASS_BIAS - PASS_SHIFT) + 9'(PASS_ROW != 0 && in_pass_operand[p])
+                          : 9'd0;
   end
 
   // Arrays written only by registers are packed, because synthesis would
@@ -178,7 +187,7 @@ module kh_fdp #(
   logic [TAG_W-1:0]       row_tag;
   logic [ROW_N-1:0][8:0]  row_exp;
   logic [ROW_N-1:0]       row_sign;
-  logic [PASS_N-1:0][34:0] row_pass_frac;
+  logic [PASS_N-1:0][PASS_W-1:0] row_pass_frac;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -200,7 +209,12 @@ module kh_fdp #(
       for (int t = 0; t < TERMS; t++) row_sign[t] <= in_a[t][43] ^ in_b[t][43];
       for (int p = 0; p < PASS; p++) begin
         row_sign[TERMS + p] <= in_pass[p][43];
-        row_pass_frac[p]    <= in_pass[p][34:0];
+        if (PASS_ROW == 0)
+          row_pass_frac[p] <= PASS_W'(in_pass[p][34:0]);
+        else if (in_pass_operand[p])
+          row_pass_frac[p] <= PASS_W'({2'b01, in_pass[p][34:18], 17'd0});
+        else
+          row_pass_frac[p] <= PASS_W'({1'b1, in_pass[p][34:0]});
       end
     end
   end
@@ -280,7 +294,7 @@ module kh_fdp #(
   end
 
   // Pass-through significands
-  logic [ALIGN_AT-1:1][PASS_N-1:0][34:0] pass_line;
+  logic [ALIGN_AT-1:1][PASS_N-1:0][PASS_W-1:0] pass_line;
 
   assign pass_line[1] = row_pass_frac;
 
@@ -416,7 +430,9 @@ module kh_fdp #(
           vector = ALIGN_W'({product_line[ALIGN_AT-1][l < LANES ? l : 0], {(ALIGN_W - KEEP_W){1'b0}}});
         else if (LONG != 0)
           vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], 43'd0});
-        else if (PASS_OPERAND != 0)
+        else if (PASS_ROW != 0)
+          vector = ALIGN_W'({pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], {GUARD{1'b0}}});
+        else if (PASS_OPERAND == 1)
           vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES][34:18], 17'd0, {GUARD{1'b0}}});
         else
           vector = ALIGN_W'({1'b1, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], {GUARD{1'b0}}});
@@ -521,7 +537,9 @@ module kh_fdp #(
       logic [ALIGN_W-1:0]   vector;
       logic [FRAME_W-1:0]   placed;
       logic                 beyond;
-      if (PASS_OPERAND != 0)
+      if (PASS_ROW != 0)
+        vector = ALIGN_W'({pass_line[1][0], {GUARD{1'b0}}});
+      else if (PASS_OPERAND == 1)
         vector = ALIGN_W'({2'b01, pass_line[1][0][34:18], 17'd0, {GUARD{1'b0}}});
       else
         vector = ALIGN_W'({1'b1, pass_line[1][0], {GUARD{1'b0}}});

@@ -12,6 +12,7 @@ struct FdpShape {
     int pass;
     unsigned rounds;  // bit k set when in_round = k is used
     bool pass_operand;
+    bool pass_by_row;  // in_pass_operand chooses the kind of each pass-through input
 };
 
 struct Row {
@@ -74,6 +75,11 @@ public:
 
     int window() const { return (s.is_long ? 72 : 36) + 8; }
 
+    uint32_t operand_mask() {
+        if (s.pass_by_row) return uint32_t(bits(s.pass));
+        return s.pass_operand ? 0xFF : 0;
+    }
+
     int spread() {
         int w = window();
         switch (range(0, 9)) {
@@ -98,7 +104,7 @@ public:
     Row random_row() {
         Row row;
         row.label = "random";
-        row.operand_mask = s.pass_operand ? 0xFF : 0;
+        row.operand_mask = operand_mask();
         row.round = random_round();
         row.count = s.terms ? range(0, s.terms) : 0;
         if (s.terms && chance(40)) row.count = chance(50) ? s.terms : std::min(s.terms, s.slots ? s.slots : 1);
@@ -142,7 +148,8 @@ public:
 
         for (int p = 0; p < s.pass; p++) {
             if (chance(25)) { row.pass[p] = zero_word(); continue; }
-            int e = emax - spread() + (s.is_long ? 0 : 1);
+            bool operand = s.pass_by_row && ((row.operand_mask >> p) & 1);
+            int e = emax - spread() + (s.is_long || operand ? 0 : 1);
             if (chance(10)) e = range(200, 255);
             row.pass[p] = word(std::max(0, std::min(255, e)));
             if (same_sign) row.pass[p] = (row.pass[p] & ~(uint64_t(1) << 43)) | (uint64_t(sign) << 43);
@@ -165,7 +172,7 @@ public:
     Row empty_row(int round) {
         Row row;
         row.label = "empty";
-        row.operand_mask = s.pass_operand ? 0xFF : 0;
+        row.operand_mask = operand_mask();
         row.round = round;
         row.count = 0;
         row.a.resize(s.terms);
@@ -306,6 +313,61 @@ public:
                     rows.push_back(pair);
                 }
             }
+
+            if (s.pass_by_row && s.pass && s.terms >= 2) {
+                Row alone = empty_row(r);
+                alone.label = "pass alone, products zero";
+                alone.count = s.terms;
+                for (int t = 0; t < s.terms; t++) { alone.a[t] = zero_word(); alone.b[t] = word(range(1, 254)); }
+                for (unsigned e : {1u, 2u, 127u, 253u, 254u}) {
+                    alone.pass[0] = tbref::make_word(unsigned(bits(1)), e, significand());
+                    rows.push_back(alone);
+                    alone.pass[0] = tbref::make_word(unsigned(bits(1)), e, (uint64_t(1) << 35) | bits(18));
+                    rows.push_back(alone);
+                }
+
+                // Exact in both kinds, then with low bits that only the value keeps
+                Row cancel = empty_row(r);
+                cancel.label = "pass cancels a product";
+                cancel.count = 1;
+                const uint64_t v = tbref::make_word(0, 131, (uint64_t(1) << 35) | (bits(17) << 18));
+                cancel.a[0] = one;
+                cancel.b[0] = v;
+                cancel.pass[0] = v | neg;
+                rows.push_back(cancel);
+                cancel.pass[0] = v | neg | (bits(17) << 1) | 1;
+                rows.push_back(cancel);
+                cancel.b[0] = v | neg;
+                cancel.pass[0] = v;
+                rows.push_back(cancel);
+
+                // The pass-through term sets the largest exponent, one higher as an
+                // operand, and the small product falls in or out of the window by it
+                Row edge = empty_row(r);
+                edge.label = "pass kind moves the window";
+                edge.count = 2;
+                const uint64_t one_half = uint64_t(3) << 34;
+                edge.a[0] = tbref::make_word(1, 127, one_half);
+                edge.b[0] = tbref::make_word(0, 127, one_half);
+                edge.pass[0] = tbref::make_word(0, 128, uint64_t(9) << 32);
+                for (int d = window() - 3; d <= window() + 1; d++) {
+                    edge.a[1] = tbref::make_word(unsigned(bits(1)), 127, ones36 - bits(3));
+                    edge.b[1] = tbref::make_word(0, unsigned(127 - d), ones36 - bits(3));
+                    rows.push_back(edge);
+                }
+            }
+        }
+
+        // Every directed row once with each kind of pass-through term
+        if (s.pass_by_row) {
+            std::vector<Row> both;
+            for (Row row : rows) {
+                row.operand_mask = 0;
+                both.push_back(row);
+                row.operand_mask = (1u << s.pass) - 1;
+                both.push_back(row);
+            }
+            rows.swap(both);
         }
         return rows;
     }
@@ -317,7 +379,8 @@ private:
             terms.push_back(s.is_long ? tbref::long_product(row.a[t], row.b[t])
                                       : tbref::narrow_product(row.a[t], row.b[t]));
         for (int p = 0; p < s.pass; p++)
-            terms.push_back(tbref::pass_term(row.pass[p], s.is_long, s.pass_operand ? tbref::PASS_OPERAND : tbref::PASS_VALUE));
+            terms.push_back(tbref::pass_term(row.pass[p], s.is_long,
+                                             (row.operand_mask >> p) & 1 ? tbref::PASS_OPERAND : tbref::PASS_VALUE));
         return tbref::fdp(terms, s.is_long, 36);
     }
 

@@ -59,6 +59,8 @@ static void put_row(Vfdp_wrap *top, const FdpShape &shape, const Row &row, bool 
     top->in_b4 = b[4]; top->in_b5 = b[5]; top->in_b6 = b[6]; top->in_b7 = b[7];
     top->in_pass0 = p[0]; top->in_pass1 = p[1]; top->in_pass2 = p[2]; top->in_pass3 = p[3];
     top->in_pass4 = p[4];
+    // A unit of one fixed kind must ignore in_pass_operand, so it gets the other kind
+    top->in_pass_operand = (shape.pass_by_row ? row.operand_mask : ~row.operand_mask) & 0x1F;
     top->in_count = row.count;
     top->in_round = row.round;
     top->in_tag = tag;
@@ -68,7 +70,7 @@ static bool within(int figure, int limit) { return limit < 0 || figure <= limit;
 
 int main(int argc, char **argv) {
     Verilated::commandArgs(argc, argv);
-    const FdpShape shape{FDP_LONG != 0, FDP_TERMS, FDP_SLOTS, FDP_PASS, FDP_ROUNDS, FDP_OPERAND != 0};
+    const FdpShape shape{FDP_LONG != 0, FDP_TERMS, FDP_SLOTS, FDP_PASS, FDP_ROUNDS, FDP_OPERAND == 1, FDP_OPERAND == 2};
     uint64_t seed = 1;
     long random_rows = 50000;
     // Limits on the published latencies: the target of the unit and the core
@@ -97,6 +99,7 @@ int main(int argc, char **argv) {
     // Expected results, and the model checked against the reference
     std::vector<ModelResult> expect(rows.size());
     long model_mismatch = 0;
+    long kind_decides[2] = {};
     unsigned events[tbref::EV_COUNT] = {};
     for (size_t i = 0; i < rows.size(); i++) {
         expect[i] = model_fdp(shape, rows[i]);
@@ -109,6 +112,16 @@ int main(int argc, char **argv) {
             printf("  model/reference differ on row %zu (%s): model %011llx%s ref %011llx%s\n", i,
                    rows[i].label, (unsigned long long)expect[i].value, expect[i].overflow ? " ovf" : "",
                    (unsigned long long)ref.value, ref.overflow ? " ovf" : "");
+
+        // Rows whose result would differ with the other kind of pass-through term
+        if (shape.pass_by_row) {
+            Row other = rows[i];
+            other.operand_mask = ~other.operand_mask & ((1u << shape.pass) - 1);
+            ModelResult flipped = model_fdp(shape, other);
+            if (flipped.value != expect[i].value || flipped.positive != expect[i].positive ||
+                flipped.overflow != expect[i].overflow)
+                kind_decides[rows[i].operand_mask & 1]++;
+        }
     }
 
     Vfdp_wrap *top = new Vfdp_wrap;
@@ -152,7 +165,9 @@ int main(int argc, char **argv) {
                 for (int t = 0; t < row.count; t++)
                     printf("    a%d %011llx b%d %011llx\n", t, (unsigned long long)row.a[t], t,
                            (unsigned long long)row.b[t]);
-                for (int k = 0; k < shape.pass; k++) printf("    pass%d %011llx\n", k, (unsigned long long)row.pass[k]);
+                for (int k = 0; k < shape.pass; k++)
+                    printf("    pass%d %011llx as %s\n", k, (unsigned long long)row.pass[k],
+                           (row.operand_mask >> k) & 1 ? "operand" : "value");
             }
             results.queue.pop_front();
         }
@@ -211,6 +226,10 @@ int main(int argc, char **argv) {
            two_beat);
     bool flow_seen = back_to_back > 0 && (shape.terms <= shape.slots || (after_stall > 0 && two_beat > 0));
     if (!flow_seen) printf("  flow control cases not exercised\n");
+    bool kinds_seen = !shape.pass_by_row || (kind_decides[0] > 0 && kind_decides[1] > 0);
+    if (shape.pass_by_row)
+        printf("  rows that the pass-through kind decides: %ld as values, %ld as operands%s\n", kind_decides[0],
+               kind_decides[1], kinds_seen ? "" : "  NOT HIT");
 
     // Latencies count from the last beat of a row; every strobe above came at
     // exactly the published figure, and the figures must meet their limits
@@ -229,7 +248,7 @@ int main(int argc, char **argv) {
     long errors = results.errors + signs.errors, protocol_errors = results.protocol_errors + signs.protocol_errors;
     bool pass = finished && errors == 0 && protocol_errors == 0 && model_mismatch == 0 && missing_events == 0 &&
                 results.seen == long(rows.size()) && signs.seen == long(rows.size()) && long(busy_cycles) == expect_busy &&
-                flow_seen && fast;
+                flow_seen && kinds_seen && fast;
     printf("%s: %s (%ld mismatches, %ld protocol errors, %ld model/reference differences, %d corners not hit)\n",
            FDP_NAME, pass ? "PASS" : "FAIL", errors, protocol_errors, model_mismatch, missing_events);
     delete top;

@@ -13,6 +13,7 @@ module fdp_wrap #(
   input  logic [43:0] in_a0, in_a1, in_a2, in_a3, in_a4, in_a5, in_a6, in_a7,
   input  logic [43:0] in_b0, in_b1, in_b2, in_b3, in_b4, in_b5, in_b6, in_b7,
   input  logic [43:0] in_pass0, in_pass1, in_pass2, in_pass3, in_pass4,
+  input  logic [4:0]  in_pass_operand,
   input  logic [3:0]  in_count,
   input  logic [1:0]  in_round,
   input  logic [7:0]  in_tag,
@@ -54,7 +55,7 @@ module fdp_wrap #(
     .in_valid, .in_ready,
     .in_a(a), .in_b(b),
     .in_count(in_count[COUNT_W-1:0]),
-    .in_pass(pass),
+    .in_pass(pass), .in_pass_operand(in_pass_operand[PASS_N-1:0]),
     .in_round, .in_tag,
     .out_valid, .out_tag, .out_value, .out_positive, .out_overflow,
     .sign_valid, .sign_tag, .sign_positive
