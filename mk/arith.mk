@@ -122,3 +122,12 @@ tb-plant-nunit_kind:
 	@echo "tb-plant-nunit_kind: caught"
 
 tb-plant: tb-plant-nunit_kind
+
+# N alone on seeds 1 to 4, with its synthesis cell counts. The verdict is the
+# summary's: seed 1 and one other seed at 125 MHz, every seed reported.
+.PHONY: ooc-nunit
+ooc-nunit:
+	-$(MAKE) -j4 -k $(foreach seed,$(ARITH_SEEDS),$(ARITH_BUILD)/ooc/nunit-nowidelut/seed$(seed).log)
+	@mkdir -p $(ARITH_BUILD)/nunit && ln -sfn ../ooc/nunit-nowidelut $(ARITH_BUILD)/nunit/nunit-nowidelut
+	@grep -E " (LUT4|CCU2C|TRELLIS_FF|MULT18X18D)$$" $(ARITH_BUILD)/ooc/nunit-nowidelut/stat.txt
+	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/nunit
