@@ -73,36 +73,45 @@ ooc-arith-ports:
 	$(MAKE) -j4 -k ooc-arith-ports-runs; status=$$?; \
 	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/ports && exit $$status
 
-# Testbench of N, the scheduled core's narrow unit, in the form of the FDP
-# configurations of mk/tb.mk. The generic rule there is expanded before this
-# file could add to its list, so N has its own copy of it.
-TB_FDP_nunit := 0 8 8 1 2 15 - - 7 5
-NUNIT_TB := $(BUILD)/tb/arith/fdp_nunit/Vfdp_wrap
-NUNIT_TB_SOURCES := mk/arith.mk tb/arith/fdp_tb.cpp tb/arith/fdp_gen.h tb/arith/fdp_ref.h tb/arith/model_ops.h \
+# Testbenches of the units with the pass-through kind chosen per row, in the
+# form of the FDP configurations of mk/tb.mk: N, the scheduled core's narrow
+# unit, and the pair of one product and one pass-through term. The generic
+# rule there is expanded before this file could add to its list, so these
+# configurations have their own copy of it.
+TB_FDP_nunit    := 0 8 8 1 2 15 - - 7 5
+TB_FDP_pairkind := 0 1 1 1 2 15 - - - -
+ARITH_TB_CONFIGS := nunit pairkind
+ARITH_TB_SOURCES := mk/arith.mk tb/arith/fdp_tb.cpp tb/arith/fdp_gen.h tb/arith/fdp_ref.h tb/arith/model_ops.h \
   tb/arith/fdp_wrap.sv rtl/arith/kh_fdp.sv model/kh_arith_c.cpp model/arith.cpp
 
-$(NUNIT_TB): $(wildcard $(NUNIT_TB_SOURCES))
-	$(call tb_require,$(NUNIT_TB_SOURCES))
-	@mkdir -p $(TB_BUILD)/arith
-	@$(TB_VERILATOR) --Mdir $(TB_BUILD)/arith/fdp_nunit --top-module fdp_wrap $(call tb_fdp_gflags,nunit) \
-	  -CFLAGS "$(TB_CFLAGS) -DFDP_NAME=\\\"fdp_nunit\\\" $(call tb_fdp_defines,nunit)" \
-	  tb/arith/fdp_wrap.sv rtl/arith/kh_fdp.sv tb/arith/fdp_tb.cpp $(TB_ARITH_MODEL) > $(TB_BUILD)/arith/fdp_nunit.build.log 2>&1 \
-	  || { tail -30 $(TB_BUILD)/arith/fdp_nunit.build.log; echo "fdp_nunit: FAIL, build"; exit 1; }
+define arith_tb_rule
+$(BUILD)/tb/arith/fdp_$(1)/Vfdp_wrap: $(wildcard $(ARITH_TB_SOURCES))
+	$$(call tb_require,$(ARITH_TB_SOURCES))
+	@mkdir -p $$(TB_BUILD)/arith
+	@$$(TB_VERILATOR) --Mdir $$(TB_BUILD)/arith/fdp_$(1) --top-module fdp_wrap $$(call tb_fdp_gflags,$(1)) \
+	  -CFLAGS "$$(TB_CFLAGS) -DFDP_NAME=\\\"fdp_$(1)\\\" $$(call tb_fdp_defines,$(1))" \
+	  tb/arith/fdp_wrap.sv rtl/arith/kh_fdp.sv tb/arith/fdp_tb.cpp $$(TB_ARITH_MODEL) > $$(TB_BUILD)/arith/fdp_$(1).build.log 2>&1 \
+	  || { tail -30 $$(TB_BUILD)/arith/fdp_$(1).build.log; echo "fdp_$(1): FAIL, build"; exit 1; }
 
-.PHONY: tb-fdp-nunit tb-target-fdp-nunit tb-plant-nunit_kind
-tb-fdp-nunit: $(NUNIT_TB)
-	@set -o pipefail; $< +table=-1 +sign_table=-1 +limit=-1 +sign_limit=-1 $(TB_FDP_ARGS) \
-	  | tee $(TB_BUILD)/arith/fdp_nunit.log
+.PHONY: tb-fdp-$(1)
+tb-fdp-$(1): $(BUILD)/tb/arith/fdp_$(1)/Vfdp_wrap
+	@set -o pipefail; $$< +table=-1 +sign_table=-1 +limit=-1 +sign_limit=-1 $$(TB_FDP_ARGS) \
+	  | tee $$(TB_BUILD)/arith/fdp_$(1).log
+
+TB_ARITH_RUNS += tb-fdp-$(1)
+endef
+$(foreach c,$(ARITH_TB_CONFIGS),$(eval $(call arith_tb_rule,$(c))))
 
 # Latency targets of the scheduled core plan, 7 to the result and 5 to the sign
-tb-target-fdp-nunit: $(NUNIT_TB)
+.PHONY: tb-target-fdp-nunit
+tb-target-fdp-nunit: $(BUILD)/tb/arith/fdp_nunit/Vfdp_wrap
 	@set -o pipefail; $< +rows=2000 +table=-1 +sign_table=-1 +limit=$(word 9,$(TB_FDP_nunit)) \
 	  +sign_limit=$(word 10,$(TB_FDP_nunit)) | tee $(TB_BUILD)/arith/target_fdp_nunit.log | grep -E "latency|PASS|FAIL"
 
-TB_ARITH_RUNS += tb-fdp-nunit
 TB_TARGET_RUNS += tb-target-fdp-nunit
 
 # Planted fault: an operand row takes the placement of a value
+.PHONY: tb-plant-nunit_kind
 NUNIT_PLANT := s/else if (in_pass_operand\[p\])/else if (1'b0)/
 
 tb-plant-nunit_kind:
