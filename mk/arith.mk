@@ -3,7 +3,7 @@
 ARITH_BUILD := $(BUILD)/arith
 
 # Unit configurations
-ARITH_UNITS := lane long gsum adder source recip sine
+ARITH_UNITS := lane long gsum adder source recip sine nunit
 ARITH_TOP_lane       := kh_fdp
 ARITH_TOP_long       := kh_fdp
 ARITH_TOP_gsum       := kh_fdp
@@ -11,6 +11,7 @@ ARITH_TOP_adder      := kh_fdp
 ARITH_TOP_source     := kh_fdp
 ARITH_TOP_recip      := kh_recip
 ARITH_TOP_sine       := kh_sine
+ARITH_TOP_nunit      := kh_fdp
 ARITH_PARAM_lane     := LONG=0 TERMS=8 SLOTS=4 PASS=1
 ARITH_PARAM_long     := LONG=1 TERMS=8 SLOTS=4 PASS=1
 ARITH_PARAM_gsum     := LONG=1 TERMS=0 SLOTS=1 PASS=4
@@ -18,6 +19,7 @@ ARITH_PARAM_adder    := LONG=1 TERMS=0 SLOTS=1 PASS=5
 ARITH_PARAM_source   := LONG=0 TERMS=1 SLOTS=1 PASS=1 PASS_OPERAND=1
 ARITH_PARAM_recip    :=
 ARITH_PARAM_sine     :=
+ARITH_PARAM_nunit    := LONG=0 TERMS=8 SLOTS=8 PASS=1 PASS_OPERAND=2
 
 ARITH_SEEDS ?= 1 2 3 4
 ARITH_LUTS  ?= nowidelut
@@ -70,3 +72,71 @@ $(foreach unit,$(ARITH_PORT_UNITS),$(eval $(call arith_ports_unit,$(unit))))
 ooc-arith-ports:
 	$(MAKE) -j4 -k ooc-arith-ports-runs; status=$$?; \
 	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/ports && exit $$status
+
+# Testbenches of the units with the pass-through kind chosen per row, in the
+# form of the FDP configurations of mk/tb.mk: N, the scheduled core's narrow
+# unit, and the pair of one product and one pass-through term. The generic
+# rule there is expanded before this file could add to its list, so these
+# configurations have their own copy of it.
+TB_FDP_nunit    := 0 8 8 1 2 15 - - 7 5
+TB_FDP_pairkind := 0 1 1 1 2 15 - - - -
+ARITH_TB_CONFIGS := nunit pairkind
+ARITH_TB_SOURCES := mk/arith.mk tb/arith/fdp_tb.cpp tb/arith/fdp_gen.h tb/arith/fdp_ref.h tb/arith/model_ops.h \
+  tb/arith/fdp_wrap.sv rtl/arith/kh_fdp.sv model/kh_arith_c.cpp model/arith.cpp
+
+define arith_tb_rule
+$(BUILD)/tb/arith/fdp_$(1)/Vfdp_wrap: $(wildcard $(ARITH_TB_SOURCES))
+	$$(call tb_require,$(ARITH_TB_SOURCES))
+	@mkdir -p $$(TB_BUILD)/arith
+	@$$(TB_VERILATOR) --Mdir $$(TB_BUILD)/arith/fdp_$(1) --top-module fdp_wrap $$(call tb_fdp_gflags,$(1)) \
+	  -CFLAGS "$$(TB_CFLAGS) -DFDP_NAME=\\\"fdp_$(1)\\\" $$(call tb_fdp_defines,$(1))" \
+	  tb/arith/fdp_wrap.sv rtl/arith/kh_fdp.sv tb/arith/fdp_tb.cpp $$(TB_ARITH_MODEL) > $$(TB_BUILD)/arith/fdp_$(1).build.log 2>&1 \
+	  || { tail -30 $$(TB_BUILD)/arith/fdp_$(1).build.log; echo "fdp_$(1): FAIL, build"; exit 1; }
+
+.PHONY: tb-fdp-$(1)
+tb-fdp-$(1): $(BUILD)/tb/arith/fdp_$(1)/Vfdp_wrap
+	@set -o pipefail; $$< +table=-1 +sign_table=-1 +limit=-1 +sign_limit=-1 $$(TB_FDP_ARGS) \
+	  | tee $$(TB_BUILD)/arith/fdp_$(1).log
+
+TB_ARITH_RUNS += tb-fdp-$(1)
+endef
+$(foreach c,$(ARITH_TB_CONFIGS),$(eval $(call arith_tb_rule,$(c))))
+
+# Latency targets of the scheduled core plan, 7 to the result and 5 to the sign
+.PHONY: tb-target-fdp-nunit
+tb-target-fdp-nunit: $(BUILD)/tb/arith/fdp_nunit/Vfdp_wrap
+	@set -o pipefail; $< +rows=2000 +table=-1 +sign_table=-1 +limit=$(word 9,$(TB_FDP_nunit)) \
+	  +sign_limit=$(word 10,$(TB_FDP_nunit)) | tee $(TB_BUILD)/arith/target_fdp_nunit.log | grep -E "latency|PASS|FAIL"
+
+TB_TARGET_RUNS += tb-target-fdp-nunit
+
+# Planted fault: an operand row takes the placement of a value
+.PHONY: tb-plant-nunit_kind
+NUNIT_PLANT := s/else if (in_pass_operand\[p\])/else if (1'b0)/
+
+tb-plant-nunit_kind:
+	$(call tb_require,rtl/arith/kh_fdp.sv $(TB_ARITH_MODEL))
+	@tb/tools/plant.sh rtl/arith/kh_fdp.sv $(TB_BUILD)/plant/nunit_kind/kh_fdp.sv "$(NUNIT_PLANT)"
+	@$(TB_VERILATOR) --Mdir $(TB_BUILD)/plant/nunit_kind/obj --top-module fdp_wrap $(call tb_fdp_gflags,nunit) \
+	  -CFLAGS "$(TB_CFLAGS) -DFDP_NAME=\\\"plant_nunit_kind\\\" $(call tb_fdp_defines,nunit)" \
+	  tb/arith/fdp_wrap.sv $(TB_BUILD)/plant/nunit_kind/kh_fdp.sv tb/arith/fdp_tb.cpp $(TB_ARITH_MODEL) \
+	  > $(TB_BUILD)/plant/nunit_kind/build.log 2>&1 \
+	  || { tail -30 $(TB_BUILD)/plant/nunit_kind/build.log; echo "tb-plant-nunit_kind: FAIL, build"; exit 1; }
+	@if $(TB_BUILD)/plant/nunit_kind/obj/Vfdp_wrap +table=-1 +sign_table=-1 +limit=-1 +sign_limit=-1 \
+	    > $(TB_BUILD)/plant/nunit_kind/run.log; then \
+	  echo "tb-plant-nunit_kind: FAIL, the planted fault was not caught"; exit 1; fi
+	@grep -m3 "MISMATCH" $(TB_BUILD)/plant/nunit_kind/run.log || { echo "tb-plant-nunit_kind: FAIL, wrong symptom"; \
+	  tail -5 $(TB_BUILD)/plant/nunit_kind/run.log; exit 1; }
+	@tail -1 $(TB_BUILD)/plant/nunit_kind/run.log
+	@echo "tb-plant-nunit_kind: caught"
+
+tb-plant: tb-plant-nunit_kind
+
+# N alone on seeds 1 to 4, with its synthesis cell counts. The verdict is the
+# summary's: seed 1 and one other seed at 125 MHz, every seed reported.
+.PHONY: ooc-nunit
+ooc-nunit:
+	-$(MAKE) -j4 -k $(foreach seed,$(ARITH_SEEDS),$(ARITH_BUILD)/ooc/nunit-nowidelut/seed$(seed).log)
+	@mkdir -p $(ARITH_BUILD)/nunit && ln -sfn ../ooc/nunit-nowidelut $(ARITH_BUILD)/nunit/nunit-nowidelut
+	@grep -E " (LUT4|CCU2C|TRELLIS_FF|MULT18X18D)$$" $(ARITH_BUILD)/ooc/nunit-nowidelut/stat.txt
+	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/nunit
