@@ -95,9 +95,9 @@ Pass-through terms
   gives ``P = X * 2^35`` and ``E = e``. In a narrow sum an operand gives
   ``P = X * 2^17`` and ``E = e``, and a value gives ``P = X`` and ``E = e - 1``.
 The two place the same number one bit apart in the window, which can change
-the truncation of the other terms, so each pass-through input of a narrow
-sum is fixed as one or the other. The only operand pass-through is the offset
-of a sine source.
+the truncation of the other terms, so each pass-through term of a narrow
+sum is fixed as one or the other by the operation. The only operand
+pass-through is the offset of a sine source.
 
 Fused dot product
 -----------------

@@ -67,8 +67,8 @@ FDP unit
    * - ``PASS``
      - pass-through inputs, summed without a multiplier
    * - ``PASS_OPERAND``
-     - bit mask of the pass-through inputs of a narrow unit that are operands;
-       the others are values
+     - kind of the pass-through terms of a narrow unit: 0 values, 1 operands,
+       2 chosen per row by ``in_pass_operand``
    * - ``TAG_W``
      - width of the tag that travels with the row
 
@@ -90,6 +90,9 @@ FDP unit
    * - ``in_pass[PASS]``
      - in
      - pass-through terms, 44-bit words, zero when unused
+   * - ``in_pass_operand[PASS]``
+     - in
+     - with ``PASS_OPERAND`` 2, the term is an operand (1) or a value (0)
    * - ``in_round``
      - in
      - 0 sign only, 1 to 18 bits, 2 to 24 bits, 3 to 36 bits

@@ -21,7 +21,7 @@ Running
      - What it runs
    * - ``make test-tb-arith``
      - yes
-     - ``kh_fdp`` in seven configurations, ``kh_recip``, ``kh_sine``
+     - ``kh_fdp`` in ten configurations, ``kh_recip``, ``kh_sine``
    * - ``make test-tb-core``
      - yes
      - ``kh_core`` on four images, and on one of them a halt and run and five
