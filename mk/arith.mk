@@ -70,3 +70,14 @@ $(foreach unit,$(ARITH_PORT_UNITS),$(eval $(call arith_ports_unit,$(unit))))
 ooc-arith-ports:
 	$(MAKE) -j4 -k ooc-arith-ports-runs; status=$$?; \
 	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/ports && exit $$status
+
+# Reciprocal table: regenerate on request, and in CI prove the committed
+# table exact for every divisor
+.PHONY: recip-table test-recip-table
+TEST_TARGETS += test-recip-table
+
+recip-table:
+	$(PYTHON) tools/gen_recip.py
+
+test-recip-table:
+	$(PYTHON) tools/gen_recip.py --check

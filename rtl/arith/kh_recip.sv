@@ -1,11 +1,11 @@
 // Reciprocal of a determinant, as an operand. The value is rounded to 18
-// bits, and the quotient floor(2^35 / Dm) is found by non-restoring division,
-// where the sign of each partial remainder is the quotient bit and no
-// correction step follows. The first four steps start from a constant, so
-// they are formed at once for every sign pattern, and later stages take three
-// steps each with the second one formed for both outcomes of the first.
+// bits, and the top nine bits of the divisor pick a line from a table that
+// a multiplier follows across the remaining bits. That estimate of
+// floor(2^35 / Dm) is never above it and at most one below, so a second
+// product gives the low bits of the remainder, which decide the last step.
 module kh_recip #(
-  parameter int TAG_W = 8
+  parameter int    TAG_W = 8,
+  parameter string TABLE = "rtl/arith/recip_table.mem"
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -23,19 +23,31 @@ module kh_recip #(
   localparam int STAGES = 6;
 
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 1 + STAGES;
+  localparam int LATENCY = STAGES;
   /* verilator lint_on UNUSEDPARAM */
+
+  // Table layout, as tools/gen_recip.py writes it
+  localparam int BASE_W        = 20;
+  localparam int SLOPE_W       = 11;
+  localparam int BASE_FRACTION = 2;
+  localparam int SLOPE_SHIFT   = 8;
+  localparam int REMAINDER_W   = 19;
+
+  logic [SLOPE_W+BASE_W-1:0] table_rom [512];
+
+  initial $readmemh(TABLE, table_rom);
 
   // Round to 18 bits
   // The input is rounded before its first register, so it must come straight
   // from a register (the det G sum). A divisor of exactly 2^17 gives the
-  // quotient 2^18, which the divider cannot represent, so it is flagged here
+  // quotient 2^18, which the estimate cannot represent, so it is flagged here
   // and the exponent takes the one.
   // The carry and that case are found from the fraction beside the
   // increment, and the overflow limits are compared on the unrounded
   // exponent, so no compare waits for the carry chain.
   logic             divisor_valid;
   logic [17:0]      divisor;
+  logic             divisor_wrap;
   logic             divisor_power;
   logic             divisor_zero;
   logic             divisor_overflow;
@@ -53,6 +65,7 @@ module kh_recip #(
     if (rst) divisor_valid <= 1'b0;
     else     divisor_valid <= in_valid;
     divisor          <= {1'b1, in_value[34:18]} + 18'(round_up);
+    divisor_wrap     <= round_up && &in_value[25:18];
     divisor_power    <= power;
     divisor_zero     <= in_value[42:35] == 0;
     divisor_exp      <= 9'(in_value[42:35]) + 9'(carry);
@@ -61,139 +74,124 @@ module kh_recip #(
     divisor_tag      <= in_tag;
   end
 
-  // Division
-  // A remainder stays within +-Dm, so 22 bits hold it, and the first stage
-  // works in 24 bits for its multiples of up to 15 * Dm.
-  logic             step_valid     [STAGES+1];
-  logic [21:0]      step_remainder [STAGES+1];
-  logic [17:0]      step_divisor   [STAGES+1];
-  logic [19:0]      step_triple    [STAGES+1];
-  logic [17:0]      step_quotient  [STAGES+1];
-  logic             step_power     [STAGES+1];
-  logic             step_zero      [STAGES+1];
-  logic             step_overflow  [STAGES+1];
-  logic [7:0]       step_exp       [STAGES+1];
-  logic [TAG_W-1:0] step_tag       [STAGES+1];
+  // Table line
+  // The line is picked by the unrounded bits, so that the address goes
+  // straight into the block RAM. When the rounding carries out of the low
+  // eight bits, the lower line is followed to its end at fraction 256, which
+  // the table is built for.
+  logic [SLOPE_W+BASE_W-1:0] entry;
 
-  always_comb begin
-    step_valid[0]     = divisor_valid;
-    step_remainder[0] = '0;
-    step_divisor[0]   = divisor;
-    step_triple[0]    = '0;
-    step_quotient[0]  = '0;
-    step_power[0]     = divisor_power;
-    step_zero[0]      = divisor_zero;
-    step_overflow[0]  = divisor_overflow;
-    step_exp[0]       = divisor_power ? 8'(9'd254 - divisor_exp) : 8'(9'd253 - divisor_exp);
-    step_tag[0]       = divisor_tag;
+  always_ff @(posedge clk)
+    entry <= table_rom[in_value[34:26]];
+
+  logic [BASE_W-1:0]  line_base;
+  logic [SLOPE_W-1:0] line_slope;
+  logic [8:0]         line_fraction;
+  logic [17:0]        line_divisor;
+
+  always_ff @(posedge clk) begin
+    line_base     <= entry[BASE_W-1:0];
+    line_slope    <= entry[SLOPE_W+BASE_W-1:BASE_W];
+    line_fraction <= {divisor_wrap, divisor[7:0]};
+    line_divisor  <= divisor;
   end
 
-  // 2^(17 + steps) - multiple * Dm, as one carry-save layer and one carry
-  // chain, because the multiple is a constant
-  function automatic logic [23:0] from_start(input int steps, input int multiple, input logic [17:0] divisor_in);
-    logic [23:0] partial, carries, term;
-    logic [22:0] majority;
-    partial = 24'(1 << (17 + steps)) + 24'($countones(4'(multiple)));
-    carries = '0;
-    for (int b = 0; b < 4; b++)
-      if (multiple[b]) begin
-        term     = ~(24'(divisor_in) << b);
-        majority = (partial[22:0] & carries[22:0]) | (partial[22:0] & term[22:0]) | (carries[22:0] & term[22:0]);
-        partial  = partial ^ carries ^ term;
-        carries  = {majority, 1'b0};
-      end
-    return partial + carries;
-  endfunction
+  // Slope times fraction
+  logic [SLOPE_W+8:0] slope_product;
+  logic [BASE_W-1:0]  slope_base;
+  logic [17:0]        slope_divisor;
 
-  // A + B or A - B in one carry chain. Written as a choice of two sums,
-  // synthesis would build both chains and a multiplexer behind them.
-  function automatic logic [21:0] add_or_subtract(input logic [21:0] a, input logic [21:0] b, input logic subtract);
-    return a + (b ^ {22{subtract}}) + 22'(subtract);
-  endfunction
+  always_ff @(posedge clk) begin
+    slope_product <= line_slope * line_fraction;
+    slope_base    <= line_base;
+    slope_divisor <= line_divisor;
+  end
 
-  // One step, 2R - Dm for R >= 0 and 2R + Dm otherwise
-  function automatic logic [21:0] step_once(input logic [21:0] start, input logic [21:0] once_d);
-    return add_or_subtract({start[20:0], 1'b0}, once_d, !start[21]);
-  endfunction
+  // Estimate
+  logic [BASE_W-1:0] difference;
+  logic [17:0]       estimate;
+  logic [17:0]       estimate_divisor;
 
-  for (genvar s = 0; s < STAGES; s++) begin : stage
+  assign difference = slope_base - BASE_W'(slope_product[SLOPE_W+8:SLOPE_SHIFT]);
+
+  always_ff @(posedge clk) begin
+    estimate         <= difference[BASE_W-1:BASE_FRACTION];
+    estimate_divisor <= slope_divisor;
+  end
+
+  // Remainder, low bits only
+  // The remainder 2^35 - estimate * Dm lies in (0, 2 * Dm), below 2^19, so
+  // the low 19 bits of the product fix it.
+  logic [35:0]            product;
+  logic [REMAINDER_W-1:0] product_low;
+  logic [17:0]            product_estimate;
+  logic [17:0]            product_divisor;
+
+  assign product = estimate * estimate_divisor;
+
+  always_ff @(posedge clk) begin
+    product_low      <= product[REMAINDER_W-1:0];
+    product_estimate <= estimate;
+    product_divisor  <= estimate_divisor;
+  end
+
+  // Final step
+  // The remainder reaches Dm exactly when the low product plus Dm stays
+  // below 2^19, because neither sum can be exactly 2^19 unless Dm is a power
+  // of two, which takes the power path.
+  logic [17:0] quotient;
+
+  always_ff @(posedge clk) begin
+    logic [REMAINDER_W:0] total;
+    total    = (REMAINDER_W+1)'(product_low) + (REMAINDER_W+1)'(product_divisor);
+    quotient <= product_estimate + 18'(!total[REMAINDER_W]);
+  end
+
+  // Side band
+  logic             side_valid    [STAGES];
+  logic [TAG_W-1:0] side_tag      [STAGES];
+  logic             side_power    [STAGES];
+  logic             side_zero     [STAGES];
+  logic             side_overflow [STAGES];
+  logic [7:0]       side_exp      [STAGES];
+
+  always_comb begin
+    side_valid[0]    = divisor_valid;
+    side_tag[0]      = divisor_tag;
+    side_power[0]    = divisor_power;
+    side_zero[0]     = divisor_zero;
+    side_overflow[0] = divisor_overflow;
+    side_exp[0]      = divisor_power ? 8'(9'd254 - divisor_exp) : 8'(9'd253 - divisor_exp);
+  end
+
+  for (genvar s = 1; s < STAGES; s++) begin : side
     always_ff @(posedge clk) begin
-      logic [21:0] remainder, single, divisor_long, triple_long;
-      logic [17:0] quotient;
-      remainder    = step_remainder[s];
-      quotient     = step_quotient[s];
-      divisor_long = 22'(step_divisor[s]);
-      triple_long  = 22'(step_triple[s]);
-
-      if (s == 0) begin
-        // The first remainder 2^18 - Dm is always positive
-        logic [23:0] fourth [4];
-        logic        up, later_up, third_up, third_down;
-        up         = !1'(from_start(2, 3, step_divisor[s]) >> 23);
-        third_up   = !1'(from_start(3, 7, step_divisor[s]) >> 23);
-        third_down = !1'(from_start(3, 5, step_divisor[s]) >> 23);
-        fourth[3]  = from_start(4, 15, step_divisor[s]);
-        fourth[2]  = from_start(4, 13, step_divisor[s]);
-        fourth[1]  = from_start(4, 11, step_divisor[s]);
-        fourth[0]  = from_start(4, 9, step_divisor[s]);
-        later_up   = up ? third_up : third_down;
-        remainder  = 22'(fourth[{up, later_up}]);
-        quotient   = {14'd0, 1'b1, up, later_up, !remainder[21]};
-        step_triple[s+1] <= 20'(step_divisor[s]) + {1'b0, step_divisor[s], 1'b0};
-      end else begin
-        // After the first step, 4R +- Dm if it left a positive remainder and
-        // 4R +- 3Dm if not, each then taken one step further on its own. Both
-        // signs of R get their own chains, so that no chain waits for a
-        // multiplexer in front of it.
-        logic [21:0] up, down, up_next, down_next;
-        logic        once, last;
-        single    = {remainder[19:0], 2'b0};
-        once      = 1'(step_once(remainder, divisor_long) >> 21);
-        up        = remainder[21] ? single + divisor_long : single - triple_long;
-        down      = remainder[21] ? single + triple_long : single - divisor_long;
-        up_next   = step_once(up, divisor_long);
-        down_next = step_once(down, divisor_long);
-        if (s < STAGES - 1) begin
-          remainder = once ? down_next : up_next;
-          last      = once ? down_next[21] : up_next[21];
-          quotient  = {quotient[14:0], !once, once ? !down[21] : !up[21], !last};
-        end else begin
-          remainder = once ? down : up;
-          last      = once ? down[21] : up[21];
-          quotient  = {quotient[15:0], !once, !last};
-        end
-        step_triple[s+1] <= step_triple[s];
-      end
-
-      if (rst) step_valid[s+1] <= 1'b0;
-      else     step_valid[s+1] <= step_valid[s];
-      step_remainder[s+1] <= remainder;
-      step_quotient[s+1]  <= quotient;
-      step_divisor[s+1]   <= step_divisor[s];
-      step_power[s+1]     <= step_power[s];
-      step_zero[s+1]      <= step_zero[s];
-      step_overflow[s+1]  <= step_overflow[s];
-      step_exp[s+1]       <= step_exp[s];
-      step_tag[s+1]       <= step_tag[s];
+      if (rst) side_valid[s] <= 1'b0;
+      else     side_valid[s] <= side_valid[s-1];
+      side_tag[s]      <= side_tag[s-1];
+      side_power[s]    <= side_power[s-1];
+      side_zero[s]     <= side_zero[s-1];
+      side_overflow[s] <= side_overflow[s-1];
+      side_exp[s]      <= side_exp[s-1];
     end
   end
 
   // Result
   // The sign is not read, because a det G that is not positive is a det fault.
   logic unused_bits;
-  assign unused_bits = ^{in_value[43], step_remainder[STAGES], step_divisor[STAGES], step_triple[STAGES],
-                         step_triple[0], step_quotient[STAGES][17]};
+  assign unused_bits = ^{in_value[43], slope_product[SLOPE_SHIFT-1:0], difference[BASE_FRACTION-1:0],
+                         product[35:REMAINDER_W], quotient[17]};
 
   always_comb begin
-    out_valid    = step_valid[STAGES];
-    out_tag      = step_tag[STAGES];
-    out_overflow = !step_zero[STAGES] && step_overflow[STAGES];
-    if (step_zero[STAGES] || step_overflow[STAGES])
+    out_valid    = side_valid[STAGES-1];
+    out_tag      = side_tag[STAGES-1];
+    out_overflow = !side_zero[STAGES-1] && side_overflow[STAGES-1];
+    if (side_zero[STAGES-1] || side_overflow[STAGES-1])
       out_value = '0;
-    else if (step_power[STAGES])
-      out_value = {1'b0, step_exp[STAGES], 35'd0};
+    else if (side_power[STAGES-1])
+      out_value = {1'b0, side_exp[STAGES-1], 35'd0};
     else
-      out_value = {1'b0, step_exp[STAGES], step_quotient[STAGES][16:0], 18'd0};
+      out_value = {1'b0, side_exp[STAGES-1], quotient[16:0], 18'd0};
   end
 
 endmodule
