@@ -11,7 +11,6 @@ FRACTION_BITS = 2
 SLOPE_SHIFT = 8
 BASE_BITS = 20
 SLOPE_BITS = 11
-REMAINDER_BITS = 19
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 MEM_PATH = ROOT / "rtl" / "arith" / "recip_table.mem"
 
@@ -30,21 +29,22 @@ def table():
         slope = round((scale / start - scale / (start + SPAN)) / SPAN)
 
         # Largest base that never lies above 2^35 / Dm, with the product
-        # truncated exactly as the RTL truncates it
+        # truncated exactly as the RTL truncates it, then one quotient step
+        # up. The first line wraps past 2^20, which the subtraction undoes.
         base = min(2**(35 + FRACTION_BITS) // (start + fraction) + (slope * fraction >> SLOPE_SHIFT)
                    for fraction in range(SPAN + 1) if reachable(index, fraction))
-        assert 0 < base < 2**BASE_BITS and 0 < slope < 2**SLOPE_BITS
-        entries.append((base, slope))
+        base += 2**FRACTION_BITS
+        assert 0 < base <= 2**BASE_BITS + 2**FRACTION_BITS and 0 < slope < 2**SLOPE_BITS
+        entries.append((base % 2**BASE_BITS, slope))
     return entries
 
 
 def quotient(entry, divisor, fraction):
     base, slope = entry
-    estimate = (base - (slope * fraction >> SLOPE_SHIFT)) >> FRACTION_BITS
-    estimate &= 2**18 - 1
-    low = estimate * divisor % 2**REMAINDER_BITS
-    step = 1 if low + divisor < 2**REMAINDER_BITS else 0
-    return estimate, estimate + step
+    difference = (base - (slope * fraction >> SLOPE_SHIFT)) % 2**BASE_BITS
+    estimate = difference >> FRACTION_BITS
+    high = estimate * divisor >> 35 & 1
+    return estimate, (estimate - high) % 2**18
 
 
 def prove(entries):
@@ -60,7 +60,7 @@ def prove(entries):
             divisor = 2**17 + SPAN * index + fraction
             exact = 2**35 // divisor
             estimate, result = quotient(entries[index], divisor, fraction)
-            counts[exact - estimate] = counts.get(exact - estimate, 0) + 1
+            counts[estimate - exact] = counts.get(estimate - exact, 0) + 1
             if result != exact:
                 if misses < 5:
                     print(f"gen_recip: Dm {divisor:05x} gives {result:05x}, want {exact:05x}", file=sys.stderr)
@@ -100,7 +100,7 @@ def main():
         entries = table()
 
     misses, counts = prove(entries)
-    print(f"gen_recip: {sum(counts.values())} divisors, estimate short by "
+    print(f"gen_recip: {sum(counts.values())} divisors, estimate above the quotient by "
           + ", ".join(f"{k}: {v}" for k, v in sorted(counts.items())) + f", {misses} wrong quotients")
     if misses:
         return 1

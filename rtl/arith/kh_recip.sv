@@ -1,8 +1,8 @@
 // Reciprocal of a determinant, as an operand. The value is rounded to 18
 // bits, and the top nine bits of the divisor pick a line from a table that
 // a multiplier follows across the remaining bits. That estimate of
-// floor(2^35 / Dm) is never above it and at most one below, so a second
-// product gives the low bits of the remainder, which decide the last step.
+// floor(2^35 / Dm) is exact or one too high, and a second product with the
+// divisor tells which.
 module kh_recip #(
   parameter int    TAG_W = 8,
   parameter string TABLE = "rtl/arith/recip_table.mem"
@@ -20,7 +20,7 @@ module kh_recip #(
   output logic             out_overflow
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 4;
 
   /* verilator lint_off UNUSEDPARAM */
   localparam int LATENCY = STAGES;
@@ -31,7 +31,6 @@ module kh_recip #(
   localparam int SLOPE_W       = 11;
   localparam int BASE_FRACTION = 2;
   localparam int SLOPE_SHIFT   = 8;
-  localparam int REMAINDER_W   = 19;
 
   logic [SLOPE_W+BASE_W-1:0] table_rom [512];
 
@@ -96,56 +95,36 @@ module kh_recip #(
     line_divisor  <= divisor;
   end
 
-  // Slope times fraction
+  // Estimate, q or q + 1
+  // The table base is one quotient step high and wraps past 2^20 on the
+  // first line. The difference is taken modulo 2^20 and the estimate of a
+  // divisor above 2^17 stays below 2^18, so the wrap never shows.
   logic [SLOPE_W+8:0] slope_product;
-  logic [BASE_W-1:0]  slope_base;
-  logic [17:0]        slope_divisor;
+  logic [BASE_W-1:0]  difference;
+  logic [17:0]        estimate;
+  logic [17:0]        estimate_divisor;
 
-  always_ff @(posedge clk) begin
-    slope_product <= line_slope * line_fraction;
-    slope_base    <= line_base;
-    slope_divisor <= line_divisor;
-  end
-
-  // Estimate
-  logic [BASE_W-1:0] difference;
-  logic [17:0]       estimate;
-  logic [17:0]       estimate_divisor;
-
-  assign difference = slope_base - BASE_W'(slope_product[SLOPE_W+8:SLOPE_SHIFT]);
+  assign slope_product = line_slope * line_fraction;
+  assign difference    = line_base - BASE_W'(slope_product[SLOPE_W+8:SLOPE_SHIFT]);
 
   always_ff @(posedge clk) begin
     estimate         <= difference[BASE_W-1:BASE_FRACTION];
-    estimate_divisor <= slope_divisor;
-  end
-
-  // Remainder, low bits only
-  // The remainder 2^35 - estimate * Dm lies in (0, 2 * Dm), below 2^19, so
-  // the low 19 bits of the product fix it.
-  logic [35:0]            product;
-  logic [REMAINDER_W-1:0] product_low;
-  logic [17:0]            product_estimate;
-  logic [17:0]            product_divisor;
-
-  assign product = estimate * estimate_divisor;
-
-  always_ff @(posedge clk) begin
-    product_low      <= product[REMAINDER_W-1:0];
-    product_estimate <= estimate;
-    product_divisor  <= estimate_divisor;
+    estimate_divisor <= line_divisor;
   end
 
   // Final step
-  // The remainder reaches Dm exactly when the low product plus Dm stays
-  // below 2^19, because neither sum can be exactly 2^19 unless Dm is a power
-  // of two, which takes the power path.
-  logic [17:0] quotient;
+  // The product estimate * Dm reaches 2^35 exactly when the estimate is
+  // q + 1, because q * Dm equals 2^35 only for the power divisors. So the
+  // top product bit picks the estimate or the one below it.
+  logic [35:0] product;
+  logic [17:0] lower;
+  logic [16:0] quotient;
 
-  always_ff @(posedge clk) begin
-    logic [REMAINDER_W:0] total;
-    total    = (REMAINDER_W+1)'(product_low) + (REMAINDER_W+1)'(product_divisor);
-    quotient <= product_estimate + 18'(!total[REMAINDER_W]);
-  end
+  assign product = estimate * estimate_divisor;
+  assign lower   = estimate - 18'd1;
+
+  always_ff @(posedge clk)
+    quotient <= product[35] ? lower[16:0] : estimate[16:0];
 
   // Side band
   logic             side_valid    [STAGES];
@@ -180,7 +159,7 @@ module kh_recip #(
   // The sign is not read, because a det G that is not positive is a det fault.
   logic unused_bits;
   assign unused_bits = ^{in_value[43], slope_product[SLOPE_SHIFT-1:0], difference[BASE_FRACTION-1:0],
-                         product[35:REMAINDER_W], quotient[17]};
+                         product[34:0], lower[17], estimate[17]};
 
   always_comb begin
     out_valid    = side_valid[STAGES-1];
