@@ -81,3 +81,42 @@ recip-table:
 
 test-recip-table:
 	$(PYTHON) tools/gen_recip.py --check
+
+# Planted faults in copies of the reciprocal: one correction step lost, and
+# one table line a quotient step high, which the testbench and the table
+# proof must each catch
+.PHONY: test-recip-plant recip-plant-step recip-plant-line
+TEST_TARGETS += test-recip-plant
+RECIP_PLANT := $(ARITH_BUILD)/plant
+
+test-recip-plant:
+	@$(MAKE) --no-print-directory -k -j2 recip-plant-step recip-plant-line
+
+define recip_plant_bench
+	@$(TB_VERILATOR) --Mdir $(RECIP_PLANT)/$(1)/obj --top-module recip_wrap -y rtl/arith -CFLAGS "$(TB_CFLAGS) -DUNIT_RECIP" \
+	  tb/arith/recip_wrap.sv $(RECIP_PLANT)/$(1)/kh_recip.sv tb/arith/unit_tb.cpp $(TB_ARITH_MODEL) \
+	  > $(RECIP_PLANT)/$(1)/build.log 2>&1 || { tail -30 $(RECIP_PLANT)/$(1)/build.log; echo "recip-plant-$(1): FAIL, build"; exit 1; }
+	@if $(RECIP_PLANT)/$(1)/obj/Vrecip_wrap +table=-1 +limit=-1 > $(RECIP_PLANT)/$(1)/run.log; then \
+	  echo "recip-plant-$(1): FAIL, the testbench passed the planted fault"; exit 1; fi
+	@grep -m2 MISMATCH $(RECIP_PLANT)/$(1)/run.log || { echo "recip-plant-$(1): FAIL, wrong symptom"; tail -5 $(RECIP_PLANT)/$(1)/run.log; exit 1; }
+	@tail -1 $(RECIP_PLANT)/$(1)/run.log
+endef
+
+recip-plant-step:
+	@tb/tools/plant.sh rtl/arith/kh_recip.sv $(RECIP_PLANT)/step/kh_recip.sv \
+	  "s/assign lower   = estimate - 18'd1;/assign lower   = estimate - 18'd0;/"
+	$(call recip_plant_bench,step)
+	@echo "recip-plant-step: caught"
+
+recip-plant-line:
+	@mkdir -p $(RECIP_PLANT)/line
+	@$(PYTHON) -c "import sys; lines = open(sys.argv[1]).read().splitlines(); \
+	  lines[301] = '%08x' % (int(lines[301], 16) + 4); open(sys.argv[2], 'w').write('\n'.join(lines) + '\n')" \
+	  rtl/arith/recip_table.mem $(RECIP_PLANT)/line/recip_table.mem
+	@if $(PYTHON) tools/gen_recip.py --check --table $(RECIP_PLANT)/line/recip_table.mem > $(RECIP_PLANT)/line/proof.log 2>&1; then \
+	  echo "recip-plant-line: FAIL, the table proof passed the planted line"; exit 1; fi
+	@grep -m2 "gives" $(RECIP_PLANT)/line/proof.log || { echo "recip-plant-line: FAIL, wrong symptom in the proof"; exit 1; }
+	@tb/tools/plant.sh rtl/arith/kh_recip.sv $(RECIP_PLANT)/line/kh_recip.sv \
+	  "s|\"rtl/arith/recip_table.mem\"|\"$(RECIP_PLANT)/line/recip_table.mem\"|"
+	$(call recip_plant_bench,line)
+	@echo "recip-plant-line: caught"

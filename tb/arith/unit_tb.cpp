@@ -50,12 +50,17 @@ static std::vector<Stimulus> stimulus() {
     std::vector<Stimulus> list;
     const uint64_t top = uint64_t(1) << 35;
 
-    // Every 18-bit divisor, with the low bits that RNE18 rounds away
-    for (uint64_t dm = uint64_t(1) << 17; dm < (uint64_t(1) << 18); dm++) {
-        uint64_t low = bits(18);
-        if ((dm & 7) == 0) low = uint64_t(1) << 17;
-        if ((dm & 7) == 1) low = 0;
+    // Every 18-bit divisor, once as it stands and once rounded up from the
+    // one below, which for a multiple of 256 crosses into the next table line
+    const uint64_t half = uint64_t(1) << 17;
+    for (uint64_t dm = half; dm < 2 * half; dm++) {
+        uint64_t low = bits(17);
+        if ((dm & 7) == 0) low = (dm & 8) ? 0 : half;
         list.push_back({tbref::make_word(0, unsigned(range(1, 252)), (dm << 18) | low), 0, 0, "divisor"});
+        if (dm == half) continue;
+        low = half + 1 + bits(17) % (half - 1);
+        if ((dm & 7) == 0 && ((dm - 1) & 1)) low = half;
+        list.push_back({tbref::make_word(0, unsigned(range(1, 252)), ((dm - 1) << 18) | low), 0, 0, "rounded up"});
     }
 
     // Exponent range, rounding carry, signs and zeros
@@ -84,6 +89,32 @@ static Expect expect(const Stimulus &s) {
 }
 
 static void drive(Top *top, const Stimulus &s) { top->in_value = s.value; }
+
+// Divisors whose quotient was checked, by the way RNE18 reached them
+static std::vector<bool> seen_kept(uint64_t(1) << 18), seen_raised(uint64_t(1) << 18);
+
+static void cover(const Stimulus &s, const Expect &e) {
+    unsigned exp = unsigned(s.value >> 35) & 0xFF;
+    if (exp == 0 || e.overflow) return;
+    uint64_t sig = (s.value & ((uint64_t(1) << 35) - 1)) | (uint64_t(1) << 35);
+    uint64_t upper = sig >> 18, low = sig & ((uint64_t(1) << 18) - 1);
+    bool up = low > (uint64_t(1) << 17) || (low == (uint64_t(1) << 17) && (upper & 1));
+    uint64_t dm = upper + up;
+    if (dm >= (uint64_t(1) << 18)) return;
+    (up ? seen_raised : seen_kept)[dm] = true;
+}
+
+static bool covered() {
+    long kept = 0, raised = 0;
+    for (uint64_t dm = uint64_t(1) << 17; dm < (uint64_t(1) << 18); dm++) {
+        kept += seen_kept[dm];
+        raised += seen_raised[dm];
+    }
+    bool all = kept == (1 << 17) && raised == (1 << 17) - 1;
+    printf("  divisors checked: %ld of %d as they stand, %ld of %d rounded up%s\n", kept, 1 << 17, raised, (1 << 17) - 1,
+           all ? "" : "  INCOMPLETE");
+    return all;
+}
 #else
 static std::vector<Stimulus> stimulus() {
     std::vector<Stimulus> list;
@@ -241,6 +272,9 @@ int main(int argc, char **argv) {
                 const Expect &e = want[p.index];
                 bool ok = top->out_value == e.value && bool(top->out_overflow) == e.overflow && top->out_tag == p.tag;
                 checked++;
+#if defined(UNIT_RECIP)
+                if (ok) cover(list[p.index], e);
+#endif
                 if (!ok && errors++ < 20)
                     printf("  MISMATCH %zu (%s) in %011llx %011llx phase %08x: got %011llx ovf %d, want %011llx ovf %d\n",
                            p.index, list[p.index].label, (unsigned long long)list[p.index].value,
@@ -274,6 +308,9 @@ int main(int argc, char **argv) {
            fast ? "" : "  OVER LIMIT");
     bool pass = finished && checked == list.size() && errors == 0 && protocol_errors == 0 && model_mismatch == 0 &&
                 overflows > 0 && fast;
+#if defined(UNIT_RECIP)
+    pass = covered() && pass;
+#endif
     printf("%s: %s (%ld mismatches, %ld protocol errors, %ld model/reference differences)\n", NAME,
            pass ? "PASS" : "FAIL", errors, protocol_errors, model_mismatch);
     delete top;
