@@ -205,3 +205,86 @@ behind the row registers would cost the unit a cycle.
 Hold was not looked at, and the wide-LUT setting was not rerun. The units
 have not yet been timed inside a placed core or the full chip, where the bar
 is 93.75 MHz with the routing of the whole die.
+
+## Reciprocal on multipliers
+
+The non-restoring divider took about 1,800 logic cells a core, which the
+third core cannot spare, while multipliers and block RAM are left over. We
+replaced it with a table line and two products. The top nine bits of the
+divisor pick one of 512 lines in a DP16KD, read straight from the unrounded
+input. A MULT18X18D follows the line across the low eight bits of the
+rounded divisor (fraction 0 to 256, where 256 is the end of the line below
+when the rounding carries into bit 8). The base of each line sits one
+quotient step high, so the estimate is `q` or `q + 1`. A second MULT18X18D
+forms `estimate * Dm`, whose bit 35 is set exactly when the estimate is one
+too high, and a decrement formed beside the product gives the other
+candidate. The rounding, the flags and the exponent are those of the
+divider.
+
+| Stage | Work |
+|---|---|
+| 1 | RNE18 of the divisor, table address, flags and exponent |
+| 2 | table line (base, slope) from the DP16KD |
+| 3 | slope times fraction, subtracted from the base |
+| 4 | estimate times divisor, choice of estimate or estimate - 1 |
+
+`tools/gen_recip.py` writes `rtl/arith/recip_table.mem` and proves it for
+every index and fraction that the rounding can produce, 131,582 pairs, with
+the arithmetic of the RTL. `make test-recip-table` runs that proof on the
+committed table in CI. The unit testbench feeds every 18-bit divisor as it
+stands and rounded up from the one below, and fails unless all 262,143 of
+those quotients were checked against the model.
+
+```
+make ooc-arith ARITH_UNITS=recip      # seeds 1-4, four nextpnr at a time
+make tb-recip                         # unit testbench, every divisor
+make test-recip-table test-recip-plant
+```
+
+```
+gen_recip: 131582 divisors, estimate above the quotient by 0: 19872, 1: 111710, 0 wrong quotients
+  divisors checked: 131072 of 131072 as they stand, 131071 of 131071 rounded up
+recip: PASS (0 mismatches, 0 protocol errors, 0 model/reference differences)
+Info: Max frequency for clock 'clk': 144.34 MHz (PASS at 125.00 MHz)      seed 3, the worst
+Info: 4.59 ns logic, 2.34 ns routing                                        line_slope -> product -> estimate
+```
+
+| | LUT4 | CCU2C | Logic cells | FF | MULT18X18D | DP16KD | LATENCY | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| divider | 864 | 465 | 1,794 | 514 | 0 | 0 | 7 | 126.4 | 129.1 | 133.3 | 134.2 |
+| table and products | 78 | 48 | 174 | 202 | 2 | 1 | 4 | 147.5 | 146.1 | 144.3 | 147.4 |
+
+Cell counts are from the `synth_ecp5 -nowidelut` statistics of
+`flow/ooc/synth.sh`, logic cells counted as LUT4 plus twice CCU2C, and
+frequencies in MHz from `flow/ooc/place.sh`. The reciprocal row of the
+results table above is the divider. Yosys maps both products through
+`$__MUL18X18` and the table through `$__PDPW16KD_` into one DP16KD.
+
+We reached 4 cycles in three steps. The first version registered the table
+line, the slope product, the estimate, the low 19 bits of the remainder and
+the incremented quotient, 6 cycles at 175 to 178 MHz. With the product and
+the subtraction in one stage it ran at 145 to 149 MHz in 5 cycles. Moving
+the estimate one step high took the compare and increment chains away from
+behind the second product. Feeding the multiplier straight from the block
+RAM, to save the register behind the table, failed, because the DP16KD
+without its output register takes 4.26 ns from the clock and the multiplier
+3.07 ns.
+
+```
+ERROR: Max frequency for clock 'clk': 90.87 MHz (FAIL at 125.00 MHz)      table straight into the multiplier
+Info: 8.46 ns logic, 2.55 ns routing
+```
+
+`make test-recip-plant` plants two faults in copies. Without the decrement
+the testbench reports 240,241 mismatches. A table line one step high
+(line 300) gives 433 mismatches, and the table proof fails on it as well
+(`Dm 32c00 gives 285ad, want 285ac`). Dropping the rounded-up divisors from
+the stimulus makes the coverage line read `9697 of 131071 rounded up
+INCOMPLETE` and the testbench fail.
+
+The solver core finds the reciprocal latency with a probe after reset. Its
+testbench gives the same results with the new unit as with the divider
+(63 cycles from the sample to `out_done` on the lane1 image), because the
+reciprocal is not on the critical path of the second core. Hold was not
+looked at, and the unit has not been placed inside a core, where its two
+multipliers compete for the rows of the FDP units.
