@@ -34,43 +34,6 @@ test-arith-lint:
 	  --top-module $(ARITH_TOP_$(unit)) $(addprefix -G,$(ARITH_PARAM_$(unit))) \
 	  -y $(ARITH_RTL) $(ARITH_RTL)/$(ARITH_TOP_$(unit)).sv &&) true
 
-# Out-of-context runs, four nextpnr processes at a time
-ooc-arith:
-	$(MAKE) -j4 -k ooc-arith-runs; status=$$?; \
-	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/ooc && exit $$status
-
-define arith_ooc_unit
-$(ARITH_BUILD)/ooc/$(1)-$(2)/$(ARITH_TOP_$(1)).json: $(wildcard rtl/arith/*.sv rtl/arith/*.mem) flow/ooc/synth.sh
-	flow/ooc/synth.sh $(ARITH_BUILD)/ooc/$(1)-$(2) $(ARITH_TOP_$(1)) $(2) $(ARITH_PARAM_$(1))
-
-$(foreach seed,$(ARITH_SEEDS),$(ARITH_BUILD)/ooc/$(1)-$(2)/seed$(seed).log): $(ARITH_BUILD)/ooc/$(1)-$(2)/seed%.log: $(ARITH_BUILD)/ooc/$(1)-$(2)/$(ARITH_TOP_$(1)).json flow/ooc/place.sh
-	flow/ooc/place.sh $(ARITH_BUILD)/ooc/$(1)-$(2) $(ARITH_TOP_$(1)) $$*
-
-ooc-arith-runs: $(foreach seed,$(ARITH_SEEDS),$(ARITH_BUILD)/ooc/$(1)-$(2)/seed$(seed).log)
-endef
-
-$(foreach unit,$(ARITH_UNITS),$(foreach luts,$(ARITH_LUTS),$(eval $(call arith_ooc_unit,$(unit),$(luts)))))
-
-# The FDP units between port registers, committed seed only, for the paths
-# through the logic in front of the row registers
-ARITH_PORT_UNITS := lane long gsum adder source
-
-define arith_ports_unit
-$(ARITH_BUILD)/ports/$(1)/ooc_ports.json: $(wildcard rtl/arith/*.sv) flow/ooc/ooc_ports.sv flow/ooc/synth.sh
-	flow/ooc/synth.sh $(ARITH_BUILD)/ports/$(1) ooc_ports nowidelut $(ARITH_PARAM_$(1))
-
-$(ARITH_BUILD)/ports/$(1)/seed1.log: $(ARITH_BUILD)/ports/$(1)/ooc_ports.json flow/ooc/place.sh
-	flow/ooc/place.sh $(ARITH_BUILD)/ports/$(1) ooc_ports 1
-
-ooc-arith-ports-runs: $(ARITH_BUILD)/ports/$(1)/seed1.log
-endef
-
-$(foreach unit,$(ARITH_PORT_UNITS),$(eval $(call arith_ports_unit,$(unit))))
-
-ooc-arith-ports:
-	$(MAKE) -j4 -k ooc-arith-ports-runs; status=$$?; \
-	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/ports && exit $$status
-
 # Reciprocal table: regenerate on request, and in CI prove the committed
 # table exact for every divisor
 .PHONY: recip-table test-recip-table
@@ -120,3 +83,40 @@ recip-plant-line:
 	  "s|\"rtl/arith/recip_table.mem\"|\"$(RECIP_PLANT)/line/recip_table.mem\"|"
 	$(call recip_plant_bench,line)
 	@echo "recip-plant-line: caught"
+
+# Out-of-context runs, four nextpnr processes at a time
+ooc-arith:
+	$(MAKE) -j4 -k ooc-arith-runs; status=$$?; \
+	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/ooc && exit $$status
+
+define arith_ooc_unit
+$(ARITH_BUILD)/ooc/$(1)-$(2)/$(ARITH_TOP_$(1)).json: $(wildcard rtl/arith/*.sv rtl/arith/*.mem) flow/ooc/synth.sh
+	flow/ooc/synth.sh $(ARITH_BUILD)/ooc/$(1)-$(2) $(ARITH_TOP_$(1)) $(2) $(ARITH_PARAM_$(1))
+
+$(foreach seed,$(ARITH_SEEDS),$(ARITH_BUILD)/ooc/$(1)-$(2)/seed$(seed).log): $(ARITH_BUILD)/ooc/$(1)-$(2)/seed%.log: $(ARITH_BUILD)/ooc/$(1)-$(2)/$(ARITH_TOP_$(1)).json flow/ooc/place.sh
+	flow/ooc/place.sh $(ARITH_BUILD)/ooc/$(1)-$(2) $(ARITH_TOP_$(1)) $$*
+
+ooc-arith-runs: $(foreach seed,$(ARITH_SEEDS),$(ARITH_BUILD)/ooc/$(1)-$(2)/seed$(seed).log)
+endef
+
+$(foreach unit,$(ARITH_UNITS),$(foreach luts,$(ARITH_LUTS),$(eval $(call arith_ooc_unit,$(unit),$(luts)))))
+
+# The FDP units between port registers, committed seed only, for the paths
+# through the logic in front of the row registers
+ARITH_PORT_UNITS := lane long gsum adder source
+
+define arith_ports_unit
+$(ARITH_BUILD)/ports/$(1)/ooc_ports.json: $(wildcard rtl/arith/*.sv) flow/ooc/ooc_ports.sv flow/ooc/synth.sh
+	flow/ooc/synth.sh $(ARITH_BUILD)/ports/$(1) ooc_ports nowidelut $(ARITH_PARAM_$(1))
+
+$(ARITH_BUILD)/ports/$(1)/seed1.log: $(ARITH_BUILD)/ports/$(1)/ooc_ports.json flow/ooc/place.sh
+	flow/ooc/place.sh $(ARITH_BUILD)/ports/$(1) ooc_ports 1
+
+ooc-arith-ports-runs: $(ARITH_BUILD)/ports/$(1)/seed1.log
+endef
+
+$(foreach unit,$(ARITH_PORT_UNITS),$(eval $(call arith_ports_unit,$(unit))))
+
+ooc-arith-ports:
+	$(MAKE) -j4 -k ooc-arith-ports-runs; status=$$?; \
+	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/ports && exit $$status
