@@ -331,7 +331,7 @@ the last beat of a row, and the table holds the figures the RTL meets.
      - 8
      - a G or R sum, which the long unit computes
    * - ``L_rcp``
-     - 7
+     - 4
      - reciprocal
    * - ``L_add``
      - 8
@@ -496,8 +496,9 @@ The mixed converter at ``P = 3`` stays four cycles late even on budget. Its
 pass of six four-term rows costs 13 cycles, and the solve after the final
 state takes 40.
 
-The second core meets ``L_sign``, ``L_n``, ``L_l`` and ``T_dac``. The
-reciprocal takes 7 cycles, and a pass-through unit would take 6, since the
+The second core meets ``L_sign``, ``L_n``, ``L_l``, ``L_rcp`` and ``T_dac``.
+The reciprocal takes 4 cycles on two multipliers and a seed table. A
+pass-through unit would take 6, since the
 leading-zero count, the normalization shift and the rounding each fill a
 stage at 125 MHz. The ideal timeline does not hold, because the solver has one
 long unit for every sum of the solve, which is all its LUT budget allows. A

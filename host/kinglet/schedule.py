@@ -13,7 +13,7 @@ LATENCY = {
     "L_n": 7,
     "L_l": 8,
     "L_g": 8,
-    "L_rcp": 7,
+    "L_rcp": 4,
     "L_add": 8,
     "T_y": 3,
     "T_dac": 9,

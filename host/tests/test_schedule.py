@@ -39,18 +39,18 @@ def test_shared_gterm_reads():
 
 def test_forced_converter_is_admitted():
     # The forced converter as the compiler builds it: no PASS rows, m = 2, one
-    # g-term per row and a full tie matrix. The solve puts dw at 4 + 49 = 53
-    # and w at 4 + 57 = 61. Lane 1 issues its first parts at 10 to 12, after
-    # the four G reads and two g-term reads, and its second parts from dw:
-    # the OUT rows at 53 and 54, done at 62 and 63, and the HIST row at 55,
-    # done at 64 and added at 64 + 1 + 8 = 73. out_done follows the last
-    # output by T_y = 3 at 66, the DAC writes at 75, and the step ends at 76.
+    # g-term per row and a full tie matrix. The solve puts dw at 4 + 47 = 51
+    # and w at 4 + 55 = 59, as the solver trace of the core testbench gives
+    # with the 4-cycle reciprocal. Lane 1 issues its second parts from dw:
+    # the OUT rows at 51 and 52, done at 60 and 61, and the HIST row at 53,
+    # done at 62 and added at 62 + 1 + 8 = 71. out_done follows the last
+    # output by T_y = 3 at 64, the DAC writes at 73, and the step ends at 74.
     lanes = [LaneRows([], [(3, 2)], []), LaneRows([], [(2, 1), (2, 2)], [(2, 1)])]
     times = admit(lanes, 2, [1, 1], 2, ties=[0, 1, 4, 5])
-    assert times["dw"] == 53 and times["w"] == 61
-    assert times["last_output"] == 66
-    assert times["dac"] == 75
-    assert times["end"] == 76
+    assert times["dw"] == 51 and times["w"] == 59
+    assert times["last_output"] == 64
+    assert times["dac"] == 73
+    assert times["end"] == 74
     assert times["admitted"]
 
 
