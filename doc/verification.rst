@@ -28,7 +28,7 @@ Running
        fault injections
    * - ``make test-tb-top-link``
      - yes
-     - the seven tests of ``kinglet_top`` that run the forced converter or
+     - the eight tests of ``kinglet_top`` that run the forced converter or
        need no finished step, with converter images loaded over Ethernet
    * - ``make test-tb-top-steps``
      - yes (listed failure)
@@ -38,8 +38,8 @@ Running
      - yes
      - the ``resets`` test
    * - ``make test-tb-top-resume``
-     - yes (listed failure)
-     - ``pll_resume``, the lock loss with running cores and a resume
+     - no (part of ``test-tb-top-link``)
+     - ``pll_resume`` alone, the lock loss with running cores and a resume
    * - ``make test-tb-xcheck``
      - yes
      - four-state run of the top level in Icarus
@@ -48,7 +48,7 @@ Running
      - ``kh_sine`` after ``synth_ecp5``, against the model
    * - ``make tb-plant``
      - no
-     - eleven planted faults in copies of the arithmetic units, the core and
+     - fifteen planted faults in copies of the arithmetic units, the core and
        the top level, each of which must be caught (``make tb-xcheck-plant``
        plants one for the four-state run)
    * - ``make tb-arith-long``
@@ -382,6 +382,23 @@ The model powers up out of the safe state and the device powers up in it, so
 the testbench puts the model into the safe state by command before the first
 step.
 
+The model computes a step whole at ``step_start``, while a core commits its
+step at the end, so for most of a step the model is one step ahead of the
+core's registers. The testbench therefore counts the steps that each core
+finishes (its ``step_done``) and keeps the model's core as it was before the
+step in flight, with the register writes made since. A core register read is
+compared with the state after the last step that the core had finished when
+its bus slave took the read. The interface page leaves that choice free at a
+step boundary, so the testbench follows the core. Source registers are
+compared with the model as it is, because the sources run a step ahead.
+
+A control reset abandons the step in flight, as the system page says. In the
+first cycle of the reset the testbench puts every core that has a step in
+flight back to its state before that step, so the resumed core must repeat
+it. Only the sine phases keep the advance of the dropped step, because the
+resumed core takes the sources of its new first step. A core that finishes a
+step the model did not run, or falls two steps behind the model, is an error.
+
 The tests share a start: the testbench waits for the solver and eth_tx
 domains to leave reset (and fails after 1 ms if they do not), opens a
 session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
@@ -433,8 +450,15 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
        is forced low for 2 to 6 us in the middle of a reply (below)
    * - ``pll_resume``
      - as ``pll_lock`` with the cores running on the stimulus before the
-       loss, and run again after the safe state is left, with every DAC
-       write and register read against the model
+       loss. The loss is placed 6 cycles before ``out_done`` of a step (as
+       measured on the step before), so that the control reset comes between
+       ``out_done`` and ``step_done`` on every core, when the step has written
+       ``w``, ``y`` and its history terms but committed none of them. Exactly
+       three steps must be abandoned. After the safe state is left the cores
+       run again and must repeat the abandoned step from the state before it.
+       Every DAC write (at least 20 steps of them) and every register read
+       back 30 steps after the resume are compared with the model, and
+       ``ROW`` reads of the running cores must be refused
    * - ``capture``
      - a streaming capture of 16 signals of the three halted cores after
        the SDRAM is ready, readouts below, across and beyond the write count
@@ -471,8 +495,8 @@ The PLL A tests check the lock loss with the figures of the system page:
   and the boot count one higher;
 - ``STATUS`` showing the safe state, the PLL A cause and the lock, a run
   command refused while in the safe state, trips high, and no core
-  ``running`` from the loss until the host runs it after leaving the safe
-  state;
+  ``running`` from 1.92 us after the loss until the host runs it after
+  leaving the safe state;
 - the CRC of every core equal to its CRC before the loss, every register of
   the cores, DAC channels and trips read back equal to before (``pll_lock``)
   and to the model, and every ``SAFE_CODE`` as written.
@@ -489,9 +513,10 @@ each other after 120 steps, no record dropped, the trigger state while
 waiting, and after the trigger ``RECORD_COUNT = TRIGGER_RECORD + 26 =
 WRITE_COUNT`` with the done bit set.
 
-``make tb-plant`` also builds the top-level bench on four copies of the RTL,
-each with one planted fault, and runs ``pll_lock`` on each. The unchanged
-RTL passes that test, so each plant must make it fail with its own symptom.
+``make tb-plant`` also builds the top-level bench on five copies of the RTL,
+each with one planted fault, and runs ``pll_lock`` on the first four and
+``pll_resume`` on the last. The unchanged RTL passes both tests, so each
+plant must make its test fail with its own symptom.
 
 .. list-table::
    :header-rows: 1
@@ -516,6 +541,10 @@ RTL passes that test, so each plant must make it fail with its own symptom.
      - ``kh_osc_supervisor``
      - the osc-domain DAC writer waits for the lock to return
      - no channel at its safe code 1.92 us after the loss
+   * - top-abandon
+     - ``kh_core``
+     - the control reset commits the step in flight
+     - ``W`` and ``Y`` read back after the loss differ from the model
 
 Four-state run
 --------------
@@ -583,6 +612,10 @@ Where the pages are silent the testbenches take these positions.
 - A reply whose FIFO is aborted by a reset is lost, also when the request
   arrives during the reset, so the repeat that counts is the one sent as the
   reset ends. Its reply may take as long as the executor needs.
+- A step whose last cycle is the first cycle of a control reset is abandoned
+  like one cut earlier, so it neither commits nor gives ``step_done``.
+- The model answers ``ROW`` reads of a running core, which the interface page
+  refuses, so the testbench expects the refusal itself.
 - The SDRAM power-up wait is timed from the first clock edge after power-on
   or after ``sdram_cke`` drops, with CKE brought high during the wait, as SDR
   parts specify it. The controller raises CKE one cycle after its reset and
@@ -597,16 +630,10 @@ Where the pages are silent the testbenches take these positions.
 Not covered yet
 ---------------
 
-- The resume half of the PLL A test (``pll_resume``) fails with the forced
-  converter on every core, which finishes its steps. Its halt check is armed
-  while the cores still run, it compares a register read of running cores
-  with the model at another step, and after the resume ``W``, ``J`` and ``Y``
-  differ from the model, most likely because the model is stepped whole at
-  ``step_start`` and so keeps the step that the control reset cuts short in
-  the core. What a control reset does to a step in flight is not yet
-  specified, and neither cause is confirmed. ``Y`` now survives a solver
-  control reset, since its written flags and bank select reset only with the
-  configuration.
+- The natural bits are not checked across a control reset, because the
+  forced converter has no natural switch and the converters that have one
+  overrun their step. ``kh_lane`` clears them in the control reset, while the
+  system page keeps them as the last completed step left them.
 - ``load`` and ``fault`` run the mixed converter, which overruns, so the DAC
   values of a four-unknown model and the fault injections at the top level
   have not passed.

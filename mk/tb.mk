@@ -253,12 +253,12 @@ TB_TOP_STEPS := 300
 
 # The tests that run the mixed converter, which needs more than 90 cycles a
 # step, run apart from the others, so that the known core overrun is
-# reported on its own. The resets and resume tests run alone.
+# reported on its own. The resets test runs alone.
 TB_TOP_STEP_TESTS := load fault
-TB_TOP_LINK_TESTS := restart duplicate rxc_stop pll_lock capture phase clock_stop
+TB_TOP_LINK_TESTS := pll_resume restart duplicate rxc_stop pll_lock capture phase clock_stop
 
 .PHONY: test-tb-top test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume tb-top-cases
-TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume
+TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets
 
 test-tb-top-resets: tb-top-resets
 
@@ -304,11 +304,12 @@ endef
 $(foreach t,$(TB_TOP_TESTS),$(eval $(call tb_top_run,$(t))))
 
 # Planted faults in copies of the top-level RTL: file, test, log line that must appear, sed expression
-TB_TOP_PLANTS := hold config halt fallback
+TB_TOP_PLANTS := hold config halt fallback abandon
 TB_TOP_PLANT_hold     := rtl/system/kh_osc_supervisor.sv pll_lock fewer.than.1024 s/solver_ctl_hold <= !solver_trusted ||/solver_ctl_hold <= pll_a_bad || monitor_bad ||/
 TB_TOP_PLANT_config   := rtl/top/kinglet_top.sv pll_lock fallback.write.of.0.on.DAC.channel.0, s/.rst_in(solver_cfg_hold)/.rst_in(solver_cfg_hold || solver_ctl_hold)/
 TB_TOP_PLANT_halt     := rtl/core/kh_core.sv pll_lock before.the.host.resumed s/if (halt_all) running <= 1'b0;/if (1'b0) running <= 1'b0;/;s/(!faulted || clear_write) \&\& !halt_all/(!faulted || clear_write)/
 TB_TOP_PLANT_fallback := rtl/system/kh_osc_supervisor.sv pll_lock not.at.its.safe.code.1.92.us.after.PLL s/fallback *<= !solver_trusted;/fallback <= !solver_trusted \&\& lock_a;/
+TB_TOP_PLANT_abandon  := rtl/core/kh_core.sv pll_resume read.of.[1-3]01[67][0-9a-f]*.gives s/assign commit = finish \&\&/assign commit = (finish || rst_ctl \&\& in_step) \&\&/
 
 define tb_top_plant_rule
 .PHONY: tb-plant-top-$(1)

@@ -346,10 +346,12 @@ module kh_core
     assign go = step_start && running && !in_step && !halt_all && !sources_busy && !loading && !clearing &&
                 (&lane_order_ready);
 
-    // Lanes and solver drop their done flags only in the cycle after go
+    // Lanes and solver drop their done flags only in the cycle after go.
+    // A step that meets the control reset in its last cycle is abandoned
+    // like any other, so none of it commits.
     logic go_delay;
     always_ff @(posedge clk) go_delay <= go;
-    assign finish = in_step && work_done && !go_delay && wp_copied && queue_empty;
+    assign finish = in_step && work_done && !go_delay && wp_copied && queue_empty && !rst_ctl;
 
     logic [3:0] faults_now;
     logic overflow_now;

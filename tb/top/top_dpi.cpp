@@ -8,7 +8,7 @@
 #include <vector>
 #include "files.h"
 #include "frames.h"
-#include "kh_model_c.h"
+#include "device.h"
 #include "verilated.h"
 #if VM_COVERAGE
 #include "verilated_cov.h"
@@ -59,8 +59,18 @@ struct Client {
     long readout_left = 0;
 };
 
+// The register state of a core trails the model by the step in flight, which
+// ends at step_done or is abandoned by a control reset. The model's core
+// before that step is kept, together with the register writes made since.
+struct CoreSteps {
+    long model = 0, finished = 0, read = 0;
+    kh::Core before;
+};
+
 struct State {
-    kh_model *model = nullptr;
+    kh::Device model;
+    CoreSteps cores[3];
+    long abandoned = 0, reads_in_step = 0;
     Client host;
     long errors = 0;
     long steps = 0, dac_checked = 0, dac_safe_checked = 0, bus_writes = 0, bus_reads = 0;
@@ -173,11 +183,8 @@ void readout_frame(const Bytes &r, uint32_t session, uint32_t sequence) {
 extern "C" {
 
 int tb_model_create() {
-    tb.model = kh_model_create();
-    if (!tb.model) return -1;
-
     // The device leaves power-on in the safe state, and the model does not, so a command puts it there
-    kh_model_write(tb.model, 0x00C, 1);
+    tb.model.write(0x00C, 1);
     return 0;
 }
 
@@ -251,6 +258,8 @@ void host_write_block(int core, int address, int count) {
 }
 
 int tb_bus_writes() { return int(tb.bus_writes); }
+
+long long tb_dac_checked() { return tb.dac_checked; }
 
 // A readout of count records from first, answered with status 0 and followed by its frames
 void host_readout(long long first, int count) {
@@ -483,25 +492,59 @@ int host_read_word(int i) {
     return i < int(tb.host.last_read.size()) ? int(tb.host.last_read[size_t(i)]) : 0;
 }
 
+int core_of(uint32_t address) { return address >= 0x100000 && address < 0x400000 ? int(address >> 20) - 1 : -1; }
+
+bool source_register(uint32_t address) { return (address & 0xFFF00) == 0x1300; }
+
 // Every completed register bus access, in bus order, goes to the model too
 void bus_access(int write, int address, int data, int rdata, int error) {
     uint32_t model_data = 0;
     int model_error;
+    int core = core_of(uint32_t(address));
     if (write && address >= 0x030040 && address < 0x040000) {
         if (address == 0x030040 && (data & 1) && !error) {
             tb.capture_armed = true;
             tb.records.clear();
         }
-        kh_model_write(tb.model, uint32_t(address), uint32_t(data));
+        tb.model.write(uint32_t(address), uint32_t(data));
         tb.bus_writes++;
         return;
     }
     if (write) {
-        model_error = kh_model_write(tb.model, uint32_t(address), uint32_t(data));
+        model_error = tb.model.write(uint32_t(address), uint32_t(data)) ? 1 : 0;
         tb.bus_writes++;
+
+        // The core in its step holds the registers of the step before, which take the write as well
+        if (core >= 0 && tb.cores[core].model == tb.cores[core].finished + 1 && !model_error)
+            tb.cores[core].before.write(uint32_t(address) & 0xFFFFF, uint32_t(data));
+
+        // The configuration reset clears what a step in flight would have left
+        if (address == 0x00C && (data & 0x100))
+            for (auto &t : tb.cores) t.model = t.finished;
     } else {
-        model_error = kh_model_read(tb.model, uint32_t(address), &model_data);
+        bool model_bad = false;
+        model_data = tb.model.read(uint32_t(address), &model_bad);
+        model_error = model_bad ? 1 : 0;
         tb.bus_reads++;
+
+        // A read taken while the core was still in a step that the model has already run gets the
+        // registers of the step before. The sources run a step ahead, so they are the model's now.
+        if (core >= 0 && !source_register(uint32_t(address))) {
+            const CoreSteps &t = tb.cores[core];
+            if (t.model == t.read + 1) {
+                model_data = t.before.read(uint32_t(address) & 0xFFFFF);
+                tb.reads_in_step++;
+            } else if (t.model != t.read)
+                fail("read of %06x taken after %ld steps of core %d, the model has run %ld", address, t.read, core,
+                     t.model);
+
+            // The model answers ROW reads of a running core, which the interface page refuses
+            bool row = (address & 0xFFFFF) >= 0x2000 && (address & 0xFFFFF) < 0x2800;
+            if (row && (tb.model.core(core).running() || t.model == t.read + 1)) {
+                model_data = 0;
+                model_error = 1;
+            }
+        }
 
         // The CRC order is the core's own, and so is the time its scan takes, which the model does not
         // have. The tests compare CRCs of equal loads instead, and the busy bit is left out.
@@ -520,17 +563,56 @@ void bus_access(int write, int address, int data, int rdata, int error) {
     if (error != model_error) fail("%s of %06x: bus_err %d, model %d", write ? "write" : "read", address, error, model_error);
 }
 
+// The core's bus slave took a read, from the registers of its last finished step
+void core_read_taken(int core) { tb.cores[core].read = tb.cores[core].finished; }
+
+void core_step_done(int core) {
+    CoreSteps &t = tb.cores[core];
+    t.finished++;
+    if (t.finished > t.model) fail("core %d finished step %ld, which the model did not run", core, t.finished);
+}
+
+// A control reset abandons the step in flight. The model returns to the core
+// as it was before that step, with the register writes made since, but keeps
+// the advance of the sine phases, since the resumed core takes the sources
+// of its new first step. Returns the number of steps dropped.
+int core_control_reset() {
+    int dropped = 0;
+    for (int c = 0; c < 3; c++) {
+        CoreSteps &t = tb.cores[c];
+        if (t.model == t.finished + 1) {
+            kh::Core &core = tb.model.core(c);
+            kh::Core restored = t.before;
+            for (uint32_t i = 0; i < 8; i++) restored.write(0x1314 + 0x20 * i, core.read(0x1314 + 0x20 * i));
+            restored.halt();
+            restored.set_blocked(tb.model.safe_state());
+            core = restored;
+            dropped++;
+        } else if (t.model != t.finished) {
+            fail("control reset with core %d %ld steps behind the model", c, t.model - t.finished);
+        }
+        t.model = t.finished;
+    }
+    tb.abandoned += dropped;
+    return dropped;
+}
+
 // One step of the model at every step_start, with the gates the cores sampled
 void model_step(long long gates) {
-    kh_model_step_result result;
-    kh_model_step(tb.model, uint64_t(gates), &result);
+    for (int c = 0; c < 3; c++) {
+        CoreSteps &t = tb.cores[c];
+        if (tb.model.core(c).running() && t.model == t.finished) t.before = tb.model.core(c);
+    }
+    kh::DeviceStep result = tb.model.step(uint64_t(gates));
+    for (int c = 0; c < 3; c++)
+        if ((result.cores_stepped >> c) & 1) tb.cores[c].model++;
     tb.steps++;
     tb.trips = int(result.trips);
     if (tb.capture_armed) {
         tb.capture_armed = false;
         tb.capture_on = true;
     }
-    if (tb.capture_on) tb.records.emplace_back(result.capture, result.capture + 16);
+    if (tb.capture_on) tb.records.emplace_back(result.capture.begin(), result.capture.end());
 
     // In the safe state every channel must hold its safe code from the third step on, however often it is written
     if (result.safe_state) {
@@ -551,8 +633,7 @@ void model_step(long long gates) {
 // The osc-domain writer drives the configured safe codes only
 void dac_safe_observed(int channel, int code) {
     tb.last_code[channel] = code;
-    uint32_t safe = 0;
-    kh_model_read(tb.model, 0x020000u + 0x20u * uint32_t(channel) + 0xCu, &safe);
+    uint32_t safe = tb.model.read(0x020000u + 0x20u * uint32_t(channel) + 0xCu);
     tb.dac_safe_checked++;
     if (uint32_t(code) != safe) fail("fallback write of %d on DAC channel %d, safe code %u", code, channel, safe);
 }
@@ -561,8 +642,7 @@ void dac_observed(int channel, int code) {
     if (channel < 0 || channel >= 12) return;
     tb.last_code[channel] = code;
     std::deque<int> &q = tb.dac_expect[channel];
-    uint32_t status = 0;
-    kh_model_read(tb.model, 0x010, &status);
+    uint32_t status = tb.model.read(0x010);
     if (q.empty() && (status & 1)) {
         // Outside the step slots the device may repeat the safe codes while it is in the safe state
         dac_safe_observed(channel, code);
@@ -595,13 +675,9 @@ void trip_observed(int trips) {
     if (trips != tb.trips) fail("trip lines %02x, model %02x after step %ld", trips, tb.trips, tb.steps);
 }
 
-void model_conditions(int causes) { kh_model_set_conditions(tb.model, uint32_t(causes)); }
+void model_conditions(int causes) { tb.model.set_conditions(uint32_t(causes)); }
 
-int model_trips() {
-    uint32_t status = 0;
-    kh_model_read(tb.model, 0x010, &status);
-    return int(status);
-}
+int model_trips() { return int(tb.model.read(0x010)); }
 
 // A failing run ends in $fatal, which skips the coverage write of a normal finish
 void tb_coverage_write() {
@@ -616,6 +692,8 @@ void tb_report() {
     if (tb.host.duplicates) fail("%d repeated requests got no reply", tb.host.duplicates);
     printf("  trip checks %ld, repeated requests answered %ld, frames cut by a reset %ld\n", tb.trip_checks,
            tb.host.repeats, tb.host.cut_frames);
+    printf("  core reads taken in a step that the model had run %ld, steps abandoned %ld\n", tb.reads_in_step,
+           tb.abandoned);
     printf("  host: %ld frames sent, %ld replies, %d resent, %ld late replies dropped, %ld other frames\n",
            tb.host.frames_sent, tb.host.replies, tb.host.resends, tb.host.late_replies, tb.host.other_frames);
 }

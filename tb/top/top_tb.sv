@@ -14,6 +14,7 @@ module top_tb;
   import "DPI-C" function void host_set_timeout(input real ns);
   import "DPI-C" function int host_duplicate();
   import "DPI-C" function int tb_bus_writes();
+  import "DPI-C" function longint tb_dac_checked();
   import "DPI-C" function void host_write_block(input int core, input int address, input int count);
   import "DPI-C" function int tb_row_word(input int core, input int kind);
   import "DPI-C" function int host_rewrite_word(input int core, input int word, input int how);
@@ -34,6 +35,9 @@ module top_tb;
   import "DPI-C" function void host_rx_end();
   import "DPI-C" function void bus_access(input int write, input int address, input int data, input int rdata, input int error);
   import "DPI-C" function void model_step(input longint gates);
+  import "DPI-C" function void core_read_taken(input int core);
+  import "DPI-C" function void core_step_done(input int core);
+  import "DPI-C" function int core_control_reset();
   import "DPI-C" function void dac_observed(input int channel, input int code);
   import "DPI-C" function int dac_owed();
   import "DPI-C" function void dac_safe_observed(input int channel, input int code);
@@ -106,13 +110,30 @@ module top_tb;
   // Solver clock, seen through the hierarchy for the model and the monitors
   wire clk_solver = dut.clk_solver;
 
-  // Model steps with the gate word the IOB register took two cycles before step_start
+  // Model steps with the gate word the IOB register took two cycles before step_start.
+  // Before them, in this order: the core reads taken, the steps the cores
+  // finished, and the steps that the first cycle of a control reset abandons.
   logic [35:0] gate_q [3];
   longint      step_count = 0;
   realtime     sample_time [3];
   realtime     last_sample = 0;
   bit trip_check = 0;
+  bit ctl_reset_seen = 1;
+  int abandoned = 0;
+  bit [2:0] out_seen = '0, cut_after_out = '0;
   always @(posedge clk_solver) begin
+    for (int c = 0; c < 3; c++) if (dut.s_ack[3 + c]) core_read_taken(c);
+    for (int c = 0; c < 3; c++) if (dut.out_done[c]) out_seen[c] = 1;
+    for (int c = 0; c < 3; c++) if (dut.step_done[c]) begin
+      core_step_done(c);
+      out_seen[c] = 0;
+    end
+    if (dut.rst_solver_ctl && !ctl_reset_seen) begin
+      abandoned += core_control_reset();
+      cut_after_out = out_seen;
+      out_seen = '0;
+    end
+    ctl_reset_seen = dut.rst_solver_ctl;
     if (dut.step_start) begin
       if (trip_check) trip_observed(int'(trip));
       model_step(longint'(gate_q[2]));
@@ -410,8 +431,9 @@ module top_tb;
     for (int c = 0; c < 3; c++) host_write('h100000 * (c + 1), 1);
   endtask
 
-  // Every readable register of the cores, the DAC channels and the trips, without the DAC codes
-  task automatic read_back();
+  // Every readable register of the cores, the DAC channels and the trips, without the DAC codes.
+  // ROW reads of running cores must be refused.
+  task automatic read_back(input bit running = 0);
     for (int ch = 0; ch < 12; ch++) host_read(DAC_BASE + 'h20 * ch, 4);
     host_read(TRIP_BASE, 32);
     for (int c = 0; c < 3; c++) begin
@@ -425,7 +447,9 @@ module top_tb;
       host_read(base + 'h1580, 16);
       host_read(base + 'h1600, 145);
       host_read(base + 'h2000, 256);
+      if (running) host_expect_status(1);
       host_read(base + 'h2400, 256);
+      if (running) host_expect_status(1);
     end
     host_wait(limit_ns);
   endtask
@@ -645,7 +669,7 @@ module top_tb;
       end
       "pll_lock", "pll_resume": begin
         int crc_before [3], crc_after [3], edges [5];
-        int boot;
+        int boot, out_cycle;
         longint digest_before;
         realtime back;
         bit resume;
@@ -667,12 +691,25 @@ module top_tb;
           steps(20);
         end
 
-        // Loss in the middle of a reply
+        // Loss in the middle of a reply. With running cores the control reset,
+        // about 13 cycles after the loss, must come between out_done and
+        // step_done, when every result of the step is written and none is
+        // committed. The loss is placed from the out_done cycle of a step before.
         boot = host_boot_count();
         host_read('h100000 + 'h1640, 64);
         host_expect_status(-1);
         wait (tx_frame);
-        #($urandom_range(100, 1500));
+        if (resume) begin
+          @(posedge clk_solver iff dut.step_start);
+          out_cycle = 0;
+          while (!dut.out_done[0] && out_cycle < 90) begin
+            @(posedge clk_solver);
+            out_cycle++;
+          end
+          @(posedge clk_solver iff dut.step_start);
+          repeat (out_cycle - 6) @(posedge clk_solver);
+        end
+        else #($urandom_range(100, 1500));
         host_cut_frames(1);
         tx_error_allowed = 1;
         trip_check = 0;
@@ -681,9 +718,10 @@ module top_tb;
         lock_watch = 1;
         foreach (dac_first[ch]) dac_first[ch] = 0;
         dac_mark = lock_lost;
-        halt_watch = 1;
+        abandoned = 0;
         force dut.pll_a_lock = 1'b0;
         #1920;
+        halt_watch = 1;
         safe_outputs_check(lock_lost, "PLL A lost lock");
         #($urandom_range(2000, 6000));
         release dut.pll_a_lock;
@@ -707,6 +745,12 @@ module top_tb;
           tb_fail($sformatf("solver control reset released %.1f osc cycles after lock returned, more than 1056",
                             (ctl_reset_off - back) / 40.0));
         resets_check("the PLL A lock loss", edges, 5'b00001, 5'b10001);
+        $display("  steps abandoned by the control reset: %0d, out_done %0d cycles into the step, cores past it %b",
+                 abandoned, out_cycle, cut_after_out);
+        if (abandoned != (resume ? 3 : 0))
+          tb_fail($sformatf("%0d steps abandoned by the control reset, expected %0d", abandoned, resume ? 3 : 0));
+        if (resume && cut_after_out != 3'b111)
+          tb_fail("the control reset did not come between out_done and step_done on every core");
 
         first_request_after();
         host_cut_frames(0);
@@ -754,11 +798,14 @@ module top_tb;
 
         // Resume by command
         if (resume) begin
+          longint checked;
+          checked = tb_dac_checked();
           run_cores();
           host_wait(200_000);
           steps(30);
-          host_digest_start();
-          read_back();
+          read_back(1);
+          $display("  %0d DAC writes compared after the resume", tb_dac_checked() - checked);
+          if (tb_dac_checked() - checked < 12 * 20) tb_fail("fewer than 20 steps of DAC writes compared after the resume");
         end
         lock_watch = 0;
       end
