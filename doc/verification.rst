@@ -453,8 +453,8 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
        loss. The loss is placed 6 cycles before ``out_done`` of a step (as
        measured on the step before), so that the control reset comes between
        ``out_done`` and ``step_done`` on every core, when the step has written
-       ``w``, ``y`` and its history terms but committed none of them. Exactly
-       three steps must be abandoned. After the safe state is left the cores
+       ``w`` and ``y`` but committed neither. Exactly three steps must be
+       abandoned. After the safe state is left the cores
        run again and must repeat the abandoned step from the state before it.
        Every DAC write (at least 20 steps of them) and every register read
        back 30 steps after the resume are compared with the model, and
@@ -630,6 +630,10 @@ Where the pages are silent the testbenches take these positions.
 Not covered yet
 ---------------
 
+- The history term of the forced converter is written two cycles before its
+  step finishes (cycle 70 of 72), after the control reset of ``pll_resume``
+  has come, so a history term kept from an abandoned step would not be
+  caught. ``W`` and ``Y`` kept from it are caught (top-abandon).
 - The natural bits are not checked across a control reset, because the
   forced converter has no natural switch and the converters that have one
   overrun their step. ``kh_lane`` clears them in the control reset, while the

@@ -693,7 +693,7 @@ module top_tb;
 
         // Loss in the middle of a reply. With running cores the control reset,
         // about 13 cycles after the loss, must come between out_done and
-        // step_done, when every result of the step is written and none is
+        // step_done, when w and y of the step are written and nothing is
         // committed. The loss is placed from the out_done cycle of a step before.
         boot = host_boot_count();
         host_read('h100000 + 'h1640, 64);
