@@ -450,7 +450,9 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
        is forced low for 2 to 6 us in the middle of a reply (below)
    * - ``pll_resume``
      - as ``pll_lock`` with the cores running on the stimulus before the
-       loss. The loss is placed 6 cycles before ``out_done`` of a step (as
+       loss, and with ``lane1`` (a sine source) in core 2 instead of the
+       forced converter, because only a sine source shows which sources a
+       resumed core takes. The loss is placed 6 cycles before ``out_done`` of a step (as
        measured on the step before), so that the control reset comes between
        ``out_done`` and ``step_done`` on every core, when the step has written
        ``w`` and ``y`` but committed neither. Exactly three steps must be

@@ -250,6 +250,7 @@ TB_TOP_BIN := $(TB_BUILD)/top/obj/Vtop_tb
 TB_TOP_SOURCES := tb/top/top_tb.sv tb/top/sdram_model.sv tb/top/top_dpi.cpp tb/top/frames.cpp tb/top/frames.h
 TB_TOP_TESTS := load phase fault clock_stop rxc_stop resets restart duplicate pll_lock pll_resume capture
 TB_TOP_STEPS := 300
+TB_TOP_IMAGE_SINE := tests/cases/tb/lane1.image.json
 
 # The tests that run the mixed converter, which needs more than 90 cycles a
 # step, run apart from the others, so that the known core overrun is
@@ -297,7 +298,8 @@ define tb_top_run
 tb-top-$(1): $(TB_TOP_BIN) tb-top-cases
 	@set -o pipefail; figures=$$$$($(PYTHON) tb/tools/doc_sdram.py doc/capture.rst) || exit 1; \
 	  $(TB_TOP_BIN) $$$$figures +test=$(1) +steps=$(TB_TOP_STEPS) +image0=$(TB_TOP_CASES)/forced.image.json \
-	  +image1=$(TB_TOP_CASES)/mixed.image.json +stim=$(TB_TOP_CASES)/both.stim $(TB_TOP_ARGS) 2>&1 | tee $(TB_BUILD)/top/$(1).log
+	  +image1=$(TB_TOP_CASES)/mixed.image.json +image_sine=$(TB_TOP_IMAGE_SINE) +stim=$(TB_TOP_CASES)/both.stim $(TB_TOP_ARGS) \
+	  2>&1 | tee $(TB_BUILD)/top/$(1).log
 
 TB_TOP_RUNS += tb-top-$(1)
 endef
@@ -324,7 +326,8 @@ tb-plant-top-$(1): tb-top-cases
 	  > $(TB_BUILD)/plant/top-$(1)/build.log 2>&1 || { tail -20 $(TB_BUILD)/plant/top-$(1)/build.log; echo "tb-plant-top-$(1): FAIL, build"; exit 1; }
 	@figures=$$$$($(PYTHON) tb/tools/doc_sdram.py doc/capture.rst) || exit 1; \
 	  if $(TB_BUILD)/plant/top-$(1)/obj/Vtop_tb $$$$figures +test=$(word 2,$(TB_TOP_PLANT_$(1))) +steps=$(TB_TOP_STEPS) \
-	    +image0=$(TB_TOP_CASES)/forced.image.json +image1=$(TB_TOP_CASES)/mixed.image.json +stim=$(TB_TOP_CASES)/both.stim \
+	    +image0=$(TB_TOP_CASES)/forced.image.json +image1=$(TB_TOP_CASES)/mixed.image.json +image_sine=$(TB_TOP_IMAGE_SINE) \
+	    +stim=$(TB_TOP_CASES)/both.stim \
 	    > $(TB_BUILD)/plant/top-$(1)/run.log 2>&1; then echo "tb-plant-top-$(1): FAIL, the planted fault was not caught"; exit 1; fi
 	@grep -m3 "$(word 3,$(TB_TOP_PLANT_$(1)))" $(TB_BUILD)/plant/top-$(1)/run.log || { echo "tb-plant-top-$(1): FAIL, wrong symptom"; \
 	  tail -5 $(TB_BUILD)/plant/top-$(1)/run.log; exit 1; }
@@ -383,7 +386,7 @@ tb-coverage: $(TB_COVERAGE)/obj/Vtop_tb tb-top-cases
 	@rm -rf $(TB_COVERAGE)/runs
 	@for t in $(TB_TOP_TESTS); do mkdir -p $(TB_COVERAGE)/runs/$$t; \
 	  ($(TB_COVERAGE)/obj/Vtop_tb $$($(PYTHON) tb/tools/doc_sdram.py doc/capture.rst) +test=$$t +steps=$(TB_TOP_STEPS) +verilator+coverage+file+$(TB_COVERAGE)/runs/$$t/coverage.dat \
-	    +image0=$(TB_TOP_CASES)/forced.image.json +image1=$(TB_TOP_CASES)/mixed.image.json \
+	    +image0=$(TB_TOP_CASES)/forced.image.json +image1=$(TB_TOP_CASES)/mixed.image.json +image_sine=$(TB_TOP_IMAGE_SINE) \
 	    +stim=$(TB_TOP_CASES)/both.stim > $(TB_COVERAGE)/runs/$$t/run.log 2>&1; tail -1 $(TB_COVERAGE)/runs/$$t/run.log) & done; wait
 	@$(PYTHON) tb/tools/coverage_summary.py $(TB_COVERAGE)/runs/*/coverage.dat --exclude rtl/top/sim --bar 90 \
 	  > $(TB_COVERAGE)/summary.txt; status=$$?; cat $(TB_COVERAGE)/summary.txt; \

@@ -418,9 +418,9 @@ module top_tb;
     mirror_conditions = 1;
   endtask
 
-  // Forced converter in every core, its gate lines moved up by six per core
-  task automatic load_all(input string image, input bit run = 1);
-    for (int c = 0; c < 3; c++) load_core(c, image, 6 * c);
+  // Forced converter in every core, or another image in core 2, gate lines moved up by six per core
+  task automatic load_all(input string image, input bit run = 1, input string image_last = "");
+    for (int c = 0; c < 3; c++) load_core(c, c == 2 && image_last != "" ? image_last : image, 6 * c);
     for (int c = 0; c < 3; c++) dac_setup(c, 4 * c, 4);
     for (int t = 0; t < 3; t++) host_write(TRIP_BASE + 'h10 * t, 1 | (2 << t));
     if (run) run_cores();
@@ -670,13 +670,18 @@ module top_tb;
       "pll_lock", "pll_resume": begin
         int crc_before [3], crc_after [3], edges [5];
         int boot, out_cycle;
+        string image_sine;
         longint digest_before;
         realtime back;
         bit resume;
         resume = test == "pll_resume";
         if (!$value$plusargs("image0=%s", image0)) tb_fail("no +image0=");
         host_set_timeout(100_000);
-        load_all(image0, 0);
+
+        // A resumed core takes the sources of its new first step, which only a
+        // sine source shows, so core 2 runs an image with one
+        if (resume && !$value$plusargs("image_sine=%s", image_sine)) tb_fail("no +image_sine=");
+        load_all(image0, 0, resume ? image_sine : "");
         if (!resume) for (int c = 0; c < 3; c++) load_initial_values(c);
         for (int c = 0; c < 3; c++) crc_scan(c, crc_before[c]);
         host_digest_start();
