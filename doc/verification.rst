@@ -452,12 +452,12 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
      - as ``pll_lock`` with the cores running on the stimulus before the
        loss, and with ``lane1`` (a sine source) in core 2 instead of the
        forced converter, because only a sine source shows which sources a
-       resumed core takes. The loss is placed 6 cycles before ``out_done`` of a step (as
-       measured on the step before), so that the control reset comes between
-       ``out_done`` and ``step_done`` on every core, when the step has written
-       ``w`` and ``y`` but committed neither. Exactly three steps must be
-       abandoned. After the safe state is left the cores
-       run again and must repeat the abandoned step from the state before it.
+       resumed core takes. The loss is placed 6 cycles before ``out_done``
+       of a step (as measured on the step before), so that the control reset
+       comes between ``out_done`` and ``step_done`` on every core, when the
+       step has written ``w`` and ``y`` but committed neither. Exactly three
+       steps must be abandoned. After the safe state is left the cores run
+       again and must repeat the abandoned step from the state before it.
        Every DAC write (at least 20 steps of them) and every register read
        back 30 steps after the resume are compared with the model, and
        ``ROW`` reads of the running cores must be refused
@@ -636,6 +636,13 @@ Not covered yet
   step finishes (cycle 70 of 72), after the control reset of ``pll_resume``
   has come, so a history term kept from an abandoned step would not be
   caught. ``W`` and ``Y`` kept from it are caught (top-abandon).
+- The first step after a run command is not settled. The model runs the
+  core from the next ``step_start`` after the write, while the core waits
+  until its sources are formed again, 10 cycles after a run write that
+  follows a control reset or a source write. The testbench applies the write
+  to the model 3 cycles after the core takes it, so a run write that reaches
+  the core 3 to 9 cycles before ``step_start`` would start the core one step
+  later than the model. The top-level tests have not met this case.
 - The natural bits are not checked across a control reset, because the
   forced converter has no natural switch and the converters that have one
   overrun their step. ``kh_lane`` clears them in the control reset, while the
