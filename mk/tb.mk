@@ -250,15 +250,16 @@ TB_TOP_BIN := $(TB_BUILD)/top/obj/Vtop_tb
 TB_TOP_SOURCES := tb/top/top_tb.sv tb/top/sdram_model.sv tb/top/top_dpi.cpp tb/top/frames.cpp tb/top/frames.h
 TB_TOP_TESTS := load phase fault clock_stop rxc_stop resets restart duplicate pll_lock pll_resume capture
 TB_TOP_STEPS := 300
+TB_TOP_IMAGE_SINE := tests/cases/tb/lane1.image.json
 
 # The tests that run the mixed converter, which needs more than 90 cycles a
 # step, run apart from the others, so that the known core overrun is
-# reported on its own. The resets and resume tests run alone.
+# reported on its own. The resets test runs alone.
 TB_TOP_STEP_TESTS := load fault
-TB_TOP_LINK_TESTS := restart duplicate rxc_stop pll_lock capture phase clock_stop
+TB_TOP_LINK_TESTS := pll_resume restart duplicate rxc_stop pll_lock capture phase clock_stop
 
 .PHONY: test-tb-top test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume tb-top-cases
-TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume
+TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets
 
 test-tb-top-resets: tb-top-resets
 
@@ -297,18 +298,20 @@ define tb_top_run
 tb-top-$(1): $(TB_TOP_BIN) tb-top-cases
 	@set -o pipefail; figures=$$$$($(PYTHON) tb/tools/doc_sdram.py doc/capture.rst) || exit 1; \
 	  $(TB_TOP_BIN) $$$$figures +test=$(1) +steps=$(TB_TOP_STEPS) +image0=$(TB_TOP_CASES)/forced.image.json \
-	  +image1=$(TB_TOP_CASES)/mixed.image.json +stim=$(TB_TOP_CASES)/both.stim $(TB_TOP_ARGS) 2>&1 | tee $(TB_BUILD)/top/$(1).log
+	  +image1=$(TB_TOP_CASES)/mixed.image.json +image_sine=$(TB_TOP_IMAGE_SINE) +stim=$(TB_TOP_CASES)/both.stim $(TB_TOP_ARGS) \
+	  2>&1 | tee $(TB_BUILD)/top/$(1).log
 
 TB_TOP_RUNS += tb-top-$(1)
 endef
 $(foreach t,$(TB_TOP_TESTS),$(eval $(call tb_top_run,$(t))))
 
 # Planted faults in copies of the top-level RTL: file, test, log line that must appear, sed expression
-TB_TOP_PLANTS := hold config halt fallback
+TB_TOP_PLANTS := hold config halt fallback abandon
 TB_TOP_PLANT_hold     := rtl/system/kh_osc_supervisor.sv pll_lock fewer.than.1024 s/solver_ctl_hold <= !solver_trusted ||/solver_ctl_hold <= pll_a_bad || monitor_bad ||/
 TB_TOP_PLANT_config   := rtl/top/kinglet_top.sv pll_lock fallback.write.of.0.on.DAC.channel.0, s/.rst_in(solver_cfg_hold)/.rst_in(solver_cfg_hold || solver_ctl_hold)/
 TB_TOP_PLANT_halt     := rtl/core/kh_core.sv pll_lock before.the.host.resumed s/if (halt_all) running <= 1'b0;/if (1'b0) running <= 1'b0;/;s/(!faulted || clear_write) \&\& !halt_all/(!faulted || clear_write)/
 TB_TOP_PLANT_fallback := rtl/system/kh_osc_supervisor.sv pll_lock not.at.its.safe.code.1.92.us.after.PLL s/fallback *<= !solver_trusted;/fallback <= !solver_trusted \&\& lock_a;/
+TB_TOP_PLANT_abandon  := rtl/core/kh_core.sv pll_resume read.of.[1-3]01[67][0-9a-f]*.gives s/assign commit = finish \&\&/assign commit = (finish || rst_ctl \&\& in_step) \&\&/
 
 define tb_top_plant_rule
 .PHONY: tb-plant-top-$(1)
@@ -323,7 +326,8 @@ tb-plant-top-$(1): tb-top-cases
 	  > $(TB_BUILD)/plant/top-$(1)/build.log 2>&1 || { tail -20 $(TB_BUILD)/plant/top-$(1)/build.log; echo "tb-plant-top-$(1): FAIL, build"; exit 1; }
 	@figures=$$$$($(PYTHON) tb/tools/doc_sdram.py doc/capture.rst) || exit 1; \
 	  if $(TB_BUILD)/plant/top-$(1)/obj/Vtop_tb $$$$figures +test=$(word 2,$(TB_TOP_PLANT_$(1))) +steps=$(TB_TOP_STEPS) \
-	    +image0=$(TB_TOP_CASES)/forced.image.json +image1=$(TB_TOP_CASES)/mixed.image.json +stim=$(TB_TOP_CASES)/both.stim \
+	    +image0=$(TB_TOP_CASES)/forced.image.json +image1=$(TB_TOP_CASES)/mixed.image.json +image_sine=$(TB_TOP_IMAGE_SINE) \
+	    +stim=$(TB_TOP_CASES)/both.stim \
 	    > $(TB_BUILD)/plant/top-$(1)/run.log 2>&1; then echo "tb-plant-top-$(1): FAIL, the planted fault was not caught"; exit 1; fi
 	@grep -m3 "$(word 3,$(TB_TOP_PLANT_$(1)))" $(TB_BUILD)/plant/top-$(1)/run.log || { echo "tb-plant-top-$(1): FAIL, wrong symptom"; \
 	  tail -5 $(TB_BUILD)/plant/top-$(1)/run.log; exit 1; }
@@ -382,7 +386,7 @@ tb-coverage: $(TB_COVERAGE)/obj/Vtop_tb tb-top-cases
 	@rm -rf $(TB_COVERAGE)/runs
 	@for t in $(TB_TOP_TESTS); do mkdir -p $(TB_COVERAGE)/runs/$$t; \
 	  ($(TB_COVERAGE)/obj/Vtop_tb $$($(PYTHON) tb/tools/doc_sdram.py doc/capture.rst) +test=$$t +steps=$(TB_TOP_STEPS) +verilator+coverage+file+$(TB_COVERAGE)/runs/$$t/coverage.dat \
-	    +image0=$(TB_TOP_CASES)/forced.image.json +image1=$(TB_TOP_CASES)/mixed.image.json \
+	    +image0=$(TB_TOP_CASES)/forced.image.json +image1=$(TB_TOP_CASES)/mixed.image.json +image_sine=$(TB_TOP_IMAGE_SINE) \
 	    +stim=$(TB_TOP_CASES)/both.stim > $(TB_COVERAGE)/runs/$$t/run.log 2>&1; tail -1 $(TB_COVERAGE)/runs/$$t/run.log) & done; wait
 	@$(PYTHON) tb/tools/coverage_summary.py $(TB_COVERAGE)/runs/*/coverage.dat --exclude rtl/top/sim --bar 90 \
 	  > $(TB_COVERAGE)/summary.txt; status=$$?; cat $(TB_COVERAGE)/summary.txt; \

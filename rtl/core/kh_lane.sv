@@ -668,9 +668,11 @@ module kh_lane
             outstanding <= '0;
             signs_left <= '0;
             state <= '0;
-            n_cur <= '0;
             final_state <= 1'b0;
         end
+
+        // The natural bits of the last completed step survive a control reset
+        if (rst_cfg) n_cur <= '0;
     end
 
     assign done = phase == DONE;
