@@ -302,14 +302,15 @@ Sources
 
 Each step's program computes the sources of the next step, one source
 operation per source in use, and the prologue does the same for the first
-step. For a sine source the operation is a sine value ``s`` (of the phase plus
-its increment in a step, of the phase itself in the prologue) and an N issue
-of ``A * s`` with the offset as its pass-through term. For a constant source
+step. For a sine source the operation is a sine value ``s`` of the phase as it
+stands and an N issue of ``A * s`` with the offset as its pass-through term. For a constant source
 the same N issue is made and its result is replaced by the constant. The
 result goes to the state store at ``32 + i`` and, rounded, to its banked
-operand entry. Every phase advances by its increment at the commit of every
-step the core computes, faulted or not. An abandoned step has no commit and
-advances nothing.
+operand entry. Every phase advances by its increment at the ``step_start`` of
+every step the core computes, so the tail of a step already sees the phase of
+the next one. A faulted step and an abandoned one have advanced the phases
+too, as in the second version, and the prologue that precedes the resumed
+step computes its sources from them.
 
 A ``SOURCE`` write is acknowledged at once while the core is halted or before
 the program's source operations of the step, and otherwise held until cycle 1
@@ -453,10 +454,9 @@ Bits not listed are zero. Entries named ``logical`` go through the bank bits.
      - ``c_mode``, ``c_dest``
      - 0 into value-file entry ``c_dest[5:0]``, 1 ``RNE18`` into operand-store
        logical entry ``c_dest``
-   * - ``247``, ``250 .. 248``, ``251``
-     - ``s_valid``, ``s_source``, ``s_next``
-     - sine value of a source, of its phase plus its increment when
-       ``s_next`` is set
+   * - ``247``, ``250 .. 248``
+     - ``s_valid``, ``s_source``
+     - sine value of a source, of its phase as it stands
    * - ``258 .. 252``
      - ``s_dest``
      - operand-store logical entry of the sine value

@@ -293,12 +293,12 @@ def n_issue(name, lane, slots, inputs, table=(), round_bits=36, kind=0, dest=0, 
                 spec=spec)
 
 
-def add_sources(graph, following):
+def add_sources(graph):
     """A sine value and an N issue for every source in use. Constant sources take the
     same issue, and the core puts the constant in place of its result."""
     variant = graph.variant
     for i in used_sources(graph.image):
-        sine = graph.add(Node(("sine", i), "sine", stores=("operand",), spec={"source": i, "next": following}))
+        sine = graph.add(Node(("sine", i), "sine", stores=("operand",), spec={"source": i}))
         unit = "source" if variant.sine_unit else "N"
         graph.add(n_issue(("source", i), None, {0: ("plain", sine.name)}, [(sine.name, "operand")], kind=7,
                           op_dest=("bank", "u", i), first="amplitude", pass_term="offset", source=i, unit=unit))
@@ -548,7 +548,7 @@ def build_graph(image, variant):
                         table_beats(k, row.group, beats), "sign", kind=2, dest=row.destination, late=True,
                         beats=beats))
 
-    add_sources(graph, True)
+    add_sources(graph)
     return graph
 
 
@@ -557,7 +557,7 @@ def build_prologue(image, variant=None):
     graph = Graph(image, variant or Variant(), prologue=True)
     add = graph.add
     m = image.m
-    add_sources(graph, False)
+    add_sources(graph)
     pre_reads = read_operands(image, ("PASS",))
     first_reads = read_operands(image, ("OUT", "HIST"))
     for c in range(m):

@@ -34,7 +34,7 @@ FIELDS.update({
     "l_kind": (200, 3), "l_vf_en": (203, 1), "l_vf_dest": (204, 6), "l_op_en": (210, 1), "l_op_dest": (211, 7),
     "l_st_en": (218, 1), "l_st_dest": (219, 6), "l_index": (225, 6), "l_late": (231, 1),
     "c_valid": (232, 1), "c_src": (233, 6), "c_mode": (239, 1), "c_dest": (240, 7),
-    "s_valid": (247, 1), "s_source": (248, 3), "s_next": (251, 1), "s_dest": (252, 7),
+    "s_valid": (247, 1), "s_source": (248, 3), "s_dest": (252, 7),
     "out_done": (259, 1), "step_done": (260, 1),
 })
 for _s in range(8):
@@ -196,7 +196,6 @@ def encode_program(graph, start, banked, where):
         elif node.unit == "sine":
             put(t, "s_valid", 1)
             put(t, "s_source", spec["source"])
-            put(t, "s_next", int(spec["next"]))
             put(t, "s_dest", operand(("plain", name)))
 
         elif node.unit == "N":

@@ -26,7 +26,7 @@ LAYOUT = {"form": (16, 4), "n_valid": (20, 1), "n_lane": (21, 2), "n_slots": (23
           "l_vf_en": (203, 1), "l_vf_dest": (204, 6), "l_op_en": (210, 1), "l_op_dest": (211, 7),
           "l_st_en": (218, 1), "l_st_dest": (219, 6), "l_index": (225, 6), "l_late": (231, 1),
           "c_valid": (232, 1), "c_src": (233, 6), "c_mode": (239, 1), "c_dest": (240, 7), "s_valid": (247, 1),
-          "s_source": (248, 3), "s_next": (251, 1), "s_dest": (252, 7), "out_done": (259, 1),
+          "s_source": (248, 3), "s_dest": (252, 7), "out_done": (259, 1),
           "step_done": (260, 1)}
 LAYOUT.update({f"n_index{s}": (31 + 7 * s, 7) for s in range(8)})
 
@@ -494,7 +494,7 @@ class Core:
             # Sine value
             if field(word, "s_valid"):
                 source = field(word, "s_source")
-                phase = self.phase[source] + (self.registers.get(0x1318 + 0x20 * source, 0) if field(word, "s_next") else 0)
+                phase = self.phase[source]
                 self.operands.write(field(word, "s_dest"), model.sine(phase), cycle + SINE_AT)
                 note(cycle + SINE_AT)
 
@@ -540,9 +540,6 @@ class Core:
         flip = code == 0
         for store in (self.state_store, self.value_file, self.part_memory, self.operands.plain, self.operands.banked):
             store.commit(flip)
-        if not prologue:
-            for i in range(8):
-                self.phase[i] = (self.phase[i] + self.reg(0x1318 + 0x20 * i)) & 0xFFFFFFFF
         if code:
             self.fault = code
             self.halted = True
@@ -560,6 +557,9 @@ class Core:
         return 0, False
 
     def step(self, gates):
+        # Every phase advances at the start of every step the core computes
+        for i in range(8):
+            self.phase[i] = (self.phase[i] + self.reg(0x1318 + 0x20 * i)) & 0xFFFFFFFF
         self.out_done = None
         return self.run(self.step_words, gates)
 

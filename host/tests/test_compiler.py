@@ -115,7 +115,7 @@ def test_admission():
 def test_admission_figures_of_the_forced_converter():
     writes, meta = compile_text(converter_text("forced"))
     report = meta["admission"]
-    assert (report["dw"], report["dac"], report["end"]) == (53, 75, 76)
+    assert (report["dw"], report["dac"], report["end"]) == (51, 73, 74)
     assert report["admitted"] and report["largest_passes"] == 4
 
 

@@ -28,7 +28,7 @@ def test_fields_do_not_overlap_and_fit_the_word():
             taken[bit] = name
     assert max(taken) == ucode.WORD_BITS - 1
     # Reads, form, N, L, copy, sine and the two strobes
-    assert len(ucode.FIELDS) == 8 + 1 + (3 + 8 + 10) + (1 + 4 * 5 + 13) + 4 + 4 + 2
+    assert len(ucode.FIELDS) == 8 + 1 + (3 + 8 + 10) + (1 + 4 * 5 + 13) + 4 + 3 + 2
 
 
 def test_every_field_round_trips():
