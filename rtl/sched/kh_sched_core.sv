@@ -1,0 +1,1524 @@
+// Scheduled solver core. The compiler fixes every operation of the step in a
+// microprogram of one word per cycle, and the core reads that word three
+// cycles ahead and does what it says: table reads, one narrow row, one long
+// beat, copies and a sine value a cycle. Results carry their destinations in
+// the units' tags, everything the step writes goes to the bank the next step
+// reads, and the commit at step_done flips the banks unless the step faulted.
+module kh_sched_core
+    import kh_core_pkg::*;
+    import kh_sched_pkg::*;
+#(
+    parameter logic [3:0] BASE = 4'h1
+) (
+    input  logic clk,
+    input  logic rst_ctl,
+    input  logic rst_cfg,
+
+    input  logic step_start,
+    input  logic [35:0] gate_in,
+    input  logic halt_all,
+
+    input  logic bus_req,
+    input  logic bus_we,
+    input  logic [23:0] bus_addr,
+    input  logic [31:0] bus_wdata,
+    output logic bus_ack,
+    output logic [31:0] bus_rdata,
+    output logic bus_err,
+
+    output logic [4:0] res_valid,
+    output logic [5:0] res_index [5],
+    output word_t res_value [5],
+    output logic out_done,
+    output logic out_fault,
+    output logic step_done,
+    output logic step_fault,
+    output logic [7:0] fault_code,
+
+    output logic running,
+    output logic faulted
+);
+    // Gate synchronizer and distribution stage
+    (* keep *) logic [35:0] gate_sync;
+    (* keep *) logic [35:0] gate_dist;
+    always_ff @(posedge clk) begin
+        gate_sync <= gate_in;
+        gate_dist <= gate_sync;
+    end
+
+    // Configuration
+    logic [2:0] cfg_m, cfg_p;
+    logic [3:0] cfg_lanes;
+    logic [1:0] switch_kind [4][6];
+    logic [5:0] switch_gate [4][6];
+    logic parity_inject;
+    logic [31:0] n_init;
+    logic [2:0] hdr_m, hdr_p;
+    logic [3:0] hdr_lanes;
+    logic [6:0] hdr_step_len;
+    logic [5:0] hdr_pro_len;
+    logic [6:0] step_len, pro_len;
+
+    assign step_len = hdr_step_len == '0 ? 7'd1 : hdr_step_len > 7'd96 ? 7'd96 : hdr_step_len;
+    assign pro_len = hdr_pro_len == '0 ? 7'd1 : hdr_pro_len > 6'd32 ? 7'd32 : 7'(hdr_pro_len);
+
+    // Step and program status
+    logic in_step, pro_busy, loading, halt_request, refused;
+    logic go;
+    logic out_sent, done_wait;
+    logic [3:0] step_faults, early_faults, carried;
+    logic deferred;
+
+    // Configuration reset clears every RAM, one address a cycle, while the bus waits
+    logic clearing;
+    logic [7:0] clear_index;
+    always_ff @(posedge clk) begin
+        if (clearing) begin
+            clear_index <= clear_index + 8'd1;
+            if (clear_index == 8'd255) clearing <= 1'b0;
+        end
+        if (rst_cfg) begin
+            clearing <= 1'b1;
+            clear_index <= '0;
+        end
+    end
+
+    // Register bus decode
+    logic [19:0] offset;
+    logic mine, access, bus_pending, waited;
+    logic [31:0] read_data;
+    logic refuse, stall, slow;
+    assign offset = bus_addr[19:0];
+    assign mine = bus_addr[23:20] == BASE;
+
+    logic halted;
+    assign halted = !running && !in_step && !loading && !pro_busy;
+
+    logic crc_busy;
+    logic [31:0] crc_value;
+
+    localparam logic [19:0] REG_CTRL = 20'h00000;
+    localparam logic [19:0] REG_STATUS = 20'h00004;
+    localparam logic [19:0] REG_CRC = 20'h00008;
+    localparam logic [19:0] REG_INJECT = 20'h0000c;
+    localparam logic [19:0] REG_CONFIG = 20'h00010;
+    localparam logic [19:0] REG_N_INIT = 20'h01540;
+    localparam logic [19:0] REG_STATE = 20'h01840;
+    localparam logic [19:0] REG_HEADER = 20'h01844;
+
+    logic is_tie, is_switch, is_gterm, is_source, is_w_init, is_j_init, is_w, is_j, is_y, is_row, is_table;
+    logic is_ucode, is_header, is_program;
+    assign is_switch = offset[19:7] == 13'h0020;
+    assign is_tie = offset[19:6] == 14'h0056;
+    assign is_gterm = offset[19:6] == 14'h0048;
+    assign is_source = offset[19:8] == 12'h013;
+    assign is_w_init = offset[19:5] == 15'h00a0;
+    assign is_j_init = offset >= 20'h01440 && offset < 20'h01540;
+    assign is_w = offset[19:5] == 15'h00b0;
+    assign is_j = offset >= 20'h01640 && offset < 20'h01740;
+    assign is_y = offset >= 20'h01740 && offset < 20'h017c0;
+    assign is_row = offset[19:11] == 9'h004 && offset[3:2] != 2'd3;
+    assign is_table = offset[19:16] == 4'h1;
+    assign is_ucode = offset[19:13] == 7'h02 && offset[5:2] <= 4'd8;
+    assign is_header = offset == REG_HEADER;
+    assign is_program = is_row || is_ucode;
+
+    logic [4:0] j_slot;
+    logic [3:0] y_slot;
+    // The three blocks start 8 entries into a 256-byte page
+    assign j_slot = offset[7:3] - 5'd8;
+    assign y_slot = offset[6:3] - 4'd8;
+
+    // Held low word of a 44-bit pair
+    logic [31:0] low_word;
+    word_t pair_value;
+    assign pair_value = {bus_wdata[11:0], low_word};
+
+    logic is_high;
+    assign is_high = (is_source && offset[4:0] == 5'h08) ||
+                     ((is_w_init || is_j_init) && offset[2] == 1'b1);
+
+    logic [2:0] source_index, source_field;
+    assign source_index = offset[7:5];
+    assign source_field = offset[4:2];
+
+    logic config_write;
+    assign config_write = is_switch || is_gterm || is_tie || is_w_init || is_j_init || is_row || is_table ||
+                          is_ucode || is_header || offset == REG_CONFIG || offset == REG_N_INIT ||
+                          offset == REG_INJECT;
+
+    // Source parameters are held from the first source operation of a step to its cycle 1
+    logic source_lock;
+
+    // Refusals and waits
+    // W, J, ROW and UCODE come from EBRs, so their reads take a cycle more, as
+    // do ROW and UCODE writes, which merge one register into the stored word.
+    always_comb begin
+        refuse = 1'b0;
+        stall = 1'b0;
+        if (bus_we) begin
+            if (config_write && (!halted || crc_busy)) refuse = 1'b1;
+            if (offset == REG_CTRL && (bus_wdata[3] || bus_wdata[4]) && (!halted || crc_busy)) refuse = 1'b1;
+        end else begin
+            if ((is_program || is_header) && !halted) refuse = 1'b1;
+            if ((is_program || is_switch || is_gterm || is_tie) && crc_busy) stall = 1'b1;
+        end
+        if (is_source && (source_lock || loading || pro_busy)) stall = 1'b1;
+        if (loading || (pro_busy && !running)) stall = 1'b1;
+        if (rst_cfg || clearing) stall = 1'b1;
+    end
+
+    assign slow = (!bus_we && (is_w || is_j)) || (is_program && !refuse);
+    assign access = bus_pending && !stall && (!slow || waited);
+
+    logic do_write;
+    assign do_write = access && !refuse && bus_we;
+
+    always_ff @(posedge clk) begin
+        bus_ack <= 1'b0;
+        bus_err <= 1'b0;
+        waited <= bus_pending && !stall && slow && !waited;
+        if (bus_req && mine) bus_pending <= 1'b1;
+        if (access) begin
+            bus_pending <= 1'b0;
+            bus_ack <= 1'b1;
+            bus_err <= refuse;
+            bus_rdata <= bus_we || refuse ? 32'd0 : read_data;
+        end
+        if (rst_ctl) begin
+            bus_pending <= 1'b0;
+            bus_ack <= 1'b0;
+            waited <= 1'b0;
+        end
+    end
+
+    // Configuration registers
+    logic table_write;
+    assign table_write = do_write && is_table;
+
+    always_ff @(posedge clk) begin
+        if (do_write) begin
+            if (offset == REG_CONFIG) begin
+                cfg_m <= bus_wdata[2:0];
+                cfg_p <= bus_wdata[6:4];
+                cfg_lanes <= bus_wdata[11:8];
+            end
+            if (is_header) begin
+                hdr_m <= bus_wdata[2:0];
+                hdr_p <= bus_wdata[6:4];
+                hdr_lanes <= bus_wdata[11:8];
+                hdr_step_len <= bus_wdata[22:16];
+                hdr_pro_len <= bus_wdata[29:24];
+            end
+            if (offset == REG_INJECT) parity_inject <= bus_wdata[0];
+            if (is_switch && offset[4:2] < 3'd6) begin
+                switch_kind[offset[6:5]][offset[4:2]] <= bus_wdata[1:0];
+                switch_gate[offset[6:5]][offset[4:2]] <= bus_wdata[13:8];
+            end
+            if (offset == REG_N_INIT) n_init <= bus_wdata & 32'h3f3f3f3f;
+            if (!is_high) low_word <= bus_wdata;
+        end
+        if (table_write && parity_inject) parity_inject <= 1'b0;
+        if (rst_cfg) begin
+            cfg_m <= '0;
+            cfg_p <= '0;
+            cfg_lanes <= '0;
+            hdr_m <= '0;
+            hdr_p <= '0;
+            hdr_lanes <= '0;
+            hdr_step_len <= '0;
+            hdr_pro_len <= '0;
+            parity_inject <= 1'b0;
+            n_init <= '0;
+            for (int k = 0; k < 4; k++) begin
+                for (int i = 0; i < 6; i++) begin
+                    switch_kind[k][i] <= '0;
+                    switch_gate[k][i] <= '0;
+                end
+            end
+        end
+    end
+
+    // Write data of the memories, zero while they are cleared
+    logic [31:0] write_data;
+    word_t pair_write;
+    assign write_data = clearing ? '0 : bus_wdata;
+    assign pair_write = clearing ? '0 : pair_value;
+
+    // Control
+    logic crc_start, load_start, run_write, halt_write, clear_write;
+    assign crc_start = do_write && offset == REG_CTRL && bus_wdata[4];
+    assign load_start = do_write && offset == REG_CTRL && bus_wdata[3];
+    assign run_write = do_write && offset == REG_CTRL && bus_wdata[0];
+    assign halt_write = do_write && offset == REG_CTRL && bus_wdata[1];
+    assign clear_write = do_write && offset == REG_CTRL && bus_wdata[2];
+
+    logic mismatch, run_accept, pro_start, load_done;
+    assign mismatch = cfg_m != hdr_m || cfg_p != hdr_p || cfg_lanes != hdr_lanes;
+    assign run_accept = run_write && (!faulted || clear_write) && !halt_all && !crc_busy && !crc_start && !mismatch;
+    // A run command to a core that already runs changes nothing
+    assign pro_start = load_done || (run_accept && halted && !load_start);
+
+    // Initial values, history terms at 0 to 31 and unknowns at 32 to 35
+    word_t init_mem [64];
+    logic [5:0] init_addr;
+    logic [5:0] load_index;
+
+    always_comb begin
+        init_addr = is_w_init ? {4'b1000, offset[4:3]} : {1'b0, j_slot};
+        if (loading) init_addr = load_index;
+        if (clearing) init_addr = clear_index[5:0];
+    end
+
+    always_ff @(posedge clk) begin
+        if (clearing || (do_write && (is_j_init || is_w_init) && offset[2])) init_mem[init_addr] <= pair_write;
+    end
+
+    // Load: j to entries 0 to 31, w to 40 to 43 and zero dw to 44 to 47
+    logic [2:0] use_m;
+    assign use_m = cfg_m == 3'd0 ? 3'd1 : cfg_m > 3'd4 ? 3'd4 : cfg_m;
+
+    always_ff @(posedge clk) begin
+        if (loading) begin
+            load_index <= load_index + 6'd1;
+            if (load_index == 6'd39) loading <= 1'b0;
+        end
+        if (load_start) begin
+            loading <= 1'b1;
+            load_index <= '0;
+        end
+        if (rst_ctl) loading <= 1'b0;
+    end
+    assign load_done = loading && load_index == 6'd39;
+
+    logic load_write;
+    logic [5:0] load_dest;
+    word_t load_value;
+    always_comb begin
+        load_write = loading;
+        load_dest = load_index[5] ? {3'b101, load_index[2:0]} : load_index;
+        load_value = init_mem[init_addr];
+        if (load_index[5] && (load_index[2] || 3'(load_index[1:0]) >= use_m)) load_value = '0;
+    end
+
+    // Sequencer
+    // Word t acts in cycle t. In that cycle the word ahead (t + 1) drives the
+    // reads that need a cycle of lead, and the EBR already holds t + 2. After
+    // its last word a program has fetched words 0 to 2 of the step program, so
+    // the next step_start finds them in place.
+    logic seq_on, seq_prologue, seq_primed, seq_shift;
+    logic signed [7:0] seq_t;
+    logic [6:0] seq_len;
+    logic [WORD_BITS-1:0] word_now, word_ahead;
+    logic [287:0] ucode_rdata;
+    logic seq_read;
+    logic [7:0] seq_addr;
+    logic now_active, ahead_active, seq_last;
+
+    assign seq_shift = seq_on || go;
+    assign seq_len = seq_prologue ? pro_len : step_len;
+    assign now_active = seq_shift && seq_t >= 0 && seq_t < $signed({1'b0, seq_len});
+    assign ahead_active = seq_shift && seq_t >= -1 && seq_t + 8'sd1 < $signed({1'b0, seq_len});
+    assign seq_last = now_active && seq_t == $signed({1'b0, seq_len}) - 8'sd1;
+    assign seq_read = seq_shift;
+
+    always_comb begin
+        logic [7:0] fetch;
+        fetch = 8'(seq_t + 8'sd3);
+        if (fetch < {1'b0, seq_len}) seq_addr = seq_prologue ? fetch + 8'd96 : fetch;
+        else seq_addr = fetch - {1'b0, seq_len};
+    end
+
+    always_ff @(posedge clk) begin
+        if (seq_shift) begin
+            word_ahead <= ucode_rdata[WORD_BITS-1:0];
+            word_now <= word_ahead;
+            seq_t <= seq_t + 8'sd1;
+        end
+        if (go) seq_primed <= 1'b0;
+        if (seq_last) begin
+            seq_on <= 1'b0;
+            seq_prologue <= 1'b0;
+            seq_t <= '0;
+            seq_primed <= 1'b1;
+        end else if (go) begin
+            seq_on <= 1'b1;
+        end
+        if (pro_start) begin
+            seq_on <= 1'b1;
+            seq_prologue <= 1'b1;
+            seq_primed <= 1'b0;
+            seq_t <= -8'sd3;
+        end
+        if (rst_ctl || rst_cfg) begin
+            seq_on <= 1'b0;
+            seq_prologue <= 1'b0;
+            seq_primed <= 1'b0;
+            seq_t <= '0;
+        end
+    end
+
+    // Each copy of the word drives only some of its fields
+    /* verilator lint_off UNUSEDSIGNAL */
+    ucode_t now_word, ahead_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    always_comb begin
+        now_word = decode(word_now);
+        ahead_word = decode(word_ahead);
+        if (!now_active) begin
+            now_word.read_en = '0;
+            now_word.form = '0;
+            now_word.n_valid = 1'b0;
+            now_word.l_valid = 1'b0;
+            now_word.c_valid = 1'b0;
+            now_word.s_valid = 1'b0;
+            now_word.out_done = 1'b0;
+            now_word.step_done = 1'b0;
+        end
+        if (!ahead_active) begin
+            ahead_word.n_valid = 1'b0;
+            ahead_word.l_valid = 1'b0;
+            ahead_word.c_valid = 1'b0;
+            ahead_word.s_valid = 1'b0;
+        end
+    end
+
+    // Program memory port: the bus and the CRC scan use it only while the core is halted
+    logic ucode_we, ucode_re;
+    logic [7:0] ucode_waddr, ucode_raddr, bus_ucode_addr;
+    logic [287:0] ucode_wdata;
+    logic crc_ucode_re;
+    logic [7:0] crc_ucode_addr;
+    logic [3:0] ucode_reg;
+
+    // ROW[k][q] at 128 + 32k + q, UCODE word w at w
+    assign ucode_reg = is_row ? {2'b00, offset[3:2]} : offset[5:2];
+    assign bus_ucode_addr = is_row ? {1'b1, offset[10:4]} : {1'b0, offset[12:6]};
+
+    always_comb begin
+        ucode_re = seq_read;
+        ucode_raddr = seq_addr;
+        if (crc_ucode_re) begin
+            ucode_re = 1'b1;
+            ucode_raddr = crc_ucode_addr;
+        end
+        if (bus_pending && is_program && halted && !crc_busy) begin
+            ucode_re = 1'b1;
+            ucode_raddr = bus_ucode_addr;
+        end
+    end
+
+    always_comb begin
+        ucode_we = clearing || (do_write && is_program);
+        ucode_waddr = clearing ? clear_index : bus_ucode_addr;
+        ucode_wdata = ucode_rdata;
+        for (int i = 0; i < 9; i++)
+            if (4'(i) == ucode_reg) ucode_wdata[32*i +: 32] = write_data;
+        if (clearing) ucode_wdata = '0;
+    end
+
+    kh_sched_ucode microprogram (
+        .clk, .we(ucode_we), .waddr(ucode_waddr), .wdata(ucode_wdata),
+        .re(ucode_re), .raddr(ucode_raddr), .rdata(ucode_rdata)
+    );
+
+    // Switch states
+    logic [5:0] lane_state [4];
+    logic [31:0] n_bits, n_work, n_work_next, n_post_mask, n_post_bits;
+    logic [5:0] gate_bits [4], gate_hold [4];
+
+    always_comb begin
+        for (int k = 0; k < 4; k++)
+            for (int i = 0; i < 6; i++)
+                gate_bits[k][i] = switch_kind[k][i][0] && switch_gate[k][i] < 6'd36 &&
+                                  gate_dist[switch_gate[k][i] < 6'd36 ? switch_gate[k][i] : 6'd0];
+    end
+
+    function automatic logic [5:0] state_of(input logic [1:0] kind [6], input logic [5:0] gates,
+                                            input logic [5:0] natural);
+        logic [5:0] s;
+        for (int i = 0; i < 6; i++)
+            case (kind[i])
+                2'd1: s[i] = gates[i];
+                2'd2: s[i] = natural[i];
+                2'd3: s[i] = gates[i] || natural[i];
+                default: s[i] = 1'b0;
+            endcase
+        return s;
+    endfunction
+
+    // Narrow unit results
+    localparam int N_TAG_W = 22;
+    logic n_out_valid, n_out_overflow, n_out_positive, n_sign_valid, n_sign_positive;
+    logic [N_TAG_W-1:0] n_out_tag, n_sign_tag;
+    word_t n_out_value;
+
+    // Signs set the natural bits of the issue's lane. A sign arriving in the
+    // cycle of a form word counts for that form.
+    logic [2:0] sign_kind;
+    logic [5:0] sign_switch;
+    logic [1:0] sign_lane;
+    logic [4:0] sign_bit;
+    assign sign_kind = n_sign_tag[21:19];
+    assign sign_switch = n_sign_tag[18:13];
+    assign sign_lane = n_sign_tag[4:3];
+    assign sign_bit = {sign_lane, sign_switch[2:0]};
+
+    always_comb begin
+        n_work_next = n_work;
+        if (n_sign_valid && sign_kind == N_PRE && sign_switch < 6'd6) n_work_next[sign_bit] = n_sign_positive;
+    end
+
+    always_ff @(posedge clk) begin
+        n_work <= n_work_next;
+        if (n_sign_valid && sign_kind == N_POST && sign_switch < 6'd6) begin
+            n_post_mask[sign_bit] <= 1'b1;
+            n_post_bits[sign_bit] <= n_sign_positive;
+        end
+        if (go) begin
+            n_work <= n_bits;
+            n_post_mask <= '0;
+            for (int k = 0; k < 4; k++) gate_hold[k] <= gate_bits[k];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 4; k++) begin
+            if (go) lane_state[k] <= cfg_lanes[k] ? state_of(switch_kind[k], gate_bits[k], n_bits[8*k +: 6]) : '0;
+            else if (now_word.form[k])
+                lane_state[k] <= cfg_lanes[k] ? state_of(switch_kind[k], gate_hold[k], n_work_next[8*k +: 6]) : '0;
+        end
+        if (rst_cfg)
+            for (int k = 0; k < 4; k++) lane_state[k] <= '0;
+    end
+
+    // Tables
+    logic [35:0] table_entry_word;
+    assign table_entry_word = table_entry(bus_wdata, parity_inject);
+
+    logic [35:0] entry [4][8];
+    logic [3:0] crc_table_re;
+    logic [8:0] crc_table_row;
+
+    for (genvar k = 0; k < 4; k++) begin : lane
+        logic read;
+        logic [8:0] row;
+        assign read = crc_busy ? crc_table_re[k] : now_word.read_en[k];
+        assign row = crc_busy ? crc_table_row : {lane_state[k], now_word.read_group[k]};
+
+        kh_table store (
+            .clk, .wr_en(table_write && offset[15:14] == 2'(k)), .wr_bank(offset[4:2]),
+            .wr_row({offset[13:8], offset[7:5]}), .wr_entry(table_entry_word),
+            .rd_en(read), .rd_row(row), .rd_clear(8'd0), .rd_entry(entry[k])
+        );
+    end
+
+    // Exponent field 255, bits 30 to 23 of the coefficient
+    function automatic logic entry_illegal(input logic [35:0] e);
+        return entry_bad(e) || {e[33:27], e[25]} == 8'hff;
+    endfunction
+
+    // Sources
+    logic [7:0] source_mode, advance_mode, fresh, increment_pending;
+    word_t source_constant [8];
+    logic [25:0] source_amplitude [8], source_offset [8];
+    logic [31:0] source_phase [8], source_increment [8], increment_next [8];
+    logic source_write;
+    assign source_write = do_write && is_source && source_field != 3'd7 && (source_field != 3'd1);
+
+    logic source_live;
+    assign source_live = !halted;
+
+    // State, operand and value stores
+    logic [5:0] state_raddr [3];
+    word_t state_rdata [3];
+    logic [2:0] state_re;
+    logic state_we, state_direct;
+    logic [5:0] state_waddr;
+    word_t state_wdata;
+    logic store_commit, store_drop, store_zero;
+
+    kh_sched_store #(.WIDTH(44), .PLAIN(0), .BANKED(64), .COPIES(3), .ADDR_W(6)) states (
+        .clk, .rst_cfg, .we(state_we), .direct(state_direct), .waddr(state_waddr), .wdata(state_wdata),
+        .clear(clearing && !clear_index[7]), .clear_addr(clear_index[6:0]),
+        .commit(store_commit), .drop(store_drop), .zero_banks(store_zero),
+        .re(state_re), .raddr(state_raddr), .rdata(state_rdata)
+    );
+
+    logic [6:0] operand_raddr [8];
+    logic [25:0] operand_rdata [8];
+    logic [7:0] operand_re;
+    logic operand_we;
+    logic [6:0] operand_waddr;
+    logic [25:0] operand_wdata;
+
+    kh_sched_store #(.WIDTH(26), .PLAIN(64), .BANKED(64), .COPIES(8), .ADDR_W(7)) operands (
+        .clk, .rst_cfg, .we(operand_we && !clearing), .direct(1'b0), .waddr(operand_waddr), .wdata(operand_wdata),
+        .clear(clearing && clear_index < 8'd192), .clear_addr(clear_index),
+        .commit(store_commit), .drop(store_drop), .zero_banks(store_zero),
+        .re(operand_re), .raddr(operand_raddr), .rdata(operand_rdata)
+    );
+
+    // Operand reads a cycle ahead of the issue
+    always_comb begin
+        for (int s = 0; s < 8; s++) begin
+            operand_re[s] = ahead_word.n_valid && ahead_word.n_slots[s];
+            operand_raddr[s] = ahead_word.n_index[s];
+        end
+    end
+
+    // State store reads a cycle ahead: L's pass-through term, copies, the bus
+    assign state_re[0] = ahead_word.l_valid && ahead_word.l_pass == 2'd1;
+    assign state_raddr[0] = ahead_word.l_pass_addr;
+    assign state_re[1] = ahead_word.c_valid;
+    assign state_raddr[1] = ahead_word.c_src;
+    assign state_re[2] = bus_pending;
+    assign state_raddr[2] = is_w ? {4'b1010, offset[4:3]} : {1'b0, j_slot};
+
+    // Value file, eight copies, and the part memory
+    word_t value_file [8][64];
+    word_t part_mem [64];
+    logic value_we;
+    logic [5:0] value_waddr;
+    word_t value_wdata;
+    logic part_we;
+    logic [5:0] part_waddr;
+    word_t part_wdata;
+
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < 8; c++)
+            if (value_we || clearing) value_file[c][clearing ? clear_index[5:0] : value_waddr] <= clearing ? '0 : value_wdata;
+        if (part_we || clearing) part_mem[clearing ? clear_index[5:0] : part_waddr] <= clearing ? '0 : part_wdata;
+    end
+
+    // TIE for L's pass-through term, and a mirror of SWITCH, GTERM and TIE for the bus and the CRC scan
+    logic [31:0] tie_mem [16];
+    logic [6:0] crc_word;
+    logic crc_config;
+    logic is_mirror, mirror_we;
+    logic [5:0] mirror_addr;
+    logic [31:0] mirror_rdata;
+    logic [7:0] switch_mem [32];
+    logic [12:0] gterm_mem [16];
+    logic [31:0] tie_mirror [16];
+    assign is_mirror = is_switch || is_gterm || is_tie;
+    assign mirror_we = clearing || do_write;
+
+    always_comb begin
+        mirror_addr = is_switch ? {1'b0, offset[6:2]} : {1'b1, is_tie, offset[5:2]};
+        if (crc_config) mirror_addr = 6'(crc_word - 7'd1);
+        if (clearing) mirror_addr = clear_index[5:0];
+    end
+
+    // A SWITCH write with i above 5 is not stored, so it reads as zero
+    always_ff @(posedge clk) begin
+        if (mirror_we && (clearing || (is_switch && offset[4:2] < 3'd6)) && !mirror_addr[5])
+            switch_mem[mirror_addr[4:0]] <= {write_data[13:8], write_data[1:0]};
+        if (mirror_we && (clearing || is_gterm) && mirror_addr[5:4] == 2'b10) gterm_mem[mirror_addr[3:0]] <= write_data[12:0];
+        if (mirror_we && (clearing || is_tie) && mirror_addr[5:4] == 2'b11) begin
+            tie_mirror[mirror_addr[3:0]] <= write_data;
+            tie_mem[mirror_addr[3:0]] <= write_data;
+        end
+    end
+
+    always_comb begin
+        logic [7:0] switch_bits;
+        switch_bits = switch_mem[mirror_addr[4:0]];
+        case (mirror_addr[5:4])
+            2'b10: mirror_rdata = {19'd0, gterm_mem[mirror_addr[3:0]]};
+            2'b11: mirror_rdata = tie_mirror[mirror_addr[3:0]];
+            default: mirror_rdata = {18'd0, switch_bits[7:2], 6'd0, switch_bits[1:0]};
+        endcase
+    end
+
+    // Reciprocal
+    logic rcp_valid, rcp_overflow;
+    word_t rcp_value, rcp;
+    logic rcp_ready, rcp_tag;
+
+    // N issue
+    // The operand pass-through term (a sine source's offset) enters as the
+    // product offset * 1.0 in slot 1, which places it exactly as the number
+    // formats page places an operand pass-through term. The value kind (a part)
+    // takes the unit's own pass-through input.
+    word_t n_a [8], n_b [8], n_pass_term [1];
+    logic [1:0] n_round_code;
+    logic [N_TAG_W-1:0] n_tag;
+    logic n_ready;
+    logic [7:0] n_taken;
+
+    always_comb begin
+        logic [1:0] lane_pick;
+        lane_pick = now_word.n_lane;
+        for (int s = 0; s < 8; s++) begin
+            n_taken[s] = now_word.n_valid && now_word.n_slots[s];
+            n_a[s] = n_taken[s] ? coef_word(entry_coef(entry[lane_pick][s])) : '0;
+            n_b[s] = n_taken[s] ? operand_value(operand_rdata[s]) : '0;
+        end
+        case (now_word.n_first)
+            2'd1: n_a[0] = n_taken[0] ? rcp : '0;
+            2'd2: n_a[0] = n_taken[0] ? operand_value(source_amplitude[now_word.n_source]) : '0;
+            default: ;
+        endcase
+        if (now_word.n_first != 2'd0) n_taken[0] = 1'b0;
+        if (now_word.n_negate) n_a[0][43] = !n_a[0][43];
+        if (now_word.n_pass == 2'd2) begin
+            n_a[1] = operand_value(source_offset[now_word.n_source]);
+            n_b[1] = VALUE_ONE;
+            n_taken[1] = 1'b0;
+        end
+        n_pass_term[0] = now_word.n_pass == 2'd1 ? part_mem[now_word.n_pass_addr] : '0;
+        case (now_word.n_round)
+            2'd0: n_round_code = 2'd0;
+            2'd1: n_round_code = 2'd1;
+            default: n_round_code = 2'd3;
+        endcase
+        n_tag = {now_word.n_kind, now_word.n_dest, now_word.n_op_dest, now_word.n_late, now_word.n_lane,
+                 now_word.n_source};
+    end
+
+    kh_fdp #(.LONG(0), .TERMS(8), .SLOTS(8), .PASS(1), .TAG_W(N_TAG_W)) narrow (
+        .clk, .rst(rst_ctl),
+        .in_valid(now_word.n_valid), .in_ready(n_ready), .in_a(n_a), .in_b(n_b), .in_count(4'd8),
+        .in_pass(n_pass_term), .in_round(n_round_code), .in_tag(n_tag),
+        .out_valid(n_out_valid), .out_tag(n_out_tag), .out_value(n_out_value), .out_positive(n_out_positive),
+        .out_overflow(n_out_overflow),
+        .sign_valid(n_sign_valid), .sign_tag(n_sign_tag), .sign_positive(n_sign_positive)
+    );
+
+    // L beats
+    // A two-beat row is held for a cycle and handed over whole with its last
+    // beat. The unit then runs its second beat in the next cycle and takes no
+    // beat there, so the compiler must leave L free in the cycle after the
+    // last beat of a two-beat row.
+    localparam int L_TAG_W = 33;
+    word_t l_a [8], l_b [8], l_pass_term [1];
+    word_t beat_a [4], beat_b [4], held_a [4], held_b [4];
+    word_t beat_pass, held_pass;
+    logic held, held_late, beat_late;
+    logic [1:0] l_round_code;
+    logic [L_TAG_W-1:0] l_tag;
+    logic l_ready, l_issue, l_defer;
+    logic [3:0] l_taken;
+    logic beat_illegal, tie_illegal;
+
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            l_slot_t slot;
+            slot = now_word.l_slot[s];
+            l_taken[s] = now_word.l_valid && slot.a_sel == 2'd1;
+            case (slot.a_sel)
+                2'd1: beat_a[s] = coef_word(entry_coef(entry[s][slot.a_addr[2:0]]));
+                2'd2: beat_a[s] = value_file[2*s][slot.a_addr];
+                2'd3: beat_a[s] = VALUE_ONE;
+                default: beat_a[s] = '0;
+            endcase
+            if (slot.negate) beat_a[s][43] = !beat_a[s][43];
+            case (slot.b_sel)
+                2'd1: beat_b[s] = value_file[2*s+1][slot.b_addr];
+                2'd2: beat_b[s] = VALUE_ONE;
+                default: beat_b[s] = '0;
+            endcase
+        end
+        case (now_word.l_pass)
+            2'd1: beat_pass = state_rdata[0];
+            2'd2: beat_pass = coef_word(tie_mem[now_word.l_pass_addr[3:0]]);
+            default: beat_pass = '0;
+        endcase
+        tie_illegal = now_word.l_valid && now_word.l_pass == 2'd2 && tie_mem[now_word.l_pass_addr[3:0]][30:23] == 8'hff;
+
+        for (int s = 0; s < 4; s++) begin
+            l_a[s] = held ? held_a[s] : beat_a[s];
+            l_b[s] = held ? held_b[s] : beat_b[s];
+            l_a[s + 4] = held ? beat_a[s] : '0;
+            l_b[s + 4] = held ? beat_b[s] : '0;
+        end
+        l_pass_term[0] = held && now_word.l_pass == 2'd0 ? held_pass : beat_pass;
+        l_issue = now_word.l_valid && now_word.l_last;
+        case (now_word.l_round)
+            2'd0: l_round_code = 2'd2;
+            2'd2: l_round_code = 2'd1;
+            default: l_round_code = 2'd3;
+        endcase
+        // An L row whose only result is a banked operand (wp) belongs to the next step, as its rounding does
+        l_defer = now_word.l_kind == 3'd0 && !now_word.l_vf_en && !now_word.l_st_en && now_word.l_op_en &&
+                  now_word.l_op_dest[6];
+        l_tag = {now_word.l_kind, now_word.l_vf_en, now_word.l_vf_dest, now_word.l_op_en, now_word.l_op_dest,
+                 now_word.l_st_en, now_word.l_st_dest, now_word.l_index, now_word.l_late || (held && held_late),
+                 l_defer};
+    end
+
+    always_ff @(posedge clk) begin
+        if (now_word.l_valid && !now_word.l_last) begin
+            held <= 1'b1;
+            held_a <= beat_a;
+            held_b <= beat_b;
+            held_pass <= beat_pass;
+            held_late <= now_word.l_late;
+        end else if (now_word.l_valid) begin
+            held <= 1'b0;
+        end
+        if (rst_ctl) held <= 1'b0;
+    end
+
+    logic l_out_valid, l_out_overflow, l_out_positive, l_sign_valid, l_sign_positive;
+    logic [L_TAG_W-1:0] l_out_tag, l_sign_tag;
+    word_t l_out_value;
+
+    kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(L_TAG_W)) long (
+        .clk, .rst(rst_ctl),
+        .in_valid(l_issue), .in_ready(l_ready), .in_a(l_a), .in_b(l_b), .in_count(held ? 4'd8 : 4'd4),
+        .in_pass(l_pass_term), .in_round(l_round_code), .in_tag(l_tag),
+        .out_valid(l_out_valid), .out_tag(l_out_tag), .out_value(l_out_value), .out_positive(l_out_positive),
+        .out_overflow(l_out_overflow),
+        .sign_valid(l_sign_valid), .sign_tag(l_sign_tag), .sign_positive(l_sign_positive)
+    );
+
+    // Words taken by N and L, checked a cycle later
+    logic fault_table_early, fault_table_late, fault_parity_early, fault_parity_late;
+    always_ff @(posedge clk) begin
+        logic parity_bad, illegal;
+        parity_bad = 1'b0;
+        illegal = 1'b0;
+        for (int s = 0; s < 8; s++)
+            if (n_taken[s]) begin
+                parity_bad |= entry_bad(entry[now_word.n_lane][s]);
+                illegal |= entry_illegal(entry[now_word.n_lane][s]) && !entry_bad(entry[now_word.n_lane][s]);
+            end
+        fault_parity_early <= parity_bad && !now_word.n_late;
+        fault_parity_late <= parity_bad && now_word.n_late;
+        fault_table_early <= illegal && !now_word.n_late;
+        fault_table_late <= illegal && now_word.n_late;
+        beat_illegal <= 1'b0;
+        for (int s = 0; s < 4; s++)
+            if (l_taken[s]) begin
+                logic [35:0] e;
+                e = entry[s][now_word.l_slot[s].a_addr[2:0]];
+                if (entry_bad(e)) begin
+                    if (now_word.l_late) fault_parity_late <= 1'b1;
+                    else fault_parity_early <= 1'b1;
+                end
+                if (entry_illegal(e) && !entry_bad(e)) beat_illegal <= 1'b1;
+            end
+        if (tie_illegal) beat_illegal <= 1'b1;
+        beat_late <= now_word.l_late;
+    end
+
+    // Reciprocal of det G, zero after a det fault
+    logic det_result, det_bad;
+    assign det_result = l_out_valid && l_out_tag[32:30] == L_DET;
+    assign det_bad = l_out_value[42:35] == 8'd0 || l_out_value[43];
+
+    kh_recip #(.TAG_W(1)) reciprocal (
+        .clk, .rst(rst_ctl), .in_valid(det_result && !det_bad), .in_value(l_out_value), .in_tag(1'b0),
+        .out_valid(rcp_valid), .out_tag(rcp_tag), .out_value(rcp_value), .out_overflow(rcp_overflow)
+    );
+
+    always_ff @(posedge clk) begin
+        if (rcp_valid) begin
+            rcp <= rcp_value;
+            rcp_ready <= 1'b1;
+        end
+        if (det_result && det_bad) begin
+            rcp <= '0;
+            rcp_ready <= 1'b1;
+        end
+        if (go || pro_start) rcp_ready <= 1'b0;
+    end
+
+    // N results
+    logic [2:0] nr_kind;
+    logic [5:0] nr_dest;
+    logic [6:0] nr_op_dest;
+    logic nr_late;
+    logic [2:0] nr_source;
+    logic nr_constant;
+    word_t nr_value;
+    assign nr_kind = n_out_tag[21:19];
+    assign nr_dest = n_out_tag[18:13];
+    assign nr_op_dest = n_out_tag[12:6];
+    assign nr_late = n_out_tag[5];
+    assign nr_source = n_out_tag[2:0];
+    // A constant source replaces the product by its value
+    assign nr_constant = nr_kind == N_SOURCE && !source_mode[nr_source];
+    assign nr_value = nr_constant ? source_constant[nr_source] : n_out_value;
+
+    logic nr_rounded;
+    assign nr_rounded = n_out_valid && nr_kind >= N_PART;
+
+    // L results
+    logic [2:0] lr_kind;
+    logic lr_vf_en, lr_op_en, lr_st_en, lr_late, lr_defer;
+    logic [5:0] lr_vf_dest, lr_st_dest, lr_index;
+    logic [6:0] lr_op_dest;
+    assign lr_kind = l_out_tag[32:30];
+    assign lr_vf_en = l_out_tag[29];
+    assign lr_vf_dest = l_out_tag[28:23];
+    assign lr_op_en = l_out_tag[22];
+    assign lr_op_dest = l_out_tag[21:15];
+    assign lr_st_en = l_out_tag[14];
+    assign lr_st_dest = l_out_tag[13:8];
+    assign lr_index = l_out_tag[7:2];
+    assign lr_late = l_out_tag[1];
+    assign lr_defer = l_out_tag[0];
+
+    // Copies
+    logic copy_value, copy_operand;
+    assign copy_value = now_word.c_valid && !now_word.c_mode;
+    assign copy_operand = now_word.c_valid && now_word.c_mode;
+
+    // Value file, part memory and state store writes, one a cycle
+    always_comb begin
+        value_we = 1'b0;
+        value_waddr = '0;
+        value_wdata = '0;
+        if (nr_rounded && (nr_kind == N_VALUE || nr_kind == N_DW)) begin
+            value_we = 1'b1;
+            value_waddr = nr_dest;
+            value_wdata = nr_value;
+        end
+        if (l_out_valid && lr_vf_en) begin
+            value_we = 1'b1;
+            value_waddr = lr_vf_dest;
+            value_wdata = l_out_value;
+        end
+        if (copy_value) begin
+            value_we = 1'b1;
+            value_waddr = now_word.c_dest[5:0];
+            value_wdata = state_rdata[1];
+        end
+
+        part_we = nr_rounded && nr_kind == N_PART;
+        part_waddr = nr_dest;
+        part_wdata = nr_value;
+
+        state_we = 1'b0;
+        state_direct = 1'b0;
+        state_waddr = '0;
+        state_wdata = '0;
+        if (nr_rounded && nr_kind == N_DW) begin
+            state_we = 1'b1;
+            state_waddr = {4'b1011, nr_source[1:0]};
+            state_wdata = nr_value;
+        end
+        if (nr_rounded && nr_kind == N_SOURCE) begin
+            state_we = 1'b1;
+            state_waddr = {3'b100, nr_source};
+            state_wdata = nr_value;
+        end
+        if (l_out_valid && lr_st_en) begin
+            state_we = 1'b1;
+            state_waddr = lr_st_dest;
+            state_wdata = l_out_value;
+        end
+        if (load_write) begin
+            state_we = 1'b1;
+            state_direct = 1'b1;
+            state_waddr = load_dest;
+            state_wdata = load_value;
+        end
+    end
+
+    // Operand store writes
+    // Every source but the sine value is rounded here and written a cycle
+    // later, so the sine unit hands its operand over in the cycle before its
+    // write.
+    logic sine_valid;
+    logic [6:0] sine_dest;
+    logic [25:0] sine_operand;
+    logic op_pick;
+    logic [6:0] op_dest;
+    word_t op_value;
+    logic op_late;
+    logic [26:0] op_rounded;
+
+    always_comb begin
+        op_pick = 1'b0;
+        op_dest = '0;
+        op_value = '0;
+        op_late = 1'b0;
+        if (nr_rounded && (nr_kind == N_DW || nr_kind == N_SOURCE)) begin
+            op_pick = 1'b1;
+            op_dest = nr_op_dest;
+            op_value = nr_value;
+            op_late = nr_late;
+        end
+        if (l_out_valid && lr_op_en) begin
+            op_pick = 1'b1;
+            op_dest = lr_op_dest;
+            op_value = l_out_value;
+            op_late = lr_late;
+        end
+        if (copy_operand) begin
+            op_pick = 1'b1;
+            op_dest = now_word.c_dest;
+            op_value = state_rdata[1];
+        end
+        op_rounded = rne18(op_value);
+    end
+
+    always_ff @(posedge clk) begin
+        operand_we <= op_pick || sine_valid;
+        operand_waddr <= sine_valid ? sine_dest : op_dest;
+        operand_wdata <= sine_valid ? sine_operand : op_rounded[25:0];
+        if (rst_ctl) operand_we <= 1'b0;
+    end
+
+    // Sine values, the phase taken with the word ahead
+    logic sine_start;
+    logic [31:0] sine_phase;
+    logic [2:0] sine_source;
+    assign sine_start = ahead_word.s_valid;
+    assign sine_source = ahead_word.s_source;
+    assign sine_phase = ahead_word.s_next && !fresh[sine_source]
+                        ? source_phase[sine_source] + source_increment[sine_source] : source_phase[sine_source];
+
+    kh_sched_sine sine (
+        .clk, .rst(rst_ctl), .in_valid(sine_start), .in_phase(sine_phase), .in_dest(ahead_word.s_dest),
+        .out_valid(sine_valid), .out_dest(sine_dest), .out_operand(sine_operand)
+    );
+
+    // Faults
+    // A rounding into a banked operand entry forms an operand of the next
+    // step, so its overflow, like that of a source, is carried into the next
+    // step as an early fault. Everything the prologue raises is carried too.
+    logic overflow_early, overflow_late, overflow_defer;
+    always_comb begin
+        overflow_early = 1'b0;
+        overflow_late = 1'b0;
+        overflow_defer = 1'b0;
+        if (n_out_valid && n_out_overflow && !nr_constant) begin
+            if (nr_kind == N_SOURCE) overflow_defer = 1'b1;
+            else if (nr_late) overflow_late = 1'b1;
+            else overflow_early = 1'b1;
+        end
+        if (l_out_valid && l_out_overflow) begin
+            if (lr_defer) overflow_defer = 1'b1;
+            else if (lr_late) overflow_late = 1'b1;
+            else overflow_early = 1'b1;
+        end
+        if (op_pick && op_rounded[26]) begin
+            if (op_dest[6]) overflow_defer = 1'b1;
+            else if (op_late) overflow_late = 1'b1;
+            else overflow_early = 1'b1;
+        end
+        if (rcp_valid && rcp_overflow) overflow_early = 1'b1;
+        if (fault_table_early) overflow_early = 1'b1;
+        if (fault_table_late) overflow_late = 1'b1;
+        if (beat_illegal) begin
+            if (beat_late) overflow_late = 1'b1;
+            else overflow_early = 1'b1;
+        end
+    end
+
+    logic det_fault;
+    assign det_fault = det_result && det_bad;
+
+    logic overrun;
+    assign overrun = step_start && in_step;
+
+    logic [3:0] faults_early_now, faults_now;
+    assign faults_early_now = {overrun, overflow_early, det_fault, fault_parity_early};
+    assign faults_now = faults_early_now | {1'b0, overflow_late, 1'b0, fault_parity_late};
+
+    // History terms wait until out_done and leave one a cycle in cycles without a w
+    logic [49:0] queue_mem [32];
+    logic [5:0] queue_in, queue_out;
+    logic queue_push, queue_pop, queue_empty, w_result;
+    logic [49:0] queue_head;
+    assign w_result = l_out_valid && lr_kind == L_W;
+    assign queue_push = l_out_valid && lr_kind == L_J && (queue_in - queue_out) != 6'd32;
+    assign queue_empty = queue_in == queue_out;
+    assign queue_pop = out_sent && !queue_empty && !w_result;
+    assign queue_head = queue_mem[queue_out[4:0]];
+
+    always_ff @(posedge clk) begin
+        if (queue_push) begin
+            queue_mem[queue_in[4:0]] <= {lr_index, l_out_value};
+            queue_in <= queue_in + 6'd1;
+        end
+        if (queue_pop) queue_out <= queue_out + 6'd1;
+        if (go || rst_ctl) begin
+            queue_in <= '0;
+            queue_out <= '0;
+        end
+    end
+
+    // Step control
+    logic finish, commit, pro_finish, done_now;
+    assign done_now = now_word.step_done || seq_last;
+    assign finish = in_step && (done_now || done_wait) && queue_empty && !queue_push;
+    assign pro_finish = pro_busy && (now_word.step_done || seq_last);
+    assign commit = finish && (step_faults | faults_now) == '0;
+
+    assign go = step_start && running && !in_step && !pro_busy && seq_primed && !seq_on && !halt_all &&
+                !loading && !clearing;
+
+    assign store_commit = commit || pro_finish;
+    assign store_drop = finish || rst_ctl;
+    assign store_zero = load_start;
+
+    // out_done and step_done act in the cycle of their word, and the fault
+    // flags stay valid after their strobe
+    logic out_fault_held, step_fault_held, out_fault_now, step_fault_now;
+    assign out_done = now_word.out_done && in_step;
+    assign step_done = finish;
+    assign out_fault_now = (early_faults | faults_early_now) != '0;
+    assign step_fault_now = (step_faults | faults_now) != '0;
+    assign out_fault = out_done ? out_fault_now : out_fault_held;
+    assign step_fault = step_done ? step_fault_now : step_fault_held;
+
+    always_ff @(posedge clk) begin
+        if (in_step) begin
+            step_faults <= step_faults | faults_now;
+            early_faults <= early_faults | faults_early_now;
+            if (overflow_defer) deferred <= 1'b1;
+            if (done_now) done_wait <= 1'b1;
+        end
+        if (pro_busy) carried <= carried | faults_now | {1'b0, overflow_defer, 2'b00};
+
+        if (out_done) begin
+            out_sent <= 1'b1;
+            out_fault_held <= out_fault_now;
+        end
+        if (finish) begin
+            in_step <= 1'b0;
+            done_wait <= 1'b0;
+            step_fault_held <= step_fault_now;
+            carried <= commit ? {1'b0, deferred || overflow_defer, 2'b00} : '0;
+            if ((step_faults | faults_now) != '0) begin
+                faulted <= 1'b1;
+                fault_code <= {4'd0, step_faults | faults_now};
+                running <= 1'b0;
+            end
+            if (halt_request) begin
+                running <= 1'b0;
+                halt_request <= 1'b0;
+            end
+        end
+        if (pro_finish) begin
+            pro_busy <= 1'b0;
+            if (halt_request) begin
+                running <= 1'b0;
+                halt_request <= 1'b0;
+            end
+        end
+        if (go) begin
+            in_step <= 1'b1;
+            out_sent <= 1'b0;
+            done_wait <= 1'b0;
+            step_faults <= carried;
+            early_faults <= carried;
+            carried <= '0;
+            deferred <= 1'b0;
+        end
+        if (pro_start) begin
+            pro_busy <= 1'b1;
+            carried <= '0;
+        end
+
+        if (clear_write) begin
+            faulted <= 1'b0;
+            fault_code <= '0;
+        end
+        if (run_write && mismatch) refused <= 1'b1;
+        if (do_write && (offset == REG_CONFIG || is_header)) refused <= 1'b0;
+        if (run_accept) running <= 1'b1;
+        if (halt_write) begin
+            if (in_step || pro_busy) halt_request <= 1'b1;
+            else running <= 1'b0;
+        end
+        if (halt_all) running <= 1'b0;
+
+        if (rst_ctl) begin
+            in_step <= 1'b0;
+            pro_busy <= 1'b0;
+            out_sent <= 1'b0;
+            out_fault_held <= 1'b0;
+            step_fault_held <= 1'b0;
+            done_wait <= 1'b0;
+            running <= 1'b0;
+            halt_request <= 1'b0;
+            step_faults <= '0;
+            early_faults <= '0;
+            carried <= '0;
+            deferred <= 1'b0;
+        end
+        if (rst_cfg) begin
+            faulted <= 1'b0;
+            fault_code <= '0;
+            refused <= 1'b0;
+        end
+    end
+
+    // Natural bits and the STATE register at the commit
+    logic [23:0] state_last;
+    always_ff @(posedge clk) begin
+        if (commit) begin
+            n_bits <= (n_work & ~n_post_mask) | (n_post_bits & n_post_mask);
+            for (int k = 0; k < 4; k++) state_last[6*k +: 6] <= lane_state[k];
+        end
+        if (load_start) n_bits <= n_init;
+        if (rst_cfg) begin
+            n_bits <= '0;
+            state_last <= '0;
+        end
+    end
+
+    // Sources: parameters, phases and the source lock
+    logic source_op;
+    assign source_op = (now_word.s_valid || ahead_word.s_valid ||
+                        (now_word.n_valid && (now_word.n_first == 2'd2 || now_word.n_pass == 2'd2 ||
+                                              now_word.n_kind == N_SOURCE)));
+
+    logic source_held;
+    assign source_lock = source_held || source_op;
+
+    always_ff @(posedge clk) begin
+        if (go || halted) source_held <= 1'b0;
+        if (source_op) source_held <= 1'b1;
+        if (rst_ctl) source_held <= 1'b0;
+    end
+
+    logic step_end;
+    assign step_end = finish;
+
+    always_ff @(posedge clk) begin
+        if (go) advance_mode <= source_mode;
+
+        // Phases advance at the end of every step, faulted or not
+        if (step_end) begin
+            for (int i = 0; i < 8; i++) begin
+                if (advance_mode[i] && !fresh[i]) source_phase[i] <= source_phase[i] + source_increment[i];
+                if (increment_pending[i]) source_increment[i] <= increment_next[i];
+            end
+            fresh <= '0;
+            increment_pending <= '0;
+        end
+
+        // A phase written while the core runs is the next step's phase, and an
+        // increment written then acts only after this step's own advance
+        if (source_write) begin
+            case (source_field)
+                3'd0: source_mode[source_index] <= bus_wdata[0];
+                3'd3: source_amplitude[source_index] <= bus_wdata[25:0];
+                3'd4: source_offset[source_index] <= bus_wdata[25:0];
+                3'd5: begin
+                    source_phase[source_index] <= bus_wdata;
+                    fresh[source_index] <= source_live;
+                end
+                3'd6: begin
+                    if (source_live) begin
+                        increment_next[source_index] <= bus_wdata;
+                        increment_pending[source_index] <= 1'b1;
+                    end else begin
+                        source_increment[source_index] <= bus_wdata;
+                    end
+                end
+                default: ;
+            endcase
+        end
+        if (do_write && is_source && source_field == 3'd2) source_constant[source_index] <= pair_value;
+
+        if (rst_ctl) begin
+            for (int i = 0; i < 8; i++)
+                if (increment_pending[i]) source_increment[i] <= increment_next[i];
+            fresh <= '0;
+            increment_pending <= '0;
+        end
+        if (rst_cfg) begin
+            source_mode <= '0;
+            fresh <= '0;
+            increment_pending <= '0;
+            for (int i = 0; i < 8; i++) begin
+                source_constant[i] <= '0;
+                source_amplitude[i] <= '0;
+                source_offset[i] <= '0;
+                source_phase[i] <= '0;
+                source_increment[i] <= '0;
+            end
+        end
+    end
+
+    word_t source_read;
+    always_comb begin
+        case (source_field)
+            3'd0: source_read = {43'd0, source_mode[source_index]};
+            3'd1, 3'd2: source_read = source_constant[source_index];
+            3'd3: source_read = {18'd0, source_amplitude[source_index]};
+            3'd4: source_read = {18'd0, source_offset[source_index]};
+            3'd5: source_read = {12'd0, source_phase[source_index]};
+            3'd6: source_read = {12'd0, increment_pending[source_index] ? increment_next[source_index]
+                                                                       : source_increment[source_index]};
+            default: source_read = '0;
+        endcase
+    end
+
+    // Outputs y in two banks, flipped at the commit
+    word_t y_mem [32];
+    logic [15:0] y_bank, y_marked;
+    logic y_write;
+    logic [3:0] y_index;
+    assign y_write = nr_rounded && nr_kind == N_Y && !nr_dest[5] && !nr_dest[4] && in_step;
+    assign y_index = nr_dest[3:0];
+
+    always_ff @(posedge clk) begin
+        if (y_write || clearing) y_mem[clearing ? clear_index[4:0] : {!y_bank[y_index], y_index}] <= clearing ? '0 : nr_value;
+        if (y_write) y_marked[y_index] <= 1'b1;
+        if (commit) y_bank <= y_bank ^ y_marked;
+        if (finish || rst_ctl) y_marked <= '0;
+        if (rst_cfg) begin
+            y_bank <= '0;
+            y_marked <= '0;
+        end
+    end
+
+    // Result streams: y on 0, w and the queued history terms on 1
+    always_ff @(posedge clk) begin
+        res_valid <= '0;
+        res_valid[0] <= y_write;
+        res_index[0] <= {2'b00, y_index};
+        res_value[0] <= nr_value;
+        res_valid[1] <= in_step && (w_result || queue_pop);
+        res_index[1] <= w_result ? lr_index : queue_head[49:44];
+        res_value[1] <= w_result ? l_out_value : queue_head[43:0];
+        for (int s = 2; s < 5; s++) begin
+            res_index[s] <= '0;
+            res_value[s] <= '0;
+        end
+        if (rst_ctl) res_valid <= '0;
+    end
+
+    // CRC scan of tables and configuration
+    // Tables are read one word a cycle in the order lane, state, word. Then
+    // come CONFIG, SWITCH, GTERM and TIE from the mirror, the first three
+    // registers of every ROW entry, the nine registers of every UCODE word and
+    // UCODE_HEADER, each stored word read once and fed a register a cycle.
+    logic [31:0] crc_state;
+    logic [14:0] crc_read;
+    logic crc_tables, crc_program, crc_header, crc_tail;
+    logic [1:0] crc_back_valid;
+    logic [2:0] crc_back_bank [2];
+    logic [1:0] crc_back_lane [2];
+    logic crc_feed_valid;
+    logic [31:0] crc_feed;
+    logic [8:0] crc_entry;
+    logic [1:0] crc_line_phase;
+    logic [3:0] crc_line_word;
+    logic [287:0] crc_line;
+
+    function automatic logic [31:0] crc32_step(input logic [31:0] crc, input logic [31:0] data);
+        logic [31:0] c;
+        c = crc;
+        for (int i = 0; i < 32; i++) c = (c >> 1) ^ ((c[0] ^ data[i]) ? 32'hedb8_8320 : 32'd0);
+        return c;
+    endfunction
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) crc_table_re[k] = crc_tables && !crc_read[14] && crc_read[13:12] == 2'(k);
+        crc_table_row = {crc_read[11:6], crc_read[5:3]};
+        crc_ucode_re = crc_program && crc_line_phase == 2'd0;
+        crc_ucode_addr = crc_entry[7] ? {1'b0, crc_entry[6:0]} : {1'b1, crc_entry[6:0]};
+    end
+
+    logic [31:0] crc_table_word;
+    assign crc_table_word = entry_coef(entry[crc_back_lane[1]][crc_back_bank[1]]);
+
+    always_ff @(posedge clk) begin
+        crc_feed_valid <= 1'b0;
+
+        // Tables
+        crc_back_valid <= {crc_back_valid[0], crc_tables && !crc_read[14]};
+        crc_back_bank[0] <= crc_read[2:0];
+        crc_back_lane[0] <= crc_read[13:12];
+        crc_back_bank[1] <= crc_back_bank[0];
+        crc_back_lane[1] <= crc_back_lane[0];
+        if (crc_tables) begin
+            if (!crc_read[14]) crc_read <= crc_read + 15'd1;
+            else if (crc_back_valid == '0) begin
+                crc_tables <= 1'b0;
+                crc_config <= 1'b1;
+                crc_word <= '0;
+            end
+        end
+        if (crc_back_valid[1]) begin
+            crc_feed_valid <= 1'b1;
+            crc_feed <= crc_table_word;
+        end
+
+        // CONFIG and the mirror
+        if (crc_config) begin
+            crc_feed_valid <= 1'b1;
+            crc_feed <= crc_word == 7'd0 ? {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m} : mirror_rdata;
+            crc_word <= crc_word + 7'd1;
+            if (crc_word == 7'd64) begin
+                crc_config <= 1'b0;
+                crc_program <= 1'b1;
+                crc_entry <= '0;
+                crc_line_phase <= '0;
+            end
+        end
+
+        // ROW entries, then UCODE words: read, latch, feed
+        if (crc_program) begin
+            case (crc_line_phase)
+                2'd0: crc_line_phase <= 2'd1;
+                2'd1: begin
+                    crc_line <= ucode_rdata;
+                    crc_line_word <= '0;
+                    crc_line_phase <= 2'd2;
+                end
+                default: begin
+                    crc_feed_valid <= 1'b1;
+                    crc_feed <= crc_line[32*crc_line_word +: 32];
+                    crc_line_word <= crc_line_word + 4'd1;
+                    if (crc_line_word == (crc_entry[7] ? 4'd8 : 4'd2)) begin
+                        crc_line_phase <= 2'd0;
+                        crc_entry <= crc_entry + 9'd1;
+                        if (crc_entry == 9'd255) begin
+                            crc_program <= 1'b0;
+                            crc_header <= 1'b1;
+                        end
+                    end
+                end
+            endcase
+        end
+
+        if (crc_header) begin
+            crc_feed_valid <= 1'b1;
+            crc_feed <= {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
+            crc_header <= 1'b0;
+            crc_tail <= 1'b1;
+        end
+        if (crc_tail && !crc_feed_valid) begin
+            crc_tail <= 1'b0;
+            crc_busy <= 1'b0;
+        end
+
+        if (crc_feed_valid) crc_state <= crc32_step(crc_state, crc_feed);
+
+        if (crc_start) begin
+            crc_busy <= 1'b1;
+            crc_tables <= 1'b1;
+            crc_read <= '0;
+            crc_state <= '1;
+        end
+        if (rst_ctl) begin
+            crc_busy <= 1'b0;
+            crc_tables <= 1'b0;
+            crc_config <= 1'b0;
+            crc_program <= 1'b0;
+            crc_header <= 1'b0;
+            crc_tail <= 1'b0;
+            crc_feed_valid <= 1'b0;
+            crc_back_valid <= '0;
+        end
+        if (rst_cfg) crc_state <= '1;
+    end
+    assign crc_value = ~crc_state;
+
+    // Register reads
+    function automatic logic [31:0] half_of(input word_t x, input logic high);
+        return high ? {20'd0, x[43:32]} : x[31:0];
+    endfunction
+
+    word_t value_read;
+    logic [31:0] fixed_read, program_read;
+    logic source_pair;
+    assign source_pair = is_source && (source_field == 3'd1 || source_field == 3'd2);
+
+    always_comb begin
+        program_read = '0;
+        for (int i = 0; i < 9; i++)
+            if (4'(i) == ucode_reg) program_read = ucode_rdata[32*i +: 32];
+    end
+
+    always_comb begin
+        value_read = ({44{is_w || is_j}} & state_rdata[2]) |
+                     ({44{is_w_init || is_j_init}} & init_mem[init_addr]) |
+                     ({44{is_y}} & y_mem[{y_bank[y_slot], y_slot}]) | ({44{source_pair}} & source_read);
+        case (offset)
+            REG_STATUS: fixed_read = {16'd0, fault_code, 4'd0, refused, crc_busy, faulted, running};
+            REG_CRC: fixed_read = crc_value;
+            REG_INJECT: fixed_read = {31'd0, parity_inject};
+            REG_CONFIG: fixed_read = {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m};
+            REG_N_INIT: fixed_read = n_init;
+            REG_STATE: fixed_read = {2'd0, state_last[23:18], 2'd0, state_last[17:12], 2'd0, state_last[11:6],
+                                     2'd0, state_last[5:0]};
+            REG_HEADER: fixed_read = {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
+            default: fixed_read = '0;
+        endcase
+        read_data = half_of(value_read, source_pair ? source_field == 3'd2 : offset[2]) | fixed_read |
+                    ({32{is_mirror}} & mirror_rdata) | ({32{is_program}} & program_read) |
+                    ({32{is_source && !source_pair}} & source_read[31:0]);
+    end
+
+    // Unused outputs of the units
+    logic unused_outputs;
+    assign unused_outputs = ^{n_out_positive, n_ready, n_sign_tag[12:5], n_sign_tag[2:0], l_out_positive,
+                              l_sign_valid, l_sign_tag, l_sign_positive, l_out_tag[3:1], cfg_p, use_m,
+                              rcp_ready, l_ready, rcp_tag, n_out_tag[4:3]};
+
+`ifndef SYNTHESIS
+    // Timing rules of the microprogram, checked as the core runs it
+    int unsigned cycle;
+    always_ff @(posedge clk) cycle <= cycle + 1;
+
+    // L takes no beat in the cycle after the last beat of a two-beat row
+    always_ff @(posedge clk)
+        if (now_word.l_valid && now_word.l_last && !l_ready)
+            $error("kh_sched_core: L row issued in the cycle after a two-beat row");
+
+    // N and L find every table word two cycles after its read
+    logic [3:0] read_line [2];
+    always_ff @(posedge clk) begin
+        read_line[0] <= now_word.read_en;
+        read_line[1] <= read_line[0];
+        if (now_word.n_valid && (n_taken != '0) && !read_line[1][now_word.n_lane])
+            $error("kh_sched_core: N takes table words of lane %0d that were not read two cycles before",
+                   now_word.n_lane);
+        for (int s = 0; s < 4; s++)
+            if (l_taken[s] && !read_line[1][s])
+                $error("kh_sched_core: L slot %0d takes a table word that was not read two cycles before", s);
+    end
+
+    // rcp is used only once this step's reciprocal is in place
+    always_ff @(posedge clk)
+        if (now_word.n_valid && now_word.n_first == 2'd1 && !rcp_ready)
+            $error("kh_sched_core: N issue reads rcp before the reciprocal of this step is ready");
+
+    // The operand pass-through term uses slot 1, so the row must leave it free
+    always_ff @(posedge clk)
+        if (now_word.n_valid && now_word.n_pass == 2'd2 && now_word.n_slots[1])
+            $error("kh_sched_core: a row with an operand pass-through term uses slot 1");
+
+    // Each store takes one write a cycle
+    always_ff @(posedge clk) begin
+        if (32'(nr_rounded && (nr_kind == N_VALUE || nr_kind == N_DW)) + 32'(l_out_valid && lr_vf_en) +
+            32'(copy_value) > 1)
+            $error("kh_sched_core: two value-file writes in one cycle");
+        if (32'(nr_rounded && (nr_kind == N_DW || nr_kind == N_SOURCE)) + 32'(l_out_valid && lr_op_en) +
+            32'(copy_operand) > 1 || (op_pick && sine_valid))
+            $error("kh_sched_core: two operand-store writes in one cycle");
+        if (32'(nr_rounded && (nr_kind == N_DW || nr_kind == N_SOURCE)) + 32'(l_out_valid && lr_st_en) +
+            32'(load_write) > 1)
+            $error("kh_sched_core: two state-store writes in one cycle");
+    end
+
+    // LUT RAM reads land at least a cycle after the write of their entry
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 4; s++)
+            if (now_word.l_valid && value_we &&
+                ((now_word.l_slot[s].a_sel == 2'd2 && now_word.l_slot[s].a_addr == value_waddr) ||
+                 (now_word.l_slot[s].b_sel == 2'd1 && now_word.l_slot[s].b_addr == value_waddr)))
+                $error("kh_sched_core: L reads value-file entry %0d in the cycle it is written", value_waddr);
+        if (now_word.n_valid && now_word.n_pass == 2'd1 && part_we && now_word.n_pass_addr == part_waddr)
+            $error("kh_sched_core: N reads part-memory entry %0d in the cycle it is written", part_waddr);
+    end
+
+    // Every result of a step lands before its commit
+    always_ff @(posedge clk)
+        if (!in_step && !pro_busy && !rst_ctl && (n_out_valid || n_sign_valid || l_out_valid || operand_we || sine_valid))
+            $error("kh_sched_core: a unit result arrives outside a step or prologue (cycle %0d)", cycle);
+`endif
+endmodule
