@@ -3,7 +3,8 @@
 SCHED_BUILD := $(BUILD)/sched_rtl
 SCHED_RTL := rtl/core/kh_core_pkg.sv rtl/arith/kh_fdp.sv rtl/arith/kh_recip.sv rtl/core/kh_table.sv \
 	rtl/sched/kh_sched_pkg.sv rtl/sched/kh_sched_store.sv rtl/sched/kh_sched_sine.sv \
-	rtl/sched/kh_sched_ucode.sv rtl/sched/kh_sched_core.sv
+	rtl/sched/kh_sched_ucode.sv rtl/sched/kh_sched_lutram.sv \
+	rtl/sched/kh_sched_core.sv
 
 .PHONY: test-sched-lint
 TEST_TARGETS += test-sched-lint
@@ -20,3 +21,57 @@ test-sched-lint:
 	fi
 	@grep -q "planted_spare" $(SCHED_BUILD)/plant/lint.log
 	@echo "test-sched-lint: clean under verilator and slang, planted warning caught"
+
+# Logic cells of every unit with the hierarchy kept (outside CI, a few minutes)
+.PHONY: sched-breakdown
+FULL_TARGETS += sched-breakdown
+sched-breakdown: $(SCHED_BUILD)/breakdown/stat.txt
+	$(PYTHON) tools/cell_breakdown.py $< --top kh_sched_core | tee $(SCHED_BUILD)/breakdown/cells.txt
+
+$(SCHED_BUILD)/breakdown/stat.txt: $(SCHED_RTL)
+	@mkdir -p $(SCHED_BUILD)/breakdown
+	yosys -q -l $(SCHED_BUILD)/breakdown/yosys.log -p "read_slang --keep-hierarchy $(SCHED_RTL) --top kh_sched_core; \
+	    hierarchy -top kh_sched_core; synth_ecp5 -nowidelut -noflatten -top kh_sched_core; tee -q -o $@ stat"
+
+# Flat synthesis and out-of-context place and route at the solver clock, seed
+# 1 and seeds 2 to 4 (outside CI)
+.PHONY: sched-route
+FULL_TARGETS += sched-route
+SCHED_SEEDS ?= 1 2 3 4
+
+$(SCHED_BUILD)/ooc/kh_sched_core.json: $(SCHED_RTL)
+	@mkdir -p $(SCHED_BUILD)/ooc
+	yosys -l $(SCHED_BUILD)/ooc/yosys.log -p "read_slang $(SCHED_RTL) --top kh_sched_core; \
+	    synth_ecp5 -nowidelut -top kh_sched_core -json $@; tee -o $(SCHED_BUILD)/ooc/stat.txt stat" > /dev/null
+
+$(SCHED_BUILD)/ooc/seed%/routed.json: $(SCHED_BUILD)/ooc/kh_sched_core.json
+	@mkdir -p $(dir $@)
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 93.75 --placer static --seed $* \
+	    --json $< --write $@ --report $(dir $@)report.json -l $(dir $@)nextpnr.log > /dev/null 2>&1
+
+sched-route: $(foreach s,$(SCHED_SEEDS),$(SCHED_BUILD)/ooc/seed$(s)/routed.json)
+	@for s in $(SCHED_SEEDS); do \
+	    echo "seed $$s: $$(grep -E "Max frequency for clock" $(SCHED_BUILD)/ooc/seed$$s/nextpnr.log | tail -1)"; \
+	done
+
+# Smoke run on a hand-written microprogram with exact values, and three planted faults
+SCHED_SMOKE := $(SCHED_BUILD)/smoke/obj/Vsched_smoke
+.PHONY: test-sched-smoke
+TEST_TARGETS += test-sched-smoke
+
+$(SCHED_SMOKE): $(SCHED_RTL) tb/sched_rtl/sched_smoke.sv
+	@mkdir -p $(SCHED_BUILD)/smoke
+	verilator --binary --timing --timescale 1ns/1ps -j 8 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
+	    --assert --top-module sched_smoke -Mdir $(SCHED_BUILD)/smoke/obj $(SCHED_RTL) tb/sched_rtl/sched_smoke.sv \
+	    > $(SCHED_BUILD)/smoke/build.log
+
+test-sched-smoke: $(SCHED_SMOKE)
+	$(SCHED_SMOKE) > $(SCHED_BUILD)/smoke/run.log 2>&1 || true
+	@grep -E '^(PASS|FAIL)|Error' $(SCHED_BUILD)/smoke/run.log | head -20
+	@grep -q '^PASS kh_sched_core smoke' $(SCHED_BUILD)/smoke/run.log
+	@! grep -q '%Error' $(SCHED_BUILD)/smoke/run.log
+	@set -e; for p in 1 2 3 4; do \
+	    $(SCHED_SMOKE) +plant=$$p > $(SCHED_BUILD)/smoke/plant$$p.log 2>&1 || true; \
+	    if grep -q '^PASS' $(SCHED_BUILD)/smoke/plant$$p.log; then echo "test-sched-smoke: plant $$p not caught"; exit 1; fi; \
+	done
+	@echo "test-sched-smoke: planted program faults (operand index, two-beat row, source offset, CRC expectation) caught"

@@ -572,12 +572,12 @@ module kh_sched_core
     assign state_raddr[0] = ahead_word.l_pass_addr;
     assign state_re[1] = ahead_word.c_valid;
     assign state_raddr[1] = ahead_word.c_src;
-    assign state_re[2] = bus_pending;
+    assign state_re[2] = bus_pending && !bus_we && (is_w || is_j);
     assign state_raddr[2] = is_w ? {4'b1010, offset[4:3]} : {1'b0, j_slot};
 
-    // Value file, eight copies, and the part memory
-    word_t value_file [8][64];
-    word_t part_mem [64];
+    // Value file, the two factors of each L slot, and the part memory
+    word_t value_read [8], part_read;
+    logic [5:0] value_raddr [8];
     logic value_we;
     logic [5:0] value_waddr;
     word_t value_wdata;
@@ -585,11 +585,23 @@ module kh_sched_core
     logic [5:0] part_waddr;
     word_t part_wdata;
 
-    always_ff @(posedge clk) begin
-        for (int c = 0; c < 8; c++)
-            if (value_we || clearing) value_file[c][clearing ? clear_index[5:0] : value_waddr] <= clearing ? '0 : value_wdata;
-        if (part_we || clearing) part_mem[clearing ? clear_index[5:0] : part_waddr] <= clearing ? '0 : part_wdata;
+    for (genvar c = 0; c < 8; c++) begin : value_copy
+        kh_sched_lutram #(.WIDTH(44), .DEPTH(64)) file (
+            .clk, .we(value_we || clearing), .waddr(clearing ? clear_index[5:0] : value_waddr),
+            .wdata(clearing ? '0 : value_wdata), .raddr(value_raddr[c]), .rdata(value_read[c])
+        );
     end
+
+    kh_sched_lutram #(.WIDTH(44), .DEPTH(64)) part_memory (
+        .clk, .we(part_we || clearing), .waddr(clearing ? clear_index[5:0] : part_waddr),
+        .wdata(clearing ? '0 : part_wdata), .raddr(now_word.n_pass_addr), .rdata(part_read)
+    );
+
+    always_comb
+        for (int s = 0; s < 4; s++) begin
+            value_raddr[2*s] = now_word.l_slot[s].a_addr;
+            value_raddr[2*s+1] = now_word.l_slot[s].b_addr;
+        end
 
     // TIE for L's pass-through term, and a mirror of SWITCH, GTERM and TIE for the bus and the CRC scan
     logic [31:0] tie_mem [16];
@@ -667,7 +679,7 @@ module kh_sched_core
             n_b[1] = VALUE_ONE;
             n_taken[1] = 1'b0;
         end
-        n_pass_term[0] = now_word.n_pass == 2'd1 ? part_mem[now_word.n_pass_addr] : '0;
+        n_pass_term[0] = now_word.n_pass == 2'd1 ? part_read : '0;
         case (now_word.n_round)
             2'd0: n_round_code = 2'd0;
             2'd1: n_round_code = 2'd1;
@@ -704,18 +716,16 @@ module kh_sched_core
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            l_slot_t slot;
-            slot = now_word.l_slot[s];
-            l_taken[s] = now_word.l_valid && slot.a_sel == 2'd1;
-            case (slot.a_sel)
-                2'd1: beat_a[s] = coef_word(entry_coef(entry[s][slot.a_addr[2:0]]));
-                2'd2: beat_a[s] = value_file[2*s][slot.a_addr];
+            l_taken[s] = now_word.l_valid && now_word.l_slot[s].a_sel == 2'd1;
+            case (now_word.l_slot[s].a_sel)
+                2'd1: beat_a[s] = coef_word(entry_coef(entry[s][now_word.l_slot[s].a_addr[2:0]]));
+                2'd2: beat_a[s] = value_read[2*s];
                 2'd3: beat_a[s] = VALUE_ONE;
                 default: beat_a[s] = '0;
             endcase
-            if (slot.negate) beat_a[s][43] = !beat_a[s][43];
-            case (slot.b_sel)
-                2'd1: beat_b[s] = value_file[2*s+1][slot.b_addr];
+            if (now_word.l_slot[s].negate) beat_a[s][43] = !beat_a[s][43];
+            case (now_word.l_slot[s].b_sel)
+                2'd1: beat_b[s] = value_read[2*s+1];
                 2'd2: beat_b[s] = VALUE_ONE;
                 default: beat_b[s] = '0;
             endcase
@@ -1422,7 +1432,7 @@ module kh_sched_core
         return high ? {20'd0, x[43:32]} : x[31:0];
     endfunction
 
-    word_t value_read;
+    word_t pair_read;
     logic [31:0] fixed_read, program_read;
     logic source_pair;
     assign source_pair = is_source && (source_field == 3'd1 || source_field == 3'd2);
@@ -1434,7 +1444,7 @@ module kh_sched_core
     end
 
     always_comb begin
-        value_read = ({44{is_w || is_j}} & state_rdata[2]) |
+        pair_read = ({44{is_w || is_j}} & state_rdata[2]) |
                      ({44{is_w_init || is_j_init}} & init_mem[init_addr]) |
                      ({44{is_y}} & y_mem[{y_bank[y_slot], y_slot}]) | ({44{source_pair}} & source_read);
         case (offset)
@@ -1448,7 +1458,7 @@ module kh_sched_core
             REG_HEADER: fixed_read = {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
             default: fixed_read = '0;
         endcase
-        read_data = half_of(value_read, source_pair ? source_field == 3'd2 : offset[2]) | fixed_read |
+        read_data = half_of(pair_read, source_pair ? source_field == 3'd2 : offset[2]) | fixed_read |
                     ({32{is_mirror}} & mirror_rdata) | ({32{is_program}} & program_read) |
                     ({32{is_source && !source_pair}} & source_read[31:0]);
     end
@@ -1469,16 +1479,19 @@ module kh_sched_core
         if (now_word.l_valid && now_word.l_last && !l_ready)
             $error("kh_sched_core: L row issued in the cycle after a two-beat row");
 
-    // N and L find every table word two cycles after its read
-    logic [3:0] read_line [2];
+    // N and L take table words read two or more cycles before in the same
+    // program. The words of a read stay until the lane's next read.
+    logic [3:0] read_seen, read_line [2];
     always_ff @(posedge clk) begin
-        read_line[0] <= now_word.read_en;
+        read_seen <= read_seen | now_word.read_en;
+        if (go || pro_start) read_seen <= '0;
+        read_line[0] <= read_seen;
         read_line[1] <= read_line[0];
-        if (now_word.n_valid && (n_taken != '0) && !read_line[1][now_word.n_lane])
+        if (now_word.n_valid && (n_taken != '0) && !read_line[0][now_word.n_lane])
             $error("kh_sched_core: N takes table words of lane %0d that were not read two cycles before",
                    now_word.n_lane);
         for (int s = 0; s < 4; s++)
-            if (l_taken[s] && !read_line[1][s])
+            if (l_taken[s] && !read_line[0][s])
                 $error("kh_sched_core: L slot %0d takes a table word that was not read two cycles before", s);
     end
 
