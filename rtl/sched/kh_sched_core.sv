@@ -54,6 +54,7 @@ module kh_sched_core
     logic parity_inject;
     logic [31:0] n_init;
     logic [2:0] hdr_m, hdr_p;
+    logic header_written;
     logic [3:0] hdr_lanes;
     logic [6:0] hdr_step_len;
     logic [5:0] hdr_pro_len;
@@ -204,6 +205,7 @@ module kh_sched_core
                 cfg_lanes <= bus_wdata[11:8];
             end
             if (is_header) begin
+                header_written <= 1'b1;
                 hdr_m <= bus_wdata[2:0];
                 hdr_p <= bus_wdata[6:4];
                 hdr_lanes <= bus_wdata[11:8];
@@ -223,6 +225,7 @@ module kh_sched_core
             cfg_m <= '0;
             cfg_p <= '0;
             cfg_lanes <= '0;
+            header_written <= 1'b0;
             hdr_m <= '0;
             hdr_p <= '0;
             hdr_lanes <= '0;
@@ -254,7 +257,8 @@ module kh_sched_core
     assign clear_write = do_write && offset == REG_CTRL && bus_wdata[2];
 
     logic mismatch, run_accept, pro_start, load_done;
-    assign mismatch = cfg_m != hdr_m || cfg_p != hdr_p || cfg_lanes != hdr_lanes;
+    // A core whose header was never written runs as the model does, though its program is empty
+    assign mismatch = header_written && (cfg_m != hdr_m || cfg_p != hdr_p || cfg_lanes != hdr_lanes);
     assign run_accept = run_write && (!faulted || clear_write) && !halt_all && !crc_busy && !crc_start && !mismatch;
     // A run command to a core that already runs changes nothing
     assign pro_start = load_done || (run_accept && halted && !load_start);
@@ -358,13 +362,19 @@ module kh_sched_core
         end
     end
 
-    // Each copy of the word drives only some of its fields
+    // Each copy of the word drives only some of its fields. While the core
+    // waits for step_start, word 0 sits in word_now and its reads of a cycle
+    // ahead are made in every waiting cycle, because the cycle before
+    // step_start is not known in advance.
     /* verilator lint_off UNUSEDSIGNAL */
     ucode_t now_word, ahead_word;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic waiting;
+    assign waiting = seq_primed && !seq_on && !go;
+
     always_comb begin
         now_word = decode(word_now);
-        ahead_word = decode(word_ahead);
+        ahead_word = decode(waiting ? word_now : word_ahead);
         if (!now_active) begin
             now_word.read_en = '0;
             now_word.form = '0;
@@ -375,7 +385,7 @@ module kh_sched_core
             now_word.out_done = 1'b0;
             now_word.step_done = 1'b0;
         end
-        if (!ahead_active) begin
+        if (!ahead_active && !waiting) begin
             ahead_word.n_valid = 1'b0;
             ahead_word.l_valid = 1'b0;
             ahead_word.c_valid = 1'b0;
@@ -414,6 +424,7 @@ module kh_sched_core
         ucode_wdata = ucode_rdata;
         for (int i = 0; i < 9; i++)
             if (4'(i) == ucode_reg) ucode_wdata[32*i +: 32] = write_data;
+        ucode_wdata[287:WORD_BITS] = '0;
         if (clearing) ucode_wdata = '0;
     end
 
@@ -974,17 +985,15 @@ module kh_sched_core
         if (rst_ctl) operand_we <= 1'b0;
     end
 
-    // Sine values, the phase taken with the word ahead
-    logic sine_start;
+    // Sine values, the phase read in the word's own cycle
     logic [31:0] sine_phase;
     logic [2:0] sine_source;
-    assign sine_start = ahead_word.s_valid;
-    assign sine_source = ahead_word.s_source;
-    assign sine_phase = ahead_word.s_next && !fresh[sine_source]
+    assign sine_source = now_word.s_source;
+    assign sine_phase = now_word.s_next && !fresh[sine_source]
                         ? source_phase[sine_source] + source_increment[sine_source] : source_phase[sine_source];
 
     kh_sched_sine sine (
-        .clk, .rst(rst_ctl), .in_valid(sine_start), .in_phase(sine_phase), .in_dest(ahead_word.s_dest),
+        .clk, .rst(rst_ctl), .in_valid(now_word.s_valid), .in_phase(sine_phase), .in_dest(now_word.s_dest),
         .out_valid(sine_valid), .out_dest(sine_dest), .out_operand(sine_operand)
     );
 
@@ -1131,7 +1140,7 @@ module kh_sched_core
             faulted <= 1'b0;
             fault_code <= '0;
         end
-        if (run_write && mismatch) refused <= 1'b1;
+        if (run_write && mismatch && halted && (!faulted || clear_write) && !halt_all) refused <= 1'b1;
         if (do_write && (offset == REG_CONFIG || is_header)) refused <= 1'b0;
         if (run_accept) running <= 1'b1;
         if (halt_write) begin
@@ -1177,7 +1186,7 @@ module kh_sched_core
 
     // Sources: parameters, phases and the source lock
     logic source_op;
-    assign source_op = (now_word.s_valid || ahead_word.s_valid ||
+    assign source_op = (now_word.s_valid ||
                         (now_word.n_valid && (now_word.n_first == 2'd2 || now_word.n_pass == 2'd2 ||
                                               now_word.n_kind == N_SOURCE)));
 

@@ -1,7 +1,6 @@
 // Sine value of a phase as an operand, s = (T[i] + ((T[i+1] - T[i]) * f >>> 10)) / 2^17.
-// The phase is taken one cycle before its word, so the table is read in the
-// word's own cycle and the operand is ready for the store's write port at the
-// end of the third cycle after it.
+// The table is read in the word's own cycle, and the operand is ready for the
+// store's write port at the end of the third cycle after it.
 module kh_sched_sine #(
     parameter string TABLE = "rtl/arith/sine_table.mem"
 ) (
@@ -19,39 +18,25 @@ module kh_sched_sine #(
     logic [18:0] table_rom [1024];
     initial $readmemh(TABLE, table_rom);
 
-    // Phase
-    logic phase_valid;
-    logic [9:0] phase_index, phase_next;
-    logic [9:0] phase_fraction;
-    logic [6:0] phase_dest;
-
-    always_ff @(posedge clk) begin
-        phase_valid <= in_valid && !rst;
-        phase_index <= in_phase[31:22];
-        phase_next <= in_phase[31:22] + 10'd1;
-        phase_fraction <= in_phase[21:12];
-        phase_dest <= in_dest;
-    end
-
-    logic unused_phase;
-    assign unused_phase = ^in_phase[11:0];
-
-    // Table, both entries in one cycle
+    // Table, both entries of the phase in one read
     logic read_valid;
     logic signed [18:0] read_low, read_high;
     logic [9:0] read_fraction;
     logic [6:0] read_dest;
 
     always_ff @(posedge clk) begin
-        read_low <= table_rom[phase_index];
-        read_high <= table_rom[phase_next];
+        read_low <= table_rom[in_phase[31:22]];
+        read_high <= table_rom[in_phase[31:22] + 10'd1];
     end
 
     always_ff @(posedge clk) begin
-        read_valid <= phase_valid && !rst;
-        read_fraction <= phase_fraction;
-        read_dest <= phase_dest;
+        read_valid <= in_valid && !rst;
+        read_fraction <= in_phase[21:12];
+        read_dest <= in_dest;
     end
+
+    logic unused_phase;
+    assign unused_phase = ^in_phase[11:0];
 
     // Step between entries, at most about 805 apart
     logic step_valid;
