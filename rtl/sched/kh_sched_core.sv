@@ -130,14 +130,23 @@ module kh_sched_core
     assign j_slot = offset[7:3] - 5'd8;
     assign y_slot = offset[6:3] - 4'd8;
 
-    // Held low word of a 44-bit pair
-    logic [31:0] low_word;
-    word_t pair_value;
-    assign pair_value = {bus_wdata[11:0], low_word};
+    // Held low word of a 44-bit pair. A HI write takes it only when the last
+    // LO write was to its own pair, and keeps the stored low bits otherwise.
+    logic [31:0] low_word, low_present;
+    logic [16:0] low_pair, pair_id;
+    logic low_valid;
+    word_t pair_value, pair_joined;
+    // A source constant pair starts 4 bytes into its 8-byte block
+    assign pair_id = offset[19:3] - 17'(offset[19:8] == 12'h013 && !offset[2]);
+    assign pair_joined = {bus_wdata[11:0], low_valid && low_pair == pair_id ? low_word : low_present};
+    // Written values are kept in the canonical form of zero
+    assign pair_value = pair_joined[42:35] == 8'd0 ? '0 : pair_joined;
 
-    logic is_high;
+    logic is_high, is_low;
     assign is_high = (is_source && offset[4:0] == 5'h08) ||
                      ((is_w_init || is_j_init) && offset[2] == 1'b1);
+    assign is_low = (is_source && offset[4:0] == 5'h04) ||
+                    ((is_w_init || is_j_init) && offset[2] == 1'b0);
 
     logic [2:0] source_index, source_field;
     assign source_index = offset[7:5];
@@ -218,7 +227,12 @@ module kh_sched_core
                 switch_gate[offset[6:5]][offset[4:2]] <= bus_wdata[13:8];
             end
             if (offset == REG_N_INIT) n_init <= bus_wdata & 32'h3f3f3f3f;
-            if (!is_high) low_word <= bus_wdata;
+            if (is_low) begin
+                low_word <= bus_wdata;
+                low_pair <= pair_id;
+                low_valid <= 1'b1;
+            end
+            if (is_high) low_valid <= 1'b0;
         end
         if (table_write && parity_inject) parity_inject <= 1'b0;
         if (rst_cfg) begin
@@ -232,6 +246,7 @@ module kh_sched_core
             hdr_step_len <= '0;
             hdr_pro_len <= '0;
             parity_inject <= 1'b0;
+            low_valid <= 1'b0;
             n_init <= '0;
             for (int k = 0; k < 4; k++) begin
                 for (int i = 0; i < 6; i++) begin
@@ -1087,6 +1102,9 @@ module kh_sched_core
     assign out_fault = out_done ? out_fault_now : out_fault_held;
     assign step_fault = step_done ? step_fault_now : step_fault_held;
 
+    logic [7:0] fault_code_held;
+    assign fault_code = step_done && step_fault_now ? {4'd0, step_faults | faults_now} : fault_code_held;
+
     always_ff @(posedge clk) begin
         if (in_step) begin
             step_faults <= step_faults | faults_now;
@@ -1107,7 +1125,7 @@ module kh_sched_core
             carried <= commit ? {1'b0, deferred || overflow_defer, 2'b00} : '0;
             if ((step_faults | faults_now) != '0) begin
                 faulted <= 1'b1;
-                fault_code <= {4'd0, step_faults | faults_now};
+                fault_code_held <= {4'd0, step_faults | faults_now};
                 running <= 1'b0;
             end
             if (halt_request) begin
@@ -1138,7 +1156,7 @@ module kh_sched_core
 
         if (clear_write) begin
             faulted <= 1'b0;
-            fault_code <= '0;
+            fault_code_held <= '0;
         end
         if (run_write && mismatch && halted && (!faulted || clear_write) && !halt_all) refused <= 1'b1;
         if (do_write && (offset == REG_CONFIG || is_header)) refused <= 1'b0;
@@ -1165,7 +1183,7 @@ module kh_sched_core
         end
         if (rst_cfg) begin
             faulted <= 1'b0;
-            fault_code <= '0;
+            fault_code_held <= '0;
             refused <= 1'b0;
         end
     end
@@ -1185,13 +1203,18 @@ module kh_sched_core
     end
 
     // Sources: parameters, phases and the source lock
-    logic source_op;
-    assign source_op = (now_word.s_valid ||
-                        (now_word.n_valid && (now_word.n_first == 2'd2 || now_word.n_pass == 2'd2 ||
-                                              now_word.n_kind == N_SOURCE)));
+    // A write held from before step_start is let through in cycle 1, even when
+    // words 0 and 1 hold source operations. Those read the parameters before
+    // the write lands, so the compiler places its first source operation at
+    // word 2 or later.
+    logic source_op, step_first;
+    always_ff @(posedge clk) step_first <= go && bus_pending;
+    assign source_op = now_word.s_valid ||
+                       (now_word.n_valid && (now_word.n_first == 2'd2 || now_word.n_pass == 2'd2 ||
+                                             now_word.n_kind == N_SOURCE));
 
     logic source_held;
-    assign source_lock = source_held || source_op;
+    assign source_lock = (source_held || source_op) && !step_first;
 
     always_ff @(posedge clk) begin
         if (go || halted) source_held <= 1'b0;
@@ -1259,6 +1282,8 @@ module kh_sched_core
         end
     end
 
+    assign low_present = is_source ? source_constant[source_index][31:0] : init_mem[init_addr][31:0];
+
     word_t source_read;
     always_comb begin
         case (source_field)
@@ -1284,7 +1309,7 @@ module kh_sched_core
     always_ff @(posedge clk) begin
         if (y_write || clearing) y_mem[clearing ? clear_index[4:0] : {!y_bank[y_index], y_index}] <= clearing ? '0 : nr_value;
         if (y_write) y_marked[y_index] <= 1'b1;
-        if (commit) y_bank <= y_bank ^ y_marked;
+        if (commit) y_bank <= y_bank ^ y_marked ^ (y_write && !y_marked[y_index] ? 16'(1) << y_index : '0);
         if (finish || rst_ctl) y_marked <= '0;
         if (rst_cfg) begin
             y_bank <= '0;

@@ -55,9 +55,16 @@ module kh_sched_store #(
     assign write_phys = clear ? clear_addr : physical(waddr, bank_of(bank, waddr) ^ !direct);
     assign write_data = clear ? '0 : wdata;
 
+    // A write in the cycle of the commit belongs to the committed step
+    logic [BANKED-1:0] mark_now;
+    always_comb begin
+        mark_now = '0;
+        if (we && !direct && is_banked(waddr)) mark_now[waddr[BANK_W-1:0]] = 1'b1;
+    end
+
     always_ff @(posedge clk) begin
-        if (we && !direct && is_banked(waddr)) marked[waddr[BANK_W-1:0]] <= 1'b1;
-        if (commit) bank <= bank ^ marked;
+        marked <= marked | mark_now;
+        if (commit) bank <= bank ^ (marked | mark_now);
         if (commit || drop) marked <= '0;
         if (zero_banks || rst_cfg) begin
             bank <= '0;
