@@ -539,11 +539,6 @@ module kh_sched_core
         );
     end
 
-    // Exponent field 255, bits 30 to 23 of the coefficient
-    function automatic logic entry_illegal(input logic [35:0] e);
-        return entry_bad(e) || {e[33:27], e[25]} == 8'hff;
-    endfunction
-
     // Sources
     logic [7:0] source_mode, advance_mode, fresh, increment_pending;
     word_t source_constant [8];
@@ -674,46 +669,32 @@ module kh_sched_core
     word_t rcp_value, rcp;
     logic rcp_ready, rcp_tag;
 
-    // N issue
-    // The operand pass-through term (a sine source's offset) enters as the
-    // product offset * 1.0 in slot 1, which places it exactly as the number
-    // formats page places an operand pass-through term. The value kind (a part)
-    // takes the unit's own pass-through input.
+    // Inputs of N and L
+    localparam int L_TAG_W = 33;
     word_t n_a [8], n_b [8], n_pass_term [1];
-    logic [1:0] n_round_code;
+    word_t l_a [8], l_b [8], l_pass_term [1];
+    logic [1:0] n_round_code, l_round_code;
     logic [N_TAG_W-1:0] n_tag;
-    logic n_ready;
+    logic [L_TAG_W-1:0] l_tag;
+    logic [3:0] l_count;
+    logic n_ready, l_ready, l_issue;
     logic [7:0] n_taken;
+    logic [3:0] l_taken;
+    logic fault_parity_early, fault_parity_late, fault_table_early, fault_table_late;
+    logic [31:0] crc_table_word;
+    logic [1:0] crc_back_lane [2];
+    logic [2:0] crc_back_bank [2];
 
-    always_comb begin
-        logic [1:0] lane_pick;
-        lane_pick = now_word.n_lane;
-        for (int s = 0; s < 8; s++) begin
-            n_taken[s] = now_word.n_valid && now_word.n_slots[s];
-            n_a[s] = n_taken[s] ? coef_word(entry_coef(entry[lane_pick][s])) : '0;
-            n_b[s] = n_taken[s] ? operand_value(operand_rdata[s]) : '0;
-        end
-        case (now_word.n_first)
-            2'd1: n_a[0] = n_taken[0] ? rcp : '0;
-            2'd2: n_a[0] = n_taken[0] ? operand_value(source_amplitude[now_word.n_source]) : '0;
-            default: ;
-        endcase
-        if (now_word.n_first != 2'd0) n_taken[0] = 1'b0;
-        if (now_word.n_negate) n_a[0][43] = !n_a[0][43];
-        if (now_word.n_pass == 2'd2) begin
-            n_a[1] = operand_value(source_offset[now_word.n_source]);
-            n_b[1] = VALUE_ONE;
-            n_taken[1] = 1'b0;
-        end
-        n_pass_term[0] = now_word.n_pass == 2'd1 ? part_read : '0;
-        case (now_word.n_round)
-            2'd0: n_round_code = 2'd0;
-            2'd1: n_round_code = 2'd1;
-            default: n_round_code = 2'd3;
-        endcase
-        n_tag = {now_word.n_kind, now_word.n_dest, now_word.n_op_dest, now_word.n_late, now_word.n_lane,
-                 now_word.n_source};
-    end
+    kh_sched_issue #(.N_TAG_W(N_TAG_W), .L_TAG_W(L_TAG_W)) issue (
+        .clk, .rst(rst_ctl), .word(now_word), .entry, .operand(operand_rdata), .rcp,
+        .amplitude(source_amplitude[now_word.n_source]), .offset(source_offset[now_word.n_source]),
+        .part(part_read), .value(value_read), .state_pass(state_rdata[0]), .tie(tie_mem[now_word.l_pass_addr[3:0]]),
+        .n_a, .n_b, .n_pass(n_pass_term), .n_round(n_round_code), .n_tag,
+        .l_issue, .l_a, .l_b, .l_pass(l_pass_term), .l_count, .l_round(l_round_code), .l_tag,
+        .n_taken, .l_taken, .parity_early(fault_parity_early), .parity_late(fault_parity_late),
+        .illegal_early(fault_table_early), .illegal_late(fault_table_late),
+        .crc_select(crc_busy), .crc_lane(crc_back_lane[1]), .crc_bank(crc_back_bank[1]), .crc_word(crc_table_word)
+    );
 
     kh_fdp #(.LONG(0), .TERMS(8), .SLOTS(8), .PASS(1), .TAG_W(N_TAG_W)) narrow (
         .clk, .rst(rst_ctl),
@@ -724,121 +705,18 @@ module kh_sched_core
         .sign_valid(n_sign_valid), .sign_tag(n_sign_tag), .sign_positive(n_sign_positive)
     );
 
-    // L beats
-    // A two-beat row is held for a cycle and handed over whole with its last
-    // beat. The unit then runs its second beat in the next cycle and takes no
-    // beat there, so the compiler must leave L free in the cycle after the
-    // last beat of a two-beat row.
-    localparam int L_TAG_W = 33;
-    word_t l_a [8], l_b [8], l_pass_term [1];
-    word_t beat_a [4], beat_b [4], held_a [4], held_b [4];
-    word_t beat_pass, held_pass;
-    logic held, held_late, beat_late;
-    logic [1:0] l_round_code;
-    logic [L_TAG_W-1:0] l_tag;
-    logic l_ready, l_issue, l_defer;
-    logic [3:0] l_taken;
-    logic beat_illegal, tie_illegal;
-
-    always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            l_taken[s] = now_word.l_valid && now_word.l_slot[s].a_sel == 2'd1;
-            case (now_word.l_slot[s].a_sel)
-                2'd1: beat_a[s] = coef_word(entry_coef(entry[s][now_word.l_slot[s].a_addr[2:0]]));
-                2'd2: beat_a[s] = value_read[2*s];
-                2'd3: beat_a[s] = VALUE_ONE;
-                default: beat_a[s] = '0;
-            endcase
-            if (now_word.l_slot[s].negate) beat_a[s][43] = !beat_a[s][43];
-            case (now_word.l_slot[s].b_sel)
-                2'd1: beat_b[s] = value_read[2*s+1];
-                2'd2: beat_b[s] = VALUE_ONE;
-                default: beat_b[s] = '0;
-            endcase
-        end
-        case (now_word.l_pass)
-            2'd1: beat_pass = state_rdata[0];
-            2'd2: beat_pass = coef_word(tie_mem[now_word.l_pass_addr[3:0]]);
-            default: beat_pass = '0;
-        endcase
-        tie_illegal = now_word.l_valid && now_word.l_pass == 2'd2 && tie_mem[now_word.l_pass_addr[3:0]][30:23] == 8'hff;
-
-        for (int s = 0; s < 4; s++) begin
-            l_a[s] = held ? held_a[s] : beat_a[s];
-            l_b[s] = held ? held_b[s] : beat_b[s];
-            l_a[s + 4] = held ? beat_a[s] : '0;
-            l_b[s + 4] = held ? beat_b[s] : '0;
-        end
-        l_pass_term[0] = held && now_word.l_pass == 2'd0 ? held_pass : beat_pass;
-        l_issue = now_word.l_valid && now_word.l_last;
-        case (now_word.l_round)
-            2'd0: l_round_code = 2'd2;
-            2'd2: l_round_code = 2'd1;
-            default: l_round_code = 2'd3;
-        endcase
-        // An L row whose only result is a banked operand (wp) belongs to the next step, as its rounding does
-        l_defer = now_word.l_kind == 3'd0 && !now_word.l_vf_en && !now_word.l_st_en && now_word.l_op_en &&
-                  now_word.l_op_dest[6];
-        l_tag = {now_word.l_kind, now_word.l_vf_en, now_word.l_vf_dest, now_word.l_op_en, now_word.l_op_dest,
-                 now_word.l_st_en, now_word.l_st_dest, now_word.l_index, now_word.l_late || (held && held_late),
-                 l_defer};
-    end
-
-    always_ff @(posedge clk) begin
-        if (now_word.l_valid && !now_word.l_last) begin
-            held <= 1'b1;
-            held_a <= beat_a;
-            held_b <= beat_b;
-            held_pass <= beat_pass;
-            held_late <= now_word.l_late;
-        end else if (now_word.l_valid) begin
-            held <= 1'b0;
-        end
-        if (rst_ctl) held <= 1'b0;
-    end
-
     logic l_out_valid, l_out_overflow, l_out_positive, l_sign_valid, l_sign_positive;
     logic [L_TAG_W-1:0] l_out_tag, l_sign_tag;
     word_t l_out_value;
 
     kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(L_TAG_W)) long (
         .clk, .rst(rst_ctl),
-        .in_valid(l_issue), .in_ready(l_ready), .in_a(l_a), .in_b(l_b), .in_count(held ? 4'd8 : 4'd4),
+        .in_valid(l_issue), .in_ready(l_ready), .in_a(l_a), .in_b(l_b), .in_count(l_count),
         .in_pass(l_pass_term), .in_round(l_round_code), .in_tag(l_tag),
         .out_valid(l_out_valid), .out_tag(l_out_tag), .out_value(l_out_value), .out_positive(l_out_positive),
         .out_overflow(l_out_overflow),
         .sign_valid(l_sign_valid), .sign_tag(l_sign_tag), .sign_positive(l_sign_positive)
     );
-
-    // Words taken by N and L, checked a cycle later
-    logic fault_table_early, fault_table_late, fault_parity_early, fault_parity_late;
-    always_ff @(posedge clk) begin
-        logic parity_bad, illegal;
-        parity_bad = 1'b0;
-        illegal = 1'b0;
-        for (int s = 0; s < 8; s++)
-            if (n_taken[s]) begin
-                parity_bad |= entry_bad(entry[now_word.n_lane][s]);
-                illegal |= entry_illegal(entry[now_word.n_lane][s]) && !entry_bad(entry[now_word.n_lane][s]);
-            end
-        fault_parity_early <= parity_bad && !now_word.n_late;
-        fault_parity_late <= parity_bad && now_word.n_late;
-        fault_table_early <= illegal && !now_word.n_late;
-        fault_table_late <= illegal && now_word.n_late;
-        beat_illegal <= 1'b0;
-        for (int s = 0; s < 4; s++)
-            if (l_taken[s]) begin
-                logic [35:0] e;
-                e = entry[s][now_word.l_slot[s].a_addr[2:0]];
-                if (entry_bad(e)) begin
-                    if (now_word.l_late) fault_parity_late <= 1'b1;
-                    else fault_parity_early <= 1'b1;
-                end
-                if (entry_illegal(e) && !entry_bad(e)) beat_illegal <= 1'b1;
-            end
-        if (tie_illegal) beat_illegal <= 1'b1;
-        beat_late <= now_word.l_late;
-    end
 
     // Reciprocal of det G, zero after a det fault
     logic det_result, det_bad;
@@ -1039,10 +917,6 @@ module kh_sched_core
         if (rcp_valid && rcp_overflow) overflow_early = 1'b1;
         if (fault_table_early) overflow_early = 1'b1;
         if (fault_table_late) overflow_late = 1'b1;
-        if (beat_illegal) begin
-            if (beat_late) overflow_late = 1'b1;
-            else overflow_early = 1'b1;
-        end
     end
 
     logic det_fault;
@@ -1342,8 +1216,6 @@ module kh_sched_core
     logic [14:0] crc_read;
     logic crc_tables, crc_program, crc_header, crc_tail;
     logic [1:0] crc_back_valid;
-    logic [2:0] crc_back_bank [2];
-    logic [1:0] crc_back_lane [2];
     logic crc_feed_valid;
     logic [31:0] crc_feed;
     logic [8:0] crc_entry;
@@ -1365,8 +1237,6 @@ module kh_sched_core
         crc_ucode_addr = crc_entry[7] ? {1'b0, crc_entry[6:0]} : {1'b1, crc_entry[6:0]};
     end
 
-    logic [31:0] crc_table_word;
-    assign crc_table_word = entry_coef(entry[crc_back_lane[1]][crc_back_bank[1]]);
 
     always_ff @(posedge clk) begin
         crc_feed_valid <= 1'b0;
