@@ -4,6 +4,7 @@ SCHED_BUILD := $(BUILD)/sched_rtl
 SCHED_RTL := rtl/core/kh_core_pkg.sv rtl/arith/kh_fdp.sv rtl/arith/kh_recip.sv rtl/core/kh_table.sv \
 	rtl/sched/kh_sched_pkg.sv rtl/sched/kh_sched_store.sv rtl/sched/kh_sched_sine.sv \
 	rtl/sched/kh_sched_ucode.sv rtl/sched/kh_sched_lutram.sv rtl/sched/kh_sched_issue.sv \
+	rtl/sched/kh_sched_sources.sv rtl/sched/kh_sched_switches.sv \
 	rtl/sched/kh_sched_core.sv
 
 .PHONY: test-sched-lint

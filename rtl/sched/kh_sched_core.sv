@@ -448,75 +448,26 @@ module kh_sched_core
         .re(ucode_re), .raddr(ucode_raddr), .rdata(ucode_rdata)
     );
 
-    // Switch states
-    logic [5:0] lane_state [4];
-    logic [31:0] n_bits, n_work, n_work_next, n_post_mask, n_post_bits;
-    logic [5:0] gate_bits [4], gate_hold [4];
-
-    always_comb begin
-        for (int k = 0; k < 4; k++)
-            for (int i = 0; i < 6; i++)
-                gate_bits[k][i] = switch_kind[k][i][0] && switch_gate[k][i] < 6'd36 &&
-                                  gate_dist[switch_gate[k][i] < 6'd36 ? switch_gate[k][i] : 6'd0];
-    end
-
-    function automatic logic [5:0] state_of(input logic [1:0] kind [6], input logic [5:0] gates,
-                                            input logic [5:0] natural);
-        logic [5:0] s;
-        for (int i = 0; i < 6; i++)
-            case (kind[i])
-                2'd1: s[i] = gates[i];
-                2'd2: s[i] = natural[i];
-                2'd3: s[i] = gates[i] || natural[i];
-                default: s[i] = 1'b0;
-            endcase
-        return s;
-    endfunction
-
     // Narrow unit results
     localparam int N_TAG_W = 22;
     logic n_out_valid, n_out_overflow, n_out_positive, n_sign_valid, n_sign_positive;
     logic [N_TAG_W-1:0] n_out_tag, n_sign_tag;
     word_t n_out_value;
 
-    // Signs set the natural bits of the issue's lane. A sign arriving in the
-    // cycle of a form word counts for that form.
-    logic [2:0] sign_kind;
-    logic [5:0] sign_switch;
-    logic [1:0] sign_lane;
-    logic [4:0] sign_bit;
-    assign sign_kind = n_sign_tag[21:19];
-    assign sign_switch = n_sign_tag[18:13];
-    assign sign_lane = n_sign_tag[4:3];
-    assign sign_bit = {sign_lane, sign_switch[2:0]};
+    // Switch states
+    logic [5:0] lane_state [4];
+    logic [23:0] state_last;
+    logic commit;
 
-    always_comb begin
-        n_work_next = n_work;
-        if (n_sign_valid && sign_kind == N_PRE && sign_switch < 6'd6) n_work_next[sign_bit] = n_sign_positive;
-    end
-
-    always_ff @(posedge clk) begin
-        n_work <= n_work_next;
-        if (n_sign_valid && sign_kind == N_POST && sign_switch < 6'd6) begin
-            n_post_mask[sign_bit] <= 1'b1;
-            n_post_bits[sign_bit] <= n_sign_positive;
-        end
-        if (go) begin
-            n_work <= n_bits;
-            n_post_mask <= '0;
-            for (int k = 0; k < 4; k++) gate_hold[k] <= gate_bits[k];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 4; k++) begin
-            if (go) lane_state[k] <= cfg_lanes[k] ? state_of(switch_kind[k], gate_bits[k], n_bits[8*k +: 6]) : '0;
-            else if (now_word.form[k])
-                lane_state[k] <= cfg_lanes[k] ? state_of(switch_kind[k], gate_hold[k], n_work_next[8*k +: 6]) : '0;
-        end
-        if (rst_cfg)
-            for (int k = 0; k < 4; k++) lane_state[k] <= '0;
-    end
+    kh_sched_switches switches (
+        .clk, .rst_cfg, .switch_kind, .switch_gate, .lane_enable(cfg_lanes), .gates(gate_dist),
+        .go, .form(now_word.form), .commit, .load(load_start), .n_load(n_init),
+        .sign_valid(n_sign_valid && (n_sign_tag[21:19] == N_PRE || n_sign_tag[21:19] == N_POST) &&
+                    n_sign_tag[18:16] == 3'd0),
+        .sign_post(n_sign_tag[21:19] == N_POST), .sign_positive(n_sign_positive),
+        .sign_lane(n_sign_tag[4:3]), .sign_switch(n_sign_tag[15:13]),
+        .state(lane_state), .state_last
+    );
 
     // Tables
     logic [35:0] table_entry_word;
@@ -540,15 +491,11 @@ module kh_sched_core
     end
 
     // Sources
-    logic [7:0] source_mode, advance_mode, fresh, increment_pending;
-    word_t source_constant [8];
-    logic [25:0] source_amplitude [8], source_offset [8];
-    logic [31:0] source_phase [8], source_increment [8], increment_next [8];
-    logic source_write;
-    assign source_write = do_write && is_source && source_field != 3'd7 && (source_field != 3'd1);
-
-    logic source_live;
-    assign source_live = !halted;
+    logic source_write, source_sine;
+    logic [25:0] source_amplitude, source_offset;
+    logic [31:0] sine_phase;
+    word_t source_constant, source_read;
+    assign source_write = do_write && is_source;
 
     // State, operand and value stores
     logic [5:0] state_raddr [3];
@@ -687,7 +634,7 @@ module kh_sched_core
 
     kh_sched_issue #(.N_TAG_W(N_TAG_W), .L_TAG_W(L_TAG_W)) issue (
         .clk, .rst(rst_ctl), .word(now_word), .entry, .operand(operand_rdata), .rcp,
-        .amplitude(source_amplitude[now_word.n_source]), .offset(source_offset[now_word.n_source]),
+        .amplitude(source_amplitude), .offset(source_offset),
         .part(part_read), .value(value_read), .state_pass(state_rdata[0]), .tie(tie_mem[now_word.l_pass_addr[3:0]]),
         .n_a, .n_b, .n_pass(n_pass_term), .n_round(n_round_code), .n_tag,
         .l_issue, .l_a, .l_b, .l_pass(l_pass_term), .l_count, .l_round(l_round_code), .l_tag,
@@ -754,8 +701,8 @@ module kh_sched_core
     assign nr_late = n_out_tag[5];
     assign nr_source = n_out_tag[2:0];
     // A constant source replaces the product by its value
-    assign nr_constant = nr_kind == N_SOURCE && !source_mode[nr_source];
-    assign nr_value = nr_constant ? source_constant[nr_source] : n_out_value;
+    assign nr_constant = nr_kind == N_SOURCE && !source_sine;
+    assign nr_value = nr_constant ? source_constant : n_out_value;
 
     logic nr_rounded;
     assign nr_rounded = n_out_valid && nr_kind >= N_PART;
@@ -879,11 +826,6 @@ module kh_sched_core
     end
 
     // Sine values, the phase read in the word's own cycle
-    logic [31:0] sine_phase;
-    logic [2:0] sine_source;
-    assign sine_source = now_word.s_source;
-    assign sine_phase = now_word.s_next && !fresh[sine_source]
-                        ? source_phase[sine_source] + source_increment[sine_source] : source_phase[sine_source];
 
     kh_sched_sine sine (
         .clk, .rst(rst_ctl), .in_valid(now_word.s_valid), .in_phase(sine_phase), .in_dest(now_word.s_dest),
@@ -953,7 +895,7 @@ module kh_sched_core
     end
 
     // Step control
-    logic finish, commit, pro_finish, done_now;
+    logic finish, pro_finish, done_now;
     assign done_now = now_word.step_done || seq_last;
     assign finish = in_step && (done_now || done_wait) && queue_empty && !queue_push;
     assign pro_finish = pro_busy && (now_word.step_done || seq_last);
@@ -1062,19 +1004,6 @@ module kh_sched_core
         end
     end
 
-    // Natural bits and the STATE register at the commit
-    logic [23:0] state_last;
-    always_ff @(posedge clk) begin
-        if (commit) begin
-            n_bits <= (n_work & ~n_post_mask) | (n_post_bits & n_post_mask);
-            for (int k = 0; k < 4; k++) state_last[6*k +: 6] <= lane_state[k];
-        end
-        if (load_start) n_bits <= n_init;
-        if (rst_cfg) begin
-            n_bits <= '0;
-            state_last <= '0;
-        end
-    end
 
     // Sources: parameters, phases and the source lock
     // A write held from before step_start is let through in cycle 1, even when
@@ -1096,81 +1025,16 @@ module kh_sched_core
         if (rst_ctl) source_held <= 1'b0;
     end
 
-    logic step_end;
-    assign step_end = finish;
+    kh_sched_sources sources (
+        .clk, .rst_ctl, .rst_cfg,
+        .write(source_write), .index(source_index), .field(source_field), .data(bus_wdata), .pair(pair_value),
+        .live(!halted), .read_data(source_read), .go, .step_end(finish),
+        .issue_source(now_word.n_source), .amplitude(source_amplitude), .offset(source_offset),
+        .result_source(nr_source), .result_sine(source_sine), .constant(source_constant),
+        .sine_source(now_word.s_source), .sine_next(now_word.s_next), .sine_phase
+    );
 
-    always_ff @(posedge clk) begin
-        if (go) advance_mode <= source_mode;
-
-        // Phases advance at the end of every step, faulted or not
-        if (step_end) begin
-            for (int i = 0; i < 8; i++) begin
-                if (advance_mode[i] && !fresh[i]) source_phase[i] <= source_phase[i] + source_increment[i];
-                if (increment_pending[i]) source_increment[i] <= increment_next[i];
-            end
-            fresh <= '0;
-            increment_pending <= '0;
-        end
-
-        // A phase written while the core runs is the next step's phase, and an
-        // increment written then acts only after this step's own advance
-        if (source_write) begin
-            case (source_field)
-                3'd0: source_mode[source_index] <= bus_wdata[0];
-                3'd3: source_amplitude[source_index] <= bus_wdata[25:0];
-                3'd4: source_offset[source_index] <= bus_wdata[25:0];
-                3'd5: begin
-                    source_phase[source_index] <= bus_wdata;
-                    fresh[source_index] <= source_live;
-                end
-                3'd6: begin
-                    if (source_live) begin
-                        increment_next[source_index] <= bus_wdata;
-                        increment_pending[source_index] <= 1'b1;
-                    end else begin
-                        source_increment[source_index] <= bus_wdata;
-                    end
-                end
-                default: ;
-            endcase
-        end
-        if (do_write && is_source && source_field == 3'd2) source_constant[source_index] <= pair_value;
-
-        if (rst_ctl) begin
-            for (int i = 0; i < 8; i++)
-                if (increment_pending[i]) source_increment[i] <= increment_next[i];
-            fresh <= '0;
-            increment_pending <= '0;
-        end
-        if (rst_cfg) begin
-            source_mode <= '0;
-            fresh <= '0;
-            increment_pending <= '0;
-            for (int i = 0; i < 8; i++) begin
-                source_constant[i] <= '0;
-                source_amplitude[i] <= '0;
-                source_offset[i] <= '0;
-                source_phase[i] <= '0;
-                source_increment[i] <= '0;
-            end
-        end
-    end
-
-    assign low_present = is_source ? source_constant[source_index][31:0] : init_mem[init_addr][31:0];
-
-    word_t source_read;
-    always_comb begin
-        case (source_field)
-            3'd0: source_read = {43'd0, source_mode[source_index]};
-            3'd1, 3'd2: source_read = source_constant[source_index];
-            3'd3: source_read = {18'd0, source_amplitude[source_index]};
-            3'd4: source_read = {18'd0, source_offset[source_index]};
-            3'd5: source_read = {12'd0, source_phase[source_index]};
-            3'd6: source_read = {12'd0, increment_pending[source_index] ? increment_next[source_index]
-                                                                       : source_increment[source_index]};
-            default: source_read = '0;
-        endcase
-    end
+    assign low_present = is_source ? source_read[31:0] : init_mem[init_addr][31:0];
 
     // Outputs y in two banks, flipped at the commit
     word_t y_mem [32];
