@@ -338,7 +338,11 @@ module kh_sched_core
     assign seq_len = seq_prologue ? pro_len : step_len;
     assign now_active = seq_shift && seq_t >= 0 && seq_t < $signed({1'b0, seq_len});
     assign ahead_active = seq_shift && seq_t >= -1 && seq_t + 8'sd1 < $signed({1'b0, seq_len});
-    assign seq_last = now_active && seq_t == $signed({1'b0, seq_len}) - 8'sd1;
+    // The last word is found a cycle early, to keep the compare off the commit path
+    logic seq_last_next;
+    always_ff @(posedge clk)
+        seq_last_next <= (seq_shift ? seq_t + 8'sd2 : seq_t + 8'sd1) == $signed({1'b0, seq_len});
+    assign seq_last = now_active && seq_last_next;
     assign seq_read = seq_shift;
 
     always_comb begin
@@ -818,6 +822,21 @@ module kh_sched_core
         op_rounded = rne18(op_value);
     end
 
+    // The overflow of a rounding into the operand store counts in the cycle of
+    // its write, which is no later than step_done, to keep the rounding off the
+    // commit path
+    logic [2:0] op_overflow;
+
+    always_ff @(posedge clk) begin
+        op_overflow <= '0;
+        if (op_pick && op_rounded[26]) begin
+            if (op_dest[6]) op_overflow[2] <= 1'b1;
+            else if (op_late) op_overflow[1] <= 1'b1;
+            else op_overflow[0] <= 1'b1;
+        end
+        if (rst_ctl) op_overflow <= '0;
+    end
+
     always_ff @(posedge clk) begin
         operand_we <= op_pick || sine_valid;
         operand_waddr <= sine_valid ? sine_dest : op_dest;
@@ -851,11 +870,9 @@ module kh_sched_core
             else if (lr_late) overflow_late = 1'b1;
             else overflow_early = 1'b1;
         end
-        if (op_pick && op_rounded[26]) begin
-            if (op_dest[6]) overflow_defer = 1'b1;
-            else if (op_late) overflow_late = 1'b1;
-            else overflow_early = 1'b1;
-        end
+        if (op_overflow[2]) overflow_defer = 1'b1;
+        if (op_overflow[1]) overflow_late = 1'b1;
+        if (op_overflow[0]) overflow_early = 1'b1;
         if (rcp_valid && rcp_overflow) overflow_early = 1'b1;
         if (fault_table_early) overflow_early = 1'b1;
         if (fault_table_late) overflow_late = 1'b1;
