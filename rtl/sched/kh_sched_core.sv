@@ -1,0 +1,1322 @@
+// Scheduled solver core. The compiler fixes every operation of the step in a
+// microprogram of one word per cycle, and the core reads that word three
+// cycles ahead and does what it says: table reads, one narrow row, one long
+// beat, copies and a sine value a cycle. Results carry their destinations in
+// the units' tags, everything the step writes goes to the bank the next step
+// reads, and the commit at step_done flips the banks unless the step faulted.
+module kh_sched_core
+    import kh_core_pkg::*;
+    import kh_sched_pkg::*;
+#(
+    parameter logic [3:0] BASE = 4'h1
+) (
+    input  logic clk,
+    input  logic rst_ctl,
+    input  logic rst_cfg,
+
+    input  logic step_start,
+    input  logic [35:0] gate_in,
+    input  logic halt_all,
+
+    input  logic bus_req,
+    input  logic bus_we,
+    input  logic [23:0] bus_addr,
+    input  logic [31:0] bus_wdata,
+    output logic bus_ack,
+    output logic [31:0] bus_rdata,
+    output logic bus_err,
+
+    output logic [4:0] res_valid,
+    output logic [5:0] res_index [5],
+    output word_t res_value [5],
+    output logic out_done,
+    output logic out_fault,
+    output logic step_done,
+    output logic step_fault,
+    output logic [7:0] fault_code,
+
+    output logic running,
+    output logic faulted
+);
+    // Gate synchronizer and distribution stage
+    (* keep *) logic [35:0] gate_sync;
+    (* keep *) logic [35:0] gate_dist;
+    always_ff @(posedge clk) begin
+        gate_sync <= gate_in;
+        gate_dist <= gate_sync;
+    end
+
+    // Configuration
+    logic [2:0] cfg_m, cfg_p;
+    logic [3:0] cfg_lanes;
+    logic [1:0] switch_kind [4][6];
+    logic [5:0] switch_gate [4][6];
+    logic parity_inject;
+    logic [31:0] n_init;
+    logic [2:0] hdr_m, hdr_p;
+    logic header_written;
+    logic [3:0] hdr_lanes;
+    logic [6:0] hdr_step_len;
+    logic [5:0] hdr_pro_len;
+    logic [6:0] step_len, pro_len;
+
+    assign step_len = hdr_step_len == '0 ? 7'd1 : hdr_step_len > 7'd96 ? 7'd96 : hdr_step_len;
+    assign pro_len = hdr_pro_len == '0 ? 7'd1 : hdr_pro_len > 6'd32 ? 7'd32 : 7'(hdr_pro_len);
+
+    // Step and program status
+    logic in_step, pro_busy, loading, halt_request, refused;
+    logic go;
+    logic out_sent, done_wait;
+    logic [3:0] step_faults, early_faults, carried;
+    logic deferred;
+
+    // Configuration reset clears every RAM, one address a cycle, while the bus waits
+    logic clearing;
+    logic [7:0] clear_index;
+    always_ff @(posedge clk) begin
+        if (clearing) begin
+            clear_index <= clear_index + 8'd1;
+            if (clear_index == 8'd255) clearing <= 1'b0;
+        end
+        if (rst_cfg) begin
+            clearing <= 1'b1;
+            clear_index <= '0;
+        end
+    end
+
+    // Register bus decode
+    logic [19:0] offset;
+    logic mine, access, bus_pending, waited;
+    logic [31:0] read_data;
+    logic refuse, stall, slow;
+    assign offset = bus_addr[19:0];
+    assign mine = bus_addr[23:20] == BASE;
+
+    logic halted;
+    assign halted = !running && !in_step && !loading && !pro_busy;
+
+    logic crc_busy;
+    logic [31:0] crc_value;
+
+    localparam logic [19:0] REG_CTRL = 20'h00000;
+    localparam logic [19:0] REG_STATUS = 20'h00004;
+    localparam logic [19:0] REG_CRC = 20'h00008;
+    localparam logic [19:0] REG_INJECT = 20'h0000c;
+    localparam logic [19:0] REG_CONFIG = 20'h00010;
+    localparam logic [19:0] REG_N_INIT = 20'h01540;
+    localparam logic [19:0] REG_STATE = 20'h01840;
+    localparam logic [19:0] REG_HEADER = 20'h01844;
+
+    logic is_tie, is_switch, is_gterm, is_source, is_w_init, is_j_init, is_w, is_j, is_y, is_row, is_table;
+    logic is_ucode, is_header, is_program;
+    assign is_switch = offset[19:7] == 13'h0020;
+    assign is_tie = offset[19:6] == 14'h0056;
+    assign is_gterm = offset[19:6] == 14'h0048;
+    assign is_source = offset[19:8] == 12'h013;
+    assign is_w_init = offset[19:5] == 15'h00a0;
+    assign is_j_init = offset >= 20'h01440 && offset < 20'h01540;
+    assign is_w = offset[19:5] == 15'h00b0;
+    assign is_j = offset >= 20'h01640 && offset < 20'h01740;
+    assign is_y = offset >= 20'h01740 && offset < 20'h017c0;
+    assign is_row = offset[19:11] == 9'h004 && offset[3:2] != 2'd3;
+    assign is_table = offset[19:16] == 4'h1;
+    assign is_ucode = offset[19:13] == 7'h02 && offset[5:2] <= 4'd8;
+    assign is_header = offset == REG_HEADER;
+    assign is_program = is_row || is_ucode;
+
+    logic [4:0] j_slot;
+    logic [3:0] y_slot;
+    // The three blocks start 8 entries into a 256-byte page
+    assign j_slot = offset[7:3] - 5'd8;
+    assign y_slot = offset[6:3] - 4'd8;
+
+    // Held low word of a 44-bit pair. A HI write takes it only when the last
+    // LO write was to its own pair, and keeps the stored low bits otherwise.
+    logic [31:0] low_word, low_present;
+    logic [16:0] low_pair, pair_id;
+    logic low_valid;
+    word_t pair_value, pair_joined;
+    // A source constant pair starts 4 bytes into its 8-byte block
+    assign pair_id = offset[19:3] - 17'(offset[19:8] == 12'h013 && !offset[2]);
+    assign pair_joined = {bus_wdata[11:0], low_valid && low_pair == pair_id ? low_word : low_present};
+    // Written values are kept in the canonical form of zero
+    assign pair_value = pair_joined[42:35] == 8'd0 ? '0 : pair_joined;
+
+    logic is_high, is_low;
+    assign is_high = (is_source && offset[4:0] == 5'h08) ||
+                     ((is_w_init || is_j_init) && offset[2] == 1'b1);
+    assign is_low = (is_source && offset[4:0] == 5'h04) ||
+                    ((is_w_init || is_j_init) && offset[2] == 1'b0);
+
+    logic [2:0] source_index, source_field;
+    assign source_index = offset[7:5];
+    assign source_field = offset[4:2];
+
+    logic config_write;
+    assign config_write = is_switch || is_gterm || is_tie || is_w_init || is_j_init || is_row || is_table ||
+                          is_ucode || is_header || offset == REG_CONFIG || offset == REG_N_INIT ||
+                          offset == REG_INJECT;
+
+    // Source parameters are held from the first source operation of a step to its cycle 1
+    logic source_lock;
+
+    // Refusals and waits
+    // W, J, ROW and UCODE come from EBRs, so their reads take a cycle more, as
+    // do ROW and UCODE writes, which merge one register into the stored word.
+    always_comb begin
+        refuse = 1'b0;
+        stall = 1'b0;
+        if (bus_we) begin
+            if (config_write && (!halted || crc_busy)) refuse = 1'b1;
+            if (offset == REG_CTRL && (bus_wdata[3] || bus_wdata[4]) && (!halted || crc_busy)) refuse = 1'b1;
+        end else begin
+            if ((is_program || is_header) && !halted) refuse = 1'b1;
+            if ((is_program || is_switch || is_gterm || is_tie) && crc_busy) stall = 1'b1;
+        end
+        if (is_source && (source_lock || loading || pro_busy)) stall = 1'b1;
+        if (loading || (pro_busy && !running)) stall = 1'b1;
+        if (rst_cfg || clearing) stall = 1'b1;
+    end
+
+    assign slow = (!bus_we && (is_w || is_j)) || (is_program && !refuse);
+    assign access = bus_pending && !stall && (!slow || waited);
+
+    logic do_write;
+    assign do_write = access && !refuse && bus_we;
+
+    always_ff @(posedge clk) begin
+        bus_ack <= 1'b0;
+        bus_err <= 1'b0;
+        waited <= bus_pending && !stall && slow && !waited;
+        if (bus_req && mine) bus_pending <= 1'b1;
+        if (access) begin
+            bus_pending <= 1'b0;
+            bus_ack <= 1'b1;
+            bus_err <= refuse;
+            bus_rdata <= bus_we || refuse ? 32'd0 : read_data;
+        end
+        if (rst_ctl) begin
+            bus_pending <= 1'b0;
+            bus_ack <= 1'b0;
+            waited <= 1'b0;
+        end
+    end
+
+    // Configuration registers
+    logic table_write;
+    assign table_write = do_write && is_table;
+
+    always_ff @(posedge clk) begin
+        if (do_write) begin
+            if (offset == REG_CONFIG) begin
+                cfg_m <= bus_wdata[2:0];
+                cfg_p <= bus_wdata[6:4];
+                cfg_lanes <= bus_wdata[11:8];
+            end
+            if (is_header) begin
+                header_written <= 1'b1;
+                hdr_m <= bus_wdata[2:0];
+                hdr_p <= bus_wdata[6:4];
+                hdr_lanes <= bus_wdata[11:8];
+                hdr_step_len <= bus_wdata[22:16];
+                hdr_pro_len <= bus_wdata[29:24];
+            end
+            if (offset == REG_INJECT) parity_inject <= bus_wdata[0];
+            if (is_switch && offset[4:2] < 3'd6) begin
+                switch_kind[offset[6:5]][offset[4:2]] <= bus_wdata[1:0];
+                switch_gate[offset[6:5]][offset[4:2]] <= bus_wdata[13:8];
+            end
+            if (offset == REG_N_INIT) n_init <= bus_wdata & 32'h3f3f3f3f;
+            if (is_low) begin
+                low_word <= bus_wdata;
+                low_pair <= pair_id;
+                low_valid <= 1'b1;
+            end
+            if (is_high) low_valid <= 1'b0;
+        end
+        if (table_write && parity_inject) parity_inject <= 1'b0;
+        if (rst_cfg) begin
+            cfg_m <= '0;
+            cfg_p <= '0;
+            cfg_lanes <= '0;
+            header_written <= 1'b0;
+            hdr_m <= '0;
+            hdr_p <= '0;
+            hdr_lanes <= '0;
+            hdr_step_len <= '0;
+            hdr_pro_len <= '0;
+            parity_inject <= 1'b0;
+            low_valid <= 1'b0;
+            n_init <= '0;
+            for (int k = 0; k < 4; k++) begin
+                for (int i = 0; i < 6; i++) begin
+                    switch_kind[k][i] <= '0;
+                    switch_gate[k][i] <= '0;
+                end
+            end
+        end
+    end
+
+    // Write data of the memories, zero while they are cleared
+    logic [31:0] write_data;
+    word_t pair_write;
+    assign write_data = clearing ? '0 : bus_wdata;
+    assign pair_write = clearing ? '0 : pair_value;
+
+    // Control
+    logic crc_start, load_start, run_write, halt_write, clear_write;
+    assign crc_start = do_write && offset == REG_CTRL && bus_wdata[4];
+    assign load_start = do_write && offset == REG_CTRL && bus_wdata[3];
+    assign run_write = do_write && offset == REG_CTRL && bus_wdata[0];
+    assign halt_write = do_write && offset == REG_CTRL && bus_wdata[1];
+    assign clear_write = do_write && offset == REG_CTRL && bus_wdata[2];
+
+    logic mismatch, run_accept, pro_start, load_done;
+    // A core whose header was never written runs as the model does, though its program is empty
+    assign mismatch = header_written && (cfg_m != hdr_m || cfg_p != hdr_p || cfg_lanes != hdr_lanes);
+    assign run_accept = run_write && (!faulted || clear_write) && !halt_all && !crc_busy && !crc_start && !mismatch;
+    // A run command to a core that already runs changes nothing
+    assign pro_start = load_done || (run_accept && halted && !load_start);
+
+    // Initial values, history terms at 0 to 31 and unknowns at 32 to 35
+    word_t init_mem [64];
+    logic [5:0] init_addr;
+    logic [5:0] load_index;
+
+    always_comb begin
+        init_addr = is_w_init ? {4'b1000, offset[4:3]} : {1'b0, j_slot};
+        if (loading) init_addr = load_index;
+        if (clearing) init_addr = clear_index[5:0];
+    end
+
+    always_ff @(posedge clk) begin
+        if (clearing || (do_write && (is_j_init || is_w_init) && offset[2])) init_mem[init_addr] <= pair_write;
+    end
+
+    // Load: j to entries 0 to 31, w to 40 to 43 and zero dw to 44 to 47
+    logic [2:0] use_m;
+    assign use_m = cfg_m == 3'd0 ? 3'd1 : cfg_m > 3'd4 ? 3'd4 : cfg_m;
+
+    always_ff @(posedge clk) begin
+        if (loading) begin
+            load_index <= load_index + 6'd1;
+            if (load_index == 6'd39) loading <= 1'b0;
+        end
+        if (load_start) begin
+            loading <= 1'b1;
+            load_index <= '0;
+        end
+        if (rst_ctl) loading <= 1'b0;
+    end
+    assign load_done = loading && load_index == 6'd39;
+
+    logic load_write;
+    logic [5:0] load_dest;
+    word_t load_value;
+    always_comb begin
+        load_write = loading;
+        load_dest = load_index[5] ? {3'b101, load_index[2:0]} : load_index;
+        load_value = init_mem[init_addr];
+        if (load_index[5] && (load_index[2] || 3'(load_index[1:0]) >= use_m)) load_value = '0;
+    end
+
+    // Sequencer
+    // Word t acts in cycle t. In that cycle the word ahead (t + 1) drives the
+    // reads that need a cycle of lead, and the EBR already holds t + 2. After
+    // its last word a program has fetched words 0 to 2 of the step program, so
+    // the next step_start finds them in place.
+    logic seq_on, seq_prologue, seq_primed, seq_shift;
+    logic signed [7:0] seq_t;
+    logic [6:0] seq_len;
+    logic [WORD_BITS-1:0] word_now, word_ahead;
+    logic [287:0] ucode_rdata;
+    logic seq_read;
+    logic [7:0] seq_addr;
+    logic now_active, ahead_active, seq_last;
+
+    assign seq_shift = seq_on || go;
+    assign seq_len = seq_prologue ? pro_len : step_len;
+    assign now_active = seq_shift && seq_t >= 0 && seq_t < $signed({1'b0, seq_len});
+    assign ahead_active = seq_shift && seq_t >= -1 && seq_t + 8'sd1 < $signed({1'b0, seq_len});
+    // The last word is found a cycle early, to keep the compare off the commit path
+    logic seq_last_next;
+    always_ff @(posedge clk)
+        seq_last_next <= (seq_shift ? seq_t + 8'sd2 : seq_t + 8'sd1) == $signed({1'b0, seq_len});
+    assign seq_last = now_active && seq_last_next;
+    assign seq_read = seq_shift;
+
+    always_comb begin
+        logic [7:0] fetch;
+        fetch = 8'(seq_t + 8'sd3);
+        if (fetch < {1'b0, seq_len}) seq_addr = seq_prologue ? fetch + 8'd96 : fetch;
+        else seq_addr = fetch - {1'b0, seq_len};
+    end
+
+    always_ff @(posedge clk) begin
+        if (seq_shift) begin
+            word_ahead <= ucode_rdata[WORD_BITS-1:0];
+            word_now <= word_ahead;
+            seq_t <= seq_t + 8'sd1;
+        end
+        if (go) seq_primed <= 1'b0;
+        if (seq_last) begin
+            seq_on <= 1'b0;
+            seq_prologue <= 1'b0;
+            seq_t <= '0;
+            seq_primed <= 1'b1;
+        end else if (go) begin
+            seq_on <= 1'b1;
+        end
+        if (pro_start) begin
+            seq_on <= 1'b1;
+            seq_prologue <= 1'b1;
+            seq_primed <= 1'b0;
+            seq_t <= -8'sd3;
+        end
+        if (rst_ctl || rst_cfg) begin
+            seq_on <= 1'b0;
+            seq_prologue <= 1'b0;
+            seq_primed <= 1'b0;
+            seq_t <= '0;
+        end
+    end
+
+    // Each copy of the word drives only some of its fields. While the core
+    // waits for step_start, word 0 sits in word_now and its reads of a cycle
+    // ahead are made in every waiting cycle, because the cycle before
+    // step_start is not known in advance.
+    /* verilator lint_off UNUSEDSIGNAL */
+    ucode_t now_word, ahead_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic waiting;
+    assign waiting = seq_primed && !seq_on && !go;
+
+    always_comb begin
+        now_word = decode(word_now);
+        ahead_word = decode(waiting ? word_now : word_ahead);
+        if (!now_active) begin
+            now_word.read_en = '0;
+            now_word.form = '0;
+            now_word.n_valid = 1'b0;
+            now_word.l_valid = 1'b0;
+            now_word.c_valid = 1'b0;
+            now_word.s_valid = 1'b0;
+            now_word.out_done = 1'b0;
+            now_word.step_done = 1'b0;
+        end
+        if (!ahead_active && !waiting) begin
+            ahead_word.n_valid = 1'b0;
+            ahead_word.l_valid = 1'b0;
+            ahead_word.c_valid = 1'b0;
+            ahead_word.s_valid = 1'b0;
+        end
+    end
+
+    // Program memory port: the bus and the CRC scan use it only while the core is halted
+    logic ucode_we, ucode_re;
+    logic [7:0] ucode_waddr, ucode_raddr, bus_ucode_addr;
+    logic [287:0] ucode_wdata;
+    logic crc_ucode_re;
+    logic [7:0] crc_ucode_addr;
+    logic [3:0] ucode_reg;
+
+    // ROW[k][q] at 128 + 32k + q, UCODE word w at w
+    assign ucode_reg = is_row ? {2'b00, offset[3:2]} : offset[5:2];
+    assign bus_ucode_addr = is_row ? {1'b1, offset[10:4]} : {1'b0, offset[12:6]};
+
+    always_comb begin
+        ucode_re = seq_read;
+        ucode_raddr = seq_addr;
+        if (crc_ucode_re) begin
+            ucode_re = 1'b1;
+            ucode_raddr = crc_ucode_addr;
+        end
+        if (bus_pending && is_program && halted && !crc_busy) begin
+            ucode_re = 1'b1;
+            ucode_raddr = bus_ucode_addr;
+        end
+    end
+
+    always_comb begin
+        ucode_we = clearing || (do_write && is_program);
+        ucode_waddr = clearing ? clear_index : bus_ucode_addr;
+        ucode_wdata = ucode_rdata;
+        for (int i = 0; i < 9; i++)
+            if (4'(i) == ucode_reg) ucode_wdata[32*i +: 32] = write_data;
+        ucode_wdata[287:WORD_BITS] = '0;
+        if (clearing) ucode_wdata = '0;
+    end
+
+    kh_sched_ucode microprogram (
+        .clk, .we(ucode_we), .waddr(ucode_waddr), .wdata(ucode_wdata),
+        .re(ucode_re), .raddr(ucode_raddr), .rdata(ucode_rdata)
+    );
+
+    // Narrow unit results
+    localparam int N_TAG_W = 22;
+    logic n_out_valid, n_out_overflow, n_out_positive, n_sign_valid, n_sign_positive;
+    logic [N_TAG_W-1:0] n_out_tag, n_sign_tag;
+    word_t n_out_value;
+
+    // Switch states
+    logic [5:0] lane_state [4];
+    logic [23:0] state_last;
+    logic commit;
+
+    kh_sched_switches switches (
+        .clk, .rst_cfg, .switch_kind, .switch_gate, .lane_enable(cfg_lanes), .gates(gate_dist),
+        .go, .form(now_word.form), .commit, .load(load_start), .n_load(n_init),
+        .sign_valid(n_sign_valid && (n_sign_tag[21:19] == N_PRE || n_sign_tag[21:19] == N_POST) &&
+                    n_sign_tag[18:16] == 3'd0),
+        .sign_post(n_sign_tag[21:19] == N_POST), .sign_positive(n_sign_positive),
+        .sign_lane(n_sign_tag[4:3]), .sign_switch(n_sign_tag[15:13]),
+        .state(lane_state), .state_last
+    );
+
+    // Tables
+    logic [35:0] table_entry_word;
+    assign table_entry_word = table_entry(bus_wdata, parity_inject);
+
+    logic [35:0] entry [4][8];
+    logic [3:0] crc_table_re;
+    logic [8:0] crc_table_row;
+
+    for (genvar k = 0; k < 4; k++) begin : lane
+        logic read;
+        logic [8:0] row;
+        assign read = crc_busy ? crc_table_re[k] : now_word.read_en[k];
+        assign row = crc_busy ? crc_table_row : {lane_state[k], now_word.read_group[k]};
+
+        kh_table store (
+            .clk, .wr_en(table_write && offset[15:14] == 2'(k)), .wr_bank(offset[4:2]),
+            .wr_row({offset[13:8], offset[7:5]}), .wr_entry(table_entry_word),
+            .rd_en(read), .rd_row(row), .rd_clear(8'd0), .rd_entry(entry[k])
+        );
+    end
+
+    // Sources
+    logic source_write, source_sine;
+    logic [25:0] source_amplitude, source_offset;
+    logic [31:0] sine_phase;
+    word_t source_constant, source_read;
+    assign source_write = do_write && is_source;
+
+    // State, operand and value stores
+    logic [5:0] state_raddr [3];
+    word_t state_rdata [3];
+    logic [2:0] state_re;
+    logic state_we, state_direct;
+    logic [5:0] state_waddr;
+    word_t state_wdata;
+    logic store_commit, store_drop, store_zero;
+
+    kh_sched_store #(.WIDTH(44), .PLAIN(0), .BANKED(64), .COPIES(3), .ADDR_W(6)) states (
+        .clk, .rst_cfg, .we(state_we), .direct(state_direct), .waddr(state_waddr), .wdata(state_wdata),
+        .clear(clearing && !clear_index[7]), .clear_addr(clear_index[6:0]),
+        .commit(store_commit), .drop(store_drop), .zero_banks(store_zero),
+        .re(state_re), .raddr(state_raddr), .rdata(state_rdata)
+    );
+
+    logic [6:0] operand_raddr [8];
+    logic [25:0] operand_rdata [8];
+    logic [7:0] operand_re;
+    logic operand_we;
+    logic [6:0] operand_waddr;
+    logic [25:0] operand_wdata;
+
+    kh_sched_store #(.WIDTH(26), .PLAIN(64), .BANKED(64), .COPIES(8), .ADDR_W(7)) operands (
+        .clk, .rst_cfg, .we(operand_we && !clearing), .direct(1'b0), .waddr(operand_waddr), .wdata(operand_wdata),
+        .clear(clearing && clear_index < 8'd192), .clear_addr(clear_index),
+        .commit(store_commit), .drop(store_drop), .zero_banks(store_zero),
+        .re(operand_re), .raddr(operand_raddr), .rdata(operand_rdata)
+    );
+
+    // Operand reads a cycle ahead of the issue
+    always_comb begin
+        for (int s = 0; s < 8; s++) begin
+            operand_re[s] = ahead_word.n_valid && ahead_word.n_slots[s];
+            operand_raddr[s] = ahead_word.n_index[s];
+        end
+    end
+
+    // State store reads a cycle ahead: L's pass-through term, copies, the bus
+    assign state_re[0] = ahead_word.l_valid && ahead_word.l_pass == 2'd1;
+    assign state_raddr[0] = ahead_word.l_pass_addr;
+    assign state_re[1] = ahead_word.c_valid;
+    assign state_raddr[1] = ahead_word.c_src;
+    assign state_re[2] = bus_pending && !bus_we && (is_w || is_j);
+    assign state_raddr[2] = is_w ? {4'b1010, offset[4:3]} : {1'b0, j_slot};
+
+    // Value file, the two factors of each L slot, and the part memory
+    word_t value_read [8], part_read;
+    logic [5:0] value_raddr [8];
+    logic value_we;
+    logic [5:0] value_waddr;
+    word_t value_wdata;
+    logic part_we;
+    logic [5:0] part_waddr;
+    word_t part_wdata;
+
+    for (genvar c = 0; c < 8; c++) begin : value_copy
+        kh_sched_lutram #(.WIDTH(44), .DEPTH(64)) file (
+            .clk, .we(value_we || clearing), .waddr(clearing ? clear_index[5:0] : value_waddr),
+            .wdata(clearing ? '0 : value_wdata), .raddr(value_raddr[c]), .rdata(value_read[c])
+        );
+    end
+
+    kh_sched_lutram #(.WIDTH(44), .DEPTH(64)) part_memory (
+        .clk, .we(part_we || clearing), .waddr(clearing ? clear_index[5:0] : part_waddr),
+        .wdata(clearing ? '0 : part_wdata), .raddr(now_word.n_pass_addr), .rdata(part_read)
+    );
+
+    always_comb
+        for (int s = 0; s < 4; s++) begin
+            value_raddr[2*s] = now_word.l_slot[s].a_addr;
+            value_raddr[2*s+1] = now_word.l_slot[s].b_addr;
+        end
+
+    // TIE for L's pass-through term, and a mirror of SWITCH, GTERM and TIE for the bus and the CRC scan
+    logic [31:0] tie_mem [16];
+    logic [6:0] crc_word;
+    logic crc_config;
+    logic is_mirror, mirror_we;
+    logic [5:0] mirror_addr;
+    logic [31:0] mirror_rdata;
+    logic [7:0] switch_mem [32];
+    logic [12:0] gterm_mem [16];
+    logic [31:0] tie_mirror [16];
+    assign is_mirror = is_switch || is_gterm || is_tie;
+    assign mirror_we = clearing || do_write;
+
+    always_comb begin
+        mirror_addr = is_switch ? {1'b0, offset[6:2]} : {1'b1, is_tie, offset[5:2]};
+        if (crc_config) mirror_addr = 6'(crc_word - 7'd1);
+        if (clearing) mirror_addr = clear_index[5:0];
+    end
+
+    // A SWITCH write with i above 5 is not stored, so it reads as zero
+    always_ff @(posedge clk) begin
+        if (mirror_we && (clearing || (is_switch && offset[4:2] < 3'd6)) && !mirror_addr[5])
+            switch_mem[mirror_addr[4:0]] <= {write_data[13:8], write_data[1:0]};
+        if (mirror_we && (clearing || is_gterm) && mirror_addr[5:4] == 2'b10) gterm_mem[mirror_addr[3:0]] <= write_data[12:0];
+        if (mirror_we && (clearing || is_tie) && mirror_addr[5:4] == 2'b11) begin
+            tie_mirror[mirror_addr[3:0]] <= write_data;
+            tie_mem[mirror_addr[3:0]] <= write_data;
+        end
+    end
+
+    always_comb begin
+        logic [7:0] switch_bits;
+        switch_bits = switch_mem[mirror_addr[4:0]];
+        case (mirror_addr[5:4])
+            2'b10: mirror_rdata = {19'd0, gterm_mem[mirror_addr[3:0]]};
+            2'b11: mirror_rdata = tie_mirror[mirror_addr[3:0]];
+            default: mirror_rdata = {18'd0, switch_bits[7:2], 6'd0, switch_bits[1:0]};
+        endcase
+    end
+
+    // Reciprocal
+    logic rcp_valid, rcp_overflow;
+    word_t rcp_value, rcp;
+    logic rcp_ready, rcp_tag;
+
+    // Inputs of N and L
+    localparam int L_TAG_W = 33;
+    word_t n_a [8], n_b [8], n_pass_term [1];
+    word_t l_a [8], l_b [8], l_pass_term [1];
+    logic [1:0] n_round_code, l_round_code;
+    logic [N_TAG_W-1:0] n_tag;
+    logic [L_TAG_W-1:0] l_tag;
+    logic [3:0] l_count;
+    logic n_ready, l_ready, l_issue;
+    logic [7:0] n_taken;
+    logic [3:0] l_taken;
+    logic fault_parity_early, fault_parity_late, fault_table_early, fault_table_late;
+    logic [31:0] crc_table_word;
+    logic [1:0] crc_back_lane [2];
+    logic [2:0] crc_back_bank [2];
+
+    kh_sched_issue #(.N_TAG_W(N_TAG_W), .L_TAG_W(L_TAG_W)) issue (
+        .clk, .rst(rst_ctl), .word(now_word), .entry, .operand(operand_rdata), .rcp,
+        .amplitude(source_amplitude), .offset(source_offset),
+        .part(part_read), .value(value_read), .state_pass(state_rdata[0]), .tie(tie_mem[now_word.l_pass_addr[3:0]]),
+        .n_a, .n_b, .n_pass(n_pass_term), .n_round(n_round_code), .n_tag,
+        .l_issue, .l_a, .l_b, .l_pass(l_pass_term), .l_count, .l_round(l_round_code), .l_tag,
+        .n_taken, .l_taken, .parity_early(fault_parity_early), .parity_late(fault_parity_late),
+        .illegal_early(fault_table_early), .illegal_late(fault_table_late),
+        .crc_select(crc_busy), .crc_lane(crc_back_lane[1]), .crc_bank(crc_back_bank[1]), .crc_word(crc_table_word)
+    );
+
+    kh_fdp #(.LONG(0), .TERMS(8), .SLOTS(8), .PASS(1), .TAG_W(N_TAG_W)) narrow (
+        .clk, .rst(rst_ctl),
+        .in_valid(now_word.n_valid), .in_ready(n_ready), .in_a(n_a), .in_b(n_b), .in_count(4'd8),
+        .in_pass(n_pass_term), .in_round(n_round_code), .in_tag(n_tag),
+        .out_valid(n_out_valid), .out_tag(n_out_tag), .out_value(n_out_value), .out_positive(n_out_positive),
+        .out_overflow(n_out_overflow),
+        .sign_valid(n_sign_valid), .sign_tag(n_sign_tag), .sign_positive(n_sign_positive)
+    );
+
+    logic l_out_valid, l_out_overflow, l_out_positive, l_sign_valid, l_sign_positive;
+    logic [L_TAG_W-1:0] l_out_tag, l_sign_tag;
+    word_t l_out_value;
+
+    kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(L_TAG_W)) long (
+        .clk, .rst(rst_ctl),
+        .in_valid(l_issue), .in_ready(l_ready), .in_a(l_a), .in_b(l_b), .in_count(l_count),
+        .in_pass(l_pass_term), .in_round(l_round_code), .in_tag(l_tag),
+        .out_valid(l_out_valid), .out_tag(l_out_tag), .out_value(l_out_value), .out_positive(l_out_positive),
+        .out_overflow(l_out_overflow),
+        .sign_valid(l_sign_valid), .sign_tag(l_sign_tag), .sign_positive(l_sign_positive)
+    );
+
+    // Reciprocal of det G, zero after a det fault
+    logic det_result, det_bad;
+    assign det_result = l_out_valid && l_out_tag[32:30] == L_DET;
+    assign det_bad = l_out_value[42:35] == 8'd0 || l_out_value[43];
+
+    kh_recip #(.TAG_W(1)) reciprocal (
+        .clk, .rst(rst_ctl), .in_valid(det_result && !det_bad), .in_value(l_out_value), .in_tag(1'b0),
+        .out_valid(rcp_valid), .out_tag(rcp_tag), .out_value(rcp_value), .out_overflow(rcp_overflow)
+    );
+
+    always_ff @(posedge clk) begin
+        if (rcp_valid) begin
+            rcp <= rcp_value;
+            rcp_ready <= 1'b1;
+        end
+        if (det_result && det_bad) begin
+            rcp <= '0;
+            rcp_ready <= 1'b1;
+        end
+        if (go || pro_start) rcp_ready <= 1'b0;
+    end
+
+    // N results
+    logic [2:0] nr_kind;
+    logic [5:0] nr_dest;
+    logic [6:0] nr_op_dest;
+    logic nr_late;
+    logic [2:0] nr_source;
+    logic nr_constant;
+    word_t nr_value;
+    assign nr_kind = n_out_tag[21:19];
+    assign nr_dest = n_out_tag[18:13];
+    assign nr_op_dest = n_out_tag[12:6];
+    assign nr_late = n_out_tag[5];
+    assign nr_source = n_out_tag[2:0];
+    // A constant source replaces the product by its value
+    assign nr_constant = nr_kind == N_SOURCE && !source_sine;
+    assign nr_value = nr_constant ? source_constant : n_out_value;
+
+    logic nr_rounded;
+    assign nr_rounded = n_out_valid && nr_kind >= N_PART;
+
+    // L results
+    logic [2:0] lr_kind;
+    logic lr_vf_en, lr_op_en, lr_st_en, lr_late, lr_defer;
+    logic [5:0] lr_vf_dest, lr_st_dest, lr_index;
+    logic [6:0] lr_op_dest;
+    assign lr_kind = l_out_tag[32:30];
+    assign lr_vf_en = l_out_tag[29];
+    assign lr_vf_dest = l_out_tag[28:23];
+    assign lr_op_en = l_out_tag[22];
+    assign lr_op_dest = l_out_tag[21:15];
+    assign lr_st_en = l_out_tag[14];
+    assign lr_st_dest = l_out_tag[13:8];
+    assign lr_index = l_out_tag[7:2];
+    assign lr_late = l_out_tag[1];
+    assign lr_defer = l_out_tag[0];
+
+    // Copies
+    logic copy_value, copy_operand;
+    assign copy_value = now_word.c_valid && !now_word.c_mode;
+    assign copy_operand = now_word.c_valid && now_word.c_mode;
+
+    // Value file, part memory and state store writes, one a cycle
+    always_comb begin
+        value_we = 1'b0;
+        value_waddr = '0;
+        value_wdata = '0;
+        if (nr_rounded && (nr_kind == N_VALUE || nr_kind == N_DW)) begin
+            value_we = 1'b1;
+            value_waddr = nr_dest;
+            value_wdata = nr_value;
+        end
+        if (l_out_valid && lr_vf_en) begin
+            value_we = 1'b1;
+            value_waddr = lr_vf_dest;
+            value_wdata = l_out_value;
+        end
+        if (copy_value) begin
+            value_we = 1'b1;
+            value_waddr = now_word.c_dest[5:0];
+            value_wdata = state_rdata[1];
+        end
+
+        part_we = nr_rounded && nr_kind == N_PART;
+        part_waddr = nr_dest;
+        part_wdata = nr_value;
+
+        state_we = 1'b0;
+        state_direct = 1'b0;
+        state_waddr = '0;
+        state_wdata = '0;
+        if (nr_rounded && nr_kind == N_DW) begin
+            state_we = 1'b1;
+            state_waddr = {4'b1011, nr_source[1:0]};
+            state_wdata = nr_value;
+        end
+        if (nr_rounded && nr_kind == N_SOURCE) begin
+            state_we = 1'b1;
+            state_waddr = {3'b100, nr_source};
+            state_wdata = nr_value;
+        end
+        if (l_out_valid && lr_st_en) begin
+            state_we = 1'b1;
+            state_waddr = lr_st_dest;
+            state_wdata = l_out_value;
+        end
+        if (load_write) begin
+            state_we = 1'b1;
+            state_direct = 1'b1;
+            state_waddr = load_dest;
+            state_wdata = load_value;
+        end
+    end
+
+    // Operand store writes
+    // Every source but the sine value is rounded here and written a cycle
+    // later, so the sine unit hands its operand over in the cycle before its
+    // write.
+    logic sine_valid;
+    logic [6:0] sine_dest;
+    logic [25:0] sine_operand;
+    logic op_pick;
+    logic [6:0] op_dest;
+    word_t op_value;
+    logic op_late;
+    logic [26:0] op_rounded;
+
+    always_comb begin
+        op_pick = 1'b0;
+        op_dest = '0;
+        op_value = '0;
+        op_late = 1'b0;
+        if (nr_rounded && (nr_kind == N_DW || nr_kind == N_SOURCE)) begin
+            op_pick = 1'b1;
+            op_dest = nr_op_dest;
+            op_value = nr_value;
+            op_late = nr_late;
+        end
+        if (l_out_valid && lr_op_en) begin
+            op_pick = 1'b1;
+            op_dest = lr_op_dest;
+            op_value = l_out_value;
+            op_late = lr_late;
+        end
+        if (copy_operand) begin
+            op_pick = 1'b1;
+            op_dest = now_word.c_dest;
+            op_value = state_rdata[1];
+        end
+        op_rounded = rne18(op_value);
+    end
+
+    // The overflow of a rounding into the operand store counts in the cycle of
+    // its write, which is no later than step_done, to keep the rounding off the
+    // commit path
+    logic [2:0] op_overflow;
+
+    always_ff @(posedge clk) begin
+        op_overflow <= '0;
+        if (op_pick && op_rounded[26]) begin
+            if (op_dest[6]) op_overflow[2] <= 1'b1;
+            else if (op_late) op_overflow[1] <= 1'b1;
+            else op_overflow[0] <= 1'b1;
+        end
+        if (rst_ctl) op_overflow <= '0;
+    end
+
+    always_ff @(posedge clk) begin
+        operand_we <= op_pick || sine_valid;
+        operand_waddr <= sine_valid ? sine_dest : op_dest;
+        operand_wdata <= sine_valid ? sine_operand : op_rounded[25:0];
+        if (rst_ctl) operand_we <= 1'b0;
+    end
+
+    // Sine values, the phase read in the word's own cycle
+
+    kh_sched_sine sine (
+        .clk, .rst(rst_ctl), .in_valid(now_word.s_valid), .in_phase(sine_phase), .in_dest(now_word.s_dest),
+        .out_valid(sine_valid), .out_dest(sine_dest), .out_operand(sine_operand)
+    );
+
+    // Faults
+    // A rounding into a banked operand entry forms an operand of the next
+    // step, so its overflow, like that of a source, is carried into the next
+    // step as an early fault. Everything the prologue raises is carried too.
+    logic overflow_early, overflow_late, overflow_defer;
+    always_comb begin
+        overflow_early = 1'b0;
+        overflow_late = 1'b0;
+        overflow_defer = 1'b0;
+        if (n_out_valid && n_out_overflow && !nr_constant) begin
+            if (nr_kind == N_SOURCE) overflow_defer = 1'b1;
+            else if (nr_late) overflow_late = 1'b1;
+            else overflow_early = 1'b1;
+        end
+        if (l_out_valid && l_out_overflow) begin
+            if (lr_defer) overflow_defer = 1'b1;
+            else if (lr_late) overflow_late = 1'b1;
+            else overflow_early = 1'b1;
+        end
+        if (op_overflow[2]) overflow_defer = 1'b1;
+        if (op_overflow[1]) overflow_late = 1'b1;
+        if (op_overflow[0]) overflow_early = 1'b1;
+        if (rcp_valid && rcp_overflow) overflow_early = 1'b1;
+        if (fault_table_early) overflow_early = 1'b1;
+        if (fault_table_late) overflow_late = 1'b1;
+    end
+
+    logic det_fault;
+    assign det_fault = det_result && det_bad;
+
+    logic overrun;
+    assign overrun = step_start && in_step;
+
+    logic [3:0] faults_early_now, faults_now;
+    assign faults_early_now = {overrun, overflow_early, det_fault, fault_parity_early};
+    assign faults_now = faults_early_now | {1'b0, overflow_late, 1'b0, fault_parity_late};
+
+    // History terms wait until out_done and leave one a cycle in cycles without a w
+    logic [49:0] queue_mem [32];
+    logic [5:0] queue_in, queue_out;
+    logic queue_push, queue_pop, queue_empty, w_result;
+    logic [49:0] queue_head;
+    assign w_result = l_out_valid && lr_kind == L_W;
+    assign queue_push = l_out_valid && lr_kind == L_J && (queue_in - queue_out) != 6'd32;
+    assign queue_empty = queue_in == queue_out;
+    assign queue_pop = out_sent && !queue_empty && !w_result;
+    assign queue_head = queue_mem[queue_out[4:0]];
+
+    always_ff @(posedge clk) begin
+        if (queue_push) begin
+            queue_mem[queue_in[4:0]] <= {lr_index, l_out_value};
+            queue_in <= queue_in + 6'd1;
+        end
+        if (queue_pop) queue_out <= queue_out + 6'd1;
+        if (go || rst_ctl) begin
+            queue_in <= '0;
+            queue_out <= '0;
+        end
+    end
+
+    // Step control
+    logic finish, pro_finish, done_now;
+    assign done_now = now_word.step_done || seq_last;
+    assign finish = in_step && (done_now || done_wait) && queue_empty && !queue_push;
+    assign pro_finish = pro_busy && (now_word.step_done || seq_last);
+    assign commit = finish && (step_faults | faults_now) == '0;
+
+    assign go = step_start && running && !in_step && !pro_busy && seq_primed && !seq_on && !halt_all &&
+                !loading && !clearing;
+
+    assign store_commit = commit || pro_finish;
+    assign store_drop = finish || rst_ctl;
+    assign store_zero = load_start;
+
+    // out_done and step_done act in the cycle of their word, and the fault
+    // flags stay valid after their strobe
+    logic out_fault_held, step_fault_held, out_fault_now, step_fault_now;
+    assign out_done = now_word.out_done && in_step;
+    assign step_done = finish;
+    assign out_fault_now = (early_faults | faults_early_now) != '0;
+    assign step_fault_now = (step_faults | faults_now) != '0;
+    assign out_fault = out_done ? out_fault_now : out_fault_held;
+    assign step_fault = step_done ? step_fault_now : step_fault_held;
+
+    logic [7:0] fault_code_held;
+    assign fault_code = step_done && step_fault_now ? {4'd0, step_faults | faults_now} : fault_code_held;
+
+    always_ff @(posedge clk) begin
+        if (in_step) begin
+            step_faults <= step_faults | faults_now;
+            early_faults <= early_faults | faults_early_now;
+            if (overflow_defer) deferred <= 1'b1;
+            if (done_now) done_wait <= 1'b1;
+        end
+        if (pro_busy) carried <= carried | faults_now | {1'b0, overflow_defer, 2'b00};
+
+        if (out_done) begin
+            out_sent <= 1'b1;
+            out_fault_held <= out_fault_now;
+        end
+        if (finish) begin
+            in_step <= 1'b0;
+            done_wait <= 1'b0;
+            step_fault_held <= step_fault_now;
+            carried <= commit ? {1'b0, deferred || overflow_defer, 2'b00} : '0;
+            if ((step_faults | faults_now) != '0) begin
+                faulted <= 1'b1;
+                fault_code_held <= {4'd0, step_faults | faults_now};
+                running <= 1'b0;
+            end
+            if (halt_request) begin
+                running <= 1'b0;
+                halt_request <= 1'b0;
+            end
+        end
+        if (pro_finish) begin
+            pro_busy <= 1'b0;
+            if (halt_request) begin
+                running <= 1'b0;
+                halt_request <= 1'b0;
+            end
+        end
+        if (go) begin
+            in_step <= 1'b1;
+            out_sent <= 1'b0;
+            done_wait <= 1'b0;
+            step_faults <= carried;
+            early_faults <= carried;
+            carried <= '0;
+            deferred <= 1'b0;
+        end
+        if (pro_start) begin
+            pro_busy <= 1'b1;
+            carried <= '0;
+        end
+
+        if (clear_write) begin
+            faulted <= 1'b0;
+            fault_code_held <= '0;
+        end
+        if (run_write && mismatch && halted && (!faulted || clear_write) && !halt_all) refused <= 1'b1;
+        if (do_write && (offset == REG_CONFIG || is_header)) refused <= 1'b0;
+        if (run_accept) running <= 1'b1;
+        if (halt_write) begin
+            if (in_step || pro_busy) halt_request <= 1'b1;
+            else running <= 1'b0;
+        end
+        if (halt_all) running <= 1'b0;
+
+        if (rst_ctl) begin
+            in_step <= 1'b0;
+            pro_busy <= 1'b0;
+            out_sent <= 1'b0;
+            out_fault_held <= 1'b0;
+            step_fault_held <= 1'b0;
+            done_wait <= 1'b0;
+            running <= 1'b0;
+            halt_request <= 1'b0;
+            step_faults <= '0;
+            early_faults <= '0;
+            carried <= '0;
+            deferred <= 1'b0;
+        end
+        if (rst_cfg) begin
+            faulted <= 1'b0;
+            fault_code_held <= '0;
+            refused <= 1'b0;
+        end
+    end
+
+
+    // Sources: parameters, phases and the source lock
+    // A write held from before step_start is let through in cycle 1, even when
+    // words 0 and 1 hold source operations. Those read the parameters before
+    // the write lands, so the compiler places its first source operation at
+    // word 2 or later.
+    logic source_op, step_first;
+    always_ff @(posedge clk) step_first <= go && bus_pending;
+    assign source_op = now_word.s_valid ||
+                       (now_word.n_valid && (now_word.n_first == 2'd2 || now_word.n_pass == 2'd2 ||
+                                             now_word.n_kind == N_SOURCE));
+
+    logic source_held;
+    assign source_lock = (source_held || source_op) && !step_first;
+
+    always_ff @(posedge clk) begin
+        if (go || halted) source_held <= 1'b0;
+        if (source_op) source_held <= 1'b1;
+        if (rst_ctl) source_held <= 1'b0;
+    end
+
+    kh_sched_sources sources (
+        .clk, .rst_ctl, .rst_cfg,
+        .write(source_write), .index(source_index), .field(source_field), .data(bus_wdata), .pair(pair_value),
+        .live(!halted), .read_data(source_read), .go, .step_end(finish),
+        .issue_source(now_word.n_source), .amplitude(source_amplitude), .offset(source_offset),
+        .result_source(nr_source), .result_sine(source_sine), .constant(source_constant),
+        .sine_source(now_word.s_source), .sine_next(now_word.s_next), .sine_phase
+    );
+
+    assign low_present = is_source ? source_read[31:0] : init_mem[init_addr][31:0];
+
+    // Outputs y in two banks, flipped at the commit
+    word_t y_mem [32];
+    logic [15:0] y_bank, y_marked;
+    logic y_write;
+    logic [3:0] y_index;
+    assign y_write = nr_rounded && nr_kind == N_Y && !nr_dest[5] && !nr_dest[4] && in_step;
+    assign y_index = nr_dest[3:0];
+
+    always_ff @(posedge clk) begin
+        if (y_write || clearing) y_mem[clearing ? clear_index[4:0] : {!y_bank[y_index], y_index}] <= clearing ? '0 : nr_value;
+        if (y_write) y_marked[y_index] <= 1'b1;
+        if (commit) y_bank <= y_bank ^ y_marked ^ (y_write && !y_marked[y_index] ? 16'(1) << y_index : '0);
+        if (finish || rst_ctl) y_marked <= '0;
+        if (rst_cfg) begin
+            y_bank <= '0;
+            y_marked <= '0;
+        end
+    end
+
+    // Result streams: y on 0, w and the queued history terms on 1
+    always_ff @(posedge clk) begin
+        res_valid <= '0;
+        res_valid[0] <= y_write;
+        res_index[0] <= {2'b00, y_index};
+        res_value[0] <= nr_value;
+        res_valid[1] <= in_step && (w_result || queue_pop);
+        res_index[1] <= w_result ? lr_index : queue_head[49:44];
+        res_value[1] <= w_result ? l_out_value : queue_head[43:0];
+        for (int s = 2; s < 5; s++) begin
+            res_index[s] <= '0;
+            res_value[s] <= '0;
+        end
+        if (rst_ctl) res_valid <= '0;
+    end
+
+    // CRC scan of tables and configuration
+    // Tables are read one word a cycle in the order lane, state, word. Then
+    // come CONFIG, SWITCH, GTERM and TIE from the mirror, the first three
+    // registers of every ROW entry, the nine registers of every UCODE word and
+    // UCODE_HEADER, each stored word read once and fed a register a cycle.
+    logic [31:0] crc_state;
+    logic [14:0] crc_read;
+    logic crc_tables, crc_program, crc_header, crc_tail;
+    logic [1:0] crc_back_valid;
+    logic crc_feed_valid;
+    logic [31:0] crc_feed;
+    logic [8:0] crc_entry;
+    logic [1:0] crc_line_phase;
+    logic [3:0] crc_line_word;
+    logic [287:0] crc_line;
+
+    function automatic logic [31:0] crc32_step(input logic [31:0] crc, input logic [31:0] data);
+        logic [31:0] c;
+        c = crc;
+        for (int i = 0; i < 32; i++) c = (c >> 1) ^ ((c[0] ^ data[i]) ? 32'hedb8_8320 : 32'd0);
+        return c;
+    endfunction
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) crc_table_re[k] = crc_tables && !crc_read[14] && crc_read[13:12] == 2'(k);
+        crc_table_row = {crc_read[11:6], crc_read[5:3]};
+        crc_ucode_re = crc_program && crc_line_phase == 2'd0;
+        crc_ucode_addr = crc_entry[7] ? {1'b0, crc_entry[6:0]} : {1'b1, crc_entry[6:0]};
+    end
+
+
+    always_ff @(posedge clk) begin
+        crc_feed_valid <= 1'b0;
+
+        // Tables
+        crc_back_valid <= {crc_back_valid[0], crc_tables && !crc_read[14]};
+        crc_back_bank[0] <= crc_read[2:0];
+        crc_back_lane[0] <= crc_read[13:12];
+        crc_back_bank[1] <= crc_back_bank[0];
+        crc_back_lane[1] <= crc_back_lane[0];
+        if (crc_tables) begin
+            if (!crc_read[14]) crc_read <= crc_read + 15'd1;
+            else if (crc_back_valid == '0) begin
+                crc_tables <= 1'b0;
+                crc_config <= 1'b1;
+                crc_word <= '0;
+            end
+        end
+        if (crc_back_valid[1]) begin
+            crc_feed_valid <= 1'b1;
+            crc_feed <= crc_table_word;
+        end
+
+        // CONFIG and the mirror
+        if (crc_config) begin
+            crc_feed_valid <= 1'b1;
+            crc_feed <= crc_word == 7'd0 ? {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m} : mirror_rdata;
+            crc_word <= crc_word + 7'd1;
+            if (crc_word == 7'd64) begin
+                crc_config <= 1'b0;
+                crc_program <= 1'b1;
+                crc_entry <= '0;
+                crc_line_phase <= '0;
+            end
+        end
+
+        // ROW entries, then UCODE words: read, latch, feed
+        if (crc_program) begin
+            case (crc_line_phase)
+                2'd0: crc_line_phase <= 2'd1;
+                2'd1: begin
+                    crc_line <= ucode_rdata;
+                    crc_line_word <= '0;
+                    crc_line_phase <= 2'd2;
+                end
+                default: begin
+                    crc_feed_valid <= 1'b1;
+                    crc_feed <= crc_line[32*crc_line_word +: 32];
+                    crc_line_word <= crc_line_word + 4'd1;
+                    if (crc_line_word == (crc_entry[7] ? 4'd8 : 4'd2)) begin
+                        crc_line_phase <= 2'd0;
+                        crc_entry <= crc_entry + 9'd1;
+                        if (crc_entry == 9'd255) begin
+                            crc_program <= 1'b0;
+                            crc_header <= 1'b1;
+                        end
+                    end
+                end
+            endcase
+        end
+
+        if (crc_header) begin
+            crc_feed_valid <= 1'b1;
+            crc_feed <= {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
+            crc_header <= 1'b0;
+            crc_tail <= 1'b1;
+        end
+        if (crc_tail && !crc_feed_valid) begin
+            crc_tail <= 1'b0;
+            crc_busy <= 1'b0;
+        end
+
+        if (crc_feed_valid) crc_state <= crc32_step(crc_state, crc_feed);
+
+        if (crc_start) begin
+            crc_busy <= 1'b1;
+            crc_tables <= 1'b1;
+            crc_read <= '0;
+            crc_state <= '1;
+        end
+        if (rst_ctl) begin
+            crc_busy <= 1'b0;
+            crc_tables <= 1'b0;
+            crc_config <= 1'b0;
+            crc_program <= 1'b0;
+            crc_header <= 1'b0;
+            crc_tail <= 1'b0;
+            crc_feed_valid <= 1'b0;
+            crc_back_valid <= '0;
+        end
+        if (rst_cfg) crc_state <= '1;
+    end
+    assign crc_value = ~crc_state;
+
+    // Register reads
+    function automatic logic [31:0] half_of(input word_t x, input logic high);
+        return high ? {20'd0, x[43:32]} : x[31:0];
+    endfunction
+
+    word_t pair_read;
+    logic [31:0] fixed_read, program_read;
+    logic source_pair;
+    assign source_pair = is_source && (source_field == 3'd1 || source_field == 3'd2);
+
+    always_comb begin
+        program_read = '0;
+        for (int i = 0; i < 9; i++)
+            if (4'(i) == ucode_reg) program_read = ucode_rdata[32*i +: 32];
+    end
+
+    always_comb begin
+        pair_read = ({44{is_w || is_j}} & state_rdata[2]) |
+                     ({44{is_w_init || is_j_init}} & init_mem[init_addr]) |
+                     ({44{is_y}} & y_mem[{y_bank[y_slot], y_slot}]) | ({44{source_pair}} & source_read);
+        case (offset)
+            REG_STATUS: fixed_read = {16'd0, fault_code, 4'd0, refused, crc_busy, faulted, running};
+            REG_CRC: fixed_read = crc_value;
+            REG_INJECT: fixed_read = {31'd0, parity_inject};
+            REG_CONFIG: fixed_read = {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m};
+            REG_N_INIT: fixed_read = n_init;
+            REG_STATE: fixed_read = {2'd0, state_last[23:18], 2'd0, state_last[17:12], 2'd0, state_last[11:6],
+                                     2'd0, state_last[5:0]};
+            REG_HEADER: fixed_read = {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
+            default: fixed_read = '0;
+        endcase
+        read_data = half_of(pair_read, source_pair ? source_field == 3'd2 : offset[2]) | fixed_read |
+                    ({32{is_mirror}} & mirror_rdata) | ({32{is_program}} & program_read) |
+                    ({32{is_source && !source_pair}} & source_read[31:0]);
+    end
+
+    // Unused outputs of the units
+    logic unused_outputs;
+    assign unused_outputs = ^{n_out_positive, n_ready, n_sign_tag[12:5], n_sign_tag[2:0], l_out_positive,
+                              l_sign_valid, l_sign_tag, l_sign_positive, l_out_tag[3:1], cfg_p, use_m,
+                              rcp_ready, l_ready, rcp_tag, n_out_tag[4:3]};
+
+`ifndef SYNTHESIS
+    // Timing rules of the microprogram, checked as the core runs it
+    int unsigned cycle;
+    always_ff @(posedge clk) cycle <= cycle + 1;
+
+    // L takes no beat in the cycle after the last beat of a two-beat row
+    always_ff @(posedge clk)
+        if (now_word.l_valid && now_word.l_last && !l_ready)
+            $error("kh_sched_core: L row issued in the cycle after a two-beat row");
+
+    // N and L take table words read two or more cycles before in the same
+    // program. The words of a read stay until the lane's next read.
+    logic [3:0] read_seen, read_line [2];
+    always_ff @(posedge clk) begin
+        read_seen <= read_seen | now_word.read_en;
+        if (go || pro_start) read_seen <= '0;
+        read_line[0] <= read_seen;
+        read_line[1] <= read_line[0];
+        if (now_word.n_valid && (n_taken != '0) && !read_line[0][now_word.n_lane])
+            $error("kh_sched_core: N takes table words of lane %0d that were not read two cycles before",
+                   now_word.n_lane);
+        for (int s = 0; s < 4; s++)
+            if (l_taken[s] && !read_line[0][s])
+                $error("kh_sched_core: L slot %0d takes a table word that was not read two cycles before", s);
+    end
+
+    // rcp is used only once this step's reciprocal is in place
+    always_ff @(posedge clk)
+        if (now_word.n_valid && now_word.n_first == 2'd1 && !rcp_ready)
+            $error("kh_sched_core: N issue reads rcp before the reciprocal of this step is ready");
+
+    // The operand pass-through term uses slot 1, so the row must leave it free
+    always_ff @(posedge clk)
+        if (now_word.n_valid && now_word.n_pass == 2'd2 && now_word.n_slots[1])
+            $error("kh_sched_core: a row with an operand pass-through term uses slot 1");
+
+    // Each store takes one write a cycle
+    always_ff @(posedge clk) begin
+        if (32'(nr_rounded && (nr_kind == N_VALUE || nr_kind == N_DW)) + 32'(l_out_valid && lr_vf_en) +
+            32'(copy_value) > 1)
+            $error("kh_sched_core: two value-file writes in one cycle");
+        if (32'(nr_rounded && (nr_kind == N_DW || nr_kind == N_SOURCE)) + 32'(l_out_valid && lr_op_en) +
+            32'(copy_operand) > 1 || (op_pick && sine_valid))
+            $error("kh_sched_core: two operand-store writes in one cycle");
+        if (32'(nr_rounded && (nr_kind == N_DW || nr_kind == N_SOURCE)) + 32'(l_out_valid && lr_st_en) +
+            32'(load_write) > 1)
+            $error("kh_sched_core: two state-store writes in one cycle");
+    end
+
+    // LUT RAM reads land at least a cycle after the write of their entry
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 4; s++)
+            if (now_word.l_valid && value_we &&
+                ((now_word.l_slot[s].a_sel == 2'd2 && now_word.l_slot[s].a_addr == value_waddr) ||
+                 (now_word.l_slot[s].b_sel == 2'd1 && now_word.l_slot[s].b_addr == value_waddr)))
+                $error("kh_sched_core: L reads value-file entry %0d in the cycle it is written", value_waddr);
+        if (now_word.n_valid && now_word.n_pass == 2'd1 && part_we && now_word.n_pass_addr == part_waddr)
+            $error("kh_sched_core: N reads part-memory entry %0d in the cycle it is written", part_waddr);
+    end
+
+    // Every result of a step lands before its commit
+    always_ff @(posedge clk)
+        if (!in_step && !pro_busy && !rst_ctl && (n_out_valid || n_sign_valid || l_out_valid || operand_we || sine_valid))
+            $error("kh_sched_core: a unit result arrives outside a step or prologue (cycle %0d)", cycle);
+`endif
+endmodule
