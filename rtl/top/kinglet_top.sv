@@ -36,7 +36,7 @@ module kinglet_top (
 );
 
   localparam int CORES   = 3;
-  localparam int STREAMS = 5;
+  localparam int STREAMS = 2;
 
   // Clocks
   logic clk_osc;
@@ -177,22 +177,28 @@ module kinglet_top (
   logic [CORES-1:0] out_done, out_fault, step_done, step_fault, core_running, core_fault;
   logic [CORES-1:0][7:0] core_fault_code;
 
-  for (genvar c = 0; c < CORES; c++) begin : g_core
-    logic [5:0]  index [STREAMS];
-    logic [43:0] value [STREAMS];
+  // The scheduled core presents y on stream 0 and w and j on stream 1, and
+  // keeps the second core's five stream ports, of which the last three idle
+  localparam int CORE_STREAMS = 5;
 
-    kh_core #(.BASE(4'(c + 1))) core (
+  for (genvar c = 0; c < CORES; c++) begin : g_core
+    logic [CORE_STREAMS-1:0] valid;
+    logic [5:0]  index [CORE_STREAMS];
+    logic [43:0] value [CORE_STREAMS];
+
+    kh_sched_core #(.BASE(4'(c + 1))) core (
         .clk(clk_solver), .rst_ctl(rst_solver_ctl), .rst_cfg(rst_solver_cfg),
         .step_start(step_start), .gate_in(gate_iob), .halt_all(safe_state),
         .bus_req(s_req[3 + c]), .bus_we(s_we), .bus_addr(s_addr), .bus_wdata(s_wdata),
         .bus_ack(s_ack[3 + c]), .bus_rdata(s_rdata[3 + c]), .bus_err(s_err[3 + c]),
-        .res_valid(res_valid[c]), .res_index(index), .res_value(value),
+        .res_valid(valid), .res_index(index), .res_value(value),
         .out_done(out_done[c]), .out_fault(out_fault[c]),
         .step_done(step_done[c]), .step_fault(step_fault[c]), .fault_code(core_fault_code[c]),
         .running(core_running[c]), .faulted(core_fault[c])
     );
 
     for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+      assign res_valid[c][s] = valid[s];
       assign res_index[c][s] = index[s];
       assign res_value[c][s] = value[s];
     end
