@@ -1,0 +1,104 @@
+# Testbench of the scheduled core against the bit-exact model
+
+# The RTL, the compiler and the model may come from other trees while they are built
+SCHED_RTL ?= rtl/sched
+SCHED_HOST ?= host
+SCHED_MODEL ?= model
+SCHED_UCODE ?= $(PYTHON) -m kinglet.ucode
+
+TB_SCHED := $(BUILD)/tb_sched
+TB_SCHED_ABS = $(abspath $(1))
+TB_SCHED_RTL = $(wildcard $(SCHED_RTL)/../core/kh_core_pkg.sv) $(wildcard $(SCHED_RTL)/*_pkg.sv) \
+  $(filter-out %_pkg.sv,$(wildcard $(SCHED_RTL)/*.sv)) $(wildcard $(SCHED_RTL)/../core/kh_table.sv) \
+  $(wildcard $(SCHED_RTL)/../arith/*.sv)
+TB_SCHED_MODEL = $(call TB_SCHED_ABS,$(filter-out %/runner.cpp,$(wildcard $(SCHED_MODEL)/*.cpp)))
+TB_SCHED_BIN := $(TB_SCHED)/obj/Vkh_sched_core
+TB_SCHED_FLAGS := -std=c++17 -O1 -I$(call TB_SCHED_ABS,$(SCHED_MODEL))
+TB_SCHED_DEADLINE := 87
+
+.PHONY: test-tb-sched tb-sched-long tb-sched-plants tb-sched-images
+TEST_TARGETS += test-tb-sched
+FULL_TARGETS += tb-sched-long tb-sched-plants
+
+# A missing RTL, model or image fails here with its name
+tb_sched_require = @for f in $(1); do test -f $$f || { echo "$(2): FAIL, $$f is missing"; exit 1; }; done
+
+$(TB_SCHED_BIN): mk/tb_sched.mk tb/sched/sched_tb.cpp $(wildcard $(SCHED_RTL)/*.sv $(SCHED_MODEL)/*.cpp $(SCHED_MODEL)/*.h)
+	$(call tb_sched_require,$(SCHED_RTL)/kh_sched_core.sv $(SCHED_MODEL)/device.h $(SCHED_MODEL)/core.cpp,sched_tb)
+	@mkdir -p $(TB_SCHED)
+	@$(TB_VERILATOR) --Mdir $(TB_SCHED)/obj --top-module kh_sched_core -CFLAGS "$(TB_SCHED_FLAGS)" \
+	  $(TB_SCHED_RTL) tb/sched/sched_tb.cpp $(TB_SCHED_MODEL) > $(TB_SCHED)/build.log 2>&1 \
+	  || { tail -30 $(TB_SCHED)/build.log; echo "sched_tb: FAIL, build of $(SCHED_RTL)"; exit 1; }
+	@echo "sched_tb: built from $(SCHED_RTL), model $(SCHED_MODEL)"
+
+# Images with their microprogram, from the compiler in SCHED_HOST
+tb_sched_ucode = $(PYTHON) -c "import json, sys; sys.exit(all(o != 0x1844 for o, _ in json.load(open(sys.argv[1]))['writes']))" $(1) || { echo "$(1): FAIL, no UCODE_HEADER write, so no microprogram"; rm -f $(1); exit 1; }
+TB_SCHED_CASES := $(TB_SCHED)/cases
+TB_SCHED_COMPILE = PYTHONPATH=$(call TB_SCHED_ABS,$(SCHED_HOST)) $(PYTHON) -m kinglet.compile
+
+$(TB_SCHED_CASES)/%.image.json: tests/cases/converters/%.net $(wildcard $(SCHED_HOST)/kinglet/*.py)
+	@mkdir -p $(@D)
+	$(TB_SCHED_COMPILE) $< -o $@ > $(@D)/$*.log 2>&1 || { cat $(@D)/$*.log; echo "$@: FAIL, the compiler refused it"; exit 1; }
+	@$(call tb_sched_ucode,$@)
+
+$(TB_SCHED_CASES)/discharge.image.json: tests/cases/discharge.net $(wildcard $(SCHED_HOST)/kinglet/*.py)
+	@mkdir -p $(@D)
+	$(TB_SCHED_COMPILE) $< -o $@ > $(@D)/discharge.log 2>&1 || { cat $(@D)/discharge.log; echo "$@: FAIL, the compiler refused it"; exit 1; }
+	@$(call tb_sched_ucode,$@)
+
+# The m = 4 images are not admitted, so the long-step run compiles them anyway
+$(TB_SCHED_CASES)/long/mixed.image.json: tests/cases/converters/mixed.net $(wildcard $(SCHED_HOST)/kinglet/*.py)
+	@mkdir -p $(@D)
+	$(TB_SCHED_COMPILE) --unadmitted $< -o $@ > $(@D)/mixed.log 2>&1 || { cat $(@D)/mixed.log; echo "$@: FAIL, no image"; exit 1; }
+	@$(call tb_sched_ucode,$@)
+
+# The hand-made testbench images get their microprogram from the compiler's own tool
+$(TB_SCHED_CASES)/lane1.image.json $(TB_SCHED_CASES)/long/lanes4.image.json: $(TB_SCHED_CASES)/%.image.json:
+	@mkdir -p $(@D)
+	PYTHONPATH=$(call TB_SCHED_ABS,$(SCHED_HOST)) $(SCHED_UCODE) tests/cases/tb/$(notdir $@) -o $@ > $@.log 2>&1 \
+	  || { cat $@.log; echo "$@: FAIL, no microprogram for tests/cases/tb/$(notdir $@)"; exit 1; }
+	@$(call tb_sched_ucode,$@)
+
+$(TB_SCHED_CASES)/forced.stim: $(TB_SCHED_CASES)/forced.image.json
+	PYTHONPATH=$(call TB_SCHED_ABS,$(SCHED_HOST)) $(PYTHON) -m kinglet.converters --duration 0.002 $(TB_SCHED_CASES) forced > /dev/null
+
+# Runs: image, test, stimulus (- for random gates)
+TB_SCHED_RUNS := forced:steps:forced lane1:steps:- discharge:steps:- \
+  lane1:load:- lane1:restart:- lane1:late:- lane1:parity:- lane1:overflow:- lane1:overflow_hist:- \
+  lane1:refuse:- lane1:sources:- forced:sources:forced lane1:ucode:- forced:ucode:forced
+
+tb_sched_word = $(word $(2),$(subst :, ,$(1)))
+tb_sched_stim = $(if $(filter -,$(call tb_sched_word,$(1),3)),,+stim=$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),3).stim)
+
+define tb_sched_run
+.PHONY: tb-sched-$(call tb_sched_word,$(1),1)-$(call tb_sched_word,$(1),2)
+tb-sched-$(call tb_sched_word,$(1),1)-$(call tb_sched_word,$(1),2): $(TB_SCHED_BIN) $(TB_SCHED_CASES)/$(call tb_sched_word,$(1),1).image.json \
+  $(if $(filter -,$(call tb_sched_word,$(1),3)),,$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),3).stim)
+	@set -o pipefail; tdac=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_dac) || exit 1; \
+	  tstate=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_state) || exit 1; \
+	  $(TB_SCHED_BIN) +image=$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),1).image.json +test=$(call tb_sched_word,$(1),2) \
+	  $(call tb_sched_stim,$(1)) +out_limit=$$$$(( $(TB_SCHED_DEADLINE) - tdac - tstate + 1 )) $(TB_SCHED_ARGS) \
+	  | tee $(TB_SCHED)/$(call tb_sched_word,$(1),1)-$(call tb_sched_word,$(1),2).log
+
+TB_SCHED_TARGETS += tb-sched-$(call tb_sched_word,$(1),1)-$(call tb_sched_word,$(1),2)
+endef
+$(foreach r,$(TB_SCHED_RUNS),$(eval $(call tb_sched_run,$(r))))
+
+tb-sched-images: $(addprefix $(TB_SCHED_CASES)/,forced.image.json forced.stim lane1.image.json discharge.image.json)
+
+test-tb-sched: $(TB_SCHED_BIN) tb-sched-images
+	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(TB_SCHED_TARGETS)
+
+# The m = 4 images at a long step, values judged and latency only reported (outside CI)
+TB_SCHED_LONG_PERIOD := 200
+
+tb-sched-long: $(TB_SCHED_BIN) $(TB_SCHED_CASES)/long/mixed.image.json $(TB_SCHED_CASES)/long/lanes4.image.json
+	@set -e; for image in mixed lanes4; do \
+	  $(TB_SCHED_BIN) +image=$(TB_SCHED_CASES)/long/$$image.image.json +test=steps +period=$(TB_SCHED_LONG_PERIOD) \
+	    +long_step +out_limit=$(TB_SCHED_LONG_PERIOD) > $(TB_SCHED)/long-$$image.log || status=1; \
+	  grep -v '^  ERROR' $(TB_SCHED)/long-$$image.log; grep -m5 '^  ERROR' $(TB_SCHED)/long-$$image.log || true; \
+	done; exit $${status:-0}
+
+# Planted faults: corrupted image words with a correct RTL, each caught by its own symptom
+tb-sched-plants: $(TB_SCHED_BIN) tb-sched-images
+	SCHED_RTL=$(SCHED_RTL) SCHED_MODEL=$(SCHED_MODEL) tb/sched/run_plants.sh tb/sched/plants.tsv $(TB_SCHED)/plants $(TB_SCHED_BIN) $(TB_SCHED_CASES)

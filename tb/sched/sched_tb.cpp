@@ -1,0 +1,1037 @@
+// kh_sched_core against the device model, step by step
+#include <algorithm>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+#include <verilated.h>
+#ifndef TOP_CLASS
+#define TOP_CLASS Vkh_sched_core
+#define TOP_HEADER "Vkh_sched_core.h"
+#endif
+#include TOP_HEADER
+#include "device.h"
+#include "files.h"
+
+static const uint32_t CORE_BASE = 0x100000;
+static const uint32_t REG_CTRL = 0x0000, REG_STATUS = 0x0004, REG_CRC = 0x0008, REG_PARITY_INJECT = 0x000C;
+static const uint32_t REG_CONFIG = 0x0010, REG_ROW = 0x2000, REG_TABLE = 0x10000;
+static const uint32_t REG_W = 0x1600, REG_J = 0x1640, REG_Y = 0x1740, REG_STATE = 0x1840;
+static const uint32_t REG_SWITCH = 0x1000, REG_GTERM = 0x1200, REG_SOURCE = 0x1300, REG_W_INIT = 0x1400;
+static const uint32_t REG_J_INIT = 0x1440, REG_N_INIT = 0x1540, REG_TIE = 0x1580;
+static const uint32_t REG_UCODE_HEADER = 0x1844, REG_UCODE = 0x4000;
+static const uint32_t CTRL_RUN = 1, CTRL_HALT = 2, CTRL_CLEAR = 4, CTRL_LOAD = 8, CTRL_CRC = 16;
+static const uint32_t STATUS_REFUSED = 8;
+static const int UCODE_WORDS = 128, UCODE_REGS = 9, PROLOGUE_BASE = 96;
+static int STEP = 90;
+
+static bool in_range(uint32_t offset, uint32_t base, uint32_t size) { return offset >= base && offset < base + size; }
+static bool is_source(uint32_t offset) { return in_range(offset, REG_SOURCE, 0x100); }
+static bool is_ucode(uint32_t offset) { return in_range(offset, REG_UCODE, 0x40 * UCODE_WORDS) || offset == REG_UCODE_HEADER; }
+
+// Microprogram word, bit fields by the layout of the scheduled core
+struct Word288 {
+    uint32_t reg[UCODE_REGS] = {};
+    uint32_t bits(int high, int low) const {
+        uint32_t value = 0;
+        for (int b = high; b >= low; b--) value = (value << 1) | ((reg[b / 32] >> (b % 32)) & 1);
+        return value;
+    }
+    bool bit(int b) const { return bits(b, b); }
+};
+
+struct Microprogram {
+    Word288 word[UCODE_WORDS];
+    uint32_t header = 0;
+    int step_length = 0, prologue_length = 0;
+    int out_word = -1, done_word = -1;
+    int source_first = -1;
+    std::set<int> sources_used;
+    std::map<int, int> present_at;
+    std::vector<std::string> problems;
+
+    void decode(const std::map<uint32_t, uint32_t> &regs) {
+        for (int w = 0; w < UCODE_WORDS; w++)
+            for (int i = 0; i < UCODE_REGS; i++) {
+                auto it = regs.find(REG_UCODE + 0x40 * w + 4 * i);
+                word[w].reg[i] = it == regs.end() ? 0 : it->second;
+            }
+        auto it = regs.find(REG_UCODE_HEADER);
+        header = it == regs.end() ? 0 : it->second;
+        if (it == regs.end()) problems.push_back("the image writes no UCODE_HEADER, so it was not compiled for the scheduled core");
+        step_length = (header >> 16) & 0x7F;
+        prologue_length = (header >> 24) & 0x3F;
+        if (step_length == 0 || step_length > PROLOGUE_BASE) problems.push_back("step program length out of 1 to 96");
+        if (prologue_length == 0 || prologue_length > UCODE_WORDS - PROLOGUE_BASE) problems.push_back("prologue length out of 1 to 32");
+
+        // Strobes, source operations and the cycle each y and w reaches its stream
+        for (int t = 0; t < step_length && t < PROLOGUE_BASE; t++) {
+            const Word288 &u = word[t];
+            if (u.bit(259) && out_word < 0) out_word = t;
+            if (u.bit(260) && done_word < 0) done_word = t;
+            bool n_valid = u.bit(20);
+            int n_kind = u.bits(105, 103);
+            if (u.bit(247)) note_source(t, u.bits(250, 248));
+            if (n_valid && n_kind == 7) note_source(t, u.bits(100, 98));
+            if (n_valid && (u.bits(88, 87) == 2 || u.bits(91, 90) == 2)) note_source(t, u.bits(100, 98));
+            if (n_valid && n_kind == 4 && u.bits(111, 106) < 16) present_at[u.bits(111, 106)] = t + 8;
+            if (u.bit(120) && u.bit(197)) {
+                bool two_beats = t > 0 && word[t - 1].bit(120) && !word[t - 1].bit(197);
+                const Word288 &kinds = u.bits(202, 200) == 0 && two_beats ? word[t - 1] : u;
+                if (kinds.bits(202, 200) == 2) present_at[kinds.bits(230, 225)] = t + (two_beats ? 10 : 9);
+            }
+        }
+        if (out_word < 0) problems.push_back("no out_done in the step program");
+        if (done_word < 0) problems.push_back("no step_done in the step program");
+        bool prologue_done = false;
+        for (int t = PROLOGUE_BASE; t < PROLOGUE_BASE + prologue_length && t < UCODE_WORDS; t++)
+            prologue_done |= word[t].bit(260);
+        if (!prologue_done) problems.push_back("no step_done in the prologue");
+    }
+
+    void note_source(int t, int source) {
+        if (source_first < 0 || t < source_first) source_first = t;
+        sources_used.insert(source);
+    }
+};
+
+struct Access {
+    bool write = false;
+    uint32_t offset = 0, data = 0;
+    uint64_t request = 0, ack = 0;
+    uint32_t rdata = 0;
+    bool error = false, done = false;
+};
+
+struct Options {
+    std::string image, stim, test = "steps";
+    long steps = 200;
+    uint64_t seed = 1;
+    int out_limit = -1;
+    bool long_step = false;
+};
+
+class Bench {
+public:
+    Bench(const Options &o) : opt(o), rng(o.seed) { top = new TOP_CLASS; }
+    ~Bench() { delete top; }
+
+    Options opt;
+    std::mt19937_64 rng;
+    TOP_CLASS *top;
+    kh::Core model;
+    uint64_t cycle = 0;
+    long errors = 0;
+
+    // Gates of every step the model computes, fixed ahead so that a search can look forward
+    std::vector<uint64_t> gate_plan;
+    long model_steps = 0;
+    uint64_t gates = 0, gates_pending = 0, edge_cycle = 0;
+    bool edge_due = false;
+
+    // Step bookkeeping
+    bool stepping = false;
+    uint64_t next_start = 0, step_cycle = 0, run_ack = 0;
+    long step_index = -1;
+    bool step_open = false, out_seen = false, overran = false, started = false;
+    kh::CoreStep expected;
+    std::map<int, uint64_t> presented;
+    uint64_t expect_j[32] = {};
+    std::vector<Access> pending_model;
+
+    // Bus master, one access at a time
+    Access *bus = nullptr;
+    bool bus_first = false;
+
+    // Figures
+    int out_min = 1 << 30, out_max = -1, done_min = 1 << 30, done_max = -1;
+    long steps_compared = 0, values_compared = 0, faulted_steps = 0, halted_steps = 0, timed_values = 0;
+    long late_faults = 0, early_faults = 0, skipped_after_run = 0;
+
+    std::map<uint32_t, uint32_t> image_regs, original;
+    std::set<int> expect_yw, expect_j_set;
+    Microprogram program;
+
+    void error(const char *format, ...) __attribute__((format(printf, 2, 3))) {
+        if (errors++ < 40) {
+            va_list args;
+            va_start(args, format);
+            printf("  ERROR cycle %llu step %ld: ", (unsigned long long)cycle, step_index);
+            vprintf(format, args);
+            printf("\n");
+            va_end(args);
+        }
+    }
+
+    uint64_t plan(long k) {
+        if (k >= long(gate_plan.size())) {
+            uint64_t last = gate_plan.empty() ? 0 : gate_plan.back();
+            while (long(gate_plan.size()) <= k) {
+                uint64_t toggles = 0;
+                for (int i = 0; i < 36; i++)
+                    if (rng() % 100 < 15) toggles |= uint64_t(1) << i;
+                last ^= toggles;
+                gate_plan.push_back(last);
+            }
+        }
+        return gate_plan[k];
+    }
+
+    void load_stimulus(const std::string &path, long count) {
+        kh::Stimulus stimulus = kh::Stimulus::load(path);
+        for (long k = 0; k < count; k++) gate_plan.push_back(stimulus.gates_at(uint64_t(k) * 90));
+    }
+
+    // One clock cycle: inputs, outputs seen before the edge, then the edge
+    void tick() {
+        top->step_start = 0;
+        if (stepping && cycle == next_start) {
+            start_step();
+            top->step_start = 1;
+            next_start += STEP;
+        }
+        if (edge_due && cycle == edge_cycle) {
+            gates = gates_pending;
+            edge_due = false;
+        }
+        top->gate_in = gates;
+
+        top->bus_req = 0;
+        if (bus && bus_first) {
+            top->bus_req = 1;
+            top->bus_we = bus->write;
+            top->bus_addr = CORE_BASE + bus->offset;
+            top->bus_wdata = bus->data;
+        }
+
+        top->clk = 0;
+        top->eval();
+        if (!top->rst_ctl) monitor();
+        if (bus) {
+            if (bus_first) {
+                if (top->bus_ack) error("bus_ack in the request cycle");
+                bus_first = false;
+            } else if (top->bus_ack) {
+                bus->rdata = top->bus_rdata;
+                bus->error = top->bus_err;
+                bus->ack = cycle;
+                bus->done = true;
+                bus = nullptr;
+            }
+        } else if (top->bus_ack && !top->rst_ctl) {
+            error("bus_ack without a request");
+        }
+        top->clk = 1;
+        top->eval();
+        cycle++;
+    }
+
+    // A step is computed at step_start if the model runs and the prologue has had time to end
+    void start_step() {
+        overran = step_open;
+        if (step_open) error("step_start before step_done of the previous step");
+        step_index++;
+        step_cycle = cycle;
+        presented.clear();
+        out_seen = false;
+
+        for (auto &a : pending_model) apply_model(a);
+        pending_model.clear();
+
+        bool was_running = model.running();
+        long since_run = long(cycle - run_ack);
+        int prologue = program.prologue_length;
+        if (was_running && since_run < prologue + 8) {
+            if (since_run >= prologue) error("test placed step_start %ld cycles after run, inside the free zone", since_run);
+            step_open = false;
+            skipped_after_run++;
+            return;
+        }
+        if (was_running != bool(top->running))
+            error("running output is %d at step_start, the model is %s", top->running, was_running ? "running" : "halted");
+        expected = model.step(gates);
+        if (expected.stepped) {
+            step_open = true;
+            for (int k = 0; k < 4; k++)
+                for (int h = 0; h < 8; h++) expect_j[8 * k + h] = model.j(k, h);
+            model_steps++;
+            gates_pending = plan(model_steps);
+            edge_cycle = cycle + 13 + rng() % 60;
+            edge_due = true;
+        } else {
+            step_open = false;
+            if (was_running) error("model ran no step although it was running");
+            halted_steps++;
+        }
+    }
+
+    void monitor() {
+        for (int s = 2; s < 5; s++)
+            if ((top->res_valid >> s) & 1) error("stream %d carries index %d, streams 2 to 4 must stay idle", s, top->res_index[s]);
+
+        for (int s = 0; s < 2; s++) {
+            if (!((top->res_valid >> s) & 1)) continue;
+            int index = top->res_index[s];
+            uint64_t value = top->res_value[s];
+            int at = int(cycle - step_cycle);
+            if (!step_open) {
+                error("stream %d presented index %d while no step runs", s, index);
+                continue;
+            }
+            if (s == 0 && index >= 16) error("index %d on stream 0, which carries only y", index);
+            if (s == 1 && index < 16) error("index %d on stream 1, which carries only w and j", index);
+            if (presented.count(index)) error("index %d presented twice", index);
+            if (index >= 32 && !out_seen) error("history term %d presented before out_done", index);
+            bool known = expect_yw.count(index) || expect_j_set.count(index);
+            if (!known) error("index %d is not a result of this image", index);
+            auto when = program.present_at.find(index);
+            if (when != program.present_at.end()) {
+                timed_values++;
+                if (at != when->second) error("index %d presented in cycle %d, the microprogram puts it in %d", index, at, when->second);
+            }
+            presented[index] = value;
+        }
+
+        if (top->out_done) {
+            int at = int(cycle - step_cycle);
+            if (!step_open) error("out_done while no step runs");
+            else if (out_seen) error("second out_done in one step");
+            else {
+                out_seen = true;
+                if (!overran) {
+                    out_min = std::min(out_min, at);
+                    out_max = std::max(out_max, at);
+                }
+                if (at != program.out_word) error("out_done in cycle %d, the microprogram has it in word %d", at, program.out_word);
+                for (int index : expect_yw)
+                    if (!presented.count(index)) error("out_done before index %d was presented", index);
+                bool model_fault = expected.fault_code != 0;
+                if (expected.early_fault && !top->out_fault) error("out_fault low, the model faults before the outputs");
+                if (!model_fault && top->out_fault) error("out_fault high, the model does not fault");
+                if (model_fault && !expected.early_fault && top->out_fault) error("out_fault high for a late fault");
+            }
+        }
+
+        if (top->step_done) {
+            int at = int(cycle - step_cycle);
+            if (!step_open) {
+                error("step_done while no step runs");
+                return;
+            }
+            if (!out_seen) error("step_done without out_done");
+            if (at < program.done_word) error("step_done in cycle %d, before its word %d", at, program.done_word);
+            if (!overran) {
+                done_min = std::min(done_min, at);
+                done_max = std::max(done_max, at);
+            }
+            bool model_fault = expected.fault_code != 0;
+            if (bool(top->step_fault) != model_fault)
+                error("step_fault %d, model fault code %u", top->step_fault, expected.fault_code);
+            if (model_fault) {
+                faulted_steps++;
+                if (expected.early_fault) early_faults++;
+                else late_faults++;
+                if (top->fault_code != expected.fault_code)
+                    error("fault_code %02x, model %02x", top->fault_code, expected.fault_code);
+            } else {
+                for (int index : expect_j_set)
+                    if (!presented.count(index)) error("step_done before index %d was presented", index);
+                compare_values();
+            }
+            steps_compared++;
+            step_open = false;
+        }
+    }
+
+    void compare_values() {
+        for (auto &entry : presented) {
+            int index = entry.first;
+            uint64_t want;
+            if (index < 16) want = expected.y[index];
+            else if (index < 20) want = expected.w[index - 16];
+            else if (index >= 32) want = expect_j[index - 32];
+            else continue;
+            values_compared++;
+            if (entry.second != want)
+                error("index %d is %011llx, model %011llx", index, (unsigned long long)entry.second, (unsigned long long)want);
+        }
+    }
+
+    // Bus accesses run while the steps go on
+    Access access(bool write, uint32_t offset, uint32_t data) {
+        Access a;
+        a.write = write;
+        a.offset = offset;
+        a.data = data;
+        a.request = cycle;
+        bus = &a;
+        bus_first = true;
+        for (int wait = 0; wait < 4 * STEP + 200 && !a.done; wait++) tick();
+        if (!a.done) {
+            error("no bus_ack for %s of offset %05x", write ? "write" : "read", offset);
+            bus = nullptr;
+            a.error = true;
+        }
+        return a;
+    }
+
+    void apply_model(const Access &a) {
+        bool model_error = model.write(a.offset, a.data);
+        if (a.error != model_error)
+            error("write %05x = %08x: bus_err %d, model %d", a.offset, a.data, a.error, model_error);
+        if (!a.error) {
+            if (a.offset == REG_PARITY_INJECT || a.offset == REG_CTRL) return;
+            image_regs[a.offset] = a.data;
+        }
+    }
+
+    // A SOURCE write to a running core acts from the step after its acknowledge
+    Access write(uint32_t offset, uint32_t data) {
+        Access a = access(true, offset, data);
+        if (is_source(offset) && model.running()) pending_model.push_back(a);
+        else apply_model(a);
+        if (offset == REG_CTRL && (data & CTRL_RUN)) run_ack = a.ack;
+        return a;
+    }
+
+    uint32_t read_check(uint32_t offset, const char *name) {
+        Access a = access(false, offset, 0);
+        uint32_t want = model.read(offset);
+        if (a.error) error("read of %s (%05x) refused", name, offset);
+        if (a.rdata != want) error("%s (%05x) reads %08x, model %08x", name, offset, a.rdata, want);
+        return a.rdata;
+    }
+
+    void idle(int cycles) {
+        for (int i = 0; i < cycles; i++) tick();
+    }
+
+    void reset() {
+        top->rst_ctl = 1;
+        top->rst_cfg = 1;
+        top->halt_all = 0;
+        top->bus_req = 0;
+        idle(8);
+        top->rst_ctl = 0;
+        top->rst_cfg = 0;
+
+        // Tables survive the configuration reset
+        for (auto it = image_regs.begin(); it != image_regs.end();)
+            it = it->first >= REG_TABLE ? std::next(it) : image_regs.erase(it);
+    }
+
+    void decode_image() {
+        original = image_regs;
+        expect_yw.clear();
+        expect_j_set.clear();
+        uint32_t config = image_regs[REG_CONFIG];
+        int m = config & 7;
+        for (int c = 0; c < m && c < 4; c++) expect_yw.insert(16 + c);
+        for (int k = 0; k < 4; k++) {
+            if (!((config >> (8 + k)) & 1)) continue;
+            for (int q = 0; q < 32; q++) {
+                auto it = image_regs.find(REG_ROW + 0x200 * k + 0x10 * q);
+                if (it == image_regs.end()) continue;
+                int kind = it->second & 3, destination = (it->second >> 11) & 31;
+                if (kind == 2 && destination < 16) expect_yw.insert(destination);
+                if (kind == 3 && destination < 8) expect_j_set.insert(32 + 8 * k + destination);
+            }
+        }
+        program = Microprogram();
+        program.decode(image_regs);
+    }
+
+    void load(const kh::Image &image) {
+        for (auto &w : image.writes) write(w.first, w.second);
+        decode_image();
+    }
+
+    // Step until count more steps have been computed, then let the last one finish
+    void run_steps(long count) {
+        if (!stepping) {
+            stepping = true;
+            next_start = cycle + STEP;
+        }
+        long target = model_steps + count;
+        long limit = step_index + count + 8;
+        while (model_steps < target && step_index < limit) tick();
+        if (model_steps < target) error("the model computed %ld of %ld steps", model_steps - (target - count), count);
+        stop_steps();
+    }
+
+    void stop_steps() {
+        stepping = false;
+        idle(STEP + 10);
+        if (step_open) error("step did not finish");
+    }
+
+    void start_steps(int first) {
+        stepping = true;
+        next_start = cycle + first;
+    }
+
+    // Offset in its step of the cycle the next tick drives
+    int step_offset() const { return int(((long(cycle) - long(next_start)) % STEP + STEP) % STEP); }
+
+    void wait_step_offset(int offset) {
+        while (step_offset() != offset) tick();
+    }
+
+    // Halt between steps, then run after a gap that lets the prologue end
+    void halt() {
+        if (stepping) stop_steps();
+        write(REG_CTRL, CTRL_HALT);
+        idle(8);
+    }
+
+    void run() {
+        write(REG_CTRL, CTRL_RUN);
+    }
+
+    int row_word(int lane, int kind) {
+        for (int q = 0; q < 32; q++) {
+            auto it = image_regs.find(REG_ROW + 0x200 * lane + 0x10 * q);
+            if (it != image_regs.end() && int(it->second & 3) == kind) return (it->second >> 5) & 63;
+        }
+        return -1;
+    }
+
+    std::vector<int> row_words(int lane, int kind) {
+        std::vector<int> words;
+        for (int q = 0; q < 32; q++) {
+            auto it = image_regs.find(REG_ROW + 0x200 * lane + 0x10 * q);
+            if (it == image_regs.end() || int(it->second & 3) != kind) continue;
+            int first = (it->second >> 5) & 63, count = ((it->second >> 2) & 7) + 1;
+            for (int t = 0; t < count; t++) words.push_back((first + t) % 64);
+        }
+        return words;
+    }
+
+    void rewrite_word(int state, int word, const char *how) {
+        uint32_t offset = REG_TABLE + 4 * (64 * state + word);
+        uint32_t data = original.count(offset) ? original[offset] : 0;
+        if (!strcmp(how, "parity")) write(REG_PARITY_INJECT, 1);
+        if (!strcmp(how, "overflow")) data = 0x7F800000 | (uint32_t(rng()) & 0x7FFFFF);
+        write(offset, data);
+    }
+
+    void rewrite_all_states(int word, const char *how) {
+        for (int s = 0; s < 64; s++) rewrite_word(s, word, how);
+    }
+
+    void check_registers() {
+        read_check(REG_STATUS, "STATUS");
+        read_check(REG_STATE, "STATE");
+        for (int c = 0; c < 4; c++) {
+            read_check(REG_W + 8 * c, "W LO");
+            read_check(REG_W + 8 * c + 4, "W HI");
+        }
+        for (int i = 0; i < 32; i++) {
+            read_check(REG_J + 8 * i, "J LO");
+            read_check(REG_J + 8 * i + 4, "J HI");
+        }
+        for (int o = 0; o < 16; o++) {
+            read_check(REG_Y + 8 * o, "Y LO");
+            read_check(REG_Y + 8 * o + 4, "Y HI");
+        }
+    }
+
+    void check_configuration() {
+        read_check(REG_CONFIG, "CONFIG");
+        read_check(REG_PARITY_INJECT, "PARITY_INJECT");
+        read_check(REG_N_INIT, "N_INIT");
+        read_check(REG_UCODE_HEADER, "UCODE_HEADER");
+        for (int i = 0; i < 32; i++) read_check(REG_SWITCH + 4 * i, "SWITCH");
+        for (int i = 0; i < 16; i++) read_check(REG_GTERM + 4 * i, "GTERM");
+        for (int i = 0; i < 16; i++) read_check(REG_TIE + 4 * i, "TIE");
+        for (int i = 0; i < 8; i++) read_check(REG_W_INIT + 4 * i, "W_INIT");
+        for (int i = 0; i < 64; i++) read_check(REG_J_INIT + 4 * i, "J_INIT");
+        for (int i = 0; i < 8; i++)
+            for (int field = 0; field < 7; field++) read_check(REG_SOURCE + 0x20 * i + 4 * field, "SOURCE");
+        for (int k = 0; k < 4; k++)
+            for (int q = 0; q < 32; q++)
+                for (int field = 0; field < 3; field++) read_check(REG_ROW + 0x200 * k + 0x10 * q + 4 * field, "ROW");
+        for (int w = 0; w < UCODE_WORDS; w++)
+            for (int i = 0; i < UCODE_REGS; i++) {
+                uint32_t offset = REG_UCODE + 0x40 * w + 4 * i;
+                uint32_t got = read_check(offset, "UCODE");
+                auto it = image_regs.find(offset);
+                uint32_t written = it == image_regs.end() ? 0 : it->second;
+                if (got != written) error("UCODE word %d register %d reads %08x, written %08x", w, i, got, written);
+            }
+    }
+
+    // CRC-32 of the registers as the bench wrote them, independent of the model
+    static uint32_t crc_update(uint32_t crc, uint32_t word) {
+        for (int b = 0; b < 32; b++) {
+            bool low = (crc ^ (word >> b)) & 1;
+            crc = (crc >> 1) ^ (low ? 0xEDB88320u : 0);
+        }
+        return crc;
+    }
+
+    uint32_t shadow(uint32_t offset) {
+        auto it = image_regs.find(offset);
+        return it == image_regs.end() ? 0 : it->second;
+    }
+
+    uint32_t expected_crc() {
+        uint32_t crc = 0xFFFFFFFFu;
+        for (uint32_t i = 0; i < 4 * 64 * 64; i++) crc = crc_update(crc, shadow(REG_TABLE + 4 * i));
+        crc = crc_update(crc, shadow(REG_CONFIG));
+        for (int i = 0; i < 32; i++) crc = crc_update(crc, shadow(REG_SWITCH + 4 * i));
+        for (int i = 0; i < 16; i++) crc = crc_update(crc, shadow(REG_GTERM + 4 * i));
+        for (int i = 0; i < 16; i++) crc = crc_update(crc, shadow(REG_TIE + 4 * i));
+        for (int k = 0; k < 4; k++)
+            for (int q = 0; q < 32; q++)
+                for (int field = 0; field < 3; field++) crc = crc_update(crc, shadow(REG_ROW + 0x200 * k + 0x10 * q + 4 * field));
+        for (int w = 0; w < UCODE_WORDS; w++)
+            for (int i = 0; i < UCODE_REGS; i++) crc = crc_update(crc, shadow(REG_UCODE + 0x40 * w + 4 * i));
+        crc = crc_update(crc, shadow(REG_UCODE_HEADER));
+        return ~crc;
+    }
+
+    uint32_t check_crc() {
+        write(REG_CTRL, CTRL_CRC);
+        uint32_t status = 0;
+        for (int i = 0; i < 20000; i++) {
+            status = access(false, REG_STATUS, 0).rdata;
+            if (!(status & 4)) break;
+        }
+        if (status & 4) {
+            error("CRC scan still busy");
+            return 0;
+        }
+        uint32_t got = read_check(REG_CRC, "CRC");
+        uint32_t want = expected_crc();
+        if (got != want) error("CRC reads %08x, the registers as written give %08x", got, want);
+        return got;
+    }
+};
+
+// Tests of the scheduled core's own rules
+
+// Every image: steps, registers, CRC, both resets and a second load
+static void test_steps(Bench &bench, const kh::Image &image) {
+    bench.run();
+    bench.run_steps(bench.opt.steps);
+    if (bench.steps_compared == 0) bench.error("no step was compared");
+    bench.check_registers();
+    bench.halt();
+    bench.check_configuration();
+    bench.check_crc();
+
+    bench.reset();
+    bench.model.reset();
+    bench.read_check(REG_STATUS, "STATUS after the second reset");
+    bench.read_check(REG_CRC, "CRC after the second reset");
+    bench.check_configuration();
+    bench.check_registers();
+    bench.load(image);
+    bench.run();
+    bench.run_steps(20);
+    bench.check_registers();
+    bench.halt();
+}
+
+// Prologue after a load: the first step after each load must match, here with a changed initial state
+static void test_load(Bench &bench) {
+    bench.run();
+    long before = bench.steps_compared;
+    bench.run_steps(1);
+    if (bench.steps_compared != before + 1 || bench.errors) bench.error("first step after the load not matched");
+    bench.run_steps(30);
+    bench.halt();
+    bench.check_registers();
+
+    for (int round = 0; round < 3; round++) {
+        for (int c = 0; c < (int(bench.image_regs[REG_CONFIG]) & 7); c++) {
+            uint64_t value = (uint64_t(0x3F0 + round) << 32) | uint32_t(bench.rng());
+            bench.write(REG_W_INIT + 8 * c, uint32_t(value));
+            bench.write(REG_W_INIT + 8 * c + 4, uint32_t(value >> 32));
+        }
+        bench.write(REG_N_INIT, bench.model.read(REG_N_INIT) ^ (round == 1 ? 0x3F : 0));
+        bench.write(REG_CTRL, CTRL_LOAD);
+        bench.check_registers();
+        bench.run();
+        before = bench.steps_compared;
+        long errors = bench.errors;
+        bench.run_steps(1);
+        if (bench.steps_compared != before + 1 || bench.errors != errors)
+            bench.error("first step after load %d not matched", round + 1);
+        bench.run_steps(20);
+        bench.halt();
+        bench.check_registers();
+    }
+}
+
+// Halt at every tenth cycle of a step, then run so that the prologue ends before the next
+// step_start or surely does not, with a source changed while halted
+static void test_restart(Bench &bench) {
+    bench.run();
+    bench.run_steps(5);
+    int prologue = bench.program.prologue_length;
+    int sine = -1;
+    for (int i : bench.program.sources_used)
+        if (bench.model.read(REG_SOURCE + 0x20 * i) == 1) sine = i;
+
+    for (int offset = 0; offset < STEP; offset += 10) {
+        bench.start_steps(STEP);
+        bench.run_steps(2);
+        bench.start_steps(STEP);
+        bench.wait_step_offset(offset);
+        bench.write(REG_CTRL, CTRL_HALT);
+        bench.stop_steps();
+        if (bench.top->running) bench.error("running after a halt at offset %d", offset);
+        bench.check_registers();
+        if (sine >= 0) bench.write(REG_SOURCE + 0x20 * sine + 0x14, uint32_t(bench.rng()));
+
+        // Run early enough for the prologue, then once too late for it
+        bench.start_steps(STEP);
+        int run_at = offset % 20 == 0 ? std::max(0, STEP - prologue - 20) : STEP - 5;
+        bench.wait_step_offset(run_at);
+        long skipped = bench.skipped_after_run;
+        bench.run();
+        if (bench.run_ack >= bench.next_start - STEP && bench.step_offset() < run_at)
+            bench.error("the run acknowledge crossed step_start, the test offset needs moving");
+        long before = bench.steps_compared;
+        bench.run_steps(3);
+        bool late = bench.skipped_after_run > skipped;
+        if (offset % 20 != 0 && !late) bench.error("run %d cycles before step_start did not skip that step", STEP - run_at);
+        if (bench.steps_compared < before + 3) bench.error("after the run at offset %d only %ld steps compared", run_at, bench.steps_compared - before);
+    }
+    bench.halt();
+    bench.check_registers();
+    bench.check_configuration();
+}
+
+// Faults: inject, step, check the halt and the registers, repair, clear, run on
+static void fault_round(Bench &bench, const char *what, int state, int word, const char *how, bool all_states, bool late) {
+    long faulted = bench.faulted_steps, lates = bench.late_faults, earlies = bench.early_faults;
+    if (all_states) bench.rewrite_all_states(word, how);
+    else bench.rewrite_word(state, word, how);
+    bench.run();
+    bench.run_steps(1);
+    bench.start_steps(STEP);
+    bench.idle(3 * STEP);
+    bench.stop_steps();
+    if (bench.faulted_steps != faulted + 1) bench.error("%s: %ld faulted steps, expected one", what, bench.faulted_steps - faulted);
+    if (late && bench.late_faults != lates + 1) bench.error("%s: the fault was not late", what);
+    if (!late && bench.early_faults != earlies + 1) bench.error("%s: the fault was not early", what);
+    if (bench.top->running || !bench.top->faulted) bench.error("%s: core not halted with its fault flag", what);
+    bench.check_registers();
+    for (int i = 0; i < 8; i++)
+        for (int field = 0; field < 7; field++) bench.read_check(REG_SOURCE + 0x20 * i + 4 * field, "SOURCE after the fault");
+
+    // A run is ignored until the fault is cleared
+    bench.run();
+    bench.start_steps(STEP);
+    bench.idle(2 * STEP);
+    bench.stop_steps();
+    if (bench.top->running) bench.error("%s: run accepted while faulted", what);
+
+    if (all_states) bench.rewrite_all_states(word, "restore");
+    else bench.rewrite_word(state, word, "restore");
+    bench.write(REG_CTRL, CTRL_CLEAR);
+    long before = bench.steps_compared;
+    bench.run();
+    bench.run_steps(20);
+    if (bench.steps_compared < before + 20) bench.error("%s: %ld steps after the clear", what, bench.steps_compared - before);
+    bench.halt();
+    bench.check_registers();
+}
+
+static void test_early(Bench &bench, const char *how) {
+    bench.run();
+    bench.run_steps(10);
+    bench.halt();
+    fault_round(bench, how, 0, 0, how, true, false);
+    bench.check_configuration();
+}
+
+static void test_overflow_hist(Bench &bench) {
+    int word = bench.row_word(0, 3);
+    if (word < 0) {
+        bench.error("no HIST row in lane 0 of this image");
+        return;
+    }
+    bench.run();
+    bench.run_steps(10);
+    bench.halt();
+    fault_round(bench, "overflow in a HIST word", 0, word, "overflow", true, true);
+}
+
+// Late parity: a PASS word of lane 0 that only the post-solve pass of a coming step reads,
+// found by trying each state and word on copies of the model
+static void test_late(Bench &bench) {
+    std::vector<int> words = bench.row_words(0, 1);
+    if (words.empty()) {
+        bench.error("no PASS row in lane 0 of this image");
+        return;
+    }
+    bench.run();
+    bench.run_steps(3);
+    bench.halt();
+
+    for (int found = 0; found < 2; found++) {
+        kh::Core base = bench.model;
+        long ahead = -1;
+        int hit_state = -1, hit_word = -1;
+        for (long d = 0; d < 400 && ahead < 0; d++) {
+            for (int s = 0; s < 64 && ahead < 0; s++)
+                for (int word : words) {
+                    kh::Core trial = base;
+                    uint32_t offset = REG_TABLE + 4 * (64 * s + word);
+                    trial.write(REG_PARITY_INJECT, 1);
+                    trial.write(offset, bench.original.count(offset) ? bench.original[offset] : 0);
+                    trial.write(REG_CTRL, CTRL_RUN);
+                    kh::CoreStep result = trial.step(bench.plan(bench.model_steps + d));
+                    if (result.fault_code == kh::kFaultParity && !result.early_fault) {
+                        ahead = d;
+                        hit_state = s;
+                        hit_word = word;
+                        break;
+                    }
+                }
+            base.write(REG_CTRL, CTRL_RUN);
+            base.step(bench.plan(bench.model_steps + d));
+            base.write(REG_CTRL, CTRL_HALT);
+        }
+        if (ahead < 0) {
+            bench.error("no step in 400 reads a PASS word of lane 0 in the post-solve pass alone");
+            return;
+        }
+        printf("  late parity: state %d word %d, %ld steps ahead\n", hit_state, hit_word, ahead);
+        if (ahead > 0) {
+            bench.run();
+            bench.run_steps(ahead);
+            bench.halt();
+        }
+        fault_round(bench, "late parity", hit_state, hit_word, "parity", false, true);
+    }
+    bench.check_configuration();
+}
+
+// CONFIG against the header: each differing field refuses the run and sets STATUS bit 3
+static void test_refuse(Bench &bench) {
+    uint32_t config = bench.image_regs[REG_CONFIG];
+    uint32_t header = bench.program.header;
+    if ((config & 0xF77) != (header & 0xF77)) bench.error("image CONFIG %03x and header %08x differ", config, header);
+    int m = config & 7, passes = (config >> 4) & 7;
+    uint32_t other_m = uint32_t(m % 4 + 1), other_p = uint32_t(passes >= 4 ? 2 : passes + 1);
+    const uint32_t changes[] = {(config & 7) ^ other_m, ((config >> 4 & 7) ^ other_p) << 4, 0x100, 0x800};
+    for (uint32_t change : changes) {
+        bench.write(REG_CONFIG, config ^ change);
+        bench.run();
+        bench.start_steps(STEP);
+        bench.idle(3 * STEP);
+        bench.stop_steps();
+        uint32_t status = bench.read_check(REG_STATUS, "STATUS after a refused run");
+        if (!(status & STATUS_REFUSED)) bench.error("CONFIG %03x with header %08x: STATUS bit 3 not set", config ^ change, header);
+        if (bench.top->running) bench.error("CONFIG %03x with header %08x: the core runs", config ^ change, header);
+
+        // Writing the header clears the bit, and the next run is refused again
+        bench.write(REG_UCODE_HEADER, header);
+        status = bench.read_check(REG_STATUS, "STATUS after the header write");
+        if (status & STATUS_REFUSED) bench.error("STATUS bit 3 still set after the header write");
+        bench.run();
+        status = bench.read_check(REG_STATUS, "STATUS after a second refused run");
+        if (!(status & STATUS_REFUSED)) bench.error("second run with CONFIG %03x not refused", config ^ change);
+
+        bench.write(REG_CONFIG, config);
+        status = bench.read_check(REG_STATUS, "STATUS after CONFIG is restored");
+        if (status & STATUS_REFUSED) bench.error("STATUS bit 3 still set after the CONFIG write");
+        bench.run();
+        long before = bench.steps_compared;
+        bench.run_steps(3);
+        if (bench.steps_compared < before + 3) bench.error("the run after CONFIG was restored computed too few steps");
+        bench.halt();
+    }
+    bench.check_registers();
+}
+
+// SOURCE writes at every cycle of a step while running
+static void test_sources(Bench &bench) {
+    int source = -1;
+    for (int i : bench.program.sources_used)
+        if (source < 0 || bench.model.read(REG_SOURCE + 0x20 * i) == 0) source = i;
+    int first = bench.program.source_first;
+    if (source < 0) bench.error("the microprogram has no source operation, so no write can be seen in a result");
+    if (source < 0) source = 0;
+    bool sine = bench.model.read(REG_SOURCE + 0x20 * source) == 1;
+    printf("  source %d (%s), first source operation in word %d\n", source, sine ? "sine" : "constant", first);
+
+    uint32_t base = REG_SOURCE + 0x20 * source;
+    uint32_t saved[7];
+    for (int field = 0; field < 7; field++) saved[field] = bench.model.read(base + 4 * field);
+
+    bench.run();
+    bench.start_steps(STEP);
+    bench.run_steps(2);
+    bench.start_steps(STEP);
+    bench.tick();
+    long held = 0, at_once = 0;
+    for (int offset = 0; offset < STEP; offset++) {
+        bench.wait_step_offset(offset);
+        uint64_t step_start = bench.cycle - offset;
+        uint32_t field, data;
+        if (sine) {
+            static const uint32_t fields[] = {0xC, 0x10, 0x14, 0x18};
+            field = fields[offset % 4];
+            data = field == 0x14 ? uint32_t(bench.rng()) : field == 0x18 ? saved[6] + (uint32_t(bench.rng()) & 0xFFFFF)
+                                                             : saved[field / 4] ^ (1u << (offset % 3));
+        } else {
+            field = offset % 2 ? 0x8 : 0x4;
+            data = saved[field / 4] ^ (field == 0x4 ? 1u << (offset % 5) : 0);
+        }
+        Access a = bench.write(base + field, data);
+        if (a.error) bench.error("SOURCE write at offset %d refused", offset);
+        int request = int(a.request - step_start);
+        long ack = long(a.ack) - long(step_start);
+        if (first < 0 || request + 4 <= first) {
+            if (ack >= (first < 0 ? STEP : first)) bench.error("SOURCE write at offset %d acknowledged at %ld, not at once", request, ack);
+            at_once++;
+        } else if (request >= first) {
+            if (ack < STEP + 1 || ack >= STEP + std::min(first, 6))
+                bench.error("SOURCE write at offset %d acknowledged at %ld, not in cycle 1 of the next step", request, ack);
+            held++;
+        }
+        if (ack >= first && ack <= STEP && first >= 0)
+            bench.error("SOURCE write acknowledged in cycle %ld, after the source operations", ack);
+    }
+    bench.stop_steps();
+    bench.halt();
+    printf("  %ld writes acknowledged at once, %ld held\n", at_once, held);
+    if (first >= 0 && (held == 0 || at_once == 0)) bench.error("the offsets did not cover both sides of the source operations");
+    bench.check_registers();
+    bench.check_configuration();
+    for (int field = 0; field < 7; field++) bench.write(base + 4 * field, saved[field]);
+}
+
+// UCODE and its header: refused while running, unchanged after, and in the CRC
+static void test_ucode(Bench &bench) {
+    uint32_t crc_before = bench.check_crc();
+    bench.run();
+    bench.start_steps(STEP);
+    bench.run_steps(2);
+    bench.start_steps(STEP);
+    const uint32_t offsets[] = {REG_UCODE, REG_UCODE + 0x40 * 5 + 4 * 8, REG_UCODE + 0x40 * 97 + 4 * 3, REG_UCODE_HEADER,
+                                REG_ROW};
+    for (uint32_t offset : offsets) {
+        for (int offset_in_step : {7, 50}) {
+            bench.wait_step_offset(offset_in_step);
+            Access read = bench.access(false, offset, 0);
+            if (!read.error) bench.error("read of %05x while running not refused", offset);
+            if (read.rdata) bench.error("refused read of %05x returned %08x", offset, read.rdata);
+            Access write = bench.write(offset, 0xA5A5A5A5);
+            if (!write.error) bench.error("write of %05x while running not refused", offset);
+        }
+    }
+    bench.stop_steps();
+    bench.halt();
+    bench.check_configuration();
+    if (bench.check_crc() != crc_before) bench.error("CRC changed by refused writes");
+
+    // One UCODE register changed while halted changes the CRC
+    uint32_t offset = REG_UCODE + 0x40 * 3 + 4 * 2;
+    uint32_t saved = bench.shadow(offset);
+    bench.write(offset, saved ^ 0x00010000);
+    uint32_t crc_changed = bench.check_crc();
+    if (crc_changed == crc_before) bench.error("CRC did not change with a UCODE register");
+    bench.write(REG_UCODE_HEADER, bench.program.header ^ 0x00800000);
+    if (bench.check_crc() == crc_changed) bench.error("CRC did not change with the header");
+    bench.write(REG_UCODE_HEADER, bench.program.header);
+    bench.write(offset, saved);
+    if (bench.check_crc() != crc_before) bench.error("CRC not restored");
+    bench.run();
+    bench.run_steps(5);
+    bench.halt();
+}
+
+int main(int argc, char **argv) {
+    Verilated::commandArgs(argc, argv);
+    Options opt;
+    for (int i = 1; i < argc; i++) {
+        std::string arg = argv[i];
+        auto value = [&](const char *key) { return arg.compare(0, strlen(key), key) == 0 ? arg.substr(strlen(key)) : std::string(); };
+        if (!value("+image=").empty()) opt.image = value("+image=");
+        if (!value("+stim=").empty()) opt.stim = value("+stim=");
+        if (!value("+test=").empty()) opt.test = value("+test=");
+        if (!value("+steps=").empty()) opt.steps = atol(value("+steps=").c_str());
+        if (!value("+seed=").empty()) opt.seed = strtoull(value("+seed=").c_str(), nullptr, 0);
+        if (!value("+period=").empty()) STEP = atoi(value("+period=").c_str());
+        if (!value("+out_limit=").empty()) opt.out_limit = atoi(value("+out_limit=").c_str());
+        if (arg == "+long_step") opt.long_step = true;
+    }
+    if (opt.image.empty() || opt.out_limit < 0) {
+        printf("sched_tb: FAIL, needs +image= and +out_limit=\n");
+        return 1;
+    }
+
+    kh::Image image;
+    Bench bench(opt);
+    try {
+        image = kh::load_image(opt.image);
+        if (!opt.stim.empty()) bench.load_stimulus(opt.stim, 20000);
+    } catch (const std::exception &e) {
+        printf("sched_tb: FAIL, %s\n", e.what());
+        return 1;
+    }
+    std::string name = opt.image.substr(opt.image.find_last_of('/') + 1);
+    printf("sched_tb: %s, test %s, %zu register writes, seed %llu\n", name.c_str(), opt.test.c_str(), image.writes.size(),
+           (unsigned long long)opt.seed);
+    bench.gates = bench.plan(0);
+
+    bench.reset();
+    bench.read_check(REG_STATUS, "STATUS after reset");
+    bench.check_configuration();
+    bench.load(image);
+    for (auto &problem : bench.program.problems) bench.error("microprogram: %s", problem.c_str());
+    printf("  step program %d words (out_done %d, step_done %d), prologue %d words, first source operation %d\n",
+           bench.program.step_length, bench.program.out_word, bench.program.done_word, bench.program.prologue_length,
+           bench.program.source_first);
+    printf("  results per step: %zu y and w (%zu timed by the microprogram), %zu j\n", bench.expect_yw.size(),
+           bench.program.present_at.size(), bench.expect_j_set.size());
+    bench.check_configuration();
+    bench.idle(64);
+
+    const std::string &test = opt.test;
+    if (test == "steps") test_steps(bench, image);
+    else if (test == "load") test_load(bench);
+    else if (test == "restart") test_restart(bench);
+    else if (test == "late") test_late(bench);
+    else if (test == "parity") test_early(bench, "parity");
+    else if (test == "overflow") test_early(bench, "overflow");
+    else if (test == "overflow_hist") test_overflow_hist(bench);
+    else if (test == "refuse") test_refuse(bench);
+    else if (test == "sources") test_sources(bench);
+    else if (test == "ucode") test_ucode(bench);
+    else {
+        printf("sched_tb: FAIL, unknown test %s\n", test.c_str());
+        return 1;
+    }
+
+    printf("  steps %ld compared, %ld faulted (%ld early, %ld late), %ld halted, %ld skipped after a run, %ld values compared, %ld timed, cycles %llu\n",
+           bench.steps_compared, bench.faulted_steps, bench.early_faults, bench.late_faults, bench.halted_steps,
+           bench.skipped_after_run, bench.values_compared, bench.timed_values, (unsigned long long)bench.cycle);
+    if (bench.out_max < 0) printf("  no step finished inside its own step, so no latency figure\n");
+    else printf("  step_start to out_done %d to %d cycles (limit %d), to step_done %d to %d cycles (limit %d)\n",
+                bench.out_min, bench.out_max, opt.out_limit, bench.done_min, bench.done_max, 90);
+    bool timing = bench.out_max >= 0 && bench.out_max <= opt.out_limit && bench.done_max <= 90 && STEP == 90;
+    if (opt.long_step) {
+        printf("  steps of %d cycles: values judged, latency not judged\n", STEP);
+        timing = bench.out_max >= 0;
+    } else if (STEP != 90) {
+        printf("  steps of %d cycles without +long_step, a run that cannot pass\n", STEP);
+    }
+    if (!timing) printf("  latency limit missed\n");
+    bool pass = bench.errors == 0 && timing && bench.steps_compared > 0;
+    printf("sched_tb %s %s: %s (%ld errors)\n", name.c_str(), test.c_str(), pass ? "PASS" : "FAIL", bench.errors);
+    return pass ? 0 : 1;
+}
