@@ -33,7 +33,13 @@ static int STEP = 90;
 
 static bool in_range(uint32_t offset, uint32_t base, uint32_t size) { return offset >= base && offset < base + size; }
 static bool is_source(uint32_t offset) { return in_range(offset, REG_SOURCE, 0x100); }
-static bool is_ucode(uint32_t offset) { return in_range(offset, REG_UCODE, 0x40 * UCODE_WORDS) || offset == REG_UCODE_HEADER; }
+
+// The header keeps its five fields, and the last register of a word bits 256 to 260
+static uint32_t defined_bits(uint32_t offset) {
+    if (offset == REG_UCODE_HEADER) return 0x3F7F0F77;
+    if (in_range(offset, REG_UCODE, 0x40 * UCODE_WORDS) && (offset - REG_UCODE) % 0x40 == 4 * 8) return 0x1F;
+    return 0xFFFFFFFF;
+}
 
 // Microprogram word, bit fields by the layout of the scheduled core
 struct Word288 {
@@ -115,6 +121,7 @@ struct Options {
     uint64_t seed = 1;
     int out_limit = -1;
     bool long_step = false;
+    long show_errors = 40;
 };
 
 class Bench {
@@ -159,7 +166,7 @@ public:
     Microprogram program;
 
     void error(const char *format, ...) __attribute__((format(printf, 2, 3))) {
-        if (errors++ < 40) {
+        if (errors++ < opt.show_errors) {
             va_list args;
             va_start(args, format);
             printf("  ERROR cycle %llu step %ld: ", (unsigned long long)cycle, step_index);
@@ -385,9 +392,9 @@ public:
         bool model_error = model.write(a.offset, a.data);
         if (a.error != model_error)
             error("write %05x = %08x: bus_err %d, model %d", a.offset, a.data, a.error, model_error);
-        if (!a.error) {
+        if (!model_error) {
             if (a.offset == REG_PARITY_INJECT || a.offset == REG_CTRL) return;
-            image_regs[a.offset] = a.data;
+            image_regs[a.offset] = a.data & defined_bits(a.offset);
         }
     }
 
@@ -591,9 +598,9 @@ public:
         for (int k = 0; k < 4; k++)
             for (int q = 0; q < 32; q++)
                 for (int field = 0; field < 3; field++) crc = crc_update(crc, shadow(REG_ROW + 0x200 * k + 0x10 * q + 4 * field));
+        crc = crc_update(crc, shadow(REG_UCODE_HEADER));
         for (int w = 0; w < UCODE_WORDS; w++)
             for (int i = 0; i < UCODE_REGS; i++) crc = crc_update(crc, shadow(REG_UCODE + 0x40 * w + 4 * i));
-        crc = crc_update(crc, shadow(REG_UCODE_HEADER));
         return ~crc;
     }
 
@@ -611,6 +618,7 @@ public:
         uint32_t got = read_check(REG_CRC, "CRC");
         uint32_t want = expected_crc();
         if (got != want) error("CRC reads %08x, the registers as written give %08x", got, want);
+        if (model.read(REG_CRC) != want) error("model CRC %08x, the registers as written give %08x", model.read(REG_CRC), want);
         return got;
     }
 };
@@ -968,6 +976,7 @@ int main(int argc, char **argv) {
         if (!value("+period=").empty()) STEP = atoi(value("+period=").c_str());
         if (!value("+out_limit=").empty()) opt.out_limit = atoi(value("+out_limit=").c_str());
         if (arg == "+long_step") opt.long_step = true;
+        if (!value("+show_errors=").empty()) opt.show_errors = atol(value("+show_errors=").c_str());
     }
     if (opt.image.empty() || opt.out_limit < 0) {
         printf("sched_tb: FAIL, needs +image= and +out_limit=\n");
