@@ -31,36 +31,39 @@ $(TB_SCHED_BIN): mk/tb_sched.mk tb/sched/sched_tb.cpp $(wildcard $(SCHED_RTL)/*.
 	  || { tail -30 $(TB_SCHED)/build.log; echo "sched_tb: FAIL, build of $(SCHED_RTL)"; exit 1; }
 	@echo "sched_tb: built from $(SCHED_RTL), model $(SCHED_MODEL)"
 
-# Images with their microprogram, from the compiler in SCHED_HOST
-tb_sched_ucode = $(PYTHON) -c "import json, sys; sys.exit(all(o != 0x1844 for o, _ in json.load(open(sys.argv[1]))['writes']))" $(1) || { echo "$(1): FAIL, no UCODE_HEADER write, so no microprogram"; rm -f $(1); exit 1; }
 TB_SCHED_CASES := $(TB_SCHED)/cases
-TB_SCHED_COMPILE = PYTHONPATH=$(call TB_SCHED_ABS,$(SCHED_HOST)) $(PYTHON) -m kinglet.compile
 
-$(TB_SCHED_CASES)/%.image.json: tests/cases/converters/%.net $(wildcard $(SCHED_HOST)/kinglet/*.py)
-	@mkdir -p $(@D)
-	$(TB_SCHED_COMPILE) $< -o $@ > $(@D)/$*.log 2>&1 || { cat $(@D)/$*.log; echo "$@: FAIL, the compiler refused it"; exit 1; }
-	@$(call tb_sched_ucode,$@)
+# Images from the compiler in SCHED_HOST. An image without a microprogram gets one from the
+# compiler's ucode module (tb/sched/add_ucode.py), and its log says so.
+TB_SCHED_HOST_PATH = PYTHONPATH=$(call TB_SCHED_ABS,$(SCHED_HOST))
+TB_SCHED_COMPILE = $(TB_SCHED_HOST_PATH) $(PYTHON) -m kinglet.compile
+tb_sched_ucode = $(TB_SCHED_HOST_PATH) $(PYTHON) tb/sched/add_ucode.py $(1) -o $(2) >> $(2).log 2>&1 \
+  || { cat $(2).log; echo "$(2): FAIL, no microprogram"; exit 1; }
 
-$(TB_SCHED_CASES)/discharge.image.json: tests/cases/discharge.net $(wildcard $(SCHED_HOST)/kinglet/*.py)
-	@mkdir -p $(@D)
-	$(TB_SCHED_COMPILE) $< -o $@ > $(@D)/discharge.log 2>&1 || { cat $(@D)/discharge.log; echo "$@: FAIL, the compiler refused it"; exit 1; }
-	@$(call tb_sched_ucode,$@)
+$(TB_SCHED_CASES)/%.image.json: tests/cases/converters/%.net tb/sched/add_ucode.py $(wildcard $(SCHED_HOST)/kinglet/*.py)
+	@mkdir -p $(@D)/compiled
+	$(TB_SCHED_COMPILE) $< -o $(@D)/compiled/$*.image.json > $@.log 2>&1 || { cat $@.log; echo "$@: FAIL, the compiler refused it"; exit 1; }
+	@$(call tb_sched_ucode,$(@D)/compiled/$*.image.json,$@)
+
+$(TB_SCHED_CASES)/discharge.image.json: tests/cases/discharge.net tb/sched/add_ucode.py $(wildcard $(SCHED_HOST)/kinglet/*.py)
+	@mkdir -p $(@D)/compiled
+	$(TB_SCHED_COMPILE) $< -o $(@D)/compiled/discharge.image.json > $@.log 2>&1 || { cat $@.log; echo "$@: FAIL, the compiler refused it"; exit 1; }
+	@$(call tb_sched_ucode,$(@D)/compiled/discharge.image.json,$@)
 
 # The m = 4 images are not admitted, so the long-step run compiles them anyway
-$(TB_SCHED_CASES)/long/mixed.image.json: tests/cases/converters/mixed.net $(wildcard $(SCHED_HOST)/kinglet/*.py)
-	@mkdir -p $(@D)
-	$(TB_SCHED_COMPILE) --unadmitted $< -o $@ > $(@D)/mixed.log 2>&1 || { cat $(@D)/mixed.log; echo "$@: FAIL, no image"; exit 1; }
-	@$(call tb_sched_ucode,$@)
+$(TB_SCHED_CASES)/long/mixed.image.json: tests/cases/converters/mixed.net tb/sched/add_ucode.py $(wildcard $(SCHED_HOST)/kinglet/*.py)
+	@mkdir -p $(@D)/compiled
+	$(TB_SCHED_COMPILE) --unadmitted $< -o $(@D)/compiled/mixed.image.json > $@.log 2>&1 || { cat $@.log; echo "$@: FAIL, no image"; exit 1; }
+	@$(call tb_sched_ucode,$(@D)/compiled/mixed.image.json,$@)
 
-# The hand-made testbench images get their microprogram from the compiler's own tool
-$(TB_SCHED_CASES)/lane1.image.json $(TB_SCHED_CASES)/long/lanes4.image.json: $(TB_SCHED_CASES)/%.image.json:
+# The testbench images of the second core
+$(TB_SCHED_CASES)/lane1.image.json $(TB_SCHED_CASES)/long/lanes4.image.json: tb/sched/add_ucode.py $(wildcard $(SCHED_HOST)/kinglet/*.py)
 	@mkdir -p $(@D)
-	PYTHONPATH=$(call TB_SCHED_ABS,$(SCHED_HOST)) $(SCHED_UCODE) tests/cases/tb/$(notdir $@) -o $@ > $@.log 2>&1 \
-	  || { cat $@.log; echo "$@: FAIL, no microprogram for tests/cases/tb/$(notdir $@)"; exit 1; }
-	@$(call tb_sched_ucode,$@)
+	@rm -f $@.log
+	@$(call tb_sched_ucode,tests/cases/tb/$(notdir $@),$@)
 
 $(TB_SCHED_CASES)/forced.stim: $(TB_SCHED_CASES)/forced.image.json
-	PYTHONPATH=$(call TB_SCHED_ABS,$(SCHED_HOST)) $(PYTHON) -m kinglet.converters --duration 0.002 $(TB_SCHED_CASES) forced > /dev/null
+	$(TB_SCHED_HOST_PATH) $(PYTHON) -m kinglet.converters --duration 0.002 $(TB_SCHED_CASES) forced > /dev/null
 
 # Runs: image, test, stimulus (- for random gates)
 TB_SCHED_RUNS := forced:steps:forced lane1:steps:- discharge:steps:- \

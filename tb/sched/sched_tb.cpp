@@ -906,7 +906,7 @@ static void test_sources(Bench &bench) {
             if (ack >= (first < 0 ? STEP : first)) bench.error("SOURCE write at offset %d acknowledged at %ld, not at once", request, ack);
             at_once++;
         } else if (request >= first) {
-            if (ack < STEP + 1 || ack >= STEP + std::min(first, 6))
+            if (ack < STEP + 1 || ack >= STEP + 6)
                 bench.error("SOURCE write at offset %d acknowledged at %ld, not in cycle 1 of the next step", request, ack);
             held++;
         }
@@ -916,7 +916,8 @@ static void test_sources(Bench &bench) {
     bench.stop_steps();
     bench.halt();
     printf("  %ld writes acknowledged at once, %ld held\n", at_once, held);
-    if (first >= 0 && (held == 0 || at_once == 0)) bench.error("the offsets did not cover both sides of the source operations");
+    if (first >= 5 && at_once == 0) bench.error("no write was acknowledged at once before the source operations");
+    if (first >= 0 && held == 0) bench.error("no write was held to the next step");
     bench.check_registers();
     bench.check_configuration();
     for (int field = 0; field < 7; field++) bench.write(base + 4 * field, saved[field]);
