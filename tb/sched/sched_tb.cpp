@@ -219,6 +219,7 @@ public:
 
         top->clk = 0;
         top->eval();
+        Verilated::threadContextp()->timeInc(1);
         if (!top->rst_ctl) monitor();
         if (bus) {
             if (bus_first) {
@@ -236,6 +237,7 @@ public:
         }
         top->clk = 1;
         top->eval();
+        Verilated::threadContextp()->timeInc(1);
         cycle++;
     }
 
