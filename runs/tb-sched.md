@@ -1,0 +1,156 @@
+# Testbench of the scheduled core
+
+`tb/sched/sched_tb.cpp` drives `kh_sched_core` through its register bus and
+step ports in Verilator and compares it with the bit-exact model on every
+step. It started as a copy of the second core's bench (`tb/core/core_tb.cpp`)
+and was rewritten around the rules of the scheduled core page. The RTL, the
+compiler and the model that it runs are named by `SCHED_RTL`, `SCHED_HOST`
+and `SCHED_MODEL` (defaults `rtl/sched`, `host` and `model`), so the bench
+can run against the other branches while they are built.
+
+```
+make test-tb-sched SCHED_RTL=.../score/rtl/sched SCHED_HOST=.../ucode/host SCHED_MODEL=.../ucode/model
+```
+
+## What the bench checks
+
+Every check reads its figure from the image or from the core page, never from
+the RTL. The microprogram is decoded from the image's `UCODE` writes, so the
+cycles the compiler promises are held against what the RTL does.
+
+| Check | Rule |
+|---|---|
+| every `y`, `w` and `j` on the streams equals the model's, every step | core page |
+| `y` only on stream 0, `w` and `j` only on stream 1, streams 2 to 4 never valid | Results and faults |
+| history terms only after `out_done`, each index once, only results of the image | Results and faults |
+| `out_done` in exactly the cycle of its word, `step_done` no earlier than its word | Timing rules |
+| each `y` presented 8 cycles after its N issue, each `w` 9 or 10 cycles after the last beat of its L row | Timing rules |
+| `out_done` at most `87 - T_dac - T_state + 1` cycles after `step_start`, `step_done` by cycle 90, the step exactly 90 cycles | core page, Latency and admission |
+| `out_fault` at `out_done` for an early fault only, `step_fault` and `fault_code` as the model's | core page, Faults and halting |
+| `running` at every `step_start` as the model, no strobe or stream value outside a computed step | core page |
+| `W`, `J`, `Y`, `STATE`, `STATUS`, every configuration register, `SOURCE`, `UCODE` and `UCODE_HEADER` read back as the model has them | interface page |
+| `CRC` equal to the model's and to a CRC the bench forms from the registers it wrote | Registers |
+| bus errors of every write as the model's, `UCODE`, `UCODE_HEADER` and `ROW` reads refused while running | Registers |
+
+A `SOURCE` write to a running core is handed to the model at the first
+`step_start` after its acknowledge, which is the page's rule that a write
+acts from the step after the one in which it is acknowledged.
+
+## Tests
+
+| Test | Image | Pass condition |
+|---|---|---|
+| `steps` | forced (with its stimulus), lane1, discharge | every step matches for 200 steps, the registers and CRC match, and after both resets and a second load 20 more steps match |
+| `load` | lane1 | the first step after the load matches, and so does the first step after each of three further loads with new `W_INIT` and `N_INIT` |
+| `restart` | lane1 | after a halt at every tenth cycle of a step, a run 35 cycles before `step_start` computes that step and a run 5 cycles before it does not, and every later step matches; a sine phase written while halted acts in the first step |
+| `late` | lane1 | parity in a PASS word of lane 0 that only the post-solve pass reads (found by trying each state and word on copies of the model) gives a late fault, the core halts, `W`, `J`, `Y`, `STATE` and the sources read as the model's, a run is ignored until the fault is cleared, and 20 steps after the clear match |
+| `parity`, `overflow` | lane1 | the same with bad parity or exponent 255 in G word 0 of every state, an early fault |
+| `overflow_hist` | lane1 | the same with exponent 255 in the HIST word, a late fault |
+| `refuse` | lane1 | with `CONFIG` changed in `m`, `P`, lane 0 or lane 3, a run leaves the core halted and sets `STATUS` bit 3, a header write clears it, the next run is refused again, and restoring `CONFIG` clears it and runs |
+| `sources` | lane1 (sine), forced (constant) | a `SOURCE` write at each of the 90 cycles of a step, acknowledged before the first source operation if it came at least 4 cycles before it, otherwise in cycles 1 to 5 of the next step, and never between the first source operation and the end of the step; every step matches |
+| `ucode` | lane1, forced | `UCODE` and header reads and writes refused at two points of a running step, nothing changed by them, and the CRC changing with one `UCODE` register and with the header and coming back when they are restored |
+
+`make tb-sched-long` runs the m = 4 images (mixed, lanes4) at a 200-cycle step
+with `+long_step`, which judges the values and only reports the latency.
+`make tb-sched-plants` runs the planted faults of `tb/sched/plants.tsv`:
+corrupted microprogram words (`tb/sched/corrupt_image.py`) on the unchanged
+RTL, and sed plants in copies of the RTL once it is there. Both are outside CI.
+
+## Decisions where the page is silent
+
+- A run command starts the prologue, and the bench requires the step at a
+  `step_start` to be computed when the run was acknowledged at least
+  prologue length + 8 cycles before, and not computed when it was less than the
+  prologue length before. The eight cycles between are left free and no test
+  places a `step_start` there.
+- The prologue gives no `out_done`, `step_done` or stream value. Its commit is
+  internal, because the first step after it is the one the host sees.
+- "Acknowledged at once" is taken as before the first source operation of the
+  step, for a request at least 4 cycles ahead of it. A held write must be
+  acknowledged in cycles 1 to 5 of the next step.
+- The first source operation is the earliest step-program word with a sine
+  value, an N issue of kind 7, or an N issue taking a source amplitude or
+  offset.
+- The CRC takes `UCODE_HEADER` and then the 128 words of nine registers, in
+  address order, with the header's undefined bits and bits 261 to 287 of a
+  word cleared, as the model does.
+- The images get their microprogram ahead of their `CTRL` writes, so that the
+  load in the image already has a prologue to run. `tb/sched/add_ucode.py`
+  adds it from the compiler's `ucode` module when the compiled image has none,
+  and its log says which happened.
+
+## Runs
+
+Against the RTL engineer's tree (`wt-score` at 03b2081 with `rtl/sched/` not
+yet committed), the model at `wt-ucode` 4290291 and its compiler with
+`ucode.py` not yet committed. The bench built, and every run stopped at an
+assertion of the RTL, so no step was compared.
+
+```
+[27685] %Error: kh_sched_store.sv:86: Assertion failed in TOP.kh_sched_core.states.copy[2]:
+  kh_sched_store: copy 2 reads entry 26 in the cycle it is written
+```
+
+| Target | Result |
+|---|---|
+| `test-tb-sched` | FAIL, all 14 runs stop at the assertion above |
+| `tb-sched-long` | FAIL, `mixed: step program of 146 words (limit 96)`, so there is no image to run (lanes4 needs 150) |
+| `tb-sched-plants` | FAIL, the unchanged RTL does not pass the runs the plants use |
+
+Without the RTL (`SCHED_RTL` default) every target stops with
+`sched_tb: FAIL, rtl/sched/kh_sched_core.sv is missing`, and an image without
+a microprogram stops the bench with `the image writes no UCODE_HEADER`.
+
+The microprogram of lane1 from the compiler has its first source operation
+(the sine value of the next phase) in word 0. A write held to cycle 1 of the
+next step then lands after that step's own sine value has been started, so a
+phase write acts one step later than the model has it, unless the core reads
+the phase after its word. The bench will report this as a value mismatch on
+the `sources` test; the compiler can avoid it by placing the sine values at
+word 2 or later.
+
+## Checks seen to fail
+
+Until the scheduled core runs, we ran the bench with the second core
+(`kh_core`, same ports) in its place, on the images with their microprogram and
+the model of `wt-ucode`. That core is a bad input for almost every rule of the
+page, and these checks fired (counts over the 14 runs):
+
+| Check message (first of its kind in the logs) | Times |
+|---|---|
+| `stream 4 carries index 16, streams 2 to 4 must stay idle` | 2,456 |
+| `index 0 presented in cycle 55, the microprogram puts it in 41` | 2,453 |
+| `UCODE word 0 register 7 reads 00000000, written 00005100` | 1,889 |
+| `out_done before index 16 was presented` | 1,493 |
+| `out_done in cycle 56, the microprogram has it in word 42` | 1,180 |
+| `step_done before index 32 was presented` | 955 |
+| `index 1 on stream 1, which carries only w and j` | 626 |
+| `SOURCE write at offset 0 acknowledged at 11, not in cycle 1 of the next step` | 180 |
+| `SOURCE write acknowledged in cycle 11, after the source operations` | 178 |
+| `index 0 is 3f3b962c000, model 3f3b963c000` | 177 |
+| `read of 04000 while running not refused`, and the same for writes | 16 |
+| `CRC reads 365fbdc4, the registers as written give 7094ee86` | 8 |
+| `CONFIG 122 with header 0f3e0121: STATUS bit 3 not set` | 4 |
+| `running output is 1 at step_start, the model is halted` | 1 |
+| `CRC did not change with a UCODE register`, and with the header | 2 |
+
+Three faults planted in copies of `kh_core` showed the fault checks, each
+absent from the unplanted run:
+
+| Plant | Test | Symptom |
+|---|---|---|
+| `out_fault` tied low | lane1 parity | `out_fault low, the model faults before the outputs` |
+| `step_fault` tied low | lane1 parity | `step_fault 0, model fault code 1` |
+| run accepted while faulted | lane1 parity | `step_done while no step runs`, `stream 0 presented index 0 while no step runs` |
+
+The CRC the bench forms agreed with the model's CRC on every call, and the
+late-fault search found its word on lane1 (`late parity: state 1 word 8, 5 steps ahead`).
+
+## Not run
+
+No step of `kh_sched_core` was compared with the model, so the bit-exact
+result, the latency figures and the image plants of `tb/sched/plants.tsv`
+are not yet shown. The checks of history terms before `out_done`, of an
+index presented twice and of a late fault flagged early have not yet been
+seen to fail. The m = 4 long-step run needs a step program longer than the 96
+words the page gives it.
