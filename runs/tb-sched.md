@@ -81,10 +81,13 @@ RTL, and sed plants in copies of the RTL once it is there. Both are outside CI.
 
 ## Runs
 
-Against the RTL engineer's tree (`wt-score` at 03b2081 with `rtl/sched/` not
-yet committed), the model at `wt-ucode` 4290291 and its compiler with
-`ucode.py` not yet committed. The bench built, and every run stopped at an
-assertion of the RTL, so no step was compared.
+We ran against the RTL engineer's branch `wt-score` at 153ce69 (exported with
+`git archive` into the build folder), the model of `wt-ucode` at 4290291 and
+its compiler with `ucode.py` not yet committed. The bench built, and every run
+stopped at an assertion of the RTL, so no step was compared. The assertion
+comes in the configuration readback that follows the image's initial-state
+load, where the page lets the core delay the acknowledge, so we take it to be
+a bus read of the state store that the core lets through during its load.
 
 ```
 [27685] %Error: kh_sched_store.sv:86: Assertion failed in TOP.kh_sched_core.states.copy[2]:
@@ -113,7 +116,14 @@ word 2 or later.
 
 Until the scheduled core runs, we ran the bench with the second core
 (`kh_core`, same ports) in its place, on the images with their microprogram and
-the model of `wt-ucode`. That core is a bad input for almost every rule of the
+the model of `wt-ucode`. The bench takes another top through two defines:
+
+```
+verilator --cc --exe --build --top-module kh_core -CFLAGS "-std=c++17 -O1 -I$MODEL \
+  -DTOP_CLASS=Vkh_core -DTOP_HEADER='\"Vkh_core.h\"'" rtl/core/kh_core_pkg.sv rtl/core/*.sv rtl/arith/*.sv \
+  tb/sched/sched_tb.cpp $MODEL/*.cpp (without runner.cpp)
+```
+ That core is a bad input for almost every rule of the
 page, and these checks fired (counts over the 14 runs):
 
 | Check message (first of its kind in the logs) | Times |
