@@ -1005,6 +1005,7 @@ int main(int argc, char **argv) {
     bench.check_configuration();
     bench.load(image);
     for (auto &problem : bench.program.problems) bench.error("microprogram: %s", problem.c_str());
+    printf("  image loaded by cycle %llu\n", (unsigned long long)bench.cycle);
     printf("  step program %d words (out_done %d, step_done %d), prologue %d words, first source operation %d\n",
            bench.program.step_length, bench.program.out_word, bench.program.done_word, bench.program.prologue_length,
            bench.program.source_first);

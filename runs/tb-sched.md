@@ -84,10 +84,10 @@ RTL, and sed plants in copies of the RTL once it is there. Both are outside CI.
 We ran against the RTL engineer's branch `wt-score` at 153ce69 (exported with
 `git archive` into the build folder), the model of `wt-ucode` at 4290291 and
 its compiler with `ucode.py` not yet committed. The bench built, and every run
-stopped at an assertion of the RTL, so no step was compared. The assertion
-comes in the configuration readback that follows the image's initial-state
-load, where the page lets the core delay the acknowledge, so we take it to be
-a bus read of the state store that the core lets through during its load.
+stopped at an assertion of the RTL, so no step was compared. On lane1 the
+image's last write (the initial-state load) is acknowledged by cycle 13,817
+and the assertion fires in cycle 13,842, inside the load or its prologue,
+while the bench is reading back the first configuration registers.
 
 ```
 [27685] %Error: kh_sched_store.sv:86: Assertion failed in TOP.kh_sched_core.states.copy[2]:
