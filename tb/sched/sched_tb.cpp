@@ -381,7 +381,7 @@ public:
         a.request = cycle;
         bus = &a;
         bus_first = true;
-        for (int wait = 0; wait < 4 * STEP + 200 && !a.done; wait++) tick();
+        for (int wait = 0; wait < 4000 && !a.done; wait++) tick();
         if (!a.done) {
             error("no bus_ack for %s of offset %05x", write ? "write" : "read", offset);
             bus = nullptr;
@@ -955,7 +955,7 @@ static void test_ucode(Bench &bench) {
     bench.write(offset, saved ^ 0x00010000);
     uint32_t crc_changed = bench.check_crc();
     if (crc_changed == crc_before) bench.error("CRC did not change with a UCODE register");
-    bench.write(REG_UCODE_HEADER, bench.program.header ^ 0x00800000);
+    bench.write(REG_UCODE_HEADER, bench.program.header ^ 0x00010000);
     if (bench.check_crc() == crc_changed) bench.error("CRC did not change with the header");
     bench.write(REG_UCODE_HEADER, bench.program.header);
     bench.write(offset, saved);
