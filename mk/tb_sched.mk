@@ -23,7 +23,16 @@ FULL_TARGETS += tb-sched-long tb-sched-plants
 # A missing RTL, model or image fails here with its name
 tb_sched_require = @for f in $(1); do test -f $$f || { echo "$(2): FAIL, $$f is missing"; exit 1; }; done
 
-$(TB_SCHED_BIN): mk/tb_sched.mk tb/sched/sched_tb.cpp $(wildcard $(SCHED_RTL)/*.sv $(SCHED_MODEL)/*.cpp $(SCHED_MODEL)/*.h)
+# The paths are kept in a file that changes only with them, so that another tree rebuilds the bench
+$(TB_SCHED)/paths.txt: tb-sched-paths
+	@mkdir -p $(@D)
+	@echo "$(abspath $(SCHED_RTL)) $(abspath $(SCHED_MODEL))" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: tb-sched-paths
+tb-sched-paths:
+
+$(TB_SCHED_BIN): mk/tb_sched.mk tb/sched/sched_tb.cpp $(TB_SCHED)/paths.txt $(wildcard $(SCHED_RTL)/*.sv $(SCHED_MODEL)/*.cpp $(SCHED_MODEL)/*.h)
 	$(call tb_sched_require,$(SCHED_RTL)/kh_sched_core.sv $(SCHED_MODEL)/device.h $(SCHED_MODEL)/core.cpp,sched_tb)
 	@mkdir -p $(TB_SCHED)
 	@$(TB_VERILATOR) --Mdir $(TB_SCHED)/obj --top-module kh_sched_core -CFLAGS "$(TB_SCHED_FLAGS)" \

@@ -94,6 +94,22 @@ while the bench is reading back the first configuration registers.
   kh_sched_store: copy 2 reads entry 26 in the cycle it is written
 ```
 
+With the compiler and model at `wt-ucode` a69d88f the compiled images carry
+their own microprogram (ahead of the load, as the bench expects), and the same
+assertion stops every run at 153ce69. A later run on the RTL engineer's
+uncommitted tree (153ce69 with two files changed) got through lane1 `steps`:
+
+```
+  steps 220 compared, 0 faulted (0 early, 0 late), 0 halted, 0 skipped after a run, 880 values compared, 660 timed, cycles 80987
+  step_start to out_done 52 to 52 cycles (limit 75), to step_done 62 to 62 cycles (limit 90)
+sched_tb lane1.image.json steps: FAIL (898 errors)
+  ERROR cycle 20824 step 0: index 0 is 00000000000, model 3f199980000
+```
+
+Every strobe and every timed `y` and `w` came in the cycle the microprogram
+gives, and 878 of the 880 values differed from the model, so that tree
+sequences correctly and does not yet compute.
+
 | Target | Result |
 |---|---|
 | `test-tb-sched` | FAIL, all 14 runs stop at the assertion above |
