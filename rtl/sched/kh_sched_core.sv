@@ -1043,12 +1043,12 @@ module kh_sched_core
     end
 
     kh_sched_sources sources (
-        .clk, .rst_ctl, .rst_cfg,
+        .clk, .rst_cfg,
         .write(source_write), .index(source_index), .field(source_field), .data(bus_wdata), .pair(pair_value),
-        .live(!halted), .read_data(source_read), .go, .step_end(finish),
+        .read_data(source_read), .go,
         .issue_source(now_word.n_source), .amplitude(source_amplitude), .offset(source_offset),
         .result_source(nr_source), .result_sine(source_sine), .constant(source_constant),
-        .sine_source(now_word.s_source), .sine_next(now_word.s_next), .sine_phase
+        .sine_source(now_word.s_source), .sine_phase
     );
 
     assign low_present = is_source ? source_read[31:0] : init_mem[init_addr][31:0];

@@ -52,7 +52,6 @@ package kh_sched_pkg;
 
         logic s_valid;
         logic [2:0] s_source;
-        logic s_next;
         logic [6:0] s_dest;
 
         logic out_done;
@@ -130,7 +129,6 @@ package kh_sched_pkg;
 
         u.s_valid = w[247];
         u.s_source = w[250:248];
-        u.s_next = w[251];
         u.s_dest = w[258:252];
 
         u.out_done = w[259];
