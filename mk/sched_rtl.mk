@@ -1,7 +1,7 @@
 # Scheduled core: lint, unit benches, hierarchical synthesis, out-of-context place and route
 
 SCHED_BUILD := $(BUILD)/sched_rtl
-SCHED_RTL := rtl/core/kh_core_pkg.sv rtl/arith/kh_fdp.sv rtl/arith/kh_recip.sv rtl/core/kh_table.sv \
+SCHED_RTL_FILES := rtl/core/kh_core_pkg.sv rtl/arith/kh_fdp.sv rtl/arith/kh_recip.sv rtl/core/kh_table.sv \
 	rtl/sched/kh_sched_pkg.sv rtl/sched/kh_sched_store.sv rtl/sched/kh_sched_sine.sv \
 	rtl/sched/kh_sched_ucode.sv rtl/sched/kh_sched_lutram.sv rtl/sched/kh_sched_issue.sv \
 	rtl/sched/kh_sched_sources.sv rtl/sched/kh_sched_switches.sv \
@@ -13,10 +13,10 @@ TEST_TARGETS += test-sched-lint
 # A copy with one unused signal must fail the same lint
 test-sched-lint:
 	@mkdir -p $(SCHED_BUILD)/plant
-	verilator --lint-only -Wall --top-module kh_sched_core $(SCHED_RTL)
-	yosys -q -p "read_slang $(SCHED_RTL) --top kh_sched_core"
+	verilator --lint-only -Wall --top-module kh_sched_core $(SCHED_RTL_FILES)
+	yosys -q -p "read_slang $(SCHED_RTL_FILES) --top kh_sched_core"
 	sed 's/^endmodule/    logic planted_spare;\nendmodule/' rtl/sched/kh_sched_core.sv > $(SCHED_BUILD)/plant/kh_sched_core.sv
-	@if verilator --lint-only -Wall --top-module kh_sched_core $(filter-out rtl/sched/kh_sched_core.sv,$(SCHED_RTL)) \
+	@if verilator --lint-only -Wall --top-module kh_sched_core $(filter-out rtl/sched/kh_sched_core.sv,$(SCHED_RTL_FILES)) \
 	    $(SCHED_BUILD)/plant/kh_sched_core.sv > $(SCHED_BUILD)/plant/lint.log 2>&1; then \
 	    echo "test-sched-lint: planted warning was not caught"; exit 1; \
 	fi
@@ -29,9 +29,9 @@ FULL_TARGETS += sched-breakdown
 sched-breakdown: $(SCHED_BUILD)/breakdown/stat.txt
 	$(PYTHON) tools/cell_breakdown.py $< --top kh_sched_core | tee $(SCHED_BUILD)/breakdown/cells.txt
 
-$(SCHED_BUILD)/breakdown/stat.txt: $(SCHED_RTL)
+$(SCHED_BUILD)/breakdown/stat.txt: $(SCHED_RTL_FILES)
 	@mkdir -p $(SCHED_BUILD)/breakdown
-	yosys -q -l $(SCHED_BUILD)/breakdown/yosys.log -p "read_slang --keep-hierarchy $(SCHED_RTL) --top kh_sched_core; \
+	yosys -q -l $(SCHED_BUILD)/breakdown/yosys.log -p "read_slang --keep-hierarchy $(SCHED_RTL_FILES) --top kh_sched_core; \
 	    hierarchy -top kh_sched_core; synth_ecp5 -nowidelut -noflatten -top kh_sched_core; tee -q -o $@ stat"
 
 # Flat synthesis and out-of-context place and route at the solver clock, seed
@@ -40,9 +40,9 @@ $(SCHED_BUILD)/breakdown/stat.txt: $(SCHED_RTL)
 FULL_TARGETS += sched-route
 SCHED_SEEDS ?= 1 2 3 4
 
-$(SCHED_BUILD)/ooc/kh_sched_core.json: $(SCHED_RTL)
+$(SCHED_BUILD)/ooc/kh_sched_core.json: $(SCHED_RTL_FILES)
 	@mkdir -p $(SCHED_BUILD)/ooc
-	yosys -l $(SCHED_BUILD)/ooc/yosys.log -p "read_slang $(SCHED_RTL) --top kh_sched_core; \
+	yosys -l $(SCHED_BUILD)/ooc/yosys.log -p "read_slang $(SCHED_RTL_FILES) --top kh_sched_core; \
 	    synth_ecp5 -nowidelut -top kh_sched_core -json $@; tee -o $(SCHED_BUILD)/ooc/stat.txt stat" > /dev/null
 
 $(SCHED_BUILD)/ooc/seed%/routed.json: $(SCHED_BUILD)/ooc/kh_sched_core.json
@@ -60,10 +60,10 @@ SCHED_SMOKE := $(SCHED_BUILD)/smoke/obj/Vsched_smoke
 .PHONY: test-sched-smoke
 TEST_TARGETS += test-sched-smoke
 
-$(SCHED_SMOKE): $(SCHED_RTL) tb/sched_rtl/sched_smoke.sv
+$(SCHED_SMOKE): $(SCHED_RTL_FILES) tb/sched_rtl/sched_smoke.sv
 	@mkdir -p $(SCHED_BUILD)/smoke
 	verilator --binary --timing --timescale 1ns/1ps -j 8 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
-	    --assert --top-module sched_smoke -Mdir $(SCHED_BUILD)/smoke/obj $(SCHED_RTL) tb/sched_rtl/sched_smoke.sv \
+	    --assert --top-module sched_smoke -Mdir $(SCHED_BUILD)/smoke/obj $(SCHED_RTL_FILES) tb/sched_rtl/sched_smoke.sv \
 	    > $(SCHED_BUILD)/smoke/build.log
 
 test-sched-smoke: $(SCHED_SMOKE)
