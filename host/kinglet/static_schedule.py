@@ -19,6 +19,7 @@ T_DAC = 9
 DEADLINE = schedule.DEADLINE
 STEP_CYCLES = schedule.STEP_CYCLES
 HORIZON = 600
+SOURCES_FROM = 2
 
 # Cycles count from step_start, three after the gate sample. out_done comes
 # a cycle after the last y or w is presented, which is a cycle after its result.
@@ -175,6 +176,7 @@ class Node:
     stores: tuple = ()                              # stores the result is written to
     role: str = "work"                              # output, history, work
     fixed: int = None
+    not_before: int = 0
     lane: int = None
     sign: bool = False
     spec: dict = field(default_factory=dict)
@@ -298,7 +300,10 @@ def add_sources(graph):
     same issue, and the core puts the constant in place of its result."""
     variant = graph.variant
     for i in used_sources(graph.image):
-        sine = graph.add(Node(("sine", i), "sine", stores=("operand",), spec={"source": i}))
+        # A source write held to cycle 1 of a step, and the phase advance at
+        # its step_start, must both be seen by the sine value
+        sine = graph.add(Node(("sine", i), "sine", stores=("operand",), spec={"source": i},
+                              not_before=SOURCES_FROM))
         unit = "source" if variant.sine_unit else "N"
         graph.add(n_issue(("source", i), None, {0: ("plain", sine.name)}, [(sine.name, "operand")], kind=7,
                           op_dest=("bank", "u", i), first="amplitude", pass_term="offset", source=i, unit=unit))
@@ -727,6 +732,8 @@ def list_schedule(graph):
                     continue
                 if max([start[p] + delta for p, delta in predecessors[name]] + [0]) > cycle:
                     continue
+                if cycle < graph.nodes[name].not_before:
+                    continue
                 node = graph.nodes[name]
                 if fits(node, cycle):
                     place(node, cycle)
@@ -794,6 +801,8 @@ def check(graph, start, limits=True):
     for name, node in nodes.items():
         if node.fixed is not None and start[name] != node.fixed:
             errors.append(f"{name} moved from its fixed cycle {node.fixed}")
+        if start[name] < node.not_before:
+            errors.append(f"{name} at {start[name]}, before cycle {node.not_before}")
         if node.unit == "state":
             key = (("form", node.lane), start[name])
             counts[key] = counts.get(key, 0) + 1

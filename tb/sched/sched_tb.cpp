@@ -600,9 +600,9 @@ public:
         for (int k = 0; k < 4; k++)
             for (int q = 0; q < 32; q++)
                 for (int field = 0; field < 3; field++) crc = crc_update(crc, shadow(REG_ROW + 0x200 * k + 0x10 * q + 4 * field));
-        crc = crc_update(crc, shadow(REG_UCODE_HEADER));
         for (int w = 0; w < UCODE_WORDS; w++)
             for (int i = 0; i < UCODE_REGS; i++) crc = crc_update(crc, shadow(REG_UCODE + 0x40 * w + 4 * i));
+        crc = crc_update(crc, shadow(REG_UCODE_HEADER));
         return ~crc;
     }
 
