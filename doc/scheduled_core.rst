@@ -315,8 +315,9 @@ step computes its sources from them.
 A ``SOURCE`` write is acknowledged at once while the core is halted or before
 the program's source operations of the step, and otherwise held until cycle 1
 of the next step. So a source write always acts from the step after the one in
-which it is acknowledged, as in the model. For the same reason the compiler
-places no source operation (sine value or source issue) before word 2.
+which it is acknowledged, as in the model. A held write lands in cycle 1 and
+is acknowledged in cycle 2, so the compiler places no source operation (sine
+value or source issue) before word 3.
 
 Results and faults
 ~~~~~~~~~~~~~~~~~~

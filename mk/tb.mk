@@ -244,7 +244,8 @@ endef
 $(foreach p,$(TB_CORE_PLANTS),$(eval $(call tb_core_plant_rule,$(p))))
 
 # Top-level testbench
-TB_TOP_RTL = rtl/core/kh_core_pkg.sv $(filter-out rtl/core/kh_core_pkg.sv,$(wildcard rtl/core/*.sv)) $(wildcard rtl/arith/*.sv) \
+TB_TOP_RTL = rtl/core/kh_core_pkg.sv rtl/core/kh_table.sv rtl/sched/kh_sched_pkg.sv \
+  $(filter-out rtl/sched/kh_sched_pkg.sv,$(wildcard rtl/sched/*.sv)) $(wildcard rtl/arith/*.sv) \
   $(wildcard rtl/system/*.sv rtl/eth/*.sv rtl/capture/*.sv rtl/top/sim/*.sv) rtl/top/kinglet_top.sv
 TB_TOP_BIN := $(TB_BUILD)/top/obj/Vtop_tb
 TB_TOP_SOURCES := tb/top/top_tb.sv tb/top/sdram_model.sv tb/top/top_dpi.cpp tb/top/frames.cpp tb/top/frames.h

@@ -148,16 +148,16 @@ def test_checker_rejects_two_rows_in_one_cycle(forced):
     assert any(error.startswith("N used 2 times") for error in errors), errors
 
 
-def test_sources_wait_for_word_two(forced):
-    # A SOURCE write held to cycle 1 and the phase advance at step_start must
-    # both reach the sine value
+def test_sources_wait_for_word_three(forced):
+    # A SOURCE write held to cycle 1 (acknowledged in cycle 2) and the phase
+    # advance at step_start must both reach the sine value
     graph, start, _ = schedule_image(forced, variant_named("n8-l1"))
     sines = [name for name in graph.nodes if name[0] == "sine"]
     assert sines and all(start[name] >= ss.SOURCES_FROM for name in sines)
     bad = dict(start)
     bad[sines[0]] = 0
     errors = check(graph, bad, limits=False)
-    assert any("before cycle 2" in error for error in errors), errors
+    assert any(f"before cycle {ss.SOURCES_FROM}" in error for error in errors), errors
 
 
 def test_checker_rejects_a_missing_node(forced):

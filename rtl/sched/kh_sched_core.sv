@@ -1026,7 +1026,7 @@ module kh_sched_core
     // A write held from before step_start is let through in cycle 1, even when
     // words 0 and 1 hold source operations. Those read the parameters before
     // the write lands, so the compiler places its first source operation at
-    // word 2 or later.
+    // word 3 or later, after the acknowledge.
     logic source_op, step_first;
     always_ff @(posedge clk) step_first <= go && bus_pending;
     assign source_op = now_word.s_valid ||

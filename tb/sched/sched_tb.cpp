@@ -478,6 +478,11 @@ public:
         stepping = false;
         idle(STEP + 10);
         if (step_open) error("step did not finish");
+
+        // No further step comes, so a source write still waiting for one is
+        // in the registers of both
+        for (auto &a : pending_model) apply_model(a);
+        pending_model.clear();
     }
 
     void start_steps(int first) {
