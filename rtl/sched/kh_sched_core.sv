@@ -65,6 +65,7 @@ module kh_sched_core
 
     // Step and program status
     logic in_step, pro_busy, loading, halt_request, refused;
+    logic stale, pro_auto;
     logic go;
     logic out_sent, done_wait;
     logic [3:0] step_faults, early_faults, carried;
@@ -154,8 +155,7 @@ module kh_sched_core
 
     logic config_write;
     assign config_write = is_switch || is_gterm || is_tie || is_w_init || is_j_init || is_row || is_table ||
-                          is_ucode || is_header || offset == REG_CONFIG || offset == REG_N_INIT ||
-                          offset == REG_INJECT;
+                          is_ucode || is_header || offset == REG_CONFIG || offset == REG_N_INIT;
 
     // Source parameters are held from the first source operation of a step to its cycle 1
     logic source_lock;
@@ -175,6 +175,7 @@ module kh_sched_core
         end
         if (is_source && (source_lock || loading || pro_busy)) stall = 1'b1;
         if (loading || (pro_busy && !running)) stall = 1'b1;
+        if (stale && halted) stall = 1'b1;
         if (rst_cfg || clearing) stall = 1'b1;
     end
 
@@ -275,8 +276,12 @@ module kh_sched_core
     // A core whose header was never written runs as the model does, though its program is empty
     assign mismatch = header_written && (cfg_m != hdr_m || cfg_p != hdr_p || cfg_lanes != hdr_lanes);
     assign run_accept = run_write && (!faulted || clear_write) && !halt_all && !crc_busy && !crc_start && !mismatch;
-    // A run command to a core that already runs changes nothing
-    assign pro_start = load_done || (run_accept && halted && !load_start);
+    // The prologue runs while the core is halted, whenever what it forms may
+    // have changed: after a load, a faulted or abandoned step, and a source
+    // write. The bus waits for it, so a run command always finds the core
+    // ready and its first step is the next step_start, as in the model.
+    assign pro_auto = stale && halted && !crc_busy;
+    assign pro_start = load_done || pro_auto;
 
     // Initial values, history terms at 0 to 31 and unknowns at 32 to 35
     word_t init_mem [64];
@@ -987,6 +992,10 @@ module kh_sched_core
             carried <= '0;
         end
 
+        if (pro_start) stale <= 1'b0;
+        if (source_write && halted) stale <= 1'b1;
+        if (finish && (step_faults | faults_now) != '0) stale <= 1'b1;
+
         if (clear_write) begin
             faulted <= 1'b0;
             fault_code_held <= '0;
@@ -1013,11 +1022,13 @@ module kh_sched_core
             early_faults <= '0;
             carried <= '0;
             deferred <= 1'b0;
+            stale <= 1'b1;
         end
         if (rst_cfg) begin
             faulted <= 1'b0;
             fault_code_held <= '0;
             refused <= 1'b0;
+            stale <= 1'b1;
         end
     end
 

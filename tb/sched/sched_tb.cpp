@@ -159,7 +159,7 @@ public:
     // Figures
     int out_min = 1 << 30, out_max = -1, done_min = 1 << 30, done_max = -1;
     long steps_compared = 0, values_compared = 0, faulted_steps = 0, halted_steps = 0, timed_values = 0;
-    long late_faults = 0, early_faults = 0, skipped_after_run = 0;
+    long late_faults = 0, early_faults = 0;
 
     std::map<uint32_t, uint32_t> image_regs, original;
     std::set<int> expect_yw, expect_j_set;
@@ -253,15 +253,9 @@ public:
         for (auto &a : pending_model) apply_model(a);
         pending_model.clear();
 
+        // The prologue runs while the core is halted, so the first step_start
+        // after a run's acknowledge is computed, as in the model
         bool was_running = model.running();
-        long since_run = long(cycle - run_ack);
-        int prologue = program.prologue_length;
-        if (was_running && since_run < prologue + 8) {
-            if (since_run >= prologue) error("test placed step_start %ld cycles after run, inside the free zone", since_run);
-            step_open = false;
-            skipped_after_run++;
-            return;
-        }
         if (was_running != bool(top->running))
             error("running output is %d at step_start, the model is %s", top->running, was_running ? "running" : "halted");
         expected = model.step(gates);
@@ -707,18 +701,15 @@ static void test_restart(Bench &bench) {
         bench.check_registers();
         if (sine >= 0) bench.write(REG_SOURCE + 0x20 * sine + 0x14, uint32_t(bench.rng()));
 
-        // Run early enough for the prologue, then once too late for it
+        // Run at various distances before step_start; the next step is computed every time
         bench.start_steps(STEP);
         int run_at = offset % 20 == 0 ? std::max(0, STEP - prologue - 20) : STEP - 5;
         bench.wait_step_offset(run_at);
-        long skipped = bench.skipped_after_run;
         bench.run();
         if (bench.run_ack >= bench.next_start - STEP && bench.step_offset() < run_at)
             bench.error("the run acknowledge crossed step_start, the test offset needs moving");
         long before = bench.steps_compared;
         bench.run_steps(3);
-        bool late = bench.skipped_after_run > skipped;
-        if (offset % 20 != 0 && !late) bench.error("run %d cycles before step_start did not skip that step", STEP - run_at);
         if (bench.steps_compared < before + 3) bench.error("after the run at offset %d only %ld steps compared", run_at, bench.steps_compared - before);
     }
     bench.halt();
@@ -1035,9 +1026,9 @@ int main(int argc, char **argv) {
         return 1;
     }
 
-    printf("  steps %ld compared, %ld faulted (%ld early, %ld late), %ld halted, %ld skipped after a run, %ld values compared, %ld timed, cycles %llu\n",
+    printf("  steps %ld compared, %ld faulted (%ld early, %ld late), %ld halted, %ld values compared, %ld timed, cycles %llu\n",
            bench.steps_compared, bench.faulted_steps, bench.early_faults, bench.late_faults, bench.halted_steps,
-           bench.skipped_after_run, bench.values_compared, bench.timed_values, (unsigned long long)bench.cycle);
+           bench.values_compared, bench.timed_values, (unsigned long long)bench.cycle);
     if (bench.out_max < 0) printf("  no step finished inside its own step, so no latency figure\n");
     else printf("  step_start to out_done %d to %d cycles (limit %d), to step_done %d to %d cycles (limit %d)\n",
                 bench.out_min, bench.out_max, opt.out_limit, bench.done_min, bench.done_max, 90);
