@@ -280,7 +280,8 @@ module kh_sched_core
     // have changed: after a load, a faulted or abandoned step, and a source
     // write. The bus waits for it, so a run command always finds the core
     // ready and its first step is the next step_start, as in the model.
-    assign pro_auto = stale && halted && !crc_busy;
+    // Not during a configuration reset, which restarts the sequencer
+    assign pro_auto = stale && halted && !crc_busy && !rst_cfg && !clearing;
     assign pro_start = load_done || pro_auto;
 
     // Initial values, history terms at 0 to 31 and unknowns at 32 to 35
@@ -1029,6 +1030,7 @@ module kh_sched_core
             fault_code_held <= '0;
             refused <= 1'b0;
             stale <= 1'b1;
+            pro_busy <= 1'b0;
         end
     end
 
