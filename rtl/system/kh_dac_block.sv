@@ -43,8 +43,6 @@ module kh_dac_block #(
   logic [CHANNELS-1:0][13:0] last_code;
   logic [TRIPS-1:0][4:0]     trip_enable;
   logic [TRIPS-1:0][7:0]     trip_select;
-  logic [TRIPS-1:0][25:0]    trip_upper;
-  logic [TRIPS-1:0][25:0]    trip_lower;
 
   wire [15:0] offset_addr = bus_addr[15:0];
   wire        write       = bus_req && bus_we && !rst_ctl;
@@ -67,8 +65,6 @@ module kh_dac_block #(
       safe_code   <= '0;
       trip_enable <= '0;
       trip_select <= '0;
-      trip_upper  <= '0;
-      trip_lower  <= '0;
     end else if (write) begin
       if (is_channel)
         case (offset_addr[4:0])
@@ -85,8 +81,6 @@ module kh_dac_block #(
         case (offset_addr[3:0])
           4'h0: trip_enable[trip_number] <= bus_wdata[4:0];
           4'h4: trip_select[trip_number] <= bus_wdata[7:0];
-          4'h8: trip_upper[trip_number]  <= bus_wdata[25:0];
-          4'hC: trip_lower[trip_number]  <= bus_wdata[25:0];
           default: ;
         endcase
     end
@@ -100,8 +94,6 @@ module kh_dac_block #(
   logic [13:0] safe_copy [16];
   logic [4:0]  enable_copy [8];
   logic [7:0]  trip_select_copy [8];
-  logic [25:0] upper_copy [8];
-  logic [25:0] lower_copy [8];
 
   wire       word      = offset_addr[1:0] == 2'd0;
   wire [1:0] field     = offset_addr[3:2];
@@ -115,8 +107,6 @@ module kh_dac_block #(
     if (channel_w && field == 2'd3) safe_copy[channel] <= bus_wdata[13:0];
     if (trip_w && field == 2'd0) enable_copy[trip_number] <= bus_wdata[4:0];
     if (trip_w && field == 2'd1) trip_select_copy[trip_number] <= bus_wdata[7:0];
-    if (trip_w && field == 2'd2) upper_copy[trip_number] <= bus_wdata[25:0];
-    if (trip_w && field == 2'd3) lower_copy[trip_number] <= bus_wdata[25:0];
   end
 
   logic [CHANNELS-1:0][3:0] channel_written;
@@ -131,8 +121,9 @@ module kh_dac_block #(
       if (trip_w) trip_written[trip_number][field] <= 1'b1;
     end
 
-  // Read-back
-  logic [25:0] channel_value, trip_value;
+  // Read-back. The trip limits live in the trip unit, whose compare gives way
+  // to a bus read.
+  logic [25:0] channel_value, trip_value, read_upper, read_lower;
 
   always_comb begin
     case (field)
@@ -144,8 +135,8 @@ module kh_dac_block #(
     case (field)
       2'd0: trip_value = 26'(enable_copy[trip_number]);
       2'd1: trip_value = 26'(trip_select_copy[trip_number]);
-      2'd2: trip_value = upper_copy[trip_number];
-      default: trip_value = lower_copy[trip_number];
+      2'd2: trip_value = read_upper;
+      default: trip_value = read_lower;
     endcase
   end
 
@@ -217,30 +208,24 @@ module kh_dac_block #(
     );
   end
 
-  // Trips. They capture one cycle after the channels, from their own copy of the
-  // streams, which keeps them off the channels' capture path.
-  logic [N-1:0]       trip_valid;
-  logic [N-1:0][5:0]  trip_index;
-  logic [N-1:0][25:0] trip_operand;
+  // Trips
+  logic [7:0][1:0] limit_set;
 
-  always_ff @(posedge clk or posedge rst_ctl)
-    if (rst_ctl) trip_valid <= '0;
-    else trip_valid <= res_valid;
-
-  always_ff @(posedge clk) begin
-    trip_index   <= res_index;
-    trip_operand <= tap_operand;
+  for (genvar t = 0; t < TRIPS; t++) begin : g_limit_set
+    assign limit_set[t] = trip_written[t][3:2];
   end
 
-  for (genvar t = 0; t < TRIPS; t++) begin : g_trip
-    kh_trip #(.CORES(CORES), .STREAMS(STREAMS)) trip_unit (
-        .clk(clk), .rst(rst_ctl),
-        .enable(trip_enable[t]), .select(trip_select[t]),
-        .upper(trip_upper[t]), .lower(trip_lower[t]),
-        .safe_state(safe_state), .core_fault(core_fault),
-        .res_valid(trip_valid), .res_index(trip_index), .tap_operand(trip_operand),
-        .trip(trip[t])
-    );
-  end
+  kh_trip #(.CORES(CORES), .STREAMS(STREAMS)) trips (
+      .clk(clk), .rst(rst_ctl),
+      .enable(trip_enable), .select(trip_select),
+      .safe_state(safe_state), .core_fault(core_fault),
+      .write_upper(trip_w && field == 2'd2), .write_lower(trip_w && field == 2'd3),
+      .write_trip(trip_number), .write_data(bus_wdata[25:0]),
+      .limit_set(limit_set),
+      .read_request(bus_req && !bus_we && is_trip), .read_trip(trip_number),
+      .read_upper(read_upper), .read_lower(read_lower),
+      .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
+      .trip(trip)
+  );
 
 endmodule

@@ -1,34 +1,41 @@
-// One trip line: safe state, core faults and a window comparator
+// The trip lines: safe state, core faults and a window comparator per trip. The
+// comparators share one selection. Every stream is kept for 16 cycles in LUT RAM,
+// each trip notes the stream and history slot of its signal's last value, and one
+// engine fetches these values a trip per cycle, keeps them and compares them with
+// the trip's limits. A limit write, a control reset and a compare that lost the
+// limit memory to a bus read queue the trip's kept value again. A limit not
+// written since the configuration reset compares as zero.
 module kh_trip #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
 ) (
-    input  logic        clk,
-    input  logic        rst,
+    input  logic                    clk,
+    input  logic                    rst,
 
-    input  logic [4:0]  enable,
-    input  logic [7:0]  select,
-    input  logic [25:0] upper,
-    input  logic [25:0] lower,
-    input  logic        safe_state,
-    input  logic [CORES-1:0] core_fault,
+    input  logic [7:0][4:0]         enable,
+    input  logic [7:0][7:0]         select,
+    input  logic                    safe_state,
+    input  logic [CORES-1:0]        core_fault,
+
+    input  logic                    write_upper,
+    input  logic                    write_lower,
+    input  logic [2:0]              write_trip,
+    input  logic [25:0]             write_data,
+    input  logic [7:0][1:0]         limit_set,
+    input  logic                    read_request,
+    input  logic [2:0]              read_trip,
+    output logic [25:0]             read_upper,
+    output logic [25:0]             read_lower,
 
     input  logic [CORES*STREAMS-1:0]       res_valid,
     input  logic [CORES*STREAMS-1:0][5:0]  res_index,
     input  logic [CORES*STREAMS-1:0][25:0] tap_operand,
 
-    output logic        trip
+    output logic [7:0]              trip
 );
 
-  logic [25:0] operand;
-
-  // verilator lint_off PINCONNECTEMPTY
-  kh_signal_select #(.CORES(CORES), .STREAMS(STREAMS)) pick (
-      .clk(clk), .rst(rst), .select(select),
-      .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
-      .operand(operand), .capturing()
-  );
-  // verilator lint_on PINCONNECTEMPTY
+  localparam int N     = CORES * STREAMS;
+  localparam int TRIPS = 8;
 
   // Operand order, with every zero equal and one subtraction per compare
   function automatic logic above(input logic [25:0] a, input logic [25:0] b);
@@ -45,17 +52,157 @@ module kh_trip #(
     return !difference[25] && difference[24:0] != 0;
   endfunction
 
-  logic outside;
+  // Stream copies a cycle behind the long wire, beside the tap register
+  logic [N-1:0]      valid_q;
+  logic [N-1:0][5:0] index_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) valid_q <= '0;
+    else valid_q <= res_valid;
+
+  always_ff @(posedge clk) index_q <= res_index;
+
+  // Stream history
+  logic [3:0] slot;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) slot <= '0;
+    else slot <= slot + 4'd1;
+
+  logic [3:0]         fetch_slot;
+  logic [N-1:0][25:0] history_read;
+
+  for (genvar i = 0; i < N; i++) begin : g_history
+    logic [25:0] history [16];
+
+    always_ff @(posedge clk) history[slot] <= tap_operand[i];
+
+    assign history_read[i] = history[fetch_slot];
+  end
+
+  // Last value of each trip's signal: its stream and slot
+  logic [TRIPS-1:0]                 fresh, recheck, kept_valid;
+  logic [TRIPS-1:0][$clog2(N)-1:0]  from;
+  logic [TRIPS-1:0][3:0]            at;
+  logic [TRIPS-1:0]                 found_now;
+  logic [TRIPS-1:0][$clog2(N)-1:0]  from_now;
+
+  always_comb
+    for (int t = 0; t < TRIPS; t++) begin
+      found_now[t] = 1'b0;
+      from_now[t]  = '0;
+      for (int i = 0; i < N; i++)
+        if (valid_q[i] && select[t][7:6] == 2'(i / STREAMS) && index_q[i] == select[t][5:0]) begin
+          found_now[t] = 1'b1;
+          from_now[t]  = $clog2(N)'(i);
+        end
+    end
+
+  // Round-robin pick, so a trip waits at most one turn of the others
+  logic [2:0] pointer, chosen;
+  logic       pick;
+
+  always_comb begin
+    logic [TRIPS-1:0] request;
+    request = fresh | recheck;
+    pick    = 1'b0;
+    chosen  = '0;
+    for (int k = 0; k < TRIPS; k++) begin
+      logic [2:0] t;
+      t = 3'(32'(pointer) + k);
+      if (!pick && request[t]) begin
+        pick   = 1'b1;
+        chosen = t;
+      end
+    end
+  end
+
+  assign fetch_slot = at[chosen];
+
+  // Kept values
+  logic [25:0] kept [TRIPS];
+  logic [25:0] fetched, value;
+
+  assign fetched = history_read[from[chosen]];
+  assign value   = fresh[chosen] ? fetched : kept_valid[chosen] ? kept[chosen] : '0;
+
+  always_ff @(posedge clk)
+    if (pick && fresh[chosen]) kept[chosen] <= fetched;
+
+  // Limits, shared with the register read-back
+  logic [25:0] upper [TRIPS];
+  logic [25:0] lower [TRIPS];
+
+  always_ff @(posedge clk) begin
+    if (write_upper) upper[write_trip] <= write_data;
+    if (write_lower) lower[write_trip] <= write_data;
+  end
+
+  logic              compare_valid;
+  logic [2:0]        compare_trip;
+  logic [25:0]       compare_value;
+  logic [TRIPS-1:0]  outside;
+
+  wire [2:0] limit_trip = read_request ? read_trip : compare_trip;
+  wire       lost       = compare_valid && read_request;
+
+  assign read_upper = upper[limit_trip];
+  assign read_lower = lower[limit_trip];
+
+  wire [25:0] compare_upper = limit_set[compare_trip][0] ? read_upper : '0;
+  wire [25:0] compare_lower = limit_set[compare_trip][1] ? read_lower : '0;
+
+  // The configuration reset clears the written flags without a write
+  logic [7:0][1:0] limit_set_last;
+
+  always_ff @(posedge clk) limit_set_last <= limit_set;
+
+  always_ff @(posedge clk) begin
+    compare_trip  <= chosen;
+    compare_value <= value;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      outside <= 1'b0;
-      trip    <= 1'b1;
+      fresh         <= '0;
+      recheck       <= '1;
+      kept_valid    <= '0;
+      from          <= '0;
+      at            <= '0;
+      pointer       <= '0;
+      compare_valid <= 1'b0;
+      outside       <= '0;
     end else begin
-      outside <= above(operand, upper) || above(lower, operand);
-      trip    <= safe_state
-              || (|(enable[CORES:1] & core_fault))
-              || (enable[4] && outside);
+      compare_valid <= pick;
+      if (pick) pointer <= chosen + 3'd1;
+
+      for (int t = 0; t < TRIPS; t++) begin
+        if (found_now[t]) begin
+          fresh[t] <= 1'b1;
+          from[t]  <= from_now[t];
+          at[t]    <= slot;
+        end else if (pick && chosen == 3'(t)) begin
+          fresh[t] <= 1'b0;
+        end
+
+        if ((write_upper || write_lower) && write_trip == 3'(t) || lost && compare_trip == 3'(t)
+            || limit_set[t] != limit_set_last[t])
+          recheck[t] <= 1'b1;
+        else if (pick && chosen == 3'(t))
+          recheck[t] <= 1'b0;
+      end
+      if (pick && fresh[chosen]) kept_valid[chosen] <= 1'b1;
+
+      if (compare_valid && !lost)
+        outside[compare_trip] <= above(compare_value, compare_upper) || above(compare_lower, compare_value);
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) trip <= '1;
+    else
+      for (int t = 0; t < TRIPS; t++)
+        trip[t] <= safe_state
+                || (|(enable[t][CORES:1] & core_fault))
+                || (enable[t][4] && outside[t]);
 
 endmodule
