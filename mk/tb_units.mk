@@ -160,6 +160,20 @@ tbu-dac: $(TBU_DAC_BIN)
 
 TBU_RUNS += tbu-dac
 
+# The same bench at two result streams a core, the planned core's count
+TBU_DAC2_BIN := $(TBU_BUILD)/dac2/Vdac_wrap
+
+$(TBU_DAC2_BIN): mk/tb_units.mk tb/system/dac_tb.cpp tb/system/dac_wrap.sv tb/eth/sim_clocks.h \
+  $(wildcard $(TBU_DAC_RTL) model/kh_arith_c.* model/arith.*)
+	$(call tbu_require,$(TBU_DAC_RTL) model/kh_arith_c.h $(TBU_MODEL_ARITH))
+	$(call tbu_build,$(TBU_BUILD)/dac2,dac_wrap,$(TBU_DAC_RTL) tb/system/dac_wrap.sv,tb/system/dac_tb.cpp $(TBU_MODEL_ARITH),-GSTREAMS=2,-DDAC_STREAMS=2)
+
+.PHONY: tbu-dac-s2
+tbu-dac-s2: $(TBU_DAC2_BIN)
+	@set -o pipefail; $< +tdac=$(TBU_DAC_TDAC) $(TBU_DAC_ARGS) | tee $(TBU_BUILD)/dac2.log
+
+TBU_RUNS += tbu-dac-s2
+
 # DAC code pipeline alone, against the model on random and constructed operands
 TBU_ARITH_BIN := $(TBU_BUILD)/arith/Varith_wrap
 TBU_ARITH_RTL := rtl/system/kh_dac_grid.sv rtl/system/kh_dac_arith.sv

@@ -11,7 +11,11 @@
 #include "verilated.h"
 
 static const uint32_t ANY_CODE = 0xFFFFFFFF;
-static const int CORES = 3, STREAMS = 5, CHANNELS = 12, TRIPS = 8, STEP = 90;
+#ifndef DAC_STREAMS
+#define DAC_STREAMS 5
+#endif
+
+static const int CORES = 3, STREAMS = DAC_STREAMS, CHANNELS = 12, TRIPS = 8, STEP = 90;
 
 static uint64_t operand_word(uint32_t operand) {
     return (uint64_t(operand >> 25 & 1) << 43) | (uint64_t(operand >> 17 & 0xFF) << 35) | (uint64_t(operand & 0x1FFFF) << 18);
@@ -255,8 +259,8 @@ public:
             for (const Beat &b : it->second) {
                 int slot = b.core * STREAMS + b.stream;
                 valid |= 1u << slot;
-                set_bits(dut->res_index.data(), 6 * slot, 6, uint64_t(b.index));
-                set_bits(dut->res_value.data(), 44 * slot, 44, b.value);
+                set_bits(dut->res_index, 6 * slot, 6, uint64_t(b.index));
+                set_bits(dut->res_value, 44 * slot, 44, b.value);
                 kept[b.core][b.index] = b.value;
                 for (int ch = 0; ch < CHANNELS; ch++)
                     if (channels[ch].select == uint32_t(b.core << 6 | b.index)) fresh[ch] = true;
@@ -321,6 +325,15 @@ public:
         expected[ch].push_back({code, safe, due, why, origin});
         last_safe[ch] = safe;
     }
+
+    // Verilator gives a port of up to 64 bits as one integer and a wider one as words
+    static void set_bits(uint64_t &port, int at, int width, uint64_t value) {
+        uint64_t mask = (width == 64 ? ~0ull : (1ull << width) - 1) << at;
+        port = (port & ~mask) | ((value << at) & mask);
+    }
+
+    template <typename Wide>
+    static void set_bits(Wide &port, int at, int width, uint64_t value) { set_bits(port.data(), at, width, value); }
 
     static void set_bits(uint32_t *words, int at, int width, uint64_t value) {
         for (int i = 0; i < width; i++) {

@@ -1,5 +1,7 @@
 // DAC block with its pad cells connected as at the top level
-module dac_wrap (
+module dac_wrap #(
+    parameter int STREAMS = 5
+) (
     input  logic        clk,
     input  logic        rst_ctl,
     input  logic        rst_cfg,
@@ -12,9 +14,9 @@ module dac_wrap (
     output logic [31:0] bus_rdata,
     output logic        bus_err,
 
-    input  logic [2:0][4:0]       res_valid,
-    input  logic [2:0][4:0][5:0]  res_index,
-    input  logic [2:0][4:0][43:0] res_value,
+    input  logic [2:0][STREAMS-1:0]       res_valid,
+    input  logic [2:0][STREAMS-1:0][5:0]  res_index,
+    input  logic [2:0][STREAMS-1:0][43:0] res_value,
     input  logic [2:0]            out_done,
     input  logic [2:0]            out_fault,
     input  logic [2:0]            step_done,
@@ -30,7 +32,7 @@ module dac_wrap (
 );
 
   // verilator lint_off PINCONNECTEMPTY
-  kh_dac_block #(.CORES(3), .STREAMS(5)) block (
+  kh_dac_block #(.CORES(3), .STREAMS(STREAMS)) block (
       .clk, .rst_ctl, .rst_cfg,
       .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_err,
       .res_valid, .res_index, .res_value, .out_done, .out_fault, .step_done, .step_fault,
