@@ -37,18 +37,17 @@ module kh_trip #(
   localparam int N     = CORES * STREAMS;
   localparam int TRIPS = 8;
 
-  // Operand order, with every zero equal and one subtraction per compare
+  function automatic logic [25:0] cleared(input logic [25:0] operand);
+    return operand[24:17] == 0 ? '0 : operand;
+  endfunction
+
+  // Operand order, one subtraction per compare. Both operands come with every
+  // zero cleared to all zero bits.
   function automatic logic above(input logic [25:0] a, input logic [25:0] b);
-    logic [24:0] a_magnitude, b_magnitude;
     logic [25:0] difference;
-    logic        a_negative, b_negative;
-    a_magnitude = (a[24:17] == 0) ? '0 : a[24:0];
-    b_magnitude = (b[24:17] == 0) ? '0 : b[24:0];
-    a_negative  = a[25] && a[24:17] != 0;
-    b_negative  = b[25] && b[24:17] != 0;
-    difference  = {1'b0, a_magnitude} - {1'b0, b_magnitude};
-    if (a_negative != b_negative) return b_negative;
-    if (a_negative) return difference[25];
+    difference = {1'b0, a[24:0]} - {1'b0, b[24:0]};
+    if (a[25] != b[25]) return b[25];
+    if (a[25]) return difference[25];
     return !difference[25] && difference[24:0] != 0;
   endfunction
 
@@ -149,8 +148,13 @@ module kh_trip #(
   assign read_upper = upper[limit_trip];
   assign read_lower = lower[limit_trip];
 
-  wire [25:0] compare_upper = limit_set[compare_trip][0] ? read_upper : '0;
-  wire [25:0] compare_lower = limit_set[compare_trip][1] ? read_lower : '0;
+  // A limit never written is zero, like one with a zero exponent, and every
+  // positive value lies above it
+  wire [1:0] compare_set = limit_set[compare_trip];
+  wire       upper_zero  = !compare_set[0] || read_upper[24:17] == 0;
+  wire       lower_zero  = !compare_set[1] || read_lower[24:17] == 0;
+  wire       above_upper = upper_zero ? !compare_value[25] && compare_value != 0 : above(compare_value, read_upper);
+  wire       below_lower = lower_zero ? compare_value[25] : above(read_lower, compare_value);
 
   // The configuration reset clears the written flags without a write
   logic [7:0][1:0] limit_set_last;
@@ -159,7 +163,7 @@ module kh_trip #(
 
   always_ff @(posedge clk) begin
     compare_trip  <= chosen;
-    compare_value <= value;
+    compare_value <= cleared(value);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -194,7 +198,7 @@ module kh_trip #(
       if (pick && fresh[chosen]) kept_valid[chosen] <= 1'b1;
 
       if (compare_valid && !lost)
-        outside[compare_trip] <= above(compare_value, compare_upper) || above(compare_lower, compare_value);
+        outside[compare_trip] <= above_upper || below_lower;
     end
 
   always_ff @(posedge clk or posedge rst)
