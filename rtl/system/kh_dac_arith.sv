@@ -87,16 +87,20 @@ module kh_dac_arith (
   // The sum saturates at 2^16, window bit 185 - exp_max
   wire [6:0] high = exp_max > 11'sd185 ? 7'd0 : exp_max < 11'sd140 ? 7'd46 : 7'(11'sd185 - exp_max);
 
+  // Each term leaves inverted when negative, and the sum adds the one. When both
+  // are negative the code is 0 whatever the sum.
   logic [62:0] product_term, offset_term;
-  logic        product_sign_2, subtract, both_negative, close_2, tiny_2, big_2, greater_negative;
+  logic        negative_term, both_negative, close_2, tiny_2, big_2, greater_negative;
   logic [45:0] window_sum_2;
   logic [6:0]  high_2;
 
   always_ff @(posedge clk) begin
-    product_term     <= product_great ? product_grid : product_grid & cut_mask;
-    offset_term      <= offset_zero ? '0 : product_great ? offset_1 & cut_mask : offset_1;
-    product_sign_2   <= product_sign;
-    subtract         <= product_sign != offset_sign;
+    logic [62:0] product_cut, offset_cut;
+    product_cut      = product_great ? product_grid : product_grid & cut_mask;
+    offset_cut       = offset_zero ? '0 : product_great ? offset_1 & cut_mask : offset_1;
+    product_term     <= product_cut ^ {63{product_sign}};
+    offset_term      <= offset_cut ^ {63{offset_sign}};
+    negative_term    <= product_sign || offset_sign;
     both_negative    <= product_sign && offset_sign;
     greater_negative <= product_great ? product_sign : offset_sign;
     window_sum_2     <= window_sum;
@@ -112,16 +116,12 @@ module kh_dac_arith (
 
   always_ff @(posedge clk) begin
     logic [45:0] high_mask;
-    logic [62:0] first, second;
     logic        close_big, close_negative;
     high_mask      = {46{1'b1}} << high_2;
     close_big      = |(window_sum_2 & high_mask);
     close_negative = window_sum_2[45] || window_sum_2 == 0;
 
-    // Positive term first, so the sum of different signs is one subtraction
-    first    = product_sign_2 ? offset_term : product_term;
-    second   = product_sign_2 ? product_term : offset_term;
-    grid_sum <= first + (second ^ {63{subtract}}) + 63'(subtract);
+    grid_sum <= product_term + offset_term + 63'(negative_term);
     zero_3   <= tiny_2 || both_negative || (close_2 ? close_negative : greater_negative);
     full_3   <= close_2 ? close_big : big_2;
   end
