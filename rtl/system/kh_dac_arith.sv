@@ -22,18 +22,22 @@ module kh_dac_arith (
   logic [17:0]        offset_mant;
   logic [62:0]        offset_1;
   logic signed [10:0] product_exp, difference, offset_exp_1;
-  logic [7:0]         product_shift;
+  logic [17:0]        product_scale;
+  logic [2:0]         product_coarse;
   logic               product_sign, offset_sign, product_zero, offset_zero, product_off_grid;
 
   always_ff @(posedge clk) begin
     logic signed [10:0] exponent;
+    logic [6:0]         place;
     exponent = y_exp + gain_exp - 11'sd127;
+    place    = 7'(exponent - 11'sd80);
 
     product          <= {1'b1, y[16:0]} * {1'b1, gain[16:0]};
     product_exp      <= exponent;
     difference       <= exponent - offset_exp;
     offset_exp_1     <= offset_exp;
-    product_shift    <= 8'(11'sd179 - exponent);
+    product_scale    <= 18'(1) << place[3:0];
+    product_coarse   <= place[6:4];
     product_off_grid <= exponent < 11'sd80 || exponent > 11'sd178;
     product_sign     <= y[25] ^ gain[25];
     offset_sign      <= offset[25];
@@ -60,28 +64,34 @@ module kh_dac_arith (
   wire [6:0]  cut      = exp_max > 11'sd186 ? 7'd63 : 7'(exp_max - 11'sd124);
   wire [62:0] cut_mask = {63{1'b1}} << cut;
 
-  logic [98:0] product_high;
-  logic [62:0] product_grid;
+  // The product's place on the grid: its last bit lands on grid bit exponent - 116,
+  // 16 place[6:4] + place[3:0] - 36. Two spare multipliers take the fine part,
+  // each half of the product times 2^place[3:0], in place of four shifter levels.
+  logic [35:0]  low_part, high_part;
+  logic [50:0]  fine;
+  logic [146:0] placed;
+  logic [62:0]  product_grid;
 
   always_comb begin
-    product_high = {product, 63'b0};
-    product_grid = product_zero || product_off_grid ? '0 : 63'(product_high >> product_shift);
+    low_part     = product[17:0] * product_scale;
+    high_part    = product[35:18] * product_scale;
+    fine         = 51'({high_part, 18'b0}) | 51'(low_part);
+    placed       = 147'(fine) << {product_coarse, 4'b0};
+    product_grid = product_zero || product_off_grid ? '0 : placed[98:36];
   end
 
-  // Positive term minus negative term, so a negative result means a negative sum
+  // Signed window sum, each term inverted by its own sign as on the grid
   logic [45:0] window_sum;
   always_comb begin
     logic [43:0] product_window, offset_window, aligned_product, aligned_offset;
-    logic [45:0] positive, negative;
     logic [1:0]  close_shift;
     close_shift     = 2'(product_great ? difference : -difference);
     product_window  = {product, 8'b0};
     offset_window   = {1'b0, offset_mant, 25'b0};
     aligned_product = product_great ? product_window : product_window >> close_shift;
     aligned_offset  = product_great ? offset_window >> close_shift : offset_window;
-    positive        = 46'(product_sign ? aligned_offset : aligned_product);
-    negative        = 46'(product_sign ? aligned_product : aligned_offset);
-    window_sum      = positive + (negative ^ {46{product_sign != offset_sign}}) + 46'(product_sign != offset_sign);
+    window_sum      = (46'(aligned_product) ^ {46{product_sign}}) + (46'(aligned_offset) ^ {46{offset_sign}})
+                    + 46'(product_sign || offset_sign);
   end
 
   // The sum saturates at 2^16, window bit 185 - exp_max
