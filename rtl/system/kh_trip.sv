@@ -1,8 +1,8 @@
 // The trip lines: safe state, core faults and a window comparator per trip. The
 // comparators share one selection. Every stream is kept for 16 cycles in LUT RAM,
 // each trip notes the stream and history slot of its signal's last value, and one
-// engine fetches these values a trip per cycle, keeps them and compares them with
-// the trip's limits. A limit write, a control reset and a compare that lost the
+// engine picks a trip per cycle, fetches its value in the next, keeps it and
+// compares it with the trip's limits in the third. A limit write, a control reset and a compare that lost the
 // limit memory to a bus read queue the trip's kept value again. A limit not
 // written since the configuration reset compares as zero.
 module kh_trip #(
@@ -116,17 +116,27 @@ module kh_trip #(
     end
   end
 
-  assign fetch_slot = at[chosen];
+  // Fetch, a cycle after the pick
+  logic                 fetch_valid, fetch_fresh;
+  logic [2:0]           fetch_trip;
+  logic [$clog2(N)-1:0] fetch_from;
+
+  always_ff @(posedge clk) begin
+    fetch_trip  <= chosen;
+    fetch_fresh <= fresh[chosen];
+    fetch_slot  <= at[chosen];
+    fetch_from  <= from[chosen];
+  end
 
   // Kept values
   logic [25:0] kept [TRIPS];
   logic [25:0] fetched, value;
 
-  assign fetched = history_read[from[chosen]];
-  assign value   = fresh[chosen] ? fetched : kept_valid[chosen] ? kept[chosen] : '0;
+  assign fetched = history_read[fetch_from];
+  assign value   = fetch_fresh ? fetched : kept_valid[fetch_trip] ? kept[fetch_trip] : '0;
 
   always_ff @(posedge clk)
-    if (pick && fresh[chosen]) kept[chosen] <= fetched;
+    if (fetch_valid && fetch_fresh) kept[fetch_trip] <= fetched;
 
   // Limits, shared with the register read-back
   logic [25:0] upper [TRIPS];
@@ -162,7 +172,7 @@ module kh_trip #(
   always_ff @(posedge clk) limit_set_last <= limit_set;
 
   always_ff @(posedge clk) begin
-    compare_trip  <= chosen;
+    compare_trip  <= fetch_trip;
     compare_value <= cleared(value);
   end
 
@@ -174,10 +184,12 @@ module kh_trip #(
       from          <= '0;
       at            <= '0;
       pointer       <= '0;
+      fetch_valid   <= 1'b0;
       compare_valid <= 1'b0;
       outside       <= '0;
     end else begin
-      compare_valid <= pick;
+      fetch_valid   <= pick;
+      compare_valid <= fetch_valid;
       if (pick) pointer <= chosen + 3'd1;
 
       for (int t = 0; t < TRIPS; t++) begin
@@ -195,7 +207,7 @@ module kh_trip #(
         else if (pick && chosen == 3'(t))
           recheck[t] <= 1'b0;
       end
-      if (pick && fresh[chosen]) kept_valid[chosen] <= 1'b1;
+      if (fetch_valid && fetch_fresh) kept_valid[fetch_trip] <= 1'b1;
 
       if (compare_valid && !lost)
         outside[compare_trip] <= above_upper || below_lower;
