@@ -1,5 +1,5 @@
 // The trip lines: safe state, core faults and a window comparator per trip. The
-// comparators share one selection. Every stream is kept for 16 cycles in LUT RAM,
+// comparators share one selection. Every stream is kept for 16 cycles in block RAM,
 // each trip notes the stream and history slot of its signal's last value, and one
 // engine picks a trip per cycle, fetches its value in the next, keeps it and
 // compares it with the trip's limits in the third. A limit write, a control reset and a compare that lost the
@@ -68,15 +68,16 @@ module kh_trip #(
     if (rst) slot <= '0;
     else slot <= slot + 4'd1;
 
-  logic [3:0]         fetch_slot;
-  logic [N-1:0][25:0] history_read;
+  // One wide word a cycle in block RAM, which costs no logic cells. The read
+  // address is the pick's slot, registered in the RAM.
+  logic [N*26-1:0] history_read;
+  logic [3:0]      pick_slot;
 
-  for (genvar i = 0; i < N; i++) begin : g_history
-    logic [25:0] history [16];
+  (* ram_style = "block", no_rw_check *) logic [N*26-1:0] history [16];
 
-    always_ff @(posedge clk) history[slot] <= tap_operand[i];
-
-    assign history_read[i] = history[fetch_slot];
+  always_ff @(posedge clk) begin
+    history[slot] <= tap_operand;
+    history_read  <= history[pick_slot];
   end
 
   // Last value of each trip's signal: its stream and slot
@@ -121,10 +122,11 @@ module kh_trip #(
   logic [2:0]           fetch_trip;
   logic [$clog2(N)-1:0] fetch_from;
 
+  assign pick_slot = at[chosen];
+
   always_ff @(posedge clk) begin
     fetch_trip  <= chosen;
     fetch_fresh <= fresh[chosen];
-    fetch_slot  <= at[chosen];
     fetch_from  <= from[chosen];
   end
 
@@ -132,7 +134,12 @@ module kh_trip #(
   logic [25:0] kept [TRIPS];
   logic [25:0] fetched, value;
 
-  assign fetched = history_read[fetch_from];
+  always_comb begin
+    fetched = '0;
+    for (int i = 0; i < N; i++)
+      fetched = fetched | ({26{fetch_from == $clog2(N)'(i)}} & history_read[26 * i +: 26]);
+  end
+
   assign value   = fetch_fresh ? fetched : kept_valid[fetch_trip] ? kept[fetch_trip] : '0;
 
   always_ff @(posedge clk)
