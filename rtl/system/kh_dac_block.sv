@@ -37,9 +37,6 @@ module kh_dac_block #(
 
   // Registers
   logic [CHANNELS-1:0][7:0]  select;
-  logic [CHANNELS-1:0][25:0] gain;
-  logic [CHANNELS-1:0][25:0] offset;
-  logic [CHANNELS-1:0][62:0] offset_grid;
   logic [CHANNELS-1:0][13:0] last_code;
   logic [TRIPS-1:0][4:0]     trip_enable;
   logic [TRIPS-1:0][7:0]     trip_select;
@@ -59,9 +56,6 @@ module kh_dac_block #(
   always_ff @(posedge clk or posedge rst_cfg)
     if (rst_cfg) begin
       select      <= '0;
-      gain        <= '0;
-      offset      <= '0;
-      offset_grid <= '0;
       safe_code   <= '0;
       trip_enable <= '0;
       trip_select <= '0;
@@ -69,11 +63,6 @@ module kh_dac_block #(
       if (is_channel)
         case (offset_addr[4:0])
           5'h00: select[channel]    <= bus_wdata[7:0];
-          5'h04: gain[channel]      <= bus_wdata[25:0];
-          5'h08: begin
-            offset[channel]      <= bus_wdata[25:0];
-            offset_grid[channel] <= write_grid;
-          end
           5'h0C: safe_code[channel] <= bus_wdata[13:0];
           default: ;
         endcase
@@ -195,14 +184,36 @@ module kh_dac_block #(
     );
   end
 
-  // Buses
+  // Buses. Gain, offset and the offset's grid live in each bus's LUT RAM, and
+  // the copies above serve the read-back.
+  logic [1:0] bus_of_channel, channel_in_bus;
+
+  always_comb
+    case (channel)
+      4'd0, 4'd1, 4'd2:   bus_of_channel = 2'd0;
+      4'd3, 4'd4, 4'd5:   bus_of_channel = 2'd1;
+      4'd6, 4'd7, 4'd8:   bus_of_channel = 2'd2;
+      default:            bus_of_channel = 2'd3;
+    endcase
+
+  assign channel_in_bus = 2'(channel - {bus_of_channel, 1'b0} - 4'(bus_of_channel));
+
+  logic [CHANNELS-1:0][1:0] settings_set;
+
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_settings_set
+    assign settings_set[ch] = channel_written[ch][2:1];
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_bus
     kh_dac_bus bus_unit (
         .clk(clk), .rst(rst_ctl), .safe_state(safe_state),
         .operand(operand[3 * b +: 3]), .capturing(capturing[3 * b +: 3]), .done_now(done_now[3 * b +: 3]),
         .recompute(recompute[3 * b +: 3]),
         .write_event(write_event[3 * b +: 3]), .write_safe(write_safe[3 * b +: 3]),
-        .gain(gain[3 * b +: 3]), .offset(offset[3 * b +: 3]), .offset_grid(offset_grid[3 * b +: 3]),
+        .gain_write(channel_w && field == 2'd1 && bus_of_channel == 2'(b)),
+        .offset_write(channel_w && field == 2'd2 && bus_of_channel == 2'(b)),
+        .write_channel(channel_in_bus), .write_operand(bus_wdata[25:0]), .write_grid(write_grid),
+        .settings_set(settings_set[3 * b +: 3]),
         .safe_code(safe_code[3 * b +: 3]),
         .data(dac_data[b]), .write(dac_write[b]), .last_code(last_code[3 * b +: 3])
     );

@@ -14,9 +14,12 @@ module kh_dac_bus (
     input  logic [2:0]       recompute,
     input  logic [2:0]       write_event,
     input  logic [2:0]       write_safe,
-    input  logic [2:0][25:0] gain,
-    input  logic [2:0][25:0] offset,
-    input  logic [2:0][62:0] offset_grid,
+    input  logic             gain_write,
+    input  logic             offset_write,
+    input  logic [1:0]       write_channel,
+    input  logic [25:0]      write_operand,
+    input  logic [62:0]      write_grid,
+    input  logic [2:0][1:0]  settings_set,
     input  logic [2:0][13:0] safe_code,
 
     output logic [13:0]      data,
@@ -45,6 +48,17 @@ module kh_dac_bus (
     else if (eligible[2]) issue_next[2] = 1'b1;
   end
 
+  // Settings of the three channels in LUT RAM, read at the issued channel. The
+  // RAM is not cleared, so a setting not written since the configuration reset
+  // is given a zero exponent, which the pipeline takes as zero.
+  logic [25:0] gain_store [4];
+  logic [88:0] offset_store [4];
+
+  always_ff @(posedge clk) begin
+    if (gain_write) gain_store[write_channel] <= write_operand;
+    if (offset_write) offset_store[write_channel] <= {write_grid, write_operand};
+  end
+
   // Code pipeline
   logic [1:0]  issue_channel;
   logic [25:0] issue_operand, issue_gain, issue_offset;
@@ -53,9 +67,10 @@ module kh_dac_bus (
   always_comb begin
     issue_channel = issue[1] ? 2'd1 : issue[2] ? 2'd2 : 2'd0;
     issue_operand = operand[issue_channel];
-    issue_gain    = gain[issue_channel];
-    issue_offset  = offset[issue_channel];
-    issue_grid    = offset_grid[issue_channel];
+    issue_gain    = gain_store[issue_channel];
+    {issue_grid, issue_offset} = offset_store[issue_channel];
+    if (!settings_set[issue_channel][0]) issue_gain[24:17] = '0;
+    if (!settings_set[issue_channel][1]) issue_offset[24:17] = '0;
   end
 
   logic [13:0] computed;

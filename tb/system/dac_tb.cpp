@@ -590,6 +590,20 @@ int main(int argc, char **argv) {
         check.check(bench.access(false, 0x020400 + offset, 0) == 0, "register 0x%06x reads nonzero after the configuration reset",
                     0x020400 + offset);
 
+    // After the configuration reset every channel selects y0 of core 0 with zero gain and
+    // offset, so an out_done of core 0 writes code 0 on all twelve
+    for (int ch = 0; ch < CHANNELS; ch++) {
+        bench.channels[ch] = Channel();
+        bench.fresh[ch] = false;
+    }
+    long start = bench.cycle;
+    bench.beats[start + 3].push_back({0, 0, 0, kh_double_to_word(1000.5)});
+    bench.out_events[start + 6].first |= 1;
+    bench.run(30);
+    for (int ch = 0; ch < CHANNELS; ch++)
+        check.check(bench.expected[ch].empty() && bench.last_code[ch] == 0,
+                    "channel %d: code %u after the configuration reset, expected 0", ch, bench.last_code[ch]);
+
     printf("dac_tb: %ld steps, %ld codes compared with the model (%ld zero, %ld inside, %ld full scale, %ld ties), "
            "%ld pad strobes, %ld trip checks\n",
            steps, bench.codes_checked, bench.code_kinds[0], bench.code_kinds[1], bench.code_kinds[2], bench.ties,
