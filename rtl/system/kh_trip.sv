@@ -98,23 +98,19 @@ module kh_trip #(
         end
     end
 
-  // Round-robin pick, so a trip waits at most one turn of the others
-  logic [2:0] pointer, chosen;
-  logic       pick;
+  // Pick, one-hot. A trip served in this round waits until every other request
+  // has had its turn, so a value waits at most seven picks and is fetched long
+  // before its history slot is written again.
+  logic [TRIPS-1:0] served, taken;
+  logic             pick, round_over;
 
   always_comb begin
-    logic [TRIPS-1:0] request;
-    request = fresh | recheck;
-    pick    = 1'b0;
-    chosen  = '0;
-    for (int k = 0; k < TRIPS; k++) begin
-      logic [2:0] t;
-      t = 3'(32'(pointer) + k);
-      if (!pick && request[t]) begin
-        pick   = 1'b1;
-        chosen = t;
-      end
-    end
+    logic [TRIPS-1:0] request, eligible;
+    request    = fresh | recheck;
+    round_over = (request & ~served) == 0;
+    eligible   = round_over ? request : request & ~served;
+    taken      = eligible & -eligible;
+    pick       = request != 0;
   end
 
   // Fetch, a cycle after the pick
@@ -122,12 +118,24 @@ module kh_trip #(
   logic [2:0]           fetch_trip;
   logic [$clog2(N)-1:0] fetch_from;
 
-  assign pick_slot = at[chosen];
+  always_comb begin
+    pick_slot = '0;
+    for (int t = 0; t < TRIPS; t++)
+      pick_slot = pick_slot | ({4{taken[t]}} & at[t]);
+  end
 
   always_ff @(posedge clk) begin
-    fetch_trip  <= chosen;
-    fetch_fresh <= fresh[chosen];
-    fetch_from  <= from[chosen];
+    logic [2:0]           trip_number;
+    logic [$clog2(N)-1:0] stream;
+    trip_number = '0;
+    stream      = '0;
+    for (int t = 0; t < TRIPS; t++) begin
+      trip_number = trip_number | ({3{taken[t]}} & 3'(t));
+      stream      = stream | ({$clog2(N){taken[t]}} & from[t]);
+    end
+    fetch_trip  <= trip_number;
+    fetch_fresh <= |(taken & fresh);
+    fetch_from  <= stream;
   end
 
   // Kept values
@@ -190,28 +198,28 @@ module kh_trip #(
       kept_valid    <= '0;
       from          <= '0;
       at            <= '0;
-      pointer       <= '0;
+      served        <= '0;
       fetch_valid   <= 1'b0;
       compare_valid <= 1'b0;
       outside       <= '0;
     end else begin
       fetch_valid   <= pick;
       compare_valid <= fetch_valid;
-      if (pick) pointer <= chosen + 3'd1;
+      served <= (round_over ? '0 : served) | taken;
 
       for (int t = 0; t < TRIPS; t++) begin
         if (found_now[t]) begin
           fresh[t] <= 1'b1;
           from[t]  <= from_now[t];
           at[t]    <= slot;
-        end else if (pick && chosen == 3'(t)) begin
+        end else if (taken[t]) begin
           fresh[t] <= 1'b0;
         end
 
         if ((write_upper || write_lower) && write_trip == 3'(t) || lost && compare_trip == 3'(t)
             || limit_set[t] != limit_set_last[t])
           recheck[t] <= 1'b1;
-        else if (pick && chosen == 3'(t))
+        else if (taken[t])
           recheck[t] <= 1'b0;
       end
       if (fetch_valid && fetch_fresh) kept_valid[fetch_trip] <= 1'b1;
