@@ -209,6 +209,17 @@ presented early cannot overtake the code due. A write to ``SELECT``, ``GAIN``
 or ``OFFSET`` and the control reset queue the kept operand again, so the next
 write uses the current settings.
 
+A bus keeps the gain, the offset and the offset placed on the code grid of its
+three channels in LUT RAM, read at the issued channel, so the pipeline needs no
+settings registers and no three-way settings mux. The RAM is not cleared by the
+configuration reset. The bus therefore gives a setting not written since that
+reset a zero exponent, and the pipeline takes it as zero, exactly as the
+cleared register. The register read-back comes from a second copy of each
+setting, so the pipeline never waits for a bus read. Each bus has three
+multipliers: one forms the product and two move it onto the code grid, each
+half of the product times a power of two, which replaces four levels of the
+shifter behind the product.
+
 Two cycles after ``out_done`` reaches the tap, every channel of that core
 requests a write. A bus writes one channel per cycle in channel order. A write
 waits while its channel still has an earlier operand waiting or in the first
@@ -251,6 +262,42 @@ table when another core's operand for the same bus entered the pipeline in the
 same cycles. The cores present every ``y`` and ``w`` at least one cycle before
 ``out_done``. A signal presented in the ``out_done`` cycle itself is still
 written with its own code, but its bus may then write one cycle later.
+
+The trips need no short latency, so their comparators share one selection.
+Every stream value of the last 16 cycles is kept in block RAM, one word of all
+streams a cycle. Each trip compares the stream indices with its ``SELECT`` a
+cycle after the tap, beside a registered copy of them, and notes the stream and
+RAM slot of its signal's last value. One engine then takes a waiting trip each
+cycle, fetches its value from the RAM in the next cycle, keeps it in LUT RAM and
+compares it with the trip's limits in the third. A trip served in the current
+round waits until every other waiting trip has had its turn, so a value waits
+for at most seven others and is always fetched before its slot is written
+again. A limit write, a control reset and a compare that gives the limit RAM to
+a bus read queue the trip's kept value again, so a new limit applies within a
+few cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Trip event
+   * - -1
+     - value at the core's stream port
+   * - 0
+     - value in the tap register, index compared with every trip's signal
+   * - 1
+     - trip picked, its RAM slot addressed
+   * - 2
+     - value fetched and kept
+   * - 3
+     - compared with the limits
+   * - 4
+     - trip line register loaded, the line follows at the start of cycle 5
+
+A value thus reaches its trip line 6 cycles after it is at the stream port,
+one cycle later than with a selector per trip, and up to 7 cycles more when the
+values of other trips arrive in the same cycles. The unit testbench checks the
+trips 14 or more cycles after the last value of the step.
 
 Capture
 -------

@@ -197,8 +197,9 @@ public:
         // Pads in the second half of the cycle
         for (int b = 0; b < 4; b++) check.check(field(dut->dac_data, b, 14) == data_at_rise[b], "bus %d data moved mid-cycle", b);
 
-        // Trips, settled late in the step
-        if (running && cycle % STEP == 85) {
+        // Trips, 14 cycles after the last value of the step, one more than the worst case
+        // of the shared trip selection
+        if (running && cycle % STEP == 88) {
             for (int t = 0; t < TRIPS; t++) {
                 const Trip &trip = trips[t];
                 double signal = rne18_value(kept[trip.select >> 6 & 3][trip.select & 63]);
