@@ -481,9 +481,11 @@ int main(int argc, char **argv) {
             trip.lower = operand(120, 134) | (1u << 25);
             if (t == 7) trip.lower = trip.upper = 0x0FE0000;
 
-            // Limits with a zero exponent are zero whatever their other bits
-            if (t == 6) trip.lower = uint32_t(bench.random() % 2) << 25 | uint32_t(bench.random() & 0x1FFFF);
-            if (t == 5 && round % 2 == 1) trip.upper = 1u << 25 | uint32_t(bench.random() & 0x1FFFF);
+            // Limits with a zero exponent are zero whatever their other bits. Their bits come
+            // from the round, so the random stream of the other stimulus stays as it was.
+            uint32_t bits = (0x1D3A5u * uint32_t(round + 1)) & 0x1FFFF;
+            if (t == 6) trip.lower = uint32_t(round % 2) << 25 | bits;
+            if (t == 5 && round % 2 == 1) trip.upper = 1u << 25 | bits;
             uint32_t base = 0x020400 + 0x10 * uint32_t(t);
             bench.access(true, base + 0x0, trip.enable);
             bench.access(true, base + 0x4, trip.select);
