@@ -1,8 +1,8 @@
 // The trip lines: safe state, core faults and a window comparator per trip. The
 // comparators share one selection. Every stream is kept for 16 cycles in block RAM,
 // each trip notes the stream and history slot of its signal's last value, and one
-// engine picks a trip per cycle, fetches its value in the next, keeps it and
-// compares it with the trip's limits in the third. A limit write, a control reset and a compare that lost the
+// engine picks a trip per cycle, fetches its value two cycles later, keeps it and
+// compares it with the trip's limits in the cycle after. A limit write, a control reset and a compare that lost the
 // limit memory to a bus read queue the trip's kept value again. A limit not
 // written since the configuration reset compares as zero.
 module kh_trip #(
@@ -69,8 +69,9 @@ module kh_trip #(
     else slot <= slot + 4'd1;
 
   // One wide word a cycle in block RAM, which costs no logic cells. The read
-  // address is the pick's slot, registered in the RAM.
-  logic [N*26-1:0] history_read;
+  // address is the pick's slot, registered in the RAM. The RAM's slow output is
+  // registered again before the stream select.
+  logic [N*26-1:0] history_read, history_out;
   logic [3:0]      pick_slot;
 
   (* ram_style = "block", no_rw_check *) logic [N*26-1:0] history [16];
@@ -78,6 +79,7 @@ module kh_trip #(
   always_ff @(posedge clk) begin
     history[slot] <= tap_operand;
     history_read  <= history[pick_slot];
+    history_out   <= history_read;
   end
 
   // Last value of each trip's signal: its stream and slot
@@ -113,10 +115,10 @@ module kh_trip #(
     pick       = request != 0;
   end
 
-  // Fetch, a cycle after the pick
-  logic                 fetch_valid, fetch_fresh;
-  logic [2:0]           fetch_trip;
-  logic [$clog2(N)-1:0] fetch_from;
+  // Fetch, two cycles after the pick
+  logic                 ram_valid, ram_fresh, fetch_valid, fetch_fresh;
+  logic [2:0]           ram_trip, fetch_trip;
+  logic [$clog2(N)-1:0] ram_from, fetch_from;
 
   always_comb begin
     pick_slot = '0;
@@ -133,9 +135,12 @@ module kh_trip #(
       trip_number = trip_number | ({3{taken[t]}} & 3'(t));
       stream      = stream | ({$clog2(N){taken[t]}} & from[t]);
     end
-    fetch_trip  <= trip_number;
-    fetch_fresh <= |(taken & fresh);
-    fetch_from  <= stream;
+    ram_trip    <= trip_number;
+    ram_fresh   <= |(taken & fresh);
+    ram_from    <= stream;
+    fetch_trip  <= ram_trip;
+    fetch_fresh <= ram_fresh;
+    fetch_from  <= ram_from;
   end
 
   // Kept values
@@ -145,7 +150,7 @@ module kh_trip #(
   always_comb begin
     fetched = '0;
     for (int i = 0; i < N; i++)
-      fetched = fetched | ({26{fetch_from == $clog2(N)'(i)}} & history_read[26 * i +: 26]);
+      fetched = fetched | ({26{fetch_from == $clog2(N)'(i)}} & history_out[26 * i +: 26]);
   end
 
   assign value   = fetch_fresh ? fetched : kept_valid[fetch_trip] ? kept[fetch_trip] : '0;
@@ -199,11 +204,13 @@ module kh_trip #(
       from          <= '0;
       at            <= '0;
       served        <= '0;
+      ram_valid     <= 1'b0;
       fetch_valid   <= 1'b0;
       compare_valid <= 1'b0;
       outside       <= '0;
     end else begin
-      fetch_valid   <= pick;
+      ram_valid     <= pick;
+      fetch_valid   <= ram_valid;
       compare_valid <= fetch_valid;
       served <= (round_over ? '0 : served) | taken;
 
