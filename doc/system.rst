@@ -265,13 +265,15 @@ written with its own code, but its bus may then write one cycle later.
 
 The trips need no short latency, so their comparators share one selection.
 Every stream value of the last 16 cycles is kept in block RAM, one word of all
-streams a cycle. Each trip compares the stream indices with its ``SELECT`` a
-cycle after the tap, beside a registered copy of them, and notes the stream and
+streams a cycle. Each trip compares its ``SELECT`` with a registered copy of
+the stream indices that sits beside the tap register, and notes the stream and
 RAM slot of its signal's last value. One engine then takes a waiting trip each
-cycle, fetches its value from the RAM in the next cycle, keeps it in LUT RAM and
-compares it with the trip's limits in the third. A trip served in the current
-round waits until every other waiting trip has had its turn, so a value waits
-for at most seven others and is always fetched before its slot is written
+cycle, reads its value from the RAM in the next two cycles, keeps it in LUT RAM
+and compares it with the trip's limits in the cycle after. The RAM's output is
+registered once more before the stream select, because its clock-to-output
+time leaves no room for the select in the same cycle. A trip served in the
+current round waits until every other waiting trip has had its turn, so a value
+waits for at most seven others and is always read before its slot is written
 again. A limit write, a control reset and a compare that gives the limit RAM to
 a bus read queue the trip's kept value again, so a new limit applies within a
 few cycles.
@@ -288,16 +290,18 @@ few cycles.
    * - 1
      - trip picked, its RAM slot addressed
    * - 2
-     - value fetched and kept
+     - RAM output registered
    * - 3
-     - compared with the limits
+     - value selected from its stream and kept
    * - 4
-     - trip line register loaded, the line follows at the start of cycle 5
+     - compared with the limits
+   * - 5
+     - trip line register loaded, the line follows at the start of cycle 6
 
-A value thus reaches its trip line 6 cycles after it is at the stream port,
-one cycle later than with a selector per trip, and up to 7 cycles more when the
-values of other trips arrive in the same cycles. The unit testbench checks the
-trips 14 or more cycles after the last value of the step.
+A value thus reaches its trip line 7 cycles after it is at the stream port, two
+cycles later than with a selector per trip, and one cycle more for every other
+trip whose value arrives within 8 cycles before or 7 after it, at most 14 in
+all. The unit testbench checks every trip in every cycle from that bound on.
 
 Capture
 -------

@@ -197,10 +197,23 @@ public:
         // Pads in the second half of the cycle
         for (int b = 0; b < 4; b++) check.check(field(dut->dac_data, b, 14) == data_at_rise[b], "bus %d data moved mid-cycle", b);
 
-        // Trips, 14 cycles after the last value of the step, one more than the worst case
-        // of the shared trip selection
-        if (running && cycle % STEP == 88) {
+        // Trips, each as soon as its last value has had time to reach the line: trip_latency
+        // cycles from the stream port, one more for every other trip with a value in the
+        // cycles around it, and two cycles after a change of the safe state or a core fault
+        if (core_fault != seen_fault || safe_state != seen_safe) {
+            inputs_changed = cycle;
+            seen_fault = core_fault;
+            seen_safe = safe_state;
+        }
+        if (running && cycle - inputs_changed >= 2) {
             for (int t = 0; t < TRIPS; t++) {
+                long arrival = trip_arrival[t];
+                if (arrival < 0) continue;
+                uint8_t others = 0;
+                for (long c = arrival - 8; c <= arrival + 7; c++)
+                    if (trip_hits[c & 31].first == c) others |= trip_hits[c & 31].second;
+                others &= uint8_t(~(1u << t));
+                if (cycle < arrival + trip_latency + __builtin_popcount(others)) continue;
                 const Trip &trip = trips[t];
                 double signal = rne18_value(kept[trip.select >> 6 & 3][trip.select & 63]);
                 bool outside = signal > operand_value(trip.upper) || signal < operand_value(trip.lower);
@@ -263,6 +276,12 @@ public:
                 set_bits(dut->res_index, 6 * slot, 6, uint64_t(b.index));
                 set_bits(dut->res_value, 44 * slot, 44, b.value);
                 kept[b.core][b.index] = b.value;
+                for (int t = 0; t < TRIPS; t++)
+                    if (trips[t].select == uint32_t(b.core << 6 | b.index)) {
+                        trip_arrival[t] = cycle;
+                        if (trip_hits[cycle & 31].first != cycle) trip_hits[cycle & 31] = {cycle, 0};
+                        trip_hits[cycle & 31].second |= uint8_t(1u << t);
+                    }
                 for (int ch = 0; ch < CHANNELS; ch++)
                     if (channels[ch].select == uint32_t(b.core << 6 | b.index)) fresh[ch] = true;
             }
@@ -317,6 +336,15 @@ public:
                 dut->core_fault = core_fault;
             }
     }
+
+    // Trip settling: the cycle of each trip's last value (-1 until one came after its SELECT
+    // write) and, for the last 32 cycles, the trips that got a value in each
+    int trip_latency = 7;
+    long trip_arrival[TRIPS] = {-1, -1, -1, -1, -1, -1, -1, -1};
+    std::pair<long, uint8_t> trip_hits[32] = {};
+    uint8_t seen_fault = 0;
+    bool seen_safe = false;
+    long inputs_changed = 0;
 
     bool last_safe[CHANNELS] = {};
     bool fresh[CHANNELS] = {};
@@ -441,6 +469,7 @@ int main(int argc, char **argv) {
     bench.random.seed(uint64_t(plusarg(argc, argv, "seed", 5)));
     long steps = plusarg(argc, argv, "steps", 3000);
     bench.tdac = int(plusarg(argc, argv, "tdac", 9));
+    bench.trip_latency = int(plusarg(argc, argv, "trip_latency", 7));
     Checker &check = bench.check;
     bench.clocks->at(30000, [&] {
         bench.dut->rst_ctl = 0;
@@ -487,6 +516,7 @@ int main(int argc, char **argv) {
             if (t == 6) trip.lower = uint32_t(round % 2) << 25 | bits;
             if (t == 5 && round % 2 == 1) trip.upper = 1u << 25 | bits;
             uint32_t base = 0x020400 + 0x10 * uint32_t(t);
+            bench.trip_arrival[t] = -1;
             bench.access(true, base + 0x0, trip.enable);
             bench.access(true, base + 0x4, trip.select);
             bench.access(true, base + 0x8, trip.upper);
