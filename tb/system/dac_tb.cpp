@@ -3,6 +3,7 @@
 #include <deque>
 #include <map>
 #include <set>
+#include <string>
 #include <memory>
 
 #include "Vdac_wrap.h"
@@ -169,9 +170,18 @@ public:
                 continue;
             Expected e = expected[ch].front();
             expected[ch].pop_front();
-            if (e.code != ANY_CODE)
+            if (e.code != ANY_CODE) {
                 check.check(data == e.code, "channel %d: code %u, expected %u (%s, cycle %ld)", ch, data, e.code, e.why,
                             cycle);
+
+                // Trip errors can fill the printed ones, so the first code error is repeated at the end
+                if (data != e.code && first_code_error.empty()) {
+                    char text[160];
+                    snprintf(text, sizeof text, "channel %d: code %u, expected %u (%s, cycle %ld)", ch, data, e.code,
+                             e.why, cycle);
+                    first_code_error = text;
+                }
+            }
             if (e.due >= 0)
                 check.check(cycle + 1 <= e.due && cycle + 1 >= e.origin + first_latency(),
                             "channel %d: at the pad in cycle %ld, due from %ld to %ld (%s)", ch, cycle + 1,
@@ -345,6 +355,8 @@ public:
     uint8_t seen_fault = 0;
     bool seen_safe = false;
     long inputs_changed = 0;
+
+    std::string first_code_error;
 
     bool last_safe[CHANNELS] = {};
     bool fresh[CHANNELS] = {};
@@ -651,6 +663,7 @@ int main(int argc, char **argv) {
                 bench.same_cycle.size(), bench.gain_writes);
     check.check(bench.code_kinds[0] > 100 && bench.code_kinds[1] > 1000 && bench.code_kinds[2] > 100,
                 "codes do not cover zero, the inside and full scale");
+    if (!bench.first_code_error.empty()) printf("dac_tb: first code error: %s\n", bench.first_code_error.c_str());
     bench.dut->final();
     return check.finish();
 }
