@@ -1,10 +1,10 @@
 // The trip lines: safe state, core faults and a window comparator per trip. The
-// comparators share one selection. Every stream is kept for 16 cycles in block RAM,
-// each trip notes the stream and history slot of its signal's last value, and one
-// engine picks a trip per cycle, fetches its value two cycles later, keeps it and
-// compares it with the trip's limits in the cycle after. A limit write, a control reset and a compare that lost the
-// limit memory to a bus read queue the trip's kept value again. A limit not
-// written since the configuration reset compares as zero.
+// comparators share one selection. Every stream is kept for 16 cycles in block
+// RAM, each trip notes the stream and RAM slot of its signal's last value, and
+// one engine picks a trip per cycle, fetches and keeps its value two cycles later
+// and compares it with the trip's limits in the cycle after. A limit write, a
+// control reset and a fetch that lost the limit RAM to a bus read queue the
+// trip's kept value again.
 module kh_trip #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -111,7 +111,7 @@ module kh_trip #(
     request    = fresh | recheck;
     round_over = (request & ~served) == 0;
     eligible   = round_over ? request : request & ~served;
-    taken      = eligible & -eligible;
+    for (int t = 0; t < TRIPS; t++) taken[t] = eligible[t] && (eligible & ((8'(1) << t) - 8'(1))) == 0;
     pick       = request != 0;
   end
 
@@ -167,34 +167,38 @@ module kh_trip #(
     if (write_lower) lower[write_trip] <= write_data;
   end
 
-  logic              compare_valid;
+  // Limits read beside the fetch, so the compare starts from registers
+  logic              compare_valid, compare_upper_zero, compare_lower_zero;
   logic [2:0]        compare_trip;
-  logic [25:0]       compare_value;
+  logic [25:0]       compare_value, compare_upper, compare_lower;
   logic [TRIPS-1:0]  outside;
 
-  wire [2:0] limit_trip = read_request ? read_trip : compare_trip;
-  wire       lost       = compare_valid && read_request;
+  wire [2:0] limit_trip = read_request ? read_trip : fetch_trip;
+  wire       lost       = fetch_valid && read_request;
 
   assign read_upper = upper[limit_trip];
   assign read_lower = lower[limit_trip];
-
-  // A limit never written is zero, like one with a zero exponent, and every
-  // positive value lies above it
-  wire [1:0] compare_set = limit_set[compare_trip];
-  wire       upper_zero  = !compare_set[0] || read_upper[24:17] == 0;
-  wire       lower_zero  = !compare_set[1] || read_lower[24:17] == 0;
-  wire       above_upper = upper_zero ? !compare_value[25] && compare_value != 0 : above(compare_value, read_upper);
-  wire       below_lower = lower_zero ? compare_value[25] : above(read_lower, compare_value);
 
   // The configuration reset clears the written flags without a write
   logic [7:0][1:0] limit_set_last;
 
   always_ff @(posedge clk) limit_set_last <= limit_set;
 
+  // A limit never written is zero, like one with a zero exponent, and every
+  // positive value lies above it
   always_ff @(posedge clk) begin
-    compare_trip  <= fetch_trip;
-    compare_value <= cleared(value);
+    logic [1:0] fetch_set;
+    fetch_set          = limit_set[fetch_trip];
+    compare_trip       <= fetch_trip;
+    compare_value      <= cleared(value);
+    compare_upper      <= read_upper;
+    compare_lower      <= read_lower;
+    compare_upper_zero <= !fetch_set[0] || read_upper[24:17] == 0;
+    compare_lower_zero <= !fetch_set[1] || read_lower[24:17] == 0;
   end
+
+  wire above_upper = compare_upper_zero ? !compare_value[25] && compare_value != 0 : above(compare_value, compare_upper);
+  wire below_lower = compare_lower_zero ? compare_value[25] : above(compare_lower, compare_value);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -211,7 +215,7 @@ module kh_trip #(
     end else begin
       ram_valid     <= pick;
       fetch_valid   <= ram_valid;
-      compare_valid <= fetch_valid;
+      compare_valid <= fetch_valid && !lost;
       served <= (round_over ? '0 : served) | taken;
 
       for (int t = 0; t < TRIPS; t++) begin
@@ -223,7 +227,7 @@ module kh_trip #(
           fresh[t] <= 1'b0;
         end
 
-        if ((write_upper || write_lower) && write_trip == 3'(t) || lost && compare_trip == 3'(t)
+        if ((write_upper || write_lower) && write_trip == 3'(t) || lost && fetch_trip == 3'(t)
             || limit_set[t] != limit_set_last[t])
           recheck[t] <= 1'b1;
         else if (taken[t])
@@ -231,8 +235,7 @@ module kh_trip #(
       end
       if (fetch_valid && fetch_fresh) kept_valid[fetch_trip] <= 1'b1;
 
-      if (compare_valid && !lost)
-        outside[compare_trip] <= above_upper || below_lower;
+      if (compare_valid) outside[compare_trip] <= above_upper || below_lower;
     end
 
   always_ff @(posedge clk or posedge rst)
