@@ -268,15 +268,14 @@ Every stream value of the last 16 cycles is kept in block RAM, one word of all
 streams a cycle. Each trip compares its ``SELECT`` with a registered copy of
 the stream indices that sits beside the tap register, and notes the stream and
 RAM slot of its signal's last value. One engine then takes a waiting trip each
-cycle, reads its value from the RAM in the next two cycles, keeps it in LUT RAM
-and compares it with the trip's limits in the cycle after. The RAM's output is
-registered once more before the stream select, because its clock-to-output
-time leaves no room for the select in the same cycle. A trip served in the
-current round waits until every other waiting trip has had its turn, so a value
-waits for at most seven others and is always read before its slot is written
-again. A limit write, a control reset and a compare that gives the limit RAM to
-a bus read queue the trip's kept value again, so a new limit applies within a
-few cycles.
+cycle, addresses the RAM in the next cycle from registers only, keeps the value
+and compares it with the trip's limits. The RAM's output is registered once
+more before the stream select, because its clock-to-output time leaves no room
+for the select in the same cycle. A trip served in the current round waits
+until every other waiting trip has had its turn, so a value waits for at most
+seven others and is always read before its slot is written again. A limit
+write, a control reset and a fetch that gives the limit RAM to a bus read
+queue the trip's kept value again, so a new limit applies within a few cycles.
 
 .. list-table::
    :header-rows: 1
@@ -288,20 +287,23 @@ few cycles.
    * - 0
      - value in the tap register, index compared with every trip's signal
    * - 1
-     - trip picked, its RAM slot addressed
+     - trip picked
    * - 2
-     - RAM output registered
+     - its RAM slot addressed
    * - 3
-     - value selected from its stream and kept
+     - RAM output registered
    * - 4
-     - compared with the limits
+     - value selected from its stream and kept, limits read
    * - 5
-     - trip line register loaded, the line follows at the start of cycle 6
+     - compared with the limits
+   * - 6
+     - trip line register loaded, the line follows at the start of cycle 7
 
-A value thus reaches its trip line 7 cycles after it is at the stream port, two
-cycles later than with a selector per trip, and one cycle more for every other
-trip whose value arrives within 8 cycles before or 7 after it, at most 14 in
-all. The unit testbench checks every trip in every cycle from that bound on.
+A value thus reaches its trip line 8 cycles after it is at the stream port,
+three cycles later than with a selector per trip, and one cycle more for every
+other trip whose value arrives within 8 cycles before or 7 after it, at most 15
+in all. The unit testbench checks every trip in every cycle from that bound on,
+and fails when told to expect 7.
 
 Capture
 -------

@@ -1,8 +1,8 @@
 // The trip lines: safe state, core faults and a window comparator per trip. The
 // comparators share one selection. Every stream is kept for 16 cycles in block
 // RAM, each trip notes the stream and RAM slot of its signal's last value, and
-// one engine picks a trip per cycle, fetches and keeps its value two cycles later
-// and compares it with the trip's limits in the cycle after. A limit write, a
+// one engine picks a trip per cycle, fetches and keeps its value three cycles
+// later and compares it with the trip's limits in the cycle after. A limit write, a
 // control reset and a fetch that lost the limit RAM to a bus read queue the
 // trip's kept value again.
 module kh_trip #(
@@ -101,7 +101,7 @@ module kh_trip #(
     end
 
   // Pick, one-hot. A trip served in this round waits until every other request
-  // has had its turn, so a value waits at most seven picks and is fetched long
+  // has had its turn, so a value waits at most seven picks and is read long
   // before its history slot is written again.
   logic [TRIPS-1:0] served, taken;
   logic             pick, round_over;
@@ -115,15 +115,17 @@ module kh_trip #(
     pick       = request != 0;
   end
 
-  // Fetch, two cycles after the pick
-  logic                 ram_valid, ram_fresh, fetch_valid, fetch_fresh;
+  // RAM address a cycle after the pick, from registers only, and the fetch two
+  // cycles after that
+  logic [TRIPS-1:0]     picked;
+  logic                 picked_fresh, address_valid, ram_valid, ram_fresh, fetch_valid, fetch_fresh;
   logic [2:0]           ram_trip, fetch_trip;
   logic [$clog2(N)-1:0] ram_from, fetch_from;
 
   always_comb begin
     pick_slot = '0;
     for (int t = 0; t < TRIPS; t++)
-      pick_slot = pick_slot | ({4{taken[t]}} & at[t]);
+      pick_slot = pick_slot | ({4{picked[t]}} & at[t]);
   end
 
   always_ff @(posedge clk) begin
@@ -132,15 +134,17 @@ module kh_trip #(
     trip_number = '0;
     stream      = '0;
     for (int t = 0; t < TRIPS; t++) begin
-      trip_number = trip_number | ({3{taken[t]}} & 3'(t));
-      stream      = stream | ({$clog2(N){taken[t]}} & from[t]);
+      trip_number = trip_number | ({3{picked[t]}} & 3'(t));
+      stream      = stream | ({$clog2(N){picked[t]}} & from[t]);
     end
-    ram_trip    <= trip_number;
-    ram_fresh   <= |(taken & fresh);
-    ram_from    <= stream;
-    fetch_trip  <= ram_trip;
-    fetch_fresh <= ram_fresh;
-    fetch_from  <= ram_from;
+    picked       <= taken;
+    picked_fresh <= |(taken & fresh);
+    ram_trip     <= trip_number;
+    ram_fresh    <= picked_fresh;
+    ram_from     <= stream;
+    fetch_trip   <= ram_trip;
+    fetch_fresh  <= ram_fresh;
+    fetch_from   <= ram_from;
   end
 
   // Kept values
@@ -208,12 +212,14 @@ module kh_trip #(
       from          <= '0;
       at            <= '0;
       served        <= '0;
+      address_valid <= 1'b0;
       ram_valid     <= 1'b0;
       fetch_valid   <= 1'b0;
       compare_valid <= 1'b0;
       outside       <= '0;
     end else begin
-      ram_valid     <= pick;
+      address_valid <= pick;
+      ram_valid     <= address_valid;
       fetch_valid   <= ram_valid;
       compare_valid <= fetch_valid && !lost;
       served <= (round_over ? '0 : served) | taken;

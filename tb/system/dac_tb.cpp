@@ -349,7 +349,7 @@ public:
 
     // Trip settling: the cycle of each trip's last value (-1 until one came after its SELECT
     // write) and, for the last 32 cycles, the trips that got a value in each
-    int trip_latency = 7;
+    int trip_latency = 8;
     long trip_arrival[TRIPS] = {-1, -1, -1, -1, -1, -1, -1, -1};
     std::pair<long, uint8_t> trip_hits[32] = {};
     uint8_t seen_fault = 0;
@@ -481,7 +481,7 @@ int main(int argc, char **argv) {
     bench.random.seed(uint64_t(plusarg(argc, argv, "seed", 5)));
     long steps = plusarg(argc, argv, "steps", 3000);
     bench.tdac = int(plusarg(argc, argv, "tdac", 9));
-    bench.trip_latency = int(plusarg(argc, argv, "trip_latency", 7));
+    bench.trip_latency = int(plusarg(argc, argv, "trip_latency", 8));
     Checker &check = bench.check;
     bench.clocks->at(30000, [&] {
         bench.dut->rst_ctl = 0;
