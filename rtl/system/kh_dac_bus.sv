@@ -59,18 +59,28 @@ module kh_dac_bus (
     if (offset_write) offset_store[write_channel] <= {write_grid, write_operand};
   end
 
+  // The settings are read a cycle ahead, at the channel chosen to issue, so
+  // the pipeline starts from registers. A settings write in that cycle lands
+  // after the read, and its recompute issues the channel again.
+  logic [25:0] issue_gain, issue_offset;
+  logic [62:0] issue_grid;
+
+  always_ff @(posedge clk) begin
+    logic [1:0] next_channel;
+    next_channel = issue_next[1] ? 2'd1 : issue_next[2] ? 2'd2 : 2'd0;
+    issue_gain   <= gain_store[next_channel];
+    {issue_grid, issue_offset} <= offset_store[next_channel];
+    if (!settings_set[next_channel][0]) issue_gain[24:17] <= '0;
+    if (!settings_set[next_channel][1]) issue_offset[24:17] <= '0;
+  end
+
   // Code pipeline
   logic [1:0]  issue_channel;
-  logic [25:0] issue_operand, issue_gain, issue_offset;
-  logic [62:0] issue_grid;
+  logic [25:0] issue_operand;
 
   always_comb begin
     issue_channel = issue[1] ? 2'd1 : issue[2] ? 2'd2 : 2'd0;
     issue_operand = operand[issue_channel];
-    issue_gain    = gain_store[issue_channel];
-    {issue_grid, issue_offset} = offset_store[issue_channel];
-    if (!settings_set[issue_channel][0]) issue_gain[24:17] = '0;
-    if (!settings_set[issue_channel][1]) issue_offset[24:17] = '0;
   end
 
   logic [13:0] computed;
