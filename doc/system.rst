@@ -210,9 +210,12 @@ or ``OFFSET`` and the control reset queue the kept operand again, so the next
 write uses the current settings.
 
 A bus keeps the gain, the offset and the offset placed on the code grid of its
-three channels in LUT RAM, read at the issued channel, so the pipeline needs no
-settings registers and no three-way settings mux. The RAM is not cleared by the
-configuration reset. The bus therefore gives a setting not written since that
+three channels in LUT RAM. It reads them a cycle ahead, at the channel chosen
+to issue, into one register set, which replaces a register set per channel and
+their three-way mux. A settings write in that cycle lands after the read, and
+the recompute that it queues issues the channel again with the new settings,
+before the channel may write. The RAM is not cleared by the configuration
+reset. The bus therefore gives a setting not written since that
 reset a zero exponent, and the pipeline takes it as zero, exactly as the
 cleared register. The register read-back comes from a second copy of each
 setting, so the pipeline never waits for a bus read. Each bus has three
@@ -701,13 +704,15 @@ run records give the breakdown.
      - 34
      - 30
      - 12,400
-   * - DAC channels and buses, trips, result tap and their registers (and 38
-       LUT RAM cells of 16 x 4 bits for register read-back)
+   * - DAC channels and buses, trips, result tap and their registers, at five
+       result streams a core (and 165 LUT RAM cells of 16 x 4 bits for bus
+       settings, read-back and trip state; at two streams 7,998 LUT4, 551
+       carry cells and 5 EBR)
      - 1
-     - 15,802
-     - 862
-     - 0
-     - 4
+     - 11,539
+     - 668
+     - 11
+     - 12
      - 1,800
    * - scheduler, supervision, safe-code mirror and fallback, register fan-out
      - 1

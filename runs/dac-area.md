@@ -1,0 +1,169 @@
+# dac-area: logic of the DAC block
+
+The DAC block (`kh_dac_block` with its channels, buses, code pipelines, result
+tap and trips) took 17,754 logic cells with five result streams a core, and
+12,767 with two. The device leaves it about 5,000 once the third core is in.
+This run record covers the rework of the block's structure. The block now
+takes 13,865 cells at five streams and 10,090 at two, with `T_dac` still 9,
+the register map, the code arithmetic and the trip behaviour unchanged apart
+from the trips' latency. The 5,000 cell target is missed by about a factor of
+two, and the last section gives the reason.
+
+Logic cells are counted as nextpnr packs them: a LUT4 is one cell, a CCU2C
+two and a `TRELLIS_DPR16X4` six. EBRs and multipliers are not logic cells and
+are listed apart.
+
+## Cause
+
+We synthesized the block at commit 9cb2841 with its hierarchy kept
+(`make dac-area`). At five streams the cells went as follows.
+
+| Unit | Count | Cells each | Cells |
+|---|---|---|---|
+| signal capture of a DAC channel | 12 | 372 | 4,464 |
+| signal capture of a trip | 8 | 372 | 2,976 |
+| trip window comparator | 8 | 139 | 1,112 |
+| code pipeline | 4 | 1,382 | 5,528 |
+| bus control, issue mux and write path | 4 | 435 | 1,740 |
+| result tap with `RNE18` | 1 | 540 | 540 |
+| channel events | 12 | 25 | 300 |
+| offset on the grid at a register write | 1 | 288 | 288 |
+| registers and read-back | 1 | 806 | 806 |
+| block | | | 17,754 |
+
+A capture is a 15-way select of 26-bit operands behind registered hits, so
+the 20 captures were 42 % of the block. In each code pipeline the product's
+shift onto the 63-bit grid took 333 LUT4, the window sum 303 LUT4 and 23
+carry cells, and the swap that put the positive term first 64 LUT4. Each bus
+kept gain, offset and the offset's grid in flip-flops and chose among its
+three channels with a 141-bit three-way mux (282 LUT4).
+
+## Fix
+
+- Trips. The eight captures and comparators became one shared selection.
+  The tap writes all streams into a 16-deep history in block RAM each cycle,
+  each trip notes the stream and slot of its signal's last value, and one
+  engine picks a waiting trip per cycle, reads its value, keeps it in LUT RAM
+  and compares it with limits held in LUT RAM. The trips went from 4,088
+  cells to 1,545 at five streams and from 2,224 to 897 at two.
+- Code pipeline. Two spare multipliers place the product on the grid (each
+  half of it times `2^(place mod 16)`), leaving three shifter levels in LUTs.
+  Each term leaves stage 2 inverted by its own sign, so the grid sum needs no
+  swap, and the window sum is signed the same way. 1,382 to 1,116 cells, three
+  multipliers a bus instead of one.
+- Buses. Gain, offset and grid live in a LUT RAM per bus, read a cycle ahead
+  at the channel chosen to issue and registered. 435 to 391 cells a bus. A
+  setting not written since the configuration reset is read with a zero
+  exponent, which the pipeline takes as zero.
+
+The channel captures and the tap are unchanged. Every arithmetic change was
+run against `kh_dac_code_ref` on 40 million vectors (`tbu-dac-arith`, seeds 1
+to 4 and 11 to 14 of 10 million each, all passing) before it was committed.
+
+## Results
+
+| Figure | STREAMS 5, before | STREAMS 5, after | STREAMS 2, before | STREAMS 2, after |
+|---|---|---|---|---|
+| LUT4 | 15,802 | 11,539 | 11,049 | 7,998 |
+| CCU2C | 862 | 668 | 745 | 551 |
+| TRELLIS_DPR16X4 | 38 | 165 | 38 | 165 |
+| TRELLIS_FF | 6,447 | 5,051 | 5,727 | 4,393 |
+| MULT18X18D | 4 | 12 | 4 | 12 |
+| DP16KD (EBR) | 0 | 11 | 0 | 5 |
+| logic cells | 17,754 | 13,865 | 12,767 | 10,090 |
+| MHz, seeds 1 to 4 | 96.96, 96.29, 98.19, 95.44 | SEEDS5 | 99.89, 100.75, 99.54, 102.23 | SEEDS2 |
+| `T_dac` measured (worst write edge) | 9 (8.5) | 9 (8.5) | not run | 9 (8.5) |
+
+Area figures come from `make dac-area` (hierarchy kept), frequencies from
+`make dac-ooc` (`nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --freq 125 --placer static`, seeds 1 to 4, the same
+commands on the files of 9cb2841 for the before columns). No run reaches the
+125 MHz of the out-of-context bar. The block runs at 93.75 MHz, and the
+before and after runs are compared with each other.
+
+After the rework, at five streams:
+
+| Unit | Count | Cells each | Cells |
+|---|---|---|---|
+| signal capture of a DAC channel | 12 | 372 | 4,464 |
+| trips, shared selection and comparator (and 11 EBR) | 1 | 1,545 | 1,545 |
+| code pipeline (three multipliers) | 4 | 1,116 | 4,464 |
+| bus control and write path, settings in LUT RAM | 4 | 391 | 1,564 |
+| result tap with `RNE18` | 1 | 540 | 540 |
+| channel events | 12 | 25 | 300 |
+| offset on the grid at a register write | 1 | 288 | 288 |
+| registers and read-back | 1 | 700 | 700 |
+| block | | | 13,865 |
+
+At two streams a channel capture takes 139 cells, the trips 897 and the tap
+216.
+
+```
+dac_tb: 3000 steps, 31890 codes compared with the model (14825 zero, 11001 inside, 4800 full scale, 1161 ties), 31907 pad strobes, 1945501 trip checks
+dac_tb: out_done to the last write edge of a bus 8.5 cycles (T_dac 9), 8.5 with a signal presented in the out_done cycle (64 such steps, 1945 late steps)
+dac_tb: PASS (4388555 checks, 0 errors)
+```
+
+The unit testbench ran as before, and again at two streams a core
+(`tbu-dac-s2`, new in CI), where the worst write edge is also 8.5 cycles
+after `out_done` and 9.5 when a signal comes in the `out_done` cycle. Four
+seeds of 20,000 steps each passed at both stream counts. Three checks were
+added, and each was seen to fail on a bad input. The trips are now checked
+in every cycle once their value has had the latency of the shared selection
+(8 cycles, one more for each other trip with a value nearby), where they
+were checked once a step; `+trip_latency=7` fails with 1,655 errors, and so
+does one added trip register. Trips 5 and 6 get limits with a zero exponent,
+which catches a zero test left out of either limit. After the configuration
+reset an `out_done` must write code 0 on all twelve channels, which catches a
+bus that reads its uncleared LUT RAM settings as they are. All six DAC plants
+of `mk/tb_units.mk` are caught with their symptoms, and `make
+test-tb-top-link` passes its seven tests.
+
+The block's worst path is again the code stage of a pipeline (the grid sum
+into the tie test). On the way the trip engine was the worst path four times,
+and each fix cost the trips a cycle:
+
+| Trip engine | Worst path | MHz |
+|---|---|---|
+| pick and history read in one cycle | pick, rotating pointer, LUT RAM read | 61.4 (two streams, seed 1) |
+| fetch a cycle after the pick | pick into the fetch registers | 87.9 (five streams, seed 1) |
+| history in block RAM | RAM output, 15-way select | 84.1 to 86.3 (five streams, seeds 2 to 4) |
+| RAM output registered | pick into the RAM address | 91.6 (five streams, seed 2) |
+| RAM address from registers | code stage of a pipeline | see the table above |
+
+## Why the target is missed
+
+Two parts of the block are fixed by the `T_dac` rule of the system page and
+together already exceed 5,000 cells at two streams. When three signals of
+every bus arrive in the last cycle before `out_done`, twelve codes must be
+final in cycles 5 to 7, four a cycle, so four code pipelines are needed
+whatever else presents values, and a pipeline exact to `kh_dac_code_ref`
+takes about 1,100 cells (4,464 for four). The three operands of a bus that
+arrive together must each be held until their issue, and a shared memory would
+need a read port per bus, so each channel keeps its own capture (1,668 cells
+at two streams, 4,464 at five). That is 6,132 cells at two streams before
+bus control, trips, tap and registers. Meeting 5,000 would need a code
+pipeline of about 600 cells, or a looser `T_dac` rule, and neither was done
+here.
+
+## Not run
+
+No whole-design synthesis or place and route was run, so the long-wire
+paths from the cores into the tap, the hit compares and the trips' copy of
+the stream indices are not timed; out of context they start at the block's
+ports. The trip limit RAM giving way to a bus read (a lost compare that is
+queued again) is not exercised by the unit testbench, which reads the trip
+registers only while no trip value is moving. A control reset in mid-step is
+still not exercised, as before.
+
+## Commands
+
+```
+make tbu-dac tbu-dac-s2 tbu-dac-arith      # unit testbenches
+make tbu-plant-dac_ties tbu-plant-dac_order tbu-plant-trip_equal tbu-plant-dac_cut tbu-plant-dac_ready tbu-plant-dac_written
+make test-tb-top-link
+make dac-area                               # cells with the hierarchy kept, five and two streams
+make -j8 dac-ooc                            # out of context, seeds 1 to 4 at each stream count
+build/tb_units/dac/Vdac_wrap +seed=1 +steps=20000
+build/tb_units/arith/Varith_wrap +seed=1 +vectors=10000000
+```
