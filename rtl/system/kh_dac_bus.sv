@@ -62,17 +62,22 @@ module kh_dac_bus (
   // The settings are read a cycle ahead, at the channel chosen to issue, so
   // the pipeline starts from registers. A settings write in that cycle lands
   // after the read, and its recompute issues the channel again.
-  logic [25:0] issue_gain, issue_offset;
+  logic [25:0] read_gain, read_offset, issue_gain, issue_offset;
   logic [62:0] issue_grid;
+  logic [1:0]  read_set;
 
   always_ff @(posedge clk) begin
     logic [1:0] next_channel;
     next_channel = issue_next[1] ? 2'd1 : issue_next[2] ? 2'd2 : 2'd0;
-    issue_gain   <= gain_store[next_channel];
-    {issue_grid, issue_offset} <= offset_store[next_channel];
-    if (!settings_set[next_channel][0]) issue_gain[24:17] <= '0;
-    if (!settings_set[next_channel][1]) issue_offset[24:17] <= '0;
+    read_gain    <= gain_store[next_channel];
+    {issue_grid, read_offset} <= offset_store[next_channel];
+    read_set     <= settings_set[next_channel];
   end
+
+  // The zero exponent is applied behind the register, which keeps the late
+  // channel choice off the registers' reset pins
+  assign issue_gain   = {read_gain[25], read_gain[24:17] & {8{read_set[0]}}, read_gain[16:0]};
+  assign issue_offset = {read_offset[25], read_offset[24:17] & {8{read_set[1]}}, read_offset[16:0]};
 
   // Code pipeline
   logic [1:0]  issue_channel;
