@@ -48,9 +48,9 @@ module kh_dac_bus (
     else if (eligible[2]) issue_next[2] = 1'b1;
   end
 
-  // Settings of the three channels in LUT RAM, read at the issued channel. The
-  // RAM is not cleared, so a setting not written since the configuration reset
-  // is given a zero exponent, which the pipeline takes as zero.
+  // Settings of the three channels in LUT RAM. The RAM is not cleared, so a
+  // setting not written since the configuration reset is given a zero exponent,
+  // which the pipeline takes as zero.
   logic [25:0] gain_store [4];
   logic [88:0] offset_store [4];
 

@@ -2,9 +2,9 @@
 // comparators share one selection. Every stream is kept for 16 cycles in block
 // RAM, each trip notes the stream and RAM slot of its signal's last value, and
 // one engine picks a trip per cycle, fetches and keeps its value three cycles
-// later and compares it with the trip's limits in the cycle after. A limit write, a
-// control reset and a fetch that lost the limit RAM to a bus read queue the
-// trip's kept value again.
+// later and compares it with the trip's limits in the cycle after. A limit
+// write, a control reset and a fetch that lost the limit RAM to a bus read
+// queue the trip's kept value again.
 module kh_trip #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
