@@ -2,7 +2,7 @@
 // taken from the streams as they leave the cores and registered beside the tap,
 // so the merge runs on registered one-hot selects and the capture follows the
 // tap register in the next cycle. capturing is high in the cycle at whose end
-// a new operand is taken.
+// a new operand is taken, and incoming is that operand.
 module kh_signal_select #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -16,6 +16,7 @@ module kh_signal_select #(
     input  logic [CORES*STREAMS-1:0][25:0]  tap_operand,
 
     output logic [25:0] operand,
+    output logic [25:0] incoming,
     output logic        capturing
 );
 
@@ -30,6 +31,7 @@ module kh_signal_select #(
   end
 
   assign capturing = |hit;
+  assign incoming  = merged;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
