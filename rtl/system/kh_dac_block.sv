@@ -170,7 +170,7 @@ module kh_dac_block #(
 
   // Channels
   logic [CHANNELS-1:0]       write_event, write_safe, capturing, done_now;
-  logic [CHANNELS-1:0][25:0] operand, incoming;
+  logic [CHANNELS-1:0][25:0] operand;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     kh_dac_channel #(.CORES(CORES), .STREAMS(STREAMS)) channel_unit (
@@ -179,7 +179,7 @@ module kh_dac_block #(
         .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
         .tap_out_done(tap_out_done), .tap_out_fault(tap_out_fault),
         .tap_step_done(tap_step_done), .tap_step_fault(tap_step_fault),
-        .operand(operand[ch]), .incoming(incoming[ch]), .capturing(capturing[ch]), .done_now(done_now[ch]),
+        .operand(operand[ch]), .capturing(capturing[ch]), .done_now(done_now[ch]),
         .write_event(write_event[ch]), .write_safe(write_safe[ch])
     );
   end
@@ -207,7 +207,7 @@ module kh_dac_block #(
   for (genvar b = 0; b < 4; b++) begin : g_bus
     kh_dac_bus bus_unit (
         .clk(clk), .rst(rst_ctl), .safe_state(safe_state),
-        .operand(operand[3 * b +: 3]), .incoming(incoming[3 * b +: 3]), .capturing(capturing[3 * b +: 3]), .done_now(done_now[3 * b +: 3]),
+        .operand(operand[3 * b +: 3]), .capturing(capturing[3 * b +: 3]), .done_now(done_now[3 * b +: 3]),
         .recompute(recompute[3 * b +: 3]),
         .write_event(write_event[3 * b +: 3]), .write_safe(write_safe[3 * b +: 3]),
         .gain_write(channel_w && field == 2'd1 && bus_of_channel == 2'(b)),

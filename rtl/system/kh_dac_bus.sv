@@ -9,7 +9,6 @@ module kh_dac_bus (
     input  logic             safe_state,
 
     input  logic [2:0][25:0] operand,
-    input  logic [2:0][25:0] incoming,
     input  logic [2:0]       capturing,
     input  logic [2:0]       done_now,
     input  logic [2:0]       recompute,
@@ -63,20 +62,16 @@ module kh_dac_bus (
   // The settings are read a cycle ahead, at the channel chosen to issue, so
   // the pipeline starts from registers. A settings write in that cycle lands
   // after the read, and its recompute issues the channel again.
-  // The operand is chosen with them, from the capture in flight or the kept
-  // one, so the multiplier's input comes straight from a register that the
-  // placer can put beside it.
-  logic [25:0] read_gain, read_offset, issue_gain, issue_offset, issue_operand;
+  logic [25:0] read_gain, read_offset, issue_gain, issue_offset;
   logic [62:0] issue_grid;
   logic [1:0]  read_set;
 
   always_ff @(posedge clk) begin
     logic [1:0] next_channel;
-    next_channel  = issue_next[1] ? 2'd1 : issue_next[2] ? 2'd2 : 2'd0;
-    read_gain     <= gain_store[next_channel];
+    next_channel = issue_next[1] ? 2'd1 : issue_next[2] ? 2'd2 : 2'd0;
+    read_gain    <= gain_store[next_channel];
     {issue_grid, read_offset} <= offset_store[next_channel];
-    read_set      <= settings_set[next_channel];
-    issue_operand <= capturing[next_channel] ? incoming[next_channel] : operand[next_channel];
+    read_set     <= settings_set[next_channel];
   end
 
   // The zero exponent is applied behind the register, which keeps the late
@@ -85,9 +80,13 @@ module kh_dac_bus (
   assign issue_offset = {read_offset[25], read_offset[24:17] & {8{read_set[1]}}, read_offset[16:0]};
 
   // Code pipeline
-  logic [1:0] issue_channel;
+  logic [1:0]  issue_channel;
+  logic [25:0] issue_operand;
 
-  assign issue_channel = issue[1] ? 2'd1 : issue[2] ? 2'd2 : 2'd0;
+  always_comb begin
+    issue_channel = issue[1] ? 2'd1 : issue[2] ? 2'd2 : 2'd0;
+    issue_operand = operand[issue_channel];
+  end
 
   logic [13:0] computed;
 

@@ -21,7 +21,6 @@ module kh_dac_channel #(
     input  logic [CORES-1:0]               tap_step_fault,
 
     output logic [25:0] operand,
-    output logic [25:0] incoming,
     output logic        capturing,
     output logic        done_now,
     output logic        write_event,
@@ -32,7 +31,7 @@ module kh_dac_channel #(
   kh_signal_select #(.CORES(CORES), .STREAMS(STREAMS)) pick (
       .clk(clk), .rst(rst), .select(select),
       .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
-      .operand(operand), .incoming(incoming), .capturing(capturing)
+      .operand(operand), .capturing(capturing)
   );
 
   // Core events

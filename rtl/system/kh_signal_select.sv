@@ -2,7 +2,7 @@
 // taken from the streams as they leave the cores and registered beside the tap,
 // so the merge runs on registered one-hot selects and the capture follows the
 // tap register in the next cycle. capturing is high in the cycle at whose end
-// a new operand is taken, and incoming is that operand.
+// a new operand is taken.
 module kh_signal_select #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -16,7 +16,6 @@ module kh_signal_select #(
     input  logic [CORES*STREAMS-1:0][25:0]  tap_operand,
 
     output logic [25:0] operand,
-    output logic [25:0] incoming,
     output logic        capturing
 );
 
@@ -31,7 +30,6 @@ module kh_signal_select #(
   end
 
   assign capturing = |hit;
-  assign incoming  = merged;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
