@@ -48,9 +48,9 @@ module kh_dac_bus (
     else if (eligible[2]) issue_next[2] = 1'b1;
   end
 
-  // Settings of the three channels in LUT RAM. The RAM is not cleared, so a
-  // setting not written since the configuration reset is given a zero exponent,
-  // which the pipeline takes as zero.
+  // Settings of the three channels in LUT RAM, read at the issued channel. The
+  // RAM is not cleared, so a setting not written since the configuration reset
+  // is given a zero exponent, which the pipeline takes as zero.
   logic [25:0] gain_store [4];
   logic [88:0] offset_store [4];
 
@@ -59,33 +59,18 @@ module kh_dac_bus (
     if (offset_write) offset_store[write_channel] <= {write_grid, write_operand};
   end
 
-  // The settings are read a cycle ahead, at the channel chosen to issue, so
-  // the pipeline starts from registers. A settings write in that cycle lands
-  // after the read, and its recompute issues the channel again.
-  logic [25:0] read_gain, read_offset, issue_gain, issue_offset;
-  logic [62:0] issue_grid;
-  logic [1:0]  read_set;
-
-  always_ff @(posedge clk) begin
-    logic [1:0] next_channel;
-    next_channel = issue_next[1] ? 2'd1 : issue_next[2] ? 2'd2 : 2'd0;
-    read_gain    <= gain_store[next_channel];
-    {issue_grid, read_offset} <= offset_store[next_channel];
-    read_set     <= settings_set[next_channel];
-  end
-
-  // The zero exponent is applied behind the register, which keeps the late
-  // channel choice off the registers' reset pins
-  assign issue_gain   = {read_gain[25], read_gain[24:17] & {8{read_set[0]}}, read_gain[16:0]};
-  assign issue_offset = {read_offset[25], read_offset[24:17] & {8{read_set[1]}}, read_offset[16:0]};
-
   // Code pipeline
   logic [1:0]  issue_channel;
-  logic [25:0] issue_operand;
+  logic [25:0] issue_operand, issue_gain, issue_offset;
+  logic [62:0] issue_grid;
 
   always_comb begin
     issue_channel = issue[1] ? 2'd1 : issue[2] ? 2'd2 : 2'd0;
     issue_operand = operand[issue_channel];
+    issue_gain    = gain_store[issue_channel];
+    {issue_grid, issue_offset} = offset_store[issue_channel];
+    if (!settings_set[issue_channel][0]) issue_gain[24:17] = '0;
+    if (!settings_set[issue_channel][1]) issue_offset[24:17] = '0;
   end
 
   logic [13:0] computed;
