@@ -210,12 +210,9 @@ or ``OFFSET`` and the control reset queue the kept operand again, so the next
 write uses the current settings.
 
 A bus keeps the gain, the offset and the offset placed on the code grid of its
-three channels in LUT RAM. It reads them a cycle ahead, at the channel chosen
-to issue, into one register set, which replaces a register set per channel and
-their three-way mux. A settings write in that cycle lands after the read, and
-the recompute that it queues issues the channel again with the new settings,
-before the channel may write. The RAM is not cleared by the configuration
-reset. The bus therefore gives a setting not written since that
+three channels in LUT RAM, read at the issued channel, which replaces a
+register set per channel and their three-way mux. The RAM is not cleared by the
+configuration reset. The bus therefore gives a setting not written since that
 reset a zero exponent, and the pipeline takes it as zero, exactly as the
 cleared register. The register read-back comes from a second copy of each
 setting, so the pipeline never waits for a bus read. Each bus has three
@@ -706,10 +703,10 @@ run records give the breakdown.
      - 12,400
    * - DAC channels and buses, trips, result tap and their registers, at five
        result streams a core (and 165 LUT RAM cells of 16 x 4 bits for bus
-       settings, read-back and trip state; at two streams 7,998 LUT4, 551
+       settings, read-back and trip state; at two streams 8,054 LUT4, 551
        carry cells and 5 EBR)
      - 1
-     - 11,539
+     - 11,595
      - 668
      - 11
      - 12

@@ -4,7 +4,7 @@ The DAC block (`kh_dac_block` with its channels, buses, code pipelines, result
 tap and trips) took 17,754 logic cells with five result streams a core, and
 12,767 with two. The device leaves it about 5,000 once the third core is in.
 This run record covers the rework of the block's structure. The block now
-takes 13,865 cells at five streams and 10,090 at two, with `T_dac` still 9,
+takes 13,921 cells at five streams and 10,146 at two, with `T_dac` still 9,
 the register map, the code arithmetic and the trip behaviour unchanged apart
 from the trips' latency. The 5,000 cell target is missed by about a factor of
 two, and the last section gives the reason.
@@ -51,10 +51,10 @@ three channels with a 141-bit three-way mux (282 LUT4).
   Each term leaves stage 2 inverted by its own sign, so the grid sum needs no
   swap, and the window sum is signed the same way. 1,382 to 1,116 cells, three
   multipliers a bus instead of one.
-- Buses. Gain, offset and grid live in a LUT RAM per bus, read a cycle ahead
-  at the channel chosen to issue and registered. 435 to 391 cells a bus. A
-  setting not written since the configuration reset is read with a zero
-  exponent, which the pipeline takes as zero.
+- Buses. Gain, offset and grid live in a LUT RAM per bus, read at the issued
+  channel. 435 to 405 cells a bus, and 1,380 flip-flops fewer. A setting not
+  written since the configuration reset is read with a zero exponent, which
+  the pipeline takes as zero.
 
 The channel captures and the tap are unchanged. Every arithmetic change was
 run against `kh_dac_code_ref` on 40 million vectors (`tbu-dac-arith`, seeds 1
@@ -64,14 +64,14 @@ to 4 and 11 to 14 of 10 million each, all passing) before it was committed.
 
 | Figure | STREAMS 5, before | STREAMS 5, after | STREAMS 2, before | STREAMS 2, after |
 |---|---|---|---|---|
-| LUT4 | 15,802 | 11,539 | 11,049 | 7,998 |
+| LUT4 | 15,802 | 11,595 | 11,049 | 8,054 |
 | CCU2C | 862 | 668 | 745 | 551 |
 | TRELLIS_DPR16X4 | 38 | 165 | 38 | 165 |
-| TRELLIS_FF | 6,447 | 5,051 | 5,727 | 4,393 |
+| TRELLIS_FF | 6,447 | 4,591 | 5,727 | 3,933 |
 | MULT18X18D | 4 | 12 | 4 | 12 |
 | DP16KD (EBR) | 0 | 11 | 0 | 5 |
-| logic cells | 17,754 | 13,865 | 12,767 | 10,090 |
-| MHz, seeds 1 to 4 | 96.96, 96.29, 98.19, 95.44 | SEEDS5 | 99.89, 100.75, 99.54, 102.23 | SEEDS2 |
+| logic cells | 17,754 | 13,921 | 12,767 | 10,146 |
+| MHz, seeds 1 to 4 | 96.96, 96.29, 98.19, 95.44 | 90.88, 93.53, 92.85, 99.99 | 99.89, 100.75, 99.54, 102.23 | 101.14, 98.68, 104.14, 95.91 |
 | `T_dac` measured (worst write edge) | 9 (8.5) | 9 (8.5) | not run | 9 (8.5) |
 
 Area figures come from `make dac-area` (hierarchy kept), frequencies from
@@ -88,12 +88,12 @@ After the rework, at five streams:
 | signal capture of a DAC channel | 12 | 372 | 4,464 |
 | trips, shared selection and comparator (and 11 EBR) | 1 | 1,545 | 1,545 |
 | code pipeline (three multipliers) | 4 | 1,116 | 4,464 |
-| bus control and write path, settings in LUT RAM | 4 | 391 | 1,564 |
+| bus control and write path, settings in LUT RAM | 4 | 405 | 1,620 |
 | result tap with `RNE18` | 1 | 540 | 540 |
 | channel events | 12 | 25 | 300 |
 | offset on the grid at a register write | 1 | 288 | 288 |
 | registers and read-back | 1 | 700 | 700 |
-| block | | | 13,865 |
+| block | | | 13,921 |
 
 At two streams a channel capture takes 139 cells, the trips 897 and the tap
 216.
@@ -119,17 +119,42 @@ bus that reads its uncleared LUT RAM settings as they are. All six DAC plants
 of `mk/tb_units.mk` are caught with their symptoms, and `make
 test-tb-top-link` passes its seven tests.
 
-The block's worst path is again the code stage of a pipeline (the grid sum
-into the tie test). On the way the trip engine was the worst path four times,
-and each fix cost the trips a cycle:
+At two streams the block routes as before, its worst path again the code
+stage of a pipeline (the grid sum into the tie test). At five streams it is
+slower than before in three seeds of four and below 93.75 MHz in seeds 1 and
+3. Its worst paths there are the issue mux into the product multiplier and the
+settings read into stage 1, where routing takes 7 to 8.6 ns of about 11 ns,
+because the placer puts the channel captures and the issue mux far from the
+multiplier:
 
-| Trip engine | Worst path | MHz |
+```
+Info:   clk-to-q  0.40  0.40 Source g_bus[3].bus_unit.issue_next_TRELLIS_FF_DI.Q
+Info: 3.82 ns logic, 7.18 ns routing
+ERROR: Max frequency for clock 'clk': 90.88 MHz (FAIL at 125.00 MHz)
+```
+
+On the way the trip engine was the worst path four times, and each fix cost
+the trips a cycle. Three later attempts on the bus made five streams worse
+and were reverted or not kept:
+
+| Change | Worst path | MHz at five streams, seeds 1 to 4 |
 |---|---|---|
-| pick and history read in one cycle | pick, rotating pointer, LUT RAM read | 61.4 (two streams, seed 1) |
-| fetch a cycle after the pick | pick into the fetch registers | 87.9 (five streams, seed 1) |
-| history in block RAM | RAM output, 15-way select | 84.1 to 86.3 (five streams, seeds 2 to 4) |
-| RAM output registered | pick into the RAM address | 91.6 (five streams, seed 2) |
-| RAM address from registers | code stage of a pipeline | see the table above |
+| trips: pick and history read in one cycle | pick, rotating pointer, LUT RAM read | 61.4 (two streams, seed 1) |
+| trips: fetch a cycle after the pick | pick into the fetch registers | 87.9 (seed 1) |
+| trips: history in block RAM | RAM output, 15-way select | 84.1 to 86.3 (seeds 2 to 4) |
+| trips: RAM output registered | pick into the RAM address | 91.6 (seed 2) |
+| trips: RAM address from registers (kept) | issue mux into the multiplier | 90.88, 93.53, 92.85, 99.99 |
+| bus settings read a cycle ahead into registers | channel choice into the settings RAM | 87.68, 93.17, 89.49, 90.88 |
+| the same, zero exponent behind the register | channel choice, issue mux into the multiplier | 92.61, 85.89, 92.30, 80.26 |
+| operand also chosen a cycle ahead | capture path into the operand register | 82.81, 82.89, 78.95, 84.45 |
+| product placed by LUT shifter, not two multipliers | issue mux into the multiplier, settings read | 87.38, 80.21, 86.66, 82.69 |
+
+The last row was an experiment on copies of the files, which shows that the
+two extra multipliers are not what slowed the five-stream block. Closing
+timing at five streams needs either the channel captures placed near their
+bus's multipliers or an extra pipeline stage in front of the multiplier, which
+`T_dac` does not leave room for, and it has to be judged in the whole design,
+where the long-wire stage sits in front of these paths.
 
 ## Why the target is missed
 
