@@ -121,8 +121,8 @@ test-tb-top-link` passes its seven tests.
 
 At two streams the block routes as before, its worst path again the code
 stage of a pipeline (the grid sum into the tie test). At five streams it is
-slower than before in three seeds of four and below 93.75 MHz in seeds 1 and
-3. Its worst paths there are the issue mux into the product multiplier and the
+slower than before in three seeds of four, and those three are below
+93.75 MHz. Its worst paths there are the issue mux into the product multiplier and the
 settings read into stage 1, where routing takes 7 to 8.6 ns of about 11 ns,
 because the placer puts the channel captures and the issue mux far from the
 multiplier:
@@ -137,7 +137,7 @@ On the way the trip engine was the worst path four times, and each fix cost
 the trips a cycle. Three later attempts on the bus made five streams worse
 and were reverted or not kept:
 
-| Change | Worst path | MHz at five streams, seeds 1 to 4 |
+| Change | Worst path | MHz, five streams unless noted |
 |---|---|---|
 | trips: pick and history read in one cycle | pick, rotating pointer, LUT RAM read | 61.4 (two streams, seed 1) |
 | trips: fetch a cycle after the pick | pick into the fetch registers | 87.9 (seed 1) |
