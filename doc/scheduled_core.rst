@@ -293,9 +293,12 @@ store, zero into ``dw``, clears every bank bit, takes ``n`` from ``N_INIT`` and
 then runs the prologue. The prologue is a short program of the same words
 that forms, from the state store, everything the tail of a step forms for the
 next one: the sources, ``wp = RNE18(VADD(w, dw))`` and the operand copies. Its
-``step_done`` commits without advancing the sine phases. The prologue runs at
-every load and at every run command, and the first step starts at the first
-``step_start`` after it ends.
+``step_done`` commits without advancing the sine phases. The prologue runs
+while the core is halted, whenever what it forms may have changed: after a
+load, a faulted or abandoned step, a ``SOURCE`` write, a CRC scan (which reads
+the microprogram through the sequencer's port) and a write of the
+microprogram. The bus waits for it, so a run command finds the core ready and
+its first step is the next ``step_start``, as in the model.
 
 Sources
 ~~~~~~~
@@ -315,9 +318,9 @@ step computes its sources from them.
 A ``SOURCE`` write is acknowledged at once while the core is halted or before
 the program's source operations of the step, and otherwise held until cycle 1
 of the next step. So a source write always acts from the step after the one in
-which it is acknowledged, as in the model. A held write lands in cycle 1 and
-is acknowledged in cycle 2, so the compiler places no source operation (sine
-value or source issue) before word 3.
+which it is acknowledged, as in the model. A held write is let through in
+cycle 1 and acknowledged by cycle 3, so the compiler places no source
+operation (sine value or source issue) before word 4.
 
 Results and faults
 ~~~~~~~~~~~~~~~~~~

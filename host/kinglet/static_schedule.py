@@ -19,7 +19,7 @@ T_DAC = 9
 DEADLINE = schedule.DEADLINE
 STEP_CYCLES = schedule.STEP_CYCLES
 HORIZON = 600
-SOURCES_FROM = 3
+SOURCES_FROM = 4
 
 # Cycles count from step_start, three after the gate sample. out_done comes
 # a cycle after the last y or w is presented, which is a cycle after its result.

@@ -995,6 +995,9 @@ module kh_sched_core
 
         if (pro_start) stale <= 1'b0;
         if (source_write && halted) stale <= 1'b1;
+        // The CRC scan reads the microprogram through the sequencer's port, and
+        // a program write may change the words it holds ready
+        if (crc_start || (do_write && (is_ucode || is_header))) stale <= 1'b1;
         if (finish && (step_faults | faults_now) != '0) stale <= 1'b1;
 
         if (clear_write) begin
@@ -1039,7 +1042,7 @@ module kh_sched_core
     // A write held from before step_start is let through in cycle 1, even when
     // words 0 and 1 hold source operations. Those read the parameters before
     // the write lands, so the compiler places its first source operation at
-    // word 3 or later, after the acknowledge.
+    // word 4 or later, after the acknowledge.
     logic source_op, step_first;
     always_ff @(posedge clk) step_first <= go && bus_pending;
     assign source_op = now_word.s_valid ||
