@@ -65,7 +65,7 @@ module kh_sched_core
 
     // Step and program status
     logic in_step, pro_busy, loading, halt_request, refused;
-    logic stale, pro_auto;
+    logic stale, pro_auto, program_dirty;
     logic go;
     logic out_sent, done_wait;
     logic [3:0] step_faults, early_faults, carried;
@@ -176,6 +176,7 @@ module kh_sched_core
         if (is_source && (source_lock || loading || pro_busy)) stall = 1'b1;
         if (loading || (pro_busy && !running)) stall = 1'b1;
         if (stale && halted) stall = 1'b1;
+        if (program_dirty && halted && bus_we && offset == REG_CTRL && bus_wdata[0]) stall = 1'b1;
         if (rst_cfg || clearing) stall = 1'b1;
     end
 
@@ -996,8 +997,12 @@ module kh_sched_core
         if (pro_start) stale <= 1'b0;
         if (source_write && halted) stale <= 1'b1;
         // The CRC scan reads the microprogram through the sequencer's port, and
-        // a program write may change the words it holds ready
-        if (crc_start || (do_write && (is_ucode || is_header))) stale <= 1'b1;
+        // a program write may change the words it holds ready. A program is
+        // written word by word, so the prologue waits for the run command.
+        if (crc_start) stale <= 1'b1;
+        if (pro_start) program_dirty <= 1'b0;
+        if (do_write && (is_ucode || is_header)) program_dirty <= 1'b1;
+        if (program_dirty && halted && bus_pending && bus_we && offset == REG_CTRL && bus_wdata[0]) stale <= 1'b1;
         if (finish && (step_faults | faults_now) != '0) stale <= 1'b1;
 
         if (clear_write) begin
@@ -1034,6 +1039,7 @@ module kh_sched_core
             refused <= 1'b0;
             stale <= 1'b1;
             pro_busy <= 1'b0;
+            program_dirty <= 1'b0;
         end
     end
 
