@@ -18,9 +18,9 @@ if {[llength $modules] == 0} {
 
 # The system-only run swaps the core for its stand-in
 if {[info exists ::env(FLOW_CORE_STANDIN)] && $::env(FLOW_CORE_STANDIN) ne ""} {
-    set index [lsearch -exact $modules rtl/core/kh_core.sv]
+    set index [lsearch -exact $modules rtl/sched/kh_sched_core.sv]
     if {$index < 0} {
-        error "rtl/core/kh_core.sv not found"
+        error "rtl/sched/kh_sched_core.sv not found"
     }
     set modules [lreplace $modules $index $index $::env(FLOW_CORE_STANDIN)]
 }

@@ -58,9 +58,9 @@ pnr-seeds: $(FLOW_BUILD)/kinglet.json
 SYSTEM_BUILD := $(BUILD)/flow-system
 .PHONY: system-pnr
 FULL_TARGETS += system-pnr
-$(SYSTEM_BUILD)/kinglet.json: $(FLOW_SOURCES) flow/synth.tcl flow/standin/kh_core.sv
+$(SYSTEM_BUILD)/kinglet.json: $(FLOW_SOURCES) flow/synth.tcl flow/standin/kh_sched_core.sv
 	@mkdir -p $(SYSTEM_BUILD)
-	FLOW_OUT=$(SYSTEM_BUILD) FLOW_CORE_STANDIN=flow/standin/kh_core.sv yosys -q -l $(SYSTEM_BUILD)/synth.log -c flow/synth.tcl
+	FLOW_OUT=$(SYSTEM_BUILD) FLOW_CORE_STANDIN=flow/standin/kh_sched_core.sv yosys -q -l $(SYSTEM_BUILD)/synth.log -c flow/synth.tcl
 
 system-pnr: $(SYSTEM_BUILD)/kinglet.json
 	@mkdir -p $(SYSTEM_BUILD)/seed-$(PNR_SEED)

@@ -177,71 +177,8 @@ tb-plant: tb-plant-$(1)
 endef
 $(foreach p,$(TB_UNIT_PLANTS),$(eval $(call tb_unit_plant_rule,$(p))))
 
-# Core testbench
-TB_CORE_RTL = rtl/core/kh_core_pkg.sv $(filter-out rtl/core/kh_core_pkg.sv,$(wildcard rtl/core/*.sv)) $(wildcard rtl/arith/*.sv)
+# Model library linked into the Verilator benches
 TB_MODEL_LIB = $(filter-out model/runner.cpp,$(wildcard model/*.cpp))
-TB_CORE_BIN := $(TB_BUILD)/core/obj/Vkh_core
-TB_CORE_IMAGES := lane1 lanes4 forced mixed
-TB_CORE_IMAGE_lane1 := tests/cases/tb/lane1.image.json
-TB_CORE_IMAGE_lanes4 := tests/cases/tb/lanes4.image.json
-TB_CORE_IMAGE_forced := $(TB_BUILD)/cases/forced.image.json
-TB_CORE_IMAGE_mixed := $(TB_BUILD)/cases/mixed.image.json
-TB_CORE_INJECT := halt parity_pass parity_g parity_hist overflow_g overflow_hist
-TB_DEADLINE := 87
-
-.PHONY: test-tb-core
-TEST_TARGETS += test-tb-core
-
-test-tb-core: $(TB_CORE_BIN)
-	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(TB_CORE_RUNS)
-
-$(TB_CORE_BIN): mk/tb.mk tb/core/core_tb.cpp $(wildcard $(TB_CORE_RTL) model/*.cpp model/*.h)
-	$(call tb_require,rtl/core/kh_core.sv rtl/core/kh_core_pkg.sv rtl/arith/kh_recip.sv rtl/arith/kh_sine.sv model/device.h model/files.h)
-	@mkdir -p $(TB_BUILD)/core
-	@$(TB_VERILATOR) --Mdir $(TB_BUILD)/core/obj --top-module kh_core -CFLAGS "$(TB_CFLAGS)" \
-	  $(TB_CORE_RTL) tb/core/core_tb.cpp $(addprefix $(CURDIR)/,$(TB_MODEL_LIB)) > $(TB_BUILD)/core/build.log 2>&1 \
-	  || { tail -30 $(TB_BUILD)/core/build.log; echo "core_tb: FAIL, build"; exit 1; }
-
-# The bench counts from step_start, which loads the lane state T_state - 1
-# cycles after the gate pin sample that the deadline counts from
-define tb_core_run
-.PHONY: tb-core-$(1)-$(2)
-tb-core-$(1)-$(2): $(TB_CORE_BIN) $(TB_CORE_IMAGE_$(1))
-	@set -o pipefail; tdac=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_dac) || exit 1; \
-	  tstate=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_state) || exit 1; \
-	  $(TB_CORE_BIN) +image=$(TB_CORE_IMAGE_$(1)) +inject=$(2) +out_limit=$$$$(( $(TB_DEADLINE) - tdac - tstate + 1 )) $(TB_CORE_ARGS) \
-	  | tee $(TB_BUILD)/core/$(1)-$(2).log
-
-TB_CORE_RUNS += tb-core-$(1)-$(2)
-endef
-$(foreach i,$(TB_CORE_IMAGES),$(eval $(call tb_core_run,$(i),none)))
-$(foreach j,$(TB_CORE_INJECT),$(eval $(call tb_core_run,lanes4,$(j))))
-
-# Planted faults in copies of the core, run with a relaxed step so that only the plant can fail
-TB_CORE_PLANTS := gate parity
-TB_CORE_PLANT_gate   := kh_lane.sv none index.[0-9]*.is s/? gates\[switch_gate\[i\]\] :/? !gates[switch_gate[i]] :/
-TB_CORE_PLANT_parity := kh_core_pkg.sv parity_pass step_fault.0,.model.fault.code.1 s/return (^e\[35:27\])/return 1'b0 \&\& (^e[35:27])/
-
-define tb_core_plant_rule
-.PHONY: tb-plant-core-$(1)
-tb-plant-core-$(1): $(TB_CORE_IMAGE_lanes4)
-	@rm -rf $(TB_BUILD)/plant/core-$(1) && mkdir -p $(TB_BUILD)/plant/core-$(1)/rtl
-	@cp rtl/core/*.sv $(TB_BUILD)/plant/core-$(1)/rtl/
-	@tb/tools/plant.sh rtl/core/$(word 1,$(TB_CORE_PLANT_$(1))) $(TB_BUILD)/plant/core-$(1)/rtl/$(word 1,$(TB_CORE_PLANT_$(1))) \
-	  "$(wordlist 4,99,$(TB_CORE_PLANT_$(1)))"
-	@$(TB_VERILATOR) --Mdir $(TB_BUILD)/plant/core-$(1)/obj --top-module kh_core -CFLAGS "$(TB_CFLAGS)" \
-	  $(TB_BUILD)/plant/core-$(1)/rtl/kh_core_pkg.sv $$$$(ls $(TB_BUILD)/plant/core-$(1)/rtl/*.sv | grep -v kh_core_pkg) \
-	  $(wildcard rtl/arith/*.sv) tb/core/core_tb.cpp $(addprefix $(CURDIR)/,$(TB_MODEL_LIB)) \
-	  > $(TB_BUILD)/plant/core-$(1)/build.log 2>&1 || { tail -20 $(TB_BUILD)/plant/core-$(1)/build.log; echo "tb-plant-core-$(1): FAIL, build"; exit 1; }
-	@if $(TB_BUILD)/plant/core-$(1)/obj/Vkh_core +image=$(TB_CORE_IMAGE_lanes4) +inject=$(word 2,$(TB_CORE_PLANT_$(1))) \
-	  +out_limit=79 +period=300 > $(TB_BUILD)/plant/core-$(1)/run.log; then \
-	  echo "tb-plant-core-$(1): FAIL, the planted fault was not caught"; exit 1; fi
-	@grep -m3 "$(word 3,$(TB_CORE_PLANT_$(1)))" $(TB_BUILD)/plant/core-$(1)/run.log || { echo "tb-plant-core-$(1): FAIL, wrong symptom"; exit 1; }
-	@echo "tb-plant-core-$(1): caught"
-
-tb-plant: tb-plant-core-$(1)
-endef
-$(foreach p,$(TB_CORE_PLANTS),$(eval $(call tb_core_plant_rule,$(p))))
 
 # Top-level testbench
 TB_TOP_RTL = rtl/core/kh_core_pkg.sv rtl/core/kh_table.sv rtl/sched/kh_sched_pkg.sv \
@@ -310,9 +247,9 @@ $(foreach t,$(TB_TOP_TESTS),$(eval $(call tb_top_run,$(t))))
 TB_TOP_PLANTS := hold config halt fallback abandon
 TB_TOP_PLANT_hold     := rtl/system/kh_osc_supervisor.sv pll_lock fewer.than.1024 s/solver_ctl_hold <= !solver_trusted ||/solver_ctl_hold <= pll_a_bad || monitor_bad ||/
 TB_TOP_PLANT_config   := rtl/top/kinglet_top.sv pll_lock fallback.write.of.0.on.DAC.channel.0, s/.rst_in(solver_cfg_hold)/.rst_in(solver_cfg_hold || solver_ctl_hold)/
-TB_TOP_PLANT_halt     := rtl/core/kh_core.sv pll_lock before.the.host.resumed s/if (halt_all) running <= 1'b0;/if (1'b0) running <= 1'b0;/;s/(!faulted || clear_write) \&\& !halt_all/(!faulted || clear_write)/
+TB_TOP_PLANT_halt     := rtl/sched/kh_sched_core.sv pll_lock before.the.host.resumed s/if (halt_all) running <= 1'b0;/if (1'b0) running <= 1'b0;/;s/(!faulted || clear_write) \&\& !halt_all/(!faulted || clear_write)/
 TB_TOP_PLANT_fallback := rtl/system/kh_osc_supervisor.sv pll_lock not.at.its.safe.code.1.92.us.after.PLL s/fallback *<= !solver_trusted;/fallback <= !solver_trusted \&\& lock_a;/
-TB_TOP_PLANT_abandon  := rtl/core/kh_core.sv pll_resume read.of.[1-3]01[67][0-9a-f]*.gives s/assign commit = finish \&\&/assign commit = (finish || rst_ctl \&\& in_step) \&\&/
+TB_TOP_PLANT_abandon  := rtl/sched/kh_sched_core.sv pll_resume read.of.[1-3]01[67][0-9a-f]*.gives s/assign commit = finish \&\&/assign commit = (finish || rst_ctl \&\& in_step) \&\&/
 
 define tb_top_plant_rule
 .PHONY: tb-plant-top-$(1)

@@ -175,7 +175,7 @@ module kh_sched_core
         end
         if (is_source && (source_lock || loading || pro_busy)) stall = 1'b1;
         if (loading || (pro_busy && !running)) stall = 1'b1;
-        if (stale && halted) stall = 1'b1;
+        if (pro_auto) stall = 1'b1;
         if (program_dirty && halted && bus_we && offset == REG_CTRL && bus_wdata[0]) stall = 1'b1;
         if (rst_cfg || clearing) stall = 1'b1;
     end

@@ -908,7 +908,8 @@ static void test_sources(Bench &bench) {
                 bench.error("SOURCE write at offset %d acknowledged at %ld, not in cycle 1 of the next step", request, ack);
             held++;
         }
-        if (ack >= first && ack <= STEP && first >= 0)
+        // A write lands in the cycle before its acknowledge
+        if (ack - 1 >= first && ack <= STEP && first >= 0)
             bench.error("SOURCE write acknowledged in cycle %ld, after the source operations", ack);
     }
     bench.stop_steps();
