@@ -8,13 +8,14 @@ technique of *A Network Tearing Technique for FPGA-Based Real-Time Simulation
 of Power Converters* (Sections II and III), with diode states found by the
 state machines of its Fig. 2.
 
-A core has four lanes, one per sub-circuit. A lane owns the eight EBRs of its
-switch-state tables, a narrow FDP unit with four multipliers and a row
-program that says which table words multiply which operands. The solver owns
-the interface assembly, the long FDP units and the reciprocal. This page
-defines what a core computes in one step, bit for bit. The operators are those
-of the number formats page. How the RTL schedules them is free, provided every
-result is the one defined here and the latency limits at the end hold.
+A core has four lanes, one per sub-circuit, each with the eight EBRs of its
+switch-state tables and a row program that says which table words multiply
+which operands. This page defines what a core computes in one step, bit for
+bit, with the operators of the number formats page. The hardware that does it
+is the scheduled core (the page of that name): one narrow and one long FDP
+unit a core, driven by a microprogram that the compiler writes from the rows.
+How the hardware schedules the work is free, provided every result is the one
+defined here and the latency limits at the end hold.
 
 Model of a sub-circuit
 ----------------------
@@ -346,164 +347,57 @@ the last beat of a row, and the table holds the figures the RTL meets.
        after ``out_done``, then the mid-cycle edge), for values that arrive at
        least one cycle before ``out_done``
 
-A pre-solve pass takes ``T_read`` plus the issue cycles of the lane's PASS
-rows plus ``L_sign``, and the new state is formed in the cycle of the last
-sign. The solve is not a fixed chain, because one long unit takes every sum
-of it. The compiler therefore runs a cycle model of the solver's issue rule
-(``solver_times`` in ``host/kinglet/schedule.py``): G words are read one per
-cycle in row order, every R sum, residual row, minor, determinant, scale and
-``VADD`` is issued in a fixed priority order as soon as its inputs are back,
-and the G sum of a tie entry is taken at its worst case of two beats. The
-lanes issue the first part of their OUT and HIST rows in the cycles the
-solver leaves their table port free, and the second part in the cycle of
-``dw``. The new ``w`` reaches the lanes' operand memories one unknown a cycle
-two cycles after the solver has it, and history terms leave one a cycle after
-``out_done``.
-
-The model must never promise less than the RTL takes. The core testbench
-measures the RTL on the compiler's converters at a long step. It counts from
-``step_start``, which loads the lane state ``T_state - 1`` cycles after the
-gate sample, so the table adds 3 to its figures. ``T_y`` (3 cycles) is the
-last result's way through the result register and the result stream to
-``out_done`` and ``step_done``.
+The core is the scheduled core, whose page gives its units, its timing
+rules and the microprogram the compiler writes. The compiler schedules every
+operation of the step by those rules and admits a model only if its schedule
+puts the DAC write at cycle 87 or earlier and the end of the step's work at
+cycle 90 or earlier, both counted from the gate sample. Because the schedule
+is the program the core runs, the figures are exact, and the core testbench
+checks every result against the model at the cycle the microprogram gives.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
      - ``m``
-     - ``out_done`` measured
-     - ``out_done`` model
-     - ``step_done`` measured
-     - ``step_done`` model
+     - ``out_done`` from ``step_start``
+     - DAC write
+     - end of the work
+     - Admitted
    * - forced
      - 2
-     - 63
-     - 66
-     - 76
-     - 76
-   * - natural
-     - 4
-     - 108
-     - 108
-     - 121
-     - 121
+     - 57
+     - 69
+     - 69
+     - yes
+   * - discharge
+     - 1
+     - 42
+     - 54
+     - 52
+     - yes
    * - natural with line currents
      - 3
-     - 96
-     - 99
-     - 109
-     - 115
-   * - mixed
-     - 4
-     - 122
-     - 126
-     - 132
-     - 139
-
-The forced converter is admitted (DAC at cycle 75 of 87, end at 76 of 90).
-The others miss, because the solve of an ``m = 4`` model takes 82 to 92
-cycles after the final state on one long unit. The end of the step is held
-to 90 cycles from the gate sample, which is 3 cycles stricter than the step
-itself.
-
-Latency budget
-~~~~~~~~~~~~~~
-
-The first core met every result bit for bit but not the step: with the table
-above no test converter is admitted, and the core itself issued the solve
-through single units, so it needed 116 to 187 cycles. The deadline stays at
-87 cycles, so the units and the issue of the solve are rebuilt against the
-budget below. The table above changes only when the RTL meets a figure.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Symbol
-     - Budget
-     - Where the cycles go
-   * - ``L_sign``
-     - 5
-     - operands registered, product with the largest exponent found beside
-       it, alignment, carry-save sum with one carry-propagate adder
-   * - ``L_n``
-     - 7
-     - two more for the leading-one count with the shift, and the rounding
-   * - ``L_l``
-     - 8
-     - one more than ``L_n`` for the sum of the long product's partial
-       products
-   * - ``L_g``
-     - 4
-     - pass-through terms need no multiplier
-   * - ``L_rcp``
-     - 6
-     - the 18-bit quotient and its exponent
-   * - ``L_add``
-     - 4
-     - ``VADD`` on a pass-through unit
-   * - ``T_dac``
-     - 9
-     - one register stage across the device, codes formed as the values
-       arrive, the three channels of a bus in three cycles, then the
-       mid-cycle edge
-
-An ideal timeline, in which every operation of the solve has a unit of its
-own, gives these cycles with the budget for the test converters as the
-compiler builds them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Model
-     - ``P``
-     - Final state
-     - ``dw``
-     - DAC (limit 87)
-     - End (limit 90)
-   * - forced
-     - 2
-     - 4
-     - 42
-     - 59
-     - 55
-   * - natural
-     - 2
-     - 13
-     - 53
-     - 70
-     - 65
-   * - natural
-     - 3
-     - 22
-     - 62
-     - 79
-     - 74
-   * - mixed
-     - 2
-     - 17
-     - 57
-     - 78
-     - 74
-   * - mixed
-     - 3
-     - 30
-     - 70
-     - 91
      - 87
+     - 99
+     - 101
+     - no
+   * - natural
+     - 4
+     - 116
+     - 128
+     - 129
+     - no
+   * - mixed
+     - 4
+     - 138
+     - 150
+     - 155
+     - no
 
-The mixed converter at ``P = 3`` stays four cycles late even on budget. Its
-pass of six four-term rows costs 13 cycles, and the solve after the final
-state takes 40.
-
-The second core meets ``L_sign``, ``L_n``, ``L_l``, ``L_rcp`` and ``T_dac``.
-The reciprocal takes 4 cycles on two multipliers and a seed table. A
-pass-through unit would take 6, since the
-leading-zero count, the normalization shift and the rounding each fill a
-stage at 125 MHz. The ideal timeline does not hold, because the solver has one
-long unit for every sum of the solve, which is all its LUT budget allows. A
-pass-through unit for the G and R sums costs about 2,750 LUT4 and would save
-2 to 13 cycles, and a second long unit 12 more multipliers and about 5,600
-LUT4. With one long unit, an ``m = 4`` solve needs 82 to 92 cycles after the
-final state against the 40 of the ideal timeline, and of the test converters
-only the forced one (``m = 2``) meets the deadline. This is a listed miss.
+Models with three or four interface unknowns are not admitted. The chain of
+long sums of their solve (G and R sums, residual, minor, numerator) and the
+scale come after the passes, and no unit set that fits the device brings
+them under the deadline (scheduled core page, "Where the time goes"). This
+is a listed miss, the third after the first core (116 to 187 cycles a step)
+and the second (``dw`` 80 to 88 cycles after the final state).
