@@ -156,22 +156,22 @@ A block acknowledges only addresses in its own range. The register fan-out in
 Core
 ----
 
-``kh_core`` has the solver clock, two resets (``rst_ctl`` for control and
-``rst_cfg`` for configuration and tables), the step strobe ``step_start``
+``kh_sched_core`` has the solver clock, two resets (``rst_ctl`` for control
+and ``rst_cfg`` for configuration and tables), the step strobe ``step_start``
 (one cycle, at cycle 0 of every step), the 36 synchronized gate lines, the
 device halt ``halt_all``, a register bus slave for its 1 MiB block, and five
-result streams.
+result stream ports, of which the top level uses the first two.
 
-A result stream carries ``{valid, index[5:0], value[43:0]}``. Each lane has
-one and the solver has one. A stream presents each result of the step once,
-when it becomes final: ``y`` on index 0 to 15, ``w`` on 16 to 19 and ``j`` on
-32 to 63. ``out_done`` pulses when every ``y`` and ``w`` of the step has been
-presented, with ``out_fault`` high if the step has faulted by then.
-``step_done`` pulses when the step's history and post-solve work is written,
-with ``step_fault``. A core that is halted presents nothing.
+A result stream carries ``{valid, index[5:0], value[43:0]}``. A stream
+presents each result of the step once, when it becomes final: ``y`` on index
+0 to 15, ``w`` on 16 to 19 and ``j`` on 32 to 63. ``out_done`` pulses when
+every ``y`` and ``w`` of the step has been presented, with ``out_fault`` high
+if the step has faulted by then. ``step_done`` pulses when the step's history
+and post-solve work is written, with ``step_fault``. A core that is halted
+presents nothing.
 
-Each lane presents its own ``y`` rows, and the solver stream (the fifth)
-carries ``w`` and the history terms. ``w_c`` for ``c >= m`` is not presented.
+Stream 0 carries the ``y`` rows, and stream 1 ``w`` and the history terms;
+streams 2 to 4 stay idle. ``w_c`` for ``c >= m`` is not presented.
 History terms are presented only after ``out_done``, so a DAC channel that
 selects one sees its value from the start of the step. When ``step_start``
 arrives before the step's work is done, the running step finishes with the

@@ -22,10 +22,13 @@ Running
    * - ``make test-tb-arith``
      - yes
      - ``kh_fdp`` in ten configurations, ``kh_recip``, ``kh_sine``
-   * - ``make test-tb-core``
+   * - ``make test-tb-sched``
      - yes
-     - ``kh_core`` on four images, and on one of them a halt and run and five
-       fault injections
+     - ``kh_sched_core`` on the forced converter, ``lane1`` and the discharge
+       test at the 90-cycle step against the model, every result at the cycle
+       its microprogram gives, and directed tests of the load and prologue,
+       restarts, late and early faults, the run refusal, source writes at
+       every offset of a step and the microprogram registers
    * - ``make test-tb-top-link``
      - yes
      - the eight tests of ``kinglet_top`` that run the forced converter or
@@ -231,8 +234,7 @@ pin constraints and one in the clock constraints (caught by
 
 ``make tb-plant`` copies a unit into ``build/tb/plant``, changes one line
 with ``sed`` and runs its testbench, which must fail with the expected
-symptom. The core plants run with ``+period=300``, where the unchanged core
-gives no error, so that only the plant can make them fail. The target fails if the expression no longer matches the source, so
+symptom. The target fails if the expression no longer matches the source, so
 it never reports a fault that was not planted.
 
 .. list-table::
@@ -242,14 +244,6 @@ it never reports a fault that was not planted.
      - Unit
      - Fault
      - Caught by
-   * - core-gate
-     - ``kh_lane``
-     - every gate line inverted
-     - value mismatches in the first step
-   * - core-parity
-     - ``kh_core_pkg``
-     - parity check removed
-     - ``step_fault`` low where the model faults
    * - ties
      - ``kh_fdp`` (long)
      - ties always round up
@@ -274,79 +268,16 @@ it never reports a fault that was not planted.
 Core
 ----
 
-The core testbench loads an image into ``kh_core`` through its register bus
-slave, one access at a time, and applies every write to ``kh::Core`` of the
-model as well. Any access whose ``bus_err`` differs from the model's answer is
-an error, and so is an acknowledge in the request cycle. After the load it
-waits 64 cycles, writes run, and drives ``step_start`` every 90 cycles from
-90 cycles after the run write. The model steps at every ``step_start`` with
-the gate word the core samples. The gates change once per step at a random
-cycle between 13 and 72 cycles after ``step_start``, so the sample point never
-matters for the comparison.
-
-In every step the testbench checks that
-
-- every result index presented belongs to the image (``y`` of its OUT rows,
-  ``w`` for ``c < m``, ``j`` of its HIST rows) and comes once,
-- every ``y`` and ``w`` has come by ``out_done``, every ``j`` by
-  ``step_done``, and both strobes come once,
-- every value equals the model's, in a step that does not fault,
-- ``out_fault`` is high when the model faults before the outputs and low when
-  it does not fault, and ``step_fault`` equals the model's fault,
-- a halted core presents nothing and its ``running`` output matches the
-  model,
-- ``out_done`` comes at most ``87 - T_dac`` cycles after ``step_start`` and
-  ``step_done`` within the step.
-
-At the end it reads ``STATUS``, ``STATE``, every ``W``, ``J`` and ``Y``
-register, runs a CRC scan and compares all of them with the model.
-
-Four images are run. ``lane1`` and ``lanes4`` are written by
-``tb/tools/make_core_cases.py`` into ``tests/cases/tb``, and the forced and
-mixed converters come from the compiler. ``lane1`` is the smallest model
-(one lane, ``m = 1``, ``P = 2``). ``lanes4`` uses all four lanes with ``m = 4`` and ``P = 3``,
-switches of every kind, rows of one and two issue cycles, two sine sources and
-a constant, and a history row of the form ``-j + w``. Its coefficients keep
-``det G`` positive and the history terms bounded, and the model runs it
-without a fault.
-
-Fault injections run on ``lanes4``. After 40 steps the testbench halts the
-core, rewrites one word of lane 0 in every state, runs four steps, expects
-exactly one faulted step followed by halted steps, reads the registers back,
-restores the word, clears the fault and runs 100 more steps. The run
-``halt`` does the same with the word unchanged, so it checks that a halt and
-run leaves the step sequence as the model has it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Injection
-     - Word
-     - Expected
-   * - ``parity_pass``
-     - first word of a PASS row, written with ``PARITY_INJECT``
-     - parity fault before the outputs
-   * - ``parity_g``
-     - ``G`` word 0, written with ``PARITY_INJECT``
-     - parity fault in the final read
-   * - ``parity_hist``
-     - first word of a HIST row, written with ``PARITY_INJECT``
-     - parity fault, after the outputs in the model
-   * - ``overflow_g``
-     - ``G`` word 0 with exponent 255
-     - overflow before the outputs
-   * - ``overflow_hist``
-     - first HIST word with exponent 255
-     - overflow after the outputs in the model
-
-A fault that the model places after the outputs may already be flagged at
-``out_done`` when the core happens to read that word earlier. The testbench
-accepts that and counts it, because the core page ties the DAC outcome to
-when the fault arises, not to the kind of row.
-
-The option ``+period=N`` steps the core every ``N`` cycles instead of 90.
-Such a run always fails, but it shows whether the values agree when the core
-is too slow for the step.
+The scheduled core's testbench (``tb/sched``) loads an image into
+``kh_sched_core`` through its register bus, one access at a time, and applies
+every write to the model as well. It steps the core every 90 cycles and the
+model at every ``step_start``, and compares every value on the result streams,
+``out_done``, ``step_done``, the fault outputs and the readable registers with
+the model. It also decodes the image's microprogram and requires every ``y``
+and ``w`` at the cycle the microprogram gives, ``out_done`` in the cycle of its
+word, history terms only after ``out_done`` and streams 2 to 4 idle. Its
+directed tests and their pass conditions are in its run record
+(``runs/tb-sched.md``).
 
 Top level
 ---------
@@ -536,7 +467,7 @@ plant must make its test fail with its own symptom.
      - every solver control reset also resets the configuration
      - fallback writes of code 0 where the safe code is kept
    * - top-halt
-     - ``kh_core``
+     - ``kh_sched_core``
      - the safe state neither refuses a run command nor halts the core
      - core 0 running before the host resumed it
    * - top-fallback
@@ -544,7 +475,7 @@ plant must make its test fail with its own symptom.
      - the osc-domain DAC writer waits for the lock to return
      - no channel at its safe code 1.92 us after the loss
    * - top-abandon
-     - ``kh_core``
+     - ``kh_sched_core``
      - the control reset commits the step in flight
      - ``W`` and ``Y`` read back after the loss differ from the model
 
@@ -636,19 +567,12 @@ Not covered yet
   step finishes (cycle 70 of 72), after the control reset of ``pll_resume``
   has come, so a history term kept from an abandoned step would not be
   caught. ``W`` and ``Y`` kept from it are caught (top-abandon).
-- The first step after a run command is not settled. The model runs the
-  core from the next ``step_start`` after the write, while the core waits
-  until its sources are formed again, 10 cycles after a run write that
-  follows a control reset or a source write. The testbench applies the write
-  to the model 3 cycles after the core takes it, so a run write that reaches
-  the core 3 to 9 cycles before ``step_start`` would start the core one step
-  later than the model. The top-level tests have not met this case.
 - The natural bits are not checked across a control reset, because the
-  forced converter has no natural switch and the converters that have one
-  overrun their step. ``kh_lane`` clears them in the control reset, while the
-  system page keeps them as the last completed step left them.
-- ``load`` and ``fault`` run the mixed converter, which overruns, so the DAC
-  values of a four-unknown model and the fault injections at the top level
+  forced converter has no natural switch and the converters that have one are
+  not admitted.
+- ``load`` and ``fault`` run the mixed converter, which the scheduled core
+  cannot run in its step (its program does not fit the microprogram), so the
+  DAC values of a four-unknown model and the fault injections at the top level
   have not passed.
 - Capture records are compared with the model only for halted cores, whose
   records are zero. Records of running cores and the NaN marks of a faulted
