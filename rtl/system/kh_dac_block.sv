@@ -31,6 +31,22 @@ module kh_dac_block #(
     output logic [7:0]                          trip
 );
 
+  // Register bus request stage. The address decode and the write strobes of
+  // the settings reach across the block, so they start from registers.
+  logic        req_q, we_q;
+  logic [23:0] addr_q;
+  logic [31:0] wdata_q;
+
+  always_ff @(posedge clk or posedge rst_ctl)
+    if (rst_ctl) req_q <= 1'b0;
+    else req_q <= bus_req;
+
+  always_ff @(posedge clk) begin
+    we_q    <= bus_we;
+    addr_q  <= bus_addr;
+    wdata_q <= bus_wdata;
+  end
+
   localparam int CHANNELS = 12;
   localparam int TRIPS    = 8;
   localparam int N        = CORES * STREAMS;
@@ -41,8 +57,8 @@ module kh_dac_block #(
   logic [TRIPS-1:0][4:0]     trip_enable;
   logic [TRIPS-1:0][7:0]     trip_select;
 
-  wire [15:0] offset_addr = bus_addr[15:0];
-  wire        write       = bus_req && bus_we && !rst_ctl;
+  wire [15:0] offset_addr = addr_q[15:0];
+  wire        write       = req_q && we_q && !rst_ctl;
   wire        is_channel  = offset_addr[15:9] == 7'd0 && 32'(offset_addr[8:5]) < CHANNELS;
   wire        is_trip     = offset_addr[15:7] == 9'h008;
   wire [3:0]  channel     = offset_addr[8:5];
@@ -51,7 +67,7 @@ module kh_dac_block #(
   // The offset is also kept on the code grid, so the pipeline needs no shifter for it
   logic [62:0] write_grid;
 
-  kh_dac_grid write_place (.offset(bus_wdata[25:0]), .grid(write_grid));
+  kh_dac_grid write_place (.offset(wdata_q[25:0]), .grid(write_grid));
 
   always_ff @(posedge clk or posedge rst_cfg)
     if (rst_cfg) begin
@@ -62,14 +78,14 @@ module kh_dac_block #(
     end else if (write) begin
       if (is_channel)
         case (offset_addr[4:0])
-          5'h00: select[channel]    <= bus_wdata[7:0];
-          5'h0C: safe_code[channel] <= bus_wdata[13:0];
+          5'h00: select[channel]    <= wdata_q[7:0];
+          5'h0C: safe_code[channel] <= wdata_q[13:0];
           default: ;
         endcase
       if (is_trip)
         case (offset_addr[3:0])
-          4'h0: trip_enable[trip_number] <= bus_wdata[4:0];
-          4'h4: trip_select[trip_number] <= bus_wdata[7:0];
+          4'h0: trip_enable[trip_number] <= wdata_q[4:0];
+          4'h4: trip_select[trip_number] <= wdata_q[7:0];
           default: ;
         endcase
     end
@@ -90,12 +106,12 @@ module kh_dac_block #(
   wire       trip_w    = write && is_trip && word;
 
   always_ff @(posedge clk) begin
-    if (channel_w && field == 2'd0) select_copy[channel] <= bus_wdata[7:0];
-    if (channel_w && field == 2'd1) gain_copy[channel] <= bus_wdata[25:0];
-    if (channel_w && field == 2'd2) offset_copy[channel] <= bus_wdata[25:0];
-    if (channel_w && field == 2'd3) safe_copy[channel] <= bus_wdata[13:0];
-    if (trip_w && field == 2'd0) enable_copy[trip_number] <= bus_wdata[4:0];
-    if (trip_w && field == 2'd1) trip_select_copy[trip_number] <= bus_wdata[7:0];
+    if (channel_w && field == 2'd0) select_copy[channel] <= wdata_q[7:0];
+    if (channel_w && field == 2'd1) gain_copy[channel] <= wdata_q[25:0];
+    if (channel_w && field == 2'd2) offset_copy[channel] <= wdata_q[25:0];
+    if (channel_w && field == 2'd3) safe_copy[channel] <= wdata_q[13:0];
+    if (trip_w && field == 2'd0) enable_copy[trip_number] <= wdata_q[4:0];
+    if (trip_w && field == 2'd1) trip_select_copy[trip_number] <= wdata_q[7:0];
   end
 
   logic [CHANNELS-1:0][3:0] channel_written;
@@ -134,13 +150,13 @@ module kh_dac_block #(
       bus_ack   <= 1'b0;
       bus_rdata <= '0;
     end else begin
-      bus_ack   <= bus_req;
+      bus_ack   <= req_q;
       bus_rdata <= '0;
-      if (bus_req && !bus_we && is_channel && word) begin
+      if (req_q && !we_q && is_channel && word) begin
         if (offset_addr[4] == 1'b0 && channel_written[channel][field]) bus_rdata <= 32'(channel_value);
         if (offset_addr[4:2] == 3'd4) bus_rdata <= 32'(last_code[channel]);
       end
-      if (bus_req && !bus_we && is_trip && word && trip_written[trip_number][field])
+      if (req_q && !we_q && is_trip && word && trip_written[trip_number][field])
         bus_rdata <= 32'(trip_value);
     end
 
@@ -212,7 +228,7 @@ module kh_dac_block #(
         .write_event(write_event[3 * b +: 3]), .write_safe(write_safe[3 * b +: 3]),
         .gain_write(channel_w && field == 2'd1 && bus_of_channel == 2'(b)),
         .offset_write(channel_w && field == 2'd2 && bus_of_channel == 2'(b)),
-        .write_channel(channel_in_bus), .write_operand(bus_wdata[25:0]), .write_grid(write_grid),
+        .write_channel(channel_in_bus), .write_operand(wdata_q[25:0]), .write_grid(write_grid),
         .settings_set(settings_set[3 * b +: 3]),
         .safe_code(safe_code[3 * b +: 3]),
         .data(dac_data[b]), .write(dac_write[b]), .last_code(last_code[3 * b +: 3])
@@ -231,9 +247,9 @@ module kh_dac_block #(
       .enable(trip_enable), .select(trip_select),
       .safe_state(safe_state), .core_fault(core_fault),
       .write_upper(trip_w && field == 2'd2), .write_lower(trip_w && field == 2'd3),
-      .write_trip(trip_number), .write_data(bus_wdata[25:0]),
+      .write_trip(trip_number), .write_data(wdata_q[25:0]),
       .limit_set(limit_set),
-      .read_request(bus_req && !bus_we && is_trip), .read_trip(trip_number),
+      .read_request(req_q && !we_q && is_trip), .read_trip(trip_number),
       .read_upper(read_upper), .read_lower(read_lower),
       .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
       .trip(trip)
