@@ -302,7 +302,9 @@ DPI layer in C++. It contains
   figures fails;
 - a monitor of every DAC write, which compares the code with the model's code
   for that channel and step, and checks writes made by the osc-domain writer,
-  or in the safe state outside the step slots, against the safe code;
+  or in the safe state outside the step slots, against the safe code. Once
+  the solver-domain safe state is asserted in the middle of a step, a write
+  with the safe code takes the place of the write that the step still owed;
 - a mirror of the internal register bus that applies every completed access
   to the model in bus order and compares read data and ``bus_err``;
 - the gate driver, which plays a stimulus file with every edge moved by a
@@ -322,6 +324,13 @@ compared with the state after the last step that the core had finished when
 its bus slave took the read. The interface page leaves that choice free at a
 step boundary, so the testbench follows the core. Source registers are
 compared with the model as it is, because the sources run a step ahead.
+
+A core acts on a register write in the cycle before its own acknowledge,
+and the executor sees the acknowledge a cycle after that. A run command whose
+core acknowledge falls in the cycle of ``step_start`` therefore already runs
+that step, so the testbench hands every core write to the model at the
+core's acknowledge, ahead of the model's step, and compares ``bus_err`` at
+the executor's.
 
 A control reset abandons the step in flight, as the system page says. In the
 first cycle of the reset the testbench puts every core that has a step in
@@ -383,12 +392,22 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
      - as ``pll_lock`` with the cores running on the stimulus before the
        loss, and with ``lane1`` (a sine source) in core 2 instead of the
        forced converter, because only a sine source shows which sources a
-       resumed core takes. The loss is placed 6 cycles before ``out_done``
-       of a step (as measured on the step before), so that the control reset
-       comes between ``out_done`` and ``step_done`` on every core, when the
-       step has written ``w`` and ``y`` but committed neither. Exactly three
-       steps must be abandoned. After the safe state is left the cores run
-       again and must repeat the abandoned step from the state before it.
+       resumed core takes. The testbench measures the cycles of
+       ``out_done`` and ``step_done`` of every core on a step before the
+       loss and places the loss just after an osc edge, so that the control
+       reset (four osc edges later) lands in the cycle that lies between
+       ``out_done`` and ``step_done`` on the most cores, as far from the ends
+       of their windows as it can. There the step has written ``w`` and
+       ``y`` but committed neither. The forced converter has these strobes in
+       cycles 57 and 67 and ``lane1`` in 52 and 62, so the reset is placed in
+       cycle 58 and cuts all three cores. The reset must come in the planned
+       cycle and find exactly the planned cores past ``out_done``. The steps
+       abandoned are those the cores had in flight when the reset came (from
+       the ``step_start`` they ran to their ``step_done``), and the model
+       must drop exactly those. ``+cut_cycle=N`` moves the reset to the
+       nearest cycle that can be reached, for diagnosis. After the safe
+       state is left the cores run again and must repeat the abandoned step
+       from the state before it.
        Every DAC write (at least 20 steps of them) and every register read
        back 30 steps after the resume are compared with the model, and
        ``ROW`` reads of the running cores must be refused
@@ -563,6 +582,14 @@ Where the pages are silent the testbenches take these positions.
 Not covered yet
 ---------------
 
+- ``pll_resume`` does not pass. After the resume the DAC codes of every core
+  differ from the model for several steps, also when the reset is moved past
+  every ``step_done`` (``+cut_cycle=70``) so that no step is abandoned, while
+  ``W``, ``J``, ``Y`` and ``STATE`` read back equal to the model. Core 1 sees
+  no gate edge and is in a steady state before the loss, yet shows a
+  transient of about six steps after the resume. Some state that the
+  registers do not show, such as ``dw`` or the operand copies that the
+  prologue forms, therefore differs after a control reset.
 - The history term of the forced converter is written two cycles before its
   step finishes (cycle 70 of 72), after the control reset of ``pll_resume``
   has come, so a history term kept from an abandoned step would not be

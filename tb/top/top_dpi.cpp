@@ -67,10 +67,19 @@ struct CoreSteps {
     kh::Core before;
 };
 
+// A core write reaches the model at the core's acknowledge, and its result
+// waits here for the executor's acknowledge a cycle later
+struct TakenWrite {
+    bool valid = false;
+    uint32_t address = 0, data = 0;
+    int error = 0;
+};
+
 struct State {
     kh::Device model;
     CoreSteps cores[3];
-    long abandoned = 0, reads_in_step = 0;
+    TakenWrite taken;
+    long abandoned = 0, reads_in_step = 0, writes_at_step_start = 0;
     Client host;
     long errors = 0;
     long steps = 0, dac_checked = 0, dac_safe_checked = 0, bus_writes = 0, bus_reads = 0;
@@ -510,13 +519,18 @@ void bus_access(int write, int address, int data, int rdata, int error) {
         tb.bus_writes++;
         return;
     }
-    if (write) {
+    if (write && core >= 0) {
+        tb.bus_writes++;
+        if (!tb.taken.valid || tb.taken.address != uint32_t(address) || tb.taken.data != uint32_t(data)) {
+            fail("write of %08x to %06x completed without the acknowledge of core %d", data, address, core);
+            model_error = tb.model.write(uint32_t(address), uint32_t(data)) ? 1 : 0;
+        } else {
+            model_error = tb.taken.error;
+        }
+        tb.taken.valid = false;
+    } else if (write) {
         model_error = tb.model.write(uint32_t(address), uint32_t(data)) ? 1 : 0;
         tb.bus_writes++;
-
-        // The core in its step holds the registers of the step before, which take the write as well
-        if (core >= 0 && tb.cores[core].model == tb.cores[core].finished + 1 && !model_error)
-            tb.cores[core].before.write(uint32_t(address) & 0xFFFFF, uint32_t(data));
 
         // The configuration reset clears what a step in flight would have left
         if (address == 0x00C && (data & 0x100))
@@ -566,6 +580,23 @@ void bus_access(int write, int address, int data, int rdata, int error) {
 // The core's bus slave took a read, from the registers of its last finished step
 void core_read_taken(int core) { tb.cores[core].read = tb.cores[core].finished; }
 
+// The core acts on a write in the cycle before its acknowledge, so a run
+// command acknowledged in the cycle of step_start already runs that step. The
+// executor's acknowledge comes a cycle later, after the model has stepped, so
+// the model takes the write here, before the step.
+void core_write_taken(int core, int address, int data, int at_step_start) {
+    if (tb.taken.valid) fail("core %d took a write while the one to %06x was not completed", core, tb.taken.address);
+    tb.taken.valid = true;
+    tb.taken.address = uint32_t(address);
+    tb.taken.data = uint32_t(data);
+    tb.taken.error = tb.model.write(uint32_t(address), uint32_t(data)) ? 1 : 0;
+    if (at_step_start) tb.writes_at_step_start++;
+
+    // The core in its step holds the registers of the step before, which take the write as well
+    CoreSteps &t = tb.cores[core];
+    if (t.model == t.finished + 1 && !tb.taken.error) t.before.write(uint32_t(address) & 0xFFFFF, uint32_t(data));
+}
+
 void core_step_done(int core) {
     CoreSteps &t = tb.cores[core];
     t.finished++;
@@ -575,9 +606,10 @@ void core_step_done(int core) {
 // A control reset abandons the step in flight. The model returns to the core
 // as it was before that step, with the register writes made since, but keeps
 // the advance of the sine phases, since the resumed core takes the sources
-// of its new first step. Returns the number of steps dropped.
+// of its new first step. Returns the cores whose step was dropped, one bit each.
 int core_control_reset() {
     int dropped = 0;
+    tb.taken.valid = false;
     for (int c = 0; c < 3; c++) {
         CoreSteps &t = tb.cores[c];
         if (t.model == t.finished + 1) {
@@ -587,13 +619,13 @@ int core_control_reset() {
             restored.halt();
             restored.set_blocked(tb.model.safe_state());
             core = restored;
-            dropped++;
+            dropped |= 1 << c;
+            tb.abandoned++;
         } else if (t.model != t.finished) {
             fail("control reset with core %d %ld steps behind the model", c, t.model - t.finished);
         }
         t.model = t.finished;
     }
-    tb.abandoned += dropped;
     return dropped;
 }
 
@@ -658,6 +690,21 @@ void dac_observed(int channel, int code) {
     if (want != code) fail("DAC channel %d code %d, model %d (step %ld)", channel, code, want, tb.steps);
 }
 
+// In the solver-domain safe state the DAC unit writes safe codes, in place of
+// any write still owed by the step in which the safe state began. A code that
+// left the unit just before the safe state came must be the model's.
+void dac_safe_state_observed(int channel, int code) {
+    if (channel < 0 || channel >= 12) return;
+    uint32_t safe = tb.model.read(0x020000u + 0x20u * uint32_t(channel) + 0xCu);
+    if (uint32_t(code) != safe) {
+        dac_observed(channel, code);
+        return;
+    }
+    tb.last_code[channel] = code;
+    tb.dac_safe_checked++;
+    if (!tb.dac_expect[channel].empty()) tb.dac_expect[channel].pop_front();
+}
+
 // Expected writes still owed, beyond the ones of the step in flight
 int dac_owed() {
     int owed = 0;
@@ -692,8 +739,8 @@ void tb_report() {
     if (tb.host.duplicates) fail("%d repeated requests got no reply", tb.host.duplicates);
     printf("  trip checks %ld, repeated requests answered %ld, frames cut by a reset %ld\n", tb.trip_checks,
            tb.host.repeats, tb.host.cut_frames);
-    printf("  core reads taken in a step that the model had run %ld, steps abandoned %ld\n", tb.reads_in_step,
-           tb.abandoned);
+    printf("  core reads taken in a step that the model had run %ld, core writes taken at step_start %ld, steps abandoned %ld\n",
+           tb.reads_in_step, tb.writes_at_step_start, tb.abandoned);
     printf("  host: %ld frames sent, %ld replies, %d resent, %ld late replies dropped, %ld other frames\n",
            tb.host.frames_sent, tb.host.replies, tb.host.resends, tb.host.late_replies, tb.host.other_frames);
 }

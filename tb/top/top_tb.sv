@@ -36,11 +36,14 @@ module top_tb;
   import "DPI-C" function void bus_access(input int write, input int address, input int data, input int rdata, input int error);
   import "DPI-C" function void model_step(input longint gates);
   import "DPI-C" function void core_read_taken(input int core);
+  import "DPI-C" function void core_write_taken(input int core, input int address, input int data,
+                                                input int at_step_start);
   import "DPI-C" function void core_step_done(input int core);
   import "DPI-C" function int core_control_reset();
   import "DPI-C" function void dac_observed(input int channel, input int code);
   import "DPI-C" function int dac_owed();
   import "DPI-C" function void dac_safe_observed(input int channel, input int code);
+  import "DPI-C" function void dac_safe_state_observed(input int channel, input int code);
   import "DPI-C" function void dac_forget();
   import "DPI-C" function int host_resend_now(input real now_ns);
   import "DPI-C" function int host_last_status();
@@ -111,27 +114,36 @@ module top_tb;
   wire clk_solver = dut.clk_solver;
 
   // Model steps with the gate word the IOB register took two cycles before step_start.
-  // Before them, in this order: the core reads taken, the steps the cores
+  // Before them, in this order: the core accesses taken, the steps the cores
   // finished, and the steps that the first cycle of a control reset abandons.
+  // A core's step is in flight from the step_start it runs to its step_done.
   logic [35:0] gate_q [3];
   longint      step_count = 0;
   realtime     sample_time [3];
   realtime     last_sample = 0;
   bit trip_check = 0;
   bit ctl_reset_seen = 1;
-  int abandoned = 0;
+  realtime ctl_reset_edge = 0;
+  bit [2:0] dropped = '0, in_flight = '0, flight_at_reset = '0;
   bit [2:0] out_seen = '0, cut_after_out = '0;
   always @(posedge clk_solver) begin
-    for (int c = 0; c < 3; c++) if (dut.s_ack[3 + c]) core_read_taken(c);
+    for (int c = 0; c < 3; c++) if (dut.s_ack[3 + c]) begin
+      if (dut.s_we) core_write_taken(c, int'(dut.s_addr), int'(dut.s_wdata), int'(dut.step_start));
+      else core_read_taken(c);
+    end
     for (int c = 0; c < 3; c++) if (dut.out_done[c]) out_seen[c] = 1;
     for (int c = 0; c < 3; c++) if (dut.step_done[c]) begin
       core_step_done(c);
       out_seen[c] = 0;
+      in_flight[c] = 0;
     end
     if (dut.rst_solver_ctl && !ctl_reset_seen) begin
-      abandoned += core_control_reset();
+      dropped = 3'(core_control_reset());
+      ctl_reset_edge = $realtime;
       cut_after_out = out_seen;
+      flight_at_reset = in_flight;
       out_seen = '0;
+      in_flight = '0;
     end
     ctl_reset_seen = dut.rst_solver_ctl;
     if (dut.step_start) begin
@@ -139,6 +151,7 @@ module top_tb;
       model_step(longint'(gate_q[2]));
       step_count++;
       last_sample = sample_time[2];
+      in_flight = dut.rst_solver_ctl ? '0 : dut.core_running;
     end
     gate_q[2] <= gate_q[1];
     gate_q[1] <= gate_q[0];
@@ -187,6 +200,7 @@ module top_tb;
         if (step_count == 0 && $test$plusargs("trace")) $display("  %0t dac %0d fallback %b seen %0t rst %b", $realtime, 3 * b + i, dut.fallback, fallback_seen, dut.rst_solver_ctl);
         if (!dac_check) ;
         else if (dut.fallback || $realtime - fallback_seen < 100) dac_safe_observed(3 * b + i, int'(dac_data[b]));
+        else if (dut.safe_state) dac_safe_state_observed(3 * b + i, int'(dac_data[b]));
         else dac_observed(3 * b + i, int'(dac_data[b]));
       end
     end
@@ -348,6 +362,86 @@ module top_tb;
     if (halt_breaks == 0) tb_fail($sformatf("core running %b before the host resumed it", dut.core_running));
     halt_breaks++;
   end
+
+  // Cycles of out_done and step_done of every core in one step, counted from
+  // step_start, and the solver clock period over that step
+  task automatic step_windows(output int out_at [3], output int done_at [3], output realtime period);
+    realtime start;
+    out_at = '{default: -1};
+    done_at = '{default: -1};
+    @(posedge clk_solver iff dut.step_start);
+    start = $realtime;
+    for (int cycle = 1; cycle < 90; cycle++) begin
+      @(posedge clk_solver);
+      for (int c = 0; c < 3; c++) begin
+        if (dut.out_done[c] && out_at[c] < 0) out_at[c] = cycle;
+        if (dut.step_done[c] && done_at[c] < 0) done_at[c] = cycle;
+      end
+    end
+    @(posedge clk_solver);
+    if (!dut.step_start) tb_fail("no step_start 90 cycles after the one before");
+    period = ($realtime - start) / 90;
+  endtask
+
+  // Cores that a control reset in this cycle finds between out_done and step_done
+  function automatic bit [2:0] cut_cores(input int out_at [3], input int done_at [3], input int cycle);
+    bit [2:0] cut;
+    for (int c = 0; c < 3; c++) cut[c] = out_at[c] >= 0 && out_at[c] <= cycle && cycle < done_at[c];
+    return cut;
+  endfunction
+
+  realtime osc_rise = 0, osc_period = 40;
+  always @(posedge osc_25m) begin
+    if (osc_rise > 0) osc_period = $realtime - osc_rise;
+    osc_rise = $realtime;
+  end
+
+  // A lock loss just after an osc edge reaches the control reset on the fourth
+  // osc edge after it: two synchronizer stages, the trust flag and the hold
+  // register. The plan is made at the step_start of the step to cut. Every osc
+  // edge of the step is a candidate, and the one whose reset lands in the most
+  // windows, farthest from their ends, is taken. A reset that would land within
+  // 0.05 cycles before a solver edge is left out, since either cycle could see it.
+  localparam int LOSS_OSC_EDGES = 4;
+
+  task automatic loss_plan(input int out_at [3], input int done_at [3], input realtime period,
+                           output realtime loss_at, output int cycle, output bit [2:0] cores);
+    realtime start;
+    int best, wanted;
+    start = $realtime;
+    best = -1;
+    if (!$value$plusargs("cut_cycle=%d", wanted)) wanted = -1;
+    loss_at = 0;
+    cycle = -1;
+    cores = '0;
+    for (int n = 1; osc_rise + n * osc_period < start + 90 * period; n++) begin
+      realtime candidate;
+      real position;
+      int landing, margin, score;
+      bit [2:0] cut;
+      candidate = osc_rise + n * osc_period;
+      position = (candidate + LOSS_OSC_EDGES * osc_period - start) / period;
+      landing = int'($ceil(position));
+      if (landing - position < 0.05 || landing >= 90) continue;
+      cut = cut_cores(out_at, done_at, landing);
+      margin = 90;
+      for (int c = 0; c < 3; c++)
+        if (cut[c]) begin
+          if (landing - out_at[c] < margin) margin = landing - out_at[c];
+          if (done_at[c] - 1 - landing < margin) margin = done_at[c] - 1 - landing;
+        end
+      score = 100 * $countones(cut) + margin;
+
+      // A diagnostic run may ask for another cycle
+      if (wanted >= 0) score = 1000 - (landing > wanted ? landing - wanted : wanted - landing);
+      if (score > best) begin
+        best = score;
+        loss_at = candidate;
+        cycle = landing;
+        cores = cut;
+      end
+    end
+  endtask
 
   // Rising edges of the resets of solver control, solver configuration, sdram, eth_tx and eth_rx
   int reset_edges [5] = '{default: 0};
@@ -669,7 +763,9 @@ module top_tb;
       end
       "pll_lock", "pll_resume": begin
         int crc_before [3], crc_after [3], edges [5];
-        int boot, out_cycle;
+        int boot, out_at [3], done_at [3], planned_cycle, reset_cycle;
+        bit [2:0] planned;
+        realtime solver_period, loss_edge, cut_start;
         string image_sine;
         longint digest_before;
         realtime back;
@@ -696,23 +792,20 @@ module top_tb;
           steps(20);
         end
 
-        // Loss in the middle of a reply. With running cores the control reset,
-        // about 13 cycles after the loss, must come between out_done and
-        // step_done, when w and y of the step are written and nothing is
-        // committed. The loss is placed from the out_done cycle of a step before.
+        // Loss in the middle of a reply. With running cores the control reset
+        // should come between out_done and step_done, when w and y of the step
+        // are written and nothing is committed. The windows are measured on a
+        // step before.
+        if (resume) step_windows(out_at, done_at, solver_period);
         boot = host_boot_count();
         host_read('h100000 + 'h1640, 64);
         host_expect_status(-1);
         wait (tx_frame);
         if (resume) begin
           @(posedge clk_solver iff dut.step_start);
-          out_cycle = 0;
-          while (!dut.out_done[0] && out_cycle < 90) begin
-            @(posedge clk_solver);
-            out_cycle++;
-          end
-          @(posedge clk_solver iff dut.step_start);
-          repeat (out_cycle - 6) @(posedge clk_solver);
+          cut_start = $realtime;
+          loss_plan(out_at, done_at, solver_period, loss_edge, planned_cycle, planned);
+          if (loss_edge > $realtime) #(loss_edge - $realtime + 1.0);
         end
         else #($urandom_range(100, 1500));
         host_cut_frames(1);
@@ -723,7 +816,10 @@ module top_tb;
         lock_watch = 1;
         foreach (dac_first[ch]) dac_first[ch] = 0;
         dac_mark = lock_lost;
-        abandoned = 0;
+        dropped = '0;
+        flight_at_reset = '0;
+        cut_after_out = '0;
+        ctl_reset_edge = 0;
         force dut.pll_a_lock = 1'b0;
         #1920;
         halt_watch = 1;
@@ -750,12 +846,29 @@ module top_tb;
           tb_fail($sformatf("solver control reset released %.1f osc cycles after lock returned, more than 1056",
                             (ctl_reset_off - back) / 40.0));
         resets_check("the PLL A lock loss", edges, 5'b00001, 5'b10001);
-        $display("  steps abandoned by the control reset: %0d, out_done %0d cycles into the step, cores past it %b",
-                 abandoned, out_cycle, cut_after_out);
-        if (abandoned != (resume ? 3 : 0))
-          tb_fail($sformatf("%0d steps abandoned by the control reset, expected %0d", abandoned, resume ? 3 : 0));
-        if (resume && cut_after_out != 3'b111)
-          tb_fail("the control reset did not come between out_done and step_done on every core");
+
+        // The steps abandoned are those the cores had in flight when the reset came
+        $display("  steps in flight at the control reset on cores %b, past out_done on %b, dropped from the model on %b",
+                 flight_at_reset, cut_after_out, dropped);
+        if (dropped != flight_at_reset)
+          tb_fail($sformatf("%0d steps abandoned by the control reset on cores %b, expected %0d on cores %b",
+                            $countones(dropped), dropped, $countones(flight_at_reset), flight_at_reset));
+        if (!resume && flight_at_reset != '0) tb_fail("halted cores had a step in flight at the control reset");
+        if (resume) begin
+          reset_cycle = ctl_reset_edge > 0 ? int'((ctl_reset_edge - cut_start) / solver_period) : -1;
+          for (int c = 0; c < 3; c++)
+            $display("  core %0d: out_done in cycle %0d and step_done in cycle %0d of the step before", c, out_at[c],
+                     done_at[c]);
+          $display("  control reset planned in cycle %0d to cut cores %b, came in cycle %0d", planned_cycle, planned,
+                   reset_cycle);
+          if (planned == '0) tb_fail("no cycle of the step lies between out_done and step_done of any core");
+          if (reset_cycle != planned_cycle)
+            tb_fail($sformatf("the control reset came in cycle %0d of the step, planned in cycle %0d", reset_cycle,
+                              planned_cycle));
+          if (cut_after_out != planned)
+            tb_fail($sformatf("the control reset came between out_done and step_done on cores %b, planned on %b",
+                              cut_after_out, planned));
+        end
 
         first_request_after();
         host_cut_frames(0);
