@@ -380,6 +380,9 @@ module kh_sched_core
             seq_primed <= 1'b0;
             seq_t <= -8'sd3;
         end
+        // Word 0's early reads would meet the load's writes; the prologue
+        // after the load primes the step program again
+        if (load_start) seq_primed <= 1'b0;
         if (rst_ctl || rst_cfg) begin
             seq_on <= 1'b0;
             seq_prologue <= 1'b0;
