@@ -76,3 +76,9 @@ test-sched-smoke: $(SCHED_SMOKE)
 	    if grep -q '^PASS' $(SCHED_BUILD)/smoke/plant$$p.log; then echo "test-sched-smoke: plant $$p not caught"; exit 1; fi; \
 	done
 	@echo "test-sched-smoke: planted program faults (operand index, two-beat row, source offset, CRC expectation) caught"
+	@set -e; while IFS='|' read -r p message; do \
+	    $(SCHED_SMOKE) +plant=$$p > $(SCHED_BUILD)/smoke/plant$$p.log 2>&1 || true; \
+	    if ! grep -q "$$message" $(SCHED_BUILD)/smoke/plant$$p.log; then \
+	        echo "test-sched-smoke: plant $$p not caught by its assertion ($$message)"; exit 1; fi; \
+	done < tb/sched_rtl/rule_plants.txt
+	@echo "test-sched-smoke: $$(wc -l < tb/sched_rtl/rule_plants.txt) programs that break a timing rule caught by their assertions"

@@ -1280,6 +1280,16 @@ module kh_sched_core
                 $error("kh_sched_core: L slot %0d takes a table word that was not read two cycles before", s);
     end
 
+    // Word 0's reads of a cycle ahead are made while the core waits, so a step
+    // program must leave at least one cycle between its last word and the next
+    // step_start
+    logic waited_step;
+    always_ff @(posedge clk) begin
+        if (waiting) waited_step <= 1'b1;
+        if (go || pro_start) waited_step <= 1'b0;
+        if (go && !waited_step) $error("kh_sched_core: step_start in the cycle after the last word of the program");
+    end
+
     // rcp is used only once this step's reciprocal is in place
     always_ff @(posedge clk)
         if (now_word.n_valid && now_word.n_first == 2'd1 && !rcp_ready)

@@ -311,6 +311,36 @@ module sched_smoke;
         if (plant == 1) field(3, 38, 7, 64);
         if (plant == 2) field(26, 197, 1, 0);
         if (plant == 3) field(PROLOGUE + 9, 90, 2, 0);
+        // Programs that break a timing rule, each caught by its assertion in the RTL
+        if (plant == 5) begin
+            for (int b = 120; b < 232; b++) program_words[27][b] = program_words[28][b];
+            for (int b = 120; b < 232; b++) program_words[28][b] = 1'b0;
+        end
+        if (plant == 6) begin
+            for (int b = 20; b < 120; b++) program_words[PROLOGUE + 8][b] = program_words[PROLOGUE + 9][b];
+            for (int b = 20; b < 120; b++) program_words[PROLOGUE + 9][b] = 1'b0;
+        end
+        if (plant == 7) begin
+            for (int b = 20; b < 120; b++) program_words[43][b] = program_words[44][b];
+            for (int b = 20; b < 120; b++) program_words[44][b] = 1'b0;
+        end
+        if (plant == 8) field(1, 0, 4, 0);
+        if (plant == 9) begin
+            field(23, 232, 1, 1);
+            field(23, 233, 6, 0);
+            field(23, 240, 7, 9);
+        end
+        if (plant == 10) begin
+            l_slot(23, 0, 2, 2, 2, 0, 0);
+            field(23, 197, 1, 1);
+        end
+        if (plant == 12) begin
+            field(55, 260, 1, 0);
+            field(52, 259, 1, 0);
+            field(47, 259, 1, 1);
+            field(48, 260, 1, 1);
+        end
+        if (plant == 13) field(PROLOGUE + 9, 23, 8, 8'h03);
 
         // Model: one lane, one diode, m = 1, P = 2
         for (int k = 0; k < 4; k++)
@@ -319,7 +349,7 @@ module sched_smoke;
         for (int i = 0; i < 32; i++) switch_shadow[i] = '0;
         for (int i = 0; i < 16; i++) tie_shadow[i] = '0;
         config_shadow = 32'h0000_0121;
-        header_shadow = 32'h0000_0121 | (STEP_LENGTH << 16) | (PROLOGUE_LENGTH << 24);
+        header_shadow = 32'h0000_0121 | ((plant == 11 ? 90 : STEP_LENGTH) << 16) | (PROLOGUE_LENGTH << 24);
         switch_shadow[0] = 32'h0000_0002;
         tie_shadow[0] = coef_of(0.5);
         write(20'h00010, config_shadow);
@@ -357,6 +387,7 @@ module sched_smoke;
         repeat (40) @(negedge clk);
 
         // Step 1
+        if (plant == 11) run_step(89);
         run_step(90);
         expect_value("W0 step 1", 20'h01600, 2.5);
         expect_value("J00 step 1", 20'h01640, 11.75);
