@@ -336,8 +336,26 @@ module kh_sched_core
 
     assign seq_shift = seq_on || go;
     assign seq_len = seq_prologue ? pro_len : step_len;
-    assign now_active = seq_shift && seq_t >= 0 && seq_t < $signed({1'b0, seq_len});
-    assign ahead_active = seq_shift && seq_t >= -1 && seq_t + 8'sd1 < $signed({1'b0, seq_len});
+    // Whether word_now and word_ahead hold words of the program is known a
+    // cycle ahead. Word 0 of the step program acts with go.
+    logic now_in, ahead_in;
+    assign now_active = (seq_on && now_in) || go;
+    assign ahead_active = seq_shift && ahead_in;
+
+    always_ff @(posedge clk) begin
+        if (seq_shift) begin
+            now_in <= seq_t + 8'sd1 >= 0 && seq_t + 8'sd1 < $signed({1'b0, seq_len});
+            ahead_in <= seq_t + 8'sd2 >= 0 && seq_t + 8'sd2 < $signed({1'b0, seq_len});
+        end
+        if (seq_last) begin
+            now_in <= 1'b0;
+            ahead_in <= step_len > 7'd1;
+        end
+        if (pro_start || rst_ctl || rst_cfg) begin
+            now_in <= 1'b0;
+            ahead_in <= 1'b0;
+        end
+    end
     // The last word is found a cycle early, to keep the compare off the commit path
     logic seq_last_next;
     always_ff @(posedge clk)
@@ -795,7 +813,7 @@ module kh_sched_core
     logic [6:0] op_dest;
     word_t op_value;
     logic op_late;
-    logic [26:0] op_rounded;
+    logic op_carry_out;
 
     always_comb begin
         op_pick = 1'b0;
@@ -819,30 +837,38 @@ module kh_sched_core
             op_dest = now_word.c_dest;
             op_value = state_rdata[1];
         end
-        op_rounded = rne18(op_value);
+        // Overflow of RNE18 from the bits alone, without its carry chain
+        op_carry_out = op_value[42:35] == 8'hff ||
+                       (op_value[42:35] == 8'hfe && (&op_value[34:18]) && op_value[17] &&
+                        ((|op_value[16:0]) || op_value[18]));
     end
 
-    // The overflow of a rounding into the operand store counts in the cycle of
-    // its write, which is no later than step_done, to keep the rounding off the
-    // commit path
+    // The value is registered as it is picked and rounded in the cycle of its
+    // write. Its overflow counts in that cycle, which is no later than
+    // step_done, and is found from the bits alone to keep it off the commit path.
     logic [2:0] op_overflow;
+    word_t op_held;
+    logic [26:0] op_rounded;
 
     always_ff @(posedge clk) begin
         op_overflow <= '0;
-        if (op_pick && op_rounded[26]) begin
+        if (op_pick && op_carry_out) begin
             if (op_dest[6]) op_overflow[2] <= 1'b1;
             else if (op_late) op_overflow[1] <= 1'b1;
             else op_overflow[0] <= 1'b1;
         end
-        if (rst_ctl) op_overflow <= '0;
-    end
-
-    always_ff @(posedge clk) begin
         operand_we <= op_pick || sine_valid;
         operand_waddr <= sine_valid ? sine_dest : op_dest;
-        operand_wdata <= sine_valid ? sine_operand : op_rounded[25:0];
-        if (rst_ctl) operand_we <= 1'b0;
+        op_held <= sine_valid ? operand_value(sine_operand) : op_value;
+        if (rst_ctl) begin
+            op_overflow <= '0;
+            operand_we <= 1'b0;
+        end
     end
+
+    // An operand passes RNE18 unchanged
+    assign op_rounded = rne18(op_held);
+    assign operand_wdata = op_rounded[25:0];
 
     // Sine values, the phase read in the word's own cycle
 
@@ -1252,7 +1278,7 @@ module kh_sched_core
     logic unused_outputs;
     assign unused_outputs = ^{n_out_positive, n_ready, n_sign_tag[12:5], n_sign_tag[2:0], l_out_positive,
                               l_sign_valid, l_sign_tag, l_sign_positive, l_out_tag[3:1], cfg_p, use_m,
-                              rcp_ready, l_ready, rcp_tag, n_out_tag[4:3]};
+                              rcp_ready, l_ready, rcp_tag, n_out_tag[4:3], op_rounded[26]};
 
 `ifndef SYNTHESIS
     // Timing rules of the microprogram, checked as the core runs it
@@ -1299,6 +1325,14 @@ module kh_sched_core
     always_ff @(posedge clk)
         if (now_word.n_valid && now_word.n_pass == 2'd2 && now_word.n_slots[1])
             $error("kh_sched_core: a row with an operand pass-through term uses slot 1");
+
+    // The overflow found from the bits agrees with the rounding itself
+    always_ff @(posedge clk) begin
+        logic [26:0] full;
+        full = rne18(op_value);
+        if (op_pick && op_carry_out != full[26])
+            $error("kh_sched_core: RNE18 overflow of %011h found as %0d", op_value, op_carry_out);
+    end
 
     // Each store takes one write a cycle
     always_ff @(posedge clk) begin
