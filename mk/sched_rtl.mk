@@ -82,3 +82,13 @@ test-sched-smoke: $(SCHED_SMOKE)
 	        echo "test-sched-smoke: plant $$p not caught by its assertion ($$message)"; exit 1; fi; \
 	done < tb/sched_rtl/rule_plants.txt
 	@echo "test-sched-smoke: $$(wc -l < tb/sched_rtl/rule_plants.txt) programs that break a timing rule caught by their assertions"
+	@mkdir -p $(SCHED_BUILD)/smoke/overflow_plant
+	sed "s/op_value\[42:35\] == 8'hfe \&\&/op_value[42:35] == 8'hfd \&\&/" rtl/sched/kh_sched_core.sv \
+	    > $(SCHED_BUILD)/smoke/overflow_plant/kh_sched_core.sv
+	@! cmp -s rtl/sched/kh_sched_core.sv $(SCHED_BUILD)/smoke/overflow_plant/kh_sched_core.sv
+	verilator --binary --timing --timescale 1ns/1ps -j 8 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style --assert \
+	    --top-module sched_smoke -Mdir $(SCHED_BUILD)/smoke/overflow_plant/obj $(filter-out rtl/sched/kh_sched_core.sv,$(SCHED_RTL)) \
+	    $(SCHED_BUILD)/smoke/overflow_plant/kh_sched_core.sv tb/sched_rtl/sched_smoke.sv > $(SCHED_BUILD)/smoke/overflow_plant/build.log
+	$(SCHED_BUILD)/smoke/overflow_plant/obj/Vsched_smoke > $(SCHED_BUILD)/smoke/overflow_plant/run.log 2>&1 || true
+	@grep -q "RNE18 overflow of" $(SCHED_BUILD)/smoke/overflow_plant/run.log
+	@echo "test-sched-smoke: a planted RNE18 overflow formula caught by its assertion"

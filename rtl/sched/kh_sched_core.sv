@@ -1327,12 +1327,9 @@ module kh_sched_core
             $error("kh_sched_core: a row with an operand pass-through term uses slot 1");
 
     // The overflow found from the bits agrees with the rounding itself
-    always_ff @(posedge clk) begin
-        logic [26:0] full;
-        full = rne18(op_value);
-        if (op_pick && op_carry_out != full[26])
-            $error("kh_sched_core: RNE18 overflow of %011h found as %0d", op_value, op_carry_out);
-    end
+    always_ff @(posedge clk)
+        if (operand_we && (op_overflow != '0) != op_rounded[26])
+            $error("kh_sched_core: RNE18 overflow of %011h found as %b", op_held, op_overflow);
 
     // Each store takes one write a cycle
     always_ff @(posedge clk) begin

@@ -441,6 +441,19 @@ module sched_smoke;
         if (plant == 4) program_words[7][0] = 1'b1;
         expect_word("CRC", 20'h00008, expected_crc());
 
+        // An initial w that rounds up out of range faults the first step, early
+        write(20'h00000, 32'd4);
+        write_value(20'h01400, {1'b0, 8'd254, 35'h7_ffff_ffff});
+        write(20'h00000, 32'd8);
+        write(20'h00000, 32'd1);
+        repeat (40) @(negedge clk);
+        run_step(90);
+        expect_word("STATUS after the overflow", 20'h00004, 32'h0000_0402);
+        if (!out_fault) begin
+            $display("FAIL out_fault low after an early overflow");
+            errors++;
+        end
+
         if (errors == 0) $display("PASS kh_sched_core smoke");
         else $display("FAIL kh_sched_core smoke: %0d errors", errors);
         $finish;
