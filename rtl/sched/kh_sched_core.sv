@@ -942,13 +942,29 @@ module kh_sched_core
     assign done_now = now_word.step_done || seq_last;
     assign finish = in_step && (done_now || done_wait) && queue_empty && !queue_push;
     assign pro_finish = pro_busy && (now_word.step_done || seq_last);
-    assign commit = finish && (step_faults | faults_now) == '0;
 
-    assign go = step_start && running && !in_step && !pro_busy && seq_primed && !seq_on && !halt_all &&
-                !loading && !clearing;
+    // The commit and the fault bookkeeping of a step act in the cycle after
+    // step_done, to keep the fault checks of the last results off the bank
+    // bits. The next step's reads of word 0 are made after that cycle, so the
+    // step program must end two cycles before the next step_start.
+    logic finish_q;
+    logic [3:0] fault_q;
+    always_ff @(posedge clk) begin
+        finish_q <= finish && !rst_ctl;
+        if (finish) fault_q <= step_faults | faults_now;
+    end
+    assign commit = finish_q && fault_q == '0;
+
+    // The conditions of a step start other than step_start itself are taken a
+    // cycle ahead
+    logic go_ready;
+    always_ff @(posedge clk)
+        go_ready <= !in_step && !pro_busy && seq_primed && !seq_on && !loading && !clearing && !finish &&
+                    !finish_q && !rst_ctl && !rst_cfg;
+    assign go = step_start && running && go_ready && !halt_all;
 
     assign store_commit = commit || pro_finish;
-    assign store_drop = finish || rst_ctl;
+    assign store_drop = finish_q || rst_ctl;
     assign store_zero = load_start;
 
     // out_done and step_done act in the cycle of their word, and the fault
@@ -959,10 +975,14 @@ module kh_sched_core
     assign out_fault_now = (early_faults | faults_early_now) != '0;
     assign step_fault_now = (step_faults | faults_now) != '0;
     assign out_fault = out_done ? out_fault_now : out_fault_held;
-    assign step_fault = step_done ? step_fault_now : step_fault_held;
+    assign step_fault = step_done ? step_fault_now : finish_q ? fault_q != '0 : step_fault_held;
 
     logic [7:0] fault_code_held;
-    assign fault_code = step_done && step_fault_now ? {4'd0, step_faults | faults_now} : fault_code_held;
+    always_comb begin
+        fault_code = fault_code_held;
+        if (finish_q && fault_q != '0) fault_code = {4'd0, fault_q};
+        if (step_done && step_fault_now) fault_code = {4'd0, step_faults | faults_now};
+    end
 
     always_ff @(posedge clk) begin
         if (in_step) begin
@@ -980,13 +1000,6 @@ module kh_sched_core
         if (finish) begin
             in_step <= 1'b0;
             done_wait <= 1'b0;
-            step_fault_held <= step_fault_now;
-            carried <= commit ? {1'b0, deferred || overflow_defer, 2'b00} : '0;
-            if ((step_faults | faults_now) != '0) begin
-                faulted <= 1'b1;
-                fault_code_held <= {4'd0, step_faults | faults_now};
-                running <= 1'b0;
-            end
             if (halt_request) begin
                 running <= 1'b0;
                 halt_request <= 1'b0;
@@ -1025,6 +1038,17 @@ module kh_sched_core
             else running <= 1'b0;
         end
         if (halt_all) running <= 1'b0;
+
+        // A faulted step halts the core after any run command of the same cycle
+        if (finish_q) begin
+            step_fault_held <= fault_q != '0;
+            carried <= fault_q == '0 ? {1'b0, deferred, 2'b00} : '0;
+            if (fault_q != '0) begin
+                faulted <= 1'b1;
+                fault_code_held <= {4'd0, fault_q};
+                running <= 1'b0;
+            end
+        end
 
         if (rst_ctl) begin
             in_step <= 1'b0;
@@ -1091,7 +1115,7 @@ module kh_sched_core
         if (y_write || clearing) y_mem[clearing ? clear_index[4:0] : {!y_bank[y_index], y_index}] <= clearing ? '0 : nr_value;
         if (y_write) y_marked[y_index] <= 1'b1;
         if (commit) y_bank <= y_bank ^ y_marked ^ (y_write && !y_marked[y_index] ? 16'(1) << y_index : '0);
-        if (finish || rst_ctl) y_marked <= '0;
+        if (finish_q || rst_ctl) y_marked <= '0;
         if (rst_cfg) begin
             y_bank <= '0;
             y_marked <= '0;
@@ -1306,15 +1330,12 @@ module kh_sched_core
                 $error("kh_sched_core: L slot %0d takes a table word that was not read two cycles before", s);
     end
 
-    // Word 0's reads of a cycle ahead are made while the core waits, so a step
-    // program must leave at least one cycle between its last word and the next
-    // step_start
-    logic waited_step;
-    always_ff @(posedge clk) begin
-        if (waiting) waited_step <= 1'b1;
-        if (go || pro_start) waited_step <= 1'b0;
-        if (go && !waited_step) $error("kh_sched_core: step_start in the cycle after the last word of the program");
-    end
+    // A running core takes every step_start once the step before has ended
+    // and its commit is done, which needs the program to end three cycles
+    // before the next step_start
+    always_ff @(posedge clk)
+        if (step_start && running && !in_step && !pro_busy && !halt_all && !go)
+            $error("kh_sched_core: step_start less than three cycles after the end of the step before");
 
     // rcp is used only once this step's reciprocal is in place
     always_ff @(posedge clk)
