@@ -25,6 +25,10 @@ module sched_smoke;
     int plant = 0;
     longint cycle = 0;
     longint start_cycle = 0;
+
+    // Loop bounds kept in variables so that the simulator does not unroll them
+    int lane_count = 4, state_count = 64, word_count = 64, program_count = 128, register_count = 9;
+    int row_registers = 384, switch_count = 32, pair_count = 16, wait_limit = 40;
     always @(posedge clk) cycle <= cycle + 1;
 
     // Number conversions
@@ -122,16 +126,16 @@ module sched_smoke;
     function automatic logic [31:0] expected_crc();
         logic [31:0] c;
         c = '1;
-        for (int k = 0; k < 4; k++)
-            for (int st = 0; st < 64; st++)
-                for (int i = 0; i < 64; i++) c = crc_update(c, table_shadow[k][st][i]);
+        for (int k = 0; k < lane_count; k++)
+            for (int st = 0; st < state_count; st++)
+                for (int i = 0; i < word_count; i++) c = crc_update(c, table_shadow[k][st][i]);
         c = crc_update(c, config_shadow);
-        for (int i = 0; i < 32; i++) c = crc_update(c, switch_shadow[i]);
-        for (int i = 0; i < 16; i++) c = crc_update(c, 32'd0);
-        for (int i = 0; i < 16; i++) c = crc_update(c, tie_shadow[i]);
-        for (int i = 0; i < 384; i++) c = crc_update(c, 32'd0);
-        for (int w = 0; w < 128; w++)
-            for (int i = 0; i < 9; i++) c = crc_update(c, program_words[w][32*i +: 32]);
+        for (int i = 0; i < switch_count; i++) c = crc_update(c, switch_shadow[i]);
+        for (int i = 0; i < pair_count; i++) c = crc_update(c, 32'd0);
+        for (int i = 0; i < pair_count; i++) c = crc_update(c, tie_shadow[i]);
+        for (int i = 0; i < row_registers; i++) c = crc_update(c, 32'd0);
+        for (int w = 0; w < program_count; w++)
+            for (int i = 0; i < register_count; i++) c = crc_update(c, program_words[w][32*i +: 32]);
         c = crc_update(c, header_shadow);
         return ~c;
     endfunction
@@ -179,7 +183,7 @@ module sched_smoke;
     localparam int STEP_LENGTH = 56;
 
     task automatic build_program();
-        for (int w = 0; w < 128; w++) program_words[w] = '0;
+        for (int w = 0; w < program_count; w++) program_words[w] = '0;
 
         // w0 and j0 rounded into banked operands 64 and 65
         field(PROLOGUE + 0, 232, 1, 1);
@@ -343,11 +347,11 @@ module sched_smoke;
         if (plant == 13) field(PROLOGUE + 9, 23, 8, 8'h03);
 
         // Model: one lane, one diode, m = 1, P = 2
-        for (int k = 0; k < 4; k++)
-            for (int st = 0; st < 64; st++)
-                for (int i = 0; i < 64; i++) table_shadow[k][st][i] = '0;
-        for (int i = 0; i < 32; i++) switch_shadow[i] = '0;
-        for (int i = 0; i < 16; i++) tie_shadow[i] = '0;
+        for (int k = 0; k < lane_count; k++)
+            for (int st = 0; st < state_count; st++)
+                for (int i = 0; i < word_count; i++) table_shadow[k][st][i] = '0;
+        for (int i = 0; i < switch_count; i++) switch_shadow[i] = '0;
+        for (int i = 0; i < pair_count; i++) tie_shadow[i] = '0;
         config_shadow = 32'h0000_0121;
         header_shadow = 32'h0000_0121 | ((plant == 11 ? 90 : STEP_LENGTH) << 16) | (PROLOGUE_LENGTH << 24);
         switch_shadow[0] = 32'h0000_0002;
@@ -370,8 +374,8 @@ module sched_smoke;
         write(20'h01310, 32'(operand_of(0.5)));
         write(20'h01314, 32'h4000_0000);
         write(20'h01318, 32'h0000_0000);
-        for (int w = 0; w < 128; w++)
-            for (int i = 0; i < 9; i++)
+        for (int w = 0; w < program_count; w++)
+            for (int i = 0; i < register_count; i++)
                 if (program_words[w][32*i +: 32] != 0) write(20'h04000 + 20'(64 * w + 4 * i), program_words[w][32*i +: 32]);
         expect_word("UCODE readback", 20'h04000 + 20'(64 * 15 + 4 * 6), program_words[15][192 +: 32]);
 
@@ -429,7 +433,7 @@ module sched_smoke;
         // CRC scan completes
         write(20'h00000, 32'd4);
         write(20'h00000, 32'd16);
-        for (int wait_count = 0; wait_count < 40; wait_count++) begin
+        for (int wait_count = 0; wait_count < wait_limit; wait_count++) begin
             repeat (1000) @(negedge clk);
             read(20'h00004, status);
             if (!status[2]) break;
