@@ -1,0 +1,187 @@
+# Scheduled core RTL
+
+`kh_sched_core` (rtl/sched) is the third core, built to the scheduled core
+page. It has exactly the ports and the `BASE` parameter of `kh_core`, so the
+top level can take it by name. It reads the microprogram three words ahead
+(EBR, `word_ahead`, `word_now`), so that every field of word `t` acts in cycle
+`t` and the fields that need a cycle of lead (operand-store indices, the
+state-store reads of L's pass-through term and of copies) are driven from the
+word ahead. While the core waits for `step_start`, word 0 sits in `word_now`
+and its early reads are made in every waiting cycle, because the cycle before
+`step_start` is not known in advance.
+
+| Module | Contents |
+|---|---|
+| `kh_sched_core` | bus, configuration, CRC scan, load, sequencer, tag decode, commit, faults, streams, `Y` store, history queue |
+| `kh_sched_issue` | N and L inputs from tables, operands, values and pass-through terms, the two-beat hold, checks of the table words taken |
+| `kh_sched_sources` | source parameters, phases and their advance |
+| `kh_sched_switches` | gate selection, natural bits, lane states, `STATE` |
+| `kh_sched_store` | banked EBR store (operand store, eight copies of 192 x 26; state store, three copies of 128 x 44) |
+| `kh_sched_lutram` | value file (eight copies) and part memory |
+| `kh_sched_sine` | sine value from `rtl/arith/sine_table.mem`, written at `t + 4` |
+| `kh_sched_ucode` | microprogram, 256 x 288, `UCODE` at 0 to 127 and the `ROW` registers at 128 + 32k + q |
+| `kh_fdp`, `kh_recip`, `kh_table` | N (`LONG=0 TERMS=8 SLOTS=8 PASS=1`), L (`LONG=1 TERMS=8 SLOTS=4 PASS=1`), the reciprocal of main, the tables |
+
+The operand pass-through term of N (a sine source's offset) enters as the
+product `offset * 1.0` in slot 1. A narrow product of an operand and 1.0 has
+`P = X * 2^17` and `E = e`, which is exactly how the number formats page places
+an operand pass-through term, so `kh_fdp` is used as it is on main with the
+value kind on its pass-through input. The per-issue kind of the nunit branch is
+not needed.
+
+## Tests
+
+`make test-sched-lint` runs `verilator --lint-only -Wall` and the slang
+elaboration, clean, and fails on a copy with a planted unused signal.
+
+`make test-sched-smoke` (about 35 s on 15 cores) runs a hand-written program
+with exact values (`tb/sched_rtl/sched_smoke.sv`): load, prologue (operand
+copies, a sine value and `u = A s + offset`), two steps with a pass sign, a
+form, two outputs, a one-beat and a two-beat L row, `det`, the reciprocal and
+`dw`, the readback of `W`, `J`, `Y`, `STATE`, the streams and the strobe
+cycles, a run refused on a header mismatch, an overrun, a CRC scan against a
+CRC the bench forms itself, and an initial `w` whose rounding overflows. It
+fails on four planted program or expectation faults, on nine programs that
+each break one timing rule (`tb/sched_rtl/rule_plants.txt`, each caught by its
+own assertion message), and on a copy of the RTL with a wrong overflow formula.
+
+| Timing rule | Assertion |
+|---|---|
+| operand store readable by an N issue from `x + 3` | no read of an entry in the cycle of its write (`kh_sched_store`) |
+| value file and part memory readable from `x + 1` | no read of an entry in the cycle of its write |
+| L one beat a cycle | no L row in the cycle after a two-beat row (the unit runs its second beat there) |
+| table words at `t + 2` | N and L take words of a lane read two or more cycles before in the program |
+| `rcp` from `det + 8` | no N issue takes `rcp` before the reciprocal of the step is in place |
+| one write a store a cycle | value file, operand store, state store |
+| every write by `step_done` | no unit result outside a step or prologue |
+| operand pass-through in slot 1 | a row with one leaves slot 1 free |
+| the step ends before the next `step_start` | a running core never refuses a `step_start` |
+
+The state store needs no check of its own for `x + 2`. Every entry is banked, so
+a step never reads its own writes, and the next step reads them after the
+commit.
+
+## Testbench runs
+
+The scheduled core testbench was exported from `wt-schedtb` a318374 and the
+compiler and model from `wt-ucode` c3c8fcd (`git archive` into the build folder)
+and run against this tree:
+
+```
+make test-tb-sched SCHED_RTL=<this tree>/rtl/sched SCHED_HOST=<ucode>/host SCHED_MODEL=<ucode>/model
+```
+
+| Run | Result | Remaining errors |
+|---|---|---|
+| lane1 load, restart, late, parity, overflow, overflow_hist, refuse | PASS | |
+| lane1, forced, discharge steps | 220 steps each bit for bit, strobes and every timed `y` and `w` in their cycle | 2, the bench's own CRC (below) |
+| lane1, forced ucode | refusals, readback and CRC changes as the model | 10, the bench's own CRC |
+| lane1 sources | 355 | the first source operation is in word 0 (below) |
+| forced sources | 1 | a write acknowledged after the last `step_start` is not handed to the model |
+
+The RTL's CRC equals the model's on every call. The bench forms its own CRC
+with `UCODE_HEADER` ahead of the `UCODE` words, while the model and the RTL
+take the header last, as the compiler branch fixed it.
+
+With the sine value of lane1 moved from word 0 to word 2 and its N issue from
+word 6 to word 8 in a copy of the image, the `sources` run drops from 355 errors
+to 2 and every step matches. A write held to cycle 1 of the next step lands at
+the end of cycle 1, so a source operation in word 0 or 1 reads the parameters
+before it, while the model has the write act on that step's sources. The
+remaining two errors are of the bench: it expects the acknowledge of a held
+write before the first source operation's cycle, although the write takes
+effect a cycle before its acknowledge, and the last write of the run is not
+handed to the model.
+
+## Size
+
+`make sched-breakdown` (hierarchy kept, `synth_ecp5 -nowidelut -noflatten`),
+logic cells counted as on the page (LUT4, a carry cell two, a 16 x 4 LUT RAM six):
+
+| Part of one core | Logic cells | Page estimate |
+|---|---|---|
+| N | 4,178 | 4,221 |
+| L | 5,342 | 4,665 |
+| reciprocal | 1,795 | 1,783 |
+| sine value (no FDP, the product is on N) | 186 | 1,796 |
+| tables (1,240) and their selection and checks into N and L (4,316) | 5,556 | 1,000 |
+| microprogram read register | 300 | 400 with the sequencer |
+| operand store | 1,019 | 300 |
+| state store | 553 | |
+| value file and part memory | 3,600 | 2,500 |
+| switch states and natural bits | 1,233 | 1,200 with the tag decode |
+| sources (parameters, eight phase adders) | 3,536 | |
+| registers, bus, CRC, sequencer, tag decode, `Y`, queue | 3,978 | 2,500 |
+| whole core | 31,276 | 20,400 |
+
+The core is 53 % over the page's estimate. The largest misses are the lane
+selection into N and L (eight 4:1 and four 8:1 word multiplexers, the held
+beat and the zeroing of unused slots), the read multiplexers of the value
+file's LUT RAM (136 LUT4 for each 64-deep copy, which the estimate left out)
+and the sources, whose parameters are registers with 8:1 read multiplexers for
+the bus, the issue, the result and the phase. It takes 56 EBRs (32 tables, 8
+operand store, 6 state store, 8 microprogram with `ROW`, 2 sine) and 21
+multipliers (the reciprocal of main has none).
+
+## Place and route
+
+`make sched-route` synthesizes the core flat and runs `nextpnr-ecp5 --85k
+--package CABGA756 --speed 8 --out-of-context --freq 93.75 --placer static` on
+seeds 1 to 4. It packs into 30,868 `TRELLIS_COMB` (36 %), 11,180 FF, 56 DP16KD
+and 21 MULT18X18D. No seed meets 93.75 MHz.
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+|---|---|---|---|---|---|
+| 8e6633a | 47.0 | 47.0 | 46.8 | 45.7 | N result tag, constant, RNE18 carry chain, fault, commit, bank bits |
+| ffc2b82 | 64.5 | 59.0 | 61.0 | 57.6 | N result tag, RNE18 carry chain into the registered overflow |
+| cc0624b | 74.1 | 76.1 | 82.1 | 82.8 | step start conditions into word 0's state-store reads, and the commit |
+| b2997ad | 76.3 | 77.9 | 78.9 | 82.3 | step start, then the choice of word 0 or word 1 into the bank lookup of the store read addresses |
+
+Routing is 70 to 80 % of every worst path (seed 1 of cc0624b: 13.5 ns, of
+which 11.1 ns routing), because the core spreads over a third of the device
+out of context. We took the RNE18 carry chain and the length compare off the
+commit path, then split the operand-store write into a pick and a rounding
+cycle with the overflow found from the bits, and finally moved the commit and
+the fault bookkeeping to the cycle after `step_done`.
+
+## Decisions where the page is silent
+
+- A two-beat L row is handed to `kh_fdp` whole with its last beat, and the unit
+  runs its second beat in the next cycle, so L takes no beat in the cycle after
+  the last beat of a two-beat row. The compiler branch schedules by this rule.
+- The first source operation of the step program must be at word 2 or later, so
+  that a write held to cycle 1 of the next step acts on that step's sources.
+- The step program and the drain of the history terms must end three cycles
+  before the next `step_start` (by word 87 for a 90-cycle step), because the
+  commit is made in the cycle after `step_done` and word 0's early reads need a
+  waiting cycle after it. The admission rule (end by cycle 87 from
+  `step_start`) gives exactly that.
+- The program runs its whole length. `step_done` commits, and a program
+  without one ends with an implicit `step_done` at its last word. Lengths of
+  zero count as one, longer ones are clamped to 96 and 32.
+- A run command to a core that runs changes nothing, and a run is refused only
+  after `UCODE_HEADER` was written since the configuration reset, as in the
+  model. `UCODE` register 8 keeps bits 256 to 260 only.
+- An overflow that forms an operand of the next step (a rounding into a banked
+  operand entry, a source `u`, and an L row whose only result is a banked
+  operand, `wp`) is carried into the next step as an early fault, as the model
+  raises it there. Everything the prologue raises belongs to the first step.
+  A copy's rounding into a plain entry is early. A constant source's replaced
+  product raises nothing.
+- A phase written while the core runs is the next step's phase, and an
+  increment written then takes effect after that step's own advance. Phases
+  advance at the end of every step for the sources that were sine at its start.
+- The LO holding register is taken by a HI write only when the last LO write was
+  to its own pair, and written values are kept as canonical zero, as in the model.
+- `out_fault`, `step_fault` and `fault_code` stay valid after their strobes.
+
+## Not done
+
+- 93.75 MHz is not met out of context (best routed figure above).
+- The core is 31,276 cells against the page's 20,400.
+- The lane1 `sources` run needs the compiler to place the first source
+  operation at word 2 or later.
+- The m = 4 images are not run (their programs are longer than 96 words).
+- The reciprocal on multipliers (recip branch) is not taken in. `kh_sched_core`
+  keeps `rcp` in a register when the reciprocal is done, so any latency up to
+  7 cycles meets `det + 8`.
