@@ -343,8 +343,26 @@ module kh_sched_core
 
     assign seq_shift = seq_on || go;
     assign seq_len = seq_prologue ? pro_len : step_len;
-    assign now_active = seq_shift && seq_t >= 0 && seq_t < $signed({1'b0, seq_len});
-    assign ahead_active = seq_shift && seq_t >= -1 && seq_t + 8'sd1 < $signed({1'b0, seq_len});
+    // Whether word_now and word_ahead hold words of the program is known a
+    // cycle ahead. Word 0 of the step program acts with go.
+    logic now_in, ahead_in;
+    assign now_active = (seq_on && now_in) || go;
+    assign ahead_active = seq_shift && ahead_in;
+
+    always_ff @(posedge clk) begin
+        if (seq_shift) begin
+            now_in <= seq_t + 8'sd1 >= 0 && seq_t + 8'sd1 < $signed({1'b0, seq_len});
+            ahead_in <= seq_t + 8'sd2 >= 0 && seq_t + 8'sd2 < $signed({1'b0, seq_len});
+        end
+        if (seq_last) begin
+            now_in <= 1'b0;
+            ahead_in <= step_len > 7'd1;
+        end
+        if (pro_start || rst_ctl || rst_cfg) begin
+            now_in <= 1'b0;
+            ahead_in <= 1'b0;
+        end
+    end
     // The last word is found a cycle early, to keep the compare off the commit path
     logic seq_last_next;
     always_ff @(posedge clk)
@@ -805,7 +823,7 @@ module kh_sched_core
     logic [6:0] op_dest;
     word_t op_value;
     logic op_late;
-    logic [26:0] op_rounded;
+    logic op_carry_out;
 
     always_comb begin
         op_pick = 1'b0;
@@ -829,30 +847,38 @@ module kh_sched_core
             op_dest = now_word.c_dest;
             op_value = state_rdata[1];
         end
-        op_rounded = rne18(op_value);
+        // Overflow of RNE18 from the bits alone, without its carry chain
+        op_carry_out = op_value[42:35] == 8'hff ||
+                       (op_value[42:35] == 8'hfe && (&op_value[34:18]) && op_value[17] &&
+                        ((|op_value[16:0]) || op_value[18]));
     end
 
-    // The overflow of a rounding into the operand store counts in the cycle of
-    // its write, which is no later than step_done, to keep the rounding off the
-    // commit path
+    // The value is registered as it is picked and rounded in the cycle of its
+    // write. Its overflow counts in that cycle, which is no later than
+    // step_done, and is found from the bits alone to keep it off the commit path.
     logic [2:0] op_overflow;
+    word_t op_held;
+    logic [26:0] op_rounded;
 
     always_ff @(posedge clk) begin
         op_overflow <= '0;
-        if (op_pick && op_rounded[26]) begin
+        if (op_pick && op_carry_out) begin
             if (op_dest[6]) op_overflow[2] <= 1'b1;
             else if (op_late) op_overflow[1] <= 1'b1;
             else op_overflow[0] <= 1'b1;
         end
-        if (rst_ctl) op_overflow <= '0;
-    end
-
-    always_ff @(posedge clk) begin
         operand_we <= op_pick || sine_valid;
         operand_waddr <= sine_valid ? sine_dest : op_dest;
-        operand_wdata <= sine_valid ? sine_operand : op_rounded[25:0];
-        if (rst_ctl) operand_we <= 1'b0;
+        op_held <= sine_valid ? operand_value(sine_operand) : op_value;
+        if (rst_ctl) begin
+            op_overflow <= '0;
+            operand_we <= 1'b0;
+        end
     end
+
+    // An operand passes RNE18 unchanged
+    assign op_rounded = rne18(op_held);
+    assign operand_wdata = op_rounded[25:0];
 
     // Sine values, the phase read in the word's own cycle
 
@@ -926,13 +952,29 @@ module kh_sched_core
     assign done_now = now_word.step_done || seq_last;
     assign finish = in_step && (done_now || done_wait) && queue_empty && !queue_push;
     assign pro_finish = pro_busy && (now_word.step_done || seq_last);
-    assign commit = finish && (step_faults | faults_now) == '0;
 
-    assign go = step_start && running && !in_step && !pro_busy && seq_primed && !seq_on && !halt_all &&
-                !loading && !clearing;
+    // The commit and the fault bookkeeping of a step act in the cycle after
+    // step_done, to keep the fault checks of the last results off the bank
+    // bits. The next step's reads of word 0 are made after that cycle, so the
+    // step program must end two cycles before the next step_start.
+    logic finish_q;
+    logic [3:0] fault_q;
+    always_ff @(posedge clk) begin
+        finish_q <= finish && !rst_ctl;
+        if (finish) fault_q <= step_faults | faults_now;
+    end
+    assign commit = finish_q && fault_q == '0;
+
+    // The conditions of a step start other than step_start itself are taken a
+    // cycle ahead
+    logic go_ready;
+    always_ff @(posedge clk)
+        go_ready <= !in_step && !pro_busy && seq_primed && !seq_on && !loading && !clearing && !finish &&
+                    !finish_q && !rst_ctl && !rst_cfg;
+    assign go = step_start && running && go_ready && !halt_all;
 
     assign store_commit = commit || pro_finish;
-    assign store_drop = finish || rst_ctl;
+    assign store_drop = finish_q || rst_ctl;
     assign store_zero = load_start;
 
     // out_done and step_done act in the cycle of their word, and the fault
@@ -943,10 +985,14 @@ module kh_sched_core
     assign out_fault_now = (early_faults | faults_early_now) != '0;
     assign step_fault_now = (step_faults | faults_now) != '0;
     assign out_fault = out_done ? out_fault_now : out_fault_held;
-    assign step_fault = step_done ? step_fault_now : step_fault_held;
+    assign step_fault = step_done ? step_fault_now : finish_q ? fault_q != '0 : step_fault_held;
 
     logic [7:0] fault_code_held;
-    assign fault_code = step_done && step_fault_now ? {4'd0, step_faults | faults_now} : fault_code_held;
+    always_comb begin
+        fault_code = fault_code_held;
+        if (finish_q && fault_q != '0) fault_code = {4'd0, fault_q};
+        if (step_done && step_fault_now) fault_code = {4'd0, step_faults | faults_now};
+    end
 
     always_ff @(posedge clk) begin
         if (in_step) begin
@@ -964,13 +1010,6 @@ module kh_sched_core
         if (finish) begin
             in_step <= 1'b0;
             done_wait <= 1'b0;
-            step_fault_held <= step_fault_now;
-            carried <= commit ? {1'b0, deferred || overflow_defer, 2'b00} : '0;
-            if ((step_faults | faults_now) != '0) begin
-                faulted <= 1'b1;
-                fault_code_held <= {4'd0, step_faults | faults_now};
-                running <= 1'b0;
-            end
             if (halt_request) begin
                 running <= 1'b0;
                 halt_request <= 1'b0;
@@ -1020,6 +1059,17 @@ module kh_sched_core
             else running <= 1'b0;
         end
         if (halt_all) running <= 1'b0;
+
+        // A faulted step halts the core after any run command of the same cycle
+        if (finish_q) begin
+            step_fault_held <= fault_q != '0;
+            carried <= fault_q == '0 ? {1'b0, deferred, 2'b00} : '0;
+            if (fault_q != '0) begin
+                faulted <= 1'b1;
+                fault_code_held <= {4'd0, fault_q};
+                running <= 1'b0;
+            end
+        end
 
         if (rst_ctl) begin
             in_step <= 1'b0;
@@ -1090,7 +1140,7 @@ module kh_sched_core
         if (y_write || clearing) y_mem[clearing ? clear_index[4:0] : {!y_bank[y_index], y_index}] <= clearing ? '0 : nr_value;
         if (y_write) y_marked[y_index] <= 1'b1;
         if (commit) y_bank <= y_bank ^ y_marked ^ (y_write && !y_marked[y_index] ? 16'(1) << y_index : '0);
-        if (finish || rst_ctl) y_marked <= '0;
+        if (finish_q || rst_ctl) y_marked <= '0;
         if (rst_cfg) begin
             y_bank <= '0;
             y_marked <= '0;
@@ -1277,7 +1327,7 @@ module kh_sched_core
     logic unused_outputs;
     assign unused_outputs = ^{n_out_positive, n_ready, n_sign_tag[12:5], n_sign_tag[2:0], l_out_positive,
                               l_sign_valid, l_sign_tag, l_sign_positive, l_out_tag[3:1], cfg_p, use_m,
-                              rcp_ready, l_ready, rcp_tag, n_out_tag[4:3]};
+                              rcp_ready, l_ready, rcp_tag, n_out_tag[4:3], op_rounded[26]};
 
 `ifndef SYNTHESIS
     // Timing rules of the microprogram, checked as the core runs it
@@ -1305,6 +1355,13 @@ module kh_sched_core
                 $error("kh_sched_core: L slot %0d takes a table word that was not read two cycles before", s);
     end
 
+    // A running core takes every step_start once the step before has ended
+    // and its commit is done, which needs the program to end three cycles
+    // before the next step_start
+    always_ff @(posedge clk)
+        if (step_start && running && !in_step && !pro_busy && !halt_all && !go)
+            $error("kh_sched_core: step_start less than three cycles after the end of the step before");
+
     // rcp is used only once this step's reciprocal is in place
     always_ff @(posedge clk)
         if (now_word.n_valid && now_word.n_first == 2'd1 && !rcp_ready)
@@ -1314,6 +1371,11 @@ module kh_sched_core
     always_ff @(posedge clk)
         if (now_word.n_valid && now_word.n_pass == 2'd2 && now_word.n_slots[1])
             $error("kh_sched_core: a row with an operand pass-through term uses slot 1");
+
+    // The overflow found from the bits agrees with the rounding itself
+    always_ff @(posedge clk)
+        if (operand_we && (op_overflow != '0) != op_rounded[26])
+            $error("kh_sched_core: RNE18 overflow of %011h found as %b", op_held, op_overflow);
 
     // Each store takes one write a cycle
     always_ff @(posedge clk) begin

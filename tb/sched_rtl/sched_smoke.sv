@@ -25,6 +25,10 @@ module sched_smoke;
     int plant = 0;
     longint cycle = 0;
     longint start_cycle = 0;
+
+    // Loop bounds kept in variables so that the simulator does not unroll them
+    int lane_count = 4, state_count = 64, word_count = 64, program_count = 128, register_count = 9;
+    int row_registers = 384, switch_count = 32, pair_count = 16, wait_limit = 40;
     always @(posedge clk) cycle <= cycle + 1;
 
     // Number conversions
@@ -122,16 +126,16 @@ module sched_smoke;
     function automatic logic [31:0] expected_crc();
         logic [31:0] c;
         c = '1;
-        for (int k = 0; k < 4; k++)
-            for (int st = 0; st < 64; st++)
-                for (int i = 0; i < 64; i++) c = crc_update(c, table_shadow[k][st][i]);
+        for (int k = 0; k < lane_count; k++)
+            for (int st = 0; st < state_count; st++)
+                for (int i = 0; i < word_count; i++) c = crc_update(c, table_shadow[k][st][i]);
         c = crc_update(c, config_shadow);
-        for (int i = 0; i < 32; i++) c = crc_update(c, switch_shadow[i]);
-        for (int i = 0; i < 16; i++) c = crc_update(c, 32'd0);
-        for (int i = 0; i < 16; i++) c = crc_update(c, tie_shadow[i]);
-        for (int i = 0; i < 384; i++) c = crc_update(c, 32'd0);
-        for (int w = 0; w < 128; w++)
-            for (int i = 0; i < 9; i++) c = crc_update(c, program_words[w][32*i +: 32]);
+        for (int i = 0; i < switch_count; i++) c = crc_update(c, switch_shadow[i]);
+        for (int i = 0; i < pair_count; i++) c = crc_update(c, 32'd0);
+        for (int i = 0; i < pair_count; i++) c = crc_update(c, tie_shadow[i]);
+        for (int i = 0; i < row_registers; i++) c = crc_update(c, 32'd0);
+        for (int w = 0; w < program_count; w++)
+            for (int i = 0; i < register_count; i++) c = crc_update(c, program_words[w][32*i +: 32]);
         c = crc_update(c, header_shadow);
         return ~c;
     endfunction
@@ -179,7 +183,7 @@ module sched_smoke;
     localparam int STEP_LENGTH = 56;
 
     task automatic build_program();
-        for (int w = 0; w < 128; w++) program_words[w] = '0;
+        for (int w = 0; w < program_count; w++) program_words[w] = '0;
 
         // w0 and j0 rounded into banked operands 64 and 65
         field(PROLOGUE + 0, 232, 1, 1);
@@ -311,15 +315,45 @@ module sched_smoke;
         if (plant == 1) field(3, 38, 7, 64);
         if (plant == 2) field(26, 197, 1, 0);
         if (plant == 3) field(PROLOGUE + 9, 90, 2, 0);
+        // Programs that break a timing rule, each caught by its assertion in the RTL
+        if (plant == 5) begin
+            for (int b = 120; b < 232; b++) program_words[27][b] = program_words[28][b];
+            for (int b = 120; b < 232; b++) program_words[28][b] = 1'b0;
+        end
+        if (plant == 6) begin
+            for (int b = 20; b < 120; b++) program_words[PROLOGUE + 8][b] = program_words[PROLOGUE + 9][b];
+            for (int b = 20; b < 120; b++) program_words[PROLOGUE + 9][b] = 1'b0;
+        end
+        if (plant == 7) begin
+            for (int b = 20; b < 120; b++) program_words[43][b] = program_words[44][b];
+            for (int b = 20; b < 120; b++) program_words[44][b] = 1'b0;
+        end
+        if (plant == 8) field(1, 0, 4, 0);
+        if (plant == 9) begin
+            field(23, 232, 1, 1);
+            field(23, 233, 6, 0);
+            field(23, 240, 7, 9);
+        end
+        if (plant == 10) begin
+            l_slot(23, 0, 2, 2, 2, 0, 0);
+            field(23, 197, 1, 1);
+        end
+        if (plant == 12) begin
+            field(55, 260, 1, 0);
+            field(52, 259, 1, 0);
+            field(47, 259, 1, 1);
+            field(48, 260, 1, 1);
+        end
+        if (plant == 13) field(PROLOGUE + 9, 23, 8, 8'h03);
 
         // Model: one lane, one diode, m = 1, P = 2
-        for (int k = 0; k < 4; k++)
-            for (int st = 0; st < 64; st++)
-                for (int i = 0; i < 64; i++) table_shadow[k][st][i] = '0;
-        for (int i = 0; i < 32; i++) switch_shadow[i] = '0;
-        for (int i = 0; i < 16; i++) tie_shadow[i] = '0;
+        for (int k = 0; k < lane_count; k++)
+            for (int st = 0; st < state_count; st++)
+                for (int i = 0; i < word_count; i++) table_shadow[k][st][i] = '0;
+        for (int i = 0; i < switch_count; i++) switch_shadow[i] = '0;
+        for (int i = 0; i < pair_count; i++) tie_shadow[i] = '0;
         config_shadow = 32'h0000_0121;
-        header_shadow = 32'h0000_0121 | (STEP_LENGTH << 16) | (PROLOGUE_LENGTH << 24);
+        header_shadow = 32'h0000_0121 | ((plant == 11 ? 90 : STEP_LENGTH) << 16) | (PROLOGUE_LENGTH << 24);
         switch_shadow[0] = 32'h0000_0002;
         tie_shadow[0] = coef_of(0.5);
         write(20'h00010, config_shadow);
@@ -340,8 +374,8 @@ module sched_smoke;
         write(20'h01310, 32'(operand_of(0.5)));
         write(20'h01314, 32'h4000_0000);
         write(20'h01318, 32'h0000_0000);
-        for (int w = 0; w < 128; w++)
-            for (int i = 0; i < 9; i++)
+        for (int w = 0; w < program_count; w++)
+            for (int i = 0; i < register_count; i++)
                 if (program_words[w][32*i +: 32] != 0) write(20'h04000 + 20'(64 * w + 4 * i), program_words[w][32*i +: 32]);
         expect_word("UCODE readback", 20'h04000 + 20'(64 * 15 + 4 * 6), program_words[15][192 +: 32]);
 
@@ -357,6 +391,7 @@ module sched_smoke;
         repeat (40) @(negedge clk);
 
         // Step 1
+        if (plant == 11) run_step(89);
         run_step(90);
         expect_value("W0 step 1", 20'h01600, 2.5);
         expect_value("J00 step 1", 20'h01640, 11.75);
@@ -398,7 +433,7 @@ module sched_smoke;
         // CRC scan completes
         write(20'h00000, 32'd4);
         write(20'h00000, 32'd16);
-        for (int wait_count = 0; wait_count < 40; wait_count++) begin
+        for (int wait_count = 0; wait_count < wait_limit; wait_count++) begin
             repeat (1000) @(negedge clk);
             read(20'h00004, status);
             if (!status[2]) break;
@@ -409,6 +444,19 @@ module sched_smoke;
         end
         if (plant == 4) program_words[7][0] = 1'b1;
         expect_word("CRC", 20'h00008, expected_crc());
+
+        // An initial w that rounds up out of range faults the first step, early
+        write(20'h00000, 32'd4);
+        write_value(20'h01400, {1'b0, 8'd254, 35'h7_ffff_ffff});
+        write(20'h00000, 32'd8);
+        write(20'h00000, 32'd1);
+        repeat (40) @(negedge clk);
+        run_step(90);
+        expect_word("STATUS after the overflow", 20'h00004, 32'h0000_0402);
+        if (!out_fault) begin
+            $display("FAIL out_fault low after an early overflow");
+            errors++;
+        end
 
         if (errors == 0) $display("PASS kh_sched_core smoke");
         else $display("FAIL kh_sched_core smoke: %0d errors", errors);
