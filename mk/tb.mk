@@ -190,14 +190,14 @@ TB_TOP_TESTS := load phase fault clock_stop rxc_stop resets restart duplicate pl
 TB_TOP_STEPS := 300
 TB_TOP_IMAGE_SINE := tests/cases/tb/lane1.image.json
 
-# The tests that run the mixed converter, which needs more than 90 cycles a
-# step, run apart from the others, so that the known core overrun is
-# reported on its own. The resets test runs alone.
+# The tests that run the mixed converter, which the scheduled core cannot run
+# in its step, run apart from the others, so that the known overrun is
+# reported on its own. The resets and resume tests run alone.
 TB_TOP_STEP_TESTS := load fault
-TB_TOP_LINK_TESTS := pll_resume restart duplicate rxc_stop pll_lock capture phase clock_stop
+TB_TOP_LINK_TESTS := restart duplicate rxc_stop pll_lock capture phase clock_stop
 
 .PHONY: test-tb-top test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume tb-top-cases
-TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets
+TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume
 
 test-tb-top-resets: tb-top-resets
 
