@@ -325,7 +325,7 @@ rows for the three test converters.
        every state is still read and parity-checked, as the model reads it.
      - Compiler beat count per converter, core testbench with a parity error
        on a zero G word
-     - fixed in the plan
+     - met: slot ``k`` of L takes lane ``k``'s word; G sums are one beat an entry in the scheduler and the RTL
    * - R12
      - One N issues every lane's PASS rows in turn. The mixed converter has
        18 PASS rows, so its final state comes at cycle 29 instead of about
@@ -361,7 +361,7 @@ rows for the three test converters.
        customer's 47,600 LUT estimate, and is checked by synthesis of the
        first built core before the others.
      - ``make core-breakdown`` on the first core, then ``pack-check``
-     - open
+     - missed: the built core is 28,500 cells and the whole design 125 % (``runs/core-third.md``)
    * - R15
      - A late fault (a parity error in the post-solve pass near cycle 80)
        finds ``RNE18(j)`` of the step's history terms already in the only
@@ -373,7 +373,7 @@ rows for the three test converters.
        store (128 entries, one more index bit), with a bank bit per term
        flipped at commit, as in the second version.
      - Late parity fault, clear, run and compare with the model
-     - fixed in the plan
+     - met: ``j``, ``u``, ``w``, ``dw`` and the carried operands banked with a bit per entry; the late-fault test of the core bench passes
    * - R16
      - ``wp``, ``RNE18(j)`` and the next step's sources are formed by the
        previous step's schedule, so the first step after a load or a resume
@@ -383,7 +383,7 @@ rows for the three test converters.
        copies and the sources before the first step may start.
      - Load, run and fault, clear, run, compared with the model on the
        first step
-     - fixed in the plan
+     - met: the prologue runs while the core is halted after a load, a faulted or abandoned step, a source write and a CRC scan; load and restart tests pass
    * - R17
      - The scale (``RNE18(N_c) * rcp``) and the sine product (``A * s``)
        multiply two operands, but slot ``s`` of N always takes a table word.
@@ -394,7 +394,7 @@ rows for the three test converters.
        source amplitude; a part memory of 64 values; N takes both kinds of
        pass-through term, chosen per issue.
      - Core testbench on the mixed converter (sine sources with offsets)
-     - fixed in the plan
+     - met: slot 0's first factor and the pass-through kind chosen per issue; N bit for bit with both kinds (``runs/arith-nunit.md``)
    * - R18
      - ``m``, ``P`` and the lane enables are compiled into the microprogram,
        but ``CONFIG`` stays writable and the model follows ``CONFIG``, so a
@@ -404,20 +404,20 @@ rows for the three test converters.
      - The microprogram's header holds ``m``, ``P`` and the lane enables,
        and a run with a ``CONFIG`` that differs from it is refused.
      - Testbench writing a mismatched ``CONFIG``
-     - fixed in the plan
+     - met: a run is refused while ``CONFIG`` differs from the header once one is written; the refusal test passes
    * - R19
      - The microprogram word needs at least 208 bits, not 180.
      - medium
      - Seven EBRs a core, and the compiler checks the layout's width.
      - Compiler unit test of the field layout
-     - fixed in the plan
+     - met: 261 bits in eight EBRs; the encoder's field test checks the layout
    * - R20
      - The natural converter's residual row 3 has g-terms in bank 7 of
        three lanes, so three beats instead of two.
      - low
      - The scheduler models the slot of every g-term.
      - Schedule checker on the natural converter
-     - open
+     - met: the scheduler packs g-terms by their slots and its checker verifies them
    * - R21
      - Sources for the next step are computed at a fixed cycle, so a
        ``SOURCE`` write accepted after it would be lost.
@@ -426,7 +426,7 @@ rows for the three test converters.
        to the step boundary, as it already does while the source unit
        computes.
      - Mixed converter run with source writes at every offset of the step
-     - fixed in the plan
+     - met: held from the first source operation to cycle 1 of the next step, no source operation before word 4; the source test at every offset passes
    * - R22
      - A reciprocal from a seed, one refinement and a correction takes
        about 10 cycles, which moves the forced converter's DAC write from
@@ -434,4 +434,4 @@ rows for the three test converters.
      - low
      - The latency is taken from the RTL, and the schedule uses it.
      - Exhaustive reciprocal test, forced timeline
-     - open
+     - met: the reciprocal takes 4 cycles on multipliers, exact on every divisor
