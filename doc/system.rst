@@ -656,11 +656,11 @@ each DAC channel registers its own index compares beside it, so that logic
 sits on the long wire. Only the carry of the rounding and the capture are left
 for the next cycle. The latency figures count both stages. The trips capture a
 cycle later from their own registered copy of the streams, which keeps their
-compares off the long wire and their selectors off the channels' capture
-path.
+compares off the long wire. Their values reach them through the block RAM
+history that the tap writes.
 
-The DAC channels share one code pipeline per bus, so a bus needs one
-multiplier. The pipeline runs four stages from the captured operand to the
+The DAC channels share one code pipeline per bus, and a bus takes three
+multipliers, one for the product and two that place it on the code grid. The pipeline runs four stages from the captured operand to the
 code. Instead of normalizing the sum, it places the product and the offset on
 a fixed grid around the integer part (2^-45 to 2^17), adds them there and
 reads the code off the grid. Because codes are computed as operands arrive,
@@ -733,10 +733,9 @@ run records give the breakdown.
      - 0
      - 4,200
 
-One core comes to 31,731 LUT4, 2,803 carry cells and 1,207 LUT RAM cells, 34
-EBRs and 30 multipliers (second version, ``runs/core-second.md``, which also
-breaks it down by unit). The whole design synthesizes to 118,790 LUT4, 10,432
-carry cells, 111 EBRs and 94 multipliers, which packs into 202 % of the
-device's logic cells and 70 % of its flip-flops. The core estimate is the
+One scheduled core comes to about 28,500 logic cells, 57 EBRs and 23
+multipliers (``runs/core-third.md``, which also breaks it down by unit). The
+whole design packs into 104,764 logic cells, 125 % of the device, and 50 % of
+its flip-flops (at 47adbba). With the second core it was 202 %. The core estimate is the
 plan's 900 for gate capture and switch logic, 1,000 for the table store,
 5,500 for the engine and 5,000 for the solver.
