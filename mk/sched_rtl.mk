@@ -87,7 +87,7 @@ test-sched-smoke: $(SCHED_SMOKE)
 	    > $(SCHED_BUILD)/smoke/overflow_plant/kh_sched_core.sv
 	@! cmp -s rtl/sched/kh_sched_core.sv $(SCHED_BUILD)/smoke/overflow_plant/kh_sched_core.sv
 	verilator --binary --timing --timescale 1ns/1ps -j 8 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style --assert \
-	    --top-module sched_smoke -Mdir $(SCHED_BUILD)/smoke/overflow_plant/obj $(filter-out rtl/sched/kh_sched_core.sv,$(SCHED_RTL)) \
+	    --top-module sched_smoke -Mdir $(SCHED_BUILD)/smoke/overflow_plant/obj $(filter-out rtl/sched/kh_sched_core.sv,$(SCHED_RTL_FILES)) \
 	    $(SCHED_BUILD)/smoke/overflow_plant/kh_sched_core.sv tb/sched_rtl/sched_smoke.sv > $(SCHED_BUILD)/smoke/overflow_plant/build.log
 	$(SCHED_BUILD)/smoke/overflow_plant/obj/Vsched_smoke > $(SCHED_BUILD)/smoke/overflow_plant/run.log 2>&1 || true
 	@grep -q "RNE18 overflow of" $(SCHED_BUILD)/smoke/overflow_plant/run.log

@@ -1362,9 +1362,21 @@ module kh_sched_core
         if (step_start && running && !in_step && !pro_busy && !halt_all && !go)
             $error("kh_sched_core: step_start less than three cycles after the end of the step before");
 
-    // rcp is used only once this step's reciprocal is in place
+    // rcp is used only from det G + 8, the page's rule, although the
+    // reciprocal itself is ready earlier
+    logic [3:0] rcp_age;
+    logic rcp_aging;
+    always_ff @(posedge clk) begin
+        if (rcp_aging && rcp_age != 4'd15) rcp_age <= rcp_age + 4'd1;
+        if (det_result) begin
+            rcp_aging <= 1'b1;
+            rcp_age <= '0;
+        end
+        if (go || pro_start || rst_ctl) rcp_aging <= 1'b0;
+    end
+
     always_ff @(posedge clk)
-        if (now_word.n_valid && now_word.n_first == 2'd1 && !rcp_ready)
+        if (now_word.n_valid && now_word.n_first == 2'd1 && (!rcp_ready || !rcp_aging || rcp_age < 4'd7))
             $error("kh_sched_core: N issue reads rcp before the reciprocal of this step is ready");
 
     // The operand pass-through term uses slot 1, so the row must leave it free
