@@ -54,6 +54,7 @@ cells as nextpnr packs them:
 | second core, five streams (ebb8792) | 169,689 | 202 % |
 | scheduled core, old DAC block, two streams (integration, first synthesis) | 110,100 | 131 % |
 | scheduled core and DAC rework (47adbba) | 104,764 | 125 % |
+| the same at the landing's CI run (70b513e) | 105,446 | 126 % |
 
 ```
 TRELLIS_FF         42518    83640    50%
