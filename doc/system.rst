@@ -209,6 +209,17 @@ presented early cannot overtake the code due. A write to ``SELECT``, ``GAIN``
 or ``OFFSET`` and the control reset queue the kept operand again, so the next
 write uses the current settings.
 
+A bus keeps the gain, the offset and the offset placed on the code grid of its
+three channels in LUT RAM, read at the issued channel, which replaces a
+register set per channel and their three-way mux. The RAM is not cleared by the
+configuration reset. The bus therefore gives a setting not written since that
+reset a zero exponent, and the pipeline takes it as zero, exactly as the
+cleared register. The register read-back comes from a second copy of each
+setting, so the pipeline never waits for a bus read. Each bus has three
+multipliers: one forms the product and two move it onto the code grid, each
+half of the product times a power of two, which replaces four levels of the
+shifter behind the product.
+
 Two cycles after ``out_done`` reaches the tap, every channel of that core
 requests a write. A bus writes one channel per cycle in channel order. A write
 waits while its channel still has an earlier operand waiting or in the first
@@ -251,6 +262,48 @@ table when another core's operand for the same bus entered the pipeline in the
 same cycles. The cores present every ``y`` and ``w`` at least one cycle before
 ``out_done``. A signal presented in the ``out_done`` cycle itself is still
 written with its own code, but its bus may then write one cycle later.
+
+The trips need no short latency, so their comparators share one selection.
+Every stream value of the last 16 cycles is kept in block RAM, one word of all
+streams a cycle. Each trip compares its ``SELECT`` with a registered copy of
+the stream indices that sits beside the tap register, and notes the stream and
+RAM slot of its signal's last value. One engine then takes a waiting trip each
+cycle, addresses the RAM in the next cycle from registers only, keeps the value
+and compares it with the trip's limits. The RAM's output is registered once
+more before the stream select, because its clock-to-output time leaves no room
+for the select in the same cycle. A trip served in the current round waits
+until every other waiting trip has had its turn, so a value waits for at most
+seven others and is always read before its slot is written again. A limit
+write, a control reset and a fetch that gives the limit RAM to a bus read
+queue the trip's kept value again, so a new limit applies within a few cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Trip event
+   * - -1
+     - value at the core's stream port
+   * - 0
+     - value in the tap register, index compared with every trip's signal
+   * - 1
+     - trip picked
+   * - 2
+     - its RAM slot addressed
+   * - 3
+     - RAM output registered
+   * - 4
+     - value selected from its stream and kept, limits read
+   * - 5
+     - compared with the limits
+   * - 6
+     - trip line register loaded, the line follows at the start of cycle 7
+
+A value thus reaches its trip line 8 cycles after it is at the stream port,
+three cycles later than with a selector per trip, and one cycle more for every
+other trip whose value arrives within 8 cycles before or 7 after it, at most 15
+in all. The unit testbench checks every trip in every cycle from that bound on,
+and fails when told to expect 7.
 
 Capture
 -------
@@ -603,11 +656,11 @@ each DAC channel registers its own index compares beside it, so that logic
 sits on the long wire. Only the carry of the rounding and the capture are left
 for the next cycle. The latency figures count both stages. The trips capture a
 cycle later from their own registered copy of the streams, which keeps their
-compares off the long wire and their selectors off the channels' capture
-path.
+compares off the long wire. Their values reach them through the block RAM
+history that the tap writes.
 
-The DAC channels share one code pipeline per bus, so a bus needs one
-multiplier. The pipeline runs four stages from the captured operand to the
+The DAC channels share one code pipeline per bus, and a bus takes three
+multipliers, one for the product and two that place it on the code grid. The pipeline runs four stages from the captured operand to the
 code. Instead of normalizing the sum, it places the product and the offset on
 a fixed grid around the integer part (2^-45 to 2^17), adds them there and
 reads the code off the grid. Because codes are computed as operands arrive,
@@ -648,13 +701,15 @@ run records give the breakdown.
      - 34
      - 30
      - 12,400
-   * - DAC channels and buses, trips, result tap and their registers (and 38
-       LUT RAM cells of 16 x 4 bits for register read-back)
+   * - DAC channels and buses, trips, result tap and their registers, at five
+       result streams a core (and 165 LUT RAM cells of 16 x 4 bits for bus
+       settings, read-back and trip state; at two streams 8,054 LUT4, 551
+       carry cells and 5 EBR)
      - 1
-     - 15,802
-     - 862
-     - 0
-     - 4
+     - 11,595
+     - 668
+     - 11
+     - 12
      - 1,800
    * - scheduler, supervision, safe-code mirror and fallback, register fan-out
      - 1
@@ -678,10 +733,9 @@ run records give the breakdown.
      - 0
      - 4,200
 
-One core comes to 31,731 LUT4, 2,803 carry cells and 1,207 LUT RAM cells, 34
-EBRs and 30 multipliers (second version, ``runs/core-second.md``, which also
-breaks it down by unit). The whole design synthesizes to 118,790 LUT4, 10,432
-carry cells, 111 EBRs and 94 multipliers, which packs into 202 % of the
-device's logic cells and 70 % of its flip-flops. The core estimate is the
+One scheduled core comes to about 28,500 logic cells, 57 EBRs and 23
+multipliers (``runs/core-third.md``, which also breaks it down by unit). The
+whole design packs into 104,764 logic cells, 125 % of the device, and 50 % of
+its flip-flops (at 47adbba). With the second core it was 202 %. The core estimate is the
 plan's 900 for gate capture and switch logic, 1,000 for the table store,
 5,500 for the engine and 5,000 for the solver.

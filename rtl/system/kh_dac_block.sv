@@ -31,23 +31,34 @@ module kh_dac_block #(
     output logic [7:0]                          trip
 );
 
+  // Register bus request stage. The address decode and the write strobes of
+  // the settings reach across the block, so they start from registers.
+  logic        req_q, we_q;
+  logic [23:0] addr_q;
+  logic [31:0] wdata_q;
+
+  always_ff @(posedge clk or posedge rst_ctl)
+    if (rst_ctl) req_q <= 1'b0;
+    else req_q <= bus_req;
+
+  always_ff @(posedge clk) begin
+    we_q    <= bus_we;
+    addr_q  <= bus_addr;
+    wdata_q <= bus_wdata;
+  end
+
   localparam int CHANNELS = 12;
   localparam int TRIPS    = 8;
   localparam int N        = CORES * STREAMS;
 
   // Registers
   logic [CHANNELS-1:0][7:0]  select;
-  logic [CHANNELS-1:0][25:0] gain;
-  logic [CHANNELS-1:0][25:0] offset;
-  logic [CHANNELS-1:0][62:0] offset_grid;
   logic [CHANNELS-1:0][13:0] last_code;
   logic [TRIPS-1:0][4:0]     trip_enable;
   logic [TRIPS-1:0][7:0]     trip_select;
-  logic [TRIPS-1:0][25:0]    trip_upper;
-  logic [TRIPS-1:0][25:0]    trip_lower;
 
-  wire [15:0] offset_addr = bus_addr[15:0];
-  wire        write       = bus_req && bus_we && !rst_ctl;
+  wire [15:0] offset_addr = addr_q[15:0];
+  wire        write       = req_q && we_q && !rst_ctl;
   wire        is_channel  = offset_addr[15:9] == 7'd0 && 32'(offset_addr[8:5]) < CHANNELS;
   wire        is_trip     = offset_addr[15:7] == 9'h008;
   wire [3:0]  channel     = offset_addr[8:5];
@@ -56,37 +67,25 @@ module kh_dac_block #(
   // The offset is also kept on the code grid, so the pipeline needs no shifter for it
   logic [62:0] write_grid;
 
-  kh_dac_grid write_place (.offset(bus_wdata[25:0]), .grid(write_grid));
+  kh_dac_grid write_place (.offset(wdata_q[25:0]), .grid(write_grid));
 
   always_ff @(posedge clk or posedge rst_cfg)
     if (rst_cfg) begin
       select      <= '0;
-      gain        <= '0;
-      offset      <= '0;
-      offset_grid <= '0;
       safe_code   <= '0;
       trip_enable <= '0;
       trip_select <= '0;
-      trip_upper  <= '0;
-      trip_lower  <= '0;
     end else if (write) begin
       if (is_channel)
         case (offset_addr[4:0])
-          5'h00: select[channel]    <= bus_wdata[7:0];
-          5'h04: gain[channel]      <= bus_wdata[25:0];
-          5'h08: begin
-            offset[channel]      <= bus_wdata[25:0];
-            offset_grid[channel] <= write_grid;
-          end
-          5'h0C: safe_code[channel] <= bus_wdata[13:0];
+          5'h00: select[channel]    <= wdata_q[7:0];
+          5'h0C: safe_code[channel] <= wdata_q[13:0];
           default: ;
         endcase
       if (is_trip)
         case (offset_addr[3:0])
-          4'h0: trip_enable[trip_number] <= bus_wdata[4:0];
-          4'h4: trip_select[trip_number] <= bus_wdata[7:0];
-          4'h8: trip_upper[trip_number]  <= bus_wdata[25:0];
-          4'hC: trip_lower[trip_number]  <= bus_wdata[25:0];
+          4'h0: trip_enable[trip_number] <= wdata_q[4:0];
+          4'h4: trip_select[trip_number] <= wdata_q[7:0];
           default: ;
         endcase
     end
@@ -100,8 +99,6 @@ module kh_dac_block #(
   logic [13:0] safe_copy [16];
   logic [4:0]  enable_copy [8];
   logic [7:0]  trip_select_copy [8];
-  logic [25:0] upper_copy [8];
-  logic [25:0] lower_copy [8];
 
   wire       word      = offset_addr[1:0] == 2'd0;
   wire [1:0] field     = offset_addr[3:2];
@@ -109,14 +106,12 @@ module kh_dac_block #(
   wire       trip_w    = write && is_trip && word;
 
   always_ff @(posedge clk) begin
-    if (channel_w && field == 2'd0) select_copy[channel] <= bus_wdata[7:0];
-    if (channel_w && field == 2'd1) gain_copy[channel] <= bus_wdata[25:0];
-    if (channel_w && field == 2'd2) offset_copy[channel] <= bus_wdata[25:0];
-    if (channel_w && field == 2'd3) safe_copy[channel] <= bus_wdata[13:0];
-    if (trip_w && field == 2'd0) enable_copy[trip_number] <= bus_wdata[4:0];
-    if (trip_w && field == 2'd1) trip_select_copy[trip_number] <= bus_wdata[7:0];
-    if (trip_w && field == 2'd2) upper_copy[trip_number] <= bus_wdata[25:0];
-    if (trip_w && field == 2'd3) lower_copy[trip_number] <= bus_wdata[25:0];
+    if (channel_w && field == 2'd0) select_copy[channel] <= wdata_q[7:0];
+    if (channel_w && field == 2'd1) gain_copy[channel] <= wdata_q[25:0];
+    if (channel_w && field == 2'd2) offset_copy[channel] <= wdata_q[25:0];
+    if (channel_w && field == 2'd3) safe_copy[channel] <= wdata_q[13:0];
+    if (trip_w && field == 2'd0) enable_copy[trip_number] <= wdata_q[4:0];
+    if (trip_w && field == 2'd1) trip_select_copy[trip_number] <= wdata_q[7:0];
   end
 
   logic [CHANNELS-1:0][3:0] channel_written;
@@ -131,8 +126,9 @@ module kh_dac_block #(
       if (trip_w) trip_written[trip_number][field] <= 1'b1;
     end
 
-  // Read-back
-  logic [25:0] channel_value, trip_value;
+  // Read-back. The trip limits live in the trip unit, whose compare gives way
+  // to a bus read.
+  logic [25:0] channel_value, trip_value, read_upper, read_lower;
 
   always_comb begin
     case (field)
@@ -144,8 +140,8 @@ module kh_dac_block #(
     case (field)
       2'd0: trip_value = 26'(enable_copy[trip_number]);
       2'd1: trip_value = 26'(trip_select_copy[trip_number]);
-      2'd2: trip_value = upper_copy[trip_number];
-      default: trip_value = lower_copy[trip_number];
+      2'd2: trip_value = read_upper;
+      default: trip_value = read_lower;
     endcase
   end
 
@@ -154,13 +150,13 @@ module kh_dac_block #(
       bus_ack   <= 1'b0;
       bus_rdata <= '0;
     end else begin
-      bus_ack   <= bus_req;
+      bus_ack   <= req_q;
       bus_rdata <= '0;
-      if (bus_req && !bus_we && is_channel && word) begin
+      if (req_q && !we_q && is_channel && word) begin
         if (offset_addr[4] == 1'b0 && channel_written[channel][field]) bus_rdata <= 32'(channel_value);
         if (offset_addr[4:2] == 3'd4) bus_rdata <= 32'(last_code[channel]);
       end
-      if (bus_req && !bus_we && is_trip && word && trip_written[trip_number][field])
+      if (req_q && !we_q && is_trip && word && trip_written[trip_number][field])
         bus_rdata <= 32'(trip_value);
     end
 
@@ -204,43 +200,59 @@ module kh_dac_block #(
     );
   end
 
-  // Buses
+  // Buses. Gain, offset and the offset's grid live in each bus's LUT RAM, and
+  // the copies above serve the read-back.
+  logic [1:0] bus_of_channel, channel_in_bus;
+
+  always_comb
+    case (channel)
+      4'd0, 4'd1, 4'd2:   bus_of_channel = 2'd0;
+      4'd3, 4'd4, 4'd5:   bus_of_channel = 2'd1;
+      4'd6, 4'd7, 4'd8:   bus_of_channel = 2'd2;
+      default:            bus_of_channel = 2'd3;
+    endcase
+
+  assign channel_in_bus = 2'(channel - {bus_of_channel, 1'b0} - 4'(bus_of_channel));
+
+  logic [CHANNELS-1:0][1:0] settings_set;
+
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_settings_set
+    assign settings_set[ch] = channel_written[ch][2:1];
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_bus
     kh_dac_bus bus_unit (
         .clk(clk), .rst(rst_ctl), .safe_state(safe_state),
         .operand(operand[3 * b +: 3]), .capturing(capturing[3 * b +: 3]), .done_now(done_now[3 * b +: 3]),
         .recompute(recompute[3 * b +: 3]),
         .write_event(write_event[3 * b +: 3]), .write_safe(write_safe[3 * b +: 3]),
-        .gain(gain[3 * b +: 3]), .offset(offset[3 * b +: 3]), .offset_grid(offset_grid[3 * b +: 3]),
+        .gain_write(channel_w && field == 2'd1 && bus_of_channel == 2'(b)),
+        .offset_write(channel_w && field == 2'd2 && bus_of_channel == 2'(b)),
+        .write_channel(channel_in_bus), .write_operand(wdata_q[25:0]), .write_grid(write_grid),
+        .settings_set(settings_set[3 * b +: 3]),
         .safe_code(safe_code[3 * b +: 3]),
         .data(dac_data[b]), .write(dac_write[b]), .last_code(last_code[3 * b +: 3])
     );
   end
 
-  // Trips. They capture one cycle after the channels, from their own copy of the
-  // streams, which keeps them off the channels' capture path.
-  logic [N-1:0]       trip_valid;
-  logic [N-1:0][5:0]  trip_index;
-  logic [N-1:0][25:0] trip_operand;
+  // Trips
+  logic [7:0][1:0] limit_set;
 
-  always_ff @(posedge clk or posedge rst_ctl)
-    if (rst_ctl) trip_valid <= '0;
-    else trip_valid <= res_valid;
-
-  always_ff @(posedge clk) begin
-    trip_index   <= res_index;
-    trip_operand <= tap_operand;
+  for (genvar t = 0; t < TRIPS; t++) begin : g_limit_set
+    assign limit_set[t] = trip_written[t][3:2];
   end
 
-  for (genvar t = 0; t < TRIPS; t++) begin : g_trip
-    kh_trip #(.CORES(CORES), .STREAMS(STREAMS)) trip_unit (
-        .clk(clk), .rst(rst_ctl),
-        .enable(trip_enable[t]), .select(trip_select[t]),
-        .upper(trip_upper[t]), .lower(trip_lower[t]),
-        .safe_state(safe_state), .core_fault(core_fault),
-        .res_valid(trip_valid), .res_index(trip_index), .tap_operand(trip_operand),
-        .trip(trip[t])
-    );
-  end
+  kh_trip #(.CORES(CORES), .STREAMS(STREAMS)) trips (
+      .clk(clk), .rst(rst_ctl),
+      .enable(trip_enable), .select(trip_select),
+      .safe_state(safe_state), .core_fault(core_fault),
+      .write_upper(trip_w && field == 2'd2), .write_lower(trip_w && field == 2'd3),
+      .write_trip(trip_number), .write_data(wdata_q[25:0]),
+      .limit_set(limit_set),
+      .read_request(req_q && !we_q && is_trip), .read_trip(trip_number),
+      .read_upper(read_upper), .read_lower(read_lower),
+      .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
+      .trip(trip)
+  );
 
 endmodule

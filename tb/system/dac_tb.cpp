@@ -3,6 +3,7 @@
 #include <deque>
 #include <map>
 #include <set>
+#include <string>
 #include <memory>
 
 #include "Vdac_wrap.h"
@@ -11,7 +12,11 @@
 #include "verilated.h"
 
 static const uint32_t ANY_CODE = 0xFFFFFFFF;
-static const int CORES = 3, STREAMS = 5, CHANNELS = 12, TRIPS = 8, STEP = 90;
+#ifndef DAC_STREAMS
+#define DAC_STREAMS 5
+#endif
+
+static const int CORES = 3, STREAMS = DAC_STREAMS, CHANNELS = 12, TRIPS = 8, STEP = 90;
 
 static uint64_t operand_word(uint32_t operand) {
     return (uint64_t(operand >> 25 & 1) << 43) | (uint64_t(operand >> 17 & 0xFF) << 35) | (uint64_t(operand & 0x1FFFF) << 18);
@@ -165,9 +170,18 @@ public:
                 continue;
             Expected e = expected[ch].front();
             expected[ch].pop_front();
-            if (e.code != ANY_CODE)
+            if (e.code != ANY_CODE) {
                 check.check(data == e.code, "channel %d: code %u, expected %u (%s, cycle %ld)", ch, data, e.code, e.why,
                             cycle);
+
+                // Trip errors can fill the printed ones, so the first code error is repeated at the end
+                if (data != e.code && first_code_error.empty()) {
+                    char text[160];
+                    snprintf(text, sizeof text, "channel %d: code %u, expected %u (%s, cycle %ld)", ch, data, e.code,
+                             e.why, cycle);
+                    first_code_error = text;
+                }
+            }
             if (e.due >= 0)
                 check.check(cycle + 1 <= e.due && cycle + 1 >= e.origin + first_latency(),
                             "channel %d: at the pad in cycle %ld, due from %ld to %ld (%s)", ch, cycle + 1,
@@ -193,9 +207,23 @@ public:
         // Pads in the second half of the cycle
         for (int b = 0; b < 4; b++) check.check(field(dut->dac_data, b, 14) == data_at_rise[b], "bus %d data moved mid-cycle", b);
 
-        // Trips, settled late in the step
-        if (running && cycle % STEP == 85) {
+        // Trips, each as soon as its last value has had time to reach the line: trip_latency
+        // cycles from the stream port, one more for every other trip with a value in the
+        // cycles around it, and two cycles after a change of the safe state or a core fault
+        if (core_fault != seen_fault || safe_state != seen_safe) {
+            inputs_changed = cycle;
+            seen_fault = core_fault;
+            seen_safe = safe_state;
+        }
+        if (running && cycle - inputs_changed >= 2) {
             for (int t = 0; t < TRIPS; t++) {
+                long arrival = trip_arrival[t];
+                if (arrival < 0) continue;
+                uint8_t others = 0;
+                for (long c = arrival - 8; c <= arrival + 7; c++)
+                    if (trip_hits[c & 31].first == c) others |= trip_hits[c & 31].second;
+                others &= uint8_t(~(1u << t));
+                if (cycle < arrival + trip_latency + __builtin_popcount(others)) continue;
                 const Trip &trip = trips[t];
                 double signal = rne18_value(kept[trip.select >> 6 & 3][trip.select & 63]);
                 bool outside = signal > operand_value(trip.upper) || signal < operand_value(trip.lower);
@@ -255,9 +283,15 @@ public:
             for (const Beat &b : it->second) {
                 int slot = b.core * STREAMS + b.stream;
                 valid |= 1u << slot;
-                set_bits(dut->res_index.data(), 6 * slot, 6, uint64_t(b.index));
-                set_bits(dut->res_value.data(), 44 * slot, 44, b.value);
+                set_bits(dut->res_index, 6 * slot, 6, uint64_t(b.index));
+                set_bits(dut->res_value, 44 * slot, 44, b.value);
                 kept[b.core][b.index] = b.value;
+                for (int t = 0; t < TRIPS; t++)
+                    if (trips[t].select == uint32_t(b.core << 6 | b.index)) {
+                        trip_arrival[t] = cycle;
+                        if (trip_hits[cycle & 31].first != cycle) trip_hits[cycle & 31] = {cycle, 0};
+                        trip_hits[cycle & 31].second |= uint8_t(1u << t);
+                    }
                 for (int ch = 0; ch < CHANNELS; ch++)
                     if (channels[ch].select == uint32_t(b.core << 6 | b.index)) fresh[ch] = true;
             }
@@ -313,6 +347,17 @@ public:
             }
     }
 
+    // Trip settling: the cycle of each trip's last value (-1 until one came after its SELECT
+    // write) and, for the last 32 cycles, the trips that got a value in each
+    int trip_latency = 8;
+    long trip_arrival[TRIPS] = {-1, -1, -1, -1, -1, -1, -1, -1};
+    std::pair<long, uint8_t> trip_hits[32] = {};
+    uint8_t seen_fault = 0;
+    bool seen_safe = false;
+    long inputs_changed = 0;
+
+    std::string first_code_error;
+
     bool last_safe[CHANNELS] = {};
     bool fresh[CHANNELS] = {};
     uint32_t last_code[CHANNELS] = {};
@@ -321,6 +366,15 @@ public:
         expected[ch].push_back({code, safe, due, why, origin});
         last_safe[ch] = safe;
     }
+
+    // Verilator gives a port of up to 64 bits as one integer and a wider one as words
+    static void set_bits(uint64_t &port, int at, int width, uint64_t value) {
+        uint64_t mask = (width == 64 ? ~0ull : (1ull << width) - 1) << at;
+        port = (port & ~mask) | ((value << at) & mask);
+    }
+
+    template <typename Wide>
+    static void set_bits(Wide &port, int at, int width, uint64_t value) { set_bits(port.data(), at, width, value); }
 
     static void set_bits(uint32_t *words, int at, int width, uint64_t value) {
         for (int i = 0; i < width; i++) {
@@ -427,6 +481,7 @@ int main(int argc, char **argv) {
     bench.random.seed(uint64_t(plusarg(argc, argv, "seed", 5)));
     long steps = plusarg(argc, argv, "steps", 3000);
     bench.tdac = int(plusarg(argc, argv, "tdac", 9));
+    bench.trip_latency = int(plusarg(argc, argv, "trip_latency", 8));
     Checker &check = bench.check;
     bench.clocks->at(30000, [&] {
         bench.dut->rst_ctl = 0;
@@ -466,7 +521,14 @@ int main(int argc, char **argv) {
             trip.upper = operand(126, 134) & ~(1u << 25);
             trip.lower = operand(120, 134) | (1u << 25);
             if (t == 7) trip.lower = trip.upper = 0x0FE0000;
+
+            // Limits with a zero exponent are zero whatever their other bits. Their bits come
+            // from the round, so the random stream of the other stimulus stays as it was.
+            uint32_t bits = (0x1D3A5u * uint32_t(round + 1)) & 0x1FFFF;
+            if (t == 6) trip.lower = uint32_t(round % 2) << 25 | bits;
+            if (t == 5 && round % 2 == 1) trip.upper = 1u << 25 | bits;
             uint32_t base = 0x020400 + 0x10 * uint32_t(t);
+            bench.trip_arrival[t] = -1;
             bench.access(true, base + 0x0, trip.enable);
             bench.access(true, base + 0x4, trip.select);
             bench.access(true, base + 0x8, trip.upper);
@@ -573,6 +635,20 @@ int main(int argc, char **argv) {
         check.check(bench.access(false, 0x020400 + offset, 0) == 0, "register 0x%06x reads nonzero after the configuration reset",
                     0x020400 + offset);
 
+    // After the configuration reset every channel selects y0 of core 0 with zero gain and
+    // offset, so an out_done of core 0 writes code 0 on all twelve
+    for (int ch = 0; ch < CHANNELS; ch++) {
+        bench.channels[ch] = Channel();
+        bench.fresh[ch] = false;
+    }
+    long start = bench.cycle;
+    bench.beats[start + 3].push_back({0, 0, 0, kh_double_to_word(1000.5)});
+    bench.out_events[start + 6].first |= 1;
+    bench.run(30);
+    for (int ch = 0; ch < CHANNELS; ch++)
+        check.check(bench.expected[ch].empty() && bench.last_code[ch] == 0,
+                    "channel %d: code %u after the configuration reset, expected 0", ch, bench.last_code[ch]);
+
     printf("dac_tb: %ld steps, %ld codes compared with the model (%ld zero, %ld inside, %ld full scale, %ld ties), "
            "%ld pad strobes, %ld trip checks\n",
            steps, bench.codes_checked, bench.code_kinds[0], bench.code_kinds[1], bench.code_kinds[2], bench.ties,
@@ -587,6 +663,7 @@ int main(int argc, char **argv) {
                 bench.same_cycle.size(), bench.gain_writes);
     check.check(bench.code_kinds[0] > 100 && bench.code_kinds[1] > 1000 && bench.code_kinds[2] > 100,
                 "codes do not cover zero, the inside and full scale");
+    if (!bench.first_code_error.empty()) printf("dac_tb: first code error: %s\n", bench.first_code_error.c_str());
     bench.dut->final();
     return check.finish();
 }
