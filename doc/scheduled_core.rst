@@ -7,9 +7,10 @@ page, but it has no issue logic of its own. The compiler schedules every
 operation of the step into fixed cycles and writes a microprogram of one wide
 word per cycle, and the core reads one word per cycle and does what it says.
 The schedule is the same for every switch state, because the table layout is.
-This page is the plan of that core, as fixed after its review (cases R11 to
-R22 of the design review). It is not built yet, and the second version
-described by the core page is what the RTL holds today.
+This page is the design of that core, as fixed after its review (cases R11
+to R22 of the design review), and the RTL in ``rtl/sched`` builds it. The
+figures below that are marked as estimates come from the plan; the measured
+ones are in the run record of the third core.
 
 The scheduled core is meant to fit three cores into the device with the
 forced converter and every other model of up to three interface unknowns
