@@ -77,7 +77,8 @@ $(TB_SCHED_CASES)/forced.stim: $(TB_SCHED_CASES)/forced.image.json
 # Runs: image, test, stimulus (- for random gates)
 TB_SCHED_RUNS := forced:steps:forced lane1:steps:- discharge:steps:- \
   lane1:load:- lane1:restart:- lane1:late:- lane1:parity:- lane1:overflow:- lane1:overflow_hist:- \
-  lane1:refuse:- lane1:sources:- forced:sources:forced lane1:ucode:- forced:ucode:forced
+  lane1:refuse:- lane1:sources:- forced:sources:forced lane1:ucode:- forced:ucode:forced \
+  lane1:control:- forced:control:forced
 
 tb_sched_word = $(word $(2),$(subst :, ,$(1)))
 tb_sched_stim = $(if $(filter -,$(call tb_sched_word,$(1),3)),,+stim=$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),3).stim)

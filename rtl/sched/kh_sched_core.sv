@@ -452,9 +452,22 @@ module kh_sched_core
     assign ucode_reg = is_row ? {2'b00, offset[3:2]} : offset[5:2];
     assign bus_ucode_addr = is_row ? {1'b1, offset[10:4]} : {1'b0, offset[12:6]};
 
+    // A bus access to ROW or UCODE replaces word 2 of the step program at the
+    // port while a primed core waits, so the word is read again a cycle later.
+    // Otherwise the first step after a read-back would run with that register
+    // value in place of word 2.
+    logic refetch;
+    logic [7:0] refetch_addr;
+    always_ff @(posedge clk) refetch <= bus_pending && is_program && halted && !crc_busy && seq_primed;
+    assign refetch_addr = step_len > 7'd2 ? 8'd2 : 8'd2 - {1'b0, step_len};
+
     always_comb begin
         ucode_re = seq_read;
         ucode_raddr = seq_addr;
+        if (refetch && !seq_read) begin
+            ucode_re = 1'b1;
+            ucode_raddr = refetch_addr;
+        end
         if (crc_ucode_re) begin
             ucode_re = 1'b1;
             ucode_raddr = crc_ucode_addr;

@@ -148,6 +148,8 @@ public:
     long step_index = -1;
     bool step_open = false, out_seen = false, overran = false, started = false;
     kh::CoreStep expected;
+    kh::Core model_before;
+    long abandoned = 0;
     std::map<int, uint64_t> presented;
     uint64_t expect_j[32] = {};
     std::vector<Access> pending_model;
@@ -256,6 +258,7 @@ public:
         // The prologue runs while the core is halted, so the first step_start
         // after a run's acknowledge is computed, as in the model
         bool was_running = model.running();
+        model_before = model;
         if (was_running != bool(top->running))
             error("running output is %d at step_start, the model is %s", top->running, was_running ? "running" : "halted");
         expected = model.step(gates);
@@ -427,6 +430,26 @@ public:
         // Tables survive the configuration reset
         for (auto it = image_regs.begin(); it != image_regs.end();)
             it = it->first >= REG_TABLE ? std::next(it) : image_regs.erase(it);
+    }
+
+    // A control reset abandons the step in flight. The model goes back to the
+    // core before that step but keeps the phases it advanced, because the
+    // resumed core takes the sources of its new first step from them.
+    void control_reset(int cycles) {
+        if (!pending_model.empty()) error("control reset with a source write held");
+        if (step_open) {
+            kh::Core restored = model_before;
+            for (uint32_t i = 0; i < 8; i++)
+                restored.write(REG_SOURCE + 0x20 * i + 0x14, model.read(REG_SOURCE + 0x20 * i + 0x14));
+            model = restored;
+            step_open = false;
+            abandoned++;
+        }
+        model.halt();
+        stepping = false;
+        top->rst_ctl = 1;
+        idle(cycles);
+        top->rst_ctl = 0;
     }
 
     void decode_image() {
@@ -711,6 +734,51 @@ static void test_restart(Bench &bench) {
         long before = bench.steps_compared;
         bench.run_steps(3);
         if (bench.steps_compared < before + 3) bench.error("after the run at offset %d only %ld steps compared", run_at, bench.steps_compared - before);
+    }
+    bench.halt();
+    bench.check_registers();
+    bench.check_configuration();
+}
+
+// Solver control reset between steps, just after a step_done and inside a
+// step, held for some tens of cycles, then a run compared step by step
+static void test_control(Bench &bench) {
+    bench.run();
+    bench.run_steps(20);
+    // step_done may trail its word while history terms drain
+    int done = bench.done_max;
+    const int cuts[] = {-1, done + 1, done + 2, 3, 30, bench.program.out_word + 2, done - 2, -1};
+    int round = 0;
+    for (int cut : cuts) {
+        int hold = 20 + 7 * round;
+        bool read_back = round++ % 2 == 1;
+        long abandoned = bench.abandoned;
+        if (cut >= 0) {
+            bench.start_steps(STEP);
+            long index = bench.step_index;
+            for (int wait = 0; wait < 3 * STEP && !(bench.step_index > index && int(bench.cycle - bench.step_cycle) == cut); wait++)
+                bench.tick();
+            if (bench.step_index == index) bench.error("no step started before the control reset at cycle %d", cut);
+        }
+        bool in_flight = bench.step_open;
+        if (in_flight != (cut >= 0 && cut <= done)) bench.error("step in flight %d at the control reset in cycle %d", in_flight, cut);
+        bench.control_reset(hold);
+        if (bench.abandoned != abandoned + (in_flight ? 1 : 0)) bench.error("abandoned step not dropped from the model");
+        bench.idle(10);
+        if (bench.top->running) bench.error("running after the control reset at cycle %d", cut);
+        bench.check_registers();
+        // The top level scans and reads back every core before it resumes them
+        if (read_back) {
+            bench.check_crc();
+            bench.check_configuration();
+        }
+
+        bench.run();
+        long before = bench.steps_compared, errors = bench.errors;
+        bench.run_steps(12);
+        printf("  control reset at %s%d for %d cycles%s: %ld steps compared, %ld errors\n", cut < 0 ? "rest " : "cycle ", cut,
+               hold, read_back ? ", read back" : "", bench.steps_compared - before, bench.errors - errors);
+        if (bench.steps_compared < before + 12) bench.error("after the control reset only %ld steps compared", bench.steps_compared - before);
     }
     bench.halt();
     bench.check_registers();
@@ -1015,6 +1083,7 @@ int main(int argc, char **argv) {
     if (test == "steps") test_steps(bench, image);
     else if (test == "load") test_load(bench);
     else if (test == "restart") test_restart(bench);
+    else if (test == "control") test_control(bench);
     else if (test == "late") test_late(bench);
     else if (test == "parity") test_early(bench, "parity");
     else if (test == "overflow") test_early(bench, "overflow");
