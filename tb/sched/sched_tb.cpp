@@ -780,9 +780,17 @@ static void test_control(Bench &bench) {
                hold, read_back ? ", read back" : "", bench.steps_compared - before, bench.errors - errors);
         if (bench.steps_compared < before + 12) bench.error("after the control reset only %ld steps compared", bench.steps_compared - before);
     }
+
+    // A halt runs no prologue, so the read-back alone meets the waiting program
     bench.halt();
     bench.check_registers();
     bench.check_configuration();
+    bench.run();
+    long before = bench.steps_compared, errors = bench.errors;
+    bench.run_steps(12);
+    printf("  halt, read back: %ld steps compared, %ld errors\n", bench.steps_compared - before, bench.errors - errors);
+    if (bench.steps_compared < before + 12) bench.error("after the halt only %ld steps compared", bench.steps_compared - before);
+    bench.halt();
 }
 
 // Faults: inject, step, check the halt and the registers, repair, clear, run on

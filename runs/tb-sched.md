@@ -49,6 +49,7 @@ acts from the step after the one in which it is acknowledged.
 | `refuse` | lane1 | with `CONFIG` changed in `m`, `P`, lane 0 or lane 3, a run leaves the core halted and sets `STATUS` bit 3, a header write clears it, the next run is refused again, and restoring `CONFIG` clears it and runs |
 | `sources` | lane1 (sine), forced (constant) | a `SOURCE` write at each of the 90 cycles of a step, acknowledged before the first source operation if it came at least 4 cycles before it, otherwise in cycles 1 to 5 of the next step, and never between the first source operation and the end of the step; every step matches |
 | `ucode` | lane1, forced | `UCODE` and header reads and writes refused at two points of a running step, nothing changed by them, and the CRC changing with one `UCODE` register and with the header and coming back when they are restored |
+| `control` | lane1, forced | `rst_ctl` held for 20 to 69 cycles at rest, one and two cycles after `step_done` and at cycles 3, 30, `out_done` + 2 and `step_done` - 2 of a step, every other time followed by a CRC scan and a read-back of every configuration register, then 12 steps that match; a step in flight is dropped from the model, which keeps that step's phase advance; last a halt, a read-back and 12 matching steps |
 
 `make tb-sched-long` runs the m = 4 images (mixed, lanes4) at a 200-cycle step
 with `+long_step`, which judges the values and only reports the latency.
@@ -127,6 +128,38 @@ phase write acts one step later than the model has it, unless the core reads
 the phase after its word. The bench will report this as a value mismatch on
 the `sources` test; the compiler can avoid it by placing the sine values at
 word 2 or later.
+
+## Control reset and program read-back
+
+The top-level `pll_resume` test failed after the resume, with every core's DAC
+codes off the model for about six steps. The `control` test reproduced it on
+the core alone, but only once the bench read the registers back between the
+reset and the run, as the top level does. The reset itself was not the cause.
+
+While a primed core waits for `step_start`, the microprogram EBR holds word 2
+of the step program at its output, and `go` takes it from there. A bus read
+of `ROW` or `UCODE` uses the same port while the core is halted and left the
+register it read in that place. The first step after a read-back then ran
+with that word in place of word 2. In the forced image word 2 reads the
+tables of lanes 0 and 1 and copies `w_1` into the value file, so that step
+worked from stale table words and a stale copy. A CRC scan did no harm,
+because it sets the core stale and the prologue primes the program again.
+
+The fix fetches word 2 again in the cycle after any bus access to `ROW` or
+`UCODE` of a primed core, with the same wrap as the sequencer's own fetch. It
+costs no bus cycle, and the sequencer never reads in that cycle because a run
+command must come first.
+
+| Run | Before | After |
+|---|---|---|
+| `tb-sched-forced-control` | FAIL (329 errors), first at step 33: `index 0 is bc41898eb23, model baecbd217d6` | PASS (0 errors) |
+| `tb-sched-lane1-control` | FAIL (425 errors) | PASS (0 errors) |
+| `test-tb-top-resume` | FAIL (629 errors), `DAC channel 4 code 7883, model 8192 (step 7230)` | PASS (0 errors, 7685 steps) |
+
+Once the core has missed a step, it and the model stay apart, so the error
+counts of the rounds after the first are not separate results. The plant
+`refetch` in `tb/sched/plants.tsv` removes the fix and is caught by the
+`control` test on forced.
 
 ## Checks seen to fail
 
