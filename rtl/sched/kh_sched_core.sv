@@ -404,14 +404,25 @@ module kh_sched_core
     // ahead are made in every waiting cycle, because the cycle before
     // step_start is not known in advance.
     /* verilator lint_off UNUSEDSIGNAL */
-    ucode_t now_word, ahead_word;
+    ucode_t now_word, ahead_word, zero_word;
     /* verilator lint_on UNUSEDSIGNAL */
     logic waiting;
     assign waiting = seq_primed && !seq_on && !go;
 
+    // The reads of word 0 and of the word ahead are looked up side by side,
+    // and waiting only chooses between them at the store
+    always_comb begin
+        zero_word = decode(word_now);
+        if (!seq_primed || seq_on) begin
+            zero_word.n_valid = 1'b0;
+            zero_word.l_valid = 1'b0;
+            zero_word.c_valid = 1'b0;
+        end
+    end
+
     always_comb begin
         now_word = decode(word_now);
-        ahead_word = decode(waiting ? word_now : word_ahead);
+        ahead_word = decode(word_ahead);
         if (!now_active) begin
             now_word.read_en = '0;
             now_word.form = '0;
@@ -422,7 +433,7 @@ module kh_sched_core
             now_word.out_done = 1'b0;
             now_word.step_done = 1'b0;
         end
-        if (!ahead_active && !waiting) begin
+        if (!ahead_active) begin
             ahead_word.n_valid = 1'b0;
             ahead_word.l_valid = 1'b0;
             ahead_word.c_valid = 1'b0;
@@ -522,7 +533,10 @@ module kh_sched_core
     // State, operand and value stores
     logic [5:0] state_raddr [3];
     word_t state_rdata [3];
-    logic [2:0] state_re;
+    logic [2:0] state_re, state_re_zero;
+    logic [5:0] state_raddr_zero [3];
+    logic [7:0] operand_re_zero;
+    logic [6:0] operand_raddr_zero [8];
     logic state_we, state_direct;
     logic [5:0] state_waddr;
     word_t state_wdata;
@@ -532,7 +546,8 @@ module kh_sched_core
         .clk, .rst_cfg, .we(state_we), .direct(state_direct), .waddr(state_waddr), .wdata(state_wdata),
         .clear(clearing && !clear_index[7]), .clear_addr(clear_index[6:0]),
         .commit(store_commit), .drop(store_drop), .zero_banks(store_zero),
-        .re(state_re), .raddr(state_raddr), .rdata(state_rdata)
+        .select(waiting), .re(state_re), .raddr(state_raddr), .re_other(state_re_zero), .raddr_other(state_raddr_zero),
+        .rdata(state_rdata)
     );
 
     logic [6:0] operand_raddr [8];
@@ -546,7 +561,8 @@ module kh_sched_core
         .clk, .rst_cfg, .we(operand_we && !clearing), .direct(1'b0), .waddr(operand_waddr), .wdata(operand_wdata),
         .clear(clearing && clear_index < 8'd192), .clear_addr(clear_index),
         .commit(store_commit), .drop(store_drop), .zero_banks(store_zero),
-        .re(operand_re), .raddr(operand_raddr), .rdata(operand_rdata)
+        .select(waiting), .re(operand_re), .raddr(operand_raddr), .re_other(operand_re_zero),
+        .raddr_other(operand_raddr_zero), .rdata(operand_rdata)
     );
 
     // Operand reads a cycle ahead of the issue
@@ -554,6 +570,8 @@ module kh_sched_core
         for (int s = 0; s < 8; s++) begin
             operand_re[s] = ahead_word.n_valid && ahead_word.n_slots[s];
             operand_raddr[s] = ahead_word.n_index[s];
+            operand_re_zero[s] = zero_word.n_valid && zero_word.n_slots[s];
+            operand_raddr_zero[s] = zero_word.n_index[s];
         end
     end
 
@@ -564,6 +582,11 @@ module kh_sched_core
     assign state_raddr[1] = ahead_word.c_src;
     assign state_re[2] = bus_pending && !bus_we && (is_w || is_j);
     assign state_raddr[2] = is_w ? {4'b1010, offset[4:3]} : {1'b0, j_slot};
+
+    assign state_re_zero = {state_re[2], zero_word.c_valid, zero_word.l_valid && zero_word.l_pass == 2'd1};
+    assign state_raddr_zero[0] = zero_word.l_pass_addr;
+    assign state_raddr_zero[1] = zero_word.c_src;
+    assign state_raddr_zero[2] = state_raddr[2];
 
     // Value file, the two factors of each L slot, and the part memory
     word_t value_read [8], part_read;

@@ -27,8 +27,13 @@ module kh_sched_store #(
     input  logic drop,
     input  logic zero_banks,
 
+    // Each read takes one of two addresses, so that a late select only
+    // chooses between two looked-up physical entries
+    input  logic select,
     input  logic [COPIES-1:0] re,
     input  logic [ADDR_W-1:0] raddr [COPIES],
+    input  logic [COPIES-1:0] re_other,
+    input  logic [ADDR_W-1:0] raddr_other [COPIES],
     output logic [WIDTH-1:0] rdata [COPIES]
 );
     logic [BANKED-1:0] bank, marked;
@@ -75,22 +80,27 @@ module kh_sched_store #(
     // Copies
     for (genvar c = 0; c < COPIES; c++) begin : copy
         logic [WIDTH-1:0] mem [DEPTH];
-        logic [PHYS_W-1:0] read_phys;
-        assign read_phys = physical(raddr[c], bank_of(bank, raddr[c]));
+        logic [PHYS_W-1:0] read_phys, read_phys_one, read_phys_other;
+        logic read_now;
+        assign read_phys_one = physical(raddr[c], bank_of(bank, raddr[c]));
+        assign read_phys_other = physical(raddr_other[c], bank_of(bank, raddr_other[c]));
+        assign read_phys = select ? read_phys_other : read_phys_one;
+        assign read_now = select ? re_other[c] : re[c];
 
         always_ff @(posedge clk) begin
             if (write_now) mem[write_phys] <= write_data;
         end
 
         always_ff @(posedge clk) begin
-            if (re[c]) rdata[c] <= mem[read_phys];
+            if (read_now) rdata[c] <= mem[read_phys];
         end
 
 `ifndef SYNTHESIS
         // A read never lands on the entry written in the same cycle
         always_ff @(posedge clk) begin
-            if (re[c] && write_now && !clear && read_phys == write_phys)
-                $error("kh_sched_store: copy %0d reads entry %0d in the cycle it is written", c, raddr[c]);
+            if (read_now && write_now && !clear && read_phys == write_phys)
+                $error("kh_sched_store: copy %0d reads entry %0d in the cycle it is written", c,
+                       select ? raddr_other[c] : raddr[c]);
         end
 `endif
     end
