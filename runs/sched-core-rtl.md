@@ -137,6 +137,10 @@ and 21 MULT18X18D. No seed meets 93.75 MHz.
 | cc0624b | 74.1 | 76.1 | 82.1 | 82.8 | step start conditions into word 0's state-store reads, and the commit |
 | b2997ad | 76.3 | 77.9 | 78.9 | 82.3 | step start, then the choice of word 0 or word 1 into the bank lookup of the store read addresses |
 
+The last change (two read addresses a store copy, looked up side by side, so
+that the start of a step only chooses between them) targets the worst path of
+b2997ad and was not yet routed when this record was written.
+
 Routing is 70 to 80 % of every worst path (seed 1 of cc0624b: 13.5 ns, of
 which 11.1 ns routing), because the core spreads over a third of the device
 out of context. We took the RNE18 carry chain and the length compare off the
