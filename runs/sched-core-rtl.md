@@ -26,7 +26,7 @@ The operand pass-through term of N (a sine source's offset) enters as the
 product `offset * 1.0` in slot 1. A narrow product of an operand and 1.0 has
 `P = X * 2^17` and `E = e`, which is exactly how the number formats page places
 an operand pass-through term, so `kh_fdp` is used as it is on main with the
-value kind on its pass-through input. The per-issue kind of the nunit branch is
+value kind on its pass-through input. A per-issue pass-through kind in `kh_fdp` is
 not needed.
 
 ## Tests
