@@ -26,7 +26,7 @@ The operand pass-through term of N (a sine source's offset) enters as the
 product `offset * 1.0` in slot 1. A narrow product of an operand and 1.0 has
 `P = X * 2^17` and `E = e`, which is exactly how the number formats page places
 an operand pass-through term, so `kh_fdp` is used as it is on main with the
-value kind on its pass-through input. The per-issue kind of the nunit branch is
+value kind on its pass-through input. A per-issue pass-through kind in `kh_fdp` is
 not needed.
 
 ## Tests
@@ -136,6 +136,10 @@ and 21 MULT18X18D. No seed meets 93.75 MHz.
 | ffc2b82 | 64.5 | 59.0 | 61.0 | 57.6 | N result tag, RNE18 carry chain into the registered overflow |
 | cc0624b | 74.1 | 76.1 | 82.1 | 82.8 | step start conditions into word 0's state-store reads, and the commit |
 | b2997ad | 76.3 | 77.9 | 78.9 | 82.3 | step start, then the choice of word 0 or word 1 into the bank lookup of the store read addresses |
+
+The last change (two read addresses a store copy, looked up side by side, so
+that the start of a step only chooses between them) targets the worst path of
+b2997ad and was not yet routed when this record was written.
 
 Routing is 70 to 80 % of every worst path (seed 1 of cc0624b: 13.5 ns, of
 which 11.1 ns routing), because the core spreads over a third of the device
