@@ -299,7 +299,9 @@ while the core is halted, whenever what it forms may have changed: after a
 load, a faulted or abandoned step, a ``SOURCE`` write, a CRC scan (which reads
 the microprogram through the sequencer's port) and a write of the
 microprogram. The bus waits for it, so a run command finds the core ready and
-its first step is the next ``step_start``, as in the model.
+its first step is the next ``step_start``, as in the model. A bus read of
+``ROW`` or ``UCODE`` while the core waits uses the microprogram's port, so the
+core fetches the words it holds ready again after it.
 
 Sources
 ~~~~~~~

@@ -41,7 +41,7 @@ Running
      - yes
      - the ``resets`` test
    * - ``make test-tb-top-resume``
-     - no (part of ``test-tb-top-link``)
+     - yes
      - ``pll_resume`` alone, the lock loss with running cores and a resume
    * - ``make test-tb-xcheck``
      - yes
@@ -582,18 +582,9 @@ Where the pages are silent the testbenches take these positions.
 Not covered yet
 ---------------
 
-- ``pll_resume`` does not pass. After the resume the DAC codes of every core
-  differ from the model for several steps, also when the reset is moved past
-  every ``step_done`` (``+cut_cycle=70``) so that no step is abandoned, while
-  ``W``, ``J``, ``Y`` and ``STATE`` read back equal to the model. Core 1 sees
-  no gate edge and is in a steady state before the loss, yet shows a
-  transient of about six steps after the resume. Some state that the
-  registers do not show, such as ``dw`` or the operand copies that the
-  prologue forms, therefore differs after a control reset.
-- The history term of the forced converter is written two cycles before its
-  step finishes (cycle 70 of 72), after the control reset of ``pll_resume``
-  has come, so a history term kept from an abandoned step would not be
-  caught. ``W`` and ``Y`` kept from it are caught (top-abandon).
+- A history term kept from an abandoned step is caught at the top level only
+  where the reset comes after the term's write; the core bench's ``control``
+  test resets inside steps at several points and compares every later step.
 - The natural bits are not checked across a control reset, because the
   forced converter has no natural switch and the converters that have one are
   not admitted.

@@ -109,8 +109,6 @@ from.
 | Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (127 to 153 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
 | Core timing | The core alone routes at 76 to 83 MHz out of context against 93.75 (`runs/sched-core-rtl.md`). |
-| PLL A resume with the scheduled core | `test-tb-top-resume` (listed): after a control reset every core's DAC codes differ from the model for about six steps, while the registers read back right and the abandoned steps are the ones in flight. The cause is not found. |
-| Control reset of the core alone | No test of the core's own bench applies a control reset; only the top-level `pll_resume` does. |
 | Overflow attribution | An overflow in the rounding of a carried `j`, `w` or `wp`, or in a source, is raised in the step whose tail computes it, while the model gives it to the step that uses it (scheduled core page, Risks). No test reaches the case. |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). |
 | DAC block | 10,146 logic cells at two streams against about 5,000 (`runs/dac-area.md`). The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`). |

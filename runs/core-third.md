@@ -90,8 +90,14 @@ discharge test run bit for bit against the model at the 90-cycle step with
 every result at the cycle of its word, and the load, restart, late and early
 fault, overflow, run refusal, source write and microprogram tests pass (14
 runs, 0 errors). At the top level with the scheduled core, `restart`,
-`duplicate`, `capture`, `rxc_stop`, `phase`, `pll_lock`, `clock_stop` and
-`resets` pass.
+`duplicate`, `capture`, `rxc_stop`, `phase`, `pll_lock`, `clock_stop`,
+`resets` and `pll_resume` pass. `pll_resume` first failed after the resume:
+a bus read of `ROW` or `UCODE` while a core waits took the microprogram port
+and left the word it read in place of word 2 of the step program, so the
+first step after a read-back ran a wrong word. The core now fetches word 2
+again after such a read, and the core bench's new `control` test (control
+resets between and inside steps, read-back, resume) catches the fault when the
+fetch is taken out (`runs/tb-sched.md`).
 
 ```
 top_tb: test phase
@@ -100,13 +106,10 @@ top_tb: test phase
   core 2: worst gate edge to DAC write 157.5 cycles (limit 180)
 ```
  `load` and `fault` run the mixed converter, whose program the compiler
-leaves out, and `pll_resume` fails after the resume; all three are listed.
+leaves out; both are listed.
 
 ## What failed or was not run
 
-- `pll_resume`: after a control reset every core's DAC codes differ from the
-  model for about six steps, while the registers read back right; the cause
-  is not found.
 - Timing: the core alone routes at 76 to 83 MHz out of context against
   93.75 MHz (`runs/sched-core-rtl.md`).
 - No whole-design place and route, no netlist simulation of the core, no
