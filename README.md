@@ -98,6 +98,7 @@ from.
 | Unit testbenches (FIFO, Ethernet, capture, DAC, MDIO) | met | all pass, planted faults caught | `runs/tb-units.md`, `runs/system-rework.md` |
 | DAC path latency `T_dac` | met | 9 cycles (was 17) | `runs/system-rework.md`, a746d3a |
 | PLL A lock loss | met | trips in 124 ns, last DAC at its safe code in 304 ns, reset held 1,027 osc cycles after lock | `runs/tb-top.md`, 62bad0b |
+| PLL A lock loss and resume with the scheduled core | met | every abandoned step is the one in flight, DAC codes equal to the model after the resume | `make test-tb-top-resume`, `runs/core-third.md` |
 | Line coverage of the top-level testbench | met | 93.9 % against 90 % | `runs/tb-top.md`, 62bad0b |
 | Pins | met | 186 of 365 user I/O, every port with its pin and standard | `make test-constraints` |
 

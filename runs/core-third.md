@@ -105,7 +105,8 @@ top_tb: test phase
   core 1: worst gate edge to DAC write 157.5 cycles (limit 180)
   core 2: worst gate edge to DAC write 157.5 cycles (limit 180)
 ```
- `load` and `fault` run the mixed converter, whose program the compiler
+
+`load` and `fault` run the mixed converter, whose program the compiler
 leaves out; both are listed.
 
 ## What failed or was not run
