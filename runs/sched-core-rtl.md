@@ -136,10 +136,11 @@ and 21 MULT18X18D. No seed meets 93.75 MHz.
 | ffc2b82 | 64.5 | 59.0 | 61.0 | 57.6 | N result tag, RNE18 carry chain into the registered overflow |
 | cc0624b | 74.1 | 76.1 | 82.1 | 82.8 | step start conditions into word 0's state-store reads, and the commit |
 | b2997ad | 76.3 | 77.9 | 78.9 | 82.3 | step start, then the choice of word 0 or word 1 into the bank lookup of the store read addresses |
+| 43d91d2 | 83.9 | 84.7 | 82.8 | not finished | the source lock through the bus stall into the source registers (seed 1), the microprogram EBR into the bus read data (seed 2) |
 
-The last change (two read addresses a store copy, looked up side by side, so
-that the start of a step only chooses between them) targets the worst path of
-b2997ad and was not yet routed when this record was written.
+The last change reads two addresses a store copy, looked up side by side, so
+that the start of a step only chooses between them. Seed 4 of it had not
+finished routing when this record was written.
 
 Routing is 70 to 80 % of every worst path (seed 1 of cc0624b: 13.5 ns, of
 which 11.1 ns routing), because the core spreads over a third of the device
@@ -181,7 +182,7 @@ the fault bookkeeping to the cycle after `step_done`.
 
 ## Not done
 
-- 93.75 MHz is not met out of context (best routed figure above).
+- 93.75 MHz is not met out of context (84.7 MHz at best, seed 2 of 43d91d2).
 - The core is 31,276 cells against the page's 20,400.
 - The lane1 `sources` run needs the compiler to place the first source
   operation at word 2 or later.
