@@ -84,7 +84,7 @@ from.
 | Narrow unit N (eight slots, pass-through kind per row) | met | bit for bit, latency 7 (sign 5), 127.5, 125.2, 125.1 and 123.7 MHz on four seeds | `runs/arith-nunit.md`, 8d96e2c |
 | Reciprocal | met | exact on all 131,072 divisors, 174 logic cells (was 1,794), latency 4, 144 MHz or better | `runs/arith-ooc.md`, e41ce45 |
 | Core, size | missed | 28,500 logic cells against the plan's 20,400 and the customer's 12,400 (second core 45,406) | `runs/core-third.md`, 602d5f5 |
-| Core alone, routed out of context | missed | 76 to 83 MHz on four seeds against 93.75 | `runs/sched-core-rtl.md`, b2997ad |
+| Core alone, routed out of context | missed | 82.8 to 84.7 MHz on seeds 1 to 3 against 93.75 | `runs/sched-core-rtl.md`, 43d91d2 |
 | Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge: 0 errors, every result at its microprogram cycle (forced `out_done` 57, `step_done` 66) | `runs/tb-sched.md`, `runs/core-third.md`, 3ba222c |
 | Worst gate edge to DAC, forced on every core | met | 157.5 cycles against 180 | top-level `phase` test, `runs/core-third.md` |
 | Admission | partly met | forced and the discharge test admitted (DAC at 69 and 54 of 87); natural with line currents 99, natural 128, mixed 150 | `doc/core.rst`, `runs/scheduled-core-schedule.md` |
@@ -109,7 +109,7 @@ from.
 | Core size and fit | The scheduled core is 28,500 logic cells against the plan's 20,400, and three of them with the rest need about 125 % of the device (`pack-check`, listed). This is the third version (52,899 LUT4 and then 45,406 cells before it); its largest parts beyond the two FDP units are the lane selection into them, the value file's read copies (half of whose depth the programs leave unused) and the source parameters held in registers (`runs/core-third.md`). No full-size place and route was possible. |
 | Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (127 to 153 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
-| Core timing | The core alone routes at 76 to 83 MHz out of context against 93.75 (`runs/sched-core-rtl.md`). |
+| Core timing | The core alone routes at 82.8 to 84.7 MHz out of context against 93.75; its worst paths are the source-write lock through the bus stall and the microprogram memory into the bus read data (`runs/sched-core-rtl.md`). |
 | Overflow attribution | An overflow in the rounding of a carried `j`, `w` or `wp`, or in a source, is raised in the step whose tail computes it, while the model gives it to the step that uses it (scheduled core page, Risks). No test reaches the case. |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). |
 | DAC block | 10,146 logic cells at two streams against about 5,000 (`runs/dac-area.md`). The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`). |

@@ -111,7 +111,7 @@ leaves out; both are listed.
 
 ## What failed or was not run
 
-- Timing: the core alone routes at 76 to 83 MHz out of context against
+- Timing: the core alone routes at 82.8 to 84.7 MHz out of context against
   93.75 MHz (`runs/sched-core-rtl.md`).
 - No whole-design place and route, no netlist simulation of the core, no
   four-unknown model on the core (their programs do not fit 96 words).
