@@ -19,10 +19,10 @@ line `N passed, N failed`. A check listed in `tests/known_failures.tsv` is
 reported as `XFAIL` when it fails with its stated signature and does not fail
 the run; it fails the run if it passes or fails some other way. CI calls
 `make test` from `.ci/run`, which first installs the packages the checks use.
-The whole-design synthesis inside `pack-check` takes about 24 minutes and runs
-beside the other checks, which take about 16 minutes one after another, so a
-CI run takes about 25 minutes (1,439 s for `pack-check` on the run at
-26c49f6).
+The whole-design synthesis inside `pack-check` takes about 11 minutes and runs
+beside the other checks, which take about 13 minutes one after another, so a
+CI run from a clean clone takes about 14 minutes (675 s for `pack-check` and
+13 minutes in all on the run at 0e075ca).
 
 | Command | What it does |
 |---|---|
@@ -116,7 +116,6 @@ from.
 | Unused unit | `kh_sine`, the second core's sine source, is no longer in the design; its tests and the netlist check that uses it remain until the netlist check moves to a unit of the scheduled core. |
 | NPC accuracy | Decision misses in pure rectification after 70 ms and shoot-through states at P = 2, as in the float64 study. The exact-first-pass fallback is not built. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
-| CI time | About 25 minutes against the 20-minute aim, because the whole-design synthesis takes most of them. |
 | Not run | whole-design netlist simulation, full-length Verilator rate runs, routed bounds of every clock crossing in the full design, capture records of a running core compared with the model at the top level (the capture fault code is now wired from the cores but no top-level test faults a running core's record). |
 | SDRAM budget | The SDRAM timing budget rests on assumed part and I/O figures, marked as such in the system page. |
 | Conduction-loss accumulation | The later change is not started. |
