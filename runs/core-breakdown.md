@@ -1,7 +1,8 @@
 # Where the second core's logic cells go
 
 We synthesized `kh_core` at commit 7862a91 with its hierarchy kept, so that
-every unit is counted on its own, with `make core-breakdown`
+every unit is counted on its own, with `make core-breakdown` (removed with
+the second core; `make sched-breakdown` does the same for the scheduled core)
 (`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`). The
 script `tools/cell_breakdown.py` turns the per-module statistics into logic
 cells the way nextpnr packs them: a LUT4 is one cell, a CCU2C two, and a
