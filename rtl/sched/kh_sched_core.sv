@@ -621,17 +621,30 @@ module kh_sched_core
     logic [5:0] part_waddr;
     word_t part_wdata;
 
+    // The programs keep at most 28 values and 20 parts live, so both stores
+    // hold 32 entries and the top bit of their six-bit addresses stays zero
     for (genvar c = 0; c < 8; c++) begin : value_copy
-        kh_sched_lutram #(.WIDTH(44), .DEPTH(64)) file (
-            .clk, .we(value_we || clearing), .waddr(clearing ? clear_index[5:0] : value_waddr),
-            .wdata(clearing ? '0 : value_wdata), .raddr(value_raddr[c]), .rdata(value_read[c])
+        kh_sched_lutram #(.WIDTH(44), .DEPTH(32)) file (
+            .clk, .we(value_we || clearing), .waddr(clearing ? clear_index[4:0] : value_waddr[4:0]),
+            .wdata(clearing ? '0 : value_wdata), .raddr(value_raddr[c][4:0]), .rdata(value_read[c])
         );
     end
 
-    kh_sched_lutram #(.WIDTH(44), .DEPTH(64)) part_memory (
-        .clk, .we(part_we || clearing), .waddr(clearing ? clear_index[5:0] : part_waddr),
-        .wdata(clearing ? '0 : part_wdata), .raddr(now_word.n_pass_addr), .rdata(part_read)
+    kh_sched_lutram #(.WIDTH(44), .DEPTH(32)) part_memory (
+        .clk, .we(part_we || clearing), .waddr(clearing ? clear_index[4:0] : part_waddr[4:0]),
+        .wdata(clearing ? '0 : part_wdata), .raddr(now_word.n_pass_addr[4:0]), .rdata(part_read)
     );
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+        if (value_we && value_waddr[5]) $error("kh_sched_core: value-file entry %0d beyond 31", value_waddr);
+        if (part_we && part_waddr[5]) $error("kh_sched_core: part-memory entry %0d beyond 31", part_waddr);
+        for (int c = 0; c < 8; c++)
+            if (now_word.l_valid && value_raddr[c][5]) $error("kh_sched_core: value-file read of entry %0d", value_raddr[c]);
+        if (now_word.n_valid && now_word.n_pass == 2'd1 && now_word.n_pass_addr[5])
+            $error("kh_sched_core: part-memory read of entry %0d", now_word.n_pass_addr);
+    end
+`endif
 
     always_comb
         for (int s = 0; s < 4; s++) begin
