@@ -267,11 +267,11 @@ Stores
      - 64 banked logical entries: ``j[k][h]`` at ``8k + h``, ``u_i`` at
        ``32 + i``, ``w_c`` at ``40 + c``, ``dw_c`` at ``44 + c``
    * - value file
-     - LUT RAM, 64 x 44 bits, eight copies (the two factors of each L slot),
+     - LUT RAM, 32 x 44 bits, eight copies (the two factors of each L slot),
        one write port
      - plain, allocated by the compiler
    * - part memory
-     - LUT RAM, 64 x 44 bits
+     - LUT RAM, 32 x 44 bits
      - ``y_part`` of rows with a ``w`` term, N's pass-through term
    * - microprogram
      - eight EBRs, 128 words of 288 bits

@@ -735,7 +735,7 @@ run records give the breakdown.
 
 One scheduled core comes to about 28,500 logic cells, 57 EBRs and 23
 multipliers (``runs/core-third.md``, which also breaks it down by unit). The
-whole design packs into 104,764 logic cells, 125 % of the device, and 50 % of
-its flip-flops (at 47adbba). With the second core it was 202 %. The core estimate is the
+whole design packs into 101,685 logic cells, 121 % of the device, and 50 % of
+its flip-flops (at 0a828b6). With the second core it was 202 %. The core estimate is the
 plan's 900 for gate capture and switch logic, 1,000 for the table store,
 5,500 for the engine and 5,000 for the solver.

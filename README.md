@@ -59,7 +59,7 @@ scheduled core, whose compiler-written microprogram replaces the run-time
 issue logic of the second. It runs the forced converter, `lane1` and the
 discharge test bit for bit at the 90-cycle step, and its worst gate edge
 reaches a DAC in 157.5 cycles on every core against 180. Models with three or
-four interface unknowns are not admitted. Three cores still need about 126 %
+four interface unknowns are not admitted. Three cores still need about 121 %
 of the device's logic cells (202 % with the second core), so the whole design
 has not been placed and routed; the system units alone, with core stand-ins,
 place and route with the real pins and meet every clock. The tables below say
@@ -88,7 +88,7 @@ from.
 | Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge: 0 errors, every result at its microprogram cycle (forced `out_done` 57, `step_done` 66) | `runs/tb-sched.md`, `runs/core-third.md`, 3ba222c |
 | Worst gate edge to DAC, forced on every core | met | 157.5 cycles against 180 | top-level `phase` test, `runs/core-third.md` |
 | Admission | partly met | forced and the discharge test admitted (DAC at 69 and 54 of 87); natural with line currents 99, natural 128, mixed 150 | `doc/core.rst`, `runs/scheduled-core-schedule.md` |
-| Whole design | missed | 126 % of the logic cells, 51 % of the flip-flops (202 % with the second core) | `runs/core-third.md`, 70b513e |
+| Whole design | missed | 121 % of the logic cells, 50 % of the flip-flops (202 % with the second core) | `runs/core-third.md`, 0a828b6 |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
 | DAC block size | missed | 10,146 logic cells at two streams against about 5,000 (was 12,767) | `runs/dac-area.md`, f6f5466 |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
@@ -106,7 +106,7 @@ from.
 
 | Issue | Reason |
 |---|---|
-| Core size and fit | The scheduled core is 28,500 logic cells against the plan's 20,400, and three of them with the rest need about 125 % of the device (`pack-check`, listed). This is the third version (52,899 LUT4 and then 45,406 cells before it); its largest parts beyond the two FDP units are the lane selection into them, the value file's read copies (half of whose depth the programs leave unused) and the source parameters held in registers (`runs/core-third.md`). No full-size place and route was possible. |
+| Core size and fit | The scheduled core is 28,500 logic cells against the plan's 20,400, and three of them with the rest need about 121 % of the device (`pack-check`, listed). This is the third version (52,899 LUT4 and then 45,406 cells before it); its largest parts beyond the two FDP units are the lane selection into them, the value file's read copies and the source parameters held in registers (`runs/core-third.md`). No full-size place and route was possible. |
 | Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (127 to 153 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
 | Core timing | The core alone routes at 82.8 to 84.7 MHz out of context against 93.75; its worst paths are the source-write lock through the bus stall and the microprogram memory into the bus read data (`runs/sched-core-rtl.md`). |

@@ -54,7 +54,8 @@ cells as nextpnr packs them:
 | second core, five streams (ebb8792) | 169,689 | 202 % |
 | scheduled core, old DAC block, two streams (integration, first synthesis) | 110,100 | 131 % |
 | scheduled core and DAC rework (47adbba) | 104,764 | 125 % |
-| the same at the landing's CI run (70b513e) | 105,446 | 126 % |
+| the same in a CI run (70b513e) | 105,446 | 126 % |
+| value file and part memory of 32 entries (0a828b6) | 101,685 | 121 % |
 
 ```
 TRELLIS_FF         42518    83640    50%
@@ -64,8 +65,9 @@ report.py: FAIL, the design needs more TRELLIS_COMB than the device has
 
 The core is 40 % over the plan's estimate of 20,400. The lane selection, the
 read multiplexers of the value file's copies and the source parameters held
-in registers are the largest misses; the value file peaks at 28 live entries
-of 64, so half of its depth is spare. The device still needs about a quarter
+in registers are the largest misses. The value file peaked at 28 live entries
+and the part memory at 20 on every test image, so both now hold 32 entries
+instead of 64, which took the whole design from 126 % to 121 %. The device still needs about a quarter
 more logic cells than it has, so no full-size place and route was possible.
 The system units alone, with core stand-ins, were placed and routed and meet
 every clock (`runs/system-pnr-1.md`).
