@@ -19,10 +19,10 @@ line `N passed, N failed`. A check listed in `tests/known_failures.tsv` is
 reported as `XFAIL` when it fails with its stated signature and does not fail
 the run; it fails the run if it passes or fails some other way. CI calls
 `make test` from `.ci/run`, which first installs the packages the checks use.
-The whole-design synthesis inside `pack-check` takes about 11 minutes and runs
-beside the other checks, which take about 13 minutes one after another, so a
-CI run from a clean clone takes about 14 minutes (675 s for `pack-check` and
-13 minutes in all on the run at 0e075ca).
+The whole-design synthesis inside `pack-check` takes 10 to 15 minutes and runs
+beside the other checks, so a CI run from a clean clone takes 13 to 19
+minutes (13 minutes with 675 s for `pack-check` on the run at 0e075ca, 19
+minutes with 862 s on the run at 86ef2a0, on a busier machine).
 
 | Command | What it does |
 |---|---|
