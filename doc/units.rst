@@ -124,9 +124,7 @@ after it, and for one cycle after a row with more terms than ``SLOTS``. With
 ``kh_recip`` takes ``in_valid``, ``in_value`` (the det, a 44-bit word) and
 ``in_tag`` and returns ``out_valid``, ``out_tag``, ``out_value`` and
 ``out_overflow`` ten cycles later, with no ready. It ignores the sign, gives
-zero for zero, and must be fed straight from a register. ``kh_sine`` forms a
-whole sine source ``u = N(A * s, pass(offset); 36)`` from ``in_phase``,
-``in_amplitude`` and ``in_offset`` in 13 cycles, with ``out_overflow``.
+zero for zero, and must be fed straight from a register.
 
 Register bus
 ------------

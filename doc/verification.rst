@@ -21,7 +21,7 @@ Running
      - What it runs
    * - ``make test-tb-arith``
      - yes
-     - ``kh_fdp`` in ten configurations, ``kh_recip``, ``kh_sine``
+     - ``kh_fdp`` in ten configurations and ``kh_recip``
    * - ``make test-tb-sched``
      - yes
      - ``kh_sched_core`` on the forced converter, ``lane1`` and the discharge
@@ -46,12 +46,14 @@ Running
    * - ``make test-tb-xcheck``
      - yes
      - four-state run of the top level in Icarus
-   * - ``make test-tb-netlist-sine``
+   * - ``make test-tb-netlist-sched``
      - yes
-     - ``kh_sine`` after ``synth_ecp5``, against the model
+     - ``kh_sched_core`` after ``synth_ecp5``: the forced converter's steps
+       and the load test of the core testbench, and a corrupted microprogram
+       that must fail
    * - ``make tb-plant``
      - no
-     - fifteen planted faults in copies of the arithmetic units, the core and
+     - fourteen planted faults in copies of the arithmetic units, the core and
        the top level, each of which must be caught (``make tb-xcheck-plant``
        plants one for the four-state run)
    * - ``make tb-arith-long``
@@ -207,12 +209,7 @@ the row has been accepted. For every row the harness checks:
 
 ``kh_recip`` gets every 18-bit divisor once with random low bits, rounding
 ties and carries, every exponent from 0 to 255 with the smallest and largest
-significand, negative and zero inputs, and 20,000 random words. ``kh_sine``
-gets every table index at five fractions, amplitude and offset at the
-exponent limits, offsets that cancel the product, non-canonical zero offsets
-and 20,000 random phases. For the sine the harness also recomputes every one
-of the 1,048,576 interpolated samples from the table formula of the core page
-and compares them with the model.
+significand, negative and zero inputs, and 20,000 random words.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -260,10 +257,6 @@ it never reports a fault that was not planted.
      - ``kh_recip``
      - overflow one exponent too early
      - the exponent sweep
-   * - sine_floor
-     - ``kh_sine``
-     - interpolation rounds instead of flooring
-     - value mismatches
 
 Core
 ----
@@ -516,11 +509,16 @@ with the ECP5 cell models of yosys. Yosys ships ``MULT18X18D`` and
 ``DP16KD`` without behaviour, so ``tb/netlist`` models them: the multiplier
 with its input, pipeline and output registers and signed inputs, the block
 RAM in its 18-bit mode with byte enables, the three write modes and the
-output register. The RAM model stops with an error on any other width or on
-inverted controls. ``test-tb-netlist-sine`` checks these models and the
-mapping on a real unit: it synthesizes ``kh_sine`` (two ``DP16KD``, two
-``MULT18X18D``) with ``synth_ecp5`` and runs the arithmetic harness on the
-netlist.
+output register, and in the 36-bit pseudo dual-port mode that yosys uses for
+the core's stores (write on port A with four byte enables, read on port B,
+a read of the entry written on the same edge returning the old word). The
+RAM model reports an error on any other width or on inverted controls.
+``test-tb-netlist-sched`` checks these models and the mapping on the core
+itself: it synthesizes ``kh_sched_core`` (57 ``DP16KD``, 23 ``MULT18X18D``
+at 799e788) as the flow does, behind a wrapper with packed result ports, and
+runs the core testbench on the netlist. The forced converter's steps and
+the load test must pass bit for bit and at the cycles of the microprogram,
+and a microprogram with one negated product must fail.
 
 Coverage
 --------

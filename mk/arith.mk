@@ -3,14 +3,13 @@
 ARITH_BUILD := $(BUILD)/arith
 
 # Unit configurations
-ARITH_UNITS := lane long gsum adder source recip sine nunit
+ARITH_UNITS := lane long gsum adder source recip nunit
 ARITH_TOP_lane       := kh_fdp
 ARITH_TOP_long       := kh_fdp
 ARITH_TOP_gsum       := kh_fdp
 ARITH_TOP_adder      := kh_fdp
 ARITH_TOP_source     := kh_fdp
 ARITH_TOP_recip      := kh_recip
-ARITH_TOP_sine       := kh_sine
 ARITH_TOP_nunit      := kh_fdp
 ARITH_PARAM_lane     := LONG=0 TERMS=8 SLOTS=4 PASS=1
 ARITH_PARAM_long     := LONG=1 TERMS=8 SLOTS=4 PASS=1
@@ -18,7 +17,6 @@ ARITH_PARAM_gsum     := LONG=1 TERMS=0 SLOTS=1 PASS=4
 ARITH_PARAM_adder    := LONG=1 TERMS=0 SLOTS=1 PASS=5
 ARITH_PARAM_source   := LONG=0 TERMS=1 SLOTS=1 PASS=1 PASS_OPERAND=1
 ARITH_PARAM_recip    :=
-ARITH_PARAM_sine     :=
 ARITH_PARAM_nunit    := LONG=0 TERMS=8 SLOTS=8 PASS=1 PASS_OPERAND=2
 
 ARITH_SEEDS ?= 1 2 3 4

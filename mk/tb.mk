@@ -75,15 +75,14 @@ tb-arith-long:
 	@rm -f $(TB_BUILD)/arith-long.log
 	@for seed in 11 12 13; do \
 	  rm -f $(TB_BUILD)/arith/*.log; $(MAKE) --no-print-directory -k test-tb-arith TB_FDP_ARGS="+seed=$$seed +rows=2000000" > /dev/null 2>&1; \
-	  grep -h -E "^(fdp_[a-z0-9]*|recip|sine): (PASS|FAIL)" $(TB_BUILD)/arith/*.log | sed "s/^/seed $$seed /" \
+	  grep -h -E "^(fdp_[a-z0-9]*|recip): (PASS|FAIL)" $(TB_BUILD)/arith/*.log | sed "s/^/seed $$seed /" \
 	    | tee -a $(TB_BUILD)/arith-long.log; \
 	done
 	@test -s $(TB_BUILD)/arith-long.log && ! grep -q FAIL $(TB_BUILD)/arith-long.log
 
-# Reciprocal and sine source: define, top module, latency symbol, latency target
-TB_UNITS := recip sine
+# Reciprocal: define, top module, latency symbol, latency target
+TB_UNITS := recip
 TB_UNIT_recip := UNIT_RECIP recip_wrap L_rcp 6
-TB_UNIT_sine  := UNIT_SINE kh_sine - -
 
 define tb_unit_rule
 $(TB_BUILD)/arith/$(1)/V$(word 2,$(TB_UNIT_$(1))): mk/tb.mk tb/arith/unit_tb.cpp tb/arith/fdp_ref.h tb/arith/recip_wrap.sv rtl/arith/kh_fdp.sv \
@@ -151,10 +150,9 @@ tb-plant-latency_limit: $(TB_BUILD)/arith/fdp_lane/Vfdp_wrap
 
 tb-plant: tb-plant-latency_limit
 
-# Planted faults in copies of kh_recip and kh_sine: name, unit, log line, sed expression
-TB_UNIT_PLANTS := recip_edge sine_floor
+# Planted faults in copies of kh_recip: name, unit, log line, sed expression
+TB_UNIT_PLANTS := recip_edge
 TB_UNIT_PLANT_recip_edge := recip MISMATCH s/: in_value\[42:35\] >= (carry ? 8'd252 : 8'd253);/: in_value[42:35] >= (carry ? 8'd251 : 8'd252);/
-TB_UNIT_PLANT_sine_floor := sine MISMATCH s/(scaled >>> 10)/((scaled + 20'sd512) >>> 10)/
 
 define tb_unit_plant_rule
 .PHONY: tb-plant-$(1)
@@ -213,7 +211,7 @@ test-tb-top-steps: $(TB_TOP_BIN) tb-top-cases
 	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(addprefix tb-top-,$(TB_TOP_STEP_TESTS))
 
 $(TB_TOP_BIN): mk/tb.mk $(TB_TOP_SOURCES) $(wildcard $(TB_TOP_RTL) model/*.cpp model/*.h)
-	$(call tb_require,rtl/top/kinglet_top.sv rtl/arith/kh_recip.sv rtl/arith/kh_sine.sv model/kh_model_c.h)
+	$(call tb_require,rtl/top/kinglet_top.sv rtl/arith/kh_recip.sv model/kh_model_c.h)
 	@mkdir -p $(TB_BUILD)/top
 	@$(TB_VERILATOR) --timing --main -o Vtop_tb --Mdir $(TB_BUILD)/top/obj --top-module top_tb \
 	  -CFLAGS "$(TB_CFLAGS) -I$(CURDIR)/tb/top" $(TB_TOP_RTL) tb/top/sdram_model.sv tb/top/top_tb.sv \
@@ -339,20 +337,6 @@ TB_CELL_DIR := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 TB_CELLS := $(TB_CELL_DIR)/common_sim.vh $(TB_CELL_DIR)/ccu2c_sim.vh
 .PHONY: tb-netlist
 FULL_TARGETS += tb-netlist
-
-# kh_sine through synth_ecp5, against the model with the same harness as the RTL
-.PHONY: test-tb-netlist-sine
-TEST_TARGETS += test-tb-netlist-sine
-
-test-tb-netlist-sine: tb/arith/unit_tb.cpp tb/netlist/mult18x18d.v tb/netlist/dp16kd.v
-	$(call tb_require,rtl/arith/kh_sine.sv rtl/arith/kh_fdp.sv $(TB_CELLS) $(TB_ARITH_MODEL))
-	@mkdir -p $(TB_NETLIST)/sine
-	@yosys -q -l $(TB_NETLIST)/sine/synth.log -p "read_slang --top kh_sine rtl/arith/kh_sine.sv rtl/arith/kh_fdp.sv; \
-	  synth_ecp5 -top kh_sine; write_verilog -noattr $(TB_NETLIST)/sine/kh_sine_syn.v"
-	@$(TB_VERILATOR) --timing --Mdir $(TB_NETLIST)/sine/obj --top-module kh_sine -I$(TB_CELL_DIR) -CFLAGS "$(TB_CFLAGS) -DUNIT_SINE" \
-	  $(TB_NETLIST)/sine/kh_sine_syn.v $(TB_CELLS) tb/netlist/mult18x18d.v tb/netlist/dp16kd.v tb/arith/unit_tb.cpp \
-	  $(TB_ARITH_MODEL) > $(TB_NETLIST)/sine/build.log 2>&1 || { tail -20 $(TB_NETLIST)/sine/build.log; echo "netlist sine: FAIL, build"; exit 1; }
-	@set -o pipefail; $(TB_NETLIST)/sine/obj/Vkh_sine +latency=-1 | tee $(TB_NETLIST)/sine/run.log
 
 tb-netlist: $(BUILD)/flow/kinglet.json tb/xcheck/xcheck_tb.v tb/netlist/mult18x18d.v
 	@mkdir -p $(TB_NETLIST)

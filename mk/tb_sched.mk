@@ -115,3 +115,40 @@ tb-sched-long: $(TB_SCHED_BIN) $(TB_SCHED_CASES)/long/mixed.image.json $(TB_SCHE
 # Planted faults: corrupted image words with a correct RTL, each caught by its own symptom
 tb-sched-plants: $(TB_SCHED_BIN) tb-sched-images
 	SCHED_RTL=$(SCHED_RTL) SCHED_MODEL=$(SCHED_MODEL) tb/sched/run_plants.sh tb/sched/plants.tsv $(TB_SCHED)/plants $(TB_SCHED_BIN) $(TB_SCHED_CASES)
+
+# The same bench on the synthesized core (synth_ecp5 as in the flow, with the cell models of
+# yosys and tb/netlist): the forced converter's steps and the load test must pass, and a
+# corrupted microprogram must fail on the netlist as it does on the RTL
+TB_NETLIST_SCHED := $(BUILD)/tb_netlist_sched
+TB_NETLIST_SCHED_BIN := $(TB_NETLIST_SCHED)/obj/Vkh_sched_core
+TB_NETLIST_CELLS = $(addprefix $(shell yosys-config --datdir 2>/dev/null)/ecp5/,common_sim.vh ccu2c_sim.vh)
+.PHONY: test-tb-netlist-sched
+TEST_TARGETS += test-tb-netlist-sched
+
+$(TB_NETLIST_SCHED)/core_syn.v: $(SCHED_RTL_FILES) tb/netlist/sched_core_flat.sv
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_slang $(SCHED_RTL_FILES) tb/netlist/sched_core_flat.sv --top kh_sched_core_flat; \
+	  synth_ecp5 -nowidelut -top kh_sched_core_flat; write_verilog -noattr $@" > /dev/null
+
+$(TB_NETLIST_SCHED_BIN): $(TB_NETLIST_SCHED)/core_syn.v tb/netlist/sched_core_wrap.sv tb/netlist/dp16kd.v tb/netlist/mult18x18d.v \
+  tb/sched/sched_tb.cpp $(wildcard model/*.cpp model/*.h)
+	$(call tb_sched_require,$(TB_NETLIST_CELLS),test-tb-netlist-sched)
+	@verilator --cc --exe --build -j 8 -Wno-fatal -Wno-lint -Wno-style --timing --Mdir $(TB_NETLIST_SCHED)/obj \
+	  --top-module kh_sched_core -I$(dir $(firstword $(TB_NETLIST_CELLS))) -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model" \
+	  rtl/core/kh_core_pkg.sv $< tb/netlist/sched_core_wrap.sv $(TB_NETLIST_CELLS) tb/netlist/mult18x18d.v tb/netlist/dp16kd.v \
+	  tb/sched/sched_tb.cpp $(call TB_SCHED_ABS,$(filter-out model/runner.cpp,$(wildcard model/*.cpp))) \
+	  > $(TB_NETLIST_SCHED)/build.log 2>&1 || { tail -30 $(TB_NETLIST_SCHED)/build.log; echo "test-tb-netlist-sched: FAIL, build"; exit 1; }
+
+test-tb-netlist-sched: $(TB_NETLIST_SCHED_BIN) tb-sched-images
+	@set -o pipefail; limit=$$(( $(TB_SCHED_DEADLINE) - $$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_dac) \
+	  - $$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_state) + 1 )) || exit 1; \
+	  $< +image=$(TB_SCHED_CASES)/forced.image.json +test=steps +stim=$(TB_SCHED_CASES)/forced.stim +out_limit=$$limit \
+	    | tee $(TB_NETLIST_SCHED)/forced-steps.log || exit 1; \
+	  $< +image=$(TB_SCHED_CASES)/lane1.image.json +test=load +out_limit=$$limit | tee $(TB_NETLIST_SCHED)/lane1-load.log || exit 1; \
+	  $(PYTHON) tb/sched/corrupt_image.py $(TB_SCHED_CASES)/lane1.image.json negate -o $(TB_NETLIST_SCHED)/negate.image.json \
+	    > /dev/null || exit 1; \
+	  if $< +image=$(TB_NETLIST_SCHED)/negate.image.json +test=steps +out_limit=$$limit > $(TB_NETLIST_SCHED)/plant.log 2>&1; then \
+	    echo "test-tb-netlist-sched: FAIL, the corrupted microprogram passed"; exit 1; fi; \
+	  grep -m1 -E "index [0-9]+ is [0-9a-f]+, model" $(TB_NETLIST_SCHED)/plant.log \
+	    || { echo "test-tb-netlist-sched: FAIL, wrong symptom of the corrupted microprogram"; exit 1; }; \
+	  echo "test-tb-netlist-sched: netlist passes forced steps and lane1 load, corrupted microprogram caught"

@@ -13,11 +13,12 @@ KNOWN = "tests/known_failures.tsv"
 targets = sys.argv[1:]
 log_dir = os.path.join(os.environ.get("BUILD", "build"), "test-logs")
 os.makedirs(log_dir, exist_ok=True)
-# Synthesis takes most of the run, so it starts first on its own worker and
-# the other targets follow one after another on the second; targets that
-# share build products then never run at the same time
-jobs = int(os.environ.get("TEST_JOBS", "2"))
-LONG_TARGETS = ["pack-check"]
+# The whole-design synthesis and the netlist bench take most of the run, so
+# they start first on workers of their own and the other targets follow one
+# after another on the third; targets that share build products then never
+# run at the same time
+jobs = int(os.environ.get("TEST_JOBS", "3"))
+LONG_TARGETS = ["pack-check", "test-tb-netlist-sched"]
 targets = [t for t in targets if t in LONG_TARGETS] + [t for t in targets if t not in LONG_TARGETS]
 
 

@@ -20,7 +20,7 @@ for assignment in "$@"; do
 done
 
 yosys -q -l "$out/yosys.log" -p "
-  read_slang --top $top$params rtl/arith/kh_fdp.sv rtl/arith/kh_recip.sv rtl/arith/kh_sine.sv flow/ooc/ooc_ports.sv
+  read_slang --top $top$params rtl/arith/kh_fdp.sv rtl/arith/kh_recip.sv flow/ooc/ooc_ports.sv
   synth_ecp5 -top $top $widelut -json $out/$top.json
   tee -q -o $out/stat.txt stat
 "

@@ -1,4 +1,4 @@
-// kh_recip and kh_sine against the model operators
+// kh_recip against the model operator
 #include <cstdio>
 #include <cstdlib>
 #include <cmath>
@@ -10,22 +10,13 @@
 #include "fdp_ref.h"
 #include "kh_arith_c.h"
 
-#if defined(UNIT_RECIP)
 #include "Vrecip_wrap.h"
 typedef Vrecip_wrap Top;
 static int published(Top *top) { return top->latency; }
 static const char *NAME = "recip";
-#elif defined(UNIT_SINE)
-#include "Vkh_sine.h"
-typedef Vkh_sine Top;
-static int published(Top *) { return -1; }
-static const char *NAME = "sine";
-#else
-#error "define UNIT_RECIP or UNIT_SINE"
-#endif
 
 struct Stimulus {
-    uint64_t value;      // det G, or amplitude for the sine
+    uint64_t value;      // det G
     uint64_t offset;
     uint32_t phase;
     const char *label;
@@ -45,7 +36,6 @@ static uint64_t operand(unsigned sign, int exp, uint64_t sig18) {
     return tbref::make_word(sign, unsigned(exp), (sig18 & 0x3FFFF) << 18);
 }
 
-#if defined(UNIT_RECIP)
 static std::vector<Stimulus> stimulus() {
     std::vector<Stimulus> list;
     const uint64_t top = uint64_t(1) << 35;
@@ -115,65 +105,6 @@ static bool covered() {
            all ? "" : "  INCOMPLETE");
     return all;
 }
-#else
-static std::vector<Stimulus> stimulus() {
-    std::vector<Stimulus> list;
-    const uint64_t one = operand(0, 127, uint64_t(1) << 17);
-
-    // Every table entry, at the start, middle and end of its interval
-    for (uint32_t i = 0; i < 1024; i++) {
-        uint32_t f[] = {0, 1, 512, 1023, uint32_t(bits(10))};
-        for (uint32_t k : f) list.push_back({one, 0, (i << 22) | (k << 12) | uint32_t(bits(12)), "table"});
-    }
-
-    // Amplitude and offset corners
-    for (int i = 0; i < 4000; i++) {
-        Stimulus s{0, 0, uint32_t(bits(32)), "corner"};
-        int kind = range(0, 6);
-        int ea = kind == 0 ? range(1, 10) : kind == 1 ? range(240, 254) : range(100, 150);
-        s.value = range(0, 20) ? operand(unsigned(bits(1)), ea, bits(18) | (uint64_t(1) << 17)) : 0;
-        int eo = kind == 2 ? ea : kind == 3 ? ea - range(17, 20) : kind == 4 ? std::min(254, ea + range(0, 3)) : range(60, 200);
-        s.offset = range(0, 5) ? operand(unsigned(bits(1)), eo, bits(18) | (uint64_t(1) << 17)) : 0;
-        if (kind == 5) {
-            // offset close to minus the product
-            uint64_t u = 0;
-            int ovf = 0;
-            kh_source_ref(s.value, 0, s.phase, &u, &ovf);
-            if (!tbref::word_zero(u)) s.offset = (u ^ (uint64_t(1) << 43)) & ~((uint64_t(1) << 18) - 1);
-        }
-        if (kind == 6) s.offset = (bits(1) << 43) | bits(35);
-        list.push_back(s);
-    }
-    // Sums at the top of the exponent range, with s = 1 and s close to -1
-    for (int i = 0; i < 200; i++) {
-        unsigned sign = unsigned(bits(1));
-        uint32_t phase = (i & 1) ? (256u << 22) : (768u << 22) | uint32_t(bits(22));
-        unsigned offset_sign = (i & 1) ? sign : sign ^ 1;
-        list.push_back({operand(sign, 254, 0x3FFFF - bits(4)), operand(offset_sign, range(252, 254), bits(18)), phase, "top"});
-    }
-    for (int i = 0; i < 20000; i++)
-        list.push_back({operand(unsigned(bits(1)), range(1, 254), bits(18)), operand(unsigned(bits(1)), range(0, 254), bits(18)),
-                        uint32_t(bits(32)), "random"});
-    return list;
-}
-
-static Expect expect(const Stimulus &s) {
-    Expect e{};
-    int overflow = 0;
-    if (kh_source_ref(s.value, s.offset, s.phase, &e.value, &overflow) != 0) {
-        fprintf(stderr, "kh_source_ref refused a row\n");
-        exit(2);
-    }
-    e.overflow = overflow;
-    return e;
-}
-
-static void drive(Top *top, const Stimulus &s) {
-    top->in_amplitude = s.value;
-    top->in_offset = s.offset;
-    top->in_phase = s.phase;
-}
-#endif
 
 int main(int argc, char **argv) {
     Verilated::commandArgs(argc, argv);
@@ -202,7 +133,6 @@ int main(int argc, char **argv) {
         overflows += want[i].overflow;
     }
 
-#if defined(UNIT_RECIP)
     // The testbench reference must agree with the model
     long model_mismatch = 0;
     for (size_t i = 0; i < list.size(); i++) {
@@ -214,23 +144,6 @@ int main(int argc, char **argv) {
                        (unsigned long long)r.value, r.overflow ? " ovf" : "");
         }
     }
-#else
-    // Interpolated samples against the table formula, for every index and fraction
-    long model_mismatch = 0;
-    int32_t table[1024];
-    for (int i = 0; i < 1024; i++) table[i] = int32_t(std::lround(std::sin(2 * M_PI * i / 1024.0) * 131072.0));
-    for (uint32_t i = 0; i < 1024; i++)
-        for (uint32_t f = 0; f < 1024; f++) {
-            int64_t delta = int64_t(table[(i + 1) & 1023]) - table[i];
-            int64_t product = delta * int64_t(f);
-            int64_t step = product >= 0 ? product >> 10 : -((-product + 1023) >> 10);
-            int32_t sample = 0;
-            uint64_t value = 0;
-            kh_sine_ref((i << 22) | (f << 12) | uint32_t(bits(12)), &sample, &value);
-            if (sample != int32_t(table[i] + step) && model_mismatch++ < 5)
-                printf("  model sample %d, formula %lld at index %u fraction %u\n", sample, (long long)(table[i] + step), i, f);
-        }
-#endif
 
     Top *top = new Top;
     top->clk = 0;
@@ -272,9 +185,7 @@ int main(int argc, char **argv) {
                 const Expect &e = want[p.index];
                 bool ok = top->out_value == e.value && bool(top->out_overflow) == e.overflow && top->out_tag == p.tag;
                 checked++;
-#if defined(UNIT_RECIP)
                 if (ok) cover(list[p.index], e);
-#endif
                 if (!ok && errors++ < 20)
                     printf("  MISMATCH %zu (%s) in %011llx %011llx phase %08x: got %011llx ovf %d, want %011llx ovf %d\n",
                            p.index, list[p.index].label, (unsigned long long)list[p.index].value,
@@ -308,9 +219,7 @@ int main(int argc, char **argv) {
            fast ? "" : "  OVER LIMIT");
     bool pass = finished && checked == list.size() && errors == 0 && protocol_errors == 0 && model_mismatch == 0 &&
                 overflows > 0 && fast;
-#if defined(UNIT_RECIP)
     pass = covered() && pass;
-#endif
     printf("%s: %s (%ld mismatches, %ld protocol errors, %ld model/reference differences)\n", NAME,
            pass ? "PASS" : "FAIL", errors, protocol_errors, model_mismatch);
     delete top;

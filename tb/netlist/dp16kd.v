@@ -92,8 +92,11 @@ module DP16KD (
     if (CLKAMUX == "INV" || CLKBMUX == "INV" || CEAMUX == "INV" || CEBMUX == "INV" || WEAMUX == "INV" ||
         WEBMUX == "INV" || RSTAMUX == "INV" || RSTBMUX == "INV" || OCEAMUX == "INV" || OCEBMUX == "INV")
       $display("ERROR: DP16KD model %m does not take inverted controls");
-    if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18)
-      $display("ERROR: DP16KD model %m supports DATA_WIDTH 18 only, not %0d and %0d", DATA_WIDTH_A, DATA_WIDTH_B);
+    if (!(DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) && !(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36))
+      $display("ERROR: DP16KD model %m supports DATA_WIDTH 18 or 36 on both ports, not %0d and %0d",
+               DATA_WIDTH_A, DATA_WIDTH_B);
+    if (DATA_WIDTH_A == 36 && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG"))
+      $display("ERROR: DP16KD model %m takes the 36-bit mode without output registers only");
   end
 
   wire [17:0] dia = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
@@ -129,10 +132,39 @@ module DP16KD (
     end
   endtask
 
+  // The 36-bit mode is a pseudo dual port: port A writes on ADA[13:5] with byte
+  // enables on ADA[3:0] and data {DIB, DIA}, port B reads ADB[13:5] onto {DOB, DOA}.
+  // A read of the entry written on the same edge returns the old word.
+  localparam WIDE = DATA_WIDTH_A == 36;
+  reg [35:0] wide_latch = 36'd0;
+
+  always @(posedge CLKA) begin : wide_port
+    reg [35:0] word, data;
+    integer b;
+    if (WIDE && CEA && select_a && WEA) begin
+      data = {dib, dia};
+      word = {memory[{ada[13:5], 1'b1}], memory[{ada[13:5], 1'b0}]};
+      for (b = 0; b < 4; b = b + 1)
+        if (ada[b]) word[9 * b +: 9] = data[9 * b +: 9];
+      memory[{ada[13:5], 1'b0}] <= word[17:0];
+      memory[{ada[13:5], 1'b1}] <= word[35:18];
+    end
+  end
+
+  always @(posedge CLKB) begin : wide_read
+    if (WIDE) begin
+      if (RSTB && RESETMODE == "SYNC") wide_latch <= 36'd0;
+      else if (CEB && select_b) wide_latch <= {memory[{adb[13:5], 1'b1}], memory[{adb[13:5], 1'b0}]};
+    end
+  end
+
+  always @(posedge RSTB) if (WIDE && RESETMODE == "ASYNC") wide_latch <= 36'd0;
+
   always @(posedge CLKA) begin : port_a
     reg update;
     reg [17:0] result;
-    if (RSTA && RESETMODE == "SYNC") latch_a <= 18'd0;
+    if (WIDE) ;
+    else if (RSTA && RESETMODE == "SYNC") latch_a <= 18'd0;
     else if (CEA && select_a) begin
       port(ada, dia, WEA, WRITEMODE_A, update, result);
       if (update) latch_a <= result;
@@ -142,7 +174,8 @@ module DP16KD (
   always @(posedge CLKB) begin : port_b
     reg update;
     reg [17:0] result;
-    if (RSTB && RESETMODE == "SYNC") latch_b <= 18'd0;
+    if (WIDE) ;
+    else if (RSTB && RESETMODE == "SYNC") latch_b <= 18'd0;
     else if (CEB && select_b) begin
       port(adb, dib, WEB, WRITEMODE_B, update, result);
       if (update) latch_b <= result;
@@ -155,8 +188,8 @@ module DP16KD (
   always @(posedge CLKA) if (OCEA) out_a <= RSTA ? 18'd0 : latch_a;
   always @(posedge CLKB) if (OCEB) out_b <= RSTB ? 18'd0 : latch_b;
 
-  wire [17:0] doa = REGMODE_A == "OUTREG" ? out_a : latch_a;
-  wire [17:0] dob = REGMODE_B == "OUTREG" ? out_b : latch_b;
+  wire [17:0] doa = WIDE ? wide_latch[17:0] : REGMODE_A == "OUTREG" ? out_a : latch_a;
+  wire [17:0] dob = WIDE ? wide_latch[35:18] : REGMODE_B == "OUTREG" ? out_b : latch_b;
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
 
