@@ -240,12 +240,16 @@ module kh_capture_slots #(
     end
 
     // Slots
-    // The rounded value and the slot hits are registered once more, because
-    // the value fans out to all 512 slot bits.
-    logic [15:0][31:0] slot_value;
-    logic [15:0]       slot_hit, slot_fault, slot_written;
-    logic              write_valid;
-    logic [31:0]       write_value;
+    // A signal's value is kept once, in the LUT RAM entry of the first slot
+    // that selects it, and every slot that selects it notes that entry. One
+    // write then serves all of them, and the record word is read through the
+    // slot's entry number.
+    logic [15:0]      slot_hit, slot_fault, slot_written;
+    logic             write_valid;
+    logic [31:0]      write_value;
+    logic [3:0]       write_entry;
+    logic [15:0][3:0] slot_entry;
+    logic [31:0]      value_ram [16];
 
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
@@ -257,10 +261,17 @@ module kh_capture_slots #(
             write_valid <= drain_valid;
         end
 
+    always_comb begin
+        write_entry = '0;
+        for (int k = 15; k >= 0; k--)
+            if (slot_hit[k]) write_entry = 4'(k);
+    end
+
     always_ff @(posedge clk) begin
         write_value <= converted;
+        if (slot_hit != '0) value_ram[write_entry] <= write_value;
         for (int k = 0; k < 16; k++)
-            if (slot_hit[k]) slot_value[k] <= write_value;
+            if (slot_hit[k]) slot_entry[k] <= write_entry;
     end
 
     // Fault of the closing step
@@ -350,7 +361,7 @@ module kh_capture_slots #(
     // The value is given as it stands in the slot, and the flags and fault
     // code that decide what the record holds come a cycle later, registered,
     // for the writer to merge with its registered copy of the value.
-    assign word = slot_value[word_index];
+    assign word = value_ram[slot_entry[word_index]];
 
     always_ff @(posedge clk) begin
         word_fault   <= slot_fault[word_index];

@@ -37,7 +37,6 @@ module kh_readout (
 );
 
     // Request
-    logic [5:0][31:0] header;
     logic [63:0]      first;
     logic [3:0]       request_word;
 
@@ -51,14 +50,16 @@ module kh_readout (
     } reader_t;
 
     reader_t     reader;
-    logic [27:0] frames_left;
+    // Frames left are the whole frames of the request and a partial one, which is
+    // counted off first, so no rounding adder is needed
+    logic [27:0] frames_whole;
+    logic        frame_partial;
     logic [63:0] frame_first;
     logic [4:0]  records_issued;
     logic [8:0]  words_issued, words_received;
     logic [1:0]  flag_wait;
     logic        fill_half;
     logic [1:0]  half_full;
-    logic [1:0][63:0] half_first;
     logic [1:0][1:0]  half_flags;
 
     assign ro_req_take = (reader == R_REQUEST) && ro_req_valid && !ro_req_abort;
@@ -99,19 +100,23 @@ module kh_readout (
     // 2^48 or above gives a negative d whatever its low bits, so it is never
     // flagged overwritten.
     logic [48:0] ahead, first_wide;
+    logic [44:0] gap_lead;
     logic        stale, beyond, before_valid, in_gap;
     logic [1:0]  flags;
 
+    // The frame reaches into the gap when gap_start - first < 16, and the tests
+    // against 16 look at the high bits only, so that no second adder is needed
     assign first_wide = {1'b0, frame_first[47:0]};
+    assign gap_lead   = 45'(({1'b0, gap_start} - first_wide) >> 4);
 
     always_ff @(posedge clk) begin
         ahead        <= {1'b0, write_count} - first_wide;
         stale        <= !stored || stored_generation != generation;
         beyond       <= frame_first[63:48] != '0;
         before_valid <= frame_first[47:0] < first_valid;
-        in_gap       <= frame_first[47:0] < gap_end && first_wide + 49'd16 > {1'b0, gap_start};
+        in_gap       <= frame_first[47:0] < gap_end && (gap_lead[44] || gap_lead[43:0] == '0);
         flags[0]     <= !beyond && !ahead[48] && ahead[47:0] > 48'h10_0000;
-        flags[1]     <= stale || beyond || before_valid || in_gap || ahead[48] || ahead[47:0] <= 48'd15;
+        flags[1]     <= stale || beyond || before_valid || in_gap || ahead[48] || ahead[47:4] == '0;
     end
 
     // Frame buffer
@@ -130,10 +135,10 @@ module kh_readout (
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
             reader         <= R_IDLE;
-            header         <= '0;
             first          <= '0;
             request_word   <= '0;
-            frames_left    <= '0;
+            frames_whole   <= '0;
+            frame_partial  <= 1'b0;
             frame_first    <= '0;
             records_issued <= '0;
             words_issued   <= '0;
@@ -141,7 +146,6 @@ module kh_readout (
             flag_wait      <= '0;
             fill_half      <= 1'b0;
             half_full      <= '0;
-            half_first     <= '0;
             half_flags     <= '0;
         end else begin
             if (read_valid) words_received <= words_received + 9'd1;
@@ -158,10 +162,11 @@ module kh_readout (
                         4'd6: first[63:32] <= ro_req_data;
                         4'd7: first[31:0] <= ro_req_data;
                         4'd8: ;
-                        default: header[request_word[2:0]] <= ro_req_data;
+                        default: ;
                     endcase
                     if (request_word == 4'd8) begin
-                        frames_left <= 28'(ro_req_data[31:4]) + 28'(ro_req_data[3:0] != 4'd0);
+                        frames_whole  <= ro_req_data[31:4];
+                        frame_partial <= ro_req_data[3:0] != 4'd0;
                         reader      <= R_FRAME;
                     end
                 end
@@ -172,7 +177,7 @@ module kh_readout (
                     words_issued   <= '0;
                     words_received <= '0;
                     frame_first    <= first;
-                    if (frames_left == '0) begin
+                    if (frames_whole == '0 && !frame_partial) begin
                         if (sender_idle && half_full == '0) reader <= R_IDLE;
                     end else if (!half_full[fill_half]) begin
                         reader <= R_BURSTS;
@@ -192,11 +197,11 @@ module kh_readout (
                     flag_wait <= flag_wait + 2'd1;
                     if (flag_wait == 2'd2) begin
                         half_full[fill_half]  <= 1'b1;
-                        half_first[fill_half] <= frame_first;
                         half_flags[fill_half] <= flags;
                         fill_half             <= !fill_half;
                         first                 <= first + 64'd16;
-                        frames_left           <= frames_left - 28'd1;
+                        if (frame_partial) frame_partial <= 1'b0;
+                        else frames_whole <= frames_whole - 28'd1;
                         reader                <= R_FRAME;
                     end
                 end
@@ -212,7 +217,8 @@ module kh_readout (
             // committed, and reads already issued are left to return.
             if (ro_req_abort) begin
                 reader      <= R_CANCEL;
-                frames_left <= '0;
+                frames_whole  <= '0;
+                frame_partial <= 1'b0;
                 half_full   <= '0;
                 fill_half   <= 1'b0;
                 if (reader == R_FRAME || reader == R_IDLE || reader == R_REQUEST) words_issued <= words_received;
@@ -236,15 +242,38 @@ module kh_readout (
     assign data_index          = next_word[7:0] - 8'd8;
     assign buffer_read_address = {send_half, data_index};
 
-    logic [63:0] send_first;
+    // Frame head
+    // The six header words of the request and the first record of each half are
+    // kept in LUT RAM, the header at 0 to 5 and a half's first record at 6 and 7,
+    // or 14 and 15 for half 1. The first record is written over the first two
+    // cycles of the flag wait, before its half is marked full.
+    logic [31:0] head [16];
+    logic [31:0] head_word;
+    logic [3:0]  head_write_address;
+    logic [31:0] head_write_data;
+    logic        head_write;
 
-    assign send_first = half_first[send_half];
+    always_comb begin
+        head_write         = 1'b0;
+        head_write_address = {1'b0, request_word[2:0]};
+        head_write_data    = ro_req_data;
+        if (reader == R_REQUEST) begin
+            head_write = ro_req_take && request_word < 4'd6;
+        end else begin
+            head_write         = reader == R_FINISH && words_received == 9'd256 && !flag_wait[1];
+            head_write_address = {fill_half, 2'b11, flag_wait[0]};
+            head_write_data    = flag_wait[0] ? frame_first[31:0] : frame_first[63:32];
+        end
+    end
+
+    always_ff @(posedge clk)
+        if (head_write) head[head_write_address] <= head_write_data;
+
+    assign head_word = head[{send_half && send_word[2:1] == 2'b11, send_word[2:0]}];
 
     always_comb begin
         ro_data = {4'd0, buffer_word};
-        if (send_word < 9'd6) ro_data = {4'd0, header[send_word[2:0]]};
-        else if (send_word == 9'd6) ro_data = {4'd0, send_first[63:32]};
-        else if (send_word == 9'd7) ro_data = {4'd0, send_first[31:0]};
+        if (send_word < 9'd8) ro_data = {4'd0, head_word};
         else if (send_word == 9'd264) ro_data = {4'b0001, 30'd0, half_flags[send_half]};
     end
 

@@ -132,27 +132,34 @@ module kh_async_fifo #(
   assign wr_accept = wr_en && !wr_full;
   assign wr_ptr_inc = wr_ptr + 1'b1;
 
+  // The copy of the read pointer is left out of the hold clear, which saves a gate on
+  // every bit. rd_gray is zero from the second read cycle of r_ack, at least two read
+  // cycles before r_ack falls, and w_hold falls on the third write edge after that,
+  // when the copy has become zero through its three stages.
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      wr_rd_bin <= '0;
+      for (int i = 0; i < 2; i++) w_rd_gray_sync[i] <= '0;
+    end else begin
+      w_rd_gray_sync[0] <= rd_gray;
+      w_rd_gray_sync[1] <= w_rd_gray_sync[0];
+      wr_rd_bin <= from_gray(w_rd_gray_sync[1]);
+    end
+
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
       wr_ptr <= '0;
       wr_mark <= '0;
       wr_pub <= '0;
       wr_pub_gray <= '0;
-      wr_rd_bin <= '0;
       wr_near_full <= 1'b0;
-      for (int i = 0; i < 2; i++) w_rd_gray_sync[i] <= '0;
     end else if (w_hold) begin
       wr_ptr <= '0;
       wr_mark <= '0;
       wr_pub <= '0;
       wr_pub_gray <= '0;
-      wr_rd_bin <= '0;
       wr_near_full <= 1'b0;
-      for (int i = 0; i < 2; i++) w_rd_gray_sync[i] <= '0;
     end else begin
-      w_rd_gray_sync[0] <= rd_gray;
-      w_rd_gray_sync[1] <= w_rd_gray_sync[0];
-      wr_rd_bin <= from_gray(w_rd_gray_sync[1]);
       wr_near_full <= wr_count >= DEPTH - 1'b1;
 
       if (wr_discard) wr_ptr <= wr_mark;
@@ -184,27 +191,33 @@ module kh_async_fifo #(
   assign rd_ptr_inc = rd_ptr + 1'b1;
   assign rd_count = rd_wr_bin - rd_ptr + POINTER_BITS'(mem_q_valid) + POINTER_BITS'(rd_valid);
 
+  // The copy of the write pointer is left out of the hold clear as well. wr_pub_gray
+  // is zero from the second write cycle of w_hold, and the read side opens only once
+  // it has seen w_hold fall, long after the copy has followed.
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
-      rd_ptr <= '0;
-      rd_gray <= '0;
       rd_wr_bin <= '0;
-      rd_waiting <= 1'b0;
-      mem_q_valid <= 1'b0;
-      rd_valid <= 1'b0;
-      for (int i = 0; i < 2; i++) r_wr_gray_sync[i] <= '0;
-    end else if (r_hold) begin
-      rd_ptr <= '0;
-      rd_gray <= '0;
-      rd_wr_bin <= '0;
-      rd_waiting <= 1'b0;
-      mem_q_valid <= 1'b0;
-      rd_valid <= 1'b0;
       for (int i = 0; i < 2; i++) r_wr_gray_sync[i] <= '0;
     end else begin
       r_wr_gray_sync[0] <= wr_pub_gray;
       r_wr_gray_sync[1] <= r_wr_gray_sync[0];
       rd_wr_bin <= from_gray(r_wr_gray_sync[1]);
+    end
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) begin
+      rd_ptr <= '0;
+      rd_gray <= '0;
+      rd_waiting <= 1'b0;
+      mem_q_valid <= 1'b0;
+      rd_valid <= 1'b0;
+    end else if (r_hold) begin
+      rd_ptr <= '0;
+      rd_gray <= '0;
+      rd_waiting <= 1'b0;
+      mem_q_valid <= 1'b0;
+      rd_valid <= 1'b0;
+    end else begin
       rd_waiting <= rd_fetch ? rd_wr_bin != rd_ptr_inc : rd_wr_bin != rd_ptr;
 
       if (rd_fetch) begin
