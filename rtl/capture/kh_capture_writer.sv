@@ -62,7 +62,8 @@ module kh_capture_writer #(
     capture_t    state;
     logic        stop_pending, force_pending;
     logic        triggered, done;
-    logic [47:0] next_number, record_number, trigger_record, last_record;
+    logic [47:0] next_number, record_number, trigger_record;
+    logic [19:0] post_left;
     logic [3:0]  record_generation;
     logic [31:0] dropped;
 
@@ -139,7 +140,6 @@ module kh_capture_writer #(
     // before a seal. Records in flight at a FIFO abort are lost and counted
     // with the rest, from a count that is one cycle old.
     logic        room, active, no_room, record_end, drop_now;
-    logic [47:0] ended_number;
     logic [31:0] drop_add;
     logic [32:0] dropped_sum;
 
@@ -151,7 +151,6 @@ module kh_capture_writer #(
     assign active       = state == C_RUNNING || state == C_WAITING || state == C_TRIGGERED;
     assign no_room      = sealed && active && !room;
     assign record_end   = (push_valid && fifo_index == 4'd15) || no_room;
-    assign ended_number = no_room ? next_number : record_number;
     assign drop_now     = (fifo_abort && !abort_seen) || no_room || (record_last && !record_whole);
 
     always_comb begin
@@ -219,6 +218,19 @@ module kh_capture_writer #(
     logic        access, write_config, write_control, hold_ack;
     logic [15:0] count_high;
 
+    // Select read-back
+    // The bus reads a LUT RAM copy of the selects, which saves the wide 16-way
+    // multiplexer of the registers. LUT RAM keeps its contents through rst_cfg,
+    // so a slot not written since then reads as zero by its own flag.
+    logic [7:0]  select_copy [16];
+    logic [15:0] select_set;
+    logic [7:0]  select_read;
+
+    always_ff @(posedge clk)
+        if (select_write) select_copy[offset[5:2]] <= bus_wdata[7:0];
+
+    assign select_read = select_set[offset[5:2]] ? select_copy[offset[5:2]] : 8'd0;
+
     function automatic int gray_bit(input logic [3:0] gray);
         if (!(^gray)) return 0;
         for (int i = 0; i < 3; i++)
@@ -232,6 +244,7 @@ module kh_capture_writer #(
     always_ff @(posedge clk or posedge rst_cfg)
         if (rst_cfg) begin
             select         <= '0;
+            select_set     <= '0;
             mode_triggered <= 1'b0;
             mode_falling   <= 1'b0;
             trigger_slot   <= '0;
@@ -241,7 +254,10 @@ module kh_capture_writer #(
             generation     <= '0;
         end else begin
             if (access && bus_we && !busy) begin
-                if (offset < 8'h40) select[offset[5:2]] <= bus_wdata[7:0];
+                if (offset < 8'h40) begin
+                    select[offset[5:2]]     <= bus_wdata[7:0];
+                    select_set[offset[5:2]] <= 1'b1;
+                end
                 if (offset == 8'h44) begin
                     mode_triggered <= bus_wdata[0];
                     mode_falling   <= bus_wdata[1];
@@ -306,7 +322,7 @@ module kh_capture_writer #(
                             count_high <= next_number[47:32];
                         end
                         8'h74: bus_rdata <= {16'd0, count_high};
-                        default: if (offset < 8'h40) bus_rdata <= {24'd0, select[offset[5:2]]};
+                        default: if (offset < 8'h40) bus_rdata <= {24'd0, select_read};
                     endcase
             end
         end
@@ -323,7 +339,7 @@ module kh_capture_writer #(
             record_number     <= '0;
             record_generation <= '0;
             trigger_record    <= '0;
-            last_record    <= '0;
+            post_left      <= '0;
             dropped        <= '0;
             pushing        <= 1'b0;
             push_ok        <= 1'b0;
@@ -395,7 +411,7 @@ module kh_capture_writer #(
                     triggered      <= 1'b1;
                     force_pending  <= 1'b0;
                     trigger_record <= record_number;
-                    last_record    <= record_number + 48'(post_count);
+                    post_left      <= post_count;
                     if (post_count == '0) begin
                         state <= C_IDLE;
                         done  <= 1'b1;
@@ -405,10 +421,15 @@ module kh_capture_writer #(
                 end
             end
 
-            // Post-trigger end, counted in records written or dropped
-            if (state == C_TRIGGERED && record_end && ended_number == last_record) begin
-                state <= C_IDLE;
-                done  <= 1'b1;
+            // Post-trigger end, counted in records written or dropped. Records end
+            // one at a time and in number order, a step apart, so counting them down
+            // finds the same record as comparing numbers.
+            if (state == C_TRIGGERED && record_end) begin
+                post_left <= post_left - 20'd1;
+                if (post_left == 20'd1) begin
+                    state <= C_IDLE;
+                    done  <= 1'b1;
+                end
             end
 
             if (stop_pending && !pushing && !push_valid && !record_last && !sealed) begin

@@ -147,21 +147,20 @@ module kh_async_fifo #(
     end
 
   always_ff @(posedge wr_clk or posedge wr_rst)
-    if (wr_rst) begin
-      wr_ptr <= '0;
-      wr_mark <= '0;
-      wr_pub <= '0;
-      wr_pub_gray <= '0;
-      wr_near_full <= 1'b0;
-    end else if (w_hold) begin
-      wr_ptr <= '0;
-      wr_mark <= '0;
-      wr_pub <= '0;
-      wr_pub_gray <= '0;
-      wr_near_full <= 1'b0;
-    end else begin
-      wr_near_full <= wr_count >= DEPTH - 1'b1;
+    if (wr_rst) wr_near_full <= 1'b0;
+    else if (w_hold) wr_near_full <= 1'b0;
+    else wr_near_full <= wr_count >= DEPTH - 1'b1;
 
+  // The pointers are cleared through w_hold alone, as a synchronous reset that the
+  // flip-flops take without a gate. wr_rst sets w_hold at once, and the write side
+  // stays closed for many cycles after it, so the pointers are zero before it opens.
+  always_ff @(posedge wr_clk)
+    if (w_hold) begin
+      wr_ptr <= '0;
+      wr_mark <= '0;
+      wr_pub <= '0;
+      wr_pub_gray <= '0;
+    end else begin
       if (wr_discard) wr_ptr <= wr_mark;
       else if (wr_accept) wr_ptr <= wr_ptr_inc;
 
@@ -204,26 +203,27 @@ module kh_async_fifo #(
       rd_wr_bin <= from_gray(r_wr_gray_sync[1]);
     end
 
-  always_ff @(posedge rd_clk or posedge rd_rst)
-    if (rd_rst) begin
+  // The read pointers are cleared through r_hold alone, like the write pointers
+  always_ff @(posedge rd_clk)
+    if (r_hold) begin
       rd_ptr <= '0;
       rd_gray <= '0;
+    end else if (rd_fetch) begin
+      rd_ptr <= rd_ptr_inc;
+      rd_gray <= to_gray(rd_ptr_inc);
+    end
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) begin
       rd_waiting <= 1'b0;
       mem_q_valid <= 1'b0;
       rd_valid <= 1'b0;
     end else if (r_hold) begin
-      rd_ptr <= '0;
-      rd_gray <= '0;
       rd_waiting <= 1'b0;
       mem_q_valid <= 1'b0;
       rd_valid <= 1'b0;
     end else begin
       rd_waiting <= rd_fetch ? rd_wr_bin != rd_ptr_inc : rd_wr_bin != rd_ptr;
-
-      if (rd_fetch) begin
-        rd_ptr <= rd_ptr_inc;
-        rd_gray <= to_gray(rd_ptr_inc);
-      end
 
       if (!rd_open) begin
         mem_q_valid <= 1'b0;
