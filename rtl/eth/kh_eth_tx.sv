@@ -99,9 +99,22 @@ module kh_eth_tx #(
   logic is_readout, load_arp, load_icmp;
   logic [15:0] load_stream, load_udp_len;
 
+  // The kind of a local message is decoded a cycle after words[0] is written. It is
+  // first needed with the fourth address word, so the decode stays out of the LOAD paths.
+  logic kind_arp, kind_icmp;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      kind_arp <= 1'b0;
+      kind_icmp <= 1'b0;
+    end else begin
+      kind_arp <= words[0][15:8] == KIND_ARP;
+      kind_icmp <= words[0][15:8] == KIND_ICMP;
+    end
+
   assign is_readout = src == SRC_READOUT;
-  assign load_arp = src == SRC_LOCAL && words[0][15:8] == KIND_ARP;
-  assign load_icmp = src == SRC_LOCAL && words[0][15:8] == KIND_ICMP;
+  assign load_arp = src == SRC_LOCAL && kind_arp;
+  assign load_icmp = src == SRC_LOCAL && kind_icmp;
   assign word_total = is_readout ? 3'd6 : 3'd4;
   assign load_stream = is_readout ? 16'(READOUT_STREAM) : (load_arp ? 16'd0 : words[0][31:16]);
   assign load_udp_len = 16'd8 + (is_readout ? 16'd20 + 16'(READOUT_STREAM) : words[0][31:16]);
