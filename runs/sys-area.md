@@ -114,4 +114,20 @@ kind decode moved, seed 1 gave 158.03 MHz on tx_clk and seed 3 156.99 MHz.
 
 ## Tests
 
-TESTS_TEXT
+At 5f27596 these passed: `make test-tb-units test-tb-units-corners` (both
+FIFO depths, Ethernet, capture, capture with a late fault, ring, huge ring,
+pads at both corners, DAC), `test-capture-lint`, `test-eth-lint`,
+`test-capture-io`, `test-capture-io-plant`, `test-tb-mdio` and
+`test-tb-top-link test-tb-top-resets` (restart, duplicate, rxc_stop,
+pll_lock, capture, phase, clock_stop, resets). The planted faults of these
+units (`tbu-plant-fifo_open`, `eth_replay`, `eth_abort`, `capture_ties`,
+`ring_mode`, `ring_flag`) are all still caught. Two faults put by hand into
+copies of the new logic failed their benches as they should: the first
+record's words swapped in the readout head (ring bench, 12 errors), and the
+post-trigger count ending one record early (capture bench, 1 error).
+
+Not run: the other top-level tests (`test-tb-top-steps`,
+`test-tb-top-resume`), `capture-ooc-seeds`, the whole-design synthesis and
+pack check, and any place and route of the whole design. The capture page's
+area table and the whole-design figure in the README still give the
+figures from before this work.
