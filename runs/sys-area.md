@@ -13,12 +13,11 @@ six for a `TRELLIS_DPR16X4`, as nextpnr packs them.
 
 ## Cause
 
-At 799e788 the capture units took 5,291 cells and the Ethernet units 5,743.
+At 799e788 the capture units took 4,992 cells and the Ethernet units 4,712.
 Four things stood out.
 
 - The 16 record slots kept their values in 512 flip-flops, and the record
-  word was a 16-way multiplexer of 32 bits in front of the writer (about
-  480 LUT4).
+  word was a 16-way multiplexer of 32 bits in front of the writer.
 - The readout kept the six header words and the first record of both halves
   in 320 flip-flops behind a wide send multiplexer, and its frame flags used
   four 48-bit comparators and an extra 49-bit adder.
@@ -40,9 +39,9 @@ Four things stood out.
   tests look at the high bits of a difference, and the frame count keeps the
   partial frame apart instead of rounding up.
 - FIFOs. The synchronized copies of the other side's pointer have the
-  asynchronous reset only. The source pointer is zero for at least two of its
-  own cycles before the handshake lets the other side open, which is longer
-  than the three stages need. The own pointers are cleared by the hold flag
+  asynchronous reset only. Each source pointer is held at zero early in the
+  handshake, and the side that reads the copy opens at least three of its own
+  cycles later, when the copy has become zero through its three stages. The own pointers are cleared by the hold flag
   alone, as a synchronous reset that the flip-flops take without a gate. The
   flags and the port controls keep their asynchronous reset.
 - Writer. The bus reads a LUT RAM copy of the selects, with a written flag a
