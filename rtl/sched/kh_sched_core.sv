@@ -158,7 +158,7 @@ module kh_sched_core
                           is_ucode || is_header || offset == REG_CONFIG || offset == REG_N_INIT;
 
     // Source parameters are held from the first source operation of a step to its cycle 1
-    logic source_lock;
+    logic source_lock, source_wait;
 
     // Refusals and waits
     // W, J, ROW and UCODE come from EBRs, so their reads take a cycle more, as
@@ -173,7 +173,7 @@ module kh_sched_core
             if ((is_program || is_header) && !halted) refuse = 1'b1;
             if ((is_program || is_switch || is_gterm || is_tie) && crc_busy) stall = 1'b1;
         end
-        if (is_source && (source_lock || loading || pro_busy)) stall = 1'b1;
+        if (is_source && (source_lock || source_wait || loading || pro_busy)) stall = 1'b1;
         if (loading || (pro_busy && !running)) stall = 1'b1;
         if (pro_auto) stall = 1'b1;
         if (program_dirty && halted && bus_we && offset == REG_CTRL && bus_wdata[0]) stall = 1'b1;
@@ -1167,12 +1167,14 @@ module kh_sched_core
     end
 
     kh_sched_sources sources (
-        .clk, .rst_cfg,
-        .write(source_write), .index(source_index), .field(source_field), .data(bus_wdata), .pair(pair_value),
-        .read_data(source_read), .go,
-        .issue_source(now_word.n_source), .amplitude(source_amplitude), .offset(source_offset),
-        .result_source(nr_source), .result_sine(source_sine), .constant(source_constant),
-        .sine_source(now_word.s_source), .sine_phase
+        .clk, .rst_cfg, .clear(clearing), .clear_index(clear_index[2:0]),
+        .write(source_write), .writing(bus_we), .index(source_index), .field(source_field), .data(write_data),
+        .pair(pair_write), .read_data(source_read), .hold(source_wait), .go,
+        .issue_valid(source_op), .issue_source(now_word.n_source), .amplitude(source_amplitude),
+        .offset(source_offset),
+        .result_valid(n_out_valid && nr_kind == N_SOURCE), .result_source(nr_source), .result_sine(source_sine),
+        .constant(source_constant),
+        .sine_valid(now_word.s_valid), .sine_source(now_word.s_source), .sine_phase
     );
 
     assign low_present = is_source ? source_read[31:0] : init_mem[init_addr][31:0];
