@@ -68,8 +68,10 @@ module kh_sched_sources
     assign result_sine = mode[result_source];
 
     // Phase write-back
-    // An increment write to a source that still owes its advance is held
-    // until that source is written back, which is chosen first for it.
+    // A source that still owes its advance is written back in the cycle its
+    // increment is written, with the old increment. The write waits where
+    // that cannot be done: in the cycle of go, before the source is owed,
+    // and during a sine value, which takes the read port.
     logic [2:0] lowest, target;
     always_comb begin
         lowest = '0;
@@ -126,7 +128,7 @@ module kh_sched_sources
 
     // Bus
     // A read waits while the ports serve the datapath or a phase is owed.
-    assign hold = writing ? field == 3'd6 && (owed[index] || (go && mode[index]))
+    assign hold = writing ? field == 3'd6 && ((go && mode[index]) || (sine_valid && owed[index]))
                           : busy || issue_valid || sine_valid || result_valid;
 
     always_comb begin
