@@ -318,9 +318,9 @@ the next one. A faulted step and an abandoned one have advanced the phases
 too, as in the second version, and the prologue that precedes the resumed
 step computes its sources from them.
 
-The parameters are kept in five LUT RAMs of eight entries with one read port
-each, and the modes in registers. The datapath and the bus share every read
-port, and the datapath has priority.
+The parameters are kept in five LUT RAMs of eight entries, and the modes in
+registers. The datapath and the bus share the read port of each RAM, and the
+datapath has priority.
 
 .. list-table::
    :header-rows: 1
@@ -336,21 +336,23 @@ port, and the datapath has priority.
      - the N result of a source operation, at the source in its tag
    * - phase, increment
      - 32 each
-     - a sine value at ``s_source``, and the phase write-back
+     - a sine value, at ``s_source``
 
 The RAMs are zeroed while the core clears its memories after a configuration
 reset, as the value file is, so every field reads zero afterwards.
 
 We do not rewrite the phases at ``step_start`` itself. Instead every sine
-source is marked as owing its advance, and one adder adds the increment of an
-owing source to each phase it reads, so a sine value and a bus read see the
-advanced phase from cycle 1. In every cycle without a sine value or a bus
-write of a phase, the same adder writes one owing phase back, the lowest
-source first. Eight sources are written back within eight such cycles, long
-before the next ``step_start``. A bus write of a phase clears the mark of its
-source, because the written value replaces the advanced one. A bus write of
-the increment of an owing source writes that source back in the same cycle,
-with the old increment, as the model advances the phase before the write.
+source is marked as owing its advance, and an adder on the read port adds the
+increment of an owing source to the phase it reads, so a sine value and a bus
+read see the advanced phase from cycle 1. A second copy of the phases and
+increments, with its own read port and adder, writes one owing phase back in
+every cycle without a bus write of a phase, the lowest source first. The eight
+sources are written back within sixteen cycles of ``step_start``, because the
+bus writes at most every other cycle. A bus write of a phase clears the mark
+of its source, since the written value replaces the advanced one. A bus write
+of the increment of an owing source has that source written back in the same
+cycle, with the old increment, as the model advances the phase before the
+write.
 
 A ``SOURCE`` write is acknowledged at once while the core is halted or before
 the program's source operations of the step, and otherwise held until cycle 1
@@ -359,12 +361,11 @@ which it is acknowledged, as in the model. A held write is let through in
 cycle 1 and acknowledged by cycle 3, so the compiler places no source
 operation (sine value or source issue) before word 4.
 
-Two further waits come from the shared ports. A ``SOURCE`` read waits while any
-phase is owed and while the datapath reads a source port, which delays it by
-at most about eight cycles after ``step_start``. An increment
-write of a sine source that meets ``step_start`` waits one cycle, because the
-source is marked only at the end of that cycle and its write-back would
-otherwise take the new increment.
+Two further waits come from the shared ports. A ``SOURCE`` read waits while
+the datapath reads a source RAM, which happens only while source writes are
+held anyway. An increment write of a sine source that meets ``step_start``
+waits one cycle, because the source is marked only at the end of that cycle
+and its write-back would otherwise take the new increment.
 
 Results and faults
 ~~~~~~~~~~~~~~~~~~

@@ -1,10 +1,9 @@
-// Parameters and phases of the eight sources, kept in 8-entry LUT RAM with
-// one read port each, which the datapath and the bus share. We advance the
-// phases lazily: step_start only marks every sine source as owing one
-// increment, and a single adder adds it on every phase read and writes the
-// phases back one at a time in free cycles, so the tail of a step already
-// reads the next step's phase. The RAMs are zeroed while the core clears
-// its memories after a configuration reset.
+// Parameters and phases of the eight sources, kept in 8-entry LUT RAM whose
+// read ports the datapath and the bus share. We advance the phases lazily:
+// step_start only marks every sine source as owing one increment, which is
+// added on every phase read, and a second copy of the phases and increments
+// writes the owed phases back one a cycle. The RAMs are zeroed while the
+// core clears its memories after a configuration reset.
 module kh_sched_sources
     import kh_core_pkg::*;
 (
@@ -39,8 +38,6 @@ module kh_sched_sources
     output logic [31:0] sine_phase
 );
     logic [7:0] mode, owed;
-    logic busy;
-    assign busy = owed != '0;
 
     logic [2:0] write_index;
     assign write_index = clear ? clear_index : index;
@@ -67,11 +64,9 @@ module kh_sched_sources
 
     assign result_sine = mode[result_source];
 
-    // Phase write-back
-    // A source that still owes its advance is written back in the cycle its
-    // increment is written, with the old increment. The write waits where
-    // that cannot be done: in the cycle of go, before the source is owed,
-    // and during a sine value, which takes the read port.
+    // Write-back choice
+    // An owing source whose increment is being written goes first, so that
+    // it is written back in the same cycle with the old increment.
     logic [2:0] lowest, target;
     always_comb begin
         lowest = '0;
@@ -80,31 +75,43 @@ module kh_sched_sources
     end
     assign target = field == 3'd6 && owed[index] ? index : lowest;
 
-    logic phase_write, advance;
+    logic phase_write, increment_write, advance;
     assign phase_write = write && field == 3'd5;
-    assign advance = busy && !sine_valid && !phase_write;
+    assign increment_write = write && field == 3'd6;
+    assign advance = owed != '0 && !phase_write;
 
-    // Phases and increments
-    logic [2:0] phase_index;
-    logic [31:0] phase, increment, phase_sum;
-    logic owing;
-    assign phase_index = sine_valid ? sine_source : busy ? target : index;
-    assign owing = sine_valid ? owed[sine_source] : busy;
-    assign phase_sum = phase + (owing ? increment : 32'd0);
+    // Phases and increments, one copy for reads and one for the write-back
+    logic [2:0] read_index;
+    logic [31:0] phase, increment, phase_read, back_phase, back_increment, back_sum;
+    assign read_index = sine_valid ? sine_source : index;
+    assign back_sum = back_phase + back_increment;
+
+    logic phase_we, increment_we;
+    logic [2:0] phase_waddr;
+    logic [31:0] phase_wdata;
+    assign phase_we = clear || phase_write || advance;
+    assign phase_waddr = clear || phase_write ? write_index : target;
+    assign phase_wdata = clear || phase_write ? data : back_sum;
+    assign increment_we = clear || increment_write;
 
     kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) phases (
-        .clk, .we(clear || phase_write || advance),
-        .waddr(clear || phase_write ? write_index : target),
-        .wdata(clear || phase_write ? data : phase_sum),
-        .raddr(phase_index), .rdata(phase)
+        .clk, .we(phase_we), .waddr(phase_waddr), .wdata(phase_wdata), .raddr(read_index), .rdata(phase)
     );
 
     kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) increments (
-        .clk, .we(clear || (write && field == 3'd6)), .waddr(write_index), .wdata(data),
-        .raddr(phase_index), .rdata(increment)
+        .clk, .we(increment_we), .waddr(write_index), .wdata(data), .raddr(read_index), .rdata(increment)
     );
 
-    assign sine_phase = phase_sum;
+    kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) back_phases (
+        .clk, .we(phase_we), .waddr(phase_waddr), .wdata(phase_wdata), .raddr(target), .rdata(back_phase)
+    );
+
+    kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) back_increments (
+        .clk, .we(increment_we), .waddr(write_index), .wdata(data), .raddr(target), .rdata(back_increment)
+    );
+
+    assign phase_read = phase + (owed[read_index] ? increment : 32'd0);
+    assign sine_phase = phase_read;
 
     // Modes and owed advances
     // A phase written in the cycle of go replaces the advanced one.
@@ -127,9 +134,10 @@ module kh_sched_sources
     end
 
     // Bus
-    // A read waits while the ports serve the datapath or a phase is owed.
-    assign hold = writing ? field == 3'd6 && ((go && mode[index]) || (sine_valid && owed[index]))
-                          : busy || issue_valid || sine_valid || result_valid;
+    // A source is marked only at the end of the cycle of go, so an increment
+    // write to a sine source waits that cycle to keep the old increment for
+    // its advance. A read waits while the datapath has the ports.
+    assign hold = writing ? field == 3'd6 && go && mode[index] : issue_valid || sine_valid || result_valid;
 
     always_comb begin
         case (field)
@@ -137,7 +145,7 @@ module kh_sched_sources
             3'd1, 3'd2: read_data = constant;
             3'd3: read_data = {18'd0, amplitude};
             3'd4: read_data = {18'd0, offset};
-            3'd5: read_data = {12'd0, phase_sum};
+            3'd5: read_data = {12'd0, phase_read};
             3'd6: read_data = {12'd0, increment};
             default: read_data = '0;
         endcase
