@@ -319,8 +319,10 @@ too, as in the second version, and the prologue that precedes the resumed
 step computes its sources from them.
 
 The parameters are kept in five LUT RAMs of eight entries, and the modes in
-registers. The datapath and the bus share the read port of each RAM, and the
-datapath has priority.
+registers. The datapath and the bus share the read port of the amplitude,
+offset and constant RAMs, and the datapath has priority. The phases and
+increments have two copies, one read by the sine values and one by the bus
+and the write-back below.
 
 .. list-table::
    :header-rows: 1
@@ -336,23 +338,22 @@ datapath has priority.
      - the N result of a source operation, at the source in its tag
    * - phase, increment
      - 32 each
-     - a sine value, at ``s_source``
+     - a sine value, at ``s_source``, from a copy of its own
 
 The RAMs are zeroed while the core clears its memories after a configuration
 reset, as the value file is, so every field reads zero afterwards.
 
 We do not rewrite the phases at ``step_start`` itself. Instead every sine
-source is marked as owing its advance, and an adder on the read port adds the
-increment of an owing source to the phase it reads, so a sine value and a bus
-read see the advanced phase from cycle 1. A second copy of the phases and
-increments, with its own read port and adder, writes one owing phase back in
-every cycle without a bus write of a phase, the lowest source first. The eight
-sources are written back within sixteen cycles of ``step_start``, because the
-bus writes at most every other cycle. A bus write of a phase clears the mark
-of its source, since the written value replaces the advanced one. A bus write
-of the increment of an owing source has that source written back in the same
-cycle, with the old increment, as the model advances the phase before the
-write.
+source is marked as owing its advance, and each copy adds the increment of an
+owing source to the phase it reads, so a sine value and a bus read see the
+advanced phase from cycle 1. The bus copy also writes one owing phase back in
+every cycle without a bus write of a phase or a held read (below), the lowest
+source first. The eight sources are written back within about sixteen cycles
+of ``step_start``, because the bus takes at most every other cycle. A bus
+write of a phase clears the mark of its source, since the written value
+replaces the advanced one. A bus write of the increment of an owing source has
+that source written back in the same cycle, with the old increment, as the
+model advances the phase before the write.
 
 A ``SOURCE`` write is acknowledged at once while the core is halted or before
 the program's source operations of the step, and otherwise held until cycle 1
@@ -362,8 +363,9 @@ cycle 1 and acknowledged by cycle 3, so the compiler places no source
 operation (sine value or source issue) before word 4.
 
 Two further waits come from the shared ports. A ``SOURCE`` read waits while
-the datapath reads a source RAM, which happens only while source writes are
-held anyway. An increment write of a sine source that meets ``step_start``
+the datapath reads a source RAM and while any phase is owed. A read held to
+cycle 1 of a step goes first in that cycle, so it is never held over into the
+next source lock. An increment write of a sine source that meets ``step_start``
 waits one cycle, because the source is marked only at the end of that cycle
 and its write-back would otherwise take the new increment.
 

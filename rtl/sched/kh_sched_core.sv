@@ -1168,13 +1168,14 @@ module kh_sched_core
 
     kh_sched_sources sources (
         .clk, .rst_cfg, .clear(clearing), .clear_index(clear_index[2:0]),
-        .write(source_write), .writing(bus_we), .index(source_index), .field(source_field), .data(write_data),
+        .write(source_write), .writing(bus_we), .index(source_index), .field(source_field), .first(step_first),
+        .data(write_data),
         .pair(pair_write), .read_data(source_read), .hold(source_wait), .go,
         .issue_valid(source_op), .issue_source(now_word.n_source), .amplitude(source_amplitude),
         .offset(source_offset),
         .result_valid(n_out_valid && nr_kind == N_SOURCE), .result_source(nr_source), .result_sine(source_sine),
         .constant(source_constant),
-        .sine_valid(now_word.s_valid), .sine_source(now_word.s_source), .sine_phase
+        .sine_source(now_word.s_source), .sine_phase
     );
 
     assign low_present = is_source ? source_read[31:0] : init_mem[init_addr][31:0];

@@ -1,9 +1,8 @@
-// Parameters and phases of the eight sources, kept in 8-entry LUT RAM whose
-// read ports the datapath and the bus share. We advance the phases lazily:
-// step_start only marks every sine source as owing one increment, which is
-// added on every phase read, and a second copy of the phases and increments
-// writes the owed phases back one a cycle. The RAMs are zeroed while the
-// core clears its memories after a configuration reset.
+// Parameters and phases of the eight sources, kept in 8-entry LUT RAM. We
+// advance the phases lazily: step_start only marks every sine source as owing
+// one increment, which is added on every phase read, and the bus copy of the
+// phases and increments writes the owed phases back one a cycle. The RAMs are
+// zeroed while the core clears its memories after a configuration reset.
 module kh_sched_sources
     import kh_core_pkg::*;
 (
@@ -16,6 +15,7 @@ module kh_sched_sources
     input  logic writing,
     input  logic [2:0] index,
     input  logic [2:0] field,
+    input  logic first,
     input  logic [31:0] data,
     input  word_t pair,
     output word_t read_data,
@@ -33,7 +33,6 @@ module kh_sched_sources
     output logic result_sine,
     output word_t constant,
 
-    input  logic sine_valid,
     input  logic [2:0] sine_source,
     output logic [31:0] sine_phase
 );
@@ -75,16 +74,21 @@ module kh_sched_sources
     end
     assign target = field == 3'd6 && owed[index] ? index : lowest;
 
-    logic phase_write, increment_write, advance;
+    // A read held to cycle 1 of a step takes the bus copy from the write-back
+    // for that cycle, so that it never waits into the next source lock.
+    logic busy, read_first, back_busy, phase_write, increment_write, advance;
+    assign busy = owed != '0;
+    assign read_first = first && !writing;
+    assign back_busy = busy && !read_first;
     assign phase_write = write && field == 3'd5;
     assign increment_write = write && field == 3'd6;
-    assign advance = owed != '0 && !phase_write;
+    assign advance = back_busy && !phase_write;
 
-    // Phases and increments, one copy for reads and one for the write-back
-    logic [2:0] read_index;
-    logic [31:0] phase, increment, phase_read, back_phase, back_increment, back_sum;
-    assign read_index = sine_valid ? sine_source : index;
-    assign back_sum = back_phase + back_increment;
+    // Phases and increments, one copy for the sine values and one for the bus and the write-back
+    logic [2:0] back_index;
+    logic [31:0] phase, increment, back_phase, back_increment, back_sum;
+    assign back_index = back_busy ? target : index;
+    assign back_sum = back_phase + (back_busy || owed[index] ? back_increment : 32'd0);
 
     logic phase_we, increment_we;
     logic [2:0] phase_waddr;
@@ -95,23 +99,22 @@ module kh_sched_sources
     assign increment_we = clear || increment_write;
 
     kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) phases (
-        .clk, .we(phase_we), .waddr(phase_waddr), .wdata(phase_wdata), .raddr(read_index), .rdata(phase)
+        .clk, .we(phase_we), .waddr(phase_waddr), .wdata(phase_wdata), .raddr(sine_source), .rdata(phase)
     );
 
     kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) increments (
-        .clk, .we(increment_we), .waddr(write_index), .wdata(data), .raddr(read_index), .rdata(increment)
+        .clk, .we(increment_we), .waddr(write_index), .wdata(data), .raddr(sine_source), .rdata(increment)
     );
 
     kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) back_phases (
-        .clk, .we(phase_we), .waddr(phase_waddr), .wdata(phase_wdata), .raddr(target), .rdata(back_phase)
+        .clk, .we(phase_we), .waddr(phase_waddr), .wdata(phase_wdata), .raddr(back_index), .rdata(back_phase)
     );
 
     kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) back_increments (
-        .clk, .we(increment_we), .waddr(write_index), .wdata(data), .raddr(target), .rdata(back_increment)
+        .clk, .we(increment_we), .waddr(write_index), .wdata(data), .raddr(back_index), .rdata(back_increment)
     );
 
-    assign phase_read = phase + (owed[read_index] ? increment : 32'd0);
-    assign sine_phase = phase_read;
+    assign sine_phase = phase + (owed[sine_source] ? increment : 32'd0);
 
     // Modes and owed advances
     // A phase written in the cycle of go replaces the advanced one.
@@ -136,8 +139,8 @@ module kh_sched_sources
     // Bus
     // A source is marked only at the end of the cycle of go, so an increment
     // write to a sine source waits that cycle to keep the old increment for
-    // its advance. A read waits while the datapath has the ports.
-    assign hold = writing ? field == 3'd6 && go && mode[index] : issue_valid || sine_valid || result_valid;
+    // its advance. A read waits while the datapath or the write-back has its port.
+    assign hold = writing ? field == 3'd6 && go && mode[index] : back_busy || issue_valid || result_valid;
 
     always_comb begin
         case (field)
@@ -145,8 +148,8 @@ module kh_sched_sources
             3'd1, 3'd2: read_data = constant;
             3'd3: read_data = {18'd0, amplitude};
             3'd4: read_data = {18'd0, offset};
-            3'd5: read_data = {12'd0, phase_read};
-            3'd6: read_data = {12'd0, increment};
+            3'd5: read_data = {12'd0, back_sum};
+            3'd6: read_data = {12'd0, back_increment};
             default: read_data = '0;
         endcase
     end
