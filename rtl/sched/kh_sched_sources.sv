@@ -1,27 +1,34 @@
-// Parameters and phases of the eight sources. The phase of every sine source
-// advances at the start of every step the core computes, faulted or not, so
-// the sources that a step's tail forms for the next step read the phase as it
-// stands. Writes act at once; the core holds a source write while the step's
-// source operations are due, as the bus rules require.
+// Parameters and phases of the eight sources, kept in 8-entry LUT RAM. We
+// advance the phases lazily: step_start only marks every sine source as owing
+// one increment, which is added on every phase read, and the bus copy of the
+// phases and increments writes the owed phases back one a cycle. The RAMs are
+// zeroed while the core clears its memories after a configuration reset.
 module kh_sched_sources
     import kh_core_pkg::*;
 (
     input  logic clk,
     input  logic rst_cfg,
+    input  logic clear,
+    input  logic [2:0] clear_index,
 
     input  logic write,
+    input  logic writing,
     input  logic [2:0] index,
     input  logic [2:0] field,
+    input  logic first,
     input  logic [31:0] data,
     input  word_t pair,
     output word_t read_data,
+    output logic hold,
 
     input  logic go,
 
+    input  logic issue_valid,
     input  logic [2:0] issue_source,
     output logic [25:0] amplitude,
     output logic [25:0] offset,
 
+    input  logic result_valid,
     input  logic [2:0] result_source,
     output logic result_sine,
     output word_t constant,
@@ -29,55 +36,121 @@ module kh_sched_sources
     input  logic [2:0] sine_source,
     output logic [31:0] sine_phase
 );
-    logic [7:0] mode;
-    word_t constant_reg [8];
-    logic [25:0] amplitude_reg [8], offset_reg [8];
-    logic [31:0] phase [8], increment [8];
+    logic [7:0] mode, owed;
+
+    logic [2:0] write_index;
+    assign write_index = clear ? clear_index : index;
+
+    // Amplitude and offset, read by the issue of a source operation
+    logic [2:0] issue_index;
+    assign issue_index = issue_valid ? issue_source : index;
+
+    kh_sched_lutram #(.WIDTH(26), .DEPTH(8)) amplitudes (
+        .clk, .we(clear || (write && field == 3'd3)), .waddr(write_index), .wdata(data[25:0]),
+        .raddr(issue_index), .rdata(amplitude)
+    );
+
+    kh_sched_lutram #(.WIDTH(26), .DEPTH(8)) offsets (
+        .clk, .we(clear || (write && field == 3'd4)), .waddr(write_index), .wdata(data[25:0]),
+        .raddr(issue_index), .rdata(offset)
+    );
+
+    // Constants, read by the result of a source operation
+    kh_sched_lutram #(.WIDTH(44), .DEPTH(8)) constants (
+        .clk, .we(clear || (write && field == 3'd2)), .waddr(write_index), .wdata(pair),
+        .raddr(result_valid ? result_source : index), .rdata(constant)
+    );
+
+    assign result_sine = mode[result_source];
+
+    // Write-back choice
+    // An owing source whose increment is being written goes first, so that
+    // it is written back in the same cycle with the old increment.
+    logic [2:0] lowest, target;
+    always_comb begin
+        lowest = '0;
+        for (int i = 7; i >= 0; i--)
+            if (owed[i]) lowest = 3'(i);
+    end
+    assign target = field == 3'd6 && owed[index] ? index : lowest;
+
+    // A read held to cycle 1 of a step takes the bus copy from the write-back
+    // for that cycle, so that it never waits into the next source lock.
+    logic busy, read_first, back_busy, phase_write, increment_write, advance;
+    assign busy = owed != '0;
+    assign read_first = first && !writing;
+    assign back_busy = busy && !read_first;
+    assign phase_write = write && field == 3'd5;
+    assign increment_write = write && field == 3'd6;
+    assign advance = back_busy && !phase_write;
+
+    // Phases and increments, one copy for the sine values and one for the bus and the write-back
+    logic [2:0] back_index;
+    logic [31:0] phase, increment, back_phase, back_increment, back_sum;
+    assign back_index = back_busy ? target : index;
+    assign back_sum = back_phase + (back_busy || owed[index] ? back_increment : 32'd0);
+
+    logic phase_we, increment_we;
+    logic [2:0] phase_waddr;
+    logic [31:0] phase_wdata;
+    assign phase_we = clear || phase_write || advance;
+    assign phase_waddr = clear || phase_write ? write_index : target;
+    assign phase_wdata = clear || phase_write ? data : back_sum;
+    assign increment_we = clear || increment_write;
+
+    kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) phases (
+        .clk, .we(phase_we), .waddr(phase_waddr), .wdata(phase_wdata), .raddr(sine_source), .rdata(phase)
+    );
+
+    kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) increments (
+        .clk, .we(increment_we), .waddr(write_index), .wdata(data), .raddr(sine_source), .rdata(increment)
+    );
+
+    kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) back_phases (
+        .clk, .we(phase_we), .waddr(phase_waddr), .wdata(phase_wdata), .raddr(back_index), .rdata(back_phase)
+    );
+
+    kh_sched_lutram #(.WIDTH(32), .DEPTH(8)) back_increments (
+        .clk, .we(increment_we), .waddr(write_index), .wdata(data), .raddr(back_index), .rdata(back_increment)
+    );
+
+    assign sine_phase = phase + (owed[sine_source] ? increment : 32'd0);
+
+    // Modes and owed advances
+    // A phase written in the cycle of go replaces the advanced one.
+    logic [7:0] owed_next;
+    always_comb begin
+        owed_next = owed;
+        if (advance) owed_next[target] = 1'b0;
+        if (go) owed_next = owed_next | mode;
+        if (phase_write) owed_next[index] = 1'b0;
+    end
 
     always_ff @(posedge clk) begin
-        if (go)
-            for (int i = 0; i < 8; i++)
-                if (mode[i]) phase[i] <= phase[i] + increment[i];
-
-        if (write) begin
-            case (field)
-                3'd0: mode[index] <= data[0];
-                3'd2: constant_reg[index] <= pair;
-                3'd3: amplitude_reg[index] <= data[25:0];
-                3'd4: offset_reg[index] <= data[25:0];
-                3'd5: phase[index] <= data;
-                3'd6: increment[index] <= data;
-                default: ;
-            endcase
-        end
+        if (write && field == 3'd0) mode[index] <= data[0];
+        owed <= owed_next;
 
         if (rst_cfg) begin
             mode <= '0;
-            for (int i = 0; i < 8; i++) begin
-                constant_reg[i] <= '0;
-                amplitude_reg[i] <= '0;
-                offset_reg[i] <= '0;
-                phase[i] <= '0;
-                increment[i] <= '0;
-            end
+            owed <= '0;
         end
     end
+
+    // Bus
+    // A source is marked only at the end of the cycle of go, so an increment
+    // write to a sine source waits that cycle to keep the old increment for
+    // its advance. A read waits while the datapath or the write-back has its port.
+    assign hold = writing ? field == 3'd6 && go && mode[index] : back_busy || issue_valid || result_valid;
 
     always_comb begin
         case (field)
             3'd0: read_data = {43'd0, mode[index]};
-            3'd1, 3'd2: read_data = constant_reg[index];
-            3'd3: read_data = {18'd0, amplitude_reg[index]};
-            3'd4: read_data = {18'd0, offset_reg[index]};
-            3'd5: read_data = {12'd0, phase[index]};
-            3'd6: read_data = {12'd0, increment[index]};
+            3'd1, 3'd2: read_data = constant;
+            3'd3: read_data = {18'd0, amplitude};
+            3'd4: read_data = {18'd0, offset};
+            3'd5: read_data = {12'd0, back_sum};
+            3'd6: read_data = {12'd0, back_increment};
             default: read_data = '0;
         endcase
     end
-
-    assign amplitude = amplitude_reg[issue_source];
-    assign offset = offset_reg[issue_source];
-    assign result_sine = mode[result_source];
-    assign constant = constant_reg[result_source];
-    assign sine_phase = phase[sine_source];
 endmodule
