@@ -92,3 +92,29 @@ test-sched-smoke: $(SCHED_SMOKE)
 	$(SCHED_BUILD)/smoke/overflow_plant/obj/Vsched_smoke > $(SCHED_BUILD)/smoke/overflow_plant/run.log 2>&1 || true
 	@grep -q "RNE18 overflow of" $(SCHED_BUILD)/smoke/overflow_plant/run.log
 	@echo "test-sched-smoke: a planted RNE18 overflow formula caught by its assertion"
+
+# LUT RAM sources against their flip-flop form, free-running and under the
+# core's source lock, and two planted faults that must fail
+SCHED_SOURCES := $(SCHED_BUILD)/sources/obj/Vsources_equiv
+.PHONY: test-sched-sources
+TEST_TARGETS += test-sched-sources
+
+$(SCHED_SOURCES): rtl/core/kh_core_pkg.sv rtl/sched/kh_sched_lutram.sv rtl/sched/kh_sched_sources.sv \
+  tb/sched_rtl/sources_ref.sv tb/sched_rtl/sources_equiv.sv
+	@mkdir -p $(SCHED_BUILD)/sources
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module sources_equiv \
+	    -Mdir $(SCHED_BUILD)/sources/obj $^ > $(SCHED_BUILD)/sources/build.log 2>&1 \
+	    || { tail -20 $(SCHED_BUILD)/sources/build.log; echo "test-sched-sources: FAIL, build"; exit 1; }
+
+test-sched-sources: $(SCHED_SOURCES)
+	@set -e; for mode in 0 1; do \
+	    $(SCHED_SOURCES) +lock=$$mode > $(SCHED_BUILD)/sources/lock$$mode.log 2>&1 || true; \
+	    tail -2 $(SCHED_BUILD)/sources/lock$$mode.log; \
+	    grep -q '^PASS sources equivalence' $(SCHED_BUILD)/sources/lock$$mode.log; \
+	done
+	@set -e; for plant in 1 2; do \
+	    $(SCHED_SOURCES) +plant=$$plant > $(SCHED_BUILD)/sources/plant$$plant.log 2>&1 || true; \
+	    if ! grep -q '^FAIL sources equivalence' $(SCHED_BUILD)/sources/plant$$plant.log; then \
+	        echo "test-sched-sources: plant $$plant not caught"; exit 1; fi; \
+	done
+	@echo "test-sched-sources: equal to the flip-flop form with and without the lock, planted faults caught"
