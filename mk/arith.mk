@@ -3,7 +3,7 @@
 ARITH_BUILD := $(BUILD)/arith
 
 # Unit configurations
-ARITH_UNITS := lane long gsum adder source recip nunit
+ARITH_UNITS := lane long gsum adder source recip nunit lsplit
 ARITH_TOP_lane       := kh_fdp
 ARITH_TOP_long       := kh_fdp
 ARITH_TOP_gsum       := kh_fdp
@@ -11,6 +11,7 @@ ARITH_TOP_adder      := kh_fdp
 ARITH_TOP_source     := kh_fdp
 ARITH_TOP_recip      := kh_recip
 ARITH_TOP_nunit      := kh_fdp
+ARITH_TOP_lsplit     := kh_fdp
 ARITH_PARAM_lane     := LONG=0 TERMS=8 SLOTS=4 PASS=1
 ARITH_PARAM_long     := LONG=1 TERMS=8 SLOTS=4 PASS=1
 ARITH_PARAM_gsum     := LONG=1 TERMS=0 SLOTS=1 PASS=4
@@ -18,6 +19,7 @@ ARITH_PARAM_adder    := LONG=1 TERMS=0 SLOTS=1 PASS=5
 ARITH_PARAM_source   := LONG=0 TERMS=1 SLOTS=1 PASS=1 PASS_OPERAND=1
 ARITH_PARAM_recip    :=
 ARITH_PARAM_nunit    := LONG=0 TERMS=8 SLOTS=8 PASS=1 PASS_OPERAND=2
+ARITH_PARAM_lsplit   := LONG=1 TERMS=8 SLOTS=4 PASS=1 SPLIT=1
 
 ARITH_SEEDS ?= 1 2 3 4
 ARITH_LUTS  ?= nowidelut
@@ -123,12 +125,17 @@ ooc-arith-ports:
 
 # Testbenches of the units with the pass-through kind chosen per row, in the
 # form of the FDP configurations of mk/tb.mk: N, the scheduled core's narrow
-# unit, and the pair of one product and one pass-through term. The generic
-# rule there is expanded before this file could add to its list, so these
-# configurations have their own copy of it.
+# unit, and the pair of one product and one pass-through term. L of the
+# scheduled core (lsplit) takes the first half of a two-beat row ahead of the
+# rest. The generic rule there is expanded before this file could add to its
+# list, so these configurations have their own copy of it.
 TB_FDP_nunit    := 0 8 8 1 2 15 - - 7 5
 TB_FDP_pairkind := 0 1 1 1 2 15 - - - -
-ARITH_TB_CONFIGS := nunit pairkind
+TB_FDP_lsplit   := 1 8 4 1 0 15 - - - -
+ARITH_TB_SPLIT  := lsplit
+ARITH_TB_CONFIGS := nunit pairkind lsplit
+arith_tb_gflags = $(call tb_fdp_gflags,$(1)) -GSPLIT=$(if $(filter $(1),$(ARITH_TB_SPLIT)),1,0)
+arith_tb_defines = $(call tb_fdp_defines,$(1)) -DFDP_SPLIT=$(if $(filter $(1),$(ARITH_TB_SPLIT)),1,0)
 ARITH_TB_SOURCES := mk/arith.mk tb/arith/fdp_tb.cpp tb/arith/fdp_gen.h tb/arith/fdp_ref.h tb/arith/model_ops.h \
   tb/arith/fdp_wrap.sv rtl/arith/kh_fdp.sv model/kh_arith_c.cpp model/arith.cpp
 
@@ -136,8 +143,8 @@ define arith_tb_rule
 $(BUILD)/tb/arith/fdp_$(1)/Vfdp_wrap: $(wildcard $(ARITH_TB_SOURCES))
 	$$(call tb_require,$(ARITH_TB_SOURCES))
 	@mkdir -p $$(TB_BUILD)/arith
-	@$$(TB_VERILATOR) --Mdir $$(TB_BUILD)/arith/fdp_$(1) --top-module fdp_wrap $$(call tb_fdp_gflags,$(1)) \
-	  -CFLAGS "$$(TB_CFLAGS) -DFDP_NAME=\\\"fdp_$(1)\\\" $$(call tb_fdp_defines,$(1))" \
+	@$$(TB_VERILATOR) --Mdir $$(TB_BUILD)/arith/fdp_$(1) --top-module fdp_wrap $$(call arith_tb_gflags,$(1)) \
+	  -CFLAGS "$$(TB_CFLAGS) -DFDP_NAME=\\\"fdp_$(1)\\\" $$(call arith_tb_defines,$(1))" \
 	  tb/arith/fdp_wrap.sv rtl/arith/kh_fdp.sv tb/arith/fdp_tb.cpp $$(TB_ARITH_MODEL) > $$(TB_BUILD)/arith/fdp_$(1).build.log 2>&1 \
 	  || { tail -30 $$(TB_BUILD)/arith/fdp_$(1).build.log; echo "fdp_$(1): FAIL, build"; exit 1; }
 
@@ -158,27 +165,33 @@ tb-target-fdp-nunit: $(BUILD)/tb/arith/fdp_nunit/Vfdp_wrap
 
 TB_TARGET_RUNS += tb-target-fdp-nunit
 
-# Planted fault: an operand row takes the placement of a value
-.PHONY: tb-plant-nunit_kind
-NUNIT_PLANT := s/else if (in_pass_operand\[p\])/else if (1'b0)/
+# Planted faults: an operand row takes the placement of a value, and a split
+# unit holds the rest of a row instead of its first half
+ARITH_PLANTS := nunit_kind lsplit_half
+ARITH_PLANT_nunit_kind  := nunit s/else if (in_pass_operand\[p\])/else if (1'b0)/
+ARITH_PLANT_lsplit_half := lsplit s/if (SPLIT != 0 ? in_first : accept)/if (accept)/
 
-tb-plant-nunit_kind:
-	$(call tb_require,rtl/arith/kh_fdp.sv $(TB_ARITH_MODEL))
-	@tb/tools/plant.sh rtl/arith/kh_fdp.sv $(TB_BUILD)/plant/nunit_kind/kh_fdp.sv "$(NUNIT_PLANT)"
-	@$(TB_VERILATOR) --Mdir $(TB_BUILD)/plant/nunit_kind/obj --top-module fdp_wrap $(call tb_fdp_gflags,nunit) \
-	  -CFLAGS "$(TB_CFLAGS) -DFDP_NAME=\\\"plant_nunit_kind\\\" $(call tb_fdp_defines,nunit)" \
-	  tb/arith/fdp_wrap.sv $(TB_BUILD)/plant/nunit_kind/kh_fdp.sv tb/arith/fdp_tb.cpp $(TB_ARITH_MODEL) \
-	  > $(TB_BUILD)/plant/nunit_kind/build.log 2>&1 \
-	  || { tail -30 $(TB_BUILD)/plant/nunit_kind/build.log; echo "tb-plant-nunit_kind: FAIL, build"; exit 1; }
-	@if $(TB_BUILD)/plant/nunit_kind/obj/Vfdp_wrap +table=-1 +sign_table=-1 +limit=-1 +sign_limit=-1 \
-	    > $(TB_BUILD)/plant/nunit_kind/run.log; then \
-	  echo "tb-plant-nunit_kind: FAIL, the planted fault was not caught"; exit 1; fi
-	@grep -m3 "MISMATCH" $(TB_BUILD)/plant/nunit_kind/run.log || { echo "tb-plant-nunit_kind: FAIL, wrong symptom"; \
-	  tail -5 $(TB_BUILD)/plant/nunit_kind/run.log; exit 1; }
-	@tail -1 $(TB_BUILD)/plant/nunit_kind/run.log
-	@echo "tb-plant-nunit_kind: caught"
+define arith_plant_rule
+.PHONY: tb-plant-$(1)
+tb-plant-$(1):
+	$$(call tb_require,rtl/arith/kh_fdp.sv $$(TB_ARITH_MODEL))
+	@tb/tools/plant.sh rtl/arith/kh_fdp.sv $$(TB_BUILD)/plant/$(1)/kh_fdp.sv "$(wordlist 2,99,$(ARITH_PLANT_$(1)))"
+	@$$(TB_VERILATOR) --Mdir $$(TB_BUILD)/plant/$(1)/obj --top-module fdp_wrap $$(call arith_tb_gflags,$(word 1,$(ARITH_PLANT_$(1)))) \
+	  -CFLAGS "$$(TB_CFLAGS) -DFDP_NAME=\\\"plant_$(1)\\\" $$(call arith_tb_defines,$(word 1,$(ARITH_PLANT_$(1))))" \
+	  tb/arith/fdp_wrap.sv $$(TB_BUILD)/plant/$(1)/kh_fdp.sv tb/arith/fdp_tb.cpp $$(TB_ARITH_MODEL) \
+	  > $$(TB_BUILD)/plant/$(1)/build.log 2>&1 \
+	  || { tail -30 $$(TB_BUILD)/plant/$(1)/build.log; echo "tb-plant-$(1): FAIL, build"; exit 1; }
+	@if $$(TB_BUILD)/plant/$(1)/obj/Vfdp_wrap +table=-1 +sign_table=-1 +limit=-1 +sign_limit=-1 \
+	    > $$(TB_BUILD)/plant/$(1)/run.log; then \
+	  echo "tb-plant-$(1): FAIL, the planted fault was not caught"; exit 1; fi
+	@grep -m3 "MISMATCH" $$(TB_BUILD)/plant/$(1)/run.log || { echo "tb-plant-$(1): FAIL, wrong symptom"; \
+	  tail -5 $$(TB_BUILD)/plant/$(1)/run.log; exit 1; }
+	@tail -1 $$(TB_BUILD)/plant/$(1)/run.log
+	@echo "tb-plant-$(1): caught"
 
-tb-plant: tb-plant-nunit_kind
+tb-plant: tb-plant-$(1)
+endef
+$(foreach p,$(ARITH_PLANTS),$(eval $(call arith_plant_rule,$(p))))
 
 # N alone on seeds 1 to 4, with its synthesis cell counts. The verdict is the
 # summary's: seed 1 and one other seed at 125 MHz, every seed reported.

@@ -12,7 +12,9 @@ module kh_fdp #(
   parameter int PASS  = 1,
   parameter int TAG_W = 8,
   parameter int PASS_OPERAND = 0,
+  parameter int SPLIT = 0,
   localparam int TERM_N  = TERMS > 0 ? TERMS : 1,
+  localparam int IN_N    = SPLIT != 0 ? SLOTS : TERM_N,
   localparam int PASS_N  = PASS > 0 ? PASS : 1,
   localparam int COUNT_W = TERMS > 0 ? $clog2(TERMS + 1) : 1
 ) (
@@ -21,8 +23,9 @@ module kh_fdp #(
 
   input  logic               in_valid,
   output logic               in_ready,
-  input  logic [43:0]        in_a [TERM_N],
-  input  logic [43:0]        in_b [TERM_N],
+  input  logic               in_first = 1'b0,
+  input  logic [43:0]        in_a [IN_N],
+  input  logic [43:0]        in_b [IN_N],
   input  logic [COUNT_W-1:0] in_count,
   input  logic [43:0]        in_pass [PASS_N],
   input  logic [PASS_N-1:0]  in_pass_operand = '0,
@@ -98,6 +101,9 @@ module kh_fdp #(
   if (TERMS > 0 && (SLOTS < 1 || TERMS > 2 * SLOTS)) begin : bad_slots
     $error("kh_fdp: a row must fit in two beats of SLOTS products");
   end
+  if (SPLIT != 0 && (TERMS <= SLOTS || PASS_ROW != 0)) begin : bad_split
+    $error("kh_fdp: SPLIT needs rows of two beats and a fixed pass-through kind");
+  end
 
   // Largest of a set of exponents
   // Every pair is compared once, by the borrow of a subtraction, so that
@@ -164,12 +170,57 @@ module kh_fdp #(
     else     hold <= accept && two_beats;
   end
 
+  // Split rows
+  // With SPLIT the first half of a two-beat row comes on the first SLOTS
+  // inputs with in_first, in any cycle before the rest, and is held here. The
+  // rest then goes through the multipliers first and the held half second,
+  // which changes no bit of the sum. The reference stays the sign of term 0.
+  logic [TERM_N-1:0]           in_counted;
+  logic [TERM_N-1:0][8:0]      slot_exp;
+  logic [TERM_N-1:0]           slot_sign;
+  logic [LANE_N-1:0][8:0]      first_exp;
+  logic [LANE_N-1:0]           first_sign;
+
+  always_comb begin
+    in_counted = '0;
+    slot_exp   = '0;
+    slot_sign  = '0;
+    for (int t = 0; t < TERMS; t++) begin
+      if (SPLIT == 0 || t < SLOTS) begin
+        slot_exp[t]  = in_a[t < IN_N ? t : 0][42:35] != 0 && in_b[t < IN_N ? t : 0][42:35] != 0
+                       ? 9'(in_a[t < IN_N ? t : 0][42:35]) + 9'(in_b[t < IN_N ? t : 0][42:35]) : 9'd0;
+        slot_sign[t] = in_a[t < IN_N ? t : 0][43] ^ in_b[t < IN_N ? t : 0][43];
+      end else begin
+        slot_exp[t]  = two_beats ? first_exp[t - SLOTS < LANE_N ? t - SLOTS : 0] : 9'd0;
+        slot_sign[t] = first_sign[t - SLOTS < LANE_N ? t - SLOTS : 0];
+      end
+      if (SPLIT == 0)     in_counted[t] = t < int'(in_count);
+      else if (t < SLOTS) in_counted[t] = t + (two_beats ? SLOTS : 0) < int'(in_count);
+      else                in_counted[t] = 1'b1;
+    end
+  end
+
+  if (SPLIT != 0) begin : split
+    always_ff @(posedge clk)
+      if (in_first) begin
+        for (int t = 0; t < SLOTS; t++) begin
+          first_exp[t]  <= slot_exp[t];
+          first_sign[t] <= slot_sign[t];
+        end
+      end
+  end else begin : whole
+    assign first_exp  = '0;
+    assign first_sign = '0;
+
+    logic unused_first;
+    assign unused_first = ^{in_first, first_exp, first_sign};
+  end
+
   logic [ROW_N-1:0][8:0] in_exp;
 
   always_comb begin
     for (int t = 0; t < TERMS; t++)
-      in_exp[t] = t < int'(in_count) && in_a[t][42:35] != 0 && in_b[t][42:35] != 0
-                  ? 9'(in_a[t][42:35]) + 9'(in_b[t][42:35]) : 9'd0;
+      in_exp[t] = in_counted[t] ? slot_exp[t] : 9'd0;
     for (int p = 0; p < PASS; p++)
       in_exp[TERMS + p] = in_pass[p][42:35] != 0
                           ? 9'(in_pass[p][42:35]) + 9'(PASS_BIAS - PASS_SHIFT) + 9'(PASS_ROW != 0 && in_pass_operand[p])
@@ -205,8 +256,10 @@ module kh_fdp #(
       row_round     <= in_round;
       row_tag       <= in_tag;
       row_exp       <= in_exp;
-      row_reference <= TERMS > 0 ? in_a[0][43] ^ in_b[0][43] : in_pass[0][43];
-      for (int t = 0; t < TERMS; t++) row_sign[t] <= in_a[t][43] ^ in_b[t][43];
+      if (TERMS == 0)                   row_reference <= in_pass[0][43];
+      else if (SPLIT != 0 && two_beats) row_reference <= first_sign[0];
+      else                              row_reference <= slot_sign[0];
+      for (int t = 0; t < TERMS; t++) row_sign[t] <= slot_sign[t];
       for (int p = 0; p < PASS; p++) begin
         row_sign[TERMS + p] <= in_pass[p][43];
         if (PASS_ROW == 0)
@@ -220,25 +273,25 @@ module kh_fdp #(
   end
 
   // Multiplier inputs
-  // The lane registers take the first half of a row at acceptance and the
-  // second half from the row registers one cycle later, so the multipliers
+  // The lane registers take the inputs at acceptance and the other half of a
+  // two-beat row from the row registers one cycle later, so the multipliers
   // are fed straight from registers.
   logic [UPPER_N-1:0][FRAC_W-1:0] row_a_frac, row_b_frac;
   logic [LANE_N-1:0][FRAC_W-1:0]  lane_a_frac, lane_b_frac;
 
   always_ff @(posedge clk) begin
-    if (accept)
+    if (SPLIT != 0 ? in_first : accept)
       for (int t = SLOTS; t < TERMS; t++) begin
-        row_a_frac[t - SLOTS] <= in_a[t][34 -: FRAC_W];
-        row_b_frac[t - SLOTS] <= in_b[t][34 -: FRAC_W];
+        row_a_frac[t - SLOTS] <= in_a[SPLIT != 0 ? t - SLOTS : t < IN_N ? t : 0][34 -: FRAC_W];
+        row_b_frac[t - SLOTS] <= in_b[SPLIT != 0 ? t - SLOTS : t < IN_N ? t : 0][34 -: FRAC_W];
       end
     for (int t = 0; t < LANES; t++)
       if (hold && t + SLOTS < TERMS) begin
         lane_a_frac[t] <= row_a_frac[t + SLOTS < TERMS ? t : 0];
         lane_b_frac[t] <= row_b_frac[t + SLOTS < TERMS ? t : 0];
       end else begin
-        lane_a_frac[t] <= in_a[t < TERMS ? t : 0][34 -: FRAC_W];
-        lane_b_frac[t] <= in_b[t < TERMS ? t : 0][34 -: FRAC_W];
+        lane_a_frac[t] <= in_a[t < IN_N ? t : 0][34 -: FRAC_W];
+        lane_b_frac[t] <= in_b[t < IN_N ? t : 0][34 -: FRAC_W];
       end
   end
 

@@ -9,6 +9,10 @@
 #include "fdp_gen.h"
 #include "model_ops.h"
 
+#ifndef FDP_SPLIT
+#define FDP_SPLIT 0
+#endif
+
 struct Pending {
     uint64_t due;
     unsigned tag;
@@ -44,13 +48,18 @@ struct Stream {
     }
 };
 
-static void put_row(Vfdp_wrap *top, const FdpShape &shape, const Row &row, bool valid, unsigned tag) {
+// The products from term `from` on go to the first inputs. A split unit takes
+// a two-beat row as two halves, terms 0 to SLOTS - 1 with in_first and the
+// rest with in_valid.
+static void put_row(Vfdp_wrap *top, const FdpShape &shape, const Row &row, bool valid, unsigned tag, int from = 0,
+                    bool first = false) {
     uint64_t a[8] = {}, b[8] = {}, p[5] = {};
     if (shape.terms > 8 || shape.pass > 5) {
         printf("put_row: the wrapper has 8 products and 5 pass-through inputs\n");
         exit(2);
     }
-    for (int t = 0; t < shape.terms; t++) { a[t] = row.a[t]; b[t] = row.b[t]; }
+    for (int t = 0; t + from < shape.terms; t++) { a[t] = row.a[t + from]; b[t] = row.b[t + from]; }
+    top->in_first = first;
     for (int k = 0; k < shape.pass; k++) p[k] = row.pass[k];
     top->in_valid = valid;
     top->in_a0 = a[0]; top->in_a1 = a[1]; top->in_a2 = a[2]; top->in_a3 = a[3];
@@ -88,8 +97,9 @@ int main(int argc, char **argv) {
         printf("%s: FAIL, +limit=, +sign_limit=, +table= and +sign_table= must all be given\n", FDP_NAME);
         return 1;
     }
-    printf("%s: LONG=%d TERMS=%d SLOTS=%d PASS=%d PASS_OPERAND=%d seed %llu\n", FDP_NAME, FDP_LONG, FDP_TERMS,
-           FDP_SLOTS, FDP_PASS, FDP_OPERAND, (unsigned long long)seed);
+    printf("%s: LONG=%d TERMS=%d SLOTS=%d PASS=%d PASS_OPERAND=%d SPLIT=%d seed %llu\n", FDP_NAME, FDP_LONG,
+           FDP_TERMS, FDP_SLOTS, FDP_PASS, FDP_OPERAND, FDP_SPLIT, (unsigned long long)seed);
+    const bool split = FDP_SPLIT != 0;
 
     RowGen gen(shape, seed);
     std::vector<Row> rows = gen.directed();
@@ -139,15 +149,41 @@ int main(int argc, char **argv) {
     size_t next = 0;
     bool holding = false, last_accepted = false, last_busy = false;
     long back_to_back = 0, after_stall = 0, two_beat = 0;
+    // Split unit: the first half of rows[next] is in, and the cases of its halves
+    bool first_in = false, gap = false;
+    long first_while_busy = 0, first_then_gap = 0, decoys = 0, decoy_then_one_beat = 0;
+    bool decoy = false;
     const uint64_t limit_cycles = uint64_t(rows.size()) * 8 + 2000;
 
     while ((next < rows.size() || !results.queue.empty() || !signs.queue.empty()) && cycle < limit_cycles) {
         // Bursts alternate with gappy stretches so rows meet back to back and spaced
         bool burst = ((cycle / 500) % 3) != 1;
         bool offer = next < rows.size() && (holding || burst || gen.chance(35));
+        bool two_next = split && next < rows.size() && rows[next].count > shape.slots;
         unsigned tag = unsigned(next) & 0xFF;
-        if (offer) put_row(top, shape, rows[next], true, tag);
-        else put_row(top, shape, gen.random_row(), false, unsigned(gen.bits(8)));
+        bool first_now = false;
+        if (offer && two_next && !first_in) {
+            // First half, whatever in_ready says, and row fields that must not matter
+            put_row(top, shape, rows[next], false, unsigned(gen.bits(8)), 0, true);
+            top->in_count = unsigned(gen.range(0, shape.terms));
+            top->in_round = unsigned(gen.bits(2));
+            top->in_pass0 = gen.bits(44);
+            if (!top->in_ready) first_while_busy++;
+            first_in = true;
+            first_now = true;
+            offer = false;
+        } else if (offer) {
+            put_row(top, shape, rows[next], true, tag, two_next ? shape.slots : 0);
+        } else {
+            put_row(top, shape, gen.random_row(), false, unsigned(gen.bits(8)));
+            // A first half that the row after it replaces, or that a one-beat row ignores
+            if (split && next < rows.size() && !first_in && gen.chance(5)) {
+                top->in_first = 1;
+                decoys++;
+                decoy = true;
+            }
+            if (first_in) gap = true;
+        }
         top->eval();
 
         // Result of this cycle
@@ -185,9 +221,12 @@ int main(int argc, char **argv) {
         bool accepted = offer && top->in_ready;
         bool was_busy = !top->in_ready && issue_cycles > 0;
         if (offer && !top->in_ready) stall_cycles++;
-        holding = offer && !accepted;
+        holding = (offer && !accepted) || (first_now && gen.chance(70));
         if (accepted) {
             bool two = shape.slots > 0 && shape.terms > shape.slots && rows[next].count > shape.slots;
+            if (gap && two) first_then_gap++;
+            if (decoy && !two) decoy_then_one_beat++;
+            first_in = gap = decoy = false;
             if (last_accepted) back_to_back++;
             if (last_busy) after_stall++;
             if (two) two_beat++;
@@ -226,6 +265,14 @@ int main(int argc, char **argv) {
            two_beat);
     bool flow_seen = back_to_back > 0 && (shape.terms <= shape.slots || (after_stall > 0 && two_beat > 0));
     if (!flow_seen) printf("  flow control cases not exercised\n");
+    if (split) {
+        printf("  first halves while in_ready was low %ld, followed by a gap %ld, replaced or ignored %ld "
+               "(before a one-beat row %ld)\n", first_while_busy, first_then_gap, decoys, decoy_then_one_beat);
+        if (!first_while_busy || !first_then_gap || !decoys || !decoy_then_one_beat) {
+            printf("  split row cases not exercised\n");
+            flow_seen = false;
+        }
+    }
     bool kinds_seen = !shape.pass_by_row || (kind_decides[0] > 0 && kind_decides[1] > 0);
     if (shape.pass_by_row)
         printf("  rows that the pass-through kind decides: %ld as values, %ld as operands%s\n", kind_decides[0],

@@ -4,12 +4,14 @@ module fdp_wrap #(
   parameter int TERMS = 8,
   parameter int SLOTS = 4,
   parameter int PASS  = 1,
-  parameter int PASS_OPERAND = 0
+  parameter int PASS_OPERAND = 0,
+  parameter int SPLIT = 0
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        in_valid,
   output logic        in_ready,
+  input  logic        in_first,
   input  logic [43:0] in_a0, in_a1, in_a2, in_a3, in_a4, in_a5, in_a6, in_a7,
   input  logic [43:0] in_b0, in_b1, in_b2, in_b3, in_b4, in_b5, in_b6, in_b7,
   input  logic [43:0] in_pass0, in_pass1, in_pass2, in_pass3, in_pass4,
@@ -32,16 +34,17 @@ module fdp_wrap #(
   localparam int TERM_N  = TERMS > 0 ? TERMS : 1;
   localparam int PASS_N  = PASS > 0 ? PASS : 1;
   localparam int COUNT_W = TERMS > 0 ? $clog2(TERMS + 1) : 1;
+  localparam int IN_N    = SPLIT != 0 ? SLOTS : TERM_N;
 
   logic [43:0] all_a [8], all_b [8], all_pass [5];
-  logic [43:0] a [TERM_N], b [TERM_N], pass [PASS_N];
+  logic [43:0] a [IN_N], b [IN_N], pass [PASS_N];
 
   assign all_a    = '{in_a0, in_a1, in_a2, in_a3, in_a4, in_a5, in_a6, in_a7};
   assign all_b    = '{in_b0, in_b1, in_b2, in_b3, in_b4, in_b5, in_b6, in_b7};
   assign all_pass = '{in_pass0, in_pass1, in_pass2, in_pass3, in_pass4};
 
   always_comb begin
-    for (int t = 0; t < TERM_N; t++) begin
+    for (int t = 0; t < IN_N; t++) begin
       a[t] = TERMS > 0 ? all_a[t] : 44'd0;
       b[t] = TERMS > 0 ? all_b[t] : 44'd0;
     end
@@ -49,10 +52,10 @@ module fdp_wrap #(
   end
 
   kh_fdp #(
-    .LONG(LONG), .TERMS(TERMS), .SLOTS(SLOTS), .PASS(PASS), .TAG_W(8), .PASS_OPERAND(PASS_OPERAND)
+    .LONG(LONG), .TERMS(TERMS), .SLOTS(SLOTS), .PASS(PASS), .TAG_W(8), .PASS_OPERAND(PASS_OPERAND), .SPLIT(SPLIT)
   ) dut (
     .clk, .rst,
-    .in_valid, .in_ready,
+    .in_valid, .in_ready, .in_first,
     .in_a(a), .in_b(b),
     .in_count(in_count[COUNT_W-1:0]),
     .in_pass(pass), .in_pass_operand(in_pass_operand[PASS_N-1:0]),
