@@ -245,8 +245,9 @@ schedules against the RTL.
 
 Each store takes at most one write a cycle, and the compiler never schedules
 two. A two-beat L row gives its first four products in cycle ``t`` and the
-rest in ``t + 1``; the core holds the first beat and hands the whole row to the
-unit in ``t + 1``, which is why it lands a cycle later than a one-beat row.
+rest in ``t + 1``. The unit holds the first beat and feeds it to its
+multipliers a cycle after the rest, which is why the row lands a cycle later
+than a one-beat row.
 
 Stores
 ~~~~~~

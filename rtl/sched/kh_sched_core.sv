@@ -700,12 +700,12 @@ module kh_sched_core
     // Inputs of N and L
     localparam int L_TAG_W = 33;
     word_t n_a [8], n_b [8], n_pass_term [1];
-    word_t l_a [8], l_b [8], l_pass_term [1];
+    word_t l_a [4], l_b [4], l_pass_term [1];
     logic [1:0] n_round_code, l_round_code;
     logic [N_TAG_W-1:0] n_tag;
     logic [L_TAG_W-1:0] l_tag;
     logic [3:0] l_count;
-    logic n_ready, l_ready, l_issue;
+    logic n_ready, l_ready, l_first, l_issue;
     logic [7:0] n_taken;
     logic [3:0] l_taken;
     logic fault_parity_early, fault_parity_late, fault_table_early, fault_table_late;
@@ -718,7 +718,7 @@ module kh_sched_core
         .amplitude(source_amplitude), .offset(source_offset),
         .part(part_read), .value(value_read), .state_pass(state_rdata[0]), .tie(tie_mem[now_word.l_pass_addr[3:0]]),
         .n_a, .n_b, .n_pass(n_pass_term), .n_round(n_round_code), .n_tag,
-        .l_issue, .l_a, .l_b, .l_pass(l_pass_term), .l_count, .l_round(l_round_code), .l_tag,
+        .l_first, .l_issue, .l_a, .l_b, .l_pass(l_pass_term), .l_count, .l_round(l_round_code), .l_tag,
         .n_taken, .l_taken, .parity_early(fault_parity_early), .parity_late(fault_parity_late),
         .illegal_early(fault_table_early), .illegal_late(fault_table_late),
         .crc_select(crc_busy), .crc_lane(crc_back_lane[1]), .crc_bank(crc_back_bank[1]), .crc_word(crc_table_word)
@@ -737,9 +737,9 @@ module kh_sched_core
     logic [L_TAG_W-1:0] l_out_tag, l_sign_tag;
     word_t l_out_value;
 
-    kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(L_TAG_W)) long (
+    kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(L_TAG_W), .SPLIT(1)) long (
         .clk, .rst(rst_ctl),
-        .in_valid(l_issue), .in_ready(l_ready), .in_a(l_a), .in_b(l_b), .in_count(l_count),
+        .in_valid(l_issue), .in_ready(l_ready), .in_first(l_first), .in_a(l_a), .in_b(l_b), .in_count(l_count),
         .in_pass(l_pass_term), .in_round(l_round_code), .in_tag(l_tag),
         .out_valid(l_out_valid), .out_tag(l_out_tag), .out_value(l_out_value), .out_positive(l_out_positive),
         .out_overflow(l_out_overflow),
