@@ -39,9 +39,12 @@ sched-table: $(SCHED_IMAGES)
 
 # Microprogram of every image, and 2,000 steps of each on the executor
 # against the model (the m = 3 and m = 4 ones with a long step)
+# The RTL's makefile names its own build folder after this one is read
+sched-table sched-ucode: SCHED_BUILD := $(BUILD)/sched
 sched-ucode: $(SCHED_IMAGES) $(SCHED_MODEL_LIB)
 	$(PYTHON) -m kinglet.ucode $(SCHED_IMAGES) > $(SCHED_BUILD)/ucode.txt
-	@set -e; export KINGLET_MODEL_LIB=$(abspath $(SCHED_MODEL_LIB)); \
+	@rm -f $(SCHED_BUILD)/ucode-sim.txt
+	@set -e -o pipefail; export KINGLET_MODEL_LIB=$(abspath $(SCHED_MODEL_LIB)); \
 	for name in forced discharge natural natural_lines natural_light mixed; do \
 	  converter=$$name; \
 	  $(PYTHON) -m kinglet.ucode_sim $(SCHED_BUILD)/images/$$name.image.json --steps 2000 --long-step \
