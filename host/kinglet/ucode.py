@@ -326,6 +326,69 @@ class Microprogram:
                 "prologue_operand_plain_peak": self.prologue.allocation.peaks["operand"]}
 
 
+# Bank rules
+
+# State-store entries that the load writes and the refresh makes equal in both copies (j, w, dw)
+LOADED_STATES = frozenset(range(32)) | frozenset(range(40, 48))
+
+
+def banked_use(words):
+    """Banked entries that a program reads and writes, by store."""
+    reads = {"operand": set(), "state": set()}
+    writes = {"operand": set(), "state": set()}
+    for word in words:
+        fields = decode(word)
+        if fields["n_valid"]:
+            reads["operand"] |= {fields[f"n_index{s}"] for s in range(8) if fields["n_slots"] >> s & 1}
+            # dw goes to 44 + n_source and a source to 32 + n_source
+            if fields["n_kind"] == 6:
+                writes["operand"].add(fields["n_op_dest"])
+                writes["state"].add(44 + (fields["n_source"] & 3))
+            if fields["n_kind"] == 7:
+                writes["operand"].add(fields["n_op_dest"])
+                writes["state"].add(32 + fields["n_source"])
+        if fields["l_valid"]:
+            if fields["l_pass"] == 1:
+                reads["state"].add(fields["l_pass_addr"])
+            if fields["l_last"] and fields["l_op_en"]:
+                writes["operand"].add(fields["l_op_dest"])
+            if fields["l_last"] and fields["l_st_en"]:
+                writes["state"].add(fields["l_st_dest"])
+        if fields["c_valid"]:
+            reads["state"].add(fields["c_src"])
+            if fields["c_mode"] == 1:
+                writes["operand"].add(fields["c_dest"])
+        if fields["s_valid"]:
+            writes["operand"].add(fields["s_dest"])
+    for use in (reads, writes):
+        use["operand"] = {entry for entry in use["operand"] if entry >= BANKED_BASE}
+    return reads, writes
+
+
+def check_banks(step_words, prologue_words, name):
+    """Raise on a program that the single bank bit of each store would compute wrongly.
+
+    A step writes the copy that is not read and its commit flips the bank, while
+    the prologue writes the copy that is read and does not flip it.
+    """
+    step_reads, step_writes = banked_use(step_words)
+    prologue_reads, prologue_writes = banked_use(prologue_words)
+    for store, title in (("operand", "operand store"), ("state", "state store")):
+        both = sorted(prologue_reads[store] & prologue_writes[store])
+        if both:
+            raise UcodeError(f"{name}: the prologue reads {title} entry {both[0]}, which it also writes into the "
+                             f"copy that is read")
+        unwritten = sorted(prologue_writes[store] - step_writes[store])
+        if unwritten:
+            raise UcodeError(f"{name}: the prologue writes {title} entry {unwritten[0]}, which the step program "
+                             f"never writes, so the first commit would expose its other copy")
+        formed = prologue_writes[store] | (LOADED_STATES if store == "state" else frozenset())
+        unformed = sorted(step_reads[store] - formed)
+        if unformed:
+            raise UcodeError(f"{name}: the step program reads {title} entry {unformed[0]}, which neither the "
+                             f"prologue nor the load forms")
+
+
 def build(image, variant=ss.PLAN):
     if variant != ss.PLAN:
         raise UcodeError(f"variant {variant.name} has no microprogram; the core is {ss.PLAN.name}")
@@ -334,6 +397,7 @@ def build(image, variant=ss.PLAN):
     step = encode_program(graph, start, banked, "step program")
     prologue_graph, prologue_start = ss.schedule_prologue(image)
     prologue = encode_program(prologue_graph, prologue_start, banked, "prologue")
+    check_banks(step.words, prologue.words, image.name)
     return Microprogram(image, step, prologue, figures)
 
 

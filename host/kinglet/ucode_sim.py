@@ -156,22 +156,24 @@ def operand_register(data):
 class Store:
     """Entries with the cycle of every write. A read in cycle t sees the writes up to t - delay.
 
-    A banked entry has two copies and its own bank bit: a read takes the
-    named copy, a write goes to the other one and marks the entry.
+    A banked store has two copies of every entry and one bank bit: a read
+    takes the named copy, and a write goes to the other one, or to the named
+    one while the store is direct (the prologue). A commit flips the bit.
     """
 
     def __init__(self, name, size, delay, banked):
         self.name, self.size, self.delay, self.banked = name, size, delay, banked
         self.copies = [[[], []] for _ in range(size)]
-        self.bank = [0] * size
-        self.written = [False] * size
+        self.bank = 0
+        self.direct = False
         self.ports = {}
 
     def load(self, entry, value):
-        self.copies[entry][self.bank[entry]] = [(-(1 << 60), value)]
+        # The load and the refresh after it leave both copies equal
+        self.copies[entry] = [[(-(1 << 60), value)], [(-(1 << 60), value)]]
 
     def read(self, entry, cycle):
-        history = self.copies[entry][self.bank[entry] if self.banked else 0]
+        history = self.copies[entry][self.bank if self.banked else 0]
         for at, value in reversed(history):
             if at <= cycle - self.delay:
                 return value
@@ -183,18 +185,14 @@ class Store:
         self.ports[cycle] = self.ports.get(cycle, 0) + 1
         if self.ports[cycle] > 1:
             raise SimError(f"{self.name}: two writes in cycle {cycle}")
-        copy = 1 - self.bank[entry] if self.banked else 0
+        copy = (self.bank if self.direct else 1 - self.bank) if self.banked else 0
         history = self.copies[entry][copy]
         history.append((cycle, value))
         del history[:-HISTORY_KEPT]
-        if self.banked:
-            self.written[entry] = True
 
     def commit(self, flip):
-        for entry in range(self.size):
-            if flip and self.written[entry]:
-                self.bank[entry] ^= 1
-            self.written[entry] = False
+        if flip and self.banked:
+            self.bank ^= 1
         self.ports = {}
 
 
@@ -261,18 +259,15 @@ class Core:
 
     def load(self):
         m = min(max(self.reg(0x10) & 7, 1), 4)
+        self.state_store.bank = 0
         for entry in range(64):
-            self.state_store.bank[entry] = 0
-            self.state_store.written[entry] = False
             self.state_store.load(entry, 0)
         for k in range(4):
             for h in range(8):
                 self.state_store.load(8 * k + h, self._zero(self.pair(0x1440 + 8 * (8 * k + h))))
         for c in range(4):
             self.state_store.load(40 + c, self._zero(self.pair(0x1400 + 8 * c)) if c < m else 0)
-        for entry in range(64):
-            self.operands.banked.bank[entry] = 0
-            self.operands.banked.written[entry] = False
+        self.operands.banked.bank = 0
         self.natural = self.reg(0x1540)
         self.run(self.prologue_words, 0, prologue=True)
 
@@ -310,6 +305,8 @@ class Core:
         config = self.reg(0x10)
         lanes = [k for k in range(4) if config >> (8 + k) & 1]
         base = self.cycle_base = getattr(self, "cycle_base", 0) + 1000
+        for store in (self.state_store, self.operands.banked):
+            store.direct = prologue
         flags = {}
         states = {k: [(base + 1, self.lane_state(k, gates, self.natural) if k in lanes else 0)] for k in range(4)}
         signs, next_bits = [], {}
@@ -537,7 +534,8 @@ class Core:
         code = ((1 if flags.get("parity") or flags.get("parity_late") else 0)
                 | (2 if flags.get("det") else 0)
                 | (4 if flags.get("overflow") or flags.get("overflow_late") else 0))
-        flip = code == 0
+        # The prologue wrote into the copies that are read, so it never flips
+        flip = code == 0 and not prologue
         for store in (self.state_store, self.value_file, self.part_memory, self.operands.plain, self.operands.banked):
             store.commit(flip)
         if code:

@@ -164,3 +164,78 @@ def test_command_line(tmp_path, capsys, forced_writes):
     assert ucode.main([str(path)]) == 0
     assert '"step_words": ' in capsys.readouterr().out
     assert ucode.main([str(tmp_path / "missing.image.json")]) == 1
+
+
+# Bank rules
+
+def edited(words, t, **changes):
+    fields = ucode.decode(words[t])
+    fields.update(changes)
+    return words[:t] + [ucode.encode(fields)] + words[t + 1:]
+
+
+def test_compiled_programs_keep_the_bank_rules(forced):
+    program = ucode.build(forced)
+    ucode.check_banks(program.step.words, program.prologue.words, "forced")
+    reads, writes = ucode.banked_use(program.step.words)
+    _, prologue_writes = ucode.banked_use(program.prologue.words)
+    assert prologue_writes["operand"] and prologue_writes["operand"] <= writes["operand"]
+    assert reads["operand"] <= prologue_writes["operand"]
+    assert prologue_writes["state"] == {32 + i for i in ss.used_sources(forced)}
+
+
+def test_prologue_that_reads_its_own_write_is_refused(forced):
+    program = ucode.build(forced)
+    step, prologue = program.step.words, program.prologue.words
+    source = next(ucode.decode(w)["n_source"] for w in prologue
+                  if ucode.decode(w)["n_valid"] and ucode.decode(w)["n_kind"] == 7)
+    free = next(t for t, w in enumerate(prologue) if not ucode.decode(w)["c_valid"])
+    bad = edited(prologue, free, c_valid=1, c_src=32 + source, c_mode=0, c_dest=0)
+    with pytest.raises(ucode.UcodeError, match=f"the prologue reads state store entry {32 + source}, which it "
+                                               "also writes"):
+        ucode.check_banks(step, bad, "forced")
+
+
+def test_prologue_write_that_the_step_never_makes_is_refused(forced):
+    program = ucode.build(forced)
+    step, prologue = program.step.words, program.prologue.words
+    t = next(t for t, w in enumerate(step) if ucode.decode(w)["l_last"] and ucode.decode(w)["l_op_en"]
+             and ucode.decode(w)["l_op_dest"] >= ucode.BANKED_BASE)
+    entry = ucode.decode(step[t])["l_op_dest"]
+    bad = edited(step, t, l_op_en=0, l_op_dest=0)
+    with pytest.raises(ucode.UcodeError, match=f"the prologue writes operand store entry {entry}, which the step "
+                                               "program never writes"):
+        ucode.check_banks(bad, prologue, "forced")
+
+
+def test_step_read_that_nothing_forms_is_refused(forced):
+    program = ucode.build(forced)
+    step, prologue = program.step.words, program.prologue.words
+    used = ucode.banked_use(step)[1]["operand"] | ucode.banked_use(prologue)[1]["operand"]
+    spare = max(set(range(ucode.BANKED_BASE, ucode.BANKED_BASE + ucode.BANKED_OPERANDS)) - used)
+    t = next(t for t, w in enumerate(step) if ucode.decode(w)["n_valid"] and ucode.decode(w)["n_slots"] & 2)
+    bad = edited(step, t, n_index1=spare)
+    with pytest.raises(ucode.UcodeError, match=f"the step program reads operand store entry {spare}, which neither"):
+        ucode.check_banks(bad, prologue, "forced")
+    # A loaded state-store entry needs no prologue, an unloaded one does
+    t = next(t for t, w in enumerate(step) if ucode.decode(w)["c_valid"])
+    ucode.check_banks(edited(step, t, c_src=3), prologue, "forced")
+    with pytest.raises(ucode.UcodeError, match="reads state store entry 50"):
+        ucode.check_banks(edited(step, t, c_src=50), prologue, "forced")
+
+
+def test_build_checks_the_bank_rules(forced, monkeypatch):
+    # A prologue with one operand copy more than the step program makes
+    schedule_prologue, banked_entries = ss.schedule_prologue, ucode.banked_entries
+
+    def with_spare_copy(image):
+        graph, start = schedule_prologue(image)
+        graph.add(ss.Node(("copy", "spare"), "copy", stores=("operand",),
+                          spec={"src": 40, "mode": "operand", "op_dest": ("bank", "spare")}))
+        start[("copy", "spare")] = max(start.values())
+        return graph, start
+
+    monkeypatch.setattr(ss, "schedule_prologue", with_spare_copy)
+    monkeypatch.setattr(ucode, "banked_entries", lambda image: {**banked_entries(image), ("spare",): 127})
+    with pytest.raises(ucode.UcodeError, match="the prologue writes operand store entry 127"):
+        ucode.build(forced)

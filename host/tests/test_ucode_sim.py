@@ -107,3 +107,30 @@ def test_flipped_bit_is_caught(model, images):
     program.step.words[scale] ^= 1 << ucode.FIELDS["n_negate"][0]
     _, difference = equal(model, images["forced"], 20, "forced", program=program)
     assert difference is not None and "w0" in difference
+
+
+def test_banked_store_has_one_bank_bit():
+    store = ucode_sim.Store("state store", 4, 2, True)
+    for entry in range(4):
+        store.load(entry, 10 + entry)
+
+    # A step writes the other copy, seen only after the commit
+    store.write(1, 21, 100)
+    assert store.read(1, 200) == 11
+    store.commit(True)
+    assert store.read(1, 300) == 21
+    # Every entry moved to the other copy, where the load left the same value
+    assert [store.read(entry, 300) for entry in (0, 2, 3)] == [10, 12, 13]
+
+    # A faulted step leaves the copy in use
+    store.write(1, 31, 400)
+    store.commit(False)
+    assert store.read(1, 500) == 21
+
+    # The prologue writes the copy in use and does not flip it
+    store.direct = True
+    store.write(2, 42, 600)
+    assert store.read(2, 601) == 12 and store.read(2, 602) == 42
+    store.commit(False)
+    store.direct = False
+    assert store.read(2, 700) == 42 and store.read(1, 700) == 21

@@ -66,6 +66,7 @@ module kh_sched_core
     // Step and program status
     logic in_step, pro_busy, loading, halt_request, refused;
     logic stale, pro_auto, program_dirty;
+    logic refreshing, refresh_write;
     logic go;
     logic out_sent, done_wait;
     logic [3:0] step_faults, early_faults, carried;
@@ -94,7 +95,7 @@ module kh_sched_core
     assign mine = bus_addr[23:20] == BASE;
 
     logic halted;
-    assign halted = !running && !in_step && !loading && !pro_busy;
+    assign halted = !running && !in_step && !loading && !pro_busy && !refreshing && !refresh_write;
 
     logic crc_busy;
     logic [31:0] crc_value;
@@ -174,7 +175,7 @@ module kh_sched_core
             if ((is_program || is_switch || is_gterm || is_tie) && crc_busy) stall = 1'b1;
         end
         if (is_source && (source_lock || loading || pro_busy)) stall = 1'b1;
-        if (loading || (pro_busy && !running)) stall = 1'b1;
+        if (loading || refreshing || refresh_write || (pro_busy && !running)) stall = 1'b1;
         if (pro_auto) stall = 1'b1;
         if (program_dirty && halted && bus_we && offset == REG_CTRL && bus_wdata[0]) stall = 1'b1;
         if (rst_cfg || clearing) stall = 1'b1;
@@ -273,7 +274,7 @@ module kh_sched_core
     assign halt_write = do_write && offset == REG_CTRL && bus_wdata[1];
     assign clear_write = do_write && offset == REG_CTRL && bus_wdata[2];
 
-    logic mismatch, run_accept, pro_start, load_done;
+    logic mismatch, run_accept, pro_start, load_done, pro_due, refresh_start, refresh_done, uneven;
     // A core whose header was never written runs as the model does, though its program is empty
     assign mismatch = header_written && (cfg_m != hdr_m || cfg_p != hdr_p || cfg_lanes != hdr_lanes);
     assign run_accept = run_write && (!faulted || clear_write) && !halt_all && !crc_busy && !crc_start && !mismatch;
@@ -283,7 +284,9 @@ module kh_sched_core
     // ready and its first step is the next step_start, as in the model.
     // Not during a configuration reset, which restarts the sequencer
     assign pro_auto = stale && halted && !crc_busy && !rst_cfg && !clearing;
-    assign pro_start = load_done || pro_auto;
+    assign pro_due = load_done || pro_auto;
+    assign refresh_start = pro_due && uneven;
+    assign pro_start = (pro_due && !uneven) || refresh_done;
 
     // Initial values, history terms at 0 to 31 and unknowns at 32 to 35
     word_t init_mem [64];
@@ -325,6 +328,37 @@ module kh_sched_core
         load_dest = load_index[5] ? {3'b101, load_index[2:0]} : load_index;
         load_value = init_mem[init_addr];
         if (load_index[5] && (load_index[2] || 3'(load_index[1:0]) >= use_m)) load_value = '0;
+    end
+
+    // Refresh of the state store
+    // The copy that reads take is written into the other copy, entry by entry
+    // through the bus read port, before the prologue after a load or a program
+    // write. Entries that the step program never writes then read the same in
+    // both copies, which the single bank bit needs. The entries go in the
+    // order of the load.
+    logic [5:0] refresh_index, refresh_addr, refresh_dest;
+    assign refresh_addr = refresh_index[5] ? {3'b101, refresh_index[2:0]} : refresh_index;
+    assign refresh_done = refresh_write && !refreshing;
+
+    always_ff @(posedge clk) begin
+        refresh_write <= refreshing;
+        refresh_dest <= refresh_addr;
+        if (refreshing) begin
+            refresh_index <= refresh_index + 6'd1;
+            if (refresh_index == 6'd39) refreshing <= 1'b0;
+        end
+        if (refresh_start) begin
+            refreshing <= 1'b1;
+            refresh_index <= '0;
+        end
+        if (load_start || (do_write && (is_ucode || is_header))) uneven <= 1'b1;
+        if (refresh_done) uneven <= 1'b0;
+        if (rst_ctl || rst_cfg) begin
+            refreshing <= 1'b0;
+            refresh_write <= 1'b0;
+        end
+        // The clear leaves both copies zero
+        if (rst_cfg) uneven <= 1'b0;
     end
 
     // Sequencer
@@ -563,12 +597,12 @@ module kh_sched_core
     logic state_we, state_direct;
     logic [5:0] state_waddr;
     word_t state_wdata;
-    logic store_commit, store_drop, store_zero;
+    logic store_commit, store_zero;
 
     kh_sched_store #(.WIDTH(44), .PLAIN(0), .BANKED(64), .COPIES(3), .ADDR_W(6)) states (
         .clk, .rst_cfg, .we(state_we), .direct(state_direct), .waddr(state_waddr), .wdata(state_wdata),
         .clear(clearing && !clear_index[7]), .clear_addr(clear_index[6:0]),
-        .commit(store_commit), .drop(store_drop), .zero_banks(store_zero),
+        .commit(store_commit), .zero_banks(store_zero),
         .select(waiting), .re(state_re), .raddr(state_raddr), .re_other(state_re_zero), .raddr_other(state_raddr_zero),
         .rdata(state_rdata)
     );
@@ -581,9 +615,9 @@ module kh_sched_core
     logic [25:0] operand_wdata;
 
     kh_sched_store #(.WIDTH(26), .PLAIN(64), .BANKED(64), .COPIES(8), .ADDR_W(7)) operands (
-        .clk, .rst_cfg, .we(operand_we && !clearing), .direct(1'b0), .waddr(operand_waddr), .wdata(operand_wdata),
+        .clk, .rst_cfg, .we(operand_we && !clearing), .direct(pro_busy), .waddr(operand_waddr), .wdata(operand_wdata),
         .clear(clearing && clear_index < 8'd192), .clear_addr(clear_index),
-        .commit(store_commit), .drop(store_drop), .zero_banks(store_zero),
+        .commit(store_commit), .zero_banks(store_zero),
         .select(waiting), .re(operand_re), .raddr(operand_raddr), .re_other(operand_re_zero),
         .raddr_other(operand_raddr_zero), .rdata(operand_rdata)
     );
@@ -603,8 +637,8 @@ module kh_sched_core
     assign state_raddr[0] = ahead_word.l_pass_addr;
     assign state_re[1] = ahead_word.c_valid;
     assign state_raddr[1] = ahead_word.c_src;
-    assign state_re[2] = bus_pending && !bus_we && (is_w || is_j);
-    assign state_raddr[2] = is_w ? {4'b1010, offset[4:3]} : {1'b0, j_slot};
+    assign state_re[2] = refreshing || (bus_pending && !bus_we && (is_w || is_j));
+    assign state_raddr[2] = refreshing ? refresh_addr : is_w ? {4'b1010, offset[4:3]} : {1'b0, j_slot};
 
     assign state_re_zero = {state_re[2], zero_word.c_valid, zero_word.l_valid && zero_word.l_pass == 2'd1};
     assign state_raddr_zero[0] = zero_word.l_pass_addr;
@@ -834,8 +868,10 @@ module kh_sched_core
         part_waddr = nr_dest;
         part_wdata = nr_value;
 
+        // The prologue writes into the copy that is read, because its
+        // step_done does not flip the bank
         state_we = 1'b0;
-        state_direct = 1'b0;
+        state_direct = pro_busy;
         state_waddr = '0;
         state_wdata = '0;
         if (nr_rounded && nr_kind == N_DW) begin
@@ -852,6 +888,11 @@ module kh_sched_core
             state_we = 1'b1;
             state_waddr = lr_st_dest;
             state_wdata = l_out_value;
+        end
+        if (refresh_write) begin
+            state_we = 1'b1;
+            state_waddr = refresh_dest;
+            state_wdata = state_rdata[2];
         end
         if (load_write) begin
             state_we = 1'b1;
@@ -1022,8 +1063,7 @@ module kh_sched_core
                     !finish_q && !rst_ctl && !rst_cfg;
     assign go = step_start && running && go_ready && !halt_all;
 
-    assign store_commit = commit || pro_finish;
-    assign store_drop = finish_q || rst_ctl;
+    assign store_commit = commit;
     assign store_zero = load_start;
 
     // out_done and step_done act in the cycle of their word, and the fault

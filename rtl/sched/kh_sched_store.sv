@@ -1,7 +1,7 @@
 // Store of plain and banked entries with one write port and a registered
-// read port for each copy. A banked entry has two physical copies and a bank
-// bit: reads take the copy the bit names, writes go to the other copy and
-// mark the entry, and a commit flips the bit of every marked entry.
+// read port for each copy. Every banked entry has two physical copies, and
+// one bank bit for the whole store names the copy that reads take. A write
+// goes to the other copy unless it is direct, and a commit flips the bit.
 module kh_sched_store #(
     parameter int WIDTH = 26,
     parameter int PLAIN = 64,
@@ -15,6 +15,7 @@ module kh_sched_store #(
     input  logic clk,
     input  logic rst_cfg,
 
+    // A direct write goes to the copy that reads take
     input  logic we,
     input  logic direct,
     input  logic [ADDR_W-1:0] waddr,
@@ -24,11 +25,10 @@ module kh_sched_store #(
     input  logic [PHYS_W-1:0] clear_addr,
 
     input  logic commit,
-    input  logic drop,
     input  logic zero_banks,
 
     // Each read takes one of two addresses, so that a late select only
-    // chooses between two looked-up physical entries
+    // chooses between two physical entries
     input  logic select,
     input  logic [COPIES-1:0] re,
     input  logic [ADDR_W-1:0] raddr [COPIES],
@@ -36,20 +36,18 @@ module kh_sched_store #(
     input  logic [ADDR_W-1:0] raddr_other [COPIES],
     output logic [WIDTH-1:0] rdata [COPIES]
 );
-    logic [BANKED-1:0] bank, marked;
+    logic bank;
 
-    // Banked entries follow the plain ones, so their index is the low address bits
-    function automatic logic is_banked(input logic [ADDR_W-1:0] a);
-        return int'(a) >= PLAIN && int'(a) < PLAIN + BANKED;
-    endfunction
+    always_ff @(posedge clk) begin
+        if (commit) bank <= !bank;
+        if (zero_banks || rst_cfg) bank <= 1'b0;
+    end
 
+    // Copy 0 of the banked entries follows the plain ones and copy 1 follows
+    // copy 0, so an address keeps its low bits in both
     function automatic logic [PHYS_W-1:0] physical(input logic [ADDR_W-1:0] a, input logic side);
-        if (!is_banked(a)) return PHYS_W'(a);
-        return PHYS_W'(PLAIN + 2 * int'(a[BANK_W-1:0]) + int'(side));
-    endfunction
-
-    function automatic logic bank_of(input logic [BANKED-1:0] bits, input logic [ADDR_W-1:0] a);
-        return is_banked(a) && bits[a[BANK_W-1:0]];
+        if (int'(a) < PLAIN || int'(a) >= PLAIN + BANKED) return PHYS_W'(a);
+        return PHYS_W'(PLAIN + int'(side) * BANKED + int'(a[BANK_W-1:0]));
     endfunction
 
     // Write side
@@ -57,34 +55,17 @@ module kh_sched_store #(
     logic [PHYS_W-1:0] write_phys;
     logic [WIDTH-1:0] write_data;
     assign write_now = clear || (we && (int'(waddr) < PLAIN + BANKED));
-    assign write_phys = clear ? clear_addr : physical(waddr, bank_of(bank, waddr) ^ !direct);
+    assign write_phys = clear ? clear_addr : physical(waddr, bank ^ !direct);
     assign write_data = clear ? '0 : wdata;
-
-    // A write in the cycle of the commit belongs to the committed step
-    logic [BANKED-1:0] mark_now;
-    always_comb begin
-        mark_now = '0;
-        if (we && !direct && is_banked(waddr)) mark_now[waddr[BANK_W-1:0]] = 1'b1;
-    end
-
-    always_ff @(posedge clk) begin
-        marked <= marked | mark_now;
-        if (commit) bank <= bank ^ (marked | mark_now);
-        if (commit || drop) marked <= '0;
-        if (zero_banks || rst_cfg) begin
-            bank <= '0;
-            marked <= '0;
-        end
-    end
 
     // Copies
     for (genvar c = 0; c < COPIES; c++) begin : copy
-        logic [WIDTH-1:0] mem [DEPTH];
-        logic [PHYS_W-1:0] read_phys, read_phys_one, read_phys_other;
+        // A read never meets a write on one entry outside the clear (checked
+        // below), so the memory is mapped without collision logic
+        (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
+        logic [PHYS_W-1:0] read_phys;
         logic read_now;
-        assign read_phys_one = physical(raddr[c], bank_of(bank, raddr[c]));
-        assign read_phys_other = physical(raddr_other[c], bank_of(bank, raddr_other[c]));
-        assign read_phys = select ? read_phys_other : read_phys_one;
+        assign read_phys = select ? physical(raddr_other[c], bank) : physical(raddr[c], bank);
         assign read_now = select ? re_other[c] : re[c];
 
         always_ff @(posedge clk) begin
@@ -96,7 +77,6 @@ module kh_sched_store #(
         end
 
 `ifndef SYNTHESIS
-        // A read never lands on the entry written in the same cycle
         always_ff @(posedge clk) begin
             if (read_now && write_now && !clear && read_phys == write_phys)
                 $error("kh_sched_store: copy %0d reads entry %0d in the cycle it is written", c,

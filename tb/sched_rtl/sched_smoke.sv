@@ -219,7 +219,7 @@ module sched_smoke;
         lane_read(10, 0, 0);
         n_issue(12, 0, 8'h01, 2, 4, 1);
         field(12, 31, 7, 66);
-        // w0 = VADD(copy of w0, TIE[0]) as a one-beat L row
+        // w0 = VADD(copy of w0, TIE[0]) as a one-beat L row, rounded into operand 64 for the next step
         field(13, 232, 1, 1);
         field(13, 233, 6, 40);
         field(13, 240, 7, 1);
@@ -234,7 +234,9 @@ module sched_smoke;
         field(15, 218, 1, 1);
         field(15, 219, 6, 40);
         field(15, 225, 6, 16);
-        // j0 = w0 * 1 + w0 * w0 + j0 as a two-beat row
+        field(15, 210, 1, 1);
+        field(15, 211, 7, 64);
+        // j0 = w0 * 1 + w0 * w0 + j0 as a two-beat row, and into operand 65
         l_slot(25, 0, 2, 2, 2, 0, 0);
         l_slot(26, 0, 2, 2, 1, 2, 0);
         field(26, 189, 2, 1);
@@ -245,6 +247,8 @@ module sched_smoke;
         field(26, 218, 1, 1);
         field(26, 219, 6, 0);
         field(26, 225, 6, 32);
+        field(26, 210, 1, 1);
+        field(26, 211, 7, 65);
         // det = 1, its reciprocal, dw0 = -(rcp * w0) into value file 3, plain operand 1 and the state store
         l_slot(28, 0, 3, 0, 2, 0, 0);
         field(28, 197, 1, 1);
@@ -256,6 +260,16 @@ module sched_smoke;
         field(44, 89, 1, 1);
         field(44, 98, 3, 0);
         field(44, 112, 7, 1);
+        // u0 again for the next step
+        field(30, 247, 1, 1);
+        field(30, 248, 3, 0);
+        field(30, 252, 7, 0);
+        n_issue(36, 0, 8'h01, 2, 7, 0);
+        field(36, 31, 7, 0);
+        field(36, 87, 2, 2);
+        field(36, 90, 2, 2);
+        field(36, 98, 3, 0);
+        field(36, 112, 7, 66);
         field(52, 259, 1, 1);
         field(55, 260, 1, 1);
     endtask
@@ -410,8 +424,8 @@ module sched_smoke;
             $display("FAIL out_done at %0d, step_done at %0d, expected 52 and 55", out_done_at, step_done_at);
             errors++;
         end
-        if (dut.states.copy[2].mem[2 * 44 + 1] !== value_of(-2.0)) begin
-            $display("FAIL dw0 %011h", dut.states.copy[2].mem[2 * 44 + 1]);
+        if (dut.states.copy[2].mem[64 + 44] !== value_of(-2.0)) begin
+            $display("FAIL dw0 %011h", dut.states.copy[2].mem[64 + 44]);
             errors++;
         end
 
@@ -419,7 +433,7 @@ module sched_smoke;
         run_step(90);
         expect_value("W0 step 2", 20'h01600, 3.0);
         expect_value("J00 step 2", 20'h01640, 23.75);
-        expect_value("Y0 step 2", 20'h01740, 11.0);
+        expect_value("Y0 step 2", 20'h01740, 21.75);
         expect_value("Y1 step 2", 20'h01748, 2.5);
         expect_word("STATE step 2", 20'h01840, 32'h0000_0000);
         expect_word("STATUS running", 20'h00004, 32'h0000_0001);
