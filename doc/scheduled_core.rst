@@ -178,13 +178,13 @@ image, because it computes the step as the core page defines it and needs no
 schedule.
 
 Everything a step writes goes to the bank that the next step reads, and the
-bank bits flip at the commit at the end of the step. A faulted or abandoned
-step therefore leaves the last completed step's values in place, as the core
-page requires. ``wp``, the operand copies and the next step's sources are
-formed by the tail of each step's program, so a short fixed prologue forms
-them after an initial-state load and before the first step of a run. Sources
-for the next step are computed at a fixed cycle of the program, and a
-``SOURCE`` write that arrives after that cycle is held (its acknowledge
+bank bit of each store flips at the commit at the end of the step. A faulted
+or abandoned step therefore leaves the last completed step's values in place,
+as the core page requires. ``wp``, the operand copies and the next step's
+sources are formed by the tail of each step's program, so a short fixed
+prologue forms them after an initial-state load and before the first step of
+a run. Sources for the next step are computed at a fixed cycle of the program,
+and a ``SOURCE`` write that arrives after that cycle is held (its acknowledge
 delayed) until the step boundary, so it still acts in the next step.
 
 Faults are checked as before. Parity and the illegal exponent are checked on
@@ -260,12 +260,13 @@ Stores
    * - operand store
      - eight EBR copies (one per N slot), one write port, 192 x 26 bits
      - 128 logical entries allocated by the compiler: 0 to 63 plain, 64 to
-       127 banked
+       127 banked (bank 0 at physical 64 to 127, bank 1 at 128 to 191)
    * - state store
      - three copies in EBR (two EBRs each, 44 of 72 bits), for L's
        pass-through term, for copies and for the bus, one write port
      - 64 banked logical entries: ``j[k][h]`` at ``8k + h``, ``u_i`` at
-       ``32 + i``, ``w_c`` at ``40 + c``, ``dw_c`` at ``44 + c``
+       ``32 + i``, ``w_c`` at ``40 + c``, ``dw_c`` at ``44 + c`` (bank 0 at
+       physical 0 to 63, bank 1 at 64 to 127)
    * - value file
      - LUT RAM, 32 x 44 bits, eight copies (the two factors of each L slot),
        one write port
@@ -277,31 +278,65 @@ Stores
      - eight EBRs, 128 words of 288 bits
      - step program from word 0, prologue from word 96
 
-A banked entry has two physical copies and a bank bit of its own. A read
-takes the copy the bank bit names, and a write goes to the other one and marks
-the entry written. At the commit of a step without a fault every written entry
-flips its bank bit, and every written mark clears, also when the step faulted
-or was abandoned. A value written in a step is therefore read by the next
-step and never by its own, and a faulted step leaves the last completed
-step's values in place. The state store keeps ``j``, ``u``, ``w`` and ``dw``
-this way, and the operand store keeps the operands that carry over to the next
-step (``RNE18`` of ``j``, of the sources, of ``w``, and ``wp``). Values that the
-step writes and reads itself, such as the new ``w`` for the post-solve pass,
-sit in plain entries.
+Each store with banked entries keeps two physical copies of each of them and
+one bank bit for the whole store. A read takes the copy that the bank bit
+names, and a write of a step goes to the other copy. The commit of a step
+without a fault flips the bit, and a faulted or abandoned step leaves it as it
+was. A value written in a step is therefore read by the next step and never by
+its own, and a faulted step leaves the last completed step's values in place.
+The state store keeps ``j``, ``u``, ``w`` and ``dw`` this way, and the operand
+store keeps the operands that carry over to the next step (``RNE18`` of ``j``,
+of the sources, of ``w``, and ``wp``). Values that the step writes and reads
+itself, such as the new ``w`` for the post-solve pass, sit in plain entries.
 
-Loading the initial state writes ``W_INIT`` and ``J_INIT`` into the state
-store, zero into ``dw``, clears every bank bit, takes ``n`` from ``N_INIT`` and
-then runs the prologue. The prologue is a short program of the same words
-that forms, from the state store, everything the tail of a step forms for the
-next one: the sources, ``wp = RNE18(VADD(w, dw))`` and the operand copies. Its
-``step_done`` commits without advancing the sine phases. The prologue runs
-while the core is halted, whenever what it forms may have changed: after a
-load, a faulted or abandoned step, a ``SOURCE`` write, a CRC scan (which reads
-the microprogram through the sequencer's port) and a write of the
-microprogram. The bus waits for it, so a run command finds the core ready and
-its first step is the next ``step_start``, as in the model. A bus read of
-``ROW`` or ``UCODE`` while the core waits uses the microprogram's port, so the
-core fetches the words it holds ready again after it.
+Because one bit moves every banked entry at once, an entry that a step did not
+write is then read from its other copy. That is only correct where both copies
+hold the same value, or where the step rewrites the entry every time. We keep
+it so with three rules for the program, which the compiler checks on the
+encoded words and which make it refuse a program that breaks one:
+
+- every banked entry that the prologue writes is written by the step program
+  too,
+- the prologue never reads a banked entry that it writes,
+- every banked entry that the step program reads is written by the prologue,
+  or is a ``j``, ``w`` or ``dw`` entry of the state store, which the load
+  writes.
+
+The core keeps its side as follows. Loading the initial state writes
+``W_INIT`` and ``J_INIT`` into the state store, zero into ``dw``, clears the
+bank bits, takes ``n`` from ``N_INIT``, refreshes the state store and then runs
+the prologue. The load writes its 40 entries (``j`` at 0 to 31, ``w`` and
+``dw`` at 40 to 47) into the copy that is read, and the refresh then copies
+each of them into the other copy, one entry a cycle through the bus read port,
+so the load, the refresh and the prologue take about 80 cycles plus the
+prologue's length. After that an entry that no step writes reads the same from
+either copy. For example, with ``m = 1`` nothing but the load writes ``w_1``
+(entry 41, zero), and a bus read of ``W1`` returns zero whichever copy the bit
+names, as the model does.
+
+The prologue is a short program of the same words that forms, from the state
+store, everything the tail of a step forms for the next one: the sources,
+``wp = RNE18(VADD(w, dw))`` and the operand copies. It writes into the copy
+that is read, and its ``step_done`` neither flips the bank bits nor advances
+the sine phases. It cannot flip them, because it leaves ``j``, ``w`` and
+``dw`` where they are. After a faulted step, for example, the other copy of
+``w`` holds what the faulted step wrote, and a flip would expose it. Writing
+into the copy that is read is safe because the core is halted and the prologue
+never reads what it writes, and the step program then rewrites every entry the
+prologue formed before the first commit moves the reads to the other copy.
+
+The prologue runs while the core is halted, whenever what it forms may have
+changed: after a load, a faulted or abandoned step, a ``SOURCE`` write, a CRC
+scan (which reads the microprogram through the sequencer's port) and a write
+of the microprogram. The bus waits for it, so a run command finds the core
+ready and its first step is the next ``step_start``, as in the model. A
+program write also leaves the two copies of the state store unequal in the
+entries that the old program's steps wrote, and the new program may not write
+all of them, so the first prologue after a program write is preceded by the
+same refresh as after a load. A control reset during the refresh starts it
+again before the prologue. A bus read of ``ROW`` or ``UCODE`` while the core
+waits uses the microprogram's port, so the core fetches the words it holds
+ready again after it.
 
 Sources
 ~~~~~~~
@@ -363,7 +398,8 @@ with the overrun fault.
 Microprogram word
 ~~~~~~~~~~~~~~~~~
 
-Bits not listed are zero. Entries named ``logical`` go through the bank bits.
+Bits not listed are zero. Entries named ``logical`` go through the bank bit of
+their store.
 
 .. list-table::
    :header-rows: 1
