@@ -314,7 +314,7 @@ module sched_smoke;
         repeat (period - 1) @(negedge clk);
     endtask
 
-    logic [31:0] status;
+    logic [31:0] status, j0_low, j0_high;
     logic [43:0] got;
 
     initial begin
@@ -458,6 +458,32 @@ module sched_smoke;
         end
         if (plant == 4) program_words[7][0] = 1'b1;
         expect_word("CRC", 20'h00008, expected_crc());
+
+        // An entry that no step writes reads its loaded value after the bank flips
+        write(20'h00000, 32'd4);
+        write_value(20'h01488, value_of(5.0));
+        write(20'h00000, 32'd8);
+        write(20'h00000, 32'd1);
+        repeat (40) @(negedge clk);
+        run_step(90);
+        expect_value("J lane 1 term 1 after a step", 20'h01688, 5.0);
+
+        // A program that no longer writes j0 keeps reading the last j0 written
+        write(20'h00000, 32'd2);
+        read(20'h01640, j0_low);
+        read(20'h01644, j0_high);
+        program_words[26][218] = 1'b0;
+        write(20'h04000 + 20'(64 * 26 + 4 * 6), program_words[26][192 +: 32]);
+        write(20'h00000, 32'd1);
+        repeat (40) @(negedge clk);
+        for (int step = 0; step < 2; step++) begin
+            run_step(90);
+            expect_word("J0 low after the program write", 20'h01640, j0_low);
+            expect_word("J0 high after the program write", 20'h01644, j0_high);
+        end
+        program_words[26][218] = 1'b1;
+        write(20'h00000, 32'd2);
+        write(20'h04000 + 20'(64 * 26 + 4 * 6), program_words[26][192 +: 32]);
 
         // An initial w that rounds up out of range faults the first step, early
         write(20'h00000, 32'd4);
