@@ -2,7 +2,7 @@
 // and clamped, bit for bit as the narrow FDP with its window cut. Both terms are
 // placed on a fixed grid around the integer part (bit b weighs 2^(b-45)) instead
 // of being normalized, and the two roundings fold into one tie test. Terms whose
-// exponents are within two can cancel from above the grid, so their window sum
+// exponents are within two can cancel from above the grid, so their exact sum
 // decides sign and saturation. The code leaves stage 4 unregistered.
 module kh_dac_arith (
     input  logic        clk,
@@ -24,7 +24,8 @@ module kh_dac_arith (
   logic signed [10:0] product_exp, difference, offset_exp_1;
   logic [17:0]        product_scale;
   logic [2:0]         product_coarse;
-  logic               product_sign, offset_sign, product_zero, offset_zero, product_off_grid;
+  logic [4:0]         product_quarter;
+  logic               product_sign, offset_sign, product_zero, offset_zero, product_off_grid, product_above;
 
   always_ff @(posedge clk) begin
     logic signed [10:0] exponent;
@@ -38,7 +39,9 @@ module kh_dac_arith (
     offset_exp_1     <= offset_exp;
     product_scale    <= 18'(1) << place[3:0];
     product_coarse   <= place[6:4];
+    product_quarter  <= place[6:2];
     product_off_grid <= exponent < 11'sd80 || exponent > 11'sd178;
+    product_above    <= exponent > 11'sd178;
     product_sign     <= y[25] ^ gain[25];
     offset_sign      <= offset[25];
     product_zero     <= y[24:17] == 0 || gain[24:17] == 0;
@@ -48,7 +51,7 @@ module kh_dac_arith (
   end
 
   // Stage 2: the larger term, the cut of the smaller one, the terms on the grid
-  // and the window sum of close terms
+  // and the exact sum of close terms
   wire product_great = offset_zero || (!product_zero && difference >= 0);
   wire close         = !product_zero && !offset_zero && difference >= -11'sd2 && difference <= 11'sd1;
 
@@ -80,29 +83,41 @@ module kh_dac_arith (
     product_grid = product_zero || product_off_grid ? '0 : placed[98:36];
   end
 
-  // Signed window sum, each term inverted by its own sign as on the grid
-  logic [45:0] window_sum;
+  // Close terms are never cut, so their exact sum is formed relative to the
+  // product's last bit: E = p + (o << 17 - difference) with the offset negated
+  // when the signs differ, and the true sum is E or -E by the product's sign.
+  // Below bit 16 the offset has no bits, so E[15:0] is the product's.
+  logic [22:0] close_upper;
+
   always_comb begin
-    logic [43:0] product_window, offset_window, aligned_product, aligned_offset;
-    logic [1:0]  close_shift;
-    close_shift     = 2'(product_great ? difference : -difference);
-    product_window  = {product, 8'b0};
-    offset_window   = {1'b0, offset_mant, 25'b0};
-    aligned_product = product_great ? product_window : product_window >> close_shift;
-    aligned_offset  = product_great ? offset_window >> close_shift : offset_window;
-    window_sum      = (46'(aligned_product) ^ {46{product_sign}}) + (46'(aligned_offset) ^ {46{offset_sign}})
-                    + 46'(product_sign || offset_sign);
+    logic [20:0] offset_close;
+    logic        opposite;
+    opposite     = product_sign ^ offset_sign;
+    offset_close = 21'(offset_mant) << 2'(2'd1 - difference[1:0]);
+    close_upper  = 23'(product[35:16]) + (23'(offset_close) ^ {23{opposite}}) + 23'(opposite);
   end
 
-  // The sum saturates at 2^16, window bit 185 - exp_max
-  wire [6:0] high = exp_max > 11'sd185 ? 7'd0 : exp_max < 11'sd140 ? 7'd46 : 7'(11'sd185 - exp_max);
+  // Close terms saturate once |E| reaches 2^j, for any j from 175 - ep to 178 - ep,
+  // because that puts the sum between 2^14 and 2^18, and below 2^18 the grid is
+  // exact. With ep = 80 + 4 quarter + r we take j = 95 - 4 quarter, which is
+  // bit 3 of group 23 - quarter (group g holds bits 4g + 3 to 4g + 6 of E).
+  // From ep = 176 up, any nonzero E saturates.
+  logic [8:0] close_reach;
+  logic       close_any;
+
+  always_comb begin
+    close_any = product_above || (!product_off_grid && product_quarter == 5'd24);
+    for (int g = 0; g < 9; g++)
+      close_reach[g] = close_any || (!product_off_grid && product_quarter >= 5'(23 - g));
+  end
 
   // Each term leaves inverted when negative, and the sum adds the one. When both
   // are negative the code is 0 whatever the sum.
   logic [62:0] product_term, offset_term;
   logic        negative_term, both_negative, close_2, tiny_2, big_2, greater_negative;
-  logic [45:0] window_sum_2;
-  logic [6:0]  high_2;
+  logic [38:0] close_sum_2;
+  logic [8:0]  close_reach_2;
+  logic        close_any_2, product_sign_2;
 
   always_ff @(posedge clk) begin
     logic [62:0] product_cut, offset_cut;
@@ -113,8 +128,10 @@ module kh_dac_arith (
     negative_term    <= product_sign || offset_sign;
     both_negative    <= product_sign && offset_sign;
     greater_negative <= product_great ? product_sign : offset_sign;
-    window_sum_2     <= window_sum;
-    high_2           <= high;
+    close_sum_2      <= {close_upper, product[15:0]};
+    close_reach_2    <= close_reach;
+    close_any_2      <= close_any;
+    product_sign_2   <= product_sign;
     close_2          <= close;
     tiny_2           <= tiny;
     big_2            <= big;
@@ -125,11 +142,16 @@ module kh_dac_arith (
   logic        zero_3, full_3;
 
   always_ff @(posedge clk) begin
-    logic [45:0] high_mask;
-    logic        close_big, close_negative;
-    high_mask      = {46{1'b1}} << high_2;
-    close_big      = |(window_sum_2 & high_mask);
-    close_negative = window_sum_2[45] || window_sum_2 == 0;
+    logic [8:0] groups;
+    logic       close_big, close_negative;
+    for (int g = 0; g < 8; g++) groups[g] = |(close_sum_2[4 * g + 3 +: 4] ^ {4{product_sign_2}});
+    groups[8] = |(close_sum_2[37:35] ^ {3{product_sign_2}});
+
+    // The sum is -E for a negative product, and one's complement misses |E| = 2^j
+    // by one, which matters only where any nonzero E saturates
+    close_big      = |(groups & close_reach_2)
+                  || close_any_2 && (product_sign_2 || close_sum_2[2:0] != 0);
+    close_negative = close_sum_2[38] ^ product_sign_2;
 
     grid_sum <= product_term + offset_term + 63'(negative_term);
     zero_3   <= tiny_2 || both_negative || (close_2 ? close_negative : greater_negative);

@@ -107,6 +107,26 @@ public:
                  random() % 3 ? make_operand(0, exponent_near(127, 8), fraction()) : 0,
                  random() % 2 ? 0 : make_operand(s >> 2, exponent_near(135, 15), fraction()), "zero term"};
             break;
+        case 7: {
+            // Product mantissas a b = o 2^17 - c for a small c, so that y gain and the
+            // offset cancel to c product units, or to a few offset units, at exponents up to
+            // the top of the range. b is c / a below 2^17, using the inverse of an odd a.
+            uint32_t c = uint32_t(1 + random() % 16), a = 0, b = 0;
+            uint64_t p = 0;
+            do {
+                a = (1u << 17) + (bits(16) | 1);
+                uint32_t inverse = a;
+                for (int i = 0; i < 5; i++) inverse *= 2 - a * inverse;
+                b = (1u << 17) + ((0u - c * inverse) & 0x1FFFF);
+                p = uint64_t(a) * b;
+            } while (p + c >= (uint64_t(1) << 35));
+            uint32_t o = uint32_t((p + c) >> 17) + (random() % 4 ? 0 : uint32_t(int(random() % 5) - 2));
+            uint32_t ep = uint32_t(120 + random() % 135), eg = exponent_near(127, 3);
+            uint32_t ey = uint32_t(std::min(254, std::max(1, int(ep + 127) - int(eg))));
+            v = {make_operand(s, ey, a), make_operand(0, eg, b), make_operand(!(s & 1), uint32_t(std::min(254, int(ey + eg) - 127)), o),
+                 "close, a few units apart"};
+            break;
+        }
         case 8: {
             // 258513 * 132913 = 2^35 + 1, so the product's last bit lies 35 below its first. With the
             // offset n + 1/2 and the product's first bit on the half step of the 18-bit rounding, the
