@@ -161,25 +161,31 @@ module kh_dac_arith (
   // Stage 4: the code. The 18-bit rounding matters only within 2^(L-18) of n + 1/2
   // (n the integer part, L the leading bit), where both roundings give the even
   // neighbour. With the leading bit at 2^(l-1) (grid bit 44 + l), that half step is
-  // grid bit 26 + l.
+  // grid bit K = 26 + l. Below the half, an odd n rounds up once the fraction
+  // reaches 1/2 - 2^(K-45), and above it an even n only beyond 1/2 + 2^(K-45).
+  // Both tests are the carry out of one add on the fraction bits 43:0.
   wire         half = grid_sum[44];
-  logic [14:0] lead, tie_at;
+  logic [14:0] lead;
 
   for (genvar l = 0; l < 15; l++) begin : g_lead
-    localparam int K = 26 + l;
     assign lead[l] = grid_sum[44 + l] && (l == 14 || grid_sum[58:(l == 14 ? 58 : 45 + l)] == 0);
-    assign tie_at[l] = half ? grid_sum[43:K + 1] == 0 && (!grid_sum[K] || grid_sum[K - 1:0] == 0)
-                            : &grid_sum[43:K];
   end
 
   always_comb begin
     logic [13:0] whole;
-    logic        tie, up, saturated;
+    logic [18:0] step_sum;
+    logic [17:0] step;
+    logic        odd, beyond, up, saturated;
 
     whole     = grid_sum[58:45];
+    odd       = whole[0];
     saturated = grid_sum[62:59] != 0;
-    tie       = |(lead & tie_at);
-    up        = half ? (!tie || whole[0]) : (tie && whole[0]);
+
+    // Odd: fraction + 2^K, even: fraction + 2^44 - 1 - 2^K, taken above bit 26
+    step      = {3'b000, lead} ^ {18{!odd}};
+    step_sum  = 19'(grid_sum[43:26]) + 19'(step) + 19'(!odd && grid_sum[25:0] != 0);
+    beyond    = step_sum[18];
+    up        = odd ? half || beyond : half && beyond;
 
     if (zero_3) code = '0;
     else if (full_3 || saturated) code = 14'h3FFF;
