@@ -186,7 +186,7 @@ module kh_dac_block #(
 
   // Channels
   logic [CHANNELS-1:0]       write_event, write_safe, capturing, done_now;
-  logic [CHANNELS-1:0][25:0] operand;
+  logic [CHANNELS-1:0][N-1:0][25:0] operand;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     kh_dac_channel #(.CORES(CORES), .STREAMS(STREAMS)) channel_unit (
@@ -221,7 +221,7 @@ module kh_dac_block #(
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bus
-    kh_dac_bus bus_unit (
+    kh_dac_bus #(.PARTS(N)) bus_unit (
         .clk(clk), .rst(rst_ctl), .safe_state(safe_state),
         .operand(operand[3 * b +: 3]), .capturing(capturing[3 * b +: 3]), .done_now(done_now[3 * b +: 3]),
         .recompute(recompute[3 * b +: 3]),

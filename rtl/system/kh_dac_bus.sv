@@ -3,12 +3,14 @@
 // writes finished codes, one per cycle in channel order, and a write waits only
 // while its channel still has a code in flight. Operands captured after out_done
 // wait until the channel has written, so a history term cannot overtake the code due.
-module kh_dac_bus (
+module kh_dac_bus #(
+    parameter int PARTS = 15
+) (
     input  logic             clk,
     input  logic             rst,
     input  logic             safe_state,
 
-    input  logic [2:0][25:0] operand,
+    input  logic [2:0][PARTS-1:0][25:0] operand,
     input  logic [2:0]       capturing,
     input  logic [2:0]       done_now,
     input  logic [2:0]       recompute,
@@ -66,7 +68,9 @@ module kh_dac_bus (
 
   always_comb begin
     issue_channel = issue[1] ? 2'd1 : issue[2] ? 2'd2 : 2'd0;
-    issue_operand = operand[issue_channel];
+    issue_operand = '0;
+    for (int i = 0; i < 3; i++)
+      for (int k = 0; k < PARTS; k++) issue_operand = issue_operand | ({26{issue[i]}} & operand[i][k]);
     issue_gain    = gain_store[issue_channel];
     {issue_grid, issue_offset} = offset_store[issue_channel];
     if (!settings_set[issue_channel][0]) issue_gain[24:17] = '0;

@@ -1,7 +1,9 @@
 // Captures the operand presented on the selected core and index. The hits are
 // taken from the streams as they leave the cores and registered beside the tap,
-// so the merge runs on registered one-hot selects and the capture follows the
-// tap register in the next cycle. capturing is high in the cycle at whose end
+// so the capture follows the tap register in the next cycle. Each stream has its
+// own capture register, loaded with the stream's value when it hits and cleared
+// when another stream hits, so the registers need no merge in front of them and
+// the bus ORs them in its issue mux. capturing is high in the cycle at whose end
 // a new operand is taken.
 module kh_signal_select #(
     parameter int CORES   = 3,
@@ -15,30 +17,27 @@ module kh_signal_select #(
     input  logic [CORES*STREAMS-1:0][5:0]   res_index,
     input  logic [CORES*STREAMS-1:0][25:0]  tap_operand,
 
-    output logic [25:0] operand,
+    output logic [CORES*STREAMS-1:0][25:0] operand,
     output logic        capturing
 );
 
   localparam int N = CORES * STREAMS;
 
   logic [N-1:0] hit;
-  logic [25:0]  merged;
-
-  always_comb begin
-    merged = '0;
-    for (int i = 0; i < N; i++) merged = merged | ({26{hit[i]}} & tap_operand[i]);
-  end
 
   assign capturing = |hit;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      hit     <= '0;
-      operand <= '0;
-    end else begin
+    if (rst) hit <= '0;
+    else
       for (int i = 0; i < N; i++)
         hit[i] <= res_valid[i] && select[7:6] == 2'(i / STREAMS) && res_index[i] == select[5:0];
-      if (|hit) operand <= merged;
-    end
+
+  // The clear is synchronous, so that it and the clear of a stream that missed
+  // share the flip-flops' reset input. The control reset lasts several cycles.
+  always_ff @(posedge clk)
+    for (int i = 0; i < N; i++)
+      if (rst || (|hit && !hit[i])) operand[i] <= '0;
+      else if (hit[i]) operand[i] <= tap_operand[i];
 
 endmodule
