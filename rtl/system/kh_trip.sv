@@ -70,17 +70,23 @@ module kh_trip #(
 
   // One wide word a cycle in block RAM, which costs no logic cells. The read
   // address is the pick's slot, registered in the RAM. The RAM's slow output is
-  // registered again before the stream select.
-  logic [N*26-1:0] history_read, history_out;
-  logic [3:0]      pick_slot;
+  // registered again, and that register keeps only the picked stream and clears
+  // the others through its synchronous reset, so the stream select is an OR.
+  logic [N*26-1:0]      history_read, history_out;
+  logic [3:0]           pick_slot;
+  logic [$clog2(N)-1:0] ram_from;
 
   (* ram_style = "block", no_rw_check *) logic [N*26-1:0] history [16];
 
   always_ff @(posedge clk) begin
     history[slot] <= tap_operand;
     history_read  <= history[pick_slot];
-    history_out   <= history_read;
   end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < N; i++)
+      if (ram_from != $clog2(N)'(i)) history_out[26 * i +: 26] <= '0;
+      else history_out[26 * i +: 26] <= history_read[26 * i +: 26];
 
   // Last value of each trip's signal: its stream and slot
   logic [TRIPS-1:0]                 fresh, recheck, kept_valid;
@@ -120,7 +126,6 @@ module kh_trip #(
   logic [TRIPS-1:0]     picked;
   logic                 picked_fresh, address_valid, ram_valid, ram_fresh, fetch_valid, fetch_fresh;
   logic [2:0]           ram_trip, fetch_trip;
-  logic [$clog2(N)-1:0] ram_from, fetch_from;
 
   always_comb begin
     pick_slot = '0;
@@ -144,7 +149,6 @@ module kh_trip #(
     ram_from     <= stream;
     fetch_trip   <= ram_trip;
     fetch_fresh  <= ram_fresh;
-    fetch_from   <= ram_from;
   end
 
   // Kept values
@@ -154,7 +158,7 @@ module kh_trip #(
   always_comb begin
     fetched = '0;
     for (int i = 0; i < N; i++)
-      fetched = fetched | ({26{fetch_from == $clog2(N)'(i)}} & history_out[26 * i +: 26]);
+      fetched = fetched | history_out[26 * i +: 26];
   end
 
   assign value   = fetch_fresh ? fetched : kept_valid[fetch_trip] ? kept[fetch_trip] : '0;
