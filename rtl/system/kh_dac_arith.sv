@@ -70,17 +70,16 @@ module kh_dac_arith (
   // The product's place on the grid: its last bit lands on grid bit exponent - 116,
   // 16 place[6:4] + place[3:0] - 36. Two spare multipliers take the fine part,
   // each half of the product times 2^place[3:0], in place of four shifter levels.
-  logic [35:0]  low_part, high_part;
-  logic [50:0]  fine;
-  logic [146:0] placed;
-  logic [62:0]  product_grid;
+  // Each coarse place then has its own register bank, loaded with the fine part
+  // and cleared through the synchronous reset when the product lies elsewhere,
+  // so stage 3 places the product with an OR of the banks.
+  logic [35:0] low_part, high_part;
+  logic [50:0] fine;
 
   always_comb begin
-    low_part     = product[17:0] * product_scale;
-    high_part    = product[35:18] * product_scale;
-    fine         = 51'({high_part, 18'b0}) | 51'(low_part);
-    placed       = 147'(fine) << {product_coarse, 4'b0};
-    product_grid = product_zero || product_off_grid ? '0 : placed[98:36];
+    low_part  = product[17:0] * product_scale;
+    high_part = product[35:18] * product_scale;
+    fine      = 51'({high_part, 18'b0}) | 51'(low_part);
   end
 
   // Close terms are never cut, so their exact sum is formed relative to the
@@ -113,17 +112,23 @@ module kh_dac_arith (
 
   // Each term leaves inverted when negative, and the sum adds the one. When both
   // are negative the code is 0 whatever the sum.
-  logic [62:0] product_term, offset_term;
+  logic [62:0] offset_term;
   logic        negative_term, both_negative, close_2, tiny_2, big_2, greater_negative;
-  logic [38:0] close_sum_2;
-  logic [8:0]  close_reach_2;
-  logic        close_any_2, product_sign_2;
+  logic [38:0]      close_sum_2;
+  logic [8:0]       close_reach_2;
+  logic             close_any_2, product_sign_2;
+  logic [6:0][50:0] product_bank;
+  logic [62:0]      product_mask;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < 7; c++)
+      if (product_zero || product_off_grid || product_coarse != 3'(c)) product_bank[c] <= '0;
+      else product_bank[c] <= fine;
 
   always_ff @(posedge clk) begin
-    logic [62:0] product_cut, offset_cut;
-    product_cut      = product_great ? product_grid : product_grid & cut_mask;
+    logic [62:0] offset_cut;
     offset_cut       = offset_zero ? '0 : product_great ? offset_1 & cut_mask : offset_1;
-    product_term     <= product_cut ^ {63{product_sign}};
+    product_mask     <= product_great ? '1 : cut_mask;
     offset_term      <= offset_cut ^ {63{offset_sign}};
     negative_term    <= product_sign || offset_sign;
     both_negative    <= product_sign && offset_sign;
@@ -142,8 +147,9 @@ module kh_dac_arith (
   logic        zero_3, full_3;
 
   always_ff @(posedge clk) begin
-    logic [8:0] groups;
-    logic       close_big, close_negative;
+    logic [8:0]  groups;
+    logic        close_big, close_negative;
+    logic [62:0] product_grid;
     for (int g = 0; g < 8; g++) groups[g] = |(close_sum_2[4 * g + 3 +: 4] ^ {4{product_sign_2}});
     groups[8] = |(close_sum_2[37:35] ^ {3{product_sign_2}});
 
@@ -153,7 +159,10 @@ module kh_dac_arith (
                   || close_any_2 && (product_sign_2 || close_sum_2[2:0] != 0);
     close_negative = close_sum_2[38] ^ product_sign_2;
 
-    grid_sum <= product_term + offset_term + 63'(negative_term);
+    product_grid = '0;
+    for (int c = 0; c < 7; c++) product_grid = product_grid | 63'((114'(product_bank[c]) << 16 * c) >> 36);
+
+    grid_sum <= ((product_grid & product_mask) ^ {63{product_sign_2}}) + offset_term + 63'(negative_term);
     zero_3   <= tiny_2 || both_negative || (close_2 ? close_negative : greater_negative);
     full_3   <= close_2 ? close_big : big_2;
   end
