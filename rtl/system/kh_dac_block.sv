@@ -200,8 +200,8 @@ module kh_dac_block #(
     );
   end
 
-  // Buses. Gain, offset and the offset's grid live in each bus, and the copies
-  // above serve the read-back.
+  // Buses. Gain, offset and the offset's grid live in each bus's LUT RAM, and
+  // the copies above serve the read-back.
   logic [1:0] bus_of_channel, channel_in_bus;
 
   always_comb
@@ -214,15 +214,22 @@ module kh_dac_block #(
 
   assign channel_in_bus = 2'(channel - {bus_of_channel, 1'b0} - 4'(bus_of_channel));
 
+  logic [CHANNELS-1:0][1:0] settings_set;
+
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_settings_set
+    assign settings_set[ch] = channel_written[ch][2:1];
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_bus
     kh_dac_bus #(.PARTS(N)) bus_unit (
-        .clk(clk), .rst(rst_ctl), .rst_cfg(rst_cfg), .safe_state(safe_state),
+        .clk(clk), .rst(rst_ctl), .safe_state(safe_state),
         .operand(operand[3 * b +: 3]), .capturing(capturing[3 * b +: 3]), .done_now(done_now[3 * b +: 3]),
         .recompute(recompute[3 * b +: 3]),
         .write_event(write_event[3 * b +: 3]), .write_safe(write_safe[3 * b +: 3]),
         .gain_write(channel_w && field == 2'd1 && bus_of_channel == 2'(b)),
         .offset_write(channel_w && field == 2'd2 && bus_of_channel == 2'(b)),
         .write_channel(channel_in_bus), .write_operand(wdata_q[25:0]), .write_grid(write_grid),
+        .settings_set(settings_set[3 * b +: 3]),
         .safe_code(safe_code[3 * b +: 3]),
         .data(dac_data[b]), .write(dac_write[b]), .last_code(last_code[3 * b +: 3])
     );

@@ -8,7 +8,6 @@ module kh_dac_bus #(
 ) (
     input  logic             clk,
     input  logic             rst,
-    input  logic             rst_cfg,
     input  logic             safe_state,
 
     input  logic [2:0][PARTS-1:0][25:0] operand,
@@ -22,6 +21,7 @@ module kh_dac_bus #(
     input  logic [1:0]       write_channel,
     input  logic [25:0]      write_operand,
     input  logic [62:0]      write_grid,
+    input  logic [2:0][1:0]  settings_set,
     input  logic [2:0][13:0] safe_code,
 
     output logic [13:0]      data,
@@ -50,28 +50,16 @@ module kh_dac_bus #(
     else if (eligible[2]) issue_next[2] = 1'b1;
   end
 
-  // Settings of the three channels, cleared by the configuration reset, and a
-  // copy of them per channel that is loaded only for the channel issued next and
-  // cleared through the synchronous reset otherwise, so the pipeline takes the
-  // OR of the three copies. A setting written in the cycle of issue_next reaches
-  // the pipeline with the recompute that the write queues a cycle later.
-  logic [2:0][25:0]  gain;
-  logic [2:0][88:0]  offset;
-  logic [2:0][114:0] issue_settings;
+  // Settings of the three channels in LUT RAM, read at the issued channel. The
+  // RAM is not cleared, so a setting not written since the configuration reset
+  // is given a zero exponent, which the pipeline takes as zero.
+  logic [25:0] gain_store [4];
+  logic [88:0] offset_store [4];
 
-  always_ff @(posedge clk or posedge rst_cfg)
-    if (rst_cfg) begin
-      gain   <= '0;
-      offset <= '0;
-    end else begin
-      if (gain_write) gain[write_channel] <= write_operand;
-      if (offset_write) offset[write_channel] <= {write_grid, write_operand};
-    end
-
-  always_ff @(posedge clk)
-    for (int i = 0; i < 3; i++)
-      if (!issue_next[i]) issue_settings[i] <= '0;
-      else issue_settings[i] <= {gain[i], offset[i]};
+  always_ff @(posedge clk) begin
+    if (gain_write) gain_store[write_channel] <= write_operand;
+    if (offset_write) offset_store[write_channel] <= {write_grid, write_operand};
+  end
 
   // Code pipeline
   logic [1:0]  issue_channel;
@@ -83,7 +71,10 @@ module kh_dac_bus #(
     issue_operand = '0;
     for (int i = 0; i < 3; i++)
       for (int k = 0; k < PARTS; k++) issue_operand = issue_operand | ({26{issue[i]}} & operand[i][k]);
-    {issue_gain, issue_grid, issue_offset} = issue_settings[0] | issue_settings[1] | issue_settings[2];
+    issue_gain    = gain_store[issue_channel];
+    {issue_grid, issue_offset} = offset_store[issue_channel];
+    if (!settings_set[issue_channel][0]) issue_gain[24:17] = '0;
+    if (!settings_set[issue_channel][1]) issue_offset[24:17] = '0;
   end
 
   logic [13:0] computed;
