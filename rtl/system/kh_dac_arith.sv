@@ -13,6 +13,19 @@ module kh_dac_arith (
     output logic [13:0] code
 );
 
+  // Compares with a constant, written out bit by bit. yosys maps a relational
+  // operator to a carry chain of six carry cells, where the bitwise form takes
+  // a few LUT4.
+  function automatic logic below(input logic signed [10:0] value, input logic signed [10:0] limit);
+    logic [10:0] a, b;
+    logic        result;
+    a      = value ^ 11'h400;
+    b      = limit ^ 11'h400;
+    result = 1'b0;
+    for (int i = 0; i < 11; i++) result = (!a[i] && b[i]) || (a[i] == b[i] && result);
+    return result;
+  endfunction
+
   // Stage 1: product, exponents and the product's shift onto the grid
   wire signed [10:0] y_exp      = 11'(y[24:17]);
   wire signed [10:0] gain_exp   = 11'(gain[24:17]);
@@ -40,8 +53,8 @@ module kh_dac_arith (
     product_scale    <= 18'(1) << place[3:0];
     product_coarse   <= place[6:4];
     product_quarter  <= place[6:2];
-    product_off_grid <= exponent < 11'sd80 || exponent > 11'sd178;
-    product_above    <= exponent > 11'sd178;
+    product_off_grid <= below(exponent, 11'sd80) || below(11'sd178, exponent);
+    product_above    <= below(11'sd178, exponent);
     product_sign     <= y[25] ^ gain[25];
     offset_sign      <= offset[25];
     product_zero     <= y[24:17] == 0 || gain[24:17] == 0;
@@ -52,19 +65,19 @@ module kh_dac_arith (
 
   // Stage 2: the larger term, the cut of the smaller one, the terms on the grid
   // and the exact sum of close terms
-  wire product_great = offset_zero || (!product_zero && difference >= 0);
-  wire close         = !product_zero && !offset_zero && difference >= -11'sd2 && difference <= 11'sd1;
+  wire product_great = offset_zero || (!product_zero && !difference[10]);
+  wire close         = !product_zero && !offset_zero && !below(difference, -11'sd2) && below(difference, 11'sd2);
 
   wire signed [10:0] exp_max = product_great ? product_exp : offset_exp_1;
 
   // Below exponent 124 the sum is under one half and the code is 0. From 124 up
   // the window bottom 2^(exp_max-169) lies on the grid. Apart terms saturate as
   // soon as the larger one reaches 2^15, because the smaller is under its half.
-  wire tiny = (product_zero && offset_zero) || exp_max < 11'sd124;
-  wire big  = product_great ? product_exp >= 11'sd142 : offset_exp_1 >= 11'sd143;
+  wire tiny = (product_zero && offset_zero) || below(exp_max, 11'sd124);
+  wire big  = product_great ? !below(product_exp, 11'sd142) : !below(offset_exp_1, 11'sd143);
 
   // Window bottom on the grid, where the smaller term is cut
-  wire [6:0]  cut      = exp_max > 11'sd186 ? 7'd63 : 7'(exp_max - 11'sd124);
+  wire [6:0]  cut      = below(11'sd186, exp_max) ? 7'd63 : 7'(exp_max - 11'sd124);
   wire [62:0] cut_mask = {63{1'b1}} << cut;
 
   // The product's place on the grid: its last bit lands on grid bit exponent - 116,
@@ -107,7 +120,7 @@ module kh_dac_arith (
   always_comb begin
     close_any = product_above || (!product_off_grid && product_quarter == 5'd24);
     for (int g = 0; g < 9; g++)
-      close_reach[g] = close_any || (!product_off_grid && product_quarter >= 5'(23 - g));
+      close_reach[g] = close_any || (!product_off_grid && !below(11'(product_quarter), 11'(23 - g)));
   end
 
   // Each term leaves inverted when negative, and the sum adds the one. When both
