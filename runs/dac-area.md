@@ -192,3 +192,134 @@ make -j8 dac-ooc                            # out of context, seeds 1 to 4 at ea
 build/tb_units/dac/Vdac_wrap +seed=1 +steps=20000
 build/tb_units/arith/Varith_wrap +seed=1 +vectors=10000000
 ```
+
+# dac-area, second rework: cells at two streams
+
+The top level runs the block at two result streams a core, where it took
+10,134 logic cells at 799e788 (`make dac-area`, where the record above gives
+10,146 for an earlier commit). This rework brings it to 8,062 at 3100546, 20 %
+fewer, with `T_dac` still 9 and the ports, register map and code arithmetic
+unchanged. The plan's 5,000 is still missed, by about 3,000 cells.
+
+## Cause
+
+At two streams the four code pipelines took 4,440 cells, the channel captures
+1,668, the buses 1,620 and the trips 895. Experiments on copies of
+`kh_dac_arith` (one part replaced by a constant, the rest synthesized) showed
+where a pipeline's cells went: the window sum of close terms, with its two
+shifters and 46-bit adder, 297; the cut mask and its use 158; the coarse shift
+of the product 165; the tie test 109. yosys maps a relational operator to a
+carry chain even against a constant, so the range test of the product's grid
+place took 7 carry cells and 5 LUT4, where the same test written out bit by
+bit takes 5 LUT4.
+
+A capture spent 104 of its 139 cells on the 6-way AND-OR in front of its
+register. That merge, and the 6-way select behind the trips' history RAM, are
+a mux in front of a register whose select is known a cycle earlier.
+
+## Fix
+
+About half of the gain comes from one pattern. A mux in front of a register
+becomes one register per input, loaded from its input and cleared through the
+flip-flops' synchronous reset when the select points elsewhere, and whoever
+reads it ORs the registers. The clear and the load enable sit on the
+flip-flop's own LSR and CE pins, so the registers cost flip-flops but almost
+no LUTs. The whole design uses about half of the device's flip-flops, so the
+2,353 more here (about 3 % of the device) cost no logic cells.
+
+- Channel capture. Each channel keeps one register per stream, loaded when
+  that stream carries its signal and cleared when another does. The bus ORs
+  the eighteen registers of its three channels in the issue mux, which grows
+  from 52 to 182 LUT4. A capture fell from 139 to 45 cells. The clear is
+  synchronous, including the control reset, so that both share the reset pin.
+- Trips. The register behind the history RAM keeps only the picked stream, and
+  the stream select is an OR (895 to 840).
+- Code pipeline. Close terms (exponents within two) are never cut, so their
+  exact sum is formed relative to the product's last bit with only the offset
+  shifted (0 to 3 places) and one 23-bit adder above bit 16. Saturation is
+  read from 4-bit groups of that sum aligned to the product's grid place. Any
+  threshold from 2^14 to 2^18 is correct there, because below 2^18 the grid
+  sum is exact. The tie test became the carry out of one add on the fraction
+  bits, with a step chosen by the leading bit and the parity of the integer
+  part. The product is placed by a register bank per coarse place behind the
+  two fine multipliers, and stage 3 ORs the banks. Compares with constants are
+  written out bit by bit. 1,110 to 777 cells.
+- Offset grid at a register write: one shift in place of two, proved equal to
+  the old placement with a yosys miter (`sat -prove`), 288 to 221.
+
+## Results
+
+Cells with the hierarchy kept (`make dac-area`), before at 799e788, after at
+3100546:
+
+| Unit | Count | STREAMS 2 before | STREAMS 2 after | STREAMS 5 before | STREAMS 5 after |
+|---|---|---|---|---|---|
+| code pipeline (each) | 4 | 1,110 | 777 | 1,110 | 775 |
+| bus control, issue mux, settings (each) | 4 | 405 | 535 | 405 | 769 |
+| signal capture of a channel (each) | 12 | 139 | 45 | 372 | 113 |
+| channel events (each) | 12 | 25 | 24 | 25 | 24 |
+| trips | 1 | 895 | 840 | 1,545 | 1,404 |
+| result tap with `RNE18` | 1 | 216 | 216 | 540 | 540 |
+| offset on the grid at a register write | 1 | 288 | 221 | 288 | 221 |
+| registers and read-back | 1 | 707 | 709 | 713 | 695 |
+| block | | 10,134 | 8,062 | 13,910 | 10,680 |
+
+| Figure, STREAMS 2 | Before | After |
+|---|---|---|
+| LUT4 | 8,042 | 6,266 |
+| CCU2C | 551 | 403 |
+| TRELLIS_DPR16X4 | 165 | 165 |
+| TRELLIS_FF | 3,979 | 6,332 |
+| MULT18X18D | 12 | 12 |
+| DP16KD (EBR) | 5 | 5 |
+| logic cells | 10,134 | 8,062 |
+| MHz, seeds 1 to 4 | 101.14, 98.68, 104.14, 95.91 | 101.64, 105.95, 108.70, 114.65 |
+
+Frequencies come from `make dac-ooc` (`nextpnr-ecp5 --85k --package CABGA756
+--speed 8 --out-of-context --freq 125 --placer static`, seeds 1 to 4), and
+the before column is the record above. The worst path now runs from a
+channel's capture register through the issue mux into the product
+multiplier:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_channel[11].channel_unit.pick.operand_TRELLIS_FF_Q_12.Q
+Info:      setup  0.00  9.84 Source g_bus[3].bus_unit.arith.product_TRELLIS_FF_Q_28.M
+Info: 4.00 ns logic, 5.84 ns routing
+dac-ooc: STREAMS=2 seed 1 101.64 MHz, 8122 TRELLIS_COMB
+```
+
+One step failed and was reverted (1cfd65f, 59d2286). Keeping the bus settings
+in registers, with a copy per channel cleared unless that channel issues next,
+saved 76 cells a bus. It put `issue_next`, six LUT levels deep, on the reset
+pin of 345 flip-flops a bus, and the block routed at 99.8, 88.0, 91.9 and 93.0
+MHz. The settings stay in LUT RAM, whose read address is a register.
+
+## Tests
+
+The port behaviour was compared directly. A copy of `dac_tb` that prints every
+output of the block each cycle (codes, write strobes, trips, bus acknowledge
+and read data) ran on the RTL of 799e788 and on that of 3100546 with the same
+seed. The traces are equal at both stream counts for seeds 1 to 3 of 4,000
+steps (369,441 cycles each), and they differ on a copy with a planted trip
+fault. `dac_tb` itself prints the same counts as before (31,890 codes,
+1,945,571 trip checks at five streams). The trace copy is not committed.
+
+`make tbu-dac tbu-dac-s2 tbu-dac-arith` pass, and so do seeds 1 to 4 of 20,000
+steps at both stream counts (worst write edge 8.5 cycles after `out_done`, 9.5
+with a signal in the `out_done` cycle, as before) and `arith_tb` seeds 1 to 4
+of 10 million vectors. `arith_tb` gained a case of close terms a few product
+units apart up to the top exponents (mantissas with a b = o 2^17 - c), without
+which the one's-complement corner of the new saturation test went unchecked.
+Each new piece of logic was seen to fail the testbench when changed: the
+saturation groups, their threshold by one group either way, the corner at
+exponents from 176, the sign of the close sum, the carry of the tie add from
+below bit 26, the leading bit of the tie step, the bit-by-bit compare, the
+capture clear and the trip stream clear. The six DAC plants are caught with
+their symptoms, and `make test-tb-top-link` passes.
+
+## Not run
+
+No whole-design synthesis or place and route was run. The issue mux now ORs
+eighteen registers that sit in the twelve channels, so in the whole design the
+channels should be placed near their bus. At five streams no place and route
+was run. The read-back and the trips' compares were left as they were.
