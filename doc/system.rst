@@ -703,11 +703,11 @@ run records give the breakdown.
      - 12,400
    * - DAC channels and buses, trips, result tap and their registers, at five
        result streams a core (and 165 LUT RAM cells of 16 x 4 bits for bus
-       settings, read-back and trip state; at two streams 8,054 LUT4, 551
+       settings, read-back and trip state; at two streams 6,266 LUT4, 403
        carry cells and 5 EBR)
      - 1
-     - 11,595
-     - 668
+     - 8,650
+     - 520
      - 11
      - 12
      - 1,800

@@ -90,7 +90,7 @@ from.
 | Admission | partly met | forced and the discharge test admitted (DAC at 69 and 54 of 87); natural with line currents 99, natural 128, mixed 150 | `doc/core.rst`, `runs/scheduled-core-schedule.md` |
 | Whole design | missed | 121 % of the logic cells, 50 % of the flip-flops (202 % with the second core) | `runs/core-third.md`, 0a828b6 |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
-| DAC block size | missed | 10,146 logic cells at two streams against about 5,000 (was 12,767) | `runs/dac-area.md`, f6f5466 |
+| DAC block size | missed | 8,062 logic cells at two streams against about 5,000 (was 10,146) | `runs/dac-area.md`, 3100546 |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
 | SDRAM controller out of context | met | 263.6 MHz against 133 | `runs/capture-ooc.md`, 0870c2d |
 | Capture block, solver side out of context | met | 135.2 to 142.8 MHz on four seeds against 125 | `runs/capture-ooc.md`, 0870c2d |
@@ -112,7 +112,7 @@ from.
 | Core timing | The core alone routes at 82.8 to 84.7 MHz out of context against 93.75; its worst paths are the source-write lock through the bus stall and the microprogram memory into the bus read data (`runs/sched-core-rtl.md`). |
 | Overflow attribution | An overflow in the rounding of a carried `j`, `w` or `wp`, or in a source, is raised in the step whose tail computes it, while the model gives it to the step that uses it (scheduled core page, Risks). No test reaches the case. |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). |
-| DAC block | 10,146 logic cells at two streams against about 5,000 (`runs/dac-area.md`). The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`). |
+| DAC block | 8,062 logic cells at two streams against about 5,000 (`runs/dac-area.md`). The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`). |
 | Unused unit | `kh_sine`, the second core's sine source, is no longer in the design; its tests and the netlist check that uses it remain until the netlist check moves to a unit of the scheduled core. |
 | NPC accuracy | Decision misses in pure rectification after 70 ms and shoot-through states at P = 2, as in the float64 study. The exact-first-pass fallback is not built. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
