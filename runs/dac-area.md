@@ -288,6 +288,11 @@ Info: 4.00 ns logic, 5.84 ns routing
 dac-ooc: STREAMS=2 seed 1 101.64 MHz, 8122 TRELLIS_COMB
 ```
 
+At five streams, which the top level does not use, the same commands give
+89.05, 90.03, 88.24 and 94.26 MHz against 90.88, 93.53, 92.85 and 99.99
+before. Its issue mux ORs 45 registers a bit, and its worst path runs through
+it (11.11 ns, 6.93 ns of it routing).
+
 One step failed and was reverted (1cfd65f, 59d2286). Keeping the bus settings
 in registers, with a copy per channel cleared unless that channel issues next,
 saved 76 cells a bus. It put `issue_next`, six LUT levels deep, on the reset
@@ -321,5 +326,7 @@ their symptoms, and `make test-tb-top-link` passes.
 
 No whole-design synthesis or place and route was run. The issue mux now ORs
 eighteen registers that sit in the twelve channels, so in the whole design the
-channels should be placed near their bus. At five streams no place and route
-was run. The read-back and the trips' compares were left as they were.
+channels should be placed near their bus. The four-state reset run
+(`test-tb-xcheck`) passes, but the other top-level tests beyond
+`test-tb-top-link` were not run. The read-back, the trips' index compares and
+the channels' hit compares were left as they were.
