@@ -13,9 +13,9 @@ module kh_dac_arith (
     output logic [13:0] code
 );
 
-  // Compares with a constant, written out bit by bit. yosys maps a relational
-  // operator to a carry chain of six carry cells, where the bitwise form takes
-  // a few LUT4.
+  // Compare with a constant, written out bit by bit. yosys maps a relational
+  // operator to a carry chain even against a constant (six carry cells for 11
+  // bits), where the bitwise form takes a few LUT4.
   function automatic logic below(input logic signed [10:0] value, input logic signed [10:0] limit);
     logic [10:0] a, b;
     logic        result;
@@ -125,8 +125,8 @@ module kh_dac_arith (
 
   // Each term leaves inverted when negative, and the sum adds the one. When both
   // are negative the code is 0 whatever the sum.
-  logic [62:0] offset_term;
-  logic        negative_term, both_negative, close_2, tiny_2, big_2, greater_negative;
+  logic [62:0]      offset_term;
+  logic             negative_term, both_negative, close_2, tiny_2, big_2, greater_negative;
   logic [38:0]      close_sum_2;
   logic [8:0]       close_reach_2;
   logic             close_any_2, product_sign_2;
