@@ -2,7 +2,7 @@
 // and clamped, bit for bit as the narrow FDP with its window cut. Both terms are
 // placed on a fixed grid around the integer part (bit b weighs 2^(b-45)) instead
 // of being normalized, and the two roundings fold into one tie test. Terms whose
-// exponents are within two can cancel from above the grid, so their window sum
+// exponents are within two can cancel from above the grid, so their exact sum
 // decides sign and saturation. The code leaves stage 4 unregistered.
 module kh_dac_arith (
     input  logic        clk,
@@ -12,6 +12,19 @@ module kh_dac_arith (
     input  logic [62:0] offset_grid,
     output logic [13:0] code
 );
+
+  // Compare with a constant, written out bit by bit. yosys maps a relational
+  // operator to a carry chain even against a constant (six carry cells for 11
+  // bits), where the bitwise form takes a few LUT4.
+  function automatic logic below(input logic signed [10:0] value, input logic signed [10:0] limit);
+    logic [10:0] a, b;
+    logic        result;
+    a      = value ^ 11'h400;
+    b      = limit ^ 11'h400;
+    result = 1'b0;
+    for (int i = 0; i < 11; i++) result = (!a[i] && b[i]) || (a[i] == b[i] && result);
+    return result;
+  endfunction
 
   // Stage 1: product, exponents and the product's shift onto the grid
   wire signed [10:0] y_exp      = 11'(y[24:17]);
@@ -24,7 +37,8 @@ module kh_dac_arith (
   logic signed [10:0] product_exp, difference, offset_exp_1;
   logic [17:0]        product_scale;
   logic [2:0]         product_coarse;
-  logic               product_sign, offset_sign, product_zero, offset_zero, product_off_grid;
+  logic [4:0]         product_quarter;
+  logic               product_sign, offset_sign, product_zero, offset_zero, product_off_grid, product_above;
 
   always_ff @(posedge clk) begin
     logic signed [10:0] exponent;
@@ -38,7 +52,9 @@ module kh_dac_arith (
     offset_exp_1     <= offset_exp;
     product_scale    <= 18'(1) << place[3:0];
     product_coarse   <= place[6:4];
-    product_off_grid <= exponent < 11'sd80 || exponent > 11'sd178;
+    product_quarter  <= place[6:2];
+    product_off_grid <= below(exponent, 11'sd80) || below(11'sd178, exponent);
+    product_above    <= below(11'sd178, exponent);
     product_sign     <= y[25] ^ gain[25];
     offset_sign      <= offset[25];
     product_zero     <= y[24:17] == 0 || gain[24:17] == 0;
@@ -48,73 +64,92 @@ module kh_dac_arith (
   end
 
   // Stage 2: the larger term, the cut of the smaller one, the terms on the grid
-  // and the window sum of close terms
-  wire product_great = offset_zero || (!product_zero && difference >= 0);
-  wire close         = !product_zero && !offset_zero && difference >= -11'sd2 && difference <= 11'sd1;
+  // and the exact sum of close terms
+  wire product_great = offset_zero || (!product_zero && !difference[10]);
+  wire close         = !product_zero && !offset_zero && !below(difference, -11'sd2) && below(difference, 11'sd2);
 
   wire signed [10:0] exp_max = product_great ? product_exp : offset_exp_1;
 
   // Below exponent 124 the sum is under one half and the code is 0. From 124 up
   // the window bottom 2^(exp_max-169) lies on the grid. Apart terms saturate as
   // soon as the larger one reaches 2^15, because the smaller is under its half.
-  wire tiny = (product_zero && offset_zero) || exp_max < 11'sd124;
-  wire big  = product_great ? product_exp >= 11'sd142 : offset_exp_1 >= 11'sd143;
+  wire tiny = (product_zero && offset_zero) || below(exp_max, 11'sd124);
+  wire big  = product_great ? !below(product_exp, 11'sd142) : !below(offset_exp_1, 11'sd143);
 
   // Window bottom on the grid, where the smaller term is cut
-  wire [6:0]  cut      = exp_max > 11'sd186 ? 7'd63 : 7'(exp_max - 11'sd124);
+  wire [6:0]  cut      = below(11'sd186, exp_max) ? 7'd63 : 7'(exp_max - 11'sd124);
   wire [62:0] cut_mask = {63{1'b1}} << cut;
 
   // The product's place on the grid: its last bit lands on grid bit exponent - 116,
   // 16 place[6:4] + place[3:0] - 36. Two spare multipliers take the fine part,
   // each half of the product times 2^place[3:0], in place of four shifter levels.
-  logic [35:0]  low_part, high_part;
-  logic [50:0]  fine;
-  logic [146:0] placed;
-  logic [62:0]  product_grid;
+  // Each coarse place then has its own register bank, loaded with the fine part
+  // and cleared through the synchronous reset when the product lies elsewhere,
+  // so stage 3 places the product with an OR of the banks.
+  logic [35:0] low_part, high_part;
+  logic [50:0] fine;
 
   always_comb begin
-    low_part     = product[17:0] * product_scale;
-    high_part    = product[35:18] * product_scale;
-    fine         = 51'({high_part, 18'b0}) | 51'(low_part);
-    placed       = 147'(fine) << {product_coarse, 4'b0};
-    product_grid = product_zero || product_off_grid ? '0 : placed[98:36];
+    low_part  = product[17:0] * product_scale;
+    high_part = product[35:18] * product_scale;
+    fine      = 51'({high_part, 18'b0}) | 51'(low_part);
   end
 
-  // Signed window sum, each term inverted by its own sign as on the grid
-  logic [45:0] window_sum;
+  // Close terms are never cut, so their exact sum is formed relative to the
+  // product's last bit: E = p + (o << 17 - difference) with the offset negated
+  // when the signs differ, and the true sum is E or -E by the product's sign.
+  // Below bit 16 the offset has no bits, so E[15:0] is the product's.
+  logic [22:0] close_upper;
+
   always_comb begin
-    logic [43:0] product_window, offset_window, aligned_product, aligned_offset;
-    logic [1:0]  close_shift;
-    close_shift     = 2'(product_great ? difference : -difference);
-    product_window  = {product, 8'b0};
-    offset_window   = {1'b0, offset_mant, 25'b0};
-    aligned_product = product_great ? product_window : product_window >> close_shift;
-    aligned_offset  = product_great ? offset_window >> close_shift : offset_window;
-    window_sum      = (46'(aligned_product) ^ {46{product_sign}}) + (46'(aligned_offset) ^ {46{offset_sign}})
-                    + 46'(product_sign || offset_sign);
+    logic [20:0] offset_close;
+    logic        opposite;
+    opposite     = product_sign ^ offset_sign;
+    offset_close = 21'(offset_mant) << 2'(2'd1 - difference[1:0]);
+    close_upper  = 23'(product[35:16]) + (23'(offset_close) ^ {23{opposite}}) + 23'(opposite);
   end
 
-  // The sum saturates at 2^16, window bit 185 - exp_max
-  wire [6:0] high = exp_max > 11'sd185 ? 7'd0 : exp_max < 11'sd140 ? 7'd46 : 7'(11'sd185 - exp_max);
+  // Close terms saturate once |E| reaches 2^j, for any j from 175 - ep to 178 - ep,
+  // because that puts the sum between 2^14 and 2^18, and below 2^18 the grid is
+  // exact. With ep = 80 + 4 quarter + r we take j = 95 - 4 quarter, which is
+  // bit 3 of group 23 - quarter (group g holds bits 4g + 3 to 4g + 6 of E).
+  // From ep = 176 up, any nonzero E saturates.
+  logic [8:0] close_reach;
+  logic       close_any;
+
+  always_comb begin
+    close_any = product_above || (!product_off_grid && product_quarter == 5'd24);
+    for (int g = 0; g < 9; g++)
+      close_reach[g] = close_any || (!product_off_grid && !below(11'(product_quarter), 11'(23 - g)));
+  end
 
   // Each term leaves inverted when negative, and the sum adds the one. When both
   // are negative the code is 0 whatever the sum.
-  logic [62:0] product_term, offset_term;
-  logic        negative_term, both_negative, close_2, tiny_2, big_2, greater_negative;
-  logic [45:0] window_sum_2;
-  logic [6:0]  high_2;
+  logic [62:0]      offset_term;
+  logic             negative_term, both_negative, close_2, tiny_2, big_2, greater_negative;
+  logic [38:0]      close_sum_2;
+  logic [8:0]       close_reach_2;
+  logic             close_any_2, product_sign_2;
+  logic [6:0][50:0] product_bank;
+  logic [62:0]      product_mask;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < 7; c++)
+      if (product_zero || product_off_grid || product_coarse != 3'(c)) product_bank[c] <= '0;
+      else product_bank[c] <= fine;
 
   always_ff @(posedge clk) begin
-    logic [62:0] product_cut, offset_cut;
-    product_cut      = product_great ? product_grid : product_grid & cut_mask;
+    logic [62:0] offset_cut;
     offset_cut       = offset_zero ? '0 : product_great ? offset_1 & cut_mask : offset_1;
-    product_term     <= product_cut ^ {63{product_sign}};
+    product_mask     <= product_great ? '1 : cut_mask;
     offset_term      <= offset_cut ^ {63{offset_sign}};
     negative_term    <= product_sign || offset_sign;
     both_negative    <= product_sign && offset_sign;
     greater_negative <= product_great ? product_sign : offset_sign;
-    window_sum_2     <= window_sum;
-    high_2           <= high;
+    close_sum_2      <= {close_upper, product[15:0]};
+    close_reach_2    <= close_reach;
+    close_any_2      <= close_any;
+    product_sign_2   <= product_sign;
     close_2          <= close;
     tiny_2           <= tiny;
     big_2            <= big;
@@ -125,13 +160,22 @@ module kh_dac_arith (
   logic        zero_3, full_3;
 
   always_ff @(posedge clk) begin
-    logic [45:0] high_mask;
+    logic [8:0]  groups;
     logic        close_big, close_negative;
-    high_mask      = {46{1'b1}} << high_2;
-    close_big      = |(window_sum_2 & high_mask);
-    close_negative = window_sum_2[45] || window_sum_2 == 0;
+    logic [62:0] product_grid;
+    for (int g = 0; g < 8; g++) groups[g] = |(close_sum_2[4 * g + 3 +: 4] ^ {4{product_sign_2}});
+    groups[8] = |(close_sum_2[37:35] ^ {3{product_sign_2}});
 
-    grid_sum <= product_term + offset_term + 63'(negative_term);
+    // The sum is -E for a negative product, and one's complement misses |E| = 2^j
+    // by one, which matters only where any nonzero E saturates
+    close_big      = |(groups & close_reach_2)
+                  || close_any_2 && (product_sign_2 || close_sum_2[2:0] != 0);
+    close_negative = close_sum_2[38] ^ product_sign_2;
+
+    product_grid = '0;
+    for (int c = 0; c < 7; c++) product_grid = product_grid | 63'((114'(product_bank[c]) << 16 * c) >> 36);
+
+    grid_sum <= ((product_grid & product_mask) ^ {63{product_sign_2}}) + offset_term + 63'(negative_term);
     zero_3   <= tiny_2 || both_negative || (close_2 ? close_negative : greater_negative);
     full_3   <= close_2 ? close_big : big_2;
   end
@@ -139,25 +183,31 @@ module kh_dac_arith (
   // Stage 4: the code. The 18-bit rounding matters only within 2^(L-18) of n + 1/2
   // (n the integer part, L the leading bit), where both roundings give the even
   // neighbour. With the leading bit at 2^(l-1) (grid bit 44 + l), that half step is
-  // grid bit 26 + l.
+  // grid bit K = 26 + l. Below the half, an odd n rounds up once the fraction
+  // reaches 1/2 - 2^(K-45), and above it an even n only beyond 1/2 + 2^(K-45).
+  // Both tests are the carry out of one add on the fraction bits 43:0.
   wire         half = grid_sum[44];
-  logic [14:0] lead, tie_at;
+  logic [14:0] lead;
 
   for (genvar l = 0; l < 15; l++) begin : g_lead
-    localparam int K = 26 + l;
     assign lead[l] = grid_sum[44 + l] && (l == 14 || grid_sum[58:(l == 14 ? 58 : 45 + l)] == 0);
-    assign tie_at[l] = half ? grid_sum[43:K + 1] == 0 && (!grid_sum[K] || grid_sum[K - 1:0] == 0)
-                            : &grid_sum[43:K];
   end
 
   always_comb begin
     logic [13:0] whole;
-    logic        tie, up, saturated;
+    logic [18:0] step_sum;
+    logic [17:0] step;
+    logic        odd, beyond, up, saturated;
 
     whole     = grid_sum[58:45];
+    odd       = whole[0];
     saturated = grid_sum[62:59] != 0;
-    tie       = |(lead & tie_at);
-    up        = half ? (!tie || whole[0]) : (tie && whole[0]);
+
+    // Odd: fraction + 2^K, even: fraction + 2^44 - 1 - 2^K, taken above bit 26
+    step      = {3'b000, lead} ^ {18{!odd}};
+    step_sum  = 19'(grid_sum[43:26]) + 19'(step) + 19'(!odd && grid_sum[25:0] != 0);
+    beyond    = step_sum[18];
+    up        = odd ? half || beyond : half && beyond;
 
     if (zero_3) code = '0;
     else if (full_3 || saturated) code = 14'h3FFF;
