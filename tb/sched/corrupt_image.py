@@ -55,12 +55,12 @@ def plant(name, words, length):
             raise SystemExit("error: no late issue")
         for t in changed:
             words[t] &= ~(1 << 119 | 1 << 231)
-    elif name == "source_next":
-        changed = [t for t in program if field(words[t], 247, 247) and field(words[t], 251, 251)]
+    elif name == "sine_source":
+        changed = [t for t in program if field(words[t], 247, 247)]
         if not changed:
-            raise SystemExit("error: no sine value of the next phase")
+            raise SystemExit("error: no sine value")
         for t in changed:
-            words[t] &= ~(1 << 251)
+            words[t] ^= 1 << 248
     elif name == "w_index":
         rows = [t for t in program if field(words[t], 120, 120) and field(words[t], 202, 200) == 2]
         if not rows:
@@ -73,7 +73,7 @@ def plant(name, words, length):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("image")
-    parser.add_argument("plant", help="negate, out_early, late_bit, source_next, w_index or header_m")
+    parser.add_argument("plant", help="negate, out_early, late_bit, sine_source, w_index or header_m")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
