@@ -65,11 +65,14 @@ $(TB_SCHED_CASES)/long/mixed.image.json: tests/cases/converters/mixed.net tb/sch
 	$(TB_SCHED_COMPILE) --unadmitted $< -o $(@D)/compiled/mixed.image.json > $@.log 2>&1 || { cat $@.log; echo "$@: FAIL, no image"; exit 1; }
 	@$(call tb_sched_ucode,$(@D)/compiled/mixed.image.json,$@)
 
-# The testbench images of the second core
-$(TB_SCHED_CASES)/lane1.image.json $(TB_SCHED_CASES)/long/lanes4.image.json: tb/sched/add_ucode.py $(wildcard $(SCHED_HOST)/kinglet/*.py)
+# The testbench images of the second core, and one with every lane in a 90-cycle step
+$(TB_SCHED_CASES)/lane1.image.json $(TB_SCHED_CASES)/long/lanes4.image.json $(TB_SCHED_CASES)/all_lanes.image.json: \
+  tb/sched/add_ucode.py $(wildcard $(SCHED_HOST)/kinglet/*.py)
 	@mkdir -p $(@D)
 	@rm -f $@.log
 	@$(call tb_sched_ucode,tests/cases/tb/$(notdir $@),$@)
+$(TB_SCHED_CASES)/lane1.image.json: tests/cases/tb/lane1.image.json
+$(TB_SCHED_CASES)/all_lanes.image.json: tests/cases/tb/all_lanes.image.json
 
 $(TB_SCHED_CASES)/forced.stim: $(TB_SCHED_CASES)/forced.image.json
 	$(TB_SCHED_HOST_PATH) $(PYTHON) -m kinglet.converters --duration 0.002 $(TB_SCHED_CASES) forced > /dev/null
@@ -78,7 +81,8 @@ $(TB_SCHED_CASES)/forced.stim: $(TB_SCHED_CASES)/forced.image.json
 TB_SCHED_RUNS := forced:steps:forced lane1:steps:- discharge:steps:- \
   lane1:load:- lane1:restart:- lane1:late:- lane1:parity:- lane1:overflow:- lane1:overflow_hist:- \
   lane1:refuse:- lane1:sources:- forced:sources:forced lane1:ucode:- forced:ucode:forced \
-  lane1:control:- forced:control:forced
+  lane1:control:- forced:control:forced \
+  all_lanes:steps:- all_lanes:parity:- all_lanes:overflow:- forced:parity:forced forced:overflow:forced
 
 tb_sched_word = $(word $(2),$(subst :, ,$(1)))
 tb_sched_stim = $(if $(filter -,$(call tb_sched_word,$(1),3)),,+stim=$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),3).stim)
@@ -97,7 +101,8 @@ TB_SCHED_TARGETS += tb-sched-$(call tb_sched_word,$(1),1)-$(call tb_sched_word,$
 endef
 $(foreach r,$(TB_SCHED_RUNS),$(eval $(call tb_sched_run,$(r))))
 
-tb-sched-images: $(addprefix $(TB_SCHED_CASES)/,forced.image.json forced.stim lane1.image.json discharge.image.json)
+tb-sched-images: $(addprefix $(TB_SCHED_CASES)/,forced.image.json forced.stim lane1.image.json discharge.image.json \
+  all_lanes.image.json)
 
 test-tb-sched: $(TB_SCHED_BIN) tb-sched-images
 	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(TB_SCHED_TARGETS)
@@ -112,7 +117,8 @@ tb-sched-long: $(TB_SCHED_BIN) $(TB_SCHED_CASES)/long/mixed.image.json $(TB_SCHE
 	  grep -v '^  ERROR' $(TB_SCHED)/long-$$image.log; grep -m5 '^  ERROR' $(TB_SCHED)/long-$$image.log || true; \
 	done; exit $${status:-0}
 
-# Planted faults: corrupted image words with a correct RTL, each caught by its own symptom
+# Planted faults, each caught by its own symptom: corrupted image words on the unchanged RTL,
+# and sed plants in copies of the RTL
 tb-sched-plants: $(TB_SCHED_BIN) tb-sched-images
 	SCHED_RTL=$(SCHED_RTL) SCHED_MODEL=$(SCHED_MODEL) tb/sched/run_plants.sh tb/sched/plants.tsv $(TB_SCHED)/plants $(TB_SCHED_BIN) $(TB_SCHED_CASES)
 

@@ -544,16 +544,16 @@ public:
         return words;
     }
 
-    void rewrite_word(int state, int word, const char *how) {
-        uint32_t offset = REG_TABLE + 4 * (64 * state + word);
+    void rewrite_word(int state, int word, const char *how, int lane = 0) {
+        uint32_t offset = REG_TABLE + 4 * (4096 * lane + 64 * state + word);
         uint32_t data = original.count(offset) ? original[offset] : 0;
         if (!strcmp(how, "parity")) write(REG_PARITY_INJECT, 1);
         if (!strcmp(how, "overflow")) data = 0x7F800000 | (uint32_t(rng()) & 0x7FFFFF);
         write(offset, data);
     }
 
-    void rewrite_all_states(int word, const char *how) {
-        for (int s = 0; s < 64; s++) rewrite_word(s, word, how);
+    void rewrite_all_states(int word, const char *how, int lane = 0) {
+        for (int s = 0; s < 64; s++) rewrite_word(s, word, how, lane);
     }
 
     void check_registers() {
@@ -794,10 +794,11 @@ static void test_control(Bench &bench) {
 }
 
 // Faults: inject, step, check the halt and the registers, repair, clear, run on
-static void fault_round(Bench &bench, const char *what, int state, int word, const char *how, bool all_states, bool late) {
+static void fault_round(Bench &bench, const char *what, int state, int word, const char *how, bool all_states, bool late,
+                        int lane = 0) {
     long faulted = bench.faulted_steps, lates = bench.late_faults, earlies = bench.early_faults;
-    if (all_states) bench.rewrite_all_states(word, how);
-    else bench.rewrite_word(state, word, how);
+    if (all_states) bench.rewrite_all_states(word, how, lane);
+    else bench.rewrite_word(state, word, how, lane);
     bench.run();
     bench.run_steps(1);
     bench.start_steps(STEP);
@@ -807,6 +808,8 @@ static void fault_round(Bench &bench, const char *what, int state, int word, con
     if (late && bench.late_faults != lates + 1) bench.error("%s: the fault was not late", what);
     if (!late && bench.early_faults != earlies + 1) bench.error("%s: the fault was not early", what);
     if (bench.top->running || !bench.top->faulted) bench.error("%s: core not halted with its fault flag", what);
+    uint32_t kind = !strcmp(how, "parity") ? kh::kFaultParity : kh::kFaultOverflow;
+    if (!(bench.model.fault_code() & kind)) bench.error("%s: model fault code %02x", what, bench.model.fault_code());
     bench.check_registers();
     for (int i = 0; i < 8; i++)
         for (int field = 0; field < 7; field++) bench.read_check(REG_SOURCE + 0x20 * i + 4 * field, "SOURCE after the fault");
@@ -818,8 +821,8 @@ static void fault_round(Bench &bench, const char *what, int state, int word, con
     bench.stop_steps();
     if (bench.top->running) bench.error("%s: run accepted while faulted", what);
 
-    if (all_states) bench.rewrite_all_states(word, "restore");
-    else bench.rewrite_word(state, word, "restore");
+    if (all_states) bench.rewrite_all_states(word, "restore", lane);
+    else bench.rewrite_word(state, word, "restore", lane);
     bench.write(REG_CTRL, CTRL_CLEAR);
     long before = bench.steps_compared;
     bench.run();
@@ -829,11 +832,79 @@ static void fault_round(Bench &bench, const char *what, int state, int word, con
     bench.check_registers();
 }
 
-static void test_early(Bench &bench, const char *how) {
+struct TableTarget {
+    int lane, word;
+    bool late;
+    std::string what;
+};
+
+static bool zero_source(Bench &bench, int i) {
+    uint32_t base = REG_SOURCE + 0x20 * i;
+    if (bench.model.read(base) == 1) return bench.model.read(base + 0xC) == 0 && bench.model.read(base + 0x10) == 0;
+    return bench.model.read(base + 0x4) == 0 && bench.model.read(base + 0x8) == 0;
+}
+
+// Words that N or L takes in every enabled lane: each G word and g-term word (L), and one
+// word of every row (N), the late ones from HIST rows. An illegal exponent goes, where a row
+// or g-term has one, on a term of a zero source, so that no result overflows behind it.
+static std::vector<TableTarget> table_targets(Bench &bench, bool prefer_zero) {
+    std::vector<TableTarget> targets;
+    uint32_t config = bench.image_regs[REG_CONFIG];
+    int m = std::max(1, std::min(4, int(config & 7)));
+    char text[96];
+    for (int k = 0; k < 4; k++) {
+        if (!((config >> (8 + k)) & 1)) continue;
+        for (int word = 0; word < m * m; word++) {
+            snprintf(text, sizeof text, "lane %d G word %d (L)", k, word);
+            targets.push_back({k, word, false, text});
+        }
+        for (int i = 0; i < 16; i++) {
+            uint32_t gterm = bench.shadow(REG_GTERM + 4 * i);
+            if (!(gterm & 1) || int((gterm >> 1) & 3) != k || i / 4 >= m) continue;
+            int index = (gterm >> 9) & 15;
+            bool zero = prefer_zero && index >= 8 && zero_source(bench, index - 8);
+            snprintf(text, sizeof text, "lane %d g-term word %d%s (L)", k, (gterm >> 3) & 63, zero ? " of a zero source" : "");
+            targets.push_back({k, int((gterm >> 3) & 63), false, text});
+        }
+        for (int q = 0; q < 32; q++) {
+            uint32_t row = bench.shadow(REG_ROW + 0x200 * k + 0x10 * q);
+            int kind = row & 3, count = ((row >> 2) & 7) + 1, first = (row >> 5) & 63;
+            if (!kind) continue;
+            uint64_t operands = bench.shadow(REG_ROW + 0x200 * k + 0x10 * q + 4) |
+                                uint64_t(bench.shadow(REG_ROW + 0x200 * k + 0x10 * q + 8)) << 32;
+            int term = (q + k) % count;
+            bool zero = false;
+            for (int t = 0; t < count && prefer_zero && !zero; t++) {
+                int index = (operands >> (8 * t)) & 0xFF;
+                if (index >= 8 && index < 16 && zero_source(bench, index - 8)) {
+                    term = t;
+                    zero = true;
+                }
+            }
+            static const char *kinds[] = {"", "PASS", "OUT", "HIST"};
+            snprintf(text, sizeof text, "lane %d %s row %d word %d%s (N)", k, kinds[kind], q, first + term,
+                     zero ? " of a zero source" : "");
+            targets.push_back({k, first + term, kind == 3, text});
+        }
+    }
+    return targets;
+}
+
+static void test_table_faults(Bench &bench, const char *how) {
     bench.run();
     bench.run_steps(10);
     bench.halt();
-    fault_round(bench, how, 0, 0, how, true, false);
+    std::vector<TableTarget> targets = table_targets(bench, !strcmp(how, "overflow"));
+    std::set<int> lanes;
+    for (const TableTarget &target : targets) {
+        long errors = bench.errors;
+        std::string what = std::string(how) + " in " + target.what;
+        fault_round(bench, what.c_str(), 0, target.word, how, true, target.late, target.lane);
+        printf("  %s: %s, %s\n", what.c_str(), target.late ? "late" : "early", bench.errors == errors ? "matched" : "ERRORS");
+        lanes.insert(target.lane);
+    }
+    printf("  %zu words in %zu lanes\n", targets.size(), lanes.size());
+    if (targets.empty()) bench.error("no table word to corrupt");
     bench.check_configuration();
 }
 
@@ -1093,8 +1164,8 @@ int main(int argc, char **argv) {
     else if (test == "restart") test_restart(bench);
     else if (test == "control") test_control(bench);
     else if (test == "late") test_late(bench);
-    else if (test == "parity") test_early(bench, "parity");
-    else if (test == "overflow") test_early(bench, "overflow");
+    else if (test == "parity") test_table_faults(bench, "parity");
+    else if (test == "overflow") test_table_faults(bench, "overflow");
     else if (test == "overflow_hist") test_overflow_hist(bench);
     else if (test == "refuse") test_refuse(bench);
     else if (test == "sources") test_sources(bench);
