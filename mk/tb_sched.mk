@@ -74,6 +74,10 @@ $(TB_SCHED_CASES)/lane1.image.json $(TB_SCHED_CASES)/long/lanes4.image.json $(TB
 $(TB_SCHED_CASES)/lane1.image.json: tests/cases/tb/lane1.image.json
 $(TB_SCHED_CASES)/all_lanes.image.json: tests/cases/tb/all_lanes.image.json
 
+# A program written over an image's own leaves out a history term, which it then never writes
+$(TB_SCHED_CASES)/%.drop.image.json: $(TB_SCHED_CASES)/%.image.json tb/sched/drop_history.py
+	$(TB_SCHED_HOST_PATH) $(PYTHON) tb/sched/drop_history.py $< -o $@ > $@.log 2>&1 || { cat $@.log; echo "$@: FAIL, no program"; exit 1; }
+
 $(TB_SCHED_CASES)/forced.stim: $(TB_SCHED_CASES)/forced.image.json
 	$(TB_SCHED_HOST_PATH) $(PYTHON) -m kinglet.converters --duration 0.002 $(TB_SCHED_CASES) forced > /dev/null
 
@@ -82,7 +86,8 @@ TB_SCHED_RUNS := forced:steps:forced lane1:steps:- discharge:steps:- \
   lane1:load:- lane1:restart:- lane1:late:- lane1:parity:- lane1:overflow:- lane1:overflow_hist:- \
   lane1:refuse:- lane1:sources:- forced:sources:forced lane1:ucode:- forced:ucode:forced \
   lane1:control:- forced:control:forced \
-  all_lanes:steps:- all_lanes:parity:- all_lanes:overflow:- forced:parity:forced forced:overflow:forced
+  all_lanes:steps:- all_lanes:parity:- all_lanes:overflow:- forced:parity:forced forced:overflow:forced \
+  lane1:reload:- all_lanes:reload:- all_lanes:reset_refresh:- lane1:reprogram:- all_lanes:reprogram:-
 
 tb_sched_word = $(word $(2),$(subst :, ,$(1)))
 tb_sched_stim = $(if $(filter -,$(call tb_sched_word,$(1),3)),,+stim=$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),3).stim)
@@ -90,7 +95,8 @@ tb_sched_stim = $(if $(filter -,$(call tb_sched_word,$(1),3)),,+stim=$(TB_SCHED_
 define tb_sched_run
 .PHONY: tb-sched-$(call tb_sched_word,$(1),1)-$(call tb_sched_word,$(1),2)
 tb-sched-$(call tb_sched_word,$(1),1)-$(call tb_sched_word,$(1),2): $(TB_SCHED_BIN) $(TB_SCHED_CASES)/$(call tb_sched_word,$(1),1).image.json \
-  $(if $(filter -,$(call tb_sched_word,$(1),3)),,$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),3).stim)
+  $(if $(filter -,$(call tb_sched_word,$(1),3)),,$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),3).stim) \
+  $(if $(filter reprogram,$(call tb_sched_word,$(1),2)),$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),1).drop.image.json)
 	@set -o pipefail; tdac=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_dac) || exit 1; \
 	  tstate=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_state) || exit 1; \
 	  $(TB_SCHED_BIN) +image=$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),1).image.json +test=$(call tb_sched_word,$(1),2) \
@@ -102,7 +108,7 @@ endef
 $(foreach r,$(TB_SCHED_RUNS),$(eval $(call tb_sched_run,$(r))))
 
 tb-sched-images: $(addprefix $(TB_SCHED_CASES)/,forced.image.json forced.stim lane1.image.json discharge.image.json \
-  all_lanes.image.json)
+  all_lanes.image.json lane1.drop.image.json all_lanes.drop.image.json)
 
 test-tb-sched: $(TB_SCHED_BIN) tb-sched-images
 	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(TB_SCHED_TARGETS)

@@ -116,7 +116,7 @@ struct Access {
 };
 
 struct Options {
-    std::string image, stim, test = "steps";
+    std::string image, stim, test = "steps", variant;
     long steps = 200;
     uint64_t seed = 1;
     int out_limit = -1;
@@ -703,6 +703,146 @@ static void test_load(Bench &bench) {
     }
 }
 
+// A value of either sign between 1/8 and 2, as a 44-bit word
+static uint64_t random_value(Bench &bench) {
+    uint64_t bits = bench.rng();
+    return ((bits >> 2) & 1) << 43 | (124 + (bits & 3)) << 35 | ((bits >> 8) & ((uint64_t(1) << 35) - 1));
+}
+
+static void write_pair(Bench &bench, uint32_t offset, uint64_t value) {
+    bench.write(offset, uint32_t(value));
+    bench.write(offset + 4, uint32_t(value >> 32));
+}
+
+// Every W_INIT and J_INIT changed, then a load, whose acknowledge is returned
+static Access load_random(Bench &bench) {
+    for (int c = 0; c < 4; c++) write_pair(bench, REG_W_INIT + 8 * c, random_value(bench));
+    for (int i = 0; i < 32; i++) write_pair(bench, REG_J_INIT + 8 * i, random_value(bench));
+    return bench.write(REG_CTRL, CTRL_LOAD);
+}
+
+// Refresh after a load. Every initial value changes from load to load, and the registers are read
+// back after one step and after two, so that both copies of every state-store entry are seen. A
+// history term that no row writes and the unknowns from m up keep what the load gave them.
+static void test_reload(Bench &bench) {
+    bench.run();
+    bench.run_steps(5);
+    bench.halt();
+    for (int round = 0; round < 4; round++) {
+        load_random(bench);
+        bench.check_registers();
+        bench.run();
+        for (int steps : {1, 1, 1 + round}) {
+            bench.run_steps(steps);
+            bench.check_registers();
+        }
+        bench.halt();
+    }
+}
+
+// A control reset while the refresh after a load runs must start the refresh again. The load
+// and the refresh copy one entry a cycle, history terms first, so resets from 46 to 70 cycles
+// after the load's acknowledge cut the refresh among the history terms.
+static void test_reset_refresh(Bench &bench) {
+    bench.run();
+    bench.run_steps(5);
+    bench.halt();
+    for (int round = 0; round < 5; round++) {
+        int delay = 46 + 6 * round;
+        Access load = load_random(bench);
+        while (bench.cycle < load.ack + delay) bench.tick();
+        bench.control_reset(4 + 3 * round);
+        bench.idle(10);
+        bench.check_registers();
+        bench.run();
+        long errors = bench.errors;
+        for (int steps : {1, 1, 2}) {
+            bench.run_steps(steps);
+            bench.check_registers();
+        }
+        bench.halt();
+        printf("  control reset %d cycles after the load: %s\n", delay, bench.errors == errors ? "matched" : "ERRORS");
+    }
+}
+
+static bool is_program(uint32_t offset) {
+    return in_range(offset, REG_ROW, 0x800) || in_range(offset, REG_GTERM, 0x40) ||
+           in_range(offset, REG_UCODE, 0x40 * UCODE_WORDS) || offset == REG_UCODE_HEADER;
+}
+
+// Refresh after a program write. The other program leaves out one history term, so once the
+// bank flips that term is read from its other copy, which the image's own program left
+// different: one step older after a halt, or the value of a faulted step. Its read-back must
+// keep the last committed value, as the model does, and the own program written back must
+// then go on from it.
+static void test_reprogram(Bench &bench, const kh::Image &image, const kh::Image &other) {
+    std::map<uint32_t, uint32_t> own_regs, other_regs;
+    for (auto &w : image.writes)
+        if (is_program(w.first)) own_regs[w.first] = w.second;
+    for (auto &w : other.writes)
+        if (is_program(w.first)) other_regs[w.first] = w.second;
+    std::set<uint32_t> offsets;
+    for (auto &entry : own_regs) offsets.insert(entry.first);
+    for (auto &entry : other_regs) offsets.insert(entry.first);
+    if (other_regs.count(REG_UCODE_HEADER) == 0) bench.error("the other program has no UCODE_HEADER");
+
+    auto write_program = [&](std::map<uint32_t, uint32_t> &regs) {
+        for (uint32_t offset : offsets) {
+            auto it = regs.find(offset);
+            bench.write(offset, it == regs.end() ? 0 : it->second);
+        }
+        bench.decode_image();
+        for (auto &problem : bench.program.problems) bench.error("microprogram: %s", problem.c_str());
+    };
+
+    int lane = 0;
+    while (lane < 3 && !((bench.image_regs[REG_CONFIG] >> (8 + lane)) & 1)) lane++;
+    for (int round = 0; round < 2; round++) {
+        bench.run();
+        bench.run_steps(4 + round);
+        bench.halt();
+
+        // A faulted step writes the other copies and does not flip the bank
+        if (round == 1) {
+            long faulted = bench.faulted_steps;
+            bench.rewrite_all_states(0, "parity", lane);
+            bench.run();
+            bench.run_steps(1);
+            bench.start_steps(STEP);
+            bench.idle(3 * STEP);
+            bench.stop_steps();
+            if (bench.faulted_steps != faulted + 1 || !bench.top->faulted) bench.error("no faulted step before the program write");
+            bench.rewrite_all_states(0, "restore", lane);
+            bench.write(REG_CTRL, CTRL_CLEAR);
+        }
+
+        // The second round scans and reads back first, so its refresh comes with the scan's prologue
+        write_program(other_regs);
+        if (round == 1) {
+            bench.check_crc();
+            bench.check_configuration();
+        }
+        long errors = bench.errors;
+        bench.run();
+        for (int steps : {1, 1, 3}) {
+            bench.run_steps(steps);
+            bench.check_registers();
+        }
+        bench.halt();
+
+        write_program(own_regs);
+        bench.run();
+        for (int steps : {1, 4}) {
+            bench.run_steps(steps);
+            bench.check_registers();
+        }
+        bench.halt();
+        printf("  other program after %s, own program back: %s\n", round ? "a faulted step" : "a halt",
+               bench.errors == errors ? "matched" : "ERRORS");
+    }
+    bench.check_configuration();
+}
+
 // Halt at every tenth cycle of a step, then run so that the prologue ends before the next
 // step_start or surely does not, with a source changed while halted
 static void test_restart(Bench &bench) {
@@ -1117,6 +1257,7 @@ int main(int argc, char **argv) {
         auto value = [&](const char *key) { return arg.compare(0, strlen(key), key) == 0 ? arg.substr(strlen(key)) : std::string(); };
         if (!value("+image=").empty()) opt.image = value("+image=");
         if (!value("+stim=").empty()) opt.stim = value("+stim=");
+        if (!value("+variant=").empty()) opt.variant = value("+variant=");
         if (!value("+test=").empty()) opt.test = value("+test=");
         if (!value("+steps=").empty()) opt.steps = atol(value("+steps=").c_str());
         if (!value("+seed=").empty()) opt.seed = strtoull(value("+seed=").c_str(), nullptr, 0);
@@ -1130,10 +1271,16 @@ int main(int argc, char **argv) {
         return 1;
     }
 
-    kh::Image image;
+    // The reprogram test takes its other program from the image's drop_history.py copy beside it
+    if (opt.test == "reprogram" && opt.variant.empty() && opt.image.size() > 11 &&
+        opt.image.compare(opt.image.size() - 11, 11, ".image.json") == 0)
+        opt.variant = opt.image.substr(0, opt.image.size() - 11) + ".drop.image.json";
+
+    kh::Image image, variant;
     Bench bench(opt);
     try {
         image = kh::load_image(opt.image);
+        if (opt.test == "reprogram") variant = kh::load_image(opt.variant);
         if (!opt.stim.empty()) bench.load_stimulus(opt.stim, 20000);
     } catch (const std::exception &e) {
         printf("sched_tb: FAIL, %s\n", e.what());
@@ -1170,6 +1317,9 @@ int main(int argc, char **argv) {
     else if (test == "refuse") test_refuse(bench);
     else if (test == "sources") test_sources(bench);
     else if (test == "ucode") test_ucode(bench);
+    else if (test == "reload") test_reload(bench);
+    else if (test == "reset_refresh") test_reset_refresh(bench);
+    else if (test == "reprogram") test_reprogram(bench, image, variant);
     else {
         printf("sched_tb: FAIL, unknown test %s\n", test.c_str());
         return 1;
