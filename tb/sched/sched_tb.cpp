@@ -116,7 +116,7 @@ struct Access {
 };
 
 struct Options {
-    std::string image, stim, test = "steps";
+    std::string image, stim, test = "steps", variant;
     long steps = 200;
     uint64_t seed = 1;
     int out_limit = -1;
@@ -544,16 +544,16 @@ public:
         return words;
     }
 
-    void rewrite_word(int state, int word, const char *how) {
-        uint32_t offset = REG_TABLE + 4 * (64 * state + word);
+    void rewrite_word(int state, int word, const char *how, int lane = 0) {
+        uint32_t offset = REG_TABLE + 4 * (4096 * lane + 64 * state + word);
         uint32_t data = original.count(offset) ? original[offset] : 0;
         if (!strcmp(how, "parity")) write(REG_PARITY_INJECT, 1);
         if (!strcmp(how, "overflow")) data = 0x7F800000 | (uint32_t(rng()) & 0x7FFFFF);
         write(offset, data);
     }
 
-    void rewrite_all_states(int word, const char *how) {
-        for (int s = 0; s < 64; s++) rewrite_word(s, word, how);
+    void rewrite_all_states(int word, const char *how, int lane = 0) {
+        for (int s = 0; s < 64; s++) rewrite_word(s, word, how, lane);
     }
 
     void check_registers() {
@@ -703,6 +703,146 @@ static void test_load(Bench &bench) {
     }
 }
 
+// A value of either sign between 1/8 and 2, as a 44-bit word
+static uint64_t random_value(Bench &bench) {
+    uint64_t bits = bench.rng();
+    return ((bits >> 2) & 1) << 43 | (124 + (bits & 3)) << 35 | ((bits >> 8) & ((uint64_t(1) << 35) - 1));
+}
+
+static void write_pair(Bench &bench, uint32_t offset, uint64_t value) {
+    bench.write(offset, uint32_t(value));
+    bench.write(offset + 4, uint32_t(value >> 32));
+}
+
+// Every W_INIT and J_INIT changed, then a load, whose acknowledge is returned
+static Access load_random(Bench &bench) {
+    for (int c = 0; c < 4; c++) write_pair(bench, REG_W_INIT + 8 * c, random_value(bench));
+    for (int i = 0; i < 32; i++) write_pair(bench, REG_J_INIT + 8 * i, random_value(bench));
+    return bench.write(REG_CTRL, CTRL_LOAD);
+}
+
+// Refresh after a load. Every initial value changes from load to load, and the registers are read
+// back after one step and after two, so that both copies of every state-store entry are seen. A
+// history term that no row writes and the unknowns from m up keep what the load gave them.
+static void test_reload(Bench &bench) {
+    bench.run();
+    bench.run_steps(5);
+    bench.halt();
+    for (int round = 0; round < 4; round++) {
+        load_random(bench);
+        bench.check_registers();
+        bench.run();
+        for (int steps : {1, 1, 1 + round}) {
+            bench.run_steps(steps);
+            bench.check_registers();
+        }
+        bench.halt();
+    }
+}
+
+// A control reset while the refresh after a load runs must start the refresh again. The load
+// and the refresh copy one entry a cycle, history terms first, so resets from 46 to 70 cycles
+// after the load's acknowledge cut the refresh among the history terms.
+static void test_reset_refresh(Bench &bench) {
+    bench.run();
+    bench.run_steps(5);
+    bench.halt();
+    for (int round = 0; round < 5; round++) {
+        int delay = 46 + 6 * round;
+        Access load = load_random(bench);
+        while (bench.cycle < load.ack + delay) bench.tick();
+        bench.control_reset(4 + 3 * round);
+        bench.idle(10);
+        bench.check_registers();
+        bench.run();
+        long errors = bench.errors;
+        for (int steps : {1, 1, 2}) {
+            bench.run_steps(steps);
+            bench.check_registers();
+        }
+        bench.halt();
+        printf("  control reset %d cycles after the load: %s\n", delay, bench.errors == errors ? "matched" : "ERRORS");
+    }
+}
+
+static bool is_program(uint32_t offset) {
+    return in_range(offset, REG_ROW, 0x800) || in_range(offset, REG_GTERM, 0x40) ||
+           in_range(offset, REG_UCODE, 0x40 * UCODE_WORDS) || offset == REG_UCODE_HEADER;
+}
+
+// Refresh after a program write. The other program leaves out one history term, so once the
+// bank flips that term is read from its other copy, which the image's own program left
+// different: one step older after a halt, or the value of a faulted step. Its read-back must
+// keep the last committed value, as the model does, and the own program written back must
+// then go on from it.
+static void test_reprogram(Bench &bench, const kh::Image &image, const kh::Image &other) {
+    std::map<uint32_t, uint32_t> own_regs, other_regs;
+    for (auto &w : image.writes)
+        if (is_program(w.first)) own_regs[w.first] = w.second;
+    for (auto &w : other.writes)
+        if (is_program(w.first)) other_regs[w.first] = w.second;
+    std::set<uint32_t> offsets;
+    for (auto &entry : own_regs) offsets.insert(entry.first);
+    for (auto &entry : other_regs) offsets.insert(entry.first);
+    if (other_regs.count(REG_UCODE_HEADER) == 0) bench.error("the other program has no UCODE_HEADER");
+
+    auto write_program = [&](std::map<uint32_t, uint32_t> &regs) {
+        for (uint32_t offset : offsets) {
+            auto it = regs.find(offset);
+            bench.write(offset, it == regs.end() ? 0 : it->second);
+        }
+        bench.decode_image();
+        for (auto &problem : bench.program.problems) bench.error("microprogram: %s", problem.c_str());
+    };
+
+    int lane = 0;
+    while (lane < 3 && !((bench.image_regs[REG_CONFIG] >> (8 + lane)) & 1)) lane++;
+    for (int round = 0; round < 2; round++) {
+        bench.run();
+        bench.run_steps(4 + round);
+        bench.halt();
+
+        // A faulted step writes the other copies and does not flip the bank
+        if (round == 1) {
+            long faulted = bench.faulted_steps;
+            bench.rewrite_all_states(0, "parity", lane);
+            bench.run();
+            bench.run_steps(1);
+            bench.start_steps(STEP);
+            bench.idle(3 * STEP);
+            bench.stop_steps();
+            if (bench.faulted_steps != faulted + 1 || !bench.top->faulted) bench.error("no faulted step before the program write");
+            bench.rewrite_all_states(0, "restore", lane);
+            bench.write(REG_CTRL, CTRL_CLEAR);
+        }
+
+        // The second round scans and reads back first, so its refresh comes with the scan's prologue
+        write_program(other_regs);
+        if (round == 1) {
+            bench.check_crc();
+            bench.check_configuration();
+        }
+        long errors = bench.errors;
+        bench.run();
+        for (int steps : {1, 1, 3}) {
+            bench.run_steps(steps);
+            bench.check_registers();
+        }
+        bench.halt();
+
+        write_program(own_regs);
+        bench.run();
+        for (int steps : {1, 4}) {
+            bench.run_steps(steps);
+            bench.check_registers();
+        }
+        bench.halt();
+        printf("  other program after %s, own program back: %s\n", round ? "a faulted step" : "a halt",
+               bench.errors == errors ? "matched" : "ERRORS");
+    }
+    bench.check_configuration();
+}
+
 // Halt at every tenth cycle of a step, then run so that the prologue ends before the next
 // step_start or surely does not, with a source changed while halted
 static void test_restart(Bench &bench) {
@@ -794,10 +934,11 @@ static void test_control(Bench &bench) {
 }
 
 // Faults: inject, step, check the halt and the registers, repair, clear, run on
-static void fault_round(Bench &bench, const char *what, int state, int word, const char *how, bool all_states, bool late) {
+static void fault_round(Bench &bench, const char *what, int state, int word, const char *how, bool all_states, bool late,
+                        int lane = 0) {
     long faulted = bench.faulted_steps, lates = bench.late_faults, earlies = bench.early_faults;
-    if (all_states) bench.rewrite_all_states(word, how);
-    else bench.rewrite_word(state, word, how);
+    if (all_states) bench.rewrite_all_states(word, how, lane);
+    else bench.rewrite_word(state, word, how, lane);
     bench.run();
     bench.run_steps(1);
     bench.start_steps(STEP);
@@ -807,6 +948,8 @@ static void fault_round(Bench &bench, const char *what, int state, int word, con
     if (late && bench.late_faults != lates + 1) bench.error("%s: the fault was not late", what);
     if (!late && bench.early_faults != earlies + 1) bench.error("%s: the fault was not early", what);
     if (bench.top->running || !bench.top->faulted) bench.error("%s: core not halted with its fault flag", what);
+    uint32_t kind = !strcmp(how, "parity") ? kh::kFaultParity : kh::kFaultOverflow;
+    if (!(bench.model.fault_code() & kind)) bench.error("%s: model fault code %02x", what, bench.model.fault_code());
     bench.check_registers();
     for (int i = 0; i < 8; i++)
         for (int field = 0; field < 7; field++) bench.read_check(REG_SOURCE + 0x20 * i + 4 * field, "SOURCE after the fault");
@@ -818,8 +961,8 @@ static void fault_round(Bench &bench, const char *what, int state, int word, con
     bench.stop_steps();
     if (bench.top->running) bench.error("%s: run accepted while faulted", what);
 
-    if (all_states) bench.rewrite_all_states(word, "restore");
-    else bench.rewrite_word(state, word, "restore");
+    if (all_states) bench.rewrite_all_states(word, "restore", lane);
+    else bench.rewrite_word(state, word, "restore", lane);
     bench.write(REG_CTRL, CTRL_CLEAR);
     long before = bench.steps_compared;
     bench.run();
@@ -829,11 +972,79 @@ static void fault_round(Bench &bench, const char *what, int state, int word, con
     bench.check_registers();
 }
 
-static void test_early(Bench &bench, const char *how) {
+struct TableTarget {
+    int lane, word;
+    bool late;
+    std::string what;
+};
+
+static bool zero_source(Bench &bench, int i) {
+    uint32_t base = REG_SOURCE + 0x20 * i;
+    if (bench.model.read(base) == 1) return bench.model.read(base + 0xC) == 0 && bench.model.read(base + 0x10) == 0;
+    return bench.model.read(base + 0x4) == 0 && bench.model.read(base + 0x8) == 0;
+}
+
+// Words that N or L takes in every enabled lane: each G word and g-term word (L), and one
+// word of every row (N), the late ones from HIST rows. An illegal exponent goes, where a row
+// or g-term has one, on a term of a zero source, so that no result overflows behind it.
+static std::vector<TableTarget> table_targets(Bench &bench, bool prefer_zero) {
+    std::vector<TableTarget> targets;
+    uint32_t config = bench.image_regs[REG_CONFIG];
+    int m = std::max(1, std::min(4, int(config & 7)));
+    char text[96];
+    for (int k = 0; k < 4; k++) {
+        if (!((config >> (8 + k)) & 1)) continue;
+        for (int word = 0; word < m * m; word++) {
+            snprintf(text, sizeof text, "lane %d G word %d (L)", k, word);
+            targets.push_back({k, word, false, text});
+        }
+        for (int i = 0; i < 16; i++) {
+            uint32_t gterm = bench.shadow(REG_GTERM + 4 * i);
+            if (!(gterm & 1) || int((gterm >> 1) & 3) != k || i / 4 >= m) continue;
+            int index = (gterm >> 9) & 15;
+            bool zero = prefer_zero && index >= 8 && zero_source(bench, index - 8);
+            snprintf(text, sizeof text, "lane %d g-term word %d%s (L)", k, (gterm >> 3) & 63, zero ? " of a zero source" : "");
+            targets.push_back({k, int((gterm >> 3) & 63), false, text});
+        }
+        for (int q = 0; q < 32; q++) {
+            uint32_t row = bench.shadow(REG_ROW + 0x200 * k + 0x10 * q);
+            int kind = row & 3, count = ((row >> 2) & 7) + 1, first = (row >> 5) & 63;
+            if (!kind) continue;
+            uint64_t operands = bench.shadow(REG_ROW + 0x200 * k + 0x10 * q + 4) |
+                                uint64_t(bench.shadow(REG_ROW + 0x200 * k + 0x10 * q + 8)) << 32;
+            int term = (q + k) % count;
+            bool zero = false;
+            for (int t = 0; t < count && prefer_zero && !zero; t++) {
+                int index = (operands >> (8 * t)) & 0xFF;
+                if (index >= 8 && index < 16 && zero_source(bench, index - 8)) {
+                    term = t;
+                    zero = true;
+                }
+            }
+            static const char *kinds[] = {"", "PASS", "OUT", "HIST"};
+            snprintf(text, sizeof text, "lane %d %s row %d word %d%s (N)", k, kinds[kind], q, first + term,
+                     zero ? " of a zero source" : "");
+            targets.push_back({k, first + term, kind == 3, text});
+        }
+    }
+    return targets;
+}
+
+static void test_table_faults(Bench &bench, const char *how) {
     bench.run();
     bench.run_steps(10);
     bench.halt();
-    fault_round(bench, how, 0, 0, how, true, false);
+    std::vector<TableTarget> targets = table_targets(bench, !strcmp(how, "overflow"));
+    std::set<int> lanes;
+    for (const TableTarget &target : targets) {
+        long errors = bench.errors;
+        std::string what = std::string(how) + " in " + target.what;
+        fault_round(bench, what.c_str(), 0, target.word, how, true, target.late, target.lane);
+        printf("  %s: %s, %s\n", what.c_str(), target.late ? "late" : "early", bench.errors == errors ? "matched" : "ERRORS");
+        lanes.insert(target.lane);
+    }
+    printf("  %zu words in %zu lanes\n", targets.size(), lanes.size());
+    if (targets.empty()) bench.error("no table word to corrupt");
     bench.check_configuration();
 }
 
@@ -1046,6 +1257,7 @@ int main(int argc, char **argv) {
         auto value = [&](const char *key) { return arg.compare(0, strlen(key), key) == 0 ? arg.substr(strlen(key)) : std::string(); };
         if (!value("+image=").empty()) opt.image = value("+image=");
         if (!value("+stim=").empty()) opt.stim = value("+stim=");
+        if (!value("+variant=").empty()) opt.variant = value("+variant=");
         if (!value("+test=").empty()) opt.test = value("+test=");
         if (!value("+steps=").empty()) opt.steps = atol(value("+steps=").c_str());
         if (!value("+seed=").empty()) opt.seed = strtoull(value("+seed=").c_str(), nullptr, 0);
@@ -1059,10 +1271,16 @@ int main(int argc, char **argv) {
         return 1;
     }
 
-    kh::Image image;
+    // The reprogram test takes its other program from the image's drop_history.py copy beside it
+    if (opt.test == "reprogram" && opt.variant.empty() && opt.image.size() > 11 &&
+        opt.image.compare(opt.image.size() - 11, 11, ".image.json") == 0)
+        opt.variant = opt.image.substr(0, opt.image.size() - 11) + ".drop.image.json";
+
+    kh::Image image, variant;
     Bench bench(opt);
     try {
         image = kh::load_image(opt.image);
+        if (opt.test == "reprogram") variant = kh::load_image(opt.variant);
         if (!opt.stim.empty()) bench.load_stimulus(opt.stim, 20000);
     } catch (const std::exception &e) {
         printf("sched_tb: FAIL, %s\n", e.what());
@@ -1093,12 +1311,15 @@ int main(int argc, char **argv) {
     else if (test == "restart") test_restart(bench);
     else if (test == "control") test_control(bench);
     else if (test == "late") test_late(bench);
-    else if (test == "parity") test_early(bench, "parity");
-    else if (test == "overflow") test_early(bench, "overflow");
+    else if (test == "parity") test_table_faults(bench, "parity");
+    else if (test == "overflow") test_table_faults(bench, "overflow");
     else if (test == "overflow_hist") test_overflow_hist(bench);
     else if (test == "refuse") test_refuse(bench);
     else if (test == "sources") test_sources(bench);
     else if (test == "ucode") test_ucode(bench);
+    else if (test == "reload") test_reload(bench);
+    else if (test == "reset_refresh") test_reset_refresh(bench);
+    else if (test == "reprogram") test_reprogram(bench, image, variant);
     else {
         printf("sched_tb: FAIL, unknown test %s\n", test.c_str());
         return 1;
