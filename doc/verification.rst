@@ -24,11 +24,14 @@ Running
      - ``kh_fdp`` in ten configurations and ``kh_recip``
    * - ``make test-tb-sched``
      - yes
-     - ``kh_sched_core`` on the forced converter, ``lane1`` and the discharge
-       test at the 90-cycle step against the model, every result at the cycle
-       its microprogram gives, and directed tests of the load and prologue,
-       restarts, late and early faults, the run refusal, source writes at
-       every offset of a step and the microprogram registers
+     - ``kh_sched_core`` on the forced converter, ``lane1``, the discharge
+       test and ``all_lanes`` (four lanes, m = 2) at the 90-cycle step
+       against the model, every result at the cycle its microprogram gives,
+       and directed tests of the load and prologue, restarts, late and early
+       faults, parity errors and exponent 255 in every table word that N or L
+       takes in every lane, the run refusal, source writes at every offset of
+       a step, the microprogram registers, and the refresh of the state store
+       after a load, after a program write and across a control reset
    * - ``make test-tb-top-link``
      - yes
      - the eight tests of ``kinglet_top`` that run the forced converter or

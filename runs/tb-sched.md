@@ -213,3 +213,55 @@ are not yet shown. The checks of history terms before `out_done`, of an
 index presented twice and of a late fault flagged early have not yet been
 seen to fail. The m = 4 long-step run needs a step program longer than the 96
 words the page gives it.
+
+## Every lane, L's words and the store refresh (at 402c962)
+
+Three RTL changes of this round (parity checked after N's lane choice, the
+illegal exponent checked after the selection, one bank bit a store with a
+refresh of j, w and dw) were each planted wrong in a copy of the RTL, and
+none of the 16 runs above failed on any of them: `lane1` uses lane 0 only,
+the parity and overflow tests hit N's words only, and no test read back an
+entry that no step writes. We added:
+
+- `all_lanes` (`tests/cases/tb/all_lanes.image.json`, written by
+  `tb/sched/make_lanes_image.py`): four lanes, m = 2, a zero constant source
+  in every row kind and g-term, out_done at cycle 71 against 75;
+- `parity` and `overflow` corrupt, in every state, every G and g-term word of
+  each enabled lane (L's words) and one word of every row (N's words); HIST
+  words must give a late fault, the others an early one, and each fault is
+  compared with the model in its code, `out_fault`, `step_fault`, the halt
+  and the W, J, Y, STATE and SOURCE read-back. The exponent 255 goes on a
+  term multiplied by a zero source where one exists, so that the overflow
+  check downstream cannot raise the fault in its place;
+- `reload` (four loads with new W_INIT and J_INIT), `reset_refresh` (a
+  control reset 46 to 70 cycles after the load command, inside the refresh)
+  and `reprogram` (a second program without one history term, written after
+  a halt and after a faulted step, then the image's own program again), each
+  reading W and J back after one step and after two, so both copies are
+  compared with the model.
+
+The image plants of `tb/sched/plants.tsv` had a space instead of a tab before
+the plant name, so the runner took them for RTL plants that planted nothing
+and they had never run. With the tab, `source_next` no longer applied (its
+microprogram bit went with the owed phase advance of the sources) and became
+`sine_source`, sine values of the wrong source.
+
+| Plant | Run | First symptom |
+|---|---|---|
+| N's parity taken from lane 0 | all_lanes parity | `step_fault 0, model fault code 1` |
+| no exponent check on L's words | all_lanes overflow | `step_fault 0, model fault code 4` |
+| no refresh after a load | lane1 reload | `J LO (01648) reads 00000000, model b5131f7b` |
+| no refresh after a program write | lane1 reprogram | `J LO (01640) reads e54f5959, model 9eb32800` |
+| refresh not restarted after a control reset | all_lanes reset_refresh | `J LO (01670) reads 00000000` |
+
+`make test-tb-sched`: 26 of 26 runs pass, 31 s on four jobs with the build.
+`make tb-sched-plants`: 12 of 12 caught. The bench at 0d7915b, built against
+each of the five plant copies, passed all its 16 runs, which shows the gaps
+were real.
+
+Not covered: a control reset during the load itself, which the core page
+does not define. A manual run (not in any target) lowered m with a CONFIG
+write and a matching program but no load: the RTL kept the old `w_1`, the
+model reads zero after the first step, and they differ once m goes back up.
+The core page says `w_c` and `dw_c` stay zero for c of m and above but not
+what a change of m without a load does; this is listed as open.
