@@ -11,7 +11,10 @@ module kh_sched_ucode (
     input  logic [7:0] raddr,
     output logic [287:0] rdata
 );
-    logic [287:0] mem [256];
+    // A word read in the cycle of its own write is never used (the bus write
+    // reads its own address, and the refetch follows), so the collision is left
+    // undefined to keep the write bypass out of the fabric.
+    (* no_rw_check *) logic [287:0] mem [256];
 
     always_ff @(posedge clk) begin
         if (we) mem[waddr] <= wdata;
