@@ -13,7 +13,9 @@ module kh_table (
     output logic [35:0] rd_entry [8]
 );
     for (genvar b = 0; b < 8; b++) begin : bank
-        logic [35:0] mem [512];
+        // A lane is never read while it is written, so the collision is left
+        // undefined and yosys adds no write bypass
+        (* no_rw_check *) logic [35:0] mem [512];
         logic [35:0] data;
 
         always_ff @(posedge clk) begin
