@@ -459,8 +459,10 @@ module kh_sched_core
     logic [7:0] crc_ucode_addr;
     logic [3:0] ucode_reg;
 
-    // ROW[k][q] at 128 + 32k + q, UCODE word w at w
-    assign ucode_reg = is_row ? {2'b00, offset[3:2]} : offset[5:2];
+    // ROW[k][q] at 128 + 32k + q, UCODE word w at w. The CRC scan feeds the
+    // stored word a register a cycle through the same select.
+    logic [3:0] crc_line_word;
+    assign ucode_reg = crc_busy ? crc_line_word : is_row ? {2'b00, offset[3:2]} : offset[5:2];
     assign bus_ucode_addr = is_row ? {1'b1, offset[10:4]} : {1'b0, offset[12:6]};
 
     // A bus access to ROW or UCODE replaces word 2 of the step program at the
@@ -472,8 +474,11 @@ module kh_sched_core
     always_ff @(posedge clk) refetch <= bus_pending && is_program && halted && !crc_busy && seq_primed;
     assign refetch_addr = step_len > 7'd2 ? 8'd2 : 8'd2 - {1'b0, step_len};
 
+    // The scan keeps the word it feeds at the port, so a program tail still
+    // running on a halted core fetches nothing meanwhile. The prologue after
+    // the scan fetches its words again.
     always_comb begin
-        ucode_re = seq_read;
+        ucode_re = seq_read && !crc_busy;
         ucode_raddr = seq_addr;
         if (refetch && !seq_read) begin
             ucode_re = 1'b1;
@@ -1217,7 +1222,7 @@ module kh_sched_core
     // come CONFIG, SWITCH, GTERM and TIE from the mirror, the first three
     // registers of every ROW entry, the nine registers of every UCODE word and
     // UCODE_HEADER, each stored word read once and fed a register a cycle.
-    logic [31:0] crc_state;
+    logic [31:0] crc_state, program_read;
     logic [14:0] crc_read;
     logic crc_tables, crc_program, crc_header, crc_tail;
     logic [1:0] crc_back_valid;
@@ -1225,13 +1230,13 @@ module kh_sched_core
     logic [31:0] crc_feed;
     logic [8:0] crc_entry;
     logic [1:0] crc_line_phase;
-    logic [3:0] crc_line_word;
-    logic [287:0] crc_line;
 
+    // A whole word of data enters the reflected CRC as one XOR ahead of the
+    // 32 shifts, which leaves a plain XOR matrix for synthesis
     function automatic logic [31:0] crc32_step(input logic [31:0] crc, input logic [31:0] data);
         logic [31:0] c;
-        c = crc;
-        for (int i = 0; i < 32; i++) c = (c >> 1) ^ ((c[0] ^ data[i]) ? 32'hedb8_8320 : 32'd0);
+        c = crc ^ data;
+        for (int i = 0; i < 32; i++) c = (c >> 1) ^ (c[0] ? 32'hedb8_8320 : 32'd0);
         return c;
     endfunction
 
@@ -1278,18 +1283,17 @@ module kh_sched_core
             end
         end
 
-        // ROW entries, then UCODE words: read, latch, feed
+        // ROW entries, then UCODE words: read, then feed from the port
         if (crc_program) begin
             case (crc_line_phase)
-                2'd0: crc_line_phase <= 2'd1;
-                2'd1: begin
-                    crc_line <= ucode_rdata;
+                2'd0: begin
                     crc_line_word <= '0;
-                    crc_line_phase <= 2'd2;
+                    crc_line_phase <= 2'd1;
                 end
+                2'd1: crc_line_phase <= 2'd2;
                 default: begin
                     crc_feed_valid <= 1'b1;
-                    crc_feed <= crc_line[32*crc_line_word +: 32];
+                    crc_feed <= program_read;
                     crc_line_word <= crc_line_word + 4'd1;
                     if (crc_line_word == (crc_entry[7] ? 4'd8 : 4'd2)) begin
                         crc_line_phase <= 2'd0;
@@ -1342,7 +1346,7 @@ module kh_sched_core
     endfunction
 
     word_t pair_read;
-    logic [31:0] fixed_read, program_read;
+    logic [31:0] fixed_read;
     logic source_pair;
     assign source_pair = is_source && (source_field == 3'd1 || source_field == 3'd2);
 
