@@ -87,8 +87,9 @@ module kh_sched_core
 
     // Register bus decode
     logic [19:0] offset;
-    logic mine, access, bus_pending, waited;
-    logic [31:0] read_data;
+    logic mine, access, bus_pending;
+    logic [1:0] wait_count;
+    logic [31:0] read_stage [3];
     logic refuse, stall, slow;
     assign offset = bus_addr[19:0];
     assign mine = bus_addr[23:20] == BASE;
@@ -180,8 +181,11 @@ module kh_sched_core
         if (rst_cfg || clearing) stall = 1'b1;
     end
 
+    // Read data passes a register stage before bus_rdata, so every read waits
+    // a cycle more than the same write. The count runs over consecutive
+    // cycles without a stall, so the staged data is never from a stalled cycle.
     assign slow = (!bus_we && (is_w || is_j)) || (is_program && !refuse);
-    assign access = bus_pending && !stall && (!slow || waited);
+    assign access = bus_pending && !stall && wait_count >= 2'(slow) + 2'(!bus_we);
 
     logic do_write;
     assign do_write = access && !refuse && bus_we;
@@ -189,18 +193,18 @@ module kh_sched_core
     always_ff @(posedge clk) begin
         bus_ack <= 1'b0;
         bus_err <= 1'b0;
-        waited <= bus_pending && !stall && slow && !waited;
+        wait_count <= bus_pending && !stall && !access ? wait_count + 2'd1 : 2'd0;
         if (bus_req && mine) bus_pending <= 1'b1;
         if (access) begin
             bus_pending <= 1'b0;
             bus_ack <= 1'b1;
             bus_err <= refuse;
-            bus_rdata <= bus_we || refuse ? 32'd0 : read_data;
+            bus_rdata <= bus_we || refuse ? 32'd0 : read_stage[0] | read_stage[1] | read_stage[2];
         end
         if (rst_ctl) begin
             bus_pending <= 1'b0;
             bus_ack <= 1'b0;
-            waited <= 1'b0;
+            wait_count <= '0;
         end
     end
 
@@ -875,60 +879,65 @@ module kh_sched_core
     logic [25:0] sine_operand;
     logic op_pick;
     logic [6:0] op_dest;
-    word_t op_value;
+    word_t op_next;
     logic op_late;
-    logic op_carry_out;
 
     always_comb begin
         op_pick = 1'b0;
         op_dest = '0;
-        op_value = '0;
+        op_next = '0;
         op_late = 1'b0;
         if (nr_rounded && (nr_kind == N_DW || nr_kind == N_SOURCE)) begin
             op_pick = 1'b1;
             op_dest = nr_op_dest;
-            op_value = nr_value;
+            op_next = nr_value;
             op_late = nr_late;
         end
         if (l_out_valid && lr_op_en) begin
             op_pick = 1'b1;
             op_dest = lr_op_dest;
-            op_value = l_out_value;
+            op_next = l_out_value;
             op_late = lr_late;
         end
         if (copy_operand) begin
             op_pick = 1'b1;
             op_dest = now_word.c_dest;
-            op_value = state_rdata[1];
+            op_next = state_rdata[1];
         end
-        // Overflow of RNE18 from the bits alone, without its carry chain
-        op_carry_out = op_value[42:35] == 8'hff ||
-                       (op_value[42:35] == 8'hfe && (&op_value[34:18]) && op_value[17] &&
-                        ((|op_value[16:0]) || op_value[18]));
     end
+
+    // Overflow of RNE18 from the bits alone, without its carry chain
+    function automatic logic rne18_carry(input logic [42:0] op_value);
+        return op_value[42:35] == 8'hff ||
+               (op_value[42:35] == 8'hfe && (&op_value[34:18]) && op_value[17] &&
+                ((|op_value[16:0]) || op_value[18]));
+    endfunction
 
     // The value is registered as it is picked and rounded in the cycle of its
     // write. Its overflow counts in that cycle, which is no later than
-    // step_done, and is found from the bits alone to keep it off the commit path.
-    logic [2:0] op_overflow;
+    // step_done. It is found there from the held value, which keeps the result
+    // tags and the pick off its path.
+    logic [2:0] op_overflow, op_class;
     word_t op_held;
     logic [26:0] op_rounded;
 
     always_ff @(posedge clk) begin
-        op_overflow <= '0;
-        if (op_pick && op_carry_out) begin
-            if (op_dest[6]) op_overflow[2] <= 1'b1;
-            else if (op_late) op_overflow[1] <= 1'b1;
-            else op_overflow[0] <= 1'b1;
+        op_class <= '0;
+        if (op_pick) begin
+            if (op_dest[6]) op_class[2] <= 1'b1;
+            else if (op_late) op_class[1] <= 1'b1;
+            else op_class[0] <= 1'b1;
         end
         operand_we <= op_pick || sine_valid;
         operand_waddr <= sine_valid ? sine_dest : op_dest;
-        op_held <= sine_valid ? operand_value(sine_operand) : op_value;
+        op_held <= sine_valid ? operand_value(sine_operand) : op_next;
         if (rst_ctl) begin
-            op_overflow <= '0;
+            op_class <= '0;
             operand_we <= 1'b0;
         end
     end
+
+    assign op_overflow = rne18_carry(op_held[42:0]) ? op_class : '0;
 
     // An operand passes RNE18 unchanged
     assign op_rounded = rne18(op_held);
@@ -1371,9 +1380,14 @@ module kh_sched_core
             REG_HEADER: fixed_read = {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
             default: fixed_read = '0;
         endcase
-        read_data = half_of(pair_read, source_pair ? source_field == 3'd2 : offset[2]) | fixed_read |
-                    ({32{is_mirror}} & mirror_rdata) | ({32{is_program}} & program_read) |
-                    ({32{is_source && !source_pair}} & source_read[31:0]);
+    end
+
+    // The EBR reads and the wide selects each end in a register of their own
+    always_ff @(posedge clk) begin
+        read_stage[0] <= {32{is_program}} & program_read;
+        read_stage[1] <= half_of(pair_read, source_pair ? source_field == 3'd2 : offset[2]);
+        read_stage[2] <= fixed_read | ({32{is_mirror}} & mirror_rdata) |
+                         ({32{is_source && !source_pair}} & source_read[31:0]);
     end
 
     // Unused outputs of the units
