@@ -31,11 +31,14 @@ module kh_sched_switches (
     logic [4:0] sign_bit;
     assign sign_bit = {sign_lane, sign_switch};
 
+    // Gate numbers 36 to 63 select a zero line, so the select needs no range check
+    logic [63:0] gate_lines;
+    assign gate_lines = {28'd0, gates};
+
     always_comb begin
         for (int k = 0; k < 4; k++)
             for (int i = 0; i < 6; i++)
-                gate_bits[k][i] = switch_kind[k][i][0] && switch_gate[k][i] < 6'd36 &&
-                                  gates[switch_gate[k][i] < 6'd36 ? switch_gate[k][i] : 6'd0];
+                gate_bits[k][i] = switch_kind[k][i][0] && gate_lines[switch_gate[k][i]];
     end
 
     function automatic logic [5:0] state_of(input logic [1:0] kind [6], input logic [5:0] gate,
