@@ -289,8 +289,10 @@ module kh_sched_core
     assign pro_auto = stale && halted && !crc_busy && !rst_cfg && !clearing;
     assign pro_start = load_done || pro_auto;
 
-    // Initial values, history terms at 0 to 31 and unknowns at 32 to 35
-    word_t init_mem [64];
+    // Initial values, history terms at 0 to 31 and unknowns at 32 to 35. The
+    // load reads up to entry 39 but zeroes everything above 35, so 36 entries
+    // (three LUT RAM rows) suffice.
+    word_t init_mem [36];
     logic [5:0] init_addr;
     logic [5:0] load_index;
 
