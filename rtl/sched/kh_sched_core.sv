@@ -60,8 +60,12 @@ module kh_sched_core
     logic [5:0] hdr_pro_len;
     logic [6:0] step_len, pro_len;
 
-    assign step_len = hdr_step_len == '0 ? 7'd1 : hdr_step_len > 7'd96 ? 7'd96 : hdr_step_len;
-    assign pro_len = hdr_pro_len == '0 ? 7'd1 : hdr_pro_len > 6'd32 ? 7'd32 : 7'(hdr_pro_len);
+    // Registered a cycle after the header, which is written only while the
+    // core is halted and some cycles before any use
+    always_ff @(posedge clk) begin
+        step_len <= hdr_step_len == '0 ? 7'd1 : hdr_step_len > 7'd96 ? 7'd96 : hdr_step_len;
+        pro_len <= hdr_pro_len == '0 ? 7'd1 : hdr_pro_len > 6'd32 ? 7'd32 : 7'(hdr_pro_len);
+    end
 
     // Step and program status
     logic in_step, pro_busy, loading, halt_request, refused;
@@ -376,24 +380,35 @@ module kh_sched_core
     assign seq_last = now_active && seq_last_next;
     assign seq_read = seq_shift;
 
-    always_comb begin
+    // The fetch address of t + 3 is registered along with seq_t, so the
+    // address pins of the far EBRs are driven from a register
+    function automatic logic [7:0] fetch_address(input logic signed [7:0] t, input logic [6:0] len,
+                                                 input logic prologue);
         logic [7:0] fetch;
-        fetch = 8'(seq_t + 8'sd3);
-        if (fetch < {1'b0, seq_len}) seq_addr = seq_prologue ? fetch + 8'd96 : fetch;
-        else seq_addr = fetch - {1'b0, seq_len};
-    end
+        fetch = 8'(t + 8'sd3);
+        if (fetch < {1'b0, len}) return prologue ? fetch + 8'd96 : fetch;
+        return fetch - {1'b0, len};
+    endfunction
+
+    logic [7:0] addr_stay, addr_step, addr_start;
+    assign addr_stay = fetch_address(seq_t, seq_len, seq_prologue);
+    assign addr_step = fetch_address(seq_t + 8'sd1, seq_len, seq_prologue);
+    assign addr_start = fetch_address(8'sd0, step_len, 1'b0);
 
     always_ff @(posedge clk) begin
+        seq_addr <= addr_stay;
         if (seq_shift) begin
             word_ahead <= ucode_rdata[WORD_BITS-1:0];
             word_now <= word_ahead;
             seq_t <= seq_t + 8'sd1;
+            seq_addr <= addr_step;
         end
         if (go) seq_primed <= 1'b0;
         if (seq_last) begin
             seq_on <= 1'b0;
             seq_prologue <= 1'b0;
             seq_t <= '0;
+            seq_addr <= addr_start;
             seq_primed <= 1'b1;
         end else if (go) begin
             seq_on <= 1'b1;
@@ -403,6 +418,7 @@ module kh_sched_core
             seq_prologue <= 1'b1;
             seq_primed <= 1'b0;
             seq_t <= -8'sd3;
+            seq_addr <= 8'd96;
         end
         // Word 0's early reads would meet the load's writes; the prologue
         // after the load primes the step program again
@@ -412,6 +428,7 @@ module kh_sched_core
             seq_prologue <= 1'b0;
             seq_primed <= 1'b0;
             seq_t <= '0;
+            seq_addr <= addr_start;
         end
     end
 
@@ -1169,9 +1186,21 @@ module kh_sched_core
     // word 4 or later, after the acknowledge.
     logic source_op, step_first;
     always_ff @(posedge clk) step_first <= go && bus_pending;
-    assign source_op = now_word.s_valid ||
-                       (now_word.n_valid && (now_word.n_first == 2'd2 || now_word.n_pass == 2'd2 ||
-                                             now_word.n_kind == N_SOURCE));
+
+    // Whether word_now holds a source operation is decoded as the word moves
+    // in, which keeps the field decode off the bus write path
+    function automatic logic has_source_op(input logic [WORD_BITS-1:0] word);
+        /* verilator lint_off UNUSEDSIGNAL */
+        ucode_t u;
+        /* verilator lint_on UNUSEDSIGNAL */
+        u = decode(word);
+        return u.s_valid || (u.n_valid && (u.n_first == 2'd2 || u.n_pass == 2'd2 || u.n_kind == N_SOURCE));
+    endfunction
+
+    logic now_source;
+    always_ff @(posedge clk)
+        if (seq_shift) now_source <= has_source_op(word_ahead);
+    assign source_op = now_active && now_source;
 
     logic source_held;
     assign source_lock = (source_held || source_op) && !step_first;
