@@ -390,13 +390,13 @@ module kh_sched_core
         return fetch - {1'b0, len};
     endfunction
 
-    logic [7:0] addr_stay, addr_step, addr_start;
-    assign addr_stay = fetch_address(seq_t, seq_len, seq_prologue);
+    // A header write, the only change of a length, is always followed by a
+    // prologue start before the next shift, so a waiting sequencer holds its address
+    logic [7:0] addr_step, addr_start;
     assign addr_step = fetch_address(seq_t + 8'sd1, seq_len, seq_prologue);
     assign addr_start = fetch_address(8'sd0, step_len, 1'b0);
 
     always_ff @(posedge clk) begin
-        seq_addr <= addr_stay;
         if (seq_shift) begin
             word_ahead <= ucode_rdata[WORD_BITS-1:0];
             word_now <= word_ahead;
