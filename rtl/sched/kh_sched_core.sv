@@ -925,18 +925,20 @@ module kh_sched_core
         end
     end
 
-    // Overflow of RNE18 from the bits alone, without its carry chain
-    function automatic logic rne18_carry(input logic [42:0] op_value);
-        return op_value[42:35] == 8'hff ||
-               (op_value[42:35] == 8'hfe && (&op_value[34:18]) && op_value[17] &&
-                ((|op_value[16:0]) || op_value[18]));
+    // Overflow of RNE18 from the bits alone, without its carry chain, in three
+    // terms: all ones, one below with a full fraction, and the round-up
+    function automatic logic [2:0] rne18_terms(input logic [42:0] op_value);
+        return {op_value[42:35] == 8'hff,
+                op_value[42:35] == 8'hfe && (&op_value[34:18]) && op_value[17],
+                (|op_value[16:0]) || op_value[18]};
     endfunction
 
     // The value is registered as it is picked and rounded in the cycle of its
     // write. Its overflow counts in that cycle, which is no later than
-    // step_done. It is found there from the held value, which keeps the result
-    // tags and the pick off its path.
-    logic [2:0] op_overflow, op_class;
+    // step_done. The terms are registered with the value and only combined in
+    // the write cycle. Had the overflow been found from the held value itself,
+    // synthesis would take it from the rounding adder's carry chain.
+    logic [2:0] op_overflow, op_class, op_terms;
     word_t op_held;
     logic [26:0] op_rounded;
 
@@ -950,13 +952,14 @@ module kh_sched_core
         operand_we <= op_pick || sine_valid;
         operand_waddr <= sine_valid ? sine_dest : op_dest;
         op_held <= sine_valid ? operand_value(sine_operand) : op_next;
+        op_terms <= rne18_terms(op_next[42:0]);
         if (rst_ctl) begin
             op_class <= '0;
             operand_we <= 1'b0;
         end
     end
 
-    assign op_overflow = rne18_carry(op_held[42:0]) ? op_class : '0;
+    assign op_overflow = op_terms[2] || (op_terms[1] && op_terms[0]) ? op_class : '0;
 
     // An operand passes RNE18 unchanged
     assign op_rounded = rne18(op_held);
