@@ -93,7 +93,7 @@ module kh_sched_core
     logic [19:0] offset;
     logic mine, access, bus_pending;
     logic [1:0] wait_count;
-    logic [31:0] read_stage [3];
+    logic [31:0] read_data, program_stage;
     logic refuse, stall, slow;
     assign offset = bus_addr[19:0];
     assign mine = bus_addr[23:20] == BASE;
@@ -185,11 +185,13 @@ module kh_sched_core
         if (rst_cfg || clearing) stall = 1'b1;
     end
 
-    // Read data passes a register stage before bus_rdata, so every read waits
-    // a cycle more than the same write. The count runs over consecutive
-    // cycles without a stall, so the staged data is never from a stalled cycle.
+    // A ROW or UCODE read passes a register after the microprogram EBR, so it
+    // waits a cycle more than the write. The count runs over consecutive cycles
+    // without a stall, so the staged word is never from a stalled cycle. The
+    // other reads keep their timing against the commit, which the top-level
+    // testbench models.
     assign slow = (!bus_we && (is_w || is_j)) || (is_program && !refuse);
-    assign access = bus_pending && !stall && wait_count >= 2'(slow) + 2'(!bus_we);
+    assign access = bus_pending && !stall && wait_count >= 2'(slow) + 2'(!bus_we && is_program);
 
     logic do_write;
     assign do_write = access && !refuse && bus_we;
@@ -203,7 +205,7 @@ module kh_sched_core
             bus_pending <= 1'b0;
             bus_ack <= 1'b1;
             bus_err <= refuse;
-            bus_rdata <= bus_we || refuse ? 32'd0 : read_stage[0] | read_stage[1] | read_stage[2];
+            bus_rdata <= bus_we || refuse ? 32'd0 : program_stage | read_data;
         end
         if (rst_ctl) begin
             bus_pending <= 1'b0;
@@ -1414,15 +1416,11 @@ module kh_sched_core
             REG_HEADER: fixed_read = {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
             default: fixed_read = '0;
         endcase
+        read_data = half_of(pair_read, source_pair ? source_field == 3'd2 : offset[2]) | fixed_read |
+                    ({32{is_mirror}} & mirror_rdata) | ({32{is_source && !source_pair}} & source_read[31:0]);
     end
 
-    // The EBR reads and the wide selects each end in a register of their own
-    always_ff @(posedge clk) begin
-        read_stage[0] <= {32{is_program}} & program_read;
-        read_stage[1] <= half_of(pair_read, source_pair ? source_field == 3'd2 : offset[2]);
-        read_stage[2] <= fixed_read | ({32{is_mirror}} & mirror_rdata) |
-                         ({32{is_source && !source_pair}} & source_read[31:0]);
-    end
+    always_ff @(posedge clk) program_stage <= {32{is_program}} & program_read;
 
     // Unused outputs of the units
     logic unused_outputs;
