@@ -165,6 +165,9 @@ module kh_sched_core
     // Source parameters are held from the first source operation of a step to its cycle 1
     logic source_lock;
 
+    // A STATUS read waits out every cycle in which the step may finish
+    logic status_wait;
+
     // Refusals and waits
     // W, J, ROW and UCODE come from EBRs, so their reads take a cycle more, as
     // do ROW and UCODE writes, which merge one register into the stored word.
@@ -183,6 +186,7 @@ module kh_sched_core
         if (pro_auto) stall = 1'b1;
         if (program_dirty && halted && bus_we && offset == REG_CTRL && bus_wdata[0]) stall = 1'b1;
         if (rst_cfg || clearing) stall = 1'b1;
+        if (!bus_we && offset == REG_STATUS && status_wait) stall = 1'b1;
     end
 
     // A ROW or UCODE read passes a register after the microprogram EBR, so it
@@ -1036,6 +1040,11 @@ module kh_sched_core
 
     // Step control
     logic finish, pro_finish, done_now;
+
+    // Every cycle of finish is covered from registers, the raw step_done bit of
+    // word_now (zero_word keeps it) and go, so a STATUS read never takes the
+    // fault code of the results arriving in its own cycle
+    assign status_wait = in_step && (done_wait || (now_active && (zero_word.step_done || seq_last_next)));
     assign done_now = now_word.step_done || seq_last;
     assign finish = in_step && (done_now || done_wait) && queue_empty && !queue_push;
     assign pro_finish = pro_busy && (now_word.step_done || seq_last);
@@ -1074,12 +1083,15 @@ module kh_sched_core
     assign out_fault = out_done ? out_fault_now : out_fault_held;
     assign step_fault = step_done ? step_fault_now : finish_q ? fault_q != '0 : step_fault_held;
 
-    logic [7:0] fault_code_held;
+    logic [7:0] fault_code_held, status_code;
     always_comb begin
         fault_code = fault_code_held;
         if (finish_q && fault_q != '0) fault_code = {4'd0, fault_q};
         if (step_done && step_fault_now) fault_code = {4'd0, step_faults | faults_now};
     end
+
+    // fault_code as a bus read sees it, outside the cycles of finish
+    assign status_code = finish_q && fault_q != '0 ? {4'd0, fault_q} : fault_code_held;
 
     always_ff @(posedge clk) begin
         if (in_step) begin
@@ -1406,7 +1418,7 @@ module kh_sched_core
                      ({44{is_w_init || is_j_init}} & init_mem[init_addr]) |
                      ({44{is_y}} & y_mem[{y_bank[y_slot], y_slot}]) | ({44{source_pair}} & source_read);
         case (offset)
-            REG_STATUS: fixed_read = {16'd0, fault_code, 4'd0, refused, crc_busy, faulted, running};
+            REG_STATUS: fixed_read = {16'd0, status_code, 4'd0, refused, crc_busy, faulted, running};
             REG_CRC: fixed_read = crc_value;
             REG_INJECT: fixed_read = {31'd0, parity_inject};
             REG_CONFIG: fixed_read = {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m};
@@ -1511,6 +1523,10 @@ module kh_sched_core
         if (now_word.n_valid && now_word.n_pass == 2'd1 && part_we && now_word.n_pass_addr == part_waddr)
             $error("kh_sched_core: N reads part-memory entry %0d in the cycle it is written", part_waddr);
     end
+
+    // A STATUS read never meets a finish
+    always_ff @(posedge clk)
+        if (finish && !status_wait) $error("kh_sched_core: step finishes outside the STATUS read wait");
 
     // Every result of a step lands before its commit
     always_ff @(posedge clk)

@@ -190,3 +190,113 @@ the fault bookkeeping to the cycle after `step_done`.
 - The reciprocal on multipliers (recip branch) is not taken in. `kh_sched_core`
   keeps `rcp` in a register when the reciprocal is done, so any latency up to
   7 cycles meets `det + 8`.
+
+## Own logic, switches and microprogram
+
+The whole design packs into 121 % of the device, so we went through the core's
+own logic, the switch unit and the microprogram for cells that do not change
+behaviour at the ports and registers. We split the own logic by synthesizing
+it with every submodule as a black box (17 s a run) and removing one part at a
+time, then read the netlist of the part that stood out.
+
+The largest waste was outside the own logic. Yosys cannot trust the collision
+behaviour of the two ports of a DP16KD, so for a memory with a registered read
+and a write on the same clock it builds a bypass in the fabric: the write data
+and address in flip-flops and a compare and a multiplexer per bit. The
+microprogram had 300 LUT4 and 298 FF of it and every table lane 305 LUT4 and
+97 FF. Neither memory ever uses a read that meets a write of the same word.
+Tables are written only while no lane is read, and the read that a bus write
+to `UCODE` or `ROW` makes of its own word is never used, because the refetch of
+word 2 follows it. `(* no_rw_check *)` on both memories removes the bypass.
+`kh_table` is outside this work's files and carries only that attribute.
+
+In the own logic, the CRC scan copied each microprogram word into a 288-bit
+line and fed it through a 9:1 select of its own. It now feeds the word through
+the select that bus reads of `UCODE` and `ROW` use, and the sequencer does not
+fetch while the scan runs, so the word stays at the port. The CRC step takes
+the data word as one XOR ahead of the 32 shifts, which is the same function.
+The initial-value memory had 64 entries for 36 used ones and is now 36 deep,
+three LUT RAM rows instead of four (the load reads entries 36 to 39 but zeroes
+them). The switch unit selected each of its 24 gates with a range check and a
+clamp on the gate number. It now indexes 64 lines of which 36 to 63 are tied
+low, which gives the same zero for numbers above 35 with 158 LUT4 fewer.
+
+`make sched-breakdown`, logic cells as above:
+
+| Part | 799e788 | 4cbaea1 |
+|---|---|---|
+| own logic of `kh_sched_core` | 4,097 (3,161 LUT4, 120 CCU2C, 116 LUT RAM) | 3,793 (2,911 LUT4, 126 CCU2C, 105 LUT RAM) |
+| `kh_sched_switches` | 1,233 | 1,069 |
+| `kh_sched_ucode` | 300 | 0 |
+| `kh_table`, four lanes | 1,240 | 32 |
+| whole core | 27,427 (10,801 FF) | 25,475 (9,597 FF) |
+
+One core is 1,952 cells smaller, so the three cores give back about 5,900 of
+the 20,000 that must go. What is left in the own logic is mostly needed. The
+bus read select is about 550 LUT4, the CRC scan 430, the merge of a bus
+register into a 288-bit microprogram word 261 and the state-store write data
+190. The merge could go if each `UCODE` register had its own 36-bit EBR column,
+but that takes a ninth EBR and the core already needs 57 against the 52 of its
+floorplan row, so we left it.
+
+The operand store (`kh_sched_store`, not changed here) has the same bypass.
+With `no_rw_check` on its memory the operand store alone synthesizes to 1,311
+instead of 1,564 LUT4 and 128 instead of 379 FF, and its existing assertion
+already checks that a read never lands on the entry written in that cycle.
+
+## Timing of the control paths
+
+The bus rules leave the acknowledge latency free, so a `ROW` or `UCODE` read
+now passes a register after the 9:1 select and is acknowledged a cycle later.
+We first staged every read this way. `make test-tb-top-resume` then failed
+with two `W` reads, because the top-level testbench takes a read's data from
+the step that has finished at the acknowledge, and a `W` or `Y` read one cycle
+longer fell on the other side of the commit. Only the microprogram reads are
+staged now, since they are refused while the core runs.
+
+The other fixes keep every cycle of the core as it was.
+
+- The source operation of `word_now` is decoded as the word moves in, so the
+  bus write into the source registers no longer waits for the field decode.
+- The program lengths and the sequencer's fetch address are registered, which
+  takes the length clamp, the compare and the wrap off the path into the
+  address pins of the microprogram EBRs at the far edge. A waiting sequencer
+  holds its address, because every length change is followed by a prologue
+  start.
+- The operand overflow is found from three terms registered with the operand
+  and combined in the write cycle. Our first attempt found it from the held
+  operand itself, and synthesis then took it from the carry chain of the
+  rounding adder, which made it the worst path at 73.5 MHz.
+
+`make sched-route`, MHz at 93.75 MHz:
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst paths |
+|---|---|---|---|---|---|
+| 799e788 | 89.8 | 85.8 | 85.8 | 82.7 | microprogram EBR into the bus read data (1, 4), N result tag through the operand pick into the overflow (2), state-store EBR through L's pass-through term into its row exponent (3) |
+| 09b5a8e | 90.7 | 85.0 | 86.9 | | program lengths into the EBR address pins (1), L result into the state-store write address (2), source operation decode through the bus write into the source registers (3) |
+| f3a6039 | 73.5 | | 80.8 | | held operand through the RNE18 carry chain into the faults (1, 3) |
+| 3697e26 | 74.5 | 81.4 | 83.0 | | state-store EBR through L's pass-through term into its row exponent (1, 3), sine unit output into the operand register (2) |
+| 4cbaea1 | @S1 | @S2 | @S3 | @S4 | @PATHS |
+
+@RESULT
+
+```
+@LINES
+```
+
+Every path left on the list runs outside this work's files. The state store
+EBR has no output register (4.1 ns clock to output), and its copy 0 feeds L's
+pass-through term through the issue block into the row exponent of `kh_fdp` in
+the same cycle. The sine operand leaves `kh_sched_sine` through its rounding
+carry chain straight into the operand register of the core. Routing is still
+two thirds of every path.
+
+## Tests
+
+At 4cbaea1 we ran `make test-sched-lint test-sched-smoke test-sched test-tb-sched`
+(all 16 bench runs pass with no errors) and `make test-tb-top-link
+test-tb-top-resume` (seven link tests and pll_resume pass). The smoke run's
+planted faults, the nine timing-rule programs and the planted overflow formula
+are caught as before. Seeds were run on each version as listed, and only
+4cbaea1 has all four. Timing was not closed here, and the state-store and sine
+paths above need the owners of those blocks.
