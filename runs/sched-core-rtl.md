@@ -199,10 +199,11 @@ behaviour at the ports and registers. We split the own logic by synthesizing
 it with every submodule as a black box (17 s a run) and removing one part at a
 time, then read the netlist of the part that stood out.
 
-The largest waste was outside the own logic. Yosys cannot trust the collision
-behaviour of the two ports of a DP16KD, so for a memory with a registered read
-and a write on the same clock it builds a bypass in the fabric: the write data
-and address in flip-flops and a compare and a multiplexer per bit. The
+The largest waste was outside the own logic. A DP16KD returns an undefined
+word when one port reads the address that the other port writes, so for a
+memory whose registered read may meet its write yosys builds a bypass in the
+fabric, which holds the write data and address in flip-flops and adds a
+compare and a multiplexer per bit. The
 microprogram had 300 LUT4 and 298 FF of it and every table lane 305 LUT4 and
 97 FF. Neither memory ever uses a read that meets a write of the same word.
 Tables are written only while no lane is read, and the read that a bus write
@@ -223,19 +224,19 @@ low, which gives the same zero for numbers above 35 with 158 LUT4 fewer.
 
 `make sched-breakdown`, logic cells as above:
 
-| Part | 799e788 | 4cbaea1 |
+| Part | 799e788 | 1aeeb13 |
 |---|---|---|
-| own logic of `kh_sched_core` | 4,097 (3,161 LUT4, 120 CCU2C, 116 LUT RAM) | 3,793 (2,911 LUT4, 126 CCU2C, 105 LUT RAM) |
+| own logic of `kh_sched_core` | 4,097 (3,161 LUT4, 120 CCU2C, 116 LUT RAM) | 3,785 (2,903 LUT4, 126 CCU2C, 105 LUT RAM) |
 | `kh_sched_switches` | 1,233 | 1,069 |
 | `kh_sched_ucode` | 300 | 0 |
 | `kh_table`, four lanes | 1,240 | 32 |
-| whole core | 27,427 (10,801 FF) | 25,475 (9,597 FF) |
+| whole core | 27,427 (10,801 FF) | 25,412 (9,597 FF) |
 
-One core is 1,952 cells smaller, so the three cores give back about 5,900 of
-the 20,000 that must go. What is left in the own logic is mostly needed. The
-bus read select is about 550 LUT4, the CRC scan 430, the merge of a bus
-register into a 288-bit microprogram word 261 and the state-store write data
-190. The merge could go if each `UCODE` register had its own 36-bit EBR column,
+One core is 2,015 cells smaller, so the three cores give back about 6,000 of
+the 20,000 that must go. What is left in the own logic is mostly needed. In a
+count of the logic cones at 09b5a8e, the bus read select took about 550 LUT4,
+the CRC scan 430, the merge of a bus register into a 288-bit microprogram word
+261 and the state-store write data 190. The merge could go if each `UCODE` register had its own 36-bit EBR column,
 but that takes a ninth EBR and the core already needs 57 against the 52 of its
 floorplan row, so we left it.
 
@@ -254,7 +255,8 @@ the step that has finished at the acknowledge, and a `W` or `Y` read one cycle
 longer fell on the other side of the commit. Only the microprogram reads are
 staged now, since they are refused while the core runs.
 
-The other fixes keep every cycle of the core as it was.
+The other fixes keep every cycle of the core as it was, apart from the wait of
+a `STATUS` read.
 
 - The source operation of `word_now` is decoded as the word moves in, so the
   bus write into the source registers no longer waits for the field decode.
@@ -263,6 +265,12 @@ The other fixes keep every cycle of the core as it was.
   address pins of the microprogram EBRs at the far edge. A waiting sequencer
   holds its address, because every length change is followed by a prologue
   start.
+- A `STATUS` read waits out every cycle in which the step may finish. That
+  condition comes from registers, the raw `step_done` bit of `word_now` and
+  `go`, and an assertion checks that it covers every finish. The read then
+  takes its fault code from registers, and the unit results no longer
+  reach `bus_rdata` through the fault bookkeeping. The wait only delays the
+  acknowledge, by the drain of the history queue at most.
 - The operand overflow is found from three terms registered with the operand
   and combined in the write cycle. Our first attempt found it from the held
   operand itself, and synthesis then took it from the carry chain of the
@@ -276,27 +284,44 @@ The other fixes keep every cycle of the core as it was.
 | 09b5a8e | 90.7 | 85.0 | 86.9 | | program lengths into the EBR address pins (1), L result into the state-store write address (2), source operation decode through the bus write into the source registers (3) |
 | f3a6039 | 73.5 | | 80.8 | | held operand through the RNE18 carry chain into the faults (1, 3) |
 | 3697e26 | 74.5 | 81.4 | 83.0 | | state-store EBR through L's pass-through term into its row exponent (1, 3), sine unit output into the operand register (2) |
-| 4cbaea1 | @S1 | @S2 | @S3 | @S4 | @PATHS |
+| 4cbaea1 | stopped | 88.0 | 82.6 | 91.0 | N result tag through the faults into the `STATUS` read data (2, 3), L result into the state-store write address (4) |
+| 1aeeb13 | 82.7 | 87.6 | 84.5 | 88.3 | held operand through the RNE18 adder into the operand store's write bypass (1, 4), state-store EBR through L's pass-through term into its row exponent (2), L result into the state-store write address (3) |
 
-@RESULT
+No seed meets 93.75 MHz. The best is 88.3 MHz (seed 4 of 1aeeb13), and the
+four seeds of 1aeeb13 average 85.7 MHz against 86.0 at 799e788. The paths we
+fixed are gone from the list, but the next ones were only a little shorter.
+Seed 1 of 4cbaea1 was stopped after 12 minutes of routing with 53,000 wires still
+overused, to free its core for 1aeeb13. Seeds 4 and 2 of 1aeeb13:
 
 ```
-@LINES
+Info:   clk-to-q  0.40  0.40 Source op_held_TRELLIS_FF_Q_36.Q
+Info:      setup  0.29  11.33 Source operands.copy[0].mem.0.0_DIB6_TRELLIS_FF_Q.LSR
+Info: 3.98 ns logic, 7.35 ns routing
+Info:   clk-to-q  4.10  4.10 Source states.copy[0].mem.0.1.DOA5
+Info:      setup  0.29  11.42 Source long.row_exp_TRELLIS_FF_Q_2.LSR
+Info: 5.47 ns logic, 5.96 ns routing
 ```
 
-Every path left on the list runs outside this work's files. The state store
-EBR has no output register (4.1 ns clock to output), and its copy 0 feeds L's
-pass-through term through the issue block into the row exponent of `kh_fdp` in
-the same cycle. The sine operand leaves `kh_sched_sine` through its rounding
-carry chain straight into the operand register of the core. Routing is still
-two thirds of every path.
+The paths left end in blocks outside this work's files or run through them.
+Both stores still carry the fabric write bypass described above (the
+`TRELLIS_FF` at `DIB6` and `ADA` of their memories), and the operand's RNE18,
+which the core makes in the cycle of the write, ends there. With
+`no_rw_check` on the stores those paths end at the EBR pins instead. The state
+store EBR has no output register (4.1 ns clock to output), and its copy 0
+feeds L's pass-through term through the issue block into the row exponent of
+`kh_fdp` in the same cycle. At 3697e26 the sine operand also showed up, from
+the rounding carry chain of `kh_sched_sine` straight into the operand register.
+Routing is still two thirds of every path.
 
 ## Tests
 
-At 4cbaea1 we ran `make test-sched-lint test-sched-smoke test-sched test-tb-sched`
-(all 16 bench runs pass with no errors) and `make test-tb-top-link
-test-tb-top-resume` (seven link tests and pll_resume pass). The smoke run's
-planted faults, the nine timing-rule programs and the planted overflow formula
-are caught as before. Seeds were run on each version as listed, and only
-4cbaea1 has all four. Timing was not closed here, and the state-store and sine
-paths above need the owners of those blocks.
+At 1aeeb13 we ran `make test-sched-lint test-sched-smoke test-sched
+test-tb-sched` (49 host tests, all 16 bench runs without errors) and `make
+test-tb-top-link test-tb-top-resume` (the seven link tests and pll_resume
+pass). The smoke run still catches its planted program faults, the nine
+timing-rule programs and the planted overflow formula. The new assertion on
+the `STATUS` wait fires on a copy whose wait leaves out the last word and the
+word's `step_done` bit. Each version was routed on the seeds its row shows.
+Timing is not closed, and the state-store, issue and sine paths above need
+the owners of those blocks. The Icarus four-state run and the netlist smoke
+run were not repeated.
