@@ -283,7 +283,7 @@ a `STATUS` read.
 | 799e788 | 89.8 | 85.8 | 85.8 | 82.7 | microprogram EBR into the bus read data (1, 4), N result tag through the operand pick into the overflow (2), state-store EBR through L's pass-through term into its row exponent (3) |
 | 09b5a8e | 90.7 | 85.0 | 86.9 | | program lengths into the EBR address pins (1), L result into the state-store write address (2), source operation decode through the bus write into the source registers (3) |
 | f3a6039 | 73.5 | | 80.8 | | held operand through the RNE18 carry chain into the faults (1, 3) |
-| 3697e26 | 74.5 | 81.4 | 83.0 | | state-store EBR through L's pass-through term into its row exponent (1, 3), sine unit output into the operand register (2) |
+| c238632 | 74.5 | 81.4 | 83.0 | | state-store EBR through L's pass-through term into its row exponent (1, 3), sine unit output into the operand register (2) |
 | 4cbaea1 | stopped | 88.0 | 82.6 | 91.0 | N result tag through the faults into the `STATUS` read data (2, 3), L result into the state-store write address (4) |
 | 1aeeb13 | 82.7 | 87.6 | 84.5 | 88.3 | held operand through the RNE18 adder into the operand store's write bypass (1, 4), state-store EBR through L's pass-through term into its row exponent (2), L result into the state-store write address (3) |
 
@@ -309,7 +309,7 @@ which the core makes in the cycle of the write, ends there. With
 `no_rw_check` on the stores those paths end at the EBR pins instead. The state
 store EBR has no output register (4.1 ns clock to output), and its copy 0
 feeds L's pass-through term through the issue block into the row exponent of
-`kh_fdp` in the same cycle. At 3697e26 the sine operand also showed up, from
+`kh_fdp` in the same cycle. At c238632 the sine operand also showed up, from
 the rounding carry chain of `kh_sched_sine` straight into the operand register.
 Routing is still two thirds of every path.
 
