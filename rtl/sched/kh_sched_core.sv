@@ -60,8 +60,12 @@ module kh_sched_core
     logic [5:0] hdr_pro_len;
     logic [6:0] step_len, pro_len;
 
-    assign step_len = hdr_step_len == '0 ? 7'd1 : hdr_step_len > 7'd96 ? 7'd96 : hdr_step_len;
-    assign pro_len = hdr_pro_len == '0 ? 7'd1 : hdr_pro_len > 6'd32 ? 7'd32 : 7'(hdr_pro_len);
+    // Registered a cycle after the header, which is written only while the
+    // core is halted and some cycles before any use
+    always_ff @(posedge clk) begin
+        step_len <= hdr_step_len == '0 ? 7'd1 : hdr_step_len > 7'd96 ? 7'd96 : hdr_step_len;
+        pro_len <= hdr_pro_len == '0 ? 7'd1 : hdr_pro_len > 6'd32 ? 7'd32 : 7'(hdr_pro_len);
+    end
 
     // Step and program status
     logic in_step, pro_busy, loading, halt_request, refused;
@@ -88,8 +92,9 @@ module kh_sched_core
 
     // Register bus decode
     logic [19:0] offset;
-    logic mine, access, bus_pending, waited;
-    logic [31:0] read_data;
+    logic mine, access, bus_pending;
+    logic [1:0] wait_count;
+    logic [31:0] read_data, program_stage;
     logic refuse, stall, slow;
     assign offset = bus_addr[19:0];
     assign mine = bus_addr[23:20] == BASE;
@@ -161,6 +166,9 @@ module kh_sched_core
     // Source parameters are held from the first source operation of a step to its cycle 1
     logic source_lock, source_wait;
 
+    // A STATUS read waits out every cycle in which the step may finish
+    logic status_wait;
+
     // Refusals and waits
     // W, J, ROW and UCODE come from EBRs, so their reads take a cycle more, as
     // do ROW and UCODE writes, which merge one register into the stored word.
@@ -179,10 +187,16 @@ module kh_sched_core
         if (pro_auto) stall = 1'b1;
         if (program_dirty && halted && bus_we && offset == REG_CTRL && bus_wdata[0]) stall = 1'b1;
         if (rst_cfg || clearing) stall = 1'b1;
+        if (!bus_we && offset == REG_STATUS && status_wait) stall = 1'b1;
     end
 
+    // A ROW or UCODE read passes a register after the microprogram EBR, so it
+    // waits a cycle more than the write. The count runs over consecutive cycles
+    // without a stall, so the staged word is never from a stalled cycle. The
+    // other reads keep their timing against the commit, which the top-level
+    // testbench models.
     assign slow = (!bus_we && (is_w || is_j)) || (is_program && !refuse);
-    assign access = bus_pending && !stall && (!slow || waited);
+    assign access = bus_pending && !stall && wait_count >= 2'(slow) + 2'(!bus_we && is_program);
 
     logic do_write;
     assign do_write = access && !refuse && bus_we;
@@ -190,18 +204,18 @@ module kh_sched_core
     always_ff @(posedge clk) begin
         bus_ack <= 1'b0;
         bus_err <= 1'b0;
-        waited <= bus_pending && !stall && slow && !waited;
+        wait_count <= bus_pending && !stall && !access ? wait_count + 2'd1 : 2'd0;
         if (bus_req && mine) bus_pending <= 1'b1;
         if (access) begin
             bus_pending <= 1'b0;
             bus_ack <= 1'b1;
             bus_err <= refuse;
-            bus_rdata <= bus_we || refuse ? 32'd0 : read_data;
+            bus_rdata <= bus_we || refuse ? 32'd0 : program_stage | read_data;
         end
         if (rst_ctl) begin
             bus_pending <= 1'b0;
             bus_ack <= 1'b0;
-            waited <= 1'b0;
+            wait_count <= '0;
         end
     end
 
@@ -288,8 +302,10 @@ module kh_sched_core
     assign refresh_start = pro_due && uneven;
     assign pro_start = (pro_due && !uneven) || refresh_done;
 
-    // Initial values, history terms at 0 to 31 and unknowns at 32 to 35
-    word_t init_mem [64];
+    // Initial values, history terms at 0 to 31 and unknowns at 32 to 35. The
+    // load reads up to entry 39 but zeroes everything above 35, so 36 entries
+    // (three LUT RAM rows) suffice.
+    word_t init_mem [36];
     logic [5:0] init_addr;
     logic [5:0] load_index;
 
@@ -404,24 +420,35 @@ module kh_sched_core
     assign seq_last = now_active && seq_last_next;
     assign seq_read = seq_shift;
 
-    always_comb begin
+    // The fetch address of t + 3 is registered along with seq_t, so the
+    // address pins of the far EBRs are driven from a register
+    function automatic logic [7:0] fetch_address(input logic signed [7:0] t, input logic [6:0] len,
+                                                 input logic prologue);
         logic [7:0] fetch;
-        fetch = 8'(seq_t + 8'sd3);
-        if (fetch < {1'b0, seq_len}) seq_addr = seq_prologue ? fetch + 8'd96 : fetch;
-        else seq_addr = fetch - {1'b0, seq_len};
-    end
+        fetch = 8'(t + 8'sd3);
+        if (fetch < {1'b0, len}) return prologue ? fetch + 8'd96 : fetch;
+        return fetch - {1'b0, len};
+    endfunction
+
+    // A header write, the only change of a length, is always followed by a
+    // prologue start before the next shift, so a waiting sequencer holds its address
+    logic [7:0] addr_step, addr_start;
+    assign addr_step = fetch_address(seq_t + 8'sd1, seq_len, seq_prologue);
+    assign addr_start = fetch_address(8'sd0, step_len, 1'b0);
 
     always_ff @(posedge clk) begin
         if (seq_shift) begin
             word_ahead <= ucode_rdata[WORD_BITS-1:0];
             word_now <= word_ahead;
             seq_t <= seq_t + 8'sd1;
+            seq_addr <= addr_step;
         end
         if (go) seq_primed <= 1'b0;
         if (seq_last) begin
             seq_on <= 1'b0;
             seq_prologue <= 1'b0;
             seq_t <= '0;
+            seq_addr <= addr_start;
             seq_primed <= 1'b1;
         end else if (go) begin
             seq_on <= 1'b1;
@@ -431,6 +458,7 @@ module kh_sched_core
             seq_prologue <= 1'b1;
             seq_primed <= 1'b0;
             seq_t <= -8'sd3;
+            seq_addr <= 8'd96;
         end
         // Word 0's early reads would meet the load's writes; the prologue
         // after the load primes the step program again
@@ -440,6 +468,7 @@ module kh_sched_core
             seq_prologue <= 1'b0;
             seq_primed <= 1'b0;
             seq_t <= '0;
+            seq_addr <= addr_start;
         end
     end
 
@@ -493,8 +522,10 @@ module kh_sched_core
     logic [7:0] crc_ucode_addr;
     logic [3:0] ucode_reg;
 
-    // ROW[k][q] at 128 + 32k + q, UCODE word w at w
-    assign ucode_reg = is_row ? {2'b00, offset[3:2]} : offset[5:2];
+    // ROW[k][q] at 128 + 32k + q, UCODE word w at w. The CRC scan feeds the
+    // stored word a register a cycle through the same select.
+    logic [3:0] crc_line_word;
+    assign ucode_reg = crc_busy ? crc_line_word : is_row ? {2'b00, offset[3:2]} : offset[5:2];
     assign bus_ucode_addr = is_row ? {1'b1, offset[10:4]} : {1'b0, offset[12:6]};
 
     // A bus access to ROW or UCODE replaces word 2 of the step program at the
@@ -506,8 +537,11 @@ module kh_sched_core
     always_ff @(posedge clk) refetch <= bus_pending && is_program && halted && !crc_busy && seq_primed;
     assign refetch_addr = step_len > 7'd2 ? 8'd2 : 8'd2 - {1'b0, step_len};
 
+    // The scan keeps the word it feeds at the port, so a program tail still
+    // running on a halted core fetches nothing meanwhile. The prologue after
+    // the scan fetches its words again.
     always_comb begin
-        ucode_re = seq_read;
+        ucode_re = seq_read && !crc_busy;
         ucode_raddr = seq_addr;
         if (refetch && !seq_read) begin
             ucode_re = 1'b1;
@@ -911,60 +945,68 @@ module kh_sched_core
     logic [25:0] sine_operand;
     logic op_pick;
     logic [6:0] op_dest;
-    word_t op_value;
+    word_t op_next;
     logic op_late;
-    logic op_carry_out;
 
     always_comb begin
         op_pick = 1'b0;
         op_dest = '0;
-        op_value = '0;
+        op_next = '0;
         op_late = 1'b0;
         if (nr_rounded && (nr_kind == N_DW || nr_kind == N_SOURCE)) begin
             op_pick = 1'b1;
             op_dest = nr_op_dest;
-            op_value = nr_value;
+            op_next = nr_value;
             op_late = nr_late;
         end
         if (l_out_valid && lr_op_en) begin
             op_pick = 1'b1;
             op_dest = lr_op_dest;
-            op_value = l_out_value;
+            op_next = l_out_value;
             op_late = lr_late;
         end
         if (copy_operand) begin
             op_pick = 1'b1;
             op_dest = now_word.c_dest;
-            op_value = state_rdata[1];
+            op_next = state_rdata[1];
         end
-        // Overflow of RNE18 from the bits alone, without its carry chain
-        op_carry_out = op_value[42:35] == 8'hff ||
-                       (op_value[42:35] == 8'hfe && (&op_value[34:18]) && op_value[17] &&
-                        ((|op_value[16:0]) || op_value[18]));
     end
+
+    // Overflow of RNE18 from the bits alone, without its carry chain, in three
+    // terms: all ones, one below with a full fraction, and the round-up
+    function automatic logic [2:0] rne18_terms(input logic [42:0] op_value);
+        return {op_value[42:35] == 8'hff,
+                op_value[42:35] == 8'hfe && (&op_value[34:18]) && op_value[17],
+                (|op_value[16:0]) || op_value[18]};
+    endfunction
 
     // The value is registered as it is picked and rounded in the cycle of its
     // write. Its overflow counts in that cycle, which is no later than
-    // step_done, and is found from the bits alone to keep it off the commit path.
-    logic [2:0] op_overflow;
+    // step_done. The terms are registered with the value and only combined in
+    // the write cycle. Had the overflow been found from the held value itself,
+    // synthesis would take it from the rounding adder's carry chain.
+    logic [2:0] op_overflow, op_class, op_terms;
     word_t op_held;
     logic [26:0] op_rounded;
 
     always_ff @(posedge clk) begin
-        op_overflow <= '0;
-        if (op_pick && op_carry_out) begin
-            if (op_dest[6]) op_overflow[2] <= 1'b1;
-            else if (op_late) op_overflow[1] <= 1'b1;
-            else op_overflow[0] <= 1'b1;
+        op_class <= '0;
+        if (op_pick) begin
+            if (op_dest[6]) op_class[2] <= 1'b1;
+            else if (op_late) op_class[1] <= 1'b1;
+            else op_class[0] <= 1'b1;
         end
         operand_we <= op_pick || sine_valid;
         operand_waddr <= sine_valid ? sine_dest : op_dest;
-        op_held <= sine_valid ? operand_value(sine_operand) : op_value;
+        op_held <= sine_valid ? operand_value(sine_operand) : op_next;
+        op_terms <= rne18_terms(op_next[42:0]);
         if (rst_ctl) begin
-            op_overflow <= '0;
+            op_class <= '0;
             operand_we <= 1'b0;
         end
     end
+
+    assign op_overflow = op_terms[2] || (op_terms[1] && op_terms[0]) ? op_class : '0;
 
     // An operand passes RNE18 unchanged
     assign op_rounded = rne18(op_held);
@@ -1039,6 +1081,11 @@ module kh_sched_core
 
     // Step control
     logic finish, pro_finish, done_now;
+
+    // Every cycle of finish is covered from registers, the raw step_done bit of
+    // word_now (zero_word keeps it) and go, so a STATUS read never takes the
+    // fault code of the results arriving in its own cycle
+    assign status_wait = in_step && (done_wait || (now_active && (zero_word.step_done || seq_last_next)));
     assign done_now = now_word.step_done || seq_last;
     assign finish = in_step && (done_now || done_wait) && queue_empty && !queue_push;
     assign pro_finish = pro_busy && (now_word.step_done || seq_last);
@@ -1076,12 +1123,15 @@ module kh_sched_core
     assign out_fault = out_done ? out_fault_now : out_fault_held;
     assign step_fault = step_done ? step_fault_now : finish_q ? fault_q != '0 : step_fault_held;
 
-    logic [7:0] fault_code_held;
+    logic [7:0] fault_code_held, status_code;
     always_comb begin
         fault_code = fault_code_held;
         if (finish_q && fault_q != '0) fault_code = {4'd0, fault_q};
         if (step_done && step_fault_now) fault_code = {4'd0, step_faults | faults_now};
     end
+
+    // fault_code as a bus read sees it, outside the cycles of finish
+    assign status_code = finish_q && fault_q != '0 ? {4'd0, fault_q} : fault_code_held;
 
     always_ff @(posedge clk) begin
         if (in_step) begin
@@ -1193,9 +1243,21 @@ module kh_sched_core
     // word 4 or later, after the acknowledge.
     logic source_op, step_first;
     always_ff @(posedge clk) step_first <= go && bus_pending;
-    assign source_op = now_word.s_valid ||
-                       (now_word.n_valid && (now_word.n_first == 2'd2 || now_word.n_pass == 2'd2 ||
-                                             now_word.n_kind == N_SOURCE));
+
+    // Whether word_now holds a source operation is decoded as the word moves
+    // in, which keeps the field decode off the bus write path
+    function automatic logic has_source_op(input logic [WORD_BITS-1:0] word);
+        /* verilator lint_off UNUSEDSIGNAL */
+        ucode_t u;
+        /* verilator lint_on UNUSEDSIGNAL */
+        u = decode(word);
+        return u.s_valid || (u.n_valid && (u.n_first == 2'd2 || u.n_pass == 2'd2 || u.n_kind == N_SOURCE));
+    endfunction
+
+    logic now_source;
+    always_ff @(posedge clk)
+        if (seq_shift) now_source <= has_source_op(word_ahead);
+    assign source_op = now_active && now_source;
 
     logic source_held;
     assign source_lock = (source_held || source_op) && !step_first;
@@ -1260,7 +1322,7 @@ module kh_sched_core
     // come CONFIG, SWITCH, GTERM and TIE from the mirror, the first three
     // registers of every ROW entry, the nine registers of every UCODE word and
     // UCODE_HEADER, each stored word read once and fed a register a cycle.
-    logic [31:0] crc_state;
+    logic [31:0] crc_state, program_read;
     logic [14:0] crc_read;
     logic crc_tables, crc_program, crc_header, crc_tail;
     logic [1:0] crc_back_valid;
@@ -1268,13 +1330,13 @@ module kh_sched_core
     logic [31:0] crc_feed;
     logic [8:0] crc_entry;
     logic [1:0] crc_line_phase;
-    logic [3:0] crc_line_word;
-    logic [287:0] crc_line;
 
+    // A whole word of data enters the reflected CRC as one XOR ahead of the
+    // 32 shifts, which leaves a plain XOR matrix for synthesis
     function automatic logic [31:0] crc32_step(input logic [31:0] crc, input logic [31:0] data);
         logic [31:0] c;
-        c = crc;
-        for (int i = 0; i < 32; i++) c = (c >> 1) ^ ((c[0] ^ data[i]) ? 32'hedb8_8320 : 32'd0);
+        c = crc ^ data;
+        for (int i = 0; i < 32; i++) c = (c >> 1) ^ (c[0] ? 32'hedb8_8320 : 32'd0);
         return c;
     endfunction
 
@@ -1321,18 +1383,17 @@ module kh_sched_core
             end
         end
 
-        // ROW entries, then UCODE words: read, latch, feed
+        // ROW entries, then UCODE words: read, then feed from the port
         if (crc_program) begin
             case (crc_line_phase)
-                2'd0: crc_line_phase <= 2'd1;
-                2'd1: begin
-                    crc_line <= ucode_rdata;
+                2'd0: begin
                     crc_line_word <= '0;
-                    crc_line_phase <= 2'd2;
+                    crc_line_phase <= 2'd1;
                 end
+                2'd1: crc_line_phase <= 2'd2;
                 default: begin
                     crc_feed_valid <= 1'b1;
-                    crc_feed <= crc_line[32*crc_line_word +: 32];
+                    crc_feed <= program_read;
                     crc_line_word <= crc_line_word + 4'd1;
                     if (crc_line_word == (crc_entry[7] ? 4'd8 : 4'd2)) begin
                         crc_line_phase <= 2'd0;
@@ -1385,7 +1446,7 @@ module kh_sched_core
     endfunction
 
     word_t pair_read;
-    logic [31:0] fixed_read, program_read;
+    logic [31:0] fixed_read;
     logic source_pair;
     assign source_pair = is_source && (source_field == 3'd1 || source_field == 3'd2);
 
@@ -1400,7 +1461,7 @@ module kh_sched_core
                      ({44{is_w_init || is_j_init}} & init_mem[init_addr]) |
                      ({44{is_y}} & y_mem[{y_bank[y_slot], y_slot}]) | ({44{source_pair}} & source_read);
         case (offset)
-            REG_STATUS: fixed_read = {16'd0, fault_code, 4'd0, refused, crc_busy, faulted, running};
+            REG_STATUS: fixed_read = {16'd0, status_code, 4'd0, refused, crc_busy, faulted, running};
             REG_CRC: fixed_read = crc_value;
             REG_INJECT: fixed_read = {31'd0, parity_inject};
             REG_CONFIG: fixed_read = {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m};
@@ -1411,9 +1472,10 @@ module kh_sched_core
             default: fixed_read = '0;
         endcase
         read_data = half_of(pair_read, source_pair ? source_field == 3'd2 : offset[2]) | fixed_read |
-                    ({32{is_mirror}} & mirror_rdata) | ({32{is_program}} & program_read) |
-                    ({32{is_source && !source_pair}} & source_read[31:0]);
+                    ({32{is_mirror}} & mirror_rdata) | ({32{is_source && !source_pair}} & source_read[31:0]);
     end
+
+    always_ff @(posedge clk) program_stage <= {32{is_program}} & program_read;
 
     // Unused outputs of the units
     logic unused_outputs;
@@ -1504,6 +1566,10 @@ module kh_sched_core
         if (now_word.n_valid && now_word.n_pass == 2'd1 && part_we && now_word.n_pass_addr == part_waddr)
             $error("kh_sched_core: N reads part-memory entry %0d in the cycle it is written", part_waddr);
     end
+
+    // A STATUS read never meets a finish
+    always_ff @(posedge clk)
+        if (finish && !status_wait) $error("kh_sched_core: step finishes outside the STATUS read wait");
 
     // Every result of a step lands before its commit
     always_ff @(posedge clk)
