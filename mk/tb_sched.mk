@@ -151,13 +151,29 @@ $(TB_NETLIST_SCHED_BIN): $(TB_NETLIST_SCHED)/core_syn.v tb/netlist/sched_core_wr
 	  tb/sched/sched_tb.cpp $(call TB_SCHED_ABS,$(filter-out model/runner.cpp,$(wildcard model/*.cpp))) \
 	  > $(TB_NETLIST_SCHED)/build.log 2>&1 || { tail -30 $(TB_NETLIST_SCHED)/build.log; echo "test-tb-netlist-sched: FAIL, build"; exit 1; }
 
-test-tb-netlist-sched: $(TB_NETLIST_SCHED_BIN) tb-sched-images
+# Images of its own, since the bench of the RTL may be building its images at the same time
+TB_NETLIST_CASES := $(TB_NETLIST_SCHED)/cases
+
+$(TB_NETLIST_CASES)/forced.image.json: tests/cases/converters/forced.net tb/sched/add_ucode.py $(wildcard $(SCHED_HOST)/kinglet/*.py)
+	@mkdir -p $(@D)/compiled
+	$(TB_SCHED_COMPILE) $< -o $(@D)/compiled/forced.image.json > $@.log 2>&1 || { cat $@.log; echo "$@: FAIL, the compiler refused it"; exit 1; }
+	@$(call tb_sched_ucode,$(@D)/compiled/forced.image.json,$@)
+
+$(TB_NETLIST_CASES)/forced.stim: $(TB_NETLIST_CASES)/forced.image.json
+	$(TB_SCHED_HOST_PATH) $(PYTHON) -m kinglet.converters --duration 0.002 $(TB_NETLIST_CASES) forced > /dev/null
+
+$(TB_NETLIST_CASES)/lane1.image.json: tests/cases/tb/lane1.image.json tb/sched/add_ucode.py $(wildcard $(SCHED_HOST)/kinglet/*.py)
+	@mkdir -p $(@D)
+	@rm -f $@.log
+	@$(call tb_sched_ucode,$<,$@)
+
+test-tb-netlist-sched: $(TB_NETLIST_SCHED_BIN) $(addprefix $(TB_NETLIST_CASES)/,forced.image.json forced.stim lane1.image.json)
 	@set -o pipefail; limit=$$(( $(TB_SCHED_DEADLINE) - $$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_dac) \
 	  - $$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_state) + 1 )) || exit 1; \
-	  $< +image=$(TB_SCHED_CASES)/forced.image.json +test=steps +stim=$(TB_SCHED_CASES)/forced.stim +out_limit=$$limit \
+	  $< +image=$(TB_NETLIST_CASES)/forced.image.json +test=steps +stim=$(TB_NETLIST_CASES)/forced.stim +out_limit=$$limit \
 	    | tee $(TB_NETLIST_SCHED)/forced-steps.log || exit 1; \
-	  $< +image=$(TB_SCHED_CASES)/lane1.image.json +test=load +out_limit=$$limit | tee $(TB_NETLIST_SCHED)/lane1-load.log || exit 1; \
-	  $(PYTHON) tb/sched/corrupt_image.py $(TB_SCHED_CASES)/lane1.image.json negate -o $(TB_NETLIST_SCHED)/negate.image.json \
+	  $< +image=$(TB_NETLIST_CASES)/lane1.image.json +test=load +out_limit=$$limit | tee $(TB_NETLIST_SCHED)/lane1-load.log || exit 1; \
+	  $(PYTHON) tb/sched/corrupt_image.py $(TB_NETLIST_CASES)/lane1.image.json negate -o $(TB_NETLIST_SCHED)/negate.image.json \
 	    > /dev/null || exit 1; \
 	  if $< +image=$(TB_NETLIST_SCHED)/negate.image.json +test=steps +out_limit=$$limit > $(TB_NETLIST_SCHED)/plant.log 2>&1; then \
 	    echo "test-tb-netlist-sched: FAIL, the corrupted microprogram passed"; exit 1; fi; \

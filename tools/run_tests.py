@@ -14,12 +14,13 @@ targets = sys.argv[1:]
 log_dir = os.path.join(os.environ.get("BUILD", "build"), "test-logs")
 os.makedirs(log_dir, exist_ok=True)
 # The whole-design synthesis and the netlist bench take most of the run, so
-# they start first on workers of their own and the other targets follow one
-# after another on the third; targets that share build products then never
-# run at the same time
-jobs = int(os.environ.get("TEST_JOBS", "3"))
+# each starts first on a worker of its own, and the other targets follow one
+# after another on one more worker; targets that share build products then
+# never run at the same time
 LONG_TARGETS = ["pack-check", "test-tb-netlist-sched"]
-targets = [t for t in targets if t in LONG_TARGETS] + [t for t in targets if t not in LONG_TARGETS]
+long_targets = [t for t in targets if t in LONG_TARGETS]
+short_targets = [t for t in targets if t not in LONG_TARGETS]
+targets = long_targets + short_targets
 
 
 def run(target):
@@ -45,29 +46,37 @@ if os.path.exists(KNOWN):
 
 failed = []
 expected = []
-with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-    for target, code, seconds, log_path in pool.map(run, targets):
-        with open(log_path) as log:
-            text = log.read()
-        entry = known.get(target)
-        if entry and code != 0 and re.search(entry["signature"], text):
-            verdict = "XFAIL"
-            expected.append(target)
-        elif entry and code == 0:
-            verdict = "XPASS"
+def run_all(names):
+    return [run(name) for name in names]
+
+
+with concurrent.futures.ThreadPoolExecutor(max_workers=len(long_targets) + 1) as pool:
+    futures = [pool.submit(run, name) for name in long_targets]
+    rest = pool.submit(run_all, short_targets)
+    results = [future.result() for future in futures] + rest.result()
+
+for target, code, seconds, log_path in results:
+    with open(log_path) as log:
+        text = log.read()
+    entry = known.get(target)
+    if entry and code != 0 and re.search(entry["signature"], text):
+        verdict = "XFAIL"
+        expected.append(target)
+    elif entry and code == 0:
+        verdict = "XPASS"
+        failed.append(target)
+    else:
+        verdict = "PASS" if code == 0 else "FAIL"
+        if code != 0:
             failed.append(target)
-        else:
-            verdict = "PASS" if code == 0 else "FAIL"
-            if code != 0:
-                failed.append(target)
-        print(f"{verdict} {target} ({seconds:.0f} s)", flush=True)
-        if verdict == "XFAIL":
-            print(f"    known failure: {entry['reason']}")
-        elif verdict == "XPASS":
-            print(f"    listed as a known failure in {KNOWN} but passed: update the list")
-        elif verdict == "FAIL":
-            tail = text.splitlines()[-30:]
-            print("".join("    " + line + "\n" for line in tail), end="")
+    print(f"{verdict} {target} ({seconds:.0f} s)", flush=True)
+    if verdict == "XFAIL":
+        print(f"    known failure: {entry['reason']}")
+    elif verdict == "XPASS":
+        print(f"    listed as a known failure in {KNOWN} but passed: update the list")
+    elif verdict == "FAIL":
+        tail = text.splitlines()[-30:]
+        print("".join("    " + line + "\n" for line in tail), end="")
 
 if expected:
     print(f"{len(expected)} known failures, each listed with its reason in {KNOWN}")
