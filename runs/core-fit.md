@@ -1,0 +1,110 @@
+# core-fit: the whole design into the device
+
+At 799e788 three scheduled cores and the system units needed 101,685 logic
+cells, 121 % of the LFE5U-85F (`pack-check`), so nothing could be placed. One
+core was 27,427 cells with its hierarchy kept (`make sched-breakdown`), the
+DAC block 10,146 and the capture and Ethernet units about 9,700. This round
+cut every one of them without a change at the ports, in the register map, in
+the bit-exact results or in the microprogram's timing rules, and the whole
+design now packs into 93 %.
+
+## Cause and fix
+
+Most of the core's excess was not arithmetic but bookkeeping around memories
+and multiplexers.
+
+- Stores. Every banked entry of the operand and state stores had its own
+  bank bit and written mark, and every read port looked up the bits of two
+  candidate addresses. The stores now have one bank bit each (scheduled core
+  page, Stores). That is equivalent only under three program rules, which
+  `host/kinglet/ucode.py` checks on every encoded program, and with two core
+  changes: the prologue writes the copy that is read and does not flip, and a
+  refresh copies j, w and dw into the other copy after a load and before the
+  first prologue after a program write. Operand store 1,570 to 110 cells,
+  state store 728 to 75.
+- Read-write collision logic. yosys built a write bypass around every table,
+  store and microprogram EBR in case a read meets the write of its word. None
+  of them is ever read while that word is written, so the memories are marked
+  `no_rw_check`, and a simulation check reports any collision. Tables 310 to 8
+  cells a lane, microprogram 300 to 0.
+- Sources. Constants, amplitudes, offsets, phases and increments moved from
+  1,288 flip-flops with 8-way read multiplexers into 8-entry LUT RAMs; each
+  phase owes its advance from `step_start` and is written back by one shared
+  adder, with reads adding the owed increment, so the compiler's rule (no
+  source operation before word 4) stands. 2,485 to 735 cells.
+  `test-sched-sources` runs the new unit against the flip-flop form.
+- Issue block. L takes a two-beat row's first beat itself (`kh_fdp` gains a
+  SPLIT mode, tested bit for bit in a new configuration), so the held beat and
+  its eight-way choice went; an unused N slot clears only sign and exponent;
+  the illegal-exponent check runs after the selection. 4,308 to 2,720 cells.
+- Core control. The CRC scan reads the microprogram through the bus register
+  select instead of its own 288-bit copy, the initial-value memory keeps only
+  the 36 entries read, the switch unit's gate select lost its range check,
+  and bus reads of `ROW` and `UCODE` are staged. Own logic 4,097 to 3,778,
+  switches 1,233 to 1,069.
+- DAC block. Where a multiplexer fed a register and its select was known a
+  cycle ahead, one register per input is loaded or cleared through the
+  flip-flop's synchronous reset and the reader ORs them (channel captures 139
+  to 45 cells each); the code pipeline's close-term sum, tie test and coarse
+  product shift were rewritten exactly (1,110 to 777 cells each, checked on 40
+  million vectors against `kh_dac_code_ref`). 10,134 to 8,062 cells
+  (`runs/dac-area.md`).
+- Capture and Ethernet. Slot values once per signal in LUT RAM, readout head
+  words in LUT RAM, cheaper FIFO pointer clears. 9,704 to 8,519 cells
+  (`runs/sys-area.md`).
+
+## Results
+
+`make sched-breakdown`, logic cells (LUT4 + 2 CCU2C + 6 DPR16X4):
+
+| Part of one core | 799e788 | d2598c0 |
+|---|---|---|
+| long unit L | 5,320 | 5,308 |
+| narrow unit N | 4,184 | 4,184 |
+| issue block | 4,308 | 2,720 |
+| own logic | 4,097 | 3,778 |
+| sources (with their LUT RAMs) | 2,485 | 734 |
+| operand and state stores | 2,298 | 185 |
+| value file and part memory | 1,602 | 1,602 |
+| switches | 1,233 | 1,069 |
+| table stores, four lanes | 1,240 | 32 |
+| microprogram | 300 | 0 |
+| reciprocal and sine value | 360 | 360 |
+| whole core | 27,427 | 19,972 |
+| flip-flops | 10,801 | 7,337 |
+
+Whole design, `make pack-check` (nextpnr `--pack-only`):
+
+| Commit | TRELLIS_COMB | Share | TRELLIS_FF |
+|---|---|---|---|
+| 0a828b6 | 101,685 | 121 % | 42,518 |
+| 0d7915b (stores, sources, issue, capture and Ethernet) | 82,572 | 98 % | 34,352 |
+| 2805d82 (and the DAC block) | 80,310 | 96 % | 36,705 |
+| d2598c0 (and the core control) | 78,477 | 93 % | 34,500 |
+
+```
+DP16KD               185      208    88%
+MULT18X18D            81      156    51%
+TRELLIS_FF         34500    83640    41%
+TRELLIS_COMB       78477    83640    93%
+report.py: the packed design fits the device
+```
+
+## Tests
+
+At d2598c0, `make test` passed every target but `test-tb-top-steps` (a
+half-built top bench: two targets built it at once on the new third worker of
+`tools/run_tests.py`; fixed in the next commit, after which it fails with its
+listed signature only) and the listed `test-arith-latency`. The core
+testbench gained ten runs for the gaps these changes opened (every lane's
+parity and exponent checks, the refresh; `runs/tb-sched.md`), and
+`test-tb-netlist-sched` runs the bench on the synthesized core.
+
+## What is not met
+
+- The core is 19,972 cells against the plan's 20,400 (met) but the
+  customer's 12,400 (missed); the whole design is 93 % of the device against
+  the architecture's aim of about 70 % for routing at 93.75 MHz.
+- The DAC block is 8,062 cells against about 5,000.
+- The core alone routes at 82.7 to 88.3 MHz out of context at 1aeeb13
+  (`runs/sched-core-rtl.md`), below 93.75.
