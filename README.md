@@ -19,10 +19,11 @@ line `N passed, N failed`. A check listed in `tests/known_failures.tsv` is
 reported as `XFAIL` when it fails with its stated signature and does not fail
 the run; it fails the run if it passes or fails some other way. CI calls
 `make test` from `.ci/run`, which first installs the packages the checks use.
-The whole-design synthesis inside `pack-check` takes 10 to 15 minutes and runs
-beside the other checks, so a CI run from a clean clone takes 13 to 19
-minutes (13 minutes with 675 s for `pack-check` on the run at 0e075ca, 19
-minutes with 862 s on the run at 86ef2a0, on a busier machine).
+The whole-design synthesis inside `pack-check` (about 10 minutes) and the
+core bench on the synthesized core, `test-tb-netlist-sched` (about 6 to 11
+minutes), each run on a worker of their own, and the other checks follow one
+after another on a third. The run at d2598c0 took 609 s for `pack-check` and
+379 s for the netlist bench on a machine with other work running.
 
 | Command | What it does |
 |---|---|
@@ -31,7 +32,7 @@ minutes with 862 s on the run at 86ef2a0, on a busier machine).
 | `make host-study`, `make host-accuracy` | the float64 decision study and the 100 ms accuracy runs |
 | `make model-bench` | run time of the bit-exact model for 100 ms |
 | `make ooc-arith`, `make eth-ooc`, `make capture-ooc`, `make sched-route`, `make dac-ooc` | out-of-context timing and size of single units |
-| `make sched-breakdown`, `make dac-area` | logic cells of every unit of the core and of the DAC block |
+| `make sched-breakdown`, `make dac-area`, `make sys-area` | logic cells of every unit of the core, of the DAC block and of the system units |
 | `make sched-table`, `make sched-ucode` | static schedules of every test image in every unit variant, and the microprogram executor against the model |
 | `make system-pnr` | place and route of the system units with core stand-ins |
 | `make tb-sched-long` | the four-unknown images on the scheduled core with a longer step |
@@ -54,17 +55,18 @@ minutes with 862 s on the run at 86ef2a0, on a busier machine).
 ## Status
 
 Every unit of the image is written and tested on its own, and the host side
-is complete. The top level now runs the third version of the core, the
-scheduled core, whose compiler-written microprogram replaces the run-time
-issue logic of the second. It runs the forced converter, `lane1` and the
-discharge test bit for bit at the 90-cycle step, and its worst gate edge
-reaches a DAC in 157.5 cycles on every core against 180. Models with three or
-four interface unknowns are not admitted. Three cores still need about 121 %
-of the device's logic cells (202 % with the second core), so the whole design
-has not been placed and routed; the system units alone, with core stand-ins,
-place and route with the real pins and meet every clock. The tables below say
-what is met and what is open. Each figure names the record and commit it comes
-from.
+is complete. The top level runs the third version of the core, the scheduled
+core, whose compiler-written microprogram replaces the run-time issue logic
+of the second. It runs the forced converter, `lane1`, the discharge test and
+a four-lane test image bit for bit at the 90-cycle step, also as a
+synthesized netlist, and its worst gate edge reaches a DAC in 157.5 cycles on
+every core against 180. Models with three or four interface unknowns are not
+admitted. One core is now 19,972 logic cells (27,427 before this round), and
+the whole design packs into 93 % of the device's logic cells, so it has been
+placed for the first time. It has not been routed: at 93 % the routers did
+not converge within hours, and the placement estimates put the solver clock
+at about half its 93.75 MHz. The tables below say what is met and what is
+open. Each figure names the record and commit it comes from.
 
 | Item | State | Figure | Record, commit |
 |---|---|---|---|
@@ -83,12 +85,15 @@ from.
 | Arithmetic latencies | partly met | lane FDP 7 (sign 5), long 8, source 6, reciprocal 4 on budget; pass-through 6 against 4 | `runs/arith-ooc.md`, `runs/arith-nunit.md` |
 | Narrow unit N (eight slots, pass-through kind per row) | met | bit for bit, latency 7 (sign 5), 127.5, 125.2, 125.1 and 123.7 MHz on four seeds | `runs/arith-nunit.md`, 8d96e2c |
 | Reciprocal | met | exact on all 131,072 divisors, 174 logic cells (was 1,794), latency 4, 144 MHz or better | `runs/arith-ooc.md`, e41ce45 |
-| Core, size | missed | 28,500 logic cells against the plan's 20,400 and the customer's 12,400 (second core 45,406) | `runs/core-third.md`, 602d5f5 |
-| Core alone, routed out of context | missed | 82.8 to 84.7 MHz on seeds 1 to 3 against 93.75 | `runs/sched-core-rtl.md`, 43d91d2 |
-| Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge: 0 errors, every result at its microprogram cycle (forced `out_done` 57, `step_done` 66) | `runs/tb-sched.md`, `runs/core-third.md`, 3ba222c |
+| Core, size | partly met | 19,972 logic cells, within the plan's 20,400, against the customer's 12,400 (27,427 at 799e788) | `runs/core-fit.md`, d2598c0 |
+| Core alone, routed out of context | missed | 82.7, 87.6, 84.5 and 88.3 MHz on seeds 1 to 4 against 93.75 | `runs/sched-core-rtl.md`, 1aeeb13 |
+| Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes`: 26 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 57, `step_done` 66); 12 planted faults caught | `runs/tb-sched.md`, 402c962 |
+| Core netlist after `synth_ecp5`, bit for bit | met | forced steps and `lane1` load pass, a corrupted microprogram fails | `make test-tb-netlist-sched`, d2598c0 |
+| Capture and Ethernet size | measured | 8,519 logic cells (9,704 before) | `runs/sys-area.md`, 5f27596 |
 | Worst gate edge to DAC, forced on every core | met | 157.5 cycles against 180 | top-level `phase` test, `runs/core-third.md` |
 | Admission | partly met | forced and the discharge test admitted (DAC at 69 and 54 of 87); natural with line currents 99, natural 128, mixed 150 | `doc/core.rst`, `runs/scheduled-core-schedule.md` |
-| Whole design | missed | 121 % of the logic cells, 50 % of the flip-flops (202 % with the second core) | `runs/core-third.md`, 0a828b6 |
+| Whole design, packed | met | 78,477 logic cells, 93 % of the device, 41 % of the flip-flops, 185 of 208 EBR, 81 multipliers (121 % at 0a828b6) | `runs/core-fit.md`, d2598c0 |
+| Whole design, placed and routed | missed | placed on three seeds, routing not converged; placement estimates solver 42.2 to 48.6 MHz, eth_tx 58.5 to 81.9 MHz | `runs/top-full-2.md`, d2598c0 and 2805d82 |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
 | DAC block size | missed | 8,062 logic cells at two streams against about 5,000 (was 10,146) | `runs/dac-area.md`, 3100546 |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
@@ -106,17 +111,17 @@ from.
 
 | Issue | Reason |
 |---|---|
-| Core size and fit | The scheduled core is 28,500 logic cells against the plan's 20,400, and three of them with the rest need about 121 % of the device (`pack-check`, listed). This is the third version (52,899 LUT4 and then 45,406 cells before it); its largest parts beyond the two FDP units are the lane selection into them, the value file's read copies and the source parameters held in registers (`runs/core-third.md`). No full-size place and route was possible. |
+| Core size and routing | One core is 19,972 logic cells against the customer's 12,400, and the whole design fills 93 % of the device, far above the architecture's aim of about 70 % for routing at 93.75 MHz. The design placed on three seeds, but neither router converged within hours (187,045 of 341,480 arcs left after 6,932 s; router2 diverging after five iterations), so no clock has a routed figure, no hold slack is known and no bitstream was packed. The two FDP units alone are about 9,500 cells a core (`runs/core-fit.md`, `runs/top-full-2.md`). |
 | Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (127 to 153 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
-| Core timing | The core alone routes at 82.8 to 84.7 MHz out of context against 93.75; its worst paths are the source-write lock through the bus stall and the microprogram memory into the bus read data (`runs/sched-core-rtl.md`). |
+| Core timing | The core alone routes at 82.7 to 88.3 MHz out of context against 93.75 (`runs/sched-core-rtl.md`, 1aeeb13). Placed in the full device, the placer estimates the solver clock at 42.2 to 48.6 MHz and eth_tx at 58.5 to 81.9 MHz against 125 (`runs/top-full-2.md`). |
 | Overflow attribution | An overflow in the rounding of a carried `j`, `w` or `wp`, or in a source, is raised in the step whose tail computes it, while the model gives it to the step that uses it (scheduled core page, Risks). No test reaches the case. |
+| Configuration change without a load | Lowering m with a `CONFIG` write and a matching program but no initial-state load leaves the old `w_c` for c of the new m and above in the core, while the model reads zero; the core page does not say what such a change does, and no test in CI reaches it (`runs/tb-sched.md`). |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). |
-| DAC block | 8,062 logic cells at two streams against about 5,000 (`runs/dac-area.md`). The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`). |
-| Unused unit | `kh_sine`, the second core's sine source, is no longer in the design; its tests and the netlist check that uses it remain until the netlist check moves to a unit of the scheduled core. |
+| DAC block | 8,062 logic cells at two streams against about 5,000 (`runs/dac-area.md`). The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`) and is estimated at 14.5 to 15.9 ns after placement of the whole design (`runs/top-full-2.md`). |
 | NPC accuracy | Decision misses in pure rectification after 70 ms and shoot-through states at P = 2, as in the float64 study. The exact-first-pass fallback is not built. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
-| Not run | whole-design netlist simulation, full-length Verilator rate runs, routed bounds of every clock crossing in the full design, capture records of a running core compared with the model at the top level (the capture fault code is now wired from the cores but no top-level test faults a running core's record). |
+| Not run | whole-design netlist simulation (the core's netlist runs in CI), full-length Verilator rate runs, routed bounds of every clock crossing in the full design, capture records of a running core compared with the model at the top level (the capture fault code is now wired from the cores but no top-level test faults a running core's record), eth-ooc seeds 3 and 4 miss rx_clk (154.9 and 158.3 MHz) and seed 3 tx_clk (144.1 MHz) since the FIFO change, which the bar does not require (`runs/sys-area.md`). |
 | SDRAM budget | The SDRAM timing budget rests on assumed part and I/O figures, marked as such in the system page. |
 | Conduction-loss accumulation | The later change is not started. |
 
