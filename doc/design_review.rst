@@ -361,7 +361,7 @@ rows for the three test converters.
        customer's 47,600 LUT estimate, and is checked by synthesis of the
        first built core before the others.
      - ``make core-breakdown`` on the first core, then ``pack-check``
-     - missed: the built core is 28,500 cells and the whole design 125 % (``runs/core-third.md``)
+     - missed: the built core was 28,500 cells and the whole design 125 % (``runs/core-third.md``); after the cuts of ``runs/core-fit.md`` 19,972 and 93 %, still far above 70 %
    * - R15
      - A late fault (a parity error in the post-solve pass near cycle 80)
        finds ``RNE18(j)`` of the step's history terms already in the only

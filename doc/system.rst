@@ -733,9 +733,10 @@ run records give the breakdown.
      - 0
      - 4,200
 
-One scheduled core comes to about 28,500 logic cells, 57 EBRs and 23
-multipliers (``runs/core-third.md``, which also breaks it down by unit). The
-whole design packs into 101,685 logic cells, 121 % of the device, and 50 % of
-its flip-flops (at 0a828b6). With the second core it was 202 %. The core estimate is the
+One scheduled core comes to 19,972 logic cells, 57 EBRs and 23 multipliers
+(``runs/core-fit.md``, which also breaks it down by unit). The whole design
+packs into 78,477 logic cells, 93 % of the device, and 41 % of its
+flip-flops (at d2598c0). It places, but at that density it has not routed
+(``runs/top-full-2.md``). The core estimate is the
 plan's 900 for gate capture and switch logic, 1,000 for the table store,
 5,500 for the engine and 5,000 for the solver.
