@@ -624,6 +624,11 @@ or 113 %. Every estimate above is checked by synthesis of the first built core
 before the others are built on it, and the DAC block and the other system units
 are revisited with the same method.
 
+The built core measured 28,500 cells at first and 19,972 after the stores
+took one bank bit each, the sources moved into LUT RAM and the memories lost
+their collision logic (``runs/core-fit.md``), so the whole design packs into
+93 % of the device.
+
 A core takes 57 EBRs (32 tables, eight operand-store copies, eight for the
 microprogram, six for the state store, two for the sine table and one for the
 reciprocal's seed), so the device takes 193 of 208 with capture and Ethernet,
