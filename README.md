@@ -22,8 +22,9 @@ the run; it fails the run if it passes or fails some other way. CI calls
 The whole-design synthesis inside `pack-check` (about 10 minutes) and the
 core bench on the synthesized core, `test-tb-netlist-sched` (about 6 to 11
 minutes), each run on a worker of their own, and the other checks follow one
-after another on a third. The run at d2598c0 took 609 s for `pack-check` and
-379 s for the netlist bench on a machine with other work running.
+after another on a third. A run of `.ci/run` from a clean clone of 7d5417c
+with an empty HOME took 18 minutes (756 s for `pack-check`, 506 s for the
+netlist bench) on a machine with other work running.
 
 | Command | What it does |
 |---|---|
