@@ -139,15 +139,17 @@ module kh_sched_core
 
     // Held low word of a 44-bit pair. A HI write takes it only when the last
     // LO write was to its own pair, and keeps the stored low bits otherwise.
-    logic [31:0] low_word, low_present;
+    logic [31:0] low_word;
     logic [16:0] low_pair, pair_id;
-    logic low_valid;
-    word_t pair_value, pair_joined;
+    logic low_valid, low_match;
     // A source constant pair starts 4 bytes into its 8-byte block
     assign pair_id = offset[19:3] - 17'(offset[19:8] == 12'h013 && !offset[2]);
-    assign pair_joined = {bus_wdata[11:0], low_valid && low_pair == pair_id ? low_word : low_present};
+    assign low_match = low_valid && low_pair == pair_id;
+
     // Written values are kept in the canonical form of zero
-    assign pair_value = pair_joined[42:35] == 8'd0 ? '0 : pair_joined;
+    function automatic word_t joined_pair(input logic [11:0] high, input logic [31:0] low);
+        return high[10:3] == 8'd0 ? '0 : {high, low};
+    endfunction
 
     logic is_high, is_low;
     assign is_high = (is_source && offset[4:0] == 5'h08) ||
@@ -276,9 +278,7 @@ module kh_sched_core
 
     // Write data of the memories, zero while they are cleared
     logic [31:0] write_data;
-    word_t pair_write;
     assign write_data = clearing ? '0 : bus_wdata;
-    assign pair_write = clearing ? '0 : pair_value;
 
     // Control
     logic crc_start, load_start, run_write, halt_write, clear_write;
@@ -315,8 +315,13 @@ module kh_sched_core
         if (clearing) init_addr = clear_index[5:0];
     end
 
+    // Each pair store joins a HI write with its own stored low word, which
+    // keeps the source read multiplexer off this write path
+    word_t init_write;
+    assign init_write = clearing ? '0 : joined_pair(bus_wdata[11:0], low_match ? low_word : init_mem[init_addr][31:0]);
+
     always_ff @(posedge clk) begin
-        if (clearing || (do_write && (is_j_init || is_w_init) && offset[2])) init_mem[init_addr] <= pair_write;
+        if (clearing || (do_write && (is_j_init || is_w_init) && offset[2])) init_mem[init_addr] <= init_write;
     end
 
     // Load: j to entries 0 to 31, w to 40 to 43 and zero dw to 44 to 47
@@ -980,14 +985,25 @@ module kh_sched_core
                 (|op_value[16:0]) || op_value[18]};
     endfunction
 
+    // Carry of a round-up into bit i of exponent and fraction
+    function automatic logic [24:0] carry_run(input logic [24:0] bits);
+        logic [24:0] run;
+        for (int i = 0; i < 25; i++) run[i] = &(bits | ~((25'd1 << i) - 25'd1));
+        return run;
+    endfunction
+
     // The value is registered as it is picked and rounded in the cycle of its
     // write. Its overflow counts in that cycle, which is no later than
-    // step_done. The terms are registered with the value and only combined in
-    // the write cycle. Had the overflow been found from the held value itself,
+    // step_done. RNE18 is split over the two cycles: the pick finds the
+    // round-up, the run of ones it carries through and whether the result is
+    // zero, so the write only flips bits, one LUT a bit ahead of the eight
+    // EBR copies. The overflow terms are registered apart for the fault
+    // classes. Had the overflow been found from the held value itself,
     // synthesis would take it from the rounding adder's carry chain.
     logic [2:0] op_overflow, op_class, op_terms;
     word_t op_held;
-    logic [26:0] op_rounded;
+    logic op_up, op_kill;
+    logic [24:0] op_carry;
 
     always_ff @(posedge clk) begin
         op_class <= '0;
@@ -1000,6 +1016,10 @@ module kh_sched_core
         operand_waddr <= sine_valid ? sine_dest : op_dest;
         op_held <= sine_valid ? operand_value(sine_operand) : op_next;
         op_terms <= rne18_terms(op_next[42:0]);
+        op_up <= op_next[17] && ((|op_next[16:0]) || op_next[18]);
+        op_carry <= carry_run(op_next[42:18]);
+        op_kill <= !sine_valid && (op_next[42:35] == 8'd0 || op_next[42:35] == 8'hff ||
+                                   (op_next[42:35] == 8'hfe && (&op_next[34:17]) && ((|op_next[16:0]) || op_next[18])));
         if (rst_ctl) begin
             op_class <= '0;
             operand_we <= 1'b0;
@@ -1008,9 +1028,8 @@ module kh_sched_core
 
     assign op_overflow = op_terms[2] || (op_terms[1] && op_terms[0]) ? op_class : '0;
 
-    // An operand passes RNE18 unchanged
-    assign op_rounded = rne18(op_held);
-    assign operand_wdata = op_rounded[25:0];
+    // An operand passes RNE18 unchanged, because its low bits are zero
+    assign operand_wdata = op_kill ? '0 : {op_held[43], op_held[42:18] ^ ({25{op_up}} & op_carry)};
 
     // Sine values, the phase read in the word's own cycle
 
@@ -1268,11 +1287,14 @@ module kh_sched_core
         if (rst_ctl) source_held <= 1'b0;
     end
 
+    word_t constant_write;
+    assign constant_write = clearing ? '0 : joined_pair(bus_wdata[11:0], low_match ? low_word : source_constant[31:0]);
+
     kh_sched_sources sources (
         .clk, .rst_cfg, .clear(clearing), .clear_index(clear_index[2:0]),
         .write(source_write), .writing(bus_we), .index(source_index), .field(source_field), .first(step_first),
         .data(write_data),
-        .pair(pair_write), .read_data(source_read), .hold(source_wait), .go,
+        .pair(constant_write), .read_data(source_read), .hold(source_wait), .go,
         .issue_valid(source_op), .issue_source(now_word.n_source), .amplitude(source_amplitude),
         .offset(source_offset),
         .result_valid(n_out_valid && nr_kind == N_SOURCE), .result_source(nr_source), .result_sine(source_sine),
@@ -1280,7 +1302,6 @@ module kh_sched_core
         .sine_source(now_word.s_source), .sine_phase
     );
 
-    assign low_present = is_source ? source_read[31:0] : init_mem[init_addr][31:0];
 
     // Outputs y in two banks, flipped at the commit
     word_t y_mem [32];
@@ -1481,7 +1502,7 @@ module kh_sched_core
     logic unused_outputs;
     assign unused_outputs = ^{n_out_positive, n_ready, n_sign_tag[12:5], n_sign_tag[2:0], l_out_positive,
                               l_sign_valid, l_sign_tag, l_sign_positive, l_out_tag[3:1], cfg_p, use_m,
-                              rcp_ready, l_ready, rcp_tag, n_out_tag[4:3], op_rounded[26]};
+                              rcp_ready, l_ready, rcp_tag, n_out_tag[4:3]};
 
 `ifndef SYNTHESIS
     // Timing rules of the microprogram, checked as the core runs it
@@ -1538,10 +1559,16 @@ module kh_sched_core
         if (now_word.n_valid && now_word.n_pass == 2'd2 && now_word.n_slots[1])
             $error("kh_sched_core: a row with an operand pass-through term uses slot 1");
 
-    // The overflow found from the bits agrees with the rounding itself
-    always_ff @(posedge clk)
+    // The overflow found from the bits and the split rounding agree with RNE18 itself
+    logic [26:0] op_rounded;
+    assign op_rounded = rne18(op_held);
+
+    always_ff @(posedge clk) begin
         if (operand_we && (op_overflow != '0) != op_rounded[26])
             $error("kh_sched_core: RNE18 overflow of %011h found as %b", op_held, op_overflow);
+        if (operand_we && operand_wdata != op_rounded[25:0])
+            $error("kh_sched_core: RNE18 of %011h written as %07h", op_held, operand_wdata);
+    end
 
     // Each store takes one write a cycle
     always_ff @(posedge clk) begin
