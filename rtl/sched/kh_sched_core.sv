@@ -166,7 +166,7 @@ module kh_sched_core
                           is_ucode || is_header || offset == REG_CONFIG || offset == REG_N_INIT;
 
     // Source parameters are held from the first source operation of a step to its cycle 1
-    logic source_lock, source_wait;
+    logic source_lock, source_wait, source_wait_go, source_seq, now_source;
 
     // A STATUS read waits out every cycle in which the step may finish
     logic status_wait;
@@ -185,6 +185,7 @@ module kh_sched_core
             if ((is_program || is_switch || is_gterm || is_tie) && crc_busy) stall = 1'b1;
         end
         if (is_source && (source_lock || source_wait || loading || pro_busy)) stall = 1'b1;
+        if (is_source && !bus_we && source_seq) stall = 1'b1;
         if (loading || refreshing || refresh_write || (pro_busy && !running)) stall = 1'b1;
         if (pro_auto) stall = 1'b1;
         if (program_dirty && halted && bus_we && offset == REG_CTRL && bus_wdata[0]) stall = 1'b1;
@@ -198,7 +199,14 @@ module kh_sched_core
     // other reads keep their timing against the commit, which the top-level
     // testbench models.
     assign slow = (!bus_we && (is_w || is_j)) || (is_program && !refuse);
-    assign access = bus_pending && !stall && wait_count >= 2'(slow) + 2'(!bus_we && is_program);
+
+    // A source access also waits in the cycle of go when word 0 holds a
+    // source operation, or when it writes the increment of a sine source.
+    // Only that term depends on go, and it is applied last, which keeps
+    // step_start and go off the long decode of the bus access.
+    logic stall_at_go;
+    assign stall_at_go = is_source && (now_source || source_wait_go);
+    assign access = bus_pending && !stall && !(go && stall_at_go) && wait_count >= 2'(slow) + 2'(!bus_we && is_program);
 
     logic do_write;
     assign do_write = access && !refuse && bus_we;
@@ -599,8 +607,20 @@ module kh_sched_core
     );
 
     // Tables
+    // A table write lands a cycle after its access, which keeps the 32 EBRs
+    // off the bus decode. Tables are written only while the core is halted,
+    // and the next read (a scan or a step) comes from a later access.
+    logic [3:0] table_we;
+    logic [2:0] table_bank;
+    logic [8:0] table_row;
     logic [35:0] table_entry_word;
-    assign table_entry_word = table_entry(bus_wdata, parity_inject);
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 4; k++) table_we[k] <= table_write && offset[15:14] == 2'(k);
+        table_bank <= offset[4:2];
+        table_row <= {offset[13:8], offset[7:5]};
+        table_entry_word <= table_entry(bus_wdata, parity_inject);
+        if (rst_cfg) table_we <= '0;
+    end
 
     logic [35:0] entry [4][8];
     logic [3:0] crc_table_re;
@@ -613,8 +633,7 @@ module kh_sched_core
         assign row = crc_busy ? crc_table_row : {lane_state[k], now_word.read_group[k]};
 
         kh_table store (
-            .clk, .wr_en(table_write && offset[15:14] == 2'(k)), .wr_bank(offset[4:2]),
-            .wr_row({offset[13:8], offset[7:5]}), .wr_entry(table_entry_word),
+            .clk, .wr_en(table_we[k]), .wr_bank(table_bank), .wr_row(table_row), .wr_entry(table_entry_word),
             .rd_en(read), .rd_row(row), .rd_clear(8'd0), .rd_entry(entry[k])
         );
     end
@@ -844,19 +863,14 @@ module kh_sched_core
     // N results
     logic [2:0] nr_kind;
     logic [5:0] nr_dest;
-    logic [6:0] nr_op_dest;
     logic nr_late;
-    logic [2:0] nr_source;
     logic nr_constant;
-    word_t nr_value;
+    word_t nr_value, constant_held;
     assign nr_kind = n_out_tag[21:19];
     assign nr_dest = n_out_tag[18:13];
-    assign nr_op_dest = n_out_tag[12:6];
     assign nr_late = n_out_tag[5];
-    assign nr_source = n_out_tag[2:0];
     // A constant source replaces the product by its value
-    assign nr_constant = nr_kind == N_SOURCE && !source_sine;
-    assign nr_value = nr_constant ? source_constant : n_out_value;
+    assign nr_value = nr_constant ? constant_held : n_out_value;
 
     logic nr_rounded;
     assign nr_rounded = n_out_valid && nr_kind >= N_PART;
@@ -864,18 +878,49 @@ module kh_sched_core
     // L results
     logic [2:0] lr_kind;
     logic lr_vf_en, lr_op_en, lr_st_en, lr_late, lr_defer;
-    logic [5:0] lr_vf_dest, lr_st_dest, lr_index;
-    logic [6:0] lr_op_dest;
+    logic [5:0] lr_vf_dest, lr_index;
     assign lr_kind = l_out_tag[32:30];
     assign lr_vf_en = l_out_tag[29];
     assign lr_vf_dest = l_out_tag[28:23];
     assign lr_op_en = l_out_tag[22];
-    assign lr_op_dest = l_out_tag[21:15];
     assign lr_st_en = l_out_tag[14];
-    assign lr_st_dest = l_out_tag[13:8];
     assign lr_index = l_out_tag[7:2];
     assign lr_late = l_out_tag[1];
     assign lr_defer = l_out_tag[0];
+
+    // Routing of the next cycle's results
+    // The sign stage of each unit carries a row's tag two cycles ahead of its
+    // result. A copy level with the unit's last stage decodes the store writes
+    // and reads the source constant, so these are registers when the result
+    // lands and only the values meet logic in that cycle.
+    logic n_next_valid, l_next_valid, n_next_source;
+    logic [N_TAG_W-1:0] n_next_tag;
+    logic [L_TAG_W-1:0] l_next_tag;
+    always_ff @(posedge clk) begin
+        n_next_valid <= n_sign_valid && !rst_ctl;
+        n_next_tag <= n_sign_tag;
+        l_next_valid <= l_sign_valid && !rst_ctl;
+        l_next_tag <= l_sign_tag;
+    end
+    assign n_next_source = n_next_valid && n_next_tag[21:19] == N_SOURCE;
+
+    // N writes dw and sources into both the operand and the state store
+    logic n_store_write, l_op_write, l_state_write, n_op_late, l_op_late;
+    logic [6:0] n_op_dest, l_op_dest;
+    logic [5:0] n_state_dest, l_state_dest;
+    always_ff @(posedge clk) begin
+        nr_constant <= n_next_source && !source_sine;
+        constant_held <= source_constant;
+        n_store_write <= n_next_valid && !rst_ctl && (n_next_tag[21:19] == N_DW || n_next_tag[21:19] == N_SOURCE);
+        n_op_dest <= n_next_tag[12:6];
+        n_op_late <= n_next_tag[5];
+        n_state_dest <= n_next_tag[21:19] == N_DW ? {4'b1011, n_next_tag[1:0]} : {3'b100, n_next_tag[2:0]};
+        l_op_write <= l_next_valid && !rst_ctl && l_next_tag[22];
+        l_op_dest <= l_next_tag[21:15];
+        l_op_late <= l_next_tag[1];
+        l_state_write <= l_next_valid && !rst_ctl && l_next_tag[14];
+        l_state_dest <= l_next_tag[13:8];
+    end
 
     // Copies
     logic copy_value, copy_operand;
@@ -913,19 +958,14 @@ module kh_sched_core
         state_direct = pro_busy;
         state_waddr = '0;
         state_wdata = '0;
-        if (nr_rounded && nr_kind == N_DW) begin
+        if (n_store_write) begin
             state_we = 1'b1;
-            state_waddr = {4'b1011, nr_source[1:0]};
+            state_waddr = n_state_dest;
             state_wdata = nr_value;
         end
-        if (nr_rounded && nr_kind == N_SOURCE) begin
+        if (l_state_write) begin
             state_we = 1'b1;
-            state_waddr = {3'b100, nr_source};
-            state_wdata = nr_value;
-        end
-        if (l_out_valid && lr_st_en) begin
-            state_we = 1'b1;
-            state_waddr = lr_st_dest;
+            state_waddr = l_state_dest;
             state_wdata = l_out_value;
         end
         if (refresh_write) begin
@@ -958,17 +998,17 @@ module kh_sched_core
         op_dest = '0;
         op_next = '0;
         op_late = 1'b0;
-        if (nr_rounded && (nr_kind == N_DW || nr_kind == N_SOURCE)) begin
+        if (n_store_write) begin
             op_pick = 1'b1;
-            op_dest = nr_op_dest;
+            op_dest = n_op_dest;
             op_next = nr_value;
-            op_late = nr_late;
+            op_late = n_op_late;
         end
-        if (l_out_valid && lr_op_en) begin
+        if (l_op_write) begin
             op_pick = 1'b1;
-            op_dest = lr_op_dest;
+            op_dest = l_op_dest;
             op_next = l_out_value;
-            op_late = lr_late;
+            op_late = l_op_late;
         end
         if (copy_operand) begin
             op_pick = 1'b1;
@@ -1104,7 +1144,8 @@ module kh_sched_core
     // Every cycle of finish is covered from registers, the raw step_done bit of
     // word_now (zero_word keeps it) and go, so a STATUS read never takes the
     // fault code of the results arriving in its own cycle
-    assign status_wait = in_step && (done_wait || (now_active && (zero_word.step_done || seq_last_next)));
+    // go never meets in_step, so word 0 of a starting step needs no term here
+    assign status_wait = in_step && (done_wait || (seq_on && now_in && (zero_word.step_done || seq_last_next)));
     assign done_now = now_word.step_done || seq_last;
     assign finish = in_step && (done_now || done_wait) && queue_empty && !queue_push;
     assign pro_finish = pro_busy && (now_word.step_done || seq_last);
@@ -1273,13 +1314,14 @@ module kh_sched_core
         return u.s_valid || (u.n_valid && (u.n_first == 2'd2 || u.n_pass == 2'd2 || u.n_kind == N_SOURCE));
     endfunction
 
-    logic now_source;
     always_ff @(posedge clk)
         if (seq_shift) now_source <= has_source_op(word_ahead);
-    assign source_op = now_active && now_source;
+    assign source_seq = seq_on && now_in && now_source;
+    assign source_op = source_seq || (go && now_source);
 
+    // The lock of the cycle of go is the core's stall_at_go term
     logic source_held;
-    assign source_lock = (source_held || source_op) && !step_first;
+    assign source_lock = (source_held || source_seq) && !step_first;
 
     always_ff @(posedge clk) begin
         if (go || halted) source_held <= 1'b0;
@@ -1294,10 +1336,10 @@ module kh_sched_core
         .clk, .rst_cfg, .clear(clearing), .clear_index(clear_index[2:0]),
         .write(source_write), .writing(bus_we), .index(source_index), .field(source_field), .first(step_first),
         .data(write_data),
-        .pair(constant_write), .read_data(source_read), .hold(source_wait), .go,
+        .pair(constant_write), .read_data(source_read), .hold(source_wait), .hold_at_go(source_wait_go), .go,
         .issue_valid(source_op), .issue_source(now_word.n_source), .amplitude(source_amplitude),
         .offset(source_offset),
-        .result_valid(n_out_valid && nr_kind == N_SOURCE), .result_source(nr_source), .result_sine(source_sine),
+        .result_valid(n_next_source), .result_source(n_next_tag[2:0]), .result_sine(source_sine),
         .constant(source_constant),
         .sine_source(now_word.s_source), .sine_phase
     );
@@ -1502,7 +1544,9 @@ module kh_sched_core
     logic unused_outputs;
     assign unused_outputs = ^{n_out_positive, n_ready, n_sign_tag[12:5], n_sign_tag[2:0], l_out_positive,
                               l_sign_valid, l_sign_tag, l_sign_positive, l_out_tag[3:1], cfg_p, use_m,
-                              rcp_ready, l_ready, rcp_tag, n_out_tag[4:3]};
+                              rcp_ready, l_ready, rcp_tag, n_out_tag[4:3],
+                              n_out_tag[12:6], n_out_tag[2:0], l_out_tag[21:15], l_out_tag[13:8],
+                              n_next_tag[18:13], n_next_tag[4:3], l_next_tag[32:23], l_next_tag[7:2], l_next_tag[0]};
 
 `ifndef SYNTHESIS
     // Timing rules of the microprogram, checked as the core runs it

@@ -20,6 +20,7 @@ module kh_sched_sources
     input  word_t pair,
     output word_t read_data,
     output logic hold,
+    output logic hold_at_go,
 
     input  logic go,
 
@@ -65,19 +66,15 @@ module kh_sched_sources
 
     // Write-back choice
     // An owing source whose increment is being written goes first, so that
-    // it is written back in the same cycle with the old increment.
+    // it is written back in the same cycle with the old increment. The
+    // lowest owing source is registered with the owed bits.
     logic [2:0] lowest, target;
-    always_comb begin
-        lowest = '0;
-        for (int i = 7; i >= 0; i--)
-            if (owed[i]) lowest = 3'(i);
-    end
+    logic busy;
     assign target = field == 3'd6 && owed[index] ? index : lowest;
 
     // A read held to cycle 1 of a step takes the bus copy from the write-back
     // for that cycle, so that it never waits into the next source lock.
-    logic busy, read_first, back_busy, phase_write, increment_write, advance;
-    assign busy = owed != '0;
+    logic read_first, back_busy, phase_write, increment_write, advance;
     assign read_first = first && !writing;
     assign back_busy = busy && !read_first;
     assign phase_write = write && field == 3'd5;
@@ -129,18 +126,29 @@ module kh_sched_sources
     always_ff @(posedge clk) begin
         if (write && field == 3'd0) mode[index] <= data[0];
         owed <= owed_next;
+        busy <= owed_next != '0;
+        lowest <= '0;
+        for (int i = 7; i >= 0; i--)
+            if (owed_next[i]) lowest <= 3'(i);
 
         if (rst_cfg) begin
             mode <= '0;
             owed <= '0;
+            busy <= 1'b0;
+            lowest <= '0;
         end
     end
 
     // Bus
     // A source is marked only at the end of the cycle of go, so an increment
     // write to a sine source waits that cycle to keep the old increment for
-    // its advance. A read waits while the datapath or the write-back has its port.
-    assign hold = writing ? field == 3'd6 && go && mode[index] : back_busy || issue_valid || result_valid;
+    // its advance. A read waits while the datapath or the write-back has its
+    // port, and the datapath takes the constants port a cycle ahead of its
+    // result. The waits that depend on go and on the issue of a source
+    // operation are left to the core, which keeps go at the end of its bus
+    // logic.
+    assign hold = !writing && (back_busy || result_valid);
+    assign hold_at_go = writing && field == 3'd6 && mode[index];
 
     always_comb begin
         case (field)
