@@ -901,8 +901,8 @@ module kh_sched_core
         n_next_tag <= n_sign_tag;
         l_next_valid <= l_sign_valid && !rst_ctl;
         l_next_tag <= l_sign_tag;
+        n_next_source <= n_sign_valid && !rst_ctl && n_sign_tag[21:19] == N_SOURCE;
     end
-    assign n_next_source = n_next_valid && n_next_tag[21:19] == N_SOURCE;
 
     // N writes dw and sources into both the operand and the state store
     logic n_store_write, l_op_write, l_state_write, n_op_late, l_op_late;
@@ -1337,7 +1337,7 @@ module kh_sched_core
         .write(source_write), .writing(bus_we), .index(source_index), .field(source_field), .first(step_first),
         .data(write_data),
         .pair(constant_write), .read_data(source_read), .hold(source_wait), .hold_at_go(source_wait_go), .go,
-        .issue_valid(source_op), .issue_source(now_word.n_source), .amplitude(source_amplitude),
+        .issue_source(now_word.n_source), .amplitude(source_amplitude),
         .offset(source_offset),
         .result_valid(n_next_source), .result_source(n_next_tag[2:0]), .result_sine(source_sine),
         .constant(source_constant),

@@ -24,7 +24,6 @@ module kh_sched_sources
 
     input  logic go,
 
-    input  logic issue_valid,
     input  logic [2:0] issue_source,
     output logic [25:0] amplitude,
     output logic [25:0] offset,
@@ -42,18 +41,29 @@ module kh_sched_sources
     logic [2:0] write_index;
     assign write_index = clear ? clear_index : index;
 
-    // Amplitude and offset, read by the issue of a source operation
-    logic [2:0] issue_index;
-    assign issue_index = issue_valid ? issue_source : index;
+    // Amplitude and offset, one copy for the issue of a source operation and
+    // one for the bus. A shared port would put go, through the issue, on
+    // the bus read path.
+    logic [25:0] bus_amplitude, bus_offset;
 
     kh_sched_lutram #(.WIDTH(26), .DEPTH(8)) amplitudes (
         .clk, .we(clear || (write && field == 3'd3)), .waddr(write_index), .wdata(data[25:0]),
-        .raddr(issue_index), .rdata(amplitude)
+        .raddr(issue_source), .rdata(amplitude)
     );
 
     kh_sched_lutram #(.WIDTH(26), .DEPTH(8)) offsets (
         .clk, .we(clear || (write && field == 3'd4)), .waddr(write_index), .wdata(data[25:0]),
-        .raddr(issue_index), .rdata(offset)
+        .raddr(issue_source), .rdata(offset)
+    );
+
+    kh_sched_lutram #(.WIDTH(26), .DEPTH(8)) bus_amplitudes (
+        .clk, .we(clear || (write && field == 3'd3)), .waddr(write_index), .wdata(data[25:0]),
+        .raddr(index), .rdata(bus_amplitude)
+    );
+
+    kh_sched_lutram #(.WIDTH(26), .DEPTH(8)) bus_offsets (
+        .clk, .we(clear || (write && field == 3'd4)), .waddr(write_index), .wdata(data[25:0]),
+        .raddr(index), .rdata(bus_offset)
     );
 
     // Constants, read by the result of a source operation
@@ -154,8 +164,8 @@ module kh_sched_sources
         case (field)
             3'd0: read_data = {43'd0, mode[index]};
             3'd1, 3'd2: read_data = constant;
-            3'd3: read_data = {18'd0, amplitude};
-            3'd4: read_data = {18'd0, offset};
+            3'd3: read_data = {18'd0, bus_amplitude};
+            3'd4: read_data = {18'd0, bus_offset};
             3'd5: read_data = {12'd0, back_sum};
             3'd6: read_data = {12'd0, back_increment};
             default: read_data = '0;
