@@ -15,14 +15,14 @@ module sources_equiv;
     logic [2:0] issue_source, result_source, sine_source;
 
     word_t read_new, read_old, constant_new, constant_old;
-    logic hold;
+    logic hold, hold_at_go;
     logic [25:0] amplitude_new, amplitude_old, offset_new, offset_old;
     logic sine_new, sine_old;
     logic [31:0] phase_new, phase_old;
 
     kh_sched_sources dut (
         .clk, .rst_cfg, .clear, .clear_index, .write(write && !drop), .writing, .index, .field, .first, .data(clear ? 32'd0 : data),
-        .pair(clear ? '0 : pair), .read_data(read_new), .hold, .go, .issue_valid, .issue_source,
+        .pair(clear ? '0 : pair), .read_data(read_new), .hold, .hold_at_go, .go, .issue_source,
         .amplitude(amplitude_new), .offset(offset_new), .result_valid, .result_source, .result_sine(sine_new),
         .constant(constant_new), .sine_source, .sine_phase(phase_new)
     );
@@ -109,7 +109,7 @@ module sources_equiv;
                     if (waited > 200) fail("an access waits more than 200 cycles");
                 end
                 if (pending && !(sine_valid || issue_valid || result_valid) && !(lock_mode && locked)) begin
-                    if (hold) begin
+                    if (hold || (go && hold_at_go)) begin
                         holds++;
                         waited++;
                         if (waited > 200) fail("an access waits more than 200 cycles");

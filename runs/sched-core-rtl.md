@@ -325,3 +325,83 @@ word's `step_done` bit. Each version was routed on the seeds its row shows.
 Timing is not closed, and the state-store, issue and sine paths above need
 the owners of those blocks. The Icarus four-state run and the netlist smoke
 run were not repeated.
+
+## Result routing and the bus access
+
+We routed main at d2598c0 first, since the stores had changed since 1aeeb13,
+and then fixed the worst path of each seed in turn. Every row below is `make
+sched-route` (seeds 1 to 4 side by side, `--freq 93.75 --placer static`),
+except the last, which was synthesized by the same yosys command into a
+separate folder and placed on seeds 1 and 3 only.
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst paths |
+|---|---|---|---|---|---|
+| d2598c0 | 78.7 | 84.0 | 84.7 | 82.5 | phase write-back adder through the HI-write join into the initial-value memory (1), held operand through the RNE18 adder into the operand store (2, 3, 4) |
+| 76ac33c | 86.4 | 84.7 | 84.4 | 78.1 | phase write-back adder into the bus read data (1), `go` through the source lock and the bus access into the table byte enables (2, 3), N tag through the constant read into the new rounding terms (4) |
+| ac2c69b | 93.5 | 87.8 | 86.7 | 88.3 | result of the next N row through the constant port hold into the bus access and `stale` (1), state-store copy 1 EBR into the rounding terms of an operand copy (2, 4), `go` through the source issue into the amplitude read and the bus read data (3) |
+| 5179465 | 81.7 | | 79.6 | | sine unit output through its normalization into the held operand (1, 3) |
+
+The area stays where it was. Seed 1 packs 20,270 `TRELLIS_COMB` at d2598c0,
+20,148 at ac2c69b and 20,301 at 5179465.
+
+The fixes keep every rule of the timing table.
+
+- RNE18 of an operand is split over the pick and the write cycle. The pick
+  registers the round-up, the run of ones it carries through and whether the
+  result is zero or overflows, so the write cycle is one LUT a bit in front
+  of the eight EBR copies. A new assertion compares every write with `rne18`
+  of the held value.
+- A HI write joins the low word of its own store (initial values or source
+  constants). It used to take the source read multiplexer, phase adder
+  included, into the initial-value write.
+- `go` enters the bus access as a single last term. A source access also
+  waits in the cycle of `go` when word 0 holds a source operation or when it
+  writes the increment of a sine source. The `STATUS` wait drops `go`, which
+  never meets `in_step`.
+- Table writes are registered and land a cycle after their access. Tables
+  are written only while the core is halted.
+- The sign stage of N and L carries a row's tag two cycles ahead of its
+  result. A copy of it one stage later decodes the operand-store and
+  state-store writes and reads the source constant, so these are registers
+  when the result lands.
+- The sources register their lowest owing source, and amplitude and offset
+  have a bus copy each (14 more LUT RAM cells), so the issue of a source
+  operation no longer reaches the bus read data.
+
+At ac2c69b the state-store EBR (4.3 ns clock to output) feeds the rounding
+terms of an operand copy, and synthesis builds the 25-bit run of ones as a
+chain of six LUTs because it takes the EBR output for an early signal:
+
+```
+Info:   clk-to-q  4.26  4.26 Source states.copy[1].mem.0.0.DOB1
+Info:      setup  0.11 11.32 Source op_carry_TRELLIS_FF_Q_18.DI
+Info: 5.70 ns logic, 5.62 ns routing
+```
+
+The state store uses 44 of the 72 bits of its EBRs, and the 28 spare bits
+hold exactly the rounding information of the word. Forming it when the word
+is written would leave a single multiplexer after the EBR on the copy path.
+This is not done. At 5179465 the sine unit's normalization (absolute value,
+leading one and shift after the sample register) is the worst path, 12.2 ns
+on seed 1. It needs the absolute value moved into the sample stage or a
+register after it. The `go` cone of the bus access is still nine LUTs deep
+on seed 1 of ac2c69b (10.7 ns). The state-store path into L's row exponent
+of the earlier records did not come up in these runs.
+
+No seed meets 93.75 MHz. The best is 93.5 MHz (seed 1 of ac2c69b), and
+the worst seed rose from 78.7 to 86.7 MHz between d2598c0 and ac2c69b.
+Seeds 2 and 4 of 5179465 were not run.
+
+`make sched-breakdown` at 5179465 gives 19,926 logic cells for the whole core
+and 3,663 for its own logic. We did not run it at d2598c0, so the comparison
+of area is the packed count from the routed seeds above.
+
+At 5179465 `make test-sched-lint test-sched-smoke test-sched
+test-sched-sources test-tb-sched test-tb-arith`, `make test-tb-top-link
+test-tb-top-resume` and `make test-tb-netlist-sched` pass. The sources
+equivalence bench now connects `hold_at_go` and applies it with `go`, as the
+core does. A copy of the core whose run of ones includes its own bit fails
+forced steps of the scheduled core testbench on the new rounding assertion
+(`RNE18 of be8299e0000 written as 2fa0a60`). The smoke run alone does not
+catch it, because none of its operands rounds up. `make sched-table` and
+`make sched-ucode` were not run, since no timing rule changed.
