@@ -20,10 +20,10 @@ module kh_sched_sources
     input  word_t pair,
     output word_t read_data,
     output logic hold,
+    output logic hold_at_go,
 
     input  logic go,
 
-    input  logic issue_valid,
     input  logic [2:0] issue_source,
     output logic [25:0] amplitude,
     output logic [25:0] offset,
@@ -41,18 +41,29 @@ module kh_sched_sources
     logic [2:0] write_index;
     assign write_index = clear ? clear_index : index;
 
-    // Amplitude and offset, read by the issue of a source operation
-    logic [2:0] issue_index;
-    assign issue_index = issue_valid ? issue_source : index;
+    // Amplitude and offset, one copy for the issue of a source operation and
+    // one for the bus. A shared port would put go, through the issue, on
+    // the bus read path.
+    logic [25:0] bus_amplitude, bus_offset;
 
     kh_sched_lutram #(.WIDTH(26), .DEPTH(8)) amplitudes (
         .clk, .we(clear || (write && field == 3'd3)), .waddr(write_index), .wdata(data[25:0]),
-        .raddr(issue_index), .rdata(amplitude)
+        .raddr(issue_source), .rdata(amplitude)
     );
 
     kh_sched_lutram #(.WIDTH(26), .DEPTH(8)) offsets (
         .clk, .we(clear || (write && field == 3'd4)), .waddr(write_index), .wdata(data[25:0]),
-        .raddr(issue_index), .rdata(offset)
+        .raddr(issue_source), .rdata(offset)
+    );
+
+    kh_sched_lutram #(.WIDTH(26), .DEPTH(8)) bus_amplitudes (
+        .clk, .we(clear || (write && field == 3'd3)), .waddr(write_index), .wdata(data[25:0]),
+        .raddr(index), .rdata(bus_amplitude)
+    );
+
+    kh_sched_lutram #(.WIDTH(26), .DEPTH(8)) bus_offsets (
+        .clk, .we(clear || (write && field == 3'd4)), .waddr(write_index), .wdata(data[25:0]),
+        .raddr(index), .rdata(bus_offset)
     );
 
     // Constants, read by the result of a source operation
@@ -65,19 +76,15 @@ module kh_sched_sources
 
     // Write-back choice
     // An owing source whose increment is being written goes first, so that
-    // it is written back in the same cycle with the old increment.
+    // it is written back in the same cycle with the old increment. The
+    // lowest owing source is registered with the owed bits.
     logic [2:0] lowest, target;
-    always_comb begin
-        lowest = '0;
-        for (int i = 7; i >= 0; i--)
-            if (owed[i]) lowest = 3'(i);
-    end
+    logic busy;
     assign target = field == 3'd6 && owed[index] ? index : lowest;
 
     // A read held to cycle 1 of a step takes the bus copy from the write-back
     // for that cycle, so that it never waits into the next source lock.
-    logic busy, read_first, back_busy, phase_write, increment_write, advance;
-    assign busy = owed != '0;
+    logic read_first, back_busy, phase_write, increment_write, advance;
     assign read_first = first && !writing;
     assign back_busy = busy && !read_first;
     assign phase_write = write && field == 3'd5;
@@ -129,25 +136,36 @@ module kh_sched_sources
     always_ff @(posedge clk) begin
         if (write && field == 3'd0) mode[index] <= data[0];
         owed <= owed_next;
+        busy <= owed_next != '0;
+        lowest <= '0;
+        for (int i = 7; i >= 0; i--)
+            if (owed_next[i]) lowest <= 3'(i);
 
         if (rst_cfg) begin
             mode <= '0;
             owed <= '0;
+            busy <= 1'b0;
+            lowest <= '0;
         end
     end
 
     // Bus
     // A source is marked only at the end of the cycle of go, so an increment
     // write to a sine source waits that cycle to keep the old increment for
-    // its advance. A read waits while the datapath or the write-back has its port.
-    assign hold = writing ? field == 3'd6 && go && mode[index] : back_busy || issue_valid || result_valid;
+    // its advance. A read waits while the datapath or the write-back has its
+    // port, and the datapath takes the constants port a cycle ahead of its
+    // result. The waits that depend on go and on the issue of a source
+    // operation are left to the core, which keeps go at the end of its bus
+    // logic.
+    assign hold = !writing && (back_busy || result_valid);
+    assign hold_at_go = writing && field == 3'd6 && mode[index];
 
     always_comb begin
         case (field)
             3'd0: read_data = {43'd0, mode[index]};
             3'd1, 3'd2: read_data = constant;
-            3'd3: read_data = {18'd0, amplitude};
-            3'd4: read_data = {18'd0, offset};
+            3'd3: read_data = {18'd0, bus_amplitude};
+            3'd4: read_data = {18'd0, bus_offset};
             3'd5: read_data = {12'd0, back_sum};
             3'd6: read_data = {12'd0, back_increment};
             default: read_data = '0;
