@@ -320,22 +320,22 @@ the last beat of a row, and the table holds the figures the RTL meets.
      - 1 or 2
      - issue cycles of a row of up to 4 or of 5 to 8 terms
    * - ``L_sign``
-     - 5
+     - 6
      - narrow FDP, issue to the sign of the exact sum
    * - ``L_n``
-     - 7
+     - 8
      - narrow FDP, issue to rounded result
    * - ``L_l``
-     - 8
+     - 9
      - long FDP, issue to rounded result
    * - ``L_g``
-     - 8
+     - 9
      - a G or R sum, which the long unit computes
    * - ``L_rcp``
      - 4
      - reciprocal
    * - ``L_add``
-     - 8
+     - 9
      - ``VADD``, which the long unit computes
    * - ``T_y``
      - 3

@@ -109,12 +109,12 @@ behaviour and their tests carry over.
    * - N, narrow FDP
      - one row of up to eight terms a cycle, sign-only or rounded to 18 or 36
        bits, one pass-through term
-     - ``L_sign`` 5, ``L_n`` 7
+     - ``L_sign`` 6, ``L_n`` 8
      - 8
    * - L, long FDP
      - up to four long products a cycle, rows of more than four terms in
        consecutive beats
-     - ``L_l`` 8
+     - ``L_l`` 9
      - 12
    * - reciprocal
      - one input a step
@@ -214,9 +214,9 @@ schedules against the RTL.
    * - a lane's table read in word ``t``
      - words reach N or L for an issue in cycle ``t + 2``
    * - an N issue in cycle ``t``
-     - sign in cycle ``t + 5``, rounded result in ``t + 7``
+     - sign in cycle ``t + 6``, rounded result in ``t + 8``
    * - an L row whose last beat is in cycle ``t``
-     - result in ``t + 8`` for one beat, ``t + 9`` for two
+     - result in ``t + 9`` for one beat, ``t + 10`` for two
    * - the reciprocal, started by a ``det G`` result in cycle ``t``
      - ``rcp`` usable by an N issue from ``t + 8``
    * - a sine value started in word ``t``
@@ -631,10 +631,39 @@ their collision logic (``runs/core-fit.md``), so the whole design packs into
 
 A core takes 57 EBRs (32 tables, eight operand-store copies, eight for the
 microprogram, six for the state store, two for the sine table and one for the
-reciprocal's seed), so the device takes 193 of 208 with capture and Ethernet,
-against 130 in the customer's table. It takes 24 multipliers a core (eight in
-N, twelve in L, three in the reciprocal and one for the sine interpolation),
-84 for the device with the DAC channels' twelve, within the 96 of that table.
+reciprocal's seed), so the device takes 185 of 208 with capture and Ethernet,
+against 130 in the customer's table.
+
+Alignment on multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 93 % the whole design placed but did not route, and the device still had
+75 multipliers free. The alignment shifters are the largest part of N and L,
+so most of their product lanes now align on multipliers. The shift distance
+``d`` of a product is registered a stage earlier, together with the one-hot
+``2^(15 - d mod 16)``. Each 18-bit piece of the kept product is multiplied by
+that one-hot, and because a piece times ``2^k`` ends below where the next
+piece times ``2^k`` begins, the pieces are ORed rather than added. The
+multiples of 16 are then a two- or three-level mux. For example, a narrow
+product shifted by 37 is multiplied by ``2^10`` and taken 47 places lower,
+which is 32 plus the 15 that the multiplier's headroom adds. Every result bit
+is the same as before, and both units take one cycle more, which the
+latency table of the core page and the timing rules above include. N finds
+its distances a stage earlier and multiplies in the alignment stage (sign 6,
+result 8). L already had its distances a stage ahead, but a multiplier there
+with the mux behind it routed at 94 to 108 MHz out of context, so its pieces
+are registered after the multipliers and the mux has a stage of its own
+(result 9).
+
+N aligns six of its eight product lanes this way (two multipliers a lane) and
+L all four (three a lane), so a core takes 47 multipliers: 20 in N, 24 in L,
+two in the reciprocal and one for the sine interpolation. With the DAC
+channels' twelve the device takes 153 of its 156, against 96 in the
+customer's table. The last two lanes of N keep their LUT shifters because the
+device has no multipliers left for them. Measured out of context with
+``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --pack-only``, N went from 4,479
+to 3,356 logic cells with all eight lanes on multipliers and L from 5,561 to
+4,688.
 
 Schedule
 --------
@@ -668,7 +697,8 @@ to two unknowns the solve is short and the figures move by a few cycles.
 
 Four unknowns cannot be admitted. The chain from the final state to a
 ``dw`` runs through the R sums, the residual, a minor of column 4, a numerator
-and the scale, four long sums of 8 cycles and a narrow one of 7, and every
+and the scale, four long sums of 8 cycles and a narrow one of 7 (9 and 8 since
+the units align on multipliers), and every
 output with a ``w`` term needs a second part after it. For the natural
 converter, with every operation on a unit of its own, the DAC write comes at
 cycle 87 with no margin and at 89 once the EBR reads are counted; one L gives

@@ -6,6 +6,7 @@ one long unit takes every sum of it and the order of its beats decides dw.
 
 from dataclasses import dataclass, field
 
+# Unit latencies of the second core, which this admission model describes
 LATENCY = {
     "T_state": 4,
     "T_read": 2,

@@ -9,9 +9,9 @@ from . import schedule
 
 T_STATE = 4
 T_READ = 2
-L_SIGN = 5
-L_N = 7
-L_L = 8
+L_SIGN = 6
+L_N = 8
+L_L = 9
 L_RCP = 7
 L_ADDER = 6
 SINE_WRITE = 4
@@ -747,7 +747,7 @@ def list_schedule(graph):
 # Checker, written apart from the scheduler: it replays the page's timing
 # table on every node
 
-PAGE = {"sign": 5, "narrow": 7, "long": 8, "long_two_beats": 9, "adder": L_ADDER, "read": 2, "rcp_from_det": 8,
+PAGE = {"sign": 6, "narrow": 8, "long": 9, "long_two_beats": 10, "adder": L_ADDER, "read": 2, "rcp_from_det": 8,
         "sine_write": 4, "operand_write_after_result": 1, "operand_readable_after_write": 2,
         "value_readable_after_write": 1, "state_readable_after_form": 1, "stream_after_result": 1}
 

@@ -31,7 +31,7 @@ LAYOUT = {"form": (16, 4), "n_valid": (20, 1), "n_lane": (21, 2), "n_slots": (23
 LAYOUT.update({f"n_index{s}": (31 + 7 * s, 7) for s in range(8)})
 
 # Cycles of the page's timing table
-SIGN_AT, ROUNDED_AT, LONG_AT, LONG_TWO_BEATS_AT = 5, 7, 8, 9
+SIGN_AT, ROUNDED_AT, LONG_AT, LONG_TWO_BEATS_AT = 6, 8, 9, 10
 RCP_FROM_DET, SINE_AT, WORDS_AFTER_READ = 8, 4, 2
 
 

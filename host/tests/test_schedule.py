@@ -94,5 +94,8 @@ def test_latency_table_matches_the_core_page():
     page = os.path.join(os.path.dirname(__file__), "..", "..", "doc", "core.rst")
     text = open(page).read().split("Latency budget")[0]
     table = dict(re.findall(r"\* - ``(\w+)``\n\s+- (\d+)\n", text))
-    for symbol, cycles in schedule.LATENCY.items():
+    from kinglet import static_schedule as ss
+    used = {"T_state": ss.T_STATE, "T_read": ss.T_READ, "L_sign": ss.L_SIGN, "L_n": ss.L_N, "L_l": ss.L_L,
+            "T_dac": ss.T_DAC}
+    for symbol, cycles in used.items():
         assert int(table[symbol]) == cycles, symbol

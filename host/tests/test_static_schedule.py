@@ -29,34 +29,34 @@ def forced():
 # Small graphs with a known optimum
 
 def test_chain_through_the_value_file():
-    # Each result is written at issue + 7 and read a cycle later
+    # Each result is written at issue + 8 and read a cycle later
     nodes = [Node(("a",), "N", stores=("value",)),
              Node(("b",), "N", inputs=[(("a",), "value")], stores=("value",)),
              Node(("c",), "N", inputs=[(("b",), "value")], role="output")]
     _, start = scheduled(nodes)
-    assert [start[("a",)], start[("b",)], start[("c",)]] == [0, 8, 16]
+    assert [start[("a",)], start[("b",)], start[("c",)]] == [0, 9, 18]
 
 
 def test_operand_store_costs_two_more_cycles():
-    # Result at 7, written at 8, readable by an N issue from 10
+    # Result at 8, written at 9, readable by an N issue from 11
     nodes = [Node(("a",), "N", stores=("operand",)),
              Node(("b",), "N", inputs=[(("a",), "operand")], role="output")]
     _, start = scheduled(nodes)
-    assert start[("b",)] == 10
+    assert start[("b",)] == 11
 
 
 def test_two_beat_long_row_lands_a_cycle_later():
     nodes = [Node(("a",), "L", 2, stores=("value",)),
              Node(("b",), "N", inputs=[(("a",), "value")], role="output")]
     graph, start = scheduled(nodes)
-    assert start[("b",)] == 1 + 9 + 1
-    assert ss.result_cycle(graph.nodes[("a",)], 0) == 10
+    assert start[("b",)] == 1 + 10 + 1
+    assert ss.result_cycle(graph.nodes[("a",)], 0) == 11
 
 
 def test_rcp_from_the_determinant():
     nodes = [Node(("det",), "L"), Node(("scale",), "N", inputs=[(("det",), "rcp")], role="output")]
     _, start = scheduled(nodes)
-    assert start[("scale",)] == 8 + 8
+    assert start[("scale",)] == 9 + 8
 
 
 def test_one_row_a_cycle_and_two_beats_on_four_slots():
@@ -69,12 +69,12 @@ def test_one_row_a_cycle_and_two_beats_on_four_slots():
 
 def test_deadline_path_goes_first():
     # Three fillers and a chain of two on one L: the chain head must take
-    # cycle 0, so its tail issues at 9
+    # cycle 0, so its tail issues at 10
     nodes = [Node((f"fill{i}",), "L", stores=("value",)) for i in range(3)]
     nodes += [Node(("head",), "L", stores=("value",)),
               Node(("tail",), "L", inputs=[(("head",), "value")], role="output")]
     graph, start = scheduled(nodes)
-    assert start[("head",)] == 0 and start[("tail",)] == 9
+    assert start[("head",)] == 0 and start[("tail",)] == 10
     assert sorted(start[(f"fill{i}",)] for i in range(3)) == [1, 2, 3]
 
 
@@ -84,7 +84,7 @@ def test_longest_path_first():
              Node(("z3",), "L", inputs=[(("z2",), "value")], role="output"),
              Node(("b1",), "L", role="output")]
     _, start = scheduled(nodes)
-    assert [start[("z1",)], start[("b1",)], start[("z2",)], start[("z3",)]] == [0, 1, 9, 18]
+    assert [start[("z1",)], start[("b1",)], start[("z2",)], start[("z3",)]] == [0, 1, 10, 20]
 
 
 def test_two_long_units():
@@ -118,14 +118,14 @@ def test_one_operand_write_a_cycle():
 
 
 def test_state_read_after_form():
-    # A sign at 5 forms the state in cycle 5; its table read is at 6, the issue at 8
+    # The pass issues at 3 and its sign at 9 forms the state in cycle 9; the table read is at 10, the issue at 12
     nodes = [Node(("s0",), "state", fixed=0, lane=0),
              Node(("pass",), "N", inputs=[(("s0",), "state")], table=[(0, 1, 0)], lane=0, sign=True),
              Node(("s1",), "state", inputs=[(("pass",), "sign")], lane=0),
              Node(("row",), "N", inputs=[(("s1",), "state")], table=[(0, 2, 0)], lane=0, role="output")]
     graph, start = scheduled(nodes)
-    assert [start[("pass",)], start[("s1",)], start[("row",)]] == [3, 8, 11]
-    start[("row",)] = 10
+    assert [start[("pass",)], start[("s1",)], start[("row",)]] == [3, 9, 12]
+    start[("row",)] = 11
     assert any("before its state" in error for error in check(graph, start, limits=False))
 
 
@@ -286,9 +286,9 @@ def test_prologue_of_the_forced_converter(forced):
 
 def test_forced_against_the_second_core(forced):
     comparison = ss.compare_second_core(forced)
-    assert comparison["second"] == 49
+    assert comparison["second"] == 52
     assert comparison["static"] < comparison["second"]
-    assert comparison["static"] == 43
+    assert comparison["static"] == 47
 
 
 def test_command_line(tmp_path, capsys):

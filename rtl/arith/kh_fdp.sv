@@ -13,6 +13,7 @@ module kh_fdp #(
   parameter int TAG_W = 8,
   parameter int PASS_OPERAND = 0,
   parameter int SPLIT = 0,
+  parameter int MULT_ALIGN = 0,
   localparam int TERM_N  = TERMS > 0 ? TERMS : 1,
   localparam int IN_N    = SPLIT != 0 ? SLOTS : TERM_N,
   localparam int PASS_N  = PASS > 0 ? PASS : 1,
@@ -84,7 +85,12 @@ module kh_fdp #(
   // narrow product and one pass-through term aligns beside its multiplier.
   localparam int PRODUCT_AT = TERMS == 0 ? 1 : LONG != 0 ? 3 : 2;
   localparam int MAX_AT     = TERMS == 0 ? 1 : 2;
-  localparam int ALIGN_AT   = PAIR != 0 ? PRODUCT_AT : (PRODUCT_AT > MAX_AT ? PRODUCT_AT : MAX_AT) + 1;
+  localparam int MULT_N     = TERMS > 0 && PAIR == 0 ? (MULT_ALIGN < SLOTS ? MULT_ALIGN : SLOTS) : 0;
+  localparam int BASE_AT    = (PRODUCT_AT > MAX_AT ? PRODUCT_AT : MAX_AT) + 1;
+  localparam int MULT_REG   = MULT_N > 0 && BASE_AT - 1 > MAX_AT ? 1 : 0;
+  localparam int ALIGN_AT   = PAIR != 0 ? PRODUCT_AT : BASE_AT + (MULT_N > 0 ? 1 : 0);
+  localparam int DIST_AT    = ALIGN_AT - 1 - MULT_REG;
+  localparam int FINE_N     = MULT_N > 0 ? MULT_N : 1;
   localparam int SUM_AT     = ALIGN_AT + 1;
 
   /* verilator lint_off UNUSEDPARAM */
@@ -406,6 +412,12 @@ module kh_fdp #(
     logic [ALIGN_AT-1:MAX_AT][LEAF_N-1:0] minus_line;
     logic [LEAF_N-1:0][SHIFT_W-1:0]       distance;
     logic [LEAF_N-1:0]                    dead;
+    logic [FINE_N-1:0][15:0]              fine;
+
+    if (MULT_N == 0) begin : no_fine
+      logic unused_fine;
+      assign unused_fine = ^fine;
+    end
 
     if (MAX_AT == 1) begin : max_at_capture
       always_ff @(posedge clk)
@@ -429,42 +441,85 @@ module kh_fdp #(
           end
         end
       assign minus_line[1] = beat_minus;
+      assign fine          = '0;
 
       logic unused_exp;
       assign unused_exp = ^beat_exp;
     end else begin : max_after_capture
-      logic [LEAF_N-1:0][8:0] leaf_exp;
+      localparam int EXP_LAST = DIST_AT - 1 > MAX_AT ? DIST_AT - 1 : MAX_AT;
+      logic [EXP_LAST:MAX_AT][LEAF_N-1:0][8:0] leaf_exp;
 
       always_ff @(posedge clk) begin
         max_line[MAX_AT]   <= largest(row_exp);
         minus_line[MAX_AT] <= beat_minus;
-        leaf_exp           <= beat_exp;
+        leaf_exp[MAX_AT]   <= beat_exp;
       end
 
-      if (ALIGN_AT - 1 > MAX_AT) begin : registered
+      for (genvar s = MAX_AT; s < EXP_LAST; s++) begin : exp_delay
         always_ff @(posedge clk) begin
-          max_line[ALIGN_AT-1]   <= max_line[MAX_AT];
-          minus_line[ALIGN_AT-1] <= minus_line[MAX_AT];
+          max_line[s+1]   <= max_line[s];
+          minus_line[s+1] <= minus_line[s];
+          leaf_exp[s+1]   <= leaf_exp[s];
+        end
+      end
+
+      if (DIST_AT > MAX_AT) begin : registered
+        logic [LEAF_N-1:0][SHIFT_W-1:0] early_distance;
+        logic [LEAF_N-1:0]              early_dead;
+
+        always_ff @(posedge clk) begin
+          max_line[DIST_AT]   <= max_line[EXP_LAST];
+          minus_line[DIST_AT] <= minus_line[EXP_LAST];
           for (int l = 0; l < LEAF_N; l++) begin
             logic [9:0] difference;
-            difference  = {1'b0, max_line[MAX_AT]} - {1'b0, leaf_exp[l]};
-            distance[l] <= difference[SHIFT_W-1:0];
-            dead[l]     <= leaf_exp[l] == 0 || difference[9:SHIFT_W] != 0;
+            difference        = {1'b0, max_line[EXP_LAST]} - {1'b0, leaf_exp[EXP_LAST][l]};
+            early_distance[l] <= difference[SHIFT_W-1:0];
+            if (l < MULT_N) fine[l < MULT_N ? l : 0] <= 16'd1 << (4'd15 - difference[3:0]);
+            early_dead[l]     <= leaf_exp[EXP_LAST][l] == 0 || difference[9:SHIFT_W] != 0;
           end
         end
+
+        // With the multiplier in a stage of its own, the rest waits a cycle
+        if (MULT_REG != 0) begin : wait_multiply
+          always_ff @(posedge clk) begin
+            max_line[ALIGN_AT-1]   <= max_line[DIST_AT];
+            minus_line[ALIGN_AT-1] <= minus_line[DIST_AT];
+            distance               <= early_distance;
+            dead                   <= early_dead;
+          end
+        end else begin : no_wait
+          assign distance = early_distance;
+          assign dead     = early_dead;
+        end
       end else begin : direct
+        assign fine = '0;
         always_comb
           for (int l = 0; l < LEAF_N; l++) begin
             logic [9:0] difference;
-            difference  = {1'b0, max_line[MAX_AT]} - {1'b0, leaf_exp[l]};
+            difference  = {1'b0, max_line[MAX_AT]} - {1'b0, leaf_exp[MAX_AT][l]};
             distance[l] = difference[SHIFT_W-1:0];
-            dead[l]     = leaf_exp[l] == 0 || difference[9:SHIFT_W] != 0;
+            dead[l]     = leaf_exp[MAX_AT][l] == 0 || difference[9:SHIFT_W] != 0;
           end
       end
     end
 
-    if (ALIGN_AT - 1 > MAX_AT + 1) begin : bad_depth
-      $error("kh_fdp: the distances are registered at most one stage after the maximum");
+
+    // Pieces of the products times the fine shift, registered where the
+    // distances come a stage ahead of the alignment
+    localparam int PIECES = KEEP_W / 18;
+    logic [FINE_N-1:0][PIECES-1:0][33:0] piece;
+
+    for (genvar l = 0; l < MULT_N; l++) begin : multiply
+      for (genvar p = 0; p < PIECES; p++) begin : part
+        if (MULT_REG != 0) begin : registered
+          always_ff @(posedge clk) piece[l][p] <= product_line[ALIGN_AT-2][l][18*p +: 18] * fine[l];
+        end else begin : direct
+          assign piece[l][p] = product_line[ALIGN_AT-1][l][18*p +: 18] * fine[l];
+        end
+      end
+    end
+    if (MULT_N == 0) begin : no_pieces
+      assign piece = '0;
     end
 
     // Alignment
@@ -489,7 +544,21 @@ module kh_fdp #(
           vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES][34:18], 17'd0, {GUARD{1'b0}}});
         else
           vector = ALIGN_W'({1'b1, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], {GUARD{1'b0}}});
-        aligned[l]    = (dead[l] ? '0 : vector >> distance[l]) ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
+        if (l < MULT_N) begin
+          // Fine shift by multipliers
+          // Each 18-bit piece of the product times 2^(15 - d mod 16) lands
+          // clear of the next piece, so the pieces are ORed, not added. The
+          // multiples of 16 are then a short mux.
+          logic [KEEP_W+15:0]         placed;
+          logic [ALIGN_W+15:0]        wide;
+          placed = '0;
+          for (int p = 0; p < KEEP_W / 18; p++)
+            placed |= (KEEP_W+16)'(piece[l < MULT_N ? l : 0][p]) << (18 * p);
+          wide       = (ALIGN_W+16)'({placed, {(ALIGN_W - KEEP_W){1'b0}}});
+          aligned[l] = (dead[l] ? '0 : ALIGN_W'(wide >> (16 * int'(distance[l][SHIFT_W-1:4]) + 15)))
+                       ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
+        end else
+          aligned[l] = (dead[l] ? '0 : vector >> distance[l]) ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
         leaf_value[l] <= aligned[l];
         leaf_minus[l] <= minus_line[ALIGN_AT-1][l];
       end

@@ -816,7 +816,7 @@ module kh_sched_core
         .crc_select(crc_busy), .crc_lane(crc_back_lane[1]), .crc_bank(crc_back_bank[1]), .crc_word(crc_table_word)
     );
 
-    kh_fdp #(.LONG(0), .TERMS(8), .SLOTS(8), .PASS(1), .TAG_W(N_TAG_W)) narrow (
+    kh_fdp #(.LONG(0), .TERMS(8), .SLOTS(8), .PASS(1), .TAG_W(N_TAG_W), .MULT_ALIGN(6)) narrow (
         .clk, .rst(rst_ctl),
         .in_valid(now_word.n_valid), .in_ready(n_ready), .in_a(n_a), .in_b(n_b), .in_count(4'd8),
         .in_pass(n_pass_term), .in_round(n_round_code), .in_tag(n_tag),
@@ -829,7 +829,7 @@ module kh_sched_core
     logic [L_TAG_W-1:0] l_out_tag, l_sign_tag;
     word_t l_out_value;
 
-    kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(L_TAG_W), .SPLIT(1)) long (
+    kh_fdp #(.LONG(1), .TERMS(8), .SLOTS(4), .PASS(1), .TAG_W(L_TAG_W), .SPLIT(1), .MULT_ALIGN(4)) long (
         .clk, .rst(rst_ctl),
         .in_valid(l_issue), .in_ready(l_ready), .in_first(l_first), .in_a(l_a), .in_b(l_b), .in_count(l_count),
         .in_pass(l_pass_term), .in_round(l_round_code), .in_tag(l_tag),

@@ -12,9 +12,9 @@ from make_core_cases import (CONFIG, CTRL, J_INIT, KIND_DIODE, KIND_FORCED, N_IN
 
 
 def all_lanes():
-    """Four lanes, m = 2, short enough for the 90-cycle step."""
-    image = Image("all_lanes", m=2, passes=2, lanes=[0, 1, 2, 3])
-    image.write(CONFIG, 2 | (2 << 4) | (0xF << 8))
+    """Four lanes, m = 1, short enough for the 90-cycle step."""
+    image = Image("all_lanes", m=1, passes=2, lanes=[0, 1, 2, 3])
+    image.write(CONFIG, 1 | (2 << 4) | (0xF << 8))
 
     for k in range(4):
         image.switch(k, 0, KIND_FORCED, 6 * k)
@@ -24,19 +24,17 @@ def all_lanes():
         image.g_block(k, lambda s, r, c, k=k: (1.0 + 0.25 * k + 0.125 * bit(s, 0)) if r == c
                       else 0.05 * (1 + k % 2) * (1 - bit(s, 1)))
 
-    # Row 0 takes j0 or the sine source, row 1 the constant source u1, which is zero
+    # The residual row takes j0 or the sine source
     for k in range(4):
         image.gterm(0, k, k, 32, j_op(0) if k % 2 == 0 else u_op(0), lambda s, k=k: 0.5 - 0.0625 * k - 0.125 * bit(s, 1))
-        image.gterm(1, k, k, 33, u_op(1), lambda s, k=k: 0.25 + 0.125 * k)
 
     # Every row kind has a term on u1, so an illegal coefficient there raises nothing downstream
     for k in range(4):
-        c = k % 2
         image.row(k, ROW_PASS, 8, 1, [(j_op(0), lambda s: 1.0), (u_op(0), lambda s: -0.5),
-                                     (w_op(c), lambda s: 0.25 + 0.125 * bit(s, 0)), (u_op(1), lambda s: 0.375)])
-        image.row(k, ROW_OUT, 16, 2 * k, [(j_op(0), lambda s: 1.0), (w_op(c), lambda s: 1.5 + 0.25 * bit(s, 1))])
+                                     (w_op(0), lambda s: 0.25 + 0.125 * bit(s, 0)), (u_op(1), lambda s: 0.375)])
+        image.row(k, ROW_OUT, 16, 2 * k, [(j_op(0), lambda s: 1.0), (w_op(0), lambda s: 1.5 + 0.25 * bit(s, 1))])
         image.row(k, ROW_OUT, 19, 2 * k + 1, [(u_op(0), lambda s: 0.75 * bit(s, 0) - 0.25), (u_op(1), lambda s: 2.0)])
-        image.row(k, ROW_HIST, 24, 0, [(j_op(0), lambda s: -0.05), (w_op(c), lambda s: 0.04 + 0.01 * bit(s, 0)),
+        image.row(k, ROW_HIST, 24, 0, [(j_op(0), lambda s: -0.05), (w_op(0), lambda s: 0.04 + 0.01 * bit(s, 0)),
                                       (u_op(1), lambda s: 0.5)])
     image.tables()
 
@@ -48,7 +46,6 @@ def all_lanes():
     image.write(SOURCE + 0x20, 0)
     image.write_value(SOURCE + 0x24, 0.0)
     image.write_value(W_INIT, 0.125)
-    image.write_value(W_INIT + 8, -0.25)
     # j3 of every lane is loaded but never read or written by a step
     for k in range(4):
         image.write_value(J_INIT + 8 * (8 * k), 0.5 - 0.25 * k)

@@ -30,6 +30,8 @@ static const uint32_t CTRL_RUN = 1, CTRL_HALT = 2, CTRL_CLEAR = 4, CTRL_LOAD = 8
 static const uint32_t STATUS_REFUSED = 8;
 static const int UCODE_WORDS = 128, UCODE_REGS = 9, PROLOGUE_BASE = 96;
 static int STEP = 90;
+// L_n and L_l of the core table, plus the cycle to the stream
+static const int N_PRESENTED = 8 + 1, L_PRESENTED = 9 + 1;
 
 static bool in_range(uint32_t offset, uint32_t base, uint32_t size) { return offset >= base && offset < base + size; }
 static bool is_source(uint32_t offset) { return in_range(offset, REG_SOURCE, 0x100); }
@@ -86,11 +88,11 @@ struct Microprogram {
             if (u.bit(247)) note_source(t, u.bits(250, 248));
             if (n_valid && n_kind == 7) note_source(t, u.bits(100, 98));
             if (n_valid && (u.bits(88, 87) == 2 || u.bits(91, 90) == 2)) note_source(t, u.bits(100, 98));
-            if (n_valid && n_kind == 4 && u.bits(111, 106) < 16) present_at[u.bits(111, 106)] = t + 8;
+            if (n_valid && n_kind == 4 && u.bits(111, 106) < 16) present_at[u.bits(111, 106)] = t + N_PRESENTED;
             if (u.bit(120) && u.bit(197)) {
                 bool two_beats = t > 0 && word[t - 1].bit(120) && !word[t - 1].bit(197);
                 const Word288 &kinds = u.bits(202, 200) == 0 && two_beats ? word[t - 1] : u;
-                if (kinds.bits(202, 200) == 2) present_at[kinds.bits(230, 225)] = t + (two_beats ? 10 : 9);
+                if (kinds.bits(202, 200) == 2) present_at[kinds.bits(230, 225)] = t + L_PRESENTED + (two_beats ? 1 : 0);
             }
         }
         if (out_word < 0) problems.push_back("no out_done in the step program");

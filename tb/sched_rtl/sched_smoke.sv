@@ -211,14 +211,14 @@ module sched_smoke;
         n_issue(3, 0, 8'h03, 2, 4, 0);
         field(3, 31, 7, 64);
         field(3, 38, 7, 65);
-        // pass sign of word2 * u0 into switch 0, state formed at 9
+        // pass sign of word2 * u0 into switch 0, state formed at 10
         n_issue(4, 0, 8'h04, 0, 1, 0);
         field(4, 31 + 14, 7, 66);
-        field(9, 16, 4, 4'b0001);
+        field(10, 16, 4, 4'b0001);
         // y1 = word0 of the new state * u0
-        lane_read(10, 0, 0);
-        n_issue(12, 0, 8'h01, 2, 4, 1);
-        field(12, 31, 7, 66);
+        lane_read(11, 0, 0);
+        n_issue(13, 0, 8'h01, 2, 4, 1);
+        field(13, 31, 7, 66);
         // w0 = VADD(copy of w0, TIE[0]) as a one-beat L row, rounded into operand 64 for the next step
         field(13, 232, 1, 1);
         field(13, 233, 6, 40);
@@ -254,12 +254,12 @@ module sched_smoke;
         field(28, 197, 1, 1);
         field(28, 198, 2, 1);
         field(28, 200, 3, 1);
-        n_issue(44, 0, 8'h01, 1, 6, 3);
-        field(44, 31, 7, 64);
-        field(44, 87, 2, 1);
-        field(44, 89, 1, 1);
-        field(44, 98, 3, 0);
-        field(44, 112, 7, 1);
+        n_issue(45, 0, 8'h01, 1, 6, 3);
+        field(45, 31, 7, 64);
+        field(45, 87, 2, 1);
+        field(45, 89, 1, 1);
+        field(45, 98, 3, 0);
+        field(45, 112, 7, 1);
         // u0 again for the next step
         field(30, 247, 1, 1);
         field(30, 248, 3, 0);
@@ -339,18 +339,18 @@ module sched_smoke;
             for (int b = 20; b < 120; b++) program_words[PROLOGUE + 9][b] = 1'b0;
         end
         if (plant == 7) begin
-            for (int b = 20; b < 120; b++) program_words[43][b] = program_words[44][b];
-            for (int b = 20; b < 120; b++) program_words[44][b] = 1'b0;
+            for (int b = 20; b < 120; b++) program_words[44][b] = program_words[45][b];
+            for (int b = 20; b < 120; b++) program_words[45][b] = 1'b0;
         end
         if (plant == 8) field(1, 0, 4, 0);
         if (plant == 9) begin
-            field(23, 232, 1, 1);
-            field(23, 233, 6, 0);
-            field(23, 240, 7, 9);
+            field(24, 232, 1, 1);
+            field(24, 233, 6, 0);
+            field(24, 240, 7, 9);
         end
         if (plant == 10) begin
-            l_slot(23, 0, 2, 2, 2, 0, 0);
-            field(23, 197, 1, 1);
+            l_slot(24, 0, 2, 2, 2, 0, 0);
+            field(24, 197, 1, 1);
         end
         if (plant == 12) begin
             field(55, 260, 1, 0);
