@@ -108,3 +108,55 @@ parity and exponent checks, the refresh; `runs/tb-sched.md`), and
 - The DAC block is 8,062 cells against about 5,000.
 - The core alone routes at 82.7 to 88.3 MHz out of context at 1aeeb13
   (`runs/sched-core-rtl.md`), below 93.75.
+
+# core-fit, second round: product alignment on multipliers
+
+At 93 % the whole design placed but neither router converged (`runs/top-full-2.md`).
+A diagnostic run of router2 on d2598c0 with its congestion heat map, without
+timing-driven placement, went from 133,347 overused wires to 73,721 in four
+iterations and then lost ground again, with the overuse spread over the
+middle of the device rather than in one spot. So the fix is fewer cells, and
+the device still had 75 multipliers free.
+
+## Cause and fix
+
+The alignment shifters are the largest single part of both FDP units: every
+product lane shifts its product right by its distance from the row's largest
+exponent, 44 bits over six levels in N and 80 bits over seven in L. We moved
+that shift onto multipliers (scheduled core page, "Alignment on
+multipliers"). Each 18-bit piece of the kept product is multiplied by the
+one-hot `2^(15 - d mod 16)`, the pieces are ORed because they never overlap,
+and the multiples of 16 are a two- or three-level mux. N aligns six of its
+eight lanes this way and L all four, which leaves the device three
+multipliers. Both units take one cycle more. In N the multipliers sit in the
+alignment stage behind registered distances; in L that arrangement routed at
+94 and 108 MHz out of context, so L registers the pieces and gives the mux a
+stage of its own.
+
+| Unit, out of context | cells before | cells after | MHz after, seeds 1 and 2 |
+|---|---|---|---|
+| N (`MULT_ALIGN` 6) | 4,479 | 3,623 | 126.8, 128.5 |
+| L (`MULT_ALIGN` 4) | 5,561 | 4,730 | 136.8, 138.3 |
+
+(`synth_ecp5 -nowidelut` of `kh_fdp` alone, `nextpnr-ecp5 --out-of-context
+--freq 125 --placer static`, at 11ea6c6.)
+
+The latencies went to `L_sign` 6, `L_n` 8 and `L_l` 9. The compiler, its
+checker, the microprogram executor, the core testbench and the hand-written
+smoke program follow them. With L one cycle longer the `all_lanes` test image
+(four lanes, m = 2, eight output rows) no longer fitted the step (DAC at
+cycle 89, `step_done` at 90), so it now runs at m = 1, where its DAC write
+is at 75. Forced moves from 69 to 74 and the discharge test from 54 to 58,
+both against 87.
+
+## Results
+
+`make pack-check`, whole design:
+
+| Commit | TRELLIS_COMB | Share | MULT18X18D | TRELLIS_FF |
+|---|---|---|---|---|
+| d2598c0 | 78,477 | 93 % | 81 | 34,500 |
+| 11ea6c6 | 73,306 | 87 % | 153 | 37,923 |
+
+At 11ea6c6 `test-sched`, `test-sched-smoke`, `test-tb-sched` (26 runs),
+`test-tb-arith` and `test-arith-latency` (its listed failure only) passed.
