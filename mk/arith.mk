@@ -21,6 +21,14 @@ ARITH_PARAM_recip    :=
 ARITH_PARAM_nunit    := LONG=0 TERMS=8 SLOTS=8 PASS=1 PASS_OPERAND=2
 ARITH_PARAM_lsplit   := LONG=1 TERMS=8 SLOTS=4 PASS=1 SPLIT=1
 
+# N and L as the scheduled core instantiates them, product lanes aligned by
+# multipliers
+ARITH_CORE_UNITS := ncore lcore
+ARITH_TOP_ncore      := kh_fdp
+ARITH_TOP_lcore      := kh_fdp
+ARITH_PARAM_ncore    := LONG=0 TERMS=8 SLOTS=8 PASS=1 MULT_ALIGN=6
+ARITH_PARAM_lcore    := LONG=1 TERMS=8 SLOTS=4 PASS=1 SPLIT=1 MULT_ALIGN=4
+
 ARITH_SEEDS ?= 1 2 3 4
 ARITH_LUTS  ?= nowidelut
 
@@ -32,7 +40,7 @@ TEST_TARGETS += test-arith-lint
 ARITH_RTL ?= rtl/arith
 
 test-arith-lint:
-	$(foreach unit,$(ARITH_UNITS),verilator --lint-only -Wall \
+	$(foreach unit,$(ARITH_UNITS) $(ARITH_CORE_UNITS),verilator --lint-only -Wall \
 	  --top-module $(ARITH_TOP_$(unit)) $(addprefix -G,$(ARITH_PARAM_$(unit))) \
 	  -y $(ARITH_RTL) $(ARITH_RTL)/$(ARITH_TOP_$(unit)).sv &&) true
 
@@ -124,18 +132,17 @@ ooc-arith-ports:
 	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/ports && exit $$status
 
 # Testbenches of the units with the pass-through kind chosen per row, in the
-# form of the FDP configurations of mk/tb.mk: N, the scheduled core's narrow
-# unit, and the pair of one product and one pass-through term. L of the
-# scheduled core (lsplit) takes the first half of a two-beat row ahead of the
-# rest. The generic rule there is expanded before this file could add to its
-# list, so these configurations have their own copy of it.
+# form of the FDP configurations of mk/tb.mk: a narrow unit of eight slots
+# and the pair of one product and one pass-through term. The long unit in
+# lsplit takes the first half of a two-beat row ahead of the rest, as L does
+# but with every lane on the barrel shifter. The generic rule there is
+# expanded before this file could add to its list, so these configurations
+# have their own copy of it.
 TB_FDP_nunit    := 0 8 8 1 2 15 - - 7 5
 TB_FDP_pairkind := 0 1 1 1 2 15 - - - -
 TB_FDP_lsplit   := 1 8 4 1 0 15 - - - -
-ARITH_TB_SPLIT  := lsplit
+TB_FDP_PARAM_lsplit := SPLIT=1
 ARITH_TB_CONFIGS := nunit pairkind lsplit
-arith_tb_gflags = $(call tb_fdp_gflags,$(1)) -GSPLIT=$(if $(filter $(1),$(ARITH_TB_SPLIT)),1,0)
-arith_tb_defines = $(call tb_fdp_defines,$(1)) -DFDP_SPLIT=$(if $(filter $(1),$(ARITH_TB_SPLIT)),1,0)
 ARITH_TB_SOURCES := mk/arith.mk tb/arith/fdp_tb.cpp tb/arith/fdp_gen.h tb/arith/fdp_ref.h tb/arith/model_ops.h \
   tb/arith/fdp_wrap.sv rtl/arith/kh_fdp.sv model/kh_arith_c.cpp model/arith.cpp
 
@@ -143,8 +150,8 @@ define arith_tb_rule
 $(BUILD)/tb/arith/fdp_$(1)/Vfdp_wrap: $(wildcard $(ARITH_TB_SOURCES))
 	$$(call tb_require,$(ARITH_TB_SOURCES))
 	@mkdir -p $$(TB_BUILD)/arith
-	@$$(TB_VERILATOR) --Mdir $$(TB_BUILD)/arith/fdp_$(1) --top-module fdp_wrap $$(call arith_tb_gflags,$(1)) \
-	  -CFLAGS "$$(TB_CFLAGS) -DFDP_NAME=\\\"fdp_$(1)\\\" $$(call arith_tb_defines,$(1))" \
+	@$$(TB_VERILATOR) --Mdir $$(TB_BUILD)/arith/fdp_$(1) --top-module fdp_wrap $$(call tb_fdp_gflags,$(1)) \
+	  -CFLAGS "$$(TB_CFLAGS) -DFDP_NAME=\\\"fdp_$(1)\\\" $$(call tb_fdp_defines,$(1))" \
 	  tb/arith/fdp_wrap.sv rtl/arith/kh_fdp.sv tb/arith/fdp_tb.cpp $$(TB_ARITH_MODEL) > $$(TB_BUILD)/arith/fdp_$(1).build.log 2>&1 \
 	  || { tail -30 $$(TB_BUILD)/arith/fdp_$(1).build.log; echo "fdp_$(1): FAIL, build"; exit 1; }
 
@@ -176,8 +183,8 @@ define arith_plant_rule
 tb-plant-$(1):
 	$$(call tb_require,rtl/arith/kh_fdp.sv $$(TB_ARITH_MODEL))
 	@tb/tools/plant.sh rtl/arith/kh_fdp.sv $$(TB_BUILD)/plant/$(1)/kh_fdp.sv "$(wordlist 2,99,$(ARITH_PLANT_$(1)))"
-	@$$(TB_VERILATOR) --Mdir $$(TB_BUILD)/plant/$(1)/obj --top-module fdp_wrap $$(call arith_tb_gflags,$(word 1,$(ARITH_PLANT_$(1)))) \
-	  -CFLAGS "$$(TB_CFLAGS) -DFDP_NAME=\\\"plant_$(1)\\\" $$(call arith_tb_defines,$(word 1,$(ARITH_PLANT_$(1))))" \
+	@$$(TB_VERILATOR) --Mdir $$(TB_BUILD)/plant/$(1)/obj --top-module fdp_wrap $$(call tb_fdp_gflags,$(word 1,$(ARITH_PLANT_$(1)))) \
+	  -CFLAGS "$$(TB_CFLAGS) -DFDP_NAME=\\\"plant_$(1)\\\" $$(call tb_fdp_defines,$(word 1,$(ARITH_PLANT_$(1))))" \
 	  tb/arith/fdp_wrap.sv $$(TB_BUILD)/plant/$(1)/kh_fdp.sv tb/arith/fdp_tb.cpp $$(TB_ARITH_MODEL) \
 	  > $$(TB_BUILD)/plant/$(1)/build.log 2>&1 \
 	  || { tail -30 $$(TB_BUILD)/plant/$(1)/build.log; echo "tb-plant-$(1): FAIL, build"; exit 1; }
@@ -201,3 +208,35 @@ ooc-nunit:
 	@mkdir -p $(ARITH_BUILD)/nunit && ln -sfn ../ooc/nunit-nowidelut $(ARITH_BUILD)/nunit/nunit-nowidelut
 	@grep -E " (LUT4|CCU2C|TRELLIS_FF|MULT18X18D)$$" $(ARITH_BUILD)/ooc/nunit-nowidelut/stat.txt
 	$(PYTHON) flow/ooc/summary.py $(ARITH_BUILD)/nunit
+
+# N and L of the core on seeds 1 to 4 with the static placer of the chip
+# flow. Every seed must reach 125 MHz, and a log without a routed frequency
+# counts as a miss.
+.PHONY: ooc-arith-core ooc-arith-core-runs
+
+define arith_core_unit
+$(ARITH_BUILD)/core/$(1)/kh_fdp.json: rtl/arith/kh_fdp.sv flow/ooc/synth.sh
+	flow/ooc/synth.sh $(ARITH_BUILD)/core/$(1) kh_fdp nowidelut $(ARITH_PARAM_$(1))
+
+# nextpnr fails a run below 125 MHz, which the verdict below reports by seed
+$(foreach seed,$(ARITH_SEEDS),$(ARITH_BUILD)/core/$(1)/seed$(seed).log): $(ARITH_BUILD)/core/$(1)/seed%.log: $(ARITH_BUILD)/core/$(1)/kh_fdp.json
+	-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125 --placer static --seed $$* \
+	  --json $$< --report $(ARITH_BUILD)/core/$(1)/seed$$*.json --log $$@.part > /dev/null 2>&1
+	@mv $$@.part $$@
+
+ooc-arith-core-runs: $(foreach seed,$(ARITH_SEEDS),$(ARITH_BUILD)/core/$(1)/seed$(seed).log)
+endef
+$(foreach unit,$(ARITH_CORE_UNITS),$(eval $(call arith_core_unit,$(unit))))
+
+ooc-arith-core:
+	-$(MAKE) -j8 -k ooc-arith-core-runs
+	@for unit in $(ARITH_CORE_UNITS); do \
+	  grep -E " (LUT4|CCU2C|TRELLIS_FF|MULT18X18D)$$" $(ARITH_BUILD)/core/$$unit/stat.txt | sed "s/^/$$unit /"; done
+	@status=0; for unit in $(ARITH_CORE_UNITS); do for seed in $(ARITH_SEEDS); do \
+	  log=$(ARITH_BUILD)/core/$$unit/seed$$seed.log; \
+	  mhz=$$(grep -o "Max frequency for clock 'clk': [0-9.]* MHz" $$log 2>/dev/null | tail -1 | grep -o "[0-9.]*" | head -1); \
+	  if ! grep -q "Routing complete" $$log 2>/dev/null || [ -z "$$mhz" ]; then \
+	    echo "ooc-arith-core: FAIL, $$unit seed $$seed did not route"; status=1; \
+	  elif awk "BEGIN { exit !($$mhz < 125) }"; then \
+	    echo "ooc-arith-core: FAIL, $$unit seed $$seed $$mhz MHz"; status=1; \
+	  else echo "ooc-arith-core: $$unit seed $$seed $$mhz MHz"; fi; done; done; exit $$status

@@ -21,8 +21,9 @@ test-arith-latency:
 tb_require = @for f in $(1); do test -f $$f || { echo "$@: FAIL, $$f is missing"; exit 1; }; done
 
 # FDP configurations: LONG, TERMS, SLOTS, PASS, PASS_OPERAND, round modes, latency symbols of the
-# result and of the sign in the core table, and the latency targets of result and sign (- for none)
-TB_FDP_CONFIGS := lane long long0 gsum adder vadd scale source
+# result and of the sign in the core table, and the latency targets of result and sign (- for none,
+# a symbol for the table's figure). Other parameters are in TB_FDP_PARAM_<name>.
+TB_FDP_CONFIGS := lane long long0 gsum adder vadd scale source ncore lcore
 TB_FDP_lane   := 0 8 4 1 0 15 L_n L_sign 7 5
 TB_FDP_long   := 1 8 4 1 0 15 L_l - 8 -
 TB_FDP_long0  := 1 8 4 0 0 15 - - - -
@@ -31,15 +32,25 @@ TB_FDP_adder  := 1 0 1 5 0 15 L_add - 4 -
 TB_FDP_vadd   := 1 0 0 2 0 8 L_add - - -
 TB_FDP_scale  := 0 1 1 1 0 15 - - - -
 TB_FDP_source := 0 1 1 1 1 15 - - 6 -
+TB_FDP_ncore  := 0 8 8 1 0 15 L_n L_sign L_n L_sign
+TB_FDP_lcore  := 1 8 4 1 0 15 L_l - L_l -
+TB_FDP_PARAM_ncore := MULT_ALIGN=6
+TB_FDP_PARAM_lcore := SPLIT=1 MULT_ALIGN=4
+
+# N and L of the scheduled core, whose microprogram counts on their latencies,
+# so these must equal the table's figures rather than stay within them
+TB_FDP_EXACT := ncore lcore
 
 # A figure from the core table, or -1 for none
 tb_table = $(if $(filter -,$(1)),-1,$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst $(1)))
-tb_limit = $(if $(filter -,$(1)),-1,$(1))
+tb_limit = $(if $(filter -,$(1)),-1,$(if $(filter L_%,$(1)),$(call tb_table,$(1)),$(1)))
+tb_exact = $(if $(filter $(1),$(TB_FDP_EXACT)),+exact=1)
 
 tb_fdp_gflags = -GLONG=$(word 1,$(TB_FDP_$(1))) -GTERMS=$(word 2,$(TB_FDP_$(1))) -GSLOTS=$(word 3,$(TB_FDP_$(1))) \
-  -GPASS=$(word 4,$(TB_FDP_$(1))) -GPASS_OPERAND=$(word 5,$(TB_FDP_$(1)))
+  -GPASS=$(word 4,$(TB_FDP_$(1))) -GPASS_OPERAND=$(word 5,$(TB_FDP_$(1))) $(addprefix -G,$(TB_FDP_PARAM_$(1)))
 tb_fdp_defines = -DFDP_LONG=$(word 1,$(TB_FDP_$(1))) -DFDP_TERMS=$(word 2,$(TB_FDP_$(1))) -DFDP_SLOTS=$(word 3,$(TB_FDP_$(1))) \
-  -DFDP_PASS=$(word 4,$(TB_FDP_$(1))) -DFDP_OPERAND=$(word 5,$(TB_FDP_$(1))) -DFDP_ROUNDS=$(word 6,$(TB_FDP_$(1)))
+  -DFDP_PASS=$(word 4,$(TB_FDP_$(1))) -DFDP_OPERAND=$(word 5,$(TB_FDP_$(1))) -DFDP_ROUNDS=$(word 6,$(TB_FDP_$(1))) \
+  $(addprefix -DFDP_,$(TB_FDP_PARAM_$(1)))
 TB_FDP_SOURCES := mk/tb.mk tb/arith/fdp_tb.cpp tb/arith/fdp_gen.h tb/arith/fdp_ref.h tb/arith/model_ops.h tb/arith/fdp_wrap.sv
 
 define tb_fdp_rule
@@ -54,14 +65,15 @@ $(TB_BUILD)/arith/fdp_$(1)/Vfdp_wrap: $(TB_FDP_SOURCES) $$(wildcard rtl/arith/kh
 .PHONY: tb-fdp-$(1)
 tb-fdp-$(1): $(TB_BUILD)/arith/fdp_$(1)/Vfdp_wrap
 	@set -o pipefail; table=$(call tb_table,$(word 7,$(TB_FDP_$(1)))) && sign_table=$(call tb_table,$(word 8,$(TB_FDP_$(1)))) \
-	  && $$< +table=$$$$table +sign_table=$$$$sign_table +limit=-1 +sign_limit=-1 $(TB_FDP_ARGS) \
+	  && $$< +table=$$$$table +sign_table=$$$$sign_table +limit=-1 +sign_limit=-1 $(call tb_exact,$(1)) $(TB_FDP_ARGS) \
 	  | tee $(TB_BUILD)/arith/fdp_$(1).log
 
 # The same testbench on the directed rows and a few random ones, held to the latency targets
 .PHONY: tb-target-fdp-$(1)
 tb-target-fdp-$(1): $(TB_BUILD)/arith/fdp_$(1)/Vfdp_wrap
-	@set -o pipefail; $$< +rows=2000 +table=-1 +sign_table=-1 +limit=$(call tb_limit,$(word 9,$(TB_FDP_$(1)))) \
-	  +sign_limit=$(call tb_limit,$(word 10,$(TB_FDP_$(1)))) | tee $(TB_BUILD)/arith/target_fdp_$(1).log | grep -E "latency|PASS|FAIL"
+	@set -o pipefail; limit=$(call tb_limit,$(word 9,$(TB_FDP_$(1)))) && sign_limit=$(call tb_limit,$(word 10,$(TB_FDP_$(1)))) \
+	  && $$< +rows=2000 +table=-1 +sign_table=-1 +limit=$$$$limit +sign_limit=$$$$sign_limit $(call tb_exact,$(1)) \
+	  | tee $(TB_BUILD)/arith/target_fdp_$(1).log | grep -E "latency|PASS|FAIL"
 
 TB_ARITH_RUNS += tb-fdp-$(1)
 TB_TARGET_RUNS += $(if $(filter-out - -,$(wordlist 9,10,$(TB_FDP_$(1)))),tb-target-fdp-$(1))
@@ -110,12 +122,14 @@ endef
 $(foreach u,$(TB_UNITS),$(eval $(call tb_unit_rule,$(u))))
 
 # Planted faults in copies of kh_fdp: name, configuration, log line that must appear, sed expression
-TB_PLANTS := ties ready window sign_late sign_value
+TB_PLANTS := ties ready window sign_late sign_value mult_fine mult_coarse
 TB_PLANT_ties       := long MISMATCH s/: guard \&\& !sticky;/: 1'b0 \&\& guard \&\& !sticky;/
 TB_PLANT_ready      := long in_ready.was.low s/else     hold <= accept && two_beats;/else     hold <= 1'b0;/
 TB_PLANT_window     := long MISMATCH s/(dead\[l\] ? '0 : vector >> distance\[l\])/(dead[l] || distance[l] == SHIFT_W'(ALIGN_W - 1) ? '0 : vector >> distance[l])/
 TB_PLANT_sign_late  := lane missing.sign.strobe s/assign sign_valid    = mag_valid;/assign sign_valid    = norm_valid;/
 TB_PLANT_sign_value := lane SIGN.MISMATCH s/assign sign_positive = mag_positive;/assign sign_positive = !mag_negative;/
+TB_PLANT_mult_fine  := ncore MISMATCH s/<= 16'd1 << (4'd15 - difference\[3:0\]);/<= 16'd1 << (4'd15 - difference[3:0] - 4'(difference[3:0] == 4'd9));/
+TB_PLANT_mult_coarse := lcore MISMATCH s/(16 \* int'(distance\[l\]\[SHIFT_W-1:4\]) + 15)/(16 * int'(distance[l][SHIFT_W-1:4]) + (distance[l][SHIFT_W-1:4] == 4 ? 14 : 15))/
 
 define tb_plant_rule
 .PHONY: tb-plant-$(1)

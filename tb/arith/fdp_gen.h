@@ -75,6 +75,12 @@ public:
 
     int window() const { return (s.is_long ? 72 : 36) + 8; }
 
+    int shift_range() const {
+        int range = 1;
+        while (range < window()) range <<= 1;
+        return range;
+    }
+
     uint32_t operand_mask() {
         if (s.pass_by_row) return uint32_t(bits(s.pass));
         return s.pass_operand ? 0xFF : 0;
@@ -280,6 +286,25 @@ public:
                 carry.a[0] = tbref::make_word(1, 127, ones36);
                 carry.b[0] = tbref::make_word(0, 127, ones36);
                 rows.push_back(carry);
+
+                // The pass-through term sets the largest exponent and the products
+                // sit every distance below it in turn, out to two past the shift
+                // range, so each lane meets every alignment shift
+                if (s.pass) {
+                    Row sweep = unit;
+                    sweep.label = "distance sweep";
+                    sweep.count = s.terms;
+                    const int top = 150, span = shift_range() + 2;
+                    const bool operand = s.pass_operand && !s.is_long;
+                    for (int k = 0; k < span; k++) {
+                        for (int t = 0; t < s.terms; t++)
+                            product_with_exp(top - (k + 11 * t) % span, sweep.a[t], sweep.b[t]);
+                        sweep.pass[0] = tbref::make_word(unsigned(bits(1)), unsigned(top + (s.is_long || operand ? 0 : 1)),
+                                                         significand());
+                        for (int p = 1; p < s.pass; p++) sweep.pass[p] = zero_word();
+                        rows.push_back(sweep);
+                    }
+                }
 
                 for (int n = 1; n <= s.terms; n++) {
                     Row full = unit;

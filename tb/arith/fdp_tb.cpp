@@ -1,9 +1,11 @@
 // kh_fdp against the model operators, one build per configuration
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
 #include <deque>
 #include <string>
+#include <vector>
 #include <verilated.h>
 #include "Vfdp_wrap.h"
 #include "fdp_gen.h"
@@ -11,6 +13,9 @@
 
 #ifndef FDP_SPLIT
 #define FDP_SPLIT 0
+#endif
+#ifndef FDP_MULT_ALIGN
+#define FDP_MULT_ALIGN 0
 #endif
 
 struct Pending {
@@ -75,7 +80,76 @@ static void put_row(Vfdp_wrap *top, const FdpShape &shape, const Row &row, bool 
     top->in_tag = tag;
 }
 
-static bool within(int figure, int limit) { return limit < 0 || figure <= limit; }
+static bool within(int figure, int limit, bool exact) {
+    return limit < 0 || (exact ? figure == limit : figure <= limit);
+}
+
+// Alignment cases of the product lanes that shift by multipliers: every
+// distance the shift can take (fine step d mod 16 and coarse step d / 16,
+// inside the window and past its edge), dead terms of a zero factor or past
+// the shift range, and terms inverted against the sign of term 0
+struct LaneCover {
+    int lanes, range;
+    bool two_beats;
+    std::vector<std::vector<long>> distance;
+    std::vector<long> zero, beyond, inverted;
+
+    LaneCover(const FdpShape &shape, int mult_align)
+        : lanes(shape.terms > 0 && !(shape.terms == 1 && shape.slots == 1 && shape.pass == 1 && !shape.is_long)
+                    ? std::min(mult_align, shape.slots) : 0),
+          range(1), two_beats(shape.terms > shape.slots), distance(lanes), zero(lanes), beyond(lanes),
+          inverted(lanes) {
+        while (range < (shape.is_long ? 72 : 36) + 8) range <<= 1;
+        for (auto &hits : distance) hits.assign(range, 0);
+    }
+
+    void add(const FdpShape &shape, const Row &row) {
+        if (!lanes) return;
+        std::vector<tbref::Term> terms;
+        int emax = -1;
+        for (int t = 0; t < row.count; t++)
+            terms.push_back(shape.is_long ? tbref::long_product(row.a[t], row.b[t])
+                                          : tbref::narrow_product(row.a[t], row.b[t]));
+        for (int p = 0; p < shape.pass; p++)
+            terms.push_back(tbref::pass_term(row.pass[p], shape.is_long,
+                                             (row.operand_mask >> p) & 1 ? tbref::PASS_OPERAND : tbref::PASS_VALUE));
+        for (const tbref::Term &term : terms)
+            if (!term.zero) emax = std::max(emax, term.exp);
+        const unsigned reference = tbref::word_sign(row.a[0]) ^ tbref::word_sign(row.b[0]);
+        for (int t = 0; t < row.count; t++) {
+            int lane = t % shape.slots;
+            if (lane >= lanes) continue;
+            if (terms[t].zero) { zero[lane]++; continue; }
+            int d = emax - terms[t].exp;
+            if (d >= range) beyond[lane]++;
+            else distance[lane][d]++;
+            if (terms[t].sign != reference) inverted[lane]++;
+        }
+    }
+
+    // Prints the counts and returns the number of cases never met
+    int report() const {
+        if (!lanes) return 0;
+        int missing = 0;
+        long fewest = -1;
+        for (int l = 0; l < lanes; l++) {
+            for (int d = 0; d < range; d++) {
+                long hits = distance[l][d];
+                if (fewest < 0 || hits < fewest) fewest = hits;
+                if (!hits && missing++ < 10) printf("    multiplier lane %d, distance %d (fine %d, coarse %d)  NOT HIT\n",
+                                                    l, d, d % 16, d / 16);
+            }
+            // Term 0 is the reference, so lane 0 of a one-beat unit is never inverted
+            bool complete = zero[l] && beyond[l] && (inverted[l] || (l == 0 && !two_beats));
+            printf("    multiplier lane %d: zero factor %ld, past the shift range %ld, inverted %ld%s\n", l, zero[l],
+                   beyond[l], inverted[l], complete ? "" : "  NOT HIT");
+            if (!complete) missing++;
+        }
+        printf("    multiplier lanes 0 to %d, distances 0 to %d: fewest hits of one distance %ld\n", lanes - 1,
+               range - 1, fewest);
+        return missing;
+    }
+};
 
 int main(int argc, char **argv) {
     Verilated::commandArgs(argc, argv);
@@ -85,6 +159,7 @@ int main(int argc, char **argv) {
     // Limits on the published latencies: the target of the unit and the core
     // page's table, -1 where there is none; each must be given
     int limit = -2, sign_limit = -2, table = -2, sign_table = -2;
+    bool exact = false;
     for (int i = 1; i < argc; i++) {
         if (!strncmp(argv[i], "+seed=", 6)) seed = strtoull(argv[i] + 6, nullptr, 0);
         if (!strncmp(argv[i], "+rows=", 6)) random_rows = strtol(argv[i] + 6, nullptr, 0);
@@ -92,13 +167,14 @@ int main(int argc, char **argv) {
         if (!strncmp(argv[i], "+sign_limit=", 12)) sign_limit = atoi(argv[i] + 12);
         if (!strncmp(argv[i], "+table=", 7)) table = atoi(argv[i] + 7);
         if (!strncmp(argv[i], "+sign_table=", 12)) sign_table = atoi(argv[i] + 12);
+        if (!strncmp(argv[i], "+exact=", 7)) exact = atoi(argv[i] + 7) != 0;
     }
     if (limit < -1 || sign_limit < -1 || table < -1 || sign_table < -1) {
         printf("%s: FAIL, +limit=, +sign_limit=, +table= and +sign_table= must all be given\n", FDP_NAME);
         return 1;
     }
-    printf("%s: LONG=%d TERMS=%d SLOTS=%d PASS=%d PASS_OPERAND=%d SPLIT=%d seed %llu\n", FDP_NAME, FDP_LONG,
-           FDP_TERMS, FDP_SLOTS, FDP_PASS, FDP_OPERAND, FDP_SPLIT, (unsigned long long)seed);
+    printf("%s: LONG=%d TERMS=%d SLOTS=%d PASS=%d PASS_OPERAND=%d SPLIT=%d MULT_ALIGN=%d seed %llu\n", FDP_NAME,
+           FDP_LONG, FDP_TERMS, FDP_SLOTS, FDP_PASS, FDP_OPERAND, FDP_SPLIT, FDP_MULT_ALIGN, (unsigned long long)seed);
     const bool split = FDP_SPLIT != 0;
 
     RowGen gen(shape, seed);
@@ -111,8 +187,10 @@ int main(int argc, char **argv) {
     long model_mismatch = 0;
     long kind_decides[2] = {};
     unsigned events[tbref::EV_COUNT] = {};
+    LaneCover cover(shape, FDP_MULT_ALIGN);
     for (size_t i = 0; i < rows.size(); i++) {
         expect[i] = model_fdp(shape, rows[i]);
+        cover.add(shape, rows[i]);
         tbref::Result ref = reference_fdp(shape, rows[i]);
         for (int e = 0; e < tbref::EV_COUNT; e++)
             if (ref.events & (1u << e)) events[e]++;
@@ -280,10 +358,12 @@ int main(int argc, char **argv) {
 
     // Latencies count from the last beat of a row; every strobe above came at
     // exactly the published figure, and the figures must meet their limits
-    bool fast = within(latency, limit) && within(latency, table) && within(sign_latency, sign_limit) &&
-                within(sign_latency, sign_table) && sign_latency <= latency;
-    printf("  latency %d cycles (limit %d, core table %d), sign latency %d cycles (limit %d, core table %d)%s\n",
-           latency, limit, table, sign_latency, sign_limit, sign_table, fast ? "" : "  OVER LIMIT");
+    bool fast = within(latency, limit, exact) && within(latency, table, exact) &&
+                within(sign_latency, sign_limit, exact) && within(sign_latency, sign_table, exact) &&
+                sign_latency <= latency;
+    printf("  latency %d cycles (limit %d, core table %d), sign latency %d cycles (limit %d, core table %d)%s%s\n",
+           latency, limit, table, sign_latency, sign_limit, sign_table, exact ? ", exactly" : "",
+           fast ? "" : exact ? "  NOT EXACT" : "  OVER LIMIT");
 
     int missing_events = 0;
     for (int e = 0; e < tbref::EV_COUNT; e++) {
@@ -291,6 +371,7 @@ int main(int argc, char **argv) {
         printf("    %-26s %7u%s\n", tbref::event_name(e), events[e], needed && !events[e] ? "  NOT HIT" : "");
         if (needed && !events[e]) missing_events++;
     }
+    missing_events += cover.report();
 
     long errors = results.errors + signs.errors, protocol_errors = results.protocol_errors + signs.protocol_errors;
     bool pass = finished && errors == 0 && protocol_errors == 0 && model_mismatch == 0 && missing_events == 0 &&

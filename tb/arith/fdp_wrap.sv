@@ -5,7 +5,8 @@ module fdp_wrap #(
   parameter int SLOTS = 4,
   parameter int PASS  = 1,
   parameter int PASS_OPERAND = 0,
-  parameter int SPLIT = 0
+  parameter int SPLIT = 0,
+  parameter int MULT_ALIGN = 0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -52,7 +53,8 @@ module fdp_wrap #(
   end
 
   kh_fdp #(
-    .LONG(LONG), .TERMS(TERMS), .SLOTS(SLOTS), .PASS(PASS), .TAG_W(8), .PASS_OPERAND(PASS_OPERAND), .SPLIT(SPLIT)
+    .LONG(LONG), .TERMS(TERMS), .SLOTS(SLOTS), .PASS(PASS), .TAG_W(8), .PASS_OPERAND(PASS_OPERAND), .SPLIT(SPLIT),
+    .MULT_ALIGN(MULT_ALIGN)
   ) dut (
     .clk, .rst,
     .in_valid, .in_ready, .in_first,
