@@ -122,13 +122,14 @@ endef
 $(foreach u,$(TB_UNITS),$(eval $(call tb_unit_rule,$(u))))
 
 # Planted faults in copies of kh_fdp: name, configuration, log line that must appear, sed expression
-TB_PLANTS := ties ready window sign_late sign_value mult_fine mult_coarse
+TB_PLANTS := ties ready window sign_late sign_value mult_fine mult_step mult_coarse
 TB_PLANT_ties       := long MISMATCH s/: guard \&\& !sticky;/: 1'b0 \&\& guard \&\& !sticky;/
 TB_PLANT_ready      := long in_ready.was.low s/else     hold <= accept && two_beats;/else     hold <= 1'b0;/
 TB_PLANT_window     := long MISMATCH s/(dead\[l\] ? '0 : vector >> distance\[l\])/(dead[l] || distance[l] == SHIFT_W'(ALIGN_W - 1) ? '0 : vector >> distance[l])/
 TB_PLANT_sign_late  := lane missing.sign.strobe s/assign sign_valid    = mag_valid;/assign sign_valid    = norm_valid;/
 TB_PLANT_sign_value := lane SIGN.MISMATCH s/assign sign_positive = mag_positive;/assign sign_positive = !mag_negative;/
-TB_PLANT_mult_fine  := ncore MISMATCH s/<= 16'd1 << (4'd15 - difference\[3:0\]);/<= 16'd1 << (4'd15 - difference[3:0] - 4'(difference[3:0] == 4'd9));/
+TB_PLANT_mult_fine  := ncore MISMATCH s/fine\[l\]\[p\] <= 16'd1 << (4'd15 - low);/fine[l][p] <= 16'd1 << (4'd15 - low - 4'(low == 4'd9));/
+TB_PLANT_mult_step  := ncore MISMATCH s/? '0 : STEP_N'(1) << coarse;/? '0 : STEP_N'(1) << (coarse ^ 2'(coarse == 2'd2));/
 TB_PLANT_mult_coarse := lcore MISMATCH s/(16 \* int'(distance\[l\]\[SHIFT_W-1:4\]) + 15)/(16 * int'(distance[l][SHIFT_W-1:4]) + (distance[l][SHIFT_W-1:4] == 4 ? 14 : 15))/
 
 define tb_plant_rule

@@ -91,6 +91,9 @@ module kh_fdp #(
   localparam int ALIGN_AT   = PAIR != 0 ? PRODUCT_AT : BASE_AT + (MULT_N > 0 ? 1 : 0);
   localparam int DIST_AT    = ALIGN_AT - 1 - MULT_REG;
   localparam int FINE_N     = MULT_N > 0 ? MULT_N : 1;
+  localparam int STEP_N     = (ALIGN_W + 15) / 16;
+  localparam int PIECES     = KEEP_W / 18;
+  localparam int COPIES     = MULT_REG == 0 ? PIECES : 1;
   localparam int SUM_AT     = ALIGN_AT + 1;
 
   /* verilator lint_off UNUSEDPARAM */
@@ -161,6 +164,64 @@ module kh_fdp #(
 
   localparam int LAYERS = layer_count();
   localparam int SLOT_N = TREE_N > 1 ? TREE_N - 1 : 1;
+
+  // Coarse steps of one bit behind the multipliers
+  // Step c reaches aligned bit i through as many product pieces as overlap
+  // there, and takes that many LUT inputs plus one for its enable. The steps
+  // of a bit are packed first-fit into groups of up to four inputs, numbered
+  // from 0. A group holding a single step of one piece is left loose (3) when
+  // the last LUT, which also takes the sign, has room for it, and when every
+  // step fits in that LUT no group is formed. A step that does not reach the
+  // bit gives 4.
+  function automatic int step_pieces(input int i, input int c);
+    int place, count;
+    place = i + 16 * c + 15 - (ALIGN_W - KEEP_W);
+    count = 0;
+    for (int p = 0; p < PIECES; p++)
+      if (place >= 18 * p && place < 18 * p + 34) count++;
+    return count;
+  endfunction
+
+  function automatic int step_group(input int i, input int c);
+    int where [STEP_N];
+    int load [3];
+    int members [3];
+    int groups, inputs, total;
+    groups = 0;
+    total  = 1;
+    for (int g = 0; g < 3; g++) begin
+      load[g]    = 0;
+      members[g] = 0;
+    end
+    for (int k = 0; k < STEP_N; k++) begin
+      where[k] = 4;
+      if (step_pieces(i, k) > 0) total += step_pieces(i, k) + 1;
+    end
+
+    for (int k = 0; k < STEP_N; k++)
+      if (step_pieces(i, k) > 0 && total <= 4)
+        where[k] = 3;
+      else if (step_pieces(i, k) > 0) begin
+        for (int g = 0; g < groups && where[k] == 4; g++)
+          if (load[g] + step_pieces(i, k) + 1 <= 4) where[k] = g;
+        if (where[k] == 4 && groups < 3) begin
+          where[k] = groups;
+          groups++;
+        end
+        if (where[k] < 3) begin
+          load[where[k]]    += step_pieces(i, k) + 1;
+          members[where[k]] += 1;
+        end
+      end
+
+    inputs = groups + 1;
+    for (int k = 0; k < STEP_N; k++)
+      if (where[k] < 3 && members[where[k]] == 1 && step_pieces(i, k) == 1 && inputs < 4) begin
+        where[k] = 3;
+        inputs++;
+      end
+    return c < STEP_N ? where[c] : 4;
+  endfunction
 
   // Row capture
   logic accept;
@@ -412,7 +473,8 @@ module kh_fdp #(
     logic [ALIGN_AT-1:MAX_AT][LEAF_N-1:0] minus_line;
     logic [LEAF_N-1:0][SHIFT_W-1:0]       distance;
     logic [LEAF_N-1:0]                    dead;
-    logic [FINE_N-1:0][15:0]              fine;
+    logic [FINE_N-1:0][COPIES-1:0][15:0]  fine;
+    logic [FINE_N-1:0][STEP_N-1:0]        step;
 
     if (MULT_N == 0) begin : no_fine
       logic unused_fine;
@@ -442,6 +504,7 @@ module kh_fdp #(
         end
       assign minus_line[1] = beat_minus;
       assign fine          = '0;
+      assign step          = '0;
 
       logic unused_exp;
       assign unused_exp = ^beat_exp;
@@ -474,7 +537,6 @@ module kh_fdp #(
             logic [9:0] difference;
             difference        = {1'b0, max_line[EXP_LAST]} - {1'b0, leaf_exp[EXP_LAST][l]};
             early_distance[l] <= difference[SHIFT_W-1:0];
-            if (l < MULT_N) fine[l < MULT_N ? l : 0] <= 16'd1 << (4'd15 - difference[3:0]);
             early_dead[l]     <= leaf_exp[EXP_LAST][l] == 0 || difference[9:SHIFT_W] != 0;
           end
         end
@@ -491,8 +553,41 @@ module kh_fdp #(
           assign distance = early_distance;
           assign dead     = early_dead;
         end
+
+        // Fine shifts of the multiplier lanes
+        // Where the multipliers sit in the alignment stage, each piece gets a
+        // register of its own, kept apart in synthesis, so that it can be
+        // placed beside its multiplier.
+        if (MULT_N > 0) begin : fines
+          (* keep *) always_ff @(posedge clk)
+            for (int l = 0; l < MULT_N; l++)
+              for (int p = 0; p < COPIES; p++) begin
+                logic [3:0] low;
+                low        = 4'(max_line[EXP_LAST] - leaf_exp[EXP_LAST][l]);
+                fine[l][p] <= 16'd1 << (4'd15 - low);
+              end
+        end else begin : no_fines
+          assign fine = '0;
+        end
+
+        // Coarse steps of the multiplier lanes, one-hot and clear for a dead
+        // term, where the multipliers sit in the alignment stage
+        if (MULT_N > 0 && MULT_REG == 0) begin : steps
+          always_ff @(posedge clk)
+            for (int l = 0; l < MULT_N; l++) begin
+              logic [SHIFT_W-1:4] coarse;
+              logic [9:4]         high;
+              high    = 6'(({1'b0, max_line[EXP_LAST]} - {1'b0, leaf_exp[EXP_LAST][l]}) >> 4);
+              coarse  = high[SHIFT_W-1:4];
+              step[l] <= leaf_exp[EXP_LAST][l] == 0 || high[9:SHIFT_W] != 0 || int'(coarse) >= STEP_N
+                         ? '0 : STEP_N'(1) << coarse;
+            end
+        end else begin : no_steps
+          assign step = '0;
+        end
       end else begin : direct
-        assign fine = '0;
+        assign fine          = '0;
+        assign step          = '0;
         always_comb
           for (int l = 0; l < LEAF_N; l++) begin
             logic [9:0] difference;
@@ -506,21 +601,79 @@ module kh_fdp #(
 
     // Pieces of the products times the fine shift, registered where the
     // distances come a stage ahead of the alignment
-    localparam int PIECES = KEEP_W / 18;
     logic [FINE_N-1:0][PIECES-1:0][33:0] piece;
 
     for (genvar l = 0; l < MULT_N; l++) begin : multiply
       for (genvar p = 0; p < PIECES; p++) begin : part
         if (MULT_REG != 0) begin : registered
-          always_ff @(posedge clk) piece[l][p] <= product_line[ALIGN_AT-2][l][18*p +: 18] * fine[l];
+          always_ff @(posedge clk) piece[l][p] <= product_line[ALIGN_AT-2][l][18*p +: 18] * fine[l][0];
         end else begin : direct
-          assign piece[l][p] = product_line[ALIGN_AT-1][l][18*p +: 18] * fine[l];
+          assign piece[l][p] = product_line[ALIGN_AT-1][l][18*p +: 18] * fine[l][p];
         end
       end
     end
     if (MULT_N == 0) begin : no_pieces
       assign piece = '0;
     end
+
+    // Alignment on the multipliers
+    // Each 18-bit piece of the product times 2^(15 - d mod 16) lands clear of
+    // the next piece, so the pieces are ORed, not added. The multiples of 16
+    // are then a short mux.
+    logic [FINE_N-1:0][ALIGN_W-1:0] mult_aligned;
+
+    for (genvar l = 0; l < MULT_N; l++) begin : mult_align
+      logic [KEEP_W+15:0] placed;
+
+      always_comb begin
+        placed = '0;
+        for (int p = 0; p < PIECES; p++) placed |= (KEEP_W+16)'(piece[l][p]) << (18 * p);
+      end
+
+      if (MULT_REG == 0) begin : and_or
+        // With the multipliers in this stage, the steps of each bit are
+        // gathered into groups of at most four LUT inputs, each kept as a net
+        // of its own, and the groups, the steps left over and the sign meet
+        // in one more LUT. The LUT mapper does not see the multiplier delay
+        // and would otherwise chain three LUTs behind it.
+        for (genvar i = 0; i < ALIGN_W; i++) begin : bits
+          (* keep *) logic [2:0] group_term;
+          logic [STEP_N-1:0][2:0] part;
+          logic [STEP_N-1:0]      loose;
+
+          for (genvar c = 0; c < STEP_N; c++) begin : step_bit
+            localparam int GROUP = step_group(i, c);
+            if (GROUP < 4) begin : used
+              logic term;
+              assign term     = step[l][c] && placed[i + 16 * c + 15 - (ALIGN_W - KEEP_W)];
+              assign part[c]  = GROUP < 3 ? 3'(term) << GROUP : 3'd0;
+              assign loose[c] = GROUP == 3 && term;
+            end else begin : unused
+              assign part[c]  = '0;
+              assign loose[c] = 1'b0;
+            end
+          end
+
+          always_comb begin
+            group_term = '0;
+            for (int c = 0; c < STEP_N; c++) group_term |= part[c];
+          end
+
+          assign mult_aligned[l][i] = (group_term != 0 || loose != 0) ^ minus_line[ALIGN_AT-1][l];
+        end
+      end else begin : select
+        logic [ALIGN_W+15:0] wide;
+        assign wide            = (ALIGN_W+16)'({placed, {(ALIGN_W - KEEP_W){1'b0}}});
+        assign mult_aligned[l] = (dead[l] ? '0 : ALIGN_W'(wide >> (16 * int'(distance[l][SHIFT_W-1:4]) + 15)))
+                                 ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
+      end
+    end
+    if (MULT_N == 0) begin : no_mult_align
+      assign mult_aligned = '0;
+    end
+
+    logic unused_steps;
+    assign unused_steps = ^{piece, step};
 
     // Alignment
     // Each term is shifted right by its distance from the largest exponent and
@@ -544,20 +697,9 @@ module kh_fdp #(
           vector = ALIGN_W'({2'b01, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES][34:18], 17'd0, {GUARD{1'b0}}});
         else
           vector = ALIGN_W'({1'b1, pass_line[ALIGN_AT-1][l < LANES ? 0 : l - LANES], {GUARD{1'b0}}});
-        if (l < MULT_N) begin
-          // Fine shift by multipliers
-          // Each 18-bit piece of the product times 2^(15 - d mod 16) lands
-          // clear of the next piece, so the pieces are ORed, not added. The
-          // multiples of 16 are then a short mux.
-          logic [KEEP_W+15:0]         placed;
-          logic [ALIGN_W+15:0]        wide;
-          placed = '0;
-          for (int p = 0; p < KEEP_W / 18; p++)
-            placed |= (KEEP_W+16)'(piece[l < MULT_N ? l : 0][p]) << (18 * p);
-          wide       = (ALIGN_W+16)'({placed, {(ALIGN_W - KEEP_W){1'b0}}});
-          aligned[l] = (dead[l] ? '0 : ALIGN_W'(wide >> (16 * int'(distance[l][SHIFT_W-1:4]) + 15)))
-                       ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
-        end else
+        if (l < MULT_N)
+          aligned[l] = mult_aligned[l < MULT_N ? l : 0];
+        else
           aligned[l] = (dead[l] ? '0 : vector >> distance[l]) ^ {ALIGN_W{minus_line[ALIGN_AT-1][l]}};
         leaf_value[l] <= aligned[l];
         leaf_minus[l] <= minus_line[ALIGN_AT-1][l];
