@@ -643,6 +643,9 @@ module kh_fdp #(
 
           for (genvar c = 0; c < STEP_N; c++) begin : step_bit
             localparam int GROUP = step_group(i, c);
+            if (GROUP == 4 && step_pieces(i, c) > 0) begin : bad_group
+              $error("kh_fdp: a coarse step of bit %0d found no group", i);
+            end
             if (GROUP < 4) begin : used
               logic term;
               assign term     = step[l][c] && placed[i + 16 * c + 15 - (ALIGN_W - KEEP_W)];
