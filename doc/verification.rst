@@ -156,6 +156,22 @@ unit.
      - 1
      - sine source, offset as an operand
      - none
+   * - ncore
+     - 0
+     - 8
+     - 8
+     - 1
+     - 0
+     - N of the scheduled core, ``MULT_ALIGN`` 6
+     - ``L_n`` and ``L_sign``, exactly
+   * - lcore
+     - 1
+     - 8
+     - 4
+     - 1
+     - 0
+     - L of the scheduled core, ``SPLIT`` 1, ``MULT_ALIGN`` 4
+     - ``L_l``, exactly
 
 A run starts with directed rows derived from the number formats page: empty
 rows, zero factors with nonzero sign and fraction, ``1.0 * 1.0``, exact

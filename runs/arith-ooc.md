@@ -288,3 +288,129 @@ testbench gives the same results with the new unit as with the divider
 reciprocal is not on the critical path of the second core. Hold was not
 looked at, and the unit has not been placed inside a core, where its two
 multipliers compete for the rows of the FDP units.
+
+## Multiplier alignment in N and L
+
+N and L of the scheduled core align their first product lanes (six in N,
+four in L) with multipliers instead of the barrel shifter. Each 18-bit piece
+of the kept product is multiplied by the one-hot `2^(15 - d mod 16)`, the
+pieces are ORed, and a short mux takes the multiples of 16. L registers the
+pieces behind its multipliers. N has its multipliers in the alignment stage
+itself, between the fine-shift register and the leaf register. We timed both
+exactly as the core instantiates them, on seeds 1 to 8, with the static
+placer of the chip flow.
+
+```
+make ooc-arith-core                              # ncore and lcore, seeds 1-4, every seed must reach 125 MHz
+make ooc-arith-core ARITH_SEEDS="1 2 3 4 5 6 7 8"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125 --placer static --seed N
+make tb-fdp-ncore tb-fdp-lcore tb-plant-mult_fine tb-plant-mult_step tb-plant-mult_coarse
+```
+
+### Cause
+
+On the RTL of 11ea6c6, N missed 125 MHz on seed 3. Its worst path ran from
+the fine-shift register through a MULT18X18D and three LUTs into the leaf
+register.
+
+```
+ERROR: Max frequency for clock 'clk': 114.84 MHz (FAIL at 125.00 MHz)     ncore, seed 3
+Info:    routing  1.82  2.21 Net rows.fine[32] (65,57) -> (45,58)
+Info:      logic  3.07  5.28 Source rows.piece_MULT18X18D_P9_6.P0
+Info:    routing  1.86  7.14 Net rows.piece[170] (45,58) -> (67,59)
+Info: 4.00 ns logic, 4.71 ns routing                                        three LUT4 behind the multiplier
+```
+
+The multiplier takes 3.07 ns and both routes to and from it are long,
+because the multipliers sit in a row of their own. That leaves room for two
+LUT levels behind it, not three. A bit of the aligned term takes up to four
+piece outputs (three coarse steps, one of them where two pieces overlap),
+the two select bits, the dead flag and the sign. The LUT mapper (`abc9`)
+does not know that the multiplier outputs arrive late, and it chained the
+cone into three LUTs for bit 11 of five lanes. Registering the coarse steps
+one-hot, with the dead term and then the sign folded in, made it worse (111
+to 123 MHz on seeds 1 to 4), because the mapper then chained 65 of the 264
+aligned bits.
+
+### Fix
+
+A distance of 48 or more cannot reach the 44-bit window, so N now has three
+coarse steps, registered one-hot and clear for such a term or a dead one.
+For each bit, the steps are packed at elaboration into groups of at most
+four LUT inputs (the step enable and the piece outputs that reach the bit). Every group is
+kept as a net of its own, so each is one LUT, and the groups and the sign
+meet in one more LUT. Every aligned bit of N is now two LUT levels behind the
+multipliers. Each product piece also has its own fine-shift register, kept
+apart in synthesis, so that the placer can put it beside its multiplier. L
+keeps the binary mux, because its pieces are registered. No stage was added
+and no result changed. The unit testbench passes every configuration, and
+the core testbench and the smoke program pass as before.
+
+```
+Info: Max frequency for clock 'clk': 125.64 MHz (PASS at 125.00 MHz)      ncore, seed 3, the worst
+Info:    routing  1.17  1.57 Net rows.fine[47] (63,37) -> (63,34)
+Info:      logic  3.07  4.63 Source rows.piece_MULT18X18D_P6_2.P20
+Info:    routing  2.53  7.16 Net rows.piece[88] (63,34) -> (87,51)
+Info: 3.82 ns logic, 4.14 ns routing                                        two LUT4 behind the multiplier
+```
+
+| Unit | RTL | LUT4 | CCU2C | Logic cells | FF | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seeds 5 to 8 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| N, barrel shifter | 11ea6c6, `MULT_ALIGN` 0 | 3,530 | 345 | 4,220 | 1,550 | 8 | 126.7 | 123.2 | 121.5 | 123.7 | |
+| N, multipliers | 11ea6c6 | 2,638 | 345 | 3,328 | 2,035 | 20 | 126.9 | 131.1 | 114.8 | 129.9 | |
+| N, multipliers | df2e197 | 2,830 | 345 | 3,520 | 2,131 | 20 | 133.6 | 130.5 | 125.6 | 134.9 | 130.5, 128.1, 128.9, 132.6 |
+| L, barrel shifter | 11ea6c6, `MULT_ALIGN` 0 | 4,426 | 443 | 5,312 | 2,381 | 12 | 124.5 | 135.9 | 128.7 | 130.5 | |
+| L, multipliers | 11ea6c6 | 3,585 | 443 | 4,471 | 2,924 | 24 | 137.0 | 132.2 | 133.4 | 139.8 | |
+| L, multipliers | df2e197 | 3,599 | 443 | 4,485 | 2,924 | 24 | 139.0 | 130.3 | 131.0 | 136.7 | 135.2, 135.5, 133.4, 132.9 |
+
+Frequencies are in MHz from `make ooc-arith-core`, and cell counts from the
+`synth_ecp5 -nowidelut` statistics, logic cells counted as LUT4 plus twice
+CCU2C. The 11ea6c6 rows were run with the targets of 7db3ec3, whose
+`kh_fdp.sv` is that of 11ea6c6, and the barrel rows with `MULT_ALIGN=0` in
+`ARITH_PARAM_ncore` and `ARITH_PARAM_lcore`. nextpnr packs 4,478, 3,586 and
+3,778 `TRELLIS_COMB` for the three N rows and 5,566, 4,725 and 4,739 for
+the L rows. The fix costs N 192 LUT4 (the decoders of the copies and the
+kept groups) and 96 flip-flops, and N stays 700 logic cells below the barrel
+shifter.
+
+The multiplier stage is now the worst path of N on seeds 3, 6 and 8 only.
+On the other seeds it is the carry-save tree into the sum register, which
+the change did not touch. In L the worst paths are the tree into the sum
+register and the exponent comparisons into the largest exponent, never the
+multipliers. The margin is small. Seed 3 of N passes by 0.5 %, and the
+routes to and from the multiplier row still take 3.7 ns there. While we
+tried variants, L's tree stage moved from 132.2 to 125.0 MHz on seed 2
+between two netlists whose logic for L differed only in how a constant
+shift was written, so a few MHz either way is placement, not logic.
+
+### Testbench
+
+`make test-tb-arith` now builds N and L with the core's parameters (ncore
+and lcore). Their latencies must equal `L_n`, `L_sign` and `L_l` of the core
+page exactly, and `make test-arith-latency` holds them to the same figures.
+For every multiplier lane the harness counts the live terms at each distance
+from 0 to 63 (N) or 127 (L), which covers every fine step and every coarse
+step inside and past the window edge, as well as terms dead by a zero factor
+or past the shift range and terms of the other sign. It fails if one of
+these was never met. A directed sweep sets the largest exponent with the
+pass-through term and puts the products at every distance below it, out to
+two past the shift range, so the counts do not depend on the random rows.
+Without the sweep and with 2,000 random rows, lcore missed 30 of these
+cases and failed.
+
+| Plant | Unit | Fault | Result |
+|---|---|---|---|
+| `mult_fine` | ncore | fine one-hot one place low for `d mod 16 = 9` | 3,565 mismatches |
+| `mult_step` | ncore | coarse step 2 taken as step 0 | 2,771 mismatches |
+| `mult_coarse` | lcore | coarse step 4 shifted one place short | 136 mismatches, window-edge rows |
+
+Longer runs of 500,000 random rows on seeds 11 and 12 passed both
+configurations, each distance met at least 221 times in every lane.
+
+### Not run
+
+Hold was not looked at, the wide-LUT setting and the heap placer of `make
+ooc-arith` were not run for these configurations, and the units have not
+been placed inside a core or the full chip. `make test` was not run as a
+whole. `make test-arith-latency` still fails, on the known gsum and adder
+targets of 4 cycles, which are unchanged.
