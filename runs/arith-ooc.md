@@ -344,7 +344,9 @@ multipliers. Each product piece also has its own fine-shift register, kept
 apart in synthesis, so that the placer can put it beside its multiplier. L
 keeps the binary mux, because its pieces are registered. No stage was added
 and no result changed. The unit testbench passes every configuration, and
-the core testbench and the smoke program pass as before.
+the core testbench (`make test-tb-sched`), the smoke program and the
+synthesized core netlist (`make test-sched-smoke test-tb-netlist-sched`)
+pass as before.
 
 ```
 Info: Max frequency for clock 'clk': 125.64 MHz (PASS at 125.00 MHz)      ncore, seed 3, the worst
@@ -367,7 +369,9 @@ Frequencies are in MHz from `make ooc-arith-core`, and cell counts from the
 `synth_ecp5 -nowidelut` statistics, logic cells counted as LUT4 plus twice
 CCU2C. The 11ea6c6 rows were run with the targets of 7db3ec3, whose
 `kh_fdp.sv` is that of 11ea6c6, and the barrel rows with `MULT_ALIGN=0` in
-`ARITH_PARAM_ncore` and `ARITH_PARAM_lcore`. nextpnr packs 4,478, 3,586 and
+`ARITH_PARAM_ncore` and `ARITH_PARAM_lcore`. The elaboration check added
+in 2b22f3b leaves N's netlist as it was, and seeds 1 to 4 give the same
+figures there. nextpnr packs 4,478, 3,586 and
 3,778 `TRELLIS_COMB` for the three N rows and 5,566, 4,725 and 4,739 for
 the L rows. The fix costs N 192 LUT4 (the decoders of the copies and the
 kept groups) and 96 flip-flops, and N stays 700 logic cells below the barrel
