@@ -132,6 +132,12 @@ TB_PLANT_mult_fine  := ncore MISMATCH s/fine\[l\]\[p\] <= 16'd1 << (4'd15 - low)
 TB_PLANT_mult_step  := ncore MISMATCH s/? '0 : STEP_N'(1) << coarse;/? '0 : STEP_N'(1) << (coarse ^ 2'(coarse == 2'd2));/
 TB_PLANT_mult_coarse := lcore MISMATCH s/(16 \* int'(distance\[l\]\[SHIFT_W-1:4\]) + 15)/(16 * int'(distance[l][SHIFT_W-1:4]) + (distance[l][SHIFT_W-1:4] == 4 ? 14 : 15))/
 
+# The multiplier alignment of N and L has its plants in CI as well
+.PHONY: test-fdp-mult-plant
+TEST_TARGETS += test-fdp-mult-plant
+test-fdp-mult-plant:
+	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) tb-plant-mult_fine tb-plant-mult_step tb-plant-mult_coarse
+
 define tb_plant_rule
 .PHONY: tb-plant-$(1)
 tb-plant-$(1):

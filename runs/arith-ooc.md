@@ -402,6 +402,9 @@ two past the shift range, so the counts do not depend on the random rows.
 Without the sweep and with 2,000 random rows, lcore missed 30 of these
 cases and failed.
 
+`make test-fdp-mult-plant`, which is in CI, plants each fault in a copy of
+`kh_fdp.sv` and requires the testbench to fail with value mismatches.
+
 | Plant | Unit | Fault | Result |
 |---|---|---|---|
 | `mult_fine` | ncore | fine one-hot one place low for `d mod 16 = 9` | 3,565 mismatches |
