@@ -371,9 +371,8 @@ CCU2C. The 11ea6c6 rows were run with the targets of 7db3ec3, whose
 `kh_fdp.sv` is that of 11ea6c6, and the barrel rows with `MULT_ALIGN=0` in
 `ARITH_PARAM_ncore` and `ARITH_PARAM_lcore`. The elaboration check added
 in 2b22f3b leaves N's netlist as it was, and seeds 1 to 4 give the same
-figures there. nextpnr packs 4,478, 3,586 and
-3,778 `TRELLIS_COMB` for the three N rows and 5,566, 4,725 and 4,739 for
-the L rows. The fix costs N 192 LUT4 (the decoders of the copies and the
+figures there. nextpnr packs 4,478, 3,586 and 3,778 `TRELLIS_COMB` for the
+three N rows and 5,566, 4,725 and 4,739 for the L rows. The fix costs N 192 LUT4 (the decoders of the copies and the
 kept groups) and 96 flip-flops, and N stays 700 logic cells below the barrel
 shifter.
 
@@ -408,7 +407,7 @@ cases and failed.
 | Plant | Unit | Fault | Result |
 |---|---|---|---|
 | `mult_fine` | ncore | fine one-hot one place low for `d mod 16 = 9` | 3,565 mismatches |
-| `mult_step` | ncore | coarse step 2 taken as step 0 | 2,771 mismatches |
+| `mult_step` | ncore | a term at coarse step 2 (distance 32 to 47) dropped | 2,771 mismatches |
 | `mult_coarse` | lcore | coarse step 4 shifted one place short | 136 mismatches, window-edge rows |
 
 Longer runs of 500,000 random rows on seeds 11 and 12 passed both
@@ -418,6 +417,9 @@ configurations, each distance met at least 221 times in every lane.
 
 Hold was not looked at, the wide-LUT setting and the heap placer of `make
 ooc-arith` were not run for these configurations, and the units have not
-been placed inside a core or the full chip. `make test` was not run as a
-whole. `make test-arith-latency` still fails, on the known gsum and adder
-targets of 4 cycles, which are unchanged.
+been placed inside a core or the full chip. `make test` at ae7247a passed
+28 targets and failed the 2 known ones. One of them is `make
+test-arith-latency`, on the gsum and adder targets of 4 cycles, which are
+unchanged. Because that target is a known failure, a new latency miss of N
+or L would show there only as the same known failure, and it is
+`test-tb-arith`, which checks the core table exactly, that would catch it.
