@@ -27,7 +27,6 @@ module kh_async_fifo #(
 );
 
   localparam int POINTER_BITS = DEPTH_LOG2 + 1;
-  localparam logic [POINTER_BITS-1:0] DEPTH = POINTER_BITS'(1) << DEPTH_LOG2;
 
   function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] b);
     return b ^ (b >> 1);
@@ -125,7 +124,8 @@ module kh_async_fifo #(
   logic wr_open, wr_accept, wr_near_full;
 
   // wr_near_full is a cycle late, so it is set one word early and never lets a write
-  // through into a full memory
+  // through into a full memory. The test for a count of depth - 1 or more is written
+  // on the bits, because yosys gives the compare a carry chain of its own.
   assign wr_open = !w_hold && !w_peer_hold_seen;
   assign wr_count = wr_ptr - wr_rd_bin;
   assign wr_full = !wr_open || wr_near_full;
@@ -149,7 +149,7 @@ module kh_async_fifo #(
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) wr_near_full <= 1'b0;
     else if (w_hold) wr_near_full <= 1'b0;
-    else wr_near_full <= wr_count >= DEPTH - 1'b1;
+    else wr_near_full <= wr_count[DEPTH_LOG2] || &wr_count[DEPTH_LOG2-1:0];
 
   // The pointers are cleared through w_hold alone, as a synchronous reset that the
   // flip-flops take without a gate. wr_rst sets w_hold at once, and the write side
