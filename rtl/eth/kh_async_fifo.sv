@@ -39,7 +39,9 @@ module kh_async_fifo #(
     return b;
   endfunction
 
-  logic [WIDTH-1:0] mem [0:(1<<DEPTH_LOG2)-1];
+  // Block RAM even at the small depths, where yosys would pick LUT RAM, because
+  // the device has spare EBRs and no spare logic
+  (* ram_style = "block" *) logic [WIDTH-1:0] mem [0:(1<<DEPTH_LOG2)-1];
   logic [POINTER_BITS-1:0] wr_pub_gray, rd_gray;
 
   // Handshake state
