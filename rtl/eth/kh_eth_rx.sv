@@ -33,6 +33,15 @@ module kh_eth_rx #(
   localparam logic [7:0] KIND_ICMP = 8'd2;
   localparam int MAX_PAYLOAD = 20 + 4 * 256;
 
+  // Compare with a constant, written out bit by bit, because yosys gives every
+  // relational operator a carry chain even against a constant
+  function automatic logic below(input logic [15:0] value, input logic [15:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 16; i++) result = (!value[i] && limit[i]) || (value[i] == limit[i] && result);
+    return result;
+  endfunction
+
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] c;
     c = crc ^ {24'd0, data};
@@ -153,14 +162,14 @@ module kh_eth_rx #(
     end else if (dv) begin
       shift <= {shift[15:0], byte_in};
 
-      if (header_index < 6'd6) begin
+      if (below(16'(header_index), 16'd6)) begin
         if (byte_in != DEVICE_MAC[8*(5-header_index[2:0]) +: 8]) dst_me <= 1'b0;
         if (byte_in != 8'hFF) dst_bcast <= 1'b0;
       end
 
-      if (header_index >= 6'd14 && header_index < 6'd34)
+      if (!below(16'(header_index), 16'd14) && below(16'(header_index), 16'd34))
         ip_sum <= ip_sum + (byte_index[0] ? {12'd0, byte_in} : {4'd0, byte_in, 8'd0});
-      if (byte_index >= 11'd34 && (byte_index < 11'd42 || byte_index < l4_end))
+      if (!below(16'(byte_index), 16'd34) && (below(16'(byte_index), 16'd42) || byte_index < l4_end))
         l4_sum <= l4_sum + (byte_index[0] ? {24'd0, byte_in} : {16'd0, byte_in, 8'd0});
 
       case (header_index)
@@ -226,9 +235,9 @@ module kh_eth_rx #(
       is_arp <= (dst_me || dst_bcast) && ethertype == 16'h0806;
       payload_len <= udp_len - 16'd8;
       ip_payload_len <= total_len - 16'd20;
-      udp_len_ok <= payload_len >= 16'd20 && payload_len <= 16'(MAX_PAYLOAD)
+      udp_len_ok <= !below(payload_len, 16'd20) && below(payload_len, 16'(MAX_PAYLOAD + 1))
                     && payload_len[1:0] == 2'd0 && udp_len <= ip_payload_len;
-      icmp_len_ok <= ip_payload_len >= 16'd8 && ip_payload_len <= 16'd1480;
+      icmp_len_ok <= !below(ip_payload_len, 16'd8) && below(ip_payload_len, 16'd1481);
       payload_end <= 11'd34 + udp_len[10:0];
       payload_last <= 11'd33 + udp_len[10:0];
       ip_end <= 11'd14 + total_len[10:0];
@@ -282,7 +291,7 @@ module kh_eth_rx #(
           6'd43: cmd_put <= CMD_MAC_LOW;
           6'd44: cmd_put <= CMD_IP;
           default:
-            if (udp_len_ok && byte_index_next >= 11'd45 && byte_index_next < payload_end
+            if (udp_len_ok && !below(16'(byte_index_next), 16'd45) && byte_index_next < payload_end
                 && byte_index_next[1:0] == 2'd1)
               cmd_put <= CMD_WORD;
         endcase
@@ -360,7 +369,7 @@ module kh_eth_rx #(
           6'd33: local_put <= PUT_ICMP_IP;
           6'd38: local_put <= PUT_ICMP_HEAD;
           default:
-            if (byte_index_next >= 11'd41 && byte_index_next < ip_end
+            if (!below(16'(byte_index_next), 16'd41) && byte_index_next < ip_end
                 && (byte_index_next[1:0] == 2'd1 || byte_index_next == ip_last))
               local_put <= PUT_ICMP_WORD;
         endcase
@@ -445,7 +454,7 @@ module kh_eth_rx #(
   // so the late commit never meets a write of the next frame.
   logic end_seen, crc_good, length_good, cmd_fields_good, local_fields_good, ip_good;
 
-  assign ip_good = is_ip && dst_ip_me && ip_sum_ok && byte_index >= ip_frame_min && total_len <= 16'd1500;
+  assign ip_good = is_ip && dst_ip_me && ip_sum_ok && byte_index >= ip_frame_min && below(total_len, 16'd1501);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -457,7 +466,7 @@ module kh_eth_rx #(
     end else begin
       end_seen <= frame_end;
       crc_good <= crc == 32'hDEBB_20E3 && !rx_error;
-      length_good <= byte_index >= 11'd64 && byte_index <= 11'd1518;
+      length_good <= !below(16'(byte_index), 16'd64) && below(16'(byte_index), 16'd1519);
       cmd_fields_good <= ip_good && is_udp && port_match && udp_len_ok && udp_sum_ok && !cmd_lost;
       local_fields_good <= !local_lost
                            && ((ip_good && is_icmp && icmp_len_ok && icmp_type == 8'd8 && icmp_code == 8'd0
