@@ -38,6 +38,15 @@ module kh_eth_tx #(
   localparam logic [7:0] KIND_ICMP = 8'd2;
   localparam logic [10:0] READOUT_STREAM = 11'd1036;
 
+  // Compare with a constant, written out bit by bit, because yosys gives every
+  // relational operator a carry chain even against a constant
+  function automatic logic below(input logic [10:0] value, input logic [10:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 11; i++) result = (!value[i] && limit[i]) || (value[i] == limit[i] && result);
+    return result;
+  endfunction
+
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] c;
     c = crc ^ {24'd0, data};
@@ -310,8 +319,8 @@ module kh_eth_tx #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) last_word <= 1'b0;
-    else if (state == LOAD) last_word <= load_stream[10:0] <= 11'd4;
-    else if (state == BODY && in_stream) last_word <= stream_left <= 11'd5;
+    else if (state == LOAD) last_word <= below(load_stream[10:0], 11'd5);
+    else if (state == BODY && in_stream) last_word <= below(stream_left, 11'd6);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -419,7 +428,7 @@ module kh_eth_tx #(
               rest <= (lane == 2'd0) ? held[23:0] : {rest[15:0], 8'd0};
               if (stream_left == 11'd1) in_stream <= 1'b0;
             end
-            if (position >= 11'd59 && content_done) begin
+            if (!below(position, 11'd59) && content_done) begin
               in_gen <= 1'b0;
               in_stream <= 1'b0;
               count <= '0;
