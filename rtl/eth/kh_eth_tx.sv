@@ -133,7 +133,7 @@ module kh_eth_tx #(
   logic [47:0] dst_mac;
   logic [31:0] dst_ip;
   logic [15:0] dst_port, ip_total, udp_len, icmp_len;
-  logic [10:0] gen_end;
+  logic [10:0] gen_last;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -144,7 +144,7 @@ module kh_eth_tx #(
       dst_port <= '0;
       icmp_len <= '0;
       udp_len <= '0;
-      gen_end <= '0;
+      gen_last <= '0;
     end else if (state == LOAD) begin
       is_arp <= load_arp;
       is_icmp <= load_icmp;
@@ -153,7 +153,7 @@ module kh_eth_tx #(
       dst_port <= is_readout ? words[4][15:0] : words[0][15:0];
       icmp_len <= load_stream;
       udp_len <= load_udp_len;
-      gen_end <= is_readout ? 11'd62 : (load_icmp ? 11'd34 : 11'd42);
+      gen_last <= is_readout ? 11'd61 : (load_icmp ? 11'd33 : 11'd41);
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -265,7 +265,7 @@ module kh_eth_tx #(
   logic held_valid;
   logic [23:0] rest;
   logic [1:0] lane;
-  logic [10:0] stream_left, gen_last;
+  logic [10:0] stream_left;
   logic in_gen, in_stream, last_word, word_bad, content_done;
 
   assign content_done = in_gen ? (position == gen_last && stream_left == 11'd0)
@@ -371,7 +371,6 @@ module kh_eth_tx #(
       lane <= '0;
       rest <= '0;
       stream_left <= '0;
-      gen_last <= '0;
       in_gen <= 1'b0;
       in_stream <= 1'b0;
       ip_id <= '0;
@@ -402,7 +401,6 @@ module kh_eth_tx #(
 
         PREAMBLE: begin
           count <= count + 1'b1;
-          if (count == 4'd0) gen_last <= gen_end - 11'd1;
           if (count == 4'd7) begin
             in_gen <= 1'b1;
             state <= BODY;
