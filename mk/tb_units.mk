@@ -243,7 +243,7 @@ TBU_PLANT_ring_mode_SED := s/MODE_WORD = 13.h0033;/MODE_WORD = 35;/
 TBU_PLANT_ring_flag_UNIT := ring
 TBU_PLANT_ring_flag_FILE := rtl/capture/kh_readout.sv
 TBU_PLANT_ring_flag_SYMPTOM := without the flag
-TBU_PLANT_ring_flag_SED := s/> 48.h10_0000;/> 1048592;/
+TBU_PLANT_ring_flag_SED := s/ahead\[20\] \&\& ahead\[19:0\]/ahead[20] \&\& ahead[19:5]/
 
 TBU_PLANT_dac_ties_UNIT := dac
 TBU_PLANT_dac_ties_FILE := rtl/system/kh_rne18.sv

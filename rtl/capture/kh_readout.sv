@@ -98,7 +98,8 @@ module kh_readout (
     // overwritten when d > 2^20, and its last one is not yet written when
     // d <= 15. The comparisons take two register stages. A first record at
     // 2^48 or above gives a negative d whatever its low bits, so it is never
-    // flagged overwritten.
+    // flagged overwritten. The test against 2^20 is written on the bits, because
+    // yosys gives a compare with a constant a carry chain of its own.
     logic [48:0] ahead, first_wide;
     logic [44:0] gap_lead;
     logic        stale, beyond, before_valid, in_gap;
@@ -115,7 +116,7 @@ module kh_readout (
         beyond       <= frame_first[63:48] != '0;
         before_valid <= frame_first[47:0] < first_valid;
         in_gap       <= frame_first[47:0] < gap_end && (gap_lead[44] || gap_lead[43:0] == '0);
-        flags[0]     <= !beyond && !ahead[48] && ahead[47:0] > 48'h10_0000;
+        flags[0]     <= !beyond && !ahead[48] && (ahead[47:21] != '0 || (ahead[20] && ahead[19:0] != '0));
         flags[1]     <= stale || beyond || before_valid || in_gap || ahead[48] || ahead[47:4] == '0;
     end
 
@@ -258,7 +259,7 @@ module kh_readout (
         head_write_address = {1'b0, request_word[2:0]};
         head_write_data    = ro_req_data;
         if (reader == R_REQUEST) begin
-            head_write = ro_req_take && request_word < 4'd6;
+            head_write = ro_req_take && (!request_word[3] && request_word[2:1] != 2'b11);
         end else begin
             head_write         = reader == R_FINISH && words_received == 9'd256 && !flag_wait[1];
             head_write_address = {fill_half, 2'b11, flag_wait[0]};
@@ -273,7 +274,7 @@ module kh_readout (
 
     always_comb begin
         ro_data = {4'd0, buffer_word};
-        if (send_word < 9'd8) ro_data = {4'd0, head_word};
+        if (send_word[8:3] == '0) ro_data = {4'd0, head_word};
         else if (send_word == 9'd264) ro_data = {4'b0001, 30'd0, half_flags[send_half]};
     end
 
