@@ -42,6 +42,15 @@ module kh_capture_writer #(
 
     localparam logic [10:0] RECORD_ROOM = 11'd1008;
 
+    // Compare with a constant, written out bit by bit, because yosys gives every
+    // relational operator a carry chain even against a constant
+    function automatic logic below(input logic [10:0] value, input logic [10:0] limit);
+        logic result;
+        result = 1'b0;
+        for (int i = 0; i < 11; i++) result = (!value[i] && limit[i]) || (value[i] == limit[i] && result);
+        return result;
+    endfunction
+
     // Configuration registers
     logic [15:0][7:0] select;
     logic             mode_triggered, mode_falling;
@@ -144,7 +153,7 @@ module kh_capture_writer #(
     logic [32:0] dropped_sum;
 
     always_ff @(posedge clk) begin
-        room      <= !fifo_full && fifo_count <= RECORD_ROOM;
+        room      <= !fifo_full && below(fifo_count, RECORD_ROOM + 11'd1);
         in_flight <= {1'b0, next_number} - {1'b0, (confirmed_generation == generation) ? confirmed : 48'd0};
     end
 
@@ -254,7 +263,7 @@ module kh_capture_writer #(
             generation     <= '0;
         end else begin
             if (access && bus_we && !busy) begin
-                if (offset < 8'h40) begin
+                if (offset[7:6] == 2'd0) begin
                     select[offset[5:2]]     <= bus_wdata[7:0];
                     select_set[offset[5:2]] <= 1'b1;
                 end
@@ -273,9 +282,9 @@ module kh_capture_writer #(
                 generation <= generation ^ (4'b0001 << gray_bit(generation));
         end
 
-    assign write_config  = access && bus_we && offset < 8'h54;
+    assign write_config  = access && bus_we && below(11'(offset), 11'h54);
     assign write_control = access && bus_we && offset == 8'h40;
-    assign select_write  = access && bus_we && offset < 8'h40 && !busy;
+    assign select_write  = access && bus_we && offset[7:6] == 2'd0 && !busy;
     assign clear_lost    = write_control && bus_wdata[0];
 
     // Bus reply
@@ -322,7 +331,7 @@ module kh_capture_writer #(
                             count_high <= next_number[47:32];
                         end
                         8'h74: bus_rdata <= {16'd0, count_high};
-                        default: if (offset < 8'h40) bus_rdata <= {24'd0, select_read};
+                        default: if (offset[7:6] == 2'd0) bus_rdata <= {24'd0, select_read};
                     endcase
             end
         end
