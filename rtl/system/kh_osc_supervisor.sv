@@ -36,6 +36,15 @@ module kh_osc_supervisor #(
     output logic phy_reset_n
 );
 
+  // Compare with a constant, written out bit by bit, because yosys gives every
+  // relational operator a carry chain even against a constant
+  function automatic logic below(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 32; i++) result = (!value[i] && limit[i]) || (value[i] == limit[i] && result);
+    return result;
+  endfunction
+
   // Power-on counter
   logic [$clog2(POR_CYCLES)-1:0] por_count = '0;
   logic                          por_done = 1'b0;
@@ -79,10 +88,10 @@ module kh_osc_supervisor #(
 
       if (tick_edge) gap_count <= '0;
       else if (gap_count != 4'hF) gap_count <= gap_count + 1'b1;
-      stopped <= (32'(gap_count) >= GAP_LIMIT);
+      stopped <= !below(32'(gap_count), GAP_LIMIT);
 
       if (32'(window_count) == WINDOW - 1) begin
-        off_rate   <= (32'(edge_count) < EDGES_LOW) || (32'(edge_count) > EDGES_HIGH);
+        off_rate   <= below(32'(edge_count), EDGES_LOW) || below(EDGES_HIGH, 32'(edge_count));
         edge_count <= {{$clog2(WINDOW){1'b0}}, tick_edge};
       end else begin
         edge_count <= edge_count + tick_edge;
@@ -102,7 +111,7 @@ module kh_osc_supervisor #(
     end else begin
       if (pll_a_bad || monitor_bad) trust_count <= '0;
       else if (!solver_trusted) trust_count <= trust_count + 1'b1;
-      solver_trusted <= !(pll_a_bad || monitor_bad) && (32'(trust_count) >= TRUST_CYCLES - 1);
+      solver_trusted <= !(pll_a_bad || monitor_bad) && !below(32'(trust_count), TRUST_CYCLES - 1);
     end
 
   // Sticky causes, cleared by a toggle from the solver domain
