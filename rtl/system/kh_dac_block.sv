@@ -90,28 +90,32 @@ module kh_dac_block #(
         endcase
     end
 
-  // Read-back copies of the settings in LUT RAM, beside the registers that the
-  // datapath uses. A register not written since the configuration reset must read
-  // as zero, so each has a written flag.
-  logic [7:0]  select_copy [16];
-  logic [25:0] gain_copy [16];
-  logic [25:0] offset_copy [16];
-  logic [13:0] safe_copy [16];
-  logic [4:0]  enable_copy [8];
-  logic [7:0]  trip_select_copy [8];
-
+  // Read-back copies of the settings in one block RAM, beside the registers that
+  // the datapath uses, at address {offset[10], offset[8:2]}. The RAM registers the
+  // bus address before the request stage does, so its output belongs to addr_q.
+  // Each copy keeps only its register's bits, so the read needs no field select.
+  // A bus request is acknowledged before the next one starts, so a read never
+  // meets a write and the RAM needs no collision logic. A register not written
+  // since the configuration reset must read as zero, so each has a written flag.
   wire       word      = offset_addr[1:0] == 2'd0;
   wire [1:0] field     = offset_addr[3:2];
   wire       channel_w = write && is_channel && offset_addr[4] == 1'b0 && word;
   wire       trip_w    = write && is_trip && word;
 
+  (* ram_style = "block", no_rw_check *) logic [25:0] copy [256];
+  logic [25:0] copy_data, copy_read;
+
+  always_comb begin
+    copy_data = wdata_q[25:0];
+    if (is_trip) copy_data[25:8] = '0;
+    else if (field == 2'd0) copy_data[25:8] = '0;
+    else if (field == 2'd3) copy_data[25:14] = '0;
+    if (is_trip && field == 2'd0) copy_data[7:5] = '0;
+  end
+
   always_ff @(posedge clk) begin
-    if (channel_w && field == 2'd0) select_copy[channel] <= wdata_q[7:0];
-    if (channel_w && field == 2'd1) gain_copy[channel] <= wdata_q[25:0];
-    if (channel_w && field == 2'd2) offset_copy[channel] <= wdata_q[25:0];
-    if (channel_w && field == 2'd3) safe_copy[channel] <= wdata_q[13:0];
-    if (trip_w && field == 2'd0) enable_copy[trip_number] <= wdata_q[4:0];
-    if (trip_w && field == 2'd1) trip_select_copy[trip_number] <= wdata_q[7:0];
+    if (channel_w || trip_w && !field[1]) copy[{offset_addr[10], offset_addr[8:2]}] <= copy_data;
+    copy_read <= copy[{bus_addr[10], bus_addr[8:2]}];
   end
 
   logic [CHANNELS-1:0][3:0] channel_written;
@@ -130,20 +134,8 @@ module kh_dac_block #(
   // to a bus read.
   logic [25:0] channel_value, trip_value, read_upper, read_lower;
 
-  always_comb begin
-    case (field)
-      2'd0: channel_value = 26'(select_copy[channel]);
-      2'd1: channel_value = gain_copy[channel];
-      2'd2: channel_value = offset_copy[channel];
-      default: channel_value = 26'(safe_copy[channel]);
-    endcase
-    case (field)
-      2'd0: trip_value = 26'(enable_copy[trip_number]);
-      2'd1: trip_value = 26'(trip_select_copy[trip_number]);
-      2'd2: trip_value = read_upper;
-      default: trip_value = read_lower;
-    endcase
-  end
+  assign channel_value = copy_read;
+  assign trip_value    = !field[1] ? copy_read : field[0] ? read_lower : read_upper;
 
   always_ff @(posedge clk or posedge rst_ctl)
     if (rst_ctl) begin
