@@ -102,8 +102,11 @@ module kh_capture_slots #(
 
     // Stream queues
     // An entry is {index, sign, exponent, fraction[34:12], round, sticky},
-    // which is all that rounding to binary32 needs. The queue RAM is read
-    // at the address of its last pop.
+    // which is all that rounding to binary32 needs. The index is kept in LUT
+    // RAM and the 34 other bits in block RAM, and both are read at the read
+    // pointer in every cycle, so that in the cycle after a pop they hold the
+    // popped entry. A pop never meets a write of the same entry, because the
+    // queue then holds that entry and a full queue takes no write.
     // Every beat is written at the tail in the cycle of its mask lookup,
     // selected or not, and the write pointer moves one cycle later. That
     // keeps the mask RAM out of the pointer and flag logic, and a beat that
@@ -123,7 +126,10 @@ module kh_capture_slots #(
 
     for (genvar q = 0; q < QUEUES; q++) begin : g_queue
         logic [3:0]       mask_ram [16];
-        logic [ENTRY-1:0] ram [16];
+        logic [5:0]       index_ram [16];
+        (* ram_style = "block", no_rw_check *) logic [ENTRY-7:0] value_ram [16];
+        logic [5:0]       popped_index;
+        logic [ENTRY-7:0] popped_value;
         logic [4:0]       write_pointer, write_step, tail, write_next, read_next, mark_next;
         logic             selected, full;
         logic [43:0]      value;
@@ -137,17 +143,16 @@ module kh_capture_slots #(
         assign full     = (tail ^ read_pointer[q]) == 5'b10000;
         assign queue_overflow[q] = in_valid[q] && selected && !mask_busy && full;
 
-        always_ff @(posedge clk)
-            if (in_valid[q] && !full)
-                ram[tail[3:0]] <= {in_index[q], value[43:35], value[34:12], value[11], |value[10:0]};
+        always_ff @(posedge clk) begin
+            if (in_valid[q] && !full) begin
+                index_ram[tail[3:0]] <= in_index[q];
+                value_ram[tail[3:0]] <= {value[43:35], value[34:12], value[11], |value[10:0]};
+            end
+            popped_index <= index_ram[read_pointer[q][3:0]];
+            popped_value <= value_ram[read_pointer[q][3:0]];
+        end
 
-        // The popped entry is read in the cycle after its pop
-        logic [3:0] popped_at;
-
-        always_ff @(posedge clk)
-            if (pop[q]) popped_at <= read_pointer[q][3:0];
-
-        assign popped_entry[q] = ram[popped_at];
+        assign popped_entry[q] = {popped_index, popped_value};
         assign write_next = tail;
         assign read_next  = read_pointer[q] + 5'd1;
         assign mark_next  = mark_start ? write_next : mark[q];
