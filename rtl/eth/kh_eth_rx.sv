@@ -120,7 +120,7 @@ module kh_eth_rx #(
   logic [31:0] src_ip, arp_spa;
   logic dst_ip_me, arp_fixed_ok, arp_tpa_me, port_match;
   logic [19:0] ip_sum;
-  logic [31:0] l4_sum;
+  logic [26:0] l4_sum;
   logic [10:0] l4_end;
   logic take;
 
@@ -170,7 +170,7 @@ module kh_eth_rx #(
       if (!below(16'(header_index), 16'd14) && below(16'(header_index), 16'd34))
         ip_sum <= ip_sum + (byte_index[0] ? {12'd0, byte_in} : {4'd0, byte_in, 8'd0});
       if (!below(16'(byte_index), 16'd34) && (below(16'(byte_index), 16'd42) || byte_index < l4_end))
-        l4_sum <= l4_sum + (byte_index[0] ? {24'd0, byte_in} : {16'd0, byte_in, 8'd0});
+        l4_sum <= l4_sum + (byte_index[0] ? {19'd0, byte_in} : {11'd0, byte_in, 8'd0});
 
       case (header_index)
         6'd9:  src_mac[47:16] <= {shift, byte_in};
@@ -422,8 +422,11 @@ module kh_eth_rx #(
 
   // Checksums
   // The sums settle with the last byte they cover, at least four bytes before the end
-  // of the frame, so each check is pipelined over three cycles.
-  logic [31:0] udp_pseudo, udp_total;
+  // of the frame, so each check is pipelined over three cycles. The sums are 27 bits
+  // wide, because l4_sum takes at most 1,007 high and 1,006 low bytes before
+  // byte_index stops at 2,047, which stays below 2^26.
+  logic [18:0] udp_pseudo;
+  logic [26:0] udp_total;
   logic [16:0] udp_fold, icmp_fold, ip_fold;
   logic ip_sum_ok, udp_sum_ok, icmp_sum_ok;
 
@@ -438,11 +441,11 @@ module kh_eth_rx #(
       udp_sum_ok <= 1'b0;
       icmp_sum_ok <= 1'b0;
     end else begin
-      udp_pseudo <= {16'd0, src_ip[31:16]} + {16'd0, src_ip[15:0]} + {16'd0, DEVICE_IP[31:16]}
-                    + {16'd0, DEVICE_IP[15:0]} + 32'd17 + {16'd0, udp_len};
-      udp_total <= l4_sum + udp_pseudo;
-      udp_fold <= {1'b0, udp_total[15:0]} + {1'b0, udp_total[31:16]};
-      icmp_fold <= {1'b0, l4_sum[15:0]} + {1'b0, l4_sum[31:16]};
+      udp_pseudo <= {3'd0, src_ip[31:16]} + {3'd0, src_ip[15:0]} + {3'd0, DEVICE_IP[31:16]}
+                    + {3'd0, DEVICE_IP[15:0]} + 19'd17 + {3'd0, udp_len};
+      udp_total <= l4_sum + 27'(udp_pseudo);
+      udp_fold <= {1'b0, udp_total[15:0]} + 17'(udp_total[26:16]);
+      icmp_fold <= {1'b0, l4_sum[15:0]} + 17'(l4_sum[26:16]);
       ip_fold <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
       ip_sum_ok <= ip_fold[15:0] + {15'd0, ip_fold[16]} == 16'hFFFF;
       udp_sum_ok <= udp_sum_field == 16'd0 || udp_fold[15:0] + {15'd0, udp_fold[16]} == 16'hFFFF;
