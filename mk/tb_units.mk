@@ -233,7 +233,7 @@ TBU_PLANT_eth_abort_SED := s/if (cmd_abort) begin/if (0 == 1) begin/
 TBU_PLANT_capture_ties_UNIT := capture
 TBU_PLANT_capture_ties_FILE := rtl/capture/kh_capture_slots.sv
 TBU_PLANT_capture_ties_SYMPTOM := signal [0-9]* is
-TBU_PLANT_capture_ties_SED := s/+ 31.(round .*;/+ round;/
+TBU_PLANT_capture_ties_SED := s/value\[11\] \&\& (value\[12\] || value\[10:0\] != .0)/value[11]/
 
 TBU_PLANT_ring_mode_UNIT := ring
 TBU_PLANT_ring_mode_FILE := rtl/capture/kh_sdram_ctrl.sv

@@ -101,9 +101,10 @@ module kh_capture_slots #(
     assign select_busy = mask_busy;
 
     // Stream queues
-    // An entry is {index, sign, exponent, fraction[34:12], round, sticky},
-    // which is all that rounding to binary32 needs. The index is kept in LUT
-    // RAM and the 34 other bits in block RAM, and both are read at the read
+    // An entry is {index, sign, exponent, fraction[34:12], round up}, which
+    // is all that rounding to binary32 needs, with the round-to-even decision
+    // taken as the beat is queued. The index is kept in LUT
+    // RAM and the 33 other bits in block RAM, and both are read at the read
     // pointer in every cycle, so that in the cycle after a pop they hold the
     // popped entry. A pop never meets a write of the same entry, because the
     // queue then holds that entry and a full queue takes no write.
@@ -111,7 +112,7 @@ module kh_capture_slots #(
     // selected or not, and the write pointer moves one cycle later. That
     // keeps the mask RAM out of the pointer and flag logic, and a beat that
     // is not selected is simply overwritten by the next one.
-    localparam int ENTRY = 40;
+    localparam int ENTRY = 39;
 
     logic [QUEUES-1:0]            ready, old, pop, pending;
     logic [QUEUES-1:0][ENTRY-1:0] popped_entry;
@@ -146,7 +147,7 @@ module kh_capture_slots #(
         always_ff @(posedge clk) begin
             if (in_valid[q] && !full) begin
                 index_ram[tail[3:0]] <= in_index[q];
-                value_ram[tail[3:0]] <= {value[43:35], value[34:12], value[11], |value[10:0]};
+                value_ram[tail[3:0]] <= {value[43:35], value[34:12], value[11] && (value[12] || value[10:0] != '0)};
             end
             popped_index <= index_ram[read_pointer[q][3:0]];
             popped_value <= value_ram[read_pointer[q][3:0]];
@@ -189,10 +190,12 @@ module kh_capture_slots #(
     // only beats of the new step then, at most 16 in all, so none can fill.
     // The pop is decided from the flags alone, and the popped entries are
     // multiplexed in the next cycle, so that the queue RAMs and the 15-way
-    // multiplexer stay out of the loop from the flags through the pop.
+    // multiplexer stay out of the loop from the flags through the pop. The
+    // popped entries are merged in pairs into registers, so that the slow
+    // block RAM output meets a single LUT level, and the three pair registers
+    // are ORed behind them.
     logic [QUEUES-1:0]      eligible, popped;
     logic                   pausing;
-    logic [ENTRY-1:0]       chosen;
     logic [1:0]             chosen_core;
 
     assign eligible = pausing ? '0 : closing ? (ready & old) : ready;
@@ -206,42 +209,57 @@ module kh_capture_slots #(
         else popped <= pop;
 
     always_comb begin
-        chosen      = '0;
         chosen_core = '0;
-        for (int q = 0; q < QUEUES; q++) begin
+        for (int q = 0; q < QUEUES; q++)
             if (popped[q]) chosen_core = chosen_core | 2'(q / STREAMS);
-            chosen = chosen | (popped_entry[q] & {ENTRY{popped[q]}});
-        end
     end
 
-    logic             drain_valid;
-    logic [1:0]       drain_core;
-    logic [ENTRY-1:0] drain_entry;
+    logic                         drain_valid;
+    logic [1:0]                   drain_core;
+    localparam int PAIRS = (QUEUES + 1) / 2;
+
+    logic [PAIRS-1:0][ENTRY-1:0]  drained;
+    logic [ENTRY-1:0]             drain_entry;
 
     always_ff @(posedge clk or posedge rst)
         if (rst) drain_valid <= 1'b0;
         else drain_valid <= |popped;
 
     always_ff @(posedge clk) begin
-        drain_entry <= chosen;
-        drain_core  <= chosen_core;
+        drain_core <= chosen_core;
+        for (int p = 0; p < PAIRS; p++) begin
+            logic [ENTRY-1:0] pair;
+            pair = '0;
+            for (int q = 2 * p; q < 2 * p + 2 && q < QUEUES; q++)
+                pair = pair | (popped_entry[q] & {ENTRY{popped[q]}});
+            drained[p] <= pair;
+        end
+    end
+
+    always_comb begin
+        drain_entry = '0;
+        for (int p = 0; p < PAIRS; p++) drain_entry = drain_entry | drained[p];
     end
 
     // Rounding to binary32
     logic [5:0]  drain_index;
-    logic        sign, round, sticky;
+    logic        sign, round_up;
     logic [7:0]  exponent;
     logic [22:0] fraction;
     logic [30:0] rounded;
     logic [31:0] converted;
 
-    assign {drain_index, sign, exponent, fraction, round, sticky} = drain_entry;
-    assign rounded = {exponent, fraction} + 31'(round && (sticky || fraction[0]));
+    assign {drain_index, sign, exponent, fraction, round_up} = drain_entry;
+    assign rounded = {exponent, fraction} + 31'(round_up);
 
+    // An exponent that rounds to all ones saturates at the largest finite value.
+    // Bits 30 to 24 are ones then anyway, so only bits 23 to 0 look at the test,
+    // which keeps it off most of the path behind the adder.
     always_comb begin
+        logic saturate;
+        saturate  = rounded[30:23] == 8'hFF;
+        converted = {sign, rounded[30:24], rounded[23] && !saturate, rounded[22:0] | {23{saturate}}};
         if (exponent == 8'd0) converted = '0;
-        else if (rounded[30:23] == 8'hFF) converted = {sign, 8'hFE, 23'h7FFFFF};
-        else converted = {sign, rounded};
     end
 
     // Slots
