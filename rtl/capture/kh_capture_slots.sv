@@ -103,11 +103,11 @@ module kh_capture_slots #(
     // Stream queues
     // An entry is {index, sign, exponent, fraction[34:12], round up}, which
     // is all that rounding to binary32 needs, with the round-to-even decision
-    // taken as the beat is queued. The index is kept in LUT
-    // RAM and the 33 other bits in block RAM, and both are read at the read
-    // pointer in every cycle, so that in the cycle after a pop they hold the
-    // popped entry. A pop never meets a write of the same entry, because the
-    // queue then holds that entry and a full queue takes no write.
+    // taken as the beat is queued. The index is kept in LUT RAM and the 33
+    // other bits in block RAM, and both are read at the read pointer in every
+    // cycle, so that in the cycle after a pop they hold the popped entry. A pop
+    // never meets a write of the same entry, because the queue then holds that
+    // entry and a full queue takes no write.
     // Every beat is written at the tail in the cycle of its mask lookup,
     // selected or not, and the write pointer moves one cycle later. That
     // keeps the mask RAM out of the pointer and flag logic, and a beat that
@@ -192,8 +192,8 @@ module kh_capture_slots #(
     // multiplexed in the next cycle, so that the queue RAMs and the 15-way
     // multiplexer stay out of the loop from the flags through the pop. The
     // popped entries are merged in pairs into registers, so that the slow
-    // block RAM output meets a single LUT level, and the three pair registers
-    // are ORed behind them.
+    // block RAM output meets a single LUT level, and the pair registers are
+    // ORed behind them.
     logic [QUEUES-1:0]      eligible, popped;
     logic                   pausing;
     logic [1:0]             chosen_core;
@@ -214,10 +214,10 @@ module kh_capture_slots #(
             if (popped[q]) chosen_core = chosen_core | 2'(q / STREAMS);
     end
 
-    logic                         drain_valid;
-    logic [1:0]                   drain_core;
     localparam int PAIRS = (QUEUES + 1) / 2;
 
+    logic                         drain_valid;
+    logic [1:0]                   drain_core;
     logic [PAIRS-1:0][ENTRY-1:0]  drained;
     logic [ENTRY-1:0]             drain_entry;
 
