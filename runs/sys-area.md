@@ -292,8 +292,10 @@ At 62da076 these passed: `make test-tb-units test-tb-units-corners` (both
 FIFO depths, Ethernet, capture, capture with a late fault, ring, huge ring,
 pads at both corners, DAC at five and two streams, code arithmetic),
 `test-capture-lint`, `test-eth-lint`, `test-capture-io`,
-`test-capture-io-plant` and `test-tb-top-link test-tb-top-resets` (restart,
-capture, duplicate, phase, rxc_stop, clock_stop, pll_lock, resets). All
+`test-capture-io-plant`, `test-tb-top-link test-tb-top-resets` (restart,
+capture, duplicate, phase, rxc_stop, clock_stop, pll_lock, resets) and the
+four-state reset run `test-tb-xcheck`, whose plant `tb-xcheck-plant` is
+still caught. All
 twelve planted faults of
 `make tbu-plant` are caught with their symptoms, and so are the two of
 `test-capture-io-plant`. f2ce926 changes only comments, and a yosys
