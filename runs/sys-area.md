@@ -133,7 +133,7 @@ figures from before this work.
 
 # sys-area, second round: the system units at 87 %
 
-The whole design packs into 87 % of the device's logic cells (73,306
+The whole design packed into 87 % of the device's logic cells (73,306
 TRELLIS_COMB at 11ea6c6, `make pack-check`), too full to route well. This
 round takes logic out of the DAC block, the capture block and the Ethernet
 command path. The ports, the register map, the frame formats, every output
@@ -320,9 +320,24 @@ copies also failed their benches: the last header position of an ICMP reply
 one short (Ethernet bench, 4 errors) and the queue index read one entry
 ahead (capture bench, 3,314 errors).
 
+The whole CI set, `make test` at 3f2155d, ends with 27 passed and the two
+known failures of `tests/known_failures.tsv` (`test-tb-top-steps` and
+`test-arith-latency`, both for their listed reasons). Its pack check of the
+whole design gives:
+
+```
+Info: 	          TRELLIS_FF:   37929/  83640    45%
+Info: 	        TRELLIS_COMB:   72119/  83640    86%
+Info: 	              DP16KD:     193/    208    92%
+```
+
+That is 1,187 TRELLIS_COMB fewer than the 73,306 at 11ea6c6, and the 15
+DP16KD left are the figure given above. The DAC block's netlist from
+`synth_ecp5` was also run against its RTL in the side-by-side testbench above,
+with the DP16KD model of `tb/netlist`, and the 1,952 reads agree.
+
 ## Not run
 
-No whole-design synthesis, pack check or place and route was run, so the 87 %
-figure is not updated. `test-tb-top-steps`, `test-tb-top-resume` and
-`dac-ooc` at five streams were not run. The capture page's area table and the
-README still give the figures from before this work.
+No place and route of the whole design was run. `dac-ooc` at five streams
+was not run. The capture page's area table and the README still give the
+figures from before this work.
