@@ -321,7 +321,7 @@ one short (Ethernet bench, 4 errors) and the queue index read one entry
 ahead (capture bench, 3,314 errors).
 
 The whole CI set, `make test` at 3f2155d, ends with 27 passed and the two
-known failures of `tests/known_failures.tsv` (`test-tb-top-steps` and
+known failures of the CI list (`test-tb-top-steps` and
 `test-arith-latency`, both for their listed reasons). Its pack check of the
 whole design gives:
 
