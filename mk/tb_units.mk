@@ -233,7 +233,7 @@ TBU_PLANT_eth_abort_SED := s/if (cmd_abort) begin/if (0 == 1) begin/
 TBU_PLANT_capture_ties_UNIT := capture
 TBU_PLANT_capture_ties_FILE := rtl/capture/kh_capture_slots.sv
 TBU_PLANT_capture_ties_SYMPTOM := signal [0-9]* is
-TBU_PLANT_capture_ties_SED := s/+ 31.(round .*;/+ round;/
+TBU_PLANT_capture_ties_SED := s/value\[11\] \&\& (value\[12\] || value\[10:0\] != .0)/value[11]/
 
 TBU_PLANT_ring_mode_UNIT := ring
 TBU_PLANT_ring_mode_FILE := rtl/capture/kh_sdram_ctrl.sv
@@ -243,7 +243,7 @@ TBU_PLANT_ring_mode_SED := s/MODE_WORD = 13.h0033;/MODE_WORD = 35;/
 TBU_PLANT_ring_flag_UNIT := ring
 TBU_PLANT_ring_flag_FILE := rtl/capture/kh_readout.sv
 TBU_PLANT_ring_flag_SYMPTOM := without the flag
-TBU_PLANT_ring_flag_SED := s/> 48.h10_0000;/> 1048592;/
+TBU_PLANT_ring_flag_SED := s/ahead\[20\] \&\& ahead\[19:0\]/ahead[20] \&\& ahead[19:5]/
 
 TBU_PLANT_dac_ties_UNIT := dac
 TBU_PLANT_dac_ties_FILE := rtl/system/kh_rne18.sv

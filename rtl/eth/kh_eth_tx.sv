@@ -38,6 +38,15 @@ module kh_eth_tx #(
   localparam logic [7:0] KIND_ICMP = 8'd2;
   localparam logic [10:0] READOUT_STREAM = 11'd1036;
 
+  // Compare with a constant, written out bit by bit, because yosys gives every
+  // relational operator a carry chain even against a constant
+  function automatic logic below(input logic [10:0] value, input logic [10:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 11; i++) result = (!value[i] && limit[i]) || (value[i] == limit[i] && result);
+    return result;
+  endfunction
+
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] c;
     c = crc ^ {24'd0, data};
@@ -124,7 +133,7 @@ module kh_eth_tx #(
   logic [47:0] dst_mac;
   logic [31:0] dst_ip;
   logic [15:0] dst_port, ip_total, udp_len, icmp_len;
-  logic [10:0] gen_end;
+  logic [10:0] gen_last;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -135,7 +144,7 @@ module kh_eth_tx #(
       dst_port <= '0;
       icmp_len <= '0;
       udp_len <= '0;
-      gen_end <= '0;
+      gen_last <= '0;
     end else if (state == LOAD) begin
       is_arp <= load_arp;
       is_icmp <= load_icmp;
@@ -144,7 +153,7 @@ module kh_eth_tx #(
       dst_port <= is_readout ? words[4][15:0] : words[0][15:0];
       icmp_len <= load_stream;
       udp_len <= load_udp_len;
-      gen_end <= is_readout ? 11'd62 : (load_icmp ? 11'd34 : 11'd42);
+      gen_last <= is_readout ? 11'd61 : (load_icmp ? 11'd33 : 11'd41);
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -256,7 +265,7 @@ module kh_eth_tx #(
   logic held_valid;
   logic [23:0] rest;
   logic [1:0] lane;
-  logic [10:0] stream_left, gen_last;
+  logic [10:0] stream_left;
   logic in_gen, in_stream, last_word, word_bad, content_done;
 
   assign content_done = in_gen ? (position == gen_last && stream_left == 11'd0)
@@ -310,8 +319,8 @@ module kh_eth_tx #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) last_word <= 1'b0;
-    else if (state == LOAD) last_word <= load_stream[10:0] <= 11'd4;
-    else if (state == BODY && in_stream) last_word <= stream_left <= 11'd5;
+    else if (state == LOAD) last_word <= below(load_stream[10:0], 11'd5);
+    else if (state == BODY && in_stream) last_word <= below(stream_left, 11'd6);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -362,7 +371,6 @@ module kh_eth_tx #(
       lane <= '0;
       rest <= '0;
       stream_left <= '0;
-      gen_last <= '0;
       in_gen <= 1'b0;
       in_stream <= 1'b0;
       ip_id <= '0;
@@ -393,7 +401,6 @@ module kh_eth_tx #(
 
         PREAMBLE: begin
           count <= count + 1'b1;
-          if (count == 4'd0) gen_last <= gen_end - 11'd1;
           if (count == 4'd7) begin
             in_gen <= 1'b1;
             state <= BODY;
@@ -419,7 +426,7 @@ module kh_eth_tx #(
               rest <= (lane == 2'd0) ? held[23:0] : {rest[15:0], 8'd0};
               if (stream_left == 11'd1) in_stream <= 1'b0;
             end
-            if (position >= 11'd59 && content_done) begin
+            if (!below(position, 11'd59) && content_done) begin
               in_gen <= 1'b0;
               in_stream <= 1'b0;
               count <= '0;
