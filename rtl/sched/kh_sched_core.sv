@@ -63,8 +63,8 @@ module kh_sched_core
     // Registered a cycle after the header, which is written only while the
     // core is halted and some cycles before any use
     always_ff @(posedge clk) begin
-        step_len <= hdr_step_len == '0 ? 7'd1 : hdr_step_len > 7'd96 ? 7'd96 : hdr_step_len;
-        pro_len <= hdr_pro_len == '0 ? 7'd1 : hdr_pro_len > 6'd32 ? 7'd32 : 7'(hdr_pro_len);
+        step_len <= hdr_step_len == '0 ? 7'd1 : (&hdr_step_len[6:5] && |hdr_step_len[4:0]) ? 7'd96 : hdr_step_len;
+        pro_len <= hdr_pro_len == '0 ? 7'd1 : (hdr_pro_len[5] && |hdr_pro_len[4:0]) ? 7'd32 : 7'(hdr_pro_len);
     end
 
     // Step and program status
@@ -121,10 +121,11 @@ module kh_sched_core
     assign is_gterm = offset[19:6] == 14'h0048;
     assign is_source = offset[19:8] == 12'h013;
     assign is_w_init = offset[19:5] == 15'h00a0;
-    assign is_j_init = offset >= 20'h01440 && offset < 20'h01540;
+    // The ranges are matched as bit patterns, which keeps them off carry chains
+    assign is_j_init = (offset[19:8] == 12'h014 && offset[7:6] != 2'd0) || offset[19:6] == 14'h0054;
     assign is_w = offset[19:5] == 15'h00b0;
-    assign is_j = offset >= 20'h01640 && offset < 20'h01740;
-    assign is_y = offset >= 20'h01740 && offset < 20'h017c0;
+    assign is_j = (offset[19:8] == 12'h016 && offset[7:6] != 2'd0) || offset[19:6] == 14'h005c;
+    assign is_y = (offset[19:7] == 13'h002e && offset[6]) || offset[19:6] == 14'h005e;
     assign is_row = offset[19:11] == 9'h004 && offset[3:2] != 2'd3;
     assign is_table = offset[19:16] == 4'h1;
     assign is_ucode = offset[19:13] == 7'h02 && offset[5:2] <= 4'd8;
@@ -134,16 +135,18 @@ module kh_sched_core
     logic [4:0] j_slot;
     logic [3:0] y_slot;
     // The three blocks start 8 entries into a 256-byte page
-    assign j_slot = offset[7:3] - 5'd8;
-    assign y_slot = offset[6:3] - 4'd8;
+    assign j_slot = {offset[7:6] - 2'd1, offset[5:3]};
+    assign y_slot = {!offset[6], offset[5:3]};
 
     // Held low word of a 44-bit pair. A HI write takes it only when the last
     // LO write was to its own pair, and keeps the stored low bits otherwise.
     logic [31:0] low_word;
     logic [16:0] low_pair, pair_id;
     logic low_valid, low_match;
-    // A source constant pair starts 4 bytes into its 8-byte block
-    assign pair_id = offset[19:3] - 17'(offset[19:8] == 12'h013 && !offset[2]);
+    // A source constant pair starts 4 bytes into its 8-byte block. Only its LO
+    // (offset 4) and HI (offset 8) take part, so the pair of a HI is found by
+    // clearing bit 3.
+    assign pair_id = {offset[19:4], offset[3] && !(offset[19:8] == 12'h013 && !offset[2])};
     assign low_match = low_valid && low_pair == pair_id;
 
     // Written values are kept in the canonical form of zero
@@ -249,7 +252,7 @@ module kh_sched_core
                 hdr_pro_len <= bus_wdata[29:24];
             end
             if (offset == REG_INJECT) parity_inject <= bus_wdata[0];
-            if (is_switch && offset[4:2] < 3'd6) begin
+            if (is_switch && !(offset[4] && offset[3])) begin
                 switch_kind[offset[6:5]][offset[4:2]] <= bus_wdata[1:0];
                 switch_gate[offset[6:5]][offset[4:2]] <= bus_wdata[13:8];
             end
@@ -334,7 +337,7 @@ module kh_sched_core
 
     // Load: j to entries 0 to 31, w to 40 to 43 and zero dw to 44 to 47
     logic [2:0] use_m;
-    assign use_m = cfg_m == 3'd0 ? 3'd1 : cfg_m > 3'd4 ? 3'd4 : cfg_m;
+    assign use_m = cfg_m == 3'd0 ? 3'd1 : (cfg_m[2] && cfg_m[1:0] != 2'd0) ? 3'd4 : cfg_m;
 
     always_ff @(posedge clk) begin
         if (loading) begin
@@ -419,7 +422,7 @@ module kh_sched_core
         end
         if (seq_last) begin
             now_in <= 1'b0;
-            ahead_in <= step_len > 7'd1;
+            ahead_in <= |step_len[6:1];
         end
         if (pro_start || rst_ctl || rst_cfg) begin
             now_in <= 1'b0;
@@ -548,7 +551,7 @@ module kh_sched_core
     logic refetch;
     logic [7:0] refetch_addr;
     always_ff @(posedge clk) refetch <= bus_pending && is_program && halted && !crc_busy && seq_primed;
-    assign refetch_addr = step_len > 7'd2 ? 8'd2 : 8'd2 - {1'b0, step_len};
+    assign refetch_addr = (|step_len[6:2] || &step_len[1:0]) ? 8'd2 : {6'd0, 2'd2 - step_len[1:0]};
 
     // The scan keeps the word it feeds at the port, so a program tail still
     // running on a halted core fetches nothing meanwhile. The prologue after
@@ -679,7 +682,7 @@ module kh_sched_core
 
     kh_sched_store #(.WIDTH(26), .PLAIN(64), .BANKED(64), .COPIES(8), .ADDR_W(7)) operands (
         .clk, .rst_cfg, .we(operand_we && !clearing), .direct(pro_busy), .waddr(operand_waddr), .wdata(operand_wdata),
-        .clear(clearing && clear_index < 8'd192), .clear_addr(clear_index),
+        .clear(clearing && !(clear_index[7] && clear_index[6])), .clear_addr(clear_index),
         .commit(store_commit), .zero_banks(store_zero),
         .select(waiting), .re(operand_re), .raddr(operand_raddr), .re_other(operand_re_zero),
         .raddr_other(operand_raddr_zero), .rdata(operand_rdata)
@@ -770,7 +773,7 @@ module kh_sched_core
 
     // A SWITCH write with i above 5 is not stored, so it reads as zero
     always_ff @(posedge clk) begin
-        if (mirror_we && (clearing || (is_switch && offset[4:2] < 3'd6)) && !mirror_addr[5])
+        if (mirror_we && (clearing || (is_switch && !(offset[4] && offset[3]))) && !mirror_addr[5])
             switch_mem[mirror_addr[4:0]] <= {write_data[13:8], write_data[1:0]};
         if (mirror_we && (clearing || is_gterm) && mirror_addr[5:4] == 2'b10) gterm_mem[mirror_addr[3:0]] <= write_data[12:0];
         if (mirror_we && (clearing || is_tie) && mirror_addr[5:4] == 2'b11) begin
@@ -1128,7 +1131,7 @@ module kh_sched_core
     logic queue_push, queue_pop, queue_empty, w_result;
     logic [49:0] queue_head;
     assign w_result = l_out_valid && lr_kind == L_W;
-    assign queue_push = l_out_valid && lr_kind == L_J && (queue_in - queue_out) != 6'd32;
+    assign queue_push = l_out_valid && lr_kind == L_J && !(queue_in[5] != queue_out[5] && queue_in[4:0] == queue_out[4:0]);
     assign queue_empty = queue_in == queue_out;
     assign queue_pop = out_sent && !queue_empty && !w_result;
     assign queue_head = queue_mem[queue_out[4:0]];
