@@ -176,7 +176,8 @@ module kh_sched_core
 
     // Refusals and waits
     // W, J, ROW and UCODE come from EBRs, so their reads take a cycle more, as
-    // do ROW and UCODE writes, which merge one register into the stored word.
+    // do ROW and UCODE writes, because register 8 shares byte lanes with
+    // registers 0 and 1 of the stored word.
     always_comb begin
         refuse = 1'b0;
         stall = 1'b0;
@@ -531,9 +532,9 @@ module kh_sched_core
     end
 
     // Program memory port: the bus and the CRC scan use it only while the core is halted
-    logic ucode_we, ucode_re;
+    logic ucode_re;
+    logic [8:0] ucode_we;
     logic [7:0] ucode_waddr, ucode_raddr, bus_ucode_addr;
-    logic [287:0] ucode_wdata;
     logic crc_ucode_re;
     logic [7:0] crc_ucode_addr;
     logic [3:0] ucode_reg;
@@ -573,18 +574,14 @@ module kh_sched_core
         end
     end
 
+    // The clear writes zero into all nine registers
     always_comb begin
-        ucode_we = clearing || (do_write && is_program);
+        for (int i = 0; i < 9; i++) ucode_we[i] = clearing || (do_write && is_program && 4'(i) == ucode_reg);
         ucode_waddr = clearing ? clear_index : bus_ucode_addr;
-        ucode_wdata = ucode_rdata;
-        for (int i = 0; i < 9; i++)
-            if (4'(i) == ucode_reg) ucode_wdata[32*i +: 32] = write_data;
-        ucode_wdata[287:WORD_BITS] = '0;
-        if (clearing) ucode_wdata = '0;
     end
 
     kh_sched_ucode microprogram (
-        .clk, .we(ucode_we), .waddr(ucode_waddr), .wdata(ucode_wdata),
+        .clk, .we(ucode_we), .waddr(ucode_waddr), .wdata(write_data),
         .re(ucode_re), .raddr(ucode_raddr), .rdata(ucode_rdata)
     );
 
