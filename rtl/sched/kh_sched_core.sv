@@ -50,7 +50,7 @@ module kh_sched_core
     logic [2:0] cfg_m, cfg_p;
     logic [3:0] cfg_lanes;
     logic [1:0] switch_kind [4][6];
-    logic [5:0] switch_gate [4][6];
+    logic [35:0] switch_line [4][6];
     logic parity_inject;
     logic [31:0] n_init;
     logic [2:0] hdr_m, hdr_p;
@@ -234,6 +234,17 @@ module kh_sched_core
     end
 
     // Configuration registers
+    // The gate of a switch is kept one-hot, and zero for a switch without a
+    // gate or with a gate number above 35, which makes its selection an AND-OR.
+    // The decode is split by octets, because a flat decode takes twice the LUTs.
+    function automatic logic [35:0] gate_line(input logic gated, input logic [5:0] gate);
+        logic [4:0] octet;
+        logic [7:0] line;
+        octet = gated ? 5'(8'd1 << gate[5:3]) : '0;
+        line = 8'(16'd1 << gate[2:0]);
+        for (int g = 0; g < 36; g++) gate_line[g] = octet[g / 8] && line[g % 8];
+    endfunction
+
     logic table_write;
     assign table_write = do_write && is_table;
 
@@ -255,7 +266,7 @@ module kh_sched_core
             if (offset == REG_INJECT) parity_inject <= bus_wdata[0];
             if (is_switch && !(offset[4] && offset[3])) begin
                 switch_kind[offset[6:5]][offset[4:2]] <= bus_wdata[1:0];
-                switch_gate[offset[6:5]][offset[4:2]] <= bus_wdata[13:8];
+                switch_line[offset[6:5]][offset[4:2]] <= gate_line(bus_wdata[0], bus_wdata[13:8]);
             end
             if (offset == REG_N_INIT) n_init <= bus_wdata & 32'h3f3f3f3f;
             if (is_low) begin
@@ -282,7 +293,7 @@ module kh_sched_core
             for (int k = 0; k < 4; k++) begin
                 for (int i = 0; i < 6; i++) begin
                     switch_kind[k][i] <= '0;
-                    switch_gate[k][i] <= '0;
+                    switch_line[k][i] <= '0;
                 end
             end
         end
@@ -597,7 +608,7 @@ module kh_sched_core
     logic commit;
 
     kh_sched_switches switches (
-        .clk, .rst_cfg, .switch_kind, .switch_gate, .lane_enable(cfg_lanes), .gates(gate_dist),
+        .clk, .rst_cfg, .switch_kind, .switch_line, .lane_enable(cfg_lanes), .gates(gate_dist),
         .go, .form(now_word.form), .commit, .load(load_start), .n_load(n_init),
         .sign_valid(n_sign_valid && (n_sign_tag[21:19] == N_PRE || n_sign_tag[21:19] == N_POST) &&
                     n_sign_tag[18:16] == 3'd0),

@@ -7,7 +7,7 @@ module kh_sched_switches (
     input  logic rst_cfg,
 
     input  logic [1:0] switch_kind [4][6],
-    input  logic [5:0] switch_gate [4][6],
+    input  logic [35:0] switch_line [4][6],
     input  logic [3:0] lane_enable,
     input  logic [35:0] gates,
 
@@ -31,14 +31,11 @@ module kh_sched_switches (
     logic [4:0] sign_bit;
     assign sign_bit = {sign_lane, sign_switch};
 
-    // Gate numbers 36 to 63 select a zero line, so the select needs no range check
-    logic [63:0] gate_lines;
-    assign gate_lines = {28'd0, gates};
-
+    // Gate of each switch, one-hot and zero where the switch has none
     always_comb begin
         for (int k = 0; k < 4; k++)
             for (int i = 0; i < 6; i++)
-                gate_bits[k][i] = switch_kind[k][i][0] && gate_lines[switch_gate[k][i]];
+                gate_bits[k][i] = |(gates & switch_line[k][i]);
     end
 
     function automatic logic [5:0] state_of(input logic [1:0] kind [6], input logic [5:0] gate,
