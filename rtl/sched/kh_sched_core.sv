@@ -553,6 +553,7 @@ module kh_sched_core
     // ROW[k][q] at 128 + 32k + q, UCODE word w at w. The CRC scan feeds the
     // stored word a register a cycle through the same select.
     logic [3:0] crc_line_word;
+    logic crc_program;
     assign ucode_reg = crc_busy ? crc_line_word : is_row ? {2'b00, offset[3:2]} : offset[5:2];
     assign bus_ucode_addr = is_row ? {1'b1, offset[10:4]} : {1'b0, offset[12:6]};
 
@@ -565,9 +566,9 @@ module kh_sched_core
     always_ff @(posedge clk) refetch <= bus_pending && is_program && halted && !crc_busy && seq_primed;
     assign refetch_addr = (|step_len[6:2] || &step_len[1:0]) ? 8'd2 : {6'd0, 2'd2 - step_len[1:0]};
 
-    // The scan keeps the word it feeds at the port, so a program tail still
-    // running on a halted core fetches nothing meanwhile. The prologue after
-    // the scan fetches its words again.
+    // The scan holds the port, so a program tail still running on a halted
+    // core fetches nothing meanwhile. The prologue after the scan fetches its
+    // words again.
     always_comb begin
         ucode_re = seq_read && !crc_busy;
         ucode_raddr = seq_addr;
@@ -591,9 +592,22 @@ module kh_sched_core
         ucode_waddr = clearing ? clear_index : bus_ucode_addr;
     end
 
+    // A bus or CRC read of one register clears the outputs of the other EBRs,
+    // so that the register is an OR of the columns. The scan reads its word
+    // again in every cycle, for the register it feeds in the next cycle.
+    logic program_select;
+    logic [3:0] select_reg, crc_next_word;
+    logic [7:0] column_clear;
+    always_comb begin
+        program_select = crc_program || (bus_pending && is_program && halted && !crc_busy && !bus_we);
+        select_reg = crc_busy ? crc_next_word : ucode_reg;
+        for (int c = 0; c < 8; c++)
+            column_clear[c] = program_select && 4'(c) != select_reg && !(select_reg == 4'd8 && c < 2);
+    end
+
     kh_sched_ucode microprogram (
         .clk, .we(ucode_we), .waddr(ucode_waddr), .wdata(write_data),
-        .re(ucode_re), .raddr(ucode_raddr), .rdata(ucode_rdata)
+        .re(ucode_re), .rd_clear(column_clear), .raddr(ucode_raddr), .rdata(ucode_rdata)
     );
 
     // Narrow unit results
@@ -1405,7 +1419,7 @@ module kh_sched_core
     // UCODE_HEADER, each stored word read once and fed a register a cycle.
     logic [31:0] crc_state, program_read;
     logic [14:0] crc_read;
-    logic crc_tables, crc_program, crc_header, crc_tail;
+    logic crc_tables, crc_header, crc_tail;
     logic [1:0] crc_back_valid;
     logic crc_feed_valid;
     logic [31:0] crc_feed;
@@ -1424,7 +1438,8 @@ module kh_sched_core
     always_comb begin
         for (int k = 0; k < 4; k++) crc_table_re[k] = crc_tables && !crc_read[14] && crc_read[13:12] == 2'(k);
         crc_table_row = {crc_read[11:6], crc_read[5:3]};
-        crc_ucode_re = crc_program && crc_line_phase == 2'd0;
+        crc_ucode_re = crc_program;
+        crc_next_word = crc_line_phase == 2'd2 ? crc_line_word + 4'd1 : 4'd0;
         crc_ucode_addr = crc_entry[7] ? {1'b0, crc_entry[6:0]} : {1'b1, crc_entry[6:0]};
     end
 
@@ -1531,8 +1546,8 @@ module kh_sched_core
 
     always_comb begin
         program_read = '0;
-        for (int i = 0; i < 9; i++)
-            if (4'(i) == ucode_reg) program_read = ucode_rdata[32*i +: 32];
+        for (int i = 0; i < 8; i++) program_read |= ucode_rdata[32*i +: 32];
+        if (ucode_reg == 4'd8) program_read = {27'd0, ucode_rdata[260:256]};
     end
 
     always_comb begin

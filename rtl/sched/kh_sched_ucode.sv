@@ -4,6 +4,7 @@
 // through the byte enables of the EBRs, so the other registers need no merge
 // in the fabric. Register r of 0 to 7 fills EBR r, and the five bits of
 // register 8 take the ninth bit of the byte lanes of EBR 0 and lane 0 of EBR 1.
+// A read can clear the outputs of some EBRs through their output reset.
 module kh_sched_ucode (
     input  logic clk,
 
@@ -12,6 +13,7 @@ module kh_sched_ucode (
     input  logic [31:0] wdata,
 
     input  logic re,
+    input  logic [7:0] rd_clear,
     input  logic [7:0] raddr,
     output logic [287:0] rdata
 );
@@ -51,7 +53,8 @@ module kh_sched_ucode (
                 if (lane_we[l]) mem[waddr][9*l +: 9] <= lane_data[9*l +: 9];
 
         always_ff @(posedge clk) begin
-            if (re) column <= mem[raddr];
+            if (rd_clear[c]) column <= '0;
+            else if (re) column <= mem[raddr];
         end
     end
 
