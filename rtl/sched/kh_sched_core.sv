@@ -672,7 +672,8 @@ module kh_sched_core
     logic source_write, source_sine;
     logic [25:0] source_amplitude, source_offset;
     logic [31:0] sine_phase;
-    word_t source_constant, source_read;
+    word_t source_constant;
+    logic [31:0] source_read;
     assign source_write = do_write && is_source;
 
     // State, operand and value stores
@@ -1541,8 +1542,6 @@ module kh_sched_core
 
     word_t pair_read;
     logic [31:0] fixed_read;
-    logic source_pair;
-    assign source_pair = is_source && (source_field == 3'd1 || source_field == 3'd2);
 
     always_comb begin
         program_read = '0;
@@ -1553,7 +1552,7 @@ module kh_sched_core
     always_comb begin
         pair_read = ({44{is_w || is_j}} & state_rdata[2]) |
                      ({44{is_w_init || is_j_init}} & init_mem[init_addr]) |
-                     ({44{is_y}} & y_mem[{y_bank[y_slot], y_slot}]) | ({44{source_pair}} & source_read);
+                     ({44{is_y}} & y_mem[{y_bank[y_slot], y_slot}]);
         case (offset)
             REG_STATUS: fixed_read = {16'd0, status_code, 4'd0, refused, crc_busy, faulted, running};
             REG_CRC: fixed_read = crc_value;
@@ -1565,8 +1564,8 @@ module kh_sched_core
             REG_HEADER: fixed_read = {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
             default: fixed_read = '0;
         endcase
-        read_data = half_of(pair_read, source_pair ? source_field == 3'd2 : offset[2]) | fixed_read |
-                    ({32{is_mirror}} & mirror_rdata) | ({32{is_source && !source_pair}} & source_read[31:0]);
+        read_data = half_of(pair_read, offset[2]) | fixed_read | ({32{is_mirror}} & mirror_rdata) |
+                    ({32{is_source}} & source_read);
     end
 
     always_ff @(posedge clk) program_stage <= {32{is_program}} & program_read;

@@ -18,7 +18,7 @@ module kh_sched_sources
     input  logic first,
     input  logic [31:0] data,
     input  word_t pair,
-    output word_t read_data,
+    output logic [31:0] read_data,
     output logic hold,
     output logic hold_at_go,
 
@@ -162,12 +162,13 @@ module kh_sched_sources
 
     always_comb begin
         case (field)
-            3'd0: read_data = {43'd0, mode[index]};
-            3'd1, 3'd2: read_data = constant;
-            3'd3: read_data = {18'd0, bus_amplitude};
-            3'd4: read_data = {18'd0, bus_offset};
-            3'd5: read_data = {12'd0, back_sum};
-            3'd6: read_data = {12'd0, back_increment};
+            3'd0: read_data = {31'd0, mode[index]};
+            3'd1: read_data = constant[31:0];
+            3'd2: read_data = {20'd0, constant[43:32]};
+            3'd3: read_data = {6'd0, bus_amplitude};
+            3'd4: read_data = {6'd0, bus_offset};
+            3'd5: read_data = back_sum;
+            3'd6: read_data = back_increment;
             default: read_data = '0;
         endcase
     end

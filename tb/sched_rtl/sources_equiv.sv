@@ -14,7 +14,8 @@ module sources_equiv;
     logic issue_valid, result_valid, sine_valid;
     logic [2:0] issue_source, result_source, sine_source;
 
-    word_t read_new, read_old, constant_new, constant_old;
+    logic [31:0] read_new, read_old;
+    word_t constant_new, constant_old;
     logic hold, hold_at_go;
     logic [25:0] amplitude_new, amplitude_old, offset_new, offset_old;
     logic sine_new, sine_old;

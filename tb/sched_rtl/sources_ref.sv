@@ -11,7 +11,7 @@ module kh_sched_sources_ref
     input  logic [2:0] field,
     input  logic [31:0] data,
     input  word_t pair,
-    output word_t read_data,
+    output logic [31:0] read_data,
 
     input  logic go,
 
@@ -62,12 +62,13 @@ module kh_sched_sources_ref
 
     always_comb begin
         case (field)
-            3'd0: read_data = {43'd0, mode[index]};
-            3'd1, 3'd2: read_data = constant_reg[index];
-            3'd3: read_data = {18'd0, amplitude_reg[index]};
-            3'd4: read_data = {18'd0, offset_reg[index]};
-            3'd5: read_data = {12'd0, phase[index]};
-            3'd6: read_data = {12'd0, increment[index]};
+            3'd0: read_data = {31'd0, mode[index]};
+            3'd1: read_data = constant_reg[index][31:0];
+            3'd2: read_data = {20'd0, constant_reg[index][43:32]};
+            3'd3: read_data = {6'd0, amplitude_reg[index]};
+            3'd4: read_data = {6'd0, offset_reg[index]};
+            3'd5: read_data = phase[index];
+            3'd6: read_data = increment[index];
             default: read_data = '0;
         endcase
     end
