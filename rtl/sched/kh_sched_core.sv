@@ -1423,7 +1423,10 @@ module kh_sched_core
     logic crc_tables, crc_header, crc_tail;
     logic [1:0] crc_back_valid;
     logic crc_feed_valid;
-    logic [31:0] crc_feed;
+    // One feed register per source, each zero outside its own phase, so the
+    // feed is their OR and needs no multiplexer
+    logic [31:0] crc_feed, feed_table, feed_config, feed_program, feed_header;
+    assign crc_feed = feed_table | feed_config | feed_program | feed_header;
     logic [8:0] crc_entry;
     logic [1:0] crc_line_phase;
 
@@ -1447,6 +1450,10 @@ module kh_sched_core
 
     always_ff @(posedge clk) begin
         crc_feed_valid <= 1'b0;
+        feed_table <= '0;
+        feed_config <= '0;
+        feed_program <= '0;
+        feed_header <= '0;
 
         // Tables
         crc_back_valid <= {crc_back_valid[0], crc_tables && !crc_read[14]};
@@ -1462,13 +1469,13 @@ module kh_sched_core
         end
         if (crc_back_valid[1]) begin
             crc_feed_valid <= 1'b1;
-            crc_feed <= crc_table_word;
+            feed_table <= crc_table_word;
         end
 
         // CONFIG and the mirror
         if (crc_config) begin
             crc_feed_valid <= 1'b1;
-            crc_feed <= crc_word == 7'd0 ? {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m} : mirror_rdata;
+            feed_config <= crc_word == 7'd0 ? {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m} : mirror_rdata;
             crc_word <= crc_word + 7'd1;
             if (crc_word == 7'd64) begin
                 crc_config <= 1'b0;
@@ -1488,7 +1495,7 @@ module kh_sched_core
                 2'd1: crc_line_phase <= 2'd2;
                 default: begin
                     crc_feed_valid <= 1'b1;
-                    crc_feed <= program_read;
+                    feed_program <= program_read;
                     crc_line_word <= crc_line_word + 4'd1;
                     if (crc_line_word == (crc_entry[7] ? 4'd8 : 4'd2)) begin
                         crc_line_phase <= 2'd0;
@@ -1504,7 +1511,7 @@ module kh_sched_core
 
         if (crc_header) begin
             crc_feed_valid <= 1'b1;
-            crc_feed <= {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
+            feed_header <= {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
             crc_header <= 1'b0;
             crc_tail <= 1'b1;
         end
