@@ -93,6 +93,30 @@ test-sched-smoke: $(SCHED_SMOKE)
 	@grep -q "RNE18 overflow of" $(SCHED_BUILD)/smoke/overflow_plant/run.log
 	@echo "test-sched-smoke: a planted RNE18 overflow formula caught by its assertion"
 
+# Microprogram memory against a word array, and two planted copies that must
+# fail (a write of register 0 or 1 clears the bits of register 8, a write of
+# register 8 overwrites the bytes it shares)
+SCHED_UCODE_CHECK := $(SCHED_BUILD)/ucode
+.PHONY: test-sched-ucode
+TEST_TARGETS += test-sched-ucode
+
+test-sched-ucode: rtl/sched/kh_sched_ucode.sv tb/sched_rtl/ucode_check.sv
+	@mkdir -p $(SCHED_UCODE_CHECK)/plant1 $(SCHED_UCODE_CHECK)/plant2
+	sed 's/we\[8\] ? wdata\[BIT\] : column\[9\*l + 8\]/we[8] ? wdata[BIT] : 1'"'"'b0/' $< > $(SCHED_UCODE_CHECK)/plant1/kh_sched_ucode.sv
+	sed 's/we\[c\] ? wdata\[8\*l +: 8\] : column\[9\*l +: 8\]/wdata[8*l +: 8]/' $< > $(SCHED_UCODE_CHECK)/plant2/kh_sched_ucode.sv
+	@set -e; for d in . plant1 plant2; do \
+	    src=$$( [ $$d = . ] && echo $< || echo $(SCHED_UCODE_CHECK)/$$d/kh_sched_ucode.sv ); \
+	    if [ $$d != . ] && cmp -s $< $$src; then echo "test-sched-ucode: $$d not planted"; exit 1; fi; \
+	    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ucode_check \
+	        -Mdir $(SCHED_UCODE_CHECK)/$$d/obj $$src tb/sched_rtl/ucode_check.sv > $(SCHED_UCODE_CHECK)/$$d/build.log 2>&1 \
+	        || { tail -20 $(SCHED_UCODE_CHECK)/$$d/build.log; echo "test-sched-ucode: FAIL, build of $$d"; exit 1; }; \
+	    $(SCHED_UCODE_CHECK)/$$d/obj/Vucode_check > $(SCHED_UCODE_CHECK)/$$d/run.log 2>&1 || true; \
+	done
+	@grep '^PASS kh_sched_ucode check' $(SCHED_UCODE_CHECK)/run.log || { cat $(SCHED_UCODE_CHECK)/run.log; echo "test-sched-ucode: FAIL"; exit 1; }
+	@for p in plant1 plant2; do grep -q '^FAIL kh_sched_ucode check' $(SCHED_UCODE_CHECK)/$$p/run.log \
+	    || { echo "test-sched-ucode: $$p not caught"; exit 1; }; done
+	@echo "test-sched-ucode: equal to the word array, two planted faults caught"
+
 # LUT RAM sources against their flip-flop form, free-running and under the
 # core's source lock, and two planted faults that must fail
 SCHED_SOURCES := $(SCHED_BUILD)/sources/obj/Vsources_equiv
