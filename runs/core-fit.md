@@ -160,3 +160,159 @@ both against 87.
 
 At 11ea6c6 `test-sched`, `test-sched-smoke`, `test-tb-sched` (26 runs),
 `test-tb-arith` and `test-arith-latency` (its listed failure only) passed.
+
+# core-fit, third round: selection and control logic of the scheduled core
+
+With the FDP units on multipliers, the issue block, the core's own logic and
+the switch unit were the largest parts of a core that were not arithmetic.
+Each cut below keeps the ports, the register map, every result bit and the
+microprogram's timing rules, so the compiler is unchanged. Flip-flops were at
+45 % of the device and logic cells at 87 %, so most cuts trade flip-flops for
+LUTs.
+
+## Cause and fix
+
+- Table words. Every lane's table store had one output register per bank,
+  and the issue block selected from them with a four-way multiplexer per bit
+  for N (all banks of one lane) and an eight-way one for L (one bank of each
+  lane), after forming the parity of all 32 words. The table store now has
+  two copies of its output registers, one for N and one for L. In the cycle
+  before an issue, the word of the next cycle clears through the flip-flops'
+  synchronous reset every register that its unit will not take, so the
+  issue block ORs the lanes or banks and checks parity and exponents on the
+  twelve words taken. While the core waits for `step_start` the next word is
+  word 0, as for the store reads. The CRC scan reads its table word through
+  the L copy. An unused N slot now reads a zero word instead of a word with
+  its sign and exponent cleared, which the unit drops the same way. The
+  table store is the one file outside `rtl/sched` that changed (a `COPIES`
+  parameter).
+- Decode. Three address ranges, the header clamps, the history queue's full
+  test and some small compares were relational operators, which yosys builds
+  as carry chains. They are bit patterns now, and the pair of a source
+  constant's HI is found by clearing bit 3 instead of a 17-bit decrement.
+- Microprogram writes. A `ROW` or `UCODE` write read the 288-bit word and
+  wrote it back with one register replaced, a multiplexer on 261 bits. The
+  EBRs have byte enables, so register r of 0 to 7 now fills EBR r, the five
+  bits of register 8 sit in the ninth bit of five byte lanes of EBRs 0 and 1,
+  and a write enables only the lanes of its register. Only those five lanes
+  still take the word read ahead. It is still eight EBRs, and the bus keeps
+  its wait.
+- Program reads. A bus or CRC read of one `ROW` or `UCODE` register took it
+  from the 288-bit word with a nine-way multiplexer. Such a read now clears
+  the other EBRs' output latches through their reset, and the register is the
+  OR of the columns. The CRC scan reads its word again in every cycle for the
+  register it feeds next, with the same feed cycles as before.
+- Switch gates. Each of the 24 switches selected its gate from 36 lines by a
+  six-bit number, about 32 LUTs each. The `SWITCH` write now stores a one-hot
+  line, zero without a gate or above gate 35, and the selection is an AND-OR
+  of 24 LUTs. The decode is split by octets, which halves it.
+- Source reads. The sources unit returned a 44-bit word that the core split
+  into halves together with W, J and the initial values. It now returns the
+  32-bit register of the field.
+- CRC feed. The four feed sources (tables, `CONFIG` and the mirror, program
+  registers, header) went through a multiplexer into one register. Each now
+  has its own register, zero outside its phase, and the CRC takes their OR.
+
+`make test-sched-ucode` is new: it runs the microprogram memory against a
+word array with random register writes and reads with random output clears,
+and two planted copies of the memory must fail.
+
+## Results
+
+`make sched-breakdown`, logic cells of one core per cut (commits on this
+branch, in order):
+
+| Commit | Cut | Unit | Whole core |
+|---|---|---|---|
+| 11ea6c6 | start | | 18,206 |
+| 9563c97 | table words | issue 2,720 to 1,727, own logic 3,663 to 3,703 | 17,270 |
+| 61fb629 | decode | own logic 3,703 to 3,620 (CCU2C 111 to 63) | 17,202 |
+| 6e34e0c | microprogram writes | own logic 3,620 to 3,386, microprogram 0 to 47 | 16,993 |
+| 79b63d4 | switch gates | switches 1,069 to 863, own logic 3,386 to 3,373 | 16,794 |
+| a2ccb3c | program reads | own logic 3,373 to 3,286 | 16,723 |
+| f6eb884 | source reads | own logic 3,286 to 3,224, sources 392 to 378 | 16,647 |
+| aa01be2 | CRC feed | own logic 3,224 to 3,165 | 16,588 |
+
+The figures of N, L and the sources unit move by up to 18 cells between runs
+whose files did not change (sources 375 at 11ea6c6, 392 from 61fb629), so the
+whole-core column is the one to compare.
+
+| Part of one core | 11ea6c6 | aa01be2 |
+|---|---|---|
+| long unit L | 4,449 | 4,467 |
+| narrow unit N | 3,325 | 3,336 |
+| issue block | 2,720 | 1,727 |
+| own logic | 3,663 | 3,165 |
+| value file and part memory | 1,602 | 1,602 |
+| switches | 1,069 | 863 |
+| sources (with their LUT RAMs) | 801 | 804 |
+| reciprocal and sine value | 360 | 360 |
+| operand and state stores | 185 | 185 |
+| microprogram | 0 | 47 |
+| table stores, four lanes | 32 | 32 |
+| whole core | 18,206 | 16,588 |
+| flip-flops | 8,577 | 10,531 |
+
+Flat synthesis of one core (`synth_ecp5 -nowidelut` as in `sched-route`):
+
+| Commit | LUT4 | CCU2C | DPR16X4 | Logic cells | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 11ea6c6 | 13,603 | 1,006 | 374 | 17,859 | 8,510 |
+| aa01be2 | 12,120 | 958 | 374 | 16,280 | 10,464 |
+
+Whole design, `make pack-check` (nextpnr `--pack-only`) at aa01be2:
+
+| Commit | TRELLIS_COMB | Share | MULT18X18D | TRELLIS_FF |
+|---|---|---|---|---|
+| 11ea6c6 | 73,306 | 87 % | 153 | 37,923 |
+| aa01be2 | 68,486 | 81 % | 153 | 43,785 |
+
+```
+DP16KD               185      208    88%
+MULT18X18D           153      156    98%
+TRELLIS_FF         43785    83640    52%
+TRELLIS_COMB       68486    83640    81%
+report.py: the packed design fits the device
+```
+
+## Timing
+
+Out of context at 93.75 MHz (`make sched-route`, `--placer static`), Fmax in
+MHz:
+
+| Commit | seed 1 | seed 2 |
+|---|---|---|
+| 11ea6c6 | 79.6 | 90.4 |
+| f6eb884 | 85.0 | not run |
+| aa01be2 | 83.0 | 90.2 |
+
+The worst path of 11ea6c6 on seed 1 ran from `crc_busy` through L's bank
+selection into the issue block's illegal-exponent flag. That selection is
+gone. At f6eb884 seed 1 ends on the sine value into the operand rounding
+(`sine.sample` to `op_held`), and at aa01be2 both seeds end on the path that
+seed 2 of 11ea6c6 ends on, a source's owed advance through the write-back
+adder into `bus_rdata` (seed 2: 3.47 ns logic and 7.61 ns routing at
+aa01be2, 3.20 and 7.86 at 11ea6c6).
+
+## Tests
+
+After every cut `test-sched-lint`, `test-sched-smoke`, `test-sched-sources`
+and `test-tb-sched` (26 runs) passed. At 8dc729e (aa01be2 and the new
+`test-sched-ucode`) `make test` passed every target but its two listed
+failures (`test-arith-latency`, `test-tb-top-steps`) and `test-mutants`,
+which ran on an exported tree where `git ls-files` fails; in the checkout
+`test-mutants` caught 4 of 4. `test-tb-netlist-sched`, `test-tb-top-link`
+(seven runs) and `pack-check` are among the passes. `tb-sched-plants` caught
+12 of 12 planted faults, the N parity plant following its rewritten line.
+`test-tb-netlist-sched` also passed at a2ccb3c.
+
+## What is not met
+
+- The core is 16,588 cells (`sched-breakdown`) against the customer's
+  12,400, and the whole design is 81 % of the device against the
+  architecture's aim of about 70 %.
+- The core alone still routes below 93.75 MHz out of context.
+- Not run: seeds 3 and 4, place and route of the whole design,
+  `tb-sched-long`. The scheduled core page does not yet describe the two
+  output register copies of the table stores, the byte lanes of the
+  microprogram memory or the one-hot switch gates.
