@@ -50,7 +50,7 @@ module kh_sched_core
     logic [2:0] cfg_m, cfg_p;
     logic [3:0] cfg_lanes;
     logic [1:0] switch_kind [4][6];
-    logic [5:0] switch_gate [4][6];
+    logic [35:0] switch_line [4][6];
     logic parity_inject;
     logic [31:0] n_init;
     logic [2:0] hdr_m, hdr_p;
@@ -63,8 +63,8 @@ module kh_sched_core
     // Registered a cycle after the header, which is written only while the
     // core is halted and some cycles before any use
     always_ff @(posedge clk) begin
-        step_len <= hdr_step_len == '0 ? 7'd1 : hdr_step_len > 7'd96 ? 7'd96 : hdr_step_len;
-        pro_len <= hdr_pro_len == '0 ? 7'd1 : hdr_pro_len > 6'd32 ? 7'd32 : 7'(hdr_pro_len);
+        step_len <= hdr_step_len == '0 ? 7'd1 : (&hdr_step_len[6:5] && |hdr_step_len[4:0]) ? 7'd96 : hdr_step_len;
+        pro_len <= hdr_pro_len == '0 ? 7'd1 : (hdr_pro_len[5] && |hdr_pro_len[4:0]) ? 7'd32 : 7'(hdr_pro_len);
     end
 
     // Step and program status
@@ -121,10 +121,11 @@ module kh_sched_core
     assign is_gterm = offset[19:6] == 14'h0048;
     assign is_source = offset[19:8] == 12'h013;
     assign is_w_init = offset[19:5] == 15'h00a0;
-    assign is_j_init = offset >= 20'h01440 && offset < 20'h01540;
+    // The ranges are matched as bit patterns, which keeps them off carry chains
+    assign is_j_init = (offset[19:8] == 12'h014 && offset[7:6] != 2'd0) || offset[19:6] == 14'h0054;
     assign is_w = offset[19:5] == 15'h00b0;
-    assign is_j = offset >= 20'h01640 && offset < 20'h01740;
-    assign is_y = offset >= 20'h01740 && offset < 20'h017c0;
+    assign is_j = (offset[19:8] == 12'h016 && offset[7:6] != 2'd0) || offset[19:6] == 14'h005c;
+    assign is_y = (offset[19:7] == 13'h002e && offset[6]) || offset[19:6] == 14'h005e;
     assign is_row = offset[19:11] == 9'h004 && offset[3:2] != 2'd3;
     assign is_table = offset[19:16] == 4'h1;
     assign is_ucode = offset[19:13] == 7'h02 && offset[5:2] <= 4'd8;
@@ -134,16 +135,18 @@ module kh_sched_core
     logic [4:0] j_slot;
     logic [3:0] y_slot;
     // The three blocks start 8 entries into a 256-byte page
-    assign j_slot = offset[7:3] - 5'd8;
-    assign y_slot = offset[6:3] - 4'd8;
+    assign j_slot = {offset[7:6] - 2'd1, offset[5:3]};
+    assign y_slot = {!offset[6], offset[5:3]};
 
     // Held low word of a 44-bit pair. A HI write takes it only when the last
     // LO write was to its own pair, and keeps the stored low bits otherwise.
     logic [31:0] low_word;
     logic [16:0] low_pair, pair_id;
     logic low_valid, low_match;
-    // A source constant pair starts 4 bytes into its 8-byte block
-    assign pair_id = offset[19:3] - 17'(offset[19:8] == 12'h013 && !offset[2]);
+    // A source constant pair starts 4 bytes into its 8-byte block. Only its LO
+    // (offset 4) and HI (offset 8) take part, so the pair of a HI is found by
+    // clearing bit 3.
+    assign pair_id = {offset[19:4], offset[3] && !(offset[19:8] == 12'h013 && !offset[2])};
     assign low_match = low_valid && low_pair == pair_id;
 
     // Written values are kept in the canonical form of zero
@@ -173,7 +176,8 @@ module kh_sched_core
 
     // Refusals and waits
     // W, J, ROW and UCODE come from EBRs, so their reads take a cycle more, as
-    // do ROW and UCODE writes, which merge one register into the stored word.
+    // do ROW and UCODE writes, because register 8 shares byte lanes with
+    // registers 0 and 1 of the stored word.
     always_comb begin
         refuse = 1'b0;
         stall = 1'b0;
@@ -230,6 +234,17 @@ module kh_sched_core
     end
 
     // Configuration registers
+    // The gate of a switch is kept one-hot, and zero for a switch without a
+    // gate or with a gate number above 35, which makes its selection an AND-OR.
+    // The decode is split by octets, because a flat decode takes twice the LUTs.
+    function automatic logic [35:0] gate_line(input logic gated, input logic [5:0] gate);
+        logic [4:0] octet;
+        logic [7:0] line;
+        octet = gated ? 5'(8'd1 << gate[5:3]) : '0;
+        line = 8'(16'd1 << gate[2:0]);
+        for (int g = 0; g < 36; g++) gate_line[g] = octet[g / 8] && line[g % 8];
+    endfunction
+
     logic table_write;
     assign table_write = do_write && is_table;
 
@@ -249,9 +264,9 @@ module kh_sched_core
                 hdr_pro_len <= bus_wdata[29:24];
             end
             if (offset == REG_INJECT) parity_inject <= bus_wdata[0];
-            if (is_switch && offset[4:2] < 3'd6) begin
+            if (is_switch && !(offset[4] && offset[3])) begin
                 switch_kind[offset[6:5]][offset[4:2]] <= bus_wdata[1:0];
-                switch_gate[offset[6:5]][offset[4:2]] <= bus_wdata[13:8];
+                switch_line[offset[6:5]][offset[4:2]] <= gate_line(bus_wdata[0], bus_wdata[13:8]);
             end
             if (offset == REG_N_INIT) n_init <= bus_wdata & 32'h3f3f3f3f;
             if (is_low) begin
@@ -278,7 +293,7 @@ module kh_sched_core
             for (int k = 0; k < 4; k++) begin
                 for (int i = 0; i < 6; i++) begin
                     switch_kind[k][i] <= '0;
-                    switch_gate[k][i] <= '0;
+                    switch_line[k][i] <= '0;
                 end
             end
         end
@@ -334,7 +349,7 @@ module kh_sched_core
 
     // Load: j to entries 0 to 31, w to 40 to 43 and zero dw to 44 to 47
     logic [2:0] use_m;
-    assign use_m = cfg_m == 3'd0 ? 3'd1 : cfg_m > 3'd4 ? 3'd4 : cfg_m;
+    assign use_m = cfg_m == 3'd0 ? 3'd1 : (cfg_m[2] && cfg_m[1:0] != 2'd0) ? 3'd4 : cfg_m;
 
     always_ff @(posedge clk) begin
         if (loading) begin
@@ -419,7 +434,7 @@ module kh_sched_core
         end
         if (seq_last) begin
             now_in <= 1'b0;
-            ahead_in <= step_len > 7'd1;
+            ahead_in <= |step_len[6:1];
         end
         if (pro_start || rst_ctl || rst_cfg) begin
             now_in <= 1'b0;
@@ -528,9 +543,9 @@ module kh_sched_core
     end
 
     // Program memory port: the bus and the CRC scan use it only while the core is halted
-    logic ucode_we, ucode_re;
+    logic ucode_re;
+    logic [8:0] ucode_we;
     logic [7:0] ucode_waddr, ucode_raddr, bus_ucode_addr;
-    logic [287:0] ucode_wdata;
     logic crc_ucode_re;
     logic [7:0] crc_ucode_addr;
     logic [3:0] ucode_reg;
@@ -538,6 +553,7 @@ module kh_sched_core
     // ROW[k][q] at 128 + 32k + q, UCODE word w at w. The CRC scan feeds the
     // stored word a register a cycle through the same select.
     logic [3:0] crc_line_word;
+    logic crc_program;
     assign ucode_reg = crc_busy ? crc_line_word : is_row ? {2'b00, offset[3:2]} : offset[5:2];
     assign bus_ucode_addr = is_row ? {1'b1, offset[10:4]} : {1'b0, offset[12:6]};
 
@@ -548,11 +564,11 @@ module kh_sched_core
     logic refetch;
     logic [7:0] refetch_addr;
     always_ff @(posedge clk) refetch <= bus_pending && is_program && halted && !crc_busy && seq_primed;
-    assign refetch_addr = step_len > 7'd2 ? 8'd2 : 8'd2 - {1'b0, step_len};
+    assign refetch_addr = (|step_len[6:2] || &step_len[1:0]) ? 8'd2 : {6'd0, 2'd2 - step_len[1:0]};
 
-    // The scan keeps the word it feeds at the port, so a program tail still
-    // running on a halted core fetches nothing meanwhile. The prologue after
-    // the scan fetches its words again.
+    // The scan holds the port, so a program tail still running on a halted
+    // core fetches nothing meanwhile. The prologue after the scan fetches its
+    // words again.
     always_comb begin
         ucode_re = seq_read && !crc_busy;
         ucode_raddr = seq_addr;
@@ -570,19 +586,28 @@ module kh_sched_core
         end
     end
 
+    // The clear writes zero into all nine registers
     always_comb begin
-        ucode_we = clearing || (do_write && is_program);
+        for (int i = 0; i < 9; i++) ucode_we[i] = clearing || (do_write && is_program && 4'(i) == ucode_reg);
         ucode_waddr = clearing ? clear_index : bus_ucode_addr;
-        ucode_wdata = ucode_rdata;
-        for (int i = 0; i < 9; i++)
-            if (4'(i) == ucode_reg) ucode_wdata[32*i +: 32] = write_data;
-        ucode_wdata[287:WORD_BITS] = '0;
-        if (clearing) ucode_wdata = '0;
+    end
+
+    // A bus or CRC read of one register clears the outputs of the other EBRs,
+    // so that the register is an OR of the columns. The scan reads its word
+    // again in every cycle, for the register it feeds in the next cycle.
+    logic program_select;
+    logic [3:0] select_reg, crc_next_word;
+    logic [7:0] column_clear;
+    always_comb begin
+        program_select = crc_program || (bus_pending && is_program && halted && !crc_busy && !bus_we);
+        select_reg = crc_busy ? crc_next_word : ucode_reg;
+        for (int c = 0; c < 8; c++)
+            column_clear[c] = program_select && 4'(c) != select_reg && !(select_reg == 4'd8 && c < 2);
     end
 
     kh_sched_ucode microprogram (
-        .clk, .we(ucode_we), .waddr(ucode_waddr), .wdata(ucode_wdata),
-        .re(ucode_re), .raddr(ucode_raddr), .rdata(ucode_rdata)
+        .clk, .we(ucode_we), .waddr(ucode_waddr), .wdata(write_data),
+        .re(ucode_re), .rd_clear(column_clear), .raddr(ucode_raddr), .rdata(ucode_rdata)
     );
 
     // Narrow unit results
@@ -597,7 +622,7 @@ module kh_sched_core
     logic commit;
 
     kh_sched_switches switches (
-        .clk, .rst_cfg, .switch_kind, .switch_gate, .lane_enable(cfg_lanes), .gates(gate_dist),
+        .clk, .rst_cfg, .switch_kind, .switch_line, .lane_enable(cfg_lanes), .gates(gate_dist),
         .go, .form(now_word.form), .commit, .load(load_start), .n_load(n_init),
         .sign_valid(n_sign_valid && (n_sign_tag[21:19] == N_PRE || n_sign_tag[21:19] == N_POST) &&
                     n_sign_tag[18:16] == 3'd0),
@@ -622,7 +647,8 @@ module kh_sched_core
         if (rst_cfg) table_we <= '0;
     end
 
-    logic [35:0] entry [4][8];
+    logic [35:0] n_entry [4][8], l_entry [4][8];
+    logic [7:0] n_clear [4], l_clear [4];
     logic [3:0] crc_table_re;
     logic [8:0] crc_table_row;
 
@@ -632,9 +658,13 @@ module kh_sched_core
         assign read = crc_busy ? crc_table_re[k] : now_word.read_en[k];
         assign row = crc_busy ? crc_table_row : {lane_state[k], now_word.read_group[k]};
 
-        kh_table store (
+        logic [35:0] words [2][8];
+        assign n_entry[k] = words[0];
+        assign l_entry[k] = words[1];
+
+        kh_table #(.COPIES(2)) store (
             .clk, .wr_en(table_we[k]), .wr_bank(table_bank), .wr_row(table_row), .wr_entry(table_entry_word),
-            .rd_en(read), .rd_row(row), .rd_clear(8'd0), .rd_entry(entry[k])
+            .rd_en(read), .rd_row(row), .rd_clear('{n_clear[k], l_clear[k]}), .rd_entry(words)
         );
     end
 
@@ -642,7 +672,8 @@ module kh_sched_core
     logic source_write, source_sine;
     logic [25:0] source_amplitude, source_offset;
     logic [31:0] sine_phase;
-    word_t source_constant, source_read;
+    word_t source_constant;
+    logic [31:0] source_read;
     assign source_write = do_write && is_source;
 
     // State, operand and value stores
@@ -674,7 +705,7 @@ module kh_sched_core
 
     kh_sched_store #(.WIDTH(26), .PLAIN(64), .BANKED(64), .COPIES(8), .ADDR_W(7)) operands (
         .clk, .rst_cfg, .we(operand_we && !clearing), .direct(pro_busy), .waddr(operand_waddr), .wdata(operand_wdata),
-        .clear(clearing && clear_index < 8'd192), .clear_addr(clear_index),
+        .clear(clearing && !(clear_index[7] && clear_index[6])), .clear_addr(clear_index),
         .commit(store_commit), .zero_banks(store_zero),
         .select(waiting), .re(operand_re), .raddr(operand_raddr), .re_other(operand_re_zero),
         .raddr_other(operand_raddr_zero), .rdata(operand_rdata)
@@ -765,7 +796,7 @@ module kh_sched_core
 
     // A SWITCH write with i above 5 is not stored, so it reads as zero
     always_ff @(posedge clk) begin
-        if (mirror_we && (clearing || (is_switch && offset[4:2] < 3'd6)) && !mirror_addr[5])
+        if (mirror_we && (clearing || (is_switch && !(offset[4] && offset[3]))) && !mirror_addr[5])
             switch_mem[mirror_addr[4:0]] <= {write_data[13:8], write_data[1:0]};
         if (mirror_we && (clearing || is_gterm) && mirror_addr[5:4] == 2'b10) gterm_mem[mirror_addr[3:0]] <= write_data[12:0];
         if (mirror_we && (clearing || is_tie) && mirror_addr[5:4] == 2'b11) begin
@@ -802,18 +833,20 @@ module kh_sched_core
     logic [3:0] l_taken;
     logic fault_parity_early, fault_parity_late, fault_table_early, fault_table_late;
     logic [31:0] crc_table_word;
-    logic [1:0] crc_back_lane [2];
-    logic [2:0] crc_back_bank [2];
+    logic [1:0] crc_back_lane;
+    logic [2:0] crc_back_bank;
 
     kh_sched_issue #(.N_TAG_W(N_TAG_W), .L_TAG_W(L_TAG_W)) issue (
-        .clk, .rst(rst_ctl), .word(now_word), .entry, .operand(operand_rdata), .rcp,
+        .clk, .rst(rst_ctl), .word(now_word), .word_ahead(ahead_word), .word_zero(zero_word), .waiting,
+        .n_entry, .l_entry, .n_clear, .l_clear,
+        .operand(operand_rdata), .rcp,
         .amplitude(source_amplitude), .offset(source_offset),
         .part(part_read), .value(value_read), .state_pass(state_rdata[0]), .tie(tie_mem[now_word.l_pass_addr[3:0]]),
         .n_a, .n_b, .n_pass(n_pass_term), .n_round(n_round_code), .n_tag,
         .l_first, .l_issue, .l_a, .l_b, .l_pass(l_pass_term), .l_count, .l_round(l_round_code), .l_tag,
         .n_taken, .l_taken, .parity_early(fault_parity_early), .parity_late(fault_parity_late),
         .illegal_early(fault_table_early), .illegal_late(fault_table_late),
-        .crc_select(crc_busy), .crc_lane(crc_back_lane[1]), .crc_bank(crc_back_bank[1]), .crc_word(crc_table_word)
+        .crc_select(crc_busy), .crc_lane(crc_back_lane), .crc_bank(crc_back_bank), .crc_word(crc_table_word)
     );
 
     kh_fdp #(.LONG(0), .TERMS(8), .SLOTS(8), .PASS(1), .TAG_W(N_TAG_W), .MULT_ALIGN(6)) narrow (
@@ -1121,7 +1154,7 @@ module kh_sched_core
     logic queue_push, queue_pop, queue_empty, w_result;
     logic [49:0] queue_head;
     assign w_result = l_out_valid && lr_kind == L_W;
-    assign queue_push = l_out_valid && lr_kind == L_J && (queue_in - queue_out) != 6'd32;
+    assign queue_push = l_out_valid && lr_kind == L_J && !(queue_in[5] != queue_out[5] && queue_in[4:0] == queue_out[4:0]);
     assign queue_empty = queue_in == queue_out;
     assign queue_pop = out_sent && !queue_empty && !w_result;
     assign queue_head = queue_mem[queue_out[4:0]];
@@ -1387,10 +1420,13 @@ module kh_sched_core
     // UCODE_HEADER, each stored word read once and fed a register a cycle.
     logic [31:0] crc_state, program_read;
     logic [14:0] crc_read;
-    logic crc_tables, crc_program, crc_header, crc_tail;
+    logic crc_tables, crc_header, crc_tail;
     logic [1:0] crc_back_valid;
     logic crc_feed_valid;
-    logic [31:0] crc_feed;
+    // One feed register per source, each zero outside its own phase, so the
+    // feed is their OR and needs no multiplexer
+    logic [31:0] crc_feed, feed_table, feed_config, feed_program, feed_header;
+    assign crc_feed = feed_table | feed_config | feed_program | feed_header;
     logic [8:0] crc_entry;
     logic [1:0] crc_line_phase;
 
@@ -1406,20 +1442,23 @@ module kh_sched_core
     always_comb begin
         for (int k = 0; k < 4; k++) crc_table_re[k] = crc_tables && !crc_read[14] && crc_read[13:12] == 2'(k);
         crc_table_row = {crc_read[11:6], crc_read[5:3]};
-        crc_ucode_re = crc_program && crc_line_phase == 2'd0;
+        crc_ucode_re = crc_program;
+        crc_next_word = crc_line_phase == 2'd2 ? crc_line_word + 4'd1 : 4'd0;
         crc_ucode_addr = crc_entry[7] ? {1'b0, crc_entry[6:0]} : {1'b1, crc_entry[6:0]};
     end
 
 
     always_ff @(posedge clk) begin
         crc_feed_valid <= 1'b0;
+        feed_table <= '0;
+        feed_config <= '0;
+        feed_program <= '0;
+        feed_header <= '0;
 
         // Tables
         crc_back_valid <= {crc_back_valid[0], crc_tables && !crc_read[14]};
-        crc_back_bank[0] <= crc_read[2:0];
-        crc_back_lane[0] <= crc_read[13:12];
-        crc_back_bank[1] <= crc_back_bank[0];
-        crc_back_lane[1] <= crc_back_lane[0];
+        crc_back_bank <= crc_read[2:0];
+        crc_back_lane <= crc_read[13:12];
         if (crc_tables) begin
             if (!crc_read[14]) crc_read <= crc_read + 15'd1;
             else if (crc_back_valid == '0) begin
@@ -1430,13 +1469,13 @@ module kh_sched_core
         end
         if (crc_back_valid[1]) begin
             crc_feed_valid <= 1'b1;
-            crc_feed <= crc_table_word;
+            feed_table <= crc_table_word;
         end
 
         // CONFIG and the mirror
         if (crc_config) begin
             crc_feed_valid <= 1'b1;
-            crc_feed <= crc_word == 7'd0 ? {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m} : mirror_rdata;
+            feed_config <= crc_word == 7'd0 ? {20'd0, cfg_lanes, 1'b0, cfg_p, 1'b0, cfg_m} : mirror_rdata;
             crc_word <= crc_word + 7'd1;
             if (crc_word == 7'd64) begin
                 crc_config <= 1'b0;
@@ -1456,7 +1495,7 @@ module kh_sched_core
                 2'd1: crc_line_phase <= 2'd2;
                 default: begin
                     crc_feed_valid <= 1'b1;
-                    crc_feed <= program_read;
+                    feed_program <= program_read;
                     crc_line_word <= crc_line_word + 4'd1;
                     if (crc_line_word == (crc_entry[7] ? 4'd8 : 4'd2)) begin
                         crc_line_phase <= 2'd0;
@@ -1472,7 +1511,7 @@ module kh_sched_core
 
         if (crc_header) begin
             crc_feed_valid <= 1'b1;
-            crc_feed <= {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
+            feed_header <= {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
             crc_header <= 1'b0;
             crc_tail <= 1'b1;
         end
@@ -1510,19 +1549,17 @@ module kh_sched_core
 
     word_t pair_read;
     logic [31:0] fixed_read;
-    logic source_pair;
-    assign source_pair = is_source && (source_field == 3'd1 || source_field == 3'd2);
 
     always_comb begin
         program_read = '0;
-        for (int i = 0; i < 9; i++)
-            if (4'(i) == ucode_reg) program_read = ucode_rdata[32*i +: 32];
+        for (int i = 0; i < 8; i++) program_read |= ucode_rdata[32*i +: 32];
+        if (ucode_reg == 4'd8) program_read = {27'd0, ucode_rdata[260:256]};
     end
 
     always_comb begin
         pair_read = ({44{is_w || is_j}} & state_rdata[2]) |
                      ({44{is_w_init || is_j_init}} & init_mem[init_addr]) |
-                     ({44{is_y}} & y_mem[{y_bank[y_slot], y_slot}]) | ({44{source_pair}} & source_read);
+                     ({44{is_y}} & y_mem[{y_bank[y_slot], y_slot}]);
         case (offset)
             REG_STATUS: fixed_read = {16'd0, status_code, 4'd0, refused, crc_busy, faulted, running};
             REG_CRC: fixed_read = crc_value;
@@ -1534,8 +1571,8 @@ module kh_sched_core
             REG_HEADER: fixed_read = {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
             default: fixed_read = '0;
         endcase
-        read_data = half_of(pair_read, source_pair ? source_field == 3'd2 : offset[2]) | fixed_read |
-                    ({32{is_mirror}} & mirror_rdata) | ({32{is_source && !source_pair}} & source_read[31:0]);
+        read_data = half_of(pair_read, offset[2]) | fixed_read | ({32{is_mirror}} & mirror_rdata) |
+                    ({32{is_source}} & source_read);
     end
 
     always_ff @(posedge clk) program_stage <= {32{is_program}} & program_read;
