@@ -21,17 +21,22 @@ Running
      - What it runs
    * - ``make test-tb-arith``
      - yes
-     - ``kh_fdp`` in ten configurations and ``kh_recip``
+     - ``kh_fdp`` in twelve configurations, N and L among them as the core
+       instantiates them, and ``kh_recip``
    * - ``make test-tb-sched``
      - yes
      - ``kh_sched_core`` on the forced converter, ``lane1``, the discharge
-       test and ``all_lanes`` (four lanes, m = 2) at the 90-cycle step
+       test and ``all_lanes`` (four lanes, m = 1) at the 90-cycle step
        against the model, every result at the cycle its microprogram gives,
        and directed tests of the load and prologue, restarts, late and early
        faults, parity errors and exponent 255 in every table word that N or L
        takes in every lane, the run refusal, source writes at every offset of
        a step, the microprogram registers, and the refresh of the state store
        after a load, after a program write and across a control reset
+   * - ``make test-fdp-mult-plant``
+     - yes
+     - the three planted faults of the multiplier alignment below, each of
+       which must fail the FDP testbench
    * - ``make test-tb-top-link``
      - yes
      - the eight tests of ``kinglet_top`` that run the forced converter or
@@ -56,7 +61,7 @@ Running
        that must fail
    * - ``make tb-plant``
      - no
-     - fourteen planted faults in copies of the arithmetic units, the core and
+     - seventeen planted faults in copies of the arithmetic units, the core and
        the top level, each of which must be caught (``make tb-xcheck-plant``
        plants one for the four-state run)
    * - ``make tb-arith-long``
@@ -276,6 +281,18 @@ it never reports a fault that was not planted.
      - ``kh_recip``
      - overflow one exponent too early
      - the exponent sweep
+   * - mult_fine
+     - ``kh_fdp`` (N of the core)
+     - the fine one-hot one place low when ``d mod 16`` is 9
+     - value mismatches
+   * - mult_step
+     - ``kh_fdp`` (N of the core)
+     - terms at coarse step 2 dropped
+     - value mismatches
+   * - mult_coarse
+     - ``kh_fdp`` (L of the core)
+     - coarse step 4 one place short
+     - the window-edge rows
 
 Core
 ----

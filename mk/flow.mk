@@ -42,12 +42,14 @@ pack-check: $(FLOW_BUILD)/kinglet.json
 	@echo "pack-check: passed"
 
 # Place and route, committed seed and three more side by side. Each run
-# records its exit status, so all four are reported before the verdict.
+# records its exit status, so all four are reported before the verdict. The
+# block RAMs and multipliers of each core are fixed in a band of their own
+# (flow/anchors.py), which keeps every core's wiring local.
 pnr-seeds: $(FLOW_BUILD)/kinglet.json
 	@set -e; for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
 	    dir=$(FLOW_BUILD)/seed-$$seed; mkdir -p $$dir; rm -f $$dir/status; \
 	    ( /usr/bin/time -f "%e s" -o $$dir/time nextpnr-ecp5 $(FLOW_DEVICE) --json $< \
-	        $(addprefix --lpf ,$(FLOW_LPF)) --seed $$seed --placer static \
+	        $(addprefix --lpf ,$(FLOW_LPF)) --seed $$seed --placer static --pre-place flow/anchors.py \
 	        --report $$dir/report.json --detailed-timing-report --placed-svg $$dir/placed.svg \
 	        --textcfg $$dir/kinglet.config -q -l $$dir/pnr.log; echo $$? > $$dir/status ) & \
 	done; wait
