@@ -366,33 +366,33 @@ checks every result against the model at the cycle the microprogram gives.
      - Admitted
    * - forced
      - 2
-     - 57
-     - 69
-     - 69
+     - 62
+     - 74
+     - 75
      - yes
    * - discharge
      - 1
-     - 42
-     - 54
-     - 52
+     - 46
+     - 58
+     - 57
      - yes
    * - natural with line currents
      - 3
-     - 87
-     - 99
-     - 101
+     - 92
+     - 104
+     - 107
      - no
    * - natural
      - 4
-     - 116
-     - 128
-     - 129
+     - 120
+     - 132
+     - 134
      - no
    * - mixed
      - 4
-     - 138
-     - 150
-     - 155
+     - 142
+     - 154
+     - 159
      - no
 
 Models with three or four interface unknowns are not admitted. The chain of

@@ -135,6 +135,13 @@ take one word from each lane in one beat. A g-term of lane ``k`` therefore
 issues in slot ``k``, and two g-terms of one lane in one residual row take two
 beats. No operand index is rotated and no word is moved at run time.
 
+The words reach the units through two register copies in each lane's table
+store, one for N and one for L. The word of the next cycle is known, so each
+copy is loaded with the words that its unit will take and cleared for the
+rest, and the issue block takes a slot's word as the OR of the lanes (N) or
+of the banks (L) instead of selecting it. Parity and the illegal exponent are
+checked after the OR, on exactly the words taken.
+
 N reads its operands from an operand store with one copy per slot, each an
 EBR of 128 entries of 26 bits written by one shared port. It holds ``RNE18`` of
 the history terms, the sources, ``wp``, the old and new ``w``, ``dw`` and the
@@ -626,8 +633,12 @@ are revisited with the same method.
 
 The built core measured 28,500 cells at first and 19,972 after the stores
 took one bank bit each, the sources moved into LUT RAM and the memories lost
-their collision logic (``runs/core-fit.md``), so the whole design packs into
-93 % of the device.
+their collision logic, so the whole design packed into 93 % of the device.
+It measured 16,588 after the alignment below moved onto multipliers, the
+table words came through the cleared register copies above, the microprogram
+registers were written through the EBR byte enables instead of a merge into
+the 288-bit word, and each switch kept its gate as a one-hot line
+(``runs/core-fit.md``).
 
 A core takes 57 EBRs (32 tables, eight operand-store copies, eight for the
 microprogram, six for the state store, two for the sine table and one for the
