@@ -19,12 +19,12 @@ line `N passed, N failed`. A check listed in `tests/known_failures.tsv` is
 reported as `XFAIL` when it fails with its stated signature and does not fail
 the run; it fails the run if it passes or fails some other way. CI calls
 `make test` from `.ci/run`, which first installs the packages the checks use.
-The whole-design synthesis inside `pack-check` (about 10 minutes) and the
-core bench on the synthesized core, `test-tb-netlist-sched` (about 6 to 11
-minutes), each run on a worker of their own, and the other checks follow one
-after another on a third. A run of `.ci/run` from a clean clone of 7d5417c
-with an empty HOME took 18 minutes (756 s for `pack-check`, 506 s for the
-netlist bench) on a machine with other work running.
+The whole-design synthesis inside `pack-check` (about 7 to 13 minutes) and
+the core bench on the synthesized core, `test-tb-netlist-sched` (about 4 to
+11 minutes), each run on a worker of their own, and the other checks follow
+one after another on a third. A run of `.ci/run` from a clean clone of
+6342c44 with an empty HOME took 13 minutes (413 s for `pack-check`, 256 s for
+the netlist bench) while place and route runs shared the machine.
 
 | Command | What it does |
 |---|---|
@@ -60,14 +60,17 @@ is complete. The top level runs the third version of the core, the scheduled
 core, whose compiler-written microprogram replaces the run-time issue logic
 of the second. It runs the forced converter, `lane1`, the discharge test and
 a four-lane test image bit for bit at the 90-cycle step, also as a
-synthesized netlist, and its worst gate edge reaches a DAC in 157.5 cycles on
+synthesized netlist, and its worst gate edge reaches a DAC in 162.5 cycles on
 every core against 180. Models with three or four interface unknowns are not
-admitted. One core is now 19,972 logic cells (27,427 before this round), and
-the whole design packs into 93 % of the device's logic cells, so it has been
-placed for the first time. It has not been routed: at 93 % the routers did
-not converge within hours, and the placement estimates put the solver clock
-at about half its 93.75 MHz. The tables below say what is met and what is
-open. Each figure names the record and commit it comes from.
+admitted. This round moved most of the FDP units' alignment onto the spare
+multipliers and cut the core's selection and control logic, so one core is
+16,588 logic cells (19,972 before) and the whole design packs into 81 % of
+the device (93 % before). The whole design still has not been routed. We
+placed it at 93, 87 and 81 %, with and without timing-driven placement, with
+the analytic and the HeAP placer and with each core's block RAMs and
+multipliers fixed in a band of its own, and neither router converged
+(`runs/top-full-3.md`). The tables below say what is met and what is open.
+Each figure names the record and commit it comes from.
 
 | Item | State | Figure | Record, commit |
 |---|---|---|---|
@@ -82,21 +85,22 @@ open. Each figure names the record and commit it comes from.
 | Accuracy, mixed (NPC) | missed | 62.2 % at P = 2, 86.0 % and 8.5e-2 % at P = 3 | `runs/host-accuracy.md`, 4c830db |
 | Decision study, P | settled | P = 2 for forced and natural, NPC needs P = 3 and still misses | `runs/host-decision-study.md`, 4c830db |
 | Arithmetic units out of context | met | 125 MHz or better on four seeds, lane FDP 134.3, long FDP 126.5, reciprocal 126.4 MHz at worst | `runs/arith-ooc.md`, 9083fa3 |
+| N and L of the core, aligned on multipliers, out of context | met | N 125.6 to 134.9 MHz and L 130.3 to 139.0 MHz on seeds 1 to 8; N 3,520 and L 4,485 logic cells (4,220 and 5,312 with LUT shifters) | `runs/arith-ooc.md`, df2e197 |
 | Arithmetic units against the model | met | every configuration bit for bit, sign strobes included | `runs/tb-arith.md`, 5d19a94 |
-| Arithmetic latencies | partly met | lane FDP 7 (sign 5), long 8, source 6, reciprocal 4 on budget; pass-through 6 against 4 | `runs/arith-ooc.md`, `runs/arith-nunit.md` |
+| Arithmetic latencies | partly met | N of the core 8 (sign 6) and L 9 since the alignment moved onto multipliers, as the core table gives them; source 6, reciprocal 4 on budget; pass-through 6 against 4 | `runs/arith-ooc.md`, `runs/core-fit.md` |
 | Narrow unit N (eight slots, pass-through kind per row) | met | bit for bit, latency 7 (sign 5), 127.5, 125.2, 125.1 and 123.7 MHz on four seeds | `runs/arith-nunit.md`, 8d96e2c |
 | Reciprocal | met | exact on all 131,072 divisors, 174 logic cells (was 1,794), latency 4, 144 MHz or better | `runs/arith-ooc.md`, e41ce45 |
-| Core, size | partly met | 19,972 logic cells, within the plan's 20,400, against the customer's 12,400 (27,427 at 799e788) | `runs/core-fit.md`, d2598c0 |
-| Core alone, routed out of context | missed | 82.7, 87.6, 84.5 and 88.3 MHz on seeds 1 to 4 against 93.75 | `runs/sched-core-rtl.md`, 1aeeb13 |
-| Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes`: 26 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 57, `step_done` 66); 12 planted faults caught | `runs/tb-sched.md`, 402c962 |
-| Core netlist after `synth_ecp5`, bit for bit | met | forced steps and `lane1` load pass, a corrupted microprogram fails | `make test-tb-netlist-sched`, d2598c0 |
-| Capture and Ethernet size | measured | 8,519 logic cells (9,704 before) | `runs/sys-area.md`, 5f27596 |
-| Worst gate edge to DAC, forced on every core | met | 157.5 cycles against 180 | top-level `phase` test, `runs/core-third.md` |
-| Admission | partly met | forced and the discharge test admitted (DAC at 69 and 54 of 87); natural with line currents 99, natural 128, mixed 150 | `doc/core.rst`, `runs/scheduled-core-schedule.md` |
-| Whole design, packed | met | 78,477 logic cells, 93 % of the device, 41 % of the flip-flops, 185 of 208 EBR, 81 multipliers (121 % at 0a828b6) | `runs/core-fit.md`, d2598c0 |
+| Core, size | partly met | 16,588 logic cells, within the plan's 20,400, against the customer's 12,400 (19,972 at d2598c0, 27,427 at 799e788) | `runs/core-fit.md`, aa01be2 |
+| Core alone, routed out of context | missed | 83.0 and 90.2 MHz on seeds 1 and 2 against 93.75 (seeds 3 and 4 not run) | `runs/core-fit.md`, aa01be2 |
+| Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes` (now at m = 1): 26 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 62, `step_done` 72) | `make test-tb-sched`, 9c716b9 |
+| Core netlist after `synth_ecp5`, bit for bit | met | forced steps and `lane1` load pass, a corrupted microprogram fails | `make test-tb-netlist-sched`, 9c716b9 |
+| System units size | measured | 17,293 logic cells with core stand-ins (18,232 at 6725813), 22 EBRs | `runs/sys-area.md`, 62da076 |
+| Worst gate edge to DAC, forced on every core | met | 162.5 cycles against 180 (157.5 before the unit latencies grew) | top-level `phase` test, `make test-tb-top-link`, 9c716b9 |
+| Admission | partly met | forced and the discharge test admitted (DAC at 74 and 58 of 87); natural with line currents 104, natural 132, mixed 154 | `doc/core.rst`, 6342c44 |
+| Whole design, packed | met | 67,835 logic cells, 81 % of the device, 53 % of the flip-flops, 193 of 208 EBR, 153 of 156 multipliers (93 % at d2598c0, 121 % at 0a828b6) | `make pack-check`, `runs/top-full-3.md`, 9c716b9 |
 | Whole design, placed and routed | missed | placed on three seeds, routing not converged; placement estimates solver 42.2 to 48.6 MHz, eth_tx 58.5 to 81.9 MHz | `runs/top-full-2.md`, d2598c0 and 2805d82 |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
-| DAC block size | missed | 8,062 logic cells at two streams against about 5,000 (was 10,146) | `runs/dac-area.md`, 3100546 |
+| DAC block size | missed | 8,062 logic cells at two streams against about 5,000 (was 10,146), less 189 since its read-back copies moved into block RAM | `runs/dac-area.md`, 3100546; `runs/sys-area.md`, f9fe05d |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
 | SDRAM controller out of context | met | 263.6 MHz against 133 | `runs/capture-ooc.md`, 0870c2d |
 | Capture block, solver side out of context | met | 135.2 to 142.8 MHz on four seeds against 125 | `runs/capture-ooc.md`, 0870c2d |
@@ -112,17 +116,18 @@ open. Each figure names the record and commit it comes from.
 
 | Issue | Reason |
 |---|---|
-| Core size and routing | One core is 19,972 logic cells against the customer's 12,400, and the whole design fills 93 % of the device, far above the architecture's aim of about 70 % for routing at 93.75 MHz. The design placed on three seeds, but neither router converged within hours (187,045 of 341,480 arcs left after 6,932 s; router2 diverging after five iterations), so no clock has a routed figure, no hold slack is known and no bitstream was packed. The two FDP units alone are about 9,500 cells a core (`runs/core-fit.md`, `runs/top-full-2.md`). |
-| Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (127 to 153 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
+| Core size and routing | One core is 16,588 logic cells against the customer's 12,400, and the whole design fills 81 % of the logic cells, 92 % of the block RAMs and 98 % of the multipliers, above the architecture's aim of about 70 %. It placed at 93, 87 and 81 %, but no router converged: router2 bottomed out between 43,664 and 111,091 overused wires and then lost ground on every run, and router1 kept more than 200,000 of about 320,000 arcs queued (`runs/top-full-3.md`, `runs/top-full-2.md`). So no clock has a routed figure, no hold slack is known and no bitstream was packed. With the cores fixed in bands, the DAC block's nets carry the largest share of the congestion (17 %), ahead of the cores' table word copies. Third attempt to route after `runs/top-full-1.md` (did not fit) and `runs/top-full-2.md`. |
+| Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (132 to 157 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
-| Core timing | The core alone routes at 82.7 to 88.3 MHz out of context against 93.75 (`runs/sched-core-rtl.md`, 1aeeb13). Placed in the full device, the placer estimates the solver clock at 42.2 to 48.6 MHz and eth_tx at 58.5 to 81.9 MHz against 125 (`runs/top-full-2.md`). |
+| Core timing | The core alone routes at 83.0 and 90.2 MHz out of context on seeds 1 and 2 against 93.75, its worst path from the sources' owed-phase marks into the bus read data (`runs/core-fit.md`, aa01be2). Placed in the full device at 81 %, the placer estimates the solver clock at about 48 MHz, eth_tx at about 60 to 90 MHz against 125 and sdram at about 82 to 90 MHz against 100 (`runs/top-full-3.md`). |
 | Overflow attribution | An overflow in the rounding of a carried `j`, `w` or `wp`, or in a source, is raised in the step whose tail computes it, while the model gives it to the step that uses it (scheduled core page, Risks). No test reaches the case. |
 | Configuration change without a load | Lowering m with a `CONFIG` write and a matching program but no initial-state load leaves the old `w_c` for c of the new m and above in the core, while the model reads zero; the core page does not say what such a change does, and no test in CI reaches it (`runs/tb-sched.md`). |
-| Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). |
-| DAC block | 8,062 logic cells at two streams against about 5,000 (`runs/dac-area.md`). The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`) and is estimated at 14.5 to 15.9 ns after placement of the whole design (`runs/top-full-2.md`). |
+| Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its signature is the words `OVER LIMIT`, so a latency miss of N or L would hide under the listed failure there; `test-tb-arith` holds N and L to the core table exactly and would still fail. |
+| Unit latencies and the four-lane test image | With the alignment on multipliers N takes 8 cycles (sign 6) and L 9, one more each. The forced converter's DAC write moved from 69 to 74 and the discharge test's from 54 to 58, both against 87, but the `all_lanes` test image at m = 2 (four lanes, eight output rows) no longer fitted the step (DAC at 89, work ending at 93) and now runs at m = 1. Models of that size at m = 2 are no longer admitted. |
+| DAC block | 8,062 logic cells at two streams against about 5,000 (`runs/dac-area.md`), 189 fewer since (`runs/sys-area.md`). The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`) and was estimated at 14.5 to 15.9 ns after placement of the whole design (`runs/top-full-2.md`). Out of context it routes at 106.2 to 109.8 MHz on four seeds against the 125 MHz bar (`runs/sys-area.md`, 62da076). |
 | NPC accuracy | Decision misses in pure rectification after 70 ms and shoot-through states at P = 2, as in the float64 study. The exact-first-pass fallback is not built. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
-| Not run | whole-design netlist simulation (the core's netlist runs in CI), full-length Verilator rate runs, routed bounds of every clock crossing in the full design, capture records of a running core compared with the model at the top level (the capture fault code is now wired from the cores but no top-level test faults a running core's record), eth-ooc seeds 3 and 4 miss rx_clk (154.9 and 158.3 MHz) and seed 3 tx_clk (144.1 MHz) since the FIFO change, which the bar does not require (`runs/sys-area.md`). |
+| Not run | whole-design netlist simulation (the core's netlist runs in CI), full-length Verilator rate runs, routed bounds of every clock crossing in the full design, capture records of a running core compared with the model at the top level (the capture fault code is now wired from the cores but no top-level test faults a running core's record), core seeds 3 and 4 out of context since the third area round, `tb-sched-long` since the latency change. |
 | SDRAM budget | The SDRAM timing budget rests on assumed part and I/O figures, marked as such in the system page. |
 | Conduction-loss accumulation | The later change is not started. |
 
