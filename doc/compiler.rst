@@ -284,20 +284,22 @@ of 0.012, about ``2^-6``) while it passes at 500 kohm (about ``2^-17``).
 Admission
 ---------
 
-A model is admitted only if two schedules both meet the deadline and the
-step. The first is the static schedule of the scheduled core
+A model is admitted only if the static schedule of the scheduled core meets
+the deadline and the step. That schedule
 (``host/kinglet/static_schedule.py``), which is the program the core runs:
 the compiler encodes it into the microprogram (``host/kinglet/ucode.py``) and
 writes its figures in the image's meta as ``static_schedule``, beside the
 microprogram's size as ``microprogram``. A program longer than 96 step words
 or 32 prologue words is left out of the image, with the reason in the meta.
-The core page gives the figures of the test converters. The second is the
-older arithmetic below, kept as a cross-check; it was written for the second
-core's solver and is never less strict than the static schedule on the test
-converters.
+The core page gives the figures of the test converters. The older
+arithmetic below was written for the second core's solver and is still
+reported in the meta as ``admission``, but it no longer refuses a model. It
+keeps the second core's unit latencies (narrow 7, sign 5, long 8), so since
+the units of the scheduled core grew by a cycle it is no longer a bound on
+the static schedule.
 
 The schedule arithmetic is in ``host/kinglet/schedule.py`` and uses the
-latency table of the core page, the row and term counts of every lane, ``m``,
+second core's latencies, the row and term counts of every lane, ``m``,
 the g-terms of each residual row with their lanes, slots and words, and the
 entries of the tie matrix that are not zero. ``I(n)`` is 1 for up to four
 product terms and 2 for five to eight. A latency is counted from the last

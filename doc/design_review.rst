@@ -304,6 +304,15 @@ The plan of the scheduled core (the page of that name) was reviewed before
 any of its RTL was written. Row and term counts come from the compiler's
 rows for the three test converters.
 
+The area round that put most of the FDP alignment on multipliers, passed the
+table words through cleared register copies and moved system memories into
+block RAM was reviewed the same way, but after it was built. It found R23.
+The cases worked that held were alignment distances of 16, 63 and 64 in N
+and 79, 80 and 127 in L, a change of lane between consecutive words, register
+writes around a CRC scan, switch gates above 35, the block RAM FIFOs at full
+and empty, and the resource counts (153 of 156 multipliers, 193 of 208 block
+RAMs, each core's band holding its 47 and 57).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 7 27 18 10
@@ -435,3 +444,15 @@ rows for the three test converters.
      - The latency is taken from the RTL, and the schedule uses it.
      - Exhaustive reciprocal test, forced timeline
      - met: the reciprocal takes 4 cycles on multipliers, exact on every divisor
+   * - R23
+     - After the alignment moved onto multipliers (N and L one cycle longer),
+       the compiler still refused models by the second core's arithmetic,
+       whose latencies were not updated: the discharge test scored 67 there
+       against 58 in the static schedule, so a model admitted by the
+       program the core runs could be refused.
+     - low
+     - The static schedule alone decides admission, and the older
+       arithmetic is only reported.
+     - Compiler tests of admission (natural refused at DAC 132, forced and
+       discharge admitted at 74 and 58)
+     - met: ``make test-host``

@@ -96,7 +96,7 @@ def evaluate(job):
         rows.append({"name": element.name, "full_scale": scale, "rms": error, "percent": 100 * error / scale if scale else 0.0})
     result = {"name": name, "passes": circuit.passes, "steps": steps, "agreement": 100 * agree.mean(),
               "differing": int((~agree).sum()), "first": int(np.argmin(agree)) if not agree.all() else -1,
-              "variables": rows, "faulted": trace["faulted"], "admitted": meta["admission"]["admitted"],
+              "variables": rows, "faulted": trace["faulted"], "admitted": meta["static_schedule"]["admitted"],
               "rho": meta["rho"]["largest"], "seconds": time.time() - started}
     if name == "discharge":
         # Backward-Euler recurrence of 1 mF through 1 Mohm, and the bound of

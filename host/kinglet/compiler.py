@@ -467,12 +467,12 @@ def compile_circuit(circuit, gate_words=None, check_steps=0, admission=True, log
     ties = [4 * r + c for r in range(m) for c in range(m) if fp.to_float(tie[r][c], fp.COEFF) != 0]
     report = schedule.admit(rows, m, gterm_detail, circuit.passes, ties)
     report["largest_passes"] = schedule.largest_pass(rows, m, gterm_detail, ties)
-    say(f"admission at P = {circuit.passes}: last output to DAC at cycle {report['dac']} (limit {schedule.DEADLINE}), "
-        f"history and post-solve pass done at cycle {report['end']} (limit {schedule.STEP_CYCLES}), "
-        f"{'admitted' if report['admitted'] else 'not admitted'}; largest admitted P: {report['largest_passes'] or 'none'}")
-    if admission and not report["admitted"]:
-        raise CompileError(f"schedule not admitted at P = {circuit.passes}: DAC at cycle {report['dac']} of {schedule.DEADLINE}, "
-                           f"step work ends at cycle {report['end']} of {schedule.STEP_CYCLES}")
+    # The second core's issue model is reported for comparison only; the
+    # static schedule below decides admission, because it is the program the
+    # core runs
+    say(f"second-core estimate at P = {circuit.passes}: last output to DAC at cycle {report['dac']} "
+        f"(limit {schedule.DEADLINE}), history and post-solve pass done at cycle {report['end']} "
+        f"(limit {schedule.STEP_CYCLES}); largest P it admits: {report['largest_passes'] or 'none'}")
 
     bank = SourceBank(circuit)
     writes = image_writes(circuit, plans, bank, tie)

@@ -100,16 +100,14 @@ def test_rho_accepts_design_roff():
 
 
 def test_admission():
-    # Timelines at P = 2, counted from the gate sample, with the solver's
-    # cycle model (host/tests/test_schedule.py has the forced one by hand).
-    # natural: one pass of two 3-term rows ends at 4 + 2 + 2 + 5 = 13, its
-    # m = 4 solve puts dw 82 cycles later at 95, its last output is done at
-    # 105 and out_done follows at 108, so the DAC writes at 117.
-    expect_error(converter_text("natural"), r"schedule not admitted at P = 2: DAC at cycle 117 of 87", admission=True)
+    # The static schedule decides, counted from the gate sample (core page,
+    # Latency and admission); the second core's estimate is only reported
+    expect_error(converter_text("natural"), r"static schedule not admitted at P = 2: DAC at cycle 132 of 87",
+                 admission=True)
     writes, meta = compile_text(converter_text("forced"), admission=True)
-    assert meta["admission"]["admitted"]
+    assert meta["static_schedule"]["admitted"] and meta["static_schedule"]["dac"] == 74
     writes, meta = compile_text(open(f"{CASES}/discharge.net").read(), admission=True)
-    assert meta["admission"]["admitted"]
+    assert meta["static_schedule"]["admitted"] and meta["static_schedule"]["dac"] == 58
 
 
 def test_admission_figures_of_the_forced_converter():
@@ -230,12 +228,12 @@ def test_cli_refuses_unadmitted_schedule(tmp_path, capsys):
     netlist = converters.netlist_path("natural")
     output = tmp_path / "natural.image.json"
     assert compile_main([netlist, "-o", str(output), "--steps", "0"]) == 1
-    assert "DAC at cycle 117 of 87" in capsys.readouterr().err
+    assert "DAC at cycle 132 of 87" in capsys.readouterr().err
     assert not output.exists()
 
     assert compile_main([netlist, "-o", str(output), "--steps", "0", "--unadmitted"]) == 0
     image = json.loads(output.read_text())
-    assert not image["meta"]["admission"]["admitted"]
+    assert not image["meta"]["static_schedule"]["admitted"]
     assert image["writes"][-1] == [0x0000, 0x8]
 
 
