@@ -122,7 +122,7 @@ Each figure names the record and commit it comes from.
 | Core timing | The core alone routes at 83.0 and 90.2 MHz out of context on seeds 1 and 2 against 93.75, its worst path from the sources' owed-phase marks into the bus read data (`runs/core-fit.md`, aa01be2). Placed in the full device at 81 %, the placer estimates the solver clock at about 48 MHz, eth_tx at about 60 to 90 MHz against 125 and sdram at about 82 to 90 MHz against 100 (`runs/top-full-3.md`). |
 | Overflow attribution | An overflow in the rounding of a carried `j`, `w` or `wp`, or in a source, is raised in the step whose tail computes it, while the model gives it to the step that uses it (scheduled core page, Risks). No test reaches the case. |
 | Configuration change without a load | Lowering m with a `CONFIG` write and a matching program but no initial-state load leaves the old `w_c` for c of the new m and above in the core, while the model reads zero; the core page does not say what such a change does, and no test in CI reaches it (`runs/tb-sched.md`). |
-| Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its signature is the words `OVER LIMIT`, so a latency miss of N or L would hide under the listed failure there; `test-tb-arith` holds N and L to the core table exactly and would still fail. |
+| Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its listed signature matches only while the two pass-through configurations are the only ones failing, so a latency miss of N, L or any other unit fails the run (checked on a copy of the log with the core N failing). |
 | Unit latencies and the four-lane test image | With the alignment on multipliers N takes 8 cycles (sign 6) and L 9, one more each. The forced converter's DAC write moved from 69 to 74 and the discharge test's from 54 to 58, both against 87, but the `all_lanes` test image at m = 2 (four lanes, eight output rows) no longer fitted the step (DAC at 89, work ending at 93) and now runs at m = 1. Models of that size at m = 2 are no longer admitted. |
 | DAC block | 8,062 logic cells at two streams against about 5,000 (`runs/dac-area.md`), 189 fewer since (`runs/sys-area.md`). The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`) and was estimated at 14.5 to 15.9 ns after placement of the whole design (`runs/top-full-2.md`). Out of context it routes at 106.2 to 109.8 MHz on four seeds against the 125 MHz bar (`runs/sys-area.md`, 62da076). |
 | NPC accuracy | Decision misses in pure rectification after 70 ms and shoot-through states at P = 2, as in the float64 study. The exact-first-pass fallback is not built. |
