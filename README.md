@@ -98,7 +98,7 @@ Each figure names the record and commit it comes from.
 | Worst gate edge to DAC, forced on every core | met | 162.5 cycles against 180 (157.5 before the unit latencies grew) | top-level `phase` test, `make test-tb-top-link`, 9c716b9 |
 | Admission | partly met | forced and the discharge test admitted (DAC at 74 and 58 of 87); natural with line currents 104, natural 132, mixed 154 | `doc/core.rst`, 6342c44 |
 | Whole design, packed | met | 67,835 logic cells, 81 % of the device, 53 % of the flip-flops, 193 of 208 EBR, 153 of 156 multipliers (93 % at d2598c0, 121 % at 0a828b6) | `make pack-check`, `runs/top-full-3.md`, 9c716b9 |
-| Whole design, placed and routed | missed | placed on three seeds, routing not converged; placement estimates solver 42.2 to 48.6 MHz, eth_tx 58.5 to 81.9 MHz | `runs/top-full-2.md`, d2598c0 and 2805d82 |
+| Whole design, placed and routed | missed | placed at 93, 87 and 81 % on every run; router2 lowest 43,664 overused wires (87 %, anchored, no timing-driven placement) and then diverging, router1 at best 86,607 arcs queued after 5,490 s and nearly stalled; placement estimates at 81 % solver 47.8 to 48.1 MHz, eth_tx 84.1 to 87.7 MHz | `runs/top-full-3.md`, 11ea6c6 and 9c716b9 |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
 | DAC block size | missed | 8,062 logic cells at two streams against about 5,000 (was 10,146), less 189 since its read-back copies moved into block RAM | `runs/dac-area.md`, 3100546; `runs/sys-area.md`, f9fe05d |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
@@ -116,7 +116,7 @@ Each figure names the record and commit it comes from.
 
 | Issue | Reason |
 |---|---|
-| Core size and routing | One core is 16,588 logic cells against the customer's 12,400, and the whole design fills 81 % of the logic cells, 92 % of the block RAMs and 98 % of the multipliers, above the architecture's aim of about 70 %. It placed at 93, 87 and 81 %, but no router converged: router2 bottomed out between 43,664 and 111,091 overused wires and then lost ground on every run, and router1 kept more than 200,000 of about 320,000 arcs queued (`runs/top-full-3.md`, `runs/top-full-2.md`). So no clock has a routed figure, no hold slack is known and no bitstream was packed. With the cores fixed in bands, the DAC block's nets carry the largest share of the congestion (17 %), ahead of the cores' table word copies. Third attempt to route after `runs/top-full-1.md` (did not fit) and `runs/top-full-2.md`. |
+| Core size and routing | One core is 16,588 logic cells against the customer's 12,400, and the whole design fills 81 % of the logic cells, 92 % of the block RAMs and 98 % of the multipliers, above the architecture's aim of about 70 %. It placed at 93, 87 and 81 %, but no router converged: router2 bottomed out between 43,664 and 111,091 overused wires and then lost ground on every run, and router1 kept at best 86,607 of about 323,000 arcs queued after 5,490 s, nearly stalled (`runs/top-full-3.md`, `runs/top-full-2.md`). So no clock has a routed figure, no hold slack is known and no bitstream was packed. With the cores fixed in bands, the DAC block's nets carry the largest share of the congestion (17 %), ahead of the cores' table word copies. Third attempt to route after `runs/top-full-1.md` (did not fit) and `runs/top-full-2.md`. |
 | Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (132 to 157 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
 | Core timing | The core alone routes at 83.0 and 90.2 MHz out of context on seeds 1 and 2 against 93.75, its worst path from the sources' owed-phase marks into the bus read data (`runs/core-fit.md`, aa01be2). Placed in the full device at 81 %, the placer estimates the solver clock at about 48 MHz, eth_tx at about 60 to 90 MHz against 125 and sdram at about 82 to 90 MHz against 100 (`runs/top-full-3.md`). |

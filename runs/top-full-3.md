@@ -38,9 +38,12 @@ wires after each iteration; router1 reports the arcs still queued.
 | 11ea6c6, 87 % | static, anchors, no timing | router2 | 116,801, 76,761, 56,935, 47,581, 44,560, 43,664, then up to 50,975 at 9 |
 | 9c716b9, 81 % | static, anchors | router2, seeds 1 and 2 | lowest 72,813 and 72,728 at 4, then up |
 | 9c716b9, 81 % | static, anchors, no timing | router2 | 124,482, 87,549, 71,500, 65,888, then up to 73,870 at 7 |
-| 9c716b9, 81 % | static, anchors | router1 | 225,234 of about 323,000 arcs queued after 1,103 s of routing, still running |
-| 9c716b9, 81 % | static, anchors, no timing | router1 | 222,682 queued after 573 s, still running |
-| 11ea6c6, 87 % | static, anchors, no timing | router1 | 174,833 queued after 594 s, still running |
+| 9c716b9, 81 % | static, anchors | router1 | 164,238 of about 323,000 arcs queued after 6,012 s of routing, stopped there |
+| 9c716b9, 81 % | static, anchors, no timing | router1 | 151,877 queued after 5,469 s, stopped there |
+| 11ea6c6, 87 % | static, anchors, no timing | router1 | 86,607 queued after 5,490 s (86,744 at 5,271 s), stopped there |
+| 9c716b9, 81 % | static, anchors with the DAC block's multipliers bottom right, no timing | router2 | 124,993, 90,682, 76,437, 72,578, then up to 86,988 at 7 |
+| 9c716b9, 81 % | static, anchors with the DAC block's multipliers bottom right | router1 | 234,429 queued after 4,338 s, stopped there |
+| 9c716b9, 81 % | static, anchors with the DAC block's multipliers bottom right, no timing | router1 | 210,611 queued after 4,053 s, stopped there |
 
 "Anchors" is `flow/anchors.py`, now part of `make pnr-seeds`: before
 placement it fixes each core's 57 block RAMs and 47 multipliers in a vertical
@@ -74,7 +77,11 @@ fourth iteration) the congestion by net falls to:
 The DAC block takes every core's result streams and has its multipliers in
 the sites the cores leave, which `flow/anchors.py` puts at the bottom
 multiplier row of the first two bands, so its four code pipelines end up
-across the middle of the device.
+across the middle of the device. A variant of the script that first gave the
+DAC block the twelve rightmost sites of that row, nearest its pins, and the
+cores their columns from the right did not help: router2 bottomed out at
+72,578 against 65,888, and router1 queued more arcs than with the committed
+script. It is not committed.
 
 Fewer logic cells did not by themselves give fewer overused wires. The
 81 % netlist did worse than the 87 % one under the same flow (65,888 against
@@ -101,7 +108,11 @@ sdram and 25 for osc.
 ## What is left
 
 The design is placed on every netlist but no router converged, so there is
-still no routed frequency, hold slack or bitstream. This is the third attempt
+still no routed frequency, hold slack or bitstream. The best run, router1 on
+the 87 % netlist with anchors and without timing-driven placement, brought
+its queue from about 218,000 to 86,607 arcs in 5,490 s, but it had nearly
+stopped moving (86,744 to 86,607 in the last 220 s) when the runs were
+stopped. The routers were stopped, not failed; no run reported an error. This is the third attempt
 to route the whole design, after `runs/top-full-1.md` (did not fit) and
 `runs/top-full-2.md` (93 %, placed). What limits it is routing demand, which
 the logic-cell count alone does not measure. The next steps we can justify
