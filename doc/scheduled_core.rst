@@ -135,12 +135,19 @@ take one word from each lane in one beat. A g-term of lane ``k`` therefore
 issues in slot ``k``, and two g-terms of one lane in one residual row take two
 beats. No operand index is rotated and no word is moved at run time.
 
-The words reach the units through two register copies in each lane's table
-store, one for N and one for L. The word of the next cycle is known, so each
-copy is loaded with the words that its unit will take and cleared for the
-rest, and the issue block takes a slot's word as the OR of the lanes (N) or
-of the banks (L) instead of selecting it. Parity and the illegal exponent are
-checked after the OR, on exactly the words taken.
+Each bank of a table store has one output register in fabric, and the issue
+block selects a slot's word from those registers: N takes bank ``s`` of the
+lane that the issue names, and each slot of L takes the bank that its address
+names in its own lane. Parity and the illegal exponent are checked on exactly
+the words taken.
+
+We also built two register copies per table store, one for N and one for L,
+each cleared for the words its unit does not take, so that the issue block
+could OR the lanes and banks instead of selecting them. It saved about 1,200
+cells a core, but the copies sit by their units while the block RAM outputs
+feed both, and the placed design needed about 12 % more wire for them, which
+the routing of the whole device cannot spare (``runs/top-full-4.md``). The
+selection is kept.
 
 N reads its operands from an operand store with one copy per slot, each an
 EBR of 128 entries of 26 bits written by one shared port. It holds ``RNE18`` of
@@ -635,9 +642,10 @@ The built core measured 28,500 cells at first and 19,972 after the stores
 took one bank bit each, the sources moved into LUT RAM and the memories lost
 their collision logic, so the whole design packed into 93 % of the device.
 It measured 16,588 after the alignment below moved onto multipliers, the
-table words came through the cleared register copies above, the microprogram
-registers were written through the EBR byte enables instead of a merge into
-the 288-bit word, and each switch kept its gate as a one-hot line
+microprogram registers were written through the EBR byte enables instead of a
+merge into the 288-bit word, each switch kept its gate as a one-hot line and
+the table words came through cleared register copies, and 17,797 once the
+table words went back to one register and a selection for the wire they cost
 (``runs/core-fit.md``).
 
 A core takes 57 EBRs (32 tables, eight operand-store copies, eight for the

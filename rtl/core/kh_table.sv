@@ -1,7 +1,5 @@
 // Switch-state tables of one lane, eight 512 x 36 EBRs
-module kh_table #(
-    parameter int COPIES = 1
-) (
+module kh_table (
     input  logic clk,
 
     input  logic wr_en,
@@ -11,8 +9,8 @@ module kh_table #(
 
     input  logic rd_en,
     input  logic [8:0] rd_row,
-    input  logic [7:0] rd_clear [COPIES],
-    output logic [35:0] rd_entry [COPIES][8]
+    input  logic [7:0] rd_clear,
+    output logic [35:0] rd_entry [8]
 );
     for (genvar b = 0; b < 8; b++) begin : bank
         // Tables are written only while the core is halted and read only while
@@ -28,11 +26,9 @@ module kh_table #(
             if (rd_en) data <= mem[rd_row];
         end
 
-        // Output registers in fabric, the EBR primitive is mapped without one.
-        // Each copy clears the banks its reader does not use, so that the
-        // reader can OR the banks instead of selecting one.
-        always_ff @(posedge clk)
-            for (int c = 0; c < COPIES; c++) rd_entry[c][b] <= rd_clear[c][b] ? '0 : data;
+        // Output register in fabric, the EBR primitive is mapped without one.
+        // A bank the read does not use is cleared, so its word counts as zero.
+        always_ff @(posedge clk) rd_entry[b] <= rd_clear[b] ? '0 : data;
 
 `ifndef SYNTHESIS
         always_ff @(posedge clk) begin

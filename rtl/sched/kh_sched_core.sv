@@ -647,8 +647,7 @@ module kh_sched_core
         if (rst_cfg) table_we <= '0;
     end
 
-    logic [35:0] n_entry [4][8], l_entry [4][8];
-    logic [7:0] n_clear [4], l_clear [4];
+    logic [35:0] entry [4][8];
     logic [3:0] crc_table_re;
     logic [8:0] crc_table_row;
 
@@ -658,13 +657,9 @@ module kh_sched_core
         assign read = crc_busy ? crc_table_re[k] : now_word.read_en[k];
         assign row = crc_busy ? crc_table_row : {lane_state[k], now_word.read_group[k]};
 
-        logic [35:0] words [2][8];
-        assign n_entry[k] = words[0];
-        assign l_entry[k] = words[1];
-
-        kh_table #(.COPIES(2)) store (
+        kh_table store (
             .clk, .wr_en(table_we[k]), .wr_bank(table_bank), .wr_row(table_row), .wr_entry(table_entry_word),
-            .rd_en(read), .rd_row(row), .rd_clear('{n_clear[k], l_clear[k]}), .rd_entry(words)
+            .rd_en(read), .rd_row(row), .rd_clear(8'd0), .rd_entry(entry[k])
         );
     end
 
@@ -833,20 +828,18 @@ module kh_sched_core
     logic [3:0] l_taken;
     logic fault_parity_early, fault_parity_late, fault_table_early, fault_table_late;
     logic [31:0] crc_table_word;
-    logic [1:0] crc_back_lane;
-    logic [2:0] crc_back_bank;
+    logic [1:0] crc_back_lane [2];
+    logic [2:0] crc_back_bank [2];
 
     kh_sched_issue #(.N_TAG_W(N_TAG_W), .L_TAG_W(L_TAG_W)) issue (
-        .clk, .rst(rst_ctl), .word(now_word), .word_ahead(ahead_word), .word_zero(zero_word), .waiting,
-        .n_entry, .l_entry, .n_clear, .l_clear,
-        .operand(operand_rdata), .rcp,
+        .clk, .rst(rst_ctl), .word(now_word), .entry, .operand(operand_rdata), .rcp,
         .amplitude(source_amplitude), .offset(source_offset),
         .part(part_read), .value(value_read), .state_pass(state_rdata[0]), .tie(tie_mem[now_word.l_pass_addr[3:0]]),
         .n_a, .n_b, .n_pass(n_pass_term), .n_round(n_round_code), .n_tag,
         .l_first, .l_issue, .l_a, .l_b, .l_pass(l_pass_term), .l_count, .l_round(l_round_code), .l_tag,
         .n_taken, .l_taken, .parity_early(fault_parity_early), .parity_late(fault_parity_late),
         .illegal_early(fault_table_early), .illegal_late(fault_table_late),
-        .crc_select(crc_busy), .crc_lane(crc_back_lane), .crc_bank(crc_back_bank), .crc_word(crc_table_word)
+        .crc_select(crc_busy), .crc_lane(crc_back_lane[1]), .crc_bank(crc_back_bank[1]), .crc_word(crc_table_word)
     );
 
     kh_fdp #(.LONG(0), .TERMS(8), .SLOTS(8), .PASS(1), .TAG_W(N_TAG_W), .MULT_ALIGN(6)) narrow (
@@ -1457,8 +1450,10 @@ module kh_sched_core
 
         // Tables
         crc_back_valid <= {crc_back_valid[0], crc_tables && !crc_read[14]};
-        crc_back_bank <= crc_read[2:0];
-        crc_back_lane <= crc_read[13:12];
+        crc_back_bank[0] <= crc_read[2:0];
+        crc_back_lane[0] <= crc_read[13:12];
+        crc_back_bank[1] <= crc_back_bank[0];
+        crc_back_lane[1] <= crc_back_lane[0];
         if (crc_tables) begin
             if (!crc_read[14]) crc_read <= crc_read + 15'd1;
             else if (crc_back_valid == '0) begin

@@ -1,9 +1,6 @@
 // Inputs of N and L for the word in effect: table words of the lanes,
 // operands, values and pass-through terms, with the checks of the table words
-// each unit takes. L holds the first beat of a two-beat row itself. The table
-// stores keep one output register copy for each unit, and we clear in it every
-// word that the next cycle's word does not take, so the units OR the lanes or
-// banks instead of selecting them.
+// each unit takes. L holds the first beat of a two-beat row itself.
 module kh_sched_issue
     import kh_core_pkg::*;
     import kh_sched_pkg::*;
@@ -14,17 +11,11 @@ module kh_sched_issue
     input  logic clk,
     input  logic rst,
 
-    // Only the issue fields of the words are used here
+    // Only the issue fields of the word are used here
     /* verilator lint_off UNUSEDSIGNAL */
     input  ucode_t word,
-    input  ucode_t word_ahead,
-    input  ucode_t word_zero,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  logic waiting,
-    input  logic [35:0] n_entry [4][8],
-    input  logic [35:0] l_entry [4][8],
-    output logic [7:0] n_clear [4],
-    output logic [7:0] l_clear [4],
+    input  logic [35:0] entry [4][8],
     input  logic [25:0] operand [8],
     // N takes bits 43 to 18 of rcp
     /* verilator lint_off UNUSEDSIGNAL */
@@ -59,49 +50,31 @@ module kh_sched_issue
     output logic illegal_early,
     output logic illegal_late,
 
-    // CRC scan: one table word through the L copy, lane and bank given a
-    // cycle ahead like the words of the units
+    // CRC scan: one table word through the bank selection of L
     input  logic crc_select,
     input  logic [1:0] crc_lane,
     input  logic [2:0] crc_bank,
     output logic [31:0] crc_word
 );
-    // Register clears
-    // The next cycle's word is word 0 while the core waits for step_start, as
-    // for the store reads. N keeps slot s of its lane, L the bank of each
-    // slot that takes a table word, and the CRC scan one word of the L copy.
-    /* verilator lint_off UNUSEDSIGNAL */
-    ucode_t word_next;
-    /* verilator lint_on UNUSEDSIGNAL */
-    assign word_next = waiting ? word_zero : word_ahead;
-
-    always_comb
-        for (int k = 0; k < 4; k++)
-            for (int b = 0; b < 8; b++) begin
-                n_clear[k][b] = !(word_next.n_valid && word_next.n_lane == 2'(k) && word_next.n_slots[b]);
-                if (crc_select) l_clear[k][b] = !(crc_lane == 2'(k) && crc_bank == 3'(b));
-                else l_clear[k][b] = !(word_next.l_valid && word_next.l_slot[k].a_sel == 2'd1 &&
-                                       word_next.l_slot[k].a_addr[2:0] == 3'(b));
-            end
-
     // N
     // N uses bits 43 to 18 of a factor, so the bits below are left at zero. An
-    // unused slot reads a cleared word, and the unit drops a term with a zero
-    // exponent. Slot 0 clears the sign of its operand too, since its sign is
-    // the row's reference. The operand pass-through term (a sine source's
-    // offset) enters as the product offset * 1.0 in slot 1, which places it
-    // exactly as the number formats page places an operand pass-through term.
+    // unused slot clears only the sign and exponent of its first factor,
+    // because the unit drops a term with a zero exponent whatever its fraction.
+    // Slot 0 clears the sign of its operand too, since its sign is the row's
+    // reference. The operand pass-through term (a sine source's offset) enters
+    // as the product offset * 1.0 in slot 1, which places it exactly as the
+    // number formats page places an operand pass-through term.
     logic [35:0] n_word [8];
     logic [31:0] n_coef [8];
     logic [7:0] n_slot;
 
     always_comb begin
         for (int s = 0; s < 8; s++) begin
-            n_word[s] = n_entry[0][s] | n_entry[1][s] | n_entry[2][s] | n_entry[3][s];
+            n_word[s] = entry[word.n_lane][s];
             n_coef[s] = entry_coef(n_word[s]);
             n_slot[s] = word.n_valid && word.n_slots[s];
             n_taken[s] = n_slot[s];
-            n_a[s] = {n_coef[s][31:6], 18'd0};
+            n_a[s] = {n_slot[s] ? n_coef[s][31:23] : 9'd0, n_coef[s][22:6], 18'd0};
             n_b[s] = operand_value(operand[s]);
         end
         n_b[0][43] = n_slot[0] && operand[0][25];
@@ -140,8 +113,7 @@ module kh_sched_issue
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            l_word[s] = '0;
-            for (int b = 0; b < 8; b++) l_word[s] |= l_entry[s][b];
+            l_word[s] = entry[s][crc_select ? crc_bank : word.l_slot[s].a_addr[2:0]];
             l_taken[s] = word.l_valid && word.l_slot[s].a_sel == 2'd1;
             case (word.l_slot[s].a_sel)
                 2'd1: l_a[s] = coef_word(entry_coef(l_word[s]));
@@ -156,7 +128,7 @@ module kh_sched_issue
                 default: l_b[s] = '0;
             endcase
         end
-        crc_word = entry_coef(l_word[0] | l_word[1] | l_word[2] | l_word[3]);
+        crc_word = entry_coef(l_word[crc_lane]);
 
         case (word.l_pass)
             2'd1: l_pass_now = state_pass;
@@ -192,22 +164,28 @@ module kh_sched_issue
     end
 
     // Words taken, checked a cycle later
-    // The parity is formed after the OR of the cleared words, which is no
-    // wider than the selection itself.
+    // The parity of every word is formed before the selection, which takes
+    // fewer cells than carrying the parity bits and the low fraction bits that N
+    // drops through the selection. The exponents are checked after it.
+    logic word_bad [4][8];
+    always_comb
+        for (int k = 0; k < 4; k++)
+            for (int b = 0; b < 8; b++) word_bad[k][b] = entry_bad(entry[k][b]);
+
     always_ff @(posedge clk) begin
         logic n_bad, n_illegal, l_bad, l_illegal;
         n_bad = 1'b0;
         n_illegal = 1'b0;
         for (int s = 0; s < 8; s++)
             if (n_taken[s]) begin
-                n_bad |= entry_bad(n_word[s]);
+                n_bad |= word_bad[word.n_lane][s];
                 n_illegal |= n_coef[s][30:23] == 8'hff;
             end
         l_bad = 1'b0;
         l_illegal = tie_illegal;
         for (int s = 0; s < 4; s++)
             if (l_taken[s]) begin
-                l_bad |= entry_bad(l_word[s]);
+                l_bad |= word_bad[s][word.l_slot[s].a_addr[2:0]];
                 l_illegal |= entry_coef(l_word[s])[30:23] == 8'hff;
             end
         parity_early <= (n_bad && !word.n_late) || (l_bad && !word.l_late);

@@ -316,3 +316,28 @@ which ran on an exported tree where `git ls-files` fails; in the checkout
   `tb-sched-long`. The scheduled core page does not yet describe the two
   output register copies of the table stores, the byte lanes of the
   microprogram memory or the one-hot switch gates.
+
+## Fourth round: the table word copies taken back
+
+Placing the whole design at 11ea6c6 (87 %) and at 9c716b9 (81 %) with the
+same flow and dumping every net's cells after placement showed where the
+extra wire of the smaller netlist went (`runs/top-full-4.md`). Summed over
+nets and grouped by driver, the cells of the table stores (`lane`) went from
+about 52,000 to 139,000 tiles of estimated wire and `ahead_in` from 300 to
+9,600, against a total of 885,000 and 1,020,000. Both come from the two
+cleared output register copies of 9563c97: the copy for N sits by N and the
+copy for L by L, and every block RAM output feeds both. We reverted that
+commit on its own. `git revert` applied cleanly over the later cuts, and the
+CRC scan reads through L's bank selection again, as before.
+
+| Figure | aa01be2 | revert |
+|---|---|---|
+| core, `make sched-breakdown` | 16,588 cells, 10,464 FF | 17,797 cells, 9,480 FF |
+| issue block | 1,727 | 2,720 |
+| whole design, placed wirelength (static, anchors, no timing, seed 1) | 783,123 | 688,345 |
+| router2, overused wires, lowest | 63,322 at iteration 5 | 51,089 at iteration 5 |
+| router2 alternate weights, iteration 8 | 59,651 | 47,086 |
+
+The core grows by 1,209 cells, but the whole design needs 12 % less wire,
+and wire is what stops the route. `test-sched-lint` and `test-tb-sched`
+passed on the revert before it was committed.
