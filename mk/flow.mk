@@ -44,13 +44,22 @@ pack-check: $(FLOW_BUILD)/kinglet.json
 # Place and route, committed seed and three more side by side. Each run
 # records its exit status, so all four are reported before the verdict. The
 # block RAMs and multipliers of each core are fixed in a band of their own
-# (flow/anchors.py), which keeps every core's wiring local.
+# (flow/anchors.py), which keeps every core's wiring local. A first placement
+# of each seed then moves every hard block next to the cells it is wired to
+# (flow/anchor_refine.py), and the second placement is routed. router2 with
+# its alternate weights kept lowering the overused wires where its default
+# weights diverged (runs/top-full-4.md).
+PNR_PLACE := nextpnr-ecp5 $(FLOW_DEVICE) $(addprefix --lpf ,$(FLOW_LPF)) --placer static --pre-place flow/anchors.py
+PNR_ROUTE := --router router2 --router2-alt-weights --threads 2
+
 pnr-seeds: $(FLOW_BUILD)/kinglet.json
 	@set -e; for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
-	    dir=$(FLOW_BUILD)/seed-$$seed; mkdir -p $$dir; rm -f $$dir/status; \
-	    ( /usr/bin/time -f "%e s" -o $$dir/time nextpnr-ecp5 $(FLOW_DEVICE) --json $< \
-	        $(addprefix --lpf ,$(FLOW_LPF)) --seed $$seed --placer static --pre-place flow/anchors.py \
-	        --report $$dir/report.json --detailed-timing-report --placed-svg $$dir/placed.svg \
+	    dir=$(FLOW_BUILD)/seed-$$seed; mkdir -p $$dir; rm -f $$dir/status $$dir/anchors.json; \
+	    ( set +e; KH_PLACEMENT=$$dir/first.json KH_PLACE_ONLY=1 $(PNR_PLACE) --json $< --seed $$seed \
+	        --pre-route flow/dump_placement.py -q -l $$dir/first.log \
+	      && $(PYTHON) flow/anchor_refine.py $$dir/first.json $$dir/anchors.json > $$dir/anchors.txt \
+	      && KH_ANCHOR_MAP=$$dir/anchors.json /usr/bin/time -f "%e s" -o $$dir/time $(PNR_PLACE) --json $< --seed $$seed \
+	        $(PNR_ROUTE) --report $$dir/report.json --detailed-timing-report --placed-svg $$dir/placed.svg \
 	        --textcfg $$dir/kinglet.config -q -l $$dir/pnr.log; echo $$? > $$dir/status ) & \
 	done; wait
 
