@@ -143,7 +143,8 @@ TBU_RUNS += tbu-pads-early-clock
 
 # DAC block with the pad cells of the top level
 TBU_DAC_BIN := $(TBU_BUILD)/dac/Vdac_wrap
-TBU_DAC_RTL := rtl/system/kh_dac_block.sv rtl/system/kh_dac_channel.sv rtl/system/kh_dac_bus.sv rtl/system/kh_dac_arith.sv rtl/system/kh_dac_grid.sv \
+TBU_DAC_RTL := rtl/system/kh_dac_block.sv rtl/system/kh_dac_channel.sv rtl/system/kh_dac_bus.sv rtl/system/kh_dac_codes.sv \
+  rtl/system/kh_dac_arith.sv rtl/system/kh_dac_grid.sv \
   rtl/system/kh_rne18.sv rtl/system/kh_result_tap.sv rtl/system/kh_signal_select.sv rtl/system/kh_trip.sv rtl/top/sim/ODDRX1F.sv
 
 $(TBU_DAC_BIN): mk/tb_units.mk tb/system/dac_tb.cpp tb/system/dac_wrap.sv tb/eth/sim_clocks.h \
@@ -252,7 +253,7 @@ TBU_PLANT_dac_ties_SED := s/round_up     = mantissa\[17\] .*;/round_up     = man
 
 TBU_PLANT_dac_order_UNIT := dac
 TBU_PLANT_dac_order_FILE := rtl/system/kh_dac_bus.sv
-TBU_PLANT_dac_order_SYMPTOM := at the pad in cycle
+TBU_PLANT_dac_order_SYMPTOM := written after channel
 TBU_PLANT_dac_order_SED := s/if (pending\[0\]) grant\[0\] = go\[0\];/if (pending[0] \&\& !pending[1]) grant[0] = go[0];/
 
 TBU_PLANT_trip_equal_UNIT := dac
@@ -266,7 +267,7 @@ TBU_PLANT_dac_cut_SYMPTOM := (offset cut): code
 TBU_PLANT_dac_cut_SED := s/product_great ? offset_1 \& cut_mask : offset_1;/offset_1;/
 
 TBU_PLANT_dac_ready_UNIT := dac
-TBU_PLANT_dac_ready_FILE := rtl/system/kh_dac_bus.sv
+TBU_PLANT_dac_ready_FILE := rtl/system/kh_dac_codes.sv
 TBU_PLANT_dac_ready_SYMPTOM := channel [0-9]*: code
 TBU_PLANT_dac_ready_SED := s/      ready\[i\] = !(queued\[i\] \&\& !late\[i\])/      ready[i] = 1'b1 || !(queued[i] \\&\\& !late[i])/
 

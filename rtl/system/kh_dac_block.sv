@@ -192,37 +192,32 @@ module kh_dac_block #(
     );
   end
 
-  // Buses. Gain, offset and the offset's grid live in each bus's LUT RAM, and
-  // the copies above serve the read-back.
-  logic [1:0] bus_of_channel, channel_in_bus;
-
-  always_comb
-    case (channel)
-      4'd0, 4'd1, 4'd2:   bus_of_channel = 2'd0;
-      4'd3, 4'd4, 4'd5:   bus_of_channel = 2'd1;
-      4'd6, 4'd7, 4'd8:   bus_of_channel = 2'd2;
-      default:            bus_of_channel = 2'd3;
-    endcase
-
-  assign channel_in_bus = 2'(channel - {bus_of_channel, 1'b0} - 4'(bus_of_channel));
-
-  logic [CHANNELS-1:0][1:0] settings_set;
+  // Codes. Gain, offset and the offset's grid of every channel live in the
+  // LUT RAM of the shared pipeline, and the copies above serve the read-back.
+  logic [CHANNELS-1:0][1:0]  settings_set;
+  logic [CHANNELS-1:0][13:0] code;
+  logic [CHANNELS-1:0]       ready, grant;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_settings_set
     assign settings_set[ch] = channel_written[ch][2:1];
   end
 
+  kh_dac_codes #(.PARTS(N)) codes (
+      .clk(clk), .rst(rst_ctl),
+      .operand(operand), .capturing(capturing), .done_now(done_now), .recompute(recompute), .grant(grant),
+      .gain_write(channel_w && field == 2'd1), .offset_write(channel_w && field == 2'd2),
+      .write_channel(channel), .write_operand(wdata_q[25:0]), .write_grid(write_grid),
+      .settings_set(settings_set),
+      .code(code), .ready(ready)
+  );
+
+  // Buses
   for (genvar b = 0; b < 4; b++) begin : g_bus
-    kh_dac_bus #(.PARTS(N)) bus_unit (
+    kh_dac_bus bus_unit (
         .clk(clk), .rst(rst_ctl), .safe_state(safe_state),
-        .operand(operand[3 * b +: 3]), .capturing(capturing[3 * b +: 3]), .done_now(done_now[3 * b +: 3]),
-        .recompute(recompute[3 * b +: 3]),
         .write_event(write_event[3 * b +: 3]), .write_safe(write_safe[3 * b +: 3]),
-        .gain_write(channel_w && field == 2'd1 && bus_of_channel == 2'(b)),
-        .offset_write(channel_w && field == 2'd2 && bus_of_channel == 2'(b)),
-        .write_channel(channel_in_bus), .write_operand(wdata_q[25:0]), .write_grid(write_grid),
-        .settings_set(settings_set[3 * b +: 3]),
-        .safe_code(safe_code[3 * b +: 3]),
+        .ready(ready[3 * b +: 3]), .code(code[3 * b +: 3]), .safe_code(safe_code[3 * b +: 3]),
+        .grant(grant[3 * b +: 3]),
         .data(dac_data[b]), .write(dac_write[b]), .last_code(last_code[3 * b +: 3])
     );
   end
