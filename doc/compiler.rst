@@ -345,7 +345,8 @@ at two beats, its worst case. ``solver_times`` gives the same ``dw`` and ``w``
 as the solver in simulation on every bench image (``host/tests/test_schedule.py``
 holds the figures).
 
-The test converters give these figures at ``P = 2``.
+The test converters give these figures at ``P = 2`` (the ``admission`` meta
+of the images that ``make sched-table`` compiles).
 
 .. list-table::
    :header-rows: 1
@@ -360,36 +361,36 @@ The test converters give these figures at ``P = 2``.
    * - forced
      - 2
      - none
-     - 53
-     - 75
-     - 76
+     - 51
+     - 82
+     - 74
      - yes, every ``P``
    * - natural
      - 4
      - 9
      - 95
-     - 117
+     - 126
      - 121
      - no
    * - natural with line currents
      - 3
      - 13
-     - 86
-     - 108
-     - 115
+     - 83
+     - 114
+     - 112
      - no
    * - mixed
      - 4
      - 13
      - 109
-     - 135
+     - 144
      - 139
      - no
    * - discharge test
      - 1
      - none
      - 46
-     - 67
+     - 76
      - 59
      - yes, every ``P``
 

@@ -341,11 +341,11 @@ the last beat of a row, and the table holds the figures the RTL meets.
      - 3
      - last rounded result to ``out_done`` or ``step_done``
    * - ``T_dac``
-     - 9
-     - ``out_done`` to the DAC write edge of the third channel of a bus (codes
-       formed as the values arrive, written to the I/O registers 6 to 8 cycles
-       after ``out_done``, then the mid-cycle edge), for values that arrive at
-       least one cycle before ``out_done``
+     - 18
+     - ``out_done`` to the last DAC write edge (codes formed in one shared
+       pipeline as the values arrive, written to the I/O registers 6 to 17
+       cycles after ``out_done``, then the mid-cycle edge), for values that
+       arrive at least one cycle before ``out_done``
 
 The core is the scheduled core, whose page gives its units, its timing
 rules and the microprogram the compiler writes. The compiler schedules every
@@ -367,31 +367,31 @@ checks every result against the model at the cycle the microprogram gives.
    * - forced
      - 2
      - 62
-     - 74
+     - 83
      - 75
      - yes
    * - discharge
      - 1
      - 46
-     - 58
+     - 67
      - 57
      - yes
    * - natural with line currents
      - 3
      - 92
-     - 104
+     - 113
      - 107
      - no
    * - natural
      - 4
      - 120
-     - 132
+     - 141
      - 134
      - no
    * - mixed
      - 4
      - 142
-     - 154
+     - 163
      - 159
      - no
 

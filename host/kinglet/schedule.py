@@ -17,7 +17,7 @@ LATENCY = {
     "L_rcp": 4,
     "L_add": 8,
     "T_y": 3,
-    "T_dac": 9,
+    "T_dac": 18,
 }
 DEADLINE = 87
 STEP_CYCLES = 90

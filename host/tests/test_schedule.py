@@ -44,12 +44,13 @@ def test_forced_converter_is_admitted():
     # with the 4-cycle reciprocal. Lane 1 issues its second parts from dw:
     # the OUT rows at 51 and 52, done at 60 and 61, and the HIST row at 53,
     # done at 62 and added at 62 + 1 + 8 = 71. out_done follows the last
-    # output by T_y = 3 at 64, the DAC writes at 73, and the step ends at 74.
+    # output by T_y = 3 at 64, the DAC writes at 64 + 18 = 82, and the step
+    # work ends at 74.
     lanes = [LaneRows([], [(3, 2)], []), LaneRows([], [(2, 1), (2, 2)], [(2, 1)])]
     times = admit(lanes, 2, [1, 1], 2, ties=[0, 1, 4, 5])
     assert times["dw"] == 51 and times["w"] == 59
     assert times["last_output"] == 64
-    assert times["dac"] == 73
+    assert times["dac"] == 82
     assert times["end"] == 74
     assert times["admitted"]
 
