@@ -215,7 +215,7 @@ module kh_dac_block #(
   for (genvar b = 0; b < 4; b++) begin : g_bus
     kh_dac_bus bus_unit (
         .clk(clk), .rst(rst_ctl), .safe_state(safe_state),
-        .write_event(write_event[3 * b +: 3]), .write_safe(write_safe[3 * b +: 3]),
+        .done_now(done_now[3 * b +: 3]), .write_event(write_event[3 * b +: 3]), .write_safe(write_safe[3 * b +: 3]),
         .ready(ready[3 * b +: 3]), .code(code[3 * b +: 3]), .safe_code(safe_code[3 * b +: 3]),
         .grant(grant[3 * b +: 3]),
         .data(dac_data[b]), .write(dac_write[b]), .last_code(last_code[3 * b +: 3])
