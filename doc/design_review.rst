@@ -453,6 +453,28 @@ RAMs, each core's band holding its 47 and 57).
      - low
      - The static schedule alone decides admission, and the older
        arithmetic is only reported.
-     - Compiler tests of admission (natural refused at DAC 132, forced and
-       discharge admitted at 74 and 58)
+     - Compiler tests of admission (natural refused at DAC 141, forced and
+       discharge admitted at 83 and 67)
      - met: ``make test-host``
+   * - R24
+     - One code pipeline for all twelve DAC channels, in place of one per
+       bus, to cut the block's wiring. Twelve channels select signals of one
+       core that all come in the last cycle before ``out_done`` (cycle 0).
+       Their operands enter the pipeline in cycles 1 to 12, so the last code
+       is in its I/O register in cycle 17 and its write edge is at 17.5,
+       which breaks ``T_dac = 9`` by nine cycles. The forced converter's
+       ``step_done`` comes 10 cycles after its ``out_done``, so a fault there
+       now meets codes still owed, and a safe write that replaced the pending
+       one would skip the step's code, which the model writes.
+     - high
+     - ``T_dac`` is 18. The issue order is 0, 3, 6, 9, 1, 4, 7, 10, 2, 5, 8,
+       11, so every bus starts writing early. The compiler admits by
+       ``out_done + 3 + 18 <= 87`` (forced at 83, discharge at 67, both still
+       admitted). A safe write for a fault at ``step_done`` waits behind the
+       channel's own code and takes only free bus cycles.
+     - DAC unit testbench: worst write edge with the twelve channels on one
+       core, a fault at ``step_done`` 10 cycles after ``out_done``; compiler
+       admission tests; top-level phase test
+     - partly met: 17.5 reached and not exceeded with the twelve channels on
+       one core, and the late fault passes, both on a copy of the unit
+       testbench; the committed testbench reaches 15.5 (``runs/dac-shared.md``)

@@ -199,37 +199,44 @@ lines hold a code for the whole cycle of its write, and the write clock comes
 from an ODDR, so it rises in the middle of that cycle.
 
 Each channel captures the operand of its signal (``RNE18`` of the value) in the
-cycle after the result tap, and each bus has one code pipeline of four stages.
-An operand enters the pipeline as soon as it is captured, so the code of a
-signal presented during the step is ready long before ``out_done``. The bus
-chooses the channel to issue one cycle ahead, while the operand is captured,
-and takes the lowest waiting channel. An operand captured after its core's
+cycle after the result tap, and one code pipeline of four stages serves all
+twelve channels. An operand enters the pipeline as soon as it is captured, one
+operand a cycle, so the code of a signal presented during the step is ready
+long before ``out_done``. The channel to issue is chosen one cycle ahead,
+while its operand is captured, among the channels with an operand waiting, in
+the fixed order 0, 3, 6, 9, 1, 4, 7, 10, 2, 5, 8, 11. That is the first
+channel of every bus, then the second and then the third, so every bus gets
+its first code as early as possible. An operand captured after its core's
 ``out_done`` is held back until the channel has written, so a history term
 presented early cannot overtake the code due. A write to ``SELECT``, ``GAIN``
 or ``OFFSET`` and the control reset queue the kept operand again, so the next
 write uses the current settings.
 
-A bus keeps the gain, the offset and the offset placed on the code grid of its
-three channels in LUT RAM, read at the issued channel, which replaces a
-register set per channel and their three-way mux. The RAM is not cleared by the
-configuration reset. The bus therefore gives a setting not written since that
-reset a zero exponent, and the pipeline takes it as zero, exactly as the
-cleared register. The register read-back comes from a second copy of each
-setting, so the pipeline never waits for a bus read. Each bus has three
-multipliers: one forms the product and two move it onto the code grid, each
-half of the product times a power of two, which replaces four levels of the
-shifter behind the product.
+The gain, the offset and the offset placed on the code grid of all twelve
+channels sit in one LUT RAM of 16 entries, read at the issued channel. The
+RAM is not cleared by the configuration reset. The pipeline therefore gives a
+setting not written since that reset a zero exponent, and takes it as zero,
+exactly as a cleared register. The register read-back comes from a second
+copy of each setting, so the pipeline never waits for a bus read. The
+pipeline has three multipliers: one forms the product and two move it onto
+the code grid, each half of the product times a power of two, which replaces
+four levels of the shifter behind the product. Each channel keeps its last
+code and a flag that says whether that code is final for a write.
 
 Two cycles after ``out_done`` reaches the tap, every channel of that core
 requests a write. A bus writes one channel per cycle in channel order. A write
 waits while its channel still has an earlier operand waiting or in the first
 three pipeline stages, and the channels above it wait with it. Safe codes (a
-fault at ``out_done``, a fault at ``step_done``, the safe state) never wait.
+fault at ``out_done``, a fault at ``step_done``, the safe state) never wait for
+a code to become final.
 
-The worst case is a bus whose three signals all come in the last cycle before
-``out_done``, for example three phase currents that the lanes finish
-together. The table follows it, counting cycles from the one in which the
-core drives ``out_done``. Each code is final just in time for its write.
+The worst case is all twelve channels selecting signals of one core that the
+core presents in the last cycle before ``out_done``, for example the phase
+currents and voltages of a converter that the lanes finish together. The
+table follows it, counting cycles from the one in which the core drives
+``out_done``. An operand that enters the pipeline in cycle ``t`` is in the I/O
+register in cycle ``t + 5``, so the third channels of the buses, which enter
+last, set ``T_dac``.
 
 .. list-table::
    :header-rows: 1
@@ -243,25 +250,44 @@ core drives ``out_done``. Each code is final just in time for its write.
        captured at the end of the cycle
    * - 1
      - ``out_done`` at the tap
-   * - 1, 2, 3
-     - the three operands enter the pipeline
+   * - 1 to 4
+     - channels 0, 3, 6 and 9 enter the pipeline
    * - 3
      - write requests
-   * - 5, 6, 7
-     - their codes are final
-   * - 6, 7, 8
-     - first, second and third channel in the I/O registers
-   * - 8.5
-     - write clock edge of the third channel, so ``T_dac`` is 9
+   * - 5 to 8
+     - channels 1, 4, 7 and 10 enter the pipeline
+   * - 6 to 9
+     - first channel of buses 0 to 3 in the I/O registers
+   * - 9 to 12
+     - channels 2, 5, 8 and 11 enter the pipeline
+   * - 10 to 13
+     - second channel of buses 0 to 3 in the I/O registers
+   * - 13 to 16
+     - codes of the third channels final
+   * - 14 to 17
+     - third channel of buses 0 to 3 in the I/O registers
+   * - 17.5
+     - write clock edge of channel 11, so ``T_dac`` is 18
 
-Because a bus has only three channels, no more than three operands ever wait
-for its pipeline, so the last write of an ``out_done`` is in the I/O register
-within 8 cycles whatever the other cores present. The first write is never
-earlier than cycle 6, and a write can come a cycle or two after the one in the
-table when another core's operand for the same bus entered the pipeline in the
-same cycles. The cores present every ``y`` and ``w`` at least one cycle before
-``out_done``. A signal presented in the ``out_done`` cycle itself is still
-written with its own code, but its bus may then write one cycle later.
+A channel has at most one operand waiting, and the pipeline takes one every
+cycle, so no more than twelve operands are ever ahead of the last code of an
+``out_done``, and its last write is in the I/O register within 17 cycles
+whatever the other cores present. A ``SELECT``, ``GAIN`` or ``OFFSET`` write
+in those cycles queues one more operand and can delay the writes by a cycle.
+The first write is never earlier than cycle 6. The cores present every ``y``
+and ``w`` at least one cycle before ``out_done``. A signal presented in the
+``out_done`` cycle itself is still written with its own code. Its operand
+enters the pipeline a cycle later but is still one of at most twelve, so the
+bound holds for it too.
+
+A fault at ``step_done`` can come while a bus still owes codes of the same
+step, because the forced converter's ``step_done`` is only 10 cycles after its
+``out_done``. Its safe writes are therefore kept apart from the ``out_done``
+writes. Such a safe write takes only cycles that the ``out_done`` writes leave
+free, and a channel that still owes its code writes that code first, as the
+model does, so the codes of the step still meet ``T_dac``. Every other event
+replaces a write that is still pending, and the safe state makes every
+pending write a safe one at once.
 
 The trips need no short latency, so their comparators share one selection.
 Every stream value of the last 16 cycles is kept in block RAM, one word of all
@@ -659,16 +685,16 @@ cycle later from their own registered copy of the streams, which keeps their
 compares off the long wire. Their values reach them through the block RAM
 history that the tap writes.
 
-The DAC channels share one code pipeline per bus, and a bus takes three
-multipliers, one for the product and two that place it on the code grid. The pipeline runs four stages from the captured operand to the
-code. Instead of normalizing the sum, it places the product and the offset on
-a fixed grid around the integer part (2^-45 to 2^17), adds them there and
-reads the code off the grid. Because codes are computed as operands arrive,
-a write leaves a core's ``out_done`` and reaches the data and write-clock
-registers in the I/O cells 6, 7 and 8 cycles later for the first, second and
-third channel of a bus in the worst case of the DAC bus section. The write
-clock rises in the middle of that cycle, so ``T_dac`` (to the third edge,
-rounded up) is 9 cycles.
+The twelve DAC channels share one code pipeline with three multipliers, one
+for the product and two that place it on the code grid. The pipeline runs
+four stages from the captured operand to the code. Instead of normalizing the
+sum, it places the product and the offset on a fixed grid around the integer
+part (2^-45 to 2^17), adds them there and reads the code off the grid.
+Because codes are computed as operands arrive, the writes of a core's
+``out_done`` reach the data and write-clock registers in the I/O cells 6 to
+17 cycles later in the worst case of the DAC bus section. The write clock
+rises in the middle of that cycle, so ``T_dac`` (to the last edge, rounded
+up) is 18 cycles.
 
 No placement constraint is given to nextpnr. The pins fix the I/O cells and
 the placer finds the rest, and the run records show where the blocks landed.
@@ -701,15 +727,15 @@ run records give the breakdown.
      - 34
      - 30
      - 12,400
-   * - DAC channels and buses, trips, result tap and their registers, at five
-       result streams a core (and 165 LUT RAM cells of 16 x 4 bits for bus
-       settings, read-back and trip state; at two streams 6,266 LUT4, 403
-       carry cells and 5 EBR)
+   * - DAC channels, shared code pipeline, buses, trips, result tap and their
+       registers, at five result streams a core (and 51 LUT RAM cells of
+       16 x 4 bits for channel settings and trip state; at two streams 4,355
+       LUT4, 181 carry cells and 6 EBR)
      - 1
-     - 8,650
-     - 520
-     - 11
+     - 6,761
+     - 298
      - 12
+     - 3
      - 1,800
    * - scheduler, supervision, safe-code mirror and fallback, register fan-out
      - 1
