@@ -41,26 +41,35 @@ module kh_dac_codes #(
   logic [CHANNELS-1:0] fresh, fresh_late, hold_next, eligible, issue_next;
   logic [3:0]          issue_channel, issue_channel_next;
 
+  // A late operand becomes eligible in the cycle after its channel's write
+  // rather than in the same cycle, which keeps the bus grant out of the issue
+  // choice. Its code is due only at the next out_done.
   always_comb begin
     for (int i = 0; i < CHANNELS; i++) begin
       fresh[i]      = capturing[i] || recompute[i];
       fresh_late[i] = capturing[i] ? hold[i] : recompute[i] ? 1'b0 : late[i];
       hold_next[i]  = done_now[i] || (hold[i] && !grant[i]);
-      eligible[i]   = (queued[i] || fresh[i]) && !(fresh_late[i] && hold_next[i]);
+      eligible[i]   = (queued[i] || fresh[i]) && !(fresh_late[i] && (done_now[i] || hold[i]));
     end
   end
 
+  // Fixed priority, each place against all places ahead of it
   always_comb begin
-    logic taken;
-    taken              = 1'b0;
+    logic [CHANNELS-1:0] ordered, first;
+    for (int place = 0; place < CHANNELS; place++) ordered[place] = eligible[channel_at(place)];
+    for (int place = 0; place < CHANNELS; place++) begin
+      logic ahead;
+      ahead = 1'b0;
+      for (int other = 0; other < place; other++) ahead = ahead || ordered[other];
+      first[place] = ordered[place] && !ahead;
+    end
+
     issue_next         = '0;
     issue_channel_next = '0;
-    for (int place = 0; place < CHANNELS; place++)
-      if (eligible[channel_at(place)] && !taken) begin
-        taken                           = 1'b1;
-        issue_next[channel_at(place)]   = 1'b1;
-        issue_channel_next              = 4'(channel_at(place));
-      end
+    for (int place = 0; place < CHANNELS; place++) begin
+      issue_next[channel_at(place)] = first[place];
+      issue_channel_next            = issue_channel_next | ({4{first[place]}} & 4'(channel_at(place)));
+    end
   end
 
   // Settings of the twelve channels in LUT RAM, read at the issued channel. The
