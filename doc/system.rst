@@ -729,10 +729,10 @@ run records give the breakdown.
      - 12,400
    * - DAC channels, shared code pipeline, buses, trips, result tap and their
        registers, at five result streams a core (and 51 LUT RAM cells of
-       16 x 4 bits for channel settings and trip state; at two streams 4,355
+       16 x 4 bits for channel settings and trip state; at two streams 4,325
        LUT4, 181 carry cells and 6 EBR)
      - 1
-     - 6,761
+     - 6,784
      - 298
      - 12
      - 3

@@ -60,7 +60,7 @@ is complete. The top level runs the third version of the core, the scheduled
 core, whose compiler-written microprogram replaces the run-time issue logic
 of the second. It runs the forced converter, `lane1`, the discharge test and
 a four-lane test image bit for bit at the 90-cycle step, also as a
-synthesized netlist, and its worst gate edge reaches a DAC in 162.5 cycles on
+synthesized netlist, and its worst gate edge reaches a DAC in 168.5 cycles on
 every core against 180. Models with three or four interface unknowns are not
 admitted. This round moved most of the FDP units' alignment onto the spare
 multipliers and cut the core's selection and control logic, so one core is
@@ -95,8 +95,8 @@ Each figure names the record and commit it comes from.
 | Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes` (now at m = 1): 26 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 62, `step_done` 72) | `make test-tb-sched`, 9c716b9 |
 | Core netlist after `synth_ecp5`, bit for bit | met | forced steps and `lane1` load pass, a corrupted microprogram fails | `make test-tb-netlist-sched`, 9c716b9 |
 | System units size | measured | 17,293 logic cells with core stand-ins (18,232 at 6725813), 22 EBRs | `runs/sys-area.md`, 62da076 |
-| Worst gate edge to DAC, forced on every core | met | 162.5 cycles against 180 (157.5 before the unit latencies grew) | top-level `phase` test, `make test-tb-top-link`, 9c716b9 |
-| Admission | partly met | forced and the discharge test admitted (DAC at 74 and 58 of 87); natural with line currents 104, natural 132, mixed 154 | `doc/core.rst`, 6342c44 |
+| Worst gate edge to DAC, forced on every core | met | 168.5 cycles measured against 180, bound 171.5 with `T_dac` 18 (162.5 with one code pipeline a bus) | top-level `phase` test, `make test-tb-top-link`, `runs/dac-shared.md`, 0a13771 |
+| Admission | partly met | forced and the discharge test admitted (DAC at 83 and 67 of 87); natural with line currents 113, natural 141, mixed 163 | `doc/core.rst`, `make sched-table`, d1b76e7 |
 | Whole design, packed | met | 67,835 logic cells, 81 % of the device, 53 % of the flip-flops, 193 of 208 EBR, 153 of 156 multipliers (93 % at d2598c0, 121 % at 0a828b6) | `make pack-check`, `runs/top-full-3.md`, 9c716b9 |
 | Whole design, placed and routed | missed | placed at 93, 87 and 81 % on every run; router2 lowest 43,664 overused wires (87 %, anchored, no timing-driven placement) and then diverging, router1 at best 86,607 arcs queued after 5,490 s and nearly stalled; placement estimates at 81 % solver 47.8 to 48.1 MHz, eth_tx 84.1 to 87.7 MHz | `runs/top-full-3.md`, 11ea6c6 and 9c716b9 |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
@@ -106,7 +106,7 @@ Each figure names the record and commit it comes from.
 | Capture block, solver side out of context | met | 135.2 to 142.8 MHz on four seeds against 125 | `runs/capture-ooc.md`, 0870c2d |
 | SDRAM pins in I/O-cell registers | met | all 57 pins, checked in the packed netlist | `make test-capture-io`, 0870c2d |
 | Unit testbenches (FIFO, Ethernet, capture, DAC, MDIO) | met | all pass, planted faults caught | `runs/tb-units.md`, `runs/system-rework.md` |
-| DAC path latency `T_dac` | met | 9 cycles (was 17) | `runs/system-rework.md`, a746d3a |
+| DAC path latency `T_dac` | met | 18 cycles with one code pipeline for the twelve channels (9 with one a bus), worst write edge 17.5 with all twelve on one core | `runs/dac-shared.md`, 0a13771 |
 | PLL A lock loss | met | trips in 124 ns, last DAC at its safe code in 304 ns, reset held 1,027 osc cycles after lock | `runs/tb-top.md`, 62bad0b |
 | PLL A lock loss and resume with the scheduled core | met | every abandoned step is the one in flight, DAC codes equal to the model after the resume | `make test-tb-top-resume`, `runs/core-third.md` |
 | Line coverage of the top-level testbench | met | 93.9 % against 90 % | `runs/tb-top.md`, 62bad0b |
