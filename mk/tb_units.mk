@@ -152,7 +152,7 @@ $(TBU_DAC_BIN): mk/tb_units.mk tb/system/dac_tb.cpp tb/system/dac_wrap.sv tb/eth
 	$(call tbu_build,$(TBU_BUILD)/dac,dac_wrap,$(TBU_DAC_RTL) tb/system/dac_wrap.sv,tb/system/dac_tb.cpp $(TBU_MODEL_ARITH))
 
 # The system page's T_dac, which the run must reach and not exceed
-TBU_DAC_TDAC := 9
+TBU_DAC_TDAC := 18
 
 .PHONY: tbu-dac
 tbu-dac: $(TBU_DAC_BIN)

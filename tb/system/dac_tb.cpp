@@ -1,4 +1,5 @@
 // DAC block: codes against the model, bus write order and timing, pad strobes, trips
+#include <algorithm>
 #include <cmath>
 #include <deque>
 #include <map>
@@ -17,6 +18,9 @@ static const uint32_t ANY_CODE = 0xFFFFFFFF;
 #endif
 
 static const int CORES = 3, STREAMS = DAC_STREAMS, CHANNELS = 12, TRIPS = 8, STEP = 90;
+
+// Issue order of the shared code pipeline: the first channel of every bus, then the second, then the third
+static const int PRIORITY[CHANNELS] = {0, 3, 6, 9, 1, 4, 7, 10, 2, 5, 8, 11};
 
 static uint64_t operand_word(uint32_t operand) {
     return (uint64_t(operand >> 25 & 1) << 43) | (uint64_t(operand >> 17 & 0xFF) << 35) | (uint64_t(operand & 0x1FFFF) << 18);
@@ -83,9 +87,9 @@ public:
     std::map<long, std::pair<uint8_t, uint8_t>> out_events, step_events;
     double fault_rate = 0.02;
 
-    // T_dac: out_done to the write edge of the third channel of a bus. The writes of an out_done are
-    // in the pad registers from 6 cycles after the out_done cycle up to T_dac - 1 cycles after it.
-    int tdac = 9;
+    // T_dac: out_done to the last write edge of its writes, on any bus. The writes of an out_done
+    // are in the pad registers from 6 cycles after the out_done cycle up to T_dac - 1 cycles after it.
+    int tdac = 18;
     static long first_latency() { return 6; }
     long last_origin[4] = {-1, -1, -1, -1};
     int last_channel[4] = {0, 0, 0, 0};
@@ -106,6 +110,13 @@ public:
         long origin;
     };
     std::deque<PadWrite> pad_expected[4];
+
+    // Writes caused by an out_done, for the directed cases
+    struct Written {
+        int channel;
+        long cycle, origin;
+    };
+    std::vector<Written> written;
     long code_kinds[3] = {0, 0, 0};
     long block_writes = 0, codes_checked = 0, pad_strobes = 0, trip_checks = 0, ties = 0;
 
@@ -196,6 +207,7 @@ public:
                 last_channel[b] = i;
             }
             pad_expected[b].push_back({i, data, cycle + 1, e.origin});
+            if (e.origin >= 0) written.push_back({ch, cycle + 1, e.origin});
             if (e.code != ANY_CODE) {
                 codes_checked++;
                 if (!e.safe) code_kinds[data == 0 ? 0 : data == 16383 ? 2 : 1]++;
@@ -362,6 +374,17 @@ public:
     bool fresh[CHANNELS] = {};
     uint32_t last_code[CHANNELS] = {};
 
+    // Pad cycle of each channel's write for the out_done in cycle origin, counted from it, or -1
+    std::vector<long> pad_offsets(long origin) {
+        std::vector<long> at(CHANNELS, -1);
+        for (const Written &w : written)
+            if (w.origin == origin) {
+                check.check(at[w.channel] < 0, "channel %d written twice for the out_done in cycle %ld", w.channel, origin);
+                at[w.channel] = w.cycle - origin;
+            }
+        return at;
+    }
+
     void expect_write(int ch, uint32_t code, long due, bool safe, const char *why, long origin = -1) {
         expected[ch].push_back({code, safe, due, why, origin});
         last_safe[ch] = safe;
@@ -480,7 +503,7 @@ int main(int argc, char **argv) {
     Bench bench;
     bench.random.seed(uint64_t(plusarg(argc, argv, "seed", 5)));
     long steps = plusarg(argc, argv, "steps", 3000);
-    bench.tdac = int(plusarg(argc, argv, "tdac", 9));
+    bench.tdac = int(plusarg(argc, argv, "tdac", 18));
     bench.trip_latency = int(plusarg(argc, argv, "trip_latency", 8));
     Checker &check = bench.check;
     bench.clocks->at(30000, [&] {
@@ -602,6 +625,55 @@ int main(int argc, char **argv) {
     bench.run(STEP * 2);
     for (int ch = 0; ch < CHANNELS; ch++)
         check.check(bench.expected[ch].empty(), "channel %d: %zu writes never came", ch, bench.expected[ch].size());
+
+    // Directed cases of the shared code pipeline, from a quiet block. Channel ch selects a signal of
+    // its core on stream ch % STREAMS, so channels on one stream share the signal.
+    bench.safe_state = false;
+    bench.dut->safe_state = 0;
+    bench.core_fault = 0;
+    bench.dut->core_fault = 0;
+    bench.run(STEP);
+
+    auto point = [&](int ch, int core) {
+        Channel &c = bench.channels[ch];
+        c.select = uint32_t(core << 6 | (4 + 5 * (ch % STREAMS) + core));
+        c.gain = operand(120, 140);
+        c.offset = operand(100, 140);
+        uint32_t base = 0x020000 + 0x20 * uint32_t(ch);
+        bench.access(true, base + 0x0, c.select);
+        bench.fresh[ch] = false;
+        bench.access(true, base + 0x4, c.gain);
+        bench.access(true, base + 0x8, c.offset);
+    };
+    auto present = [&](long at, int core) {
+        std::set<int> streams;
+        for (int ch = 0; ch < CHANNELS; ch++) {
+            const Channel &c = bench.channels[ch];
+            if (int(c.select >> 6) == core && streams.insert(ch % STREAMS).second)
+                bench.beats[at].push_back({core, ch % STREAMS, int(c.select & 63), bench.value_for(c)});
+        }
+    };
+    auto last_edge = [](const std::vector<long> &at) { return double(*std::max_element(at.begin(), at.end())) + 0.5; };
+
+    // Worst case: all twelve channels on signals of core 0 from the cycle before its out_done. They
+    // enter the pipeline in cycles 1 to 12, so the third channels of buses 0 to 3 are at the pads in
+    // cycles 14 to 17 and the last edge is at T_dac - 0.5.
+    for (int ch = 0; ch < CHANNELS; ch++) point(ch, 0);
+    long worst_done = bench.cycle + 10;
+    present(worst_done - 1, 0);
+    bench.out_events[worst_done].first |= 1;
+    bench.run(40);
+    std::vector<long> worst = bench.pad_offsets(worst_done);
+    for (int ch = 0; ch < CHANNELS; ch++) check.check(worst[ch] >= 0, "worst case: channel %d not written", ch);
+    for (int b = 0; b < 4; b++)
+        check.check(worst[3 * b + 2] == Bench::first_latency() + 8 + b,
+                    "worst case: bus %d third channel at the pad in cycle %ld after out_done, expected %ld", b,
+                    worst[3 * b + 2], Bench::first_latency() + 8 + b);
+    check.check(last_edge(worst) == double(bench.tdac) - 0.5, "worst case: last write edge %.1f cycles after out_done, expected %.1f",
+                last_edge(worst), double(bench.tdac) - 0.5);
+
+    for (int ch = 0; ch < CHANNELS; ch++)
+        check.check(bench.expected[ch].empty(), "channel %d: %zu writes never came", ch, bench.expected[ch].size());
     check.check(bench.pad_strobes == bench.block_writes, "%ld pad strobes for %ld block writes", bench.pad_strobes,
                 bench.block_writes);
     check.check(bench.ties > 100 && bench.trip_checks > 1000, "too few ties (%ld) or trip checks (%ld)", bench.ties,
@@ -653,6 +725,8 @@ int main(int argc, char **argv) {
            "%ld pad strobes, %ld trip checks\n",
            steps, bench.codes_checked, bench.code_kinds[0], bench.code_kinds[1], bench.code_kinds[2], bench.ties,
            bench.pad_strobes, bench.trip_checks);
+    printf("dac_tb: worst case, third channels at the pads in cycles %ld %ld %ld %ld, last write edge %.1f\n", worst[2], worst[5],
+           worst[8], worst[11], last_edge(worst));
     printf("dac_tb: out_done to the last write edge of a bus %.1f cycles (T_dac %d), %.1f with a signal presented in the "
            "out_done cycle (%zu such steps, %ld late steps)\n",
            bench.worst_edge, bench.tdac, bench.worst_edge_same, bench.same_cycle.size(), bench.late_steps);
