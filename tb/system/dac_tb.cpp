@@ -633,6 +633,7 @@ int main(int argc, char **argv) {
     bench.core_fault = 0;
     bench.dut->core_fault = 0;
     bench.run(STEP);
+    double random_edge = bench.worst_edge;
 
     auto point = [&](int ch, int core) {
         Channel &c = bench.channels[ch];
@@ -671,6 +672,43 @@ int main(int argc, char **argv) {
                     worst[3 * b + 2], Bench::first_latency() + 8 + b);
     check.check(last_edge(worst) == double(bench.tdac) - 0.5, "worst case: last write edge %.1f cycles after out_done, expected %.1f",
                 last_edge(worst), double(bench.tdac) - 0.5);
+
+    // Issue order at the pads. Along the priority order every write is later than the one before, so
+    // each bus's first channel goes before any bus's third channel, and a bus keeps channel order.
+    auto check_order = [&](const char *name, const std::vector<long> &at) {
+        int previous = -1;
+        for (int ch : PRIORITY) {
+            if (at[ch] < 0) continue;
+            if (previous >= 0)
+                check.check(at[ch] > at[previous], "%s: channel %d at the pad in cycle %ld, not after channel %d in cycle %ld",
+                            name, ch, at[ch], previous, at[previous]);
+            previous = ch;
+        }
+        for (int first = 0; first < CHANNELS; first += 3)
+            for (int third = 2; third < CHANNELS; third += 3)
+                if (at[first] >= 0 && at[third] >= 0)
+                    check.check(at[first] < at[third], "%s: first channel %d in cycle %ld, third channel %d in cycle %ld",
+                                name, first, at[first], third, at[third]);
+        for (int ch = 0; ch < CHANNELS; ch++)
+            for (int later = ch + 1; later < ch - ch % 3 + 3; later++)
+                if (at[ch] >= 0 && at[later] >= 0)
+                    check.check(at[ch] < at[later], "%s: bus %d writes channel %d in cycle %ld, channel %d in cycle %ld",
+                                name, ch / 3, ch, at[ch], later, at[later]);
+    };
+    check_order("worst case", worst);
+
+    // Six channels captured together, with the other six on core 2 and silent: the order 3, 9, 1,
+    // 4, 10, 2 rather than channel order
+    const int some[] = {1, 2, 3, 4, 9, 10};
+    for (int ch = 0; ch < CHANNELS; ch++) point(ch, 2);
+    for (int ch : some) point(ch, 1);
+    long some_done = bench.cycle + 10;
+    present(some_done - 1, 1);
+    bench.out_events[some_done].first |= 2;
+    bench.run(40);
+    std::vector<long> some_at = bench.pad_offsets(some_done);
+    for (int ch : some) check.check(some_at[ch] >= 0, "six channels: channel %d not written", ch);
+    check_order("six channels", some_at);
 
     for (int ch = 0; ch < CHANNELS; ch++)
         check.check(bench.expected[ch].empty(), "channel %d: %zu writes never came", ch, bench.expected[ch].size());
@@ -727,9 +765,12 @@ int main(int argc, char **argv) {
            bench.pad_strobes, bench.trip_checks);
     printf("dac_tb: worst case, third channels at the pads in cycles %ld %ld %ld %ld, last write edge %.1f\n", worst[2], worst[5],
            worst[8], worst[11], last_edge(worst));
-    printf("dac_tb: out_done to the last write edge of a bus %.1f cycles (T_dac %d), %.1f with a signal presented in the "
-           "out_done cycle (%zu such steps, %ld late steps)\n",
-           bench.worst_edge, bench.tdac, bench.worst_edge_same, bench.same_cycle.size(), bench.late_steps);
+    printf("dac_tb: six channels at the pads in cycles");
+    for (int ch : some) printf(" %ld (channel %d)", some_at[ch], ch);
+    printf("\n");
+    printf("dac_tb: out_done to the last write edge %.1f cycles (T_dac %d, %.1f in the random steps), %.1f with a signal "
+           "presented in the out_done cycle (%zu such steps, %ld late steps)\n",
+           bench.worst_edge, bench.tdac, random_edge, bench.worst_edge_same, bench.same_cycle.size(), bench.late_steps);
     check.check(bench.worst_edge == double(bench.tdac) - 0.5, "worst write edge %.1f cycles after out_done, expected %.1f",
                 bench.worst_edge, double(bench.tdac) - 0.5);
     check.check(bench.same_cycle.size() > 5 && bench.gain_writes > 10,
