@@ -710,6 +710,27 @@ int main(int argc, char **argv) {
     for (int ch : some) check.check(some_at[ch] >= 0, "six channels: channel %d not written", ch);
     check_order("six channels", some_at);
 
+    // Each bus's third channel on core 0, second on core 1 and first on core 2, with their out_done
+    // one cycle apart in that order. Core 0's channels are the last in the priority order, so its
+    // last write edge reaches T_dac - 0.5 while the other two come in between.
+    for (int ch = 0; ch < CHANNELS; ch++) point(ch, 2 - ch % 3);
+    long split_done = bench.cycle + 10;
+    for (int c = 0; c < CORES; c++) {
+        present(split_done + c - 1, c);
+        bench.out_events[split_done + c].first |= uint8_t(1 << c);
+    }
+    bench.run(40);
+    double split_edge[CORES];
+    for (int c = 0; c < CORES; c++) {
+        std::vector<long> at = bench.pad_offsets(split_done + c);
+        for (int ch = 2 - c; ch < CHANNELS; ch += 3) check.check(at[ch] >= 0, "split cores: channel %d not written", ch);
+        split_edge[c] = last_edge(at);
+        check.check(split_edge[c] <= double(bench.tdac) - 0.5, "split cores: last write edge of core %d %.1f cycles after its out_done",
+                    c, split_edge[c]);
+    }
+    check.check(split_edge[0] == double(bench.tdac) - 0.5, "split cores: last write edge of core 0 %.1f cycles after out_done, expected %.1f",
+                split_edge[0], double(bench.tdac) - 0.5);
+
     for (int ch = 0; ch < CHANNELS; ch++)
         check.check(bench.expected[ch].empty(), "channel %d: %zu writes never came", ch, bench.expected[ch].size());
     check.check(bench.pad_strobes == bench.block_writes, "%ld pad strobes for %ld block writes", bench.pad_strobes,
@@ -768,6 +789,8 @@ int main(int argc, char **argv) {
     printf("dac_tb: six channels at the pads in cycles");
     for (int ch : some) printf(" %ld (channel %d)", some_at[ch], ch);
     printf("\n");
+    printf("dac_tb: split cores, last write edges %.1f %.1f %.1f after their out_done\n", split_edge[0], split_edge[1],
+           split_edge[2]);
     printf("dac_tb: out_done to the last write edge %.1f cycles (T_dac %d, %.1f in the random steps), %.1f with a signal "
            "presented in the out_done cycle (%zu such steps, %ld late steps)\n",
            bench.worst_edge, bench.tdac, random_edge, bench.worst_edge_same, bench.same_cycle.size(), bench.late_steps);
