@@ -94,6 +94,7 @@ public:
     long last_origin[4] = {-1, -1, -1, -1};
     int last_channel[4] = {0, 0, 0, 0};
     std::set<long> same_cycle;  // out_done cycles of a core that presented a signal in that cycle
+    std::set<long> requeued;    // out_done cycles with a settings write landing among their operands
     double worst_edge = 0, worst_edge_same = 0;
     long late_steps = 0, gain_writes = 0;
 
@@ -261,7 +262,7 @@ public:
                         "bus %d data 0x%04x at the strobe, expected 0x%04x", b, field(dut->dac_data, b, 14), e.code);
 
             // The strobe rises at the falling clock edge in the middle of its pad cycle
-            if (e.origin >= 0) {
+            if (e.origin >= 0 && !requeued.count(e.origin)) {
                 double edge = double(cycle - e.origin) + 0.5;
                 double &worst = same_cycle.count(e.origin) ? worst_edge_same : worst_edge;
                 if (edge > worst) worst = edge;
@@ -330,10 +331,11 @@ public:
         dut->step_fault = late_fault;
 
         // Writes due from this cycle's strobes, in channel order per bus. A signal presented in
-        // the out_done cycle itself may delay them by a cycle.
+        // the out_done cycle itself, or a settings write that sends one operand round again, may
+        // delay them by a cycle.
         for (int c = 0; c < CORES; c++) {
             if (!(done >> c & 1)) continue;
-            bool relaxed = same_cycle.count(cycle) != 0;
+            bool relaxed = same_cycle.count(cycle) != 0 || requeued.count(cycle) != 0;
             for (int b = 0; b < 4; b++) {
                 long slot = cycle + tdac - 1 + (relaxed ? 1 : 0);
                 for (int i = 0; i < 3; i++) {
@@ -731,6 +733,54 @@ int main(int argc, char **argv) {
     check.check(split_edge[0] == double(bench.tdac) - 0.5, "split cores: last write edge of core 0 %.1f cycles after out_done, expected %.1f",
                 split_edge[0], double(bench.tdac) - 0.5);
 
+    // The worst case again, with a GAIN write to channel 9 that lands after channel 9 has entered the
+    // pipeline and before it is written. Only channel 9 goes round again, so it writes the code of its
+    // new gain and every other write is at most one cycle later than in the worst case.
+    const int requeue_channel = 9;
+    const double requeue_value = 3000.25;
+    for (int ch = 0; ch < CHANNELS; ch++) point(ch, 0);
+    Channel &requeue = bench.channels[requeue_channel];
+    requeue.gain = 0x0FE0000;
+    requeue.offset = 0;
+    bench.access(true, 0x020000 + 0x20 * requeue_channel + 0x4, requeue.gain);
+    bench.access(true, 0x020000 + 0x20 * requeue_channel + 0x8, requeue.offset);
+    long requeue_done = bench.cycle + 10;
+    present(requeue_done - 1, 0);
+    for (auto &beat : bench.beats[requeue_done - 1])
+        if (beat.index == int(requeue.select & 63)) beat.value = kh_double_to_word(requeue_value);
+    bench.out_events[requeue_done].first |= 1;
+    bench.requeued.insert(requeue_done);
+
+    // The bus request goes out in cycle 3 after out_done
+    bench.run(requeue_done + 2 - bench.cycle);
+    uint32_t old_code = Bench::code_of(kh_double_to_word(requeue_value), requeue);
+    requeue.gain = 0x0FF0000;
+    uint32_t new_code = Bench::code_of(kh_double_to_word(requeue_value), requeue);
+    check.check(old_code != new_code, "gain write: codes %u and %u do not tell the gains apart", old_code, new_code);
+    for (Expected &e : bench.expected[requeue_channel])
+        if (e.origin == requeue_done) e.code = new_code;
+    bench.access(true, 0x020000 + 0x20 * requeue_channel + 0x4, requeue.gain);
+    bench.run(40);
+    std::vector<long> requeue_at = bench.pad_offsets(requeue_done);
+    uint32_t requeue_code = bench.last_code[requeue_channel];
+    check.check(requeue_at[requeue_channel] >= 0 && requeue_code == new_code,
+                "gain write: channel %d wrote %u, expected %u of the new gain", requeue_channel, requeue_code, new_code);
+    for (int ch = 0; ch < CHANNELS; ch++)
+        if (ch != requeue_channel)
+            check.check(requeue_at[ch] >= worst[ch] && requeue_at[ch] <= worst[ch] + 1,
+                        "gain write: channel %d at the pad in cycle %ld after out_done, %ld in the worst case", ch,
+                        requeue_at[ch], worst[ch]);
+
+    // The next out_done writes the new gain's code from a new value
+    long next_done = bench.cycle + 10;
+    present(next_done - 1, 0);
+    bench.out_events[next_done].first |= 1;
+    bench.run(40);
+    uint32_t next_code = Bench::code_of(bench.kept[0][requeue.select & 63], requeue);
+    check.check(bench.pad_offsets(next_done)[requeue_channel] >= 0 && bench.last_code[requeue_channel] == next_code,
+                "gain write: channel %d wrote %u at the next out_done, expected %u", requeue_channel,
+                bench.last_code[requeue_channel], next_code);
+
     for (int ch = 0; ch < CHANNELS; ch++)
         check.check(bench.expected[ch].empty(), "channel %d: %zu writes never came", ch, bench.expected[ch].size());
     check.check(bench.pad_strobes == bench.block_writes, "%ld pad strobes for %ld block writes", bench.pad_strobes,
@@ -791,6 +841,11 @@ int main(int argc, char **argv) {
     printf("\n");
     printf("dac_tb: split cores, last write edges %.1f %.1f %.1f after their out_done\n", split_edge[0], split_edge[1],
            split_edge[2]);
+    printf("dac_tb: gain write in flight, channel %d at the pad in cycle %ld (%ld in the worst case) with code %u (old gain %u, "
+           "new %u),", requeue_channel, requeue_at[requeue_channel], worst[requeue_channel], requeue_code, old_code, new_code);
+    for (int ch = 0; ch < CHANNELS; ch++)
+        if (ch != requeue_channel) printf(" %+ld", requeue_at[ch] - worst[ch]);
+    printf(" for the others\n");
     printf("dac_tb: out_done to the last write edge %.1f cycles (T_dac %d, %.1f in the random steps), %.1f with a signal "
            "presented in the out_done cycle (%zu such steps, %ld late steps)\n",
            bench.worst_edge, bench.tdac, random_edge, bench.worst_edge_same, bench.same_cycle.size(), bench.late_steps);
