@@ -1,4 +1,5 @@
 // DAC block: codes against the model, bus write order and timing, pad strobes, trips
+#include <algorithm>
 #include <cmath>
 #include <deque>
 #include <map>
@@ -17,6 +18,9 @@ static const uint32_t ANY_CODE = 0xFFFFFFFF;
 #endif
 
 static const int CORES = 3, STREAMS = DAC_STREAMS, CHANNELS = 12, TRIPS = 8, STEP = 90;
+
+// Issue order of the shared code pipeline: the first channel of every bus, then the second, then the third
+static const int PRIORITY[CHANNELS] = {0, 3, 6, 9, 1, 4, 7, 10, 2, 5, 8, 11};
 
 static uint64_t operand_word(uint32_t operand) {
     return (uint64_t(operand >> 25 & 1) << 43) | (uint64_t(operand >> 17 & 0xFF) << 35) | (uint64_t(operand & 0x1FFFF) << 18);
@@ -83,13 +87,14 @@ public:
     std::map<long, std::pair<uint8_t, uint8_t>> out_events, step_events;
     double fault_rate = 0.02;
 
-    // T_dac: out_done to the write edge of the third channel of a bus. The writes of an out_done are
-    // in the pad registers from 6 cycles after the out_done cycle up to T_dac - 1 cycles after it.
-    int tdac = 9;
+    // T_dac: out_done to the last write edge of its writes, on any bus. The writes of an out_done
+    // are in the pad registers from 6 cycles after the out_done cycle up to T_dac - 1 cycles after it.
+    int tdac = 18;
     static long first_latency() { return 6; }
     long last_origin[4] = {-1, -1, -1, -1};
     int last_channel[4] = {0, 0, 0, 0};
     std::set<long> same_cycle;  // out_done cycles of a core that presented a signal in that cycle
+    std::set<long> requeued;    // out_done cycles with a settings write landing among their operands
     double worst_edge = 0, worst_edge_same = 0;
     long late_steps = 0, gain_writes = 0;
 
@@ -106,6 +111,13 @@ public:
         long origin;
     };
     std::deque<PadWrite> pad_expected[4];
+
+    // Writes caused by an out_done, for the directed cases
+    struct Written {
+        int channel;
+        long cycle, origin;
+    };
+    std::vector<Written> written;
     long code_kinds[3] = {0, 0, 0};
     long block_writes = 0, codes_checked = 0, pad_strobes = 0, trip_checks = 0, ties = 0;
 
@@ -196,6 +208,7 @@ public:
                 last_channel[b] = i;
             }
             pad_expected[b].push_back({i, data, cycle + 1, e.origin});
+            if (e.origin >= 0) written.push_back({ch, cycle + 1, e.origin});
             if (e.code != ANY_CODE) {
                 codes_checked++;
                 if (!e.safe) code_kinds[data == 0 ? 0 : data == 16383 ? 2 : 1]++;
@@ -249,7 +262,7 @@ public:
                         "bus %d data 0x%04x at the strobe, expected 0x%04x", b, field(dut->dac_data, b, 14), e.code);
 
             // The strobe rises at the falling clock edge in the middle of its pad cycle
-            if (e.origin >= 0) {
+            if (e.origin >= 0 && !requeued.count(e.origin)) {
                 double edge = double(cycle - e.origin) + 0.5;
                 double &worst = same_cycle.count(e.origin) ? worst_edge_same : worst_edge;
                 if (edge > worst) worst = edge;
@@ -318,10 +331,11 @@ public:
         dut->step_fault = late_fault;
 
         // Writes due from this cycle's strobes, in channel order per bus. A signal presented in
-        // the out_done cycle itself may delay them by a cycle.
+        // the out_done cycle itself, or a settings write that sends one operand round again, may
+        // delay them by a cycle.
         for (int c = 0; c < CORES; c++) {
             if (!(done >> c & 1)) continue;
-            bool relaxed = same_cycle.count(cycle) != 0;
+            bool relaxed = same_cycle.count(cycle) != 0 || requeued.count(cycle) != 0;
             for (int b = 0; b < 4; b++) {
                 long slot = cycle + tdac - 1 + (relaxed ? 1 : 0);
                 for (int i = 0; i < 3; i++) {
@@ -361,6 +375,17 @@ public:
     bool last_safe[CHANNELS] = {};
     bool fresh[CHANNELS] = {};
     uint32_t last_code[CHANNELS] = {};
+
+    // Pad cycle of each channel's write for the out_done in cycle origin, counted from it, or -1
+    std::vector<long> pad_offsets(long origin) {
+        std::vector<long> at(CHANNELS, -1);
+        for (const Written &w : written)
+            if (w.origin == origin) {
+                check.check(at[w.channel] < 0, "channel %d written twice for the out_done in cycle %ld", w.channel, origin);
+                at[w.channel] = w.cycle - origin;
+            }
+        return at;
+    }
 
     void expect_write(int ch, uint32_t code, long due, bool safe, const char *why, long origin = -1) {
         expected[ch].push_back({code, safe, due, why, origin});
@@ -480,7 +505,7 @@ int main(int argc, char **argv) {
     Bench bench;
     bench.random.seed(uint64_t(plusarg(argc, argv, "seed", 5)));
     long steps = plusarg(argc, argv, "steps", 3000);
-    bench.tdac = int(plusarg(argc, argv, "tdac", 9));
+    bench.tdac = int(plusarg(argc, argv, "tdac", 18));
     bench.trip_latency = int(plusarg(argc, argv, "trip_latency", 8));
     Checker &check = bench.check;
     bench.clocks->at(30000, [&] {
@@ -602,6 +627,162 @@ int main(int argc, char **argv) {
     bench.run(STEP * 2);
     for (int ch = 0; ch < CHANNELS; ch++)
         check.check(bench.expected[ch].empty(), "channel %d: %zu writes never came", ch, bench.expected[ch].size());
+
+    // Directed cases of the shared code pipeline, from a quiet block. Channel ch selects a signal of
+    // its core on stream ch % STREAMS, so channels on one stream share the signal.
+    bench.safe_state = false;
+    bench.dut->safe_state = 0;
+    bench.core_fault = 0;
+    bench.dut->core_fault = 0;
+    bench.run(STEP);
+    double random_edge = bench.worst_edge;
+
+    auto point = [&](int ch, int core) {
+        Channel &c = bench.channels[ch];
+        c.select = uint32_t(core << 6 | (4 + 5 * (ch % STREAMS) + core));
+        c.gain = operand(120, 140);
+        c.offset = operand(100, 140);
+        uint32_t base = 0x020000 + 0x20 * uint32_t(ch);
+        bench.access(true, base + 0x0, c.select);
+        bench.fresh[ch] = false;
+        bench.access(true, base + 0x4, c.gain);
+        bench.access(true, base + 0x8, c.offset);
+    };
+    auto present = [&](long at, int core) {
+        std::set<int> streams;
+        for (int ch = 0; ch < CHANNELS; ch++) {
+            const Channel &c = bench.channels[ch];
+            if (int(c.select >> 6) == core && streams.insert(ch % STREAMS).second)
+                bench.beats[at].push_back({core, ch % STREAMS, int(c.select & 63), bench.value_for(c)});
+        }
+    };
+    auto last_edge = [](const std::vector<long> &at) { return double(*std::max_element(at.begin(), at.end())) + 0.5; };
+
+    // Worst case: all twelve channels on signals of core 0 from the cycle before its out_done. They
+    // enter the pipeline in cycles 1 to 12, so the third channels of buses 0 to 3 are at the pads in
+    // cycles 14 to 17 and the last edge is at T_dac - 0.5.
+    for (int ch = 0; ch < CHANNELS; ch++) point(ch, 0);
+    long worst_done = bench.cycle + 10;
+    present(worst_done - 1, 0);
+    bench.out_events[worst_done].first |= 1;
+    bench.run(40);
+    std::vector<long> worst = bench.pad_offsets(worst_done);
+    for (int ch = 0; ch < CHANNELS; ch++) check.check(worst[ch] >= 0, "worst case: channel %d not written", ch);
+    for (int b = 0; b < 4; b++)
+        check.check(worst[3 * b + 2] == Bench::first_latency() + 8 + b,
+                    "worst case: bus %d third channel at the pad in cycle %ld after out_done, expected %ld", b,
+                    worst[3 * b + 2], Bench::first_latency() + 8 + b);
+    check.check(last_edge(worst) == double(bench.tdac) - 0.5, "worst case: last write edge %.1f cycles after out_done, expected %.1f",
+                last_edge(worst), double(bench.tdac) - 0.5);
+
+    // Issue order at the pads. Along the priority order every write is later than the one before, so
+    // each bus's first channel goes before any bus's third channel, and a bus keeps channel order.
+    auto check_order = [&](const char *name, const std::vector<long> &at) {
+        int previous = -1;
+        for (int ch : PRIORITY) {
+            if (at[ch] < 0) continue;
+            if (previous >= 0)
+                check.check(at[ch] > at[previous], "%s: channel %d at the pad in cycle %ld, not after channel %d in cycle %ld",
+                            name, ch, at[ch], previous, at[previous]);
+            previous = ch;
+        }
+        for (int first = 0; first < CHANNELS; first += 3)
+            for (int third = 2; third < CHANNELS; third += 3)
+                if (at[first] >= 0 && at[third] >= 0)
+                    check.check(at[first] < at[third], "%s: first channel %d in cycle %ld, third channel %d in cycle %ld",
+                                name, first, at[first], third, at[third]);
+        for (int ch = 0; ch < CHANNELS; ch++)
+            for (int later = ch + 1; later < ch - ch % 3 + 3; later++)
+                if (at[ch] >= 0 && at[later] >= 0)
+                    check.check(at[ch] < at[later], "%s: bus %d writes channel %d in cycle %ld, channel %d in cycle %ld",
+                                name, ch / 3, ch, at[ch], later, at[later]);
+    };
+    check_order("worst case", worst);
+
+    // Six channels captured together, with the other six on core 2 and silent: the order 3, 9, 1,
+    // 4, 10, 2 rather than channel order
+    const int some[] = {1, 2, 3, 4, 9, 10};
+    for (int ch = 0; ch < CHANNELS; ch++) point(ch, 2);
+    for (int ch : some) point(ch, 1);
+    long some_done = bench.cycle + 10;
+    present(some_done - 1, 1);
+    bench.out_events[some_done].first |= 2;
+    bench.run(40);
+    std::vector<long> some_at = bench.pad_offsets(some_done);
+    for (int ch : some) check.check(some_at[ch] >= 0, "six channels: channel %d not written", ch);
+    check_order("six channels", some_at);
+
+    // Each bus's third channel on core 0, second on core 1 and first on core 2, with their out_done
+    // one cycle apart in that order. Core 0's channels are the last in the priority order, so its
+    // last write edge reaches T_dac - 0.5 while the other two come in between.
+    for (int ch = 0; ch < CHANNELS; ch++) point(ch, 2 - ch % 3);
+    long split_done = bench.cycle + 10;
+    for (int c = 0; c < CORES; c++) {
+        present(split_done + c - 1, c);
+        bench.out_events[split_done + c].first |= uint8_t(1 << c);
+    }
+    bench.run(40);
+    double split_edge[CORES];
+    for (int c = 0; c < CORES; c++) {
+        std::vector<long> at = bench.pad_offsets(split_done + c);
+        for (int ch = 2 - c; ch < CHANNELS; ch += 3) check.check(at[ch] >= 0, "split cores: channel %d not written", ch);
+        split_edge[c] = last_edge(at);
+        check.check(split_edge[c] <= double(bench.tdac) - 0.5, "split cores: last write edge of core %d %.1f cycles after its out_done",
+                    c, split_edge[c]);
+    }
+    check.check(split_edge[0] == double(bench.tdac) - 0.5, "split cores: last write edge of core 0 %.1f cycles after out_done, expected %.1f",
+                split_edge[0], double(bench.tdac) - 0.5);
+
+    // The worst case again, with a GAIN write to channel 9 that lands after channel 9 has entered the
+    // pipeline and before it is written. Only channel 9 goes round again, so it writes the code of its
+    // new gain and every other write is at most one cycle later than in the worst case.
+    const int requeue_channel = 9;
+    const double requeue_value = 3000.25;
+    for (int ch = 0; ch < CHANNELS; ch++) point(ch, 0);
+    Channel &requeue = bench.channels[requeue_channel];
+    requeue.gain = 0x0FE0000;
+    requeue.offset = 0;
+    bench.access(true, 0x020000 + 0x20 * requeue_channel + 0x4, requeue.gain);
+    bench.access(true, 0x020000 + 0x20 * requeue_channel + 0x8, requeue.offset);
+    long requeue_done = bench.cycle + 10;
+    present(requeue_done - 1, 0);
+    for (auto &beat : bench.beats[requeue_done - 1])
+        if (beat.index == int(requeue.select & 63)) beat.value = kh_double_to_word(requeue_value);
+    bench.out_events[requeue_done].first |= 1;
+    bench.requeued.insert(requeue_done);
+
+    // The bus request goes out in cycle 3 after out_done
+    bench.run(requeue_done + 2 - bench.cycle);
+    uint32_t old_code = Bench::code_of(kh_double_to_word(requeue_value), requeue);
+    requeue.gain = 0x0FF0000;
+    uint32_t new_code = Bench::code_of(kh_double_to_word(requeue_value), requeue);
+    check.check(old_code != new_code, "gain write: codes %u and %u do not tell the gains apart", old_code, new_code);
+    for (Expected &e : bench.expected[requeue_channel])
+        if (e.origin == requeue_done) e.code = new_code;
+    bench.access(true, 0x020000 + 0x20 * requeue_channel + 0x4, requeue.gain);
+    bench.run(40);
+    std::vector<long> requeue_at = bench.pad_offsets(requeue_done);
+    uint32_t requeue_code = bench.last_code[requeue_channel];
+    check.check(requeue_at[requeue_channel] >= 0 && requeue_code == new_code,
+                "gain write: channel %d wrote %u, expected %u of the new gain", requeue_channel, requeue_code, new_code);
+    for (int ch = 0; ch < CHANNELS; ch++)
+        if (ch != requeue_channel)
+            check.check(requeue_at[ch] >= worst[ch] && requeue_at[ch] <= worst[ch] + 1,
+                        "gain write: channel %d at the pad in cycle %ld after out_done, %ld in the worst case", ch,
+                        requeue_at[ch], worst[ch]);
+
+    // The next out_done writes the new gain's code from a new value
+    long next_done = bench.cycle + 10;
+    present(next_done - 1, 0);
+    bench.out_events[next_done].first |= 1;
+    bench.run(40);
+    uint32_t next_code = Bench::code_of(bench.kept[0][requeue.select & 63], requeue);
+    check.check(bench.pad_offsets(next_done)[requeue_channel] >= 0 && bench.last_code[requeue_channel] == next_code,
+                "gain write: channel %d wrote %u at the next out_done, expected %u", requeue_channel,
+                bench.last_code[requeue_channel], next_code);
+
+    for (int ch = 0; ch < CHANNELS; ch++)
+        check.check(bench.expected[ch].empty(), "channel %d: %zu writes never came", ch, bench.expected[ch].size());
     check.check(bench.pad_strobes == bench.block_writes, "%ld pad strobes for %ld block writes", bench.pad_strobes,
                 bench.block_writes);
     check.check(bench.ties > 100 && bench.trip_checks > 1000, "too few ties (%ld) or trip checks (%ld)", bench.ties,
@@ -653,9 +834,21 @@ int main(int argc, char **argv) {
            "%ld pad strobes, %ld trip checks\n",
            steps, bench.codes_checked, bench.code_kinds[0], bench.code_kinds[1], bench.code_kinds[2], bench.ties,
            bench.pad_strobes, bench.trip_checks);
-    printf("dac_tb: out_done to the last write edge of a bus %.1f cycles (T_dac %d), %.1f with a signal presented in the "
-           "out_done cycle (%zu such steps, %ld late steps)\n",
-           bench.worst_edge, bench.tdac, bench.worst_edge_same, bench.same_cycle.size(), bench.late_steps);
+    printf("dac_tb: worst case, third channels at the pads in cycles %ld %ld %ld %ld, last write edge %.1f\n", worst[2], worst[5],
+           worst[8], worst[11], last_edge(worst));
+    printf("dac_tb: six channels at the pads in cycles");
+    for (int ch : some) printf(" %ld (channel %d)", some_at[ch], ch);
+    printf("\n");
+    printf("dac_tb: split cores, last write edges %.1f %.1f %.1f after their out_done\n", split_edge[0], split_edge[1],
+           split_edge[2]);
+    printf("dac_tb: gain write in flight, channel %d at the pad in cycle %ld (%ld in the worst case) with code %u (old gain %u, "
+           "new %u),", requeue_channel, requeue_at[requeue_channel], worst[requeue_channel], requeue_code, old_code, new_code);
+    for (int ch = 0; ch < CHANNELS; ch++)
+        if (ch != requeue_channel) printf(" %+ld", requeue_at[ch] - worst[ch]);
+    printf(" for the others\n");
+    printf("dac_tb: out_done to the last write edge %.1f cycles (T_dac %d, %.1f in the random steps), %.1f with a signal "
+           "presented in the out_done cycle (%zu such steps, %ld late steps)\n",
+           bench.worst_edge, bench.tdac, random_edge, bench.worst_edge_same, bench.same_cycle.size(), bench.late_steps);
     check.check(bench.worst_edge == double(bench.tdac) - 0.5, "worst write edge %.1f cycles after out_done, expected %.1f",
                 bench.worst_edge, double(bench.tdac) - 0.5);
     check.check(bench.same_cycle.size() > 5 && bench.gain_writes > 10,
