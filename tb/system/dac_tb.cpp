@@ -118,6 +118,14 @@ public:
         long cycle, origin;
     };
     std::vector<Written> written;
+
+    // Every block write with its data, whatever the write expected
+    struct Logged {
+        int channel;
+        uint32_t code;
+        long cycle;
+    };
+    std::vector<Logged> pad_log;
     long code_kinds[3] = {0, 0, 0};
     long block_writes = 0, codes_checked = 0, pad_strobes = 0, trip_checks = 0, ties = 0;
 
@@ -209,6 +217,7 @@ public:
             }
             pad_expected[b].push_back({i, data, cycle + 1, e.origin});
             if (e.origin >= 0) written.push_back({ch, cycle + 1, e.origin});
+            pad_log.push_back({ch, data, cycle + 1});
             if (e.code != ANY_CODE) {
                 codes_checked++;
                 if (!e.safe) code_kinds[data == 0 ? 0 : data == 16383 ? 2 : 1]++;
@@ -781,6 +790,87 @@ int main(int argc, char **argv) {
                 "gain write: channel %d wrote %u at the next out_done, expected %u", requeue_channel,
                 bench.last_code[requeue_channel], next_code);
 
+    // The worst case with a fault at step_done while the buses still owe codes of the out_done.
+    // Every channel must write its own code in the cycle of the worst case and its safe code
+    // after it, and a safe write may take only a cycle that no code of the step uses. The
+    // forced converter's step_done comes 10 cycles after out_done. At 11 the first safe write
+    // could reach the pads in cycle 17, the cycle of channel 11's code. From 14 on nothing is
+    // owed when the fault arrives.
+    const int late_phases[] = {10, 11, 12, 13, 14};
+    std::map<int, double> late_code_edge, late_safe_first, late_safe_last;
+    for (int ch = 0; ch < CHANNELS; ch++) point(ch, 0);
+    for (int phase : late_phases) {
+        bench.core_fault = 0;
+        bench.dut->core_fault = 0;
+
+        // Safe codes apart from the step's codes, so that each write tells which it is. The values
+        // are drawn first and presented once the safe codes are written.
+        const long drawn = -1000;
+        present(drawn, 0);
+        std::vector<Bench::Beat> values = bench.beats[drawn];
+        bench.beats.erase(drawn);
+        uint32_t step_code[CHANNELS];
+        for (int ch = 0; ch < CHANNELS; ch++) {
+            Channel &c = bench.channels[ch];
+            for (const auto &beat : values)
+                if (beat.index == int(c.select & 63)) step_code[ch] = Bench::code_of(beat.value, c);
+            c.safe = (step_code[ch] + 0x2000 + uint32_t(ch)) & 0x3FFF;
+            bench.access(true, 0x020000 + 0x20 * uint32_t(ch) + 0xC, c.safe);
+        }
+        long late_done = bench.cycle + 10;
+        bench.beats[late_done - 1] = values;
+        bench.out_events[late_done].first |= 1;
+        bench.step_events[late_done + phase].first |= 1;
+        bench.step_events[late_done + phase].second |= 1;
+        size_t logged = bench.pad_log.size();
+        bench.run(60);
+        for (int ch = 0; ch < CHANNELS; ch++)
+            check.check(bench.expected[ch].empty(), "late fault at %d: channel %d, %zu writes never came", phase, ch,
+                        bench.expected[ch].size());
+
+        // Writes of each channel in pad order, as offsets from out_done
+        std::vector<std::vector<std::pair<long, uint32_t>>> seen(CHANNELS);
+        for (size_t k = logged; k < bench.pad_log.size(); k++) {
+            const Bench::Logged &w = bench.pad_log[k];
+            seen[w.channel].push_back({w.cycle - late_done, w.code});
+        }
+
+        double code_edge = 0, safe_first = -1, safe_last = 0;
+        for (int ch = 0; ch < CHANNELS; ch++) {
+            const auto &at = seen[ch];
+            const Channel &c = bench.channels[ch];
+            if (!check.check(at.size() == 2, "late fault at %d: channel %d wrote %zu times, expected its code and then its safe code",
+                             phase, ch, at.size()))
+                continue;
+            check.check(at[0].second == step_code[ch],
+                        "late fault at %d: channel %d first wrote %u in cycle %ld, expected the step's code %u (safe code %u)",
+                        phase, ch, at[0].second, at[0].first, step_code[ch], c.safe);
+            check.check(at[0].first == worst[ch] && double(at[0].first) + 0.5 <= double(bench.tdac) - 0.5,
+                        "late fault at %d: channel %d code at the pad in cycle %ld after out_done, %ld without the fault",
+                        phase, ch, at[0].first, worst[ch]);
+            check.check(at[1].second == c.safe && at[1].first > at[0].first,
+                        "late fault at %d: channel %d wrote %u in cycle %ld after its code, expected its safe code %u", phase,
+                        ch, at[1].second, at[1].first, c.safe);
+            code_edge = std::max(code_edge, double(at[0].first) + 0.5);
+            if (safe_first < 0 || double(at[1].first) + 0.5 < safe_first) safe_first = double(at[1].first) + 0.5;
+            safe_last = std::max(safe_last, double(at[1].first) + 0.5);
+        }
+
+        // Bus cycles that the step's codes take without the fault stay theirs
+        for (int ch = 0; ch < CHANNELS; ch++)
+            for (const auto &w : seen[ch])
+                if (w.second == bench.channels[ch].safe)
+                    for (int owner = 3 * (ch / 3); owner < 3 * (ch / 3) + 3; owner++)
+                        check.check(w.first != worst[owner],
+                                    "late fault at %d: safe write of channel %d in cycle %ld, the cycle of channel %d's code",
+                                    phase, ch, w.first, owner);
+        late_code_edge[phase] = code_edge;
+        late_safe_first[phase] = safe_first;
+        late_safe_last[phase] = safe_last;
+    }
+    bench.core_fault = 0;
+    bench.dut->core_fault = 0;
+
     for (int ch = 0; ch < CHANNELS; ch++)
         check.check(bench.expected[ch].empty(), "channel %d: %zu writes never came", ch, bench.expected[ch].size());
     check.check(bench.pad_strobes == bench.block_writes, "%ld pad strobes for %ld block writes", bench.pad_strobes,
@@ -846,6 +936,9 @@ int main(int argc, char **argv) {
     for (int ch = 0; ch < CHANNELS; ch++)
         if (ch != requeue_channel) printf(" %+ld", requeue_at[ch] - worst[ch]);
     printf(" for the others\n");
+    for (int phase : late_phases)
+        printf("dac_tb: fault at step_done %d cycles after out_done, last code edge %.1f, safe write edges %.1f to %.1f\n",
+               phase, late_code_edge[phase], late_safe_first[phase], late_safe_last[phase]);
     printf("dac_tb: out_done to the last write edge %.1f cycles (T_dac %d, %.1f in the random steps), %.1f with a signal "
            "presented in the out_done cycle (%zu such steps, %ld late steps)\n",
            bench.worst_edge, bench.tdac, random_edge, bench.worst_edge_same, bench.same_cycle.size(), bench.late_steps);
