@@ -809,7 +809,7 @@ int main(int argc, char **argv) {
         present(drawn, 0);
         std::vector<Bench::Beat> values = bench.beats[drawn];
         bench.beats.erase(drawn);
-        uint32_t step_code[CHANNELS];
+        std::vector<uint32_t> step_code(CHANNELS, ANY_CODE);
         for (int ch = 0; ch < CHANNELS; ch++) {
             Channel &c = bench.channels[ch];
             for (const auto &beat : values)
