@@ -475,6 +475,7 @@ RAMs, each core's band holding its 47 and 57).
      - DAC unit testbench: worst write edge with the twelve channels on one
        core, a fault at ``step_done`` 10 cycles after ``out_done``; compiler
        admission tests; top-level phase test
-     - partly met: 17.5 reached and not exceeded with the twelve channels on
-       one core, and the late fault passes, both on a copy of the unit
-       testbench; the committed testbench reaches 15.5 (``runs/dac-shared.md``)
+     - met: the unit testbench's directed cases reach 17.5 and never exceed
+       it with the twelve channels on one core, and with a fault at
+       ``step_done`` 10 to 14 cycles after ``out_done`` every channel writes
+       its code in its own cycle before its safe code (``make tbu-dac``)

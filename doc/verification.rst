@@ -835,6 +835,18 @@ line is compared at cycle 85 of every step with its enabled causes, the
 comparator taking ``RNE18`` of the signal against the limits with every zero
 equal. ``CODE`` must read back the last code written.
 
+Four directed cases follow the random steps. In the worst case all twelve
+channels select signals of one core presented in the cycle before
+``out_done``; the third channels of buses 0 to 3 must reach the pads 14 to 17
+cycles after it and the last write edge must be at exactly ``T_dac - 0.5``.
+The same setup checks the issue order at the pads, six channels captured
+together, the three cores with their ``out_done`` one cycle apart, and a
+``GAIN`` write to channel 9 while its operand is in the pipeline. It is then
+run with a fault at ``step_done`` 10 to 14 cycles after ``out_done``: every
+channel must write the step's code in the cycle it takes without the fault
+and then its safe code, and no safe write may take a cycle that a code of the
+step uses on its bus.
+
 The first code after a ``SELECT`` write is not compared when the channel has
 not yet seen its new signal presented, because the page does not say what a
 channel holds before then.
