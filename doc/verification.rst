@@ -824,8 +824,9 @@ presented on the channel's signal before ``out_done``. The values cover
 zero, overflow of the rounding to an operand, negative sums, ties of the
 rounding to an integer (gain 1, offset 0, ``y = n + 1/2``), ties of the
 rounding to an operand and values exactly on a trip limit. A bus writes its
-channels one per cycle in channel order, and the first channel of a bus must
-be in the pad register 14 cycles after the ``out_done`` cycle. At the pads,
+channels one per cycle in channel order, and every write of an ``out_done``
+must be in the pad register from 6 to ``T_dac - 1`` cycles after the
+``out_done`` cycle. At the pads,
 the data lines hold the code for the whole cycle and the write clock rises
 at the falling edge of the solver clock. A fault at ``out_done`` writes the
 safe codes, a fault at ``step_done`` writes them when the last write of the
