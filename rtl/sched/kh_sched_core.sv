@@ -215,20 +215,36 @@ module kh_sched_core
     logic do_write;
     assign do_write = access && !refuse && bus_we;
 
+    // A source read is acknowledged a cycle after its access, with the read
+    // that the source unit registered in the access cycle. Its phase adder
+    // then has a cycle of its own.
+    logic source_late;
+    logic [31:0] source_read_late;
+
     always_ff @(posedge clk) begin
         bus_ack <= 1'b0;
         bus_err <= 1'b0;
+        source_late <= 1'b0;
         wait_count <= bus_pending && !stall && !access ? wait_count + 2'd1 : 2'd0;
         if (bus_req && mine) bus_pending <= 1'b1;
         if (access) begin
             bus_pending <= 1'b0;
+            if (is_source && !bus_we) begin
+                source_late <= 1'b1;
+            end else begin
+                bus_ack <= 1'b1;
+                bus_err <= refuse;
+                bus_rdata <= bus_we || refuse ? 32'd0 : program_stage | read_data;
+            end
+        end
+        if (source_late) begin
             bus_ack <= 1'b1;
-            bus_err <= refuse;
-            bus_rdata <= bus_we || refuse ? 32'd0 : program_stage | read_data;
+            bus_rdata <= source_read_late;
         end
         if (rst_ctl) begin
             bus_pending <= 1'b0;
             bus_ack <= 1'b0;
+            source_late <= 1'b0;
             wait_count <= '0;
         end
     end
@@ -1369,7 +1385,8 @@ module kh_sched_core
         .clk, .rst_cfg, .clear(clearing), .clear_index(clear_index[2:0]),
         .write(source_write), .writing(bus_we), .index(source_index), .field(source_field), .first(step_first),
         .data(write_data),
-        .pair(constant_write), .read_data(source_read), .hold(source_wait), .hold_at_go(source_wait_go), .go,
+        .pair(constant_write), .read_data(source_read), .read_late(source_read_late),
+        .hold(source_wait), .hold_at_go(source_wait_go), .go,
         .issue_source(now_word.n_source), .amplitude(source_amplitude),
         .offset(source_offset),
         .result_valid(n_next_source), .result_source(n_next_tag[2:0]), .result_sine(source_sine),
@@ -1571,8 +1588,7 @@ module kh_sched_core
             REG_HEADER: fixed_read = {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
             default: fixed_read = '0;
         endcase
-        read_data = half_of(pair_read, offset[2]) | fixed_read | ({32{is_mirror}} & mirror_rdata) |
-                    ({32{is_source}} & source_read);
+        read_data = half_of(pair_read, offset[2]) | fixed_read | ({32{is_mirror}} & mirror_rdata);
     end
 
     always_ff @(posedge clk) program_stage <= {32{is_program}} & program_read;
@@ -1583,7 +1599,8 @@ module kh_sched_core
                               l_sign_valid, l_sign_tag, l_sign_positive, l_out_tag[3:1], cfg_p, use_m,
                               rcp_ready, l_ready, rcp_tag, n_out_tag[4:3],
                               n_out_tag[12:6], n_out_tag[2:0], l_out_tag[21:15], l_out_tag[13:8],
-                              n_next_tag[18:13], n_next_tag[4:3], l_next_tag[32:23], l_next_tag[7:2], l_next_tag[0]};
+                              n_next_tag[18:13], n_next_tag[4:3], l_next_tag[32:23], l_next_tag[7:2], l_next_tag[0],
+                              source_read};
 
 `ifndef SYNTHESIS
     // Timing rules of the microprogram, checked as the core runs it

@@ -19,6 +19,7 @@ module kh_sched_sources
     input  logic [31:0] data,
     input  word_t pair,
     output logic [31:0] read_data,
+    output logic [31:0] read_late,
     output logic hold,
     output logic hold_at_go,
 
@@ -160,16 +161,39 @@ module kh_sched_sources
     assign hold = !writing && (back_busy || result_valid);
     assign hold_at_go = writing && field == 3'd6 && mode[index];
 
+    logic [31:0] field_read;
     always_comb begin
         case (field)
-            3'd0: read_data = {31'd0, mode[index]};
-            3'd1: read_data = constant[31:0];
-            3'd2: read_data = {20'd0, constant[43:32]};
-            3'd3: read_data = {6'd0, bus_amplitude};
-            3'd4: read_data = {6'd0, bus_offset};
-            3'd5: read_data = back_sum;
-            3'd6: read_data = back_increment;
-            default: read_data = '0;
+            3'd0: field_read = {31'd0, mode[index]};
+            3'd1: field_read = constant[31:0];
+            3'd2: field_read = {20'd0, constant[43:32]};
+            3'd3: field_read = {6'd0, bus_amplitude};
+            3'd4: field_read = {6'd0, bus_offset};
+            3'd5: field_read = back_phase;
+            3'd6: field_read = back_increment;
+            default: field_read = '0;
         endcase
     end
+    assign read_data = field == 3'd5 ? back_sum : field_read;
+
+    // Read of the previous cycle
+    // The core acknowledges a source read a cycle after its access, so the
+    // phase adder of the read runs in that cycle, behind registered operands.
+    logic [31:0] late_base, late_increment;
+    always_ff @(posedge clk) begin
+        late_base <= field_read;
+        late_increment <= field == 3'd5 && (back_busy || owed[index]) ? back_increment : '0;
+    end
+    assign read_late = late_base + late_increment;
+
+`ifndef SYNTHESIS
+    logic [31:0] read_before;
+    logic read_before_valid;
+    always_ff @(posedge clk) begin
+        read_before <= read_data;
+        read_before_valid <= !rst_cfg;
+        if (read_before_valid && read_late != read_before)
+            $error("kh_sched_sources: late read %h differs from the read %h of the cycle before", read_late, read_before);
+    end
+`endif
 endmodule
