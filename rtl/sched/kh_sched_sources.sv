@@ -76,12 +76,13 @@ module kh_sched_sources
     assign result_sine = mode[result_source];
 
     // Write-back choice
-    // An owing source whose increment is being written goes first, so that
-    // it is written back in the same cycle with the old increment. The
-    // lowest owing source is registered with the owed bits.
-    logic [2:0] lowest, target;
+    // The lowest owing source is written back first. It is registered with
+    // the owed bits, so the write-back address comes from a register. An
+    // increment write to an owing source waits until that source is the
+    // target, and its write-back then takes the old increment in the same
+    // cycle.
+    logic [2:0] target;
     logic busy;
-    assign target = field == 3'd6 && owed[index] ? index : lowest;
 
     // A read held to cycle 1 of a step takes the bus copy from the write-back
     // for that cycle, so that it never waits into the next source lock.
@@ -138,27 +139,27 @@ module kh_sched_sources
         if (write && field == 3'd0) mode[index] <= data[0];
         owed <= owed_next;
         busy <= owed_next != '0;
-        lowest <= '0;
+        target <= '0;
         for (int i = 7; i >= 0; i--)
-            if (owed_next[i]) lowest <= 3'(i);
+            if (owed_next[i]) target <= 3'(i);
 
         if (rst_cfg) begin
             mode <= '0;
             owed <= '0;
             busy <= 1'b0;
-            lowest <= '0;
+            target <= '0;
         end
     end
 
     // Bus
     // A source is marked only at the end of the cycle of go, so an increment
     // write to a sine source waits that cycle to keep the old increment for
-    // its advance. A read waits while the datapath or the write-back has its
-    // port, and the datapath takes the constants port a cycle ahead of its
-    // result. The waits that depend on go and on the issue of a source
+    // its advance, and later ones wait for the cycle of its write-back. A
+    // read waits while the datapath or the write-back has its port, and the
+    // datapath takes the constants port a cycle ahead of its result. The waits that depend on go and on the issue of a source
     // operation are left to the core, which keeps go at the end of its bus
     // logic.
-    assign hold = !writing && (back_busy || result_valid);
+    assign hold = writing ? field == 3'd6 && owed[index] && target != index : back_busy || result_valid;
     assign hold_at_go = writing && field == 3'd6 && mode[index];
 
     logic [31:0] field_read;
