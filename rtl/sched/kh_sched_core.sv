@@ -602,10 +602,15 @@ module kh_sched_core
         end
     end
 
-    // The clear writes zero into all nine registers
-    always_comb begin
-        for (int i = 0; i < 9; i++) ucode_we[i] = clearing || (do_write && is_program && 4'(i) == ucode_reg);
-        ucode_waddr = clearing ? clear_index : bus_ucode_addr;
+    // The clear writes zero into all nine registers. Every write lands a
+    // cycle after its access, from registers, because the bus access cone
+    // would otherwise reach all eight EBRs. The word of a shared lane is the
+    // one read ahead, which the port reads again in the access cycle.
+    logic [31:0] ucode_wdata;
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 9; i++) ucode_we[i] <= clearing || (do_write && is_program && 4'(i) == ucode_reg);
+        ucode_waddr <= clearing ? clear_index : bus_ucode_addr;
+        ucode_wdata <= write_data;
     end
 
     // A bus or CRC read of one register clears the outputs of the other EBRs,
@@ -622,7 +627,7 @@ module kh_sched_core
     end
 
     kh_sched_ucode microprogram (
-        .clk, .we(ucode_we), .waddr(ucode_waddr), .wdata(write_data),
+        .clk, .we(ucode_we), .waddr(ucode_waddr), .wdata(ucode_wdata),
         .re(ucode_re), .rd_clear(column_clear), .raddr(ucode_raddr), .rdata(ucode_rdata)
     );
 
