@@ -1079,10 +1079,13 @@ module kh_sched_core
                 (|op_value[16:0]) || op_value[18]};
     endfunction
 
-    // Carry of a round-up into bit i of exponent and fraction
-    function automatic logic [24:0] carry_run(input logic [24:0] bits);
+    // Carry of a round-up into bit i of exponent and fraction, from the
+    // groups of four bits below i and the bits of its own group
+    function automatic logic [24:0] carry_run(input logic [24:0] bits, input logic [5:0] groups);
         logic [24:0] run;
-        for (int i = 0; i < 25; i++) run[i] = &(bits | ~((25'd1 << i) - 25'd1));
+        for (int i = 0; i < 25; i++)
+            run[i] = &(groups | ~((6'd1 << (i / 4)) - 6'd1)) &&
+                     &(bits | ~((25'd1 << i) - 25'd1) | ((25'd1 << (4 * (i / 4))) - 25'd1));
         return run;
     endfunction
 
@@ -1099,6 +1102,13 @@ module kh_sched_core
     logic op_up, op_kill;
     logic [24:0] op_carry;
 
+    // The groups are kept as nets, because the LUT mapper takes the
+    // state-store EBR for an early input and would chain the whole run
+    // behind it.
+    (* keep *) logic [5:0] op_group;
+    always_comb
+        for (int k = 0; k < 6; k++) op_group[k] = &op_next[18 + 4 * k +: 4];
+
     always_ff @(posedge clk) begin
         op_class <= '0;
         if (op_pick) begin
@@ -1111,7 +1121,7 @@ module kh_sched_core
         op_held <= sine_valid ? operand_value(sine_operand) : op_next;
         op_terms <= rne18_terms(op_next[42:0]);
         op_up <= op_next[17] && ((|op_next[16:0]) || op_next[18]);
-        op_carry <= carry_run(op_next[42:18]);
+        op_carry <= carry_run(op_next[42:18], op_group);
         op_kill <= !sine_valid && (op_next[42:35] == 8'd0 || op_next[42:35] == 8'hff ||
                                    (op_next[42:35] == 8'hfe && (&op_next[34:17]) && ((|op_next[16:0]) || op_next[18])));
         if (rst_ctl) begin
