@@ -78,9 +78,8 @@ module kh_sched_sources
     // Write-back choice
     // The lowest owing source is written back first. It is registered with
     // the owed bits, so the write-back address comes from a register. An
-    // increment write to an owing source waits until that source is the
-    // target, and its write-back then takes the old increment in the same
-    // cycle.
+    // increment write waits until no source owes an advance, which keeps the
+    // owed bits off the wait and the bus access.
     logic [2:0] target;
     logic busy;
 
@@ -154,12 +153,12 @@ module kh_sched_sources
     // Bus
     // A source is marked only at the end of the cycle of go, so an increment
     // write to a sine source waits that cycle to keep the old increment for
-    // its advance, and later ones wait for the cycle of its write-back. A
-    // read waits while the datapath or the write-back has its port, and the
-    // datapath takes the constants port a cycle ahead of its result. The waits that depend on go and on the issue of a source
-    // operation are left to the core, which keeps go at the end of its bus
-    // logic.
-    assign hold = writing ? field == 3'd6 && owed[index] && target != index : back_busy || result_valid;
+    // its advance, and later ones wait for the write-back to end. A read
+    // waits while the datapath or the write-back has its port, and the
+    // datapath takes the constants port a cycle ahead of its result. The
+    // waits that depend on go and on the issue of a source operation are
+    // left to the core, which keeps go at the end of its bus logic.
+    assign hold = writing ? field == 3'd6 && busy : back_busy || result_valid;
     assign hold_at_go = writing && field == 3'd6 && mode[index];
 
     logic [31:0] field_read;
