@@ -171,8 +171,10 @@ module kh_sched_core
     // Source parameters are held from the first source operation of a step to its cycle 1
     logic source_lock, source_wait, source_wait_go, source_seq, now_source;
 
-    // A STATUS read waits out every cycle in which the step may finish
-    logic status_wait;
+    // A STATUS read waits out every cycle in which the step may finish. A
+    // read of W, J, Y or STATE waits out the commit as well, so that a read
+    // next to the finish returns the step that has just finished.
+    logic status_wait, finish_q;
 
     // Refusals and waits
     // W, J, ROW and UCODE come from EBRs, so their reads take a cycle more, as
@@ -195,6 +197,7 @@ module kh_sched_core
         if (program_dirty && halted && bus_we && offset == REG_CTRL && bus_wdata[0]) stall = 1'b1;
         if (rst_cfg || clearing) stall = 1'b1;
         if (!bus_we && offset == REG_STATUS && status_wait) stall = 1'b1;
+        if (!bus_we && (is_w || is_j || is_y || offset == REG_STATE) && (status_wait || finish_q)) stall = 1'b1;
     end
 
     // A ROW or UCODE read passes a register after the microprogram EBR, so it
@@ -1218,7 +1221,6 @@ module kh_sched_core
     // step_done, to keep the fault checks of the last results off the bank
     // bits. The next step's reads of word 0 are made after that cycle, so the
     // step program must end two cycles before the next step_start.
-    logic finish_q;
     logic [3:0] fault_q;
     always_ff @(posedge clk) begin
         finish_q <= finish && !rst_ctl;
