@@ -218,6 +218,14 @@ module kh_sched_core
     logic do_write;
     assign do_write = access && !refuse && bus_we;
 
+    // Configuration registers are written only while the core is halted, when
+    // most wait terms cannot hold, so their writes take an access formed from
+    // the few that can. It leaves the source and go terms out of the write
+    // enables of the mirrors, memories and registers.
+    logic config_access;
+    assign config_access = bus_pending && bus_we && halted && !crc_busy && !stale && !rst_cfg && !clearing &&
+                           wait_count >= 2'(is_program);
+
     // A source read is acknowledged a cycle after its access, with the read
     // that the source unit registered in the access cycle. Its phase adder
     // then has a cycle of its own.
@@ -265,10 +273,10 @@ module kh_sched_core
     endfunction
 
     logic table_write;
-    assign table_write = do_write && is_table;
+    assign table_write = config_access && is_table;
 
     always_ff @(posedge clk) begin
-        if (do_write) begin
+        if (config_access) begin
             if (offset == REG_CONFIG) begin
                 cfg_m <= bus_wdata[2:0];
                 cfg_p <= bus_wdata[6:4];
@@ -282,12 +290,14 @@ module kh_sched_core
                 hdr_step_len <= bus_wdata[22:16];
                 hdr_pro_len <= bus_wdata[29:24];
             end
-            if (offset == REG_INJECT) parity_inject <= bus_wdata[0];
             if (is_switch && !(offset[4] && offset[3])) begin
                 switch_kind[offset[6:5]][offset[4:2]] <= bus_wdata[1:0];
                 switch_line[offset[6:5]][offset[4:2]] <= gate_line(bus_wdata[0], bus_wdata[13:8]);
             end
             if (offset == REG_N_INIT) n_init <= bus_wdata & 32'h3f3f3f3f;
+        end
+        if (do_write) begin
+            if (offset == REG_INJECT) parity_inject <= bus_wdata[0];
             if (is_low) begin
                 low_word <= bus_wdata;
                 low_pair <= pair_id;
@@ -363,7 +373,7 @@ module kh_sched_core
     assign init_write = clearing ? '0 : joined_pair(bus_wdata[11:0], low_match ? low_word : init_mem[init_addr][31:0]);
 
     always_ff @(posedge clk) begin
-        if (clearing || (do_write && (is_j_init || is_w_init) && offset[2])) init_mem[init_addr] <= init_write;
+        if (clearing || (config_access && (is_j_init || is_w_init) && offset[2])) init_mem[init_addr] <= init_write;
     end
 
     // Load: j to entries 0 to 31, w to 40 to 43 and zero dw to 44 to 47
@@ -414,7 +424,7 @@ module kh_sched_core
             refreshing <= 1'b1;
             refresh_index <= '0;
         end
-        if (load_start || (do_write && (is_ucode || is_header))) uneven <= 1'b1;
+        if (load_start || (config_access && (is_ucode || is_header))) uneven <= 1'b1;
         if (refresh_done) uneven <= 1'b0;
         if (rst_ctl || rst_cfg) begin
             refreshing <= 1'b0;
@@ -611,7 +621,7 @@ module kh_sched_core
     // one read ahead, which the port reads again in the access cycle.
     logic [31:0] ucode_wdata;
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 9; i++) ucode_we[i] <= clearing || (do_write && is_program && 4'(i) == ucode_reg);
+        for (int i = 0; i < 9; i++) ucode_we[i] <= clearing || (config_access && is_program && 4'(i) == ucode_reg);
         ucode_waddr <= clearing ? clear_index : bus_ucode_addr;
         ucode_wdata <= write_data;
     end
@@ -810,7 +820,7 @@ module kh_sched_core
     logic [12:0] gterm_mem [16];
     logic [31:0] tie_mirror [16];
     assign is_mirror = is_switch || is_gterm || is_tie;
-    assign mirror_we = clearing || do_write;
+    assign mirror_we = clearing || config_access;
 
     always_comb begin
         mirror_addr = is_switch ? {1'b0, offset[6:2]} : {1'b1, is_tie, offset[5:2]};
@@ -1308,7 +1318,7 @@ module kh_sched_core
         // written word by word, so the prologue waits for the run command.
         if (crc_start) stale <= 1'b1;
         if (pro_start) program_dirty <= 1'b0;
-        if (do_write && (is_ucode || is_header)) program_dirty <= 1'b1;
+        if (config_access && (is_ucode || is_header)) program_dirty <= 1'b1;
         if (program_dirty && halted && bus_pending && bus_we && offset == REG_CTRL && bus_wdata[0]) stale <= 1'b1;
         if (finish && (step_faults | faults_now) != '0) stale <= 1'b1;
 
@@ -1317,7 +1327,7 @@ module kh_sched_core
             fault_code_held <= '0;
         end
         if (run_write && mismatch && halted && (!faulted || clear_write) && !halt_all) refused <= 1'b1;
-        if (do_write && (offset == REG_CONFIG || is_header)) refused <= 1'b0;
+        if (config_access && (offset == REG_CONFIG || is_header)) refused <= 1'b0;
         if (run_accept) running <= 1'b1;
         if (halt_write) begin
             if (in_step || pro_busy) halt_request <= 1'b1;
@@ -1620,6 +1630,12 @@ module kh_sched_core
                               source_read};
 
 `ifndef SYNTHESIS
+    // The configuration access against the full one
+    always_ff @(posedge clk)
+        if ((config_access && config_write) != (do_write && config_write))
+            $error("kh_sched_core: configuration write access %b, bus access %b", config_access && config_write,
+                   do_write && config_write);
+
     // Timing rules of the microprogram, checked as the core runs it
     int unsigned cycle;
     always_ff @(posedge clk) cycle <= cycle + 1;
