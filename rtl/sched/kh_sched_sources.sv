@@ -125,22 +125,32 @@ module kh_sched_sources
     assign sine_phase = phase + (owed[sine_source] ? increment : 32'd0);
 
     // Modes and owed advances
-    // A phase written in the cycle of go replaces the advanced one.
-    logic [7:0] owed_next;
+    // A phase written in the cycle of go replaces the advanced one. The bus
+    // write is decided late in the cycle, so the owed bits are formed with
+    // and without a phase write, and the write only chooses between them.
+    function automatic logic [2:0] lowest(input logic [7:0] bits);
+        lowest = '0;
+        for (int i = 7; i >= 0; i--)
+            if (bits[i]) lowest = 3'(i);
+    endfunction
+
+    (* keep *) logic [7:0] owed_kept, owed_written;
     always_comb begin
-        owed_next = owed;
-        if (advance) owed_next[target] = 1'b0;
-        if (go) owed_next = owed_next | mode;
-        if (phase_write) owed_next[index] = 1'b0;
+        owed_kept = owed;
+        if (back_busy) owed_kept[target] = 1'b0;
+        owed_written = owed;
+        if (go) begin
+            owed_kept = owed_kept | mode;
+            owed_written = owed_written | mode;
+        end
+        owed_written[index] = 1'b0;
     end
 
     always_ff @(posedge clk) begin
         if (write && field == 3'd0) mode[index] <= data[0];
-        owed <= owed_next;
-        busy <= owed_next != '0;
-        target <= '0;
-        for (int i = 7; i >= 0; i--)
-            if (owed_next[i]) target <= 3'(i);
+        owed <= phase_write ? owed_written : owed_kept;
+        busy <= phase_write ? owed_written != '0 : owed_kept != '0;
+        target <= phase_write ? lowest(owed_written) : lowest(owed_kept);
 
         if (rst_cfg) begin
             mode <= '0;
