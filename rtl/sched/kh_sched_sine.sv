@@ -42,6 +42,7 @@ module kh_sched_sine #(
     logic step_valid;
     logic signed [17:0] step;
     logic signed [18:0] step_base;
+    logic signed [19:0] step_negated;
     logic [9:0] step_fraction;
     logic [6:0] step_dest;
 
@@ -49,13 +50,16 @@ module kh_sched_sine #(
         step_valid <= read_valid && !rst;
         step <= 18'(read_high - read_low);
         step_base <= read_low;
+        step_negated <= -20'(read_low);
         step_fraction <= read_fraction;
         step_dest <= read_dest;
     end
 
     // Interpolation
+    // The sample is formed negated as well, so the magnitude after the
+    // register is a multiplexer rather than a carry chain.
     logic sample_valid;
-    logic signed [19:0] sample;
+    logic signed [19:0] sample, sample_negated;
     logic [6:0] sample_dest;
 
     always_ff @(posedge clk) begin
@@ -63,6 +67,7 @@ module kh_sched_sine #(
         scaled = step * $signed({1'b0, step_fraction});
         sample_valid <= step_valid && !rst;
         sample <= 20'(step_base) + 20'(scaled >>> 10);
+        sample_negated <= step_negated - 20'(scaled >>> 10);
         sample_dest <= step_dest;
     end
 
@@ -71,7 +76,7 @@ module kh_sched_sine #(
         logic [19:0] magnitude;
         logic [4:0] lead;
         logic [16:0] fraction;
-        magnitude = sample[19] ? 20'(-sample) : 20'(sample);
+        magnitude = sample[19] ? 20'(sample_negated) : 20'(sample);
         lead = 5'd0;
         for (int b = 0; b < 18; b++)
             if (magnitude[b]) lead = 5'(b);
