@@ -171,8 +171,10 @@ module kh_sched_core
     // Source parameters are held from the first source operation of a step to its cycle 1
     logic source_lock, source_wait, source_wait_go, source_seq, now_source;
 
-    // A STATUS read waits out every cycle in which the step may finish
-    logic status_wait;
+    // A STATUS read waits out every cycle in which the step may finish. A
+    // read of W, J, Y or STATE waits out the commit as well, so that a read
+    // next to the finish returns the step that has just finished.
+    logic status_wait, finish_q;
 
     // Refusals and waits
     // W, J, ROW and UCODE come from EBRs, so their reads take a cycle more, as
@@ -195,6 +197,7 @@ module kh_sched_core
         if (program_dirty && halted && bus_we && offset == REG_CTRL && bus_wdata[0]) stall = 1'b1;
         if (rst_cfg || clearing) stall = 1'b1;
         if (!bus_we && offset == REG_STATUS && status_wait) stall = 1'b1;
+        if (!bus_we && (is_w || is_j || is_y || offset == REG_STATE) && (status_wait || finish_q)) stall = 1'b1;
     end
 
     // A ROW or UCODE read passes a register after the microprogram EBR, so it
@@ -215,20 +218,44 @@ module kh_sched_core
     logic do_write;
     assign do_write = access && !refuse && bus_we;
 
+    // Configuration registers are written only while the core is halted, when
+    // most wait terms cannot hold, so their writes take an access formed from
+    // the few that can. It leaves the source and go terms out of the write
+    // enables of the mirrors, memories and registers.
+    logic config_access;
+    assign config_access = bus_pending && bus_we && halted && !crc_busy && !stale && !rst_cfg && !clearing &&
+                           wait_count >= 2'(is_program);
+
+    // A source read is acknowledged a cycle after its access, with the read
+    // that the source unit registered in the access cycle. Its phase adder
+    // then has a cycle of its own.
+    logic source_late;
+    logic [31:0] source_read_late;
+
     always_ff @(posedge clk) begin
         bus_ack <= 1'b0;
         bus_err <= 1'b0;
+        source_late <= 1'b0;
         wait_count <= bus_pending && !stall && !access ? wait_count + 2'd1 : 2'd0;
         if (bus_req && mine) bus_pending <= 1'b1;
         if (access) begin
             bus_pending <= 1'b0;
+            if (is_source && !bus_we) begin
+                source_late <= 1'b1;
+            end else begin
+                bus_ack <= 1'b1;
+                bus_err <= refuse;
+                bus_rdata <= bus_we || refuse ? 32'd0 : program_stage | read_data;
+            end
+        end
+        if (source_late) begin
             bus_ack <= 1'b1;
-            bus_err <= refuse;
-            bus_rdata <= bus_we || refuse ? 32'd0 : program_stage | read_data;
+            bus_rdata <= source_read_late;
         end
         if (rst_ctl) begin
             bus_pending <= 1'b0;
             bus_ack <= 1'b0;
+            source_late <= 1'b0;
             wait_count <= '0;
         end
     end
@@ -246,10 +273,10 @@ module kh_sched_core
     endfunction
 
     logic table_write;
-    assign table_write = do_write && is_table;
+    assign table_write = config_access && is_table;
 
     always_ff @(posedge clk) begin
-        if (do_write) begin
+        if (config_access) begin
             if (offset == REG_CONFIG) begin
                 cfg_m <= bus_wdata[2:0];
                 cfg_p <= bus_wdata[6:4];
@@ -263,12 +290,14 @@ module kh_sched_core
                 hdr_step_len <= bus_wdata[22:16];
                 hdr_pro_len <= bus_wdata[29:24];
             end
-            if (offset == REG_INJECT) parity_inject <= bus_wdata[0];
             if (is_switch && !(offset[4] && offset[3])) begin
                 switch_kind[offset[6:5]][offset[4:2]] <= bus_wdata[1:0];
                 switch_line[offset[6:5]][offset[4:2]] <= gate_line(bus_wdata[0], bus_wdata[13:8]);
             end
             if (offset == REG_N_INIT) n_init <= bus_wdata & 32'h3f3f3f3f;
+        end
+        if (do_write) begin
+            if (offset == REG_INJECT) parity_inject <= bus_wdata[0];
             if (is_low) begin
                 low_word <= bus_wdata;
                 low_pair <= pair_id;
@@ -344,7 +373,7 @@ module kh_sched_core
     assign init_write = clearing ? '0 : joined_pair(bus_wdata[11:0], low_match ? low_word : init_mem[init_addr][31:0]);
 
     always_ff @(posedge clk) begin
-        if (clearing || (do_write && (is_j_init || is_w_init) && offset[2])) init_mem[init_addr] <= init_write;
+        if (clearing || (config_access && (is_j_init || is_w_init) && offset[2])) init_mem[init_addr] <= init_write;
     end
 
     // Load: j to entries 0 to 31, w to 40 to 43 and zero dw to 44 to 47
@@ -395,7 +424,7 @@ module kh_sched_core
             refreshing <= 1'b1;
             refresh_index <= '0;
         end
-        if (load_start || (do_write && (is_ucode || is_header))) uneven <= 1'b1;
+        if (load_start || (config_access && (is_ucode || is_header))) uneven <= 1'b1;
         if (refresh_done) uneven <= 1'b0;
         if (rst_ctl || rst_cfg) begin
             refreshing <= 1'b0;
@@ -586,10 +615,15 @@ module kh_sched_core
         end
     end
 
-    // The clear writes zero into all nine registers
-    always_comb begin
-        for (int i = 0; i < 9; i++) ucode_we[i] = clearing || (do_write && is_program && 4'(i) == ucode_reg);
-        ucode_waddr = clearing ? clear_index : bus_ucode_addr;
+    // The clear writes zero into all nine registers. Every write lands a
+    // cycle after its access, from registers, because the bus access cone
+    // would otherwise reach all eight EBRs. The word of a shared lane is the
+    // one read ahead, which the port reads again in the access cycle.
+    logic [31:0] ucode_wdata;
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 9; i++) ucode_we[i] <= clearing || (config_access && is_program && 4'(i) == ucode_reg);
+        ucode_waddr <= clearing ? clear_index : bus_ucode_addr;
+        ucode_wdata <= write_data;
     end
 
     // A bus or CRC read of one register clears the outputs of the other EBRs,
@@ -606,7 +640,7 @@ module kh_sched_core
     end
 
     kh_sched_ucode microprogram (
-        .clk, .we(ucode_we), .waddr(ucode_waddr), .wdata(write_data),
+        .clk, .we(ucode_we), .waddr(ucode_waddr), .wdata(ucode_wdata),
         .re(ucode_re), .rd_clear(column_clear), .raddr(ucode_raddr), .rdata(ucode_rdata)
     );
 
@@ -781,7 +815,7 @@ module kh_sched_core
     logic [12:0] gterm_mem [16];
     logic [31:0] tie_mirror [16];
     assign is_mirror = is_switch || is_gterm || is_tie;
-    assign mirror_we = clearing || do_write;
+    assign mirror_we = clearing || config_access;
 
     always_comb begin
         mirror_addr = is_switch ? {1'b0, offset[6:2]} : {1'b1, is_tie, offset[5:2]};
@@ -1051,10 +1085,13 @@ module kh_sched_core
                 (|op_value[16:0]) || op_value[18]};
     endfunction
 
-    // Carry of a round-up into bit i of exponent and fraction
-    function automatic logic [24:0] carry_run(input logic [24:0] bits);
+    // Carry of a round-up into bit i of exponent and fraction, from the
+    // groups of four bits below i and the bits of its own group
+    function automatic logic [24:0] carry_run(input logic [24:0] bits, input logic [5:0] groups);
         logic [24:0] run;
-        for (int i = 0; i < 25; i++) run[i] = &(bits | ~((25'd1 << i) - 25'd1));
+        for (int i = 0; i < 25; i++)
+            run[i] = &(groups | ~((6'd1 << (i / 4)) - 6'd1)) &&
+                     &(bits | ~((25'd1 << i) - 25'd1) | ((25'd1 << (4 * (i / 4))) - 25'd1));
         return run;
     endfunction
 
@@ -1071,6 +1108,13 @@ module kh_sched_core
     logic op_up, op_kill;
     logic [24:0] op_carry;
 
+    // The groups are kept as nets, because the LUT mapper takes the
+    // state-store EBR for an early input and would chain the whole run
+    // behind it.
+    (* keep *) logic [5:0] op_group;
+    always_comb
+        for (int k = 0; k < 6; k++) op_group[k] = &op_next[18 + 4 * k +: 4];
+
     always_ff @(posedge clk) begin
         op_class <= '0;
         if (op_pick) begin
@@ -1083,7 +1127,7 @@ module kh_sched_core
         op_held <= sine_valid ? operand_value(sine_operand) : op_next;
         op_terms <= rne18_terms(op_next[42:0]);
         op_up <= op_next[17] && ((|op_next[16:0]) || op_next[18]);
-        op_carry <= carry_run(op_next[42:18]);
+        op_carry <= carry_run(op_next[42:18], op_group);
         op_kill <= !sine_valid && (op_next[42:35] == 8'd0 || op_next[42:35] == 8'hff ||
                                    (op_next[42:35] == 8'hfe && (&op_next[34:17]) && ((|op_next[16:0]) || op_next[18])));
         if (rst_ctl) begin
@@ -1180,7 +1224,6 @@ module kh_sched_core
     // step_done, to keep the fault checks of the last results off the bank
     // bits. The next step's reads of word 0 are made after that cycle, so the
     // step program must end two cycles before the next step_start.
-    logic finish_q;
     logic [3:0] fault_q;
     always_ff @(posedge clk) begin
         finish_q <= finish && !rst_ctl;
@@ -1268,7 +1311,7 @@ module kh_sched_core
         // written word by word, so the prologue waits for the run command.
         if (crc_start) stale <= 1'b1;
         if (pro_start) program_dirty <= 1'b0;
-        if (do_write && (is_ucode || is_header)) program_dirty <= 1'b1;
+        if (config_access && (is_ucode || is_header)) program_dirty <= 1'b1;
         if (program_dirty && halted && bus_pending && bus_we && offset == REG_CTRL && bus_wdata[0]) stale <= 1'b1;
         if (finish && (step_faults | faults_now) != '0) stale <= 1'b1;
 
@@ -1277,7 +1320,7 @@ module kh_sched_core
             fault_code_held <= '0;
         end
         if (run_write && mismatch && halted && (!faulted || clear_write) && !halt_all) refused <= 1'b1;
-        if (do_write && (offset == REG_CONFIG || is_header)) refused <= 1'b0;
+        if (config_access && (offset == REG_CONFIG || is_header)) refused <= 1'b0;
         if (run_accept) running <= 1'b1;
         if (halt_write) begin
             if (in_step || pro_busy) halt_request <= 1'b1;
@@ -1362,7 +1405,8 @@ module kh_sched_core
         .clk, .rst_cfg, .clear(clearing), .clear_index(clear_index[2:0]),
         .write(source_write), .writing(bus_we), .index(source_index), .field(source_field), .first(step_first),
         .data(write_data),
-        .pair(constant_write), .read_data(source_read), .hold(source_wait), .hold_at_go(source_wait_go), .go,
+        .pair(constant_write), .read_data(source_read), .read_late(source_read_late),
+        .hold(source_wait), .hold_at_go(source_wait_go), .go,
         .issue_source(now_word.n_source), .amplitude(source_amplitude),
         .offset(source_offset),
         .result_valid(n_next_source), .result_source(n_next_tag[2:0]), .result_sine(source_sine),
@@ -1566,8 +1610,7 @@ module kh_sched_core
             REG_HEADER: fixed_read = {2'd0, hdr_pro_len, 1'b0, hdr_step_len, 4'd0, hdr_lanes, 1'b0, hdr_p, 1'b0, hdr_m};
             default: fixed_read = '0;
         endcase
-        read_data = half_of(pair_read, offset[2]) | fixed_read | ({32{is_mirror}} & mirror_rdata) |
-                    ({32{is_source}} & source_read);
+        read_data = half_of(pair_read, offset[2]) | fixed_read | ({32{is_mirror}} & mirror_rdata);
     end
 
     always_ff @(posedge clk) program_stage <= {32{is_program}} & program_read;
@@ -1578,9 +1621,16 @@ module kh_sched_core
                               l_sign_valid, l_sign_tag, l_sign_positive, l_out_tag[3:1], cfg_p, use_m,
                               rcp_ready, l_ready, rcp_tag, n_out_tag[4:3],
                               n_out_tag[12:6], n_out_tag[2:0], l_out_tag[21:15], l_out_tag[13:8],
-                              n_next_tag[18:13], n_next_tag[4:3], l_next_tag[32:23], l_next_tag[7:2], l_next_tag[0]};
+                              n_next_tag[18:13], n_next_tag[4:3], l_next_tag[32:23], l_next_tag[7:2], l_next_tag[0],
+                              source_read};
 
 `ifndef SYNTHESIS
+    // The configuration access against the full one
+    always_ff @(posedge clk)
+        if ((config_access && config_write) != (do_write && config_write))
+            $error("kh_sched_core: configuration write access %b, bus access %b", config_access && config_write,
+                   do_write && config_write);
+
     // Timing rules of the microprogram, checked as the core runs it
     int unsigned cycle;
     always_ff @(posedge clk) cycle <= cycle + 1;

@@ -19,6 +19,7 @@ module kh_sched_sources
     input  logic [31:0] data,
     input  word_t pair,
     output logic [31:0] read_data,
+    output logic [31:0] read_late,
     output logic hold,
     output logic hold_at_go,
 
@@ -75,12 +76,12 @@ module kh_sched_sources
     assign result_sine = mode[result_source];
 
     // Write-back choice
-    // An owing source whose increment is being written goes first, so that
-    // it is written back in the same cycle with the old increment. The
-    // lowest owing source is registered with the owed bits.
-    logic [2:0] lowest, target;
+    // The lowest owing source is written back first. It is registered with
+    // the owed bits, so the write-back address comes from a register. An
+    // increment write waits until no source owes an advance, which keeps the
+    // owed bits off the wait and the bus access.
+    logic [2:0] target;
     logic busy;
-    assign target = field == 3'd6 && owed[index] ? index : lowest;
 
     // A read held to cycle 1 of a step takes the bus copy from the write-back
     // for that cycle, so that it never waits into the next source lock.
@@ -124,52 +125,85 @@ module kh_sched_sources
     assign sine_phase = phase + (owed[sine_source] ? increment : 32'd0);
 
     // Modes and owed advances
-    // A phase written in the cycle of go replaces the advanced one.
-    logic [7:0] owed_next;
+    // A phase written in the cycle of go replaces the advanced one. The bus
+    // write is decided late in the cycle, so the owed bits are formed with
+    // and without a phase write, and the write only chooses between them.
+    function automatic logic [2:0] lowest(input logic [7:0] bits);
+        lowest = '0;
+        for (int i = 7; i >= 0; i--)
+            if (bits[i]) lowest = 3'(i);
+    endfunction
+
+    (* keep *) logic [7:0] owed_kept, owed_written;
     always_comb begin
-        owed_next = owed;
-        if (advance) owed_next[target] = 1'b0;
-        if (go) owed_next = owed_next | mode;
-        if (phase_write) owed_next[index] = 1'b0;
+        owed_kept = owed;
+        if (back_busy) owed_kept[target] = 1'b0;
+        owed_written = owed;
+        if (go) begin
+            owed_kept = owed_kept | mode;
+            owed_written = owed_written | mode;
+        end
+        owed_written[index] = 1'b0;
     end
 
     always_ff @(posedge clk) begin
         if (write && field == 3'd0) mode[index] <= data[0];
-        owed <= owed_next;
-        busy <= owed_next != '0;
-        lowest <= '0;
-        for (int i = 7; i >= 0; i--)
-            if (owed_next[i]) lowest <= 3'(i);
+        owed <= phase_write ? owed_written : owed_kept;
+        busy <= phase_write ? owed_written != '0 : owed_kept != '0;
+        target <= phase_write ? lowest(owed_written) : lowest(owed_kept);
 
         if (rst_cfg) begin
             mode <= '0;
             owed <= '0;
             busy <= 1'b0;
-            lowest <= '0;
+            target <= '0;
         end
     end
 
     // Bus
     // A source is marked only at the end of the cycle of go, so an increment
     // write to a sine source waits that cycle to keep the old increment for
-    // its advance. A read waits while the datapath or the write-back has its
-    // port, and the datapath takes the constants port a cycle ahead of its
-    // result. The waits that depend on go and on the issue of a source
-    // operation are left to the core, which keeps go at the end of its bus
-    // logic.
-    assign hold = !writing && (back_busy || result_valid);
+    // its advance, and later ones wait for the write-back to end. A read
+    // waits while the datapath or the write-back has its port, and the
+    // datapath takes the constants port a cycle ahead of its result. The
+    // waits that depend on go and on the issue of a source operation are
+    // left to the core, which keeps go at the end of its bus logic.
+    assign hold = writing ? field == 3'd6 && busy : back_busy || result_valid;
     assign hold_at_go = writing && field == 3'd6 && mode[index];
 
+    logic [31:0] field_read;
     always_comb begin
         case (field)
-            3'd0: read_data = {31'd0, mode[index]};
-            3'd1: read_data = constant[31:0];
-            3'd2: read_data = {20'd0, constant[43:32]};
-            3'd3: read_data = {6'd0, bus_amplitude};
-            3'd4: read_data = {6'd0, bus_offset};
-            3'd5: read_data = back_sum;
-            3'd6: read_data = back_increment;
-            default: read_data = '0;
+            3'd0: field_read = {31'd0, mode[index]};
+            3'd1: field_read = constant[31:0];
+            3'd2: field_read = {20'd0, constant[43:32]};
+            3'd3: field_read = {6'd0, bus_amplitude};
+            3'd4: field_read = {6'd0, bus_offset};
+            3'd5: field_read = back_phase;
+            3'd6: field_read = back_increment;
+            default: field_read = '0;
         endcase
     end
+    assign read_data = field == 3'd5 ? back_sum : field_read;
+
+    // Read of the previous cycle
+    // The core acknowledges a source read a cycle after its access, so the
+    // phase adder of the read runs in that cycle, behind registered operands.
+    logic [31:0] late_base, late_increment;
+    always_ff @(posedge clk) begin
+        late_base <= field_read;
+        late_increment <= field == 3'd5 && (back_busy || owed[index]) ? back_increment : '0;
+    end
+    assign read_late = late_base + late_increment;
+
+`ifndef SYNTHESIS
+    logic [31:0] read_before;
+    logic read_before_valid;
+    always_ff @(posedge clk) begin
+        read_before <= read_data;
+        read_before_valid <= !rst_cfg;
+        if (read_before_valid && read_late != read_before)
+            $error("kh_sched_sources: late read %h differs from the read %h of the cycle before", read_late, read_before);
+    end
+`endif
 endmodule
