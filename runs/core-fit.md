@@ -341,3 +341,131 @@ CRC scan reads through L's bank selection again, as before.
 The core grows by 1,209 cells, but the whole design needs 12 % less wire,
 and wire is what stops the route. `test-sched-lint` and `test-tb-sched`
 passed on the revert before it was committed.
+
+## Timing, fourth round
+
+At ce5de27 the scheduled core alone routed at 81.5 to 89.8 MHz out of
+context (`make sched-route`, seeds 1 to 4 side by side, `--freq 93.75
+--placer static`). Every seed ended on the same path: the owed bit of a
+source chose the write-back address, which read the phase and increment LUT
+RAMs, and the 32-bit phase adder then ran through the register read
+multiplexer into `bus_rdata`. Routing was 7.7 to 9.1 ns of it. Seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source sources.owed_TRELLIS_FF_Q_1.Q
+Info:    routing  2.01  5.95 Net sources.busy_LUT4_C_Z_LUT4_Z_D_LUT4_D_Z[0] (47,49) -> (64,40)
+Info:      setup  0.00  12.27 Source bus_rdata_TRELLIS_FF_Q_24.DI
+Info: 3.19 ns logic, 9.08 ns routing
+```
+
+We fixed the worst path of each seed in turn, and at c1e4e5a all four
+seeds meet 93.75 MHz, the slowest at 95.1 MHz. Every fix keeps the ports,
+the register map, the microprogram's timing rules and every result bit. Some
+bus accesses are acknowledged later than before, which the register bus
+allows.
+
+## Cause and fix
+
+- Source reads (8fa51a8). A read of a `SOURCE` register is acknowledged a
+  cycle after its access. The source unit registers the phase (or the other
+  field) and the owed increment in the access cycle, and the phase adder of
+  the read runs in the next cycle. A simulation check in the unit compares
+  the late read with the read of the cycle before in every cycle. A copy that
+  drops the write-back term of the owed increment stops `test-sched-sources`
+  at its first mismatch.
+- Write-back address (8142044, f1ac9a3). The write-back takes the lowest
+  owing source, which is a register, instead of an owing source whose
+  increment the bus is writing. An increment write now waits while any
+  source owes an advance (the registered `busy` bit), at most one cycle per
+  sine source after `go`. The first version waited on the owed bit of its
+  own source, which put the owed bits into the bus access cone (seed 4 of
+  606e864: 83.7 MHz into the switch registers).
+- Microprogram writes (443e278). A `ROW` or `UCODE` write lands a cycle after
+  its access from registers, so the access cone no longer reaches the eight
+  microprogram EBRs (seeds 1 and 4 of 8fa51a8). The port reads the word again
+  in the access cycle, so the shared byte lanes take the same word as before.
+- Operand rounding (606e864). The carry run of the round-up is formed from
+  kept groups of four bits, because the mapper took the state-store EBR for
+  an early input and chained the whole run behind it (seed 3 of 8fa51a8).
+- Configuration writes (c321949). Tables, microprogram, mirrors, initial
+  values, `CONFIG`, the header, `SWITCH` and `N_INIT` are written only while
+  the core is halted, so their write enables take an access formed from the
+  wait terms that can hold then, without the source and `go` terms. A
+  simulation check compares it with the full access, and a copy without the
+  halted term fails `test-tb-sched`.
+- Owed bits (d1893a2). The owed bits, `busy` and the write-back target are
+  formed with and without a phase write, and the bus write only chooses
+  (seeds 3 and 4 of f1ac9a3 ran from the source lock through the access into
+  the target register).
+- Sine value (df44391). The interpolation stage forms the sample negated as
+  well, so the magnitude in front of the normalization is a multiplexer
+  instead of a carry chain (seed 2 of f1ac9a3, 82.5 MHz into `op_held`).
+- Table register clears (c1e4e5a). The clears of the table stores' output
+  registers are formed for a cycle without `go` and for the cycle of `go`, and
+  `go` only chooses (seeds 1 and 4 of df44391). A simulation check compares
+  the words with the word of the next cycle.
+
+One fix came from a failing test rather than from timing. At 8fa51a8
+`test-tb-top-resume` failed with `read of 101750 gives fde0c800, model
+169b9800`. The later source acknowledge had moved a `Y` read of the host's
+read-back onto the cycle of `step_done`, where the core still returned the
+step before while the top-level bench counts the step as finished. Reads of
+`W`, `J`, `Y` and `STATE` now wait out the finish and the commit cycle
+(5f381ea), and the test passes. The race is in ce5de27 as well, where the
+read-back timing does not meet it.
+
+## Results
+
+`make sched-route`, Fmax in MHz at 93.75 MHz:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst paths |
+|---|---|---|---|---|---|
+| ce5de27 | 81.5 | 89.8 | 84.7 | 85.8 | owed bit, write-back choice, phase adder into `bus_rdata` (all) |
+| 8fa51a8 | 85.4 | 96.8 | 88.5 | 91.3 | bus access into the microprogram EBRs (1, 4), write-back adder into the phase LUT RAM (2), state-store EBR into `op_carry` (3) |
+| 606e864 | 87.6 | 94.9 | 86.9 | 83.7 | owed bit through the increment-write wait into the access and the source, switch and initial-value registers (all) |
+| f1ac9a3 | stopped | 82.5 | 81.3 | 84.5 | sine sample into `op_held` (2), source lock through the access into the write-back target (3, 4) |
+| df44391 | 93.9 | stopped | 99.4 | 93.0 | `go` through the word choice into the table register clears (1, 4), state-store EBR into `op_carry` (3) |
+| c1e4e5a | 100.5 | 98.7 | 96.1 | 95.1 | source lock through the access into the write-back target (1) and through `load_start` into the switch unit (4), L table word through its parity into `parity_late` (2), state-store EBR into `op_carry` (3) |
+
+Seed 4 of df44391:
+
+```
+Info:   clk-to-q  0.40  0.40 Source running_TRELLIS_FF_Q.Q
+Info:    routing  2.00  9.17 Net lane[0].store.rd_clear_LUT4_Z_1_D[3] (73,45) -> (80,68)
+Info:      setup  0.29  10.75 Source lane[0].store.rd_entry_TRELLIS_FF_Q_333.LSR
+Info: 2.12 ns logic, 8.63 ns routing
+```
+
+Flat synthesis of the core (`synth_ecp5 -nowidelut`, the `stat.txt` of
+`sched-route`). Logic cells are LUT4 + 2 CCU2C + 6 DPR16X4.
+
+| Commit | LUT4 | CCU2C | DPR16X4 | Logic cells | TRELLIS_FF |
+|---|---|---|---|---|---|
+| ce5de27 | 12,225 | 958 | 374 | 16,385 | 10,560 |
+| df44391 | 12,272 | 981 | 374 | 16,478 | 10,714 |
+| c1e4e5a | 12,348 | 985 | 374 | 16,562 | 10,714 |
+
+## Tests
+
+`make test` at df44391 and again at c1e4e5a: 29 passed, among them
+`test-tb-top-resume`, `test-tb-netlist-sched`, `test-tb-xcheck`,
+`test-mutants` and `pack-check`, and the two listed failures
+(`test-arith-latency`, `test-tb-top-steps`) failed with their signatures.
+`test-sched-lint`, `test-sched-sources`, `test-sched-smoke`,
+`test-sched-ucode` and `test-tb-sched` (26 runs) passed at 8fa51a8, 606e864,
+f1ac9a3, df44391 and c1e4e5a. From 8fa51a8 to f1ac9a3 `test-tb-top-resume`
+fails as described above.
+
+## What is not met
+
+- The core meets 93.75 MHz out of context on seeds 1 to 4 at c1e4e5a, but
+  with 1.4 to 6.7 MHz to spare, far from the usual margin of 125 MHz. Routing
+  is still 47 to 82 % of the worst paths, and the source lock and `go` still
+  reach many write enables through the bus access. The figures are setup
+  only, out of context, with no other core or system unit around the core.
+- Seed 2 of df44391 was stopped after 33 minutes with 22,000 wires still
+  overused, and seed 1 of f1ac9a3 after 37 minutes, to free their cores for
+  the next version.
+- The word-0 branch of the table register clears is never taken with a valid
+  N or L row by the compiled programs, so a copy without it passes the smoke
+  run and the core testbench.
