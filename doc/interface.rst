@@ -312,8 +312,10 @@ error. Registers never written since the configuration reset read as zero.
 Loading the initial state sets ``w``, ``j`` and ``n`` from the ``INIT``
 registers and ``dw`` to zero. A table write to a running core is refused with
 a status error, and nothing is written. Reads of ``W``, ``J``, ``Y`` and
-``STATE`` return the values of the last completed step; which step that is
-when a read meets a step boundary is free.
+``STATE`` return the values of the last completed step. Like a ``STATUS``
+read, such a read waits out the cycles in which the step may finish and the
+cycle in which it commits, so a read next to the finish returns the step that
+has just finished.
 
 DAC and trip block
 ~~~~~~~~~~~~~~~~~~

@@ -415,9 +415,14 @@ operation (sine value or source issue) before word 4.
 Two further waits come from the shared ports. A ``SOURCE`` read waits while
 the datapath reads a source RAM and while any phase is owed. A read held to
 cycle 1 of a step goes first in that cycle, so it is never held over into the
-next source lock. An increment write of a sine source that meets ``step_start``
-waits one cycle, because the source is marked only at the end of that cycle
-and its write-back would otherwise take the new increment.
+next source lock. A read is acknowledged in the cycle after its access, with
+the phase adder of the read behind registered operands, to keep the adder off
+the bus read path. An increment write of a sine source that meets
+``step_start`` waits one cycle, because the source is marked only at the end
+of that cycle and its write-back would otherwise take the new increment.
+An increment write also waits while any source owes an advance. The
+write-back always takes the lowest owing source, from a register, so the
+bus address never selects the write-back target.
 
 Results and faults
 ~~~~~~~~~~~~~~~~~~
