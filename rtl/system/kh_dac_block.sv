@@ -178,7 +178,7 @@ module kh_dac_block #(
 
   // Channels
   logic [CHANNELS-1:0]       write_event, write_safe, capturing, done_now;
-  logic [CHANNELS-1:0][N-1:0][25:0] operand;
+  logic [CHANNELS-1:0][25:0] operand;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     kh_dac_channel #(.CORES(CORES), .STREAMS(STREAMS)) channel_unit (
@@ -202,7 +202,7 @@ module kh_dac_block #(
     assign settings_set[ch] = channel_written[ch][2:1];
   end
 
-  kh_dac_codes #(.PARTS(N)) codes (
+  kh_dac_codes codes (
       .clk(clk), .rst(rst_ctl),
       .operand(operand), .capturing(capturing), .done_now(done_now), .recompute(recompute), .grant(grant),
       .gain_write(channel_w && field == 2'd1), .offset_write(channel_w && field == 2'd2),

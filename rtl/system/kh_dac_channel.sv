@@ -20,7 +20,7 @@ module kh_dac_channel #(
     input  logic [CORES-1:0]               tap_step_done,
     input  logic [CORES-1:0]               tap_step_fault,
 
-    output logic [CORES*STREAMS-1:0][25:0] operand,
+    output logic [25:0] operand,
     output logic        capturing,
     output logic        done_now,
     output logic        write_event,

@@ -5,13 +5,11 @@
 // so that every bus can start writing as early as possible. Operands captured after
 // out_done wait until the channel has written, so a history term cannot overtake
 // the code due.
-module kh_dac_codes #(
-    parameter int PARTS = 15
-) (
+module kh_dac_codes (
     input  logic              clk,
     input  logic              rst,
 
-    input  logic [11:0][PARTS-1:0][25:0] operand,
+    input  logic [11:0][25:0] operand,
     input  logic [11:0]       capturing,
     input  logic [11:0]       done_now,
     input  logic [11:0]       recompute,
@@ -83,19 +81,13 @@ module kh_dac_codes #(
     if (offset_write) offset_store[write_channel] <= {write_grid, write_operand};
   end
 
-  // Issue mux. A channel's capture registers other than its signal's stream
-  // are clear, so they are ORed before the channel is picked.
+  // Issue mux
   logic [25:0] issue_operand, issue_gain, issue_offset;
   logic [62:0] issue_grid;
 
   always_comb begin
     issue_operand = '0;
-    for (int i = 0; i < CHANNELS; i++) begin
-      logic [25:0] kept;
-      kept = '0;
-      for (int k = 0; k < PARTS; k++) kept = kept | operand[i][k];
-      issue_operand = issue_operand | ({26{issue[i]}} & kept);
-    end
+    for (int i = 0; i < CHANNELS; i++) issue_operand = issue_operand | ({26{issue[i]}} & operand[i]);
     issue_gain = gain_store[issue_channel];
     {issue_grid, issue_offset} = offset_store[issue_channel];
     if (!settings_set[issue_channel][0]) issue_gain[24:17] = '0;

@@ -1,10 +1,8 @@
 // Captures the operand presented on the selected core and index. The hits are
 // taken from the streams as they leave the cores and registered beside the tap,
-// so the capture follows the tap register in the next cycle. Each stream has its
-// own capture register, loaded with the stream's value when it hits and cleared
-// when another stream hits, so the registers need no merge in front of them and
-// the bus ORs them in its issue mux. capturing is high in the cycle at whose end
-// a new operand is taken.
+// so the capture follows the tap register in the next cycle. The channel keeps
+// one operand register, loaded through a one-hot select of the streams that hit.
+// capturing is high in the cycle at whose end a new operand is taken.
 module kh_signal_select #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -17,7 +15,7 @@ module kh_signal_select #(
     input  logic [CORES*STREAMS-1:0][5:0]   res_index,
     input  logic [CORES*STREAMS-1:0][25:0]  tap_operand,
 
-    output logic [CORES*STREAMS-1:0][25:0] operand,
+    output logic [25:0] operand,
     output logic        capturing
 );
 
@@ -33,11 +31,16 @@ module kh_signal_select #(
       for (int i = 0; i < N; i++)
         hit[i] <= res_valid[i] && select[7:6] == 2'(i / STREAMS) && res_index[i] == select[5:0];
 
-  // The clear is synchronous, so that it and the clear of a stream that missed
-  // share the flip-flops' reset input. The control reset lasts several cycles.
-  always_ff @(posedge clk)
-    for (int i = 0; i < N; i++)
-      if (rst || (|hit && !hit[i])) operand[i] <= '0;
-      else if (hit[i]) operand[i] <= tap_operand[i];
+  // Stream select
+  logic [25:0] picked;
+
+  always_comb begin
+    picked = '0;
+    for (int i = 0; i < N; i++) picked = picked | ({26{hit[i]}} & tap_operand[i]);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) operand <= '0;
+    else if (capturing) operand <= picked;
 
 endmodule
