@@ -177,17 +177,17 @@ module kh_dac_block #(
   );
 
   // Channels
-  logic [CHANNELS-1:0]       write_event, write_safe, capturing, done_now;
-  logic [CHANNELS-1:0][25:0] operand;
+  logic [CHANNELS-1:0]       write_event, write_safe, capturing, done_now, issue_next;
+  logic [CHANNELS-1:0][25:0] issue_operand;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     kh_dac_channel #(.CORES(CORES), .STREAMS(STREAMS)) channel_unit (
         .clk(clk), .rst(rst_ctl),
-        .select(select[ch]), .safe_code(safe_code[ch]), .safe_state(safe_state),
+        .select(select[ch]), .safe_code(safe_code[ch]), .safe_state(safe_state), .issue(issue_next[ch]),
         .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
         .tap_out_done(tap_out_done), .tap_out_fault(tap_out_fault),
         .tap_step_done(tap_step_done), .tap_step_fault(tap_step_fault),
-        .operand(operand[ch]), .capturing(capturing[ch]), .done_now(done_now[ch]),
+        .issue_operand(issue_operand[ch]), .capturing(capturing[ch]), .done_now(done_now[ch]),
         .write_event(write_event[ch]), .write_safe(write_safe[ch])
     );
   end
@@ -204,11 +204,11 @@ module kh_dac_block #(
 
   kh_dac_codes codes (
       .clk(clk), .rst(rst_ctl),
-      .operand(operand), .capturing(capturing), .done_now(done_now), .recompute(recompute), .grant(grant),
+      .issue_operand(issue_operand), .capturing(capturing), .done_now(done_now), .recompute(recompute), .grant(grant),
       .gain_write(channel_w && field == 2'd1), .offset_write(channel_w && field == 2'd2),
       .write_channel(channel), .write_operand(wdata_q[25:0]), .write_grid(write_grid),
       .settings_set(settings_set),
-      .code(code), .ready(ready)
+      .issue_next(issue_next), .code(code), .ready(ready)
   );
 
   // Buses

@@ -11,6 +11,7 @@ module kh_dac_channel #(
     input  logic [7:0]  select,
     input  logic [13:0] safe_code,
     input  logic        safe_state,
+    input  logic        issue,
 
     input  logic [CORES*STREAMS-1:0]       res_valid,
     input  logic [CORES*STREAMS-1:0][5:0]  res_index,
@@ -20,7 +21,7 @@ module kh_dac_channel #(
     input  logic [CORES-1:0]               tap_step_done,
     input  logic [CORES-1:0]               tap_step_fault,
 
-    output logic [25:0] operand,
+    output logic [25:0] issue_operand,
     output logic        capturing,
     output logic        done_now,
     output logic        write_event,
@@ -29,9 +30,9 @@ module kh_dac_channel #(
 
   // Signal capture
   kh_signal_select #(.CORES(CORES), .STREAMS(STREAMS)) pick (
-      .clk(clk), .rst(rst), .select(select),
+      .clk(clk), .rst(rst), .select(select), .issue(issue),
       .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
-      .operand(operand), .capturing(capturing)
+      .issue_operand(issue_operand), .capturing(capturing)
   );
 
   // Core events

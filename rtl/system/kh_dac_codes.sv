@@ -9,7 +9,7 @@ module kh_dac_codes (
     input  logic              clk,
     input  logic              rst,
 
-    input  logic [11:0][25:0] operand,
+    input  logic [11:0][25:0] issue_operand,
     input  logic [11:0]       capturing,
     input  logic [11:0]       done_now,
     input  logic [11:0]       recompute,
@@ -21,6 +21,7 @@ module kh_dac_codes (
     input  logic [62:0]       write_grid,
     input  logic [11:0][1:0]  settings_set,
 
+    output logic [11:0]       issue_next,
     output logic [11:0][13:0] code,
     output logic [11:0]       ready
 );
@@ -33,10 +34,11 @@ module kh_dac_codes (
   endfunction
 
   // Operands waiting for the pipeline. The channel to issue is chosen a cycle
-  // ahead, while its operand is captured, so the pipeline starts from registers.
-  // A settings write and the reset queue the kept operand again.
+  // ahead, while its operand is captured, and the channel loads its issue copy
+  // with it, so the pipeline starts from registers. A settings write and the
+  // reset queue the kept operand again.
   logic [CHANNELS-1:0] queued, late, hold, issue;
-  logic [CHANNELS-1:0] fresh, fresh_late, hold_next, eligible, issue_next;
+  logic [CHANNELS-1:0] fresh, fresh_late, hold_next, eligible;
   logic [3:0]          issue_channel, issue_channel_next;
 
   // A late operand becomes eligible in the cycle after its channel's write
@@ -81,13 +83,13 @@ module kh_dac_codes (
     if (offset_write) offset_store[write_channel] <= {write_grid, write_operand};
   end
 
-  // Issue mux
-  logic [25:0] issue_operand, issue_gain, issue_offset;
+  // Issue mux. Every issue copy but the issued channel's is clear.
+  logic [25:0] issued, issue_gain, issue_offset;
   logic [62:0] issue_grid;
 
   always_comb begin
-    issue_operand = '0;
-    for (int i = 0; i < CHANNELS; i++) issue_operand = issue_operand | ({26{issue[i]}} & operand[i]);
+    issued = '0;
+    for (int i = 0; i < CHANNELS; i++) issued = issued | issue_operand[i];
     issue_gain = gain_store[issue_channel];
     {issue_grid, issue_offset} = offset_store[issue_channel];
     if (!settings_set[issue_channel][0]) issue_gain[24:17] = '0;
@@ -97,7 +99,7 @@ module kh_dac_codes (
   logic [13:0] computed;
 
   kh_dac_arith arith (
-      .clk(clk), .y(issue_operand), .gain(issue_gain), .offset(issue_offset), .offset_grid(issue_grid),
+      .clk(clk), .y(issued), .gain(issue_gain), .offset(issue_offset), .offset_grid(issue_grid),
       .code(computed)
   );
 
