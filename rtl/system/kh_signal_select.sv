@@ -55,7 +55,11 @@ module kh_signal_select #(
 
   // Issue copy, so the shared issue mux is an OR of twelve copies. The issue
   // choice gates the data rather than driving the synchronous reset, which
-  // would put an inverter behind it.
-  always_ff @(posedge clk) issue_operand <= {26{issue}} & (capturing ? picked : operand);
+  // would put an inverter behind it. The two loads are decoded once a channel,
+  // so each bit takes one LUT4 and the operand register keeps its enable.
+  wire load_pick = issue && capturing;
+  wire load_keep = issue && !capturing;
+
+  always_ff @(posedge clk) issue_operand <= ({26{load_pick}} & picked) | ({26{load_keep}} & operand);
 
 endmodule
