@@ -172,3 +172,102 @@ make tbu-plant-dac_ties tbu-plant-dac_order tbu-plant-trip_equal tbu-plant-dac_c
 build/tb_units/plant/<plant>/obj/Vdac_wrap +tdac=18
 build/tb_units/dac/Vdac_wrap +tdac=18 +seed=1 +steps=6000
 ```
+
+## Timing
+
+With the shared pipeline the block routed out of context at 90.5 to 95.2 MHz at
+two streams, below the 106 MHz it had before. The worst path on every seed ran
+from a channel's capture register through the issue mux into the product
+multiplier. Each channel kept one 26-bit capture register per stream, six at
+two streams, so the mux ORed 72 registers a bit (180 at five streams).
+
+We changed the capture in three steps, each with the codes, the issue order and
+the write cycles at the ports unchanged:
+
+1. Each channel keeps a single operand register, loaded at capture through a
+   one-hot select of the streams that hit (7b887bf). The issue mux then ORs 12
+   registers a bit in three LUT levels. The select costs LUTs where the
+   per-stream registers cost flip-flops.
+2. Each channel also keeps an issue copy of its operand, loaded with the issue
+   choice and clear in every other cycle, so the mux is an OR of 12 copies in two
+   levels (18ab22f). The issue choice now reaches the copies in the same cycle,
+   so `capturing` has its own register beside the hits instead of being an OR of
+   them, which takes two LUT levels off the choice. The choice gates the copy's
+   data. A first version cleared the copy through the flip-flops' synchronous
+   reset and still took `capturing` as an OR of the hits. It routed at 96.44,
+   105.56, 99.02 and 92.90 MHz, with the choice late at the reset input. With
+   the `capturing` register the same clear gave 111.91, 105.44, 108.24 and
+   111.16 MHz, still limited by an inverter that yosys puts between the choice
+   and the reset input, because the reset is active high. Both ran on
+   uncommitted copies.
+3. The copy loads through two strobes a channel, issue with a capture and issue
+   without one (70394a0). A bit then takes one LUT4, and the operand register
+   keeps its clock enable, which yosys had folded into a LUT mux that step 2
+   shared with the copy.
+
+After step 1 the worst path was still the mux into the multiplier, now with
+three levels, and most of its delay was routing (seed 3 at two streams):
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_channel[4].channel_unit.capturing_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1.Q
+Info:    routing  2.33  5.68 Net codes.issue_operand[6] (74,35) -> (62,58)
+Info:      logic  3.07  8.74 Source codes.arith.y_MULT18X18D_A9.P29
+Info: 4.00 ns logic, 5.70 ns routing
+ERROR: Max frequency for clock 'clk': 103.07 MHz (FAIL at 125.00 MHz)
+```
+
+After step 3 the worst path at two streams is stage 4 of `kh_dac_arith` into
+the channels' code registers on seeds 1, 3 and 4 (8.7 to 9.3 ns, 5.7 to 6.5 ns
+of it routing), and the issue choice into an issue copy on seed 2 (9.4 ns,
+7.4 ns routing). At five streams the same stage 4 path is worst on seeds 1 and
+4, the mux into the multiplier on seed 2 and the issue choice on seed 3.
+
+### Results
+
+`make dac-area` and `make dac-ooc`, before at 28dadbb from an export of that
+commit, after each step in the worktree at the named commit.
+
+| Figure | 28dadbb | 7b887bf | 18ab22f | 70394a0 |
+|---|---|---|---|---|
+| LUT4, STREAMS 2 | 4,325 | 4,979 | 5,666 | 5,342 |
+| TRELLIS_FF, STREAMS 2 | 4,495 | 2,935 | 3,259 | 3,259 |
+| logic cells, STREAMS 2 | 4,993 | 5,647 | 6,334 | 6,010 |
+| MHz, STREAMS 2, seeds 1 to 4 | 90.50, 95.20, 90.46, 93.88 | 104.18, 106.28, 103.07, 108.37 | 109.63, 106.00, 108.06, 105.89 | 111.23, 106.35, 114.67, 107.22 |
+| LUT4, STREAMS 5 | 6,784 | 8,438 | 8,788 | 8,416 |
+| TRELLIS_FF, STREAMS 5 | 7,960 | 3,592 | 3,916 | 3,916 |
+| logic cells, STREAMS 5 | 7,686 | 9,340 | 9,690 | 9,318 |
+| MHz, STREAMS 5, seeds 1 to 4 | 84.52, 78.32, 81.74, 83.63 | 94.69, 91.98, 92.95, 98.46 | 109.52, 97.38, 109.08, 99.99 | 103.90, 103.95, 109.78, 109.05 |
+
+CCU2C (181 and 298), TRELLIS_DPR16X4 (51), MULT18X18D (3) and DP16KD (6 and 12)
+do not change. At two streams the channel's capture grows from 45 to 177 LUT4
+and `kh_dac_codes` falls from 1,112 to 484 cells, so the block is 1,017 cells
+larger and has 1,236 flip-flops fewer. At five streams it is 1,632 cells larger
+and has 4,044 flip-flops fewer. Seed 3 at five streams gave 81.74 MHz at
+28dadbb here against 81.32 in the table above.
+
+Two more variants of step 1 were also routed at two streams on uncommitted copies
+and not kept. A copy of the issue register without reset, used only by the
+mux, gave 101.85, 103.44, 104.18 and 100.94 MHz. The AND with the issue bit
+inside each channel, behind its own copy of that bit, gave 106.60, 109.69,
+95.47 and 101.16 MHz.
+
+### Tests
+
+At 7b887bf, 18ab22f and 70394a0 `make tbu-dac tbu-dac-s2` write logs that are
+byte for byte those of 28dadbb, so every code, count, order and write cycle of
+the directed and random cases is unchanged. The six DAC plants are caught at
+each commit, and `make test-tb-top-link` passes with the worst gate edges
+unchanged at 165.5, 166.5 and 168.5 cycles. `make test-tb-units` passes at
+7b887bf and at 70394a0 and was not run at 18ab22f.
+
+### Failed or not checked
+
+- No run reaches 125 MHz. At two streams every seed now passes 106 MHz, the
+  lowest at 106.35. At five streams two seeds stay below 106 (103.90 and
+  103.95).
+- The whole design was not synthesized, placed or routed at these commits, and
+  `make pack-check` was not run. Its TRELLIS_COMB grows by about the block's
+  1,017 cells at two streams.
+- The register for `capturing` puts an OR of the hit compares on the streams'
+  long wires in front of its flip-flop. Out of context those inputs are not
+  timed, so the cost in the placed design is unknown.
