@@ -203,9 +203,10 @@ cycle after the result tap, and one code pipeline of four stages serves all
 twelve channels. A channel keeps a single operand register, loaded through a
 one-hot select of the streams whose index matches its ``SELECT``, and a copy
 of it that holds the operand only in the cycle in which the channel enters the
-pipeline. The pipeline's operand is then an OR of twelve copies. An operand enters the pipeline as soon as it is captured, one
-operand a cycle, so the code of a signal presented during the step is ready
-long before ``out_done``. The channel to issue is chosen one cycle ahead,
+pipeline. The pipeline's operand is then an OR of twelve copies. An operand
+enters the pipeline as soon as it is captured, one operand a cycle, so the
+code of a signal presented during the step is ready long before
+``out_done``. The channel to issue is chosen one cycle ahead,
 while its operand is captured, among the channels with an operand waiting, in
 the fixed order 0, 3, 6, 9, 1, 4, 7, 10, 2, 5, 8, 11. That is the first
 channel of every bus, then the second and then the third, so every bus gets

@@ -258,7 +258,8 @@ byte for byte those of 28dadbb, so every code, count, order and write cycle of
 the directed and random cases is unchanged. The six DAC plants are caught at
 each commit, and `make test-tb-top-link` passes with the worst gate edges
 unchanged at 165.5, 166.5 and 168.5 cycles. `make test-tb-units` passes at
-7b887bf and at 70394a0 and was not run at 18ab22f.
+7b887bf and at 70394a0 and was not run at 18ab22f. At 70394a0
+`make test-tb-xcheck` and `make test-top-lint` pass as well.
 
 ### Failed or not checked
 
