@@ -60,16 +60,18 @@ is complete. The top level runs the third version of the core, the scheduled
 core, whose compiler-written microprogram replaces the run-time issue logic
 of the second. It runs the forced converter, `lane1`, the discharge test and
 a four-lane test image bit for bit at the 90-cycle step, also as a
-synthesized netlist, and its worst gate edge reaches a DAC in 168.5 cycles on
-every core against 180. Models with three or four interface unknowns are not
-admitted. This round moved most of the FDP units' alignment onto the spare
-multipliers and cut the core's selection and control logic, so one core is
-16,588 logic cells (19,972 before) and the whole design packs into 81 % of
-the device (93 % before). The whole design still has not been routed. We
-placed it at 93, 87 and 81 %, with and without timing-driven placement, with
-the analytic and the HeAP placer and with each core's block RAMs and
-multipliers fixed in a band of its own, and neither router converged
-(`runs/top-full-3.md`). The tables below say what is met and what is open.
+synthesized netlist, and its worst gate edge reaches a DAC in 168.5 cycles
+against 180. Models with three or four interface unknowns are not admitted.
+The whole design still has not been routed. This round measured why: the
+lowest overuse router2 reaches follows the placed wirelength, and the 81 %
+netlist needed roughly 35 to 40 % less wire to route (`runs/top-full-4.md`).
+The table word register copies were taken back (12 % less wire for 1,209
+more cells a core), the DAC block's four code pipelines became one (3
+multipliers in place of 12, `T_dac` 18), and the flow now refines the hard
+blocks' sites from a first placement and routes with router2's alternate
+weights. On four seeds the overuse halved against the third attempt, but it
+levelled off between 30,000 and 35,000 wires, so this is the fourth miss.
+The tables below say what is met and what is open.
 Each figure names the record and commit it comes from.
 
 | Item | State | Figure | Record, commit |
@@ -98,9 +100,10 @@ Each figure names the record and commit it comes from.
 | Worst gate edge to DAC, forced on every core | met | 168.5 cycles measured against 180, bound 171.5 with `T_dac` 18 (162.5 with one code pipeline a bus) | top-level `phase` test, `make test-tb-top-link`, `runs/dac-shared.md`, 0a13771 |
 | Admission | partly met | forced and the discharge test admitted (DAC at 83 and 67 of 87); natural with line currents 113, natural 141, mixed 163 | `doc/core.rst`, `make sched-table`, d1b76e7 |
 | Whole design, packed | met | 67,835 logic cells, 81 % of the device, 53 % of the flip-flops, 193 of 208 EBR, 153 of 156 multipliers (93 % at d2598c0, 121 % at 0a828b6) | `make pack-check`, `runs/top-full-3.md`, 9c716b9 |
-| Whole design, placed and routed | missed | placed at 93, 87 and 81 % on every run; router2 lowest 43,664 overused wires (87 %, anchored, no timing-driven placement) and then diverging, router1 at best 86,607 arcs queued after 5,490 s and nearly stalled; placement estimates at 81 % solver 47.8 to 48.1 MHz, eth_tx 84.1 to 87.7 MHz | `runs/top-full-3.md`, 11ea6c6 and 9c716b9 |
+| Whole design, placed and routed | missed | fourth attempt (refined hard-block sites, timing-driven placement, router2 alternate weights): lowest 30,305, 33,660, 34,556 and 33,783 overused wires on seeds 1 to 4 after 36 to 41 iterations, levelled off; placed wirelength 643,310 to 657,452 against about 755,000 at 9c716b9; placement estimates solver 48.1 to 54.9 MHz, eth_tx 103.4 to 136.8 MHz | `runs/top-full-4.md`, 28dadbb |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
-| DAC block size | missed | 8,062 logic cells at two streams against about 5,000 (was 10,146), less 189 since its read-back copies moved into block RAM | `runs/dac-area.md`, 3100546; `runs/sys-area.md`, f9fe05d |
+| DAC block size | missed | 6,010 logic cells and 3 multipliers at two streams against about 1,800 cells and 12 multipliers in the customer's table (7,832 and 12 multipliers with one code pipeline a bus) | `runs/dac-shared.md`, 70394a0 |
+| DAC block out of context | missed | 111.23, 106.35, 114.67 and 107.22 MHz on seeds 1 to 4 at two streams against 125 (90.5 to 95.2 with the twelve-channel issue mux before the capture took one register a channel) | `runs/dac-shared.md`, 70394a0 |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
 | SDRAM controller out of context | met | 263.6 MHz against 133 | `runs/capture-ooc.md`, 0870c2d |
 | Capture block, solver side out of context | met | 135.2 to 142.8 MHz on four seeds against 125 | `runs/capture-ooc.md`, 0870c2d |
@@ -109,25 +112,25 @@ Each figure names the record and commit it comes from.
 | DAC path latency `T_dac` | met | 18 cycles with one code pipeline for the twelve channels (9 with one a bus), worst write edge 17.5 with all twelve on one core | `runs/dac-shared.md`, 0a13771 |
 | PLL A lock loss | met | trips in 124 ns, last DAC at its safe code in 304 ns, reset held 1,027 osc cycles after lock | `runs/tb-top.md`, 62bad0b |
 | PLL A lock loss and resume with the scheduled core | met | every abandoned step is the one in flight, DAC codes equal to the model after the resume | `make test-tb-top-resume`, `runs/core-third.md` |
-| Line coverage of the top-level testbench | met | 93.9 % against 90 % | `runs/tb-top.md`, 62bad0b |
+| Line coverage of the top-level testbench | met | 93.1 % against 90 %, before this round's DAC and core changes | `make tb-coverage`, ce5de27 |
 | Pins | met | 186 of 365 user I/O, every port with its pin and standard | `make test-constraints` |
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Core size and routing | One core is 16,588 logic cells against the customer's 12,400, and the whole design fills 81 % of the logic cells, 92 % of the block RAMs and 98 % of the multipliers, above the architecture's aim of about 70 %. It placed at 93, 87 and 81 %, but no router converged: router2 bottomed out between 43,664 and 111,091 overused wires and then lost ground on every run, and router1 kept at best 86,607 of about 323,000 arcs queued after 5,490 s, nearly stalled (`runs/top-full-3.md`, `runs/top-full-2.md`). So no clock has a routed figure, no hold slack is known and no bitstream was packed. With the cores fixed in bands, the DAC block's nets carry the largest share of the congestion (17 %), ahead of the cores' table word copies. Third attempt to route after `runs/top-full-1.md` (did not fit) and `runs/top-full-2.md`. |
+| Core size and routing | One core is 17,797 logic cells since the table word copies were taken back (`runs/core-fit.md`, 246bc74) against the customer's 12,400, and the whole design fills 81 % of the logic cells, 92 % of the block RAMs and 92 % of the multipliers, above the architecture's aim of about 70 %. No route has converged in four attempts (`runs/top-full-1.md` to `runs/top-full-4.md`). The fourth halved the overuse of the third but levelled off at 30,305 to 34,556 overused wires on four seeds (28dadbb). Router2's lowest overuse follows the placed wirelength, and these runs need about a quarter less of it. The cores' L and N units, table stores and value file copies carry most of the wire, so the next cut is in the core. |
 | Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (132 to 157 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
 | Core timing | The core alone routes at 83.0 and 90.2 MHz out of context on seeds 1 and 2 against 93.75, its worst path from the sources' owed-phase marks into the bus read data (`runs/core-fit.md`, aa01be2). Placed in the full device at 81 %, the placer estimates the solver clock at about 48 MHz, eth_tx at about 60 to 90 MHz against 125 and sdram at about 82 to 90 MHz against 100 (`runs/top-full-3.md`). |
 | Overflow attribution | An overflow in the rounding of a carried `j`, `w` or `wp`, or in a source, is raised in the step whose tail computes it, while the model gives it to the step that uses it (scheduled core page, Risks). No test reaches the case. |
 | Configuration change without a load | Lowering m with a `CONFIG` write and a matching program but no initial-state load leaves the old `w_c` for c of the new m and above in the core, while the model reads zero; the core page does not say what such a change does, and no test in CI reaches it (`runs/tb-sched.md`). |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its listed signature matches only while the two pass-through configurations are the only ones failing, so a latency miss of N, L or any other unit fails the run (checked on a copy of the log with the core N failing). |
-| Unit latencies and the four-lane test image | With the alignment on multipliers N takes 8 cycles (sign 6) and L 9, one more each. The forced converter's DAC write moved from 69 to 74 and the discharge test's from 54 to 58, both against 87, but the `all_lanes` test image at m = 2 (four lanes, eight output rows) no longer fitted the step (DAC at 89, work ending at 93) and now runs at m = 1. Models of that size at m = 2 are no longer admitted. |
-| DAC block | 8,062 logic cells at two streams against about 5,000 (`runs/dac-area.md`), 189 fewer since (`runs/sys-area.md`). The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`) and was estimated at 14.5 to 15.9 ns after placement of the whole design (`runs/top-full-2.md`). Out of context it routes at 106.2 to 109.8 MHz on four seeds against the 125 MHz bar (`runs/sys-area.md`, 62da076). |
+| Unit latencies and the four-lane test image | With the alignment on multipliers N takes 8 cycles (sign 6) and L 9, one more each. The forced converter's DAC write moved from 69 to 74 and the discharge test's from 54 to 58 (83 and 67 since `T_dac` became 18), all against 87, but the `all_lanes` test image at m = 2 (four lanes, eight output rows) no longer fitted the step (DAC at 89, work ending at 93) and now runs at m = 1. Models of that size at m = 2 are no longer admitted. |
+| DAC block | 6,010 logic cells at two streams against about 1,800 in the customer's table, with one code pipeline for the twelve channels and 3 multipliers (`runs/dac-shared.md`, 70394a0). Out of context 106.35 to 114.67 MHz at two streams and 103.90 to 109.78 at five, against the 125 MHz bar. `T_dac` is 18 (9 with one pipeline a bus), which costs the admission rule nine cycles: the forced converter's DAC time is 83 and the discharge test's 67 against 87. The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`). |
 | NPC accuracy | Decision misses in pure rectification after 70 ms and shoot-through states at P = 2, as in the float64 study. The exact-first-pass fallback is not built. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
-| Not run | whole-design netlist simulation (the core's netlist runs in CI), full-length Verilator rate runs, routed bounds of every clock crossing in the full design, capture records of a running core compared with the model at the top level (the capture fault code is now wired from the cores but no top-level test faults a running core's record), core seeds 3 and 4 out of context since the third area round, `tb-sched-long` since the latency change. |
+| Not run | whole-design netlist simulation (the core's netlist runs in CI), full-length Verilator rate runs, routed bounds of every clock crossing in the full design, capture records of a running core compared with the model at the top level (the capture fault code is now wired from the cores but no top-level test faults a running core's record). `make tb-sched-long` fails before it runs: the compiler refuses the mixed converter's program (157 words against 96), the miss listed as four-unknown models. |
 | SDRAM budget | The SDRAM timing budget rests on assumed part and I/O figures, marked as such in the system page. |
 | Conduction-loss accumulation | The later change is not started. |
 
