@@ -102,7 +102,7 @@ module kh_sched_core
     logic halted;
     assign halted = !running && !in_step && !loading && !pro_busy && !refreshing && !refresh_write;
 
-    logic crc_busy;
+    logic crc_busy, crc_busy_next;
     logic [31:0] crc_value;
 
     localparam logic [19:0] REG_CTRL = 20'h00000;
@@ -534,7 +534,7 @@ module kh_sched_core
     // ahead are made in every waiting cycle, because the cycle before
     // step_start is not known in advance.
     /* verilator lint_off UNUSEDSIGNAL */
-    ucode_t now_word, ahead_word, zero_word;
+    ucode_t now_word, ahead_word, zero_word, next_word;
     /* verilator lint_on UNUSEDSIGNAL */
     logic waiting;
     assign waiting = seq_primed && !seq_on && !go;
@@ -549,6 +549,9 @@ module kh_sched_core
             zero_word.c_valid = 1'b0;
         end
     end
+
+    // word_now of the next cycle, for the selects registered in the issue block
+    assign next_word = decode(seq_shift ? word_ahead : word_now);
 
     always_comb begin
         now_word = decode(word_now);
@@ -862,18 +865,19 @@ module kh_sched_core
     logic [3:0] l_taken;
     logic fault_parity_early, fault_parity_late, fault_table_early, fault_table_late;
     logic [31:0] crc_table_word;
-    logic [1:0] crc_back_lane [2];
-    logic [2:0] crc_back_bank [2];
+    logic [1:0] crc_back_lane;
+    logic [2:0] crc_back_bank;
 
     kh_sched_issue #(.N_TAG_W(N_TAG_W), .L_TAG_W(L_TAG_W)) issue (
-        .clk, .rst(rst_ctl), .word(now_word), .entry, .operand(operand_rdata), .rcp,
+        .clk, .rst(rst_ctl), .word(now_word), .word_next(next_word), .entry, .operand(operand_rdata), .rcp,
         .amplitude(source_amplitude), .offset(source_offset),
         .part(part_read), .value(value_read), .state_pass(state_rdata[0]), .tie(tie_mem[now_word.l_pass_addr[3:0]]),
         .n_a, .n_b, .n_pass(n_pass_term), .n_round(n_round_code), .n_tag,
         .l_first, .l_issue, .l_a, .l_b, .l_pass(l_pass_term), .l_count, .l_round(l_round_code), .l_tag,
         .n_taken, .l_taken, .parity_early(fault_parity_early), .parity_late(fault_parity_late),
         .illegal_early(fault_table_early), .illegal_late(fault_table_late),
-        .crc_select(crc_busy), .crc_lane(crc_back_lane[1]), .crc_bank(crc_back_bank[1]), .crc_word(crc_table_word)
+        .crc_select_next(crc_busy_next), .crc_lane_next(crc_back_lane), .crc_bank_next(crc_back_bank),
+        .crc_word(crc_table_word)
     );
 
     kh_fdp #(.LONG(0), .TERMS(8), .SLOTS(8), .PASS(1), .TAG_W(N_TAG_W), .MULT_ALIGN(6)) narrow (
@@ -1476,6 +1480,14 @@ module kh_sched_core
         return c;
     endfunction
 
+    // Busy of the next cycle, which the issue block registers its bank selects from
+    always_comb begin
+        crc_busy_next = crc_busy;
+        if (crc_tail && !crc_feed_valid) crc_busy_next = 1'b0;
+        if (crc_start) crc_busy_next = 1'b1;
+        if (rst_ctl) crc_busy_next = 1'b0;
+    end
+
     always_comb begin
         for (int k = 0; k < 4; k++) crc_table_re[k] = crc_tables && !crc_read[14] && crc_read[13:12] == 2'(k);
         crc_table_row = {crc_read[11:6], crc_read[5:3]};
@@ -1494,10 +1506,8 @@ module kh_sched_core
 
         // Tables
         crc_back_valid <= {crc_back_valid[0], crc_tables && !crc_read[14]};
-        crc_back_bank[0] <= crc_read[2:0];
-        crc_back_lane[0] <= crc_read[13:12];
-        crc_back_bank[1] <= crc_back_bank[0];
-        crc_back_lane[1] <= crc_back_lane[0];
+        crc_back_bank <= crc_read[2:0];
+        crc_back_lane <= crc_read[13:12];
         if (crc_tables) begin
             if (!crc_read[14]) crc_read <= crc_read + 15'd1;
             else if (crc_back_valid == '0) begin
@@ -1554,21 +1564,17 @@ module kh_sched_core
             crc_header <= 1'b0;
             crc_tail <= 1'b1;
         end
-        if (crc_tail && !crc_feed_valid) begin
-            crc_tail <= 1'b0;
-            crc_busy <= 1'b0;
-        end
+        if (crc_tail && !crc_feed_valid) crc_tail <= 1'b0;
+        crc_busy <= crc_busy_next;
 
         if (crc_feed_valid) crc_state <= crc32_step(crc_state, crc_feed);
 
         if (crc_start) begin
-            crc_busy <= 1'b1;
             crc_tables <= 1'b1;
             crc_read <= '0;
             crc_state <= '1;
         end
         if (rst_ctl) begin
-            crc_busy <= 1'b0;
             crc_tables <= 1'b0;
             crc_config <= 1'b0;
             crc_program <= 1'b0;

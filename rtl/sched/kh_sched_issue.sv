@@ -1,6 +1,8 @@
 // Inputs of N and L for the word in effect: table words of the lanes,
 // operands, values and pass-through terms, with the checks of the table words
-// each unit takes. L holds the first beat of a two-beat row itself.
+// each unit takes. L holds the first beat of a two-beat row itself. The lane
+// of every N slot and the bank of every L slot are registered one-hot a cycle
+// ahead, so the table words reach the units through an AND-OR of registers.
 module kh_sched_issue
     import kh_core_pkg::*;
     import kh_sched_pkg::*;
@@ -11,9 +13,10 @@ module kh_sched_issue
     input  logic clk,
     input  logic rst,
 
-    // Only the issue fields of the word are used here
+    // Only the issue fields of the words are used here
     /* verilator lint_off UNUSEDSIGNAL */
     input  ucode_t word,
+    input  ucode_t word_next,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [35:0] entry [4][8],
     input  logic [25:0] operand [8],
@@ -50,12 +53,29 @@ module kh_sched_issue
     output logic illegal_early,
     output logic illegal_late,
 
-    // CRC scan: one table word through the bank selection of L
-    input  logic crc_select,
-    input  logic [1:0] crc_lane,
-    input  logic [2:0] crc_bank,
+    // CRC scan: one table word through the bank selection of L, the scan's
+    // state, lane and bank given for the next cycle
+    input  logic crc_select_next,
+    input  logic [1:0] crc_lane_next,
+    input  logic [2:0] crc_bank_next,
     output logic [31:0] crc_word
 );
+    // Selects for the next cycle
+    // While the CRC scan runs, every L slot reads the scan's bank and the scan
+    // takes one lane of them, as the shared selection did before.
+    logic [3:0] n_pick [8];
+    logic [7:0] l_pick [4];
+    logic [3:0] crc_pick;
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 8; s++)
+            for (int k = 0; k < 4; k++) n_pick[s][k] <= word_next.n_lane == 2'(k);
+        for (int s = 0; s < 4; s++)
+            for (int b = 0; b < 8; b++)
+                l_pick[s][b] <= (crc_select_next ? crc_bank_next : word_next.l_slot[s].a_addr[2:0]) == 3'(b);
+        for (int k = 0; k < 4; k++) crc_pick[k] <= crc_lane_next == 2'(k);
+    end
+
     // N
     // N uses bits 43 to 18 of a factor, so the bits below are left at zero. An
     // unused slot clears only the sign and exponent of its first factor,
@@ -70,7 +90,8 @@ module kh_sched_issue
 
     always_comb begin
         for (int s = 0; s < 8; s++) begin
-            n_word[s] = entry[word.n_lane][s];
+            n_word[s] = '0;
+            for (int k = 0; k < 4; k++) n_word[s] |= n_pick[s][k] ? entry[k][s] : '0;
             n_coef[s] = entry_coef(n_word[s]);
             n_slot[s] = word.n_valid && word.n_slots[s];
             n_taken[s] = n_slot[s];
@@ -113,7 +134,8 @@ module kh_sched_issue
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            l_word[s] = entry[s][crc_select ? crc_bank : word.l_slot[s].a_addr[2:0]];
+            l_word[s] = '0;
+            for (int b = 0; b < 8; b++) l_word[s] |= l_pick[s][b] ? entry[s][b] : '0;
             l_taken[s] = word.l_valid && word.l_slot[s].a_sel == 2'd1;
             case (word.l_slot[s].a_sel)
                 2'd1: l_a[s] = coef_word(entry_coef(l_word[s]));
@@ -128,7 +150,8 @@ module kh_sched_issue
                 default: l_b[s] = '0;
             endcase
         end
-        crc_word = entry_coef(l_word[crc_lane]);
+        crc_word = '0;
+        for (int k = 0; k < 4; k++) crc_word |= crc_pick[k] ? entry_coef(l_word[k]) : '0;
 
         case (word.l_pass)
             2'd1: l_pass_now = state_pass;
