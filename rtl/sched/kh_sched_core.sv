@@ -867,9 +867,13 @@ module kh_sched_core
     logic [31:0] crc_table_word;
     logic [1:0] crc_back_lane;
     logic [2:0] crc_back_bank;
+    logic [2:0] next_bank [4];
+    always_comb
+        for (int s = 0; s < 4; s++) next_bank[s] = next_word.l_slot[s].a_addr[2:0];
 
     kh_sched_issue #(.N_TAG_W(N_TAG_W), .L_TAG_W(L_TAG_W)) issue (
-        .clk, .rst(rst_ctl), .word(now_word), .word_next(next_word), .entry, .operand(operand_rdata), .rcp,
+        .clk, .rst(rst_ctl), .word(now_word), .n_lane_next(next_word.n_lane), .l_bank_next(next_bank),
+        .entry, .operand(operand_rdata), .rcp,
         .amplitude(source_amplitude), .offset(source_offset),
         .part(part_read), .value(value_read), .state_pass(state_rdata[0]), .tie(tie_mem[now_word.l_pass_addr[3:0]]),
         .n_a, .n_b, .n_pass(n_pass_term), .n_round(n_round_code), .n_tag,

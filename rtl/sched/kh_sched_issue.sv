@@ -13,11 +13,13 @@ module kh_sched_issue
     input  logic clk,
     input  logic rst,
 
-    // Only the issue fields of the words are used here
+    // Only the issue fields of the word are used here
     /* verilator lint_off UNUSEDSIGNAL */
     input  ucode_t word,
-    input  ucode_t word_next,
     /* verilator lint_on UNUSEDSIGNAL */
+    // N lane and L banks of the next cycle's word
+    input  logic [1:0] n_lane_next,
+    input  logic [2:0] l_bank_next [4],
     input  logic [35:0] entry [4][8],
     input  logic [25:0] operand [8],
     // N takes bits 43 to 18 of rcp
@@ -63,16 +65,15 @@ module kh_sched_issue
     // Selects for the next cycle
     // While the CRC scan runs, every L slot reads the scan's bank and the scan
     // takes one lane of them, as the shared selection did before.
-    logic [3:0] n_pick [8];
+    logic [3:0] n_pick;
     logic [7:0] l_pick [4];
     logic [3:0] crc_pick;
 
     always_ff @(posedge clk) begin
-        for (int s = 0; s < 8; s++)
-            for (int k = 0; k < 4; k++) n_pick[s][k] <= word_next.n_lane == 2'(k);
+        for (int k = 0; k < 4; k++) n_pick[k] <= n_lane_next == 2'(k);
         for (int s = 0; s < 4; s++)
             for (int b = 0; b < 8; b++)
-                l_pick[s][b] <= (crc_select_next ? crc_bank_next : word_next.l_slot[s].a_addr[2:0]) == 3'(b);
+                l_pick[s][b] <= (crc_select_next ? crc_bank_next : l_bank_next[s]) == 3'(b);
         for (int k = 0; k < 4; k++) crc_pick[k] <= crc_lane_next == 2'(k);
     end
 
@@ -91,7 +92,7 @@ module kh_sched_issue
     always_comb begin
         for (int s = 0; s < 8; s++) begin
             n_word[s] = '0;
-            for (int k = 0; k < 4; k++) n_word[s] |= n_pick[s][k] ? entry[k][s] : '0;
+            for (int k = 0; k < 4; k++) n_word[s] |= n_pick[k] ? entry[k][s] : '0;
             n_coef[s] = entry_coef(n_word[s]);
             n_slot[s] = word.n_valid && word.n_slots[s];
             n_taken[s] = n_slot[s];
