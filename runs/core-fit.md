@@ -469,3 +469,41 @@ fails as described above.
 - The word-0 branch of the table register clears is never taken with a valid
   N or L row by the compiled programs, so a copy without it passes the smoke
   run and the core testbench.
+
+With the copies taken back, L's bank selection was on the worst path again.
+At 3620c6a (`make sched-route`, seeds 1 to 4 side by side) three seeds of
+four ended on it, from `word_now` or `crc_busy` through the CRC scan's bank
+choice and the bank multiplexer of the table word into the value-file LUT and
+L's exponent carry chain (seed 1: 11.09 ns, 8.85 ns of it routing). The next
+cycle's word is known, so the issue block now registers one-hot selects a
+cycle ahead: the lane for N, the bank of each L slot with the scan's bank
+folded in while the scan runs, and the lane the scan takes (3b99931). The
+words then reach the units through an AND-OR of registers, and each bank keeps
+its single output register. fee8f66 passes the issue block only the 14 bits
+it needs instead of a whole decoded word, which the hierarchical breakdown
+had kept in the core's own logic (3,164 to 3,415 cells at 3b99931, 3,154 at
+fee8f66).
+
+A simulation copy that compares the selected words with the former selection
+in every cycle found no difference over the 26 runs of `test-tb-sched` at
+either commit, among them runs with 18,503 cycles of CRC scan. A copy whose
+selects follow the current word instead of the next one differed in up to
+5,942 cycles of a run, and the testbench failed 25 of its 26 runs.
+
+Fmax in MHz from `make sched-route`, and logic cells of the whole core and of
+the issue block from `make sched-breakdown`:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Core cells | Issue block | Worst paths |
+|---|---|---|---|---|---|---|---|
+| 3620c6a | 90.20 | 84.85 | 93.25 | 91.39 | 17,903 | 2,720 | table word selection into L's exponents (1, 3, 4), increment LUT RAM through the phase adder into the sine ROM (2) |
+| 3b99931 | stopped | 99.87 | 97.76 | 98.70 | 18,060 | 2,643 | `crc_start` through the scan's next busy into the L selects (2, 4), state-store EBR into `op_carry` (3) |
+| fee8f66 | 96.88 | 96.60 | 90.81 | 93.74 | 17,797 | 2,643 | bus access into the source unit's LUT RAMs (1, 3), operand EBR into N's row exponent (2), state-store EBR into `op_carry` (4) |
+
+The table selection is on no worst path at 3b99931 or fee8f66, but seeds 3
+and 4 of fee8f66 still miss 93.75 MHz on paths outside the issue block. Seed 1
+of 3b99931 was stopped after 53 minutes in the router with 7,933 wires still
+overused and was not repeated. `test-sched-lint`, `test-sched-smoke`,
+`test-sched-sources`, `test-sched-ucode`, `test-tb-sched` (26 runs) and
+`test-tb-top-link` passed at both commits, and `make test` was not run. A copy
+that drops the hold of word 0 while the core waits passes the comparison as
+well, so the runs never exercise that hold.
