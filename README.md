@@ -92,8 +92,8 @@ Each figure names the record and commit it comes from.
 | Arithmetic latencies | partly met | N of the core 8 (sign 6) and L 9 since the alignment moved onto multipliers, as the core table gives them; source 6, reciprocal 4 on budget; pass-through 6 against 4 | `runs/arith-ooc.md`, `runs/core-fit.md` |
 | Narrow unit N (eight slots, pass-through kind per row) | met | bit for bit, latency 7 (sign 5), 127.5, 125.2, 125.1 and 123.7 MHz on four seeds | `runs/arith-nunit.md`, 8d96e2c |
 | Reciprocal | met | exact on all 131,072 divisors, 174 logic cells (was 1,794), latency 4, 144 MHz or better | `runs/arith-ooc.md`, e41ce45 |
-| Core, size | partly met | 16,588 logic cells, within the plan's 20,400, against the customer's 12,400 (19,972 at d2598c0, 27,427 at 799e788) | `runs/core-fit.md`, aa01be2 |
-| Core alone, routed out of context | missed | 83.0 and 90.2 MHz on seeds 1 and 2 against 93.75 (seeds 3 and 4 not run) | `runs/core-fit.md`, aa01be2 |
+| Core, size | partly met | 17,797 logic cells, within the plan's 20,400, against the customer's 12,400 (16,588 with the table word copies at aa01be2, 19,972 at d2598c0, 27,427 at 799e788) | `runs/core-fit.md`, fee8f66 |
+| Core alone, routed out of context | missed | 96.88, 96.60, 90.81 and 93.74 MHz on seeds 1 to 4 against 93.75 (81.5 to 89.8 at ce5de27; 100.5 to 95.1 with the table word copies on their branch) | `runs/core-fit.md`, fee8f66 |
 | Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes` (now at m = 1): 26 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 62, `step_done` 72) | `make test-tb-sched`, 9c716b9 |
 | Core netlist after `synth_ecp5`, bit for bit | met | forced steps and `lane1` load pass, a corrupted microprogram fails | `make test-tb-netlist-sched`, 9c716b9 |
 | System units size | measured | 17,293 logic cells with core stand-ins (18,232 at 6725813), 22 EBRs | `runs/sys-area.md`, 62da076 |
@@ -122,7 +122,7 @@ Each figure names the record and commit it comes from.
 | Core size and routing | One core is 17,797 logic cells since the table word copies were taken back (`runs/core-fit.md`, 246bc74) against the customer's 12,400, and the whole design fills 81 % of the logic cells, 92 % of the block RAMs and 92 % of the multipliers, above the architecture's aim of about 70 %. No route has converged in four attempts (`runs/top-full-1.md` to `runs/top-full-4.md`). The fourth halved the overuse of the third but levelled off at 30,305 to 34,556 overused wires on four seeds (28dadbb). Router2's lowest overuse follows the placed wirelength, and these runs need about a quarter less of it. The cores' L and N units, table stores and value file copies carry most of the wire, so the next cut is in the core. |
 | Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (132 to 157 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
-| Core timing | The core alone routes at 83.0 and 90.2 MHz out of context on seeds 1 and 2 against 93.75, its worst path from the sources' owed-phase marks into the bus read data (`runs/core-fit.md`, aa01be2). Placed in the full device at 81 %, the placer estimates the solver clock at about 48 MHz, eth_tx at about 60 to 90 MHz against 125 and sdram at about 82 to 90 MHz against 100 (`runs/top-full-3.md`). |
+| Core timing | The core alone routes out of context at 96.88, 96.60, 90.81 and 93.74 MHz on seeds 1 to 4 against 93.75 (`runs/core-fit.md`, fee8f66), seeds 3 and 4 missing on the bus access into the source unit's LUT RAMs and the state-store EBR into the operand rounding, far from the 125 MHz margin. Placed in the full device, the placer estimates the solver clock at 48.1 to 54.9 MHz (`runs/top-full-4.md`, 28dadbb). |
 | Overflow attribution | An overflow in the rounding of a carried `j`, `w` or `wp`, or in a source, is raised in the step whose tail computes it, while the model gives it to the step that uses it (scheduled core page, Risks). No test reaches the case. |
 | Configuration change without a load | Lowering m with a `CONFIG` write and a matching program but no initial-state load leaves the old `w_c` for c of the new m and above in the core, while the model reads zero; the core page does not say what such a change does, and no test in CI reaches it (`runs/tb-sched.md`). |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its listed signature matches only while the two pass-through configurations are the only ones failing, so a latency miss of N, L or any other unit fails the run (checked on a copy of the log with the core N failing). |
