@@ -23,8 +23,8 @@ The whole-design synthesis inside `pack-check` (about 7 to 13 minutes) and
 the core bench on the synthesized core, `test-tb-netlist-sched` (about 4 to
 11 minutes), each run on a worker of their own, and the other checks follow
 one after another on a third. A run of `.ci/run` from a clean clone of
-6342c44 with an empty HOME took 13 minutes (413 s for `pack-check`, 256 s for
-the netlist bench) while place and route runs shared the machine.
+3e10007 with an empty HOME took 10 minutes 21 seconds, with 29 checks passed
+and the two listed failures.
 
 | Command | What it does |
 |---|---|
@@ -99,7 +99,7 @@ Each figure names the record and commit it comes from.
 | System units size | measured | 17,293 logic cells with core stand-ins (18,232 at 6725813), 22 EBRs | `runs/sys-area.md`, 62da076 |
 | Worst gate edge to DAC, forced on every core | met | 168.5 cycles measured against 180, bound 171.5 with `T_dac` 18 (162.5 with one code pipeline a bus) | top-level `phase` test, `make test-tb-top-link`, `runs/dac-shared.md`, 0a13771 |
 | Admission | partly met | forced and the discharge test admitted (DAC at 83 and 67 of 87); natural with line currents 113, natural 141, mixed 163 | `doc/core.rst`, `make sched-table`, d1b76e7 |
-| Whole design, packed | met | 67,835 logic cells, 81 % of the device, 53 % of the flip-flops, 193 of 208 EBR, 153 of 156 multipliers (93 % at d2598c0, 121 % at 0a828b6) | `make pack-check`, `runs/top-full-3.md`, 9c716b9 |
+| Whole design, packed | met | 68,889 logic cells, 82 % of the device, 46 % of the flip-flops, 193 of 208 EBR, 144 of 156 multipliers (81 % at 9c716b9, 93 % at d2598c0, 121 % at 0a828b6) | `make pack-check` in `.ci/run`, 3e10007 |
 | Whole design, placed and routed | missed | fourth attempt (refined hard-block sites, timing-driven placement, router2 alternate weights): lowest 30,305, 33,660, 34,556 and 33,783 overused wires on seeds 1 to 4 after 36 to 41 iterations, levelled off; placed wirelength 643,310 to 657,452 against about 755,000 at 9c716b9; placement estimates solver 48.1 to 54.9 MHz, eth_tx 103.4 to 136.8 MHz | `runs/top-full-4.md`, 28dadbb |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
 | DAC block size | missed | 6,010 logic cells and 3 multipliers at two streams against about 1,800 cells and 12 multipliers in the customer's table (7,832 and 12 multipliers with one code pipeline a bus) | `runs/dac-shared.md`, 70394a0 |
@@ -119,7 +119,7 @@ Each figure names the record and commit it comes from.
 
 | Issue | Reason |
 |---|---|
-| Core size and routing | One core is 17,797 logic cells since the table word copies were taken back (`runs/core-fit.md`, 246bc74) against the customer's 12,400, and the whole design fills 81 % of the logic cells, 92 % of the block RAMs and 92 % of the multipliers, above the architecture's aim of about 70 %. No route has converged in four attempts (`runs/top-full-1.md` to `runs/top-full-4.md`). The fourth halved the overuse of the third but levelled off at 30,305 to 34,556 overused wires on four seeds (28dadbb). Router2's lowest overuse follows the placed wirelength, and these runs need about a quarter less of it. The cores' L and N units, table stores and value file copies carry most of the wire, so the next cut is in the core. |
+| Core size and routing | One core is 17,797 logic cells since the table word copies were taken back (`runs/core-fit.md`, 246bc74) against the customer's 12,400, and the whole design fills 82 % of the logic cells (3e10007), 92 % of the block RAMs and 92 % of the multipliers, above the architecture's aim of about 70 %. No route has converged in four attempts (`runs/top-full-1.md` to `runs/top-full-4.md`). The fourth halved the overuse of the third but levelled off at 30,305 to 34,556 overused wires on four seeds (28dadbb). Router2's lowest overuse follows the placed wirelength, and these runs need about a quarter less of it. The cores' L and N units, table stores and value file copies carry most of the wire, so the next cut is in the core. |
 | Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (132 to 157 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
 | Core timing | The core alone routes out of context at 96.88, 96.60, 90.81 and 93.74 MHz on seeds 1 to 4 against 93.75 (`runs/core-fit.md`, fee8f66), seeds 3 and 4 missing on the bus access into the source unit's LUT RAMs and the state-store EBR into the operand rounding, far from the 125 MHz margin. Placed in the full device, the placer estimates the solver clock at 48.1 to 54.9 MHz (`runs/top-full-4.md`, 28dadbb). |
