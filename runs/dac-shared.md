@@ -225,7 +225,7 @@ of it routing), and the issue choice into an issue copy on seed 2 (9.4 ns,
 ### Results
 
 `make dac-area` and `make dac-ooc`, before at 28dadbb from an export of that
-commit, after each step in the worktree at the named commit.
+commit, after each step in a checkout of the named commit.
 
 | Figure | 28dadbb | 7b887bf | 18ab22f | 70394a0 |
 |---|---|---|---|---|
