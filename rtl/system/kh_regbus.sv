@@ -14,9 +14,9 @@ module kh_regbus #(
     output logic               m_err,
 
     output logic [SLAVES-1:0]  s_req,
-    output logic               s_we,
-    output logic [23:0]        s_addr,
-    output logic [31:0]        s_wdata,
+    output logic [SLAVES-1:0]       s_we,
+    output logic [SLAVES-1:0][23:0] s_addr,
+    output logic [SLAVES-1:0][31:0] s_wdata,
     input  logic [SLAVES-1:0]  s_ack,
     input  logic [SLAVES-1:0][31:0] s_rdata,
     input  logic [SLAVES-1:0]  s_err
@@ -42,24 +42,28 @@ module kh_regbus #(
     unmapped = (select == '0);
   end
 
-  // Request stage
+  // Request stage. Each slave has its own copy of the access, loaded only by
+  // a request to that slave, so the copy sits by the slave and one long
+  // route per slave replaces a fan-out of every bit across the device. The
+  // copies differ in their enables, so synthesis does not merge them back.
   logic unmapped_pending;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       s_req            <= '0;
-      s_we             <= 1'b0;
+      s_we             <= '0;
       s_addr           <= '0;
       s_wdata          <= '0;
       unmapped_pending <= 1'b0;
     end else begin
       s_req            <= m_req ? select : '0;
       unmapped_pending <= m_req && unmapped;
-      if (m_req) begin
-        s_we    <= m_we;
-        s_addr  <= m_addr;
-        s_wdata <= m_wdata;
-      end
+      for (int i = 0; i < SLAVES; i++)
+        if (m_req && select[i]) begin
+          s_we[i]    <= m_we;
+          s_addr[i]  <= m_addr;
+          s_wdata[i] <= m_wdata;
+        end
     end
 
   // Response stage

@@ -139,9 +139,9 @@ module kinglet_top (
   logic [23:0] m_addr;
   logic [31:0] m_wdata, m_rdata;
   logic [SLAVES-1:0]       s_req, s_ack, s_err;
-  logic                    s_we;
-  logic [23:0]             s_addr;
-  logic [31:0]             s_wdata;
+  logic [SLAVES-1:0]       s_we;
+  logic [SLAVES-1:0][23:0] s_addr;
+  logic [SLAVES-1:0][31:0] s_wdata;
   logic [SLAVES-1:0][31:0] s_rdata;
 
   kh_regbus #(.SLAVES(SLAVES)) regbus (
@@ -159,7 +159,7 @@ module kinglet_top (
 
   kh_sysreg sysreg (
       .clk(clk_solver), .rst_ctl(rst_solver_ctl), .rst_cfg(rst_solver_cfg),
-      .bus_req(s_req[0]), .bus_we(s_we), .bus_addr(s_addr), .bus_wdata(s_wdata),
+      .bus_req(s_req[0]), .bus_we(s_we[0]), .bus_addr(s_addr[0]), .bus_wdata(s_wdata[0]),
       .bus_ack(s_ack[0]), .bus_rdata(s_rdata[0]), .bus_err(s_err[0]),
       .step_start(step_start), .step_count(step_count),
       .rx_lost(rx_lost), .pll_a_lock(pll_a_lock), .pll_b_lock(pll_b_lock),
@@ -189,7 +189,7 @@ module kinglet_top (
     kh_sched_core #(.BASE(4'(c + 1))) core (
         .clk(clk_solver), .rst_ctl(rst_solver_ctl), .rst_cfg(rst_solver_cfg),
         .step_start(step_start), .gate_in(gate_iob), .halt_all(safe_state),
-        .bus_req(s_req[3 + c]), .bus_we(s_we), .bus_addr(s_addr), .bus_wdata(s_wdata),
+        .bus_req(s_req[3 + c]), .bus_we(s_we[3 + c]), .bus_addr(s_addr[3 + c]), .bus_wdata(s_wdata[3 + c]),
         .bus_ack(s_ack[3 + c]), .bus_rdata(s_rdata[3 + c]), .bus_err(s_err[3 + c]),
         .res_valid(valid), .res_index(index), .res_value(value),
         .out_done(out_done[c]), .out_fault(out_fault[c]),
@@ -212,7 +212,7 @@ module kinglet_top (
 
   kh_dac_block #(.CORES(CORES), .STREAMS(STREAMS)) dac_block (
       .clk(clk_solver), .rst_ctl(rst_solver_ctl), .rst_cfg(rst_solver_cfg),
-      .bus_req(s_req[1]), .bus_we(s_we), .bus_addr(s_addr), .bus_wdata(s_wdata),
+      .bus_req(s_req[1]), .bus_we(s_we[1]), .bus_addr(s_addr[1]), .bus_wdata(s_wdata[1]),
       .bus_ack(s_ack[1]), .bus_rdata(s_rdata[1]), .bus_err(s_err[1]),
       .res_valid(res_valid), .res_index(res_index), .res_value(res_value),
       .out_done(out_done), .out_fault(out_fault), .step_done(step_done), .step_fault(step_fault),
@@ -313,7 +313,7 @@ module kinglet_top (
       .step_start(step_start),
       .res_valid(res_valid), .res_index(res_index), .res_value(res_value),
       .step_done(step_done), .step_fault(step_fault), .fault_code(core_fault_code),
-      .bus_req(s_req[2]), .bus_we(s_we), .bus_addr(s_addr), .bus_wdata(s_wdata),
+      .bus_req(s_req[2]), .bus_we(s_we[2]), .bus_addr(s_addr[2]), .bus_wdata(s_wdata[2]),
       .bus_ack(s_ack[2]), .bus_rdata(s_rdata[2]), .bus_err(s_err[2]),
       .ro_req_data(ro_req_data), .ro_req_valid(ro_req_valid), .ro_req_take(ro_req_take),
       .ro_req_abort(ro_req_abort),

@@ -128,7 +128,7 @@ module top_tb;
   bit [2:0] out_seen = '0, cut_after_out = '0;
   always @(posedge clk_solver) begin
     for (int c = 0; c < 3; c++) if (dut.s_ack[3 + c]) begin
-      if (dut.s_we) core_write_taken(c, int'(dut.s_addr), int'(dut.s_wdata), int'(dut.step_start));
+      if (dut.s_we[3 + c]) core_write_taken(c, int'(dut.s_addr[3 + c]), int'(dut.s_wdata[3 + c]), int'(dut.step_start));
       else core_read_taken(c);
     end
     for (int c = 0; c < 3; c++) if (dut.out_done[c]) out_seen[c] = 1;
