@@ -28,7 +28,7 @@ set sources [concat $packages $modules]
 
 # Device primitives are read from their simulation models for ports and
 # parameters only, and stay black boxes that synth_ecp5 maps
-set primitives {EHXPLLL DCSC ODDRX1F IDDRX1F IFS1P3DX OFS1P3DX}
+set primitives {EHXPLLL DCSC ODDRX1F IDDRX1F IFS1P3DX OFS1P3DX DP16KD}
 set blackbox_args {}
 foreach name $primitives {
     lappend blackbox_args --blackboxed-module $name

@@ -7,6 +7,9 @@ SCHED_RTL_FILES := rtl/core/kh_core_pkg.sv rtl/arith/kh_fdp.sv rtl/arith/kh_reci
 	rtl/sched/kh_sched_sources.sv rtl/sched/kh_sched_switches.sv \
 	rtl/sched/kh_sched_core.sv
 
+# The table stores instantiate DP16KD for synthesis, whose model gives yosys its ports
+SCHED_SLANG := --blackboxed-module DP16KD rtl/top/sim/DP16KD.sv
+
 .PHONY: test-sched-lint
 TEST_TARGETS += test-sched-lint
 
@@ -14,7 +17,7 @@ TEST_TARGETS += test-sched-lint
 test-sched-lint:
 	@mkdir -p $(SCHED_BUILD)/plant
 	verilator --lint-only -Wall --top-module kh_sched_core $(SCHED_RTL_FILES)
-	yosys -q -p "read_slang $(SCHED_RTL_FILES) --top kh_sched_core"
+	yosys -q -p "read_slang $(SCHED_SLANG) $(SCHED_RTL_FILES) --top kh_sched_core"
 	sed 's/^endmodule/    logic planted_spare;\nendmodule/' rtl/sched/kh_sched_core.sv > $(SCHED_BUILD)/plant/kh_sched_core.sv
 	@if verilator --lint-only -Wall --top-module kh_sched_core $(filter-out rtl/sched/kh_sched_core.sv,$(SCHED_RTL_FILES)) \
 	    $(SCHED_BUILD)/plant/kh_sched_core.sv > $(SCHED_BUILD)/plant/lint.log 2>&1; then \
@@ -31,7 +34,7 @@ sched-breakdown: $(SCHED_BUILD)/breakdown/stat.txt
 
 $(SCHED_BUILD)/breakdown/stat.txt: $(SCHED_RTL_FILES)
 	@mkdir -p $(SCHED_BUILD)/breakdown
-	yosys -q -l $(SCHED_BUILD)/breakdown/yosys.log -p "read_slang --keep-hierarchy $(SCHED_RTL_FILES) --top kh_sched_core; \
+	yosys -q -l $(SCHED_BUILD)/breakdown/yosys.log -p "read_slang --keep-hierarchy $(SCHED_SLANG) $(SCHED_RTL_FILES) --top kh_sched_core; \
 	    hierarchy -top kh_sched_core; synth_ecp5 -nowidelut -noflatten -top kh_sched_core; tee -q -o $@ stat"
 
 # Flat synthesis and out-of-context place and route at the solver clock, seed
@@ -42,7 +45,7 @@ SCHED_SEEDS ?= 1 2 3 4
 
 $(SCHED_BUILD)/ooc/kh_sched_core.json: $(SCHED_RTL_FILES)
 	@mkdir -p $(SCHED_BUILD)/ooc
-	yosys -l $(SCHED_BUILD)/ooc/yosys.log -p "read_slang $(SCHED_RTL_FILES) --top kh_sched_core; \
+	yosys -l $(SCHED_BUILD)/ooc/yosys.log -p "read_slang $(SCHED_SLANG) $(SCHED_RTL_FILES) --top kh_sched_core; \
 	    synth_ecp5 -nowidelut -top kh_sched_core -json $@; tee -o $(SCHED_BUILD)/ooc/stat.txt stat" > /dev/null
 
 $(SCHED_BUILD)/ooc/seed%/routed.json: $(SCHED_BUILD)/ooc/kh_sched_core.json

@@ -5,7 +5,7 @@ SYS_AREA_PACKAGES := $(sort $(wildcard rtl/*/*_pkg.sv))
 SYS_AREA_SOURCES := $(SYS_AREA_PACKAGES) \
   $(filter-out $(SYS_AREA_PACKAGES) rtl/sched/kh_sched_core.sv,$(sort $(wildcard rtl/*/*.sv rtl/top/sim/*.sv))) \
   flow/standin/kh_sched_core.sv
-SYS_AREA_PRIMITIVES := EHXPLLL DCSC ODDRX1F IDDRX1F IFS1P3DX OFS1P3DX
+SYS_AREA_PRIMITIVES := EHXPLLL DCSC ODDRX1F IDDRX1F IFS1P3DX OFS1P3DX DP16KD
 
 .PHONY: sys-area
 FULL_TARGETS += sys-area

@@ -296,7 +296,7 @@ $(foreach p,$(TB_TOP_PLANTS),$(eval $(call tb_top_plant_rule,$(p))))
 
 # Four-state run of the elaborated RTL in Icarus
 TB_XCHECK := $(TB_BUILD)/xcheck
-TB_PRIMITIVES := EHXPLLL DCSC ODDRX1F IDDRX1F IFS1P3DX OFS1P3DX
+TB_PRIMITIVES := EHXPLLL DCSC ODDRX1F IDDRX1F IFS1P3DX OFS1P3DX DP16KD
 tb_rtl_to_verilog = yosys -q -l $(2).log -p "read_slang --keep-hierarchy --allow-use-before-declare \
   $(addprefix --blackboxed-module ,$(TB_PRIMITIVES)) --top kinglet_top $(1); \
   hierarchy -top kinglet_top; proc; bmuxmap; demuxmap; bwmuxmap; opt_clean; write_verilog -noattr $(2)"
@@ -361,10 +361,10 @@ FULL_TARGETS += tb-netlist
 
 tb-netlist: $(BUILD)/flow/kinglet.json tb/xcheck/xcheck_tb.v tb/netlist/mult18x18d.v
 	@mkdir -p $(TB_NETLIST)
-	$(call tb_require,$(TB_CELLS) tb/netlist/dp16kd.v)
+	$(call tb_require,$(TB_CELLS) rtl/top/sim/DP16KD.sv)
 	yosys -q -p "read_json $<; write_verilog -noattr $(TB_NETLIST)/kinglet_syn.v"
 	iverilog -g2012 -I$(TB_CELL_DIR) -o $(TB_NETLIST)/smoke.vvp -s xcheck_tb $(TB_NETLIST)/kinglet_syn.v $(TB_CELLS) \
-	  tb/netlist/mult18x18d.v tb/netlist/dp16kd.v \
+	  tb/netlist/mult18x18d.v rtl/top/sim/DP16KD.sv \
 	  $(addprefix rtl/top/sim/,EHXPLLL.sv DCSC.sv ODDRX1F.sv IDDRX1F.sv) tb/xcheck/xcheck_tb.v
 	@set -o pipefail; vvp -n $(TB_NETLIST)/smoke.vvp +pll_after=52000 +stop=60000 | tee $(TB_NETLIST)/smoke.log
 	@grep -q "^xcheck: PASS" $(TB_NETLIST)/smoke.log

@@ -139,15 +139,15 @@ TEST_TARGETS += test-tb-netlist-sched
 
 $(TB_NETLIST_SCHED)/core_syn.v: $(SCHED_RTL_FILES) tb/netlist/sched_core_flat.sv
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/synth.log -p "read_slang $(SCHED_RTL_FILES) tb/netlist/sched_core_flat.sv --top kh_sched_core_flat; \
+	yosys -q -l $(@D)/synth.log -p "read_slang $(SCHED_SLANG) $(SCHED_RTL_FILES) tb/netlist/sched_core_flat.sv --top kh_sched_core_flat; \
 	  synth_ecp5 -nowidelut -top kh_sched_core_flat; write_verilog -noattr $@" > /dev/null
 
-$(TB_NETLIST_SCHED_BIN): $(TB_NETLIST_SCHED)/core_syn.v tb/netlist/sched_core_wrap.sv tb/netlist/dp16kd.v tb/netlist/mult18x18d.v \
+$(TB_NETLIST_SCHED_BIN): $(TB_NETLIST_SCHED)/core_syn.v tb/netlist/sched_core_wrap.sv rtl/top/sim/DP16KD.sv tb/netlist/mult18x18d.v \
   tb/sched/sched_tb.cpp $(wildcard model/*.cpp model/*.h)
 	$(call tb_sched_require,$(TB_NETLIST_CELLS),test-tb-netlist-sched)
 	@verilator --cc --exe --build -j 8 -Wno-fatal -Wno-lint -Wno-style --timing --Mdir $(TB_NETLIST_SCHED)/obj \
 	  --top-module kh_sched_core -I$(dir $(firstword $(TB_NETLIST_CELLS))) -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model" \
-	  rtl/core/kh_core_pkg.sv $< tb/netlist/sched_core_wrap.sv $(TB_NETLIST_CELLS) tb/netlist/mult18x18d.v tb/netlist/dp16kd.v \
+	  rtl/core/kh_core_pkg.sv $< tb/netlist/sched_core_wrap.sv $(TB_NETLIST_CELLS) tb/netlist/mult18x18d.v rtl/top/sim/DP16KD.sv \
 	  tb/sched/sched_tb.cpp $(call TB_SCHED_ABS,$(filter-out model/runner.cpp,$(wildcard model/*.cpp))) \
 	  > $(TB_NETLIST_SCHED)/build.log 2>&1 || { tail -30 $(TB_NETLIST_SCHED)/build.log; echo "test-tb-netlist-sched: FAIL, build"; exit 1; }
 

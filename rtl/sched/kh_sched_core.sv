@@ -696,7 +696,7 @@ module kh_sched_core
 
         kh_table store (
             .clk, .wr_en(table_we[k]), .wr_bank(table_bank), .wr_row(table_row), .wr_entry(table_entry_word),
-            .rd_en(read), .rd_row(row), .rd_clear(8'd0), .rd_entry(entry[k])
+            .rd_en(read), .rd_row(row), .rd_entry(entry[k])
         );
     end
 

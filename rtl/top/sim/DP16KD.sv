@@ -1,4 +1,4 @@
-// Behavioural DP16KD for netlist simulation, which yosys ships only with its parameters
+// Behavioural DP16KD for netlist simulation and the four-state run, which yosys ships only with its parameters
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
   input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
@@ -73,30 +73,36 @@ module DP16KD (
   parameter [319:0] INITVAL_3C = 320'h0, INITVAL_3D = 320'h0, INITVAL_3E = 320'h0, INITVAL_3F = 320'h0;
 
   // Every 20-bit slot of an INITVAL row holds one 18-bit word in its low bits
-  localparam [64*320-1:0] INIT_ALL = {
-    INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
-    INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,
-    INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28,
-    INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20,
-    INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C, INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18,
-    INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10,
-    INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08,
-    INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00
-  };
+  function [17:0] init_word(input integer index);
+    reg [64*320-1:0] rows;
+    begin
+      rows = {
+        INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
+        INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,
+        INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28,
+        INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20,
+        INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C, INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18,
+        INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10,
+        INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08,
+        INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00
+      };
+      init_word = rows[index * 20 +: 18];
+    end
+  endfunction
 
   // Contents as 1,024 words of 18 bits
   reg [17:0] memory [0:1023];
   integer k;
   initial begin
-    for (k = 0; k < 1024; k = k + 1) memory[k] = INIT_ALL[k * 20 +: 18];
+    for (k = 0; k < 1024; k = k + 1) memory[k] = init_word(k);
     if (CLKAMUX == "INV" || CLKBMUX == "INV" || CEAMUX == "INV" || CEBMUX == "INV" || WEAMUX == "INV" ||
         WEBMUX == "INV" || RSTAMUX == "INV" || RSTBMUX == "INV" || OCEAMUX == "INV" || OCEBMUX == "INV")
       $display("ERROR: DP16KD model %m does not take inverted controls");
     if (!(DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) && !(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36))
       $display("ERROR: DP16KD model %m supports DATA_WIDTH 18 or 36 on both ports, not %0d and %0d",
                DATA_WIDTH_A, DATA_WIDTH_B);
-    if (DATA_WIDTH_A == 36 && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG"))
-      $display("ERROR: DP16KD model %m takes the 36-bit mode without output registers only");
+    if (DATA_WIDTH_A == 36 && REGMODE_A != REGMODE_B)
+      $display("ERROR: DP16KD model %m takes the 36-bit mode with both output registers or neither");
   end
 
   wire [17:0] dia = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
@@ -135,13 +141,13 @@ module DP16KD (
   // The 36-bit mode is a pseudo dual port: port A writes on ADA[13:5] with byte
   // enables on ADA[3:0] and data {DIB, DIA}, port B reads ADB[13:5] onto {DOB, DOA}.
   // A read of the entry written on the same edge returns the old word.
-  localparam WIDE = DATA_WIDTH_A == 36;
+  wire wide = DATA_WIDTH_A == 36;
   reg [35:0] wide_latch = 36'd0;
 
   always @(posedge CLKA) begin : wide_port
     reg [35:0] word, data;
     integer b;
-    if (WIDE && CEA && select_a && WEA) begin
+    if (wide && CEA && select_a && WEA) begin
       data = {dib, dia};
       word = {memory[{ada[13:5], 1'b1}], memory[{ada[13:5], 1'b0}]};
       for (b = 0; b < 4; b = b + 1)
@@ -152,18 +158,18 @@ module DP16KD (
   end
 
   always @(posedge CLKB) begin : wide_read
-    if (WIDE) begin
+    if (wide) begin
       if (RSTB && RESETMODE == "SYNC") wide_latch <= 36'd0;
       else if (CEB && select_b) wide_latch <= {memory[{adb[13:5], 1'b1}], memory[{adb[13:5], 1'b0}]};
     end
   end
 
-  always @(posedge RSTB) if (WIDE && RESETMODE == "ASYNC") wide_latch <= 36'd0;
+  always @(posedge RSTB) if (wide && RESETMODE == "ASYNC") wide_latch <= 36'd0;
 
   always @(posedge CLKA) begin : port_a
     reg update;
     reg [17:0] result;
-    if (WIDE) ;
+    if (wide) ;
     else if (RSTA && RESETMODE == "SYNC") latch_a <= 18'd0;
     else if (CEA && select_a) begin
       port(ada, dia, WEA, WRITEMODE_A, update, result);
@@ -174,7 +180,7 @@ module DP16KD (
   always @(posedge CLKB) begin : port_b
     reg update;
     reg [17:0] result;
-    if (WIDE) ;
+    if (wide) ;
     else if (RSTB && RESETMODE == "SYNC") latch_b <= 18'd0;
     else if (CEB && select_b) begin
       port(adb, dib, WEB, WRITEMODE_B, update, result);
@@ -188,8 +194,16 @@ module DP16KD (
   always @(posedge CLKA) if (OCEA) out_a <= RSTA ? 18'd0 : latch_a;
   always @(posedge CLKB) if (OCEB) out_b <= RSTB ? 18'd0 : latch_b;
 
-  wire [17:0] doa = WIDE ? wide_latch[17:0] : REGMODE_A == "OUTREG" ? out_a : latch_a;
-  wire [17:0] dob = WIDE ? wide_latch[35:18] : REGMODE_B == "OUTREG" ? out_b : latch_b;
+  // Output registers of the 36-bit mode. Each half is registered on its own
+  // port's clock and enables here, which designs that tie both ports' clocks
+  // and enables together do not depend on.
+  reg [35:0] wide_out = 36'd0;
+  always @(posedge CLKA) if (OCEA) wide_out[17:0] <= RSTA ? 18'd0 : wide_latch[17:0];
+  always @(posedge CLKB) if (OCEB) wide_out[35:18] <= RSTB ? 18'd0 : wide_latch[35:18];
+
+  wire [35:0] wide_data = REGMODE_B == "OUTREG" ? wide_out : wide_latch;
+  wire [17:0] doa = wide ? wide_data[17:0] : REGMODE_A == "OUTREG" ? out_a : latch_a;
+  wire [17:0] dob = wide ? wide_data[35:18] : REGMODE_B == "OUTREG" ? out_b : latch_b;
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
 
