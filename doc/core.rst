@@ -312,7 +312,7 @@ the last beat of a row, and the table holds the figures the RTL meets.
      - Meaning
    * - ``T_state``
      - 4
-     - gate pin to lane state (IOB register, synchronizer, distribution, state)
+     - gate pin to lane state (IOB register, synchronizer, gate map register, state)
    * - ``T_read``
      - 2
      - table address to words

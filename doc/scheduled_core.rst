@@ -135,11 +135,16 @@ take one word from each lane in one beat. A g-term of lane ``k`` therefore
 issues in slot ``k``, and two g-terms of one lane in one residual row take two
 beats. No operand index is rotated and no word is moved at run time.
 
-Each bank of a table store has one output register in fabric, and the issue
-block selects a slot's word from those registers: N takes bank ``s`` of the
-lane that the issue names, and each slot of L takes the bank that its address
-names in its own lane. Parity and the illegal exponent are checked on exactly
-the words taken.
+Each bank of a table store has one output register, the block RAM's own
+(``REGMODE`` ``OUTREG``), and the issue block selects a slot's word from those
+registers. Yosys maps inferred block RAMs without it, so the table store
+instantiates ``DP16KD`` for synthesis, with both ports on the solver clock and
+both output enables high. A fabric register there cost 1,152 flip-flops a core
+and sat in the most congested part of the placed device. In the selection, N
+takes bank ``s`` of the lane that the issue names, and each slot of L takes
+the bank that its address names in its own lane. Each N slot has its own copy
+of the registered lane select. Parity and the illegal exponent are checked on
+exactly the words taken.
 
 We also built two register copies per table store, one for N and one for L,
 each cleared for the words its unit does not take, so that the issue block

@@ -542,13 +542,15 @@ the PHY reset counter in a copy, and the run must fail on ``phy_reset_n``.
 
 ``tb-netlist`` runs the same bench on the synthesized netlist of the flow,
 with the ECP5 cell models of yosys. Yosys ships ``MULT18X18D`` and
-``DP16KD`` without behaviour, so ``tb/netlist`` models them: the multiplier
-with its input, pipeline and output registers and signed inputs, the block
-RAM in its 18-bit mode with byte enables, the three write modes and the
-output register, and in the 36-bit pseudo dual-port mode that yosys uses for
-the core's stores (write on port A with four byte enables, read on port B,
-a read of the entry written on the same edge returning the old word). The
-RAM model reports an error on any other width or on inverted controls.
+``DP16KD`` without behaviour, so the project models them (``tb/netlist`` and
+``rtl/top/sim``): the multiplier with its input, pipeline and output
+registers and signed inputs, the block RAM in its 18-bit mode with byte
+enables, the three write modes and the output register, and in the 36-bit
+pseudo dual-port mode of the core's stores (write on port A with four byte
+enables, read on port B, a read of the entry written on the same edge
+returning the old word), with or without the output registers that the table
+stores use. The RAM model reports an error on any other width, on one
+36-bit output register without the other, or on inverted controls.
 ``test-tb-netlist-sched`` checks these models and the mapping on the core
 itself: it synthesizes ``kh_sched_core`` (57 ``DP16KD``, 23 ``MULT18X18D``
 at 799e788) as the flow does, behind a wrapper with packed result ports, and

@@ -10,6 +10,9 @@ SCHED_RTL_FILES := rtl/core/kh_core_pkg.sv rtl/arith/kh_fdp.sv rtl/arith/kh_reci
 # The table stores instantiate DP16KD for synthesis, whose model gives yosys its ports
 SCHED_SLANG := --blackboxed-module DP16KD rtl/top/sim/DP16KD.sv
 
+# Registers whose outputs are marked keep stay as written, as in flow/synth.tcl
+SCHED_KEEP := setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
+
 .PHONY: test-sched-lint
 TEST_TARGETS += test-sched-lint
 
@@ -34,7 +37,7 @@ sched-breakdown: $(SCHED_BUILD)/breakdown/stat.txt
 
 $(SCHED_BUILD)/breakdown/stat.txt: $(SCHED_RTL_FILES)
 	@mkdir -p $(SCHED_BUILD)/breakdown
-	yosys -q -l $(SCHED_BUILD)/breakdown/yosys.log -p "read_slang --keep-hierarchy $(SCHED_SLANG) $(SCHED_RTL_FILES) --top kh_sched_core; \
+	yosys -q -l $(SCHED_BUILD)/breakdown/yosys.log -p "read_slang --keep-hierarchy $(SCHED_SLANG) $(SCHED_RTL_FILES) --top kh_sched_core; $(SCHED_KEEP); \
 	    hierarchy -top kh_sched_core; synth_ecp5 -nowidelut -noflatten -top kh_sched_core; tee -q -o $@ stat"
 
 # Flat synthesis and out-of-context place and route at the solver clock, seed
@@ -45,7 +48,7 @@ SCHED_SEEDS ?= 1 2 3 4
 
 $(SCHED_BUILD)/ooc/kh_sched_core.json: $(SCHED_RTL_FILES)
 	@mkdir -p $(SCHED_BUILD)/ooc
-	yosys -l $(SCHED_BUILD)/ooc/yosys.log -p "read_slang $(SCHED_SLANG) $(SCHED_RTL_FILES) --top kh_sched_core; \
+	yosys -l $(SCHED_BUILD)/ooc/yosys.log -p "read_slang $(SCHED_SLANG) $(SCHED_RTL_FILES) --top kh_sched_core; $(SCHED_KEEP); \
 	    synth_ecp5 -nowidelut -top kh_sched_core -json $@; tee -o $(SCHED_BUILD)/ooc/stat.txt stat" > /dev/null
 
 $(SCHED_BUILD)/ooc/seed%/routed.json: $(SCHED_BUILD)/ooc/kh_sched_core.json

@@ -38,13 +38,10 @@ module kh_sched_core
     output logic running,
     output logic faulted
 );
-    // Gate synchronizer and distribution stage
+    // Gate synchronizer. The switch unit maps the gates onto the switches in
+    // the stage after it.
     (* keep *) logic [35:0] gate_sync;
-    (* keep *) logic [35:0] gate_dist;
-    always_ff @(posedge clk) begin
-        gate_sync <= gate_in;
-        gate_dist <= gate_sync;
-    end
+    always_ff @(posedge clk) gate_sync <= gate_in;
 
     // Configuration
     logic [2:0] cfg_m, cfg_p;
@@ -659,7 +656,7 @@ module kh_sched_core
     logic commit;
 
     kh_sched_switches switches (
-        .clk, .rst_cfg, .switch_kind, .switch_line, .lane_enable(cfg_lanes), .gates(gate_dist),
+        .clk, .rst_cfg, .switch_kind, .switch_line, .lane_enable(cfg_lanes), .gates(gate_sync),
         .go, .form(now_word.form), .commit, .load(load_start), .n_load(n_init),
         .sign_valid(n_sign_valid && (n_sign_tag[21:19] == N_PRE || n_sign_tag[21:19] == N_POST) &&
                     n_sign_tag[18:16] == 3'd0),

@@ -65,12 +65,15 @@ module kh_sched_issue
     // Selects for the next cycle
     // While the CRC scan runs, every L slot reads the scan's bank and the scan
     // takes one lane of them, as the shared selection did before.
-    logic [3:0] n_pick;
+    // Each N slot has its own copy of the lane select, so a select drives the
+    // 36 bits of one slot rather than the whole unit.
+    (* keep *) logic [7:0][3:0] n_pick;
     logic [7:0] l_pick [4];
     logic [3:0] crc_pick;
 
     always_ff @(posedge clk) begin
-        for (int k = 0; k < 4; k++) n_pick[k] <= n_lane_next == 2'(k);
+        for (int s = 0; s < 8; s++)
+            for (int k = 0; k < 4; k++) n_pick[s][k] <= n_lane_next == 2'(k);
         for (int s = 0; s < 4; s++)
             for (int b = 0; b < 8; b++)
                 l_pick[s][b] <= (crc_select_next ? crc_bank_next : l_bank_next[s]) == 3'(b);
@@ -92,7 +95,7 @@ module kh_sched_issue
     always_comb begin
         for (int s = 0; s < 8; s++) begin
             n_word[s] = '0;
-            for (int k = 0; k < 4; k++) n_word[s] |= n_pick[k] ? entry[k][s] : '0;
+            for (int k = 0; k < 4; k++) n_word[s] |= n_pick[s][k] ? entry[k][s] : '0;
             n_coef[s] = entry_coef(n_word[s]);
             n_slot[s] = word.n_valid && word.n_slots[s];
             n_taken[s] = n_slot[s];

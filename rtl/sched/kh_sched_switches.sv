@@ -31,11 +31,14 @@ module kh_sched_switches (
     logic [4:0] sign_bit;
     assign sign_bit = {sign_lane, sign_switch};
 
-    // Gate of each switch, one-hot and zero where the switch has none
-    always_comb begin
+    // Gate of each switch, one-hot and zero where the switch has none. The
+    // map takes the synchronizer's output and is registered, so gate_bits
+    // holds the gates of one stage later, and the map and its line registers
+    // connect to the rest of the core through these 24 bits only.
+    always_ff @(posedge clk) begin
         for (int k = 0; k < 4; k++)
             for (int i = 0; i < 6; i++)
-                gate_bits[k][i] = |(gates & switch_line[k][i]);
+                gate_bits[k][i] <= |(gates & switch_line[k][i]);
     end
 
     function automatic logic [5:0] state_of(input logic [1:0] kind [6], input logic [5:0] gate,
