@@ -33,9 +33,12 @@ module kh_dac_block #(
 
   // Register bus request stage. The address decode and the write strobes of
   // the settings reach across the block, so they start from registers.
+  // The settings and the code and trip arithmetic each take their own copy
+  // of the write data, which keeps each copy's fan-out within its part.
   logic        req_q, we_q;
   logic [23:0] addr_q;
-  logic [31:0] wdata_q;
+  (* keep *) logic [31:0] wdata_q;
+  (* keep *) logic [25:0] wdata_arith;
 
   always_ff @(posedge clk or posedge rst_ctl)
     if (rst_ctl) req_q <= 1'b0;
@@ -45,6 +48,7 @@ module kh_dac_block #(
     we_q    <= bus_we;
     addr_q  <= bus_addr;
     wdata_q <= bus_wdata;
+    wdata_arith <= bus_wdata[25:0];
   end
 
   localparam int CHANNELS = 12;
@@ -67,7 +71,7 @@ module kh_dac_block #(
   // The offset is also kept on the code grid, so the pipeline needs no shifter for it
   logic [62:0] write_grid;
 
-  kh_dac_grid write_place (.offset(wdata_q[25:0]), .grid(write_grid));
+  kh_dac_grid write_place (.offset(wdata_arith), .grid(write_grid));
 
   always_ff @(posedge clk or posedge rst_cfg)
     if (rst_cfg) begin
@@ -206,7 +210,7 @@ module kh_dac_block #(
       .clk(clk), .rst(rst_ctl),
       .issue_operand(issue_operand), .capturing(capturing), .done_now(done_now), .recompute(recompute), .grant(grant),
       .gain_write(channel_w && field == 2'd1), .offset_write(channel_w && field == 2'd2),
-      .write_channel(channel), .write_operand(wdata_q[25:0]), .write_grid(write_grid),
+      .write_channel(channel), .write_operand(wdata_arith), .write_grid(write_grid),
       .settings_set(settings_set),
       .issue_next(issue_next), .code(code), .ready(ready)
   );
@@ -234,7 +238,7 @@ module kh_dac_block #(
       .enable(trip_enable), .select(trip_select),
       .safe_state(safe_state), .core_fault(core_fault),
       .write_upper(trip_w && field == 2'd2), .write_lower(trip_w && field == 2'd3),
-      .write_trip(trip_number), .write_data(wdata_q[25:0]),
+      .write_trip(trip_number), .write_data(wdata_arith),
       .limit_set(limit_set),
       .read_request(req_q && !we_q && is_trip), .read_trip(trip_number),
       .read_upper(read_upper), .read_lower(read_lower),
