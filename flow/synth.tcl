@@ -41,7 +41,7 @@ hierarchy -check -top kinglet_top
 # A register whose output is marked keep stays as written. Without this,
 # opt_merge folds the per-core gate synchronizers and per-slot select copies
 # into one register that fans out across the device.
-setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
+setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]} c:* %i
 
 # Mapping
 synth_ecp5 -nowidelut -top kinglet_top
