@@ -272,6 +272,28 @@ module kh_sched_core
     logic table_write;
     assign table_write = config_access && is_table;
 
+    // A switch's gate line lands a cycle after its write, from a register of
+    // its lane, so the decoded line does not fan out to all 864 line bits
+    logic [3:0] line_pending;
+    logic [3:0][2:0] line_switch;
+    logic [3:0][35:0] line_value;
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 4; k++) begin
+            line_pending[k] <= config_access && is_switch && !(offset[4] && offset[3]) && offset[6:5] == 2'(k);
+            if (config_access && is_switch && offset[6:5] == 2'(k)) begin
+                line_switch[k] <= offset[4:2];
+                line_value[k] <= gate_line(bus_wdata[0], bus_wdata[13:8]);
+            end
+            if (line_pending[k]) switch_line[k][line_switch[k]] <= line_value[k];
+        end
+        if (rst_cfg) begin
+            line_pending <= '0;
+            for (int k = 0; k < 4; k++)
+                for (int i = 0; i < 6; i++) switch_line[k][i] <= '0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (config_access) begin
             if (offset == REG_CONFIG) begin
@@ -287,10 +309,8 @@ module kh_sched_core
                 hdr_step_len <= bus_wdata[22:16];
                 hdr_pro_len <= bus_wdata[29:24];
             end
-            if (is_switch && !(offset[4] && offset[3])) begin
+            if (is_switch && !(offset[4] && offset[3]))
                 switch_kind[offset[6:5]][offset[4:2]] <= bus_wdata[1:0];
-                switch_line[offset[6:5]][offset[4:2]] <= gate_line(bus_wdata[0], bus_wdata[13:8]);
-            end
             if (offset == REG_N_INIT) n_init <= bus_wdata & 32'h3f3f3f3f;
         end
         if (do_write) begin
@@ -316,12 +336,8 @@ module kh_sched_core
             parity_inject <= 1'b0;
             low_valid <= 1'b0;
             n_init <= '0;
-            for (int k = 0; k < 4; k++) begin
-                for (int i = 0; i < 6; i++) begin
-                    switch_kind[k][i] <= '0;
-                    switch_line[k][i] <= '0;
-                end
-            end
+            for (int k = 0; k < 4; k++)
+                for (int i = 0; i < 6; i++) switch_kind[k][i] <= '0;
         end
     end
 
@@ -669,15 +685,21 @@ module kh_sched_core
     // A table write lands a cycle after its access, which keeps the 32 EBRs
     // off the bus decode. Tables are written only while the core is halted,
     // and the next read (a scan or a step) comes from a later access.
+    // Each lane takes its own copy of the write, loaded only for that lane,
+    // so one register does not reach all 32 block RAMs of the core.
     logic [3:0] table_we;
-    logic [2:0] table_bank;
-    logic [8:0] table_row;
-    logic [35:0] table_entry_word;
+    logic [3:0][2:0] table_bank;
+    logic [3:0][8:0] table_row;
+    logic [3:0][35:0] table_entry_word;
     always_ff @(posedge clk) begin
-        for (int k = 0; k < 4; k++) table_we[k] <= table_write && offset[15:14] == 2'(k);
-        table_bank <= offset[4:2];
-        table_row <= {offset[13:8], offset[7:5]};
-        table_entry_word <= table_entry(bus_wdata, parity_inject);
+        for (int k = 0; k < 4; k++) begin
+            table_we[k] <= table_write && offset[15:14] == 2'(k);
+            if (table_write && offset[15:14] == 2'(k)) begin
+                table_bank[k] <= offset[4:2];
+                table_row[k] <= {offset[13:8], offset[7:5]};
+                table_entry_word[k] <= table_entry(bus_wdata, parity_inject);
+            end
+        end
         if (rst_cfg) table_we <= '0;
     end
 
@@ -692,7 +714,7 @@ module kh_sched_core
         assign row = crc_busy ? crc_table_row : {lane_state[k], now_word.read_group[k]};
 
         kh_table store (
-            .clk, .wr_en(table_we[k]), .wr_bank(table_bank), .wr_row(table_row), .wr_entry(table_entry_word),
+            .clk, .wr_en(table_we[k]), .wr_bank(table_bank[k]), .wr_row(table_row[k]), .wr_entry(table_entry_word[k]),
             .rd_en(read), .rd_row(row), .rd_entry(entry[k])
         );
     end
