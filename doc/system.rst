@@ -678,7 +678,9 @@ to bank 3, Ethernet at the top next to bank 0, and the DAC channels toward the
 bottom right, between the cores and the DAC pins of banks 4, 2 and 3.
 
 The long wires are the gate lines from bank 7 into each core and the result
-streams from the cores to the DAC channels and trips. Each crosses the device
+streams from the cores to the DAC channels and trips. The register bus leaves
+its request stage through one register copy per slave, loaded only by that
+slave's requests, so each slave's address and write data start beside it. Each crosses the device
 through one register stage. The gate lines leave the I/O register of their
 pin and enter the synchronizer inside each core. The result tap registers
 every stream value once, together with the round-up decision of ``RNE18``, and

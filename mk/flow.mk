@@ -48,7 +48,8 @@ pack-check: $(FLOW_BUILD)/kinglet.json
 # of each seed then moves every hard block next to the cells it is wired to
 # (flow/anchor_refine.py), and the second placement is routed. router2 with
 # its alternate weights kept lowering the overused wires where its default
-# weights diverged (runs/top-full-4.md).
+# weights diverged (runs/top-full-4.md). router2 writes its congestion maps
+# for every iteration, and flow/congestion.py summarizes a run that failed.
 PNR_PLACE := nextpnr-ecp5 $(FLOW_DEVICE) $(addprefix --lpf ,$(FLOW_LPF)) --placer static --pre-place flow/anchors.py
 PNR_ROUTE := --router router2 --router2-alt-weights --threads 2
 
@@ -59,7 +60,7 @@ pnr-seeds: $(FLOW_BUILD)/kinglet.json
 	        --pre-route flow/dump_placement.py -q -l $$dir/first.log \
 	      && $(PYTHON) flow/anchor_refine.py $$dir/first.json $$dir/anchors.json > $$dir/anchors.txt \
 	      && KH_ANCHOR_MAP=$$dir/anchors.json /usr/bin/time -f "%e s" -o $$dir/time $(PNR_PLACE) --json $< --seed $$seed \
-	        $(PNR_ROUTE) --report $$dir/report.json --detailed-timing-report --placed-svg $$dir/placed.svg \
+	        $(PNR_ROUTE) --router2-heatmap $$dir/heat --report $$dir/report.json --detailed-timing-report --placed-svg $$dir/placed.svg \
 	        --textcfg $$dir/kinglet.config -q -l $$dir/pnr.log; echo $$? > $$dir/status ) & \
 	done; wait
 
@@ -86,6 +87,8 @@ full: pnr-seeds
 	@set -e -o pipefail; rm -f $(FLOW_BUILD)/passed.tmp; for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
 	    dir=$(FLOW_BUILD)/seed-$$seed; \
 	    echo "== seed $$seed: nextpnr exit $$(cat $$dir/status), $$(cat $$dir/time)"; \
+	    [ "$$(cat $$dir/status)" = 0 ] || $(PYTHON) flow/congestion.py $$dir/heat --png $$dir/congestion.png \
+	        | tee $$dir/congestion.txt; \
 	    if $(PYTHON) flow/report.py $$dir/report.json $$dir/pnr.log $(addprefix --lpf ,$(FLOW_LPF)) \
 	        | tee $$dir/summary.txt && [ "$$(cat $$dir/status)" = 0 ]; then \
 	        echo $$seed >> $(FLOW_BUILD)/passed.tmp; fi; \
