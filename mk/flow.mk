@@ -50,7 +50,10 @@ pack-check: $(FLOW_BUILD)/kinglet.json
 # its alternate weights kept lowering the overused wires where its default
 # weights diverged (runs/top-full-4.md). router2 writes its congestion maps
 # for every iteration, and flow/congestion.py summarizes a run that failed.
-PNR_PLACE := nextpnr-ecp5 $(FLOW_DEVICE) $(addprefix --lpf ,$(FLOW_LPF)) --placer static --pre-place flow/anchors.py
+# Placement and routing are not timing-driven: routing is limited by wire,
+# and on 5c0e932 the timing-driven run had a fifth more overused wires at the
+# tenth iteration and 2 % more placed wire (runs/top-full-5.md).
+PNR_PLACE := nextpnr-ecp5 $(FLOW_DEVICE) $(addprefix --lpf ,$(FLOW_LPF)) --placer static --no-tmdriv --pre-place flow/anchors.py
 PNR_ROUTE := --router router2 --router2-alt-weights --threads 2
 
 pnr-seeds: $(FLOW_BUILD)/kinglet.json
