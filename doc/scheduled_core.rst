@@ -656,7 +656,10 @@ microprogram registers were written through the EBR byte enables instead of a
 merge into the 288-bit word, each switch kept its gate as a one-hot line and
 the table words came through cleared register copies, and 17,797 once the
 table words went back to one register and a selection for the wire they cost
-(``runs/core-fit.md``).
+(``runs/core-fit.md``). It is 17,881 cells and 8,837 flip-flops with the
+tables' output registers in their block RAMs, the gate map registered and
+per-lane copies of the table and switch writes, which were cut for router2's
+congestion rather than for size (``runs/top-full-5.md``).
 
 A core takes 57 EBRs (32 tables, eight operand-store copies, eight for the
 microprogram, six for the state store, two for the sine table and one for the

@@ -92,14 +92,14 @@ Each figure names the record and commit it comes from.
 | Arithmetic latencies | partly met | N of the core 8 (sign 6) and L 9 since the alignment moved onto multipliers, as the core table gives them; source 6, reciprocal 4 on budget; pass-through 6 against 4 | `runs/arith-ooc.md`, `runs/core-fit.md` |
 | Narrow unit N (eight slots, pass-through kind per row) | met | bit for bit, latency 7 (sign 5), 127.5, 125.2, 125.1 and 123.7 MHz on four seeds | `runs/arith-nunit.md`, 8d96e2c |
 | Reciprocal | met | exact on all 131,072 divisors, 174 logic cells (was 1,794), latency 4, 144 MHz or better | `runs/arith-ooc.md`, e41ce45 |
-| Core, size | partly met | 17,797 logic cells, within the plan's 20,400, against the customer's 12,400 (16,588 with the table word copies at aa01be2, 19,972 at d2598c0, 27,427 at 799e788) | `runs/core-fit.md`, fee8f66 |
-| Core alone, routed out of context | missed | 96.88, 96.60, 90.81 and 93.74 MHz on seeds 1 to 4 against 93.75 (81.5 to 89.8 at ce5de27; 100.5 to 95.1 with the table word copies on their branch) | `runs/core-fit.md`, fee8f66 |
+| Core, size | partly met | 17,881 logic cells and 8,837 flip-flops, within the plan's 20,400, against the customer's 12,400 (17,797 and 9,669 at fee8f66, 16,588 with the table word copies at aa01be2, 19,972 at d2598c0, 27,427 at 799e788) | `make sched-breakdown`, `runs/top-full-5.md`, 5c0e932 |
+| Core alone, routed out of context | missed | 89.61, 96.31, 94.57 and 90.67 MHz on seeds 1 to 4 against 93.75 (96.88, 96.60, 90.81 and 93.74 at fee8f66; 81.5 to 89.8 at ce5de27) | `runs/top-full-5.md`, 8a5b589 |
 | Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes` (now at m = 1): 26 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 62, `step_done` 72) | `make test-tb-sched`, 9c716b9 |
 | Core netlist after `synth_ecp5`, bit for bit | met | forced steps and `lane1` load pass, a corrupted microprogram fails | `make test-tb-netlist-sched`, 9c716b9 |
 | System units size | measured | 17,293 logic cells with core stand-ins (18,232 at 6725813), 22 EBRs | `runs/sys-area.md`, 62da076 |
 | Worst gate edge to DAC, forced on every core | met | 168.5 cycles measured against 180, bound 171.5 with `T_dac` 18 (162.5 with one code pipeline a bus) | top-level `phase` test, `make test-tb-top-link`, `runs/dac-shared.md`, 0a13771 |
 | Admission | partly met | forced and the discharge test admitted (DAC at 83 and 67 of 87); natural with line currents 113, natural 141, mixed 163 | `doc/core.rst`, `make sched-table`, d1b76e7 |
-| Whole design, packed | met | 68,889 logic cells, 82 % of the device, 46 % of the flip-flops, 193 of 208 EBR, 144 of 156 multipliers (81 % at 9c716b9, 93 % at d2598c0, 121 % at 0a828b6) | `make pack-check` in `.ci/run`, 3e10007 |
+| Whole design, packed | met | 69,321 logic cells, 82 % of the device, 43 % of the flip-flops, 193 of 208 EBR, 144 of 156 multipliers (68,889 and 46 % at 3e10007, 81 % at 9c716b9, 93 % at d2598c0, 121 % at 0a828b6) | `nextpnr-ecp5 --pack-only` as in `make pack-check`, `runs/top-full-5.md`, 5c0e932 |
 | Whole design, placed and routed | missed | fourth attempt (refined hard-block sites, timing-driven placement, router2 alternate weights): lowest 30,305, 33,660, 34,556 and 33,783 overused wires on seeds 1 to 4 after 36 to 41 iterations, levelled off; placed wirelength 643,310 to 657,452 against about 755,000 at 9c716b9; placement estimates solver 48.1 to 54.9 MHz, eth_tx 103.4 to 136.8 MHz | `runs/top-full-4.md`, 28dadbb |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
 | DAC block size | missed | 6,010 logic cells and 3 multipliers at two streams against about 1,800 cells and 12 multipliers in the customer's table (7,832 and 12 multipliers with one code pipeline a bus) | `runs/dac-shared.md`, 70394a0 |
@@ -112,7 +112,7 @@ Each figure names the record and commit it comes from.
 | DAC path latency `T_dac` | met | 18 cycles with one code pipeline for the twelve channels (9 with one a bus), worst write edge 17.5 with all twelve on one core | `runs/dac-shared.md`, 0a13771 |
 | PLL A lock loss | met | trips in 124 ns, last DAC at its safe code in 304 ns, reset held 1,027 osc cycles after lock | `runs/tb-top.md`, 62bad0b |
 | PLL A lock loss and resume with the scheduled core | met | every abandoned step is the one in flight, DAC codes equal to the model after the resume | `make test-tb-top-resume`, `runs/core-third.md` |
-| Line coverage of the top-level testbench | met | 93.1 % against 90 %, before this round's DAC and core changes | `make tb-coverage`, ce5de27 |
+| Line coverage of the top-level testbench | met | 93.2 % against 90 % (1,828 of 1,962 lines; 93.1 % at ce5de27) | `make tb-coverage`, 5c0e932 |
 | Pins | met | 186 of 365 user I/O, every port with its pin and standard | `make test-constraints` |
 
 ## Known issues
@@ -122,7 +122,7 @@ Each figure names the record and commit it comes from.
 | Core size and routing | One core is 17,797 logic cells since the table word copies were taken back (`runs/core-fit.md`, 246bc74) against the customer's 12,400, and the whole design fills 82 % of the logic cells (3e10007), 92 % of the block RAMs and 92 % of the multipliers, above the architecture's aim of about 70 %. No route has converged in four attempts (`runs/top-full-1.md` to `runs/top-full-4.md`). The fourth halved the overuse of the third but levelled off at 30,305 to 34,556 overused wires on four seeds (28dadbb). Router2's lowest overuse follows the placed wirelength, and these runs need about a quarter less of it. The cores' L and N units, table stores and value file copies carry most of the wire, so the next cut is in the core. |
 | Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (132 to 157 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
-| Core timing | The core alone routes out of context at 96.88, 96.60, 90.81 and 93.74 MHz on seeds 1 to 4 against 93.75 (`runs/core-fit.md`, fee8f66), seeds 3 and 4 missing on the bus access into the source unit's LUT RAMs and the state-store EBR into the operand rounding, far from the 125 MHz margin. Placed in the full device, the placer estimates the solver clock at 48.1 to 54.9 MHz (`runs/top-full-4.md`, 28dadbb). |
+| Core timing | The core alone routes out of context at 89.61, 96.31, 94.57 and 90.67 MHz on seeds 1 to 4 against 93.75 (`runs/top-full-5.md`, 8a5b589), seed 1 missing on the state-store EBR into L's row exponents and seed 4 on a table EBR's output register through the word selection into L's exponents, far from the 125 MHz margin. Placed in the full device, the placer estimates the solver clock at 51.1 to 62.9 MHz with timing-driven placement (`runs/top-full-5.md`, 69c08b7). |
 | Overflow attribution | An overflow in the rounding of a carried `j`, `w` or `wp`, or in a source, is raised in the step whose tail computes it, while the model gives it to the step that uses it (scheduled core page, Risks). No test reaches the case. |
 | Configuration change without a load | Lowering m with a `CONFIG` write and a matching program but no initial-state load leaves the old `w_c` for c of the new m and above in the core, while the model reads zero; the core page does not say what such a change does, and no test in CI reaches it (`runs/tb-sched.md`). |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its listed signature matches only while the two pass-through configurations are the only ones failing, so a latency miss of N, L or any other unit fails the run (checked on a copy of the log with the core N failing). |
