@@ -62,15 +62,15 @@ of the second. It runs the forced converter, `lane1`, the discharge test and
 a four-lane test image bit for bit at the 90-cycle step, also as a
 synthesized netlist, and its worst gate edge reaches a DAC in 168.5 cycles
 against 180. Models with three or four interface unknowns are not admitted.
-The whole design still has not been routed. This round measured why: the
-lowest overuse router2 reaches follows the placed wirelength, and the 81 %
-netlist needed roughly 35 to 40 % less wire to route (`runs/top-full-4.md`).
-The table word register copies were taken back (12 % less wire for 1,209
-more cells a core), the DAC block's four code pipelines became one (3
-multipliers in place of 12, `T_dac` 18), and the flow now refines the hard
-blocks' sites from a first placement and routes with router2's alternate
-weights. On four seeds the overuse halved against the third attempt, but it
-levelled off between 30,000 and 35,000 wires, so this is the fourth miss.
+The whole design still has not been routed. This round asked router2 where
+it runs out of wire (`runs/top-full-5.md`): most overused wires carry the
+table words into the selection, L, N and the value file copies, in the rows
+of the table block RAMs and the upper multiplier row. The table stores now
+use the block RAMs' own output registers, the gate map, the register bus,
+the DAC write data and the table and switch writes were cut where their nets
+crowded that band, and the flow places and routes without timing-driven
+weights. The overuse floor fell from about 31,700 to 19,400 to 22,900 wires
+on four seeds, the sixth miss, and a route needs a smaller core.
 The tables below say what is met and what is open.
 Each figure names the record and commit it comes from.
 
@@ -100,7 +100,7 @@ Each figure names the record and commit it comes from.
 | Worst gate edge to DAC, forced on every core | met | 168.5 cycles measured against 180, bound 171.5 with `T_dac` 18 (162.5 with one code pipeline a bus) | top-level `phase` test, `make test-tb-top-link`, `runs/dac-shared.md`, 0a13771 |
 | Admission | partly met | forced and the discharge test admitted (DAC at 83 and 67 of 87); natural with line currents 113, natural 141, mixed 163 | `doc/core.rst`, `make sched-table`, d1b76e7 |
 | Whole design, packed | met | 69,321 logic cells, 82 % of the device, 43 % of the flip-flops, 193 of 208 EBR, 144 of 156 multipliers (68,889 and 46 % at 3e10007, 81 % at 9c716b9, 93 % at d2598c0, 121 % at 0a828b6) | `nextpnr-ecp5 --pack-only` as in `make pack-check`, `runs/top-full-5.md`, 5c0e932 |
-| Whole design, placed and routed | missed | fourth attempt (refined hard-block sites, timing-driven placement, router2 alternate weights): lowest 30,305, 33,660, 34,556 and 33,783 overused wires on seeds 1 to 4 after 36 to 41 iterations, levelled off; placed wirelength 643,310 to 657,452 against about 755,000 at 9c716b9; placement estimates solver 48.1 to 54.9 MHz, eth_tx 103.4 to 136.8 MHz | `runs/top-full-4.md`, 28dadbb |
+| Whole design, placed and routed | missed | sixth attempt (no timing-driven weights, refined hard-block sites, router2 alternate weights): lowest 21,909, 19,353, 21,011 and 22,929 overused wires on seeds 1 to 4 after 56 to 81 iterations, levelled off; placed wirelength 605,498 to 615,481; placement estimates solver 42.8 to 46.4 MHz. Fifth (timing-driven, 69c08b7): lowest 30,914 to 33,980 | `runs/top-full-5.md`, 78ef8d4 |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
 | DAC block size | missed | 6,010 logic cells and 3 multipliers at two streams against about 1,800 cells and 12 multipliers in the customer's table (7,832 and 12 multipliers with one code pipeline a bus) | `runs/dac-shared.md`, 70394a0 |
 | DAC block out of context | missed | 111.23, 106.35, 114.67 and 107.22 MHz on seeds 1 to 4 at two streams against 125 (90.5 to 95.2 with the twelve-channel issue mux before the capture took one register a channel) | `runs/dac-shared.md`, 70394a0 |
@@ -119,7 +119,7 @@ Each figure names the record and commit it comes from.
 
 | Issue | Reason |
 |---|---|
-| Core size and routing | One core is 17,797 logic cells since the table word copies were taken back (`runs/core-fit.md`, 246bc74) against the customer's 12,400, and the whole design fills 82 % of the logic cells (3e10007), 92 % of the block RAMs and 92 % of the multipliers, above the architecture's aim of about 70 %. No route has converged in four attempts (`runs/top-full-1.md` to `runs/top-full-4.md`). The fourth halved the overuse of the third but levelled off at 30,305 to 34,556 overused wires on four seeds (28dadbb). Router2's lowest overuse follows the placed wirelength, and these runs need about a quarter less of it. The cores' L and N units, table stores and value file copies carry most of the wire, so the next cut is in the core. |
+| Core size and routing | One core is 17,881 logic cells (5c0e932) against the customer's 12,400, and the whole design fills 82 % of the logic cells, 92 % of the block RAMs and 92 % of the multipliers, above the architecture's aim of about 70 %. No route has converged in six attempts (`runs/top-full-1.md` to `runs/top-full-5.md`). The sixth levelled off at 19,353 to 22,929 overused wires on four seeds (78ef8d4, against about 31,700 at 3e16697). router2's congestion maps put 48 % of the overuse on the table words into the selection, L, N and the value file copies and 60 % in rows 20 to 49, where the table block RAMs and the upper multiplier row sit. Other placements (quadrants, the tables spread over four rows, HeAP at a density of 0.8) did worse, so the next cut is the core's size; the gate map (8 % of the overuse) is the next place to look. |
 | Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (132 to 157 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
 | Core timing | The core alone routes out of context at 89.61, 96.31, 94.57 and 90.67 MHz on seeds 1 to 4 against 93.75 (`runs/top-full-5.md`, 8a5b589), seed 1 missing on the state-store EBR into L's row exponents and seed 4 on a table EBR's output register through the word selection into L's exponents, far from the 125 MHz margin. Placed in the full device, the placer estimates the solver clock at 51.1 to 62.9 MHz with timing-driven placement (`runs/top-full-5.md`, 69c08b7). |
