@@ -290,7 +290,9 @@ the deadline and the step. That schedule
 the compiler encodes it into the microprogram (``host/kinglet/ucode.py``) and
 writes its figures in the image's meta as ``static_schedule``, beside the
 microprogram's size as ``microprogram``. A program longer than 96 step words
-or 32 prologue words is left out of the image, with the reason in the meta.
+or 32 prologue words, or one that needs more than the 16 entries of the value
+file or of the part memory, is left out of the image, with the reason in the
+meta.
 The core page gives the figures of the test converters. The older
 arithmetic below was written for the second core's solver and is still
 reported in the meta as ``admission``, but it no longer refuses a model. It

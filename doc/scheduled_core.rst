@@ -167,7 +167,7 @@ compiler allocates the entries of the value file over the step.
 Slot 0 of N can take its first factor from the table word, from the
 reciprocal (the scale ``RNE18(N_c) * rcp``) or from a source amplitude (the
 sine product ``A * s``), and N takes either kind of pass-through term, chosen
-per issue: a value (``y_part`` from a part memory of 64 values) or an operand
+per issue: a value (``y_part`` from a part memory of 16 values) or an operand
 (a source offset).
 
 The microprogram word of cycle ``t`` holds, for that cycle:
@@ -288,11 +288,11 @@ Stores
        ``32 + i``, ``w_c`` at ``40 + c``, ``dw_c`` at ``44 + c`` (bank 0 at
        physical 0 to 63, bank 1 at 64 to 127)
    * - value file
-     - LUT RAM, 32 x 44 bits, eight copies (the two factors of each L slot),
+     - LUT RAM, 16 x 44 bits, eight copies (the two factors of each L slot),
        one write port
      - plain, allocated by the compiler
    * - part memory
-     - LUT RAM, 32 x 44 bits
+     - LUT RAM, 16 x 44 bits
      - ``y_part`` of rows with a ``w`` term, N's pass-through term
    * - microprogram
      - eight EBRs, 128 words of 288 bits
@@ -756,8 +756,10 @@ What does not change
 Risks
 -----
 
-- The value file may need more than 64 live entries for a large model, which
-  would double it.
+- The value file and the part memory hold 16 entries, one LUT RAM row each.
+  Of the test converters' programs, natural with line currents needs the most
+  (12 values and 5 parts), while the four-unknown programs need 25 to 27
+  values, which they are refused for as well as for their length.
 - An overflow in ``RNE18`` of a carried ``j``, ``w`` or ``wp``, or in a
   source, is raised in the step whose tail computes it, while the core page
   and the model give it to the step that uses it. The two differ only when

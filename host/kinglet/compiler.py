@@ -496,7 +496,8 @@ def compile_circuit(circuit, gate_words=None, check_steps=0, admission=True, log
         writes[-1:-1] = program.register_writes()
     else:
         microprogram["omitted"] = (f"step program of {len(program.step.words)} words (limit {ucode.STEP_WORDS}) or "
-                                   f"prologue of {len(program.prologue.words)} (limit {ucode.PROLOGUE_WORDS})")
+                                   f"prologue of {len(program.prologue.words)} (limit {ucode.PROLOGUE_WORDS})"
+                                   + "".join(f", {miss}" for miss in program.store_misses()))
     meta = {
         "name": circuit.name,
         "m": m,

@@ -15,9 +15,13 @@ UCODE_BASE = 0x4000
 UCODE_HEADER = 0x1844
 REGISTERS = 9
 
-VALUE_ENTRIES = 32
-PART_ENTRIES = 32
+VALUE_ENTRIES = 16
+PART_ENTRIES = 16
 PLAIN_OPERANDS = 64
+# Entries that the six-bit address fields of the value file and the part
+# memory can name. The core holds fewer, so a program allocated beyond the
+# core's entries is encoded but left out, as a program that is too long is.
+ADDRESS_ENTRIES = 64
 BANKED_BASE = 64
 BANKED_OPERANDS = 64
 
@@ -92,8 +96,10 @@ def allocate(graph, start, where):
     """Plain entries of the value file, the part memory and the operand store, by live range.
 
     An entry is free again in the cycle after the last issue that reads it.
+    The value file and the part memory are allocated up to the range of their
+    address fields, and the peaks tell whether the core holds the program.
     """
-    sizes = {"value": VALUE_ENTRIES, "part": PART_ENTRIES, "operand": PLAIN_OPERANDS}
+    sizes = {"value": ADDRESS_ENTRIES, "part": ADDRESS_ENTRIES, "operand": PLAIN_OPERANDS}
     last_read = {}
     for name, node in graph.nodes.items():
         for producer, via in node.inputs:
@@ -296,14 +302,26 @@ class Microprogram:
         return (self.image.m | (self.image.passes << 4) | (lanes << 8) | (len(self.step.words) << 16)
                 | (len(self.prologue.words) << 24))
 
+    def store_misses(self):
+        """Stores that a program needs more entries of than the core holds."""
+        misses = []
+        for part, program in (("step program", self.step), ("prologue", self.prologue)):
+            for store, limit in (("value", VALUE_ENTRIES), ("part", PART_ENTRIES)):
+                used = [entry for (kind, _), entry in program.allocation.entries.items() if kind == store]
+                if used and max(used) >= limit:
+                    misses.append(f"{part}: the {STORE_NAMES[store]} needs {max(used) + 1} entries against {limit}")
+        return misses
+
     def fits(self):
-        return len(self.step.words) <= STEP_WORDS and len(self.prologue.words) <= PROLOGUE_WORDS
+        return (len(self.step.words) <= STEP_WORDS and len(self.prologue.words) <= PROLOGUE_WORDS
+                and not self.store_misses())
 
     def memory(self):
         """All 128 words as the core holds them."""
         if not self.fits():
             raise UcodeError(f"{self.image.name}: step program of {len(self.step.words)} words (limit {STEP_WORDS}), "
-                             f"prologue of {len(self.prologue.words)} (limit {PROLOGUE_WORDS})")
+                             f"prologue of {len(self.prologue.words)} (limit {PROLOGUE_WORDS})"
+                             + "".join(f", {miss}" for miss in self.store_misses()))
         words = [0] * (STEP_WORDS + PROLOGUE_WORDS)
         words[:len(self.step.words)] = self.step.words
         words[PROLOGUE_BASE:PROLOGUE_BASE + len(self.prologue.words)] = self.prologue.words

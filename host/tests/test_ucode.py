@@ -101,9 +101,25 @@ def test_every_issue_in_its_cycle(forced):
 
 def test_store_overflow_is_reported(forced, monkeypatch):
     monkeypatch.setattr(ucode, "VALUE_ENTRIES", 2)
-    with pytest.raises(ucode.UcodeError, match=r"forced step program: the value file overflows at cycle \d+, "
-                                               r"3 live entries against 2"):
-        ucode.build(forced)
+    program = ucode.build(forced)
+    assert not program.fits()
+    assert program.store_misses() == ["step program: the value file needs 6 entries against 2"]
+    with pytest.raises(ucode.UcodeError, match=r"forced: step program of \d+ words \(limit 96\), prologue of \d+ "
+                                               r"\(limit 32\), step program: the value file needs 6 entries against 2"):
+        program.memory()
+
+
+def test_part_overflow_is_reported(forced, monkeypatch):
+    monkeypatch.setattr(ucode, "PART_ENTRIES", 3)
+    program = ucode.build(forced)
+    assert program.store_misses() == ["step program: the part memory needs 4 entries against 3"]
+
+
+def test_stores_of_the_test_images_fit_the_core(forced):
+    program = ucode.build(forced)
+    assert program.fits() and not program.store_misses()
+    assert program.step.allocation.peaks["value"] <= ucode.VALUE_ENTRIES
+    assert program.step.allocation.peaks["part"] <= ucode.PART_ENTRIES
 
 
 def test_operand_overflow_is_reported(forced, monkeypatch):

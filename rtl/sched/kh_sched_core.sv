@@ -795,27 +795,30 @@ module kh_sched_core
     logic [5:0] part_waddr;
     word_t part_wdata;
 
-    // The programs keep at most 28 values and 20 parts live, so both stores
-    // hold 32 entries and the top bit of their six-bit addresses stays zero
+    // Both stores hold 16 entries, one LUT RAM row each, and the top two bits
+    // of their six-bit addresses stay zero. Every program that fits the step
+    // keeps at most 12 values and 9 parts live. The compiler leaves out a
+    // program that needs more.
     for (genvar c = 0; c < 8; c++) begin : value_copy
-        kh_sched_lutram #(.WIDTH(44), .DEPTH(32)) file (
-            .clk, .we(value_we || clearing), .waddr(clearing ? clear_index[4:0] : value_waddr[4:0]),
-            .wdata(clearing ? '0 : value_wdata), .raddr(value_raddr[c][4:0]), .rdata(value_read[c])
+        kh_sched_lutram #(.WIDTH(44), .DEPTH(16)) file (
+            .clk, .we(value_we || clearing), .waddr(clearing ? clear_index[3:0] : value_waddr[3:0]),
+            .wdata(clearing ? '0 : value_wdata), .raddr(value_raddr[c][3:0]), .rdata(value_read[c])
         );
     end
 
-    kh_sched_lutram #(.WIDTH(44), .DEPTH(32)) part_memory (
-        .clk, .we(part_we || clearing), .waddr(clearing ? clear_index[4:0] : part_waddr[4:0]),
-        .wdata(clearing ? '0 : part_wdata), .raddr(now_word.n_pass_addr[4:0]), .rdata(part_read)
+    kh_sched_lutram #(.WIDTH(44), .DEPTH(16)) part_memory (
+        .clk, .we(part_we || clearing), .waddr(clearing ? clear_index[3:0] : part_waddr[3:0]),
+        .wdata(clearing ? '0 : part_wdata), .raddr(now_word.n_pass_addr[3:0]), .rdata(part_read)
     );
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-        if (value_we && value_waddr[5]) $error("kh_sched_core: value-file entry %0d beyond 31", value_waddr);
-        if (part_we && part_waddr[5]) $error("kh_sched_core: part-memory entry %0d beyond 31", part_waddr);
+        if (value_we && value_waddr[5:4] != 2'd0) $error("kh_sched_core: value-file entry %0d beyond 15", value_waddr);
+        if (part_we && part_waddr[5:4] != 2'd0) $error("kh_sched_core: part-memory entry %0d beyond 15", part_waddr);
         for (int c = 0; c < 8; c++)
-            if (now_word.l_valid && value_raddr[c][5]) $error("kh_sched_core: value-file read of entry %0d", value_raddr[c]);
-        if (now_word.n_valid && now_word.n_pass == 2'd1 && now_word.n_pass_addr[5])
+            if (now_word.l_valid && value_raddr[c][5:4] != 2'd0)
+                $error("kh_sched_core: value-file read of entry %0d", value_raddr[c]);
+        if (now_word.n_valid && now_word.n_pass == 2'd1 && now_word.n_pass_addr[5:4] != 2'd0)
             $error("kh_sched_core: part-memory read of entry %0d", now_word.n_pass_addr);
     end
 `endif
