@@ -85,6 +85,11 @@ counter alone. The others wait for their clock to be trusted.
      - receive clock absent for 64 solver cycles
      - drops the frame in progress
 
+The two solver resets each reach about 4,000 flip-flops spread over the whole
+device. After synthesis, ``flow/pnr_netlist.py`` puts a DCCA in front of
+their LSR pins, so that they are carried on primary clock lines like the
+clocks, and only the few LUT inputs that they feed stay on the fabric net.
+
 A PLL A lock loss resets the solver control logic, so a clock that ran too
 fast while it relocked cannot leave it in an illegal state. The osc domain
 holds that reset until PLL A has been locked for 1,024 osc cycles. At power-on

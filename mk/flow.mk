@@ -30,14 +30,23 @@ synth: $(FLOW_BUILD)/kinglet.json
 	$(PYTHON) flow/pins.py --check-netlist $<
 	@echo "synth: passed"
 
+# The netlist that is packed and placed: the two solver resets drive their
+# flip-flops' LSR pins through DCCAs, and router2 may leave each net's
+# bounding box by 8 tiles instead of 3, which on the sixth attempt's
+# placement of seed 2 had 8 % fewer overused wires after 22 iterations
+# (runs/top-full-6.md)
+PNR_SETTINGS := router2/bbMargin/x=8 router2/bbMargin/y=8
+$(FLOW_BUILD)/kinglet_pnr.json: $(FLOW_BUILD)/kinglet.json flow/pnr_netlist.py mk/flow.mk
+	@set -o pipefail; $(PYTHON) flow/pnr_netlist.py $< $@ --expect 2 $(addprefix --setting ,$(PNR_SETTINGS)) | tee $(FLOW_BUILD)/pnr_netlist.txt
+
 # Pin plan and packing
-pack-check: $(FLOW_BUILD)/kinglet.json
+pack-check: $(FLOW_BUILD)/kinglet.json $(FLOW_BUILD)/kinglet_pnr.json
 	@! grep -m5 "Driver-driver conflict" $(FLOW_BUILD)/synth.log || { echo "pack-check: FAIL, signals with two drivers"; exit 1; }
 	$(PYTHON) flow/pins.py --check-netlist $<
 	$(PYTHON) flow/pins.py --lpf $(FLOW_BUILD)/kinglet.lpf
 	cmp constr/kinglet.lpf $(FLOW_BUILD)/kinglet.lpf
 	$(PYTHON) flow/pins.py --check-doc doc/system.rst
-	nextpnr-ecp5 $(FLOW_DEVICE) --json $< $(addprefix --lpf ,$(FLOW_LPF)) --pack-only -q -l $(FLOW_BUILD)/pack.log
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_BUILD)/kinglet_pnr.json $(addprefix --lpf ,$(FLOW_LPF)) --pack-only -q -l $(FLOW_BUILD)/pack.log
 	$(PYTHON) flow/report.py --pack-log $(FLOW_BUILD)/pack.log
 	@echo "pack-check: passed"
 
@@ -56,7 +65,7 @@ pack-check: $(FLOW_BUILD)/kinglet.json
 PNR_PLACE := nextpnr-ecp5 $(FLOW_DEVICE) $(addprefix --lpf ,$(FLOW_LPF)) --placer static --no-tmdriv --pre-place flow/anchors.py
 PNR_ROUTE := --router router2 --router2-alt-weights --threads 2
 
-pnr-seeds: $(FLOW_BUILD)/kinglet.json
+pnr-seeds: $(FLOW_BUILD)/kinglet_pnr.json
 	@set -e; for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
 	    dir=$(FLOW_BUILD)/seed-$$seed; mkdir -p $$dir; rm -f $$dir/status $$dir/anchors.json; \
 	    ( set +e; KH_PLACEMENT=$$dir/first.json KH_PLACE_ONLY=1 $(PNR_PLACE) --json $< --seed $$seed \
