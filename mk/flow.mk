@@ -67,7 +67,7 @@ PNR_ROUTE := --router router2 --router2-alt-weights --threads 2
 
 pnr-seeds: $(FLOW_BUILD)/kinglet_pnr.json
 	@set -e; for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
-	    dir=$(FLOW_BUILD)/seed-$$seed; mkdir -p $$dir; rm -f $$dir/status $$dir/anchors.json; \
+	    dir=$(FLOW_BUILD)/seed-$$seed; mkdir -p $$dir; rm -f $$dir/status $$dir/anchors.json $$dir/heat_*; \
 	    ( set +e; KH_PLACEMENT=$$dir/first.json KH_PLACE_ONLY=1 $(PNR_PLACE) --json $< --seed $$seed \
 	        --pre-route flow/dump_placement.py -q -l $$dir/first.log \
 	      && $(PYTHON) flow/anchor_refine.py $$dir/first.json $$dir/anchors.json > $$dir/anchors.txt \

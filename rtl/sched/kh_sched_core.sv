@@ -47,7 +47,7 @@ module kh_sched_core
     logic [2:0] cfg_m, cfg_p;
     logic [3:0] cfg_lanes;
     logic [1:0] switch_kind [4][6];
-    logic [35:0] switch_line [4][6];
+    logic [12:0] switch_gate [4][6];
     logic parity_inject;
     logic [31:0] n_init;
     logic [2:0] hdr_m, hdr_p;
@@ -258,39 +258,40 @@ module kh_sched_core
     end
 
     // Configuration registers
-    // The gate of a switch is kept one-hot, and zero for a switch without a
-    // gate or with a gate number above 35, which makes its selection an AND-OR.
-    // The decode is split by octets, because a flat decode takes twice the LUTs.
-    function automatic logic [35:0] gate_line(input logic gated, input logic [5:0] gate);
+    // The gate of a switch is kept as a one-hot octet and a one-hot line
+    // within it, and the octet is zero for a switch without a gate or with a
+    // gate number above 39. Gates 36 to 39 find no line in the last octet, so
+    // they select nothing either.
+    function automatic logic [12:0] gate_code(input logic gated, input logic [5:0] gate);
         logic [4:0] octet;
         logic [7:0] line;
         octet = gated ? 5'(8'd1 << gate[5:3]) : '0;
         line = 8'(16'd1 << gate[2:0]);
-        for (int g = 0; g < 36; g++) gate_line[g] = octet[g / 8] && line[g % 8];
+        return {octet, line};
     endfunction
 
     logic table_write;
     assign table_write = config_access && is_table;
 
-    // A switch's gate line lands a cycle after its write, from a register of
-    // its lane, so the decoded line does not fan out to all 864 line bits
+    // A switch's gate lands a cycle after its write, from a register of its
+    // lane, so the decoded gate does not fan out to every switch of the core
     logic [3:0] line_pending;
     logic [3:0][2:0] line_switch;
-    logic [3:0][35:0] line_value;
+    logic [3:0][12:0] line_value;
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 4; k++) begin
             line_pending[k] <= config_access && is_switch && !(offset[4] && offset[3]) && offset[6:5] == 2'(k);
             if (config_access && is_switch && offset[6:5] == 2'(k)) begin
                 line_switch[k] <= offset[4:2];
-                line_value[k] <= gate_line(bus_wdata[0], bus_wdata[13:8]);
+                line_value[k] <= gate_code(bus_wdata[0], bus_wdata[13:8]);
             end
-            if (line_pending[k]) switch_line[k][line_switch[k]] <= line_value[k];
+            if (line_pending[k]) switch_gate[k][line_switch[k]] <= line_value[k];
         end
         if (rst_cfg) begin
             line_pending <= '0;
             for (int k = 0; k < 4; k++)
-                for (int i = 0; i < 6; i++) switch_line[k][i] <= '0;
+                for (int i = 0; i < 6; i++) switch_gate[k][i] <= '0;
         end
     end
 
@@ -672,7 +673,7 @@ module kh_sched_core
     logic commit;
 
     kh_sched_switches switches (
-        .clk, .rst_cfg, .switch_kind, .switch_line, .lane_enable(cfg_lanes), .gates(gate_sync),
+        .clk, .rst_cfg, .switch_kind, .switch_gate, .lane_enable(cfg_lanes), .gates(gate_sync),
         .go, .form(now_word.form), .commit, .load(load_start), .n_load(n_init),
         .sign_valid(n_sign_valid && (n_sign_tag[21:19] == N_PRE || n_sign_tag[21:19] == N_POST) &&
                     n_sign_tag[18:16] == 3'd0),

@@ -7,7 +7,7 @@ module kh_sched_switches (
     input  logic rst_cfg,
 
     input  logic [1:0] switch_kind [4][6],
-    input  logic [35:0] switch_line [4][6],
+    input  logic [12:0] switch_gate [4][6],
     input  logic [3:0] lane_enable,
     input  logic [35:0] gates,
 
@@ -31,14 +31,22 @@ module kh_sched_switches (
     logic [4:0] sign_bit;
     assign sign_bit = {sign_lane, sign_switch};
 
-    // Gate of each switch, one-hot and zero where the switch has none. The
-    // map takes the synchronizer's output and is registered, so gate_bits
-    // holds the gates of one stage later, and the map and its line registers
-    // connect to the rest of the core through these 24 bits only.
+    // Gate of each switch, from its one-hot octet and its one-hot line within
+    // the octet, zero where the switch has none. The map takes the
+    // synchronizer's output and is registered, so gate_bits holds the gates of
+    // one stage later, and the map and its registers connect to the rest of
+    // the core through these 24 bits only.
     always_ff @(posedge clk) begin
         for (int k = 0; k < 4; k++)
-            for (int i = 0; i < 6; i++)
-                gate_bits[k][i] <= |(gates & switch_line[k][i]);
+            for (int i = 0; i < 6; i++) begin
+                logic [4:0] octet;
+                logic [7:0] line;
+                logic [4:0] hit;
+                {octet, line} = switch_gate[k][i];
+                for (int o = 0; o < 4; o++) hit[o] = octet[o] && |(gates[8*o +: 8] & line);
+                hit[4] = octet[4] && |(gates[35:32] & line[3:0]);
+                gate_bits[k][i] <= |hit;
+            end
     end
 
     function automatic logic [5:0] state_of(input logic [1:0] kind [6], input logic [5:0] gate,
