@@ -143,7 +143,7 @@ TBU_RUNS += tbu-pads-early-clock
 
 # DAC block with the pad cells of the top level
 TBU_DAC_BIN := $(TBU_BUILD)/dac/Vdac_wrap
-TBU_DAC_RTL := rtl/system/kh_dac_block.sv rtl/system/kh_dac_channel.sv rtl/system/kh_dac_bus.sv rtl/system/kh_dac_codes.sv \
+TBU_DAC_RTL := rtl/system/kh_dac_block.sv rtl/system/kh_dac_channel.sv rtl/system/kh_dac_bus.sv rtl/system/kh_dac_codes.sv rtl/system/kh_dac_history.sv \
   rtl/system/kh_dac_arith.sv rtl/system/kh_dac_grid.sv \
   rtl/system/kh_rne18.sv rtl/system/kh_result_tap.sv rtl/system/kh_signal_select.sv rtl/system/kh_trip.sv rtl/top/sim/ODDRX1F.sv
 

@@ -181,17 +181,19 @@ module kh_dac_block #(
   );
 
   // Channels
-  logic [CHANNELS-1:0]       write_event, write_safe, capturing, done_now, issue_next;
-  logic [CHANNELS-1:0][25:0] issue_operand;
+  logic [CHANNELS-1:0]         write_event, write_safe, capturing, done_now;
+  logic [CHANNELS-1:0][N-1:0]  stream;
+  logic [CHANNELS-1:0][3:0]    slot;
+  logic [3:0]                  slot_ahead;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     kh_dac_channel #(.CORES(CORES), .STREAMS(STREAMS)) channel_unit (
         .clk(clk), .rst(rst_ctl),
-        .select(select[ch]), .safe_code(safe_code[ch]), .safe_state(safe_state), .issue(issue_next[ch]),
-        .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
+        .select(select[ch]), .safe_code(safe_code[ch]), .safe_state(safe_state), .slot_ahead(slot_ahead),
+        .res_valid(res_valid), .res_index(res_index),
         .tap_out_done(tap_out_done), .tap_out_fault(tap_out_fault),
         .tap_step_done(tap_step_done), .tap_step_fault(tap_step_fault),
-        .issue_operand(issue_operand[ch]), .capturing(capturing[ch]), .done_now(done_now[ch]),
+        .capturing(capturing[ch]), .stream(stream[ch]), .slot(slot[ch]), .done_now(done_now[ch]),
         .write_event(write_event[ch]), .write_safe(write_safe[ch])
     );
   end
@@ -206,13 +208,15 @@ module kh_dac_block #(
     assign settings_set[ch] = channel_written[ch][2:1];
   end
 
-  kh_dac_codes codes (
+  kh_dac_codes #(.N(N)) codes (
       .clk(clk), .rst(rst_ctl),
-      .issue_operand(issue_operand), .capturing(capturing), .done_now(done_now), .recompute(recompute), .grant(grant),
+      .tap_operand(tap_operand), .slot_ahead(slot_ahead),
+      .capturing(capturing), .stream(stream), .slot(slot),
+      .done_now(done_now), .recompute(recompute), .grant(grant),
       .gain_write(channel_w && field == 2'd1), .offset_write(channel_w && field == 2'd2),
       .write_channel(channel), .write_operand(wdata_arith), .write_grid(write_grid),
       .settings_set(settings_set),
-      .issue_next(issue_next), .code(code), .ready(ready)
+      .code(code), .ready(ready)
   );
 
   // Buses

@@ -11,18 +11,18 @@ module kh_dac_channel #(
     input  logic [7:0]  select,
     input  logic [13:0] safe_code,
     input  logic        safe_state,
-    input  logic        issue,
+    input  logic [3:0]  slot_ahead,
 
     input  logic [CORES*STREAMS-1:0]       res_valid,
     input  logic [CORES*STREAMS-1:0][5:0]  res_index,
-    input  logic [CORES*STREAMS-1:0][25:0] tap_operand,
     input  logic [CORES-1:0]               tap_out_done,
     input  logic [CORES-1:0]               tap_out_fault,
     input  logic [CORES-1:0]               tap_step_done,
     input  logic [CORES-1:0]               tap_step_fault,
 
-    output logic [25:0] issue_operand,
     output logic        capturing,
+    output logic [CORES*STREAMS-1:0] stream,
+    output logic [3:0]  slot,
     output logic        done_now,
     output logic        write_event,
     output logic        write_safe
@@ -30,9 +30,9 @@ module kh_dac_channel #(
 
   // Signal capture
   kh_signal_select #(.CORES(CORES), .STREAMS(STREAMS)) pick (
-      .clk(clk), .rst(rst), .select(select), .issue(issue),
-      .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
-      .issue_operand(issue_operand), .capturing(capturing)
+      .clk(clk), .rst(rst), .select(select), .slot_ahead(slot_ahead),
+      .res_valid(res_valid), .res_index(res_index),
+      .capturing(capturing), .stream(stream), .slot(slot)
   );
 
   // Core events

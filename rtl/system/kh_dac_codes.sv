@@ -5,12 +5,17 @@
 // so that every bus can start writing as early as possible. Operands captured after
 // out_done wait until the channel has written, so a history term cannot overtake
 // the code due.
-module kh_dac_codes (
+module kh_dac_codes #(
+    parameter int N = 15
+) (
     input  logic              clk,
     input  logic              rst,
 
-    input  logic [11:0][25:0] issue_operand,
+    input  logic [N-1:0][25:0] tap_operand,
+    output logic [3:0]        slot_ahead,
     input  logic [11:0]       capturing,
+    input  logic [11:0][N-1:0] stream,
+    input  logic [11:0][3:0]  slot,
     input  logic [11:0]       done_now,
     input  logic [11:0]       recompute,
     input  logic [11:0]       grant,
@@ -21,7 +26,6 @@ module kh_dac_codes (
     input  logic [62:0]       write_grid,
     input  logic [11:0][1:0]  settings_set,
 
-    output logic [11:0]       issue_next,
     output logic [11:0][13:0] code,
     output logic [11:0]       ready
 );
@@ -34,10 +38,9 @@ module kh_dac_codes (
   endfunction
 
   // Operands waiting for the pipeline. The channel to issue is chosen a cycle
-  // ahead, while its operand is captured, and the channel loads its issue copy
-  // with it, so the pipeline starts from registers. A settings write and the
-  // reset queue the kept operand again.
-  logic [CHANNELS-1:0] queued, late, hold, issue;
+  // ahead, while its operand is captured, so the pipeline starts from registers.
+  // A settings write and the reset queue the kept operand again.
+  logic [CHANNELS-1:0] queued, late, hold, issue, issue_next;
   logic [CHANNELS-1:0] fresh, fresh_late, hold_next, eligible;
   logic [3:0]          issue_channel, issue_channel_next;
 
@@ -54,23 +57,91 @@ module kh_dac_codes (
   end
 
   // Fixed priority, each place against all places ahead of it
-  always_comb begin
+  function automatic logic [CHANNELS-1:0] first_of(input logic [CHANNELS-1:0] request);
     logic [CHANNELS-1:0] ordered, first;
-    for (int place = 0; place < CHANNELS; place++) ordered[place] = eligible[channel_at(place)];
+    for (int place = 0; place < CHANNELS; place++) ordered[place] = request[channel_at(place)];
+    first = '0;
     for (int place = 0; place < CHANNELS; place++) begin
       logic ahead;
       ahead = 1'b0;
       for (int other = 0; other < place; other++) ahead = ahead || ordered[other];
-      first[place] = ordered[place] && !ahead;
+      first[channel_at(place)] = ordered[place] && !ahead;
+    end
+    return first;
+  endfunction
+
+  always_comb begin
+    issue_next         = first_of(eligible);
+    issue_channel_next = '0;
+    for (int i = 0; i < CHANNELS; i++) issue_channel_next = issue_channel_next | ({4{issue_next[i]}} & 4'(i));
+  end
+
+  // Values still only in the stream history. Every cycle one of them is read:
+  // the operand of the channel that issues, else, while that operand comes from
+  // the kept store or nothing issues, one that waits, so none outlives its slot.
+  // An eligible value goes ahead of one that is held back, which makes the read
+  // that of the issued channel whenever that comes from the history.
+  logic [CHANNELS-1:0] stored, kept_valid, take;
+  logic [3:0]          read_slot, take_channel, take_channel_next;
+  logic [N-1:0]        read_stream;
+  logic                take_valid, issue_history, issue_kept;
+  logic [3:0]          read_slot_next;
+  logic [N-1:0]        read_stream_next;
+  logic                history_next, kept_next;
+
+  always_comb begin
+    logic [CHANNELS-1:0] waiting, waiting_eligible, picked;
+    logic [3:0]          slot_next;
+    logic [N-1:0]        stream_next;
+    waiting          = capturing | stored;
+    waiting_eligible = waiting & eligible;
+    picked           = first_of(waiting_eligible != 0 ? waiting_eligible : waiting);
+
+    take              = picked;
+    take_channel_next = '0;
+    slot_next         = '0;
+    stream_next       = '0;
+    for (int i = 0; i < CHANNELS; i++) begin
+      take_channel_next = take_channel_next | ({4{picked[i]}} & 4'(i));
+      slot_next         = slot_next | ({4{picked[i]}} & slot[i]);
+      stream_next       = stream_next | ({N{picked[i]}} & stream[i]);
+    end
+    read_slot_next   = slot_next;
+    read_stream_next = stream_next;
+    history_next     = (issue_next & waiting) != 0;
+    kept_next        = (issue_next & ~waiting & kept_valid) != 0;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stored        <= '0;
+      kept_valid    <= '0;
+      take_valid    <= 1'b0;
+      issue_history <= 1'b0;
+      issue_kept    <= 1'b0;
+    end else begin
+      stored        <= (capturing | stored) & ~take;
+      kept_valid    <= kept_valid | take;
+      take_valid    <= take != 0;
+      issue_history <= history_next;
+      issue_kept    <= kept_next;
     end
 
-    issue_next         = '0;
-    issue_channel_next = '0;
-    for (int place = 0; place < CHANNELS; place++) begin
-      issue_next[channel_at(place)] = first[place];
-      issue_channel_next            = issue_channel_next | ({4{first[place]}} & 4'(channel_at(place)));
-    end
+  always_ff @(posedge clk) begin
+    read_slot    <= read_slot_next;
+    read_stream  <= read_stream_next;
+    take_channel <= take_channel_next;
   end
+
+  logic [25:0] issued;
+
+  kh_dac_history #(.N(N)) history (
+      .clk(clk), .rst(rst),
+      .tap_operand(tap_operand), .slot_ahead(slot_ahead),
+      .read_slot(read_slot), .read_stream(read_stream), .take_valid(take_valid), .take_channel(take_channel),
+      .issue_history(issue_history), .issue_kept(issue_kept), .issue_channel(issue_channel),
+      .operand(issued)
+  );
 
   // Settings of the twelve channels in LUT RAM, read at the issued channel. The
   // RAM is not cleared, so a setting not written since the configuration reset
@@ -83,13 +154,11 @@ module kh_dac_codes (
     if (offset_write) offset_store[write_channel] <= {write_grid, write_operand};
   end
 
-  // Issue mux. Every issue copy but the issued channel's is clear.
-  logic [25:0] issued, issue_gain, issue_offset;
+  // Settings of the issued channel
+  logic [25:0] issue_gain, issue_offset;
   logic [62:0] issue_grid;
 
   always_comb begin
-    issued = '0;
-    for (int i = 0; i < CHANNELS; i++) issued = issued | issue_operand[i];
     issue_gain = gain_store[issue_channel];
     {issue_grid, issue_offset} = offset_store[issue_channel];
     if (!settings_set[issue_channel][0]) issue_gain[24:17] = '0;
