@@ -81,65 +81,67 @@ module kh_dac_codes #(
   // the kept store or nothing issues, one that waits, so none outlives its slot.
   // An eligible value goes ahead of one that is held back, which makes the read
   // that of the issued channel whenever that comes from the history.
-  logic [CHANNELS-1:0] stored, kept_valid, take;
-  logic [3:0]          read_slot, take_channel, take_channel_next;
-  logic [N-1:0]        read_stream;
-  logic                take_valid, issue_history, issue_kept;
-  logic [3:0]          read_slot_next;
-  logic [N-1:0]        read_stream_next;
-  logic                history_next, kept_next;
+  localparam int TAKE = 8 + N;
+
+  // First request in the issue order with its data, as a tree of two-way picks
+  function automatic logic [TAKE:0] pick(input logic [CHANNELS-1:0] request,
+                                         input logic [CHANNELS-1:0][TAKE-1:0] data);
+    logic [15:0]            any;
+    logic [15:0][TAKE-1:0]  value;
+    for (int place = 0; place < 16; place++) begin
+      any[place]   = place < CHANNELS && request[channel_at(place)];
+      value[place] = place < CHANNELS ? data[channel_at(place)] : '0;
+    end
+    for (int width = 8; width > 0; width /= 2)
+      for (int j = 0; j < width; j++) begin
+        value[j] = any[2 * j] ? value[2 * j] : value[2 * j + 1];
+        any[j]   = any[2 * j] || any[2 * j + 1];
+      end
+    return {any[0], value[0]};
+  endfunction
+
+  logic [CHANNELS-1:0] stored, kept_valid, waiting, take;
+  logic [CHANNELS-1:0][TAKE-1:0] take_data, issue_data;
+  logic [TAKE:0]       take_eligible, take_waiting, issue_pick;
+  logic [3:0]          take_channel, take_slot, issue_kept;
+  logic [N-1:0]        take_stream;
+  logic                take_any, issue_history;
 
   always_comb begin
-    logic [CHANNELS-1:0] waiting, waiting_eligible, picked;
-    logic [3:0]          slot_next;
-    logic [N-1:0]        stream_next;
-    waiting          = capturing | stored;
-    waiting_eligible = waiting & eligible;
-    picked           = first_of(waiting_eligible != 0 ? waiting_eligible : waiting);
-
-    take              = picked;
-    take_channel_next = '0;
-    slot_next         = '0;
-    stream_next       = '0;
+    logic [CHANNELS-1:0] ready_now;
+    waiting   = capturing | stored;
+    ready_now = waiting & eligible;
     for (int i = 0; i < CHANNELS; i++) begin
-      take_channel_next = take_channel_next | ({4{picked[i]}} & 4'(i));
-      slot_next         = slot_next | ({4{picked[i]}} & slot[i]);
-      stream_next       = stream_next | ({N{picked[i]}} & stream[i]);
+      take_data[i]  = {4'(i), slot[i], stream[i]};
+      issue_data[i] = TAKE'({4'(i), waiting[i], kept_valid[i] && !waiting[i]});
     end
-    read_slot_next   = slot_next;
-    read_stream_next = stream_next;
-    history_next     = (issue_next & waiting) != 0;
-    kept_next        = (issue_next & ~waiting & kept_valid) != 0;
+    take_eligible = pick(ready_now, take_data);
+    take_waiting  = pick(waiting, take_data);
+    {take_channel, take_slot, take_stream} = take_eligible[TAKE] ? take_eligible[TAKE-1:0] : take_waiting[TAKE-1:0];
+    take_any = take_waiting[TAKE];
+    take     = ready_now != 0 ? first_of(ready_now) : first_of(waiting);
+
+    issue_pick    = pick(eligible, issue_data);
+    issue_history = issue_pick[TAKE] && issue_pick[1];
+    issue_kept    = issue_pick[TAKE] && issue_pick[0] ? issue_pick[5:2] : 4'd15;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      stored        <= '0;
-      kept_valid    <= '0;
-      take_valid    <= 1'b0;
-      issue_history <= 1'b0;
-      issue_kept    <= 1'b0;
+      stored     <= '0;
+      kept_valid <= '0;
     end else begin
-      stored        <= (capturing | stored) & ~take;
-      kept_valid    <= kept_valid | take;
-      take_valid    <= take != 0;
-      issue_history <= history_next;
-      issue_kept    <= kept_next;
+      stored     <= waiting & ~take;
+      kept_valid <= kept_valid | take;
     end
-
-  always_ff @(posedge clk) begin
-    read_slot    <= read_slot_next;
-    read_stream  <= read_stream_next;
-    take_channel <= take_channel_next;
-  end
 
   logic [25:0] issued;
 
   kh_dac_history #(.N(N)) history (
       .clk(clk), .rst(rst),
       .tap_operand(tap_operand), .slot_ahead(slot_ahead),
-      .read_slot(read_slot), .read_stream(read_stream), .take_valid(take_valid), .take_channel(take_channel),
-      .issue_history(issue_history), .issue_kept(issue_kept), .issue_channel(issue_channel),
+      .take(take_any), .take_channel(take_channel), .take_slot(take_slot), .take_stream(take_stream),
+      .issue_history(issue_history), .issue_kept(issue_kept),
       .operand(issued)
   );
 

@@ -1,9 +1,8 @@
-// Operands of the code pipeline. Every stream value of the last 16 cycles is
-// kept in LUT RAM, one word of all streams a cycle, and each channel notes only
-// the stream and slot of its signal's last value. A value is read once, when
-// the pipeline takes it or when it is moved out early, and is then kept in a
-// second LUT RAM with one entry per channel, which serves every later issue of
-// the channel (a settings write or the control reset).
+// Operands of the code pipeline. Every stream value of the last 15 cycles is
+// kept in LUT RAM, one RAM a stream, and each channel notes only the stream and
+// slot of its signal's last value. A value is read once, when the pipeline takes
+// it or when it is moved out early, and is then kept in a second LUT RAM with
+// one entry per channel, which serves every later issue of the channel.
 module kh_dac_history #(
     parameter int N = 15
 ) (
@@ -13,18 +12,22 @@ module kh_dac_history #(
     input  logic [N-1:0][25:0]  tap_operand,
     output logic [3:0]          slot_ahead,
 
-    input  logic [3:0]          read_slot,
-    input  logic [N-1:0]        read_stream,
-    input  logic                take_valid,
+    input  logic                take,
     input  logic [3:0]          take_channel,
+    input  logic [3:0]          take_slot,
+    input  logic [N-1:0]        take_stream,
     input  logic                issue_history,
-    input  logic                issue_kept,
-    input  logic [3:0]          issue_channel,
+    input  logic [3:0]          issue_kept,
 
     output logic [25:0]         operand
 );
 
-  // Stream history, written in the cycle after the tap register
+  // Entry 15 of every RAM is never written and reads as zero, so a RAM that is
+  // not read is addressed there and the read is an OR of the RAM outputs with
+  // no select behind them.
+  localparam logic [3:0] IDLE = 4'd15;
+
+  // Stream history, written in the cycle after the tap register, slots 0 to 14
   logic [3:0] slot;
 
   always_ff @(posedge clk or posedge rst)
@@ -32,30 +35,56 @@ module kh_dac_history #(
       slot       <= 4'd0;
       slot_ahead <= 4'd1;
     end else begin
-      slot       <= slot + 4'd1;
-      slot_ahead <= slot_ahead + 4'd1;
+      slot       <= slot == 4'd14 ? 4'd0 : slot + 4'd1;
+      slot_ahead <= slot_ahead == 4'd14 ? 4'd0 : slot_ahead + 4'd1;
     end
 
-  logic [N*26-1:0] history [16];
+  logic [N-1:0][3:0] read_address;
+  logic [N-1:0][25:0] read_data;
 
-  always_ff @(posedge clk) history[slot] <= tap_operand;
+  for (genvar i = 0; i < N; i++) begin : g_stream
+    logic [25:0] history [16];
 
-  // Stream select of the slot that is read
-  logic [N*26-1:0] word;
-  logic [25:0]     taken;
+    initial for (int s = 0; s < 16; s++) history[s] = '0;
+
+    always_ff @(posedge clk) begin
+      history[slot] <= tap_operand[i];
+      read_address[i] <= take_stream[i] ? take_slot : IDLE;
+    end
+
+    assign read_data[i] = history[read_address[i]];
+  end
+
+  logic [25:0] taken;
 
   always_comb begin
-    word  = history[read_slot];
     taken = '0;
-    for (int i = 0; i < N; i++) taken = taken | ({26{read_stream[i]}} & word[26 * i +: 26]);
+    for (int i = 0; i < N; i++) taken = taken | read_data[i];
   end
 
   // Last operand of every channel
   logic [25:0] kept [16];
+  logic [3:0]  kept_address, write_channel;
+  logic        write_kept, from_history;
 
-  always_ff @(posedge clk)
-    if (take_valid) kept[take_channel] <= taken;
+  initial for (int c = 0; c < 16; c++) kept[c] = '0;
 
-  assign operand = issue_history ? taken : issue_kept ? kept[issue_channel] : '0;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_kept   <= 1'b0;
+      from_history <= 1'b0;
+      kept_address <= IDLE;
+    end else begin
+      write_kept   <= take;
+      from_history <= issue_history;
+      kept_address <= issue_kept;
+    end
+
+  always_ff @(posedge clk) begin
+    write_channel <= take_channel;
+    if (write_kept) kept[write_channel] <= taken;
+  end
+
+  assign operand = ({26{from_history}} & taken) | kept[kept_address];
 
 endmodule
