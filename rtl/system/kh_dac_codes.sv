@@ -70,18 +70,14 @@ module kh_dac_codes #(
     return first;
   endfunction
 
-  always_comb begin
-    issue_next         = first_of(eligible);
-    issue_channel_next = '0;
-    for (int i = 0; i < CHANNELS; i++) issue_channel_next = issue_channel_next | ({4{issue_next[i]}} & 4'(i));
-  end
+  assign issue_next = first_of(eligible);
 
   // Values still only in the stream history. Every cycle one of them is read:
   // the operand of the channel that issues, else, while that operand comes from
   // the kept store or nothing issues, one that waits, so none outlives its slot.
   // An eligible value goes ahead of one that is held back, which makes the read
   // that of the issued channel whenever that comes from the history.
-  localparam int TAKE = 8 + N;
+  localparam int TAKE = 9 + N;
 
   // First request in the issue order with its data, as a tree of two-way picks
   function automatic logic [TAKE:0] pick(input logic [CHANNELS-1:0] request,
@@ -102,28 +98,27 @@ module kh_dac_codes #(
 
   logic [CHANNELS-1:0] stored, kept_valid, waiting, take;
   logic [CHANNELS-1:0][TAKE-1:0] take_data, issue_data;
-  logic [TAKE:0]       take_eligible, take_waiting, issue_pick;
+  logic [TAKE:0]       issue_pick, park_pick;
   logic [3:0]          take_channel, take_slot, issue_kept;
   logic [N-1:0]        take_stream;
   logic                take_any, issue_history;
 
   always_comb begin
-    logic [CHANNELS-1:0] ready_now;
-    waiting   = capturing | stored;
-    ready_now = waiting & eligible;
+    waiting = capturing | stored;
     for (int i = 0; i < CHANNELS; i++) begin
-      take_data[i]  = {4'(i), slot[i], stream[i]};
-      issue_data[i] = TAKE'({4'(i), waiting[i], kept_valid[i] && !waiting[i]});
+      take_data[i]  = {4'(i), slot[i], stream[i], 1'b0};
+      issue_data[i] = {4'(i), slot[i], stream[i] & {N{waiting[i]}}, kept_valid[i] && !waiting[i]};
     end
-    take_eligible = pick(ready_now, take_data);
-    take_waiting  = pick(waiting, take_data);
-    {take_channel, take_slot, take_stream} = take_eligible[TAKE] ? take_eligible[TAKE-1:0] : take_waiting[TAKE-1:0];
-    take_any = take_waiting[TAKE];
-    take     = ready_now != 0 ? first_of(ready_now) : first_of(waiting);
+    issue_pick = pick(eligible, issue_data);
+    park_pick  = pick(waiting, take_data);
 
-    issue_pick    = pick(eligible, issue_data);
-    issue_history = issue_pick[TAKE] && issue_pick[1];
-    issue_kept    = issue_pick[TAKE] && issue_pick[0] ? issue_pick[5:2] : 4'd15;
+    issue_channel_next = issue_pick[TAKE-1:TAKE-4];
+    issue_history      = issue_pick[N:1] != 0;
+    issue_kept         = issue_pick[TAKE] && issue_pick[0] ? issue_channel_next : 4'd15;
+
+    {take_channel, take_slot, take_stream} = issue_history ? issue_pick[TAKE-1:1] : park_pick[TAKE-1:1];
+    take_any = park_pick[TAKE];
+    take     = issue_history ? issue_next : first_of(waiting);
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -55,11 +55,18 @@ module kh_dac_history #(
     assign read_data[i] = history[read_address[i]];
   end
 
+  // The RAM outputs are ORed in groups of four, kept apart, so that the gate of
+  // the pipeline's operand and the kept RAM join in the second level
+  localparam int GROUPS = (N + 3) / 4;
+
+  (* keep *) logic [GROUPS-1:0][25:0] group;
   logic [25:0] taken;
 
   always_comb begin
+    group = '0;
+    for (int i = 0; i < N; i++) group[i / 4] = group[i / 4] | read_data[i];
     taken = '0;
-    for (int i = 0; i < N; i++) taken = taken | read_data[i];
+    for (int g = 0; g < GROUPS; g++) taken = taken | group[g];
   end
 
   // Last operand of every channel
