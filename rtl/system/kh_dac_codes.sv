@@ -77,7 +77,7 @@ module kh_dac_codes #(
   // the kept store or nothing issues, one that waits, so none outlives its slot.
   // An eligible value goes ahead of one that is held back, which makes the read
   // that of the issued channel whenever that comes from the history.
-  localparam int TAKE = 9 + N;
+  localparam int TAKE = 10 + N;
 
   // First request in the issue order with its data, as a tree of two-way picks
   function automatic logic [TAKE:0] pick(input logic [CHANNELS-1:0] request,
@@ -106,17 +106,17 @@ module kh_dac_codes #(
   always_comb begin
     waiting = capturing | stored;
     for (int i = 0; i < CHANNELS; i++) begin
-      take_data[i]  = {4'(i), slot[i], stream[i], 1'b0};
-      issue_data[i] = {4'(i), slot[i], stream[i] & {N{waiting[i]}}, kept_valid[i] && !waiting[i]};
+      take_data[i]  = {4'(i), slot[i], stream[i], 2'b00};
+      issue_data[i] = {4'(i), slot[i], stream[i], waiting[i], kept_valid[i] && !waiting[i]};
     end
     issue_pick = pick(eligible, issue_data);
     park_pick  = pick(waiting, take_data);
 
     issue_channel_next = issue_pick[TAKE-1:TAKE-4];
-    issue_history      = issue_pick[N:1] != 0;
+    issue_history      = issue_pick[TAKE] && issue_pick[1];
     issue_kept         = issue_pick[TAKE] && issue_pick[0] ? issue_channel_next : 4'd15;
 
-    {take_channel, take_slot, take_stream} = issue_history ? issue_pick[TAKE-1:1] : park_pick[TAKE-1:1];
+    {take_channel, take_slot, take_stream} = issue_history ? issue_pick[TAKE-1:2] : park_pick[TAKE-1:2];
     take_any = park_pick[TAKE];
     take     = issue_history ? issue_next : first_of(waiting);
   end

@@ -55,24 +55,28 @@ module kh_dac_history #(
     assign read_data[i] = history[read_address[i]];
   end
 
-  // The RAM outputs are ORed in groups of four, kept apart, so that the gate of
-  // the pipeline's operand and the kept RAM join in the second level
+  // The RAM outputs are ORed in groups of four. The pipeline's operand joins the
+  // groups with its gate and the kept RAM in the next level. The kept RAM's write
+  // data is gated with its enable, because synthesis otherwise builds the operand
+  // from the shared OR, one LUT level deeper.
   localparam int GROUPS = (N + 3) / 4;
 
   (* keep *) logic [GROUPS-1:0][25:0] group;
-  logic [25:0] taken;
+  logic [25:0]             taken;
+  logic                    write_kept;
 
   always_comb begin
     group = '0;
     for (int i = 0; i < N; i++) group[i / 4] = group[i / 4] | read_data[i];
     taken = '0;
     for (int g = 0; g < GROUPS; g++) taken = taken | group[g];
+    taken = taken & {26{write_kept}};
   end
 
   // Last operand of every channel
   logic [25:0] kept [16];
   logic [3:0]  kept_address, write_channel;
-  logic        write_kept, from_history;
+  logic        from_history;
 
   initial for (int c = 0; c < 16; c++) kept[c] = '0;
 
@@ -92,6 +96,10 @@ module kh_dac_history #(
     if (write_kept) kept[write_channel] <= taken;
   end
 
-  assign operand = ({26{from_history}} & taken) | kept[kept_address];
+  always_comb begin
+    operand = '0;
+    for (int g = 0; g < GROUPS; g++) operand = operand | group[g];
+    operand = ({26{from_history}} & operand) | kept[kept_address];
+  end
 
 endmodule
