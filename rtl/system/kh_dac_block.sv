@@ -158,14 +158,21 @@ module kh_dac_block #(
 
   assign bus_err = 1'b0;
 
-  // Settings that change a channel's code
-  logic [CHANNELS-1:0] recompute;
+  // Settings that change a channel's code, and each channel's SELECT and core
+  // out_done of the next cycle for the code pipeline's issue choice
+  logic [CHANNELS-1:0] recompute, recompute_next, done_next;
+
+  always_comb
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      logic [7:0] select_next;
+      recompute_next[ch] = write && is_channel && channel == 4'(ch) && offset_addr[4:0] inside {5'h00, 5'h04, 5'h08};
+      select_next        = write && is_channel && channel == 4'(ch) && offset_addr[4:0] == 5'h00 ? wdata_q[7:0] : select[ch];
+      done_next[ch]      = 32'(select_next[7:6]) < CORES && out_done[select_next[7:6]];
+    end
 
   always_ff @(posedge clk or posedge rst_ctl)
     if (rst_ctl) recompute <= '0;
-    else
-      for (int ch = 0; ch < CHANNELS; ch++)
-        recompute[ch] <= write && is_channel && channel == 4'(ch) && offset_addr[4:0] inside {5'h00, 5'h04, 5'h08};
+    else recompute <= recompute_next;
 
   // Result taps
   logic [N-1:0][25:0]  tap_operand;
@@ -212,7 +219,7 @@ module kh_dac_block #(
       .clk(clk), .rst(rst_ctl),
       .tap_operand(tap_operand), .slot_ahead(slot_ahead),
       .capturing(capturing), .stream(stream), .slot(slot),
-      .done_now(done_now), .recompute(recompute), .grant(grant),
+      .done_now(done_now), .done_next(done_next), .recompute(recompute), .recompute_next(recompute_next), .grant(grant),
       .gain_write(channel_w && field == 2'd1), .offset_write(channel_w && field == 2'd2),
       .write_channel(channel), .write_operand(wdata_arith), .write_grid(write_grid),
       .settings_set(settings_set),

@@ -17,7 +17,9 @@ module kh_dac_codes #(
     input  logic [11:0][N-1:0] stream,
     input  logic [11:0][3:0]  slot,
     input  logic [11:0]       done_now,
+    input  logic [11:0]       done_next,
     input  logic [11:0]       recompute,
+    input  logic [11:0]       recompute_next,
     input  logic [11:0]       grant,
     input  logic              gain_write,
     input  logic              offset_write,
@@ -41,18 +43,25 @@ module kh_dac_codes #(
   // ahead, while its operand is captured, so the pipeline starts from registers.
   // A settings write and the reset queue the kept operand again.
   logic [CHANNELS-1:0] queued, late, hold, issue, issue_next;
-  logic [CHANNELS-1:0] fresh, fresh_late, hold_next, eligible;
+  logic [CHANNELS-1:0] fresh, fresh_late, hold_next, queued_next, eligible, held_free;
   logic [3:0]          issue_channel, issue_channel_next;
 
   // A late operand becomes eligible in the cycle after its channel's write
   // rather than in the same cycle, which keeps the bus grant out of the issue
   // choice. Its code is due only at the next out_done.
+  //
+  // Without a capture a channel is eligible when it is requeued, or queued and
+  // not a late operand that waits for its write. That part is registered from
+  // the next cycle's values, so the choice starts one LUT level from the
+  // registers. Its core's out_done is taken from the stream side with the
+  // next SELECT, and a SELECT write requeues the channel in that cycle anyway.
   always_comb begin
     for (int i = 0; i < CHANNELS; i++) begin
-      fresh[i]      = capturing[i] || recompute[i];
-      fresh_late[i] = capturing[i] ? hold[i] : recompute[i] ? 1'b0 : late[i];
-      hold_next[i]  = done_now[i] || (hold[i] && !grant[i]);
-      eligible[i]   = (queued[i] || fresh[i]) && !(fresh_late[i] && (done_now[i] || hold[i]));
+      fresh[i]       = capturing[i] || recompute[i];
+      fresh_late[i]  = capturing[i] ? hold[i] : recompute[i] ? 1'b0 : late[i];
+      hold_next[i]   = done_now[i] || (hold[i] && !grant[i]);
+      queued_next[i] = (queued[i] || fresh[i]) && !issue_next[i];
+      eligible[i]    = capturing[i] ? !hold[i] : held_free[i];
     end
   end
 
@@ -200,14 +209,16 @@ module kh_dac_codes #(
       queued        <= '1;
       late          <= '0;
       hold          <= '0;
+      held_free     <= '1;
       issue         <= '0;
       issue_channel <= '0;
     end else begin
       issue         <= issue_next;
       issue_channel <= issue_channel_next;
-      queued        <= (queued | fresh) & ~issue_next;
+      queued        <= queued_next;
       late          <= fresh_late;
       hold          <= hold_next;
+      held_free     <= recompute_next | queued_next & ~(fresh_late & (done_next | hold_next));
     end
 
 endmodule
