@@ -198,23 +198,53 @@ channel. Channel ``3b + i`` is on bus ``b`` with write clock ``i``. The data
 lines hold a code for the whole cycle of its write, and the write clock comes
 from an ODDR, so it rises in the middle of that cycle.
 
-Each channel captures the operand of its signal (``RNE18`` of the value) in the
-cycle after the result tap, and one code pipeline of four stages serves all
-twelve channels. A channel keeps a single operand register, loaded through a
-one-hot select of the streams whose index matches its ``SELECT``, and a copy
-of it that holds the operand only in the cycle in which the channel enters the
-pipeline. The pipeline's operand is then an OR of twelve copies. An operand
-enters the pipeline as soon as it is captured, one operand a cycle, so the
-code of a signal presented during the step is ready long before
-``out_done``. The channel to issue is chosen one cycle ahead,
-while its operand is captured, among the channels with an operand waiting, in
-the fixed order 0, 3, 6, 9, 1, 4, 7, 10, 2, 5, 8, 11. That is the first
-channel of every bus, then the second and then the third, so every bus gets
-its first code as early as possible. An operand captured after its core's
-``out_done`` is held back until the channel has written, so a history term
-presented early cannot overtake the code due. A write to ``SELECT``, ``GAIN``
-or ``OFFSET`` and the control reset queue the kept operand again, so the next
-write uses the current settings.
+One code pipeline of four stages serves all twelve channels. A channel does
+not keep its operand (``RNE18`` of its signal's value). It compares its
+``SELECT`` with the stream indices as they leave the cores, and in the next
+cycle, while the value is in the result tap register, it notes the stream that
+carried it and the slot of the stream history that the value is written into at
+the end of that cycle. The history keeps every stream value of the last 15
+cycles, one LUT RAM of 16 x 26 bits a stream, written in a ring of slots 0 to 14.
+Slot 15 is never written and reads as zero. When a channel enters the pipeline,
+the RAM of its stream is read at its slot and every other stream RAM at slot 15,
+so the pipeline's operand is an OR of the RAM outputs and needs no select.
+
+An operand enters the pipeline as soon as it is captured, one operand a cycle,
+so the code of a signal presented during the step is ready long before
+``out_done``. The channel to issue is chosen one cycle ahead, while its operand
+is captured, among the channels with an operand waiting, in the fixed order 0,
+3, 6, 9, 1, 4, 7, 10, 2, 5, 8, 11. That is the first channel of every bus, then
+the second and then the third, so every bus gets its first code as early as
+possible. An operand captured after its core's ``out_done`` is held back until
+the channel has written, so a history term presented early cannot overtake the
+code due. A write to ``SELECT``, ``GAIN`` or ``OFFSET`` and the control reset
+queue the kept operand again, so the next write uses the current settings.
+
+The kept operands are in a second LUT RAM with one entry per channel. A value
+is read out of the history once and written into the kept store in the same
+read, and every later issue of the channel (after a settings write or the
+control reset) takes its operand from there. The kept store is not cleared by
+the control reset, so each channel has a flag for a valid entry, and a channel
+without one enters the pipeline with slot 15 of the kept store, a zero operand.
+
+The history is read in every cycle in which some channel's value is there and
+not yet in the kept store. The read is that of the channel that enters the
+pipeline when its operand comes from the history. In any other cycle, when the
+pipeline takes a kept operand or nothing, the first such value in the issue
+order is moved to the kept store early, and the pipeline's operand is gated
+off from the history read. A slot is written again 15 cycles after the value
+it holds, so a value captured in cycle 0 must be read by cycle 15, the read
+coming before the write at the end of that cycle. A waiting value is passed
+over only for the values of other channels, and each channel has one value at
+most. A core presents each signal once a step, as the capture writer assumes
+too, so each of the other eleven channels passes it at most once, and it is
+read in cycle 12 at the latest, three cycles before its slot is written again.
+The value that needs the early move is a late operand. It can be captured in
+the cycle after ``out_done`` and held until its channel writes, up to cycle 16
+in the worst case below, and eleven operands could then go before it, so it
+would be read in cycle 27. A settings write sends an operand round from the
+kept store, which leaves the history read free, so settings writes do not
+lengthen the wait. The unit testbench reads its oldest value in cycle 12.
 
 The gain, the offset and the offset placed on the code grid of all twelve
 channels sit in one LUT RAM of 16 entries, read at the issued channel. The
@@ -685,10 +715,10 @@ through one register stage. The gate lines leave the I/O register of their
 pin and enter the synchronizer inside each core. The result tap registers
 every stream value once, together with the round-up decision of ``RNE18``, and
 each DAC channel registers its own index compares beside it, so that logic
-sits on the long wire. Only the carry of the rounding and the capture are left
-for the next cycle. The latency figures count both stages. The trips capture a
-cycle later from their own registered copy of the streams, which keeps their
-compares off the long wire. Their values reach them through the block RAM
+sits on the long wire. Only the carry of the rounding and the write of the DAC
+channels' stream history are left for the next cycle. The latency figures count
+both stages. The trips capture a cycle later from their own registered copy of
+the streams, which keeps their compares off the long wire. Their values reach them through the block RAM
 history that the tap writes.
 
 The twelve DAC channels share one code pipeline with three multipliers, one
