@@ -1,6 +1,6 @@
-// One DAC channel: captures its signal and raises a write event two cycles after
-// its core's out_done reaches the tap, after a late fault, and on entry to the
-// safe state
+// One DAC channel: finds its signal on the streams and raises a write event two
+// cycles after its core's out_done reaches the tap, after a late fault, and on
+// entry to the safe state
 module kh_dac_channel #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -20,9 +20,9 @@ module kh_dac_channel #(
     input  logic [CORES-1:0]               tap_step_done,
     input  logic [CORES-1:0]               tap_step_fault,
 
-    output logic        capturing,
+    output logic                     capturing,
     output logic [CORES*STREAMS-1:0] stream,
-    output logic [3:0]  slot,
+    output logic [3:0]               slot,
     output logic        done_now,
     output logic        write_event,
     output logic        write_safe

@@ -82,17 +82,17 @@ module kh_dac_codes #(
   assign issue_next = first_of(eligible);
 
   // Values still only in the stream history. Every cycle one of them is read:
-  // the operand of the channel that issues, else, while that operand comes from
-  // the kept store or nothing issues, one that waits, so none outlives its slot.
-  // An eligible value goes ahead of one that is held back, which makes the read
-  // that of the issued channel whenever that comes from the history.
-  localparam int TAKE = 10 + N;
+  // the issued channel's when its operand comes from the history, else the
+  // first waiting one in the issue order, which moves to the kept store early,
+  // so that no value outlives its slot. A channel without a valid kept operand
+  // is given entry 15 of the kept store, which reads as zero.
+  localparam int PICK = 10 + N;
 
   // First request in the issue order with its data, as a tree of two-way picks
-  function automatic logic [TAKE:0] pick(input logic [CHANNELS-1:0] request,
-                                         input logic [CHANNELS-1:0][TAKE-1:0] data);
+  function automatic logic [PICK:0] pick(input logic [CHANNELS-1:0] request,
+                                         input logic [CHANNELS-1:0][PICK-1:0] data);
     logic [15:0]            any;
-    logic [15:0][TAKE-1:0]  value;
+    logic [15:0][PICK-1:0]  value;
     for (int place = 0; place < 16; place++) begin
       any[place]   = place < CHANNELS && request[channel_at(place)];
       value[place] = place < CHANNELS ? data[channel_at(place)] : '0;
@@ -106,8 +106,8 @@ module kh_dac_codes #(
   endfunction
 
   logic [CHANNELS-1:0] stored, kept_valid, waiting, take;
-  logic [CHANNELS-1:0][TAKE-1:0] take_data, issue_data;
-  logic [TAKE:0]       issue_pick, park_pick;
+  logic [CHANNELS-1:0][PICK-1:0] take_data, issue_data;
+  logic [PICK:0]       issue_pick, early_pick;
   logic [3:0]          take_channel, take_slot, issue_kept;
   logic [N-1:0]        take_stream;
   logic                take_any, issue_history;
@@ -119,14 +119,14 @@ module kh_dac_codes #(
       issue_data[i] = {4'(i), slot[i], stream[i], waiting[i], kept_valid[i] && !waiting[i]};
     end
     issue_pick = pick(eligible, issue_data);
-    park_pick  = pick(waiting, take_data);
+    early_pick = pick(waiting, take_data);
 
-    issue_channel_next = issue_pick[TAKE-1:TAKE-4];
-    issue_history      = issue_pick[TAKE] && issue_pick[1];
-    issue_kept         = issue_pick[TAKE] && issue_pick[0] ? issue_channel_next : 4'd15;
+    issue_channel_next = issue_pick[PICK-1:PICK-4];
+    issue_history      = issue_pick[PICK] && issue_pick[1];
+    issue_kept         = issue_pick[PICK] && issue_pick[0] ? issue_channel_next : 4'd15;
 
-    {take_channel, take_slot, take_stream} = issue_history ? issue_pick[TAKE-1:2] : park_pick[TAKE-1:2];
-    take_any = park_pick[TAKE];
+    {take_channel, take_slot, take_stream} = issue_history ? issue_pick[PICK-1:2] : early_pick[PICK-1:2];
+    take_any = early_pick[PICK];
     take     = issue_history ? issue_next : first_of(waiting);
   end
 

@@ -39,7 +39,7 @@ module kh_dac_history #(
       slot_ahead <= slot_ahead == 4'd14 ? 4'd0 : slot_ahead + 4'd1;
     end
 
-  logic [N-1:0][3:0] read_address;
+  logic [N-1:0][3:0]  read_address;
   logic [N-1:0][25:0] read_data;
 
   for (genvar i = 0; i < N; i++) begin : g_stream
@@ -55,15 +55,16 @@ module kh_dac_history #(
     assign read_data[i] = history[read_address[i]];
   end
 
-  // The RAM outputs are ORed in groups of four. The pipeline's operand joins the
-  // groups with its gate and the kept RAM in the next level. The kept RAM's write
-  // data is gated with its enable, because synthesis otherwise builds the operand
-  // from the shared OR, one LUT level deeper.
+  // The RAM outputs are ORed in groups of four, and the pipeline's operand joins
+  // the groups with its gate and the kept RAM in the next level. The groups are
+  // kept as wires and the kept RAM's write data is gated with its enable,
+  // because synthesis otherwise builds the operand from the shared OR of the
+  // groups, one LUT level deeper.
   localparam int GROUPS = (N + 3) / 4;
 
   (* keep *) logic [GROUPS-1:0][25:0] group;
-  logic [25:0]             taken;
-  logic                    write_kept;
+  logic [25:0] taken;
+  logic        write_kept;
 
   always_comb begin
     group = '0;
