@@ -479,3 +479,26 @@ RAMs, each core's band holding its 47 and 57).
        it with the twelve channels on one core, and with a fault at
        ``step_done`` 10 to 14 cycles after ``out_done`` every channel writes
        its code in its own cycle before its safe code (``make tbu-dac``)
+   * - R25
+     - The twelve channel captures become one stream history in LUT RAM, one
+       RAM a stream with 15 slots, and each channel notes only the stream and
+       slot of its value, read once when the pipeline takes it. A late
+       operand captured in the cycle after ``out_done`` is held until its
+       channel has written, up to cycle 16 of the worst case, and eleven
+       operands can then go before it, so it would be read in cycle 27, long
+       after its slot was written again. A slot read only when the pipeline
+       takes it from the history also waits for every operand that a settings
+       write sends round.
+     - high
+     - A kept store with one entry per channel holds each value once it is
+       read. The history is read in every cycle in which a value waits there:
+       the issued channel's, else the first waiting one in the issue order,
+       which moves to the kept store early. Operands from the kept store leave
+       the history read free. A value is then read by cycle 12, because each
+       of the other eleven channels passes it at most once a step.
+     - Unit testbench logs unchanged; a copy of it with a late operand behind
+       two bursts and eight settings writes, which fails with the early move
+       taken out
+     - partly met: every code and write cycle of ``make tbu-dac tbu-dac-s2``
+       unchanged; the late-operand case runs only in an uncommitted copy of
+       the testbench (``runs/dac-capture.md``)
