@@ -14,10 +14,10 @@ condition of the change and is open.
 ## Cause
 
 Each channel compared the stream indices, selected its operand from the six
-streams through an AND-OR of 26 bits (104 LUT4) and kept an issue copy of it
-(26 LUT4), so that the pipeline's operand was an OR of twelve copies. The
-select and the copy were paid twelve times although the pipeline takes one
-operand a cycle.
+streams through a one-hot AND-OR of their 26-bit values and kept an issue copy
+of it, so that the pipeline's operand was an OR of twelve copies. The select
+and the copy were paid twelve times although the pipeline takes one operand a
+cycle.
 
 ## Fix
 
@@ -106,10 +106,10 @@ source is unchanged, and their 24 cells fewer come from synthesis.
 
 Out of context at two streams the worst path is the history read into the
 product multiplier on seed 1 (9.58 ns), the pipeline's stage 4 into a bus on
-seeds 2 and 4 (8.96 and 9.50 ns, worst before on seeds 1 and 3) and the issue
-choice into the history address on seed 3 (8.96 ns). The history read has one
-LUT level more than the issue copies had, since the LUT RAM's read sits where
-the copies' registers were:
+seeds 2 and 4 (8.96 and 9.50 ns, worst before on seeds 1 and 3) and a
+channel's slot through the pick into the history address on seed 3 (8.96 ns).
+The history read has one LUT level more than the issue copies had, since the
+LUT RAM's read sits where the copies' registers were (net names shortened):
 
 ```
 Info:   clk-to-q  0.40  0.40 Source codes.history.take_channel_..._TRELLIS_FF_Q.Q
@@ -174,7 +174,9 @@ cycles of either stream count, nor in the stress copy above. That harness and
 the stress copy were not committed. The six DAC plants (`make
 tbu-plant-dac_ties tbu-plant-dac_order tbu-plant-trip_equal tbu-plant-dac_cut
 tbu-plant-dac_ready tbu-plant-dac_written`) are caught with their symptoms, the
-`dac_ready` line unchanged.
+`dac_ready` line unchanged. At a4baa6e `make test` passes 29 targets in 12
+minutes 36 seconds, and the two listed known failures (`test-arith-latency`,
+`test-tb-top-steps`) fail as listed.
 
 ## Failed or not checked
 
