@@ -244,7 +244,7 @@ the cycle after ``out_done`` and held until its channel writes, up to cycle 16
 in the worst case below, and eleven operands could then go before it, so it
 would be read in cycle 27. A settings write sends an operand round from the
 kept store, which leaves the history read free, so settings writes do not
-lengthen the wait. The unit testbench reads its oldest value in cycle 12.
+lengthen the wait.
 
 The gain, the offset and the offset placed on the code grid of all twelve
 channels sit in one LUT RAM of 16 entries, read at the issued channel. The
