@@ -659,7 +659,10 @@ table words went back to one register and a selection for the wire they cost
 (``runs/core-fit.md``). It is 17,881 cells and 8,837 flip-flops with the
 tables' output registers in their block RAMs, the gate map registered and
 per-lane copies of the table and switch writes, which were cut for router2's
-congestion rather than for size (``runs/top-full-5.md``).
+congestion rather than for size (``runs/top-full-5.md``). It is 16,900 cells
+and 8,193 flip-flops since the value file and the part memory hold 16 entries
+instead of 32 and each switch keeps its gate as a one-hot octet and a one-hot
+line within it, 13 bits instead of 36 (``runs/top-full-6.md``).
 
 A core takes 57 EBRs (32 tables, eight operand-store copies, eight for the
 microprogram, six for the state store, two for the sine table and one for the
