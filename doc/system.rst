@@ -85,8 +85,8 @@ counter alone. The others wait for their clock to be trusted.
      - receive clock absent for 64 solver cycles
      - drops the frame in progress
 
-The two solver resets each reach about 4,000 flip-flops spread over the whole
-device. After synthesis, ``flow/pnr_netlist.py`` puts a DCCA in front of
+The two solver resets reach about 3,500 and 2,400 flip-flops spread over the
+whole device. After synthesis, ``flow/pnr_netlist.py`` puts a DCCA in front of
 their LSR pins, so that they are carried on primary clock lines like the
 clocks, and only the few LUT inputs that they feed stay on the fabric net.
 

@@ -1,10 +1,9 @@
-"""Netlist for placement and routing: DCCAs on the widest resets, router settings.
+"""Netlist for placement and routing: DCCAs in front of the widest resets.
 
 nextpnr promotes clocks to the primary clock lines but never a reset, so each
-solver reset would otherwise reach its 4,000 flip-flops through the fabric.
+solver reset would otherwise reach its thousands of flip-flops through the fabric.
 A DCCA is put in front of their LSR pins. Logic inputs stay on the fabric net,
-so the global network feeds only flip-flop pins. Router settings that have no
-command-line option are written into the netlist, where nextpnr reads them.
+so the global network feeds only flip-flop pins.
 """
 import argparse
 import json
@@ -58,7 +57,6 @@ def main(argv=None):
     parser.add_argument("--top", default="kinglet_top")
     parser.add_argument("--min-lsr", type=int, default=2000)
     parser.add_argument("--expect", type=int, required=True, help="number of nets that must be buffered")
-    parser.add_argument("--setting", action="append", default=[], metavar="KEY=VALUE")
     args = parser.parse_args(argv)
 
     design = json.load(open(args.netlist))
@@ -71,13 +69,6 @@ def main(argv=None):
     if len(inserted) != args.expect:
         raise SystemExit(f"pnr_netlist: FAIL, {len(inserted)} nets with {args.min_lsr} or more LSR pins, "
                          f"expected {args.expect}")
-    settings = module.setdefault("settings", {})
-    for setting in args.setting:
-        key, separator, value = setting.partition("=")
-        if not separator or not key:
-            raise SystemExit(f"pnr_netlist: FAIL, setting {setting!r} is not KEY=VALUE")
-        settings[key] = value
-        print(f"pnr_netlist: setting {key} = {value}")
     with open(args.output, "w") as out:
         json.dump(design, out)
     return 0

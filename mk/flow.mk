@@ -31,13 +31,9 @@ synth: $(FLOW_BUILD)/kinglet.json
 	@echo "synth: passed"
 
 # The netlist that is packed and placed: the two solver resets drive their
-# flip-flops' LSR pins through DCCAs, and router2 may leave each net's
-# bounding box by 8 tiles instead of 3, which on the sixth attempt's
-# placement of seed 2 had 8 % fewer overused wires after 22 iterations
-# (runs/top-full-6.md)
-PNR_SETTINGS := router2/bbMargin/x=8 router2/bbMargin/y=8
-$(FLOW_BUILD)/kinglet_pnr.json: $(FLOW_BUILD)/kinglet.json flow/pnr_netlist.py mk/flow.mk
-	@set -o pipefail; $(PYTHON) flow/pnr_netlist.py $< $@ --expect 2 $(addprefix --setting ,$(PNR_SETTINGS)) | tee $(FLOW_BUILD)/pnr_netlist.txt
+# flip-flops' LSR pins through DCCAs (flow/pnr_netlist.py)
+$(FLOW_BUILD)/kinglet_pnr.json: $(FLOW_BUILD)/kinglet.json flow/pnr_netlist.py
+	@set -o pipefail; $(PYTHON) flow/pnr_netlist.py $< $@ --expect 2 | tee $(FLOW_BUILD)/pnr_netlist.txt
 
 # Pin plan and packing
 pack-check: $(FLOW_BUILD)/kinglet.json $(FLOW_BUILD)/kinglet_pnr.json
@@ -55,15 +51,15 @@ pack-check: $(FLOW_BUILD)/kinglet.json $(FLOW_BUILD)/kinglet_pnr.json
 # block RAMs and multipliers of each core are fixed in a band of their own
 # (flow/anchors.py), which keeps every core's wiring local. A first placement
 # of each seed then moves every hard block next to the cells it is wired to
-# (flow/anchor_refine.py), and the second placement is routed. router2 with
-# its alternate weights kept lowering the overused wires where its default
-# weights diverged (runs/top-full-4.md). router2 writes its congestion maps
-# for every iteration, and flow/congestion.py summarizes a run that failed.
-# Placement and routing are not timing-driven: routing is limited by wire,
-# and on 5c0e932 the timing-driven run had a fifth more overused wires at the
-# tenth iteration and 2 % more placed wire (runs/top-full-5.md).
+# (flow/anchor_refine.py), and the second placement is routed. router1
+# completes the route where router2 levels off at about 12,000 overused
+# wires on every seed (runs/top-full-6.md); it runs on one thread and takes
+# about an hour. Placement and routing are not timing-driven: routing is
+# limited by wire, and on 5c0e932 the timing-driven run had a fifth more
+# overused wires at router2's tenth iteration and 2 % more placed wire
+# (runs/top-full-5.md).
 PNR_PLACE := nextpnr-ecp5 $(FLOW_DEVICE) $(addprefix --lpf ,$(FLOW_LPF)) --placer static --no-tmdriv --pre-place flow/anchors.py
-PNR_ROUTE := --router router2 --router2-alt-weights --threads 2
+PNR_ROUTE := --router router1 --threads 2
 
 pnr-seeds: $(FLOW_BUILD)/kinglet_pnr.json
 	@set -e; for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
@@ -72,7 +68,7 @@ pnr-seeds: $(FLOW_BUILD)/kinglet_pnr.json
 	        --pre-route flow/dump_placement.py -q -l $$dir/first.log \
 	      && $(PYTHON) flow/anchor_refine.py $$dir/first.json $$dir/anchors.json > $$dir/anchors.txt \
 	      && KH_ANCHOR_MAP=$$dir/anchors.json /usr/bin/time -f "%e s" -o $$dir/time $(PNR_PLACE) --json $< --seed $$seed \
-	        $(PNR_ROUTE) --router2-heatmap $$dir/heat --report $$dir/report.json --detailed-timing-report --placed-svg $$dir/placed.svg \
+	        $(PNR_ROUTE) --report $$dir/report.json --detailed-timing-report --placed-svg $$dir/placed.svg \
 	        --textcfg $$dir/kinglet.config -q -l $$dir/pnr.log; echo $$? > $$dir/status ) & \
 	done; wait
 
@@ -99,8 +95,7 @@ full: pnr-seeds
 	@set -e -o pipefail; rm -f $(FLOW_BUILD)/passed.tmp; for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
 	    dir=$(FLOW_BUILD)/seed-$$seed; \
 	    echo "== seed $$seed: nextpnr exit $$(cat $$dir/status), $$(cat $$dir/time)"; \
-	    [ "$$(cat $$dir/status)" = 0 ] || $(PYTHON) flow/congestion.py $$dir/heat --png $$dir/congestion.png \
-	        | tee $$dir/congestion.txt; \
+	    grep -q "^Info: Routing complete" $$dir/pnr.log || { echo "seed $$seed: FAIL, the route did not complete"; continue; }; \
 	    if $(PYTHON) flow/report.py $$dir/report.json $$dir/pnr.log $(addprefix --lpf ,$(FLOW_LPF)) \
 	        | tee $$dir/summary.txt && [ "$$(cat $$dir/status)" = 0 ]; then \
 	        echo $$seed >> $(FLOW_BUILD)/passed.tmp; fi; \
