@@ -214,7 +214,7 @@ TBU_arith_TOP := arith_wrap
 TBU_arith_RTL := $(TBU_ARITH_RTL)
 TBU_arith_REST := tb/system/arith_wrap.sv tb/system/arith_tb.cpp $(TBU_MODEL_ARITH)
 
-TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready dac_written
+TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready dac_written dac_early_move
 
 TBU_PLANT_fifo_open_UNIT := fifo
 TBU_PLANT_fifo_open_FILE := rtl/eth/kh_async_fifo.sv
@@ -275,6 +275,11 @@ TBU_PLANT_dac_written_UNIT := dac
 TBU_PLANT_dac_written_FILE := rtl/system/kh_dac_block.sv
 TBU_PLANT_dac_written_SYMPTOM := reads nonzero after the configuration reset
 TBU_PLANT_dac_written_SED := s/if (offset_addr\[4\] == 1.b0 \&\& channel_written\[channel\]\[field\]) bus_rdata/if (offset_addr[4] == 1'b0) bus_rdata/
+
+TBU_PLANT_dac_early_move_UNIT := dac
+TBU_PLANT_dac_early_move_FILE := rtl/system/kh_dac_codes.sv
+TBU_PLANT_dac_early_move_SYMPTOM := late operand: channel 11 wrote
+TBU_PLANT_dac_early_move_SED := s/take     = issue_history ? issue_next : first_of(waiting);/take     = issue_history ? issue_next : '0;/
 
 define tbu_plant_rule
 .PHONY: tbu-plant-$(1)

@@ -94,7 +94,8 @@ public:
     long last_origin[4] = {-1, -1, -1, -1};
     int last_channel[4] = {0, 0, 0, 0};
     std::set<long> same_cycle;  // out_done cycles of a core that presented a signal in that cycle
-    std::set<long> requeued;    // out_done cycles with a settings write landing among their operands
+    std::set<long> requeued;    // out_done cycles left out of the worst edges for their settings writes
+    std::deque<long> settings_landed;  // cycles in which SELECT, GAIN and OFFSET writes reach the block
     double worst_edge = 0, worst_edge_same = 0;
     long late_steps = 0, gain_writes = 0;
 
@@ -294,6 +295,17 @@ public:
             dut->bus_wdata = bus_wdata;
             bus_pending = false;
             bus_issued = true;
+
+            // A SELECT, GAIN or OFFSET write queues one more operand, which can delay every write
+            // still owed for an out_done by a cycle
+            uint32_t offset = bus_address - 0x020000;
+            if (bus_we && offset < 0x20 * CHANNELS && offset % 0x20 <= 0x8 && offset % 4 == 0) {
+                for (auto &queue : expected)
+                    for (Expected &e : queue)
+                        if (e.origin >= 0 && e.due >= 0) e.due++;
+                settings_landed.push_back(cycle + 1);
+                while (settings_landed.size() > 64) settings_landed.pop_front();
+            }
         }
 
         if (running && cycle % STEP == 0) plan_step(cycle);
@@ -340,13 +352,14 @@ public:
         dut->step_fault = late_fault;
 
         // Writes due from this cycle's strobes, in channel order per bus. A signal presented in
-        // the out_done cycle itself, or a settings write that sends one operand round again, may
-        // delay them by a cycle.
+        // the out_done cycle itself may delay them by a cycle, and so may each settings write that
+        // reaches the block from this cycle on.
         for (int c = 0; c < CORES; c++) {
             if (!(done >> c & 1)) continue;
-            bool relaxed = same_cycle.count(cycle) != 0 || requeued.count(cycle) != 0;
+            long delay = same_cycle.count(cycle) != 0 ? 1 : 0;
+            delay += std::count_if(settings_landed.begin(), settings_landed.end(), [&](long at) { return at >= cycle; });
             for (int b = 0; b < 4; b++) {
-                long slot = cycle + tdac - 1 + (relaxed ? 1 : 0);
+                long slot = cycle + tdac - 1 + delay;
                 for (int i = 0; i < 3; i++) {
                     int ch = 3 * b + i;
                     if (int(channels[ch].select >> 6) != c) continue;
@@ -871,6 +884,94 @@ int main(int argc, char **argv) {
     bench.core_fault = 0;
     bench.dut->core_fault = 0;
 
+    // Late operand with the longest wait for its history read. Channel 11 selects a signal of core 0
+    // that the core presents in the cycle after its out_done, and channels 0 to 10 get values of
+    // cores 1 and 2 from that cycle on, all ahead of it in the issue order, with out_done 5 and 6
+    // cycles after core 0's. GAIN writes in the same cycles, each of a channel's own gain again, send
+    // kept operands round the pipeline. Stream 0 of core 0 carries other values right after the
+    // late one, so its history slot holds one of those 15 cycles later. The late value's code is
+    // due at core 0's next out_done.
+    const int long_channel = 11, long_index = 44, other_index = 62, long_rounds = 4, long_gain_writes = 6;
+    for (int ch = 0; ch < CHANNELS; ch++) {
+        Channel &c = bench.channels[ch];
+        c.select = ch == long_channel ? uint32_t(long_index) : uint32_t(1 + ch % 2) << 6 | uint32_t(4 + ch);
+        c.gain = operand(120, 140);
+        c.offset = operand(100, 140);
+        uint32_t base = 0x020000 + 0x20 * uint32_t(ch);
+        bench.access(true, base + 0x0, c.select);
+        bench.fresh[ch] = false;
+        bench.access(true, base + 0x4, c.gain);
+        bench.access(true, base + 0x8, c.offset);
+    }
+    const Channel &long_settings = bench.channels[long_channel];
+    bench.beats[bench.cycle + 2].push_back({0, 0, long_index, bench.value_for(long_settings)});
+    bench.run(30);
+
+    std::vector<long> long_at, long_edge;
+    for (int round = 0; round <= long_rounds; round++) {
+        uint32_t want = Bench::code_of(bench.kept[0][long_index], long_settings);
+        long done = bench.cycle + 10;
+        bench.out_events[done].first |= 1;
+        bench.requeued.insert(done);
+        if (round < long_rounds) {
+            int used[CORES] = {0, 0, 0};
+            for (int ch : PRIORITY) {
+                if (ch == long_channel) continue;
+                const Channel &c = bench.channels[ch];
+                int core = int(c.select >> 6);
+                long at = done + 1 + used[core] / STREAMS;
+                bench.beats[at].push_back({core, used[core] % STREAMS, int(c.select & 63), bench.value_for(c)});
+                used[core]++;
+            }
+            for (int core = 1; core < CORES; core++) {
+                bench.out_events[done + 4 + core].first |= uint8_t(1 << core);
+                bench.requeued.insert(done + 4 + core);
+            }
+
+            // The late value's code differs from that of every value that can take its slot
+            std::set<uint32_t> other_codes;
+            for (long t = done + 2; t < done + 40; t++) {
+                uint64_t value = bench.value_for(long_settings);
+                bench.beats[t].push_back({0, 0, other_index, value});
+                other_codes.insert(Bench::code_of(value, long_settings));
+            }
+            uint64_t late = 0;
+            for (int draw = 0; draw < 1000; draw++) {
+                late = bench.value_for(long_settings);
+                uint32_t code = Bench::code_of(late, long_settings);
+                if (code != 0 && code != 16383 && !other_codes.count(code)) break;
+            }
+            uint32_t late_code = Bench::code_of(late, long_settings);
+            check.check(late_code != 0 && late_code != 16383 && !other_codes.count(late_code),
+                        "late operand: no value with a code apart from the other values of its stream");
+            bench.beats[done + 1].push_back({0, 0, long_index, late});
+        }
+
+        // GAIN writes of the first channels in the issue order, each going out in the cycle after
+        // the one before it is acknowledged, from the cycle after out_done
+        bench.run(done - bench.cycle);
+        if (round < long_rounds)
+            for (int k = 0; k < long_gain_writes; k++) {
+                int ch = PRIORITY[k % (CHANNELS - 1)];
+                bench.access(true, 0x020000 + 0x20 * uint32_t(ch) + 0x4, bench.channels[ch].gain);
+            }
+        bench.run(40);
+
+        std::vector<long> at = bench.pad_offsets(done);
+        check.check(at[long_channel] >= 0 && bench.last_code[long_channel] == want,
+                    "late operand: channel %d wrote %u at out_done %d, expected %u of the value presented after the out_done before",
+                    long_channel, bench.last_code[long_channel], round, want);
+        long_at.push_back(at[long_channel]);
+        if (round < long_rounds)
+            for (int core = 1; core < CORES; core++) {
+                std::vector<long> other_at = bench.pad_offsets(done + 4 + core);
+                for (int ch = 0; ch < CHANNELS; ch++)
+                    if (ch != long_channel && int(bench.channels[ch].select >> 6) == core)
+                        check.check(other_at[ch] >= 0, "late operand: channel %d not written for core %d", ch, core);
+                long_edge.push_back(*std::max_element(other_at.begin(), other_at.end()));
+            }
+    }
+
     for (int ch = 0; ch < CHANNELS; ch++)
         check.check(bench.expected[ch].empty(), "channel %d: %zu writes never came", ch, bench.expected[ch].size());
     check.check(bench.pad_strobes == bench.block_writes, "%ld pad strobes for %ld block writes", bench.pad_strobes,
@@ -936,6 +1037,11 @@ int main(int argc, char **argv) {
     for (int ch = 0; ch < CHANNELS; ch++)
         if (ch != requeue_channel) printf(" %+ld", requeue_at[ch] - worst[ch]);
     printf(" for the others\n");
+    printf("dac_tb: late operand, channel %d at the pad in cycles", long_channel);
+    for (long at : long_at) printf(" %ld", at);
+    printf(" after core 0's out_done, last writes of cores 1 and 2 in cycles");
+    for (long at : long_edge) printf(" %ld", at);
+    printf(" after theirs, %d GAIN writes a round\n", long_gain_writes);
     for (int phase : late_phases)
         printf("dac_tb: fault at step_done %d cycles after out_done, last code edge %.1f, safe write edges %.1f to %.1f\n",
                phase, late_code_edge[phase], late_safe_first[phase], late_safe_last[phase]);
