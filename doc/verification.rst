@@ -671,7 +671,7 @@ ratios are free and resets can be asserted between edges.
      - two directed cases on which the RTL and the pages disagree (below)
    * - ``make tbu-plant``
      - no
-     - nine planted faults, each of which must fail its testbench
+     - thirteen planted faults, each of which must fail its testbench
 
 Each run prints a summary line and ends with ``PASS`` or ``FAIL`` and the
 number of checks. ``TBU_FIFO_ARGS``, ``TBU_ETH_ARGS``, ``TBU_CAPTURE_ARGS``,
@@ -828,7 +828,11 @@ rounding to an integer (gain 1, offset 0, ``y = n + 1/2``), ties of the
 rounding to an operand and values exactly on a trip limit. A bus writes its
 channels one per cycle in channel order, and every write of an ``out_done``
 must be in the pad register from 6 to ``T_dac - 1`` cycles after the
-``out_done`` cycle. At the pads,
+``out_done`` cycle. The system page lets two things delay the writes by a
+cycle each, so the latest cycle moves one later when the core presented a
+signal in the ``out_done`` cycle itself, and one later for every ``SELECT``,
+``GAIN`` or ``OFFSET`` write that reaches the block while writes of that
+``out_done`` are still owed. At the pads,
 the data lines hold the code for the whole cycle and the write clock rises
 at the falling edge of the solver clock. A fault at ``out_done`` writes the
 safe codes, a fault at ``step_done`` writes them when the last write of the
@@ -838,7 +842,7 @@ line is compared at cycle 85 of every step with its enabled causes, the
 comparator taking ``RNE18`` of the signal against the limits with every zero
 equal. ``CODE`` must read back the last code written.
 
-Four directed cases follow the random steps. In the worst case all twelve
+Directed cases follow the random steps. In the worst case all twelve
 channels select signals of one core presented in the cycle before
 ``out_done``; the third channels of buses 0 to 3 must reach the pads 14 to 17
 cycles after it and the last write edge must be at exactly ``T_dac - 0.5``.
@@ -849,6 +853,27 @@ run with a fault at ``step_done`` 10 to 14 cycles after ``out_done``: every
 channel must write the step's code in the cycle it takes without the fault
 and then its safe code, and no safe write may take a cycle that a code of the
 step uses on its bus.
+
+The last directed case gives a late operand the longest wait for its stream
+history read that the system page allows. Channel 11 selects a signal of
+core 0 that the core presents in the cycle after its ``out_done``, so the
+value waits in the history while channel 11 writes its code of the step
+before. Channels 0 to 10 select signals of cores 1 and 2, presented from the
+same cycle on (as many a cycle as the streams carry), with their
+``out_done`` 5 and 6 cycles after core 0's. All of them are ahead of
+channel 11 in the issue order, so the late value is read twelve cycles
+after it is captured, three before its slot is written again. Six ``GAIN``
+writes, each of a channel's own gain, go out back to back from the cycle
+after core 0's ``out_done`` and send kept operands round the pipeline. The
+stream that carried the late value carries other values from the next cycle
+on, so a read after the slot is written again returns a different value.
+The case runs four rounds, and at every ``out_done`` of core 0 channel 11
+must write the code of the late value of the round before. A copy of the
+block without the early move to the kept store (``dac_early_move`` below)
+reads the value only when channel 11 enters the pipeline, 16 cycles after
+the capture and one after the slot is written again, and writes a wrong code
+in every round. At the default seed that copy fails with four or more
+``GAIN`` writes a round and passes with three.
 
 The first code after a ``SELECT`` write is not compared when the channel has
 not yet seen its new signal presented, because the page does not say what a
@@ -914,3 +939,6 @@ the named symptom.
    * - ``trip_equal``
      - a signal equal to a limit counts as beyond it
      - trips whose signal sits exactly on a limit
+   * - ``dac_early_move``
+     - no early move of a waiting value to the kept store
+     - channel 11's code in the late operand case

@@ -190,3 +190,52 @@ minutes 36 seconds, and the two listed known failures (`test-arith-latency`,
   taken out. Only the uncommitted stress copy catches a missing move, so no
   plant covers it.
 - The whole design was not placed or routed.
+
+## Late operand test
+
+The unit testbench now ends its directed cases with the late operand that the
+early move exists for (verification page, DAC block). Channel 11 selects a
+signal of core 0 presented in the cycle after its `out_done`, channels 0 to 10
+get values of cores 1 and 2 from that cycle on with their `out_done` 5 and 6
+cycles later, six `GAIN` writes go out back to back from the cycle after core
+0's `out_done`, and stream 0 of core 0 carries other values from the next
+cycle on. The value is thus read 12 cycles after its capture, the system
+page's limit. A `$display` probe in a scratch copy of `kh_dac_codes` (not
+committed) showed the early move of channel 11 in cycle 11 after the capture,
+and so the read in cycle 12, in all four rounds at both stream counts. The due
+bound of the testbench now moves one cycle later for every `SELECT`, `GAIN` or
+`OFFSET` write that reaches the block while writes of an `out_done` are owed,
+as the same section allows, in place of one cycle for the directed `GAIN`
+case alone. No check was switched off.
+
+The new plant `dac_early_move` (`take = issue_history ? issue_next : '0;`)
+reads the value only when channel 11 issues, 16 cycles after the capture, and
+is caught by the new check alone:
+
+```
+  ERROR: late operand: channel 11 wrote 0 at out_done 1, expected 9900 of the value presented after the out_done before
+dac_tb: FAIL (4421777 checks, 8 errors)
+tbu-plant-dac_early_move: caught
+```
+
+At 4e7fe44:
+
+| Run | Real RTL | `dac_early_move` copy |
+|---|---|---|
+| `make tbu-dac`, `make tbu-dac-s2` | PASS | |
+| seeds 1 to 3 (`+seed=`), STREAMS 5 and 2 | PASS, all six | FAIL, all six, 8 errors each, every one on channel 11's code |
+| `make tbu-plant` | 13 of 13 caught | |
+| `make test-tb-units` | pass, 21 s with the builds | |
+| run time of the built testbench, STREAMS 5 and 2 | 0.9 s and 0.7 s before (df04889) and after | |
+
+In a scratch copy of the testbench with the write count as a knob, the plant
+copy passes with three `GAIN` writes a round at the default seed and fails
+with 4 to 8 and with 10 at the default seed and seeds 1 to 3. Without the
+other values on stream 0 it passes, because a slot written again with the
+same value hides the late read. Apart from the totals, the random steps and
+the earlier directed cases give the same log lines as before. With the
+real RTL the last writes of cores 1 and 2 reach the pads 17 and 14 cycles
+after their `out_done`, inside the bound without the allowance for the
+settings writes. The testbench does not give a settings write landing late
+on a channel that still owes a write, where the page's one cycle is not
+derived. `make test` was not run.
