@@ -737,8 +737,10 @@ Because codes are computed as operands arrive, the writes of a core's
 rises in the middle of that cycle, so ``T_dac`` (to the last edge, rounded
 up) is 18 cycles.
 
-No placement constraint is given to nextpnr. The pins fix the I/O cells and
-the placer finds the rest, and the run records show where the blocks landed.
+The pins fix the I/O cells. The block RAMs and multipliers of each core are
+fixed in a vertical band of the device of its own, from a first placement
+(``flow/anchors.py``, ``flow/anchor_refine.py``), and the placer finds the
+rest. The run records show where the blocks landed.
 
 Resources
 ---------
@@ -746,9 +748,9 @@ Resources
 The counts below come from synthesis of each unit with the flow's settings
 (``synth_ecp5 -nowidelut``), not from the estimate, and a carry cell holds two
 LUT4. The estimate column is the plan's per-unit figure. The design as built
-is far over the device, mainly because each core carries five FDP units, a
-reciprocal and a sine source whose alignment shifters are wide, and the core
-run records give the breakdown.
+is over the customer's estimate, mainly because each core carries the wide
+narrow and long FDP units and the selection of its 32 table words a cycle,
+and ``make sched-breakdown`` gives the core unit by unit.
 
 .. list-table::
    :header-rows: 1
@@ -760,20 +762,21 @@ run records give the breakdown.
      - EBR each
      - Multipliers each
      - LUT estimate each
-   * - core (four lanes with their table stores and narrow FDPs, solver,
-       sources, registers, state and CRC)
+   * - scheduled core (table stores, N, L, reciprocal, sine, sources, issue,
+       value file, stores, switches, registers and CRC, and 275 LUT RAM
+       cells of 16 x 4 bits)
      - 3
-     - 31,731
-     - 2,803
-     - 34
-     - 30
+     - 13,270
+     - 990
+     - 57
+     - 47
      - 12,400
-   * - DAC channels, shared code pipeline, buses, trips, result tap and their
-       registers, at five result streams a core (and 51 LUT RAM cells of
-       16 x 4 bits for channel settings and trip state; at two streams 4,325
-       LUT4, 181 carry cells and 6 EBR)
+   * - DAC channels, shared code pipeline, stream history, buses, trips,
+       result tap and their registers, at five result streams a core (and 163
+       LUT RAM cells of 16 x 4 bits; at two streams 4,086 LUT4, 181 carry
+       cells, 100 LUT RAM cells and 6 EBR)
      - 1
-     - 6,784
+     - 5,589
      - 298
      - 12
      - 3
@@ -800,10 +803,9 @@ run records give the breakdown.
      - 0
      - 4,200
 
-One scheduled core comes to 19,972 logic cells, 57 EBRs and 23 multipliers
-(``runs/core-fit.md``, which also breaks it down by unit). The whole design
-packs into 78,477 logic cells, 93 % of the device, and 41 % of its
-flip-flops (at d2598c0). It places, but at that density it has not routed
-(``runs/top-full-2.md``). The core estimate is the
+One scheduled core comes to 16,900 logic cells, 57 EBRs and 47 multipliers
+(at 7defb7a). The whole design packs into 66,151 logic cells, 79 % of the
+device, and 40 % of its flip-flops (at df04889). router1 routes it, but the
+solver clock reaches about 54 MHz (``runs/top-full-6.md``). The core estimate is the
 plan's 900 for gate capture and switch logic, 1,000 for the table store,
 5,500 for the engine and 5,000 for the solver.

@@ -642,8 +642,8 @@ Not covered yet
   clocks run on. A PLL that runs too fast while it relocks is not modelled.
 - With the measured latencies no test converter is admitted, so every image
   for a testbench is compiled with ``--unadmitted``.
-- The netlist run of the whole design has not run, because the whole design
-  does not fit the device and its synthesis takes about half an hour.
+- The netlist run of the whole design has not run. Its synthesis takes about
+  ten minutes, and a Verilator build of the whole netlist was not tried.
 
 Unit testbenches
 ----------------

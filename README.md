@@ -62,15 +62,18 @@ of the second. It runs the forced converter, `lane1`, the discharge test and
 a four-lane test image bit for bit at the 90-cycle step, also as a
 synthesized netlist, and its worst gate edge reaches a DAC in 168.5 cycles
 against 180. Models with three or four interface unknowns are not admitted.
-The whole design still has not been routed. This round asked router2 where
-it runs out of wire (`runs/top-full-5.md`): most overused wires carry the
-table words into the selection, L, N and the value file copies, in the rows
-of the table block RAMs and the upper multiplier row. The table stores now
-use the block RAMs' own output registers, the gate map, the register bus,
-the DAC write data and the table and switch writes were cut where their nets
-crowded that band, and the flow places and routes without timing-driven
-weights. The overuse floor fell from about 31,700 to 19,400 to 22,900 wires
-on four seeds, the sixth miss, and a route needs a smaller core.
+The whole design is now placed and routed: `make pnr-seeds` with router1
+completes the route on the committed seed and on seeds 2 to 4 at 07c0ee5,
+in 48 to 71 minutes each, with no hold violation, but the solver clock
+reaches only 48.51 to 55.56 MHz against 93.75 (`runs/top-full-6.md`).
+router2, which the flow used before, levels off even with one core replaced
+by a stand-in at 61 % of the device, at about 3,700 overused wires nearly all
+inside the cores next to the table block RAM rows, so its limit was the
+cores' own wiring rather than the device fill. This round cut that wiring:
+the value file and part memory hold 16 entries, the gate map keeps 13 bits a
+switch instead of 36, the solver resets reach their flip-flops over primary
+clock lines, and the DAC channels read their operands from one stream
+history.
 The tables below say what is met and what is open.
 Each figure names the record and commit it comes from.
 
@@ -92,18 +95,19 @@ Each figure names the record and commit it comes from.
 | Arithmetic latencies | partly met | N of the core 8 (sign 6) and L 9 since the alignment moved onto multipliers, as the core table gives them; source 6, reciprocal 4 on budget; pass-through 6 against 4 | `runs/arith-ooc.md`, `runs/core-fit.md` |
 | Narrow unit N (eight slots, pass-through kind per row) | met | bit for bit, latency 7 (sign 5), 127.5, 125.2, 125.1 and 123.7 MHz on four seeds | `runs/arith-nunit.md`, 8d96e2c |
 | Reciprocal | met | exact on all 131,072 divisors, 174 logic cells (was 1,794), latency 4, 144 MHz or better | `runs/arith-ooc.md`, e41ce45 |
-| Core, size | partly met | 17,881 logic cells and 8,837 flip-flops, within the plan's 20,400, against the customer's 12,400 (17,797 and 9,669 at fee8f66, 16,588 with the table word copies at aa01be2, 19,972 at d2598c0, 27,427 at 799e788) | `make sched-breakdown`, `runs/top-full-5.md`, 5c0e932 |
-| Core alone, routed out of context | missed | 89.61, 96.31, 94.57 and 90.67 MHz on seeds 1 to 4 against 93.75 (96.88, 96.60, 90.81 and 93.74 at fee8f66; 81.5 to 89.8 at ce5de27) | `runs/top-full-5.md`, 8a5b589 |
+| Core, size | partly met | 16,900 logic cells and 8,193 flip-flops, within the plan's 20,400, against the customer's 12,400 (17,881 and 8,837 at 5c0e932, 17,797 at fee8f66, 19,972 at d2598c0, 27,427 at 799e788) | `make sched-breakdown`, `runs/top-full-6.md`, 7defb7a |
+| Core alone, routed out of context | missed | 98.42, 93.90, 88.72 and 96.35 MHz on seeds 1 to 4 against 93.75 (89.61, 96.31, 94.57 and 90.67 at 8a5b589) | `make sched-route`, `runs/top-full-6.md`, 871b428 |
 | Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes` (now at m = 1): 26 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 62, `step_done` 72) | `make test-tb-sched`, 9c716b9 |
 | Core netlist after `synth_ecp5`, bit for bit | met | forced steps and `lane1` load pass, a corrupted microprogram fails | `make test-tb-netlist-sched`, 9c716b9 |
 | System units size | measured | 17,293 logic cells with core stand-ins (18,232 at 6725813), 22 EBRs | `runs/sys-area.md`, 62da076 |
 | Worst gate edge to DAC, forced on every core | met | 168.5 cycles measured against 180, bound 171.5 with `T_dac` 18 (162.5 with one code pipeline a bus) | top-level `phase` test, `make test-tb-top-link`, `runs/dac-shared.md`, 0a13771 |
 | Admission | partly met | forced and the discharge test admitted (DAC at 83 and 67 of 87); natural with line currents 113, natural 141, mixed 163 | `doc/core.rst`, `make sched-table`, d1b76e7 |
-| Whole design, packed | met | 69,321 logic cells, 82 % of the device, 43 % of the flip-flops, 193 of 208 EBR, 144 of 156 multipliers (68,889 and 46 % at 3e10007, 81 % at 9c716b9, 93 % at d2598c0, 121 % at 0a828b6) | `nextpnr-ecp5 --pack-only` as in `make pack-check`, `runs/top-full-5.md`, 5c0e932 |
-| Whole design, placed and routed | missed | sixth attempt (no timing-driven weights, refined hard-block sites, router2 alternate weights): lowest 21,909, 19,353, 21,011 and 22,929 overused wires on seeds 1 to 4 after 56 to 81 iterations, levelled off; placed wirelength 605,498 to 615,481; placement estimates solver 42.8 to 46.4 MHz. Fifth (timing-driven, 69c08b7): lowest 30,914 to 33,980 | `runs/top-full-5.md`, 78ef8d4 |
+| Whole design, packed | met | 66,151 logic cells, 79 % of the device, 40 % of the flip-flops, 193 of 208 EBR, 144 of 156 multipliers (69,321 and 82 % at 5c0e932, 81 % at 9c716b9, 93 % at d2598c0, 121 % at 0a828b6) | `nextpnr-ecp5 --pack-only` as in `make pack-check`, `runs/top-full-6.md`, df04889 |
+| Whole design, placed and routed | routed, timing missed | router1, committed seed 1: route complete, solver 55.39 MHz against 93.75, eth_rx 143.62, eth_tx 133.44, sdram 102.86, osc 206.19 MHz, no hold violation, 79.1 % of the LUTs. Seeds 2 and 3 route with the solver at 55.56 and 52.94 MHz and also miss eth_tx (103.02, 115.93) and sdram (99.91, 96.09), seed 3 eth_rx (120.93). Seed 4 routes with the solver at 48.51 MHz and eth_tx at 104.49. First route: 7defb7a, seed 2 (solver 53.89 MHz). router2 levelled off at 11,671 to 13,525 overused wires on four seeds of 7defb7a | `make pnr-seeds`, `runs/top-full-6.md`, 07c0ee5 |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
-| DAC block size | missed | 6,010 logic cells and 3 multipliers at two streams against about 1,800 cells and 12 multipliers in the customer's table (7,832 and 12 multipliers with one code pipeline a bus) | `runs/dac-shared.md`, 70394a0 |
-| DAC block out of context | missed | 111.23, 106.35, 114.67 and 107.22 MHz on seeds 1 to 4 at two streams against 125 (90.5 to 95.2 with the twelve-channel issue mux before the capture took one register a channel) | `runs/dac-shared.md`, 70394a0 |
+| Clock crossings bounded in the routed delays | met on the routed seeds | worst routed path between internal domains 1.24 to 3.45 ns on seed 1 (at most 4.72 ns on any of the four seeds), each below one period of its destination clock; the pin inputs enter through their synchronizers | `flow/report.py`, `runs/top-full-6.md`, 07c0ee5 |
+| DAC block size | missed | 5,048 logic cells and 3 multipliers at two streams against about 1,800 cells and 12 multipliers in the customer's table (6,013 at c7082e4, 7,832 and 12 multipliers with one code pipeline a bus) | `make dac-area`, `runs/dac-capture.md`, a4baa6e |
+| DAC block out of context | missed | 104.34, 111.66, 111.62 and 105.30 MHz on seeds 1 to 4 at two streams against 125 (114.90, 109.04, 112.57 and 108.32 before the stream history; 91.11 to 97.38 at five streams) | `make dac-ooc`, `runs/dac-capture.md`, a4baa6e |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
 | SDRAM controller out of context | met | 263.6 MHz against 133 | `runs/capture-ooc.md`, 0870c2d |
 | Capture block, solver side out of context | met | 135.2 to 142.8 MHz on four seeds against 125 | `runs/capture-ooc.md`, 0870c2d |
@@ -119,18 +123,18 @@ Each figure names the record and commit it comes from.
 
 | Issue | Reason |
 |---|---|
-| Core size and routing | One core is 17,881 logic cells (5c0e932) against the customer's 12,400, and the whole design fills 82 % of the logic cells, 92 % of the block RAMs and 92 % of the multipliers, above the architecture's aim of about 70 %. No route has converged in six attempts (`runs/top-full-1.md` to `runs/top-full-5.md`). The sixth levelled off at 19,353 to 22,929 overused wires on four seeds (78ef8d4, against about 31,700 at 3e16697). router2's congestion maps put 48 % of the overuse on the table words into the selection, L, N and the value file copies and 60 % in rows 20 to 49, where the table block RAMs and the upper multiplier row sit. Other placements (quadrants, the tables spread over four rows, HeAP at a density of 0.8) did worse, so the next cut is the core's size; the gate map (8 % of the overuse) is the next place to look. |
+| Core size and whole-design timing | One core is 16,900 logic cells (7defb7a) against the customer's 12,400, and the whole design fills 79 % of the logic cells, 92 % of the block RAMs and 92 % of the multipliers, above the architecture's aim of about 70 %. The route completes with router1 (`runs/top-full-6.md`, 07c0ee5), but the solver clock reaches only 48.51 to 55.56 MHz against 93.75 on the four seeds, and seeds 2 to 4 also miss eth_tx, seeds 2 and 3 sdram. On the committed seed the worst path runs from the scheduler's `step_start` through a core's `go`, a combinational AND with the core's state, into the sequencer's word-valid flags and the operand store's write rounding: 18.05 ns, 14.78 ns of it routing. A start registered a cycle ahead in each core is the first fix; the cores' own paths come next. router2 levels off at about 12,000 overused wires even with a core taken out (61 % of the device), because the congestion is inside the cores, around the rows of the table block RAMs, where each core's 32 tables put out 1,152 bits a cycle into the lane and bank selection. |
 | Four-unknown models | Not admitted: the chain of long sums of the solve (G and R sums, residual, minor, numerator) and the scale come after the passes, and no unit set that fits the device brings them under the deadline; their programs (132 to 157 words) also exceed the 96 microprogram words. Third miss after the first and second cores (`doc/scheduled_core.rst`, design review R12 and R13). `test-tb-top-steps` (mixed converter) is listed. |
 | Admission | Models with up to two interface unknowns are admitted. Of the test converters, the forced one and the discharge test are. |
-| Core timing | The core alone routes out of context at 89.61, 96.31, 94.57 and 90.67 MHz on seeds 1 to 4 against 93.75 (`runs/top-full-5.md`, 8a5b589), seed 1 missing on the state-store EBR into L's row exponents and seed 4 on a table EBR's output register through the word selection into L's exponents, far from the 125 MHz margin. Placed in the full device, the placer estimates the solver clock at 51.1 to 62.9 MHz with timing-driven placement (`runs/top-full-5.md`, 69c08b7). |
+| Core timing | The core alone routes out of context at 98.42, 93.90, 88.72 and 96.35 MHz on seeds 1 to 4 against 93.75 (`runs/top-full-6.md`, 871b428), so seed 3 misses, far from the 125 MHz margin. Placed with the rest of the design it reaches 53.89 MHz (above). |
 | Overflow attribution | An overflow in the rounding of a carried `j`, `w` or `wp`, or in a source, is raised in the step whose tail computes it, while the model gives it to the step that uses it (scheduled core page, Risks). No test reaches the case. |
 | Configuration change without a load | Lowering m with a `CONFIG` write and a matching program but no initial-state load leaves the old `w_c` for c of the new m and above in the core, while the model reads zero; the core page does not say what such a change does, and no test in CI reaches it (`runs/tb-sched.md`). |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its listed signature matches only while the two pass-through configurations are the only ones failing, so a latency miss of N, L or any other unit fails the run (checked on a copy of the log with the core N failing). |
 | Unit latencies and the four-lane test image | With the alignment on multipliers N takes 8 cycles (sign 6) and L 9, one more each. The forced converter's DAC write moved from 69 to 74 and the discharge test's from 54 to 58 (83 and 67 since `T_dac` became 18), all against 87, but the `all_lanes` test image at m = 2 (four lanes, eight output rows) no longer fitted the step (DAC at 89, work ending at 93) and now runs at m = 1. Models of that size at m = 2 are no longer admitted. |
-| DAC block | 6,010 logic cells at two streams against about 1,800 in the customer's table, with one code pipeline for the twelve channels and 3 multipliers (`runs/dac-shared.md`, 70394a0). Out of context 106.35 to 114.67 MHz at two streams and 103.90 to 109.78 at five, against the 125 MHz bar. `T_dac` is 18 (9 with one pipeline a bus), which costs the admission rule nine cycles: the forced converter's DAC time is 83 and the discharge test's 67 against 87. The solver-to-`clk_dac` path of the DAC I/O registers routed at 11.11 ns against the 10.67 ns period in the system-only run (`runs/system-pnr-1.md`). |
+| DAC block | 5,048 logic cells at two streams against about 1,800 in the customer's table, with one code pipeline for the twelve channels, 3 multipliers and one stream history in LUT RAM for the channels' operands (`runs/dac-capture.md`, a4baa6e). Out of context 104.34 to 111.66 MHz at two streams and 91.11 to 97.38 at five, against the 125 MHz bar, slower than before the stream history on two seeds of four at two streams and on all four at five: the LUT RAM read sits on the operand path into the product multiplier. `T_dac` is 18 (9 with one pipeline a bus), which costs the admission rule nine cycles: the forced converter's DAC time is 83 and the discharge test's 67 against 87. In the routed design the solver-to-`clk_dac` paths of the DAC I/O registers take 14.41 ns against the 10.67 ns period (`runs/top-full-6.md`). A `SELECT`, `GAIN` or `OFFSET` write that arrives while its own channel still owes the write of an `out_done` sends that channel through the pipeline again, which by reasoning can delay the write by about four cycles where the system page allows one; no test reaches that case. |
 | NPC accuracy | Decision misses in pure rectification after 70 ms and shoot-through states at P = 2, as in the float64 study. The exact-first-pass fallback is not built. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
-| Not run | whole-design netlist simulation (the core's netlist runs in CI), full-length Verilator rate runs, routed bounds of every clock crossing in the full design, capture records of a running core compared with the model at the top level (the capture fault code is now wired from the cores but no top-level test faults a running core's record). `make tb-sched-long` fails before it runs: the compiler refuses the mixed converter's program (157 words against 96), the miss listed as four-unknown models. |
+| Not run | whole-design netlist simulation (the core's netlist runs in CI), full-length Verilator rate runs, a bitstream packed from the routed design, capture records of a running core compared with the model at the top level (the capture fault code is now wired from the cores but no top-level test faults a running core's record). `make tb-sched-long` fails before it runs: the compiler refuses the mixed converter's program (157 words against 96), the miss listed as four-unknown models. |
 | SDRAM budget | The SDRAM timing budget rests on assumed part and I/O figures, marked as such in the system page. |
 | Conduction-loss accumulation | The later change is not started. |
 
