@@ -23,7 +23,7 @@ The whole-design synthesis inside `pack-check` (about 7 to 13 minutes) and
 the core bench on the synthesized core, `test-tb-netlist-sched` (about 4 to
 11 minutes), each run on a worker of their own, and the other checks follow
 one after another on a third. A run of `.ci/run` from a clean clone of
-8974d52 with an empty HOME took 10 minutes 17 seconds, with 29 checks passed
+2b58ccd with an empty HOME took 9 minutes 25 seconds, with 29 checks passed
 and the two listed failures.
 
 | Command | What it does |
