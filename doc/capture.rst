@@ -285,8 +285,9 @@ part. Cycle counts are at 10 ns.
      - interface budget
    * - power-up wait
      - 200 us
-     - 20,000 cycles with CKE high and commands inhibited, then precharge
-       all, 8 refreshes and the mode register
+     - 20,000 cycles of inhibited commands after the sdram reset, with CKE
+       high from the second of them, then precharge all, 8 refreshes and the
+       mode register
 
 Command sequences
 ~~~~~~~~~~~~~~~~~

@@ -346,8 +346,8 @@ them and the RTL must too.
      - ``out_positive`` is the sign of the exact sum in every rounding mode
    * - DAC and capture timing
      - a DAC channel sees this step's ``y`` and ``w`` and the ``j`` of the
-       start of the step; in the safe state every channel is written every
-       step
+       start of the step; in the safe state every channel holds its safe
+       code, written on entry and whenever it changes
    * - CTRL bits
      - acted on in the order clear fault, load, CRC, run, halt; run is ignored
        while the core has a fault, the device is in the safe state or a CRC

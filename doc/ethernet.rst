@@ -145,7 +145,8 @@ registers.
      - 1024
      - solver cycles that the executor waits for a bus acknowledge
 
-The addresses are set at the top level for each board. There is no register
+The addresses are set at the top level for each board, and the image keeps
+the defaults. There is no register
 to change them, because a register written over the link could cut the host
 off from the device.
 
@@ -209,7 +210,8 @@ the builder never waits for a word in the middle of a frame.
 Every frame goes to the address that the request came from. The Ethernet
 destination is the request's source address (for ARP the sender hardware
 address), the IPv4 destination is its source address and the UDP destination
-port is its source port. The generated IPv4 header has no options, an
+port is its source port. Replies and readout frames are sent from
+``UDP_PORT``. The generated IPv4 header has no options, an
 identification that counts the IPv4 frames sent, the don't-fragment flag, a
 TTL of 64 and a computed header checksum. The UDP checksum is sent as zero.
 

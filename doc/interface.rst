@@ -71,7 +71,8 @@ Ports
      - 2
      - LVCMOS25
      - osc
-     - PHY reset and interrupt
+     - PHY reset and interrupt; ``phy_reset_n`` is low for 2^18 osc cycles
+       (10.5 ms) after power-on, high after
    * - ``dac_data[b][13:0]``
      - out
      - 4 x 14
@@ -121,7 +122,11 @@ A 44-bit value occupies two registers: ``LO`` holds bits 31 to 0 and ``HI``
 bits 43 to 32. A write to ``LO`` is held until the write to ``HI`` of the
 same pair, which writes both. An operand is written right-aligned in one
 register (bits 25 to 0). Reads of unmapped addresses return zero, and writes
-to them are ignored.
+to them are ignored. Undefined bits read as zero, except in ``ROW`` +0 and
+the ``UCODE`` registers, which return every bit as written (bits 31 to 16 of
+``ROW`` +0 and bit 251 of the microprogram word). A 44-bit value whose
+exponent field is zero is stored as zero, so both of its registers then read
+as zero.
 
 System block
 ~~~~~~~~~~~~
@@ -163,7 +168,8 @@ System block
    * - ``0x018``
      - ``HEARTBEAT_STEPS``
      - RW
-     - heartbeat limit in steps, 0 disables the check
+     - heartbeat limit in steps, 0 disables the check; configuration, cleared
+       by power-on and the reset command only
    * - ``0x01C``
      - ``STEP_COUNT``
      - RO
@@ -190,8 +196,9 @@ resynchronizes on the next preamble. The bit-exact model has no PHY. It reads bo
 registers as zero and ignores commands, so a comparison of register reads with
 the model leaves them out once a frame has run.
 
-A safe-state cause latches. Leaving the safe state needs a write of bit 1 while
-no cause is active, and it does not start any core. The device comes out of
+A safe-state cause latches. A leave clears the latched cause bits. Leaving the
+safe state needs a write of bit 1 while no cause is active, and it does not
+start any core. The device comes out of
 power-on and out of the reset command in the safe state, with the command
 cause set (and at power-on the PLL A and clock monitor causes too), so the
 host must leave it explicitly. The PLL A and clock monitor causes are held in
@@ -300,8 +307,9 @@ The CRC is the IEEE CRC-32 (reflected, polynomial ``0xEDB88320``, initial
 value all ones, result inverted) over 32-bit words fed low byte first. It
 covers the coefficient of every table word in the order lane, state, word,
 then ``CONFIG``, the 32 ``SWITCH`` registers in address order, the 16 ``GTERM``
-registers, the 16 ``TIE`` registers and the first three registers of each of the 128 ``ROW`` entries in
-address order, each with its undefined bits zero. Sources and initial values
+registers, the 16 ``TIE`` registers and the first three registers of each of
+the 128 ``ROW`` entries in address order, each with its undefined bits zero,
+except ``ROW`` +0, which the CRC takes as stored. Sources and initial values
 are left out because sources may change while the core runs.
 
 The core delays its acknowledge for a ``SOURCE`` access while the source unit
@@ -359,19 +367,27 @@ Channel ``ch`` (0 to 11) has its registers at ``0x020000 + 0x20 ch``.
      - 14-bit code driven in the safe state and after a core fault
    * - ``+0x10``
      - ``CODE`` (RO)
-     - last code written to the DAC
+     - last code written to the DAC, zero after a control reset until the
+       channel's next write
 
 The code is ``x = N(RNE18(y) * gain, pass(offset); 18)`` converted to an
 integer by rounding to nearest, ties to even, and clamped to 0 to 16383. A
-zero or negative ``x`` gives 0.
+zero or negative ``x`` gives 0. Here the DAC arithmetic departs from the
+numerics rules, which make an overflowing sum zero and ``RNE18`` at exponent
+255 zero too. A sum that overflows gives 16383 if it is positive and 0 if it
+is negative, and ``RNE18(y)`` here keeps an exponent of 255. For example, a
+``y`` that rounds to 2^128 with a gain of 2^-120 and no offset gives code 256.
 
 Trip ``t`` (0 to 7) has its registers at ``0x020400 + 0x10 t``: ``+0x0``
-enable mask (bit 0 safe state, bits 1 to 3 fault of core 0 to 2, bit 4
-comparator), ``+0x4`` comparator signal (as ``SELECT``), ``+0x8`` upper and
+enable mask (bits 1 to 3 fault of core 0 to 2, bit 4 comparator), ``+0x4`` comparator signal (as ``SELECT``), ``+0x8`` upper and
 ``+0xC`` lower limit (operands). The comparator asserts when the signal is
 above the upper or below the lower limit. A trip line is high while any
-enabled cause is true, and every trip line is high in the safe state. The
-comparator compares ``RNE18`` of the signal with the limits.
+enabled cause is true, and every trip line is high in the safe state. Bit 0
+of the enable mask is kept but has no effect, since every line is high in the
+safe state. The comparator compares ``RNE18`` of the signal with the limits.
+Until its signal presents a value after a control reset, a trip compares zero
+with its limits. After a change of its signal, it compares the old signal's
+last value until the new signal presents one.
 
 Capture block
 ~~~~~~~~~~~~~
@@ -453,10 +469,30 @@ targets.
    * - ``MDIO_COMMAND`` while a frame runs
      - ignored, ``MDIO_STATUS`` bit 17 set
      - ``make test-tb-mdio``
-   * - ``SELECT``, ``GAIN`` or ``OFFSET`` write while its channel owes a write
+   * - ``GAIN`` or ``OFFSET`` write while its channel owes a write
      - the channel goes through the pipeline again and writes the code of
        the new setting
      - DAC unit testbench (the worst case with a ``GAIN`` write)
+   * - ``SELECT`` write that keeps the core, while its channel owes a write
+     - the owed write is delayed as for a ``GAIN`` write and carries the
+       code of the value the channel holds, which is the old signal's; a
+       stream value counts for the old signal up to cycle ``r + 1``, with the
+       write at the block's port in cycle ``r``
+     - no test
+   * - ``SELECT`` write that moves a channel to another core, at the block's
+       port in cycle ``r``
+     - an ``out_done`` or ``step_done`` at its core's port in cycle ``r`` or
+       earlier counts for the old core, and one in ``r + 1`` or later for the
+       new core. The old core's owed write keeps its code and is delayed as
+       for a ``GAIN`` write. An ``out_done`` of the new core that comes while
+       that write is still owed (at most 6 cycles after ``r``) merges with it
+       into one write, which carries the new core's safe code if the new core
+       faults at ``out_done`` and the old core's code otherwise. The new core's
+       step then has no write of its own, and a forced safe write of the old
+       core that has not gone is dropped. The new core's first own write
+       carries the old signal's last value unless the new core presents the
+       signal in cycle ``r + 2`` or later. Every boundary holds to the cycle.
+     - no test
    * - capture setting write while the capture is busy
      - refused with a bus error, nothing changed
      - capture unit testbench

@@ -336,12 +336,15 @@ write in cycles 5 and 6 and channel 0 in cycle 8.
 A fault at ``out_done`` (``out_fault``) makes the core's channels write their
 safe codes instead of their results, and such a write does not wait for a
 code. The safe state makes every owed write a safe one at once and writes
-every channel's safe code on entry and whenever a safe code changes.
+every channel's safe code on entry and whenever a safe code changes. Within
+six cycles of the end of the safe state, an owed write may carry the safe code
+or the step's code, and a ``SAFE_CODE`` change may or may not be written.
 
 A fault at ``step_done`` (``step_fault``) is found after the codes have left,
 and the core halts, so no stream value will come for its channels. Each
 channel that selects the core then owes a forced safe write, unless its last
-write already was its safe code. The forced write never comes before the
+write was a safe write. A result write that equals the safe code does not
+count. The forced write never comes before the
 channel's own write of the step, and it takes only cycles in which no result
 or ``out_done`` write of its bus is ready, so the step's codes keep their
 cycles. The forced writes of a bus go one a cycle in channel order from cycle
@@ -395,6 +398,9 @@ three cycles later than with a selector per trip, and one cycle more for every
 other trip whose value arrives within 8 cycles before or 7 after it, at most 15
 in all. The unit testbench checks every trip in every cycle from that bound on,
 and fails when told to expect 7.
+
+A trip's ``SELECT`` write at the port in cycle ``r`` is in force from cycle
+``r + 2``, and the compare of cycle 0 uses the ``SELECT`` of that cycle.
 
 Capture
 -------

@@ -148,8 +148,10 @@ Register bus
      - out
      - valid with ``bus_ack``; ``bus_err`` marks a refused access
 
-A block acknowledges only addresses in its own range. The register fan-out in
-``rtl/system`` acknowledges unmapped addresses itself, with zero data.
+The register fan-out in ``rtl/system`` decodes the base of every address and
+passes each request only to the block whose range holds it, so a block may
+decode its offset alone and acknowledges every request that it is given. The
+fan-out acknowledges unmapped addresses itself, with zero data.
 
 Core
 ----

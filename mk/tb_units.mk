@@ -146,7 +146,7 @@ TBU_RUNS += tbu-pads-early-clock
 DAC_RTL_DIR ?= rtl/system
 TBU_DAC_BIN := $(TBU_BUILD)/dac/Vdac_wrap
 TBU_DAC_RTL := $(filter-out %/kh_dac_fallback.sv,$(sort $(wildcard $(DAC_RTL_DIR)/kh_dac_*.sv))) \
-  $(addprefix $(DAC_RTL_DIR)/,kh_rne18.sv kh_result_tap.sv kh_trip.sv) $(wildcard $(DAC_RTL_DIR)/kh_signal_select.sv) \
+  $(addprefix $(DAC_RTL_DIR)/,kh_rne18.sv kh_result_tap.sv kh_trip.sv) \
   rtl/top/sim/ODDRX1F.sv
 
 $(TBU_DAC_BIN): mk/tb_units.mk tb/system/dac_tb.cpp tb/system/dac_wrap.sv tb/eth/sim_clocks.h \
