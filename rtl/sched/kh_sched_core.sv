@@ -185,13 +185,13 @@ module kh_sched_core
             if (offset == REG_CTRL && (bus_wdata[3] || bus_wdata[4]) && (!halted || crc_busy)) refuse = 1'b1;
         end else begin
             if ((is_program || is_header) && !halted) refuse = 1'b1;
-            if ((is_program || is_switch || is_gterm || is_tie) && crc_busy) stall = 1'b1;
+            if ((is_program || is_switch || is_gterm || is_tie) && crc_busy) refuse = 1'b1;
         end
         if (is_source && (source_lock || source_wait || loading || pro_busy)) stall = 1'b1;
         if (is_source && !bus_we && source_seq) stall = 1'b1;
         if (loading || refreshing || refresh_write || (pro_busy && !running)) stall = 1'b1;
         if (pro_auto) stall = 1'b1;
-        if (program_dirty && halted && bus_we && offset == REG_CTRL && bus_wdata[0]) stall = 1'b1;
+        if (program_dirty && halted && !crc_busy && bus_we && offset == REG_CTRL && bus_wdata[0]) stall = 1'b1;
         if (rst_cfg || clearing) stall = 1'b1;
         if (!bus_we && offset == REG_STATUS && status_wait) stall = 1'b1;
         if (!bus_we && (is_w || is_j || is_y || offset == REG_STATE) && (status_wait || finish_q)) stall = 1'b1;

@@ -122,6 +122,7 @@ struct Options {
     long steps = 200;
     uint64_t seed = 1;
     int out_limit = -1;
+    int ack_limit = -1;
     bool long_step = false;
     long show_errors = 40;
 };
@@ -161,6 +162,8 @@ public:
     bool bus_first = false;
 
     // Figures
+    uint64_t ack_slowest = 0;
+    uint32_t ack_slowest_offset = 0;
     int out_min = 1 << 30, out_max = -1, done_min = 1 << 30, done_max = -1;
     long steps_compared = 0, values_compared = 0, faulted_steps = 0, halted_steps = 0, timed_values = 0;
     long late_faults = 0, early_faults = 0;
@@ -234,6 +237,10 @@ public:
                 bus->error = top->bus_err;
                 bus->ack = cycle;
                 bus->done = true;
+                if (cycle - bus->request > ack_slowest) {
+                    ack_slowest = cycle - bus->request;
+                    ack_slowest_offset = bus->offset;
+                }
                 bus = nullptr;
             }
         } else if (top->bus_ack && !top->rst_ctl) {
@@ -908,7 +915,7 @@ static void test_lower_m(Bench &bench, const kh::Image &image, const kh::Image &
 
 // Requests that meet a CRC scan, and a load and a run in one write. During the scan a
 // configuration write and a load are refused with nothing written, a run is ignored and a
-// configuration read waits for the end of the scan. A run in the write that starts the scan
+// configuration read is refused with nothing read. A run in the write that starts the scan
 // is ignored too. A load or a scan asked of a running core is refused with the rest of its
 // write. A load and a run in one write run from the first step_start after the load.
 static void test_collide(Bench &bench) {
@@ -926,23 +933,41 @@ static void test_collide(Bench &bench) {
     if (bench.top->running) bench.error("a run in the write that starts the CRC scan was accepted");
     bench.check_crc();
 
+    // One register of each kind that the scan reads, UCODE register 8 among them
+    const uint32_t config_reads[] = {REG_SWITCH, REG_SWITCH + 4 * 31, REG_GTERM, REG_TIE + 4 * 15, REG_ROW,
+                                     REG_ROW + 0x200 * 3 + 0x10 * 31 + 8, REG_UCODE, REG_UCODE + 0x40 * 5 + 4 * 8};
+    // A program register written again before the scan leaves the program to be formed
+    // again, which a run outside a scan waits for
     uint32_t table = REG_TABLE + 4 * 8;
-    uint32_t switch0 = bench.shadow(REG_SWITCH);
+    bench.write(REG_UCODE, bench.shadow(REG_UCODE));
     bench.write(REG_CTRL, CTRL_CRC);
     Access write = bench.access(true, table, 0x12345678);
     Access load = bench.access(true, REG_CTRL, CTRL_LOAD);
     Access run = bench.access(true, REG_CTRL, CTRL_RUN);
-    Access read = bench.access(false, REG_SWITCH, 0, 100000);
+    uint64_t slowest = 0;
+    for (uint32_t offset : config_reads) {
+        Access read = bench.access(false, offset, 0);
+        if (read.done) slowest = std::max(slowest, read.ack - read.request);
+        if (!read.error || read.rdata)
+            bench.error("read of %05x during the CRC scan: %08x, error %d", offset, read.rdata, read.error);
+    }
     Access status = bench.access(false, REG_STATUS, 0);
     if (!write.error) bench.error("table write during the CRC scan not refused");
     if (!load.error) bench.error("load during the CRC scan not refused");
     if (run.error) bench.error("run during the CRC scan refused with a bus error");
-    if (read.error || read.rdata != switch0) bench.error("SWITCH read during the scan: %08x, error %d", read.rdata, read.error);
-    if (status.rdata & 5) bench.error("STATUS %08x after a configuration read that waited for the scan", status.rdata);
-    if (bench.top->running) bench.error("a run during the CRC scan was accepted");
-    printf("  during the scan: table write %s, load %s, run %s, SWITCH read after %llu cycles\n",
+    if (!run.done || run.ack - run.request > 8) bench.error("run during the CRC scan not acknowledged at once");
+    if (!(status.rdata & 4)) bench.error("STATUS %08x, the scan ended before the configuration reads", status.rdata);
+    if (status.rdata & 1) bench.error("STATUS %08x, a run during the CRC scan was accepted", status.rdata);
+    printf("  during the scan: table write %s, load %s, run %s, configuration reads refused within %llu cycles\n",
            write.error ? "refused" : "taken", load.error ? "refused" : "taken", bench.top->running ? "accepted" : "ignored",
-           (unsigned long long)(read.ack - read.request));
+           (unsigned long long)slowest);
+    scan_end();
+    for (uint32_t offset : config_reads) {
+        Access read = bench.access(false, offset, 0);
+        if (read.error || read.rdata != bench.shadow(offset))
+            bench.error("read of %05x after the scan: %08x, error %d, written %08x", offset, read.rdata, read.error,
+                        bench.shadow(offset));
+    }
     bench.check_crc();
     bench.check_registers();
 
@@ -1465,6 +1490,7 @@ int main(int argc, char **argv) {
         if (!value("+seed=").empty()) opt.seed = strtoull(value("+seed=").c_str(), nullptr, 0);
         if (!value("+period=").empty()) STEP = atoi(value("+period=").c_str());
         if (!value("+out_limit=").empty()) opt.out_limit = atoi(value("+out_limit=").c_str());
+        if (!value("+ack_limit=").empty()) opt.ack_limit = atoi(value("+ack_limit=").c_str());
         if (arg == "+long_step") opt.long_step = true;
         if (!value("+show_errors=").empty()) opt.show_errors = atol(value("+show_errors=").c_str());
     }
@@ -1549,7 +1575,12 @@ int main(int argc, char **argv) {
         printf("  steps of %d cycles without +long_step, a run that cannot pass\n", STEP);
     }
     if (!timing) printf("  latency limit missed\n");
-    bool pass = bench.errors == 0 && timing && bench.steps_compared > 0;
+    printf("  slowest bus acknowledge %llu cycles after its request, offset %05x (limit %s)\n",
+           (unsigned long long)bench.ack_slowest, bench.ack_slowest_offset,
+           opt.ack_limit < 0 ? "not judged" : std::to_string(opt.ack_limit).c_str());
+    bool ack_in_time = opt.ack_limit < 0 || bench.ack_slowest <= uint64_t(opt.ack_limit);
+    if (!ack_in_time) printf("  acknowledge limit missed\n");
+    bool pass = bench.errors == 0 && timing && ack_in_time && bench.steps_compared > 0;
     printf("sched_tb %s %s: %s (%ld errors)\n", name.c_str(), test.c_str(), pass ? "PASS" : "FAIL", bench.errors);
     return pass ? 0 : 1;
 }
