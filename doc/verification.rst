@@ -1006,7 +1006,8 @@ ICMP echo of 37 and 1,000 bytes, open session, a 256-word write and its
 read-back, a repeat of the read (same reply, no access), an older sequence
 number (no reply), dropped frames (bad FCS, RX_ER, bad IPv4 header checksum,
 bad UDP checksum, another port, bad magic), the same request with a good UDP
-checksum, status 3, 2 and 1 cases, a bus timeout, a capture readout request
+checksum, status 3, 2 and 1 cases, a bus timeout with its one ``bus_abort``
+exactly ``BUS_TIMEOUT`` cycles after the request, a capture readout request
 with its nine words and a readout frame sent back through the data FIFO, a
 solver control reset followed by a request of the old session and a delayed
 duplicate of its open-session request (both status 3), a duplicate of a

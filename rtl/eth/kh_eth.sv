@@ -24,6 +24,7 @@ module kh_eth #(
   output logic        bus_we,
   output logic [23:0] bus_addr,
   output logic [31:0] bus_wdata,
+  output logic        bus_abort,
   input  logic        bus_ack,
   input  logic [31:0] bus_rdata,
   input  logic        bus_err,
@@ -129,7 +130,7 @@ module kh_eth #(
     .ro_req_write(ro_req_write), .ro_req_data(ro_req_wr_data), .ro_req_commit(ro_req_commit),
     .ro_req_discard(ro_req_discard), .ro_req_full(ro_req_full), .ro_req_count(ro_req_count),
     .ro_req_abort(ro_req_wr_abort),
-    .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
+    .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata), .bus_abort(bus_abort),
     .bus_ack(bus_ack), .bus_rdata(bus_rdata), .bus_err(bus_err)
   );
 

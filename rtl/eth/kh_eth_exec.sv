@@ -37,6 +37,7 @@ module kh_eth_exec #(
   output logic        bus_we,
   output logic [23:0] bus_addr,
   output logic [31:0] bus_wdata,
+  output logic        bus_abort,
   input  logic        bus_ack,
   input  logic [31:0] bus_rdata,
   input  logic        bus_err
@@ -250,6 +251,7 @@ module kh_eth_exec #(
       bus_we <= 1'b0;
       bus_addr <= '0;
       bus_wdata <= '0;
+      bus_abort <= 1'b0;
       ro_req_write <= 1'b0;
       ro_req_data <= '0;
       ro_req_commit <= 1'b0;
@@ -260,6 +262,7 @@ module kh_eth_exec #(
       reply_commit <= 1'b0;
     end else begin
       bus_req <= 1'b0;
+      bus_abort <= 1'b0;
       reply_mem_write <= 1'b0;
       ro_req_write <= 1'b0;
       ro_req_commit <= 1'b0;
@@ -391,6 +394,7 @@ module kh_eth_exec #(
               else state <= FETCH;
             end
           end else if (timer == 11'(BUS_TIMEOUT - 1)) begin
+            bus_abort <= 1'b1;
             status <= STATUS_BAD;
             state <= FINISH;
           end else begin

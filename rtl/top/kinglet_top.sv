@@ -135,7 +135,7 @@ module kinglet_top (
   // Register bus
   localparam int SLAVES = 6;
 
-  logic        m_req, m_we, m_ack, m_err;
+  logic        m_req, m_we, m_abort, m_ack, m_err;
   logic [23:0] m_addr;
   logic [31:0] m_wdata, m_rdata;
   logic [SLAVES-1:0]       s_req, s_ack, s_err;
@@ -146,7 +146,7 @@ module kinglet_top (
 
   kh_regbus #(.SLAVES(SLAVES)) regbus (
       .clk(clk_solver), .rst(rst_solver_ctl),
-      .m_req(m_req), .m_we(m_we), .m_addr(m_addr), .m_wdata(m_wdata),
+      .m_req(m_req), .m_we(m_we), .m_addr(m_addr), .m_wdata(m_wdata), .m_abort(m_abort),
       .m_ack(m_ack), .m_rdata(m_rdata), .m_err(m_err),
       .s_req(s_req), .s_we(s_we), .s_addr(s_addr), .s_wdata(s_wdata),
       .s_ack(s_ack), .s_rdata(s_rdata), .s_err(s_err)
@@ -306,7 +306,7 @@ module kinglet_top (
       .rx_clk(clk_eth_rx), .rx_rst(rst_eth_rx), .rx_byte(rx_byte), .rx_ctl(rx_ctl),
       .tx_clk(clk_eth_tx), .tx_rst(rst_eth_tx), .tx_byte(tx_byte), .tx_ctl(tx_ctl),
       .clk(clk_solver), .rst(rst_solver_ctl), .cfg_rst(rst_solver_cfg), .boot_count(boot_count),
-      .bus_req(m_req), .bus_we(m_we), .bus_addr(m_addr), .bus_wdata(m_wdata),
+      .bus_req(m_req), .bus_we(m_we), .bus_addr(m_addr), .bus_wdata(m_wdata), .bus_abort(m_abort),
       .bus_ack(m_ack), .bus_rdata(m_rdata), .bus_err(m_err),
       .sdram_clk(clk_sdram), .sdram_rst(rst_sdram),
       .ro_req_data(ro_req_data), .ro_req_valid(ro_req_valid), .ro_req_take(ro_req_take),

@@ -12,6 +12,7 @@ static const uint64_t DEVICE_MAC = 0x024B48494C00ull;
 static const uint32_t DEVICE_IP = 0xC0A80180;
 static const uint16_t UDP_PORT = 19272;
 static const uint32_t BOOT_COUNT = 0x00000007;
+static const long BUS_TIMEOUT = 1024;
 
 // Bus slave ranges with special answers
 static const uint32_t ERROR_BASE = 0xE00000;
@@ -59,6 +60,8 @@ public:
     bool pending_write = false;
     uint32_t pending_address = 0, pending_data = 0;
     bool bus_busy = false;
+    long solver_cycle = 0, request_cycle = 0;
+    std::vector<long> aborts;
 
     // Readout request and data FIFO ports
     std::vector<uint32_t> readout_words;
@@ -160,7 +163,13 @@ public:
 
     // Register bus slave
     void bus_before() {
+        solver_cycle++;
+        if (dut->bus_abort) {
+            check.check(ack_countdown == -2, "bus_abort for 0x%06x, which is acknowledged", pending_address);
+            aborts.push_back(solver_cycle - request_cycle);
+        }
         if (dut->bus_req) {
+            request_cycle = solver_cycle;
             check.check(!bus_busy, "bus request 0x%06x while another access is open", dut->bus_addr);
             bus_busy = true;
             pending_write = dut->bus_we;
@@ -444,11 +453,13 @@ int main(int argc, char **argv) {
                     bench.registers[ERROR_BASE - 4] == three[1],
                 "bus error: %zu accesses", bench.accesses.size() - mark);
 
-    // No acknowledge: status 2 after the timeout
+    // No acknowledge: status 2 after the timeout, and one bus_abort that ends the access for the fan-out
     mark = bench.accesses.size();
     if (bench.transact(bench.command(2, 4, session, 10, SILENT_BASE), reply, "timeout"))
         expect_reply(bench, reply, 2, 2, session, 10, 0, "timeout");
     check.check(bench.accesses.size() - mark == 1, "timeout: %zu accesses", bench.accesses.size() - mark);
+    check.check(bench.aborts.size() == 1 && bench.aborts[0] == BUS_TIMEOUT, "timeout: %zu bus_abort, the first %ld cycles after the request, expected one at %ld",
+                bench.aborts.size(), bench.aborts.empty() ? -1l : bench.aborts[0], BUS_TIMEOUT);
     uint32_t sequence = 10;
 
     // Readout request: nine words to the readout engine, and a readout frame back
@@ -572,6 +583,7 @@ int main(int argc, char **argv) {
         expect_reply(bench, reply, 1, 0, 5, 1, 0, "open after configuration reset");
 
     check.check(bench.tx_error_frames == 0, "%d frames ended with TX_ER", bench.tx_error_frames);
+    check.check(bench.aborts.size() == 1, "%zu bus_abort pulses in all, one expected", bench.aborts.size());
     printf("eth_tb: %zu bus accesses, %d frames with TX_ER, %.1f us simulated\n", bench.accesses.size(),
            bench.tx_error_frames, double(bench.clocks->now()) / 1e6);
     bench.dut->final();
