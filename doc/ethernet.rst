@@ -107,7 +107,8 @@ in bits 3 to 0.
    * - ``bus_*``
      - master
      - ``clk``
-     - register bus of the units page
+     - register bus of the units page, and ``bus_abort``, which ends an
+       access given up after ``BUS_TIMEOUT``
    * - ``sdram_clk``, ``sdram_rst``
      - in
      - own
@@ -307,9 +308,11 @@ clears the current session.
 A read or write makes one access at a time, in address order, and stops at the
 first refused or unacknowledged access. Writes before it stay written. Only a
 read with status 0 carries data, and every other reply is the 20-byte header
-alone. A slave that acknowledges after the timeout would be taken for the
-next access, so every slave must acknowledge well within the 10.9 us of
-``BUS_TIMEOUT``.
+alone. Every slave answers within 262 cycles of its request, far inside the
+10.9 us of ``BUS_TIMEOUT`` (Register bus on the units page). Should a slave
+answer after the executor has given up, the register fan-out drops that
+acknowledge, and a request to that slave before it comes is refused
+(status 1).
 
 The executor then sends the reply to the reply FIFO and commits it with its
 last word. If the reply FIFO is aborted while the reply goes out, the reply is

@@ -322,11 +322,11 @@ A CRC scan reads every table word and takes about 197 us (18,518 solver cycles
 in the ``collide`` test of ``make test-tb-sched`` at d8b3764). While it runs
 (``STATUS`` bit 2), a configuration or table write and a load are refused with
 a bus error and change nothing, a run command is ignored, and reads of
-``SWITCH``, ``GTERM``, ``TIE``, ``ROW`` and ``UCODE`` wait until it ends. A
-run in the write that starts a scan is ignored too, so the host polls
-``STATUS`` bit 2 before it runs the core. A load or a CRC start written while
-the core runs is refused with a bus error, and the other bits of that write do
-nothing. A table write to a running core is refused with
+``SWITCH``, ``GTERM``, ``TIE``, ``ROW`` and ``UCODE`` are refused with a bus
+error and read nothing. A run in the write that starts a scan is ignored too,
+so the host polls ``STATUS`` bit 2 before it runs the core. A load or a CRC
+start written while the core runs is refused with a bus error, and the other
+bits of that write do nothing. A table write to a running core is refused with
 a status error, and nothing is written. Reads of ``W``, ``J``, ``Y`` and
 ``STATE`` return the values of the last completed step. Like a ``STATUS``
 read, such a read waits out the cycles in which the step may finish and the
@@ -411,7 +411,7 @@ targets.
      - ignored, the core stays halted
      - core testbench ``collide``
    * - configuration read during a CRC scan
-     - waits until the scan ends
+     - refused with a bus error, nothing read
      - core testbench ``collide``
    * - load and run in one write
      - the first step is the first ``step_start`` after the load, its refresh

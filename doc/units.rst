@@ -148,8 +148,52 @@ Register bus
      - out
      - valid with ``bus_ack``; ``bus_err`` marks a refused access
 
-A block acknowledges only addresses in its own range. The register fan-out in
-``rtl/system`` acknowledges unmapped addresses itself, with zero data.
+A block acknowledges only addresses in its own range. The register fan-out
+(``kh_regbus``) registers the request on its way out and the answer on its way
+back, so the executor sees every acknowledge two cycles later than the block
+gives it. The fan-out acknowledges unmapped addresses itself, with zero data.
+
+No block keeps an access waiting for long. The table gives the longest time
+from ``bus_req`` to ``bus_ack`` at each block, which leaves the executor's
+``BUS_TIMEOUT`` of 1,024 cycles nearly four times over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Longest wait (cycles)
+     - Access that waits longest
+   * - system (``kh_sysreg``)
+     - 1
+     - every access
+   * - DAC and trips (``kh_dac_block``)
+     - 2
+     - every access, through the registered request
+   * - capture (``kh_capture``)
+     - 51
+     - a ``SELECT`` write, answered once the 48 words of the selection mask
+       are rebuilt
+   * - core (``kh_sched_core``)
+     - 262
+     - an access made as a configuration reset ends: the 256-cycle clear,
+       then the one-word prologue of the cleared program
+
+The core's other waits are shorter. An access after a load waits out the
+load (40 cycles), the state refresh (41) and a prologue of at most 32 words, a
+``SOURCE`` access waits at most until cycle 1 of the next step, and nothing
+waits for a CRC scan, because the accesses that would are refused. The core
+testbench checks every access of every run against the core's figure here
+(262 cycles at its slowest in ``make test-tb-sched`` at 1c72bcc).
+
+The fan-out also keeps a late acknowledge from being taken for another access.
+It takes an acknowledge only from the block that holds the open access, until
+that block has answered or the executor has given up on it. The executor gives
+up after ``BUS_TIMEOUT`` cycles and then pulses ``bus_abort`` (the fan-out's
+``m_abort``) for one cycle. From there on every acknowledge is dropped until
+the next request. A block given up on still owes its acknowledge, which could
+not be told from the answer to a new access, so until it has come the fan-out
+refuses a request to that block itself, with a bus error and without passing
+it on. A control reset clears what is owed, as it clears the blocks.
 
 Core
 ----

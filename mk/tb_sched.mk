@@ -104,8 +104,9 @@ tb-sched-$(call tb_sched_word,$(1),1)-$(call tb_sched_word,$(1),2): $(TB_SCHED_B
   $(if $(filter lower_m,$(call tb_sched_word,$(1),2)),$(TB_SCHED_CASES)/discharge.image.json)
 	@set -o pipefail; tdac=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_dac) || exit 1; \
 	  tstate=$$$$($(PYTHON) tb/tools/doc_latency.py doc/core.rst T_state) || exit 1; \
+	  ack=$$$$($(PYTHON) tb/tools/doc_ack.py doc/units.rst kh_sched_core) || exit 1; \
 	  $(TB_SCHED_BIN) +image=$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),1).image.json +test=$(call tb_sched_word,$(1),2) \
-	  $(call tb_sched_stim,$(1)) +out_limit=$$$$(( $(TB_SCHED_DEADLINE) - tdac - tstate + 1 )) $(TB_SCHED_ARGS) \
+	  $(call tb_sched_stim,$(1)) +out_limit=$$$$(( $(TB_SCHED_DEADLINE) - tdac - tstate + 1 )) +ack_limit=$$$$ack $(TB_SCHED_ARGS) \
 	  | tee $(TB_SCHED)/$(call tb_sched_word,$(1),1)-$(call tb_sched_word,$(1),2).log
 
 TB_SCHED_TARGETS += tb-sched-$(call tb_sched_word,$(1),1)-$(call tb_sched_word,$(1),2)
