@@ -450,6 +450,11 @@ targets.
    * - enter and leave in one ``CONTROL`` write
      - enter wins
      - ``make test-tb-sysreg``
+   * - an acknowledge after ``BUS_TIMEOUT`` and the accesses that follow
+     - the acknowledge is dropped by the register fan-out; until it has come,
+       a request to the same block is refused with a bus error and not passed
+       on
+     - ``make test-tb-regbus``
    * - ``MDIO_COMMAND`` while a frame runs
      - ignored, ``MDIO_STATUS`` bit 17 set
      - ``make test-tb-mdio``
