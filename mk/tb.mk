@@ -206,7 +206,7 @@ TB_TOP_RTL = rtl/core/kh_core_pkg.sv rtl/core/kh_table.sv rtl/sched/kh_sched_pkg
 TB_TOP_BIN := $(TB_BUILD)/top/obj/Vtop_tb
 TB_TOP_SOURCES := tb/top/top_tb.sv tb/top/sdram_model.sv tb/top/top_dpi.cpp tb/top/frames.cpp tb/top/frames.h
 TB_TOP_TESTS := load phase fault clock_stop rxc_stop resets restart duplicate pll_lock pll_resume capture \
-  relock_retry relock_crc late_fault
+  relock_retry relock_crc late_fault safe_transfer scan_read
 TB_TOP_STEPS := 300
 TB_TOP_IMAGE_SINE := tests/cases/tb/lane1.image.json
 
@@ -219,8 +219,12 @@ TB_TOP_LINK_TESTS := restart duplicate rxc_stop pll_lock capture phase clock_sto
 # Resume after a solver clock loss and faults found after the DAC codes left
 TB_TOP_RELOCK_TESTS := relock_retry relock_crc late_fault
 
-.PHONY: test-tb-top test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume test-tb-top-relock tb-top-cases
-TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume test-tb-top-relock
+# A lock loss during a safe-code transfer, and configuration reads during a CRC scan
+TB_TOP_MEET_TESTS := safe_transfer scan_read
+
+.PHONY: test-tb-top test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume test-tb-top-relock \
+  test-tb-top-meet tb-top-cases
+TEST_TARGETS += test-tb-top-link test-tb-top-steps test-tb-top-resets test-tb-top-resume test-tb-top-relock test-tb-top-meet
 
 test-tb-top-resets: tb-top-resets
 
@@ -237,6 +241,9 @@ test-tb-top-steps: $(TB_TOP_BIN) tb-top-cases
 
 test-tb-top-relock: $(TB_TOP_BIN) tb-top-cases
 	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(addprefix tb-top-,$(TB_TOP_RELOCK_TESTS))
+
+test-tb-top-meet: $(TB_TOP_BIN) tb-top-cases
+	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(addprefix tb-top-,$(TB_TOP_MEET_TESTS))
 
 $(TB_TOP_BIN): mk/tb.mk $(TB_TOP_SOURCES) $(wildcard $(TB_TOP_RTL) model/*.cpp model/*.h)
 	$(call tb_require,rtl/top/kinglet_top.sv rtl/arith/kh_recip.sv model/kh_model_c.h)

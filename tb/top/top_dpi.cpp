@@ -67,6 +67,22 @@ struct Client {
     int lose_replies = 0;
     long lost_replies = 0;
     std::deque<Readout> readouts;
+
+    // Requests in flight at once, and those sent and not yet answered, oldest first
+    int window = 1;
+    std::deque<Request> flight;
+    std::deque<double> flight_sent;
+    double now = 0;
+
+    // Reads of the reference block compared word by word with a reference
+    // read, except one counter that must only move forward at the step rate
+    bool reference_on = false;
+    uint32_t reference_address = 0;
+    std::vector<uint32_t> reference;
+    long reference_reads = 0, reference_mismatches = 0;
+    int counter_index = -1;
+    uint32_t counter_last = 0;
+    double counter_at = 0;
 };
 
 // The register state of a core trails the model by the step in flight, which
@@ -108,6 +124,11 @@ struct State {
     std::vector<std::vector<uint32_t>> records;
     uint64_t write_count = 0;
     long record_words_checked = 0, fault_words_checked = 0;
+
+    // A read that the device must refuse with a bus error, which the model does not know
+    bool refusal_due = false;
+    uint32_t refusal_address = 0;
+    long refusals_seen = 0;
 } tb;
 
 void fail(const char *format, ...) {
@@ -216,6 +237,52 @@ void readout_frame(const Bytes &r, uint32_t session, uint32_t sequence) {
             }
         }
     }
+}
+
+// Words of a read of the reference block against the reference read
+void reference_check(uint32_t address, const std::vector<uint32_t> &words) {
+    Client &h = tb.host;
+    if (!h.reference_on || address != h.reference_address || words.size() != h.reference.size()) return;
+    h.reference_reads++;
+    for (size_t i = 0; i < words.size(); i++) {
+        if (int(i) == h.counter_index) {
+            uint32_t step = words[i] - h.counter_last;
+            double allowed = (h.now - h.counter_at + 20000.0) / 960.0 + 2;
+            if (int32_t(step) < 0 || double(step) > allowed)
+                fail("counter at %06zx read %u after %u, %.1f us later", size_t(address) + 4 * i, words[i],
+                     h.counter_last, (h.now - h.counter_at) / 1000);
+            h.counter_last = words[i];
+            h.counter_at = h.now;
+        } else if (words[i] != h.reference[i]) {
+            h.reference_mismatches++;
+            fail("read of %06zx in the block read %ld is %08x, reference %08x", size_t(address) + 4 * i,
+                 h.reference_reads, words[i], h.reference[i]);
+        }
+    }
+}
+
+// A reply to the oldest request in flight
+void window_reply(const Bytes &r, int opcode, int status, uint32_t session, uint32_t sequence) {
+    Client &h = tb.host;
+    const Request q = h.flight.front();
+    h.flight.pop_front();
+    h.flight_sent.pop_front();
+    if (opcode != (q.opcode | 0x80) || session != q.session || sequence != q.sequence) {
+        fail("reply opcode %02x session %08x sequence %u, oldest request in flight %02x %08x %u", opcode, session,
+             sequence, q.opcode, q.session, q.sequence);
+        return;
+    }
+    if (q.expect_status >= 0 && status != q.expect_status)
+        fail("reply status %d to opcode %d at %06x, expected %d", status, q.opcode, q.address, q.expect_status);
+    h.last_status = status;
+    if (q.opcode == OP_READ) {
+        int count = q.count ? q.count : 256;
+        if (status == 0 && r.size() != size_t(20 + 4 * count)) fail("read reply of %zu bytes for %d words", r.size(), count);
+        h.last_read.clear();
+        for (size_t at = 20; at + 4 <= r.size(); at += 4) h.last_read.push_back(get32(r, at));
+        if (status == 0) reference_check(q.address, h.last_read);
+    }
+    h.replies++;
 }
 
 }  // namespace
@@ -384,13 +451,37 @@ int host_write_image(int core, int max_words) {
     return requests;
 }
 
-int host_idle() { return !tb.host.outstanding && tb.host.queue.empty(); }
+int host_idle() { return !tb.host.outstanding && tb.host.queue.empty() && tb.host.flight.empty(); }
 
-int host_pending() { return int(tb.host.queue.size()) + (tb.host.outstanding ? 1 : 0); }
+int host_pending() {
+    return int(tb.host.queue.size() + tb.host.flight.size()) + (tb.host.outstanding ? 1 : 0);
+}
+
+// Up to this many requests go out before the first is answered. A window
+// above one has no repeats: a request unanswered after the timeout fails.
+void host_window(int requests) { tb.host.window = requests < 1 ? 1 : requests; }
 
 // Length of the next frame to send now, or 0
 int host_next_frame(double now_ns) {
     Client &h = tb.host;
+    h.now = now_ns;
+    if (h.window > 1 || !h.flight.empty()) {
+        if (!h.flight.empty() && now_ns - h.flight_sent.front() > tb.timeout_ns) {
+            fail("request %u of the window (opcode %d at %06x) not answered in %.0f ns, %zu in flight",
+                 h.flight.front().sequence, h.flight.front().opcode, h.flight.front().address, tb.timeout_ns,
+                 h.flight.size());
+            h.flight.clear();
+            h.flight_sent.clear();
+        }
+        if (h.queue.empty() || int(h.flight.size()) >= h.window) return 0;
+        h.current = h.queue.front();
+        h.queue.pop_front();
+        h.frame = udp_frame(HOST, DEVICE, request_payload(h.current), h.ip_id++);
+        h.flight.push_back(h.current);
+        h.flight_sent.push_back(now_ns);
+        h.frames_sent++;
+        return int(h.frame.size());
+    }
     if (h.outstanding) {
         if (now_ns - h.sent_at < tb.timeout_ns) return 0;
         h.resends++;
@@ -498,6 +589,10 @@ void host_rx_end() {
         readout_frame(r, session, sequence);
         return;
     }
+    if (!h.flight.empty()) {
+        window_reply(r, opcode, status, session, sequence);
+        return;
+    }
     if (!h.outstanding && h.duplicates > 0 && sequence == h.current.sequence && session == h.current.session) {
         h.duplicates--;
         h.repeats++;
@@ -546,6 +641,37 @@ void host_rx_end() {
     h.outstanding = false;
 }
 
+// The last read becomes the reference of its block, with the register at
+// counter_address (or none) treated as a counter
+void host_reference_take(int counter_address) {
+    Client &h = tb.host;
+    h.reference = h.last_read;
+    h.reference_address = h.current.address;
+    h.counter_index = -1;
+    if (uint32_t(counter_address) >= h.reference_address &&
+        uint32_t(counter_address) < h.reference_address + 4 * h.reference.size())
+        h.counter_index = int((uint32_t(counter_address) - h.reference_address) / 4);
+    if (h.counter_index >= 0) {
+        h.counter_last = h.reference[size_t(h.counter_index)];
+        h.counter_at = h.now;
+    }
+    h.reference_on = true;
+}
+
+int host_reference_reads() { return int(tb.host.reference_reads); }
+
+int host_reference_mismatches() { return int(tb.host.reference_mismatches); }
+
+// The next bus read of the address must come back with bus_err, or with -1 no read
+void tb_expect_refusal(int address) {
+    tb.refusal_due = address >= 0;
+    tb.refusal_address = uint32_t(address);
+}
+
+int tb_refusal_due() { return tb.refusal_due ? 1 : 0; }
+
+int host_read_words() { return int(tb.host.last_read.size()); }
+
 int host_read_word(int i) {
     return i < int(tb.host.last_read.size()) ? int(tb.host.last_read[size_t(i)]) : 0;
 }
@@ -584,6 +710,12 @@ void bus_access(int write, int address, int data, int rdata, int error) {
         // The configuration reset clears what a step in flight would have left
         if (address == 0x00C && (data & 0x100))
             for (auto &t : tb.cores) t.model = t.finished;
+    } else if (tb.refusal_due && uint32_t(address) == tb.refusal_address) {
+        tb.refusal_due = false;
+        tb.bus_reads++;
+        if (!error) fail("read of %06x gave %08x without bus_err, where it must be refused", address, uint32_t(rdata));
+        else tb.refusals_seen++;
+        return;
     } else {
         bool model_bad = false;
         model_data = tb.model.read(uint32_t(address), &model_bad);
@@ -619,7 +751,12 @@ void bus_access(int write, int address, int data, int rdata, int error) {
             tb.capture_reads++;
             return;
         }
+        // STEP_COUNT may be read in the cycle before the count moves, once the model has stepped
+        if (address == 0x01C && uint32_t(rdata) + 1 == model_data) model_data--;
+
+        // SWITCH defines kind and gate line only, and the model keeps every bit written
         uint32_t mask = address >= 0x100000 && (address & 0xFFFFF) == 0x4 ? ~4u : ~0u;
+        if (core >= 0 && (address & 0xFFFFF) >= 0x1000 && (address & 0xFFFFF) < 0x1080) mask = 0x3F03;
         if (!crc && (uint32_t(rdata) & mask) != (model_data & mask))
             fail("read of %06x gives %08x, model %08x", address, uint32_t(rdata), model_data);
     }
@@ -782,6 +919,11 @@ int dac_owed() {
     return owed;
 }
 
+// A write that the test checks itself, kept only as the channel's last code
+void dac_test_observed(int channel, int code) {
+    if (channel >= 0 && channel < 12) tb.last_code[channel] = code;
+}
+
 void dac_forget() {
     for (auto &q : tb.dac_expect) q.clear();
 }
@@ -807,6 +949,7 @@ void tb_report() {
     printf("  steps %ld, DAC writes checked %ld and fallback writes %ld, bus writes %ld, bus reads %ld\n", tb.steps,
            tb.dac_checked, tb.dac_safe_checked, tb.bus_writes, tb.bus_reads);
     if (tb.host.duplicates) fail("%d repeated requests got no reply", tb.host.duplicates);
+    if (tb.refusal_due) fail("read of %06x expected refused was never completed on the bus", tb.refusal_address);
     printf("  trip checks %ld, repeated requests answered %ld, frames cut by a reset %ld\n", tb.trip_checks,
            tb.host.repeats, tb.host.cut_frames);
     printf("  core reads taken in a step that the model had run %ld, core writes taken at step_start %ld, steps abandoned %ld\n",

@@ -62,6 +62,15 @@ module top_tb;
   import "DPI-C" function void host_lose_reply();
   import "DPI-C" function int host_lost_replies();
   import "DPI-C" function longint tb_record_words_checked();
+  import "DPI-C" function void host_window(input int requests);
+  import "DPI-C" function int host_pending();
+  import "DPI-C" function void host_reference_take(input int counter_address);
+  import "DPI-C" function int host_reference_reads();
+  import "DPI-C" function int host_reference_mismatches();
+  import "DPI-C" function void tb_expect_refusal(input int address);
+  import "DPI-C" function int tb_refusal_due();
+  import "DPI-C" function int host_read_words();
+  import "DPI-C" function void dac_test_observed(input int channel, input int code);
 
   // Board clocks
   logic osc_25m = 0;
@@ -213,7 +222,7 @@ module top_tb;
 
   // DAC monitor. A write up to two osc cycles after the fallback ends still
   // comes from the osc-domain writer, through the output registers.
-  bit      dac_check = 1;
+  bit      dac_check = 1, dac_test_checked = 0;
   realtime fallback_seen = 0;
   always @(dut.fallback or posedge osc_25m) if (dut.fallback) fallback_seen = $realtime;
   realtime dac_last [12], dac_first [12];
@@ -228,9 +237,30 @@ module top_tb;
           dac_first[3 * b + i] = $realtime;
         if (step_count == 0 && $test$plusargs("trace")) $display("  %0t dac %0d fallback %b seen %0t rst %b", $realtime, 3 * b + i, dut.fallback, fallback_seen, dut.rst_solver_ctl);
         if (!dac_check) ;
+        else if (dac_test_checked) dac_test_observed(3 * b + i, int'(dac_data[b]));
         else if (dut.fallback || $realtime - fallback_seen < 100) dac_safe_observed(3 * b + i, int'(dac_data[b]));
         else if (dut.safe_state) dac_safe_state_observed(3 * b + i, int'(dac_data[b]));
         else dac_observed(3 * b + i, int'(dac_data[b]));
+      end
+    end
+  end
+
+  // Safe-code window: every DAC write must carry the code in safe_expect
+  bit      safe_window = 0;
+  int      safe_expect [12];
+  int      safe_writes [12], safe_wrong [12], safe_wrong_code [12];
+  realtime safe_wrong_at [12];
+  for (genvar b = 0; b < 4; b++) begin : g_safe
+    for (genvar i = 0; i < 3; i++) begin : g_wrt
+      always @(posedge dac_wrt[b][i]) if (safe_window) begin
+        safe_writes[3 * b + i]++;
+        if (int'(dac_data[b]) != safe_expect[3 * b + i]) begin
+          if (safe_wrong[3 * b + i] == 0) begin
+            safe_wrong_code[3 * b + i] = int'(dac_data[b]);
+            safe_wrong_at[3 * b + i] = $realtime;
+          end
+          safe_wrong[3 * b + i]++;
+        end
       end
     end
   end
@@ -336,6 +366,11 @@ module top_tb;
       gate = word;
     end
   end
+
+  // Start of the last safe-code transfer and end of the last request frame
+  realtime mirror_rise = 0, frame_end = 0;
+  always @(posedge dut.safe_mirror.request) mirror_rise = $realtime;
+  always @(negedge phy_busy) frame_end = $realtime;
 
   // Register addresses
   localparam int SYS_CONTROL = 'h00000C, SYS_STATUS = 'h000010, SYS_HEARTBEAT_STEPS = 'h000018;
@@ -1417,6 +1452,255 @@ module top_tb;
           trip_check = 1;
           steps(4);
         end
+      end
+      "safe_transfer": begin
+        int boot, edges [5], target, code, unsafe, wrong, aim, achieved, outages [8];
+        string list;
+        realtime delay_low, delay_high, bias, end_at, predicted, first_edge, back, trusted, rise;
+        bit counted;
+        host_set_timeout(100_000);
+        dac_setup(0, 0, 12);
+        host_wait(200_000);
+        for (int ch = 0; ch < 12; ch++) safe_expect[ch] = 1000 + ch;
+        outages = '{default: 0};
+        delay_low = 1e9;
+        delay_high = 0;
+        bias = 0;
+
+        for (int attempt = 0; attempt < 16; attempt++) begin
+          aim = -1;
+          for (int k = 7; k >= 0; k--) if (outages[k] == 0) aim = k;
+          if (aim < 0) break;
+
+          // Two rounds of new safe codes and a third up to the target channel. A transfer begins
+          // a nearly fixed time after the end of the request frame of its write.
+          target = (5 * attempt + 3) % 12;
+          for (int round = 0; round < 3; round++)
+            for (int ch = 0; ch < (round == 2 ? target : 12); ch++) begin
+              code = 2000 + 100 * (3 * attempt + round) + ch;
+              host_write(DAC_BASE + 'h20 * ch + 'hC, code);
+              host_wait(200_000);
+              safe_expect[ch] = code;
+              if (mirror_rise > frame_end) begin
+                if (mirror_rise - frame_end < delay_low) delay_low = mirror_rise - frame_end;
+                if (mirror_rise - frame_end > delay_high) delay_high = mirror_rise - frame_end;
+              end
+            end
+          code = 2000 + 100 * (3 * attempt + 2) + target;
+          #2000;
+          if (dut.safe_mirror.request !== 1'b0) tb_fail("safe-code mirror still busy 2 us after the last write");
+
+          // A lock loss reaches the control reset on the fourth osc edge after it. For a reset in
+          // osc cycle `aim` after the transfer begins the loss comes before the edge three earlier,
+          // which for aims below 3 is before the transfer, so that time is predicted from the frame.
+          host_write(DAC_BASE + 'h20 * target + 'hC, code);
+          host_expect_status(-1);
+          @(negedge phy_busy);
+          end_at = $realtime;
+          if (aim < 3) begin
+            predicted = end_at + (delay_low + delay_high) / 2 + bias;
+            first_edge = osc_rise + $ceil((predicted - osc_rise) / osc_period) * osc_period;
+            if (first_edge + (aim - 3.5) * osc_period > $realtime) #(first_edge + (aim - 3.5) * osc_period - $realtime);
+          end else begin
+            fork
+              wait (mirror_rise > end_at);
+              #50_000;
+            join_any
+            disable fork;
+            repeat (aim - 3) @(posedge osc_25m);
+            #1;
+          end
+          host_cut_frames(1);
+          tx_error_allowed = 1;
+          trip_check = 0;
+          edges = reset_edges;
+          ctl_reset_on = 0;
+          ctl_reset_off = 0;
+          lock_watch = 1;
+          boot = host_boot_count();
+          lock_lost = $realtime;
+          dac_test_checked = 1;
+          force dut.pll_a_lock = 1'b0;
+          #1920;
+
+          // Counted only when the transfer began before the control reset, since only then is the
+          // new code certain to have been written
+          rise = mirror_rise;
+          counted = rise > end_at && ctl_reset_on > rise;
+          achieved = counted ? int'($ceil((ctl_reset_on - rise) / osc_period)) - 1 : -1;
+          if (counted && aim < 3) bias -= (achieved - aim) * osc_period / 2;
+          if (counted && achieved < 8) outages[achieved]++;
+          if (counted) safe_expect[target] = code;
+
+          // Every channel at its safe code two steps after the loss, and every write from then on
+          unsafe = 0;
+          list = "";
+          for (int ch = 0; ch < 12; ch++) begin
+            safe_writes[ch] = 0;
+            safe_wrong[ch] = 0;
+            if (counted && (dac_last[ch] <= lock_lost || dac_code[ch] != safe_expect[ch])) begin
+              list = {list, $sformatf(" %0d at %0d for %0d,", ch, dac_code[ch], safe_expect[ch])};
+              unsafe++;
+            end
+          end
+          if (unsafe != 0)
+            tb_fail($sformatf("offset %0d: %0d DAC channels not at their safe codes 1.92 us after the lock loss:%s",
+                              achieved, unsafe, list.substr(0, list.len() - 2)));
+          if (trip !== 8'hFF) tb_fail($sformatf("trip lines %02x 1.92 us after the lock loss", trip));
+          safe_window = counted;
+          #1080;
+          release dut.pll_a_lock;
+          back = $realtime;
+          fork
+            wait (ctl_reset_off != 0);
+            #200_000;
+          join_any
+          disable fork;
+          trusted = fallback_seen;
+
+          // The window goes on for 20 steps after the reset, while the first request goes out
+          fork
+            first_request_after();
+            begin
+              steps(20);
+              safe_window = 0;
+              dac_test_checked = 0;
+            end
+          join
+          wrong = 0;
+          list = "";
+          for (int ch = 0; ch < 12 && counted; ch++) begin
+            if (safe_wrong[ch] != 0) begin
+              list = {list, $sformatf(" %0d (%0d of %0d writes, first %0d at %.1f ns, safe code %0d),", ch, safe_wrong[ch],
+                                      safe_writes[ch], safe_wrong_code[ch], safe_wrong_at[ch], safe_expect[ch])};
+              wrong++;
+            end
+            if (safe_writes[ch] < 100)
+              tb_fail($sformatf("offset %0d: DAC channel %0d written only %0d times in the outage", achieved, ch,
+                                safe_writes[ch]));
+            if (dac_code[ch] != safe_expect[ch])
+              tb_fail($sformatf("offset %0d: DAC channel %0d at %0d after the relock, safe code %0d", achieved, ch,
+                                dac_code[ch], safe_expect[ch]));
+          end
+          if (wrong != 0)
+            tb_fail($sformatf("offset %0d: %0d DAC channels written with other codes after the settling time:%s", achieved,
+                              wrong, list.substr(0, list.len() - 2)));
+          if (counted)
+            $display("  offset %0d (aimed %0d): transfer of channel %0d began at %.1f ns, lock lost %.1f ns from it, control reset %.1f ns after it; %0d channels off their safe code at 1.92 us, %0d written with another code up to 20 steps after the relock",
+                     achieved, aim, target, rise, lock_lost - rise, ctl_reset_on - rise, unsafe, wrong);
+          else
+            $display("  attempt %0d (aimed %0d): the control reset came before the transfer of channel %0d began, not counted",
+                     attempt, aim, target);
+
+          // Recovery as in the PLL tests
+          if (ctl_reset_on == 0 || ctl_reset_on - lock_lost > 1920)
+            tb_fail("solver control reset not asserted within 1.92 us of the lock loss");
+          if (ctl_reset_off == 0) tb_fail("solver control reset still held 200 us after lock returned");
+          else if (ctl_reset_off - back < 1024 * 40.0 || ctl_reset_off - back > 1056 * 40.0)
+            tb_fail($sformatf("solver control reset released %.1f osc cycles after lock returned, not 1024 to 1056",
+                              (ctl_reset_off - back) / 40.0));
+          if (trusted - back < 1024 * 40.0)
+            tb_fail($sformatf("the fallback writer stopped %.1f osc cycles after the lock returned, before the solver clock was trusted",
+                              (trusted - back) / 40.0));
+          resets_check("the PLL A lock loss", edges, 5'b00001, 5'b10001);
+          host_cut_frames(0);
+          tx_error_allowed = 0;
+          lock_watch = 0;
+          if (host_boot_count() != boot + 1) tb_fail($sformatf("boot count %0d after the lock loss, was %0d",
+                                                               host_boot_count(), boot));
+          host_open(32'h5E55_0010 + attempt, 'h7000 + 'h100 * attempt);
+          host_read(SYS_STATUS, 1);
+          host_wait(200_000);
+          if ((host_read_word(0) & 'h10401) != 'h10401)
+            tb_fail($sformatf("STATUS %08x after the lock loss, safe state, PLL A cause and lock expected", host_read_word(0)));
+          host_read(DAC_BASE, 96);
+          host_wait(200_000);
+          if (!counted) safe_expect[target] = host_read_word(8 * target + 3);
+          for (int ch = 0; ch < 12; ch++)
+            if (host_read_word(8 * ch + 3) != safe_expect[ch])
+              tb_fail($sformatf("SAFE_CODE of channel %0d reads %0d after the lock loss, written %0d", ch,
+                                host_read_word(8 * ch + 3), safe_expect[ch]));
+          host_write(SYS_CONTROL, 2);
+          host_read(SYS_STATUS, 1);
+          host_wait(200_000);
+          if ((host_read_word(0) & 'h3F01) != 0)
+            tb_fail($sformatf("STATUS %08x after leaving the safe state", host_read_word(0)));
+          trip_check = 1;
+          steps(4);
+        end
+        $display("  transfers began %.1f to %.1f ns after their request frames; outages by offset 0 to 7: %p", delay_low,
+                 delay_high, outages);
+        for (int k = 0; k < 8; k++)
+          if (outages[k] == 0) tb_fail($sformatf("no outage had its control reset in osc cycle %0d of a transfer", k));
+      end
+      "scan_read": begin
+        int replies, polls, block_reads, reads_before, refusal;
+        realtime scan_start, sent, answer;
+        if (!$value$plusargs("image0=%s", image0)) tb_fail("no +image0=");
+        host_set_timeout(100_000);
+        load_core(0, image0, 0);
+        host_write('h101000, 'h0A05);
+        host_read('h000000, 256);
+        host_wait(200_000);
+        host_reference_take('h00001C);
+
+        for (int scan = 0; scan < 6; scan++) begin
+          host_write('h100000, 'h10);
+          host_wait(200_000);
+          scan_start = $realtime;
+
+          // Refused at once, under half of BUS_TIMEOUT (10.9 us) from the request to its reply
+          tb_expect_refusal('h101000);
+          host_read('h101000, 1);
+          host_expect_status(1);
+          replies = host_replies();
+          sent = $realtime;
+          send_now();
+          while (host_replies() == replies && $realtime - sent < 100_000) #50;
+          answer = $realtime - sent;
+          refusal = host_replies() == replies ? -1 : host_last_status();
+          if (refusal != 1)
+            tb_fail($sformatf("scan %0d: read of SWITCH[0][0] during the scan answered with status %0d, expected 1", scan,
+                              refusal));
+          if (refusal >= 0 && host_read_words() != 0)
+            tb_fail($sformatf("scan %0d: the refused read of SWITCH[0][0] carried %0d data words", scan, host_read_words()));
+          if (answer > 5000)
+            tb_fail($sformatf("scan %0d: read of SWITCH[0][0] during the scan answered after %.2f us, bound 5 us", scan,
+                              answer / 1000));
+
+          // System block reads, three in flight, to 300 us after the scan start
+          reads_before = host_reference_reads();
+          host_window(3);
+          while ($realtime - scan_start < 300_000) begin
+            if (host_pending() < 3) host_read('h000000, 256);
+            #100;
+          end
+          host_wait(200_000);
+          host_window(1);
+          if (tb_refusal_due()) tb_fail($sformatf("scan %0d: the read of SWITCH[0][0] never completed on the bus", scan));
+          tb_expect_refusal(-1);
+          block_reads = host_reference_reads() - reads_before;
+          if (block_reads < 10) tb_fail($sformatf("scan %0d: only %0d system block reads in 300 us", scan, block_reads));
+
+          polls = 0;
+          do begin
+            host_read('h100004, 1);
+            host_wait(200_000);
+            polls++;
+          end while ((host_read_word(0) & 4) != 0 && polls < 100);
+          if (polls >= 100) tb_fail($sformatf("scan %0d: CRC scan still busy after 100 polls", scan));
+          $display("  scan %0d: SWITCH[0][0] read answered with status %0d after %.2f us, %0d system block reads, scan over at poll %0d",
+                   scan, refusal, answer / 1000, block_reads, polls);
+        end
+
+        // SWITCH keeps kind and gate line, bits 1 to 0 and 13 to 8
+        host_read('h101000, 1);
+        host_wait(200_000);
+        if (host_last_status() != 0 || (host_read_word(0) & 'h3F03) != 'h0A01)
+          tb_fail($sformatf("SWITCH[0][0] reads %08x with status %0d after the scans, written 00000a05",
+                            host_read_word(0), host_last_status()));
+        $display("  %0d system block reads compared, %0d words differed from the reference", host_reference_reads(),
+                 host_reference_mismatches());
       end
       default: begin
         bit known = 0;
