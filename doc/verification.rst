@@ -55,6 +55,10 @@ Running
      - yes
      - ``relock_retry``, ``relock_crc`` and ``late_fault``: resumes across a
        solver clock loss, and faults found after the DAC codes left
+   * - ``make test-tb-top-meet``
+     - yes
+     - ``safe_transfer`` and ``scan_read``: a PLL A loss during a safe-code
+       transfer, and configuration reads during a CRC scan
    * - ``make test-tb-xcheck``
      - yes
      - four-state run of the top level in Icarus
@@ -339,7 +343,9 @@ DPI layer in C++. It contains
   that checks preamble, FCS, IPv4 and UDP of every frame the device sends;
 - a host client of the command protocol that opens a session, splits an image
   into write requests of up to 255 consecutive words, and checks opcode,
-  status, session and sequence of every reply, resending after 200 us;
+  status, session and sequence of every reply, resending after 200 us. A test
+  can let it keep several requests in flight, and then a request without a
+  reply by the timeout is an error;
 - a behavioural 16M x 32 SDRAM behind the board delays of ``pads_tb``
   (2.5 ns from the pins to the part, the clock included, and 0.5 ns back),
   with CAS latency 3, that checks the command
@@ -356,7 +362,12 @@ DPI layer in C++. It contains
   the solver-domain safe state is asserted in the middle of a step, a write
   with the safe code takes the place of the write that the step still owed;
 - a mirror of the internal register bus that applies every completed access
-  to the model in bus order and compares read data and ``bus_err``;
+  to the model in bus order and compares read data and ``bus_err``. ``SWITCH``
+  is compared in its defined bits, because the model keeps every bit written,
+  and a ``STEP_COUNT`` read may be one behind the model, whose step can come
+  before the executor sees the acknowledge of a read taken just before the
+  count moved. The model has no CRC scan, so a test names the read that the
+  core must refuse during one;
 - the gate driver, which plays a stimulus file with every edge moved by a
   random fraction of a solver cycle, and hands the model the gate word that
   the IOB registers took two cycles before ``step_start``.
@@ -509,8 +520,41 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
        model. Where the first step after the run faults, they must also equal
        their values read before the run. The word is then repaired, the fault
        cleared and the core run again
+   * - ``safe_transfer``
+     - twelve DAC channels on core 0, halted. Before each outage the host
+       writes two rounds of new ``SAFE_CODE`` values to every channel and a
+       third up to a target channel. A lock loss reaches the control reset
+       on the fourth osc edge after it, so the testbench places the PLL A loss
+       against the start of the target write's transfer in the safe-code
+       mirror (the rise of its ``request``) such that the control reset
+       comes in osc cycle 0 to 7 after that start. For cycles 0 to 2 the loss
+       comes before the transfer begins, and its time is predicted from the
+       end of the request frame with the delay measured on the earlier
+       writes. The cycle reached is measured, and outages go on (at most 16)
+       until each cycle has been reached once; one where the reset came
+       before the transfer is not counted. From 1.92 us after the loss until
+       20 steps after the control reset ends, every DAC write at the pins
+       must carry the channel's last written safe code, with at least 100
+       writes per channel, and the osc-domain writer must run for at least
+       1,024 osc cycles after the lock returns. The recovery is checked as in
+       the PLL tests: the control reset timing and no other reset but eth_rx,
+       the first request answered with status 3 and the boot count one
+       higher, ``STATUS`` with the safe state, the PLL A cause and the lock,
+       every ``SAFE_CODE`` read back as written, and the safe state left
+   * - ``scan_read``
+     - forced converter in core 0, halted, and ``SWITCH[0][0]`` written
+       0x0A05. Six times a CRC scan is started and ``SWITCH[0][0]`` is read,
+       which must be refused with status 1, no data and ``bus_err`` at the
+       bus, its reply back within 5 us of the request (under half of
+       ``BUS_TIMEOUT``). Then 256-word reads of the system block go out three
+       at a time until 300 us after the scan start, each answered with status
+       0 and every word equal to a reference read made before the scans,
+       except ``STEP_COUNT``, which must neither go back nor run ahead of the
+       step rate. ``STATUS`` is then polled until the scan has ended. At the
+       end ``SWITCH[0][0]`` must read 0x0A01 in its defined bits
 
-Every test compares every DAC write with the model, ``phase``, ``fault`` and
+Every test compares every DAC write with the model (``safe_transfer`` checks
+the writes of its outages itself), ``phase``, ``fault`` and
 the PLL tests compare the trip lines at each ``step_start`` as well, and the
 SDRAM model counts violations in every test. A frame cut short by a reset,
 or ended with TX_ER because the reset aborted the FIFO it came from, is the
