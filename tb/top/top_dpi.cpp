@@ -128,7 +128,6 @@ struct State {
     // A read that the device must refuse with a bus error, which the model does not know
     bool refusal_due = false;
     uint32_t refusal_address = 0;
-    long refusals_seen = 0;
 } tb;
 
 void fail(const char *format, ...) {
@@ -239,7 +238,8 @@ void readout_frame(const Bytes &r, uint32_t session, uint32_t sequence) {
     }
 }
 
-// Words of a read of the reference block against the reference read
+// Words of a read of the reference block against the reference read. The
+// counter may also have moved in the 20 us between a read and its reply.
 void reference_check(uint32_t address, const std::vector<uint32_t> &words) {
     Client &h = tb.host;
     if (!h.reference_on || address != h.reference_address || words.size() != h.reference.size()) return;
@@ -714,7 +714,6 @@ void bus_access(int write, int address, int data, int rdata, int error) {
         tb.refusal_due = false;
         tb.bus_reads++;
         if (!error) fail("read of %06x gave %08x without bus_err, where it must be refused", address, uint32_t(rdata));
-        else tb.refusals_seen++;
         return;
     } else {
         bool model_bad = false;
