@@ -524,7 +524,8 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
      - twelve DAC channels on core 0, halted. Before each outage the host
        writes two rounds of new ``SAFE_CODE`` values to every channel and a
        third up to a target channel. A lock loss reaches the control reset
-       on the fourth osc edge after it, so the testbench places the PLL A loss
+       on the fourth osc edge after it (measured again on every outage), so
+       the testbench places the PLL A loss
        against the start of the target write's transfer in the safe-code
        mirror (the rise of its ``request``) such that the control reset
        comes in osc cycle 0 to 7 after that start. For cycles 0 to 2 the loss

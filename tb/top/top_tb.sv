@@ -1454,7 +1454,7 @@ module top_tb;
         end
       end
       "safe_transfer": begin
-        int boot, edges [5], target, code, unsafe, wrong, aim, achieved, outages [8];
+        int boot, edges [5], target, code, unsafe, wrong, aim, achieved, lead, outages [8];
         string list;
         realtime delay_low, delay_high, bias, end_at, predicted, first_edge, back, trusted, rise;
         bit counted;
@@ -1466,6 +1466,7 @@ module top_tb;
         delay_low = 1e9;
         delay_high = 0;
         bias = 0;
+        lead = LOSS_OSC_EDGES;
 
         for (int attempt = 0; attempt < 16; attempt++) begin
           aim = -1;
@@ -1490,24 +1491,26 @@ module top_tb;
           #2000;
           if (dut.safe_mirror.request !== 1'b0) tb_fail("safe-code mirror still busy 2 us after the last write");
 
-          // A lock loss reaches the control reset on the fourth osc edge after it. For a reset in
-          // osc cycle `aim` after the transfer begins the loss comes before the edge three earlier,
-          // which for aims below 3 is before the transfer, so that time is predicted from the frame.
+          // A lock loss reaches the control reset on the lead-th osc edge after it (four, measured
+          // again on every outage). For a reset in osc cycle `aim` after the transfer begins, the
+          // loss comes in the cycle before the edge lead - 1 earlier, which for small aims is before
+          // the transfer, so that time is predicted from the end of the frame.
           host_write(DAC_BASE + 'h20 * target + 'hC, code);
           host_expect_status(-1);
           @(negedge phy_busy);
           end_at = $realtime;
-          if (aim < 3) begin
+          if (aim < lead - 1) begin
             predicted = end_at + (delay_low + delay_high) / 2 + bias;
             first_edge = osc_rise + $ceil((predicted - osc_rise) / osc_period) * osc_period;
-            if (first_edge + (aim - 3.5) * osc_period > $realtime) #(first_edge + (aim - 3.5) * osc_period - $realtime);
+            if (first_edge + (aim - lead + 0.5) * osc_period > $realtime)
+              #(first_edge + (aim - lead + 0.5) * osc_period - $realtime);
           end else begin
             fork
               wait (mirror_rise > end_at);
               #50_000;
             join_any
             disable fork;
-            repeat (aim - 3) @(posedge osc_25m);
+            repeat (aim - lead + 1) @(posedge osc_25m);
             #1;
           end
           host_cut_frames(1);
@@ -1528,7 +1531,8 @@ module top_tb;
           rise = mirror_rise;
           counted = rise > end_at && ctl_reset_on > rise;
           achieved = counted ? int'($ceil((ctl_reset_on - rise) / osc_period)) - 1 : -1;
-          if (counted && aim < 3) bias -= (achieved - aim) * osc_period / 2;
+          if (counted && aim < lead - 1) bias -= (achieved - aim) * osc_period / 2;
+          if (ctl_reset_on > lock_lost) lead = int'($ceil((ctl_reset_on - lock_lost) / osc_period));
           if (counted && achieved < 8) outages[achieved]++;
           if (counted) safe_expect[target] = code;
 
