@@ -81,6 +81,10 @@ $(TB_SCHED_CASES)/carry_w.image.json: tests/cases/tb/carry_w.image.json
 $(TB_SCHED_CASES)/%.drop.image.json: $(TB_SCHED_CASES)/%.image.json tb/sched/drop_history.py
 	$(TB_SCHED_HOST_PATH) $(PYTHON) tb/sched/drop_history.py $< -o $@ > $@.log 2>&1 || { cat $@.log; echo "$@: FAIL, no program"; exit 1; }
 
+# The same program as lane1 behind a prologue of 29 words, the longest the load and run test takes
+$(TB_SCHED_CASES)/lane1_long.image.json: $(TB_SCHED_CASES)/lane1.image.json tb/sched/long_prologue.py
+	$(TB_SCHED_HOST_PATH) $(PYTHON) tb/sched/long_prologue.py $< 29 -o $@ > $@.log 2>&1 || { cat $@.log; echo "$@: FAIL, no image"; exit 1; }
+
 $(TB_SCHED_CASES)/forced.stim: $(TB_SCHED_CASES)/forced.image.json
 	$(TB_SCHED_HOST_PATH) $(PYTHON) -m kinglet.converters --duration 0.002 $(TB_SCHED_CASES) forced > /dev/null
 
@@ -91,7 +95,8 @@ TB_SCHED_RUNS := forced:steps:forced lane1:steps:- discharge:steps:- \
   lane1:control:- forced:control:forced \
   all_lanes:steps:- all_lanes:parity:- all_lanes:overflow:- forced:parity:forced forced:overflow:forced \
   lane1:reload:- all_lanes:reload:- all_lanes:reset_refresh:- lane1:reprogram:- all_lanes:reprogram:- \
-  carry:carry:- carry_w:carry_w:- forced:lower_m:forced lane1:collide:-
+  carry:carry:- carry_w:carry_w:- forced:lower_m:forced lane1:collide:- \
+  discharge:load_run:- forced:load_run:forced all_lanes:load_run:- lane1_long:load_run:-
 
 tb_sched_word = $(word $(2),$(subst :, ,$(1)))
 tb_sched_stim = $(if $(filter -,$(call tb_sched_word,$(1),3)),,+stim=$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),3).stim)
@@ -113,7 +118,8 @@ endef
 $(foreach r,$(TB_SCHED_RUNS),$(eval $(call tb_sched_run,$(r))))
 
 tb-sched-images: $(addprefix $(TB_SCHED_CASES)/,forced.image.json forced.stim lane1.image.json discharge.image.json \
-  all_lanes.image.json carry.image.json carry_w.image.json lane1.drop.image.json all_lanes.drop.image.json)
+  all_lanes.image.json carry.image.json carry_w.image.json lane1.drop.image.json all_lanes.drop.image.json \
+  lane1_long.image.json)
 
 test-tb-sched: $(TB_SCHED_BIN) tb-sched-images
 	@$(MAKE) --no-print-directory -k -j$(TB_JOBS) $(TB_SCHED_TARGETS)

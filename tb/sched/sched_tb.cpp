@@ -153,6 +153,13 @@ public:
     kh::Core model_before;
     long abandoned = 0;
     std::map<int, uint64_t> presented;
+
+    // After a load and a run in one write, a step_start before hold_low is never computed, one
+    // from hold_high on always is, and one in between is settled by whether the core answers it
+    uint64_t hold_low = 0, hold_high = 0;
+    bool undecided = false;
+    long settled_run = 0, settled_idle = 0;
+    uint64_t first_run_step = 0;
     uint64_t expect_j[32] = {};
     std::vector<Access> pending_model;
 
@@ -247,6 +254,7 @@ public:
 
     // A step is computed at step_start if the model runs and the prologue has had time to end
     void start_step() {
+        if (undecided) settle(false);
         overran = step_open;
         if (step_open) error("step_start before step_done of the previous step");
         step_index++;
@@ -261,7 +269,18 @@ public:
         // after a run's acknowledge is computed, as in the model
         bool was_running = model.running();
         model_before = model;
-        if (was_running != bool(top->running))
+        bool held = was_running && cycle < hold_high, in_hold = cycle < hold_high;
+        if (held && cycle < hold_low) {
+            step_open = false;
+            halted_steps++;
+            return;
+        }
+        undecided = held;
+        if (was_running && hold_high && !held) {
+            first_run_step = cycle;
+            hold_high = 0;
+        }
+        if (!in_hold && was_running != bool(top->running))
             error("running output is %d at step_start, the model is %s", top->running, was_running ? "running" : "halted");
         expected = model.step(gates);
         if (expected.stepped) {
@@ -279,7 +298,24 @@ public:
         }
     }
 
+    // The step_start in the margin was computed if the core presented anything in its step
+    void settle(bool computed) {
+        undecided = false;
+        if (computed) {
+            settled_run++;
+            hold_high = 0;
+            first_run_step = step_cycle;
+            return;
+        }
+        settled_idle++;
+        model = model_before;
+        model_steps--;
+        step_open = false;
+        halted_steps++;
+    }
+
     void monitor() {
+        if (undecided && ((top->res_valid & 3) || top->out_done || top->step_done)) settle(true);
         for (int s = 2; s < 5; s++)
             if ((top->res_valid >> s) & 1) error("stream %d carries index %d, streams 2 to 4 must stay idle", s, top->res_index[s]);
 
@@ -968,6 +1004,56 @@ static void test_collide(Bench &bench) {
     bench.check_registers();
 }
 
+// A load and a run in one CTRL write, at every phase of the step in random order. The load
+// writes its 40 state-store entries and the refresh copies them, one a cycle through the
+// store's one write port, and the prologue runs a word a cycle, so no step_start before 80
+// cycles plus the prologue after the request can be computed. Every step_start from 16 cycles
+// after that, or after the acknowledge if it comes later, must be, and one in between may go
+// either way.
+static const int LOAD_ENTRIES = 40, LOAD_RUN_MARGIN = 16;
+
+static void test_load_run(Bench &bench) {
+    bench.run();
+    bench.run_steps(3);
+    bench.halt();
+    int prologue = bench.program.prologue_length;
+
+    std::vector<int> phases;
+    for (int phase = 0; phase < STEP; phase++) phases.push_back(phase);
+    std::shuffle(phases.begin(), phases.end(), bench.rng);
+    int earliest = 1 << 30, latest = -1, settled = 0;
+    for (int phase : phases) {
+        for (int c = 0; c < 4; c++) write_pair(bench, REG_W_INIT + 8 * c, random_value(bench));
+        for (int i = 0; i < 32; i++) write_pair(bench, REG_J_INIT + 8 * i, random_value(bench));
+
+        bench.start_steps(STEP);
+        bench.wait_step_offset(phase);
+        uint64_t request = bench.cycle;
+        bench.first_run_step = 0;
+        long before = bench.steps_compared, errors = bench.errors, settled_before = bench.settled_run + bench.settled_idle;
+        bench.hold_low = request + 2 * LOAD_ENTRIES + prologue;
+        bench.hold_high = ~uint64_t(0);
+        Access load_run = bench.write(REG_CTRL, CTRL_LOAD | CTRL_RUN);
+        bench.hold_high = std::max(load_run.ack, bench.hold_low) + LOAD_RUN_MARGIN;
+        if (load_run.error) bench.error("load and run at phase %d refused", phase);
+
+        bench.run_steps(3);
+        int first = int(bench.first_run_step - request);
+        if (!bench.first_run_step) bench.error("load and run at phase %d: no step computed", phase);
+        if (bench.steps_compared < before + 3) bench.error("load and run at phase %d: %ld steps compared", phase, bench.steps_compared - before);
+        earliest = std::min(earliest, first);
+        latest = std::max(latest, first);
+        settled += int(bench.settled_run + bench.settled_idle - settled_before);
+        bench.hold_high = 0;
+        bench.check_registers();
+        bench.halt();
+        if (bench.errors != errors) printf("  load and run at phase %d: first step %d cycles after the request, ERRORS\n", phase, first);
+    }
+    printf("  %zu loads and runs in one write, prologue %d words: first step %d to %d cycles after the request, "
+           "%d step_starts in the margin\n", phases.size(), prologue, earliest, latest, settled);
+    bench.check_configuration();
+}
+
 // Halt at every tenth cycle of a step, then run so that the prologue ends before the next
 // step_start or surely does not, with a source changed while halted
 static void test_restart(Bench &bench) {
@@ -1451,6 +1537,16 @@ static void test_ucode(Bench &bench) {
     bench.halt();
 }
 
+// An assertion of the core ends the run from inside the model, so its FAIL line comes from here
+static std::string stop_line;
+static const uint64_t *stop_cycle = nullptr;
+
+static void assertion_stop(void *) {
+    printf("%s: FAIL, an assertion of the core stopped the run at cycle %llu\n", stop_line.c_str(),
+           (unsigned long long)(stop_cycle ? *stop_cycle : 0));
+    fflush(stdout);
+}
+
 int main(int argc, char **argv) {
     Verilated::commandArgs(argc, argv);
     Options opt;
@@ -1495,6 +1591,9 @@ int main(int argc, char **argv) {
     std::string name = opt.image.substr(opt.image.find_last_of('/') + 1);
     printf("sched_tb: %s, test %s, %zu register writes, seed %llu\n", name.c_str(), opt.test.c_str(), image.writes.size(),
            (unsigned long long)opt.seed);
+    stop_line = "sched_tb " + name + " " + opt.test;
+    stop_cycle = &bench.cycle;
+    Verilated::addExitCb(assertion_stop, nullptr);
     bench.gates = bench.plan(0);
 
     bench.reset();
@@ -1530,6 +1629,7 @@ int main(int argc, char **argv) {
     else if (test == "carry_w") test_carry_w(bench);
     else if (test == "lower_m") test_lower_m(bench, image, variant);
     else if (test == "collide") test_collide(bench);
+    else if (test == "load_run") test_load_run(bench);
     else {
         printf("sched_tb: FAIL, unknown test %s\n", test.c_str());
         return 1;
