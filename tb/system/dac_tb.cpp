@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <cmath>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <set>
@@ -126,6 +127,10 @@ public:
     // Bus master
     bool bus_pending = false, bus_issued = false, bus_done = false, bus_we = false;
     uint32_t bus_address = 0, bus_wdata = 0, bus_rdata = 0;
+    long bus_request = -1;
+
+    // Hooks of a directed stage: sample at the end of before(), drive once the cycle has advanced
+    std::function<void()> sample, drive;
 
     // Pads
     uint16_t data_at_rise[4] = {0, 0, 0, 0};
@@ -226,6 +231,7 @@ public:
         for (int b = 0; b < 4; b++) check.check(field(dut->dac_data, b, 14) == data_at_rise[b], "bus %d data moved mid-cycle", b);
 
         check_trips();
+        if (sample) sample();
     }
 
     void written_on_bus(int ch, uint32_t data) {
@@ -328,8 +334,10 @@ public:
             check.check(field(dut->dac_wrt, b, 3) == 0, "bus %d write clock high in the first half of a cycle", b);
         }
 
+        if (drive) drive();
         dut->bus_req = 0;
         if (bus_pending && !bus_issued) {
+            bus_request = cycle;
             dut->bus_req = 1;
             dut->bus_we = bus_we;
             dut->bus_addr = bus_address;
@@ -1094,6 +1102,190 @@ int main(int argc, char **argv) {
                     bench.last_code[ch]);
     bench.check_drained("after the configuration reset");
 
+    // Trip bound under limit reads. Each trip compares a signal of its own with limits near +1.0
+    // and -1.0, a few units in the last place apart so that a read of another trip's limit shows.
+    // In each round one to eight trips get a value within six cycles, each crossing a limit,
+    // while the bus reads a limit of one of those trips, either back to back or once at a set
+    // offset from that trip's value.
+    bench.stage = "trip rounds";
+    for (int t = 0; t < TRIPS; t++) {
+        Trip &trip = bench.trips[t];
+        trip = {0x10, uint32_t(t % 3) << 6 | uint32_t(8 + t), 0x0FE0000u | uint32_t(t + 1),
+                0x2FE0000u | uint32_t(0x100 * (t + 1))};
+        uint32_t base = TRIP_BASE + 0x10 * uint32_t(t);
+        bench.access(true, base + 0x0, trip.enable);
+        bench.access(true, base + 0x4, trip.select);
+        bench.access(true, base + 0x8, trip.upper);
+        bench.access(true, base + 0xC, trip.lower);
+    }
+    auto beyond_limits = [&](int t, uint64_t value) {
+        double signal = rne18_value(value);
+        return signal > operand_value(bench.trips[t].upper) || signal < operand_value(bench.trips[t].lower);
+    };
+
+    // Every line starts low from a value inside its limits
+    long settle = bench.cycle + 4;
+    for (int t = 0; t < TRIPS; t++) bench.beats[settle + t].push_back({t % 3, 0, 8 + t, kh_double_to_word(0.5)});
+    bench.run(40);
+    check.check(bench.dut->trip == 0, "trip rounds: lines %02x high after values inside the limits", bench.dut->trip);
+
+    struct TripValue {
+        int trip;
+        long arrival;
+        bool outside;
+        int bound;
+        long reached;
+    };
+    struct LimitRead {
+        uint32_t address, want;
+    };
+    std::vector<TripValue> values;
+    std::deque<std::pair<long, int>> recent;
+    bool line_high[TRIPS] = {};
+    const int cap = bench.trip_latency + 7;
+    long latency_count[64] = {}, over_bound = 0, over_cap = 0, never = 0;
+
+    LimitRead reading{0, 0};
+    bool in_flight = false;
+    int stream_trip = -1;
+    long stream_from = 0, stream_until = 0, placed_at = -1;
+    LimitRead placed{0, 0};
+    long streamed_reads = 0, placed_reads = 0, ack_min = 1 << 30, ack_max = 0, wrong_reads = 0;
+    const long ack_limit = 64;
+
+    auto limit_read = [&](int t, bool upper) {
+        uint32_t address = TRIP_BASE + 0x10 * uint32_t(t) + (upper ? 0x8 : 0xC);
+        return LimitRead{address, upper ? bench.trips[t].upper : bench.trips[t].lower};
+    };
+    auto issue = [&](const LimitRead &r) {
+        bench.bus_pending = true;
+        bench.bus_we = false;
+        bench.bus_address = r.address;
+        bench.bus_done = false;
+        reading = r;
+        in_flight = true;
+    };
+
+    bench.sample = [&] {
+        long now = bench.cycle;
+        if (in_flight && bench.bus_done) {
+            long latency = now - bench.bus_request;
+            ack_min = std::min(ack_min, latency);
+            ack_max = std::max(ack_max, latency);
+            if (!check.check(bench.bus_rdata == reading.want,
+                             "trip rounds: read of 0x%06x returned 0x%07x, written 0x%07x (cycle %ld)", reading.address,
+                             bench.bus_rdata, reading.want, now))
+                wrong_reads++;
+            in_flight = false;
+        } else if (in_flight && now - bench.bus_request >= ack_limit) {
+            check.check(false, "trip rounds: read of 0x%06x not acknowledged within %ld cycles", reading.address, ack_limit);
+            bench.bus_issued = false;
+            in_flight = false;
+        }
+
+        // The next read of the series starts in the cycle after the acknowledge
+        if (!in_flight && stream_trip >= 0 && now + 1 >= stream_from && now + 1 < stream_until) {
+            issue(limit_read(stream_trip, bench.random() % 2));
+            streamed_reads++;
+        }
+
+        for (TripValue &v : values) {
+            if (v.reached >= 0 || now < v.arrival) continue;
+            long latency = now - v.arrival;
+            if (bool(bench.dut->trip >> v.trip & 1) == v.outside) {
+                v.reached = now;
+                latency_count[std::min(latency, 63L)]++;
+                if (!check.check(latency <= v.bound,
+                                 "trip rounds: trip %d value of cycle %ld reached its line after %ld cycles, the rule's bound is %d",
+                                 v.trip, v.arrival, latency, v.bound))
+                    over_bound++;
+                if (!check.check(latency <= cap,
+                                 "trip rounds: trip %d value of cycle %ld reached its line after %ld cycles, more than %d",
+                                 v.trip, v.arrival, latency, cap))
+                    over_cap++;
+            } else if (latency > 40) {
+                check.check(false, "trip rounds: trip %d value of cycle %ld never reached its line", v.trip, v.arrival);
+                v.reached = now;
+                never++;
+            }
+        }
+    };
+    bench.drive = [&] {
+        if (bench.cycle != placed_at) return;
+        check.check(!in_flight, "trip rounds: bench: placed read while a read is in flight");
+        issue(placed);
+        placed_reads++;
+    };
+
+    const int rounds = 378, first_offset = -4, offsets = 21;
+    long offset_count[offsets] = {};
+    for (int round = 0; round < rounds; round++) {
+        long base = bench.cycle + 12;
+        std::vector<int> order = {0, 1, 2, 3, 4, 5, 6, 7};
+        std::shuffle(order.begin(), order.end(), bench.random);
+        int count = 1 + int(bench.random() % TRIPS);
+        std::set<std::pair<long, int>> busy;
+        std::map<int, long> arrival_of;
+        size_t first_value = values.size();
+        for (int k = 0; k < count; k++) {
+            int t = order[size_t(k)], core = t % 3;
+            long at;
+            int stream;
+            do {
+                at = base + long(bench.random() % 6);
+                stream = int(bench.random() % STREAMS);
+            } while (busy.count({at, core * STREAMS + stream}));
+            busy.insert({at, core * STREAMS + stream});
+
+            // Outside both limits, or inside them and sometimes exactly on one
+            bool want = !line_high[t];
+            double magnitude = want ? 1.25 + double(bench.random() % 4750) / 1000.0 : double(bench.random() % 900) / 1000.0;
+            uint64_t value = kh_double_to_word(bench.random() % 2 ? -magnitude : magnitude);
+            if (!want && bench.random() % 8 == 0)
+                value = operand_word(bench.random() % 2 ? bench.trips[t].upper : bench.trips[t].lower);
+            check.check(beyond_limits(t, value) == want, "trip rounds: bench: value %011llx of trip %d on the wrong side",
+                        (unsigned long long)value, t);
+            line_high[t] = want;
+            bench.beats[at].push_back({core, stream, 8 + t, value});
+            values.push_back({t, at, want, 0, -1});
+            arrival_of[t] = at;
+            recent.push_back({at, t});
+        }
+
+        // One cycle more for every other trip with a value from 8 cycles before to 7 after
+        while (!recent.empty() && recent.front().first < base - 16) recent.pop_front();
+        for (size_t k = first_value; k < values.size(); k++) {
+            TripValue &v = values[k];
+            uint8_t others = 0;
+            for (auto &entry : recent)
+                if (entry.second != v.trip && entry.first >= v.arrival - 8 && entry.first <= v.arrival + 7)
+                    others |= uint8_t(1u << entry.second);
+            v.bound = std::min(cap, bench.trip_latency + __builtin_popcount(others));
+        }
+
+        int target = order[size_t(bench.random() % uint64_t(count))];
+        if (round % 3 == 2) {
+            int offset = first_offset + (round / 3) % offsets;
+            offset_count[offset - first_offset]++;
+            placed_at = arrival_of[target] + offset;
+            placed = limit_read(target, (round / 3) % 2 == 0);
+        } else {
+            stream_trip = target;
+            stream_from = base - 4 + long(bench.random() % 10);
+            stream_until = base + 6 + cap;
+        }
+
+        long end = base + 6 + 41;
+        while (bench.cycle < end || in_flight || bench.cycle <= placed_at) bench.run(1);
+        stream_trip = -1;
+        placed_at = -1;
+    }
+    bench.sample = nullptr;
+    bench.drive = nullptr;
+    long lowest_offset_count = *std::min_element(offset_count, offset_count + offsets);
+    check.check(lowest_offset_count >= 5, "trip rounds: an offset of the placed reads was tried only %ld times",
+                lowest_offset_count);
+
     check.check(bench.pad_strobes == bench.block_writes, "%ld pad strobes for %ld block writes", bench.pad_strobes,
                 bench.block_writes);
     check.check(!random_run || (bench.ties > 100 && bench.trip_checks > 1000), "too few ties (%ld) or trip checks (%ld)", bench.ties,
@@ -1122,6 +1314,16 @@ int main(int argc, char **argv) {
     print_edges("fault at out_done", fault_at);
     for (const std::string &line : late_lines) printf("dac_tb: late fault, %s\n", line.c_str());
     if (!bench.first_code_error.empty()) printf("dac_tb: first code error: %s\n", bench.first_code_error.c_str());
+    std::string latencies;
+    for (int latency = 0; latency < 64; latency++)
+        if (latency_count[latency]) latencies += " " + std::to_string(latency) + ":" + std::to_string(latency_count[latency]);
+    printf("dac_tb: trip rounds, %d rounds, %zu values, cycles from the stream port to the line (cycles:values)%s, "
+           "%ld over the rule's bound, %ld over %d, %ld never\n",
+           rounds, values.size(), latencies.c_str(), over_bound, over_cap, cap, never);
+    printf("dac_tb: trip rounds, %ld limit reads back to back and %ld placed %d to %d cycles from the value, acknowledged "
+           "after %ld to %ld cycles, %ld wrong\n",
+           streamed_reads, placed_reads, first_offset, first_offset + offsets - 1, ack_min, ack_max, wrong_reads);
+
     bench.dut->final();
     return check.finish();
 }
