@@ -416,7 +416,7 @@ targets.
    * - load and run in one write
      - the first step is the first ``step_start`` after the load, its refresh
        and the prologue
-     - core testbench ``collide``
+     - core testbench ``load_run`` (every phase of the step), ``collide``
    * - run command and ``step_start``
      - the step is computed if the run is acknowledged at least the prologue
        length plus 8 cycles before, and not if less than the prologue length

@@ -31,8 +31,9 @@ Running
        and directed tests of the load and prologue, restarts, late and early
        faults, parity errors and exponent 255 in every table word that N or L
        takes in every lane, the run refusal, source writes at every offset of
-       a step, the microprogram registers, and the refresh of the state store
-       after a load, after a program write and across a control reset
+       a step, the microprogram registers, the refresh of the state store
+       after a load, after a program write and across a control reset, and a
+       load and a run in one write at every phase of the step
    * - ``make test-fdp-mult-plant``
      - yes
      - the three planted faults of the multiplier alignment below, each of
@@ -1209,6 +1210,11 @@ Each trip line is compared in every cycle with its enabled causes, from 8
 cycles after its signal's value reaches the stream port plus one for every
 other trip with a value in the cycles around it, the comparator taking
 ``RNE18`` of the signal against the limits with every zero equal.
+A directed stage then gives one to eight trips a value within six cycles in
+each of 378 rounds, every value crossing a limit, while the bus reads the
+limits of one of those trips back to back or once at an offset of -4 to 16
+cycles from its value. Each value must reach its line within the same bound
+and within 15 cycles, and each read must return its limit within 64 cycles.
 
 Disagreements with the pages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
