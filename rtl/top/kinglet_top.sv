@@ -238,7 +238,7 @@ module kinglet_top (
   );
 
   kh_safe_mirror #(.CHANNELS(12)) safe_mirror (
-      .clk(clk_solver), .rst(rst_solver_ctl), .safe_code(safe_code),
+      .clk(clk_solver), .rst_cfg(rst_solver_cfg), .safe_code(safe_code),
       .clk_osc(clk_osc), .rst_osc(rst_osc), .osc_safe_code(osc_safe_code)
   );
 
