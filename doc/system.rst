@@ -188,11 +188,13 @@ clock absent for 64 solver cycles (683 ns), a PLL lock going low, a failing
 solver clock monitor or a command puts the whole device in the safe state.
 Within two steps (1.92 us, 48 osc cycles) every DAC channel drives its safe
 code, every trip line is high and every core halts. The safe codes are
-mirrored into the osc domain. An osc-domain sequencer with its own output
-path in front of the DAC pads writes them whenever the solver clock is not
-trusted, so the DACs reach their safe codes even when the solver clock has
-stopped. The trip lines are forced from the osc domain as well. Cores resume
-only on command.
+mirrored into the osc domain. The solver side of the mirror is reset only by
+the configuration reset, like the codes themselves, so a control reset lets a
+copy in flight finish and the osc side always holds a configured code. An
+osc-domain sequencer with its own output path in front of the DAC pads writes
+them whenever the solver clock is not trusted, so the DACs reach their safe
+codes even when the solver clock has stopped. The trip lines are forced from
+the osc domain as well. Cores resume only on command.
 
 The relock hold also resets the command executor. We count it as a device
 reset for the command protocol: the boot count advances and the open session
