@@ -365,8 +365,10 @@ more before the stream select, because its clock-to-output time leaves no room
 for the select in the same cycle. A trip served in the current round waits
 until every other waiting trip has had its turn, so a value waits for at most
 seven others and is always read before its slot is written again. A limit
-write, a control reset and a fetch that gives the limit RAM to a bus read
-queue the trip's kept value again, so a new limit applies within a few cycles.
+write and a control reset queue the trip's kept value again, so a new limit
+applies within a few cycles. The compare is the only reader of the limits. A
+bus read of a limit is answered, like every other setting, from the copy in
+the block's read-back RAM, so bus reads never delay a trip.
 
 .. list-table::
    :header-rows: 1

@@ -102,13 +102,15 @@ module kh_dac_block #(
         endcase
     end
 
-  // Read-back copies of the settings in one block RAM, beside the registers that
-  // the datapath uses, at address {offset[10], offset[8:2]}. The RAM registers the
-  // bus address before the request stage does, so its output belongs to addr_q.
-  // Each copy keeps only its register's bits, so the read needs no field select.
-  // A bus request is acknowledged before the next one starts, so a read never
-  // meets a write and the RAM needs no collision logic. A register not written
-  // since the configuration reset must read as zero, so each has a written flag.
+  // Read-back copies of the settings and the trip limits in one block RAM, beside
+  // the registers that the datapath uses, at address {offset[10], offset[8:2]}.
+  // A limit read thus never takes the trip compare's read port. The RAM registers
+  // the bus address before the request stage does, so its output belongs to
+  // addr_q. Each copy keeps only its register's bits, so the read needs no field
+  // select. A bus request is acknowledged before the next one starts, so a read
+  // never meets a write and the RAM needs no collision logic. A register not
+  // written since the configuration reset must read as zero, so each has a
+  // written flag.
   wire [1:0] field     = offset_addr[3:2];
   wire       channel_w = write && is_channel && offset_addr[4] == 1'b0 && word;
   wire       trip_w    = write && is_trip && word;
@@ -118,14 +120,13 @@ module kh_dac_block #(
 
   always_comb begin
     copy_data = wdata_q[25:0];
-    if (is_trip) copy_data[25:8] = '0;
-    else if (field == 2'd0) copy_data[25:8] = '0;
-    else if (field == 2'd3) copy_data[25:14] = '0;
+    if (is_trip ? !field[1] : field == 2'd0) copy_data[25:8] = '0;
+    else if (!is_trip && field == 2'd3) copy_data[25:14] = '0;
     if (is_trip && field == 2'd0) copy_data[7:5] = '0;
   end
 
   always_ff @(posedge clk) begin
-    if (channel_w || trip_w && !field[1]) copy[{offset_addr[10], offset_addr[8:2]}] <= copy_data;
+    if (channel_w || trip_w) copy[{offset_addr[10], offset_addr[8:2]}] <= copy_data;
     copy_read <= copy[{bus_addr[10], bus_addr[8:2]}];
   end
 
@@ -141,10 +142,8 @@ module kh_dac_block #(
       if (trip_w) trip_written[trip_number][field] <= 1'b1;
     end
 
-  // Read-back. The trip limits live in the trip unit, whose compare gives way
-  // to a bus read. The channel's written flags and last code are selected from
+  // Read-back. The written flags and the channel's last code are selected from
   // the bus port, like the copies, so the read-back starts from registers.
-  logic [25:0] channel_value, trip_value, read_upper, read_lower;
   logic        channel_set, trip_set;
   logic [13:0] code_read;
 
@@ -154,9 +153,6 @@ module kh_dac_block #(
     code_read   <= 32'(bus_addr[8:5]) < CHANNELS ? last_code[bus_addr[8:5]] : '0;
   end
 
-  assign channel_value = copy_read;
-  assign trip_value    = !field[1] ? copy_read : field[0] ? read_lower : read_upper;
-
   always_ff @(posedge clk or posedge rst_ctl)
     if (rst_ctl) begin
       bus_ack   <= 1'b0;
@@ -165,11 +161,11 @@ module kh_dac_block #(
       bus_ack   <= req_q;
       bus_rdata <= '0;
       if (req_q && !we_q && is_channel && word) begin
-        if (offset_addr[4] == 1'b0 && channel_set) bus_rdata <= 32'(channel_value);
+        if (offset_addr[4] == 1'b0 && channel_set) bus_rdata <= 32'(copy_read);
         if (offset_addr[4:2] == 3'd4) bus_rdata <= 32'(code_read);
       end
       if (req_q && !we_q && is_trip && word && trip_set)
-        bus_rdata <= 32'(trip_value);
+        bus_rdata <= 32'(copy_read);
     end
 
   assign bus_err = 1'b0;
@@ -248,8 +244,6 @@ module kh_dac_block #(
       .write_upper(trip_w && field == 2'd2), .write_lower(trip_w && field == 2'd3),
       .write_trip(trip_number), .write_data(wdata_arith),
       .limit_set(limit_set),
-      .read_request(req_q && !we_q && is_trip), .read_trip(trip_number),
-      .read_upper(read_upper), .read_lower(read_lower),
       .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
       .trip(trip)
   );

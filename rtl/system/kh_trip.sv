@@ -3,8 +3,7 @@
 // RAM, each trip notes the stream and RAM slot of its signal's last value, and
 // one engine picks a trip per cycle, fetches and keeps its value three cycles
 // later and compares it with the trip's limits in the cycle after. A limit
-// write, a control reset and a fetch that lost the limit RAM to a bus read
-// queue the trip's kept value again.
+// write and a control reset queue the trip's kept value again.
 module kh_trip #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -22,10 +21,6 @@ module kh_trip #(
     input  logic [2:0]              write_trip,
     input  logic [25:0]             write_data,
     input  logic [7:0][1:0]         limit_set,
-    input  logic                    read_request,
-    input  logic [2:0]              read_trip,
-    output logic [25:0]             read_upper,
-    output logic [25:0]             read_lower,
 
     input  logic [CORES*STREAMS-1:0]       res_valid,
     input  logic [CORES*STREAMS-1:0][5:0]  res_index,
@@ -166,7 +161,8 @@ module kh_trip #(
   always_ff @(posedge clk)
     if (fetch_valid && fetch_fresh) kept[fetch_trip] <= fetched;
 
-  // Limits, shared with the register read-back
+  // Limits, read by the compare alone. The register read-back takes its own
+  // copy from the block's settings RAM.
   logic [25:0] upper [TRIPS];
   logic [25:0] lower [TRIPS];
 
@@ -181,11 +177,8 @@ module kh_trip #(
   logic [25:0]       compare_value, compare_upper, compare_lower;
   logic [TRIPS-1:0]  outside;
 
-  wire [2:0] limit_trip = read_request ? read_trip : fetch_trip;
-  wire       lost       = fetch_valid && read_request;
-
-  assign read_upper = upper[limit_trip];
-  assign read_lower = lower[limit_trip];
+  wire [25:0] limit_upper = upper[fetch_trip];
+  wire [25:0] limit_lower = lower[fetch_trip];
 
   // The configuration reset clears the written flags without a write
   logic [7:0][1:0] limit_set_last;
@@ -199,10 +192,10 @@ module kh_trip #(
     fetch_set          = limit_set[fetch_trip];
     compare_trip       <= fetch_trip;
     compare_value      <= cleared(value);
-    compare_upper      <= read_upper;
-    compare_lower      <= read_lower;
-    compare_upper_zero <= !fetch_set[0] || read_upper[24:17] == 0;
-    compare_lower_zero <= !fetch_set[1] || read_lower[24:17] == 0;
+    compare_upper      <= limit_upper;
+    compare_lower      <= limit_lower;
+    compare_upper_zero <= !fetch_set[0] || limit_upper[24:17] == 0;
+    compare_lower_zero <= !fetch_set[1] || limit_lower[24:17] == 0;
   end
 
   wire above_upper = compare_upper_zero ? !compare_value[25] && compare_value != 0 : above(compare_value, compare_upper);
@@ -225,7 +218,7 @@ module kh_trip #(
       address_valid <= pick;
       ram_valid     <= address_valid;
       fetch_valid   <= ram_valid;
-      compare_valid <= fetch_valid && !lost;
+      compare_valid <= fetch_valid;
       served <= (round_over ? '0 : served) | taken;
 
       for (int t = 0; t < TRIPS; t++) begin
@@ -237,8 +230,7 @@ module kh_trip #(
           fresh[t] <= 1'b0;
         end
 
-        if ((write_upper || write_lower) && write_trip == 3'(t) || lost && fetch_trip == 3'(t)
-            || limit_set[t] != limit_set_last[t])
+        if ((write_upper || write_lower) && write_trip == 3'(t) || limit_set[t] != limit_set_last[t])
           recheck[t] <= 1'b1;
         else if (taken[t])
           recheck[t] <= 1'b0;
