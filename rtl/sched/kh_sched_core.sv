@@ -1691,9 +1691,16 @@ module kh_sched_core
 
     // A running core takes every step_start once the step before has ended
     // and its commit is done, which needs the program to end three cycles
-    // before the next step_start
+    // before the next step_start. The check keeps the terms of go_ready other
+    // than the end of the step, because after a load and run no step starts
+    // until the load, the refresh and the prologue are over.
+    logic start_due;
     always_ff @(posedge clk)
-        if (step_start && running && !in_step && !pro_busy && !halt_all && !go)
+        start_due <= (in_step || seq_on || seq_primed) && !pro_busy && !loading && !refreshing && !refresh_write &&
+                     !clearing && !rst_ctl && !rst_cfg;
+
+    always_ff @(posedge clk)
+        if (step_start && running && start_due && !in_step && !pro_busy && !loading && !halt_all && !go)
             $error("kh_sched_core: step_start less than three cycles after the end of the step before");
 
     // rcp is used only from det G + 8, the page's rule, although the
@@ -1738,7 +1745,7 @@ module kh_sched_core
             32'(copy_operand) > 1 || (op_pick && sine_valid))
             $error("kh_sched_core: two operand-store writes in one cycle");
         if (32'(nr_rounded && (nr_kind == N_DW || nr_kind == N_SOURCE)) + 32'(l_out_valid && lr_st_en) +
-            32'(load_write) > 1)
+            32'(load_write) + 32'(refresh_write) > 1)
             $error("kh_sched_core: two state-store writes in one cycle");
     end
 
