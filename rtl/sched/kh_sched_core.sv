@@ -1263,11 +1263,12 @@ module kh_sched_core
     assign commit = finish_q && fault_q == '0;
 
     // The conditions of a step start other than step_start itself are taken a
-    // cycle ahead
+    // cycle ahead. A load written in the cycle before step_start clears
+    // seq_primed only a cycle later, so the load itself keeps go_ready low.
     logic go_ready;
     always_ff @(posedge clk)
-        go_ready <= !in_step && !pro_busy && seq_primed && !seq_on && !loading && !clearing && !finish &&
-                    !finish_q && !rst_ctl && !rst_cfg;
+        go_ready <= !in_step && !pro_busy && seq_primed && !seq_on && !loading && !load_start && !clearing &&
+                    !finish && !finish_q && !rst_ctl && !rst_cfg;
     assign go = step_start && running && go_ready && !halt_all;
 
     assign store_commit = commit;
