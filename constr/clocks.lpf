@@ -3,8 +3,10 @@
 # osc: board oscillator
 FREQUENCY PORT "osc_25m" 25.0 MHZ;
 
-# solver: PLL A CLKOS. The DAC pad clock (clk_dac) behind the clock select
-# inherits this constraint from its CLK0 input.
+# solver: PLL A CLKOS. The DAC pad clock (clk_dac) comes from it through the
+# DCSC, which nextpnr does not time through, so no constraint reaches clk_dac
+# and nextpnr reports the paths into the DAC I/O registers as crossings only.
+# flow/report.py bounds them by this period and checks their hold.
 FREQUENCY NET "clk_solver" 93.75 MHZ;
 
 # sdram: PLL B CLKOS2, and CLKOS3 for the SDRAM clock pin

@@ -3,13 +3,18 @@
 FLOW_BUILD := $(BUILD)/flow
 FLOW_SOURCES := $(sort $(wildcard rtl/*/*.sv rtl/top/sim/*.sv))
 FLOW_LPF := constr/kinglet.lpf constr/clocks.lpf
+FLOW_REPORT_ARGS := $(addprefix --lpf ,$(FLOW_LPF)) --crossings doc/system.rst
 FLOW_DEVICE := --85k --package CABGA756 --speed 8
 PNR_SEED := 1
 PNR_OTHER_SEEDS := 2 3 4
 
-.PHONY: synth pack-check full pnr-seeds
-TEST_TARGETS += pack-check
+.PHONY: synth pack-check full pnr-seeds test-report
+TEST_TARGETS += pack-check test-report
 FULL_TARGETS += full
+
+# The report check on hand-written timing cases and planted faults
+test-report:
+	$(PYTHON) flow/test_report.py
 
 # Synthesis, redone when the content of its inputs changes. The stamp is
 # rewritten only when the hash differs, so a source edited while a synthesis
@@ -83,19 +88,23 @@ $(SYSTEM_BUILD)/kinglet.json: $(FLOW_SOURCES) flow/synth.tcl flow/standin/kh_sch
 
 system-pnr: $(SYSTEM_BUILD)/kinglet.json
 	@mkdir -p $(SYSTEM_BUILD)/seed-$(PNR_SEED)
-	-/usr/bin/time -f "%e s" -o $(SYSTEM_BUILD)/seed-$(PNR_SEED)/time nextpnr-ecp5 $(FLOW_DEVICE) --json $< \
+	/usr/bin/time -f "%e s" -o $(SYSTEM_BUILD)/seed-$(PNR_SEED)/time nextpnr-ecp5 $(FLOW_DEVICE) --json $< \
 	    $(addprefix --lpf ,$(FLOW_LPF)) --seed $(PNR_SEED) --placer static \
 	    --report $(SYSTEM_BUILD)/seed-$(PNR_SEED)/report.json --detailed-timing-report \
-	    --placed-svg $(SYSTEM_BUILD)/seed-$(PNR_SEED)/placed.svg -q -l $(SYSTEM_BUILD)/seed-$(PNR_SEED)/pnr.log
-	$(PYTHON) flow/report.py $(SYSTEM_BUILD)/seed-$(PNR_SEED)/report.json $(SYSTEM_BUILD)/seed-$(PNR_SEED)/pnr.log \
-	    $(addprefix --lpf ,$(FLOW_LPF)) | tee $(SYSTEM_BUILD)/seed-$(PNR_SEED)/summary.txt
+	    --placed-svg $(SYSTEM_BUILD)/seed-$(PNR_SEED)/placed.svg -q -l $(SYSTEM_BUILD)/seed-$(PNR_SEED)/pnr.log; \
+	    echo $$? > $(SYSTEM_BUILD)/seed-$(PNR_SEED)/status
+	@set -o pipefail; $(PYTHON) flow/report.py $(SYSTEM_BUILD)/seed-$(PNR_SEED)/report.json \
+	    $(SYSTEM_BUILD)/seed-$(PNR_SEED)/pnr.log $(FLOW_REPORT_ARGS) | tee $(SYSTEM_BUILD)/seed-$(PNR_SEED)/summary.txt
+	@[ "$$(cat $(SYSTEM_BUILD)/seed-$(PNR_SEED)/status)" = 0 ] || \
+	    { echo "system-pnr: FAIL, nextpnr exit $$(cat $(SYSTEM_BUILD)/seed-$(PNR_SEED)/status)"; exit 1; }
+	@echo "system-pnr: passed"
 
 full: pnr-seeds
 	@set -e -o pipefail; rm -f $(FLOW_BUILD)/passed.tmp; for seed in $(PNR_SEED) $(PNR_OTHER_SEEDS); do \
 	    dir=$(FLOW_BUILD)/seed-$$seed; \
 	    echo "== seed $$seed: nextpnr exit $$(cat $$dir/status), $$(cat $$dir/time)"; \
 	    grep -q "^Info: Routing complete" $$dir/pnr.log || { echo "seed $$seed: FAIL, the route did not complete"; continue; }; \
-	    if $(PYTHON) flow/report.py $$dir/report.json $$dir/pnr.log $(addprefix --lpf ,$(FLOW_LPF)) \
+	    if $(PYTHON) flow/report.py $$dir/report.json $$dir/pnr.log $(FLOW_REPORT_ARGS) \
 	        | tee $$dir/summary.txt && [ "$$(cat $$dir/status)" = 0 ]; then \
 	        echo $$seed >> $(FLOW_BUILD)/passed.tmp; fi; \
 	done; \
