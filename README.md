@@ -113,7 +113,7 @@ Each figure names the record and commit it comes from.
 | Whole design, packed | met | 66,151 logic cells, 79 % of the device, 40 % of the flip-flops, 193 of 208 EBR, 144 of 156 multipliers (69,321 and 82 % at 5c0e932, 81 % at 9c716b9, 93 % at d2598c0, 121 % at 0a828b6) | `nextpnr-ecp5 --pack-only` as in `make pack-check`, `runs/top-full-6.md`, df04889 |
 | Whole design, placed and routed | routed, solver missed | timing-driven placement, router1, all four seeds complete, no hold violation: solver 76.80, 74.46, 75.63 and 76.85 MHz against 93.75; eth_rx 139.26, 103.41, 140.35, 137.97; eth_tx 144.93, 150.31, 135.06, 140.08; sdram 130.72, 114.59, 131.39, 110.24; osc 147.86 and up. Seeds 1, 3 and 4 meet every clock but the solver, seed 2 also misses eth_rx. This has the shared DAC pipeline; the per-channel block came later and is not routed (48.51 to 55.56 MHz at 07c0ee5 without timing-driven placement) | `make pnr-seeds`, `runs/top-full-7.md`, 6633f0c |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
-| Clock crossings bounded in the routed delays | met on the routed seeds | worst routed path between internal domains 2.20 ns on seed 1 and at most 2.45 ns on any seed, each below one period of its destination clock; the pin inputs enter through their synchronizers | `flow/report.py`, `runs/top-full-7.md`, 6633f0c |
+| Clock crossings bounded in the routed delays | missed | The solver paths into the DAC I/O registers (`clk_dac`, the solver clock behind the DCSC, which nextpnr times as a clock of its own) took 10.92 ns on seed 1 of the full design with the shared DAC pipeline, against the 10.67 ns solver period with no credit for the DCSC. With stand-in cores they take 10.35 ns, and their earliest arrival is 1.99 ns against the 1.26 ns of assumed DCSC delay and register hold. The crossings of the system page's table route in 0.95 to 3.46 ns with stand-in cores (2.45 ns at most on the full design), each within one period of its destination clock. The osc domain into sdram and eth_tx (the PLL B reset hold) and the trip outputs from the solver and osc domains are not in that table and fail as unlisted. | `flow/report.py` in `make full` and `make system-pnr`, which fail on a miss; `runs/top-full-7.md` at 6633f0c, `make system-pnr` at 241fae1 |
 | DAC block size | missed | 16,847 logic cells and 12 multipliers at two streams (20,246 at five) with a code pipeline per channel, against about 1,800 cells in the customer's table; the bit-exact code arithmetic takes 972 cells a channel (5,048 and 3 multipliers with the shared pipeline at a4baa6e) | `make dac-area`, `runs/dac-channels.md`, 14b1e11 |
 | DAC block out of context | partly met | 127.0, 128.1, 125.0 and 123.9 MHz at two streams, 120.2 to 124.2 at five, against 125 | `make dac-ooc`, `runs/dac-channels.md`, 14b1e11 |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
