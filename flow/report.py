@@ -364,7 +364,7 @@ def main():
         print()
         check_selects(report, crossings, selected, domains, failures)
     except (KeyError, IndexError, TypeError, ValueError, ReportError) as error:
-        failures.append(f"crossings not checked: {error!r}")
+        failures.append(f"crossings not checked, {type(error).__name__}: {error}")
 
     # Utilization
     print()
