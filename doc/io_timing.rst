@@ -1,13 +1,15 @@
 External interface timing
 =========================
 
-Every external pin of the device is registered in its own I/O cell: the
+Every pin of the four timed interfaces is registered in its own I/O cell: the
 SDRAM lines in ``OFS1P3``/``IFS1P3`` registers, the RGMII lines in
 ``ODDRX1F`` and ``IDDRX1F`` cells, the DAC buses in ``ODDRX1F`` cells and
 the gate inputs in ``IFS1P3DX`` registers. No logic sits between a register
 and its pad, so the timing at a pin is the I/O cell's clock-to-output or setup
 and hold, the pad buffer and the arrival of the cell's clock, whatever the
-placement. nextpnr times the fabric paths into and out of these cells, but
+placement. The trip lines are the OR of a solver and an osc register, so they
+leave through a fabric LUT rather than an I/O register. They are levels that a
+controller samples, with no timing budget of their own. nextpnr times the fabric paths into and out of these cells, but
 its ECP5 model stops at the I/O cell and gives the primary clock networks no
 insertion delay. We therefore take the cell and pad figures from the Project
 Trellis database, the fabric figures from the routed design, and assume the

@@ -165,6 +165,16 @@ Clock crossings
      - solver
      - lock, supervision faults
      - two-stage synchronizers
+   * - osc
+     - sdram, eth_tx
+     - PLL B reset
+     - asserted at once, released through a two-stage reset synchronizer in
+       the destination domain
+   * - solver, osc
+     - trip pins
+     - trip lines
+     - a register in each domain, ORed into the pad, so either domain alone
+       can drive a line high
    * - PHY
      - solver
      - interrupt (``phy_int_n``)
