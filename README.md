@@ -114,7 +114,7 @@ Each figure names the record and commit it comes from.
 | Whole design, packed | met | 66,151 logic cells, 79 % of the device, 40 % of the flip-flops, 193 of 208 EBR, 144 of 156 multipliers (69,321 and 82 % at 5c0e932, 81 % at 9c716b9, 93 % at d2598c0, 121 % at 0a828b6) | `nextpnr-ecp5 --pack-only` as in `make pack-check`, `runs/top-full-6.md`, df04889 |
 | Whole design, placed and routed | routed, solver missed | timing-driven placement, router1, all four seeds complete, no hold violation: solver 76.80, 74.46, 75.63 and 76.85 MHz against 93.75; eth_rx 139.26, 103.41, 140.35, 137.97; eth_tx 144.93, 150.31, 135.06, 140.08; sdram 130.72, 114.59, 131.39, 110.24; osc 147.86 and up. Seeds 1, 3 and 4 meet every clock but the solver, seed 2 also misses eth_rx. This has the shared DAC pipeline; the per-channel block came later and is not routed (48.51 to 55.56 MHz at 07c0ee5 without timing-driven placement) | `make pnr-seeds`, `runs/top-full-7.md`, 6633f0c |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
-| Clock crossings bounded in the routed delays | missed | The solver paths into the DAC I/O registers (`clk_dac`, the solver clock behind the DCSC, which nextpnr times as a clock of its own) took 10.92 ns on seed 1 of the full design with the shared DAC pipeline, against the 10.67 ns solver period with no credit for the DCSC. With stand-in cores they take 10.35 ns, and their earliest arrival is 1.99 ns against the 1.26 ns of assumed DCSC delay and register hold. The crossings of the system page's table route in 0.95 to 3.46 ns with stand-in cores (2.45 ns at most on the full design), each within one period of its destination clock. The osc domain into sdram and eth_tx (the PLL B reset hold) and the trip outputs from the solver and osc domains are not in that table and fail as unlisted. | `flow/report.py` in `make full` and `make system-pnr`, which fail on a miss; `runs/top-full-7.md` at 6633f0c, `make system-pnr` at 241fae1 |
+| Clock crossings bounded in the routed delays | missed on the full design | every pair of the routed report bounded by one period of its destination clock, and a pair missing from the system page's crossing table fails. With stand-in cores every pair passes, the solver paths into the DAC I/O registers (`clk_dac`, behind the DCSC) at 10.35 ns against the 10.67 ns solver period with no credit for the DCSC, hold 1.99 ns against an assumed 1.26 ns; on the full design they took 10.92 ns on seed 1 of 6633f0c, so that route fails the check | `flow/report.py` in `make full` and `make system-pnr`, `make test-report`, `runs/crossing-check.md`, 9373eab (route of f85dd83), `runs/top-full-7.md`, 6633f0c |
 | DAC block size | missed | 16,847 logic cells and 12 multipliers at two streams (20,246 at five) with a code pipeline per channel, against about 1,800 cells in the customer's table; the bit-exact code arithmetic takes 972 cells a channel (5,048 and 3 multipliers with the shared pipeline at a4baa6e) | `make dac-area`, `runs/dac-channels.md`, 14b1e11 |
 | DAC block out of context | partly met | 127.0, 128.1, 125.0 and 123.9 MHz at two streams, 120.2 to 124.2 at five, against 125 | `make dac-ooc`, `runs/dac-channels.md`, 14b1e11 |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
@@ -126,6 +126,10 @@ Each figure names the record and commit it comes from.
 | PLL A lock loss | met | trips in 124 ns, last DAC at its safe code in 304 ns, reset held 1,027 osc cycles after lock | `runs/tb-top.md`, 62bad0b |
 | PLL A lock loss and resume with the scheduled core | met | every abandoned step is the one in flight, DAC codes equal to the model after the resume | `make test-tb-top-resume`, `runs/core-third.md` |
 | Relock as a device reset, late faults (design review C5, C6) | met | a resume retried across a PLL A loss is refused with the boot count advanced, a resume after a solver clock loss is refused until a CRC scan is read; a parity error and overflows in a history row put the core's DACs at their safe codes in 784 to 805 ns with the stored state unchanged; message model 4,398,399 states, two failing variants | `make test-tb-top-relock`, `make model`, `runs/relock-c5-c6.md`, 6dfcf00 |
+| Safe codes through a PLL A loss during a safe-code copy | met | every DAC write at the pins carries its safe code through the outage with the control reset at each osc cycle 0 to 7 after the copy starts (code 0 on all twelve channels at cycles 0 and 1 before the mend) | `make test-tb-top-meet` (`safe_transfer`), `runs/fault-mends.md`, 7e09a80 |
+| Register accesses within the bus timeout | met | a configuration read during a CRC scan refused at once (status 1 in about 2 us), no stray acknowledge in 84 block reads over six scans; every block acknowledges within 262 cycles against 1,024; the fan-out drops late acknowledges | `make test-tb-top-meet` (`scan_read`), `make test-tb-regbus`, `make test-tb-sched`, `runs/fault-mends.md`, 395cd67 |
+| Trip bound with bus reads of the limits | met | 1,707 values in 378 rounds with back-to-back and placed limit reads, none over the rule's bound, worst 15 cycles (21 before the mend) | `make tbu-dac tbu-dac-s2`, `runs/fault-mends.md`, 8bad44b |
+| Load and run in one write | met | four images, the write at all 90 phases of the step, every step bit for bit, the core's checks on | `make test-tb-sched` (`load_run`), `runs/fault-mends.md`, 47b2422 |
 | Whole-design netlist, top-level smoke test | met | the packed netlist loads the forced converter over RGMII and runs 300 steps, 1,830 DAC writes equal to the model; a stuck DAC bit is caught | `make tb-netlist-top`, `runs/netlist-top.md`, 0753dbd, passed again on the RTL of 2c3d24b |
 | Four-state run after reset | met | no control output unknown after its domain's reset (Icarus on the packed netlist, 90 us); a register without reset is caught | `make tb-fourstate`, `runs/netlist-top.md`, 166dac7 |
 | Rates, full-length Verilator run | met | one lap of the 64 MB ring, 1,060,015 records with none dropped, capture 66.7 MB/s, readout 111.3 MB/s (104.2 in the slowest 10 ms), SDRAM busy 52.4 % against 70 %, overwritten flags only on the deliberate fall-behind, 28.3 M record words equal to the model including a faulted step | `make rate-run`, `runs/rate-run.md`, b6435fd |
@@ -151,6 +155,11 @@ Each figure names the record and commit it comes from.
 | Capture after a fault clear | When a faulted core is cleared but left halted, the capture page and the RTL keep the NaN marks in its records until the core presents its signals again, while the model returns the values from before the fault, and the trip lines drop within the step of the clear where the model moves them at its next step (`runs/rate-run.md`). The rate run clears and resumes in one write. |
 | Floorplan of the block RAM rows | The per-row block RAM table of design review C4 is not written: the cores keep vertical bands, and Ethernet is placed beside its block RAMs in row 82, far from its pins (`runs/top-full-7.md`). |
 | External interface budgets | The pin budgets of the SDRAM, RGMII, DAC and gate interfaces (`doc/io_timing.rst`, `make io-budget` on the seed-1 route of 07c0ee5) rest on the Trellis cell figures and on assumed clock skews, board delays and part figures. RGMII transmit has 0.1 ns of margin either side, and receive works with a PHY whose receive delay is on only while the `rgmii_rxc` insertion delay is below 0.90 ns, which nothing measures yet. The solver path into the DAC I/O cells took 13.52 ns against 10.67 on that route and 10.92 ns on seed 1 of `runs/top-full-7.md` (9.50 to 10.13 on seeds 2 to 4). |
+| Solver path into the DAC I/O registers | The DAC data leave `kh_dac_bus` without a register, built from `safe_state` through up to six LUTs, and the fallback multiplexer in front of each I/O register is placed far from its pad. The path took 10.92 ns against the 10.67 ns solver period on seed 1 of `runs/top-full-7.md` (6633f0c), so `make full` now fails on it; with stand-in cores it takes 10.35 ns (`runs/crossing-check.md`). The `DCSC` delay (1.0 ns) and the I/O register hold (0.258 ns) in its hold check are assumed, since the Trellis database has neither. A registered copy of `safe_state` for each bus is the proposed change; it is not built. |
+| Undefined bits in the model | The bit-exact model keeps all 32 bits of `CONFIG`, `SWITCH`, `GTERM`, `N_INIT` and `SOURCE` +0 and takes `CONFIG`, `SWITCH` and `GTERM` into its CRC as written, where the RTL reads undefined bits as zero and leaves them out of the CRC. A host that writes undefined bits sees other read-backs and another CRC from the model. The top-level bench compares `SWITCH` on its defined bits only. |
+| Requests that meet, untested rows | A `SELECT` write that moves a channel to another core, or that meets its channel's owed write, has its outcome on the interface page, worked out from the RTL and a sweep of 867 cases with a throwaway bench, but no committed test. The top-level bench accepts a `STEP_COUNT` read one step behind the model, because a read near `step_start` races the model's step count. |
+| Safe mirror during an outage | The mirror's solver side runs on the untrusted solver clock during an outage; every state of its handshake is legal, but a runt edge while a change is pending could corrupt one copy. The argument that a configuration reset cannot tear the osc side's copy rests on the reset's asynchronous path staying below one osc period (40 ns), which the routed timing does not check. |
+| Timing after this round's mends | The trip mend moved the DAC block at five streams from 120.15 to 113.01 MHz on seed 1 out of context (124.18, 126.49 and 124.42 on seeds 2 to 4); the new worst path is the unchanged trip compare. The register fan-out's request side has one LUT level more. Neither the whole design nor the core alone was placed and routed after these changes. |
 | Conduction-loss accumulation | The later change is not started. |
 
 ## Package notes
