@@ -202,7 +202,8 @@ start any core. The device comes out of
 power-on and out of the reset command in the safe state, with the command
 cause set (and at power-on the PLL A and clock monitor causes too), so the
 host must leave it explicitly. The PLL A and clock monitor causes are held in
-the osc domain, so they survive the solver reset that a lock loss brings. A
+the osc domain, so they survive the solver reset that a lock loss brings, and
+the reset command leaves them latched as well. A
 write to ``HEARTBEAT_STEPS`` also restarts the heartbeat timer.
 
 Core block

@@ -445,7 +445,9 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
        must have been initialized again and be reported ready within 250 us.
        The solver reset command must reset solver control and configuration,
        the first request after it must be answered as stale, the boot count
-       must move on by one, and every register but ``CRC`` must read zero
+       must move on by one, and every register but ``CRC`` must read zero.
+       The command must bring the osc domain no clear of the latched PLL A
+       and clock monitor causes
    * - ``pll_lock``
      - forced converter in all three cores, halted, with nonzero initial
        values loaded, DAC channels, safe codes and trips set up. PLL A lock

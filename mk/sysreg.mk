@@ -1,5 +1,5 @@
-# Heartbeat and safe-state requests that meet in one cycle, on the system registers, and two
-# planted copies that the test must catch
+# Heartbeat and safe-state requests that meet in one cycle and the clear toggle across a
+# configuration reset, on the system registers, and three planted copies that the test must catch
 
 SYSREG_BUILD := $(BUILD)/sysreg
 SYSREG_RTL := rtl/system/kh_sync.sv rtl/system/kh_mdio.sv rtl/system/kh_sysreg.sv
@@ -33,4 +33,5 @@ test-tb-sysreg: $(SYSREG_BUILD)/obj/Vsysreg_tb
 	@! grep -q "FAIL" $(SYSREG_BUILD)/run.log && grep -q "^sysreg_tb: passed" $(SYSREG_BUILD)/run.log || { echo "test-tb-sysreg: FAIL"; exit 1; }
 	$(call sysreg_plant,early,s/(heartbeat_timer >= heartbeat_limit)/(heartbeat_timer + 1 >= heartbeat_limit)/)
 	$(call sysreg_plant,leave_wins,s/if (enter) cause_command <= 1.b1;/if (enter \&\& !leave) cause_command <= 1'"'"'b1;/)
+	$(call sysreg_plant,toggle_reset,s/if (!rst_cfg && !rst_ctl && leave && !live)/if (rst_cfg) clear_toggle <= 0; else if (!rst_ctl \&\& leave \&\& !live)/)
 	@echo "test-tb-sysreg: passed, planted faults caught"

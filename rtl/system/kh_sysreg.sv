@@ -113,20 +113,29 @@ module kh_sysreg (
       cause_rx        <= 1'b0;
       cause_pll_b     <= 1'b0;
       cause_command   <= 1'b1;
-      cause_clear     <= 1'b0;
     end else if (!rst_ctl) begin
       if (leave && !live) begin
         cause_heartbeat <= 1'b0;
         cause_rx        <= 1'b0;
         cause_pll_b     <= 1'b0;
         cause_command   <= 1'b0;
-        cause_clear     <= !cause_clear;
       end
       if (heartbeat_lost) cause_heartbeat <= 1'b1;
       if (rx_lost) cause_rx <= 1'b1;
       if (!pll_b_sync) cause_pll_b <= 1'b1;
       if (enter) cause_command <= 1'b1;
     end
+
+  // Clear toggle to the osc side
+  // The toggle has a power-on value and no reset, because the osc side takes
+  // every change for a clear. A configuration reset that took it back to 0
+  // would clear the PLL A and clock monitor causes without a leave.
+  logic clear_toggle = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_cfg && !rst_ctl && leave && !live) clear_toggle <= !clear_toggle;
+
+  assign cause_clear = clear_toggle;
 
   wire [5:0] causes = {monitor_sticky_sync, cause_command, cause_pll_b, pll_a_sticky_sync,
                        cause_rx, cause_heartbeat};

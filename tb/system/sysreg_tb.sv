@@ -1,4 +1,4 @@
-// Heartbeat and safe-state requests that meet in one cycle
+// Heartbeat and safe-state requests that meet in one cycle, and the clear toggle across a configuration reset
 `timescale 1ns/1ps
 
 module sysreg_tb;
@@ -139,6 +139,24 @@ module sysreg_tb;
     // Enter and leave in one write: enter wins
     write_in_cycle(CONTROL, 32'h3, 1'b0);
     expect_status("enter and leave in one write", 1'b1, 6'h10);
+
+    // A configuration reset, as the reset command gives it, with the clear toggle at 1. The
+    // osc side takes every change of the toggle for a clear, so the reset must leave it alone.
+    write_in_cycle(CONTROL, 32'h2, 1'b0);
+    if (cause_clear !== 1'b1) write_in_cycle(CONTROL, 32'h2, 1'b0);
+    if (cause_clear !== 1'b1) fail("no leave moved the clear toggle to 1");
+    @(posedge clk);
+    rst_cfg <= 1'b1;
+    rst_ctl <= 1'b1;
+    repeat (16) @(posedge clk);
+    rst_cfg <= 1'b0;
+    rst_ctl <= 1'b0;
+    repeat (16) @(posedge clk);
+    if (cause_clear !== 1'b1) fail($sformatf("clear toggle %b after the configuration reset, was 1", cause_clear));
+    expect_status("after the configuration reset", 1'b1, 6'h10);
+    write_in_cycle(CONTROL, 32'h2, 1'b0);
+    if (cause_clear !== 1'b0) fail("a leave after the configuration reset did not move the clear toggle");
+    expect_status("leave after the configuration reset", 1'b0, 6'h00);
 
     if (errors == 0) $display("sysreg_tb: passed");
     $finish;

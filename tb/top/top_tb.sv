@@ -515,6 +515,10 @@ module top_tb;
   always @(posedge dut.rst_eth_tx) reset_edges[3]++;
   always @(posedge dut.rst_eth_rx) reset_edges[4]++;
 
+  // Clears that the osc side takes from the cause clear toggle
+  int cause_clears = 0;
+  always @(posedge dut.clk_osc) if (dut.supervisor.clear_level != dut.supervisor.clear_last) cause_clears++;
+
   task automatic resets_check(input string cause, input int earlier [5], input bit [4:0] must, input bit [4:0] may);
     string names [5] = '{"solver control", "solver configuration", "sdram", "eth_tx", "eth_rx"};
     for (int d = 0; d < 5; d++) begin
@@ -1166,7 +1170,7 @@ module top_tb;
         if (crc[1] != crc[2]) tb_fail("two cores loaded with one image report different CRCs");
       end
       "resets": begin
-        int boot, length, edges [5], reply [64];
+        int boot, length, clears, edges [5], reply [64];
         longint digest_before;
         realtime released;
         if (!$value$plusargs("image0=%s", image0)) tb_fail("no +image0=");
@@ -1239,9 +1243,12 @@ module top_tb;
         if ((host_read_word(0) & 'h10) == 0) tb_fail("capture reports the SDRAM not ready 250 us after its reset");
 
         // Solver control and configuration by command: the session is gone, the boot count moves on
-        // and every register reads as zero
+        // and every register reads as zero. The clear toggle stands at 1 from the leave of the bring-up,
+        // and the command must not take it back to 0, which the osc side would see as a clear.
         edges = reset_edges;
         boot = host_boot_count();
+        clears = cause_clears;
+        if (dut.cause_clear !== 1'b1) tb_fail("the clear toggle is not at 1 before the reset command");
         host_write(SYS_CONTROL, 'h100);
         host_expect_status(-1);
         wait (reset_edges[0] != edges[0]);
@@ -1252,6 +1259,8 @@ module top_tb;
         if (host_boot_count() != boot + 1) tb_fail($sformatf("boot count %0d after the solver reset, was %0d",
                                                              host_boot_count(), boot));
         resets_check("solver reset command", edges, 5'b00011, 5'b10011);
+        if (cause_clears != clears)
+          tb_fail("the reset command cleared the PLL A and clock monitor causes held in the osc domain");
         host_digest_start();
         read_back();
         if (host_nonzero_words() != 0)

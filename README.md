@@ -39,7 +39,7 @@ the rate check and the relock and late-fault tests came since).
 | `make system-pnr` | place and route of the system units with core stand-ins |
 | `make tb-sched-long` | the four-unknown images on the scheduled core with a longer step |
 | `make io-budget` | the external interface budgets from the routed report of seed 1 |
-| `make test-tb-sysreg` | heartbeat and safe-state requests that meet in one cycle, with two planted faults |
+| `make test-tb-sysreg` | heartbeat and safe-state requests that meet in one cycle, and the clear toggle across a configuration reset, with three planted faults |
 | `make test-tb-regbus` | the register fan-out with stray, late and aborted acknowledges, with three planted faults |
 | `make tb-netlist-top`, `make tb-fourstate` | the top-level smoke test on the packed netlist (Verilator), and the four-state run of the packed netlist after reset (Icarus) |
 | `make rate-run` | one lap of the capture ring with readout streaming, about 105 minutes |
