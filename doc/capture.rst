@@ -200,9 +200,15 @@ never waits. Bits 31 to 0 carry the record's words in signal order. Bits 35 to
 32 of words 0 to 11 carry the record number, four bits each from the low end,
 word 12 carries the capture generation, and words 13 to 15 carry zero.
 
-The generation is a 4-bit Gray count that steps at every start. The sdram
-side sees it through two synchronizer stages and uses it to tell the records
-of the current capture from those of the previous one.
+The generation is a 4-bit Gray count that steps at every start and once after
+every configuration reset. The sdram side sees it through two synchronizer
+stages and uses it to tell the records of the current capture from those of
+the previous one. The count has a power-on value and no reset, because a
+clear could change up to four bits at once. The sdram side might then sample
+a torn value for a cycle and set the not-written flag of a frame formed in
+that cycle wrongly. A configuration reset therefore steps the count instead
+of clearing it, and the records from before the reset read as not written,
+as after a new start.
 
 Write count
 ~~~~~~~~~~~
@@ -520,7 +526,8 @@ Resets
        start. The readout engine gives up its request and every frame not
        yet committed, as the Ethernet page asks.
    * - solver configuration
-     - The selects, trigger settings and generation are cleared.
+     - The selects and trigger settings are cleared, and the generation
+       takes one step.
    * - eth_tx
      - The readout engine sends the frame it was building again from its
        buffer once ``ro_data_abort`` is low.
@@ -542,7 +549,7 @@ Clock crossings
    * - solver
      - sdram
      - generation
-     - 4-bit Gray count, two stages, steps only at a start
+     - 4-bit Gray count without reset, two stages
    * - sdram
      - solver
      - write count, generation, SDRAM ready (54 bits)

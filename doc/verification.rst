@@ -999,7 +999,7 @@ ratios are free and resets can be asserted between edges.
      - two directed cases on which the RTL and the pages disagree (below)
    * - ``make tbu-plant``
      - no
-     - seventeen planted faults, each of which must fail its testbench
+     - eighteen planted faults, each of which must fail its testbench
 
 Each run prints a summary line and ends with ``PASS`` or ``FAIL`` and the
 number of checks. ``TBU_FIFO_ARGS``, ``TBU_ETH_ARGS``, ``TBU_CAPTURE_ARGS``,
@@ -1121,6 +1121,15 @@ are queued, and the harness measures the readout rate from the committed
 frames (1,024 bytes of records each) while every step is still captured. The
 run then stops the capture and requires no dropped record, no lost beat and
 equal write and record counts.
+
+The harness samples the generation at every sdram edge, as the first
+synchronizer stage does, and a change in more than one bit between two edges
+fails the run. Near its end the run gives a configuration reset together with
+the control reset, as the reset command does, 45 cycles into a step of a
+streaming capture while the generation has at least two bits set. Afterwards
+``SELECT[0]`` and the write count must read zero, a frame of the capture
+before the reset must be flagged not written, and a capture started after it
+must be written and give a frame with flags 0.
 
 The ring of 2^20 records has no parameter to shrink it. ``tb/capture/ring_wrap.sv``
 therefore wires the record store, the SDRAM controller and the readout engine
@@ -1309,6 +1318,9 @@ the named symptom.
    * - ``capture_ties``
      - ``RNE24`` rounds ties up
      - record words
+   * - ``capture_generation``
+     - the configuration reset clears the generation
+     - a generation change of two bits between sdram edges
    * - ``ring_mode``
      - mode word with CAS latency 2
      - the SDRAM model's mode check

@@ -62,10 +62,10 @@ TBU_MODEL_ARITH := $(CURDIR)/model/kh_arith_c.cpp $(CURDIR)/model/arith.cpp
 TBU_CAPTURE_BIN := $(TBU_BUILD)/capture/Vkh_capture
 TBU_CAPTURE_RTL = $(sort $(wildcard rtl/capture/*.sv)) rtl/eth/kh_async_fifo.sv
 
-$(TBU_CAPTURE_BIN): mk/tb_units.mk tb/capture/capture_tb.cpp tb/capture/sdram_model.h tb/eth/sim_clocks.h \
-  $(wildcard $(TBU_CAPTURE_RTL) model/kh_arith_c.* model/arith.*)
-	$(call tbu_require,rtl/capture/kh_capture.sv rtl/eth/kh_async_fifo.sv model/kh_arith_c.h $(TBU_MODEL_ARITH))
-	$(call tbu_build,$(TBU_BUILD)/capture,kh_capture,$(TBU_CAPTURE_RTL),tb/capture/capture_tb.cpp $(TBU_MODEL_ARITH),-GSDRAM_INIT_CYCLES=200,-I$(CURDIR)/tb/capture)
+$(TBU_CAPTURE_BIN): mk/tb_units.mk tb/capture/capture_tb.cpp tb/capture/capture.vlt tb/capture/sdram_model.h \
+  tb/eth/sim_clocks.h $(wildcard $(TBU_CAPTURE_RTL) model/kh_arith_c.* model/arith.*)
+	$(call tbu_require,rtl/capture/kh_capture.sv rtl/eth/kh_async_fifo.sv model/kh_arith_c.h tb/capture/capture.vlt $(TBU_MODEL_ARITH))
+	$(call tbu_build,$(TBU_BUILD)/capture,kh_capture,tb/capture/capture.vlt $(TBU_CAPTURE_RTL),tb/capture/capture_tb.cpp $(TBU_MODEL_ARITH),-GSDRAM_INIT_CYCLES=200,-I$(CURDIR)/tb/capture)
 
 .PHONY: tbu-capture
 tbu-capture: $(TBU_CAPTURE_BIN)
@@ -210,7 +210,7 @@ TBU_eth_RTL := $(sort $(wildcard rtl/eth/*.sv))
 TBU_eth_REST := $(TBU_ETH_CPP)
 TBU_capture_TOP := kh_capture
 TBU_capture_RTL := $(TBU_CAPTURE_RTL)
-TBU_capture_REST := tb/capture/capture_tb.cpp $(TBU_MODEL_ARITH)
+TBU_capture_REST := tb/capture/capture.vlt tb/capture/capture_tb.cpp $(TBU_MODEL_ARITH)
 TBU_capture_FLAGS := -GSDRAM_INIT_CYCLES=200 -CFLAGS -I$(CURDIR)/tb/capture
 TBU_ring_TOP := ring_wrap
 TBU_ring_RTL := $(TBU_RING_RTL)
@@ -223,7 +223,7 @@ TBU_arith_TOP := arith_wrap
 TBU_arith_RTL := $(TBU_ARITH_RTL)
 TBU_arith_REST := tb/system/arith_wrap.sv tb/system/arith_tb.cpp $(TBU_MODEL_ARITH)
 
-TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready dac_written \
+TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties capture_generation ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready dac_written \
   dac_any_done dac_settings_ready dac_out_fault dac_forced dac_zero_operand
 
 TBU_PLANT_fifo_open_UNIT := fifo
@@ -245,6 +245,11 @@ TBU_PLANT_capture_ties_UNIT := capture
 TBU_PLANT_capture_ties_FILE := rtl/capture/kh_capture_slots.sv
 TBU_PLANT_capture_ties_SYMPTOM := signal [0-9]* is
 TBU_PLANT_capture_ties_SED := s/value\[11\] \&\& (value\[12\] || value\[10:0\] != .0)/value[11]/
+
+TBU_PLANT_capture_generation_UNIT := capture
+TBU_PLANT_capture_generation_FILE := rtl/capture/kh_capture_writer.sv
+TBU_PLANT_capture_generation_SYMPTOM := generation went from
+TBU_PLANT_capture_generation_SED := s/if ((cfg_reset_last \&\& !cfg_reset_flag) || (write_control/if (cfg_reset_flag) generation_count <= 0; else if ((write_control/
 
 TBU_PLANT_ring_mode_UNIT := ring
 TBU_PLANT_ring_mode_FILE := rtl/capture/kh_sdram_ctrl.sv

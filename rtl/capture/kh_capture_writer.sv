@@ -260,7 +260,6 @@ module kh_capture_writer #(
             level          <= '0;
             pre_count      <= '0;
             post_count     <= '0;
-            generation     <= '0;
         end else begin
             if (access && bus_we && !busy) begin
                 if (offset[7:6] == 2'd0) begin
@@ -276,11 +275,31 @@ module kh_capture_writer #(
                 if (offset == 8'h4C) pre_count <= bus_wdata[19:0];
                 if (offset == 8'h50) post_count <= bus_wdata[19:0];
             end
-
-            // Gray count, so the sdram side sees one bit change per start
-            if (write_control && bus_wdata[0])
-                generation <= generation ^ (4'b0001 << gray_bit(generation));
         end
+
+    // Generation
+    // A Gray count, so the sdram side sees one bit change per step. It has a
+    // power-on value and no reset, and it steps at every start and once after
+    // a configuration reset. A reset to zero could change four bits at once
+    // and reach the sdram side torn.
+    logic cfg_reset_flag;
+
+    always_ff @(posedge clk or posedge rst_cfg)
+        if (rst_cfg) cfg_reset_flag <= 1'b1;
+        else cfg_reset_flag <= 1'b0;
+
+    // verilator lint_off PROCASSINIT
+    logic [3:0] generation_count = '0;
+    logic       cfg_reset_last = 1'b0;
+    // verilator lint_on PROCASSINIT
+
+    always_ff @(posedge clk) begin
+        cfg_reset_last <= cfg_reset_flag;
+        if ((cfg_reset_last && !cfg_reset_flag) || (write_control && bus_wdata[0]))
+            generation_count <= generation_count ^ (4'b0001 << gray_bit(generation_count));
+    end
+
+    assign generation = generation_count;
 
     assign write_config  = access && bus_we && below(11'(offset), 11'h54);
     assign write_control = access && bus_we && offset == 8'h40;

@@ -7,6 +7,7 @@
 #include <set>
 
 #include "Vkh_capture.h"
+#include "Vkh_capture___024root.h"
 #include "kh_arith_c.h"
 #include "sdram_model.h"
 #include "sim_clocks.h"
@@ -66,6 +67,10 @@ public:
     std::deque<Frame> frames;
     double full_rate = 0.3;
     long frames_committed = 0, words_written = 0;
+
+    // Generation as the sdram side samples it
+    unsigned generation_seen = 0;
+    long generation_changes = 0;
 
     Bench() {
         context.reset(new VerilatedContext);
@@ -272,6 +277,15 @@ public:
         next.dq_oe = dut->sdram_dq_oe;
         memory.edge(next);
 
+        // A change between two sdram edges in more than one bit can be sampled torn
+        unsigned generation = generation_now();
+        if (generation != generation_seen) {
+            check.check(__builtin_popcount(generation ^ generation_seen) == 1,
+                        "generation went from %x to %x between two sdram edges", generation_seen, generation);
+            generation_changes++;
+        }
+        generation_seen = generation;
+
         if (dut->ro_req_take) {
             check.check(!dut->rst_sdram, "readout took a request word in an sdram reset");
             check.check(!request_words.empty(), "readout took a request word that was not offered");
@@ -298,6 +312,8 @@ public:
         dut->ro_req_data = request_words.empty() ? 0 : request_words.front();
         dut->ro_data_full = full_rate > 0 && (random() % 1000) < uint64_t(full_rate * 1000);
     }
+
+    unsigned generation_now() const { return dut->rootp->kh_capture__DOT__generation; }
 
     uint32_t access(bool write, uint32_t offset, uint32_t data, bool *error = nullptr) {
         bus_pending = true;
@@ -573,6 +589,51 @@ int main(int argc, char **argv) {
     check.check(reset_seen == 3, "%d of 3 frames around the sdram reset", reset_seen);
     printf("capture_tb: sdram reset at record %llu, %u dropped, %llu numbered\n", (unsigned long long)numbered_at_reset,
            reset_dropped, (unsigned long long)reset_numbered);
+
+    // Configuration reset together with the control reset, as the reset command gives them, 45
+    // cycles into a step of a streaming capture. The generation stands at two bits set, so a
+    // jump to zero would change two bits at once. Afterwards the selects read as zero, nothing
+    // is written in the current generation, and the records from before read as not written.
+    // The capture that follows is written and read back under its new generation.
+    while (bench.cycle % STEP != 30) bench.wait_cycles(1);
+    bench.access(true, 0x040, 1);
+    bench.wait_cycles(STEP * 40);
+    unsigned generation_before = bench.generation_now();
+    check.check(__builtin_popcount(generation_before) >= 2, "generation %x before the configuration reset, "
+                "wanted two bits set", generation_before);
+    while (bench.cycle % STEP != 45) bench.wait_cycles(1);
+    bench.dut->rst_cfg = bench.dut->rst_solver = 1;
+    bench.release(bench.solver, &bench.dut->rst_cfg, 5);
+    bench.release(bench.solver, &bench.dut->rst_solver, 5);
+    bench.wait_cycles(STEP * 2);
+    check.check(bench.access(false, 0x000, 0) == 0, "SELECT[0] not zero after the configuration reset");
+    check.check(bench.read_pair(0x060) == 0, "write count not zero after the configuration reset");
+    size_t config_frames = bench.frames.size();
+    bench.request(16, 16, 0x9100);
+    bench.wait_cycles(STEP * 10);
+    bench.access(true, 0x040, 1);
+    bench.wait_cycles(STEP * 40);
+    bench.access(true, 0x040, 2);
+    bench.wait_cycles(STEP * 4);
+    uint64_t config_written = bench.read_pair(0x060);
+    check.check(config_written >= 32, "write count %llu 40 steps into the capture after the configuration reset",
+                (unsigned long long)config_written);
+    bench.request(16, 16, 0x9102);
+    bench.wait_cycles(STEP * 10);
+    int config_seen = 0;
+    for (size_t i = config_frames; i < bench.frames.size(); i++) {
+        uint32_t frame_tag = bench.frames[i].words.empty() ? 0 : uint32_t(bench.frames[i].words[0]);
+        if (frame_tag == 0x9100) check_frame(bench, bench.frames[i], 0x9100, 16, 0, 2, "before the configuration reset");
+        if (frame_tag == 0x9102) {
+            check_frame(bench, bench.frames[i], 0x9102, 16, 0, -1, "after the configuration reset");
+            check.check(bench.frames[i].words.size() > 264 && uint32_t(bench.frames[i].words[264]) == 0,
+                        "frame after the configuration reset flagged");
+        }
+        config_seen += frame_tag == 0x9100 || frame_tag == 0x9102;
+    }
+    check.check(config_seen == 2, "%d of 2 frames around the configuration reset", config_seen);
+    printf("capture_tb: configuration reset at generation %x, %ld generation changes seen, %llu written after it\n",
+           generation_before, bench.generation_changes, (unsigned long long)config_written);
 
     // The readout rate while every step is captured must cover 100 MB/s
     check.check(rate >= 100.0, "readout at %.1f MB/s while capturing", rate);
