@@ -157,6 +157,11 @@ Clock crossings
      - osc
      - safe codes
      - four-phase handshake, static between writes
+   * - solver
+     - osc
+     - safe state, reset request, cause clear
+     - levels and a toggle through two-stage synchronizers; the toggle keeps
+       its level through the configuration reset, so only a leave moves it
    * - eth_rx, solver
      - osc, solver
      - clock activity
