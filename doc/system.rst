@@ -160,7 +160,7 @@ Clock crossings
    * - solver
      - osc
      - safe state, reset request, cause clear
-     - levels and a toggle through two-stage synchronizers; the toggle keeps
+     - levels and a toggle through two-stage synchronizers. The toggle keeps
        its level through the configuration reset, so only a leave moves it
    * - eth_rx, solver
      - osc, solver
