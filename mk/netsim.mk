@@ -72,12 +72,46 @@ tb-netlist-top-plant: $(NETSIM)/top/kinglet_probed.json tb/netlist_top/stuck_net
 	@tail -1 $(NETSIM)/top-plant/smoke.log
 	@echo "tb-netlist-top-plant: caught"
 
+# Pin record of the top-level testbench for the four-state run. Core 0 is
+# loaded over RGMII with an RC discharge and run with gates moving, and the
+# capture streams once the SDRAM is ready. The image leaves out its zero
+# writes, so that the core runs from 170 us rather than 1.9 ms. This file is
+# read before tb.mk, so the prerequisites name the sources themselves.
+NETSIM_RECORD := $(NETSIM)/record
+NETSIM_RECORD_STEPS := 20
+NETSIM_RECORD_IMAGE := $(NETSIM_RECORD)/rc_decay.image.json
+
+$(NETSIM_RECORD_IMAGE): tests/cases/rc_decay.net tb/fourstate/sparse_image.py $(wildcard host/kinglet/*.py)
+	@mkdir -p $(@D)
+	$(PYTHON) -m kinglet.compile --unadmitted $< -o $(@D)/rc_decay.full.json > $(@D)/rc_decay.log
+	$(PYTHON) tb/fourstate/sparse_image.py $(@D)/rc_decay.full.json $@
+
+$(NETSIM_RECORD)/obj/Vtop_tb: tb/fourstate/record_test.svh $(wildcard tb/top/* rtl/*/*.sv rtl/top/sim/*.sv model/*.cpp model/*.h)
+	@mkdir -p $(NETSIM_RECORD)
+	@$(TB_VERILATOR) --timing --main -o Vtop_tb --Mdir $(@D) --top-module top_tb \
+	  +define+TOP_TB_TESTS=\"record_test.svh\" -Itb/fourstate -CFLAGS "$(TB_CFLAGS) -I$(CURDIR)/tb/top" \
+	  $(TB_TOP_RTL) tb/top/sdram_model.sv tb/top/top_tb.sv $(CURDIR)/tb/top/top_dpi.cpp $(CURDIR)/tb/top/frames.cpp \
+	  $(addprefix $(CURDIR)/,$(TB_MODEL_LIB)) > $(NETSIM_RECORD)/build.log 2>&1 \
+	  || { tail -30 $(NETSIM_RECORD)/build.log; echo "fourstate record: FAIL, build"; exit 1; }
+
+# The record run compares every DAC write with the model, as the load test does
+$(NETSIM_RECORD)/pins.txt $(NETSIM_RECORD)/expect.txt &: $(NETSIM_RECORD)/obj/Vtop_tb $(NETSIM_RECORD_IMAGE) \
+  $(BUILD)/tb/cases/forced.image.json
+	@figures=$$($(PYTHON) tb/tools/doc_sdram.py doc/capture.rst) || exit 1; \
+	  $< $$figures +test=fourstate +steps=$(NETSIM_RECORD_STEPS) +image0=$(NETSIM_RECORD_IMAGE) \
+	  +stim=$(TB_TOP_CASES)/forced.stim +record=$(NETSIM_RECORD)/pins.new +expect=$(NETSIM_RECORD)/expect.new \
+	  > $(NETSIM_RECORD)/record.log 2>&1; \
+	  grep -E "ns: |DAC writes checked|^top_tb" $(NETSIM_RECORD)/record.log; \
+	  grep -q "^top_tb fourstate: PASS" $(NETSIM_RECORD)/record.log || { echo "fourstate record: FAIL"; exit 1; }
+	@mv $(NETSIM_RECORD)/pins.new $(NETSIM_RECORD)/pins.txt && mv $(NETSIM_RECORD)/expect.new $(NETSIM_RECORD)/expect.txt
+
 # Four-state run. Icarus cannot parse the RTL (unpacked array parameters,
 # inside, a part select of a function result), so it runs on the packed
 # netlist. The netlist keeps no mark of which registers have a power-on value
 # in the RTL, so the list comes from the elaborated RTL, and every other
 # flip-flop starts unknown (tb/fourstate/trellis_ff.v).
-NETSIM_FOURSTATE_ARGS := +stop=90000 +cycles=2000 +grace=4
+NETSIM_FOURSTATE_ARGS = +cycles=2000 +grace=4 +dac_needed=600 +sdram_needed=20 \
+  +replay=$(NETSIM_RECORD)/pins.txt +expect=$(NETSIM_RECORD)/expect.txt
 NETSIM_FOURSTATE_BENCH := tb/fourstate/trellis_ff.v tb/fourstate/fourstate_tb.v
 NETSIM_PRIMITIVES := EHXPLLL DCSC ODDRX1F IDDRX1F IFS1P3DX OFS1P3DX DP16KD
 
@@ -103,28 +137,32 @@ endef
 $(eval $(call netsim_fourstate_rules,$(FLOW_BUILD)/kinglet_pnr.json,.,$(NETSIM)/fourstate))
 $(eval $(call netsim_fourstate_rules,$(NETSIM)/fourstate-plant/flow/kinglet_pnr.json,$(NETSIM)/fourstate-plant/tree,$(NETSIM)/fourstate-plant))
 
-tb-fourstate: $(NETSIM)/fourstate/fourstate.vvp
+tb-fourstate: $(NETSIM)/fourstate/fourstate.vvp $(NETSIM_RECORD)/pins.txt
 	@set -o pipefail; /usr/bin/time -f "%e s" -o $(NETSIM)/fourstate/run.time vvp -n $< $(NETSIM_FOURSTATE_ARGS) \
 	  | tee $(NETSIM)/fourstate/run.log
 	@echo "run time $$(cat $(NETSIM)/fourstate/run.time)"
 	@grep -q "^fourstate: PASS" $(NETSIM)/fourstate/run.log
 
-# The fallback writer's slot counter moved into a process without reset in a
-# copy of the RTL, synthesized as the flow does. The counter then stays unknown while
-# the fallback lasts, and so do the DAC codes and strobes. The first 10 us show it.
+# kh_fdp with its output tag and overflow flag loaded every cycle and without
+# reset, as before, in a copy of the RTL synthesized as the flow does. They
+# are unknown until the first row of each unit, and the core's fault logic
+# takes them, so the run must find unknown outputs once the core runs.
 NETSIM_PLANT_TREE := $(NETSIM)/fourstate-plant/tree
+NETSIM_PLANT_SED := s/^      out_tag      <= '0;\$$/      out_tag      <= norm_tag;/; \
+  s/^      out_overflow <= 1'b0;\$$/      out_overflow <= norm_raise[carry];/; \
+  s/^    end else if (norm_valid) begin\$$/    end else begin/
 
 $(NETSIM)/fourstate-plant/flow/kinglet_pnr.json: $(FLOW_SOURCES) flow/synth.tcl flow/pnr_netlist.py
 	@rm -rf $(NETSIM_PLANT_TREE) && mkdir -p $(NETSIM_PLANT_TREE)/flow $(@D)
 	cp -r rtl $(NETSIM_PLANT_TREE)/ && cp flow/synth.tcl $(NETSIM_PLANT_TREE)/flow/
-	tb/tools/plant.sh rtl/system/kh_dac_fallback.sv $(NETSIM_PLANT_TREE)/rtl/system/kh_dac_fallback.sv \
-	  "/^      slot  <= '0;\$$/d; /^      slot <= (!fallback/d; \
-	  /^  logic \[1:0\] slot;\$$/a\  always_ff @(posedge clk) slot <= (!fallback || slot == 2'd2) ? 2'd0 : slot + 1'b1;"
+	tb/tools/plant.sh rtl/arith/kh_fdp.sv $(NETSIM_PLANT_TREE)/rtl/arith/kh_fdp.sv "$(NETSIM_PLANT_SED)"
 	cd $(NETSIM_PLANT_TREE) && FLOW_OUT=$(abspath $(@D)) yosys -q -l $(abspath $(@D))/synth.log -c flow/synth.tcl
 	$(PYTHON) flow/pnr_netlist.py $(@D)/kinglet.json $@ --expect 2
 
-tb-fourstate-plant: $(NETSIM)/fourstate-plant/fourstate.vvp
-	@vvp -n $< +stop=10000 $(NETSIM_FOURSTATE_ARGS) > $(NETSIM)/fourstate-plant/run.log; tail -6 $(NETSIM)/fourstate-plant/run.log
-	@grep -q "^  osc: .*, [1-9][0-9]* unknown" $(NETSIM)/fourstate-plant/run.log \
+tb-fourstate-plant: $(NETSIM)/fourstate-plant/fourstate.vvp $(NETSIM_RECORD)/pins.txt
+	@/usr/bin/time -f "%e s" -o $(NETSIM)/fourstate-plant/run.time vvp -n $< $(NETSIM_FOURSTATE_ARGS) \
+	  > $(NETSIM)/fourstate-plant/run.log; grep -m8 ERROR $(NETSIM)/fourstate-plant/run.log; \
+	  tail -8 $(NETSIM)/fourstate-plant/run.log; echo "run time $$(cat $(NETSIM)/fourstate-plant/run.time)"
+	@grep -q "^  [a-z_]*: .*, [1-9][0-9]* unknown" $(NETSIM)/fourstate-plant/run.log \
 	  && grep -q "^fourstate: FAIL" $(NETSIM)/fourstate-plant/run.log && echo "tb-fourstate-plant: caught" \
 	  || { echo "tb-fourstate-plant: FAIL, the planted fault was not caught"; exit 1; }

@@ -35,6 +35,19 @@ module TRELLIS_FF_FOURSTATE (input CLK, LSR, CE, DI, M, output reg Q);
 
   initial Q = START;
 
+  // A flip-flop with a reset that goes from known to unknown is named while
+  // the bench's trace count lasts, which leads from an unknown output to its
+  // cause. Flip-flops without a reset take unknown data all the time.
+  reg was_known = 1'b0, was_reset = 1'b0;
+  always @(Q) begin
+    if (Q === 1'bx && was_known && was_reset && fourstate_tb.trace_left > 0 && $realtime >= fourstate_tb.trace_from) begin
+      fourstate_tb.trace_left = fourstate_tb.trace_left - 1;
+      $display("  TRACE %0.1f ns: %m unknown", $realtime);
+    end
+    was_known = Q !== 1'bx;
+  end
+  always @(reset) if (reset === 1'b1) was_reset = 1'b1;
+
   generate
     if (SRMODE == "ASYNC") begin : g_async
       always @(posedge clock or posedge reset) Q <= next(Q);
