@@ -1006,24 +1006,16 @@ module kh_fdp #(
     carry    = increment && full;
   end
 
-  // The tag and the overflow flag feed the core's control and fault logic,
-  // so they are reset and change only with a result. The tag line behind
-  // them has no reset and is unknown until the first row.
   always_ff @(posedge clk) begin
     if (rst) out_valid <= 1'b0;
     else     out_valid <= norm_valid;
-    if (rst) begin
-      out_tag      <= '0;
-      out_overflow <= 1'b0;
-    end else if (norm_valid) begin
-      out_tag      <= norm_tag;
-      out_overflow <= norm_raise[carry];
-    end
+    out_tag      <= norm_tag;
     out_positive <= norm_positive;
     if (norm_clear[carry])
       out_value <= '0;
     else
       out_value <= {norm_negative, carry ? norm_exp_up : norm_exp, fraction};
+    out_overflow <= norm_raise[carry];
   end
 
 endmodule

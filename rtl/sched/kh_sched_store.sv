@@ -72,8 +72,12 @@ module kh_sched_store #(
             if (write_now) mem[write_phys] <= write_data;
         end
 
+        // The read register is reset, because a slot that a row leaves unused
+        // still feeds its word to the unit's multipliers. It maps to the EBR's
+        // output reset.
         always_ff @(posedge clk) begin
-            if (read_now) rdata[c] <= mem[read_phys];
+            if (rst_cfg) rdata[c] <= '0;
+            else if (read_now) rdata[c] <= mem[read_phys];
         end
 
 `ifndef SYNTHESIS
