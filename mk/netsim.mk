@@ -137,25 +137,29 @@ endef
 $(eval $(call netsim_fourstate_rules,$(FLOW_BUILD)/kinglet_pnr.json,.,$(NETSIM)/fourstate))
 $(eval $(call netsim_fourstate_rules,$(NETSIM)/fourstate-plant/flow/kinglet_pnr.json,$(NETSIM)/fourstate-plant/tree,$(NETSIM)/fourstate-plant))
 
+# A diagnostic run may add +progress, and +trace=N +trace_from=NS to name the
+# first N flip-flops with a reset that turn unknown
+NETSIM_FOURSTATE_DEBUG ?=
+
 tb-fourstate: $(NETSIM)/fourstate/fourstate.vvp $(NETSIM_RECORD)/pins.txt
 	@set -o pipefail; /usr/bin/time -f "%e s" -o $(NETSIM)/fourstate/run.time vvp -n $< $(NETSIM_FOURSTATE_ARGS) \
+	  $(NETSIM_FOURSTATE_DEBUG) \
 	  | tee $(NETSIM)/fourstate/run.log
 	@echo "run time $$(cat $(NETSIM)/fourstate/run.time)"
 	@grep -q "^fourstate: PASS" $(NETSIM)/fourstate/run.log
 
-# kh_fdp with its output tag and overflow flag loaded every cycle and without
-# reset, as before, in a copy of the RTL synthesized as the flow does. They
-# are unknown until the first row of each unit, and the core's fault logic
-# takes them, so the run must find unknown outputs once the core runs.
+# The core's halt request left out of its control reset in a copy of the
+# RTL, synthesized as the flow does. The request starts unknown and is only
+# read when the prologue or a step ends, so the fault shows once core 0 runs
+# and the run must then count unknown samples.
 NETSIM_PLANT_TREE := $(NETSIM)/fourstate-plant/tree
-NETSIM_PLANT_SED := s/^      out_tag      <= '0;\$$/      out_tag      <= norm_tag;/; \
-  s/^      out_overflow <= 1'b0;\$$/      out_overflow <= norm_raise[carry];/; \
-  s/^    end else if (norm_valid) begin\$$/    end else begin/
+NETSIM_PLANT_FILE := rtl/sched/kh_sched_core.sv
+NETSIM_PLANT_SED := /^            halt_request <= 1'b0;\$$/d
 
 $(NETSIM)/fourstate-plant/flow/kinglet_pnr.json: $(FLOW_SOURCES) flow/synth.tcl flow/pnr_netlist.py
 	@rm -rf $(NETSIM_PLANT_TREE) && mkdir -p $(NETSIM_PLANT_TREE)/flow $(@D)
 	cp -r rtl $(NETSIM_PLANT_TREE)/ && cp flow/synth.tcl $(NETSIM_PLANT_TREE)/flow/
-	tb/tools/plant.sh rtl/arith/kh_fdp.sv $(NETSIM_PLANT_TREE)/rtl/arith/kh_fdp.sv "$(NETSIM_PLANT_SED)"
+	tb/tools/plant.sh $(NETSIM_PLANT_FILE) $(NETSIM_PLANT_TREE)/$(NETSIM_PLANT_FILE) "$(NETSIM_PLANT_SED)"
 	cd $(NETSIM_PLANT_TREE) && FLOW_OUT=$(abspath $(@D)) yosys -q -l $(abspath $(@D))/synth.log -c flow/synth.tcl
 	$(PYTHON) flow/pnr_netlist.py $(@D)/kinglet.json $@ --expect 2
 
