@@ -7,8 +7,8 @@ NETSIM_MODELS := tb/netlist/mult18x18d.v $(addprefix rtl/top/sim/,DP16KD.sv EHXP
   tb/netlist_top/dcca.v
 NETSIM_PROBE := tb/netlist_top/probe_netlist.py
 
-.PHONY: tb-netlist-top tb-netlist-top-plant tb-fourstate tb-fourstate-plant
-FULL_TARGETS += tb-netlist-top tb-fourstate
+.PHONY: tb-netlist-top tb-netlist-top-plant tb-fourstate tb-fourstate-plant tb-fourstate-rtl
+FULL_TARGETS += tb-netlist-top tb-fourstate tb-fourstate-rtl
 
 # Smoke test on the netlist that pack-check packs. Verilator takes no
 # tristate test on a pad's T input, so the SDRAM data pads become plain
@@ -147,6 +147,24 @@ tb-fourstate: $(NETSIM)/fourstate/fourstate.vvp $(NETSIM_RECORD)/pins.txt
 	  | tee $(NETSIM)/fourstate/run.log
 	@echo "run time $$(cat $(NETSIM)/fourstate/run.time)"
 	@grep -q "^fourstate: PASS" $(NETSIM)/fourstate/run.log
+
+# The same replay on the elaborated RTL of test-tb-xcheck, in about two
+# minutes. Its registers start unknown unless the RTL declares a value, and its
+# memories start at zero, as the EBRs and LUT RAMs do. It keeps the RTL's
+# names, so it is the place to follow an unknown back to its cause.
+NETSIM_RTL := $(NETSIM)/fourstate-rtl
+
+$(NETSIM_RTL)/fourstate.vvp: $(BUILD)/tb/xcheck/kinglet_rtl.v tb/fourstate/zero_memories.py tb/fourstate/fourstate_tb.v \
+  $(wildcard rtl/top/sim/*.sv)
+	@mkdir -p $(@D)
+	$(PYTHON) tb/fourstate/zero_memories.py $< $(@D)/kinglet_rtl.v
+	iverilog -g2012 -o $@ -s fourstate_tb $(@D)/kinglet_rtl.v $(wildcard rtl/top/sim/*.sv) tb/fourstate/fourstate_tb.v
+
+tb-fourstate-rtl: $(NETSIM_RTL)/fourstate.vvp $(NETSIM_RECORD)/pins.txt
+	@set -o pipefail; /usr/bin/time -f "%e s" -o $(NETSIM_RTL)/run.time vvp -n $< $(NETSIM_FOURSTATE_ARGS) \
+	  $(NETSIM_FOURSTATE_DEBUG) | tee $(NETSIM_RTL)/run.log
+	@echo "run time $$(cat $(NETSIM_RTL)/run.time)"
+	@grep -q "^fourstate: PASS" $(NETSIM_RTL)/run.log
 
 # The core's halt request left out of its control reset in a copy of the
 # RTL, synthesized as the flow does. The request starts unknown and is only
