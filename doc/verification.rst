@@ -785,45 +785,64 @@ the reset synchronizers). An unknown reset or enable gives an unknown output
 unless both choices agree. Block and LUT RAMs start from their ``INITVAL``
 as on the device.
 
-``tb/fourstate/fourstate_tb.v`` runs from power-on to 90 us with the
-oscillator, a running receive clock, moving gates, a pull-up on MDIO and
-weak pull-downs on the SDRAM data pins, and no host traffic. The outputs
-are checked in four groups, each from the fourth edge of its clock after
-its own reset ends:
+The inputs come from a run of the top-level testbench, so the netlist sees
+a core loaded and running. ``make tb-fourstate`` first builds that testbench
+with ``tb/fourstate/record_test.svh`` included. Its test ``fourstate`` loads
+core 0 over RGMII with an RC discharge (``tests/cases/rc_decay.net``, a time
+constant of 50 us), puts DAC channels 0 to 5 on it, runs it on the forced
+converter's gate stimulus and starts the capture once the SDRAM is ready, 20
+steps before the end. It compares every DAC write with the model, as the
+``load`` test does, and records every change of the gates, RXD, RX_CTL and
+RXC, and every DAC write and SDRAM ``WRITE`` command, each with its time.
+The image leaves out its zero writes to ``ROW``, ``UCODE`` and ``TABLE``
+(``tb/fourstate/sparse_image.py``), whose EBRs start at zero, so that core 0
+runs from 215 us rather than from 1.9 ms.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Reset and clock
-     - Outputs
-   * - osc
-     - ``rst_osc``, ``clk_osc``
-     - ``trip``, ``dac_wrt``, ``dac_data``, ``phy_reset_n``
-   * - solver
-     - ``rst_solver_ctl``, ``clk_solver``
-     - ``mdc``, the MDIO output enable, its data while enabled, and the
-       ``mdio`` pin
-   * - eth_tx
-     - ``rst_eth_tx``, ``clk_eth_tx``
-     - ``rgmii_txc``, ``rgmii_txd``, ``rgmii_tx_ctl``
-   * - sdram
-     - ``rst_sdram``, ``clk_sdram``
-     - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``,
-       ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba``, ``sdram_a``,
-       ``sdram_dqm``
+   * - Time
+     - Event
+   * - 48.7 us
+     - solver control reset ends
+   * - 56 us
+     - session open
+   * - 215 us
+     - core 0 loaded (195 writes in 43 requests), DAC set up, first step
+   * - 264 us
+     - SDRAM ready, capture streaming
+   * - 290 us
+     - end of the record run
+
+``tb/fourstate/fourstate_tb.v`` replays those pins on the netlist from
+power-on to the end of the record run, with a pull-up on MDIO and weak
+pull-downs on the SDRAM data pins. The outputs are checked in four groups,
+each from the fourth edge of its clock after its own reset ends:
 
 Every group is sampled at both edges of all five clocks, and none may be X
 or Z. Each group's clock must also run at least 2,000 cycles after its
-reset, and the solver control reset, which ends last (near 49 us), sets the
-length of the run. The compilation takes about 4 minutes and the run about
-15, so the target stays outside CI.
+reset. Every DAC write and SDRAM ``WRITE`` command of the netlist in its
+group's checked time must match one of the record run on the same channel,
+within 1 ns and with the same code or bank and column, and none of the record
+run's may be missing. At least 600 of the matched DAC writes must be ones
+that the model checked and at least 20 SDRAM writes must match (the run has
+948 and 54). The compilation takes about 8 minutes and the run about 75, so
+the target stays outside CI. ``NETSIM_FOURSTATE_DEBUG="+trace=N
++trace_from=NS"`` names the first N flip-flops with a reset that turn unknown.
 
-``tb-fourstate-plant`` takes the reset out of the slot counter of
-``kh_dac_fallback`` in a copy of the RTL and synthesizes it with
-``flow/synth.tcl``. The counter then stays unknown while the fallback
-writer runs, and so do the DAC codes and write strobes that it selects. A
-run of 10 us must then count unknown samples in the osc group.
+``make tb-fourstate-rtl`` replays the same pins on the elaborated RTL of
+``test-tb-xcheck`` in about 2.5 minutes. Its registers start unknown unless
+the RTL declares a value, and its memories start at zero
+(``tb/fourstate/zero_memories.py``). It is more pessimistic than the netlist,
+because an EBR's read register is a plain register there, while the
+``DP16KD`` model starts it at zero as the device does, and it keeps the
+RTL's names, so an unknown is followed back to its cause there first.
+
+``tb-fourstate-plant`` takes ``halt_request`` out of the control reset of
+``kh_sched_core`` in a copy of the RTL and synthesizes it with
+``flow/synth.tcl``. The request is read only where the prologue or a step
+ends, so the netlist stays known until core 0 runs, and the run must then
+count unknown samples.
 
 Coverage
 --------
@@ -922,8 +941,9 @@ Not covered yet
   for a testbench is compiled with ``--unadmitted``.
 - The netlist smoke test runs the forced converter in one core only, and
   none of the reset, lock or capture tests has run on the netlist.
-- The four-state run makes no host access, so the safe state is never left
-  and the solver-domain DAC and trip paths are checked only in the safe state.
+- The four-state run loads and runs core 0 alone with one small image and no
+  fault. Cores 1 and 2, the trip lines outside the safe state, faults,
+  resets in mid-run, readout and MDIO traffic are not exercised in it.
 
 Unit testbenches
 ----------------

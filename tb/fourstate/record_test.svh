@@ -52,7 +52,7 @@
     host_write('h100000, 1);
     host_wait(200_000);
     stim_run = 1;
-    $display("  %0t ns: core 0 running", $realtime);
+    $display("  %0.1f ns: core 0 running", $realtime);
 
     for (int polls = 0; polls < 40; polls++) begin
       capture_status(status);
@@ -64,7 +64,7 @@
     host_write(CAP_MODE, 0);
     host_write(CAP_CONTROL, 1);
     host_wait(200_000);
-    $display("  %0t ns: capture streaming", $realtime);
+    $display("  %0.1f ns: capture streaming", $realtime);
 
     steps(run_steps);
     host_read('h100004, 1);
