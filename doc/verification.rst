@@ -826,7 +826,7 @@ group's checked time must match one of the record run on the same channel,
 within 1 ns and with the same code or bank and column, and none of the record
 run's may be missing. At least 600 of the matched DAC writes must be ones
 that the model checked and at least 20 SDRAM writes must match (the run has
-948 and 54). The compilation takes about 8 minutes and the run about 75, so
+948 and 54). The compilation takes about 8 minutes and the run 75 to 85, so
 the target stays outside CI. ``NETSIM_FOURSTATE_DEBUG="+trace=N
 +trace_from=NS"`` names the first N flip-flops with a reset that turn unknown.
 

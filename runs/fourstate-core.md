@@ -71,13 +71,14 @@ netlist of `flow/synth.tcl`, the RTL runs the elaborated RTL of
 | Run | RTL | osc | solver | eth_tx | sdram | DAC writes checked by the model | SDRAM writes | Result | Run time |
 |---|---|---|---|---|---|---|---|---|---|
 | `tb-fourstate` | f85dd83 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 4,586 s (1) |
+| `tb-fourstate` | 0d1c122 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 5,094 s |
 | `tb-fourstate-rtl` | f85dd83 | 44,543 | 3,496 | 19 | 16,003 | 0 of 948 | 0 of 54 | FAIL | 148 s |
 | `tb-fourstate-rtl` | 264597e (`kh_fdp` only) | 44,543 | 3,496 | 19 | 16,003 | 0 of 948 | 0 of 54 | FAIL | 136 s |
 | `tb-fourstate-rtl` | 0d1c122 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 144 s |
 | `tb-fourstate-rtl` | 0d1c122, plant | 44,242 | 3,496 | 19 | 16,003 | 0 of 948 | 0 of 54 | FAIL | 149 s |
 
-(1) With `+trace=400 +progress` and the flip-flop model's trace, which makes
-it a little slower.
+(1) With `+trace=400 +progress`. The 0d1c122 run had `+progress` only and
+ran beside two other simulations.
 
 Each packed run needs a synthesis (6 to 14 minutes beside other jobs) and an
 Icarus compilation of 5 to 8 minutes. The record run takes 50 s to build and
@@ -87,8 +88,8 @@ rtl` with the commands of `tb-fourstate-rtl`, and the 264597e one likewise.
 
 ## Not checked
 
-- `tb-fourstate` and `tb-fourstate-plant` on the netlist of 0d1c122 had not
-  finished when this record was written.
+- `tb-fourstate-plant` on the netlist had not finished when this record was
+  written; on the elaborated RTL the same plant fails (table).
 
 - Core 0 alone runs, with one small image, no fault, halt or reset in the
   run, and no readout. Cores 1 and 2 stay halted, no trip is configured, so
