@@ -60,6 +60,14 @@ tb-fourstate-rtl, f85dd83
   SDRAM WRITE commands: 0 matched, 54 missing, 0 unexpected, 0 wrong
 fourstate: FAIL
 
+tb-fourstate, 0d1c122
+  osc: reset ended at 2580.0 ns, 7188 cycles after it, 168825 samples, 0 unknown
+  solver: reset ended at 48686.3 ns, 22636 cycles after it, 141809 samples, 0 unknown
+  eth_tx: reset ended at 2644.0 ns, 35935 cycles after it, 168862 samples, 0 unknown
+  sdram: reset ended at 2650.0 ns, 28748 cycles after it, 168854 samples, 0 unknown
+  DAC writes: 5556 matched, 948 of them checked by the model, 0 missing, 0 unexpected, 0 wrong
+  SDRAM WRITE commands: 54 matched, 0 missing, 0 unexpected, 0 wrong
+fourstate: PASS
 ```
 
 ## Results
