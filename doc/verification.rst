@@ -842,7 +842,8 @@ RTL's names, so an unknown is followed back to its cause there first.
 ``kh_sched_core`` in a copy of the RTL and synthesizes it with
 ``flow/synth.tcl``. The request is read only where the prologue or a step
 ends, so the netlist stays known until core 0 runs, and the run must then
-count unknown samples.
+count unknown samples. It is not caught yet: the netlist run passes with it,
+while ``tb-fourstate-rtl`` on the same plant fails from 214.8 us.
 
 Coverage
 --------

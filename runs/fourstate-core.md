@@ -80,6 +80,7 @@ netlist of `flow/synth.tcl`, the RTL runs the elaborated RTL of
 |---|---|---|---|---|---|---|---|---|---|
 | `tb-fourstate` | f85dd83 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 4,586 s (1) |
 | `tb-fourstate` | 0d1c122 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 5,094 s |
+| `tb-fourstate-plant` | 0d1c122, plant | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS, not caught | 4,910 s |
 | `tb-fourstate-rtl` | f85dd83 | 44,543 | 3,496 | 19 | 16,003 | 0 of 948 | 0 of 54 | FAIL | 148 s |
 | `tb-fourstate-rtl` | 264597e (`kh_fdp` only) | 44,543 | 3,496 | 19 | 16,003 | 0 of 948 | 0 of 54 | FAIL | 136 s |
 | `tb-fourstate-rtl` | 0d1c122 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 144 s |
@@ -96,8 +97,13 @@ rtl` with the commands of `tb-fourstate-rtl`, and the 264597e one likewise.
 
 ## Not checked
 
-- `tb-fourstate-plant` on the netlist had not finished when this record was
-  written; on the elaborated RTL the same plant fails (table).
+- `make tb-fourstate-plant` fails: the netlist with `halt_request` out of the
+  control reset passed the whole run (0 unknown samples, every event
+  matched), while the elaborated RTL with the same plant fails from 214.8 us.
+  Why the netlist keeps the request known (a power-on value, or logic that
+  synthesis folded) was not looked into, so the netlist run has no plant
+  that it is shown to catch. Only the elaborated-RTL replay is shown to
+  fail, on f85dd83 and on the plant.
 
 - Core 0 alone runs, with one small image, no fault, halt or reset in the
   run, and no readout. Cores 1 and 2 stay halted, no trip is configured, so
