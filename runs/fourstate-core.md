@@ -100,9 +100,11 @@ rtl` with the commands of `tb-fourstate-rtl`, and the 264597e one likewise.
 - `make tb-fourstate-plant` fails: the netlist with `halt_request` out of the
   control reset passed the whole run (0 unknown samples, every event
   matched), while the elaborated RTL with the same plant fails from 214.8 us.
-  Why the netlist keeps the request known (a power-on value, or logic that
-  synthesis folded) was not looked into, so the netlist run has no plant
-  that it is shown to catch. Only the elaborated-RTL replay is shown to
+  It has no power-on value in the list, and the plant's netlist drives
+  `halt_request` from a net named `seq_last_next_LUT4_D_Z_LUT4_B_Z[0]`, so
+  synthesis seems to have rebuilt it from other registers. This was not
+  followed further, so the netlist run has no plant that it is shown to
+  catch. Only the elaborated-RTL replay is shown to
   fail, on f85dd83 and on the plant.
 
 - Core 0 alone runs, with one small image, no fault, halt or reset in the
