@@ -166,25 +166,47 @@ tb-fourstate-rtl: $(NETSIM_RTL)/fourstate.vvp $(NETSIM_RECORD)/pins.txt
 	@echo "run time $$(cat $(NETSIM_RTL)/run.time)"
 	@grep -q "^fourstate: PASS" $(NETSIM_RTL)/run.log
 
-# The core's halt request left out of its control reset in a copy of the
-# RTL, synthesized as the flow does. The request starts unknown and is only
-# read when the prologue or a step ends, so the fault shows once core 0 runs
-# and the run must then count unknown samples.
+# The fallback writer's slot counter moved into a process without reset in a
+# copy of the RTL, synthesized as the flow does. The counter then stays unknown
+# while the fallback lasts, and so do the DAC codes and strobes, which the
+# first 10 us show. A register that only a running core reads, such as the
+# core's halt request, is rebuilt by synthesis from registers with a reset, so
+# that plant is taken on the RTL replay below.
 NETSIM_PLANT_TREE := $(NETSIM)/fourstate-plant/tree
-NETSIM_PLANT_FILE := rtl/sched/kh_sched_core.sv
-NETSIM_PLANT_SED := /^            halt_request <= 1'b0;\$$/d
 
 $(NETSIM)/fourstate-plant/flow/kinglet_pnr.json: $(FLOW_SOURCES) flow/synth.tcl flow/pnr_netlist.py
 	@rm -rf $(NETSIM_PLANT_TREE) && mkdir -p $(NETSIM_PLANT_TREE)/flow $(@D)
 	cp -r rtl $(NETSIM_PLANT_TREE)/ && cp flow/synth.tcl $(NETSIM_PLANT_TREE)/flow/
-	tb/tools/plant.sh $(NETSIM_PLANT_FILE) $(NETSIM_PLANT_TREE)/$(NETSIM_PLANT_FILE) "$(NETSIM_PLANT_SED)"
+	tb/tools/plant.sh rtl/system/kh_dac_fallback.sv $(NETSIM_PLANT_TREE)/rtl/system/kh_dac_fallback.sv \
+	  "/^      slot  <= '0;\$$/d; /^      slot <= (!fallback/d; \
+	  /^  logic \[1:0\] slot;\$$/a\  always_ff @(posedge clk) slot <= (!fallback || slot == 2'd2) ? 2'd0 : slot + 1'b1;"
 	cd $(NETSIM_PLANT_TREE) && FLOW_OUT=$(abspath $(@D)) yosys -q -l $(abspath $(@D))/synth.log -c flow/synth.tcl
 	$(PYTHON) flow/pnr_netlist.py $(@D)/kinglet.json $@ --expect 2
 
 tb-fourstate-plant: $(NETSIM)/fourstate-plant/fourstate.vvp $(NETSIM_RECORD)/pins.txt
-	@/usr/bin/time -f "%e s" -o $(NETSIM)/fourstate-plant/run.time vvp -n $< $(NETSIM_FOURSTATE_ARGS) \
+	@/usr/bin/time -f "%e s" -o $(NETSIM)/fourstate-plant/run.time vvp -n $< +stop=10000 $(NETSIM_FOURSTATE_ARGS) \
 	  > $(NETSIM)/fourstate-plant/run.log; grep -m8 ERROR $(NETSIM)/fourstate-plant/run.log; \
 	  tail -8 $(NETSIM)/fourstate-plant/run.log; echo "run time $$(cat $(NETSIM)/fourstate-plant/run.time)"
 	@grep -q "^  [a-z_]*: .*, [1-9][0-9]* unknown" $(NETSIM)/fourstate-plant/run.log \
 	  && grep -q "^fourstate: FAIL" $(NETSIM)/fourstate-plant/run.log && echo "tb-fourstate-plant: caught" \
 	  || { echo "tb-fourstate-plant: FAIL, the planted fault was not caught"; exit 1; }
+
+# The core's halt request left out of its control reset in a copy of the RTL.
+# The request starts unknown and is read only when the prologue or a step
+# ends, so the fault shows once core 0 runs.
+NETSIM_RTL_PLANT := $(NETSIM)/fourstate-rtl-plant
+.PHONY: tb-fourstate-rtl-plant
+
+tb-fourstate-rtl-plant: $(NETSIM_RECORD)/pins.txt
+	@mkdir -p $(NETSIM_RTL_PLANT)
+	@tb/tools/plant.sh rtl/sched/kh_sched_core.sv $(NETSIM_RTL_PLANT)/kh_sched_core.sv "/^            halt_request <= 1'b0;\$$/d"
+	@$(call tb_rtl_to_verilog,$(filter-out rtl/sched/kh_sched_core.sv,$(TB_RTL_ALL)) \
+	  $(NETSIM_RTL_PLANT)/kh_sched_core.sv $(wildcard rtl/top/sim/*.sv),$(NETSIM_RTL_PLANT)/elaborated.v)
+	$(PYTHON) tb/fourstate/zero_memories.py $(NETSIM_RTL_PLANT)/elaborated.v $(NETSIM_RTL_PLANT)/kinglet_rtl.v
+	iverilog -g2012 -o $(NETSIM_RTL_PLANT)/fourstate.vvp -s fourstate_tb $(NETSIM_RTL_PLANT)/kinglet_rtl.v \
+	  $(wildcard rtl/top/sim/*.sv) tb/fourstate/fourstate_tb.v
+	@vvp -n $(NETSIM_RTL_PLANT)/fourstate.vvp $(NETSIM_FOURSTATE_ARGS) > $(NETSIM_RTL_PLANT)/run.log; \
+	  grep -m4 ERROR $(NETSIM_RTL_PLANT)/run.log; tail -8 $(NETSIM_RTL_PLANT)/run.log
+	@grep -q "^  [a-z_]*: .*, [1-9][0-9]* unknown" $(NETSIM_RTL_PLANT)/run.log \
+	  && grep -q "^fourstate: FAIL" $(NETSIM_RTL_PLANT)/run.log && echo "tb-fourstate-rtl-plant: caught" \
+	  || { echo "tb-fourstate-rtl-plant: FAIL, the planted fault was not caught"; exit 1; }
