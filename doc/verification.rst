@@ -91,8 +91,10 @@ Running
        (``make tb-netlist-top-plant`` plants a stuck DAC bit)
    * - ``make tb-fourstate``
      - no (``make full``)
-     - four-state run of the packed netlist in Icarus, every control output
-       (``make tb-fourstate-plant`` plants a register without reset)
+     - four-state run of the packed netlist in Icarus with core 0 loaded and
+       running, every control output (``make tb-fourstate-plant`` plants a
+       register without reset; ``make tb-fourstate-rtl`` and
+       ``make tb-fourstate-rtl-plant`` are the same on the elaborated RTL)
    * - ``make rate-run``
      - no (``make full``)
      - the rate run over 1,060,000 records, a lap of the ring and more,
@@ -886,12 +888,15 @@ because an EBR's read register is a plain register there, while the
 ``DP16KD`` model starts it at zero as the device does, and it keeps the
 RTL's names, so an unknown is followed back to its cause there first.
 
-``tb-fourstate-plant`` takes ``halt_request`` out of the control reset of
-``kh_sched_core`` in a copy of the RTL and synthesizes it with
-``flow/synth.tcl``. The request is read only where the prologue or a step
-ends, so the netlist stays known until core 0 runs, and the run must then
-count unknown samples. It is not caught yet: the netlist run passes with it,
-while ``tb-fourstate-rtl`` on the same plant fails from 214.8 us.
+Two plants show that the run fails on a register without reset.
+``tb-fourstate-rtl-plant`` takes ``halt_request`` out of the control reset
+of ``kh_sched_core`` in a copy of the RTL. The request is read only where the
+prologue or a step ends, so the design stays known until core 0 runs, and the
+replay must then count unknown samples. The same plant passes on the
+netlist, because synthesis rebuilds the request from registers that have a
+reset, so ``tb-fourstate-plant`` moves the fallback writer's slot counter
+into a process without reset instead, synthesizes the copy with
+``flow/synth.tcl`` and must count unknown osc samples within 10 us.
 
 Coverage
 --------

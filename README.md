@@ -41,7 +41,7 @@ the rate check and the relock and late-fault tests came since).
 | `make io-budget` | the external interface budgets from the routed report of seed 1 |
 | `make test-tb-sysreg` | heartbeat and safe-state requests that meet in one cycle, and the clear toggle across a configuration reset, with three planted faults |
 | `make test-tb-regbus` | the register fan-out with stray, late and aborted acknowledges, with three planted faults |
-| `make tb-netlist-top`, `make tb-fourstate` | the top-level smoke test on the packed netlist (Verilator), and the four-state run of the packed netlist after reset (Icarus) |
+| `make tb-netlist-top`, `make tb-fourstate`, `make tb-fourstate-rtl` | the top-level smoke test on the packed netlist (Verilator), and the four-state replay of a run with core 0 loaded and running, on the packed netlist and on the elaborated RTL (Icarus) |
 | `make rate-run` | one lap of the capture ring with readout streaming, about 105 minutes |
 | `make sched-table` | also the fourth core's candidate unit sets, written to `build/sched/candidates.md` |
 
@@ -81,6 +81,12 @@ about 11,800 logic cells. Timing-driven placement took the routed solver
 clock from 48.51 to 55.56 MHz to 74.46 to 76.85 MHz on four seeds, with
 every other clock met on three of them (`runs/top-full-7.md`), still short of
 93.75 MHz. A full-length rate run showed every capture and readout rate.
+The latest changes mend four faults read from the RTL, each with a test that
+failed first (safe codes across a control reset, configuration reads during
+a CRC scan, trip limit reads, load and run in one write), and two more clock
+crossings of the first fault's kind. The crossing check now bounds every pair
+and fails the last full-size route on the solver path into the DAC I/O
+registers, and the four-state check runs with a core loaded and running.
 The tables below say what is met and what is open.
 Each figure names the record and commit it comes from.
 
@@ -131,7 +137,7 @@ Each figure names the record and commit it comes from.
 | Trip bound with bus reads of the limits | met | 1,707 values in 378 rounds with back-to-back and placed limit reads, none over the rule's bound, worst 15 cycles (21 before the mend) | `make tbu-dac tbu-dac-s2`, `runs/fault-mends.md`, 8bad44b |
 | Load and run in one write | met | four images, the write at all 90 phases of the step, every step bit for bit, the core's checks on | `make test-tb-sched` (`load_run`), `runs/fault-mends.md`, 47b2422 |
 | Whole-design netlist, top-level smoke test | met | the packed netlist loads the forced converter over RGMII and runs 300 steps, 1,830 DAC writes equal to the model; a stuck DAC bit is caught | `make tb-netlist-top`, `runs/netlist-top.md`, 0753dbd, passed again on the RTL of 2c3d24b |
-| Four-state run after reset | met | no control output unknown after its domain's reset (Icarus on the packed netlist, 90 us); a register without reset is caught | `make tb-fourstate`, `runs/netlist-top.md`, 166dac7 |
+| Four-state run after reset | met | core 0 loaded over RGMII and run for about 78 steps with the capture streaming: no control output unknown after its domain's reset, 5,556 DAC writes and 54 SDRAM writes at the times and values of the record run, 948 of the DAC writes checked by the model; on the packed netlist of 0d1c122 (5,094 s) and on the elaborated RTL of 788ba41 (130 s), which failed from the first step on f85dd83 until the core stores' read registers got a reset; a halt request without reset is caught on the RTL | `make tb-fourstate`, `make tb-fourstate-rtl`, `make tb-fourstate-rtl-plant`, `runs/fourstate-core.md` |
 | Rates, full-length Verilator run | met | one lap of the 64 MB ring, 1,060,015 records with none dropped, capture 66.7 MB/s, readout 111.3 MB/s (104.2 in the slowest 10 ms), SDRAM busy 52.4 % against 70 %, overwritten flags only on the deliberate fall-behind, 28.3 M record words equal to the model including a faulted step | `make rate-run`, `runs/rate-run.md`, b6435fd |
 | Fourth core unit set by arithmetic | done | 26 candidate unit sets on 12 images, priced by synthesis where measured; recommended `n8-l1-dac-fold-R4` (forced 71, natural 72); no candidate that fits admits mixed or a four-unknown model | `make sched-table`, `doc/fourth_core.rst`, 2c3d24b |
 | External interface budgets | met on assumed part figures | SDRAM margins 2.1 to 7.6 ns, RGMII transmit 0.10 ns either side, DAC setup and hold 2.5 and 3.0 ns, gate sampling window 1.02 ns | `make io-budget`, `doc/io_timing.rst`, 1a5bab5 |
