@@ -45,10 +45,14 @@ and `make test-tb-xcheck` pass, and the record run's pin and event files are
 identical byte for byte before and after.
 
 The plant of the old run (the fallback slot counter) fails within 10 us and
-says nothing about a running core. `make tb-fourstate-plant` now takes
+says nothing about a running core. `make tb-fourstate-rtl-plant` takes
 `halt_request` out of the core's control reset. The request is read only when
 the prologue or a step ends, so it shows once core 0 runs: on the elaborated
-RTL the first unknown DAC sample is at 214.8 us.
+RTL the first unknown DAC sample is at 214.8 us. On the netlist the same plant
+passed the whole run, because synthesis rebuilt the request from registers
+that have a reset (the plant's netlist drives it from
+`seq_last_next_LUT4_D_Z_LUT4_B_Z[0]`), so `make tb-fourstate-plant` keeps the
+slot counter plant on the netlist, stopped at 10 us.
 
 ```
 tb-fourstate-rtl, f85dd83
@@ -85,6 +89,8 @@ netlist of `flow/synth.tcl`, the RTL runs the elaborated RTL of
 | `tb-fourstate-rtl` | 264597e (`kh_fdp` only) | 44,543 | 3,496 | 19 | 16,003 | 0 of 948 | 0 of 54 | FAIL | 136 s |
 | `tb-fourstate-rtl` | 0d1c122 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 144 s |
 | `tb-fourstate-rtl` | 0d1c122, plant | 44,242 | 3,496 | 19 | 16,003 | 0 of 948 | 0 of 54 | FAIL | 149 s |
+| `tb-fourstate-rtl` | 788ba41 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 130 s |
+| `tb-fourstate-rtl-plant` | 788ba41, plant | 44,242 | 3,496 | 19 | 16,003 | 12 of 948 | 0 of 54 | FAIL, caught | about 3 min with its elaboration |
 
 (1) With `+trace=400 +progress`. The 0d1c122 run had `+progress` only and
 ran beside two other simulations.
@@ -97,15 +103,9 @@ rtl` with the commands of `tb-fourstate-rtl`, and the 264597e one likewise.
 
 ## Not checked
 
-- `make tb-fourstate-plant` fails: the netlist with `halt_request` out of the
-  control reset passed the whole run (0 unknown samples, every event
-  matched), while the elaborated RTL with the same plant fails from 214.8 us.
-  It has no power-on value in the list, and the plant's netlist drives
-  `halt_request` from a net named `seq_last_next_LUT4_D_Z_LUT4_B_Z[0]`, so
-  synthesis seems to have rebuilt it from other registers. This was not
-  followed further, so the netlist run has no plant that it is shown to
-  catch. Only the elaborated-RTL replay is shown to
-  fail, on f85dd83 and on the plant.
+- The halt request plant is not caught on the netlist (above), so on the
+  netlist only the slot counter plant is shown to fail, and it fails before
+  any core runs.
 
 - Core 0 alone runs, with one small image, no fault, halt or reset in the
   run, and no readout. Cores 1 and 2 stay halted, no trip is configured, so
