@@ -84,12 +84,52 @@ module kinglet_top (
   wire [5:0][23:0] s_addr  = {6{m_addr}};
   wire [5:0][31:0] s_wdata = {6{m_wdata}};
 
+  // SDRAM data pads, as the board model reads them
+  wire [31:0] dq_data = {
+      netlist.\sdram_pads.g_dq[31].data_pin , netlist.\sdram_pads.g_dq[30].data_pin , netlist.\sdram_pads.g_dq[29].data_pin , netlist.\sdram_pads.g_dq[28].data_pin ,
+      netlist.\sdram_pads.g_dq[27].data_pin , netlist.\sdram_pads.g_dq[26].data_pin , netlist.\sdram_pads.g_dq[25].data_pin , netlist.\sdram_pads.g_dq[24].data_pin ,
+      netlist.\sdram_pads.g_dq[23].data_pin , netlist.\sdram_pads.g_dq[22].data_pin , netlist.\sdram_pads.g_dq[21].data_pin , netlist.\sdram_pads.g_dq[20].data_pin ,
+      netlist.\sdram_pads.g_dq[19].data_pin , netlist.\sdram_pads.g_dq[18].data_pin , netlist.\sdram_pads.g_dq[17].data_pin , netlist.\sdram_pads.g_dq[16].data_pin ,
+      netlist.\sdram_pads.g_dq[15].data_pin , netlist.\sdram_pads.g_dq[14].data_pin , netlist.\sdram_pads.g_dq[13].data_pin , netlist.\sdram_pads.g_dq[12].data_pin ,
+      netlist.\sdram_pads.g_dq[11].data_pin , netlist.\sdram_pads.g_dq[10].data_pin , netlist.\sdram_pads.g_dq[9].data_pin , netlist.\sdram_pads.g_dq[8].data_pin ,
+      netlist.\sdram_pads.g_dq[7].data_pin , netlist.\sdram_pads.g_dq[6].data_pin , netlist.\sdram_pads.g_dq[5].data_pin , netlist.\sdram_pads.g_dq[4].data_pin ,
+      netlist.\sdram_pads.g_dq[3].data_pin , netlist.\sdram_pads.g_dq[2].data_pin , netlist.\sdram_pads.g_dq[1].data_pin , netlist.\sdram_pads.g_dq[0].data_pin 
+  };
+  wire [31:0] dq_release = {
+      netlist.\sdram_pads.g_dq[31].release_pin , netlist.\sdram_pads.g_dq[30].release_pin , netlist.\sdram_pads.g_dq[29].release_pin , netlist.\sdram_pads.g_dq[28].release_pin ,
+      netlist.\sdram_pads.g_dq[27].release_pin , netlist.\sdram_pads.g_dq[26].release_pin , netlist.\sdram_pads.g_dq[25].release_pin , netlist.\sdram_pads.g_dq[24].release_pin ,
+      netlist.\sdram_pads.g_dq[23].release_pin , netlist.\sdram_pads.g_dq[22].release_pin , netlist.\sdram_pads.g_dq[21].release_pin , netlist.\sdram_pads.g_dq[20].release_pin ,
+      netlist.\sdram_pads.g_dq[19].release_pin , netlist.\sdram_pads.g_dq[18].release_pin , netlist.\sdram_pads.g_dq[17].release_pin , netlist.\sdram_pads.g_dq[16].release_pin ,
+      netlist.\sdram_pads.g_dq[15].release_pin , netlist.\sdram_pads.g_dq[14].release_pin , netlist.\sdram_pads.g_dq[13].release_pin , netlist.\sdram_pads.g_dq[12].release_pin ,
+      netlist.\sdram_pads.g_dq[11].release_pin , netlist.\sdram_pads.g_dq[10].release_pin , netlist.\sdram_pads.g_dq[9].release_pin , netlist.\sdram_pads.g_dq[8].release_pin ,
+      netlist.\sdram_pads.g_dq[7].release_pin , netlist.\sdram_pads.g_dq[6].release_pin , netlist.\sdram_pads.g_dq[5].release_pin , netlist.\sdram_pads.g_dq[4].release_pin ,
+      netlist.\sdram_pads.g_dq[3].release_pin , netlist.\sdram_pads.g_dq[2].release_pin , netlist.\sdram_pads.g_dq[1].release_pin , netlist.\sdram_pads.g_dq[0].release_pin 
+  };
+  if (1) begin : sdram_pads
+    for (genvar i = 0; i < 32; i++) begin : g_dq
+      wire data_pin    = dq_data[i];
+      wire release_pin = dq_release[i];
+    end
+  end
+
+  // Safe-code mirror and the cause clear toggle
+  if (1) begin : safe_mirror
+    wire request = netlist.\safe_mirror.request ;
+  end
+  wire cause_clear = netlist.cause_clear;
+
   // Oscillator supervisor
   if (1) begin : supervisor
     wire monitor_bad    = netlist.\supervisor.monitor_bad ;
     wire pll_a_bad      = netlist.\supervisor.pll_a_bad ;
     wire por_done       = netlist.\supervisor.por_done ;
     wire solver_trusted = netlist.\supervisor.solver_trusted ;
+    wire clear_level    = netlist.\supervisor.clear_level ;
+    // Synthesis merges the clear's last level into the sticky cause logic, so
+    // the wrapper keeps its own copy, which the osc reset never clears after
+    // power-on either
+    logic clear_last = 1'b0;
+    always @(posedge clk_osc) clear_last <= clear_level;
     // The edge counter has no net of its own in the netlist and is only printed
     wire [7:0] edge_count = '0;
   end

@@ -90,6 +90,7 @@ netlist of `flow/synth.tcl`, the RTL runs the elaborated RTL of
 | `tb-fourstate-rtl` | 0d1c122 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 144 s |
 | `tb-fourstate-rtl` | 0d1c122, plant | 44,242 | 3,496 | 19 | 16,003 | 0 of 948 | 0 of 54 | FAIL | 149 s |
 | `tb-fourstate-rtl` | 788ba41 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 130 s |
+| `tb-fourstate-plant` (slot counter, `+stop=10000`) | 788ba41, plant | 4,264 | not reached | 0 | 0 | none | none | FAIL, caught | 218 s, 19 min with synthesis and compilation |
 | `tb-fourstate-rtl-plant` | 788ba41, plant | 44,242 | 3,496 | 19 | 16,003 | 12 of 948 | 0 of 54 | FAIL, caught | about 3 min with its elaboration |
 
 (1) With `+trace=400 +progress`. The 0d1c122 run had `+progress` only and
