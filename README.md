@@ -23,9 +23,10 @@ The whole-design synthesis inside `pack-check` (about 7 to 13 minutes) and
 the core bench on the synthesized core, `test-tb-netlist-sched` (about 4 to
 11 minutes), each run on a worker of their own, and the other checks follow
 one after another on a third. A run of `.ci/run` from a clean clone of
-471c31f with an empty HOME took 16 minutes 26 seconds, with 32 checks passed
-and the two listed failures (9 minutes 25 seconds for 29 checks at 2b58ccd;
-the rate check and the relock and late-fault tests came since).
+9f24b1b with an empty HOME took 20 minutes 30 seconds, with 35 checks passed
+and the two listed failures, while a four-state netlist run shared the
+machine (16 minutes 26 seconds for 32 checks at 471c31f; the fan-out bench,
+the crossing check's test and the meeting-request tests came since).
 
 | Command | What it does |
 |---|---|
