@@ -84,6 +84,7 @@ netlist of `flow/synth.tcl`, the RTL runs the elaborated RTL of
 |---|---|---|---|---|---|---|---|---|---|
 | `tb-fourstate` | f85dd83 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 4,586 s (1) |
 | `tb-fourstate` | 0d1c122 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 5,094 s |
+| `tb-fourstate` | 788ba41 | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS | 5,220 s |
 | `tb-fourstate-plant` | 0d1c122, plant | 0 | 0 | 0 | 0 | 948 of 948 | 54 of 54 | PASS, not caught | 4,910 s |
 | `tb-fourstate-rtl` | f85dd83 | 44,543 | 3,496 | 19 | 16,003 | 0 of 948 | 0 of 54 | FAIL | 148 s |
 | `tb-fourstate-rtl` | 264597e (`kh_fdp` only) | 44,543 | 3,496 | 19 | 16,003 | 0 of 948 | 0 of 54 | FAIL | 136 s |
