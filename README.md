@@ -158,7 +158,7 @@ Each figure names the record and commit it comes from.
 | DAC block | The per-channel code pipelines (`runs/dac-channels.md`, 14b1e11) take 16,847 logic cells at two streams against 5,048 for the shared pipeline and about 1,800 in the customer's table, because the bit-exact code arithmetic costs 972 cells a channel; with them the device fills about 93 %. A shared placement, sum and code stage per bus behind the twelve multipliers would keep `T_dac` at 9 at about a third of the size, since a bus writes one channel a cycle anyway; it is not built. They need one stage more than planned (`T_dac` 9 against 8), because a multiplier and two shift levels in one cycle reached only 101 to 110 MHz, and out of context they reach 125 MHz on four of eight runs (120.2 to 128.1 MHz). A late fault's forced safe writes on a bus come one a cycle, the k-th by the later of two cycles after `step_done` and one after the bus's last result write, plus k - 1, where the plan said within two cycles. A `SELECT`, `GAIN` or `OFFSET` write meeting its own channel's owed write delays it by at most 4 cycles, plus one for each lower channel of the bus ready in the same cycle (tested). |
 | NPC accuracy | Torn at its link rails and load star with its series branches folded, the NPC meets both bars bit for bit at P = 3 with its outputs left out of the image (`runs/host-accuracy.md`, 26f35e6); with its outputs it is refused for its table words, and at P = 2 a pre-solve pass on the predicted star voltage still gives shoot-through states (73.4 %). Torn at its phase currents (mixed_currents) it misses at every P. The fold is in the compiler and the model only: no folded image has run on the RTL. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
-| Not run | a bitstream packed from the routed design; the design with the per-channel DAC block routed, the full-length rate run after its last bench changes (it ran at b6435fd, the later changes over 8,000 records in CI); the natural_ports, natural_light and natural_lines accuracy runs since free unknowns start from the exact first solve. `make tb-sched-long` fails before it runs: the compiler refuses the four-unknown programs (157 words against 96). |
+| Not run | a bitstream packed from the routed design; the design with the per-channel DAC block routed; the full-length rate run after its last bench changes (it ran at b6435fd, the later changes over 8,000 records in CI); the natural_ports, natural_light and natural_lines accuracy runs since free unknowns start from the exact first solve. `make tb-sched-long` fails before it runs: the compiler refuses the four-unknown programs (157 words against 96). |
 | Capture after a fault clear | When a faulted core is cleared but left halted, the capture page and the RTL keep the NaN marks in its records until the core presents its signals again, while the model returns the values from before the fault, and the trip lines drop within the step of the clear where the model moves them at its next step (`runs/rate-run.md`). The rate run clears and resumes in one write. |
 | Floorplan of the block RAM rows | The per-row block RAM table of design review C4 is not written: the cores keep vertical bands, and Ethernet is placed beside its block RAMs in row 82, far from its pins (`runs/top-full-7.md`). |
 | External interface budgets | The pin budgets of the SDRAM, RGMII, DAC and gate interfaces (`doc/io_timing.rst`, `make io-budget` on the seed-1 route of 07c0ee5) rest on the Trellis cell figures and on assumed clock skews, board delays and part figures. RGMII transmit has 0.1 ns of margin either side, and receive works with a PHY whose receive delay is on only while the `rgmii_rxc` insertion delay is below 0.90 ns, which nothing measures yet. The solver path into the DAC I/O cells took 13.52 ns against 10.67 on that route and 10.92 ns on seed 1 of `runs/top-full-7.md` (9.50 to 10.13 on seeds 2 to 4). |
