@@ -488,17 +488,25 @@ targets.
    * - ``SELECT`` write that moves a channel to another core, at the block's
        port in cycle ``r``
      - an ``out_done`` or ``step_done`` at its core's port in cycle ``r`` or
-       earlier counts for the old core, and one in ``r + 1`` or later for the
-       new core. The old core's owed write keeps its code and is delayed as
-       for a ``GAIN`` write. An ``out_done`` of the new core that comes while
-       that write is still owed (at most 6 cycles after ``r``) merges with it
-       into one write, which carries the new core's safe code if the new core
-       faults at ``out_done`` and the old core's code otherwise. The new core's
-       step then has no write of its own, and a forced safe write of the old
-       core that has not gone is dropped. The new core's first own write
-       carries the old signal's last value unless the new core presents the
-       signal in cycle ``r + 2`` or later. Every boundary holds to the cycle.
-     - no test
+       earlier counts for the old core, one in ``r + 1`` or later for the new
+       core, and a stream value counts for the old signal up to cycle
+       ``r + 1``. A result write that the old core still owes in cycle
+       ``r + 1`` is delayed as for a ``GAIN`` write, so it enters the I/O
+       register in cycle ``r + 6`` or later; a safe write it owes is not
+       delayed. Let the owed write enter the I/O register in cycle ``R``. An
+       ``out_done`` of the new core at its port in cycle ``r + 1`` to
+       ``R - 2`` joins it into one write; one in ``R - 1`` or later has a
+       write of its own. The joined write carries the safe code if the owed
+       write was a safe one, if the new core faults at that ``out_done`` or if
+       the value the channel holds is marked as faulted (system page, Settings
+       and faults), and otherwise the code of the value the channel holds, which
+       is the old signal's. The new core's step then has no write of its own,
+       and a forced safe write of the old core that has not gone is dropped.
+       The new core's first write of its own carries the old signal's last
+       value, or the safe code if that value is marked, unless the new core
+       presents the signal in cycle ``r + 2`` or later. Every boundary holds
+       to the cycle.
+     - DAC unit testbench (``move``)
    * - capture setting write while the capture is busy
      - refused with a bus error, nothing changed
      - capture unit testbench

@@ -352,7 +352,19 @@ write in cycles 5 and 6 and channel 0 in cycle 8.
 
 A fault at ``out_done`` (``out_fault``) makes the core's channels write their
 safe codes instead of their results, and such a write does not wait for a
-code. The safe state makes every owed write a safe one at once and writes
+code. No value of such a step reaches a DAC pin later either. A value that a
+core presents in cycle ``x`` belongs to the step whose ``step_done`` is the
+first at the core port in ``x`` or later. Let that step fault at ``out_done``
+in cycle ``d``, with ``step_done`` in cycle ``s``. Its values presented up to
+``d`` are marked as faulted in every channel that holds them, whichever core
+the channel selects by then. Its values presented from ``d + 1`` to ``s`` are
+not taken, so a channel that selects one keeps the value it had, as the core
+keeps its state. A write of a marked value carries the channel's safe code:
+the first write after a ``SELECT`` write that moves the channel to another
+core, or the write at its core's next ``out_done`` when that step does not
+present the channel's signal. A value stays marked until the channel takes
+another. An owed safe write stays a safe write when an ``out_done`` of the
+channel's core or the safe state joins it. The safe state makes every owed write a safe one at once and writes
 every channel's safe code on entry and whenever a safe code changes. Within
 six cycles of the end of the safe state, an owed write may carry the safe code
 or the step's code, and a ``SAFE_CODE`` change may or may not be written.

@@ -308,7 +308,7 @@ TBU_PLANT_dac_settings_ready_ARGS := +steps=0
 TBU_PLANT_dac_out_fault_UNIT := dac
 TBU_PLANT_dac_out_fault_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_out_fault_SYMPTOM := fault at out_done: channel [0-9]*: code
-TBU_PLANT_dac_out_fault_SED := s/wire main_safe   = (done_now \&\& done_fault) || safe_state || safe_event;/wire main_safe   = safe_state || safe_event;/
+TBU_PLANT_dac_out_fault_SED := s/wire main_safe   = (done_now \&\& done_fault) || /wire main_safe   = /
 TBU_PLANT_dac_out_fault_ARGS := +steps=0
 
 TBU_PLANT_dac_forced_UNIT := dac

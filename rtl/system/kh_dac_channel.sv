@@ -5,6 +5,15 @@
 // cycle after the value's cycle in the tap. A value that comes after its core's
 // out_done while the step's write is still owed waits in a holding register
 // until that write is done.
+//
+// No value of a step that faults at out_done reaches the DAC. Each value that
+// the channel keeps carries the core that presented it and two marks: `cur`,
+// the value came after that core's last step_done, so it belongs to the core's
+// step in progress, and `bad`, that step faulted at out_done. A value that a
+// core presents after an out_done with out_fault, up to its step_done, is not
+// taken at all, so the channel keeps the value it had, as the core keeps its
+// state. A write of a bad value carries the safe code, and an owed safe write
+// stays a safe write when another event joins it.
 module kh_dac_channel #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -54,7 +63,25 @@ module kh_dac_channel #(
     if (rst) capture <= 1'b0;
     else capture <= |match;
 
-  always_ff @(posedge clk) stream <= match;
+  // The core of the captured value, as selected in its compare cycle
+  logic [1:0] stream_core;
+
+  always_ff @(posedge clk) begin
+    stream       <= match;
+    stream_core  <= select[7:6];
+  end
+
+  // Step events at the tap, for every core: a fault at out_done marks the
+  // values of the step in progress, and the values that the core presents
+  // from then up to its step_done are dropped (`tail_fault`)
+  logic [CORES-1:0] out_faulted, step_end, tail_fault;
+
+  assign out_faulted = tap_out_done & tap_out_fault;
+  assign step_end    = tap_step_done;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tail_fault <= '0;
+    else tail_fault <= (tail_fault | out_faulted) & ~step_end;
 
   // The select is kept as two halves, so that the choice of the operand below
   // joins them in one LUT level instead of adding a level behind the select
@@ -73,13 +100,15 @@ module kh_dac_channel #(
   end
 
   // Operand. A capture while the step's write is owed belongs to the next step
-  // and is held until the write has gone.
+  // and is held until the write has gone. A capture in the tail of a step that
+  // faulted at out_done is dropped.
   logic        owed, held_valid;
   logic [25:0] operand, held, operand_next;
 
-  wire late_capture = capture && owed;
-  wire take         = capture && !owed;
-  wire move         = held_valid && !owed && !capture;
+  wire capture_ok   = capture && !(32'(stream_core) < CORES && tail_fault[stream_core]);
+  wire late_capture = capture_ok && owed;
+  wire take         = capture_ok && !owed;
+  wire move         = held_valid && !owed && !capture_ok;
 
   assign operand_next = take ? captured : move ? held : operand;
 
@@ -94,6 +123,48 @@ module kh_dac_channel #(
 
   always_ff @(posedge clk)
     if (late_capture) held <= captured;
+
+  // Marks of the operand and the held value. The step events of a value's core
+  // in the cycle that the value enters apply to it too: a value presented in
+  // the out_done or step_done cycle belongs to that step.
+  logic [1:0] operand_core, held_core, operand_core_next, held_core_next;
+  logic       operand_cur, operand_bad, held_cur, held_bad;
+  logic       operand_cur_next, operand_bad_next, held_cur_next, held_bad_next;
+
+  function automatic logic core_event(input logic [CORES-1:0] events, input logic [1:0] c);
+    return 32'(c) < CORES && events[c];
+  endfunction
+
+  always_comb begin
+    operand_core_next = take ? stream_core : move ? held_core : operand_core;
+    operand_cur_next  = take ? 1'b1 : move ? held_cur : operand_cur;
+    operand_bad_next  = take ? 1'b0 : move ? held_bad : operand_bad;
+    held_core_next    = late_capture ? stream_core : held_core;
+    held_cur_next     = late_capture ? 1'b1 : held_cur;
+    held_bad_next     = late_capture ? 1'b0 : held_bad;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      operand_core <= '0;
+      operand_cur  <= 1'b0;
+      operand_bad  <= 1'b0;
+      held_core    <= '0;
+      held_cur     <= 1'b0;
+      held_bad     <= 1'b0;
+    end else begin
+      operand_core <= operand_core_next;
+      operand_bad  <= operand_bad_next || (operand_cur_next && core_event(out_faulted, operand_core_next));
+      operand_cur  <= operand_cur_next && !core_event(step_end, operand_core_next);
+      held_core    <= held_core_next;
+      held_bad     <= held_bad_next || (held_cur_next && core_event(out_faulted, held_core_next));
+      held_cur     <= held_cur_next && !core_event(step_end, held_core_next);
+    end
+
+  // The operand as a write reads it: bad, or marked in this cycle. A result
+  // write waits four cycles after any operand change, so this is the mark of
+  // the value whose code it carries.
+  wire operand_faulted = operand_bad || (operand_cur && core_event(out_faulted, operand_core));
 
   // Settings
   logic [25:0] gain, offset;
@@ -150,17 +221,18 @@ module kh_dac_channel #(
   logic        safe_last, safe_event, last_was_safe, owed_safe, forced;
   logic [13:0] safe_code_last;
 
-  // out_done and the safe state replace a write still owed. A fault at step_done
-  // forces a safe write of its own, unless the channel's last write is already a
-  // safe one. That write waits for the step's write of the channel and takes only
+  // out_done and the safe state join a write still owed. The joined write is a
+  // safe one if either is, or if the operand is bad. A fault at step_done forces
+  // a safe write of its own, unless the channel's last write is already a safe
+  // one. That write waits for the step's write of the channel and takes only
   // cycles that its bus leaves free.
   wire main_event  = done_now || safe_event;
-  wire main_safe   = (done_now && done_fault) || safe_state || safe_event;
+  wire main_safe   = (done_now && done_fault) || safe_state || safe_event || (owed && owed_safe) || operand_faulted;
   wire safe_before = main_event ? main_safe : last_was_safe;
   wire late_event  = fault_now && !safe_before;
 
   wire pending      = main_event || owed;
-  wire pending_safe = main_event ? main_safe : owed_safe;
+  wire pending_safe = main_event ? main_safe : owed_safe || operand_faulted;
 
   assign request      = pending && (pending_safe || safe_state || ready);
   assign request_safe = pending_safe || safe_state;
@@ -182,12 +254,14 @@ module kh_dac_channel #(
       if (main_event) begin
         owed      <= !grant;
         owed_safe <= main_safe;
-      end else if (grant) begin
-        owed <= 1'b0;
+      end else begin
+        if (grant) owed <= 1'b0;
+        if (owed && operand_faulted) owed_safe <= 1'b1;
       end
       if (late_event) forced <= !grant_late;
       else if (main_event || grant_late) forced <= 1'b0;
       if (main_event || late_event) last_was_safe <= main_safe || late_event;
+      else if (owed && operand_faulted) last_was_safe <= 1'b1;
     end
 
 endmodule
