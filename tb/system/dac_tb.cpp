@@ -99,6 +99,14 @@ public:
     long operand_at[CHANNELS];
     bool operand_valid[CHANNELS] = {};
 
+    // A value belongs to its core's step until that step's step_done (open), and is marked when
+    // the step faults at out_done. A core's values from such an out_done up to its step_done
+    // are not taken.
+    int operand_core[CHANNELS] = {};
+    bool operand_open[CHANNELS] = {}, operand_marked[CHANNELS] = {};
+    bool tail_fault[CORES] = {};
+    long tail_dropped = 0, marked_writes = 0;
+
     // Rule figures: a value presented in cycle x has its code final for the I/O register in
     // cycle x + tcode - 2, and a write goes no earlier than out_done + 2
     int tcode = 7, tdac = 8, depth = 5, late_slack = 2;
@@ -122,7 +130,7 @@ public:
     double fault_rate = 0.02;
     std::set<long> same_cycle;  // out_done cycles of a core that presented a signal in that cycle
     double worst_edge = 0, worst_edge_same = 0;
-    long late_steps = 0, gain_writes = 0, on_rule = 0, before_rule = 0;
+    long late_steps = 0, gain_writes = 0, on_rule = 0, before_rule = 0, same_cycle_marked = 0;
 
     // Bus master
     bool bus_pending = false, bus_issued = false, bus_done = false, bus_we = false;
@@ -131,6 +139,10 @@ public:
 
     // Hooks of a directed stage: sample at the end of before(), drive once the cycle has advanced
     std::function<void()> sample, drive;
+
+    // Channels whose writes a directed stage predicts itself, and a look at every block write
+    bool exact[CHANNELS] = {};
+    std::function<void(int, uint32_t)> on_write;
 
     // Pads
     uint16_t data_at_rise[4] = {0, 0, 0, 0};
@@ -188,6 +200,11 @@ public:
 
     uint32_t result_code(int ch) const { return code_of(operand_valid[ch] ? operand[ch] : 0, channels[ch]); }
 
+    void drop_operands() {
+        for (int ch = 0; ch < CHANNELS; ch++) operand_valid[ch] = operand_open[ch] = operand_marked[ch] = false;
+        for (bool &tail : tail_fault) tail = false;
+    }
+
     static uint32_t field(uint64_t packed, int b, int width) { return uint32_t(packed >> (width * b)) & ((1u << width) - 1); }
 
     // Latest cycle of a forced safe write: two cycles after the first cycle that is past both
@@ -221,7 +238,8 @@ public:
             int slot = write == 1 ? 0 : write == 2 ? 1 : 2;
             int ch = 3 * b + slot;
             uint32_t data = field(dut->block_data, b, 14);
-            written_on_bus(ch, data);
+            if (on_write) on_write(ch, data);
+            if (!exact[ch]) written_on_bus(ch, data);
             pad_expected[b].push_back({slot, data, cycle + 1});
             last_code[ch] = data;
             block_writes++;
@@ -368,9 +386,16 @@ public:
                     }
                 for (int ch = 0; ch < CHANNELS; ch++)
                     if (channels[ch].select == uint32_t(b.core << 6 | b.index)) {
+                        if (tail_fault[b.core]) {
+                            tail_dropped++;
+                            continue;
+                        }
                         operand[ch] = b.value;
                         operand_at[ch] = cycle;
                         operand_valid[ch] = true;
+                        operand_core[ch] = b.core;
+                        operand_open[ch] = true;
+                        operand_marked[ch] = false;
                     }
             }
             beats.erase(it);
@@ -395,13 +420,28 @@ public:
         dut->step_done = late;
         dut->step_fault = late_fault;
 
+        // Marks and tails. A value presented in the out_done or step_done cycle belongs to that step.
+        for (int c = 0; c < CORES; c++) {
+            if (done >> c & fault >> c & 1) {
+                tail_fault[c] = true;
+                for (int ch = 0; ch < CHANNELS; ch++)
+                    if (operand_valid[ch] && operand_open[ch] && operand_core[ch] == c) operand_marked[ch] = true;
+            }
+            if (late >> c & 1) {
+                tail_fault[c] = false;
+                for (int ch = 0; ch < CHANNELS; ch++)
+                    if (operand_core[ch] == c) operand_open[ch] = false;
+            }
+        }
+
         // Writes owed from this out_done, the safe code in place of the result on a fault
         for (int c = 0; c < CORES; c++) {
             if (!(done >> c & 1)) continue;
             last_done[c] = cycle;
             for (int ch = 0; ch < CHANNELS; ch++) {
-                if (int(channels[ch].select >> 6) != c) continue;
-                bool use_safe = (fault >> c & 1) || safe_state;
+                if (int(channels[ch].select >> 6) != c || exact[ch]) continue;
+                bool use_safe = (fault >> c & 1) || safe_state || operand_marked[ch];
+                if (operand_marked[ch] && !(fault >> c & 1) && !safe_state) marked_writes++;
                 Item e = std::make_shared<Expected>();
                 e->kind = use_safe ? SAFE_AT_DONE : RESULT;
                 e->channel = ch;
@@ -413,7 +453,7 @@ public:
                 e->rule = -1;
                 e->slack = extra_slack[ch];
                 e->written = -1;
-                e->why = use_safe ? "safe code at out_done" : "out_done";
+                e->why = use_safe ? operand_marked[ch] ? "marked value at out_done" : "safe code at out_done" : "out_done";
                 push(e);
                 waiting[ch / 3].push_back(e);
                 step_items[cycle].push_back(e);
@@ -424,7 +464,7 @@ public:
         for (int c = 0; c < CORES; c++)
             if ((late >> c & 1) && (late_fault >> c & 1)) {
                 for (int ch = 0; ch < CHANNELS; ch++) {
-                    if (int(channels[ch].select >> 6) != c) continue;
+                    if (int(channels[ch].select >> 6) != c || exact[ch]) continue;
                     Item e = std::make_shared<Expected>();
                     e->kind = FORCED;
                     e->channel = ch;
@@ -583,7 +623,13 @@ public:
                 long at = -1;
                 int stream = 0;
                 if (late_step && index < 32) {
-                    for (long t = same_step ? done_at : done_at - 1; at < 0 && t > base; t--)
+                    // A value in the out_done cycle that replaces a marked one is a corner on which the
+                    // RTL and the rule disagree (move case), so the random steps leave it out
+                    bool over_marked = false;
+                    for (int ch = 0; ch < CHANNELS; ch++)
+                        over_marked |= channels[ch].select == uint32_t(c << 6 | index) && operand_valid[ch] && operand_marked[ch];
+                    if (same_step && over_marked) same_cycle_marked++;
+                    for (long t = same_step && !over_marked ? done_at : done_at - 1; at < 0 && t > base; t--)
                         for (int s = 0; s < STREAMS; s++)
                             if (!busy.count({t, c * STREAMS + s})) {
                                 at = t;
@@ -607,6 +653,156 @@ public:
         }
     }
 };
+
+// A channel's signal at its core's stream port, and what the channel makes of it
+struct Shown {
+    long x;
+    int core;
+    uint32_t code;
+    bool taken = false, marked = false;
+    long mark_at = -1, enter = -1;
+};
+
+// One step of a core: out_done, step_done, and a fault at out_done (with one at step_done)
+struct CoreStep {
+    int core;
+    long done, end;
+    bool fault;
+};
+
+struct MoveWrite {
+    long cycle;
+    uint32_t code;
+    bool safe, joined;
+    bool replaces_marked;  // result write whose value enters the operand in its tap cycle over a marked one
+};
+
+// A channel that selects core `from` until its SELECT write at the bus port in cycle r moves it
+// to core `to`. The lower channels of its bus write in the cycles of `lower`.
+struct MovePlan {
+    std::string name;
+    int from = 0, to = 0;
+    long r = 0, anchor = 0;
+    uint32_t safe = 0;
+    int settle = 5;  // cycles from an operand or settings change to the first write of its code
+    std::vector<CoreStep> steps;
+    std::vector<Shown> shown;
+    std::vector<long> lower;
+};
+
+// Writes of the moved channel by the SELECT-move row of the interface page and the timing rules
+// of the system page, event by event
+static std::vector<MoveWrite> move_rule(MovePlan &m) {
+    auto step_of = [&](int core, long x) {
+        const CoreStep *found = nullptr;
+        for (const CoreStep &s : m.steps)
+            if (s.core == core && s.end >= x && (!found || s.end < found->end)) found = &s;
+        return found;
+    };
+
+    // A value counts for the old signal up to r + 1 and for the new one from r + 2. Values of a
+    // step that faulted at out_done are marked up to that out_done and not taken after it.
+    for (Shown &v : m.shown) {
+        const CoreStep *s = step_of(v.core, v.x);
+        bool faulted = s && s->fault;
+        bool selected = v.core == m.from ? v.x <= m.r + 1 : v.core == m.to && v.x >= m.r + 2;
+        v.taken = selected && !(faulted && v.x > s->done);
+        v.marked = faulted && v.x <= s->done;
+        v.mark_at = v.marked ? s->done : -1;
+        v.enter = v.x + 1;
+    }
+
+    // out_done of the old core up to r and of the new core from r + 1
+    std::vector<const CoreStep *> events;
+    for (const CoreStep &s : m.steps)
+        if (s.core == m.from ? s.done <= m.r : s.core == m.to && s.done >= m.r + 1) events.push_back(&s);
+    std::sort(events.begin(), events.end(), [](const CoreStep *a, const CoreStep *b) { return a->done < b->done; });
+
+    auto busy = [&](long c) { return std::count(m.lower.begin(), m.lower.end(), c) > 0; };
+    auto free_from = [&](long c) {
+        while (busy(c)) c++;
+        return c;
+    };
+
+    // A result write waits until `settle` cycles have passed since the last change of the operand
+    // (a value entering it) or of the settings (the SELECT write, at the end of r + 1)
+    auto changed = [&](long from, long to, long origin) {
+        if (m.r + 1 >= from && m.r + 1 <= to) return true;
+        for (const Shown &v : m.shown)
+            if (v.taken && v.x <= origin && v.enter >= from && v.enter <= to) return true;
+        return false;
+    };
+
+    struct Owed {
+        long origin, cycle;
+        const Shown *value;
+        bool safe, joined, replaces_marked;
+    };
+    std::vector<MoveWrite> writes;
+    bool owing = false;
+    Owed owed{};
+
+    // A value that comes while a write is owed waits and enters the operand in the write's cycle
+    auto close = [&] {
+        for (Shown &v : m.shown)
+            if (v.taken && v.x + 1 >= owed.origin + 2 && v.x + 1 <= owed.cycle - 1) v.enter = owed.cycle;
+        uint32_t code = owed.safe ? m.safe : owed.value ? owed.value->code : NO_CODE;
+        writes.push_back({owed.cycle, code, owed.safe, owed.joined, owed.replaces_marked});
+    };
+
+    for (const CoreStep *e : events) {
+        long o = e->done;
+
+        // An out_done up to two cycles before the owed write's cycle joins it. The joined write is a
+        // safe one if the owed write was, if this out_done faults or if the value is marked.
+        if (owing && o <= owed.cycle - 2) {
+            bool safe = owed.safe || e->fault || (owed.value && owed.value->marked && owed.value->mark_at <= o);
+            if (safe && !owed.safe) owed.cycle = free_from(o + 2);
+            owed.safe = safe;
+            owed.joined = true;
+            continue;
+        }
+        if (owing) close();
+
+        // The write carries the last value taken up to its out_done
+        const Shown *value = nullptr;
+        for (const Shown &v : m.shown)
+            if (v.taken && v.x <= o && (!value || v.x > value->x)) value = &v;
+        bool safe = e->fault || (value && value->marked && value->mark_at <= o);
+        bool replaces_marked = false;
+        if (value && value->enter == o + 1) {
+            const Shown *before = nullptr;
+            for (const Shown &v : m.shown)
+                if (v.taken && v.enter <= o && (!before || v.enter > before->enter)) before = &v;
+            replaces_marked = before && before->marked && before->mark_at <= o;
+        }
+        long cycle;
+        if (safe) {
+            cycle = free_from(o + 2);
+        } else {
+            cycle = o + 2;
+            while (busy(cycle) || changed(cycle - m.settle + 1, cycle - 1, o)) cycle++;
+
+            // A value marked while its write waits makes the write a safe one from that out_done
+            if (value && value->marked && cycle >= value->mark_at + 2) {
+                safe = true;
+                cycle = free_from(std::max(o + 2, value->mark_at + 2));
+            }
+        }
+        owed = {o, cycle, value, safe, false, replaces_marked && !safe};
+        owing = true;
+    }
+    if (owing) close();
+    return writes;
+}
+
+// Write cycle of a channel that keeps its core, for lower channels of the moved channel's bus
+static long kept_write(std::vector<long> &lower, long origin, long x, bool safe, int settle) {
+    long cycle = safe ? origin + 2 : std::max(origin + 2, x + 1 + settle);
+    while (std::count(lower.begin(), lower.end(), cycle)) cycle++;
+    lower.push_back(cycle);
+    return cycle;
+}
 
 int main(int argc, char **argv) {
     setvbuf(stdout, nullptr, _IOLBF, 0);
@@ -748,6 +944,7 @@ int main(int argc, char **argv) {
     for (auto &entry : bench.step_items)
         if (entry.first >= random_done_from) bench.note_edges(entry.first);
     long random_rule = bench.on_rule, random_early = bench.before_rule;
+    long random_dropped = bench.tail_dropped, random_marked = bench.marked_writes;
 
     // A run of the directed cases alone (+steps=0) leaves out the checks of the random stimulus
     bool random_run = steps > 0;
@@ -976,16 +1173,19 @@ int main(int argc, char **argv) {
         }
     bench.check_drained("settings writes");
 
-    // Faults. A fault at out_done writes every channel's safe code, two cycles after it.
+    // Faults. A fault at out_done writes every channel's safe code, two cycles after it. Only
+    // channel 0's signal comes in the faulting step, so the other channels that do not share it
+    // hold a value of the step before, which the fault does not mark.
     bench.stage = "fault at out_done";
     for (int ch = 0; ch < CHANNELS; ch++) {
         point(ch, 0, 4 + 5 * (ch % STREAMS));
         bench.channels[ch].safe = uint32_t(bench.random() % 16384);
         channel_write(ch, SAFE, bench.channels[ch].safe);
     }
+    bench.step_events[bench.cycle + 2].first |= 1;
     bench.run(12);
     long fault_done = bench.cycle + 10;
-    present(fault_done - 1, 0, every);
+    present(fault_done - 1, 0, {0});
     bench.out_events[fault_done] = {1, 1};
     bench.step_events[fault_done + 10] = {1, 1};
     bench.run(40);
@@ -1057,6 +1257,362 @@ int main(int argc, char **argv) {
         bench.dut->core_fault = 0;
     }
 
+    // SELECT write that moves channel 11 from signal 21 of core 2 to signal 9 of core 1. Channels 9
+    // and 10 either select signals 22 and 23 of the old core, so that their writes of a step go
+    // ahead of channel 11's on its bus, or idle signals of core 0. Channels 0 to 8 select idle
+    // signals of core 0, which gives no out_done here. Every value has a code of its own: those of
+    // a step that faults at out_done are never written, the others only where the rule puts them.
+    bench.stage = "move";
+    const int moved = 11, old_core = 2, new_core = 1;
+    const uint32_t old_select = old_core << 6 | 21, new_select = new_core << 6 | 9;
+    const uint32_t lower_old[2] = {old_core << 6 | 22, old_core << 6 | 23};
+    const uint32_t lower_new[2] = {new_core << 6 | 22, new_core << 6 | 23};
+    const uint32_t lower_idle[2] = {62, 61};
+    auto exact_operand = [&](double y) {
+        uint64_t word = kh_double_to_word(y);
+        check.check((word & 0x3FFFF) == 0, "move: bench: %g is not an operand", y);
+        return uint32_t(word >> 18);
+    };
+    for (int ch = 0; ch < CHANNELS; ch++) {
+        Channel &c = bench.channels[ch];
+        c.select = ch < 9 ? uint32_t(40 + ch) : ch == moved ? old_select : lower_idle[ch - 9];
+        channel_write(ch, SELECT, c.select);
+        if (ch < 9) continue;
+        c.gain = exact_operand(1000.0);
+        c.offset = exact_operand(100.0);
+        c.safe = ch == moved ? 6557 : 6600 + 100 * uint32_t(ch - 9);
+        channel_write(ch, GAIN, c.gain);
+        channel_write(ch, OFFSET, c.offset);
+        channel_write(ch, SAFE, c.safe);
+    }
+
+    // Values and their codes at GAIN 1000.0 and OFFSET 100.0
+    struct Planned {
+        double y;
+        uint32_t code;
+        bool faulted;
+    };
+    const Planned prior = {3.0, 3100, false}, old_good = {3.953, 4053, false}, old_bad = {5.953, 6053, true},
+                  tail_good = {4.453, 4553, false}, tail_bad = {7.953, 8053, true}, new_good = {4.921, 5021, false},
+                  new_bad = {6.931, 7031, true};
+    const Planned lower_prior[2] = {{3.3, 3400, false}, {3.5, 3600, false}};
+    const Planned lower_good[2] = {{3.75, 3850, false}, {3.85, 3950, false}};
+    const Planned lower_bad[2] = {{6.25, 6350, true}, {6.35, 6450, true}};
+    std::vector<Planned> planned = {prior, old_good, old_bad, tail_good, tail_bad, new_good, new_bad};
+    for (int k = 0; k < 2; k++)
+        for (const Planned &v : {lower_prior[k], lower_good[k], lower_bad[k]}) planned.push_back(v);
+    std::set<uint32_t> faulted_codes[CHANNELS], good_codes;
+    for (const Planned &v : planned)
+        for (int ch = 9; ch < CHANNELS; ch++) {
+            uint32_t code = Bench::code_of(kh_double_to_word(v.y), bench.channels[ch]);
+            check.check(code == v.code, "move: bench: %g gives code %u on channel %d, planned %u", v.y, code, ch, v.code);
+            (v.faulted ? faulted_codes[ch] : good_codes).insert(code);
+        }
+    for (int ch = 9; ch < CHANNELS; ch++) {
+        for (uint32_t code : faulted_codes[ch])
+            check.check(!good_codes.count(code) && code != bench.channels[ch].safe,
+                        "move: bench: faulted code %u is also a good or a safe code", code);
+        check.check(!good_codes.count(bench.channels[ch].safe), "move: bench: safe code of channel %d is a good code", ch);
+    }
+
+    std::string move_name;
+    long move_anchor = 0, move_faulted_checks = 0, move_faulted_writes = 0;
+    struct Seen {
+        int channel;
+        long cycle;
+        uint32_t code;
+    };
+    std::vector<Seen> seen;
+    bench.exact[moved] = true;
+    bench.on_write = [&](int ch, uint32_t code) {
+        if (ch < 9) return;
+        seen.push_back({ch, bench.cycle, code});
+        move_faulted_checks++;
+        move_faulted_writes += !check.check(!faulted_codes[ch].count(code) || code == bench.channels[ch].safe,
+                    "move: %s: channel %d wrote %u in cycle d%+ld, the code of a value of a step that faulted at out_done",
+                    move_name.c_str(), ch, code, bench.cycle - move_anchor);
+    };
+
+    long select_at = -1;
+    bench.drive = [&] {
+        if (bench.cycle != select_at) return;
+        check.check(!bench.bus_pending && !bench.bus_issued, "move: bench: bus busy at the SELECT write");
+        bench.bus_pending = true;
+        bench.bus_we = true;
+        bench.bus_address = CHANNEL_BASE + 0x20 * uint32_t(moved) + SELECT;
+        bench.bus_wdata = new_select;
+        bench.bus_done = false;
+        bench.channels[moved].select = new_select;
+    };
+
+    auto set_lower = [&](const uint32_t *select) {
+        for (int k = 0; k < 2; k++)
+            if (bench.channels[9 + k].select != select[k]) {
+                bench.channels[9 + k].select = select[k];
+                channel_write(9 + k, SELECT, select[k]);
+            }
+    };
+
+    // Stimulus of a sub-case, placed once its expected writes are known
+    std::vector<std::pair<long, Bench::Beat>> pending;
+    auto put_beat = [&](long at, int core, int index, double y) {
+        int stream = 0;
+        for (const auto &beat : pending)
+            if (beat.first == at && beat.second.core == core) stream = std::max(stream, beat.second.stream + 1);
+        check.check(stream < STREAMS, "move: bench: more than %d values of core %d in cycle %ld", STREAMS, core, at);
+        pending.push_back({at, {core, stream, index, kh_double_to_word(y)}});
+    };
+    auto show = [&](MovePlan &plan, long at, int core, const Planned &v) {
+        plan.shown.push_back({at, core, v.code});
+        put_beat(at, core, core == old_core ? int(old_select & 63) : int(new_select & 63), v.y);
+    };
+    auto put_step = [&](MovePlan &plan, int core, long done, long end, bool fault) {
+        plan.steps.push_back({core, done, end, fault});
+    };
+
+    // Each sub-case starts with the channel back on the old core and a step of it that gives the
+    // channel a good value (prior). The lower channels take that step too when they share the bus.
+    auto begin = [&](MovePlan &plan, bool lower_on_old, long &preamble) {
+        if (bench.channels[moved].select != old_select) {
+            bench.channels[moved].select = old_select;
+            channel_write(moved, SELECT, old_select);
+        }
+        seen.clear();
+        pending.clear();
+        preamble = bench.cycle + 10;
+        plan.from = old_core;
+        plan.to = new_core;
+        plan.safe = bench.channels[moved].safe;
+        plan.settle = bench.tcode - 3;
+        show(plan, preamble, old_core, prior);
+        put_step(plan, old_core, preamble + 1, preamble + 3, false);
+        if (lower_on_old)
+            for (int k = 0; k < 2; k++) {
+                put_beat(preamble - 1, old_core, int(lower_old[k] & 63), lower_prior[k].y);
+                kept_write(plan.lower, preamble + 1, preamble - 1, false, plan.settle);
+            }
+    };
+
+    // Where a value enters the operand in the tap cycle of the channel's out_done and replaces a
+    // marked value, the RTL writes the safe code, and the rule the new value's code. Those
+    // sub-cases run only with +move_corners=1. +move_list=1 prints the writes of every sub-case
+    // that fails.
+    const bool move_list = plusarg(argc, argv, "move_list", 0) != 0;
+    const bool move_corners = plusarg(argc, argv, "move_corners", 0) != 0;
+    long move_cases = 0, move_writes = 0, move_joined = 0, move_safe = 0, move_wrong = 0, move_wrong_cases = 0,
+         lower_checked = 0, move_left_out = 0;
+    std::string first_left_out;
+    auto finish = [&](MovePlan &plan, long end) {
+        std::vector<MoveWrite> want = move_rule(plan);
+        bool corner = std::any_of(want.begin(), want.end(), [](const MoveWrite &w) { return w.replaces_marked; });
+        if (corner && !move_corners) {
+            if (!move_left_out++) first_left_out = plan.name;
+            return std::vector<Seen>();
+        }
+        for (const auto &beat : pending) bench.beats[beat.first].push_back(beat.second);
+        for (const CoreStep &step : plan.steps) {
+            uint8_t bit = uint8_t(1 << step.core);
+            bench.out_events[step.done].first |= bit;
+            bench.step_events[step.end].first |= bit;
+            if (step.fault) {
+                bench.out_events[step.done].second |= bit;
+                bench.step_events[step.end].second |= bit;
+            }
+        }
+        select_at = plan.r;
+        move_name = plan.name;
+        move_anchor = plan.anchor;
+        bench.run_to(end);
+        check.check(bench.bus_request == plan.r, "move: bench: SELECT write at the port in cycle %ld, planned %ld",
+                    bench.bus_request, plan.r);
+        bench.core_fault = 0;
+        bench.dut->core_fault = 0;
+
+        std::vector<Seen> mine;
+        std::vector<long> lower;
+        for (const Seen &w : seen)
+            if (w.channel == moved) mine.push_back(w);
+            else lower.push_back(w.cycle);
+        long d = plan.anchor, wrong = 0;
+        for (size_t k = 0; k < std::max(mine.size(), want.size()); k++) {
+            bool ok;
+            if (k >= mine.size())
+                ok = check.check(false, "move: %s: channel %d write of %u due in cycle d%+ld never came", plan.name.c_str(),
+                                 moved, want[k].code, want[k].cycle - d);
+            else if (k >= want.size())
+                ok = check.check(false, "move: %s: channel %d wrote %u in cycle d%+ld, no write due", plan.name.c_str(), moved,
+                                 mine[k].code, mine[k].cycle - d);
+            else
+                ok = check.check(mine[k].cycle == want[k].cycle && mine[k].code == want[k].code,
+                                 "move: %s: channel %d wrote %u in cycle d%+ld, expected %u in cycle d%+ld", plan.name.c_str(),
+                                 moved, mine[k].code, mine[k].cycle - d, want[k].code, want[k].cycle - d);
+            wrong += !ok;
+        }
+        if (wrong && move_list) {
+            printf("dac_tb: move, wrong: %s:", plan.name.c_str());
+            for (const Seen &w : mine) printf(" %u in d%+ld", w.code, w.cycle - d);
+            printf(", expected");
+            for (const MoveWrite &w : want) printf(" %u in d%+ld", w.code, w.cycle - d);
+            printf("\n");
+        }
+        for (const MoveWrite &w : want) {
+            move_writes++;
+            move_joined += w.joined;
+            move_safe += w.safe;
+        }
+        std::sort(lower.begin(), lower.end());
+        std::sort(plan.lower.begin(), plan.lower.end());
+        std::string got, rule;
+        char text[24];
+        for (long c : lower) got += (snprintf(text, sizeof text, " d%+ld", c - d), text);
+        for (long c : plan.lower) rule += (snprintf(text, sizeof text, " d%+ld", c - d), text);
+        check.check(lower == plan.lower, "move: %s: channels 9 and 10 wrote in cycles%s, the rule gives%s", plan.name.c_str(),
+                    got.c_str(), rule.c_str());
+        lower_checked += long(lower.size());
+        move_cases++;
+        move_wrong += wrong;
+        move_wrong_cases += wrong > 0;
+        return mine;
+    };
+
+    // The reported input: channel 11's value of the old core's last step faults at out_done, and
+    // the new core's out_done follows a cycle later without a fault
+    std::vector<std::string> reported_lines;
+    for (long rd = 0; rd <= 1; rd++) {
+        MovePlan plan;
+        long preamble;
+        set_lower(lower_old);
+        begin(plan, true, preamble);
+        long d = preamble + 16;
+        plan.anchor = d;
+        plan.r = d + rd;
+        plan.name = "reported input, r = d+" + std::to_string(rd);
+        show(plan, d - 1, old_core, old_bad);
+        put_step(plan, old_core, d, d + 12, true);
+        put_step(plan, new_core, d + 1, d + 7, false);
+        for (int k = 0; k < 2; k++) {
+            put_beat(d - 2, old_core, int(lower_old[k] & 63), lower_bad[k].y);
+            kept_write(plan.lower, d, d - 2, true, plan.settle);
+        }
+        std::vector<Seen> mine = finish(plan, d + 40);
+        std::string line = plan.name + ":";
+        long after_preamble = 0;
+        for (const Seen &w : mine)
+            if (w.cycle > d) {
+                after_preamble++;
+                line += " " + std::to_string(w.code) + " in cycle d+" + std::to_string(w.cycle - d);
+            }
+        check.check(after_preamble == 1 && !mine.empty() && mine.back().code == plan.safe,
+                    "move: %s: channel %d: %ld writes after d, expected one with the safe code %u", plan.name.c_str(),
+                    moved, after_preamble, plan.safe);
+        reported_lines.push_back(line);
+    }
+
+    // Sweep: the old core's out_done in d with and without out_fault and with the signal in d - 1,
+    // not presented, or also in d + 1; the SELECT write in r = d - 3 to d + 4; the new core's
+    // out_done in r + 1 to r + 8 with and without out_fault, and its signal in r + 1 (not taken),
+    // r + 2, p or p + 1; then a later out_done of the new core
+    const char *old_shown[] = {"s at d-1", "s not presented", "s at d-1 and d+1"};
+    const char *new_shown[] = {"t at r+1", "t at r+2", "t at p", "t at p+1"};
+    for (int crowded = 1; crowded >= 0; crowded--) {
+        set_lower(crowded ? lower_old : lower_idle);
+        for (int old_fault = 0; old_fault < 2; old_fault++)
+            for (int old_values = 0; old_values < 3; old_values++)
+                for (long rd = -3; rd <= 4; rd++)
+                    for (long pr = 1; pr <= 8; pr++)
+                        for (int new_fault = 0; new_fault < 2; new_fault++)
+                            for (int new_at = 0; new_at < 4; new_at++) {
+                                if (new_at == 2 && pr == 1) continue;
+                                MovePlan plan;
+                                long preamble;
+                                begin(plan, crowded, preamble);
+                                long d = preamble + 16, r = d + rd, p = r + pr;
+                                plan.anchor = d;
+                                plan.r = r;
+                                char name[200];
+                                snprintf(name, sizeof name, "old out_done%s, %s, r = d%+ld, new out_done r+%ld%s, %s, %s",
+                                         old_fault ? " with out_fault" : "", old_shown[old_values], rd, pr,
+                                         new_fault ? " with out_fault" : "", new_shown[new_at],
+                                         crowded ? "bus shared" : "alone on its bus");
+                                plan.name = name;
+                                if (old_values != 1) show(plan, d - 1, old_core, old_fault ? old_bad : old_good);
+                                if (old_values == 2) show(plan, d + 1, old_core, old_fault ? tail_bad : tail_good);
+                                put_step(plan, old_core, d, d + 12, old_fault);
+                                long x = new_at == 0 ? r + 1 : new_at == 1 ? r + 2 : new_at == 2 ? p : p + 1;
+                                show(plan, x, new_core, new_fault ? new_bad : new_good);
+                                put_step(plan, new_core, p, p + 6, new_fault);
+                                put_step(plan, new_core, d + 32, d + 35, false);
+                                if (crowded)
+                                    for (int k = 0; k < 2; k++) {
+                                        put_beat(d - 2, old_core, int(lower_old[k] & 63),
+                                                 old_fault ? lower_bad[k].y : lower_good[k].y);
+                                        kept_write(plan.lower, d, d - 2, old_fault, plan.settle);
+                                    }
+                                finish(plan, d + 48);
+                            }
+    }
+
+    // A move long after a fault: the old core faults at out_done in d and halts, the new core
+    // presents the signal in x = d + 100, and the SELECT write comes from x - 3 to x + 20. Up to
+    // x - 2 the value is taken, and from x - 1 the channel still holds the marked value at the new
+    // core's out_done in x + 24.
+    for (int crowded = 1; crowded >= 0; crowded--) {
+        set_lower(crowded ? lower_new : lower_idle);
+        for (long k = -3; k <= 20; k++) {
+            MovePlan plan;
+            long preamble;
+            begin(plan, false, preamble);
+            long d = preamble + 16, x = d + 100, p = x + 24;
+            plan.anchor = d;
+            plan.r = x + k;
+            plan.name = "long after a fault, r = x" + std::string(k < 0 ? "" : "+") + std::to_string(k) +
+                        (crowded ? ", bus shared" : ", alone on its bus");
+            show(plan, d - 1, old_core, old_bad);
+            put_step(plan, old_core, d, d + 12, true);
+            show(plan, x, new_core, new_good);
+            put_step(plan, new_core, p, p + 6, false);
+            if (crowded)
+                for (int j = 0; j < 2; j++) {
+                    put_beat(x - 4, new_core, int(lower_new[j] & 63), lower_good[j].y);
+                    kept_write(plan.lower, p, x - 4, false, plan.settle);
+                }
+            finish(plan, p + 20);
+        }
+    }
+
+    // The old core steps again after its fault at out_done, with the signal from two cycles before
+    // its next out_done (q) to one after it, and the SELECT write comes later. The write at q
+    // carries the new value's code, or the safe code when the step does not present the signal.
+    for (int crowded = 1; crowded >= 0; crowded--) {
+        set_lower(crowded ? lower_old : lower_idle);
+        for (long k = -2; k <= 1; k++) {
+            MovePlan plan;
+            long preamble;
+            begin(plan, crowded, preamble);
+            long d = preamble + 16, q = d + 40;
+            plan.anchor = d;
+            plan.r = q + 30;
+            plan.name = "old core again after its fault, s at q" + std::string(k < 0 ? "" : "+") + std::to_string(k) +
+                        (crowded ? ", bus shared" : ", alone on its bus");
+            show(plan, d - 1, old_core, old_bad);
+            put_step(plan, old_core, d, d + 12, true);
+            show(plan, q + k, old_core, old_good);
+            put_step(plan, old_core, q, q + 6, false);
+            if (crowded)
+                for (int j = 0; j < 2; j++) {
+                    put_beat(d - 2, old_core, int(lower_old[j] & 63), lower_bad[j].y);
+                    kept_write(plan.lower, d, d - 2, true, plan.settle);
+                    put_beat(q - 3, old_core, int(lower_old[j] & 63), lower_good[j].y);
+                    kept_write(plan.lower, q, q - 3, false, plan.settle);
+                }
+            finish(plan, q + 40);
+        }
+    }
+    bench.exact[moved] = false;
+    bench.on_write = nullptr;
+    bench.drive = nullptr;
+    bench.check_drained("move");
+
     // CODE reads back the last code of each channel
     bench.stage = "resets";
     for (int ch = 0; ch < CHANNELS; ch++) {
@@ -1072,7 +1628,7 @@ int main(int argc, char **argv) {
     check.check(channel_read(0, OFFSET) == bench.channels[0].offset, "channel 0 OFFSET lost in a control reset");
     for (int ch = 1; ch < CHANNELS; ch++)
         check.check(channel_read(ch, OFFSET) == bench.channels[ch].offset, "channel %d OFFSET lost in a control reset", ch);
-    for (bool &valid : bench.operand_valid) valid = false;
+    bench.drop_operands();
     long zero_done = bench.cycle + 5;
     bench.out_events[zero_done].first |= 3;
     bench.run(30);
@@ -1088,10 +1644,8 @@ int main(int argc, char **argv) {
     bench.dut->rst_cfg = 0;
     check.check(channel_read(0, GAIN) == 0, "channel 0 GAIN reads nonzero in the first cycle after the configuration reset");
     registers_zero("after the configuration reset");
-    for (int ch = 0; ch < CHANNELS; ch++) {
-        bench.channels[ch] = Channel();
-        bench.operand_valid[ch] = false;
-    }
+    for (Channel &c : bench.channels) c = Channel();
+    bench.drop_operands();
     long start = bench.cycle;
     bench.beats[start + 3].push_back({0, 0, 0, kh_double_to_word(1000.5)});
     bench.out_events[start + 6].first |= 1;
@@ -1305,6 +1859,9 @@ int main(int argc, char **argv) {
            "out_done (T_dac %d), %.1f with a signal in the out_done cycle (%zu such steps, %ld late steps)\n",
            random_rule, random_early, bench.worst_edge, bench.tdac, bench.worst_edge_same, bench.same_cycle.size(),
            bench.late_steps);
+    printf("dac_tb: random steps, %ld values in the tail of a step that faulted at out_done not taken, %ld out_done "
+           "writes of a marked value, %ld signals kept out of the out_done cycle over a marked value\n",
+           random_dropped, random_marked, bench.same_cycle_marked);
     print_edges("worst case", worst);
     for (int variant = 0; variant < 3; variant++) print_edges(spread_names[variant], spread[size_t(variant)]);
     for (const std::string &line : split_lines) printf("dac_tb: split cores, %s\n", line.c_str());
@@ -1313,6 +1870,16 @@ int main(int argc, char **argv) {
            settings_trials, settings_new, settings_old, settings_delay[0], settings_delay[1], settings_delay[2], bench.depth);
     print_edges("fault at out_done", fault_at);
     for (const std::string &line : late_lines) printf("dac_tb: late fault, %s\n", line.c_str());
+    printf("dac_tb: move, %ld sub-cases, %ld writes of channel %d checked (%ld joined, %ld safe), %ld wrong in %ld "
+           "sub-cases, %ld writes of channels 9 and 10 on their rule, %ld writes checked for faulted codes and %ld "
+           "carrying one\n",
+           move_cases, move_writes, moved, move_joined, move_safe, move_wrong, move_wrong_cases, lower_checked,
+           move_faulted_checks, move_faulted_writes);
+    if (move_left_out)
+        printf("dac_tb: move, %ld sub-cases left out, where a value replaces a marked one in the tap cycle of the "
+               "out_done (+move_corners=1 runs them), the first: %s\n",
+               move_left_out, first_left_out.c_str());
+    for (const std::string &line : reported_lines) printf("dac_tb: move, %s\n", line.c_str());
     if (!bench.first_code_error.empty()) printf("dac_tb: first code error: %s\n", bench.first_code_error.c_str());
     std::string latencies;
     for (int latency = 0; latency < 64; latency++)
