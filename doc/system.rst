@@ -363,8 +363,14 @@ keeps its state. A write of a marked value carries the channel's safe code:
 the first write after a ``SELECT`` write that moves the channel to another
 core, or the write at its core's next ``out_done`` when that step does not
 present the channel's signal. A value stays marked until the channel takes
-another. An owed safe write stays a safe write when an ``out_done`` of the
-channel's core or the safe state joins it. The safe state makes every owed write a safe one at once and writes
+another. The mark belongs to the value the write carries, so a value that
+enters with the channel's own ``out_done`` decides it, not the value it
+replaces. An owed safe write stays a safe write when an ``out_done`` of the
+channel's core or the safe state joins it. An owed result write turns into a
+safe one when its value is marked while it waits, or when an ``out_done`` with
+``out_fault`` joins it. With that ``out_done`` at the core port in cycle
+``o``, it then enters the I/O register in the first cycle from ``o + 2`` on in
+which its bus is free. The safe state makes every owed write a safe one at once and writes
 every channel's safe code on entry and whenever a safe code changes. Within
 six cycles of the end of the safe state, an owed write may carry the safe code
 or the step's code, and a ``SAFE_CODE`` change may or may not be written.

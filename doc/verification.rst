@@ -1185,6 +1185,9 @@ block of 500 steps. Each core presents its ``y`` and ``w`` signals before its
 step. In one step in four a core presents them as late as its streams allow,
 and now and then one of them in the ``out_done`` cycle itself. In one step in
 fifty a core faults at ``out_done``, and in about as many at ``step_done``.
+The harness then keeps stepping the core, so it drops the values of the
+faulted step's tail and marks those presented up to its ``out_done``, as the
+system page says.
 ``make tbu-dac`` runs it at five streams a core and ``make tbu-dac-s2`` at
 two. ``DAC_RTL_DIR`` points both at another copy of the block's sources.
 
@@ -1254,13 +1257,30 @@ also checks every code and write cycle as above.
      - the new code, the owed write at most ``TBU_DAC_DEPTH`` cycles after
        its rule cycle and the other channels of its bus at most one
    * - fault at ``out_done``
-     - the worst case with ``out_fault``
+     - the worst case with ``out_fault``, where only channel 0's signal comes
+       in the faulting step and the other channels hold a value of the step
+       before
      - safe codes with edges at ``d + 3.5`` to ``d + 5.5``
    * - fault at ``step_done``
      - nine channels on core 0 and three on core 1, ``step_fault`` of core 0
        0 to 9 and 20 cycles after ``out_done``, core 0 silent from then on
      - each channel of core 0 writes its code by the rule and then its safe
        code, core 1's channels only their codes
+   * - ``move``
+     - channel 11 moved from core 2 to core 1 by a ``SELECT`` write in
+       ``r = d - 3`` to ``d + 4``, with core 2's ``out_done`` in ``d`` with and
+       without ``out_fault``, core 1's ``out_done`` in ``r + 1`` to ``r + 8``
+       with and without its own, core 1's signal in ``r + 1``, ``r + 2``, in
+       its ``out_done`` cycle, a cycle later or not at all, and channels 9 and
+       10 owing writes of the same core or idle; then a move from ``x - 3`` to
+       ``x + 20`` about 100 cycles after a fault, with core 1's signal in
+       ``x``, and core 2 stepping again after its fault; 6,010 sub-cases
+     - the interface page's row for a move, every write of channel 11 at its
+       exact cycle and code and none missing or extra, channels 9 and 10 by
+       the bus rule, and no write carrying the code of a value of a step that
+       faulted at ``out_done``. With channels 9 to 11 on core 2, ``r = d``
+       and core 1's ``out_done`` in ``d + 1``, channel 11 makes one write, of
+       6557
    * - resets
      - a control reset alone, then a configuration reset, each followed by a
        register read in the first cycle after it and an ``out_done``

@@ -224,7 +224,8 @@ TBU_arith_RTL := $(TBU_ARITH_RTL)
 TBU_arith_REST := tb/system/arith_wrap.sv tb/system/arith_tb.cpp $(TBU_MODEL_ARITH)
 
 TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties capture_generation ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready dac_written \
-  dac_any_done dac_settings_ready dac_out_fault dac_forced dac_zero_operand dac_owed_safe dac_tail_drop
+  dac_any_done dac_settings_ready dac_out_fault dac_forced dac_zero_operand dac_owed_safe dac_tail_drop \
+  dac_mark_now
 
 TBU_PLANT_fifo_open_UNIT := fifo
 TBU_PLANT_fifo_open_FILE := rtl/eth/kh_async_fifo.sv
@@ -334,6 +335,12 @@ TBU_PLANT_dac_tail_drop_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_tail_drop_SYMPTOM := move: .*: channel 11 wrote [0-9]* in cycle d+[0-9]*, the code of a value of a step that faulted at out_done
 TBU_PLANT_dac_tail_drop_SED := s/wire capture_ok   = capture \&\& .*;/wire capture_ok   = capture;/
 TBU_PLANT_dac_tail_drop_ARGS := +steps=0
+
+TBU_PLANT_dac_mark_now_UNIT := dac
+TBU_PLANT_dac_mark_now_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
+TBU_PLANT_dac_mark_now_SYMPTOM := move: .*: channel 11 wrote 6557 in cycle d+[0-9]*, expected [0-9]* in cycle
+TBU_PLANT_dac_mark_now_SED := s/wire operand_faulted = operand_bad_next || (operand_cur_next \&\& core_event(out_faulted, operand_core_next));/wire operand_faulted = operand_bad || (operand_cur \&\& core_event(out_faulted, operand_core));/
+TBU_PLANT_dac_mark_now_ARGS := +steps=0
 
 define tbu_plant_rule
 .PHONY: tbu-plant-$(1)

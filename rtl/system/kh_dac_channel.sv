@@ -161,10 +161,11 @@ module kh_dac_channel #(
       held_cur     <= held_cur_next && !core_event(step_end, held_core_next);
     end
 
-  // The operand as a write reads it: bad, or marked in this cycle. A result
-  // write waits four cycles after any operand change, so this is the mark of
-  // the value whose code it carries.
-  wire operand_faulted = operand_bad || (operand_cur && core_event(out_faulted, operand_core));
+  // The mark of the value that a write requested now carries: the operand at
+  // the end of this cycle, with this cycle's events. A value that enters with
+  // the channel's out_done is the one its write carries, since a result write
+  // waits four cycles after any operand change.
+  wire operand_faulted = operand_bad_next || (operand_cur_next && core_event(out_faulted, operand_core_next));
 
   // Settings
   logic [25:0] gain, offset;

@@ -623,13 +623,12 @@ public:
                 long at = -1;
                 int stream = 0;
                 if (late_step && index < 32) {
-                    // A value in the out_done cycle that replaces a marked one is a corner on which the
-                    // RTL and the rule disagree (move case), so the random steps leave it out
+                    // A value in the out_done cycle that replaces a marked one
                     bool over_marked = false;
                     for (int ch = 0; ch < CHANNELS; ch++)
                         over_marked |= channels[ch].select == uint32_t(c << 6 | index) && operand_valid[ch] && operand_marked[ch];
                     if (same_step && over_marked) same_cycle_marked++;
-                    for (long t = same_step && !over_marked ? done_at : done_at - 1; at < 0 && t > base; t--)
+                    for (long t = same_step ? done_at : done_at - 1; at < 0 && t > base; t--)
                         for (int s = 0; s < STREAMS; s++)
                             if (!busy.count({t, c * STREAMS + s})) {
                                 at = t;
@@ -1393,22 +1392,16 @@ int main(int argc, char **argv) {
             }
     };
 
-    // Where a value enters the operand in the tap cycle of the channel's out_done and replaces a
-    // marked value, the RTL writes the safe code, and the rule the new value's code. Those
-    // sub-cases run only with +move_corners=1. +move_list=1 prints the writes of every sub-case
-    // that fails.
+    // +move_list=1 prints the writes of every sub-case that fails. The sub-cases where a value
+    // enters the operand in the tap cycle of the channel's out_done over a marked value are counted.
     const bool move_list = plusarg(argc, argv, "move_list", 0) != 0;
-    const bool move_corners = plusarg(argc, argv, "move_corners", 0) != 0;
     long move_cases = 0, move_writes = 0, move_joined = 0, move_safe = 0, move_wrong = 0, move_wrong_cases = 0,
-         lower_checked = 0, move_left_out = 0;
-    std::string first_left_out;
+         lower_checked = 0, move_over_marked = 0;
+    std::string first_over_marked;
     auto finish = [&](MovePlan &plan, long end) {
         std::vector<MoveWrite> want = move_rule(plan);
-        bool corner = std::any_of(want.begin(), want.end(), [](const MoveWrite &w) { return w.replaces_marked; });
-        if (corner && !move_corners) {
-            if (!move_left_out++) first_left_out = plan.name;
-            return std::vector<Seen>();
-        }
+        if (std::any_of(want.begin(), want.end(), [](const MoveWrite &w) { return w.replaces_marked; }))
+            if (!move_over_marked++) first_over_marked = plan.name;
         for (const auto &beat : pending) bench.beats[beat.first].push_back(beat.second);
         for (const CoreStep &step : plan.steps) {
             uint8_t bit = uint8_t(1 << step.core);
@@ -1860,7 +1853,7 @@ int main(int argc, char **argv) {
            random_rule, random_early, bench.worst_edge, bench.tdac, bench.worst_edge_same, bench.same_cycle.size(),
            bench.late_steps);
     printf("dac_tb: random steps, %ld values in the tail of a step that faulted at out_done not taken, %ld out_done "
-           "writes of a marked value, %ld signals kept out of the out_done cycle over a marked value\n",
+           "writes of a marked value, %ld signals in the out_done cycle over a marked value\n",
            random_dropped, random_marked, bench.same_cycle_marked);
     print_edges("worst case", worst);
     for (int variant = 0; variant < 3; variant++) print_edges(spread_names[variant], spread[size_t(variant)]);
@@ -1875,10 +1868,9 @@ int main(int argc, char **argv) {
            "carrying one\n",
            move_cases, move_writes, moved, move_joined, move_safe, move_wrong, move_wrong_cases, lower_checked,
            move_faulted_checks, move_faulted_writes);
-    if (move_left_out)
-        printf("dac_tb: move, %ld sub-cases left out, where a value replaces a marked one in the tap cycle of the "
-               "out_done (+move_corners=1 runs them), the first: %s\n",
-               move_left_out, first_left_out.c_str());
+    printf("dac_tb: move, %ld sub-cases where a value replaces a marked one in the tap cycle of the out_done, the "
+           "first: %s\n",
+           move_over_marked, first_over_marked.c_str());
     for (const std::string &line : reported_lines) printf("dac_tb: move, %s\n", line.c_str());
     if (!bench.first_code_error.empty()) printf("dac_tb: first code error: %s\n", bench.first_code_error.c_str());
     std::string latencies;
