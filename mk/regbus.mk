@@ -11,7 +11,7 @@ define regbus_plant
 	@sed '$(2)' $(REGBUS_RTL) > $(REGBUS_BUILD)/plant/$(1)/kh_regbus.sv
 	@! cmp -s $(REGBUS_RTL) $(REGBUS_BUILD)/plant/$(1)/kh_regbus.sv || { echo "test-tb-regbus: FAIL, plant $(1) did not apply"; exit 1; }
 	@$(REGBUS_VERILATOR) --top-module regbus_tb -Mdir $(REGBUS_BUILD)/plant/$(1)/obj \
-	  $(CURDIR)/$(REGBUS_BUILD)/plant/$(1)/kh_regbus.sv $(CURDIR)/tb/system/regbus_tb.sv \
+	  $(abspath $(REGBUS_BUILD)/plant/$(1)/kh_regbus.sv) $(CURDIR)/tb/system/regbus_tb.sv \
 	  > $(REGBUS_BUILD)/plant/$(1)/build.log 2>&1 || { echo "test-tb-regbus: FAIL, plant $(1) does not build"; exit 1; }
 	@$(REGBUS_BUILD)/plant/$(1)/obj/Vregbus_tb > $(REGBUS_BUILD)/plant/$(1)/run.log 2>&1; true
 	@grep -m1 "regbus_tb: FAIL" $(REGBUS_BUILD)/plant/$(1)/run.log | sed 's/^/test-tb-regbus: plant $(1) caught, /' | grep . \

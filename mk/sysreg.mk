@@ -11,7 +11,7 @@ define sysreg_plant
 	@sed '$(2)' rtl/system/kh_sysreg.sv > $(SYSREG_BUILD)/plant/$(1)/kh_sysreg.sv
 	@! cmp -s rtl/system/kh_sysreg.sv $(SYSREG_BUILD)/plant/$(1)/kh_sysreg.sv || { echo "test-tb-sysreg: FAIL, plant $(1) did not apply"; exit 1; }
 	@$(SYSREG_VERILATOR) --top-module sysreg_tb -Mdir $(SYSREG_BUILD)/plant/$(1)/obj $(CURDIR)/rtl/system/kh_sync.sv \
-	  $(CURDIR)/rtl/system/kh_mdio.sv $(CURDIR)/$(SYSREG_BUILD)/plant/$(1)/kh_sysreg.sv $(CURDIR)/tb/system/sysreg_tb.sv \
+	  $(CURDIR)/rtl/system/kh_mdio.sv $(abspath $(SYSREG_BUILD)/plant/$(1)/kh_sysreg.sv) $(CURDIR)/tb/system/sysreg_tb.sv \
 	  > $(SYSREG_BUILD)/plant/$(1)/build.log 2>&1 || { echo "test-tb-sysreg: FAIL, plant $(1) does not build"; exit 1; }
 	@$(SYSREG_BUILD)/plant/$(1)/obj/Vsysreg_tb > $(SYSREG_BUILD)/plant/$(1)/run.log 2>&1; true
 	@grep -m1 "sysreg_tb: FAIL" $(SYSREG_BUILD)/plant/$(1)/run.log | sed 's/^/test-tb-sysreg: plant $(1) caught, /' | grep . \
