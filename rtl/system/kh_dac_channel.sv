@@ -7,9 +7,8 @@
 // until that write is done.
 //
 // No value of a step that faults at out_done reaches the DAC. Each value that
-// the channel keeps carries the core that presented it and two marks: `cur`,
-// the value came after that core's last step_done, so it belongs to the core's
-// step in progress, and `bad`, that step faulted at out_done. A value that a
+// the channel keeps is `open` while it belongs to its core's step in
+// progress, and `bad` once that step has faulted at out_done. A value that a
 // core presents after an out_done with out_fault, up to its step_done, is not
 // taken at all, so the channel keeps the value it had, as the core keeps its
 // state. A write of a bad value carries the safe code, and an owed safe write
@@ -37,7 +36,7 @@ module kh_dac_channel #(
     input  logic [CORES*STREAMS-1:0][5:0]  res_index,
     input  logic [CORES*STREAMS-1:0][25:0] tap_operand,
     input  logic [CORES-1:0]               tap_out_done,
-    input  logic [CORES-1:0]               tap_out_fault,
+    input  logic [CORES-1:0]               tap_out_faulted,
     input  logic [CORES-1:0]               tap_step_done,
     input  logic [CORES-1:0]               tap_step_fault,
 
@@ -63,25 +62,22 @@ module kh_dac_channel #(
     if (rst) capture <= 1'b0;
     else capture <= |match;
 
-  // The core of the captured value, as selected in its compare cycle
-  logic [1:0] stream_core;
+  // The core of the captured value, one-hot as selected in its compare cycle
+  logic [CORES-1:0] stream_core;
 
   always_ff @(posedge clk) begin
-    stream       <= match;
-    stream_core  <= select[7:6];
+    stream <= match;
+    for (int c = 0; c < CORES; c++) stream_core[c] <= select[7:6] == 2'(c);
   end
 
   // Step events at the tap, for every core: a fault at out_done marks the
   // values of the step in progress, and the values that the core presents
   // from then up to its step_done are dropped (`tail_fault`)
-  logic [CORES-1:0] out_faulted, step_end, tail_fault;
-
-  assign out_faulted = tap_out_done & tap_out_fault;
-  assign step_end    = tap_step_done;
+  logic [CORES-1:0] tail_fault;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) tail_fault <= '0;
-    else tail_fault <= (tail_fault | out_faulted) & ~step_end;
+    else tail_fault <= (tail_fault | tap_out_faulted) & ~tap_step_done;
 
   // The select is kept as two halves, so that the choice of the operand below
   // joins them in one LUT level instead of adding a level behind the select
@@ -105,7 +101,7 @@ module kh_dac_channel #(
   logic        owed, held_valid;
   logic [25:0] operand, held, operand_next;
 
-  wire capture_ok   = capture && !(32'(stream_core) < CORES && tail_fault[stream_core]);
+  wire capture_ok   = capture && (stream_core & tail_fault) == '0;
   wire late_capture = capture_ok && owed;
   wire take         = capture_ok && !owed;
   wire move         = held_valid && !owed && !capture_ok;
@@ -124,48 +120,38 @@ module kh_dac_channel #(
   always_ff @(posedge clk)
     if (late_capture) held <= captured;
 
-  // Marks of the operand and the held value. The step events of a value's core
-  // in the cycle that the value enters apply to it too: a value presented in
-  // the out_done or step_done cycle belongs to that step.
-  logic [1:0] operand_core, held_core, operand_core_next, held_core_next;
-  logic       operand_cur, operand_bad, held_cur, held_bad;
-  logic       operand_cur_next, operand_bad_next, held_cur_next, held_bad_next;
-
-  function automatic logic core_event(input logic [CORES-1:0] events, input logic [1:0] c);
-    return 32'(c) < CORES && events[c];
-  endfunction
+  // Marks of the operand and the held value: `open` has the bit of the value's
+  // core while the value belongs to that core's step in progress. The step
+  // events in the cycle that a value enters apply to it too, since a value
+  // presented in the out_done or step_done cycle belongs to that step.
+  logic [CORES-1:0] operand_open, held_open, operand_open_next, held_open_next;
+  logic             operand_bad, held_bad, operand_bad_next, held_bad_next;
 
   always_comb begin
-    operand_core_next = take ? stream_core : move ? held_core : operand_core;
-    operand_cur_next  = take ? 1'b1 : move ? held_cur : operand_cur;
+    operand_open_next = take ? stream_core : move ? held_open : operand_open;
     operand_bad_next  = take ? 1'b0 : move ? held_bad : operand_bad;
-    held_core_next    = late_capture ? stream_core : held_core;
-    held_cur_next     = late_capture ? 1'b1 : held_cur;
+    held_open_next    = late_capture ? stream_core : held_open;
     held_bad_next     = late_capture ? 1'b0 : held_bad;
   end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      operand_core <= '0;
-      operand_cur  <= 1'b0;
-      operand_bad  <= 1'b0;
-      held_core    <= '0;
-      held_cur     <= 1'b0;
-      held_bad     <= 1'b0;
-    end else begin
-      operand_core <= operand_core_next;
-      operand_bad  <= operand_bad_next || (operand_cur_next && core_event(out_faulted, operand_core_next));
-      operand_cur  <= operand_cur_next && !core_event(step_end, operand_core_next);
-      held_core    <= held_core_next;
-      held_bad     <= held_bad_next || (held_cur_next && core_event(out_faulted, held_core_next));
-      held_cur     <= held_cur_next && !core_event(step_end, held_core_next);
-    end
 
   // The mark of the value that a write requested now carries: the operand at
   // the end of this cycle, with this cycle's events. A value that enters with
   // the channel's out_done is the one its write carries, since a result write
   // waits four cycles after any operand change.
-  wire operand_faulted = operand_bad_next || (operand_cur_next && core_event(out_faulted, operand_core_next));
+  wire operand_faulted = operand_bad_next || (operand_open_next & tap_out_faulted) != '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      operand_open <= '0;
+      operand_bad  <= 1'b0;
+      held_open    <= '0;
+      held_bad     <= 1'b0;
+    end else begin
+      operand_open <= operand_open_next & ~tap_step_done;
+      operand_bad  <= operand_bad_next || (operand_open_next & tap_out_faulted) != '0;
+      held_open    <= held_open_next & ~tap_step_done;
+      held_bad     <= held_bad_next || (held_open_next & tap_out_faulted) != '0;
+    end
 
   // Settings
   logic [25:0] gain, offset;
@@ -215,7 +201,7 @@ module kh_dac_channel #(
   wire       active = 32'(core) < CORES;
 
   wire done_now   = active && tap_out_done[core];
-  wire done_fault = active && tap_out_fault[core];
+  wire done_fault = active && tap_out_faulted[core];
   wire fault_now  = active && tap_step_done[core] && tap_step_fault[core];
 
   // The safe state's writes are taken a cycle after their cause, from a register

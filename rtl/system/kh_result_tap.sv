@@ -15,7 +15,7 @@ module kh_result_tap #(
 
     output logic [CORES*STREAMS-1:0][25:0]      tap_operand,
     output logic [CORES-1:0]                    tap_out_done,
-    output logic [CORES-1:0]                    tap_out_fault,
+    output logic [CORES-1:0]                    tap_out_faulted,
     output logic [CORES-1:0]                    tap_step_done,
     output logic [CORES-1:0]                    tap_step_fault
 );
@@ -33,17 +33,18 @@ module kh_result_tap #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tap_out_done  <= '0;
-      tap_step_done <= '0;
+      tap_out_done    <= '0;
+      tap_out_faulted <= '0;
+      tap_step_done   <= '0;
     end else begin
-      tap_out_done  <= out_done;
-      tap_step_done <= step_done;
+      tap_out_done    <= out_done;
+      tap_out_faulted <= out_done & out_fault;
+      tap_step_done   <= step_done;
     end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) kept_q[i] <= res_value[i / STREAMS][i % STREAMS][43:18];
     round_up_q     <= round_up;
-    tap_out_fault  <= out_fault;
     tap_step_fault <= step_fault;
   end
 
