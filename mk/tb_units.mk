@@ -339,7 +339,7 @@ TBU_PLANT_dac_tail_drop_ARGS := +steps=0
 TBU_PLANT_dac_mark_now_UNIT := dac
 TBU_PLANT_dac_mark_now_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_mark_now_SYMPTOM := move: .*: channel 11 wrote 6557 in cycle d+[0-9]*, expected [0-9]* in cycle
-TBU_PLANT_dac_mark_now_SED := s/wire operand_faulted = operand_bad_next || (operand_open_next \& tap_out_faulted) != .0;/wire operand_faulted = operand_bad || (operand_open \& tap_out_faulted) != 0;/
+TBU_PLANT_dac_mark_now_SED := s/wire operand_faulted = take ? faulted_taken : move ? faulted_held : faulted_kept;/wire operand_faulted = faulted_kept;/
 TBU_PLANT_dac_mark_now_ARGS := +steps=0
 
 define tbu_plant_rule

@@ -137,8 +137,12 @@ module kh_dac_channel #(
   // The mark of the value that a write requested now carries: the operand at
   // the end of this cycle, with this cycle's events. A value that enters with
   // the channel's out_done is the one its write carries, since a result write
-  // waits four cycles after any operand change.
-  wire operand_faulted = operand_bad_next || (operand_open_next & tap_out_faulted) != '0;
+  // waits four cycles after any operand change. The three candidates come
+  // from registers, so only the late choice sits on the request path.
+  wire faulted_taken   = (stream_core & tap_out_faulted) != '0;
+  wire faulted_held    = held_bad || (held_open & tap_out_faulted) != '0;
+  wire faulted_kept    = operand_bad || (operand_open & tap_out_faulted) != '0;
+  wire operand_faulted = take ? faulted_taken : move ? faulted_held : faulted_kept;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
