@@ -77,18 +77,15 @@ at P = 3 but is not admitted. The fourth core's unit set was chosen by
 arithmetic first (`doc/fourth_core.rst`): no candidate that fits the device
 admits the NPC or a four-unknown model, and the recommended one is today's
 core with a code pipeline per DAC channel and folded sources. The DAC block
-now has those per-channel pipelines (`T_dac` 9 instead of 18), at a cost of
-about 11,800 logic cells. Timing-driven placement took the routed solver
-clock from 48.51 to 55.56 MHz to 74.46 to 76.85 MHz on four seeds, with
-every other clock met on three of them (`runs/top-full-7.md`), still short of
-93.75 MHz. A full-length rate run showed every capture and readout rate.
-The latest changes mend four faults read from the RTL, each with a test that
-failed first (safe codes across a control reset, configuration reads during
-a CRC scan, trip limit reads, load and run in one write), and two more clock
-crossings of the first fault's kind. The crossing check now bounds every pair
-and fails the last full-size route on the solver path into the DAC I/O
-registers, and the four-state check runs with a core loaded and running.
-The tables below say what is met and what is open.
+has those per-channel pipelines (`T_dac` 9). The last full-size route, made
+before the per-channel DAC block, reaches 74.46 to 76.85 MHz on the solver
+clock on four seeds against 93.75, with every other clock met on three of
+them (`runs/top-full-7.md`), and the crossing check fails it on the solver
+path into the DAC I/O registers. A full-length rate run showed every capture
+and readout rate, and the four-state check runs with a core loaded and
+running. No DAC write carries a value of a step that faulted at `out_done`,
+also when a channel is moved to another core. The tables below say what is
+met and what is open.
 Each figure names the record and commit it comes from.
 
 | Item | State | Figure | Record, commit |
@@ -111,38 +108,39 @@ Each figure names the record and commit it comes from.
 | Arithmetic latencies | partly met | N of the core 8 (sign 6) and L 9 since the alignment moved onto multipliers, as the core table gives them; source 6, reciprocal 4 on budget; pass-through 6 against 4 | `runs/arith-ooc.md`, `runs/core-fit.md` |
 | Narrow unit N (eight slots, pass-through kind per row) | met | bit for bit, latency 7 (sign 5), 127.5, 125.2, 125.1 and 123.7 MHz on four seeds | `runs/arith-nunit.md`, 8d96e2c |
 | Reciprocal | met | exact on all 131,072 divisors, 174 logic cells (was 1,794), latency 4, 144 MHz or better | `runs/arith-ooc.md`, e41ce45 |
-| Core, size | partly met | 16,900 logic cells and 8,193 flip-flops, within the plan's 20,400, against the customer's 12,400 (17,881 and 8,837 at 5c0e932, 17,797 at fee8f66, 19,972 at d2598c0, 27,427 at 799e788) | `make sched-breakdown`, `runs/top-full-6.md`, 7defb7a |
-| Core alone, routed out of context | missed | 98.42, 93.90, 88.72 and 96.35 MHz on seeds 1 to 4 against 93.75 (89.61, 96.31, 94.57 and 90.67 at 8a5b589) | `make sched-route`, `runs/top-full-6.md`, 871b428 |
+| Core, size | partly met | 16,900 logic cells and 8,193 flip-flops, within the plan's 20,400, against the customer's 12,400 | `make sched-breakdown`, `runs/top-full-6.md`, 7defb7a |
+| Core alone, routed out of context | missed | 98.42, 93.90, 88.72 and 96.35 MHz on seeds 1 to 4 against 93.75 | `make sched-route`, `runs/top-full-6.md`, 871b428 |
 | Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes` (now at m = 1): 26 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 62, `step_done` 72) | `make test-tb-sched`, 9c716b9 |
 | Core netlist after `synth_ecp5`, bit for bit | met | forced steps and `lane1` load pass, a corrupted microprogram fails | `make test-tb-netlist-sched`, 9c716b9 |
-| System units size | measured | 17,293 logic cells with core stand-ins (18,232 at 6725813), 22 EBRs | `runs/sys-area.md`, 62da076 |
+| System units size | measured | 17,293 logic cells with core stand-ins, 22 EBRs | `runs/sys-area.md`, 62da076 |
 | Worst gate edge to DAC, forced on every core | met | 160.5 cycles measured against 180 with the per-channel DAC pipelines (168.5 with the shared one at 0a13771) | top-level `phase` test, `make test-tb-top-link`, 73e7f71 |
 | Admission | partly met | forced, natural (one lane) and the discharge test admitted, DAC at 74, 76 and 58 of 87 with `T_dac` 9; natural_lines 104, natural_ports 132, mixed_currents 154; mixed refused for its table words, and no candidate unit set that fits the device admits it (109 at P = 3 at best) | `python3 -m kinglet.compile`, `make sched-table`, `doc/fourth_core.rst`, 73e7f71 |
-| Whole design, packed | met | 66,151 logic cells, 79 % of the device, 40 % of the flip-flops, 193 of 208 EBR, 144 of 156 multipliers (69,321 and 82 % at 5c0e932, 81 % at 9c716b9, 93 % at d2598c0, 121 % at 0a828b6) | `nextpnr-ecp5 --pack-only` as in `make pack-check`, `runs/top-full-6.md`, df04889 |
+| Whole design, packed | met | 78,366 LUT4 of 83,640 (93.7 %), 43,041 flip-flops (51 %), 193 of 208 EBR, 153 of 156 multipliers, 186 I/O | device utilisation of the first placement in `make full`, 2caa324 |
 | Whole design, placed and routed | routed, solver missed | timing-driven placement, router1, all four seeds complete, no hold violation: solver 76.80, 74.46, 75.63 and 76.85 MHz against 93.75; eth_rx 139.26, 103.41, 140.35, 137.97; eth_tx 144.93, 150.31, 135.06, 140.08; sdram 130.72, 114.59, 131.39, 110.24; osc 147.86 and up. Seeds 1, 3 and 4 meet every clock but the solver, seed 2 also misses eth_rx. This has the shared DAC pipeline; the per-channel block came later and is not routed (48.51 to 55.56 MHz at 07c0ee5 without timing-driven placement) | `make pnr-seeds`, `runs/top-full-7.md`, 6633f0c |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
 | Clock crossings bounded in the routed delays | missed on the full design | every pair of the routed report bounded by one period of its destination clock, and a pair missing from the system page's crossing table fails. With stand-in cores every pair passes, the solver paths into the DAC I/O registers (`clk_dac`, behind the DCSC) at 10.35 ns against the 10.67 ns solver period with no credit for the DCSC, hold 1.99 ns against an assumed 1.26 ns; on the full design they took 10.92 ns on seed 1 of 6633f0c, so that route fails the check | `flow/report.py` in `make full` and `make system-pnr`, `make test-report`, `runs/crossing-check.md`, 9373eab (route of f85dd83), `runs/top-full-7.md`, 6633f0c |
-| DAC block size | missed | 16,847 logic cells and 12 multipliers at two streams (20,246 at five) with a code pipeline per channel, against about 1,800 cells in the customer's table; the bit-exact code arithmetic takes 972 cells a channel (5,048 and 3 multipliers with the shared pipeline at a4baa6e) | `make dac-area`, `runs/dac-channels.md`, 14b1e11 |
-| DAC block out of context | partly met | 127.0, 128.1, 125.0 and 123.9 MHz at two streams, 120.2 to 124.2 at five, against 125 | `make dac-ooc`, `runs/dac-channels.md`, 14b1e11 |
+| DAC block size | missed | 17,105 logic cells and 12 multipliers at two streams (20,565 at five) with a code pipeline per channel, against about 1,800 cells in the customer's table; the bit-exact code arithmetic takes 971 cells a channel | `make dac-area`, `runs/dac-fault-move.md`, 2caa324 |
+| DAC block out of context | missed | 116.29, 117.51, 119.33 and 116.62 MHz at two streams, 112.40, 106.38, 110.58 and 117.05 at five, seeds 1 to 4, against 125 | `make dac-ooc`, `runs/dac-fault-move.md`, 2caa324 |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
 | SDRAM controller out of context | met | 263.6 MHz against 133 | `runs/capture-ooc.md`, 0870c2d |
 | Capture block, solver side out of context | met | 135.2 to 142.8 MHz on four seeds against 125 | `runs/capture-ooc.md`, 0870c2d |
 | SDRAM pins in I/O-cell registers | met | all 57 pins, checked in the packed netlist | `make test-capture-io`, 0870c2d |
 | Unit testbenches (FIFO, Ethernet, capture, DAC, MDIO) | met | all pass, planted faults caught | `runs/tb-units.md`, `runs/system-rework.md` |
-| DAC path latency `T_dac` | met | 9 cycles with a code pipeline per channel (18 with the shared one); worst write edge 8.5 after `out_done` with the twelve channels on one core's last outputs; every code and write cycle of 4,714,156 checks equal to the rule, eleven DAC plants caught | `make tbu-dac tbu-plant`, `runs/dac-channels-tb.md`, d80ed6b |
+| DAC path latency `T_dac` | met | 9 cycles with a code pipeline per channel; worst write edge 8.5 after `out_done` with the twelve channels on one core's last outputs; every code and write cycle of 9,025,783 checks at five streams equal to the rule; 14 DAC plants caught | `make tbu-dac tbu-dac-s2 tbu-plant`, `runs/dac-fault-move.md`, 2caa324 |
+| No value of a faulted step at the DAC pins | met | a channel moved to another core around or long after a fault at `out_done`: 6,010 sub-cases, 21,088 writes of the moved channel at their exact cycles and codes, none of 33,072 writes carrying a faulted code; the tail of a faulted step is not taken; 3,193 wrong writes with the RTL of bf55995; three plants caught | `make tbu-dac tbu-dac-s2` (`move`), `runs/dac-fault-move.md`, 2caa324 |
 | PLL A lock loss | met | trips in 124 ns, last DAC at its safe code in 304 ns, reset held 1,027 osc cycles after lock | `runs/tb-top.md`, 62bad0b |
 | PLL A lock loss and resume with the scheduled core | met | every abandoned step is the one in flight, DAC codes equal to the model after the resume | `make test-tb-top-resume`, `runs/core-third.md` |
 | Relock as a device reset, late faults (design review C5, C6) | met | a resume retried across a PLL A loss is refused with the boot count advanced, a resume after a solver clock loss is refused until a CRC scan is read; a parity error and overflows in a history row put the core's DACs at their safe codes in 784 to 805 ns with the stored state unchanged; message model 4,398,399 states, two failing variants | `make test-tb-top-relock`, `make model`, `runs/relock-c5-c6.md`, 6dfcf00 |
-| Safe codes through a PLL A loss during a safe-code copy | met | every DAC write at the pins carries its safe code through the outage with the control reset at each osc cycle 0 to 7 after the copy starts (code 0 on all twelve channels at cycles 0 and 1 before the mend) | `make test-tb-top-meet` (`safe_transfer`), `runs/fault-mends.md`, 7e09a80 |
+| Safe codes through a PLL A loss during a safe-code copy | met | every DAC write at the pins carries its safe code through the outage with the control reset at each osc cycle 0 to 7 after the copy starts | `make test-tb-top-meet` (`safe_transfer`), `runs/fault-mends.md`, 7e09a80 |
 | Register accesses within the bus timeout | met | a configuration read during a CRC scan refused at once (status 1 in about 2 us), no stray acknowledge in 84 block reads over six scans; every block acknowledges within 262 cycles against 1,024; the fan-out drops late acknowledges | `make test-tb-top-meet` (`scan_read`), `make test-tb-regbus`, `make test-tb-sched`, `runs/fault-mends.md`, 395cd67 |
-| Trip bound with bus reads of the limits | met | 1,707 values in 378 rounds with back-to-back and placed limit reads, none over the rule's bound, worst 15 cycles (21 before the mend) | `make tbu-dac tbu-dac-s2`, `runs/fault-mends.md`, 8bad44b |
+| Trip bound with bus reads of the limits | met | 1,707 values in 378 rounds with back-to-back and placed limit reads, none over the rule's bound, worst 15 cycles | `make tbu-dac tbu-dac-s2`, `runs/fault-mends.md`, 8bad44b |
 | Load and run in one write | met | four images, the write at all 90 phases of the step, every step bit for bit, the core's checks on | `make test-tb-sched` (`load_run`), `runs/fault-mends.md`, 47b2422 |
 | Whole-design netlist, top-level smoke test | met | the packed netlist loads the forced converter over RGMII and runs 300 steps, 1,830 DAC writes equal to the model; a stuck DAC bit is caught | `make tb-netlist-top`, `runs/netlist-top.md`, 0753dbd, passed again on the RTL of 788ba41 (280 s run, 1,830 DAC writes) |
-| Four-state run after reset | met | core 0 loaded over RGMII and run for about 78 steps with the capture streaming: no control output unknown after its domain's reset, 5,556 DAC writes and 54 SDRAM writes at the times and values of the record run, 948 of the DAC writes checked by the model; on the packed netlist of 788ba41 (5,220 s) and on its elaborated RTL (130 s), which failed from the first step on f85dd83 until the core stores' read registers got a reset; a halt request without reset is caught on the RTL | `make tb-fourstate`, `make tb-fourstate-rtl`, `make tb-fourstate-rtl-plant`, `runs/fourstate-core.md` |
+| Four-state run after reset | met | core 0 loaded over RGMII and run for about 78 steps with the capture streaming: no control output unknown after its domain's reset, 5,556 DAC writes and 54 SDRAM writes at the times and values of the record run, 948 of the DAC writes checked by the model; on the packed netlist of 788ba41 (5,220 s) and on its elaborated RTL (130 s); a halt request without reset is caught on the RTL | `make tb-fourstate`, `make tb-fourstate-rtl`, `make tb-fourstate-rtl-plant`, `runs/fourstate-core.md` |
 | Rates, full-length Verilator run | met | one lap of the 64 MB ring, 1,060,015 records with none dropped, capture 66.7 MB/s, readout 111.3 MB/s (104.2 in the slowest 10 ms), SDRAM busy 52.4 % against 70 %, overwritten flags only on the deliberate fall-behind, 28.3 M record words equal to the model including a faulted step | `make rate-run`, `runs/rate-run.md`, b6435fd |
 | Fourth core unit set by arithmetic | done | 26 candidate unit sets on 12 images, priced by synthesis where measured; recommended `n8-l1-dac-fold-R4` (forced 71, natural 72); no candidate that fits admits mixed or a four-unknown model | `make sched-table`, `doc/fourth_core.rst`, 2c3d24b |
 | External interface budgets | met on assumed part figures | SDRAM margins 2.1 to 7.6 ns, RGMII transmit 0.10 ns either side, DAC setup and hold 2.5 and 3.0 ns, gate sampling window 1.02 ns | `make io-budget`, `doc/io_timing.rst`, 1a5bab5 |
-| Line coverage of the top-level testbench | met | 93.4 % against 90 % (1,823 of 1,952 lines) with the per-channel DAC block and the relock and late-fault tests (93.2 % at 5c0e932) | `make tb-coverage`, b91d352 |
+| Line coverage of the top-level testbench | met | 93.4 % against 90 % (1,823 of 1,952 lines) with the per-channel DAC block and the relock and late-fault tests | `make tb-coverage`, b91d352 |
 | Pins | met | 186 of 365 user I/O, every port with its pin and standard | `make test-constraints` |
 
 ## Known issues
@@ -152,10 +150,10 @@ Each figure names the record and commit it comes from.
 | Core size and whole-design timing | One core is 16,900 logic cells (7defb7a) against the customer's 12,400, and the whole design now packs into 77,955 logic cells (93 % of the device) with the per-channel DAC block, against the architecture's aim of about 75 %. A round of exact cuts in the core found only 91 cells (lane selection of the CRC scan, the sources' bus adder) and routed the core alone slower on two seeds of four, so it was not taken. The last route (`runs/top-full-7.md`, 6633f0c, the shared DAC block at 79 %) reaches 74.46 to 76.85 MHz against 93.75 with timing-driven placement, the first of three attempts at the solver clock in this round. Its worst paths are control paths of 10 to 13 LUT levels inside a core, 10 to 11 ns of them routing: the register access decode from the bus's address copy through the run refusal and the CRC start into the issue block's bank selects (seeds 1, 3, 4), and the start of a step from the core's copy of the safe state through `go` into the operand store's rounding (seed 2). Each needs a register stage that moves a cycle of the core's bus or step-start timing, which the core bench checks cycle by cycle, so they are the next changes. The design with the per-channel DAC block has not been routed. |
 | Four-unknown models | Not admitted, a fourth miss after the first, second and third cores. Of 26 candidate unit sets, those that fit the device reach 115 (natural_ports) and 125 (mixed_currents) against 87 at best; the limit is the 80 beats of long products on the one L unit (22 G and R sums, four residual rows, 20 minors, five determinants), and a second L fits the multipliers only with both units on LUT shifters, 109 % of the device (`doc/fourth_core.rst`). Their programs (132 to 157 words) also exceed the 96 microprogram words. `test-tb-top-steps` (mixed_currents) is listed. |
 | Admission | Forced, natural (one lane) and the discharge test are admitted. mixed is refused for its table words (leg c needs 74 of 64 with its nine outputs), and its schedule misses the deadline in every candidate that fits the device (109 at P = 3 at best, `doc/fourth_core.rst`). The folded rows' next-step source operand is not in the scheduled core's microprogram yet, so the compiler refuses every folded image for the core. |
-| Core timing | The core alone routes out of context at 98.42, 93.90, 88.72 and 96.35 MHz on seeds 1 to 4 against 93.75 (`runs/top-full-6.md`, 871b428), so seed 3 misses, far from the 125 MHz margin (95.61, 99.67, 98.17 and 96.02 at 2c3d24b). Placed with the rest of the design it reaches 74.46 to 76.85 MHz (above). |
+| Core timing | The core alone routes out of context at 98.42, 93.90, 88.72 and 96.35 MHz on seeds 1 to 4 against 93.75 (`runs/top-full-6.md`, 871b428), so seed 3 misses, far from the 125 MHz margin. Placed with the rest of the design it reaches 74.46 to 76.85 MHz (above). |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its listed signature matches only while the two pass-through configurations are the only ones failing, so a latency miss of N, L or any other unit fails the run (checked on a copy of the log with the core N failing). |
 | Unit latencies and the four-lane test image | With the alignment on multipliers N takes 8 cycles (sign 6) and L 9, one more each. The forced converter's DAC write moved from 69 to 74 and the discharge test's from 54 to 58 (83 and 67 while `T_dac` was 18, 74 and 58 since it is 9), all against 87, but the `all_lanes` test image at m = 2 (four lanes, eight output rows) no longer fitted the step (DAC at 89, work ending at 93) and now runs at m = 1. Models of that size at m = 2 are no longer admitted. |
-| DAC block | The per-channel code pipelines (`runs/dac-channels.md`, 14b1e11) take 16,847 logic cells at two streams against 5,048 for the shared pipeline and about 1,800 in the customer's table, because the bit-exact code arithmetic costs 972 cells a channel; with them the device fills about 93 %. A shared placement, sum and code stage per bus behind the twelve multipliers would keep `T_dac` at 9 at about a third of the size, since a bus writes one channel a cycle anyway; it is not built. They need one stage more than planned (`T_dac` 9 against 8), because a multiplier and two shift levels in one cycle reached only 101 to 110 MHz, and out of context they reach 125 MHz on four of eight runs (120.2 to 128.1 MHz). A late fault's forced safe writes on a bus come one a cycle, the k-th by the later of two cycles after `step_done` and one after the bus's last result write, plus k - 1, where the plan said within two cycles. A `SELECT`, `GAIN` or `OFFSET` write meeting its own channel's owed write delays it by at most 4 cycles, plus one for each lower channel of the bus ready in the same cycle (tested). |
+| DAC block | The per-channel code pipelines take 17,105 logic cells at two streams (2caa324, `runs/dac-fault-move.md`) against about 1,800 in the customer's table, because the bit-exact code arithmetic costs 971 cells a channel; with them the device fills about 94 %. A shared placement, sum and code stage per bus behind the twelve multipliers would keep `T_dac` at 9 at about a third of the size, since a bus writes one channel a cycle anyway; it is not built. They need one stage more than planned (`T_dac` 9 against 8), because a multiplier and two shift levels in one cycle reached only 101 to 110 MHz (`runs/dac-channels.md`). A late fault's forced safe writes on a bus come one a cycle, the k-th by the later of two cycles after `step_done` and one after the bus's last result write, plus k - 1, where the plan said within two cycles. A `SELECT`, `GAIN` or `OFFSET` write meeting its own channel's owed write delays it by at most 4 cycles, plus one for each lower channel of the bus ready in the same cycle (tested). |
 | NPC accuracy | Torn at its link rails and load star with its series branches folded, the NPC meets both bars bit for bit at P = 3 with its outputs left out of the image (`runs/host-accuracy.md`, 26f35e6); with its outputs it is refused for its table words, and at P = 2 a pre-solve pass on the predicted star voltage still gives shoot-through states (73.4 %). Torn at its phase currents (mixed_currents) it misses at every P. The fold is in the compiler and the model only: no folded image has run on the RTL. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
 | Not run | a bitstream packed from the routed design; the design with the per-channel DAC block routed; the full-length rate run after its last bench changes (it ran at b6435fd, the later changes over 8,000 records in CI); the natural_ports, natural_light and natural_lines accuracy runs since free unknowns start from the exact first solve. `make tb-sched-long` fails before it runs: the compiler refuses the four-unknown programs (157 words against 96). |
@@ -164,9 +162,10 @@ Each figure names the record and commit it comes from.
 | External interface budgets | The pin budgets of the SDRAM, RGMII, DAC and gate interfaces (`doc/io_timing.rst`, `make io-budget` on the seed-1 route of 07c0ee5) rest on the Trellis cell figures and on assumed clock skews, board delays and part figures. RGMII transmit has 0.1 ns of margin either side, and receive works with a PHY whose receive delay is on only while the `rgmii_rxc` insertion delay is below 0.90 ns, which nothing measures yet. The solver path into the DAC I/O cells took 13.52 ns against 10.67 on that route and 10.92 ns on seed 1 of `runs/top-full-7.md` (9.50 to 10.13 on seeds 2 to 4). |
 | Solver path into the DAC I/O registers | The DAC data leave `kh_dac_bus` without a register, built from `safe_state` through up to six LUTs, and the fallback multiplexer in front of each I/O register is placed far from its pad. The path took 10.92 ns against the 10.67 ns solver period on seed 1 of `runs/top-full-7.md` (6633f0c), so `make full` now fails on it; with stand-in cores it takes 10.35 ns (`runs/crossing-check.md`). The `DCSC` delay (1.0 ns) and the I/O register hold (0.258 ns) in its hold check are assumed, since the Trellis database has neither. A registered copy of `safe_state` for each bus is the proposed change; it is not built. |
 | Undefined bits in the model | The bit-exact model keeps all 32 bits of `CONFIG`, `SWITCH`, `GTERM`, `N_INIT` and `SOURCE` +0 and takes `CONFIG`, `SWITCH` and `GTERM` into its CRC as written, where the RTL reads undefined bits as zero and leaves them out of the CRC. A host that writes undefined bits sees other read-backs and another CRC from the model. The top-level bench compares `SWITCH` on its defined bits only. |
-| Requests that meet, untested rows | A `SELECT` write that moves a channel to another core, or that meets its channel's owed write, has its outcome on the interface page, worked out from the RTL and a sweep of 867 cases with a throwaway bench, but no committed test. The top-level bench accepts a `STEP_COUNT` read one step behind the model, because a read near `step_start` races the model's step count. |
+| Requests that meet, untested rows | A `SELECT` write that keeps the core while its channel owes a write has its outcome on the interface page but no test; the move to another core is tested in the DAC unit bench only, and the top-level bench has no `SELECT` move. The top-level bench accepts a `STEP_COUNT` read one step behind the model, because a read near `step_start` races the model's step count. |
 | Safe mirror during an outage | The mirror's solver side runs on the untrusted solver clock during an outage; every state of its handshake is legal, but a runt edge while a change is pending could corrupt one copy. The argument that a configuration reset cannot tear the osc side's copy rests on the reset's asynchronous path staying below one osc period (40 ns), which the routed timing does not check. |
-| Timing after this round's mends | The trip mend moved the DAC block at five streams from 120.15 to 113.01 MHz on seed 1 out of context (124.18, 126.49 and 124.42 on seeds 2 to 4); the new worst path is the unchanged trip compare. The register fan-out's request side has one LUT level more. Neither the whole design nor the core alone was placed and routed after these changes. |
+| DAC block timing | Out of context the block reaches 116.29 to 119.33 MHz at two streams and 106.38 to 117.05 at five against 125 (2caa324, `runs/dac-fault-move.md`). Its worst path is the code stage of `kh_dac_arith` (leading-bit search, rounding add, code select), which synthesis maps one to two LUT levels deeper since the faulted-value marks joined the write request; on one seed the capture logic into the ready count comes first. Forming the leading-bit step from the stage-3 registers, a stage earlier, would take it off that path; it is not built. The register fan-out's request side has one LUT level more since its acknowledge checks; the core alone was not routed out of context after that. |
+| Values of a step that faults at `step_done` | A fault found at `step_done` comes after the step's history terms have been presented, so a DAC channel on a `j` signal takes the faulted step's value. After the host clears the fault and resumes the core, that channel writes it at the core's first `out_done`, where the core and the bit-exact model carry `j` from before the faulted step. Found by reading the RTL, not run; dropping the values only at `step_done` needs the operand of the step before, so no mend is built. |
 | Conduction-loss accumulation | The later change is not started. |
 
 ## Package notes
