@@ -1406,6 +1406,15 @@ the named symptom.
    * - ``dac_zero_operand``
      - a channel keeps its operand over the control reset
      - the codes after the control reset
+   * - ``dac_owed_safe``
+     - an ``out_done`` that joins an owed safe write makes it a result write
+     - the ``move`` case
+   * - ``dac_tail_drop``
+     - values presented after a faulted ``out_done`` are taken
+     - the ``move`` case
+   * - ``dac_mark_now``
+     - a write's mark is that of the value being replaced
+     - the ``move`` case
 
 The DAC plants that name a case run the directed cases alone (``+steps=0``),
 so the symptom comes from that case and not from the random steps before it.
