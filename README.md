@@ -23,10 +23,8 @@ The whole-design synthesis inside `pack-check` (about 7 to 13 minutes) and
 the core bench on the synthesized core, `test-tb-netlist-sched` (about 4 to
 11 minutes), each run on a worker of their own, and the other checks follow
 one after another on a third. A run of `.ci/run` from a clean clone of
-9f24b1b with an empty HOME took 20 minutes 30 seconds, with 35 checks passed
-and the two listed failures, while a four-state netlist run shared the
-machine (16 minutes 26 seconds for 32 checks at 471c31f; the fan-out bench,
-the crossing check's test and the meeting-request tests came since).
+92a00d3 with an empty HOME took 22 minutes 39 seconds, with 35 checks passed
+and the two listed failures, while four full-size routes shared the machine.
 
 | Command | What it does |
 |---|---|
@@ -109,14 +107,14 @@ Each figure names the record and commit it comes from.
 | Narrow unit N (eight slots, pass-through kind per row) | met | bit for bit, latency 7 (sign 5), 127.5, 125.2, 125.1 and 123.7 MHz on four seeds | `runs/arith-nunit.md`, 8d96e2c |
 | Reciprocal | met | exact on all 131,072 divisors, 174 logic cells (was 1,794), latency 4, 144 MHz or better | `runs/arith-ooc.md`, e41ce45 |
 | Core, size | partly met | 16,900 logic cells and 8,193 flip-flops, within the plan's 20,400, against the customer's 12,400 | `make sched-breakdown`, `runs/top-full-6.md`, 7defb7a |
-| Core alone, routed out of context | missed | 98.42, 93.90, 88.72 and 96.35 MHz on seeds 1 to 4 against 93.75 | `make sched-route`, `runs/top-full-6.md`, 871b428 |
+| Core alone, routed out of context | missed | 99.87, 88.56 and 100.29 MHz on seeds 1, 2 and 4 against 93.75; seed 3 placed at an estimate of 76.41 MHz and had not finished routing when stopped | `make sched-route`, 2caa324 |
 | Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes` (now at m = 1): 26 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 62, `step_done` 72) | `make test-tb-sched`, 9c716b9 |
 | Core netlist after `synth_ecp5`, bit for bit | met | forced steps and `lane1` load pass, a corrupted microprogram fails | `make test-tb-netlist-sched`, 9c716b9 |
 | System units size | measured | 17,293 logic cells with core stand-ins, 22 EBRs | `runs/sys-area.md`, 62da076 |
 | Worst gate edge to DAC, forced on every core | met | 160.5 cycles measured against 180 with the per-channel DAC pipelines (168.5 with the shared one at 0a13771) | top-level `phase` test, `make test-tb-top-link`, 73e7f71 |
 | Admission | partly met | forced, natural (one lane) and the discharge test admitted, DAC at 74, 76 and 58 of 87 with `T_dac` 9; natural_lines 104, natural_ports 132, mixed_currents 154; mixed refused for its table words, and no candidate unit set that fits the device admits it (109 at P = 3 at best) | `python3 -m kinglet.compile`, `make sched-table`, `doc/fourth_core.rst`, 73e7f71 |
 | Whole design, packed | met | 78,366 LUT4 of 83,640 (93.7 %), 43,041 flip-flops (51 %), 193 of 208 EBR, 153 of 156 multipliers, 186 I/O | device utilisation of the first placement in `make full`, 2caa324 |
-| Whole design, placed and routed | routed, solver missed | timing-driven placement, router1, all four seeds complete, no hold violation: solver 76.80, 74.46, 75.63 and 76.85 MHz against 93.75; eth_rx 139.26, 103.41, 140.35, 137.97; eth_tx 144.93, 150.31, 135.06, 140.08; sdram 130.72, 114.59, 131.39, 110.24; osc 147.86 and up. Seeds 1, 3 and 4 meet every clock but the solver, seed 2 also misses eth_rx. This has the shared DAC pipeline; the per-channel block came later and is not routed (48.51 to 55.56 MHz at 07c0ee5 without timing-driven placement) | `make pnr-seeds`, `runs/top-full-7.md`, 6633f0c |
+| Whole design, placed and routed | routed, solver missed | timing-driven placement, router1, all four seeds complete, no hold violation: solver 76.80, 74.46, 75.63 and 76.85 MHz against 93.75; eth_rx 139.26, 103.41, 140.35, 137.97; eth_tx 144.93, 150.31, 135.06, 140.08; sdram 130.72, 114.59, 131.39, 110.24; osc 147.86 and up. Seeds 1, 3 and 4 meet every clock but the solver, seed 2 also misses eth_rx. This has the shared DAC pipeline. The design with the per-channel DAC block (2caa324, 93.7 %) placed with solver estimates of 55.45 to 62.83 MHz, and router1 had not finished any seed after about 18,000 s (110,167 to 154,021 arcs still queued), so it has no routed figures (`runs/top-full-8.md`) | `make pnr-seeds`, `runs/top-full-7.md`, 6633f0c |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
 | Clock crossings bounded in the routed delays | missed on the full design | every pair of the routed report bounded by one period of its destination clock, and a pair missing from the system page's crossing table fails. With stand-in cores every pair passes, the solver paths into the DAC I/O registers (`clk_dac`, behind the DCSC) at 10.35 ns against the 10.67 ns solver period with no credit for the DCSC, hold 1.99 ns against an assumed 1.26 ns; on the full design they took 10.92 ns on seed 1 of 6633f0c, so that route fails the check | `flow/report.py` in `make full` and `make system-pnr`, `make test-report`, `runs/crossing-check.md`, 9373eab (route of f85dd83), `runs/top-full-7.md`, 6633f0c |
 | DAC block size | missed | 17,105 logic cells and 12 multipliers at two streams (20,565 at five) with a code pipeline per channel, against about 1,800 cells in the customer's table; the bit-exact code arithmetic takes 971 cells a channel | `make dac-area`, `runs/dac-fault-move.md`, 2caa324 |
@@ -147,16 +145,16 @@ Each figure names the record and commit it comes from.
 
 | Issue | Reason |
 |---|---|
-| Core size and whole-design timing | One core is 16,900 logic cells (7defb7a) against the customer's 12,400, and the whole design now packs into 77,955 logic cells (93 % of the device) with the per-channel DAC block, against the architecture's aim of about 75 %. A round of exact cuts in the core found only 91 cells (lane selection of the CRC scan, the sources' bus adder) and routed the core alone slower on two seeds of four, so it was not taken. The last route (`runs/top-full-7.md`, 6633f0c, the shared DAC block at 79 %) reaches 74.46 to 76.85 MHz against 93.75 with timing-driven placement, the first of three attempts at the solver clock in this round. Its worst paths are control paths of 10 to 13 LUT levels inside a core, 10 to 11 ns of them routing: the register access decode from the bus's address copy through the run refusal and the CRC start into the issue block's bank selects (seeds 1, 3, 4), and the start of a step from the core's copy of the safe state through `go` into the operand store's rounding (seed 2). Each needs a register stage that moves a cycle of the core's bus or step-start timing, which the core bench checks cycle by cycle, so they are the next changes. The design with the per-channel DAC block has not been routed. |
+| Core size and whole-design timing | One core is 16,900 logic cells (7defb7a) against the customer's 12,400, and the whole design packs into 78,366 LUT4 (93.7 % of the device, 2caa324) with the per-channel DAC block, against the architecture's aim of about 75 %. A round of exact cuts in the core found only 91 cells (lane selection of the CRC scan, the sources' bus adder) and routed the core alone slower on two seeds of four, so it was not taken. The last route (`runs/top-full-7.md`, 6633f0c, the shared DAC block at 79 %) reaches 74.46 to 76.85 MHz against 93.75 with timing-driven placement, the first of three attempts at the solver clock. Its worst paths are control paths of 10 to 13 LUT levels inside a core, 10 to 11 ns of them routing: the register access decode from the bus's address copy through the run refusal and the CRC start into the issue block's bank selects (seeds 1, 3, 4), and the start of a step from the core's copy of the safe state through `go` into the operand store's rounding (seed 2). Each needs a register stage that moves a cycle of the core's bus or step-start timing, which the core bench checks cycle by cycle, so they are the next changes. The design with the per-channel DAC block did not finish routing on any seed in about 18,000 s (`runs/top-full-8.md`). |
 | Four-unknown models | Not admitted, a fourth miss after the first, second and third cores. Of 26 candidate unit sets, those that fit the device reach 115 (natural_ports) and 125 (mixed_currents) against 87 at best; the limit is the 80 beats of long products on the one L unit (22 G and R sums, four residual rows, 20 minors, five determinants), and a second L fits the multipliers only with both units on LUT shifters, 109 % of the device (`doc/fourth_core.rst`). Their programs (132 to 157 words) also exceed the 96 microprogram words. `test-tb-top-steps` (mixed_currents) is listed. |
 | Admission | Forced, natural (one lane) and the discharge test are admitted. mixed is refused for its table words (leg c needs 74 of 64 with its nine outputs), and its schedule misses the deadline in every candidate that fits the device (109 at P = 3 at best, `doc/fourth_core.rst`). The folded rows' next-step source operand is not in the scheduled core's microprogram yet, so the compiler refuses every folded image for the core. |
-| Core timing | The core alone routes out of context at 98.42, 93.90, 88.72 and 96.35 MHz on seeds 1 to 4 against 93.75 (`runs/top-full-6.md`, 871b428), so seed 3 misses, far from the 125 MHz margin. Placed with the rest of the design it reaches 74.46 to 76.85 MHz (above). |
+| Core timing | The core alone routes out of context at 99.87, 88.56 and 100.29 MHz on seeds 1, 2 and 4 against 93.75 (2caa324), so seed 2 misses, far from the 125 MHz margin; seed 3 did not finish. Placed with the rest of the design it reached 74.46 to 76.85 MHz at 6633f0c. |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its listed signature matches only while the two pass-through configurations are the only ones failing, so a latency miss of N, L or any other unit fails the run (checked on a copy of the log with the core N failing). |
 | Unit latencies and the four-lane test image | With the alignment on multipliers N takes 8 cycles (sign 6) and L 9, one more each. The forced converter's DAC write moved from 69 to 74 and the discharge test's from 54 to 58 (83 and 67 while `T_dac` was 18, 74 and 58 since it is 9), all against 87, but the `all_lanes` test image at m = 2 (four lanes, eight output rows) no longer fitted the step (DAC at 89, work ending at 93) and now runs at m = 1. Models of that size at m = 2 are no longer admitted. |
 | DAC block | The per-channel code pipelines take 17,105 logic cells at two streams (2caa324, `runs/dac-fault-move.md`) against about 1,800 in the customer's table, because the bit-exact code arithmetic costs 971 cells a channel; with them the device fills about 94 %. A shared placement, sum and code stage per bus behind the twelve multipliers would keep `T_dac` at 9 at about a third of the size, since a bus writes one channel a cycle anyway; it is not built. They need one stage more than planned (`T_dac` 9 against 8), because a multiplier and two shift levels in one cycle reached only 101 to 110 MHz (`runs/dac-channels.md`). A late fault's forced safe writes on a bus come one a cycle, the k-th by the later of two cycles after `step_done` and one after the bus's last result write, plus k - 1, where the plan said within two cycles. A `SELECT`, `GAIN` or `OFFSET` write meeting its own channel's owed write delays it by at most 4 cycles, plus one for each lower channel of the bus ready in the same cycle (tested). |
 | NPC accuracy | Torn at its link rails and load star with its series branches folded, the NPC meets both bars bit for bit at P = 3 with its outputs left out of the image (`runs/host-accuracy.md`, 26f35e6); with its outputs it is refused for its table words, and at P = 2 a pre-solve pass on the predicted star voltage still gives shoot-through states (73.4 %). Torn at its phase currents (mixed_currents) it misses at every P. The fold is in the compiler and the model only: no folded image has run on the RTL. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
-| Not run | a bitstream packed from the routed design; the design with the per-channel DAC block routed; the full-length rate run after its last bench changes (it ran at b6435fd, the later changes over 8,000 records in CI); the natural_ports, natural_light and natural_lines accuracy runs since free unknowns start from the exact first solve. `make tb-sched-long` fails before it runs: the compiler refuses the four-unknown programs (157 words against 96). |
+| Not run | a bitstream packed from a routed design; a completed route of the design with the per-channel DAC block, which includes the faulted-value marks (`runs/top-full-8.md`, 2caa324, stopped unfinished), so no layout of the current RTL has been signed off and the last routed layout (6633f0c) predates both; the full-length rate run after its last bench changes (it ran at b6435fd, the later changes over 8,000 records in CI); the natural_ports, natural_light and natural_lines accuracy runs since free unknowns start from the exact first solve. `make tb-sched-long` fails before it runs: the compiler refuses the four-unknown programs (157 words against 96). |
 | Capture after a fault clear | When a faulted core is cleared but left halted, the capture page and the RTL keep the NaN marks in its records until the core presents its signals again, while the model returns the values from before the fault, and the trip lines drop within the step of the clear where the model moves them at its next step (`runs/rate-run.md`). The rate run clears and resumes in one write. |
 | Floorplan of the block RAM rows | The per-row block RAM table of design review C4 is not written: the cores keep vertical bands, and Ethernet is placed beside its block RAMs in row 82, far from its pins (`runs/top-full-7.md`). |
 | External interface budgets | The pin budgets of the SDRAM, RGMII, DAC and gate interfaces (`doc/io_timing.rst`, `make io-budget` on the seed-1 route of 07c0ee5) rest on the Trellis cell figures and on assumed clock skews, board delays and part figures. RGMII transmit has 0.1 ns of margin either side, and receive works with a PHY whose receive delay is on only while the `rgmii_rxc` insertion delay is below 0.90 ns, which nothing measures yet. The solver path into the DAC I/O cells took 13.52 ns against 10.67 on that route and 10.92 ns on seed 1 of `runs/top-full-7.md` (9.50 to 10.13 on seeds 2 to 4). |
@@ -164,7 +162,7 @@ Each figure names the record and commit it comes from.
 | Undefined bits in the model | The bit-exact model keeps all 32 bits of `CONFIG`, `SWITCH`, `GTERM`, `N_INIT` and `SOURCE` +0 and takes `CONFIG`, `SWITCH` and `GTERM` into its CRC as written, where the RTL reads undefined bits as zero and leaves them out of the CRC. A host that writes undefined bits sees other read-backs and another CRC from the model. The top-level bench compares `SWITCH` on its defined bits only. |
 | Requests that meet, untested rows | A `SELECT` write that keeps the core while its channel owes a write has its outcome on the interface page but no test; the move to another core is tested in the DAC unit bench only, and the top-level bench has no `SELECT` move. The top-level bench accepts a `STEP_COUNT` read one step behind the model, because a read near `step_start` races the model's step count. |
 | Safe mirror during an outage | The mirror's solver side runs on the untrusted solver clock during an outage; every state of its handshake is legal, but a runt edge while a change is pending could corrupt one copy. The argument that a configuration reset cannot tear the osc side's copy rests on the reset's asynchronous path staying below one osc period (40 ns), which the routed timing does not check. |
-| DAC block timing | Out of context the block reaches 116.29 to 119.33 MHz at two streams and 106.38 to 117.05 at five against 125 (2caa324, `runs/dac-fault-move.md`). Its worst path is the code stage of `kh_dac_arith` (leading-bit search, rounding add, code select), which synthesis maps one to two LUT levels deeper since the faulted-value marks joined the write request; on one seed the capture logic into the ready count comes first. Forming the leading-bit step from the stage-3 registers, a stage earlier, would take it off that path; it is not built. The register fan-out's request side has one LUT level more since its acknowledge checks; the core alone was not routed out of context after that. |
+| DAC block timing | Out of context the block reaches 116.29 to 119.33 MHz at two streams and 106.38 to 117.05 at five against 125 (2caa324, `runs/dac-fault-move.md`). Its worst path is the code stage of `kh_dac_arith` (leading-bit search, rounding add, code select), which synthesis maps one to two LUT levels deeper since the faulted-value marks joined the write request; on one seed the capture logic into the ready count comes first. The stage's logic is unchanged, and no change that shortens it without a cycle more of `T_dac` has been found. The register fan-out's request side has one LUT level more since its acknowledge checks; the core alone was not routed out of context after that. |
 | Values of a step that faults at `step_done` | A fault found at `step_done` comes after the step's history terms have been presented, so a DAC channel on a `j` signal takes the faulted step's value. After the host clears the fault and resumes the core, that channel writes it at the core's first `out_done`, where the core and the bit-exact model carry `j` from before the faulted step. Found by reading the RTL, not run; dropping the values only at `step_done` needs the operand of the step before, so no mend is built. |
 | Conduction-loss accumulation | The later change is not started. |
 

@@ -76,9 +76,8 @@ rounding add and the code select), 8.51 to 8.60 ns at two streams and 8.90 to
 9.40 ns at five, which the synthesis now maps one to two LUT levels deeper
 than at beee002. On seed 3 at two streams the capture logic into the next
 channel's ready count comes first (8.38 ns). The block misses 125 MHz on every run, where two
-of four met it at two streams before. Forming the leading-bit step a stage
-earlier, from the stage-3 registers, would take it off that path; it is not
-built.
+of four met it at two streams before. The stage's logic is unchanged, and no change
+that shortens it without another cycle of `T_dac` has been found.
 
 Not run: a top-level test with a `SELECT` move (the top-level bench has
 none).
