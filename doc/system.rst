@@ -358,8 +358,8 @@ first at the core port in ``x`` or later. Let that step fault at ``out_done``
 in cycle ``d``, with ``step_done`` in cycle ``s``. Its values presented up to
 ``d`` are marked as faulted in every channel that holds them, whichever core
 the channel selects by then. Its values presented from ``d + 1`` to ``s`` are
-not taken, so a channel that selects one keeps the value it had, as the core
-keeps its state. A write of a marked value carries the channel's safe code:
+dropped at ``step_done`` like those of a step that faults there (below), so a
+channel that selects one keeps the value it had, as the core keeps its state. A write of a marked value carries the channel's safe code:
 the first write after a ``SELECT`` write that moves the channel to another
 core, or the write at its core's next ``out_done`` when that step does not
 present the channel's signal. A value stays marked until the channel takes
@@ -379,8 +379,8 @@ A fault at ``step_done`` (``step_fault``) is found after the codes have left,
 and the core halts, so no stream value will come for its channels. Each
 channel that selects the core then owes a forced safe write, unless its last
 write was a safe write. A result write that equals the safe code does not
-count. The forced write never comes before the
-channel's own write of the step, and it takes only cycles in which no result
+count. The forced write never comes before the channel's own write of the
+step, and it takes only cycles in which no result
 or ``out_done`` write of its bus is ready, so the step's codes keep their
 cycles. The forced writes of a bus go one a cycle in channel order from cycle
 ``s + 2``, with ``step_done`` at the core port in cycle ``s``. When no other
@@ -388,6 +388,19 @@ write of the bus is owed after cycle ``L``, the ``k``-th forced write of the
 bus is in the I/O register by cycle ``max(s + 2, L + 1) + k - 1``, so a bus
 with all three channels on the faulted core finishes two cycles after its
 first forced write.
+
+The channels keep no value that the core does not keep. Let a step have its
+``out_done`` in cycle ``o`` and its ``step_done`` in cycle ``s``. A channel
+keeps the values that the step presents from ``o + 1`` to ``s`` (its history
+terms, for example) aside until the ``step_done``. Without a fault such a
+value enters the channel's operand at the end of cycle ``s + 2``, or in the
+cycle after the channel's owed write has gone, in time for the write at the
+core's next ``out_done``. With ``step_fault`` it is dropped, so after a resume
+the channel writes the ``j`` of the start of the step, as the core kept it. A
+value that the step presents up to ``o`` is written at that ``out_done`` as
+usual, and from ``step_done`` on it is marked like a value of a step that
+faults at ``out_done``. The one exception is the step's own write when it is
+still owed, which carries the step's code, also when another event joins it.
 
 Trips
 ~~~~~

@@ -333,7 +333,7 @@ TBU_PLANT_dac_owed_safe_ARGS := +steps=0
 TBU_PLANT_dac_tail_drop_UNIT := dac
 TBU_PLANT_dac_tail_drop_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_tail_drop_SYMPTOM := move: .*: channel 11 wrote [0-9]* in cycle d+[0-9]*, the code of a value of a step that faulted at out_done
-TBU_PLANT_dac_tail_drop_SED := s/wire capture_ok   = capture \&\& .*;/wire capture_ok   = capture;/
+TBU_PLANT_dac_tail_drop_SED := s/ \&\& !held_drop;/;/
 TBU_PLANT_dac_tail_drop_ARGS := +steps=0
 
 TBU_PLANT_dac_mark_now_UNIT := dac

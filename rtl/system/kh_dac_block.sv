@@ -187,7 +187,7 @@ module kh_dac_block #(
 
   // Result taps
   logic [N-1:0][25:0]  tap_operand;
-  logic [CORES-1:0]    tap_out_done, tap_out_faulted, tap_step_done, tap_step_fault;
+  logic [CORES-1:0]    tap_out_done, tap_out_faulted, tap_step_done, tap_step_faulted;
 
   kh_result_tap #(.CORES(CORES), .STREAMS(STREAMS)) tap (
       .clk(clk), .rst(rst_ctl),
@@ -195,7 +195,7 @@ module kh_dac_block #(
       .out_done(out_done), .out_fault(out_fault), .step_done(step_done), .step_fault(step_fault),
       .tap_operand(tap_operand),
       .tap_out_done(tap_out_done), .tap_out_faulted(tap_out_faulted),
-      .tap_step_done(tap_step_done), .tap_step_fault(tap_step_fault)
+      .tap_step_done(tap_step_done), .tap_step_faulted(tap_step_faulted)
   );
 
   // Channels
@@ -212,7 +212,7 @@ module kh_dac_block #(
         .write_operand(wdata_arith), .write_grid(write_grid),
         .res_valid(res_valid), .res_index(res_index), .tap_operand(tap_operand),
         .tap_out_done(tap_out_done), .tap_out_faulted(tap_out_faulted),
-        .tap_step_done(tap_step_done), .tap_step_fault(tap_step_fault),
+        .tap_step_done(tap_step_done), .tap_step_faulted(tap_step_faulted),
         .grant(grant[ch]), .grant_late(grant_late[ch]),
         .request(request[ch]), .request_safe(request_safe[ch]), .late_request(late_request[ch]),
         .code(code[ch])

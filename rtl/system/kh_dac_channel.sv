@@ -6,13 +6,13 @@
 // out_done while the step's write is still owed waits in a holding register
 // until that write is done.
 //
-// No value of a step that faults at out_done reaches the DAC. Each value that
-// the channel keeps is `open` while it belongs to its core's step in
-// progress, and `bad` once that step has faulted at out_done. A value that a
-// core presents after an out_done with out_fault, up to its step_done, is not
-// taken at all, so the channel keeps the value it had, as the core keeps its
-// state. A write of a bad value carries the safe code, and an owed safe write
-// stays a safe write when another event joins it.
+// A channel writes no value that its core does not keep. Values that a core
+// presents after its out_done, up to its step_done, wait in the holding
+// register until that step_done and are dropped if the step faults. Each kept
+// value is `open` while it belongs to its core's step in progress; a fault at
+// out_done marks it `bad`, and a fault at step_done marks it `stale`, which
+// spares the step's own owed write. A write of a marked value carries the safe
+// code, and an owed safe write stays a safe write when another event joins it.
 module kh_dac_channel #(
     parameter int CORES   = 3,
     parameter int STREAMS = 5
@@ -38,7 +38,7 @@ module kh_dac_channel #(
     input  logic [CORES-1:0]               tap_out_done,
     input  logic [CORES-1:0]               tap_out_faulted,
     input  logic [CORES-1:0]               tap_step_done,
-    input  logic [CORES-1:0]               tap_step_fault,
+    input  logic [CORES-1:0]               tap_step_faulted,
 
     input  logic        grant,
     input  logic        grant_late,
@@ -70,14 +70,22 @@ module kh_dac_channel #(
     for (int c = 0; c < CORES; c++) stream_core[c] <= select[7:6] == 2'(c);
   end
 
-  // Step events at the tap, for every core: a fault at out_done marks the
-  // values of the step in progress, and the values that the core presents
-  // from then up to its step_done are dropped (`tail_fault`)
-  logic [CORES-1:0] tail_fault;
+  // Step phases at the tap, for every core: from out_done up to step_done the
+  // core's values belong to the tail of its step. Each capture takes the phase
+  // of its core from the compare cycle, one cycle ahead.
+  logic [CORES-1:0] tail, tail_next;
+  logic             stream_tail;
+
+  assign tail_next = (tail | tap_out_done) & ~tap_step_done;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) tail_fault <= '0;
-    else tail_fault <= (tail_fault | tap_out_faulted) & ~tap_step_done;
+    if (rst) tail <= '0;
+    else tail <= tail_next;
+
+  always_ff @(posedge clk) begin
+    stream_tail <= 1'b0;
+    for (int c = 0; c < CORES; c++) if (select[7:6] == 2'(c)) stream_tail <= tail_next[c];
+  end
 
   // The select is kept as two halves, so that the choice of the operand below
   // joins them in one LUT level instead of adding a level behind the select
@@ -96,66 +104,77 @@ module kh_dac_channel #(
   end
 
   // Operand. A capture while the step's write is owed belongs to the next step
-  // and is held until the write has gone. A capture in the tail of a step that
-  // faulted at out_done is dropped.
-  logic        owed, held_valid;
+  // and is held until the write has gone. A capture in the tail of a step is
+  // held until its step_done and dropped if that step faults.
+  logic        owed, owed_next, held_valid, held_tail;
   logic [25:0] operand, held, operand_next;
+  logic [CORES-1:0] held_open;
 
-  wire capture_ok   = capture && (stream_core & tail_fault) == '0;
-  wire late_capture = capture_ok && owed;
-  wire take         = capture_ok && !owed;
-  wire move         = held_valid && !owed && !capture_ok;
+  wire late_capture = capture && (owed || stream_tail);
+  wire take         = capture && !owed && !stream_tail;
+  wire held_waits   = held_tail && held_open != '0;
+  wire move         = held_valid && !owed && !capture && !held_waits;
 
   assign operand_next = take ? captured : move ? held : operand;
 
+  // Marks of the operand and the held value. The step events in the cycle
+  // that a value enters apply to it too, since a value presented in the
+  // out_done or step_done cycle belongs to that step.
+  logic [CORES-1:0] operand_open, operand_open_next, held_open_next;
+  logic             operand_bad, operand_stale, held_bad, operand_mark;
+  logic             operand_bad_next, operand_stale_next, held_bad_next, held_tail_next;
+  logic             operand_bad_new, operand_stale_new, held_step_fault, held_drop;
+
+  always_comb begin
+    operand_open_next  = take ? stream_core : move ? held_open : operand_open;
+    operand_bad_next   = take ? 1'b0 : move ? held_bad : operand_bad;
+    operand_stale_next = !take && !move && operand_stale;
+    held_open_next     = late_capture ? stream_core : held_open;
+    held_bad_next      = late_capture ? 1'b0 : held_bad;
+    held_tail_next     = late_capture ? stream_tail : held_tail;
+
+    operand_bad_new    = operand_bad_next || (operand_open_next & tap_out_faulted) != '0;
+    operand_stale_new  = operand_stale_next || (operand_open_next & tap_step_faulted) != '0;
+    held_step_fault    = (held_open_next & tap_step_faulted) != '0;
+    held_drop          = held_tail_next && held_step_fault;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      operand    <= '0;
-      held_valid <= 1'b0;
+      operand       <= '0;
+      held_valid    <= 1'b0;
+      held_tail     <= 1'b0;
+      operand_open  <= '0;
+      operand_bad   <= 1'b0;
+      operand_stale <= 1'b0;
+      operand_mark  <= 1'b0;
+      held_open     <= '0;
+      held_bad      <= 1'b0;
     end else begin
-      operand    <= operand_next;
-      held_valid <= late_capture || (held_valid && !take && !move);
+      operand       <= operand_next;
+      held_valid    <= (late_capture || (held_valid && !take && !move)) && !held_drop;
+      held_tail     <= held_tail_next;
+      operand_open  <= operand_open_next & ~tap_step_done;
+      operand_bad   <= operand_bad_new;
+      operand_stale <= operand_stale_new;
+      operand_mark  <= operand_bad_new || (operand_stale_new && !owed_next);
+      held_open     <= held_open_next & ~tap_step_done;
+      held_bad      <= held_bad_next || (held_open_next & tap_out_faulted) != '0 || (held_step_fault && !held_tail_next);
     end
 
   always_ff @(posedge clk)
     if (late_capture) held <= captured;
 
-  // Marks of the operand and the held value: `open` has the bit of the value's
-  // core while the value belongs to that core's step in progress. The step
-  // events in the cycle that a value enters apply to it too, since a value
-  // presented in the out_done or step_done cycle belongs to that step.
-  logic [CORES-1:0] operand_open, held_open, operand_open_next, held_open_next;
-  logic             operand_bad, held_bad, operand_bad_next, held_bad_next;
-
-  always_comb begin
-    operand_open_next = take ? stream_core : move ? held_open : operand_open;
-    operand_bad_next  = take ? 1'b0 : move ? held_bad : operand_bad;
-    held_open_next    = late_capture ? stream_core : held_open;
-    held_bad_next     = late_capture ? 1'b0 : held_bad;
-  end
-
   // The mark of the value that a write requested now carries: the operand at
-  // the end of this cycle, with this cycle's events. A value that enters with
-  // the channel's out_done is the one its write carries, since a result write
-  // waits four cycles after any operand change. The three candidates come
-  // from registers, so only the late choice sits on the request path.
+  // the end of this cycle, with this cycle's out_done events. A value that
+  // enters with the channel's out_done is the one its write carries, since a
+  // result write waits four cycles after any operand change. The three
+  // candidates come from registers, so only the late choice sits on the
+  // request path. The stale mark counts once no write is owed.
   wire faulted_taken   = (stream_core & tap_out_faulted) != '0;
   wire faulted_held    = held_bad || (held_open & tap_out_faulted) != '0;
-  wire faulted_kept    = operand_bad || (operand_open & tap_out_faulted) != '0;
+  wire faulted_kept    = operand_mark || (operand_open & tap_out_faulted) != '0;
   wire operand_faulted = take ? faulted_taken : move ? faulted_held : faulted_kept;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      operand_open <= '0;
-      operand_bad  <= 1'b0;
-      held_open    <= '0;
-      held_bad     <= 1'b0;
-    end else begin
-      operand_open <= operand_open_next & ~tap_step_done;
-      operand_bad  <= operand_bad_next || (operand_open_next & tap_out_faulted) != '0;
-      held_open    <= held_open_next & ~tap_step_done;
-      held_bad     <= held_bad_next || (held_open_next & tap_out_faulted) != '0;
-    end
 
   // Settings
   logic [25:0] gain, offset;
@@ -206,7 +225,7 @@ module kh_dac_channel #(
 
   wire done_now   = active && tap_out_done[core];
   wire done_fault = active && tap_out_faulted[core];
-  wire fault_now  = active && tap_step_done[core] && tap_step_fault[core];
+  wire fault_now  = active && tap_step_faulted[core];
 
   // The safe state's writes are taken a cycle after their cause, from a register
   logic        safe_last, safe_event, last_was_safe, owed_safe, forced;
@@ -223,6 +242,8 @@ module kh_dac_channel #(
   wire late_event  = fault_now && !safe_before;
 
   wire pending      = main_event || owed;
+
+  assign owed_next = pending && !grant;
   wire pending_safe = main_event ? main_safe : owed_safe || operand_faulted;
 
   assign request      = pending && (pending_safe || safe_state || ready);
@@ -242,13 +263,9 @@ module kh_dac_channel #(
       safe_last      <= safe_state;
       safe_code_last <= safe_code;
       safe_event     <= safe_state && (!safe_last || safe_code != safe_code_last);
-      if (main_event) begin
-        owed      <= !grant;
-        owed_safe <= main_safe;
-      end else begin
-        if (grant) owed <= 1'b0;
-        if (owed && operand_faulted) owed_safe <= 1'b1;
-      end
+      owed <= owed_next;
+      if (main_event) owed_safe <= main_safe;
+      else if (owed && operand_faulted) owed_safe <= 1'b1;
       if (late_event) forced <= !grant_late;
       else if (main_event || grant_late) forced <= 1'b0;
       if (main_event || late_event) last_was_safe <= main_safe || late_event;

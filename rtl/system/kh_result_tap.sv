@@ -17,7 +17,7 @@ module kh_result_tap #(
     output logic [CORES-1:0]                    tap_out_done,
     output logic [CORES-1:0]                    tap_out_faulted,
     output logic [CORES-1:0]                    tap_step_done,
-    output logic [CORES-1:0]                    tap_step_fault
+    output logic [CORES-1:0]                    tap_step_faulted
 );
 
   localparam int N = CORES * STREAMS;
@@ -33,19 +33,20 @@ module kh_result_tap #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tap_out_done    <= '0;
-      tap_out_faulted <= '0;
-      tap_step_done   <= '0;
+      tap_out_done     <= '0;
+      tap_out_faulted  <= '0;
+      tap_step_done    <= '0;
+      tap_step_faulted <= '0;
     end else begin
-      tap_out_done    <= out_done;
-      tap_out_faulted <= out_done & out_fault;
-      tap_step_done   <= step_done;
+      tap_out_done     <= out_done;
+      tap_out_faulted  <= out_done & out_fault;
+      tap_step_done    <= step_done;
+      tap_step_faulted <= step_done & step_fault;
     end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) kept_q[i] <= res_value[i / STREAMS][i % STREAMS][43:18];
-    round_up_q     <= round_up;
-    tap_step_fault <= step_fault;
+    round_up_q <= round_up;
   end
 
   // Operands. An exponent of 0 reads as zero whatever the other bits, so they
