@@ -125,7 +125,7 @@ Each figure names the record and commit it comes from.
 | SDRAM pins in I/O-cell registers | met | all 57 pins, checked in the packed netlist | `make test-capture-io`, 0870c2d |
 | Unit testbenches (FIFO, Ethernet, capture, DAC, MDIO) | met | all pass, planted faults caught | `runs/tb-units.md`, `runs/system-rework.md` |
 | DAC path latency `T_dac` | met | 9 cycles with a code pipeline per channel; worst write edge 8.5 after `out_done` with the twelve channels on one core's last outputs; every code and write cycle of 9,025,783 checks at five streams equal to the rule; 14 DAC plants caught | `make tbu-dac tbu-dac-s2 tbu-plant`, `runs/dac-fault-move.md`, 2caa324 |
-| No value of a faulted step at the DAC pins | met | a channel moved to another core around or long after a fault at `out_done`: 6,010 sub-cases, 21,088 writes of the moved channel at their exact cycles and codes, none of 33,072 writes carrying a faulted code; the tail of a faulted step is not taken; 3,193 wrong writes with the RTL of bf55995; three plants caught | `make tbu-dac tbu-dac-s2` (`move`), `runs/dac-fault-move.md`, 2caa324 |
+| No value of a faulted step at the DAC pins | met | a channel moved to another core around or long after a fault at `out_done`: 6,010 sub-cases, 21,088 writes of the moved channel at their exact cycles and codes, none of 33,072 writes carrying a faulted code; the tail of a faulted step is not taken; three plants caught | `make tbu-dac tbu-dac-s2` (`move`), `runs/dac-fault-move.md`, 2caa324 |
 | PLL A lock loss | met | trips in 124 ns, last DAC at its safe code in 304 ns, reset held 1,027 osc cycles after lock | `runs/tb-top.md`, 62bad0b |
 | PLL A lock loss and resume with the scheduled core | met | every abandoned step is the one in flight, DAC codes equal to the model after the resume | `make test-tb-top-resume`, `runs/core-third.md` |
 | Relock as a device reset, late faults (design review C5, C6) | met | a resume retried across a PLL A loss is refused with the boot count advanced, a resume after a solver clock loss is refused until a CRC scan is read; a parity error and overflows in a history row put the core's DACs at their safe codes in 784 to 805 ns with the stored state unchanged; message model 4,398,399 states, two failing variants | `make test-tb-top-relock`, `make model`, `runs/relock-c5-c6.md`, 6dfcf00 |
