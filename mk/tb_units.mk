@@ -277,7 +277,7 @@ TBU_PLANT_dac_order_ARGS := +steps=0
 TBU_PLANT_trip_equal_UNIT := dac
 TBU_PLANT_trip_equal_FILE := $(DAC_RTL_DIR)/kh_trip.sv
 TBU_PLANT_trip_equal_SYMPTOM := trip [0-7] is 1, expected 0
-TBU_PLANT_trip_equal_SED := s/return !difference\[25\] \&\& difference\[24:0\] != 0;/return !difference[25];/
+TBU_PLANT_trip_equal_SED := s/return !difference\[25\] \&\& !equal;/return !difference[25];/
 
 TBU_PLANT_dac_cut_UNIT := arith
 TBU_PLANT_dac_cut_FILE := $(DAC_RTL_DIR)/kh_dac_arith.sv

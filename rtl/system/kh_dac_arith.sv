@@ -187,31 +187,60 @@ module kh_dac_arith (
   // grid bit K = 26 + l. Below the half, an odd n rounds up once the fraction
   // reaches 1/2 - 2^(K-45), and above it an even n only beyond 1/2 + 2^(K-45).
   // Both tests are the carry out of one add on the fraction bits 43:0.
-  wire         half = grid_sum[44];
-  logic [14:0] lead;
+  wire        half = grid_sum[44];
+  wire [14:0] top  = grid_sum[58:44];
 
-  for (genvar l = 0; l < 15; l++) begin : g_lead
-    assign lead[l] = grid_sum[44 + l] && (l == 14 || !(|grid_sum[58:(l == 14 ? 58 : 45 + l)]));
+  // Leading bit of the integer part and the half, from four kept group ORs so
+  // that every bit of the rounding step is at most three LUT levels deep
+  (* keep *) logic [3:0] top_any;
+  logic [14:0] above, lead;
+
+  assign top_any = {|top[14:11], |top[10:7], |top[6:3], |top[6:4]};
+
+  always_comb begin
+    above[14] = 1'b0;
+    above[13] = top[14];
+    above[12] = |top[14:13];
+    above[11] = |top[14:12];
+    above[10] = top_any[3];
+    above[9]  = top_any[3] || top[10];
+    above[8]  = top_any[3] || |top[10:9];
+    above[7]  = top_any[3] || |top[10:8];
+    above[6]  = top_any[3] || top_any[2];
+    above[5]  = top_any[3] || top_any[2] || top[6];
+    above[4]  = top_any[3] || top_any[2] || |top[6:5];
+    above[3]  = top_any[3] || top_any[2] || top_any[0];
+    above[2]  = top_any[3] || top_any[2] || top_any[1];
+    above[1]  = top_any[3] || top_any[2] || top_any[1] || top[2];
+    above[0]  = above[1] || top[1];
+    lead = top & ~above;
   end
 
   // The code with and without that carry is chosen beside the add, so only one
   // LUT level follows it
+  (* keep *) logic [13:0] with_carry, without_carry;
+
   always_comb begin
-    logic [13:0] whole, base, above, with_carry, without_carry;
-    logic [18:0] step_sum;
-    logic [17:0] step;
+    logic [13:0] whole, base, above_whole;
     logic        odd, forced;
 
-    whole  = grid_sum[58:45];
-    odd    = whole[0];
-    forced = zero_3 || full_3 || grid_sum[62:59] != 0;
-    base   = zero_3 ? '0 : forced ? 14'h3FFF : whole;
-    above  = whole == 14'h3FFF ? 14'h3FFF : whole + 14'd1;
+    whole       = grid_sum[58:45];
+    odd         = whole[0];
+    forced      = zero_3 || full_3 || grid_sum[62:59] != 0;
+    base        = zero_3 ? '0 : forced ? 14'h3FFF : whole;
+    above_whole = whole == 14'h3FFF ? 14'h3FFF : whole + 14'd1;
 
-    with_carry    = !forced && (odd || half) ? above : base;
-    without_carry = !forced && odd && half ? above : base;
+    with_carry    = !forced && (odd || half) ? above_whole : base;
+    without_carry = !forced && odd && half ? above_whole : base;
+  end
 
-    // Odd: fraction + 2^K, even: fraction + 2^44 - 1 - 2^K, taken above bit 26
+  // Odd: fraction + 2^K, even: fraction + 2^44 - 1 - 2^K, taken above bit 26
+  always_comb begin
+    logic [18:0] step_sum;
+    logic [17:0] step;
+    logic        odd;
+
+    odd      = grid_sum[45];
     step     = {3'b000, lead} ^ {18{!odd}};
     step_sum = 19'(grid_sum[43:26]) + 19'(step) + 19'(!odd && grid_sum[25:0] != 0);
     code     = step_sum[18] ? with_carry : without_carry;

@@ -141,8 +141,15 @@ module kh_dac_channel #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      operand       <= '0;
-      held_valid    <= 1'b0;
+      operand    <= '0;
+      held_valid <= 1'b0;
+    end else begin
+      operand    <= operand_next;
+      held_valid <= (late_capture || (held_valid && !take && !move)) && !held_drop;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       held_tail     <= 1'b0;
       operand_open  <= '0;
       operand_bad   <= 1'b0;
@@ -151,8 +158,6 @@ module kh_dac_channel #(
       held_open     <= '0;
       held_bad      <= 1'b0;
     end else begin
-      operand       <= operand_next;
-      held_valid    <= (late_capture || (held_valid && !take && !move)) && !held_drop;
       held_tail     <= held_tail_next;
       operand_open  <= operand_open_next & ~tap_step_done;
       operand_bad   <= operand_bad_new;
@@ -246,7 +251,11 @@ module kh_dac_channel #(
   assign owed_next = pending && !grant;
   wire pending_safe = main_event ? main_safe : owed_safe || operand_faulted;
 
-  assign request      = pending && (pending_safe || safe_state || ready);
+  // The request as a sum of its cases, so that the marks of this cycle's
+  // value meet the other terms in the last LUT level
+  wire safe_now = (done_now && done_fault) || safe_state || safe_event;
+
+  assign request      = pending && (ready || safe_state || operand_faulted) || main_event && safe_now || owed && owed_safe;
   assign request_safe = pending_safe || safe_state;
   assign late_request = (forced || late_event) && !pending;
 

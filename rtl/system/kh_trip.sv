@@ -37,13 +37,16 @@ module kh_trip #(
   endfunction
 
   // Operand order, one subtraction per compare. Both operands come with every
-  // zero cleared to all zero bits.
+  // zero cleared to all zero bits. The equality test runs beside the
+  // subtraction instead of after it.
   function automatic logic above(input logic [25:0] a, input logic [25:0] b);
     logic [25:0] difference;
+    logic        equal;
     difference = {1'b0, a[24:0]} - {1'b0, b[24:0]};
+    equal      = a[24:0] == b[24:0];
     if (a[25] != b[25]) return b[25];
     if (a[25]) return difference[25];
-    return !difference[25] && difference[24:0] != 0;
+    return !difference[25] && !equal;
   endfunction
 
   // Stream copies a cycle behind the long wire, beside the tap register
