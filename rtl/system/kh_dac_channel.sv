@@ -106,7 +106,7 @@ module kh_dac_channel #(
   // Operand. A capture while the step's write is owed belongs to the next step
   // and is held until the write has gone. A capture in the tail of a step is
   // held until its step_done and dropped if that step faults.
-  logic        owed, owed_next, held_valid, held_tail;
+  logic        owed, owed_kept, granted, granted_late, pending, held_valid, held_tail;
   logic [25:0] operand, held, operand_next;
   logic [CORES-1:0] held_open;
 
@@ -121,7 +121,7 @@ module kh_dac_channel #(
   // that a value enters apply to it too, since a value presented in the
   // out_done or step_done cycle belongs to that step.
   logic [CORES-1:0] operand_open, operand_open_next, held_open_next;
-  logic             operand_bad, operand_stale, held_bad, operand_mark;
+  logic             operand_bad, operand_stale, held_bad, operand_mark, operand_mark_free;
   logic             operand_bad_next, operand_stale_next, held_bad_next, held_tail_next;
   logic             operand_bad_new, operand_stale_new, held_step_fault, held_drop;
 
@@ -155,6 +155,7 @@ module kh_dac_channel #(
       operand_bad   <= 1'b0;
       operand_stale <= 1'b0;
       operand_mark  <= 1'b0;
+      operand_mark_free <= 1'b0;
       held_open     <= '0;
       held_bad      <= 1'b0;
     end else begin
@@ -162,7 +163,8 @@ module kh_dac_channel #(
       operand_open  <= operand_open_next & ~tap_step_done;
       operand_bad   <= operand_bad_new;
       operand_stale <= operand_stale_new;
-      operand_mark  <= operand_bad_new || (operand_stale_new && !owed_next);
+      operand_mark  <= operand_bad_new || (operand_stale_new && !pending);
+      operand_mark_free <= operand_bad_new || operand_stale_new;
       held_open     <= held_open_next & ~tap_step_done;
       held_bad      <= held_bad_next || (held_open_next & tap_out_faulted) != '0 || (held_step_fault && !held_tail_next);
     end
@@ -175,10 +177,11 @@ module kh_dac_channel #(
   // enters with the channel's out_done is the one its write carries, since a
   // result write waits four cycles after any operand change. The three
   // candidates come from registers, so only the late choice sits on the
-  // request path. The stale mark counts once no write is owed.
+  // request path. The stale mark counts once no write is owed, which a grant
+  // in the cycle before also decides.
   wire faulted_taken   = (stream_core & tap_out_faulted) != '0;
   wire faulted_held    = held_bad || (held_open & tap_out_faulted) != '0;
-  wire faulted_kept    = operand_mark || (operand_open & tap_out_faulted) != '0;
+  wire faulted_kept    = (granted ? operand_mark_free : operand_mark) || (operand_open & tap_out_faulted) != '0;
   wire operand_faulted = take ? faulted_taken : move ? faulted_held : faulted_kept;
 
   // Settings
@@ -233,7 +236,7 @@ module kh_dac_channel #(
   wire fault_now  = active && tap_step_faulted[core];
 
   // The safe state's writes are taken a cycle after their cause, from a register
-  logic        safe_last, safe_event, last_was_safe, owed_safe, forced;
+  logic        safe_last, safe_event, last_was_safe, owed_safe, forced_kept;
   logic [13:0] safe_code_last;
 
   // out_done and the safe state join a write still owed. The joined write is a
@@ -246,9 +249,14 @@ module kh_dac_channel #(
   wire safe_before = main_event ? main_safe : last_was_safe;
   wire late_event  = fault_now && !safe_before;
 
-  wire pending      = main_event || owed;
+  assign pending = main_event || owed;
 
-  assign owed_next = pending && !grant;
+  // The grants act through a register of their own, so that no other register
+  // of the channel waits for its bus's choice: an owed or forced write stays
+  // marked for a cycle after its grant, and that grant register cancels it
+  assign owed   = owed_kept && !granted;
+  wire   forced = forced_kept && !granted_late;
+
   wire pending_safe = main_event ? main_safe : owed_safe || operand_faulted;
 
   // The request as a sum of its cases, so that the marks of this cycle's
@@ -261,9 +269,11 @@ module kh_dac_channel #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      owed           <= 1'b0;
+      owed_kept      <= 1'b0;
+      granted        <= 1'b0;
+      granted_late   <= 1'b0;
       owed_safe      <= 1'b0;
-      forced         <= 1'b0;
+      forced_kept    <= 1'b0;
       last_was_safe  <= 1'b0;
       safe_last      <= 1'b0;
       safe_event     <= 1'b0;
@@ -272,11 +282,12 @@ module kh_dac_channel #(
       safe_last      <= safe_state;
       safe_code_last <= safe_code;
       safe_event     <= safe_state && (!safe_last || safe_code != safe_code_last);
-      owed <= owed_next;
+      owed_kept      <= pending;
+      granted        <= grant;
+      granted_late   <= grant_late;
       if (main_event) owed_safe <= main_safe;
       else if (owed && operand_faulted) owed_safe <= 1'b1;
-      if (late_event) forced <= !grant_late;
-      else if (main_event || grant_late) forced <= 1'b0;
+      forced_kept    <= late_event || (forced && !main_event);
       if (main_event || late_event) last_was_safe <= main_safe || late_event;
       else if (owed && operand_faulted) last_was_safe <= 1'b1;
     end

@@ -121,8 +121,12 @@ module kh_trip #(
 
   // RAM address a cycle after the pick, from registers only, and the fetch two
   // cycles after that
-  logic [TRIPS-1:0]     picked;
+  logic [TRIPS-1:0]     picked, fresh_last;
   logic                 picked_fresh, address_valid, ram_valid, ram_fresh, fetch_valid, fetch_fresh;
+
+  // Whether the pick was fresh, from the registered pick and flags rather
+  // than behind the pick's priority logic
+  assign picked_fresh = |(picked & fresh_last);
   logic [2:0]           ram_trip, fetch_trip;
 
   always_comb begin
@@ -141,7 +145,7 @@ module kh_trip #(
       stream      = stream | ({$clog2(N){picked[t]}} & from[t]);
     end
     picked       <= taken;
-    picked_fresh <= |(taken & fresh);
+    fresh_last   <= fresh;
     ram_trip     <= trip_number;
     ram_fresh    <= picked_fresh;
     ram_from     <= stream;
