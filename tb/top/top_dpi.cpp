@@ -115,6 +115,8 @@ struct State {
     int trips = 0xFF;
     long safe_steps = 0;
     int last_code[12] = {};
+    int model_code[12] = {};
+    long channel_checked[12] = {};
     bool late_safe[12] = {};
     long trip_checks = 0;
     long capture_reads = 0;
@@ -868,6 +870,7 @@ void dac_safe_observed(int channel, int code) {
 void dac_observed(int channel, int code) {
     if (channel < 0 || channel >= 12) return;
     tb.last_code[channel] = code;
+    tb.model_code[channel] = -1;
     std::deque<int> &q = tb.dac_expect[channel];
     uint32_t status = tb.model.read(0x010);
     if (q.empty() && (status & 1)) {
@@ -893,6 +896,8 @@ void dac_observed(int channel, int code) {
     int want = q.front();
     q.pop_front();
     tb.dac_checked++;
+    tb.model_code[channel] = want;
+    tb.channel_checked[channel]++;
     if (want != code) fail("DAC channel %d code %d, model %d (step %ld)", channel, code, want, tb.steps);
 }
 
@@ -916,6 +921,19 @@ int dac_owed() {
     int owed = 0;
     for (auto &q : tb.dac_expect) owed += int(q.size());
     return owed;
+}
+
+// The model's code for the channel's last write that dac_observed took, or -1
+// when that write was not compared with a code of the model
+int dac_model_code(int channel) { return channel >= 0 && channel < 12 ? tb.model_code[channel] : -1; }
+
+long long dac_channel_checked(int channel) { return channel >= 0 && channel < 12 ? tb.channel_checked[channel] : 0; }
+
+// The code that a channel's settings in the model give a value word
+int tb_dac_code(int channel, long long value) {
+    uint32_t base = 0x020000u + 0x20u * uint32_t(channel);
+    return int(kh::dac_code(kh::Word(value) & kh::kWordMask, kh::operand_register(tb.model.read(base + 0x4)),
+                            kh::operand_register(tb.model.read(base + 0x8))));
 }
 
 // A write that the test checks itself, kept only as the channel's last code

@@ -71,6 +71,9 @@ module top_tb;
   import "DPI-C" function int tb_refusal_due();
   import "DPI-C" function int host_read_words();
   import "DPI-C" function void dac_test_observed(input int channel, input int code);
+  import "DPI-C" function int dac_model_code(input int channel);
+  import "DPI-C" function longint dac_channel_checked(input int channel);
+  import "DPI-C" function int tb_dac_code(input int channel, input longint value);
 
   // Board clocks
   logic osc_25m = 0;
@@ -227,10 +230,18 @@ module top_tb;
   always @(dut.fallback or posedge osc_25m) if (dut.fallback) fallback_seen = $realtime;
   realtime dac_last [12], dac_first [12];
   realtime dac_mark = 0;
-  int      dac_code [12];
+  int      dac_code [12], dac_model [12], dac_previous [12], dac_previous_model [12];
+
+  // First write of every channel after watch_from, with the model's code for it
+  realtime watch_from = 0;
+  realtime watch_at [12];
+  int      watch_code [12], watch_model [12];
   for (genvar b = 0; b < 4; b++) begin : g_dac
     for (genvar i = 0; i < 3; i++) begin : g_wrt
       always @(posedge dac_wrt[b][i]) begin
+        dac_previous[3 * b + i] = dac_code[3 * b + i];
+        dac_previous_model[3 * b + i] = dac_model[3 * b + i];
+        dac_model[3 * b + i] = -1;
         dac_code[3 * b + i] = int'(dac_data[b]);
         dac_last[3 * b + i] = $realtime;
         if (dac_mark > 0 && dac_first[3 * b + i] == 0 && dac_code[3 * b + i] == 1000 + 3 * b + i)
@@ -240,7 +251,15 @@ module top_tb;
         else if (dac_test_checked) dac_test_observed(3 * b + i, int'(dac_data[b]));
         else if (dut.fallback || $realtime - fallback_seen < 100) dac_safe_observed(3 * b + i, int'(dac_data[b]));
         else if (dut.safe_state) dac_safe_state_observed(3 * b + i, int'(dac_data[b]));
-        else dac_observed(3 * b + i, int'(dac_data[b]));
+        else begin
+          dac_observed(3 * b + i, int'(dac_data[b]));
+          dac_model[3 * b + i] = dac_model_code(3 * b + i);
+        end
+        if (watch_from > 0 && watch_at[3 * b + i] == 0) begin
+          watch_at[3 * b + i] = $realtime;
+          watch_code[3 * b + i] = dac_code[3 * b + i];
+          watch_model[3 * b + i] = dac_model[3 * b + i];
+        end
       end
     end
   end
@@ -562,6 +581,56 @@ module top_tb;
     if (dut.step_done[0] && dut.step_fault[0]) fault_step_began = step_began;
     if (dut.step_start) step_began = $realtime;
   end
+
+  // Last j00 that core 0 presented on its stream, and the last run command of core 0 on the bus
+  logic [43:0] history_value = '0;
+  realtime     history_at = 0, run_at = 0;
+  always @(posedge clk_solver) begin
+    if (dut.res_valid[0][1] && dut.res_index[0][1] == 6'd32) begin
+      history_value = dut.res_value[0][1];
+      history_at = $realtime;
+    end
+    if (dut.m_ack && dut.m_we && dut.m_addr == 24'h100000 && dut.m_wdata[0]) run_at = $realtime;
+  end
+
+  // Cycle of the step in which core 0 last acknowledged a bus access
+  int      step_cycle = 0, core_ack_cycle = -1;
+  realtime core_ack_at = 0;
+  always @(posedge clk_solver) begin
+    step_cycle = dut.step_start ? 0 : step_cycle + 1;
+    if (dut.s_ack[3]) begin
+      core_ack_at = $realtime;
+      core_ack_cycle = step_cycle;
+    end
+  end
+
+  // A CTRL write to core 0 sent so that the core acknowledges it near a chosen cycle of the step.
+  // The time from the start of a frame to the acknowledge is measured on a CONFIG read just before.
+  task automatic core_ctrl_at(input int data, input int cycle);
+    realtime sent, latency, first, period, delay;
+    host_wait(200_000);
+    host_run = 0;
+    host_read('h100010, 1);
+    sent = $realtime;
+    send_now();
+    host_wait(200_000);
+    latency = core_ack_at - sent;
+    @(posedge clk_solver iff dut.step_start);
+    first = $realtime;
+    @(posedge clk_solver iff dut.step_start);
+    period = ($realtime - first) / 90;
+    delay = cycle * period - latency;
+    while (delay < 0) delay += 90 * period;
+    #(delay);
+    host_write('h100000, data);
+    send_now();
+    host_wait(200_000);
+    host_run = 1;
+    $display("  CTRL %0d to core 0 aimed at cycle %0d of the step, acknowledged in cycle %0d (%.0f ns from the frame)", data,
+             cycle, core_ack_cycle, latency);
+    if (core_ack_cycle < cycle - 10 || core_ack_cycle > cycle + 10)
+      tb_fail($sformatf("CTRL %0d to core 0 acknowledged in cycle %0d of the step, aimed at %0d", data, core_ack_cycle, cycle));
+  endtask
 
   // A resume of one core, answered with the status given
   task automatic resume_expect(input int core, input int status);
@@ -1460,6 +1529,118 @@ module top_tb;
           steps(2);
           trip_check = 1;
           steps(4);
+        end
+      end
+      "late_history": begin
+        int word, kept_code, faulted_code;
+        longint state_before, state_after, checked;
+        string image_sine;
+
+        // Core 0 runs the sine image, whose lane 0 keeps one history term (j00), and the others the
+        // forced converter. Channels 5 and 6 move to core 0, on w0 and on j00.
+        if (!$value$plusargs("image0=%s", image0)) tb_fail("no +image0=");
+        if (!$value$plusargs("image_sine=%s", image_sine)) tb_fail("no +image_sine=");
+        load_core(0, image_sine, 0);
+        for (int c = 1; c < 3; c++) load_core(c, image0, 6 * c);
+
+        // j00 starts from zero. A channel that has seen no value since the control reset writes the
+        // code of a zero operand, and the model writes J_INIT in the first step instead.
+        host_write('h101440, 0);
+        host_write('h101444, 0);
+        host_write('h100000, 8);
+        for (int c = 0; c < 3; c++) dac_setup(c, 4 * c, 4);
+        for (int ch = 5; ch < 7; ch++) begin
+          host_write(DAC_BASE + 'h20 * ch + 'h0, ch == 5 ? 'h10 : 'h20);
+          host_write(DAC_BASE + 'h20 * ch + 'h4, operand(1500.0));
+          host_write(DAC_BASE + 'h20 * ch + 'h8, operand(8000.0));
+          host_write(DAC_BASE + 'h20 * ch + 'hC, ch == 5 ? 777 : 555);
+        end
+        for (int t = 0; t < 3; t++) host_write(TRIP_BASE + 'h10 * t, 1 | (2 << t));
+        run_cores();
+        host_wait(200_000);
+        stim_run = 1;
+        trip_check = 1;
+        steps(35);
+        if (dac_channel_checked(6) < 30)
+          tb_fail($sformatf("only %0d writes of channel 6 compared in 35 steps", dac_channel_checked(6)));
+        word = tb_row_word(0, 3);
+        if (word < 0) tb_fail("image has no history row");
+        else begin
+          // Halted core 0 gets the history row word with bad parity in every state of lane 0, so
+          // the first step after the run faults at step_done. The CTRL writes go in mid-step,
+          // because a halt that the core takes in its step_done cycle stops it only after one more
+          // step, which the model does not run.
+          core_ctrl_at(2, 30);
+          steps(2);
+          state_digest(0, state_before);
+          void'(host_rewrite_word(0, word, 1));
+          host_wait(limit_ns);
+          fault_step_began = 0;
+          steps_to_fault = 0;
+          core_ctrl_at(1, 30);
+          steps(4);
+
+          // Halted with the parity code and the stored state of the step before
+          if (fault_step_began == 0) tb_fail("core 0 reported no fault at step_done");
+          else if (steps_to_fault != 1) tb_fail($sformatf("step %0d after the run faulted, not the first", steps_to_fault));
+          host_read('h100004, 1);
+          host_wait(200_000);
+          if ((host_read_word(0) & 3) != 2 || (host_read_word(0) & 'h100) == 0)
+            tb_fail($sformatf("core 0 STATUS %08x after the late fault", host_read_word(0)));
+          state_digest(0, state_after);
+          if (state_after != state_before) tb_fail("stored state of core 0 changed by the faulting step");
+
+          // The step's own writes, compared by the monitor, and then the safe codes. The j00 that the
+          // step presented after its out_done must give another code than the kept one, or this run
+          // cannot show which of the two the channel keeps.
+          kept_code = dac_previous_model[6];
+          faulted_code = tb_dac_code(6, longint'(history_value));
+          $display("  faulted step at %.1f ns: channel 5 wrote %0d (model %0d) and %0d, channel 6 wrote %0d (model %0d) and %0d; the new j00 presented %.1f ns into the step gives %0d",
+                   fault_step_began, dac_previous[5], dac_previous_model[5], dac_code[5], dac_previous[6], kept_code,
+                   dac_code[6], history_at - fault_step_began, faulted_code);
+          if (dac_code[5] != 777 || dac_code[6] != 555 || dac_last[6] < fault_step_began)
+            tb_fail($sformatf("channels 5 and 6 at %0d and %0d after the late fault, safe codes 777 and 555", dac_code[5],
+                              dac_code[6]));
+          if (kept_code < 0) tb_fail("the write of channel 6 in the faulted step was not compared with the model");
+          if (history_at < fault_step_began) tb_fail("core 0 presented no j00 in the faulted step");
+          else if (faulted_code == kept_code)
+            tb_fail($sformatf("the faulted step's j00 gives code %0d, as the kept one does, so the run cannot tell them apart",
+                              faulted_code));
+
+          // Restored, cleared and run again. The model's trips follow the clear a step late.
+          void'(host_rewrite_word(0, word, 0));
+          host_wait(limit_ns);
+          trip_check = 0;
+          checked = dac_channel_checked(6);
+          foreach (watch_at[ch]) watch_at[ch] = 0;
+          watch_from = $realtime;
+          host_write('h100000, 4);
+          core_ctrl_at(1, 30);
+          steps(2);
+          trip_check = 1;
+          steps(20);
+          watch_from = 0;
+
+          // The first writes after the resume carry the w0 of the new step and the j00 that the core kept
+          if (watch_at[6] == 0) tb_fail("channel 6 not written after the resume");
+          else begin
+            $display("  first write of channel 6 after the resume, %.0f ns after the run command: code %0d, model %0d (kept j00 %0d, faulted step's j00 %0d)",
+                     watch_at[6] - run_at, watch_code[6], watch_model[6], kept_code, faulted_code);
+            if (watch_at[6] < run_at) tb_fail("channel 6 written between the late fault and the run command");
+            if (watch_model[6] < 0) tb_fail("the first write of channel 6 after the resume was not compared with the model");
+            else if (watch_code[6] != watch_model[6] && watch_code[6] == faulted_code)
+              tb_fail($sformatf("DAC channel 6 wrote the j00 of the faulted step after the resume: code %0d, model %0d",
+                                watch_code[6], watch_model[6]));
+            else if (watch_code[6] != watch_model[6])
+              tb_fail($sformatf("DAC channel 6 wrote %0d after the resume, model %0d", watch_code[6], watch_model[6]));
+            if (watch_model[6] >= 0 && watch_model[6] != kept_code)
+              tb_fail($sformatf("model code %0d for channel 6 after the resume, the kept j00 gives %0d", watch_model[6],
+                                kept_code));
+          end
+          if (watch_at[5] == 0 || watch_model[5] < 0 || watch_code[5] != watch_model[5])
+            tb_fail($sformatf("first write of channel 5 after the resume %0d, model %0d", watch_code[5], watch_model[5]));
+          $display("  %0d writes of channel 6 compared after the resume", dac_channel_checked(6) - checked);
+          if (dac_channel_checked(6) - checked < 15) tb_fail("fewer than 15 writes of channel 6 compared after the resume");
         end
       end
       "safe_transfer": begin
