@@ -54,8 +54,9 @@ Running
      - ``pll_resume`` alone, the lock loss with running cores and a resume
    * - ``make test-tb-top-relock``
      - yes
-     - ``relock_retry``, ``relock_crc`` and ``late_fault``: resumes across a
-       solver clock loss, and faults found after the DAC codes left
+     - ``relock_retry``, ``relock_crc``, ``late_fault`` and
+       ``late_history``: resumes across a solver clock loss, and faults
+       found after the DAC codes left
    * - ``make test-tb-top-meet``
      - yes
      - ``safe_transfer`` and ``scan_read``: a PLL A loss during a safe-code
@@ -525,6 +526,21 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
        model. Where the first step after the run faults, they must also equal
        their values read before the run. The word is then repaired, the fault
        cleared and the core run again
+   * - ``late_history``
+     - ``lane1`` in core 0 with ``J_INIT`` of its one history term set to
+       zero, and the forced converter in cores 1 and 2. Channel 5 selects
+       ``w0`` and channel 6 ``j00`` of core 0 (``GAIN`` 1500.0, ``OFFSET``
+       8000.0, safe codes 777 and 555). After 35 steps core 0 is halted and
+       its history row gets bad parity in every state, so the first step
+       after the run faults at ``step_done``. Channels 5 and 6 must write
+       that step's codes and then their safe codes, ``STATUS`` must show the
+       parity fault and the stored state must be unchanged. The test also
+       requires that the ``j00`` the faulted step presents gives another code
+       than the kept one. After the repair, the clear and the run, the first
+       write of channel 6 must equal the model's, which is the code of the
+       kept ``j00``, and every later write is compared as usual. The ``CTRL``
+       writes are placed mid-step, because a halt taken in the cycle of
+       ``step_done`` stops the core a step late, which is an open defect
    * - ``safe_transfer``
      - twelve DAC channels on core 0, halted. Before each outage the host
        writes two rounds of new ``SAFE_CODE`` values to every channel and a
@@ -599,7 +615,7 @@ each other after 120 steps, no record dropped, the trigger state while
 waiting, and after the trigger ``RECORD_COUNT = TRIGGER_RECORD + 26 =
 WRITE_COUNT`` with the done bit set.
 
-``make tb-plant`` also builds the top-level bench on nine copies of the RTL,
+``make tb-plant`` also builds the top-level bench on ten copies of the RTL,
 each with one planted fault, and runs the test named below on each. The
 unchanged RTL passes every one of these tests, so each plant must make its
 test fail with its own symptom.
@@ -653,6 +669,11 @@ test fail with its own symptom.
      - a fault at ``step_done`` forces no safe-code write
      - channels 0 to 3 not at their safe codes two steps after the fault
        (``late_fault``)
+   * - top-late_drop
+     - ``kh_dac_channel``
+     - a held history term of a step that faults at ``step_done`` is kept
+     - channel 6 writes the faulted step's ``j00`` after the resume
+       (``late_history``)
 
 Rate run
 --------
