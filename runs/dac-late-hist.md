@@ -1,0 +1,108 @@
+# dac-late-hist: no history term of a late-faulted step at the DAC pins, and the block's timing back
+
+A DAC channel on a history term (`SELECT` 0x20 and up) took the value into
+its operand as soon as the core presented it, which is after `out_done`. When
+the step then faulted at `step_done`, nothing dropped it, so after the clear
+and the resume the channel wrote the faulted step's `j` at the core's next
+`out_done`, where the core and the model keep the `j` of the start of the
+step. The faulted-value marks of the previous mend had also made the block
+slower out of context (116.29 to 119.33 MHz at two streams, against 119.93 to
+131.27 before them).
+
+## Mend
+
+A value that a core presents from `out_done + 1` to `step_done` now goes into
+the channel's holding register and waits for that `step_done`. Without a fault
+it enters the operand two cycles after `step_done` (or after the channel's
+owed write), in time for the next `out_done`. With `step_fault` it is dropped.
+A value of such a step presented up to `out_done` is marked stale; the mark
+counts once no write of the channel is owed, so the step's own write keeps its
+code and any later write of the value carries the safe code. The tap gives
+`tap_step_faulted` from one register. The gate that skipped captures after a
+faulted `out_done` is gone, because `step_fault` now drops those values as
+well. The rule and its cycles are on the system page, Settings and faults
+(2e2c1d7).
+
+## Timing
+
+The mend alone (2e2c1d7) left the block at 119.26 to 123.26 MHz at two
+streams. Three causes were found in the reports and changed:
+
+- The code stage of `kh_dac_arith` mapped the leading-bit search five LUT
+  levels deep in front of the 18-bit rounding add, and two more after its
+  carry. Four kept group ORs of the integer bits bound it to three, and the
+  two code candidates are kept so that one LUT follows the carry (28f38ef).
+  `make tbu-dac-arith` passes its 2,000,000 vectors.
+- The trip compare tested the difference for zero after the subtraction; the
+  operands are now compared for equality beside it (28f38ef). The trip
+  engine's fresh flag of a pick is formed a cycle later from the registered
+  pick instead of behind the priority logic (881b7ab). The trip rounds of the
+  unit bench keep their cycle counts exactly.
+- One channel's request ran through its bus's choice into the owed, forced
+  and mark registers of another channel. Each channel now keeps the grants of
+  the cycle before in registers of its own and cancels its owed or forced
+  write with them (881b7ab). On the DAC unit bench, whose reference at that
+  point still followed the old tail rule, this change gave the same 1,433
+  errors line for line as 2e2c1d7.
+
+`make dac-area dac-ooc` (`--out-of-context --freq 125 --placer static`,
+seeds 1 to 4; the figures of bf55995 and 2caa324 are from
+`runs/dac-fault-move.md`):
+
+| RTL | cells, 2 streams | MHz, 2 streams | cells, 5 streams | MHz, 5 streams |
+|---|---|---|---|---|
+| bf55995, before the faulted-value marks | 16,766 | 131.27, 119.93, 128.70, 123.11 | not measured | 113.01, 124.18, 126.49, 124.42 |
+| 2caa324 = 36b50bf | 17,105 | 116.29, 117.51, 119.33, 116.62 | 20,565 | 112.40, 106.38, 110.58, 117.05 |
+| 2e2c1d7, this mend | 17,336 | 119.73, 119.37, 119.26, 123.26 | 20,832 | 113.61, 119.53, 119.70, 118.96 |
+| 28f38ef | 17,452 | 123.37, 120.06, 129.45, 128.14 | 20,865 | 126.28, 118.01, 117.21, 126.52 |
+| 881b7ab | 17,567 | 127.94, 129.84, 129.28, 130.33 | 21,025 | 124.50, 120.31, 123.00, 128.27 |
+
+At 881b7ab the worst paths at two streams are the trip fetch into the
+compare register's reset (7.81 and 7.67 ns, seeds 1 and 4) and the product place into
+the offset term of `kh_dac_arith`'s stage 2 (7.71 to 7.74 ns, seeds 2 and 3).
+At five streams the capture from the tap's round-up carry into a channel's
+operand comes first (8.03 and 8.32 ns, seeds 1 and 2). `T_dac` stays 9 and the
+timing table's write cycles are unchanged; the unit bench checks them.
+
+```
+s2/seed1.log: Info: Max frequency for clock 'clk': 127.94 MHz (PASS at 125.00 MHz)
+s5/seed2.log: ERROR: Max frequency for clock 'clk': 120.31 MHz (FAIL at 125.00 MHz)
+```
+
+## Tests
+
+The top-level bench has a `late_history` test (system page figures of the
+report: channel 5 on `w0`, channel 6 on `j00` of core 0, a parity fault at
+`step_done`, a clear and a resume). With the DAC files of 36b50bf:
+
+```
+ERROR: DAC channel 6 code 8246, model 8270 (step 5409)
+first write of channel 6 after the resume, 1221 ns after the run command: code 8246, model 8270 (kept j00 8270, faulted step's j00 8246)
+ERROR: DAC channel 6 wrote the j00 of the faulted step after the resume: code 8246, model 8270
+top_tb late_history: FAIL (2 errors, 5433 steps, sdram 0 violations)
+```
+
+At 881b7ab, `make test-tb-top-relock`:
+
+```
+first write of channel 6 after the resume, 1221 ns after the run command: code 8270, model 8270 (kept j00 8270, faulted step's j00 8246)
+top_tb late_history: PASS (0 errors, 5433 steps, sdram 0 violations)
+top_tb relock_retry: PASS (0 errors, 5680 steps, sdram 0 violations)
+top_tb late_fault: PASS (0 errors, 6057 steps, sdram 0 violations)
+top_tb relock_crc: PASS (0 errors, 7472 steps, sdram 0 violations)
+```
+
+The plant `top-late_drop` (the drop of held values removed) is caught by it,
+and `top-late_safe` still is.
+
+## Found and left open
+
+The top-level test found two disagreements that this change does not touch.
+A halt whose bus write is acted on in the cycle of `step_done` stops the core
+a step late, so the test places its `CTRL` writes mid-step. A channel on a
+history term that has seen no value since a load writes the code of a zero
+operand, as the system page says, where the model writes `J_INIT`; the test
+sets `J_INIT` to zero. Both are in the README's known issues.
+
+Not run: a full-size route of this RTL; the layout of record is still the one
+of 6633f0c.
