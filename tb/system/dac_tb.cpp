@@ -99,13 +99,22 @@ public:
     long operand_at[CHANNELS];
     bool operand_valid[CHANNELS] = {};
 
-    // A value belongs to its core's step until that step's step_done (open), and is marked when
-    // the step faults at out_done. A core's values from such an out_done up to its step_done
-    // are not taken.
+    // A value belongs to its core's step until that step's step_done (open). It is marked when
+    // the step faults at out_done, or at step_done for a value presented up to out_done. The
+    // values that a core presents after its out_done, up to its step_done, are held until that
+    // step_done and dropped if the step faults.
     int operand_core[CHANNELS] = {};
     bool operand_open[CHANNELS] = {}, operand_marked[CHANNELS] = {};
-    bool tail_fault[CORES] = {};
-    long tail_dropped = 0, marked_writes = 0;
+    struct Held {
+        uint64_t value;
+        long x;
+        int core;
+        bool waiting;  // for the step_done of its core
+        long release;  // first cycle at whose end it may enter the operand
+    };
+    std::vector<Held> held[CHANNELS];
+    bool in_tail[CORES] = {}, out_faulted[CORES] = {};
+    long tail_held = 0, tail_entered = 0, tail_dropped = 0, stale_marks = 0, marked_writes = 0, skipped_signals = 0;
 
     // Rule figures: a value presented in cycle x has its code final for the I/O register in
     // cycle x + tcode - 2, and a write goes no earlier than out_done + 2
@@ -201,8 +210,46 @@ public:
     uint32_t result_code(int ch) const { return code_of(operand_valid[ch] ? operand[ch] : 0, channels[ch]); }
 
     void drop_operands() {
-        for (int ch = 0; ch < CHANNELS; ch++) operand_valid[ch] = operand_open[ch] = operand_marked[ch] = false;
-        for (bool &tail : tail_fault) tail = false;
+        for (int ch = 0; ch < CHANNELS; ch++) {
+            operand_valid[ch] = operand_open[ch] = operand_marked[ch] = false;
+            held[ch].clear();
+        }
+        for (int c = 0; c < CORES; c++) in_tail[c] = out_faulted[c] = false;
+    }
+
+    void take(int ch, uint64_t value, long at, int core, bool open) {
+        operand[ch] = value;
+        operand_at[ch] = at;
+        operand_valid[ch] = true;
+        operand_core[ch] = core;
+        operand_open[ch] = open;
+        operand_marked[ch] = false;
+    }
+
+    // A write of the channel's out_done that has not gone by the end of this cycle
+    bool write_owed(int ch) const {
+        for (const Item &e : expected[ch])
+            if ((e->kind == RESULT || e->kind == SAFE_AT_DONE) && e->origin <= cycle - 2 && (e->rule < 0 || e->rule > cycle))
+                return true;
+        return false;
+    }
+
+    // The newest held value whose step_done has passed enters at the end of this cycle, unless a
+    // write is owed. The write of an out_done in the cycle before would carry it, which the
+    // reference does not follow, so the stimulus must avoid that.
+    void release(int ch) {
+        auto &list = held[ch];
+        const Held *newest = nullptr;
+        for (const Held &h : list)
+            if (!h.waiting && h.release <= cycle && (!newest || h.x > newest->x)) newest = &h;
+        if (!newest || write_owed(ch)) return;
+        int core = int(channels[ch].select >> 6);
+        check.check(core >= CORES || last_done[core] != cycle - 1,
+                    "%s: bench: channel %d: a held value enters in the tap cycle of an out_done (cycle %ld)", stage, ch, cycle);
+        long x = newest->x;
+        take(ch, newest->value, cycle - 1, newest->core, false);
+        list.erase(std::remove_if(list.begin(), list.end(), [x](const Held &h) { return h.x <= x; }), list.end());
+        tail_entered++;
     }
 
     static uint32_t field(uint64_t packed, int b, int width) { return uint32_t(packed >> (width * b)) & ((1u << width) - 1); }
@@ -386,16 +433,13 @@ public:
                     }
                 for (int ch = 0; ch < CHANNELS; ch++)
                     if (channels[ch].select == uint32_t(b.core << 6 | b.index)) {
-                        if (tail_fault[b.core]) {
-                            tail_dropped++;
+                        if (in_tail[b.core]) {
+                            held[ch].push_back({b.value, cycle, b.core, true, 0});
+                            tail_held++;
                             continue;
                         }
-                        operand[ch] = b.value;
-                        operand_at[ch] = cycle;
-                        operand_valid[ch] = true;
-                        operand_core[ch] = b.core;
-                        operand_open[ch] = true;
-                        operand_marked[ch] = false;
+                        held[ch].clear();
+                        take(ch, b.value, cycle, b.core, true);
                     }
             }
             beats.erase(it);
@@ -422,16 +466,13 @@ public:
 
         // Marks and tails. A value presented in the out_done or step_done cycle belongs to that step.
         for (int c = 0; c < CORES; c++) {
-            if (done >> c & fault >> c & 1) {
-                tail_fault[c] = true;
+            if (done >> c & 1) {
+                in_tail[c] = true;
+                out_faulted[c] = fault >> c & 1;
+            }
+            if (done >> c & fault >> c & 1)
                 for (int ch = 0; ch < CHANNELS; ch++)
                     if (operand_valid[ch] && operand_open[ch] && operand_core[ch] == c) operand_marked[ch] = true;
-            }
-            if (late >> c & 1) {
-                tail_fault[c] = false;
-                for (int ch = 0; ch < CHANNELS; ch++)
-                    if (operand_core[ch] == c) operand_open[ch] = false;
-            }
         }
 
         // Writes owed from this out_done, the safe code in place of the result on a fault
@@ -457,6 +498,35 @@ public:
                 push(e);
                 waiting[ch / 3].push_back(e);
                 step_items[cycle].push_back(e);
+            }
+        }
+
+        // Held values of a step wait for its step_done and are dropped if it faults. A fault there
+        // marks the step's values that are presented up to out_done, after the writes of an
+        // out_done in the same cycle have taken their codes.
+        for (int c = 0; c < CORES; c++) {
+            if (late >> c & 1) {
+                bool stale = late_fault >> c & 1, drop = stale || out_faulted[c];
+                for (int ch = 0; ch < CHANNELS; ch++) {
+                    auto &list = held[ch];
+                    for (auto h = list.begin(); h != list.end();)
+                        if (h->core != c || !h->waiting) {
+                            ++h;
+                        } else if (drop) {
+                            h = list.erase(h);
+                            tail_dropped++;
+                        } else {
+                            h->waiting = false;
+                            h->release = cycle + 2;
+                            ++h;
+                        }
+                    if (stale && operand_valid[ch] && operand_open[ch] && operand_core[ch] == c && !operand_marked[ch]) {
+                        operand_marked[ch] = true;
+                        stale_marks++;
+                    }
+                    if (operand_core[ch] == c) operand_open[ch] = false;
+                }
+                in_tail[c] = out_faulted[c] = false;
             }
         }
 
@@ -494,6 +564,8 @@ public:
             (*pick)->rule = cycle;
             list.erase(pick);
         }
+
+        for (int ch = 0; ch < CHANNELS; ch++) release(ch);
     }
 
     void push(const Item &e) {
@@ -617,6 +689,12 @@ public:
                 if (int(t.select >> 6) == c) indices.insert(int(t.select & 63));
             indices.insert(int(random() % 64));
             for (int index : indices) {
+                // One signal in sixteen is left out of the step, so that its channels write the value
+                // they kept, or their safe code when that value is marked
+                if (random() % 16 == 0) {
+                    skipped_signals++;
+                    continue;
+                }
                 const Channel *owner = &channels[0];
                 for (auto &ch : channels)
                     if (int(ch.select >> 6) == c && int(ch.select & 63) == index) owner = &ch;
@@ -653,45 +731,57 @@ public:
     }
 };
 
+// One step of a core: out_done, step_done, and a fault at out_done (with one at step_done) or at
+// step_done alone (late)
+struct CoreStep {
+    int core;
+    long done, end;
+    bool fault, late;
+};
+
 // A channel's signal at its core's stream port, and what the channel makes of it
 struct Shown {
     long x;
     int core;
     uint32_t code;
-    bool taken = false, marked = false;
-    long mark_at = -1, enter = -1;
-};
-
-// One step of a core: out_done, step_done, and a fault at out_done (with one at step_done)
-struct CoreStep {
-    int core;
-    long done, end;
-    bool fault;
+    bool taken = false, tail = false, dropped = false;
+    long bad_from = 0, stale_from = 0;  // first write cycle for which a mark counts
+    long release = 0;                    // first cycle at whose end a held value may enter
+    long enter = -1;
+    const CoreStep *step = nullptr;
 };
 
 struct MoveWrite {
     long cycle;
     uint32_t code;
-    bool safe, joined;
+    bool safe, joined, forced;
     bool replaces_marked;  // result write whose value enters the operand in its tap cycle over a marked one
 };
 
 // A channel that selects core `from` until its SELECT write at the bus port in cycle r moves it
-// to core `to`. The lower channels of its bus write in the cycles of `lower`.
+// to core `to`, or that keeps `from` throughout. The lower channels of its bus write in the
+// cycles of `lower`.
 struct MovePlan {
     std::string name;
     int from = 0, to = 0;
+    bool moves = true;
     long r = 0, anchor = 0;
     uint32_t safe = 0;
     int settle = 5;  // cycles from an operand or settings change to the first write of its code
     std::vector<CoreStep> steps;
     std::vector<Shown> shown;
     std::vector<long> lower;
+    std::string open;  // an event that the pages leave open, which the stimulus must avoid
 };
 
-// Writes of the moved channel by the SELECT-move row of the interface page and the timing rules
-// of the system page, event by event
-static std::vector<MoveWrite> move_rule(MovePlan &m) {
+static const long NEVER = 1L << 40;
+
+// Writes of the channel by the timing and fault rules of the system page and the SELECT-move row
+// of the interface page, cycle by cycle. Cycle c is the I/O register cycle of a write and the tap
+// cycle of what the cores present in c - 1.
+static std::vector<MoveWrite> channel_rule(MovePlan &m) {
+    long r = m.moves ? m.r : NEVER;
+    auto core_at = [&](long t) { return t <= r ? m.from : m.to; };
     auto step_of = [&](int core, long x) {
         const CoreStep *found = nullptr;
         for (const CoreStep &s : m.steps)
@@ -699,99 +789,118 @@ static std::vector<MoveWrite> move_rule(MovePlan &m) {
         return found;
     };
 
-    // A value counts for the old signal up to r + 1 and for the new one from r + 2. Values of a
-    // step that faulted at out_done are marked up to that out_done and not taken after it.
+    // A value counts for the old signal up to r + 1 and for the new one from r + 2. One presented
+    // after its step's out_done waits for the step_done and is dropped if the step faults. One
+    // presented up to out_done is marked from that out_done on a fault there, and from the
+    // step_done on a fault there alone.
+    long first = NEVER, last = -NEVER;
     for (Shown &v : m.shown) {
         const CoreStep *s = step_of(v.core, v.x);
-        bool faulted = s && s->fault;
-        bool selected = v.core == m.from ? v.x <= m.r + 1 : v.core == m.to && v.x >= m.r + 2;
-        v.taken = selected && !(faulted && v.x > s->done);
-        v.marked = faulted && v.x <= s->done;
-        v.mark_at = v.marked ? s->done : -1;
-        v.enter = v.x + 1;
+        v.step = s;
+        v.taken = v.core == (v.x <= r + 1 ? m.from : m.to);
+        v.tail = s && v.x > s->done;
+        v.dropped = v.tail && (s->fault || s->late);
+        v.bad_from = s && s->fault && !v.tail ? s->done + 2 : NEVER;
+        v.stale_from = s && s->late && !v.tail ? s->end + 2 : NEVER;
+        v.release = v.tail ? s->end + 2 : v.x + 2;
+        v.enter = -1;
+        first = std::min(first, v.x);
+        last = std::max(last, v.x);
     }
-
-    // out_done of the old core up to r and of the new core from r + 1
-    std::vector<const CoreStep *> events;
-    for (const CoreStep &s : m.steps)
-        if (s.core == m.from ? s.done <= m.r : s.core == m.to && s.done >= m.r + 1) events.push_back(&s);
-    std::sort(events.begin(), events.end(), [](const CoreStep *a, const CoreStep *b) { return a->done < b->done; });
-
-    auto busy = [&](long c) { return std::count(m.lower.begin(), m.lower.end(), c) > 0; };
-    auto free_from = [&](long c) {
-        while (busy(c)) c++;
-        return c;
-    };
-
-    // A result write waits until `settle` cycles have passed since the last change of the operand
-    // (a value entering it) or of the settings (the SELECT write, at the end of r + 1)
-    auto changed = [&](long from, long to, long origin) {
-        if (m.r + 1 >= from && m.r + 1 <= to) return true;
-        for (const Shown &v : m.shown)
-            if (v.taken && v.x <= origin && v.enter >= from && v.enter <= to) return true;
-        return false;
-    };
+    for (const CoreStep &s : m.steps) {
+        first = std::min(first, s.done);
+        last = std::max(last, s.end);
+    }
+    if (m.moves) last = std::max(last, r + 1);
 
     struct Owed {
-        long origin, cycle;
-        const Shown *value;
+        bool active;
+        long origin;
         bool safe, joined, replaces_marked;
-    };
+        const CoreStep *own;
+    } owed{false, 0, false, false, false, nullptr};
+    bool forced = false, last_safe = false;
+    long forced_from = 0;
+    const Shown *operand = nullptr;
+    std::vector<long> changes;
+    std::vector<Shown *> held;
     std::vector<MoveWrite> writes;
-    bool owing = false;
-    Owed owed{};
 
-    // A value that comes while a write is owed waits and enters the operand in the write's cycle
-    auto close = [&] {
-        for (Shown &v : m.shown)
-            if (v.taken && v.x + 1 >= owed.origin + 2 && v.x + 1 <= owed.cycle - 1) v.enter = owed.cycle;
-        uint32_t code = owed.safe ? m.safe : owed.value ? owed.value->code : NO_CODE;
-        writes.push_back({owed.cycle, code, owed.safe, owed.joined, owed.replaces_marked});
+    auto busy = [&](long c) { return std::count(m.lower.begin(), m.lower.end(), c) > 0; };
+    auto changed = [&](long from, long to) {
+        for (long c : changes)
+            if (c >= from && c <= to) return true;
+        return false;
+    };
+    auto marked = [&](const Shown *v, long c, const CoreStep *own) {
+        return v && (v->bad_from <= c || (v->stale_from <= c && v->step != own));
     };
 
-    for (const CoreStep *e : events) {
-        long o = e->done;
-
-        // An out_done up to two cycles before the owed write's cycle joins it. The joined write is a
-        // safe one if the owed write was, if this out_done faults or if the value is marked.
-        if (owing && o <= owed.cycle - 2) {
-            bool safe = owed.safe || e->fault || (owed.value && owed.value->marked && owed.value->mark_at <= o);
-            if (safe && !owed.safe) owed.cycle = free_from(o + 2);
-            owed.safe = safe;
-            owed.joined = true;
-            continue;
+    for (long c = first - 2; c <= last + 60; c++) {
+        // The owed write goes in the first free cycle from out_done + 2 on, a safe write at once and
+        // a result write once its code is final. A value marked by then makes it a safe write,
+        // except that the step's own write keeps its code over the mark of a fault at step_done.
+        if (owed.active && c >= owed.origin + 2 && !busy(c)) {
+            bool safe = owed.safe || marked(operand, c, owed.own);
+            if (safe || !changed(c - m.settle + 1, c - 1)) {
+                writes.push_back({c, safe ? m.safe : operand ? operand->code : NO_CODE, safe, owed.joined, false,
+                                  owed.replaces_marked && !safe});
+                owed.active = false;
+                last_safe = safe;
+            }
+        } else if (forced && !owed.active && c >= forced_from && !busy(c)) {
+            writes.push_back({c, m.safe, true, false, true, false});
+            forced = false;
+            last_safe = true;
         }
-        if (owing) close();
 
-        // The write carries the last value taken up to its out_done
-        const Shown *value = nullptr;
-        for (const Shown &v : m.shown)
-            if (v.taken && v.x <= o && (!value || v.x > value->x)) value = &v;
-        bool safe = e->fault || (value && value->marked && value->mark_at <= o);
-        bool replaces_marked = false;
-        if (value && value->enter == o + 1) {
-            const Shown *before = nullptr;
-            for (const Shown &v : m.shown)
-                if (v.taken && v.enter <= o && (!before || v.enter > before->enter)) before = &v;
-            replaces_marked = before && before->marked && before->mark_at <= o;
-        }
-        long cycle;
-        if (safe) {
-            cycle = free_from(o + 2);
-        } else {
-            cycle = o + 2;
-            while (busy(cycle) || changed(cycle - m.settle + 1, cycle - 1, o)) cycle++;
+        // Values at the tap. One in the tail of its step, or one that comes while a write is owed,
+        // is held.
+        bool owing = owed.active && owed.origin <= c - 2;
+        std::vector<Shown *> entering;
+        for (Shown &v : m.shown)
+            if (v.x == c - 1 && v.taken) (v.tail || owing ? held : entering).push_back(&v);
 
-            // A value marked while its write waits makes the write a safe one from that out_done
-            if (value && value->marked && cycle >= value->mark_at + 2) {
-                safe = true;
-                cycle = free_from(std::max(o + 2, value->mark_at + 2));
+        // out_done: a write of its own, or joined to the one still owed, which drops a forced write
+        for (const CoreStep &s : m.steps) {
+            if (s.done != c - 1 || s.core != core_at(c - 1)) continue;
+            if (owed.active) {
+                owed.joined = true;
+                owed.safe = owed.safe || s.fault;
+                forced = false;
+            } else {
+                if (forced) m.open = "an out_done while a forced safe write is owed";
+                owed = {true, c - 1, s.fault, false, false, &s};
             }
         }
-        owed = {o, cycle, value, safe, false, replaces_marked && !safe};
-        owing = true;
+
+        // step_done with a fault forces a safe write, unless the write owed or the last one is safe
+        for (const CoreStep &s : m.steps)
+            if (s.end == c - 1 && (s.fault || s.late) && s.core == core_at(c - 1) && !(owed.active ? owed.safe : last_safe)) {
+                forced = true;
+                forced_from = c + 1;
+            }
+
+        // The newest value free to enter does so at the end of the cycle, unless an older one is in
+        // the operand already
+        if (!owing)
+            for (Shown *v : held)
+                if (!v->dropped && v->release <= c) entering.push_back(v);
+        Shown *newest = nullptr;
+        for (Shown *v : entering)
+            if (!newest || v->x > newest->x) newest = v;
+        if (newest && (!operand || newest->x > operand->x)) {
+            if (owed.active && owed.origin == c - 1 && marked(operand, c + 1, nullptr)) owed.replaces_marked = true;
+            operand = newest;
+            newest->enter = c;
+            changes.push_back(c);
+        }
+        held.erase(std::remove_if(held.begin(), held.end(),
+                                  [&](Shown *v) { return (v->dropped && v->step->end < c) || (operand && v->x <= operand->x); }),
+                   held.end());
+        if (c == r + 1) changes.push_back(c);
     }
-    if (owing) close();
+    if (owed.active || forced) m.open = "a write still owed at the end of the plan";
     return writes;
 }
 
@@ -943,7 +1052,8 @@ int main(int argc, char **argv) {
     for (auto &entry : bench.step_items)
         if (entry.first >= random_done_from) bench.note_edges(entry.first);
     long random_rule = bench.on_rule, random_early = bench.before_rule;
-    long random_dropped = bench.tail_dropped, random_marked = bench.marked_writes;
+    long random_held = bench.tail_held, random_entered = bench.tail_entered, random_dropped = bench.tail_dropped,
+         random_stale = bench.stale_marks, random_marked = bench.marked_writes;
 
     // A run of the directed cases alone (+steps=0) leaves out the checks of the random stimulus
     bool random_run = steps > 0;
@@ -962,6 +1072,12 @@ int main(int argc, char **argv) {
     bench.dut->core_fault = 0;
     bench.run(STEP);
 
+    // A step of the directed cases: out_done, and step_done 12 cycles later so that the values of
+    // the next case belong to a new step
+    auto step_at = [&](long done, uint8_t cores) {
+        bench.out_events[done].first |= cores;
+        bench.step_events[done + 12].first |= cores;
+    };
     auto point = [&](int ch, int core, int index) {
         Channel &c = bench.channels[ch];
         c.select = uint32_t(core << 6 | index);
@@ -1016,7 +1132,7 @@ int main(int argc, char **argv) {
     bench.run(12);
     long worst_done = bench.cycle + 10;
     present(worst_done - 1, 0, every);
-    bench.out_events[worst_done].first |= 1;
+    step_at(worst_done, 1);
     bench.run(40);
     std::vector<double> worst = all_written("worst case", worst_done, every);
     for (int ch = 0; ch < CHANNELS; ch++) {
@@ -1045,7 +1161,7 @@ int main(int argc, char **argv) {
             bench.beats[done].push_back({0, 0, 11, bench.value_for(bench.channels[11])});
         }
         present(done - 1, 0, order);
-        bench.out_events[done].first |= 1;
+        step_at(done, 1);
         bench.run(40);
         spread.push_back(all_written(spread_names[variant], done, every));
         if (variant < 2)
@@ -1078,7 +1194,7 @@ int main(int argc, char **argv) {
         long base = bench.cycle + 10;
         for (int c = 0; c < CORES; c++) {
             present(base + split.offset[c] - 1, c, every);
-            bench.out_events[base + split.offset[c]].first |= uint8_t(1 << c);
+            step_at(base + split.offset[c], uint8_t(1 << c));
         }
         bench.run(40);
         std::string line = split.name;
@@ -1124,7 +1240,7 @@ int main(int argc, char **argv) {
                 present(done - 1, 0, every);
                 for (auto &beat : bench.beats[done - 1])
                     if (beat.index == int(t.select & 63)) beat.value = kh_double_to_word(settings_value);
-                bench.out_events[done].first |= 1;
+                step_at(done, 1);
                 for (int ch = 3 * (target / 3); ch < 3 * (target / 3) + 3; ch++) bench.extra_slack[ch] = 1;
                 bench.extra_slack[target] = bench.depth;
 
@@ -1165,7 +1281,7 @@ int main(int argc, char **argv) {
                 // The next out_done writes the new setting's code from a new value
                 long next = bench.cycle + 10;
                 present(next - 1, 0, every);
-                bench.out_events[next].first |= 1;
+                step_at(next, 1);
                 bench.run(40);
                 all_written("settings write, next step", next, every);
             }
@@ -1256,6 +1372,49 @@ int main(int argc, char **argv) {
         bench.dut->core_fault = 0;
     }
 
+    // CODE reads back the last code of each channel
+    bench.stage = "resets";
+    for (int ch = 0; ch < CHANNELS; ch++) {
+        uint32_t code = channel_read(ch, CODE);
+        check.check(code == bench.last_code[ch], "channel %d CODE reads %u, last written %u", ch, code, bench.last_code[ch]);
+    }
+
+    // A control reset alone keeps the settings and drops the operands, so an out_done then writes
+    // the code of a zero operand. The first access comes in the cycle after the reset.
+    bench.dut->rst_ctl = 1;
+    bench.run(3);
+    bench.dut->rst_ctl = 0;
+    check.check(channel_read(0, OFFSET) == bench.channels[0].offset, "channel 0 OFFSET lost in a control reset");
+    for (int ch = 1; ch < CHANNELS; ch++)
+        check.check(channel_read(ch, OFFSET) == bench.channels[ch].offset, "channel %d OFFSET lost in a control reset", ch);
+    bench.drop_operands();
+    long zero_done = bench.cycle + 5;
+    step_at(zero_done, 3);
+    bench.run(30);
+    all_written("after a control reset", zero_done, every);
+    bench.check_drained("after a control reset");
+
+    // A configuration reset clears the settings. Every channel then selects y0 of core 0 with
+    // zero gain and offset, so an out_done of core 0 writes code 0 on all twelve.
+    bench.dut->rst_ctl = 1;
+    bench.dut->rst_cfg = 1;
+    bench.run(3);
+    bench.dut->rst_ctl = 0;
+    bench.dut->rst_cfg = 0;
+    check.check(channel_read(0, GAIN) == 0, "channel 0 GAIN reads nonzero in the first cycle after the configuration reset");
+    registers_zero("after the configuration reset");
+    for (Channel &c : bench.channels) c = Channel();
+    bench.drop_operands();
+    long start = bench.cycle;
+    bench.beats[start + 3].push_back({0, 0, 0, kh_double_to_word(1000.5)});
+    step_at(start + 6, 1);
+    bench.run(30);
+    all_written("after the configuration reset", start + 6, every);
+    for (int ch = 0; ch < CHANNELS; ch++)
+        check.check(bench.last_code[ch] == 0, "channel %d: code %u after the configuration reset, expected 0", ch,
+                    bench.last_code[ch]);
+    bench.check_drained("after the configuration reset");
+
     // SELECT write that moves channel 11 from signal 21 of core 2 to signal 9 of core 1. Channels 9
     // and 10 either select signals 22 and 23 of the old core, so that their writes of a step go
     // ahead of channel 11's on its bus, or idle signals of core 0. Channels 0 to 8 select idle
@@ -1322,10 +1481,17 @@ int main(int argc, char **argv) {
         uint32_t code;
     };
     std::vector<Seen> seen;
+
+    // The channel under test and its bus, and its SELECT after the move
+    int target = moved;
+    uint32_t target_select = new_select;
+    const char *case_name = "move";
+    bool check_faulted = true;
     bench.exact[moved] = true;
     bench.on_write = [&](int ch, uint32_t code) {
-        if (ch < 9) return;
+        if (ch / 3 != target / 3) return;
         seen.push_back({ch, bench.cycle, code});
+        if (!check_faulted) return;
         move_faulted_checks++;
         move_faulted_writes += !check.check(!faulted_codes[ch].count(code) || code == bench.channels[ch].safe,
                     "move: %s: channel %d wrote %u in cycle d%+ld, the code of a value of a step that faulted at out_done",
@@ -1335,13 +1501,13 @@ int main(int argc, char **argv) {
     long select_at = -1;
     bench.drive = [&] {
         if (bench.cycle != select_at) return;
-        check.check(!bench.bus_pending && !bench.bus_issued, "move: bench: bus busy at the SELECT write");
+        check.check(!bench.bus_pending && !bench.bus_issued, "%s: bench: bus busy at the SELECT write", case_name);
         bench.bus_pending = true;
         bench.bus_we = true;
-        bench.bus_address = CHANNEL_BASE + 0x20 * uint32_t(moved) + SELECT;
-        bench.bus_wdata = new_select;
+        bench.bus_address = CHANNEL_BASE + 0x20 * uint32_t(target) + SELECT;
+        bench.bus_wdata = target_select;
         bench.bus_done = false;
-        bench.channels[moved].select = new_select;
+        bench.channels[target].select = target_select;
     };
 
     auto set_lower = [&](const uint32_t *select) {
@@ -1358,15 +1524,15 @@ int main(int argc, char **argv) {
         int stream = 0;
         for (const auto &beat : pending)
             if (beat.first == at && beat.second.core == core) stream = std::max(stream, beat.second.stream + 1);
-        check.check(stream < STREAMS, "move: bench: more than %d values of core %d in cycle %ld", STREAMS, core, at);
+        check.check(stream < STREAMS, "%s: bench: more than %d values of core %d in cycle %ld", case_name, STREAMS, core, at);
         pending.push_back({at, {core, stream, index, kh_double_to_word(y)}});
     };
     auto show = [&](MovePlan &plan, long at, int core, const Planned &v) {
         plan.shown.push_back({at, core, v.code});
         put_beat(at, core, core == old_core ? int(old_select & 63) : int(new_select & 63), v.y);
     };
-    auto put_step = [&](MovePlan &plan, int core, long done, long end, bool fault) {
-        plan.steps.push_back({core, done, end, fault});
+    auto put_step = [&](MovePlan &plan, int core, long done, long end, bool fault, bool late = false) {
+        plan.steps.push_back({core, done, end, fault, late});
     };
 
     // Each sub-case starts with the channel back on the old core and a step of it that gives the
@@ -1392,66 +1558,74 @@ int main(int argc, char **argv) {
             }
     };
 
-    // +move_list=1 prints the writes of every sub-case that fails. The sub-cases where a value
+    // +wrong_list=1 prints the writes of every sub-case that fails. The sub-cases where a value
     // enters the operand in the tap cycle of the channel's out_done over a marked value are counted.
-    const bool move_list = plusarg(argc, argv, "move_list", 0) != 0;
-    long move_cases = 0, move_writes = 0, move_joined = 0, move_safe = 0, move_wrong = 0, move_wrong_cases = 0,
-         lower_checked = 0, move_over_marked = 0;
+    const bool wrong_list = plusarg(argc, argv, "wrong_list", 0) != 0;
+    struct Tally {
+        long cases = 0, writes = 0, joined = 0, safe = 0, forced = 0, wrong = 0, wrong_cases = 0, lower = 0;
+    };
+    Tally move_tally;
+    Tally *tally = &move_tally;
+    long move_over_marked = 0;
     std::string first_over_marked;
     auto finish = [&](MovePlan &plan, long end) {
-        std::vector<MoveWrite> want = move_rule(plan);
-        if (std::any_of(want.begin(), want.end(), [](const MoveWrite &w) { return w.replaces_marked; }))
+        std::vector<MoveWrite> want = channel_rule(plan);
+        check.check(plan.open.empty(), "%s: %s: bench: %s", case_name, plan.name.c_str(), plan.open.c_str());
+        if (tally == &move_tally && std::any_of(want.begin(), want.end(), [](const MoveWrite &w) { return w.replaces_marked; }))
             if (!move_over_marked++) first_over_marked = plan.name;
         for (const auto &beat : pending) bench.beats[beat.first].push_back(beat.second);
         for (const CoreStep &step : plan.steps) {
             uint8_t bit = uint8_t(1 << step.core);
             bench.out_events[step.done].first |= bit;
             bench.step_events[step.end].first |= bit;
-            if (step.fault) {
-                bench.out_events[step.done].second |= bit;
-                bench.step_events[step.end].second |= bit;
-            }
+            if (step.fault) bench.out_events[step.done].second |= bit;
+            if (step.fault || step.late) bench.step_events[step.end].second |= bit;
         }
-        select_at = plan.r;
+        select_at = plan.moves ? plan.r : -1;
         move_name = plan.name;
         move_anchor = plan.anchor;
+        long request_before = bench.bus_request;
         bench.run_to(end);
-        check.check(bench.bus_request == plan.r, "move: bench: SELECT write at the port in cycle %ld, planned %ld",
-                    bench.bus_request, plan.r);
+        if (plan.moves)
+            check.check(bench.bus_request == plan.r, "%s: bench: SELECT write at the port in cycle %ld, planned %ld", case_name,
+                        bench.bus_request, plan.r);
+        else
+            check.check(bench.bus_request == request_before, "%s: bench: a bus request in a sub-case without a move", case_name);
         bench.core_fault = 0;
         bench.dut->core_fault = 0;
 
         std::vector<Seen> mine;
         std::vector<long> lower;
         for (const Seen &w : seen)
-            if (w.channel == moved) mine.push_back(w);
+            if (w.channel == target) mine.push_back(w);
             else lower.push_back(w.cycle);
         long d = plan.anchor, wrong = 0;
         for (size_t k = 0; k < std::max(mine.size(), want.size()); k++) {
             bool ok;
             if (k >= mine.size())
-                ok = check.check(false, "move: %s: channel %d write of %u due in cycle d%+ld never came", plan.name.c_str(),
-                                 moved, want[k].code, want[k].cycle - d);
+                ok = check.check(false, "%s: %s: channel %d write of %u due in cycle d%+ld never came", case_name,
+                                 plan.name.c_str(), target, want[k].code, want[k].cycle - d);
             else if (k >= want.size())
-                ok = check.check(false, "move: %s: channel %d wrote %u in cycle d%+ld, no write due", plan.name.c_str(), moved,
-                                 mine[k].code, mine[k].cycle - d);
+                ok = check.check(false, "%s: %s: channel %d wrote %u in cycle d%+ld, no write due", case_name, plan.name.c_str(),
+                                 target, mine[k].code, mine[k].cycle - d);
             else
                 ok = check.check(mine[k].cycle == want[k].cycle && mine[k].code == want[k].code,
-                                 "move: %s: channel %d wrote %u in cycle d%+ld, expected %u in cycle d%+ld", plan.name.c_str(),
-                                 moved, mine[k].code, mine[k].cycle - d, want[k].code, want[k].cycle - d);
+                                 "%s: %s: channel %d wrote %u in cycle d%+ld, expected %u in cycle d%+ld", case_name,
+                                 plan.name.c_str(), target, mine[k].code, mine[k].cycle - d, want[k].code, want[k].cycle - d);
             wrong += !ok;
         }
-        if (wrong && move_list) {
-            printf("dac_tb: move, wrong: %s:", plan.name.c_str());
+        if (wrong && wrong_list) {
+            printf("dac_tb: %s, wrong: %s:", case_name, plan.name.c_str());
             for (const Seen &w : mine) printf(" %u in d%+ld", w.code, w.cycle - d);
             printf(", expected");
-            for (const MoveWrite &w : want) printf(" %u in d%+ld", w.code, w.cycle - d);
+            for (const MoveWrite &w : want) printf(" %u%s in d%+ld", w.code, w.forced ? " (forced)" : "", w.cycle - d);
             printf("\n");
         }
         for (const MoveWrite &w : want) {
-            move_writes++;
-            move_joined += w.joined;
-            move_safe += w.safe;
+            tally->writes++;
+            tally->joined += w.joined;
+            tally->safe += w.safe;
+            tally->forced += w.forced;
         }
         std::sort(lower.begin(), lower.end());
         std::sort(plan.lower.begin(), plan.lower.end());
@@ -1459,12 +1633,12 @@ int main(int argc, char **argv) {
         char text[24];
         for (long c : lower) got += (snprintf(text, sizeof text, " d%+ld", c - d), text);
         for (long c : plan.lower) rule += (snprintf(text, sizeof text, " d%+ld", c - d), text);
-        check.check(lower == plan.lower, "move: %s: channels 9 and 10 wrote in cycles%s, the rule gives%s", plan.name.c_str(),
-                    got.c_str(), rule.c_str());
-        lower_checked += long(lower.size());
-        move_cases++;
-        move_wrong += wrong;
-        move_wrong_cases += wrong > 0;
+        check.check(lower == plan.lower, "%s: %s: the other channels of bus %d wrote in cycles%s, the rule gives%s", case_name,
+                    plan.name.c_str(), target / 3, got.c_str(), rule.c_str());
+        tally->lower += long(lower.size());
+        tally->cases++;
+        tally->wrong += wrong;
+        tally->wrong_cases += wrong > 0;
         return mine;
     };
 
@@ -1601,53 +1775,12 @@ int main(int argc, char **argv) {
             finish(plan, q + 40);
         }
     }
+
     bench.exact[moved] = false;
     bench.on_write = nullptr;
     bench.drive = nullptr;
     bench.check_drained("move");
 
-    // CODE reads back the last code of each channel
-    bench.stage = "resets";
-    for (int ch = 0; ch < CHANNELS; ch++) {
-        uint32_t code = channel_read(ch, CODE);
-        check.check(code == bench.last_code[ch], "channel %d CODE reads %u, last written %u", ch, code, bench.last_code[ch]);
-    }
-
-    // A control reset alone keeps the settings and drops the operands, so an out_done then writes
-    // the code of a zero operand. The first access comes in the cycle after the reset.
-    bench.dut->rst_ctl = 1;
-    bench.run(3);
-    bench.dut->rst_ctl = 0;
-    check.check(channel_read(0, OFFSET) == bench.channels[0].offset, "channel 0 OFFSET lost in a control reset");
-    for (int ch = 1; ch < CHANNELS; ch++)
-        check.check(channel_read(ch, OFFSET) == bench.channels[ch].offset, "channel %d OFFSET lost in a control reset", ch);
-    bench.drop_operands();
-    long zero_done = bench.cycle + 5;
-    bench.out_events[zero_done].first |= 3;
-    bench.run(30);
-    all_written("after a control reset", zero_done, every);
-    bench.check_drained("after a control reset");
-
-    // A configuration reset clears the settings. Every channel then selects y0 of core 0 with
-    // zero gain and offset, so an out_done of core 0 writes code 0 on all twelve.
-    bench.dut->rst_ctl = 1;
-    bench.dut->rst_cfg = 1;
-    bench.run(3);
-    bench.dut->rst_ctl = 0;
-    bench.dut->rst_cfg = 0;
-    check.check(channel_read(0, GAIN) == 0, "channel 0 GAIN reads nonzero in the first cycle after the configuration reset");
-    registers_zero("after the configuration reset");
-    for (Channel &c : bench.channels) c = Channel();
-    bench.drop_operands();
-    long start = bench.cycle;
-    bench.beats[start + 3].push_back({0, 0, 0, kh_double_to_word(1000.5)});
-    bench.out_events[start + 6].first |= 1;
-    bench.run(30);
-    all_written("after the configuration reset", start + 6, every);
-    for (int ch = 0; ch < CHANNELS; ch++)
-        check.check(bench.last_code[ch] == 0, "channel %d: code %u after the configuration reset, expected 0", ch,
-                    bench.last_code[ch]);
-    bench.check_drained("after the configuration reset");
 
     // Trip bound under limit reads. Each trip compares a signal of its own with limits near +1.0
     // and -1.0, a few units in the last place apart so that a read of another trip's limit shows.
@@ -1840,6 +1973,9 @@ int main(int argc, char **argv) {
     check.check(!random_run || (bench.same_cycle.size() > 5 && bench.gain_writes > 10),
                 "too few steps with a signal in the out_done cycle (%zu) or gain writes in a step (%ld)",
                 bench.same_cycle.size(), bench.gain_writes);
+    check.check(!random_run || (random_entered > 1000 && random_dropped > 50 && random_stale > 50 && random_marked > 10),
+                "too few held values taken (%ld) or dropped (%ld), stale marks (%ld) or writes of a marked value (%ld)",
+                random_entered, random_dropped, random_stale, random_marked);
 
     long kinds_total[3] = {0, 0, 0};
     for (auto &per : bench.code_kinds)
@@ -1852,9 +1988,11 @@ int main(int argc, char **argv) {
            "out_done (T_dac %d), %.1f with a signal in the out_done cycle (%zu such steps, %ld late steps)\n",
            random_rule, random_early, bench.worst_edge, bench.tdac, bench.worst_edge_same, bench.same_cycle.size(),
            bench.late_steps);
-    printf("dac_tb: random steps, %ld values in the tail of a step that faulted at out_done not taken, %ld out_done "
-           "writes of a marked value, %ld signals in the out_done cycle over a marked value\n",
-           random_dropped, random_marked, bench.same_cycle_marked);
+    printf("dac_tb: random steps, %ld values presented after out_done held to step_done, %ld of them taken after it "
+           "and %ld dropped at a faulted step, %ld values marked at a step_done with step_fault, %ld out_done writes of "
+           "a marked value, %ld signals left out of their step, %ld signals in the out_done cycle over a marked value\n",
+           random_held, random_entered, random_dropped, random_stale, random_marked, bench.skipped_signals,
+           bench.same_cycle_marked);
     print_edges("worst case", worst);
     for (int variant = 0; variant < 3; variant++) print_edges(spread_names[variant], spread[size_t(variant)]);
     for (const std::string &line : split_lines) printf("dac_tb: split cores, %s\n", line.c_str());
@@ -1866,7 +2004,8 @@ int main(int argc, char **argv) {
     printf("dac_tb: move, %ld sub-cases, %ld writes of channel %d checked (%ld joined, %ld safe), %ld wrong in %ld "
            "sub-cases, %ld writes of channels 9 and 10 on their rule, %ld writes checked for faulted codes and %ld "
            "carrying one\n",
-           move_cases, move_writes, moved, move_joined, move_safe, move_wrong, move_wrong_cases, lower_checked,
+           move_tally.cases, move_tally.writes, moved, move_tally.joined, move_tally.safe, move_tally.wrong,
+           move_tally.wrong_cases, move_tally.lower,
            move_faulted_checks, move_faulted_writes);
     printf("dac_tb: move, %ld sub-cases where a value replaces a marked one in the tap cycle of the out_done, the "
            "first: %s\n",
