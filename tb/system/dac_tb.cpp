@@ -1558,13 +1558,14 @@ int main(int argc, char **argv) {
             }
     };
 
-    // +wrong_list=1 prints the writes of every sub-case that fails. The sub-cases where a value
-    // enters the operand in the tap cycle of the channel's out_done over a marked value are counted.
+    // +wrong_list=1 prints the writes of every sub-case of this and the late_hist case that fails. The
+    // sub-cases where a value enters the operand in the tap cycle of the channel's out_done over a
+    // marked value are counted.
     const bool wrong_list = plusarg(argc, argv, "wrong_list", 0) != 0;
     struct Tally {
         long cases = 0, writes = 0, joined = 0, safe = 0, forced = 0, wrong = 0, wrong_cases = 0, lower = 0;
     };
-    Tally move_tally;
+    Tally move_tally, late_tally;
     Tally *tally = &move_tally;
     long move_over_marked = 0;
     std::string first_over_marked;
@@ -1776,10 +1777,227 @@ int main(int argc, char **argv) {
         }
     }
 
+    // late_hist: a step that faults at step_done with the channel's history term presented after
+    // its out_done, then a resume. A term dropped at that step_done never reaches the pin, so the
+    // core's next out_done writes the j that the core kept from the step before.
+    bench.stage = "late_hist";
+    case_name = "late_hist";
+    tally = &late_tally;
+    check_faulted = false;
+    auto show_on = [&](MovePlan &plan, long at, int core, int index, const Planned &v) {
+        plan.shown.push_back({at, core, v.code});
+        put_beat(at, core, index, v.y);
+    };
+    auto begin_on = [&](MovePlan &plan, uint32_t select, long &preamble) {
+        if (bench.channels[target].select != select) {
+            bench.channels[target].select = select;
+            channel_write(target, SELECT, select);
+        }
+        seen.clear();
+        pending.clear();
+        preamble = bench.cycle + 10;
+        plan.from = plan.to = int(select >> 6);
+        plan.moves = false;
+        plan.safe = bench.channels[target].safe;
+        plan.settle = bench.tcode - 3;
+    };
+    auto write_list = [](const std::vector<Seen> &writes, long d) {
+        std::string line;
+        char text[40];
+        for (const Seen &w : writes) line += (snprintf(text, sizeof text, " %u in d%+ld", w.code, w.cycle - d), text);
+        return line;
+    };
+
+    // The reported input: channel 6 on j00 of core 0, GAIN 1500.0, OFFSET 8000.0, SAFE_CODE 555,
+    // step_done with step_fault 3 cycles after out_done and the term in x between them. After the
+    // resume the core's out_done comes before it presents the term again. The other channels
+    // leave core 0 meanwhile.
+    std::vector<std::string> hist_lines;
+    long late_reported = 0, late_terms = 0, late_values = 0, late_left_out = 0;
+    const int reported = 6;
+    for (int ch = 0; ch < 11; ch++)
+        if (ch != reported) {
+            bench.channels[ch].select = uint32_t(1 << 6 | (40 + ch));
+            channel_write(ch, SELECT, bench.channels[ch].select);
+        }
+    {
+        Channel &c = bench.channels[reported];
+        c.gain = exact_operand(1500.0);
+        c.offset = exact_operand(8000.0);
+        c.safe = 555;
+        channel_write(reported, GAIN, c.gain);
+        channel_write(reported, OFFSET, c.offset);
+        channel_write(reported, SAFE, c.safe);
+    }
+    const Planned reported_prior = {1.0, 9500, false}, reported_kept = {2.0, 11000, false},
+                  reported_new = {-2.0, 5000, false}, reported_again = {3.0, 12500, false};
+    for (const Planned &v : {reported_prior, reported_kept, reported_new, reported_again}) {
+        uint32_t code = Bench::code_of(kh_double_to_word(v.y), bench.channels[reported]);
+        check.check(code == v.code, "late_hist: bench: %g gives code %u on channel %d, planned %u", v.y, code, reported, v.code);
+    }
+    target = reported;
+    bench.exact[reported] = true;
+    for (long k = 1; k <= 3; k++) {
+        MovePlan plan;
+        long preamble;
+        begin_on(plan, 0x20, preamble);
+        show_on(plan, preamble, 0, 32, reported_prior);
+        put_step(plan, 0, preamble + 1, preamble + 4, false);
+        show_on(plan, preamble + 2, 0, 32, reported_kept);
+        long d = preamble + 16, s = d + 3, resume = d + 40, next = resume + 30;
+        plan.anchor = d;
+        plan.name = "reported input, x = d+" + std::to_string(k);
+        show_on(plan, d + k, 0, 32, reported_new);
+        put_step(plan, 0, d, s, false, true);
+        put_step(plan, 0, resume, resume + 6, false);
+        show_on(plan, resume + 1, 0, 32, reported_again);
+        put_step(plan, 0, next, next + 3, false);
+        std::vector<Seen> mine = finish(plan, next + 20);
+        const Seen *resumed = nullptr;
+        for (const Seen &w : mine)
+            if (w.cycle > resume && !resumed) resumed = &w;
+        check.check(resumed && resumed->code == reported_kept.code,
+                    "late_hist: %s: channel %d: first write after the resume %u, expected %u, the j that the core kept",
+                    plan.name.c_str(), reported, resumed ? resumed->code : NO_CODE, reported_kept.code);
+        hist_lines.push_back(plan.name + ", s = d+3, resume out_done d+40:" + write_list(mine, d));
+        late_reported++;
+    }
+    bench.exact[reported] = false;
+    for (int ch = 0; ch < 9; ch++) {
+        bench.channels[ch].select = uint32_t(40 + ch);
+        channel_write(ch, SELECT, bench.channels[ch].select);
+    }
+
+    // Channel 11 on j01 of core 2. The term comes in x = d to s, d itself as a control that
+    // belongs to the values up to out_done, with step_done 0 to 14 cycles after out_done, no fault,
+    // a fault at step_done or one at out_done. The step's own write is still owed at step_done
+    // when s is close to d, and more often with channels 9 and 10 on core 1 writing first. The
+    // core's next out_done is in d + 40, with the term presented again before it, after it or not
+    // at all, and one more out_done 30 cycles later.
+    target = moved;
+    const Planned hist_kept = {3.625, 3725, false}, hist_new = {5.375, 5475, false}, hist_again = {4.125, 4225, false},
+                  stale_y = {3.375, 3475, false}, fresh_y = {4.875, 4975, false};
+    std::set<uint32_t> late_codes = {prior.code, new_good.code, bench.channels[moved].safe};
+    for (const Planned &v : {hist_kept, hist_new, hist_again, stale_y, fresh_y}) {
+        uint32_t code = Bench::code_of(kh_double_to_word(v.y), bench.channels[moved]);
+        check.check(code == v.code, "late_hist: bench: %g gives code %u on channel %d, planned %u", v.y, code, moved, v.code);
+        check.check(late_codes.insert(code).second, "late_hist: bench: code %u planned twice", code);
+    }
+    const uint32_t hist_select = old_core << 6 | 33;
+    const long distances[] = {0, 1, 2, 3, 4, 6, 10, 11, 12, 13, 14};
+    const char *fault_names[] = {"no fault", "step_fault", "out_fault"};
+    const char *again_names[] = {"not presented again", "again at d+38", "again at d+41"};
+    for (int crowded = 1; crowded >= 0; crowded--) {
+        set_lower(crowded ? lower_new : lower_idle);
+        for (long distance : distances) {
+            std::set<long> places = {0, 1, 2, distance / 2, distance - 1, distance};
+            for (long k : places) {
+                if (k < 0 || k > distance) continue;
+                for (int fault = 0; fault < 3; fault++)
+                    for (int again = 0; again < 3; again++) {
+                        MovePlan plan;
+                        long preamble;
+                        begin_on(plan, hist_select, preamble);
+                        show_on(plan, preamble, old_core, 33, prior);
+                        put_step(plan, old_core, preamble + 1, preamble + 4, false);
+                        show_on(plan, preamble + 2, old_core, 33, hist_kept);
+                        long d = preamble + 16, s = d + distance, resume = d + 40, next = resume + 30;
+                        plan.anchor = d;
+                        char name[160];
+                        snprintf(name, sizeof name, "s = d+%ld, j at d+%ld, %s, %s, %s", distance, k, fault_names[fault],
+                                 again_names[again], crowded ? "bus shared" : "alone on its bus");
+                        plan.name = name;
+                        show_on(plan, d + k, old_core, 33, hist_new);
+                        put_step(plan, old_core, d, s, fault == 2, fault == 1);
+                        if (crowded) {
+                            put_step(plan, new_core, d, d + 12, false);
+                            for (int j = 0; j < 2; j++) {
+                                put_beat(d - 4, new_core, int(lower_new[j] & 63), lower_good[j].y);
+                                kept_write(plan.lower, d, d - 4, false, plan.settle);
+                            }
+                        }
+                        put_step(plan, old_core, resume, resume + 6, false);
+                        if (again) show_on(plan, again == 1 ? resume - 2 : resume + 1, old_core, 33, hist_again);
+                        put_step(plan, old_core, next, next + 3, false);
+                        finish(plan, next + 20);
+                        late_terms++;
+                    }
+            }
+        }
+    }
+
+    // A y of a step that faults at step_done alone (stale_y in d - 1 or d) is marked from the
+    // step_done on, except for the step's own write. Channel 11 keeps core 2 and writes at its
+    // next out_done, with a new value before it or none, or moves to core 1 by a SELECT write in
+    // r = d - 1 to d + 2, or 1 and 3 cycles after the forced safe write. Core 1's out_done is in
+    // r + 1 to r + 8, so that it joins the owed write or has one of its own, with its signal in
+    // r + 2, after its out_done or not at all, and one more out_done 30 cycles later.
+    set_lower(lower_idle);
+    target_select = new_select;
+    const long value_distances[] = {0, 1, 2, 3, 5, 8, 12};
+    const long new_offsets[] = {1, 2, 3, 4, 6, 8};
+    const char *new_names[] = {"t not presented", "t at r+2", "t at p+1"};
+    for (int fault = 1; fault >= 0; fault--)
+        for (long distance : value_distances)
+            for (long y_at = -1; y_at <= 0; y_at++) {
+                long late_from = std::max(distance + 2, 7L);
+                std::vector<long> moves = {-1000, -1, 0, 1, 2, late_from + 1, late_from + 3};
+                for (long rd : moves)
+                    for (long pr : rd == -1000 ? std::vector<long>{0, 1} : std::vector<long>(new_offsets, new_offsets + 6))
+                        for (int t = 0; t < (rd == -1000 ? 1 : 3); t++) {
+                            if (t == 1 && pr < 2) continue;
+                            MovePlan plan;
+                            long preamble;
+                            begin_on(plan, old_select, preamble);
+                            show_on(plan, preamble, old_core, int(old_select & 63), prior);
+                            put_step(plan, old_core, preamble + 1, preamble + 3, false);
+                            long d = preamble + 16, s = d + distance;
+                            plan.anchor = d;
+                            show_on(plan, d + y_at, old_core, int(old_select & 63), stale_y);
+                            put_step(plan, old_core, d, s, false, fault == 1);
+                            char name[200];
+                            if (rd == -1000) {
+                                long resume = d + 40;
+                                put_step(plan, old_core, resume, resume + 6, false);
+                                if (pr) show_on(plan, resume - 2, old_core, int(old_select & 63), fresh_y);
+                                snprintf(name, sizeof name, "y at d%+ld, s = d+%ld, %s, core kept, %s", y_at, distance,
+                                         fault ? "step_fault" : "no fault", pr ? "new y at d+38" : "no new y");
+                                plan.name = name;
+                            } else {
+                                long r = d + rd, p = r + pr, later = p + 30;
+                                plan.from = old_core;
+                                plan.to = new_core;
+                                plan.moves = true;
+                                plan.r = r;
+                                put_step(plan, new_core, p, p + 6, false);
+                                put_step(plan, new_core, later, later + 3, false);
+                                if (t) show_on(plan, t == 1 ? r + 2 : p + 1, new_core, int(new_select & 63), new_good);
+                                snprintf(name, sizeof name, "y at d%+ld, s = d+%ld, %s, r = d%+ld, new out_done r+%ld, %s",
+                                         y_at, distance, fault ? "step_fault" : "no fault", rd, pr, new_names[t]);
+                                plan.name = name;
+
+                                // An out_done while a forced safe write is owed is left open by the pages
+                                MovePlan trial = plan;
+                                channel_rule(trial);
+                                if (!trial.open.empty()) {
+                                    late_left_out++;
+                                    continue;
+                                }
+                            }
+                            std::vector<Seen> mine = finish(plan, plan.moves ? plan.r + 60 : d + 60);
+                            late_values++;
+                            bool example = fault && distance == 3 && y_at == -1 &&
+                                           ((rd == -1000 && pr == 0) || (rd == 0 && pr == 1 && t == 0) ||
+                                            (rd == late_from + 1 && pr == 1 && t == 0));
+                            if (example) hist_lines.push_back(plan.name + ":" + write_list(mine, d));
+                        }
+            }
+    target = moved;
+    target_select = new_select;
     bench.exact[moved] = false;
     bench.on_write = nullptr;
     bench.drive = nullptr;
-    bench.check_drained("move");
+    bench.check_drained("move and late_hist");
 
 
     // Trip bound under limit reads. Each trip compares a signal of its own with limits near +1.0
@@ -2011,6 +2229,12 @@ int main(int argc, char **argv) {
            "first: %s\n",
            move_over_marked, first_over_marked.c_str());
     for (const std::string &line : reported_lines) printf("dac_tb: move, %s\n", line.c_str());
+    printf("dac_tb: late_hist, %ld sub-cases (%ld reported, %ld history terms, %ld values up to out_done), %ld writes of "
+           "the channel checked (%ld safe, %ld forced, %ld joined), %ld wrong in %ld sub-cases, %ld writes of the other "
+           "channels of its bus on their rule, %ld combinations left out where an out_done meets an owed forced write\n",
+           late_tally.cases, late_reported, late_terms, late_values, late_tally.writes, late_tally.safe, late_tally.forced,
+           late_tally.joined, late_tally.wrong, late_tally.wrong_cases, late_tally.lower, late_left_out);
+    for (const std::string &line : hist_lines) printf("dac_tb: late_hist, %s\n", line.c_str());
     if (!bench.first_code_error.empty()) printf("dac_tb: first code error: %s\n", bench.first_code_error.c_str());
     std::string latencies;
     for (int latency = 0; latency < 64; latency++)
