@@ -225,7 +225,7 @@ TBU_arith_REST := tb/system/arith_wrap.sv tb/system/arith_tb.cpp $(TBU_MODEL_ARI
 
 TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties capture_generation ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready dac_written \
   dac_any_done dac_settings_ready dac_out_fault dac_forced dac_zero_operand dac_owed_safe dac_tail_drop \
-  dac_mark_now
+  dac_mark_now dac_held_wait dac_stale_mark
 
 TBU_PLANT_fifo_open_UNIT := fifo
 TBU_PLANT_fifo_open_FILE := rtl/eth/kh_async_fifo.sv
@@ -321,26 +321,38 @@ TBU_PLANT_dac_forced_ARGS := +steps=0
 TBU_PLANT_dac_zero_operand_UNIT := dac
 TBU_PLANT_dac_zero_operand_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_zero_operand_SYMPTOM := resets: channel [0-9]*: code
-TBU_PLANT_dac_zero_operand_SED := s/      operand    <= '0;/      operand    <= operand;/
+TBU_PLANT_dac_zero_operand_SED := s/      operand       <= '0;/      operand       <= operand;/
 TBU_PLANT_dac_zero_operand_ARGS := +steps=0
 
 TBU_PLANT_dac_owed_safe_UNIT := dac
 TBU_PLANT_dac_owed_safe_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
-TBU_PLANT_dac_owed_safe_SYMPTOM := move: old out_done with out_fault, s not presented, .*: channel 11 wrote 3100 in cycle d+[0-9]*, expected 6557
+TBU_PLANT_dac_owed_safe_SYMPTOM := move, wrong: old out_done with out_fault, s not presented, [^:]*: 3100 in d-9 3100 in d+[0-9]*.*, expected 3100 in d-9 6557
 TBU_PLANT_dac_owed_safe_SED := s/ || (owed \&\& owed_safe) || / || /
-TBU_PLANT_dac_owed_safe_ARGS := +steps=0
+TBU_PLANT_dac_owed_safe_ARGS := +steps=0 +wrong_list=1
 
 TBU_PLANT_dac_tail_drop_UNIT := dac
 TBU_PLANT_dac_tail_drop_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
-TBU_PLANT_dac_tail_drop_SYMPTOM := move: .*: channel 11 wrote [0-9]* in cycle d+[0-9]*, the code of a value of a step that faulted at out_done
+TBU_PLANT_dac_tail_drop_SYMPTOM := move, .* writes checked for faulted codes and [1-9][0-9]* carrying one
 TBU_PLANT_dac_tail_drop_SED := s/ \&\& !held_drop;/;/
 TBU_PLANT_dac_tail_drop_ARGS := +steps=0
 
 TBU_PLANT_dac_mark_now_UNIT := dac
 TBU_PLANT_dac_mark_now_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
-TBU_PLANT_dac_mark_now_SYMPTOM := move: .*: channel 11 wrote 6557 in cycle d+[0-9]*, expected [0-9]* in cycle
+TBU_PLANT_dac_mark_now_SYMPTOM := move, wrong: old out_done with out_fault, s at d-1, [^:]*: 3100 in d-9 6557 in d+[0-9]*.*, expected 3100 in d-9 5021
 TBU_PLANT_dac_mark_now_SED := s/wire operand_faulted = take ? faulted_taken : move ? faulted_held : faulted_kept;/wire operand_faulted = faulted_kept;/
-TBU_PLANT_dac_mark_now_ARGS := +steps=0
+TBU_PLANT_dac_mark_now_ARGS := +steps=0 +wrong_list=1
+
+TBU_PLANT_dac_held_wait_UNIT := dac
+TBU_PLANT_dac_held_wait_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
+TBU_PLANT_dac_held_wait_SYMPTOM := late_hist, reported input, x = d+1, s = d+3, resume out_done d+40: .* 555 in d+42
+TBU_PLANT_dac_held_wait_SED := s/wire held_waits   = held_tail \&\& held_open != '0;/wire held_waits   = 1'b0;/
+TBU_PLANT_dac_held_wait_ARGS := +steps=0
+
+TBU_PLANT_dac_stale_mark_UNIT := dac
+TBU_PLANT_dac_stale_mark_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
+TBU_PLANT_dac_stale_mark_SYMPTOM := late_hist, y at d-1, s = d+3, step_fault, core kept, no new y:.* 3475 in d+42
+TBU_PLANT_dac_stale_mark_SED := s/operand_mark  <= operand_bad_new || (operand_stale_new \&\& !owed_next);/operand_mark  <= operand_bad_new;/
+TBU_PLANT_dac_stale_mark_ARGS := +steps=0
 
 define tbu_plant_rule
 .PHONY: tbu-plant-$(1)
