@@ -358,8 +358,8 @@ first at the core port in ``x`` or later. Let that step fault at ``out_done``
 in cycle ``d``, with ``step_done`` in cycle ``s``. Its values presented up to
 ``d`` are marked as faulted in every channel that holds them, whichever core
 the channel selects by then. Its values presented from ``d + 1`` to ``s`` are
-dropped at ``step_done`` like those of a step that faults there (below), so a
-channel that selects one keeps the value it had, as the core keeps its state. A write of a marked value carries the channel's safe code:
+not taken, so a channel that selects one keeps the value it had, as the core
+keeps its state. A write of a marked value carries the channel's safe code:
 the first write after a ``SELECT`` write that moves the channel to another
 core, or the write at its core's next ``out_done`` when that step does not
 present the channel's signal. A value stays marked until the channel takes
@@ -396,11 +396,18 @@ terms, for example) aside until the ``step_done``. Without a fault such a
 value enters the channel's operand at the end of cycle ``s + 2``, or in the
 cycle after the channel's owed write has gone, in time for the write at the
 core's next ``out_done``. With ``step_fault`` it is dropped, so after a resume
-the channel writes the ``j`` of the start of the step, as the core kept it. A
-value that the step presents up to ``o`` is written at that ``out_done`` as
-usual, and from ``step_done`` on it is marked like a value of a step that
-faults at ``out_done``. The one exception is the step's own write when it is
-still owed, which carries the step's code, also when another event joins it.
+the channel writes the ``j`` of the start of the step, as the core kept it.
+A channel keeps one value aside, so a value that it takes aside replaces the
+one kept there, and when the new one is dropped the operand stays as it was.
+
+A value that the step presents up to ``o`` is written at that ``out_done`` as
+usual, because the fault is not known yet. For the same reason, any write of
+the value that an event up to cycle ``s`` has asked for and that has not
+entered the I/O register by cycle ``s + 1`` keeps its code, also when a later
+event joins it. Every other write of the value carries the safe code, until
+the channel takes another value. For example, a channel moved to another core
+whose ``out_done`` comes in cycle ``s + 1`` or later, with no write owed,
+writes its safe code there.
 
 Trips
 ~~~~~

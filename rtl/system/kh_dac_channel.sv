@@ -71,20 +71,32 @@ module kh_dac_channel #(
   end
 
   // Step phases at the tap, for every core: from out_done up to step_done the
-  // core's values belong to the tail of its step. Each capture takes the phase
-  // of its core from the compare cycle, one cycle ahead.
-  logic [CORES-1:0] tail, tail_next;
-  logic             stream_tail;
+  // core's values belong to the tail of its step, and after a faulted out_done
+  // they are not taken at all. Each capture takes the phase of its core from
+  // the compare cycle, one cycle ahead.
+  logic [CORES-1:0] tail, tail_next, tail_fault, tail_fault_next;
+  logic             stream_tail, stream_dropped;
 
-  assign tail_next = (tail | tap_out_done) & ~tap_step_done;
+  assign tail_next       = (tail | tap_out_done) & ~tap_step_done;
+  assign tail_fault_next = (tail_fault | tap_out_faulted) & ~tap_step_done;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) tail <= '0;
-    else tail <= tail_next;
+    if (rst) begin
+      tail       <= '0;
+      tail_fault <= '0;
+    end else begin
+      tail       <= tail_next;
+      tail_fault <= tail_fault_next;
+    end
 
   always_ff @(posedge clk) begin
-    stream_tail <= 1'b0;
-    for (int c = 0; c < CORES; c++) if (select[7:6] == 2'(c)) stream_tail <= tail_next[c];
+    stream_tail    <= 1'b0;
+    stream_dropped <= 1'b0;
+    for (int c = 0; c < CORES; c++)
+      if (select[7:6] == 2'(c)) begin
+        stream_tail    <= tail_next[c];
+        stream_dropped <= tail_fault_next[c];
+      end
   end
 
   // The select is kept as two halves, so that the choice of the operand below
@@ -110,10 +122,11 @@ module kh_dac_channel #(
   logic [25:0] operand, held, operand_next;
   logic [CORES-1:0] held_open;
 
-  wire late_capture = capture && (owed || stream_tail);
-  wire take         = capture && !owed && !stream_tail;
+  wire capture_ok   = capture && !stream_dropped;
+  wire late_capture = capture_ok && (owed || stream_tail);
+  wire take         = capture_ok && !owed && !stream_tail;
   wire held_waits   = held_tail && held_open != '0;
-  wire move         = held_valid && !owed && !capture && !held_waits;
+  wire move         = held_valid && !owed && !capture_ok && !held_waits;
 
   assign operand_next = take ? captured : move ? held : operand;
 
