@@ -23,9 +23,10 @@ module kh_result_tap #(
   localparam int N = CORES * STREAMS;
 
   // Long-wire register. The round-up decision is taken before it, beside the
-  // selectors' index compares, so that only the carry is left after it.
+  // selectors' index compares, so that only the carry is left after it. The
+  // carry into bit 13 is decided there too, so the add is two short chains.
   logic [N-1:0][25:0] kept_q;
-  logic [N-1:0]       round_up, round_up_q;
+  logic [N-1:0]       round_up, round_up_q, carry_high_q;
 
   for (genvar i = 0; i < N; i++) begin : g_round
     kh_rne18 round (.value(res_value[i / STREAMS][i % STREAMS]), .round_up(round_up[i]));
@@ -46,13 +47,14 @@ module kh_result_tap #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) kept_q[i] <= res_value[i / STREAMS][i % STREAMS][43:18];
+    for (int i = 0; i < N; i++) carry_high_q[i] <= round_up[i] && &res_value[i / STREAMS][i % STREAMS][30:18];
     round_up_q <= round_up;
   end
 
   // Operands. An exponent of 0 reads as zero whatever the other bits, so they
   // are left as they come.
   for (genvar i = 0; i < N; i++) begin : g_operand
-    assign tap_operand[i] = {kept_q[i][25], kept_q[i][24:0] + 25'(round_up_q[i])};
+    assign tap_operand[i] = {kept_q[i][25], kept_q[i][24:13] + 12'(carry_high_q[i]), kept_q[i][12:0] + 13'(round_up_q[i])};
   end
 
 endmodule

@@ -18,10 +18,19 @@ owed write), in time for the next `out_done`. With `step_fault` it is dropped.
 A value of such a step presented up to `out_done` is marked stale; the mark
 counts once no write of the channel is owed, so the step's own write keeps its
 code and any later write of the value carries the safe code. The tap gives
-`tap_step_faulted` from one register. The gate that skipped captures after a
-faulted `out_done` is gone, because `step_fault` now drops those values as
-well. The rule and its cycles are on the system page, Settings and faults
-(2e2c1d7).
+`tap_step_faulted` from one register. The rule and its cycles are on the
+system page, Settings and faults (2e2c1d7).
+
+2e2c1d7 also removed the gate that skips captures after a faulted `out_done`,
+on the reasoning that `step_fault` drops those values anyway. The DAC bench's
+move case showed why it was there: a channel keeps one value aside, and a
+moved channel's new core, presenting the signal in its faulted tail, replaced
+the old core's history term kept there, so the old core's earlier value was
+written (90 sub-cases). The gate is back, registered beside the tail flag
+(62b6ebc). The same bench found 52 `late_hist` sub-cases where the page said
+less than the RTL does: a write asked for in the cycle of `step_done`, or
+owed then for another core's `out_done`, keeps its code. The page now gives
+that rule with its cycles.
 
 ## Timing
 
