@@ -117,8 +117,8 @@ Each figure names the record and commit it comes from.
 | Whole design, placed and routed | routed, solver missed | timing-driven placement, router1, all four seeds complete, no hold violation: solver 76.80, 74.46, 75.63 and 76.85 MHz against 93.75; eth_rx 139.26, 103.41, 140.35, 137.97; eth_tx 144.93, 150.31, 135.06, 140.08; sdram 130.72, 114.59, 131.39, 110.24; osc 147.86 and up. Seeds 1, 3 and 4 meet every clock but the solver, seed 2 also misses eth_rx. This has the shared DAC pipeline. The design with the per-channel DAC block (2caa324, 93.7 %) placed with solver estimates of 55.45 to 62.83 MHz, and router1 had not finished any seed after about 18,000 s (110,167 to 154,021 arcs still queued), so it has no routed figures (`runs/top-full-8.md`) | `make pnr-seeds`, `runs/top-full-7.md`, 6633f0c |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
 | Clock crossings bounded in the routed delays | missed on the full design | every pair of the routed report bounded by one period of its destination clock, and a pair missing from the system page's crossing table fails. With stand-in cores every pair passes, the solver paths into the DAC I/O registers (`clk_dac`, behind the DCSC) at 10.35 ns against the 10.67 ns solver period with no credit for the DCSC, hold 1.99 ns against an assumed 1.26 ns; on the full design they took 10.92 ns on seed 1 of 6633f0c, so that route fails the check | `flow/report.py` in `make full` and `make system-pnr`, `make test-report`, `runs/crossing-check.md`, 9373eab (route of f85dd83), `runs/top-full-7.md`, 6633f0c |
-| DAC block size | missed | 17,567 logic cells and 12 multipliers at two streams (21,025 at five) with a code pipeline per channel, against about 1,800 cells in the customer's table; the bit-exact code arithmetic takes about 970 cells a channel | `make dac-area`, `runs/dac-late-hist.md`, 881b7ab |
-| DAC block out of context | met at two streams, missed at five | 127.94, 129.84, 129.28 and 130.33 MHz at two streams, which the image uses; 124.50, 120.31, 123.00 and 128.27 at five; seeds 1 to 4, against 125 | `make dac-ooc`, `runs/dac-late-hist.md`, 881b7ab |
+| DAC block size | missed | 17,609 logic cells and 12 multipliers at two streams (21,112 at five) with a code pipeline per channel, against about 1,800 cells in the customer's table; the bit-exact code arithmetic takes about 970 cells a channel | `make dac-area`, `runs/dac-late-hist.md`, 01df44b |
+| DAC block out of context | met at two streams, missed at five | 134.43, 129.50, 132.26 and 133.99 MHz at two streams, which the image uses; 116.29, 127.16, 126.14 and 124.12 at five; seeds 1 to 4, against 125 | `make dac-ooc`, `runs/dac-late-hist.md`, 01df44b |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
 | SDRAM controller out of context | met | 263.6 MHz against 133 | `runs/capture-ooc.md`, 0870c2d |
 | Capture block, solver side out of context | met | 135.2 to 142.8 MHz on four seeds against 125 | `runs/capture-ooc.md`, 0870c2d |
@@ -151,10 +151,10 @@ Each figure names the record and commit it comes from.
 | Core timing | The core alone routes out of context at 99.87, 88.56 and 100.29 MHz on seeds 1, 2 and 4 against 93.75 (2caa324), so seed 2 misses, far from the 125 MHz margin; seed 3 did not finish. Placed with the rest of the design it reached 74.46 to 76.85 MHz at 6633f0c. |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its listed signature matches only while the two pass-through configurations are the only ones failing, so a latency miss of N, L or any other unit fails the run (checked on a copy of the log with the core N failing). |
 | Unit latencies and the four-lane test image | With the alignment on multipliers N takes 8 cycles (sign 6) and L 9, one more each. The forced converter's DAC write moved from 69 to 74 and the discharge test's from 54 to 58 (83 and 67 while `T_dac` was 18, 74 and 58 since it is 9), all against 87, but the `all_lanes` test image at m = 2 (four lanes, eight output rows) no longer fitted the step (DAC at 89, work ending at 93) and now runs at m = 1. Models of that size at m = 2 are no longer admitted. |
-| DAC block | The per-channel code pipelines take 17,567 logic cells at two streams (881b7ab, `runs/dac-late-hist.md`) against about 1,800 in the customer's table, because the bit-exact code arithmetic costs about 970 cells a channel; with them the device fills about 94 %. A shared placement, sum and code stage per bus behind the twelve multipliers would keep `T_dac` at 9 at about a third of the size, since a bus writes one channel a cycle anyway; it is not built. They need one stage more than planned (`T_dac` 9 against 8), because a multiplier and two shift levels in one cycle reached only 101 to 110 MHz (`runs/dac-channels.md`). A late fault's forced safe writes on a bus come one a cycle, the k-th by the later of two cycles after `step_done` and one after the bus's last result write, plus k - 1, where the plan said within two cycles. A `SELECT`, `GAIN` or `OFFSET` write meeting its own channel's owed write delays it by at most 4 cycles, plus one for each lower channel of the bus ready in the same cycle (tested). |
+| DAC block | The per-channel code pipelines take 17,609 logic cells at two streams (01df44b, `runs/dac-late-hist.md`) against about 1,800 in the customer's table, because the bit-exact code arithmetic costs about 970 cells a channel; with them the device fills about 94 %. A shared placement, sum and code stage per bus behind the twelve multipliers would keep `T_dac` at 9 at about a third of the size, since a bus writes one channel a cycle anyway; it is not built. They need one stage more than planned (`T_dac` 9 against 8), because a multiplier and two shift levels in one cycle reached only 101 to 110 MHz (`runs/dac-channels.md`). A late fault's forced safe writes on a bus come one a cycle, the k-th by the later of two cycles after `step_done` and one after the bus's last result write, plus k - 1, where the plan said within two cycles. A `SELECT`, `GAIN` or `OFFSET` write meeting its own channel's owed write delays it by at most 4 cycles, plus one for each lower channel of the bus ready in the same cycle (tested). |
 | NPC accuracy | Torn at its link rails and load star with its series branches folded, the NPC meets both bars bit for bit at P = 3 with its outputs left out of the image (`runs/host-accuracy.md`, 26f35e6); with its outputs it is refused for its table words, and at P = 2 a pre-solve pass on the predicted star voltage still gives shoot-through states (73.4 %). Torn at its phase currents (mixed_currents) it misses at every P. The fold is in the compiler and the model only: no folded image has run on the RTL. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
-| Not run | a bitstream packed from a routed design; a completed route of the design with the per-channel DAC block (`runs/top-full-8.md`, 2caa324, stopped unfinished), and any route of the RTL since, which holds history terms until `step_done` and registers the DAC grants (881b7ab), so no layout of the current RTL has been signed off and the last routed layout (6633f0c) predates all of these; the full-length rate run after its last bench changes (it ran at b6435fd, the later changes over 8,000 records in CI); the natural_ports, natural_light and natural_lines accuracy runs since free unknowns start from the exact first solve. `make tb-sched-long` fails before it runs: the compiler refuses the four-unknown programs (157 words against 96). |
+| Not run | a bitstream packed from a routed design; a completed route of the design with the per-channel DAC block (`runs/top-full-8.md`, 2caa324, stopped unfinished), and any route of the RTL since, which holds history terms until `step_done` and registers the DAC grants (01df44b), so no layout of the current RTL has been signed off and the last routed layout (6633f0c) predates all of these; the full-length rate run after its last bench changes (it ran at b6435fd, the later changes over 8,000 records in CI); the natural_ports, natural_light and natural_lines accuracy runs since free unknowns start from the exact first solve. `make tb-sched-long` fails before it runs: the compiler refuses the four-unknown programs (157 words against 96). |
 | Capture after a fault clear | When a faulted core is cleared but left halted, the capture page and the RTL keep the NaN marks in its records until the core presents its signals again, while the model returns the values from before the fault, and the trip lines drop within the step of the clear where the model moves them at its next step (`runs/rate-run.md`). The rate run clears and resumes in one write. |
 | Floorplan of the block RAM rows | The per-row block RAM table of design review C4 is not written: the cores keep vertical bands, and Ethernet is placed beside its block RAMs in row 82, far from its pins (`runs/top-full-7.md`). |
 | External interface budgets | The pin budgets of the SDRAM, RGMII, DAC and gate interfaces (`doc/io_timing.rst`, `make io-budget` on the seed-1 route of 07c0ee5) rest on the Trellis cell figures and on assumed clock skews, board delays and part figures. RGMII transmit has 0.1 ns of margin either side, and receive works with a PHY whose receive delay is on only while the `rgmii_rxc` insertion delay is below 0.90 ns, which nothing measures yet. The solver path into the DAC I/O cells took 13.52 ns against 10.67 on that route and 10.92 ns on seed 1 of `runs/top-full-7.md` (9.50 to 10.13 on seeds 2 to 4). |
@@ -162,7 +162,7 @@ Each figure names the record and commit it comes from.
 | Undefined bits in the model | The bit-exact model keeps all 32 bits of `CONFIG`, `SWITCH`, `GTERM`, `N_INIT` and `SOURCE` +0 and takes `CONFIG`, `SWITCH` and `GTERM` into its CRC as written, where the RTL reads undefined bits as zero and leaves them out of the CRC. A host that writes undefined bits sees other read-backs and another CRC from the model. The top-level bench compares `SWITCH` on its defined bits only. |
 | Requests that meet, untested rows | A `SELECT` write that keeps the core while its channel owes a write has its outcome on the interface page but no test; the move to another core is tested in the DAC unit bench only, and the top-level bench has no `SELECT` move. The top-level bench accepts a `STEP_COUNT` read one step behind the model, because a read near `step_start` races the model's step count. |
 | Safe mirror during an outage | The mirror's solver side runs on the untrusted solver clock during an outage; every state of its handshake is legal, but a runt edge while a change is pending could corrupt one copy. The argument that a configuration reset cannot tear the osc side's copy rests on the reset's asynchronous path staying below one osc period (40 ns), which the routed timing does not check. |
-| DAC block timing | Out of context the block meets 125 MHz on all four seeds at two streams, the image's width, but reaches 120.31 to 128.27 MHz at five, where three seeds miss (881b7ab, `runs/dac-late-hist.md`). At five streams the worst path is the capture from the tap's round-up carry through the fifteen-stream select into a channel's operand. The register fan-out's request side has one LUT level more since its acknowledge checks; the core alone was not routed out of context after that. |
+| DAC block timing | Out of context the block meets 125 MHz on all four seeds at two streams, the image's width, but reaches 116.29 to 127.16 MHz at five, where two seeds miss (01df44b, `runs/dac-late-hist.md`). At five streams the worst path is the trip fetch through the kept-value RAM into the compare register (8.60 ns on seed 1), then a channel's request through its bus's choice and the tap capture. The register fan-out's request side has one LUT level more since its acknowledge checks; the core alone was not routed out of context after that. |
 | Halt in the cycle of `step_done` | A halt whose bus write is acted on in the cycle of a core's `step_done` stops the core a step late: the request is taken after `finish` has read it, so the core runs one more step, which the model does not (`kh_sched_core`). The interface page says the step completes and the core then halts. Found by the top-level `late_history` test, which now places its `CTRL` writes mid-step; not mended. |
 | History term before its first value | After a load, a DAC channel on a history term that has seen no value writes the code of a zero operand at the first `out_done`, as the system page says, where the model writes `J_INIT`. The top-level `late_history` test sets `J_INIT` to zero to stay clear of it; the two are not reconciled. |
 | Conduction-loss accumulation | The later change is not started. |

@@ -47,6 +47,12 @@ streams. Three causes were found in the reports and changed:
   engine's fresh flag of a pick is formed a cycle later from the registered
   pick instead of behind the priority logic (881b7ab). The trip rounds of the
   unit bench keep their cycle counts exactly.
+- At five streams the capture from the tap's 25-bit round-up chain through
+  the fifteen-stream select into a channel's operand came first. The carry
+  into bit 13 is now decided before the tap register, beside the round-up
+  decision, so the add after it is two chains of 13 and 12 bits (01df44b).
+  `yosys sat` proves the new operand equal to the 25-bit add for every 44-bit
+  stream value, and the same proof fails with a wrong carry term.
 - One channel's request ran through its bus's choice into the owed, forced
   and mark registers of another channel. Each channel now keeps the grants of
   the cycle before in registers of its own and cancels its owed or forced
@@ -65,17 +71,23 @@ seeds 1 to 4; the figures of bf55995 and 2caa324 are from
 | 2e2c1d7, this mend | 17,336 | 119.73, 119.37, 119.26, 123.26 | 20,832 | 113.61, 119.53, 119.70, 118.96 |
 | 28f38ef | 17,452 | 123.37, 120.06, 129.45, 128.14 | 20,865 | 126.28, 118.01, 117.21, 126.52 |
 | 881b7ab | 17,567 | 127.94, 129.84, 129.28, 130.33 | 21,025 | 124.50, 120.31, 123.00, 128.27 |
+| 62b6ebc, tail gate back | 17,579 | 127.21, 128.55, 132.54, 130.45 | 21,037 | 121.48, 125.38, 118.55, 121.55 |
+| 01df44b | 17,609 | 134.43, 129.50, 132.26, 133.99 | 21,112 | 116.29, 127.16, 126.14, 124.12 |
 
-At 881b7ab the worst paths at two streams are the trip fetch into the
-compare register's reset (7.81 and 7.67 ns, seeds 1 and 4) and the product place into
-the offset term of `kh_dac_arith`'s stage 2 (7.71 to 7.74 ns, seeds 2 and 3).
-At five streams the capture from the tap's round-up carry into a channel's
-operand comes first (8.03 and 8.32 ns, seeds 1 and 2). `T_dac` stays 9 and the
-timing table's write cycles are unchanged; the unit bench checks them.
+At 01df44b the block meets 125 MHz on every seed at two streams, the image's
+width; the worst seed is 129.50 MHz against 119.93 at bf55995. At five
+streams it reaches 116.29 to 127.16 MHz against 113.01 to 126.49 at
+bf55995. The worst paths at two streams are a channel's request through its
+bus's choice into the grant registers (7.44 to 7.72 ns, seeds 1, 2 and 4) and
+the trip fetch into the compare register's reset (7.56 ns, seed 3). At five
+streams the trip fetch through the kept-value RAM comes first on seed 1
+(8.60 ns, 3.54 ns of it on two nets), then the request chain, the tap
+capture and the trips' index compare (7.87 to 8.06 ns). `T_dac` stays 9 and the timing table's write cycles
+are unchanged; the unit bench checks them.
 
 ```
-s2/seed1.log: Info: Max frequency for clock 'clk': 127.94 MHz (PASS at 125.00 MHz)
-s5/seed2.log: ERROR: Max frequency for clock 'clk': 120.31 MHz (FAIL at 125.00 MHz)
+s2/seed1.log: Info: Max frequency for clock 'clk': 134.43 MHz (PASS at 125.00 MHz)
+s5/seed1.log: ERROR: Max frequency for clock 'clk': 116.29 MHz (FAIL at 125.00 MHz)
 ```
 
 ## Tests
