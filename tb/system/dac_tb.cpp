@@ -102,19 +102,21 @@ public:
     // A value belongs to its core's step until that step's step_done (open). It is marked when
     // the step faults at out_done, or at step_done for a value presented up to out_done. The
     // values that a core presents after its out_done, up to its step_done, are held until that
-    // step_done and dropped if the step faults.
+    // step_done and dropped if the step faults there, and after an out_done with out_fault they
+    // are not taken. A channel holds one value, the last one it took aside.
     int operand_core[CHANNELS] = {};
     bool operand_open[CHANNELS] = {}, operand_marked[CHANNELS] = {};
     struct Held {
+        bool valid;
         uint64_t value;
-        long x;
         int core;
         bool waiting;  // for the step_done of its core
         long release;  // first cycle at whose end it may enter the operand
     };
-    std::vector<Held> held[CHANNELS];
+    Held held[CHANNELS] = {};
     bool in_tail[CORES] = {}, out_faulted[CORES] = {};
-    long tail_held = 0, tail_entered = 0, tail_dropped = 0, stale_marks = 0, marked_writes = 0, skipped_signals = 0;
+    long tail_held = 0, tail_entered = 0, tail_dropped = 0, tail_refused = 0, stale_marks = 0, marked_writes = 0,
+         skipped_signals = 0;
 
     // Rule figures: a value presented in cycle x has its code final for the I/O register in
     // cycle x + tcode - 2, and a write goes no earlier than out_done + 2
@@ -212,7 +214,7 @@ public:
     void drop_operands() {
         for (int ch = 0; ch < CHANNELS; ch++) {
             operand_valid[ch] = operand_open[ch] = operand_marked[ch] = false;
-            held[ch].clear();
+            held[ch].valid = false;
         }
         for (int c = 0; c < CORES; c++) in_tail[c] = out_faulted[c] = false;
     }
@@ -234,21 +236,17 @@ public:
         return false;
     }
 
-    // The newest held value whose step_done has passed enters at the end of this cycle, unless a
+    // The held value enters at the end of this cycle once its step_done has passed, unless a
     // write is owed. The write of an out_done in the cycle before would carry it, which the
     // reference does not follow, so the stimulus must avoid that.
     void release(int ch) {
-        auto &list = held[ch];
-        const Held *newest = nullptr;
-        for (const Held &h : list)
-            if (!h.waiting && h.release <= cycle && (!newest || h.x > newest->x)) newest = &h;
-        if (!newest || write_owed(ch)) return;
+        Held &h = held[ch];
+        if (!h.valid || h.waiting || h.release > cycle || write_owed(ch)) return;
         int core = int(channels[ch].select >> 6);
         check.check(core >= CORES || last_done[core] != cycle - 1,
                     "%s: bench: channel %d: a held value enters in the tap cycle of an out_done (cycle %ld)", stage, ch, cycle);
-        long x = newest->x;
-        take(ch, newest->value, cycle - 1, newest->core, false);
-        list.erase(std::remove_if(list.begin(), list.end(), [x](const Held &h) { return h.x <= x; }), list.end());
+        take(ch, h.value, cycle - 1, h.core, false);
+        h.valid = false;
         tail_entered++;
     }
 
@@ -433,12 +431,16 @@ public:
                     }
                 for (int ch = 0; ch < CHANNELS; ch++)
                     if (channels[ch].select == uint32_t(b.core << 6 | b.index)) {
+                        if (in_tail[b.core] && out_faulted[b.core]) {
+                            tail_refused++;
+                            continue;
+                        }
                         if (in_tail[b.core]) {
-                            held[ch].push_back({b.value, cycle, b.core, true, 0});
+                            held[ch] = {true, b.value, b.core, true, 0};
                             tail_held++;
                             continue;
                         }
-                        held[ch].clear();
+                        held[ch].valid = false;
                         take(ch, b.value, cycle, b.core, true);
                     }
             }
@@ -501,25 +503,23 @@ public:
             }
         }
 
-        // Held values of a step wait for its step_done and are dropped if it faults. A fault there
-        // marks the step's values that are presented up to out_done, after the writes of an
-        // out_done in the same cycle have taken their codes.
+        // A held value of a step waits for its step_done and is dropped if the step faults there. A
+        // fault there marks the step's values that are presented up to out_done for the writes asked
+        // for later, so the writes of an out_done in the same cycle have taken their codes already.
         for (int c = 0; c < CORES; c++) {
             if (late >> c & 1) {
-                bool stale = late_fault >> c & 1, drop = stale || out_faulted[c];
+                bool stale = late_fault >> c & 1;
                 for (int ch = 0; ch < CHANNELS; ch++) {
-                    auto &list = held[ch];
-                    for (auto h = list.begin(); h != list.end();)
-                        if (h->core != c || !h->waiting) {
-                            ++h;
-                        } else if (drop) {
-                            h = list.erase(h);
+                    Held &h = held[ch];
+                    if (h.valid && h.core == c && h.waiting) {
+                        if (stale) {
+                            h.valid = false;
                             tail_dropped++;
                         } else {
-                            h->waiting = false;
-                            h->release = cycle + 2;
-                            ++h;
+                            h.waiting = false;
+                            h.release = cycle + 2;
                         }
+                    }
                     if (stale && operand_valid[ch] && operand_open[ch] && operand_core[ch] == c && !operand_marked[ch]) {
                         operand_marked[ch] = true;
                         stale_marks++;
@@ -744,9 +744,9 @@ struct Shown {
     long x;
     int core;
     uint32_t code;
-    bool taken = false, tail = false, dropped = false;
-    long bad_from = 0, stale_from = 0;  // first write cycle for which a mark counts
-    long release = 0;                    // first cycle at whose end a held value may enter
+    bool taken = false, tail = false, dropped = false, stale = false;
+    long bad_from = 0;   // first write cycle for which the mark of a fault at out_done counts
+    long release = 0;    // first cycle at whose end a held value may enter
     long enter = -1;
     const CoreStep *step = nullptr;
 };
@@ -772,6 +772,7 @@ struct MovePlan {
     std::vector<Shown> shown;
     std::vector<long> lower;
     std::string open;  // an event that the pages leave open, which the stimulus must avoid
+    bool collided = false, kept_wins = false;
 };
 
 static const long NEVER = 1L << 40;
@@ -790,18 +791,19 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
     };
 
     // A value counts for the old signal up to r + 1 and for the new one from r + 2. One presented
-    // after its step's out_done waits for the step_done and is dropped if the step faults. One
-    // presented up to out_done is marked from that out_done on a fault there, and from the
-    // step_done on a fault there alone.
+    // after its step's out_done waits for the step_done and is dropped if the step faults there,
+    // and after an out_done with out_fault it is not taken at all. One presented up to out_done is
+    // marked for the writes from that out_done + 2 on a fault there, and on a fault at step_done
+    // alone for the writes asked for after the step_done.
     long first = NEVER, last = -NEVER;
     for (Shown &v : m.shown) {
         const CoreStep *s = step_of(v.core, v.x);
         v.step = s;
-        v.taken = v.core == (v.x <= r + 1 ? m.from : m.to);
         v.tail = s && v.x > s->done;
-        v.dropped = v.tail && (s->fault || s->late);
+        v.taken = v.core == (v.x <= r + 1 ? m.from : m.to) && !(v.tail && s->fault);
+        v.dropped = v.tail && s->late;
         v.bad_from = s && s->fault && !v.tail ? s->done + 2 : NEVER;
-        v.stale_from = s && s->late && !v.tail ? s->end + 2 : NEVER;
+        v.stale = s && s->late && !v.tail;
         v.release = v.tail ? s->end + 2 : v.x + 2;
         v.enter = -1;
         first = std::min(first, v.x);
@@ -817,13 +819,12 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
         bool active;
         long origin;
         bool safe, joined, replaces_marked;
-        const CoreStep *own;
-    } owed{false, 0, false, false, false, nullptr};
+    } owed{false, 0, false, false, false};
     bool forced = false, last_safe = false;
     long forced_from = 0;
     const Shown *operand = nullptr;
     std::vector<long> changes;
-    std::vector<Shown *> held;
+    Shown *held = nullptr;
     std::vector<MoveWrite> writes;
 
     auto busy = [&](long c) { return std::count(m.lower.begin(), m.lower.end(), c) > 0; };
@@ -832,16 +833,17 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
             if (c >= from && c <= to) return true;
         return false;
     };
-    auto marked = [&](const Shown *v, long c, const CoreStep *own) {
-        return v && (v->bad_from <= c || (v->stale_from <= c && v->step != own));
+    auto marked = [&](const Shown *v, long c, long asked) {
+        return v && (v->bad_from <= c || (v->stale && asked > v->step->end));
     };
 
     for (long c = first - 2; c <= last + 60; c++) {
         // The owed write goes in the first free cycle from out_done + 2 on, a safe write at once and
-        // a result write once its code is final. A value marked by then makes it a safe write,
-        // except that the step's own write keeps its code over the mark of a fault at step_done.
+        // a result write once its code is final. A value marked by then makes it a safe write. The
+        // mark of a fault at step_done counts only if the write was asked for after that step_done,
+        // and a later event joining the write does not change that.
         if (owed.active && c >= owed.origin + 2 && !busy(c)) {
-            bool safe = owed.safe || marked(operand, c, owed.own);
+            bool safe = owed.safe || marked(operand, c, owed.origin);
             if (safe || !changed(c - m.settle + 1, c - 1)) {
                 writes.push_back({c, safe ? m.safe : operand ? operand->code : NO_CODE, safe, owed.joined, false,
                                   owed.replaces_marked && !safe});
@@ -855,11 +857,17 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
         }
 
         // Values at the tap. One in the tail of its step, or one that comes while a write is owed,
-        // is held.
+        // is taken aside.
         bool owing = owed.active && owed.origin <= c - 2;
         std::vector<Shown *> entering;
+        Shown *aside = nullptr;
         for (Shown &v : m.shown)
-            if (v.x == c - 1 && v.taken) (v.tail || owing ? held : entering).push_back(&v);
+            if (v.x == c - 1 && v.taken) {
+                if (v.tail || owing)
+                    aside = &v;
+                else
+                    entering.push_back(&v);
+            }
 
         // out_done: a write of its own, or joined to the one still owed, which drops a forced write
         for (const CoreStep &s : m.steps) {
@@ -870,7 +878,7 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
                 forced = false;
             } else {
                 if (forced) m.open = "an out_done while a forced safe write is owed";
-                owed = {true, c - 1, s.fault, false, false, &s};
+                owed = {true, c - 1, s.fault, false, false};
             }
         }
 
@@ -881,26 +889,49 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
                 forced_from = c + 1;
             }
 
+        // One value is kept aside, so a new one replaces it. The pages do not say which wins when the
+        // kept value is free to enter in the cycle that a new one is taken aside, so both are tried.
+        bool kept_enters = held && !owing && !held->dropped && held->release <= c;
+        if (aside) {
+            if (kept_enters) {
+                m.collided = true;
+                if (m.kept_wins) entering.push_back(held);
+            }
+            held = aside;
+        } else if (kept_enters) {
+            entering.push_back(held);
+            held = nullptr;
+        }
+
         // The newest value free to enter does so at the end of the cycle, unless an older one is in
         // the operand already
-        if (!owing)
-            for (Shown *v : held)
-                if (!v->dropped && v->release <= c) entering.push_back(v);
         Shown *newest = nullptr;
         for (Shown *v : entering)
             if (!newest || v->x > newest->x) newest = v;
         if (newest && (!operand || newest->x > operand->x)) {
-            if (owed.active && owed.origin == c - 1 && marked(operand, c + 1, nullptr)) owed.replaces_marked = true;
+            if (owed.active && owed.origin == c - 1 && marked(operand, c + 1, c - 1)) owed.replaces_marked = true;
             operand = newest;
             newest->enter = c;
             changes.push_back(c);
         }
-        held.erase(std::remove_if(held.begin(), held.end(),
-                                  [&](Shown *v) { return (v->dropped && v->step->end < c) || (operand && v->x <= operand->x); }),
-                   held.end());
+        if (held && ((held->dropped && held->step->end < c) || (operand && held->x <= operand->x))) held = nullptr;
         if (c == r + 1) changes.push_back(c);
     }
     if (owed.active || forced) m.open = "a write still owed at the end of the plan";
+    return writes;
+}
+
+// The writes of a plan whose order the pages leave open only where both readings agree
+static std::vector<MoveWrite> decided_rule(MovePlan &m) {
+    MovePlan other = m;
+    std::vector<MoveWrite> writes = channel_rule(m);
+    if (!m.collided) return writes;
+    other.kept_wins = true;
+    std::vector<MoveWrite> alternative = channel_rule(other);
+    bool same = writes.size() == alternative.size() &&
+                std::equal(writes.begin(), writes.end(), alternative.begin(),
+                           [](const MoveWrite &a, const MoveWrite &b) { return a.cycle == b.cycle && a.code == b.code; });
+    if (!same && m.open.empty()) m.open = "a value taken aside in the cycle that the one kept there is free to enter";
     return writes;
 }
 
@@ -1053,7 +1084,7 @@ int main(int argc, char **argv) {
         if (entry.first >= random_done_from) bench.note_edges(entry.first);
     long random_rule = bench.on_rule, random_early = bench.before_rule;
     long random_held = bench.tail_held, random_entered = bench.tail_entered, random_dropped = bench.tail_dropped,
-         random_stale = bench.stale_marks, random_marked = bench.marked_writes;
+         random_refused = bench.tail_refused, random_stale = bench.stale_marks, random_marked = bench.marked_writes;
 
     // A run of the directed cases alone (+steps=0) leaves out the checks of the random stimulus
     bool random_run = steps > 0;
@@ -1563,14 +1594,15 @@ int main(int argc, char **argv) {
     // marked value are counted.
     const bool wrong_list = plusarg(argc, argv, "wrong_list", 0) != 0;
     struct Tally {
-        long cases = 0, writes = 0, joined = 0, safe = 0, forced = 0, wrong = 0, wrong_cases = 0, lower = 0;
+        long cases = 0, writes = 0, joined = 0, safe = 0, forced = 0, wrong = 0, wrong_cases = 0, lower = 0, collided = 0;
     };
     Tally move_tally, late_tally;
     Tally *tally = &move_tally;
     long move_over_marked = 0;
     std::string first_over_marked;
     auto finish = [&](MovePlan &plan, long end) {
-        std::vector<MoveWrite> want = channel_rule(plan);
+        std::vector<MoveWrite> want = decided_rule(plan);
+        tally->collided += plan.collided;
         check.check(plan.open.empty(), "%s: %s: bench: %s", case_name, plan.name.c_str(), plan.open.c_str());
         if (tally == &move_tally && std::any_of(want.begin(), want.end(), [](const MoveWrite &w) { return w.replaces_marked; }))
             if (!move_over_marked++) first_over_marked = plan.name;
@@ -1876,9 +1908,9 @@ int main(int argc, char **argv) {
     // at all, and one more out_done 30 cycles later.
     target = moved;
     const Planned hist_kept = {3.625, 3725, false}, hist_new = {5.375, 5475, false}, hist_again = {4.125, 4225, false},
-                  stale_y = {3.375, 3475, false}, fresh_y = {4.875, 4975, false};
+                  stale_y = {3.375, 3475, false}, fresh_y = {4.875, 4975, false}, moved_term = {4.625, 4725, false};
     std::set<uint32_t> late_codes = {prior.code, new_good.code, bench.channels[moved].safe};
-    for (const Planned &v : {hist_kept, hist_new, hist_again, stale_y, fresh_y}) {
+    for (const Planned &v : {hist_kept, hist_new, hist_again, stale_y, fresh_y, moved_term}) {
         uint32_t code = Bench::code_of(kh_double_to_word(v.y), bench.channels[moved]);
         check.check(code == v.code, "late_hist: bench: %g gives code %u on channel %d, planned %u", v.y, code, moved, v.code);
         check.check(late_codes.insert(code).second, "late_hist: bench: code %u planned twice", code);
@@ -1926,8 +1958,79 @@ int main(int argc, char **argv) {
         }
     }
 
-    // A y of a step that faults at step_done alone (stale_y in d - 1 or d) is marked from the
-    // step_done on, except for the step's own write. Channel 11 keeps core 2 and writes at its
+    // Channel 11 keeps core 2's term (x = d + 1) aside for its step_done in s = d + 8 or d + 14 and
+    // moves to j02 of core 1 by a SELECT write in r = d to d + 5. Core 1's out_done is in p = r + 1
+    // or r + 3 and its term comes in its own tail, from p + 1 to s + 3, with its step_done then or 3
+    // cycles later. That term replaces the kept one, so with step_fault on core 1 it is dropped and
+    // the operand keeps hist_kept. With out_fault on core 1 it is not taken at all, and the kept one
+    // enters after s. Core 1's out_done in d + 60 writes what the channel holds.
+    const uint32_t moved_select = new_core << 6 | 34;
+    const char *moved_faults[] = {"no fault", "step_fault", "out_fault"};
+    const char *moved_places[] = {"p+1", "s-1", "s", "s+1", "s+3"};
+    const long after_s[] = {0, -1, 0, 1, 3};
+    long late_moved = 0, late_moved_open = 0;
+    std::string first_moved_open;
+    target_select = moved_select;
+    for (int crowded = 1; crowded >= 0; crowded--) {
+        set_lower(crowded ? lower_old : lower_idle);
+        for (long kept_for : {8L, 14L})
+            for (long rd : {0L, 2L, 5L})
+                for (long pr : {1L, 3L})
+                    for (int place = 0; place < 5; place++)
+                        for (long tail_for : {0L, 3L})
+                            for (int fault = 0; fault < 3; fault++) {
+                                long s_offset = kept_for, p_offset = rd + pr;
+                                long x_offset = place == 0 ? p_offset + 1 : s_offset + after_s[place];
+                                if (place > 0 && x_offset <= p_offset + 1) continue;
+                                MovePlan plan;
+                                long preamble;
+                                begin_on(plan, hist_select, preamble);
+                                show_on(plan, preamble, old_core, 33, prior);
+                                put_step(plan, old_core, preamble + 1, preamble + 4, false);
+                                show_on(plan, preamble + 2, old_core, 33, hist_kept);
+                                long d = preamble + 16, s = d + s_offset, r = d + rd, p = d + p_offset, x = d + x_offset,
+                                     later = d + 60;
+                                plan.anchor = d;
+                                plan.from = old_core;
+                                plan.to = new_core;
+                                plan.moves = true;
+                                plan.r = r;
+                                char name[200];
+                                snprintf(name, sizeof name,
+                                         "term kept for s = d+%ld, r = d+%ld, core 1 out_done r+%ld with %s, its term at %s, "
+                                         "its step_done %ld later, %s",
+                                         kept_for, rd, pr, moved_faults[fault], moved_places[place], tail_for,
+                                         crowded ? "bus shared" : "alone on its bus");
+                                plan.name = name;
+                                show_on(plan, d + 1, old_core, 33, hist_new);
+                                put_step(plan, old_core, d, s, false);
+                                show_on(plan, x, new_core, int(moved_select & 63), moved_term);
+                                put_step(plan, new_core, p, x + tail_for, fault == 2, fault == 1);
+                                put_step(plan, new_core, later, later + 3, false);
+                                if (crowded)
+                                    for (int j = 0; j < 2; j++) {
+                                        put_beat(preamble - 1, old_core, int(lower_old[j] & 63), lower_prior[j].y);
+                                        kept_write(plan.lower, preamble + 1, preamble - 1, false, plan.settle);
+                                        put_beat(d - 2, old_core, int(lower_old[j] & 63), lower_good[j].y);
+                                        kept_write(plan.lower, d, d - 2, false, plan.settle);
+                                    }
+
+                                MovePlan trial = plan;
+                                decided_rule(trial);
+                                if (!trial.open.empty()) {
+                                    if (!late_moved_open++) first_moved_open = plan.name + " (" + trial.open + ")";
+                                    continue;
+                                }
+                                std::vector<Seen> mine = finish(plan, later + 20);
+                                late_moved++;
+                                if (kept_for == 8 && rd == 2 && pr == 1 && place == 1 && tail_for == 3 && !crowded)
+                                    hist_lines.push_back(plan.name + ":" + write_list(mine, d));
+                            }
+    }
+
+    // A y of a step that faults at step_done alone (stale_y in d - 1 or d) is marked for the writes
+    // asked for after the step_done. One asked for up to s keeps the y's code, whichever core's
+    // out_done asked for it and whatever joins it later. Channel 11 keeps core 2 and writes at its
     // next out_done, with a new value before it or none, or moves to core 1 by a SELECT write in
     // r = d - 1 to d + 2, or 1 and 3 cycles after the forced safe write. Core 1's out_done is in
     // r + 1 to r + 8, so that it joins the owed write or has one of its own, with its signal in
@@ -1978,7 +2081,7 @@ int main(int argc, char **argv) {
 
                                 // An out_done while a forced safe write is owed is left open by the pages
                                 MovePlan trial = plan;
-                                channel_rule(trial);
+                                decided_rule(trial);
                                 if (!trial.open.empty()) {
                                     late_left_out++;
                                     continue;
@@ -2191,9 +2294,11 @@ int main(int argc, char **argv) {
     check.check(!random_run || (bench.same_cycle.size() > 5 && bench.gain_writes > 10),
                 "too few steps with a signal in the out_done cycle (%zu) or gain writes in a step (%ld)",
                 bench.same_cycle.size(), bench.gain_writes);
-    check.check(!random_run || (random_entered > 1000 && random_dropped > 50 && random_stale > 50 && random_marked > 10),
-                "too few held values taken (%ld) or dropped (%ld), stale marks (%ld) or writes of a marked value (%ld)",
-                random_entered, random_dropped, random_stale, random_marked);
+    check.check(!random_run || (random_entered > 1000 && random_dropped > 50 && random_refused > 50 && random_stale > 50 &&
+                                random_marked > 10),
+                "too few held values taken (%ld) or dropped (%ld), tail values refused (%ld), stale marks (%ld) or writes "
+                "of a marked value (%ld)",
+                random_entered, random_dropped, random_refused, random_stale, random_marked);
 
     long kinds_total[3] = {0, 0, 0};
     for (auto &per : bench.code_kinds)
@@ -2207,10 +2312,11 @@ int main(int argc, char **argv) {
            random_rule, random_early, bench.worst_edge, bench.tdac, bench.worst_edge_same, bench.same_cycle.size(),
            bench.late_steps);
     printf("dac_tb: random steps, %ld values presented after out_done held to step_done, %ld of them taken after it "
-           "and %ld dropped at a faulted step, %ld values marked at a step_done with step_fault, %ld out_done writes of "
-           "a marked value, %ld signals left out of their step, %ld signals in the out_done cycle over a marked value\n",
-           random_held, random_entered, random_dropped, random_stale, random_marked, bench.skipped_signals,
-           bench.same_cycle_marked);
+           "and %ld dropped at a step_done with step_fault, %ld not taken after an out_done with out_fault, %ld values "
+           "marked at a step_done with step_fault, %ld out_done writes of a marked value, %ld signals left out of their "
+           "step, %ld signals in the out_done cycle over a marked value\n",
+           random_held, random_entered, random_dropped, random_refused, random_stale, random_marked,
+           bench.skipped_signals, bench.same_cycle_marked);
     print_edges("worst case", worst);
     for (int variant = 0; variant < 3; variant++) print_edges(spread_names[variant], spread[size_t(variant)]);
     for (const std::string &line : split_lines) printf("dac_tb: split cores, %s\n", line.c_str());
@@ -2228,12 +2334,20 @@ int main(int argc, char **argv) {
     printf("dac_tb: move, %ld sub-cases where a value replaces a marked one in the tap cycle of the out_done, the "
            "first: %s\n",
            move_over_marked, first_over_marked.c_str());
+    printf("dac_tb: move, %ld sub-cases where a value is taken aside as the kept one is free to enter, both orders "
+           "giving the same writes\n",
+           move_tally.collided);
     for (const std::string &line : reported_lines) printf("dac_tb: move, %s\n", line.c_str());
-    printf("dac_tb: late_hist, %ld sub-cases (%ld reported, %ld history terms, %ld values up to out_done), %ld writes of "
-           "the channel checked (%ld safe, %ld forced, %ld joined), %ld wrong in %ld sub-cases, %ld writes of the other "
-           "channels of its bus on their rule, %ld combinations left out where an out_done meets an owed forced write\n",
-           late_tally.cases, late_reported, late_terms, late_values, late_tally.writes, late_tally.safe, late_tally.forced,
-           late_tally.joined, late_tally.wrong, late_tally.wrong_cases, late_tally.lower, late_left_out);
+    printf("dac_tb: late_hist, %ld sub-cases (%ld reported, %ld history terms, %ld moved terms, %ld values up to "
+           "out_done), %ld writes of the channel checked (%ld safe, %ld forced, %ld joined), %ld wrong in %ld sub-cases, "
+           "%ld writes of the other channels of its bus on their rule, %ld combinations left out where an out_done "
+           "meets an owed forced write\n",
+           late_tally.cases, late_reported, late_terms, late_moved, late_values, late_tally.writes, late_tally.safe,
+           late_tally.forced, late_tally.joined, late_tally.wrong, late_tally.wrong_cases, late_tally.lower,
+           late_left_out);
+    printf("dac_tb: late_hist, %ld moved-term sub-cases where a value is taken aside as the kept one is free to enter, "
+           "both orders giving the same writes, and %ld left out where they differ, the first: %s\n",
+           late_tally.collided, late_moved_open, late_moved_open ? first_moved_open.c_str() : "none");
     for (const std::string &line : hist_lines) printf("dac_tb: late_hist, %s\n", line.c_str());
     if (!bench.first_code_error.empty()) printf("dac_tb: first code error: %s\n", bench.first_code_error.c_str());
     std::string latencies;
