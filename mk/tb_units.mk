@@ -225,7 +225,7 @@ TBU_arith_REST := tb/system/arith_wrap.sv tb/system/arith_tb.cpp $(TBU_MODEL_ARI
 
 TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties capture_generation ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready dac_written \
   dac_any_done dac_settings_ready dac_out_fault dac_forced dac_zero_operand dac_owed_safe dac_tail_drop \
-  dac_mark_now dac_held_wait dac_stale_mark
+  dac_mark_now dac_held_wait dac_stale_mark dac_tail_gate
 
 TBU_PLANT_fifo_open_UNIT := fifo
 TBU_PLANT_fifo_open_FILE := rtl/eth/kh_async_fifo.sv
@@ -321,7 +321,7 @@ TBU_PLANT_dac_forced_ARGS := +steps=0
 TBU_PLANT_dac_zero_operand_UNIT := dac
 TBU_PLANT_dac_zero_operand_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_zero_operand_SYMPTOM := resets: channel [0-9]*: code
-TBU_PLANT_dac_zero_operand_SED := s/      operand       <= '0;/      operand       <= operand;/
+TBU_PLANT_dac_zero_operand_SED := s/      operand    <= '0;/      operand    <= operand;/
 TBU_PLANT_dac_zero_operand_ARGS := +steps=0
 
 TBU_PLANT_dac_owed_safe_UNIT := dac
@@ -332,7 +332,7 @@ TBU_PLANT_dac_owed_safe_ARGS := +steps=0 +wrong_list=1
 
 TBU_PLANT_dac_tail_drop_UNIT := dac
 TBU_PLANT_dac_tail_drop_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
-TBU_PLANT_dac_tail_drop_SYMPTOM := move, .* writes checked for faulted codes and [1-9][0-9]* carrying one
+TBU_PLANT_dac_tail_drop_SYMPTOM := late_hist, reported input, x = d+1, s = d+3, resume out_done d+40: .* 5000 in d+42
 TBU_PLANT_dac_tail_drop_SED := s/ \&\& !held_drop;/;/
 TBU_PLANT_dac_tail_drop_ARGS := +steps=0
 
@@ -351,8 +351,14 @@ TBU_PLANT_dac_held_wait_ARGS := +steps=0
 TBU_PLANT_dac_stale_mark_UNIT := dac
 TBU_PLANT_dac_stale_mark_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_stale_mark_SYMPTOM := late_hist, y at d-1, s = d+3, step_fault, core kept, no new y:.* 3475 in d+42
-TBU_PLANT_dac_stale_mark_SED := s/operand_mark  <= operand_bad_new || (operand_stale_new \&\& !owed_next);/operand_mark  <= operand_bad_new;/
+TBU_PLANT_dac_stale_mark_SED := s/operand_mark  <= operand_bad_new || (operand_stale_new \&\& !pending);/operand_mark  <= operand_bad_new;/
 TBU_PLANT_dac_stale_mark_ARGS := +steps=0
+
+TBU_PLANT_dac_tail_gate_UNIT := dac
+TBU_PLANT_dac_tail_gate_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
+TBU_PLANT_dac_tail_gate_SYMPTOM := late_hist, wrong: term kept for s = d+8, r = d+2, core 1 out_done r+1 with out_fault, its term at s-1, [^:]*: .* 3725 in d+62, expected .* 5475 in d+62
+TBU_PLANT_dac_tail_gate_SED := s/  wire capture_ok   = capture \&\& !stream_dropped;/  wire capture_ok   = capture;/
+TBU_PLANT_dac_tail_gate_ARGS := +steps=0 +wrong_list=1
 
 define tbu_plant_rule
 .PHONY: tbu-plant-$(1)
