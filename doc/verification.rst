@@ -1206,9 +1206,9 @@ block of 500 steps. Each core presents its ``y`` and ``w`` signals before its
 step. In one step in four a core presents them as late as its streams allow,
 and now and then one of them in the ``out_done`` cycle itself. In one step in
 fifty a core faults at ``out_done``, and in about as many at ``step_done``.
-The harness then keeps stepping the core, so it drops the values of the
-faulted step's tail and marks those presented up to its ``out_done``, as the
-system page says.
+The harness then keeps stepping the core. As the system page says, the values
+of the faulted step's tail never reach the operand, and those presented up to
+its ``out_done`` are marked.
 ``make tbu-dac`` runs it at five streams a core and ``make tbu-dac-s2`` at
 two. ``DAC_RTL_DIR`` points both at another copy of the block's sources.
 
@@ -1302,11 +1302,36 @@ also checks every code and write cycle as above.
        faulted at ``out_done``. With channels 9 to 11 on core 2, ``r = d``
        and core 1's ``out_done`` in ``d + 1``, channel 11 makes one write, of
        6557
+   * - ``late_hist``
+     - channel 6 on ``j00`` of core 0 with ``step_fault`` 3 cycles after
+       ``out_done``, its term in between and a resume 40 cycles after
+       ``out_done``. Channel 11 on ``j01`` of core 2 with its term in ``d`` to
+       ``s`` and ``s = d`` to ``d + 14``, with no fault, ``step_fault`` or
+       ``out_fault``. The same term kept aside while channel 11 moves to
+       ``j02`` of core 1, whose own term comes in its tail from ``p + 1`` to
+       three cycles after core 2's ``step_done``, with no fault,
+       ``step_fault`` or ``out_fault`` on core 1. A ``y`` of a step that
+       faults at ``step_done``, written with the core kept or after a move to
+       core 1. In all 4,465 sub-cases (632 with a moved term)
+     - every write of the channel at its exact cycle and code (17,249), and
+       channels 9 and 10 by the bus rule. Channel 6 writes 11000, the kept
+       ``j``, after the resume. A moved term with ``step_fault`` on core 1
+       leaves the ``j`` kept before in the operand, and with ``out_fault`` the
+       term of core 2 enters after its ``step_done``
    * - resets
      - a control reset alone, then a configuration reset, each followed by a
        register read in the first cycle after it and an ``out_done``
      - the settings kept and a code of a zero operand, then every register
        zero and code 0
+
+In the ``late_hist`` case, a term that core 1 presents in ``s + 1`` is taken
+aside in the cycle at whose end core 2's term would enter the operand. The
+system page does not say which of the two wins. The harness works out such a
+sub-case both ways and checks it when both give the same writes, which 40 do.
+It leaves out the 40 where they differ. All of these have ``step_fault`` on
+core 1, and their last write carries core 2's term (5475) if that term enters
+and the ``j`` kept before (3725) if the new term replaces it. The RTL writes
+3725.
 
 A settings write goes out in cycle ``a`` of the register bus and reaches the
 block's settings in ``a + 1``. The owed write must carry the new code when
@@ -1431,11 +1456,21 @@ the named symptom.
      - an ``out_done`` that joins an owed safe write makes it a result write
      - the ``move`` case
    * - ``dac_tail_drop``
-     - values presented after a faulted ``out_done`` are taken
-     - the ``move`` case
+     - a value held for a step that faults at ``step_done`` is not dropped
+     - the ``late_hist`` case (channel 6 writes 5000 after the resume)
    * - ``dac_mark_now``
      - a write's mark is that of the value being replaced
      - the ``move`` case
+   * - ``dac_held_wait``
+     - a value presented after ``out_done`` enters the operand at once
+     - the ``late_hist`` case (channel 6 writes 555 after the resume)
+   * - ``dac_stale_mark``
+     - no mark for a value of a step that faults at ``step_done``
+     - the ``late_hist`` case (a ``y`` of that step written after the resume)
+   * - ``dac_tail_gate``
+     - values presented after an ``out_done`` with ``out_fault`` are taken
+       aside
+     - the ``late_hist`` case (a moved term with ``out_fault`` on core 1)
 
 The DAC plants that name a case run the directed cases alone (``+steps=0``),
 so the symptom comes from that case and not from the random steps before it.
