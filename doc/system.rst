@@ -399,6 +399,9 @@ core's next ``out_done``. With ``step_fault`` it is dropped, so after a resume
 the channel writes the ``j`` of the start of the step, as the core kept it.
 A channel keeps one value aside, so a value that it takes aside replaces the
 one kept there, and when the new one is dropped the operand stays as it was.
+This holds also in the cycle at whose end the kept value would enter the
+operand, so a value presented in cycle ``s + 1`` (by another core, after a
+``SELECT`` write) replaces it before it enters.
 
 A value that the step presents up to ``o`` is written at that ``out_done`` as
 usual, because the fault is not known yet. For the same reason, any write of
