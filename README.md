@@ -128,7 +128,7 @@ Each figure names the record and commit it comes from.
 | No value of a faulted step at the DAC pins | met | a channel moved to another core around or long after a fault at `out_done`: 6,010 sub-cases, 21,088 writes of the moved channel at their exact cycles and codes, none of 33,072 writes carrying a faulted code; the tail of a faulted step is not taken; three plants caught | `make tbu-dac tbu-dac-s2` (`move`), `runs/dac-fault-move.md`, 2caa324 |
 | PLL A lock loss | met | trips in 124 ns, last DAC at its safe code in 304 ns, reset held 1,027 osc cycles after lock | `runs/tb-top.md`, 62bad0b |
 | PLL A lock loss and resume with the scheduled core | met | every abandoned step is the one in flight, DAC codes equal to the model after the resume | `make test-tb-top-resume`, `runs/core-third.md` |
-| Relock as a device reset, late faults (design review C5, C6) | met | a resume retried across a PLL A loss is refused with the boot count advanced, a resume after a solver clock loss is refused until a CRC scan is read; a parity error and overflows in a history row put the core's DACs at their safe codes in 784 to 805 ns with the stored state unchanged; message model 4,398,399 states, two failing variants | `make test-tb-top-relock`, `make model`, `runs/relock-c5-c6.md`, 6dfcf00 |
+| Relock as a device reset, late faults (design review C5, C6) | met | a resume retried across a PLL A loss is refused with the boot count advanced, a resume after a solver clock loss is refused until a CRC scan is read; a parity error and overflows in a history row put the core's DACs at their safe codes in 784 to 805 ns with the stored state unchanged; message model 4,398,399 states, two failing variants; after a fault at `step_done` and a resume, a channel on `j00` writes the kept `j00` (8270, where the faulted step's gives 8246) | `make test-tb-top-relock`, `make model`, `runs/relock-c5-c6.md`, 6dfcf00; `late_history`, `runs/dac-late-hist.md`, 62b6ebc |
 | Safe codes through a PLL A loss during a safe-code copy | met | every DAC write at the pins carries its safe code through the outage with the control reset at each osc cycle 0 to 7 after the copy starts | `make test-tb-top-meet` (`safe_transfer`), `runs/fault-mends.md`, 7e09a80 |
 | Register accesses within the bus timeout | met | a configuration read during a CRC scan refused at once (status 1 in about 2 us), no stray acknowledge in 84 block reads over six scans; every block acknowledges within 262 cycles against 1,024; the fan-out drops late acknowledges | `make test-tb-top-meet` (`scan_read`), `make test-tb-regbus`, `make test-tb-sched`, `runs/fault-mends.md`, 395cd67 |
 | Trip bound with bus reads of the limits | met | 1,707 values in 378 rounds with back-to-back and placed limit reads, none over the rule's bound, worst 15 cycles | `make tbu-dac tbu-dac-s2`, `runs/fault-mends.md`, 8bad44b |
@@ -165,6 +165,7 @@ Each figure names the record and commit it comes from.
 | DAC block timing | Out of context the block meets 125 MHz on all four seeds at two streams, the image's width, but reaches 116.29 to 127.16 MHz at five, where two seeds miss (01df44b, `runs/dac-late-hist.md`). At five streams the worst path is the trip fetch through the kept-value RAM into the compare register (8.60 ns on seed 1), then a channel's request through its bus's choice and the tap capture. The register fan-out's request side has one LUT level more since its acknowledge checks; the core alone was not routed out of context after that. |
 | Halt in the cycle of `step_done` | A halt whose bus write is acted on in the cycle of a core's `step_done` stops the core a step late: the request is taken after `finish` has read it, so the core runs one more step, which the model does not (`kh_sched_core`). The interface page says the step completes and the core then halts. Found by the top-level `late_history` test, which now places its `CTRL` writes mid-step; not mended. |
 | History term before its first value | After a load, a DAC channel on a history term that has seen no value writes the code of a zero operand at the first `out_done`, as the system page says, where the model writes `J_INIT`. The top-level `late_history` test sets `J_INIT` to zero to stay clear of it; the two are not reconciled. |
+| One value kept aside | A DAC channel keeps one value aside, as the system page says. When a channel moved to another core takes aside that core's value while the old core's history term still waits there for its `step_done`, and the new core's step then faults at `step_done`, the channel writes the value it held before the old core's term, which the old core no longer keeps. It needs a `SELECT` write in the few cycles of two overlapping step tails; a second holding register per channel would close it and is not built. |
 | Conduction-loss accumulation | The later change is not started. |
 
 ## Package notes
