@@ -772,10 +772,13 @@ struct MovePlan {
     std::vector<Shown> shown;
     std::vector<long> lower;
     std::string open;  // an event that the pages leave open, which the stimulus must avoid
-    bool collided = false, kept_wins = false;
+    bool collided = false;       // a value taken aside in the cycle at whose end the kept one would enter
+    bool order_decides = false;  // other writes had the kept one entered first
+    bool kept_first = false;     // that other order, worked out for the count alone
 };
 
 static const long NEVER = 1L << 40;
+static const std::string FORCED_OPEN = "an out_done while a forced safe write is owed";
 
 // Writes of the channel by the timing and fault rules of the system page and the SELECT-move row
 // of the interface page, cycle by cycle. Cycle c is the I/O register cycle of a write and the tap
@@ -877,7 +880,7 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
                 owed.safe = owed.safe || s.fault;
                 forced = false;
             } else {
-                if (forced) m.open = "an out_done while a forced safe write is owed";
+                if (forced) m.open = FORCED_OPEN;
                 owed = {true, c - 1, s.fault, false, false};
             }
         }
@@ -889,13 +892,13 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
                 forced_from = c + 1;
             }
 
-        // One value is kept aside, so a new one replaces it. The pages do not say which wins when the
-        // kept value is free to enter in the cycle that a new one is taken aside, so both are tried.
+        // One value is kept aside, so a new one replaces it, also in the cycle at whose end the kept
+        // one would enter the operand
         bool kept_enters = held && !owing && !held->dropped && held->release <= c;
         if (aside) {
             if (kept_enters) {
                 m.collided = true;
-                if (m.kept_wins) entering.push_back(held);
+                if (m.kept_first) entering.push_back(held);
             }
             held = aside;
         } else if (kept_enters) {
@@ -921,17 +924,18 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
     return writes;
 }
 
-// The writes of a plan whose order the pages leave open only where both readings agree
-static std::vector<MoveWrite> decided_rule(MovePlan &m) {
+// The writes of a plan. Where a value is taken aside as the kept one would enter, the plan is
+// also worked out with the kept one entering first, only to count the sub-cases that the order
+// decides.
+static std::vector<MoveWrite> planned_writes(MovePlan &m) {
     MovePlan other = m;
     std::vector<MoveWrite> writes = channel_rule(m);
     if (!m.collided) return writes;
-    other.kept_wins = true;
+    other.kept_first = true;
     std::vector<MoveWrite> alternative = channel_rule(other);
-    bool same = writes.size() == alternative.size() &&
-                std::equal(writes.begin(), writes.end(), alternative.begin(),
-                           [](const MoveWrite &a, const MoveWrite &b) { return a.cycle == b.cycle && a.code == b.code; });
-    if (!same && m.open.empty()) m.open = "a value taken aside in the cycle that the one kept there is free to enter";
+    m.order_decides = writes.size() != alternative.size() ||
+                      !std::equal(writes.begin(), writes.end(), alternative.begin(),
+                                  [](const MoveWrite &a, const MoveWrite &b) { return a.cycle == b.cycle && a.code == b.code; });
     return writes;
 }
 
@@ -1594,15 +1598,18 @@ int main(int argc, char **argv) {
     // marked value are counted.
     const bool wrong_list = plusarg(argc, argv, "wrong_list", 0) != 0;
     struct Tally {
-        long cases = 0, writes = 0, joined = 0, safe = 0, forced = 0, wrong = 0, wrong_cases = 0, lower = 0, collided = 0;
+        long cases = 0, writes = 0, joined = 0, safe = 0, forced = 0, wrong = 0, wrong_cases = 0, lower = 0, collided = 0,
+             decided = 0;
+        std::string first_decided;
     };
     Tally move_tally, late_tally;
     Tally *tally = &move_tally;
     long move_over_marked = 0;
     std::string first_over_marked;
     auto finish = [&](MovePlan &plan, long end) {
-        std::vector<MoveWrite> want = decided_rule(plan);
+        std::vector<MoveWrite> want = planned_writes(plan);
         tally->collided += plan.collided;
+        if (plan.order_decides && !tally->decided++) tally->first_decided = plan.name;
         check.check(plan.open.empty(), "%s: %s: bench: %s", case_name, plan.name.c_str(), plan.open.c_str());
         if (tally == &move_tally && std::any_of(want.begin(), want.end(), [](const MoveWrite &w) { return w.replaces_marked; }))
             if (!move_over_marked++) first_over_marked = plan.name;
@@ -1961,15 +1968,15 @@ int main(int argc, char **argv) {
     // Channel 11 keeps core 2's term (x = d + 1) aside for its step_done in s = d + 8 or d + 14 and
     // moves to j02 of core 1 by a SELECT write in r = d to d + 5. Core 1's out_done is in p = r + 1
     // or r + 3 and its term comes in its own tail, from p + 1 to s + 3, with its step_done then or 3
-    // cycles later. That term replaces the kept one, so with step_fault on core 1 it is dropped and
-    // the operand keeps hist_kept. With out_fault on core 1 it is not taken at all, and the kept one
-    // enters after s. Core 1's out_done in d + 60 writes what the channel holds.
+    // cycles later. That term replaces the kept one, also when it comes in s + 1 and the kept one
+    // would enter at the end of s + 2, so with step_fault on core 1 it is dropped and the operand
+    // keeps hist_kept. With out_fault on core 1 it is not taken at all, and the kept one enters after
+    // s. Core 1's out_done in d + 60 writes what the channel holds.
     const uint32_t moved_select = new_core << 6 | 34;
     const char *moved_faults[] = {"no fault", "step_fault", "out_fault"};
     const char *moved_places[] = {"p+1", "s-1", "s", "s+1", "s+3"};
     const long after_s[] = {0, -1, 0, 1, 3};
-    long late_moved = 0, late_moved_open = 0;
-    std::string first_moved_open;
+    long late_moved = 0;
     target_select = moved_select;
     for (int crowded = 1; crowded >= 0; crowded--) {
         set_lower(crowded ? lower_old : lower_idle);
@@ -2015,18 +2022,14 @@ int main(int argc, char **argv) {
                                         kept_write(plan.lower, d, d - 2, false, plan.settle);
                                     }
 
-                                MovePlan trial = plan;
-                                decided_rule(trial);
-                                if (!trial.open.empty()) {
-                                    if (!late_moved_open++) first_moved_open = plan.name + " (" + trial.open + ")";
-                                    continue;
-                                }
                                 std::vector<Seen> mine = finish(plan, later + 20);
                                 late_moved++;
                                 if (kept_for == 8 && rd == 2 && pr == 1 && place == 1 && tail_for == 3 && !crowded)
                                     hist_lines.push_back(plan.name + ":" + write_list(mine, d));
                             }
     }
+    check.check(late_tally.decided > 0,
+                "late_hist: bench: no moved-term sub-case whose writes depend on the taken-aside value replacing the kept one");
 
     // A y of a step that faults at step_done alone (stale_y in d - 1 or d) is marked for the writes
     // asked for after the step_done. One asked for up to s keeps the y's code, whichever core's
@@ -2081,8 +2084,8 @@ int main(int argc, char **argv) {
 
                                 // An out_done while a forced safe write is owed is left open by the pages
                                 MovePlan trial = plan;
-                                decided_rule(trial);
-                                if (!trial.open.empty()) {
+                                channel_rule(trial);
+                                if (trial.open == FORCED_OPEN) {
                                     late_left_out++;
                                     continue;
                                 }
@@ -2334,9 +2337,9 @@ int main(int argc, char **argv) {
     printf("dac_tb: move, %ld sub-cases where a value replaces a marked one in the tap cycle of the out_done, the "
            "first: %s\n",
            move_over_marked, first_over_marked.c_str());
-    printf("dac_tb: move, %ld sub-cases where a value is taken aside as the kept one is free to enter, both orders "
-           "giving the same writes\n",
-           move_tally.collided);
+    printf("dac_tb: move, %ld sub-cases where a value taken aside replaces the kept one in the cycle that it would "
+           "enter, %ld of them with other writes had the kept one entered first\n",
+           move_tally.collided, move_tally.decided);
     for (const std::string &line : reported_lines) printf("dac_tb: move, %s\n", line.c_str());
     printf("dac_tb: late_hist, %ld sub-cases (%ld reported, %ld history terms, %ld moved terms, %ld values up to "
            "out_done), %ld writes of the channel checked (%ld safe, %ld forced, %ld joined), %ld wrong in %ld sub-cases, "
@@ -2345,9 +2348,9 @@ int main(int argc, char **argv) {
            late_tally.cases, late_reported, late_terms, late_moved, late_values, late_tally.writes, late_tally.safe,
            late_tally.forced, late_tally.joined, late_tally.wrong, late_tally.wrong_cases, late_tally.lower,
            late_left_out);
-    printf("dac_tb: late_hist, %ld moved-term sub-cases where a value is taken aside as the kept one is free to enter, "
-           "both orders giving the same writes, and %ld left out where they differ, the first: %s\n",
-           late_tally.collided, late_moved_open, late_moved_open ? first_moved_open.c_str() : "none");
+    printf("dac_tb: late_hist, %ld moved-term sub-cases where a value taken aside replaces the kept one in the cycle "
+           "that it would enter, %ld of them with other writes had the kept one entered first, the first: %s\n",
+           late_tally.collided, late_tally.decided, late_tally.decided ? late_tally.first_decided.c_str() : "none");
     for (const std::string &line : hist_lines) printf("dac_tb: late_hist, %s\n", line.c_str());
     if (!bench.first_code_error.empty()) printf("dac_tb: first code error: %s\n", bench.first_code_error.c_str());
     std::string latencies;
