@@ -1312,8 +1312,8 @@ also checks every code and write cycle as above.
        three cycles after core 2's ``step_done``, with no fault,
        ``step_fault`` or ``out_fault`` on core 1. A ``y`` of a step that
        faults at ``step_done``, written with the core kept or after a move to
-       core 1. In all 4,465 sub-cases (632 with a moved term)
-     - every write of the channel at its exact cycle and code (17,249), and
+       core 1. In all 4,505 sub-cases (672 with a moved term)
+     - every write of the channel at its exact cycle and code (17,433), and
        channels 9 and 10 by the bus rule. Channel 6 writes 11000, the kept
        ``j``, after the resume. A moved term with ``step_fault`` on core 1
        leaves the ``j`` kept before in the operand, and with ``out_fault`` the
@@ -1325,13 +1325,16 @@ also checks every code and write cycle as above.
        zero and code 0
 
 In the ``late_hist`` case, a term that core 1 presents in ``s + 1`` is taken
-aside in the cycle at whose end core 2's term would enter the operand. The
-system page does not say which of the two wins. The harness works out such a
-sub-case both ways and checks it when both give the same writes, which 40 do.
-It leaves out the 40 where they differ. All of these have ``step_fault`` on
-core 1, and their last write carries core 2's term (5475) if that term enters
-and the ``j`` kept before (3725) if the new term replaces it. The RTL writes
-3725.
+aside in the cycle at whose end core 2's term would enter the operand. As the
+system page says, the new term replaces the kept one also in that cycle, and
+the harness expects exactly that. Of the 672 moved-term sub-cases, 80 meet in
+that cycle, and each is checked like every other sub-case. In 40 of them, all
+with ``step_fault`` on core 1, the order decides the last write. The new term
+is dropped with its step, so the channel writes the ``j`` kept before (3725)
+in ``d + 62``, where core 2's term (5475) would be written had it entered
+first. The harness works these sub-cases out in that other order as well,
+only to count them, and the run fails if none is left whose writes depend on
+the order.
 
 A settings write goes out in cycle ``a`` of the register bus and reaches the
 block's settings in ``a + 1``. The owed write must carry the new code when
