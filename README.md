@@ -124,8 +124,8 @@ Each figure names the record and commit it comes from.
 | Capture block, solver side out of context | met | 135.2 to 142.8 MHz on four seeds against 125 | `runs/capture-ooc.md`, 0870c2d |
 | SDRAM pins in I/O-cell registers | met | all 57 pins, checked in the packed netlist | `make test-capture-io`, 0870c2d |
 | Unit testbenches (FIFO, Ethernet, capture, DAC, MDIO) | met | all pass, planted faults caught | `runs/tb-units.md`, `runs/system-rework.md` |
-| DAC path latency `T_dac` | met | 9 cycles with a code pipeline per channel; worst write edge 8.5 after `out_done` with the twelve channels on one core's last outputs; every code and write cycle of 9,025,783 checks at five streams equal to the rule; 14 DAC plants caught | `make tbu-dac tbu-dac-s2 tbu-plant`, `runs/dac-fault-move.md`, 2caa324 |
-| No value of a faulted step at the DAC pins | met | a channel moved to another core around or long after a fault at `out_done`: 6,010 sub-cases, 21,088 writes of the moved channel at their exact cycles and codes, none of 33,072 writes carrying a faulted code; the tail of a faulted step is not taken; three plants caught | `make tbu-dac tbu-dac-s2` (`move`), `runs/dac-fault-move.md`, 2caa324 |
+| DAC path latency `T_dac` | met | 9 cycles with a code pipeline per channel; worst write edge 8.5 after `out_done` with the twelve channels on one core's last outputs; every code and write cycle of 12,846,864 checks at five streams (12,848,658 at two) equal to the rule; 17 DAC plants caught | `make tbu-dac tbu-dac-s2 tbu-plant`, `runs/dac-late-hist.md`, 0080b33 |
+| No value of a faulted step at the DAC pins | met | a channel moved to another core around or long after a fault at `out_done`: 6,010 sub-cases, 21,088 writes of the moved channel at their exact cycles and codes, none of 33,072 writes carrying a faulted code; faults at `step_done` with history terms, moved terms and earlier values, then a resume: 4,505 sub-cases, 17,433 writes at their exact cycles and codes; six plants caught; at the top level the first write of a `j00` channel after a late fault and a resume equals the model | `make tbu-dac tbu-dac-s2` (`move`, `late_hist`), `make test-tb-top-relock` (`late_history`), `runs/dac-fault-move.md`, `runs/dac-late-hist.md`, 0080b33 |
 | PLL A lock loss | met | trips in 124 ns, last DAC at its safe code in 304 ns, reset held 1,027 osc cycles after lock | `runs/tb-top.md`, 62bad0b |
 | PLL A lock loss and resume with the scheduled core | met | every abandoned step is the one in flight, DAC codes equal to the model after the resume | `make test-tb-top-resume`, `runs/core-third.md` |
 | Relock as a device reset, late faults (design review C5, C6) | met | a resume retried across a PLL A loss is refused with the boot count advanced, a resume after a solver clock loss is refused until a CRC scan is read; a parity error and overflows in a history row put the core's DACs at their safe codes in 784 to 805 ns with the stored state unchanged; message model 4,398,399 states, two failing variants; after a fault at `step_done` and a resume, a channel on `j00` writes the kept `j00` (8270, where the faulted step's gives 8246) | `make test-tb-top-relock`, `make model`, `runs/relock-c5-c6.md`, 6dfcf00; `late_history`, `runs/dac-late-hist.md`, 62b6ebc |

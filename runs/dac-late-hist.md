@@ -92,6 +92,37 @@ s5/seed1.log: ERROR: Max frequency for clock 'clk': 116.29 MHz (FAIL at 125.00 M
 
 ## Tests
 
+The DAC unit bench, written from the system page, has a `late_hist` case:
+the reported input, history terms presented from `o` to `s` with `step_done`
+0 to 14 cycles after `out_done`, with and without `step_fault` or
+`out_fault`, the channel's own write owed or gone, and the term presented
+again after the resume or not; moved terms (a channel moved while a term
+waits aside, the new core presenting in its own tail); and values presented
+up to `out_done` with the channel kept or moved. Its reference, and that of
+the random steps and directed stages, follow the new rule. With the DAC
+files of 36b50bf (bench of fed459c):
+
+```
+dac_tb: late_hist, 4465 sub-cases (...), 17249 writes of the channel checked (2773 safe, 1069 forced, 1148 joined), 1799 wrong in 1315 sub-cases, ...
+dac_tb: late_hist, reported input, x = d+1, s = d+3, resume out_done d+40: 9500 in d-10 11000 in d+2 555 in d+5 5000 in d+42 12500 in d+72
+dac_tb: FAIL (12809550 checks, 2051 errors)
+```
+
+At 0080b33, `make tbu-dac tbu-dac-s2`:
+
+```
+dac_tb: late_hist, 4505 sub-cases (3 reported, 918 history terms, 672 moved terms, 2912 values up to out_done), 17433 writes of the channel checked (2813 safe, 1109 forced, 1164 joined), 0 wrong in 0 sub-cases, ...
+dac_tb: PASS (12846864 checks, 0 errors)
+dac_tb: PASS (12848658 checks, 0 errors)
+```
+
+Three new plants are caught: `dac_held_wait` (a tail value enters before its
+`step_done`), `dac_stale_mark` (no mark at `step_done`) and `dac_tail_gate`
+(the faulted tail taken). `dac_tail_drop` now targets the drop at
+`step_done`, and `dac_zero_operand` and `dac_stale_mark` follow lines that the
+timing changes rewrote. All 17 DAC plants are caught, none of their symptoms
+appears in the unplanted runs.
+
 The top-level bench has a `late_history` test (system page figures of the
 report: channel 5 on `w0`, channel 6 on `j00` of core 0, a parity fault at
 `step_done`, a clear and a resume). With the DAC files of 36b50bf:
@@ -103,7 +134,7 @@ ERROR: DAC channel 6 wrote the j00 of the faulted step after the resume: code 82
 top_tb late_history: FAIL (2 errors, 5433 steps, sdram 0 violations)
 ```
 
-At 881b7ab, `make test-tb-top-relock`:
+At 881b7ab, `make test-tb-top-relock` (passed again at 62b6ebc, and in CI at 4b25ada):
 
 ```
 first write of channel 6 after the resume, 1221 ns after the run command: code 8270, model 8270 (kept j00 8270, faulted step's j00 8246)
