@@ -154,7 +154,11 @@ A halt whose bus write is acted on in the cycle of `step_done` stops the core
 a step late, so the test places its `CTRL` writes mid-step. A channel on a
 history term that has seen no value since a load writes the code of a zero
 operand, as the system page says, where the model writes `J_INIT`; the test
-sets `J_INIT` to zero. Both are in the README's known issues.
+sets `J_INIT` to zero. Both are in the README's known issues, as is the limit of one value kept
+aside: a channel moved while the old core's history term waits, whose new
+core then faults at `step_done` with its own term taken aside, writes the
+value from before the old core's term (the system page states this, and
+`late_hist` checks it).
 
 Not run: a full-size route of this RTL; the layout of record is still the one
 of 6633f0c.
