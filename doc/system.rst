@@ -380,9 +380,8 @@ and the core halts, so no stream value will come for its channels. Each
 channel that selects the core then owes a forced safe write, unless its last
 write was a safe write. A result write that equals the safe code does not
 count. The forced write never comes before the channel's own write of the
-step, and it takes only cycles in which no result
-or ``out_done`` write of its bus is ready, so the step's codes keep their
-cycles. The forced writes of a bus go one a cycle in channel order from cycle
+step, and it takes only cycles in which no result or ``out_done`` write of its
+bus is ready, so the step's codes keep their cycles. The forced writes of a bus go one a cycle in channel order from cycle
 ``s + 2``, with ``step_done`` at the core port in cycle ``s``. When no other
 write of the bus is owed after cycle ``L``, the ``k``-th forced write of the
 bus is in the I/O register by cycle ``max(s + 2, L + 1) + k - 1``, so a bus
