@@ -23,8 +23,8 @@ The whole-design synthesis inside `pack-check` (about 7 to 13 minutes) and
 the core bench on the synthesized core, `test-tb-netlist-sched` (about 4 to
 11 minutes), each run on a worker of their own, and the other checks follow
 one after another on a third. A run of `.ci/run` from a clean clone of
-92a00d3 with an empty HOME took 22 minutes 39 seconds, with 35 checks passed
-and the two listed failures, while four full-size routes shared the machine.
+4e135ec with an empty HOME took 21 minutes 18 seconds, with 35 checks passed
+and the two listed failures.
 
 | Command | What it does |
 |---|---|
