@@ -25,6 +25,7 @@ module kh_sched_core
     output logic [4:0] res_valid,
     output logic [5:0] res_index [5],
     output word_t res_value [5],
+    output logic res_load,
     output logic out_done,
     output logic out_fault,
     output logic step_done,
@@ -72,6 +73,7 @@ module kh_sched_core
             res_value[s] <= {noise[43:0]} ^ {noise[63:20]} ^ 44'(s);
         end
 
+    assign res_load = 1'b0;
     assign out_fault = noise[50] && noise[51] && noise[52];
     assign step_fault = out_fault;
     assign fault_code = noise[47:40];

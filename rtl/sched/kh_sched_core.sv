@@ -29,6 +29,7 @@ module kh_sched_core
     output logic [4:0] res_valid,
     output logic [5:0] res_index [5],
     output word_t res_value [5],
+    output logic res_load,
     output logic out_done,
     output logic out_fault,
     output logic step_done,
@@ -415,6 +416,19 @@ module kh_sched_core
         load_dest = load_index[5] ? {3'b101, load_index[2:0]} : load_index;
         load_value = init_mem[init_addr];
         if (load_index[5] && (load_index[2] || 3'(load_index[1:0]) >= use_m)) load_value = '0;
+    end
+
+    // The load presents every j and w it writes on stream 1, a cycle after
+    // the write, so that the DAC channels, trips and capture see the loaded
+    // state as they would see a step's results
+    logic load_shown;
+    logic [5:0] load_shown_index;
+    word_t load_shown_value;
+
+    always_ff @(posedge clk) begin
+        load_shown <= load_write && !rst_ctl && !(load_index[5] && load_index[2]);
+        load_shown_index <= load_index[5] ? {4'b0100, load_index[1:0]} : {1'b1, load_index[4:0]};
+        load_shown_value <= load_value;
     end
 
     // Refresh of the state store
@@ -1472,14 +1486,18 @@ module kh_sched_core
         res_valid[0] <= y_write;
         res_index[0] <= {2'b00, y_index};
         res_value[0] <= nr_value;
-        res_valid[1] <= in_step && (w_result || queue_pop);
-        res_index[1] <= w_result ? lr_index : queue_head[49:44];
-        res_value[1] <= w_result ? l_out_value : queue_head[43:0];
+        res_valid[1] <= in_step && (w_result || queue_pop) || load_shown;
+        res_index[1] <= load_shown ? load_shown_index : w_result ? lr_index : queue_head[49:44];
+        res_value[1] <= load_shown ? load_shown_value : w_result ? l_out_value : queue_head[43:0];
+        res_load <= load_shown;
         for (int s = 2; s < 5; s++) begin
             res_index[s] <= '0;
             res_value[s] <= '0;
         end
-        if (rst_ctl) res_valid <= '0;
+        if (rst_ctl) begin
+            res_valid <= '0;
+            res_load <= 1'b0;
+        end
     end
 
     // CRC scan of tables and configuration

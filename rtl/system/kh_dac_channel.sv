@@ -35,6 +35,7 @@ module kh_dac_channel #(
     input  logic [CORES*STREAMS-1:0]       res_valid,
     input  logic [CORES*STREAMS-1:0][5:0]  res_index,
     input  logic [CORES*STREAMS-1:0][25:0] tap_operand,
+    input  logic [CORES-1:0]               res_load,
     input  logic [CORES-1:0]               tap_out_done,
     input  logic [CORES-1:0]               tap_out_faulted,
     input  logic [CORES-1:0]               tap_step_done,
@@ -62,12 +63,14 @@ module kh_dac_channel #(
     if (rst) capture <= 1'b0;
     else capture <= |match;
 
-  // The core of the captured value, one-hot as selected in its compare cycle
+  // The core of the captured value, one-hot as selected in its compare cycle.
+  // A value of a load belongs to no step, so it has no core here and no fault
+  // of a later step marks it.
   logic [CORES-1:0] stream_core;
 
   always_ff @(posedge clk) begin
     stream <= match;
-    for (int c = 0; c < CORES; c++) stream_core[c] <= select[7:6] == 2'(c);
+    for (int c = 0; c < CORES; c++) stream_core[c] <= select[7:6] == 2'(c) && !res_load[c];
   end
 
   // Step phases at the tap, for every core: from out_done up to step_done the

@@ -174,7 +174,7 @@ module kinglet_top (
   logic [CORES-1:0][STREAMS-1:0]       res_valid;
   logic [CORES-1:0][STREAMS-1:0][5:0]  res_index;
   logic [CORES-1:0][STREAMS-1:0][43:0] res_value;
-  logic [CORES-1:0] out_done, out_fault, step_done, step_fault, core_running, core_fault;
+  logic [CORES-1:0] out_done, out_fault, step_done, step_fault, core_running, core_fault, res_load;
   logic [CORES-1:0][7:0] core_fault_code;
 
   // The scheduled core presents y on stream 0 and w and j on stream 1, and
@@ -207,7 +207,7 @@ module kinglet_top (
         .step_start(core_step_start), .gate_in(gate_iob), .halt_all(core_halt),
         .bus_req(s_req[3 + c]), .bus_we(s_we[3 + c]), .bus_addr(s_addr[3 + c]), .bus_wdata(s_wdata[3 + c]),
         .bus_ack(s_ack[3 + c]), .bus_rdata(s_rdata[3 + c]), .bus_err(s_err[3 + c]),
-        .res_valid(valid), .res_index(index), .res_value(value),
+        .res_valid(valid), .res_index(index), .res_value(value), .res_load(res_load[c]),
         .out_done(out_done[c]), .out_fault(out_fault[c]),
         .step_done(step_done[c]), .step_fault(step_fault[c]), .fault_code(core_fault_code[c]),
         .running(core_running[c]), .faulted(core_fault[c])
@@ -230,7 +230,7 @@ module kinglet_top (
       .clk(clk_solver), .rst_ctl(rst_solver_ctl), .rst_cfg(rst_solver_cfg),
       .bus_req(s_req[1]), .bus_we(s_we[1]), .bus_addr(s_addr[1]), .bus_wdata(s_wdata[1]),
       .bus_ack(s_ack[1]), .bus_rdata(s_rdata[1]), .bus_err(s_err[1]),
-      .res_valid(res_valid), .res_index(res_index), .res_value(res_value),
+      .res_valid(res_valid), .res_index(res_index), .res_value(res_value), .res_load(res_load),
       .out_done(out_done), .out_fault(out_fault), .step_done(step_done), .step_fault(step_fault),
       .core_fault(core_fault), .safe_state(safe_state),
       .dac_data(solver_dac_data), .dac_write(solver_dac_write),

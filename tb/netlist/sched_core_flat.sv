@@ -18,6 +18,7 @@ module kh_sched_core_flat
     output logic [4:0] res_valid,
     output logic [5*6-1:0] res_index_flat,
     output logic [5*44-1:0] res_value_flat,
+    output logic res_load,
     output logic out_done,
     output logic out_fault,
     output logic step_done,

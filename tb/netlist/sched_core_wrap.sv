@@ -18,6 +18,7 @@ module kh_sched_core
     output logic [4:0] res_valid,
     output logic [5:0] res_index [5],
     output word_t res_value [5],
+    output logic res_load,
     output logic out_done,
     output logic out_fault,
     output logic step_done,

@@ -14,7 +14,7 @@ module sched_smoke;
     logic [4:0] res_valid;
     logic [5:0] res_index [5];
     logic [43:0] res_value [5];
-    logic out_done, out_fault, step_done, step_fault, running, faulted;
+    logic out_done, out_fault, step_done, step_fault, running, faulted, res_load;
     logic [7:0] fault_code;
 
     kh_sched_core #(.BASE(4'h1)) dut (.*);

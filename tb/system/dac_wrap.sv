@@ -35,7 +35,7 @@ module dac_wrap #(
   kh_dac_block #(.CORES(3), .STREAMS(STREAMS)) block (
       .clk, .rst_ctl, .rst_cfg,
       .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_err,
-      .res_valid, .res_index, .res_value, .out_done, .out_fault, .step_done, .step_fault,
+      .res_valid, .res_index, .res_value, .res_load('0), .out_done, .out_fault, .step_done, .step_fault,
       .core_fault, .safe_state,
       .dac_data(block_data), .dac_write(block_write), .safe_code(), .trip
   );
