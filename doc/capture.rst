@@ -50,7 +50,8 @@ on the result streams for its (core, index) at the end of the step, converted
 with ``RNE24``. A signal of a core whose step faulted is written as the NaN
 ``0x7FC000nn`` with ``nn`` the core's fault code (``STATUS`` bits 15 to 8), and
 it keeps that NaN in later records until the core presents the signal again.
-A halted core presents nothing, so its other signals repeat their last value.
+A halted core presents nothing but the history terms and ``w`` of a load, so
+its other signals repeat their last value.
 A signal that has not been presented since the last ``SELECT`` write reads as
 zero.
 
@@ -71,7 +72,12 @@ binary32 and is written into every slot that selects it. Since at most 16
 distinct signals are selected and each is presented once per step, no step
 queues more than 16 beats, and a queue of 16 cannot overflow. If one does
 (a core presenting an index twice, say), the beat is lost and ``STATUS`` bit 5
-is set.
+is set. A load presents its signals once more, so a load that follows its
+core's last step within the same step can put two beats of a signal into one
+queue. Beats are lost only if more than eight selected signals share that
+stream and the step's own beats still wait in the pause after the seal, that
+is, if the step ends within about 40 cycles of ``step_start`` and the load
+starts a few cycles later.
 
 At ``step_start`` each queue is marked at its write pointer. Beats presented up
 to and including the ``step_start`` cycle belong to the step that ends there.

@@ -266,7 +266,9 @@ clears. The register read-back comes from a copy of each setting in block RAM.
 The operand register keeps the channel's last operand, so a write to
 ``SELECT``, ``GAIN`` or ``OFFSET`` recomputes the code from it without a new
 value. The control reset clears the operand, so a channel that has seen no
-value since then writes the code of a zero operand. The pipeline runs every
+value since then writes the code of a zero operand. A load presents the
+history terms and ``w`` that it sets, so on the first step after every load a
+channel on a history term writes the code of its ``J_INIT``. The pipeline runs every
 cycle. A change of the operand or of a setting at the end of a cycle reaches
 the code register at the end of the fourth cycle after it, and the code counts
 as final once four cycles have passed without a change.
@@ -410,6 +412,10 @@ event joins it. Every other write of the value carries the safe code, until
 the channel takes another value. For example, a channel moved to another core
 whose ``out_done`` comes in cycle ``s + 1`` or later, with no write owed,
 writes its safe code there.
+
+A value that a load presents belongs to no step. The channel takes it like
+any other value, but no fault of a later step marks it, so after a fault of
+the first step and a resume the channel still writes the loaded ``j``.
 
 Trips
 ~~~~~

@@ -211,11 +211,15 @@ presents each result of the step once, when it becomes final: ``y`` on index
 0 to 15, ``w`` on 16 to 19 and ``j`` on 32 to 63. ``out_done`` pulses when
 every ``y`` and ``w`` of the step has been presented, with ``out_fault`` high
 if the step has faulted by then. ``step_done`` pulses when the step's history
-and post-solve work is written, with ``step_fault``. A core that is halted
-presents nothing.
+and post-solve work is written, with ``step_fault``. A halted core presents
+nothing but the state that a load sets. While a load writes the state store,
+stream 1 carries every history term (index 32 to 63, in that order) and then
+every ``w`` (16 to 19, zero from ``m`` up), one a cycle and each a cycle after
+its write, with ``res_load`` high. The DAC channels, trips and capture thus see
+the loaded state before the first step, as the model does.
 
 Stream 0 carries the ``y`` rows, and stream 1 ``w`` and the history terms;
-streams 2 to 4 stay idle. ``w_c`` for ``c >= m`` is not presented.
+streams 2 to 4 stay idle. A step does not present ``w_c`` for ``c >= m``.
 History terms are presented only after ``out_done``, so a DAC channel that
 selects one sees its value from the start of the step. When ``step_start``
 arrives before the step's work is done, the running step finishes with the
