@@ -287,7 +287,7 @@ TBU_PLANT_dac_cut_SED := s/product_great ? offset_1 \& \(product_\)\{0,1\}cut_ma
 TBU_PLANT_dac_ready_UNIT := dac
 TBU_PLANT_dac_ready_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_ready_SYMPTOM := channel [0-9]*: code
-TBU_PLANT_dac_ready_SED := s/wire ready = !change \&\& recent == 3'b000;/wire ready = 1'b1 || (!change \&\& recent == 3'b000);/
+TBU_PLANT_dac_ready_SED := s/wire ready = quiet \&\& .*;/wire ready = 1'b1;/
 
 TBU_PLANT_dac_written_UNIT := dac
 TBU_PLANT_dac_written_FILE := $(DAC_RTL_DIR)/kh_dac_block.sv
@@ -303,7 +303,7 @@ TBU_PLANT_dac_any_done_ARGS := +steps=0
 TBU_PLANT_dac_settings_ready_UNIT := dac
 TBU_PLANT_dac_settings_ready_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_settings_ready_SYMPTOM := settings write: channel [0-9]*: code
-TBU_PLANT_dac_settings_ready_SED := s/assign change = take || move || settings_change || settings_reset;/assign change = take || move || settings_reset;/
+TBU_PLANT_dac_settings_ready_SED := s/ || settings_change || settings_reset;/ || settings_reset;/;s/quiet \&\& !settings_change \&\& /quiet \&\& /
 TBU_PLANT_dac_settings_ready_ARGS := +steps=0
 
 TBU_PLANT_dac_out_fault_UNIT := dac
@@ -345,7 +345,7 @@ TBU_PLANT_dac_mark_now_ARGS := +steps=0 +wrong_list=1
 TBU_PLANT_dac_held_wait_UNIT := dac
 TBU_PLANT_dac_held_wait_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_held_wait_SYMPTOM := late_hist, reported input, x = d+1, s = d+3, resume out_done d+40: .* 555 in d+42
-TBU_PLANT_dac_held_wait_SED := s/wire held_waits   = held_tail \&\& held_open != '0;/wire held_waits   = 1'b0;/
+TBU_PLANT_dac_held_wait_SED := s/held_waits    <= held_tail_next \&\& .*;/held_waits    <= 1'b0;/
 TBU_PLANT_dac_held_wait_ARGS := +steps=0
 
 TBU_PLANT_dac_stale_mark_UNIT := dac
@@ -357,7 +357,7 @@ TBU_PLANT_dac_stale_mark_ARGS := +steps=0
 TBU_PLANT_dac_tail_gate_UNIT := dac
 TBU_PLANT_dac_tail_gate_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_tail_gate_SYMPTOM := late_hist, wrong: term kept for s = d+8, r = d+2, core 1 out_done r+1 with out_fault, its term at s-1, [^:]*: .* 3725 in d+62, expected .* 5475 in d+62
-TBU_PLANT_dac_tail_gate_SED := s/  wire capture_ok   = capture \&\& !stream_dropped;/  wire capture_ok   = capture;/
+TBU_PLANT_dac_tail_gate_SED := s/else capture_ok <= |match \&\& !dropped_next;/else capture_ok <= |match;/
 TBU_PLANT_dac_tail_gate_ARGS := +steps=0 +wrong_list=1
 
 define tbu_plant_rule

@@ -53,15 +53,10 @@ module kh_dac_channel #(
 
   // Index compare, registered beside the tap
   logic [N-1:0] match, stream;
-  logic         capture;
 
   always_comb
     for (int i = 0; i < N; i++)
       match[i] = res_valid[i] && select[7:6] == 2'(i / STREAMS) && res_index[i] == select[5:0];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) capture <= 1'b0;
-    else capture <= |match;
 
   // The core of the captured value, one-hot as selected in its compare cycle.
   // A value of a load belongs to no step, so it has no core here and no fault
@@ -78,7 +73,7 @@ module kh_dac_channel #(
   // they are not taken at all. Each capture takes the phase of its core from
   // the compare cycle, one cycle ahead.
   logic [CORES-1:0] tail, tail_next, tail_fault, tail_fault_next;
-  logic             stream_tail, stream_dropped;
+  logic             stream_tail, dropped_next, capture_ok;
 
   assign tail_next       = (tail | tap_out_done) & ~tap_step_done;
   assign tail_fault_next = (tail_fault | tap_out_faulted) & ~tap_step_done;
@@ -92,15 +87,22 @@ module kh_dac_channel #(
       tail_fault <= tail_fault_next;
     end
 
-  always_ff @(posedge clk) begin
-    stream_tail    <= 1'b0;
-    stream_dropped <= 1'b0;
+  always_comb begin
+    dropped_next = 1'b0;
     for (int c = 0; c < CORES; c++)
-      if (select[7:6] == 2'(c)) begin
-        stream_tail    <= tail_next[c];
-        stream_dropped <= tail_fault_next[c];
-      end
+      if (select[7:6] == 2'(c)) dropped_next = tail_fault_next[c];
   end
+
+  always_ff @(posedge clk) begin
+    stream_tail <= 1'b0;
+    for (int c = 0; c < CORES; c++)
+      if (select[7:6] == 2'(c)) stream_tail <= tail_next[c];
+  end
+
+  // A capture that is kept, decided in the compare cycle
+  always_ff @(posedge clk or posedge rst)
+    if (rst) capture_ok <= 1'b0;
+    else capture_ok <= |match && !dropped_next;
 
   // The select is kept as two halves, so that the choice of the operand below
   // joins them in one LUT level instead of adding a level behind the select
@@ -121,15 +123,16 @@ module kh_dac_channel #(
   // Operand. A capture while the step's write is owed belongs to the next step
   // and is held until the write has gone. A capture in the tail of a step is
   // held until its step_done and dropped if that step faults.
-  logic        owed, owed_kept, granted, granted_late, pending, held_valid, held_tail;
+  logic        owed, owed_kept, granted, granted_late, pending, held_valid, held_tail, held_waits;
   logic [25:0] operand, held, operand_next;
   logic [CORES-1:0] held_open;
 
-  wire capture_ok   = capture && !stream_dropped;
   wire late_capture = capture_ok && (owed || stream_tail);
   wire take         = capture_ok && !owed && !stream_tail;
-  wire held_waits   = held_tail && held_open != '0;
   wire move         = held_valid && !owed && !capture_ok && !held_waits;
+
+  // A value that enters the operand now unless a write is owed
+  wire arrive = capture_ok && !stream_tail || held_valid && !capture_ok && !held_waits;
 
   assign operand_next = take ? captured : move ? held : operand;
 
@@ -167,6 +170,7 @@ module kh_dac_channel #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       held_tail     <= 1'b0;
+      held_waits    <= 1'b0;
       operand_open  <= '0;
       operand_bad   <= 1'b0;
       operand_stale <= 1'b0;
@@ -176,6 +180,7 @@ module kh_dac_channel #(
       held_bad      <= 1'b0;
     end else begin
       held_tail     <= held_tail_next;
+      held_waits    <= held_tail_next && (held_open_next & ~tap_step_done) != '0;
       operand_open  <= operand_open_next & ~tap_step_done;
       operand_bad   <= operand_bad_new;
       operand_stale <= operand_stale_new;
@@ -232,16 +237,21 @@ module kh_dac_channel #(
   // A change of the operand or the settings at the end of a cycle reaches the
   // code register at the end of the fourth cycle after it, so the code is final
   // for a write granted four cycles after the last change
-  logic       change;
-  logic [2:0] recent;
+  logic       change, quiet;
+  logic [1:0] recent;
 
-  assign change = take || move || settings_change || settings_reset;
+  assign change = arrive && !owed || settings_change || settings_reset;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) recent <= '1;
-    else recent <= {recent[1:0], change};
+    if (rst) begin
+      recent <= '1;
+      quiet  <= 1'b0;
+    end else begin
+      recent <= {recent[0], change};
+      quiet  <= recent == 2'b00 && !change;
+    end
 
-  wire ready = !change && recent == 3'b000;
+  wire ready = quiet && !settings_change && !settings_reset && (!arrive || owed);
 
   // Core events
   wire [1:0] core   = select[7:6];
