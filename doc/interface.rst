@@ -502,6 +502,9 @@ targets.
        and faults), and otherwise the code of the value the channel holds, which
        is the old signal's. The new core's step then has no write of its own,
        and a forced safe write of the old core that has not gone is dropped.
+       An ``out_done`` of the new core at its port in cycle ``o`` also drops
+       a forced safe write of the old core that is not in the I/O register by
+       cycle ``o + 1``.
        The new core's first write of its own carries the old signal's last
        value, or the safe code if that value is marked, unless the new core
        presents the signal in cycle ``r + 2`` or later. Every boundary holds

@@ -378,7 +378,8 @@ or the step's code, and a ``SAFE_CODE`` change may or may not be written.
 A fault at ``step_done`` (``step_fault``) is found after the codes have left,
 and the core halts, so no stream value will come for its channels. Each
 channel that selects the core then owes a forced safe write, unless its last
-write was a safe write. A result write that equals the safe code does not
+write was a safe write, which a move to another core can drop (interface
+page, Requests that meet). A result write that equals the safe code does not
 count. The forced write never comes before the channel's own write of the
 step, and it takes only cycles in which no result or ``out_done`` write of its
 bus is ready, so the step's codes keep their cycles. The forced writes of a bus go one a cycle in channel order from cycle
