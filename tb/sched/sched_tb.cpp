@@ -32,6 +32,11 @@ static const int UCODE_WORDS = 128, UCODE_REGS = 9, PROLOGUE_BASE = 96;
 static int STEP = 90;
 // L_n and L_l of the core table, plus the cycle to the stream
 static const int N_PRESENTED = 8 + 1, L_PRESENTED = 9 + 1;
+// A load writes 40 state-store entries, one a cycle, and presents 36 of them
+static const int LOAD_ENTRIES = 40, LOAD_SHOWN = 36, LOAD_SHOWN_LIMIT = LOAD_ENTRIES + 8;
+
+// Stream index of the n-th load value: history terms 0 to 31, then w_0 to w_3
+static int load_order(int n) { return n < 32 ? 32 + n : 16 + n - 32; }
 
 static bool in_range(uint32_t offset, uint32_t base, uint32_t size) { return offset >= base && offset < base + size; }
 static bool is_source(uint32_t offset) { return in_range(offset, REG_SOURCE, 0x100); }
@@ -154,6 +159,21 @@ public:
     kh::Core model_before;
     long abandoned = 0;
     std::map<int, uint64_t> presented;
+
+    // Load values seen while the load's CTRL write waits for its acknowledge
+    // are held until the model has taken the write
+    struct Shown {
+        uint64_t at;
+        int index;
+        uint64_t value;
+    };
+    bool load_in_flight = false, load_owed = false;
+    std::vector<Shown> load_held;
+    uint64_t load_want[LOAD_SHOWN] = {};
+    int load_count = 0;
+    uint64_t load_request = 0, load_last = 0;
+    long loads_accepted = 0, loads_presented = 0, loads_refused = 0, loads_cut = 0, load_values_compared = 0;
+    int load_delay_min = 1 << 30, load_delay_max = -1;
 
     // After a load and a run in one write, a step_start before hold_low is never computed, one
     // from hold_high on always is, and one in between is settled by whether the core answers it
@@ -322,12 +342,35 @@ public:
     }
 
     void monitor() {
-        if (undecided && ((top->res_valid & 3) || top->out_done || top->step_done)) settle(true);
+        bool load_value = top->res_load;
+        bool step_value = (top->res_valid & 1) || ((top->res_valid & 2) && !load_value);
+        if (undecided && (step_value || top->out_done || top->step_done)) settle(true);
         for (int s = 2; s < 5; s++)
             if ((top->res_valid >> s) & 1) error("stream %d carries index %d, streams 2 to 4 must stay idle", s, top->res_index[s]);
 
+        // Load values. Any still held once the write is done belong to no load the model took.
+        if (!load_in_flight) {
+            for (const Shown &shown : load_held) take_load_value(shown);
+            load_held.clear();
+        }
+        if (load_value) {
+            if (!((top->res_valid >> 1) & 1)) error("res_load high while stream 1 is idle");
+            else if (step_open) error("res_load high inside a step, index %d", top->res_index[1]);
+            else {
+                Shown shown = {cycle, int(top->res_index[1]), uint64_t(top->res_value[1])};
+                if (load_in_flight) load_held.push_back(shown);
+                else take_load_value(shown);
+            }
+            if (top->res_valid & 1) error("stream 0 carries index %d beside a load value", top->res_index[0]);
+        }
+        if (load_owed && cycle > load_request + LOAD_SHOWN_LIMIT) {
+            error("load presented %d of %d values within %d cycles of its request", load_count, LOAD_SHOWN, LOAD_SHOWN_LIMIT);
+            load_owed = false;
+        }
+
         for (int s = 0; s < 2; s++) {
             if (!((top->res_valid >> s) & 1)) continue;
+            if (s == 1 && load_value) continue;
             int index = top->res_index[s];
             uint64_t value = top->res_value[s];
             int at = int(cycle - step_cycle);
@@ -400,6 +443,53 @@ public:
         }
     }
 
+    void take_load_value(const Shown &shown) {
+        if (!load_owed) {
+            error("load value of index %d while no load owes one", shown.index);
+            return;
+        }
+        int n = load_count++;
+        if (n == 0) {
+            load_delay_min = std::min(load_delay_min, int(shown.at - load_request));
+            load_delay_max = std::max(load_delay_max, int(shown.at - load_request));
+        } else if (shown.at != load_last + 1) {
+            error("load value %d in cycle %llu, %llu cycles after the one before", n, (unsigned long long)shown.at,
+                  (unsigned long long)(shown.at - load_last));
+        }
+        load_last = shown.at;
+        if (shown.index != load_order(n)) {
+            error("load value %d has index %d, the load order gives %d", n, shown.index, load_order(n));
+        } else {
+            load_values_compared++;
+            if (shown.value != load_want[n])
+                error("load value of index %d is %011llx, model %011llx", shown.index, (unsigned long long)shown.value,
+                      (unsigned long long)load_want[n]);
+        }
+        if (load_count == LOAD_SHOWN) {
+            load_owed = false;
+            loads_presented++;
+        }
+    }
+
+    // The model's state just after its load is what the load must present
+    void expect_load(uint64_t request) {
+        if (load_owed) error("load accepted while %d values of the load before are owed", LOAD_SHOWN - load_count);
+        load_owed = true;
+        load_count = 0;
+        load_request = request;
+        loads_accepted++;
+        for (int n = 0; n < LOAD_SHOWN; n++) load_want[n] = model.signal(load_order(n));
+        for (const Shown &shown : load_held) take_load_value(shown);
+        load_held.clear();
+    }
+
+    // A reset may cut a load short, and the load then owes nothing more
+    void drop_load() {
+        if (load_owed) loads_cut++;
+        load_owed = false;
+        load_held.clear();
+    }
+
     void compare_values() {
         for (auto &entry : presented) {
             int index = entry.first;
@@ -423,12 +513,16 @@ public:
         a.request = cycle;
         bus = &a;
         bus_first = true;
+        bool load = write && offset == REG_CTRL && (data & CTRL_LOAD);
+        load_in_flight = load;
         for (int wait = 0; wait < limit && !a.done; wait++) tick();
+        load_in_flight = false;
         if (!a.done) {
             error("no bus_ack for %s of offset %05x", write ? "write" : "read", offset);
             bus = nullptr;
             a.error = true;
         }
+        if (load && a.error) loads_refused++;
         return a;
     }
 
@@ -436,6 +530,7 @@ public:
         bool model_error = model.write(a.offset, a.data);
         if (a.error != model_error)
             error("write %05x = %08x: bus_err %d, model %d", a.offset, a.data, a.error, model_error);
+        if (!model_error && a.offset == REG_CTRL && (a.data & CTRL_LOAD)) expect_load(a.request);
         if (!model_error) {
             if (a.offset == REG_PARITY_INJECT || a.offset == REG_CTRL) return;
             image_regs[a.offset] = a.data & defined_bits(a.offset);
@@ -468,6 +563,7 @@ public:
         top->rst_cfg = 1;
         top->halt_all = 0;
         top->bus_req = 0;
+        drop_load();
         idle(8);
         top->rst_ctl = 0;
         top->rst_cfg = 0;
@@ -492,6 +588,7 @@ public:
         }
         model.halt();
         stepping = false;
+        drop_load();
         top->rst_ctl = 1;
         idle(cycles);
         top->rst_ctl = 0;
@@ -1035,7 +1132,7 @@ static void test_collide(Bench &bench) {
 // cycles plus the prologue after the request can be computed. Every step_start from 16 cycles
 // after that, or after the acknowledge if it comes later, must be, and one in between may go
 // either way.
-static const int LOAD_ENTRIES = 40, LOAD_RUN_MARGIN = 16;
+static const int LOAD_RUN_MARGIN = 16;
 
 static void test_load_run(Bench &bench) {
     bench.run();
@@ -1660,6 +1757,17 @@ int main(int argc, char **argv) {
         printf("sched_tb: FAIL, unknown test %s\n", test.c_str());
         return 1;
     }
+
+    // The last load must have ended, and every load the model took must have been presented
+    if (bench.load_owed) bench.idle(LOAD_SHOWN_LIMIT + 1);
+    if (bench.loads_accepted == 0) bench.error("no load was accepted, so no load presentation was checked");
+    if (bench.loads_presented + bench.loads_cut != bench.loads_accepted)
+        bench.error("%ld loads accepted, %ld presented in full, %ld cut by a reset", bench.loads_accepted, bench.loads_presented,
+                    bench.loads_cut);
+    printf("  loads %ld presented of %ld accepted (%ld refused, %ld cut by a reset), %ld load values compared, "
+           "first value %d to %d cycles after the request\n",
+           bench.loads_presented, bench.loads_accepted, bench.loads_refused, bench.loads_cut, bench.load_values_compared,
+           bench.load_delay_min, bench.load_delay_max);
 
     printf("  steps %ld compared, %ld faulted (%ld early, %ld late), %ld halted, %ld values compared, %ld timed, cycles %llu\n",
            bench.steps_compared, bench.faulted_steps, bench.early_faults, bench.late_faults, bench.halted_steps,
