@@ -61,7 +61,7 @@ sched-route: $(foreach s,$(SCHED_SEEDS),$(SCHED_BUILD)/ooc/seed$(s)/routed.json)
 	    echo "seed $$s: $$(grep -E "Max frequency for clock" $(SCHED_BUILD)/ooc/seed$$s/nextpnr.log | tail -1)"; \
 	done
 
-# Smoke run on a hand-written microprogram with exact values, and three planted faults
+# Smoke run on a hand-written microprogram with exact values, and planted faults
 SCHED_SMOKE := $(SCHED_BUILD)/smoke/obj/Vsched_smoke
 .PHONY: test-sched-smoke
 TEST_TARGETS += test-sched-smoke
@@ -98,6 +98,16 @@ test-sched-smoke: $(SCHED_SMOKE)
 	$(SCHED_BUILD)/smoke/overflow_plant/obj/Vsched_smoke > $(SCHED_BUILD)/smoke/overflow_plant/run.log 2>&1 || true
 	@grep -q "RNE18 overflow of" $(SCHED_BUILD)/smoke/overflow_plant/run.log
 	@echo "test-sched-smoke: a planted RNE18 overflow formula caught by its assertion"
+	@mkdir -p $(SCHED_BUILD)/smoke/load_plant
+	sed "s/load_shown_value <= load_value;/load_shown_value <= '0;/" rtl/sched/kh_sched_core.sv \
+	    > $(SCHED_BUILD)/smoke/load_plant/kh_sched_core.sv
+	@! cmp -s rtl/sched/kh_sched_core.sv $(SCHED_BUILD)/smoke/load_plant/kh_sched_core.sv
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style --assert \
+	    --top-module sched_smoke -Mdir $(SCHED_BUILD)/smoke/load_plant/obj $(filter-out rtl/sched/kh_sched_core.sv,$(SCHED_RTL_FILES)) \
+	    $(SCHED_BUILD)/smoke/load_plant/kh_sched_core.sv tb/sched_rtl/sched_smoke.sv > $(SCHED_BUILD)/smoke/load_plant/build.log
+	$(SCHED_BUILD)/smoke/load_plant/obj/Vsched_smoke > $(SCHED_BUILD)/smoke/load_plant/run.log 2>&1 || true
+	@grep -q "FAIL first load: load value 0 is" $(SCHED_BUILD)/smoke/load_plant/run.log
+	@echo "test-sched-smoke: a load presenting zero for its values caught"
 
 # Microprogram memory against a word array, and two planted copies that must
 # fail (a write of register 0 or 1 clears the bits of register 8, a write of

@@ -280,16 +280,44 @@ module sched_smoke;
     logic [43:0] w_last, j_last;
     int out_done_at, step_done_at;
 
+    // Load values: 32 history terms, then w0 to w3, one a cycle
+    logic load_open = 1'b0;
+    int load_count;
+    longint load_last;
+    logic [43:0] load_seen [36];
+
     always @(posedge clk) begin
+        if (res_load) begin
+            if (!load_open || load_count >= 36) begin
+                $display("FAIL load value of index %0d with no load owing one", res_index[1]);
+                errors++;
+            end else begin
+                if (res_index[1] != 6'(load_count < 32 ? 32 + load_count : load_count - 16)) begin
+                    $display("FAIL load value %0d has index %0d", load_count, res_index[1]);
+                    errors++;
+                end
+                if (load_count > 0 && cycle != load_last + 1) begin
+                    $display("FAIL load value %0d %0d cycles after the one before", load_count, cycle - load_last);
+                    errors++;
+                end
+                load_seen[load_count] = res_value[1];
+                load_count++;
+                load_last = cycle;
+            end
+            if (!res_valid[1] || res_valid[0] || dut.in_step) begin
+                $display("FAIL res_load with stream 1 idle, beside a y or inside a step");
+                errors++;
+            end
+        end
         if (res_valid[0]) begin
             y_count++;
             if (res_index[0] < 16) y_seen[res_index[0]] = 1.0;
         end
-        if (res_valid[1] && res_index[1] == 6'd16) begin
+        if (res_valid[1] && !res_load && res_index[1] == 6'd16) begin
             w_count++;
             w_last = res_value[1];
         end
-        if (res_valid[1] && res_index[1] == 6'd32) begin
+        if (res_valid[1] && !res_load && res_index[1] == 6'd32) begin
             j_count++;
             j_last = res_value[1];
             if (!dut.out_sent) begin
@@ -304,6 +332,29 @@ module sched_smoke;
         if (out_done) out_done_at = int'(cycle - start_cycle);
         if (step_done) step_done_at = int'(cycle - start_cycle);
     end
+
+    // History term 0 and 9 and w0 as loaded, every other entry zero (m = 1)
+    task automatic check_load(input string name, input logic [43:0] j0, input logic [43:0] j9, input logic [43:0] w0);
+        logic [43:0] want;
+        load_open = 1'b0;
+        if (load_count != 36) begin
+            $display("FAIL %s: %0d load values", name, load_count);
+            errors++;
+        end
+        for (int n = 0; n < load_count; n++) begin
+            want = n == 0 ? j0 : n == 9 ? j9 : n == 32 ? w0 : '0;
+            if (load_seen[n] !== want) begin
+                $display("FAIL %s: load value %0d is %011h, loaded %011h", name, n, load_seen[n], want);
+                errors++;
+            end
+        end
+    endtask
+
+    task automatic start_load();
+        load_open = 1'b1;
+        load_count = 0;
+        write(20'h00000, 32'd8);
+    endtask
 
     task automatic run_step(input int period);
         @(negedge clk);
@@ -400,9 +451,10 @@ module sched_smoke;
         write(20'h00010, 32'h0000_0121);
         expect_word("STATUS after CONFIG", 20'h00004, 32'h0000_0000);
 
-        write(20'h00000, 32'd8);
+        start_load();
         write(20'h00000, 32'd1);
         repeat (40) @(negedge clk);
+        check_load("first load", value_of(3.0), '0, value_of(2.0));
 
         // Step 1
         if (plant == 11) run_step(89);
@@ -462,9 +514,10 @@ module sched_smoke;
         // An entry that no step writes reads its loaded value after the bank flips
         write(20'h00000, 32'd4);
         write_value(20'h01488, value_of(5.0));
-        write(20'h00000, 32'd8);
+        start_load();
         write(20'h00000, 32'd1);
         repeat (40) @(negedge clk);
+        check_load("second load", value_of(3.0), value_of(5.0), value_of(2.0));
         run_step(90);
         expect_value("J lane 1 term 1 after a step", 20'h01688, 5.0);
 
@@ -488,9 +541,10 @@ module sched_smoke;
         // An initial w that rounds up out of range faults the first step, early
         write(20'h00000, 32'd4);
         write_value(20'h01400, {1'b0, 8'd254, 35'h7_ffff_ffff});
-        write(20'h00000, 32'd8);
+        start_load();
         write(20'h00000, 32'd1);
         repeat (40) @(negedge clk);
+        check_load("third load", value_of(3.0), value_of(5.0), {1'b0, 8'd254, 35'h7_ffff_ffff});
         run_step(90);
         expect_word("STATUS after the overflow", 20'h00004, 32'h0000_0402);
         if (!out_fault) begin
