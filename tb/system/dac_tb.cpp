@@ -135,6 +135,7 @@ public:
     struct Beat {
         int core, stream, index;
         uint64_t value;
+        bool load = false;  // presented by a load, with res_load
     };
     std::map<long, std::vector<Beat>> beats;
     std::map<long, std::pair<uint8_t, uint8_t>> out_events, step_events;
@@ -413,6 +414,7 @@ public:
 
         // Streams, done strobes and the model at the same cycle
         uint32_t valid = 0;
+        uint8_t load = 0, plain = 0;
         auto it = beats.find(cycle);
         if (it != beats.end()) {
             for (const Beat &b : it->second) {
@@ -420,6 +422,11 @@ public:
                 check.check(!(valid >> slot & 1), "bench: two beats on stream %d of core %d in cycle %ld", b.stream, b.core,
                             cycle);
                 valid |= 1u << slot;
+                (b.load ? load : plain) |= uint8_t(1u << b.core);
+                if (b.load)
+                    check.check(b.stream == 1 && !in_tail[b.core],
+                                "bench: load value of core %d on stream %d or in the tail of a step (cycle %ld)", b.core,
+                                b.stream, cycle);
                 set_bits(dut->res_index, 6 * slot, 6, uint64_t(b.index));
                 set_bits(dut->res_value, 44 * slot, 44, b.value);
                 kept[b.core][b.index] = b.value;
@@ -441,12 +448,14 @@ public:
                             continue;
                         }
                         held[ch].valid = false;
-                        take(ch, b.value, cycle, b.core, true);
+                        take(ch, b.value, cycle, b.core, !b.load);
                     }
             }
             beats.erase(it);
         }
+        check.check(!(load & plain), "bench: a load and a step value of one core in cycle %ld", cycle);
         dut->res_valid = valid;
+        dut->res_load = load;
 
         uint8_t done = 0, fault = 0, late = 0, late_fault = 0;
         auto o = out_events.find(cycle);
@@ -744,6 +753,7 @@ struct Shown {
     long x;
     int core;
     uint32_t code;
+    bool load = false;  // presented by a load between steps, so of no step
     bool taken = false, tail = false, dropped = false, stale = false;
     long bad_from = 0;   // first write cycle for which the mark of a fault at out_done counts
     long release = 0;    // first cycle at whose end a held value may enter
@@ -775,6 +785,7 @@ struct MovePlan {
     bool collided = false;       // a value taken aside in the cycle at whose end the kept one would enter
     bool order_decides = false;  // other writes had the kept one entered first
     bool kept_first = false;     // that other order, worked out for the count alone
+    bool load_aside = false;     // a load value taken aside for an owed write
 };
 
 static const long NEVER = 1L << 40;
@@ -797,10 +808,10 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
     // after its step's out_done waits for the step_done and is dropped if the step faults there,
     // and after an out_done with out_fault it is not taken at all. One presented up to out_done is
     // marked for the writes from that out_done + 2 on a fault there, and on a fault at step_done
-    // alone for the writes asked for after the step_done.
+    // alone for the writes asked for after the step_done. A value of a load belongs to no step.
     long first = NEVER, last = -NEVER;
     for (Shown &v : m.shown) {
-        const CoreStep *s = step_of(v.core, v.x);
+        const CoreStep *s = v.load ? nullptr : step_of(v.core, v.x);
         v.step = s;
         v.tail = s && v.x > s->done;
         v.taken = v.core == (v.x <= r + 1 ? m.from : m.to) && !(v.tail && s->fault);
@@ -866,9 +877,10 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
         Shown *aside = nullptr;
         for (Shown &v : m.shown)
             if (v.x == c - 1 && v.taken) {
-                if (v.tail || owing)
+                if (v.tail || owing) {
                     aside = &v;
-                else
+                    m.load_aside |= v.load;
+                } else
                     entering.push_back(&v);
             }
 
@@ -2098,6 +2110,199 @@ int main(int argc, char **argv) {
                             if (example) hist_lines.push_back(plan.name + ":" + write_list(mine, d));
                         }
             }
+
+    // load: a load presents every j and w it writes on stream 1 of its halted core, one a cycle
+    // with res_load, entries 0 to 31 (index 32 + entry) and then w0 to w3 (index 16 + c). Channel
+    // 11 selects j00 (the first value of a load), j25, w0 or w3 (the last) of core 2. The load
+    // comes long after core 2's last step, while that step's write is owed, or after a SELECT
+    // write that moves the channel from core 1 while core 1's write is owed. Core 2's first step
+    // then ends without a fault, with out_fault or with step_fault, and presents the signal not at
+    // all, in its tail or up to its out_done. After the resume (out_done d2) the signal comes in the
+    // tail or not at all. The cycles of each sub-case are drawn from a generator of the case's
+    // own, so that the stimulus of the other cases stays as it was.
+    bench.stage = "load";
+    case_name = "load";
+    Tally load_tally;
+    tally = &load_tally;
+    std::mt19937_64 load_random(uint64_t(plusarg(argc, argv, "seed", 5)) * 7919 + 1);
+    auto draw = [&](long low, long high) { return low + long(load_random() % uint64_t(high - low + 1)); };
+    const Planned loaded = {2.375, 2475, false}, step_y = {5.625, 5725, false}, tail_j = {5.125, 5225, false},
+                  resumed_j = {4.375, 4475, false};
+    std::set<uint32_t> load_codes = {prior.code, new_good.code, bench.channels[moved].safe};
+    for (const Planned &v : {loaded, step_y, tail_j, resumed_j}) {
+        uint32_t code = Bench::code_of(kh_double_to_word(v.y), bench.channels[moved]);
+        check.check(code == v.code, "load: bench: %g gives code %u on channel %d, planned %u", v.y, code, moved, v.code);
+        check.check(load_codes.insert(code).second, "load: bench: code %u planned twice", code);
+    }
+
+    // Load order and the place of an index in it
+    auto load_index = [](int position) { return position < 32 ? 32 + position : 16 + position - 32; };
+    auto load_position = [](int index) { return index >= 32 ? index - 32 : 32 + index - 16; };
+    auto load_at = [&](MovePlan &plan, long start, int core, int index, const Planned &v) {
+        for (int position = 0; position < 36; position++) {
+            int at_index = load_index(position);
+            double y = at_index == index ? v.y : 0.5 + 0.25 * position;
+            pending.push_back({start + position, {core, 1, at_index, kh_double_to_word(y), true}});
+            if (at_index != index) continue;
+            plan.shown.push_back({start + position, core, v.code});
+            plan.shown.back().load = true;
+        }
+    };
+    auto lower_step = [&](MovePlan &plan, long done) {
+        put_step(plan, new_core, done, done + 6, false);
+        for (int j = 0; j < 2; j++) {
+            put_beat(done - 4, new_core, int(lower_new[j] & 63), lower_good[j].y);
+            kept_write(plan.lower, done, done - 4, false, plan.settle);
+        }
+    };
+    auto same_writes = [](const std::vector<MoveWrite> &a, const std::vector<MoveWrite> &b) {
+        return a.size() == b.size() && std::equal(a.begin(), a.end(), b.begin(), [](const MoveWrite &p, const MoveWrite &q) {
+                   return p.cycle == q.cycle && p.code == q.code;
+               });
+    };
+    auto resumed_write = [&](const std::vector<Seen> &mine, long resume) {
+        for (const Seen &w : mine)
+            if (w.cycle > resume) return w.code;
+        return NO_CODE;
+    };
+
+    struct LoadSignal {
+        const char *name;
+        int index;
+    };
+    const LoadSignal load_signals[] = {{"j00", 32}, {"j25", 53}, {"w0", 16}, {"w3", 19}};
+    const char *load_before[] = {"loaded after the last step", "loaded while the last step's write is owed",
+                                 "moved from core 1 and loaded"};
+    const char *load_faults[] = {"no fault", "out_fault", "step_fault"};
+    const char *load_shown[] = {"signal not presented", "signal in its tail", "signal up to out_done"};
+    long load_cases[4] = {}, load_aside[4] = {}, load_decided[4][3] = {}, load_resumed = 0, beside_cases = 0;
+    std::vector<std::string> load_lines;
+    for (int crowded = 1; crowded >= 0; crowded--) {
+        set_lower(crowded ? lower_new : lower_idle);
+        for (int sig = 0; sig < 4; sig++)
+            for (int before = 0; before < 3; before++) {
+                const LoadSignal &signal = load_signals[sig];
+                const uint32_t select = uint32_t(old_core << 6 | signal.index);
+                const int position = load_position(signal.index);
+                if (before == 1 && position > 0) continue;
+                for (int fault = 0; fault < 3; fault++)
+                    for (int shown = 0; shown < 3; shown++)
+                        for (int again = 0; again < 2; again++)
+                            for (int repeat = 0; repeat < 2; repeat++) {
+                                MovePlan plan;
+                                long preamble, x, d0;
+                                begin_on(plan, before == 2 ? new_select : select, preamble);
+
+                                // Before the load
+                                if (before < 2) {
+                                    d0 = preamble + 4;
+                                    long s0 = d0 + (before == 1 ? draw(0, 1) : draw(0, 6));
+                                    show_on(plan, before == 1 ? d0 - draw(0, 1) : d0 - 1, old_core, signal.index, prior);
+                                    put_step(plan, old_core, d0, s0, false);
+                                    if (crowded) lower_step(plan, d0);
+                                    x = before == 1 ? std::min(s0 + 1 + draw(0, 2), d0 + 3)
+                                                    : std::max(d0 + 10, s0 + 1) + position + draw(0, 10);
+                                } else {
+                                    d0 = preamble + 40;
+                                    show_on(plan, d0 - 1, new_core, int(new_select & 63), new_good);
+                                    if (crowded)
+                                        lower_step(plan, d0);
+                                    else
+                                        put_step(plan, new_core, d0, d0 + 6, false);
+                                    plan.to = old_core;
+                                    plan.moves = true;
+                                    plan.r = d0 + draw(0, 2);
+                                    target_select = select;
+                                    x = plan.r + 2 + draw(0, 3);
+                                }
+                                load_at(plan, x - position, old_core, signal.index, loaded);
+
+                                // First step, resume and one more step. Core 1's next step presents the
+                                // values of channels 9 and 10 after the step_done of its last one.
+                                long d1 = std::max({x - position + 40, x + 6, d0 + 12}) + draw(0, 15);
+                                long s1 = d1 + (shown == 1 ? draw(1, 14) : draw(0, 14));
+                                long x1 = shown == 1 ? draw(d1 + 1, s1) : d1 - draw(0, 3);
+                                if (shown) show_on(plan, x1, old_core, signal.index, shown == 1 ? tail_j : step_y);
+                                put_step(plan, old_core, d1, s1, fault == 1, fault == 2);
+                                long d2 = s1 + draw(20, 35), x2 = d2 + draw(1, 6), d3 = d2 + 30;
+                                put_step(plan, old_core, d2, d2 + 6, false);
+                                if (again) show_on(plan, x2, old_core, signal.index, resumed_j);
+                                put_step(plan, old_core, d3, d3 + 3, false);
+                                if (crowded) {
+                                    lower_step(plan, d1);
+                                    lower_step(plan, d2);
+                                }
+                                plan.anchor = d1;
+
+                                auto at = [&](long c) { return "d" + std::string(c < d1 ? "" : "+") + std::to_string(c - d1); };
+                                std::string name = std::string(signal.name) + ", " + load_before[before];
+                                if (plan.moves) name += " by r = " + at(plan.r);
+                                name += ", its value at " + at(x) + ", " + load_faults[fault] + ", s = " + at(s1) + ", " +
+                                        load_shown[shown];
+                                if (shown) name += " at " + at(x1);
+                                name += ", resume out_done " + at(d2) + (again ? ", again at " + at(x2) : ", not again");
+                                plan.name = name + (crowded ? ", bus shared" : ", alone on its bus");
+
+                                // The same stimulus with the load value counted in the step after it
+                                MovePlan as_step = plan, as_load = plan;
+                                for (Shown &v : as_step.shown) v.load = false;
+                                bool decides = !same_writes(channel_rule(as_step), channel_rule(as_load));
+
+                                std::vector<Seen> mine = finish(plan, d3 + 20);
+                                load_cases[sig]++;
+                                load_aside[sig] += plan.load_aside;
+                                load_decided[sig][fault] += decides;
+
+                                // The resume writes what the channel holds: the loaded value unless the
+                                // first step gave another
+                                uint32_t want = shown == 2 ? (fault ? plan.safe : step_y.code)
+                                              : shown == 1 && !fault ? tail_j.code : loaded.code;
+                                uint32_t wrote = resumed_write(mine, d2);
+                                check.check(wrote == want, "load: %s: channel %d: first write after the resume %u, expected %u",
+                                            plan.name.c_str(), moved, wrote, want);
+                                load_resumed += fault && want == loaded.code;
+                                if ((sig == 0 || sig == 3) && before == 0 && fault && shown == 1 && !again && !repeat && !crowded)
+                                    load_lines.push_back(plan.name + ":" + write_list(mine, d1));
+                            }
+            }
+    }
+
+    // Core 1 loads while core 2 presents the channel's y up to its out_done. The y is core 2's, so
+    // a fault of its step marks it. The load starts with the y, ends with it or has it in the middle.
+    set_lower(lower_idle);
+    for (int fault = 0; fault < 3; fault++)
+        for (long offset : {0L, 17L, 35L})
+            for (int repeat = 0; repeat < 4; repeat++) {
+                MovePlan plan;
+                long preamble;
+                begin_on(plan, old_select, preamble);
+                long d0 = preamble + 4;
+                show_on(plan, d0 - 1, old_core, int(old_select & 63), prior);
+                put_step(plan, old_core, d0, d0 + 3, false);
+                long d1 = d0 + 40 + draw(0, 10), s1 = d1 + draw(0, 14), x1 = d1 - draw(0, 3);
+                show_on(plan, x1, old_core, int(old_select & 63), step_y);
+                put_step(plan, old_core, d1, s1, fault == 1, fault == 2);
+                load_at(plan, x1 - offset, new_core, -1, loaded);
+                long d2 = s1 + draw(20, 35), d3 = d2 + 30;
+                put_step(plan, old_core, d2, d2 + 6, false);
+                put_step(plan, old_core, d3, d3 + 3, false);
+                plan.anchor = d1;
+                char name[200];
+                snprintf(name, sizeof name, "core 1 loading beside the y at d%+ld, from y-%ld, %s, s = d+%ld, resume out_done d+%ld",
+                         x1 - d1, offset, load_faults[fault], s1 - d1, d2 - d1);
+                plan.name = name;
+                std::vector<Seen> mine = finish(plan, d3 + 20);
+                uint32_t want = fault ? plan.safe : step_y.code, wrote = resumed_write(mine, d2);
+                check.check(wrote == want, "load: %s: channel %d: first write after the resume %u, expected %u",
+                            plan.name.c_str(), moved, wrote, want);
+                beside_cases++;
+            }
+
+    for (int sig = 0; sig < 4; sig++)
+        check.check(load_aside[sig] > 0 && load_decided[sig][1] > 0 && load_decided[sig][2] > 0,
+                    "load: bench: %s: %ld sub-cases with the load value taken aside, %ld and %ld whose writes tell it "
+                    "from a value of the next step with out_fault and with step_fault",
+                    load_signals[sig].name, load_aside[sig], load_decided[sig][1], load_decided[sig][2]);
     target = moved;
     target_select = new_select;
     bench.exact[moved] = false;
@@ -2352,6 +2557,25 @@ int main(int argc, char **argv) {
            "that it would enter, %ld of them with other writes had the kept one entered first, the first: %s\n",
            late_tally.collided, late_tally.decided, late_tally.decided ? late_tally.first_decided.c_str() : "none");
     for (const std::string &line : hist_lines) printf("dac_tb: late_hist, %s\n", line.c_str());
+    long load_total = beside_cases, decided_early = 0, decided_late = 0, aside_total = 0;
+    for (int sig = 0; sig < 4; sig++) {
+        load_total += load_cases[sig];
+        aside_total += load_aside[sig];
+        decided_early += load_decided[sig][1];
+        decided_late += load_decided[sig][2];
+    }
+    printf("dac_tb: load, %ld sub-cases (j00 %ld, j25 %ld, w0 %ld, w3 %ld, %ld with core 1 loading beside a step of core "
+           "2), %ld writes of the channel checked (%ld safe, %ld forced, %ld joined), %ld wrong in %ld sub-cases, %ld writes "
+           "of the other channels of its bus on their rule\n",
+           load_total, load_cases[0], load_cases[1], load_cases[2], load_cases[3], beside_cases, load_tally.writes,
+           load_tally.safe, load_tally.forced, load_tally.joined, load_tally.wrong, load_tally.wrong_cases, load_tally.lower);
+    printf("dac_tb: load, %ld sub-cases with the load value taken aside for an owed write (j00 %ld, j25 %ld, w0 %ld, w3 "
+           "%ld), %ld first writes after a faulted step that carry the loaded code, %ld sub-cases whose writes would differ "
+           "with the load value counted in the next step (%ld with out_fault, %ld with step_fault)\n",
+           aside_total, load_aside[0], load_aside[1], load_aside[2], load_aside[3], load_resumed,
+           decided_early + decided_late + load_decided[0][0] + load_decided[1][0] + load_decided[2][0] + load_decided[3][0],
+           decided_early, decided_late);
+    for (const std::string &line : load_lines) printf("dac_tb: load, %s\n", line.c_str());
     if (!bench.first_code_error.empty()) printf("dac_tb: first code error: %s\n", bench.first_code_error.c_str());
     std::string latencies;
     for (int latency = 0; latency < 64; latency++)

@@ -17,6 +17,7 @@ module dac_wrap #(
     input  logic [2:0][STREAMS-1:0]       res_valid,
     input  logic [2:0][STREAMS-1:0][5:0]  res_index,
     input  logic [2:0][STREAMS-1:0][43:0] res_value,
+    input  logic [2:0]            res_load,
     input  logic [2:0]            out_done,
     input  logic [2:0]            out_fault,
     input  logic [2:0]            step_done,
@@ -35,7 +36,7 @@ module dac_wrap #(
   kh_dac_block #(.CORES(3), .STREAMS(STREAMS)) block (
       .clk, .rst_ctl, .rst_cfg,
       .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_err,
-      .res_valid, .res_index, .res_value, .out_done, .out_fault, .step_done, .step_fault,
+      .res_valid, .res_index, .res_value, .res_load, .out_done, .out_fault, .step_done, .step_fault,
       .core_fault, .safe_state,
       .dac_data(block_data), .dac_write(block_write), .safe_code(), .trip
   );
