@@ -225,7 +225,7 @@ TBU_arith_REST := tb/system/arith_wrap.sv tb/system/arith_tb.cpp $(TBU_MODEL_ARI
 
 TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties capture_generation ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready dac_written \
   dac_any_done dac_settings_ready dac_out_fault dac_forced dac_zero_operand dac_owed_safe dac_tail_drop \
-  dac_mark_now dac_held_wait dac_stale_mark dac_tail_gate
+  dac_mark_now dac_held_wait dac_stale_mark dac_tail_gate dac_load_ignored dac_load_any_core dac_load_late
 
 TBU_PLANT_fifo_open_UNIT := fifo
 TBU_PLANT_fifo_open_FILE := rtl/eth/kh_async_fifo.sv
@@ -359,6 +359,28 @@ TBU_PLANT_dac_tail_gate_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
 TBU_PLANT_dac_tail_gate_SYMPTOM := late_hist, wrong: term kept for s = d+8, r = d+2, core 1 out_done r+1 with out_fault, its term at s-1, [^:]*: .* 3725 in d+62, expected .* 5475 in d+62
 TBU_PLANT_dac_tail_gate_SED := s/  wire capture_ok   = capture \&\& !stream_dropped;/  wire capture_ok   = capture;/
 TBU_PLANT_dac_tail_gate_ARGS := +steps=0 +wrong_list=1
+
+# The load flag left unused
+TBU_PLANT_dac_load_ignored_UNIT := dac
+TBU_PLANT_dac_load_ignored_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
+TBU_PLANT_dac_load_ignored_SYMPTOM := load: j00, .*: first write after the resume 6557, expected 2475
+TBU_PLANT_dac_load_ignored_SED := s/ == 2'(c) \&\& !res_load\[c\];/ == 2'(c);/
+TBU_PLANT_dac_load_ignored_ARGS := +steps=0
+
+# The flag of any core's load taken for every core
+TBU_PLANT_dac_load_any_core_UNIT := dac
+TBU_PLANT_dac_load_any_core_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
+TBU_PLANT_dac_load_any_core_SYMPTOM := load: core 1 loading beside .*: first write after the resume 5725, expected 6557
+TBU_PLANT_dac_load_any_core_SED := s/ == 2'(c) \&\& !res_load\[c\];/ == 2'(c) \&\& !(|res_load);/
+TBU_PLANT_dac_load_any_core_ARGS := +steps=0
+
+# The flag taken a cycle after its value
+TBU_PLANT_dac_load_late_UNIT := dac
+TBU_PLANT_dac_load_late_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
+TBU_PLANT_dac_load_late_SYMPTOM := load: j00, .*: first write after the resume 6557, expected 2475
+TBU_PLANT_dac_load_late_SED := s/logic \[CORES-1:0\] stream_core;/logic [CORES-1:0] stream_core, load_last;/; \
+  s/ == 2'(c) \&\& !res_load\[c\];/ == 2'(c) \&\& !load_last[c]; load_last <= res_load;/
+TBU_PLANT_dac_load_late_ARGS := +steps=0
 
 define tbu_plant_rule
 .PHONY: tbu-plant-$(1)
