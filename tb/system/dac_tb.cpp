@@ -759,6 +759,7 @@ struct Shown {
     long release = 0;    // first cycle at whose end a held value may enter
     long enter = -1;
     const CoreStep *step = nullptr;
+    int signal = -1;  // index at the stream port, where the plan tells signals of one core apart
 };
 
 struct MoveWrite {
@@ -769,12 +770,15 @@ struct MoveWrite {
 };
 
 // A channel that selects core `from` until its SELECT write at the bus port in cycle r moves it
-// to core `to`, or that keeps `from` throughout. The lower channels of its bus write in the
-// cycles of `lower`.
+// to core `to`, or that keeps `from` throughout. With from_signal set, the SELECT write takes it
+// from that signal to to_signal, of the same core or another. The lower channels of its bus
+// write in the cycles of `lower`.
 struct MovePlan {
     std::string name;
     int from = 0, to = 0;
+    int from_signal = -1, to_signal = -1;
     bool moves = true;
+    bool select_delays = true;  // the SELECT write counts as a settings change, cleared only for a count
     long r = 0, anchor = 0;
     uint32_t safe = 0;
     int settle = 5;  // cycles from an operand or settings change to the first write of its code
@@ -791,8 +795,8 @@ struct MovePlan {
 static const long NEVER = 1L << 40;
 static const std::string FORCED_OPEN = "an out_done while a forced safe write is owed";
 
-// Writes of the channel by the timing and fault rules of the system page and the SELECT-move row
-// of the interface page, cycle by cycle. Cycle c is the I/O register cycle of a write and the tap
+// Writes of the channel by the timing and fault rules of the system page and the SELECT rows of
+// the interface page, cycle by cycle. Cycle c is the I/O register cycle of a write and the tap
 // cycle of what the cores present in c - 1.
 static std::vector<MoveWrite> channel_rule(MovePlan &m) {
     long r = m.moves ? m.r : NEVER;
@@ -814,7 +818,9 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
         const CoreStep *s = v.load ? nullptr : step_of(v.core, v.x);
         v.step = s;
         v.tail = s && v.x > s->done;
-        v.taken = v.core == (v.x <= r + 1 ? m.from : m.to) && !(v.tail && s->fault);
+        bool old_side = v.x <= r + 1;
+        v.taken = v.core == (old_side ? m.from : m.to) && !(v.tail && s->fault) &&
+                  (m.from_signal < 0 || v.signal == (old_side ? m.from_signal : m.to_signal));
         v.dropped = v.tail && s->late;
         v.bad_from = s && s->fault && !v.tail ? s->done + 2 : NEVER;
         v.stale = s && s->late && !v.tail;
@@ -930,7 +936,7 @@ static std::vector<MoveWrite> channel_rule(MovePlan &m) {
             changes.push_back(c);
         }
         if (held && ((held->dropped && held->step->end < c) || (operand && held->x <= operand->x))) held = nullptr;
-        if (c == r + 1) changes.push_back(c);
+        if (c == r + 1 && m.select_delays) changes.push_back(c);
     }
     if (owed.active || forced) m.open = "a write still owed at the end of the plan";
     return writes;
@@ -1605,7 +1611,7 @@ int main(int argc, char **argv) {
             }
     };
 
-    // +wrong_list=1 prints the writes of every sub-case of this and the late_hist case that fails. The
+    // +wrong_list=1 prints the writes of every failing sub-case of this case and the ones after it. The
     // sub-cases where a value enters the operand in the tap cycle of the channel's out_done over a
     // marked value are counted.
     const bool wrong_list = plusarg(argc, argv, "wrong_list", 0) != 0;
@@ -1837,6 +1843,7 @@ int main(int argc, char **argv) {
     check_faulted = false;
     auto show_on = [&](MovePlan &plan, long at, int core, int index, const Planned &v) {
         plan.shown.push_back({at, core, v.code});
+        plan.shown.back().signal = index;
         put_beat(at, core, index, v.y);
     };
     auto begin_on = [&](MovePlan &plan, uint32_t select, long &preamble) {
@@ -2303,6 +2310,94 @@ int main(int argc, char **argv) {
                     "load: bench: %s: %ld sub-cases with the load value taken aside, %ld and %ld whose writes tell it "
                     "from a value of the next step with out_fault and with step_fault",
                     load_signals[sig].name, load_aside[sig], load_decided[sig][1], load_decided[sig][2]);
+
+    // select_keep: channel 11 on signal 21 of core 2 and a SELECT write to signal 26 of the same core
+    // at the port in r = d - 3 to d + 8, around the write that core 2's out_done in d asks for. The
+    // step presents signal 21 in d - 1 or leaves it out, the old and the new signal each come once
+    // in r - 1 to r + 2 or not at all, the out_done comes with or without out_fault, and channels 9
+    // and 10 owe writes of core 1 that are ready in the cycle of channel 11's or are idle. Core 2's
+    // next out_done in d + 32 writes the value that the channel took.
+    bench.stage = "select_keep";
+    case_name = "select_keep";
+    Tally keep_tally;
+    tally = &keep_tally;
+    const uint32_t keep_select = old_core << 6 | 26;
+    const int old_signal = int(old_select & 63), new_signal = int(keep_select & 63);
+    const Planned keep_step = {2.875, 2975, false}, keep_old = {3.25, 3350, false}, keep_new = {5.25, 5350, false};
+    std::set<uint32_t> keep_codes = {prior.code, bench.channels[moved].safe};
+    for (const Planned &v : {keep_step, keep_old, keep_new}) {
+        uint32_t code = Bench::code_of(kh_double_to_word(v.y), bench.channels[moved]);
+        check.check(code == v.code, "select_keep: bench: %g gives code %u on channel %d, planned %u", v.y, code, moved,
+                    v.code);
+        check.check(keep_codes.insert(code).second, "select_keep: bench: code %u planned twice", code);
+    }
+    target_select = keep_select;
+    const char *keep_places[] = {"not presented", "at r-1", "at r", "at r+1", "at r+2"};
+    long keep_delayed = 0, keep_old_written = 0, keep_new_written = 0, keep_left_out = 0;
+    std::vector<std::string> keep_lines;
+    auto writes_code = [](const std::vector<MoveWrite> &writes, uint32_t code) {
+        return std::any_of(writes.begin(), writes.end(), [&](const MoveWrite &w) { return w.code == code; });
+    };
+    for (int crowded = 1; crowded >= 0; crowded--) {
+        set_lower(crowded ? lower_new : lower_idle);
+        for (int fault = 0; fault < 2; fault++)
+            for (int step_value = 1; step_value >= 0; step_value--)
+                for (long rd = -3; rd <= 8; rd++)
+                    for (int old_at = 0; old_at < 5; old_at++)
+                        for (int new_at = 0; new_at < 5; new_at++) {
+                            // One value of the old signal a cycle
+                            if (step_value && old_at && rd + old_at - 2 == -1) {
+                                keep_left_out++;
+                                continue;
+                            }
+                            MovePlan plan;
+                            long preamble;
+                            begin_on(plan, old_select, preamble);
+                            show_on(plan, preamble, old_core, old_signal, prior);
+                            put_step(plan, old_core, preamble + 1, preamble + 3, false);
+                            long d = preamble + 16, r = d + rd;
+                            plan.anchor = d;
+                            plan.moves = true;
+                            plan.r = r;
+                            plan.from_signal = old_signal;
+                            plan.to_signal = new_signal;
+                            char name[200];
+                            snprintf(name, sizeof name, "signal %d%s, r = d%+ld, old signal %s, new signal %s%s, %s",
+                                     old_signal, step_value ? " at d-1" : " not in the step", rd, keep_places[old_at],
+                                     keep_places[new_at], fault ? ", out_fault" : "",
+                                     crowded ? "bus shared" : "alone on its bus");
+                            plan.name = name;
+                            if (step_value) show_on(plan, d - 1, old_core, old_signal, keep_step);
+                            if (old_at) show_on(plan, r + old_at - 2, old_core, old_signal, keep_old);
+                            if (new_at) show_on(plan, r + new_at - 2, old_core, new_signal, keep_new);
+                            put_step(plan, old_core, d, d + 12, fault);
+                            put_step(plan, old_core, d + 32, d + 35, false);
+                            if (crowded) {
+                                put_step(plan, new_core, d, d + 12, false);
+                                for (int j = 0; j < 2; j++) {
+                                    put_beat(d - 1, new_core, int(lower_new[j] & 63), lower_good[j].y);
+                                    kept_write(plan.lower, d, d - 1, false, plan.settle);
+                                }
+                            }
+
+                            // The same stimulus with the SELECT write taken as no settings change
+                            MovePlan undelayed = plan, delayed = plan;
+                            undelayed.select_delays = false;
+                            std::vector<MoveWrite> writes = channel_rule(delayed);
+                            keep_delayed += !same_writes(channel_rule(undelayed), writes);
+                            keep_old_written += old_at == 3 && writes_code(writes, keep_old.code);
+                            keep_new_written += new_at == 4 && writes_code(writes, keep_new.code);
+
+                            std::vector<Seen> mine = finish(plan, d + 52);
+                            if (step_value && !fault && !crowded && old_at == 0 && new_at == 4 && (rd == 3 || rd == 4))
+                                keep_lines.push_back(plan.name + ":" + write_list(mine, d));
+                        }
+    }
+    check.check(keep_delayed > 0 && keep_old_written > 0 && keep_new_written > 0,
+                "select_keep: bench: %ld sub-cases whose writes the SELECT write delays, %ld with the old signal of r+1 "
+                "written, %ld with the new signal of r+2 written",
+                keep_delayed, keep_old_written, keep_new_written);
+
     target = moved;
     target_select = new_select;
     bench.exact[moved] = false;
@@ -2576,6 +2671,13 @@ int main(int argc, char **argv) {
            decided_early + decided_late + load_decided[0][0] + load_decided[1][0] + load_decided[2][0] + load_decided[3][0],
            decided_early, decided_late);
     for (const std::string &line : load_lines) printf("dac_tb: load, %s\n", line.c_str());
+    printf("dac_tb: select_keep, %ld sub-cases (%ld left out where signal %d would come twice in d-1), %ld writes of "
+           "channel %d checked (%ld safe), %ld wrong in %ld sub-cases, %ld writes of channels 9 and 10 on their rule, "
+           "%ld sub-cases whose writes the SELECT write delays, %ld with the old signal of r+1 written, %ld with the "
+           "new signal of r+2 written\n",
+           keep_tally.cases, keep_left_out, old_signal, keep_tally.writes, moved, keep_tally.safe, keep_tally.wrong,
+           keep_tally.wrong_cases, keep_tally.lower, keep_delayed, keep_old_written, keep_new_written);
+    for (const std::string &line : keep_lines) printf("dac_tb: select_keep, %s\n", line.c_str());
     if (!bench.first_code_error.empty()) printf("dac_tb: first code error: %s\n", bench.first_code_error.c_str());
     std::string latencies;
     for (int latency = 0; latency < 64; latency++)
