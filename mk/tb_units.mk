@@ -225,7 +225,8 @@ TBU_arith_REST := tb/system/arith_wrap.sv tb/system/arith_tb.cpp $(TBU_MODEL_ARI
 
 TBU_PLANTS := fifo_open eth_replay eth_abort capture_ties capture_generation ring_mode ring_flag dac_ties dac_order trip_equal dac_cut dac_ready dac_written \
   dac_any_done dac_settings_ready dac_out_fault dac_forced dac_zero_operand dac_owed_safe dac_tail_drop \
-  dac_mark_now dac_held_wait dac_stale_mark dac_tail_gate dac_load_ignored dac_load_any_core dac_load_late
+  dac_mark_now dac_held_wait dac_stale_mark dac_tail_gate dac_load_ignored dac_load_any_core dac_load_late \
+  dac_select_ready dac_select_early
 
 TBU_PLANT_fifo_open_UNIT := fifo
 TBU_PLANT_fifo_open_FILE := rtl/eth/kh_async_fifo.sv
@@ -381,6 +382,21 @@ TBU_PLANT_dac_load_late_SYMPTOM := load: j00, .*: first write after the resume 6
 TBU_PLANT_dac_load_late_SED := s/logic \[CORES-1:0\] stream_core;/logic [CORES-1:0] stream_core, load_last;/; \
   s/ == 2'(c) \&\& !res_load\[c\];/ == 2'(c) \&\& !load_last[c]; load_last <= res_load;/
 TBU_PLANT_dac_load_late_ARGS := +steps=0
+
+# A SELECT write taken as no settings change, so an owed write does not wait for it
+TBU_PLANT_dac_select_ready_UNIT := dac
+TBU_PLANT_dac_select_ready_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
+TBU_PLANT_dac_select_ready_SYMPTOM := select_keep, wrong: signal 21 at d-1, r = d+3, [^:]*, alone on its bus: 3100 in d-10 2975 in d+5 .*, expected 3100 in d-10 2975 in d+9
+TBU_PLANT_dac_select_ready_SED := s/ || settings_change || settings_reset;/ || gain_write || offset_write || settings_reset;/; \
+  s/quiet \&\& !settings_change \&\& /quiet \&\& !gain_write \&\& !offset_write \&\& /
+TBU_PLANT_dac_select_ready_ARGS := +steps=0 +wrong_list=1
+
+# The new SELECT index compared a cycle early, so a value of the old signal in r + 1 is lost
+TBU_PLANT_dac_select_early_UNIT := dac
+TBU_PLANT_dac_select_early_FILE := $(DAC_RTL_DIR)/kh_dac_channel.sv
+TBU_PLANT_dac_select_early_SYMPTOM := select_keep, wrong: signal 21 not in the step, r = d-1, old signal at r+1, new signal at r+1, alone on its bus: 3100 in d-10 5350 in d+6 .*, expected 3100 in d-10 3350 in d+6
+TBU_PLANT_dac_select_early_SED := s/res_index\[i\] == select\[5:0\];/res_index[i] == 6'(settings_change \&\& !gain_write \&\& !offset_write ? write_operand : 26'(select));/
+TBU_PLANT_dac_select_early_ARGS := +steps=0 +wrong_list=1
 
 define tbu_plant_rule
 .PHONY: tbu-plant-$(1)
