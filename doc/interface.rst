@@ -484,7 +484,7 @@ targets.
        code of the value the channel holds, which is the old signal's; a
        stream value counts for the old signal up to cycle ``r + 1``, with the
        write at the block's port in cycle ``r``
-     - no test
+     - DAC unit testbench (``select_keep``)
    * - ``SELECT`` write that moves a channel to another core, at the block's
        port in cycle ``r``
      - an ``out_done`` or ``step_done`` at its core's port in cycle ``r`` or

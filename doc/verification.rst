@@ -331,9 +331,13 @@ model at every ``step_start``, and compares every value on the result streams,
 ``out_done``, ``step_done``, the fault outputs and the readable registers with
 the model. It also decodes the image's microprogram and requires every ``y``
 and ``w`` at the cycle the microprogram gives, ``out_done`` in the cycle of its
-word, history terms only after ``out_done`` and streams 2 to 4 idle. Its
-directed tests and their pass conditions are in its run record
-(``runs/tb-sched.md``).
+word, history terms only after ``out_done`` and streams 2 to 4 idle. After
+every load it accepts, stream 1 must carry the 36 values the load sets, every
+history term and then every ``w``, one a cycle within 48 cycles of the ``CTRL``
+write and each equal to the model's state after its load, with ``res_load``
+high. ``res_load`` must never be high inside a step, on an idle stream or
+beside a value on stream 0. Its directed tests and their pass conditions are
+in its run record (``runs/tb-sched.md``).
 
 Top level
 ---------
@@ -1318,6 +1322,37 @@ also checks every code and write cycle as above.
        ``j``, after the resume. A moved term with ``step_fault`` on core 1
        leaves the ``j`` kept before in the operand, and with ``out_fault`` the
        term of core 2 enters after its ``step_done``
+   * - ``select_keep``
+     - channel 11 on signal 21 of core 2 owes the write of core 2's
+       ``out_done`` in ``d``, and a ``SELECT`` write to signal 26 of the same
+       core reaches the block's port in ``r = d - 3`` to ``d + 8``. Signal 21
+       in ``d - 1`` or not at all, the old and the new signal each in
+       ``r - 1`` to ``r + 2`` or not at all, ``out_done`` with and without
+       ``out_fault``, channels 9 and 10 owing writes of core 1 ready in the
+       same cycle or idle, and core 2's next ``out_done`` in ``d + 32``;
+       2,320 sub-cases
+     - the interface page's row for a ``SELECT`` write that keeps the core:
+       every write of channel 11 at its exact cycle and code (6,960), none
+       missing or extra, channels 9 and 10 by the bus rule. The run fails
+       unless some sub-cases are delayed by the write (324), write the old
+       signal's value from ``r + 1`` (188) and the new one's from ``r + 2``
+       (232)
+   * - ``load``
+     - core 2 loads while channel 11 selects ``j00``, ``j25``, ``w0`` or
+       ``w3`` of it (the first and last values of the load among them): long
+       after its last step, while that step's write of the channel is still
+       owed, or after a ``SELECT`` write that moves the channel from core 1
+       with core 1's write owed. The first step after the load has no fault,
+       ``out_fault`` or ``step_fault`` and presents the signal not at all, in
+       its tail or up to ``out_done``, then a resume and one more step, with
+       channels 9 and 10 writing first or idle; and core 1 loading while core
+       2 presents a ``y`` of a step that then faults. 684 sub-cases
+     - every write of the channel at its exact cycle and code (2,964), with a
+       load value belonging to no step: after a fault of the first step and a
+       resume the channel writes the loaded value's code unless the faulted
+       step presented the signal. The harness counts the sub-cases whose
+       writes would differ if a load value counted as a value of the next
+       step (288) and fails if a signal or fault kind has none
    * - resets
      - a control reset alone, then a configuration reset, each followed by a
        register read in the first cycle after it and an ``out_done``
@@ -1474,6 +1509,22 @@ the named symptom.
      - values presented after an ``out_done`` with ``out_fault`` are taken
        aside
      - the ``late_hist`` case (a moved term with ``out_fault`` on core 1)
+   * - ``dac_select_ready``
+     - a ``SELECT`` write does not count as a settings change
+     - the ``select_keep`` case (324 sub-cases written early)
+   * - ``dac_select_early``
+     - the new index is compared already in ``r + 1``
+     - the ``select_keep`` case
+   * - ``dac_load_ignored``
+     - ``res_load`` ignored, so a load value counts as a value of the next
+       step
+     - the ``load`` case (288 sub-cases, the safe code after the resume)
+   * - ``dac_load_any_core``
+     - a load of any core takes the step marks off a value
+     - the ``load`` case (a faulted ``y`` of core 2 written after the resume)
+   * - ``dac_load_late``
+     - ``res_load`` taken a cycle late
+     - the ``load`` case (``j00``, the first value of a load)
 
 The DAC plants that name a case run the directed cases alone (``+steps=0``),
 so the symptom comes from that case and not from the random steps before it.
