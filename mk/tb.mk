@@ -206,7 +206,7 @@ TB_TOP_RTL = rtl/core/kh_core_pkg.sv rtl/core/kh_table.sv rtl/sched/kh_sched_pkg
 TB_TOP_BIN := $(TB_BUILD)/top/obj/Vtop_tb
 TB_TOP_SOURCES := tb/top/top_tb.sv tb/top/sdram_model.sv tb/top/top_dpi.cpp tb/top/frames.cpp tb/top/frames.h
 TB_TOP_TESTS := load phase fault clock_stop rxc_stop resets restart duplicate pll_lock pll_resume capture \
-  relock_retry relock_crc late_fault late_history safe_transfer scan_read
+  relock_retry relock_crc late_fault late_history load_history safe_transfer scan_read
 TB_TOP_STEPS := 300
 TB_TOP_IMAGE_SINE := tests/cases/tb/lane1.image.json
 
@@ -216,8 +216,9 @@ TB_TOP_IMAGE_SINE := tests/cases/tb/lane1.image.json
 TB_TOP_STEP_TESTS := load fault
 TB_TOP_LINK_TESTS := restart duplicate rxc_stop pll_lock capture phase clock_stop
 
-# Resume after a solver clock loss and faults found after the DAC codes left
-TB_TOP_RELOCK_TESTS := relock_retry relock_crc late_fault late_history
+# Resume after a solver clock loss, faults found after the DAC codes left, and
+# history terms set by a load, with faults in the first step after it
+TB_TOP_RELOCK_TESTS := relock_retry relock_crc late_fault late_history load_history
 
 # A lock loss during a safe-code transfer, and configuration reads during a CRC scan
 TB_TOP_MEET_TESTS := safe_transfer scan_read

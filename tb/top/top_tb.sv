@@ -407,6 +407,18 @@ module top_tb;
     return ((x < 0) << 25) | (e << 17) | (int'(m * 131072.0) - 131072);
   endfunction
 
+  // A value word: sign, exponent and 35 fraction bits
+  function automatic longint value_word(input real x);
+    int e;
+    real m;
+    if (x == 0) return 0;
+    m = x < 0 ? -x : x;
+    e = 127;
+    while (m >= 2.0) begin m = m / 2; e++; end
+    while (m < 1.0) begin m = m * 2; e--; end
+    return (longint'(x < 0) << 43) | (longint'(e) << 35) | (longint'(m * 34359738368.0) - 64'd34359738368);
+  endfunction
+
   task automatic dac_setup(input int core, input int first_channel, input int channels);
     for (int ch = first_channel; ch < first_channel + channels; ch++) begin
       host_write(DAC_BASE + 'h20 * ch + 'h0, (core << 6) | (ch % 4 == 3 ? 16 : ch % 4));
@@ -593,16 +605,21 @@ module top_tb;
     if (dut.m_ack && dut.m_we && dut.m_addr == 24'h100000 && dut.m_wdata[0]) run_at = $realtime;
   end
 
-  // Cycle of the step in which core 0 last acknowledged a bus access
-  int      step_cycle = 0, core_ack_cycle = -1;
+  // Cycle of the step in which core 0 last acknowledged a bus access, and the model's capture records then
+  int      step_cycle = 0, core_ack_cycle = -1, core_ack_records = 0;
   realtime core_ack_at = 0;
   always @(posedge clk_solver) begin
     step_cycle = dut.step_start ? 0 : step_cycle + 1;
     if (dut.s_ack[3]) begin
       core_ack_at = $realtime;
       core_ack_cycle = step_cycle;
+      core_ack_records = tb_records();
     end
   end
+
+  // Faults of core 0 reported with out_done
+  int early_faults = 0;
+  always @(posedge clk_solver) if (dut.out_done[0] && dut.out_fault[0]) early_faults++;
 
   // A CTRL write to core 0 sent so that the core acknowledges it near a chosen cycle of the step.
   // The time from the start of a frame to the acknowledge is measured on a CONFIG read just before.
@@ -831,6 +848,84 @@ module top_tb;
     requests = host_write_image(core, 255);
     $display("  core %0d: %s, %0d writes in %0d requests", core, image, writes, requests);
     host_wait(limit_ns);
+  endtask
+
+  // Initial state of core 0 for the load tests. Channels 6 to 8 are on j00, on j01, which no row of
+  // the sine image computes, and on j37 of a disabled lane. Every history term and every W_INIT word
+  // gets a value of its own, which the capture and the trips look at.
+  localparam int LOAD_CHANNELS = 3;
+  int     load_entry [LOAD_CHANNELS] = '{0, 1, 31};
+  longint loaded [32], loaded_w [4], before_load [LOAD_CHANNELS];
+  int     load_record = 0;
+
+  function automatic real initial_term(input int round, input int entry);
+    real magnitude;
+    magnitude = 0.5 + 0.375 * ((round * 7 + entry * 3) % 8);
+    return (round + entry) % 2 == 0 ? magnitude : -magnitude;
+  endfunction
+
+  // The trips are left out of the step of the load, which the model has already compared
+  // before it took the CTRL write
+  task automatic history_load(input int round, input real j00, input real w0);
+    for (int i = 1; i < LOAD_CHANNELS; i++) before_load[i] = loaded[load_entry[i]];
+    for (int e = 0; e < 32; e++) begin
+      loaded[e] = value_word(e == 0 ? j00 : initial_term(round, e));
+      host_write('h101440 + 8 * e, int'(loaded[e][31:0]));
+      host_write('h101444 + 8 * e, int'(loaded[e][43:32]));
+    end
+    for (int c = 0; c < 4; c++) begin
+      loaded_w[c] = value_word(c == 0 ? w0 : 1.25 + c);
+      host_write('h101400 + 8 * c, int'(loaded_w[c][31:0]));
+      host_write('h101404 + 8 * c, int'(loaded_w[c][43:32]));
+    end
+    host_wait(200_000);
+    before_load[0] = longint'(history_value);
+    trip_check = 0;
+    core_ctrl_at(8, 30);
+    load_record = core_ack_records - 1;
+    steps(2);
+    trip_check = 1;
+  endtask
+
+  // First write of channels 6 to 8 since watch_from, against the model and the code of the loaded
+  // value, or the safe code for a step that faulted at out_done
+  task automatic load_writes_check(input string after, input bit safe);
+    for (int i = 0; i < LOAD_CHANNELS; i++) begin
+      int ch, want, stale, zero;
+      ch = 6 + i;
+      want = safe ? 555 + i : tb_dac_code(ch, loaded[load_entry[i]]);
+      stale = tb_dac_code(ch, before_load[i]);
+      zero = tb_dac_code(ch, 0);
+      $display("  first write of channel %0d %s: code %0d, model %0d; the loaded value gives %0d, the value before the load %0d",
+               ch, after, watch_code[ch], watch_model[ch], tb_dac_code(ch, loaded[load_entry[i]]), stale);
+      if (watch_at[ch] == 0) tb_fail($sformatf("channel %0d not written %s", ch, after));
+      else if (watch_model[ch] < 0)
+        tb_fail($sformatf("the first write of channel %0d %s was not compared with the model", ch, after));
+      else begin
+        if (watch_code[ch] != watch_model[ch])
+          tb_fail($sformatf("DAC channel %0d wrote %0d %s, model %0d", ch, watch_code[ch], after, watch_model[ch]));
+        if (watch_model[ch] != want)
+          tb_fail($sformatf("model code %0d for channel %0d %s, expected %0d", watch_model[ch], ch, after, want));
+      end
+      if (!safe && (want == stale || want == zero))
+        tb_fail($sformatf("the value loaded for channel %0d gives code %0d, as the one before the load or zero does, so the run cannot tell them apart",
+                          ch, want));
+    end
+  endtask
+
+  // Records first to last - 1 read back and compared with the model
+  task automatic records_check(input longint first, input longint last);
+    longint words;
+    words = tb_record_words_checked();
+    if (last - first < 16) begin
+      tb_fail($sformatf("only %0d records from %0d to compare", last - first, first));
+      return;
+    end
+    readout(first, int'((last - first) / 16 * 16));
+    if ((last - first) % 16 != 0) readout(last - 16, 16);
+    if (tb_record_words_checked() - words < 16 * (last - first))
+      tb_fail($sformatf("%0d record words compared from record %0d to %0d", tb_record_words_checked() - words, first,
+                        last - 1));
   endtask
 
   // Tests of another bench, which sees every task above
@@ -1543,10 +1638,9 @@ module top_tb;
         load_core(0, image_sine, 0);
         for (int c = 1; c < 3; c++) load_core(c, image0, 6 * c);
 
-        // j00 starts from zero. A channel that has seen no value since the control reset writes the
-        // code of a zero operand, and the model writes J_INIT in the first step instead.
-        host_write('h101440, 0);
-        host_write('h101444, 0);
+        // j00 starts from a J_INIT of its own, which the channel on it writes in the first step
+        host_write('h101440, int'(value_word(0.75)));
+        host_write('h101444, int'(value_word(0.75) >> 32));
         host_write('h100000, 8);
         for (int c = 0; c < 3; c++) dac_setup(c, 4 * c, 4);
         for (int ch = 5; ch < 7; ch++) begin
@@ -1641,6 +1735,127 @@ module top_tb;
             tb_fail($sformatf("first write of channel 5 after the resume %0d, model %0d", watch_code[5], watch_model[5]));
           $display("  %0d writes of channel 6 compared after the resume", dac_channel_checked(6) - checked);
           if (dac_channel_checked(6) - checked < 15) tb_fail("fewer than 15 writes of channel 6 compared after the resume");
+        end
+      end
+      "load_history": begin
+        int status, words [2], faults_before;
+        int capture_signals [16] = '{'h20, 'h21, 'h27, 'h28, 'h2B, 'h30, 'h36, 'h38, 'h3C, 'h3F, 'h10, 'h11, 'h12, 'h13,
+                                     'h00, 'h05};
+        real j00 [4] = '{2.75, -1.5, 2.25, -2.25}, w0 [4] = '{0.5, -0.25, 0.75, -0.5};
+        longint written, load_records [2], checked [LOAD_CHANNELS];
+        string image_sine, fault_at [2] = '{"out_done", "step_done"};
+
+        // Core 0 alone runs the sine image. Channels 5 to 8 are on w0, j00, j01 and j37, trip 3
+        // compares j00 and trip 4 j37, and the capture takes loaded history terms, w and y.
+        if (!$value$plusargs("image_sine=%s", image_sine)) tb_fail("no +image_sine=");
+        load_core(0, image_sine, 0);
+        dac_setup(0, 0, 12);
+        for (int ch = 5; ch < 9; ch++) begin
+          host_write(DAC_BASE + 'h20 * ch + 'h0, ch == 5 ? 'h10 : 32 + load_entry[ch - 6]);
+          host_write(DAC_BASE + 'h20 * ch + 'h4, operand(1500.0));
+          host_write(DAC_BASE + 'h20 * ch + 'h8, operand(8000.0));
+          host_write(DAC_BASE + 'h20 * ch + 'hC, ch == 5 ? 777 : 555 + ch - 6);
+        end
+        host_write(TRIP_BASE, 1 | 2);
+        host_write(TRIP_BASE + 'h30, 16);
+        host_write(TRIP_BASE + 'h34, 'h20);
+        host_write(TRIP_BASE + 'h38, operand(2.0));
+        host_write(TRIP_BASE + 'h3C, operand(-2.0));
+        host_write(TRIP_BASE + 'h40, 16);
+        host_write(TRIP_BASE + 'h44, 'h3F);
+        host_write(TRIP_BASE + 'h48, operand(1.5));
+        host_write(TRIP_BASE + 'h4C, operand(-2.0));
+        for (int polls = 0; polls < 40; polls++) begin
+          capture_status(status);
+          if (status & 'h10) break;
+          #10_000;
+        end
+        if ((status & 'h10) == 0) tb_fail("SDRAM not ready 400 us after the image load");
+        for (int i = 0; i < 16; i++) host_write(CAP_BASE + 4 * i, capture_signals[i]);
+        host_write(CAP_MODE, 0);
+        host_write(CAP_CONTROL, 1);
+        host_wait(200_000);
+        trip_check = 1;
+        steps(2);
+
+        // A load after the control reset and one after a run, each followed by halted steps and a run.
+        // The record of a load's own step is left out, because the load shows in it and the model has
+        // recorded that step before it took the CTRL write.
+        for (int round = 0; round < 2; round++) begin
+          history_load(round, j00[round], w0[round]);
+          load_records[round] = load_record;
+          steps(18);
+          foreach (watch_at[ch]) watch_at[ch] = 0;
+          for (int i = 0; i < LOAD_CHANNELS; i++) checked[i] = dac_channel_checked(6 + i);
+          watch_from = $realtime;
+          core_ctrl_at(1, 30);
+          steps(12);
+          watch_from = 0;
+          load_writes_check(round == 0 ? "after the first load" : "after the second load", 0);
+          core_ctrl_at(2, 30);
+          steps(2);
+          for (int i = 0; i < LOAD_CHANNELS; i++)
+            if (dac_channel_checked(6 + i) - checked[i] < 10)
+              tb_fail($sformatf("only %0d writes of channel %0d compared in the run after load %0d",
+                                dac_channel_checked(6 + i) - checked[i], 6 + i, round));
+        end
+
+        host_write(CAP_CONTROL, 2);
+        host_wait(200_000);
+        steps(3);
+        read_count(CAP_WRITE_COUNT, written);
+        host_read(CAP_DROPPED, 1);
+        host_wait(200_000);
+        if (host_read_word(0) != 0) tb_fail($sformatf("%0d records dropped", host_read_word(0)));
+        $display("  loads in records %0d and %0d, %0d records written", load_records[0], load_records[1], written);
+        tb_write_count(written);
+        records_check(load_records[0] + 1, load_records[1]);
+        records_check(load_records[1] + 1, written);
+
+        // Loads whose first step faults, at out_done (parity in G word 0) and at step_done (parity in
+        // the history row), then a clear and a resume. The faulted step keeps the loaded state, so the
+        // first writes of the resumed run carry the loaded values.
+        words[0] = 0;
+        words[1] = tb_row_word(0, 3);
+        if (words[1] < 0) tb_fail("image has no history row");
+        else for (int k = 0; k < 2; k++) begin
+          history_load(2 + k, j00[2 + k], w0[2 + k]);
+          void'(host_rewrite_word(0, words[k], 1));
+          host_wait(limit_ns);
+          fault_step_began = 0;
+          steps_to_fault = 0;
+          faults_before = early_faults;
+          foreach (watch_at[ch]) watch_at[ch] = 0;
+          watch_from = $realtime;
+          core_ctrl_at(1, 30);
+          steps(4);
+          watch_from = 0;
+          if (fault_step_began == 0) tb_fail("core 0 reported no fault at step_done");
+          else if (steps_to_fault != 1) tb_fail($sformatf("step %0d after the run faulted, not the first", steps_to_fault));
+          if ((early_faults != faults_before) != (k == 0))
+            tb_fail($sformatf("the first step after the load faulted with%s out_fault, expected a fault at %s",
+                              early_faults != faults_before ? "" : "out", fault_at[k]));
+          host_read('h100004, 1);
+          host_wait(200_000);
+          if ((host_read_word(0) & 3) != 2 || (host_read_word(0) & 'h100) == 0)
+            tb_fail($sformatf("core 0 STATUS %08x after the parity fault", host_read_word(0)));
+          load_writes_check({"in the first step after the load, which faults at ", fault_at[k]}, k == 0);
+
+          // Restored, cleared and run again. The model's trips follow the clear a step late.
+          void'(host_rewrite_word(0, words[k], 0));
+          host_wait(limit_ns);
+          trip_check = 0;
+          foreach (watch_at[ch]) watch_at[ch] = 0;
+          watch_from = $realtime;
+          host_write('h100000, 4);
+          core_ctrl_at(1, 30);
+          steps(2);
+          trip_check = 1;
+          steps(10);
+          watch_from = 0;
+          load_writes_check({"after the fault at ", fault_at[k], " and the resume"}, 0);
+          core_ctrl_at(2, 30);
+          steps(2);
         end
       end
       "safe_transfer": begin
