@@ -1638,10 +1638,6 @@ module top_tb;
         load_core(0, image_sine, 0);
         for (int c = 1; c < 3; c++) load_core(c, image0, 6 * c);
 
-        // j00 starts from a J_INIT of its own, which the channel on it writes in the first step
-        host_write('h101440, int'(value_word(0.75)));
-        host_write('h101444, int'(value_word(0.75) >> 32));
-        host_write('h100000, 8);
         for (int c = 0; c < 3; c++) dac_setup(c, 4 * c, 4);
         for (int ch = 5; ch < 7; ch++) begin
           host_write(DAC_BASE + 'h20 * ch + 'h0, ch == 5 ? 'h10 : 'h20);
@@ -1649,6 +1645,12 @@ module top_tb;
           host_write(DAC_BASE + 'h20 * ch + 'h8, operand(8000.0));
           host_write(DAC_BASE + 'h20 * ch + 'hC, ch == 5 ? 777 : 555);
         end
+
+        // j00 starts from a J_INIT of its own, which channel 6 writes in the first step. The load
+        // follows the SELECT writes, because a channel takes only values presented while it selects them.
+        host_write('h101440, int'(value_word(0.75)));
+        host_write('h101444, int'(value_word(0.75) >> 32));
+        host_write('h100000, 8);
         for (int t = 0; t < 3; t++) host_write(TRIP_BASE + 'h10 * t, 1 | (2 << t));
         run_cores();
         host_wait(200_000);
