@@ -278,7 +278,8 @@ endef
 $(foreach t,$(TB_TOP_TESTS),$(eval $(call tb_top_run,$(t))))
 
 # Planted faults in copies of the top-level RTL: file, test, log line that must appear, sed expression
-TB_TOP_PLANTS := hold config halt fallback abandon relock_session relock_block late_commit late_safe late_drop
+TB_TOP_PLANTS := hold config halt fallback abandon relock_session relock_block late_commit late_safe late_drop \
+  load_hidden load_marked
 TB_TOP_PLANT_hold     := rtl/system/kh_osc_supervisor.sv pll_lock fewer.than.1024 s/solver_ctl_hold <= !solver_trusted ||/solver_ctl_hold <= pll_a_bad || monitor_bad ||/
 TB_TOP_PLANT_config   := rtl/top/kinglet_top.sv pll_lock fallback.write.of.0.on.DAC.channel.0, s/.rst_in(solver_cfg_hold)/.rst_in(solver_cfg_hold || solver_ctl_hold)/
 TB_TOP_PLANT_halt     := rtl/sched/kh_sched_core.sv pll_lock before.the.host.resumed s/if (halt_all) running <= 1'b0;/if (1'b0) running <= 1'b0;/;s/(!faulted || clear_write) \&\& !halt_all/(!faulted || clear_write)/
@@ -289,6 +290,8 @@ TB_TOP_PLANT_relock_block := rtl/eth/kh_eth_exec.sv relock_crc reply.status.0.to
 TB_TOP_PLANT_late_commit := rtl/sched/kh_sched_core.sv late_fault stored.state.of.core.0.changed s/assign commit = finish_q \&\& fault_q == '0;/assign commit = finish_q;/
 TB_TOP_PLANT_late_safe := rtl/system/kh_dac_channel.sv late_fault not.at.its.safe.code.two.steps s/wire late_event  = fault_now \&\& !safe_before;/wire late_event  = 1'b0;/
 TB_TOP_PLANT_late_drop := rtl/system/kh_dac_channel.sv late_history j00.of.the.faulted.step.after.the.resume s/ \&\& !held_drop;/;/
+TB_TOP_PLANT_load_hidden := rtl/sched/kh_sched_core.sv load_history trip.lines.00,.model.18 s/load_shown <= load_write/load_shown <= 1'b0 \&\& load_write/
+TB_TOP_PLANT_load_marked := rtl/system/kh_dac_channel.sv load_history DAC.channel.6.wrote.555.after.the.fault.at.out_done s/ \&\& !res_load\[c\];/;/
 
 define tb_top_plant_rule
 .PHONY: tb-plant-top-$(1)
