@@ -851,11 +851,13 @@ module top_tb;
   endtask
 
   // Initial state of core 0 for the load tests. Channels 6 to 8 are on j00, on j01, which no row of
-  // the sine image computes, and on j37 of a disabled lane. Every history term and every W_INIT word
-  // gets a value of its own, which the capture and the trips look at.
+  // the sine image computes, and on j37 of a disabled lane. The history terms in load_terms get new
+  // values at every load and the capture takes them, together with w0 to w3, whose W_INIT words are
+  // all nonzero, so that the load must present zero for w1 to w3.
   localparam int LOAD_CHANNELS = 3;
   int     load_entry [LOAD_CHANNELS] = '{0, 1, 31};
-  longint loaded [32], loaded_w [4], before_load [LOAD_CHANNELS];
+  int     load_terms [10] = '{0, 1, 7, 8, 11, 16, 22, 24, 28, 31};
+  longint loaded [32], before_load [LOAD_CHANNELS];
   int     load_record = 0;
 
   function automatic real initial_term(input int round, input int entry);
@@ -868,15 +870,18 @@ module top_tb;
   // before it took the CTRL write
   task automatic history_load(input int round, input real j00, input real w0);
     for (int i = 1; i < LOAD_CHANNELS; i++) before_load[i] = loaded[load_entry[i]];
-    for (int e = 0; e < 32; e++) begin
+    foreach (load_terms[i]) begin
+      int e;
+      e = load_terms[i];
       loaded[e] = value_word(e == 0 ? j00 : initial_term(round, e));
       host_write('h101440 + 8 * e, int'(loaded[e][31:0]));
       host_write('h101444 + 8 * e, int'(loaded[e][43:32]));
     end
     for (int c = 0; c < 4; c++) begin
-      loaded_w[c] = value_word(c == 0 ? w0 : 1.25 + c);
-      host_write('h101400 + 8 * c, int'(loaded_w[c][31:0]));
-      host_write('h101404 + 8 * c, int'(loaded_w[c][43:32]));
+      longint word;
+      word = value_word(c == 0 ? w0 : 1.25 + c);
+      host_write('h101400 + 8 * c, int'(word[31:0]));
+      host_write('h101404 + 8 * c, int'(word[43:32]));
     end
     host_wait(200_000);
     before_load[0] = longint'(history_value);
@@ -1741,8 +1746,6 @@ module top_tb;
       end
       "load_history": begin
         int status, words [2], faults_before;
-        int capture_signals [16] = '{'h20, 'h21, 'h27, 'h28, 'h2B, 'h30, 'h36, 'h38, 'h3C, 'h3F, 'h10, 'h11, 'h12, 'h13,
-                                     'h00, 'h05};
         real j00 [4] = '{2.75, -1.5, 2.25, -2.25}, w0 [4] = '{0.5, -0.25, 0.75, -0.5};
         longint written, load_records [2], checked [LOAD_CHANNELS];
         string image_sine, fault_at [2] = '{"out_done", "step_done"};
@@ -1773,7 +1776,8 @@ module top_tb;
           #10_000;
         end
         if ((status & 'h10) == 0) tb_fail("SDRAM not ready 400 us after the image load");
-        for (int i = 0; i < 16; i++) host_write(CAP_BASE + 4 * i, capture_signals[i]);
+        foreach (load_terms[i]) host_write(CAP_BASE + 4 * i, 32 + load_terms[i]);
+        for (int i = 0; i < 6; i++) host_write(CAP_BASE + 40 + 4 * i, i < 4 ? 16 + i : i == 4 ? 0 : 5);
         host_write(CAP_MODE, 0);
         host_write(CAP_CONTROL, 1);
         host_wait(200_000);
