@@ -617,10 +617,6 @@ module top_tb;
     end
   end
 
-  // Faults of core 0 reported with out_done
-  int early_faults = 0;
-  always @(posedge clk_solver) if (dut.out_done[0] && dut.out_fault[0]) early_faults++;
-
   // A CTRL write to core 0 sent so that the core acknowledges it near a chosen cycle of the step.
   // The time from the start of a frame to the acknowledge is measured on a CONFIG read just before.
   task automatic core_ctrl_at(input int data, input int cycle);
@@ -1745,7 +1741,7 @@ module top_tb;
         end
       end
       "load_history": begin
-        int status, words [2], faults_before;
+        int status, words [2];
         real j00 [4] = '{2.75, -1.5, 2.25, -2.25}, w0 [4] = '{0.5, -0.25, 0.75, -0.5};
         longint written, load_records [2], checked [LOAD_CHANNELS];
         string image_sine, fault_at [2] = '{"out_done", "step_done"};
@@ -1819,8 +1815,9 @@ module top_tb;
         records_check(load_records[1] + 1, written);
 
         // Loads whose first step faults, at out_done (parity in G word 0) and at step_done (parity in
-        // the history row), then a clear and a resume. The faulted step keeps the loaded state, so the
-        // first writes of the resumed run carry the loaded values.
+        // the history row), then a clear and a resume. The model's code for the faulted step, the safe
+        // code or the loaded value's, shows which of the two it was. The faulted step keeps the loaded
+        // state, so the first writes of the resumed run carry the loaded values.
         words[0] = 0;
         words[1] = tb_row_word(0, 3);
         if (words[1] < 0) tb_fail("image has no history row");
@@ -1830,7 +1827,6 @@ module top_tb;
           host_wait(limit_ns);
           fault_step_began = 0;
           steps_to_fault = 0;
-          faults_before = early_faults;
           foreach (watch_at[ch]) watch_at[ch] = 0;
           watch_from = $realtime;
           core_ctrl_at(1, 30);
@@ -1838,9 +1834,6 @@ module top_tb;
           watch_from = 0;
           if (fault_step_began == 0) tb_fail("core 0 reported no fault at step_done");
           else if (steps_to_fault != 1) tb_fail($sformatf("step %0d after the run faulted, not the first", steps_to_fault));
-          if ((early_faults != faults_before) != (k == 0))
-            tb_fail($sformatf("the first step after the load faulted with%s out_fault, expected a fault at %s",
-                              early_faults != faults_before ? "" : "out", fault_at[k]));
           host_read('h100004, 1);
           host_wait(200_000);
           if ((host_read_word(0) & 3) != 2 || (host_read_word(0) & 'h100) == 0)
