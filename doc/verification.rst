@@ -54,9 +54,9 @@ Running
      - ``pll_resume`` alone, the lock loss with running cores and a resume
    * - ``make test-tb-top-relock``
      - yes
-     - ``relock_retry``, ``relock_crc``, ``late_fault`` and
-       ``late_history``: resumes across a solver clock loss, and faults
-       found after the DAC codes left
+     - ``relock_retry``, ``relock_crc``, ``late_fault``, ``late_history``
+       and ``load_history``: resumes across a solver clock loss, faults
+       found after the DAC codes left, and the state a load sets
    * - ``make test-tb-top-meet``
      - yes
      - ``safe_transfer`` and ``scan_read``: a PLL A loss during a safe-code
@@ -532,7 +532,8 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
        cleared and the core run again
    * - ``late_history``
      - ``lane1`` in core 0 with ``J_INIT`` of its one history term set to
-       zero, and the forced converter in cores 1 and 2. Channel 5 selects
+       0.75 and loaded after the channel settings, and the forced converter
+       in cores 1 and 2. Channel 5 selects
        ``w0`` and channel 6 ``j00`` of core 0 (``GAIN`` 1500.0, ``OFFSET``
        8000.0, safe codes 777 and 555). After 35 steps core 0 is halted and
        its history row gets bad parity in every state, so the first step
@@ -545,6 +546,25 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
        kept ``j00``, and every later write is compared as usual. The ``CTRL``
        writes are placed mid-step, because a halt taken in the cycle of
        ``step_done`` stops the core a step late, which is an open defect
+   * - ``load_history``
+     - the sine image on core 0 alone. Channels 5 to 8 select ``w0``,
+       ``j00``, ``j01`` (which no row forms) and ``j37`` (a disabled lane),
+       trip 3 compares ``j00`` and trip 4 ``j37``, and the capture takes ten
+       loaded history terms, ``w0`` to ``w3`` and two outputs. A load right
+       after the control reset and one after a run, each with its own nonzero
+       ``J_INIT`` and ``W_INIT``, then 18 halted steps, 12 running steps and a
+       halt. Then two loads whose first step faults, at ``out_done`` (parity
+       in a G word) and at ``step_done`` (parity in the history row), each
+       followed by a clear and a run
+     - the first write of every channel after each load and after each
+       resume equal to the model and to the code of the loaded value, which
+       must differ from the codes of zero and of the value before the load;
+       every other DAC write and the trip lines at every step equal to the
+       model, and the records read back over the two plain loads equal to
+       the model, with zero for the ``w`` from ``m`` up. The record and trip
+       lines of a load's own step are left out: the device shows the load in
+       that step, and the model takes the ``CTRL`` write at the next step
+       boundary
    * - ``safe_transfer``
      - twelve DAC channels on core 0, halted. Before each outage the host
        writes two rounds of new ``SAFE_CODE`` values to every channel and a
@@ -619,7 +639,7 @@ each other after 120 steps, no record dropped, the trigger state while
 waiting, and after the trigger ``RECORD_COUNT = TRIGGER_RECORD + 26 =
 WRITE_COUNT`` with the done bit set.
 
-``make tb-plant`` also builds the top-level bench on ten copies of the RTL,
+``make tb-plant`` also builds the top-level bench on 13 copies of the RTL,
 each with one planted fault, and runs the test named below on each. The
 unchanged RTL passes every one of these tests, so each plant must make its
 test fail with its own symptom.
@@ -678,6 +698,21 @@ test fail with its own symptom.
      - a held history term of a step that faults at ``step_done`` is kept
      - channel 6 writes the faulted step's ``j00`` after the resume
        (``late_history``)
+   * - top-load_hidden
+     - ``kh_sched_core``
+     - a load presents nothing
+     - the trip lines differ from the model after the first load
+       (``load_history``)
+   * - top-load_marked
+     - ``kh_dac_channel``
+     - ``res_load`` ignored, so a load value counts as a value of the next
+       step
+     - channel 6 writes its safe code after the fault at ``out_done`` and the
+       resume (``load_history``)
+   * - top-load_w_index
+     - ``kh_sched_core``
+     - every ``w`` of a load presented on index 16
+     - a capture record differs in word 10 (``load_history``)
 
 Rate run
 --------
