@@ -265,3 +265,34 @@ write and a matching program but no load: the RTL kept the old `w_1`, the
 model reads zero after the first step, and they differ once m goes back up.
 The core page says `w_c` and `dw_c` stay zero for c of m and above but not
 what a change of m without a load does; this is listed as open.
+
+## Load presentation
+
+Since 0a457ab a load presents every history term and `w` it writes on stream
+1 with `res_load` high (`runs/load-state.md`). Before the bench change every
+one of its 34 runs and the smoke run failed on that RTL, on its check that no
+stream carries a value outside a step. The bench now requires, after every
+load it accepts, the 36 values in load order, one a cycle within 48 cycles of
+the `CTRL` write, each equal to the model's state after its load, and
+`res_load` never inside a step, on an idle stream or beside a stream 0 value;
+a refused load must present nothing. The first value came 4 cycles after the
+request in every load. The smoke bench counts load values apart, checks its
+three loads, and builds a copy of the core that presents zero for every load
+value, which must fail.
+
+| Plant | Run | First symptom |
+|---|---|---|
+| `load_w_index` | lane1 load | `load value 32 has index 20, the load order gives 16` |
+| `load_w_above_m` | lane1 reload | `load value of index 17 is bf241aa61db, model 0` |
+| `load_flag_dropped` | lane1 load | `load presented 0 of 36 values within 48 cycles of its request` |
+| `load_flag_in_step` | lane1 steps | `res_load high inside a step` |
+| `load_valid_dropped` | lane1 load | `res_load high while stream 1 is idle` |
+| `load_on_stream0` | lane1 load | `stream 0 carries index 0 beside a load value` |
+| `load_dw_shown` | lane1 load | `load value of index 16 while no load owes one` |
+| `load_gap` | lane1 load | `load value 5 ... 2 cycles after the one before` |
+| `load_refused` | lane1 collide | `load value of index 32 while no load owes one` |
+
+`make test-tb-sched`: 34 of 34 runs pass (load_run alone checks 91 loads and
+3,276 values); `make tb-sched-plants`: 24 of 24 caught; `make
+test-tb-netlist-sched`: pass (2 and 4 loads, 72 and 144 values); all at
+8479699. No test resets the core in the middle of a load.
