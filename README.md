@@ -23,8 +23,9 @@ The whole-design synthesis inside `pack-check` (about 7 to 13 minutes) and
 the core bench on the synthesized core, `test-tb-netlist-sched` (about 4 to
 11 minutes), each run on a worker of their own, and the other checks follow
 one after another on a third. A run of `.ci/run` from a clean clone of
-4e135ec with an empty HOME took 21 minutes 18 seconds, with 35 checks passed
-and the two listed failures.
+0598abd with an empty HOME took 23 minutes 42 seconds, with 35 checks passed
+and the two listed failures, while six place-and-route runs and four
+out-of-context runs shared the machine.
 
 | Command | What it does |
 |---|---|
@@ -108,7 +109,7 @@ Each figure names the record and commit it comes from.
 | Reciprocal | met | exact on all 131,072 divisors, 174 logic cells (was 1,794), latency 4, 144 MHz or better | `runs/arith-ooc.md`, e41ce45 |
 | Core, size | partly met | 16,900 logic cells and 8,193 flip-flops, within the plan's 20,400, against the customer's 12,400 | `make sched-breakdown`, `runs/top-full-6.md`, 7defb7a |
 | Core alone, routed out of context | missed | 99.87, 88.56 and 100.29 MHz on seeds 1, 2 and 4 against 93.75; seed 3 placed at an estimate of 76.41 MHz and had not finished routing when stopped | `make sched-route`, 2caa324 |
-| Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes` (now at m = 1): 26 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 62, `step_done` 72) | `make test-tb-sched`, 9c716b9 |
+| Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes` (now at m = 1): 34 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 62, `step_done` 72), and after every load the 36 values it sets presented in order and equal to the model (91 loads in `load_run` alone); 24 core plants caught | `make test-tb-sched tb-sched-plants`, `runs/tb-sched.md`, 3ce4e33 |
 | Core netlist after `synth_ecp5`, bit for bit | met | forced steps and `lane1` load pass, a corrupted microprogram fails | `make test-tb-netlist-sched`, 9c716b9 |
 | System units size | measured | 17,293 logic cells with core stand-ins, 22 EBRs | `runs/sys-area.md`, 62da076 |
 | Worst gate edge to DAC, forced on every core | met | 160.5 cycles measured against 180 with the per-channel DAC pipelines (168.5 with the shared one at 0a13771) | top-level `phase` test, `make test-tb-top-link`, 73e7f71 |
@@ -117,18 +118,19 @@ Each figure names the record and commit it comes from.
 | Whole design, placed and routed | routed, solver missed | timing-driven placement, router1, all four seeds complete, no hold violation: solver 76.80, 74.46, 75.63 and 76.85 MHz against 93.75; eth_rx 139.26, 103.41, 140.35, 137.97; eth_tx 144.93, 150.31, 135.06, 140.08; sdram 130.72, 114.59, 131.39, 110.24; osc 147.86 and up. Seeds 1, 3 and 4 meet every clock but the solver, seed 2 also misses eth_rx. This has the shared DAC pipeline. The design with the per-channel DAC block (2caa324, 93.7 %) placed with solver estimates of 55.45 to 62.83 MHz, and router1 had not finished any seed after about 18,000 s (110,167 to 154,021 arcs still queued), so it has no routed figures (`runs/top-full-8.md`) | `make pnr-seeds`, `runs/top-full-7.md`, 6633f0c |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
 | Clock crossings bounded in the routed delays | missed on the full design | every pair of the routed report bounded by one period of its destination clock, and a pair missing from the system page's crossing table fails. With stand-in cores every pair passes, the solver paths into the DAC I/O registers (`clk_dac`, behind the DCSC) at 10.35 ns against the 10.67 ns solver period with no credit for the DCSC, hold 1.99 ns against an assumed 1.26 ns; on the full design they took 10.92 ns on seed 1 of 6633f0c, so that route fails the check | `flow/report.py` in `make full` and `make system-pnr`, `make test-report`, `runs/crossing-check.md`, 9373eab (route of f85dd83), `runs/top-full-7.md`, 6633f0c |
-| DAC block size | missed | 17,609 logic cells and 12 multipliers at two streams (21,112 at five) with a code pipeline per channel, against about 1,800 cells in the customer's table; the bit-exact code arithmetic takes about 970 cells a channel | `make dac-area`, `runs/dac-late-hist.md`, 01df44b |
-| DAC block out of context | met at two streams, missed at five | 134.43, 129.50, 132.26 and 133.99 MHz at two streams, which the image uses; 116.29, 127.16, 126.14 and 124.12 at five; seeds 1 to 4, against 125 | `make dac-ooc`, `runs/dac-late-hist.md`, 01df44b |
+| DAC block size | missed | 17,593 logic cells and 12 multipliers at two streams (21,112 at five) with a code pipeline per channel, against about 1,800 cells in the customer's table; the bit-exact code arithmetic takes about 970 cells a channel | `make dac-area`, `runs/load-state.md`, 15169eb |
+| DAC block out of context | met at two streams, missed at five | 136.97, 134.03, 129.94 and 138.48 MHz at two streams, which the image uses; 121.43, 121.24, 113.65 and 122.40 at five; seeds 1 to 4, against 125 | `make dac-ooc`, `runs/load-state.md`, 15169eb |
 | Ethernet out of context | met | rx 161.6, tx 164.5, solver 131.3 MHz at worst | `runs/eth-ooc.md`, a7ad786 |
 | SDRAM controller out of context | met | 263.6 MHz against 133 | `runs/capture-ooc.md`, 0870c2d |
 | Capture block, solver side out of context | met | 135.2 to 142.8 MHz on four seeds against 125 | `runs/capture-ooc.md`, 0870c2d |
 | SDRAM pins in I/O-cell registers | met | all 57 pins, checked in the packed netlist | `make test-capture-io`, 0870c2d |
 | Unit testbenches (FIFO, Ethernet, capture, DAC, MDIO) | met | all pass, planted faults caught | `runs/tb-units.md`, `runs/system-rework.md` |
-| DAC path latency `T_dac` | met | 9 cycles with a code pipeline per channel; worst write edge 8.5 after `out_done` with the twelve channels on one core's last outputs; every code and write cycle of 12,846,864 checks at five streams (12,848,658 at two) equal to the rule; 17 DAC plants caught | `make tbu-dac tbu-dac-s2 tbu-plant`, `runs/dac-late-hist.md`, 0080b33 |
+| DAC path latency `T_dac` | met | 9 cycles with a code pipeline per channel; worst write edge 8.5 after `out_done` with the twelve channels on one core's last outputs; every code and write cycle of 16,993,729 checks at five streams (16,995,523 at two) equal to the rule; 22 DAC plants caught | `make tbu-dac tbu-dac-s2 tbu-plant`, `runs/load-state.md`, c8e0dca |
 | No value of a faulted step at the DAC pins | met | a channel moved to another core around or long after a fault at `out_done`: 6,010 sub-cases, 21,088 writes of the moved channel at their exact cycles and codes, none of 33,072 writes carrying a faulted code; faults at `step_done` with history terms, moved terms and earlier values, then a resume: 4,505 sub-cases, 17,433 writes at their exact cycles and codes; six plants caught; at the top level the first write of a `j00` channel after a late fault and a resume equals the model | `make tbu-dac tbu-dac-s2` (`move`, `late_hist`), `make test-tb-top-relock` (`late_history`), `runs/dac-fault-move.md`, `runs/dac-late-hist.md`, 0080b33 |
+| First DAC write after a load | met | a channel on a history term or `w` writes the code of the loaded value on the first step after every load, after a control reset or after a run, and after a fault of that first step at `out_done` or `step_done`, a clear and a run: top level, two plain and two faulting loads with four channels, 912 DAC writes, the trip lines at every step and 176 capture records equal to the model; DAC bench, 684 load sub-cases, 2,964 writes at their exact cycles and codes; three top-level and three DAC plants caught | `make test-tb-top-relock` (`load_history`), `make tbu-dac tbu-dac-s2` (`load`), `runs/load-state.md`, 0598abd |
 | PLL A lock loss | met | trips in 124 ns, last DAC at its safe code in 304 ns, reset held 1,027 osc cycles after lock | `runs/tb-top.md`, 62bad0b |
 | PLL A lock loss and resume with the scheduled core | met | every abandoned step is the one in flight, DAC codes equal to the model after the resume | `make test-tb-top-resume`, `runs/core-third.md` |
-| Relock as a device reset, late faults (design review C5, C6) | met | a resume retried across a PLL A loss is refused with the boot count advanced, a resume after a solver clock loss is refused until a CRC scan is read; a parity error and overflows in a history row put the core's DACs at their safe codes in 784 to 805 ns with the stored state unchanged; message model 4,398,399 states, two failing variants; after a fault at `step_done` and a resume, a channel on `j00` writes the kept `j00` (8270, where the faulted step's gives 8246) | `make test-tb-top-relock`, `make model`, `runs/relock-c5-c6.md`, 6dfcf00; `late_history`, `runs/dac-late-hist.md`, 62b6ebc |
+| Relock as a device reset, late faults (design review C5, C6) | met | a resume retried across a PLL A loss is refused with the boot count advanced, a resume after a solver clock loss is refused until a CRC scan is read; a parity error and overflows in a history row put the core's DACs at their safe codes in 784 to 805 ns with the stored state unchanged; message model 4,398,399 states, two failing variants; after a fault at `step_done` and a resume, a channel on `j00` writes the kept `j00` (8384, where the faulted step's gives 8356, with `J_INIT` 0.75) | `make test-tb-top-relock`, `make model`, `runs/relock-c5-c6.md`, 6dfcf00; `late_history`, `runs/load-state.md`, 0598abd |
 | Safe codes through a PLL A loss during a safe-code copy | met | every DAC write at the pins carries its safe code through the outage with the control reset at each osc cycle 0 to 7 after the copy starts | `make test-tb-top-meet` (`safe_transfer`), `runs/fault-mends.md`, 7e09a80 |
 | Register accesses within the bus timeout | met | a configuration read during a CRC scan refused at once (status 1 in about 2 us), no stray acknowledge in 84 block reads over six scans; every block acknowledges within 262 cycles against 1,024; the fan-out drops late acknowledges | `make test-tb-top-meet` (`scan_read`), `make test-tb-regbus`, `make test-tb-sched`, `runs/fault-mends.md`, 395cd67 |
 | Trip bound with bus reads of the limits | met | 1,707 values in 378 rounds with back-to-back and placed limit reads, none over the rule's bound, worst 15 cycles | `make tbu-dac tbu-dac-s2`, `runs/fault-mends.md`, 8bad44b |
@@ -151,7 +153,7 @@ Each figure names the record and commit it comes from.
 | Core timing | The core alone routes out of context at 99.87, 88.56 and 100.29 MHz on seeds 1, 2 and 4 against 93.75 (2caa324), so seed 2 misses, far from the 125 MHz margin; seed 3 did not finish. Placed with the rest of the design it reached 74.46 to 76.85 MHz at 6633f0c. |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its listed signature matches only while the two pass-through configurations are the only ones failing, so a latency miss of N, L or any other unit fails the run (checked on a copy of the log with the core N failing). |
 | Unit latencies and the four-lane test image | With the alignment on multipliers N takes 8 cycles (sign 6) and L 9, one more each. The forced converter's DAC write moved from 69 to 74 and the discharge test's from 54 to 58 (83 and 67 while `T_dac` was 18, 74 and 58 since it is 9), all against 87, but the `all_lanes` test image at m = 2 (four lanes, eight output rows) no longer fitted the step (DAC at 89, work ending at 93) and now runs at m = 1. Models of that size at m = 2 are no longer admitted. |
-| DAC block | The per-channel code pipelines take 17,609 logic cells at two streams (01df44b, `runs/dac-late-hist.md`) against about 1,800 in the customer's table, because the bit-exact code arithmetic costs about 970 cells a channel; with them the device fills about 94 %. A shared placement, sum and code stage per bus behind the twelve multipliers would keep `T_dac` at 9 at about a third of the size, since a bus writes one channel a cycle anyway; it is not built. They need one stage more than planned (`T_dac` 9 against 8), because a multiplier and two shift levels in one cycle reached only 101 to 110 MHz (`runs/dac-channels.md`). A late fault's forced safe writes on a bus come one a cycle, the k-th by the later of two cycles after `step_done` and one after the bus's last result write, plus k - 1, where the plan said within two cycles. A `SELECT`, `GAIN` or `OFFSET` write meeting its own channel's owed write delays it by at most 4 cycles, plus one for each lower channel of the bus ready in the same cycle (tested). |
+| DAC block | The per-channel code pipelines take 17,593 logic cells at two streams (15169eb, `runs/load-state.md`) against about 1,800 in the customer's table, because the bit-exact code arithmetic costs about 970 cells a channel; with them the device fills about 94 %. A shared placement, sum and code stage per bus behind the twelve multipliers would keep `T_dac` at 9 at about a third of the size, since a bus writes one channel a cycle anyway; it is not built. They need one stage more than planned (`T_dac` 9 against 8), because a multiplier and two shift levels in one cycle reached only 101 to 110 MHz (`runs/dac-channels.md`). A late fault's forced safe writes on a bus come one a cycle, the k-th by the later of two cycles after `step_done` and one after the bus's last result write, plus k - 1, where the plan said within two cycles. A `SELECT`, `GAIN` or `OFFSET` write meeting its own channel's owed write delays it by at most 4 cycles, plus one for each lower channel of the bus ready in the same cycle (tested). |
 | NPC accuracy | Torn at its link rails and load star with its series branches folded, the NPC meets both bars bit for bit at P = 3 with its outputs left out of the image (`runs/host-accuracy.md`, 26f35e6); with its outputs it is refused for its table words, and at P = 2 a pre-solve pass on the predicted star voltage still gives shoot-through states (73.4 %). Torn at its phase currents (mixed_currents) it misses at every P. The fold is in the compiler and the model only: no folded image has run on the RTL. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
 | Not run | a bitstream packed from a routed design; a completed route of the design with the per-channel DAC block (`runs/top-full-8.md`, 2caa324, stopped unfinished), and any route of the RTL since, which holds history terms until `step_done` and registers the DAC grants (01df44b), so no layout of the current RTL has been signed off and the last routed layout (6633f0c) predates all of these; the full-length rate run after its last bench changes (it ran at b6435fd, the later changes over 8,000 records in CI); the natural_ports, natural_light and natural_lines accuracy runs since free unknowns start from the exact first solve. `make tb-sched-long` fails before it runs: the compiler refuses the four-unknown programs (157 words against 96). |
@@ -160,12 +162,14 @@ Each figure names the record and commit it comes from.
 | External interface budgets | The pin budgets of the SDRAM, RGMII, DAC and gate interfaces (`doc/io_timing.rst`, `make io-budget` on the seed-1 route of 07c0ee5) rest on the Trellis cell figures and on assumed clock skews, board delays and part figures. RGMII transmit has 0.1 ns of margin either side, and receive works with a PHY whose receive delay is on only while the `rgmii_rxc` insertion delay is below 0.90 ns, which nothing measures yet. The solver path into the DAC I/O cells took 13.52 ns against 10.67 on that route and 10.92 ns on seed 1 of `runs/top-full-7.md` (9.50 to 10.13 on seeds 2 to 4). |
 | Solver path into the DAC I/O registers | The DAC data leave `kh_dac_bus` without a register, built from `safe_state` through up to six LUTs, and the fallback multiplexer in front of each I/O register is placed far from its pad. The path took 10.92 ns against the 10.67 ns solver period on seed 1 of `runs/top-full-7.md` (6633f0c), so `make full` now fails on it; with stand-in cores it takes 10.35 ns (`runs/crossing-check.md`). The `DCSC` delay (1.0 ns) and the I/O register hold (0.258 ns) in its hold check are assumed, since the Trellis database has neither. A registered copy of `safe_state` for each bus is the proposed change; it is not built. |
 | Undefined bits in the model | The bit-exact model keeps all 32 bits of `CONFIG`, `SWITCH`, `GTERM`, `N_INIT` and `SOURCE` +0 and takes `CONFIG`, `SWITCH` and `GTERM` into its CRC as written, where the RTL reads undefined bits as zero and leaves them out of the CRC. A host that writes undefined bits sees other read-backs and another CRC from the model. The top-level bench compares `SWITCH` on its defined bits only. |
-| Requests that meet, untested rows | A `SELECT` write that keeps the core while its channel owes a write has its outcome on the interface page but no test; the move to another core is tested in the DAC unit bench only, and the top-level bench has no `SELECT` move. The top-level bench accepts a `STEP_COUNT` read one step behind the model, because a read near `step_start` races the model's step count. |
+| Requests that meet, untested rows | The `SELECT` writes that keep the core or move a channel to another core are tested in the DAC unit bench only (`select_keep`, `move`), and the top-level bench has no `SELECT` write during a run. The top-level bench accepts a `STEP_COUNT` read one step behind the model, because a read near `step_start` races the model's step count. |
 | Safe mirror during an outage | The mirror's solver side runs on the untrusted solver clock during an outage; every state of its handshake is legal, but a runt edge while a change is pending could corrupt one copy. The argument that a configuration reset cannot tear the osc side's copy rests on the reset's asynchronous path staying below one osc period (40 ns), which the routed timing does not check. |
-| DAC block timing | Out of context the block meets 125 MHz on all four seeds at two streams, the image's width, but reaches 116.29 to 127.16 MHz at five, where two seeds miss (01df44b, `runs/dac-late-hist.md`). At five streams the worst path is the trip fetch through the kept-value RAM into the compare register (8.60 ns on seed 1), then a channel's request through its bus's choice and the tap capture. The register fan-out's request side has one LUT level more since its acknowledge checks; the core alone was not routed out of context after that. |
+| DAC block timing | Out of context the block meets 125 MHz on all four seeds at two streams, the image's width (129.94 to 138.48 MHz), but reaches 113.65 to 122.40 MHz at five, where every seed misses (15169eb, `runs/load-state.md`). At five streams the worst seed is below the 116.29 MHz of 01df44b: its path runs from a channel's `SELECT` register through the index compare into the kept-capture register, 8.80 ns of which 4.48 ns are three long nets, and the other seeds' worst paths are a channel's request through its bus's choice and the tap's operand into the first code stage. The register fan-out's request side has one LUT level more since its acknowledge checks; the core alone was not routed out of context after that. |
 | Halt in the cycle of `step_done` | A halt whose bus write is acted on in the cycle of a core's `step_done` stops the core a step late: the request is taken after `finish` has read it, so the core runs one more step, which the model does not (`kh_sched_core`). The interface page says the step completes and the core then halts. Found by the top-level `late_history` test, which now places its `CTRL` writes mid-step; not mended. |
-| History term before its first value | After a load, a DAC channel on a history term that has seen no value writes the code of a zero operand at the first `out_done`, as the system page says, where the model writes `J_INIT`. The top-level `late_history` test sets `J_INIT` to zero to stay clear of it; the two are not reconciled. |
 | One value kept aside | A DAC channel keeps one value aside, as the system page says. When a channel moved to another core takes aside that core's value while the old core's history term still waits there for its `step_done`, and the new core's step then faults at `step_done`, the channel writes the value it held before the old core's term, which the old core no longer keeps. It needs a `SELECT` write in the few cycles of two overlapping step tails; a second holding register per channel would close it and is not built. |
+| `SELECT` write onto another signal | After a `SELECT` write, a channel writes the code of the value it holds, the old signal's, until the new signal is presented, as the interface page says. The model writes the new signal's value at once, including the `j` of the start of the step for a history term. The top-level bench makes its `SELECT` writes before a load or before the run, so this difference is not compared; it is listed, not reconciled. |
+| Trips on a faulted step's values | The trips take every presented value, so a value of a step that faults at `step_done` reaches the comparator, where the model compares the state the core keeps. No test puts a trip limit between the two values. |
+| Capture and trips in a load's own step | The device shows the loaded state from the step in which the load comes, while the model takes the `CTRL` write at the next step boundary, so the capture record and trip lines of that one step differ. The `load_history` test leaves them out. A load that follows its core's last step within one step can put a second beat of a signal into a capture queue, which loses a beat (`STATUS` bit 5) only with more than eight selected signals on that core's stream 1 and a step ending within about 40 cycles of `step_start` (capture page); reasoned, not tested. |
 | Conduction-loss accumulation | The later change is not started. |
 
 ## Package notes
