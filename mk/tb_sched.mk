@@ -96,7 +96,9 @@ TB_SCHED_RUNS := forced:steps:forced lane1:steps:- discharge:steps:- \
   all_lanes:steps:- all_lanes:parity:- all_lanes:overflow:- forced:parity:forced forced:overflow:forced \
   lane1:reload:- all_lanes:reload:- all_lanes:reset_refresh:- lane1:reprogram:- all_lanes:reprogram:- \
   carry:carry:- carry_w:carry_w:- forced:lower_m:forced lane1:collide:- \
-  discharge:load_run:- forced:load_run:forced all_lanes:load_run:- lane1_long:load_run:-
+  discharge:load_run:- forced:load_run:forced all_lanes:load_run:- lane1_long:load_run:- \
+  lane1:halt_phase:- forced:halt_phase:forced all_lanes:halt_phase:- \
+  discharge:halt_prologue:- lane1:halt_prologue:- lane1_long:halt_prologue:-
 
 tb_sched_word = $(word $(2),$(subst :, ,$(1)))
 tb_sched_stim = $(if $(filter -,$(call tb_sched_word,$(1),3)),,+stim=$(TB_SCHED_CASES)/$(call tb_sched_word,$(1),3).stim)

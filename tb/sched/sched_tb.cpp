@@ -119,7 +119,7 @@ struct Access {
     uint32_t offset = 0, data = 0;
     uint64_t request = 0, ack = 0;
     uint32_t rdata = 0;
-    bool error = false, done = false;
+    bool error = false, done = false, taken = false;
 };
 
 struct Options {
@@ -182,17 +182,18 @@ public:
     long settled_run = 0, settled_idle = 0;
     uint64_t first_run_step = 0;
     uint64_t expect_j[32] = {};
-    std::vector<Access> pending_model;
+    std::vector<Access> pending_model, since_held;
 
     // Bus master, one access at a time
     Access *bus = nullptr;
-    bool bus_first = false;
+    bool bus_first = false, bus_to_model = false;
+    uint64_t done_cycle = 0;
 
     // Figures
     uint64_t ack_slowest = 0;
     uint32_t ack_slowest_offset = 0;
     int out_min = 1 << 30, out_max = -1, done_min = 1 << 30, done_max = -1;
-    long steps_compared = 0, values_compared = 0, faulted_steps = 0, halted_steps = 0, timed_values = 0;
+    long steps_compared = 0, steps_finished = 0, values_compared = 0, faulted_steps = 0, halted_steps = 0, timed_values = 0;
     long late_faults = 0, early_faults = 0;
 
     std::map<uint32_t, uint32_t> image_regs, original;
@@ -292,6 +293,15 @@ public:
         for (auto &a : pending_model) apply_model(a);
         pending_model.clear();
 
+        // The core acts on a write in the cycle before its acknowledge, so a CTRL write
+        // acknowledged in the cycle of step_start reaches the model ahead of the step
+        if (bus && !bus_first && bus_to_model && bus->write && bus->offset == REG_CTRL && top->bus_ack) {
+            Access early = *bus;
+            early.error = top->bus_err;
+            apply_model(early);
+            bus->taken = true;
+        }
+
         // The prologue runs while the core is halted, so the first step_start
         // after a run's acknowledge is computed, as in the model
         bool was_running = model.running();
@@ -325,9 +335,12 @@ public:
         }
     }
 
-    // The step_start in the margin was computed if the core presented anything in its step
+    // The step_start in the margin was computed if the core presented anything in its step. If it
+    // was not, the writes the model took since then are made again on the state before it.
     void settle(bool computed) {
         undecided = false;
+        std::vector<Access> writes;
+        writes.swap(since_held);
         if (computed) {
             settled_run++;
             hold_high = 0;
@@ -336,6 +349,7 @@ public:
         }
         settled_idle++;
         model = model_before;
+        for (const Access &a : writes) model.write(a.offset, a.data);
         model_steps--;
         step_open = false;
         halted_steps++;
@@ -414,11 +428,13 @@ public:
 
         if (top->step_done) {
             int at = int(cycle - step_cycle);
+            steps_finished++;
             if (!step_open) {
                 error("step_done while no step runs");
                 return;
             }
             if (!out_seen) error("step_done without out_done");
+            done_cycle = cycle;
             if (at < program.done_word) error("step_done in cycle %d, before its word %d", at, program.done_word);
             if (!overran) {
                 done_min = std::min(done_min, at);
@@ -527,6 +543,7 @@ public:
     }
 
     void apply_model(const Access &a) {
+        if (undecided) since_held.push_back(a);
         bool model_error = model.write(a.offset, a.data);
         if (a.error != model_error)
             error("write %05x = %08x: bus_err %d, model %d", a.offset, a.data, a.error, model_error);
@@ -539,9 +556,13 @@ public:
 
     // A SOURCE write to a running core acts from the step after its acknowledge
     Access write(uint32_t offset, uint32_t data) {
+        bus_to_model = true;
         Access a = access(true, offset, data);
-        if (is_source(offset) && model.running()) pending_model.push_back(a);
-        else apply_model(a);
+        bus_to_model = false;
+        if (!a.taken) {
+            if (is_source(offset) && model.running()) pending_model.push_back(a);
+            else apply_model(a);
+        }
         if (offset == REG_CTRL && (data & CTRL_RUN)) run_ack = a.ack;
         return a;
     }
@@ -1213,6 +1234,96 @@ static void test_restart(Bench &bench) {
     bench.check_configuration();
 }
 
+// A halt ends the step that it meets and no other. The core must finish exactly the steps that
+// the model runs, read back halted, and go on from there at the next run.
+static void halt_settle(Bench &bench, long model_before, long finished_before, const char *what, int at) {
+    bench.idle(2 * STEP);
+    bench.stop_steps();
+    long ran = bench.model_steps - model_before, finished = bench.steps_finished - finished_before;
+    if (finished != ran) bench.error("halt %s %d: steps finished by the core %ld, run by the model %ld", what, at, finished, ran);
+    if (bench.top->running) bench.error("running after the halt %s %d", what, at);
+    bench.check_registers();
+
+    bench.run();
+    long before = bench.steps_compared;
+    bench.run_steps(2);
+    if (bench.steps_compared < before + 2)
+        bench.error("halt %s %d: %ld steps after the next run", what, at, bench.steps_compared - before);
+}
+
+// A halt at every phase of a running step, in random order
+static void test_halt_phase(Bench &bench) {
+    bench.run();
+    bench.run_steps(3);
+
+    std::vector<int> phases;
+    for (int phase = 0; phase < STEP; phase++) phases.push_back(phase);
+    std::shuffle(phases.begin(), phases.end(), bench.rng);
+    int in_step = 0, at_done = 0, between = 0;
+    for (int phase : phases) {
+        long errors = bench.errors, model_before = bench.model_steps, finished_before = bench.steps_finished;
+        bench.start_steps(STEP);
+        long index = bench.step_index;
+        bench.tick();
+        while (bench.step_index == index || bench.step_offset() != phase) bench.tick();
+        uint64_t step_begin = bench.cycle - phase;
+        Access halt = bench.write(REG_CTRL, CTRL_HALT);
+        if (halt.error) bench.error("halt at phase %d refused", phase);
+        uint64_t acted = halt.ack - 1;
+        if (acted == bench.done_cycle) at_done++;
+        else if (bench.done_cycle < step_begin || bench.done_cycle > acted) in_step++;
+        else between++;
+        halt_settle(bench, model_before, finished_before, "at phase", phase);
+        if (bench.errors != errors)
+            printf("  halt at phase %d, acted in cycle %d of the step: ERRORS\n", phase, int(acted - step_begin));
+    }
+    printf("  %zu halts of a running core: %d acted inside a step, %d in its step_done cycle, %d between steps\n",
+           phases.size(), in_step, at_done, between);
+    if (at_done == 0) bench.error("no halt was acted on in a step_done cycle");
+    bench.halt();
+    bench.check_configuration();
+}
+
+// A load and a run in one write, then a halt at every cycle from the request to past the end of
+// the prologue. A halt during the load and the refresh waits on the bus and is acted on as the
+// prologue starts. The step_start comes two cycles after the halt would act without that wait.
+static const int HALT_TRAIL = 16;
+
+static void test_halt_prologue(Bench &bench) {
+    bench.run();
+    bench.run_steps(3);
+    bench.halt();
+    int prologue = bench.program.prologue_length;
+
+    int last = 2 * LOAD_ENTRIES + prologue + HALT_TRAIL;
+    int acted_first = 1 << 30, acted_last = -1;
+    for (int delay = 0; delay <= last; delay++) {
+        long errors = bench.errors, model_before = bench.model_steps, finished_before = bench.steps_finished;
+        bench.start_steps(STEP);
+        bench.wait_step_offset(((-delay - 3) % STEP + STEP) % STEP);
+        uint64_t request = bench.cycle;
+        bench.hold_low = request + 2 * LOAD_ENTRIES + prologue;
+        bench.hold_high = ~uint64_t(0);
+        Access load_run = bench.write(REG_CTRL, CTRL_LOAD | CTRL_RUN);
+        bench.hold_high = std::max(load_run.ack, bench.hold_low) + LOAD_RUN_MARGIN;
+        if (load_run.error) bench.error("load and run before a halt %d cycles later refused", delay);
+        while (bench.cycle < request + delay) bench.tick();
+        Access halt = bench.write(REG_CTRL, CTRL_HALT);
+        if (halt.error) bench.error("halt %d cycles after a load and run refused", delay);
+        int acted = int(halt.ack - 1 - request);
+        acted_first = std::min(acted_first, acted);
+        acted_last = std::max(acted_last, acted);
+        halt_settle(bench, model_before, finished_before, "after a load and run, delay", delay);
+        bench.hold_high = 0;
+        bench.halt();
+        if (bench.errors != errors)
+            printf("  halt %d cycles after a load and run, acted %d cycles after it: ERRORS\n", delay, acted);
+    }
+    printf("  %d halts 0 to %d cycles after a load and run, acted %d to %d cycles after it, prologue %d words\n", last + 1,
+           last, acted_first, acted_last, prologue);
+    bench.check_configuration();
+}
+
 // Solver control reset between steps, just after a step_done and inside a
 // step, held for some tens of cycles, then a run compared step by step
 static void test_control(Bench &bench) {
@@ -1753,6 +1864,8 @@ int main(int argc, char **argv) {
     else if (test == "lower_m") test_lower_m(bench, image, variant);
     else if (test == "collide") test_collide(bench);
     else if (test == "load_run") test_load_run(bench);
+    else if (test == "halt_phase") test_halt_phase(bench);
+    else if (test == "halt_prologue") test_halt_prologue(bench);
     else {
         printf("sched_tb: FAIL, unknown test %s\n", test.c_str());
         return 1;
