@@ -1367,6 +1367,12 @@ module kh_sched_core
         end
         if (run_write && mismatch && halted && (!faulted || clear_write) && !halt_all) refused <= 1'b1;
         if (config_access && (offset == REG_CONFIG || is_header)) refused <= 1'b0;
+        // A halt taken in the cycle in which the step or the prologue ends is
+        // acted on a cycle later, still before the next go can come
+        if (halt_request && !in_step && !pro_busy) begin
+            running <= 1'b0;
+            halt_request <= 1'b0;
+        end
         if (run_accept) running <= 1'b1;
         if (halt_write) begin
             if (in_step || pro_busy) halt_request <= 1'b1;
