@@ -1628,7 +1628,8 @@ module top_tb;
         end
       end
       "late_history": begin
-        int word, kept_code, faulted_code;
+        int word, kept_code, faulted_code, aim, out_at [3], done_at [3];
+        realtime period;
         longint state_before, state_after, checked;
         string image_sine;
 
@@ -1664,10 +1665,20 @@ module top_tb;
         if (word < 0) tb_fail("image has no history row");
         else begin
           // Halted core 0 gets the history row word with bad parity in every state of lane 0, so
-          // the first step after the run faults at step_done. The CTRL writes go in mid-step,
-          // because a halt that the core takes in its step_done cycle stops it only after one more
-          // step, which the model does not run.
-          core_ctrl_at(2, 30);
+          // the first step after the run faults at step_done. The halt is taken in the step_done
+          // cycle of core 0, where it meets the end of the step and must still stop the core
+          // after it. Its aim is corrected by each miss, and a miss runs the core again.
+          step_windows(out_at, done_at, period);
+          aim = done_at[0] + 1;
+          for (int tries = 0; tries < 6; tries++) begin
+            core_ctrl_at(2, aim);
+            if (core_ack_cycle == done_at[0] + 1) break;
+            aim += done_at[0] + 1 - core_ack_cycle;
+            core_ctrl_at(1, 30);
+            steps(2);
+          end
+          if (core_ack_cycle != done_at[0] + 1)
+            tb_fail($sformatf("no halt of core 0 acknowledged in the cycle after its step_done in cycle %0d", done_at[0]));
           steps(2);
           state_digest(0, state_before);
           void'(host_rewrite_word(0, word, 1));
