@@ -440,8 +440,11 @@ targets.
        before; the order is free in between
      - core testbench ``restart``
    * - halt and a running step
-     - the step completes and commits, then the core halts
-     - core testbench ``restart``
+     - the step completes and commits, then the core halts, also when the
+       halt comes in the cycle of ``step_done`` or in the cycle in which the
+       prologue ends
+     - core testbench ``restart``, ``halt_phase`` (every phase of the step),
+       ``halt_prologue``; top-level ``late_history``
    * - read of ``W``, ``J``, ``Y``, ``STATE`` or ``STATUS`` and a step's commit
      - the read waits and returns the step that has just finished
      - top-level ``pll_resume`` (read-back while running)

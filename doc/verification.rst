@@ -543,9 +543,10 @@ session, sets ``HEARTBEAT_STEPS`` to 0 and leaves the safe state.
        requires that the ``j00`` the faulted step presents gives another code
        than the kept one. After the repair, the clear and the run, the first
        write of channel 6 must equal the model's, which is the code of the
-       kept ``j00``, and every later write is compared as usual. The ``CTRL``
-       writes are placed mid-step, because a halt taken in the cycle of
-       ``step_done`` stops the core a step late, which is an open defect
+       kept ``j00``, and every later write is compared as usual. The halt of
+       core 0 is aimed at the cycle of its ``step_done``, aimed again after
+       each miss and the core run again, up to six times, and the core must
+       then stop after that step as the model does
    * - ``load_history``
      - the sine image on core 0 alone. Channels 5 to 8 select ``w0``,
        ``j00``, ``j01`` (which no row forms) and ``j37`` (a disabled lane),

@@ -296,3 +296,39 @@ value, which must fail.
 3,276 values); `make tb-sched-plants`: 24 of 24 caught; `make
 test-tb-netlist-sched`: pass (2 and 4 loads, 72 and 144 values); all at
 8479699. No test resets the core in the middle of a load.
+
+## Halt at every phase
+
+A halt that the core acted on in the cycle of its `step_done` set its request
+after `finish` had read it, so the core ran one more step than the model; a
+halt in the cycle in which the prologue ends did the same. 0ed07ca clears
+`running` in the next cycle when a request is left over once neither a step
+nor the prologue runs; `go_ready` keeps `go` low for two cycles after
+`finish` and one after the prologue, so no step starts in between.
+
+Two tests were added to the bench. `halt_phase` (lane1, forced, all_lanes)
+halts a running core at each of the 90 phases in random order, checks that it
+finished exactly the steps the model ran, its `STATUS`, `STATE`, `W`, `J` and
+`Y`, then runs two more steps, and fails if no halt was acted on in a
+`step_done` cycle. `halt_prologue` (discharge, lane1, lane1_long) sends a
+load and run in one write and a halt 0 to 96 cycles plus the prologue length
+later, so every cycle of the prologue is covered. The bench now applies a
+`CTRL` write acknowledged in the `step_start` cycle to the model before that
+step, and applies again the writes taken since an uncomputed `step_start` in
+the load-and-run margin; without either, the fixed RTL fails on phase 88 or
+on discharge delays 79 and 80.
+
+On the RTL before the fix the six runs fail at the defect's cycle, for
+example lane1 `halt_phase`:
+
+```
+ERROR cycle 61621 step 176: running output is 1 at step_start, the model is halted
+```
+
+With the fix: `make test-tb-sched` 40 of 40 runs pass, each `halt_phase` run
+with exactly one halt in a `step_done` cycle; `make tb-sched-plants` 26 of 26
+caught, among them `halt_late_step` (`halt at phase 67: steps finished by the
+core 2, run by the model 1`) and `halt_late_prologue`; `make
+test-tb-netlist-sched` passes (c8689d0). At the top level, `late_history` now
+aims the halt at core 0's `step_done` cycle and fails on the old core with
+`core 0 finished step 65, which the model did not run`.
