@@ -282,9 +282,9 @@ TB_TOP_PLANTS := hold config halt fallback abandon relock_session relock_block l
   load_hidden load_marked load_w_index
 TB_TOP_PLANT_hold     := rtl/system/kh_osc_supervisor.sv pll_lock fewer.than.1024 s/solver_ctl_hold <= !solver_trusted ||/solver_ctl_hold <= pll_a_bad || monitor_bad ||/
 TB_TOP_PLANT_config   := rtl/top/kinglet_top.sv pll_lock fallback.write.of.0.on.DAC.channel.0, s/.rst_in(solver_cfg_hold)/.rst_in(solver_cfg_hold || solver_ctl_hold)/
-TB_TOP_PLANT_halt     := rtl/sched/kh_sched_core.sv pll_lock before.the.host.resumed s/if (halt_all) running <= 1'b0;/if (1'b0) running <= 1'b0;/;s/(!faulted || clear_write) \&\& !halt_all/(!faulted || clear_write)/
+TB_TOP_PLANT_halt     := rtl/sched/kh_sched_core.sv pll_lock before.the.host.resumed s/if (halt_all) running <= 1'b0;/if (1'b0) running <= 1'b0;/;s/(!faulted || clear_write) \&\& !halt_all/(!faulted || clear_write)/;s/go_ready \&\& !halt_all;/go_ready;/
 TB_TOP_PLANT_fallback := rtl/system/kh_osc_supervisor.sv pll_lock not.at.its.safe.code.1.92.us.after.PLL s/fallback *<= !solver_trusted;/fallback <= !solver_trusted \&\& lock_a;/
-TB_TOP_PLANT_abandon  := rtl/sched/kh_sched_core.sv pll_resume read.of.[1-3]01[67][0-9a-f]*.gives s/assign commit = finish \&\&/assign commit = (finish || rst_ctl \&\& in_step) \&\&/
+TB_TOP_PLANT_abandon  := rtl/sched/kh_sched_core.sv pll_resume read.of.[1-3]01[67][0-9a-f]*.gives s/assign commit = finish_q \&\& fault_q == '0;/assign commit = (finish_q || rst_ctl \&\& in_step) \&\& fault_q == '0;/
 TB_TOP_PLANT_relock_session := rtl/eth/kh_eth_exec.sv relock_retry not.answered.in.time s/      session_open <= 1'b0;/      session_open <= session_open;/;s/      current_session <= '0;/      current_session <= current_session;/;s/      last_sequence <= '0;/      last_sequence <= last_sequence;/
 TB_TOP_PLANT_relock_block := rtl/eth/kh_eth_exec.sv relock_crc reply.status.0.to.opcode.3.at.100000,.expected.1 s/check\[c\] <= WAIT_SCAN/check[c] <= CHECKED/
 TB_TOP_PLANT_late_commit := rtl/sched/kh_sched_core.sv late_fault stored.state.of.core.0.changed s/assign commit = finish_q \&\& fault_q == '0;/assign commit = finish_q;/
