@@ -54,8 +54,18 @@ module kinglet_top (
   wire       step_start   = netlist.step_start;
   wire [2:0] out_done     = netlist.out_done;
   wire [2:0] step_done    = netlist.step_done;
-  wire [2:0] step_fault   = netlist.step_fault;
   wire [2:0] core_running = netlist.core_running;
+
+  // Result streams as the DAC block and the capture take them
+  wire [2:0][1:0]       res_valid = netlist.res_valid;
+  wire [2:0][1:0][5:0]  res_index = netlist.res_index;
+  wire [2:0][1:0][43:0] res_value = netlist.res_value;
+
+  // The result tap takes step_fault only together with step_done, so
+  // synthesis folds the core's step_fault mux into that AND and keeps no net
+  // for it. The wrapper ties it low. The load test does not read it, and a
+  // test that waits for a fault at step_done fails on the netlist.
+  wire [2:0] step_fault = '0;
 
   // The overrun strobe goes into the core's fault word and keeps no net of
   // its own, so the overrun message of the testbench cannot appear here. An

@@ -81,7 +81,8 @@ def main(argv=None):
         print(f"probe_netlist: {name} is the output of {flop}")
 
     # Every probe must be driven by a cell or an input, since a net that
-    # synthesis left dangling reads as a constant in simulation
+    # synthesis left dangling reads as a constant in simulation. A bit that
+    # synthesis tied to 0 or 1 is driven and is only reported.
     driven = set()
     for cell in cells.values():
         for port, bits in cell["connections"].items():
@@ -97,15 +98,20 @@ def main(argv=None):
     if not probes:
         fail(f"no probes in {args.bench}")
     bad = []
+    tied = []
     for name in probes:
         net = nets.get(name)
         if net is None:
             bad.append(f"{name} (missing)")
-        elif not all(isinstance(bit, int) and bit in driven for bit in net["bits"]):
+        elif not all(bit in ("0", "1") or (isinstance(bit, int) and bit in driven) for bit in net["bits"]):
             bad.append(f"{name} (not driven)")
+        elif not all(isinstance(bit, int) for bit in net["bits"]):
+            tied.append(f"{name} ({sum(not isinstance(bit, int) for bit in net['bits'])} of {len(net['bits'])})")
     if bad:
         fail("probes without a driver in the netlist: " + ", ".join(bad))
     print(f"probe_netlist: {len(probes)} probes driven in the netlist")
+    if tied:
+        print("probe_netlist: bits tied to a constant: " + ", ".join(tied))
 
     if args.fourstate:
         mark_power_on(module, args.fourstate, args.top)
