@@ -640,7 +640,7 @@ each other after 120 steps, no record dropped, the trigger state while
 waiting, and after the trigger ``RECORD_COUNT = TRIGGER_RECORD + 26 =
 WRITE_COUNT`` with the done bit set.
 
-``make tb-plant`` also builds the top-level bench on 13 copies of the RTL,
+``make tb-plant`` also builds the top-level bench on 14 copies of the RTL,
 each with one planted fault, and runs the test named below on each. The
 unchanged RTL passes every one of these tests, so each plant must make its
 test fail with its own symptom.
@@ -663,7 +663,8 @@ test fail with its own symptom.
    * - top-halt
      - ``kh_sched_core``
      - the safe state neither refuses a run command nor halts the core
-     - core 0 running before the host resumed it
+     - core 0 running before the host resumed it, after a run command that
+       the executor passes on once the CRC scans are read (``pll_lock``)
    * - top-fallback
      - ``kh_osc_supervisor``
      - the osc-domain DAC writer waits for the lock to return
@@ -710,6 +711,11 @@ test fail with its own symptom.
        step
      - channel 6 writes its safe code after the fault at ``out_done`` and the
        resume (``load_history``)
+   * - top-halt_late
+     - ``kh_sched_core``
+     - a halt taken in the cycle of ``step_done`` is acted on at the next
+       step's end
+     - core 0 finishes a step the model did not run (``late_history``)
    * - top-load_w_index
      - ``kh_sched_core``
      - every ``w`` of a load presented on index 16
@@ -845,7 +851,9 @@ tristate test in the yosys ``TRELLIS_IO``.
 Synthesis leaves some of those signals without a name or without a driver.
 ``tb/netlist_top/probe_netlist.py`` therefore checks every net the wrapper
 reads and stops the run if one is missing or undriven, since an undriven net
-simply reads as zero in Verilator. Three gaps are bridged in the wrapper:
+simply reads as zero in Verilator. A bit that synthesis ties to 0 or 1 (six
+bits of the cores' ``res_index``, for example) is accepted and reported.
+Four gaps are bridged in the wrapper:
 
 .. list-table::
    :header-rows: 1
@@ -864,6 +872,9 @@ simply reads as zero in Verilator. Three gaps are bridged in the wrapper:
    * - the cores' ``overrun``
      - no net of its own
      - tied low, so the overrun message cannot appear
+   * - the cores' ``step_fault``
+     - folded into the result tap's ``step_done & step_fault``
+     - tied low, so the tests that inject faults cannot run on the netlist
 
 The run is the ``load`` test with the forced converter in core 0 alone (no
 ``+image1``): an image load over RGMII, six DAC channels, 300 steps on the

@@ -199,7 +199,7 @@ NETSIM_RTL_PLANT := $(NETSIM)/fourstate-rtl-plant
 
 tb-fourstate-rtl-plant: $(NETSIM_RECORD)/pins.txt
 	@mkdir -p $(NETSIM_RTL_PLANT)
-	@tb/tools/plant.sh rtl/sched/kh_sched_core.sv $(NETSIM_RTL_PLANT)/kh_sched_core.sv "/^            halt_request <= 1'b0;\$$/d"
+	@tb/tools/plant.sh rtl/sched/kh_sched_core.sv $(NETSIM_RTL_PLANT)/kh_sched_core.sv "/^            step_fault_held <= 1'b0;\$$/,/^            halt_request <= 1'b0;\$$/{/halt_request/d}"
 	@$(call tb_rtl_to_verilog,$(filter-out rtl/sched/kh_sched_core.sv,$(TB_RTL_ALL)) \
 	  $(NETSIM_RTL_PLANT)/kh_sched_core.sv $(wildcard rtl/top/sim/*.sv),$(NETSIM_RTL_PLANT)/elaborated.v)
 	$(PYTHON) tb/fourstate/zero_memories.py $(NETSIM_RTL_PLANT)/elaborated.v $(NETSIM_RTL_PLANT)/kinglet_rtl.v

@@ -279,7 +279,7 @@ $(foreach t,$(TB_TOP_TESTS),$(eval $(call tb_top_run,$(t))))
 
 # Planted faults in copies of the top-level RTL: file, test, log line that must appear, sed expression
 TB_TOP_PLANTS := hold config halt fallback abandon relock_session relock_block late_commit late_safe late_drop \
-  load_hidden load_marked load_w_index
+  load_hidden load_marked load_w_index halt_late
 TB_TOP_PLANT_hold     := rtl/system/kh_osc_supervisor.sv pll_lock fewer.than.1024 s/solver_ctl_hold <= !solver_trusted ||/solver_ctl_hold <= pll_a_bad || monitor_bad ||/
 TB_TOP_PLANT_config   := rtl/top/kinglet_top.sv pll_lock fallback.write.of.0.on.DAC.channel.0, s/.rst_in(solver_cfg_hold)/.rst_in(solver_cfg_hold || solver_ctl_hold)/
 TB_TOP_PLANT_halt     := rtl/sched/kh_sched_core.sv pll_lock before.the.host.resumed s/if (halt_all) running <= 1'b0;/if (1'b0) running <= 1'b0;/;s/(!faulted || clear_write) \&\& !halt_all/(!faulted || clear_write)/;s/go_ready \&\& !halt_all;/go_ready;/
@@ -292,6 +292,7 @@ TB_TOP_PLANT_late_safe := rtl/system/kh_dac_channel.sv late_fault not.at.its.saf
 TB_TOP_PLANT_late_drop := rtl/system/kh_dac_channel.sv late_history j00.of.the.faulted.step.after.the.resume s/ \&\& !held_drop;/;/
 TB_TOP_PLANT_load_hidden := rtl/sched/kh_sched_core.sv load_history trip.lines.00,.model.18 s/load_shown <= load_write/load_shown <= 1'b0 \&\& load_write/
 TB_TOP_PLANT_load_marked := rtl/system/kh_dac_channel.sv load_history DAC.channel.6.wrote.555.after.the.fault.at.out_done s/ \&\& !res_load\[c\];/;/
+TB_TOP_PLANT_halt_late := rtl/sched/kh_sched_core.sv late_history which.the.model.did.not.run s/if (halt_request \&\& !in_step \&\& !pro_busy) begin/if (1'b0) begin/
 TB_TOP_PLANT_load_w_index := rtl/sched/kh_sched_core.sv load_history differs.in.word.10: s/{4'b0100, load_index\[1:0\]}/{4'b0100, 2'b00}/
 
 define tb_top_plant_rule

@@ -1151,6 +1151,9 @@ module top_tb;
         steps(10);
         if (trip !== 8'hFF) tb_fail($sformatf("trip lines %02x in the safe state after the lock loss", trip));
         for (int c = 0; c < 3; c++) crc_scan(c, crc_after[c]);
+        // With the scans read the executor passes a run on, and the core must ignore it in the safe state
+        resume_expect(0, 0);
+        steps(3);
         host_digest_start();
         read_back();
         for (int c = 0; c < 3; c++) begin
