@@ -332,7 +332,9 @@ so the load, the refresh and the prologue take about 80 cycles plus the
 prologue's length. After that an entry that no step writes reads the same from
 either copy. For example, with ``m = 1`` nothing but the load writes ``w_1``
 (entry 41, zero), and a bus read of ``W1`` returns zero whichever copy the bit
-names, as the model does.
+names, as the model does. Each ``j`` and ``w`` that the load writes is also
+presented on stream 1 a cycle after its write, with ``res_load`` high, as the
+units page describes.
 
 The prologue is a short program of the same words that forms, from the state
 store, everything the tail of a step forms for the next one: the sources,

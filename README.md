@@ -23,9 +23,10 @@ The whole-design synthesis inside `pack-check` (about 7 to 13 minutes) and
 the core bench on the synthesized core, `test-tb-netlist-sched` (about 4 to
 11 minutes), each run on a worker of their own, and the other checks follow
 one after another on a third. A run of `.ci/run` from a clean clone of
-0598abd with an empty HOME took 23 minutes 42 seconds, with 35 checks passed
-and the two listed failures, while six place-and-route runs and four
-out-of-context runs shared the machine.
+18aabf9 with an empty HOME took 27 minutes 31 seconds, with 35 checks passed
+and the two listed failures, while six place-and-route runs and two to four
+out-of-context runs shared the machine (21 minutes 18 seconds at 4e135ec on
+an idle one).
 
 | Command | What it does |
 |---|---|
@@ -108,14 +109,15 @@ Each figure names the record and commit it comes from.
 | Narrow unit N (eight slots, pass-through kind per row) | met | bit for bit, latency 7 (sign 5), 127.5, 125.2, 125.1 and 123.7 MHz on four seeds | `runs/arith-nunit.md`, 8d96e2c |
 | Reciprocal | met | exact on all 131,072 divisors, 174 logic cells (was 1,794), latency 4, 144 MHz or better | `runs/arith-ooc.md`, e41ce45 |
 | Core, size | partly met | 16,900 logic cells and 8,193 flip-flops, within the plan's 20,400, against the customer's 12,400 | `make sched-breakdown`, `runs/top-full-6.md`, 7defb7a |
-| Core alone, routed out of context | missed | 99.87, 88.56 and 100.29 MHz on seeds 1, 2 and 4 against 93.75; seed 3 placed at an estimate of 76.41 MHz and had not finished routing when stopped | `make sched-route`, 2caa324 |
-| Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes` (now at m = 1): 34 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 62, `step_done` 72), and after every load the 36 values it sets presented in order and equal to the model (91 loads in `load_run` alone); 24 core plants caught | `make test-tb-sched tb-sched-plants`, `runs/tb-sched.md`, 3ce4e33 |
+| Core alone, routed out of context | missed | 97.31, 93.94 and 94.39 MHz on seeds 1, 3 and 4 against 93.75, all three meeting it; seed 2 had not finished routing after 6,051 s; at 15169eb, before the halt fix, 90.94, 95.31 and 91.88 on seeds 2 to 4 with seed 1 unfinished; at 2caa324 99.87, 88.56 and 100.29 on seeds 1, 2 and 4 | `make sched-route`, `runs/load-state.md`, 0ed07ca |
+| Core, step at 90 cycles, bit for bit | met for the admitted images | forced, `lane1`, discharge, `all_lanes` (now at m = 1): 40 runs, 0 errors, every result at its microprogram cycle (forced `out_done` 62, `step_done` 72), and after every load the 36 values it sets presented in order and equal to the model (91 loads in `load_run` alone); 26 core plants caught | `make test-tb-sched tb-sched-plants`, `runs/tb-sched.md`, c8689d0 |
+| Halt at any cycle of a step | met | a halt at each of the 90 phases of a running step, and at every cycle of a load, refresh and prologue, stops the core after the steps the model runs; at the top level a halt acted on in core 0's `step_done` cycle; a plant in the core bench and one at the top level caught | `make test-tb-sched` (`halt_phase`, `halt_prologue`), `make test-tb-top-relock` (`late_history`), `runs/tb-sched.md`, c8689d0 |
 | Core netlist after `synth_ecp5`, bit for bit | met | forced steps and `lane1` load pass, a corrupted microprogram fails | `make test-tb-netlist-sched`, 9c716b9 |
 | System units size | measured | 17,293 logic cells with core stand-ins, 22 EBRs | `runs/sys-area.md`, 62da076 |
 | Worst gate edge to DAC, forced on every core | met | 160.5 cycles measured against 180 with the per-channel DAC pipelines (168.5 with the shared one at 0a13771) | top-level `phase` test, `make test-tb-top-link`, 73e7f71 |
 | Admission | partly met | forced, natural (one lane) and the discharge test admitted, DAC at 74, 76 and 58 of 87 with `T_dac` 9; natural_lines 104, natural_ports 132, mixed_currents 154; mixed refused for its table words, and no candidate unit set that fits the device admits it (109 at P = 3 at best) | `python3 -m kinglet.compile`, `make sched-table`, `doc/fourth_core.rst`, 73e7f71 |
-| Whole design, packed | met | 78,366 LUT4 of 83,640 (93.7 %), 43,041 flip-flops (51 %), 193 of 208 EBR, 153 of 156 multipliers, 186 I/O | device utilisation of the first placement in `make full`, 2caa324 |
-| Whole design, placed and routed | routed, solver missed | timing-driven placement, router1, all four seeds complete, no hold violation: solver 76.80, 74.46, 75.63 and 76.85 MHz against 93.75; eth_rx 139.26, 103.41, 140.35, 137.97; eth_tx 144.93, 150.31, 135.06, 140.08; sdram 130.72, 114.59, 131.39, 110.24; osc 147.86 and up. Seeds 1, 3 and 4 meet every clock but the solver, seed 2 also misses eth_rx. This has the shared DAC pipeline. The design with the per-channel DAC block (2caa324, 93.7 %) placed with solver estimates of 55.45 to 62.83 MHz, and router1 had not finished any seed after about 18,000 s (110,167 to 154,021 arcs still queued), so it has no routed figures (`runs/top-full-8.md`) | `make pnr-seeds`, `runs/top-full-7.md`, 6633f0c |
+| Whole design, packed | met | 79,352 LUT4 of 83,640 (94.9 %), 43,339 flip-flops (51 %), 193 of 208 EBR, 153 of 156 multipliers, 186 I/O | device utilisation of the first placement in `make pnr-seeds`, `runs/top-full-9.md`, 15169eb |
+| Whole design, placed and routed | routed, solver missed | timing-driven placement, router1, all four seeds complete, no hold violation: solver 76.80, 74.46, 75.63 and 76.85 MHz against 93.75; eth_rx 139.26, 103.41, 140.35, 137.97; eth_tx 144.93, 150.31, 135.06, 140.08; sdram 130.72, 114.59, 131.39, 110.24; osc 147.86 and up. Seeds 1, 3 and 4 meet every clock but the solver, seed 2 also misses eth_rx. This has the shared DAC pipeline. The design with the per-channel DAC block has no routed figures: at 2caa324 (93.7 %) router1 had not finished any seed after about 18,000 s (`runs/top-full-8.md`), and at 15169eb (94.9 %) it had not finished any of four timing-driven and two `--no-tmdriv` seeds after 9,274 to 9,831 s, with 112,105 to 198,137 arcs still queued (`runs/top-full-9.md`). This route of 6633f0c is the last finished layout | `make pnr-seeds`, `runs/top-full-7.md`, 6633f0c |
 | System units with core stand-ins, placed and routed | met | solver 96.98, sdram 102.54, eth_tx 142.05, rxc 155.64, osc 171.91 MHz, no hold violation | `runs/system-pnr-1.md`, d38e64b |
 | Clock crossings bounded in the routed delays | missed on the full design | every pair of the routed report bounded by one period of its destination clock, and a pair missing from the system page's crossing table fails. With stand-in cores every pair passes, the solver paths into the DAC I/O registers (`clk_dac`, behind the DCSC) at 10.35 ns against the 10.67 ns solver period with no credit for the DCSC, hold 1.99 ns against an assumed 1.26 ns; on the full design they took 10.92 ns on seed 1 of 6633f0c, so that route fails the check | `flow/report.py` in `make full` and `make system-pnr`, `make test-report`, `runs/crossing-check.md`, 9373eab (route of f85dd83), `runs/top-full-7.md`, 6633f0c |
 | DAC block size | missed | 17,593 logic cells and 12 multipliers at two streams (21,112 at five) with a code pipeline per channel, against about 1,800 cells in the customer's table; the bit-exact code arithmetic takes about 970 cells a channel | `make dac-area`, `runs/load-state.md`, 15169eb |
@@ -135,7 +137,7 @@ Each figure names the record and commit it comes from.
 | Register accesses within the bus timeout | met | a configuration read during a CRC scan refused at once (status 1 in about 2 us), no stray acknowledge in 84 block reads over six scans; every block acknowledges within 262 cycles against 1,024; the fan-out drops late acknowledges | `make test-tb-top-meet` (`scan_read`), `make test-tb-regbus`, `make test-tb-sched`, `runs/fault-mends.md`, 395cd67 |
 | Trip bound with bus reads of the limits | met | 1,707 values in 378 rounds with back-to-back and placed limit reads, none over the rule's bound, worst 15 cycles | `make tbu-dac tbu-dac-s2`, `runs/fault-mends.md`, 8bad44b |
 | Load and run in one write | met | four images, the write at all 90 phases of the step, every step bit for bit, the core's checks on | `make test-tb-sched` (`load_run`), `runs/fault-mends.md`, 47b2422 |
-| Whole-design netlist, top-level smoke test | met | the packed netlist loads the forced converter over RGMII and runs 300 steps, 1,830 DAC writes equal to the model; a stuck DAC bit is caught | `make tb-netlist-top`, `runs/netlist-top.md`, 0753dbd, passed again on the RTL of 788ba41 (280 s run, 1,830 DAC writes) |
+| Whole-design netlist, top-level smoke test | met | the packed netlist loads the forced converter over RGMII and runs 300 steps, 1,830 DAC writes equal to the model; a stuck DAC bit is caught | `make tb-netlist-top`, `runs/netlist-top.md`, 0753dbd, passed again at 31726a5 on the RTL of 15169eb (304 s run, 1,830 DAC writes, a Verilator build of 1,820 s on a loaded machine) |
 | Four-state run after reset | met | core 0 loaded over RGMII and run for about 78 steps with the capture streaming: no control output unknown after its domain's reset, 5,556 DAC writes and 54 SDRAM writes at the times and values of the record run, 948 of the DAC writes checked by the model; on the packed netlist of 788ba41 (5,220 s) and on its elaborated RTL (130 s); a halt request without reset is caught on the RTL | `make tb-fourstate`, `make tb-fourstate-rtl`, `make tb-fourstate-rtl-plant`, `runs/fourstate-core.md` |
 | Rates, full-length Verilator run | met | one lap of the 64 MB ring, 1,060,015 records with none dropped, capture 66.7 MB/s, readout 111.3 MB/s (104.2 in the slowest 10 ms), SDRAM busy 52.4 % against 70 %, overwritten flags only on the deliberate fall-behind, 28.3 M record words equal to the model including a faulted step | `make rate-run`, `runs/rate-run.md`, b6435fd |
 | Fourth core unit set by arithmetic | done | 26 candidate unit sets on 12 images, priced by synthesis where measured; recommended `n8-l1-dac-fold-R4` (forced 71, natural 72); no candidate that fits admits mixed or a four-unknown model | `make sched-table`, `doc/fourth_core.rst`, 2c3d24b |
@@ -150,13 +152,13 @@ Each figure names the record and commit it comes from.
 | Core size and whole-design timing | One core is 16,900 logic cells (7defb7a) against the customer's 12,400, and the whole design packs into 78,366 LUT4 (93.7 % of the device, 2caa324) with the per-channel DAC block, against the architecture's aim of about 75 %. A round of exact cuts in the core found only 91 cells (lane selection of the CRC scan, the sources' bus adder) and routed the core alone slower on two seeds of four, so it was not taken. The last route (`runs/top-full-7.md`, 6633f0c, the shared DAC block at 79 %) reaches 74.46 to 76.85 MHz against 93.75 with timing-driven placement, the first of three attempts at the solver clock. Its worst paths are control paths of 10 to 13 LUT levels inside a core, 10 to 11 ns of them routing: the register access decode from the bus's address copy through the run refusal and the CRC start into the issue block's bank selects (seeds 1, 3, 4), and the start of a step from the core's copy of the safe state through `go` into the operand store's rounding (seed 2). Each needs a register stage that moves a cycle of the core's bus or step-start timing, which the core bench checks cycle by cycle, so they are the next changes. The design with the per-channel DAC block did not finish routing on any seed in about 18,000 s (`runs/top-full-8.md`). |
 | Four-unknown models | Not admitted, a fourth miss after the first, second and third cores. Of 26 candidate unit sets, those that fit the device reach 115 (natural_ports) and 125 (mixed_currents) against 87 at best; the limit is the 80 beats of long products on the one L unit (22 G and R sums, four residual rows, 20 minors, five determinants), and a second L fits the multipliers only with both units on LUT shifters, 109 % of the device (`doc/fourth_core.rst`). Their programs (132 to 157 words) also exceed the 96 microprogram words. `test-tb-top-steps` (mixed_currents) is listed. |
 | Admission | Forced, natural (one lane) and the discharge test are admitted. mixed is refused for its table words (leg c needs 74 of 64 with its nine outputs), and its schedule misses the deadline in every candidate that fits the device (109 at P = 3 at best, `doc/fourth_core.rst`). The folded rows' next-step source operand is not in the scheduled core's microprogram yet, so the compiler refuses every folded image for the core. |
-| Core timing | The core alone routes out of context at 99.87, 88.56 and 100.29 MHz on seeds 1, 2 and 4 against 93.75 (2caa324), so seed 2 misses, far from the 125 MHz margin; seed 3 did not finish. Placed with the rest of the design it reached 74.46 to 76.85 MHz at 6633f0c. |
+| Core timing | The core alone routes out of context at 97.31, 93.94 and 94.39 MHz on seeds 1, 3 and 4 against 93.75 (0ed07ca), far from the 125 MHz margin, and seed 2 did not finish; at 15169eb seeds 2 and 4 missed (90.94 and 91.88) and seed 1 did not finish, at 2caa324 seed 2 missed (88.56). The worst paths run from a table store's block RAM into the issue block's late parity flag, or from the state store's read into the operand store's rounding (`runs/load-state.md`); a seed moves by about 10 MHz with any change of the netlist. Placed with the rest of the design it reached 74.46 to 76.85 MHz at 6633f0c. |
 | Arithmetic latency targets | Pass-through units take 6 cycles against 4 (`test-arith-latency`, listed). Its listed signature matches only while the two pass-through configurations are the only ones failing, so a latency miss of N, L or any other unit fails the run (checked on a copy of the log with the core N failing). |
 | Unit latencies and the four-lane test image | With the alignment on multipliers N takes 8 cycles (sign 6) and L 9, one more each. The forced converter's DAC write moved from 69 to 74 and the discharge test's from 54 to 58 (83 and 67 while `T_dac` was 18, 74 and 58 since it is 9), all against 87, but the `all_lanes` test image at m = 2 (four lanes, eight output rows) no longer fitted the step (DAC at 89, work ending at 93) and now runs at m = 1. Models of that size at m = 2 are no longer admitted. |
 | DAC block | The per-channel code pipelines take 17,593 logic cells at two streams (15169eb, `runs/load-state.md`) against about 1,800 in the customer's table, because the bit-exact code arithmetic costs about 970 cells a channel; with them the device fills about 94 %. A shared placement, sum and code stage per bus behind the twelve multipliers would keep `T_dac` at 9 at about a third of the size, since a bus writes one channel a cycle anyway; it is not built. They need one stage more than planned (`T_dac` 9 against 8), because a multiplier and two shift levels in one cycle reached only 101 to 110 MHz (`runs/dac-channels.md`). A late fault's forced safe writes on a bus come one a cycle, the k-th by the later of two cycles after `step_done` and one after the bus's last result write, plus k - 1, where the plan said within two cycles. A `SELECT`, `GAIN` or `OFFSET` write meeting its own channel's owed write delays it by at most 4 cycles, plus one for each lower channel of the bus ready in the same cycle (tested). |
 | NPC accuracy | Torn at its link rails and load star with its series branches folded, the NPC meets both bars bit for bit at P = 3 with its outputs left out of the image (`runs/host-accuracy.md`, 26f35e6); with its outputs it is refused for its table words, and at P = 2 a pre-solve pass on the predicted star voltage still gives shoot-through states (73.4 %). Torn at its phase currents (mixed_currents) it misses at every P. The fold is in the compiler and the model only: no folded image has run on the RTL. |
 | Accuracy with a leg held off | `lc` peaks at 0.8 mA, so its bar is 80 nA; the 250 kohm of the idle leg in 24-bit G words leaves 140 nA RMS. |
-| Not run | a bitstream packed from a routed design; a completed route of the design with the per-channel DAC block (`runs/top-full-8.md`, 2caa324, stopped unfinished), and any route of the RTL since, which holds history terms until `step_done` and registers the DAC grants (01df44b), so no layout of the current RTL has been signed off and the last routed layout (6633f0c) predates all of these; the full-length rate run after its last bench changes (it ran at b6435fd, the later changes over 8,000 records in CI); the natural_ports, natural_light and natural_lines accuracy runs since free unknowns start from the exact first solve. `make tb-sched-long` fails before it runs: the compiler refuses the four-unknown programs (157 words against 96). |
+| Not run | a bitstream packed from a routed design; a completed route of the design with the per-channel DAC block (2caa324 and 15169eb stopped unfinished, `runs/top-full-8.md`, `runs/top-full-9.md`), so no layout of the current RTL has been signed off, the last finished layout is of 6633f0c, and no route includes the halt fix (0ed07ca); no ECO was attempted and there are no ECO scripts; the top-level fault tests on the netlist, whose wrapper ties `step_fault` low because synthesis keeps no net of it; the full-length rate run after its last bench changes (it ran at b6435fd, the later changes over 8,000 records in CI); the natural_ports, natural_light and natural_lines accuracy runs since free unknowns start from the exact first solve. `make tb-sched-long` fails before it runs: the compiler refuses the four-unknown programs (157 words against 96). |
 | Capture after a fault clear | When a faulted core is cleared but left halted, the capture page and the RTL keep the NaN marks in its records until the core presents its signals again, while the model returns the values from before the fault, and the trip lines drop within the step of the clear where the model moves them at its next step (`runs/rate-run.md`). The rate run clears and resumes in one write. |
 | Floorplan of the block RAM rows | The per-row block RAM table of design review C4 is not written: the cores keep vertical bands, and Ethernet is placed beside its block RAMs in row 82, far from its pins (`runs/top-full-7.md`). |
 | External interface budgets | The pin budgets of the SDRAM, RGMII, DAC and gate interfaces (`doc/io_timing.rst`, `make io-budget` on the seed-1 route of 07c0ee5) rest on the Trellis cell figures and on assumed clock skews, board delays and part figures. RGMII transmit has 0.1 ns of margin either side, and receive works with a PHY whose receive delay is on only while the `rgmii_rxc` insertion delay is below 0.90 ns, which nothing measures yet. The solver path into the DAC I/O cells took 13.52 ns against 10.67 on that route and 10.92 ns on seed 1 of `runs/top-full-7.md` (9.50 to 10.13 on seeds 2 to 4). |
@@ -165,7 +167,6 @@ Each figure names the record and commit it comes from.
 | Requests that meet, untested rows | The `SELECT` writes that keep the core or move a channel to another core are tested in the DAC unit bench only (`select_keep`, `move`), and the top-level bench has no `SELECT` write during a run. The top-level bench accepts a `STEP_COUNT` read one step behind the model, because a read near `step_start` races the model's step count. |
 | Safe mirror during an outage | The mirror's solver side runs on the untrusted solver clock during an outage; every state of its handshake is legal, but a runt edge while a change is pending could corrupt one copy. The argument that a configuration reset cannot tear the osc side's copy rests on the reset's asynchronous path staying below one osc period (40 ns), which the routed timing does not check. |
 | DAC block timing | Out of context the block meets 125 MHz on all four seeds at two streams, the image's width (129.94 to 138.48 MHz), but reaches 113.65 to 122.40 MHz at five, where every seed misses (15169eb, `runs/load-state.md`). At five streams the worst seed is below the 116.29 MHz of 01df44b: its path runs from a channel's `SELECT` register through the index compare into the kept-capture register, 8.80 ns of which 4.48 ns are three long nets, and the other seeds' worst paths are a channel's request through its bus's choice and the tap's operand into the first code stage. The register fan-out's request side has one LUT level more since its acknowledge checks; the core alone was not routed out of context after that. |
-| Halt in the cycle of `step_done` | A halt whose bus write is acted on in the cycle of a core's `step_done` stops the core a step late: the request is taken after `finish` has read it, so the core runs one more step, which the model does not (`kh_sched_core`). The interface page says the step completes and the core then halts. Found by the top-level `late_history` test, which now places its `CTRL` writes mid-step; not mended. |
 | One value kept aside | A DAC channel keeps one value aside, as the system page says. When a channel moved to another core takes aside that core's value while the old core's history term still waits there for its `step_done`, and the new core's step then faults at `step_done`, the channel writes the value it held before the old core's term, which the old core no longer keeps. It needs a `SELECT` write in the few cycles of two overlapping step tails; a second holding register per channel would close it and is not built. |
 | `SELECT` write onto another signal | After a `SELECT` write, a channel writes the code of the value it holds, the old signal's, until the new signal is presented, as the interface page says. The model writes the new signal's value at once, including the `j` of the start of the step for a history term. The top-level bench makes its `SELECT` writes before a load or before the run, so this difference is not compared; it is listed, not reconciled. |
 | Trips on a faulted step's values | The trips take every presented value, so a value of a step that faults at `step_done` reaches the comparator, where the model compares the state the core keeps. No test puts a trip limit between the two values. |

@@ -63,3 +63,41 @@ first code stage, with 1.4 to 1.5 ns nets between distant slices.
 s2/seed3.log: Info: Max frequency for clock 'clk': 129.94 MHz (PASS at 125.00 MHz)
 s5/seed3.log: ERROR: Max frequency for clock 'clk': 113.65 MHz (FAIL at 125.00 MHz)
 ```
+
+## Core out of context
+
+The load presentation adds a 44-bit value register, its index and a third
+input to stream 1's output multiplexer in `kh_sched_core`. `make
+sched-route` (`--out-of-context --freq 93.75 --placer static`, seeds 1 to 4
+side by side), MHz:
+
+| RTL | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| 60b3a11, before (same figures as 2caa324) | 99.87 | 88.56 at 2caa324, stopped here | not finished at 2caa324, stopped here | 100.29 |
+| 15169eb, load presentation | not finished after 11,920 s of routing (5,239 arcs queued) | 90.94 | 95.31 | 91.88 |
+| 0ed07ca, with the halt fix | 97.31 | not finished after 6,051 s of routing (5,958 arcs queued) | 93.94 | 94.39 |
+
+The run at 60b3a11 reproduced 99.87 and 100.29 MHz exactly, so the tools
+match those of the README's figures. At 15169eb the worst paths are the state
+store's read (4.26 ns from the block RAM without its output register) into
+the operand store's rounding (seeds 2 and 4, 10.88 to 11.00 ns), a path that
+the change does not touch, and seed 3 meets 93.75 MHz for the first time. At
+0ed07ca the worst path on seeds 1, 3 and 4 runs from a table store's block
+RAM into the issue block's late parity flag (10.28 to 10.65 ns). Seed to seed
+the figures move by 10 MHz with any change of the netlist, so the table shows
+each seed rather than a single figure.
+
+## Tests and what was not checked
+
+Before the mend, the top-level `load_history` test failed with 1,092 errors
+(`first write of channel 6 after the first load: code 8000, model 12125`) and
+`late_history` with a nonzero `J_INIT` with `DAC channel 6 code 8000, model
+9125`; with it both pass (0598abd, `make test-tb-top-relock`). The DAC
+bench's `load` case, the core bench's load checks and their plants are on
+the verification page and in `runs/tb-sched.md`.
+
+The capture record and trip lines of a load's own step are not compared,
+because the model takes the `CTRL` write at the next step boundary. No test
+makes a load follow a short step closely enough to put two beats of a signal
+into one capture queue. The layout of this RTL did not finish routing
+(`runs/top-full-9.md`).
