@@ -22,11 +22,10 @@ the run; it fails the run if it passes or fails some other way. CI calls
 The whole-design synthesis inside `pack-check` (about 7 to 13 minutes) and
 the core bench on the synthesized core, `test-tb-netlist-sched` (about 4 to
 11 minutes), each run on a worker of their own, and the other checks follow
-one after another on a third. A run of `.ci/run` from a clean clone of
-18aabf9 with an empty HOME took 27 minutes 31 seconds, with 35 checks passed
-and the two listed failures, while six place-and-route runs and two to four
-out-of-context runs shared the machine (21 minutes 18 seconds at 4e135ec on
-an idle one).
+one after another on a third, which now sets the time (1,524 s of the short
+targets against 585 s for `pack-check`). A run of `.ci/run` from a clean
+clone of e9e218e with an empty HOME on an idle machine took 25 minutes 23
+seconds, with 35 checks passed and the two listed failures.
 
 | Command | What it does |
 |---|---|
