@@ -170,6 +170,7 @@ Each figure names the record and commit it comes from.
 | `SELECT` write onto another signal | After a `SELECT` write, a channel writes the code of the value it holds, the old signal's, until the new signal is presented, as the interface page says. The model writes the new signal's value at once, including the `j` of the start of the step for a history term. The top-level bench makes its `SELECT` writes before a load or before the run, so this difference is not compared; it is listed, not reconciled. |
 | Trips on a faulted step's values | The trips take every presented value, so a value of a step that faults at `step_done` reaches the comparator, where the model compares the state the core keeps. No test puts a trip limit between the two values. |
 | Capture and trips in a load's own step | The device shows the loaded state from the step in which the load comes, while the model takes the `CTRL` write at the next step boundary, so the capture record and trip lines of that one step differ. The `load_history` test leaves them out. A load that follows its core's last step within one step can put a second beat of a signal into a capture queue, which loses a beat (`STATUS` bit 5) only with more than eight selected signals on that core's stream 1 and a step ending within about 40 cycles of `step_start` (capture page); reasoned, not tested. |
+| CI time | `make test` took 25 minutes 23 seconds at e9e218e against the 20-minute aim. The short targets run one after another on one worker (1,524 s), because several share build products (the top-level bench binary and the converter cases, for example); splitting them into groups that share nothing, one worker a group, is the change, and it is not made. |
 | Conduction-loss accumulation | The later change is not started. |
 
 ## Package notes
